@@ -1,0 +1,380 @@
+Downpour TDM specification
+==========================
+
+Downpour is one image for an LFE5U-85F in CABGA381 that sits between our modem chip and the customer's lines at each end of a radio hop. It carries 16 E1/DS1 circuits and two gigabit Ethernet ports over one radio channel whose payload steps among eight profiles, from 500 down to 50 Mb/s. Both ends run the same image. Each radio frame gives every circuit a fixed container, so circuit capacity never depends on the profile, and the Ethernet ports share the rest of the frame.
+
+This note fixes every number and rule that verification needs. Where it departs from the agreed plan, the departure and its reason are stated in place. Figures of external parts that we do not control are marked as assumptions and collected in the last section.
+
+Clocks and time base
+--------------------
+
+``core_clk`` runs at 75 MHz and carries the framers, mapper, demapper, tracker, recovery loops, queues and host bus. A radio frame lasts 125 us, which is 9,375 ``core_clk`` cycles of the local reference.
+
+The tracker owns a 32-bit cycle counter ``tick``. It is cleared by the ``core_clk`` reset and increments every cycle, so it wraps after 57.3 s. Every time in the core domain is a ``tick`` value, and every comparison of two ticks is made on their 32-bit difference taken as a signed number.
+
+Profile ladder
+--------------
+
+A profile sets the payload bytes per frame ``P``. ``P`` is the largest multiple of four that is at least 200 ppm below the radio's capacity in one frame, because every frame starts word-aligned on the four link lanes and the modem's clock and ours are independent (two 50 ppm references, doubled for margin). The capacity is the payload rate times 125 us.
+
+=======  ===========  ============  ======  ============  =================
+Profile  Rate (Mb/s)  Capacity (B)  ``P``   Margin (ppm)  Ethernet bytes
+=======  ===========  ============  ======  ============  =================
+0        500          7,812.5       7,808   576           7,216
+1        400          6,250         6,248   320           5,656
+2        300          4,687.5       4,684   747           4,092
+3        250          3,906.25      3,904   576           3,312
+4        200          3,125         3,124   320           2,532
+5        150          2,343.75      2,340   1,600         1,748
+6        100          1,562.5       1,560   1,600         968
+7        50           781.25        780     1,600         188
+=======  ===========  ============  ======  ============  =================
+
+The header and the 16 containers take 592 bytes (37.9 Mb/s) in every profile. The Ethernet column is ``P`` - 592. The profile table holds ``P`` per profile as a host register, and the reset values are the table above.
+
+Radio frame
+-----------
+
+A radio frame is ``P`` bytes, numbered from 0. Bytes 0 to 15 are the header in every profile. Bytes 16 to ``P``-1 are laid out by the profile's run list. Multi-byte fields are sent most significant byte first, and bits within a byte most significant bit first.
+
+Header
+~~~~~~
+
+=======  ==========  ===========================================================
+Byte     Bits        Field
+=======  ==========  ===========================================================
+0 to 3   31:0        ``FC``, frame counter, increments by one every frame
+4        7:4         ``CUR``, profile of this frame
+4        3:0         ``NXT``, profile after the announced switch (equals ``CUR`` when none)
+5 to 6   15:0        ``SW``, low 16 bits of the absolute frame number of the switch
+7        7           ``ANN``, a switch to ``NXT`` at ``SW`` is announced
+7        6:3         ``LIDX``, index of the run list whose CRC is in bytes 8 and 9
+7        2           ``RDI``, the sender has lost frame alignment on its receive side
+7        1           ``LINK``, the sender's modem reports its receive radio link up
+7        0           reserved, sent as 0
+8 to 9   15:0        ``LCRC``, CRC-16 of run list ``LIDX``
+10 to 13 31:22       ``UNU``, unusable mask, bit ``p`` set while list ``p`` is unusable at the sender
+10 to 13 21:12       ``UACK``, echo of the far end's unusable mask, bit ``p`` set once the sender refuses steps into ``p``
+10 to 13 11:2        ``MISM``, bit ``p`` set while the sender's list ``p`` differs from the far end's last reported CRC
+10 to 13 1:0         reserved, sent as 0
+14 to 15 15:0        ``HCRC``, CRC-16 over bytes 0 to 13
+=======  ==========  ===========================================================
+
+Both CRC-16 fields use the CCITT polynomial x^16 + x^12 + x^5 + 1, initial value 0xFFFF, no reflection and no final inversion. ``SW`` names the unique absolute frame number ``N`` with ``N`` mod 2^16 = ``SW`` and 0 < ``N`` - ``FC`` < 2^15. ``LIDX`` steps through the lists in rotation, ``LIDX`` = ``FC`` mod (number of profiles). The masks are ten bits wide so that the ten-profile table needs no new format. Bits of profiles that do not exist are sent as 0.
+
+A header is good when its ``HCRC`` checks. A frame whose header is not good still carries its payload: the demapper takes its profile from the last announced switch, cross-checked against the frame length, and its frame number as the previous frame number plus one.
+
+Circuit containers
+~~~~~~~~~~~~~~~~~~
+
+Every frame carries one container of 36 bytes for each circuit: three copies of a control byte, then 33 payload bytes (264 bits). The container holds the bits that the circuit's line port took during one frame window, starting at the most significant bit of payload byte 0. Unused payload bits are sent as 1.
+
+========  ======================================================================
+Bits      Control byte field
+========  ======================================================================
+7:6       ``CNT``, bit count code: 0 for ``NOM``-1, 1 for ``NOM``, 2 for ``NOM``+1, 3 for loss of signal (``NOM`` bits of all ones)
+5:0       ``RUN``, running bit count of the circuit modulo 64, taken after this container's bits
+========  ======================================================================
+
+``NOM`` is 256 bits for E1 and 193 for DS1, which is the line rate times 125 us exactly. Because the frame window and the line clock are independent, a container holds ``NOM``-1, ``NOM`` or ``NOM``+1 bits. The receiver takes each bit of the control byte as the majority of its three copies.
+
+The running count lets the far end replace lost frames with exactly the right number of bits, so a lost radio frame becomes a burst of errored bits and never a slip. This replaces the plan's count in triple copy, which could not tell how many bits a lost container held. The receiver keeps ``RUN`` of the last container it wrote for each circuit. When the next container arrives after ``L`` missing frames (1 <= ``L`` <= 31), the missing bit count ``M`` is the one value in [``L``(``NOM``-1), ``L``(``NOM``+1)] with ``M`` = ``RUN``(new) - ``n``(new) - ``RUN``(last) modulo 64, where ``n``(new) is the new container's count. The range holds 2``L``+1 <= 63 values, so the value is unique. The demapper writes ``M`` fill bits of 1 before the new container's bits. After more than 31 missing frames, or when no ``RUN`` is held yet, no fill is written and the recovery loop re-centers the buffer. A container that arrives in sequence but whose ``RUN`` disagrees with the held count plus its own count is written as received and counted as a container error.
+
+Run lists
+~~~~~~~~~
+
+Each profile has a run list of up to 512 entries of 18 bits. An entry is an owner and a length in bytes.
+
+=====  ===========================================================================
+Bits   Field
+=====  ===========================================================================
+17:13  owner: 0 to 15 for circuit containers, 16 for the Ethernet byte stream, 31 for end of list
+12:0   length in bytes, 1 to 7,792
+=====  ===========================================================================
+
+Runs cover bytes 16 to ``P``-1 in order, and the first entry with owner 31 ends the list. The runs of one circuit concatenate, in list order, into its 36-byte container. The runs of the Ethernet owner concatenate into the Ethernet byte stream of the frame. A list is valid only when its lengths add up to ``P``-16, every circuit owns exactly 36 bytes, it has at most 512 entries including the end entry, and no entry has another owner code. The host writes a list entry by entry and then asks for it to be checked. An invalid list is refused, stays unusable and raises the table interrupt. The header is never in a list, so a list cannot move it.
+
+The CRC-16 of a list (``LCRC``) is taken over its entries up to and including the end entry, each entry sent as three bytes with the 18 bits right-aligned.
+
+The default list of every profile, loaded at reset, places the 16 containers in order in bytes 16 to 591 and gives the Ethernet owner one run over the rest.
+
+Ethernet encapsulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Ethernet bytes of consecutive frames form one continuous stream, framed in the style of GFP-F. Each Ethernet frame (destination address to FCS) is sent behind a four-byte core header: a 16-bit payload length indicator ``PLI`` and a 16-bit ``cHEC``. ``PLI`` bit 15 names the port (0 or 1), bits 14:0 give the frame length in bytes (64 to 2,000). ``cHEC`` is the CRC-16 above over the two ``PLI`` bytes with initial value 0. The core header is XORed with 0xB6AB31E0 on the line. An idle is a core header with ``PLI`` = 0 and ``cHEC`` = 0, so 0xB6AB31E0 on the line. Payload bytes are scrambled with the self-synchronous x^43 + 1 scrambler. The receiver hunts for a core header whose ``cHEC`` checks, confirms delineation on the next one, and drops to hunt after one core header that fails. Payload headers, extension headers and single-error correction of GFP are not used.
+
+Modem link
+----------
+
+Each direction has four data lanes and a forwarded clock, LVDS at 2.5 V. A lane runs at 250 Mb/s, 8b/10b coded, so the four lanes carry 100 Mbyte/s (800 Mb/s). Byte ``i`` of the stream goes to lane ``i`` mod 4, so every column of four symbols is one 32-bit word with lane 0 in the most significant byte. Every lane keeps its own running disparity.
+
+=================  ============================  ============================================
+Column             Symbols (all four lanes)      Meaning
+=================  ============================  ============================================
+Idle               K28.5                         fill between frames, comma for alignment
+Start of frame     K27.7                         the next ``P``/4 columns are a radio frame
+End of frame       K29.7                         the frame is complete
+Control word       K28.0, then two data columns  eight bytes of control message
+=================  ============================  ============================================
+
+A frame is sent as the start column, ``P``/4 data columns and the end column, without idles or control words inside it. The receiver stamps the frame at the start column and cross-checks the column count against ``P`` of the header's profile (see Demapper). The transmitter sends at least one idle column every 256 columns outside frames.
+
+A control word's eight bytes are: sequence number, message type, five argument bytes, and CRC-8 over the first seven bytes (polynomial x^8 + x^2 + x + 1, initial value 0). A word that fails its CRC is dropped. Every message except ``ACK`` is repeated every 8 us until an ``ACK`` with its sequence number returns. A repeated word keeps its sequence number, and a receiver acknowledges every copy but acts only on the first.
+
+====  ===========  ================================  ===================================
+Type  Message      Arguments                         Sent by
+====  ===========  ================================  ===================================
+0x01  ``ACK``      byte 0: sequence number acknowledged  both
+0x02  ``REQUEST``  byte 0: profile                   modem
+0x03  ``CONFIRM``  byte 0: profile, bytes 1 to 4: ``N``  FPGA
+0x04  ``ACCEPT``   bytes 1 to 4: ``N``               modem
+0x05  ``REJECT``   byte 0: profile, bytes 1 to 4: ``N``  modem or FPGA
+0x06  ``CANCEL``   bytes 1 to 4: ``N``               FPGA
+0x07  ``LINK``     byte 0: 1 for radio link up, 0 for down  modem
+====  ===========  ================================  ===================================
+
+Lane alignment uses K28.5 as the comma. Lane deskew aligns the four lanes on the K27.7, K28.5 and K28.0 columns and tolerates up to four symbols of skew. Loss of the forwarded clock is declared after 2 us without an edge, as seen by a ``core_clk`` activity detector.
+
+Profile handshake
+-----------------
+
+A profile change is asked for by the modem (``REQUEST``) or forced by the host. The FPGA picks the switch frame ``N`` = current frame + 32 and sends ``CONFIRM(p, N)``. It announces the switch in its headers only once ``ACCEPT(N)`` has arrived, and only if it arrived no later than frame ``N``-16. If it has not, the FPGA abandons ``N``, sends ``CANCEL(N)`` and confirms a new ``N``. An announced switch is never changed and takes effect at ``N``. The modem switches its radio profile only at a frame whose header names the new profile as ``CUR``, and never on the ``ACCEPT`` alone. A request that arrives while a switch is pending waits until the switch has taken effect, and the latest request wins. The far demapper switches at ``N`` when any one good header has announced it.
+
+These rules replace the plan's, which gave no minimum lead and no way to abandon a confirmed frame. A late ``ACCEPT`` could otherwise make the modem switch while the mapper sent the old profile's frame, and an announcement that reached the far end later than ``N``-10 would miss the tracker's window. The 16-frame minimum leaves at least six headers before the far tracker's window opens.
+
+A step into profile ``p`` is refused (``REJECT`` and an interrupt) while list ``p`` is unusable at either end or reported mismatched.
+
+Run-list protection
+~~~~~~~~~~~~~~~~~~~
+
+One copy of the lists serves the mapper and the demapper. A list that is active or pending in either direction is write-protected. Before the host may rewrite list ``p``, the end sets ``p`` in its ``UNU`` mask and refuses steps into ``p``. The far end sets ``p`` in its ``UACK`` mask only once it refuses steps into ``p`` and has no switch into ``p`` pending. The near end opens ``p`` for writing only when it has seen the far ``UACK`` bit in a good header and ``p`` is neither active nor pending locally. After the host locks ``p`` again and it passes the list check, ``p`` stays in ``UNU`` for 64 frames, so that a CRC comparison made after the rewrite has come back from the far end. A step into ``p`` is allowed only when ``p`` is usable at both ends and neither end reports it in ``MISM``.
+
+Without the acknowledge, a step could select a list that the far end had started to rewrite, because the CRC rotation and the link delay make a far report up to 3 ms old.
+
+Circuit ingress
+---------------
+
+Each line port's RCLK and RDATA pass a three-flop synchronizer in ``core_clk``. A rising edge of the synchronized RCLK takes the synchronized RDATA bit. The bits taken between two local frame ticks form that frame's container.
+
+Loss of signal is declared when no RCLK edge is seen for 32 cycles of ``NOM`` line bits (about 16 us at E1), and cleared after 64 consecutive frame windows with a count within one of ``NOM``. While it is declared the container carries ``CNT`` = 3, and ``RUN`` advances by ``NOM``.
+
+Demapper
+--------
+
+The demapper takes four bytes per cycle from the link receive FIFO. For a good header it uses ``CUR`` and checks that the frame's length equals ``P`` of ``CUR``. For a header that is not good it uses the profile of the last announced switch whose frame has passed, or the last good ``CUR`` otherwise, and accepts the frame only if its length equals that profile's ``P``. If the length matches another profile's ``P`` instead, the frame is demapped with that profile and counted. A frame whose length matches no profile is dropped and counted.
+
+The demapper writes each container's bits into the circuit's elastic buffer, preceded by any fill bits, and then signals that the frame has landed. It presents every frame's number and start stamp to the tracker, and every good announcement to the tracker.
+
+Frame tracker
+-------------
+
+The tracker keeps a smoothed timeline of far-end frames in local ticks. The smoothed instant of frame ``n``, ``Ts(n)``, follows the far end's reference slowly and never follows a latency step, because every recovery loop samples its read count at these instants.
+
+Inputs, all in ``core_clk`` and sampled in the cycle they are valid:
+
+===============================  ====================================================
+Input                            Meaning
+===============================  ====================================================
+``frame_valid``                  one cycle, a frame's header has been taken
+``frame_number[31:0]``           its frame number
+``frame_stamp[31:0]``            ``tick`` of its start column
+``switch_valid``                 one cycle, a good header announced a switch
+``switch_frame[31:0]``           absolute frame number of the switch
+``link_down``                    level, forwarded clock lost or modem reports link down
+``land_valid``                   one cycle, all containers of a frame have been written
+``land_frame[31:0]``             its frame number
+===============================  ====================================================
+
+State:
+
+=====================  =======================  =========================================================
+Register               Format                   Meaning
+=====================  =======================  =========================================================
+``locked``             1 bit                    0 in hunt, 1 once anchored
+``instant``            32.24 unsigned           ``Ts`` of frame ``index``, ticks with 24 fractional bits
+``period``             14.24 unsigned           ticks per far frame, reset value 9,375.0
+``index``              32 bits                  next frame whose instant is due
+``first``              32 bits                  first frame with a valid instant since the anchor
+``offset``             32-bit signed            ticks from ``Ts(n)`` to the expected stamp of ``n``
+``history``            32 x 32 bits             integer part of ``Ts(n)``, addressed by ``n`` mod 32
+``age``                8 bits, saturating       frames accepted since the anchor
+``missing``            4 bits                   instants passed since the last accepted frame
+``outliers``           5 bits                   consecutive outlying residuals
+``window``             1 bit, with ``S``        absorption window open around switch frame ``S``
+``steady``, ``sum``    4 bits, 32-bit signed    steady run length and the sum of its residuals
+``last``, ``last_r``   32 bits, 32-bit signed   frame number and residual of the last accepted frame
+=====================  =======================  =========================================================
+
+Every register is updated from the values it held in the same cycle, so one cycle can hold an instant and a frame without either seeing the other's update.
+
+**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``[55:24] >= 0, the tracker writes ``instant``[55:24] to ``history``[``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant``, increments ``index`` and increments ``missing``. Loss of frame is declared when ``missing`` reaches 4, or 10 while ``window`` is set.
+
+**Anchor.** While ``locked`` is clear and ``link_down`` is low, the first ``frame_valid`` anchors the timeline to its frame ``n`` and stamp ``t``:
+
+- ``instant`` = (``t`` << 24) + 10 x ``period`` - (84,375 << 24), keeping the ``period`` learnt before;
+- ``index`` = ``first`` = ``n`` + 10, ``offset`` = 84,375, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = 0, ``window`` cleared, ``last`` = ``n``, ``last_r`` = 0;
+- ``locked`` is set and every recovery loop is marked for re-centering.
+
+84,375 ticks is nine nominal frames. The timeline therefore runs 1.125 ms ahead of the arrivals at the anchor, so every frame's instant has passed before the frame lands whatever the modem latency later does within its 1 ms range (see Budgets). The first ten frames after the anchor have no instant and update no loop.
+
+**Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age``. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else. Otherwise the residual is
+
+    ``r`` = ``t`` - ``history``[``n`` mod 32] - ``offset``   (32-bit, signed)
+
+A ``switch_valid`` makes its frame the known switch ``S`` when no switch is known, ``window`` is clear and ``switch_frame`` - ``last`` > 0. Otherwise it is ignored. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
+
+- *In the window*, the frame is steady if ``n`` = ``last`` + 1 and \|``r`` - ``last_r``\| <= 8. A steady frame increments ``steady`` and adds ``r`` to ``sum``, and any other frame clears both. When ``steady`` reaches 8 and ``n`` - ``S`` >= 32, the window closes: ``offset`` += ``sum`` >>> 3, ``window`` and ``S`` are cleared, ``steady`` = ``sum`` = 0. When ``steady`` reaches 8 earlier, ``steady`` and ``sum`` are cleared and a new run starts. If ``n`` - ``S`` reaches 256 without closing, loss of frame is declared. ``instant`` and ``period`` are not changed in the window.
+- *Outside the window*, a residual with \|``r``\| > 256 is an outlier. It changes nothing but ``outliers``, and 16 in a row declare loss of frame. Any other residual clears ``outliers`` and corrects the timeline with gear shifts ``a`` and ``b``:
+
+    ``instant`` += ``r`` << (24 - ``a``),   ``period`` += ``r`` << (24 - ``b``)
+
+  with ``a`` = 3 and ``b`` = 7 while ``age`` < 64, and ``a`` = 6 and ``b`` = 13 after. The correction of ``instant`` applies to the next instant due.
+
+In both cases ``last`` = ``n`` and ``last_r`` = ``r`` afterwards.
+
+Each gear pair keeps ``b`` = 2``a`` + 1, which gives a damping factor of 0.71. The fast gear settles a 100 ppm reference offset (0.94 ticks per frame) within the first 64 frames, and the slow gear has a time constant of about 64 frames (8 ms).
+
+The window is held until arrivals have been steady for eight frames and at least 32 frames have passed the switch. The plan closed it ten frames after the switch. After a step up with the modem latency falling by 1 ms, frame ``S`` must wait for the old profile's frames still in the modem, and each 7,824-byte frame then gains only 46.8 us on the link, so arrivals are late for about 20 frames. Following the rest of that catch-up as reference drift would move every output clock by hundreds of unit intervals.
+
+**Loss of frame.** The causes are evaluated in every cycle ``h`` in which ``locked`` is set, on that cycle's registers and inputs: ``link_down`` is high, the instant of cycle ``h`` brings ``missing`` to its limit, the frame of cycle ``h`` reaches the window limit, or it is the 16th outlier in a row. Cycle ``h`` is otherwise processed as usual. In cycle ``h`` + 1 ``locked`` is clear, the ``lof`` output is high for one cycle, a hold pass of the filter engine is requested and the event is counted. While ``link_down`` stays high, ``frame_valid`` is ignored and the tracker stays in hunt.
+
+**Landing.** A ``land_valid`` for frame ``n`` requests a landing pass of the filter engine when ``locked`` is set, ``n`` - ``first`` >= 0 and 1 <= ``index`` - ``n`` <= 32. Any other landing is counted and ignored. The tracker keeps the cycle ``tL`` of its latest latch strobe, so that a landing pass for the frame latched last never starts before ``tL`` + 18 (see Filter engine).
+
+Elastic buffer
+--------------
+
+Each circuit has a buffer of four DP16KD blocks, organized as 4,096 words of 18 bits, 73,728 bits in all (36 ms at E1, 47.8 ms at DS1). The writer and the reader each keep a 20-bit count of bits, ``W`` and ``rcount``, and a bit address that advances with the count modulo 73,728. A per-circuit 20-bit ``base`` is added to ``rcount`` to give the reader's logical position ``rcount`` + ``base``. Differences of counts are taken modulo 2^20 and read as signed, which is exact while the fill stays below 2^19 bits.
+
+The write port is shared by all circuits and takes at most one byte per cycle:
+
+=====================  =====================================================================
+Signal                 Meaning
+=====================  =====================================================================
+``wr_valid``           a write this cycle
+``wr_circuit[3:0]``    circuit
+``wr_data[7:0]``       bits, the first in bit 7
+``wr_count[3:0]``      number of valid bits, 1 to 8, taken from bit 7 down
+=====================  =====================================================================
+
+A write in cycle ``t`` is counted in ``W`` from cycle ``t`` + 1. Fill bits are written through the same port.
+
+The reader is driven by the circuit's NCO. When the NCO's upper half carries out in cycle ``t``, the bit at the reader's logical position is driven on TDATA from cycle ``t`` + 1, or 1 while the circuit sends AIS, and ``rcount`` increments. When ``base`` changes by ``D``, the reader's address moves by ``D`` modulo 73,728. The data it reads is not used until AIS is removed one pass later (below), which leaves the address arithmetic a whole frame.
+
+NCO
+---
+
+Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``hi``, with a registered carry ``c`` between them, and a 32-bit frequency word ``F``. In every cycle ``t``:
+
+- {``c``, ``lo``} (``t`` + 1) = ``lo``(``t``) + ``F``[15:0](``t``)
+- {``wrap``, ``hi``} (``t`` + 1) = ``hi``(``t``) + ``F``[31:16](``t``) + ``c``(``t``)
+- ``rcount``(``t`` + 1) = ``rcount``(``t``) + ``wrap``(``t`` + 1)
+
+TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
+
+``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 0, the first cycle after reset, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
+
+The read count sampled for frame ``j`` is taken when the tracker raises the latch strobe for ``j`` in cycle ``tL``. For circuit ``c`` it is the NCO state during cycle ``tL`` + 1 + ``c``:
+
+    ``R``\ :sub:`c`\ (``j``) = {``rcount``[19:0], ``hi``[15:8]}   (28 bits, 8 fractional)
+
+and it is kept in a history of 32 frames per circuit, addressed by ``j`` mod 32.
+
+Filter engine
+-------------
+
+One pipelined engine serves all 16 loops from a state memory. A pass issues circuits 0 to 15 in consecutive cycles ``p`` to ``p`` + 15. Circuit ``c`` reads its state and ``R``\ :sub:`c`\ (``n``) in cycle ``p`` + ``c``, and its results (``F``, AIS and the state) take effect in cycle ``p`` + 12 + ``c``. A pass requested in cycle ``s`` starts in the first cycle ``p`` >= ``s`` in which no other pass is issuing. A landing pass for the frame whose latch strobe was raised last, in cycle ``tL``, also waits until ``p`` >= ``tL`` + 18, so that it never reads a history entry in the cycle it is written. One request can wait while a pass issues. A landing request that finds one already waiting is dropped and counted, and a hold request replaces a waiting landing request.
+
+Per-circuit constants:
+
+========  ===================  ======================
+Mode      ``F_nom``            ``V`` (target, bits)
+========  ===================  ======================
+E1 (0)    117,281,240          6,144
+DS1 (1)   88,419,060           4,632
+========  ===================  ======================
+
+``F_nom`` is the line rate times 2^32 / 75 MHz, rounded to the nearest integer. ``V`` is 3 ms of line bits.
+
+Per-circuit state, with reset values:
+
+==============  ==================  ===========  ==================================================
+State           Format              Reset        Meaning
+==============  ==================  ===========  ==================================================
+``I``           32-bit signed       0            integrator, ``F`` units with 16 fractional bits
+``base``        20 bits             0            offset of the reader's logical position
+``gear``        1 bit               0            0 acquisition, 1 tracking
+``steady``      9 bits              0            consecutive small errors in acquisition
+``recenter``    1 bit               1            the next landing pass re-centers
+``ais``         1 bit               1            the circuit sends AIS
+``clear``       1 bit               0            AIS is removed at the next landing pass
+``slips``       16 bits, wrapping   0            slips counted
+==============  ==================  ===========  ==================================================
+
+``mode[15:0]`` and ``enable[15:0]`` are static inputs from the host registers.
+
+**Landing pass for frame n.** For circuit ``c``, with ``W`` the writer's count during cycle ``s`` and ``R`` = ``R``\ :sub:`c`\ (``n``):
+
+1. ``fill`` = (``W`` - ``R``[27:8] - ``base``) mod 2^20, read as signed.
+2. ``e`` = (``fill`` << 8) - ``R``[7:0] - (``V`` << 8), a signed error in units of 1/256 bit.
+3. ``live`` = (``W`` - ``rcount`` - ``base``) mod 2^20, read as signed, with ``rcount`` during cycle ``p`` + ``c``. A slip is counted when ``live`` < 0 (underrun) or ``live`` > 73,728 (overrun).
+4. A disabled circuit takes ``F`` = ``F_nom``, ``I`` = 0, ``gear`` = ``steady`` = 0, ``recenter`` = ``ais`` = 1, ``clear`` = 0.
+5. Otherwise, if ``recenter`` is set or a slip was counted, the circuit re-centers: ``base`` += ``e`` >>> 8, ``F`` = ``F_nom`` + (``I`` >>> 16), ``steady`` = 0, ``recenter`` = 0, ``ais`` = 1, ``clear`` = 1. ``I`` and ``gear`` are kept.
+6. Otherwise the loop filter runs:
+
+   - ``ec`` = ``e`` clamped to [-2^23, 2^23 - 1];
+   - ``I`` = ``I`` + (``ec`` << 4) in acquisition, ``I`` + ``ec`` in tracking, saturated to [-2^31, 2^31 - 1];
+   - ``P`` = ``ec`` in acquisition, ``ec`` >>> 2 in tracking, clamped to [-2^15, 2^15 - 1];
+   - ``F`` = ``F_nom`` + (``I`` >>> 16) + ``P``, with the new ``I``;
+   - in acquisition, ``steady`` increments when \|``ec``\| < 128 and clears otherwise, and at 256 ``gear`` becomes tracking and ``steady`` clears; in tracking, \|``ec``\| >= 2^14 returns ``gear`` to acquisition;
+   - if ``clear`` is set, ``ais`` = 0 and ``clear`` = 0.
+
+**Hold pass.** For every circuit: ``F`` = ``F_nom`` + (``I`` >>> 16), ``ais`` = 1, ``recenter`` = 1, ``clear`` = 0. ``I``, ``gear`` and ``base`` are kept. A disabled circuit is handled as in step 4.
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+
+Loop gains
+~~~~~~~~~~
+
+One bit of error moves ``F`` by 256 units, 4.47 Hz, in acquisition. Per frame the fill then changes by 4.47 x 125 us = 5.6e-4 of the error, so the proportional gain ``kp`` is 4.47 per second. The integrator adds 1/4,096 of ``e`` per frame in acquisition, which is ``ki`` = 8.73 per second squared. The loop is second order with natural frequency ``wn`` = sqrt(``ki``) = 2.95 rad/s and damping ``kp`` / (2 ``wn``) = 0.76. Tracking divides ``kp`` by 4 and ``ki`` by 16, which keeps the damping and gives ``wn`` = 0.74 rad/s. The measurement delay of at most 17 frames (2.1 ms) costs less than 0.01 rad of phase margin at either crossover.
+
+The integrator's range is +-32,768 ``F`` units, which is +-280 ppm at E1 and +-370 ppm at DS1, well beyond the +-50 ppm and +-32 ppm of the sources.
+
+Why a step does not move the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``W``(``n``) counts the bits the far end took through its frame ``n``, which depends only on the source. ``R``(``n``) is taken at ``Ts``(``n``), which does not move at a step, because the tracker absorbs the latency change into ``offset``. Neither the position of a container in the frame nor the time at which it lands enters the error. A latency change therefore changes only the physical fill of the buffer, by at most 1 ms of bits, and never the control error.
+
+Link loss and return
+~~~~~~~~~~~~~~~~~~~~
+
+At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, ten frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 11 frames (1.4 ms) after the first frame, far inside the 2 s limit.
+
+Recovery channel ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the inputs above, the write port and ``mode`` and ``enable``, the recovery channel drives TCLK and TDATA of all 16 circuits and the following observation ports, which the testbenches compare with the model in every cycle. Every output is a register, so its value in cycle ``t`` depends only on inputs before ``t``. The fields of a group are compared only in cycles where its valid is high.
+
+==========================  =====================================================================
+Output                      Meaning
+==========================  =====================================================================
+``tick[31:0]``              the tracker's cycle counter
+``upd_valid``               the results of one circuit's pass take effect in this cycle
+``upd_circuit[3:0]``        circuit
+``upd_frame[31:0]``         frame of the landing pass (0 for a hold pass)
+``upd_kind[1:0]``           0 filter, 1 re-center, 2 hold, 3 disabled
+``upd_error[31:0]``         ``e`` before clamping (0 for a hold pass)
+``upd_integral[31:0]``      ``I`` after the pass
+``upd_freq[31:0]``          ``F`` after the pass
+``upd_base[19:0]``          ``base`` after the pass
+``upd_gear``, ``upd_ais``   ``gear`` and ``ais`` after the pass
+``upd_slip``                a slip was counted in this pass
+``trk_valid``               the tracker used a ``frame_valid`` in the previous cycle
+``trk_frame[31:0]``         its frame number
+``trk_code[2:0]``           0 tracked, 1 window, 2 window closed, 3 outlier, 4 early, 5 stale, 6 anchor
+``trk_residual[31:0]``      ``r`` (0 for anchor, early and stale)
+``trk_instant[55:0]``       ``instant`` after the update
+``trk_period[37:0]``        ``period`` after the update
+``trk_offset[31:0]``        ``offset`` after the update
+``lof``                     one cycle, loss of frame declared
+``locked``                  the tracker's ``locked`` register
+==========================  =====================================================================
