@@ -378,3 +378,95 @@ Output                      Meaning
 ``lof``                     one cycle, loss of frame declared
 ``locked``                  the tracker's ``locked`` register
 ==========================  =====================================================================
+
+Line framers
+------------
+
+Each port has a framer that monitors the line input and the egress stream in the port's mode. It never alters the carried bits, and AIS is inserted only by the recovery channel. Errors and alarm seconds go to counters, where an alarm second is a second of the local one-second tick in which the alarm was declared at any time.
+
+E1 (the usual G.704 frame of 32 time slots, 256 bits):
+
+- Frame alignment is found when a correct FAS (x0011011 in time slot 0) is followed one frame later by bit 2 of time slot 0 set, and by a correct FAS one frame after that. It is lost after three consecutive incorrect FAS words.
+- CRC-4 multiframe alignment is found when the multiframe alignment word (001011 in bit 1 of the NFAS frames) is seen in two consecutive multiframes, and is lost with frame alignment or when 915 of 1,000 CRC-4 blocks are errored. A CRC-4 block error is counted for every submultiframe whose received CRC-4 differs from the one computed over the previous submultiframe.
+- E-bits (bit 1 of frames 13 and 15) received as 0 are counted as far-end block errors.
+- RAI is declared after bit 3 of four consecutive NFAS words is 1, and cleared after four consecutive 0.
+- AIS is declared when two consecutive 512-bit windows each hold fewer than three zeros, and cleared when two consecutive windows each hold three or more.
+- LOS is the ingress loss of signal above, or 255 consecutive zeros.
+
+DS1 (193-bit frames):
+
+- ESF: the framing pattern 001011 in frames 4, 8 to 24 of the 24-frame multiframe. Alignment is found when the pattern is correct for two consecutive multiframes and lost when two of four consecutive framing bits are in error. CRC-6 (x^6 + x + 1, in frames 2, 6 to 22, over the previous multiframe with the framing bits set to 1) errors are counted.
+- SF: Ft 101010 in the odd frames and Fs 001110 in the even frames of the 12-frame superframe. Alignment is found when 24 consecutive framing bits are correct and lost when two of four consecutive Ft bits are in error.
+- Yellow alarm is declared in ESF when the data link carries the pattern 11111111 00000000 in 16 consecutive repetitions, and in SF when bit 2 of every time slot is 0 for 255 consecutive time slots. It is cleared when the condition has been absent for 1 s in ESF, or for 255 time slots in SF.
+- AIS is declared when two consecutive 3,088-bit windows each hold fewer than three zeros, and cleared as for E1.
+- LOS is the ingress loss of signal above, or 175 consecutive zeros.
+
+The egress monitor runs the same logic on TDATA at TCLK. An alarm there while the recovery channel does not send AIS is a service fault and raises the circuit interrupt.
+
+Ethernet path
+-------------
+
+Classification happens in each MAC's receive path, so that the receive FIFO can drop by class. The class is the VLAN PCP when the frame carries a tag with TPID 0x8100, else the three top bits of the DSCP of an IPv4 (0x0800) or of the traffic class of an IPv6 (0x86DD) frame, else the port's default class register (reset value 0). A frame with a bad FCS, shorter than 64 bytes or longer than 2,000 bytes is dropped and counted at the MAC.
+
+Each receive FIFO holds 8 KB in four block RAMs. A frame of class ``c`` is taken at its first byte only if the FIFO has at least 2,000 + 768 x (7 - ``c``) bytes free, and is otherwise dropped whole and counted by class. When the write path toward the SDRAM backs up, the lowest classes are therefore refused first and class 7 keeps the last 2,000 bytes. This caps the SDRAM writes at 1.78 Gb/s (see Budgets).
+
+The SDRAM (8M x 32, 32 MB) holds eight rings of 4 MB, one per class. A frame of class ``c`` is admitted when its ring has room and the total occupancy plus the frame does not exceed the class threshold ``Q``\ :sub:`c`. The reset values are ``Q``\ :sub:`c` = 16 MB + ``c`` x 2 MB, so classes 6 and 7 always find the room between 28 and 32 MB that the lower classes cannot take. A refused frame is dropped and counted by class. An admitted frame is never discarded afterwards, except when a ``mem_clk`` reset declares the rings lost. The scheduler serves the rings in strict priority, class 7 first, and feeds the mapper's Ethernet bytes through a prefetch FIFO of two frames (4,000 bytes) in GFP-F framing. At the far end the delineator checks each frame's FCS and sends it to its port's transmit FIFO (4 KB per port).
+
+Resets
+------
+
+Every clock domain has a reset synchronizer fed by the board reset and the lock of its PLL, with asynchronous assertion and synchronous release. The host can reset each domain alone through a register. A crossing FIFO holds both of its sides not ready while either side is in reset, and clears both pointer sets before either side is released, so no port accepts a transfer while the logic behind it is in reset.
+
+==================  ====================================================================================
+Domain reset alone  Effect
+==================  ====================================================================================
+``core_clk``        Every core unit restarts. The mapper sends no frames until its first frame tick, so the far end loses frame alignment, holds its loops and sends AIS, and recovers within 2 s once frames return. Local circuits send AIS until the tracker anchors and re-centers. The queue state is lost, so every queued frame is lost, and the host registers return to their reset values.
+``mem_clk``         The SDRAM controller repeats its power-up sequence. The rings are declared lost and the queue manager counts their frames as dropped. Frames arriving meanwhile are refused by class as when the write path backs up. Circuits are not affected.
+``eth_tx_clk``      Both MAC transmitters stop and their FIFOs are cleared. Frames in them are lost and counted.
+``eth0/1_rx_clk``   That MAC's receiver restarts at the next preamble. The frame in progress is lost and counted.
+``mdm_tx``          The link transmitter and its FIFO are cleared. Frames the mapper offers meanwhile are dropped and counted. The far end loses frame alignment after four missing frames and recovers as after a link loss.
+``mdm_rx``          The receiver realigns. Frames lost meanwhile are filled by the fill rule when fewer than four are missing, and otherwise give loss of frame and recovery.
+==================  ====================================================================================
+
+Budgets
+-------
+
+**One-way circuit delay.** A bit waits at most one frame in its container, one frame in the mapper and up to 78 us on the link. The modem adds its latency, at most 1 ms (an assumption). At the anchor the smoothed timeline runs 1.125 ms ahead of the arrivals, and a bit is read 3 ms (``V``) after the instant of its frame. After a later latency change of up to 1 ms in either direction, the delay is
+
+    2 x 125 us + 78 us + 1 ms + 3 ms - 1.125 ms + 1 ms = 4.2 ms
+
+in the worst case, against the 10 ms limit. The plan's target fill of 2 ms is raised to 3 ms because the timeline leads the arrivals by 1.125 ms at the anchor. The latest a frame can land after its instant is 1.125 ms + 1 ms + 78 us = 2.2 ms, and its first bit is read 3 ms - 125 us = 2.875 ms after the instant, which leaves 0.67 ms of margin against underrun. The physical fill never exceeds 3 ms + 1 ms of line bits, far below the 36 ms of the buffer.
+
+**SDRAM.** 32 bits at 100 MHz are 3.2 Gb/s, 2.24 Gb/s at 70% efficiency. Both ports at line rate with 1,518-byte frames write 1.97 Gb/s, and reads at 500 Mb/s take 0.46 Gb/s (7,216 Ethernet bytes a frame), 2.44 Gb/s in all. The receive FIFOs' class drop caps writes at 2.24 - 0.46 = 1.78 Gb/s.
+
+**Modem link.** A frame at 500 Mb/s takes 7,808 bytes, a start and an end column and a control word in its gap, 7,824 bytes or 78.2 us of the 100 Mbyte/s link, which is 63% of the frame period.
+
+=======  ===========  ============  ==========
+Profile  ``P``        Link time     Link load
+=======  ===========  ============  ==========
+0        7,808        78.2 us       63%
+1        6,248        62.6 us       50%
+2        4,684        47.0 us       38%
+3        3,904        39.2 us       31%
+4        3,124        31.4 us       25%
+5        2,340        23.6 us       19%
+6        1,560        15.8 us       13%
+7        780          8.0 us        6%
+=======  ===========  ============  ==========
+
+**Block RAM.** 124 of 208 in the plan: 64 for the circuit buffers, 12 for the mapper pair (one shared table copy of four blocks, five at ten profiles, plus container and FIFO blocks), 12 for the MACs, 24 for the queues, 8 for the modem link and 4 for the host. The recovery channel's read-count history adds one block to its 64. The reports give the real figure per unit.
+
+**SPI read.** At 10 MHz a bit lasts 100 ns. The SCK synchronizer takes 27 to 40 ns and the register read is a ``core_clk`` copy that is ready inside the turnaround byte, and MISO is launched on the detected rising edge, so every read fits one SCK period.
+
+**Pins.** 176 of the package's 205 user I/O.
+
+Assumptions
+-----------
+
+These figures belong to external parts and are assumed until the parts are characterized.
+
+- The modem's latency is at most 1 ms in every profile, and changes by at most 1 ms at a step.
+- The modem delivers frames in order at the link rate, and carries a frame's header unchanged.
+- The modem's and the far end's references are within 50 ppm of nominal, so two ends differ by at most 100 ppm.
+- The SDRAM is an 8M x 32 SDR part at 100 MHz with CAS latency 3 (tRCD, tRP and tRC of 18, 18 and 60 ns, tREFI 7.8 us).
+- The RGMII PHYs add their clock delay on both directions (the delay mode of the PHY), so the FPGA captures and launches edge-aligned.
