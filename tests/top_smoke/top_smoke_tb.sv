@@ -1,0 +1,249 @@
+`timescale 1ns / 1ps
+// Smoke test of the top level with the hard-cell models: clock periods, reset order and safe outputs.
+
+// Checks the period of a clock, and optionally the delay from a reference clock's rising edge.
+module clock_probe #(
+    parameter string NAME = "clock",
+    parameter real PERIOD = 10.0,
+    parameter real DELAY = -1.0,       // negative when not checked
+    parameter real TOLERANCE = 0.005
+) (
+    input logic clock,
+    input logic reference,
+    input logic enable
+);
+
+    // The delay is taken modulo the period, so a slower reference checks every edge of a faster clock.
+    realtime last_rise = 0.0, reference_rise = 0.0;
+    real offset;
+    int edges = 0, errors = 0;
+
+    always @(posedge reference)
+        reference_rise = $realtime;
+
+    always @(posedge clock) begin
+        if (enable && last_rise > 0.0) begin
+            edges++;
+            if ($realtime - last_rise > PERIOD + TOLERANCE || $realtime - last_rise < PERIOD - TOLERANCE) begin
+                if (errors < 3)
+                    $display("smoke: FAIL %s period %.4f ns, expected %.4f ns at %t", NAME,
+                             $realtime - last_rise, PERIOD, $realtime);
+                errors++;
+            end
+            offset = $realtime - reference_rise;
+            offset = offset - PERIOD * $floor(offset / PERIOD + TOLERANCE / PERIOD);
+            if (DELAY >= 0.0 && (offset > DELAY + TOLERANCE || offset < DELAY - TOLERANCE)) begin
+                if (errors < 3)
+                    $display("smoke: FAIL %s is %.4f ns after its reference, expected %.4f ns at %t", NAME,
+                             offset, DELAY, $realtime);
+                errors++;
+            end
+        end
+        last_rise = $realtime;
+    end
+
+endmodule
+
+module top_smoke_tb;
+
+    // BOARD
+    // The board reset is unknown for the first nanosecond, so every asynchronous reset sees an edge.
+    logic ref_clk = 1'b0, board_reset_n;
+    initial #1 board_reset_n = 1'b0;
+
+    logic eth0_rxc = 1'b0, eth1_rxc = 1'b0, mdm_rx_clk = 1'b0;
+    logic forwarded_clock_on = 1'b1;
+    logic host_sck = 1'b0, host_cs_n = 1'b1, host_mosi = 1'b0;
+    logic [15:0] line_rclk = '0, line_rdata = '0;
+    logic [3:0] mdm_rx_lane = '0;
+
+    always #20 ref_clk = ~ref_clk;
+    always #4 eth0_rxc = ~eth0_rxc;
+    always #4.1 eth1_rxc = ~eth1_rxc;
+    always #4 if (forwarded_clock_on) mdm_rx_clk = ~mdm_rx_clk;
+    always @(posedge mdm_rx_clk) mdm_rx_lane <= mdm_rx_lane + 1'b1;
+
+    wire [15:0] line_tclk, line_tdata;
+    wire sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    wire [12:0] sdram_a;
+    wire [1:0] sdram_ba;
+    wire [3:0] sdram_dqm;
+    wire [31:0] sdram_dq;
+    wire eth0_txc, eth0_tx_ctl, eth0_reset_n, eth1_txc, eth1_tx_ctl, eth1_reset_n;
+    wire [3:0] eth0_txd, eth1_txd, mdm_tx_lane;
+    wire eth_mdc, eth_mdio, mdm_tx_clk, host_miso, host_irq_n;
+
+    downpour_top dut (.*, .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0));
+
+    // CLOCK PROBES
+    logic probe_enable = 1'b0;
+
+    clock_probe #(.NAME("core_clk"), .PERIOD(40.0 / 3.0), .DELAY(0.0)) core_probe (dut.core_clk, ref_clk, probe_enable);
+    clock_probe #(.NAME("mem_clk"), .PERIOD(10.0), .DELAY(0.0)) mem_probe (dut.mem_clk, ref_clk, probe_enable);
+    clock_probe #(.NAME("sdram_clk pin"), .PERIOD(10.0), .DELAY(7.5)) sdram_probe (sdram_clk, dut.mem_clk, probe_enable);
+    clock_probe #(.NAME("eth_tx_clk"), .PERIOD(8.0), .DELAY(0.0)) eth_tx_probe (dut.eth_tx_clk, ref_clk, probe_enable);
+    clock_probe #(.NAME("eth0_txc pin"), .PERIOD(8.0)) txc0_probe (eth0_txc, ref_clk, probe_enable);
+    clock_probe #(.NAME("eth1_txc pin"), .PERIOD(8.0)) txc1_probe (eth1_txc, ref_clk, probe_enable);
+    clock_probe #(.NAME("mdm_tx_bit_clk"), .PERIOD(8.0), .DELAY(0.0)) tx_bit_probe (dut.mdm_tx_bit_clk, ref_clk, probe_enable);
+    clock_probe #(.NAME("mdm_tx_forward_clk"), .PERIOD(8.0), .DELAY(2.0)) tx_forward_probe (dut.mdm_tx_forward_clk, dut.mdm_tx_bit_clk, probe_enable);
+    clock_probe #(.NAME("mdm_tx_clk pin"), .PERIOD(8.0), .DELAY(2.0)) tx_pin_probe (mdm_tx_clk, dut.mdm_tx_bit_clk, probe_enable);
+    clock_probe #(.NAME("mdm_tx_word_clk"), .PERIOD(16.0), .DELAY(0.0)) tx_word_probe (dut.mdm_tx_word_clk, dut.mdm_tx_bit_clk, probe_enable);
+    clock_probe #(.NAME("mdm_rx_bit_clk"), .PERIOD(8.0), .DELAY(0.0)) rx_bit_probe (dut.mdm_rx_bit_clk, mdm_rx_clk, probe_enable);
+    clock_probe #(.NAME("mdm_rx_word_clk"), .PERIOD(16.0), .DELAY(0.0)) rx_word_probe (dut.mdm_rx_word_clk, dut.mdm_rx_bit_clk, probe_enable);
+
+    // RESET RECORD
+    localparam int DOMAINS = 7;
+
+    function automatic string domain_name(input int domain);
+        case (domain)
+            0: return "core";
+            1: return "mem";
+            2: return "eth_tx";
+            3: return "eth0_rx";
+            4: return "eth1_rx";
+            5: return "mdm_tx";
+            default: return "mdm_rx";
+        endcase
+    endfunction
+
+    wire [DOMAINS-1:0] resets = {dut.mdm_rx_reset, dut.mdm_tx_reset, dut.eth1_rx_reset, dut.eth0_rx_reset,
+                                 dut.eth_tx_reset, dut.mem_reset, dut.core_reset};
+    realtime released [DOMAINS];
+    realtime asserted [DOMAINS];
+    realtime pll_a_lock_time = 0.0, pll_b_lock_time = 0.0;
+    int errors = 0;
+
+    for (genvar domain = 0; domain < DOMAINS; domain++) begin : record
+        always @(negedge resets[domain]) released[domain] = $realtime;
+        always @(posedge resets[domain]) asserted[domain] = $realtime;
+    end
+
+    always @(posedge dut.clocks.pll_a_lock) pll_a_lock_time = $realtime;
+    always @(posedge dut.clocks.pll_b_lock) pll_b_lock_time = $realtime;
+
+    task automatic fail(input string message);
+        $display("smoke: FAIL %s at %t", message, $realtime);
+        errors++;
+    endtask
+
+    task automatic wait_released(input realtime limit);
+        realtime start = $realtime;
+        while (resets !== '0 && $realtime - start < limit)
+            #100;
+        if (resets !== '0)
+            fail($sformatf("resets %b still asserted after %0.0f ns", resets, limit));
+    endtask
+
+    task automatic check_release_order(input realtime since);
+        for (int domain = 1; domain < DOMAINS; domain++)
+            if (released[domain] <= released[0])
+                fail($sformatf("%s reset released at %0.1f ns, before core at %0.1f ns",
+                               domain_name(domain), released[domain], released[0]));
+        if (released[0] <= pll_a_lock_time || released[1] <= pll_a_lock_time)
+            fail("a PLL A domain left reset before PLL A locked");
+        if (released[2] <= pll_b_lock_time || released[5] <= pll_b_lock_time)
+            fail("a PLL B domain left reset before PLL B locked");
+        for (int domain = 0; domain < DOMAINS; domain++)
+            if (released[domain] <= since)
+                fail($sformatf("%s reset was not asserted by the board reset", domain_name(domain)));
+    endtask
+
+    // SAFE OUTPUTS
+    // Every output is checked at every 50 ns from the first nanosecond on, in reset and out of it.
+    always #50 begin
+        if (line_tclk !== '0 || line_tdata !== '1)
+            fail($sformatf("line outputs tclk %h tdata %h are not idle", line_tclk, line_tdata));
+        if ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== 5'b01111 || sdram_dqm !== 4'hf
+                || sdram_a !== '0 || sdram_ba !== '0)
+            fail("SDRAM is not deselected with CKE low");
+        if (sdram_dq !== 32'hzzzz_zzzz)
+            fail($sformatf("SDRAM data %h is driven", sdram_dq));
+        if ({eth0_tx_ctl, eth0_txd, eth1_tx_ctl, eth1_txd} !== '0)
+            fail("RGMII transmit is not idle");
+        if ({eth0_reset_n, eth1_reset_n} !== 2'b00)
+            fail("PHY resets are not held");
+        if (host_cs_n && host_miso !== 1'bz)
+            fail("MISO is driven while CS_n is high");
+        if (host_irq_n !== 1'b1)
+            fail("interrupt is asserted");
+        if (eth_mdc !== 1'b0 || eth_mdio !== 1'bz)
+            fail("MDC or MDIO is not idle");
+        if (^mdm_tx_lane === 1'bx || mdm_tx_clk === 1'bx || sdram_clk === 1'bx || eth0_txc === 1'bx || eth1_txc === 1'bx)
+            fail("a modem, SDRAM or RGMII clock pin is unknown");
+    end
+
+    // SCENARIO
+    realtime start;
+
+    initial begin
+        $timeformat(-9, 1, " ns", 10);
+
+        // power-up
+        #2000 board_reset_n = 1'b1;
+        wait_released(30000);
+        check_release_order(2000);
+        if (dut.pll_a_locked !== 1'b1 || dut.pll_b_locked !== 1'b1)
+            fail("PLL lock is not reported to the host");
+        $display("smoke: power-up release at %t, PLL A lock %0.1f ns, PLL B lock %0.1f ns",
+                 $realtime, pll_a_lock_time, pll_b_lock_time);
+        for (int domain = 0; domain < DOMAINS; domain++)
+            $display("smoke:   %-8s released at %0.1f ns", domain_name(domain), released[domain]);
+
+        // periods and phases
+        probe_enable = 1'b1;
+        #5000 probe_enable = 1'b0;
+        errors += core_probe.errors + mem_probe.errors + sdram_probe.errors + eth_tx_probe.errors
+                + txc0_probe.errors + txc1_probe.errors + tx_bit_probe.errors + tx_forward_probe.errors
+                + tx_pin_probe.errors + tx_word_probe.errors + rx_bit_probe.errors + rx_word_probe.errors;
+        if (core_probe.edges < 300 || sdram_probe.edges < 400 || tx_pin_probe.edges < 500 || rx_word_probe.edges < 250)
+            fail("a probed clock did not toggle");
+
+        // each domain alone through its soft reset
+        host_cs_n = 1'b0;
+        for (int domain = 0; domain < DOMAINS; domain++) begin
+            start = $realtime;
+            force dut.soft_reset = 7'd1 << domain;
+            #50 release dut.soft_reset;
+            wait_released(2000);
+            for (int other = 0; other < DOMAINS; other++) begin
+                if (other == domain && asserted[other] < start)
+                    fail($sformatf("soft reset of %s did not reset it", domain_name(domain)));
+                if (other != domain && asserted[other] >= start)
+                    fail($sformatf("soft reset of %s also reset %s", domain_name(domain), domain_name(other)));
+            end
+        end
+        host_cs_n = 1'b1;
+
+        // loss and return of the forwarded clock
+        forwarded_clock_on = 1'b0;
+        #1900 if (dut.mdm_rx_clock_lost !== 1'b0)
+            fail("forwarded clock declared lost before 2 us");
+        #300 if (dut.mdm_rx_clock_lost !== 1'b1 || dut.mdm_rx_reset !== 1'b1)
+            fail("forwarded clock loss not declared within 2.2 us");
+        if (resets[5:0] !== '0)
+            fail("forwarded clock loss reset another domain");
+        #2000 forwarded_clock_on = 1'b1;
+        wait_released(2000);
+
+        // board reset in mid-run
+        board_reset_n = 1'b0;
+        #1000 if (resets !== '1)
+            fail($sformatf("board reset left resets at %b", resets));
+        start = $realtime;
+        board_reset_n = 1'b1;
+        wait_released(30000);
+        check_release_order(start);
+
+        if (errors == 0)
+            $display("smoke: PASS at %t", $realtime);
+        else
+            $display("smoke: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #200000 $display("smoke: FAIL time-out");
+        $finish;
+    end
+
+endmodule
