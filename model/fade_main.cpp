@@ -1,0 +1,48 @@
+#include "scenario.h"
+
+#include <chrono>
+#include <cstdio>
+#include <cstring>
+#include <exception>
+#include <string>
+
+using namespace downpour;
+
+namespace {
+
+int usage() {
+  std::fprintf(stderr, "usage: fade [--old-window] [--no-fill] SCENARIO\nscenarios:");
+  for (const std::string& name : Scenario::names()) std::fprintf(stderr, " %s", name.c_str());
+  std::fprintf(stderr, "\n");
+  return 2;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  ScenarioConfig config;
+  bool old_window = false, no_fill = false;
+  std::string name;
+  for (int k = 1; k < argc; ++k) {
+    if (!std::strcmp(argv[k], "--old-window")) old_window = true;
+    else if (!std::strcmp(argv[k], "--no-fill")) no_fill = true;
+    else if (argv[k][0] == '-' || !name.empty()) return usage();
+    else name = argv[k];
+  }
+  if (name.empty()) return usage();
+
+  try {
+    config = Scenario::named(name);
+    config.model.old_window = old_window;
+    config.fill_rule = !no_fill;
+    const auto begin = std::chrono::steady_clock::now();
+    const ScenarioReport report = run_model(config);
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    std::fputs(report.text.c_str(), stdout);
+    std::printf("runtime %.1f s\n", seconds);
+    return report.pass ? 0 : 1;
+  } catch (const std::exception& error) {
+    std::fprintf(stderr, "fade: %s\n", error.what());
+    return 1;
+  }
+}

@@ -1,0 +1,88 @@
+#include "scenario.h"
+
+#include <stdexcept>
+
+namespace downpour {
+namespace {
+
+// Every profile has its own modem latency, with the full 1 ms between 0 and 1.
+constexpr double kLatency[8] = {0, 1000e-6, 400e-6, 700e-6, 150e-6, 900e-6, 300e-6, 600e-6};
+
+struct Line { bool ds1; double ppm, drift, low, high; };
+
+// Offsets at the specification's extremes, a few in between, and drifting sources.
+constexpr Line kLines[16] = {
+    {false, +50, 0, 0, 0},        {false, -50, 0, 0, 0},        {true, +32, 0, 0, 0},
+    {true, -32, 0, 0, 0},         {false, +50, -0.1, 40, 50},   {false, -50, +0.1, -50, -40},
+    {true, +32, -0.05, 25, 32},   {true, -32, +0.05, -32, -25}, {false, 0, 0, 0, 0},
+    {true, 0, 0, 0, 0},           {false, +17.3, 0, 0, 0},      {true, -11.1, 0, 0, 0},
+    {false, -20, +0.08, -20, 50}, {true, +10, -0.08, -32, 10},  {false, +50, 0, 0, 0},
+    {true, -32, 0, 0, 0},
+};
+
+ScenarioConfig base(const std::string& name) {
+  ScenarioConfig config;
+  config.name = name;
+  for (unsigned p = 0; p < 8; ++p) config.latency[p] = kLatency[p];
+  for (unsigned c = 0; c < 16; ++c) {
+    SourceConfig& source = config.sources[c];
+    source.ds1 = kLines[c].ds1;
+    source.ppm = kLines[c].ppm;
+    source.drift = kLines[c].drift;
+    source.drift_low = kLines[c].low;
+    source.drift_high = kLines[c].high;
+    source.seed = 0x1234 + 0x9E37 * c;
+  }
+  return config;
+}
+
+// All eight profiles down and back up from profile 0, one step every `spacing`.
+void ladder(ScenarioConfig& config, double start, double spacing) {
+  double time = start;
+  for (uint8_t p = 1; p < 8; ++p, time += spacing) config.steps.push_back({time, p});
+  for (int p = 6; p >= 0; --p, time += spacing) config.steps.push_back({time, uint8_t(p)});
+}
+
+}  // namespace
+
+std::vector<std::string> Scenario::names() {
+  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss"};
+}
+
+ScenarioConfig Scenario::named(const std::string& name) {
+  ScenarioConfig config = base(name);
+  if (name == "fade") {
+    config.duration = 15.0;
+    config.first_frame = 0xFFFFF000u;
+    ladder(config, 6.0, 0.3);
+    config.outages.push_back({11.5, 12.0});
+    config.settle_windows = {{5.0, 6.0}, {10.5, 11.5}, {14.0, 15.0}};
+    config.check_phase = true;
+  } else if (name == "fade-short") {
+    // Exactness and slips only: the loops have not settled in 0.3 s.
+    config.duration = 0.3;
+    config.first_frame = 0xFFFFF800u;
+    ladder(config, 0.1, 0.01);
+    config.losses = {{0.235, 1}, {0.241, 2}};
+    config.outages.push_back({0.25, 0.26});
+    config.service_limit = 0.04;
+  } else if (name == "lost-frame") {
+    config.duration = 4.0;
+    config.losses = {{2.5, 1}, {3.2, 3}};
+    config.check_pull = true;
+  } else if (name == "latency-fall") {
+    config.duration = 3.5;
+    config.initial_profile = 1;
+    config.steps.push_back({2.5, 0});
+    config.check_phase = true;
+  } else if (name == "link-loss") {
+    config.duration = 4.5;
+    config.outages.push_back({2.0, 2.3});
+    config.steps.push_back({2.1, 3});
+  } else {
+    throw std::invalid_argument("unknown scenario " + name);
+  }
+  return config;
+}
+
+}  // namespace downpour
