@@ -1,0 +1,196 @@
+// Loops the mapper into the demapper through a link model and checks every circuit's bits.
+`timescale 1ps / 1ps
+module loop_bench;
+  import downpour_pkg::*;
+
+  localparam int FRAMES = 200;
+  localparam int DROP_FRAME = 120;          // frame lost on the link, 0 for none
+  localparam int CORRUPT_FRAME = 140;       // frame whose header is damaged, 0 for none
+
+  logic clk = 0;
+  logic rst = 1;
+  always #6667 clk = !clk;
+
+  // LINE SOURCES
+  logic [15:0] rclk = '0, rdata = '0;
+  logic [15:0] mode;
+  bit   sent [16][$];
+
+  assign mode = 16'hF000;                   // circuits 12 to 15 are DS1
+
+  for (genvar c = 0; c < 16; c++) begin : source
+    initial begin
+      real half_ps;
+      logic [22:0] state;
+      state = 23'h1 + 23'(c * 977);
+      half_ps = (mode[c] ? 1.0e12 / 1.544e6 : 1.0e12 / 2.048e6) / 2.0
+                * (1.0 + (c - 8) * 6.0e-6);
+      #(1000 * (c + 1));
+      forever begin
+        #(half_ps);
+        rclk[c] = 0;
+        state = {state[21:0], state[22] ^ state[17]};
+        rdata[c] = state[0];
+        #(half_ps);
+        rclk[c] = 1;
+        sent[c].push_back(rdata[c]);
+      end
+    end
+  end
+
+  // DESIGN
+  logic [3:0]  cur_profile = 4'd0;
+  logic        table_read, table_ready;
+  logic [3:0]  map_profile, demap_profile;
+  logic [8:0]  map_index, demap_index;
+  logic [17:0] map_data, demap_data;
+  logic [7:0][12:0] payload_bytes;
+  logic [7:0][15:0] list_crc;
+  logic        tx_valid, tx_ready, tx_sof, tx_eof;
+  logic [31:0] tx_data;
+  logic        rx_valid, rx_ready, rx_sof, rx_eof;
+  logic [31:0] rx_data;
+  logic        start_seen;
+  logic [31:0] tick;
+  logic        wr_valid;
+  logic [3:0]  wr_circuit, wr_count;
+  logic [7:0]  wr_data;
+  logic        eth_ready;
+  logic        frame_tick, frame_valid, land_valid, far_valid;
+  logic [31:0] frame_count, frame_number, land_frame;
+  logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events;
+  logic [15:0] late_frames, skipped_frames;
+
+  profile_table table_unit (
+    .clk, .rst,
+    .map_read(table_read), .map_profile, .map_index, .map_data,
+    .demap_profile, .demap_index, .demap_data,
+    .host_write(1'b0), .host_write_ready(), .host_profile(4'd0), .host_index(9'd0),
+    .host_entry(18'd0), .host_size_write(1'b0), .host_size(13'd0), .host_check(1'b0),
+    .ready(table_ready), .payload_bytes, .list_crc, .list_valid(), .list_checking()
+  );
+
+  mapper map (
+    .clk, .rst,
+    .rclk_pin(rclk), .rdata_pin(rdata), .mode, .los(), .line_valid(), .line_bit(),
+    .frame_tick, .frame_count,
+    .cur_profile, .ann(1'b0), .nxt_profile(cur_profile), .switch_frame(32'd0),
+    .unu_mask(10'd0), .uack_mask(10'd0), .mism_mask(10'd0), .rdi(1'b0), .link_up(1'b1),
+    .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
+    .table_ready, .payload_bytes, .list_crc,
+    .eth_valid(1'b1), .eth_ready, .eth_data(GFP_IDLE),
+    .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
+    .late_frames, .skipped_frames
+  );
+
+  demapper demap (
+    .clk, .rst, .mode,
+    .rx_valid, .rx_ready, .rx_data, .rx_sof, .rx_eof, .rx_error(1'b0), .start_seen, .tick,
+    .table_profile(demap_profile), .table_index(demap_index), .table_data(demap_data),
+    .table_ready, .payload_bytes,
+    .wr_valid, .wr_circuit, .wr_data, .wr_count,
+    .frame_valid, .frame_number, .frame_stamp(), .switch_valid(), .switch_frame(),
+    .land_valid, .land_frame,
+    .far_valid, .far_fc(), .far_cur(), .far_nxt(), .far_ann(), .far_sw(), .far_lidx(),
+    .far_rdi(), .far_link(), .far_lcrc(), .far_unu(), .far_uack(), .far_mism(),
+    .eth_valid(), .eth_data(), .eth_count(),
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events,
+    .error_words()
+  );
+
+  // LINK MODEL
+  // One word in three cycles, like 25 M columns/s against the 75 MHz core.
+  logic [33:0] link [4096];
+  int          link_write = 0, link_read = 0;
+  int          pace = 0;
+  int          sent_frames = 0;
+
+  assign tx_ready = pace == 0;
+  assign rx_valid = link_write != link_read;
+  assign {rx_sof, rx_eof, rx_data} = link[link_read % 4096];
+
+  always_ff @(posedge clk) begin
+    tick <= rst ? 32'd0 : tick + 32'd1;
+    pace <= pace == 2 ? 0 : pace + 1;
+    start_seen <= 1'b0;
+    if (tx_valid && tx_ready) begin
+      logic [33:0] word;
+      word = {tx_sof, tx_eof, tx_data};
+      if (tx_sof) begin
+        sent_frames <= sent_frames + 1;
+        if (sent_frames + 1 != DROP_FRAME) start_seen <= 1'b1;
+      end
+      if (sent_frames + 32'(tx_sof) == CORRUPT_FRAME && tx_sof) word[7:0] = ~word[7:0];
+      if (sent_frames + 32'(tx_sof) != DROP_FRAME) begin
+        link[link_write % 4096] <= word;
+        link_write <= link_write + 1;
+      end
+    end
+    if (rx_valid && rx_ready) link_read <= link_read + 1;
+  end
+
+  // PROFILE STEPS
+  always_ff @(posedge clk)
+    if (frame_tick && frame_count % 20 == 19) cur_profile <= cur_profile == 4'd7 ? 4'd0 : cur_profile + 4'd1;
+
+  // SINK
+  bit     received [16][$];
+  int     frames_landed = 0;
+  int     last_land = -1;
+
+  always_ff @(posedge clk) begin
+    if (wr_valid)
+      for (int i = 0; i < int'(wr_count); i++) received[wr_circuit].push_back(wr_data[7 - i]);
+    if (land_valid) begin
+      if (last_land >= 0 && land_frame != 32'(last_land + 1))
+        $display("landed frame %0d after %0d", land_frame, last_land);
+      last_land <= int'(land_frame);
+      frames_landed <= frames_landed + 1;
+    end
+  end
+
+  // Find where the source's bits start in the received stream, then count differences.
+  function automatic int compare(int c, output int errors, output int offset);
+    int skip = 80 * 256;                    // past the LOS windows after reset
+    errors = 0;
+    offset = -1;
+    if (received[c].size() < skip + 2000) return 0;
+    for (int s = 0; s + 64 < sent[c].size() && offset < 0; s++) begin
+      bit same = 1;
+      for (int k = 0; k < 64 && same; k++) same = sent[c][s + k] == received[c][skip + k];
+      if (same) offset = s - skip;
+    end
+    if (offset < 0) return 0;
+    for (int r = skip; r < received[c].size() && r + offset < sent[c].size(); r++)
+      if (received[c][r] != sent[c][r + offset]) errors++;
+    return 1;
+  endfunction
+
+  initial begin
+    int failures = 0;
+    repeat (20) @(posedge clk);
+    rst = 0;
+    repeat (FRAMES * FRAME_CYCLES) @(posedge clk);
+    for (int c = 0; c < 16; c++) begin
+      int errors, offset;
+      if (!compare(c, errors, offset)) begin
+        $display("circuit %0d: no alignment, %0d bits received", c, received[c].size());
+        failures++;
+      end else begin
+        $display("circuit %0d: %0d bits received, offset %0d, %0d bits differ",
+                 c, received[c].size(), offset, errors);
+        if (errors > (DROP_FRAME != 0 ? 300 : 0)) failures++;
+      end
+    end
+    $display("frames sent %0d landed %0d late %0d skipped %0d", sent_frames, frames_landed,
+             late_frames, skipped_frames);
+    $display("hcrc %0d length %0d dropped %0d container %0d fill %0d", hcrc_errors,
+             length_mismatches, dropped_frames, container_errors, fill_events);
+    if (container_errors != 0 || late_frames != 0) failures++;
+    if (DROP_FRAME != 0 && fill_events != 1) failures++;
+    if (failures == 0) $display("PASS");
+    else $display("FAIL %0d", failures);
+    $finish;
+  end
+
+endmodule
