@@ -27,6 +27,6 @@ if [ "$route" = no ]; then
         --pack-only -l "$build/pack.log" -q
 else
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$build/top.json" --lpf constraints/downpour.lpf \
-        --textcfg "$build/top.config" -l "$build/pnr.log" -q
+        --post-route flow/route_check.py --textcfg "$build/top.config" -l "$build/pnr.log" -q
     ecppack "$build/top.config" "$build/top.bit"
 fi

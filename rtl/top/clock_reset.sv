@@ -48,12 +48,9 @@ module clock_reset #(
     localparam int DOMAIN_MDM_RX = 6;
 
     // REFERENCE
-    // PLL B takes the pin on its dedicated path. PLL A sits in the opposite corner, so it takes the
-    // reference from the primary clock network instead of general routing.
-    logic ref_global;
-
-    DCCA ref_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_global));
-
+    // PLL B takes the pin on its dedicated path and PLL A takes it over general routing. A DCCA would
+    // put it on the primary network, but nextpnr then leaves the net to CLKI unrouted without an error
+    // once the eight fabric globals are taken.
     // PLL A: VCO 600 MHz, core 75 MHz, memory 100 MHz and the shifted SDRAM clock
     logic pll_a_lock;
 
@@ -76,7 +73,7 @@ module clock_reset #(
         .CLKOS2_CPHASE(5 + SDRAM_CLOCK_EIGHTHS / 8),
         .CLKOS2_FPHASE(SDRAM_CLOCK_EIGHTHS % 8)
     ) pll_a (
-        .CLKI(ref_global),
+        .CLKI(ref_clk),
         .CLKFB(core_clk),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
         .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
