@@ -15,34 +15,33 @@ module tb_link_rx #(
   // every bit is then sampled half a bit after its transition, whatever the sender's clock phase.
   real last_clock_ns = 0.0;
   real clock_period_ns = 4.0;
-  real phase_sum = 0.0;
-  int phase_count = 0;
   real sample_delay_ns = -1.0;
   longint samples = 0;
 
-  always @(fclk) begin
-    if (last_clock_ns > 0.0 && $realtime - last_clock_ns < 10.0)
-      clock_period_ns = 0.9 * clock_period_ns + 0.1 * ($realtime - last_clock_ns);
-    last_clock_ns = $realtime;
-  end
-
-  always @(lane) begin
-    if (phase_count < 64 && last_clock_ns > 0.0) begin
-      real phase = $realtime - last_clock_ns;
+  initial begin
+    real phase;
+    real phase_sum;
+    real first_edge_ns;
+    @(fclk);
+    first_edge_ns = $realtime;
+    repeat (64) @(fclk);
+    clock_period_ns = ($realtime - first_edge_ns) / 64.0;
+    phase_sum = 0.0;
+    repeat (64) begin
+      @(lane);
+      phase = $realtime - last_clock_ns;
       if (phase > clock_period_ns - 0.05) phase -= clock_period_ns;
       phase_sum += phase;
-      phase_count++;
-      if (phase_count == 64) begin
-        sample_delay_ns = phase_sum / 64.0 + clock_period_ns / 2.0;
-        while (sample_delay_ns >= clock_period_ns - 0.05) sample_delay_ns -= clock_period_ns;
-        if (sample_delay_ns < 0.0) sample_delay_ns = 0.0;
-      end
     end
+    sample_delay_ns = phase_sum / 64.0 + clock_period_ns / 2.0;
+    while (sample_delay_ns >= clock_period_ns - 0.05) sample_delay_ns -= clock_period_ns;
+    if (sample_delay_ns < 0.0) sample_delay_ns = 0.0;
   end
 
   always @(fclk) begin
+    last_clock_ns = $realtime;
+    if (sample_delay_ns > 0.0) #(sample_delay_ns);
     if (sample_delay_ns >= 0.0) begin
-      #(sample_delay_ns);
       samples++;
       for (int j = 0; j < 4; j++) take_bit(j, lane[j]);
     end

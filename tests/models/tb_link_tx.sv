@@ -30,8 +30,9 @@ module tb_link_tx #(
   bit flip_disparity [4] = '{0, 0, 0, 0};
   bit bad_code [4] = '{0, 0, 0, 0};
   int slip [4] = '{0, 0, 0, 0};       // +1 drops a bit, -1 repeats one
-  int skew [4] = '{0, 0, 0, 0};       // bits of lead-in per lane, set before start
-  bit lane_bits [4][$];
+  int skew [4] = '{0, 0, 0, 0};       // bits of delay per lane, up to 60
+  logic [9:0] symbol [4];
+  logic [63:0] delay_line [4] = '{0, 0, 0, 0};
 
   function automatic column_t next_column();
     if (raw.size() != 0) return raw.pop_front();
@@ -66,7 +67,6 @@ module tb_link_tx #(
     columns_sent++;
     for (int j = 0; j < 4; j++) begin
       logic [10:0] coded;
-      logic [9:0] symbol;
       logic [7:0] value = column.data[31 - 8 * j -: 8];
       if (flip_disparity[j]) begin
         disparity[j] = ~disparity[j];
@@ -74,41 +74,42 @@ module tb_link_tx #(
       end
       coded = encode(value, column.control[3 - j], disparity[j]);
       disparity[j] = coded[10];
-      symbol = coded[9:0];
+      symbol[j] = coded[9:0];
       if (bad_code[j]) begin
-        symbol = 10'b1111110000;
+        symbol[j] = 10'b1111110000;
         bad_code[j] = 0;
       end
-      for (int b = 9; b >= 0; b--) lane_bits[j].push_back(symbol[b]);
     end
   endfunction
 
-  function automatic void apply_slips();
-    for (int j = 0; j < 4; j++) begin
-      if (slip[j] > 0) void'(lane_bits[j].pop_front());
-      if (slip[j] < 0) lane_bits[j].push_front(lane_bits[j][0]);
-      slip[j] = 0;
-    end
-  endfunction
+  // Each lane passes through a delay line, so skew and slips only move its tap. The clock is a
+  // delayed copy of a toggle made with the data, which costs no second wait per bit.
+  logic clock_early = 0;
+  assign #(CLOCK_DELAY_NS) fclk = clock_early;
 
   initial begin
     real next_edge;
+    int position;
     lane = '0;
-    fclk = 0;
     wait (started);
-    for (int j = 0; j < 4; j++)
-      for (int b = 0; b < skew[j]; b++) lane_bits[j].push_back(1'b0);
+    position = 10;
     next_edge = $realtime;
     forever begin
-      real bit_ns = BIT_NS / (1.0 + offset_ppm * 1.0e-6);
       if (!clock_stopped) begin
-        apply_slips();
-        for (int j = 0; j < 4; j++) if (lane_bits[j].size() == 0) load_column();
-        for (int j = 0; j < 4; j++) lane[j] = lane_bits[j].pop_front();
+        if (position == 10) begin
+          load_column();
+          position = 0;
+        end
+        for (int j = 0; j < 4; j++) begin
+          skew[j] -= slip[j];
+          slip[j] = 0;
+          delay_line[j] = {delay_line[j][62:0], symbol[j][9 - position]};
+          lane[j] = delay_line[j][skew[j]];
+        end
+        position++;
+        clock_early = ~clock_early;
       end
-      #(next_edge + CLOCK_DELAY_NS - $realtime);
-      if (!clock_stopped) fclk = ~fclk;
-      next_edge += bit_ns;
+      next_edge += BIT_NS / (1.0 + offset_ppm * 1.0e-6);
       #(next_edge - $realtime);
     end
   end

@@ -70,8 +70,10 @@ module tb_code_check;
     run = 0;
     longest = 0;
     for (int i = 0; i < 200000; i++) begin
-      bit comma = (i % 97) == 0;
-      logic [10:0] result = encode(comma ? K28_5 : 8'($urandom), comma, disparity);
+      bit comma;
+      logic [10:0] result;
+      comma = (i % 97) == 0;
+      result = encode(comma ? K28_5 : 8'($urandom), comma, disparity);
       disparity = result[10];
       for (int b = 9; b >= 0; b--) begin
         run = result[b] == last ? run + 1 : 1;

@@ -1,0 +1,107 @@
+#!/bin/bash
+# Builds and runs one suite of testbenches with Verilator: run.sh SUITE [NAME...]
+set -u
+cd "$(dirname "$0")/.."
+
+suite=$1
+shift
+only=" $* "
+build=build/tests_units
+case $suite in
+  top|top-long) build=build/tests_top ;;
+esac
+mkdir -p "$build"
+results=$build/results-$suite.txt
+: > "$results"
+
+verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+                 --timescale 1ns/1fs --x-initial unique -j 8 -O2)
+
+models="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_line.sv
+        tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv"
+modem="$models tests/models/tb_modem.sv"
+common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv"
+ecp5="tests/models/ecp5/ECLKSYNCB.v tests/models/ecp5/CLKDIVF.v tests/models/ecp5/ODDRX2F.v
+      tests/models/ecp5/IDDRX2F.v"
+link_rtl="rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv rtl/link/link_control.sv rtl/link/mdm_link_tx.sv
+          rtl/link/mdm_link_rx.sv rtl/link/mdm_tx_phy.sv rtl/link/mdm_rx_phy.sv"
+circuit_rtl="rtl/circuit/line_ingress.sv rtl/circuit/profile_table.sv rtl/circuit/mapper.sv
+             rtl/circuit/demapper.sv"
+
+# sim NAME TOP TIMEOUT_S [+PLUSARG...] -- FILES...
+sim() {
+  local name=$1 top=$2 limit=$3
+  shift 3
+  local args=()
+  while [ "$1" != "--" ]; do args+=("$1"); shift; done
+  shift
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  local dir=$build/$name
+  local files=()
+  local missing=""
+  for file in "$@"; do
+    if [ -f "$file" ]; then files+=("$file"); else missing="$missing $file"; fi
+  done
+  mkdir -p "$dir"
+  if [ -n "$missing" ]; then
+    echo "FAIL $name: not built, missing$missing" | tee -a "$results"
+    return
+  fi
+  local start=$SECONDS
+  if ! verilator "${verilator_flags[@]}" --top-module "$top" -Mdir "$dir/obj" "${files[@]}" \
+       > "$dir/build.log" 2>&1; then
+    echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"
+    grep -m 5 '%Error' "$dir/build.log"
+    return
+  fi
+  local built=$SECONDS
+  timeout "$limit" "$dir/obj/V$top" "${args[@]}" > "$dir/run.log" 2>&1
+  local status=$?
+  grep -E '^(FAIL|seen:|PASS)|summary' "$dir/run.log" | head -40
+  if [ $status -eq 124 ]; then
+    echo "FAIL $name: timed out after ${limit}s" | tee -a "$results"
+  elif [ $status -ne 0 ] || ! tail -n 20 "$dir/run.log" | grep -q "^PASS $top"; then
+    echo "FAIL $name: see $dir/run.log" | tee -a "$results"
+  else
+    echo "PASS $name (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
+  fi
+}
+
+case $suite in
+  units)
+    sim code_check tb_code_check 60 -- tests/models/tb_pkg.sv tests/models/selftest/tb_code_check.sv
+    sim lane_check tb_lane_check 120 -- $models tests/models/selftest/tb_lane_check.sv
+    sim line_check tb_line_check 120 -- $models tests/models/selftest/tb_line_check.sv
+    sim modem_check tb_modem_check 300 -- $modem tests/models/selftest/tb_modem_check.sv
+    sim async_fifo tb_async_fifo 300 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv $common \
+        tests/link/tb_async_fifo.sv
+    sim link_control tb_link_control 600 -- $modem $common $ecp5 $link_rtl tests/link/tb_link_control.sv
+    sim link_lanes tb_link_lanes 600 -- $modem $common $ecp5 $link_rtl tests/link/tb_link_lanes.sv
+    sim line_ingress tb_line_ingress 600 -- $models $common $circuit_rtl tests/circuit/tb_line_ingress.sv
+    sim mapper_demapper tb_mapper_demapper 900 -- $models $common $circuit_rtl \
+        tests/circuit/tb_mapper_demapper.sv
+    ;;
+  top|top-long)
+    case_file=tests/cases/top/short.txt
+    [ "$suite" = top-long ] && case_file=tests/cases/top/long.txt
+    limit=1200
+    [ "$suite" = top-long ] && limit=20000
+    sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $link_rtl $circuit_rtl \
+        rtl/recovery/*.sv tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
+    sim top tb_top $limit +case=$case_file -- $modem tests/models/ecp5/*.v $(ls rtl/*/*.sv 2>/dev/null) \
+        tests/top/tb_top.sv
+    ;;
+  *)
+    echo "unknown suite $suite"
+    exit 2
+    ;;
+esac
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL no test ran"
+  failed=1
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
