@@ -170,7 +170,7 @@ LOCATE COMP "sdram_dq[29]" SITE "K18"; IOBUF PORT "sdram_dq[29]" IO_TYPE=LVCMOS3
 LOCATE COMP "sdram_dq[30]" SITE "J19"; IOBUF PORT "sdram_dq[30]" IO_TYPE=LVCMOS33 PULLMODE=NONE DRIVE=8 SLEWRATE=FAST;
 LOCATE COMP "sdram_dq[31]" SITE "K19"; IOBUF PORT "sdram_dq[31]" IO_TYPE=LVCMOS33 PULLMODE=NONE DRIVE=8 SLEWRATE=FAST;
 
-# MODEM TRANSMIT (bank 6, true LVDS A/B pairs, complements K5 M3 N5 M1 P2)
+# MODEM TRANSMIT (bank 6, true LVDS A/B pairs, complements K5 N5 M3 M1 P2)
 LOCATE COMP "mdm_tx_lane[0]" SITE "K4"; IOBUF PORT "mdm_tx_lane[0]" IO_TYPE=LVDS;
 LOCATE COMP "mdm_tx_lane[1]" SITE "M4"; IOBUF PORT "mdm_tx_lane[1]" IO_TYPE=LVDS;
 LOCATE COMP "mdm_tx_clk" SITE "N3"; IOBUF PORT "mdm_tx_clk" IO_TYPE=LVDS;
