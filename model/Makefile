@@ -26,3 +26,30 @@ $(OUT)/fade: $(OUT)/fade_main.o $(OUT)/libdownpour_model.a
 
 $(OUT)/model_test: $(OUT)/model_test.o $(OUT)/libdownpour_model.a
 	$(CXX) $(CXXFLAGS) $^ -o $@
+
+# Report of one run: fade writes it and exits 1 when any bar misses, which the
+# checks below judge bar by bar.
+$(OUT)/runs/%.txt: $(OUT)/fade
+	@mkdir -p $(OUT)/runs
+	$(OUT)/fade $(subst _, ,$*) > $@ 2>&1 || true
+	@grep -q '^verdict' $@ || { echo "no verdict in $@"; rm -f $@.bad; mv $@ $@.bad; exit 1; }
+
+PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame
+
+test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
+	$(OUT)/model_test
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/latency-fall.txt pass "phase move"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-window_latency-fall.txt FAIL "phase move"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/lost-frame.txt pass "loop error across 1 lost frame"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-fill_lost-frame.txt FAIL "loop error across 1 lost frame"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/lost-frame.txt pass "no slip across 1 lost frame"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-fill_lost-frame.txt FAIL "no slip across 1 lost frame"
+
+fade-short: $(OUT)/fade
+	$(OUT)/fade fade-short
+
+directed: $(OUT)/fade
+	status=0; for name in lost-frame latency-fall link-loss step-pair; do $(OUT)/fade $$name || status=1; done; exit $$status
+
+fade-full: $(OUT)/fade
+	$(OUT)/fade fade

@@ -742,6 +742,12 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
         }
         if (!seen_after) measured = false;
       }
+      const uint64_t from = to_cycle(config.losses[k].time), to = from + to_cycle(0.05);
+      size_t events = 0;
+      for (const Sink& sink : s.sinks)
+        for (const Event& event : sink.events) events += event.cycle >= from && event.cycle < to;
+      text += format("bar  no slip across %u lost frame%s at %.3f s: %zu events in 50 ms: %s\n", config.losses[k].count,
+                     config.losses[k].count > 1 ? "s" : "", config.losses[k].time, events, verdict(events == 0));
       text += format("bar  loop error across %u lost frame%s at %.3f s: largest move %.0f (before %.0f), limit %.0f%s: %s\n",
                      config.losses[k].count, config.losses[k].count > 1 ? "s" : "", config.losses[k].time, worst,
                      before, config.pull_limit, measured ? "" : ", not measurable",
@@ -759,6 +765,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       pass = false;
     } else {
       const State& r = *reference->state_;
+      std::vector<double> per_circuit(kCircuits, 0);
       double worst_all = 0;
       bool all_measured = true;
       for (size_t k = 0; k < s.step_cycles.size(); ++k) {
@@ -793,6 +800,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
             if (anchor < 0) break;
             ++samples;
             const double ui = std::fabs(difference - base) * kLineRate[config.sources[c].ds1] / kCoreHz;
+            per_circuit[c] = std::max(per_circuit[c], ui);
             if (ui > worst) {
               worst = ui;
               worst_circuit = c;
@@ -806,6 +814,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                        from, to, to_seconds(at), config.latency[from] * 1e6, config.latency[to] * 1e6, worst,
                        worst_circuit, measured ? "" : ", not measurable");
       }
+      text += "phase worst step per circuit (UI):";
+      for (double ui : per_circuit) text += format(" %.3f", ui);
+      text += "\n";
       text += format("bar  phase move at most %.1f UI per step: worst %.3f UI%s: %s\n", config.phase_limit, worst_all,
                      all_measured ? "" : ", some steps not measurable",
                      verdict(all_measured && worst_all <= config.phase_limit));

@@ -41,7 +41,7 @@ struct ScenarioConfig {
   bool check_phase = false;               // needs the reference run
   double phase_limit = 1.0;               // UI per step
   bool check_pull = false;                // loop error across lost frames
-  double pull_limit = 256;                // units of 1/256 bit
+  double pull_limit = 512;                // units of 1/256 bit, twice the count quantization
   double service_limit = 2.0;             // link return to slip-free service
 
   ModelOptions model;              // used by the model-only runner

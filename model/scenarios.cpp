@@ -46,7 +46,7 @@ void ladder(ScenarioConfig& config, double start, double spacing) {
 }  // namespace
 
 std::vector<std::string> Scenario::names() {
-  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss"};
+  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss", "step-pair"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -79,6 +79,14 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.duration = 4.5;
     config.outages.push_back({2.0, 2.3});
     config.steps.push_back({2.1, 3});
+  } else if (name == "step-pair") {
+    // The second switch is 33 frames after the first, when the request waits one frame past the switch.
+    config.duration = 3.5;
+    const double far_period = 125e-6 / (1 + config.far_ppm * 1e-6);
+    const double first = config.far_phase + (20000 + 0.5) * far_period;
+    config.steps.push_back({first, 1});
+    config.steps.push_back({first + 33 * far_period, 2});
+    config.check_phase = true;
   } else {
     throw std::invalid_argument("unknown scenario " + name);
   }
