@@ -1,0 +1,504 @@
+// Pipelined loop filter shared by the 16 recovery loops, with its pass arbiter and state memory.
+module filter_engine
+  import recovery_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [15:0]       mode,            // 0 E1, 1 DS1
+  input  logic [15:0]       enable,
+
+  input  logic              hold_request,
+  input  logic              land_request,
+  input  logic [31:0]       land_frame,
+  input  logic [4:0]        land_delay,
+  input  logic              mark_recenter,
+
+  input  logic [15:0][19:0] written,         // W of every circuit
+  input  logic [15:0][19:0] rcount,
+  output logic [8:0]        history_address,
+  input  logic [27:0]       history_data,
+
+  output logic [15:0]       freq_load,
+  output logic [31:0]       freq_value,
+  output logic [15:0]       ais,
+  output logic [15:0]       jump_valid,
+  output logic [11:0]       jump_words,
+  output logic [4:0]        jump_bits,
+
+  output logic              upd_valid,
+  output logic [3:0]        upd_circuit,
+  output logic [31:0]       upd_frame,
+  output logic [1:0]        upd_kind,
+  output logic [31:0]       upd_error,
+  output logic [31:0]       upd_integral,
+  output logic [31:0]       upd_freq,
+  output logic [19:0]       upd_base,
+  output logic              upd_gear,
+  output logic              upd_ais,
+  output logic              upd_slip,
+
+  output logic [15:0][15:0] slips,
+  output logic [15:0]       land_dropped_count
+);
+
+  // Landings are offset by eight whole buffers before the division by 18,
+  // which keeps the dividend positive and leaves the result modulo 73,728.
+  localparam logic [20:0] DIVIDEND_BIAS = 21'(8 * BUFFER_BITS);
+  localparam logic [23:0] FILL_LIMIT = 24'(BUFFER_BITS);
+
+  // PASS ARBITER
+  logic        issue_active;
+  logic [3:0]  issue_circuit;
+  logic        issue_hold;
+  logic [31:0] issue_frame;
+  logic        issue_bank;
+  logic        wait_valid;
+  logic        wait_hold;
+  logic [31:0] wait_frame;
+  logic [4:0]  wait_delay;
+  logic        wait_bank;
+  logic [15:0][19:0] snapshot [0:1];
+
+  logic        start;
+  logic        start_hold;
+  logic        start_bank;
+  logic        capture;                    // a landing request is taken this cycle
+  logic        capture_bank;
+  logic        enqueue;
+  logic        dropped;
+  logic [31:0] head_frame;
+
+  always_comb begin
+    start = 1'b0;
+    start_hold = 1'b0;
+    start_bank = 1'b0;
+    capture = 1'b0;
+    capture_bank = 1'b0;
+    enqueue = 1'b0;
+    dropped = 1'b0;
+    if (!issue_active && wait_valid && (wait_hold || wait_delay == '0)) begin
+      start = 1'b1;
+      start_hold = wait_hold;
+      start_bank = wait_bank;
+      capture = land_request && !hold_request;
+      capture_bank = !wait_bank;
+      enqueue = hold_request || land_request;
+    end else if (!issue_active && wait_valid) begin
+      start = hold_request;
+      start_hold = 1'b1;
+      dropped = land_request && !hold_request;
+    end else if (!issue_active) begin
+      start = hold_request || (land_request && land_delay == '0);
+      start_hold = hold_request;
+      capture = land_request && !hold_request;
+      enqueue = land_request && !hold_request && land_delay != '0;
+    end else begin
+      capture = land_request && !hold_request && !wait_valid;
+      capture_bank = !issue_bank;
+      enqueue = hold_request || capture;
+      dropped = land_request && !hold_request && wait_valid;
+    end
+    head_frame = wait_valid ? wait_frame : land_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_active <= 1'b0;
+      issue_circuit <= '0;
+      issue_hold <= 1'b0;
+      issue_frame <= '0;
+      issue_bank <= 1'b0;
+      wait_valid <= 1'b1;                  // the hold pass of cycle 0
+      wait_hold <= 1'b1;
+      wait_frame <= '0;
+      wait_delay <= '0;
+      wait_bank <= 1'b0;
+      land_dropped_count <= '0;
+    end else begin
+      if (start) begin
+        issue_active <= 1'b1;
+        issue_circuit <= 4'd1;
+        issue_hold <= start_hold;
+        issue_frame <= head_frame;
+        issue_bank <= start_bank;
+      end else if (issue_active) begin
+        issue_circuit <= issue_circuit + 4'd1;
+        if (issue_circuit == 4'd15)
+          issue_active <= 1'b0;
+      end
+
+      if (start)
+        wait_valid <= 1'b0;
+      if (wait_delay != '0)
+        wait_delay <= wait_delay - 5'd1;
+      if (enqueue) begin
+        wait_valid <= 1'b1;
+        wait_hold <= hold_request;
+        wait_frame <= land_frame;
+        wait_delay <= land_delay == '0 ? 5'd0 : land_delay - 5'd1;
+        wait_bank <= capture_bank;
+      end
+
+      if (dropped)
+        land_dropped_count <= land_dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (capture)
+      snapshot[capture_bank] <= written;
+
+  // STATE MEMORY
+  typedef struct packed {
+    logic [31:0] integral;
+    logic [19:0] base;
+    logic [8:0]  steady;
+    logic        gear;
+    logic        clear;
+  } loop_state_t;
+
+  loop_state_t state_memory [0:15];
+  logic [15:0] fresh;                       // entry still holds its reset values
+  logic [15:0] recenter;
+
+  // PIPELINE
+  function automatic logic [31:0] nominal_of(input logic ds1);
+    return ds1 ? FREQ_DS1 : FREQ_E1;
+  endfunction
+
+  typedef struct packed {
+    logic [3:0]  circuit;
+    logic        hold;
+    logic [31:0] frame;
+    logic        enable;
+    logic        ds1;
+    logic        recenter;
+    logic        ais;
+    loop_state_t state;
+  } pass_t;
+
+  typedef enum logic [1:0] {
+    DO_FILTER = 2'd0,
+    DO_RECENTER = 2'd1,
+    DO_HOLD = 2'd2,
+    DO_DISABLE = 2'd3
+  } action_t;
+
+  logic        valid [1:11];
+  pass_t       pass [1:11];
+  logic [19:0] written_1;
+  logic [19:0] rcount_1;
+  logic [19:0] fill_2;
+  logic [19:0] live_2;
+  logic [7:0]  fraction_2;
+  logic [20:0] excess_3;
+  logic [7:0]  fraction_3;
+  logic        slip [3:11];
+  logic [31:0] error [4:11];
+  logic [19:0] base_4;
+  action_t     action [4:11];
+  logic [31:0] clamped [5:6];
+  logic        small_6;
+  logic        big_6;
+  logic [32:0] sum_6;
+  logic [31:0] integral [7:10];
+  logic [31:0] proportional_7;
+  logic [31:0] nominal_7;
+  logic [31:0] freq_proportional_8;
+  logic [31:0] integral_half_8;
+  logic [31:0] freq_hold [8:10];
+  logic [31:0] freq_filter [9:10];
+  logic [8:0]  steady [7:10];
+  logic        gear [7:10];
+  logic [19:0] base_new [5:10];
+  logic [20:0] dividend [4:11];
+  logic [4:0]  remainder [5:11];
+  logic [11:0] quotient [5:11];
+
+  // Stage 0: read state, history and counts
+  pass_t       pass_0;
+  loop_state_t state_0;
+
+  always_comb begin
+    state_0 = fresh[issue_circuit] ? '0 : state_memory[issue_circuit];
+    pass_0.circuit = issue_circuit;
+    pass_0.hold = issue_active ? issue_hold : start_hold;
+    pass_0.frame = issue_active ? issue_frame : head_frame;
+    pass_0.enable = enable[issue_circuit];
+    pass_0.ds1 = mode[issue_circuit];
+    pass_0.recenter = recenter[issue_circuit];
+    pass_0.ais = ais[issue_circuit];
+    pass_0.state = state_0;
+    history_address = {issue_circuit, pass_0.frame[4:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid[1] <= 1'b0;
+    else
+      valid[1] <= issue_active || start;
+    for (int k = 2; k <= 11; k++)
+      valid[k] <= rst ? 1'b0 : valid[k-1];
+  end
+
+  always_ff @(posedge clk) begin
+    pass[1] <= pass_0;
+    if (issue_active)
+      written_1 <= snapshot[issue_bank][issue_circuit];
+    else if (wait_valid)
+      written_1 <= snapshot[wait_bank][0];
+    else
+      written_1 <= written[0];
+    rcount_1 <= rcount[issue_circuit];
+  end
+
+  // Stage 1: fill at the smoothed instant and live fill
+  always_ff @(posedge clk) begin
+    fill_2 <= written_1 - history_data[27:8] - pass[1].state.base;
+    live_2 <= written_1 - rcount_1 - pass[1].state.base;
+    fraction_2 <= history_data[7:0];
+  end
+
+  // Stage 2: distance from the target and slip check
+  always_ff @(posedge clk) begin
+    excess_3 <= {fill_2[19], fill_2} - {1'b0, pass[2].ds1 ? TARGET_DS1 : TARGET_E1};
+    fraction_3 <= fraction_2;
+    slip[3] <= live_2[19] || {4'd0, live_2} > FILL_LIMIT;
+  end
+
+  // Stage 3: error and action
+  logic [20:0] jump_3;
+  assign jump_3 = excess_3 - {20'd0, fraction_3 != 8'd0};
+
+  always_ff @(posedge clk) begin
+    error[4] <= {{3{excess_3[20]}}, excess_3, 8'd0} - {24'd0, fraction_3};
+    base_4 <= pass[3].state.base + jump_3[19:0];
+    dividend[4] <= jump_3 + DIVIDEND_BIAS;
+    if (!pass[3].enable)
+      action[4] <= DO_DISABLE;
+    else if (pass[3].hold)
+      action[4] <= DO_HOLD;
+    else if (pass[3].recenter || slip[3])
+      action[4] <= DO_RECENTER;
+    else
+      action[4] <= DO_FILTER;
+  end
+
+  // Stage 4: clamp
+  always_ff @(posedge clk) begin
+    if ($signed(error[4]) > 32'sd8388607)
+      clamped[5] <= 32'sd8388607;
+    else if ($signed(error[4]) < -32'sd8388608)
+      clamped[5] <= -32'sd8388608;
+    else
+      clamped[5] <= error[4];
+    base_new[5] <= base_4;
+  end
+
+  // Stage 5: integrator sum and error size
+  always_ff @(posedge clk) begin
+    sum_6 <= {pass[5].state.integral[31], pass[5].state.integral}
+             + (pass[5].state.gear ? {clamped[5][31], clamped[5]} : {clamped[5][28:0], 4'd0});
+    small_6 <= $signed(clamped[5]) > -32'sd128 && $signed(clamped[5]) < 32'sd128;
+    big_6 <= $signed(clamped[5]) >= 32'sd16384 || $signed(clamped[5]) <= -32'sd16384;
+    clamped[6] <= clamped[5];
+  end
+
+  // Stage 6: saturation, proportional term, gear
+  logic [31:0] scaled_6;
+  assign scaled_6 = pass[6].state.gear ? 32'($signed(clamped[6]) >>> 2) : clamped[6];
+
+  always_ff @(posedge clk) begin
+    if ($signed(sum_6) > 33'sd2147483647)
+      integral[7] <= 32'h7fff_ffff;
+    else if ($signed(sum_6) < -33'sd2147483648)
+      integral[7] <= 32'h8000_0000;
+    else
+      integral[7] <= sum_6[31:0];
+
+    if ($signed(scaled_6) > 32'sd32767)
+      proportional_7 <= 32'sd32767;
+    else if ($signed(scaled_6) < -32'sd32768)
+      proportional_7 <= -32'sd32768;
+    else
+      proportional_7 <= scaled_6;
+
+    nominal_7 <= nominal_of(pass[6].ds1);
+
+    steady[7] <= pass[6].state.steady;
+    gear[7] <= pass[6].state.gear;
+    if (!pass[6].state.gear) begin
+      if (!small_6)
+        steady[7] <= '0;
+      else if (pass[6].state.steady == 9'd255) begin
+        steady[7] <= '0;
+        gear[7] <= 1'b1;
+      end else
+        steady[7] <= pass[6].state.steady + 9'd1;
+    end else if (big_6) begin
+      gear[7] <= 1'b0;
+    end
+  end
+
+  // Stage 7: frequency terms
+  always_ff @(posedge clk) begin
+    freq_proportional_8 <= nominal_7 + proportional_7;
+    integral_half_8 <= 32'($signed(integral[7]) >>> 16);
+    freq_hold[8] <= nominal_7 + 32'($signed(pass[7].state.integral) >>> 16);
+  end
+
+  // Stage 8: filter frequency
+  always_ff @(posedge clk)
+    freq_filter[9] <= freq_proportional_8 + integral_half_8;
+
+  // Read address jump, divided by 18 over stages 4 to 10
+  function automatic logic [37:0] divide(input logic [20:0] number, input logic [4:0] rest,
+                                         input logic [11:0] ratio, input int steps);
+    logic [5:0] trial;
+    for (int i = 0; i < steps; i++) begin
+      trial = {rest, number[20]};
+      number = number << 1;
+      if (trial >= 6'(WORD_BITS)) begin
+        rest = 5'(trial - 6'(WORD_BITS));
+        ratio = {ratio[10:0], 1'b1};
+      end else begin
+        rest = trial[4:0];
+        ratio = {ratio[10:0], 1'b0};
+      end
+    end
+    return {number, rest, ratio};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {dividend[5], remainder[5], quotient[5]} <= divide(dividend[4], 5'd0, 12'd0, 3);
+    for (int k = 6; k <= 11; k++)
+      {dividend[k], remainder[k], quotient[k]} <= divide(dividend[k-1], remainder[k-1], quotient[k-1], 3);
+  end
+
+  // Delay lines
+  always_ff @(posedge clk) begin
+    for (int k = 2; k <= 11; k++)
+      pass[k] <= pass[k-1];
+    for (int k = 4; k <= 10; k++)
+      slip[k] <= slip[k-1];
+    for (int k = 5; k <= 10; k++) begin
+      error[k] <= error[k-1];
+      action[k] <= action[k-1];
+    end
+    for (int k = 6; k <= 10; k++)
+      base_new[k] <= base_new[k-1];
+    for (int k = 8; k <= 10; k++) begin
+      integral[k] <= integral[k-1];
+      steady[k] <= steady[k-1];
+      gear[k] <= gear[k-1];
+    end
+    freq_hold[9] <= freq_hold[8];
+    freq_hold[10] <= freq_hold[9];
+    freq_filter[10] <= freq_filter[9];
+  end
+
+  // Stage 10: results
+  loop_state_t result_state_11;
+  logic [31:0] result_freq_11;
+  logic        result_recenter_11;
+  logic        result_ais_11;
+
+  always_ff @(posedge clk) begin
+    error[11] <= error[10];
+    action[11] <= action[10];
+    slip[11] <= slip[10];
+    result_state_11 <= pass[10].state;
+    result_recenter_11 <= 1'b1;
+    result_ais_11 <= 1'b1;
+    case (action[10])
+      DO_DISABLE: begin
+        result_freq_11 <= nominal_of(pass[10].ds1);
+        result_state_11.integral <= '0;
+        result_state_11.gear <= 1'b0;
+        result_state_11.steady <= '0;
+        result_state_11.clear <= 1'b0;
+      end
+      DO_HOLD: begin
+        result_freq_11 <= freq_hold[10];
+        result_state_11.clear <= 1'b0;
+      end
+      DO_RECENTER: begin
+        result_freq_11 <= freq_hold[10];
+        result_state_11.base <= base_new[10];
+        result_state_11.steady <= '0;
+        result_state_11.clear <= 1'b1;
+        result_recenter_11 <= 1'b0;
+      end
+      default: begin
+        result_freq_11 <= freq_filter[10];
+        result_state_11.integral <= integral[10];
+        result_state_11.steady <= steady[10];
+        result_state_11.gear <= gear[10];
+        result_state_11.clear <= 1'b0;
+        result_recenter_11 <= 1'b0;
+        result_ais_11 <= pass[10].ais && !pass[10].state.clear;
+      end
+    endcase
+  end
+
+  // Stage 11: write back, results take effect in the next cycle
+  always_comb begin
+    freq_load = '0;
+    jump_valid = '0;
+    if (valid[11]) begin
+      freq_load[pass[11].circuit] = 1'b1;
+      jump_valid[pass[11].circuit] = action[11] == DO_RECENTER;
+    end
+    freq_value = result_freq_11;
+    jump_words = quotient[11];
+    jump_bits = remainder[11];
+  end
+
+  always_ff @(posedge clk)
+    if (valid[11])
+      state_memory[pass[11].circuit] <= result_state_11;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= '1;
+      recenter <= '1;
+      ais <= '1;
+      slips <= '0;
+      upd_valid <= 1'b0;
+      upd_circuit <= '0;
+      upd_frame <= '0;
+      upd_kind <= '0;
+      upd_error <= '0;
+      upd_integral <= '0;
+      upd_freq <= '0;
+      upd_base <= '0;
+      upd_gear <= 1'b0;
+      upd_ais <= 1'b0;
+      upd_slip <= 1'b0;
+    end else begin
+      upd_valid <= valid[11];
+      if (valid[11]) begin
+        fresh[pass[11].circuit] <= 1'b0;
+        recenter[pass[11].circuit] <= result_recenter_11;
+        ais[pass[11].circuit] <= result_ais_11;
+        if (slip[11] && !pass[11].hold)
+          slips[pass[11].circuit] <= slips[pass[11].circuit] + 16'd1;
+        upd_circuit <= pass[11].circuit;
+        upd_frame <= pass[11].hold ? 32'd0 : pass[11].frame;
+        upd_kind <= action[11] == DO_DISABLE ? KIND_DISABLED
+                    : action[11] == DO_HOLD ? KIND_HOLD
+                    : action[11] == DO_RECENTER ? KIND_RECENTER : KIND_FILTER;
+        upd_error <= pass[11].hold ? 32'd0 : error[11];
+        upd_integral <= result_state_11.integral;
+        upd_freq <= result_freq_11;
+        upd_base <= result_state_11.base;
+        upd_gear <= result_state_11.gear;
+        upd_ais <= result_ais_11;
+        upd_slip <= slip[11] && !pass[11].hold;
+      end
+      if (mark_recenter)
+        recenter <= '1;
+    end
+  end
+
+endmodule

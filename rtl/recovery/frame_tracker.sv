@@ -1,0 +1,344 @@
+// Smoothed timeline of far-end frames in local ticks, with the latency window around a profile switch.
+module frame_tracker
+  import recovery_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        frame_valid,
+  input  logic [31:0] frame_number,
+  input  logic [31:0] frame_stamp,
+  input  logic        switch_valid,
+  input  logic [31:0] switch_frame,
+  input  logic        link_down,
+  input  logic        land_valid,
+  input  logic [31:0] land_frame,
+
+  output logic [31:0] tick,
+  output logic        locked,
+  output logic        lof,
+  output logic        anchor,         // marks every loop for re-centering
+  output logic        latch,          // latch strobe, cycle tL
+  output logic [4:0]  latch_frame,
+  output logic        land_request,
+  output logic [4:0]  land_delay,     // cycles the landing pass must still wait
+
+  output logic        trk_valid,
+  output logic [31:0] trk_frame,
+  output logic [2:0]  trk_code,
+  output logic [31:0] trk_residual,
+  output logic [55:0] trk_instant,
+  output logic [37:0] trk_period,
+  output logic [31:0] trk_offset,
+
+  output logic [15:0] early_count,
+  output logic [15:0] stale_count,
+  output logic [15:0] outlier_count,
+  output logic [15:0] lof_count,
+  output logic [15:0] land_ignored_count
+);
+
+  // STATE
+  logic [55:0] instant;
+  logic [37:0] period;
+  logic [31:0] index;
+  logic [31:0] first;
+  logic [31:0] offset;
+  logic [7:0]  age;
+  logic [3:0]  missing;
+  logic [4:0]  outliers;
+  logic        window;
+  logic        known;              // switch frame S is known
+  logic [31:0] switch_at;          // S
+  logic [31:0] switch_open;        // S - 10
+  logic [31:0] switch_close;       // S + 32
+  logic [31:0] switch_limit;       // S + 256
+  logic [31:0] index_behind;       // index - 33
+  logic [31:0] last_next;          // last + 1
+  logic [3:0]  run;                // steady run length
+  logic [31:0] sum;
+  logic [35:0] scaled_sum;         // 8 x offset + sum
+  logic [31:0] offset_last;        // offset + last residual
+  logic [31:0] last;
+  logic [31:0] last_residual;
+  logic [4:0]  since_latch;        // saturates at 31
+  logic [31:0] history [0:31];
+
+  assign trk_instant = instant;
+  assign trk_period = period;
+  assign trk_offset = offset;
+
+  // INSTANTS
+  logic due;
+  assign due = locked && $signed(tick - instant[55:24]) >= 0;
+  assign latch = due;
+  assign latch_frame = index[4:0];
+
+  always_ff @(posedge clk)
+    if (due)
+      history[index[4:0]] <= instant[55:24];
+
+  // FRAME CLASSIFICATION
+  logic        used;
+  logic        early;
+  logic        stale;
+  logic        accepted;
+  logic [31:0] residual;
+  logic [31:0] arrival;            // stamp less the instant, offset + residual
+  logic        in_window;
+  logic        steady;
+  logic [3:0]  run_next;
+  logic [31:0] sum_next;
+  logic        closing;
+  logic        window_limit;
+  logic        outlier;
+  logic        correct;
+  logic [31:0] step;
+  logic [31:0] sum_wrapped;
+  logic [2:0]  sum_wrap;           // -1, 0 or +1 times 2^32 lost by the 32-bit sum
+  logic [35:0] sum_wide;
+  logic [31:0] offset_closed;
+  logic [35:0] scaled_sum_next;
+
+  // Range tests are sign tests of one subtraction each, against registers
+  // kept at the needed offsets, so that each decision is one carry chain
+  // and a few LUT levels after the inputs.
+  // Only the sign of the difference is wanted.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic negative(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [31:0] difference;
+    difference = minuend - subtrahend;
+    return difference[31];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic small_step;
+  logic small_residual;
+
+  always_comb begin
+    anchor = !locked && !link_down && frame_valid;
+    used = locked && frame_valid;
+    early = !negative(frame_number, index);
+    stale = !early && ((!negative(index, frame_number) && !negative(index_behind, frame_number))
+                       || negative(frame_number, first));
+    accepted = used && !early && !stale;
+    arrival = frame_stamp - history[frame_number[4:0]];
+    residual = frame_stamp - history[frame_number[4:0]] - offset;
+    step = frame_stamp - history[frame_number[4:0]] - offset_last;
+
+    in_window = window || (known && !negative(frame_number, switch_open));
+
+    small_step = (step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3];
+    small_residual = (residual[31:9] == '0 && (!residual[8] || residual[7:0] == '0)) || &residual[31:8];
+    steady = frame_number == last_next && small_step;
+    run_next = steady ? run + 4'd1 : 4'd0;
+    sum_wrapped = sum + residual;
+    sum_next = steady ? sum_wrapped : 32'd0;
+    closing = in_window && steady && run == 4'd7
+              && !negative(frame_number, switch_at) && !negative(frame_number, switch_close);
+    window_limit = in_window && !closing
+                   && !negative(frame_number, switch_at) && !negative(frame_number, switch_limit);
+
+    // The offset update is taken from 8 x offset + sum + residual, so it is
+    // one adder after the residual. The 32-bit wrap of the sum is put back
+    // in the top bits.
+    if (sum[31] == residual[31] && sum_wrapped[31] != sum[31])
+      sum_wrap = sum[31] ? 3'b111 : 3'b001;
+    else
+      sum_wrap = 3'b000;
+    sum_wide = scaled_sum + {{4{residual[31]}}, residual};
+    offset_closed = {sum_wide[34:32] - sum_wrap, sum_wide[31:3]};
+    scaled_sum_next = {sum_wide[35:32] - {sum_wrap[2], sum_wrap}, sum_wide[31:0]};
+
+    outlier = !in_window && !small_residual;
+    correct = accepted && !in_window && !outlier;
+  end
+
+  // TIMELINE CORRECTION
+  // Residuals that correct the timeline are within +-256, so only ten bits
+  // of the residual reach the shifted corrections, and the decision to apply
+  // them selects between finished sums.
+  logic [55:0] instant_base;
+  logic [55:0] instant_step;
+  logic [37:0] period_step;
+
+  always_comb begin
+    instant_base = due ? instant + {18'd0, period} : instant;
+    if (age < 8'd64) begin
+      instant_step = {{46{residual[9]}}, residual[9:0]} << 21;
+      period_step = {{28{residual[9]}}, residual[9:0]} << 17;
+    end else begin
+      instant_step = {{46{residual[9]}}, residual[9:0]} << 18;
+      period_step = {{28{residual[9]}}, residual[9:0]} << 11;
+    end
+  end
+
+  // LOSS OF FRAME
+  logic lost;
+  logic [3:0] missing_limit;
+  assign missing_limit = window ? 4'd10 : 4'd4;
+  assign lost = locked && (link_down
+                           || (due && missing + 4'd1 >= missing_limit)
+                           || (accepted && window_limit)
+                           || (accepted && outlier && outliers == 5'd15));
+
+  // LANDING
+  logic [31:0] land_lag;
+  logic        land_ok;
+  assign land_lag = index - land_frame;
+  assign land_ok = locked && $signed(land_frame - first) >= 0
+                   && $signed(land_lag) >= 1 && $signed(land_lag) <= 32;
+
+  assign land_request = land_valid && land_ok;
+  assign land_delay = land_lag == 32'd1 && since_latch < 5'd18 ? 5'd18 - since_latch : 5'd0;
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick <= '0;
+      locked <= 1'b0;
+      lof <= 1'b0;
+      instant <= '0;
+      period <= PERIOD_NOMINAL;
+      index <= '0;
+      first <= '0;
+      offset <= '0;
+      age <= '0;
+      missing <= '0;
+      outliers <= '0;
+      window <= 1'b0;
+      known <= 1'b0;
+      switch_at <= '0;
+      switch_open <= '0;
+      switch_close <= '0;
+      switch_limit <= '0;
+      index_behind <= -32'd33;
+      last_next <= 32'd1;
+      run <= '0;
+      sum <= '0;
+      scaled_sum <= '0;
+      offset_last <= '0;
+      last <= '0;
+      last_residual <= '0;
+      since_latch <= '1;
+      trk_valid <= 1'b0;
+      trk_frame <= '0;
+      trk_code <= '0;
+      trk_residual <= '0;
+      early_count <= '0;
+      stale_count <= '0;
+      outlier_count <= '0;
+      lof_count <= '0;
+      land_ignored_count <= '0;
+    end else begin
+      tick <= tick + 32'd1;
+      lof <= lost;
+      trk_valid <= anchor || used;
+      trk_frame <= frame_number;
+      trk_residual <= accepted ? residual : 32'd0;
+
+      if (lost) begin
+        locked <= 1'b0;
+        lof_count <= lof_count + 16'd1;
+      end
+
+      if (land_valid && !land_ok)
+        land_ignored_count <= land_ignored_count + 16'd1;
+
+      if (due)
+        since_latch <= 5'd1;
+      else if (since_latch != '1)
+        since_latch <= since_latch + 5'd1;
+
+      // Anchor
+      if (anchor) begin
+        locked <= 1'b1;
+        instant <= {frame_stamp, 24'd0} + 56'({period, 3'd0}) + 56'({period, 1'd0}) - {ANCHOR_LEAD, 24'd0};
+        index <= frame_number + 32'd10;
+        index_behind <= frame_number - 32'd23;
+        first <= frame_number + 32'd10;
+        offset <= ANCHOR_LEAD;
+        age <= '0;
+        missing <= '0;
+        outliers <= '0;
+        run <= '0;
+        sum <= '0;
+        scaled_sum <= {ANCHOR_LEAD[31], ANCHOR_LEAD, 3'd0};
+        offset_last <= ANCHOR_LEAD;
+        window <= 1'b0;
+        known <= 1'b0;
+        last <= frame_number;
+        last_next <= frame_number + 32'd1;
+        last_residual <= '0;
+        trk_code <= CODE_ANCHOR;
+      end
+
+      // Instants and accepted frames
+      if (locked) begin
+        instant <= correct ? instant_base + instant_step : instant_base;
+        if (correct)
+          period <= period + period_step;
+        if (due) begin
+          index <= index + 32'd1;
+          index_behind <= index_behind + 32'd1;
+        end
+        missing <= (frame_valid ? 4'd0 : missing) + {3'd0, due};
+
+        if (switch_valid && !known && !window && $signed(switch_frame - last) > 0) begin
+          known <= 1'b1;
+          switch_at <= switch_frame;
+          switch_open <= switch_frame - 32'd10;
+          switch_close <= switch_frame + 32'd32;
+          switch_limit <= switch_frame + 32'd256;
+        end
+
+        if (frame_valid && age != '1)
+          age <= age + 8'd1;
+
+        if (used && early) begin
+          trk_code <= CODE_EARLY;
+          early_count <= early_count + 16'd1;
+        end
+
+        if (used && stale) begin
+          trk_code <= CODE_STALE;
+          stale_count <= stale_count + 16'd1;
+        end
+
+        // A closing leaves offset_last wrong for one cycle, in which no
+        // frame can be in a window.
+        offset_last <= offset + last_residual;
+        if (accepted) begin
+          last <= frame_number;
+          last_next <= frame_number + 32'd1;
+          last_residual <= residual;
+          offset_last <= arrival;
+          if (in_window) begin
+            trk_code <= closing ? CODE_CLOSED : CODE_WINDOW;
+            window <= !closing;
+            if (closing) begin
+              known <= 1'b0;
+              offset <= offset_closed;
+            end
+            run <= run_next == 4'd8 ? 4'd0 : run_next;
+            sum <= run_next == 4'd8 ? 32'd0 : sum_next;
+            if (closing)
+              scaled_sum <= {offset_closed[31], offset_closed, 3'd0};
+            else if (run_next == 4'd8 || !steady)
+              scaled_sum <= {offset[31], offset, 3'd0};
+            else
+              scaled_sum <= scaled_sum_next;
+          end else if (outlier) begin
+            trk_code <= CODE_OUTLIER;
+            outliers <= outliers + 5'd1;
+            outlier_count <= outlier_count + 16'd1;
+          end else begin
+            trk_code <= CODE_TRACKED;
+            outliers <= '0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,134 @@
+// Recovery channel: frame tracker, 16 elastic buffers and NCOs, and the shared filter engine.
+module recovery_channel
+  import recovery_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [15:0]       mode,
+  input  logic [15:0]       enable,
+
+  // Tracker inputs
+  input  logic              frame_valid,
+  input  logic [31:0]       frame_number,
+  input  logic [31:0]       frame_stamp,
+  input  logic              switch_valid,
+  input  logic [31:0]       switch_frame,
+  input  logic              link_down,
+  input  logic              land_valid,
+  input  logic [31:0]       land_frame,
+
+  // Write port
+  input  logic              wr_valid,
+  input  logic [3:0]        wr_circuit,
+  input  logic [7:0]        wr_data,
+  input  logic [3:0]        wr_count,
+
+  // Line side
+  output logic [15:0]       tclk,
+  output logic [15:0]       tdata,
+
+  // Observation
+  output logic [31:0]       tick,
+  output logic              upd_valid,
+  output logic [3:0]        upd_circuit,
+  output logic [31:0]       upd_frame,
+  output logic [1:0]        upd_kind,
+  output logic [31:0]       upd_error,
+  output logic [31:0]       upd_integral,
+  output logic [31:0]       upd_freq,
+  output logic [19:0]       upd_base,
+  output logic              upd_gear,
+  output logic              upd_ais,
+  output logic              upd_slip,
+  output logic              trk_valid,
+  output logic [31:0]       trk_frame,
+  output logic [2:0]        trk_code,
+  output logic [31:0]       trk_residual,
+  output logic [55:0]       trk_instant,
+  output logic [37:0]       trk_period,
+  output logic [31:0]       trk_offset,
+  output logic              lof,
+  output logic              locked,
+
+  // Counters
+  output logic [15:0]       early_count,
+  output logic [15:0]       stale_count,
+  output logic [15:0]       outlier_count,
+  output logic [15:0]       lof_count,
+  output logic [15:0]       land_ignored_count,
+  output logic [15:0]       land_dropped_count,
+  output logic [15:0][15:0] slips
+);
+
+  // TRACKER
+  logic       anchor;
+  logic       latch;
+  logic [4:0] latch_frame;
+  logic       land_request;
+  logic [4:0] land_delay;
+
+  frame_tracker tracker (
+    .clk, .rst,
+    .frame_valid, .frame_number, .frame_stamp,
+    .switch_valid, .switch_frame, .link_down,
+    .land_valid, .land_frame,
+    .tick, .locked, .lof, .anchor, .latch, .latch_frame,
+    .land_request, .land_delay,
+    .trk_valid, .trk_frame, .trk_code, .trk_residual,
+    .trk_instant, .trk_period, .trk_offset,
+    .early_count, .stale_count, .outlier_count, .lof_count, .land_ignored_count
+  );
+
+  // FILTER ENGINE
+  logic [15:0][19:0] written;
+  logic [15:0][19:0] rcount;
+  logic [15:0][15:0] upper;
+  logic [15:0][7:0]  phase;
+  logic [15:0]       wrap;
+  logic [8:0]        history_address;
+  logic [27:0]       history_data;
+  logic [15:0]       freq_load;
+  logic [31:0]       freq_value;
+  logic [15:0]       ais;
+  logic [15:0]       jump_valid;
+  logic [11:0]       jump_words;
+  logic [4:0]        jump_bits;
+
+  filter_engine engine (
+    .clk, .rst, .mode, .enable,
+    .hold_request(lof), .land_request, .land_frame, .land_delay,
+    .mark_recenter(anchor),
+    .written, .rcount, .history_address, .history_data,
+    .freq_load, .freq_value, .ais, .jump_valid, .jump_words, .jump_bits,
+    .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral,
+    .upd_freq, .upd_base, .upd_gear, .upd_ais, .upd_slip,
+    .slips, .land_dropped_count
+  );
+
+  read_history history (
+    .clk, .rst, .latch, .latch_frame, .rcount, .phase,
+    .read_address(history_address), .read_data(history_data)
+  );
+
+  // CIRCUITS
+  for (genvar c = 0; c < CIRCUITS; c++) begin : circuit
+    nco oscillator (
+      .clk, .rst,
+      .freq_load(freq_load[c]), .freq_value,
+      .upper(upper[c]), .rcount(rcount[c]), .wrap(wrap[c])
+    );
+
+    elastic_buffer buffer (
+      .clk, .rst,
+      .write_valid(wr_valid && wr_circuit == 4'(c)),
+      .write_data(wr_data), .write_count(wr_count),
+      .wrap(wrap[c]), .ais(ais[c]),
+      .jump_valid(jump_valid[c]), .jump_words, .jump_bits,
+      .written(written[c]), .tdata(tdata[c])
+    );
+
+    assign phase[c] = upper[c][15:8];
+    assign tclk[c] = upper[c][15];
+  end
+
+endmodule
