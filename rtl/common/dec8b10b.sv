@@ -1,4 +1,4 @@
-// 8b/10b decoder for one lane that flags code and disparity errors by encoding its result again.
+// 8b/10b decoder for one lane, combinational, with code and disparity errors flagged.
 module dec8b10b
   import downpour_pkg::*;
 (
@@ -52,27 +52,48 @@ module dec8b10b
                     (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
 
   // CHECK
-  logic [9:0] expected, expected_other;
-  logic       unused_minus, unused_plus;
+  // A code is legal at a running disparity when each sub-block is legal at the disparity it
+  // meets and the choice between D.x.P7 and D.x.A7 is the one the encoder makes.
+  logic six_listed, six_at_minus, six_at_plus, four_at_minus, four_at_plus;
+  logic alternate, primary, needs_alternate_minus, needs_alternate_plus, control_alternate;
+  logic legal_minus, legal_plus, legal, legal_other;
 
-  enc8b10b at_disparity (
-    .data(data),
-    .control(control),
-    .disparity_in(disparity_in),
-    .code(expected),
-    .disparity_out(unused_minus)
-  );
+  always_comb begin
+    six_listed = six == CODE6_K28 || k28_plus;
+    for (int i = 0; i < 32; i++) begin
+      logic [5:0] candidate;
+      candidate = code6_minus(5'(i));
+      if (six == candidate || ((~balanced6(candidate) || i == 7) && six == ~candidate)) six_listed = 1'b1;
+    end
+  end
 
-  enc8b10b at_other_disparity (
-    .data(data),
-    .control(control),
-    .disparity_in(~disparity_in),
-    .code(expected_other),
-    .disparity_out(unused_plus)
-  );
+  assign six_at_minus = six_listed && ($countones(six) == 4 || ($countones(six) == 3 && six != 6'b000111));
+  assign six_at_plus = six_listed && ($countones(six) == 2 || ($countones(six) == 3 && six != 6'b111000));
+  assign four_at_minus = $countones(four) == 3 || ($countones(four) == 2 && four != 4'b0011);
+  assign four_at_plus = $countones(four) == 1 || ($countones(four) == 2 && four != 4'b1100);
 
-  assign code_error = code != expected && code != expected_other;
-  assign disparity_error = code != expected && code == expected_other;
+  assign alternate = four == CODE4_ALT7 || four == ~CODE4_ALT7;
+  assign primary = four == 4'b1110 || four == 4'b0001;
+  assign needs_alternate_minus = x == 5'd17 || x == 5'd18 || x == 5'd20;
+  assign needs_alternate_plus = x == 5'd11 || x == 5'd13 || x == 5'd14;
+  assign control_alternate = x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30 || six == CODE6_K28 || k28_plus;
+
+  // middle is the disparity after the 6b block, minus for 0 and plus for 1
+  function automatic logic legal_at(input logic six_ok, input logic middle);
+    logic four_ok, needs_alternate;
+    four_ok = middle ? four_at_plus : four_at_minus;
+    needs_alternate = middle ? needs_alternate_plus : needs_alternate_minus;
+    return six_ok && four_ok && (!alternate || needs_alternate || control_alternate) &&
+           (!primary || !(needs_alternate || six == CODE6_K28 || k28_plus));
+  endfunction
+
+  assign legal_minus = legal_at(six_at_minus, !balanced6(six));
+  assign legal_plus = legal_at(six_at_plus, balanced6(six));
+  assign legal = disparity_in ? legal_plus : legal_minus;
+  assign legal_other = disparity_in ? legal_minus : legal_plus;
+
+  assign code_error = !legal && !legal_other;
+  assign disparity_error = !legal && legal_other;
   assign disparity_out = $countones(code) == 5 ? disparity_in : $countones(code) > 5;
 
 endmodule

@@ -44,6 +44,8 @@ module enc8b10b
     else code = {six, four};
   end
 
-  assign disparity_out = $countones(code) == 5 ? disparity_in : $countones(code) > 5;
+  // Every control 6b block is unbalanced, so a control code flips the disparity when its 4b
+  // block is balanced.
+  assign disparity_out = control ? disparity_in ^ balanced4(code4_control(y)) : middle ^ ~balanced4(four_minus);
 
 endmodule

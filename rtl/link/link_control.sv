@@ -77,14 +77,22 @@ module link_control
   );
 
   // RECEIVED WORDS
-  logic        good;
+  // The CRC check has a register stage of its own to keep it off the slot logic.
+  logic        good, checked_valid, crc_match;
+  logic [63:8] checked;
   logic [7:0]  received_sequence, received_type;
   logic [39:0] received_arg;
 
-  assign received_sequence = received[63:56];
-  assign received_type = received[55:48];
-  assign received_arg = received[47:8];
-  assign good = received_valid && !received[64] && crc8_control(received[63:8]) == received[7:0];
+  always_ff @(posedge core_clk) begin
+    checked <= received[63:8];
+    crc_match <= !received[64] && crc8_control(received[63:8]) == received[7:0];
+    checked_valid <= !rst && received_valid;
+  end
+
+  assign received_sequence = checked[63:56];
+  assign received_type = checked[55:48];
+  assign received_arg = checked[47:8];
+  assign good = checked_valid && crc_match;
 
   // SEND SLOTS
   // One message is in flight at a time. An acknowledge waits in its own slot, and a newer
@@ -102,13 +110,15 @@ module link_control
   assign ctl_tx_ready = !rst && !pending;
   assign acknowledged = good && received_type == MSG_ACK && pending && received_arg[39:32] == pending_sequence;
 
-  always_comb begin
-    logic [55:0] body;
-    send_valid = ack_pending || (pending && due);
-    if (ack_pending) body = {ack_sequence, MSG_ACK, ack_sequence, 32'd0};
-    else body = {pending_sequence, pending_type, pending_arg};
-    send_word = {body, crc8_control(body)};
-  end
+  // The message CRC is taken once, when the message is accepted. An acknowledge's CRC
+  // depends on its sequence number alone.
+  logic [55:0] ack_body;
+  logic [7:0]  pending_crc;
+
+  assign ack_body = {ack_sequence, MSG_ACK, ack_sequence, 32'd0};
+  assign send_valid = ack_pending || (pending && due);
+  assign send_word = ack_pending ? {ack_body, crc8_control(ack_body)}
+                                 : {pending_sequence, pending_type, pending_arg, pending_crc};
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -119,6 +129,7 @@ module link_control
       pending_sequence <= '0;
       pending_type <= '0;
       pending_arg <= '0;
+      pending_crc <= '0;
       ack_sequence <= '0;
       timer <= '0;
       ctl_tx_acked <= 1'b0;
@@ -133,6 +144,7 @@ module link_control
         pending_sequence <= next_sequence;
         pending_type <= ctl_tx_type;
         pending_arg <= ctl_tx_arg;
+        pending_crc <= crc8_control({next_sequence, ctl_tx_type, ctl_tx_arg});
         next_sequence <= next_sequence + 8'd1;
       end
 
@@ -189,7 +201,7 @@ module link_control
         ctl_rx_arg <= received_arg;
         if (received_type == MSG_LINK) modem_link_up <= received_arg[39:32] == 8'd1;
       end
-      if (received_valid && !good) crc_errors <= crc_errors + 1'b1;
+      if (checked_valid && !crc_match) crc_errors <= crc_errors + 1'b1;
     end
   end
 

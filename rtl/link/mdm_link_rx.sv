@@ -69,7 +69,6 @@ module mdm_link_rx
     logic [7:0] data;
   } lane_symbol_t;
 
-  lane_symbol_t queue [4][8];
   lane_symbol_t head [4];
   logic [2:0]   write_index [4];
   logic [2:0]   read_index [4];
@@ -77,15 +76,16 @@ module mdm_link_rx
   logic [3:0]   present, pop, overflow;
 
   for (genvar lane = 0; lane < 4; lane++) begin : queues
+    (* ram_style = "distributed" *) lane_symbol_t queue [8];
     logic push;
 
     assign push = lane_valid[lane] && !(queued[lane] == 4'd8 && !pop[lane]);
     assign overflow[lane] = lane_valid[lane] && queued[lane] == 4'd8 && !pop[lane];
     assign present[lane] = queued[lane] != 4'd0;
-    assign head[lane] = queue[lane][read_index[lane]];
+    assign head[lane] = queue[read_index[lane]];
 
     always_ff @(posedge rx_word_clk) begin
-      if (push) queue[lane][write_index[lane]] <= {lane_marker[lane], lane_error[lane], lane_control[lane], lane_data[lane]};
+      if (push) queue[write_index[lane]] <= {lane_marker[lane], lane_error[lane], lane_control[lane], lane_data[lane]};
       if (rx_rst || !lane_aligned[lane]) begin
         write_index[lane] <= '0;
         read_index[lane] <= '0;

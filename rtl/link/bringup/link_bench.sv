@@ -48,6 +48,9 @@ module link_bench;
   int far_skew [4] = '{11, 0, 38, 6};
   int near_flip_lane = -1;
 
+  // +skew=N moves far lane 2 to N bits, to probe the deskew limit of 40 bits.
+  initial void'($value$plusargs("skew=%d", far_skew[2]));
+
   logic [63:0] near_line [4], far_line [4];
 
   always @(posedge near_clk)
