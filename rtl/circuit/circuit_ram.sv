@@ -15,7 +15,9 @@ module circuit_ram #(
   output logic [WIDTH-1:0]   b_rdata
 );
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+  // Every user keeps a read away from the address written in the same cycle, so no collision
+  // logic is built. Without no_rw_check Yosys doubles the blocks to give old data on a collision.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clk) begin
     if (a_write) memory[a_address] <= a_wdata;

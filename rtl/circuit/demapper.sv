@@ -77,6 +77,7 @@ module demapper
   localparam logic [1:0] KIND_ETHERNET = 2'd2;
 
   logic live;
+  logic accept_frame;
 
   always_ff @(posedge clk) live <= !rst && table_ready;
 
@@ -108,6 +109,8 @@ module demapper
   logic        accept;
   logic [11:0] write_pointer;
   logic [11:0] release_pointer;
+  logic [11:0] release_held;
+  logic        ring_room;
   logic        in_frame;
   logic [10:0] word_index;
   logic [11:0] frame_start;
@@ -121,9 +124,14 @@ module demapper
   logic [10:0] closed_words;
   logic [2:0]  queue_count;
 
-  assign rx_ready = live && !closing && !deciding
-                    && write_pointer - release_pointer < 12'd2047
-                    && queue_count < 3'(QUEUE_DEPTH);
+  assign rx_ready = live && !closing && !deciding && ring_room && queue_count < 3'(QUEUE_DEPTH);
+
+  // The release point only moves forward, so a copy a cycle old is safe, and the room test
+  // keeps two words spare for the writer's moves in the two cycles it lags.
+  always_ff @(posedge clk) begin
+    release_held <= release_pointer;
+    ring_room <= write_pointer - release_held < 12'd2045;
+  end
   assign accept = rx_valid && rx_ready;
   assign stamp_pop = accept && rx_sof;
 
@@ -197,7 +205,6 @@ module demapper
   logic [31:0] decided_stamp;
   logic [15:0] switch_distance;
 
-  logic        accept_frame;
   logic [3:0]  chosen;
   logic        by_length;
 
@@ -384,7 +391,13 @@ module demapper
   logic [7:0]  lane_byte;
 
   function automatic logic [10:0] container_base(input logic [1:0] slot, input logic [3:0] circuit);
-    return 11'(slot) * 11'd576 + {2'b00, circuit, 5'b00000} + {4'b0000, circuit, 2'b00};
+    logic [10:0] slot_base;
+    case (slot)
+      2'd0:    slot_base = 11'd0;
+      2'd1:    slot_base = 11'd576;
+      default: slot_base = 11'd1152;
+    endcase
+    return slot_base + {2'b00, circuit, 5'b00000} + {4'b0000, circuit, 2'b00};
   endfunction
 
   assign lane_byte = ring_data[31 - 8 * picked_lane -: 8];
@@ -437,8 +450,9 @@ module demapper
   end
 
   // WRITE-OUT
-  typedef enum logic [2:0] {OUT_IDLE, OUT_CONTROL, OUT_DECIDE, OUT_FILL, OUT_DATA, OUT_NEXT, OUT_LAND}
-    out_state_t;
+  typedef enum logic [2:0] {
+    OUT_IDLE, OUT_CONTROL, OUT_MEASURE, OUT_DECIDE, OUT_FILL, OUT_DATA, OUT_NEXT, OUT_LAND
+  } out_state_t;
   out_state_t  out_state;
   logic [31:0] out_number;
   logic [31:0] held_number;
@@ -462,6 +476,9 @@ module demapper
   logic [8:0]  count_new;
   logic [5:0]  residue;
   logic [12:0] low_fill, nominal_fill;
+  logic [8:0]  count_held;
+  logic [5:0]  residue_held;
+  logic [12:0] low_held, nominal_held;
   logic [5:0]  excess;
   logic        fits;
 
@@ -473,7 +490,7 @@ module demapper
                                   : {missing, 8'd0} - 13'(missing);
   assign nominal_fill = mode[circuit] ? {1'b0, missing, 7'd0} + {2'b00, missing, 6'd0} + 13'(missing)
                                       : {missing, 8'd0};
-  assign excess = residue - low_fill[5:0];
+  assign excess = residue_held - low_held[5:0];
   assign fits = {1'b0, excess} <= {1'b0, missing, 1'b0};
   assign landed = out_state == OUT_LAND;
 
@@ -533,21 +550,30 @@ module demapper
           if (step == 6'd2) copies[1] <= slot_rdata;
           if (step == 6'd3) begin
             control <= (copies[0] & copies[1]) | (copies[1] & slot_rdata) | (copies[0] & slot_rdata);
-            out_state <= OUT_DECIDE;
+            out_state <= OUT_MEASURE;
           end
         end
 
-        OUT_DECIDE: begin
+        // the count, the RUN residue and the fill range, then the fill itself
+        OUT_MEASURE: begin
           last_run[circuit] <= control[5:0];
           ones <= control[7:6] == 2'd3;
+          count_held <= count_new;
+          residue_held <= residue;
+          low_held <= low_fill;
+          nominal_held <= nominal_fill;
+          out_state <= OUT_DECIDE;
+        end
+
+        OUT_DECIDE: begin
           step <= 6'd3;
-          if (check_mode && residue != 0) container_errors <= container_errors + 16'd1;
+          if (check_mode && residue_held != 0) container_errors <= container_errors + 16'd1;
           if (fill_mode && !fits) container_errors <= container_errors + 16'd1;
           if (fill_mode) begin
-            bits_left <= fits ? low_fill + 13'(excess) : nominal_fill;
+            bits_left <= fits ? low_held + 13'(excess) : nominal_held;
             out_state <= OUT_FILL;
           end else begin
-            bits_left <= 13'(count_new);
+            bits_left <= 13'(count_held);
             out_state <= OUT_DATA;
           end
         end
@@ -557,7 +583,7 @@ module demapper
           wr_circuit <= circuit;
           wr_data <= 8'hFF;
           wr_count <= bits_left > 13'd8 ? 4'd8 : bits_left[3:0];
-          bits_left <= bits_left > 13'd8 ? bits_left - 13'd8 : 13'(count_new);
+          bits_left <= bits_left > 13'd8 ? bits_left - 13'd8 : 13'(count_held);
           if (bits_left <= 13'd8) out_state <= OUT_DATA;
         end
 

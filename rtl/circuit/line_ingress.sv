@@ -66,6 +66,8 @@ module line_ingress
   logic [2:0]  bits_now;
   logic [8:0]  count_now;
   logic        gap_now;
+  logic [3:0]  near_nominal;               // window_bits at NOM-2, NOM-1, NOM, NOM+1
+  logic        count_fits;
   logic        bad_window;
   logic        lost;
   logic [8:0]  nom;
@@ -75,11 +77,17 @@ module line_ingress
   assign assembly_now = take ? {assembly[6:0], rdata_sync} : assembly;
   assign bits_now = assembly_bits + 3'(take);
   assign count_now = window_bits + 9'(take && window_bits != 9'h1FF);
-  assign gap_now = gap >= (mode ? GAP_DS1 : GAP_E1);
+  assign gap_now = gap == (mode ? GAP_DS1 : GAP_E1);
   assign tail_now = (assembly_now << (4'd8 - 4'(bits_now))) | (8'hFF >> bits_now);
 
   // A window with a count the container cannot hold is sent as LOS and restarts the clear count.
-  assign bad_window = gap_seen || gap_now || count_now < nom - 9'd1 || count_now > nom + 9'd1;
+
+  // The count is tested on the window's register so that the close does not wait on the adder.
+  always_comb
+    for (int i = 0; i < 4; i++) near_nominal[i] = window_bits == nom - 9'd2 + 9'(i);
+  assign count_fits = take ? |near_nominal[2:0] : |near_nominal[3:1];
+
+  assign bad_window = gap_seen || gap_now || !count_fits;
   assign lost = los || bad_window;
 
   always_ff @(posedge clk) begin
@@ -124,7 +132,7 @@ module line_ingress
         closed_tail <= bits_now == 0 ? 8'hFF : tail_now;
         closed_count <= lost ? 9'd0 : count_now;
         closed_control[5:0] <= run + (lost ? nom[5:0] : count_now[5:0]);
-        closed_control[7:6] <= lost ? 2'd3 : 2'(count_now - (nom - 9'd1));
+        closed_control[7:6] <= lost ? 2'd3 : 2'(count_now[1:0] - nom[1:0] + 2'd1);
         run <= run + (lost ? nom[5:0] : count_now[5:0]);
         if (bad_window) begin
           los <= 1'b1;

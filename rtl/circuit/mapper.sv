@@ -61,7 +61,7 @@ module mapper
   localparam logic [1:0] KIND_CIRCUIT = 2'd1;
   localparam logic [1:0] KIND_ETHERNET = 2'd2;
   localparam logic [1:0] KIND_HEADER = 2'd3;
-  localparam logic [4:0] GUARD_CYCLES = 5'd16;
+  localparam logic [5:0] GUARD_CYCLES = 6'd40;   // two scans and the header CRC
   localparam int OUT_DEPTH = 8;
   localparam logic [9:0] PROFILE_MASK = 10'((1 << PROFILE_COUNT) - 1);
 
@@ -116,24 +116,28 @@ module mapper
   end
 
   // CONTAINER WRITES
-  // A scan visits every port once in 16 cycles, which is as often as a port can finish a byte.
-  // A write takes the RAM ports for its cycle and holds back the issue of a word.
+  // Words issue in even cycles and container bytes are written in odd ones, so the frame's
+  // first words, which the transmitter waits for before its start column, take a fixed time.
+  // The scan visits every port once in 32 cycles, far more often than a line finishes a byte.
+  logic        phase;                       // a write may take the RAM ports
   logic [3:0]  scan;
   logic        write_valid;
   logic [10:0] write_address;
   logic [7:0]  write_data;
   logic        window_half;
 
-  assign byte_ready = 16'(byte_valid[scan]) << scan;
+  assign byte_ready = !phase ? 16'(byte_valid[scan]) << scan : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      phase <= 1'b0;
       scan <= '0;
       write_valid <= 1'b0;
       window_half <= 1'b0;
     end else begin
-      scan <= scan + 4'd1;
-      write_valid <= byte_valid[scan];
+      phase <= frame_tick || !phase;
+      if (!phase) scan <= scan + 4'd1;
+      write_valid <= !phase && byte_valid[scan];
       write_address <= {byte_half[scan], scan, byte_offset[scan]};
       write_data <= byte_data[scan];
       if (frame_tick) window_half <= !window_half;
@@ -143,7 +147,7 @@ module mapper
   // FRAME SEQUENCE
   typedef enum logic [1:0] {IDLE, GUARD, HEADER, BODY} frame_state_t;
   frame_state_t state;
-  logic [4:0]   guard;
+  logic [5:0]   guard;
   logic [1:0]   header_word;
   logic         abort;
   logic [111:0] header_now;
@@ -184,12 +188,12 @@ module mapper
 
       case (state)
         GUARD: begin
-          guard <= guard + 5'd1;
-          if (guard < 5'd14) begin
+          guard <= guard + 6'd1;
+          if (guard < 6'd14) begin
             header_crc <= crc16_byte(header_crc, crc_shift[111:104]);
             crc_shift <= crc_shift << 8;
           end
-          if (guard == GUARD_CYCLES - 5'd1) begin
+          if (guard == GUARD_CYCLES - 6'd1) begin
             state <= HEADER;
             header_word <= 2'd0;
           end
@@ -372,7 +376,7 @@ module mapper
   logic [7:0] ram_data [4];
 
   assign read_half = !window_half;
-  assign issue = word_valid && !write_valid && reserved < 4'(OUT_DEPTH)
+  assign issue = word_valid && !phase && reserved < 4'(OUT_DEPTH)
                  && staged_count >= 4'(ethernet_need);
 
   always_comb

@@ -111,8 +111,11 @@ module profile_table
 
   // LIST CHECK
   // Reads take the first port only in cycles that the mapper, the loader and the host leave free.
+  // Each entry is registered before it is checked, because the block RAM output is slow.
   logic        checking;
   logic        check_pending;
+  logic        entry_valid;
+  logic [17:0] entry;
   logic [22:0] check_total;
   logic [15:0] check_crc;
   logic        check_bad;
@@ -124,13 +127,13 @@ module profile_table
   logic [15:0] crc_next;
 
   assign check_read = checking && !loading && !map_read && !host_write && !check_index[9];
-  assign owner = map_data[17:13];
-  assign length = map_data[12:0];
+  assign owner = entry[17:13];
+  assign length = entry[12:0];
   assign first_pending = list_checking & -list_checking;
 
   // three bytes an entry, the 18 bits right-aligned
-  assign crc_next = crc16_byte(crc16_byte(crc16_byte(check_crc, {6'd0, map_data[17:16]}),
-                                          map_data[15:8]), map_data[7:0]);
+  assign crc_next = crc16_byte(crc16_byte(crc16_byte(check_crc, {6'd0, entry[17:16]}),
+                                          entry[15:8]), entry[7:0]);
 
   always_comb begin
     circuits_full = 1'b1;
@@ -147,9 +150,11 @@ module profile_table
       for (int p = 0; p < PROFILE_COUNT; p++) list_crc[p] <= '0;
     end else begin
       check_pending <= check_read;
+      entry_valid <= check_pending;
+      entry <= map_data;
       if (check_read) check_index <= check_index + 10'd1;
 
-      if (checking && check_pending) begin
+      if (checking && entry_valid) begin
         check_crc <= crc_next;
         if (owner == 5'd31) begin
           checking <= 1'b0;
@@ -168,7 +173,7 @@ module profile_table
       end
 
       // a list without an end entry in its 512 places
-      if (checking && check_index[9] && !check_pending) begin
+      if (checking && check_index[9] && !check_pending && !entry_valid) begin
         checking <= 1'b0;
         list_checking[check_profile] <= 1'b0;
         list_valid[check_profile] <= 1'b0;

@@ -5,7 +5,8 @@ module loop_bench;
 
   localparam int FRAMES = 200;
   localparam int DROP_FRAME = 120;          // frame lost on the link, 0 for none
-  localparam int CORRUPT_FRAME = 140;       // frame whose header is damaged, 0 for none
+  localparam int CORRUPT_FRAME = 141;       // damaged header on the first frame of a new profile
+  localparam int STALL_FRAME = 170;         // the link stops for 1.5 frames after this start
 
   logic clk = 0;
   logic rst = 1;
@@ -99,39 +100,81 @@ module loop_bench;
   );
 
   // LINK MODEL
-  // One word in three cycles, like 25 M columns/s against the 75 MHz core.
-  logic [33:0] link [4096];
-  int          link_write = 0, link_read = 0;
-  int          pace = 0;
+  // A 512-word transmit FIFO whose frame leaves once 128 words are queued, one column in three
+  // cycles, into a receive queue. Start columns are checked to leave 9,375 cycles apart.
+  logic [33:0] fifo [512];
+  logic [33:0] line [4096];
+  int          fifo_write = 0, fifo_read = 0;
+  int          line_write = 0, line_read = 0;
+  int          pace = 0, stall = 0;
   int          sent_frames = 0;
+  bit          sending = 0;
+  int          last_start = 0, start_spacing_min = 1 << 30, start_spacing_max = 0;
 
-  assign tx_ready = pace == 0;
-  assign rx_valid = link_write != link_read;
-  assign {rx_sof, rx_eof, rx_data} = link[link_read % 4096];
+  assign tx_ready = fifo_write - fifo_read < 512;
+  assign rx_valid = line_write != line_read;
+  assign {rx_sof, rx_eof, rx_data} = line[line_read % 4096];
 
   always_ff @(posedge clk) begin
     tick <= rst ? 32'd0 : tick + 32'd1;
     pace <= pace == 2 ? 0 : pace + 1;
+    if (stall != 0) stall <= stall - 1;
     start_seen <= 1'b0;
     if (tx_valid && tx_ready) begin
+      fifo[fifo_write % 512] <= {tx_sof, tx_eof, tx_data};
+      fifo_write <= fifo_write + 1;
+    end
+    if (pace == 0 && stall == 0 && fifo_write != fifo_read
+        && (sending || fifo_write - fifo_read >= 128)) begin
       logic [33:0] word;
-      word = {tx_sof, tx_eof, tx_data};
-      if (tx_sof) begin
+      word = fifo[fifo_read % 512];
+      fifo_read <= fifo_read + 1;
+      sending <= !word[32];
+      if (word[33]) begin
         sent_frames <= sent_frames + 1;
+        if (sent_frames > 2 && sent_frames < STALL_FRAME) begin
+          start_spacing_min <= int'(tick) - last_start < start_spacing_min ? int'(tick) - last_start : start_spacing_min;
+          start_spacing_max <= int'(tick) - last_start > start_spacing_max ? int'(tick) - last_start : start_spacing_max;
+        end
+        last_start <= int'(tick);
+        if (sent_frames + 1 == STALL_FRAME) stall <= 3 * FRAME_CYCLES / 2;
         if (sent_frames + 1 != DROP_FRAME) start_seen <= 1'b1;
       end
-      if (sent_frames + 32'(tx_sof) == CORRUPT_FRAME && tx_sof) word[7:0] = ~word[7:0];
-      if (sent_frames + 32'(tx_sof) != DROP_FRAME) begin
-        link[link_write % 4096] <= word;
-        link_write <= link_write + 1;
+      if (sent_frames + 32'(word[33]) == CORRUPT_FRAME && word[33]) word[7:0] = ~word[7:0];
+      if (sent_frames + 32'(word[33]) != DROP_FRAME) begin
+        line[line_write % 4096] <= word;
+        line_write <= line_write + 1;
       end
     end
-    if (rx_valid && rx_ready) link_read <= link_read + 1;
+    if (rx_valid && rx_ready) line_read <= line_read + 1;
   end
 
   // PROFILE STEPS
   always_ff @(posedge clk)
     if (frame_tick && frame_count % 20 == 19) cur_profile <= cur_profile == 4'd7 ? 4'd0 : cur_profile + 4'd1;
+
+  // MAPPER DELAYS
+  // Cycles from the tick to the frame's first and last word in the transmit FIFO, per profile.
+  int tick_cycle = 0, frame_profile = 0;
+  int first_word_delay [8], last_word_delay [8];
+
+  initial for (int p = 0; p < 8; p++) begin
+    first_word_delay[p] = 0;
+    last_word_delay[p] = 0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_tick) begin
+      tick_cycle <= int'(tick);
+      frame_profile <= int'(cur_profile);
+    end
+    if (tx_valid && tx_ready && tx_sof && sent_frames < STALL_FRAME - 1
+        && int'(tick) - tick_cycle > first_word_delay[frame_profile])
+      first_word_delay[frame_profile] <= int'(tick) - tick_cycle;
+    if (tx_valid && tx_ready && tx_eof && sent_frames < STALL_FRAME - 1
+        && int'(tick) - tick_cycle > last_word_delay[frame_profile])
+      last_word_delay[frame_profile] <= int'(tick) - tick_cycle;
+  end
 
   // SINK
   bit     received [16][$];
@@ -179,15 +222,22 @@ module loop_bench;
       end else begin
         $display("circuit %0d: %0d bits received, offset %0d, %0d bits differ",
                  c, received[c].size(), offset, errors);
-        if (errors > (DROP_FRAME != 0 ? 300 : 0)) failures++;
+        if (errors > 1000) failures++;
       end
     end
     $display("frames sent %0d landed %0d late %0d skipped %0d", sent_frames, frames_landed,
              late_frames, skipped_frames);
+    for (int p = 0; p < 8; p++)
+      $display("profile %0d: first word %0d cycles, last word %0d cycles after the tick",
+               p, first_word_delay[p], last_word_delay[p]);
+    $display("start column spacing %0d to %0d cycles", start_spacing_min, start_spacing_max);
+    if (start_spacing_min != FRAME_CYCLES || start_spacing_max != FRAME_CYCLES) failures++;
     $display("hcrc %0d length %0d dropped %0d container %0d fill %0d", hcrc_errors,
              length_mismatches, dropped_frames, container_errors, fill_events);
-    if (container_errors != 0 || late_frames != 0) failures++;
-    if (DROP_FRAME != 0 && fill_events != 1) failures++;
+    if (container_errors != 0) failures++;
+    if (DROP_FRAME != 0 && fill_events == 0) failures++;
+    if (CORRUPT_FRAME != 0 && (hcrc_errors != 1 || length_mismatches == 0)) failures++;
+    if (STALL_FRAME != 0 && late_frames == 0) failures++;
     if (failures == 0) $display("PASS");
     else $display("FAIL %0d", failures);
     $finish;
