@@ -73,6 +73,7 @@ module mdm_link_tx
   logic [31:0] column_data;
   logic [63:0] word_hold;
   logic        start_ready, stray, broken, take_word;
+  logic [7:0]  since_idle;                  // control-word columns since the last idle
 
   // rd_level counts the words behind the head, so the head itself makes up the difference.
   assign start_ready = queue_valid && queue_sof && 32'(queue_level) + 1 >= START_LEVEL;
@@ -81,7 +82,9 @@ module mdm_link_tx
   // A frame breaks when its next word is missing, or when a new frame begins inside it
   // because the core side was reset.
   assign broken = !queue_valid || (queue_sof && !first_word);
-  assign take_word = state == OUTSIDE && !start_ready && !stray && ctl_valid;
+  // A control word starts only if its three columns still end within 255 columns of the last
+  // idle, so there is an idle in every 256 columns outside frames.
+  assign take_word = state == OUTSIDE && !start_ready && !stray && ctl_valid && since_idle <= 8'd252;
 
   always_comb begin
     queue_ready = 1'b0;
@@ -99,6 +102,7 @@ module mdm_link_tx
       first_word <= 1'b0;
       column_control <= 1'b1;
       column_data <= {4{K28_5}};
+      since_idle <= '0;
       frames_sent <= '0;
       underruns <= '0;
       stray_words <= '0;
@@ -116,9 +120,13 @@ module mdm_link_tx
               state <= FRAME;
             end else if (stray) begin
               stray_words <= stray_words + 1'b1;
-            end else if (ctl_valid) begin
+              since_idle <= '0;
+            end else if (take_word) begin
               column_data <= {4{K28_0}};
+              since_idle <= since_idle + 8'd3;
               state <= WORD_HIGH;
+            end else begin
+              since_idle <= '0;
             end
           end
 
