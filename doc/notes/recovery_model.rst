@@ -17,7 +17,16 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, ``make -C model fade`` builds the runner and ``make -C model test`` runs the unit checks, ``fade-short`` and the two planted-fault runs. ``make -C model directed`` runs the directed scenarios and ``make -C model fade-full`` the full fade. The code is built with ``g++ -std=c++17 -O2``.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``.
+
+============================  ===================================================================================================================  =============
+Target                        Runs                                                                                                                 Time
+============================  ===================================================================================================================  =============
+``make -C model -j5 test``    unit checks, then the two planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 2 min
+``make -C model fade-short``  ``fade-short`` with the model alone                                                                                  10 s
+``make -C model directed``    lost-frame, latency-fall, link-loss and step-pair                                                                    about 6 min
+``make -C model fade-full``   the 15 s fade and its reference run, in two threads                                                                  about 4.5 min
+============================  ===================================================================================================================  =============
 
 Model
 -----
@@ -71,18 +80,18 @@ Named scenarios
 
 All scenarios use the same 16 sources: E1 at +50 and -50 ppm, DS1 at +32 and -32 ppm, four of these drifting at 0.05 to 0.1 ppm/s, a source at 0 ppm in each mode, two at other offsets, and two drifting at 0.08 ppm/s across wide ranges. The modem latencies of profiles 0 to 7 are 0, 1,000, 400, 700, 150, 900, 300 and 600 us, so the step from 0 to 1 raises the latency by 1 ms and the step back lowers it by 1 ms.
 
-==============  ======  ===========================================================================  ==============================
-Scenario        Length  Events                                                                       Bars
-==============  ======  ===========================================================================  ==============================
-fade            15 s    acquisition to 6 s, 14 steps 0 to 7 and back every 0.3 s, link loss 11.5 to  all, settling in three 1 s
-                        12 s, frame counter wraps at 0.5 s                                           windows, phase per step
-fade-short      0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost frames, link loss     exactness, slips, AIS, service
-                        0.25 to 0.26 s                                                               within 40 ms
-lost-frame      4 s     one lost frame at 2.5 s, three at 3.2 s                                      slips, loop pull
-latency-fall    3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s                phase
-link-loss       4.5 s   link loss 2.0 to 2.3 s with a step to profile 3 inside it                    service within 2 s
-step-pair       3.5 s   steps 0 to 1 and 1 to 2, 33 frames apart                                    phase
-==============  ======  ===========================================================================  ==============================
+============  ======  ============================================================  ==============================
+Scenario      Length  Events                                                        Bars
+============  ======  ============================================================  ==============================
+fade          15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, one every     all, settling in three 1 s
+                      0.3 s, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
+fade-short    0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, service
+                      frames in a row, link loss from 0.25 to 0.26 s                within 40 ms
+lost-frame    4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
+latency-fall  3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
+link-loss     4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
+step-pair     3.5 s   steps from 0 to 1 and from 1 to 2, 33 frames apart            phase
+============  ======  ============================================================  ==============================
 
 ``fade-short`` does not settle the loops and checks no settling or phase bar. ``fade --old-window`` closes the absorption window ten frames after the switch as the plan did, and ``--no-fill`` turns the fill rule off.
 
