@@ -83,8 +83,8 @@ All scenarios use the same 16 sources: E1 at +50 and -50 ppm, DS1 at +32 and -32
 ============  ======  ============================================================  ==============================
 Scenario      Length  Events                                                        Bars
 ============  ======  ============================================================  ==============================
-fade          15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, one every     all, settling in three 1 s
-                      0.3 s, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
+fade          15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
+                      apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
 fade-short    0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, service
                       frames in a row, link loss from 0.25 to 0.26 s                within 40 ms
 lost-frame    4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
