@@ -745,8 +745,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       const uint64_t from = to_cycle(config.losses[k].time), to = from + to_cycle(0.05);
       size_t events = 0;
       for (const Sink& sink : s.sinks)
-        for (const Event& event : sink.events) events += event.cycle >= from && event.cycle < to;
-      text += format("bar  no slip across %u lost frame%s at %.3f s: %zu events in 50 ms: %s\n", config.losses[k].count,
+        for (const Event& event : sink.events)
+          events += event.cycle >= from && event.cycle < to && window_of(sink, event.cycle) < 0;
+      text += format("bar  no slip across %u lost frame%s at %.3f s: %zu events in 50 ms outside link loss: %s\n", config.losses[k].count,
                      config.losses[k].count > 1 ? "s" : "", config.losses[k].time, events, verdict(events == 0));
       text += format("bar  loop error across %u lost frame%s at %.3f s: largest move %.0f (before %.0f), limit %.0f%s: %s\n",
                      config.losses[k].count, config.losses[k].count > 1 ? "s" : "", config.losses[k].time, worst,
@@ -823,6 +824,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
     }
   }
 
+  if (config.settle_windows.empty()) text += "not checked: settled frequency (no settling window in this scenario)\n";
+  if (!config.check_phase) text += "not checked: phase move per step (no reference run in this scenario)\n";
+  if (!config.check_pull) text += "not checked: loop error across lost frames\n";
   text += format("link  %llu far frames, %llu sent, %llu lost by the radio, %llu dropped at link loss, %llu fills, "
                  "%zu loss of frame\n",
                  (unsigned long long)s.frames_built, (unsigned long long)s.frames_sent,

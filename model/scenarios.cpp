@@ -64,6 +64,7 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.first_frame = 0xFFFFF800u;
     ladder(config, 0.1, 0.01);
     config.losses = {{0.235, 1}, {0.241, 2}};
+    config.check_pull = true;
     config.outages.push_back({0.25, 0.26});
     config.service_limit = 0.04;
   } else if (name == "lost-frame") {
