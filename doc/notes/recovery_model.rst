@@ -17,7 +17,7 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. The model alone steps about 10 million cycles a second, and a scenario adds about a third to that.
 
 ============================  ===================================================================================================================  =============
 Target                        Runs                                                                                                                 Time
@@ -40,6 +40,7 @@ Where the specification leaves a point open we decided as follows. Each decision
 - The tracking gear is chosen on ``age`` before the frame's increment, so the first 64 frames after the anchor use ``a`` = 3 and ``b`` = 7.
 - The anchor clears the known switch ``S`` together with ``window``. Without this, a switch announced before a link loss would reopen the window at the first frame after the anchor and declare loss of frame again at once, because ``n`` - ``S`` would already exceed 256.
 - ``switch_valid`` is taken only while ``locked`` is set, on the registers of its cycle. A frame in the same cycle does not see the new ``S``.
+- An outlier, like every other used frame, sets ``last`` and ``last_r``. We read "changes nothing but ``outliers``" as applying to the timeline, because the next sentence sets both registers in either case.
 - ``|r - last_r|`` is formed without overflow.
 - A frame in the window that does not close it declares loss of frame when ``n`` - ``S`` >= 256.
 - When an instant is due in the cycle of a tracking correction, both are added to ``instant``, and the instant uses the old ``period``.
@@ -85,8 +86,8 @@ Scenario      Length  Events                                                    
 ============  ======  ============================================================  ==============================
 fade          15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
                       apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
-fade-short    0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, service
-                      frames in a row, link loss from 0.25 to 0.26 s                within 40 ms
+fade-short    0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, loop
+                      frames in a row, link loss from 0.25 to 0.26 s                pull, service within 40 ms
 lost-frame    4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
 latency-fall  3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
 link-loss     4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
