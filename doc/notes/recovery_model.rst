@@ -17,7 +17,7 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. The model alone steps about 10 million cycles a second, and a scenario adds about a third to that.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4.4 million cycles a second on one core, so the full fade takes about 4.5 min.
 
 ============================  ===================================================================================================================  =============
 Target                        Runs                                                                                                                 Time
