@@ -207,30 +207,32 @@ Register               Format                   Meaning
 
 Every register is updated from the values it held in the same cycle, so one cycle can hold an instant and a frame without either seeing the other's update.
 
-**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``[55:24] >= 0, the tracker writes ``instant``[55:24] to ``history``[``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant``, increments ``index`` and increments ``missing``. Loss of frame is declared when ``missing`` reaches 4, or 10 while ``window`` is set.
+**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``[55:24] >= 0, the tracker writes ``instant``[55:24] to ``history``[``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
 
 **Anchor.** While ``locked`` is clear and ``link_down`` is low, the first ``frame_valid`` anchors the timeline to its frame ``n`` and stamp ``t``:
 
-- ``instant`` = (``t`` << 24) + 10 x ``period`` - (84,375 << 24), keeping the ``period`` learnt before;
-- ``index`` = ``first`` = ``n`` + 10, ``offset`` = 84,375, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = 0, ``window`` cleared, ``last`` = ``n``, ``last_r`` = 0;
-- ``locked`` is set and every recovery loop is marked for re-centering.
+- ``instant`` = (``t`` << 24) + 10 x ``period`` - (89,063 << 24), keeping the ``period`` learnt before;
+- ``index`` = ``n`` + 10, ``first`` = ``n`` + 16, ``offset`` = 89,063, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = 0, ``window`` and the known switch cleared, ``last`` = ``n``, ``last_r`` = 0;
+- ``locked`` is set.
 
-84,375 ticks is nine nominal frames. The timeline therefore runs 1.125 ms ahead of the arrivals at the anchor, so every frame's instant has passed before the frame lands whatever the modem latency later does within its 1 ms range (see Budgets). The first ten frames after the anchor have no instant and update no loop.
+89,063 ticks is nine and a half nominal frames. The timeline therefore runs 1.19 ms ahead of the arrivals at the anchor, so every frame's instant has passed before the frame lands whatever the modem latency later does within its 1 ms range (see Budgets), and every instant falls half a frame from the arrivals on either side. The first ten frames after the anchor have no instant. Landing passes start at frame ``n`` + 16, when the buffer holds enough bits written since the anchor that the re-centered reader starts 2.5 frames after the first of them. No loop has to be marked at the anchor, because the hold pass at reset or at loss of frame has set ``recenter`` and nothing clears it before that landing pass.
 
-**Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age``. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else. Otherwise the residual is
+**Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age`` (saturating), early and stale frames included. The gear of its correction is chosen on ``age`` before this increment. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else, ``last`` and ``last_r`` included. Otherwise the residual is
 
     ``r`` = ``t`` - ``history``[``n`` mod 32] - ``offset``   (32-bit, signed)
 
-A ``switch_valid`` makes its frame the known switch ``S`` when no switch is known, ``window`` is clear and ``switch_frame`` - ``last`` > 0. Otherwise it is ignored. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
+A ``switch_valid`` while ``locked`` is set makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
 
-- *In the window*, the frame is steady if ``n`` = ``last`` + 1 and \|``r`` - ``last_r``\| <= 8. A steady frame increments ``steady`` and adds ``r`` to ``sum``, and any other frame clears both. When ``steady`` reaches 8 and ``n`` - ``S`` >= 32, the window closes: ``offset`` += ``sum`` >>> 3, ``window`` and ``S`` are cleared, ``steady`` = ``sum`` = 0. When ``steady`` reaches 8 earlier, ``steady`` and ``sum`` are cleared and a new run starts. If ``n`` - ``S`` reaches 256 without closing, loss of frame is declared. ``instant`` and ``period`` are not changed in the window.
-- *Outside the window*, a residual with \|``r``\| > 256 is an outlier. It changes nothing but ``outliers``, and 16 in a row declare loss of frame. Any other residual clears ``outliers`` and corrects the timeline with gear shifts ``a`` and ``b``:
+- *In the window*, the frame is steady if ``n`` = ``last`` + 1 and \|``r`` - ``last_r``\| <= 8. A steady frame increments ``steady`` and adds ``r`` to ``sum``, and any other frame clears both. When ``steady`` reaches 8 and ``n`` - ``S`` >= 32, the window closes: ``offset`` += ``sum`` >>> 3, ``window`` and ``S`` are cleared, ``steady`` = ``sum`` = 0. When ``steady`` reaches 8 earlier, ``steady`` and ``sum`` are cleared and a new run starts. A frame in the window that does not close it declares loss of frame when ``n`` - ``S`` >= 256. ``instant`` and ``period`` are not changed in the window.
+- *Outside the window*, a residual with \|``r``\| > 256 is an outlier. It leaves the timeline unchanged and increments ``outliers``, and 16 in a row declare loss of frame. Any other residual clears ``outliers`` and corrects the timeline with gear shifts ``a`` and ``b``:
 
     ``instant`` += ``r`` << (24 - ``a``),   ``period`` += ``r`` << (24 - ``b``)
 
+  When an instant is due in the same cycle, ``instant`` takes both additions.
+
   with ``a`` = 3 and ``b`` = 7 while ``age`` < 64, and ``a`` = 6 and ``b`` = 13 after. The correction of ``instant`` applies to the next instant due.
 
-In both cases ``last`` = ``n`` and ``last_r`` = ``r`` afterwards.
+In both cases, outliers included, ``last`` = ``n`` and ``last_r`` = ``r`` afterwards. The difference \|``r`` - ``last_r``\| is formed without overflow.
 
 Each gear pair keeps ``b`` = 2``a`` + 1, which gives a damping factor of 0.71. The fast gear settles a 100 ppm reference offset (0.94 ticks per frame) within the first 64 frames, and the slow gear has a time constant of about 64 frames (8 ms).
 
@@ -243,7 +245,7 @@ The window is held until arrivals have been steady for eight frames and at least
 Elastic buffer
 --------------
 
-Each circuit has a buffer of four DP16KD blocks, organized as 4,096 words of 18 bits, 73,728 bits in all (36 ms at E1, 47.8 ms at DS1). The writer and the reader each keep a 20-bit count of bits, ``W`` and ``rcount``, and a bit address that advances with the count modulo 73,728. A per-circuit 20-bit ``base`` is added to ``rcount`` to give the reader's logical position ``rcount`` + ``base``. Differences of counts are taken modulo 2^20 and read as signed, which is exact while the fill stays below 2^19 bits.
+Each circuit has a buffer of four DP16KD blocks, organized as 4,096 words of 18 bits, 73,728 bits in all (36 ms at E1, 47.8 ms at DS1). The writer and the reader each keep a count of bits, ``W`` and ``rcount``, modulo ``M`` = 589,824 (eight times 73,728, in 20 bits), and a bit address that advances with the count modulo 73,728. A per-circuit ``base``, also modulo ``M``, is added to ``rcount`` to give the reader's logical position ``rcount`` + ``base``. Differences of counts are taken modulo ``M`` and read as signed, in [-``M``/2, ``M``/2), which is exact while the fill stays within 294,912 bits. Because ``M`` is a multiple of the buffer size, a position modulo ``M`` also fixes the bit address, so the reader lands on the right bit after a re-center whatever the length of the outage before it. Counts modulo 2^20 would not, because 2^20 is 16,384 modulo 73,728.
 
 The write port is shared by all circuits and takes at most one byte per cycle:
 
@@ -256,9 +258,9 @@ Signal                 Meaning
 ``wr_count[3:0]``      number of valid bits, 1 to 8, taken from bit 7 down
 =====================  =====================================================================
 
-A write in cycle ``t`` is counted in ``W`` from cycle ``t`` + 1. Fill bits are written through the same port.
+A write in cycle ``t`` is counted in ``W`` from cycle ``t`` + 1. A write with a count of 0 or above 8 writes nothing and is counted as a port error. Fill bits are written through the same port. A read of a bit written in the same cycle returns the old bit, and the buffer's content after configuration is 0.
 
-The reader is driven by the circuit's NCO. When the NCO's upper half carries out in cycle ``t``, the bit at the reader's logical position is driven on TDATA from cycle ``t`` + 1, or 1 while the circuit sends AIS, and ``rcount`` increments. When ``base`` changes by ``D``, the reader's address moves by ``D`` modulo 73,728. The data it reads is not used until AIS is removed one pass later (below), which leaves the address arithmetic a whole frame.
+The reader is driven by the circuit's NCO. When the NCO's upper half carries out in cycle ``t``, the bit at the reader's logical position is driven on TDATA from cycle ``t`` + 1, or 1 when ``ais`` is set in cycle ``t``, and ``rcount`` increments. AIS therefore starts and ends on bit boundaries. When ``base`` changes by ``D``, the reader's address moves by ``D`` modulo 73,728 in the cycle the pass's results take effect. The data it reads is not used until AIS is removed one pass later (below), which leaves the address arithmetic a whole frame.
 
 NCO
 ---
@@ -267,7 +269,7 @@ Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``h
 
 - {``c``, ``lo``} (``t`` + 1) = ``lo``(``t``) + ``F``[15:0](``t``)
 - {``wrap``, ``hi``} (``t`` + 1) = ``hi``(``t``) + ``F``[31:16](``t``) + ``c``(``t``)
-- ``rcount``(``t`` + 1) = ``rcount``(``t``) + ``wrap``(``t`` + 1)
+- ``rcount``(``t`` + 1) = (``rcount``(``t``) + ``wrap``(``t`` + 1)) mod ``M``
 
 TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
 
@@ -282,7 +284,7 @@ and it is kept in a history of 32 frames per circuit, addressed by ``j`` mod 32.
 Filter engine
 -------------
 
-One pipelined engine serves all 16 loops from a state memory. A pass issues circuits 0 to 15 in consecutive cycles ``p`` to ``p`` + 15. Circuit ``c`` reads its state and ``R``\ :sub:`c`\ (``n``) in cycle ``p`` + ``c``, and its results (``F``, AIS and the state) take effect in cycle ``p`` + 12 + ``c``. A pass requested in cycle ``s`` starts in the first cycle ``p`` >= ``s`` in which no other pass is issuing. A landing pass for the frame whose latch strobe was raised last, in cycle ``tL``, also waits until ``p`` >= ``tL`` + 18, so that it never reads a history entry in the cycle it is written. One request can wait while a pass issues. A landing request that finds one already waiting is dropped and counted, and a hold request replaces a waiting landing request.
+One pipelined engine serves all 16 loops from a state memory. A pass issues circuits 0 to 15 in consecutive cycles ``p`` to ``p`` + 15. Circuit ``c`` reads its state and ``R``\ :sub:`c`\ (``n``) in cycle ``p`` + ``c``, and its results (``F``, AIS and the state) take effect in cycle ``p`` + 12 + ``c``. A pass requested in cycle ``s`` starts in the first cycle ``p`` >= ``s`` in which no other pass is issuing. A landing pass for frame ``index`` - 1 (``index`` as in the cycle the pass would start), whose latch strobe was raised in cycle ``tL``, also waits until ``p`` >= ``tL`` + 18, so that it never reads a history entry in the cycle it is written. One request can wait while a pass issues. A waiting request that may start leaves the waiting slot before a new request of the same cycle is queued. A landing request that finds one already waiting is dropped and counted, and a hold request replaces a waiting landing request.
 
 Per-circuit constants:
 
@@ -312,13 +314,13 @@ State           Format              Reset        Meaning
 
 ``mode[15:0]`` and ``enable[15:0]`` are static inputs from the host registers.
 
-**Landing pass for frame n.** For circuit ``c``, with ``W`` the writer's count during cycle ``s`` and ``R`` = ``R``\ :sub:`c`\ (``n``):
+**Landing pass for frame n.** For circuit ``c``, with ``W`` the writer's count during the request cycle ``s`` (sampled for all circuits in that cycle and held while the request waits) and ``R`` = ``R``\ :sub:`c`\ (``n``):
 
-1. ``fill`` = (``W`` - ``R``[27:8] - ``base``) mod 2^20, read as signed.
+1. ``fill`` = (``W`` - ``R``[27:8] - ``base``) mod ``M``, read as signed.
 2. ``e`` = (``fill`` << 8) - ``R``[7:0] - (``V`` << 8), a signed error in units of 1/256 bit.
-3. ``live`` = (``W`` - ``rcount`` - ``base``) mod 2^20, read as signed, with ``rcount`` during cycle ``p`` + ``c``. A slip is counted when ``live`` < 0 (underrun) or ``live`` > 73,728 (overrun).
-4. A disabled circuit takes ``F`` = ``F_nom``, ``I`` = 0, ``gear`` = ``steady`` = 0, ``recenter`` = ``ais`` = 1, ``clear`` = 0.
-5. Otherwise, if ``recenter`` is set or a slip was counted, the circuit re-centers: ``base`` += ``e`` >>> 8, ``F`` = ``F_nom`` + (``I`` >>> 16), ``steady`` = 0, ``recenter`` = 0, ``ais`` = 1, ``clear`` = 1. ``I`` and ``gear`` are kept.
+3. ``live`` = (``W`` - ``rcount`` - ``base``) mod ``M``, read as signed, with ``rcount`` during cycle ``p`` + ``c``. For an enabled circuit whose ``recenter`` is clear, a slip is counted when ``live`` < 0 (underrun) or ``live`` > 73,728 (overrun). A circuit waiting for its re-center has no valid fill, so it is not checked.
+4. A disabled circuit takes ``F`` = ``F_nom``, ``I`` = 0, ``gear`` = ``steady`` = 0, ``recenter`` = ``ais`` = 1, ``clear`` = 0, and reports ``e`` and the landing frame like any other.
+5. Otherwise, if ``recenter`` is set or a slip was counted, the circuit re-centers: ``base`` += ``e`` >>> 8 (modulo ``M``), ``F`` = ``F_nom`` + (``I`` >>> 16), ``steady`` = 0, ``recenter`` = 0, ``ais`` = 1, ``clear`` = 1. ``I`` and ``gear`` are kept.
 6. Otherwise the loop filter runs:
 
    - ``ec`` = ``e`` clamped to [-2^23, 2^23 - 1];
@@ -347,7 +349,7 @@ Why a step does not move the output
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
 
-At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, ten frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 11 frames (1.4 ms) after the first frame, far inside the 2 s limit.
+At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. The readers keep running meanwhile, so a long outage leaves each reader far from its writer. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, 16 frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 17 frames (2.2 ms) after the first frame, far inside the 2 s limit, and the first bit sent is the first bit written after the anchor or a later one.
 
 Recovery channel ports
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -431,11 +433,11 @@ Domain reset alone  Effect
 Budgets
 -------
 
-**One-way circuit delay.** A bit waits at most one frame in its container, one frame in the mapper and up to 78 us on the link. The modem adds its latency, at most 1 ms (an assumption). At the anchor the smoothed timeline runs 1.125 ms ahead of the arrivals, and a bit is read 3 ms (``V``) after the instant of its frame. After a later latency change of up to 1 ms in either direction, the delay is
+**One-way circuit delay.** A bit waits at most one frame in its container, one frame in the mapper and up to 78 us on the link. The modem adds its latency, at most 1 ms (an assumption). At the anchor the smoothed timeline runs 1.19 ms ahead of the arrivals, and a bit is read 3 ms (``V``) after the instant of its frame. After a later latency change of up to 1 ms in either direction, the delay is
 
-    2 x 125 us + 78 us + 1 ms + 3 ms - 1.125 ms + 1 ms = 4.2 ms
+    2 x 125 us + 78 us + 1 ms + 3 ms - 1.19 ms + 1 ms = 4.14 ms
 
-in the worst case, against the 10 ms limit. The plan's target fill of 2 ms is raised to 3 ms because the timeline leads the arrivals by 1.125 ms at the anchor. The latest a frame can land after its instant is 1.125 ms + 1 ms + 78 us = 2.2 ms, and its first bit is read 3 ms - 125 us = 2.875 ms after the instant, which leaves 0.67 ms of margin against underrun. The physical fill never exceeds 3 ms + 1 ms of line bits, far below the 36 ms of the buffer.
+in the worst case, against the 10 ms limit. The plan's target fill of 2 ms is raised to 3 ms because the timeline leads the arrivals at the anchor. The latest a frame can land after its instant is 1.19 ms + 1 ms + 78 us = 2.27 ms, and its first bit is read 3 ms - 125 us = 2.875 ms after the instant, which leaves 0.6 ms of margin against underrun. The physical fill never exceeds 3 ms + 1 ms of line bits, far below the 36 ms of the buffer.
 
 **SDRAM.** 32 bits at 100 MHz are 3.2 Gb/s, 2.24 Gb/s at 70% efficiency. Both ports at line rate with 1,518-byte frames write 1.97 Gb/s, and reads at 500 Mb/s take 0.46 Gb/s (7,216 Ethernet bytes a frame), 2.44 Gb/s in all. The receive FIFOs' class drop caps writes at 2.24 - 0.46 = 1.78 Gb/s.
 
