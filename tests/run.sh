@@ -15,18 +15,20 @@ results=$build/results-$suite.txt
 : > "$results"
 
 verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
-                 --timescale 1ns/1fs --x-initial unique -j 8 -O2)
+                 --timescale 1ns/1fs --x-initial unique -j 8 -O2 -Itests/top)
 
 models="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_line.sv
         tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv"
 modem="$models tests/models/tb_modem.sv"
 common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv"
-ecp5="tests/models/ecp5/ECLKSYNCB.v tests/models/ecp5/CLKDIVF.v tests/models/ecp5/ODDRX2F.v
-      tests/models/ecp5/IDDRX2F.v"
+ecp5=$(ls tests/models/ecp5/*.v)
+clocking="rtl/top/reset_sync.sv rtl/top/clock_monitor.sv rtl/top/edge_clock_start.sv rtl/top/clock_reset.sv"
+phy="rtl/top/mdm_tx_phy.sv rtl/top/mdm_rx_phy.sv"
 link_rtl="rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv rtl/link/link_control.sv rtl/link/mdm_link_tx.sv
-          rtl/link/mdm_link_rx.sv rtl/link/mdm_tx_phy.sv rtl/link/mdm_rx_phy.sv"
-circuit_rtl="rtl/circuit/line_ingress.sv rtl/circuit/profile_table.sv rtl/circuit/mapper.sv
-             rtl/circuit/demapper.sv"
+          rtl/link/link_lane_rx.sv rtl/link/mdm_link_rx.sv"
+circuit_rtl="rtl/circuit/line_ingress.sv rtl/circuit/circuit_ram.sv rtl/circuit/profile_table.sv
+             rtl/circuit/run_walker.sv rtl/circuit/mapper.sv rtl/circuit/demapper.sv"
+recovery_rtl="rtl/recovery/recovery_pkg.sv $(ls rtl/recovery/*.sv | grep -v recovery_pkg)"
 
 # sim NAME TOP TIMEOUT_S [+PLUSARG...] -- FILES...
 sim() {
@@ -75,8 +77,7 @@ case $suite in
     sim modem_check tb_modem_check 300 -- $modem tests/models/selftest/tb_modem_check.sv
     sim async_fifo tb_async_fifo 300 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv $common \
         tests/link/tb_async_fifo.sv
-    sim link_control tb_link_control 600 -- $modem $common $ecp5 $link_rtl tests/link/tb_link_control.sv
-    sim link_lanes tb_link_lanes 600 -- $modem $common $ecp5 $link_rtl tests/link/tb_link_lanes.sv
+    sim link_lanes tb_link_lanes 600 -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
     sim line_ingress tb_line_ingress 600 -- $models $common $circuit_rtl tests/circuit/tb_line_ingress.sv
     sim mapper_demapper tb_mapper_demapper 900 -- $models $common $circuit_rtl \
         tests/circuit/tb_mapper_demapper.sv
@@ -86,8 +87,8 @@ case $suite in
     [ "$suite" = top-long ] && case_file=tests/cases/top/long.txt
     limit=1200
     [ "$suite" = top-long ] && limit=20000
-    sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $link_rtl $circuit_rtl \
-        rtl/recovery/*.sv tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
+    sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $clocking $phy $link_rtl $circuit_rtl \
+        $recovery_rtl tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
     sim top tb_top $limit +case=$case_file -- $modem tests/models/ecp5/*.v $(ls rtl/*/*.sv 2>/dev/null) \
         tests/top/tb_top.sv
     ;;

@@ -11,21 +11,39 @@ module tb_link_rx #(
   localparam logic [9:0] COMMA_PLUS = 10'b1100000101;
 
   // SAMPLING
-  // The phase of the data against the forwarded clock is measured on the first transitions and
-  // every bit is then sampled half a bit after its transition, whatever the sender's clock phase.
+  // The phase of the data against the forwarded clock is measured once the clock has run steadily
+  // for 256 edges, and every bit is then sampled half a bit after its transition, whatever the
+  // sender's clock phase. After a stop of the clock the phase is measured again while the old
+  // one stays in use, so a sender that kept its phase loses no bit.
   real last_clock_ns = 0.0;
   real clock_period_ns = 4.0;
   real sample_delay_ns = -1.0;
+  int steady_edges = 0;
   longint samples = 0;
+  event calibrate;
 
-  initial begin
+  always @(fclk) begin
+    real interval;
+    interval = $realtime - last_clock_ns;
+    last_clock_ns = $realtime;
+    if (interval > 0.9 * clock_period_ns && interval < 1.1 * clock_period_ns) begin
+      steady_edges++;
+      if (steady_edges == 256) ->calibrate;
+    end else begin
+      if (steady_edges < 256 && interval < 20.0) clock_period_ns = interval;
+      if (interval > 20.0) steady_edges = 0;
+    end
+    if (sample_delay_ns > 0.0) #(sample_delay_ns);
+    if (sample_delay_ns >= 0.0) begin
+      samples++;
+      for (int j = 0; j < 4; j++) take_bit(j, lane[j]);
+    end
+  end
+
+  initial forever begin
     real phase;
     real phase_sum;
-    real first_edge_ns;
-    @(fclk);
-    first_edge_ns = $realtime;
-    repeat (64) @(fclk);
-    clock_period_ns = ($realtime - first_edge_ns) / 64.0;
+    @(calibrate);
     phase_sum = 0.0;
     repeat (64) begin
       @(lane);
@@ -36,15 +54,6 @@ module tb_link_rx #(
     sample_delay_ns = phase_sum / 64.0 + clock_period_ns / 2.0;
     while (sample_delay_ns >= clock_period_ns - 0.05) sample_delay_ns -= clock_period_ns;
     if (sample_delay_ns < 0.0) sample_delay_ns = 0.0;
-  end
-
-  always @(fclk) begin
-    last_clock_ns = $realtime;
-    if (sample_delay_ns > 0.0) #(sample_delay_ns);
-    if (sample_delay_ns >= 0.0) begin
-      samples++;
-      for (int j = 0; j < 4; j++) take_bit(j, lane[j]);
-    end
   end
 
   // ALIGNMENT AND DECODING
