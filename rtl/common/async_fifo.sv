@@ -90,8 +90,15 @@ module async_fifo #(
     .q(wr_gray_at_rd)
   );
 
-  assign rd_pointer_at_wr = from_gray(rd_gray_at_wr);
-  assign wr_pointer_at_rd = from_gray(wr_gray_at_rd);
+  // The decoded pointers are registered to keep the Gray decode off the ready and fetch paths.
+  // They only lag, so the FIFO never takes a word it has no room for or gives one it lacks.
+  always_ff @(posedge wr_clk)
+    if (wr_hold) rd_pointer_at_wr <= '0;
+    else rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
+
+  always_ff @(posedge rd_clk)
+    if (rd_hold) wr_pointer_at_rd <= '0;
+    else wr_pointer_at_rd <= from_gray(wr_gray_at_rd);
 
   // WRITE SIDE
   assign wr_level = wr_pointer - rd_pointer_at_wr;

@@ -28,6 +28,7 @@ module link_lane_rx
   logic [3:0]  pending;
   logic [3:0]  unread;
   logic [3:0]  comma_at;
+  logic [9:0]  candidate [4];               // the windows that end on each new bit
   logic [9:0]  symbol;
   logic        take;
   logic        hunt_hit;
@@ -36,26 +37,26 @@ module link_lane_rx
   assign unread = pending + 4'd4;
 
   for (genvar offset = 0; offset < 4; offset++) begin : commas
-    assign comma_at[offset] = window[offset + 9 -: 10] == COMMA_MINUS ||
-                              window[offset + 9 -: 10] == COMMA_PLUS;
+    assign candidate[offset] = window[offset + 9 -: 10];
+    assign comma_at[offset] = candidate[offset] == COMMA_MINUS || candidate[offset] == COMMA_PLUS;
   end
 
   assign hunt_hit = !aligned && comma_at != 4'b0000;
 
   always_comb begin
-    symbol = window[12:3];
+    symbol = candidate[3];
     take = 1'b0;
     if (hunt_hit) begin
       take = 1'b1;
       for (int offset = 3; offset >= 0; offset--)
-        if (comma_at[offset]) symbol = window[offset + 9 -: 10];
+        if (comma_at[offset]) symbol = candidate[offset];
     end else if (aligned && unread >= 4'd10) begin
       take = 1'b1;
       case (unread)
-        4'd10:   symbol = window[9:0];
-        4'd11:   symbol = window[10:1];
-        4'd12:   symbol = window[11:2];
-        default: symbol = window[12:3];
+        4'd10:   symbol = candidate[0];
+        4'd11:   symbol = candidate[1];
+        4'd12:   symbol = candidate[2];
+        default: symbol = candidate[3];
       endcase
     end
   end

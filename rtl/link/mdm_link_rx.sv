@@ -62,27 +62,21 @@ module mdm_link_rx
   // DESKEW QUEUES
   // Eight symbols per lane cover four symbols of skew, the wait for a late marker and the
   // different phases at which the lanes finish their symbols.
-  typedef struct packed {
-    logic       marker;
-    logic       error;
-    logic       control;
-    logic [7:0] data;
-  } lane_symbol_t;
-
-  lane_symbol_t head [4];
+  logic [3:0]   head_marker, head_error, head_control;
+  logic [7:0]   head_data [4];
   logic [2:0]   write_index [4];
   logic [2:0]   read_index [4];
   logic [3:0]   queued [4];
   logic [3:0]   present, pop, overflow;
 
   for (genvar lane = 0; lane < 4; lane++) begin : queues
-    (* ram_style = "distributed" *) lane_symbol_t queue [8];
+    (* ram_style = "distributed" *) logic [10:0] queue [8];   // marker, error, control, data
     logic push;
 
     assign push = lane_valid[lane] && !(queued[lane] == 4'd8 && !pop[lane]);
     assign overflow[lane] = lane_valid[lane] && queued[lane] == 4'd8 && !pop[lane];
     assign present[lane] = queued[lane] != 4'd0;
-    assign head[lane] = queue[read_index[lane]];
+    assign {head_marker[lane], head_error[lane], head_control[lane], head_data[lane]} = queue[read_index[lane]];
 
     always_ff @(posedge rx_word_clk) begin
       if (push) queue[write_index[lane]] <= {lane_marker[lane], lane_error[lane], lane_control[lane], lane_data[lane]};
@@ -111,17 +105,17 @@ module mdm_link_rx
   logic       all_waiting, same_marker, wait_over, column_take, mismatch;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) waiting[lane] = present[lane] && head[lane].marker;
+    waiting = present & head_marker;
     all_waiting = waiting == 4'hF;
-    same_marker = head[1].data == head[0].data && head[2].data == head[0].data &&
-                  head[3].data == head[0].data;
+    same_marker = head_data[1] == head_data[0] && head_data[2] == head_data[0] &&
+                  head_data[3] == head_data[0];
     wait_over = wait_cycles == 4'(WAIT_LIMIT);
     column_take = deskewed && present == 4'hF;
 
     mismatch = 1'b0;
     for (int lane = 1; lane < 4; lane++)
-      if (head[lane].control != head[0].control ||
-          (head[0].control && head[lane].data != head[0].data)) mismatch = 1'b1;
+      if (head_control[lane] != head_control[0] ||
+          (head_control[0] && head_data[lane] != head_data[0])) mismatch = 1'b1;
 
     if (deskewed) pop = {4{column_take}};
     else if (all_waiting && !same_marker) pop = 4'hF;
@@ -159,9 +153,9 @@ module mdm_link_rx
       column_valid <= column_take;
       column_broken <= column_take && mismatch;
     end
-    column_control <= head[0].control;
-    column_error <= head[0].error || head[1].error || head[2].error || head[3].error;
-    column_data <= {head[0].data, head[1].data, head[2].data, head[3].data};
+    column_control <= head_control[0];
+    column_error <= head_error != 4'h0;
+    column_data <= {head_data[0], head_data[1], head_data[2], head_data[3]};
   end
 
   // PARSER

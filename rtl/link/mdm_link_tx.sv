@@ -76,7 +76,12 @@ module mdm_link_tx
   logic [7:0]  since_idle;                  // control-word columns since the last idle
 
   // rd_level counts the words behind the head, so the head itself makes up the difference.
-  assign start_ready = queue_valid && queue_sof && 32'(queue_level) + 1 >= START_LEVEL;
+  // The level is compared a cycle early, which only delays a start.
+  logic enough_queued;
+
+  always_ff @(posedge tx_word_clk) enough_queued <= 32'(queue_level) + 1 >= START_LEVEL;
+
+  assign start_ready = queue_valid && queue_sof && enough_queued;
   assign stray = queue_valid && !queue_sof;
 
   // A frame breaks when its next word is missing, or when a new frame begins inside it
