@@ -128,7 +128,7 @@ Common blocks
 
 ``toggle_sync`` flips a register in the source domain for each pulse and detects the change after a two-flop chain in the destination. Pulses must be at least three destination cycles apart. The chain has no reset, so a destination reset raises no event, and pulses during a destination reset are lost. A source reset while the register is 1 raises one false event.
 
-``async_fifo`` keeps binary and Gray pointers of ``DEPTH_LOG2`` + 1 bits on each side and crosses the Gray pointers through two-flop chains. The storage is a DP16KD or LUT RAM by ``BLOCK_RAM``, read synchronously into ``rd_data`` ahead of demand, so ``rd_valid`` rises about one write cycle and four read cycles after a write. ``wr_level`` and ``rd_level`` count the words stored as each side sees them, ``rd_level`` without the word in ``rd_data``.
+``async_fifo`` keeps binary and Gray pointers of ``DEPTH_LOG2`` + 1 bits on each side and crosses the Gray pointers through two-flop chains. The storage is a DP16KD or LUT RAM by ``BLOCK_RAM``, read synchronously into ``rd_data`` ahead of demand, so ``rd_valid`` rises about one write cycle and five read cycles after a write. The decoded pointer of the other side is registered, which keeps the Gray decode off the ready and fetch paths and only delays the flags. ``wr_level`` and ``rd_level`` count the words stored as each side sees them, ``rd_level`` without the word in ``rd_data``.
 
 A reset of either side starts a handshake. The side in reset raises a request, the other side mirrors it as an acknowledge, and the request falls once the acknowledge has been seen and the reset has ended. Each side refuses transfers and holds its pointers and its synchronizer outputs at zero while it requests, while it sees the other side's request, and while an acknowledge is up in either direction. Both pointer sets are therefore zero before either side is released. The side not in reset learns of the reset two to three of its cycles late and may complete transfers meanwhile, and those words are flushed with the rest.
 
