@@ -1,0 +1,39 @@
+#!/bin/sh
+# Verilator lint of every unit and of the top level, and a Yosys parse of the whole design.
+set -u
+cd "$(dirname "$0")/.."
+library=$(yosys-config --datdir)/ecp5
+failed=0
+
+lint() {
+    top=$1
+    shift
+    if verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module "$top" "$@"; then
+        echo "lint $top: clean"
+    else
+        echo "lint $top: FAILED"
+        failed=1
+    fi
+}
+
+common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv
+        rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv"
+
+# UNITS
+lint recovery_channel rtl/recovery/recovery_pkg.sv $(ls rtl/recovery/*.sv | grep -v recovery_pkg)
+lint mdm_link_tx $common rtl/link/*.sv
+lint mdm_link_rx $common rtl/link/*.sv
+lint link_control $common rtl/link/*.sv
+lint mapper $common rtl/circuit/*.sv
+lint demapper $common rtl/circuit/*.sv
+lint profile_table $common rtl/circuit/*.sv
+
+# WHOLE DESIGN
+if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $(tr "\n" " " < flow/design_files.txt) --top downpour_top; hierarchy -check -top downpour_top"; then
+    echo "parse downpour_top: clean"
+else
+    echo "parse downpour_top: FAILED"
+    failed=1
+fi
+
+exit $failed
