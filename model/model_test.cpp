@@ -43,16 +43,33 @@ struct Bench {
 // Anchor on frame 1000 stamped at cycle 90 and deliver frames on the nominal timeline.
 constexpr uint32_t kFirst = 1000;
 constexpr uint64_t kStamp = 90;
+constexpr uint64_t kAnchorOffset = 89063;
+constexpr uint32_t kModulus = 589824;
 uint64_t stamp_of(uint32_t frame) { return kStamp + 9375ull * (frame - kFirst); }
+uint64_t instant_of(uint32_t frame) { return stamp_of(frame) - kAnchorOffset; }   // from kFirst + 10
 
-void nominal_frames(uint64_t cycle, RecoveryInputs& in, uint32_t last_frame) {
+void nominal_frames(uint64_t cycle, RecoveryInputs& in, uint32_t last_frame,
+                    const std::function<bool(uint32_t)>& lost = nullptr) {
   if (cycle < kStamp + 8) return;
   const uint64_t since = cycle - kStamp - 8;
-  if (since % 9375 == 0 && kFirst + since / 9375 <= last_frame) {
-    in.frame_valid = true;
-    in.frame_number = kFirst + uint32_t(since / 9375);
-    in.frame_stamp = uint32_t(since + kStamp);
-  }
+  const uint32_t n = kFirst + uint32_t(since / 9375);
+  if (since % 9375 != 0 || n > last_frame || (lost && lost(n))) return;
+  in.frame_valid = true;
+  in.frame_number = n;
+  in.frame_stamp = uint32_t(since + kStamp);
+}
+
+std::vector<uint64_t> lof_cycles(const Bench& bench) {
+  std::vector<uint64_t> cycles;
+  for (uint64_t t = 0; t < bench.trace.size(); ++t)
+    if (bench.trace[t].lof) cycles.push_back(t);
+  return cycles;
+}
+
+std::string cycles_text(const std::vector<uint64_t>& cycles) {
+  std::string text = cycles.empty() ? "none" : "";
+  for (uint64_t t : cycles) text += (text.empty() ? "" : " ") + std::to_string(t);
+  return text;
 }
 
 void test_reset_and_hold() {
@@ -105,7 +122,7 @@ void test_tracker() {
   bench.run(stamp_of(last) + 20, [&](uint64_t t, RecoveryInputs& in) { nominal_frames(t, in, last); });
   const RecoveryOutputs& anchor = bench.trace[kStamp + 9];
   check(anchor.trk_valid && anchor.trk_code == 6 && anchor.trk_frame == kFirst && anchor.locked &&
-            anchor.trk_instant == (uint64_t(kStamp + 9375) << 24) && anchor.trk_offset == 84375 &&
+            anchor.trk_instant == (instant_of(kFirst + 10) << 24) && anchor.trk_offset == int32_t(kAnchorOffset) &&
             anchor.trk_period == (uint64_t(9375) << 24),
         "anchor sets instant, offset and period, reported the next cycle");
   bool stale = true, tracked = true;
@@ -115,21 +132,95 @@ void test_tracker() {
       tracked = false;
       continue;
     }
-    if (n < kFirst + 10 && out.trk_code != 5) stale = false;
-    if (n >= kFirst + 10 && (out.trk_code != 0 || out.trk_residual != 0)) tracked = false;
+    if (n < kFirst + 16 && out.trk_code != 5) stale = false;
+    if (n >= kFirst + 16 && (out.trk_code != 0 || out.trk_residual != 0)) tracked = false;
   }
-  check(stale, "the nine frames after the anchor are stale");
+  check(stale, "the 15 frames after the anchor are stale");
   check(tracked, "frames on the nominal timeline give residual 0");
 
-  // Four instants without a frame declare loss of frame in the cycle after the fourth.
-  bench.run(stamp_of(last) + 5 * 9375);
-  uint64_t lof = 0;
-  for (uint64_t t = stamp_of(last); t < bench.trace.size(); ++t)
-    if (bench.trace[t].lof) lof = t;
-  check(lof == stamp_of(last + 4) + 1, "loss of frame one cycle after the fourth missing instant: cycle " +
-                                           std::to_string(lof) + ", expected " + std::to_string(stamp_of(last + 4) + 1));
-  check(!bench.trace[lof].locked && bench.trace[lof + 12].upd_valid && bench.trace[lof + 12].upd_kind == 2,
+  // The fifth instant after the last frame is that of frame last + 14.
+  bench.run(stamp_of(last) + 6 * 9375);
+  const std::vector<uint64_t> lof = lof_cycles(bench);
+  check(lof.size() == 1 && lof[0] == instant_of(last + 14) + 1,
+        "loss of frame one cycle after the fifth missing instant: cycle " + cycles_text(lof) + ", expected " +
+            std::to_string(instant_of(last + 14) + 1));
+  check(!lof.empty() && !bench.trace[lof[0]].locked && bench.trace[lof[0] + 12].upd_valid &&
+            bench.trace[lof[0] + 12].upd_kind == 2,
         "loss of frame clears locked and starts a hold pass in the same cycle");
+}
+
+void test_missing_limits() {
+  const uint32_t gap = kFirst + 30, last = kFirst + 60;
+  Bench three;
+  three.run(stamp_of(last) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, last, [&](uint32_t n) { return n >= gap && n < gap + 3; });
+  });
+  check(lof_cycles(three).empty(), "three lost frames keep the lock: loss of frame at " + cycles_text(lof_cycles(three)));
+
+  Bench four;
+  four.run(stamp_of(last) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, last, [&](uint32_t n) { return n >= gap && n < gap + 4; });
+  });
+  const std::vector<uint64_t> lof = lof_cycles(four);
+  check(lof.size() == 1 && lof[0] == instant_of(gap - 1 + 14) + 1,
+        "four lost frames declare loss of frame: cycle " + cycles_text(lof));
+
+  // The frame lands in the cycle of the instant of frame last + 10, and four more
+  // instants leave missing at 4.
+  const uint32_t end = kFirst + 40;
+  Bench same;
+  same.run(instant_of(end + 16) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, end);
+    if (t == instant_of(end + 10)) {
+      in.frame_valid = true;
+      in.frame_number = end + 1;
+      in.frame_stamp = uint32_t(t - 8);
+    }
+  });
+  const std::vector<uint64_t> late = lof_cycles(same);
+  check(late.size() == 1 && late[0] == instant_of(end + 15) + 1,
+        "an instant in the cycle of a frame leaves missing at 0: loss of frame at " + cycles_text(late) +
+            ", expected " + std::to_string(instant_of(end + 15) + 1));
+}
+
+// Switch S announced by the 16 frames before it. The window opens at S - 10.
+void announce(RecoveryInputs& in, uint32_t switch_frame) {
+  if (in.frame_valid && in.frame_number >= switch_frame - 16 && in.frame_number < switch_frame) {
+    in.switch_valid = true;
+    in.switch_frame = switch_frame;
+  }
+}
+
+void test_window() {
+  const uint32_t first = kFirst + 60, second = first + 33;
+
+  // Nine lost frames in the window keep the lock, and the 11th missing instant declares loss of frame.
+  Bench gap;
+  gap.run(instant_of(first + 40) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, first + 14, [&](uint32_t n) { return n >= first - 4 && n <= first + 4; });
+    announce(in, first);
+  });
+  const std::vector<uint64_t> lof = lof_cycles(gap);
+  check(lof.size() == 1 && lof[0] == instant_of(first + 14 + 20) + 1,
+        "in the window nine lost frames keep the lock and ten declare loss of frame: cycle " + cycles_text(lof) +
+            ", expected " + std::to_string(instant_of(first + 34) + 1));
+
+  // A second switch 33 frames after the first extends the open window.
+  Bench pair;
+  pair.run(stamp_of(second + 45) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, second + 45);
+    announce(in, first);
+    announce(in, second);
+  });
+  std::vector<uint64_t> closed;
+  bool open = true;
+  for (uint32_t n = first - 10; n <= second + 45; ++n) {
+    const RecoveryOutputs& out = pair.trace[stamp_of(n) + 9];
+    if (out.trk_code == 2) closed.push_back(n - first);
+    else if (out.trk_code != 1 && closed.empty()) open = false;
+  }
+  check(open && closed.size() == 1 && closed[0] == 69,
+        "a second switch 33 frames later holds the window until frame S + 69: closed at S + " + cycles_text(closed));
 }
 
 void test_early_frame() {
@@ -147,37 +238,35 @@ void test_early_frame() {
 }
 
 void test_landing() {
-  Bench bench;
-  const uint32_t last = kFirst + 12;
-  const uint64_t recenter = stamp_of(kFirst + 10) + 1000;
-  const uint64_t strobe = stamp_of(kFirst + 11);       // instant of frame kFirst + 20
-  bench.run(stamp_of(last) + 100, [&](uint64_t t, RecoveryInputs& in) {
+  Bench bench(0, 0xFFFD);
+  const uint32_t last = kFirst + 42;
+  const uint64_t recenter = stamp_of(kFirst + 16) + 1000;
+  const uint64_t strobe = instant_of(kFirst + 26);
+  const uint64_t underrun = stamp_of(kFirst + 40) + 1000;
+  bench.run(underrun + 40, [&](uint64_t t, RecoveryInputs& in) {
     nominal_frames(t, in, last);
-    if (t == recenter) {
-      in.land_valid = true;
-      in.land_frame = kFirst + 10;
-    }
-    if (t == strobe + 2) {
-      in.land_valid = true;
-      in.land_frame = kFirst + 20;
-    }
-    if (t == 50) {
-      in.land_valid = true;
-      in.land_frame = kFirst;
-    }
+    const std::pair<uint64_t, uint32_t> landings[] = {
+        {50, kFirst}, {stamp_of(kFirst + 15) + 1000, kFirst + 15}, {recenter, kFirst + 16},
+        {strobe + 2, kFirst + 26}, {underrun, kFirst + 40}};
+    for (const auto& landing : landings)
+      if (t == landing.first) {
+        in.land_valid = true;
+        in.land_frame = landing.second;
+      }
   });
-  check(bench.model.counters().landings_ignored == 1, "a landing before the anchor is ignored");
+  check(bench.model.counters().landings_ignored == 2, "landings before the anchor and before frame n + 16 are ignored");
 
   const RecoveryOutputs& guarded = bench.trace[strobe + 18 + 12];
-  check(guarded.upd_valid && guarded.upd_circuit == 0 && guarded.upd_frame == kFirst + 20 &&
+  check(guarded.upd_valid && guarded.upd_circuit == 0 && guarded.upd_frame == kFirst + 26 &&
             !bench.trace[strobe + 18 + 11].upd_valid,
         "a landing for the frame latched last starts 18 cycles after its strobe");
 
   const RecoveryOutputs& first = bench.trace[recenter + 12];
   const int32_t e = first.upd_error;
-  check(first.upd_valid && first.upd_circuit == 0 && first.upd_kind == 1 && first.upd_ais &&
-            first.upd_base == (uint32_t(e >= 0 ? e >> 8 : ~(~e >> 8)) & 0xFFFFF) && first.upd_slip,
-        "first landing re-centers by e >>> 8, with the empty buffer counted as a slip");
+  const int64_t move = e >= 0 ? e >> 8 : ~(~e >> 8);
+  check(first.upd_valid && first.upd_circuit == 0 && first.upd_frame == kFirst + 16 && first.upd_kind == 1 &&
+            first.upd_ais && first.upd_base == uint32_t((move % kModulus + kModulus) % kModulus) && !first.upd_slip,
+        "first landing re-centers by e >>> 8 modulo 589,824 and counts no slip in the empty buffer");
 
   const RecoveryOutputs& second = guarded;
   const int64_t ec = std::max<int64_t>(-(1 << 23), std::min<int64_t>((1 << 23) - 1, second.upd_error));
@@ -187,6 +276,34 @@ void test_landing() {
   check(second.upd_valid && second.upd_kind == 0 && !second.upd_ais && !second.upd_gear &&
             second.upd_integral == integral && second.upd_freq == freq && !second.upd_slip,
         "next landing runs the acquisition filter and removes AIS");
+
+  // Nothing is written, so the reader runs out of data 3 ms after the first re-center.
+  const RecoveryOutputs& slipped = bench.trace[underrun + 12];
+  const RecoveryOutputs& disabled = bench.trace[underrun + 13];
+  check(slipped.upd_valid && slipped.upd_circuit == 0 && slipped.upd_slip && slipped.upd_kind == 1 &&
+            bench.model.channel(0).slips == 1,
+        "an underrun counts a slip and re-centers");
+  check(disabled.upd_valid && disabled.upd_circuit == 1 && disabled.upd_kind == 3 && !disabled.upd_slip &&
+            disabled.upd_frame == kFirst + 40 && bench.model.channel(1).slips == 0,
+        "a disabled circuit counts no slip and reports its landing frame");
+}
+
+// The reader's count wraps at 589,824, 288 ms at E1.
+void test_count_wrap() {
+  Bench bench;
+  const uint64_t cycles = 22000000;
+  uint64_t bits = 0;
+  uint16_t before = 0;
+  bench.idle.link_down = true;
+  RecoveryModel& model = bench.model;
+  for (uint64_t t = 0; t < cycles; ++t) {
+    const uint16_t clock = model.step(bench.idle).tclk;
+    bits += (before & 1) && !(clock & 1);
+    before = clock;
+  }
+  const uint32_t rcount = model.channel(0).rcount;
+  check(bits > kModulus && rcount == bits % kModulus,
+        "rcount wraps at 589,824: " + std::to_string(rcount) + " after " + std::to_string(bits) + " bits");
 }
 
 void test_write_port() {
@@ -252,8 +369,11 @@ int main() {
   test_reset_and_hold();
   test_nco_rate();
   test_tracker();
+  test_missing_limits();
+  test_window();
   test_early_frame();
   test_landing();
+  test_count_wrap();
   test_write_port();
   test_sinks();
   std::printf("%s: %d failed\n", failures ? "FAIL" : "PASS", failures);

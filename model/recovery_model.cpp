@@ -9,12 +9,13 @@ namespace {
 // CONSTANTS
 constexpr unsigned kCircuits = 16;
 constexpr uint32_t kBufferBits = 73728;
-constexpr uint32_t kMask20 = 0xFFFFF;
+constexpr uint32_t kCountModulus = 8 * kBufferBits;   // M, so a count also fixes the bit address
 constexpr uint64_t kMaskInstant = (uint64_t(1) << 56) - 1;
 constexpr uint64_t kMaskPeriod = (uint64_t(1) << 38) - 1;
 constexpr uint32_t kNominal[2] = {117281240u, 88419060u};
 constexpr int32_t kTarget[2] = {6144, 4632};
-constexpr uint32_t kAnchorLead = 84375;
+constexpr uint32_t kAnchorOffset = 89063;   // nine and a half frames
+constexpr uint32_t kFirstLanding = 16;
 constexpr uint64_t kPassLength = 16;
 constexpr uint64_t kPassLatency = 12;
 constexpr uint32_t kLandingGuard = 18;
@@ -22,9 +23,14 @@ constexpr uint32_t kLandingGuard = 18;
 enum Kind : uint8_t { kFilter = 0, kRecenter = 1, kHold = 2, kDisabled = 3 };
 enum Code : uint8_t { kTracked = 0, kWindow = 1, kClosed = 2, kOutlier = 3, kEarly = 4, kStale = 5, kAnchor = 6 };
 
-int32_t signed20(uint32_t value) {
-  value &= kMask20;
-  return (value & 0x80000) ? int32_t(value) - 0x100000 : int32_t(value);
+uint32_t modulo_count(int64_t value) {
+  const int64_t reduced = value % int64_t(kCountModulus);
+  return uint32_t(reduced < 0 ? reduced + kCountModulus : reduced);
+}
+
+int32_t signed_count(int64_t difference) {   // in [-M/2, M/2)
+  const uint32_t reduced = modulo_count(difference);
+  return reduced >= kCountModulus / 2 ? int32_t(reduced) - int32_t(kCountModulus) : int32_t(reduced);
 }
 
 int64_t clamp(int64_t value, int64_t low, int64_t high) {
@@ -33,11 +39,6 @@ int64_t clamp(int64_t value, int64_t low, int64_t high) {
 
 int32_t shift_right(int32_t value, unsigned count) {   // arithmetic, toward minus infinity
   return value >= 0 ? value >> count : ~(~value >> count);
-}
-
-uint32_t wrap_add(uint32_t address, int64_t move) {
-  int64_t sum = (int64_t(address) + move) % int64_t(kBufferBits);
-  return uint32_t(sum < 0 ? sum + kBufferBits : sum);
 }
 
 struct Loop {
@@ -54,7 +55,7 @@ struct Result {
   uint64_t effect = 0;
   uint8_t circuit = 0, kind = 0;
   uint32_t frame = 0, freq = 0;
-  int32_t error = 0, base_move = 0;
+  int32_t error = 0;
   bool slip = false;
   Loop loop;
 };
@@ -93,12 +94,12 @@ struct RecoveryModel::State {
   // NCO and reader
   uint32_t lo[kCircuits] = {}, hi[kCircuits] = {}, carry[kCircuits] = {};
   uint32_t freq[kCircuits];
-  uint32_t rcount[kCircuits] = {}, read_address[kCircuits] = {};
+  uint32_t rcount[kCircuits] = {};
   uint16_t tdata = 0xFFFF, tclk = 0;
 
   // writer and buffer
   std::vector<uint8_t> buffer;
-  uint32_t written[kCircuits] = {}, write_address[kCircuits] = {};
+  uint32_t written[kCircuits] = {};
 
   // loops and read-count history
   Loop loop[kCircuits];
@@ -291,17 +292,16 @@ Result RecoveryModel::State::run_pass(unsigned c, const RecoveryInputs& in) {
     result.frame = pass.frame;
     const uint32_t w = pass.written[c];
     const uint32_t r = sampled[c][pass.frame % 32];
-    const int32_t fill = signed20(w - (r >> 8) - loop_state.base);
+    const int32_t fill = signed_count(int64_t(w) - (r >> 8) - loop_state.base);
     const int32_t e = int32_t(int64_t(fill) * 256 - int64_t(r & 0xFF) - int64_t(kTarget[mode]) * 256);
-    const int32_t live = signed20(w - rcount[c] - loop_state.base);
+    const int32_t live = signed_count(int64_t(w) - rcount[c] - loop_state.base);
     result.error = e;
-    result.slip = enabled && (live < 0 || live > int32_t(kBufferBits));
+    result.slip = enabled && !loop_state.recenter && (live < 0 || live > int32_t(kBufferBits));
 
     if (!enabled) {
       disable();
     } else if (loop_state.recenter || result.slip) {
-      result.base_move = shift_right(e, 8);
-      loop_state.base = (loop_state.base + uint32_t(result.base_move)) & kMask20;
+      loop_state.base = modulo_count(int64_t(loop_state.base) + shift_right(e, 8));
       f = nominal + uint32_t(shift_right(loop_state.integral, 16));
       loop_state.steady = 0;
       loop_state.recenter = false;
@@ -355,11 +355,10 @@ void RecoveryModel::State::run_nco() {
   while (wraps) {
     const unsigned c = unsigned(__builtin_ctz(wraps));
     wraps &= wraps - 1;
-    const uint32_t address = read_address[c];
+    const uint32_t address = (rcount[c] + loop[c].base) % kBufferBits;
     const uint32_t bit = loop[c].ais || buffer[size_t(c) * kBufferBits + address];
     data = (data & ~(1u << c)) | (bit << c);
-    read_address[c] = address + 1 == kBufferBits ? 0 : address + 1;
-    rcount[c] = (rcount[c] + 1) & kMask20;
+    rcount[c] = rcount[c] + 1 == kCountModulus ? 0 : rcount[c] + 1;
   }
   tdata = uint16_t(data);
 }
@@ -373,13 +372,12 @@ void RecoveryModel::State::write(const RecoveryInputs& in) {
     return;
   }
   uint8_t* bits = &buffer[size_t(c) * kBufferBits];
-  uint32_t address = write_address[c];
+  uint32_t address = written[c] % kBufferBits;
   for (unsigned k = 0; k < count; ++k) {
     bits[address] = (in.wr_data >> (7 - k)) & 1;
     address = address + 1 == kBufferBits ? 0 : address + 1;
   }
-  write_address[c] = address;
-  written[c] = (written[c] + count) & kMask20;
+  written[c] = modulo_count(int64_t(written[c]) + count);
 }
 
 void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next) {
@@ -395,9 +393,10 @@ void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next
   if (!now.locked) {
     if (in.frame_valid && !in.link_down) {
       const uint32_t n = in.frame_number;
-      after.instant = ((uint64_t(in.frame_stamp) << 24) + 10 * now.period - (uint64_t(kAnchorLead) << 24)) & kMaskInstant;
-      after.index = after.first = n + 10;
-      after.offset = int32_t(kAnchorLead);
+      after.instant = ((uint64_t(in.frame_stamp) << 24) + 10 * now.period - (uint64_t(kAnchorOffset) << 24)) & kMaskInstant;
+      after.index = n + 10;
+      after.first = n + kFirstLanding;
+      after.offset = int32_t(kAnchorOffset);
       after.age = after.missing = after.outliers = after.steady = 0;
       after.sum = 0;
       after.window = after.known = false;
@@ -435,7 +434,7 @@ void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next
       after.missing = 0;
     } else {
       after.missing = uint8_t((now.missing + 1) & 15);
-      if (after.missing >= (now.window ? 10 : 4)) lost = true;
+      if (after.missing >= (now.window ? 11 : 5)) lost = true;
     }
   }
 
@@ -511,7 +510,10 @@ void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next
   after.instant = (now.instant + instant_step + instant_correction) & kMaskInstant;
 
   // SWITCH
-  if (in.switch_valid && !now.known && !now.window && int32_t(in.switch_frame - now.last) > 0) {
+  // A later switch replaces S and so extends an open window. When the frame of
+  // this cycle closes the window, the switch still sets the new S.
+  if (in.switch_valid && int32_t(in.switch_frame - now.last) > 0 &&
+      (!now.known || int32_t(in.switch_frame - now.switch_frame) > 0)) {
     after.known = true;
     after.switch_frame = in.switch_frame;
   }
@@ -538,7 +540,6 @@ void RecoveryModel::State::apply(RecoveryOutputs& next) {
   const unsigned c = result.circuit;
   loop[c] = result.loop;
   freq[c] = result.freq;
-  if (result.base_move) read_address[c] = wrap_add(read_address[c], result.base_move);
   next.upd_valid = true;
   next.upd_circuit = result.circuit;
   next.upd_frame = result.frame;

@@ -37,7 +37,7 @@ struct ChannelState {
   int32_t integral = 0; uint32_t freq = 0, base = 0;
   bool gear = false, recenter = false, ais = false, clear = false;
   uint16_t steady = 0, slips = 0;
-  uint32_t written = 0, rcount = 0;      // W and rcount, 20 bits each
+  uint32_t written = 0, rcount = 0;      // W and rcount, modulo 589,824
 };
 
 class RecoveryModel {
