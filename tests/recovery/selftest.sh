@@ -1,0 +1,63 @@
+#!/bin/bash
+# Every run below has a planted fault and must fail. The script fails when one of them passes.
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${BUILD:-$root/build/tests_recovery}
+rtl_dir=${RTL_DIR:-$root/rtl/recovery}
+cases=$root/tests/cases/recovery
+cosim=$build/cosim
+logs=$build/selftest
+rm -rf "$logs" && mkdir -p "$logs"
+status=0
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "NOT CAUGHT $name: the run passed"
+    status=1
+  elif [ -n "$pattern" ] && ! grep -q -- "$pattern" "$logs/$name.log"; then
+    echo "NOT CAUGHT $name: no '$pattern' in $logs/$name.log"
+    status=1
+  else
+    echo "caught     $name: $(grep -m1 -- "${pattern:-.}" "$logs/$name.log" || echo "exit status $?")"
+  fi
+}
+
+# Copies the RTL, changes one line with sed and builds a co-simulation from the copy.
+plant() {
+  local name=$1 file=$2 edit=$3
+  local copy=$build/mutants/$name
+  rm -rf "$copy" && mkdir -p "$copy/rtl"
+  cp "$rtl_dir"/*.sv "$copy/rtl/"
+  sed -i -e "$edit" "$copy/rtl/$file"
+  if cmp -s "$rtl_dir/$file" "$copy/rtl/$file"; then
+    echo "NOT CAUGHT $name: the edit '$edit' matched nothing in $file"
+    status=1
+    return 1
+  fi
+  make -s -C "$here" COSIM="$copy/cosim" RTL_DIR="$copy/rtl" "$copy/cosim" > "$copy/build.log" 2>&1
+}
+
+# HARNESS
+expect_failure flip-tdata "field tdata" "$cosim" --case "$cases/anchor.case" --flip 170000:tdata:3
+expect_failure flip-update "field upd_base" "$cosim" --case "$cases/anchor.case" --flip 158012:upd_base:0
+expect_failure wrong-expectation "MISSED" "$cosim" --case "$cases/bad/wrong-expectation.case"
+expect_failure unreadable-case "cannot read" "$cosim" --case "$cases/bad/unreadable.case"
+expect_failure missing-case "cannot open" "$cosim" --case "$cases/absent.case"
+expect_failure unknown-scenario "FAIL" "$cosim" --scenario no-such-scenario
+expect_failure time-out "" timeout 2 "$cosim" --scenario fade-short
+
+# The sinks of fade-short see circuit 0 inverted for 1,000 cycles in service.
+expect_failure scenario-bar "bars were missed" "$cosim" --model-only --scenario fade-short --flip 20000000-20000999:tdata:0
+
+# RTL
+if plant outlier-edge frame_tracker.sv "s/residual\[7:0\] == '0)/residual[7:1] == '0)/"; then
+  expect_failure outlier-edge "MISMATCH" "$build/mutants/outlier-edge/cosim" --case "$cases/outliers.case"
+fi
+if plant ds1-target recovery_pkg.sv "s/TARGET_DS1 = 20'd4_632/TARGET_DS1 = 20'd4_633/"; then
+  expect_failure ds1-target "MISMATCH" "$build/mutants/ds1-target/cosim" --case "$cases/disabled.case"
+fi
+
+exit $status
