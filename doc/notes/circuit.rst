@@ -123,7 +123,8 @@ Output and late frames
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Words leave on ``tx_data`` with byte 0 of the frame in bits 31:24, ``tx_sof`` on the first and
-``tx_eof`` on the last. A frame that is still being sent at the next tick is cut: the word being
+``tx_eof`` on the last. With the FIFO empty, the first word is offered 45 cycles after
+``frame_tick`` and a word follows every second cycle. A frame that is still being sent at the next tick is cut: the word being
 built is completed with 0xFF and carries ``tx_eof``, the cut is counted in ``late_frames``, and the
 next frame starts as usual. The far end finds the cut frame's length wrong and drops it, and its
 fill rule covers the lost containers. Only a stalled transmitter causes a cut.
@@ -139,7 +140,7 @@ and the list check, each with one cycle of read latency.
 After reset the loader writes the default list of every profile (18 entries) and the ``P``
 registers take the ladder of the specification. Profiles 8 and 9 of a ten-profile build take
 ``P`` = 780 until the host sets them. The list check then runs over every list, and ``ready`` is
-raised once all of them are checked, about 320 cycles after reset.
+raised once all of them are checked, 313 cycles after reset with eight profiles.
 
 The list check walks a list until its end entry, forms ``LCRC`` and tests the rules of the
 specification: lengths adding to ``P`` - 16, 36 bytes per circuit, no length of 0 and no owner
@@ -155,15 +156,24 @@ Intake and ring
 ~~~~~~~~~~~~~~~
 
 Words from the receive FIFO are written into a ring of 2,048 words. A word with ``rx_sof`` starts a
-frame, and words outside a frame are discarded. ``start_seen`` pushes the current ``tick`` into a
-four-entry stamp queue, and the frame's first word pops its stamp (the oldest is overwritten when
-the queue is full, and ``tick`` itself is used when it is empty). The header is taken from words 0
-to 3 and ``HCRC`` is checked as they arrive. A frame ends at ``rx_eof``. A frame that reaches
+frame, and words outside a frame are discarded. The header is taken from words 0 to 3 and
+``HCRC`` is checked as they arrive.
+
+``start_seen`` (the receiver's ``frame_start``, one cycle per start column) pushes the current
+``tick`` into a four-entry stamp queue, and the frame's first word pops the oldest stamp. The
+pulse and the first word cross into ``core_clk`` by different synchronizers, so:
+
+* a first word that finds the queue empty waits up to 31 cycles for its stamp, and then takes
+  ``tick`` itself;
+* a stamp that has waited more than 64 cycles while the receive FIFO is empty belongs to a frame
+  the receiver dropped on overflow, and is discarded, so that later frames do not take the stamp
+  of the frame before them;
+* a push into a full queue replaces the oldest stamp. A frame ends at ``rx_eof``. A frame that reaches
 2,047 words without one, or that is interrupted by a new ``rx_sof``, is dropped.
 
 ``rx_ready`` is low during reset and until the table is ready, for the two decision cycles after
-every frame end, when the frame queue is full, and when the ring has fewer than three free words
-ahead of the oldest word still needed.
+every frame end, when the frame queue is full, while a first word waits for its stamp, and when
+the ring has fewer than three free words ahead of the oldest word still needed.
 
 Profile choice and length check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,8 +196,8 @@ The length is the frame's word count times four.
 Every frame that was given a number, accepted or not, becomes the previous frame. Every good
 header updates the far header outputs (``far_valid`` for one cycle) and the announcement state. A
 good header with ``ANN`` and a valid ``SW`` raises ``switch_valid`` with the absolute frame ``N``.
-An accepted frame raises ``frame_valid`` with its number and stamp two cycles after its last
-word and enters the frame queue (four places).
+An accepted frame raises ``frame_valid`` with its number and stamp three cycles after its last
+word was taken and enters the frame queue (four places).
 
 Extraction
 ~~~~~~~~~~
@@ -220,7 +230,10 @@ For each circuit:
    remainder.
 #. ``RUN(last)`` takes the received ``RUN``.
 
-After circuit 15, ``land_valid`` is raised with the frame number and the slot is freed.
+After circuit 15, ``land_valid`` is raised with the frame number in the cycle after the frame's
+last write, and the slot is freed. The port carries at most one write a cycle and the writes of
+one circuit are in order, but their spacing is not fixed: a few idle cycles separate the control
+reads, the fill and the payload.
 
 Counters
 ~~~~~~~~

@@ -82,26 +82,36 @@ module demapper
   always_ff @(posedge clk) live <= !rst && table_ready;
 
   // START STAMPS
-  // Stamps wait here for their frame's first word, and the oldest gives way when all four are full.
+  // Stamps wait here for their frame's first word, and the oldest gives way when all four are
+  // full. A first word waits up to 32 cycles for a stamp that is still crossing. A stamp left
+  // 64 cycles with nothing to read belongs to a frame the link dropped, and is discarded.
   logic [31:0] stamps [4];
   logic [1:0]  stamp_write, stamp_read;
   logic [2:0]  stamp_count;
   logic        stamp_pop;
+  logic        stamp_remove, stamp_replace;
+  logic [4:0]  stamp_wait;
+  logic        stamp_late;
+
+  assign stamp_late = stamp_count == 0 && stamp_wait != 5'd31;
+  assign stamp_remove = stamp_count != 0
+                        && (stamp_pop || (!rx_valid && tick - stamps[stamp_read] > 32'd64));
+  assign stamp_replace = start_seen && stamp_count == 3'd4 && !stamp_remove;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stamp_write <= '0;
       stamp_read <= '0;
       stamp_count <= '0;
+      stamp_wait <= '0;
     end else begin
       if (start_seen) begin
         stamps[stamp_write] <= tick;
         stamp_write <= stamp_write + 2'd1;
       end
-      if ((stamp_pop && stamp_count != 0) || (start_seen && stamp_count == 3'd4))
-        stamp_read <= stamp_read + 2'd1;
-      stamp_count <= stamp_count + 3'(start_seen && stamp_count != 3'd4)
-                     - 3'(stamp_pop && stamp_count != 0 && !(start_seen && stamp_count == 3'd4));
+      if (stamp_remove || stamp_replace) stamp_read <= stamp_read + 2'd1;
+      stamp_count <= stamp_count + 3'(start_seen && !stamp_replace) - 3'(stamp_remove);
+      stamp_wait <= rx_valid && rx_sof && stamp_late ? stamp_wait + 5'd1 : 5'd0;
     end
   end
 
@@ -124,7 +134,8 @@ module demapper
   logic [10:0] closed_words;
   logic [2:0]  queue_count;
 
-  assign rx_ready = live && !closing && !deciding && ring_room && queue_count < 3'(QUEUE_DEPTH);
+  assign rx_ready = live && !closing && !deciding && ring_room && queue_count < 3'(QUEUE_DEPTH)
+                    && !(rx_sof && stamp_late);
 
   // The release point only moves forward, so a copy a cycle old is safe, and the room test
   // keeps two words spare for the writer's moves in the two cycles it lags.

@@ -52,8 +52,8 @@ module line_ingress
   end
 
   // OPEN WINDOW
-  logic [7:0]  assembly;
-  logic [2:0]  assembly_bits;
+  logic [7:0]  partial;                     // byte in progress, left-aligned, padded with ones
+  logic [2:0]  partial_bits;
   logic [5:0]  next_offset;
   logic [8:0]  window_bits;
   logic [10:0] gap;
@@ -62,7 +62,7 @@ module line_ingress
   logic [5:0]  run;
   logic [5:0]  good_windows;
 
-  logic [7:0]  assembly_now;
+  logic [7:0]  partial_now;
   logic [2:0]  bits_now;
   logic [8:0]  count_now;
   logic        gap_now;
@@ -71,14 +71,16 @@ module line_ingress
   logic        bad_window;
   logic        lost;
   logic [8:0]  nom;
-  logic [7:0]  tail_now;
 
   assign nom = nom_bits(mode);
-  assign assembly_now = take ? {assembly[6:0], rdata_sync} : assembly;
-  assign bits_now = assembly_bits + 3'(take);
+  assign bits_now = partial_bits + 3'(take);
   assign count_now = window_bits + 9'(take && window_bits != 9'h1FF);
   assign gap_now = gap == (mode ? GAP_DS1 : GAP_E1);
-  assign tail_now = (assembly_now << (4'd8 - 4'(bits_now))) | (8'hFF >> bits_now);
+
+  always_comb begin
+    partial_now = partial;
+    if (take) partial_now[3'd7 - partial_bits] = rdata_sync;
+  end
 
   // A window with a count the container cannot hold is sent as LOS and restarts the clear count.
 
@@ -92,7 +94,8 @@ module line_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      assembly_bits <= '0;
+      partial <= 8'hFF;
+      partial_bits <= '0;
       next_offset <= 6'd3;
       window_bits <= '0;
       gap <= '0;
@@ -106,17 +109,17 @@ module line_ingress
       closed_tail <= 8'hFF;
       closed_count <= '0;
     end else begin
-      assembly <= assembly_now;
-      assembly_bits <= bits_now;
+      partial <= bits_now == 0 ? 8'hFF : partial_now;
+      partial_bits <= bits_now;
       window_bits <= count_now;
       gap <= take ? 11'd0 : gap + 11'(!gap_now);
       gap_seen <= gap_seen || gap_now;
 
       // whole bytes
       if (byte_ready) byte_valid <= 1'b0;
-      if (take && assembly_bits == 3'd7 && next_offset <= 6'd35) begin
+      if (take && partial_bits == 3'd7 && next_offset <= 6'd35) begin
         byte_valid <= 1'b1;
-        byte_data <= assembly_now;
+        byte_data <= partial_now;
         byte_offset <= next_offset;
         byte_half <= half;
         next_offset <= next_offset + 6'd1;
@@ -124,12 +127,13 @@ module line_ingress
 
       // close the window
       if (frame_tick) begin
-        assembly_bits <= '0;
+        partial <= 8'hFF;
+        partial_bits <= '0;
         next_offset <= 6'd3;
         window_bits <= '0;
         gap_seen <= 1'b0;
         half <= !half;
-        closed_tail <= bits_now == 0 ? 8'hFF : tail_now;
+        closed_tail <= bits_now == 0 ? 8'hFF : partial_now;
         closed_count <= lost ? 9'd0 : count_now;
         closed_control[5:0] <= run + (lost ? nom[5:0] : count_now[5:0]);
         closed_control[7:6] <= lost ? 2'd3 : 2'(count_now[1:0] - nom[1:0] + 2'd1);

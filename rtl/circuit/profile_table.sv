@@ -117,6 +117,7 @@ module profile_table
   logic        entry_valid;
   logic [17:0] entry;
   logic [22:0] check_total;
+  logic [12:0] check_target;                // P - 16 of the list under check
   logic [15:0] check_crc;
   logic        check_bad;
   logic [6:0]  circuit_bytes [16];
@@ -161,7 +162,7 @@ module profile_table
           list_checking[check_profile] <= 1'b0;
           list_crc[check_profile] <= crc_next;
           list_valid[check_profile] <= !check_bad && circuits_full
-                                       && check_total == 23'(payload_bytes[check_profile] - 13'd16);
+                                       && check_total == 23'(check_target);
         end else begin
           check_total <= check_total + 23'(length);
           if (length == 0 || owner > 5'd16) check_bad <= 1'b1;
@@ -180,14 +181,27 @@ module profile_table
         list_crc[check_profile] <= check_crc;
       end
 
+      // the host touching the list under check restarts it, or drops it after a write
+      if (checking && host_profile == 4'(check_profile)
+          && ((host_write && host_write_ready) || host_check || host_size_write)) begin
+        checking <= 1'b0;
+        if (host_write && host_write_ready) list_checking[check_profile] <= 1'b0;
+      end
+
+      // Entries read after the last one are still arriving and are not part of the next list.
       if (!checking && !loading && list_checking != 0) begin
         checking <= 1'b1;
+        entry_valid <= 1'b0;
         check_index <= '0;
         check_total <= '0;
         check_crc <= CRC16_INIT;
         check_bad <= 1'b0;
         for (int c = 0; c < 16; c++) circuit_bytes[c] <= '0;
-        for (int p = 0; p < PROFILE_COUNT; p++) if (first_pending[p]) check_profile <= PROFILE_BITS'(p);
+        for (int p = 0; p < PROFILE_COUNT; p++)
+          if (first_pending[p]) begin
+            check_profile <= PROFILE_BITS'(p);
+            check_target <= payload_bytes[p] - 13'd16;
+          end
       end
       if (!checking && !loading && list_checking == 0) ready <= 1'b1;
 

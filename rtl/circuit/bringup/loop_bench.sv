@@ -4,7 +4,7 @@ module loop_bench;
   import downpour_pkg::*;
 
   localparam int FRAMES = 200;
-  localparam int DROP_FRAME = 120;          // frame lost on the link, 0 for none
+  localparam int DROP_FRAME = 120;          // frame lost after its start column, 0 for none
   localparam int CORRUPT_FRAME = 141;       // damaged header on the first frame of a new profile
   localparam int STALL_FRAME = 170;         // the link stops for 1.5 frames after this start
 
@@ -47,6 +47,7 @@ module loop_bench;
   logic [17:0] map_data, demap_data;
   logic [7:0][12:0] payload_bytes;
   logic [7:0][15:0] list_crc;
+  logic [7:0]       list_valid;
   logic        tx_valid, tx_ready, tx_sof, tx_eof;
   logic [31:0] tx_data;
   logic        rx_valid, rx_ready, rx_sof, rx_eof;
@@ -58,7 +59,7 @@ module loop_bench;
   logic [7:0]  wr_data;
   logic        eth_ready;
   logic        frame_tick, frame_valid, land_valid, far_valid;
-  logic [31:0] frame_count, frame_number, land_frame;
+  logic [31:0] frame_count, frame_number, frame_stamp, land_frame;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events;
   logic [15:0] late_frames, skipped_frames;
 
@@ -68,7 +69,7 @@ module loop_bench;
     .demap_profile, .demap_index, .demap_data,
     .host_write(1'b0), .host_write_ready(), .host_profile(4'd0), .host_index(9'd0),
     .host_entry(18'd0), .host_size_write(1'b0), .host_size(13'd0), .host_check(1'b0),
-    .ready(table_ready), .payload_bytes, .list_crc, .list_valid(), .list_checking()
+    .ready(table_ready), .payload_bytes, .list_crc, .list_valid, .list_checking()
   );
 
   mapper map (
@@ -90,7 +91,7 @@ module loop_bench;
     .table_profile(demap_profile), .table_index(demap_index), .table_data(demap_data),
     .table_ready, .payload_bytes,
     .wr_valid, .wr_circuit, .wr_data, .wr_count,
-    .frame_valid, .frame_number, .frame_stamp(), .switch_valid(), .switch_frame(),
+    .frame_valid, .frame_number, .frame_stamp, .switch_valid(), .switch_frame(),
     .land_valid, .land_frame,
     .far_valid, .far_fc(), .far_cur(), .far_nxt(), .far_ann(), .far_sw(), .far_lidx(),
     .far_rdi(), .far_link(), .far_lcrc(), .far_unu(), .far_uack(), .far_mism(),
@@ -110,6 +111,14 @@ module loop_bench;
   int          sent_frames = 0;
   bit          sending = 0;
   int          last_start = 0, start_spacing_min = 1 << 30, start_spacing_max = 0;
+  int          start_tick [256];
+  int          stamp_errors = 0;
+
+  always_ff @(posedge clk)
+    if (frame_valid && frame_stamp != 32'(start_tick[frame_number % 256] + 1)) begin
+      if (stamp_errors < 3) $display("frame %0d stamp %0d, start column at %0d", frame_number, frame_stamp, start_tick[frame_number % 256]);
+      stamp_errors <= stamp_errors + 1;
+    end
 
   assign tx_ready = fifo_write - fifo_read < 512;
   assign rx_valid = line_write != line_read;
@@ -138,7 +147,8 @@ module loop_bench;
         end
         last_start <= int'(tick);
         if (sent_frames + 1 == STALL_FRAME) stall <= 3 * FRAME_CYCLES / 2;
-        if (sent_frames + 1 != DROP_FRAME) start_seen <= 1'b1;
+        start_seen <= 1'b1;
+        start_tick[word[31:0] % 256] <= int'(tick);
       end
       if (sent_frames + 32'(word[33]) == CORRUPT_FRAME && word[33]) word[7:0] = ~word[7:0];
       if (sent_frames + 32'(word[33]) != DROP_FRAME) begin
@@ -175,6 +185,32 @@ module loop_bench;
         && int'(tick) - tick_cycle > last_word_delay[frame_profile])
       last_word_delay[frame_profile] <= int'(tick) - tick_cycle;
   end
+
+  // DEFAULT LISTS
+  // LCRC of each default list, bit by bit over three bytes an entry.
+  function automatic logic [15:0] default_list_crc(int size);
+    logic [15:0] crc = 16'hFFFF;
+    for (int e = 0; e < 18; e++) begin
+      logic [23:0] entry;
+      entry = e < 16 ? 24'((e << 13) | 36) : e == 16 ? 24'((16 << 13) | (size - 592)) : 24'(31 << 13);
+      for (int i = 23; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ (crc[15] ^ entry[i] ? 16'h1021 : 16'h0);
+    end
+    return crc;
+  endfunction
+
+  int list_errors = 0;
+  bit lists_checked = 0;
+
+  always_ff @(posedge clk)
+    if (table_ready && !lists_checked) begin
+      lists_checked <= 1;
+      for (int p = 0; p < 8; p++)
+        if (!list_valid[p] || list_crc[p] != default_list_crc(int'(payload_bytes[p]))) begin
+          $display("list %0d: valid %b LCRC %h, expected %h", p, list_valid[p], list_crc[p],
+                   default_list_crc(int'(payload_bytes[p])));
+          list_errors++;
+        end
+    end
 
   // SINK
   bit     received [16][$];
@@ -230,7 +266,11 @@ module loop_bench;
     for (int p = 0; p < 8; p++)
       $display("profile %0d: first word %0d cycles, last word %0d cycles after the tick",
                p, first_word_delay[p], last_word_delay[p]);
-    $display("start column spacing %0d to %0d cycles", start_spacing_min, start_spacing_max);
+    $display("start column spacing %0d to %0d cycles, %0d frame stamps wrong", start_spacing_min,
+             start_spacing_max, stamp_errors);
+    if (stamp_errors != 0) failures++;
+    $display("%0d default lists wrong after reset", list_errors);
+    if (!lists_checked || list_errors != 0) failures++;
     if (start_spacing_min != FRAME_CYCLES || start_spacing_max != FRAME_CYCLES) failures++;
     $display("hcrc %0d length %0d dropped %0d container %0d fill %0d", hcrc_errors,
              length_mismatches, dropped_frames, container_errors, fill_events);
@@ -238,8 +278,8 @@ module loop_bench;
     if (DROP_FRAME != 0 && fill_events == 0) failures++;
     if (CORRUPT_FRAME != 0 && (hcrc_errors != 1 || length_mismatches == 0)) failures++;
     if (STALL_FRAME != 0 && late_frames == 0) failures++;
-    if (failures == 0) $display("PASS");
-    else $display("FAIL %0d", failures);
+    if (failures != 0) $fatal(1, "FAIL %0d", failures);
+    $display("PASS");
     $finish;
   end
 

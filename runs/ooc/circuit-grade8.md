@@ -1,0 +1,84 @@
+# Circuit path out of context, grade 8
+
+Each unit was placed and routed alone with `flow/ooc_circuit.sh` (nextpnr-ecp5 `--out-of-context
+--85k --package CABGA381 --speed 8 --freq 100`, seed 1). The target is 100 MHz, a third above the
+75 MHz core clock. The mapper includes its 16 line ports. Each run of the script takes about three
+minutes.
+
+## First run
+
+The first complete run missed 100 MHz in three units and found a multiplier in the demapper.
+
+```
+ERROR: Max frequency for clock 'clk': 92.62 MHz (FAIL at 100.00 MHz)    mapper8
+ERROR: Max frequency for clock 'clk': 81.80 MHz (FAIL at 100.00 MHz)    profile_table8
+ERROR: Max frequency for clock 'clk': 84.17 MHz (FAIL at 100.00 MHz)    demapper8
+FAIL demapper8: uses a multiplier
+```
+
+The table's path started at the block RAM output, whose clock-to-out alone is 4.1 ns, and went
+through the list check's CRC and length tests. The check now registers each entry before using
+it. The demapper's path ran from the walker's word count through the ring address adder, the
+release point and a 12-bit compare into `rx_ready`. The release point only moves forward, so a copy
+held for a cycle is safe, and the room test now keeps two more words spare. The multiplier was
+the slot base (`slot` x 576) of the container address, now a three-entry table.
+
+The mapper's worst path was inside a line port, from the edge detector through the window count
+adder and the range compares into the close registers. The port now tests the window register
+against the four counts around `NOM` instead of the sum.
+
+## Second run
+
+The table and the mapper passed, and the demapper moved to its write-out.
+
+```
+Info: Max frequency for clock 'clk': 127.2 MHz (PASS at 100.00 MHz)    mapper8
+ERROR: Max frequency for clock 'clk': 87.80 MHz (FAIL at 100.00 MHz)   demapper8
+```
+
+The fill decision chained the circuit's mode, the `RUN` residue, the fill range test and the fill
+select in one cycle. It now takes two cycles, which adds 16 cycles to a frame's write-out.
+
+Two changes followed that were not for timing. Words now issue only in even cycles and
+container writes take the odd ones, so the transmitter's start column leaves exactly 9,375 cycles
+after the one before (a write taking a word's cycle moved it by a few cycles). The line port
+builds its byte in place, padded with ones, which removed a barrel shifter and 30 LUTs a port.
+
+## Results
+
+| Unit | Run | LUT4 | FF | DP16KD | DPR16X4 | fmax (MHz) |
+|---|---|---|---|---|---|---|
+| line_ingress | first | 93 | 95 | 0 | 0 | 116.5 |
+| line_ingress | final | 97 | 96 | 0 | 0 | 168.3 |
+| mapper, 8 profiles | first | 4,649 | 2,336 | 2 | 9 | 92.6 |
+| mapper, 8 profiles | final | 5,417 | 2,354 | 2 | 9 | 120.0 |
+| profile_table, 8 profiles | first | 1,080 | 427 | 4 | 0 | 81.8 |
+| profile_table, 8 profiles | final | 978 | 450 | 4 | 0 | 111.0 |
+| demapper, 8 profiles | first | 1,066 | 1,203 | 5 | 30 | 84.2 |
+| demapper, 8 profiles | final | 1,135 | 1,261 | 5 | 30 | 127.6 |
+| mapper, 10 profiles | final | 5,372 | 2,360 | 2 | 9 | 120.7 |
+| profile_table, 10 profiles | final | 1,188 | 518 | 5 | 0 | 124.5 |
+| demapper, 10 profiles | final | 1,210 | 1,263 | 5 | 30 | 127.3 |
+
+LUT4 and FF are the synthesis counts, and the block RAM counts agree with nextpnr's utilisation.
+No unit uses a multiplier.
+
+A synthesis with the hierarchy kept splits the mapper into 16 line ports of 95 to 100 LUT4 each,
+the run walker (268) and the rest (3,409). Against the customer's row for the mapper and demapper
+with profile tables (7,000 LUTs, 12 block RAMs):
+
+| Build | Mapper without line ports | Table | Demapper | Sum | Block RAMs |
+|---|---|---|---|---|---|
+| 8 profiles | 3,890 | 978 | 1,135 | 6,003 | 11 |
+| 10 profiles | 3,850 | 1,188 | 1,210 | 6,248 | 12 |
+
+The mapper figure is the flattened count less 16 line ports at their stand-alone 97 LUT4. The 16
+line ports (about 1,550 LUT4) count with the line side, not with the customer's row.
+
+## Not checked
+
+- Only seed 1 was run. Other seeds were not tried.
+- Grade 7 was run once for the eight-profile build, for information only. The mapper reached
+  95.4 MHz there, under the 100 MHz target, though above the 75 MHz clock.
+- The units were timed alone. The shared table's paths into the mapper and the demapper, and the
+  line pins, are only timed in the full design.
