@@ -17,7 +17,12 @@ module elastic_buffer
 );
 
   // STORAGE
-  logic [17:0] storage [0:BUFFER_WORDS-1];
+  // Storage starts at 0, which is also the block RAM's configured content,
+  // and a reset does not clear it. The initializer is that power-up content,
+  // not a reset value, so Verilator's warning on it is waived.
+  /* verilator lint_off PROCASSINIT */
+  logic [17:0] storage [0:BUFFER_WORDS-1] = '{default: '0};
+  /* verilator lint_on PROCASSINIT */
   logic        store_valid;
   logic [11:0] store_address;
   logic [17:0] store_word;
@@ -100,7 +105,11 @@ module elastic_buffer
   end
 
   // READER
+  // Only TDATA takes the wrap in its own cycle. The address advances one
+  // cycle later, which no read can see because wraps are at least 36 cycles
+  // apart, and this keeps the NCO carry off the address adders.
   logic [4:0]  read_bit;
+  logic        read_step;            // wrap of the previous cycle
   logic        bit_value;
   logic [5:0]  jump_sum;
 
@@ -113,15 +122,17 @@ module elastic_buffer
       bit_value = older_word[read_bit];
     else
       bit_value = read_data[read_bit];
-    jump_sum = {1'b0, read_bit} + {1'b0, jump_bits} + {5'd0, wrap};
+    jump_sum = {1'b0, read_bit} + {1'b0, jump_bits} + {5'd0, read_step};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_word <= '0;
       read_bit <= '0;
+      read_step <= 1'b0;
       tdata <= 1'b1;
     end else begin
+      read_step <= wrap;
       if (wrap)
         tdata <= ais | bit_value;
       if (jump_valid) begin
@@ -132,7 +143,7 @@ module elastic_buffer
           read_bit <= jump_sum[4:0];
           read_word <= read_word + jump_words;
         end
-      end else if (wrap) begin
+      end else if (read_step) begin
         if (read_bit == 5'(WORD_BITS - 1)) begin
           read_bit <= '0;
           read_word <= read_word + 12'd1;

@@ -10,7 +10,8 @@ module filter_engine
   input  logic              hold_request,
   input  logic              land_request,
   input  logic [31:0]       land_frame,
-  input  logic [4:0]        land_delay,
+  input  logic [31:0]       latched,         // frame of the latest latch strobe
+  input  logic              latched_recent,  // strobed less than 18 cycles ago
   input  logic              mark_recenter,
 
   input  logic [15:0][19:0] written,         // W of every circuit
@@ -47,6 +48,9 @@ module filter_engine
   localparam logic [23:0] FILL_LIMIT = 24'(BUFFER_BITS);
 
   // PASS ARBITER
+  // A waiting request that may start leaves the slot first, then a new
+  // request takes the slot (a hold always, a landing only when the slot is
+  // free) and starts at once if the engine is idle.
   logic        issue_active;
   logic [3:0]  issue_circuit;
   logic        issue_hold;
@@ -55,50 +59,35 @@ module filter_engine
   logic        wait_valid;
   logic        wait_hold;
   logic [31:0] wait_frame;
-  logic [4:0]  wait_delay;
   logic        wait_bank;
   logic [15:0][19:0] snapshot [0:1];
 
-  logic        start;
-  logic        start_hold;
-  logic        start_bank;
+  logic        start_waiting;
+  logic        start_fresh;
+  logic        take;
   logic        capture;                    // a landing request is taken this cycle
   logic        capture_bank;
-  logic        enqueue;
   logic        dropped;
-  logic [31:0] head_frame;
+  logic        start;
+  logic        start_hold;
+  logic [31:0] start_frame;
+  logic        start_bank;
+
+  function automatic logic guarded(input logic [31:0] frame);
+    return latched_recent && frame == latched;
+  endfunction
 
   always_comb begin
-    start = 1'b0;
-    start_hold = 1'b0;
-    start_bank = 1'b0;
-    capture = 1'b0;
-    capture_bank = 1'b0;
-    enqueue = 1'b0;
-    dropped = 1'b0;
-    if (!issue_active && wait_valid && (wait_hold || wait_delay == '0)) begin
-      start = 1'b1;
-      start_hold = wait_hold;
-      start_bank = wait_bank;
-      capture = land_request && !hold_request;
-      capture_bank = !wait_bank;
-      enqueue = hold_request || land_request;
-    end else if (!issue_active && wait_valid) begin
-      start = hold_request;
-      start_hold = 1'b1;
-      dropped = land_request && !hold_request;
-    end else if (!issue_active) begin
-      start = hold_request || (land_request && land_delay == '0);
-      start_hold = hold_request;
-      capture = land_request && !hold_request;
-      enqueue = land_request && !hold_request && land_delay != '0;
-    end else begin
-      capture = land_request && !hold_request && !wait_valid;
-      capture_bank = !issue_bank;
-      enqueue = hold_request || capture;
-      dropped = land_request && !hold_request && wait_valid;
-    end
-    head_frame = wait_valid ? wait_frame : land_frame;
+    start_waiting = !issue_active && wait_valid && (wait_hold || !guarded(wait_frame));
+    take = hold_request || (land_request && (!wait_valid || start_waiting));
+    capture = take && !hold_request;
+    dropped = land_request && !capture;
+    start_fresh = !issue_active && !start_waiting && take && (hold_request || !guarded(land_frame));
+    capture_bank = start_waiting ? !wait_bank : issue_active && !issue_bank;
+    start = start_waiting || start_fresh;
+    start_hold = start_waiting ? wait_hold : hold_request;
+    start_frame = start_waiting ? wait_frame : land_frame;
+    start_bank = start_waiting ? wait_bank : capture_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -111,7 +100,6 @@ module filter_engine
       wait_valid <= 1'b1;                  // the hold pass of cycle 0
       wait_hold <= 1'b1;
       wait_frame <= '0;
-      wait_delay <= '0;
       wait_bank <= 1'b0;
       land_dropped_count <= '0;
     end else begin
@@ -119,7 +107,7 @@ module filter_engine
         issue_active <= 1'b1;
         issue_circuit <= 4'd1;
         issue_hold <= start_hold;
-        issue_frame <= head_frame;
+        issue_frame <= start_frame;
         issue_bank <= start_bank;
       end else if (issue_active) begin
         issue_circuit <= issue_circuit + 4'd1;
@@ -127,16 +115,13 @@ module filter_engine
           issue_active <= 1'b0;
       end
 
-      if (start)
-        wait_valid <= 1'b0;
-      if (wait_delay != '0)
-        wait_delay <= wait_delay - 5'd1;
-      if (enqueue) begin
+      if (take && !start_fresh) begin
         wait_valid <= 1'b1;
         wait_hold <= hold_request;
         wait_frame <= land_frame;
-        wait_delay <= land_delay == '0 ? 5'd0 : land_delay - 5'd1;
         wait_bank <= capture_bank;
+      end else if (start) begin
+        wait_valid <= 1'b0;
       end
 
       if (dropped)
@@ -144,9 +129,20 @@ module filter_engine
     end
   end
 
+  // A bank copies W in every cycle until a landing request holds it, so the
+  // copy of the request cycle is already in the bank and no late decision
+  // drives the enables of its 320 registers.
+  logic [1:0] held;
+
+  always_comb
+    for (int bank = 0; bank < 2; bank++)
+      held[bank] = (issue_active && !issue_hold && issue_bank == 1'(bank))
+                   || (wait_valid && !wait_hold && wait_bank == 1'(bank));
+
   always_ff @(posedge clk)
-    if (capture)
-      snapshot[capture_bank] <= written;
+    for (int bank = 0; bank < 2; bank++)
+      if (!held[bank])
+        snapshot[bank] <= written;
 
   // STATE MEMORY
   typedef struct packed {
@@ -223,7 +219,7 @@ module filter_engine
     state_0 = fresh[issue_circuit] ? '0 : state_memory[issue_circuit];
     pass_0.circuit = issue_circuit;
     pass_0.hold = issue_active ? issue_hold : start_hold;
-    pass_0.frame = issue_active ? issue_frame : head_frame;
+    pass_0.frame = issue_active ? issue_frame : start_frame;
     pass_0.enable = enable[issue_circuit];
     pass_0.ds1 = mode[issue_circuit];
     pass_0.recenter = recenter[issue_circuit];
@@ -245,7 +241,7 @@ module filter_engine
     pass[1] <= pass_0;
     if (issue_active)
       written_1 <= snapshot[issue_bank][issue_circuit];
-    else if (wait_valid)
+    else if (start_waiting)
       written_1 <= snapshot[wait_bank][0];
     else
       written_1 <= written[0];
@@ -263,7 +259,7 @@ module filter_engine
   always_ff @(posedge clk) begin
     excess_3 <= {fill_2[19], fill_2} - {1'b0, pass[2].ds1 ? TARGET_DS1 : TARGET_E1};
     fraction_3 <= fraction_2;
-    slip[3] <= live_2[19] || {4'd0, live_2} > FILL_LIMIT;
+    slip[3] <= pass[2].enable && (live_2[19] || {4'd0, live_2} > FILL_LIMIT);
   end
 
   // Stage 3: error and action

@@ -21,7 +21,8 @@ module frame_tracker
   output logic        latch,          // latch strobe, cycle tL
   output logic [4:0]  latch_frame,
   output logic        land_request,
-  output logic [4:0]  land_delay,     // cycles the landing pass must still wait
+  output logic [31:0] latched,        // frame of the latest latch strobe, index - 1
+  output logic        latched_recent, // that strobe was less than 18 cycles ago
 
   output logic        trk_valid,
   output logic [31:0] trk_frame,
@@ -130,7 +131,9 @@ module frame_tracker
 
     small_step = (step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3];
     small_residual = (residual[31:9] == '0 && (!residual[8] || residual[7:0] == '0)) || &residual[31:8];
-    steady = frame_number == last_next && small_step;
+    // The jump from the last residual is tested without 32-bit overflow.
+    steady = frame_number == last_next && small_step
+             && !(residual[31] != last_residual[31] && step[31] != residual[31]);
     run_next = steady ? run + 4'd1 : 4'd0;
     sum_wrapped = sum + residual;
     sum_next = steady ? sum_wrapped : 32'd0;
@@ -178,19 +181,19 @@ module frame_tracker
   logic [3:0] missing_limit;
   assign missing_limit = window ? 4'd10 : 4'd4;
   assign lost = locked && (link_down
-                           || (due && missing + 4'd1 >= missing_limit)
+                           || (due && !frame_valid && missing + 4'd1 >= missing_limit)
                            || (accepted && window_limit)
                            || (accepted && outlier && outliers == 5'd15));
 
   // LANDING
-  logic [31:0] land_lag;
-  logic        land_ok;
-  assign land_lag = index - land_frame;
-  assign land_ok = locked && $signed(land_frame - first) >= 0
-                   && $signed(land_lag) >= 1 && $signed(land_lag) <= 32;
+  // 1 <= index - n <= 32 is the sign of n - index and of index - 33 - n,
+  // which also excludes index - n = -2^31.
+  logic land_ok;
+  assign land_ok = locked && !negative(land_frame, first) && negative(land_frame, index)
+                   && negative(index_behind, land_frame);
 
   assign land_request = land_valid && land_ok;
-  assign land_delay = land_lag == 32'd1 && since_latch < 5'd18 ? 5'd18 - since_latch : 5'd0;
+  assign latched_recent = since_latch < 5'd18;
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -213,6 +216,7 @@ module frame_tracker
       switch_close <= '0;
       switch_limit <= '0;
       index_behind <= -32'd33;
+      latched <= -32'd1;
       last_next <= 32'd1;
       run <= '0;
       sum <= '0;
@@ -256,6 +260,7 @@ module frame_tracker
         instant <= {frame_stamp, 24'd0} + 56'({period, 3'd0}) + 56'({period, 1'd0}) - {ANCHOR_LEAD, 24'd0};
         index <= frame_number + 32'd10;
         index_behind <= frame_number - 32'd23;
+        latched <= frame_number + 32'd9;
         first <= frame_number + 32'd10;
         offset <= ANCHOR_LEAD;
         age <= '0;
@@ -281,8 +286,9 @@ module frame_tracker
         if (due) begin
           index <= index + 32'd1;
           index_behind <= index_behind + 32'd1;
+          latched <= index;
         end
-        missing <= (frame_valid ? 4'd0 : missing) + {3'd0, due};
+        missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
 
         if (switch_valid && !known && !window && $signed(switch_frame - last) > 0) begin
           known <= 1'b1;

@@ -18,17 +18,12 @@ module read_history
   logic       sampling;
   logic [3:0] circuit;
   logic [4:0] frame;
-  logic       sample_valid;
-  logic [8:0] sample_address;
-  logic [27:0] sample;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sampling <= 1'b0;
       circuit <= '0;
-      sample_valid <= 1'b0;
     end else begin
-      sample_valid <= sampling;
       if (latch) begin
         sampling <= 1'b1;
         circuit <= '0;
@@ -41,17 +36,14 @@ module read_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    sample <= {rcount[circuit], phase[circuit]};
-    sample_address <= {circuit, frame};
-  end
-
   // STORAGE
+  // A read of the entry written in the same cycle returns undefined data,
+  // which the landing guard of 18 cycles keeps from happening in service.
   logic [27:0] storage [0:511];
 
   always_ff @(posedge clk) begin
-    if (sample_valid)
-      storage[sample_address] <= sample;
+    if (sampling)
+      storage[{circuit, frame}] <= {rcount[circuit], phase[circuit]};
     read_data <= storage[read_address];
   end
 

@@ -57,6 +57,7 @@ module recovery_channel
   output logic [15:0]       lof_count,
   output logic [15:0]       land_ignored_count,
   output logic [15:0]       land_dropped_count,
+  output logic [15:0]       bad_write_count,
   output logic [15:0][15:0] slips
 );
 
@@ -64,8 +65,9 @@ module recovery_channel
   logic       anchor;
   logic       latch;
   logic [4:0] latch_frame;
-  logic       land_request;
-  logic [4:0] land_delay;
+  logic        land_request;
+  logic [31:0] latched;
+  logic        latched_recent;
 
   frame_tracker tracker (
     .clk, .rst,
@@ -73,7 +75,7 @@ module recovery_channel
     .switch_valid, .switch_frame, .link_down,
     .land_valid, .land_frame,
     .tick, .locked, .lof, .anchor, .latch, .latch_frame,
-    .land_request, .land_delay,
+    .land_request, .latched, .latched_recent,
     .trk_valid, .trk_frame, .trk_code, .trk_residual,
     .trk_instant, .trk_period, .trk_offset,
     .early_count, .stale_count, .outlier_count, .lof_count, .land_ignored_count
@@ -96,7 +98,7 @@ module recovery_channel
 
   filter_engine engine (
     .clk, .rst, .mode, .enable,
-    .hold_request(lof), .land_request, .land_frame, .land_delay,
+    .hold_request(lof), .land_request, .land_frame, .latched, .latched_recent,
     .mark_recenter(anchor),
     .written, .rcount, .history_address, .history_data,
     .freq_load, .freq_value, .ais, .jump_valid, .jump_words, .jump_bits,
@@ -110,6 +112,18 @@ module recovery_channel
     .read_address(history_address), .read_data(history_data)
   );
 
+  // WRITE PORT
+  // A write of 0 or more than 8 bits is dropped and counted.
+  logic write_good;
+  assign write_good = wr_valid && wr_count != 4'd0 && wr_count <= 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bad_write_count <= '0;
+    else if (wr_valid && !write_good)
+      bad_write_count <= bad_write_count + 16'd1;
+  end
+
   // CIRCUITS
   for (genvar c = 0; c < CIRCUITS; c++) begin : circuit
     nco oscillator (
@@ -120,7 +134,7 @@ module recovery_channel
 
     elastic_buffer buffer (
       .clk, .rst,
-      .write_valid(wr_valid && wr_circuit == 4'(c)),
+      .write_valid(write_good && wr_circuit == 4'(c)),
       .write_data(wr_data), .write_count(wr_count),
       .wrap(wrap[c]), .ais(ais[c]),
       .jump_valid(jump_valid[c]), .jump_words, .jump_bits,

@@ -6,6 +6,8 @@ module recovery_bringup;
   localparam int LATENCY = 4000;          // ticks from the far frame start to its arrival
   localparam int STEP_FRAME = 600;        // latency step announced for this frame
   localparam int STEP_TICKS = 3000;
+  localparam int LOSS_FRAME = 850;        // link lost for LOSS_FRAMES frames from here
+  localparam int LOSS_FRAMES = 40;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -49,7 +51,7 @@ module recovery_bringup;
   logic lof;
   logic locked;
   logic [15:0] early_count, stale_count, outlier_count, lof_count;
-  logic [15:0] land_ignored_count, land_dropped_count;
+  logic [15:0] land_ignored_count, land_dropped_count, bad_write_count;
   logic [15:0][15:0] slips;
 
   recovery_channel dut (.*);
@@ -73,9 +75,17 @@ module recovery_bringup;
   end
 
   // FAR END
-  task automatic send_frame(int n, int latency);
+  task automatic send_frame(int n, bit lost);
     int bits;
     longint total;
+    if (lost) begin
+      link_down <= 1'b1;
+      for (int c = 0; c < 16; c++)
+        sent[c] = longint'((n + 1) * (mode[c] ? 193.0 : 256.0) * (1.0 + ppm[c] * 1e-6));
+      @(posedge clk);
+      return;
+    end
+    link_down <= 1'b0;
     frame_valid <= 1'b1;
     frame_number <= n;
     frame_stamp <= tick - 2;
@@ -111,7 +121,13 @@ module recovery_bringup;
     for (int n = 0; n < FRAMES; n++) begin
       while (tick < 32'(n * 9375 + LATENCY + (n >= STEP_FRAME ? STEP_TICKS : 0)))
         @(posedge clk);
-      send_frame(n, 0);
+      send_frame(n, n >= LOSS_FRAME && n < LOSS_FRAME + LOSS_FRAMES);
+      if (n == 20) begin
+        wr_valid <= 1'b1;                 // malformed write, dropped and counted
+        wr_count <= 4'd9;
+        @(posedge clk);
+        wr_valid <= 1'b0;
+      end
     end
     repeat (20000) @(posedge clk);
     report();
@@ -184,7 +200,7 @@ module recovery_bringup;
       // V bits, so only the last 20,000 line bits are matched.
       int match = -99999;
       int length = line_bits[c].size();
-      for (int shift = -8000; shift < 8000 && match == -99999; shift++) begin
+      for (int shift = -30000; shift < 30000 && match == -99999; shift++) begin
         bit same = 1'b1;
         for (int i = length - 20000; i < length && same; i++)
           same = line_bits[c][i] == source_bit(c, longint'(i + shift));
@@ -192,9 +208,10 @@ module recovery_bringup;
       end
       $display("circuit %0d: filters %0d recenters %0d holds %0d slips %0d line bits %0d aligned at %0d",
                c, filters[c], recenters[c], holds[c], slips[c], length, match);
-      if (match == -99999 || slips[c] != 0 || recenters[c] != 1) failures++;
+      if (match == -99999 || recenters[c] != 2 || holds[c] != 2) failures++;
     end
-    if (failures != 0 || lof_count != 0 || closed != 1)
+    $display("bad writes %0d", bad_write_count);
+    if (failures != 0 || lof_count != 1 || closed != 1 || bad_write_count != 1)
       $display("BRINGUP FAILED (%0d circuits)", failures);
     else
       $display("BRINGUP PASSED");
