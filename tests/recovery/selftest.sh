@@ -25,6 +25,18 @@ expect_failure() {
   fi
 }
 
+# A plant only counts when the same run passes without it.
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "baseline   $name: passes"
+  else
+    echo "BASELINE FAILS $name: see $logs/$name.log"
+    status=1
+  fi
+}
+
 # Copies the RTL, changes one line with sed and builds a co-simulation from the copy.
 plant() {
   local name=$1 file=$2 edit=$3
@@ -40,6 +52,12 @@ plant() {
   make -s -C "$here" COSIM="$copy/cosim" RTL_DIR="$copy/rtl" "$copy/cosim" > "$copy/build.log" 2>&1
 }
 
+# BASELINES
+for name in anchor outliers disabled; do
+  expect_pass "$name" "$cosim" --case "$cases/$name.case"
+done
+expect_pass fade-short-model "$cosim" --model-only --scenario fade-short
+
 # HARNESS
 expect_failure flip-tdata "field tdata" "$cosim" --case "$cases/anchor.case" --flip 170000:tdata:3
 expect_failure flip-update "field upd_base" "$cosim" --case "$cases/anchor.case" --flip 158012:upd_base:0
@@ -47,7 +65,7 @@ expect_failure wrong-expectation "MISSED" "$cosim" --case "$cases/bad/wrong-expe
 expect_failure unreadable-case "cannot read" "$cosim" --case "$cases/bad/unreadable.case"
 expect_failure missing-case "cannot open" "$cosim" --case "$cases/absent.case"
 expect_failure unknown-scenario "FAIL" "$cosim" --scenario no-such-scenario
-expect_failure time-out "" timeout 2 "$cosim" --scenario fade-short
+expect_failure time-out "" timeout 2 "$cosim" --model-only --scenario fade-short
 
 # The sinks of fade-short see circuit 0 inverted for 1,000 cycles in service.
 expect_failure scenario-bar "bars were missed" "$cosim" --model-only --scenario fade-short --flip 20000000-20000999:tdata:0

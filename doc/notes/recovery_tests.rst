@@ -1,0 +1,141 @@
+Recovery channel testbenches
+============================
+
+The recovery channel is judged by co-simulation. A Verilator build of ``rtl/recovery`` and the bit-exact C++ model run side by side from the same stimulus, and every output is compared in every cycle. The stimulus comes either from a named scenario of the model library (``fade``, ``fade-short`` and the model's directed ones) or from a directed case file in ``tests/cases/recovery``. The model judges the RTL in both. A case file also carries its own expectations, taken from the specification, so that a case fails when the behaviour it was written for does not happen, even if the RTL and the model agree.
+
+Co-simulation
+-------------
+
+Each cycle runs in this order:
+
+#. the source gives the inputs of the cycle,
+#. the inputs are driven onto the RTL ports,
+#. the RTL outputs are read, and they are the values during the cycle because every output is a register,
+#. the model steps the same inputs and returns its outputs during the cycle,
+#. the two sets are compared,
+#. the source observes the RTL outputs,
+#. the rising clock edge is evaluated.
+
+The fields compared are those of the specification's Recovery channel ports section. ``tick``, ``tclk``, ``tdata``, ``lof``, ``locked``, ``upd_valid`` and ``trk_valid`` are compared in every cycle, the other ``upd_*`` fields only where ``upd_valid`` is high and the other ``trk_*`` fields only where ``trk_valid`` is high. The RTL's counter outputs are compared in every cycle as well. They are the seven event counters (early, stale, outlier, loss of frame, ignored landing, dropped landing, bad write) and the 16 slip counters, each 16 bits wide and compared with the model's count modulo 2^16. A counter during cycle ``t`` is compared with the model's state before it steps cycle ``t``.
+
+At the first mismatch the run stops and prints the cycle, the field, both values, the last eight update and tracker events seen on the RTL outputs and both sets of outputs of the failing cycle. A scenario passes only when every cycle matched and its report meets every bar. The last line of a run counts the scenarios that passed and failed, and the exit status is non-zero on any failure, a missing or unreadable file, an unknown scenario or a crash.
+
+Before cycle 0 the RTL is held in reset for four clock edges, and the model is constructed, which is its reset state. A case can also reset the channel in mid-run. We decided the following for that, because the specification does not say what the outputs show while ``rst`` is high:
+
+- In the first cycle with ``rst`` high the outputs are still the registers before the reset, so the model steps that cycle and is compared as usual.
+- From the second cycle on, every output and counter must show its reset value, which is the output of a freshly constructed model in its cycle 0.
+- The first cycle with ``rst`` low is cycle 0 of a new model.
+
+A scenario whose report needs a reference run (the phase bar of ``fade`` and ``latency-fall``) gets one, and the reference is co-simulated too, in a second thread alongside the scenario. Both must match in every cycle and pass their bars.
+
+================================  ==========================================================================
+File                              Contents
+================================  ==========================================================================
+``tests/recovery/cosim.cpp``      RTL ports, the cycle loop, comparison, reference threads and options
+``tests/recovery/fields.cpp``     the compared output fields and the named-scenario source
+``tests/recovery/case_file.cpp``  reader and checker of the directed case files
+``tests/recovery/harness.h``      the interface between the three
+``tests/recovery/Makefile``       build, runs and coverage
+``tests/recovery/selftest.sh``    the planted-fault runs
+``tests/recovery/line_coverage.sh``  line coverage of one RTL folder from an lcov file
+``tests/cases/recovery/*.case``   directed cases
+``tests/cases/recovery/bad/``     case files that must fail
+================================  ==========================================================================
+
+Targets
+-------
+
+All targets are in ``tests/recovery/Makefile`` and put their products in ``build/tests_recovery``. ``make build`` first builds the model library with ``make -C model lib``, then verilates ``rtl/recovery/*.sv`` (the package first) with ``verilator --cc --build -O3 -CFLAGS -O2`` and the top ``recovery_channel``.
+
+=====================  ==============================================================  ===========
+Target                 Runs                                                            In CI
+=====================  ==============================================================  ===========
+``build``              the co-simulation binary ``build/tests_recovery/cosim``         yes
+``short``              ``fade-short`` and every directed case                          yes
+``fade``               the full ``fade`` with its reference run                        no
+``named``              ``lost-frame``, ``latency-fall``, ``link-loss``, ``step-pair``  no
+``selftest``           the planted-fault runs below                                    no
+``coverage-short``     ``short`` on a ``--coverage-line`` build, then line coverage    no
+``coverage-fade``      ``fade`` on the coverage build, then line coverage              no
+=====================  ==============================================================  ===========
+
+The binary also takes ``--model-only``, which runs a source against the model alone and is used to check a new case's expectations before the RTL is involved, ``--events``, which prints every update and tracker event, and ``--flip CYCLE[-LAST]:FIELD:BIT``, which inverts one bit of an RTL output before the comparison.
+
+Case files
+----------
+
+A case file is read line by line. A ``#`` starts a comment, and words are separated by blanks. Every number is an integer expression of ``+``, ``-``, ``*``, ``/`` and parentheses over decimal or ``0x`` numbers and names, written without blanks. Cycles count from 0, the first cycle after the initial reset, and go on counting through any later reset.
+
+=========================================  ===================================================================
+Line                                       Meaning
+=========================================  ===================================================================
+``length N``                               the case runs cycles 0 to N-1 (required)
+``let NAME = VALUE``                       defines a name
+``mode V``, ``enable V``                   static inputs from cycle 0 (``enable`` is 0xFFFF by default)
+``at C frame N STAMP``                     ``frame_valid`` for frame N with stamp STAMP in cycle C
+``at C switch N``                          ``switch_valid`` for switch frame N
+``at C land N``                            ``land_valid`` for frame N
+``at C write CIRCUIT DATA COUNT``          one write
+``at C burst CIRCUIT BITS``                BITS bits for one circuit, eight a write, in the first free cycles
+``at C link_down 0|1``                     level from cycle C on
+``at C mode V``, ``at C enable V``         level from cycle C on
+``at C reset LENGTH``                      ``rst`` high in cycles C to C+LENGTH-1
+``stream KEY=VALUE ...``                   a run of frames, below
+``expect FROM TO COUNT CONDITION ...``     a check on the RTL outputs, below
+=========================================  ===================================================================
+
+A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (the nominal count of the circuit's mode by default) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
+
+``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE`` or ``FIELD!=VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. These names are predefined: the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
+
+Directed cases
+--------------
+
+Every case starts its frames with frame 1000 at cycle 2,000 unless noted, with the stamps exactly 9,375 cycles apart, so the far reference equals ours and every residual is 0 unless the case moves an arrival. The anchor then puts the instant of frame 1010 + ``j`` at cycle 2,000 + 4,687 + 9,375 ``j``, half a frame after the arrival of frame 1000 + ``j``. The expected cycles in the files are derived from that and from the rules of the specification's Frame tracker and Filter engine sections.
+
+=====================  ===============================================================================================
+Case                   Covers
+=====================  ===============================================================================================
+``anchor``             anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
+``hold-at-reset``      the hold pass requested in cycle 0 (results in cycles 12 to 27) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, TCLK running
+``wrap``               the anchor case with frame numbers wrapping through zero
+``early-stale``        early at ``n`` = ``index``, stale at ``index`` - ``n`` = 33, tracked at 32, early frames clearing ``missing``
+``lof-missing``        loss of frame at the fifth missing instant (four lost frames), the hold pass, a new anchor, loss again after five instants with no frame
+``lof-window``         with the window open, no loss of frame at the fifth missing instant but at the eleventh, an announcement older than ``last`` and one before the known switch both ignored
+``window-close``       a 500-tick rise at the switch, steady runs restarting before ``S`` + 32, the window closing at ``S`` + 32 with ``offset`` += 500, no loop taken out of service
+``window-steady``      arrivals alternating by 20 ticks until ``S`` + 35, so the window closes only after eight steady frames, at ``S`` + 44
+``window-extend``      a second switch announced while the window is open moves ``S``, and the window closes at the second ``S`` + 32
+``window-limit``       arrivals that never settle, loss of frame at ``S`` + 256
+``outliers``           a single outlier, the 256 and 257 tick edges, a 256-tick correction of ``instant`` and ``period`` in the fast gear, 15 outliers in a row that clear, 16 that declare loss of frame
+``landing-queue``      a landing for the frame latched last waiting until ``tL`` + 18, a request dropped while one waits, a landing in its own latch cycle ignored, one pass issuing with one waiting and a third dropped, a hold request replacing a waiting landing
+``link-loss``          ``link_down`` declaring loss of frame, frames ignored while it is high, anchor on the first frame after, re-center at the anchor frame + 16, AIS removed one pass later, TDATA all ones throughout
+``disabled``           a disabled E1 circuit among DS1 circuits (kind 3, ``F_nom``, AIS), then enabled: re-center with no slip counted, AIS removed one pass later
+``slip``               circuit 5 losing its writes until it underruns, circuit 6 taking two 40,000-bit bursts until it overruns, each slip re-centering and AIS removed one pass later, no slip on any other circuit
+``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset, the hold pass of cycle 0 and a full restart
+=====================  ===============================================================================================
+
+The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a model run, because they depend on the loop's response to the draining buffer. The rest of that case follows from the rules.
+
+Every case was first run with ``--model-only``, and every expectation was met by the model.
+
+Planted faults
+--------------
+
+``make selftest`` runs each check once on a bad input and fails unless every one of them fails. A plant counts only when the same run passes without it, so the script first runs ``anchor``, ``outliers``, ``disabled`` and the model's ``fade-short`` clean.
+
+=====================  ========================================================================  ==================================
+Plant                  Bad input                                                                 Must show
+=====================  ========================================================================  ==================================
+``flip-tdata``         ``anchor`` with TDATA bit 3 inverted in cycle 170,000                     ``field tdata``
+``flip-update``        ``anchor`` with ``upd_base`` bit 0 inverted at circuit 0's re-center      ``field upd_base``
+``wrong-expectation``  a case expecting the hold pass one cycle late                             ``MISSED``
+``unreadable-case``    a case with a misspelt command                                            ``cannot read``
+``missing-case``       a case file that does not exist                                           ``cannot open``
+``unknown-scenario``   a scenario name the model does not know                                   ``FAIL``
+``time-out``           ``fade-short`` under a 2 s time-out                                       a non-zero exit
+``scenario-bar``       ``fade-short`` with circuit 0's TDATA inverted for 1,000 cycles           ``bars were missed``
+``outlier-edge``       an RTL copy whose outlier test admits 257                                 ``MISMATCH`` in ``outliers``
+``ds1-target``         an RTL copy with the DS1 target ``V`` of 4,633 bits                        ``MISMATCH`` in ``disabled``
+=====================  ========================================================================  ==================================
+
+The RTL plants are made by ``sed`` on a copy of ``rtl/recovery`` in ``build/tests_recovery/mutants``, never in the repository. A plant whose edit matches nothing fails the script. The RTL has no parameters to override with ``-G``, because its constants are package parameters.
