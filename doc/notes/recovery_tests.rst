@@ -97,11 +97,13 @@ Every case starts its frames with frame 1000 at cycle 2,000 unless noted, with t
 Case                   Covers
 =====================  ===============================================================================================
 ``anchor``             anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
-``hold-at-reset``      the hold pass requested in cycle 0 (results in cycles 12 to 27) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, TCLK running
+``hold-at-reset``      the hold pass requested in cycle 0 (results in cycles 12 to 27) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, writes of 0, 9 and 15 bits counted as port errors, TCLK running
 ``wrap``               the anchor case with frame numbers wrapping through zero
 ``early-stale``        early at ``n`` = ``index``, stale at ``index`` - ``n`` = 33, tracked at 32, early frames clearing ``missing``
 ``lof-missing``        loss of frame at the fifth missing instant (four lost frames), the hold pass, a new anchor, loss again after five instants with no frame
 ``lof-window``         with the window open, no loss of frame at the fifth missing instant but at the eleventh, an announcement older than ``last`` and one before the known switch both ignored
+``instant-frame``      a frame in the cycle of the instant that would bring ``missing`` to 5 keeps it at 0 and declares no loss, and its residual of 8 moves ``instant`` by one tick on top of the period added by that instant
+``switch-frame``       a frame in the cycle of a ``switch_valid`` does not see the new switch, the next frame opens the window
 ``window-close``       a 500-tick rise at the switch, steady runs restarting before ``S`` + 32, the window closing at ``S`` + 32 with ``offset`` += 500, no loop taken out of service
 ``window-steady``      arrivals alternating by 20 ticks until ``S`` + 35, so the window closes only after eight steady frames, at ``S`` + 44
 ``window-extend``      a second switch announced while the window is open moves ``S``, and the window closes at the second ``S`` + 32

@@ -295,7 +295,7 @@ class CaseFile : public Source {
       claim(cycle, line, &Pulses::land, "landings").land_frame = values[0];
     } else if (kind == "write") {
       expect_values(3);
-      if (values[0] < 0 || values[0] > 15 || values[2] < 1 || values[2] > 8) fail(line, "bad write");
+      if (values[0] < 0 || values[0] > 15 || values[2] < 0 || values[2] > 15) fail(line, "bad write");
       Pulses& pulses = claim(cycle, line, &Pulses::write, "writes");
       pulses.circuit = values[0];
       pulses.data = values[1];
