@@ -15,10 +15,8 @@ function automatic real source_drift(int circuit, int direction);
   return (circuit % 4 - 1.5) * 40.0 * (direction ? -1.0 : 1.0);  // ppm per second
 endfunction
 
-event arm_event;
-event disarm_event;
-event service_event;
-event collect_event;
+event line_event;                     // every line port acts on line_command
+string line_command = "";
 real service_ns = 0.0;
 int sink_violations [2][16];
 string sink_summary [2][16];
@@ -41,11 +39,14 @@ endfunction
 task automatic run_command(string command, string first, string second, string third, string fourth);
   int e;
   case (command)
-    "arm": ->arm_event;
-    "disarm": ->disarm_event;
+    "arm", "disarm": begin
+      line_command = command;
+      ->line_event;
+    end
     "await_service": begin
       service_ns = first.atoreal() * 1.0e6;
-      ->service_event;
+      line_command = command;
+      ->line_event;
     end
     "request": modem.request(end_index(first), second.atoi());
     "latency": modem.latency_ns[end_index(first)][second.atoi()] = third.atoreal() * 1.0e6;

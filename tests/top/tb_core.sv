@@ -27,28 +27,30 @@ module tb_core;
               .DRIFT_PPM_PER_S(source_drift(c, 1)), .SEED(23'h7F + 23'(c) * 23'h1D3))
       b_to_a (.rclk(b_rclk[c]), .rdata(b_rdata[c]), .tclk(a_tclk[c]), .tdata(a_tdata[c]));
 
-    always @(arm_event) begin
-      a_to_b.arm();
-      b_to_a.arm();
-    end
-    always @(disarm_event) begin
-      a_to_b.disarm();
-      b_to_a.disarm();
-    end
-    always @(service_event) begin
-      a_to_b.await_service(service_ns);
-      b_to_a.await_service(service_ns);
-    end
-    always @(a_to_b.violations or b_to_a.violations or a_to_b.checked or b_to_a.checked) begin
-      sink_violations[0][c] = a_to_b.violations;
-      sink_violations[1][c] = b_to_a.violations;
-      sink_first_violation[0][c] = a_to_b.first_violation;
-      sink_first_violation[1][c] = b_to_a.first_violation;
-    end
-    always @(collect_event) begin
-      sink_summary[0][c] = {"A-to-B ", a_to_b.summary()};
-      sink_summary[1][c] = {"B-to-A ", b_to_a.summary()};
-    end
+    always @(line_event)
+      case (line_command)
+        "arm": begin
+          a_to_b.arm();
+          b_to_a.arm();
+        end
+        "disarm": begin
+          a_to_b.disarm();
+          b_to_a.disarm();
+        end
+        "await_service": begin
+          a_to_b.await_service(service_ns);
+          b_to_a.await_service(service_ns);
+        end
+        "collect": begin
+          sink_summary[0][c] = {"A-to-B ", a_to_b.summary()};
+          sink_summary[1][c] = {"B-to-A ", b_to_a.summary()};
+          sink_violations[0][c] = a_to_b.violations;
+          sink_violations[1][c] = b_to_a.violations;
+          sink_first_violation[0][c] = a_to_b.first_violation;
+          sink_first_violation[1][c] = b_to_a.first_violation;
+        end
+        default: ;
+      endcase
   end
 
   // IMAGE COMMANDS
@@ -91,7 +93,8 @@ module tb_core;
     run_scenario();
     a_edges = image_a.core_edges;
     b_edges = image_b.core_edges;
-    ->collect_event;
+    line_command = "collect";
+    ->line_event;
     #(1.0);
     failures = report(modem.link_errors());
     $display("%s", image_a.summary());

@@ -136,7 +136,11 @@ module tb_core_image #(
   logic        frame_valid, switch_valid, land_valid, far_valid;
   logic [31:0] frame_number, frame_stamp, switch_frame, land_frame;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
-  logic        upd_valid, upd_slip, lof;
+  logic        upd_valid, upd_slip, upd_gear, upd_ais, lof;
+  logic [3:0]  upd_circuit;
+  logic [1:0]  upd_kind;
+  logic [31:0] upd_frame, upd_error;
+  logic [19:0] upd_base;
   logic [15:0][15:0] slips;
 
   demapper demap (
@@ -157,8 +161,8 @@ module tb_core_image #(
     .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .link_down,
     .land_valid, .land_frame, .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .tclk(line_tclk), .tdata(line_tdata),
-    .tick, .upd_valid, .upd_circuit(), .upd_frame(), .upd_kind(), .upd_error(), .upd_integral(),
-    .upd_freq(), .upd_base(), .upd_gear(), .upd_ais(), .upd_slip,
+    .tick, .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral(),
+    .upd_freq(), .upd_base, .upd_gear, .upd_ais, .upd_slip,
     .trk_valid(), .trk_frame(), .trk_code(), .trk_residual(), .trk_instant(), .trk_period(),
     .trk_offset(), .lof, .locked,
     .early_count(), .stale_count(), .outlier_count(), .lof_count(), .land_ignored_count(),
@@ -170,10 +174,19 @@ module tb_core_image #(
   int slip_updates = 0;
   longint core_edges = 0;
 
+  bit trace = $test$plusargs("trace");
+
   always @(posedge core_clk) begin
     core_edges++;
     if (lof) lof_events++;
     if (upd_valid && upd_slip) slip_updates++;
+    if (trace && upd_valid && upd_circuit == 0)
+      $display("%0.3f us image %s circuit 0: pass kind %0d frame %0d error %0d base %0d ais %b slip %b",
+               $realtime / 1000.0, NAME, upd_kind, upd_frame, $signed(upd_error), upd_base, upd_ais, upd_slip);
+    if (trace && lof) $display("%0.3f us image %s: loss of frame", $realtime / 1000.0, NAME);
+    if (trace && frame_valid && frame_number % 8 == 0)
+      $display("%0.3f us image %s: frame %0d stamp %0d, locked %b", $realtime / 1000.0, NAME, frame_number,
+               frame_stamp, locked);
   end
 
   function automatic string summary();
