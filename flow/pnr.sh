@@ -1,0 +1,43 @@
+#!/bin/sh
+# Full-design place and route on one speed grade, four seeds side by side: flow/pnr.sh [grade]
+set -eu
+cd "$(dirname "$0")/.."
+root=$(pwd)
+grade=${1:-8}
+seeds=${SEEDS:-"1 2 3 4"}
+build=$root/build/pnr
+out=$build/grade$grade
+library=$(yosys-config --datdir)/ecp5
+files=$(tr '\n' ' ' < flow/design_files.txt)
+mkdir -p "$out"
+
+# SYNTHESIS
+# One flat netlist for place and route, and one with the hierarchy kept for the figures per unit.
+flow/stage.sh synth-flat "$build/top.json" "$files" \
+    yosys -q -l "$build/synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $files --top downpour_top; synth_ecp5 -nowidelut -top downpour_top -json $build/top.json; tee -q -o $build/top.stat stat"
+flow/stage.sh synth-units "$build/units.stat" "$files" \
+    yosys -q -l "$build/synth-units.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $files --top downpour_top; synth_ecp5 -nowidelut -noflatten -top downpour_top; tee -q -o $build/units.stat stat"
+
+# PLACE AND ROUTE
+# No option that lets timing fail or leaves ports unconstrained; a seed that misses a clock exits 1.
+for seed in $seeds; do
+    (
+        PLACEMENT_OUT=$out/placement-$seed.txt FLOW_DIR=$root/flow \
+        nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --json "$build/top.json" \
+            --lpf constraints/downpour.lpf --placer static --seed "$seed" \
+            --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
+            --report "$out/report-$seed.json" --textcfg "$out/top-$seed.config" -l "$out/pnr-$seed.log" -q
+        echo $? > "$out/status-$seed"
+    ) &
+done
+wait
+
+# RESULTS
+python3 flow/pnr_report.py "$out" $seeds | tee "$out/summary.txt"
+first=$(echo $seeds | cut -d' ' -f1)
+if [ -f "$out/placement-$first.txt" ]; then
+    python3 flow/placement_png.py "$out/placement-$first.txt" "$out/placement-$first.png"
+fi
+if [ "$(cat "$out/status-$first")" = 0 ]; then
+    ecppack "$out/top-$first.config" "$out/top-$first.bit"
+fi
