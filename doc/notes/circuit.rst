@@ -146,8 +146,10 @@ The list check walks a list until its end entry, forms ``LCRC`` and tests the ru
 specification: lengths adding to ``P`` - 16, 36 bytes per circuit, no length of 0 and no owner
 other than 0 to 16 and 31 before the end entry, an end entry within 512 places. The result goes to
 ``list_crc`` and ``list_valid``. A host write to a list clears its ``list_valid``. ``host_check``
-and a write of ``P`` queue a new check of that list, shown by ``list_checking``. A ``P`` write is
-taken only for a multiple of four from 592 to 8,188.
+and a write of ``P`` queue a new check of that list, shown by ``list_checking``, and restart the
+check when that list is the one being checked. A host write to the list being checked stops its
+check until the host asks again. A ``P`` write is taken only for a multiple of four from 592 to
+8,188.
 
 Demapper
 --------

@@ -7,6 +7,7 @@ module loop_bench;
   localparam int DROP_FRAME = 120;          // frame lost after its start column, 0 for none
   localparam int CORRUPT_FRAME = 141;       // damaged header on the first frame of a new profile
   localparam int STALL_FRAME = 170;         // the link stops for 1.5 frames after this start
+  localparam int SILENT_CIRCUIT = 3;        // line without clock from 8 to 10 ms
 
   logic clk = 0;
   logic rst = 1;
@@ -29,6 +30,7 @@ module loop_bench;
       #(1000 * (c + 1));
       forever begin
         #(half_ps);
+        if (c == SILENT_CIRCUIT && $realtime > 8.0e9 && $realtime < 10.0e9) continue;
         rclk[c] = 0;
         state = {state[21:0], state[22] ^ state[17]};
         rdata[c] = state[0];
@@ -63,6 +65,11 @@ module loop_bench;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events;
   logic [15:0] late_frames, skipped_frames;
 
+  logic [15:0] los;
+  bit          los_seen = 0;
+
+  always_ff @(posedge clk) if (!rst && $realtime > 1.0e10 && los[SILENT_CIRCUIT]) los_seen <= 1;
+
   profile_table table_unit (
     .clk, .rst,
     .map_read(table_read), .map_profile, .map_index, .map_data,
@@ -74,7 +81,7 @@ module loop_bench;
 
   mapper map (
     .clk, .rst,
-    .rclk_pin(rclk), .rdata_pin(rdata), .mode, .los(), .line_valid(), .line_bit(),
+    .rclk_pin(rclk), .rdata_pin(rdata), .mode, .los, .line_valid(), .line_bit(),
     .frame_tick, .frame_count,
     .cur_profile, .ann(1'b0), .nxt_profile(cur_profile), .switch_frame(32'd0),
     .unu_mask(10'd0), .uack_mask(10'd0), .mism_mask(10'd0), .rdi(1'b0), .link_up(1'b1),
@@ -229,17 +236,22 @@ module loop_bench;
   end
 
   // Find where the source's bits start in the received stream, then count differences.
+  // The silent circuit is aligned again on its last 5,000 bits, after its LOS has cleared.
   function automatic int compare(int c, output int errors, output int offset);
-    int skip = 80 * 256;                    // past the LOS windows after reset
+    int skip = c == SILENT_CIRCUIT ? received[c].size() - 5000 : 80 * 256;
+    bit found = 0;
     errors = 0;
-    offset = -1;
+    offset = 0;
     if (received[c].size() < skip + 2000) return 0;
-    for (int s = 0; s + 64 < sent[c].size() && offset < 0; s++) begin
+    for (int s = 0; s + 64 < sent[c].size() && !found; s++) begin
       bit same = 1;
       for (int k = 0; k < 64 && same; k++) same = sent[c][s + k] == received[c][skip + k];
-      if (same) offset = s - skip;
+      if (same) begin
+        found = 1;
+        offset = s - skip;
+      end
     end
-    if (offset < 0) return 0;
+    if (!found) return 0;
     for (int r = skip; r < received[c].size() && r + offset < sent[c].size(); r++)
       if (received[c][r] != sent[c][r + offset]) errors++;
     return 1;
@@ -258,7 +270,7 @@ module loop_bench;
       end else begin
         $display("circuit %0d: %0d bits received, offset %0d, %0d bits differ",
                  c, received[c].size(), offset, errors);
-        if (errors > 1000) failures++;
+        if (errors > (c == SILENT_CIRCUIT ? 0 : 1000)) failures++;
       end
     end
     $display("frames sent %0d landed %0d late %0d skipped %0d", sent_frames, frames_landed,
@@ -275,6 +287,10 @@ module loop_bench;
     $display("hcrc %0d length %0d dropped %0d container %0d fill %0d", hcrc_errors,
              length_mismatches, dropped_frames, container_errors, fill_events);
     if (container_errors != 0) failures++;
+    if (!los_seen) begin
+      $display("circuit %0d never declared LOS", SILENT_CIRCUIT);
+      failures++;
+    end
     if (DROP_FRAME != 0 && fill_events == 0) failures++;
     if (CORRUPT_FRAME != 0 && (hcrc_errors != 1 || length_mismatches == 0)) failures++;
     if (STALL_FRAME != 0 && late_frames == 0) failures++;

@@ -1,7 +1,7 @@
-# Circuit path out of context, grade 8
+# Circuit path out of context
 
 Each unit was placed and routed alone with `flow/ooc_circuit.sh` (nextpnr-ecp5 `--out-of-context
---85k --package CABGA381 --speed 8 --freq 100`, seed 1). The target is 100 MHz, a third above the
+--85k --package CABGA381 --speed 8 --freq 100`, seed 1), and once more on grade 7. The target is 100 MHz, a third above the
 75 MHz core clock. The mapper includes its 16 line ports. Each run of the script takes about three
 minutes.
 
@@ -44,6 +44,19 @@ container writes take the odd ones, so the transmitter's start column leaves exa
 after the one before (a write taking a word's cycle moved it by a few cycles). The line port
 builds its byte in place, padded with ones, which removed a barrel shifter and 30 LUTs a port.
 
+## Grade 7 and the table
+
+A grade 7 run, made for information, put the table at 95.4 MHz on its list check, from the list
+number through the `P` multiplexer into the compare of the list's total. The check now latches
+`P` - 16 when it starts. The same change came with a fix of the check itself: entries read after
+a list's end entry reached the next check as its first entry, so lists 1 to 7 came out invalid
+with a wrong `LCRC` after reset. The loopback bench now checks every default list.
+
+```
+Info: Max frequency for clock 'clk': 95.41 MHz (FAIL at 100.00 MHz)     profile_table8, grade 7
+Info: Max frequency for clock 'clk': 123.5 MHz (PASS at 100.00 MHz)     profile_table8, grade 7, after
+```
+
 ## Results
 
 | Unit | Run | LUT4 | FF | DP16KD | DPR16X4 | fmax (MHz) |
@@ -51,14 +64,17 @@ builds its byte in place, padded with ones, which removed a barrel shifter and 3
 | line_ingress | first | 93 | 95 | 0 | 0 | 116.5 |
 | line_ingress | final | 97 | 96 | 0 | 0 | 168.3 |
 | mapper, 8 profiles | first | 4,649 | 2,336 | 2 | 9 | 92.6 |
-| mapper, 8 profiles | final | 5,417 | 2,354 | 2 | 9 | 120.0 |
+| mapper, 8 profiles | final | 5,417 | 2,354 | 2 | 9 | 119.9 |
 | profile_table, 8 profiles | first | 1,080 | 427 | 4 | 0 | 81.8 |
-| profile_table, 8 profiles | final | 978 | 450 | 4 | 0 | 111.0 |
+| profile_table, 8 profiles | final | 1,057 | 463 | 4 | 0 | 144.0 |
 | demapper, 8 profiles | first | 1,066 | 1,203 | 5 | 30 | 84.2 |
 | demapper, 8 profiles | final | 1,135 | 1,261 | 5 | 30 | 127.6 |
 | mapper, 10 profiles | final | 5,372 | 2,360 | 2 | 9 | 120.7 |
-| profile_table, 10 profiles | final | 1,188 | 518 | 5 | 0 | 124.5 |
+| profile_table, 10 profiles | final | 1,412 | 531 | 5 | 0 | 128.8 |
 | demapper, 10 profiles | final | 1,210 | 1,263 | 5 | 30 | 127.3 |
+
+Final grade 7 figures, eight profiles: line_ingress 151.4 MHz, mapper 105.0, profile_table 123.5,
+demapper 109.8.
 
 LUT4 and FF are the synthesis counts, and the block RAM counts agree with nextpnr's utilisation.
 No unit uses a multiplier.
@@ -69,8 +85,8 @@ with profile tables (7,000 LUTs, 12 block RAMs):
 
 | Build | Mapper without line ports | Table | Demapper | Sum | Block RAMs |
 |---|---|---|---|---|---|
-| 8 profiles | 3,890 | 978 | 1,135 | 6,003 | 11 |
-| 10 profiles | 3,850 | 1,188 | 1,210 | 6,248 | 12 |
+| 8 profiles | 3,865 | 1,057 | 1,135 | 6,057 | 11 |
+| 10 profiles | 3,820 | 1,412 | 1,210 | 6,442 | 12 |
 
 The mapper figure is the flattened count less 16 line ports at their stand-alone 97 LUT4. The 16
 line ports (about 1,550 LUT4) count with the line side, not with the customer's row.
@@ -78,7 +94,6 @@ line ports (about 1,550 LUT4) count with the line side, not with the customer's 
 ## Not checked
 
 - Only seed 1 was run. Other seeds were not tried.
-- Grade 7 was run once for the eight-profile build, for information only. The mapper reached
-  95.4 MHz there, under the 100 MHz target, though above the 75 MHz clock.
+- The ten-profile build was timed on grade 8 only.
 - The units were timed alone. The shared table's paths into the mapper and the demapper, and the
   line pins, are only timed in the full design.
