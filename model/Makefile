@@ -7,7 +7,7 @@ LIBRARY_SOURCES := $(filter-out $(ROOT)/model/fade_main.cpp $(ROOT)/model/model_
 LIBRARY_OBJECTS := $(patsubst $(ROOT)/model/%.cpp,$(OUT)/%.o,$(LIBRARY_SOURCES))
 HEADERS := $(wildcard $(ROOT)/model/*.h)
 
-.PHONY: lib fade test fade-full directed
+.PHONY: lib fade test fade-short fade-full directed
 
 lib: $(OUT)/libdownpour_model.a
 
@@ -48,8 +48,10 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short
 
-directed: $(OUT)/fade
-	status=0; for name in lost-frame latency-fall link-loss step-pair; do $(OUT)/fade $$name || status=1; done; exit $$status
+DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return
+
+directed: $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(DIRECTED)))
+	@status=0; for report in $^; do grep -H '^verdict' $$report; grep -q '^verdict PASS' $$report || status=1; done; exit $$status
 
 fade-full: $(OUT)/fade
 	$(OUT)/fade fade

@@ -96,6 +96,7 @@ struct Event {
   uint64_t cycle;
   Disruption kind;
   int64_t size;
+  uint64_t served = 0;                      // data bits since service started
 };
 
 struct Sink {
@@ -111,7 +112,7 @@ struct Sink {
   size_t segment = 0;
   uint64_t recent = 0;                      // mismatch history of the last 64 bits
   // results
-  uint64_t data_bits = 0, exact_errors = 0, bit_errors = 0, fill_bits = 0, fill_errors = 0;
+  uint64_t data_bits = 0, service_bits = 0, exact_errors = 0, bit_errors = 0, fill_bits = 0, fill_errors = 0;
   uint64_t unaligned = 0, stale_bits = 0, slips_counted = 0;
   std::vector<Event> events;
   std::vector<uint64_t> service_start, service_end;
@@ -430,8 +431,10 @@ void Scenario::State::on_bit(unsigned c, bool bit, bool ais, uint64_t start) {
   if (!s.in_service) {
     s.in_service = true;
     s.service_start.push_back(start);
+    s.service_bits = 0;
   }
   ++s.data_bits;
+  ++s.service_bits;
   if (!s.aligned) {
     if (s.collected.empty()) s.collected_start = start;
     s.collected.push_back(bit);
@@ -452,7 +455,7 @@ void Scenario::State::on_bit(unsigned c, bool bit, bool ais, uint64_t start) {
   const std::vector<Segment>& list = segments[c];
   while (s.segment + 1 < list.size() && list[s.segment + 1].start <= s.position) {
     if (list[s.segment + 1].delta != list[s.segment].delta)
-      s.events.push_back({start, kJump, list[s.segment + 1].delta - list[s.segment].delta});
+      s.events.push_back({start, kJump, list[s.segment + 1].delta - list[s.segment].delta, s.service_bits - 1});
     ++s.segment;
   }
   const Segment& segment = list[s.segment];
@@ -641,8 +644,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       else if (window >= 0) ++loss;
       else ++service;
       if (listing.size() < 4000)
-        listing += format("event circuit %u at %.6f s: %s %+lld\n", c, to_seconds(event.cycle),
-                          kDisruptionName[event.kind], (long long)event.size);
+        listing += format("event circuit %u at %.6f s: %s %+lld%s\n", c, to_seconds(event.cycle),
+                          kDisruptionName[event.kind], (long long)event.size,
+                          event.kind == kJump ? format(" after %llu bits of service", (unsigned long long)event.served).c_str() : "");
     }
     text += format("%-7u %-4s %+6.1f%-8s %10llu %7llu %10llu %9llu %6llu %6u %5u %8u %8llu%s\n", c,
                    source.ds1 ? "DS1" : "E1", source.ppm,

@@ -59,7 +59,7 @@ class Scenario {
   Scenario(const Scenario&) = delete;
   Scenario& operator=(const Scenario&) = delete;
 
-  static ScenarioConfig named(const std::string& name);   // "fade", "fade-short", "lost-frame", "latency-fall", "link-loss"
+  static ScenarioConfig named(const std::string& name);   // see names()
   static std::vector<std::string> names();
   static ScenarioConfig reference(const ScenarioConfig& config);   // same sources and far end, no steps, one latency
 

@@ -46,7 +46,7 @@ void ladder(ScenarioConfig& config, double start, double spacing) {
 }  // namespace
 
 std::vector<std::string> Scenario::names() {
-  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss", "step-pair"};
+  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss", "step-pair", "fall-at-return"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -88,6 +88,18 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.steps.push_back({first, 1});
     config.steps.push_back({first + 33 * far_period, 2});
     config.check_phase = true;
+  } else if (name == "fall-at-return") {
+    // The link returns 0.6 ms and then 0.9 ms after the switch frame of a 1 ms latency
+    // fall is ready, while the modem still sends the old profile's frames.
+    config.duration = 2.5;
+    config.initial_profile = 1;
+    config.service_limit = 0.04;
+    const double far_period = 125e-6 / (1 + config.far_ppm * 1e-6);
+    const double first = config.far_phase + (8000 + 0.5) * far_period;
+    const double second = config.far_phase + (16000 + 0.5) * far_period;
+    config.steps = {{first, 0}, {first + 0.5, 1}, {second, 0}};
+    config.outages.push_back({first - 0.05, first + 2 * far_period + 0.6e-3});
+    config.outages.push_back({second - 0.05, second + 2 * far_period + 0.9e-3});
   } else {
     throw std::invalid_argument("unknown scenario " + name);
   }

@@ -17,42 +17,29 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4.4 million cycles a second on one core, so the full fade takes about 4.5 min.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4 million cycles a second on one core, so the full fade takes about 5 min.
 
-============================  ===================================================================================================================  =============
-Target                        Runs                                                                                                                 Time
-============================  ===================================================================================================================  =============
-``make -C model -j5 test``    unit checks, then the two planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 2 min
-``make -C model fade-short``  ``fade-short`` with the model alone                                                                                  10 s
-``make -C model directed``    lost-frame, latency-fall, link-loss and step-pair                                                                    about 6 min
-``make -C model fade-full``   the 15 s fade and its reference run, in two threads                                                                  about 4.5 min
-============================  ===================================================================================================================  =============
+================================  ===================================================================================================================  =============
+Target                            Runs                                                                                                                 Time
+================================  ===================================================================================================================  =============
+``make -C model -j5 test``        unit checks, then the two planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 1.5 min
+``make -C model fade-short``      ``fade-short`` with the model alone                                                                                  5 s
+``make -C model -j5 directed``    lost-frame, latency-fall, link-loss, step-pair and fall-at-return, one report each in ``build/model/runs/``          about 1.5 min
+``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                  about 5 min
+================================  ===================================================================================================================  =============
+
+``directed`` exits 1 while ``fall-at-return`` misses its bars (see Findings).
 
 Model
 -----
 
 In every cycle the model first reads its registers and the inputs of the cycle, and only then writes the next register values, so one block never sees another block's update of the same cycle. The blocks run in this order: pass requests and pass start, the pass read of one circuit, the read-count latch, the NCOs and the buffer read, the write port, the tracker, and last the pass results that take effect in the next cycle.
 
-Where the specification leaves a point open we decided as follows. Each decision is coded in the model, so the RTL must follow it or the co-simulation fails.
+The reader's bit address is formed as (``rcount`` + ``base``) mod 73,728 at every read, and the writer's as ``W`` mod 73,728, so neither is kept as a separate register that could drift from its count.
 
-- An instant and a ``frame_valid`` in the same cycle leave ``missing`` at 0, and that instant cannot declare loss of frame.
-- Every ``frame_valid`` while ``locked`` is set clears ``missing`` and increments ``age``, early and stale frames included. Early and stale frames leave ``last`` and ``last_r`` unchanged.
-- The tracking gear is chosen on ``age`` before the frame's increment, so the first 64 frames after the anchor use ``a`` = 3 and ``b`` = 7.
-- The anchor clears the known switch ``S`` together with ``window``. Without this, a switch announced before a link loss would reopen the window at the first frame after the anchor and declare loss of frame again at once, because ``n`` - ``S`` would already exceed 256.
-- ``switch_valid`` is taken only while ``locked`` is set, on the registers of its cycle. A frame in the same cycle does not see the new ``S``.
-- An outlier, like every other used frame, sets ``last`` and ``last_r``. We read "changes nothing but ``outliers``" as applying to the timeline, because the next sentence sets both registers in either case.
-- ``|r - last_r|`` is formed without overflow.
-- A frame in the window that does not close it declares loss of frame when ``n`` - ``S`` >= 256.
-- When an instant is due in the cycle of a tracking correction, both are added to ``instant``, and the instant uses the old ``period``.
-- A waiting pass that may start leaves the waiting slot before a new request of the same cycle is queued. The guard of 18 cycles applies when the landing frame equals ``index`` - 1 in the cycle the pass would start.
-- ``W`` is sampled for all 16 circuits in the request cycle and held while the request waits.
-- A slip is counted only for an enabled circuit, in every landing pass, re-centering passes included.
-- In a landing pass a disabled circuit reports ``e`` in ``upd_error`` and its landing frame in ``upd_frame``.
-- TDATA takes ``ais`` of the cycle in which the NCO wraps, so AIS starts and ends on bit boundaries.
-- The reader address moves by ``e`` >>> 8, the value added to ``base``, in the cycle the pass's results take effect.
-- A read of an address written in the same cycle returns the old bit. The buffer RAM starts at 0.
-- A write with ``wr_count`` of 0 or above 8 writes nothing and is counted.
-- The anchor's marking for re-centering needs no action of its own, because the hold pass at reset or at loss of frame has already set ``recenter`` and nothing clears it before the first landing pass after the anchor.
+The points that the model once had to settle are now rules of the specification. One point is still open there, and we decided it as follows:
+
+- When a ``switch_valid`` that makes a later switch known arrives in the same cycle as the frame that closes the window, the new ``S`` is kept and ``window`` is cleared. The close applies to the old switch, and the new switch opens its own window at ``S`` - 10. The RTL must follow this or the co-simulation fails.
 
 Scenario
 --------
@@ -63,7 +50,7 @@ Radio frame ``j`` carries window ``j`` and is ready at the modem output one fram
 
 The demapper stamps a frame at the cycle of its start column plus 0 to 2 cycles from a fixed hash of the frame number, and raises ``frame_valid`` 8 cycles later, with ``switch_valid`` when the header announces a switch. Four cycles after the end column it queues the frame's writes: for each circuit in order, the fill bits of the fill rule and then the container, eight bits a write. ``land_valid`` follows in the cycle after the frame's last write. The write port issues one queued write a cycle, so frames that arrive back to back queue behind each other.
 
-The sinks take TDATA at each rising edge of TCLK. A bit belongs to the AIS period when the circuit's ``ais`` was set in the cycle before its falling edge. After each AIS period the sink finds the first 64 data bits in the last 73,728 bits written for the circuit and then compares every bit with the written stream and with the source.
+The sinks take TDATA at each rising edge of TCLK. A bit belongs to the AIS period when the circuit's ``ais`` was set in the cycle before its falling edge. After each AIS period the sink finds the first 64 data bits in the last 73,728 bits written for the circuit and then compares every bit with the written stream and with the source. The report lists each discontinuity with the number of data bits sent since service started.
 
 Measurements
 ------------
@@ -81,33 +68,46 @@ Named scenarios
 
 All scenarios use the same 16 sources: E1 at +50 and -50 ppm, DS1 at +32 and -32 ppm, four of these drifting at 0.05 to 0.1 ppm/s, a source at 0 ppm in each mode, two at other offsets, and two drifting at 0.08 ppm/s across wide ranges. The modem latencies of profiles 0 to 7 are 0, 1,000, 400, 700, 150, 900, 300 and 600 us, so the step from 0 to 1 raises the latency by 1 ms and the step back lowers it by 1 ms.
 
-============  ======  ============================================================  ==============================
-Scenario      Length  Events                                                        Bars
-============  ======  ============================================================  ==============================
-fade          15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
-                      apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
-fade-short    0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, loop
-                      frames in a row, link loss from 0.25 to 0.26 s                pull, service within 40 ms
-lost-frame    4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
-latency-fall  3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
-link-loss     4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
-step-pair     3.5 s   steps from 0 to 1 and from 1 to 2, 33 frames apart            phase
-============  ======  ============================================================  ==============================
+==============  ======  ============================================================  ==============================
+Scenario        Length  Events                                                        Bars
+==============  ======  ============================================================  ==============================
+fade            15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
+                        apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
+fade-short      0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, loop
+                        frames in a row, link loss from 0.25 to 0.26 s                pull, service within 40 ms
+lost-frame      4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
+latency-fall    3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
+link-loss       4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
+step-pair       3.5 s   steps from 0 to 1 and from 1 to 2, 33 frames apart            phase
+fall-at-return  2.5 s   start in profile 1, steps 1 to 0 at 1 s and 2 s, each ending  exactness, contiguity, service
+                        a 50 ms link loss 0.6 ms and 0.9 ms after the switch frame    within 40 ms
+                        is ready at the modem output
+==============  ======  ============================================================  ==============================
 
 ``fade-short`` does not settle the loops and checks no settling or phase bar. ``fade --old-window`` closes the absorption window ten frames after the switch as the plan did, and ``--no-fill`` turns the fill rule off.
 
 Findings
 --------
 
-The full fade meets every bar of the requirements (see the run record of the model's fade): no slip, bit error or alarm at any step, every circuit within 0.043 ppm of its source in three windows, at most 0.103 UI of phase move per step, and slip-free service 39 ms after the link returns. Against the specification as written, the model shows the following.
+Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.3 ms after the link. The directed scenarios lost-frame, latency-fall, link-loss and step-pair and ``fade-short`` pass as well.
 
-- *AIS is removed before the reader reaches data written after the anchor.* The first landing pass after the anchor is frame ``n`` + 10 and re-centers to 3 ms of fill, but only 11 frames (1.375 ms) have been written since the anchor. When AIS is removed one landing later, the reader is still 596 bits (E1) or 450 bits (DS1) before the anchor frame's first bit. After start-up these bits are the RAM's content. After a link loss they are pre-loss bits, followed by a jump by the length of the loss.
-- *The reader address is wrong after a loss longer than 2^19 bits.* The counts are 20 bits wide but the buffer is 73,728 bits, and 2^20 is 16,384 modulo 73,728. After a loss of more than 256 ms (E1) or 340 ms (DS1), ``fill`` wraps, ``base`` moves by ``e`` >>> 8 which is 2^20 away from the true move, and the reader address lands 16,384 bits from the written data. The 0.5 s loss of the fade gives 39 ms of pre-loss bits before the jump. Service still returns well inside 2 s.
-- *Three lost frames declare loss of frame.* Instants run about 8 cycles ahead of each ``frame_valid`` (the anchor puts ``Ts(n`` + 9) at the stamp of frame ``n``), so three lost frames let four instants pass before the next frame. The loss of frame rule therefore trips at three missing frames, not at four, and the per-domain reset table's claim that up to three missing frames are filled does not hold.
-- *A switch announced only while the previous window is open is lost.* A ``switch_valid`` is ignored while ``window`` is set, and the window closes no earlier than 32 frames after its switch. A second switch 33 to 48 frames after the first, which the handshake allows when a request waits one frame past the first switch, is announced only while the first window is open, so the tracker follows its latency change as reference drift. In ``step-pair`` (1 ms rise, then a 0.6 ms fall 33 frames later) 16 outliers declare loss of frame 1.5 ms after the second switch, every circuit sends AIS and is re-centered, and the output moves by 820 UI (E1) and 618 UI (DS1). A switch 32 frames after the first is absorbed by the still open window.
-- *The slip counter counts every re-center after start-up and link loss.* The first landing pass after the anchor sees ``live`` out of range because the buffer was empty or stale.
+The first run of the model, against the earlier rules, showed five faults. Each is gone in the current run:
+
+- Stale output at AIS removal, fixed by the anchor half a frame off the arrivals (89,063 ticks) and by landing passes from frame ``n`` + 16.
+- A reader address 16,384 bits off after an outage longer than 2^19 bits, fixed by counts modulo 589,824.
+- Loss of frame after three lost frames, fixed by the limits of 5 and 11 missing instants.
+- A second switch announced only inside the first switch's window was lost, fixed by letting a later switch extend the window.
+- A slip counted at every re-center after start-up or link loss, fixed by skipping the slip check while ``recenter`` is set.
+
+One fault remains. When the link returns while the modem is still catching up after a latency fall, the first landing pass after the anchor re-centers too far back and the output starts with bits written before the link loss.
+
+- The re-center puts the reader ``V`` bits behind ``W`` as seen at the instant of frame ``n`` + 16. That is 2.5 frames after the anchor frame's first bit only while frames ``n`` to ``n`` + 16 arrive at the frame rate. In a catch-up they arrive 78 us apart at profile 0, so frame ``n`` + 16 lands up to 1 ms earlier than the timeline expects. The reader is then placed up to 1 ms of bits further back than at a steady latency, which is more than its usual lead of 2.5 frames over the anchor frame's first bit.
+- In ``fall-at-return`` the first return (0.6 ms after the switch frame is ready) sends 400 pre-loss bits on every E1 circuit and 302 on every DS1 circuit after AIS is removed, then jumps by the length of the loss. The second return (0.9 ms) sends 592 and 447 bits.
+- At the second return the anchor frame is the last frame that announces the switch. ``switch_valid`` is ignored while ``locked`` is clear, so the tracker never learns the switch, takes the catch-up as 16 outliers and declares loss of frame 3.0 ms after the return. Service comes back after a second anchor, 2.9 ms after the return.
+
+Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. We have not modelled either.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header and ``enable`` or ``mode`` changes during a run are not scripted in any scenario.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. A link return during a catch-up after a latency fall is scripted only at the two delays of ``fall-at-return``. Probe runs at other delays (0.1 to 1.0 ms) showed pre-loss output from 0.2 to 0.9 ms.
