@@ -32,6 +32,8 @@ module run_walker #(
   localparam logic [1:0] KIND_ETHERNET = 2'd2;
 
   // WALK STATE
+  // The profile is held from the start, because the caller's input moves on during the walk.
+  logic [3:0]  walk_profile;
   logic        active;
   logic [12:0] body_left;
   logic [1:0]  lane;
@@ -65,7 +67,7 @@ module run_walker #(
   assign head_owner = head[17:13];
   assign head_length = head[12:0];
 
-  assign table_profile = profile;
+  assign table_profile = walk_profile;
   assign table_index = fetch_index[8:0];
   assign table_read = active && !fetch_done && !fetch_index[9]
                       && (3'(queue_count) + 3'(pending) < 3'd3);
@@ -102,6 +104,7 @@ module run_walker #(
   always_ff @(posedge clk) begin
     if (rst || start) begin
       active <= start && !rst && body_bytes != 0;
+      walk_profile <= profile;
       body_left <= body_bytes;
       lane <= 2'd0;
       word <= 11'd4;

@@ -60,6 +60,10 @@ module loop_bench;
   logic [3:0]  wr_circuit, wr_count;
   logic [7:0]  wr_data;
   logic        eth_ready;
+  logic [31:0] eth_source;
+  logic        eth_out_valid;
+  logic [31:0] eth_out_data;
+  logic [2:0]  eth_out_count;
   logic        frame_tick, frame_valid, land_valid, far_valid;
   logic [31:0] frame_count, frame_number, frame_stamp, land_frame;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events;
@@ -87,7 +91,7 @@ module loop_bench;
     .unu_mask(10'd0), .uack_mask(10'd0), .mism_mask(10'd0), .rdi(1'b0), .link_up(1'b1),
     .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
     .table_ready, .payload_bytes, .list_crc,
-    .eth_valid(1'b1), .eth_ready, .eth_data(GFP_IDLE),
+    .eth_valid(1'b1), .eth_ready, .eth_data(eth_source),
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
     .late_frames, .skipped_frames
   );
@@ -102,7 +106,7 @@ module loop_bench;
     .land_valid, .land_frame,
     .far_valid, .far_fc(), .far_cur(), .far_nxt(), .far_ann(), .far_sw(), .far_lidx(),
     .far_rdi(), .far_link(), .far_lcrc(), .far_unu(), .far_uack(), .far_mism(),
-    .eth_valid(), .eth_data(), .eth_count(),
+    .eth_valid(eth_out_valid), .eth_data(eth_out_data), .eth_count(eth_out_count),
     .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events,
     .error_words()
   );
@@ -164,6 +168,30 @@ module loop_bench;
       end
     end
     if (rx_valid && rx_ready) line_read <= line_read + 1;
+  end
+
+  // ETHERNET
+  // The source counts bytes. At the demapper every byte must follow the one before, except
+  // where frames were lost: the dropped frame and the frames cut by the stall.
+  logic [7:0] eth_next = 8'd0;
+  logic [7:0] eth_expected = 8'd0;
+  bit         eth_started = 0;
+  int         eth_breaks = 0;
+
+  assign eth_source = {eth_next, eth_next + 8'd1, eth_next + 8'd2, eth_next + 8'd3};
+
+  always_ff @(posedge clk) begin
+    if (eth_ready) eth_next <= eth_next + 8'd4;
+    if (eth_out_valid) begin
+      logic [7:0] expected;
+      expected = eth_expected;
+      for (int i = 0; i < int'(eth_out_count); i++) begin
+        if (eth_started && eth_out_data[31 - 8 * i -: 8] != expected) eth_breaks++;
+        expected = eth_out_data[31 - 8 * i -: 8] + 8'd1;
+      end
+      eth_expected <= expected;
+      eth_started <= 1;
+    end
   end
 
   // PROFILE STEPS
@@ -281,6 +309,8 @@ module loop_bench;
     $display("start column spacing %0d to %0d cycles, %0d frame stamps wrong", start_spacing_min,
              start_spacing_max, stamp_errors);
     if (stamp_errors != 0) failures++;
+    $display("%0d breaks in the Ethernet bytes", eth_breaks);
+    if (eth_breaks > 3) failures++;
     $display("%0d default lists wrong after reset", list_errors);
     if (!lists_checked || list_errors != 0) failures++;
     if (start_spacing_min != FRAME_CYCLES || start_spacing_max != FRAME_CYCLES) failures++;
