@@ -12,15 +12,18 @@ module elastic_buffer
   input  logic        jump_valid,
   input  logic [11:0] jump_words,      // base change modulo 73,728, in whole words
   input  logic [4:0]  jump_bits,       // and the remaining 0 to 17 bits
-  output logic [19:0] written,         // W
+  output logic [19:0] written,         // W, modulo M
   output logic        tdata
 );
 
   // STORAGE
   // Storage starts at 0, which is also the block RAM's configured content,
   // and a reset does not clear it. The initializer is that power-up content,
-  // not a reset value, so Verilator's warning on it is waived.
+  // not a reset value, so Verilator's warning on it is waived. A read of the
+  // word written in the same cycle is never used (the bypass registers serve
+  // it), so synthesis need not resolve the collision.
   /* verilator lint_off PROCASSINIT */
+  (* no_rw_check *)
   logic [17:0] storage [0:BUFFER_WORDS-1] = '{default: '0};
   /* verilator lint_on PROCASSINIT */
   logic        store_valid;
@@ -53,6 +56,8 @@ module elastic_buffer
   logic [25:0] spread_mask;
   logic [25:0] merged;
   logic [5:0]  filled;
+  logic [20:0] written_sum;
+  logic [20:0] written_wrapped;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -63,6 +68,8 @@ module elastic_buffer
     spread_mask = {18'd0, fill_mask} << write_bit;
     merged = ({8'd0, partial} & ~spread_mask) | spread;
     filled = {1'b0, write_bit} + {2'b0, write_count};
+    written_sum = {1'b0, written} + {17'd0, write_count};
+    written_wrapped = written_sum - {1'b0, COUNT_MODULUS};
   end
 
   always_ff @(posedge clk) begin
@@ -76,7 +83,7 @@ module elastic_buffer
     end else begin
       store_valid <= 1'b0;
       if (write_valid) begin
-        written <= written + {16'd0, write_count};
+        written <= written_wrapped[20] ? written_sum[19:0] : written_wrapped[19:0];
         if (filled >= 6'(WORD_BITS)) begin
           store_valid <= 1'b1;
           last_valid <= 1'b1;

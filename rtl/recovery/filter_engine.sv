@@ -12,7 +12,6 @@ module filter_engine
   input  logic [31:0]       land_frame,
   input  logic [31:0]       latched,         // frame of the latest latch strobe
   input  logic              latched_recent,  // strobed less than 18 cycles ago
-  input  logic              mark_recenter,
 
   input  logic [15:0][19:0] written,         // W of every circuit
   input  logic [15:0][19:0] rcount,
@@ -42,10 +41,8 @@ module filter_engine
   output logic [15:0]       land_dropped_count
 );
 
-  // Landings are offset by eight whole buffers before the division by 18,
-  // which keeps the dividend positive and leaves the result modulo 73,728.
-  localparam logic [20:0] DIVIDEND_BIAS = 21'(8 * BUFFER_BITS);
-  localparam logic [23:0] FILL_LIMIT = 24'(BUFFER_BITS);
+  localparam logic [21:0] MODULUS = {2'd0, COUNT_MODULUS};
+  localparam logic [19:0] FILL_LIMIT = 20'(BUFFER_BITS);
 
   // PASS ARBITER
   // A waiting request that may start leaves the slot first, then a new
@@ -70,7 +67,7 @@ module filter_engine
   logic        dropped;
   logic        start;
   logic        start_hold;
-  logic [31:0] start_frame;
+  logic [31:0] head_frame;               // frame of the pass that can start now
   logic        start_bank;
 
   function automatic logic guarded(input logic [31:0] frame);
@@ -86,7 +83,7 @@ module filter_engine
     capture_bank = start_waiting ? !wait_bank : issue_active && !issue_bank;
     start = start_waiting || start_fresh;
     start_hold = start_waiting ? wait_hold : hold_request;
-    start_frame = start_waiting ? wait_frame : land_frame;
+    head_frame = wait_valid ? wait_frame : land_frame;
     start_bank = start_waiting ? wait_bank : capture_bank;
   end
 
@@ -107,7 +104,7 @@ module filter_engine
         issue_active <= 1'b1;
         issue_circuit <= 4'd1;
         issue_hold <= start_hold;
-        issue_frame <= start_frame;
+        issue_frame <= head_frame;
         issue_bank <= start_bank;
       end else if (issue_active) begin
         issue_circuit <= issue_circuit + 4'd1;
@@ -184,14 +181,15 @@ module filter_engine
   pass_t       pass [1:11];
   logic [19:0] written_1;
   logic [19:0] rcount_1;
-  logic [19:0] fill_2;
-  logic [19:0] live_2;
+  logic [21:0] fill_2;                   // differences before the reduction modulo M
+  logic [21:0] live_2;
   logic [7:0]  fraction_2;
-  logic [20:0] excess_3;
+  logic [19:0] fill_3;                   // modulo M, in [0, M)
+  logic [19:0] live_3;
   logic [7:0]  fraction_3;
-  logic        slip [3:11];
+  logic        slip [4:11];
   logic [31:0] error [4:11];
-  logic [19:0] base_4;
+  logic [21:0] base_sum_5;
   action_t     action [4:11];
   logic [31:0] clamped [5:6];
   logic        small_6;
@@ -206,7 +204,7 @@ module filter_engine
   logic [31:0] freq_filter [9:10];
   logic [8:0]  steady [7:10];
   logic        gear [7:10];
-  logic [19:0] base_new [5:10];
+  logic [19:0] base_new [6:10];
   logic [20:0] dividend [4:11];
   logic [4:0]  remainder [5:11];
   logic [11:0] quotient [5:11];
@@ -219,7 +217,7 @@ module filter_engine
     state_0 = fresh[issue_circuit] ? '0 : state_memory[issue_circuit];
     pass_0.circuit = issue_circuit;
     pass_0.hold = issue_active ? issue_hold : start_hold;
-    pass_0.frame = issue_active ? issue_frame : start_frame;
+    pass_0.frame = issue_active ? issue_frame : head_frame;
     pass_0.enable = enable[issue_circuit];
     pass_0.ds1 = mode[issue_circuit];
     pass_0.recenter = recenter[issue_circuit];
@@ -241,46 +239,71 @@ module filter_engine
     pass[1] <= pass_0;
     if (issue_active)
       written_1 <= snapshot[issue_bank][issue_circuit];
-    else if (start_waiting)
+    else if (wait_valid)
       written_1 <= snapshot[wait_bank][0];
     else
       written_1 <= written[0];
     rcount_1 <= rcount[issue_circuit];
   end
 
-  // Stage 1: fill at the smoothed instant and live fill
+  // Stage 1: fill at the smoothed instant and live fill, in (-2M, M)
   always_ff @(posedge clk) begin
-    fill_2 <= written_1 - history_data[27:8] - pass[1].state.base;
-    live_2 <= written_1 - rcount_1 - pass[1].state.base;
+    fill_2 <= {2'd0, written_1} - {2'd0, history_data[27:8]} - {2'd0, pass[1].state.base};
+    live_2 <= {2'd0, written_1} - {2'd0, rcount_1} - {2'd0, pass[1].state.base};
     fraction_2 <= history_data[7:0];
   end
 
-  // Stage 2: distance from the target and slip check
+  // Stage 2: reduction modulo M
+  // The results are below M < 2^20, so 20-bit sums give them exactly.
+  function automatic logic [19:0] modulo(input logic [21:0] difference);
+    if (!difference[21])
+      return difference[19:0];
+    else if ($signed(difference) >= -$signed(MODULUS))
+      return difference[19:0] + COUNT_MODULUS;
+    else
+      return difference[19:0] + {COUNT_MODULUS[18:0], 1'b0};
+  endfunction
+
   always_ff @(posedge clk) begin
-    excess_3 <= {fill_2[19], fill_2} - {1'b0, pass[2].ds1 ? TARGET_DS1 : TARGET_E1};
+    fill_3 <= modulo(fill_2);
+    live_3 <= modulo(live_2);
     fraction_3 <= fraction_2;
-    slip[3] <= pass[2].enable && (live_2[19] || {4'd0, live_2} > FILL_LIMIT);
   end
 
-  // Stage 3: error and action
+  // Stage 3: error, address jump, slip and action
+  // A fill at or above M/2 stands for fill - M. The error's upper bits are
+  // the jump D = e >>> 8, and the dividend is D + M, which is positive and
+  // equal to D modulo 73,728.
+  logic        negative_3;
+  logic        fraction_3_set;
+  logic [20:0] target_3;
   logic [20:0] jump_3;
-  assign jump_3 = excess_3 - {20'd0, fraction_3 != 8'd0};
+  logic        slip_3;
+
+  always_comb begin
+    negative_3 = fill_3[19] || (fill_3[18] && fill_3[17:15] != 3'd0);
+    fraction_3_set = fraction_3 != 8'd0;
+    target_3 = {1'b0, pass[3].ds1 ? TARGET_DS1 : TARGET_E1};
+    jump_3 = {1'b0, fill_3} - target_3 - {20'd0, fraction_3_set}
+             - (negative_3 ? MODULUS[20:0] : 21'd0);
+    slip_3 = pass[3].enable && !pass[3].recenter && live_3 > FILL_LIMIT;
+  end
 
   always_ff @(posedge clk) begin
-    error[4] <= {{3{excess_3[20]}}, excess_3, 8'd0} - {24'd0, fraction_3};
-    base_4 <= pass[3].state.base + jump_3[19:0];
-    dividend[4] <= jump_3 + DIVIDEND_BIAS;
+    error[4] <= {{3{jump_3[20]}}, jump_3, 8'(-fraction_3)};
+    dividend[4] <= jump_3 + MODULUS[20:0];
+    slip[4] <= slip_3;
     if (!pass[3].enable)
       action[4] <= DO_DISABLE;
     else if (pass[3].hold)
       action[4] <= DO_HOLD;
-    else if (pass[3].recenter || slip[3])
+    else if (pass[3].recenter || slip_3)
       action[4] <= DO_RECENTER;
     else
       action[4] <= DO_FILTER;
   end
 
-  // Stage 4: clamp
+  // Stage 4: clamp, new base before its reduction
   always_ff @(posedge clk) begin
     if ($signed(error[4]) > 32'sd8388607)
       clamped[5] <= 32'sd8388607;
@@ -288,11 +311,18 @@ module filter_engine
       clamped[5] <= -32'sd8388608;
     else
       clamped[5] <= error[4];
-    base_new[5] <= base_4;
+    base_sum_5 <= {2'd0, pass[4].state.base} + {1'b0, dividend[4]};
   end
 
-  // Stage 5: integrator sum and error size
+  // Stage 5: integrator sum and error size, new base modulo M
   always_ff @(posedge clk) begin
+    if (base_sum_5 >= {MODULUS[20:0], 1'b0})
+      base_new[6] <= base_sum_5[19:0] - {COUNT_MODULUS[18:0], 1'b0};
+    else if (base_sum_5 >= MODULUS)
+      base_new[6] <= base_sum_5[19:0] - COUNT_MODULUS;
+    else
+      base_new[6] <= base_sum_5[19:0];
+
     sum_6 <= {pass[5].state.integral[31], pass[5].state.integral}
              + (pass[5].state.gear ? {clamped[5][31], clamped[5]} : {clamped[5][28:0], 4'd0});
     small_6 <= $signed(clamped[5]) > -32'sd128 && $signed(clamped[5]) < 32'sd128;
@@ -375,13 +405,13 @@ module filter_engine
   always_ff @(posedge clk) begin
     for (int k = 2; k <= 11; k++)
       pass[k] <= pass[k-1];
-    for (int k = 4; k <= 10; k++)
+    for (int k = 5; k <= 10; k++)
       slip[k] <= slip[k-1];
     for (int k = 5; k <= 10; k++) begin
       error[k] <= error[k-1];
       action[k] <= action[k-1];
     end
-    for (int k = 6; k <= 10; k++)
+    for (int k = 7; k <= 10; k++)
       base_new[k] <= base_new[k-1];
     for (int k = 8; k <= 10; k++) begin
       integral[k] <= integral[k-1];
@@ -492,8 +522,6 @@ module filter_engine
         upd_ais <= result_ais_11;
         upd_slip <= slip[11] && !pass[11].hold;
       end
-      if (mark_recenter)
-        recenter <= '1;
     end
   end
 

@@ -17,7 +17,6 @@ module frame_tracker
   output logic [31:0] tick,
   output logic        locked,
   output logic        lof,
-  output logic        anchor,         // marks every loop for re-centering
   output logic        latch,          // latch strobe, cycle tL
   output logic [4:0]  latch_frame,
   output logic        land_request,
@@ -80,6 +79,7 @@ module frame_tracker
       history[index[4:0]] <= instant[55:24];
 
   // FRAME CLASSIFICATION
+  logic        anchor;
   logic        used;
   logic        early;
   logic        stale;
@@ -159,14 +159,19 @@ module frame_tracker
 
   // TIMELINE CORRECTION
   // Residuals that correct the timeline are within +-256, so only ten bits
-  // of the residual reach the shifted corrections, and the decision to apply
-  // them selects between finished sums.
-  logic [55:0] instant_base;
+  // of the residual reach the shifted corrections. The four possible next
+  // instants are summed in parallel, the one with both the period and the
+  // correction through a carry-save layer, and the instant and the
+  // correction decisions select among them last.
   logic [55:0] instant_step;
   logic [37:0] period_step;
+  logic [55:0] instant_plus;
+  logic [55:0] instant_moved;
+  logic [55:0] instant_plus_moved;
+  logic [55:0] save_sum;
+  logic [54:0] save_carry;
 
   always_comb begin
-    instant_base = due ? instant + {18'd0, period} : instant;
     if (age < 8'd64) begin
       instant_step = {{46{residual[9]}}, residual[9:0]} << 21;
       period_step = {{28{residual[9]}}, residual[9:0]} << 17;
@@ -174,12 +179,18 @@ module frame_tracker
       instant_step = {{46{residual[9]}}, residual[9:0]} << 18;
       period_step = {{28{residual[9]}}, residual[9:0]} << 11;
     end
+    instant_plus = instant + {18'd0, period};
+    instant_moved = instant + instant_step;
+    save_sum = instant ^ {18'd0, period} ^ instant_step;
+    save_carry = (instant[54:0] & {17'd0, period}) | (instant[54:0] & instant_step[54:0])
+                 | ({17'd0, period} & instant_step[54:0]);
+    instant_plus_moved = save_sum + {save_carry, 1'b0};
   end
 
   // LOSS OF FRAME
   logic lost;
   logic [3:0] missing_limit;
-  assign missing_limit = window ? 4'd10 : 4'd4;
+  assign missing_limit = window ? 4'd11 : 4'd5;
   assign lost = locked && (link_down
                            || (due && !frame_valid && missing + 4'd1 >= missing_limit)
                            || (accepted && window_limit)
@@ -261,7 +272,7 @@ module frame_tracker
         index <= frame_number + 32'd10;
         index_behind <= frame_number - 32'd23;
         latched <= frame_number + 32'd9;
-        first <= frame_number + 32'd10;
+        first <= frame_number + 32'd16;
         offset <= ANCHOR_LEAD;
         age <= '0;
         missing <= '0;
@@ -280,7 +291,12 @@ module frame_tracker
 
       // Instants and accepted frames
       if (locked) begin
-        instant <= correct ? instant_base + instant_step : instant_base;
+        case ({due, correct})
+          2'b00: instant <= instant;
+          2'b01: instant <= instant_moved;
+          2'b10: instant <= instant_plus;
+          default: instant <= instant_plus_moved;
+        endcase
         if (correct)
           period <= period + period_step;
         if (due) begin
@@ -290,7 +306,8 @@ module frame_tracker
         end
         missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
 
-        if (switch_valid && !known && !window && $signed(switch_frame - last) > 0) begin
+        // A later switch replaces S, so an open window extends to it.
+        if (switch_valid && negative(last, switch_frame) && (!known || negative(switch_at, switch_frame))) begin
           known <= 1'b1;
           switch_at <= switch_frame;
           switch_open <= switch_frame - 32'd10;

@@ -29,7 +29,8 @@ module nco
     end else begin
       {carry, lower} <= {1'b0, lower} + {1'b0, freq[15:0]};
       upper <= upper_sum[15:0];
-      rcount <= rcount + {19'd0, wrap};
+      if (wrap)
+        rcount <= rcount == COUNT_MODULUS - 20'd1 ? 20'd0 : rcount + 20'd1;
       if (freq_load)
         freq <= freq_value;
     end

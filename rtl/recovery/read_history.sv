@@ -37,8 +37,8 @@ module read_history
   end
 
   // STORAGE
-  // A read of the entry written in the same cycle returns undefined data,
-  // which the landing guard of 18 cycles keeps from happening in service.
+  // A read of the entry written in the same cycle returns the old value,
+  // which synthesis resolves with a bypass around the block.
   logic [27:0] storage [0:511];
 
   always_ff @(posedge clk) begin

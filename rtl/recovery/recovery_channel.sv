@@ -62,7 +62,6 @@ module recovery_channel
 );
 
   // TRACKER
-  logic       anchor;
   logic       latch;
   logic [4:0] latch_frame;
   logic        land_request;
@@ -74,7 +73,7 @@ module recovery_channel
     .frame_valid, .frame_number, .frame_stamp,
     .switch_valid, .switch_frame, .link_down,
     .land_valid, .land_frame,
-    .tick, .locked, .lof, .anchor, .latch, .latch_frame,
+    .tick, .locked, .lof, .latch, .latch_frame,
     .land_request, .latched, .latched_recent,
     .trk_valid, .trk_frame, .trk_code, .trk_residual,
     .trk_instant, .trk_period, .trk_offset,
@@ -99,7 +98,6 @@ module recovery_channel
   filter_engine engine (
     .clk, .rst, .mode, .enable,
     .hold_request(lof), .land_request, .land_frame, .latched, .latched_recent,
-    .mark_recenter(anchor),
     .written, .rcount, .history_address, .history_data,
     .freq_load, .freq_value, .ais, .jump_valid, .jump_words, .jump_bits,
     .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral,

@@ -12,10 +12,11 @@ package recovery_pkg;
   localparam int WORD_BITS = 18;
   localparam int BUFFER_WORDS = 4096;
   localparam int BUFFER_BITS = WORD_BITS * BUFFER_WORDS;
+  localparam logic [19:0] COUNT_MODULUS = 20'(8 * BUFFER_BITS);   // M, counts wrap here
 
   // TIMELINE
   localparam logic [37:0] PERIOD_NOMINAL = 38'd9_375 << 24;
-  localparam logic [31:0] ANCHOR_LEAD = 32'd84_375;
+  localparam logic [31:0] ANCHOR_LEAD = 32'd89_063;
 
   // PASS RESULTS
   typedef enum logic [1:0] {
