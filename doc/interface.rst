@@ -40,7 +40,9 @@ The host is an SPI master in mode 0 (SCK idle low, data sampled on the rising ed
 - A write follows with 32-bit data words. The first goes to ``A`` and each next one to the next address. A word cut short by CS_n rising is discarded.
 - A read follows with one turnaround byte, during which MISO is 0, and then 32-bit words from ``A``, ``A`` + 1 and so on, for as long as SCK runs.
 
-MISO is launched on the ``core_clk`` cycle that detects the SCK rising edge, and is high impedance while CS_n is high. The word for each address of a read is taken from the register's ``core_clk`` copy in the cycle after the last bit of the previous field (the command word or the previous data word) has been received, so a read never waits on another clock domain. A write takes effect in the cycle after its 32nd data bit is received.
+SCK, CS_n and MOSI pass a three-flop synchronizer in ``core_clk``. A rising edge of SCK is detected in the first cycle in which the synchronized SCK is high after a low, 27 to 40 ns after the pin edge, and MISO changes at the end of that cycle, 40 to 53 ns after the pin edge. With the master sampling on its next rising edge, a 10 MHz SCK leaves 47 to 60 ns for the output path. MISO is high impedance while CS_n is high.
+
+A read of address ``A`` is issued in the cycle after the 16th SCK edge, and the read of ``A`` + ``k`` + 1 in the cycle after bit 31 of word ``k`` is launched, so every word is read from its ``core_clk`` copy 32 SCK periods before its first bit is needed and a read never waits on another clock domain. Word ``k`` of a write takes effect in the cycle after its 32nd data bit is received.
 
 Register map
 ------------
@@ -75,7 +77,7 @@ Address                Name                  Access  Reset       Fields
 0x0011                 ``PROFILE_FORCE``     RW      0           [3:0] profile, [8] go: set by the host, cleared when the request is taken
 0x0012                 ``FRAME_COUNT``       RO      0           local frame counter ``FC``
 0x0013                 ``STEPS``             RO      0           [15:0] steps taken, [31:16] steps refused
-0x0018 + ``p``         ``PROFILE_BYTES``     RO      ladder      ``P`` of profile ``p``
+0x0030 + ``p``         ``PROFILE_BYTES``     RO      ladder      ``P`` of profile ``p``
 =====================  ====================  ======  ==========  ======================================================
 
 Run lists
@@ -86,7 +88,7 @@ Address                 Name              Access  Reset       Fields
 ======================  ================  ======  ==========  =====================================================
 0x0020                  ``LIST_CONTROL``  RW      0           [3:0] list ``p``, [8] unlock request, [9] lock: check the list and lock it. Bits 8 and 9 clear when taken
 0x0021                  ``LIST_STATE``    RO      0           [9:0] unusable here, [19:10] open for writing, [29:20] mismatch reported
-0x0022                  ``LIST_CHECK``    RO      0x3FF       [9:0] list valid, [25:16] list active or pending in either direction, [31] last check failed
+0x0022                  ``LIST_CHECK``    RO      0x0FF       [9:0] list valid (0x0FF once the reset checks of eight lists finish, 0x3FF with ten), [25:16] list active or pending in either direction, [31] last check failed
 0x0028 + ``p``          ``LIST_CRC``      RO      defaults    [15:0] local CRC of list ``p``, [31:16] the far end's last reported CRC
 0x4000 + 0x200 ``p``    ``RUN_ENTRY``     RW      default     18-bit entry ``e`` of list ``p`` at offset ``e`` (0 to 511)
   + ``e``

@@ -147,7 +147,7 @@ A step into profile ``p`` is refused (``REJECT`` and an interrupt) while list ``
 Run-list protection
 ~~~~~~~~~~~~~~~~~~~
 
-One copy of the lists serves the mapper and the demapper. A list that is active or pending in either direction is write-protected. Before the host may rewrite list ``p``, the end sets ``p`` in its ``UNU`` mask and refuses steps into ``p``. The far end sets ``p`` in its ``UACK`` mask only once it refuses steps into ``p`` and has no switch into ``p`` pending. The near end opens ``p`` for writing only when it has seen the far ``UACK`` bit in a good header and ``p`` is neither active nor pending locally. After the host locks ``p`` again and it passes the list check, ``p`` stays in ``UNU`` for 64 frames, so that a CRC comparison made after the rewrite has come back from the far end. A step into ``p`` is allowed only when ``p`` is usable at both ends and neither end reports it in ``MISM``.
+One copy of the lists serves the mapper and the demapper. A list that is active or pending in either direction is write-protected. Before the host may rewrite list ``p``, the end sets ``p`` in its ``UNU`` mask and refuses steps into ``p``. The far end sets ``p`` in its ``UACK`` mask only once it refuses steps into ``p`` and has no switch into ``p`` pending. The near end opens ``p`` for writing only when the far ``UACK`` bit has been set in 32 consecutive good headers and ``p`` is neither active nor pending locally. A single header could carry a stale acknowledge of an earlier unlock. After the host locks ``p`` again and it passes the list check, ``p`` stays in ``UNU`` for 64 frames, so that a CRC comparison made after the rewrite has come back from the far end. A step into ``p`` is allowed only when ``p`` is usable at both ends and neither end reports it in ``MISM``.
 
 Without the acknowledge, a step could select a list that the far end had started to rewrite, because the CRC rotation and the link delay make a far report up to 3 ms old.
 
