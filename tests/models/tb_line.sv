@@ -16,6 +16,10 @@ module tb_line #(
   localparam int HISTORY = 1 << 17;   // 64 ms at E1
   localparam real LINE_HZ = MODE ? 1.544e6 : 2.048e6;
   localparam real SEARCH_NS = 12.0e6; // longest delay a hunt looks back
+  // AIS as the framers declare it, two windows of fewer than three zeros, taken here as a run of
+  // ones that long. Shorter runs, such as the fill of a lost frame, count as bit errors.
+  localparam int AIS_RUN = MODE ? 2 * 3088 : 2 * 512;
+  localparam int RESYNC_BITS = 8192;  // longest burst of errors before alignment counts as lost
 
   // SOURCE
   real offset_ppm = OFFSET_PPM;
@@ -74,6 +78,8 @@ module tb_line #(
   bit in_ais = 0;
 
   bit armed = 0;                      // any fault now is a failure
+  real errors_allowed_until = 0.0;    // bit errors, but no slip or AIS, are tolerated until then
+  longint tolerated = 0;
   bit arm_on_service = 0;             // arm at the next alignment
   real service_deadline = 0.0;        // 0 when no return is awaited
 
@@ -161,7 +167,7 @@ module tb_line #(
     ones_run = value ? ones_run + 1 : 0;
     since_ais++;
 
-    if (ones_run == 64 && !in_ais) begin
+    if (ones_run == AIS_RUN && !in_ais) begin
       in_ais = 1;
       ais_events++;
       violation("AIS");
@@ -176,7 +182,7 @@ module tb_line #(
     case (sink_state)
       HUNT: begin
         if (armed) violation("not aligned");
-        if (!in_ais && since_ais >= 64 && received % 128 == 0) void'(hunt());
+        if (!in_ais && since_ais >= 64 && received % 128 == 0 && ones_run < 64) void'(hunt());
       end
       ALIGNED: begin
         logic error;
@@ -188,7 +194,8 @@ module tb_line #(
           error = source_bit(expected) != value;
           error_history = {error_history[62:0], error};
           checked++;
-          if (error) begin
+          if (error && $realtime < errors_allowed_until) tolerated++;
+          else if (error) begin
             bit_errors++;
             violation($sformatf("bit error at source bit %0d", expected));
           end
@@ -203,7 +210,15 @@ module tb_line #(
       RESYNC: begin
         expected++;
         resync_bits++;
-        if (!resync() && resync_bits > 192) begin
+        if (value != source_bit(expected - 1)) begin
+          if ($realtime < errors_allowed_until) tolerated++;
+          else begin
+            bit_errors++;
+            violation($sformatf("bit error at source bit %0d", expected - 1));
+          end
+        end
+        if (resync_bits % 8 == 0 && resync()) ;
+        else if (resync_bits > RESYNC_BITS) begin
           violation("alignment lost");
           lost_alignments++;
           sink_state = HUNT;
@@ -231,6 +246,10 @@ module tb_line #(
     service_deadline = 0.0;
   endfunction
 
+  function automatic void allow_errors(real for_ns);
+    errors_allowed_until = $realtime + for_ns;
+  endfunction
+
   // Stops checking now and arms again once the sink aligns, which must happen by the deadline.
   function automatic void await_service(real within_ns);
     armed = 0;
@@ -243,8 +262,8 @@ module tb_line #(
   endfunction
 
   function automatic string summary();
-    return $sformatf("circuit %2d %s: %0d bits checked, %0d errors, %0d slips, %0d AIS, %0d alignments, delay %0.1f..%0.1f us",
-                     CIRCUIT, MODE ? "DS1" : "E1 ", checked, bit_errors, slips, ais_events, alignments,
+    return $sformatf("circuit %2d %s: %0d bits checked, %0d errors, %0d tolerated, %0d slips, %0d AIS, %0d alignments, delay %0.1f..%0.1f us",
+                     CIRCUIT, MODE ? "DS1" : "E1 ", checked, bit_errors, tolerated, slips, ais_events, alignments,
                      delay_min_ns > 1.0e17 ? 0.0 : delay_min_ns / 1000.0, delay_max_ns / 1000.0);
   endfunction
 endmodule

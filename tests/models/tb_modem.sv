@@ -46,7 +46,8 @@ module tb_modem #(
   bit corrupt_countdown [2] = '{0, 0};
   int corrupt_words [2] = '{0, 0};    // sent toward the image with a bad CRC
   int ignore_words [2] = '{0, 0};     // taken from the image as if their CRC had failed
-  real accept_delay_ns [2] = '{0.0, 0.0};
+  real accept_delay_ns [2] = '{0.0, 0.0}; // for the next CONFIRM only
+  logic [31:0] cancelled [2][$];
   bit reject_next [2] = '{0, 0};
 
   // control words
@@ -226,17 +227,25 @@ module tb_modem #(
           reject_next[e] = 0;
           rejects[e]++;
           send_message(e, MSG_REJECT, {8'(profile), switch_frame});
-        end else fork
-          begin
-            #(accept_delay_ns[e]);
-            pending_profile[e] = profile;
-            pending_frame[e] = switch_frame;
-            send_message(e, MSG_ACCEPT, {8'h00, switch_frame});
-          end
-        join_none
+        end else begin
+          real delay_ns = accept_delay_ns[e];
+          accept_delay_ns[e] = 0.0;
+          // A frame cancelled while its ACCEPT was held back is never accepted.
+          fork
+            begin
+              #(delay_ns);
+              if (!(switch_frame inside {cancelled[e]})) begin
+                pending_profile[e] = profile;
+                pending_frame[e] = switch_frame;
+                send_message(e, MSG_ACCEPT, {8'h00, switch_frame});
+              end
+            end
+          join_none
+        end
       end
       MSG_CANCEL: begin
         cancels[e]++;
+        cancelled[e].push_back(switch_frame);
         if (pending_profile[e] >= 0 && pending_frame[e] == switch_frame) pending_profile[e] = -1;
       end
       MSG_REJECT: begin

@@ -17,7 +17,7 @@ endfunction
 
 event line_event;                     // every line port acts on line_command
 string line_command = "";
-real service_ns = 0.0;
+real service_ns = 0.0;                // duration for await_service and allow_errors
 int sink_violations [2][16];
 string sink_summary [2][16];
 string sink_first_violation [2][16];
@@ -43,7 +43,7 @@ task automatic run_command(string command, string first, string second, string t
       line_command = command;
       ->line_event;
     end
-    "await_service": begin
+    "await_service", "allow_errors": begin
       service_ns = first.atoreal() * 1.0e6;
       line_command = command;
       ->line_event;

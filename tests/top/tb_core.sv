@@ -41,6 +41,10 @@ module tb_core;
           a_to_b.await_service(service_ns);
           b_to_a.await_service(service_ns);
         end
+        "allow_errors": begin
+          a_to_b.allow_errors(service_ns);
+          b_to_a.allow_errors(service_ns);
+        end
         "collect": begin
           sink_summary[0][c] = {"A-to-B ", a_to_b.summary()};
           sink_summary[1][c] = {"B-to-A ", b_to_a.summary()};
@@ -86,22 +90,29 @@ module tb_core;
 
   // RUN
   real started_wall;
+  // The core clocks are measured from 1 ms on, after the PLLs have locked.
+  longint a_edges_at_1ms, b_edges_at_1ms;
+  initial begin
+    #(1.0e6);
+    a_edges_at_1ms = image_a.core_edges;
+    b_edges_at_1ms = image_b.core_edges;
+  end
+
   initial begin
     int failures;
-    longint a_edges;
-    longint b_edges;
+    real span_s;
     run_scenario();
-    a_edges = image_a.core_edges;
-    b_edges = image_b.core_edges;
+    span_s = ($realtime - 1.0e6) * 1.0e-9;
     line_command = "collect";
     ->line_event;
     #(1.0);
     failures = report(modem.link_errors());
     $display("%s", image_a.summary());
     $display("%s", image_b.summary());
-    $display("core clocks: A %0.1f ppm, B %0.1f ppm over the run",
-             (a_edges / ($realtime * 1.0e-9) / 75.0e6 - 1.0) * 1.0e6,
-             (b_edges / ($realtime * 1.0e-9) / 75.0e6 - 1.0) * 1.0e6);
+    if (span_s > 0.0)
+      $display("core clocks from 1 ms on: A %0.1f ppm, B %0.1f ppm",
+               ((image_a.core_edges - a_edges_at_1ms) / span_s / 75.0e6 - 1.0) * 1.0e6,
+               ((image_b.core_edges - b_edges_at_1ms) / span_s / 75.0e6 - 1.0) * 1.0e6);
     $display("simulated %0.3f ms", $realtime / 1.0e6);
     $display("%s tb_core", failures == 0 ? "PASS" : "FAIL");
     $finish;
