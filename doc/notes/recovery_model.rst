@@ -101,11 +101,11 @@ The first run of the model, against the earlier rules, showed five faults. Each 
 
 One fault remains. When the link returns while the modem is still catching up after a latency fall, the first landing pass after the anchor re-centers too far back and the output starts with bits written before the link loss.
 
-- The re-center puts the reader ``V`` bits behind ``W`` as seen at the instant of frame ``n`` + 16. That is 2.5 frames after the anchor frame's first bit only while frames ``n`` to ``n`` + 16 arrive at the frame rate. In a catch-up they arrive 78 us apart at profile 0, so frame ``n`` + 16 lands up to 1 ms earlier than the timeline expects. The reader is then placed up to 1 ms of bits further back than at a steady latency, which is more than its usual lead of 2.5 frames over the anchor frame's first bit.
+- The re-center puts the reader ``V`` bits behind ``W`` as seen at the instant of frame ``n`` + 16, which leaves it 2.5 frames after the anchor frame's first bit only while frames ``n`` to ``n`` + 16 arrive at the frame rate. In a catch-up they arrive 78 us apart at profile 0, so frame ``n`` + 16 lands up to 1 ms earlier than the timeline expects and the reader is placed up to 1 ms of bits further back.
 - In ``fall-at-return`` the first return (0.6 ms after the switch frame is ready) sends 400 pre-loss bits on every E1 circuit and 302 on every DS1 circuit after AIS is removed, then jumps by the length of the loss. The second return (0.9 ms) sends 592 and 447 bits.
 - At the second return the anchor frame is the last frame that announces the switch. ``switch_valid`` is ignored while ``locked`` is clear, so the tracker never learns the switch, takes the catch-up as 16 outliers and declares loss of frame 3.0 ms after the return. Service comes back after a second anchor, 2.9 ms after the return.
 
-Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. We have not modelled either.
+Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. The first change helps only when the anchor frame still announces the switch. An anchor on a frame after the switch, while the catch-up goes on, knows of no switch and will still meet 16 outliers. We have not modelled either change.
 
 What was not run
 ----------------
