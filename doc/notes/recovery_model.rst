@@ -105,7 +105,7 @@ One fault remains. When the link returns while the modem is still catching up af
 - In ``fall-at-return`` the first return (0.6 ms after the switch frame is ready) sends 400 pre-loss bits on every E1 circuit and 302 on every DS1 circuit after AIS is removed, then jumps by the length of the loss. The second return (0.9 ms) sends 592 and 447 bits.
 - At the second return the anchor frame is the last frame that announces the switch. ``switch_valid`` is ignored while ``locked`` is clear, so the tracker never learns the switch, takes the catch-up as 16 outliers and declares loss of frame 3.0 ms after the return. Service comes back after a second anchor, 2.9 ms after the return.
 
-Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. The first change helps only when the anchor frame still announces the switch. An anchor on a frame after the switch, while the catch-up goes on, knows of no switch and will still meet 16 outliers. We have not modelled either change.
+Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. The first change helps only when the anchor frame still announces the switch. By our reasoning, an anchor on a frame after the switch, while the catch-up goes on, knows of no switch and would still meet 16 outliers. The scenario cannot show this, because its modem drops the frames that were ready during the loss, so a catch-up after a return always starts with a frame of the old profile. We have not modelled either change.
 
 What was not run
 ----------------
