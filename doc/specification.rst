@@ -209,11 +209,14 @@ Every register is updated from the values it held in the same cycle, so one cycl
 
 **Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``[55:24] >= 0, the tracker writes ``instant``[55:24] to ``history``[``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
 
-**Anchor.** While ``locked`` is clear and ``link_down`` is low, the first ``frame_valid`` anchors the timeline to its frame ``n`` and stamp ``t``:
+**Hunt and anchor.** While ``locked`` is clear, the tracker waits for arrivals that are steady before it anchors, because frames that catch up after a latency fall arrive at link rate and would anchor the timeline up to 1 ms early. It keeps a 3-bit ``run`` and the stamp ``last_t`` of the last frame. While ``link_down`` is high, ``frame_valid`` is ignored and ``run`` is 0. Otherwise a ``frame_valid`` for frame ``n`` with stamp ``t`` increments ``run`` when ``n`` = ``last`` + 1 and \|``t`` - ``last_t`` - 9,375\| <= 64 (the difference taken as signed), and clears it otherwise, and then sets ``last`` = ``n`` and ``last_t`` = ``t``. A ``switch_valid`` in hunt is taken as for a locked tracker. The frame that brings ``run`` to 4 anchors the timeline to its ``n`` and ``t``:
 
 - ``instant`` = (``t`` << 24) + 10 x ``period`` - (89,063 << 24), keeping the ``period`` learnt before;
-- ``index`` = ``n`` + 10, ``first`` = ``n`` + 16, ``offset`` = 89,063, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = 0, ``window`` and the known switch cleared, ``last`` = ``n``, ``last_r`` = 0;
+- ``index`` = ``n`` + 10, ``first`` = ``n`` + 16, ``offset`` = 89,063, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = ``run`` = 0, ``window`` cleared, ``last`` = ``n``, ``last_r`` = 0;
+- the known switch ``S`` is kept when ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and one long past cannot;
 - ``locked`` is set.
+
+``run``, ``last`` and ``last_t`` reset to 0, and loss of frame clears ``run``.
 
 89,063 ticks is nine and a half nominal frames. The timeline therefore runs 1.19 ms ahead of the arrivals at the anchor, so every frame's instant has passed before the frame lands whatever the modem latency later does within its 1 ms range (see Budgets), and every instant falls half a frame from the arrivals on either side. The first ten frames after the anchor have no instant. Landing passes start at frame ``n`` + 16, when the buffer holds enough bits written since the anchor that the re-centered reader starts 2.5 frames after the first of them. No loop has to be marked at the anchor, because the hold pass at reset or at loss of frame has set ``recenter`` and nothing clears it before that landing pass.
 
@@ -221,7 +224,7 @@ Every register is updated from the values it held in the same cycle, so one cycl
 
     ``r`` = ``t`` - ``history``[``n`` mod 32] - ``offset``   (32-bit, signed)
 
-A ``switch_valid`` while ``locked`` is set makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
+A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. When that frame closes the window, the new ``S`` is kept and the window is cleared, and it opens again by the usual rule. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
 
 - *In the window*, the frame is steady if ``n`` = ``last`` + 1 and \|``r`` - ``last_r``\| <= 8. A steady frame increments ``steady`` and adds ``r`` to ``sum``, and any other frame clears both. When ``steady`` reaches 8 and ``n`` - ``S`` >= 32, the window closes: ``offset`` += ``sum`` >>> 3, ``window`` and ``S`` are cleared, ``steady`` = ``sum`` = 0. When ``steady`` reaches 8 earlier, ``steady`` and ``sum`` are cleared and a new run starts. A frame in the window that does not close it declares loss of frame when ``n`` - ``S`` >= 256. ``instant`` and ``period`` are not changed in the window.
 - *Outside the window*, a residual with \|``r``\| > 256 is an outlier. It leaves the timeline unchanged and increments ``outliers``, and 16 in a row declare loss of frame. Any other residual clears ``outliers`` and corrects the timeline with gear shifts ``a`` and ``b``:
@@ -349,7 +352,7 @@ Why a step does not move the output
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
 
-At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. The readers keep running meanwhile, so a long outage leaves each reader far from its writer. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, 16 frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 17 frames (2.2 ms) after the first frame, far inside the 2 s limit, and the first bit sent is the first bit written after the anchor or a later one.
+At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. The readers keep running meanwhile, so a long outage leaves each reader far from its writer. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, 16 frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 21 frames (2.6 ms) after the first steady frame, far inside the 2 s limit, and the first bit sent is the first bit written after the anchor or a later one.
 
 Recovery channel ports
 ~~~~~~~~~~~~~~~~~~~~~~
