@@ -75,12 +75,6 @@ module downpour_top (
         .pll_a_locked, .pll_b_locked, .mdm_rx_clock_lost
     );
 
-    // LINE PORTS
-    // Line pins are sampled as data in core_clk by the units, so they take plain buffers.
-    circuit_stub circuit (.core_clk, .core_reset, .line_rclk, .line_rdata);
-
-    recovery_stub recovery (.core_clk, .core_reset, .line_tclk, .line_tdata);
-
     // SDRAM
     logic sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next;
     logic [12:0] sdram_address_next;
@@ -145,21 +139,25 @@ module downpour_top (
         .lane_pins(mdm_rx_lane), .lane_bits(mdm_rx_lane_bits)
     );
 
-    link_stub link (
-        .tx_word_clk(mdm_tx_word_clk), .tx_reset(mdm_tx_reset), .tx_lane_bits(mdm_tx_lane_bits),
-        .rx_word_clk(mdm_rx_word_clk), .rx_reset(mdm_rx_reset), .rx_lane_bits(mdm_rx_lane_bits)
+    // CIRCUIT PATH AND HOST
+    // Line pins and the SPI pins are sampled as data in core_clk, so they take plain buffers.
+    logic spi_miso, spi_miso_enable;
+
+    circuit_core core (
+        .core_clk, .core_reset, .mdm_tx_word_clk, .mdm_tx_reset, .mdm_rx_word_clk, .mdm_rx_reset,
+        .line_rclk, .line_rdata, .line_tclk, .line_tdata,
+        .tx_lane_bits(mdm_tx_lane_bits), .rx_lane_bits(mdm_rx_lane_bits),
+        .spi_sck(host_sck), .spi_cs_n(host_cs_n), .spi_mosi(host_mosi), .spi_miso, .spi_miso_enable,
+        .irq_n(host_irq_n), .soft_reset
     );
 
-    // HOST AND PHY MANAGEMENT
-    logic spi_miso, spi_miso_enable, mdio_out, mdio_enable;
+    // PHY MANAGEMENT
+    // The MACs are not built yet, so the PHYs stay in reset and MDIO stays released.
+    logic mdio_out, mdio_enable;
     logic [1:0] phy_reset_n;
 
-    host_stub host (
-        .core_clk, .core_reset,
-        .spi_sck(host_sck), .spi_cs_n(host_cs_n), .spi_mosi(host_mosi),
-        .spi_miso, .spi_miso_enable, .irq_n(host_irq_n),
-        .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio),
-        .phy_reset_n, .soft_reset,
+    management_stub management (
+        .core_clk, .core_reset, .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio), .phy_reset_n,
         .pll_a_locked, .pll_b_locked, .mdm_rx_clock_lost
     );
 

@@ -23,32 +23,6 @@ module input_sink #(
 
 endmodule
 
-// LINE INPUTS (circuit unit)
-module circuit_stub (
-    input  logic        core_clk,
-    input  logic        core_reset,
-    input  logic [15:0] line_rclk,     // asynchronous pins
-    input  logic [15:0] line_rdata     // asynchronous pins
-);
-
-    input_sink #(.WIDTH(32)) sink (.clock(core_clk), .reset(core_reset), .data({line_rclk, line_rdata}));
-
-endmodule
-
-// LINE OUTPUTS (recovery channels)
-module recovery_stub (
-    input  logic        core_clk,
-    input  logic        core_reset,
-    output logic [15:0] line_tclk,
-    output logic [15:0] line_tdata
-);
-
-    // TCLK low and TDATA high, the recovery channel's reset state
-    assign line_tclk = '0;
-    assign line_tdata = '1;
-
-endmodule
-
 // SDRAM SIDE (queues and SDRAM controller)
 module queue_stub (
     input  logic        mem_clk,
@@ -99,57 +73,29 @@ module mac_stub (
 
 endmodule
 
-// MODEM LINK
-module link_stub (
-    input  logic        tx_word_clk,
-    input  logic        tx_reset,
-    output logic [15:0] tx_lane_bits,
-    input  logic        rx_word_clk,
-    input  logic        rx_reset,
-    input  logic [15:0] rx_lane_bits
-);
-
-    input_sink #(.WIDTH(16)) sink (.clock(rx_word_clk), .reset(rx_reset), .data(rx_lane_bits));
-
-    assign tx_lane_bits = '0;
-
-endmodule
-
-// HOST BUS, PHY MANAGEMENT AND SOFT RESETS
-module host_stub (
+// PHY MANAGEMENT
+module management_stub (
     input  logic       core_clk,
     input  logic       core_reset,
-    input  logic       spi_sck,        // asynchronous pins
-    input  logic       spi_cs_n,
-    input  logic       spi_mosi,
-    output logic       spi_miso,
-    output logic       spi_miso_enable,
-    output logic       irq_n,
     output logic       mdc,
     output logic       mdio_out,
     output logic       mdio_enable,
     input  logic       mdio_in,
     output logic [1:0] phy_reset_n,
-    output logic [6:0] soft_reset,
     input  logic       pll_a_locked,
     input  logic       pll_b_locked,
     input  logic       mdm_rx_clock_lost
 );
 
-    input_sink #(.WIDTH(7)) sink (
-        .clock(core_clk), .reset(core_reset),
-        .data({spi_sck, spi_cs_n, spi_mosi, mdio_in, pll_a_locked, pll_b_locked, mdm_rx_clock_lost})
+    input_sink #(.WIDTH(4)) sink (
+        .clock(core_clk), .reset(core_reset), .data({mdio_in, pll_a_locked, pll_b_locked, mdm_rx_clock_lost})
     );
 
-    // MISO released, no interrupt, MDIO idle, both PHYs held in reset
-    assign spi_miso = 1'b0;
-    assign spi_miso_enable = 1'b0;
-    assign irq_n = 1'b1;
+    // MDIO idle, both PHYs held in reset
     assign mdc = 1'b0;
     assign mdio_out = 1'b0;
     assign mdio_enable = 1'b0;
     assign phy_reset_n = '0;
-    assign soft_reset = '0;
 
 endmodule
 
