@@ -75,7 +75,7 @@ Line                                       Meaning
 ``at C frame N STAMP``                     ``frame_valid`` for frame N with stamp STAMP in cycle C
 ``at C switch N``                          ``switch_valid`` for switch frame N
 ``at C land N``                            ``land_valid`` for frame N
-``at C write CIRCUIT DATA COUNT``          one write
+``at C write CIRCUIT DATA COUNT``          one write (COUNT 0 to 15, so bad counts can be sent)
 ``at C burst CIRCUIT BITS``                BITS bits for one circuit, eight a write, in the first free cycles
 ``at C link_down 0|1``                     level from cycle C on
 ``at C mode V``, ``at C enable V``         level from cycle C on
@@ -84,19 +84,21 @@ Line                                       Meaning
 ``expect FROM TO COUNT CONDITION ...``     a check on the RTL outputs, below
 =========================================  ===================================================================
 
-A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (the nominal count of the circuit's mode by default) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
+A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (the nominal count of the circuit's mode by default) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, ``skew=N:D`` adds D to the stamps of frame N and every later one without moving them, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
 
-``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE`` or ``FIELD!=VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. These names are predefined: the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
+``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE``, ``FIELD!=VALUE``, ``FIELD<VALUE`` or ``FIELD>VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. Signed fields compare as signed numbers. These names are predefined: the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
 
 Directed cases
 --------------
 
-Every case starts its frames with frame 1000 at cycle 2,000 unless noted, with the stamps exactly 9,375 cycles apart, so the far reference equals ours and every residual is 0 unless the case moves an arrival. The anchor then puts the instant of frame 1010 + ``j`` at cycle 2,000 + 4,687 + 9,375 ``j``, half a frame after the arrival of frame 1000 + ``j``. The expected cycles in the files are derived from that and from the rules of the specification's Frame tracker and Filter engine sections.
+Most cases start a stream of frames at frame 996, four frames before cycle 40,000, with the stamps exactly 9,375 cycles apart, so the far reference equals ours and every residual is 0 unless the case moves an arrival. Frames 996 to 999 build the hunt's run, and frame 1000 anchors at cycle 40,000 (``s0`` in the files). The anchor then puts the instant of frame 1010 + ``j`` at ``s0`` + 4,687 + 9,375 ``j``, half a frame after the arrival of frame 1000 + ``j``. The expected cycles in the files are derived from that and from the rules of the specification's Frame tracker and Filter engine sections.
 
 =====================  ===============================================================================================
 Case                   Covers
 =====================  ===============================================================================================
-``anchor``             anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
+``hunt``               a numbering gap and a spacing 65 ticks off restart the hunt's run and 64 ticks off does not, a switch announced in hunt is kept by an anchor less than 32 frames after it and opens the window at ``first``
+``hunt-old-switch``    a switch announced in hunt 35 frames before the anchor is forgotten
+``anchor``             no tracker output in hunt, anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
 ``hold-at-reset``      the hold pass requested in cycle 0 (results in cycles 12 to 27) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, writes of 0, 9 and 15 bits counted as port errors, TCLK running
 ``wrap``               the anchor case with frame numbers wrapping through zero
 ``early-stale``        early at ``n`` = ``index``, stale at ``index`` - ``n`` = 33, tracked at 32, early frames clearing ``missing``
@@ -108,12 +110,15 @@ Case                   Covers
 ``window-steady``      arrivals alternating by 20 ticks until ``S`` + 35, so the window closes only after eight steady frames, at ``S`` + 44
 ``window-extend``      a second switch announced while the window is open moves ``S``, and the window closes at the second ``S`` + 32
 ``window-limit``       arrivals that never settle, loss of frame at ``S`` + 256
+``window-wrap``        stamps 2^28 ticks late from the switch on, so the 32-bit sum of eight steady residuals wraps to -2^31 and the closed window misses by 2^29, then 16 outliers declare loss of frame
 ``outliers``           a single outlier, the 256 and 257 tick edges, a 256-tick correction of ``instant`` and ``period`` in the fast gear, 15 outliers in a row that clear, 16 that declare loss of frame
 ``landing-queue``      a landing for the frame latched last waiting until ``tL`` + 18, a request dropped while one waits, a landing in its own latch cycle ignored, one pass issuing with one waiting and a third dropped, a hold request replacing a waiting landing
 ``link-loss``          ``link_down`` declaring loss of frame, frames ignored while it is high, anchor on the first frame after, re-center at the anchor frame + 16, AIS removed one pass later, TDATA all ones throughout
 ``disabled``           a disabled E1 circuit among DS1 circuits (kind 3, ``F_nom``, AIS), then enabled: re-center with no slip counted, AIS removed one pass later
 ``slip``               circuit 5 losing its writes until it underruns, circuit 6 taking two 40,000-bit bursts until it overruns, each slip re-centering and AIS removed one pass later, no slip on any other circuit
-``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset, the hold pass of cycle 0 and a full restart
+``saturation``         a 40,000-bit burst holds a circuit's error above the clamp of 2^23 - 1 until its integrator saturates at 2^31 - 1, with no overrun
+``long-loss``          a 40 ms link loss, after which the re-center pass sees an error below -2^23 and the next filter pass an error within 2 bits
+``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset (the frame starts the hunt's run, so the fourth frame after it anchors), the hold pass of cycle 0 and a full restart
 =====================  ===============================================================================================
 
 The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a model run, because they depend on the loop's response to the draining buffer. The rest of that case follows from the rules.

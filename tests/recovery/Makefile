@@ -50,13 +50,15 @@ selftest: build
 
 # COVERAGE
 
+# Coverage is reported even when a run fails, and the target still fails then.
 coverage-short coverage-fade: coverage-%: model-lib
 	$(MAKE) $(COSIM)_cov
 	rm -rf $(BUILD)/coverage/$* && mkdir -p $(BUILD)/coverage/$*
+	status=0; \
 	timeout 36000 $(COSIM)_cov $(if $(filter short,$*),$(SHORT_RUNS),$(FADE_RUNS)) \
-		--coverage $(BUILD)/coverage/$* | tee $(BUILD)/coverage/$*.log
-	verilator_coverage --write-info $(BUILD)/coverage/$*.info $(BUILD)/coverage/$*/*.dat
-	./line_coverage.sh $(BUILD)/coverage/$*.info $(RTL_DIR) | tee $(BUILD)/coverage/$*.txt
+		--coverage $(BUILD)/coverage/$* | tee $(BUILD)/coverage/$*.log || status=1; \
+	verilator_coverage --write-info $(BUILD)/coverage/$*.info $(BUILD)/coverage/$*/*.dat && \
+	./line_coverage.sh $(BUILD)/coverage/$*.info $(RTL_DIR) | tee $(BUILD)/coverage/$*.txt && exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -34,8 +34,8 @@ struct Pulses {
 struct Condition {
   const Field* field;
   int bit;  // -1 for the whole field
-  bool equal;
-  uint64_t value;
+  enum { equal, differ, below, above } relation;
+  int64_t value;
 };
 
 struct Expectation {
@@ -53,7 +53,7 @@ struct Stream {
   int64_t first = 0, count = 0, start = 0, period = 9375, header = 40, land = 6000, bits = -1;
   int64_t circuits = 0xFFFF, seed = 1;
   std::vector<int64_t> drops;
-  std::vector<std::pair<int64_t, int64_t>> shifts;
+  std::vector<std::pair<int64_t, int64_t>> shifts, skews;
   std::vector<std::vector<int64_t>> jitters;
 };
 
@@ -351,6 +351,7 @@ class CaseFile : public Source {
       else if (key == "seed") stream.seed = single();
       else if (key == "drop") stream.drops.push_back(single());
       else if (key == "shift" && values.size() == 2) stream.shifts.emplace_back(values[0], values[1]);
+      else if (key == "skew" && values.size() == 2) stream.skews.emplace_back(values[0], values[1]);
       else if (key == "jitter" && values.size() == 3) stream.jitters.push_back(values);
       else fail(line, "unknown stream setting '" + words[index] + "'");
     }
@@ -383,29 +384,45 @@ class CaseFile : public Source {
   }
 
   Condition parse_condition(const std::string& word, int line) const {
-    size_t equals = word.find('=');
-    if (equals == std::string::npos || equals == 0) fail(line, "condition '" + word + "' has no '='");
-    bool equal = word[equals - 1] != '!';
-    std::string left = word.substr(0, equal ? equals : equals - 1);
-    int bit = -1;
+    size_t mark = word.find_first_of("=<>!");
+    if (mark == std::string::npos || mark == 0) fail(line, "condition '" + word + "' has no relation");
+    Condition condition;
+    size_t value_at = mark + 1;
+    switch (word[mark]) {
+      case '=': condition.relation = Condition::equal; break;
+      case '<': condition.relation = Condition::below; break;
+      case '>': condition.relation = Condition::above; break;
+      default:
+        if (word.compare(mark, 2, "!=") != 0) fail(line, "condition '" + word + "' has no relation");
+        condition.relation = Condition::differ;
+        value_at = mark + 2;
+    }
+
+    std::string left = word.substr(0, mark);
+    condition.bit = -1;
     size_t bracket = left.find('[');
     if (bracket != std::string::npos) {
       if (left.back() != ']') fail(line, "bad bit select in '" + word + "'");
-      bit = evaluate(left.substr(bracket + 1, left.size() - bracket - 2), line);
+      condition.bit = evaluate(left.substr(bracket + 1, left.size() - bracket - 2), line);
       left = left.substr(0, bracket);
     }
-    const Field* field = find_field(left);
-    if (!field) fail(line, "unknown output '" + left + "'");
-    if (bit >= field->width) fail(line, "bit " + std::to_string(bit) + " is outside " + left);
-    int64_t value = evaluate(word.substr(equals + 1), line);
-    if (value < 0 && (bit >= 0 || !field->is_signed)) fail(line, "negative value for unsigned '" + left + "'");
-    return {field, bit, equal, static_cast<uint64_t>(value)};
+    condition.field = find_field(left);
+    if (!condition.field) fail(line, "unknown output '" + left + "'");
+    if (condition.bit >= condition.field->width) fail(line, "bit " + std::to_string(condition.bit) + " is outside " + left);
+    condition.value = evaluate(word.substr(value_at), line);
+    return condition;
   }
 
+  // Signed fields compare as signed numbers, the others and single bits as unsigned ones.
   static bool holds(const Condition& condition, const RecoveryOutputs& outputs) {
-    uint64_t value = condition.field->get(outputs);
-    if (condition.bit >= 0) value = (value >> condition.bit) & 1;
-    return (value == condition.value) == condition.equal;
+    uint64_t raw = condition.field->get(outputs);
+    int64_t value = condition.bit >= 0 ? (raw >> condition.bit) & 1 : static_cast<int64_t>(raw);
+    switch (condition.relation) {
+      case Condition::equal: return value == condition.value;
+      case Condition::differ: return value != condition.value;
+      case Condition::below: return value < condition.value;
+      default: return value > condition.value;
+    }
   }
 
   // STREAMS
@@ -442,6 +459,8 @@ class CaseFile : public Source {
       Pulses& pulses = claim(arrival, stream.line, &Pulses::frame, "frames");
       pulses.frame_number = static_cast<uint32_t>(number);
       pulses.frame_stamp = static_cast<uint32_t>(stamp - epoch);
+      for (const auto& [mark, delta] : stream.skews)
+        if (reached(number, mark)) pulses.frame_stamp += static_cast<uint32_t>(delta);
 
       int64_t cycle = arrival + 1;
       for (int circuit = 0; circuit < 16; ++circuit) {

@@ -14,14 +14,18 @@ status=0
 expect_failure() {
   local name=$1 pattern=$2
   shift 2
-  if "$@" > "$logs/$name.log" 2>&1; then
+  "$@" > "$logs/$name.log" 2>&1
+  local code=$?
+  if [ $code -eq 0 ]; then
     echo "NOT CAUGHT $name: the run passed"
     status=1
-  elif [ -n "$pattern" ] && ! grep -q -- "$pattern" "$logs/$name.log"; then
+  elif [ -z "$pattern" ]; then
+    echo "caught     $name: exit status $code"
+  elif ! grep -q -- "$pattern" "$logs/$name.log"; then
     echo "NOT CAUGHT $name: no '$pattern' in $logs/$name.log"
     status=1
   else
-    echo "caught     $name: $(grep -m1 -- "${pattern:-.}" "$logs/$name.log" || echo "exit status $?")"
+    echo "caught     $name: $(grep -m1 -- "$pattern" "$logs/$name.log")"
   fi
 }
 
