@@ -69,7 +69,55 @@ sim() {
   fi
 }
 
+# mutant NAME TOP TIMEOUT FILE SED -- FILES...: a copy of FILE with one planted fault must make
+# the testbench fail. A sed that no longer changes the file fails too.
+mutant() {
+  local name=$1 top=$2 limit=$3 target=$4 expression=$5
+  shift 5
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  local dir=$build/$name
+  mkdir -p "$dir"
+  local copy=$dir/$(basename "$target")
+  sed "$expression" "$target" > "$copy"
+  if cmp -s "$target" "$copy"; then
+    echo "FAIL $name: the planted fault no longer applies to $target" | tee -a "$results"
+    return
+  fi
+  shift
+  local files=()
+  for file in "$@"; do
+    if [ "$file" = "$target" ]; then files+=("$copy"); else files+=("$file"); fi
+  done
+  if ! verilator "${verilator_flags[@]}" --top-module "$top" -Mdir "$dir/obj" "${files[@]}" > "$dir/build.log" 2>&1; then
+    echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"
+    return
+  fi
+  timeout "$limit" "$dir/obj/V$top" > "$dir/run.log" 2>&1
+  if grep -q "^FAIL" "$dir/run.log"; then
+    echo "PASS $name: caught ($(grep -m 1 '^FAIL' "$dir/run.log" | cut -c 1-100))" | tee -a "$results"
+  else
+    echo "FAIL $name: the planted fault was not caught, see $dir/run.log" | tee -a "$results"
+  fi
+}
+
 case $suite in
+  mutants)
+    mutant fifo_reader_ignores_writer_reset tb_async_fifo 300 rtl/common/async_fifo.sv \
+        's/assign rd_hold = rd_rst | rd_request | wr_acknowledge_at_rd | wr_request_at_rd | rd_acknowledge;/assign rd_hold = rd_rst | rd_request;/' \
+        -- tests/models/tb_pkg.sv tests/models/tb_clock.sv $common tests/link/tb_async_fifo.sv
+    mutant ingress_run_stops_in_los tb_line_ingress 600 rtl/circuit/line_ingress.sv \
+        's/closed_control\[5:0\] <= run + (lost ? nom\[5:0\] : count_now\[5:0\]);/closed_control[5:0] <= run + (lost ? 6'"'"'d0 : count_now[5:0]);/' \
+        -- $models $common $circuit_rtl tests/circuit/tb_line_ingress.sv
+    mutant mapper_list_index_stuck tb_mapper_demapper 900 rtl/circuit/mapper.sv \
+        's/list_index <= (frame_count == .1 || list_index == 4.(PROFILE_COUNT - 1)) ? 4.d0 : list_index + 4.d1;/list_index <= 4'"'"'d0;/' \
+        -- $models $common $circuit_rtl tests/circuit/tb_mapper_demapper.sv
+    mutant demapper_fill_never_fits tb_mapper_demapper 900 rtl/circuit/demapper.sv \
+        's/assign fits = {1.b0, excess} <= {1.b0, missing, 1.b0};/assign fits = 1'"'"'b0;/' \
+        -- $models $common $circuit_rtl tests/circuit/tb_mapper_demapper.sv
+    mutant control_duplicates_delivered tb_link_lanes 600 rtl/link/link_control.sv \
+        's/!(last_valid \&\& received_sequence == last_sequence)/1'"'"'b1/' \
+        -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
+    ;;
   units)
     sim code_check tb_code_check 60 -- tests/models/tb_pkg.sv tests/models/selftest/tb_code_check.sv
     sim lane_check tb_lane_check 120 -- $models tests/models/selftest/tb_lane_check.sv
@@ -89,8 +137,12 @@ case $suite in
     [ "$suite" = top-long ] && limit=20000
     sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $clocking $phy $link_rtl $circuit_rtl \
         $recovery_rtl tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
-    sim top tb_top $limit +case=$case_file -- $modem tests/models/ecp5/*.v $(ls rtl/*/*.sv 2>/dev/null) \
-        tests/top/tb_top.sv
+    # The pin-level bench takes the design's own file list and the synthesis library's cells,
+    # with the bidirectional pad replaced by tests/models/tb_cells.sv.
+    library=$(yosys-config --datdir)/ecp5
+    verilator_flags+=(-DNO_INCLUDES -I"$library")
+    sim top tb_top $limit +case=$case_file -- $modem tests/models/tb_spi_host.sv tests/models/tb_cells.sv $ecp5 \
+        "$library/cells_sim.v" "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv
     ;;
   *)
     echo "unknown suite $suite"

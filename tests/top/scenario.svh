@@ -1,5 +1,6 @@
-// Scenario runner shared by the top-level testbenches. The including module provides the modem
-// (tb_modem modem), the sink arrays through sink_violations and sink_summary, and image_command.
+// Line ports, scenario runner and verdict shared by the top-level testbenches. The including
+// module declares BENCH, the pin signals and the modem (tb_modem modem), and provides
+// image_command, image_summaries and core_edges.
 
 // LINE PORTS
 // Circuits 0 to 9 are E1 and 10 to 15 DS1. Each direction has its own sources, at the extremes
@@ -34,6 +35,27 @@ function automatic int end_index(string name);
   $display("script: unknown end %s", name);
   script_errors++;
   return 0;
+endfunction
+
+// Bit of a clock domain in the images' reset controls, -1 when the command cannot be served.
+function automatic int reset_bit(string action, string domain);
+  if (action != "reset") begin
+    $display("script: unknown image action %s", action);
+    script_errors++;
+    return -1;
+  end
+  case (domain)
+    "core": return 0;
+    "mem": return 1;
+    "eth_tx": return 2;
+    "mdm_tx": return 5;
+    "mdm_rx": return 6;
+    default: begin
+      $display("script: unknown domain %s", domain);
+      script_errors++;
+      return -1;
+    end
+  endcase
 endfunction
 
 task automatic run_command(string command, string first, string second, string third, string fourth);
@@ -163,3 +185,71 @@ function automatic int report(int link_errors);
     end
   return failures;
 endfunction
+
+  // LINES
+  for (genvar c = 0; c < 16; c++) begin : line
+    tb_line #(.CIRCUIT(c), .MODE(LINE_MODE[c]), .OFFSET_PPM(source_ppm(c, 0)),
+              .DRIFT_PPM_PER_S(source_drift(c, 0)), .SEED(23'h1 + 23'(c) * 23'h2F1))
+      a_to_b (.rclk(a_rclk[c]), .rdata(a_rdata[c]), .tclk(b_tclk[c]), .tdata(b_tdata[c]));
+    tb_line #(.CIRCUIT(c), .MODE(LINE_MODE[c]), .OFFSET_PPM(source_ppm(c, 1)),
+              .DRIFT_PPM_PER_S(source_drift(c, 1)), .SEED(23'h7F + 23'(c) * 23'h1D3))
+      b_to_a (.rclk(b_rclk[c]), .rdata(b_rdata[c]), .tclk(a_tclk[c]), .tdata(a_tdata[c]));
+
+    always @(line_event)
+      case (line_command)
+        "arm": begin
+          a_to_b.arm();
+          b_to_a.arm();
+        end
+        "disarm": begin
+          a_to_b.disarm();
+          b_to_a.disarm();
+        end
+        "await_service": begin
+          a_to_b.await_service(service_ns);
+          b_to_a.await_service(service_ns);
+        end
+        "allow_errors": begin
+          a_to_b.allow_errors(service_ns);
+          b_to_a.allow_errors(service_ns);
+        end
+        "collect": begin
+          sink_summary[0][c] = {"A-to-B ", a_to_b.summary()};
+          sink_summary[1][c] = {"B-to-A ", b_to_a.summary()};
+          sink_violations[0][c] = a_to_b.violations;
+          sink_violations[1][c] = b_to_a.violations;
+          sink_first_violation[0][c] = a_to_b.first_violation;
+          sink_first_violation[1][c] = b_to_a.first_violation;
+        end
+        default: ;
+      endcase
+  end
+
+
+  // RUN
+  // The core clocks are measured from 1 ms on, after the PLLs have locked.
+  longint a_edges_at_1ms, b_edges_at_1ms;
+  initial begin
+    #(1.0e6);
+    a_edges_at_1ms = core_edges(0);
+    b_edges_at_1ms = core_edges(1);
+  end
+
+  initial begin
+    int failures;
+    real span_s;
+    run_scenario();
+    span_s = ($realtime - 1.0e6) * 1.0e-9;
+    line_command = "collect";
+    ->line_event;
+    #(1.0);
+    failures = report(modem.link_errors());
+    image_summaries();
+    if (span_s > 0.0)
+      $display("core clocks from 1 ms on: A %0.1f ppm, B %0.1f ppm",
+               ((core_edges(0) - a_edges_at_1ms) / span_s / 75.0e6 - 1.0) * 1.0e6,
+               ((core_edges(1) - b_edges_at_1ms) / span_s / 75.0e6 - 1.0) * 1.0e6);
+    $display("simulated %0.3f ms", $realtime / 1.0e6);
+    $display("%s %s", failures == 0 ? "PASS" : "FAIL", BENCH);
+    $finish;
+  end

@@ -1,0 +1,117 @@
+// Two complete images on their pins, back to back through the modem and radio model.
+module tb_top;
+  import tb_pkg::*;
+
+  localparam string BENCH = "tb_top";
+
+  logic [15:0] a_rclk, a_rdata, a_tclk, a_tdata, b_rclk, b_rdata, b_tclk, b_tdata;
+  logic [3:0] a_tx_lane, a_rx_lane, b_tx_lane, b_rx_lane;
+  logic a_tx_fclk, a_rx_fclk, b_tx_fclk, b_rx_fclk;
+
+  `include "scenario.svh"
+
+  // BOARDS
+  // The two references are 100 ppm apart. Ethernet, SDRAM and the host are left idle here.
+  logic a_ref_clk, b_ref_clk;
+  logic board_reset_n = 0;
+  tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(50.0)) a_reference (.clk(a_ref_clk));
+  tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(-50.0), .START_NS(7.3)) b_reference (.clk(b_ref_clk));
+  initial #(200.0) board_reset_n = 1;
+
+  wire [31:0] a_sdram_dq, b_sdram_dq;
+  wire a_mdio, b_mdio, a_miso, b_miso;
+  logic a_sck, a_cs_n, a_mosi, b_sck, b_cs_n, b_mosi;
+
+  tb_spi_host a_host (.sck(a_sck), .cs_n(a_cs_n), .mosi(a_mosi), .miso(a_miso));
+  tb_spi_host b_host (.sck(b_sck), .cs_n(b_cs_n), .mosi(b_mosi), .miso(b_miso));
+
+  downpour_top image_a (
+    .ref_clk(a_ref_clk), .board_reset_n,
+    .line_rclk(a_rclk), .line_rdata(a_rdata), .line_tclk(a_tclk), .line_tdata(a_tdata),
+    .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
+    .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(a_sdram_dq),
+    .eth0_txc(), .eth0_tx_ctl(), .eth0_txd(), .eth0_rxc(1'b0), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth0_reset_n(),
+    .eth1_txc(), .eth1_tx_ctl(), .eth1_txd(), .eth1_rxc(1'b0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0), .eth1_reset_n(),
+    .eth_mdc(), .eth_mdio(a_mdio),
+    .mdm_tx_clk(a_tx_fclk), .mdm_tx_lane(a_tx_lane), .mdm_rx_clk(a_rx_fclk), .mdm_rx_lane(a_rx_lane),
+    .host_sck(a_sck), .host_cs_n(a_cs_n), .host_mosi(a_mosi), .host_miso(a_miso), .host_irq_n()
+  );
+
+  downpour_top image_b (
+    .ref_clk(b_ref_clk), .board_reset_n,
+    .line_rclk(b_rclk), .line_rdata(b_rdata), .line_tclk(b_tclk), .line_tdata(b_tdata),
+    .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
+    .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(b_sdram_dq),
+    .eth0_txc(), .eth0_tx_ctl(), .eth0_txd(), .eth0_rxc(1'b0), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth0_reset_n(),
+    .eth1_txc(), .eth1_tx_ctl(), .eth1_txd(), .eth1_rxc(1'b0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0), .eth1_reset_n(),
+    .eth_mdc(), .eth_mdio(b_mdio),
+    .mdm_tx_clk(b_tx_fclk), .mdm_tx_lane(b_tx_lane), .mdm_rx_clk(b_rx_fclk), .mdm_rx_lane(b_rx_lane),
+    .host_sck(b_sck), .host_cs_n(b_cs_n), .host_mosi(b_mosi), .host_miso(b_miso), .host_irq_n()
+  );
+
+  tb_modem modem (.*);
+
+  // HOST
+  // Line modes are host registers. A DS1 port is first written disabled with its new mode,
+  // because an enabled port refuses a change of mode, and then enabled.
+  localparam logic [14:0] DOMAIN_RESET = 15'h0003;
+  localparam logic [14:0] CIRCUIT_CONFIG = 15'h0100;
+  localparam logic [14:0] ID = 15'h0000;
+
+  task automatic configure(int e);
+    logic [31:0] value;
+    for (int c = 0; c < 16; c++)
+      if (LINE_MODE[c]) begin
+        if (e == 0) begin
+          a_host.write_word(CIRCUIT_CONFIG + 15'(c), 32'h6);
+          a_host.write_word(CIRCUIT_CONFIG + 15'(c), 32'h7);
+        end else begin
+          b_host.write_word(CIRCUIT_CONFIG + 15'(c), 32'h6);
+          b_host.write_word(CIRCUIT_CONFIG + 15'(c), 32'h7);
+        end
+      end
+    if (e == 0) a_host.read_word(ID, value);
+    else b_host.read_word(ID, value);
+    if (value !== 32'h444E5054) begin
+      $display("image %s: ID reads %h over SPI", e ? "B" : "A", value);
+      script_errors++;
+    end
+  endtask
+
+  initial begin
+    #(20_000.0);
+    fork
+      configure(0);
+      configure(1);
+    join
+  end
+
+  // IMAGE HOOKS
+  // "image A reset mdm_rx" holds one clock domain of one image in reset for 10 us through the
+  // host register. A core_clk reset clears the host registers, so the line modes are set again.
+  task automatic image_command(string name, string action, string domain);
+    int bit_index = reset_bit(action, domain);
+    int e = name == "B";
+    if (bit_index < 0) return;
+    if (e == 0) a_host.write_word(DOMAIN_RESET, 32'(1) << bit_index);
+    else b_host.write_word(DOMAIN_RESET, 32'(1) << bit_index);
+    #(10_000.0);
+    if (e == 0) a_host.write_word(DOMAIN_RESET, 32'h0);
+    else b_host.write_word(DOMAIN_RESET, 32'h0);
+    if (bit_index == 0) begin
+      #(10_000.0);
+      configure(e);
+    end
+  endtask
+
+  function automatic void image_summaries();
+  endfunction
+
+  longint a_core_edges = 0, b_core_edges = 0;
+  always @(posedge image_a.core_clk) a_core_edges++;
+  always @(posedge image_b.core_clk) b_core_edges++;
+
+  function automatic longint core_edges(int e);
+    return e == 0 ? a_core_edges : b_core_edges;
+  endfunction
+endmodule
