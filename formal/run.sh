@@ -1,13 +1,10 @@
 #!/bin/sh
-# Usage: run.sh NAME MODEL EXPECT CASE [CONSTANT=VALUE ...]
-#   EXPECT is "pass", or the message of the property the run must break.
-#   CASE is the scenario file that the counterexample must match, or "-".
 set -u
 name=$1
 model=$2
-expect=$3
-case_file=$4
-shift 4
+expect=$3                  # pass, or the message of the property the run must break
+case_file=$4               # scenario the counterexample must match, or -
+shift 4                    # the rest are CONSTANT=VALUE settings
 build=${BUILD:?BUILD is not set}
 limit=${TIME_LIMIT:-300}
 work=$build/$name
