@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it, working concrete cases through it and recomputing its budgets. A second reading of the plan against the requirements added four cases. Changes that we made to the architecture while building it were reviewed the same way, mostly by running the bit-exact model and the Murphi models against the rule in question. Every finding below held for the plan or for our first version of a rule, and each names the test or run that covers it, or is marked open until that exists.
+
+Severity is high where a circuit can slip, lose data or raise an alarm in ordinary service, and medium where it needs a rare event or affects only Ethernet traffic or a budget.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Both Ethernet ports at line rate write 1.97 Gb/s and reads at 500 Mb/s take 0.46 Gb/s, 2.44 Gb/s against 2.24 Gb/s at 70% efficiency. The receive FIFOs fill in under 1 ms and frames of every class are lost at the MAC, class 7 included.
+     - high
+     - Classification in the receive path, and each receive FIFO refuses classes from the lowest up, which caps writes at 1.78 Gb/s (specification, Ethernet path).
+     - Open: the MACs and queues are not built.
+   * - DR-2
+     - At 10 MHz a register in another clock domain needs 96 to 130 ns from the last address bit to MISO, against 100 ns.
+     - medium
+     - Turnaround byte, MISO launched on the detected SCK edge, every readable register with a ``core_clk`` copy (interface, SPI host interface).
+     - Host SPI testbench at 10 MHz with the slowest phase. Registers of the Ethernet domains are open until the MACs exist.
+   * - DR-3
+     - SDRAM read data captured on the shifted clock and moved to ``mem_clk`` is a 32-bit crossing that nothing times.
+     - medium
+     - Every SDRAM I/O register on ``mem_clk``, the shifted clock only on the clock pin through ODDRX1F.
+     - Top smoke test (clock phases and I/O registers). The SDRAM timing budget with the part's figures is open.
+   * - DR-4
+     - ``P`` = 781 at 50 Mb/s is not a multiple of four, and ``P`` = 6,250 at 400 Mb/s has no margin for two 50 ppm clocks.
+     - medium
+     - ``P`` a multiple of four and at least 200 ppm under capacity (specification, Profile ladder).
+     - Modem model capacity check and its self-test, which fails on an oversized frame.
+   * - DR-5
+     - A step that raises the modem latency by up to 1 ms leaves up to nine frame slots empty. A short loss-of-frame rule then sends AIS at an ordinary step, or a narrow window passes the residual to every output.
+     - high
+     - Tracker indexed by frame counter, absorption window, loss of frame at ten missing frames around a switch, ``R`` latched at the smoothed instant and the error formed when the frame lands.
+     - Model fade with a 1 ms rise and a 1 ms fall, co-simulation of the RTL against the model, recovery cases ``lof-window`` and ``window-steady``.
+   * - DR-6
+     - A table may move the header, so after an outage across a step the far end reads the header at the old offset and AIS outlasts 2 s.
+     - high
+     - Header fixed at bytes 0 to 15, and the frame length names the profile when headers are lost.
+     - Mapper and demapper testbench with every header of a countdown corrupted. Top-level link loss with a step inside it.
+   * - DR-7
+     - A host rewrite of the active list gives about 20 frames of half-new layout, and a list changed at one end is found only at the next step into it.
+     - high
+     - One shared table copy, active and pending lists write-protected, list CRCs in rotation, mismatch refused and alarmed.
+     - Murphi run-list model, host testbench (protected write refused). A top-level test with one list different at the far end is open.
+   * - DR-8
+     - One bad symbol loses the confirm of a step, so the FPGA sends 7,808-byte frames into a 6,248-byte profile. A second request during a countdown can rewrite the announcement.
+     - high
+     - Control words with sequence number and CRC-8, repeated until acknowledged, an absolute switch frame, an announcement never changed.
+     - Murphi handshake model, link control testbench with corrupted words, top-level test with corrupted control words.
+   * - DR-9
+     - A ``mem_clk`` reset clears only the memory-side pointers, so done commands replay and the core reads phantom class-7 data.
+     - medium
+     - Every crossing FIFO holds both sides not ready and clears both pointer sets; a ``mem_clk`` reset declares the rings lost.
+     - Crossing FIFO testbench with a reset of either side alone and an access in the first cycle after it. The queue model's memory reset. The top-level reset of each domain alone is open for the domains whose units are not built.
+   * - DR-10
+     - At 50 Mb/s with 16 MB of class 0 queued, class 7 is refused while class 0 sits unserved.
+     - medium
+     - Fixed 4 MB rings per class and thresholds on total occupancy that rise with the class.
+     - Open: the queues are not built.
+   * - DR-11
+     - A table copy per side needs 14 blocks at ten profiles against 12.
+     - medium
+     - One shared table copy, four blocks at eight profiles and five at ten.
+     - Open: the ten-profile build has not been run.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A step up with the modem latency falling by 1 ms makes the frames catch up at link rate for about 20 frames, well past a ten-frame window, and the tracker follows the rest as drift, moving every output by hundreds of unit intervals.
+     - high
+     - The window closes only after eight steady arrivals and at least 32 frames past the switch, and the modem model delivers in order at link rate.
+     - Model scenario ``latency-fall``, which fails with the plan's window (2,048 UI) and passes with ours. Recovery case ``window-steady``.
+   * - DR-13
+     - One lost radio frame leaves the buffer 256 bits short, so the output slips and the loop is pulled by the same amount.
+     - high
+     - Each container carries its circuit's running bit count modulo 64 with the count code, and the demapper writes exactly the missing number of fill bits.
+     - Model scenario ``lost-frame``, which slips with the fill rule off. Mapper and demapper testbench with missing frames.
+   * - DR-14
+     - The modem acknowledges a switch frame but the acknowledge is lost until the frame has passed, so the modem switches while the mapper sends the old profile's frame.
+     - high
+     - The modem switches only at a frame whose header names the new profile, and the FPGA abandons a frame whose acknowledge has not arrived 16 frames before it.
+     - Murphi runs ``handshake-old-rule`` (counterexample with the old rule) and ``handshake`` (pass), replayed by the host testbench.
+   * - DR-15
+     - A step selects a run list that the far end has started to rewrite, because the far report is up to 3 ms old.
+     - high
+     - Unusable mask and its acknowledge in the headers, write access only after 32 acknowledging headers, a 64-frame hold after the lock.
+     - Murphi runs ``runlist-old-rule`` and ``runlist``, replayed by the host testbench.
+
+Changes made while building
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - With the smoothed timeline ahead of the arrivals, a 2 ms target fill leaves no margin after a 1 ms latency rise.
+     - high
+     - Target fill ``V`` of 3 ms, with the delay recomputed at 4.14 ms against 10 ms (specification, Budgets).
+     - Model fade with the 1 ms rise, no underrun.
+   * - DR-17
+     - AIS was removed before the reader reached bits written after the anchor, so 596 stale bits went out at start-up and after every link loss.
+     - high
+     - Landing passes start 16 frames after the anchor, with the anchor half a frame from the arrivals.
+     - Model fade (the first record shows the failure, the second its absence). Recovery case ``anchor``.
+   * - DR-18
+     - Counts modulo 2^20 put the reader 16,384 bits off after an outage longer than 256 ms, because 2^20 is not a multiple of the buffer.
+     - medium
+     - Counts modulo 589,824, eight times the buffer.
+     - Recovery case ``long-loss``, model fade with a 0.5 s loss.
+   * - DR-19
+     - Three lost frames declared loss of frame, because the instants fell a few cycles before the arrivals.
+     - medium
+     - Instants half a frame from the arrivals and limits of five and eleven instants.
+     - Model scenario ``lost-frame``, recovery case ``lof-missing``.
+   * - DR-20
+     - A second switch announced only while the first window was open was lost, and its latency change declared loss of frame.
+     - high
+     - A later switch extends the open window.
+     - Model scenario ``step-pair``, recovery case ``window-extend``.
+   * - DR-21
+     - A link return during a latency catch-up anchored the timeline on bunched frames, which led to stale output and a second loss of frame.
+     - medium
+     - The tracker anchors only on four steady arrivals and keeps a recent switch across the anchor.
+     - Model scenario ``fall-at-return``, recovery cases ``hunt`` and ``hunt-old-switch``.
+   * - DR-22
+     - In the handshake model, a modem answer that outlived a cancel, a stale far acknowledge and a mismatch report older than the rewrite each broke the protocol.
+     - high
+     - The modem drops an unsent answer once its frame passes or it is cancelled, the near end clears the far acknowledge when it marks a list and waits 32 frames, and marking a list invalidates its mismatch report.
+     - Murphi runs ``handshake-late-answer`` and ``runlist-stale-echo``, replayed by the host testbench.
