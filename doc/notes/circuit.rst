@@ -40,8 +40,8 @@ declared, closes as a LOS container: ``CNT`` = 3, a count of 0 (so every payload
 LOS clears after 64 consecutive good windows, and the 64th of them is still sent as LOS. LOS is
 declared at reset, so the first 64 windows after a reset carry all ones.
 
-A count outside ``NOM`` +- 1 cannot be encoded in ``CNT``, which is why it is treated as LOS too.
-A line port finishes a byte at most every 293 cycles at E1, and the mapper visits it every 32
+A count outside ``NOM`` +- 1 cannot be encoded in ``CNT``, which is why it is treated as LOS too. A
+line port finishes a byte every 293 cycles at E1 (389 at DS1), and the mapper visits it every 32
 cycles. A byte finished while the previous one still waits replaces it, which can only happen on a
 line clocked above 18 MHz, and such a window is bad anyway.
 
@@ -56,10 +56,11 @@ Frame timer and handshake
 tick, so the first frame after reset has ``FC`` = 0. ``LIDX`` is ``FC`` mod the number of
 profiles, kept as a counter that restarts with ``FC`` = 0.
 
-The handshake inputs are sampled in the cycle of ``frame_tick`` and apply to frame
-``frame_count``. A switch at frame ``N`` is therefore made by driving ``cur_profile`` with the new
-profile while ``frame_count`` - ``N`` >= 0. ``NXT`` is sent equal to ``CUR`` while ``ann`` is low,
-and mask bits of profiles that do not exist are sent as 0.
+The handshake inputs are sampled in the cycle of ``frame_tick`` and apply to frame ``frame_count``.
+A switch at frame ``N`` is therefore made by driving ``cur_profile`` with the new profile while
+``frame_count`` - ``N`` >= 0. The frame keeps what was sampled, its profile and ``P`` included, to
+its end, so the handshake may change its outputs at any time after the tick. ``NXT`` is sent equal
+to ``CUR`` while ``ann`` is low, and mask bits of profiles that do not exist are sent as 0.
 
 A frame is sent only when ``table_ready`` is high and ``cur_profile`` names an existing profile.
 Otherwise the tick is counted in ``skipped_frames`` and no frame is sent. ``FC`` advances either
@@ -124,10 +125,11 @@ Output and late frames
 
 Words leave on ``tx_data`` with byte 0 of the frame in bits 31:24, ``tx_sof`` on the first and
 ``tx_eof`` on the last. With the FIFO empty, the first word is offered 45 cycles after
-``frame_tick`` and a word follows every second cycle. A frame that is still being sent at the next tick is cut: the word being
-built is completed with 0xFF and carries ``tx_eof``, the cut is counted in ``late_frames``, and the
-next frame starts as usual. The far end finds the cut frame's length wrong and drops it, and its
-fill rule covers the lost containers. Only a stalled transmitter causes a cut.
+``frame_tick`` and a word follows every second cycle. A frame that is still being sent at the next
+tick is cut: the word being built is completed with 0xFF and carries ``tx_eof``, the cut is counted
+in ``late_frames``, and the next frame starts as usual. The far end finds the cut frame's length
+wrong and drops it, and its fill rule covers the lost containers. Only a stalled transmitter causes
+a cut.
 
 Profile table
 -------------
@@ -159,7 +161,8 @@ Intake and ring
 
 Words from the receive FIFO are written into a ring of 2,048 words. A word with ``rx_sof`` starts a
 frame, and words outside a frame are discarded. The header is taken from words 0 to 3 and
-``HCRC`` is checked as they arrive.
+``HCRC`` is checked as they arrive. A frame ends at ``rx_eof``. A frame that reaches 2,047 words
+without one, or that is interrupted by a new ``rx_sof``, is dropped.
 
 ``start_seen`` (the receiver's ``frame_start``, one cycle per start column) pushes the current
 ``tick`` into a four-entry stamp queue, and the frame's first word pops the oldest stamp. The
@@ -170,8 +173,7 @@ pulse and the first word cross into ``core_clk`` by different synchronizers, so:
 * a stamp that has waited more than 64 cycles while the receive FIFO is empty belongs to a frame
   the receiver dropped on overflow, and is discarded, so that later frames do not take the stamp
   of the frame before them;
-* a push into a full queue replaces the oldest stamp. A frame ends at ``rx_eof``. A frame that reaches
-2,047 words without one, or that is interrupted by a new ``rx_sof``, is dropped.
+* a push into a full queue replaces the oldest stamp.
 
 ``rx_ready`` is low during reset and until the table is ready, for the two decision cycles after
 every frame end, when the frame queue is full, while a first word waits for its stamp, and when

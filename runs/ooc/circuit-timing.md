@@ -57,6 +57,12 @@ Info: Max frequency for clock 'clk': 95.41 MHz (FAIL at 100.00 MHz)     profile_
 Info: Max frequency for clock 'clk': 123.5 MHz (PASS at 100.00 MHz)     profile_table8, grade 7, after
 ```
 
+## Walker profile
+
+The run walker addressed the table with its live profile input, so a profile change during a frame
+moved the rest of the walk to the new list. It now holds the profile from the start of the walk,
+which also took about 300 LUT4 out of the mapper. The figures below are from runs after that fix.
+
 ## Results
 
 | Unit | Run | LUT4 | FF | DP16KD | DPR16X4 | fmax (MHz) |
@@ -64,29 +70,29 @@ Info: Max frequency for clock 'clk': 123.5 MHz (PASS at 100.00 MHz)     profile_
 | line_ingress | first | 93 | 95 | 0 | 0 | 116.5 |
 | line_ingress | final | 97 | 96 | 0 | 0 | 168.3 |
 | mapper, 8 profiles | first | 4,649 | 2,336 | 2 | 9 | 92.6 |
-| mapper, 8 profiles | final | 5,417 | 2,354 | 2 | 9 | 119.9 |
+| mapper, 8 profiles | final | 5,100 | 2,358 | 2 | 9 | 114.7 |
 | profile_table, 8 profiles | first | 1,080 | 427 | 4 | 0 | 81.8 |
 | profile_table, 8 profiles | final | 1,057 | 463 | 4 | 0 | 144.0 |
 | demapper, 8 profiles | first | 1,066 | 1,203 | 5 | 30 | 84.2 |
-| demapper, 8 profiles | final | 1,135 | 1,261 | 5 | 30 | 127.6 |
-| mapper, 10 profiles | final | 5,372 | 2,360 | 2 | 9 | 120.7 |
+| demapper, 8 profiles | final | 1,181 | 1,265 | 5 | 30 | 121.1 |
+| mapper, 10 profiles | final | 5,468 | 2,364 | 2 | 9 | 118.2 |
 | profile_table, 10 profiles | final | 1,412 | 531 | 5 | 0 | 128.8 |
-| demapper, 10 profiles | final | 1,210 | 1,263 | 5 | 30 | 127.3 |
+| demapper, 10 profiles | final | 1,262 | 1,267 | 5 | 30 | 120.7 |
 
-Final grade 7 figures, eight profiles: line_ingress 151.4 MHz, mapper 105.0, profile_table 123.5,
-demapper 109.8.
+Final grade 7 figures, eight profiles: line_ingress 151.4 MHz, mapper 102.5, profile_table 123.5,
+demapper 104.3. The mapper and the demapper keep less than 5% over the target there.
 
 LUT4 and FF are the synthesis counts, and the block RAM counts agree with nextpnr's utilisation.
 No unit uses a multiplier.
 
-A synthesis with the hierarchy kept splits the mapper into 16 line ports of 95 to 100 LUT4 each,
-the run walker (268) and the rest (3,409). Against the customer's row for the mapper and demapper
-with profile tables (7,000 LUTs, 12 block RAMs):
+A synthesis with the hierarchy kept puts each of the mapper's 16 line ports at 95 to 100 LUT4.
+Against the customer's row for the mapper and demapper with profile tables (7,000 LUTs, 12 block
+RAMs):
 
 | Build | Mapper without line ports | Table | Demapper | Sum | Block RAMs |
 |---|---|---|---|---|---|
-| 8 profiles | 3,865 | 1,057 | 1,135 | 6,057 | 11 |
-| 10 profiles | 3,820 | 1,412 | 1,210 | 6,442 | 12 |
+| 8 profiles | 3,548 | 1,057 | 1,181 | 5,786 | 11 |
+| 10 profiles | 3,916 | 1,412 | 1,262 | 6,590 | 12 |
 
 The mapper figure is the flattened count less 16 line ports at their stand-alone 97 LUT4. The 16
 line ports (about 1,550 LUT4) count with the line side, not with the customer's row.
