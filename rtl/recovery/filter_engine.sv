@@ -205,8 +205,10 @@ module filter_engine
   logic [8:0]  steady [7:10];
   logic        gear [7:10];
   logic [19:0] base_new [6:10];
-  logic [20:0] dividend [4:11];
-  logic [4:0]  remainder [5:11];
+  logic [20:0] dividend_4;
+  logic [19:0] dividend [5:11];
+  logic        odd [5:11];               // low bit of the dividend
+  logic [3:0]  remainder [5:11];
   logic [11:0] quotient [5:11];
 
   // Stage 0: read state, history and counts
@@ -291,7 +293,7 @@ module filter_engine
 
   always_ff @(posedge clk) begin
     error[4] <= {{3{jump_3[20]}}, jump_3, 8'(-fraction_3)};
-    dividend[4] <= jump_3 + MODULUS[20:0];
+    dividend_4 <= jump_3 + MODULUS[20:0];
     slip[4] <= slip_3;
     if (!pass[3].enable)
       action[4] <= DO_DISABLE;
@@ -311,7 +313,7 @@ module filter_engine
       clamped[5] <= -32'sd8388608;
     else
       clamped[5] <= error[4];
-    base_sum_5 <= {2'd0, pass[4].state.base} + {1'b0, dividend[4]};
+    base_sum_5 <= {2'd0, pass[4].state.base} + {1'b0, dividend_4};
   end
 
   // Stage 5: integrator sum and error size, new base modulo M
@@ -377,28 +379,40 @@ module filter_engine
   always_ff @(posedge clk)
     freq_filter[9] <= freq_proportional_8 + integral_half_8;
 
-  // Read address jump, divided by 18 over stages 4 to 10
-  function automatic logic [37:0] divide(input logic [20:0] number, input logic [4:0] rest,
+  // Read address jump, divided by 18 over stages 4 to 10. The upper 20 bits
+  // are divided by 9, which keeps every step a function of five bits, and
+  // the low bit joins the remainder at the end.
+  // A step is a table of {quotient bit, remainder} by the 5-bit trial, so
+  // that synthesis makes it one LUT level instead of a carry chain.
+  function automatic logic [159:0] nine_table();
+    logic [159:0] table_bits;
+    for (int trial = 0; trial < 32; trial++)
+      table_bits[5*trial +: 5] = trial >= 9 ? {1'b1, 4'(trial - 9)} : {1'b0, 4'(trial)};
+    return table_bits;
+  endfunction
+
+  localparam logic [159:0] NINE_STEP = nine_table();
+
+  function automatic logic [35:0] divide(input logic [19:0] number, input logic [3:0] rest,
                                          input logic [11:0] ratio, input int steps);
-    logic [5:0] trial;
+    logic [4:0] result;
     for (int i = 0; i < steps; i++) begin
-      trial = {rest, number[20]};
+      result = NINE_STEP[5*{rest, number[19]} +: 5];
       number = number << 1;
-      if (trial >= 6'(WORD_BITS)) begin
-        rest = 5'(trial - 6'(WORD_BITS));
-        ratio = {ratio[10:0], 1'b1};
-      end else begin
-        rest = trial[4:0];
-        ratio = {ratio[10:0], 1'b0};
-      end
+      rest = result[3:0];
+      ratio = {ratio[10:0], result[4]};
     end
     return {number, rest, ratio};
   endfunction
 
   always_ff @(posedge clk) begin
-    {dividend[5], remainder[5], quotient[5]} <= divide(dividend[4], 5'd0, 12'd0, 3);
-    for (int k = 6; k <= 11; k++)
+    {dividend[5], remainder[5], quotient[5]} <= divide(dividend_4[20:1], 4'd0, 12'd0, 3);
+    for (int k = 6; k <= 10; k++)
       {dividend[k], remainder[k], quotient[k]} <= divide(dividend[k-1], remainder[k-1], quotient[k-1], 3);
+    {dividend[11], remainder[11], quotient[11]} <= divide(dividend[10], remainder[10], quotient[10], 2);
+    odd[5] <= dividend_4[0];
+    for (int k = 6; k <= 11; k++)
+      odd[k] <= odd[k-1];
   end
 
   // Delay lines
@@ -477,7 +491,7 @@ module filter_engine
     end
     freq_value = result_freq_11;
     jump_words = quotient[11];
-    jump_bits = remainder[11];
+    jump_bits = {remainder[11], odd[11]};
   end
 
   always_ff @(posedge clk)
