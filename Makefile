@@ -1,9 +1,9 @@
 # CI: make test. Full-size runs outside CI: make model, make fade, make ooc, make pnr, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery top synth mutants
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery top synth mutants
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants
 
 lint:
 	flow/lint.sh
@@ -15,13 +15,16 @@ smoke:
 	tests/top_smoke/run.sh
 
 model-test:
-	$(MAKE) -C model -j5 test
+	$(MAKE) -C model -j5 test fade-short
 
 units:
 	bash tests/run.sh units
 
 recovery:
 	$(MAKE) -C tests/recovery short
+
+host:
+	bash tests/host/run.sh
 
 top:
 	bash tests/run.sh top
