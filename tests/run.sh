@@ -8,7 +8,7 @@ shift
 only=" $* "
 build=build/tests_units
 case $suite in
-  top|top-long) build=build/tests_top ;;
+  top|top-long|top-core) build=build/tests_top ;;
 esac
 mkdir -p "$build"
 results=$build/results-$suite.txt
@@ -130,19 +130,27 @@ case $suite in
     sim mapper_demapper tb_mapper_demapper 900 -- $models $common $circuit_rtl \
         tests/circuit/tb_mapper_demapper.sv
     ;;
-  top|top-long)
+  top|top-long|top-core)
     case_file=tests/cases/top/short.txt
-    [ "$suite" = top-long ] && case_file=tests/cases/top/long.txt
-    limit=1200
-    [ "$suite" = top-long ] && limit=20000
-    sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $clocking $phy $link_rtl $circuit_rtl \
-        $recovery_rtl tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
+    limit=1800
+    if [ "$suite" = top-long ]; then
+      case_file=tests/cases/top/long.txt
+      limit=14400
+    fi
     # The pin-level bench takes the design's own file list and the synthesis library's cells,
     # with the bidirectional pad replaced by tests/models/tb_cells.sv.
-    library=$(yosys-config --datdir)/ecp5
-    verilator_flags+=(-DNO_INCLUDES -I"$library")
-    sim top tb_top $limit +case=$case_file -- $modem tests/models/tb_spi_host.sv tests/models/tb_cells.sv $ecp5 \
-        "$library/cells_sim.v" "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv
+    if [ "$suite" != top-core ]; then
+      library=$(yosys-config --datdir)/ecp5
+      saved_flags=("${verilator_flags[@]}")
+      verilator_flags+=(-DNO_INCLUDES -I"$library")
+      sim top tb_top $limit +case=$case_file -- $modem tests/models/tb_spi_host.sv tests/models/tb_cells.sv $ecp5 \
+          "$library/cells_sim.v" "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv
+      verilator_flags=("${saved_flags[@]}")
+    fi
+    if [ "$suite" != top ]; then
+      sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $clocking $phy $link_rtl $circuit_rtl \
+          $recovery_rtl tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
+    fi
     ;;
   *)
     echo "unknown suite $suite"

@@ -10,8 +10,24 @@ module tb_link_lanes;
   logic mdm_tx_bit_clk, mdm_tx_forward_clk, mdm_tx_word_clk, mdm_rx_bit_clk, mdm_rx_word_clk;
   logic core_reset, mem_reset, eth_tx_reset, eth0_rx_reset, eth1_rx_reset, mdm_tx_reset, mdm_rx_reset;
   logic mdm_tx_phy_reset, mdm_rx_phy_reset, pll_a_locked, pll_b_locked, mdm_rx_clock_lost;
-  logic [3:0] tx_lane, rx_lane;
-  logic tx_fclk, rx_fclk;
+  logic [3:0] tx_lane, rx_lane, modem_lane, looped_lane;
+  logic tx_fclk, rx_fclk, modem_fclk;
+  bit loopback = 0;
+
+  // LOOPBACK
+  // The image's own lanes come back with a skew of up to 37 bits and its forwarded clock
+  // unchanged. Each lane is sampled in the middle of its bit, on the forwarded clock, and the
+  // delayed bit leaves half a bit later, where the transmitter's own transitions fall.
+  localparam int LOOP_SKEW [4] = '{0, 9, 20, 37};
+  logic [63:0] loop_history [4];
+
+  always @(tx_fclk) begin
+    for (int j = 0; j < 4; j++) loop_history[j] = {loop_history[j][62:0], tx_lane[j]};
+    #(2.0);
+    for (int j = 0; j < 4; j++) looped_lane[j] = loop_history[j][LOOP_SKEW[j]];
+  end
+  assign rx_lane = loopback ? looped_lane : modem_lane;
+  assign rx_fclk = loopback ? tx_fclk : modem_fclk;
 
   tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(-40.0)) reference (.clk(ref_clk));
 
@@ -74,7 +90,7 @@ module tb_link_lanes;
 
   // MODEM SIDE
   tb_link_rx #(.NAME("modem receive")) modem_rx (.lane(tx_lane), .fclk(tx_fclk));
-  tb_link_tx #(.OFFSET_PPM(35.0)) modem_tx (.lane(rx_lane), .fclk(rx_fclk));
+  tb_link_tx #(.OFFSET_PPM(35.0)) modem_tx (.lane(modem_lane), .fclk(modem_fclk));
 
   int failures = 0;
 
@@ -294,6 +310,17 @@ module tb_link_lanes;
     send_frames(4, 12);
     #(100_000.0);
     check(frames_taken == 4 && !link_down, $sformatf("%0d of 4 frames after the clock returned", frames_taken));
+
+    // BACK TO BACK
+    // The receiver takes the transmitter's own lanes. The frames from the frame source must come
+    // back whole.
+    loopback = 1;
+    #(50_000.0);
+    frames_taken = 0;
+    frames_bad = 0;
+    #(1_000_000.0);
+    check(frames_taken >= 7 && frames_bad == 0,
+          $sformatf("back to back: %0d good and %0d bad frames in 1 ms", frames_taken, frames_bad));
 
     $display("%s", modem_rx.summary());
     $display("link rx: code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d; control CRC %0d, repeats %0d",

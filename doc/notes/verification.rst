@@ -1,0 +1,181 @@
+Circuit path verification
+=========================
+
+The circuit path is checked at two levels. Unit testbenches drive the link and circuit units from behavioral models of what surrounds them, and two top-level testbenches run two complete images back to back through a model of the modem and the radio, with 16 line sources per image and sinks that compare every output bit with its source. All benches are SystemVerilog, run on Verilator 5 with ``--timing``, and are self-checking. They are written from the specification and the unit interfaces, and the models share no code with the RTL.
+
+``tests/run.sh SUITE`` builds and runs one suite and ends with a line ``N passed, M failed``. It exits non-zero on any failure. A bench whose files are missing, that does not build, that times out or that ends without its ``PASS`` line counts as failed. ``tests/Makefile`` has one target per suite.
+
+============  =========================================================  =====================
+Target        Contents                                                   Time on this machine
+============  =========================================================  =====================
+``units``     model self-checks and the unit benches                     about 3 min
+``mutants``   each unit bench against a copy of the RTL with a fault     about 2 min
+``top``       pin-level bench, short case                                about 10 min
+``top-core``  unit-level bench, short case                               about 10 min
+``top-long``  both top benches, long case                                about 30 min each
+============  =========================================================  =====================
+
+Build products go to ``build/tests_units`` and ``build/tests_top``, one folder per bench with its build and run logs.
+
+Models
+------
+
+The models live in ``tests/models``. The ECP5 cell models in ``tests/models/ecp5`` belong to the top level and are used as they are.
+
+=====================  =====================================================================================
+File                   Model
+=====================  =====================================================================================
+``tb_pkg.sv``          profile ladder, radio capacity, CRC-8 and CRC-16, PRBS, 8b/10b encoder and decoder
+``tb_clock.sv``        clock with offset, linear drift and stop
+``tb_line.sv``         E1/DS1 line source and the sink that checks the far end's output against it
+``tb_link_tx.sv``      modem-side lane transmitter with skew, bit slips, disparity and code faults, clock stop
+``tb_link_rx.sv``      modem-side lane receiver: sampling, comma alignment, decoding, deskew, column parsing
+``tb_modem.sv``        the two modems and the radio between them, with the profile handshake and faults
+``tb_spi_host.sv``     SPI host in mode 0 at 10 MHz
+``tb_cells.sv``        bidirectional pad, in place of the synthesis library's, which Verilator cannot take
+=====================  =====================================================================================
+
+8b/10b
+~~~~~~
+
+The encoder is built from the 5b/6b and 3b/4b sub-block tables of the standard code, each listed at a running disparity of minus. The plus form is the complement wherever the sub-block is unbalanced, for D.07 and D.x.3, and for every control 4b sub-block. The decoder is a table made by encoding all 268 legal values at both disparities. A word legal at neither disparity is a code error, one legal only at the other disparity is a disparity error, and the running disparity then follows the word's balance. Bit a goes first on the line, as the link notes also state.
+
+Line source and sink
+~~~~~~~~~~~~~~~~~~~~
+
+A source sends PRBS-23 (x^23 + x^18 + 1) at its line rate with an offset in ppm and a linear drift in ppm per second, and changes RDATA on the falling edge of RCLK. It keeps the 64 bits ending at every bit it sent, with the time of that bit, for the last 131,072 bits (64 ms of E1).
+
+A sink samples TDATA on the rising edge of TCLK and works in three states:
+
+- *Hunt.* Every 128 bits, and only when the last 64 bits are not all ones, the sink searches the source's history of the last 12 ms for the 64 bits it last received. The newest match gives the alignment and the delay.
+- *Aligned.* Every bit is compared with the source. Eight errors within 64 bits move the sink to resync.
+- *Resync.* Every eighth bit the sink searches 256 bits either side of its position. A match at the same position ends the burst, and a match elsewhere is a slip of that many bits. After 8,192 bits without a match the alignment is lost.
+
+AIS is taken as the framers declare it, two windows with fewer than three zeros, which the sink reads as a run of ones of 1,024 bits at E1 or 6,176 bits at DS1. A shorter run of ones, such as the fill of a lost frame, is a burst of bit errors.
+
+While a sink is armed, every bit error, slip, AIS, lost alignment or hunt is a violation and fails the run. The scenario arms the sinks, disarms them before a planned outage, and can ask for service within a time, which arms each sink at its next alignment and fails it at the deadline. ``allow_errors`` tolerates bit errors, but not slips or AIS, for a time after a planted frame loss.
+
+Modem and radio
+~~~~~~~~~~~~~~~
+
+The model has one modem at each image. Each modem decodes its image's four lanes and forwarded clock, checks every frame and control word, and sends its own lanes and forwarded clock from its own clock, 30 ppm fast at A and 45 ppm slow at B.
+
+The forwarded clock of the model leaves half a bit (2 ns) after each data transition, so its edges fall in the middle of the data eye, because the receive PHY has no delay element. The model's own receiver does not assume a phase. It measures where the data transitions fall against the image's forwarded clock once the clock has run steadily for 256 edges, and samples half a bit after them.
+
+Every frame from an image must pass these checks at its modem:
+
+- no code, disparity, alignment or framing error on the lanes, and at most 256 columns between idles outside frames;
+- a good ``HCRC``, ``FC`` one more than the last frame's, and a start within 1 us of its 125 us slot from the last start;
+- a length equal to ``P`` of ``CUR``, and ``CUR`` equal to the radio's profile, except at the accepted switch frame, which must carry the new profile;
+- an announcement only of the switch that the modem accepted;
+- no more bytes than the radio's capacity in its current profile, taken as the payload rate times 125 us less 100 ppm, rounded down: 7,811, 6,249, 4,687, 3,905, 3,124, 2,343, 1,562 and 781 bytes.
+
+The radio carries each frame to the other modem after the latency of the profile it travelled in (scripted per direction and profile, 300 us by default), in order, and never earlier than the frame ahead of it. The far modem sends a frame once its time has come, between columns, with idles and its control words between frames.
+
+The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats its own words every 8 us until acknowledged, and 40 tries without an ``ACK`` fail the run. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
+
+Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down) and a stop of either modem's forwarded clock.
+
+Unit testbenches
+----------------
+
+===================  ==========================================================================================
+Bench                Covers
+===================  ==========================================================================================
+``code_check``       published code words of both disparities, round trip of all 268 values, no run above five bits, CRC check values
+``lane_check``       the lane models back to back at 80 ppm with skew up to 38 bits, every profile's frame and a control word
+``line_check``       the sink against a delayed copy of its source
+``modem_check``      the modem model between two behavioral images: steps both ways with per-profile latencies
+``async_fifo``       three depths and clock ratios, random traffic, resets of either side alone and of both, back to back
+``link_lanes``       link transmitter, receiver, ``link_control`` and both PHYs on the top level's clocking, against the lane models
+``line_ingress``     seven ports at +-50 ppm E1, +-32 ppm DS1, 0 and +-1,500 ppm, for 240 windows
+``mapper_demapper``  profile table, mapper and demapper through a word channel with the link's pacing and a latency
+===================  ==========================================================================================
+
+``async_fifo`` checks every word against a scoreboard tagged with the number of resets so far. A word may be lost only when a reset began after it was written or while it was written, and a word from before a finished reset must never come out. ``wr_ready`` must be low during ``wr_rst``, and ``rd_valid`` low during ``rd_rst``. From five of its own cycles after the other side's reset began, each side must also refuse. Both sides offer a transfer in the first cycle after each release, and transfers must resume within 3 us of every reset. We take a reset as finished 24 cycles of the slower clock after both sides are released, because the specification gives no figure for the handshake.
+
+``link_lanes`` sends one frame of every profile each way, checks every word of the frames at both ends and the start pulse of each. It holds back the ``ACK`` to a message and expects a copy every 8 us (five to nine in 60 us), no copy after the ``ACK``, and the next sequence number for the next message. Three copies of one word, a word with a bad CRC and a good word must give exactly two deliveries, a counted CRC error and four ``ACK`` words. ``LINK`` down and up must move ``modem_link_up`` and ``link_down``. A flipped disparity must be counted, a bit slip on one lane must end in a realignment with the next frames intact, and a forwarded clock stopped for 3 us must raise ``clock_lost`` and ``link_down`` and clear them when it returns, with the next frames intact. The modem side sees a skew of up to 38 bits, just below four symbols. Last, the receiver takes the transmitter's own lanes back, skewed by up to 37 bits, and every frame of the frame source must arrive whole (at least 7 in 1 ms).
+
+``line_ingress`` rebuilds each closed window's payload from the offered bytes and the closed tail, and compares it bit for bit with the source, which checks every count as well. It also checks ``CNT`` against the count, ``RUN`` against the last ``RUN`` plus the count (plus ``NOM`` over LOS), tail padding of ones, LOS for the 64 windows after reset, and LOS on a port whose clock stops for two windows.
+
+``mapper_demapper`` checks the mapper's output with its own walk of the run lists: every header field (``FC``, ``CUR``, ``NXT``, ``SW``, ``ANN``, ``LIDX``, ``RDI``, ``LINK``, ``LCRC`` of the rotating list, the masks with the bits of missing profiles cleared, ``HCRC``), the length, the three control copies, the container bits against the sources, unused bits of one, and the Ethernet idle pattern with its phase carried across frames. It rewrites one list through the host port so that every container is split in two runs, scattered, with 13-byte Ethernet runs, and steps through every profile during the 64 LOS windows after reset and again after them. At the write port the bits of every circuit must continue the source exactly. Planted faults: one lost frame, three lost frames, a bad header with no switch pending, a switch whose announcing headers and first two new headers are all bad (the length must name the profile), a good header over a frame cut to another profile's length, and a bad header over a length that fits no profile. The counters must match the planted faults exactly (8 header errors, 4 length mismatches, 2 dropped frames, 4 fill events, no container error), and the frame after each loss is the only one allowed bit errors, so a wrong fill count shows as a misaligned next frame.
+
+Top-level testbenches
+---------------------
+
+``tb_top`` runs two ``downpour_top`` images on their pins, with the ECP5 cell models, the synthesis library's flip-flop and I/O register models, the design's own file list (``flow/design_files.txt``) and an SPI host per image that sets the DS1 ports' modes. ``tb_core`` builds the same circuit path from the units directly (top-level clocking, line ports inside the mapper, link with its PHYs, demapper, recovery channel) with a behavioral handshake, so the path can be tested apart from the rest of the top. Both share ``tests/top/scenario.svh``.
+
+Each image has its own 25 MHz reference, 50 ppm fast at A and 50 ppm slow at B, and the benches report the core clocks they measured. Circuits 0 to 9 are E1 and 10 to 15 DS1. Each direction has its own sources at up to +-50 ppm (E1) and +-32 ppm (DS1), drifting by up to 60 ppm per second. The sinks of each direction compare the far image's TCLK and TDATA with the near sources.
+
+A case file in ``tests/cases/top`` scripts the run, one command per line with its time in ms. The run fails on any sink violation, any modem violation, any lane error in either image's transmit stream, a wrong number of profile steps, or a script error.
+
+====================  ===================================================================================================
+Case                  Contents
+====================  ===================================================================================================
+``short.txt``         acquisition, one step each way during it, one step each way with every circuit checked (A up from profile 3 to 0, B down from 2 to 4, with latencies changing by up to 0.75 ms), a link loss of 0.5 ms with service required within 3.5 ms, 19.5 ms in all
+``long.txt``          every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, 62 ms in all
+====================  ===================================================================================================
+
+Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
+
+The simulators reach about 40 us of simulated time per wall second with both images, the modem and 32 line ports, so the short case takes about 9 minutes. Most of the time goes to Verilator's scheduling of the many unrelated clock edges (two sets of PLL outputs, four DDR lanes each way and the forwarded clocks), not to the logic. Threads made it slower.
+
+Seen failing
+------------
+
+Every checker was seen to fail on a bad input:
+
+- ``code_check`` feeds the decoder K28.5 of minus disparity at plus and an illegal word, and expects both flagged.
+- ``lane_check`` plants a flipped disparity, an illegal code word and a bit slip in the lane transmitter and expects the receiver to count each.
+- ``line_check`` gives four sinks a delayed copy of their source with one slipped bit, one flipped bit, an AIS burst and a tolerated burst of 300 fill bits, and expects exactly one slip, one bit error, one AIS and no violation.
+- ``modem_check`` sends a 7,808-byte frame in profile 7, skips a frame number and sends a word with a bad CRC, and expects the modem to flag each.
+- The ``mutants`` suite runs each unit bench against a copy of one RTL file with a fault planted by ``sed``, and passes only when the bench fails. A fault that no longer applies fails the suite.
+
+=====================================  ================  ==================================================================
+Planted fault                          Bench             Seen as
+=====================================  ================  ==================================================================
+reader ignores the writer's reset      ``async_fifo``    words from before a finished reset
+RUN not advanced over LOS              ``line_ingress``  RUN check after the LOS windows
+``LIDX`` stuck at 0                    ``mapper_demap``  ``LIDX`` of frame 1
+fill count never found                 ``mapper_demap``  written bits out of place after a planted loss
+duplicate words delivered              ``link_lanes``    four deliveries instead of two
+=====================================  ================  ==================================================================
+
+The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
+
+Results
+-------
+
+These are the results of the last runs, on the committed units and on the top level as wired at the time of writing.
+
+======================  ======  ==========================================================================================
+Bench                   Result  Figures
+======================  ======  ==========================================================================================
+``code_check``          pass    536 encodings, no run above five bits in 200,000 words
+``lane_check``          pass    8 profiles of frames, skew seen 4 symbols
+``line_check``          pass    exactly one slip, one bit error, one AIS as planted
+``modem_check``         pass    83 frames each way, 2 switches each way, start error 6.3 ns at most
+``async_fifo``          pass    3 benches, 50 resets each, about 8,300 transfers checked
+``link_lanes``          pass    all checks above
+``line_ingress``        pass    at +50 ppm E1 0/173/2 windows of NOM-1/NOM/NOM+1, at +1,500 ppm 0/108/67, no payload bit differs
+``mapper_demapper``     pass    127 frames mapped and checked, 120 landed, counters as planted
+``tb_top`` acquisition  pass    12.5 ms: 32 circuits aligned, no error, delay 2.19 ms at E1 and 1.77 ms at DS1
+``tb_core`` short       fail    steps clean, 2 switches each way, service back after the link loss; failed only for the missing ``disarm``, since fixed
+======================  ======  ==========================================================================================
+
+Interface assumptions
+---------------------
+
+- The link notes require a start or control column to follow at least eight idles, so the receiver can deskew. The specification does not ask this of the modem. The modem model meets it in practice, since its frames and words leave after idle gaps, but it does not enforce it, and no bench sends markers without the gap.
+- ``wr_level`` of the crossing FIFO may read above its depth for one cycle at the start of a reset handshake, while ``wr_ready`` is already low. The FIFO bench checks the level only outside the handshake.
+- ``RUN`` is checked only as the difference between consecutive containers, because the bits a port takes before its first window cannot be counted from outside. A constant offset in ``RUN`` would pass.
+
+Not covered
+-----------
+
+- The output phase move of at most 1 UI per step and the settling within 1 ppm are not checked here. The sinks measure the delay every 4,096 bits only, and the runs are far shorter than the loops' settling. The recovery benches and the fade runs cover them.
+- The 2 s return of service is checked only to 3.5 ms (short) and 4 ms (long) after the return, which the specification's 2.2 ms allows.
+- Resets of each domain alone are run in the FIFO bench and in the link bench's clock loss, but not yet in the top-level cases. Both top benches support ``image A reset core|mdm_tx|mdm_rx``.
+- A modem whose markers do not follow eight idles, a far end with a different run list (the list CRC exchange and the handshake's refusal), the host's own profile force, and tables rewritten in use.
+- Ethernet beyond the idle pattern, the framers, the SDRAM and the PHYs.
+- Gate-level and four-state runs.
