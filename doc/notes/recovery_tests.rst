@@ -45,7 +45,7 @@ File                              Contents
 Targets
 -------
 
-All targets are in ``tests/recovery/Makefile`` and put their products in ``build/tests_recovery``. ``make build`` first builds the model library with ``make -C model lib``, then verilates ``rtl/recovery/*.sv`` (the package first) with ``verilator --cc --build -O3 -CFLAGS -O2`` and the top ``recovery_channel``.
+All targets are in ``tests/recovery/Makefile`` and put their products in ``build/tests_recovery``. ``make build`` first builds the model library with ``make -C model lib`` into ``build/tests_recovery/model``, apart from the model's own ``build/model``, because CI runs the model's tests in parallel with this stage. It then verilates ``rtl/recovery/*.sv`` (the package first) with ``verilator --cc --build -O3 -CFLAGS -O2`` and the top ``recovery_channel``.
 
 =====================  ==============================================================  ===========
 Target                 Runs                                                            In CI

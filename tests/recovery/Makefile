@@ -4,7 +4,8 @@ SHELL := /bin/bash
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/tests_recovery
 MODEL_DIR ?= $(ROOT)/model
-MODEL_LIB ?= $(ROOT)/build/model/libdownpour_model.a
+MODEL_OUT ?= $(BUILD)/model
+MODEL_LIB ?= $(MODEL_OUT)/libdownpour_model.a
 RTL_DIR ?= $(ROOT)/rtl/recovery
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 RTL = $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
@@ -26,8 +27,9 @@ VERILATOR := verilator --cc --build -O3 -CFLAGS -O2 -j 4 --top-module recovery_c
 build: model-lib
 	$(MAKE) $(COSIM)
 
+# The model library is built apart from build/model, because CI runs the model's own tests alongside.
 model-lib:
-	$(MAKE) -C $(MODEL_DIR) lib
+	$(MAKE) -C $(MODEL_DIR) lib OUT=$(MODEL_OUT)
 
 $(COSIM) $(COSIM)_cov: $(RTL) $(HARNESS) harness.h $(MODEL_LIB) $(wildcard $(MODEL_DIR)/*.h)
 	@test -n "$(RTL)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
