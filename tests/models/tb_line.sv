@@ -250,11 +250,21 @@ module tb_line #(
     errors_allowed_until = $realtime + for_ns;
   endfunction
 
-  // Stops checking now and arms again once the sink aligns, which must happen by the deadline.
+  // Stops checking now and arms again once the sink aligns afresh, which must happen by the
+  // deadline. The old alignment is dropped, because service returns at a new buffer position.
   function automatic void await_service(real within_ns);
     armed = 0;
     arm_on_service = 1;
     service_deadline = $realtime + within_ns;
+    sink_state = HUNT;
+  endfunction
+
+  // At the end of a run a sink still waiting for service has failed.
+  function automatic void finish();
+    if (arm_on_service) begin
+      armed = 1;
+      violation("service had not returned when the run ended");
+    end
   endfunction
 
   function automatic real output_ppm(real over_ns, longint edges_before);

@@ -214,6 +214,8 @@ endfunction
           b_to_a.allow_errors(service_ns);
         end
         "collect": begin
+          a_to_b.finish();
+          b_to_a.finish();
           sink_summary[0][c] = {"A-to-B ", a_to_b.summary()};
           sink_summary[1][c] = {"B-to-A ", b_to_a.summary()};
           sink_violations[0][c] = a_to_b.violations;

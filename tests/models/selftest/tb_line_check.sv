@@ -2,7 +2,8 @@
 module tb_line_check;
   import tb_pkg::*;
 
-  localparam int CASES = 5;           // clean, one slipped bit, one flipped bit, AIS, tolerated fill
+  // clean, one slipped bit, one flipped bit, AIS, tolerated fill, service that never returns
+  localparam int CASES = 6;
   int failures = 0;
 
   logic rclk [CASES];
@@ -34,6 +35,7 @@ module tb_line_check;
             ais_left = 300;
             index += 300;
           end
+          if (c == 5) ais_left = 1 << 30;
         end
         if (ais_left > 0) begin
           tdata[c] = 1;
@@ -63,17 +65,25 @@ module tb_line_check;
     line[3].port.arm();
     line[4].port.arm();
     line[4].port.allow_errors(1.5e6);
-    #(3.0e6);
+    #(1.1e6);
+    line[5].port.await_service(1.0e6);
+    #(1.9e6);
+    line[5].port.finish();
     $display("%s", line[0].port.summary());
     $display("%s", line[1].port.summary());
     $display("%s", line[2].port.summary());
     $display("%s", line[3].port.summary());
     $display("%s", line[4].port.summary());
+    $display("%s", line[5].port.summary());
     expect_count("violations on the clean copy", line[0].port.violations, 0);
     expect_count("slips on the copy with one slipped bit", line[1].port.slips, 1);
     expect_count("bit errors on the copy with one flipped bit", 32'(line[2].port.bit_errors), 1);
     expect_count("AIS on the copy with an AIS burst", line[3].port.ais_events, 1);
     expect_count("violations on the copy with 300 fill bits while errors are allowed", line[4].port.violations, 0);
+    if (line[5].port.violations == 0) begin
+      $display("FAIL a service that never returned was not flagged");
+      failures++;
+    end else $display("seen: %s", line[5].port.first_violation);
     if (line[4].port.tolerated == 0) begin
       $display("FAIL fill bits not seen as tolerated errors");
       failures++;
