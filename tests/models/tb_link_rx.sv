@@ -252,8 +252,15 @@ module tb_link_rx #(
     endcase
   endfunction
 
+  // Errors up to a planned disturbance of the sender are excused by taking them as the base.
+  int excused = 0;
+
   function automatic int errors();
-    return code_errors + disparity_errors + realigns + deskew_errors + framing_errors + idle_gap_errors;
+    return code_errors + disparity_errors + realigns + deskew_errors + framing_errors + idle_gap_errors - excused;
+  endfunction
+
+  function automatic void excuse();
+    excused = code_errors + disparity_errors + realigns + deskew_errors + framing_errors + idle_gap_errors;
   endfunction
 
   function automatic string summary();

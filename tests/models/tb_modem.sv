@@ -330,6 +330,15 @@ module tb_modem #(
     else to_b.clock_stopped = stopped;
   endfunction
 
+  // After a planned reset of an image the modem takes its next frame and word as a fresh start,
+  // and the lane errors of the cut are excused.
+  function automatic void restart(int e);
+    frame_seen[e] = 0;
+    last_acted[e] = -1;
+    if (e == 0) from_a.excuse();
+    else from_b.excuse();
+  endfunction
+
   function automatic int link_errors();
     return from_a.errors() + from_b.errors();
   endfunction

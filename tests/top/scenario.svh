@@ -86,6 +86,7 @@ task automatic run_command(string command, string first, string second, string t
     "reject": modem.reject_next[end_index(first)] = 1;
     "link_down": modem.link_down();
     "link_up": modem.link_up();
+    "restart": modem.restart(end_index(first));
     "clock_stop": modem.stop_clock(end_index(first), 1);
     "clock_start": modem.stop_clock(end_index(first), 0);
     "expect_switches": expected_switches[end_index(first)] = second.atoi();
