@@ -181,35 +181,38 @@ module filter_engine
   pass_t       pass [1:11];
   logic [19:0] written_1;
   logic [19:0] rcount_1;
-  logic [21:0] fill_2;                   // differences before the reduction modulo M
-  logic [21:0] live_2;
-  logic [7:0]  fraction_2;
-  logic [19:0] fill_3;                   // modulo M, in [0, M)
-  logic [19:0] live_3;
+  logic [19:0] written_2;
+  logic [27:0] history_2;
+  logic [21:0] live_2;                   // differences before the reduction modulo M
+  logic [21:0] fill_3;
+  logic [21:0] live_3;
   logic [7:0]  fraction_3;
-  logic        slip [4:11];
-  logic [31:0] error [4:11];
-  logic [21:0] base_sum_5;
-  action_t     action [4:11];
-  logic [31:0] clamped [5:6];
-  logic        small_6;
-  logic        big_6;
-  logic [32:0] sum_6;
-  logic [31:0] integral [7:10];
-  logic [31:0] proportional_7;
-  logic [31:0] nominal_7;
-  logic [31:0] freq_proportional_8;
-  logic [31:0] integral_half_8;
-  logic [31:0] freq_hold [8:10];
-  logic [31:0] freq_filter [9:10];
-  logic [8:0]  steady [7:10];
-  logic        gear [7:10];
-  logic [19:0] base_new [6:10];
-  logic [20:0] dividend_4;
-  logic [19:0] dividend [5:11];
-  logic        odd [5:11];               // low bit of the dividend
-  logic [3:0]  remainder [5:11];
-  logic [11:0] quotient [5:11];
+  logic [19:0] fill_4;                   // modulo M, in [0, M)
+  logic [19:0] live_4;
+  logic [7:0]  fraction_4;
+  logic        slip [5:11];
+  logic [31:0] error [5:11];
+  action_t     action [5:11];
+  logic [20:0] dividend_5;
+  logic [21:0] base_sum_6;
+  logic [31:0] clamped [6:7];
+  logic        small_7;
+  logic        big_7;
+  logic [32:0] sum_7;
+  logic [31:0] integral [8:10];
+  logic [31:0] proportional_8;
+  logic [31:0] nominal_8;
+  logic [31:0] freq_proportional_9;
+  logic [31:0] integral_half_9;
+  logic [31:0] freq_hold [9:10];
+  logic [31:0] freq_filter_10;
+  logic [8:0]  steady [8:10];
+  logic        gear [8:10];
+  logic [19:0] base_new [7:10];
+  logic [19:0] dividend [6:11];
+  logic        odd [6:11];               // low bit of the dividend
+  logic [3:0]  remainder [6:11];
+  logic [11:0] quotient [6:11];
 
   // Stage 0: read state, history and counts
   pass_t       pass_0;
@@ -248,14 +251,21 @@ module filter_engine
     rcount_1 <= rcount[issue_circuit];
   end
 
-  // Stage 1: fill at the smoothed instant and live fill, in (-2M, M)
+  // Stage 1: live fill, and the history word registered off the block
   always_ff @(posedge clk) begin
-    fill_2 <= {2'd0, written_1} - {2'd0, history_data[27:8]} - {2'd0, pass[1].state.base};
+    written_2 <= written_1;
+    history_2 <= history_data;
     live_2 <= {2'd0, written_1} - {2'd0, rcount_1} - {2'd0, pass[1].state.base};
-    fraction_2 <= history_data[7:0];
   end
 
-  // Stage 2: reduction modulo M
+  // Stage 2: fill at the smoothed instant, in (-2M, M)
+  always_ff @(posedge clk) begin
+    fill_3 <= {2'd0, written_2} - {2'd0, history_2[27:8]} - {2'd0, pass[2].state.base};
+    live_3 <= live_2;
+    fraction_3 <= history_2[7:0];
+  end
+
+  // Stage 3: reduction modulo M
   // The results are below M < 2^20, so 20-bit sums give them exactly.
   function automatic logic [19:0] modulo(input logic [21:0] difference);
     if (!difference[21])
@@ -267,123 +277,121 @@ module filter_engine
   endfunction
 
   always_ff @(posedge clk) begin
-    fill_3 <= modulo(fill_2);
-    live_3 <= modulo(live_2);
-    fraction_3 <= fraction_2;
+    fill_4 <= modulo(fill_3);
+    live_4 <= modulo(live_3);
+    fraction_4 <= fraction_3;
   end
 
-  // Stage 3: error, address jump, slip and action
+  // Stage 4: error, address jump, slip and action
   // A fill at or above M/2 stands for fill - M. The error's upper bits are
   // the jump D = e >>> 8, and the dividend is D + M, which is positive and
   // equal to D modulo 73,728.
-  logic        negative_3;
-  logic        fraction_3_set;
-  logic [20:0] target_3;
-  logic [20:0] jump_3;
-  logic        slip_3;
+  logic        negative_4;
+  logic [20:0] target_4;
+  logic [20:0] jump_4;
+  logic        slip_4;
 
   always_comb begin
-    negative_3 = fill_3[19] || (fill_3[18] && fill_3[17:15] != 3'd0);
-    fraction_3_set = fraction_3 != 8'd0;
-    target_3 = {1'b0, pass[3].ds1 ? TARGET_DS1 : TARGET_E1};
-    jump_3 = {1'b0, fill_3} - target_3 - {20'd0, fraction_3_set}
-             - (negative_3 ? MODULUS[20:0] : 21'd0);
-    slip_3 = pass[3].enable && !pass[3].recenter && live_3 > FILL_LIMIT;
+    negative_4 = fill_4[19] || (fill_4[18] && fill_4[17:15] != 3'd0);
+    target_4 = {1'b0, pass[4].ds1 ? TARGET_DS1 : TARGET_E1};
+    jump_4 = {1'b0, fill_4} - target_4 - {20'd0, fraction_4 != 8'd0}
+             - (negative_4 ? MODULUS[20:0] : 21'd0);
+    slip_4 = pass[4].enable && !pass[4].recenter && live_4 > FILL_LIMIT;
   end
 
   always_ff @(posedge clk) begin
-    error[4] <= {{3{jump_3[20]}}, jump_3, 8'(-fraction_3)};
-    dividend_4 <= jump_3 + MODULUS[20:0];
-    slip[4] <= slip_3;
-    if (!pass[3].enable)
-      action[4] <= DO_DISABLE;
-    else if (pass[3].hold)
-      action[4] <= DO_HOLD;
-    else if (pass[3].recenter || slip_3)
-      action[4] <= DO_RECENTER;
+    error[5] <= {{3{jump_4[20]}}, jump_4, 8'(-fraction_4)};
+    dividend_5 <= jump_4 + MODULUS[20:0];
+    slip[5] <= slip_4;
+    if (!pass[4].enable)
+      action[5] <= DO_DISABLE;
+    else if (pass[4].hold)
+      action[5] <= DO_HOLD;
+    else if (pass[4].recenter || slip_4)
+      action[5] <= DO_RECENTER;
     else
-      action[4] <= DO_FILTER;
+      action[5] <= DO_FILTER;
   end
 
-  // Stage 4: clamp, new base before its reduction
+  // Stage 5: clamp, new base before its reduction
   always_ff @(posedge clk) begin
-    if ($signed(error[4]) > 32'sd8388607)
-      clamped[5] <= 32'sd8388607;
-    else if ($signed(error[4]) < -32'sd8388608)
-      clamped[5] <= -32'sd8388608;
+    if ($signed(error[5]) > 32'sd8388607)
+      clamped[6] <= 32'sd8388607;
+    else if ($signed(error[5]) < -32'sd8388608)
+      clamped[6] <= -32'sd8388608;
     else
-      clamped[5] <= error[4];
-    base_sum_5 <= {2'd0, pass[4].state.base} + {1'b0, dividend_4};
+      clamped[6] <= error[5];
+    base_sum_6 <= {2'd0, pass[5].state.base} + {1'b0, dividend_5};
   end
 
-  // Stage 5: integrator sum and error size, new base modulo M
+  // Stage 6: integrator sum and error size, new base modulo M
   always_ff @(posedge clk) begin
-    if (base_sum_5 >= {MODULUS[20:0], 1'b0})
-      base_new[6] <= base_sum_5[19:0] - {COUNT_MODULUS[18:0], 1'b0};
-    else if (base_sum_5 >= MODULUS)
-      base_new[6] <= base_sum_5[19:0] - COUNT_MODULUS;
+    if (base_sum_6 >= {MODULUS[20:0], 1'b0})
+      base_new[7] <= base_sum_6[19:0] - {COUNT_MODULUS[18:0], 1'b0};
+    else if (base_sum_6 >= MODULUS)
+      base_new[7] <= base_sum_6[19:0] - COUNT_MODULUS;
     else
-      base_new[6] <= base_sum_5[19:0];
+      base_new[7] <= base_sum_6[19:0];
 
-    sum_6 <= {pass[5].state.integral[31], pass[5].state.integral}
-             + (pass[5].state.gear ? {clamped[5][31], clamped[5]} : {clamped[5][28:0], 4'd0});
-    small_6 <= $signed(clamped[5]) > -32'sd128 && $signed(clamped[5]) < 32'sd128;
-    big_6 <= $signed(clamped[5]) >= 32'sd16384 || $signed(clamped[5]) <= -32'sd16384;
-    clamped[6] <= clamped[5];
+    sum_7 <= {pass[6].state.integral[31], pass[6].state.integral}
+             + (pass[6].state.gear ? {clamped[6][31], clamped[6]} : {clamped[6][28:0], 4'd0});
+    small_7 <= $signed(clamped[6]) > -32'sd128 && $signed(clamped[6]) < 32'sd128;
+    big_7 <= $signed(clamped[6]) >= 32'sd16384 || $signed(clamped[6]) <= -32'sd16384;
+    clamped[7] <= clamped[6];
   end
 
-  // Stage 6: saturation, proportional term, gear
-  logic [31:0] scaled_6;
-  assign scaled_6 = pass[6].state.gear ? 32'($signed(clamped[6]) >>> 2) : clamped[6];
+  // Stage 7: saturation, proportional term, gear
+  logic [31:0] scaled_7;
+  assign scaled_7 = pass[7].state.gear ? 32'($signed(clamped[7]) >>> 2) : clamped[7];
 
   always_ff @(posedge clk) begin
-    if ($signed(sum_6) > 33'sd2147483647)
-      integral[7] <= 32'h7fff_ffff;
-    else if ($signed(sum_6) < -33'sd2147483648)
-      integral[7] <= 32'h8000_0000;
+    if ($signed(sum_7) > 33'sd2147483647)
+      integral[8] <= 32'h7fff_ffff;
+    else if ($signed(sum_7) < -33'sd2147483648)
+      integral[8] <= 32'h8000_0000;
     else
-      integral[7] <= sum_6[31:0];
+      integral[8] <= sum_7[31:0];
 
-    if ($signed(scaled_6) > 32'sd32767)
-      proportional_7 <= 32'sd32767;
-    else if ($signed(scaled_6) < -32'sd32768)
-      proportional_7 <= -32'sd32768;
+    if ($signed(scaled_7) > 32'sd32767)
+      proportional_8 <= 32'sd32767;
+    else if ($signed(scaled_7) < -32'sd32768)
+      proportional_8 <= -32'sd32768;
     else
-      proportional_7 <= scaled_6;
+      proportional_8 <= scaled_7;
 
-    nominal_7 <= nominal_of(pass[6].ds1);
+    nominal_8 <= nominal_of(pass[7].ds1);
 
-    steady[7] <= pass[6].state.steady;
-    gear[7] <= pass[6].state.gear;
-    if (!pass[6].state.gear) begin
-      if (!small_6)
-        steady[7] <= '0;
-      else if (pass[6].state.steady == 9'd255) begin
-        steady[7] <= '0;
-        gear[7] <= 1'b1;
+    steady[8] <= pass[7].state.steady;
+    gear[8] <= pass[7].state.gear;
+    if (!pass[7].state.gear) begin
+      if (!small_7)
+        steady[8] <= '0;
+      else if (pass[7].state.steady == 9'd255) begin
+        steady[8] <= '0;
+        gear[8] <= 1'b1;
       end else
-        steady[7] <= pass[6].state.steady + 9'd1;
-    end else if (big_6) begin
-      gear[7] <= 1'b0;
+        steady[8] <= pass[7].state.steady + 9'd1;
+    end else if (big_7) begin
+      gear[8] <= 1'b0;
     end
   end
 
-  // Stage 7: frequency terms
+  // Stage 8: frequency terms
   always_ff @(posedge clk) begin
-    freq_proportional_8 <= nominal_7 + proportional_7;
-    integral_half_8 <= 32'($signed(integral[7]) >>> 16);
-    freq_hold[8] <= nominal_7 + 32'($signed(pass[7].state.integral) >>> 16);
+    freq_proportional_9 <= nominal_8 + proportional_8;
+    integral_half_9 <= 32'($signed(integral[8]) >>> 16);
+    freq_hold[9] <= nominal_8 + 32'($signed(pass[8].state.integral) >>> 16);
   end
 
-  // Stage 8: filter frequency
+  // Stage 9: filter frequency
   always_ff @(posedge clk)
-    freq_filter[9] <= freq_proportional_8 + integral_half_8;
+    freq_filter_10 <= freq_proportional_9 + integral_half_9;
 
-  // Read address jump, divided by 18 over stages 4 to 10. The upper 20 bits
+  // Read address jump, divided by 18 over stages 5 to 10. The upper 20 bits
   // are divided by 9, which keeps every step a function of five bits, and
-  // the low bit joins the remainder at the end.
-  // A step is a table of {quotient bit, remainder} by the 5-bit trial, so
-  // that synthesis makes it one LUT level instead of a carry chain.
+  // the low bit joins the remainder at the end. A step is a table of
+  // {quotient bit, remainder} by the 5-bit trial, so that synthesis makes it
+  // one LUT level instead of a carry chain.
   function automatic logic [159:0] nine_table();
     logic [159:0] table_bits;
     for (int trial = 0; trial < 32; trial++)
@@ -406,12 +414,12 @@ module filter_engine
   endfunction
 
   always_ff @(posedge clk) begin
-    {dividend[5], remainder[5], quotient[5]} <= divide(dividend_4[20:1], 4'd0, 12'd0, 3);
-    for (int k = 6; k <= 10; k++)
+    {dividend[6], remainder[6], quotient[6]} <= divide(dividend_5[20:1], 4'd0, 12'd0, 4);
+    {dividend[7], remainder[7], quotient[7]} <= divide(dividend[6], remainder[6], quotient[6], 4);
+    for (int k = 8; k <= 11; k++)
       {dividend[k], remainder[k], quotient[k]} <= divide(dividend[k-1], remainder[k-1], quotient[k-1], 3);
-    {dividend[11], remainder[11], quotient[11]} <= divide(dividend[10], remainder[10], quotient[10], 2);
-    odd[5] <= dividend_4[0];
-    for (int k = 6; k <= 11; k++)
+    odd[6] <= dividend_5[0];
+    for (int k = 7; k <= 11; k++)
       odd[k] <= odd[k-1];
   end
 
@@ -419,22 +427,19 @@ module filter_engine
   always_ff @(posedge clk) begin
     for (int k = 2; k <= 11; k++)
       pass[k] <= pass[k-1];
-    for (int k = 5; k <= 10; k++)
+    for (int k = 6; k <= 10; k++) begin
       slip[k] <= slip[k-1];
-    for (int k = 5; k <= 10; k++) begin
       error[k] <= error[k-1];
       action[k] <= action[k-1];
     end
-    for (int k = 7; k <= 10; k++)
+    for (int k = 8; k <= 10; k++)
       base_new[k] <= base_new[k-1];
-    for (int k = 8; k <= 10; k++) begin
+    for (int k = 9; k <= 10; k++) begin
       integral[k] <= integral[k-1];
       steady[k] <= steady[k-1];
       gear[k] <= gear[k-1];
     end
-    freq_hold[9] <= freq_hold[8];
     freq_hold[10] <= freq_hold[9];
-    freq_filter[10] <= freq_filter[9];
   end
 
   // Stage 10: results
@@ -470,7 +475,7 @@ module filter_engine
         result_recenter_11 <= 1'b0;
       end
       default: begin
-        result_freq_11 <= freq_filter[10];
+        result_freq_11 <= freq_filter_10;
         result_state_11.integral <= integral[10];
         result_state_11.steady <= steady[10];
         result_state_11.gear <= gear[10];
