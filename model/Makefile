@@ -34,7 +34,8 @@ $(OUT)/runs/%.txt: $(OUT)/fade
 	$(OUT)/fade $(subst _, ,$*) > $@ 2>&1 || true
 	@grep -q '^verdict' $@ || { echo "no verdict in $@"; rm -f $@.bad; mv $@ $@.bad; exit 1; }
 
-PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame
+PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame \
+	fall-at-return --old-anchor_fall-at-return
 
 test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(OUT)/model_test
@@ -44,11 +45,14 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-fill_lost-frame.txt FAIL "loop error across 1 lost frame"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/lost-frame.txt pass "no slip across 1 lost frame"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-fill_lost-frame.txt FAIL "no slip across 1 lost frame"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/fall-at-return.txt pass "output contiguous"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-anchor_fall-at-return.txt FAIL "output contiguous"
 
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short
 
-DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return
+DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return \
+	return-after-announce return-before-announce rise-at-return
 
 directed: $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(DIRECTED)))
 	@status=0; for report in $^; do grep -H '^verdict' $$report; grep -q '^verdict PASS' $$report || status=1; done; exit $$status

@@ -40,23 +40,39 @@ struct Bench {
   }
 };
 
-// Anchor on frame 1000 stamped at cycle 90 and deliver frames on the nominal timeline.
+// Deliver frames on the nominal timeline from frame 996 stamped at cycle 90, so
+// the tracker anchors on frame 1000 after four steady arrivals.
+constexpr uint32_t kHunt = 4;
 constexpr uint32_t kFirst = 1000;
-constexpr uint64_t kStamp = 90;
+constexpr uint64_t kStamp = 90 + kHunt * 9375;
 constexpr uint64_t kAnchorOffset = 89063;
 constexpr uint32_t kModulus = 589824;
-uint64_t stamp_of(uint32_t frame) { return kStamp + 9375ull * (frame - kFirst); }
+uint64_t stamp_of(uint32_t frame) { return uint64_t(int64_t(kStamp) + 9375 * int64_t(int32_t(frame - kFirst))); }
 uint64_t instant_of(uint32_t frame) { return stamp_of(frame) - kAnchorOffset; }   // from kFirst + 10
 
 void nominal_frames(uint64_t cycle, RecoveryInputs& in, uint32_t last_frame,
                     const std::function<bool(uint32_t)>& lost = nullptr) {
-  if (cycle < kStamp + 8) return;
-  const uint64_t since = cycle - kStamp - 8;
-  const uint32_t n = kFirst + uint32_t(since / 9375);
+  const uint64_t start = stamp_of(kFirst - kHunt);
+  if (cycle < start + 8) return;
+  const uint64_t since = cycle - start - 8;
+  const uint32_t n = kFirst - kHunt + uint32_t(since / 9375);
   if (since % 9375 != 0 || n > last_frame || (lost && lost(n))) return;
   in.frame_valid = true;
   in.frame_number = n;
-  in.frame_stamp = uint32_t(since + kStamp);
+  in.frame_stamp = uint32_t(since + start);
+}
+
+std::vector<uint64_t> anchors(const Bench& bench) {
+  std::vector<uint64_t> frames;
+  for (const RecoveryOutputs& out : bench.trace)
+    if (out.trk_valid && out.trk_code == 6) frames.push_back(out.trk_frame);
+  return frames;
+}
+
+// Code of the tracker's report on frame n, delivered on the nominal timeline.
+int code_of(const Bench& bench, uint32_t n) {
+  const RecoveryOutputs& out = bench.trace[stamp_of(n) + 9];
+  return out.trk_valid && out.trk_frame == n ? out.trk_code : -1;
 }
 
 std::vector<uint64_t> lof_cycles(const Bench& bench) {
@@ -120,6 +136,9 @@ void test_tracker() {
   Bench bench;
   const uint32_t last = kFirst + 40;
   bench.run(stamp_of(last) + 20, [&](uint64_t t, RecoveryInputs& in) { nominal_frames(t, in, last); });
+  bool silent = true;
+  for (uint64_t t = 0; t <= kStamp + 8; ++t) silent = silent && !bench.trace[t].trk_valid && !bench.trace[t].locked;
+  check(silent, "no tracker output and no lock before the fourth steady arrival");
   const RecoveryOutputs& anchor = bench.trace[kStamp + 9];
   check(anchor.trk_valid && anchor.trk_code == 6 && anchor.trk_frame == kFirst && anchor.locked &&
             anchor.trk_instant == (instant_of(kFirst + 10) << 24) && anchor.trk_offset == int32_t(kAnchorOffset) &&
@@ -221,6 +240,124 @@ void test_window() {
   }
   check(open && closed.size() == 1 && closed[0] == 69,
         "a second switch 33 frames later holds the window until frame S + 69: closed at S + " + cycles_text(closed));
+
+  // A switch in the cycle of the closing frame is kept and opens its own window at S - 10.
+  Bench plain;
+  plain.run(stamp_of(first + 60) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, first + 60);
+    announce(in, first);
+  });
+  uint32_t close = 0;
+  for (uint32_t n = first; n <= first + 60 && !close; ++n)
+    if (code_of(plain, n) == 2) close = n;
+  const uint32_t later = close + 20;
+  Bench closing;
+  closing.run(stamp_of(later) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, later);
+    announce(in, first);
+    if (in.frame_valid && in.frame_number == close) {
+      in.switch_valid = true;
+      in.switch_frame = later;
+    }
+  });
+  std::string codes;
+  bool reopened = close != 0 && code_of(closing, close) == 2;
+  for (uint32_t n = close + 1; n <= later - 9; ++n) {
+    reopened = reopened && code_of(closing, n) == (n < later - 10 ? 0 : 1);
+    codes += std::to_string(code_of(closing, n));
+  }
+  check(reopened, "a switch with the closing frame clears the window and reopens it at the new S - 10: codes " +
+                      codes + " after the close at S + " + std::to_string(close - first));
+}
+
+// Frames 996 to 1008, one of them moved, renumbered or hidden by link_down.
+struct Arrival {
+  uint32_t frame;
+  int64_t shift = 0;
+  uint32_t number = 0;              // sent instead of the frame's own, when not 0
+};
+
+std::vector<uint64_t> hunt(const Arrival& odd, uint64_t down = 0) {
+  Bench bench;
+  bench.run(stamp_of(kFirst + 8) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, kFirst + 8, [&](uint32_t n) { return n == odd.frame; });
+    if (t == uint64_t(int64_t(stamp_of(odd.frame)) + odd.shift) + 8) {
+      in.frame_valid = true;
+      in.frame_number = odd.number ? odd.number : odd.frame;
+      in.frame_stamp = uint32_t(t - 8);
+    }
+    in.link_down = t == down;
+  });
+  return anchors(bench);
+}
+
+void test_hunt() {
+  const uint32_t moved = kFirst - 2;
+  for (int64_t shift : {64, -64, 65, -65}) {
+    const std::vector<uint64_t> seen = hunt({moved, shift});
+    const uint32_t expected = shift == 64 || shift == -64 ? kFirst : kFirst + 3;
+    check(seen.size() == 1 && seen[0] == expected, "an arrival " + std::to_string(shift) +
+          " ticks off the frame period anchors on frame " + cycles_text(seen) + ", expected " + std::to_string(expected));
+  }
+
+  const std::vector<uint64_t> renumbered = hunt({moved, 0, kFirst + 50});
+  check(renumbered.size() == 1 && renumbered[0] == kFirst + 3,
+        "a frame number out of sequence restarts the run: anchor on frame " + cycles_text(renumbered));
+
+  const std::vector<uint64_t> pulse = hunt({kFirst + 100}, stamp_of(moved) + 5000);
+  check(pulse.size() == 1 && pulse[0] == kFirst + 2,
+        "one cycle of link_down between frames clears the run: anchor on frame " + cycles_text(pulse));
+  const std::vector<uint64_t> hidden = hunt({kFirst + 100}, stamp_of(moved) + 8);
+  check(hidden.size() == 1 && hidden[0] == kFirst + 3,
+        "a frame during link_down is ignored: anchor on frame " + cycles_text(hidden));
+
+  // run, last and last_t reset to 0, so frame 1 stamped 9,375 is already steady.
+  Bench reset;
+  reset.run(6 * 9375 + 20, [](uint64_t t, RecoveryInputs& in) {
+    if (t < 9375 + 8 || (t - 8) % 9375 != 0) return;
+    in.frame_valid = true;
+    in.frame_number = uint32_t((t - 8) / 9375);
+    in.frame_stamp = uint32_t(t - 8);
+  });
+  const std::vector<uint64_t> from_reset = anchors(reset);
+  check(from_reset.size() == 1 && from_reset[0] == 4,
+        "after reset frames 1 to 4 anchor on frame 4: anchor on frame " + cycles_text(from_reset));
+}
+
+void test_switch_in_hunt() {
+  const uint32_t target = kFirst + 12;
+  for (uint32_t from : {kFirst - kHunt, kFirst}) {
+    Bench bench;
+    bench.run(stamp_of(kFirst + 17) + 20, [&](uint64_t t, RecoveryInputs& in) {
+      nominal_frames(t, in, kFirst + 17);
+      if (in.frame_valid && in.frame_number >= from && in.frame_number <= kFirst) {
+        in.switch_valid = true;
+        in.switch_frame = target;
+      }
+    });
+    const std::string who = from == kFirst ? "by the anchor frame alone" : "only in hunt";
+    check(code_of(bench, kFirst + 16) == 1, "a switch announced " + who + " opens the window after the anchor: code " +
+          std::to_string(code_of(bench, kFirst + 16)));
+  }
+
+  // S is known from the headers before a link loss that starts in its window.
+  const uint32_t target_after = kFirst + 40;
+  for (uint32_t anchor : {target_after + 31, target_after + 32}) {
+    Bench bench;
+    const uint64_t down = stamp_of(target_after + 20) + 100, up = stamp_of(anchor - 4) - 100;
+    bench.run(stamp_of(anchor + 16) + 20, [&](uint64_t t, RecoveryInputs& in) {
+      nominal_frames(t, in, anchor + 16, [&](uint32_t n) { return n > target_after + 20 && n < anchor - 4; });
+      announce(in, target_after);
+      in.link_down = t >= down && t < up;
+    });
+    const std::vector<uint64_t> seen = anchors(bench);
+    const bool kept = anchor - target_after < 32;
+    const int code = code_of(bench, anchor + 16);
+    check(seen.size() == 2 && seen[1] == anchor && code == (kept ? 1 : 0),
+          std::string("an anchor ") + std::to_string(anchor - target_after) + " frames after S " +
+              (kept ? "keeps" : "forgets") + " it: anchors on " + cycles_text(seen) + ", frame n + 16 code " +
+              std::to_string(code));
+  }
 }
 
 void test_early_frame() {
@@ -371,6 +508,8 @@ int main() {
   test_tracker();
   test_missing_limits();
   test_window();
+  test_hunt();
+  test_switch_in_hunt();
   test_early_frame();
   test_landing();
   test_count_wrap();

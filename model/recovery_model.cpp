@@ -15,6 +15,10 @@ constexpr uint64_t kMaskPeriod = (uint64_t(1) << 38) - 1;
 constexpr uint32_t kNominal[2] = {117281240u, 88419060u};
 constexpr int32_t kTarget[2] = {6144, 4632};
 constexpr uint32_t kAnchorOffset = 89063;   // nine and a half frames
+constexpr uint32_t kFrameTicks = 9375;
+constexpr int32_t kSpacingTolerance = 64;
+constexpr uint8_t kAnchorRun = 4;
+constexpr int32_t kSwitchMemory = 32;       // frames after S in which an anchor keeps it
 constexpr uint32_t kFirstLanding = 16;
 constexpr uint64_t kPassLength = 16;
 constexpr uint64_t kPassLatency = 12;
@@ -80,6 +84,8 @@ struct Tracker {
   int32_t sum = 0;
   uint32_t last = 0;
   int32_t last_r = 0;
+  uint8_t run = 0;                       // steady arrivals in hunt
+  uint32_t last_t = 0;
   uint32_t strobe_tick = 0;              // tL
 };
 
@@ -131,6 +137,8 @@ struct RecoveryModel::State {
   void run_nco();
   void write(const RecoveryInputs& in);
   void track(const RecoveryInputs& in, RecoveryOutputs& next);
+  void hunt(const RecoveryInputs& in, Tracker& after, RecoveryOutputs& next);
+  void follow(const RecoveryInputs& in, Tracker& after, RecoveryOutputs& next);
   void apply(RecoveryOutputs& next);
 };
 
@@ -388,36 +396,66 @@ void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next
 
   const Tracker& now = tracker;
   Tracker after = now;
-  bool lost = false;
+  if (now.locked) follow(in, after, next);
+  else hunt(in, after, next);
 
-  if (!now.locked) {
-    if (in.frame_valid && !in.link_down) {
-      const uint32_t n = in.frame_number;
-      after.instant = ((uint64_t(in.frame_stamp) << 24) + 10 * now.period - (uint64_t(kAnchorOffset) << 24)) & kMaskInstant;
-      after.index = n + 10;
-      after.first = n + kFirstLanding;
-      after.offset = int32_t(kAnchorOffset);
-      after.age = after.missing = after.outliers = after.steady = 0;
-      after.sum = 0;
-      after.window = after.known = false;
-      after.last = n;
-      after.last_r = 0;
-      after.locked = true;
-      next.trk_valid = true;
-      next.trk_frame = n;
-      next.trk_code = kAnchor;
-      next.trk_residual = 0;
-    }
-    tracker = after;
-    if (next.trk_valid) {
-      next.trk_instant = tracker.instant;
-      next.trk_period = tracker.period;
-      next.trk_offset = tracker.offset;
-    }
-    return;
+  // SWITCH
+  // The frame of this cycle has already used the old S. A new S survives the
+  // close or the anchor of that frame.
+  if (in.switch_valid && (now.locked || !options.old_anchor) && int32_t(in.switch_frame - now.last) > 0 &&
+      (!now.known || int32_t(in.switch_frame - now.switch_frame) > 0)) {
+    after.known = true;
+    after.switch_frame = in.switch_frame;
   }
 
-  if (in.link_down) lost = true;
+  tracker = after;
+  if (next.trk_valid) {
+    next.trk_instant = tracker.instant;
+    next.trk_period = tracker.period;
+    next.trk_offset = tracker.offset;
+  }
+}
+
+// While link_down is high no frame counts, so arrivals must be steady again
+// after every gap in the link.
+void RecoveryModel::State::hunt(const RecoveryInputs& in, Tracker& after, RecoveryOutputs& next) {
+  const Tracker& now = tracker;
+  if (in.link_down) {
+    after.run = 0;
+    return;
+  }
+  if (!in.frame_valid) return;
+
+  const uint32_t n = in.frame_number;
+  const uint32_t t = in.frame_stamp;
+  const int32_t spacing = int32_t(t - now.last_t - kFrameTicks);
+  const bool steady = n == now.last + 1 && spacing >= -kSpacingTolerance && spacing <= kSpacingTolerance;
+  after.run = steady ? uint8_t((now.run + 1) & 7) : 0;
+  after.last = n;
+  after.last_t = t;
+  if (after.run < kAnchorRun && !options.old_anchor) return;
+
+  // ANCHOR
+  after.instant = ((uint64_t(t) << 24) + 10 * now.period - (uint64_t(kAnchorOffset) << 24)) & kMaskInstant;
+  after.index = n + 10;
+  after.first = n + kFirstLanding;
+  after.offset = int32_t(kAnchorOffset);
+  after.age = after.missing = after.outliers = after.steady = after.run = 0;
+  after.sum = 0;
+  after.window = false;
+  after.known = now.known && int32_t(n - now.switch_frame) < kSwitchMemory && !options.old_anchor;
+  after.last_r = 0;
+  after.locked = true;
+  next.trk_valid = true;
+  next.trk_frame = n;
+  next.trk_code = kAnchor;
+  next.trk_residual = 0;
+}
+
+void RecoveryModel::State::follow(const RecoveryInputs& in, Tracker& after, RecoveryOutputs& next) {
+  const Tracker& now = tracker;
+  const uint32_t tick = uint32_t(cycle);
+  bool lost = in.link_down;
 
   // INSTANT
   const uint32_t due_tick = uint32_t(now.instant >> 24);
@@ -509,28 +547,12 @@ void RecoveryModel::State::track(const RecoveryInputs& in, RecoveryOutputs& next
   }
   after.instant = (now.instant + instant_step + instant_correction) & kMaskInstant;
 
-  // SWITCH
-  // A later switch replaces S and so extends an open window. When the frame of
-  // this cycle closes the window, the switch still sets the new S.
-  if (in.switch_valid && int32_t(in.switch_frame - now.last) > 0 &&
-      (!now.known || int32_t(in.switch_frame - now.switch_frame) > 0)) {
-    after.known = true;
-    after.switch_frame = in.switch_frame;
-  }
-
   // LOSS OF FRAME
   if (lost) {
     after.locked = false;
     next.lof = true;
     hold_next = true;
     ++counters.lof;
-  }
-
-  tracker = after;
-  if (next.trk_valid) {
-    next.trk_instant = tracker.instant;
-    next.trk_period = tracker.period;
-    next.trk_offset = tracker.offset;
   }
 }
 

@@ -26,6 +26,7 @@ struct RecoveryOutputs {           // the registered outputs during that same cy
 // Model-only switches, never set by the co-simulation
 struct ModelOptions {
   bool old_window = false;         // close the absorption window ten frames after the switch
+  bool old_anchor = false;         // anchor on the first frame, ignore switches in hunt, forget S at the anchor
 };
 
 struct RecoveryCounters {

@@ -165,6 +165,7 @@ struct Scenario::State {
   uint64_t frames_built = 0, frames_sent = 0, frames_lost = 0, frames_dropped = 0;
   uint64_t fills = 0, fill_mismatches = 0, container_errors = 0, count_errors = 0;
   std::vector<uint64_t> lof_cycles;
+  std::vector<std::pair<uint64_t, uint32_t>> anchors;   // cycle and frame
   std::vector<uint64_t> step_cycles;        // stamp of the switch frame on the link
   std::vector<uint32_t> lost_numbers;       // frame numbers of losses
   std::vector<std::string> problems;
@@ -544,6 +545,7 @@ void Scenario::observe(const RecoveryOutputs& out) {
   State& s = *state_;
   const uint64_t now = s.last_cycle;
   if (out.lof) s.lof_cycles.push_back(now);
+  if (out.trk_valid && out.trk_code == 6) s.anchors.push_back({now, out.trk_frame});
 
   // LINE SINKS
   uint16_t changed = out.tclk ^ s.last_tclk;
@@ -585,9 +587,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   bool pass = true;
   auto verdict = [&](bool ok) { pass = pass && ok; return ok ? "pass" : "FAIL"; };
 
-  text += format("scenario %s: %.3f s, %llu cycles%s%s\n", config.name.c_str(), config.duration,
+  text += format("scenario %s: %.3f s, %llu cycles%s%s%s\n", config.name.c_str(), config.duration,
                  (unsigned long long)s.cycle, config.model.old_window ? ", old window rule" : "",
-                 config.fill_rule ? "" : ", fill rule off");
+                 config.model.old_anchor ? ", old anchor rule" : "", config.fill_rule ? "" : ", fill rule off");
   if (s.cycle < s.end_cycle) {
     text += format("run incomplete: %llu of %llu cycles\n", (unsigned long long)s.cycle, (unsigned long long)s.end_cycle);
     pass = false;
@@ -837,6 +839,14 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                  (unsigned long long)s.frames_lost, (unsigned long long)s.frames_dropped,
                  (unsigned long long)s.fills, s.lof_cycles.size());
   for (uint64_t at : s.lof_cycles) text += format("lof   at %.6f s\n", to_seconds(at));
+  for (const auto& anchor : s.anchors) {
+    std::string near;
+    for (int64_t j : s.switch_index) {
+      const int32_t from = int32_t(anchor.second - (config.first_frame + uint32_t(j)));
+      if (from > -64 && from < 64) near = format(", S %+d", from);
+    }
+    text += format("anchor at %.6f s on frame %u%s\n", to_seconds(anchor.first), anchor.second, near.c_str());
+  }
   text += format("verdict %s\n", pass ? "PASS" : "FAIL");
   report.pass = pass;
   return report;

@@ -43,10 +43,41 @@ void ladder(ScenarioConfig& config, double start, double spacing) {
   for (int p = 6; p >= 0; --p, time += spacing) config.steps.push_back({time, uint8_t(p)});
 }
 
+double far_period(const ScenarioConfig& config) { return 125e-6 / (1 + config.far_ppm * 1e-6); }
+
+// A step at this time switches at far frame j.
+double switch_time(const ScenarioConfig& config, int64_t j) {
+  return config.far_phase + (double(j) - 0.5) * far_period(config);
+}
+
+// Frame j leaves the modem one frame after its window closes plus the profile's latency.
+double ready_time(const ScenarioConfig& config, int64_t j, uint8_t profile) {
+  return config.far_phase + double(j + 1) * far_period(config) + 125e-6 + config.latency[profile];
+}
+
+// Steps from profile 1 - to into `to` at frames 8001 and 16001, with a step back
+// between them. Each follows a 50 ms link loss whose first frame after the return
+// is `first_lead` and then `second_lead` frames before the switch.
+void steps_after_returns(ScenarioConfig& config, uint8_t to, int64_t first_lead, int64_t second_lead) {
+  const uint8_t from = uint8_t(1 - to);
+  config.duration = 2.5;
+  config.initial_profile = from;
+  config.service_limit = 0.04;
+  config.steps = {{switch_time(config, 8001), to}, {switch_time(config, 12001), from}, {switch_time(config, 16001), to}};
+  const double period = far_period(config);
+  for (int64_t frame : {8001 - first_lead, 16001 - second_lead}) {
+    const double back = ready_time(config, frame, from) - 0.5 * period;
+    config.outages.push_back({back - 0.05, back});
+  }
+}
+
 }  // namespace
 
 std::vector<std::string> Scenario::names() {
-  return {"fade", "fade-short", "lost-frame", "latency-fall", "link-loss", "step-pair", "fall-at-return"};
+  return {"fade",           "fade-short",          "lost-frame",
+          "latency-fall",   "link-loss",           "step-pair",
+          "fall-at-return", "return-after-announce", "return-before-announce",
+          "rise-at-return"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -83,10 +114,8 @@ ScenarioConfig Scenario::named(const std::string& name) {
   } else if (name == "step-pair") {
     // The second switch is 33 frames after the first, when the request waits one frame past the switch.
     config.duration = 3.5;
-    const double far_period = 125e-6 / (1 + config.far_ppm * 1e-6);
-    const double first = config.far_phase + (20000 + 0.5) * far_period;
-    config.steps.push_back({first, 1});
-    config.steps.push_back({first + 33 * far_period, 2});
+    config.steps.push_back({switch_time(config, 20001), 1});
+    config.steps.push_back({switch_time(config, 20034), 2});
     config.check_phase = true;
   } else if (name == "fall-at-return") {
     // The link returns 0.6 ms and then 0.9 ms after the switch frame of a 1 ms latency
@@ -94,12 +123,33 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.duration = 2.5;
     config.initial_profile = 1;
     config.service_limit = 0.04;
-    const double far_period = 125e-6 / (1 + config.far_ppm * 1e-6);
-    const double first = config.far_phase + (8000 + 0.5) * far_period;
-    const double second = config.far_phase + (16000 + 0.5) * far_period;
+    const double period = far_period(config);
+    const double first = switch_time(config, 8001);
+    const double second = switch_time(config, 16001);
     config.steps = {{first, 0}, {first + 0.5, 1}, {second, 0}};
-    config.outages.push_back({first - 0.05, first + 2 * far_period + 0.6e-3});
-    config.outages.push_back({second - 0.05, second + 2 * far_period + 0.9e-3});
+    config.outages.push_back({first - 0.05, first + 2 * period + 0.6e-3});
+    config.outages.push_back({second - 0.05, second + 2 * period + 0.9e-3});
+  } else if (name == "return-after-announce") {
+    // The link is lost after the first eight announcing headers and returns after the
+    // last one, so only the headers before the loss name the switch. The first switch
+    // raises the latency by 1 ms and the link returns 0.5 ms before its frame. The
+    // second lowers it by 1 ms, and the modem drops the catch-up during the loss.
+    config.duration = 2.5;
+    config.service_limit = 0.04;
+    const double period = far_period(config);
+    config.steps = {{switch_time(config, 8001), 1}, {switch_time(config, 16001), 0}};
+    const double rise = ready_time(config, 8000, 0), fall = ready_time(config, 16000, 1);
+    config.outages.push_back({rise - 7.5 * period, rise + 0.5e-3});
+    config.outages.push_back({fall - 7.5 * period, fall + 30e-6});
+  } else if (name == "return-before-announce") {
+    // The first frame after the return is S - 17, the last one before the
+    // announcements, and then S - 20, which puts the anchor on the first announcing header.
+    steps_after_returns(config, 0, 17, 20);
+  } else if (name == "rise-at-return") {
+    // The first return leaves five frames before the switch, so the anchor falls on the
+    // last announcing header. The second leaves two, so the anchor waits for the frames
+    // after the rise.
+    steps_after_returns(config, 1, 5, 2);
   } else {
     throw std::invalid_argument("unknown scenario " + name);
   }
