@@ -12,16 +12,14 @@ files=$(tr '\n' ' ' < flow/design_files.txt)
 mkdir -p "$out"
 
 # SYNTHESIS
-# One flat netlist for place and route, and one with the hierarchy kept for the figures per unit.
 flow/stage.sh synth-flat "$build/top.json" "$files" \
     yosys -q -l "$build/synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $files --top downpour_top; synth_ecp5 -nowidelut -top downpour_top -json $build/top.json; tee -q -o $build/top.stat stat"
-flow/stage.sh synth-units "$build/units.stat" "$files" \
-    yosys -q -l "$build/synth-units.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $files --top downpour_top; synth_ecp5 -nowidelut -noflatten -top downpour_top; tee -q -o $build/units.stat stat"
 
 # PLACE AND ROUTE
 # No option that lets timing fail or leaves ports unconstrained; a seed that misses a clock exits 1.
 for seed in $seeds; do
     (
+        set +e
         PLACEMENT_OUT=$out/placement-$seed.txt FLOW_DIR=$root/flow \
         nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --json "$build/top.json" \
             --lpf constraints/downpour.lpf --placer static --seed "$seed" \

@@ -5,61 +5,40 @@ import os
 import re
 import sys
 
+# Units by instance path in the flat netlist; a cell belongs to the first prefix its name starts with.
 UNITS = [
-    ("Mapper and demapper with profile tables", ["mapper", "demapper", "profile_table"], 7000, 12),
-    ("Line ingress (framers not built)", ["line_ingress"], 7200, 0),
-    ("Elastic buffers with clock recovery", ["recovery_channel"], 17600, 64),
-    ("Gigabit MACs (stubs)", ["mac_stub", "rgmii_pads"], 4000, 12),
-    ("Classifier, queues, SDRAM (stubs)", ["queue_stub", "sdram_pads"], 4800, 24),
-    ("Modem link", ["mdm_link_tx", "mdm_link_rx", "link_control", "mdm_tx_phy", "mdm_rx_phy"], 2400, 8),
-    ("Host bus, counters, handshake", ["host_unit"], 2600, 4),
-    ("Clocking and resets", ["clock_reset"], 0, 0),
+    ("Line ingress, 16 ports (framers not built)", ["core.map.port["], 7200, 0),
+    ("Mapper and demapper with profile tables", ["core.map.", "core.table_unit.", "core.demap."], 7000, 12),
+    ("Elastic buffers with clock recovery", ["core.recovery."], 17600, 64),
+    ("Gigabit MACs over RGMII (stubs)", ["mac0.", "mac1.", "eth0_pads.", "eth1_pads."], 4000, 12),
+    ("Classifier, queues, SDRAM controller (stubs)", ["queues.", "sdram."], 4800, 24),
+    ("Modem link, both directions", ["core.link_tx.", "core.link_rx.", "core.control.", "modem_tx.", "modem_rx."],
+     2400, 8),
+    ("Host bus, counters, handshake", ["core.host."], 2600, 4),
+    ("Clocking, resets and glue", [""], 0, 0),
 ]
-COUNTED = {"LUT4": "lut", "CCU2C": "carry", "TRELLIS_FF": "ff", "DP16KD": "bram", "TRELLIS_DPR16X4": "lutram",
-           "PFUMX": "mux", "L6MUX21": "mux", "MULT18X18D": "mult"}
+LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 0}
 
 
-def read_units(path):
-    modules = {}
-    current = None
-    for line in open(path):
-        header = re.match(r"=== (\S+) ===", line)
-        if header:
-            current = modules.setdefault(header.group(1).lstrip("\\"), {})
-            continue
-        count = re.match(r"\s+(\d+)\s+(\S+)\s*$", line) or re.match(r"\s+(\S+)\s+(\d+)\s*$", line)
-        if current is not None and count:
-            number, kind = count.groups() if count.group(1).isdigit() else count.groups()[::-1]
-            current[kind.lstrip("$\\")] = int(number)
-    return modules
-
-
-def subtree(modules, name, seen=()):
-    total = {}
-    for kind, number in modules.get(name, {}).items():
-        base = re.sub(r"\$.*", "", kind)
-        matches = [m for m in modules if m == kind or m.startswith(base + "$") or m == base]
-        if kind in COUNTED:
-            total[COUNTED[kind]] = total.get(COUNTED[kind], 0) + number
-        elif matches and name not in seen:
-            for child_name, child in subtree(modules, matches[0], seen + (name,)).items():
-                total[child_name] = total.get(child_name, 0) + child * number
-    return total
-
-
-def unit_table(path):
-    modules = read_units(path)
-    print("| Unit | LUT4 (incl. 2 per CCU2C) | FF | DP16KD | LUT RAM | budget LUTs | budget BRAM |")
+def unit_table(netlist_path):
+    netlist = json.load(open(netlist_path))
+    cells = netlist["modules"]["downpour_top"]["cells"]
+    sums = [{"lut": 0, "ff": 0, "bram": 0, "lutram": 0} for _ in UNITS]
+    for name, cell in cells.items():
+        for index, (_, prefixes, _, _) in enumerate(UNITS):
+            if any(name.startswith(prefix) for prefix in prefixes):
+                kind = cell["type"]
+                sums[index]["lut"] += LUT_WEIGHT.get(kind, 0)
+                sums[index]["ff"] += kind == "TRELLIS_FF"
+                sums[index]["bram"] += kind == "DP16KD"
+                sums[index]["lutram"] += kind == "TRELLIS_DPR16X4"
+                break
+    print("| Unit | LUT4 (2 per CCU2C) | FF | DP16KD | DPR16X4 | Customer LUTs | Customer block RAMs |")
     print("|---|---|---|---|---|---|---|")
-    for title, roots, budget_luts, budget_bram in UNITS:
-        sums = {}
-        for root in roots:
-            for module in [m for m in modules if m == root or m.startswith(root + "$")]:
-                for kind, number in subtree(modules, module).items():
-                    sums[kind] = sums.get(kind, 0) + number
-        luts = sums.get("lut", 0) + 2 * sums.get("carry", 0)
-        print(f"| {title} | {luts} | {sums.get('ff', 0)} | {sums.get('bram', 0)} | {sums.get('lutram', 0)} "
-              f"| {budget_luts} | {budget_bram} |")
+    for (title, _, budget_luts, budget_bram), total in zip(UNITS, sums):
+        print(f"| {title} | {total['lut']:,} | {total['ff']:,} | {total['bram']} | {total['lutram']} "
+              f"| {budget_luts:,} | {budget_bram} |")
+    print("\nLUTs by instance name are approximate, because Yosys names some cells after the net they drive.")
 
 
 def seed_summary(directory, seed):
@@ -86,10 +65,10 @@ def seed_summary(directory, seed):
 
 def main():
     directory, seeds = sys.argv[1], sys.argv[2:]
-    units = os.path.join(os.path.dirname(directory), "units.stat")
-    if not os.path.exists(units):
-        sys.exit(f"missing {units}")
-    unit_table(units)
+    netlist = os.path.join(os.path.dirname(directory), "top.json")
+    if not os.path.exists(netlist):
+        sys.exit(f"missing {netlist}")
+    unit_table(netlist)
     results = [seed_summary(directory, seed) for seed in seeds]
     print(f"\n{sum(results)} of {len(seeds)} seeds met every clock")
     sys.exit(0 if results and results[0] and any(results[1:] or [True]) else 1)
