@@ -10,9 +10,9 @@ Target        Contents                                                   Time on
 ============  =========================================================  =====================
 ``units``     model self-checks and the unit benches                     about 3 min
 ``mutants``   each unit bench against a copy of the RTL with a fault     about 2 min
-``top``       pin-level bench, short case                                about 10 min
-``top-core``  unit-level bench, short case                               about 10 min
-``top-long``  both top benches, long case                                about 30 min each
+``top``       pin-level bench, short case                                about 8 min
+``top-core``  unit-level bench, short case                               about 8 min
+``top-long``  both top benches, long case                                about 35 min each
 ============  =========================================================  =====================
 
 Build products go to ``build/tests_units`` and ``build/tests_top``, one folder per bench with its build and run logs.
@@ -53,7 +53,7 @@ A sink samples TDATA on the rising edge of TCLK and works in three states:
 
 AIS is taken as the framers declare it, two windows with fewer than three zeros, which the sink reads as a run of ones of 1,024 bits at E1 or 6,176 bits at DS1. A shorter run of ones, such as the fill of a lost frame, is a burst of bit errors.
 
-While a sink is armed, every bit error, slip, AIS, lost alignment or hunt is a violation and fails the run. The scenario arms the sinks, disarms them before a planned outage, and can ask for service within a time, which arms each sink at its next alignment and fails it at the deadline. ``allow_errors`` tolerates bit errors, but not slips or AIS, for a time after a planted frame loss.
+While a sink is armed, every bit error, slip, AIS, lost alignment or hunt is a violation and fails the run. The scenario arms the sinks, disarms them before a planned outage, and can ask for service within a time. The sink then drops its alignment, hunts afresh, arms itself at its next alignment and fails at the deadline, or at the end of the run if that comes first. ``allow_errors`` tolerates bit errors, but not slips or AIS, for a time after a planted frame loss.
 
 Modem and radio
 ~~~~~~~~~~~~~~~
@@ -74,7 +74,7 @@ The radio carries each frame to the other modem after the latency of the profile
 
 The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats its own words every 8 us until acknowledged, and 40 tries without an ``ACK`` fail the run. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
 
-Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down) and a stop of either modem's forwarded clock.
+Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down) and a stop of either modem's forwarded clock. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut.
 
 Unit testbenches
 ----------------
@@ -113,12 +113,12 @@ A case file in ``tests/cases/top`` scripts the run, one command per line with it
 Case                  Contents
 ====================  ===================================================================================================
 ``short.txt``         acquisition, one step each way during it, one step each way with every circuit checked (A up from profile 3 to 0, B down from 2 to 4, with latencies changing by up to 0.75 ms), a link loss of 0.5 ms with service required within 3.5 ms, 19.5 ms in all
-``long.txt``          every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, 62 ms in all
+``long.txt``          every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it, 88.5 ms in all
 ====================  ===================================================================================================
 
 Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
 
-The simulators reach about 40 us of simulated time per wall second with both images, the modem and 32 line ports, so the short case takes about 9 minutes. Most of the time goes to Verilator's scheduling of the many unrelated clock edges (two sets of PLL outputs, four DDR lanes each way and the forwarded clocks), not to the logic. Threads made it slower.
+Verilator reaches about 55 us of simulated time per wall second with both images, the modem and 32 line ports (C++ at -O2, 40 us/s at the default), so the short case takes about 6 minutes of simulation. Most of the time goes to Verilator's scheduling of the many unrelated clock edges (two sets of PLL outputs, four DDR lanes each way and the forwarded clocks), not to the logic. Four threads ran at 6 us/s.
 
 Seen failing
 ------------
@@ -141,26 +141,26 @@ fill count never found                 ``mapper_demap``  written bits out of pla
 duplicate words delivered              ``link_lanes``    four deliveries instead of two
 =====================================  ================  ==================================================================
 
-The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
+The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The same run showed a weakness of the sink, since fixed: a DS1 sink that never regained alignment after the link loss was still waiting at the end of the run, when its deadline fell, and passed. ``line_check`` now feeds one sink a service that never returns and expects the failure. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
 
 Results
 -------
 
-These are the results of the last runs, on the committed units and on the top level as wired at the time of writing.
+These are the results of the last runs, on the committed units and on the top level as wired at the time of writing. The long case and ``top-core`` are reported in the run records when they have been run in full.
 
 ======================  ======  ==========================================================================================
 Bench                   Result  Figures
 ======================  ======  ==========================================================================================
 ``code_check``          pass    536 encodings, no run above five bits in 200,000 words
 ``lane_check``          pass    8 profiles of frames, skew seen 4 symbols
-``line_check``          pass    exactly one slip, one bit error, one AIS as planted
+``line_check``          pass    exactly one slip, one bit error, one AIS and one missing service as planted
 ``modem_check``         pass    83 frames each way, 2 switches each way, start error 6.3 ns at most
 ``async_fifo``          pass    3 benches, 50 resets each, about 8,300 transfers checked
-``link_lanes``          pass    all checks above
+``link_lanes``          pass    every check above, back to back included
 ``line_ingress``        pass    at +50 ppm E1 0/173/2 windows of NOM-1/NOM/NOM+1, at +1,500 ppm 0/108/67, no payload bit differs
 ``mapper_demapper``     pass    127 frames mapped and checked, 120 landed, counters as planted
-``tb_top`` acquisition  pass    12.5 ms: 32 circuits aligned, no error, delay 2.19 ms at E1 and 1.77 ms at DS1
-``tb_core`` short       fail    steps clean, 2 switches each way, service back after the link loss; failed only for the missing ``disarm``, since fixed
+``mutants``             pass    5 of 5 planted faults caught
+``tb_top`` short        pass    19.5 ms: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
 ======================  ======  ==========================================================================================
 
 Interface assumptions
@@ -175,7 +175,7 @@ Not covered
 
 - The output phase move of at most 1 UI per step and the settling within 1 ppm are not checked here. The sinks measure the delay every 4,096 bits only, and the runs are far shorter than the loops' settling. The recovery benches and the fade runs cover them.
 - The 2 s return of service is checked only to 3.5 ms (short) and 4 ms (long) after the return, which the specification's 2.2 ms allows.
-- Resets of each domain alone are run in the FIFO bench and in the link bench's clock loss, but not yet in the top-level cases. Both top benches support ``image A reset core|mdm_tx|mdm_rx``.
+- Resets of each domain alone run in the FIFO bench and in the long case only. The long case resets a domain only while both directions are at profile 0, because after a ``core_clk`` reset the mapper starts again at its reset profile and the specification does not say how it learns the modem's current profile.
 - A modem whose markers do not follow eight idles, a far end with a different run list (the list CRC exchange and the handshake's refusal), the host's own profile force, and tables rewritten in use.
 - Ethernet beyond the idle pattern, the framers, the SDRAM and the PHYs.
 - Gate-level and four-state runs.

@@ -272,8 +272,8 @@ module tb_line #(
   endfunction
 
   function automatic string summary();
-    return $sformatf("circuit %2d %s: %0d bits checked, %0d errors, %0d tolerated, %0d slips, %0d AIS, %0d alignments, delay %0.1f..%0.1f us",
-                     CIRCUIT, MODE ? "DS1" : "E1 ", checked, bit_errors, tolerated, slips, ais_events, alignments,
+    return $sformatf("circuit %2d %s: %0d bits checked, %0d violations; in all %0d bit errors, %0d tolerated, %0d slips, %0d AIS, %0d alignments, delay %0.1f..%0.1f us",
+                     CIRCUIT, MODE ? "DS1" : "E1 ", checked, violations, bit_errors, tolerated, slips, ais_events, alignments,
                      delay_min_ns > 1.0e17 ? 0.0 : delay_min_ns / 1000.0, delay_max_ns / 1000.0);
   endfunction
 endmodule
