@@ -17,18 +17,18 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4 million cycles a second on one core, so the full fade takes about 5 min.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4 million cycles a second on one core, so the full fade takes about 4 min.
 
-================================  ===================================================================================================================  =============
-Target                            Runs                                                                                                                 Time
-================================  ===================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the two planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 1.5 min
-``make -C model fade-short``      ``fade-short`` with the model alone                                                                                  5 s
-``make -C model -j5 directed``    lost-frame, latency-fall, link-loss, step-pair and fall-at-return, one report each in ``build/model/runs/``          about 1.5 min
-``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                  about 5 min
-================================  ===================================================================================================================  =============
+================================  =====================================================================================================================  =============
+Target                            Runs                                                                                                                   Time
+================================  =====================================================================================================================  =============
+``make -C model -j5 test``        unit checks, then the three planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 2.5 min
+``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    4 s
+``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.5 min
+``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    about 4 min
+================================  =====================================================================================================================  =============
 
-``directed`` exits 1 while ``fall-at-return`` misses its bars (see Findings).
+``directed`` exits 1 while ``rise-at-return`` misses its bars (see Findings).
 
 Model
 -----
@@ -37,9 +37,13 @@ In every cycle the model first reads its registers and the inputs of the cycle, 
 
 The reader's bit address is formed as (``rcount`` + ``base``) mod 73,728 at every read, and the writer's as ``W`` mod 73,728, so neither is kept as a separate register that could drift from its count.
 
-The points that the model once had to settle are now rules of the specification. One point is still open there, and we decided it as follows:
+The hunt rules of the specification leave a few points open. We decided them as follows, and the RTL must follow them or the co-simulation fails:
 
-- When a ``switch_valid`` that makes a later switch known arrives in the same cycle as the frame that closes the window, the new ``S`` is kept and ``window`` is cleared. The close applies to the old switch, and the new switch opens its own window at ``S`` - 10. The RTL must follow this or the co-simulation fails.
+- A frame in hunt that does not anchor raises no ``trk_valid``, because ``trk_code`` has no value for it. Only the anchor frame is reported.
+- ``last_t`` is written only in hunt. While ``locked`` is set it keeps the anchor frame's stamp, so the first frame after a loss of frame is never steady and the next anchor takes five frames.
+- A ``switch_valid`` in hunt is taken even while ``link_down`` is high, because only ``frame_valid`` is ignored then. No scenario raises the two together.
+- In the anchor cycle the test ``n`` - ``S`` < 32 uses the ``S`` known before the cycle, and a ``switch_valid`` of the same cycle is applied afterwards by the usual rule, as it is for the frame that closes a window.
+- ``run`` is 0 whenever ``locked`` is set, so the rule that loss of frame clears ``run`` changes nothing in the model.
 
 Scenario
 --------
@@ -50,7 +54,7 @@ Radio frame ``j`` carries window ``j`` and is ready at the modem output one fram
 
 The demapper stamps a frame at the cycle of its start column plus 0 to 2 cycles from a fixed hash of the frame number, and raises ``frame_valid`` 8 cycles later, with ``switch_valid`` when the header announces a switch. Four cycles after the end column it queues the frame's writes: for each circuit in order, the fill bits of the fill rule and then the container, eight bits a write. ``land_valid`` follows in the cycle after the frame's last write. The write port issues one queued write a cycle, so frames that arrive back to back queue behind each other.
 
-The sinks take TDATA at each rising edge of TCLK. A bit belongs to the AIS period when the circuit's ``ais`` was set in the cycle before its falling edge. After each AIS period the sink finds the first 64 data bits in the last 73,728 bits written for the circuit and then compares every bit with the written stream and with the source. The report lists each discontinuity with the number of data bits sent since service started.
+The report lists every anchor with its frame and, near a step, its distance from the switch frame. The sinks take TDATA at each rising edge of TCLK. A bit belongs to the AIS period when the circuit's ``ais`` was set in the cycle before its falling edge. After each AIS period the sink finds the first 64 data bits in the last 73,728 bits written for the circuit and then compares every bit with the written stream and with the source. The report lists each discontinuity with the number of data bits sent since service started.
 
 Measurements
 ------------
@@ -68,30 +72,39 @@ Named scenarios
 
 All scenarios use the same 16 sources: E1 at +50 and -50 ppm, DS1 at +32 and -32 ppm, four of these drifting at 0.05 to 0.1 ppm/s, a source at 0 ppm in each mode, two at other offsets, and two drifting at 0.08 ppm/s across wide ranges. The modem latencies of profiles 0 to 7 are 0, 1,000, 400, 700, 150, 900, 300 and 600 us, so the step from 0 to 1 raises the latency by 1 ms and the step back lowers it by 1 ms.
 
-==============  ======  ============================================================  ==============================
-Scenario        Length  Events                                                        Bars
-==============  ======  ============================================================  ==============================
-fade            15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
-                        apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
-fade-short      0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, loop
-                        frames in a row, link loss from 0.25 to 0.26 s                pull, service within 40 ms
-lost-frame      4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
-latency-fall    3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
-link-loss       4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
-step-pair       3.5 s   steps from 0 to 1 and from 1 to 2, 33 frames apart            phase
-fall-at-return  2.5 s   start in profile 1, steps 1 to 0 at 1 s and 2 s, each ending  exactness, contiguity, service
-                        a 50 ms link loss 0.6 ms and 0.9 ms after the switch frame    within 40 ms
-                        is ready at the modem output
-==============  ======  ============================================================  ==============================
+======================  ======  ============================================================  ==============================
+Scenario                Length  Events                                                        Bars
+======================  ======  ============================================================  ==============================
+fade                    15 s    acquisition to 6 s, 14 steps from 0 to 7 and back, 0.3 s      all, settling in three 1 s
+                                apart, link loss from 11.5 to 12 s, counter wrap at 0.5 s     windows, phase per step
+fade-short              0.3 s   steps every 10 ms from 0.1 s, one lost frame, two lost        exactness, slips, AIS, loop
+                                frames in a row, link loss from 0.25 to 0.26 s                pull, service within 40 ms
+lost-frame              4 s     one lost frame at 2.5 s, three in a row at 3.2 s              slips and loop pull per loss
+latency-fall            3.5 s   start in profile 1 (1 ms), step to profile 0 (0 ms) at 2.5 s  phase
+link-loss               4.5 s   link loss from 2.0 to 2.3 s, a step to profile 3 inside it    service within 2 s
+step-pair               3.5 s   steps from 0 to 1 and from 1 to 2, 33 frames apart            phase
+fall-at-return          2.5 s   start in profile 1, steps 1 to 0 at 1 s and 2 s, each ending  exactness, contiguity, service
+                                a 50 ms link loss 0.6 ms and 0.9 ms after the switch frame    within 40 ms
+                                is ready at the modem output
+return-after-announce   2.5 s   steps 0 to 1 at 1 s and 1 to 0 at 2 s, each with a link       exactness, contiguity, service
+                                loss from the ninth announcing header to 0.5 ms (rise) or     within 40 ms
+                                30 us (fall) after the last one is ready
+return-before-announce  2.5 s   start in profile 1, steps 1 to 0 at 1 s and 2 s, each after   exactness, contiguity, service
+                                a 50 ms link loss whose first frame after the return is       within 40 ms
+                                ``S`` - 17 and then ``S`` - 20
+rise-at-return          2.5 s   start in profile 0, steps 0 to 1 at 1 s and 2 s, each after   exactness, contiguity, service
+                                a 50 ms link loss whose first frame after the return is       within 40 ms
+                                ``S`` - 5 and then ``S`` - 2
+======================  ======  ============================================================  ==============================
 
-``fade-short`` does not settle the loops and checks no settling or phase bar. ``fade --old-window`` closes the absorption window ten frames after the switch as the plan did, and ``--no-fill`` turns the fill rule off.
+``fade-short`` does not settle the loops and checks no settling or phase bar. ``fade --old-window`` closes the absorption window ten frames after the switch as the plan did, ``--old-anchor`` anchors on the first frame in hunt, ignores ``switch_valid`` in hunt and forgets ``S`` at the anchor as the earlier rule did, and ``--no-fill`` turns the fill rule off. The return scenarios step back between their two events (1 to 0 at 1.5 s in ``fall-at-return``, the reverse step at 1.5 s in the last two).
 
 Findings
 --------
 
-Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.3 ms after the link. The directed scenarios lost-frame, latency-fall, link-loss and step-pair and ``fade-short`` pass as well.
+Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.8 ms after the link. ``fade-short`` and every directed scenario pass except ``rise-at-return``.
 
-The first run of the model, against the earlier rules, showed five faults. Each is gone in the current run:
+The first run of the model, against the earlier rules, showed five faults, and each went with its own rule:
 
 - Stale output at AIS removal, fixed by the anchor half a frame off the arrivals (89,063 ticks) and by landing passes from frame ``n`` + 16.
 - A reader address 16,384 bits off after an outage longer than 2^19 bits, fixed by counts modulo 589,824.
@@ -99,15 +112,16 @@ The first run of the model, against the earlier rules, showed five faults. Each 
 - A second switch announced only inside the first switch's window was lost, fixed by letting a later switch extend the window.
 - A slip counted at every re-center after start-up or link loss, fixed by skipping the slip check while ``recenter`` is set.
 
-One fault remains. When the link returns while the modem is still catching up after a latency fall, the first landing pass after the anchor re-centers too far back and the output starts with bits written before the link loss.
+**Link return during a catch-up.** Under the rule that anchored on the first frame, a link return while the modem was still catching up after a latency fall anchored the timeline up to 1 ms early. The first re-center then placed the reader before the anchor frame, and ``fall-at-return`` sent 400 to 592 pre-loss bits per E1 circuit after AIS was removed. At the second return the anchor frame was the last announcing header, so the switch was never known and loss of frame followed 3.0 ms after the return. The hunt rule fixes both. Frames that catch up arrive 78 us apart and never count as steady, so both anchors now fall on frame ``S`` + 25, after the catch-up, and the switch taken in hunt is kept across the anchor. The output is contiguous from AIS removal, and slip-free service returns 4.8 and 4.5 ms after the link. ``--old-anchor`` gives the earlier figures exactly.
 
-- The re-center puts the reader ``V`` bits behind ``W`` as seen at the instant of frame ``n`` + 16, which leaves it 2.5 frames after the anchor frame's first bit only while frames ``n`` to ``n`` + 16 arrive at the frame rate. In a catch-up they arrive 78 us apart at profile 0, so frame ``n`` + 16 lands up to 1 ms earlier than the timeline expects and the reader is placed up to 1 ms of bits further back.
-- In ``fall-at-return`` the first return (0.6 ms after the switch frame is ready) sends 400 pre-loss bits on every E1 circuit and 302 on every DS1 circuit after AIS is removed, then jumps by the length of the loss. The second return (0.9 ms) sends 592 and 447 bits.
-- At the second return the anchor frame is the last frame that announces the switch. ``switch_valid`` is ignored while ``locked`` is clear, so the tracker never learns the switch, takes the catch-up as 16 outliers and declares loss of frame 3.0 ms after the return. Service comes back after a second anchor, 2.9 ms after the return.
+**Anchor shortly before a latency rise.** ``rise-at-return`` misses the bar on loss of frame outside link loss. The anchor clears ``window``, and only a frame that is used sets it again, but the 15 frames after the anchor are stale. When the tracker anchors on frame ``S`` - 16 to ``S`` - 1 and the latency then rises by 1 ms, eight frames pass without an arrival while ``window`` is clear, so ``missing`` reaches 5. At the first return the tracker anchors on ``S`` - 1 at 1.000188 s and declares loss of frame at 1.000750 s. It anchors again on ``S`` + 4, and slip-free service returns 4.38 ms after the link, so the 2 s limit holds with a spurious loss of frame.
 
-Both returns still give slip-free service far inside the 2 s limit, so the requirement holds, but the specification's statement that the first bit sent is the first bit written after the anchor does not. Two changes would close the fault: taking a ``switch_valid`` in the anchor cycle, and holding AIS until the reader's position has passed ``W`` as sampled at the anchor, or clamping the re-center so that it never places the reader before that position. The first change helps only when the anchor frame still announces the switch. By our reasoning, an anchor on a frame after the switch, while the catch-up goes on, knows of no switch and would still meet 16 outliers. The scenario cannot show this, because its modem drops the frames that were ready during the loss, so a catch-up after a return always starts with a frame of the old profile. We have not modelled either change.
+- We probed returns that leave from 26 frames before to 2 frames after a 1 ms step. Under the hunt rule every return that leaves 5 to 20 frames before a rise fails in this way, and every other return passes, falls included. Under the earlier rule returns leaving 1 to 16 frames before a rise and 1 to 6 before a fall failed.
+- Setting ``window`` at the anchor and for early and stale frames, whenever a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, would close the gap. A scratch copy of the model with that change passed every probe, the unit checks and the four return scenarios. The model does not carry it, because the specification does not.
+
+**Returns around the announcements.** ``return-after-announce`` anchors on ``S`` + 4 after the rise and on ``S`` + 12 after the fall, and keeps the switch known before the loss. ``return-before-announce`` anchors on ``S`` - 13 and on ``S`` - 16, the first announcing header, and absorbs the catch-up that follows in the window. Both pass, and both pass under ``--old-anchor`` as well. Our modem drops the frames that were ready during a loss, so a return after the last announcing header is never followed by a catch-up, and the rule that keeps ``S`` across the anchor changes no outcome here. The unit checks cover it.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. A link return during a catch-up after a latency fall is scripted only at the two delays of ``fall-at-return``. Probe runs at other delays (0.1 to 1.0 ms) showed pre-loss output from 0.2 to 0.9 ms.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probe of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and is not in the repository.
