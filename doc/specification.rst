@@ -213,18 +213,18 @@ Every register is updated from the values it held in the same cycle, so one cycl
 
 - ``instant`` = (``t`` << 24) + 10 x ``period`` - (89,063 << 24), keeping the ``period`` learnt before;
 - ``index`` = ``n`` + 10, ``first`` = ``n`` + 16, ``offset`` = 89,063, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = ``run`` = 0, ``window`` cleared, ``last`` = ``n``, ``last_r`` = 0;
-- the known switch ``S`` is kept when ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and one long past cannot;
+- the known switch ``S`` (as before this cycle) is kept when ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and one long past cannot. A ``switch_valid`` in the anchor cycle is applied after this test. When ``S`` is kept and ``n`` - (``S`` - 10) >= 0, ``window`` is set at the anchor;
 - ``locked`` is set.
 
-``run``, ``last`` and ``last_t`` reset to 0, and loss of frame clears ``run``.
+``run``, ``last`` and ``last_t`` reset to 0, and loss of frame clears ``run``. ``last_t`` is written only in hunt. A ``switch_valid`` in hunt is taken even while ``link_down`` is high. A frame in hunt raises no ``trk_valid``, except the anchor.
 
 89,063 ticks is nine and a half nominal frames. The timeline therefore runs 1.19 ms ahead of the arrivals at the anchor, so every frame's instant has passed before the frame lands whatever the modem latency later does within its 1 ms range (see Budgets), and every instant falls half a frame from the arrivals on either side. The first ten frames after the anchor have no instant. Landing passes start at frame ``n`` + 16, when the buffer holds enough bits written since the anchor that the re-centered reader starts 2.5 frames after the first of them. No loop has to be marked at the anchor, because the hold pass at reset or at loss of frame has set ``recenter`` and nothing clears it before that landing pass.
 
-**Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age`` (saturating), early and stale frames included. The gear of its correction is chosen on ``age`` before this increment. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else, ``last`` and ``last_r`` included. Otherwise the residual is
+**Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age`` (saturating), early and stale frames included. The gear of its correction is chosen on ``age`` before this increment. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else apart from the opening of the window below, and leave ``last`` and ``last_r`` unchanged. Otherwise the residual is
 
     ``r`` = ``t`` - ``history``[``n`` mod 32] - ``offset``   (32-bit, signed)
 
-A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. When that frame closes the window, the new ``S`` is kept and the window is cleared, and it opens again by the usual rule. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. Then:
+A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. When that frame closes the window, the new ``S`` is kept and the window is cleared, and it opens again by the usual rule. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. This holds for every ``frame_valid`` while ``locked`` is set, early and stale frames included, because the first 15 frames after an anchor are stale and a latency rise at a switch among them would otherwise find the window clear. Then, for a frame that is neither early nor stale:
 
 - *In the window*, the frame is steady if ``n`` = ``last`` + 1 and \|``r`` - ``last_r``\| <= 8. A steady frame increments ``steady`` and adds ``r`` to ``sum``, and any other frame clears both. When ``steady`` reaches 8 and ``n`` - ``S`` >= 32, the window closes: ``offset`` += ``sum`` >>> 3, ``window`` and ``S`` are cleared, ``steady`` = ``sum`` = 0. When ``steady`` reaches 8 earlier, ``steady`` and ``sum`` are cleared and a new run starts. A frame in the window that does not close it declares loss of frame when ``n`` - ``S`` >= 256. ``instant`` and ``period`` are not changed in the window.
 - *Outside the window*, a residual with \|``r``\| > 256 is an outlier. It leaves the timeline unchanged and increments ``outliers``, and 16 in a row declare loss of frame. Any other residual clears ``outliers`` and corrects the timeline with gear shifts ``a`` and ``b``:
