@@ -55,7 +55,9 @@ module frame_tracker
   logic [31:0] switch_limit;       // S + 256
   logic [31:0] index_behind;       // index - 33
   logic [31:0] last_next;          // last + 1
-  logic [3:0]  run;                // steady run length
+  logic [3:0]  steady_run;         // steady run length in the window
+  logic [2:0]  hunt_run;           // steady arrivals in hunt
+  logic [31:0] expected_stamp;     // stamp of the last frame + 9,375
   logic [31:0] sum;
   logic [35:0] scaled_sum;         // 8 x offset + sum
   logic [31:0] offset_last;        // offset + last residual
@@ -88,7 +90,7 @@ module frame_tracker
   logic [31:0] arrival;            // stamp less the instant, offset + residual
   logic        in_window;
   logic        steady;
-  logic [3:0]  run_next;
+  logic [3:0]  steady_next;
   logic [31:0] sum_next;
   logic        closing;
   logic        window_limit;
@@ -113,11 +115,18 @@ module frame_tracker
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic small_step;
-  logic small_residual;
+  logic        small_step;
+  logic        small_residual;
+  logic [31:0] spacing;
+  logic        hunt_steady;
+  logic [2:0]  hunt_next;
 
   always_comb begin
-    anchor = !locked && !link_down && frame_valid;
+    spacing = frame_stamp - expected_stamp;
+    hunt_steady = frame_number == last_next
+                  && ((spacing[31:7] == '0 && (!spacing[6] || spacing[5:0] == '0)) || &spacing[31:6]);
+    hunt_next = hunt_steady ? hunt_run + 3'd1 : 3'd0;
+    anchor = !locked && !link_down && frame_valid && hunt_next == 3'd4;
     used = locked && frame_valid;
     early = !negative(frame_number, index);
     stale = !early && ((!negative(index, frame_number) && !negative(index_behind, frame_number))
@@ -134,10 +143,10 @@ module frame_tracker
     // The jump from the last residual is tested without 32-bit overflow.
     steady = frame_number == last_next && small_step
              && !(residual[31] != last_residual[31] && step[31] != residual[31]);
-    run_next = steady ? run + 4'd1 : 4'd0;
+    steady_next = steady ? steady_run + 4'd1 : 4'd0;
     sum_wrapped = sum + residual;
     sum_next = steady ? sum_wrapped : 32'd0;
-    closing = in_window && steady && run == 4'd7
+    closing = in_window && steady && steady_run == 4'd7
               && !negative(frame_number, switch_at) && !negative(frame_number, switch_close);
     window_limit = in_window && !closing
                    && !negative(frame_number, switch_at) && !negative(frame_number, switch_limit);
@@ -229,7 +238,9 @@ module frame_tracker
       index_behind <= -32'd33;
       latched <= -32'd1;
       last_next <= 32'd1;
-      run <= '0;
+      steady_run <= '0;
+      hunt_run <= '0;
+      expected_stamp <= 32'd9_375;
       sum <= '0;
       scaled_sum <= '0;
       offset_last <= '0;
@@ -265,7 +276,15 @@ module frame_tracker
       else if (since_latch != '1)
         since_latch <= since_latch + 5'd1;
 
-      // Anchor
+      // Hunt and anchor
+      if (!locked && link_down)
+        hunt_run <= '0;
+      if (!locked && !link_down && frame_valid) begin
+        hunt_run <= anchor ? 3'd0 : hunt_next;
+        last <= frame_number;
+        last_next <= frame_number + 32'd1;
+        expected_stamp <= frame_stamp + 32'd9_375;
+      end
       if (anchor) begin
         locked <= 1'b1;
         instant <= {frame_stamp, 24'd0} + 56'({period, 3'd0}) + 56'({period, 1'd0}) - {ANCHOR_LEAD, 24'd0};
@@ -277,14 +296,13 @@ module frame_tracker
         age <= '0;
         missing <= '0;
         outliers <= '0;
-        run <= '0;
+        steady_run <= '0;
         sum <= '0;
         scaled_sum <= {ANCHOR_LEAD[31], ANCHOR_LEAD, 3'd0};
         offset_last <= ANCHOR_LEAD;
         window <= 1'b0;
-        known <= 1'b0;
-        last <= frame_number;
-        last_next <= frame_number + 32'd1;
+        // A switch less than 32 frames before the anchor frame is kept.
+        known <= known && !(!negative(frame_number, switch_at) && !negative(frame_number, switch_close));
         last_residual <= '0;
         trk_code <= CODE_ANCHOR;
       end
@@ -305,15 +323,6 @@ module frame_tracker
           latched <= index;
         end
         missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
-
-        // A later switch replaces S, so an open window extends to it.
-        if (switch_valid && negative(last, switch_frame) && (!known || negative(switch_at, switch_frame))) begin
-          known <= 1'b1;
-          switch_at <= switch_frame;
-          switch_open <= switch_frame - 32'd10;
-          switch_close <= switch_frame + 32'd32;
-          switch_limit <= switch_frame + 32'd256;
-        end
 
         if (frame_valid && age != '1)
           age <= age + 8'd1;
@@ -343,11 +352,11 @@ module frame_tracker
               known <= 1'b0;
               offset <= offset_closed;
             end
-            run <= run_next == 4'd8 ? 4'd0 : run_next;
-            sum <= run_next == 4'd8 ? 32'd0 : sum_next;
+            steady_run <= steady_next == 4'd8 ? 4'd0 : steady_next;
+            sum <= steady_next == 4'd8 ? 32'd0 : sum_next;
             if (closing)
               scaled_sum <= {offset_closed[31], offset_closed, 3'd0};
-            else if (run_next == 4'd8 || !steady)
+            else if (steady_next == 4'd8 || !steady)
               scaled_sum <= {offset[31], offset, 3'd0};
             else
               scaled_sum <= scaled_sum_next;
@@ -360,6 +369,16 @@ module frame_tracker
             outliers <= '0;
           end
         end
+      end
+
+      // Switch, in hunt too. It comes last, so a new S survives the close
+      // or the anchor of the same cycle, and a later S extends an open window.
+      if (switch_valid && negative(last, switch_frame) && (!known || negative(switch_at, switch_frame))) begin
+        known <= 1'b1;
+        switch_at <= switch_frame;
+        switch_open <= switch_frame - 32'd10;
+        switch_close <= switch_frame + 32'd32;
+        switch_limit <= switch_frame + 32'd256;
       end
     end
   end
