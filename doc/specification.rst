@@ -170,7 +170,7 @@ Frame tracker
 
 The tracker keeps a smoothed timeline of far-end frames in local ticks. The smoothed instant of frame ``n``, ``Ts(n)``, follows the far end's reference slowly and never follows a latency step, because every recovery loop samples its read count at these instants.
 
-Inputs, all in ``core_clk`` and sampled in the cycle they are valid:
+Inputs, all in ``core_clk``:
 
 ===============================  ====================================================
 Input                            Meaning
@@ -184,6 +184,8 @@ Input                            Meaning
 ``land_valid``                   one cycle, all containers of a frame have been written
 ``land_frame[31:0]``             its frame number
 ===============================  ====================================================
+
+Every input of the recovery channel (these, the write port, ``mode`` and ``enable``) passes three register stages at the channel's boundary, and every rule in this note applies to the inputs as they leave the third stage. A cycle ``t`` below is the cycle in which an input leaves that stage, three cycles after the demapper drove it. The stages carry the demapper's paths to the tracker and let the tracker prepare a frame's residual and range tests while the frame is in them. Frames arrive at least 195 cycles apart (the shortest frame on the link), so one frame never meets another in the stages. In the first three cycles after reset the stages give no input.
 
 State:
 
