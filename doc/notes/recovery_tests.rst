@@ -59,7 +59,7 @@ Target                 Runs                                                     
 ``coverage-fade``      ``fade`` on the coverage build, then line coverage              no
 =====================  ==============================================================  ===========
 
-The binary also takes ``--model-only``, which runs a source against the model alone and is used to check a new case's expectations before the RTL is involved, ``--events``, which prints every update and tracker event, and ``--flip CYCLE[-LAST]:FIELD:BIT``, which inverts one bit of an RTL output before the comparison.
+The binary also takes ``--model-only``, which runs a source against the model alone and is used to check a new case's expectations before the RTL is involved, ``--events``, which prints every update and tracker event, and ``--flip CYCLE[-LAST]:FIELD:BIT``, which inverts one bit of an RTL output before the comparison, and ``--define NAME=VALUE``, which changes a predefined name of the case files.
 
 Case files
 ----------
@@ -86,12 +86,12 @@ Line                                       Meaning
 
 A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (the nominal count of the circuit's mode by default) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, ``skew=N:D`` adds D to the stamps of frame N and every later one without moving them, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
 
-``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE``, ``FIELD!=VALUE``, ``FIELD<VALUE`` or ``FIELD>VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. Signed fields compare as signed numbers. These names are predefined: the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
+``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE``, ``FIELD!=VALUE``, ``FIELD<VALUE`` or ``FIELD>VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. Signed fields compare as signed numbers. These names are predefined: ``lag`` (3, the cycles an input spends in the channel's input stages), the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
 
 Directed cases
 --------------
 
-Most cases start a stream of frames at frame 996, four frames before cycle 40,000, with the stamps exactly 9,375 cycles apart, so the far reference equals ours and every residual is 0 unless the case moves an arrival. Frames 996 to 999 build the hunt's run, and frame 1000 anchors at cycle 40,000 (``s0`` in the files). The anchor then puts the instant of frame 1010 + ``j`` at ``s0`` + 4,687 + 9,375 ``j``, half a frame after the arrival of frame 1000 + ``j``. The expected cycles in the files are derived from that and from the rules of the specification's Frame tracker and Filter engine sections.
+Most cases start a stream of frames at frame 996, four frames before cycle 40,000, with the stamps exactly 9,375 cycles apart, so the far reference equals ours and every residual is 0 unless the case moves an arrival. Frames 996 to 999 build the hunt's run, and frame 1000 anchors at cycle 40,000 (``s0`` in the files). The anchor then puts the instant of frame 1010 + ``j`` at ``s0`` + 4,687 + 9,375 ``j``, half a frame after the arrival of frame 1000 + ``j``. The expected cycles in the files are derived from that and from the rules of the specification's Frame tracker and Filter engine sections. An event that an input causes is expected ``lag`` cycles after the input is driven, while instants, and the losses of frame and hold passes that they cause, follow ``tick`` and are not delayed. ``--define lag=0`` runs the cases against a model or RTL without the input stages.
 
 =====================  ===============================================================================================
 Case                   Covers

@@ -17,8 +17,9 @@ namespace {
 
 constexpr int64_t nominal_bits[2] = {256, 193};  // E1, DS1
 
-// Names every case can use without a let line.
-const std::map<std::string, int64_t> builtin_names = {
+// Names every case can use without a let line. The input stages delay every input by lag cycles.
+std::map<std::string, int64_t> builtin_names = {
+    {"lag", 3},
     {"tracked", 0},  {"window", 1},  {"closed", 2},   {"outlier", 3},   {"early", 4},
     {"stale", 5},    {"anchor", 6},  {"filter", 0},   {"recenter", 1},  {"hold", 2},
     {"disabled", 3}, {"frame", 9375}, {"f_e1", 117281240}, {"f_ds1", 88419060},
@@ -491,5 +492,12 @@ class CaseFile : public Source {
 }  // namespace
 
 std::unique_ptr<Source> case_source(const std::string& path) { return std::make_unique<CaseFile>(path); }
+
+bool redefine(const std::string& name, int64_t value) {
+  auto found = builtin_names.find(name);
+  if (found == builtin_names.end()) return false;
+  found->second = value;
+  return true;
+}
 
 }  // namespace recovery_tests

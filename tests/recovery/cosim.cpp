@@ -43,7 +43,8 @@ struct Options {
   std::fprintf(stderr,
                "cosim: %s\n"
                "usage: cosim [--scenario NAME | --case FILE]... [--flip CYCLE[-LAST]:FIELD:BIT]... [--no-compare]\n"
-               "             [--model-only] [--events] [--coverage DIR] [--progress CYCLES] [--history LINES]\n",
+               "             [--model-only] [--events] [--define NAME=VALUE] [--coverage DIR] [--progress CYCLES]\n"
+               "             [--history LINES]\n",
                problem.c_str());
   std::exit(2);
 }
@@ -73,6 +74,11 @@ Options parse_options(int argc, char** argv) {
       flip.bit = std::stoi(text.substr(second_colon + 1));
       if (!flip.field || flip.bit < 0 || flip.bit >= flip.field->width) usage("bad --flip " + text);
       options.flips.push_back(flip);
+    } else if (option == "--define") {
+      std::string text = value();
+      size_t equals = text.find('=');
+      if (equals == std::string::npos || !redefine(text.substr(0, equals), std::stoll(text.substr(equals + 1))))
+        usage("bad --define " + text);
     } else if (option == "--no-compare") {
       options.compare = false;
     } else if (option == "--events") {

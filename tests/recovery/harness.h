@@ -48,5 +48,6 @@ class Source {
 
 std::unique_ptr<Source> named_source(const std::string& name);
 std::unique_ptr<Source> case_source(const std::string& path);
+bool redefine(const std::string& name, int64_t value);  // changes a name that every case file can use
 
 }  // namespace recovery_tests
