@@ -35,7 +35,7 @@ $(OUT)/runs/%.txt: $(OUT)/fade
 	@grep -q '^verdict' $@ || { echo "no verdict in $@"; rm -f $@.bad; mv $@ $@.bad; exit 1; }
 
 PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame \
-	fall-at-return --old-anchor_fall-at-return
+	fall-at-return --old-anchor_fall-at-return rise-at-return --old-opening_rise-at-return
 
 test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(OUT)/model_test
@@ -47,6 +47,8 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-fill_lost-frame.txt FAIL "no slip across 1 lost frame"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/fall-at-return.txt pass "output contiguous"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-anchor_fall-at-return.txt FAIL "output contiguous"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/rise-at-return.txt pass "no loss of frame outside link loss"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-opening_rise-at-return.txt FAIL "no loss of frame outside link loss"
 
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short

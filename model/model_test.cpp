@@ -69,6 +69,8 @@ std::vector<uint64_t> anchors(const Bench& bench) {
   return frames;
 }
 
+size_t anchor_count(const Bench& bench) { return anchors(bench).size(); }
+
 // Code of the tracker's report on frame n, delivered on the nominal timeline.
 int code_of(const Bench& bench, uint32_t n) {
   const RecoveryOutputs& out = bench.trace[stamp_of(n) + 9];
@@ -374,6 +376,100 @@ void test_early_frame() {
   check(out.trk_valid && out.trk_code == 4 && bench.model.counters().early == 1, "a frame before its instant is early");
 }
 
+// Once the frames stop, loss of frame follows the fifth missing instant, or the
+// 11th when the window is open.
+uint64_t loss_cycle(uint32_t stop, bool window) { return instant_of(stop + (window ? 20 : 14)) + 1; }
+
+std::string loss_text(const std::vector<uint64_t>& lof, uint32_t stop, bool window) {
+  return "loss of frame at " + cycles_text(lof) + ", expected " + std::to_string(loss_cycle(stop, window));
+}
+
+// Frames from 996 to `stop`, with switch `target` announced by the hunt frames
+// before the anchor and `extra` applied to every cycle's inputs.
+std::vector<uint64_t> stop_after(Bench& bench, uint32_t stop, uint32_t target,
+                                 const std::function<void(uint64_t, RecoveryInputs&)>& extra = nullptr) {
+  bench.run(loss_cycle(stop, true) + 20, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, stop);
+    if (target && in.frame_valid && in.frame_number < kFirst) {
+      in.switch_valid = true;
+      in.switch_frame = target;
+    }
+    if (extra) extra(t, in);
+  });
+  return lof_cycles(bench);
+}
+
+void test_window_opening() {
+  const auto effect = [](bool window) { return window ? "opens the window" : "leaves the window clear"; };
+
+  // AT THE ANCHOR
+  for (uint32_t lead : {10u, 11u}) {
+    Bench bench;
+    const std::vector<uint64_t> lof = stop_after(bench, kFirst, kFirst + lead);
+    const bool window = lead <= 10;
+    check(lof.size() == 1 && lof[0] == loss_cycle(kFirst, window),
+          "an anchor " + std::to_string(lead) + " frames before S " + effect(window) + ": " +
+              loss_text(lof, kFirst, window));
+  }
+
+  // S learnt before a link loss opens the window at the anchor only while it is kept.
+  const uint32_t target = kFirst + 40;
+  for (uint32_t anchor : {target + 31, target + 32}) {
+    Bench bench;
+    const uint64_t down = stamp_of(target + 20) + 100, up = stamp_of(anchor - 4) - 100;
+    bench.run(loss_cycle(anchor, true) + 20, [&](uint64_t t, RecoveryInputs& in) {
+      nominal_frames(t, in, anchor, [&](uint32_t n) { return n > target + 20 && n < anchor - 4; });
+      announce(in, target);
+      in.link_down = t >= down && t < up;
+    });
+    const std::vector<uint64_t> lof = lof_cycles(bench);
+    const bool window = anchor - target < 32;
+    check(anchor_count(bench) == 2 && lof.size() == 2 && lof[1] == loss_cycle(anchor, window),
+          "an anchor " + std::to_string(anchor - target) + " frames after S " + effect(window) + ": " +
+              loss_text(lof, anchor, window));
+  }
+
+  // A switch in the anchor cycle is taken after the window test, which sees the S from before.
+  for (uint32_t before : {0u, kFirst + 5}) {
+    Bench bench;
+    const uint32_t announced = before ? kFirst + 40 : kFirst + 5;
+    const std::vector<uint64_t> lof = stop_after(bench, kFirst, before, [&](uint64_t, RecoveryInputs& in) {
+      if (!in.frame_valid || in.frame_number != kFirst) return;
+      in.switch_valid = true;
+      in.switch_frame = announced;
+    });
+    const bool window = before != 0;
+    check(lof.size() == 1 && lof[0] == loss_cycle(kFirst, window),
+          std::string(window ? "a later switch in the anchor cycle keeps the window opened by the earlier S: "
+                             : "a switch announced by the anchor frame alone leaves the window clear at the anchor: ") +
+              loss_text(lof, kFirst, window));
+  }
+
+  // STALE AND EARLY FRAMES
+  for (uint32_t stop : {kFirst + 1, kFirst + 2}) {
+    Bench bench;
+    const std::vector<uint64_t> lof = stop_after(bench, stop, kFirst + 12);
+    const bool window = stop == kFirst + 2;
+    const RecoveryOutputs& out = bench.trace[stamp_of(stop) + 9];
+    check(out.trk_code == 5 && out.trk_residual == 0 && lof.size() == 1 && lof[0] == loss_cycle(stop, window),
+          "stale frame S - " + std::to_string(kFirst + 12 - stop) + " " + effect(window) +
+              " and stays stale: code " + std::to_string(out.trk_code) + ", " + loss_text(lof, stop, window));
+  }
+  for (uint32_t lead : {20u, 21u}) {
+    Bench bench;
+    const std::vector<uint64_t> lof = stop_after(bench, kFirst, kFirst + lead, [](uint64_t t, RecoveryInputs& in) {
+      if (t != kStamp + 200) return;
+      in.frame_valid = true;
+      in.frame_number = kFirst + 10;
+      in.frame_stamp = uint32_t(kStamp + 190);
+    });
+    const bool window = lead <= 20;
+    const RecoveryOutputs& out = bench.trace[kStamp + 201];
+    check(out.trk_code == 4 && lof.size() == 1 && lof[0] == loss_cycle(kFirst, window),
+          "early frame S - " + std::to_string(lead - 10) + " " + effect(window) + ": " + loss_text(lof, kFirst, window));
+  }
+}
+
 void test_landing() {
   Bench bench(0, 0xFFFD);
   const uint32_t last = kFirst + 42;
@@ -511,6 +607,7 @@ int main() {
   test_hunt();
   test_switch_in_hunt();
   test_early_frame();
+  test_window_opening();
   test_landing();
   test_count_wrap();
   test_write_port();

@@ -19,6 +19,7 @@ constexpr uint32_t kFrameTicks = 9375;
 constexpr int32_t kSpacingTolerance = 64;
 constexpr uint8_t kAnchorRun = 4;
 constexpr int32_t kSwitchMemory = 32;       // frames after S in which an anchor keeps it
+constexpr uint32_t kWindowLead = 10;        // frames before S at which the window opens
 constexpr uint32_t kFirstLanding = 16;
 constexpr uint64_t kPassLength = 16;
 constexpr uint64_t kPassLatency = 12;
@@ -87,6 +88,8 @@ struct Tracker {
   uint8_t run = 0;                       // steady arrivals in hunt
   uint32_t last_t = 0;
   uint32_t strobe_tick = 0;              // tL
+
+  bool near_switch(uint32_t n) const { return known && int32_t(n - (switch_frame - kWindowLead)) >= 0; }
 };
 
 }  // namespace
@@ -442,8 +445,8 @@ void RecoveryModel::State::hunt(const RecoveryInputs& in, Tracker& after, Recove
   after.offset = int32_t(kAnchorOffset);
   after.age = after.missing = after.outliers = after.steady = after.run = 0;
   after.sum = 0;
-  after.window = false;
   after.known = now.known && int32_t(n - now.switch_frame) < kSwitchMemory && !options.old_anchor;
+  after.window = after.known && now.near_switch(n) && !options.old_opening;
   after.last_r = 0;
   after.locked = true;
   next.trk_valid = true;
@@ -486,18 +489,20 @@ void RecoveryModel::State::follow(const RecoveryInputs& in, Tracker& after, Reco
     next.trk_valid = true;
     next.trk_frame = n;
     next.trk_residual = 0;
-    if (int32_t(n - now.index) >= 0) {
-      next.trk_code = kEarly;
-      ++counters.early;
-    } else if (int32_t(now.index - n) > 32 || int32_t(n - now.first) < 0) {
-      next.trk_code = kStale;
-      ++counters.stale;
+    const bool opening = now.near_switch(n);
+    const bool early = int32_t(n - now.index) >= 0;
+    const bool stale = !early && (int32_t(now.index - n) > 32 || int32_t(n - now.first) < 0);
+    if (early || stale) {
+      next.trk_code = early ? kEarly : kStale;
+      ++(early ? counters.early : counters.stale);
+
+      // The 15 frames after an anchor are stale, so they must open the window
+      // too, or a latency rise at a switch among them runs out of instants.
+      if (opening && !options.old_opening) after.window = true;
     } else {
       const int32_t r = int32_t(t - now.history[n % 32] - uint32_t(now.offset));
       next.trk_residual = r;
-      bool in_window = now.window;
-      if (now.known && int32_t(n - (now.switch_frame - 10)) >= 0) in_window = true;
-      if (in_window) {
+      if (now.window || opening) {
         const int32_t since = int32_t(n - now.switch_frame);
         after.window = true;
         next.trk_code = kWindow;

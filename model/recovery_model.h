@@ -27,6 +27,7 @@ struct RecoveryOutputs {           // the registered outputs during that same cy
 struct ModelOptions {
   bool old_window = false;         // close the absorption window ten frames after the switch
   bool old_anchor = false;         // anchor on the first frame, ignore switches in hunt, forget S at the anchor
+  bool old_opening = false;        // open the window only on a used frame, never at the anchor or on early and stale frames
 };
 
 struct RecoveryCounters {
