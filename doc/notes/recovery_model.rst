@@ -22,13 +22,13 @@ File                              Contents
 ================================  =====================================================================================================================  =============
 Target                            Runs                                                                                                                   Time
 ================================  =====================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the three planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 2.5 min
+``make -C model -j5 test``        unit checks, then the four planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 3 min
 ``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    4 s
-``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.5 min
-``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    about 4 min
+``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.2 min
+``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    4 to 5 min
 ================================  =====================================================================================================================  =============
 
-``directed`` exits 1 while ``rise-at-return`` misses its bars (see Findings).
+``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the four reports that ``test`` left.
 
 Model
 -----
@@ -37,12 +37,11 @@ In every cycle the model first reads its registers and the inputs of the cycle, 
 
 The reader's bit address is formed as (``rcount`` + ``base``) mod 73,728 at every read, and the writer's as ``W`` mod 73,728, so neither is kept as a separate register that could drift from its count.
 
-The hunt rules of the specification leave a few points open. We decided them as follows, and the RTL must follow them or the co-simulation fails:
+The specification fixes the finer points of the hunt rules: ``last_t`` is written only in hunt, a ``switch_valid`` in hunt is taken while ``link_down`` is high, a hunt frame other than the anchor raises no ``trk_valid``, and the anchor cycle tests the ``S`` from before the cycle. A few consequences are worth knowing when a co-simulation miss has to be read:
 
-- A frame in hunt that does not anchor raises no ``trk_valid``, because ``trk_code`` has no value for it. Only the anchor frame is reported.
-- ``last_t`` is written only in hunt. While ``locked`` is set it keeps the anchor frame's stamp, so the first frame after a loss of frame is never steady and the next anchor takes five frames.
-- A ``switch_valid`` in hunt is taken even while ``link_down`` is high, because only ``frame_valid`` is ignored then. No scenario raises the two together.
-- In the anchor cycle the test ``n`` - ``S`` < 32 uses the ``S`` known before the cycle, and a ``switch_valid`` of the same cycle is applied afterwards by the usual rule, as it is for the frame that closes a window.
+- While ``locked`` is set ``last_t`` keeps the anchor frame's stamp, so the first frame after a loss of frame is never steady and the next anchor takes five frames.
+- In the anchor cycle the switch test compares ``switch_frame`` with ``last`` and ``S`` as they were before the cycle, which makes ``last`` the hunt frame before the anchor. The switch's write wins over the keep test's clear. A switch announced only by the anchor frame is therefore known after the anchor, but opens no window there, and the window opens with the first frame at or after its ``S`` - 10.
+- An early or stale frame that opens the window is still reported with code 4 or 5 and residual 0.
 - ``run`` is 0 whenever ``locked`` is set, so the rule that loss of frame clears ``run`` changes nothing in the model.
 
 Scenario
@@ -97,12 +96,19 @@ rise-at-return          2.5 s   start in profile 0, steps 0 to 1 at 1 s and 2 s,
                                 ``S`` - 5 and then ``S`` - 2
 ======================  ======  ============================================================  ==============================
 
-``fade-short`` does not settle the loops and checks no settling or phase bar. ``fade --old-window`` closes the absorption window ten frames after the switch as the plan did, ``--old-anchor`` anchors on the first frame in hunt, ignores ``switch_valid`` in hunt and forgets ``S`` at the anchor as the earlier rule did, and ``--no-fill`` turns the fill rule off. The return scenarios step back between their two events (1 to 0 at 1.5 s in ``fall-at-return``, the reverse step at 1.5 s in the last two).
+``fade-short`` does not settle the loops and checks no settling or phase bar. The return scenarios step back between their two events (1 to 0 at 1.5 s in ``fall-at-return``, the reverse step at 1.5 s in the last two).
+
+Four options of the runner put an earlier rule back for the planted-fault runs:
+
+- ``--old-window`` closes the absorption window ten frames after the switch, as the plan did.
+- ``--old-anchor`` anchors on the first frame in hunt, ignores ``switch_valid`` in hunt and forgets ``S`` at the anchor.
+- ``--old-opening`` opens the window only on a frame that is neither early nor stale, never at the anchor.
+- ``--no-fill`` turns the fill rule off.
 
 Findings
 --------
 
-Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.8 ms after the link. ``fade-short`` and every directed scenario pass except ``rise-at-return``.
+Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.8 ms after the link. ``fade-short`` and all eight directed scenarios pass.
 
 The first run of the model, against the earlier rules, showed five faults, and each went with its own rule:
 
@@ -114,14 +120,15 @@ The first run of the model, against the earlier rules, showed five faults, and e
 
 **Link return during a catch-up.** Under the rule that anchored on the first frame, a link return while the modem was still catching up after a latency fall anchored the timeline up to 1 ms early. The first re-center then placed the reader before the anchor frame, and ``fall-at-return`` sent 400 to 592 pre-loss bits per E1 circuit after AIS was removed. At the second return the anchor frame was the last announcing header, so the switch was never known and loss of frame followed 3.0 ms after the return. The hunt rule fixes both. Frames that catch up arrive 78 us apart and never count as steady, so both anchors now fall on frame ``S`` + 25, after the catch-up, and the switch taken in hunt is kept across the anchor. The output is contiguous from AIS removal, and slip-free service returns 4.8 and 4.5 ms after the link. ``--old-anchor`` gives the earlier figures exactly.
 
-**Anchor shortly before a latency rise.** ``rise-at-return`` misses the bar on loss of frame outside link loss. The anchor clears ``window``, and only a frame that is used sets it again, but the 15 frames after the anchor are stale. When the tracker anchors on frame ``S`` - 16 to ``S`` - 1 and the latency then rises by 1 ms, eight frames pass without an arrival while ``window`` is clear, so ``missing`` reaches 5. At the first return the tracker anchors on ``S`` - 1 at 1.000188 s and declares loss of frame at 1.000750 s. It anchors again on ``S`` + 4, and slip-free service returns 4.38 ms after the link, so the 2 s limit holds with a spurious loss of frame.
+**Anchor shortly before a latency rise.** Under the hunt rule alone, ``rise-at-return`` declared a spurious loss of frame. The anchor cleared ``window``, and only a frame that was used set it again, but the 15 frames after an anchor are stale. When the tracker anchored on frame ``S`` - 16 to ``S`` - 1 and the latency then rose by 1 ms, eight frames passed with ``window`` clear, so ``missing`` reached 5. At the first return the tracker anchored on ``S`` - 1 at 1.000188 s and lost the frame at 1.000750 s.
 
-- We probed returns that leave from 26 frames before to 2 frames after a 1 ms step. Under the hunt rule every return that leaves 5 to 20 frames before a rise fails in this way, and every other return passes, falls included. Under the earlier rule returns leaving 1 to 16 frames before a rise and 1 to 6 before a fall failed.
-- Setting ``window`` at the anchor and for early and stale frames, whenever a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, would close the gap. A scratch copy of the model with that change passed every probe, the unit checks and the four return scenarios. The model does not carry it, because the specification does not.
+The window now opens at the anchor when the kept ``S`` is near, and on early and stale frames by the usual test. The anchor on ``S`` - 1 opens it at once, the rise leaves nine instants without a frame against the limit of 11, and the window absorbs the 1 ms rise into ``offset`` (75,000 ticks) and closes on ``S`` + 39. Slip-free service returns 3.76 ms after the link instead of 4.38 ms, and no directed scenario other than ``rise-at-return`` changes in any figure. ``--old-opening`` gives the earlier figures exactly.
+
+We probed single 50 ms link returns that leave from 26 frames before to 2 frames after a 1 ms step at +100 ppm of far reference. Every return passes under the present rule, rises and falls alike. Under ``--old-opening`` every return whose first frame is ``S`` - 20 to ``S`` - 5 before a rise fails on the loss-of-frame bar, as recorded before the change.
 
 **Returns around the announcements.** ``return-after-announce`` anchors on ``S`` + 4 after the rise and on ``S`` + 12 after the fall, and keeps the switch known before the loss. ``return-before-announce`` anchors on ``S`` - 13 and on ``S`` - 16, the first announcing header, and absorbs the catch-up that follows in the window. Both pass, and both pass under ``--old-anchor`` as well. Our modem drops the frames that were ready during a loss, so a return after the last announcing header is never followed by a catch-up, and the rule that keeps ``S`` across the anchor changes no outcome here. The unit checks cover it.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probe of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and is not in the repository.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository.
