@@ -104,12 +104,13 @@ module tb_modem #(
   endfunction
 
   // RADIO
-  // A frame leaves the far modem after the latency of the profile it travelled in, and never
-  // before the frame ahead of it.
+  // A frame leaves the far modem after the latency of the profile it travelled in, counted from
+  // its start column, and never before the frame ahead of it. Counting from the start keeps the
+  // arrival of a frame independent of its length, so a step at equal latencies moves nothing.
   function automatic void carry(int e, tb_frame frame);
     tb_frame copy = new();
     copy.bytes = frame.bytes;
-    copy.release_ns = frame.end_ns + latency_ns[e][radio_profile[e]];
+    copy.release_ns = frame.start_ns + latency_ns[e][radio_profile[e]];
     if (copy.release_ns < last_release_ns[e]) copy.release_ns = last_release_ns[e];
     last_release_ns[e] = copy.release_ns;
     if (corrupt_count[e] > 0 && corrupt_byte[e] < copy.bytes.size()) begin
