@@ -53,6 +53,8 @@ The tracker does all of a frame's work in the cycle of ``frame_valid``, because 
 - the window's closing offset is taken from a register holding 8 x ``offset`` + ``sum``, so ``offset`` + ((``sum`` + ``r``) >>> 3) is one addition after ``r``, with the 32-bit wrap of ``sum`` put back in the top three bits;
 - the timeline corrections use only ``r``[9:0], because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
 
+In hunt the tracker keeps the last frame's stamp plus 9,375 - 64 and plus 9,375 + 64 instead of the stamp, so the spacing test is the sign of two subtractions.
+
 The register ``offset`` + ``last_r`` is reloaded from the other registers in every cycle without an accepted frame. It is wrong only in the cycle after a window closes, in which no frame can be in a window, because a new window needs a ``switch_valid`` first.
 
 The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read, so a frame reads the value written 32 instants earlier even when an instant writes the same entry in its cycle.
@@ -108,6 +110,7 @@ Decisions
 
 The specification leaves the following points open. We decided them as the recovery model does, so that the two agree bit for bit.
 
+- A frame in hunt raises ``trk_valid`` only when it anchors.
 - A landing request is made in the cycle of ``land_valid``, and ``W`` is taken in that cycle.
 - A landing that meets a hold request in the same cycle is dropped and counted in ``land_dropped_count``.
 - A latch strobe while a sampling sequence runs restarts it at circuit 0.
@@ -139,7 +142,7 @@ Verification
 - ``verilator --lint-only -Wall`` is clean on the seven files. Two warnings are waived in place, each with its reason: the unused bits of the tracker's sign-test function, and the buffer's power-up initializer.
 - Yosys ``read_slang`` parses the files in any order.
 - The bring-up bench runs 1,200 frames with 16 offset sources (12 E1, 4 DS1), a 3,000-tick latency step inside an announced switch, a 40-frame link loss and one malformed write. It checks that every circuit re-centers twice, holds twice, ends with its line carrying the source bits in order, that the window closes once and that one loss of frame and one bad write are counted. With TDATA inverted in a copy of the buffer it reports all 16 circuits failed.
-- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 18 directed cases.
+- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 23 directed cases.
 
 Known limits
 ------------

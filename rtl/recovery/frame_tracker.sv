@@ -57,7 +57,8 @@ module frame_tracker
   logic [31:0] last_next;          // last + 1
   logic [3:0]  steady_run;         // steady run length in the window
   logic [2:0]  hunt_run;           // steady arrivals in hunt
-  logic [31:0] expected_stamp;     // stamp of the last frame + 9,375
+  logic [31:0] spacing_low;        // stamp of the last frame + 9,375 - 64
+  logic [31:0] spacing_high;       // and + 9,375 + 64
   logic [31:0] sum;
   logic [35:0] scaled_sum;         // 8 x offset + sum
   logic [31:0] offset_last;        // offset + last residual
@@ -117,14 +118,14 @@ module frame_tracker
 
   logic        small_step;
   logic        small_residual;
-  logic [31:0] spacing;
+  logic        consecutive;        // n = last + 1
   logic        hunt_steady;
   logic [2:0]  hunt_next;
 
   always_comb begin
-    spacing = frame_stamp - expected_stamp;
-    hunt_steady = frame_number == last_next
-                  && ((spacing[31:7] == '0 && (!spacing[6] || spacing[5:0] == '0)) || &spacing[31:6]);
+    // |t - last_t - 9,375| <= 64 as two sign tests, exact over the 32-bit range
+    consecutive = frame_number == last_next;
+    hunt_steady = consecutive && !negative(frame_stamp, spacing_low) && !negative(spacing_high, frame_stamp);
     hunt_next = hunt_steady ? hunt_run + 3'd1 : 3'd0;
     anchor = !locked && !link_down && frame_valid && hunt_next == 3'd4;
     used = locked && frame_valid;
@@ -141,7 +142,7 @@ module frame_tracker
     small_step = (step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3];
     small_residual = (residual[31:9] == '0 && (!residual[8] || residual[7:0] == '0)) || &residual[31:8];
     // The jump from the last residual is tested without 32-bit overflow.
-    steady = frame_number == last_next && small_step
+    steady = consecutive && small_step
              && !(residual[31] != last_residual[31] && step[31] != residual[31]);
     steady_next = steady ? steady_run + 4'd1 : 4'd0;
     sum_wrapped = sum + residual;
@@ -240,7 +241,8 @@ module frame_tracker
       last_next <= 32'd1;
       steady_run <= '0;
       hunt_run <= '0;
-      expected_stamp <= 32'd9_375;
+      spacing_low <= 32'd9_311;
+      spacing_high <= 32'd9_439;
       sum <= '0;
       scaled_sum <= '0;
       offset_last <= '0;
@@ -283,7 +285,8 @@ module frame_tracker
         hunt_run <= anchor ? 3'd0 : hunt_next;
         last <= frame_number;
         last_next <= frame_number + 32'd1;
-        expected_stamp <= frame_stamp + 32'd9_375;
+        spacing_low <= frame_stamp + 32'd9_311;
+        spacing_high <= frame_stamp + 32'd9_439;
       end
       if (anchor) begin
         locked <= 1'b1;
