@@ -134,7 +134,7 @@ Planted faults
 Plant                  Bad input                                                                 Must show
 =====================  ========================================================================  ==================================
 ``flip-tdata``         ``anchor`` with TDATA bit 3 inverted in cycle 170,000                     ``field tdata``
-``flip-update``        ``anchor`` with ``upd_base`` bit 0 inverted at circuit 0's re-center      ``field upd_base``
+``flip-update``        ``anchor`` with ``upd_base`` bit 0 inverted in cycles 196,000 to 196,060  ``field upd_base``
 ``wrong-expectation``  a case expecting the hold pass one cycle late                             ``MISSED``
 ``unreadable-case``    a case with a misspelt command                                            ``cannot read``
 ``missing-case``       a case file that does not exist                                           ``cannot open``
@@ -145,4 +145,4 @@ Plant                  Bad input                                                
 ``ds1-target``         an RTL copy with the DS1 target ``V`` of 4,633 bits                        ``MISMATCH`` in ``disabled``
 =====================  ========================================================================  ==================================
 
-The RTL plants are made by ``sed`` on a copy of ``rtl/recovery`` in ``build/tests_recovery/mutants``, never in the repository. A plant whose edit matches nothing fails the script. The RTL has no parameters to override with ``-G``, because its constants are package parameters.
+The range of ``flip-update`` holds circuit 0's re-center pass, and the field is compared only in its cycles. ``COSIM_FLAGS`` passes options such as ``--define lag=0`` to every run of the script. The RTL plants are made by ``sed`` on a copy of ``rtl/recovery`` in ``build/tests_recovery/mutants``, never in the repository. A plant whose edit matches nothing fails the script. The RTL has no parameters to override with ``-G``, because its constants are package parameters.

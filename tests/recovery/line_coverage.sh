@@ -2,7 +2,7 @@
 # Line coverage of the RTL files under a folder, from a Verilator lcov file; exits 1 below the bar.
 set -euo pipefail
 info=$1
-folder=$(cd "$2" && pwd)
+folder=$(cd "$2" && pwd -P)
 bar=${3:-0}
 test -s "$info" || { echo "no coverage data in $info"; exit 1; }
 awk -v folder="$folder/" -v bar="$bar" '

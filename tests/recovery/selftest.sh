@@ -1,5 +1,6 @@
 #!/bin/bash
 # Every run below has a planted fault and must fail. The script fails when one of them passes.
+# COSIM_FLAGS adds options to every run, such as --define lag=0.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -7,6 +8,7 @@ build=${BUILD:-$root/build/tests_recovery}
 rtl_dir=${RTL_DIR:-$root/rtl/recovery}
 cases=$root/tests/cases/recovery
 cosim=$build/cosim
+read -r -a flags <<< "${COSIM_FLAGS:-}"
 logs=$build/selftest
 rm -rf "$logs" && mkdir -p "$logs"
 status=0
@@ -58,28 +60,28 @@ plant() {
 
 # BASELINES
 for name in anchor outliers disabled; do
-  expect_pass "$name" "$cosim" --case "$cases/$name.case"
+  expect_pass "$name" "$cosim" "${flags[@]}" --case "$cases/$name.case"
 done
-expect_pass fade-short-model "$cosim" --model-only --scenario fade-short
+expect_pass fade-short-model "$cosim" "${flags[@]}" --model-only --scenario fade-short
 
 # HARNESS
-expect_failure flip-tdata "field tdata" "$cosim" --case "$cases/anchor.case" --flip 170000:tdata:3
-expect_failure flip-update "field upd_base" "$cosim" --case "$cases/anchor.case" --flip 158012:upd_base:0
-expect_failure wrong-expectation "MISSED" "$cosim" --case "$cases/bad/wrong-expectation.case"
-expect_failure unreadable-case "cannot read" "$cosim" --case "$cases/bad/unreadable.case"
-expect_failure missing-case "cannot open" "$cosim" --case "$cases/absent.case"
-expect_failure unknown-scenario "FAIL" "$cosim" --scenario no-such-scenario
-expect_failure time-out "" timeout 2 "$cosim" --model-only --scenario fade-short
+expect_failure flip-tdata "field tdata" "$cosim" "${flags[@]}" --case "$cases/anchor.case" --flip 170000:tdata:3
+expect_failure flip-update "field upd_base" "$cosim" "${flags[@]}" --case "$cases/anchor.case" --flip 196000-196060:upd_base:0
+expect_failure wrong-expectation "MISSED" "$cosim" "${flags[@]}" --case "$cases/bad/wrong-expectation.case"
+expect_failure unreadable-case "cannot read" "$cosim" "${flags[@]}" --case "$cases/bad/unreadable.case"
+expect_failure missing-case "cannot open" "$cosim" "${flags[@]}" --case "$cases/absent.case"
+expect_failure unknown-scenario "FAIL" "$cosim" "${flags[@]}" --scenario no-such-scenario
+expect_failure time-out "" timeout 2 "$cosim" "${flags[@]}" --model-only --scenario fade-short
 
 # The sinks of fade-short see circuit 0 inverted for 1,000 cycles in service.
-expect_failure scenario-bar "bars were missed" "$cosim" --model-only --scenario fade-short --flip 20000000-20000999:tdata:0
+expect_failure scenario-bar "bars were missed" "$cosim" "${flags[@]}" --model-only --scenario fade-short --flip 20000000-20000999:tdata:0
 
 # RTL
 if plant outlier-edge frame_tracker.sv "s/residual\[7:0\] == '0)/residual[7:1] == '0)/"; then
-  expect_failure outlier-edge "MISMATCH" "$build/mutants/outlier-edge/cosim" --case "$cases/outliers.case"
+  expect_failure outlier-edge "MISMATCH" "$build/mutants/outlier-edge/cosim" "${flags[@]}" --case "$cases/outliers.case"
 fi
 if plant ds1-target recovery_pkg.sv "s/TARGET_DS1 = 20'd4_632/TARGET_DS1 = 20'd4_633/"; then
-  expect_failure ds1-target "MISMATCH" "$build/mutants/ds1-target/cosim" --case "$cases/disabled.case"
+  expect_failure ds1-target "MISMATCH" "$build/mutants/ds1-target/cosim" "${flags[@]}" --case "$cases/disabled.case"
 fi
 
 exit $status
