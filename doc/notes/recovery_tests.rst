@@ -146,3 +146,52 @@ Plant                  Bad input                                                
 =====================  ========================================================================  ==================================
 
 The range of ``flip-update`` holds circuit 0's re-center pass, and the field is compared only in its cycles. ``COSIM_FLAGS`` passes options such as ``--define lag=0`` to every run of the script. The RTL plants are made by ``sed`` on a copy of ``rtl/recovery`` in ``build/tests_recovery/mutants``, never in the repository. A plant whose edit matches nothing fails the script. The RTL has no parameters to override with ``-G``, because its constants are package parameters.
+
+Results
+-------
+
+Every run below was made on a copy of the named commit's ``model``, ``rtl/recovery`` and tests, taken with ``git archive``, so that work in progress in the shared tree did not enter it.
+
+=====================================================  ============================  ==========================================  ==========
+Run                                                    RTL and model                 Result                                      Wall time
+=====================================================  ============================  ==========================================  ==========
+``short``, the 18 cases of that time                   014b1a4 (model bfd732b)       19 of 19 pass                               about 3 min
+``short`` with ``--define lag=0``                      cf2a26b (RTL 13b4370, model   24 of 24 pass, no mismatch in any cycle     3 min 11 s
+                                                       4761c7b)
+the 23 cases with ``lag`` = 3                          cf2a26b                       no mismatch, 21 cases miss expectations     1 min 30 s
+``selftest`` with ``--define lag=0``                   cf2a26b                       every plant caught, every baseline passes   about 2 min
+=====================================================  ============================  ==========================================  ==========
+
+``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
+
+Line coverage of ``rtl/recovery`` from ``short`` with ``--define lag=0`` on cf2a26b:
+
+=======================  =============  ========
+File                     Lines covered  Coverage
+=======================  =============  ========
+``filter_engine.sv``     267 of 278     96.0%
+``frame_tracker.sv``     188 of 188     100%
+``elastic_buffer.sv``    78 of 78       100%
+``read_history.sv``      17 of 17       100%
+``nco.sv``               14 of 14       100%
+``recovery_channel.sv``  5 of 5         100%
+total                    569 of 580     98.1%
+=======================  =============  ========
+
+Ten of the eleven lines left are bodies of functions in ``filter_engine.sv`` (``modulo`` and ``nine_table``). Verilator 5.046 counts no hit inside a function, which we confirmed on a four-line module whose function runs in every cycle and shows 0. The eleventh is the negative saturation of the integrator, which needs 16 filter passes with an error near -2^23 and therefore a fill 32,768 bits below ``V``. The live fill is then negative and the pass re-centers instead, so we think the line cannot be reached. Before the ``saturation``, ``long-loss`` and ``window-wrap`` cases were added, the short run left the negative error clamp, the positive integrator saturation and the window sum's 32-bit wrap uncovered (97.4% on 014b1a4).
+
+Listed misses
+~~~~~~~~~~~~~
+
+- *Input stages.* The specification puts three register stages on every input of the channel. Neither the RTL of cf2a26b nor the model of cf2a26b has them. RTL and model agree in every cycle, but 21 of the 23 cases miss the expectations derived with ``lag`` = 3 (for example ``anchor`` expects the anchor's ``trk_valid`` in cycle 40,044 and sees it in cycle 40,041). ``make short`` therefore fails until both have the stages.
+- *Hunt.* The RTL before 13b4370 anchored on the first frame. On c8c9b8c every case with frames failed at cycle 2,541 on ``locked`` (RTL 1, model 0), the cycle after frame 996 arrived, because the specification's Hunt and anchor rule waits for four steady arrivals. 13b4370 fixed it.
+- *Anchor lead.* The RTL before 3a1de5d anchored 84,375 ticks ahead. Every case failed at the anchor on ``trk_instant`` (RTL 0x2c6f000000, model 0x1a1f000000 for a stamp of 2,000). 3a1de5d fixed it.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The rule for outputs in reset is ours. A design that resets asynchronously would show reset values in the first reset cycle and fail there.
+- The frames of the two slips in ``slip`` come from a model run.
+- The streams of the case files write exactly ``NOM`` bits a frame to every circuit. Offsets, drift and fill bits reach the channel only through the named scenarios.
+- ``tick`` never wraps in a run, because 2^32 cycles are 57 s and the longest scenario is 15 s.
+- ``lost-frame``, ``latency-fall``, ``link-loss`` and ``step-pair`` (``make named``) were started on 014b1a4 and stopped unfinished after 100 million cycles to free the machine for the full fade. They have not been co-simulated to the end.
