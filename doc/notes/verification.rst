@@ -8,8 +8,8 @@ The circuit path is checked at two levels. Unit testbenches drive the link and c
 ============  =========================================================  =====================
 Target        Contents                                                   Time on this machine
 ============  =========================================================  =====================
-``units``     model self-checks and the unit benches                     about 3 min
-``mutants``   each unit bench against a copy of the RTL with a fault     about 2 min
+``units``     model self-checks and the unit benches                     about 4 min
+``mutants``   each unit bench against a copy of the RTL with a fault     about 2.5 min
 ``top``       pin-level bench, short case                                about 8 min
 ``top-core``  unit-level bench, short case                               about 8 min
 ``top-long``  both top benches, long case                                about 35 min each
@@ -70,7 +70,7 @@ Every frame from an image must pass these checks at its modem:
 - an announcement only of the switch that the modem accepted;
 - no more bytes than the radio's capacity in its current profile, taken as the payload rate times 125 us less 100 ppm, rounded down: 7,811, 6,249, 4,687, 3,905, 3,124, 2,343, 1,562 and 781 bytes.
 
-The radio carries each frame to the other modem after the latency of the profile it travelled in (scripted per direction and profile, 300 us by default), in order, and never earlier than the frame ahead of it. The far modem sends a frame once its time has come, between columns, with idles and its control words between frames.
+The radio carries each frame to the other modem after the latency of the profile it travelled in (scripted per direction and profile, 300 us by default), in order, and never earlier than the frame ahead of it. The latency is counted from the frame's start column, so that a step at equal latencies moves no arrival. Counted from the frame's end, a step would move every arrival by the change in link time (up to 70 us), which the tracker absorbs only when the step was announced. The far modem sends a frame once its time has come, between columns, with idles and its control words between frames.
 
 The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats its own words every 8 us until acknowledged, and 40 tries without an ``ACK`` fail the run. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
 
@@ -146,7 +146,7 @@ The top-level short case was seen failing once without ``disarm`` before its lin
 Results
 -------
 
-These are the results of the last runs, on the committed units and on the top level as wired at the time of writing. The long case and ``top-core`` are reported in the run records when they have been run in full.
+These are the results of the last runs, on the committed units and on the top level as wired at the time of writing.
 
 ======================  ======  ==========================================================================================
 Bench                   Result  Figures
@@ -161,6 +161,7 @@ Bench                   Result  Figures
 ``mapper_demapper``     pass    127 frames mapped and checked, 120 landed, counters as planted
 ``mutants``             pass    5 of 5 planted faults caught
 ``tb_top`` short        pass    19.5 ms: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
+``tb_core`` long        pass    88.5 ms: 10 and 8 steps, 1 cancel, every fault of the case, no violation on any of the 32 circuits, service back after the clock loss, the link loss and each reset
 ======================  ======  ==========================================================================================
 
 Interface assumptions

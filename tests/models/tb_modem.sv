@@ -58,6 +58,8 @@ module tb_modem #(
   int last_acted [2] = '{-1, -1};
   logic [63:0] last_acted_word [2];
 
+  bit trace = $test$plusargs("trace_words");
+
   // results
   int violations = 0;
   string first_violation = "";
@@ -85,6 +87,7 @@ module tb_modem #(
   endfunction
 
   function automatic void to_image(int e, logic [63:0] word);
+    if (trace) $display("%0.3f us modem %s sends %016h", $realtime / 1000.0, end_name(e), word);
     if (corrupt_words[e] > 0) begin
       corrupt_words[e]--;
       word ^= 64'h0000_0100_0000_0000;
@@ -158,6 +161,9 @@ module tb_modem #(
     last_start_ns[e] = frame.start_ns;
 
     // profile, switch and announcement
+    if (trace && (announced || current != radio_profile[e]))
+      $display("%0.3f us modem %s: frame %0d CUR %0d NXT %0d ANN %b SW %04h", $realtime / 1000.0, end_name(e), number,
+               current, next, announced, switch_low);
     if (pending_profile[e] >= 0 && number == pending_frame[e]) begin
       if (current != pending_profile[e])
         violation(e, $sformatf("switch frame %0d sent in profile %0d, accepted %0d", number, current, pending_profile[e]));
@@ -198,6 +204,8 @@ module tb_modem #(
     logic [39:0] argument = word[47:8];
     logic [31:0] switch_frame = argument[31:0];
     words_from_image[e]++;
+    if (trace) $display("%0.3f us modem %s takes %016h, pending %0d at %0d", $realtime / 1000.0, end_name(e), word,
+                        pending_profile[e], pending_frame[e]);
     if (!control_word_good(word)) begin
       violation(e, $sformatf("word %016h from the image fails its CRC", word));
       return;
