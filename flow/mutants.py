@@ -47,8 +47,10 @@ operator("lpf-site-swap", r'SITE "([A-Z]+)(\d+)"',
 
 
 def applicable(path, line):
-    code = _code_part(line)
-    if not code.strip() or code.strip().startswith(("`", "import", "module", "parameter", "localparam")):
+    code = _code_part(line).strip()
+    declarations = ("`", "import", "module", "parameter", "localparam", "input", "output", "inout", "logic", "wire",
+                    "reg", "typedef", "genvar", "function", "task", "int ", "bit ", ".", "(*")
+    if not code or (path.endswith(".sv") and code.startswith(declarations)):
         return []
     found = []
     for name, (pattern, _, files) in OPERATORS.items():
