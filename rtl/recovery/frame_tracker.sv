@@ -82,8 +82,10 @@ module frame_tracker
       history[index[4:0]] <= instant[55:24];
 
   // FRAME CLASSIFICATION
+  logic        hunting;            // a frame in hunt
   logic        anchor;
   logic        used;
+  logic        restart;            // the window's steady run starts again
   logic        early;
   logic        stale;
   logic        accepted;
@@ -91,8 +93,6 @@ module frame_tracker
   logic [31:0] arrival;            // stamp less the instant, offset + residual
   logic        in_window;
   logic        steady;
-  logic [3:0]  steady_next;
-  logic [31:0] sum_next;
   logic        closing;
   logic        window_limit;
   logic        outlier;
@@ -127,7 +127,8 @@ module frame_tracker
     consecutive = frame_number == last_next;
     hunt_steady = consecutive && !negative(frame_stamp, spacing_low) && !negative(spacing_high, frame_stamp);
     hunt_next = hunt_steady ? hunt_run + 3'd1 : 3'd0;
-    anchor = !locked && !link_down && frame_valid && hunt_next == 3'd4;
+    hunting = !locked && !link_down && frame_valid;
+    anchor = hunting && hunt_next == 3'd4;
     used = locked && frame_valid;
     early = !negative(frame_number, index);
     stale = !early && ((!negative(index, frame_number) && !negative(index_behind, frame_number))
@@ -144,9 +145,8 @@ module frame_tracker
     // The jump from the last residual is tested without 32-bit overflow.
     steady = consecutive && small_step
              && !(residual[31] != last_residual[31] && step[31] != residual[31]);
-    steady_next = steady ? steady_run + 4'd1 : 4'd0;
+    restart = !steady || steady_run == 4'd7;
     sum_wrapped = sum + residual;
-    sum_next = steady ? sum_wrapped : 32'd0;
     closing = in_window && steady && steady_run == 4'd7
               && !negative(frame_number, switch_at) && !negative(frame_number, switch_close);
     window_limit = in_window && !closing
@@ -281,98 +281,110 @@ module frame_tracker
       // Hunt and anchor
       if (!locked && link_down)
         hunt_run <= '0;
-      if (!locked && !link_down && frame_valid) begin
+      if (hunting) begin
         hunt_run <= anchor ? 3'd0 : hunt_next;
-        last <= frame_number;
-        last_next <= frame_number + 32'd1;
         spacing_low <= frame_stamp + 32'd9_311;
         spacing_high <= frame_stamp + 32'd9_439;
       end
       if (anchor) begin
         locked <= 1'b1;
+        // A switch less than 32 frames before the anchor frame is kept.
+        known <= known && !(!negative(frame_number, switch_at) && !negative(frame_number, switch_close));
+      end
+
+      // Every hunt frame loads the anchor's values, which nothing reads before
+      // locked is set, so only locked, the known switch and the hunt count
+      // wait for the late anchor decision.
+
+      // Timeline
+      if (hunting) begin
         instant <= {frame_stamp, 24'd0} + 56'({period, 3'd0}) + 56'({period, 1'd0}) - {ANCHOR_LEAD, 24'd0};
         index <= frame_number + 32'd10;
         index_behind <= frame_number - 32'd23;
         latched <= frame_number + 32'd9;
         first <= frame_number + 32'd16;
-        offset <= ANCHOR_LEAD;
-        age <= '0;
-        missing <= '0;
-        outliers <= '0;
-        steady_run <= '0;
-        sum <= '0;
-        scaled_sum <= {ANCHOR_LEAD[31], ANCHOR_LEAD, 3'd0};
-        offset_last <= ANCHOR_LEAD;
-        window <= 1'b0;
-        // A switch less than 32 frames before the anchor frame is kept.
-        known <= known && !(!negative(frame_number, switch_at) && !negative(frame_number, switch_close));
-        last_residual <= '0;
-        trk_code <= CODE_ANCHOR;
-      end
-
-      // Instants and accepted frames
-      if (locked) begin
+      end else if (locked) begin
         case ({due, correct})
           2'b00: instant <= instant;
           2'b01: instant <= instant_moved;
           2'b10: instant <= instant_plus;
           default: instant <= instant_plus_moved;
         endcase
-        if (correct)
-          period <= period + period_step;
         if (due) begin
           index <= index + 32'd1;
           index_behind <= index_behind + 32'd1;
           latched <= index;
         end
-        missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
+      end
+      if (correct)
+        period <= period + period_step;
 
+      // Frame counts
+      if (hunting) begin
+        age <= '0;
+        missing <= '0;
+        outliers <= '0;
+      end else if (locked) begin
+        missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
         if (frame_valid && age != '1)
           age <= age + 8'd1;
-
-        if (used && early) begin
-          trk_code <= CODE_EARLY;
-          early_count <= early_count + 16'd1;
-        end
-
-        if (used && stale) begin
-          trk_code <= CODE_STALE;
-          stale_count <= stale_count + 16'd1;
-        end
-
-        // A closing leaves offset_last wrong for one cycle, in which no
-        // frame can be in a window.
-        offset_last <= offset + last_residual;
-        if (accepted) begin
-          last <= frame_number;
-          last_next <= frame_number + 32'd1;
-          last_residual <= residual;
-          offset_last <= arrival;
-          if (in_window) begin
-            trk_code <= closing ? CODE_CLOSED : CODE_WINDOW;
-            window <= !closing;
-            if (closing) begin
-              known <= 1'b0;
-              offset <= offset_closed;
-            end
-            steady_run <= steady_next == 4'd8 ? 4'd0 : steady_next;
-            sum <= steady_next == 4'd8 ? 32'd0 : sum_next;
-            if (closing)
-              scaled_sum <= {offset_closed[31], offset_closed, 3'd0};
-            else if (steady_next == 4'd8 || !steady)
-              scaled_sum <= {offset[31], offset, 3'd0};
-            else
-              scaled_sum <= scaled_sum_next;
-          end else if (outlier) begin
-            trk_code <= CODE_OUTLIER;
-            outliers <= outliers + 5'd1;
-            outlier_count <= outlier_count + 16'd1;
-          end else begin
-            trk_code <= CODE_TRACKED;
-            outliers <= '0;
-          end
-        end
+        if (accepted && !in_window)
+          outliers <= outlier ? outliers + 5'd1 : 5'd0;
       end
+
+      // Window
+      if (hunting) begin
+        offset <= ANCHOR_LEAD;
+        window <= 1'b0;
+        steady_run <= '0;
+        sum <= '0;
+        scaled_sum <= {ANCHOR_LEAD[31], ANCHOR_LEAD, 3'd0};
+      end else if (accepted && in_window) begin
+        window <= !closing;
+        if (closing) begin
+          known <= 1'b0;
+          offset <= offset_closed;
+        end
+        steady_run <= restart ? 4'd0 : steady_run + 4'd1;
+        sum <= restart ? 32'd0 : sum_wrapped;
+        if (!steady)
+          scaled_sum <= {offset[31], offset, 3'd0};
+        else if (steady_run == 4'd7)
+          scaled_sum <= closing ? {offset_closed[31], offset_closed, 3'd0} : {offset[31], offset, 3'd0};
+        else
+          scaled_sum <= scaled_sum_next;
+      end
+
+      // Last frame
+      // A closing leaves offset_last wrong for one cycle, in which no frame
+      // can be in a window.
+      if (hunting) begin
+        last <= frame_number;
+        last_next <= frame_number + 32'd1;
+        last_residual <= '0;
+        offset_last <= ANCHOR_LEAD;
+      end else if (accepted) begin
+        last <= frame_number;
+        last_next <= frame_number + 32'd1;
+        last_residual <= residual;
+        offset_last <= arrival;
+      end else if (locked) begin
+        offset_last <= offset + last_residual;
+      end
+
+      // Codes and counters
+      if (hunting)
+        trk_code <= CODE_ANCHOR;
+      else if (used)
+        trk_code <= early ? CODE_EARLY : stale ? CODE_STALE
+                    : in_window ? (closing ? CODE_CLOSED : CODE_WINDOW)
+                    : outlier ? CODE_OUTLIER : CODE_TRACKED;
+      if (used && early)
+        early_count <= early_count + 16'd1;
+      if (used && stale)
+        stale_count <= stale_count + 16'd1;
+      if (accepted && outlier)
+        outlier_count <= outlier_count + 16'd1;
 
       // Switch, in hunt too. It comes last, so a new S survives the close
       // or the anchor of the same cycle, and a later S extends an open window.
