@@ -8,7 +8,7 @@ failed=0
 lint() {
     top=$1
     shift
-    if verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module "$top" "$@"; then
+    if verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --timing --top-module "$top" "$@"; then
         echo "lint $top: clean"
     else
         echo "lint $top: FAILED"
@@ -27,6 +27,9 @@ lint link_control $common rtl/link/*.sv
 lint mapper $common rtl/circuit/*.sv
 lint demapper $common rtl/circuit/*.sv
 lint profile_table $common rtl/circuit/*.sv
+lint host_unit $common rtl/circuit/circuit_ram.sv rtl/host/*.sv
+lint circuit_core rtl/recovery/recovery_pkg.sv $common $(ls rtl/recovery/*.sv | grep -v recovery_pkg) rtl/link/*.sv \
+    rtl/circuit/*.sv rtl/host/*.sv rtl/top/circuit_core.sv
 
 # WHOLE DESIGN
 if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $(tr "\n" " " < flow/design_files.txt) --top downpour_top; hierarchy -check -top downpour_top"; then

@@ -31,7 +31,9 @@ done
 wait
 
 # RESULTS
-python3 flow/pnr_report.py "$out" $seeds | tee "$out/summary.txt"
+verdict=0
+python3 flow/pnr_report.py "$out" $seeds > "$out/summary.txt" || verdict=1
+cat "$out/summary.txt"
 first=$(echo $seeds | cut -d' ' -f1)
 if [ -f "$out/placement-$first.txt" ]; then
     python3 flow/placement_png.py "$out/placement-$first.txt" "$out/placement-$first.png"
@@ -39,3 +41,4 @@ fi
 if [ "$(cat "$out/status-$first")" = 0 ]; then
     ecppack "$out/top-$first.config" "$out/top-$first.bit"
 fi
+exit $verdict

@@ -49,16 +49,16 @@ module circuit_core
     .ready(table_ready), .payload_bytes, .list_crc, .list_valid, .list_checking
   );
 
-  logic [15:0] circuit_enable, circuit_mode, circuit_framing;
+  logic [15:0] circuit_enable, circuit_mode;
   logic        frame_tick;
   logic [31:0] frame_count;
   logic [3:0]  cur_profile, nxt_profile;
   logic        ann, rdi, link_up;
   logic [31:0] announced_frame;
   logic [9:0]  unu_mask, uack_mask, mism_mask;
-  logic        tx_valid, tx_ready, tx_sof, tx_eof, eth_ready;
+  logic        tx_valid, tx_ready, tx_sof, tx_eof;
   logic [31:0] tx_data;
-  logic [15:0] los, late_frames, skipped_frames;
+  logic [15:0] los;
 
   mapper map (
     .clk(core_clk), .rst(core_reset),
@@ -68,19 +68,17 @@ module circuit_core
     .unu_mask, .uack_mask, .mism_mask, .rdi, .link_up,
     .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
     .table_ready, .payload_bytes, .list_crc,
-    .eth_valid(1'b1), .eth_ready, .eth_data(GFP_IDLE),
+    .eth_valid(1'b1), .eth_ready(), .eth_data(GFP_IDLE),
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
-    .late_frames, .skipped_frames
+    .late_frames(), .skipped_frames()
   );
 
   // MODEM LINK
   logic        tx_word_valid, tx_word_ready, rx_word_valid, rx_word_error;
   logic [63:0] tx_word, rx_word;
-  logic [15:0] frames_sent, underruns, stray_words;
-  logic [15:0] code_errors, disparity_errors, realigns, deskew_losses, framing_errors, dropped_words;
-  logic        rx_valid, rx_ready, rx_sof, rx_eof, rx_error, frame_start, clock_lost, link_down;
+  logic        rx_valid, rx_ready, rx_sof, rx_eof, rx_error, frame_start, link_down;
   logic [31:0] rx_data;
-  logic        ctl_tx_valid, ctl_tx_ready, ctl_tx_acked, ctl_rx_valid, modem_link_up;
+  logic        ctl_tx_valid, ctl_tx_ready, ctl_rx_valid, modem_link_up;
   logic [7:0]  ctl_tx_type, ctl_rx_type;
   logic [39:0] ctl_tx_arg, ctl_rx_arg;
   logic [15:0] control_crc_errors, control_repeats;
@@ -90,21 +88,21 @@ module circuit_core
     .frame_sof(tx_sof), .frame_eof(tx_eof), .frame_level(),
     .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset),
     .ctl_valid(tx_word_valid), .ctl_ready(tx_word_ready), .ctl_word(tx_word),
-    .tx_lane_bits, .frames_sent, .underruns, .stray_words
+    .tx_lane_bits, .frames_sent(), .underruns(), .stray_words()
   );
 
   mdm_link_rx link_rx (
     .rx_word_clk(mdm_rx_word_clk), .rx_rst(mdm_rx_reset), .rx_lane_bits,
     .ctl_valid(rx_word_valid), .ctl_word(rx_word), .ctl_error(rx_word_error),
-    .code_errors, .disparity_errors, .realigns, .deskew_losses, .framing_errors, .dropped_words,
+    .code_errors(), .disparity_errors(), .realigns(), .deskew_losses(), .framing_errors(), .dropped_words(),
     .core_clk, .rst(core_reset), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
     .frame_sof(rx_sof), .frame_eof(rx_eof), .frame_error(rx_error), .frame_start,
-    .modem_link_up, .clock_lost, .link_down
+    .modem_link_up, .clock_lost(), .link_down
   );
 
   link_control control (
     .core_clk, .rst(core_reset), .ctl_tx_valid, .ctl_tx_ready, .ctl_tx_type, .ctl_tx_arg,
-    .ctl_tx_acked, .ctl_rx_valid, .ctl_rx_type, .ctl_rx_arg, .modem_link_up,
+    .ctl_tx_acked(), .ctl_rx_valid, .ctl_rx_type, .ctl_rx_arg, .modem_link_up,
     .crc_errors(control_crc_errors), .repeats(control_repeats),
     .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset), .tx_word_valid, .tx_word_ready, .tx_word,
     .rx_word_clk(mdm_rx_word_clk), .rx_rst(mdm_rx_reset), .rx_word_valid, .rx_word, .rx_word_error
@@ -121,7 +119,7 @@ module circuit_core
   logic [3:0]  far_cur, far_nxt, far_lidx;
   logic [15:0] far_lcrc;
   logic [9:0]  far_unu, far_uack, far_mism;
-  logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
+  logic [15:0] hcrc_errors, length_mismatches, dropped_frames;
 
   demapper demap (
     .clk(core_clk), .rst(core_reset), .mode(circuit_mode),
@@ -133,14 +131,14 @@ module circuit_core
     .far_valid, .far_fc(), .far_cur, .far_nxt, .far_ann, .far_sw(), .far_lidx,
     .far_rdi(), .far_link(), .far_lcrc, .far_unu, .far_uack, .far_mism,
     .eth_valid(), .eth_data(), .eth_count(),
-    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors(), .fill_events(), .error_words()
   );
 
   // RECOVERY CHANNELS
-  logic        upd_valid, upd_gear, upd_ais, upd_slip, lof, locked;
+  logic        upd_valid, upd_gear, upd_ais, lof, locked;
   logic [3:0]  upd_circuit;
   logic [31:0] upd_error, upd_freq;
-  logic [15:0] early_count, stale_count, outlier_count, lof_count, land_ignored_count, land_dropped_count;
+  logic [15:0] early_count, stale_count, outlier_count, lof_count, land_dropped_count;
   logic [15:0][15:0] slips;
 
   recovery_channel recovery (
@@ -149,10 +147,10 @@ module circuit_core
     .land_valid, .land_frame, .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .tclk(line_tclk), .tdata(line_tdata),
     .tick, .upd_valid, .upd_circuit, .upd_frame(), .upd_kind(), .upd_error, .upd_integral(),
-    .upd_freq, .upd_base(), .upd_gear, .upd_ais, .upd_slip,
+    .upd_freq, .upd_base(), .upd_gear, .upd_ais, .upd_slip(),
     .trk_valid(), .trk_frame(), .trk_code(), .trk_residual(), .trk_instant(), .trk_period(),
     .trk_offset(), .lof, .locked,
-    .early_count, .stale_count, .outlier_count, .lof_count, .land_ignored_count,
+    .early_count, .stale_count, .outlier_count, .lof_count, .land_ignored_count(),
     .land_dropped_count, .bad_write_count(), .slips
   );
 
@@ -224,7 +222,7 @@ module circuit_core
     .table_write(host_table_write), .table_write_ready(host_table_ready), .table_profile(host_table_profile),
     .table_index(host_table_index), .table_entry(host_table_entry), .table_check(host_table_check),
     .payload_bytes, .list_crc, .list_valid, .list_checking,
-    .circuit_enable, .circuit_mode, .circuit_framing, .circuit_status, .circuit_freq, .circuit_error,
+    .circuit_enable, .circuit_mode, .circuit_framing(), .circuit_status, .circuit_freq, .circuit_error,
     .circuit_alarm_event, .port_class(), .class_threshold(), .queue_drop_event(1'b0), .lof_event(lof),
     .counters
   );
