@@ -18,7 +18,11 @@ void check(bool ok, const std::string& what) {
   if (!ok) ++failures;
 }
 
-// Steps the model, letting `drive` set the inputs of each cycle and `watch` see its outputs.
+constexpr uint64_t kStages = 3;             // input register stages of the channel
+constexpr uint64_t kLongestRun = 10000000;   // cycles
+
+// Steps the model, letting `drive` set the inputs of each cycle. A run or a
+// trace read beyond these bounds fails its check instead of running away.
 struct Bench {
   RecoveryModel model;
   uint64_t cycle = 0;
@@ -31,6 +35,10 @@ struct Bench {
   }
 
   void run(uint64_t until, const std::function<void(uint64_t, RecoveryInputs&)>& drive = nullptr) {
+    if (until > kLongestRun) {
+      check(false, "bench run to cycle " + std::to_string(until) + " is beyond " + std::to_string(kLongestRun));
+      return;
+    }
     while (cycle < until) {
       RecoveryInputs in = idle;
       if (drive) drive(cycle, in);
@@ -38,10 +46,18 @@ struct Bench {
       ++cycle;
     }
   }
+
+  const RecoveryOutputs& at(uint64_t t) const {
+    static const RecoveryOutputs none;
+    if (t < trace.size()) return trace[t];
+    check(false, "trace read at cycle " + std::to_string(t) + " beyond its end at " + std::to_string(trace.size()));
+    return none;
+  }
 };
 
 // Deliver frames on the nominal timeline from frame 996 stamped at cycle 90, so
-// the tracker anchors on frame 1000 after four steady arrivals.
+// the tracker anchors on frame 1000 after four steady arrivals. A frame is driven
+// 8 cycles after its stamp and reported one cycle after it leaves the stages.
 constexpr uint32_t kHunt = 4;
 constexpr uint32_t kFirst = 1000;
 constexpr uint64_t kStamp = 90 + kHunt * 9375;
@@ -49,6 +65,8 @@ constexpr uint64_t kAnchorOffset = 89063;
 constexpr uint32_t kModulus = 589824;
 uint64_t stamp_of(uint32_t frame) { return uint64_t(int64_t(kStamp) + 9375 * int64_t(int32_t(frame - kFirst))); }
 uint64_t instant_of(uint32_t frame) { return stamp_of(frame) - kAnchorOffset; }   // from kFirst + 10
+uint64_t report_after(uint64_t driven) { return driven + kStages + 1; }
+uint64_t report_of(uint32_t frame) { return report_after(stamp_of(frame) + 8); }
 
 void nominal_frames(uint64_t cycle, RecoveryInputs& in, uint32_t last_frame,
                     const std::function<bool(uint32_t)>& lost = nullptr) {
@@ -73,7 +91,7 @@ size_t anchor_count(const Bench& bench) { return anchors(bench).size(); }
 
 // Code of the tracker's report on frame n, delivered on the nominal timeline.
 int code_of(const Bench& bench, uint32_t n) {
-  const RecoveryOutputs& out = bench.trace[stamp_of(n) + 9];
+  const RecoveryOutputs& out = bench.at(report_of(n));
   return out.trk_valid && out.trk_frame == n ? out.trk_code : -1;
 }
 
@@ -90,27 +108,83 @@ std::string cycles_text(const std::vector<uint64_t>& cycles) {
   return text;
 }
 
-void test_reset_and_hold() {
-  const uint16_t mode = 0x00F0, enable = 0xFFFE;
-  Bench bench(mode, enable);
-  bench.run(40);
-  const RecoveryOutputs& first = bench.trace[0];
-  check(first.tick == 0 && first.tdata == 0xFFFF && first.tclk == 0 && !first.locked && !first.upd_valid,
-        "cycle 0 outputs are the reset values");
-  bool timing = true, values = true;
-  for (uint64_t t = 0; t < 40; ++t) {
-    const RecoveryOutputs& out = bench.trace[t];
-    const bool expected = t >= 12 && t < 28;
-    if (out.upd_valid != expected || (expected && out.upd_circuit != t - 12)) timing = false;
-    if (!expected) continue;
-    const unsigned c = out.upd_circuit;
-    const uint32_t nominal = (mode >> c) & 1 ? 88419060u : 117281240u;
-    const uint8_t kind = (enable >> c) & 1 ? 2 : 3;
-    if (out.upd_kind != kind || out.upd_freq != nominal || !out.upd_ais || out.upd_frame != 0 || out.upd_error != 0)
+// Circuit c of the hold pass of cycle 0 reads mode and enable in cycle c, so
+// circuits 0 to 2 take the stages' reset values (E1, enabled).
+bool hold_values(const Bench& bench, const std::function<uint16_t(uint64_t)>& mode,
+                 const std::function<uint16_t(uint64_t)>& enable) {
+  bool values = true;
+  for (unsigned c = 0; c < 16; ++c) {
+    const RecoveryOutputs& out = bench.at(12 + c);
+    const uint64_t read = c;
+    const bool ds1 = read >= kStages && ((mode(read - kStages) >> c) & 1);
+    const bool enabled = read < kStages || ((enable(read - kStages) >> c) & 1);
+    const uint32_t nominal = ds1 ? 88419060u : 117281240u;
+    if (!out.upd_valid || out.upd_circuit != c || out.upd_kind != (enabled ? 2 : 3) || out.upd_freq != nominal ||
+        !out.upd_ais || out.upd_frame != 0 || out.upd_error != 0)
       values = false;
   }
+  return values;
+}
+
+void test_reset_and_hold() {
+  const uint16_t mode = 0x00F0, enable = 0xFFF7;
+  Bench bench(mode, enable);
+  bench.run(40);
+  const RecoveryOutputs& first = bench.at(0);
+  check(first.tick == 0 && first.tdata == 0xFFFF && first.tclk == 0 && !first.locked && !first.upd_valid,
+        "cycle 0 outputs are the reset values");
+  bool timing = true;
+  for (uint64_t t = 0; t < 40; ++t) {
+    const RecoveryOutputs& out = bench.at(t);
+    const bool expected = t >= 12 && t < 28;
+    if (out.upd_valid != expected || (expected && out.upd_circuit != t - 12)) timing = false;
+  }
   check(timing, "hold pass at cycle 0 updates circuit c in cycle 12 + c");
-  check(values, "hold pass sets each mode's F_nom and AIS, disabled circuit reported as kind 3");
+  check(hold_values(bench, [&](uint64_t) { return mode; }, [&](uint64_t) { return enable; }),
+        "hold pass sets each mode's F_nom and AIS, disabled circuit reported as kind 3");
+}
+
+void test_input_stages() {
+  // Reset values and delay of mode and enable, through the hold pass of cycle 0.
+  const uint64_t mode_from = 5;
+  Bench hold;
+  hold.run(40, [&](uint64_t t, RecoveryInputs& in) {
+    in.mode = t >= mode_from ? 0xFFFF : 0;
+    in.enable = 0;
+  });
+  check(hold_values(hold, [&](uint64_t t) -> uint16_t { return t >= mode_from ? 0xFFFF : 0; },
+                    [](uint64_t) -> uint16_t { return 0; }),
+        "cycle 0 hold pass: circuits 0 to 2 take the reset E1 and enable, DS1 driven from cycle 5 reaches circuit 8");
+
+  // A write driven in cycle 0 leaves the stages in cycle 3 and counts in W from cycle 4.
+  Bench write;
+  std::string counts;
+  bool delayed = true;
+  for (uint64_t t = 0; t < 6; ++t) {
+    write.run(t + 1, [&](uint64_t cycle, RecoveryInputs& in) {
+      in.wr_valid = cycle == 0;
+      in.wr_circuit = 5;
+      in.wr_data = 0xA5;
+      in.wr_count = 3;
+    });
+    const uint32_t written = write.model.channel(5).written;
+    counts += (counts.empty() ? "" : " ") + std::to_string(written);
+    if (written != (t >= kStages ? 3u : 0u)) delayed = false;
+  }
+  check(delayed, "a write of cycle 0 counts in W from cycle 4: W after cycles 0 to 5 is " + counts);
+
+  // One cycle of link_down while locked declares loss of frame one cycle after it leaves the stages.
+  const uint32_t last = kFirst + 20;
+  const uint64_t down = stamp_of(last) + 1000;
+  Bench link;
+  link.run(down + 40, [&](uint64_t t, RecoveryInputs& in) {
+    nominal_frames(t, in, last);
+    in.link_down = t == down;
+  });
+  const std::vector<uint64_t> lof = lof_cycles(link);
+  check(lof.size() == 1 && lof[0] == report_after(down),
+        "link_down of cycle " + std::to_string(down) + " gives loss of frame in cycle " + cycles_text(lof) +
+            ", expected " + std::to_string(report_after(down)));
 }
 
 void test_nominal_constants() {
@@ -118,16 +192,18 @@ void test_nominal_constants() {
   check(std::llround(1.544e6 * 4294967296.0 / 75e6) == 88419060, "DS1 F_nom is the rounded line rate");
 }
 
+// The DS1 circuit is 3, the first whose hold pass reads the driven mode.
 void test_nco_rate() {
-  Bench bench(0x0002);
+  Bench bench(0x0008);
   bench.run(750000 + 28);
+  const unsigned circuits[2] = {0, 3};
   unsigned falls[2] = {0, 0};
   bool aligned = true;
   for (uint64_t t = 29; t < bench.trace.size(); ++t) {
     const uint16_t before = bench.trace[t - 1].tclk, now = bench.trace[t].tclk;
-    for (unsigned c = 0; c < 2; ++c)
-      if (((before >> c) & 1) && !((now >> c) & 1)) ++falls[c];
-    if ((bench.trace[t - 1].tdata ^ bench.trace[t].tdata) & ~(before & ~now) & 0x3) aligned = false;
+    for (unsigned k = 0; k < 2; ++k)
+      if (((before >> circuits[k]) & 1) && !((now >> circuits[k]) & 1)) ++falls[k];
+    if ((bench.trace[t - 1].tdata ^ bench.trace[t].tdata) & ~(before & ~now) & 0x9) aligned = false;
   }
   check(falls[0] >= 20479 && falls[0] <= 20481, "E1 NCO gives 20,480 bits in 10 ms: " + std::to_string(falls[0]));
   check(falls[1] >= 15439 && falls[1] <= 15441, "DS1 NCO gives 15,440 bits in 10 ms: " + std::to_string(falls[1]));
@@ -139,16 +215,16 @@ void test_tracker() {
   const uint32_t last = kFirst + 40;
   bench.run(stamp_of(last) + 20, [&](uint64_t t, RecoveryInputs& in) { nominal_frames(t, in, last); });
   bool silent = true;
-  for (uint64_t t = 0; t <= kStamp + 8; ++t) silent = silent && !bench.trace[t].trk_valid && !bench.trace[t].locked;
+  for (uint64_t t = 0; t < report_of(kFirst); ++t) silent = silent && !bench.at(t).trk_valid && !bench.at(t).locked;
   check(silent, "no tracker output and no lock before the fourth steady arrival");
-  const RecoveryOutputs& anchor = bench.trace[kStamp + 9];
+  const RecoveryOutputs& anchor = bench.at(report_of(kFirst));
   check(anchor.trk_valid && anchor.trk_code == 6 && anchor.trk_frame == kFirst && anchor.locked &&
             anchor.trk_instant == (instant_of(kFirst + 10) << 24) && anchor.trk_offset == int32_t(kAnchorOffset) &&
             anchor.trk_period == (uint64_t(9375) << 24),
-        "anchor sets instant, offset and period, reported the next cycle");
+        "anchor sets instant, offset and period, reported one cycle after the frame leaves the stages");
   bool stale = true, tracked = true;
   for (uint32_t n = kFirst + 1; n <= last; ++n) {
-    const RecoveryOutputs& out = bench.trace[stamp_of(n) + 9];
+    const RecoveryOutputs& out = bench.at(report_of(n));
     if (!out.trk_valid || out.trk_frame != n) {
       tracked = false;
       continue;
@@ -165,8 +241,8 @@ void test_tracker() {
   check(lof.size() == 1 && lof[0] == instant_of(last + 14) + 1,
         "loss of frame one cycle after the fifth missing instant: cycle " + cycles_text(lof) + ", expected " +
             std::to_string(instant_of(last + 14) + 1));
-  check(!lof.empty() && !bench.trace[lof[0]].locked && bench.trace[lof[0] + 12].upd_valid &&
-            bench.trace[lof[0] + 12].upd_kind == 2,
+  check(!lof.empty() && !bench.at(lof[0]).locked && bench.at(lof[0] + 12).upd_valid &&
+            bench.at(lof[0] + 12).upd_kind == 2,
         "loss of frame clears locked and starts a hold pass in the same cycle");
 }
 
@@ -186,13 +262,13 @@ void test_missing_limits() {
   check(lof.size() == 1 && lof[0] == instant_of(gap - 1 + 14) + 1,
         "four lost frames declare loss of frame: cycle " + cycles_text(lof));
 
-  // The frame lands in the cycle of the instant of frame last + 10, and four more
-  // instants leave missing at 4.
+  // The frame leaves the stages in the cycle of the instant of frame last + 10,
+  // and four more instants leave missing at 4.
   const uint32_t end = kFirst + 40;
   Bench same;
   same.run(instant_of(end + 16) + 20, [&](uint64_t t, RecoveryInputs& in) {
     nominal_frames(t, in, end);
-    if (t == instant_of(end + 10)) {
+    if (t + kStages == instant_of(end + 10)) {
       in.frame_valid = true;
       in.frame_number = end + 1;
       in.frame_stamp = uint32_t(t - 8);
@@ -236,7 +312,7 @@ void test_window() {
   std::vector<uint64_t> closed;
   bool open = true;
   for (uint32_t n = first - 10; n <= second + 45; ++n) {
-    const RecoveryOutputs& out = pair.trace[stamp_of(n) + 9];
+    const RecoveryOutputs& out = pair.at(report_of(n));
     if (out.trk_code == 2) closed.push_back(n - first);
     else if (out.trk_code != 1 && closed.empty()) open = false;
   }
@@ -252,6 +328,10 @@ void test_window() {
   uint32_t close = 0;
   for (uint32_t n = first; n <= first + 60 && !close; ++n)
     if (code_of(plain, n) == 2) close = n;
+  if (!close) {
+    check(false, "a switch with the closing frame: the window never closed within S + 60");
+    return;
+  }
   const uint32_t later = close + 20;
   Bench closing;
   closing.run(stamp_of(later) + 20, [&](uint64_t t, RecoveryInputs& in) {
@@ -263,7 +343,7 @@ void test_window() {
     }
   });
   std::string codes;
-  bool reopened = close != 0 && code_of(closing, close) == 2;
+  bool reopened = code_of(closing, close) == 2;
   for (uint32_t n = close + 1; n <= later - 9; ++n) {
     reopened = reopened && code_of(closing, n) == (n < later - 10 ? 0 : 1);
     codes += std::to_string(code_of(closing, n));
@@ -372,7 +452,7 @@ void test_early_frame() {
       in.frame_stamp = uint32_t(kStamp + 190);
     }
   });
-  const RecoveryOutputs& out = bench.trace[kStamp + 201];
+  const RecoveryOutputs& out = bench.at(report_after(kStamp + 200));
   check(out.trk_valid && out.trk_code == 4 && bench.model.counters().early == 1, "a frame before its instant is early");
 }
 
@@ -450,7 +530,7 @@ void test_window_opening() {
     Bench bench;
     const std::vector<uint64_t> lof = stop_after(bench, stop, kFirst + 12);
     const bool window = stop == kFirst + 2;
-    const RecoveryOutputs& out = bench.trace[stamp_of(stop) + 9];
+    const RecoveryOutputs& out = bench.at(report_of(stop));
     check(out.trk_code == 5 && out.trk_residual == 0 && lof.size() == 1 && lof[0] == loss_cycle(stop, window),
           "stale frame S - " + std::to_string(kFirst + 12 - stop) + " " + effect(window) +
               " and stays stale: code " + std::to_string(out.trk_code) + ", " + loss_text(lof, stop, window));
@@ -464,7 +544,7 @@ void test_window_opening() {
       in.frame_stamp = uint32_t(kStamp + 190);
     });
     const bool window = lead <= 20;
-    const RecoveryOutputs& out = bench.trace[kStamp + 201];
+    const RecoveryOutputs& out = bench.at(report_after(kStamp + 200));
     check(out.trk_code == 4 && lof.size() == 1 && lof[0] == loss_cycle(kFirst, window),
           "early frame S - " + std::to_string(lead - 10) + " " + effect(window) + ": " + loss_text(lof, kFirst, window));
   }
@@ -489,17 +569,20 @@ void test_landing() {
   });
   check(bench.model.counters().landings_ignored == 2, "landings before the anchor and before frame n + 16 are ignored");
 
-  const RecoveryOutputs& guarded = bench.trace[strobe + 18 + 12];
+  // The strobe comes from tick, which no stage delays, so the landing that
+  // leaves the stages at strobe + 5 still waits for strobe + 18.
+  const RecoveryOutputs& guarded = bench.at(strobe + 18 + 12);
   check(guarded.upd_valid && guarded.upd_circuit == 0 && guarded.upd_frame == kFirst + 26 &&
-            !bench.trace[strobe + 18 + 11].upd_valid,
+            !bench.at(strobe + 18 + 11).upd_valid,
         "a landing for the frame latched last starts 18 cycles after its strobe");
 
-  const RecoveryOutputs& first = bench.trace[recenter + 12];
+  const RecoveryOutputs& first = bench.at(recenter + kStages + 12);
   const int32_t e = first.upd_error;
   const int64_t move = e >= 0 ? e >> 8 : ~(~e >> 8);
   check(first.upd_valid && first.upd_circuit == 0 && first.upd_frame == kFirst + 16 && first.upd_kind == 1 &&
-            first.upd_ais && first.upd_base == uint32_t((move % kModulus + kModulus) % kModulus) && !first.upd_slip,
-        "first landing re-centers by e >>> 8 modulo 589,824 and counts no slip in the empty buffer");
+            first.upd_ais && first.upd_base == uint32_t((move % kModulus + kModulus) % kModulus) && !first.upd_slip &&
+            !bench.at(recenter + kStages + 11).upd_valid,
+        "first landing starts as it leaves the stages, re-centers by e >>> 8 modulo 589,824 and counts no slip");
 
   const RecoveryOutputs& second = guarded;
   const int64_t ec = std::max<int64_t>(-(1 << 23), std::min<int64_t>((1 << 23) - 1, second.upd_error));
@@ -511,8 +594,8 @@ void test_landing() {
         "next landing runs the acquisition filter and removes AIS");
 
   // Nothing is written, so the reader runs out of data 3 ms after the first re-center.
-  const RecoveryOutputs& slipped = bench.trace[underrun + 12];
-  const RecoveryOutputs& disabled = bench.trace[underrun + 13];
+  const RecoveryOutputs& slipped = bench.at(underrun + kStages + 12);
+  const RecoveryOutputs& disabled = bench.at(underrun + kStages + 13);
   check(slipped.upd_valid && slipped.upd_circuit == 0 && slipped.upd_slip && slipped.upd_kind == 1 &&
             bench.model.channel(0).slips == 1,
         "an underrun counts a slip and re-centers");
@@ -600,6 +683,7 @@ void test_sinks() {
 int main() {
   test_nominal_constants();
   test_reset_and_hold();
+  test_input_stages();
   test_nco_rate();
   test_tracker();
   test_missing_limits();

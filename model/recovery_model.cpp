@@ -24,6 +24,7 @@ constexpr uint32_t kFirstLanding = 16;
 constexpr uint64_t kPassLength = 16;
 constexpr uint64_t kPassLatency = 12;
 constexpr uint32_t kLandingGuard = 18;
+constexpr unsigned kInputStages = 3;
 
 enum Kind : uint8_t { kFilter = 0, kRecenter = 1, kHold = 2, kDisabled = 3 };
 enum Code : uint8_t { kTracked = 0, kWindow = 1, kClosed = 2, kOutlier = 3, kEarly = 4, kStale = 5, kAnchor = 6 };
@@ -99,6 +100,7 @@ struct RecoveryModel::State {
   uint64_t cycle = 0;
   RecoveryOutputs out;
   RecoveryCounters counters;
+  RecoveryInputs stages[kInputStages];   // reset: no valid input, every circuit E1 and enabled
 
   // NCO and reader
   uint32_t lo[kCircuits] = {}, hi[kCircuits] = {}, carry[kCircuits] = {};
@@ -154,8 +156,15 @@ RecoveryModel::RecoveryModel(const ModelOptions& options) : state_(new State) {
 RecoveryModel::~RecoveryModel() = default;
 
 RecoveryOutputs RecoveryModel::step(const RecoveryInputs& in) {
-  RecoveryOutputs during = state_->out;
-  state_->advance(in);
+  State& s = *state_;
+  RecoveryOutputs during = s.out;
+
+  // INPUT STAGES
+  const RecoveryInputs leaving = s.stages[kInputStages - 1];
+  for (unsigned k = kInputStages - 1; k > 0; --k) s.stages[k] = s.stages[k - 1];
+  s.stages[0] = in;
+
+  s.advance(leaving);
   return during;
 }
 
@@ -181,8 +190,9 @@ ChannelState RecoveryModel::channel(unsigned circuit) const {
   return channel;
 }
 
-// Every block reads the registers of cycle t and the inputs of cycle t, and the
-// order below only keeps a later block from seeing an earlier block's writes.
+// Every block reads the registers of cycle t and the inputs that leave the third
+// input stage in cycle t, and the order below only keeps a later block from
+// seeing an earlier block's writes.
 void RecoveryModel::State::advance(const RecoveryInputs& in) {
   RecoveryOutputs next;
   if (in.land_valid || hold_next || waiting.valid || issuing) schedule(in);

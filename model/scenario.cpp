@@ -676,6 +676,8 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                  (unsigned long long)total_events, verdict(total_events == 0));
   text += format("bar  no bit error outside fill bits: %llu: %s\n", (unsigned long long)total_errors,
                  verdict(total_errors == 0));
+  // A loss of frame up to four cycles after an outage starts belongs to it,
+  // because link_down passes three input stages and lof is a register.
   size_t stray_lof = 0;
   for (uint64_t at : s.lof_cycles) {
     bool at_outage = false;
