@@ -17,14 +17,14 @@ File                              Contents
 ``model/model_test.cpp``          unit checks of the model and of the sinks
 ================================  ===================================================================
 
-``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4 million cycles a second on one core, so the full fade takes about 4 min.
+``make -C model lib`` builds ``build/model/libdownpour_model.a`` from every source except the two mains, and ``make -C model fade`` builds the runner. The code is built with ``g++ -std=c++17 -O2``. With its scenario the model steps about 4 million cycles a second on one core, so the full fade takes about 4 min. Two ``make -C model`` runs that relink the runner at the same time can fail with "Text file busy", so ``fade-full`` is started after ``test`` has built it.
 
 ================================  =====================================================================================================================  =============
 Target                            Runs                                                                                                                   Time
 ================================  =====================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the four planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 3 min
+``make -C model -j5 test``        unit checks, then the four planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 2 min
 ``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    4 s
-``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.2 min
+``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.5 min
 ``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    4 to 5 min
 ================================  =====================================================================================================================  =============
 
@@ -33,16 +33,25 @@ Target                            Runs                                          
 Model
 -----
 
-In every cycle the model first reads its registers and the inputs of the cycle, and only then writes the next register values, so one block never sees another block's update of the same cycle. The blocks run in this order: pass requests and pass start, the pass read of one circuit, the read-count latch, the NCOs and the buffer read, the write port, the tracker, and last the pass results that take effect in the next cycle.
+Every input of the channel passes three register stages before the model uses it. ``step`` shifts the inputs it is given into a line of three ``RecoveryInputs`` and runs the cycle on the inputs that leave the third stage. The stages reset to the default inputs, which are no valid input, ``mode`` 0 and ``enable`` all ones, so the first three cycles after reset see no input. An input driven in cycle ``t`` therefore acts in cycle ``t`` + 3. The tracker reports a frame driven in cycle ``t`` in cycle ``t`` + 4, a write driven in cycle ``t`` counts in ``W`` from cycle ``t`` + 4, and a one-cycle ``link_down`` raises ``lof`` in cycle ``t`` + 4. ``tick``, the NCOs, the instants and the latch strobes do not pass the stages, so a stamp and the instant it is compared with keep their distance, and the landing guard still counts from the strobe.
+
+In every cycle the model first reads its registers and the staged inputs, and only then writes the next register values, so one block never sees another block's update of the same cycle. The blocks run in this order: the input stages, pass requests and pass start, the pass read of one circuit, the read-count latch, the NCOs and the buffer read, the write port, the tracker, and last the pass results that take effect in the next cycle.
 
 The reader's bit address is formed as (``rcount`` + ``base``) mod 73,728 at every read, and the writer's as ``W`` mod 73,728, so neither is kept as a separate register that could drift from its count.
 
 The specification fixes the finer points of the hunt rules: ``last_t`` is written only in hunt, a ``switch_valid`` in hunt is taken while ``link_down`` is high, a hunt frame other than the anchor raises no ``trk_valid``, and the anchor cycle tests the ``S`` from before the cycle. A few consequences are worth knowing when a co-simulation miss has to be read:
 
 - While ``locked`` is set ``last_t`` keeps the anchor frame's stamp, so the first frame after a loss of frame is never steady and the next anchor takes five frames.
-- In the anchor cycle the switch test compares ``switch_frame`` with ``last`` and ``S`` as they were before the cycle, which makes ``last`` the hunt frame before the anchor. The switch's write wins over the keep test's clear. A switch announced only by the anchor frame is therefore known after the anchor, but opens no window there, and the window opens with the first frame at or after its ``S`` - 10.
-- An early or stale frame that opens the window is still reported with code 4 or 5 and residual 0.
 - ``run`` is 0 whenever ``locked`` is set, so the rule that loss of frame clears ``run`` changes nothing in the model.
+
+Readings of the specification
+-----------------------------
+
+Three points are not spelled out by the specification. The model reads them as follows, and the RTL must read them the same way.
+
+- *Switch test in the anchor cycle.* The test ``switch_frame`` - ``last`` > 0 uses ``last`` as it was before the cycle, which is the hunt frame before the anchor and not the anchor frame. The test ``switch_frame`` - ``S`` > 0 and the "no switch known" case use the known switch from before the cycle, before the anchor's keep test. The switch's write wins over the keep test's clear. A switch announced only by the anchor frame is therefore known after the anchor but opens no window there, and the window opens with the first frame at or after its ``S`` - 10. We chose this reading because every register is updated from the values it held in the same cycle.
+- *Early and stale frames that open the window.* Such a frame is still reported with ``trk_code`` 4 (early) or 5 (stale) and ``trk_residual`` 0, and ``last`` and ``last_r`` keep their values.
+- *Hold pass of cycle 0.* The pass issues circuit ``c`` in cycle ``c`` and reads ``mode`` and ``enable`` there, after the stages. Circuits 0 to 2 therefore take the stages' reset values, E1 and enabled, whatever the host drives, and circuits 3 to 15 take the driven values. The specification's sentence that this pass sets every circuit to its own mode's rate then holds only from circuit 3 on. The findings below show what this does to a DS1 circuit among the first three.
 
 Scenario
 --------
@@ -128,7 +137,15 @@ We probed single 50 ms link returns that leave from 26 frames before to 2 frames
 
 **Returns around the announcements.** ``return-after-announce`` anchors on ``S`` + 4 after the rise and on ``S`` + 12 after the fall, and keeps the switch known before the loss. ``return-before-announce`` anchors on ``S`` - 13 and on ``S`` - 16, the first announcing header, and absorbs the catch-up that follows in the window. Both pass, and both pass under ``--old-anchor`` as well. Our modem drops the frames that were ready during a loss, so a return after the last announcing header is never followed by a catch-up, and the rule that keeps ``S`` across the anchor changes no outcome here. The unit checks cover it.
 
+**Input register stages.** With the three stages every scenario meets the same bars, and no bar figure moves by more than a few cycles. The full fade still settles within 0.057 ppm, moves by at most 0.082 UI at a step and returns to slip-free service 2.80 ms after the link. Events that inputs cause happen three cycles later, and ``F`` updates take effect three cycles later, so most circuits' bit counts move by one or two bits.
+
+**DS1 among circuits 0 to 2 at start-up.** The hold pass of cycle 0 gives circuits 0 to 2 the stages' reset mode, E1. A DS1 circuit among them reads 63 bits a frame too fast until its first landing pass. That pass re-centers on the read count sampled at the instant of frame ``n`` + 16, about 9.6 frames before the pass, so the reader starts about 600 bits (0.39 ms) short of ``V``. The nine read counts sampled after it were also taken at the E1 rate, so the first filter passes see errors that grow by 63 bits a frame and the integrator winds up after AIS has been removed. In ``lost-frame`` circuit 2 (DS1, +32 ppm) reaches 741 ppm from nominal and stays more than 50 ppm from its source until 1.73 s. Its lowest live fill after the re-center is 1,844 bits against 2,484 bits without the stages, so the start-up margin against underrun falls from 0.6 ms to about 0.2 ms. E1 circuits are not affected, and the hold pass after a loss of frame reads the driven mode. No scenario bar catches it, because the settling windows start at 5 s and the fill never runs out.
+
+Requesting the reset hold pass in cycle 3, the first cycle in which the stages give the driven inputs, removes the effect. A copy of the model with that change gives circuit 2 its figures from before the stages (39.7 ppm and 2,484 bits). We propose that rule for the specification. Until it changes, the model requests the hold pass in cycle 0 as specified.
+
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probe of a DS1 circuit among the first three and the copy with the hold pass in cycle 3 are scratch code as well. No scenario puts a DS1 source on circuit 0 or 1.
+
+The scenario report counts a loss of frame as caused by a link loss when it falls within four cycles of the outage's start. With the stages a ``link_down`` loss of frame falls exactly four cycles after the start, so that test has no slack left.
