@@ -185,7 +185,7 @@ Input                            Meaning
 ``land_frame[31:0]``             its frame number
 ===============================  ====================================================
 
-Every input of the recovery channel (these, the write port, ``mode`` and ``enable``) passes three register stages at the channel's boundary, and every rule in this note applies to the inputs as they leave the third stage. A cycle ``t`` below is the cycle in which an input leaves that stage, three cycles after the demapper drove it. The stages carry the demapper's paths to the tracker and let the tracker prepare a frame's residual and range tests while the frame is in them. Frames arrive at least 195 cycles apart (the shortest frame on the link), so one frame never meets another in the stages. In the first three cycles after reset the stages give no input.
+Every input of the recovery channel (these, the write port, ``mode`` and ``enable``) passes three register stages at the channel's boundary, and every rule in this note applies to the inputs as they leave the third stage. A cycle ``t`` below is the cycle in which an input leaves that stage, three cycles after the demapper drove it. The stages carry the demapper's paths to the tracker and let the tracker prepare a frame's residual and range tests while the frame is in them. Frames arrive at least 195 cycles apart (the shortest frame on the link), so one frame never meets another in the stages. In the first three cycles after reset the stages give no valid input, with every circuit in E1 and enabled.
 
 State:
 
@@ -278,7 +278,7 @@ Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``h
 
 TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
 
-``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 0, the first cycle after reset, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
+``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
 
 The read count sampled for frame ``j`` is taken when the tracker raises the latch strobe for ``j`` in cycle ``tL``. For circuit ``c`` it is the NCO state during cycle ``tL`` + 1 + ``c``:
 
