@@ -354,7 +354,7 @@ Why a step does not move the output
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~
 
-At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. The readers keep running meanwhile, so a long outage leaves each reader far from its writer. When frames return, the tracker anchors on the first one. The first landing pass after the anchor, 16 frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 21 frames (2.6 ms) after the first steady frame, far inside the 2 s limit, and the first bit sent is the first bit written after the anchor or a later one.
+At loss of frame the hold pass freezes every loop at its integrator frequency and sets AIS, and the tracker returns to hunt. The readers keep running meanwhile, so a long outage leaves each reader far from its writer. When frames return, the tracker anchors on the fifth frame of a steady run. The first landing pass after the anchor, 16 frames later, re-centers every buffer at ``V``, and the next landing pass removes AIS. Service therefore returns about 21 frames (2.6 ms) after the first steady frame, far inside the 2 s limit, and the first bit sent is the first bit written after the anchor or a later one.
 
 Recovery channel ports
 ~~~~~~~~~~~~~~~~~~~~~~
