@@ -108,17 +108,22 @@ std::string cycles_text(const std::vector<uint64_t>& cycles) {
   return text;
 }
 
-// Circuit c of the hold pass of cycle 0 reads mode and enable in cycle c, so
-// circuits 0 to 2 take the stages' reset values (E1, enabled).
+// The reset hold pass is requested in cycle 3, as the first driven inputs leave
+// the stages. Circuit c reads mode and enable in cycle 3 + c, which the host
+// drove in cycle c, and its results take effect in cycle 15 + c.
+constexpr uint64_t kPassLatency = 12;
+constexpr uint32_t kNominalE1 = 117281240u, kNominalDs1 = 88419060u;
+uint64_t hold_effect(unsigned circuit) { return kStages + kPassLatency + circuit; }
+
 bool hold_values(const Bench& bench, const std::function<uint16_t(uint64_t)>& mode,
                  const std::function<uint16_t(uint64_t)>& enable) {
   bool values = true;
   for (unsigned c = 0; c < 16; ++c) {
-    const RecoveryOutputs& out = bench.at(12 + c);
-    const uint64_t read = c;
-    const bool ds1 = read >= kStages && ((mode(read - kStages) >> c) & 1);
-    const bool enabled = read < kStages || ((enable(read - kStages) >> c) & 1);
-    const uint32_t nominal = ds1 ? 88419060u : 117281240u;
+    const RecoveryOutputs& out = bench.at(hold_effect(c));
+    const uint64_t driven = hold_effect(c) - kPassLatency - kStages;
+    const bool ds1 = (mode(driven) >> c) & 1;
+    const bool enabled = (enable(driven) >> c) & 1;
+    const uint32_t nominal = ds1 ? kNominalDs1 : kNominalE1;
     if (!out.upd_valid || out.upd_circuit != c || out.upd_kind != (enabled ? 2 : 3) || out.upd_freq != nominal ||
         !out.upd_ais || out.upd_frame != 0 || out.upd_error != 0)
       values = false;
@@ -136,25 +141,27 @@ void test_reset_and_hold() {
   bool timing = true;
   for (uint64_t t = 0; t < 40; ++t) {
     const RecoveryOutputs& out = bench.at(t);
-    const bool expected = t >= 12 && t < 28;
-    if (out.upd_valid != expected || (expected && out.upd_circuit != t - 12)) timing = false;
+    const bool expected = t >= hold_effect(0) && t < hold_effect(16);
+    if (out.upd_valid != expected || (expected && out.upd_circuit != t - hold_effect(0))) timing = false;
   }
-  check(timing, "hold pass at cycle 0 updates circuit c in cycle 12 + c");
+  check(timing, "reset hold pass requested in cycle 3 updates circuit c in cycle 15 + c");
   check(hold_values(bench, [&](uint64_t) { return mode; }, [&](uint64_t) { return enable; }),
         "hold pass sets each mode's F_nom and AIS, disabled circuit reported as kind 3");
 }
 
 void test_input_stages() {
-  // Reset values and delay of mode and enable, through the hold pass of cycle 0.
-  const uint64_t mode_from = 5;
+  // Delay of mode and enable, through the reset hold pass.
+  const uint64_t mode_from = 5, disable_from = 7;
+  const auto mode = [&](uint64_t t) -> uint16_t { return t >= mode_from ? 0xFFFF : 0; };
+  const auto enable = [&](uint64_t t) -> uint16_t { return t >= disable_from ? 0 : 0xFFFF; };
   Bench hold;
   hold.run(40, [&](uint64_t t, RecoveryInputs& in) {
-    in.mode = t >= mode_from ? 0xFFFF : 0;
-    in.enable = 0;
+    in.mode = mode(t);
+    in.enable = enable(t);
   });
-  check(hold_values(hold, [&](uint64_t t) -> uint16_t { return t >= mode_from ? 0xFFFF : 0; },
-                    [](uint64_t) -> uint16_t { return 0; }),
-        "cycle 0 hold pass: circuits 0 to 2 take the reset E1 and enable, DS1 driven from cycle 5 reaches circuit 8");
+  check(hold_values(hold, mode, enable),
+        "reset hold pass reads circuit c's mode and enable as driven in cycle c: DS1 from cycle 5 reaches circuit 5, "
+        "disable from cycle 7 reaches circuit 7");
 
   // A write driven in cycle 0 leaves the stages in cycle 3 and counts in W from cycle 4.
   Bench write;
@@ -192,18 +199,36 @@ void test_nominal_constants() {
   check(std::llround(1.544e6 * 4294967296.0 / 75e6) == 88419060, "DS1 F_nom is the rounded line rate");
 }
 
-// The DS1 circuit is 3, the first whose hold pass reads the driven mode.
+// A DS1 circuit among the first three takes the DS1 F_nom from the reset hold pass.
+void test_reset_ds1() {
+  Bench bench(0x0007);
+  bench.run(hold_effect(16));
+  std::string rates;
+  bool ds1 = true;
+  for (unsigned c = 0; c < 3; ++c) {
+    const RecoveryOutputs& out = bench.at(hold_effect(c));
+    const uint32_t freq = bench.model.channel(c).freq;
+    rates += (rates.empty() ? "" : " ") + std::to_string(freq);
+    if (!out.upd_valid || out.upd_circuit != c || out.upd_kind != 2 || out.upd_freq != kNominalDs1 ||
+        freq != kNominalDs1)
+      ds1 = false;
+  }
+  check(ds1, "DS1 circuits 0 to 2 take the DS1 F_nom 88419060 from the reset hold pass: F " + rates);
+}
+
+// Counted from the end of the reset hold pass, with the DS1 circuit among the first three.
 void test_nco_rate() {
-  Bench bench(0x0008);
-  bench.run(750000 + 28);
-  const unsigned circuits[2] = {0, 3};
+  Bench bench(0x0004);
+  const uint64_t from = hold_effect(16);
+  bench.run(from + 750000 + 1);
+  const unsigned circuits[2] = {0, 2};
   unsigned falls[2] = {0, 0};
   bool aligned = true;
-  for (uint64_t t = 29; t < bench.trace.size(); ++t) {
+  for (uint64_t t = from + 1; t < bench.trace.size(); ++t) {
     const uint16_t before = bench.trace[t - 1].tclk, now = bench.trace[t].tclk;
     for (unsigned k = 0; k < 2; ++k)
       if (((before >> circuits[k]) & 1) && !((now >> circuits[k]) & 1)) ++falls[k];
-    if ((bench.trace[t - 1].tdata ^ bench.trace[t].tdata) & ~(before & ~now) & 0x9) aligned = false;
+    if ((bench.trace[t - 1].tdata ^ bench.trace[t].tdata) & ~(before & ~now) & 0x5) aligned = false;
   }
   check(falls[0] >= 20479 && falls[0] <= 20481, "E1 NCO gives 20,480 bits in 10 ms: " + std::to_string(falls[0]));
   check(falls[1] >= 15439 && falls[1] <= 15441, "DS1 NCO gives 15,440 bits in 10 ms: " + std::to_string(falls[1]));
@@ -588,7 +613,7 @@ void test_landing() {
   const int64_t ec = std::max<int64_t>(-(1 << 23), std::min<int64_t>((1 << 23) - 1, second.upd_error));
   const int32_t integral = int32_t(ec * 16);
   const int64_t proportional = std::max<int64_t>(-32768, std::min<int64_t>(32767, ec));
-  const uint32_t freq = uint32_t(117281240u + uint32_t(integral >> 16) + uint32_t(proportional));
+  const uint32_t freq = uint32_t(kNominalE1 + uint32_t(integral >> 16) + uint32_t(proportional));
   check(second.upd_valid && second.upd_kind == 0 && !second.upd_ais && !second.upd_gear &&
             second.upd_integral == integral && second.upd_freq == freq && !second.upd_slip,
         "next landing runs the acquisition filter and removes AIS");
@@ -684,6 +709,7 @@ int main() {
   test_nominal_constants();
   test_reset_and_hold();
   test_input_stages();
+  test_reset_ds1();
   test_nco_rate();
   test_tracker();
   test_missing_limits();

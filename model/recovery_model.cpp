@@ -124,7 +124,7 @@ struct RecoveryModel::State {
   uint64_t pass_start = 0;
   Request pass;
   Request waiting;
-  bool hold_next = true;                 // the hold pass of cycle 0
+  bool hold_next = false;
   Result pipeline[kPassLength];
 
   Tracker tracker;
@@ -195,6 +195,10 @@ ChannelState RecoveryModel::channel(unsigned circuit) const {
 // seeing an earlier block's writes.
 void RecoveryModel::State::advance(const RecoveryInputs& in) {
   RecoveryOutputs next;
+
+  // Request the reset hold pass in cycle 3, the first cycle in which the host's
+  // mode and enable leave the stages.
+  if (cycle == kInputStages) hold_next = true;
   if (in.land_valid || hold_next || waiting.valid || issuing) schedule(in);
 
   // READ-COUNT LATCH
