@@ -31,6 +31,8 @@ module tb_modem #(
   int requested [2] = '{-1, -1};
   int pending_profile [2] = '{-1, -1};
   logic [31:0] pending_frame [2];
+  int queued_profile [2] = '{-1, -1};  // a second accepted switch, which the image must not ask for
+  logic [31:0] queued_frame [2];
   logic [31:0] last_frame [2];
   bit frame_seen [2] = '{0, 0};
   real last_start_ns [2] = '{0.0, 0.0};
@@ -171,17 +173,20 @@ module tb_modem #(
       switched_here = 1;
       radio_profile[e] = pending_profile[e];
       pending_profile[e] = -1;
+      promote(e);
       requested[e] = -1;
     end else begin
       if (pending_profile[e] >= 0 && $signed(number - pending_frame[e]) > 0) begin
         violation(e, $sformatf("accepted switch at frame %0d not taken", pending_frame[e]));
         pending_profile[e] = -1;
+        promote(e);
       end
       if (current != radio_profile[e])
         violation(e, $sformatf("frame %0d in profile %0d while the radio is in profile %0d", number, current, radio_profile[e]));
     end
     if (announced && !(switched_here && next == current) &&
-        (pending_profile[e] < 0 || next != pending_profile[e] || switch_low != pending_frame[e][15:0]))
+        (pending_profile[e] < 0 || next != pending_profile[e] || switch_low != pending_frame[e][15:0]) &&
+        (queued_profile[e] < 0 || next != queued_profile[e] || switch_low != queued_frame[e][15:0]))
         violation(e, $sformatf("frame %0d announces profile %0d at %04h, not accepted by the modem", number, next, switch_low));
     if (length != PAYLOAD_BYTES[current])
       violation(e, $sformatf("frame of %0d bytes in profile %0d", length, current));
@@ -195,6 +200,12 @@ module tb_modem #(
       return;
     end
     carry(e, frame);
+  endfunction
+
+  function automatic void promote(int e);
+    pending_profile[e] = queued_profile[e];
+    pending_frame[e] = queued_frame[e];
+    queued_profile[e] = -1;
   endfunction
 
   // CONTROL WORDS FROM THE IMAGE
@@ -230,6 +241,9 @@ module tb_modem #(
     case (kind)
       MSG_CONFIRM: begin
         int profile = argument[39:32];
+        if (pending_profile[e] >= 0 && pending_frame[e] != switch_frame)
+          violation(e, $sformatf("CONFIRM of frame %0d while the switch at frame %0d is pending", switch_frame,
+                                 pending_frame[e]));
         if (frame_seen[e] && ($signed(switch_frame - last_frame[e]) < 16 || $signed(switch_frame - last_frame[e]) > 40))
           violation(e, $sformatf("CONFIRM names frame %0d while frame %0d is being sent", switch_frame, last_frame[e]));
         if (reject_next[e]) begin
@@ -244,8 +258,13 @@ module tb_modem #(
             begin
               #(delay_ns);
               if (!(switch_frame inside {cancelled[e]})) begin
-                pending_profile[e] = profile;
-                pending_frame[e] = switch_frame;
+                if (pending_profile[e] >= 0 && pending_frame[e] != switch_frame) begin
+                  queued_profile[e] = profile;
+                  queued_frame[e] = switch_frame;
+                end else begin
+                  pending_profile[e] = profile;
+                  pending_frame[e] = switch_frame;
+                end
                 send_message(e, MSG_ACCEPT, {8'h00, switch_frame});
               end
             end
@@ -255,7 +274,11 @@ module tb_modem #(
       MSG_CANCEL: begin
         cancels[e]++;
         cancelled[e].push_back(switch_frame);
-        if (pending_profile[e] >= 0 && pending_frame[e] == switch_frame) pending_profile[e] = -1;
+        if (queued_profile[e] >= 0 && queued_frame[e] == switch_frame) queued_profile[e] = -1;
+        if (pending_profile[e] >= 0 && pending_frame[e] == switch_frame) begin
+          pending_profile[e] = -1;
+          promote(e);
+        end
       end
       MSG_REJECT: begin
         rejects[e]++;

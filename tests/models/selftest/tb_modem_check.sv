@@ -18,6 +18,7 @@ module image_stub #(
   int next_profile = -1;
   logic [31:0] switch_frame;
   bit announced = 0;
+  bit confirming = 0;
   logic [7:0] sequence_number = 0;
   bit oversize_next = 0;
   bit skip_number = 0;
@@ -79,13 +80,16 @@ module image_stub #(
       void'(receiver.word_times.pop_front());
       if (!control_word_good(word)) continue;
       if (kind != MSG_ACK) send(MSG_ACK, {word[63:56], 32'h0});
-      if (kind == MSG_REQUEST && !announced) begin
+      if (kind == MSG_REQUEST && !announced && !confirming) begin
+        confirming = 1;
         next_profile = word[47:40];
         switch_frame = frame_number + 32;
         send(MSG_CONFIRM, {word[47:40], switch_frame});
       end
-      if (kind == MSG_ACCEPT && word[39:8] == switch_frame && $signed(switch_frame - frame_number) >= 16)
+      if (kind == MSG_ACCEPT && word[39:8] == switch_frame && $signed(switch_frame - frame_number) >= 16) begin
         announced = 1;
+        confirming = 0;
+      end
     end
   end
 
