@@ -63,8 +63,10 @@ bad_case_no_end +case=tests/cases/host/no_end.case|no end line
 bad_case_step_order +case=tests/cases/host/step_order.case|unparsed line
 bad_test_name +test=no_such_test|unknown test"
 
-# Planted faults: name, file, sed expression and the test that must catch it, split by '#'. Each test passes on the
-# unmodified unit, so a catch is the planted fault's own.
+# Planted faults: name, file, sed expression and the test that must catch it, split by '#'. Each
+# test passes on the unit as committed, so a catch is the planted fault's own. Removing rst from the
+# SPI slave's field reset was tried and is equivalent, because the reset also holds the synchronized
+# CS_n high.
 planted="lead_31#rtl/host/profile_handshake.sv#s/parameter int LEAD = 32,/parameter int LEAD = 31,/#hs_normal
 min_announce_15#rtl/host/profile_handshake.sv#s/parameter int MIN_ANNOUNCE = 16,/parameter int MIN_ANNOUNCE = 15,/#hs_accept_late
 hold_8#rtl/host/profile_handshake.sv#s/parameter int HOLD_FRAMES = 64,/parameter int HOLD_FRAMES = 8,/#list_unlock
@@ -78,7 +80,8 @@ check_failure_hidden#rtl/host/list_guard.sv#s/check_failed <= !list_valid\[p\];/
 miso_late#rtl/host/spi_slave.sv#s/.STAGES(3)/.STAGES(4)/#spi_autoincrement
 miso_held#rtl/host/spi_slave.sv#s/miso_enable <= !rst \&\& !cs_n;/miso_enable <= !rst;/#spi_cut
 write_early#rtl/host/spi_slave.sv#/WRITE_DATA:/,/bus_write/s/count == 5'd31/count == 5'd30/#spi_cut
-spi_not_reset#rtl/host/spi_slave.sv#s/if (rst || cs_n) begin/if (cs_n) begin/#spi_core_reset
+scratch_not_reset#rtl/host/register_bank.sv#s/^      scratch <= '0;/      scratch <= scratch;/#spi_core_reset
+miso_late_data#rtl/host/spi_slave.sv#s/logic sck, cs_n, mosi, sck_last, rise;/logic sck, cs_n, mosi, sck_last, sck_older, rise;\n  always_ff @(posedge clk) sck_older <= sck_last;/;s/assign rise = sck \&\& !sck_last \&\& !cs_n;/assign rise = sck_last \&\& !sck_older \&\& !cs_n;/#spi_autoincrement
 clear_wins#rtl/host/register_bank.sv#s/^                    | events;/                    | (events \& ~(write_system \&\& address[7:0] == ADDRESS_INT_STATUS[7:0] ? data[7:0] : 8'd0));/#spi_collisions
 snapshot_late#rtl/host/register_bank.sv#s/^  logic        snapshot;/  logic        snapshot, snapshot_late;\n  always_ff @(posedge clk) snapshot_late <= snapshot;/;s/else if (snapshot) copy\[i\] <= wide;/else if (snapshot_late) copy[i] <= wide;/#spi_collisions"
 
