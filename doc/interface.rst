@@ -42,7 +42,7 @@ The host is an SPI master in mode 0 (SCK idle low, data sampled on the rising ed
 
 SCK, CS_n and MOSI pass a three-flop synchronizer in ``core_clk``. A rising edge of SCK is detected in the first cycle in which the synchronized SCK is high after a low, 27 to 40 ns after the pin edge, and MISO changes at the end of that cycle, 40 to 53 ns after the pin edge. With the master sampling on its next rising edge, a 10 MHz SCK leaves 47 to 60 ns for the output path. MISO is high impedance while CS_n is high.
 
-A read of address ``A`` is issued in the cycle after the 16th SCK edge, and the read of ``A`` + ``k`` + 1 in the cycle after bit 31 of word ``k`` is launched, so every word is read from its ``core_clk`` copy 32 SCK periods before its first bit is needed and a read never waits on another clock domain. Word ``k`` of a write takes effect in the cycle after its 32nd data bit is received.
+A read of address ``A`` is issued in the cycle after the 16th SCK edge, and the read of ``A`` + ``k`` + 1 in the cycle after bit 31 of word ``k`` is launched, so every word is read from its ``core_clk`` copy 32 SCK periods before its first bit is needed and a read never waits on another clock domain. Word ``k`` of a write takes effect in the cycle after its 32nd data bit is received, and that is the cycle in which it meets other requests. CS_n must fall at least half an SCK period before the first SCK rising edge.
 
 Register map
 ------------
@@ -88,7 +88,7 @@ Address                 Name              Access  Reset       Fields
 ======================  ================  ======  ==========  =====================================================
 0x0020                  ``LIST_CONTROL``  RW      0           [3:0] list ``p``, [8] unlock request, [9] lock: check the list and lock it. Bits 8 and 9 clear when taken
 0x0021                  ``LIST_STATE``    RO      0           [9:0] unusable here, [19:10] open for writing, [29:20] mismatch reported
-0x0022                  ``LIST_CHECK``    RO      0x0FF       [9:0] list valid (0x0FF once the reset checks of eight lists finish, 0x3FF with ten), [25:16] list active or pending in either direction, [31] last check failed
+0x0022                  ``LIST_CHECK``    RO      0x100FF     [9:0] list valid (0x0FF once the reset checks of eight lists finish, 0x3FF with ten), [25:16] list active or pending in either direction, [31] last check failed
 0x0028 + ``p``          ``LIST_CRC``      RO      defaults    [15:0] local CRC of list ``p``, [31:16] the far end's last reported CRC
 0x4000 + 0x200 ``p``    ``RUN_ENTRY``     RW      default     18-bit entry ``e`` of list ``p`` at offset ``e`` (0 to 511)
   + ``e``
@@ -168,7 +168,7 @@ Requests                                          Outcome
 Host write to a list entry that is protected      ignored, ``LIST_CHECK`` bit 31 set, table interrupt
 Host write to a list entry while the far end      the list opens only after the far ``UACK``, so the write is refused as above
 has not acknowledged it unusable
-Modem ``REQUEST`` and host force in one cycle     the host force is taken, the modem request waits and is served after the step
+Modem ``REQUEST`` and host force in one cycle     the host force is taken, the modem request waits and is served after the step. The force's cycle is the one in which its write takes effect
 Any request while a switch is announced           it waits until the switch has taken effect, and the latest request wins
 Two host forces before the first is taken         the latest profile is used
 ``SNAPSHOT`` and a counter event in one cycle     the event is included in the copy

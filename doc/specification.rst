@@ -92,7 +92,7 @@ Bits   Field
 12:0   length in bytes, 1 to 7,792
 =====  ===========================================================================
 
-Runs cover bytes 16 to ``P``-1 in order, and the first entry with owner 31 ends the list. The runs of one circuit concatenate, in list order, into its 36-byte container. The runs of the Ethernet owner concatenate into the Ethernet byte stream of the frame. A list is valid only when its lengths add up to ``P``-16, every circuit owns exactly 36 bytes, it has at most 512 entries including the end entry, and no entry has another owner code. The host writes a list entry by entry and then asks for it to be checked. An invalid list is refused, stays unusable and raises the table interrupt. The header is never in a list, so a list cannot move it.
+Runs cover bytes 16 to ``P``-1 in order, and the first entry with owner 31 ends the list. The end entry's length field is 0. The runs of one circuit concatenate, in list order, into its 36-byte container. The runs of the Ethernet owner concatenate into the Ethernet byte stream of the frame. A list is valid only when its lengths add up to ``P``-16, every circuit owns exactly 36 bytes, it has at most 512 entries including the end entry, and no entry has another owner code. The host writes a list entry by entry and then asks for it to be checked. An invalid list is refused, stays unusable and raises the table interrupt. The header is never in a list, so a list cannot move it.
 
 The CRC-16 of a list (``LCRC``) is taken over its entries up to and including the end entry, each entry sent as three bytes with the 18 bits right-aligned.
 
