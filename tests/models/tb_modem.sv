@@ -35,6 +35,7 @@ module tb_modem #(
   logic [31:0] queued_frame [2];
   logic [31:0] last_frame [2];
   bit frame_seen [2] = '{0, 0};
+  int unchecked_starts [2] = '{0, 0};  // frames after a planned reset whose spacing is not judged
   real last_start_ns [2] = '{0.0, 0.0};
   real last_release_ns [2] = '{0.0, 0.0};
   real latency_ns [2][PROFILES];
@@ -154,8 +155,9 @@ module tb_modem #(
       real error_ns = frame.start_ns - last_start_ns[e] - FRAME_NS * (number - last_frame[e]);
       if (number != last_frame[e] + 1) violation(e, $sformatf("frame counter went from %0d to %0d", last_frame[e], number));
       if (error_ns < 0.0) error_ns = -error_ns;
-      if (error_ns > worst_start_error_ns[e]) worst_start_error_ns[e] = error_ns;
-      if (error_ns > START_TOLERANCE_NS)
+      if (error_ns > worst_start_error_ns[e] && unchecked_starts[e] == 0) worst_start_error_ns[e] = error_ns;
+      if (unchecked_starts[e] > 0) unchecked_starts[e]--;
+      else if (error_ns > START_TOLERANCE_NS)
         violation(e, $sformatf("frame %0d started %0.1f ns off its 125 us slot", number, error_ns));
     end
     frame_seen[e] = 1;
@@ -363,9 +365,11 @@ module tb_modem #(
   endfunction
 
   // After a planned reset of an image the modem takes its next frame and word as a fresh start,
-  // and the lane errors of the cut are excused.
+  // and the lane errors of the cut are excused. A frame the reset delayed moves the spacing of
+  // the frames around it, so the next three spacings are not judged.
   function automatic void restart(int e);
     frame_seen[e] = 0;
+    unchecked_starts[e] = 3;
     last_acted[e] = -1;
     if (e == 0) from_a.excuse();
     else from_b.excuse();
