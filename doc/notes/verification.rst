@@ -162,7 +162,16 @@ Bench                   Result  Figures
 ``mutants``             pass    5 of 5 planted faults caught
 ``tb_top`` short        pass    19.5 ms: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
 ``tb_core`` long        pass    88.5 ms: 10 and 8 steps, 1 cancel, every fault of the case, no violation on any of the 32 circuits, service back after the clock loss, the link loss and each reset
+``tb_top`` long         fail    88.5 ms: no violation on any of the 32 circuits, but image A confirmed its next step while the last was still pending (see Misses), 9 of 10 steps seen
 ======================  ======  ==========================================================================================
+
+Misses
+------
+
+These failures are kept in the benches as they are.
+
+- *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 520)`` at 61.0 ms, in frame 486, two frames before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
+- *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification.
 
 Interface assumptions
 ---------------------
@@ -170,13 +179,16 @@ Interface assumptions
 - The link notes require a start or control column to follow at least eight idles, so the receiver can deskew. The specification does not ask this of the modem. The modem model meets it in practice, since its frames and words leave after idle gaps, but it does not enforce it, and no bench sends markers without the gap.
 - ``wr_level`` of the crossing FIFO may read above its depth for one cycle at the start of a reset handshake, while ``wr_ready`` is already low. The FIFO bench checks the level only outside the handshake.
 - ``RUN`` is checked only as the difference between consecutive containers, because the bits a port takes before its first window cannot be counted from outside. A constant offset in ``RUN`` would pass.
+- A step whose every announcing header is lost is taken without a loss of frame only when no arrival moves. With the modem's latency counted from the end of each frame, the first long run moved the arrivals by the change in link time (7.8 us between profiles 5 and 4), every frame after the switch was an outlier, and the far end declared loss of frame and sent AIS. A modem that forwards a frame only once it has received all of it behaves so, and the specification gives no rule for it.
+- The modem model switches its radio at the accepted frame that carries the new profile, as the specification asks. The handshake notes add that a modem commits only after a good announcing header, which the model does not require.
+- The top-level cases reset a domain only while both directions are at profile 0, because after a ``core_clk`` reset the mapper starts again at its reset profile and the specification does not say how it learns the modem's current profile.
 
 Not covered
 -----------
 
 - The output phase move of at most 1 UI per step and the settling within 1 ppm are not checked here. The sinks measure the delay every 4,096 bits only, and the runs are far shorter than the loops' settling. The recovery benches and the fade runs cover them.
 - The 2 s return of service is checked only to 3.5 ms (short) and 4 ms (long) after the return, which the specification's 2.2 ms allows.
-- Resets of each domain alone run in the FIFO bench and in the long case only. The long case resets a domain only while both directions are at profile 0, because after a ``core_clk`` reset the mapper starts again at its reset profile and the specification does not say how it learns the modem's current profile.
+- Resets of each domain alone run in the FIFO bench and in the long case only, and an access in the first cycle after a reset only in the FIFO bench.
 - A modem whose markers do not follow eight idles, a far end with a different run list (the list CRC exchange and the handshake's refusal), the host's own profile force, and tables rewritten in use.
 - Ethernet beyond the idle pattern, the framers, the SDRAM and the PHYs.
 - Gate-level and four-state runs.
