@@ -24,19 +24,34 @@ if [ ! -f "$netlist" ] || [ -n "$(find $files -newer "$netlist")" ]; then
         -p "tee -q -o $out/synth_stat.txt stat"
 fi
 
+# Floorplan: the whole channel keeps the frame tracker in one region of
+# 24 x 24 tiles, because its one-cycle frame decision is the longest path and
+# the placer otherwise spreads it among the buffers.
+place=""
+if [ "$top" = recovery_channel ]; then
+    cat > "$out/regions.py" <<'PY'
+ctx.createRectangularRegion("tracker", 52, 36, 75, 59)
+for name, cell in ctx.cells:
+    if name.startswith("tracker."):
+        ctx.constrainCellToRegion(name, "tracker")
+PY
+    place="--pre-place $out/regions.py"
+fi
+
 # Place and route out of context
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
-    --out-of-context --freq 100 \
+    --out-of-context --freq 100 $place \
     --json "$netlist" \
-    --report "$out/pnr_speed$speed.json" \
-    --log "$out/pnr_speed$speed.log" -q || true
+    --report "$out/pnr_speed${speed}_seed$seed.json" \
+    --log "$out/pnr_speed${speed}_seed$seed.log" -q || true
 
 # Summary, failing on a missing figure or a clock below 100 MHz
-python3 - "$out/pnr_speed$speed.json" "$out/synth_stat.txt" "$speed" <<'PY'
+python3 - "$out/pnr_speed${speed}_seed$seed.json" "$out/synth_stat.txt" "$speed" "$seed" <<'PY'
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 stat = open(sys.argv[2]).read()
 speed = sys.argv[3]
+seed = sys.argv[4]
 used = report["utilization"]
 for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW"):
     if cell not in used:
@@ -57,7 +72,7 @@ for path in report.get("critical_paths", [])[:1]:
     print(f"           {logic:.2f} ns logic, {routing:.2f} ns routing, {len(steps)} steps")
 worst = min(figures["achieved"] for figures in clocks.values())
 for name, figures in clocks.items():
-    print(f"fmax {name} speed {speed}: {figures['achieved']:.1f} MHz")
+    print(f"fmax {name} speed {speed} seed {seed}: {figures['achieved']:.1f} MHz")
 if worst < 100.0:
     sys.exit(f"fmax {worst:.1f} MHz is below 100 MHz")
 PY

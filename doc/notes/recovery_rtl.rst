@@ -123,18 +123,18 @@ Timing and resources
 
 ``flow/ooc_recovery.sh [unit] [grade] [seed]`` synthesizes one unit with ``read_slang`` and ``synth_ecp5`` and places and routes it out of context with ``nextpnr-ecp5`` on the LFE5U-85F in CABGA381 at 100 MHz. It prints the utilization and fmax and fails when a figure is missing or fmax is below 100 MHz. The run record of the recovery channel's timing in ``runs/ooc/`` has the history.
 
-==================  =========  ======  =======  ============  ============
-Unit                LUT4       CCU2C   FF       fmax grade 8  fmax grade 7
-==================  =========  ======  =======  ============  ============
-frame tracker       1,630      646     763      112.2 MHz     99.3 MHz
-filter engine       1,890      233     3,325    139.6 MHz     118.4 MHz
-elastic buffer      405        53      156      176.3 MHz     142.3 MHz
-NCO                 14         28      85       335.6 MHz     279.5 MHz
-read history        438        0       77       273.0 MHz     239.2 MHz
-recovery channel    8,796      2,183   8,037    110.4 MHz     97.8 MHz
-==================  =========  ======  =======  ============  ============
+==================  =========  ======  =======  ===================  ==================
+Unit                LUT4       CCU2C   FF       fmax grade 8         fmax grade 7
+==================  =========  ======  =======  ===================  ==================
+frame tracker       1,108      710     830      110.9 MHz            95.9 MHz
+filter engine       1,890      233     3,325    139.6 MHz            118.4 MHz
+elastic buffer      405        53      156      176.3 MHz            142.3 MHz
+NCO                 14         28      85       335.6 MHz            279.5 MHz
+read history        438        0       77       273.0 MHz            239.2 MHz
+recovery channel    8,305      2,247   8,104    101.7 to 105.7 MHz   88.5 to 93.1 MHz
+==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit. The channel uses 65 DP16KD and 32 DPR16X4. On grade 7 the channel misses 100 MHz in the tracker's frame decision, which the specification fixes to one cycle.
+The buffer and NCO rows are for one circuit, and the channel's range covers seeds 1 to 3. The channel uses 65 DP16KD and 32 DPR16X4. Its flow keeps the tracker in one region of 24 x 24 tiles, without which grade 8 gives 86.5 to 91.2 MHz, because the placer spreads the tracker among the buffers. The full design needs the same region with the filter engine beside it. On grade 7 the channel misses 100 MHz in the tracker's frame decision, which the specification fixes to one cycle.
 
 Verification
 ------------
@@ -143,6 +143,7 @@ Verification
 - Yosys ``read_slang`` parses the files in any order.
 - The bring-up bench runs 1,200 frames with 16 offset sources (12 E1, 4 DS1), a 3,000-tick latency step inside an announced switch, a 40-frame link loss and one malformed write. It checks that every circuit re-centers twice, holds twice, ends with its line carrying the source bits in order, that the window closes once and that one loss of frame and one bad write are counted. With TDATA inverted in a copy of the buffer it reports all 16 circuits failed.
 - The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 23 directed cases.
+- The full fade (15 s, 1,125 million cycles) passed once in the co-simulation, on the RTL and model as they were before the hunt rules, in 85 minutes: no mismatch, every bar met, the worst circuit settled within 0.057 ppm, the worst phase move was 0.082 UI a step and service returned 2.3 ms after the link. The full fade has not yet completed on the current RTL.
 
 Known limits
 ------------

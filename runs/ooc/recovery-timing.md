@@ -1,6 +1,6 @@
 # Recovery channel out of context
 
-Each unit and the whole `recovery_channel` were placed and routed alone with `flow/ooc_recovery.sh` (Yosys `read_slang` and `synth_ecp5`, then nextpnr-ecp5 `--out-of-context --85k --package CABGA381 --freq 100`, seed 1), on grade 8 and on grade 7. The target is 100 MHz, a third above the 75 MHz core clock. A unit takes one to two minutes and the whole channel about seven.
+Each unit and the whole `recovery_channel` were placed and routed alone with `flow/ooc_recovery.sh` (Yosys `read_slang` and `synth_ecp5`, then nextpnr-ecp5 `--out-of-context --85k --package CABGA381 --freq 100`), on grade 8 and on grade 7, with seed 1 for the units and seeds 1 to 3 for the last runs of the whole channel. The target is 100 MHz, a third above the 75 MHz core clock. A unit takes one to two minutes and the whole channel about seven.
 
 ## First runs
 
@@ -30,27 +30,43 @@ Yosys adds collision logic around the history block to return the old value on a
 
 A variant of the tracker that added the correction to a register-based `instant` + `period`, with a separate 10-bit residual, was worse on both grades (109.6 and 94.8 MHz against 112.2 and 99.3 MHz) and was dropped.
 
+The specification's hunt (four steady arrivals before the anchor) first took the tracker alone down to 101.4 MHz on grade 8, through a spacing subtraction, four LUT levels of range test and the anchor's enables on `instant`. The range test is now the sign of two subtractions against registers kept at the ends of the window (the last stamp plus 9,375 - 64 and + 64), which is exact over the whole 32-bit range. Writing the consecutive-frame equality as two sign tests as well gave 105.7 MHz against 107.1 MHz for the plain equality, within the noise, so the equality stayed. The whole channel gave 104.2, 98.9 and 95.1 MHz on seeds 1 to 3.
+
+The hunt also made the anchor a late decision that selected the next value of almost every tracker register. Those values are not read before `locked` is set, so every hunt frame now loads them, and only `locked`, the known switch and the hunt count wait for the anchor. The tracker alone went from 100.2 to 110.9 MHz on grade 8, but the whole channel then missed 100 MHz on all three seeds, because the placer spread the tracker among the buffers.
+
+```
+fmax clk speed 8 seed 1: 91.1 MHz      tracker.first -> tracker.instant, 8.71 ns of routing
+fmax clk speed 8 seed 2: 86.5 MHz
+fmax clk speed 8 seed 3: 91.2 MHz
+```
+
+The channel's flow now keeps the tracker in one region of 24 x 24 tiles with a pre-place script, and then meets 100 MHz on grade 8 on every seed. The path moves to the landing guard, from the tracker's `latched` into the engine's start decision.
+
 ## Final figures
 
 ```
-Info: Max frequency for clock 'clk': 110.36 MHz (PASS at 100.00 MHz)     grade 8
-ERROR: Max frequency for clock 'clk': 97.85 MHz (FAIL at 100.00 MHz)     grade 7
-Info:         TRELLIS_COMB:   14604/  83640    17%
+Info: Max frequency for clock 'clk': 101.65 MHz (PASS at 100.00 MHz)     grade 8, seed 1
+Info: Max frequency for clock 'clk': 101.87 MHz (PASS at 100.00 MHz)     grade 8, seed 2
+Info: Max frequency for clock 'clk': 105.70 MHz (PASS at 100.00 MHz)     grade 8, seed 3
+ERROR: Max frequency for clock 'clk': 93.13 MHz (FAIL at 100.00 MHz)     grade 7, seed 1
+Info:         TRELLIS_COMB:   14257/  83640    17%
 ```
-
-The LUT column gives Yosys's LUT4 and CCU2C cells (a CCU2C holds two LUT4). nextpnr counts 14,604 TRELLIS_COMB cells for the whole channel, against the customer's estimate of 17,600 LUTs, and 32 TRELLIS_RAMW for the distributed RAMs of the tracker history and the loop state. The 65 block RAMs are the 64 of the buffers and one for the read-count history.
 
 | Unit | LUT4 + CCU2C (synth) | FF | DP16KD | fmax grade 8 | fmax grade 7 |
 |---|---|---|---|---|---|
-| `frame_tracker` | 1,630 + 646 | 763 | 0 | 112.2 MHz | 99.3 MHz |
+| `frame_tracker` | 1,108 + 710 | 830 | 0 | 110.9 MHz | 95.9 MHz |
 | `filter_engine` | 1,890 + 233 | 3,325 | 0 | 139.6 MHz | 118.4 MHz |
 | `elastic_buffer` (one) | 405 + 53 | 156 | 4 | 176.3 MHz | 142.3 MHz |
 | `nco` (one) | 14 + 28 | 85 | 0 | 335.6 MHz | 279.5 MHz |
 | `read_history` | 438 + 0 | 77 | 1 | 273.0 MHz | 239.2 MHz |
-| `recovery_channel` | 8,796 + 2,183 | 8,037 | 65 | 110.4 MHz | 97.8 MHz |
+| `recovery_channel`, tracker region | 8,305 + 2,247 | 8,104 | 65 | 101.7, 101.9, 105.7 MHz | 93.1, 88.5, 90.3 MHz |
+| `recovery_channel`, no region | | | | 91.1, 86.5, 91.2 MHz | 95.5, 79.9, 88.6 MHz |
+
+The channel's figures are for seeds 1, 2 and 3, the units' for seed 1. The LUT column gives Yosys's LUT4 and CCU2C cells (a CCU2C holds two LUT4). nextpnr counts 14,257 TRELLIS_COMB cells for the whole channel, against the customer's estimate of 17,600 LUTs, and 32 TRELLIS_RAMW for the distributed RAMs of the tracker history and the loop state. The 65 block RAMs are the 64 of the buffers and one for the read-count history.
 
 ## What failed or went unchecked
 
-- The whole channel misses 100 MHz on grade 7 (97.8 MHz). The path is the tracker's frame decision, from the residual through the +-256 test, loss of frame and the register selects, with 7.3 ns of its 10.2 ns in routing. The tracker alone reaches 99.3 MHz on grade 7.
-- Only seed 1 was run. The figures move by several percent between netlists that differ little.
+- Grade 7 misses 100 MHz on every seed (88.5 to 93.1 MHz with the region). The path is the tracker's frame decision, which the specification fixes to one cycle: `trk_valid` and the new timeline must appear in the cycle after `frame_valid`, and a frame may follow in any cycle.
+- Without the region, grade 8 misses too. The full design needs the same region, with the filter engine beside it.
 - Out of context the inputs have no delay, so the tracker's paths from `frame_number` and `frame_stamp` will be longer in the full design by the demapper's clock-to-out and routing.
+- The units were timed on seed 1 only, and figures move by several percent between netlists that differ little (the tracker alone gave 107.1 and 100.2 MHz for two logically equal forms of one test).
