@@ -25,7 +25,7 @@ Target                            Runs                                          
 ``make -C model -j5 test``        unit checks, then the four planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 2 min
 ``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    4 s
 ``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.5 min
-``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    4 to 5 min
+``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    3 to 5 min
 ================================  =====================================================================================================================  =============
 
 ``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the four reports that ``test`` left.
@@ -34,6 +34,8 @@ Model
 -----
 
 Every input of the channel passes three register stages before the model uses it. ``step`` shifts the inputs it is given into a line of three ``RecoveryInputs`` and runs the cycle on the inputs that leave the third stage. The stages reset to the default inputs, which are no valid input, ``mode`` 0 and ``enable`` all ones, so the first three cycles after reset see no input. An input driven in cycle ``t`` therefore acts in cycle ``t`` + 3. The tracker reports a frame driven in cycle ``t`` in cycle ``t`` + 4, a write driven in cycle ``t`` counts in ``W`` from cycle ``t`` + 4, and a one-cycle ``link_down`` raises ``lof`` in cycle ``t`` + 4. ``tick``, the NCOs, the instants and the latch strobes do not pass the stages, so a stamp and the instant it is compared with keep their distance, and the landing guard still counts from the strobe.
+
+The hold pass after reset is requested in cycle 3, the first cycle in which the driven ``mode`` and ``enable`` leave the stages. Circuit ``c`` reads them in cycle 3 + ``c``, as the host drove them in cycle ``c``, and its results take effect in cycle 15 + ``c``. No pass ever reads the stages' reset ``mode`` and ``enable``.
 
 In every cycle the model first reads its registers and the staged inputs, and only then writes the next register values, so one block never sees another block's update of the same cycle. The blocks run in this order: the input stages, pass requests and pass start, the pass read of one circuit, the read-count latch, the NCOs and the buffer read, the write port, the tracker, and last the pass results that take effect in the next cycle.
 
@@ -47,11 +49,10 @@ The specification fixes the finer points of the hunt rules: ``last_t`` is writte
 Readings of the specification
 -----------------------------
 
-Three points are not spelled out by the specification. The model reads them as follows, and the RTL must read them the same way.
+Two points are not spelled out by the specification. The model reads them as follows, and the RTL must read them the same way.
 
 - *Switch test in the anchor cycle.* The test ``switch_frame`` - ``last`` > 0 uses ``last`` as it was before the cycle, which is the hunt frame before the anchor and not the anchor frame. The test ``switch_frame`` - ``S`` > 0 and the "no switch known" case use the known switch from before the cycle, before the anchor's keep test. The switch's write wins over the keep test's clear. A switch announced only by the anchor frame is therefore known after the anchor but opens no window there, and the window opens with the first frame at or after its ``S`` - 10. We chose this reading because every register is updated from the values it held in the same cycle.
 - *Early and stale frames that open the window.* Such a frame is still reported with ``trk_code`` 4 (early) or 5 (stale) and ``trk_residual`` 0, and ``last`` and ``last_r`` keep their values.
-- *Hold pass of cycle 0.* The pass issues circuit ``c`` in cycle ``c`` and reads ``mode`` and ``enable`` there, after the stages. Circuits 0 to 2 therefore take the stages' reset values, E1 and enabled, whatever the host drives, and circuits 3 to 15 take the driven values. The specification's sentence that this pass sets every circuit to its own mode's rate then holds only from circuit 3 on. The findings below show what this does to a DS1 circuit among the first three.
 
 Scenario
 --------
@@ -139,13 +140,15 @@ We probed single 50 ms link returns that leave from 26 frames before to 2 frames
 
 **Input register stages.** With the three stages every scenario meets the same bars, and no bar figure moves by more than a few cycles. The full fade still settles within 0.057 ppm, moves by at most 0.082 UI at a step and returns to slip-free service 2.80 ms after the link. Events that inputs cause happen three cycles later, and ``F`` updates take effect three cycles later, so most circuits' bit counts move by one or two bits.
 
-**DS1 among circuits 0 to 2 at start-up.** The hold pass of cycle 0 gives circuits 0 to 2 the stages' reset mode, E1. A DS1 circuit among them reads 63 bits a frame too fast until its first landing pass. That pass re-centers on the read count sampled at the instant of frame ``n`` + 16, about 9.6 frames before the pass, so the reader starts about 600 bits (0.39 ms) short of ``V``. The nine read counts sampled after it were also taken at the E1 rate, so the first filter passes see errors that grow by 63 bits a frame and the integrator winds up after AIS has been removed. In ``lost-frame`` circuit 2 (DS1, +32 ppm) reaches 741 ppm from nominal and stays more than 50 ppm from its source until 1.73 s. Its lowest live fill after the re-center is 1,844 bits against 2,484 bits without the stages, so the start-up margin against underrun falls from 0.6 ms to about 0.2 ms. E1 circuits are not affected, and the hold pass after a loss of frame reads the driven mode. No scenario bar catches it, because the settling windows start at 5 s and the fill never runs out.
+**DS1 among circuits 0 to 2 at start-up.** When the reset hold pass was requested in cycle 0, it read circuits 0 to 2 in cycles 0 to 2 and gave them the stages' reset mode, E1. A DS1 circuit among them read 63 bits a frame too fast until its first landing pass. That pass re-centers on the read count sampled at the instant of frame ``n`` + 16, about 9.6 frames before the pass, so the reader started about 600 bits (0.39 ms) short of ``V``. The nine read counts sampled after it were also taken at the E1 rate, so the first filter passes saw errors that grew by 63 bits a frame and the integrator wound up after AIS had been removed. In ``lost-frame`` circuit 2 (DS1, +32 ppm) reached 741 ppm from nominal and stayed more than 50 ppm from its source until 1.73 s, and its lowest live fill after the re-center fell from 2,484 to 1,844 bits. No scenario bar caught it, because the settling windows start at 5 s and the fill never ran out.
 
-Requesting the reset hold pass in cycle 3, the first cycle in which the stages give the driven inputs, removes the effect. A copy of the model with that change gives circuit 2 its figures from before the stages (39.7 ppm and 2,484 bits). We propose that rule for the specification. Until it changes, the model requests the hold pass in cycle 0 as specified.
+The hold pass is now requested in cycle 3. Circuit 2 again peaks at 39.7 ppm from nominal after AIS removal, never strays 50 ppm from its source, keeps a lowest fill of 2,484 bits and sends the data bits it sent before the stages, within one bit. The other DS1 circuits take their DS1 ``F`` three cycles later than under the cycle-0 rule, which puts their NCOs 0.020 UI behind. That changes every filter pass of those circuits by a few units and moves the settling figures of circuit 11 in the full fade by up to 0.05 ppm, within the spread of the other circuits. The check that DS1 circuits 0 to 2 take the DS1 ``F_nom`` from the reset hold pass fails on a copy of the model with the request in cycle 0.
+
+**DS1 written by the host after reset.** The cycle-3 rule helps only a circuit whose ``mode`` is DS1 by the cycle in which its reset hold pass reads it. A core reset returns the host registers to their reset values, which make every circuit an enabled E1 circuit, and the host may change a mode only while the circuit is disabled. In the device a DS1 circuit is therefore set by SPI writes long after the reset hold pass. No pass runs before the anchor, so the mode is first read by the first landing pass and the circuit runs at the E1 rate until then. A probe that drives circuit 3 of ``lost-frame`` as E1 for the first 0.5 ms and as DS1 afterwards, before the anchor at 0.79 ms, gives the same wind-up as above: 741.2 ppm from nominal, passes more than 50 ppm from the source until 1.70 s and a lowest fill of 1,843 bits. A hold pass requested whenever ``mode`` or ``enable`` changes as it leaves the stages would give such a circuit its own rate before any frame arrives. We propose that rule for the specification. Until it changes, the model requests hold passes only after reset and at loss of frame.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probe of a DS1 circuit among the first three and the copy with the hold pass in cycle 3 are scratch code as well. No scenario puts a DS1 source on circuit 0 or 1.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probes, among them the one that writes a DS1 mode after reset, are scratch code as well, and that probe changed ``mode`` without the disable and enable around it that the host needs. No scenario puts a DS1 source on circuit 0 or 1.
 
 The scenario report counts a loss of frame as caused by a link loss when it falls within four cycles of the outage's start. With the stages a ``link_down`` loss of frame falls exactly four cycles after the start, so that test has no slack left.
