@@ -93,26 +93,28 @@ module fifo_bench #(
 
   // SCENARIO
   // Resets change on the falling edge, away from the edge that the checks sample on.
-  task automatic reset_write(int cycles);
-    @(negedge wr_clk);
+  task automatic reset_side(bit read_side, int cycles);
+    if (read_side) @(negedge rd_clk);
+    else @(negedge wr_clk);
     epoch = epoch + 1'b1;
     resets_active++;
-    wr_rst = 1;
-    repeat (cycles) @(negedge wr_clk);
-    wr_rst = 0;
+    if (read_side) rd_rst = 1;
+    else wr_rst = 1;
+    repeat (cycles)
+      if (read_side) @(negedge rd_clk);
+      else @(negedge wr_clk);
+    if (read_side) rd_rst = 0;
+    else wr_rst = 0;
     resets_active--;
     last_release_ns = $realtime;
   endtask
 
+  task automatic reset_write(int cycles);
+    reset_side(0, cycles);
+  endtask
+
   task automatic reset_read(int cycles);
-    @(negedge rd_clk);
-    epoch = epoch + 1'b1;
-    resets_active++;
-    rd_rst = 1;
-    repeat (cycles) @(negedge rd_clk);
-    rd_rst = 0;
-    resets_active--;
-    last_release_ns = $realtime;
+    reset_side(1, cycles);
   endtask
 
   task automatic expect_flow(string after);
