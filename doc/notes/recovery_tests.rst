@@ -159,10 +159,14 @@ Run                                                    RTL and model            
 ``short`` with ``--define lag=0``                      cf2a26b (RTL 13b4370, model   24 of 24 pass, no mismatch in any cycle     3 min 11 s
                                                        4761c7b)
 the 23 cases with ``lag`` = 3                          cf2a26b                       no mismatch, 21 cases miss expectations     1 min 30 s
+``short`` with ``--define lag=0``                      f90a322 (RTL 865ae1b, model   24 of 24 pass, no mismatch in any cycle     3 min 7 s
+                                                       4761c7b)
+``fade`` with its reference run                        d40b124 (RTL 014b1a4, model   every cycle matches, every bar met          1 h 34 min
+                                                       bfd732b)
 ``selftest`` with ``--define lag=0``                   cf2a26b                       every plant caught, every baseline passes   about 2 min
 =====================================================  ============================  ==========================================  ==========
 
-``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
+The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
 
 Line coverage of ``rtl/recovery`` from ``short`` with ``--define lag=0`` on cf2a26b:
 

@@ -14,8 +14,8 @@ HARNESS := $(addprefix $(CURDIR)/,cosim.cpp fields.cpp case_file.cpp)
 COSIM ?= $(BUILD)/cosim
 
 SHORT_RUNS := --scenario fade-short $(addprefix --case ,$(CASES))
-FADE_RUNS := --scenario fade
-NAMED_RUNS := --scenario lost-frame --scenario latency-fall --scenario link-loss --scenario step-pair
+FADE_RUNS := --scenario fade --progress 100000000
+NAMED_RUNS := --scenario lost-frame --scenario latency-fall --scenario link-loss --scenario step-pair --progress 100000000
 
 VERILATOR := verilator --cc --build -O3 -CFLAGS -O2 -j 4 --top-module recovery_channel --exe \
 	-CFLAGS -I$(MODEL_DIR) -CFLAGS -I$(CURDIR)
@@ -42,10 +42,10 @@ short: build
 	timeout 1800 $(COSIM) $(SHORT_RUNS) | tee $(BUILD)/short.log
 
 fade: build
-	timeout 36000 $(COSIM) $(FADE_RUNS) --progress 100000000 | tee $(BUILD)/fade.log
+	timeout 36000 $(COSIM) $(FADE_RUNS) | tee $(BUILD)/fade.log
 
 named: build
-	timeout 36000 $(COSIM) $(NAMED_RUNS) --progress 100000000 | tee $(BUILD)/named.log
+	timeout 36000 $(COSIM) $(NAMED_RUNS) | tee $(BUILD)/named.log
 
 selftest: build
 	BUILD=$(BUILD) RTL_DIR=$(RTL_DIR) ./selftest.sh | tee $(BUILD)/selftest.log
