@@ -99,7 +99,7 @@ Case                   Covers
 ``hunt``               a numbering gap and a spacing 65 ticks off restart the hunt's run and 64 ticks off does not, a switch announced in hunt is kept by an anchor less than 32 frames after it and opens the window at ``first``
 ``hunt-old-switch``    a switch announced in hunt 35 frames before the anchor is forgotten
 ``anchor``             no tracker output in hunt, anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
-``hold-at-reset``      the hold pass requested in cycle 0 (results in cycles 12 to 27) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, writes of 0, 9 and 15 bits counted as port errors, TCLK running
+``hold-at-reset``      the hold pass requested in cycle 3, when ``mode`` and ``enable`` leave the input stages (results in cycles 15 to 30) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, writes of 0, 9 and 15 bits counted as port errors, TCLK running
 ``wrap``               the anchor case with frame numbers wrapping through zero
 ``early-stale``        early at ``n`` = ``index``, stale at ``index`` - ``n`` = 33, tracked at 32, early frames clearing ``missing``
 ``lof-missing``        loss of frame at the fifth missing instant (four lost frames), the hold pass, a new anchor, loss again after five instants with no frame
@@ -187,7 +187,7 @@ Ten of the eleven lines left are bodies of functions in ``filter_engine.sv`` (``
 Listed misses
 ~~~~~~~~~~~~~
 
-- *Input stages.* The specification puts three register stages on every input of the channel. Neither the RTL of cf2a26b nor the model of cf2a26b has them. RTL and model agree in every cycle, but 21 of the 23 cases miss the expectations derived with ``lag`` = 3 (for example ``anchor`` expects the anchor's ``trk_valid`` in cycle 40,044 and sees it in cycle 40,041). ``make short`` therefore fails until both have the stages.
+- *Input stages.* The specification puts three register stages on every input of the channel and requests the reset hold pass in cycle 3, when ``mode`` and ``enable`` leave them. The model has both since a229b0c and 23d8574, and every case meets its expectations against it with ``lag`` = 3. The RTL of 7f6910f has neither. The co-simulation stops in cycle 12 of every case and of ``fade-short`` on ``upd_valid`` (RTL 1, model 0), where the RTL shows circuit 0's result of a hold pass issued in cycle 0. ``make short`` fails until the RTL has the stages. Before the model had them (cf2a26b), RTL and model agreed in every cycle and 21 of 23 cases missed their expectations, for example ``anchor`` expected the anchor's ``trk_valid`` in cycle 40,044 and saw it in cycle 40,041.
 - *Hunt.* The RTL before 13b4370 anchored on the first frame. On c8c9b8c every case with frames failed at cycle 2,541 on ``locked`` (RTL 1, model 0), the cycle after frame 996 arrived, because the specification's Hunt and anchor rule waits for four steady arrivals. 13b4370 fixed it.
 - *Anchor lead.* The RTL before 3a1de5d anchored 84,375 ticks ahead. Every case failed at the anchor on ``trk_instant`` (RTL 0x2c6f000000, model 0x1a1f000000 for a stamp of 2,000). 3a1de5d fixed it.
 
