@@ -118,7 +118,7 @@ Case                   Covers
 ``slip``               circuit 5 losing its writes until it underruns, circuit 6 taking two 40,000-bit bursts until it overruns, each slip re-centering and AIS removed one pass later, no slip on any other circuit
 ``saturation``         a 40,000-bit burst holds a circuit's error above the clamp of 2^23 - 1 until its integrator saturates at 2^31 - 1, with no overrun
 ``long-loss``          a 40 ms link loss, after which the re-center pass sees an error below -2^23 and the next filter pass an error within 2 bits
-``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset (the frame starts the hunt's run, so the fourth frame after it anchors), the hold pass of cycle 0 and a full restart
+``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset (the frame starts the hunt's run, so the fourth frame after it anchors), the reset hold pass and a full restart
 =====================  ===============================================================================================
 
 The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a model run, because they depend on the loop's response to the draining buffer. The rest of that case follows from the rules.
