@@ -26,7 +26,7 @@ Findings on the plan
      - At 10 MHz a register in another clock domain needs 96 to 130 ns from the last address bit to MISO, against 100 ns.
      - medium
      - Turnaround byte, MISO launched on the detected SCK edge, every readable register with a ``core_clk`` copy (interface, SPI host interface).
-     - Host SPI testbench at 10 MHz with the slowest phase. Registers of the Ethernet domains are open until the MACs exist.
+     - Host testbench ``spi_registers``, ``spi_registers_odd`` and ``spi_random`` at 10 MHz with the slowest phase. Registers of the Ethernet domains are open until the MACs exist.
    * - DR-3
      - SDRAM read data captured on the shifted clock and moved to ``mem_clk`` is a 32-bit crossing that nothing times.
      - medium
@@ -51,12 +51,12 @@ Findings on the plan
      - A host rewrite of the active list gives about 20 frames of half-new layout, and a list changed at one end is found only at the next step into it.
      - high
      - One shared table copy, active and pending lists write-protected, list CRCs in rotation, mismatch refused and alarmed.
-     - Murphi run-list model, host testbench (protected write refused). A top-level test with one list different at the far end is open.
+     - Murphi run-list model, host testbench ``list_protected_write``, ``list_unlock`` and ``hs_refused`` (mismatch refused at both ends). A top-level test with one list different at the far end is open.
    * - DR-8
      - One bad symbol loses the confirm of a step, so the FPGA sends 7,808-byte frames into a 6,248-byte profile. A second request during a countdown can rewrite the announcement.
      - high
      - Control words with sequence number and CRC-8, repeated until acknowledged, an absolute switch frame, an announcement never changed.
-     - Murphi handshake model, link control testbench with corrupted words, top-level test with corrupted control words.
+     - Murphi handshake model, link testbench ``link_lanes`` (corrupted and repeated words), host testbench ``hs_*`` tests, top-level short case with steps both ways.
    * - DR-9
      - A ``mem_clk`` reset clears only the memory-side pointers, so done commands replay and the core reads phantom class-7 data.
      - medium
@@ -71,7 +71,7 @@ Findings on the plan
      - A table copy per side needs 14 blocks at ten profiles against 12.
      - medium
      - One shared table copy, four blocks at eight profiles and five at ten.
-     - Open: the ten-profile build has not been run.
+     - Out-of-context runs of the mapper, table and demapper with ten profiles: 12 block RAMs and 6,590 LUTs (run record of the circuit path timing). The ten-profile build of the whole design has not been run.
 
 Second reading of the plan
 --------------------------
@@ -99,12 +99,12 @@ Second reading of the plan
      - The modem acknowledges a switch frame but the acknowledge is lost until the frame has passed, so the modem switches while the mapper sends the old profile's frame.
      - high
      - The modem switches only at a frame whose header names the new profile, and the FPGA abandons a frame whose acknowledge has not arrived 16 frames before it.
-     - Murphi runs ``handshake-old-rule`` (counterexample with the old rule) and ``handshake`` (pass), replayed by the host testbench.
+     - Murphi runs ``handshake-old-rule`` (counterexample with the old rule) and ``handshake`` (pass), replayed by the host testbench as ``old_rule_accept_lost``, with ``hs_accept_tick`` and ``hs_accept_late``.
    * - DR-15
      - A step selects a run list that the far end has started to rewrite, because the far report is up to 3 ms old.
      - high
      - Unusable mask and its acknowledge in the headers, write access only after 32 acknowledging headers, a 64-frame hold after the lock.
-     - Murphi runs ``runlist-old-rule`` and ``runlist``, replayed by the host testbench.
+     - Murphi runs ``runlist-old-rule`` and ``runlist``, replayed by the host testbench as ``runlist_old_rule``, with ``list_unlock``.
 
 Changes made while building
 ---------------------------
@@ -152,4 +152,4 @@ Changes made while building
      - In the handshake model, a modem answer that outlived a cancel, a stale far acknowledge and a mismatch report older than the rewrite each broke the protocol.
      - high
      - The modem drops an unsent answer once its frame passes or it is cancelled, the near end clears the far acknowledge when it marks a list and waits 32 frames, and marking a list invalidates its mismatch report.
-     - Murphi runs ``handshake-late-answer`` and ``runlist-stale-echo``, replayed by the host testbench.
+     - Murphi runs ``handshake-late-answer``, ``runlist-stale-echo`` and ``runlist-hold-only``, replayed by the host testbench as ``answer_outlives_cancel``, ``runlist_stale_echo`` and ``runlist_stale_report``.
