@@ -18,14 +18,16 @@ module elastic_buffer
 
   // STORAGE
   // Storage starts at 0, which is also the block RAM's configured content,
-  // and a reset does not clear it. The initializer is that power-up content,
-  // not a reset value, so Verilator's warning on it is waived. A read of the
-  // word written in the same cycle is never used (the bypass registers serve
-  // it), so synthesis need not resolve the collision.
-  /* verilator lint_off PROCASSINIT */
+  // and a reset does not clear it. A read of the word written in the same
+  // cycle is never used (the bypass registers serve it), so synthesis need
+  // not resolve the collision.
   (* no_rw_check *)
-  logic [17:0] storage [0:BUFFER_WORDS-1] = '{default: '0};
-  /* verilator lint_on PROCASSINIT */
+  logic [17:0] storage [0:BUFFER_WORDS-1];
+
+  initial
+    for (int word = 0; word < BUFFER_WORDS; word++)
+      storage[word] = '0;
+
   logic        store_valid;
   logic [11:0] store_address;
   logic [17:0] store_word;

@@ -94,8 +94,8 @@ module filter_engine
       issue_hold <= 1'b0;
       issue_frame <= '0;
       issue_bank <= 1'b0;
-      wait_valid <= 1'b1;                  // the hold pass of cycle 0
-      wait_hold <= 1'b1;
+      wait_valid <= 1'b0;
+      wait_hold <= 1'b0;
       wait_frame <= '0;
       wait_bank <= 1'b0;
       land_dropped_count <= '0;
@@ -178,7 +178,7 @@ module filter_engine
   } action_t;
 
   logic        valid [1:11];
-  pass_t       pass [1:11];
+  pass_t [11:1] pass;
   logic [19:0] written_1;
   logic [19:0] rcount_1;
   logic [19:0] written_2;
@@ -342,7 +342,8 @@ module filter_engine
 
   // Stage 7: saturation, proportional term, gear
   logic [31:0] scaled_7;
-  assign scaled_7 = pass[7].state.gear ? 32'($signed(clamped[7]) >>> 2) : clamped[7];
+  always_comb
+    scaled_7 = pass[7].state.gear ? 32'($signed(clamped[7]) >>> 2) : clamped[7];
 
   always_ff @(posedge clk) begin
     if ($signed(sum_7) > 33'sd2147483647)
@@ -425,8 +426,7 @@ module filter_engine
 
   // Delay lines
   always_ff @(posedge clk) begin
-    for (int k = 2; k <= 11; k++)
-      pass[k] <= pass[k-1];
+    pass[11:2] <= pass[10:1];
     for (int k = 6; k <= 10; k++) begin
       slip[k] <= slip[k-1];
       error[k] <= error[k-1];

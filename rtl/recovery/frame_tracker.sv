@@ -20,6 +20,7 @@ module frame_tracker
   output logic        latch,          // latch strobe, cycle tL
   output logic [4:0]  latch_frame,
   output logic        land_request,
+  output logic [31:0] land_staged,    // land_frame as it leaves the input stages
   output logic [31:0] latched,        // frame of the latest latch strobe, index - 1
   output logic        latched_recent, // that strobe was less than 18 cycles ago
 
@@ -38,10 +39,40 @@ module frame_tracker
   output logic [15:0] land_ignored_count
 );
 
+  // INPUT STAGES
+  typedef struct packed {
+    logic        frame_valid;
+    logic [31:0] frame_number;
+    logic [31:0] frame_stamp;
+    logic        switch_valid;
+    logic [31:0] switch_frame;
+    logic        link_down;
+    logic        land_valid;
+    logic [31:0] land_frame;
+  } tracker_inputs_t;
+
+  tracker_inputs_t stage1, stage2, stage3;
+
+  always_ff @(posedge clk) begin
+    stage1 <= {frame_valid, frame_number, frame_stamp, switch_valid, switch_frame, link_down, land_valid, land_frame};
+    stage2 <= stage1;
+    stage3 <= stage2;
+    if (rst) begin
+      {stage1.frame_valid, stage1.switch_valid, stage1.link_down, stage1.land_valid} <= '0;
+      {stage2.frame_valid, stage2.switch_valid, stage2.link_down, stage2.land_valid} <= '0;
+      {stage3.frame_valid, stage3.switch_valid, stage3.link_down, stage3.land_valid} <= '0;
+    end
+  end
+
+  assign land_staged = stage3.land_frame;
+
   // STATE
   logic [55:0] instant;
   logic [37:0] period;
   logic [31:0] index;
+  logic [31:0] index_behind;       // index - 33
+  logic [31:0] next_index;         // index + 1
+  logic [31:0] next_behind;        // index - 32
   logic [31:0] first;
   logic [31:0] offset;
   logic [7:0]  age;
@@ -53,15 +84,12 @@ module frame_tracker
   logic [31:0] switch_open;        // S - 10
   logic [31:0] switch_close;       // S + 32
   logic [31:0] switch_limit;       // S + 256
-  logic [31:0] index_behind;       // index - 33
   logic [31:0] last_next;          // last + 1
   logic [3:0]  steady_run;         // steady run length in the window
   logic [2:0]  hunt_run;           // steady arrivals in hunt
   logic [31:0] spacing_low;        // stamp of the last frame + 9,375 - 64
   logic [31:0] spacing_high;       // and + 9,375 + 64
   logic [31:0] sum;
-  logic [35:0] scaled_sum;         // 8 x offset + sum
-  logic [31:0] offset_last;        // offset + last residual
   logic [31:0] last;
   logic [31:0] last_residual;
   logic [4:0]  since_latch;        // saturates at 31
@@ -71,42 +99,6 @@ module frame_tracker
   assign trk_period = period;
   assign trk_offset = offset;
 
-  // INSTANTS
-  logic due;
-  assign due = locked && $signed(tick - instant[55:24]) >= 0;
-  assign latch = due;
-  assign latch_frame = index[4:0];
-
-  always_ff @(posedge clk)
-    if (due)
-      history[index[4:0]] <= instant[55:24];
-
-  // FRAME CLASSIFICATION
-  logic        hunting;            // a frame in hunt
-  logic        anchor;
-  logic        used;
-  logic        restart;            // the window's steady run starts again
-  logic        early;
-  logic        stale;
-  logic        accepted;
-  logic [31:0] residual;
-  logic [31:0] arrival;            // stamp less the instant, offset + residual
-  logic        in_window;
-  logic        steady;
-  logic        closing;
-  logic        window_limit;
-  logic        outlier;
-  logic        correct;
-  logic [31:0] step;
-  logic [31:0] sum_wrapped;
-  logic [2:0]  sum_wrap;           // -1, 0 or +1 times 2^32 lost by the 32-bit sum
-  logic [35:0] sum_wide;
-  logic [31:0] offset_closed;
-  logic [35:0] scaled_sum_next;
-
-  // Range tests are sign tests of one subtraction each, against registers
-  // kept at the needed offsets, so that each decision is one carry chain
-  // and a few LUT levels after the inputs.
   // Only the sign of the difference is wanted.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic negative(input logic [31:0] minuend, input logic [31:0] subtrahend);
@@ -116,55 +108,156 @@ module frame_tracker
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic        small_step;
-  logic        small_residual;
-  logic        consecutive;        // n = last + 1
-  logic        hunt_steady;
-  logic [2:0]  hunt_next;
+  // INSTANTS
+  logic due;
+  assign due = locked && negative(tick, instant[55:24]) == 1'b0;
+  assign latch = due;
+  assign latch_frame = index[4:0];
+
+  always_ff @(posedge clk)
+    if (due)
+      history[index[4:0]] <= instant[55:24];
+
+  // FRAME PREPARATION
+  // A frame's residual and range tests are formed while it is in the input
+  // stages, so its last cycle holds only the decision. Frames are at least
+  // 195 cycles apart, so the state that only frames change is fixed
+  // meanwhile. Three events of the cycle before the decision are taken in by
+  // forming both outcomes and selecting one at the end of that cycle: an
+  // instant (index steps, and its history write may hit the frame's entry)
+  // and a switch that is taken (S changes).
+
+  // Stage 1 to 2: stamp against offset, last residual and sum
+  logic [31:0] arrival;            // t - offset
+  logic [31:0] arrival_step;       // t - offset - last_r
+  logic [31:0] arrival_sum;        // t - offset + sum
+  logic [31:0] stamp_lead;         // t - 89,063
+  logic [41:0] period_ten;         // 10 x period, a cycle late
+  logic [31:0] next_open;          // S - 10, S + 32 and S + 256 of the switch in stage 3
+  logic [31:0] next_close;
+  logic [31:0] next_limit;
+
+  always_ff @(posedge clk) begin
+    arrival <= stage1.frame_stamp - offset;
+    arrival_step <= stage1.frame_stamp - offset - last_residual;
+    arrival_sum <= stage1.frame_stamp - offset + sum;
+    stamp_lead <= stage1.frame_stamp - ANCHOR_LEAD;
+    period_ten <= {period, 3'd0} + {2'd0, period, 1'd0};
+    next_open <= stage2.switch_frame - 32'd10;
+    next_close <= stage2.switch_frame + 32'd32;
+    next_limit <= stage2.switch_frame + 32'd256;
+  end
+
+  // Stage 2 to 3: residual from the history, or from the instant written this cycle
+  typedef struct packed {
+    logic [31:0] residual;
+    logic [31:0] sum;              // sum + r, wrapping
+    logic        bounded;          // |r| <= 256
+    logic        smooth;           // |r - last_r| <= 8, without overflow
+  } measure_t;
+
+  function automatic measure_t measure(input logic [31:0] recorded, input logic [31:0] from_offset,
+                                       input logic [31:0] from_last, input logic [31:0] from_sum,
+                                       input logic last_sign);
+    measure_t result;
+    logic [31:0] step;
+    result.residual = from_offset - recorded;
+    result.sum = from_sum - recorded;
+    step = from_last - recorded;
+    result.bounded = (result.residual[31:9] == '0 && (!result.residual[8] || result.residual[7:0] == '0))
+                   || &result.residual[31:8];
+    result.smooth = ((step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3])
+                  && !(result.residual[31] != last_sign && step[31] != result.residual[31]);
+    return result;
+  endfunction
+
+  logic      hit;                  // this cycle's instant writes the frame's entry
+  measure_t  from_history;
+  measure_t  from_instant;
+  logic      switch_take;
+  logic      early_now, early_due;
+  logic      stale_now, stale_due;
+  logic      opening_old, opening_new;
+  logic      past_old, past_new;    // n - S >= 32
+  logic      limit_old, limit_new;  // n - S >= 256
 
   always_comb begin
-    // |t - last_t - 9,375| <= 64 as two sign tests, exact over the 32-bit range
-    consecutive = frame_number == last_next;
-    hunt_steady = consecutive && !negative(frame_stamp, spacing_low) && !negative(spacing_high, frame_stamp);
+    hit = due && index[4:0] == stage2.frame_number[4:0];
+    from_history = measure(history[stage2.frame_number[4:0]], arrival, arrival_step, arrival_sum,
+                           last_residual[31]);
+    from_instant = measure(instant[55:24], arrival, arrival_step, arrival_sum, last_residual[31]);
+
+    early_now = !negative(stage2.frame_number, index);
+    stale_now = !early_now && ((!negative(index, stage2.frame_number)
+                                && !negative(index_behind, stage2.frame_number))
+                               || negative(stage2.frame_number, first));
+    early_due = !negative(stage2.frame_number, next_index);
+    stale_due = !early_due && ((!negative(next_index, stage2.frame_number)
+                                && !negative(next_behind, stage2.frame_number))
+                               || negative(stage2.frame_number, first));
+
+    opening_old = known && !negative(stage2.frame_number, switch_open);
+    opening_new = !negative(stage2.frame_number, next_open);
+    past_old = !negative(stage2.frame_number, switch_at) && !negative(stage2.frame_number, switch_close);
+    past_new = !negative(stage2.frame_number, stage3.switch_frame)
+               && !negative(stage2.frame_number, next_close);
+    limit_old = !negative(stage2.frame_number, switch_at) && !negative(stage2.frame_number, switch_limit);
+    limit_new = !negative(stage2.frame_number, stage3.switch_frame)
+                && !negative(stage2.frame_number, next_limit);
+  end
+
+  measure_t    measured;
+  logic        consecutive;        // n = last + 1
+  logic        hunt_steady;        // and |t - last_t - 9,375| <= 64
+  logic        early;
+  logic        stale;
+  logic        opening;            // S known and n - (S - 10) >= 0
+  logic        past;
+  logic        beyond;
+  logic [55:0] anchor_instant;
+
+  always_ff @(posedge clk) begin
+    measured <= hit ? from_instant : from_history;
+    consecutive <= stage2.frame_number == last_next;
+    hunt_steady <= stage2.frame_number == last_next && !negative(stage2.frame_stamp, spacing_low)
+                   && !negative(spacing_high, stage2.frame_stamp);
+    early <= due ? early_due : early_now;
+    stale <= due ? stale_due : stale_now;
+    opening <= switch_take ? opening_new : opening_old;
+    past <= switch_take ? past_new : past_old;
+    beyond <= switch_take ? limit_new : limit_old;
+    anchor_instant <= {stamp_lead, 24'd0} + {14'd0, period_ten};
+  end
+
+  // FRAME DECISION
+  logic hunting;                   // a frame in hunt
+  logic anchor;
+  logic used;
+  logic accepted;
+  logic in_window;
+  logic steady;
+  logic restart;                   // the window's steady run starts again
+  logic closing;
+  logic window_limit;
+  logic outlier;
+  logic correct;
+  logic [2:0] hunt_next;
+  logic [31:0] offset_closed;
+
+  always_comb begin
     hunt_next = hunt_steady ? hunt_run + 3'd1 : 3'd0;
-    hunting = !locked && !link_down && frame_valid;
+    hunting = !locked && !stage3.link_down && stage3.frame_valid;
     anchor = hunting && hunt_next == 3'd4;
-    used = locked && frame_valid;
-    early = !negative(frame_number, index);
-    stale = !early && ((!negative(index, frame_number) && !negative(index_behind, frame_number))
-                       || negative(frame_number, first));
+    used = locked && stage3.frame_valid;
     accepted = used && !early && !stale;
-    arrival = frame_stamp - history[frame_number[4:0]];
-    residual = frame_stamp - history[frame_number[4:0]] - offset;
-    step = frame_stamp - history[frame_number[4:0]] - offset_last;
-
-    in_window = window || (known && !negative(frame_number, switch_open));
-
-    small_step = (step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3];
-    small_residual = (residual[31:9] == '0 && (!residual[8] || residual[7:0] == '0)) || &residual[31:8];
-    // The jump from the last residual is tested without 32-bit overflow.
-    steady = consecutive && small_step
-             && !(residual[31] != last_residual[31] && step[31] != residual[31]);
+    in_window = window || opening;
+    steady = consecutive && measured.smooth;
     restart = !steady || steady_run == 4'd7;
-    sum_wrapped = sum + residual;
-    closing = in_window && steady && steady_run == 4'd7
-              && !negative(frame_number, switch_at) && !negative(frame_number, switch_close);
-    window_limit = in_window && !closing
-                   && !negative(frame_number, switch_at) && !negative(frame_number, switch_limit);
-
-    // The offset update is taken from 8 x offset + sum + residual, so it is
-    // one adder after the residual. The 32-bit wrap of the sum is put back
-    // in the top bits.
-    if (sum[31] == residual[31] && sum_wrapped[31] != sum[31])
-      sum_wrap = sum[31] ? 3'b111 : 3'b001;
-    else
-      sum_wrap = 3'b000;
-    sum_wide = scaled_sum + {{4{residual[31]}}, residual};
-    offset_closed = {sum_wide[34:32] - sum_wrap, sum_wide[31:3]};
-    scaled_sum_next = {sum_wide[35:32] - {sum_wrap[2], sum_wrap}, sum_wide[31:0]};
-
-    outlier = !in_window && !small_residual;
+    closing = in_window && steady && steady_run == 4'd7 && past;
+    window_limit = in_window && !closing && beyond;
+    outlier = !in_window && !measured.bounded;
     correct = accepted && !in_window && !outlier;
+    offset_closed = offset + {{3{measured.sum[31]}}, measured.sum[31:3]};
   end
 
   // TIMELINE CORRECTION
@@ -173,6 +266,7 @@ module frame_tracker
   // instants are summed in parallel, the one with both the period and the
   // correction through a carry-save layer, and the instant and the
   // correction decisions select among them last.
+  logic [9:0]  residual_low;
   logic [55:0] instant_step;
   logic [37:0] period_step;
   logic [55:0] instant_plus;
@@ -182,12 +276,13 @@ module frame_tracker
   logic [54:0] save_carry;
 
   always_comb begin
+    residual_low = measured.residual[9:0];
     if (age < 8'd64) begin
-      instant_step = {{46{residual[9]}}, residual[9:0]} << 21;
-      period_step = {{28{residual[9]}}, residual[9:0]} << 17;
+      instant_step = {{46{residual_low[9]}}, residual_low} << 21;
+      period_step = {{28{residual_low[9]}}, residual_low} << 17;
     end else begin
-      instant_step = {{46{residual[9]}}, residual[9:0]} << 18;
-      period_step = {{28{residual[9]}}, residual[9:0]} << 11;
+      instant_step = {{46{residual_low[9]}}, residual_low} << 18;
+      period_step = {{28{residual_low[9]}}, residual_low} << 11;
     end
     instant_plus = instant + {18'd0, period};
     instant_moved = instant + instant_step;
@@ -201,8 +296,8 @@ module frame_tracker
   logic lost;
   logic [3:0] missing_limit;
   assign missing_limit = window ? 4'd11 : 4'd5;
-  assign lost = locked && (link_down
-                           || (due && !frame_valid && missing + 4'd1 >= missing_limit)
+  assign lost = locked && (stage3.link_down
+                           || (due && !stage3.frame_valid && missing + 4'd1 >= missing_limit)
                            || (accepted && window_limit)
                            || (accepted && outlier && outliers == 5'd15));
 
@@ -210,11 +305,16 @@ module frame_tracker
   // 1 <= index - n <= 32 is the sign of n - index and of index - 33 - n,
   // which also excludes index - n = -2^31.
   logic land_ok;
-  assign land_ok = locked && !negative(land_frame, first) && negative(land_frame, index)
-                   && negative(index_behind, land_frame);
+  assign land_ok = locked && !negative(stage3.land_frame, first) && negative(stage3.land_frame, index)
+                   && negative(index_behind, stage3.land_frame);
 
-  assign land_request = land_valid && land_ok;
+  assign land_request = stage3.land_valid && land_ok;
   assign latched_recent = since_latch < 5'd18;
+
+  // SWITCH
+  // A later switch extends an open window, and one in hunt is kept too.
+  assign switch_take = stage3.switch_valid && negative(last, stage3.switch_frame)
+                       && (!known || negative(switch_at, stage3.switch_frame));
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -225,6 +325,9 @@ module frame_tracker
       instant <= '0;
       period <= PERIOD_NOMINAL;
       index <= '0;
+      index_behind <= -32'd33;
+      next_index <= 32'd1;
+      next_behind <= -32'd32;
       first <= '0;
       offset <= '0;
       age <= '0;
@@ -236,7 +339,6 @@ module frame_tracker
       switch_open <= '0;
       switch_close <= '0;
       switch_limit <= '0;
-      index_behind <= -32'd33;
       latched <= -32'd1;
       last_next <= 32'd1;
       steady_run <= '0;
@@ -244,8 +346,6 @@ module frame_tracker
       spacing_low <= 32'd9_311;
       spacing_high <= 32'd9_439;
       sum <= '0;
-      scaled_sum <= '0;
-      offset_last <= '0;
       last <= '0;
       last_residual <= '0;
       since_latch <= '1;
@@ -262,15 +362,15 @@ module frame_tracker
       tick <= tick + 32'd1;
       lof <= lost;
       trk_valid <= anchor || used;
-      trk_frame <= frame_number;
-      trk_residual <= accepted ? residual : 32'd0;
+      trk_frame <= stage3.frame_number;
+      trk_residual <= accepted ? measured.residual : 32'd0;
 
       if (lost) begin
         locked <= 1'b0;
         lof_count <= lof_count + 16'd1;
       end
 
-      if (land_valid && !land_ok)
+      if (stage3.land_valid && !land_ok)
         land_ignored_count <= land_ignored_count + 16'd1;
 
       if (due)
@@ -279,30 +379,31 @@ module frame_tracker
         since_latch <= since_latch + 5'd1;
 
       // Hunt and anchor
-      if (!locked && link_down)
+      if (!locked && stage3.link_down)
         hunt_run <= '0;
       if (hunting) begin
         hunt_run <= anchor ? 3'd0 : hunt_next;
-        spacing_low <= frame_stamp + 32'd9_311;
-        spacing_high <= frame_stamp + 32'd9_439;
+        spacing_low <= stage3.frame_stamp + 32'd9_311;
+        spacing_high <= stage3.frame_stamp + 32'd9_439;
       end
       if (anchor) begin
         locked <= 1'b1;
-        // A switch less than 32 frames before the anchor frame is kept.
-        known <= known && !(!negative(frame_number, switch_at) && !negative(frame_number, switch_close));
+        known <= known && !past;
       end
 
       // Every hunt frame loads the anchor's values, which nothing reads before
       // locked is set, so only locked, the known switch and the hunt count
-      // wait for the late anchor decision.
+      // wait for the anchor decision.
 
       // Timeline
       if (hunting) begin
-        instant <= {frame_stamp, 24'd0} + 56'({period, 3'd0}) + 56'({period, 1'd0}) - {ANCHOR_LEAD, 24'd0};
-        index <= frame_number + 32'd10;
-        index_behind <= frame_number - 32'd23;
-        latched <= frame_number + 32'd9;
-        first <= frame_number + 32'd16;
+        instant <= anchor_instant;
+        index <= stage3.frame_number + 32'd10;
+        index_behind <= stage3.frame_number - 32'd23;
+        next_index <= stage3.frame_number + 32'd11;
+        next_behind <= stage3.frame_number - 32'd22;
+        latched <= stage3.frame_number + 32'd9;
+        first <= stage3.frame_number + 32'd16;
       end else if (locked) begin
         case ({due, correct})
           2'b00: instant <= instant;
@@ -311,8 +412,10 @@ module frame_tracker
           default: instant <= instant_plus_moved;
         endcase
         if (due) begin
-          index <= index + 32'd1;
-          index_behind <= index_behind + 32'd1;
+          index <= next_index;
+          index_behind <= next_behind;
+          next_index <= next_index + 32'd1;
+          next_behind <= next_behind + 32'd1;
           latched <= index;
         end
       end
@@ -325,20 +428,20 @@ module frame_tracker
         missing <= '0;
         outliers <= '0;
       end else if (locked) begin
-        missing <= frame_valid ? 4'd0 : missing + {3'd0, due};
-        if (frame_valid && age != '1)
+        missing <= stage3.frame_valid ? 4'd0 : missing + {3'd0, due};
+        if (stage3.frame_valid && age != '1)
           age <= age + 8'd1;
         if (accepted && !in_window)
           outliers <= outlier ? outliers + 5'd1 : 5'd0;
       end
 
       // Window
+      // Early and stale frames open the window too, and so does the anchor.
       if (hunting) begin
         offset <= ANCHOR_LEAD;
-        window <= 1'b0;
+        window <= opening && !past;
         steady_run <= '0;
         sum <= '0;
-        scaled_sum <= {ANCHOR_LEAD[31], ANCHOR_LEAD, 3'd0};
       end else if (accepted && in_window) begin
         window <= !closing;
         if (closing) begin
@@ -346,30 +449,20 @@ module frame_tracker
           offset <= offset_closed;
         end
         steady_run <= restart ? 4'd0 : steady_run + 4'd1;
-        sum <= restart ? 32'd0 : sum_wrapped;
-        if (!steady)
-          scaled_sum <= {offset[31], offset, 3'd0};
-        else if (steady_run == 4'd7)
-          scaled_sum <= closing ? {offset_closed[31], offset_closed, 3'd0} : {offset[31], offset, 3'd0};
-        else
-          scaled_sum <= scaled_sum_next;
+        sum <= restart ? 32'd0 : measured.sum;
+      end else if (used && !accepted && opening) begin
+        window <= 1'b1;
       end
 
       // Last frame
-      // A closing leaves offset_last wrong for one cycle, in which no frame
-      // can be in a window.
       if (hunting) begin
-        last <= frame_number;
-        last_next <= frame_number + 32'd1;
+        last <= stage3.frame_number;
+        last_next <= stage3.frame_number + 32'd1;
         last_residual <= '0;
-        offset_last <= ANCHOR_LEAD;
       end else if (accepted) begin
-        last <= frame_number;
-        last_next <= frame_number + 32'd1;
-        last_residual <= residual;
-        offset_last <= arrival;
-      end else if (locked) begin
-        offset_last <= offset + last_residual;
+        last <= stage3.frame_number;
+        last_next <= stage3.frame_number + 32'd1;
+        last_residual <= measured.residual;
       end
 
       // Codes and counters
@@ -386,14 +479,13 @@ module frame_tracker
       if (accepted && outlier)
         outlier_count <= outlier_count + 16'd1;
 
-      // Switch, in hunt too. It comes last, so a new S survives the close
-      // or the anchor of the same cycle, and a later S extends an open window.
-      if (switch_valid && negative(last, switch_frame) && (!known || negative(switch_at, switch_frame))) begin
+      // Switch, last, so a new S survives the close or the anchor of the same cycle
+      if (switch_take) begin
         known <= 1'b1;
-        switch_at <= switch_frame;
-        switch_open <= switch_frame - 32'd10;
-        switch_close <= switch_frame + 32'd32;
-        switch_limit <= switch_frame + 32'd256;
+        switch_at <= stage3.switch_frame;
+        switch_open <= next_open;
+        switch_close <= next_close;
+        switch_limit <= next_limit;
       end
     end
   end

@@ -61,10 +61,57 @@ module recovery_channel
   output logic [15:0][15:0] slips
 );
 
+  // INPUT STAGES
+  // The tracker keeps its own three stages. These carry the write port and the
+  // host's settings the same three cycles, and the stages reset to no write,
+  // every circuit E1 and enabled.
+  typedef struct packed {
+    logic        wr_valid;
+    logic [3:0]  wr_circuit;
+    logic [7:0]  wr_data;
+    logic [3:0]  wr_count;
+    logic [15:0] mode;
+    logic [15:0] enable;
+    logic        running;          // low in the first three cycles after reset
+  } channel_inputs_t;
+
+  channel_inputs_t stage1, stage2, stage3;
+
+  always_ff @(posedge clk) begin
+    stage1 <= {wr_valid, wr_circuit, wr_data, wr_count, mode, enable, 1'b1};
+    stage2 <= stage1;
+    stage3 <= stage2;
+    if (rst) begin
+      {stage1.wr_valid, stage1.mode, stage1.enable, stage1.running} <= {1'b0, 16'h0000, 16'hffff, 1'b0};
+      {stage2.wr_valid, stage2.mode, stage2.enable, stage2.running} <= {1'b0, 16'h0000, 16'hffff, 1'b0};
+      {stage3.wr_valid, stage3.mode, stage3.enable, stage3.running} <= {1'b0, 16'h0000, 16'hffff, 1'b0};
+    end
+  end
+
+  // HOLD REQUESTS
+  // A hold pass is requested in cycle 3, at loss of frame, and in hunt when
+  // mode or enable leave the stages changed.
+  logic settled;                   // cycle 3, the first with the host's settings
+  logic changed;                   // mode or enable differ from the cycle before
+  logic hold_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled <= 1'b0;
+      changed <= 1'b0;
+    end else begin
+      settled <= stage2.running && !stage3.running;
+      changed <= stage2.mode != stage3.mode || stage2.enable != stage3.enable;
+    end
+  end
+
+  assign hold_request = lof || settled || (changed && !locked);
+
   // TRACKER
-  logic       latch;
-  logic [4:0] latch_frame;
+  logic        latch;
+  logic [4:0]  latch_frame;
   logic        land_request;
+  logic [31:0] land_staged;
   logic [31:0] latched;
   logic        latched_recent;
 
@@ -74,7 +121,7 @@ module recovery_channel
     .switch_valid, .switch_frame, .link_down,
     .land_valid, .land_frame,
     .tick, .locked, .lof, .latch, .latch_frame,
-    .land_request, .latched, .latched_recent,
+    .land_request, .land_staged, .latched, .latched_recent,
     .trk_valid, .trk_frame, .trk_code, .trk_residual,
     .trk_instant, .trk_period, .trk_offset,
     .early_count, .stale_count, .outlier_count, .lof_count, .land_ignored_count
@@ -96,8 +143,8 @@ module recovery_channel
   logic [4:0]        jump_bits;
 
   filter_engine engine (
-    .clk, .rst, .mode, .enable,
-    .hold_request(lof), .land_request, .land_frame, .latched, .latched_recent,
+    .clk, .rst, .mode(stage3.mode), .enable(stage3.enable),
+    .hold_request, .land_request, .land_frame(land_staged), .latched, .latched_recent,
     .written, .rcount, .history_address, .history_data,
     .freq_load, .freq_value, .ais, .jump_valid, .jump_words, .jump_bits,
     .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral,
@@ -113,12 +160,12 @@ module recovery_channel
   // WRITE PORT
   // A write of 0 or more than 8 bits is dropped and counted.
   logic write_good;
-  assign write_good = wr_valid && wr_count != 4'd0 && wr_count <= 4'd8;
+  assign write_good = stage3.wr_valid && stage3.wr_count != 4'd0 && stage3.wr_count <= 4'd8;
 
   always_ff @(posedge clk) begin
     if (rst)
       bad_write_count <= '0;
-    else if (wr_valid && !write_good)
+    else if (stage3.wr_valid && !write_good)
       bad_write_count <= bad_write_count + 16'd1;
   end
 
@@ -132,8 +179,8 @@ module recovery_channel
 
     elastic_buffer buffer (
       .clk, .rst,
-      .write_valid(write_good && wr_circuit == 4'(c)),
-      .write_data(wr_data), .write_count(wr_count),
+      .write_valid(write_good && stage3.wr_circuit == 4'(c)),
+      .write_data(stage3.wr_data), .write_count(stage3.wr_count),
       .wrap(wrap[c]), .ais(ais[c]),
       .jump_valid(jump_valid[c]), .jump_words, .jump_bits,
       .written(written[c]), .tdata(tdata[c])
