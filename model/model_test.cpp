@@ -235,6 +235,124 @@ void test_nco_rate() {
   check(aligned, "TDATA changes only in the cycle TCLK falls");
 }
 
+// The host disables a circuit, writes its mode and enables it again, 375 cycles
+// (5 us) apart, which is about one SPI write each.
+constexpr uint64_t kHostSpacing = 375;
+
+void host_change(uint64_t from, unsigned circuit, bool ds1, uint64_t cycle, RecoveryInputs& in) {
+  const uint16_t bit = uint16_t(1u << circuit);
+  if (cycle >= from && cycle < from + 2 * kHostSpacing) in.enable &= uint16_t(~bit);
+  if (cycle >= from + kHostSpacing) in.mode = ds1 ? in.mode | bit : in.mode & uint16_t(~bit);
+}
+
+// One DS1 frame of bits (193) written to the circuit 100 cycles after each
+// nominal frame's stamp, then its landing.
+void ds1_container(uint64_t cycle, RecoveryInputs& in, unsigned circuit, uint32_t last_frame) {
+  const uint64_t start = stamp_of(kFirst - kHunt) + 100;
+  if (cycle < start) return;
+  const uint64_t since = (cycle - start) % 9375;
+  const uint32_t n = kFirst - kHunt + uint32_t((cycle - start) / 9375);
+  if (n > last_frame) return;
+  if (since < 25) {
+    in.wr_valid = true;
+    in.wr_circuit = uint8_t(circuit);
+    in.wr_data = 0xFF;
+    in.wr_count = since < 24 ? 8 : 1;
+  } else if (since == 25) {
+    in.land_valid = true;
+    in.land_frame = n;
+  }
+}
+
+const RecoveryOutputs* landing_update(const Bench& bench, unsigned circuit, uint32_t frame) {
+  for (const RecoveryOutputs& out : bench.trace)
+    if (out.upd_valid && out.upd_circuit == circuit && out.upd_frame == frame) return &out;
+  return nullptr;
+}
+
+void test_mode_in_hunt() {
+  const unsigned circuit = 5;
+  const uint64_t from = 1000;
+  const uint32_t last = kFirst + 17;
+  Bench bench;
+  bench.run(stamp_of(last) + 200, [&](uint64_t t, RecoveryInputs& in) {
+    host_change(from, circuit, true, t, in);
+    nominal_frames(t, in, last);
+    ds1_container(t, in, circuit, last);
+  });
+
+  // HOLD PASSES
+  std::string seen;
+  bool holds = true;
+  const uint32_t freq[3] = {kNominalE1, kNominalDs1, kNominalDs1};
+  for (unsigned k = 0; k < 3; ++k) {
+    const RecoveryOutputs& out = bench.at(from + k * kHostSpacing + hold_effect(circuit));
+    seen += (seen.empty() ? "" : ", ") + (out.upd_valid ? "kind " + std::to_string(out.upd_kind) + " F " +
+                                                             std::to_string(out.upd_freq) : std::string("none"));
+    if (!out.upd_valid || out.upd_circuit != circuit || out.upd_kind != (k < 2 ? 3 : 2) || out.upd_freq != freq[k] ||
+        !out.upd_ais)
+      holds = false;
+  }
+  size_t updates = 0;
+  for (uint64_t t = 0; t < report_of(kFirst); ++t) updates += bench.at(t).upd_valid;
+  check(holds && updates == 64,
+        "disable, DS1 mode and enable in hunt each request a hold pass: circuit 5 gets " + seen + ", " +
+            std::to_string(updates) + " updates before the anchor");
+
+  // RATE
+  const uint64_t rate_from = from + kHostSpacing + hold_effect(circuit) + 1;
+  unsigned falls = 0;
+  for (uint64_t t = rate_from + 1; t <= rate_from + 75000; ++t)
+    falls += ((bench.at(t - 1).tclk >> circuit) & 1) && !((bench.at(t).tclk >> circuit) & 1);
+  check(falls >= 1543 && falls <= 1545, "circuit 5 runs at DS1 from its mode's hold pass: " + std::to_string(falls) +
+        " bits in 1 ms");
+
+  // RE-CENTER
+  const RecoveryOutputs* recenter = landing_update(bench, circuit, kFirst + 16);
+  const RecoveryOutputs* filter = landing_update(bench, circuit, kFirst + 17);
+  check(recenter && filter && recenter->upd_kind == 1 && recenter->upd_freq == kNominalDs1 && filter->upd_kind == 0 &&
+            filter->upd_error > -512 && filter->upd_error < 512,
+        "circuit 5 re-centers at its DS1 target: error of the first filter pass " +
+            (filter ? std::to_string(filter->upd_error) : std::string("missing")) + ", within 2 bits");
+}
+
+void test_mode_while_locked() {
+  const unsigned circuit = 5;
+  const uint64_t from = report_of(kFirst) + 1000;
+  Bench bench;
+  bench.run(from + 2 * kHostSpacing + hold_effect(16), [&](uint64_t t, RecoveryInputs& in) {
+    host_change(from, circuit, true, t, in);
+    nominal_frames(t, in, kFirst + 8);
+  });
+  size_t updates = 0;
+  for (uint64_t t = report_of(kFirst); t < bench.trace.size(); ++t) updates += bench.at(t).upd_valid;
+  check(bench.at(from).locked && updates == 0 && bench.model.channel(circuit).freq == kNominalE1,
+        "disable, DS1 mode and enable while locked request no hold pass: " + std::to_string(updates) + " updates");
+}
+
+// A change that leaves the stages while the reset hold pass issues waits for it,
+// and a later change replaces the waiting request.
+void test_mode_queue() {
+  Bench bench;
+  bench.run(80, [](uint64_t t, RecoveryInputs& in) {
+    if (t >= 1) in.mode = 0x0200;
+    if (t >= 2) in.enable = 0xEFFF;
+  });
+  std::vector<uint64_t> starts;
+  size_t updates = 0;
+  for (uint64_t t = 0; t < bench.trace.size(); ++t) {
+    const RecoveryOutputs& out = bench.at(t);
+    updates += out.upd_valid;
+    if (out.upd_valid && out.upd_circuit == 0) starts.push_back(t);
+  }
+  const RecoveryOutputs& ds1 = bench.at(31 + 9);
+  const RecoveryOutputs& disabled = bench.at(31 + 12);
+  check(starts.size() == 2 && starts[0] == 15 && starts[1] == 31 && updates == 32 && ds1.upd_kind == 2 &&
+            ds1.upd_freq == kNominalDs1 && disabled.upd_kind == 3,
+        "changes leaving the stages in cycles 4 and 5 give one hold pass after the reset pass: passes update circuit 0 "
+        "in cycles " + cycles_text(starts) + ", " + std::to_string(updates) + " updates");
+}
+
 void test_tracker() {
   Bench bench;
   const uint32_t last = kFirst + 40;
@@ -711,6 +829,9 @@ int main() {
   test_input_stages();
   test_reset_ds1();
   test_nco_rate();
+  test_mode_in_hunt();
+  test_mode_while_locked();
+  test_mode_queue();
   test_tracker();
   test_missing_limits();
   test_window();

@@ -101,6 +101,7 @@ struct RecoveryModel::State {
   RecoveryOutputs out;
   RecoveryCounters counters;
   RecoveryInputs stages[kInputStages];   // reset: no valid input, every circuit E1 and enabled
+  uint16_t last_mode = 0, last_enable = 0xFFFF;   // as they left the stages in the cycle before
 
   // NCO and reader
   uint32_t lo[kCircuits] = {}, hi[kCircuits] = {}, carry[kCircuits] = {};
@@ -199,6 +200,13 @@ void RecoveryModel::State::advance(const RecoveryInputs& in) {
   // Request the reset hold pass in cycle 3, the first cycle in which the host's
   // mode and enable leave the stages.
   if (cycle == kInputStages) hold_next = true;
+
+  // In hunt no landing pass takes up a change of mode or enable, so a hold pass
+  // must give the circuit its own F_nom before the anchor.
+  const bool changed = in.mode != last_mode || in.enable != last_enable;
+  if (changed && !tracker.locked && !options.old_hold) hold_next = true;
+  last_mode = in.mode;
+  last_enable = in.enable;
   if (in.land_valid || hold_next || waiting.valid || issuing) schedule(in);
 
   // READ-COUNT LATCH

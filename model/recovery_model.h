@@ -28,6 +28,7 @@ struct ModelOptions {
   bool old_window = false;         // close the absorption window ten frames after the switch
   bool old_anchor = false;         // anchor on the first frame, ignore switches in hunt, forget S at the anchor
   bool old_opening = false;        // open the window only on a used frame, never at the anchor or on early and stale frames
+  bool old_hold = false;           // request hold passes only after reset and at loss of frame, never on a mode or enable change
 };
 
 struct RecoveryCounters {
