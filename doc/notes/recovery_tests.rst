@@ -135,7 +135,7 @@ Plant                  Bad input                                                
 =====================  ========================================================================  ==================================
 ``flip-tdata``         ``anchor`` with TDATA bit 3 inverted in cycle 170,000                     ``field tdata``
 ``flip-update``        ``anchor`` with ``upd_base`` bit 0 inverted in cycles 196,000 to 196,060  ``field upd_base``
-``wrong-expectation``  a case expecting the hold pass one cycle late                             ``MISSED``
+``wrong-expectation``  a case expecting the reset hold pass one cycle late                       ``MISSED``
 ``unreadable-case``    a case with a misspelt command                                            ``cannot read``
 ``missing-case``       a case file that does not exist                                           ``cannot open``
 ``unknown-scenario``   a scenario name the model does not know                                   ``FAIL``
@@ -163,31 +163,40 @@ the 23 cases with ``lag`` = 3                          cf2a26b                  
                                                        4761c7b)
 ``fade`` with its reference run                        d40b124 (RTL 014b1a4, model   every cycle matches, every bar met          1 h 34 min
                                                        bfd732b)
+``coverage-fade``                                      cf2a26b                       every cycle matches, every bar met          1 h 12 min
+``short``                                              4e50f72 (RTL 4e50f72, model   24 of 24 pass, no mismatch in any cycle     2 min 42 s
+                                                       23d8574)
+``selftest``                                           4e50f72                       every plant caught, every baseline passes   about 2 min
+``coverage-short``                                     4e50f72                       24 of 24 pass                               about 3 min
 ``selftest`` with ``--define lag=0``                   cf2a26b                       every plant caught, every baseline passes   about 2 min
 =====================================================  ============================  ==========================================  ==========
 
 The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
 
-Line coverage of ``rtl/recovery`` from ``short`` with ``--define lag=0`` on cf2a26b:
+Line coverage of ``rtl/recovery``, from ``coverage-short`` on 4e50f72 and ``coverage-fade`` on cf2a26b:
 
-=======================  =============  ========
-File                     Lines covered  Coverage
-=======================  =============  ========
-``filter_engine.sv``     267 of 278     96.0%
-``frame_tracker.sv``     188 of 188     100%
-``elastic_buffer.sv``    78 of 78       100%
-``read_history.sv``      17 of 17       100%
-``nco.sv``               14 of 14       100%
-``recovery_channel.sv``  5 of 5         100%
-total                    569 of 580     98.1%
-=======================  =============  ========
+=======================  =================  =================
+File                     ``short``          full ``fade``
+=======================  =================  =================
+``filter_engine.sv``     267 of 278         258 of 278
+``frame_tracker.sv``     229 of 229         181 of 188
+``elastic_buffer.sv``    80 of 80           78 of 78
+``read_history.sv``      17 of 17           17 of 17
+``nco.sv``               14 of 14           14 of 14
+``recovery_channel.sv``  20 of 20           4 of 5
+total                    627 of 638, 98.3%  552 of 580, 95.2%
+=======================  =================  =================
 
-Ten of the eleven lines left are bodies of functions in ``filter_engine.sv`` (``modulo`` and ``nine_table``). Verilator 5.046 counts no hit inside a function, which we confirmed on a four-line module whose function runs in every cycle and shows 0. The eleventh is the negative saturation of the integrator, which needs 16 filter passes with an error near -2^23 and therefore a fill 32,768 bits below ``V``. The live fill is then negative and the pass re-centers instead, so we think the line cannot be reached. Before the ``saturation``, ``long-loss`` and ``window-wrap`` cases were added, the short run left the negative error clamp, the positive integrator saturation and the window sum's 32-bit wrap uncovered (97.4% on 014b1a4).
+The RTL grew between the two commits (the input stages), so the line counts differ. The full fade alone never waits or drops a landing request, saturates an integrator, counts a slip, wraps the window sum, or sees an early frame, an outlier or a bad write. The directed cases reach all of these.
+
+Ten of the eleven lines that ``short`` leaves are bodies of functions in ``filter_engine.sv`` (``modulo`` and ``nine_table``). Verilator 5.046 counts no hit inside a function, which we confirmed on a four-line module whose function runs in every cycle and shows 0. The eleventh is the negative saturation of the integrator, which needs 16 filter passes with an error near -2^23 and therefore a fill 32,768 bits below ``V``. The live fill is then negative and the pass re-centers instead, so we think the line cannot be reached. Before the ``saturation``, ``long-loss`` and ``window-wrap`` cases were added, the short run left the negative error clamp, the positive integrator saturation and the window sum's 32-bit wrap uncovered (97.4% on 014b1a4).
 
 Listed misses
 ~~~~~~~~~~~~~
 
-- *Input stages.* The specification puts three register stages on every input of the channel and requests the reset hold pass in cycle 3, when ``mode`` and ``enable`` leave them. The model has both since a229b0c and 23d8574, and every case meets its expectations against it with ``lag`` = 3. The RTL of 7f6910f has neither. The co-simulation stops in cycle 12 of every case and of ``fade-short`` on ``upd_valid`` (RTL 1, model 0), where the RTL shows circuit 0's result of a hold pass issued in cycle 0. ``make short`` fails until the RTL has the stages. Before the model had them (cf2a26b), RTL and model agreed in every cycle and 21 of 23 cases missed their expectations, for example ``anchor`` expected the anchor's ``trk_valid`` in cycle 40,044 and saw it in cycle 40,041.
+None is open at 4e50f72. These were found and fixed on the way:
+
+- *Input stages.* The specification puts three register stages on every input of the channel and requests the reset hold pass in cycle 3, when ``mode`` and ``enable`` leave them. The model has both since a229b0c and 23d8574. The RTL before 4e50f72 had neither, and the co-simulation stopped in cycle 12 of every case and of ``fade-short`` on ``upd_valid`` (RTL 1, model 0), where the RTL showed circuit 0's result of a hold pass issued in cycle 0. 4e50f72 fixed it. Before the model had the stages (cf2a26b), RTL and model agreed in every cycle and 21 of 23 cases missed their expectations, for example ``anchor`` expected the anchor's ``trk_valid`` in cycle 40,044 and saw it in cycle 40,041.
 - *Hunt.* The RTL before 13b4370 anchored on the first frame. On c8c9b8c every case with frames failed at cycle 2,541 on ``locked`` (RTL 1, model 0), the cycle after frame 996 arrived, because the specification's Hunt and anchor rule waits for four steady arrivals. 13b4370 fixed it.
 - *Anchor lead.* The RTL before 3a1de5d anchored 84,375 ticks ahead. Every case failed at the anchor on ``trk_instant`` (RTL 0x2c6f000000, model 0x1a1f000000 for a stamp of 2,000). 3a1de5d fixed it.
 
@@ -199,3 +208,4 @@ Known weaknesses
 - The streams of the case files write exactly ``NOM`` bits a frame to every circuit. Offsets, drift and fill bits reach the channel only through the named scenarios.
 - ``tick`` never wraps in a run, because 2^32 cycles are 57 s and the longest scenario is 15 s.
 - ``lost-frame``, ``latency-fall``, ``link-loss`` and ``step-pair`` (``make named``) were started on 014b1a4 and stopped unfinished after 100 million cycles to free the machine for the full fade. They have not been co-simulated to the end.
+- The full fade has not been co-simulated on an RTL with the input stages (4e50f72 or later).

@@ -48,9 +48,35 @@ link  120011 far frames, 116010 sent, 0 lost by the radio, 4001 dropped at link 
 
 The figures are the model's own figures for the same commit, to the last digit, as they must be when the two agree in every cycle.
 
+## Second run on the hunt rule
+
+We ran the fade again with `make -C tests/recovery coverage-fade` at commit cf2a26b (recovery RTL of 13b4370, model of 4761c7b), which has the hunt for four steady arrivals before the anchor and the window opening at the anchor. This build is instrumented for line coverage. Again every cycle of the fade and of its reference matched and every bar was met.
+
+```
+PASS fade-reference: 1125000000 cycles in 4291.1 s (0.26 Mcycle/s)
+bar  link return at 12.000 s to slip-free service within 2.000 s: worst 2.80 ms: pass
+step 12  2 to 1 at 9.6013 s, latency 400 to 1000 us: phase move 0.041 UI (circuit 2)
+bar  phase move at most 1.0 UI per step: worst 0.082 UI: pass
+verdict PASS
+PASS fade: 1125000000 cycles in 4282.8 s (0.26 Mcycle/s)
+```
+
+| Figure | d40b124 | cf2a26b |
+|---|---|---|
+| cycles compared, fade and reference | 2 x 1,125,000,000 | 2 x 1,125,000,000 |
+| mismatches | 0 | 0 |
+| slips, bit errors, service events | 0 | 0 |
+| worst settled error | 0.057 ppm | 0.057 ppm |
+| worst phase move per step | 0.082 UI | 0.082 UI |
+| slip-free service after the link returns | 2.30 ms | 2.80 ms |
+| wall time | 1 h 34 min (plain build) | 1 h 12 min (coverage build, lighter load) |
+| line coverage of `rtl/recovery` | not taken | 552 of 580 lines, 95.2% |
+
+The later return of service is the hunt's four steady arrivals (0.5 ms) before the anchor. Step 12 moved circuit 2 by 0.041 UI instead of circuit 8 by 0.055 UI, and the per-circuit worst moves are unchanged.
+
 ## What failed or went unchecked
 
-- Nothing failed in this run.
-- The commit predates the specification's hunt rule (four steady arrivals before the anchor), its window opening at the anchor and its three input stages. The fade has not been co-simulated on an RTL with them. Those rules are checked by the directed cases and `fade-short` only (see the recovery test plan).
+- Nothing failed in either run.
+- Neither commit has the specification's three input stages, which came with 4e50f72. The fade has not been co-simulated on an RTL with them. The stages are checked by the directed cases and `fade-short` (see the recovery test plan).
 - The loop-error bar across lost frames is not checked by this scenario, which loses no radio frame.
-- Line coverage of this run was not taken. A coverage build of the full fade was started on this commit and stopped at about 15% to free the machine.
+- Line coverage of the first run was not taken. A coverage build was started on d40b124 and stopped at about 15% to free the machine for the run on cf2a26b.
