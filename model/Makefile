@@ -35,7 +35,8 @@ $(OUT)/runs/%.txt: $(OUT)/fade
 	@grep -q '^verdict' $@ || { echo "no verdict in $@"; rm -f $@.bad; mv $@ $@.bad; exit 1; }
 
 PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame \
-	fall-at-return --old-anchor_fall-at-return rise-at-return --old-opening_rise-at-return
+	fall-at-return --old-anchor_fall-at-return rise-at-return --old-opening_rise-at-return \
+	ds1-after-reset --old-hold_ds1-after-reset
 
 test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(OUT)/model_test
@@ -49,12 +50,14 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-anchor_fall-at-return.txt FAIL "output contiguous"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/rise-at-return.txt pass "no loss of frame outside link loss"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-opening_rise-at-return.txt FAIL "no loss of frame outside link loss"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/ds1-after-reset.txt pass "settled within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-hold_ds1-after-reset.txt FAIL "settled within"
 
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short
 
 DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return \
-	return-after-announce return-before-announce rise-at-return
+	return-after-announce return-before-announce rise-at-return ds1-after-reset mode-while-locked
 
 directed: $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(DIRECTED)))
 	@status=0; for report in $^; do grep -H '^verdict' $$report; grep -q '^verdict PASS' $$report || status=1; done; exit $$status

@@ -61,6 +61,7 @@ struct Source {
 
 struct Frame {
   uint32_t number = 0;
+  uint16_t ds1 = 0;                         // modes of the far lines in this window
   uint64_t valid_cycle = 0, write_cycle = 0, stamp_cycle = 0;
   bool announce = false;
   uint32_t switch_number = 0;
@@ -81,6 +82,15 @@ struct Segment {
   int64_t delta;    // source index minus written index
   bool fill;
 };
+
+struct HostWrite {
+  uint64_t cycle;
+  uint8_t circuit;
+  enum { kDisable, kMode, kEnable } step;
+  bool ds1;
+};
+
+struct LineChange { int64_t frame; uint8_t circuit; bool ds1; };
 
 struct Demap {
   bool held = false;
@@ -134,7 +144,10 @@ std::string format(const char* pattern, ...) {
 
 struct Scenario::State {
   ScenarioConfig config;
-  uint16_t mode = 0;
+  uint16_t mode = 0, enable = 0xFFFF;       // host registers
+  std::vector<HostWrite> host_writes;
+  size_t host_position = 0;
+  std::vector<LineChange> line_changes;
   uint64_t cycle = 0, last_cycle = 0;
   uint64_t end_cycle = 0;
   bool started = false;
@@ -200,10 +213,10 @@ Scenario::State::State(const ScenarioConfig& c) : config(c) {
     s.phase = 0.37 + 0.05 * i;
     s.ring.assign(kSourceRing, 0);
     s.phases.push_back(s.phase);
-    if (s.config.ds1) mode |= uint16_t(1u << i);
+    if (s.config.ds1 && !config.host_reset) mode |= uint16_t(1u << i);
     written_ring[i].assign(kWrittenRing, 0);
     Sink& sink = sinks[i];
-    const double bits = config.duration * s.nominal * 1.001 + 1e5;
+    const double bits = config.duration * kLineRate[0] * 1.001 + 1e5;
     sink.trajectory.assign(size_t(bits / kTrajectoryStep) + 1, kNotSeen);
   }
   for (const ProfileStep& step : config.steps) {
@@ -219,6 +232,25 @@ Scenario::State::State(const ScenarioConfig& c) : config(c) {
   }
   for (const Interval& outage : config.outages) outage_cycles.push_back({to_cycle(outage.start), to_cycle(outage.end)});
   std::sort(outage_cycles.begin(), outage_cycles.end());
+  enable = config.enable;
+
+  // HOST AND LINE MODE CHANGES
+  if (!config.mode_changes.empty() && config.host_spacing <= 0)
+    throw std::invalid_argument("host spacing must be above 0");
+  uint16_t line_mode = 0;
+  for (unsigned i = 0; i < kCircuits; ++i) line_mode |= uint16_t(config.sources[i].ds1 << i);
+  for (const ModeChange& change : config.mode_changes) {
+    if (change.circuit >= kCircuits || change.time < 0) throw std::invalid_argument("mode change needs a circuit 0 to 15 and a time");
+    const uint8_t c = change.circuit;
+    for (auto step : {HostWrite::kDisable, HostWrite::kMode, HostWrite::kEnable})
+      host_writes.push_back({to_cycle(change.time + int(step) * config.host_spacing), c, step, change.ds1});
+    if (((line_mode >> c) & 1) != change.ds1) {
+      line_changes.push_back({int64_t(std::ceil((change.time - config.far_phase) / far_period)), c, change.ds1});
+      line_mode ^= uint16_t(1u << c);
+    }
+  }
+  std::stable_sort(host_writes.begin(), host_writes.end(),
+                   [](const HostWrite& a, const HostWrite& b) { return a.cycle < b.cycle; });
   next_far_cycle = to_cycle(far_tick(1));
 }
 
@@ -247,8 +279,15 @@ void Scenario::State::build_far_frame() {
   const double window = far_period;
   Frame frame;
   frame.number = config.first_frame + uint32_t(j);
+  for (const LineChange& change : line_changes) {
+    if (change.frame != j) continue;
+    Source& s = sources[change.circuit];
+    s.config.ds1 = change.ds1;
+    s.nominal = kLineRate[change.ds1];
+  }
   for (unsigned c = 0; c < kCircuits; ++c) {
     Source& s = sources[c];
+    frame.ds1 |= uint16_t(s.config.ds1 << c);
     const double before = s.phase;
     s.run(window);
     s.phases.push_back(s.phase);
@@ -299,7 +338,7 @@ void Scenario::State::build_far_frame() {
 void Scenario::State::demap_frame(const Frame& frame) {
   for (unsigned c = 0; c < kCircuits; ++c) {
     Demap& d = demap[c];
-    const unsigned nominal = kNom[sources[c].config.ds1];
+    const unsigned nominal = kNom[(frame.ds1 >> c) & 1];
     const unsigned count = frame.count[c];
     int64_t fill = 0;
     if (d.held) {
@@ -507,9 +546,16 @@ RecoveryInputs Scenario::next() {
   State& s = *state_;
   const uint64_t now = s.cycle++;
   s.last_cycle = now;
+  while (s.host_position < s.host_writes.size() && s.host_writes[s.host_position].cycle <= now) {
+    const HostWrite& write = s.host_writes[s.host_position++];
+    const uint16_t bit = uint16_t(1u << write.circuit);
+    if (write.step == HostWrite::kDisable) s.enable &= uint16_t(~bit);
+    else if (write.step == HostWrite::kEnable) s.enable |= bit;
+    else s.mode = write.ds1 ? s.mode | bit : s.mode & uint16_t(~bit);
+  }
   RecoveryInputs in;
   in.mode = s.mode;
-  in.enable = s.config.enable;
+  in.enable = s.enable;
 
   while (now >= s.next_far_cycle) s.build_far_frame();
 
@@ -587,10 +633,11 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   bool pass = true;
   auto verdict = [&](bool ok) { pass = pass && ok; return ok ? "pass" : "FAIL"; };
 
-  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s\n", config.name.c_str(), config.duration,
+  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s%s\n", config.name.c_str(), config.duration,
                  (unsigned long long)s.cycle, config.model.old_window ? ", old window rule" : "",
                  config.model.old_anchor ? ", old anchor rule" : "",
-                 config.model.old_opening ? ", old opening rule" : "", config.fill_rule ? "" : ", fill rule off");
+                 config.model.old_opening ? ", old opening rule" : "", config.model.old_hold ? ", old hold rule" : "",
+                 config.fill_rule ? "" : ", fill rule off");
   if (s.cycle < s.end_cycle) {
     text += format("run incomplete: %llu of %llu cycles\n", (unsigned long long)s.cycle, (unsigned long long)s.end_cycle);
     pass = false;
@@ -610,6 +657,11 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
 
   // PER CIRCUIT
   std::vector<std::vector<double>> settle(kCircuits);
+  auto judged = [&](unsigned c) { return (config.judged >> c) & 1; };
+  for (const ModeChange& change : config.mode_changes)
+    text += format("host  circuit %u disabled at %.6f s, set to %s and enabled %.0f us later%s\n", change.circuit,
+                   change.time, change.ds1 ? "DS1" : "E1", 2 * config.host_spacing * 1e6,
+                   judged(change.circuit) ? "" : ", judged on exactness and ingress only");
   text += "circuit mode  source(ppm)    data bits  errors  fill bits  fill err  exact  start  loss  service  counter  settle(ppm)\n";
   uint64_t total_errors = 0, total_exact = 0, total_unaligned = 0, total_events = 0, in_service = 0;
   std::string listing;
@@ -652,15 +704,16 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                           event.kind == kJump ? format(" after %llu bits of service", (unsigned long long)event.served).c_str() : "");
     }
     text += format("%-7u %-4s %+6.1f%-8s %10llu %7llu %10llu %9llu %6llu %6u %5u %8u %8llu%s\n", c,
-                   source.ds1 ? "DS1" : "E1", source.ppm,
+                   s.sources[c].config.ds1 ? "DS1" : "E1", source.ppm,
                    source.drift != 0 ? format(" %+.2f/s", source.drift).c_str() : "",
                    (unsigned long long)sink.data_bits, (unsigned long long)sink.bit_errors,
                    (unsigned long long)sink.fill_bits, (unsigned long long)sink.fill_errors,
                    (unsigned long long)sink.exact_errors, startup, loss, service,
                    (unsigned long long)sink.slips_counted, settle_text.c_str());
-    total_errors += sink.bit_errors;
     total_exact += sink.exact_errors;
     total_unaligned += sink.unaligned;
+    if (!judged(c)) continue;
+    total_errors += sink.bit_errors;
     total_events += sink.events.size();
     in_service += service;
   }
@@ -685,8 +738,8 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
     if (!at_outage) ++stray_lof;
   }
   text += format("bar  no loss of frame outside link loss: %zu: %s\n", stray_lof, verdict(stray_lof == 0));
-  const bool served = std::all_of(std::begin(s.sinks), std::end(s.sinks),
-                                  [&](const Sink& sink) { return !sink.service_start.empty(); });
+  bool served = true;
+  for (unsigned c = 0; c < kCircuits; ++c) served = served && (!judged(c) || !s.sinks[c].service_start.empty());
   text += format("bar  every circuit in service: %s\n", verdict(served));
   const bool containers_ok = s.count_errors == 0 && s.fill_mismatches == 0 && s.container_errors == 0;
   text += format("bar  ingress counts and fill rule consistent: %llu count, %llu fill, %llu container errors: %s\n",
@@ -698,6 +751,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
     bool measured = true;
     for (unsigned c = 0; c < kCircuits; ++c)
       for (double ppm : settle[c]) {
+        if (!judged(c)) continue;
         if (std::isnan(ppm)) measured = false;
         else worst = std::max(worst, std::fabs(ppm));
       }
@@ -711,6 +765,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
     double worst = 0;
     bool measured = config.duration >= outage.end + config.service_limit;
     for (unsigned c = 0; c < kCircuits; ++c) {
+      if (!judged(c)) continue;
       const Sink& sink = s.sinks[c];
       auto it = std::lower_bound(sink.service_start.begin(), sink.service_start.end(), back);
       if (it == sink.service_start.end()) {
@@ -734,6 +789,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       double worst = 0, before = 0;
       bool measured = true;
       for (unsigned c = 0; c < kCircuits; ++c) {
+        if (!judged(c)) continue;
         const auto& errors = s.sinks[c].errors;
         int32_t previous = 0;
         bool have = false, seen_after = false;
@@ -753,9 +809,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       }
       const uint64_t from = to_cycle(config.losses[k].time), to = from + to_cycle(0.05);
       size_t events = 0;
-      for (const Sink& sink : s.sinks)
-        for (const Event& event : sink.events)
-          events += event.cycle >= from && event.cycle < to && window_of(sink, event.cycle) < 0;
+      for (unsigned c = 0; c < kCircuits; ++c)
+        for (const Event& event : s.sinks[c].events)
+          events += judged(c) && event.cycle >= from && event.cycle < to && window_of(s.sinks[c], event.cycle) < 0;
       text += format("bar  no slip across %u lost frame%s at %.3f s: %zu events in 50 ms outside link loss: %s\n", config.losses[k].count,
                      config.losses[k].count > 1 ? "s" : "", config.losses[k].time, events, verdict(events == 0));
       text += format("bar  loop error across %u lost frame%s at %.3f s: largest move %.0f (before %.0f), limit %.0f%s: %s\n",
@@ -793,6 +849,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
         unsigned worst_circuit = 0;
         bool measured = true;
         for (unsigned c = 0; c < kCircuits; ++c) {
+          if (!judged(c)) continue;
           const std::vector<uint32_t>& main = s.sinks[c].trajectory;
           const std::vector<uint32_t>& ref = r.sinks[c].trajectory;
           int64_t anchor = -1;

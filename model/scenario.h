@@ -19,6 +19,11 @@ struct ProfileStep { double time = 0; uint8_t profile = 0; };   // switch at the
 struct FrameLoss { double time = 0; uint32_t count = 1; };      // radio frames destroyed from the one due at `time`
 struct Interval { double start = 0, end = 0; };
 
+// The host disables the circuit at `time`, writes its mode and enables it again,
+// `host_spacing` apart. A far line in the other mode follows from the far frame
+// that starts next.
+struct ModeChange { double time = 0; uint8_t circuit = 0; bool ds1 = false; };
+
 struct ScenarioConfig {
   std::string name;
   double duration = 1.0;
@@ -34,6 +39,10 @@ struct ScenarioConfig {
   std::vector<FrameLoss> losses;
   std::vector<Interval> outages;   // link down, no frames delivered
   bool fill_rule = true;
+  bool host_reset = false;         // the host's mode starts at E1 on every circuit, whatever the sources
+  std::vector<ModeChange> mode_changes;
+  double host_spacing = 5e-6;      // between the disable, mode and enable writes
+  uint16_t judged = 0xFFFF;        // circuits held to every bar, the others to exactness and ingress only
 
   // bars
   std::vector<Interval> settle_windows;   // output against source frequency, each within settle_limit

@@ -77,7 +77,7 @@ std::vector<std::string> Scenario::names() {
   return {"fade",           "fade-short",          "lost-frame",
           "latency-fall",   "link-loss",           "step-pair",
           "fall-at-return", "return-after-announce", "return-before-announce",
-          "rise-at-return"};
+          "rise-at-return", "ds1-after-reset", "mode-while-locked"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -150,6 +150,23 @@ ScenarioConfig Scenario::named(const std::string& name) {
     // last announcing header. The second leaves two, so the anchor waits for the frames
     // after the rise.
     steps_after_returns(config, 1, 5, 2);
+  } else if (name == "ds1-after-reset") {
+    // The host finds every circuit E1 after reset and sets the DS1 ones before the anchor.
+    config.duration = 3.0;
+    config.host_reset = true;
+    double time = 0.2e-3;
+    for (uint8_t c = 0; c < 16; ++c)
+      if (config.sources[c].ds1) {
+        config.mode_changes.push_back({time, c, true});
+        time += 40e-6;
+      }
+    config.settle_windows = {{2.0, 3.0}};
+  } else if (name == "mode-while-locked") {
+    // Circuit 10 and its far line go from E1 to DS1 in service, inside the first window.
+    config.duration = 4.0;
+    config.mode_changes.push_back({2.5, 10, true});
+    config.judged = uint16_t(~(1u << 10));
+    config.settle_windows = {{2.0, 3.0}, {3.0, 4.0}};
   } else {
     throw std::invalid_argument("unknown scenario " + name);
   }
