@@ -28,19 +28,19 @@ Before cycle 0 the RTL is held in reset for four clock edges, and the model is c
 
 A scenario whose report needs a reference run (the phase bar of ``fade`` and ``latency-fall``) gets one, and the reference is co-simulated too, in a second thread alongside the scenario. Both must match in every cycle and pass their bars.
 
-================================  ==========================================================================
-File                              Contents
-================================  ==========================================================================
-``tests/recovery/cosim.cpp``      RTL ports, the cycle loop, comparison, reference threads and options
-``tests/recovery/fields.cpp``     the compared output fields and the named-scenario source
-``tests/recovery/case_file.cpp``  reader and checker of the directed case files
-``tests/recovery/harness.h``      the interface between the three
-``tests/recovery/Makefile``       build, runs and coverage
-``tests/recovery/selftest.sh``    the planted-fault runs
+===================================  =======================================================================
+File                                 Contents
+===================================  =======================================================================
+``tests/recovery/cosim.cpp``         RTL ports, the cycle loop, comparison, reference threads and options
+``tests/recovery/fields.cpp``        the compared output fields and the named-scenario source
+``tests/recovery/case_file.cpp``     reader and checker of the directed case files
+``tests/recovery/harness.h``         the interface between the three
+``tests/recovery/Makefile``          build, runs and coverage
+``tests/recovery/selftest.sh``       the planted-fault runs
 ``tests/recovery/line_coverage.sh``  line coverage of one RTL folder from an lcov file
-``tests/cases/recovery/*.case``   directed cases
-``tests/cases/recovery/bad/``     case files that must fail
-================================  ==========================================================================
+``tests/cases/recovery/*.case``      directed cases
+``tests/cases/recovery/bad/``        case files that must fail
+===================================  =======================================================================
 
 Targets
 -------
@@ -100,6 +100,7 @@ Case                   Covers
 ``hunt-old-switch``    a switch announced in hunt 35 frames before the anchor is forgotten
 ``anchor``             no tracker output in hunt, anchor registers, frames 1001 to 1015 stale, first tracked frame 1016 with residual 0, landings before 1016 ignored, re-center at frame 1016 in cycles ``p`` + 12 + ``c``, AIS removed by the next pass, TDATA all ones until then
 ``hold-at-reset``      the hold pass requested in cycle 3, when ``mode`` and ``enable`` leave the input stages (results in cycles 15 to 30) with E1 and DS1 ``F_nom``, a disabled DS1 circuit, no anchor while ``link_down`` is high, no loss of frame while in hunt, writes of 0, 9 and 15 bits counted as port errors, TCLK running
+``host-change``        a ``mode`` change in hunt requesting a hold pass at the new rate, an ``enable`` change while locked waiting for the next landing pass
 ``wrap``               the anchor case with frame numbers wrapping through zero
 ``early-stale``        early at ``n`` = ``index``, stale at ``index`` - ``n`` = 33, tracked at 32, early frames clearing ``missing``
 ``lof-missing``        loss of frame at the fifth missing instant (four lost frames), the hold pass, a new anchor, loss again after five instants with no frame
@@ -159,6 +160,7 @@ Run                                                    RTL and model            
 ``short`` with ``--define lag=0``                      cf2a26b (RTL 13b4370, model   24 of 24 pass, no mismatch in any cycle     3 min 11 s
                                                        4761c7b)
 the 23 cases with ``lag`` = 3                          cf2a26b                       no mismatch, 21 cases miss expectations     1 min 30 s
+``selftest`` with ``--define lag=0``                   cf2a26b                       every plant caught, every baseline passes   about 2 min
 ``short`` with ``--define lag=0``                      f90a322 (RTL 865ae1b, model   24 of 24 pass, no mismatch in any cycle     3 min 7 s
                                                        4761c7b)
 ``fade`` with its reference run                        d40b124 (RTL 014b1a4, model   every cycle matches, every bar met          1 h 34 min
@@ -168,7 +170,8 @@ the 23 cases with ``lag`` = 3                          cf2a26b                  
                                                        23d8574)
 ``selftest``                                           4e50f72                       every plant caught, every baseline passes   about 2 min
 ``coverage-short``                                     4e50f72                       24 of 24 pass                               about 3 min
-``selftest`` with ``--define lag=0``                   cf2a26b                       every plant caught, every baseline passes   about 2 min
+``host-change`` case                                   0e7246a (RTL 4e50f72, model   pass, no mismatch in any cycle              1 s
+                                                       c0e0add)
 =====================================================  ============================  ==========================================  ==========
 
 The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
