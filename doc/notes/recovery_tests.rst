@@ -172,6 +172,8 @@ the 23 cases with ``lag`` = 3                          cf2a26b                  
 ``coverage-short``                                     4e50f72                       24 of 24 pass                               about 3 min
 ``host-change`` case                                   0e7246a (RTL 4e50f72, model   pass, no mismatch in any cycle              1 s
                                                        c0e0add)
+``make short`` from a clean copy, build included       846ff7a (RTL 4e50f72, model   25 of 25 pass, no mismatch in any cycle     2 min 56 s
+                                                       2dfe485)
 =====================================================  ============================  ==========================================  ==========
 
 The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
@@ -197,7 +199,7 @@ Ten of the eleven lines that ``short`` leaves are bodies of functions in ``filte
 Listed misses
 ~~~~~~~~~~~~~
 
-None is open at 4e50f72. These were found and fixed on the way:
+None is open at 846ff7a. These were found and fixed on the way:
 
 - *Input stages.* The specification puts three register stages on every input of the channel and requests the reset hold pass in cycle 3, when ``mode`` and ``enable`` leave them. The model has both since a229b0c and 23d8574. The RTL before 4e50f72 had neither, and the co-simulation stopped in cycle 12 of every case and of ``fade-short`` on ``upd_valid`` (RTL 1, model 0), where the RTL showed circuit 0's result of a hold pass issued in cycle 0. 4e50f72 fixed it. Before the model had the stages (cf2a26b), RTL and model agreed in every cycle and 21 of 23 cases missed their expectations, for example ``anchor`` expected the anchor's ``trk_valid`` in cycle 40,044 and saw it in cycle 40,041.
 - *Hunt.* The RTL before 13b4370 anchored on the first frame. On c8c9b8c every case with frames failed at cycle 2,541 on ``locked`` (RTL 1, model 0), the cycle after frame 996 arrived, because the specification's Hunt and anchor rule waits for four steady arrivals. 13b4370 fixed it.
