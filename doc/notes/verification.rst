@@ -162,7 +162,7 @@ Bench                   Result  Figures
 ``mutants``             pass    5 of 5 planted faults caught
 ``tb_top`` short        pass    19.5 ms: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
 ``tb_core`` long        pass    88.5 ms: 10 and 8 steps, 1 cancel, every fault of the case, no violation on any of the 32 circuits, service back after the clock loss, the link loss and each reset
-``tb_top`` long         fail    88.5 ms: no violation on any of the 32 circuits, but image A confirmed its next step while the last was still pending (see Misses), 9 of 10 steps seen
+``tb_top`` long         fail    88.5 ms at 53 us/s: 10 and 8 steps, no violation on any of the 32 circuits, service back after every outage and reset; one modem violation, image A's ``CONFIRM`` of frame 521 while its switch at frame 488 was pending (see Misses)
 ======================  ======  ==========================================================================================
 
 Misses
@@ -170,7 +170,7 @@ Misses
 
 These failures are kept in the benches as they are.
 
-- *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 520)`` at 61.0 ms, in frame 486, two frames before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
+- *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 521)`` at 61.1 ms, in frame 487, before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
 - *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification.
 
 Interface assumptions
