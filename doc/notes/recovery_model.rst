@@ -22,13 +22,13 @@ File                              Contents
 ================================  =====================================================================================================================  =============
 Target                            Runs                                                                                                                   Time
 ================================  =====================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the four planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 2 min
-``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    4 s
-``make -C model -j8 directed``    the eight directed scenarios, one report each in ``build/model/runs/``                                                 about 1.5 min
+``make -C model -j5 test``        unit checks, then the five planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 2.5 min
+``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    5 s
+``make -C model -j8 directed``    the ten directed scenarios, one report each in ``build/model/runs/``                                                   about 1.5 min
 ``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    3 to 5 min
 ================================  =====================================================================================================================  =============
 
-``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the four reports that ``test`` left.
+``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the five reports that ``test`` left.
 
 Model
 -----
@@ -36,6 +36,8 @@ Model
 Every input of the channel passes three register stages before the model uses it. ``step`` shifts the inputs it is given into a line of three ``RecoveryInputs`` and runs the cycle on the inputs that leave the third stage. The stages reset to the default inputs, which are no valid input, ``mode`` 0 and ``enable`` all ones, so the first three cycles after reset see no input. An input driven in cycle ``t`` therefore acts in cycle ``t`` + 3. The tracker reports a frame driven in cycle ``t`` in cycle ``t`` + 4, a write driven in cycle ``t`` counts in ``W`` from cycle ``t`` + 4, and a one-cycle ``link_down`` raises ``lof`` in cycle ``t`` + 4. ``tick``, the NCOs, the instants and the latch strobes do not pass the stages, so a stamp and the instant it is compared with keep their distance, and the landing guard still counts from the strobe.
 
 The hold pass after reset is requested in cycle 3, the first cycle in which the driven ``mode`` and ``enable`` leave the stages. Circuit ``c`` reads them in cycle 3 + ``c``, as the host drove them in cycle ``c``, and its results take effect in cycle 15 + ``c``. No pass ever reads the stages' reset ``mode`` and ``enable``.
+
+While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable`` leave the stages with another value than in the cycle before. The model keeps the values of the cycle before in a register that resets to the stages' reset values, so a value driven in cycle 0 is compared in cycle 3 and merges with the reset request. The request queues like the hold request after a loss of frame: it waits while a pass issues and replaces a waiting request, so changes in consecutive cycles give at most one more pass. The host's change of one circuit (disable, mode and enable, one SPI write each) therefore gives three hold passes. The first reports the circuit as disabled at the old mode's ``F_nom``, the second as disabled at the new one, and the third as a hold pass at the new ``F_nom`` with ``I`` = 0. In hunt no landing pass runs, so every other circuit's hold pass writes back the values it already held. While ``locked`` is set no change requests a pass.
 
 In every cycle the model first reads its registers and the staged inputs, and only then writes the next register values, so one block never sees another block's update of the same cycle. The blocks run in this order: the input stages, pass requests and pass start, the pass read of one circuit, the read-count latch, the NCOs and the buffer read, the write port, the tracker, and last the pass results that take effect in the next cycle.
 
@@ -60,6 +62,8 @@ Scenario
 Our reference is taken as exact. The far reference is offset by ``far_ppm`` (+100 ppm by default), and the far end closes a container window at every far frame tick, every 125 us of its own time. Each line source has an offset in ppm and an optional linear drift in ppm/s that reverses at the ends of its range. Its bits are PRBS-23 (x^23 + x^18 + 1) from a seed per circuit. A container holds the bits whose sampled RCLK edge falls in the window, ``CNT`` codes the count and ``RUN`` is the running count modulo 64.
 
 Radio frame ``j`` carries window ``j`` and is ready at the modem output one frame after the window closes plus the modem latency of its profile. A switch to a new profile at far frame ``N`` is announced in the headers of frames ``N``-16 to ``N``-1. The link delivers frames in order. A frame starts at the later of its ready time and the end of the previous frame, and it holds the link for (``P`` + 16) / 100e6 s. A latency fall therefore makes the frames catch up at link rate. Lost radio frames never reach the link, and during a link loss ``link_down`` is high and no frame whose link time overlaps the loss is delivered.
+
+The host's ``mode`` and ``enable`` follow the sources from cycle 0 unless a scenario lists mode changes. A scenario can start from the host's reset values instead, every circuit E1 and enabled. For each mode change the host clears the circuit's enable, writes its mode 5 us later and sets the enable 5 us after that, which is about one SPI write each. A far line in the other mode changes mode from the next far frame window, so every container holds bits of one mode and the demapper takes ``NOM`` from the frame. A circuit can be left out of the bars, and is then judged only on exactness and on the ingress counts.
 
 The demapper stamps a frame at the cycle of its start column plus 0 to 2 cycles from a fixed hash of the frame number, and raises ``frame_valid`` 8 cycles later, with ``switch_valid`` when the header announces a switch. Four cycles after the end column it queues the frame's writes: for each circuit in order, the fill bits of the fill rule and then the container, eight bits a write. ``land_valid`` follows in the cycle after the frame's last write. The write port issues one queued write a cycle, so frames that arrive back to back queue behind each other.
 
@@ -104,6 +108,12 @@ return-before-announce  2.5 s   start in profile 1, steps 1 to 0 at 1 s and 2 s,
 rise-at-return          2.5 s   start in profile 0, steps 0 to 1 at 1 s and 2 s, each after   exactness, contiguity, service
                                 a 50 ms link loss whose first frame after the return is       within 40 ms
                                 ``S`` - 5 and then ``S`` - 2
+ds1-after-reset         3 s     the host starts from its reset values and sets the eight      all, settling from 2 to 3 s
+                                DS1 circuits one by one, 40 us apart from 0.2 ms, before the
+                                anchor at 0.79 ms
+mode-while-locked       4 s     circuit 10 and its far line change from E1 to DS1 at 2.5 s    all on the other 15 circuits,
+                                                                                              settling in two 1 s windows
+                                                                                              from 2 s
 ======================  ======  ============================================================  ==============================
 
 ``fade-short`` does not settle the loops and checks no settling or phase bar. The return scenarios step back between their two events (1 to 0 at 1.5 s in ``fall-at-return``, the reverse step at 1.5 s in the last two).
@@ -113,12 +123,13 @@ Four options of the runner put an earlier rule back for the planted-fault runs:
 - ``--old-window`` closes the absorption window ten frames after the switch, as the plan did.
 - ``--old-anchor`` anchors on the first frame in hunt, ignores ``switch_valid`` in hunt and forgets ``S`` at the anchor.
 - ``--old-opening`` opens the window only on a frame that is neither early nor stale, never at the anchor.
+- ``--old-hold`` requests hold passes only after reset and at loss of frame.
 - ``--no-fill`` turns the fill rule off.
 
 Findings
 --------
 
-Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.8 ms after the link. ``fade-short`` and all eight directed scenarios pass.
+Under the specification's recovery rules the full fade meets every bar (see the model's run records). No circuit shows a slip, a bit error or an alarm at any of the 14 steps, every circuit is within 0.057 ppm of its source in all three windows, the largest phase move at a step is 0.082 UI, and slip-free service returns 2.8 ms after the link. ``fade-short`` and all ten directed scenarios pass.
 
 The first run of the model, against the earlier rules, showed five faults, and each went with its own rule:
 
@@ -144,11 +155,21 @@ We probed single 50 ms link returns that leave from 26 frames before to 2 frames
 
 The hold pass is now requested in cycle 3. Circuit 2 again peaks at 39.7 ppm from nominal after AIS removal, never strays 50 ppm from its source, keeps a lowest fill of 2,484 bits and sends the data bits it sent before the stages, within one bit. The other DS1 circuits take their DS1 ``F`` three cycles later than under the cycle-0 rule, which puts their NCOs 0.020 UI behind. That changes every filter pass of those circuits by a few units and moves the settling figures of circuit 11 in the full fade by up to 0.05 ppm, within the spread of the other circuits. The check that DS1 circuits 0 to 2 take the DS1 ``F_nom`` from the reset hold pass fails on a copy of the model with the request in cycle 0.
 
-**DS1 written by the host after reset.** The cycle-3 rule helps only a circuit whose ``mode`` is DS1 by the cycle in which its reset hold pass reads it. A core reset returns the host registers to their reset values, which make every circuit an enabled E1 circuit, and the host may change a mode only while the circuit is disabled. In the device a DS1 circuit is therefore set by SPI writes long after the reset hold pass. No pass runs before the anchor, so the mode is first read by the first landing pass and the circuit runs at the E1 rate until then. A probe that drives circuit 3 of ``lost-frame`` as E1 for the first 0.5 ms and as DS1 afterwards, before the anchor at 0.79 ms, gives the same wind-up as above: 741.2 ppm from nominal, passes more than 50 ppm from the source until 1.70 s and a lowest fill of 1,843 bits. A hold pass requested whenever ``mode`` or ``enable`` changes as it leaves the stages would give such a circuit its own rate before any frame arrives. We propose that rule for the specification. Until it changes, the model requests hold passes only after reset and at loss of frame.
+**DS1 written by the host after reset.** The cycle-3 rule helps only a circuit whose ``mode`` is DS1 by the cycle in which its reset hold pass reads it. A core reset returns the host registers to their reset values, which make every circuit an enabled E1 circuit, and the host may change a mode only while the circuit is disabled. In the device a DS1 circuit is therefore set by SPI writes long after the reset hold pass. Under the earlier rule no pass ran before the anchor, so the circuit ran at the E1 rate until its first landing pass and wound up its loop as circuit 2 did under the cycle-0 rule.
+
+A change of ``mode`` or ``enable`` in hunt now requests a hold pass. In ``ds1-after-reset`` the host sets the eight DS1 circuits between 0.2 and 0.49 ms, before the anchor at 0.79 ms. Every DS1 circuit takes the DS1 ``F_nom`` from the hold pass after its mode write. Circuits 2 and 15 peak at 39.7 and 39.6 ppm from nominal after AIS removal, and every circuit is within 0.189 ppm of its source between 2 and 3 s. Under ``--old-hold`` the same circuits reach 741.2 ppm from nominal, stay more than 50 ppm from their source until 1.70 to 1.73 s and miss the settling bar by up to 5.53 ppm. The lowest live fill at a filter pass in the first 0.5 s after the re-center is 2,668 bits with the rule and 2,028 bits without it, and each DS1 circuit sends 640 more data bits in the 3 s with the rule.
+
+The rule protects only a write that leaves the stages before the anchor. Once ``locked`` is set, a mode written before the first landing pass (frame ``n`` + 16, 2.1 ms after the anchor) is first read by that pass, which finds the circuit enabled again and re-centers it on a read count sampled at the E1 rate. A probe that moves the host's writes in ``ds1-after-reset`` to 1.2 ms or to 2.5 ms after reset gives circuit 2 exactly the figures of ``--old-hold``. With the link up the tracker anchors 0.79 ms after a core reset, and 24 SPI writes of 48 bits take about 0.12 ms at 10 MHz, so a host that starts these writes later than about 0.67 ms after the reset misses the window. With its writes 3 ms apart instead of 5 us, the probe at 1.2 ms gives circuit 2 the figures of the rule (39.7 ppm and 2,669 bits).
+
+**Mode change in service.** While ``locked`` is set a change requests no hold pass, and ``mode-while-locked`` shows that the other 15 circuits keep their service through it: no AIS, slip or discontinuity, and every one within 0.189 ppm of its source in both windows. A copy of the model that requests the hold pass whatever ``locked`` is sends AIS on all 16 circuits at the change and misses the AIS, contiguity and settling bars.
+
+The changed circuit itself is not served well. Its disable lasts 10 us and a landing pass reads each circuit once a frame, so no pass sees it disabled. The next pass finds it enabled in DS1 with ``recenter`` clear and runs the filter with the DS1 ``F_nom`` and target, on an E1 integrator and a fill held at the E1 target. Its error is 387,065 units (1,512 bits), the loop saturates at 741.2 ppm above the DS1 nominal, and it is still more than 50 ppm from its source at the end of the run, 1.5 s later. The output stays contiguous and no slip is counted, so only the settling figures show it. A probe with the writes 1 ms apart lets the passes see the disable, but the re-center then uses a read count sampled while the circuit still ran at the E1 ``F_nom``, and the loop peaks at 382.9 ppm and stays more than 50 ppm from its source until 3.02 s. With the writes 3 ms apart the circuit is disabled in DS1 for longer than the 9.5 to 17 frames between a read-count sample and its landing pass, and it peaks at 22.1 ppm with a lowest fill of 2,670 bits, like a circuit that starts in DS1.
+
+We propose one of two rules for the specification. The filter engine could keep each circuit's ``mode`` and ``enable`` from its last pass and handle a circuit whose values changed as disabled for the next 18 landing passes, so that its re-center uses a read count taken at the new rate. Otherwise the host must keep a circuit disabled for at least 3 ms after writing its mode, and the interface note must say so. The model follows the specification as it stands.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss and ``enable`` or ``mode`` changes during a run are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probes, among them the one that writes a DS1 mode after reset, are scratch code as well, and that probe changed ``mode`` without the disable and enable around it that the host needs. No scenario puts a DS1 source on circuit 0 or 1.
+The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss, an ``enable`` change without a mode change, and a mode change during a link loss or while a step is pending are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probes and the probes that move the host's writes or change their spacing are scratch code as well. The mode-change scenarios change a far line's mode at the next far frame after the host's disable, which assumes that both ends are reconfigured together. No scenario puts a DS1 source on circuit 0 or 1.
 
 The scenario report counts a loss of frame as caused by a link loss when it falls within four cycles of the outage's start. With the stages a ``link_down`` loss of frame falls exactly four cycles after the start, so that test has no slack left.
