@@ -27,6 +27,7 @@ State             Meaning
 ``IDLE``          no switch open
 ``CONFIRMED``     ``CONFIRM(p, N)`` sent, waiting for the modem's answer
 ``ANNOUNCED``     ``ACCEPT(N)`` taken in time, every header carries ``ANN``, ``NXT`` = ``p``, ``SW`` = ``N``
+``SWITCHING``     frame ``N`` - 1, the header fields already name ``p`` and the switch is still open
 ================  ==========================================================================
 
 The rules are:
@@ -35,10 +36,11 @@ The rules are:
 - ``ACCEPT(N)`` is taken only in ``CONFIRMED``, for the confirmed ``N``, and only while ``N`` minus the next header frame is at least 16. The switch is then announced from the next header, so the first announcing header is frame ``N``-16 at the latest. An ``ACCEPT`` in the tick cycle that starts frame ``N``-16 is late. If the target has become unusable since the confirm, the handshake abandons ``N`` instead.
 - In ``CONFIRMED``, once ``N`` minus the next header frame drops below 16, ``N`` is abandoned: ``CANCEL(N)`` is sent as soon as the channel is free, the handshake returns to ``IDLE`` and the request is put back unless a newer one waits. The new ``N`` follows from the usual start rule.
 - ``REJECT(N)`` from the modem for the confirmed ``N`` ends the switch without a retry and counts as a refused step.
-- In ``ANNOUNCED``, the tick that starts frame ``N``-1 moves the handshake to ``IDLE`` and sets ``cur_profile`` to ``p`` in the next cycle, so the header of ``N`` is the first in the new profile and no longer announces.
+- In ``ANNOUNCED``, the tick that starts frame ``N``-1 moves the handshake to ``SWITCHING`` and sets ``cur_profile`` to ``p`` in the next cycle, so the header of ``N`` is the first in the new profile and no longer announces.
+- The tick that starts frame ``N`` moves ``SWITCHING`` to ``IDLE``. A waiting request is therefore confirmed from the cycle after that tick on, once the modem has taken the step and released its accepted switch. The model forbids a ``CONFIRM`` while the modem still holds one.
 - Answers for any other ``N``, and any answer outside ``CONFIRMED``, are ignored.
 
-The request slot holds one request and its source. A newer request replaces it, so the latest wins. A modem ``REQUEST`` for the profile already confirmed or announced is answered by that switch and clears the slot. When a modem ``REQUEST`` and a host force arrive in one cycle, the force takes the slot and the request waits in a second, deferred slot. It enters the request slot when the force is taken, and it is dropped when it names the profile the force has just confirmed or when a newer request arrives.
+The request slot holds one request and its source. A newer request replaces it, so the latest wins. A modem ``REQUEST`` for the profile already confirmed or announced is answered by that switch and clears the slot. A host force reaches the handshake in the cycle of its ``PROFILE_FORCE`` bus write, which is the cycle after its 32nd data bit and the one in which the interface has it meet other requests. When a modem ``REQUEST`` and a host force arrive in one cycle, the force takes the slot and the request waits in a second, deferred slot. It enters the request slot when the force is taken, and it is dropped when it names the profile the force has just confirmed or when a newer request arrives.
 
 Words out are one at a time, in the order ``CANCEL``, ``REJECT``, ``CONFIRM``. The arguments are:
 
@@ -101,6 +103,7 @@ Register            Source
 ``INT_STATUS``      [0] circuit alarm event input, [1] step taken, [2] step refused (our refusal or the modem's ``REJECT``), [3] refused list write, failed list check or refused circuit mode change, [4] change of ``LIST_STATE`` [29:20], [5] change of ``link_down`` or the modem's link report, [6] loss-of-frame event input, [7] queue drop event input
 ``SECONDS``         a 75,000,000-cycle prescaler from the ``core_clk`` reset
 ``PROFILE_STATUS``  [3:0] ``cur_profile``, [7:4] ``NXT`` as sent, [8] ``ANN``, [9] ``CONFIRMED``, [15:12] far ``CUR`` of the last good header, [31:16] ``SW``
+``PROFILE_BYTES``   ``P`` of each profile from the table, at 0x0030 + ``p``
 ``PROFILE_FORCE``   [3:0] last profile written, [8] reads 1 while the force waits in the request slot
 ``FRAME_COUNT``     the mapper's ``frame_count`` (the frame that the next tick starts)
 ``STEPS``           16-bit counters in the handshake, wrapping
@@ -110,10 +113,13 @@ Register            Source
 ``LIST_CRC``        [15:0] the table's CRC, [31:16] last far ``LCRC`` for the list
 ``RUN_ENTRY``       reads from the host copy of the lists, writes through the protection
 ``CIRCUIT_CONFIG``  reset 0x5, a mode change of an enabled circuit keeps the mode and raises the table interrupt
+``CIRCUIT_STATUS``  the listed fields of ``circuit_status``, with bits 5 to 7 masked to 0
 ``CLASS_THRESHOLD`` writes outside 1 to 32 are ignored
 ==================  =========================================================================
 
-``LIST_CHECK`` reads 0 in [9:0] until the table's checks after reset are done, then 0x0FF with eight profiles. The interface's reset value of 0x3FF assumes ten valid lists.
+``LIST_CHECK`` reads 0x00010000 after reset, because list 0 is in use and no list has been checked yet. Once the table's checks are done it reads 0x000100FF with eight profiles (0x000103FF with ten), which is the interface's reset value.
+
+With ten profiles the interface's map puts ``LIST_CRC`` 8 and 9 (0x0030 and 0x0031) on ``PROFILE_BYTES`` 0 and 1. The bank returns ``PROFILE_BYTES`` at those addresses, so the CRCs of lists 8 and 9 cannot be read over SPI until one of the two ranges moves.
 
 Counters are inputs, one 32-bit slot each, in address order: the 128 circuit counters, the eleven frame and link counters at 0x0300 to 0x0304 and 0x0308 to 0x030D, then the 30 Ethernet counters. A slot marked narrow takes a 16-bit unit counter and extends it: the upper half counts the falls of bit 15. ``SNAPSHOT`` loads every copy in the cycle after the write, so a unit's count of an event in the write's own cycle is in the copy, and a narrow counter that wraps in that cycle carries into it.
 

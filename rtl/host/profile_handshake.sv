@@ -90,7 +90,7 @@ module profile_handshake
 
   localparam logic [9:0] EXISTS = 10'((1 << PROFILE_COUNT) - 1);
 
-  typedef enum logic [1:0] {IDLE, CONFIRMED, ANNOUNCED} phase_t;
+  typedef enum logic [1:0] {IDLE, CONFIRMED, ANNOUNCED, SWITCHING} phase_t;
 
   // HANDSHAKE STATE
   phase_t      phase;
@@ -274,11 +274,15 @@ module profile_handshake
     end
 
     // frame
+    // The header fields change at the tick that starts N - 1, so that the header of N is the first
+    // in the new profile. The switch stays open until the tick of N, because the modem holds it
+    // until then and must not see a new CONFIRM.
     if (phase == ANNOUNCED && remaining == 0) begin
       cur_n = target;
-      phase_n = IDLE;
+      phase_n = SWITCHING;
       step = 1'b1;
     end
+    if (phase == SWITCHING && frame_tick) phase_n = IDLE;
     if (phase == CONFIRMED && phase_n == CONFIRMED && remaining < 7'(MIN_ANNOUNCE)) begin
       phase_n = IDLE;
       cancel_n = 1'b1;

@@ -84,6 +84,7 @@ module register_bank #(
   localparam logic [31:0] DEVICE_ID = 32'h444E5054;
   localparam logic [31:0] VERSION = {16'h0001, 8'h00, 8'(PROFILE_COUNT)};
   localparam logic [9:0] EXISTS = 10'((1 << PROFILE_COUNT) - 1);
+  localparam logic [10:0] STATUS_FIELDS = 11'h71F;  // bits 5 to 7 read 0
 
   localparam logic [14:0] ADDRESS_SCRATCH = 15'h0002;
   localparam logic [14:0] ADDRESS_DOMAIN_RESET = 15'h0003;
@@ -91,10 +92,9 @@ module register_bank #(
   localparam logic [14:0] ADDRESS_INT_ENABLE = 15'h0005;
   localparam logic [14:0] ADDRESS_SNAPSHOT = 15'h0006;
   localparam logic [14:0] ADDRESS_PROFILE_FORCE = 15'h0011;
-  localparam logic [14:0] ADDRESS_PROFILE_BYTES = 15'h0018;
+  localparam logic [14:0] ADDRESS_PROFILE_BYTES = 15'h0030;
   localparam logic [14:0] ADDRESS_LIST_CONTROL = 15'h0020;
   localparam logic [14:0] ADDRESS_LIST_CRC = 15'h0028;
-  localparam int PROFILE_BITS = $clog2(PROFILE_COUNT);
 
   // WRITES
   logic write_system;
@@ -119,7 +119,6 @@ module register_bank #(
       int_status <= '0;
       int_enable <= '0;
       snapshot <= 1'b0;
-      force_valid <= 1'b0;
       force_last <= '0;
       list_unlock <= 1'b0;
       list_lock <= 1'b0;
@@ -127,7 +126,6 @@ module register_bank #(
       entry_write <= 1'b0;
     end else begin
       snapshot <= write_system && address[7:0] == ADDRESS_SNAPSHOT[7:0] && data[0];
-      force_valid <= 1'b0;
       list_unlock <= 1'b0;
       list_lock <= 1'b0;
       entry_write <= 1'b0;
@@ -141,11 +139,7 @@ module register_bank #(
           ADDRESS_SCRATCH[7:0]: scratch <= data;
           ADDRESS_DOMAIN_RESET[7:0]: domain_reset <= data[6:0];
           ADDRESS_INT_ENABLE[7:0]: int_enable <= data[7:0];
-          ADDRESS_PROFILE_FORCE[7:0]: begin
-            force_last <= data[3:0];
-            force_valid <= data[8];
-            force_profile <= data[3:0];
-          end
+          ADDRESS_PROFILE_FORCE[7:0]: force_last <= data[3:0];
           ADDRESS_LIST_CONTROL[7:0]: begin
             list_last <= data[3:0];
             list_select <= data[3:0];
@@ -162,6 +156,12 @@ module register_bank #(
       end
     end
   end
+
+  // HOST FORCE
+  // The force goes to the handshake in the cycle of its bus write, which is the cycle in which it
+  // meets a modem request.
+  assign force_valid = write_system && address[7:0] == ADDRESS_PROFILE_FORCE[7:0] && data[8];
+  assign force_profile = data[3:0];
 
   // CIRCUIT CONFIGURATION
   // A mode change of an enabled circuit is refused unless the same write disables it.
@@ -286,7 +286,7 @@ module register_bank #(
     for (int i = 0; i < COUNTERS; i++) slot_word[i] = copy[i];
     for (int c = 0; c < 16; c++) begin
       slot_word[SLOT_CONFIG + c] = {29'd0, circuit_framing[c], circuit_mode[c], circuit_enable[c]};
-      slot_word[SLOT_STATUS + c] = 32'(circuit_status[c]);
+      slot_word[SLOT_STATUS + c] = 32'(circuit_status[c] & STATUS_FIELDS);
       slot_word[SLOT_FREQ + c] = circuit_freq[c];
       slot_word[SLOT_ERROR + c] = circuit_error[c];
     end
@@ -309,7 +309,6 @@ module register_bank #(
   // Four stages: address, slot decode, group, word. The copies are read in the third, so a
   // read issued in the cycle of a SNAPSHOT write finds the new copy.
   logic [2:0]  read_stage;
-  logic [PROFILE_BITS-1:0] profile_bytes_index, list_crc_index;
   logic [14:0] read_address;
   logic [8:0]  slot;
   logic [5:0]  group_held;
@@ -317,8 +316,6 @@ module register_bank #(
   logic [31:0] group_word [GROUPS];
 
   assign entry_read_address = read_address[12:0];
-  assign profile_bytes_index = PROFILE_BITS'(read_address - ADDRESS_PROFILE_BYTES);
-  assign list_crc_index = PROFILE_BITS'(read_address - ADDRESS_LIST_CRC);
 
   always_ff @(posedge clk) begin
     if (rst) read_stage <= '0;
@@ -345,10 +342,11 @@ module register_bank #(
   function automatic logic [31:0] other_value();
     if (read_address[14:1] == 14'h0200) return 32'(port_class[read_address[0]]);
     if (read_address[14:3] == 12'h082) return 32'(class_threshold[read_address[2:0]]);
-    if (read_address >= ADDRESS_PROFILE_BYTES && read_address < ADDRESS_PROFILE_BYTES + 15'(PROFILE_COUNT))
-      return 32'(payload_bytes[profile_bytes_index]);
-    if (read_address >= ADDRESS_LIST_CRC && read_address < ADDRESS_LIST_CRC + 15'(PROFILE_COUNT))
-      return {far_crc[list_crc_index], list_crc[list_crc_index]};
+    // With ten profiles LIST_CRC 8 and 9 fall on PROFILE_BYTES 0 and 1, and PROFILE_BYTES is read.
+    for (int p = 0; p < PROFILE_COUNT; p++)
+      if (read_address == ADDRESS_PROFILE_BYTES + 15'(p)) return 32'(payload_bytes[p]);
+    for (int p = 0; p < PROFILE_COUNT; p++)
+      if (read_address == ADDRESS_LIST_CRC + 15'(p)) return {far_crc[p], list_crc[p]};
     case (read_address)
       15'h0000: return DEVICE_ID;
       15'h0001: return VERSION;
