@@ -24,9 +24,12 @@ module elastic_buffer
   (* no_rw_check *)
   logic [17:0] storage [0:BUFFER_WORDS-1];
 
+  // Two words an iteration keep the loop under the parser's unroll limit of 4,000.
   initial
-    for (int word = 0; word < BUFFER_WORDS; word++)
-      storage[word] = '0;
+    for (int pair = 0; pair < BUFFER_WORDS / 2; pair++) begin
+      storage[2 * pair] = '0;
+      storage[2 * pair + 1] = '0;
+    end
 
   logic        store_valid;
   logic [11:0] store_address;
