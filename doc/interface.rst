@@ -108,7 +108,7 @@ Address            Name                   Access  Reset  Fields
 0x0160 + ``c``     ``CIRCUIT_ERROR``      RO      0      ``e`` of the last pass (1/256 bit, signed)
 =================  =====================  ======  =====  ===============================================================
 
-A write that changes the mode of an enabled circuit keeps the old mode and raises the table interrupt, because the mode may change only while the circuit is disabled. A write that clears enable and changes the mode at once is taken.
+A write that changes the mode of an enabled circuit keeps the old mode and raises the table interrupt, because the mode may change only while the circuit is disabled. A write that clears enable and changes the mode at once is taken. The host must keep the circuit disabled for at least 3 ms after the mode changes before it enables it again, so that the recovery loop starts from the new mode's rate. Circuits come out of reset enabled in E1, so after a reset the host disables each DS1 circuit, writes its mode and enables it again 3 ms later.
 
 Counters
 ~~~~~~~~

@@ -278,7 +278,7 @@ Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``h
 
 TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
 
-``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable``, as they leave the stages, differ from the cycle before. The host writes a circuit's mode after reset, while the circuit is disabled, and no landing pass runs before the anchor to take it up, so without this a DS1 circuit would read at the E1 rate until its re-center and start 600 bits short of its target. While ``locked`` is set, the landing passes take up a change within one frame, and a hold pass would put every circuit into holdover. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
+``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable``, as they leave the stages, differ from the cycle before. The host writes a circuit's mode after reset, while the circuit is disabled, and no landing pass runs before the anchor to take it up, so without this a DS1 circuit would read at the E1 rate until its re-center and start 600 bits short of its target. While ``locked`` is set, a hold pass would put every circuit into holdover, so the landing passes take up the change. A disabled circuit needs about 3 ms of landing passes at its new mode before it is enabled again, or its loop winds up to several hundred ppm, so the host keeps a circuit disabled for at least 3 ms when it changes the mode (see the interface note). The device does not enforce this. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
 
 The read count sampled for frame ``j`` is taken when the tracker raises the latch strobe for ``j`` in cycle ``tL``. For circuit ``c`` it is the NCO state during cycle ``tL`` + 1 + ``c``:
 
