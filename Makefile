@@ -1,4 +1,4 @@
-# CI: make test. Full-size runs outside CI: make model, make fade, make ooc, make pnr, make results.
+# CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make results.
 
 # CI STAGES
 .PHONY: test lint pincheck smoke model-test units recovery host top synth mutants
@@ -34,23 +34,34 @@ synth:
 
 mutants:
 	python3 flow/mutants.py run
+	bash tests/run.sh mutants
 
 # FULL-SIZE RUNS
-.PHONY: model fade ooc pnr results
+.PHONY: model fade long ooc pnr results
 model:
 	$(MAKE) -C formal all
 
 fade:
-	$(MAKE) -C model fade-full directed
-	$(MAKE) -C tests/recovery fade
+	$(MAKE) -C model -j5 test
+	$(MAKE) -C model -j8 directed
+	$(MAKE) -C model fade-full
+	$(MAKE) -C tests/recovery fade selftest coverage-short
+
+long:
+	bash tests/run.sh top-long
+	bash tests/host/run.sh planted
 
 ooc:
-	flow/ooc_recovery.sh
-	flow/ooc_circuit.sh
+	flow/ooc_recovery.sh recovery_channel 8 1
+	flow/ooc_recovery.sh recovery_channel 7 1
+	flow/ooc_circuit.sh 8 8 1
+	flow/ooc_circuit.sh 8 7 1
+	flow/ooc_circuit.sh 10 8 1
 	flow/ooc_link.sh 8 1
 	flow/ooc_link.sh 7 1
+	flow/ooc_host.sh 8 1
 
 pnr:
 	flow/pnr.sh 8
 
-results: model fade ooc pnr
+results: model fade long ooc pnr
