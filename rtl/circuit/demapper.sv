@@ -40,6 +40,7 @@ module demapper
   output logic [31:0] switch_frame,
   output logic        land_valid,
   output logic [31:0] land_frame,
+  output logic        restart,              // one cycle, the far frame counter restarted
 
   // FAR HEADER, FROM EVERY GOOD HEADER
   output logic        far_valid,
@@ -66,7 +67,8 @@ module demapper
   output logic [15:0] dropped_frames,
   output logic [15:0] container_errors,
   output logic [15:0] fill_events,
-  output logic [15:0] error_words
+  output logic [15:0] error_words,
+  output logic [15:0] restarts
 );
 
   localparam int PROFILE_BITS = $clog2(PROFILE_COUNT);
@@ -296,6 +298,50 @@ module demapper
           announced_frame <= h_fc + 32'(switch_distance);
         end else if (announced && $signed(h_fc - announced_frame) >= 0) begin
           announced <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // RESTART WATCH
+  // The count moves to a candidate only once the next good header continues it, so one header
+  // with a wrong FC and a good HCRC raises no restart, neither by itself nor on the way back.
+  logic        watching;
+  logic [31:0] watch_next;                  // next frame of the count
+  logic [31:0] watch_distance;
+  logic        jump_pending;
+  logic [31:0] jump_next;                   // next frame of the candidate count
+  logic        jump_continues;
+  logic        far_jump;
+
+  always_ff @(posedge clk)
+    if (closing) begin
+      watch_distance <= h_fc - watch_next;
+      jump_continues <= jump_pending && h_fc == jump_next;
+    end
+
+  assign far_jump = $signed(watch_distance) > 32'sd32 || $signed(watch_distance) < -32'sd32;
+
+  always_ff @(posedge clk) begin
+    restart <= 1'b0;
+    if (rst) begin
+      watching <= 1'b0;
+      jump_pending <= 1'b0;
+      restarts <= '0;
+    end else if (deciding) begin
+      watch_next <= watch_next + 32'd1;
+      jump_next <= jump_next + 32'd1;
+      if (good) begin
+        watching <= 1'b1;
+        jump_pending <= 1'b0;
+        watch_next <= h_fc + 32'd1;
+        if (jump_continues) begin
+          restart <= 1'b1;
+          restarts <= restarts + 16'd1;
+        end else if (watching && far_jump) begin
+          jump_pending <= 1'b1;
+          jump_next <= h_fc + 32'd1;
+          watch_next <= watch_next + 32'd1;
         end
       end
     end

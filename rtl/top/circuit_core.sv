@@ -120,6 +120,7 @@ module circuit_core
   logic [15:0] far_lcrc;
   logic [9:0]  far_unu, far_uack, far_mism;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames;
+  logic        far_restart;
 
   demapper demap (
     .clk(core_clk), .rst(core_reset), .mode(circuit_mode),
@@ -128,10 +129,12 @@ module circuit_core
     .table_ready, .payload_bytes,
     .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .land_valid, .land_frame,
+    .restart(far_restart),
     .far_valid, .far_fc(), .far_cur, .far_nxt, .far_ann, .far_sw(), .far_lidx,
     .far_rdi(), .far_link(), .far_lcrc, .far_unu, .far_uack, .far_mism,
     .eth_valid(), .eth_data(), .eth_count(),
-    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors(), .fill_events(), .error_words()
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors(), .fill_events(), .error_words(),
+    .restarts()
   );
 
   // RECOVERY CHANNELS
@@ -143,7 +146,7 @@ module circuit_core
 
   recovery_channel recovery (
     .clk(core_clk), .rst(core_reset), .mode(circuit_mode), .enable(circuit_enable),
-    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .link_down,
+    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .link_down(link_down || far_restart),
     .land_valid, .land_frame, .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .tclk(line_tclk), .tdata(line_tdata),
     .tick, .upd_valid, .upd_circuit, .upd_frame(), .upd_kind(), .upd_error, .upd_integral(),

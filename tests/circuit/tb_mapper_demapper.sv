@@ -9,6 +9,10 @@ module tb_mapper_demapper;
   localparam logic [9:0] MISM = 10'h2C3;
   localparam real LATENCY_NS = 30_000.0;
   localparam int SCATTERED = 3;                  // profile whose list the host rewrites
+  localparam logic [31:0] LONE_FRAME = 124;      // sent alone with a wrong FC and a good HCRC
+  localparam logic [31:0] LONE_SHIFT = 3000;
+  localparam logic [31:0] RESTART_FRAME = 128;   // first frame of the far end's new count
+  localparam logic [31:0] RESTART_SHIFT = 32'h0001_0000;
 
   logic clk, rst = 1;
   tb_clock #(.FREQUENCY_HZ(75.0e6)) core_clock (.clk(clk));
@@ -43,7 +47,7 @@ module tb_mapper_demapper;
   logic [31:0] tx_data;
   logic        rx_valid = 0, rx_ready, rx_sof = 0, rx_eof = 0, start_seen = 0;
   logic [31:0] rx_data = 0, tick = 0;
-  logic        wr_valid, frame_valid, switch_valid, land_valid, far_valid, far_ann, far_rdi, far_link;
+  logic        wr_valid, frame_valid, switch_valid, land_valid, far_valid, far_ann, far_rdi, far_link, restart;
   logic [3:0]  wr_circuit, wr_count, far_cur, far_nxt, far_lidx;
   logic [7:0]  wr_data;
   logic [31:0] frame_number, frame_stamp, switch_frame, land_frame, far_fc;
@@ -53,7 +57,7 @@ module tb_mapper_demapper;
   logic [31:0] eth_data;
   logic [2:0]  eth_count;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
-  logic [15:0] late_frames, skipped_frames, los;
+  logic [15:0] late_frames, skipped_frames, los, restarts;
 
   profile_table table_unit (
     .clk, .rst, .map_read(table_read), .map_profile, .map_index, .map_data,
@@ -79,11 +83,11 @@ module tb_mapper_demapper;
     .table_profile(demap_profile), .table_index(demap_index), .table_data(demap_data),
     .table_ready, .payload_bytes,
     .wr_valid, .wr_circuit, .wr_data, .wr_count,
-    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .land_valid, .land_frame,
+    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .land_valid, .land_frame, .restart,
     .far_valid, .far_fc, .far_cur, .far_nxt, .far_ann, .far_sw, .far_lidx, .far_rdi, .far_link,
     .far_lcrc, .far_unu, .far_uack, .far_mism,
     .eth_valid, .eth_data, .eth_count,
-    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words, .restarts
   );
 
   always @(posedge clk) tick <= rst ? 0 : tick + 1;
@@ -186,6 +190,8 @@ module tb_mapper_demapper;
   // CHANNEL
   // The mapper is read at the link's rate of one word in three cycles. Frames are faulted by
   // their frame counter and offered to the demapper after the latency, at the same rate.
+  // A far end restart is planted by moving FC on the link from RESTART_FRAME on, forward, because
+  // a landing before the one before it fails the landing order check.
   bit dropped_on_link [logic [31:0]];
   bit bad_header [logic [31:0]];
   int cut_length [logic [31:0]];
@@ -210,6 +216,8 @@ module tb_mapper_demapper;
         check_mapped(frame);
         mapped_frames++;
         number = frame.field32(0);
+        if (number == LONE_FRAME) renumber(frame, number - LONE_SHIFT);
+        if ($signed(number - RESTART_FRAME) >= 0) renumber(frame, number + RESTART_SHIFT);
         if (bad_header.exists(number)) frame.bytes[14] ^= 8'hFF;
         if (cut_length.exists(number))
           while (frame.bytes.size() > cut_length[number]) void'(frame.bytes.pop_back());
@@ -218,6 +226,14 @@ module tb_mapper_demapper;
       end
     end
   end
+
+  function automatic void renumber(tb_frame frame, logic [31:0] number);
+    logic [15:0] crc = 16'hFFFF;
+    for (int b = 0; b < 4; b++) frame.bytes[b] = number[31 - 8 * b -: 8];
+    for (int b = 0; b < 14; b++) crc = crc16_byte(crc, frame.bytes[b]);
+    frame.bytes[14] = crc[15:8];
+    frame.bytes[15] = crc[7:0];
+  endfunction
 
   // Feeder: a start pulse, then the words of the frame one in three cycles.
   logic [31:0] stamps [$];            // tick of every start pulse, in order
@@ -386,6 +402,7 @@ module tb_mapper_demapper;
   logic [31:0] last_switch = 0;
   int eth_phase_out = -1;
   int eth_errors = 0;
+  int restart_cycles = 0;
 
   initial foreach (written_index[c]) written_index[c] = -1;
 
@@ -414,6 +431,12 @@ module tb_mapper_demapper;
         end else eth_phase_out = (eth_phase_out + 1) % 4;
       end
     if (land_valid) land(land_frame);
+    if (restart) begin
+      restart_cycles++;
+      check(frame_valid && frame_number == RESTART_FRAME + RESTART_SHIFT + 1,
+            $sformatf("restart raised with frame %0d (valid %b), expected with frame %0d", frame_number,
+                      frame_valid, RESTART_FRAME + RESTART_SHIFT + 1));
+    end
   end
 
   function automatic void land(logic [31:0] number);
@@ -545,8 +568,18 @@ module tb_mapper_demapper;
     mismatches_expected++;
     errors_allowed_at.push_back(121);
     fills_expected += 2;
+    dropped_expected += 2;
 
-    wait_frame(128);
+    // A lone wrong FC on a frame that is then dropped for its length, and two frames of the old
+    // count after it: no restart. The far end restarts at RESTART_FRAME, and the next frame
+    // confirms it.
+    cut_length[LONE_FRAME] = PAYLOAD_BYTES[2];
+    mismatches_expected++;
+    dropped_expected++;
+    errors_allowed_at.push_back(LONE_FRAME + 1);
+    fills_expected++;
+
+    wait_frame(RESTART_FRAME + 4);
     #(LATENCY_NS + 20_000.0);
 
     for (int c = 0; c < 16; c++) check(written_index[c] >= 0, $sformatf("circuit %0d never aligned at the write port", c));
@@ -558,14 +591,18 @@ module tb_mapper_demapper;
                                                               length_mismatches, mismatches_expected));
     check(fill_events == fills_expected, $sformatf("%0d fill events, %0d expected", fill_events, fills_expected));
     check(container_errors == 0, $sformatf("%0d container errors", container_errors));
-    check(dropped_frames == 2, $sformatf("%0d frames dropped, 2 expected", dropped_frames));
+    check(dropped_frames == dropped_expected, $sformatf("%0d frames dropped, %0d expected", dropped_frames,
+                                                        dropped_expected));
+    check(restart_cycles == 1 && restarts == 1, $sformatf("restart high in %0d cycles, %0d counted, one planted",
+                                                          restart_cycles, restarts));
     check(late_frames == 0 && skipped_frames == 0, "mapper cut or skipped a frame");
     check(eth_errors == 0, $sformatf("%0d Ethernet bytes out of pattern at the demapper", eth_errors));
     check(ethernet_errors == 0, $sformatf("%0d Ethernet bytes out of pattern at the mapper", ethernet_errors));
     $display("%0d frames mapped, %0d headers checked, %0d landed; %0d fill bits tolerated after planted losses",
              mapped_frames, headers_checked, landings, tolerated);
-    $display("demapper: HCRC %0d, length %0d, dropped %0d, container %0d, fill %0d; mapper late %0d, skipped %0d",
-             hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, late_frames, skipped_frames);
+    $display("demapper: HCRC %0d, length %0d, dropped %0d, container %0d, fill %0d, restarts %0d; mapper late %0d, skipped %0d",
+             hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, restarts, late_frames,
+             skipped_frames);
     $display("%s tb_mapper_demapper: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end

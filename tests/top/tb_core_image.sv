@@ -133,9 +133,10 @@ module tb_core_image #(
   logic        wr_valid;
   logic [3:0]  wr_circuit, wr_count;
   logic [7:0]  wr_data;
-  logic        frame_valid, switch_valid, land_valid, far_valid;
+  logic        frame_valid, switch_valid, land_valid, far_valid, far_restart;
   logic [31:0] frame_number, frame_stamp, switch_frame, land_frame;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
+  logic [15:0] restarts;
   logic        upd_valid, upd_slip, upd_gear, upd_ais, lof;
   logic [3:0]  upd_circuit;
   logic [1:0]  upd_kind;
@@ -150,15 +151,17 @@ module tb_core_image #(
     .table_ready, .payload_bytes,
     .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .land_valid, .land_frame,
+    .restart(far_restart),
     .far_valid, .far_fc(), .far_cur(), .far_nxt(), .far_ann(), .far_sw(), .far_lidx(),
     .far_rdi(), .far_link(), .far_lcrc(), .far_unu(), .far_uack(), .far_mism(),
     .eth_valid(), .eth_data(), .eth_count(),
-    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words,
+    .restarts
   );
 
   recovery_channel recovery (
     .clk(core_clk), .rst(core_reset), .mode, .enable(16'hFFFF),
-    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .link_down,
+    .frame_valid, .frame_number, .frame_stamp, .switch_valid, .switch_frame, .link_down(link_down || far_restart),
     .land_valid, .land_frame, .wr_valid, .wr_circuit, .wr_data, .wr_count,
     .tclk(line_tclk), .tdata(line_tdata),
     .tick, .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral(),
