@@ -1,5 +1,6 @@
 #!/bin/sh
 # Usage: flow/ooc_recovery.sh [top, recovery_channel by default] [speed grade 6, 7 or 8] [seed]
+# REGION=tracker keeps the channel's frame tracker in one placement region.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,11 +25,11 @@ if [ ! -f "$netlist" ] || [ -n "$(find $files -newer "$netlist")" ]; then
         -p "tee -q -o $out/synth_stat.txt stat"
 fi
 
-# Floorplan: the whole channel keeps the frame tracker in one region of
-# 24 x 24 tiles, because its one-cycle frame decision is the longest path and
-# the placer otherwise spreads it among the buffers.
+# Floorplan on request: the frame tracker in one region of 24 x 24 tiles
 place=""
-if [ "$top" = recovery_channel ]; then
+run=speed${speed}_seed$seed
+if [ "$top" = recovery_channel ] && [ "${REGION:-}" = tracker ]; then
+    run=${run}_region
     cat > "$out/regions.py" <<'PY'
 ctx.createRectangularRegion("tracker", 52, 36, 75, 59)
 for name, cell in ctx.cells:
@@ -38,15 +39,16 @@ PY
     place="--pre-place $out/regions.py"
 fi
 
-# Place and route out of context
+# Place and route out of context, with no report left from an earlier run
+rm -f "$out/pnr_$run.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --out-of-context --freq 100 $place \
     --json "$netlist" \
-    --report "$out/pnr_speed${speed}_seed$seed.json" \
-    --log "$out/pnr_speed${speed}_seed$seed.log" -q || true
+    --report "$out/pnr_$run.json" \
+    --log "$out/pnr_$run.log" -q || true
 
 # Summary, failing on a missing figure or a clock below 100 MHz
-python3 - "$out/pnr_speed${speed}_seed$seed.json" "$out/synth_stat.txt" "$speed" "$seed" <<'PY'
+python3 - "$out/pnr_$run.json" "$out/synth_stat.txt" "$speed" "$seed" <<'PY'
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 stat = open(sys.argv[2]).read()
