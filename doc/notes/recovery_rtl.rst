@@ -1,7 +1,7 @@
 Recovery channel RTL
 ====================
 
-The recovery channel takes the demapper's writes and frame events and drives TCLK and TDATA of the 16 circuits. It is one ``core_clk`` unit, ``recovery_channel``, built from a frame tracker, one filter engine shared by all loops, a read-count history, and an NCO and an elastic buffer per circuit. Every observation port of the specification is a register, and the unit follows the specification's arithmetic cycle by cycle so that the recovery model can judge it in every cycle.
+The recovery channel takes the demapper's writes and frame events and drives TCLK and TDATA of the 16 circuits. It is one ``core_clk`` unit, ``recovery_channel``, built from a frame tracker, one filter engine shared by all loops, a read-count history, and an NCO and an elastic buffer per circuit. Every input passes three register stages at the boundary, every observation port of the specification is a register, and the unit follows the specification's arithmetic cycle by cycle so that the recovery model can judge it in every cycle.
 
 Files, in compile order:
 
@@ -12,9 +12,9 @@ File                      Contents
 ``nco.sv``                split phase accumulator, ``F`` register, ``rcount``
 ``elastic_buffer.sv``     write assembler, 4K x 18 storage, reader, TDATA
 ``read_history.sv``       latch sequence and the 512 x 28 history of ``R``
-``frame_tracker.sv``      ``tick``, timeline, window, loss of frame, landing checks, counters
+``frame_tracker.sv``      input stages of the frame events, frame preparation, ``tick``, timeline, window, loss of frame, landing checks, counters
 ``filter_engine.sv``      pass arbiter, loop state, 12-stage pipeline, slips
-``recovery_channel.sv``   top, write-port check, the 16 circuits
+``recovery_channel.sv``   top, input stages of the write port and host settings, hold requests, write-port check, the 16 circuits
 ========================  ==================================================================
 
 The bring-up bench ``bringup/recovery_bringup.sv`` is not part of the unit (see Verification).
@@ -29,8 +29,8 @@ Port                      Direction  Meaning
 ========================  =========  ===============================================================
 ``clk``                   in         ``core_clk``
 ``rst``                   in         synchronous reset of the ``core_clk`` domain, active high
-``mode[15:0]``            in         0 E1, 1 DS1, static
-``enable[15:0]``          in         static
+``mode[15:0]``            in         0 E1, 1 DS1
+``enable[15:0]``          in         1 enabled
 ``early_count[15:0]``     out        early frames, wrapping
 ``stale_count[15:0]``     out        stale frames
 ``outlier_count[15:0]``   out        outlying residuals
@@ -43,21 +43,43 @@ Port                      Direction  Meaning
 
 Cycle 0 is the first cycle in which ``rst`` is low. ``tick`` is 0 in cycle 0.
 
+Input stages
+------------
+
+Every input passes three register stages, and the rest of the unit sees only the third. The tracker keeps the stages of its own inputs (``frame_*``, ``switch_*``, ``link_down``, ``land_*``), because it reads the first and second stages as well, and the channel keeps those of the write port, ``mode`` and ``enable``. On ``rst`` the valid bits and ``link_down`` clear, ``mode`` becomes 0 and ``enable`` all ones. The data fields have no reset and are only read under their valid.
+
+A bit that is 1 outside reset runs through the channel's stages beside them. It leaves the third stage first in cycle 3, which marks the reset hold pass.
+
+The specification's frame spacing of at least 195 cycles is assumed and not checked. Two frames less than three cycles apart would be prepared against each other's state, and the unit would then differ from the model.
+
 Frame tracker
 -------------
 
-The tracker does all of a frame's work in the cycle of ``frame_valid``, because ``trk_valid`` and the updated timeline must appear in the next cycle and a frame may follow in any cycle. To keep that cycle short we made every decision one carry chain and a few LUT levels deep:
+The tracker decides a frame in the cycle ``t`` in which it leaves the third stage, because ``trk_valid`` and the new timeline must appear in the cycle after. All the arithmetic of that decision is done while the frame is in the stages, so cycle ``t`` holds only the final selection, a few LUT levels from registers into ``locked``, ``lof_count`` and the window registers.
 
-- every range test is the sign of one subtraction against a register kept at the needed offset (``index`` - 33, ``index`` - 1, ``last`` + 1, ``S`` - 10, ``S`` + 32, ``S`` + 256), which is exact over the whole 32-bit range;
-- the window's steady test uses ``offset`` + ``last_r``, so ``r`` - ``last_r`` is one subtraction from the stamp and the history entry;
-- the window's closing offset is taken from a register holding 8 x ``offset`` + ``sum``, so ``offset`` + ((``sum`` + ``r``) >>> 3) is one addition after ``r``, with the 32-bit wrap of ``sum`` put back in the top three bits;
-- the timeline corrections use only ``r``[9:0], because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
+=========  ==============================================================================================
+Cycle      Work on the frame
+=========  ==============================================================================================
+``t`` - 2  stamp less ``offset``, less ``offset`` + ``last_r``, and less ``offset`` - ``sum`` (stage 1)
+``t`` - 1  history read, ``r``, ``r`` - ``last_r``, ``sum`` + ``r``, \|``r``\| tests, every range test (stage 2)
+``t``      hunt, early, stale, window, outlier and loss-of-frame decisions, register updates
+=========  ==============================================================================================
 
-In hunt the tracker keeps the last frame's stamp plus 9,375 - 64 and plus 9,375 + 64 instead of the stamp, so the spacing test is the sign of two subtractions.
+Frames are at least 195 cycles apart, so nothing that only a frame changes (``offset``, ``sum``, ``last``, ``last_r``, ``first``, ``window``, ``age``, ``period``) moves while a frame is in the stages. Three events of cycle ``t`` - 1 can still change what the frame sees in cycle ``t``. For each, both outcomes are formed in cycle ``t`` - 1 and one is selected at its end:
 
-The register ``offset`` + ``last_r`` is reloaded from the other registers in every cycle without an accepted frame. It is wrong only in the cycle after a window closes, in which no frame can be in a window, because a new window needs a ``switch_valid`` first.
+- An instant steps ``index``. The early and stale tests are formed against ``index`` and against ``index`` + 1, kept in registers beside ``index`` and ``index`` - 33.
+- The same instant writes ``history``. It writes the frame's own entry when ``index`` = ``n``, after which the frame is no longer early and reads that value, so the residual terms are also formed from ``instant[55:24]``. A write of the entry when ``index`` = ``n`` + 32 makes the frame stale, and its residual is not used.
+- A ``switch_valid`` that is taken sets ``S``. The opening, 32-frame and 256-frame tests are formed against the old ``S`` and against the new one, whose offsets are registered beside the third stage.
 
-The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read, so a frame reads the value written 32 instants earlier even when an instant writes the same entry in its cycle.
+``missing``, ``hunt_run``, ``locked`` and ``link_down`` change from cycle to cycle and are read in cycle ``t`` itself.
+
+Every range test is the sign of one subtraction against a register kept at the needed offset (``index`` - 33, ``index`` - 32, ``index`` + 1, ``last`` + 1, ``S`` - 10, ``S`` + 32, ``S`` + 256), which is exact over the whole 32-bit range. In hunt the tracker keeps the last frame's stamp plus 9,375 - 64 and plus 9,375 + 64, so the spacing test is the sign of two subtractions.
+
+The window opens before the frame is used on every frame while ``locked`` is set, early and stale frames included. Every hunt frame loads the anchor's values, the window among them (set when ``S`` is known, ``n`` - ``S`` < 32 and ``n`` - (``S`` - 10) >= 0), and only ``locked``, the known switch and the hunt count wait for the anchor decision. The closing offset is ``offset`` + ((``sum`` + ``r``) >>> 3), one addition in cycle ``t`` after the prepared sum.
+
+The timeline corrections use only ``r[9:0]``, because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
+
+The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read.
 
 Elastic buffer
 --------------
@@ -68,7 +90,7 @@ The reader holds a word address and a bit index. Its read data is registered twi
 
 A re-center moves the read address by ``D`` = ``e`` >>> 8. The engine adds ``M`` (8 x 73,728) to ``D``, which keeps it positive and leaves it unchanged modulo 73,728, and divides it by 18 in stages 5 to 10. The upper 20 bits are divided by 9 in restoring steps, each a table of five input bits (four steps in each of the first two stages and three in the others), and the low bit joins the remainder. The buffer adds the quotient modulo 4,096 to the word address and the remainder to the bit index, with one carry, in the cycle the pass's results take effect. We chose this over a sequential unit after the pass because AIS can be removed by a landing pass only 16 cycles later when landings come back to back, and the address must be right by then.
 
-Storage starts at zero (the configured block RAM content) and is not cleared by ``rst``.
+Storage starts at zero (the configured block RAM content) and is not cleared by ``rst``. The power-up content is written by an ``initial`` loop that clears two words an iteration, because ``read_slang`` stops unrolling a loop at 4,000 iterations and Icarus rejects an initializer on the declaration.
 
 NCO and read-count history
 --------------------------
@@ -80,7 +102,9 @@ The latch strobe of cycle ``tL`` starts a sequence that writes ``R`` of circuit 
 Filter engine
 -------------
 
-A pass issues circuit ``c`` in cycle ``p`` + ``c``. Its results are registered at the end of stage 11 and take effect in cycle ``p`` + 12 + ``c``.
+A pass issues circuit ``c`` in cycle ``p`` + ``c``. Its results are registered at the end of stage 11 and take effect in cycle ``p`` + 12 + ``c``. The engine sees ``mode`` and ``enable`` as they leave the stages.
+
+A hold pass is requested in cycle 3, in the cycle after loss of frame (``lof``), and while ``locked`` is clear in every cycle in which ``mode`` or ``enable`` differ from the cycle before. The change is registered one cycle early from the second and third stages, so every request is a register.
 
 =======  ====================================================================================
 Stage    Work for one circuit
@@ -111,7 +135,7 @@ Decisions
 The specification leaves the following points open. We decided them as the recovery model does, so that the two agree bit for bit.
 
 - A frame in hunt raises ``trk_valid`` only when it anchors.
-- A landing request is made in the cycle of ``land_valid``, and ``W`` is taken in that cycle.
+- A landing request is made in the cycle in which ``land_valid`` leaves the stages, and ``W`` is taken in that cycle.
 - A landing that meets a hold request in the same cycle is dropped and counted in ``land_dropped_count``.
 - A latch strobe while a sampling sequence runs restarts it at circuit 0.
 - A history read of the entry written in the same cycle returns the old value.
@@ -121,31 +145,46 @@ The specification leaves the following points open. We decided them as the recov
 Timing and resources
 --------------------
 
-``flow/ooc_recovery.sh [unit] [grade] [seed]`` synthesizes one unit with ``read_slang`` and ``synth_ecp5`` and places and routes it out of context with ``nextpnr-ecp5`` on the LFE5U-85F in CABGA381 at 100 MHz. It prints the utilization and fmax and fails when a figure is missing or fmax is below 100 MHz. The run record of the recovery channel's timing in ``runs/ooc/`` has the history.
+``flow/ooc_recovery.sh [unit] [grade] [seed]`` synthesizes one unit with ``read_slang`` and ``synth_ecp5`` and places and routes it out of context with ``nextpnr-ecp5`` on the LFE5U-85F in CABGA381 at 100 MHz. ``REGION=tracker`` keeps the channel's tracker in a region of 24 x 24 tiles, which is no longer needed. It prints the utilization and fmax and fails when a figure is missing or fmax is below 100 MHz. The run record of the recovery channel's timing in ``runs/ooc/`` has the history.
 
 ==================  =========  ======  =======  ===================  ==================
 Unit                LUT4       CCU2C   FF       fmax grade 8         fmax grade 7
 ==================  =========  ======  =======  ===================  ==================
-frame tracker       1,108      710     830      110.9 MHz            95.9 MHz
-filter engine       1,890      233     3,325    139.6 MHz            118.4 MHz
+frame tracker       789        934     1,569    122.3 MHz            103.6 MHz
+filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
 read history        438        0       77       273.0 MHz            239.2 MHz
-recovery channel    8,305      2,247   8,104    101.7 to 105.7 MHz   88.5 to 93.1 MHz
+recovery channel    8,050      2,471   8,995    113.1 to 119.8 MHz   94.3 to 103.4 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, and the channel's range covers seeds 1 to 3. The channel uses 65 DP16KD and 32 DPR16X4. Its flow keeps the tracker in one region of 24 x 24 tiles, without which grade 8 gives 86.5 to 91.2 MHz, because the placer spreads the tracker among the buffers. The full design needs the same region with the filter engine beside it. On grade 7 the channel misses 100 MHz in the tracker's frame decision, which the specification fixes to one cycle.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision.
 
 Verification
 ------------
 
-- ``verilator --lint-only -Wall`` is clean on the seven files. Two warnings are waived in place, each with its reason: the unused bits of the tracker's sign-test function, and the buffer's power-up initializer.
-- Yosys ``read_slang`` parses the files in any order.
-- The bring-up bench runs 1,200 frames with 16 offset sources (12 E1, 4 DS1), a 3,000-tick latency step inside an announced switch, a 40-frame link loss and one malformed write. It checks that every circuit re-centers twice, holds twice, ends with its line carrying the source bits in order, that the window closes once and that one loss of frame and one bad write are counted. With TDATA inverted in a copy of the buffer it reports all 16 circuits failed.
-- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 23 directed cases.
-- The full fade (15 s, 1,125 million cycles) passed once in the co-simulation, on the RTL and model as they were before the hunt rules, in 85 minutes: no mismatch, every bar met, the worst circuit settled within 0.057 ppm, the worst phase move was 0.082 UI a step and service returned 2.3 ms after the link. The full fade has not yet completed on the current RTL.
+- ``verilator --lint-only -Wall`` is clean on the seven files, with one warning waived in place: the unused bits of the tracker's sign-test function.
+- Yosys ``read_slang`` and Icarus 13 (``iverilog -g2012``) both compile the seven files.
+- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 24 directed cases.
+- The directed cases do not reach the tracker's three stage hazards or the window openings at the anchor and on stale frames. Five probe cases were run in the co-simulation against the RTL and against one copy per hazard with that hazard's handling removed. Each probe passes on the RTL, and each copy but one fails its probe with a model mismatch.
+
+  ====================  ==========================================================  =====================================
+  Probe                 Stimulus                                                    Copy that fails it
+  ====================  ==========================================================  =====================================
+  instant hit           frame ``n`` one cycle after the instant of ``n``, and       history bypass removed, ``index``
+                        frame ``index`` - 32 one cycle after an instant             step ignored in the early or stale test
+  switch before         switch one cycle before a frame that its ``S`` opens        new ``S`` ignored
+  anchor window         switch known in hunt, no frame after the anchor             window clear at the anchor
+  stale opening         switch after the anchor, stale frames, then none            stale frames never open the window
+  mode change           ``mode`` written in hunt and again while locked             no hold pass on a change
+  ====================  ==========================================================  =====================================
+
+  The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
+- The bring-up bench was not rerun after the input stages.
+- The full fade has not been run on the current RTL.
 
 Known limits
 ------------
 
 - Latch strobes less than 16 cycles apart leave the rest of the earlier frame's ``R`` unsampled. Strobes are 9,375 cycles apart in service.
+- Frames less than three cycles apart break the preparation (see Input stages).

@@ -110,7 +110,7 @@ module frame_tracker
 
   // INSTANTS
   logic due;
-  assign due = locked && negative(tick, instant[55:24]) == 1'b0;
+  assign due = locked && !negative(tick, instant[55:24]);
   assign latch = due;
   assign latch_frame = index[4:0];
 
@@ -120,12 +120,11 @@ module frame_tracker
 
   // FRAME PREPARATION
   // A frame's residual and range tests are formed while it is in the input
-  // stages, so its last cycle holds only the decision. Frames are at least
-  // 195 cycles apart, so the state that only frames change is fixed
-  // meanwhile. Three events of the cycle before the decision are taken in by
-  // forming both outcomes and selecting one at the end of that cycle: an
-  // instant (index steps, and its history write may hit the frame's entry)
-  // and a switch that is taken (S changes).
+  // stages, which is exact only because frames are at least 195 cycles apart
+  // and nothing else moves the state they read. The exceptions are an
+  // instant (index steps, and the history write may hit the frame's entry)
+  // and a taken switch (S changes) in the cycle before the decision, so both
+  // outcomes are formed and one is selected at the end of that cycle.
 
   // Stage 1 to 2: stamp against offset, last residual and sum
   logic [31:0] arrival;            // t - offset
