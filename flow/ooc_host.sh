@@ -7,6 +7,7 @@ speed=${1:-8}
 seed=${2:-1}
 out=$root/build/host/ooc
 mkdir -p "$out"
+rm -f "$out"/*.speed"$speed".json "$out"/*.stat.txt "$out"/lint*.rc
 
 files="$root/rtl/common/downpour_pkg.sv $root/rtl/common/sync_bits.sv $root/rtl/circuit/circuit_ram.sv"
 for name in list_guard profile_handshake spi_slave list_shadow register_bank host_unit; do

@@ -155,10 +155,10 @@ Out-of-context results
 =====================  ======  ======  ======  ==========
 Unit                   LUT4    FF      DP16KD  fmax (MHz)
 =====================  ======  ======  ======  ==========
-``profile_handshake``  1,096   594     0       119.7
+``profile_handshake``  1,162   594     0       138.3
 ``spi_slave``          355     165     0       227.0
-``register_bank``      6,791   6,705   0       141.6
-``host_unit``          8,154   7,932   4       125.0
+``register_bank``      6,529   6,694   0       130.9
+``host_unit``          8,178   7,921   4       120.8
 =====================  ======  ======  ======  ==========
 
 The budget for the host bus, counters and handshake is 2,600 LUTs and four block RAMs. The block RAMs are the list copy. The LUTs are over the budget by a factor of three, and the register bank's read path takes most of them: 169 snapshot copies of 32 bits and the 64 per-circuit registers pass a 240-to-1 mux, which costs about 0.6 LUT per bit. Out of context every counter is a live input. At the top level the counters of units that are not built yet are tied to zero and their copies vanish.

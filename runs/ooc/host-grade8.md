@@ -43,3 +43,38 @@ The LUT count is three times the 2,600 of the budget. The register bank holds 16
 ## Not run
 
 Grade 7, seeds other than 1, and the unit inside the full design were not run. The bench has no SPI clock above 10 MHz and no CS_n glitch.
+
+## Re-timing after the register and handshake fixes
+
+The unit testbench found four places where the unit disagreed with the interface: `PROFILE_BYTES` decoded at 0x0018, `CIRCUIT_STATUS` passing bits 5 to 7, a waiting request confirmed during frame `N`-1 while the modem still held the accepted switch, and a host force taken one cycle after its bus write, so that a modem `REQUEST` in the write's own cycle was served first. The fixes add a `SWITCHING` phase that holds the switch open from the tick of `N`-1 to the tick of `N`, drive the force to the handshake combinationally from the bus write, mask the status word and move the profile range to 0x0030.
+
+The first run of the fixed unit had the register bank at 118.1 MHz. Its critical path started at `read_address`, ran through a carry chain and ended in the `other` register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_address_TRELLIS_FF_Q_13.Q
+Info:    routing  2.04  2.44 Net cur_profile_LUT4_B_Z_PFUMX_BLUT_Z_PFUMX_Z_C0[0] (51,15) -> (15,15)
+Info:      logic  0.35  2.79 Source cur_profile_LUT4_B_Z_PFUMX_BLUT_Z_PFUMX_Z_C0_CCU2C_COUT$CCU2_COMB1.FCO
+Info: Max frequency for clock 'clk': 118.15 MHz (PASS at 100.00 MHz)
+```
+
+The `PROFILE_BYTES` and `LIST_CRC` ranges were decoded with 15-bit magnitude compares and an index subtraction, which Yosys maps to CCU2C chains. We replaced them with an equality match per profile. That removed 15 CCU2C and 274 LUT4 from the bank and brought it to 130.9 MHz. The whole unit's path now starts at the handshake phase and runs through the list usability and the write queue of `list_guard`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source handshake.phase_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.28 Source handshake.guard.queue[1]_TRELLIS_FF_Q_4.M
+Info: 2.05 ns logic, 6.22 ns routing
+Info: Max frequency for clock 'clk': 120.79 MHz (PASS at 100.00 MHz)
+```
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after | fmax before (MHz) | fmax after (MHz) |
+|---|---|---|---|---|---|---|
+| profile_handshake | 1,096 | 1,162 | 594 | 594 | 119.7 | 138.3 |
+| spi_slave | 355 | 355 | 165 | 165 | 227.0 | 227.0 |
+| register_bank | 6,791 | 6,529 | 6,705 | 6,694 | 141.6 | 130.9 |
+| host_unit | 8,154 | 8,178 | 7,932 | 7,921 | 125.0 | 120.8 |
+
+The intermediate run with the old decode gave 6,803 LUT4 at 118.1 MHz for the bank and 7,984 LUT4 at 126.8 MHz for the whole unit. Both whole-unit paths lie in `list_guard`, which the decode change did not touch, so we take the 6 MHz between the two runs as placement noise. Every unit keeps more than 20% over the 100 MHz target. Lint is clean with eight and ten profiles. The script now deletes the reports and lint results of an earlier run before it starts, so the summary can never read a stale figure.
+
+`tests/host/run.sh` passes all 38 entries (2 minutes 30 seconds), where the unit before the fixes failed 6 of them with the cycles listed in the test plan. `tests/host/run.sh planted` catches all 17 planted faults, and `rtl/host/bringup/run.sh` passes.
+
+Only grade 8 on seed 1 was run. Grade 7, other seeds, the ten-profile build through place and route and the unit inside the full design were not run.
