@@ -88,7 +88,7 @@ Address                 Name              Access  Reset       Fields
 ======================  ================  ======  ==========  =====================================================
 0x0020                  ``LIST_CONTROL``  RW      0           [3:0] list ``p``, [8] unlock request, [9] lock: check the list and lock it. Bits 8 and 9 clear when taken
 0x0021                  ``LIST_STATE``    RO      0           [9:0] unusable here, [19:10] open for writing, [29:20] mismatch reported
-0x0022                  ``LIST_CHECK``    RO      0x100FF     [9:0] list valid (0x0FF once the reset checks of eight lists finish, 0x3FF with ten), [25:16] list active or pending in either direction, [31] last check failed
+0x0022                  ``LIST_CHECK``    RO      0x10000     [9:0] list valid (0x0FF once the reset checks of eight lists finish, 0x3FF with ten), [25:16] list active or pending in either direction, [31] last check failed
 0x0028 + ``p``          ``LIST_CRC``      RO      defaults    [15:0] local CRC of list ``p``, [31:16] the far end's last reported CRC
 0x4000 + 0x200 ``p``    ``RUN_ENTRY``     RW      default     18-bit entry ``e`` of list ``p`` at offset ``e`` (0 to 511)
   + ``e``

@@ -119,9 +119,9 @@ Test                        Covers
 Results
 -------
 
-The run of ``tests/host/run.sh`` on the unit as committed gives 32 passed and 6 failed in 2 minutes 16 seconds (55 to 65 s of build, the longest run 42 s, on 15 cores). Every failure is a difference between the unit and the documents, and each stays in as a listed miss.
+The first run of ``tests/host/run.sh``, on the unit at commit 7f239ec, gave 32 passed and 6 failed in 2 minutes 16 seconds (55 to 65 s of build, the longest run 42 s, on 15 cores). Every failure was a difference between the unit and the documents. The unit was then fixed at each cause (commit 92e0f17), and the same run gives 38 passed and 0 failed, with all 17 planted faults still caught. The table keeps the misses as they were found.
 
-.. list-table:: Misses
+.. list-table:: Misses found by the first run, fixed in commit 92e0f17
    :header-rows: 1
 
    * - Test
@@ -138,10 +138,10 @@ The run of ``tests/host/run.sh`` on the unit as committed gives 32 passed and 6 
 Decisions and findings in the documents
 ----------------------------------------
 
-- ``LIST_CHECK`` bits 25:16 show the lists in use, so list 0 sets bit 16 from reset and the register reads 0x000100FF, not the 0x0FF of the interface's reset column. We expect 0x000100FF.
+- ``LIST_CHECK`` bits 25:16 show the lists in use, so list 0 sets bit 16 from reset. The register reads 0x00010000 straight after reset and 0x000100FF once the table's checks finish, which the interface now gives.
 - The specification does not fix the length field of a list's end entry, which enters ``LCRC``. We compute the default lists' CRC with a length of 0.
 - ``PROFILE_STATUS`` [7:4] reads ``NXT`` as sent, which equals ``CUR`` when no switch is announced.
-- The "cycle" of a host force is taken as the cycle its write reaches the register bus, which is the cycle after its 32nd bit is received.
+- The "cycle" of a host force is the cycle its write reaches the register bus, which is the cycle after its 32nd bit is received. The interface now says so.
 
 Planted faults
 --------------
