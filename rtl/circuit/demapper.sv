@@ -304,45 +304,33 @@ module demapper
   end
 
   // RESTART WATCH
-  // The count moves to a candidate only once the next good header continues it, so one header
-  // with a wrong FC and a good HCRC raises no restart, neither by itself nor on the way back.
-  logic        watching;
-  logic [31:0] watch_next;                  // next frame of the count
-  logic [31:0] watch_distance;
+  // A candidate count is held as its distance from the count, and the count moves to it only once
+  // the next good header continues it. One header with a wrong FC and a good HCRC therefore raises
+  // no restart, neither by itself nor on the way back.
   logic        jump_pending;
-  logic [31:0] jump_next;                   // next frame of the candidate count
-  logic        jump_continues;
+  logic [31:0] jump_distance;
+  logic [31:0] watch_distance;
   logic        far_jump;
 
   always_ff @(posedge clk)
-    if (closing) begin
-      watch_distance <= h_fc - watch_next;
-      jump_continues <= jump_pending && h_fc == jump_next;
-    end
+    if (closing)
+      watch_distance <= h_fc - last_number - 32'd1 + (jump_pending ? jump_distance : 32'd0);
 
   assign far_jump = $signed(watch_distance) > 32'sd32 || $signed(watch_distance) < -32'sd32;
 
   always_ff @(posedge clk) begin
     restart <= 1'b0;
     if (rst) begin
-      watching <= 1'b0;
       jump_pending <= 1'b0;
       restarts <= '0;
-    end else if (deciding) begin
-      watch_next <= watch_next + 32'd1;
-      jump_next <= jump_next + 32'd1;
-      if (good) begin
-        watching <= 1'b1;
-        jump_pending <= 1'b0;
-        watch_next <= h_fc + 32'd1;
-        if (jump_continues) begin
-          restart <= 1'b1;
-          restarts <= restarts + 16'd1;
-        end else if (watching && far_jump) begin
-          jump_pending <= 1'b1;
-          jump_next <= h_fc + 32'd1;
-          watch_next <= watch_next + 32'd1;
-        end
+    end else if (deciding && good) begin
+      jump_pending <= 1'b0;
+      if (jump_pending && watch_distance == jump_distance) begin
+        restart <= 1'b1;
+        restarts <= restarts + 16'd1;
+      end else if (numbered && far_jump) begin
+        jump_pending <= 1'b1;
+        jump_distance <= watch_distance;
       end
     end
   end
