@@ -203,6 +203,27 @@ good header with ``ANN`` and a valid ``SW`` raises ``switch_valid`` with the abs
 An accepted frame raises ``frame_valid`` with its number and stamp three cycles after its last
 word was taken and enters the frame queue (four places).
 
+Far-end restart
+~~~~~~~~~~~~~~~
+
+A far end that restarts begins its ``FC`` again, so the demapper compares every good header's
+``FC`` with the number it expects, the previous frame's number plus one. When the two are more than
+32 apart, the difference is held as a candidate jump. The next good header confirms it when it
+continues the new count, also across bad headers in between, because those are numbered from the
+candidate. A confirmed jump raises ``restart`` for one cycle, in the cycle of the confirming
+frame's ``frame_valid``, and increments ``restarts``. Any other good header drops the candidate.
+
+The expected number does not move to the candidate before it is confirmed. Otherwise a single
+header with a wrong ``FC`` and a good ``HCRC`` would make the return to the true count look like a
+second jump, which the frame after it would confirm. The frames themselves are numbered from their
+headers as before.
+
+At the top level ``restart`` is ORed into the recovery channel's ``link_down``. A locked tracker
+then declares loss of frame, holds every loop and sends AIS, and anchors again on the new count. A
+tracker already in hunt only loses its steady run, which puts the anchor two frames later. The same
+happens after a long outage, because a far end that kept counting also comes back more than 32
+frames away. A far end whose count before the restart had not passed frame 32 is not seen.
+
 Extraction
 ~~~~~~~~~~
 
@@ -253,6 +274,7 @@ Counter                 Counts
 ``container_errors``    in-sequence ``RUN`` disagreements and gaps with no solution
 ``fill_events``         gaps filled (one per gap, not per circuit)
 ``error_words``         words taken with ``rx_error``, which are otherwise used as they are
+``restarts``            far-end restarts confirmed
 ``late_frames``         mapper frames cut at the next tick
 ``skipped_frames``      ticks without a frame (table not ready, or no such profile)
 ======================  ========================================================================
@@ -315,7 +337,8 @@ Departures from the interfaces
   because a byte stream cannot feed four lanes a cycle.
 * The demapper adds ``mode[15:0]`` (``NOM`` per circuit for the fill), takes ``start_seen`` after
   ``toggle_sync`` at the top level, and gives the Ethernet bytes as ``eth_data`` with
-  ``eth_count``.
+  ``eth_count``. It adds ``restart``, which the top level ORs into the recovery channel's
+  ``link_down``, and the ``restarts`` counter, which has no host register yet.
 * ``profile_table`` has ``ready``, ``list_valid`` and ``list_checking`` besides the ports named
   in the interfaces, and its host side is ``host_write`` with ``host_write_ready``,
   ``host_size_write`` and ``host_check``.

@@ -97,6 +97,30 @@ RAMs):
 The mapper figure is the flattened count less 16 line ports at their stand-alone 97 LUT4. The 16
 line ports (about 1,550 LUT4) count with the line side, not with the customer's row.
 
+## Restart watch
+
+The demapper now watches the far frame counter and raises `restart` on a confirmed jump. The first
+form kept the expected count and the candidate count in two 32-bit counters of their own, which
+cost 308 LUT4. The second form takes the expected count from the frame numbering and keeps the
+candidate as a distance from it. The bench gives the same results for both, and the second is the
+one committed.
+
+```
+Info: Max frequency for clock 'clk': 122.13 MHz (PASS at 100.00 MHz)    demapper8
+```
+
+| Demapper build | LUT4 | FF | fmax grade 8 (MHz) | fmax grade 7 (MHz) |
+|---|---|---|---|---|
+| 8 profiles, before | 1,181 | 1,265 | 121.1 | 104.3 |
+| 8 profiles, two counters | 1,489 | 1,381 | 124.1 | not run |
+| 8 profiles, distance | 1,268 | 1,347 | 122.1 | 105.5 |
+| 10 profiles, before | 1,262 | 1,267 | 120.7 | not run |
+| 10 profiles, distance | 1,362 | 1,349 | 128.7 | not run |
+
+The worst path on grade 8 is still in the start stamps, not in the watch. The other three units
+did not change and gave the figures above again. With the demapper at 1,268 LUT4 the eight-profile
+sum in the customer's row becomes 5,873.
+
 ## Not checked
 
 - Only seed 1 was run. Other seeds were not tried.
