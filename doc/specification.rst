@@ -5,6 +5,8 @@ Downpour is one image for an LFE5U-85F in CABGA381 that sits between our modem c
 
 This note fixes every number and rule that verification needs. Where it departs from the agreed plan, the departure and its reason are stated in place. Figures of external parts that we do not control are marked as assumptions and collected in the last section.
 
+Each unit has its own note for the exact behavior of its implementation, such as pipeline timing, counters and reset behavior: Pins, clocks and resets; Modem link; Circuit path; Recovery channel RTL; Host unit. Two notes give protocols as model-checked: Profile handshake and Queue pointer pipeline. The note Recovery model and fade scenario gives the model's readings of this one and the measurements of the fade. The register map is in the note Downpour TDM interface.
+
 Clocks and time base
 --------------------
 
@@ -133,14 +135,14 @@ Type  Message      Arguments                         Sent by
 0x07  ``LINK``     byte 0: 1 for radio link up, 0 for down  modem
 ====  ===========  ================================  ===================================
 
-Lane alignment uses K28.5 as the comma. Lane deskew aligns the four lanes on the K27.7, K28.5 and K28.0 columns and tolerates up to four symbols of skew. Loss of the forwarded clock is declared after 2 us without an edge, as seen by a ``core_clk`` activity detector.
+The note Modem link gives the gearbox bit order, the abort column, the control-word timing and the exact alignment rules. Lane alignment uses K28.5 as the comma. Lane deskew aligns the four lanes on the K27.7, K28.5 and K28.0 columns and tolerates up to four symbols of skew. Loss of the forwarded clock is declared after 2 us without an edge, as seen by a ``core_clk`` activity detector.
 
 Profile handshake
 -----------------
 
 A profile change is asked for by the modem (``REQUEST``) or forced by the host. The FPGA picks the switch frame ``N`` = current frame + 32 and sends ``CONFIRM(p, N)``. It announces the switch in its headers only once ``ACCEPT(N)`` has arrived, and only if it arrived no later than frame ``N``-16. If it has not, the FPGA abandons ``N``, sends ``CANCEL(N)`` and confirms a new ``N``. An announced switch is never changed and takes effect at ``N``. The modem switches its radio profile only at a frame whose header names the new profile as ``CUR``, and never on the ``ACCEPT`` alone. A request that arrives while a switch is pending waits until the switch has taken effect, and the latest request wins. The far demapper switches at ``N`` when any one good header has announced it.
 
-These rules replace the plan's, which gave no minimum lead and no way to abandon a confirmed frame. A late ``ACCEPT`` could otherwise make the modem switch while the mapper sent the old profile's frame, and an announcement that reached the far end later than ``N``-10 would miss the tracker's window. The 16-frame minimum leaves at least six headers before the far tracker's window opens.
+The note Profile handshake gives the protocol as model-checked, with the rules the model forced (an answer that outlives its frame or a cancel is dropped by the modem, and a request for the profile already being confirmed is not queued again). These rules replace the plan's, which gave no minimum lead and no way to abandon a confirmed frame. A late ``ACCEPT`` could otherwise make the modem switch while the mapper sent the old profile's frame, and an announcement that reached the far end later than ``N``-10 would miss the tracker's window. The 16-frame minimum leaves at least six headers before the far tracker's window opens.
 
 A step into profile ``p`` is refused (``REJECT`` and an interrupt) while list ``p`` is unusable at either end or reported mismatched.
 
