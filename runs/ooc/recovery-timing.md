@@ -70,3 +70,57 @@ The channel's figures are for seeds 1, 2 and 3, the units' for seed 1. The LUT c
 - Without the region, grade 8 misses too. The full design needs the same region, with the filter engine beside it.
 - Out of context the inputs have no delay, so the tracker's paths from `frame_number` and `frame_stamp` will be longer in the full design by the demapper's clock-to-out and routing.
 - The units were timed on seed 1 only, and figures move by several percent between netlists that differ little (the tracker alone gave 107.1 and 100.2 MHz for two logically equal forms of one test).
+
+## Input stages
+
+The first place and route of the whole design missed 75 MHz on one of two seeds in the tracker's frame decision, which ran from the history LUT RAM through the residual into loss of frame and the enable of `lof_count`. The specification now puts three register stages on every input of the channel and applies every rule to the inputs as they leave the third. Frames are at least 195 cycles apart, so the tracker forms a frame's residual and range tests while the frame is in the stages: the stamp less `offset`, `offset` + `last_r` and `offset` - `sum` in the first, the history read, the residual, `r` - `last_r`, `sum` + `r`, the \|`r`\| tests and the range tests in the second. Both outcomes of an instant and of a taken switch in the cycle before the decision are formed, and one is selected at the end of that cycle. The decision cycle keeps only the selection.
+
+The same netlist met 100 MHz on grade 8 on all three seeds without the tracker's region, so the flow no longer sets one (`REGION=tracker` still does). The longest path moved into the second stage, from the frame number through the history read and the residual into the prepared residual register, and on seed 2 to the landing check into the engine's start decision.
+
+```
+Info: Max frequency for clock 'clk': 114.61 MHz (PASS at 100.00 MHz)     grade 8, seed 1
+Info: Max frequency for clock 'clk': 119.80 MHz (PASS at 100.00 MHz)     grade 8, seed 2
+Info: Max frequency for clock 'clk': 113.08 MHz (PASS at 100.00 MHz)     grade 8, seed 3
+Info: Max frequency for clock 'clk': 103.37 MHz (PASS at 100.00 MHz)     grade 7, seed 1
+ERROR: Max frequency for clock 'clk': 97.33 MHz (FAIL at 100.00 MHz)     grade 7, seed 2
+ERROR: Max frequency for clock 'clk': 94.34 MHz (FAIL at 100.00 MHz)     grade 7, seed 3
+Info:   clk-to-q  0.40  0.40 Source tracker.stage2_TRELLIS_FF_Q_85.Q     grade 8, seed 3
+Info:      setup  0.00  8.84 Source tracker.measured_TRELLIS_FF_Q_3.M
+```
+
+| Unit | Before | After |
+|---|---|---|
+| `frame_tracker`, grade 8 / 7, seed 1 | 110.9 / 95.9 MHz | 122.3 / 103.6 MHz |
+| `frame_tracker` LUT4 + CCU2C, FF | 1,108 + 710, 830 | 789 + 934, 1,569 |
+| `filter_engine`, grade 8 / 7, seed 1 | 139.6 / 118.4 MHz | 136.0 / 115.7 MHz |
+| `recovery_channel`, grade 8, tracker region | 101.7, 101.9, 105.7 MHz | not run |
+| `recovery_channel`, grade 8, no region | 91.1, 86.5, 91.2 MHz | 114.6, 119.8, 113.1 MHz |
+| `recovery_channel`, grade 7 | 93.1, 88.5, 90.3 MHz (region) | 103.4, 97.3, 94.3 MHz (no region) |
+| `recovery_channel` TRELLIS_COMB, FF | 14,257, 8,104 | 14,510, 8,995 |
+
+The stages and the prepared values cost about 900 flip-flops and 250 logic cells. The filter engine changed only in its reset (the hold pass of cycle 3 is requested from outside) and in the declaration of its pipeline array, and its figures moved within the noise.
+
+## Whole design after the input stages
+
+We then placed and routed the whole design once with `SEEDS="1 2" flow/pnr.sh 8` (no placement region for the recovery channel). The netlist came from the shared working tree at about 12:00, after commit 5961472 with the buffer's power-up loop of aefe819 and uncommitted host unit edits, so the run has no exact commit. Both seeds met every clock, and the worst `core_clk` path is no longer in the recovery channel. It runs from the link receiver's frame FIFO block RAM into the demapper's header CRC.
+
+```
+seed 1  Info: Max frequency for clock '$glbnet$core_clk': 83.57 MHz (PASS at 75.00 MHz)
+seed 2  Info: Max frequency for clock '$glbnet$core_clk': 87.12 MHz (PASS at 75.00 MHz)
+seed 1  Info:   clk-to-q  4.26  4.26 Source core.link_rx.frame_fifo.block.memory.0.0.DOB8
+seed 1  Info:      setup  0.00  11.97 Source core.demap.header_crc_TRELLIS_FF_Q_14.DI
+```
+
+| `core_clk`, grade 8 | Seed 1 | Seed 2 |
+|---|---|---|
+| first whole-design run | 78.8 MHz | 74.1 MHz, missed |
+| with the input stages | 83.6 MHz | 87.1 MHz |
+
+The recovery channel took 12,849 LUT4 and 8,427 flip-flops by instance name, with 65 DP16KD and 32 DPR16X4. The floorplan script needs no region for it.
+
+## What failed or went unchecked after the input stages
+
+- Grade 7 still misses 100 MHz on seeds 2 and 3. The path is the history read and the residual's subtraction in the second stage. Reading the history one stage earlier, with the instant of that cycle as a second bypass, would take the LUT RAM (about 3 ns with its routing and output multiplexer) off that path, and has not been tried.
+- The buffer, NCO and read-history units were not rerun, because the stages did not change their logic.
+- The inputs of an out-of-context run have no delay, so the paths into the first stage are only judged in the whole design, where they did not limit either seed.
+- The whole design ran on two seeds of grade 8 only, with stubs for the MACs, queues and SDRAM controller. nextpnr gives no hold analysis for ECP5, so hold was not checked.
