@@ -158,7 +158,7 @@ read history        438        0       77       273.0 MHz            239.2 MHz
 recovery channel    8,050      2,471   8,995    113.1 to 119.8 MHz   94.3 to 103.4 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------
@@ -180,7 +180,7 @@ Verification
   ====================  ==========================================================  =====================================
 
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
-- The bring-up bench was not rerun after the input stages.
+- The bring-up bench passes on the RTL with the input stages.
 - The full fade has not been run on the current RTL.
 
 Known limits
