@@ -644,7 +644,10 @@ module demapper
         OUT_NEXT: begin
           circuit <= circuit + 4'd1;
           step <= '0;
-          out_state <= circuit == 4'd15 ? OUT_LAND : OUT_CONTROL;
+          if (circuit == 4'd15)
+            out_state <= OUT_LAND;
+          else
+            out_state <= OUT_CONTROL;
         end
 
         OUT_LAND: begin

@@ -292,8 +292,8 @@ module mapper
     logic [5:0] offset;
   } lane_t;
 
-  lane_t      build [4];
-  lane_t      word [4];
+  lane_t [3:0] build;
+  lane_t [3:0] word;
   logic       word_valid, word_sof, word_eof;
   logic       issue;
   logic [2:0] lane_end;
@@ -301,15 +301,14 @@ module mapper
   assign advance = segment_valid && (!word_valid || issue);
   assign lane_end = 3'(build_lane) + segment_count;
 
-  lane_t merged [4];
+  // Whole lanes are assigned, because Icarus rejects a member write through a variable index.
+  lane_t [3:0] merged;
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      merged[i] = build[i];
-      if (3'(i) >= 3'(build_lane) && 3'(i) < lane_end) begin
-        merged[i].kind = segment_kind;
-        merged[i].circuit = segment_circuit;
-        merged[i].offset = segment_offset + 6'(i) - 6'(build_lane);
-      end
+      if (3'(i) >= 3'(build_lane) && 3'(i) < lane_end)
+        merged[i] = {segment_kind, segment_circuit, 6'(segment_offset + 6'(i) - 6'(build_lane))};
+      else
+        merged[i] = build[i];
     end
   end
 

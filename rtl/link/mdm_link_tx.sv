@@ -190,11 +190,17 @@ module mdm_link_tx
       .disparity_out(disparity_next)
     );
 
+    // The symbols reset to commas, so the lanes carry no unknown bit before the first column is coded.
     always_ff @(posedge tx_word_clk) begin
-      if (tx_rst) disparity <= 1'b0;
-      else if (slot) disparity <= disparity_next;
-      if (slot && phase == 3'd4) first_symbol <= code;
-      if (slot && phase == 3'd1) second_symbol <= code;
+      if (tx_rst) begin
+        disparity <= 1'b0;
+        first_symbol <= COMMA_MINUS;
+        second_symbol <= COMMA_MINUS;
+      end else begin
+        if (slot) disparity <= disparity_next;
+        if (slot && phase == 3'd4) first_symbol <= code;
+        if (slot && phase == 3'd1) second_symbol <= code;
+      end
     end
 
     // GEARBOX

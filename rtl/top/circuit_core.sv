@@ -68,7 +68,7 @@ module circuit_core
     .unu_mask, .uack_mask, .mism_mask, .rdi, .link_up,
     .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
     .table_ready, .payload_bytes, .list_crc,
-    .eth_valid(1'b1), .eth_ready(), .eth_data(GFP_IDLE),
+    .eth_valid(1'b1), .eth_ready(), .eth_data(downpour_pkg::GFP_IDLE),
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
     .late_frames(), .skipped_frames()
   );

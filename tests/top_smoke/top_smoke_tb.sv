@@ -148,11 +148,24 @@ module top_smoke_tb;
                 fail($sformatf("%s reset was not asserted by the board reset", domain_name(domain)));
     endtask
 
+    // LINE CLOCKS
+    // With no frame on the modem link every circuit holds its nominal rate and sends AIS.
+    int tclk_rises [16];
+
+    for (genvar port = 0; port < 16; port++)
+        always @(posedge line_tclk[port]) tclk_rises[port]++;
+
     // SAFE OUTPUTS
+    // CS_n counts as high 1 ns after it rises, so a check in the time step of its edge is no race.
+    wire #1 cs_n_settled = host_cs_n;
+
     // Every output is checked at every 50 ns from the first nanosecond on, in reset and out of it.
     always #50 begin
-        if (line_tclk !== '0 || line_tdata !== '1)
-            fail($sformatf("line outputs tclk %h tdata %h are not idle", line_tclk, line_tdata));
+        // The core domain's outputs are registers with a synchronous reset, so they are judged once core_clk
+        // has run through its first reset.
+        if (released[0] > 0 && (^line_tclk === 1'bx || line_tdata !== '1))
+            fail($sformatf("line outputs tclk %h tdata %h: a clock unknown or a circuit not sending AIS", line_tclk,
+                           line_tdata));
         if ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== 5'b01111 || sdram_dqm !== 4'hf
                 || sdram_a !== '0 || sdram_ba !== '0)
             fail("SDRAM is not deselected with CKE low");
@@ -162,9 +175,9 @@ module top_smoke_tb;
             fail("RGMII transmit is not idle");
         if ({eth0_reset_n, eth1_reset_n} !== 2'b00)
             fail("PHY resets are not held");
-        if (host_cs_n && host_miso !== 1'bz)
-            fail("MISO is driven while CS_n is high");
-        if (host_irq_n !== 1'b1)
+        if (host_cs_n && cs_n_settled && host_miso !== 1'bz)
+            fail($sformatf("MISO is %b while CS_n is high", host_miso));
+        if (released[0] > 0 && host_irq_n !== 1'b1)
             fail("interrupt is asserted");
         if (eth_mdc !== 1'b0 || eth_mdio !== 1'bz)
             fail("MDC or MDIO is not idle");
@@ -234,6 +247,9 @@ module top_smoke_tb;
         wait_released(30000);
         check_release_order(start);
 
+        for (int port = 0; port < 16; port++)
+            if (tclk_rises[port] < 8)
+                fail($sformatf("line port %0d TCLK rose %0d times", port, tclk_rises[port]));
         if (errors == 0)
             $display("smoke: PASS at %t", $realtime);
         else
