@@ -126,6 +126,8 @@ The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a
 
 Every case was first run with ``--model-only``, and every expectation was met by the model.
 
+Five ``probe-`` cases were added with the input stages: ``probe-instant-hit`` (a frame leaving the stages one cycle after its own instant, and one after the instant that makes it stale), ``probe-switch-before`` (a switch taken while a frame is in the stages), ``probe-anchor-window`` (the window opened at the anchor), ``probe-stale-opening`` (a stale frame opening the window) and ``probe-mode-change`` (a mode change in hunt). They were written alongside the RTL change, because none of the earlier cases reached the tracker's new hazard logic: eight copies of the RTL with one piece of it removed each passed all earlier cases and failed its probe. Their own expectations were derived from the specification, and the model judges every cycle as in every other case. The short run at commit e1b6422 passes 30 of 30.
+
 Planted faults
 --------------
 
