@@ -165,7 +165,7 @@ Demapper
 
 The demapper takes four bytes per cycle from the link receive FIFO. For a good header it uses ``CUR`` and checks that the frame's length equals ``P`` of ``CUR``. For a header that is not good it uses the profile of the last announced switch whose frame has passed, or the last good ``CUR`` otherwise, and accepts the frame only if its length equals that profile's ``P``. If the length matches another profile's ``P`` instead, the frame is demapped with that profile and counted. A frame whose length matches no profile is dropped and counted.
 
-A far end that restarts (a ``core_clk`` reset or a power cycle) starts its frame counter again, and every frame it then sends is stale to our tracker, which would never lose frame alignment. The demapper therefore watches the frame counter of good headers. When a good header's ``FC`` differs by more than 32 from the frame number it expects, and the next good header continues the new count, it raises ``link_down`` for one cycle, so the tracker declares loss of frame and anchors again on the new count.
+A far end that restarts (a ``core_clk`` reset or a power cycle) starts its frame counter again, and every frame it then sends is stale to our tracker, which would never lose frame alignment. The demapper therefore watches the frame counter of good headers. When a good header's ``FC`` differs by more than 32 from the frame number it expects, and the next good header continues the new count, it raises ``link_down`` for one cycle, so the tracker declares loss of frame and anchors again on the new count. The expected number stays on the old count until a jump is confirmed, so one header with a wrong ``FC`` that passes its ``HCRC`` raises nothing.
 
 The demapper writes each container's bits into the circuit's elastic buffer, preceded by any fill bits, and then signals that the frame has landed. It presents every frame's number and start stamp to the tracker, and every good announcement to the tracker.
 
