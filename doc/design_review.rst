@@ -153,3 +153,8 @@ Changes made while building
      - high
      - The modem drops an unsent answer once its frame passes or it is cancelled, the near end clears the far acknowledge when it marks a list and waits 32 frames, and marking a list invalidates its mismatch report.
      - Murphi runs ``handshake-late-answer``, ``runlist-stale-echo`` and ``runlist-hold-only``, replayed by the host testbench as ``answer_outlives_cancel``, ``runlist_stale_echo`` and ``runlist_stale_report``.
+   * - DR-23
+     - A far end that restarts begins its frame counter again, so every frame it sends is stale to our tracker, which never loses frame alignment. The loops then run without updates and without AIS until the buffers slip.
+     - high
+     - The demapper signals a frame-counter jump of more than 32, confirmed by the next good header, as a one-cycle ``link_down``.
+     - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. The long top-level core reset shows the far loss of frame and return in its trace, which no verdict checks yet.
