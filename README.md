@@ -85,3 +85,4 @@ Each line gives the issue and its cause.
 - The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and checks `RUN` only as a difference between containers.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists and cannot check that `ref_clk` reaches a PLL.
+- The out-of-context scripts of the units (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
