@@ -47,7 +47,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria, classification and admission, what each domain's reset does, and the budgets, with assumed figures marked.
 - The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, and each old or simplified rule gives its counterexample, which the host testbench replays (`make model`, 14 runs in about 3 minutes).
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step (1 ms latency rise and fall included), and slip-free service 2.80 ms after the link returns (model record of commit 2dfe485).
-- The recovery channel RTL matches the model in every cycle of the short fade and of 30 directed cases (`make -C tests/recovery short`). The full fade was co-simulated in full twice, 1,125 million cycles each with no mismatch and every bar met, at commits d40b124 and cf2a26b, before the input stages were added (fade record). FADE_LINE Line coverage of `rtl/recovery` is 98.3% from the short run (commit 4e50f72) and 95.2% from the full fade (cf2a26b).
+- The recovery channel RTL matches the model in every cycle of the short fade and of 30 directed cases (`make -C tests/recovery short`). The full fade was co-simulated three times, 1,125 million cycles each with no mismatch and every bar met, the last at commit 846ff7a with the input stages (90 minutes; fade record). Line coverage of `rtl/recovery` is 98.3% from the short run (commit 4e50f72) and 95.2% from the full fade (cf2a26b).
 - Two complete images at the pins, 25 MHz references 100 ppm apart, run through profile steps up and down and a link loss with no slip, bit error or alarm on any of the 32 circuits after acquisition, and service returns within 3.5 ms of the link's return (`bash tests/run.sh top`).
 - The unit testbenches of the crossing FIFO, link, line ingress, mapper and demapper (8 of 8), the host testbenches (38 of 38), and every planted fault (3 of `tests/mutants.tsv`, 5 unit-bench faults, 17 host faults) pass.
 - The whole design synthesizes and packs for the LFE5U-85F CABGA381 in CI, and every pin has its site and I/O standard, checked against the Trellis database.

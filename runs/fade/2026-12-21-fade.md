@@ -80,3 +80,17 @@ The later return of service is the hunt's four steady arrivals (0.5 ms) before t
 - Neither commit has the specification's three input stages, which came with 4e50f72. The fade has not been co-simulated on an RTL with them. The stages are checked by the directed cases and `fade-short` (see the recovery test plan).
 - The loop-error bar across lost frames is not checked by this scenario, which loses no radio frame.
 - Line coverage of the first run was not taken. A coverage build was started on d40b124 and stopped at about 15% to free the machine for the run on cf2a26b.
+
+## Third run, with the input stages
+
+We ran `make -C tests/recovery fade` again from a clean clone of commit 846ff7a (recovery RTL of 4e50f72, with the three input stages, the window opening at the anchor and the hold passes in cycle 3 and on mode changes in hunt; model of 2dfe485). Both runs, 1,125,000,000 cycles each, matched in every cycle, and every bar was met. The wall time was 90 min 21 s.
+
+```
+bar  settled within 1.0 ppm of the source: worst 0.057 ppm: pass
+bar  link return at 12.000 s to slip-free service within 2.000 s: worst 2.80 ms: pass
+bar  phase move at most 1.0 UI per step: worst 0.082 UI: pass
+verdict PASS
+PASS fade: 1125000000 cycles in 5204.1 s (0.22 Mcycle/s)
+```
+
+The RTL changed after 846ff7a only in the form of the buffers' power-up loop and one tracker comment (commit aefe819), and the short co-simulation passes on the later commit e1b6422 (30 of 30). The full fade was not run again on it.
