@@ -40,7 +40,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all ten stages) passed with an empty HOME on commit dee34fb in 9 min 25 s.
+Figures below name the commit or run record they come from. CI (`make test`, all ten stages) passed with an empty HOME on commit 7a6ba5b in 9 min 34 s.
 
 **Met**
 
