@@ -59,10 +59,12 @@ Address    Name              Access  Reset         Fields
 0x0001     ``VERSION``       RO      0x00010008    [31:16] version, [7:0] number of profiles (8 or 10)
 0x0002     ``SCRATCH``       RW      0             free for the host
 0x0003     ``DOMAIN_RESET``  RW      0             one bit per domain, 1 holds it in reset: [0] ``core_clk``, [1] ``mem_clk``, [2] ``eth_tx_clk``, [3] ``eth0_rx_clk``, [4] ``eth1_rx_clk``, [5] ``mdm_tx``, [6] ``mdm_rx``
-0x0004     ``INT_STATUS``    W1C     0             [0] circuit alarm change, [1] step taken, [2] step refused, [3] table error, [4] list mismatch change, [5] link state change, [6] loss of frame, [7] queue drop
+0x0004     ``INT_STATUS``    W1C     0             [0] circuit alarm change, [1] step taken, [2] step refused, [3] table error, [4] list mismatch change, [5] link state change, [6] loss of frame, [7] queue drop, [8] MDIO transaction done
 0x0005     ``INT_ENABLE``    RW      0             same bits, 1 drives ``int_n`` low while the status bit is set
-0x0006     ``SNAPSHOT``      WO      0             writing 1 copies every counter to its read copy in one ``core_clk`` cycle
+0x0006     ``SNAPSHOT``      WO      0             writing 1 takes the value of every counter in that ``core_clk`` cycle as its read copy
 0x0007     ``SECONDS``       RO      0             seconds since the ``core_clk`` reset
+0x0008     ``CIRCUIT_EVENT`` W1C     0             [15:0] alarm status of circuit ``c`` changed, [31:16] service fault on circuit ``c``
+0x0009     ``SYSTEM_STATUS`` RO      0             [0] PLL A locked, [1] PLL B locked, [2] modem receive clock lost, [3] SDRAM rings ready
 =========  ================  ======  ============  ==========================================================
 
 Bit 0 of ``DOMAIN_RESET`` resets the register bank itself, so it clears by itself. The reset pulse it gives is stretched to 16 cycles of the slowest affected clock.
@@ -77,7 +79,7 @@ Address                Name                  Access  Reset       Fields
 0x0011                 ``PROFILE_FORCE``     RW      0           [3:0] profile, [8] go: set by the host, cleared when the request is taken
 0x0012                 ``FRAME_COUNT``       RO      0           local frame counter ``FC``
 0x0013                 ``STEPS``             RO      0           [15:0] steps taken, [31:16] steps refused
-0x0030 + ``p``         ``PROFILE_BYTES``     RO      ladder      ``P`` of profile ``p``
+0x0040 + ``p``         ``PROFILE_BYTES``     RO      ladder      ``P`` of profile ``p``
 =====================  ====================  ======  ==========  ======================================================
 
 Run lists
@@ -102,41 +104,65 @@ Circuits
 =================  =====================  ======  =====  ===============================================================
 Address            Name                   Access  Reset  Fields
 =================  =====================  ======  =====  ===============================================================
-0x0100 + ``c``     ``CIRCUIT_CONFIG``     RW      0x5    [0] enable, [1] mode (0 E1, 1 DS1), [2] CRC-4 multiframe for E1, ESF for DS1 (0 gives SF)
-0x0120 + ``c``     ``CIRCUIT_STATUS``     RO      0x100  [0] ingress LOS, [1] loss of frame, [2] AIS received, [3] RAI or yellow, [4] multiframe aligned, [8] sending AIS, [9] tracking gear, [10] egress alarm
+0x0100 + ``c``     ``CIRCUIT_CONFIG``     RW      0x5    [0] enable, [1] mode (0 E1, 1 DS1), [2] CRC-4 multiframe for E1, ESF for DS1 (0 gives basic frame or SF)
+0x0120 + ``c``     ``CIRCUIT_STATUS``     RO      0x100  line monitor [0] ingress LOS, [1] loss of frame, [2] AIS received, [3] RAI or yellow, [4] multiframe aligned; [8] sending AIS, [9] tracking gear, [10] egress alarm, [11] mode hold
 0x0140 + ``c``     ``CIRCUIT_FREQ``       RO      E1     ``F`` of the circuit's NCO
 0x0160 + ``c``     ``CIRCUIT_ERROR``      RO      0      ``e`` of the last pass (1/256 bit, signed)
+0x0180 + ``c``     ``CIRCUIT_EGRESS``     RO      0x2    egress monitor [0] LOS, [1] loss of frame, [2] AIS, [3] RAI or yellow, [4] multiframe aligned
 =================  =====================  ======  =====  ===============================================================
 
-A write that changes the mode of an enabled circuit keeps the old mode and raises the table interrupt, because the mode may change only while the circuit is disabled. A write that clears enable and changes the mode at once is taken. The host must keep the circuit disabled for at least 3 ms after the mode changes before it enables it again, so that the recovery loop starts from the new mode's rate. Circuits come out of reset enabled in E1, so after a reset the host disables each DS1 circuit, writes its mode and enables it again 3 ms later.
+A write may change the mode of an enabled circuit. The device then holds the circuit out of its recovery loop for 3 ms from the change, as if it were disabled, so that the loop restarts from the new mode's rate, and ``CIRCUIT_STATUS`` bit 11 is set meanwhile. The recovery channel sees the circuit enabled again only after that time, whatever the host writes to bit 0 in between.
 
 Counters
 ~~~~~~~~
 
-Counters are 32 bits and wrap. They are never cleared except by the ``core_clk`` reset, so the host takes differences. Each counter has a read copy that ``SNAPSHOT`` loads, and reads return the copy.
+Counters are 32 bits and wrap. They are held in block RAM in the host unit at addresses 0x0200 to 0x03FF, and the units send them increments. They are never cleared except by the ``core_clk`` reset, so the host takes differences. Each counter has a read copy that ``SNAPSHOT`` loads, and reads return the copy.
 
 ===================================  =============================================================
 Address                              Counter
 ===================================  =============================================================
 0x0200 + 8 ``c`` + 0                 slips of circuit ``c``
-0x0200 + 8 ``c`` + 1                 container errors
-0x0200 + 8 ``c`` + 2                 fill events (missing frames filled)
+0x0200 + 8 ``c`` + 1                 container errors (a control byte without a two-copy majority, or a count code out of range)
+0x0200 + 8 ``c`` + 2                 fill events (containers filled for missing frames)
 0x0200 + 8 ``c`` + 3                 framing errors (FAS, Ft or FPS)
 0x0200 + 8 ``c`` + 4                 CRC-4 or CRC-6 block errors
 0x0200 + 8 ``c`` + 5                 far-end block errors (E-bits)
-0x0200 + 8 ``c`` + 6                 alarm seconds
+0x0200 + 8 ``c`` + 6                 line alarm seconds
 0x0200 + 8 ``c`` + 7                 egress alarm seconds
 0x0300                               loss-of-frame events
 0x0301                               early frames
 0x0302                               stale frames
 0x0303                               outlying residuals
 0x0304                               dropped landing requests
+0x0305                               far-end restarts
+0x0306                               lane realignments
+0x0307                               lane deskew losses
 0x0308                               header CRC errors
 0x0309                               frame length mismatches
 0x030A                               frames dropped (no profile matches)
-0x030B                               8b/10b code and disparity errors
+0x030B                               8b/10b code errors
 0x030C                               control words with CRC errors
 0x030D                               control words repeated
+0x030E                               8b/10b disparity errors
+0x030F                               link framing errors (start or end set out of place)
+0x0310                               late frames of the mapper
+0x0311                               skipped frames of the mapper
+0x0312                               link transmit underruns
+0x0380 + 32 ``k`` + 0                good frames received on port ``k``
+0x0380 + 32 ``k`` + 1                octets of good frames received (destination address to FCS)
+0x0380 + 32 ``k`` + 2                FCS errors
+0x0380 + 32 ``k`` + 3                runts (shorter than 64 bytes)
+0x0380 + 32 ``k`` + 4                oversize frames (longer than 2,000 bytes)
+0x0380 + 32 ``k`` + 5                frames with RX_ER asserted
+0x0380 + 32 ``k`` + 6                frames sent on port ``k``
+0x0380 + 32 ``k`` + 7                octets sent (destination address to FCS)
+0x0380 + 32 ``k`` + 8 + ``c``        frames of class ``c`` refused by the receive FIFO
+0x0380 + 32 ``k`` + 16 + ``c``       frames of class ``c`` refused at admission
+0x0380 + 32 ``k`` + 24               frames for port ``k`` that arrived over the radio with a bad FCS
+0x0380 + 32 ``k`` + 25               frames for port ``k`` dropped at its transmit FIFO (full, or an ``eth_tx_clk`` reset)
+0x03C0 + ``c``                       queued frames of class ``c`` lost by a ``mem_clk`` reset
+0x03C8                               losses of GFP delineation
+0x03C9                               core headers with a bad ``cHEC`` while in sync
 ===================================  =============================================================
 
 Ethernet
@@ -146,13 +172,17 @@ Ethernet
 Address                    Name                   Access  Reset           Fields
 =========================  =====================  ======  ==============  =====================================================
 0x0400 + ``k``             ``PORT_CONFIG``        RW      0               [2:0] default class of port ``k``
+0x0402                     ``PCP_MAP``            RW      0x00FAC688      [3 ``p`` + 2 : 3 ``p``] class of VLAN PCP ``p``
+0x0408 + ``i``             ``DSCP_MAP``           RW      0x00249249 x i  [3 ``j`` + 2 : 3 ``j``] class of DSCP 8 ``i`` + ``j``
 0x0410 + ``c``             ``CLASS_THRESHOLD``    RW      16 + 2 ``c``    ``Q``\ :sub:`c` in MB, 1 to 32
-0x0500 + 16 ``k`` + ``c``  ``RX_DROP``            RO      0               frames of class ``c`` refused by port ``k``'s receive FIFO (counter)
-0x0520 + ``c``             ``QUEUE_DROP``         RO      0               frames of class ``c`` refused at admission or lost by a ``mem_clk`` reset (counter)
-0x0530 + ``k``             ``RX_FRAMES``          RO      0               good frames received on port ``k`` (counter)
-0x0532 + ``k``             ``TX_FRAMES``          RO      0               frames sent on port ``k`` (counter)
-0x0534 + ``k``             ``RX_ERRORS``          RO      0               FCS, length and alignment errors on port ``k`` (counter)
+0x0420                     ``MDIO_COMMAND``       RW      0               [15:0] write data, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read, [31] go: set by the host, reads 1 until the transaction ends
+0x0421                     ``MDIO_STATUS``        RO      0               [15:0] data of the last read, [16] busy
+0x0422                     ``PHY_CONTROL``        RW      0               [0] hold PHY 0 in reset, [1] hold PHY 1 in reset
+0x0423                     ``QUEUE_STATUS``       RO      0               [14:0] slots in use over all rings, [16] rings ready
+0x0430 + ``c``             ``QUEUE_USED``         RO      0               [11:0] slots in use in ring ``c``
 =========================  =====================  ======  ==============  =====================================================
+
+The maps reset to the specification's default classification: PCP ``p`` gives class ``p`` and DSCP ``d`` gives class ``d`` / 8. A map or default class written while a frame is being classified applies from a later frame, and the frame in progress takes either the old or the new class. A PHY reset pin (``eth0_reset_n``, ``eth1_reset_n``) is low while the ``core_clk`` reset or its ``PHY_CONTROL`` bit is set.
 
 Interrupts
 ----------
