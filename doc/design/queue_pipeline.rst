@@ -6,7 +6,7 @@ The Ethernet queues are eight rings in the 32 MB SDRAM, one per class. A queue m
 Rings and tables
 ----------------
 
-Each ring holds 2,048 slots of 2 KB, and a slot holds one frame of up to 1,536 bytes with its length and port in the first word. A slot is always in exactly one state, and it moves through the states in this order only.
+Each ring holds 2,048 slots of 2 KB, and a slot holds one frame of up to 2,000 bytes with its length, class and port in the first word. A slot is always in exactly one state, and it moves through the states in this order only.
 
 .. list-table:: Slot states
    :header-rows: 1
