@@ -11,7 +11,7 @@ using namespace downpour;
 namespace {
 
 int usage() {
-  std::fprintf(stderr, "usage: fade [--old-window] [--old-anchor] [--old-opening] [--old-hold] [--no-fill] SCENARIO\nscenarios:");
+  std::fprintf(stderr, "usage: fade [--old-window] [--old-anchor] [--old-opening] [--old-hold] [--old-keep] [--no-fill] SCENARIO\nscenarios:");
   for (const std::string& name : Scenario::names()) std::fprintf(stderr, " %s", name.c_str());
   std::fprintf(stderr, "\n");
   return 2;
@@ -21,13 +21,14 @@ int usage() {
 
 int main(int argc, char** argv) {
   ScenarioConfig config;
-  bool old_window = false, old_anchor = false, old_opening = false, old_hold = false, no_fill = false;
+  bool old_window = false, old_anchor = false, old_opening = false, old_hold = false, old_keep = false, no_fill = false;
   std::string name;
   for (int k = 1; k < argc; ++k) {
     if (!std::strcmp(argv[k], "--old-window")) old_window = true;
     else if (!std::strcmp(argv[k], "--old-anchor")) old_anchor = true;
     else if (!std::strcmp(argv[k], "--old-opening")) old_opening = true;
     else if (!std::strcmp(argv[k], "--old-hold")) old_hold = true;
+    else if (!std::strcmp(argv[k], "--old-keep")) old_keep = true;
     else if (!std::strcmp(argv[k], "--no-fill")) no_fill = true;
     else if (argv[k][0] == '-' || !name.empty()) return usage();
     else name = argv[k];
@@ -40,6 +41,7 @@ int main(int argc, char** argv) {
     config.model.old_anchor = old_anchor;
     config.model.old_opening = old_opening;
     config.model.old_hold = old_hold;
+    config.model.old_keep = old_keep;
     config.fill_rule = !no_fill;
     const auto begin = std::chrono::steady_clock::now();
     const ScenarioReport report = run_model(config);

@@ -585,6 +585,30 @@ void test_switch_in_hunt() {
   }
 }
 
+// A far restart counts from a lower number, so an anchor far below S forgets it.
+void test_keep_before_switch() {
+  const uint32_t target = kFirst + 100;
+  for (uint32_t anchor : {target - 31, target - 32}) {
+    Bench bench;
+    const uint64_t down = stamp_of(kFirst + 20) + 100, up = stamp_of(anchor - 4) - 100;
+    bench.run(stamp_of(target - 9) + 20, [&](uint64_t t, RecoveryInputs& in) {
+      nominal_frames(t, in, target - 9, [&](uint32_t n) { return n > kFirst + 20 && n < anchor - 4; });
+      if (in.frame_valid && in.frame_number == kFirst + 18) {
+        in.switch_valid = true;
+        in.switch_frame = target;
+      }
+      in.link_down = t >= down && t < up;
+    });
+    const std::vector<uint64_t> seen = anchors(bench);
+    const bool kept = target - anchor < 32;
+    const int code = code_of(bench, target - 10);
+    check(seen.size() == 2 && seen[1] == anchor && code == (kept ? 1 : 0),
+          std::string("an anchor ") + std::to_string(target - anchor) + " frames before S " +
+              (kept ? "keeps" : "forgets") + " it: anchors on " + cycles_text(seen) + ", frame S - 10 code " +
+              std::to_string(code));
+  }
+}
+
 void test_early_frame() {
   Bench bench;
   bench.run(kStamp + 9375 + 20, [&](uint64_t t, RecoveryInputs& in) {
@@ -837,6 +861,7 @@ int main() {
   test_window();
   test_hunt();
   test_switch_in_hunt();
+  test_keep_before_switch();
   test_early_frame();
   test_window_opening();
   test_landing();

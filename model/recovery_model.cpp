@@ -18,7 +18,7 @@ constexpr uint32_t kAnchorOffset = 89063;   // nine and a half frames
 constexpr uint32_t kFrameTicks = 9375;
 constexpr int32_t kSpacingTolerance = 64;
 constexpr uint8_t kAnchorRun = 4;
-constexpr int32_t kSwitchMemory = 32;       // frames after S in which an anchor keeps it
+constexpr int32_t kSwitchMemory = 32;       // frames either side of S in which an anchor keeps it
 constexpr uint32_t kWindowLead = 10;        // frames before S at which the window opens
 constexpr uint32_t kFirstLanding = 16;
 constexpr uint64_t kPassLength = 16;
@@ -467,7 +467,11 @@ void RecoveryModel::State::hunt(const RecoveryInputs& in, Tracker& after, Recove
   after.offset = int32_t(kAnchorOffset);
   after.age = after.missing = after.outliers = after.steady = after.run = 0;
   after.sum = 0;
-  after.known = now.known && int32_t(n - now.switch_frame) < kSwitchMemory && !options.old_anchor;
+  // A far end that restarts counts from a lower number, and an S kept from
+  // the old count would block every later announcement.
+  const int32_t from_switch = int32_t(n - now.switch_frame);
+  const bool near = from_switch < kSwitchMemory && (from_switch > -kSwitchMemory || options.old_keep);
+  after.known = now.known && near && !options.old_anchor;
   after.window = after.known && now.near_switch(n) && !options.old_opening;
   after.last_r = 0;
   after.locked = true;

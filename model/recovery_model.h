@@ -29,6 +29,7 @@ struct ModelOptions {
   bool old_anchor = false;         // anchor on the first frame, ignore switches in hunt, forget S at the anchor
   bool old_opening = false;        // open the window only on a used frame, never at the anchor or on early and stale frames
   bool old_hold = false;           // request hold passes only after reset and at loss of frame, never on a mode or enable change
+  bool old_keep = false;           // keep S at the anchor whenever n - S < 32, even far below it
 };
 
 struct RecoveryCounters {

@@ -633,10 +633,11 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   bool pass = true;
   auto verdict = [&](bool ok) { pass = pass && ok; return ok ? "pass" : "FAIL"; };
 
-  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s%s\n", config.name.c_str(), config.duration,
+  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s%s%s\n", config.name.c_str(), config.duration,
                  (unsigned long long)s.cycle, config.model.old_window ? ", old window rule" : "",
                  config.model.old_anchor ? ", old anchor rule" : "",
                  config.model.old_opening ? ", old opening rule" : "", config.model.old_hold ? ", old hold rule" : "",
+                 config.model.old_keep ? ", old keep rule" : "",
                  config.fill_rule ? "" : ", fill rule off");
   if (s.cycle < s.end_cycle) {
     text += format("run incomplete: %llu of %llu cycles\n", (unsigned long long)s.cycle, (unsigned long long)s.end_cycle);

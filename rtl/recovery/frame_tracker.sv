@@ -81,6 +81,7 @@ module frame_tracker
   logic        window;
   logic        known;              // switch frame S is known
   logic [31:0] switch_at;          // S
+  logic [31:0] switch_early;       // S - 31
   logic [31:0] switch_open;        // S - 10
   logic [31:0] switch_close;       // S + 32
   logic [31:0] switch_limit;       // S + 256
@@ -132,7 +133,8 @@ module frame_tracker
   logic [31:0] arrival_sum;        // t - offset + sum
   logic [31:0] stamp_lead;         // t - 89,063
   logic [41:0] period_ten;         // 10 x period, a cycle late
-  logic [31:0] next_open;          // S - 10, S + 32 and S + 256 of the switch in stage 3
+  logic [31:0] next_early;         // S - 31, S - 10, S + 32 and S + 256 of the switch in stage 3
+  logic [31:0] next_open;
   logic [31:0] next_close;
   logic [31:0] next_limit;
 
@@ -142,6 +144,7 @@ module frame_tracker
     arrival_sum <= stage1.frame_stamp - offset + sum;
     stamp_lead <= stage1.frame_stamp - ANCHOR_LEAD;
     period_ten <= {period, 3'd0} + {2'd0, period, 1'd0};
+    next_early <= stage2.switch_frame - 32'd31;
     next_open <= stage2.switch_frame - 32'd10;
     next_close <= stage2.switch_frame + 32'd32;
     next_limit <= stage2.switch_frame + 32'd256;
@@ -178,6 +181,7 @@ module frame_tracker
   logic      stale_now, stale_due;
   logic      opening_old, opening_new;
   logic      past_old, past_new;    // n - S >= 32
+  logic      ahead_old, ahead_new;  // n - S <= -32
   logic      limit_old, limit_new;  // n - S >= 256
 
   always_comb begin
@@ -200,6 +204,9 @@ module frame_tracker
     past_old = !negative(stage2.frame_number, switch_at) && !negative(stage2.frame_number, switch_close);
     past_new = !negative(stage2.frame_number, stage3.switch_frame)
                && !negative(stage2.frame_number, next_close);
+    ahead_old = negative(stage2.frame_number, switch_at) && negative(stage2.frame_number, switch_early);
+    ahead_new = negative(stage2.frame_number, stage3.switch_frame)
+                && negative(stage2.frame_number, next_early);
     limit_old = !negative(stage2.frame_number, switch_at) && !negative(stage2.frame_number, switch_limit);
     limit_new = !negative(stage2.frame_number, stage3.switch_frame)
                 && !negative(stage2.frame_number, next_limit);
@@ -212,6 +219,7 @@ module frame_tracker
   logic        stale;
   logic        opening;            // S known and n - (S - 10) >= 0
   logic        past;
+  logic        ahead;
   logic        beyond;
   logic [55:0] anchor_instant;
 
@@ -224,6 +232,7 @@ module frame_tracker
     stale <= due ? stale_due : stale_now;
     opening <= switch_take ? opening_new : opening_old;
     past <= switch_take ? past_new : past_old;
+    ahead <= switch_take ? ahead_new : ahead_old;
     beyond <= switch_take ? limit_new : limit_old;
     anchor_instant <= {stamp_lead, 24'd0} + {14'd0, period_ten};
   end
@@ -335,6 +344,7 @@ module frame_tracker
       window <= 1'b0;
       known <= 1'b0;
       switch_at <= '0;
+      switch_early <= '0;
       switch_open <= '0;
       switch_close <= '0;
       switch_limit <= '0;
@@ -387,7 +397,7 @@ module frame_tracker
       end
       if (anchor) begin
         locked <= 1'b1;
-        known <= known && !past;
+        known <= known && !past && !ahead;
       end
 
       // Every hunt frame loads the anchor's values, which nothing reads before
@@ -482,6 +492,7 @@ module frame_tracker
       if (switch_take) begin
         known <= 1'b1;
         switch_at <= stage3.switch_frame;
+        switch_early <= next_early;
         switch_open <= next_open;
         switch_close <= next_close;
         switch_limit <= next_limit;
