@@ -1,0 +1,193 @@
+// State layout, line constants and framing pattern tables of the framer bank.
+/* verilator lint_off UNUSEDPARAM */
+package framer_pkg;
+
+  // MONITOR SLOTS
+  // Slots 0 to 15 watch the line inputs and slots 16 to 31 the egress streams of the same circuits.
+  localparam int SLOTS = 32;
+
+  // ALIGNMENT STATES
+  localparam logic [1:0] HUNT = 2'd0;
+  localparam logic [1:0] CHECK_NFAS = 2'd1;       // E1 candidate waits for bit 2 of the next frame
+  localparam logic [1:0] CHECK_FAS = 2'd2;        // E1 candidate waits for the second FAS
+  localparam logic [1:0] ALIGNED = 2'd3;
+
+  localparam logic [1:0] MF_HUNT = 2'd0;
+  localparam logic [1:0] MF_CANDIDATE = 2'd1;
+  localparam logic [1:0] MF_ALIGNED = 2'd2;
+
+  // E1
+  localparam logic [6:0] FAS_WORD = 7'b0011011;
+  localparam logic [5:0] MFAS_WORD = 6'b001011;
+  localparam logic [9:0] MF_LOSS_ERRORS = 10'd915;
+  localparam logic [9:0] MF_LOSS_BLOCKS = 10'd1000;
+
+  // DS1
+  localparam logic [5:0] FPS_WORD = 6'b001011;    // frames 4 to 24, first bit in bit 5
+  localparam logic [11:0] SF_WORD = 12'b100011011100; // F bits of frames 1 to 12, first bit in bit 11
+  localparam logic [9:0] ESF_SPACING = 10'd772;
+  localparam logic [9:0] SF_SPACING = 10'd193;
+  localparam logic [4:0] ESF_HUNT_BITS = 5'd12;
+  localparam logic [4:0] SF_HUNT_BITS = 5'd24;
+  localparam logic [7:0] ESF_YELLOW_RUN = 8'd241;  // windows of 16 link bits in a row, 256 bits
+  localparam logic [11:0] ESF_YELLOW_CLEAR = 12'd4000; // link bits in 1 s
+  localparam logic [7:0] SF_YELLOW_RUN = 8'd255;
+  localparam logic [11:0] SF_YELLOW_CLEAR = 12'd255;
+
+  // COUNTER OFFSETS
+  localparam logic [2:0] COUNT_FRAMING = 3'd3;
+  localparam logic [2:0] COUNT_BLOCK = 3'd4;
+  localparam logic [2:0] COUNT_FAR_END = 3'd5;
+  localparam logic [2:0] COUNT_LINE_SECOND = 3'd6;
+  localparam logic [2:0] COUNT_EGRESS_SECOND = 3'd7;
+
+  // STATUS BITS
+  localparam int STATUS_LOS = 0;
+  localparam int STATUS_LOF = 1;
+  localparam int STATUS_AIS = 2;
+  localparam int STATUS_RAI = 3;
+  localparam int STATUS_MULTIFRAME = 4;
+
+  typedef struct packed {
+    // frame alignment
+    logic [1:0]  align;
+    logic [9:0]  position;                  // next bit in the frame, or bits to the next DS1 candidate
+    logic [4:0]  frame;
+    logic [15:0] shift;                     // E1 last seven bits, DS1 candidate bits, ESF data link
+    logic [4:0]  hits;                      // candidates passed, FAS errors in a row, F-bit error history
+    logic        armed;                     // egress monitor aligned since its restart
+
+    // CRC multiframe
+    logic [1:0]  multiframe;
+    logic [5:0]  mfas;
+    logic [5:0]  crc;
+    logic [5:0]  crc_last;
+    logic        crc_bad;
+    logic        block_started;
+    logic        block_valid;
+    logic [9:0]  blocks;
+    logic [9:0]  block_errors;
+
+    // remote alarm
+    logic        rai;
+    logic [7:0]  rai_run;
+    logic [11:0] rai_absent;
+
+    // AIS
+    logic        ais;
+    logic [11:0] ais_bits;
+    logic [1:0]  ais_zeros;
+    logic        ais_low;
+
+    // LOS by zeros
+    logic        zero_los;
+    logic [7:0]  zero_run;
+    logic [5:0]  ones;
+
+    // counter increments not yet sent
+    logic [3:0]  framing_errors;
+    logic [3:0]  block_errors_due;
+    logic [3:0]  far_end_errors;
+    logic        second_due;
+    logic        alarm_seen;
+  } monitor_t;
+
+  localparam int MONITOR_BITS = $bits(monitor_t);
+
+  // Compares and increments of one visit, taken a cycle ahead of the update
+  typedef struct packed {
+    logic        active;                    // the bit reaches the detectors
+    logic        run_full;                  // zero run or clearing window reaches its length
+    logic        window_idle;
+    logic        ones_enough;
+    logic [7:0]  zero_run;
+    logic [5:0]  ones;
+
+    logic [1:0]  ais_zeros;
+    logic        ais_window_end;
+    logic [11:0] ais_bits;
+
+    logic        first_bit;                 // F bit, or bit 1 of time slot 0
+    logic        second_bit;
+    logic        third_bit;
+    logic        fas_bit;                   // last bit of FAS
+    logic [9:0]  position;                  // advanced, or counted down in a DS1 hunt
+    logic [4:0]  frame;
+
+    logic        fas_ok;
+    logic        fas_loss;
+    logic        mfas_ok;
+    logic        frame11;
+    logic        e_frame;
+    logic        rai_same;
+    logic        rai_fourth;
+    logic [7:0]  rai_run;                   // plus one, saturating
+
+    logic [5:0]  crc;
+    logic        crc_bad;
+    logic        c_last;
+    logic        block_end;
+    logic        blocks_wrap;
+    logic        loss_errors;
+    logic [9:0]  blocks;
+    logic [9:0]  block_errors;
+    logic [4:0]  hits;
+
+    logic        gram_ok;
+    logic        hunt_done;
+    logic [4:0]  gram_frame;
+    logic        f_check;
+    logic        frame_error;
+    logic [3:0]  history;
+    logic        f_loss;
+    logic        c_bit;
+
+    logic        yellow_step;
+    logic        yellow_ok;
+    logic        present;
+    logic        absent_end;
+    logic [11:0] filled;
+    logic [11:0] absent;
+    logic [15:0] window;
+  } facts_t;
+
+  // PATTERN TABLES
+  // A DS1 candidate is judged on the last k+1 of its bits, where any k of them already fix the phase.
+
+  // Last four ESF or five SF candidate bits: {a phase of the pattern, frame of the last bit}
+  function automatic logic [5:0] candidate_phase(input logic [4:0] gram, input logic esf);
+    for (int j = 0; j < 12; j++) begin
+      logic [4:0] expected;
+      expected = '0;
+      if (esf && j < 6) begin
+        for (int i = 0; i < 4; i++) expected[3 - i] = FPS_WORD[5 - ((j + i) % 6)];
+        if (gram[3:0] == expected[3:0]) return {1'b1, 5'(4 * ((j + 3) % 6) + 3)};
+      end else if (!esf) begin
+        for (int i = 0; i < 5; i++) expected[4 - i] = SF_WORD[11 - ((j + i) % 12)];
+        if (gram == expected) return {1'b1, 5'((j + 4) % 12)};
+      end
+    end
+    return '0;
+  endfunction
+
+  // ESF yellow: sixteen link bits that are a rotation of 11111111 00000000.
+  function automatic logic yellow_window(input logic [15:0] window);
+    for (int r = 0; r < 16; r++)
+      if (window == 16'((32'hFF00FF00 >> r) & 32'hFFFF)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CRC-4 and CRC-6, remainder of the block times x^k, first coefficient in the top bit
+  function automatic logic [5:0] crc_step(input logic [5:0] crc, input logic data, input logic ds1);
+    logic [5:0] next;
+    if (ds1) begin
+      next = {crc[4:0], 1'b0};
+      if (crc[5] ^ data) next = next ^ 6'b000011;
+    end else begin
+      next = {2'b00, crc[2:0], 1'b0};
+      if (crc[3] ^ data) next = next ^ 6'b000011;
+    end
+    return next;
+  endfunction
+
+endpackage
