@@ -1,0 +1,219 @@
+// Gigabit MAC transmitter: store-and-forward FIFO from core_clk and RGMII frame generation.
+module mac_transmitter #(
+  parameter int PORT = 0
+) (
+  input  logic         core_clk,
+  input  logic         core_rst,
+  input  logic         wr_valid,
+  input  logic [31:0]  wr_data,
+  input  logic         wr_first,
+  input  logic         wr_last,
+  input  logic [1:0]   wr_last_bytes,    // 0 means 4
+  input  logic         wr_good,
+
+  input  logic         tx_clk,
+  input  logic         tx_rst,
+  output logic [7:0]   tx_data,
+  output logic [1:0]   tx_control,
+
+  output logic         count_valid,
+  input  logic         count_ready,
+  output logic [8:0]   count_index,
+  output logic [15:0]  count_amount
+);
+
+  import eth_pkg::*;
+
+  localparam int DEPTH_WORDS_LOG2 = 10;
+  localparam logic [10:0] FRAME_WORDS = 11'd500;  // 2,000 bytes
+  localparam logic [10:0] MIN_BYTES = 11'd60;      // without the FCS
+
+  // FIFO WRITE
+  // A word carries its frame's end and the byte count of the last word above the data.
+  logic wr_hold, wr_committed, wr_lost_valid;
+  logic [DEPTH_WORDS_LOG2:0] free_words;
+  logic [DEPTH_WORDS_LOG2:0] wr_lost_frames;
+  logic taking, accept, belongs, dropped;
+
+  assign accept = wr_first & ~wr_hold & (free_words >= FRAME_WORDS);
+  assign belongs = wr_valid & (wr_first ? accept : taking);
+  assign dropped = wr_valid & ((wr_first & ~accept) | (wr_last & wr_good & belongs & ~wr_committed));
+
+  always_ff @(posedge core_clk)
+    if (core_rst) taking <= 1'b0;
+    else if (wr_valid & wr_first) taking <= accept & ~wr_last;
+    else if (wr_valid & wr_last) taking <= 1'b0;
+
+  // READ SIDE SIGNALS
+  logic rd_available, rd_start, rd_fetch, rd_done, rd_busy;
+  logic [34:0] rd_word;
+
+  frame_fifo #(.WIDTH(35), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(0)) fifo (
+    .wr_clk(core_clk),
+    .wr_rst(core_rst),
+    .wr_hold,
+    .wr_free(free_words),
+    .wr_start(wr_valid & accept),
+    .wr_valid(belongs),
+    .wr_data({wr_last, wr_last_bytes, wr_data}),
+    .wr_commit(belongs & wr_last & wr_good),
+    .wr_head('0),
+    .wr_rewind(belongs & wr_last & ~wr_good),
+    .wr_overflow(),
+    .wr_committed,
+    .wr_lost_valid,
+    .wr_lost_frames,
+    .rd_clk(tx_clk),
+    .rd_rst(tx_rst),
+    .rd_hold(),
+    .rd_available,
+    .rd_start,
+    .rd_fetch,
+    .rd_data(rd_word),
+    .rd_done,
+    .rd_busy
+  );
+
+  // FRAME GENERATION
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} tx_state_t;
+  tx_state_t state;
+  logic [3:0] step;                               // preamble byte, byte in word, FCS byte or gap cycle
+  logic [23:0] rest;                              // bytes 1 to 3 of the current word
+  logic [1:0] word_bytes;
+  logic word_last;
+  logic [10:0] sent;                              // bytes from destination address, pad included
+  logic [31:0] crc;
+  logic [7:0] next_byte;
+  logic byte_last, frame_last;
+
+  // The first byte of a word comes straight from the FIFO output, which is refetched in the
+  // same cycle, so a word is fetched four bytes ahead of its use.
+  assign rd_start = state == IDLE && rd_available;
+  assign rd_fetch = rd_start || (state == DATA && step[1:0] == 2'd0 && !rd_word[34]);
+  assign rd_busy = state != IDLE && state != GAP;
+  assign rd_done = state == FCS && step == 4'd3;
+
+  always_comb begin
+    next_byte = 8'h00;
+    if (state == DATA) next_byte = step[1:0] == 2'd0 ? rd_word[31:24] : rest[23:16];
+  end
+
+  // Last byte of the current word, and of the frame before any pad
+  assign byte_last = step[1:0] == 2'd0 ? (rd_word[34] && rd_word[33:32] == 2'd1) : (word_last && step[1:0] + 2'd1 == word_bytes);
+  assign frame_last = state == DATA && byte_last;
+
+  always_ff @(posedge tx_clk)
+    if (tx_rst) begin
+      state <= IDLE;
+      tx_data <= 8'h00;
+      tx_control <= 2'b00;
+    end else begin
+      tx_control <= 2'b00;
+      tx_data <= 8'h00;
+      case (state)
+        IDLE:
+          if (rd_start) begin
+            state <= PREAMBLE;
+            step <= 4'd1;
+            tx_data <= 8'h55;
+            tx_control <= 2'b11;
+          end
+
+        PREAMBLE: begin
+          step <= step + 1'b1;
+          tx_data <= step == 4'd7 ? 8'hD5 : 8'h55;
+          tx_control <= 2'b11;
+          if (step == 4'd7) begin
+            state <= DATA;
+            step <= 4'd0;
+            sent <= '0;
+            crc <= '1;
+          end
+        end
+
+        DATA, PAD: begin
+          tx_data <= next_byte;
+          tx_control <= 2'b11;
+          crc <= crc_byte(crc, next_byte);
+          sent <= sent + 1'b1;
+          step[1:0] <= step[1:0] + 1'b1;
+          if (state == DATA && step[1:0] == 2'd0) begin
+            rest <= rd_word[23:0];
+            word_last <= rd_word[34];
+            word_bytes <= rd_word[33:32];
+          end else rest <= rest << 8;
+          if ((frame_last || state == PAD) && sent + 1'b1 >= MIN_BYTES) begin
+            state <= FCS;
+            step <= 4'd0;
+          end else if (frame_last) state <= PAD;
+        end
+
+        FCS: begin
+          tx_data <= ~crc[8 * step[1:0] +: 8];
+          tx_control <= 2'b11;
+          step <= step + 1'b1;
+          if (step == 4'd3) begin
+            state <= GAP;
+            step <= 4'd0;
+          end
+        end
+
+        GAP: begin
+          step <= step + 1'b1;
+          if (step == 4'd11) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // SENT REPORTS
+  logic report_valid, report_ready;
+  logic [10:0] report_octets;
+
+  async_fifo #(.WIDTH(11), .DEPTH_LOG2(4), .BLOCK_RAM(1'b0)) report_fifo (
+    .wr_clk(tx_clk),
+    .wr_rst(tx_rst),
+    .wr_valid(~tx_rst & rd_done),
+    .wr_ready(),
+    .wr_data(sent + 11'd4),
+    .wr_level(),
+    .rd_clk(core_clk),
+    .rd_rst(core_rst),
+    .rd_valid(report_valid),
+    .rd_ready(report_ready),
+    .rd_data(report_octets),
+    .rd_level()
+  );
+
+  // COUNTER STREAM
+  // Drops and frames lost to an eth_tx_clk reset add up in one pending amount.
+  logic [15:0] drops, drops_added;
+  logic octets_next, load_count, send_drops;
+
+  assign drops_added = 16'(dropped) + (wr_lost_valid ? 16'(wr_lost_frames) : 16'd0);
+  assign load_count = ~count_valid | count_ready;
+  assign send_drops = load_count & ~octets_next & (drops != '0);
+  assign report_ready = load_count & ~send_drops & octets_next;
+
+  always_ff @(posedge core_clk)
+    if (core_rst) begin
+      count_valid <= 1'b0;
+      octets_next <= 1'b0;
+      drops <= '0;
+    end else begin
+      drops <= (send_drops ? 16'd0 : drops) + drops_added;
+      if (load_count) begin
+        count_valid <= send_drops | report_valid;
+        if (send_drops) begin
+          count_index <= port_counter(PORT, 25);
+          count_amount <= drops;
+        end else if (report_valid) begin
+          octets_next <= ~octets_next;
+          count_index <= port_counter(PORT, octets_next ? 7 : 6);
+          count_amount <= octets_next ? 16'(report_octets) : 16'd1;
+        end
+      end
+    end
+
+endmodule
