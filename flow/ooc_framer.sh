@@ -9,7 +9,7 @@ out=$root/build/framer/ooc
 mkdir -p "$out"
 rm -f "$out/framer_bank.json" "$out/framer_bank.stat.txt" "$out/framer_bank.speed$speed.json"
 
-files="$root/rtl/framer/framer_pkg.sv $root/rtl/framer/framer_decode.sv $root/rtl/framer/framer_monitor.sv $root/rtl/framer/framer_bank.sv"
+files="$root/rtl/framer/framer_pkg.sv $root/rtl/framer/framer_decode.sv $root/rtl/framer/framer_hunter.sv $root/rtl/framer/framer_monitor.sv $root/rtl/framer/framer_bank.sv"
 
 yosys -q -l "$out/framer_bank.synth.log" \
     -p "read_slang $files --top framer_bank" \

@@ -109,7 +109,25 @@ module framer_bank
     .facts(read_facts)
   );
 
+  logic       read_found, found;
+  logic [4:0] read_found_frame, found_frame;
+
+  framer_hunter hunter (
+    .clk,
+    .rst,
+    .slot(read_slot),
+    .eligible(read_ds1 && read_state.align != ALIGNED && !read_state.zero_los &&
+              !(read_initialize || read_restart || read_los)),
+    .bit_valid(read_valid),
+    .line_bit(read_bit),
+    .esf(read_multiframe),
+    .found(read_found),
+    .found_frame(read_found_frame)
+  );
+
   always_ff @(posedge clk) begin
+    found <= read_found;
+    found_frame <= read_found_frame;
     facts <= read_facts;
     state <= read_state;
     slot <= read_slot;
@@ -135,6 +153,8 @@ module framer_bank
   framer_monitor monitor (
     .state,
     .facts,
+    .found,
+    .found_frame,
     .initialize,
     .restart,
     .bit_valid,

@@ -4,6 +4,8 @@ module framer_monitor
 (
   input  monitor_t    state,
   input  facts_t      facts,
+  input  logic        found,                // the shared DS1 search aligned this monitor
+  input  logic [4:0]  found_frame,
   input  logic        initialize,           // first visit after reset
   input  logic        restart,
   input  logic        bit_valid,
@@ -210,17 +212,17 @@ module framer_monitor
     // DS1 FRAME ALIGNMENT
     if (facts.active && ds1) begin
       if (state.align != ALIGNED) begin
-        // one candidate bit position at a time, moving on by one bit when it fails
-        if (!facts.first_bit) begin
-          s.position = facts.position;
-        end else if (!facts.gram_ok) begin
-          s.hits = '0;
-        end else if (facts.hunt_done) begin
+        // own search: one candidate bit position at a time, moving on by one bit when it fails
+        if (found || (facts.first_bit && facts.gram_ok && facts.hunt_done)) begin
           s = to_hunt(s);
           s.align = ALIGNED;
           s.position = 10'd1;
-          s.frame = facts.gram_frame;
+          s.frame = found ? found_frame : facts.gram_frame;
           s.shift = '0;
+        end else if (!facts.first_bit) begin
+          s.position = facts.position;
+        end else if (!facts.gram_ok) begin
+          s.hits = '0;
         end else begin
           s.hits = facts.hits;
           s.shift = facts.window;
