@@ -14,10 +14,14 @@ for name in list_guard profile_handshake spi_slave list_shadow register_bank hos
     files="$files $root/rtl/host/$name.sv"
 done
 
-# Lint, both table sizes
+# Lint, both table sizes, and the counter stream parts the other units use
 for profiles in 8 10; do
     if verilator --lint-only -Wall -GPROFILE_COUNT=$profiles --top-module host_unit $files \
         > "$out/lint$profiles.log" 2>&1; then echo 0; else echo 1; fi > "$out/lint$profiles.rc"
+done
+for part in event_collector counter_merge; do
+    if verilator --lint-only -Wall -GN=5 --top-module $part "$root/rtl/host/$part.sv" \
+        > "$out/lint_$part.log" 2>&1; then echo 0; else echo 1; fi > "$out/lint_$part.rc"
 done
 
 # The core runs at 75 MHz, and the unit must leave a third of margin.
@@ -63,10 +67,10 @@ for unit in ("profile_handshake", "spi_slave", "register_bank", "host_unit"):
     if achieved < 100.0:
         failed.append(f"{unit}: clk {achieved:.1f} MHz below 100 MHz")
     print(f"{unit:18s} {int(luts[-1]):6d} {cells[0]:6d} {cells[1]:6d}  {achieved:.1f}")
-for profiles in (8, 10):
-    log = open(f"{out}/lint{profiles}.log").read()
-    if open(f"{out}/lint{profiles}.rc").read().strip() != "0" or "%Warning" in log or "%Error" in log:
-        failed.append(f"lint with {profiles} profiles: see {out}/lint{profiles}.log")
+for name in ("8", "10", "_event_collector", "_counter_merge"):
+    log = open(f"{out}/lint{name}.log").read()
+    if open(f"{out}/lint{name}.rc").read().strip() != "0" or "%Warning" in log or "%Error" in log:
+        failed.append(f"lint{name}: see {out}/lint{name}.log")
 for line in failed:
     print("FAIL " + line)
 if failed:

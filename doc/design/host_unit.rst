@@ -1,18 +1,20 @@
 Host unit
 =========
 
-The host unit sits in ``core_clk`` and holds the SPI slave, the register bank, the profile handshake with its run-list protection, and a host read copy of the run lists. The SPI slave turns pin activity into single-cycle register reads and writes. The register bank answers every read from a ``core_clk`` register, so a read never waits on another clock domain. The handshake speaks to the modem through the control-word transport and drives the header fields that the mapper samples at each frame tick.
+The host unit sits in ``core_clk`` and holds the SPI slave, the register bank with the counter bank, the profile handshake with its run-list protection, and a host read copy of the run lists. The SPI slave turns pin activity into single-cycle register reads and writes. The register bank answers every read from ``core_clk`` registers or block RAM in a fixed number of cycles, so a read never waits on another clock domain or on counter traffic. The handshake speaks to the modem through the control-word transport and drives the header fields that the mapper samples at each frame tick.
 
 ================  ============================================================================
 Unit              Contents
 ================  ============================================================================
 ``host_unit``     the four units below, wired together, and the top level's view of the host
 ``spi_slave``     pin synchronizers, command, write and read fields, read-ahead of each word
-``register_bank`` register map, counter widening and snapshot copies, interrupts, ``SECONDS``
+``register_bank`` register map, counter bank, mode hold, interrupts, ``SECONDS`` and ``second_tick``
 ``profile_handshake``  switch state machine, request slot, control words, header fields
 ``list_guard``    per-list protection states, ``UNU``, ``UACK`` and ``MISM`` masks, write queue
 ``list_shadow``   host read copy of the run lists in block RAM (``RUN_ENTRY`` reads)
 ================  ============================================================================
+
+Two small parts serve the other units' counter streams and sit in the circuit core: ``event_collector`` turns single-cycle pulses into increments, and ``counter_merge`` joins streams in round robin.
 
 Profile handshake
 -----------------
@@ -100,10 +102,12 @@ Register            Source
 ==================  =========================================================================
 ``VERSION``         [7:0] is ``PROFILE_COUNT``
 ``DOMAIN_RESET``    the register drives the clock and reset unit directly, bit 0 resets the bank itself and so clears
-``INT_STATUS``      [0] circuit alarm event input, [1] step taken, [2] step refused (our refusal or the modem's ``REJECT``), [3] refused list write, failed list check or refused circuit mode change, [4] change of ``LIST_STATE`` [29:20], [5] change of ``link_down`` or the modem's link report, [6] loss-of-frame event input, [7] queue drop event input
-``SECONDS``         a 75,000,000-cycle prescaler from the ``core_clk`` reset
+``INT_STATUS``      [0] any ``alarm_change`` or ``service_fault`` pulse, or the circuit alarm event input, [1] step taken, [2] step refused (our refusal or the modem's ``REJECT``), [3] refused list write or failed list check, [4] change of ``LIST_STATE`` [29:20], [5] change of ``link_down`` or the modem's link report, [6] loss-of-frame event input, [7] queue drop event input, [8] MDIO transaction done
+``CIRCUIT_EVENT``   set by the framer bank's ``alarm_change`` [15:0] and ``service_fault`` [31:16] pulses
+``SYSTEM_STATUS``   PLL locks through a two-stage synchronizer, the modem link's ``clock_lost``, the queue unit's ``rings_ready``
+``SECONDS``         a 75,000,000-cycle prescaler from the ``core_clk`` reset, which also gives ``second_tick``
 ``PROFILE_STATUS``  [3:0] ``cur_profile``, [7:4] ``NXT`` as sent, [8] ``ANN``, [9] ``CONFIRMED``, [15:12] far ``CUR`` of the last good header, [31:16] ``SW``
-``PROFILE_BYTES``   ``P`` of each profile from the table, at 0x0030 + ``p``
+``PROFILE_BYTES``   ``P`` of each profile from the table, at 0x0040 + ``p``
 ``PROFILE_FORCE``   [3:0] last profile written, [8] reads 1 while the force waits in the request slot
 ``FRAME_COUNT``     the mapper's ``frame_count`` (the frame that the next tick starts)
 ``STEPS``           16-bit counters in the handshake, wrapping
@@ -112,16 +116,31 @@ Register            Source
 ``LIST_CHECK``      [9:0] the table's list valid, [25:16] in use, [31] set by a refused write or failed check, cleared by a passed check
 ``LIST_CRC``        [15:0] the table's CRC, [31:16] last far ``LCRC`` for the list
 ``RUN_ENTRY``       reads from the host copy of the lists, writes through the protection
-``CIRCUIT_CONFIG``  reset 0x5, a mode change of an enabled circuit keeps the mode and raises the table interrupt
-``CIRCUIT_STATUS``  the listed fields of ``circuit_status``, with bits 5 to 7 masked to 0
+``CIRCUIT_CONFIG``  reset 0x5, read as written. A mode change starts the mode hold
+``CIRCUIT_STATUS``  the listed fields of ``circuit_status``, with bits 5 to 7 masked to 0, and bit 11 from the mode hold
+``CIRCUIT_EGRESS``  ``egress_status`` of the framer bank
+``PCP_MAP``, ``DSCP_MAP``  registers of 24 bits, driven to the MACs as ``pcp_map[23:0]`` and ``dscp_map[191:0]`` (``DSCP_MAP`` ``i`` in bits 24 ``i`` + 23 to 24 ``i``)
 ``CLASS_THRESHOLD`` writes outside 1 to 32 are ignored
+``MDIO_COMMAND``    fields held for the MDIO master's command port, bit 31 from the write to the end of the transaction
+``MDIO_STATUS``     the master's ``read_data`` and ``busy``
+``PHY_CONTROL``     ``phy_reset_n`` [``k``] is low while the ``core_clk`` reset or bit ``k`` is set
+``QUEUE_STATUS``, ``QUEUE_USED``  the queue unit's ``total_slots``, ``rings_ready`` and ``ring_used`` inputs
+Counters            the counter bank, 0x0200 to 0x03FF
 ==================  =========================================================================
 
 ``LIST_CHECK`` reads 0x00010000 after reset, because list 0 is in use and no list has been checked yet. Once the table's checks are done it reads 0x000100FF with eight profiles (0x000103FF with ten), which is the interface's reset value.
 
-With ten profiles the interface's map puts ``LIST_CRC`` 8 and 9 (0x0030 and 0x0031) on ``PROFILE_BYTES`` 0 and 1. The bank returns ``PROFILE_BYTES`` at those addresses, so the CRCs of lists 8 and 9 cannot be read over SPI until one of the two ranges moves.
+Counter bank
+------------
 
-Counters are inputs, one 32-bit slot each, in address order: the 128 circuit counters, the eleven frame and link counters at 0x0300 to 0x0304 and 0x0308 to 0x030D, then the 30 Ethernet counters. A slot marked narrow takes a 16-bit unit counter and extends it: the upper half counts the falls of bit 15. ``SNAPSHOT`` loads every copy in the cycle after the write, so a unit's count of an event in the write's own cycle is in the copy, and a narrow counter that wraps in that cycle carries into it.
+The counters are two DP16KD of 512 x 36: the live RAM holds each counter's 32-bit value and a 3-bit epoch, the copy RAM its read copy. Increments arrive on seven channel streams and go through a pipelined read-modify-write of one operation a cycle, with a bypass of the three results not yet in the RAM. A ``SNAPSHOT`` only advances the epoch. A counter with an older epoch has not moved since, so its live value is its copy, and its next increment or a background sweep of all 512 counters moves the old value into the copy RAM. A host read takes the slot ahead of the sweep and the increments, so it is answered in a fixed number of cycles. The note Host counter bank gives the pipeline, the exact ``SNAPSHOT`` and read rules, the longest copy time, the hold-off of increments and the outcome of every collision, with the event collector, the merge and the wiring of the seven channels.
+
+This replaces the 169 counter inputs, their widening from 16 bits and the flip-flop copies with their 240-to-1 read mux. No unit keeps a 32-bit counter any more.
+
+Mode hold
+---------
+
+A mode change holds the circuit out of its recovery loop for 25 frame ticks, 3.000 to 3.125 ms, with ``CIRCUIT_STATUS`` bit 11 set. A 5-bit count of frame ticks per circuit times it, and the enable toward the recovery channel is bit 0 of ``CIRCUIT_CONFIG`` while the count is 0. The note Host counter bank gives the exact rule.
 
 ``RUN_ENTRY`` reads come from ``list_shadow``, a copy of the lists in the host's block RAM. It loads the same defaults as the table at reset and takes every entry that the table takes. The profile table has no host read port, and the copy stands in for one.
 
@@ -140,7 +159,7 @@ other edges of a read             the next bit is launched
 edge 16 + 32 ``k`` of a write     word ``k`` is written to ``A`` + ``k`` in the next cycle
 ================================  =================================================================
 
-The register bank answers a read four cycles after it issues. Counter copies and per-circuit registers are taken in the second cycle after the issue and the other registers in the first, and each word is read 32 SCK periods before its first bit is needed. A ``SNAPSHOT`` write and a read issued in the same cycle therefore give the new copy. The SPI slave never issues the two in one cycle. MISO is driven only while the synchronized CS_n is low, and the top level also releases the pin from CS_n directly. With the master sampling on its next rising edge, a 10 MHz SCK leaves 47 to 60 ns for the output path.
+The register bank answers every read five cycles after it issues. Registers are taken in the first cycle after the issue, list entries in the second and counters, from the counter bank, in the fourth, and each word is read 32 SCK periods before its first bit is needed. A ``SNAPSHOT`` write and a read issued in the same cycle give the new copy. The SPI slave never issues the two in one cycle. MISO is driven only while the synchronized CS_n is low, and the top level also releases the pin from CS_n directly. With the master sampling on its next rising edge, a 10 MHz SCK leaves 47 to 60 ns for the output path.
 
 Reset
 -----
@@ -150,15 +169,15 @@ Everything in the host unit is reset by the ``core_clk`` reset, including the SP
 Out-of-context results
 ----------------------
 
-``flow/ooc_host.sh`` lints the unit with eight and ten profiles, then synthesizes and places each unit alone on the LFE5U-85F CABGA381 at 100 MHz. The results on grade 8, seed 1:
+``flow/ooc_host.sh`` lints the unit with eight and ten profiles and the two counter stream parts, then synthesizes and places each unit alone on the LFE5U-85F CABGA381 at 100 MHz. The results on grade 8, seed 1:
 
 =====================  ======  ======  ======  ==========
 Unit                   LUT4    FF      DP16KD  fmax (MHz)
 =====================  ======  ======  ======  ==========
 ``profile_handshake``  1,162   594     0       138.3
 ``spi_slave``          355     165     0       227.0
-``register_bank``      6,529   6,694   0       130.9
-``host_unit``          8,178   7,921   4       120.8
+``register_bank``      3,268   1,419   2       134.1
+``host_unit``          4,706   2,191   6       115.5
 =====================  ======  ======  ======  ==========
 
-The budget for the host bus, counters and handshake is 2,600 LUTs and four block RAMs. The block RAMs are the list copy. The LUTs are over the budget by a factor of three, and the register bank's read path takes most of them: 169 snapshot copies of 32 bits and the 64 per-circuit registers pass a 240-to-1 mux, which costs about 0.6 LUT per bit. Out of context every counter is a live input. At the top level the counters of units that are not built yet are tied to zero and their copies vanish.
+The budget for the host bus, counters and handshake is 2,600 LUTs and four block RAMs. The unit takes 4,706 LUT4 and six block RAMs, four for the list copy and two for the counters. Of the register bank, the counter bank takes about 210 LUT4, the read mux of the 80 per-circuit registers about 1,000 and the mux of the other registers about 780.

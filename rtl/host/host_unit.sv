@@ -2,10 +2,7 @@
 module host_unit
   import downpour_pkg::PROFILES;
 #(
-  parameter int PROFILE_COUNT = PROFILES,
-  parameter int COUNTERS = 169,
-  // circuit slips and every frame and link counter come from 16-bit unit counters
-  parameter logic [COUNTERS-1:0] NARROW = {30'd0, 11'h7FF, {16{8'h01}}}
+  parameter int PROFILE_COUNT = PROFILES
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +17,9 @@ module host_unit
 
   // SYSTEM
   output logic [6:0]  domain_reset,
+  output logic        second_tick,
+  input  logic [1:0]  pll_locked,           // asynchronous, [0] PLL A, [1] PLL B
+  input  logic        modem_clock_lost,
 
   // FRAME TIMING AND CONTROL WORDS
   input  logic        frame_tick,
@@ -76,16 +76,35 @@ module host_unit
   input  logic [15:0][10:0] circuit_status,
   input  logic [15:0][31:0] circuit_freq,
   input  logic [15:0][31:0] circuit_error,
+  input  logic [15:0][4:0]  egress_status,
+  input  logic [15:0] alarm_change,
+  input  logic [15:0] service_fault,
   input  logic        circuit_alarm_event,
 
   // ETHERNET
   output logic [1:0][2:0] port_class,
+  output logic [23:0] pcp_map,
+  output logic [191:0] dscp_map,
   output logic [7:0][5:0] class_threshold,
+  output logic        mdio_command_valid,
+  output logic        mdio_command_write,
+  output logic [4:0]  mdio_command_phy,
+  output logic [4:0]  mdio_command_register,
+  output logic [15:0] mdio_command_data,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_read_data,
+  output logic [1:0]  phy_reset_n,
+  input  logic [14:0] total_slots,
+  input  logic        rings_ready,
+  input  logic [7:0][11:0] ring_used,
   input  logic        queue_drop_event,
 
   // COUNTERS
   input  logic        lof_event,
-  input  logic [COUNTERS-1:0][31:0] counters
+  input  logic [6:0]        count_valid,
+  output logic [6:0]        count_ready,
+  input  logic [6:0][8:0]   count_index,
+  input  logic [6:0][15:0]  count_amount
 );
 
   localparam int LIST_ADDRESS = $clog2(PROFILE_COUNT) + 9;
@@ -148,13 +167,15 @@ module host_unit
     .read_data(entry_read_data)
   );
 
+  // SYSTEM STATUS
+  logic [1:0] pll_locked_sync;
+
+  sync_bits #(.WIDTH(2), .STAGES(2)) pll_sync (.clk(clk), .rst(rst), .d(pll_locked), .q(pll_locked_sync));
+
   // REGISTERS
-  register_bank #(
-    .PROFILE_COUNT(PROFILE_COUNT),
-    .COUNTERS(COUNTERS),
-    .NARROW(NARROW)
-  ) registers (
+  register_bank #(.PROFILE_COUNT(PROFILE_COUNT)) registers (
     .switch_low(switch_frame[15:0]),
+    .system_status({rings_ready, modem_clock_lost, pll_locked_sync}),
     .*
   );
 

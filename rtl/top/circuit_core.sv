@@ -23,7 +23,32 @@ module circuit_core
   output logic        spi_miso,
   output logic        spi_miso_enable,
   output logic        irq_n,
-  output logic [6:0]  soft_reset
+  output logic [6:0]  soft_reset,
+  input  logic [1:0]  pll_locked,             // asynchronous, [0] PLL A, [1] PLL B
+
+  // ETHERNET REGISTERS AND STATUS
+  output logic [1:0][2:0] default_class,
+  output logic [23:0] pcp_map,
+  output logic [191:0] dscp_map,
+  output logic [7:0][5:0] class_threshold,
+  output logic        mdio_command_valid,
+  output logic        mdio_command_write,
+  output logic [4:0]  mdio_command_phy,
+  output logic [4:0]  mdio_command_register,
+  output logic [15:0] mdio_command_data,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_read_data,
+  output logic [1:0]  phy_reset_n,
+  input  logic [14:0] total_slots,
+  input  logic        rings_ready,
+  input  logic [7:0][11:0] ring_used,
+  input  logic        queue_drop_event,
+
+  // ETHERNET COUNTER STREAMS, CHANNELS 3 TO 6
+  input  logic [3:0]        eth_count_valid,
+  output logic [3:0]        eth_count_ready,
+  input  logic [3:0][8:0]   eth_count_index,
+  input  logic [3:0][15:0]  eth_count_amount
 );
 
   // PROFILE TABLE AND MAPPER
@@ -59,6 +84,9 @@ module circuit_core
   logic        tx_valid, tx_ready, tx_sof, tx_eof;
   logic [31:0] tx_data;
   logic [15:0] los;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] late_frames, skipped_frames;   // counted by the LSB
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mapper map (
     .clk(core_clk), .rst(core_reset),
@@ -70,7 +98,7 @@ module circuit_core
     .table_ready, .payload_bytes, .list_crc,
     .eth_valid(1'b1), .eth_ready(), .eth_data(downpour_pkg::GFP_IDLE),
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
-    .late_frames(), .skipped_frames()
+    .late_frames, .skipped_frames
   );
 
   // MODEM LINK
@@ -81,7 +109,10 @@ module circuit_core
   logic        ctl_tx_valid, ctl_tx_ready, ctl_rx_valid, modem_link_up;
   logic [7:0]  ctl_tx_type, ctl_rx_type;
   logic [39:0] ctl_tx_arg, ctl_rx_arg;
-  logic [15:0] control_crc_errors, control_repeats;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] control_crc_errors, control_repeats;   // counted by the LSB
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        modem_clock_lost;
 
   mdm_link_tx link_tx (
     .core_clk, .rst(core_reset), .frame_valid(tx_valid), .frame_ready(tx_ready), .frame_data(tx_data),
@@ -97,7 +128,7 @@ module circuit_core
     .code_errors(), .disparity_errors(), .realigns(), .deskew_losses(), .framing_errors(), .dropped_words(),
     .core_clk, .rst(core_reset), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
     .frame_sof(rx_sof), .frame_eof(rx_eof), .frame_error(rx_error), .frame_start,
-    .modem_link_up, .clock_lost(), .link_down
+    .modem_link_up, .clock_lost(modem_clock_lost), .link_down
   );
 
   link_control control (
@@ -119,7 +150,9 @@ module circuit_core
   logic [3:0]  far_cur, far_nxt, far_lidx;
   logic [15:0] far_lcrc;
   logic [9:0]  far_unu, far_uack, far_mism;
-  logic [15:0] hcrc_errors, length_mismatches, dropped_frames;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] hcrc_errors, length_mismatches, dropped_frames;   // counted by the LSB
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        far_restart;
 
   demapper demap (
@@ -141,7 +174,9 @@ module circuit_core
   logic        upd_valid, upd_gear, upd_ais, lof, locked;
   logic [3:0]  upd_circuit;
   logic [31:0] upd_error, upd_freq;
-  logic [15:0] early_count, stale_count, outlier_count, lof_count, land_dropped_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] early_count, stale_count, outlier_count, lof_count, land_dropped_count;   // counted by the LSB
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0][15:0] slips;
 
   recovery_channel recovery (
@@ -162,8 +197,6 @@ module circuit_core
   logic [15:0][31:0] circuit_freq, circuit_error;
   logic [15:0]       circuit_ais, circuit_gear;
   logic [15:0][10:0] circuit_status;
-  logic [15:0]       alarm_state;
-  logic              circuit_alarm_event;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -179,43 +212,121 @@ module circuit_core
       circuit_gear[upd_circuit] <= upd_gear;
     end
 
+  // LINE ALARMS
+  // The line monitor gives LOS alone until the framers are built.
+  logic [15:0] los_last, alarm_change;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      los_last <= '0;
+      alarm_change <= '0;
+    end else begin
+      los_last <= los;
+      alarm_change <= los_last ^ los;
+    end
+
   always_comb
     for (int c = 0; c < 16; c++)
       circuit_status[c] = {1'b0, circuit_gear[c], circuit_ais[c], 7'd0, los[c]};
 
-  always_ff @(posedge core_clk)
-    if (core_reset) begin
-      alarm_state <= '0;
-      circuit_alarm_event <= 1'b0;
-    end else begin
-      alarm_state <= los;
-      circuit_alarm_event <= |(alarm_state ^ los);
-    end
+  // COUNTER EVENTS
+  // Each 16-bit unit counter steps by one at most per cycle, so its LSB toggles on every event and
+  // one flip-flop turns it into a pulse. The rest of the counter has no load and is removed.
+  function automatic logic [8:0] circuit_counter(input int c, input int kind);
+    return 9'(8 * c + kind);
+  endfunction
 
-  // HOST
-  // Counter slots in register-map order; units that do not exist yet give zero.
-  localparam int COUNTERS = 169;
-  logic [COUNTERS-1:0][31:0] counters;
+  localparam int RECOVERY_EVENTS = 21;
+  localparam logic [RECOVERY_EVENTS-1:0][8:0] RECOVERY_INDEX = {
+    9'h104, 9'h103, 9'h102, 9'h101, 9'h100,
+    circuit_counter(15, 0), circuit_counter(14, 0), circuit_counter(13, 0), circuit_counter(12, 0),
+    circuit_counter(11, 0), circuit_counter(10, 0), circuit_counter(9, 0), circuit_counter(8, 0),
+    circuit_counter(7, 0), circuit_counter(6, 0), circuit_counter(5, 0), circuit_counter(4, 0),
+    circuit_counter(3, 0), circuit_counter(2, 0), circuit_counter(1, 0), circuit_counter(0, 0)
+  };
+
+  logic [RECOVERY_EVENTS-1:0] recovery_lsb, recovery_lsb_last;
 
   always_comb begin
-    counters = '0;
-    for (int c = 0; c < 16; c++)
-      counters[8 * c] = 32'(slips[c]);
-    counters[128] = 32'(lof_count);
-    counters[129] = 32'(early_count);
-    counters[130] = 32'(stale_count);
-    counters[131] = 32'(outlier_count);
-    counters[132] = 32'(land_dropped_count);
-    counters[133] = 32'(hcrc_errors);
-    counters[134] = 32'(length_mismatches);
-    counters[135] = 32'(dropped_frames);
-    counters[137] = 32'(control_crc_errors);
-    counters[138] = 32'(control_repeats);
+    for (int c = 0; c < 16; c++) recovery_lsb[c] = slips[c][0];
+    recovery_lsb[20:16] = {land_dropped_count[0], outlier_count[0], stale_count[0], early_count[0], lof_count[0]};
   end
 
+  // Frame, header and mapper events
+  localparam int FRAME_EVENTS = 6;
+  localparam logic [FRAME_EVENTS-1:0][8:0] FRAME_INDEX = {9'h111, 9'h110, 9'h10A, 9'h109, 9'h108, 9'h105};
+
+  logic [4:0] frame_lsb, frame_lsb_last;
+
+  assign frame_lsb = {skipped_frames[0], late_frames[0], dropped_frames[0], length_mismatches[0], hcrc_errors[0]};
+
+  // Control-word events have a collector of their own, because a burst of bad words can come
+  // every four cycles.
+  logic [1:0] control_lsb, control_lsb_last;
+
+  assign control_lsb = {control_repeats[0], control_crc_errors[0]};
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      recovery_lsb_last <= '0;
+      frame_lsb_last <= '0;
+      control_lsb_last <= '0;
+    end else begin
+      recovery_lsb_last <= recovery_lsb;
+      frame_lsb_last <= frame_lsb;
+      control_lsb_last <= control_lsb;
+    end
+
+  logic [6:0]       count_valid, count_ready;
+  logic [6:0][8:0]  count_index;
+  logic [6:0][15:0] count_amount;
+  logic [1:0]       channel_valid, channel_ready;
+  logic [1:0][8:0]  channel_index;
+  logic [1:0][15:0] channel_amount;
+
+  event_collector #(.N(RECOVERY_EVENTS), .INDEX(RECOVERY_INDEX)) recovery_events (
+    .clk(core_clk), .rst(core_reset), .pulse(recovery_lsb ^ recovery_lsb_last),
+    .count_valid(count_valid[0]), .count_ready(count_ready[0]), .count_index(count_index[0]),
+    .count_amount(count_amount[0])
+  );
+
+  event_collector #(.N(FRAME_EVENTS), .INDEX(FRAME_INDEX)) frame_events (
+    .clk(core_clk), .rst(core_reset),
+    .pulse({frame_lsb ^ frame_lsb_last, far_restart}),
+    .count_valid(channel_valid[0]), .count_ready(channel_ready[0]), .count_index(channel_index[0]),
+    .count_amount(channel_amount[0])
+  );
+
+  event_collector #(.N(2), .INDEX({9'h10D, 9'h10C})) control_events (
+    .clk(core_clk), .rst(core_reset), .pulse(control_lsb ^ control_lsb_last),
+    .count_valid(channel_valid[1]), .count_ready(channel_ready[1]), .count_index(channel_index[1]),
+    .count_amount(channel_amount[1])
+  );
+
+  counter_merge #(.N(2)) link_counts (
+    .clk(core_clk), .rst(core_reset),
+    .in_valid(channel_valid), .in_ready(channel_ready), .in_index(channel_index), .in_amount(channel_amount),
+    .out_valid(count_valid[1]), .out_ready(count_ready[1]), .out_index(count_index[1]),
+    .out_amount(count_amount[1])
+  );
+
+  // Channel 2 stays idle until the framers are built.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic framer_count_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {count_valid[2], count_index[2], count_amount[2]} = '0;
+  assign framer_count_ready = count_ready[2];
+  assign count_valid[6:3] = eth_count_valid;
+  assign count_index[6:3] = eth_count_index;
+  assign count_amount[6:3] = eth_count_amount;
+  assign eth_count_ready = count_ready[6:3];
+
+  // HOST
   host_unit host (
     .clk(core_clk), .rst(core_reset),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable, .int_n(irq_n), .domain_reset(soft_reset),
+    .second_tick(), .pll_locked, .modem_clock_lost,
     .frame_tick, .frame_count,
     .ctl_tx_valid, .ctl_tx_ready, .ctl_tx_type, .ctl_tx_arg, .ctl_rx_valid, .ctl_rx_type, .ctl_rx_arg,
     .modem_link_up, .link_down, .receive_locked(locked),
@@ -226,8 +337,11 @@ module circuit_core
     .table_index(host_table_index), .table_entry(host_table_entry), .table_check(host_table_check),
     .payload_bytes, .list_crc, .list_valid, .list_checking,
     .circuit_enable, .circuit_mode, .circuit_framing(), .circuit_status, .circuit_freq, .circuit_error,
-    .circuit_alarm_event, .port_class(), .class_threshold(), .queue_drop_event(1'b0), .lof_event(lof),
-    .counters
+    .egress_status('0), .alarm_change, .service_fault('0), .circuit_alarm_event(1'b0),
+    .port_class(default_class), .pcp_map, .dscp_map, .class_threshold,
+    .mdio_command_valid, .mdio_command_write, .mdio_command_phy, .mdio_command_register, .mdio_command_data,
+    .mdio_busy, .mdio_read_data, .phy_reset_n, .total_slots, .rings_ready, .ring_used, .queue_drop_event,
+    .lof_event(lof), .count_valid, .count_ready, .count_index, .count_amount
   );
 
 endmodule

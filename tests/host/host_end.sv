@@ -111,7 +111,7 @@ module host_end
     .circuit_enable, .circuit_mode, .circuit_framing,
     .circuit_status, .circuit_freq, .circuit_error, .circuit_alarm_event,
     .port_class, .class_threshold, .queue_drop_event,
-    .lof_event, .counters
+    .lof_event, .count_valid('0), .count_ready(), .count_index('0), .count_amount('0)
   );
 
   // PROFILE TABLE, MAPPER PORT IDLE

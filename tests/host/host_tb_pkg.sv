@@ -33,7 +33,7 @@ package host_tb_pkg;
   localparam logic [14:0] LIST_STATE = 15'h0021;
   localparam logic [14:0] LIST_CHECK = 15'h0022;
   localparam logic [14:0] LIST_CRC = 15'h0028;
-  localparam logic [14:0] PROFILE_BYTES = 15'h0030;
+  localparam logic [14:0] PROFILE_BYTES = 15'h0040;
   localparam logic [14:0] CIRCUIT_CONFIG = 15'h0100;
   localparam logic [14:0] CIRCUIT_STATUS = 15'h0120;
   localparam logic [14:0] CIRCUIT_FREQ = 15'h0140;

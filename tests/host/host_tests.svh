@@ -93,7 +93,7 @@
       reg_expect(0, SCRATCH, patterns[i]);
     end
     reg_write(0, INT_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(0, INT_ENABLE, 32'hFF);
+    reg_expect(0, INT_ENABLE, 32'h1FF);
     reg_write(0, INT_ENABLE, 32'h0);
     reg_expect(0, SNAPSHOT, 0);
 

@@ -78,3 +78,54 @@ The intermediate run with the old decode gave 6,803 LUT4 at 118.1 MHz for the ba
 `tests/host/run.sh` passes all 38 entries (2 minutes 30 seconds), where the unit before the fixes failed 6 of them with the cycles listed in the test plan. `tests/host/run.sh planted` catches all 17 planted faults, and `rtl/host/bringup/run.sh` passes.
 
 Only grade 8 on seed 1 was run. Grade 7, other seeds, the ten-profile build through place and route and the unit inside the full design were not run.
+
+## Counter bank in block RAM
+
+The unit was 8,178 LUT4 against the customer's 2,600, and the register bank took 6,529 of them: 169 counter inputs of 32 bits, the widening of 16-bit sources, the flip-flop snapshot copies and the 240-to-1 read mux. The counters now live in two DP16KD inside the register bank (live value with a 3-bit epoch, and the read copy), fed by seven counter streams through a pipelined read-modify-write with a three-result bypass. A `SNAPSHOT` advances the epoch and a background sweep moves the stale values into the copy RAM. The register map also moved to the committed interface: `PROFILE_BYTES` at 0x0040, counters at 0x0200 to 0x03FF, the new system, circuit and Ethernet registers, and the mode hold.
+
+`flow/ooc_host.sh 8 1` (4 minutes 13 seconds):
+
+```
+unit                 LUT4     FF DP16KD  fmax (MHz)
+profile_handshake    1162    594      0  138.3
+spi_slave             355    165      0  227.0
+register_bank        3268   1419      2  134.1
+host_unit            4706   2191      6  115.5
+```
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after | DP16KD before | DP16KD after | fmax before (MHz) | fmax after (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| profile_handshake | 1,162 | 1,162 | 594 | 594 | 0 | 0 | 138.3 | 138.3 |
+| spi_slave | 355 | 355 | 165 | 165 | 0 | 0 | 227.0 | 227.0 |
+| register_bank | 6,529 | 3,268 | 6,694 | 1,419 | 0 | 2 | 130.9 | 134.1 |
+| host_unit | 8,178 | 4,706 | 7,921 | 2,191 | 4 | 6 | 120.8 | 115.5 |
+
+The bank's worst path runs from the fetched counter number through the bypass compare into the read word (7.5 ns, 1.9 ns of it logic):
+
+```
+Info:   clk-to-q  0.40  0.40 Source fetch_index_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  7.46 Source counter_data_TRELLIS_FF_Q_13.M
+Info: Max frequency for clock 'clk': 134.12 MHz (PASS at 100.00 MHz)
+```
+
+The whole unit's path is the one of the earlier runs, from a list protection state in `list_guard` to the address of the list copy RAM (8.7 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source handshake.guard.state[0]_TRELLIS_FF_Q_7.Q
+Info:      setup  0.20  8.66 Source shadow.lists.memory.0.1.ADA12
+Info: Max frequency for clock 'clk': 115.47 MHz (PASS at 100.00 MHz)
+```
+
+The unit is still 1.8 times the 2,600 LUTs of the budget, and 6 block RAMs against 4 (the list copy takes the budget's four). We measured where the bank's LUTs go by synthesizing copies of it with one part removed at a time: the counter bank itself is about 210 LUT4, the per-circuit read mux (`CIRCUIT_CONFIG` to `CIRCUIT_EGRESS`, 1,344 input bits) about 1,000, and the mux of the other registers about 780. The per-circuit mux would shrink to a few LUTs if `CIRCUIT_FREQ` and `CIRCUIT_ERROR` were kept in distributed RAM written from the filter engine's update port, which changes the unit's ports and its testbench. That step was not taken.
+
+A write to `DSCP_MAP` by a variable part-select cost 136 LUT4 more than a loop of eight fixed selects, and was rewritten.
+
+Lint with `verilator --lint-only -Wall` is clean with eight and ten profiles and for `event_collector` and `counter_merge`.
+
+### Checks seen to fail
+
+- A random testbench of the register bank under `build/host/quick/` (not committed) drives seven channels at 0 to 100% load with hot counters, `SNAPSHOT` writes at least 150 or 360 cycles apart and counter reads every 20 cycles, and compares every read with a model of the rules. It passes on about 9,700 reads and 97,000 increments per run. With the newest bypass stage removed it fails 7,320 reads. With `SNAPSHOT` writes 60 cycles apart, eight writes fall in one sweep and the 3-bit epoch wraps, so it fails 17 to 20 reads, as the notes predict. A first try that fed the channels through `counter_merge` failed 6 to 25 reads, because a sweep visit could overtake an increment taken before the `SNAPSHOT`, and was dropped.
+
+### Not run
+
+Grade 7, other seeds and the ten-profile build through place and route were not run.
