@@ -36,7 +36,8 @@ $(OUT)/runs/%.txt: $(OUT)/fade
 
 PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame \
 	fall-at-return --old-anchor_fall-at-return rise-at-return --old-opening_rise-at-return \
-	ds1-after-reset --old-hold_ds1-after-reset
+	ds1-after-reset --old-hold_ds1-after-reset mode-hold --no-mode-hold_mode-hold \
+	far-restart --old-keep_far-restart
 
 test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(OUT)/model_test
@@ -52,12 +53,19 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-opening_rise-at-return.txt FAIL "no loss of frame outside link loss"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/ds1-after-reset.txt pass "settled within"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-hold_ds1-after-reset.txt FAIL "settled within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/mode-hold.txt pass "integrator within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-mode-hold_mode-hold.txt FAIL "integrator within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/mode-hold.txt pass "settled within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-mode-hold_mode-hold.txt FAIL "settled within"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/far-restart.txt pass "phase move"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-keep_far-restart.txt FAIL "phase move"
 
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short
 
 DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return \
-	return-after-announce return-before-announce rise-at-return ds1-after-reset mode-while-locked
+	return-after-announce return-before-announce rise-at-return ds1-after-reset mode-while-locked \
+	mode-hold far-restart
 
 directed: $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(DIRECTED)))
 	@status=0; for report in $^; do grep -H '^verdict' $$report; grep -q '^verdict PASS' $$report || status=1; done; exit $$status

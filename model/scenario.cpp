@@ -27,6 +27,9 @@ constexpr uint64_t kWrittenRing = uint64_t(1) << 20;
 constexpr unsigned kTrajectoryStep = 64;    // source bits between phase samples
 constexpr uint32_t kNotSeen = 0xFFFFFFFF;
 constexpr unsigned kPattern = 64;
+constexpr uint64_t kNotReached = ~uint64_t(0);
+constexpr double kRestartSpan = 2e-3;       // far restart to the demapper's restart pulse, with margin
+constexpr double kChangeSpan = 2e-3;        // end of a mode change to the first data bit, with margin
 
 uint64_t to_cycle(double seconds) { return uint64_t(std::ceil(seconds * kCoreHz)); }
 double to_seconds(uint64_t cycle) { return double(cycle) / kCoreHz; }
@@ -161,6 +164,15 @@ struct Scenario::State {
   std::vector<std::pair<int64_t, int64_t>> lost_index;
   std::vector<std::pair<uint64_t, uint64_t>> outage_cycles;
   size_t outage_position = 0;
+  std::vector<int64_t> restart_index;       // far frame each restart silences
+  std::vector<int64_t> abandoned_at;        // restart frame that abandons each step, or -1
+  std::vector<std::pair<uint64_t, uint64_t>> loss_cycles;   // outages and restarts, for the bars
+
+  // demapper restart watch
+  uint32_t expected = 0, candidate = 0;
+  bool expecting = false, candidate_held = false;
+  uint64_t restart_pulse = kNotReached;
+  std::vector<uint64_t> restart_pulses;
 
   std::deque<Frame> frames;
   size_t valid_position = 0;
@@ -175,17 +187,23 @@ struct Scenario::State {
   uint16_t last_tclk = 0;
 
   // events
-  uint64_t frames_built = 0, frames_sent = 0, frames_lost = 0, frames_dropped = 0;
+  uint64_t frames_built = 0, frames_sent = 0, frames_lost = 0, frames_dropped = 0, frames_silent = 0;
   uint64_t fills = 0, fill_mismatches = 0, container_errors = 0, count_errors = 0;
   std::vector<uint64_t> lof_cycles;
   std::vector<std::pair<uint64_t, uint32_t>> anchors;   // cycle and frame
   std::vector<uint64_t> step_cycles;        // stamp of the switch frame on the link
   std::vector<uint32_t> lost_numbers;       // frame numbers of losses
   std::vector<std::string> problems;
+  int64_t integral_peak[kCircuits] = {};    // largest |I| since the circuit's last mode change
+  uint64_t change_cycle[kCircuits] = {};
 
   explicit State(const ScenarioConfig& c);
   double far_tick(int64_t index) const { return config.far_phase + double(index) * far_period; }
   uint8_t profile_of(int64_t index) const;
+  uint32_t number_of(int64_t index) const;
+  bool silent(int64_t index) const;
+  bool near_change(unsigned c, uint64_t at) const;
+  void watch(uint32_t number, uint64_t now);
   bool lost(int64_t index) const;
   bool link_down_during(double start, double end) const;
   void build_far_frame();
@@ -228,10 +246,24 @@ Scenario::State::State(const ScenarioConfig& c) : config(c) {
   for (const FrameLoss& loss : config.losses) {
     int64_t first = int64_t(std::ceil((loss.time - config.far_phase) / far_period));
     lost_index.push_back({first, first + loss.count});
-    lost_numbers.push_back(config.first_frame + uint32_t(first));
   }
   for (const Interval& outage : config.outages) outage_cycles.push_back({to_cycle(outage.start), to_cycle(outage.end)});
   std::sort(outage_cycles.begin(), outage_cycles.end());
+  loss_cycles = outage_cycles;
+  for (const FarRestart& restart : config.restarts) {
+    restart_index.push_back(int64_t(std::ceil((restart.time - config.far_phase) / far_period)));
+    loss_cycles.push_back({to_cycle(restart.time), to_cycle(restart.time + kRestartSpan)});
+  }
+  if (!std::is_sorted(restart_index.begin(), restart_index.end()))
+    throw std::invalid_argument("far restarts must be in time order");
+  std::sort(loss_cycles.begin(), loss_cycles.end());
+  for (int64_t j : switch_index) {
+    abandoned_at.push_back(-1);
+    for (int64_t r : restart_index)
+      if (r > j - 16 && r <= j) abandoned_at.back() = r;
+  }
+  step_cycles.assign(config.steps.size(), kNotReached);
+  for (const auto& range : lost_index) lost_numbers.push_back(number_of(range.first));
   enable = config.enable;
 
   // HOST AND LINE MODE CHANGES
@@ -242,12 +274,20 @@ Scenario::State::State(const ScenarioConfig& c) : config(c) {
   for (const ModeChange& change : config.mode_changes) {
     if (change.circuit >= kCircuits || change.time < 0) throw std::invalid_argument("mode change needs a circuit 0 to 15 and a time");
     const uint8_t c = change.circuit;
-    for (auto step : {HostWrite::kDisable, HostWrite::kMode, HostWrite::kEnable})
-      host_writes.push_back({to_cycle(change.time + int(step) * config.host_spacing), c, step, change.ds1});
+    if (change.enabled) {
+      const uint64_t at = to_cycle(change.time);
+      if (config.mode_hold > 0) host_writes.push_back({at, c, HostWrite::kDisable, change.ds1});
+      host_writes.push_back({at, c, HostWrite::kMode, change.ds1});
+      if (config.mode_hold > 0) host_writes.push_back({to_cycle(change.time + config.mode_hold), c, HostWrite::kEnable, change.ds1});
+    } else {
+      for (auto step : {HostWrite::kDisable, HostWrite::kMode, HostWrite::kEnable})
+        host_writes.push_back({to_cycle(change.time + int(step) * config.host_spacing), c, step, change.ds1});
+    }
     if (((line_mode >> c) & 1) != change.ds1) {
       line_changes.push_back({int64_t(std::ceil((change.time - config.far_phase) / far_period)), c, change.ds1});
       line_mode ^= uint16_t(1u << c);
     }
+    change_cycle[c] = to_cycle(change.time);
   }
   std::stable_sort(host_writes.begin(), host_writes.end(),
                    [](const HostWrite& a, const HostWrite& b) { return a.cycle < b.cycle; });
@@ -257,8 +297,49 @@ Scenario::State::State(const ScenarioConfig& c) : config(c) {
 uint8_t Scenario::State::profile_of(int64_t index) const {
   uint8_t profile = config.initial_profile;
   for (size_t s = 0; s < switch_index.size(); ++s)
-    if (index >= switch_index[s]) profile = config.steps[s].profile;
+    if (index >= switch_index[s] && abandoned_at[s] < 0) profile = config.steps[s].profile;
   return profile;
+}
+
+// The frame a restart silences keeps the old count, and nothing reads its number.
+uint32_t Scenario::State::number_of(int64_t index) const {
+  uint32_t number = config.first_frame + uint32_t(index);
+  for (size_t k = 0; k < restart_index.size(); ++k)
+    if (index > restart_index[k]) number = config.restarts[k].first_frame + uint32_t(index - restart_index[k] - 1);
+  return number;
+}
+
+// The demapper raises link_down for one cycle when a header more than 32 off the
+// expected number is followed by one that continues the new count.
+void Scenario::State::watch(uint32_t number, uint64_t now) {
+  const int32_t off = int32_t(number - expected);
+  if (!expecting || (off >= -32 && off <= 32)) {
+    expected = number + 1;
+    expecting = true;
+    candidate_held = false;
+  } else if (candidate_held && number == candidate + 1) {
+    expected = number + 1;
+    candidate_held = false;
+    restart_pulse = now + 1;
+    restart_pulses.push_back(restart_pulse);
+  } else {
+    candidate = number;
+    candidate_held = true;
+  }
+}
+
+bool Scenario::State::silent(int64_t index) const {
+  return std::find(restart_index.begin(), restart_index.end(), index) != restart_index.end();
+}
+
+// A circuit sends AIS from its mode change until the re-center after it.
+bool Scenario::State::near_change(unsigned c, uint64_t at) const {
+  for (const ModeChange& change : config.mode_changes) {
+    if (change.circuit != c) continue;
+    const double length = change.enabled ? config.mode_hold : 2 * config.host_spacing;
+    if (at >= to_cycle(change.time) && at <= to_cycle(change.time + length + kChangeSpan)) return true;
+  }
+  return false;
 }
 
 bool Scenario::State::lost(int64_t index) const {
@@ -278,7 +359,7 @@ void Scenario::State::build_far_frame() {
   const int64_t j = far_index++;
   const double window = far_period;
   Frame frame;
-  frame.number = config.first_frame + uint32_t(j);
+  frame.number = number_of(j);
   for (const LineChange& change : line_changes) {
     if (change.frame != j) continue;
     Source& s = sources[change.circuit];
@@ -305,10 +386,14 @@ void Scenario::State::build_far_frame() {
 
   const uint8_t profile = profile_of(j);
   for (size_t s = 0; s < switch_index.size(); ++s) {
-    if (j >= switch_index[s] - 16 && j < switch_index[s]) {
+    if (j >= switch_index[s] - 16 && j < switch_index[s] && (abandoned_at[s] < 0 || j < abandoned_at[s])) {
       frame.announce = true;
-      frame.switch_number = config.first_frame + uint32_t(switch_index[s]);
+      frame.switch_number = frame.number + uint32_t(switch_index[s] - j);
     }
+  }
+  if (silent(j)) {
+    ++frames_silent;
+    return;
   }
   if (lost(j)) {
     ++frames_lost;
@@ -329,7 +414,7 @@ void Scenario::State::build_far_frame() {
   frame.valid_cycle = frame.stamp_cycle + kDecodeCycles;
   frame.write_cycle = to_cycle(start + (kPayload[profile] + 8) / kLinkBytesPerSecond) + kWriteDelay;
   for (size_t s = 0; s < switch_index.size(); ++s)
-    if (j == switch_index[s]) step_cycles.push_back(frame.stamp_cycle);
+    if (j == switch_index[s] && abandoned_at[s] < 0) step_cycles[s] = frame.stamp_cycle;
   frames.push_back(frame);
   ++frames_sent;
 }
@@ -406,7 +491,7 @@ void Scenario::State::issue(const Write& w, RecoveryInputs& in) {
 }
 
 bool Scenario::State::near_outage(uint64_t at, double before, double after) const {
-  for (const auto& outage : outage_cycles)
+  for (const auto& outage : loss_cycles)
     if (at + to_cycle(before) >= outage.first && at <= outage.second + to_cycle(after)) return true;
   return false;
 }
@@ -461,7 +546,7 @@ void Scenario::State::on_bit(unsigned c, bool bit, bool ais, uint64_t start) {
     if (s.in_service) {
       s.in_service = false;
       s.service_end.push_back(start);
-      if (!near_outage(start, 0, 0)) s.events.push_back({start, kStrayAis, 0});
+      if (!near_outage(start, 0, 0) && !near_change(c, start)) s.events.push_back({start, kStrayAis, 0});
     }
     s.aligned = false;
     s.lost_alignment = false;
@@ -561,7 +646,8 @@ RecoveryInputs Scenario::next() {
 
   while (s.outage_position < s.outage_cycles.size() && now >= s.outage_cycles[s.outage_position].second)
     ++s.outage_position;
-  in.link_down = s.outage_position < s.outage_cycles.size() && now >= s.outage_cycles[s.outage_position].first;
+  in.link_down = (s.outage_position < s.outage_cycles.size() && now >= s.outage_cycles[s.outage_position].first) ||
+                 now == s.restart_pulse;
 
   if (s.valid_position < s.frames.size() && s.frames[s.valid_position].valid_cycle == now) {
     const Frame& frame = s.frames[s.valid_position++];
@@ -572,6 +658,7 @@ RecoveryInputs Scenario::next() {
       in.switch_valid = true;
       in.switch_frame = frame.switch_number;
     }
+    if (!s.config.restarts.empty()) s.watch(frame.number, now);
   }
 
   while (!s.frames.empty() && s.frames.front().write_cycle == now) {
@@ -618,6 +705,9 @@ void Scenario::observe(const RecoveryOutputs& out) {
       if (!sink.loop_ais) sink.events.push_back({now, kCounterSlip, 0});
     }
     if (out.upd_kind == 0) sink.errors.push_back({out.upd_frame, out.upd_error});
+    const unsigned c = out.upd_circuit & 15;
+    const int64_t integral = out.upd_integral;
+    if (now >= s.change_cycle[c]) s.integral_peak[c] = std::max(s.integral_peak[c], integral < 0 ? -integral : integral);
     sink.loop_ais = out.upd_ais;
     sink.ais = out.upd_ais;
   }
@@ -651,18 +741,29 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   const uint64_t limit = to_cycle(config.service_limit);
   auto window_of = [&](const Sink& sink, uint64_t at) -> int {
     if (sink.service_start.empty() || at < sink.service_start.front() + limit) return -1;
-    for (size_t k = 0; k < s.outage_cycles.size(); ++k)
-      if (at >= s.outage_cycles[k].first && at < s.outage_cycles[k].second + limit) return int(k);
+    for (size_t k = 0; k < s.loss_cycles.size(); ++k)
+      if (at >= s.loss_cycles[k].first && at < s.loss_cycles[k].second + limit) return int(k);
     return -2;
   };
 
   // PER CIRCUIT
   std::vector<std::vector<double>> settle(kCircuits);
   auto judged = [&](unsigned c) { return (config.judged >> c) & 1; };
-  for (const ModeChange& change : config.mode_changes)
-    text += format("host  circuit %u disabled at %.6f s, set to %s and enabled %.0f us later%s\n", change.circuit,
-                   change.time, change.ds1 ? "DS1" : "E1", 2 * config.host_spacing * 1e6,
-                   judged(change.circuit) ? "" : ", judged on exactness and ingress only");
+  for (const ModeChange& change : config.mode_changes) {
+    const char* mode = change.ds1 ? "DS1" : "E1";
+    const char* how = judged(change.circuit) ? "" : ", judged on exactness and ingress only";
+    if (!change.enabled)
+      text += format("host  circuit %u disabled at %.6f s, set to %s and enabled %.0f us later%s\n", change.circuit,
+                     change.time, mode, 2 * config.host_spacing * 1e6, how);
+    else if (config.mode_hold > 0)
+      text += format("host  circuit %u set to %s at %.6f s while enabled, held disabled for %.1f ms%s\n", change.circuit,
+                     mode, change.time, config.mode_hold * 1e3, how);
+    else
+      text += format("host  circuit %u set to %s at %.6f s while enabled, no hold%s\n", change.circuit, mode,
+                     change.time, how);
+  }
+  for (const FarRestart& restart : config.restarts)
+    text += format("far   restart at %.6f s, counting from %u\n", restart.time, restart.first_frame);
   text += "circuit mode  source(ppm)    data bits  errors  fill bits  fill err  exact  start  loss  service  counter  settle(ppm)\n";
   uint64_t total_errors = 0, total_exact = 0, total_unaligned = 0, total_events = 0, in_service = 0;
   std::string listing;
@@ -736,9 +837,15 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   for (uint64_t at : s.lof_cycles) {
     bool at_outage = false;
     for (const auto& outage : s.outage_cycles) at_outage = at_outage || (at >= outage.first && at <= outage.first + 4);
+    for (uint64_t pulse : s.restart_pulses) at_outage = at_outage || (at >= pulse && at <= pulse + 4);
     if (!at_outage) ++stray_lof;
   }
   text += format("bar  no loss of frame outside link loss: %zu: %s\n", stray_lof, verdict(stray_lof == 0));
+  if (s.restart_pulses.size() != config.restarts.size()) {
+    text += format("bar  restart pulse per far restart: %zu for %zu restarts: FAIL\n", s.restart_pulses.size(),
+                   config.restarts.size());
+    pass = false;
+  }
   bool served = true;
   for (unsigned c = 0; c < kCircuits; ++c) served = served && (!judged(c) || !s.sinks[c].service_start.empty());
   text += format("bar  every circuit in service: %s\n", verdict(served));
@@ -760,11 +867,32 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                    measured ? "" : ", some windows not measurable", verdict(measured && worst <= config.settle_limit));
   }
 
-  for (size_t k = 0; k < config.outages.size(); ++k) {
-    const Interval& outage = config.outages[k];
-    const uint64_t back = to_cycle(outage.end);
+  // One unit of F is 75 MHz / 2^32, and I carries 16 fractional bits.
+  if (config.integral_limit > 0) {
     double worst = 0;
-    bool measured = config.duration >= outage.end + config.service_limit;
+    unsigned worst_circuit = 0;
+    for (const ModeChange& change : config.mode_changes) {
+      const unsigned c = change.circuit;
+      const double ppm = double(s.integral_peak[c]) / 65536 * (kCoreHz / 4294967296.0) / kLineRate[change.ds1] * 1e6;
+      text += format("integral circuit %u: largest |I| >>> 16 after its mode change %.1f ppm of %s\n", c, ppm,
+                     change.ds1 ? "DS1" : "E1");
+      if (ppm > worst) {
+        worst = ppm;
+        worst_circuit = c;
+      }
+    }
+    text += format("bar  integrator within %.0f ppm after a mode change: worst %.1f ppm (circuit %u): %s\n",
+                   config.integral_limit, worst, worst_circuit,
+                   verdict(!config.mode_changes.empty() && worst <= config.integral_limit));
+  }
+
+  std::vector<std::pair<const char*, double>> returns;
+  for (const Interval& outage : config.outages) returns.push_back({"link return", outage.end});
+  for (const FarRestart& restart : config.restarts) returns.push_back({"far restart", restart.time});
+  for (const auto& event : returns) {
+    const uint64_t back = to_cycle(event.second);
+    double worst = 0;
+    bool measured = config.duration >= event.second + config.service_limit;
     for (unsigned c = 0; c < kCircuits; ++c) {
       if (!judged(c)) continue;
       const Sink& sink = s.sinks[c];
@@ -778,8 +906,8 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
         if (event.cycle >= back && event.cycle < back + limit) clean = std::max(clean, event.cycle);
       worst = std::max(worst, to_seconds(clean - back));
     }
-    text += format("bar  link return at %.3f s to slip-free service within %.3f s: worst %.2f ms%s: %s\n",
-                   outage.end, config.service_limit, worst * 1e3, measured ? "" : ", not measurable",
+    text += format("bar  %s at %.3f s to slip-free service within %.3f s: worst %.2f ms%s: %s\n", event.first,
+                   event.second, config.service_limit, worst * 1e3, measured ? "" : ", not measurable",
                    verdict(measured && worst <= config.service_limit));
   }
 
@@ -826,8 +954,9 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
     if (!reference) {
       text += "bar  phase move per step: no reference run: FAIL\n";
       pass = false;
-    } else if (s.step_cycles.size() != config.steps.size()) {
-      text += format("bar  phase move per step: %zu of %zu switch frames reached the link: FAIL\n", s.step_cycles.size(),
+    } else if (std::count(s.step_cycles.begin(), s.step_cycles.end(), kNotReached) !=
+               std::count_if(s.abandoned_at.begin(), s.abandoned_at.end(), [](int64_t r) { return r >= 0; })) {
+      text += format("bar  phase move per step: some switch frames of %zu steps did not reach the link: FAIL\n",
                      config.steps.size());
       pass = false;
     } else {
@@ -835,15 +964,22 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       std::vector<double> per_circuit(kCircuits, 0);
       double worst_all = 0;
       bool all_measured = true;
+      uint8_t from = config.initial_profile;
       for (size_t k = 0; k < s.step_cycles.size(); ++k) {
         const uint64_t at = s.step_cycles[k];
-        uint64_t until = k + 1 < s.step_cycles.size() ? s.step_cycles[k + 1] : s.end_cycle;
-        for (const auto& outage : s.outage_cycles)
-          if (outage.first > at && outage.first < until) until = outage.first;
-        const uint8_t from = k ? config.steps[k - 1].profile : config.initial_profile;
         const uint8_t to = config.steps[k].profile;
+        if (at == kNotReached) {
+          text += format("step %2zu  %u to %u: abandoned at a far restart, not measured\n", k, from, to);
+          continue;
+        }
+        uint64_t until = s.end_cycle;
+        for (size_t later = k + 1; later < s.step_cycles.size() && until == s.end_cycle; ++later)
+          if (s.step_cycles[later] != kNotReached) until = s.step_cycles[later];
+        for (const auto& outage : s.loss_cycles)
+          if (outage.first > at && outage.first < until) until = outage.first;
         if (s.near_outage(at, 0.01, 0.01)) {
           text += format("step %2zu  %u to %u at %.4f s: during link loss, not measured\n", k, from, to, to_seconds(at));
+          from = to;
           continue;
         }
         double worst = 0;
@@ -881,6 +1017,7 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
         text += format("step %2zu  %u to %u at %.4f s, latency %.0f to %.0f us: phase move %.3f UI (circuit %u)%s\n", k,
                        from, to, to_seconds(at), config.latency[from] * 1e6, config.latency[to] * 1e6, worst,
                        worst_circuit, measured ? "" : ", not measurable");
+        from = to;
       }
       text += "phase worst step per circuit (UI):";
       for (double ui : per_circuit) text += format(" %.3f", ui);
@@ -899,11 +1036,17 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                  (unsigned long long)s.frames_built, (unsigned long long)s.frames_sent,
                  (unsigned long long)s.frames_lost, (unsigned long long)s.frames_dropped,
                  (unsigned long long)s.fills, s.lof_cycles.size());
+  if (!config.restarts.empty())
+    text += format("far   %llu frames silent at restarts, %zu restart pulses\n", (unsigned long long)s.frames_silent,
+                   s.restart_pulses.size());
+  for (uint64_t pulse : s.restart_pulses) text += format("pulse at %.6f s\n", to_seconds(pulse));
   for (uint64_t at : s.lof_cycles) text += format("lof   at %.6f s\n", to_seconds(at));
   for (const auto& anchor : s.anchors) {
     std::string near;
-    for (int64_t j : s.switch_index) {
-      const int32_t from = int32_t(anchor.second - (config.first_frame + uint32_t(j)));
+    for (size_t k = 0; k < s.switch_index.size(); ++k) {
+      const int64_t j = s.switch_index[k];
+      if (s.abandoned_at[k] >= 0) continue;
+      const int32_t from = int32_t(anchor.second - s.number_of(j));
       if (from > -64 && from < 64) near = format(", S %+d", from);
     }
     text += format("anchor at %.6f s on frame %u%s\n", to_seconds(anchor.first), anchor.second, near.c_str());

@@ -20,9 +20,15 @@ struct FrameLoss { double time = 0; uint32_t count = 1; };      // radio frames 
 struct Interval { double start = 0, end = 0; };
 
 // The host disables the circuit at `time`, writes its mode and enables it again,
-// `host_spacing` apart. A far line in the other mode follows from the far frame
-// that starts next.
-struct ModeChange { double time = 0; uint8_t circuit = 0; bool ds1 = false; };
+// `host_spacing` apart. A mode written to an enabled circuit (`enabled`) takes
+// effect at `time`, and the device then holds enable low for `mode_hold`. A far
+// line in the other mode follows from the far frame that starts next.
+struct ModeChange { double time = 0; uint8_t circuit = 0; bool ds1 = false; bool enabled = false; };
+
+// The far end's core restarts at `time`: the frame due then is not sent, and the
+// frames after it count from `first_frame`. A step announced before the restart
+// and due after it is abandoned.
+struct FarRestart { double time = 0; uint32_t first_frame = 0; };
 
 struct ScenarioConfig {
   std::string name;
@@ -42,6 +48,8 @@ struct ScenarioConfig {
   bool host_reset = false;         // the host's mode starts at E1 on every circuit, whatever the sources
   std::vector<ModeChange> mode_changes;
   double host_spacing = 5e-6;      // between the disable, mode and enable writes
+  double mode_hold = 3e-3;         // enable low after a mode written while enabled, 0 for none
+  std::vector<FarRestart> restarts;
   uint16_t judged = 0xFFFF;        // circuits held to every bar, the others to exactness and ingress only
 
   // bars
@@ -50,6 +58,7 @@ struct ScenarioConfig {
   bool check_phase = false;               // needs the reference run
   double phase_limit = 1.0;               // UI per step
   bool check_pull = false;                // loop error across lost frames
+  double integral_limit = 0;              // ppm of |I| >>> 16 after a mode change, 0 for no bar
   double pull_limit = 512;                // units of 1/256 bit, twice the count quantization
   double service_limit = 2.0;             // link return to slip-free service
 

@@ -77,7 +77,7 @@ std::vector<std::string> Scenario::names() {
   return {"fade",           "fade-short",          "lost-frame",
           "latency-fall",   "link-loss",           "step-pair",
           "fall-at-return", "return-after-announce", "return-before-announce",
-          "rise-at-return", "ds1-after-reset", "mode-while-locked"};
+          "rise-at-return", "ds1-after-reset", "mode-while-locked", "mode-hold", "far-restart"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -167,6 +167,23 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.mode_changes.push_back({2.5, 10, true});
     config.judged = uint16_t(~(1u << 10));
     config.settle_windows = {{2.0, 3.0}, {3.0, 4.0}};
+  } else if (name == "mode-hold") {
+    // Circuit 10 and its far line go from E1 to DS1 in service, written while enabled.
+    config.duration = 5.0;
+    config.mode_changes.push_back({2.5, 10, true, true});
+    config.settle_windows = {{2.0, 2.5}, {4.0, 5.0}};
+    config.integral_limit = 100;
+  } else if (name == "far-restart") {
+    // A step is announced when the far end restarts and counts from 100. Two later
+    // steps change the latency by 225 ticks, which the tracker would otherwise follow
+    // as a reference change.
+    config.duration = 4.0;
+    config.first_frame = 0x10000000u;
+    config.latency[1] = 3e-6;
+    config.steps = {{switch_time(config, 16001), 1}, {3.0, 1}, {3.5, 0}};
+    config.restarts.push_back({switch_time(config, 15992), 100});
+    config.check_phase = true;
+    config.service_limit = 0.04;
   } else {
     throw std::invalid_argument("unknown scenario " + name);
   }

@@ -463,10 +463,15 @@ class CaseFile : public Source {
       for (const auto& [mark, delta] : stream.skews)
         if (reached(number, mark)) pulses.frame_stamp += static_cast<uint32_t>(delta);
 
+      // Nominal counts follow the mode driven at the frame's arrival.
+      int mode = levels_.mode;
+      for (auto it = cycles_.begin(); it != cycles_.end() && it->first <= static_cast<uint64_t>(arrival); ++it)
+        if (it->second.mode >= 0) mode = it->second.mode;
+
       int64_t cycle = arrival + 1;
       for (int circuit = 0; circuit < 16; ++circuit) {
         if (!((stream.circuits >> circuit) & 1)) continue;
-        int64_t bits = stream.bits >= 0 ? stream.bits : nominal_bits[(levels_.mode >> circuit) & 1];
+        int64_t bits = stream.bits >= 0 ? stream.bits : nominal_bits[(mode >> circuit) & 1];
         for (; bits > 0; bits -= 8) {
           random = random * 1664525u + 1013904223u;
           cycle = place_write(cycle, circuit, random >> 24, std::min<int64_t>(bits, 8)) + 1;
