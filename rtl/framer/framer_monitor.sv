@@ -146,6 +146,7 @@ module framer_monitor
           if (facts.fas_bit && facts.fas_ok) begin
             s.align = ALIGNED;
             s.hits = '0;
+            s.mfas = 6'h3F;
           end else if (facts.fas_bit) begin
             s = to_hunt(s);
           end
@@ -317,9 +318,11 @@ module framer_monitor
     end
 
     // ALARM SECONDS
+    // An alarm shown across the tick counts in both seconds. Ingress LOS clears the state, so the
+    // shown alarm follows from the state alone.
     if (second_close) begin
-      s.second_due = s.second_due || s.alarm_seen || alarm;
-      s.alarm_seen = alarm;
+      s.second_due = s.second_due || s.alarm_seen;
+      s.alarm_seen = alarm || state.zero_los || state.align != ALIGNED || state.ais || state.rai;
     end else begin
       s.alarm_seen = s.alarm_seen || alarm;
     end
