@@ -1,0 +1,566 @@
+// SDR SDRAM controller for the frame rings: one row a slot, bursts of eight, bank interleaving.
+module sdram_controller #(
+  parameter int POWER_UP_CYCLES = 20_000,  // 200 us of NOP at 100 MHz
+  parameter int INIT_REFRESHES = 8,
+  parameter int REFRESH_INTERVAL = 750,    // 7.5 us against a tREFI of 7.8 us
+  parameter int RCD_CYCLES = 2,
+  parameter int RP_CYCLES = 2,
+  parameter int RC_CYCLES = 6,
+  parameter int RRD_CYCLES = 2,
+  parameter int WR_CYCLES = 2,
+  parameter int MRD_CYCLES = 2,
+  parameter int RFC_CYCLES = 7,
+  parameter int CAS_CYCLES = 3,
+  parameter int READ_DELAY = 5             // READ at the output register to its first word at dq_in
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // COMMANDS
+  input  logic        command_valid,
+  output logic        command_ready,
+  input  logic        command_write,
+  input  logic [2:0]  command_class,
+  input  logic [10:0] command_slot,
+  input  logic [8:0]  command_words,
+
+  // WRITE DATA
+  input  logic        wdata_valid,
+  output logic        wdata_ready,
+  input  logic [31:0] wdata,
+  input  logic [9:0]  wdata_level,         // words behind wdata
+
+  // WRITE COMPLETIONS
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic [2:0]  done_class,
+  output logic [10:0] done_slot,
+
+  // READ DATA
+  output logic        rdata_valid,
+  output logic [31:0] rdata,
+  output logic        rdata_last,
+  output logic [2:0]  rdata_class,
+  output logic [10:0] rdata_slot,
+  input  logic [9:0]  rdata_space,
+
+  // PADS
+  output logic        cke,
+  output logic        cs_n,
+  output logic        ras_n,
+  output logic        cas_n,
+  output logic        we_n,
+  output logic [12:0] address,
+  output logic [1:0]  bank,
+  output logic [3:0]  dqm,
+  output logic [31:0] dq_out,
+  output logic        dq_enable,
+  input  logic [31:0] dq_in
+);
+
+  localparam int BURST = 8;
+  localparam int READ_RESERVE = 512;
+  localparam int MIN_WORDS = 17;
+  localparam int MAX_WORDS = 501;
+
+  // mode register: burst write, CAS latency, sequential, burst of eight
+  localparam logic [12:0] MODE_WORD = {3'b000, 1'b0, 2'b00, 3'(CAS_CYCLES), 1'b0, 3'b011};
+
+  // {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] DESELECT     = 4'b1111;
+  localparam logic [3:0] NOP          = 4'b0111;
+  localparam logic [3:0] ACTIVATE     = 4'b0011;
+  localparam logic [3:0] READ         = 4'b0101;
+  localparam logic [3:0] WRITE        = 4'b0100;
+  localparam logic [3:0] PRECHARGE    = 4'b0010;
+  localparam logic [3:0] AUTO_REFRESH = 4'b0001;
+  localparam logic [3:0] LOAD_MODE    = 4'b0000;
+
+  // bank recovery after a burst with auto precharge, counted from its command
+  localparam int READ_CLOSE = BURST + CAS_CYCLES + RP_CYCLES;
+  localparam int WRITE_CLOSE = BURST + WR_CYCLES + RP_CYCLES;
+
+  // POWER-UP SEQUENCE
+  typedef enum logic [2:0] {POWER_WAIT, PRECHARGE_ALL, INIT_REFRESH, LOAD_MODE_REGISTER, MODE_WAIT, RUN} phase_t;
+
+  phase_t      phase;
+  logic [14:0] phase_wait;
+  logic [3:0]  init_refreshes;
+  logic        running;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= POWER_WAIT;
+      phase_wait <= 15'(POWER_UP_CYCLES - 1);
+      init_refreshes <= 4'(INIT_REFRESHES - 1);
+    end else if (phase_wait != 0) begin
+      phase_wait <= phase_wait - 1'b1;
+    end else begin
+      case (phase)
+        POWER_WAIT: begin
+          phase <= PRECHARGE_ALL;
+        end
+        PRECHARGE_ALL: begin
+          phase <= INIT_REFRESH;
+          phase_wait <= 15'(RP_CYCLES - 1);
+        end
+        INIT_REFRESH: begin
+          phase_wait <= 15'(RFC_CYCLES - 1);
+          if (init_refreshes == 0) phase <= LOAD_MODE_REGISTER;
+          else init_refreshes <= init_refreshes - 1'b1;
+        end
+        LOAD_MODE_REGISTER: begin
+          phase <= MODE_WAIT;
+          phase_wait <= 15'(MRD_CYCLES - 1);
+        end
+        MODE_WAIT: begin
+          phase <= RUN;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign running = phase == RUN;
+
+  // REFRESH SCHEDULE
+  // Requests are counted, so one that waits behind two commands is still served.
+  logic [9:0] refresh_timer;
+  logic [1:0] refresh_pending;
+  logic       refresh_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      refresh_timer <= 10'(REFRESH_INTERVAL - 1);
+      refresh_pending <= '0;
+    end else begin
+      if (refresh_timer == 0) refresh_timer <= 10'(REFRESH_INTERVAL - 1);
+      else refresh_timer <= refresh_timer - 1'b1;
+
+      case ({refresh_timer == 0, refresh_issue})
+        2'b10: if (refresh_pending != 2'b11) refresh_pending <= refresh_pending + 1'b1;
+        2'b01: refresh_pending <= refresh_pending - 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  // COMMAND SLOTS
+  // The next command's row is opened while the current one bursts. cur always has its row open.
+  logic        cur_valid, cur_write;
+  logic [1:0]  cur_bank;
+  logic [5:0]  cur_burst, cur_last_burst;
+  logic [2:0]  cur_class;
+  logic [10:0] cur_slot;
+  logic [8:0]  cur_words;
+  logic [1:0]  cur_rcd_wait;
+  logic        cur_rcd_free, cur_at_last, just_promoted;
+
+  logic        nxt_valid, nxt_open, nxt_write;
+  logic [1:0]  nxt_bank;
+  logic [11:0] nxt_row;
+  logic [5:0]  nxt_last_burst;
+  logic [2:0]  nxt_class;
+  logic [10:0] nxt_slot;
+  logic [8:0]  nxt_words;
+  logic [1:0]  nxt_rcd_wait;
+
+  // BANK AND BUS TIMERS
+  logic [3:0]  bank_open;
+  logic [3:0]  bank_wait [4];
+  logic [3:0]  bank_free;
+  logic [1:0]  rrd_wait;
+  logic [3:0]  read_wait, write_wait;
+  logic        rrd_free, read_free, write_free;
+  logic        banks_idle;
+
+  assign banks_idle = bank_open == 4'b0000 && bank_free == 4'b1111;
+
+  // CREDITS
+  // Counted words leave the claims two cycles after they move, so a level or space that lags
+  // the FIFO pointers by up to two cycles never shows room that is not there.
+  logic [10:0] write_claimed, read_reserved;
+  logic [1:0]  pop_delay, push_delay;
+  logic [1:0]  done_count;
+  logic [1:0]  writes_open;
+  logic        write_ok, read_ok, head_ok, accept;
+  logic [10:0] write_available;
+
+  assign write_available = {1'b0, wdata_level} + 11'(wdata_valid);
+  assign write_ok = write_available >= write_claimed + 11'(command_words)
+                    && 3'(done_count) + 3'(writes_open) < 3'd2;
+  assign read_ok = {1'b0, rdata_space} >= read_reserved + 11'(READ_RESERVE);
+  // The room check is registered, which is safe because the head of the command FIFO only
+  // changes after an accept, and an accept fills nxt for at least the next cycle.
+  always_ff @(posedge clk)
+    if (rst) head_ok <= 1'b0;
+    else head_ok <= command_valid && (command_write ? write_ok : read_ok);
+
+  assign command_ready = running && !nxt_valid && head_ok;
+  assign accept = command_valid && command_ready;
+
+  // READ LENGTH
+  logic       read_length_known;
+  logic       collect_start, length_decode, length_apply, length_known_next;
+  logic [8:0] read_left;
+  logic [9:0] release_words;
+
+  // DECISION
+  // One command is chosen a cycle and passes an issue register before the output register, so
+  // the choice never waits on the data path. A burst has the bus first, because the data of
+  // consecutive bursts must not leave a gap.
+  logic burst_issue, burst_last, activate_issue, promote;
+
+  always_comb begin
+    burst_issue = 1'b0;
+    activate_issue = 1'b0;
+    refresh_issue = 1'b0;
+
+    if (running) begin
+      if (cur_valid && !just_promoted && cur_rcd_free && (cur_write ? write_free : read_free)
+          && (cur_write || cur_burst[5:1] == 0 || read_length_known)) begin
+        burst_issue = 1'b1;
+      end else if (refresh_pending != 0) begin
+        refresh_issue = !cur_valid && !(nxt_valid && nxt_open) && banks_idle;
+      end else if (nxt_valid && !nxt_open && !bank_open[nxt_bank] && bank_free[nxt_bank] && rrd_free) begin
+        activate_issue = 1'b1;
+      end
+    end
+  end
+
+  // The last-burst compare is registered. It can be a cycle stale only after a burst, a promote
+  // or a length decode, and no burst is chosen in the cycle after any of them.
+  assign burst_last = cur_at_last;
+  assign promote = !cur_valid && nxt_valid && nxt_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid <= 1'b0;
+      nxt_valid <= 1'b0;
+      nxt_open <= 1'b0;
+    end else begin
+      if (burst_issue && burst_last) cur_valid <= 1'b0;
+      else if (promote) cur_valid <= 1'b1;
+
+      if (promote) nxt_valid <= 1'b0;
+      else if (accept) nxt_valid <= 1'b1;
+
+      if (activate_issue) nxt_open <= 1'b1;
+      else if (promote) nxt_open <= 1'b0;
+    end
+
+    just_promoted <= promote;
+    cur_at_last <= cur_burst == cur_last_burst;
+    if (burst_issue) cur_burst <= cur_burst + 1'b1;
+    if (cur_rcd_wait != 0) cur_rcd_wait <= cur_rcd_wait - 1'b1;
+    cur_rcd_free <= cur_rcd_wait <= 2'd1;
+    if (nxt_rcd_wait != 0) nxt_rcd_wait <= nxt_rcd_wait - 1'b1;
+    if (length_apply) cur_last_burst <= 6'((read_left + 1'b1) >> 3);
+
+    if (promote) begin
+      cur_write <= nxt_write;
+      cur_bank <= nxt_bank;
+      cur_burst <= '0;
+      // a read's last burst is unknown (63) until its descriptor returns
+      cur_last_burst <= nxt_write ? nxt_last_burst : 6'h3F;
+      cur_class <= nxt_class;
+      cur_slot <= nxt_slot;
+      cur_words <= nxt_words;
+      cur_rcd_wait <= nxt_rcd_wait == 0 ? 2'd0 : nxt_rcd_wait - 1'b1;
+      cur_rcd_free <= nxt_rcd_wait <= 2'd1;
+    end
+
+    if (accept) begin
+      nxt_write <= command_write;
+      nxt_bank <= command_slot[1:0];
+      nxt_row <= {command_class, command_slot[10:2]};
+      nxt_last_burst <= 6'((command_words - 1'b1) >> 3);
+      nxt_class <= command_class;
+      nxt_slot <= command_slot;
+      nxt_words <= command_words;
+    end
+
+    if (activate_issue) nxt_rcd_wait <= 2'(RCD_CYCLES - 1);
+  end
+
+  // timers
+  // Each free flag is registered as its counter reading zero, which keeps the zero tests off the
+  // decision path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_open <= '0;
+      for (int b = 0; b < 4; b++) bank_wait[b] <= '0;
+      bank_free <= '1;
+      rrd_wait <= '0;
+      read_wait <= '0;
+      write_wait <= '0;
+      rrd_free <= 1'b1;
+      read_free <= 1'b1;
+      write_free <= 1'b1;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_wait[b] != 0) bank_wait[b] <= bank_wait[b] - 1'b1;
+        bank_free[b] <= bank_wait[b] <= 4'd1;
+      end
+      if (rrd_wait != 0) rrd_wait <= rrd_wait - 1'b1;
+      if (read_wait != 0) read_wait <= read_wait - 1'b1;
+      if (write_wait != 0) write_wait <= write_wait - 1'b1;
+      rrd_free <= rrd_wait <= 2'd1;
+      read_free <= read_wait <= 4'd1;
+      write_free <= write_wait <= 4'd1;
+
+      if (activate_issue) begin
+        bank_open[nxt_bank] <= 1'b1;
+        bank_wait[nxt_bank] <= 4'(RC_CYCLES - 1);
+        bank_free[nxt_bank] <= RC_CYCLES <= 1;
+        rrd_wait <= 2'(RRD_CYCLES - 1);
+        rrd_free <= RRD_CYCLES <= 1;
+      end
+
+      if (burst_issue) begin
+        read_wait <= 4'(BURST - 1);
+        read_free <= 1'b0;
+        // a write after a read waits until the SDRAM has released the bus
+        write_wait <= 4'(cur_write ? BURST - 1 : BURST + CAS_CYCLES);
+        write_free <= 1'b0;
+      end
+
+      if (burst_issue && burst_last) begin
+        bank_open[cur_bank] <= 1'b0;
+        bank_wait[cur_bank] <= 4'(cur_write ? WRITE_CLOSE - 1 : READ_CLOSE - 1);
+        bank_free[cur_bank] <= 1'b0;
+      end
+
+      if (refresh_issue) begin
+        for (int b = 0; b < 4; b++) bank_wait[b] <= 4'(RFC_CYCLES - 1);
+        bank_free <= '0;
+      end
+    end
+  end
+
+  // ISSUE REGISTER
+  logic        issue_burst, issue_write, issue_last, issue_first, issue_activate, issue_refresh;
+  logic [1:0]  issue_bank;
+  logic [11:0] issue_row;
+  logic [5:0]  issue_column;
+  logic [2:0]  issue_class;
+  logic [10:0] issue_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_burst <= 1'b0;
+      issue_activate <= 1'b0;
+      issue_refresh <= 1'b0;
+    end else begin
+      issue_burst <= burst_issue;
+      issue_activate <= activate_issue;
+      issue_refresh <= refresh_issue;
+    end
+
+    issue_write <= cur_write;
+    issue_last <= burst_last;
+    issue_first <= cur_burst == 0;
+    issue_bank <= burst_issue ? cur_bank : nxt_bank;
+    issue_row <= nxt_row;
+    issue_column <= cur_burst;
+    issue_class <= cur_class;
+    issue_slot <= cur_slot;
+  end
+
+  // WRITE DATA
+  // Every burst takes eight beats. Beats past the frame's last word are masked and pop nothing.
+  logic       issue_write_burst, beat_write, pop;
+  logic [2:0] beats_left;
+  logic [8:0] beat_words;
+
+  assign issue_write_burst = issue_burst && issue_write;
+  assign beat_write = issue_write_burst || beats_left != 0;
+  assign pop = beat_write && beat_words != 0;
+  assign wdata_ready = pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_left <= '0;
+    end else if (issue_write_burst) begin
+      beats_left <= 3'(BURST - 1);
+    end else if (beats_left != 0) begin
+      beats_left <= beats_left - 1'b1;
+    end
+
+    // the first burst's decision comes after the previous write's last beat
+    if (burst_issue && cur_write && cur_burst == 0) beat_words <= cur_words;
+    else if (pop) beat_words <= beat_words - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      write_claimed <= '0;
+      read_reserved <= '0;
+      pop_delay <= '0;
+      push_delay <= '0;
+    end else begin
+      pop_delay <= {pop_delay[0], pop};
+      push_delay <= {push_delay[0], rdata_valid};
+      write_claimed <= write_claimed + (accept && command_write ? 11'(command_words) : 11'd0) - 11'(pop_delay[1]);
+      read_reserved <= read_reserved + (accept && !command_write ? 11'(READ_RESERVE) : 11'd0)
+                       - 11'(push_delay[1]) - (length_known_next ? 11'(release_words) : 11'd0);
+    end
+  end
+
+  // COMPLETIONS
+  // Two entries. A write is taken only while its completion has a place, counting the one
+  // whose last burst sits in the issue register.
+  logic [2:0]  done_class_second;
+  logic [10:0] done_slot_second;
+  logic        done_post, done_take;
+
+  assign done_post = issue_burst && issue_write && issue_last;
+  assign done_take = done_valid && done_ready;
+  assign done_valid = done_count != 0;
+  assign writes_open = 2'(cur_valid && cur_write) + 2'(nxt_valid && nxt_write) + 2'(done_post);
+
+  always_ff @(posedge clk) begin
+    if (rst) done_count <= '0;
+    else done_count <= done_count + 2'(done_post) - 2'(done_take);
+
+    if (done_take) begin
+      done_class <= done_class_second;
+      done_slot <= done_slot_second;
+    end
+    if (done_post && (done_count == 0 || done_count == 1 && done_take)) begin
+      done_class <= issue_class;
+      done_slot <= issue_slot;
+    end
+    if (done_post) begin
+      done_class_second <= issue_class;
+      done_slot_second <= issue_slot;
+    end
+  end
+
+  // COMMAND BUS
+  logic [3:0] command;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cke <= 1'b0;
+      command <= DESELECT;
+      address <= '0;
+      bank <= '0;
+      dqm <= '1;
+      dq_enable <= 1'b0;
+    end else begin
+      cke <= 1'b1;
+      command <= NOP;
+      dq_enable <= beat_write;
+      dqm <= running && !(beat_write && !pop) ? 4'b0000 : 4'b1111;
+
+      case (phase)
+        PRECHARGE_ALL: if (phase_wait == 0) begin
+          command <= PRECHARGE;
+          address <= 13'h0400;
+        end
+        INIT_REFRESH: if (phase_wait == 0) command <= AUTO_REFRESH;
+        LOAD_MODE_REGISTER: if (phase_wait == 0) begin
+          command <= LOAD_MODE;
+          address <= MODE_WORD;
+          bank <= 2'b00;
+        end
+        default: ;
+      endcase
+
+      if (issue_burst) begin
+        command <= issue_write ? WRITE : READ;
+        address <= {2'b00, issue_last, 1'b0, issue_column, 3'b000};
+        bank <= issue_bank;
+      end else if (issue_activate) begin
+        command <= ACTIVATE;
+        address <= {1'b0, issue_row};
+        bank <= issue_bank;
+      end else if (issue_refresh) begin
+        command <= AUTO_REFRESH;
+      end
+    end
+
+    if (pop) dq_out <= wdata;
+  end
+
+  assign {cs_n, ras_n, cas_n, we_n} = command;
+
+  // READ PIPE
+  // A tag follows every READ from the output register to the pins and back, so the collector
+  // knows which cycles of dq_in hold burst data.
+  logic [READ_DELAY:0]       pipe_valid, pipe_first;
+  logic [READ_DELAY:0][2:0]  pipe_class;
+  logic [READ_DELAY:0][10:0] pipe_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[READ_DELAY-1:0], issue_burst && !issue_write};
+    end
+    pipe_first <= {pipe_first[READ_DELAY-1:0], issue_first};
+    pipe_class <= {pipe_class[READ_DELAY-1:0], issue_class};
+    pipe_slot <= {pipe_slot[READ_DELAY-1:0], issue_slot};
+  end
+
+  // READ COLLECTOR
+  // The descriptor gives the word count. It is decoded a cycle after it arrives and applied to
+  // the burst count a cycle later, which is early enough because a read has at least 17 words.
+  // A length out of the frame range is clamped to it, so a damaged descriptor still ends in a
+  // bounded read with rdata_last.
+  logic [8:0]  collect_left, decoded_left;
+  logic [2:0]  collect_beats;
+  logic        collect_beat;
+  logic [16:0] length_less;                // length - 1, bit 16 set for a length of 0
+
+  assign collect_start = pipe_valid[READ_DELAY] && pipe_first[READ_DELAY];
+  assign collect_beat = pipe_valid[READ_DELAY] || collect_beats != 0;
+
+  // words after the descriptor and the next word, (length - 1) / 4
+  always_comb begin
+    if (length_less[16] || length_less[15:0] < 16'(4 * (MIN_WORDS - 2))) decoded_left = 9'(MIN_WORDS - 2);
+    else if (length_less[15:0] >= 16'(4 * (MAX_WORDS - 1))) decoded_left = 9'(MAX_WORDS - 2);
+    else decoded_left = length_less[10:2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collect_beats <= '0;
+      collect_left <= '0;
+      length_decode <= 1'b0;
+      length_apply <= 1'b0;
+      length_known_next <= 1'b0;
+      read_length_known <= 1'b0;
+      rdata_valid <= 1'b0;
+      rdata_last <= 1'b0;
+    end else begin
+      if (pipe_valid[READ_DELAY]) collect_beats <= 3'(BURST - 1);
+      else if (collect_beats != 0) collect_beats <= collect_beats - 1'b1;
+
+      // the descriptor and the next word leave before the count is known
+      if (collect_start) collect_left <= 9'h1FF;
+      else if (length_decode) collect_left <= decoded_left;
+      else if (collect_beat && collect_left != 0) collect_left <= collect_left - 1'b1;
+
+      length_decode <= collect_start;
+      length_apply <= length_decode;
+      length_known_next <= length_apply;
+      if (burst_issue && !cur_write && cur_burst == 0) read_length_known <= 1'b0;
+      else if (length_known_next) read_length_known <= 1'b1;
+
+      rdata_valid <= collect_start || collect_beat && collect_left != 0;
+      rdata_last <= !collect_start && collect_beat && collect_left == 1;
+    end
+
+    if (collect_start) begin
+      length_less <= {1'b0, dq_in[15:0]} - 1'b1;
+      rdata_class <= pipe_class[READ_DELAY];
+      rdata_slot <= pipe_slot[READ_DELAY];
+    end
+    if (length_decode) read_left <= decoded_left;
+    if (length_apply) release_words <= 10'(READ_RESERVE - 2) - 10'(read_left);
+    rdata <= dq_in;
+  end
+
+endmodule
