@@ -1,0 +1,19 @@
+#!/bin/sh
+# Usage: rtl/queue/bringup/run.sh   (builds and runs the queue bring-up bench under build/queue/)
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/queue/bringup
+rtl=${QUEUE_RTL:-$root/rtl/queue}
+mkdir -p "$out"
+
+files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv"
+files="$files $root/rtl/host/counter_merge.sv"
+for name in queue_pkg queue_counters prefetch_fifo gfp_encapsulator gfp_delineator queue_manager queue_unit; do
+    files="$files $rtl/$name.sv"
+done
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Mdir "$out/queue_bench" --top-module queue_bench \
+    $files "$root/rtl/queue/bringup/queue_bench.sv" -o queue_bench > "$out/queue_bench.build.log" 2>&1
+"$out/queue_bench/queue_bench" > "$out/queue_bench.log"
+grep -E '^(PASS|FAIL)' "$out/queue_bench.log"
+grep -q '^PASS' "$out/queue_bench.log"

@@ -1,0 +1,311 @@
+// GFP-F delineation, descrambling and FCS check of the far end's frames toward the two transmitters.
+module gfp_delineator
+  import queue_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  // demapper byte groups, left-aligned
+  input  logic             eth_in_valid,
+  input  logic [31:0]      eth_in_data,
+  input  logic [2:0]       eth_in_count,
+
+  // transmitters
+  output logic [1:0]       wr_valid,
+  output logic [31:0]      wr_data,
+  output logic             wr_first,
+  output logic             wr_last,
+  output logic [1:0]       wr_last_bytes,
+  output logic             wr_good,
+
+  // events and state
+  output logic             loss_event,
+  output logic             chec_event,
+  output logic [1:0]       fcs_event,
+  output logic [1:0]       state
+);
+
+  localparam logic [1:0] HUNT = 2'd0;
+  localparam logic [1:0] PRESYNC = 2'd1;
+  localparam logic [1:0] SYNC = 2'd2;
+
+  // GEARBOX
+  // Groups of one to four bytes are gathered into whole words; at most three bytes wait.
+  logic [55:0] gather, gather_in;
+  logic [2:0] gather_count;
+  logic [3:0] gather_total;
+  logic [31:0] masked;
+  logic word_valid;
+  logic [31:0] word;
+
+  always_comb begin
+    masked = eth_in_data;
+    for (int i = 0; i < 4; i++) if (3'(i) >= eth_in_count) masked[31 - 8 * i -: 8] = 8'd0;
+  end
+
+  assign gather_in = gather | ({masked, 24'd0} >> {gather_count[1:0], 3'd0});
+  assign gather_total = 4'(gather_count) + 4'(eth_in_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gather <= '0;
+      gather_count <= '0;
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= eth_in_valid & gather_total >= 4'd4;
+      if (eth_in_valid) begin
+        if (gather_total >= 4'd4) begin
+          word <= gather_in[55:24];
+          gather <= {gather_in[23:0], 32'd0};
+          gather_count <= 3'(gather_total - 4'd4);
+        end else begin
+          gather <= gather_in;
+          gather_count <= 3'(gather_total);
+        end
+      end
+    end
+  end
+
+  // CANDIDATE HEADERS
+  // Candidate e ends at byte e of the newest word, so it spans the previous word from byte e + 1.
+  logic [31:0] previous;
+  logic [63:0] window;
+  logic [3:0] candidate_good, candidate_chec;
+  logic [3:0][15:0] candidate_pli;
+
+  assign window = {previous, word};
+
+  always_comb
+    for (int e = 0; e < 4; e++) begin
+      logic [31:0] header;
+      header = window[55 - 8 * e -: 32] ^ CORE_HEADER_MASK;
+      candidate_pli[e] = header[31:16];
+      candidate_chec[e] = chec(header[31:16]) == header[15:0];
+      candidate_good[e] = candidate_chec[e]
+                        & (header[31:16] == 16'd0
+                           | header[30:16] >= 15'(PLI_MIN) & header[30:16] <= 15'(PLI_MAX));
+    end
+
+  logic checked_valid;
+  logic [31:0] checked_word;
+  logic [3:0] checked_good, checked_chec;
+  logic [3:0][15:0] checked_pli;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous <= '0;
+      checked_valid <= 1'b0;
+    end else begin
+      checked_valid <= word_valid;
+      if (word_valid) previous <= word;
+    end
+    checked_word <= word;
+    checked_good <= candidate_good;
+    checked_chec <= candidate_chec;
+    checked_pli <= candidate_pli;
+  end
+
+  // DELINEATION
+  // next_end counts from the first byte of the coming word to the last byte of the next header.
+  logic [11:0] next_end;
+
+  logic header_here, accept, fail, found, has_header;
+  logic [1:0] expected, found_at, header_at;
+  logic [3:0] hunt_mask, hunting;
+  logic [10:0] length;
+  logic [1:0] low;
+  logic [2:0] count;
+  logic [1:0] state_next;
+
+  assign expected = next_end[1:0];
+  assign header_here = state != HUNT & next_end < 12'd4;
+  assign accept = header_here & checked_good[expected];
+  assign fail = header_here & ~checked_good[expected];
+
+  always_comb begin
+    hunt_mask = '0;
+    if (state == HUNT) hunt_mask = 4'b1111;
+    else if (fail) hunt_mask = 4'b1110 << expected;
+    hunting = checked_good & hunt_mask;
+    found = |hunting;
+    found_at = hunting[0] ? 2'd0 : hunting[1] ? 2'd1 : hunting[2] ? 2'd2 : 2'd3;
+    has_header = accept | found;
+    header_at = accept ? expected : found_at;
+    length = checked_pli[header_at][10:0];
+
+    if (has_header) begin
+      low = header_at + 2'd1;
+      count = length == 11'd0 ? 3'd0 : 3'd3 - 3'(header_at);
+    end else if (state != HUNT & ~fail) begin
+      low = 2'd0;
+      count = next_end >= 12'd7 ? 3'd4 : 3'(next_end - 12'd3);
+    end else begin
+      low = 2'd0;
+      count = 3'd0;
+    end
+
+    state_next = state;
+    if (accept) state_next = SYNC;
+    else if (found) state_next = PRESYNC;
+    else if (fail) state_next = HUNT;
+  end
+
+  logic payload_valid, payload_start, payload_deliver, payload_port;
+  logic [31:0] payload;
+  logic [2:0] payload_count;
+  logic [10:0] payload_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= HUNT;
+      next_end <= '0;
+      payload_valid <= 1'b0;
+      loss_event <= 1'b0;
+      chec_event <= 1'b0;
+    end else begin
+      payload_valid <= checked_valid;
+      loss_event <= checked_valid & fail & state == SYNC;
+      chec_event <= checked_valid & fail & state == SYNC & ~checked_chec[expected];
+      if (checked_valid) begin
+        state <= state_next;
+        if (has_header) next_end <= 12'(header_at) + 12'(length);
+        else next_end <= next_end - 12'd4;
+      end
+    end
+    payload <= checked_word << {low, 3'd0};
+    payload_count <= count;
+    payload_start <= has_header & length != 11'd0;
+    payload_deliver <= accept;
+    payload_port <= checked_pli[header_at][15];
+    payload_length <= length;
+  end
+
+  // DESCRAMBLER
+  logic [42:0] history;
+  logic [31:0] clear;
+
+  assign clear = payload ^ history[42:11];
+
+  always_ff @(posedge clk)
+    if (rst) history <= '0;
+    else if (payload_valid)
+      case (payload_count)
+        3'd1:    history <= {history[34:0], payload[31:24]};
+        3'd2:    history <= {history[26:0], payload[31:16]};
+        3'd3:    history <= {history[18:0], payload[31:8]};
+        3'd4:    history <= {history[10:0], payload};
+        default: ;
+      endcase
+
+  // FRAME ASSEMBLY
+  // The FCS is taken over the frame padded in front to whole words, so the CRC only ever
+  // steps by a word; the padding is absorbed by the start value. The frame toward the
+  // transmitter is assembled separately from its first byte, and its last word waits for
+  // the FCS verdict.
+  logic active, port;
+  logic [10:0] data_left;
+  logic [9:0] crc_left;
+  logic [31:0] crc;
+  logic [55:0] crc_gather, out_gather;
+  logic [2:0] crc_count, out_count;
+  logic held, first;
+  logic [31:0] held_word;
+  logic [1:0] held_bytes;
+
+  logic a_active, a_first, a_held;
+  logic [10:0] a_data_left;
+  logic [9:0] a_crc_left;
+  logic [31:0] a_crc;
+  logic [55:0] a_crc_gather, a_out_gather, crc_in, out_in, in_bytes, data_bytes;
+  logic [2:0] a_crc_count, a_out_count, in_count, data_count;
+  logic [3:0] crc_total, out_total;
+  logic [1:0] zeros;
+  logic crc_step, verdict, verdict_good, emit, complete;
+
+  always_comb begin
+    a_active = active;
+    a_first = first;
+    a_held = held;
+    a_data_left = data_left;
+    a_crc_left = crc_left;
+    a_crc = crc;
+    a_crc_gather = crc_gather;
+    a_crc_count = crc_count;
+    a_out_gather = out_gather;
+    a_out_count = out_count;
+    zeros = 2'd0 - payload_length[1:0];
+    if (payload_valid & payload_start) begin
+      a_active = payload_deliver;
+      a_first = 1'b1;
+      a_data_left = payload_length - 11'd4;
+      a_crc_left = 10'((12'(payload_length) + 12'(zeros)) >> 2);
+      a_crc = crc32_start(zeros);
+      a_crc_gather = '0;
+      a_crc_count = 3'(zeros);
+      a_out_gather = '0;
+      a_out_count = '0;
+    end
+
+    in_count = payload_valid & a_active ? payload_count : 3'd0;
+    in_bytes = {clear, 24'd0};
+    for (int i = 0; i < 4; i++) if (3'(i) >= in_count) in_bytes[55 - 8 * i -: 8] = 8'd0;
+    data_count = 11'(in_count) > a_data_left ? 3'(a_data_left) : in_count;
+    data_bytes = in_bytes;
+    for (int i = 0; i < 4; i++) if (3'(i) >= data_count) data_bytes[55 - 8 * i -: 8] = 8'd0;
+
+    crc_in = a_crc_gather | (in_bytes >> {a_crc_count[1:0], 3'd0});
+    crc_total = 4'(a_crc_count) + 4'(in_count);
+    crc_step = a_active & crc_total >= 4'd4;
+    verdict = crc_step & a_crc_left == 10'd1;
+    verdict_good = crc32_word(a_crc, crc_in[55:24]) == FCS_RESIDUE;
+
+    out_in = a_out_gather | (data_bytes >> {a_out_count[1:0], 3'd0});
+    out_total = 4'(a_out_count) + 4'(data_count);
+    complete = data_count != 3'd0 & a_data_left == 11'(data_count);
+    emit = a_active & out_total >= 4'd4 & ~(complete & out_total == 4'd4);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      held <= 1'b0;
+      wr_valid <= '0;
+      fcs_event <= '0;
+    end else begin
+      active <= a_active & ~verdict;
+      held <= (a_held | complete) & ~verdict;
+      wr_valid <= '0;
+      fcs_event <= '0;
+      if (verdict) begin
+        wr_valid[port] <= 1'b1;
+        fcs_event[port] <= ~verdict_good;
+      end else if (emit) begin
+        wr_valid[payload_start ? payload_port : port] <= 1'b1;
+      end
+    end
+
+    if (payload_valid & payload_start) port <= payload_port;
+    first <= a_first & ~emit;
+    data_left <= a_data_left - 11'(data_count);
+    crc_left <= a_crc_left - 10'(crc_step);
+    if (crc_step) crc <= crc32_word(a_crc, crc_in[55:24]);
+    else crc <= a_crc;
+    crc_gather <= crc_step ? {crc_in[23:0], 32'd0} : crc_in;
+    crc_count <= 3'(crc_total - (crc_step ? 4'd4 : 4'd0));
+
+    if (complete) begin
+      held_word <= out_total > 4'd4 ? {out_in[23:0], 8'd0} : out_in[55:24];
+      held_bytes <= 2'(out_total);
+    end
+    out_gather <= emit ? {out_in[23:0], 32'd0} : out_in;
+    if (complete) out_count <= '0;
+    else out_count <= 3'(out_total - (emit ? 4'd4 : 4'd0));
+
+    wr_first <= ~verdict & a_first;
+    wr_last <= verdict;
+    wr_good <= verdict & verdict_good;
+    wr_last_bytes <= held_bytes;
+    wr_data <= verdict ? held_word : out_in[55:24];
+  end
+
+endmodule

@@ -1,0 +1,130 @@
+// Store-and-forward FIFO of two frames between the SDRAM reads and the GFP encapsulator.
+module prefetch_fifo (
+  input  logic             clk,
+  input  logic             rst,
+
+  // read data, descriptor first
+  input  logic             push,
+  input  logic             push_first,
+  input  logic             push_last,
+  input  logic [31:0]      push_data,
+  input  logic             purge,
+  output logic [1:0]       frames,                 // complete frames not yet fully read out
+  output logic [7:0][1:0]  dropped,                // frames of each class a purge now drops
+
+  // encapsulator
+  output logic             frame_valid,
+  output logic [19:0]      frame_descriptor,
+  input  logic             frame_start,
+  output logic             word_valid,
+  output logic [31:0]      word_data,
+  input  logic             word_ready
+);
+
+  // DATA STORE
+  // 1,024 words hold two frames of 2,000 bytes; descriptors travel in the tags.
+  (* ram_style = "block" *) logic [31:0] memory [1024];
+  logic [10:0] write_pointer, read_pointer;
+  logic data_valid, fetch, take, write;
+
+  assign write = push & ~push_first;
+  assign take = word_valid & word_ready;
+  assign fetch = read_pointer != write_pointer & (~data_valid | word_ready);
+  assign word_valid = data_valid;
+
+  always_ff @(posedge clk) begin
+    if (write) memory[write_pointer[9:0]] <= push_data;
+    if (fetch) word_data <= memory[read_pointer[9:0]];
+  end
+
+  // TAGS
+  logic [1:0] tag_count;
+  logic [19:0] tag_descriptor [2];
+  logic [10:0] tag_end [2];
+  logic [19:0] incoming;
+  logic sending;
+  logic [10:0] sending_end;
+
+  assign frame_valid = tag_count != 2'd0;
+  assign frame_descriptor = tag_descriptor[0];
+  assign frames = tag_count + 2'(sending);
+
+  // Tags left after this cycle's start are the ones a purge drops.
+  always_comb begin
+    dropped = '0;
+    if (tag_count == 2'd2 | (tag_count == 2'd1 & ~frame_start))
+      dropped[frame_start ? tag_descriptor[1][18:16] : tag_descriptor[0][18:16]] += 2'd1;
+    if (tag_count == 2'd2 & ~frame_start) dropped[tag_descriptor[1][18:16]] += 2'd1;
+  end
+
+  // NEXT STATE
+  logic sending_next;
+  logic [10:0] sending_end_next, read_next, base;
+  logic data_valid_next;
+
+  always_comb begin
+    sending_next = sending;
+    sending_end_next = sending_end;
+    if (take & read_pointer == sending_end) sending_next = 1'b0;
+    if (frame_start) begin
+      sending_next = 1'b1;
+      sending_end_next = tag_end[0];
+    end
+    read_next = read_pointer + 11'(fetch);
+    data_valid_next = fetch | (data_valid & ~word_ready);
+    base = read_next - 11'(data_valid_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      data_valid <= 1'b0;
+      tag_count <= '0;
+      sending <= 1'b0;
+    end else begin
+      sending <= sending_next;
+      sending_end <= sending_end_next;
+
+      if (purge) begin
+        tag_count <= '0;
+        if (sending_next) begin
+          write_pointer <= sending_end_next;
+          read_pointer <= read_next;
+          data_valid <= data_valid_next;
+        end else begin
+          write_pointer <= base;
+          read_pointer <= base;
+          data_valid <= 1'b0;
+        end
+      end else begin
+        write_pointer <= write_pointer + 11'(write);
+        read_pointer <= read_next;
+        data_valid <= data_valid_next;
+
+        case ({frame_start, push & push_last})
+          2'b10: begin
+            tag_count <= tag_count - 2'd1;
+            tag_descriptor[0] <= tag_descriptor[1];
+            tag_end[0] <= tag_end[1];
+          end
+          2'b01: begin
+            tag_count <= tag_count + 2'd1;
+            tag_descriptor[tag_count[0]] <= incoming;
+            tag_end[tag_count[0]] <= write_pointer + 11'd1;
+          end
+          2'b11: begin
+            tag_descriptor[0] <= tag_count == 2'd2 ? tag_descriptor[1] : incoming;
+            tag_end[0] <= tag_count == 2'd2 ? tag_end[1] : write_pointer + 11'd1;
+            tag_descriptor[1] <= incoming;
+            tag_end[1] <= write_pointer + 11'd1;
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    if (push & push_first) incoming <= push_data[19:0];
+  end
+
+endmodule

@@ -1,0 +1,390 @@
+// Ring table, four-operation pointer pipeline and the crossings toward the SDRAM controller.
+module queue_manager
+  import queue_pkg::*;
+(
+  input  logic                   core_clk,
+  input  logic                   core_rst,
+
+  // receive FIFOs
+  input  logic [1:0]             rx_valid,
+  output logic [1:0]             rx_ready,
+  input  logic [1:0][31:0]       rx_data,
+  input  logic [7:0][5:0]        class_threshold,
+
+  // prefetch FIFO
+  output logic                   prefetch_push,
+  output logic                   prefetch_first,
+  output logic                   prefetch_last,
+  output logic [31:0]            prefetch_data,
+  output logic                   prefetch_purge,
+  input  logic [1:0]             prefetch_frames,
+  input  logic [7:0][1:0]        prefetch_dropped,
+
+  // status and events
+  output logic [14:0]            total_slots,
+  output logic                   rings_ready,
+  output logic [7:0][11:0]       ring_used,
+  output logic                   refused_valid,
+  output logic                   refused_port,
+  output logic [2:0]             refused_class,
+  output logic                   lost_valid,
+  output logic [7:0][12:0]       lost_frames,
+  output logic                   commit_fault,
+
+  // memory side
+  input  logic                   mem_clk,
+  input  logic                   mem_rst,
+  output logic                   command_valid,
+  input  logic                   command_ready,
+  output logic                   command_write,
+  output logic [2:0]             command_class,
+  output logic [10:0]            command_slot,
+  output logic [8:0]             command_words,
+  output logic                   wdata_valid,
+  input  logic                   wdata_ready,
+  output logic [31:0]            wdata,
+  output logic [9:0]             wdata_level,
+  input  logic                   done_valid,
+  output logic                   done_ready,
+  input  logic [2:0]             done_class,
+  input  logic [10:0]            done_slot,
+  input  logic                   rdata_valid,
+  input  logic [31:0]            rdata,
+  input  logic                   rdata_last,
+  input  logic [2:0]             rdata_class,
+  input  logic [10:0]            rdata_slot,
+  output logic [9:0]             rdata_space
+);
+
+  localparam int COMMAND_DEPTH_LOG2 = 2;
+  localparam int COMMAND_DEPTH = 2 ** COMMAND_DEPTH_LOG2;
+
+  // CROSSING FIFOS
+  logic command_push, command_room;
+  logic [23:0] command_entry, command_head;
+  logic [COMMAND_DEPTH_LOG2:0] command_level;
+  logic command_mem_valid;
+  logic [COMMAND_DEPTH_LOG2:0] command_mem_level;
+
+  async_fifo #(.WIDTH(24), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .BLOCK_RAM(1'b0)) command_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(command_push), .wr_ready(command_room),
+    .wr_data(command_entry), .wr_level(command_level),
+    .rd_clk(mem_clk), .rd_rst(mem_rst), .rd_valid(command_mem_valid), .rd_ready(command_ready),
+    .rd_data(command_head), .rd_level(command_mem_level)
+  );
+
+  assign command_valid = command_mem_valid;
+  assign {command_write, command_class, command_slot, command_words} = command_head;
+
+  logic wdata_push, wdata_room;
+  logic [31:0] wdata_word;
+  logic [10:0] wdata_core_level, wdata_mem_level;
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(10), .BLOCK_RAM(1'b1)) wdata_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(wdata_push), .wr_ready(wdata_room),
+    .wr_data(wdata_word), .wr_level(wdata_core_level),
+    .rd_clk(mem_clk), .rd_rst(mem_rst), .rd_valid(wdata_valid), .rd_ready(wdata_ready),
+    .rd_data(wdata), .rd_level(wdata_mem_level)
+  );
+
+  logic done_core_valid, done_take;
+  logic [13:0] done_head;
+  logic [4:0] done_core_level, done_mem_level;
+
+  async_fifo #(.WIDTH(14), .DEPTH_LOG2(4), .BLOCK_RAM(1'b0)) done_fifo (
+    .wr_clk(mem_clk), .wr_rst(mem_rst), .wr_valid(done_valid), .wr_ready(done_ready),
+    .wr_data({done_class, done_slot}), .wr_level(done_mem_level),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(done_core_valid), .rd_ready(done_take),
+    .rd_data(done_head), .rd_level(done_core_level)
+  );
+
+  logic rdata_room, rdata_core_valid, rdata_take;
+  logic [46:0] rdata_head;
+  logic [9:0] rdata_mem_level, rdata_core_level;
+
+  async_fifo #(.WIDTH(47), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) rdata_fifo (
+    .wr_clk(mem_clk), .wr_rst(mem_rst), .wr_valid(rdata_valid), .wr_ready(rdata_room),
+    .wr_data({rdata_last, rdata_class, rdata_slot, rdata}), .wr_level(rdata_mem_level),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rdata_core_valid), .rd_ready(rdata_take),
+    .rd_data(rdata_head), .rd_level(rdata_core_level)
+  );
+
+  // MEMORY SIDE LEVELS
+  // Both are registered toward the far SDRAM pins. Each is taken after this cycle's transfer
+  // and before later arrivals, so it can only understate what the controller may use.
+  logic [10:0] wdata_after;
+  logic [9:0] rdata_after;
+  logic rdata_held;
+
+  assign wdata_after = wdata_mem_level + 11'(wdata_valid) - 11'(wdata_valid & wdata_ready);
+  assign rdata_after = rdata_mem_level + 10'(rdata_valid & rdata_room);
+  assign rdata_held = ~rdata_room & ~rdata_mem_level[9];
+
+  always_ff @(posedge mem_clk) begin
+    if (mem_rst) begin
+      wdata_level <= '0;
+      rdata_space <= '0;
+    end else begin
+      wdata_level <= wdata_after[10] ? 10'd1023 : wdata_after[9:0];
+      rdata_space <= rdata_held ? 10'd0 : 10'd512 - rdata_after;
+    end
+  end
+
+  // RING LOSS
+  // Either write side holds while the memory side of its FIFO is in reset or in its handshake.
+  // The return FIFOs start to hold within a cycle of these, and anything they deliver while the
+  // rings are lost is taken and dropped.
+  logic losing, lost_before, loss_start;
+
+  assign losing = (~command_room & ~command_level[COMMAND_DEPTH_LOG2])
+                | (~wdata_room & ~wdata_core_level[10]);
+  assign loss_start = losing & ~lost_before;
+  assign rings_ready = ~losing;
+
+  always_ff @(posedge core_clk)
+    if (core_rst) lost_before <= 1'b1;
+    else lost_before <= losing;
+
+  // TABLE AND STAGES
+  ring_entry_t ring_table [CLASSES];
+  logic [14:0] total;
+
+  logic        stage1_valid, stage2_valid;
+  operation_t  stage1_kind, stage2_kind;
+  logic [2:0]  stage1_queue, stage2_queue;
+  logic [10:0] stage1_slot, stage2_slot;
+  logic [19:0] stage1_descriptor, stage2_descriptor;
+  ring_entry_t stage2_entry, stage2_result, stage1_entry;
+
+  assign total_slots = total;
+
+  always_comb
+    for (int c = 0; c < CLASSES; c++) ring_used[c] = ring_table[c].used;
+
+  // STAGE 0 SELECTION
+  logic [1:0] reads_out;
+  logic enqueue_busy, last_port;
+  logic rdata_last_head;
+  logic [2:0] done_queue, rdata_queue;
+  logic [10:0] done_slot_head, rdata_slot_head;
+  logic [7:0] ring_waiting;
+  logic [2:0] top_ring;
+  logic credit, prefetch_credit;
+  logic select_commit, select_release, select_dequeue, select_enqueue;
+  logic enqueue_port;
+  logic [1:0] issuing;
+
+  assign {done_queue, done_slot_head} = done_head;
+  assign rdata_last_head = rdata_head[46];
+  assign {rdata_queue, rdata_slot_head} = rdata_head[45:32];
+
+  always_comb begin
+    top_ring = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      ring_waiting[c] = ring_table[c].read != ring_table[c].commit;
+      if (ring_waiting[c]) top_ring = 3'(c);
+    end
+  end
+
+  // Stage 2 pushes at the end of this cycle, so it is not in the level yet.
+  logic stage1_issuing, stage2_issuing;
+
+  assign stage1_issuing = stage1_valid & (stage1_kind == OP_DEQUEUE | stage1_kind == OP_ENQUEUE);
+  assign stage2_issuing = stage2_valid & (stage2_kind == OP_DEQUEUE | stage2_kind == OP_ENQUEUE);
+  assign issuing = 2'(stage1_issuing) + 2'(stage2_issuing);
+  assign credit = 4'(command_level) + 4'(issuing) < 4'(COMMAND_DEPTH);
+  assign prefetch_credit = 3'(prefetch_frames) + 3'(reads_out) < 3'd2;
+
+  assign enqueue_port = rx_valid[~last_port] ? ~last_port : last_port;
+
+  assign select_commit = ~losing & done_core_valid;
+  assign select_release = ~losing & ~done_core_valid & rdata_core_valid & rdata_last_head;
+  assign select_dequeue = ~losing & ~done_core_valid & ~(rdata_core_valid & rdata_last_head)
+                        & credit & prefetch_credit & (|ring_waiting);
+  assign select_enqueue = ~losing & ~done_core_valid & ~(rdata_core_valid & rdata_last_head)
+                        & ~(credit & prefetch_credit & (|ring_waiting))
+                        & credit & ~enqueue_busy & (|rx_valid);
+
+  assign done_take = select_commit | (losing & done_core_valid);
+
+  // STAGE 1 TABLE READ WITH BYPASS
+  always_comb
+    if (stage2_valid & ~losing & stage2_queue == stage1_queue) stage1_entry = stage2_result;
+    else stage1_entry = ring_table[stage1_queue];
+
+  // STAGE 2 RESULT
+  logic admit, cancel, commit_match;
+  logic [14:0] threshold;
+  logic [8:0] words;
+
+  assign threshold = {class_threshold[stage2_queue], 9'd0};
+  assign admit = stage2_valid & stage2_kind == OP_ENQUEUE & ~losing
+               & ~stage2_entry.used[11] & total < threshold;
+  assign cancel = stage2_entry.read == stage2_entry.commit;
+  assign commit_match = stage2_slot == stage2_entry.commit[10:0];
+  assign words = frame_words(stage2_descriptor[15:0]);
+
+  always_comb begin
+    stage2_result = stage2_entry;
+    case (stage2_kind)
+      OP_COMMIT:  if (commit_match) stage2_result.commit = stage2_entry.commit + 12'd1;
+      OP_RELEASE: stage2_result.used = stage2_entry.used - 12'd1;
+      OP_DEQUEUE: if (!cancel) stage2_result.read = stage2_entry.read + 12'd1;
+      OP_ENQUEUE:
+        if (admit) begin
+          stage2_result.write = stage2_entry.write + 12'd1;
+          stage2_result.used = stage2_entry.used + 12'd1;
+        end
+    endcase
+  end
+
+  assign command_push = stage2_valid & ~losing & (admit | (stage2_kind == OP_DEQUEUE & ~cancel));
+  assign command_entry = admit ? {1'b1, stage2_queue, stage2_entry.write[10:0], words + 9'd1}
+                               : {1'b0, stage2_queue, stage2_entry.read[10:0], 9'd0};
+
+  assign refused_valid = stage2_valid & stage2_kind == OP_ENQUEUE & ~admit;
+  assign refused_port = stage2_descriptor[19];
+  assign refused_class = stage2_queue;
+  assign commit_fault = stage2_valid & ~losing & stage2_kind == OP_COMMIT & ~commit_match;
+
+  // PIPELINE REGISTERS
+  // Operations in flight drain through stage 2 during a ring loss with every effect held off,
+  // so an enqueue there is refused and its frame is read out of the receive FIFO.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= select_commit | select_release | select_dequeue | select_enqueue;
+      stage2_valid <= stage1_valid;
+    end
+
+    case (1'b1)
+      select_commit:  {stage1_kind, stage1_queue, stage1_slot} <= {OP_COMMIT, done_queue, done_slot_head};
+      select_release: {stage1_kind, stage1_queue, stage1_slot} <= {OP_RELEASE, rdata_queue, rdata_slot_head};
+      select_dequeue: {stage1_kind, stage1_queue} <= {OP_DEQUEUE, top_ring};
+      default:        {stage1_kind, stage1_queue} <= {OP_ENQUEUE, rx_data[enqueue_port][18:16]};
+    endcase
+    stage1_descriptor <= rx_data[enqueue_port][19:0];
+
+    stage2_kind <= stage1_kind;
+    stage2_queue <= stage1_queue;
+    stage2_slot <= stage1_slot;
+    stage2_descriptor <= stage1_descriptor;
+    stage2_entry <= stage1_entry;
+  end
+
+  // TABLE WRITE BACK
+  always_ff @(posedge core_clk) begin
+    if (core_rst | losing) begin
+      for (int c = 0; c < CLASSES; c++) ring_table[c] <= '0;
+      total <= '0;
+    end else if (stage2_valid) begin
+      ring_table[stage2_queue] <= stage2_result;
+      if (admit) total <= total + 15'd1;
+      else if (stage2_kind == OP_RELEASE) total <= total - 15'd1;
+    end
+  end
+
+  // CREDITS
+  logic cancelled;
+
+  assign cancelled = stage2_valid & stage2_kind == OP_DEQUEUE & cancel;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | losing) begin
+      reads_out <= '0;
+    end else begin
+      reads_out <= reads_out + 2'(select_dequeue)
+                 - 2'(cancelled) - 2'(select_release);
+    end
+  end
+
+  // ENQUEUE COPY
+  // The descriptor goes to slot word 0, then the frame words follow. A refused frame, or the
+  // rest of one caught by a ring loss, is read out of its receive FIFO and dropped.
+  logic copy_active, copy_header, copy_skip, copy_port;
+  logic [8:0] copy_left;
+  logic [19:0] copy_descriptor;
+  logic copy_drop, header_moved, word_moved;
+
+  assign copy_drop = copy_skip | losing;
+  assign header_moved = copy_active & copy_header & (copy_drop | wdata_room);
+  assign word_moved = copy_active & ~copy_header & rx_valid[copy_port] & (copy_drop | wdata_room);
+  assign wdata_push = copy_active & ~copy_drop & (copy_header | rx_valid[copy_port]);
+  assign wdata_word = copy_header ? {12'd0, copy_descriptor} : rx_data[copy_port];
+
+  always_comb begin
+    rx_ready = '0;
+    if (select_enqueue) rx_ready[enqueue_port] = 1'b1;
+    if (copy_active & ~copy_header & (copy_drop | wdata_room)) rx_ready[copy_port] = 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      copy_active <= 1'b0;
+      enqueue_busy <= 1'b0;
+      last_port <= 1'b1;
+    end else begin
+      if (select_enqueue) begin
+        enqueue_busy <= 1'b1;
+        last_port <= enqueue_port;
+      end else if (word_moved & copy_left == 9'd1) begin
+        enqueue_busy <= 1'b0;
+      end
+
+      if (stage2_valid & stage2_kind == OP_ENQUEUE) begin
+        copy_active <= 1'b1;
+        copy_header <= admit;
+        copy_skip <= ~admit;
+        copy_left <= words;
+      end else begin
+        if (header_moved) copy_header <= 1'b0;
+        if (word_moved) begin
+          copy_left <= copy_left - 9'd1;
+          if (copy_left == 9'd1) copy_active <= 1'b0;
+        end
+        if (losing) copy_skip <= 1'b1;
+      end
+    end
+
+    if (stage2_valid & stage2_kind == OP_ENQUEUE) begin
+      copy_port <= stage2_descriptor[19];
+      copy_descriptor <= stage2_descriptor;
+    end
+  end
+
+  // READ DATA TO PREFETCH
+  logic rdata_expect_first;
+
+  assign rdata_take = rdata_core_valid & (losing | ~rdata_last_head | select_release);
+  assign prefetch_push = rdata_take & ~losing;
+  assign prefetch_first = rdata_expect_first;
+  assign prefetch_last = rdata_last_head;
+  assign prefetch_data = rdata_head[31:0];
+  assign prefetch_purge = loss_start;
+
+  always_ff @(posedge core_clk)
+    if (core_rst | losing) rdata_expect_first <= 1'b1;
+    else if (rdata_take) rdata_expect_first <= rdata_last_head;
+
+  // LOST FRAMES
+  // A release in flight has already put its frame in the prefetch FIFO, where the purge counts it.
+  logic stage1_release, stage2_release;
+
+  assign stage1_release = stage1_valid & stage1_kind == OP_RELEASE;
+  assign stage2_release = stage2_valid & stage2_kind == OP_RELEASE;
+
+  always_comb
+    for (int c = 0; c < CLASSES; c++)
+      lost_frames[c] = 13'(ring_table[c].used) + 13'(prefetch_dropped[c])
+                     - 13'(stage1_release && stage1_queue == 3'(c))
+                     - 13'(stage2_release && stage2_queue == 3'(c));
+  assign lost_valid = loss_start;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{command_mem_level, done_mem_level, done_core_level, rdata_core_level, wdata_core_level[9:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
