@@ -9,6 +9,7 @@ module sdram_model #(
   parameter real T_RAS_MAX = 100000.0,
   parameter real T_RRD = 12.0,
   parameter real T_REFI = 7800.0,
+  parameter int  POSTPONED_REFRESHES = 8,
   parameter real T_POWER_UP = 100000.0,
   parameter int  POWER_UP_REFRESHES = 2,
   parameter int  WR_CLOCKS = 2,
@@ -99,6 +100,9 @@ module sdram_model #(
   real last_mode = NEVER;
   longint mode_edge = -100;
   real max_refresh_gap = 0.0;
+  real refresh_epoch = NEVER;         // start of the refresh account, at the end of power-up
+  longint refreshes_since = 0;
+  longint max_owed = 0;
   bit refresh_late = 0;
 
   longint edge_number = 0;
@@ -106,7 +110,12 @@ module sdram_model #(
   real period = 10.0;
 
   longint commands [16];
+
+  function automatic longint refresh_count();
+    return commands[REFRESH_COMMAND];
+  endfunction
   longint words_read = 0, words_written = 0;
+  longint hidden_activates = 0;       // opened while a burst held the data bus
 
   // STORAGE
   logic [31:0] storage [int unsigned];
@@ -120,6 +129,10 @@ module sdram_model #(
     int unsigned key = location(bank, row, column);
     if (storage.exists(key)) return storage[key];
     return {9'h1A5, key[22:0]};
+  endfunction
+
+  function automatic void poke(logic [1:0] bank, logic [11:0] row, logic [8:0] column, logic [31:0] word);
+    storage[location(bank, row, column)] = word;
   endfunction
 
   function automatic bit written(logic [1:0] bank, logic [11:0] row, logic [8:0] column);
@@ -259,6 +272,7 @@ module sdram_model #(
         since(TRC, last_refresh, T_RFC, $sformatf("%s, refresh", what));
         since(TRRD, last_activate, T_RRD, $sformatf("%s, activate of another bank", what));
         if (a[12]) fail(BANK_STATE, $sformatf("%s with row bit 12 set", what));
+        if (write_left > 0 || out_word.size() > 0) hidden_activates++;
         open_row[bank] = 1;
         row_of[bank] = a[11:0];
         activated_at[bank] = edge_time;
@@ -314,7 +328,7 @@ module sdram_model #(
         if (phase == READY && last_refresh > NEVER && edge_time - last_refresh > max_refresh_gap)
           max_refresh_gap = edge_time - last_refresh;
         last_refresh = edge_time;
-        refresh_late = 0;
+        if (phase == READY) refreshes_since++;
         if (phase == PRECHARGED) init_refreshes++;
       end
 
@@ -339,6 +353,8 @@ module sdram_model #(
     if (phase == PRECHARGED && init_refreshes >= POWER_UP_REFRESHES && init_mode) begin
       phase = READY;
       initializations++;
+      refresh_epoch = edge_time;
+      refreshes_since = 0;
     end
   endfunction
 
@@ -382,9 +398,18 @@ module sdram_model #(
     end
 
     // refresh and row open limits
-    if (phase == READY && !refresh_late && last_refresh > NEVER && edge_time - last_refresh > T_REFI + SLACK) begin
-      fail(REFRESH, $sformatf("no refresh for %0.2f us", (edge_time - last_refresh) / 1000.0));
-      refresh_late = 1;
+    // One refresh is owed every T_REFI from the end of power-up, and up to POSTPONED_REFRESHES
+    // may be owed at a time. Refreshes pulled in earn at most as many intervals of credit.
+    if (phase == READY) begin
+      longint required, owed;
+      required = longint'($floor((edge_time - refresh_epoch) / T_REFI));
+      if (refreshes_since > required + POSTPONED_REFRESHES) refreshes_since = required + POSTPONED_REFRESHES;
+      owed = required - refreshes_since;
+      if (owed > max_owed) max_owed = owed;
+      if (owed > POSTPONED_REFRESHES && !refresh_late)
+        fail(REFRESH, $sformatf("%0d refreshes owed at %0.2f us a refresh, the last %0.2f us ago", owed,
+                                T_REFI / 1000.0, (edge_time - last_refresh) / 1000.0));
+      refresh_late = owed > POSTPONED_REFRESHES;
     end
     for (int b = 0; b < 4; b++)
       if (phase != WAITING && open_row[b] && edge_time - activated_at[b] > T_RAS_MAX) begin

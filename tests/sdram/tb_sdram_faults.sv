@@ -207,7 +207,7 @@ module tb_sdram_faults;
     for (int r = 0; r < 12; r++) begin
       round(16 * r);
       refresh();
-      if (fault == "refresh" && r == 6) idle(1000);
+      if (fault == "refresh" && r == 6) idle(20000);
     end
     idle(20);
     wait (played == slots.size());

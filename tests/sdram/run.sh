@@ -1,0 +1,97 @@
+#!/bin/bash
+# SDRAM controller tests: the part model's own selftest, then the controller bench in each test.
+# run.sh planted builds copies of the controller with one fault each and fails unless the bench catches every one.
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/sdram_tests
+library=$(yosys-config --datdir)/ecp5
+mkdir -p "$build"
+results=$build/results.txt
+: > "$results"
+start=$SECONDS
+
+bench_files=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
+             "$library/cells_sim.v" "$library/cells_ff.vh" rtl/top/sdram_pads.sv
+             tests/models/sdram_model.sv tests/sdram/sdram_board.sv tests/sdram/tb_sdram.sv)
+verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs
+                 -O2 -j 8 -DNO_INCLUDES -I"$library" --top-module tb_sdram)
+
+if [ "${1:-}" = planted ]; then
+  # name|test|message the bench must print|sed
+  faults=("read_one_early|frames|written|s/\(READ_DELAY = [0-9]*\)/\1 - 1/"
+          "rows_swapped|frames|not at bank|s/nxt_row <= {command_class, command_slot\[10:2\]}/nxt_row <= {command_slot[10:2], command_class}/"
+          "refresh_too_slow|efficiency|sdram refresh|s/\(REFRESH_INTERVAL = [0-9_]*\)/\1 + 250/"
+          "short_power_up|reset|sdram power_up|s/\(POWER_UP_CYCLES = [0-9_]*\)/\1 \/ 4/"
+          "done_names_issue|frames|completion of|s/done_slot <= issue_slot;/done_slot <= issue_slot ^ 11'd1;/")
+  for fault in "${faults[@]}"; do
+    IFS='|' read -r name test message expression <<< "$fault"
+    dir=$build/planted/$name
+    mkdir -p "$dir"
+    rm -f "$dir/run.log"
+    sed "$expression" rtl/queue/sdram_controller.sv > "$dir/sdram_controller.sv"
+    if cmp -s rtl/queue/sdram_controller.sv "$dir/sdram_controller.sv"; then
+      echo "FAIL $name: the planted fault no longer applies" | tee -a "$results"
+      continue
+    fi
+    ( verilator "${verilator_flags[@]}" -Mdir "$dir/obj" "${bench_files[@]}" "$dir/sdram_controller.sv" \
+        > "$dir/build.log" 2>&1 && timeout 600 "$dir/obj/Vtb_sdram" +test=$test > "$dir/run.log" 2>&1 ) &
+  done
+  wait
+  for fault in "${faults[@]}"; do
+    IFS='|' read -r name test message expression <<< "$fault"
+    dir=$build/planted/$name
+    grep -q "^FAIL $name:" "$results" && continue
+    [ -f "$dir/run.log" ] || { echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"; continue; }
+    if grep -q "^FAIL.*$message" "$dir/run.log"; then
+      echo "PASS $name: caught ($(grep -m 1 "^FAIL.*$message" "$dir/run.log" | cut -c 1-120))" | tee -a "$results"
+    else
+      echo "FAIL $name: not caught, see $dir/run.log" | tee -a "$results"
+    fi
+  done
+  failed=$(grep -c '^FAIL' "$results")
+  echo "$(grep -c '^PASS' "$results") caught, $failed failed in $((SECONDS - start)) s"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+if tests/sdram/selftest.sh > "$build/selftest.log" 2>&1; then
+  echo "PASS selftest ($(grep -c '^PASS' "$build/selftest.log") runs)" | tee -a "$results"
+else
+  grep '^FAIL' "$build/selftest.log"
+  echo "FAIL selftest: see $build/selftest.log" | tee -a "$results"
+fi
+
+if ! verilator "${verilator_flags[@]}" -Mdir "$build/bench" "${bench_files[@]}" rtl/queue/sdram_controller.sv \
+     > "$build/bench.log" 2>&1; then
+  echo "FAIL bench: not built, see $build/bench.log" | tee -a "$results"
+  grep -m 5 '%Error' "$build/bench.log"
+else
+  # name plusargs
+  runs=("frames +test=frames"
+        "frames_throttled +test=frames +feed_percent=30 +drain_percent=40 +done_percent=60 +verilator+seed+7"
+        "order +test=order"
+        "efficiency +test=efficiency"
+        "reset +test=reset +verilator+seed+3")
+  for run in "${runs[@]}"; do
+    set -- $run
+    name=$1
+    shift
+    timeout 600 "$build/bench/Vtb_sdram" "$@" > "$build/$name.log" 2>&1 &
+  done
+  wait
+  for run in "${runs[@]}"; do
+    set -- $run
+    log=$build/$1.log
+    grep -E '^(FAIL|efficiency|summary|first)' "$log" | head -12
+    if tail -n 5 "$log" | grep -q '^PASS tb_sdram'; then
+      echo "PASS $1" | tee -a "$results"
+    else
+      echo "FAIL $1: see $log" | tee -a "$results"
+    fi
+  done
+fi
+
+failed=$(grep -c '^FAIL' "$results")
+echo "$(grep -c '^PASS' "$results") passed, $failed failed in $((SECONDS - start)) s"
+[ "$failed" -eq 0 ]
