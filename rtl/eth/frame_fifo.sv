@@ -37,10 +37,10 @@ module frame_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is a reduction of its own, so the decode maps to a shallow tree and not to a chain.
   function automatic logic [PTR-1:0] pointer_binary(input logic [PTR-1:0] gray);
     logic [PTR-1:0] value;
-    value[PTR-1] = gray[PTR-1];
-    for (int i = PTR - 2; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < PTR; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -124,7 +124,10 @@ module frame_fifo #(
 
   assign wr_free = (PTR'(1) << DEPTH_LOG2) - (committed - rd_pointer_at_wr);
   assign append_pointer = wr_start ? committed + PTR'(HEAD_WORDS) : write_pointer;
-  assign used = append_pointer - rd_pointer_at_wr;
+
+  // Room is judged from the write pointer alone to keep wr_start off the path. An append in the
+  // cycle of wr_start goes to the committed pointer, which is never above it.
+  assign used = write_pointer - rd_pointer_at_wr;
   assign room = ~used[DEPTH_LOG2];
   assign append_fail = wr_valid & (wr_hold | ~room);
   assign append = wr_valid & ~append_fail;
@@ -179,8 +182,18 @@ module frame_fifo #(
     if (rd_clear) committed_at_rd <= '0;
     else committed_at_rd <= pointer_binary(committed_gray_at_rd);
 
-  assign rd_available = ~rd_hold & (committed_at_rd != started);
-  assign drained = (committed_at_rd == started) & ~rd_busy;
+  // Both outcomes of this cycle's start are compared ahead, to keep the comparison off the
+  // fetch path.
+  logic waiting;
+  logic [PTR-1:0] started_next;
+
+  always_ff @(posedge rd_clk)
+    if (rd_clear) waiting <= 1'b0;
+    else if (rd_start & ~rd_hold) waiting <= committed_at_rd != started_next;
+    else waiting <= committed_at_rd != started;
+
+  assign rd_available = ~rd_hold & waiting;
+  assign drained = ~waiting & ~rd_busy;
   assign fetch = rd_fetch & ~rd_hold;
 
   always_ff @(posedge rd_clk)
@@ -188,6 +201,7 @@ module frame_fifo #(
       read_pointer <= '0;
       rd_gray <= '0;
       started <= '0;
+      started_next <= PTR'(1);
       done_frames <= '0;
       done_gray <= '0;
     end else if (~rd_hold) begin
@@ -195,7 +209,10 @@ module frame_fifo #(
         read_pointer <= read_pointer + 1'b1;
         rd_gray <= pointer_gray(read_pointer + 1'b1);
       end
-      if (rd_start) started <= started + 1'b1;
+      if (rd_start) begin
+        started <= started_next;
+        started_next <= started_next + 1'b1;
+      end
       if (rd_done) begin
         done_frames <= done_frames + 1'b1;
         done_gray <= pointer_gray(done_frames + 1'b1);
@@ -203,13 +220,22 @@ module frame_fifo #(
     end
 
   // STORAGE
+  // Writes pass one register before the RAM, to keep the pointer logic off its address pins. A
+  // committed word therefore lands one wr_clk cycle after the commit, while the reader cannot
+  // fetch it sooner than the three rd_clk cycles of the counter synchronizer and its decode.
   (* ram_style = "block" *) logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
   logic [DEPTH_LOG2-1:0] write_address;
+  logic [WIDTH-1:0] write_data;
+  logic write_enable;
 
-  assign write_address = head_write ? committed[DEPTH_LOG2-1:0] : append_pointer[DEPTH_LOG2-1:0];
+  always_ff @(posedge wr_clk) begin
+    write_enable <= append | head_write;
+    write_address <= head_write ? committed[DEPTH_LOG2-1:0] : append_pointer[DEPTH_LOG2-1:0];
+    write_data <= head_write ? wr_head : wr_data;
+  end
 
   always_ff @(posedge wr_clk)
-    if (append | head_write) memory[write_address] <= head_write ? wr_head : wr_data;
+    if (write_enable) memory[write_address] <= write_data;
 
   always_ff @(posedge rd_clk)
     if (fetch) rd_data <= memory[read_pointer[DEPTH_LOG2-1:0]];

@@ -111,6 +111,8 @@ module mac_receiver #(
   logic [2:0] byte14_pcp;                         // VLAN PCP or IPv4 version
   logic [3:0] byte14_low;                         // IPv6 traffic class [7:4]
   logic error_seen, oversize, fcs_good, ending;
+  logic full_length;                              // length has reached 2,000
+  logic runt;
 
   always_ff @(posedge rx_clk) begin
     if (sfd) begin
@@ -118,31 +120,51 @@ module mac_receiver #(
       crc <= '1;
       error_seen <= 1'b0;
       oversize <= 1'b0;
+      full_length <= 1'b0;
     end else if (frame_byte) begin
       if (length != '1) length <= length + 1'b1;
       crc <= crc_byte(crc, rx_byte);
       recent <= {recent[15:0], rx_byte};
       if (rx_error) error_seen <= 1'b1;
-      if (length >= MAX_LENGTH) oversize <= 1'b1;
+      if (length == MAX_LENGTH - 1'b1) full_length <= 1'b1;
+      if (full_length) oversize <= 1'b1;
       if (length == 11'd12) type_high <= rx_byte;
       if (length == 11'd13) type_low <= rx_byte;
       if (length == 11'd14) {byte14_pcp, byte14_low} <= {rx_byte[7:5], rx_byte[3:0]};
     end
     fcs_good <= crc == CRC_RESIDUE;
+    runt <= length < 11'd64;
     ending <= ~rx_rst & frame_end;
   end
 
   // CLASSIFICATION
   // Byte 15 completes every field that can set the class. The lookup and the FIFO decision take
-  // one registered cycle each, so the decision is made with the 18th byte.
+  // one registered cycle each, so the decision is made with the 18th byte. The free space it
+  // uses is two cycles old, which can only understate it.
   localparam int DEPTH_WORDS_LOG2 = 11;
   logic classify_fields, classify_decide, refused;
   logic is_vlan, is_ip;
   logic [2:0] pcp;
   logic [5:0] dscp;
   logic [2:0] frame_class;
-  logic [10:0] threshold;
-  logic [DEPTH_WORDS_LOG2:0] free_words;
+  logic [2:0] looked_up;
+  logic [7:0] class_fits;                         // free space suffices for class c
+  logic [DEPTH_WORDS_LOG2:0] free_words, free_seen;
+
+  // A frame of class c needs 2,000 + 768 (7 - c) bytes free. The descriptor word is counted with
+  // the frame, so class 7 asks for 501 words and a 2,000-byte frame always fits.
+  function automatic logic [10:0] class_words(input logic [2:0] class_number);
+    case (class_number)
+      3'd0: return 11'd1845;
+      3'd1: return 11'd1653;
+      3'd2: return 11'd1461;
+      3'd3: return 11'd1269;
+      3'd4: return 11'd1077;
+      3'd5: return 11'd885;
+      3'd6: return 11'd693;
+      default: return 11'd501;
+    endcase
+  endfunction
 
   always_ff @(posedge rx_clk) begin
     classify_fields <= ~rx_rst & frame_byte & (length == 11'd15);
@@ -156,16 +178,16 @@ module mac_receiver #(
     end
 
     if (sfd) frame_class <= map_copy[218:216];
-    else if (classify_fields)
-      frame_class <= is_vlan ? map_copy[192 + 3 * pcp +: 3] : is_ip ? map_copy[3 * dscp +: 3] : map_copy[218:216];
+    else if (classify_fields) frame_class <= looked_up;
+
+    free_seen <= free_words;
+    for (int c = 0; c < 8; c++) class_fits[c] <= free_seen >= {1'b0, class_words(3'(c))};
 
     if (sfd) refused <= 1'b0;
-    else if (classify_decide && free_words < {1'b0, threshold}) refused <= 1'b1;
+    else if (classify_decide && !class_fits[frame_class]) refused <= 1'b1;
   end
 
-  // A frame of class c needs 2,000 + 768 (7 - c) bytes free. The descriptor word is counted with
-  // the frame, so class 7 asks for 501 words and a 2,000-byte frame always fits.
-  assign threshold = 11'd501 + 11'd192 * {8'h0, 3'd7 - frame_class};
+  assign looked_up = is_vlan ? map_copy[192 + 3 * pcp +: 3] : is_ip ? map_copy[3 * dscp +: 3] : map_copy[218:216];
 
   // FIFO WRITE
   logic wr_committed;
@@ -175,7 +197,7 @@ module mac_receiver #(
   always_comb begin
     append = 1'b0;
     append_data = {recent, rx_byte};
-    if (frame_byte && length[1:0] == 2'd3 && length < MAX_LENGTH && !refused) append = 1'b1;
+    if (frame_byte && length[1:0] == 2'd3 && !full_length && !refused) append = 1'b1;
     if (frame_end && length[1:0] != 2'd0 && !oversize && !refused) begin
       append = 1'b1;
       case (length[1:0])
@@ -186,7 +208,7 @@ module mac_receiver #(
     end
   end
 
-  assign commit = ending & ~error_seen & ~oversize & (length >= 11'd64) & fcs_good & ~refused;
+  assign commit = ending & ~error_seen & ~oversize & ~runt & fcs_good & ~refused;
   assign descriptor = {12'h0, 1'(PORT), frame_class, 5'h0, length};
 
   // FIFO read side, below
@@ -225,7 +247,8 @@ module mac_receiver #(
   // therefore never reset.
   logic frame_open, lost_report;
   logic [3:0] report_code;
-  logic [14:0] report_in, report_out;
+  logic [14:0] report_in, report_out, frame_outcome;
+  logic frame_report;
   logic report_write, report_wr_ready, report_valid, report_ready;
 
   initial begin
@@ -238,19 +261,22 @@ module mac_receiver #(
     else if (!rx_rst && (ending || state != FRAME)) frame_open <= 1'b0;
 
     if (!rx_rst && frame_open && !ending && state != FRAME) lost_report <= 1'b1;
-    else if (report_write && !ending) lost_report <= 1'b0;
+    else if (report_write && !frame_report) lost_report <= 1'b0;
+
+    frame_report <= ~rx_rst & ending;
+    frame_outcome <= {report_code, length};
   end
 
   always_comb
     if (error_seen) report_code = REPORT_ERROR;
     else if (oversize) report_code = REPORT_OVERSIZE;
-    else if (length < 11'd64) report_code = REPORT_RUNT;
+    else if (runt) report_code = REPORT_RUNT;
     else if (!fcs_good) report_code = REPORT_FCS;
     else if (!wr_committed) report_code = REPORT_REFUSED | {1'b0, frame_class};
     else report_code = REPORT_GOOD;
 
-  assign report_in = ending ? {report_code, length} : {REPORT_ERROR, 11'h0};
-  assign report_write = ~rx_rst & (ending | lost_report) & report_wr_ready;
+  assign report_in = frame_report ? frame_outcome : {REPORT_ERROR, 11'h0};
+  assign report_write = ~rx_rst & (frame_report | lost_report) & report_wr_ready;
 
   async_fifo #(.WIDTH(15), .DEPTH_LOG2(4), .BLOCK_RAM(1'b0)) report_fifo (
     .wr_clk(rx_clk),

@@ -46,7 +46,7 @@ module mac_transmitter #(
 
   // READ SIDE SIGNALS
   logic rd_available, rd_start, rd_fetch, rd_done, rd_busy;
-  logic [34:0] rd_word;
+  logic [34:0] rd_word, word;
 
   frame_fifo #(.WIDTH(35), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(0)) fifo (
     .wr_clk(core_clk),
@@ -77,30 +77,43 @@ module mac_transmitter #(
   // FRAME GENERATION
   typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} tx_state_t;
   tx_state_t state;
-  logic [3:0] step;                               // preamble byte, byte in word, FCS byte or gap cycle
-  logic [23:0] rest;                              // bytes 1 to 3 of the current word
-  logic [1:0] word_bytes;
+  logic [3:0] count;                              // preamble byte, then FCS byte and gap cycle
+  logic [1:0] lane;                               // byte of the current word
+  logic [1:0] last_lane;                          // last byte of a last word
   logic word_last;
+  logic [23:0] rest;                              // bytes 1 to 3 of the current word
   logic [10:0] sent;                              // bytes from destination address, pad included
-  logic [31:0] crc;
+  logic long_enough;                              // sent has reached 59
+  logic [31:0] crc, crc_final;
+  logic crc_enable;                               // tx_data holds a data or pad byte
   logic [7:0] next_byte;
-  logic byte_last, frame_last;
+  logic frame_last;
 
-  // The first byte of a word comes straight from the FIFO output, which is refetched in the
-  // same cycle, so a word is fetched four bytes ahead of its use.
+  // The block RAM output is slow, so every word passes a register before use. A word is fetched
+  // when the one before it starts, four cycles ahead of its first byte.
+  always_ff @(posedge tx_clk) word <= rd_word;
+
   assign rd_start = state == IDLE && rd_available;
-  assign rd_fetch = rd_start || (state == DATA && step[1:0] == 2'd0 && !rd_word[34]);
+  assign rd_fetch = rd_start || (state == DATA && lane == 2'd0 && !word[34]);
   assign rd_busy = state != IDLE && state != GAP;
-  assign rd_done = state == FCS && step == 4'd3;
+  assign rd_done = state == FCS && count == 4'd3;
 
   always_comb begin
     next_byte = 8'h00;
-    if (state == DATA) next_byte = step[1:0] == 2'd0 ? rd_word[31:24] : rest[23:16];
+    if (state == DATA) next_byte = lane == 2'd0 ? word[31:24] : rest[23:16];
   end
 
-  // Last byte of the current word, and of the frame before any pad
-  assign byte_last = step[1:0] == 2'd0 ? (rd_word[34] && rd_word[33:32] == 2'd1) : (word_last && step[1:0] + 2'd1 == word_bytes);
-  assign frame_last = state == DATA && byte_last;
+  // The CRC runs one byte behind, on tx_data, to keep the state decode off its path. The first
+  // FCS byte therefore takes the last step itself.
+  assign crc_final = crc_byte(crc, tx_data);
+
+  always_ff @(posedge tx_clk) begin
+    crc_enable <= ~tx_rst & (state == DATA || state == PAD);
+    if (state == PREAMBLE) crc <= '1;
+    else if (crc_enable) crc <= crc_final;
+  end
+
+  assign frame_last = state == DATA && (lane == 2'd0 ? word[34] && word[33:32] == 2'd1 : word_last && lane == last_lane);
 
   always_ff @(posedge tx_clk)
     if (tx_rst) begin
@@ -114,53 +127,50 @@ module mac_transmitter #(
         IDLE:
           if (rd_start) begin
             state <= PREAMBLE;
-            step <= 4'd1;
+            count <= 4'd1;
             tx_data <= 8'h55;
             tx_control <= 2'b11;
           end
 
         PREAMBLE: begin
-          step <= step + 1'b1;
-          tx_data <= step == 4'd7 ? 8'hD5 : 8'h55;
+          count <= count + 1'b1;
+          tx_data <= count == 4'd7 ? 8'hD5 : 8'h55;
           tx_control <= 2'b11;
-          if (step == 4'd7) begin
+          if (count == 4'd7) begin
             state <= DATA;
-            step <= 4'd0;
+            count <= 4'd0;
+            lane <= 2'd0;
             sent <= '0;
-            crc <= '1;
+            long_enough <= 1'b0;
           end
         end
 
         DATA, PAD: begin
           tx_data <= next_byte;
           tx_control <= 2'b11;
-          crc <= crc_byte(crc, next_byte);
           sent <= sent + 1'b1;
-          step[1:0] <= step[1:0] + 1'b1;
-          if (state == DATA && step[1:0] == 2'd0) begin
-            rest <= rd_word[23:0];
-            word_last <= rd_word[34];
-            word_bytes <= rd_word[33:32];
+          if (sent == MIN_BYTES - 11'd2) long_enough <= 1'b1;
+          lane <= lane + 1'b1;
+          if (lane == 2'd0) begin
+            rest <= word[23:0];
+            word_last <= word[34];
+            last_lane <= word[33:32] - 2'd1;
           end else rest <= rest << 8;
-          if ((frame_last || state == PAD) && sent + 1'b1 >= MIN_BYTES) begin
-            state <= FCS;
-            step <= 4'd0;
-          end else if (frame_last) state <= PAD;
+          if ((frame_last || state == PAD) && long_enough) state <= FCS;
+          else if (frame_last) state <= PAD;
         end
 
+        // The count runs on from the FCS through the 12 cycles of the gap.
         FCS: begin
-          tx_data <= ~crc[8 * step[1:0] +: 8];
+          tx_data <= count == 4'd0 ? ~crc_final[7:0] : ~crc[8 * count[1:0] +: 8];
           tx_control <= 2'b11;
-          step <= step + 1'b1;
-          if (step == 4'd3) begin
-            state <= GAP;
-            step <= 4'd0;
-          end
+          count <= count + 1'b1;
+          if (count == 4'd3) state <= GAP;
         end
 
         GAP: begin
-          step <= step + 1'b1;
-          if (step == 4'd11) state <= IDLE;
+          count <= count + 1'b1;
+          if (count == 4'd15) state <= IDLE;
         end
 
         default: state <= IDLE;
