@@ -1,0 +1,190 @@
+Line framers
+============
+
+The framer bank watches every circuit twice: the line monitor sees the bits that ``line_ingress`` samples, and the egress monitor sees TDATA at each TCLK rising edge. Both follow the circuit's mode and framing. The bank only reads these streams. It never changes a carried bit and inserts nothing, so AIS on a line is sent by the recovery channel alone.
+
+The 32 monitors share one engine. A monitor's state (148 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,016 LUT4, 70 carry cells and 1,055 flip-flops.
+
+DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe, and a search that tries one candidate phase at a time needs about one to two seconds on random payload. We therefore keep one parallel search (the hunter) with a candidate for each of the 772 phases in distributed RAM, and lend it to one hunting DS1 monitor at a time. Every monitor also keeps its own one-phase search, so a monitor that waits for the hunter still aligns, only more slowly.
+
+============================  ========================================================================
+File                          Contents
+============================  ========================================================================
+``framer_bank``               bit capture, slot sequence, state RAM, status registers, counter stream
+``framer_decode``             compares, counts and pattern lookups of one visit
+``framer_monitor``            next state of one monitor, status and counter increments
+``framer_hunter``             shared parallel DS1 search
+``framer_pkg``                state layout, patterns, CRC step
+============================  ========================================================================
+
+Ports
+-----
+
+All ports are in ``core_clk``. The bank adds ``clk`` and ``rst`` to the ports of the interfaces and changes nothing else.
+
+======================  ===========  ======================================================================
+Port                    Direction    Meaning
+======================  ===========  ======================================================================
+``mode[15:0]``          in           0 E1, 1 DS1
+``framing[15:0]``       in           1 CRC-4 multiframe (E1) or ESF (DS1), 0 basic frame or SF
+``line_valid[15:0]``    in           a sampled line bit is offered on ``line_bit`` (one cycle)
+``line_bit[15:0]``      in           the bit
+``los[15:0]``           in           ingress loss of signal
+``tclk[15:0]``          in           egress clock, the bit is ``tdata`` in the cycle where ``tclk`` rises
+``tdata[15:0]``         in           egress data
+``sending_ais[15:0]``   in           the recovery channel sends AIS on the circuit
+``second_tick``         in           one cycle a second
+``line_status``         out          [15:0][4:0]: [0] LOS, [1] loss of frame, [2] AIS, [3] RAI or yellow, [4] multiframe aligned
+``egress_status``       out          the same for the egress monitor
+``alarm_change[15:0]``  out          one cycle when a status bit of the circuit changes
+``service_fault[15:0]`` out          one cycle when an egress alarm is declared while ``sending_ais`` is low
+``count_*``             out, in      counter stream of channel 2
+======================  ===========  ======================================================================
+
+Engine timing
+-------------
+
+Slot ``s`` (0 to 15 line monitors, 16 to 31 egress monitors of circuits ``s`` - 16) is read in every cycle where the slot counter equals ``s``. The counter starts at 0 in the cycle after reset and counts every cycle. A visit takes four stages: read, decode, update and write. The status registers and ``alarm_change`` and ``service_fault`` change in the cycle after the write, so a status bit changes 5 to 36 cycles after the cycle in which the bit that decides it was offered (``line_valid`` high, or the cycle where ``tclk`` rises). A second bit that arrives for a slot before its visit replaces the first, which needs a line clock above 2.3 MHz.
+
+``mode``, ``framing``, ``los`` and ``sending_ais`` are sampled at the read of each visit. A monitor restarts when its circuit's ``mode`` or ``framing`` changes, and the egress monitor also when ``sending_ais`` falls. A restart clears every detector, drops the waiting bit and keeps the counts that are not yet sent.
+
+After reset the first 32 visits clear every slot, and no bit is taken before them. ``line_status`` resets to 00011 (LOS and loss of frame) and ``egress_status`` to 00010, which is what the first visits find, because ``line_ingress`` declares LOS at reset. ``alarm_change`` therefore stays low after reset. Note that the host's ``CIRCUIT_STATUS`` then reads 0x103 rather than its listed reset value 0x100 from the cycle after reset until the line's LOS clears.
+
+Order of the detectors
+----------------------
+
+LOS holds every other detector. While ``los`` is high, or while LOS by zeros is declared, the monitor shows loss of frame and no AIS, RAI or multiframe alignment, and its detectors restart with the first bit after LOS clears. AIS does not hold the framer. An all-ones signal loses frame by the framing rules below, and RAI and yellow are cleared at every loss of frame. The status bits are shown as detected, so AIS and loss of frame are both set during AIS.
+
+Loss of signal
+~~~~~~~~~~~~~~
+
+The LOS bit is ``los`` or LOS by zeros. LOS by zeros is declared at the last of 255 consecutive zeros (E1) or 175 (DS1), counted from the restart of the monitor. It clears at the end of a window of 255 bits (E1) or 175 (DS1) that starts with a one and holds at least 32 ones (E1) or 22 (DS1), that is 12.5% as in G.775 and T1.231. A window with fewer ones ends without clearing, and the next one opens a new window. The egress monitor has no ingress LOS, so its LOS bit is LOS by zeros alone.
+
+AIS
+~~~
+
+Every bit outside LOS is counted in windows of 512 bits (E1) or 3,088 bits (DS1). The first window starts with the first bit after reset, restart or the end of LOS, and the windows follow one another without gaps. AIS is declared at the last bit of the second of two consecutive windows that each hold fewer than three zeros, and cleared at the last bit of the second of two consecutive windows that each hold three or more. The first window after a start counts as preceded by a window with three zeros. AIS is independent of frame alignment.
+
+E1
+--
+
+Bit positions are numbered 0 to 255 in the frame, with bit 1 of time slot 0 at position 0, and frames 0 to 15 in the multiframe. Frames with the FAS are the even frames.
+
+Frame alignment
+~~~~~~~~~~~~~~~
+
+The search keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS. It follows G.706:
+
+- In hunt, a bit that makes the register read 0011011 is taken as position 7 of a candidate FAS frame.
+- The bit at position 1 of the next frame, 250 bits later, must be 1 (NFAS bit 2).
+- The register must read 0011011 again at position 7 of the frame after that, 512 bits after the candidate. Alignment is declared at that bit.
+- A failed check returns to hunt with the next bit. No new candidate is taken while one is being checked.
+
+A clean signal whose payload never imitates the FAS therefore aligns at the last bit of the second FAS word that the search sees whole, at the latest at the 1,030th bit after the start. Each imitation that the search takes costs up to two frames.
+
+While aligned, the seven bits at positions 1 to 7 of every FAS frame are compared with 0011011. Each word in error counts one framing error. The third word in error in a row declares loss of frame at its position 7, and the search resumes with the next bit. A correct word clears the run.
+
+CRC-4 multiframe
+~~~~~~~~~~~~~~~~
+
+With ``framing`` set, bit 1 of every NFAS frame goes into a six-bit register, which is set to all ones at frame alignment. When the register reads 001011, that frame is taken as frame 11 of a candidate multiframe. If the register reads 001011 again 16 frames later, multiframe alignment is declared at bit 1 of that frame 11. Otherwise the search goes on with the next NFAS frame. A clean signal thus aligns its multiframe 27 to 41 frames after frame alignment.
+
+The CRC-4 of each submultiframe (frames 0 to 7 and 8 to 15) is computed with its C bits taken as 0, as the remainder of the block times x^4 divided by x^4 + x + 1, with C1 the coefficient of x^3. C1 to C4 are bit 1 of frames 0, 2, 4 and 6 (8, 10, 12 and 14) of the next submultiframe. A submultiframe is checked at its C4 bit when the multiframe is aligned and the CRC it is compared with was computed over a whole submultiframe that began after the candidate frame 11. The first checked block is therefore the CRC carried in frames 8 to 14 of the multiframe in which alignment is declared. A check that differs counts one CRC-4 block error.
+
+E-bits are bit 1 of frames 13 and 15. Each E-bit received as 0 while the multiframe is aligned counts one far-end block error, from frame 13 of the multiframe in which alignment is declared.
+
+Multiframe alignment is lost with frame alignment. The checks after multiframe alignment are taken in windows of 1,000. When the 915th errored check of a window occurs, the frame alignment is taken as false (G.706, 4.3.2), so loss of frame is declared at that C4 bit and the frame search resumes with the next bit. A window that ends with fewer errors starts a new one.
+
+When the far end sends no multiframe alignment word, the monitor keeps frame alignment, shows bit 4 as 0 and counts no CRC-4 or far-end block errors, and its search goes on. We do not restart the frame search after 8 ms, and we do not stop the search after 400 ms as the interworking procedure of G.706 does, because the monitor drives nothing toward the far end and the result seen from outside is the same.
+
+RAI
+~~~
+
+RAI is bit 3 of NFAS (position 2 of the odd frames), read while frame aligned. It is declared when four consecutive NFAS words carry 1, and cleared when four consecutive carry 0. It is cleared at loss of frame, and the count of NFAS words starts again at alignment.
+
+DS1
+---
+
+Bit positions are numbered 0 to 192 in the frame, with the F bit at position 0, and frames 0 to 23 (ESF) or 0 to 11 (SF) in the multiframe, one less than the usual frame numbers 1 to 24 and 1 to 12. Bit 4 of the status equals frame alignment in both framings, because both searches find the multiframe.
+
+Frame search
+~~~~~~~~~~~~
+
+Each monitor runs its own search on one candidate phase. The first bit after a restart, an end of LOS or a loss of frame is a candidate bit, and the candidate's next bits follow every 772 bits (ESF) or 193 bits (SF). From its fourth bit on (ESF), or its fifth (SF), every candidate bit must complete a window of the last four (ESF) or five (SF) candidate bits that appears in the cyclic pattern, 001011 for the FPS bits, and 100011011100 for the F bits of SF frames 1 to 12. Any three (ESF) or four (SF) bits of these patterns fix the phase. A candidate bit that breaks the pattern makes the next bit the new candidate. The 12th consistent bit (ESF, two multiframes) or the 24th (SF) declares alignment, and the last window gives the frame of that F bit.
+
+The hunter keeps a candidate for every phase of one monitor, that is every bit modulo 772 (ESF) or 193 (SF) counted from the bit it was lent at. Each candidate applies the rule above to its own bits, and a candidate whose bit breaks the pattern starts again with that bit as its first. The first candidate to reach 12 (ESF) or 24 (SF) consistent bits aligns the monitor, whichever search is ahead. The hunter is lent, when free, to the first DS1 monitor in hunt that is visited with a bit, and returns at that monitor's next visit after it aligns, restarts or enters LOS. On a clean ESF signal the monitor that holds the hunter aligns after 12 FPS bits, that is within two multiframes plus 772 bits of the loan. A payload can imitate 12 FPS bits in a false phase (about one such candidate is expected in two multiframes of random payload), and the false alignment is then lost at the next few FPS bits.
+
+Note that the time to align a monitor that waits for the hunter depends on the other monitors, so a test should bound it rather than predict it. When the hunter is free at the start of a hunt and the framing is clean, ESF aligns within 9,264 bits and SF within 4,632 bits of the start, unless a false phase is taken first. A monitor left to its own search needs up to about 193 candidate phases of a few frames each in SF (around 0.1 s) and 772 phases in ESF (around 2 s) on random payload.
+
+Framing and loss of frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While aligned, each FPS bit (ESF frames 3, 7, to 23) or Ft bit (SF even frames) is checked. Each one in error counts one framing error. The bit that makes two errors among the last four checked bits since alignment declares loss of frame, and the search starts again with the next bit as a candidate. Fs bits are neither checked nor counted.
+
+CRC-6
+~~~~~
+
+In ESF the CRC-6 of each multiframe is computed with its F bits taken as 1, as the remainder of the block times x^6 divided by x^6 + x + 1, with C1 the coefficient of x^5. C1 to C6 are the F bits of frames 1, 5, to 21 of the next multiframe. A multiframe is checked at its C6 bit when the CRC it is compared with was computed over a whole multiframe since alignment, so the first check falls in the second multiframe that starts after alignment. A check that differs counts one CRC-6 block error.
+
+Yellow alarm
+~~~~~~~~~~~~
+
+Yellow is read while frame aligned and is cleared at loss of frame.
+
+- ESF: the data link is the F bit of frames 0, 2, to 22. Yellow is declared at the data-link bit that completes 256 data-link bits since alignment in the pattern 11111111 00000000 at any phase, that is the 241st consecutive bit at which the last 16 data-link bits are a rotation of the pattern. It is cleared at the 4,000th consecutive data-link bit (1 s) at which the last 256 bits no longer carry the pattern.
+- SF: yellow is declared at the 255th consecutive time slot whose bit 2 (frame positions 2, 10, to 186) is 0, and cleared at the 255th consecutive time slot at which the last 255 slots no longer all carry 0, which is the 255th slot from the first slot whose bit 2 is 1 unless a new run of 255 completes first.
+
+AIS is unframed all ones, which sets bit 2 of every slot and loses frame, so it never shows yellow.
+
+Egress monitor
+--------------
+
+The egress monitor runs the same rules on the egress stream. Its LOS bit is LOS by zeros alone, and it counts only egress alarm seconds.
+
+When ``sending_ais`` falls the egress monitor restarts, and it is unarmed until it first aligns. An armed egress monitor raises ``service_fault`` in the cycle its status shows a newly declared LOS, loss of frame, AIS or RAI while ``sending_ais`` is low. We arm it this way because the stream that follows AIS is often not yet a framed signal, for instance the all-ones containers that a far end sends while its own line LOS clears, and those are the far end's alarms rather than a fault of the path. A circuit that carries an unframed signal therefore never raises a service fault. An alarm that the far end's line carries after arming (its RAI, or AIS forwarded from its LOS) does raise one.
+
+Counters
+--------
+
+The bank sends increments on channel 2 with ``count_index`` = 8 ``c`` + offset:
+
+======  ============================  =================================================
+Offset  Counter                       Event
+======  ============================  =================================================
+3       framing errors                FAS word, FPS bit or Ft bit in error while aligned
+4       CRC block errors              CRC-4 or CRC-6 check that differs, as above
+5       far-end block errors          E-bit received as 0 while the multiframe is aligned
+6       line alarm seconds            second with a line alarm
+7       egress alarm seconds          second with an egress alarm
+======  ============================  =================================================
+
+The line monitor counts offsets 3 to 6 and the egress monitor offset 7. Each monitor keeps its unsent increments, four bits for each error counter (saturating at 15) and one for the alarm second. At each visit it offers at most one of them, the alarm second first, then framing, CRC and far-end errors, with the whole sum as ``count_amount``. The stream takes one increment a cycle while ``count_ready`` is high, and a monitor adds at most one error a visit, so nothing is lost unless ``count_ready`` stays low for more than 15 visits of a monitor with errors (480 cycles), or for a second. The bank holds ``count_ready`` low for its 512-cycle clear after reset, when no error can yet have occurred.
+
+An alarm is any of LOS, loss of frame, AIS and RAI or yellow. A monitor closes a second at its first visit in or after the cycle of ``second_tick``, at most 32 cycles after it. The closed second is counted when any status shown since the previous close, up to the status shown just before the closing visit, had an alarm. The next second starts with both the status shown before the closing visit and the one it sets, so an alarm shown across the tick counts in both seconds. The first second after reset ends at the first ``second_tick``.
+
+Decisions taken here
+--------------------
+
+The specification leaves the following open. We chose as a carrier's framer does, following G.706 and T1.403.
+
+- Reframe: E1 slides over every bit with the G.706 three-step check; DS1 uses the shared parallel search and each monitor's one-phase search, as above.
+- LOS holds every other detector, and AIS holds none.
+- Loss of CRC-4 multiframe while frame alignment holds can only come from the 915 rule, and we treat it as false frame alignment, so frame alignment is lost as well.
+- A far end that sends no multiframe keeps frame alignment with bit 4 at 0, with no 8 ms or 400 ms timers.
+- RAI and yellow need frame alignment and clear at loss of frame, so SF yellow is never shown during AIS.
+- An alarm second is closed at each monitor's first visit after ``second_tick``.
+- The egress monitor restarts when ``sending_ais`` falls, and raises service faults only once it has aligned since.
+
+Resources and timing
+--------------------
+
+Out of context on grade 8 (``flow/ooc_framer.sh``, a 100 MHz target for the 75 MHz core, about 90 s):
+
+=================  ========  ========  ======  =====  ===========  ===========
+Build              LUT4      DPR16X4   CCU2C   FF     Logic cells  fmax (MHz)
+=================  ========  ========  ======  =====  ===========  ===========
+without hunter     1,513     74        60      1,022  2,139        132.7
+with hunter        2,016     221       70      1,055  3,556        119.5
+=================  ========  ========  ======  =====  ===========  ===========
+
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register (8.4 ns).

@@ -1,0 +1,69 @@
+# Framer bank out of context, grade 8
+
+`flow/ooc_framer.sh 8 1` synthesizes `framer_bank` with `synth_ecp5 -nowidelut` and places and routes it alone on the LFE5U-85F CABGA381 with a 100 MHz target for the 75 MHz core. A run takes about 90 s. The script fails when a report or figure is missing, when the bank uses a block RAM or a multiplier, or when fmax is below 100 MHz.
+
+## First run: one combinational visit at 40.9 MHz
+
+The first version computed a whole visit in one cycle after the state RAM read. The zero counter of the LOS detector decided whether the bit reached the AIS windows and the framer, and every later step waited on it, so the worst path ran through three carry chains and about twenty LUTs.
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_bit_TRELLIS_FF_Q.Q
+Info:      logic  0.35  2.83 Source read_los_LUT4_D_Z_LUT4_Z_C_CCU2C_S1_CIN_CCU2C_COUT$CCU2_COMB0.FCO
+ERROR: Max frequency for clock 'clk': 40.88 MHz (FAIL at 100.00 MHz)
+```
+
+A slot comes round only every 32 cycles, so the fix adds a stage. `framer_decode` takes every compare, increment and pattern lookup of the visit from the state and the bit, and `framer_monitor` only steers the fields with those results one cycle later.
+
+## One-phase DS1 search too slow
+
+The bring-up bench showed ESF never aligning within 60 multiframes (180 ms) and SF taking more than 45,000 bits to realign, because each monitor tried one candidate phase at a time. We added `framer_hunter`, a parallel search over all 772 phases in distributed RAM that is lent to one hunting DS1 monitor at a time. Its first version read its table into a register, so Yosys mapped it to a DP16KD with an unregistered output, and the block RAM's 4.3 ns clock-to-output set the path:
+
+```
+Info:   clk-to-q  4.26  4.26 Source hunter.candidates.0.0.DOB7
+ERROR: Max frequency for clock 'clk': 88.07 MHz (FAIL at 100.00 MHz)
+FAIL framer_bank: uses a block RAM or a multiplier
+```
+
+With `ram_style = "distributed"` the table takes 147 DPR16X4 and the read multiplexer sits before the entry register.
+
+## Result
+
+| Build | LUT4 | DPR16X4 | CCU2C | FF | Logic cells | DP16KD | fmax (MHz) |
+|---|---|---|---|---|---|---|---|
+| one combinational visit | 1,682 | 74 | 72 | 721 | 2,344 | 0 | 40.9 |
+| decode stage added | 1,513 | 74 | 60 | 1,022 | 2,139 | 0 | 132.7 |
+| hunter in block RAM | 1,588 | 74 | 70 | 1,075 | 2,246 | 1 | 88.1 |
+| hunter in distributed RAM | 1,971 | 221 | 70 | 1,055 | 3,511 | 0 | 116.2 |
+| final (alarm second and search register fixes) | 2,016 | 221 | 70 | 1,055 | 3,556 | 0 | 119.5 |
+
+Logic cells are nextpnr's `TRELLIS_COMB` count, including the distributed RAM. The final path runs from the read stage through the decode into the facts register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source read_state_TRELLIS_FF_Q_109.Q
+Info:      setup  0.00  8.37 Source facts_TRELLIS_FF_Q_37.DI
+Info: 2.96 ns logic, 5.41 ns routing
+Info: Max frequency for clock 'clk': 119.46 MHz (PASS at 100.00 MHz)
+```
+
+The bank is 19% above the 100 MHz target. The same build gives 106.1 MHz on grade 7 (`flow/ooc_framer.sh 7 1`). The customer's estimate is 7,200 LUTs and no block RAM, and the bank takes 3,556 logic cells. Lint with `verilator --lint-only -Wall` is clean.
+
+## Checks seen to fail
+
+- `flow/ooc_framer.sh 6 1` on the final build reports `Max frequency for clock 'clk': 93.30 MHz (FAIL at 100.00 MHz)`, prints `FAIL framer_bank: fmax 93.3 MHz is below 100 MHz` and exits with status 1.
+- The run with the hunter in block RAM printed `FAIL framer_bank: uses a block RAM or a multiplier` as well as its fmax failure.
+
+## Bring-up bench
+
+A bench kept outside the repository drives four E1 and DS1 line streams and two egress streams with planted FAS, FPS, Ft, CRC-4, CRC-6 and E-bit faults, RAI, AIS, a zero run, yellow in ESF and SF, a framing change and an egress stream that stays all ones after AIS. It checks 13 counts and the service faults, and passes (Verilator, about 75 s). The times of every alignment, loss and alarm in its log matched hand computation from the rules. It was seen to fail on each of five faults planted one at a time in copies of the RTL:
+
+| Fault | Bench result |
+|---|---|
+| loss of frame after two bad FAS words | framing errors 6, expected 8 |
+| CRC-4 polynomial x^4 + x^2 + 1 | CRC-4 block errors 116, expected 7 |
+| hunter never reports a phase | ESF framing and CRC-6 errors 0, expected 1 each |
+| egress faults without arming | service faults 6 and 1, expected 6 and 0 |
+| closing visit's status counted in the closed second | line alarm seconds 3, expected 2 |
+
+## Not run
+
+Seeds other than 1 and the bank inside the full design were not run. The bench covers neither the 915-of-1,000 rule, the ESF yellow clear after 4,000 link bits, nor a stalled `count_ready`, because each needs about a second of line time. The unit testbench belongs to the test plan.
