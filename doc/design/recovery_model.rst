@@ -22,13 +22,13 @@ File                              Contents
 ================================  =====================================================================================================================  =============
 Target                            Runs                                                                                                                   Time
 ================================  =====================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the five planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``   about 2.5 min
+``make -C model -j5 test``        unit checks, then the seven planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 6 min
 ``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    5 s
-``make -C model -j8 directed``    the ten directed scenarios, one report each in ``build/model/runs/``                                                   about 1.5 min
+``make -C model -j8 directed``    the twelve directed scenarios, one report each in ``build/model/runs/``                                                about 1.5 min
 ``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    3 to 5 min
 ================================  =====================================================================================================================  =============
 
-``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the five reports that ``test`` left.
+``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the seven reports that ``test`` left.
 
 Model
 -----
@@ -63,7 +63,9 @@ Our reference is taken as exact. The far reference is offset by ``far_ppm`` (+10
 
 Radio frame ``j`` carries window ``j`` and is ready at the modem output one frame after the window closes plus the modem latency of its profile. A switch to a new profile at far frame ``N`` is announced in the headers of frames ``N``-16 to ``N``-1. The link delivers frames in order. A frame starts at the later of its ready time and the end of the previous frame, and it holds the link for (``P`` + 16) / 100e6 s. A latency fall therefore makes the frames catch up at link rate. Lost radio frames never reach the link, and during a link loss ``link_down`` is high and no frame whose link time overlaps the loss is delivered.
 
-The host's ``mode`` and ``enable`` follow the sources from cycle 0 unless a scenario lists mode changes. A scenario can start from the host's reset values instead, every circuit E1 and enabled. For each mode change the host clears the circuit's enable, writes its mode 5 us later and sets the enable 5 us after that, which is about one SPI write each. A far line in the other mode changes mode from the next far frame window, so every container holds bits of one mode and the demapper takes ``NOM`` from the frame. A circuit can be left out of the bars, and is then judged only on exactness and on the ingress counts.
+The host's ``mode`` and ``enable`` follow the sources from cycle 0 unless a scenario lists mode changes. A scenario can start from the host's reset values instead, every circuit E1 and enabled. For each mode change the host clears the circuit's enable, writes its mode 5 us later and sets the enable 5 us after that, which is about one SPI write each. A mode change can also be written while the circuit stays enabled. The register bank then drives the new ``mode`` and a low ``enable`` toward the channel in the same cycle, and ``enable`` high again 3 ms later (``mode_hold``), as the device does. With ``mode_hold`` at 0 the mode changes with ``enable`` high. A far line in the other mode changes mode from the next far frame window, so every container holds bits of one mode and the demapper takes ``NOM`` from the frame. A circuit can be left out of the bars, and is then judged only on exactness and on the ingress counts.
+
+A far restart silences the far frame due at its time and numbers the frames after it from a new count, as after a core reset of the far end. A step announced before the restart and due after it is abandoned, so its announcements stop and the profile does not change. In a scenario with a restart, the demapper keeps the restart watch of the specification: a header more than 32 off the frame number it expects, followed by one that continues the new count, raises ``link_down`` for the one cycle after that header. The other scenarios leave the watch out, so that their figures stay as they were, although a link loss of more than 32 frames would raise it too. A restart is a link loss for the bars, from its time to 2 ms after it, and its service return is measured from its time.
 
 The demapper stamps a frame at the cycle of its start column plus 0 to 2 cycles from a fixed hash of the frame number, and raises ``frame_valid`` 8 cycles later, with ``switch_valid`` when the header announces a switch. Four cycles after the end column it queues the frame's writes: for each circuit in order, the fill bits of the fill rule and then the container, eight bits a write. ``land_valid`` follows in the cycle after the frame's last write. The write port issues one queued write a cycle, so frames that arrive back to back queue behind each other.
 
@@ -78,6 +80,7 @@ Measurements
 - *Settled frequency.* For a window, we take the first and last output bits whose source index is a multiple of 64. The error is the source's duration for those bits over the output's duration, less one, in ppm. The source's duration comes from its phase at every far tick.
 - *Phase move.* The scenario is run a second time without profile steps and with the initial profile's latency throughout, with the same sources, far reference, losses and link loss. For every source bit whose index is a multiple of 64 we take the difference of its output cycle between the two runs. The move at a step is the largest change of that difference from the last bit output before the switch frame's arrival to any bit output before the next step or link loss, converted to UI at the nominal line rate. Steps within 10 ms of a link loss are not measured.
 - *Service return.* The time from the end of a link loss to the later of the first data bit and the last disruption within the service limit.
+- *Integrator after a mode change.* The largest \|``I``\| >>> 16 reported by any pass of a circuit after its mode change, converted to ppm of the new mode's line rate, against 100 ppm. A disruption of the changed circuit from its change to 2 ms after the enable returns is not counted, because the circuit sends AIS by design then.
 - *Loop pull.* The largest change of ``upd_error`` between consecutive filter passes of one circuit from 16 frames before a loss to 16 frames after it, against 512 units. ``W`` is an integer count of bits at each far tick, so ``e`` moves by up to 256 units from frame to frame in steady tracking.
 
 Named scenarios
@@ -114,17 +117,24 @@ ds1-after-reset         3 s     the host starts from its reset values and sets t
 mode-while-locked       4 s     circuit 10 and its far line change from E1 to DS1 at 2.5 s    all on the other 15 circuits,
                                                                                               settling in two 1 s windows
                                                                                               from 2 s
+mode-hold               5 s     circuit 10 and its far line change from E1 to DS1 at 2.5 s,   all, settling from 2 to 2.5 s
+                                written while enabled, with the 3 ms hold                     and from 4 to 5 s, integrator
+far-restart             4 s     a step announced when the far end restarts at 2.0 s and       phase, service within 40 ms
+                                counts from 100, then steps with 3 us more and less latency
+                                at 3 s and 3.5 s
 ======================  ======  ============================================================  ==============================
 
 ``fade-short`` does not settle the loops and checks no settling or phase bar. The return scenarios step back between their two events (1 to 0 at 1.5 s in ``fall-at-return``, the reverse step at 1.5 s in the last two).
 
-Four options of the runner put an earlier rule back for the planted-fault runs:
+These options of the runner put an earlier rule back for the planted-fault runs:
 
 - ``--old-window`` closes the absorption window ten frames after the switch, as the plan did.
 - ``--old-anchor`` anchors on the first frame in hunt, ignores ``switch_valid`` in hunt and forgets ``S`` at the anchor.
 - ``--old-opening`` opens the window only on a frame that is neither early nor stale, never at the anchor.
 - ``--old-hold`` requests hold passes only after reset and at loss of frame.
+- ``--old-keep`` keeps ``S`` at the anchor whenever ``n`` - ``S`` < 32, however far below ``S`` the anchor lies.
 - ``--no-fill`` turns the fill rule off.
+- ``--no-mode-hold`` sets ``mode_hold`` to 0, so a mode written to an enabled circuit changes with ``enable`` high.
 
 Findings
 --------
@@ -165,11 +175,15 @@ The rule protects only a write that leaves the stages before the anchor. Once ``
 
 The changed circuit itself is not served well. Its disable lasts 10 us and a landing pass reads each circuit once a frame, so no pass sees it disabled. The next pass finds it enabled in DS1 with ``recenter`` clear and runs the filter with the DS1 ``F_nom`` and target, on an E1 integrator and a fill held at the E1 target. Its error is 387,065 units (1,512 bits), the loop saturates at 741.2 ppm above the DS1 nominal, and it is still more than 50 ppm from its source at the end of the run, 1.5 s later. The output stays contiguous and no slip is counted, so only the settling figures show it. A probe with the writes 1 ms apart lets the passes see the disable, but the re-center then uses a read count sampled while the circuit still ran at the E1 ``F_nom``, and the loop peaks at 382.9 ppm and stays more than 50 ppm from its source until 3.02 s. With the writes 3 ms apart the circuit is disabled in DS1 for longer than the 9.5 to 17 frames between a read-count sample and its landing pass, and it peaks at 22.1 ppm with a lowest fill of 2,670 bits, like a circuit that starts in DS1.
 
-We propose one of two rules for the specification. The filter engine could keep each circuit's ``mode`` and ``enable`` from its last pass and handle a circuit whose values changed as disabled for the next 18 landing passes, so that its re-center uses a read count taken at the new rate. Otherwise the host must keep a circuit disabled for at least 3 ms after writing its mode, and the interface note must say so. The model follows the specification as it stands.
+The device now holds a circuit out of the loop for 3 ms from a mode change written while it is enabled, by driving ``enable`` low toward the recovery channel from the register bank. The recovery channel and the model are unchanged by this. In ``mode-hold`` the hold covers 24 landing passes, which report circuit 10 as disabled at the DS1 ``F_nom`` with ``I`` = 0. The first pass after the hold re-centers it on a read count taken at the DS1 rate, and the next removes AIS. Its integrator peaks at 17.8 ppm, the offset of its source, it is within 0.114 ppm of its source from 1.5 s after the change, and no slip or disruption follows the re-center. The other 15 circuits keep their service, and every circuit is within 0.211 ppm of its source in both windows.
+
+With ``--no-mode-hold`` the mode changes with ``enable`` high. The filter then runs on at the DS1 ``F_nom`` and target with an integrator and a fill left from E1, the integrator reaches 370.6 ppm, and the circuit is 43.4 ppm from its source from 1.5 to 2.5 s after the change, so the settling and integrator bars fail. No slip is counted and the output stays contiguous.
+
+**Far restart.** Under the earlier anchor rule a known ``S`` was kept whenever ``n`` - ``S`` < 32. A far end that restarts counts from a lower number, so the anchor on its new count lay far below ``S`` and kept it. Every later announcement then failed the test ``switch_frame`` - ``S`` > 0 and was ignored, and no window opened at any later step. In ``far-restart`` the far end restarts while a step is announced. The restart watch raises ``link_down`` 0.56 ms later, and the tracker anchors on frame 106 of the new count 0.63 ms after that. Under ``--old-keep`` the steps at 3 s and 3.5 s move the output by 6.936 and 6.799 UI, because the tracker follows their 225-tick latency changes as a change of the far reference. Under the present rule, which keeps ``S`` only when -32 < ``n`` - ``S`` < 32, both windows open and close, the moves are 0.055 and 0.041 UI, and every other bar is the same under both rules. Service returns 3.40 ms after the restart.
 
 What was not run
 ----------------
 
-The model was not compared with the RTL here. That is the co-simulation's job. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss, an ``enable`` change without a mode change, and a mode change during a link loss or while a step is pending are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probes and the probes that move the host's writes or change their spacing are scratch code as well. The mode-change scenarios change a far line's mode at the next far frame after the host's disable, which assumes that both ends are reconfigured together. No scenario puts a DS1 source on circuit 0 or 1.
+The model was not compared with the RTL here. That is the co-simulation's job. A step of 1 ms after a far restart is not scripted, and no scenario restarts the far end during a link loss, in hunt or with its count wrapping. ``mode-hold`` changes one circuit in one direction (E1 to DS1) while every loop is locked. A step whose switch frame is lost, a switch announced by a single good header, a return whose announcing headers are lost, a modem that holds frames through a link loss, an ``enable`` change without a mode change, and a mode change during a link loss or while a step is pending are not scripted in any scenario. The probes of link returns around a step ran with a scratch driver at one far offset (+100 ppm) and 1 ms steps only, and the driver is not in the repository. The start-up probes and the probes that move the host's writes or change their spacing are scratch code as well. The mode-change scenarios change a far line's mode at the next far frame after the host's disable, which assumes that both ends are reconfigured together. No scenario puts a DS1 source on circuit 0 or 1.
 
 The scenario report counts a loss of frame as caused by a link loss when it falls within four cycles of the outage's start. With the stages a ``link_down`` loss of frame falls exactly four cycles after the start, so that test has no slack left.

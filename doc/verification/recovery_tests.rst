@@ -84,7 +84,7 @@ Line                                       Meaning
 ``expect FROM TO COUNT CONDITION ...``     a check on the RTL outputs, below
 =========================================  ===================================================================
 
-A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (the nominal count of the circuit's mode by default) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, ``skew=N:D`` adds D to the stamps of frame N and every later one without moving them, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
+A stream delivers ``count`` frames numbered from ``first``. Frame ``first`` + ``k`` has its start column at cycle ``start`` + ``k`` x ``period`` (``period`` 9,375 by default). Its ``frame_valid`` follows ``header`` cycles later (40), then its writes, one a cycle in circuit order with ``bits`` bits per circuit (by default the nominal count of the circuit's mode as driven when the frame's ``frame_valid`` is given) for the circuits in the mask ``circuits``. Its ``land_valid`` comes ``land`` cycles after the start column (6,000), or never when ``land`` is negative. ``drop=N`` leaves frame N out, ``shift=N:D`` delays frame N and every later one by D cycles, ``skew=N:D`` adds D to the stamps of frame N and every later one without moving them, and ``jitter=N:M:A`` delays every second frame from N+1 to M by A cycles. The stamp is the cycle of the start column counted from the end of the last reset before it, which is the RTL's ``tick``. A write is placed in the first free cycle from the one asked for, and explicit writes are placed before those of streams. Two frames, landings or announcements in one cycle, or a stream frame that would land before its writes end, stop the case as unreadable.
 
 ``expect FROM TO COUNT`` counts the cycles from FROM to TO (``end`` for the last cycle) in which every condition holds. COUNT is an exact number, a number followed by ``+`` for at least that many, or ``all`` for every cycle. A condition is ``FIELD=VALUE``, ``FIELD!=VALUE``, ``FIELD<VALUE`` or ``FIELD>VALUE`` on a compared output field, optionally with one bit selected as ``FIELD[BIT]``. Signed fields compare as signed numbers. These names are predefined: ``lag`` (3, the cycles an input spends in the channel's input stages), the tracker codes ``tracked``, ``window``, ``closed``, ``outlier``, ``early``, ``stale`` and ``anchor``, the pass kinds ``filter``, ``recenter``, ``hold`` and ``disabled``, ``frame`` (9,375), ``f_e1`` and ``f_ds1``. A case without expectations fails.
 
@@ -119,10 +119,12 @@ Case                   Covers
 ``slip``               circuit 5 losing its writes until it underruns, circuit 6 taking two 40,000-bit bursts until it overruns, each slip re-centering and AIS removed one pass later, no slip on any other circuit
 ``saturation``         a 40,000-bit burst holds a circuit's error above the clamp of 2^23 - 1 until its integrator saturates at 2^31 - 1, with no overrun
 ``long-loss``          a 40 ms link loss, after which the re-center pass sees an error below -2^23 and the next filter pass an error within 2 bits
+``far-restart``        a far restart to a lower count while a switch is known: two stale frames, the restart watch's one-cycle ``link_down`` declaring loss of frame, an anchor 934 frames below the old ``S`` that forgets it, a new switch taken and its 250-tick latency rise absorbed by the window (close at the new ``S`` + 32 with ``offset`` += 250, timeline unmoved, no filter error below -256), no loop out of service
+``mode-hold``          a mode written to an enabled circuit with ``enable`` low for 3 ms: 24 landing passes report it disabled at the DS1 ``F_nom`` with ``I`` = 0, the first pass after the hold re-centers it at the DS1 ``F_nom``, the next removes AIS, every later filter error within one bit, no other circuit out of service
 ``reset-access``       a reset while a landing pass issues, inputs ignored in reset, reset values from the second reset cycle, then a frame, a landing and a write in the first cycle after the reset (the frame starts the hunt's run, so the fourth frame after it anchors), the reset hold pass and a full restart
 =====================  ===============================================================================================
 
-The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a model run, because they depend on the loop's response to the draining buffer. The rest of that case follows from the rules.
+The frames at which the two slips of ``slip`` happen (1033 and 1031) come from a model run, because they depend on the loop's response to the draining buffer. The rest of that case follows from the rules. The error bounds of ``far-restart`` and ``mode-hold`` (one bit) are ours. The errors there stay within 75 to 179 and at 170 units, and the faults they were written for give -980 and 223,229 units.
 
 Every case was first run with ``--model-only``, and every expectation was met by the model.
 
@@ -131,7 +133,7 @@ Five ``probe-`` cases were added with the input stages: ``probe-instant-hit`` (a
 Planted faults
 --------------
 
-``make selftest`` runs each check once on a bad input and fails unless every one of them fails. A plant counts only when the same run passes without it, so the script first runs ``anchor``, ``outliers``, ``disabled`` and the model's ``fade-short`` clean.
+``make selftest`` runs each check once on a bad input and fails unless every one of them fails. A plant counts only when the same run passes without it, so the script first runs ``anchor``, ``outliers``, ``disabled``, ``far-restart`` and the model's ``fade-short`` clean.
 
 =====================  ========================================================================  ==================================
 Plant                  Bad input                                                                 Must show
@@ -146,6 +148,7 @@ Plant                  Bad input                                                
 ``scenario-bar``       ``fade-short`` with circuit 0's TDATA inverted for 1,000 cycles           ``bars were missed``
 ``outlier-edge``       an RTL copy whose outlier test admits 257                                 ``MISMATCH`` in ``outliers``
 ``ds1-target``         an RTL copy with the DS1 target ``V`` of 4,633 bits                        ``MISMATCH`` in ``disabled``
+``keep-bound``         an RTL copy whose anchor keeps ``S`` with no lower bound                  ``MISMATCH`` in ``far-restart``
 =====================  ========================================================================  ==================================
 
 The range of ``flip-update`` holds circuit 0's re-center pass, and the field is compared only in its cycles. ``COSIM_FLAGS`` passes options such as ``--define lag=0`` to every run of the script. The RTL plants are made by ``sed`` on a copy of ``rtl/recovery`` in ``build/tests_recovery/mutants``, never in the repository. A plant whose edit matches nothing fails the script. The RTL has no parameters to override with ``-G``, because its constants are package parameters.
@@ -176,6 +179,13 @@ the 23 cases with ``lag`` = 3                          cf2a26b                  
                                                        c0e0add)
 ``make short`` from a clean copy, build included       846ff7a (RTL 4e50f72, model   25 of 25 pass, no mismatch in any cycle     2 min 56 s
                                                        2dfe485)
+``short``                                              e06d114                       31 of 31 pass, no mismatch in any cycle     3 min 22 s
+``selftest``                                           e06d114                       every plant caught, every baseline passes   1 min 10 s
+``far-restart`` case on the RTL before the keep rule   RTL 98e6f91, model e06d114    ``MISMATCH`` in cycle 977,544 (frame 170),  7 s
+                                                                                     ``trk_code`` RTL 0, model 1
+``far-restart`` case, RTL and model before the rule    98e6f91                       no mismatch, 8 of 16 expectations missed    7 s
+``mode-hold`` case with the two ``enable`` lines out   4cbaf6b                       no mismatch, 5 of 11 expectations missed    6 s
+``short``                                              4cbaf6b                       32 of 32 pass, no mismatch in any cycle     7 min 30 s
 =====================================================  ============================  ==========================================  ==========
 
 The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
@@ -201,8 +211,9 @@ Ten of the eleven lines that ``short`` leaves are bodies of functions in ``filte
 Listed misses
 ~~~~~~~~~~~~~
 
-None is open at 846ff7a. These were found and fixed on the way:
+None is open at 4cbaf6b. These were found and fixed on the way:
 
+- *Keep bound.* The RTL and model before e06d114 kept the known switch at the anchor whenever ``n`` - ``S`` < 32, also far below ``S`` after a far restart. ``far-restart`` on that RTL stops at cycle 977,544 on ``trk_code`` (RTL 0, model 1), where frame 170 of the new count should open the window, and on that RTL and model together it misses eight expectations, because no window opens and the timeline follows the latency rise. e06d114 fixed both.
 - *Input stages.* The specification puts three register stages on every input of the channel and requests the reset hold pass in cycle 3, when ``mode`` and ``enable`` leave them. The model has both since a229b0c and 23d8574. The RTL before 4e50f72 had neither, and the co-simulation stopped in cycle 12 of every case and of ``fade-short`` on ``upd_valid`` (RTL 1, model 0), where the RTL showed circuit 0's result of a hold pass issued in cycle 0. 4e50f72 fixed it. Before the model had the stages (cf2a26b), RTL and model agreed in every cycle and 21 of 23 cases missed their expectations, for example ``anchor`` expected the anchor's ``trk_valid`` in cycle 40,044 and saw it in cycle 40,041.
 - *Hunt.* The RTL before 13b4370 anchored on the first frame. On c8c9b8c every case with frames failed at cycle 2,541 on ``locked`` (RTL 1, model 0), the cycle after frame 996 arrived, because the specification's Hunt and anchor rule waits for four steady arrivals. 13b4370 fixed it.
 - *Anchor lead.* The RTL before 3a1de5d anchored 84,375 ticks ahead. Every case failed at the anchor on ``trk_instant`` (RTL 0x2c6f000000, model 0x1a1f000000 for a stamp of 2,000). 3a1de5d fixed it.
@@ -212,7 +223,8 @@ Known weaknesses
 
 - The rule for outputs in reset is ours. A design that resets asynchronously would show reset values in the first reset cycle and fail there.
 - The frames of the two slips in ``slip`` come from a model run.
-- The streams of the case files write exactly ``NOM`` bits a frame to every circuit. Offsets, drift and fill bits reach the channel only through the named scenarios.
+- The streams of the case files write exactly ``NOM`` bits a frame to every circuit, of the mode driven when the frame's ``frame_valid`` is given, so a mode change in a case changes the far line at the same frame. Offsets, drift and fill bits reach the channel only through the named scenarios.
+- The named scenarios ``mode-hold`` and ``far-restart`` were run with the model alone and have not been co-simulated. The cases of the same names cover their rules in the co-simulation.
 - ``tick`` never wraps in a run, because 2^32 cycles are 57 s and the longest scenario is 15 s.
 - ``lost-frame``, ``latency-fall``, ``link-loss`` and ``step-pair`` (``make named``) were started on 014b1a4 and stopped unfinished after 100 million cycles to free the machine for the full fade. They have not been co-simulated to the end.
 - The full fade has not been co-simulated on an RTL with the input stages (4e50f72 or later).

@@ -1,0 +1,57 @@
+Recovery channel changes
+========================
+
+These notes give two rule changes of the recovery channel as specification text, with the reasons and the figures that support them, and a timing proposal for grade 7 that has not been built. The model, the RTL and the testbenches follow the first rule already. The second needs no change in the recovery channel.
+
+Known switch at the anchor
+--------------------------
+
+Replace the third item of the anchor list in the Frame tracker section (Hunt and anchor) by:
+
+- the known switch ``S`` (as before this cycle) is kept when -32 < ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and neither one long past nor one of a far end that has since restarted its count can. A ``switch_valid`` in the anchor cycle is applied after this test. When ``S`` is kept and ``n`` - (``S`` - 10) >= 0, ``window`` is set at the anchor;
+
+and add this paragraph after the list:
+
+A far end that restarts counts from a lower frame number, so ``n`` - ``S`` of the anchor on the new count lies far below zero. A switch ``S`` kept from the old count would then block every later announcement, because a ``switch_valid`` is taken only when ``switch_frame`` - ``S`` > 0, and no window would open at any later step. The lower bound costs no genuine switch. The handshake confirms ``N`` 32 frames after the current frame and announces it only after the modem accepts it, so no header before frame ``N`` - 32 names ``N``. A switch known at an anchor was taken from such a header in an earlier cycle, and the anchor frame comes after it, which gives ``n`` - ``S`` > -32.
+
+The rule was found with the previous bound alone. After a restart the anchor kept an ``S`` of the old count, the window never opened again, and the tracker followed the next step's latency change as a change of the far reference.
+
+We measured the effect with the recovery model (scenario ``far-restart``: a switch announced when the far end restarts and counts from 100, then two steps with a latency change of 3 us, 225 ticks, each way):
+
+=========================================  ===================  ==========
+Figure                                     previous rule        this rule
+=========================================  ===================  ==========
+window at the two later steps              never opened         opened and closed
+phase move at the rise                     6.936 UI             0.055 UI
+phase move at the fall                     6.799 UI             0.041 UI
+=========================================  ===================  ==========
+
+With a change of 250 ticks in the fast gear (the directed case ``far-restart`` with its step moved 30 frames earlier), the previous rule gave 16 outliers in a row and a loss of frame, and every circuit sent AIS. A step of 1 ms after a restart was not run. By the rules a rise leaves eight instants without a frame against the limit of 5 of a shut window, and a fall gives outliers.
+
+The test adds one register (``S`` - 31) and a sign test to the tracker, beside the existing test against ``S`` + 32.
+
+The bound acts only at the anchor. A ``switch_valid`` that arrives in hunt after a far restart, or with the anchor frame, is still compared with the ``S`` of the old count and ignored. Every header before the switch frame announces it, so the next one after the anchor is taken and the window opens as usual. The switch is lost only when the anchor frame is the last header that announces it, which needs a switch confirmed within the first few frames of a restarted far end. We left this as it is, because closing it would need the same bound in the take test of every ``switch_valid``.
+
+Mode change of an enabled circuit
+---------------------------------
+
+In the NCO section, replace the sentences from "A disabled circuit needs about 3 ms" to "The device does not enforce this." by:
+
+A circuit needs about 3 ms of landing passes disabled at its new mode before it takes part in the loop again, or its loop winds up to several hundred ppm. The host's register bank therefore drives ``enable`` low toward the recovery channel for 3 ms from every mode change written while the circuit is enabled, whatever the host writes to the enable bit meanwhile (see the interface note). The recovery channel treats this as any other disabled period and needs no rule of its own for it.
+
+The figures behind the 3 ms are in the note Recovery model and fade scenario. The hold must cover the 9.5 to 17 frames between the read-count sample of a frame and its landing pass, plus the passes that see the circuit disabled at its new rate, and 24 frames do. With the hold, scenario ``mode-hold`` (circuit 10 from E1 at +17.3 ppm to DS1 at 2.5 s, locked) meets these bars, which verification should hold every such change to:
+
+- the circuit is within 1 ppm of its source in the window from 1.5 s to 2.5 s after the change (0.114 ppm measured), and every other circuit keeps its service and is within 1 ppm in both windows (worst 0.211 ppm);
+- the integrator stays within 100 ppm of the new mode's nominal rate after the change, as ``I`` >>> 16 in ``F`` units (17.8 ppm measured, the source's own offset);
+- no slip is counted and the output is contiguous from the AIS removal after the re-center.
+
+When the mode changes with ``enable`` held high, the integrator reaches 370.6 ppm and the circuit is still 43.4 ppm from its source 1.5 s after the change. No slip is counted, so only the settling and integrator bars show it. In the directed case ``mode-hold`` with the hold taken out, the first filter passes at DS1 see an error of about 872 bits.
+
+Timing proposal for grade 7
+---------------------------
+
+The recovery channel reaches 103.4, 97.3 and 94.3 MHz out of context on grade 7 (seeds 1 to 3) against the 100 MHz aim. The worst path runs in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM and the residual's subtraction into the prepared residual register.
+
+We propose to read the history one stage earlier. In the cycle in which a frame leaves the first stage, the entry ``history``[``n`` mod 32] is read with the frame number of the first stage and registered. The instant of that same cycle may write the entry, and the register would then hold the old word, so a second bypass takes ``instant``[55:24] instead when the instant's ``index`` mod 32 equals ``n`` mod 32. The existing bypass for an instant in the cycle before the decision stays as it is. Instants are at least 9,000 cycles apart, so at most one of the two bypasses can act for one frame. The second stage then starts from two registers, which leaves the subtraction and the range tests of the residual in that cycle and takes the LUT RAM read, about 3 ns with its routing, off the path.
+
+The change costs 32 flip-flops, a 5-bit compare and a 32-bit multiplexer, and changes no output in any cycle, so the model stays as it is. It has not been built. It needs the short co-simulation, the probe case ``probe-instant-hit`` extended by a frame that leaves the first stage in the cycle of its own instant, the full fade again and the grade 7 timing on three seeds, and the full fade could not be run a second time within the time we had.
