@@ -25,10 +25,13 @@ module sdram_controller #(
   input  logic [8:0]  command_words,
 
   // WRITE DATA
+  // The level already counts the word at wdata, so its valid is not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        wdata_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        wdata_ready,
   input  logic [31:0] wdata,
-  input  logic [9:0]  wdata_level,         // words behind wdata
+  input  logic [9:0]  wdata_level,         // words held, wdata included
 
   // WRITE COMPLETIONS
   output logic        done_valid,
@@ -184,19 +187,18 @@ module sdram_controller #(
   logic [1:0]  done_count;
   logic [1:0]  writes_open;
   logic        write_ok, read_ok, head_ok, accept;
-  logic [10:0] write_available;
 
-  assign write_available = {1'b0, wdata_level} + 11'(wdata_valid);
-  assign write_ok = write_available >= write_claimed + 11'(command_words)
+  assign write_ok = {1'b0, wdata_level} >= write_claimed + 11'(command_words)
                     && 3'(done_count) + 3'(writes_open) < 3'd2;
   assign read_ok = {1'b0, rdata_space} >= read_reserved + 11'(READ_RESERVE);
+
   // The room check is registered, which is safe because the head of the command FIFO only
   // changes after an accept, and an accept fills nxt for at least the next cycle.
   always_ff @(posedge clk)
     if (rst) head_ok <= 1'b0;
     else head_ok <= command_valid && (command_write ? write_ok : read_ok);
 
-  assign command_ready = running && !nxt_valid && head_ok;
+  assign command_ready = !rst && running && !nxt_valid && head_ok;
   assign accept = command_valid && command_ready;
 
   // READ LENGTH
@@ -376,7 +378,7 @@ module sdram_controller #(
   assign issue_write_burst = issue_burst && issue_write;
   assign beat_write = issue_write_burst || beats_left != 0;
   assign pop = beat_write && beat_words != 0;
-  assign wdata_ready = pop;
+  assign wdata_ready = !rst && pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -416,7 +418,7 @@ module sdram_controller #(
 
   assign done_post = issue_burst && issue_write && issue_last;
   assign done_take = done_valid && done_ready;
-  assign done_valid = done_count != 0;
+  assign done_valid = !rst && done_count != 0;
   assign writes_open = 2'(cur_valid && cur_write) + 2'(nxt_valid && nxt_write) + 2'(done_post);
 
   always_ff @(posedge clk) begin
@@ -513,8 +515,10 @@ module sdram_controller #(
   logic [2:0]  collect_beats;
   logic        collect_beat;
   logic [16:0] length_less;                // length - 1, bit 16 set for a length of 0
+  logic        rdata_pending;
 
   assign collect_start = pipe_valid[READ_DELAY] && pipe_first[READ_DELAY];
+  assign rdata_valid = !rst && rdata_pending;
   assign collect_beat = pipe_valid[READ_DELAY] || collect_beats != 0;
 
   // words after the descriptor and the next word, (length - 1) / 4
@@ -532,7 +536,7 @@ module sdram_controller #(
       length_apply <= 1'b0;
       length_known_next <= 1'b0;
       read_length_known <= 1'b0;
-      rdata_valid <= 1'b0;
+      rdata_pending <= 1'b0;
       rdata_last <= 1'b0;
     end else begin
       if (pipe_valid[READ_DELAY]) collect_beats <= 3'(BURST - 1);
@@ -549,7 +553,7 @@ module sdram_controller #(
       if (burst_issue && !cur_write && cur_burst == 0) read_length_known <= 1'b0;
       else if (length_known_next) read_length_known <= 1'b1;
 
-      rdata_valid <= collect_start || collect_beat && collect_left != 0;
+      rdata_pending <= collect_start || collect_beat && collect_left != 0;
       rdata_last <= !collect_start && collect_beat && collect_left == 1;
     end
 
