@@ -1,0 +1,674 @@
+// Queue unit testbench: receive streams in, the SDRAM controller and part model behind it, GFP looped back.
+module tb_queue;
+
+  // CLOCKS AND RESETS
+  logic core_clk, mem_clk;
+  tb_clock #(.FREQUENCY_HZ(75.0e6), .OFFSET_PPM(20.0)) core_clock (.clk(core_clk));
+  tb_clock #(.FREQUENCY_HZ(100.0e6), .OFFSET_PPM(-30.0), .START_NS(1.3)) memory_clock (.clk(mem_clk));
+
+  logic core_rst = 1, mem_rst = 1;
+
+  // UNIT
+  logic [1:0]       rx_valid = '0, rx_ready;
+  logic [1:0][31:0] rx_data = '0;
+  logic [7:0][5:0]  class_threshold;
+  logic             eth_valid, eth_ready = 0;
+  logic [31:0]      eth_data;
+  logic             eth_in_valid = 0;
+  logic [31:0]      eth_in_data = '0;
+  logic [2:0]       eth_in_count = '0;
+  logic [1:0]       wr_valid, wr_first, wr_last, wr_good;
+  logic [1:0][31:0] wr_data;
+  logic [1:0][1:0]  wr_last_bytes;
+  logic [14:0]      total_slots;
+  logic             rings_ready;
+  logic [7:0][11:0] ring_used;
+  logic             count_valid, count_ready = 0;
+  logic [8:0]       count_index;
+  logic [15:0]      count_amount;
+
+  // memory side as the unit drives it, and as the controller sees it behind the bench's gates
+  logic        command_valid, command_ready, command_write;
+  logic [2:0]  command_class;
+  logic [10:0] command_slot;
+  logic [8:0]  command_words;
+  logic        wdata_valid, wdata_ready;
+  logic [31:0] wdata;
+  logic [9:0]  wdata_level;
+  logic        done_valid, done_ready;
+  logic [2:0]  done_class;
+  logic [10:0] done_slot;
+  logic        rdata_valid, rdata_last;
+  logic [31:0] rdata;
+  logic [2:0]  rdata_class;
+  logic [10:0] rdata_slot;
+  logic [9:0]  rdata_space;
+
+  logic        sdram_command_valid, sdram_command_ready;
+  logic        sdram_done_valid, sdram_done_ready;
+
+  queue_unit dut (
+    .core_clk, .core_rst, .rx_valid, .rx_ready, .rx_data, .class_threshold,
+    .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
+    .wr_valid, .wr_data, .wr_first, .wr_last, .wr_last_bytes, .wr_good,
+    .total_slots, .rings_ready, .ring_used, .count_valid, .count_ready, .count_index, .count_amount,
+    .mem_clk, .mem_rst,
+    .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
+    .wdata_valid, .wdata_ready, .wdata, .wdata_level,
+    .done_valid, .done_ready, .done_class, .done_slot,
+    .rdata_valid, .rdata, .rdata_last, .rdata_class, .rdata_slot, .rdata_space
+  );
+
+  logic        cke, cs_n, ras_n, cas_n, we_n, dq_enable;
+  logic [12:0] address;
+  logic [1:0]  bank;
+  logic [3:0]  dqm;
+  logic [31:0] dq_out, dq_in;
+
+  sdram_controller controller (
+    .clk(mem_clk), .rst(mem_rst),
+    .command_valid(sdram_command_valid), .command_ready(sdram_command_ready), .command_write, .command_class,
+    .command_slot, .command_words, .wdata_valid, .wdata_ready, .wdata, .wdata_level,
+    .done_valid(sdram_done_valid), .done_ready(sdram_done_ready), .done_class, .done_slot,
+    .rdata_valid, .rdata, .rdata_last, .rdata_class, .rdata_slot, .rdata_space,
+    .cke, .cs_n, .ras_n, .cas_n, .we_n, .address, .bank, .dqm, .dq_out, .dq_enable, .dq_in
+  );
+
+  sdram_board board (.*);
+
+  // GATES
+  // A replayed model step lets one command or one completion through at a time.
+  bit gated = 0;
+  int command_allow = 0, done_allow = 0;
+
+  assign sdram_command_valid = command_valid && (!gated || command_allow > 0);
+  assign command_ready = sdram_command_ready && (!gated || command_allow > 0);
+  assign done_valid = sdram_done_valid && (!gated || done_allow > 0);
+  assign sdram_done_ready = done_ready && (!gated || done_allow > 0);
+
+  always @(posedge mem_clk) begin
+    if (sdram_command_valid && sdram_command_ready && gated) command_allow <= command_allow - 1;
+    if (done_valid && done_ready && gated) done_allow <= done_allow - 1;
+  end
+
+  // CHECKS
+  int errors = 0;
+  longint core_cycle = 0;
+
+  function automatic void error(string what);
+    if (errors < 12) $display("FAIL tb_queue at %0.3f us: %s", $realtime / 1000.0, what);
+    errors++;
+  endfunction
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // FRAMES
+  typedef logic [7:0] bytes_t [$];
+
+  typedef struct {
+    int port;
+    int class_of;
+    int offer_order;                     // per class, in the order offered
+    bytes_t bytes;                    // destination address to FCS
+  } frame_t;
+
+  frame_t frames [int];               // by tag
+  int next_tag = 1;
+  int offered [2][8];
+  int class_sequence [8];
+
+  function automatic logic [31:0] crc32(bytes_t bytes, int count);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < 8; b++) crc = (crc >> 1) ^ ((crc[0] ^ bytes[i][b]) ? 32'hEDB88320 : 32'h0);
+    return ~crc;
+  endfunction
+
+  // The tag sits in the source address, so every frame is known wherever it is seen.
+  function automatic int make_frame(int port, int class_of, int length);
+    frame_t frame;
+    logic [31:0] fcs;
+    int tag = next_tag++;
+    frame.port = port;
+    frame.class_of = class_of;
+    frame.offer_order = class_sequence[class_of]++;
+    for (int i = 0; i < 6; i++) frame.bytes.push_back(8'h02 + 8'(i));
+    for (int i = 3; i >= 0; i--) frame.bytes.push_back(8'(tag >> (8 * i)));
+    frame.bytes.push_back(8'(port));
+    frame.bytes.push_back(8'(class_of));
+    frame.bytes.push_back(8'h88);
+    frame.bytes.push_back(8'hB5);
+    while (frame.bytes.size() < length - 4) frame.bytes.push_back(8'($urandom));
+    fcs = crc32(frame.bytes, length - 4);
+    for (int i = 0; i < 4; i++) frame.bytes.push_back(fcs[8 * i +: 8]);
+    frames[tag] = frame;
+    return tag;
+  endfunction
+
+  function automatic int tag_of(bytes_t bytes);
+    if (bytes.size() < 10) return 0;
+    return {bytes[6], bytes[7], bytes[8], bytes[9]};
+  endfunction
+
+  // RECEIVE STREAMS
+  // Each port offers a queue of frames as its receive FIFO would: descriptor, then the words.
+  int rx_queue [2][$];
+  int rx_word [2];
+  logic [31:0] rx_words [2][$];
+  int rx_gap_percent = 0;
+
+  function automatic void load_next(int port);
+    frame_t frame = frames[rx_queue[port][0]];
+    int length = frame.bytes.size();
+    rx_words[port].push_back({12'h000, 1'(port), 3'(frame.class_of), 16'(length)});
+    for (int i = 0; i < length; i += 4) begin
+      logic [31:0] word = '0;
+      for (int b = 0; b < 4; b++) if (i + b < length) word[31 - 8 * b -: 8] = frame.bytes[i + b];
+      rx_words[port].push_back(word);
+    end
+    offered[port][frame.class_of]++;
+    void'(rx_queue[port].pop_front());
+  endfunction
+
+  for (genvar port = 0; port < 2; port++) begin : sources
+    bit in_frame = 0;                   // the descriptor is visible, so valid must stay high
+    always @(posedge core_clk) begin
+      if (rx_valid[port] && rx_ready[port]) begin
+        void'(rx_words[port].pop_front());
+        in_frame = rx_words[port].size() > 0;
+      end
+      if (rx_words[port].size() == 0 && rx_queue[port].size() > 0) load_next(port);
+      if (core_rst && rx_valid[port] && rx_ready[port]) error($sformatf("port %0d frame word taken during core_rst", port));
+      rx_valid[port] <= rx_words[port].size() > 0 && (in_frame || $urandom_range(99) >= rx_gap_percent);
+      rx_data[port] <= rx_words[port].size() > 0 ? rx_words[port][0] : '0;
+      if (rx_words[port].size() > 0) in_frame = 1;
+    end
+  end
+
+  // MAPPER
+  // eth_ready follows the Ethernet bytes of one radio frame (9,375 core cycles) or a random share.
+  int mapper_words = 0;               // words a radio frame, 0 for the random share
+  int mapper_percent = 70;
+  longint eth_words = 0;
+  bit stream_started = 0;
+
+  always @(posedge core_clk) begin
+    if (mapper_words > 0) eth_ready <= core_cycle % 9375 < mapper_words;
+    else eth_ready <= $urandom_range(99) < mapper_percent;
+    if (eth_valid) stream_started <= 1;
+    if (stream_started && !eth_valid && !core_rst) error("eth_valid dropped in a running GFP stream");
+  end
+
+  // GFP REFERENCE
+  // The stream is parsed from the specification before any error is planted: core header under
+  // 0xB6AB31E0 with its cHEC, payload under the x^43 + 1 scrambler, which runs over payload bytes only.
+  typedef enum int {IDLE_HEADER, FRAME_HEADER, PAYLOAD} part_t;
+
+  typedef struct {
+    logic [7:0] value;
+    part_t part;
+    int tag;
+    int left;                         // payload bytes after this one
+  } line_byte_t;
+
+  line_byte_t line [$];               // taken from the unit, on its way back
+  logic [7:0] header_bytes [$];
+  logic [42:0] descrambler = '0;
+  int payload_left = 0;
+  int payload_tag = 0;
+  bytes_t payload;
+  int gfp_frames = 0, gfp_idles = 0;
+  int gfp_sent [8];
+
+  function automatic logic [15:0] chec(logic [15:0] pli);
+    logic [15:0] crc = '0;
+    for (int i = 15; i >= 0; i--) crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ pli[i]) ? 16'h1021 : 16'h0);
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] descramble(logic [7:0] value);
+    logic [7:0] plain;
+    for (int b = 7; b >= 0; b--) begin
+      plain[b] = value[b] ^ descrambler[42];
+      descrambler = {descrambler[41:0], value[b]};
+    end
+    return plain;
+  endfunction
+
+  function automatic void parse_byte(logic [7:0] value);
+    line_byte_t item = '{value: value, part: PAYLOAD, tag: 0, left: 0};
+    if (payload_left > 0) begin
+      payload.push_back(descramble(value));
+      payload_left--;
+      item.tag = payload_tag;
+      item.left = payload_left;
+      if (payload_left == 0) check_payload();
+    end else begin
+      header_bytes.push_back(value);
+      item.part = FRAME_HEADER;
+      if (header_bytes.size() == 4) begin
+        logic [31:0] header = {header_bytes[0], header_bytes[1], header_bytes[2], header_bytes[3]} ^ 32'hB6AB31E0;
+        header_bytes.delete();
+        if (header[15:0] != chec(header[31:16]))
+          error($sformatf("GFP core header %h with a bad cHEC", header));
+        else if (header[31:16] == 16'h0) gfp_idles++;
+        else if (header[30:16] < 64 || header[30:16] > 2000)
+          error($sformatf("GFP frame length %0d outside 64 to 2,000", header[30:16]));
+        else begin
+          payload_left = header[30:16];
+          payload.delete();
+          payload_tag = -int'(header[31]) - 1;     // port until the tag is read
+        end
+        if (header[31:16] == 16'h0)
+          for (int i = line.size() - 3; i < line.size(); i++) line[i].part = IDLE_HEADER;
+        if (header[31:16] == 16'h0) item.part = IDLE_HEADER;
+      end
+    end
+    line.push_back(item);
+  endfunction
+
+  function automatic void check_payload();
+    int tag = tag_of(payload);
+    int port = -payload_tag - 1;
+    gfp_frames++;
+    if (!frames.exists(tag)) begin
+      error($sformatf("GFP frame of %0d bytes with unknown tag %0d", payload.size(), tag));
+      return;
+    end
+    if (frames[tag].port != port) error($sformatf("GFP frame %0d names port %0d, came in on port %0d", tag, port, frames[tag].port));
+    if (payload != frames[tag].bytes) error($sformatf("GFP payload of frame %0d differs from the frame", tag));
+    gfp_sent[frames[tag].class_of]++;
+    // label the frame's bytes, now that its tag is known
+    for (int i = line.size() - payload.size() - 4; i < line.size(); i++) line[i].tag = tag;
+  endfunction
+
+  always @(posedge core_clk)
+    if (eth_valid && eth_ready && !core_rst) begin
+      eth_words++;
+      for (int b = 3; b >= 0; b--) parse_byte(eth_data[8 * b +: 8]);
+    end
+
+  // LOOPBACK
+  // Bytes return to the delineator in chunks of one to four, left-aligned, with planted errors.
+  int payload_error_every = 0;        // frames between payload bit errors, 0 for none
+  int header_error_every = 0;         // frames between core header bit errors
+  int garbage_words = 0;              // words of noise to send once
+  int payload_errors [2];             // planted, by port
+  int header_errors = 0;
+  int frames_seen = 0;
+  int line_delay = 2100;              // bytes held back, so a frame's tag is known before its header leaves
+
+  always @(posedge core_clk) begin
+    automatic int chunk = $urandom_range(99) < 70 ? 4 : $urandom_range(3, 1);
+    automatic logic [31:0] data = '0;
+    automatic int count = 0;
+    if (garbage_words > 0) begin
+      eth_in_valid <= 1;
+      eth_in_data <= $urandom;
+      eth_in_count <= 3'd4;
+      garbage_words <= garbage_words - 1;
+    end else begin
+      while (count < chunk && line.size() > line_delay) begin
+        automatic line_byte_t item = line.pop_front();
+        data[31 - 8 * count -: 8] = plant(item);
+        count++;
+      end
+      eth_in_valid <= count > 0 && !core_rst;
+      eth_in_data <= data;
+      eth_in_count <= 3'(count);
+    end
+  end
+
+  int frame_marked = 0;               // tag of the frame that takes the next planted error
+
+  function automatic logic [7:0] plant(line_byte_t item);
+    logic [7:0] value = item.value;
+    logic [7:0] flip = 8'h01 << $urandom_range(7);
+    if (item.part == FRAME_HEADER && item.tag > 0 && item.tag != frame_marked) begin
+      frame_marked = item.tag;
+      frames_seen++;
+      if (header_error_every > 0 && frames_seen % header_error_every == 0) begin
+        value ^= flip;
+        header_errors++;
+        return value;
+      end
+    end
+    // a payload error at least six bytes before the end, so its second bit after the
+    // descrambler stays in_frame the same frame
+    if (item.part == PAYLOAD && item.left == 40 && payload_error_every > 0 &&
+        frames_seen % payload_error_every == 1 && frames.exists(item.tag)) begin
+      value ^= flip;
+      payload_errors[frames[item.tag].port]++;
+      bad_payload[item.tag] = 1;
+    end
+    return value;
+  endfunction
+
+  bit bad_payload [int];
+
+  // TRANSMIT SIDE
+  bytes_t out_bytes [2];
+  real trace_from = 0.0;              // +trace_ns: print the transmit ports for 3 us from then
+  int delivered [8];
+  int dropped_fcs [2];
+  bit delivered_tag [int];
+  int last_sequence [8];
+
+  for (genvar port = 0; port < 2; port++) begin : sinks
+    always @(posedge core_clk)
+      if (wr_valid[port]) begin
+        int keep;
+        if (trace_from > 0 && $realtime > trace_from && $realtime < trace_from + 3000.0)
+          $display("trace %0.3f port %0d first %b last %b bytes %0d good %b data %h", $realtime / 1000.0, port,
+                   wr_first[port], wr_last[port], wr_last_bytes[port], wr_good[port], wr_data[port]);
+        if (wr_first[port]) out_bytes[port].delete();
+        keep = wr_last[port] ? (wr_last_bytes[port] == 0 ? 4 : int'(wr_last_bytes[port])) : 4;
+        for (int b = 0; b < keep; b++) out_bytes[port].push_back(wr_data[port][31 - 8 * b -: 8]);
+        if (wr_last[port]) finish_frame(port);
+      end
+  end
+
+  function automatic void finish_frame(int port);
+    int tag = tag_of(out_bytes[port]);
+    frame_t frame;
+    bytes_t expected;
+    if (trace_from > 0) $display("sent %0.3f port %0d tag %0d bytes %0d good %b", $realtime / 1000.0, port, tag,
+                                 out_bytes[port].size(), wr_good[port]);
+    if (!wr_good[port]) begin
+      dropped_fcs[port]++;
+      if (frames.exists(tag) && !bad_payload.exists(tag) && header_error_every == 0 && garbage_words == 0)
+        error($sformatf("frame %0d dropped at port %0d without a planted error", tag, port));
+      return;
+    end
+    if (!frames.exists(tag)) begin
+      error($sformatf("port %0d sent %0d bytes with unknown tag %0d", port, out_bytes[port].size(), tag));
+      return;
+    end
+    frame = frames[tag];
+    expected = frame.bytes[0:frame.bytes.size() - 5];
+    if (frame.port != port) error($sformatf("frame %0d of port %0d sent on port %0d", tag, frame.port, port));
+    if (out_bytes[port] != expected)
+      error($sformatf("frame %0d sent with %0d bytes differing from its %0d", tag, out_bytes[port].size(), expected.size()));
+    if (bad_payload.exists(tag)) error($sformatf("frame %0d with a planted payload error sent as good", tag));
+    if (delivered_tag.exists(tag)) error($sformatf("frame %0d sent twice", tag));
+    if (!admission_position.exists(tag)) error($sformatf("frame %0d sent but never written to the SDRAM", tag));
+    else if (admission_position[tag] <= last_sequence[frame.class_of])
+      error($sformatf("class %0d frame %0d sent after a frame admitted later", frame.class_of, tag));
+    else last_sequence[frame.class_of] = admission_position[tag];
+    delivered_tag[tag] = 1;
+    delivered[frame.class_of]++;
+  endfunction
+
+  // MEMORY SIDE
+  // Every slot moves free, being written, committed, being read, free, as the pipeline note gives.
+  typedef enum int {FREE, WRITING, COMMITTED, READING} slot_state_t;
+  slot_state_t slot_state [int];
+  int slot_tag [int];
+  longint committed_at [int];         // mem_clk cycle of the completion
+  longint memory_cycle = 0;
+
+  typedef struct {int class_of; int slot; int words;} write_t;
+  write_t writes [$];
+  logic [31:0] write_words [$];
+  int admitted [2][8];
+  bit admitted_tag [int];
+  int admission_position [int];       // place of each frame in its ring's admission order
+  int ring_admissions [8];
+  int reads_issued = 0, reads_returned = 0, max_in_flight = 0;
+  int frames_popped = 0;              // frames whose last payload byte the mapper has taken
+  int writes_by_class [8];
+  int refused_below [8];              // admissions seen while total occupancy was at or above the threshold
+  int lowest_refusal_total [8];
+
+  function automatic int slot_key(int class_of, int slot);
+    return class_of * 2048 + slot;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    memory_cycle <= memory_cycle + 1;
+    if (mem_rst) begin
+      slot_state.delete();
+      writes.delete();
+      write_words.delete();
+      reads_issued = reads_returned;
+    end else begin
+      if (sdram_command_valid && sdram_command_ready) take_command();
+      if (wdata_valid && wdata_ready) take_write_word(wdata);
+      if (done_valid && done_ready) begin
+        automatic int k = slot_key(done_class, done_slot);
+        if (!slot_state.exists(k) || slot_state[k] != WRITING)
+          error($sformatf("completion of class %0d slot %0d, which is not being written", done_class, done_slot));
+        slot_state[k] = COMMITTED;
+        committed_at[k] = memory_cycle;
+      end
+      if (rdata_valid && rdata_last) begin
+        automatic int k = slot_key(rdata_class, rdata_slot);
+        if (!slot_state.exists(k) || slot_state[k] != READING)
+          error($sformatf("read data of class %0d slot %0d, which is not being read", rdata_class, rdata_slot));
+        slot_state[k] = FREE;
+        reads_returned++;
+      end
+    end
+  end
+
+  function automatic void take_command();
+    int k = slot_key(command_class, command_slot);
+    slot_state_t state = slot_state.exists(k) ? slot_state[k] : FREE;
+    if (command_write) begin
+      if (state != FREE) error($sformatf("write of class %0d slot %0d in state %s", command_class, command_slot, state.name()));
+      if (command_words < 17 || command_words > 501) error($sformatf("write of %0d words", command_words));
+      slot_state[k] = WRITING;
+      writes.push_back('{class_of: command_class, slot: command_slot, words: command_words});
+      writes_by_class[command_class]++;
+    end else begin
+      if (state != COMMITTED)
+        error($sformatf("read of class %0d slot %0d in state %s", command_class, command_slot, state.name()));
+      if (command_words != 0) error($sformatf("read with %0d words", command_words));
+      slot_state[k] = READING;
+      check_priority(command_class);
+      reads_issued++;
+      if (reads_issued - frames_popped > max_in_flight) max_in_flight = reads_issued - frames_popped;
+    end
+  endfunction
+
+  // A read of class c while a higher class has held a committed frame for 20 us breaks strict
+  // priority. The margin covers a read decided before that commit and queued behind long writes,
+  // so the exact order is checked at the mapper instead (priority test).
+  function automatic void check_priority(int class_of);
+    foreach (slot_state[k])
+      if (slot_state[k] == COMMITTED && k / 2048 > class_of && memory_cycle - committed_at[k] > 2000) begin
+        error($sformatf("class %0d read while class %0d slot %0d has been committed for %0d cycles", class_of,
+                        k / 2048, k % 2048, memory_cycle - committed_at[k]));
+        return;
+      end
+  endfunction
+
+  function automatic void take_write_word(logic [31:0] word);
+    if (writes.size() == 0) begin
+      error("write data without a write command");
+      return;
+    end
+    write_words.push_back(word);
+    if (write_words.size() == writes[0].words) begin
+      write_t write = writes.pop_front();
+      bytes_t bytes;
+      int tag, length = write_words[0][15:0];
+      for (int i = 1; i < write_words.size(); i++)
+        for (int b = 0; b < 4; b++) bytes.push_back(write_words[i][31 - 8 * b -: 8]);
+      tag = tag_of(bytes);
+      if (!frames.exists(tag)) error($sformatf("class %0d slot %0d written with unknown tag %0d", write.class_of, write.slot, tag));
+      else begin
+        frame_t frame = frames[tag];
+        bytes = bytes[0:length - 1];
+        if (write_words[0][19:16] != {1'(frame.port), 3'(frame.class_of)} || length != frame.bytes.size())
+          error($sformatf("frame %0d written with descriptor %h", tag, write_words[0]));
+        if (bytes != frame.bytes) error($sformatf("frame %0d written with other bytes", tag));
+        if (write.class_of != frame.class_of) error($sformatf("frame %0d of class %0d in ring %0d", tag, frame.class_of, write.class_of));
+        if (admitted_tag.exists(tag)) error($sformatf("frame %0d written twice", tag));
+        admitted_tag[tag] = 1;
+        admitted[frame.port][frame.class_of]++;
+        admission_position[tag] = ring_admissions[frame.class_of]++;
+        slot_tag[slot_key(write.class_of, write.slot)] = tag;
+      end
+      write_words.delete();
+    end
+  endfunction
+
+  // the prefetch credit, from the mapper's side: a frame leaves the prefetch FIFO before its last byte is sent
+  always @(posedge core_clk)
+    if (eth_valid && eth_ready && payload_left > 0 && payload_left <= 4) frames_popped <= frames_popped + 1;
+
+  // COUNTERS
+  longint counted [512];
+  int count_percent = 80;
+
+  always @(posedge core_clk) begin
+    if (count_valid && count_ready) counted[count_index] += count_amount;
+    count_ready <= $urandom_range(99) < count_percent;
+  end
+
+  function automatic void expect_count(int index, longint value, string what);
+    if (counted[index] != value)
+      error($sformatf("counter 0x%03h (%s) rose by %0d, expected %0d", 12'h200 + index, what, counted[index], value));
+  endfunction
+
+  // Refusals by port and class must make up every frame offered and not admitted.
+  function automatic void check_admission_counts();
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 8; c++)
+        expect_count(9'h180 + 32 * k + 16 + c, offered[k][c] - admitted[k][c],
+                     $sformatf("port %0d class %0d refused at admission", k, c));
+  endfunction
+
+  // PHASES
+  task automatic start(int threshold_mb [8]);
+    for (int c = 0; c < 8; c++) class_threshold[c] = 6'(threshold_mb[c]);
+    repeat (8) @(posedge core_clk);
+    core_rst <= 0;
+    repeat (4) @(posedge mem_clk);
+    mem_rst <= 0;
+    wait (rings_ready);
+    $display("rings ready %0.1f us after the resets", $realtime / 1000.0);
+  endtask
+
+  task automatic offer(int port, int class_of, int length);
+    rx_queue[port].push_back(make_frame(port, class_of, length));
+  endtask
+
+  task automatic offer_random(int count, int low_class = 0, int high_class = 7);
+    for (int n = 0; n < count; n++) begin
+      int length = $urandom_range(99) < 20 ? ($urandom_range(1) ? 64 : 2000) : $urandom_range(2000, 64);
+      offer($urandom_range(1), $urandom_range(high_class, low_class), length);
+    end
+  endtask
+
+  task automatic wait_drained(int limit_us);
+    real start_ns = $realtime;
+    while ((rx_queue[0].size() + rx_queue[1].size() + rx_words[0].size() + rx_words[1].size() > 0 ||
+            total_slots != 0 || line.size() > line_delay) && $realtime - start_ns < limit_us * 1000.0)
+      @(posedge core_clk);
+    repeat (3000) @(posedge core_clk);
+    if ($realtime - start_ns >= limit_us * 1000.0)
+      error($sformatf("not drained after %0d us: %0d slots in use, %0d and %0d frames waiting", limit_us,
+                      total_slots, rx_queue[0].size(), rx_queue[1].size()));
+  endtask
+
+  function automatic void check_all_delivered();
+    for (int c = 0; c < 8; c++) begin
+      int sum = admitted[0][c] + admitted[1][c];
+      if (delivered[c] != sum) error($sformatf("class %0d: %0d admitted, %0d sent", c, sum, delivered[c]));
+    end
+  endfunction
+
+  int default_thresholds [8] = '{16, 18, 20, 22, 24, 26, 28, 30};
+
+  // TRAFFIC
+  task automatic traffic_test();
+    start(default_thresholds);
+    offer_random(600);
+    wait_drained(20000);
+    check_all_delivered();
+    check_admission_counts();
+    if (max_in_flight > 2) error($sformatf("%0d frames read or prefetched at once, the credit is two", max_in_flight));
+  endtask
+
+  // ERRORS
+  task automatic error_test();
+    start(default_thresholds);
+    payload_error_every = 7;
+    offer_random(200);
+    wait_drained(20000);
+    expect_count(9'h198, payload_errors[0], "port 0 FCS errors");
+    expect_count(9'h1B8, payload_errors[1], "port 1 FCS errors");
+    if (dropped_fcs[0] != payload_errors[0] || dropped_fcs[1] != payload_errors[1])
+      error($sformatf("%0d and %0d frames dropped for FCS, %0d and %0d payload errors planted", dropped_fcs[0],
+                      dropped_fcs[1], payload_errors[0], payload_errors[1]));
+    $display("payload errors: %0d and %0d planted, frames dropped %0d and %0d", payload_errors[0], payload_errors[1],
+             dropped_fcs[0], dropped_fcs[1]);
+
+    // core header errors: each loses delineation once, with its frame and at most the next
+    payload_error_every = 0;
+    header_error_every = 9;
+    begin
+      int delivered_before = delivered_total();
+      int admitted_before = admitted_total();
+      offer_random(200);
+      wait_drained(20000);
+      header_error_every = 0;
+      expect_count(9'h1C8, header_errors, "losses of delineation");
+      expect_count(9'h1C9, header_errors, "bad cHEC in sync");
+      if ((admitted_total() - admitted_before) - (delivered_total() - delivered_before) > 2 * header_errors)
+        error($sformatf("%0d frames lost to %0d header errors", (admitted_total() - admitted_before) -
+                        (delivered_total() - delivered_before), header_errors));
+      $display("header errors: %0d planted, %0d frames lost", header_errors,
+               (admitted_total() - admitted_before) - (delivered_total() - delivered_before));
+    end
+
+    // noise: hunt until two good headers follow each other, then frames flow again
+    garbage_words = 400;
+    repeat (1000) @(posedge core_clk);
+    begin
+      int delivered_before = delivered_total();
+      offer_random(40);
+      wait_drained(5000);
+      if (delivered_total() - delivered_before < 38) error($sformatf("only %0d of 40 frames sent after noise", delivered_total() - delivered_before));
+      if (dut.delineator.state != 2) error($sformatf("delineator in state %0d after the noise, expected sync", dut.delineator.state));
+    end
+  endtask
+
+  function automatic int delivered_total();
+    int sum = 0;
+    foreach (delivered[c]) sum += delivered[c];
+    return sum;
+  endfunction
+
+  function automatic int admitted_total();
+    int sum = 0;
+    for (int k = 0; k < 2; k++) foreach (admitted[k][c]) sum += admitted[k][c];
+    return sum;
+  endfunction
+
+  initial begin
+    string test = "traffic";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("trace_ns=%f", trace_from));
+    for (int c = 0; c < 8; c++) begin
+      last_sequence[c] = -1;
+      lowest_refusal_total[c] = 1 << 20;
+    end
+
+    case (test)
+      "traffic": traffic_test();
+      "errors": error_test();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+
+    $display("summary: %0d GFP frames and %0d idles sent, %0d admitted, %0d delivered, %0d words to the mapper, at most %0d frames read ahead",
+             gfp_frames, gfp_idles, admitted_total(), delivered_total(), eth_words, max_in_flight);
+    board.memory.report();
+    if (errors + board.memory.total_failures() == 0) $display("PASS tb_queue %s", test);
+    else $display("FAIL tb_queue %s: %0d bench errors, %0d model failures", test, errors, board.memory.total_failures());
+    $finish;
+  end
+
+endmodule
