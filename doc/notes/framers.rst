@@ -3,7 +3,7 @@ Line framers
 
 The framer bank watches every circuit twice: the line monitor sees the bits that ``line_ingress`` samples, and the egress monitor sees TDATA at each TCLK rising edge. Both follow the circuit's mode and framing. The bank only reads these streams. It never changes a carried bit and inserts nothing, so AIS on a line is sent by the recovery channel alone.
 
-The 32 monitors share one engine. A monitor's state (148 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,016 LUT4, 70 carry cells and 1,055 flip-flops.
+The 32 monitors share one engine. A monitor's state (148 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,043 LUT4, 70 carry cells and 1,055 flip-flops.
 
 DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe, and a search that tries one candidate phase at a time needs about one to two seconds on random payload. We therefore keep one parallel search (the hunter) with a candidate for each of the 772 phases in distributed RAM, and lend it to one hunting DS1 monitor at a time. Every monitor also keeps its own one-phase search, so a monitor that waits for the hunter still aligns, only more slowly.
 
@@ -184,7 +184,7 @@ Out of context on grade 8 (``flow/ooc_framer.sh``, a 100 MHz target for the 75 M
 Build              LUT4      DPR16X4   CCU2C   FF     Logic cells  fmax (MHz)
 =================  ========  ========  ======  =====  ===========  ===========
 without hunter     1,513     74        60      1,022  2,139        132.7
-with hunter        2,016     221       70      1,055  3,556        119.5
+with hunter        2,043     221       70      1,055  3,583        120.6
 =================  ========  ========  ======  =====  ===========  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register (8.4 ns).
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register.

@@ -21,6 +21,7 @@ module framer_decode
     logic [4:0]  frame_last;
     logic [2:0]  c_index;
     logic        mismatch;
+    logic [5:0]  crc_last;
     logic        expected;
     logic [7:0]  yellow_run;
     logic [3:0]  error_history;
@@ -73,7 +74,8 @@ module framer_decode
 
     // CRC BLOCKS
     c_index = ds1 ? state.frame[4:2] : {1'b0, state.frame[2:1]};
-    mismatch = line_bit != state.crc_last[(ds1 ? 3'd5 : 3'd3) - c_index];
+    crc_last = state.crc_last;
+    mismatch = line_bit != crc_last[(ds1 ? 3'd5 : 3'd3) - c_index];
     facts.crc_bad = c_index == 0 ? mismatch : state.crc_bad || mismatch;
     facts.c_last = c_index == (ds1 ? 3'd5 : 3'd3);
     facts.crc = ds1 ? crc_step(state.crc, line_bit || facts.first_bit, 1'b1)

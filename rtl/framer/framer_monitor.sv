@@ -127,7 +127,7 @@ module framer_monitor
 
     // E1 FRAME ALIGNMENT
     if (facts.active && !ds1) begin
-      s.shift = {state.shift[14:0], line_bit};
+      s.shift = facts.window;
       if (state.align != HUNT) begin
         s.position = facts.position;
         s.frame = facts.frame;

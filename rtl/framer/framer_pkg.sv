@@ -156,25 +156,29 @@ package framer_pkg;
 
   // Last four ESF or five SF candidate bits: {a phase of the pattern, frame of the last bit}
   function automatic logic [5:0] candidate_phase(input logic [4:0] gram, input logic esf);
+    logic [5:0] result;
+    logic [4:0] expected;
+    result = '0;
     for (int j = 0; j < 12; j++) begin
-      logic [4:0] expected;
       expected = '0;
       if (esf && j < 6) begin
         for (int i = 0; i < 4; i++) expected[3 - i] = FPS_WORD[5 - ((j + i) % 6)];
-        if (gram[3:0] == expected[3:0]) return {1'b1, 5'(4 * ((j + 3) % 6) + 3)};
+        if (gram[3:0] == expected[3:0]) result = {1'b1, 5'(4 * ((j + 3) % 6) + 3)};
       end else if (!esf) begin
         for (int i = 0; i < 5; i++) expected[4 - i] = SF_WORD[11 - ((j + i) % 12)];
-        if (gram == expected) return {1'b1, 5'((j + 4) % 12)};
+        if (gram == expected) result = {1'b1, 5'((j + 4) % 12)};
       end
     end
-    return '0;
+    return result;
   endfunction
 
   // ESF yellow: sixteen link bits that are a rotation of 11111111 00000000.
   function automatic logic yellow_window(input logic [15:0] window);
+    logic match;
+    match = 1'b0;
     for (int r = 0; r < 16; r++)
-      if (window == 16'((32'hFF00FF00 >> r) & 32'hFFFF)) return 1'b1;
-    return 1'b0;
+      if (window == 16'((32'hFF00FF00 >> r) & 32'hFFFF)) match = 1'b1;
+    return match;
   endfunction
 
   // CRC-4 and CRC-6, remainder of the block times x^k, first coefficient in the top bit

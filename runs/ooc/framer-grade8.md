@@ -34,9 +34,10 @@ With `ram_style = "distributed"` the table takes 147 DPR16X4 and the read multip
 | decode stage added | 1,513 | 74 | 60 | 1,022 | 2,139 | 0 | 132.7 |
 | hunter in block RAM | 1,588 | 74 | 70 | 1,075 | 2,246 | 1 | 88.1 |
 | hunter in distributed RAM | 1,971 | 221 | 70 | 1,055 | 3,511 | 0 | 116.2 |
-| final (alarm second and search register fixes) | 2,016 | 221 | 70 | 1,055 | 3,556 | 0 | 119.5 |
+| alarm second and search register fixes | 2,016 | 221 | 70 | 1,055 | 3,556 | 0 | 119.5 |
+| final (pattern lookups without early returns) | 2,043 | 221 | 70 | 1,055 | 3,583 | 0 | 120.6 |
 
-Logic cells are nextpnr's `TRELLIS_COMB` count, including the distributed RAM. The final path runs from the read stage through the decode into the facts register:
+Logic cells are nextpnr's `TRELLIS_COMB` count, including the distributed RAM. The last change rewrote the two pattern lookups of the package with a result variable instead of a `return` inside the loops, because Icarus 13 crashed at run time on them. In the build before it the worst path ran from the read stage through the decode into the facts register:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source read_state_TRELLIS_FF_Q_109.Q
@@ -45,7 +46,7 @@ Info: 2.96 ns logic, 5.41 ns routing
 Info: Max frequency for clock 'clk': 119.46 MHz (PASS at 100.00 MHz)
 ```
 
-The bank is 19% above the 100 MHz target. The same build gives 106.1 MHz on grade 7 (`flow/ooc_framer.sh 7 1`). The customer's estimate is 7,200 LUTs and no block RAM, and the bank takes 3,556 logic cells. Lint with `verilator --lint-only -Wall` is clean.
+The final build is 20% above the 100 MHz target. The build before it gave 106.1 MHz on grade 7 (`flow/ooc_framer.sh 7 1`). The customer's estimate is 7,200 LUTs and no block RAM, and the bank takes 3,583 logic cells. Lint with `verilator --lint-only -Wall` is clean.
 
 ## Checks seen to fail
 
