@@ -31,6 +31,8 @@ link_rtl="rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv rtl/link/link_control.sv
 circuit_rtl="rtl/circuit/line_ingress.sv rtl/circuit/circuit_ram.sv rtl/circuit/profile_table.sv
              rtl/circuit/run_walker.sv rtl/circuit/mapper.sv rtl/circuit/demapper.sv"
 recovery_rtl="rtl/recovery/recovery_pkg.sv $(ls rtl/recovery/*.sv | grep -v recovery_pkg)"
+top_models="tests/models/tb_recovery_watch.sv"
+core_bench="tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv"
 
 # sim NAME TOP TIMEOUT_S [+PLUSARG...] -- FILES...
 sim() {
@@ -102,8 +104,33 @@ mutant() {
   fi
 }
 
+# planted NAME TOP TIMEOUT PATTERN [+PLUSARG...] -- FILES...: a run with a planted fault in its
+# input must fail with a FAIL line that matches PATTERN.
+planted() {
+  local name=$1 top=$2 limit=$3 pattern=$4
+  shift 4
+  local args=()
+  while [ "$1" != "--" ]; do args+=("$1"); shift; done
+  shift
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  local dir=$build/$name
+  mkdir -p "$dir"
+  if ! verilator "${verilator_flags[@]}" --top-module "$top" -Mdir "$dir/obj" "$@" > "$dir/build.log" 2>&1; then
+    echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"
+    return
+  fi
+  timeout "$limit" "$dir/obj/V$top" "${args[@]}" > "$dir/run.log" 2>&1
+  if grep "^FAIL" "$dir/run.log" | grep -q "$pattern"; then
+    echo "PASS $name: caught ($(grep "^FAIL" "$dir/run.log" | grep -m 1 "$pattern" | cut -c 1-100))" | tee -a "$results"
+  else
+    echo "FAIL $name: the planted input was not caught, see $dir/run.log" | tee -a "$results"
+  fi
+}
+
 case $suite in
   mutants)
+    planted core_spacing_planted tb_core 900 "frame spacing" +case=tests/cases/top/spacing_planted.txt -- \
+        $modem $top_models $common $ecp5 $clocking $phy $link_rtl $circuit_rtl $recovery_rtl $core_bench
     mutant fifo_reader_ignores_writer_reset tb_async_fifo 300 rtl/common/async_fifo.sv \
         's/assign rd_hold = rd_rst | rd_request | wr_acknowledge_at_rd | wr_request_at_rd | rd_acknowledge;/assign rd_hold = rd_rst | rd_request;/' \
         -- tests/models/tb_pkg.sv tests/models/tb_clock.sv $common tests/link/tb_async_fifo.sv
@@ -116,6 +143,18 @@ case $suite in
     mutant demapper_fill_never_fits tb_mapper_demapper 900 rtl/circuit/demapper.sv \
         's/assign fits = {1.b0, excess} <= {1.b0, missing, 1.b0};/assign fits = 1'"'"'b0;/' \
         -- $models $common $circuit_rtl tests/circuit/tb_mapper_demapper.sv
+    mutant demapper_split_copies_ignored tb_mapper_demapper 900 rtl/circuit/demapper.sv \
+        's/split_copies <= copies\[0\] != copies\[1\] .*;/split_copies <= 1'"'"'b0;/' \
+        -- $models $common $circuit_rtl tests/circuit/tb_mapper_demapper.sv
+    mutant link_output_ignores_stall tb_link_lanes 600 rtl/link/mdm_link_rx.sv \
+        's/else if (block_ready) frame_valid <= block_valid;/else frame_valid <= block_valid;/' \
+        -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
+    mutant link_report_not_cleared tb_link_lanes 600 rtl/link/mdm_link_rx.sv \
+        's/pending\[source\] <= 16.(source_events\[source\]);/pending[source] <= pending[source] + 16'"'"'(source_events[source]);/' \
+        -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
+    mutant link_underrun_not_reported tb_link_lanes 600 rtl/link/mdm_link_tx.sv \
+        's/.wr_valid(pending != 16.d0),/.wr_valid(1'"'"'b0),/' \
+        -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
     mutant control_duplicates_delivered tb_link_lanes 600 rtl/link/link_control.sv \
         's/!(last_valid \&\& received_sequence == last_sequence)/1'"'"'b1/' \
         -- $models $common $ecp5 $clocking $phy $link_rtl tests/link/tb_link_lanes.sv
@@ -131,28 +170,37 @@ case $suite in
     sim line_ingress tb_line_ingress 600 -- $models $common $circuit_rtl tests/circuit/tb_line_ingress.sv
     sim mapper_demapper tb_mapper_demapper 900 -- $models $common $circuit_rtl \
         tests/circuit/tb_mapper_demapper.sv
+    sim codec tb_codec 120 -- $common rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv tests/link/tb_codec.sv
+    sim link_loop tb_link_loop 600 -- $common $link_rtl tests/link/tb_link_loop.sv
+    sim circuit_loop tb_circuit_loop 600 -- $common $circuit_rtl tests/circuit/tb_circuit_loop.sv
     ;;
   top|top-long|top-core)
-    case_file=tests/cases/top/short.txt
+    # Every case of a suite runs side by side, each in its own build.
+    cases="short far_reset"
+    [ "$suite" = top ] && cases="short far_reset list_mismatch"
     limit=1800
     if [ "$suite" = top-long ]; then
-      case_file=tests/cases/top/long.txt
+      cases=long
       limit=14400
     fi
-    # The pin-level bench takes the design's own file list and the synthesis library's cells,
-    # with the bidirectional pad replaced by tests/models/tb_cells.sv.
-    if [ "$suite" != top-core ]; then
-      library=$(yosys-config --datdir)/ecp5
-      saved_flags=("${verilator_flags[@]}")
-      verilator_flags+=(-DNO_INCLUDES -I"$library")
-      sim top tb_top $limit +case=$case_file -- $modem tests/models/tb_spi_host.sv tests/models/tb_cells.sv $ecp5 \
-          "$library/cells_sim.v" "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv
-      verilator_flags=("${saved_flags[@]}")
-    fi
-    if [ "$suite" != top ]; then
-      sim core tb_core $limit +case=$case_file -- $modem $common $ecp5 $clocking $phy $link_rtl $circuit_rtl \
-          $recovery_rtl tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv
-    fi
+    for case_name in $cases; do
+      # The pin-level bench takes the design's own file list and the synthesis library's cells,
+      # with the bidirectional pad replaced by tests/models/tb_cells.sv.
+      if [ "$suite" != top-core ]; then
+        library=$(yosys-config --datdir)/ecp5
+        saved_flags=("${verilator_flags[@]}")
+        verilator_flags+=(-DNO_INCLUDES -I"$library")
+        sim top_$case_name tb_top $limit +case=tests/cases/top/$case_name.txt -- $modem $top_models \
+            tests/models/tb_spi_host.sv tests/models/tb_cells.sv $ecp5 "$library/cells_sim.v" \
+            "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv &
+        verilator_flags=("${saved_flags[@]}")
+      fi
+      if [ "$suite" != top ] && [ "$case_name" != list_mismatch ]; then
+        sim core_$case_name tb_core $limit +case=tests/cases/top/$case_name.txt -- $modem $top_models $common \
+            $ecp5 $clocking $phy $link_rtl $circuit_rtl $recovery_rtl $core_bench &
+      fi
+    done
+    wait
     ;;
   *)
     echo "unknown suite $suite"

@@ -247,9 +247,10 @@ For each circuit:
 #. Offsets 0 to 2 are read in three cycles and each bit is taken as the majority of the three.
 #. ``n`` is ``NOM`` - 1 + ``CNT`` for ``CNT`` < 3 and ``NOM`` (all ones) for ``CNT`` = 3.
 #. ``x`` = ``RUN`` - ``n`` - ``RUN(last)`` mod 64. In sequence, ``x`` other than 0 is a container
-   error. With a gap, ``d`` = (``x`` - ``L`` (``NOM`` - 1)) mod 64, and ``M`` = ``L`` (``NOM`` - 1)
-   + ``d`` when ``d`` <= 2 ``L``. A larger ``d`` has no solution, so ``M`` = ``L`` x ``NOM`` is
-   written and a container error is counted.
+   error, and so is a control byte whose three copies hold no two equal bytes. With a gap,
+   ``d`` = (``x`` - ``L`` (``NOM`` - 1)) mod 64, and ``M`` = ``L`` (``NOM`` - 1) + ``d`` when
+   ``d`` <= 2 ``L``. A larger ``d`` has no solution, so ``M`` = ``L`` x ``NOM`` is written and a
+   container error is counted.
 #. ``M`` fill bits of 1 go out in bytes of eight, the last with the remainder.
 #. The ``n`` payload bits follow, eight a write, from offset 3 on, the last write with the
    remainder.
@@ -263,7 +264,10 @@ reads, the fill and the payload.
 Counters
 ~~~~~~~~
 
-All counters are 16 bits, wrap and clear at reset.
+The host's counter bank takes the demapper's events as one-cycle pulses: ``container_error[c]``
+and ``fill_event[c]`` for each circuit, raised in the cycle that decides the circuit's fill, and
+``restart``. The 16-bit counters below are kept for the testbenches and the registers that still
+read them. They wrap and clear at reset.
 
 ======================  ========================================================================
 Counter                 Counts
@@ -271,8 +275,8 @@ Counter                 Counts
 ``hcrc_errors``         headers whose ``HCRC`` failed, runt frames included
 ``length_mismatches``   numbered frames whose length differs from ``P`` of the profile chosen
 ``dropped_frames``      frames not demapped: no length fits, no number, interrupted, too long
-``container_errors``    in-sequence ``RUN`` disagreements and gaps with no solution
-``fill_events``         gaps filled (one per gap, not per circuit)
+``container_errors``    containers with split control copies, in-sequence ``RUN`` disagreements and gaps with no solution
+``fill_events``         gaps filled (one per gap, not per circuit, where ``fill_event`` pulses per circuit)
 ``error_words``         words taken with ``rx_error``, which are otherwise used as they are
 ``restarts``            far-end restarts confirmed
 ``late_frames``         mapper frames cut at the next tick
@@ -338,7 +342,8 @@ Departures from the interfaces
 * The demapper adds ``mode[15:0]`` (``NOM`` per circuit for the fill), takes ``start_seen`` after
   ``toggle_sync`` at the top level, and gives the Ethernet bytes as ``eth_data`` with
   ``eth_count``. It adds ``restart``, which the top level ORs into the recovery channel's
-  ``link_down``, and the ``restarts`` counter, which has no host register yet.
+  ``link_down`` and which is counted as far-end restarts (counter 0x0305), and the ``restarts``
+  count of the same events.
 * ``profile_table`` has ``ready``, ``list_valid`` and ``list_checking`` besides the ports named
   in the interfaces, and its host side is ``host_write`` with ``host_write_ready``,
   ``host_size_write`` and ``host_check``.

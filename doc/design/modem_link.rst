@@ -96,6 +96,8 @@ data, end or any other K column, outside a frame       framing error counted
 
 A frame with no data words writes nothing and counts a framing error.
 
+The FIFO's block RAM output is registered once more in ``core_clk``, because its clock-to-output delay left the demapper's header logic too little of the cycle. The register refills in the cycle its word is taken, so words still leave one a cycle, one cycle later than from the FIFO itself.
+
 When a word finds the FIFO full, it and the rest of its frame are dropped and counted. If the reader has already taken part of that frame, an ``eof`` word with ``error`` and zero data is written as soon as there is room, and later frames are dropped whole until it has been written.
 
 Start pulse and clock loss
@@ -163,6 +165,9 @@ Port                    Dir     Domain               Meaning
 ``frames_sent``         out     ``mdm_tx_word_clk``  16-bit count
 ``underruns``           out     ``mdm_tx_word_clk``  16-bit count of aborted frames
 ``stray_words``         out     ``mdm_tx_word_clk``  16-bit count of words dropped outside frames
+``count_valid/ready``   out/in  ``core_clk``         counter report handshake
+``count_index[8:0]``    out     ``core_clk``         counter number, 0x112 (underruns)
+``count_amount[15:0]``  out     ``core_clk``         increment
 ======================  ======  ===================  =========================================================
 
 ``mdm_link_rx``
@@ -180,6 +185,9 @@ Port                     Dir     Domain               Meaning
 ``deskew_losses``        out     ``mdm_rx_word_clk``  16-bit count of deskew losses
 ``framing_errors``       out     ``mdm_rx_word_clk``  16-bit count of columns out of place
 ``dropped_words``        out     ``mdm_rx_word_clk``  16-bit count of frame words lost at a full FIFO
+``count_valid/ready``    out/in  ``core_clk``         counter report handshake
+``count_index[8:0]``     out     ``core_clk``         0x106, 0x107, 0x10B, 0x10E or 0x10F
+``count_amount[15:0]``   out     ``core_clk``         increment
 ``frame_valid/ready``    out/in  ``core_clk``         frame word handshake
 ``frame_data[31:0]``     out     ``core_clk``         byte 0 in bits 31:24
 ``frame_sof/eof/error``  out     ``core_clk``         first word, last word, word or frame in error
@@ -207,7 +215,19 @@ Port                    Dir     Domain               Meaning
 ``rx_word_*``           in      ``mdm_rx_word_clk``  from ``mdm_link_rx``
 ======================  ======  ===================  ======================================================
 
-Every count wraps at 16 bits and clears with its own domain's reset. The counts in the link domains have no ``core_clk`` copy yet.
+Every count wraps at 16 bits and clears with its own domain's reset. The host's counter bank does not read them. It takes the same events from the count streams as increments in ``core_clk`` (see Counter reports).
+
+Counter reports
+---------------
+
+Each unit sums its events per counter in its own link domain and sends the sums in turn, one per
+word clock, as a report of a counter number and an amount through a four-word crossing FIFO in
+LUT RAM. A sum is cleared by the cycle that writes its report, apart from that cycle's own
+events, and saturates at 65,535 while the host holds the reports off. The receiver's five sums
+(code errors, disparity errors, realignments, deskew losses, framing errors) are offered in a
+fixed turn, each every fifth cycle, so one sum holds at most 20 events while the reports flow. A
+reset of the link domain clears the sums with the 16-bit counts, and a ``core_clk`` reset flushes
+the FIFO.
 
 Limits
 ------

@@ -68,7 +68,9 @@ module demapper
   output logic [15:0] container_errors,
   output logic [15:0] fill_events,
   output logic [15:0] error_words,
-  output logic [15:0] restarts
+  output logic [15:0] restarts,
+  output logic [15:0] container_error,      // one cycle per errored container, by circuit
+  output logic [15:0] fill_event            // one cycle per container filled for lost frames
 );
 
   localparam int PROFILE_BITS = $clog2(PROFILE_COUNT);
@@ -508,6 +510,7 @@ module demapper
   logic [5:0]  step;
   logic [7:0]  copies [2];
   logic [7:0]  control;
+  logic        split_copies;               // no two copies of the control byte agree
   logic [5:0]  last_run [16];
   logic [12:0] bits_left;
   logic        ones;
@@ -558,6 +561,8 @@ module demapper
   always_ff @(posedge clk) begin
     wr_valid <= 1'b0;
     land_valid <= 1'b0;
+    container_error <= '0;
+    fill_event <= '0;
     if (rst) begin
       out_state <= OUT_IDLE;
       slot_read <= '0;
@@ -595,6 +600,7 @@ module demapper
           if (step == 6'd2) copies[1] <= slot_rdata;
           if (step == 6'd3) begin
             control <= (copies[0] & copies[1]) | (copies[1] & slot_rdata) | (copies[0] & slot_rdata);
+            split_copies <= copies[0] != copies[1] && copies[1] != slot_rdata && copies[0] != slot_rdata;
             out_state <= OUT_MEASURE;
           end
         end
@@ -612,8 +618,11 @@ module demapper
 
         OUT_DECIDE: begin
           step <= 6'd3;
-          if (check_mode && residue_held != 0) container_errors <= container_errors + 16'd1;
-          if (fill_mode && !fits) container_errors <= container_errors + 16'd1;
+          if (split_copies || (check_mode && residue_held != 0) || (fill_mode && !fits)) begin
+            container_error[circuit] <= 1'b1;
+            container_errors <= container_errors + 16'd1;
+          end
+          fill_event[circuit] <= fill_mode;
           if (fill_mode) begin
             bits_left <= fits ? low_held + 13'(excess) : nominal_held;
             out_state <= OUT_FILL;

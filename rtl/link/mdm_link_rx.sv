@@ -34,7 +34,11 @@ module mdm_link_rx
   output logic        frame_start,          // one cycle per start column
   input  logic        modem_link_up,
   output logic        clock_lost,
-  output logic        link_down
+  output logic        link_down,
+  output logic        count_valid,          // counter reports for the host
+  input  logic        count_ready,
+  output logic [8:0]  count_index,
+  output logic [15:0] count_amount
 );
 
   // LANES
@@ -171,6 +175,7 @@ module mdm_link_rx
   logic        write_valid, write_sof, write_eof, write_error;
   logic [31:0] write_data;
   logic        is_idle, is_start, is_end, is_word;
+  logic        framing_event;
 
   assign is_idle = column_control && !column_broken && column_data[7:0] == K28_5;
   assign is_start = column_control && !column_broken && column_data[7:0] == K27_7;
@@ -209,17 +214,18 @@ module mdm_link_rx
       ctl_valid <= 1'b0;
       ctl_error <= 1'b0;
       ctl_word <= '0;
-      framing_errors <= '0;
+      framing_event <= 1'b0;
     end else begin
       start_toggle_pulse <= 1'b0;
       ctl_valid <= 1'b0;
+      framing_event <= 1'b0;
 
       if (column_valid) begin
         case (parse)
           FRAME: begin
             if (close) begin
               held_valid <= 1'b0;
-              if (close_error || !held_valid) framing_errors <= framing_errors + 1'b1;
+              if (close_error || !held_valid) framing_event <= 1'b1;
             end else begin
               held_valid <= 1'b1;
               held_sof <= frame_words == 12'd0;
@@ -230,7 +236,7 @@ module mdm_link_rx
           end
 
           WORD_HIGH, WORD_LOW: begin
-            if (column_control || column_broken) framing_errors <= framing_errors + 1'b1;
+            if (column_control || column_broken) framing_event <= 1'b1;
             else begin
               ctl_word <= {ctl_word[31:0], column_data};
               ctl_error <= parse == WORD_LOW ? ctl_error | column_error : column_error;
@@ -251,7 +257,7 @@ module mdm_link_rx
           end else if (is_word) begin
             parse <= WORD_HIGH;
           end else if (parse == OUTSIDE && !is_idle) begin
-            framing_errors <= framing_errors + 1'b1;
+            framing_event <= 1'b1;
           end
         end else if (parse == WORD_HIGH) begin
           parse <= WORD_LOW;
@@ -294,6 +300,9 @@ module mdm_link_rx
     end
   end
 
+  logic        block_valid, block_ready;
+  logic [34:0] block_data;
+
   async_fifo #(.WIDTH(35), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .BLOCK_RAM(1'b1)) frame_fifo (
     .wr_clk(rx_word_clk),
     .wr_rst(rx_rst),
@@ -303,13 +312,25 @@ module mdm_link_rx
     .wr_level(wr_level),
     .rd_clk(core_clk),
     .rd_rst(rst),
-    .rd_valid(frame_valid),
-    .rd_ready(frame_ready),
-    .rd_data({frame_sof, frame_eof, frame_error, frame_data}),
+    .rd_valid(block_valid),
+    .rd_ready(block_ready),
+    .rd_data(block_data),
     .rd_level(unused_rd_level)
   );
 
   assign unused_level_bits = ^{wr_level, unused_rd_level};
+
+  // OUTPUT REGISTER
+  // The block RAM's clock-to-output delay left no room for the demapper's header logic, so
+  // the word is registered once more. The register refills in the cycle it is taken, which
+  // keeps one word a cycle.
+  assign block_ready = !frame_valid || frame_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) frame_valid <= 1'b0;
+    else if (block_ready) frame_valid <= block_valid;
+    if (block_ready && block_valid) {frame_sof, frame_eof, frame_error, frame_data} <= block_data;
+  end
 
   // ERROR COUNTS
   always_ff @(posedge rx_word_clk) begin
@@ -318,13 +339,66 @@ module mdm_link_rx
       disparity_errors <= '0;
       realigns <= '0;
       deskew_losses <= '0;
+      framing_errors <= '0;
     end else begin
       code_errors <= code_errors + 16'($countones(code_event));
       disparity_errors <= disparity_errors + 16'($countones(disparity_event));
       realigns <= realigns + 16'($countones(realign_event));
       if (deskew_lost) deskew_losses <= deskew_losses + 1'b1;
+      if (framing_event) framing_errors <= framing_errors + 1'b1;
     end
   end
+
+  // COUNTER REPORTS
+  // Events gather in one sum per counter, and the sums leave in turn, one a cycle, as
+  // increments for the host's counter bank in core_clk. A sum saturates rather than wrap
+  // while the bank holds the reports off.
+  localparam int SOURCES = 5;
+  localparam logic [SOURCES-1:0][8:0] COUNT_INDEX = {9'h10F, 9'h107, 9'h106, 9'h10E, 9'h10B};
+
+  logic [SOURCES-1:0][2:0]  source_events;
+  logic [SOURCES-1:0][15:0] pending;
+  logic [2:0]               turn;
+  logic                     report_valid, report_ready;
+  logic [24:0]              report;
+  logic [2:0]               unused_report_levels;
+
+  assign source_events = {3'(framing_event), 3'(deskew_lost), 3'($countones(realign_event)),
+                          3'($countones(disparity_event)), 3'($countones(code_event))};
+  assign report_valid = pending[turn] != 16'd0;
+  assign report = {COUNT_INDEX[turn], pending[turn]};
+
+  always_ff @(posedge rx_word_clk) begin
+    if (rx_rst) begin
+      pending <= '0;
+      turn <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (report_valid && report_ready && 3'(source) == turn)
+          pending[source] <= 16'(source_events[source]);
+        else if (pending[source] > 16'hFFFB)
+          pending[source] <= 16'hFFFF;
+        else
+          pending[source] <= pending[source] + 16'(source_events[source]);
+      end
+      turn <= turn == 3'(SOURCES - 1) ? 3'd0 : turn + 3'd1;
+    end
+  end
+
+  async_fifo #(.WIDTH(25), .DEPTH_LOG2(2), .BLOCK_RAM(1'b0)) report_fifo (
+    .wr_clk(rx_word_clk),
+    .wr_rst(rx_rst),
+    .wr_valid(report_valid),
+    .wr_ready(report_ready),
+    .wr_data(report),
+    .wr_level(unused_report_levels),
+    .rd_clk(core_clk),
+    .rd_rst(rst),
+    .rd_valid(count_valid),
+    .rd_ready(count_ready),
+    .rd_data({count_index, count_amount}),
+    .rd_level()
+  );
 
   // START STAMP
   toggle_sync start_sync (

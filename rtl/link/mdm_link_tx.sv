@@ -14,6 +14,10 @@ module mdm_link_tx
   input  logic                       frame_sof,
   input  logic                       frame_eof,
   output logic [FIFO_DEPTH_LOG2:0]   frame_level,
+  output logic                       count_valid,     // counter reports for the host
+  input  logic                       count_ready,
+  output logic [8:0]                 count_index,
+  output logic [15:0]                count_amount,
 
   // LINE SIDE, MDM_TX_WORD_CLK
   input  logic                       tx_word_clk,
@@ -74,6 +78,7 @@ module mdm_link_tx
   logic [63:0] word_hold;
   logic        start_ready, stray, broken, take_word;
   logic [7:0]  since_idle;                  // control-word columns since the last idle
+  logic        underrun;
 
   // rd_level counts the words behind the head, so the head itself makes up the difference.
   // The level is compared a cycle early, which only delays a start.
@@ -111,7 +116,9 @@ module mdm_link_tx
       frames_sent <= '0;
       underruns <= '0;
       stray_words <= '0;
+      underrun <= 1'b0;
     end else begin
+      underrun <= 1'b0;
       if (state == DRAIN && queue_valid && (queue_sof || queue_eof)) state <= OUTSIDE;
 
       if (slot) begin
@@ -140,6 +147,7 @@ module mdm_link_tx
             if (broken) begin
               column_data <= {4{K30_7}};
               underruns <= underruns + 1'b1;
+              underrun <= 1'b1;
               state <= DRAIN;
             end else begin
               column_control <= 1'b0;
@@ -174,6 +182,35 @@ module mdm_link_tx
 
   always_ff @(posedge tx_word_clk)
     if (slot && take_word) word_hold <= ctl_word;
+
+  // COUNTER REPORTS
+  // Underruns gather in a saturating sum that leaves as an increment for the host's counter
+  // bank in core_clk whenever the crossing has room.
+  logic [15:0] pending;
+  logic        report_ready;
+  logic [2:0]  unused_report_levels;
+
+  always_ff @(posedge tx_word_clk)
+    if (tx_rst) pending <= '0;
+    else if (pending != 16'd0 && report_ready) pending <= 16'(underrun);
+    else if (pending != 16'hFFFF) pending <= pending + 16'(underrun);
+
+  assign count_index = 9'h112;
+
+  async_fifo #(.WIDTH(16), .DEPTH_LOG2(2), .BLOCK_RAM(1'b0)) report_fifo (
+    .wr_clk(tx_word_clk),
+    .wr_rst(tx_rst),
+    .wr_valid(pending != 16'd0),
+    .wr_ready(report_ready),
+    .wr_data(pending),
+    .wr_level(unused_report_levels),
+    .rd_clk(core_clk),
+    .rd_rst(rst),
+    .rd_valid(count_valid),
+    .rd_ready(count_ready),
+    .rd_data(count_amount),
+    .rd_level()
+  );
 
   // LANES
   for (genvar lane = 0; lane < 4; lane++) begin : lanes

@@ -58,6 +58,7 @@ module tb_mapper_demapper;
   logic [2:0]  eth_count;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
   logic [15:0] late_frames, skipped_frames, los, restarts;
+  logic [15:0] container_error, fill_event;
 
   profile_table table_unit (
     .clk, .rst, .map_read(table_read), .map_profile, .map_index, .map_data,
@@ -87,8 +88,19 @@ module tb_mapper_demapper;
     .far_valid, .far_fc, .far_cur, .far_nxt, .far_ann, .far_sw, .far_lidx, .far_rdi, .far_link,
     .far_lcrc, .far_unu, .far_uack, .far_mism,
     .eth_valid, .eth_data, .eth_count,
-    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words, .restarts
+    .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words, .restarts,
+    .container_error, .fill_event
   );
+
+  // Per-circuit pulses, counted to be held against the 16-bit counts.
+  int container_pulses [16];
+  int fill_pulses [16];
+
+  always @(posedge clk)
+    for (int c = 0; c < 16; c++) begin
+      if (container_error[c]) container_pulses[c]++;
+      if (fill_event[c]) fill_pulses[c]++;
+    end
 
   always @(posedge clk) tick <= rst ? 0 : tick + 1;
 
@@ -194,6 +206,7 @@ module tb_mapper_demapper;
   // a landing before the one before it fails the landing order check.
   bit dropped_on_link [logic [31:0]];
   bit bad_header [logic [31:0]];
+  int split_control [logic [31:0]];    // circuit whose three control copies all differ
   int cut_length [logic [31:0]];
   tb_frame in_flight [$];
   logic [7:0] building [$];
@@ -219,6 +232,11 @@ module tb_mapper_demapper;
         if (number == LONE_FRAME) renumber(frame, number - LONE_SHIFT);
         if ($signed(number - RESTART_FRAME) >= 0) renumber(frame, number + RESTART_SHIFT);
         if (bad_header.exists(number)) frame.bytes[14] ^= 8'hFF;
+        // Each copy keeps a majority for every bit, so only the byte-level agreement fails.
+        if (split_control.exists(number)) begin
+          frame.bytes[16 + 36 * split_control[number] + 1] ^= 8'h01;
+          frame.bytes[16 + 36 * split_control[number] + 2] ^= 8'h02;
+        end
         if (cut_length.exists(number))
           while (frame.bytes.size() > cut_length[number]) void'(frame.bytes.pop_back());
         if (dropped_on_link.exists(number)) frame = null;
@@ -557,6 +575,9 @@ module tb_mapper_demapper;
     end
     mismatches_expected += 2;
 
+    // A container whose three control copies all differ, on the default list of profile 1.
+    split_control[114] = 5;
+
     // A good header over a frame cut to another profile's length is dropped, and a bad header
     // over a length that fits no profile too.
     cut_length[116] = PAYLOAD_BYTES[2];
@@ -590,7 +611,13 @@ module tb_mapper_demapper;
     check(length_mismatches == mismatches_expected, $sformatf("%0d length mismatches counted, %0d expected",
                                                               length_mismatches, mismatches_expected));
     check(fill_events == fills_expected, $sformatf("%0d fill events, %0d expected", fill_events, fills_expected));
-    check(container_errors == 0, $sformatf("%0d container errors", container_errors));
+    check(container_errors == 1, $sformatf("%0d container errors, one planted", container_errors));
+    for (int c = 0; c < 16; c++) begin
+      check(container_pulses[c] == (c == 5 ? 1 : 0),
+            $sformatf("circuit %0d: %0d container error pulses", c, container_pulses[c]));
+      check(fill_pulses[c] == fills_expected, $sformatf("circuit %0d: %0d fill pulses, %0d expected", c,
+                                                        fill_pulses[c], fills_expected));
+    end
     check(dropped_frames == dropped_expected, $sformatf("%0d frames dropped, %0d expected", dropped_frames,
                                                         dropped_expected));
     check(restart_cycles == 1 && restarts == 1, $sformatf("restart high in %0d cycles, %0d counted, one planted",

@@ -54,10 +54,16 @@ module tb_link_lanes;
   logic [39:0] ctl_tx_arg = 0, ctl_rx_arg;
   logic        modem_link_up;
   logic [15:0] crc_errors, repeats;
+  logic        tx_count_valid, rx_count_valid;
+  logic        count_ready = 0;
+  logic        rx_ready = 0;
+  logic [8:0]  tx_count_index, rx_count_index;
+  logic [15:0] tx_count_amount, rx_count_amount;
 
   mdm_link_tx link_tx (
     .core_clk, .rst(core_reset), .frame_valid, .frame_ready, .frame_data, .frame_sof, .frame_eof,
-    .frame_level(), .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset),
+    .frame_level(), .count_valid(tx_count_valid), .count_ready, .count_index(tx_count_index),
+    .count_amount(tx_count_amount), .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset),
     .ctl_valid(tx_word_valid), .ctl_ready(tx_word_ready), .ctl_word(tx_word),
     .tx_lane_bits, .frames_sent, .underruns, .stray_words
   );
@@ -76,7 +82,8 @@ module tb_link_lanes;
     .rx_word_clk(mdm_rx_word_clk), .rx_rst(mdm_rx_reset), .rx_lane_bits,
     .ctl_valid(rx_word_valid), .ctl_word(rx_word), .ctl_error(rx_word_error),
     .code_errors, .disparity_errors, .realigns, .deskew_losses, .framing_errors, .dropped_words,
-    .core_clk, .rst(core_reset), .frame_valid(rx_valid), .frame_ready(1'b1), .frame_data(rx_data),
+    .core_clk, .rst(core_reset), .count_valid(rx_count_valid), .count_ready, .count_index(rx_count_index),
+    .count_amount(rx_count_amount), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
     .frame_sof(rx_sof), .frame_eof(rx_eof), .frame_error(rx_error), .frame_start,
     .modem_link_up, .clock_lost, .link_down
   );
@@ -105,10 +112,34 @@ module tb_link_lanes;
     return {8'(frame), 8'(index >> 8), 8'(index), 8'(frame * 3 + index)};
   endfunction
 
+  // COUNTER REPORTS
+  // The bank is stood in for by a sum per counter that takes a report in five of every eight
+  // cycles, so the reports also wait. The receive counts clear with their domain's reset,
+  // which the clock loss gives, so their sums restart with it. The frame reader stalls one
+  // cycle in seven.
+  longint unsigned reported [int];
+  int unsigned stall_pattern = 0;
+
+  always @(posedge core_clk) begin
+    if (mdm_rx_reset)
+      foreach (reported[index]) if (index != 'h112) reported[index] = 0;
+    if (count_ready && rx_count_valid) reported[rx_count_index] += rx_count_amount;
+    if (count_ready && tx_count_valid) reported[tx_count_index] += tx_count_amount;
+    stall_pattern <= stall_pattern + 1;
+    count_ready <= stall_pattern % 8 < 5;
+    rx_ready <= stall_pattern % 7 != 3;
+  end
+
+  function automatic longint unsigned reported_sum(int index);
+    return reported.exists(index) ? reported[index] : 0;
+  endfunction
+
   // FRAMES TOWARD THE MODEM
-  // One frame every 125 us from core_clk, its length stepping through the profiles.
+  // One frame every 125 us from core_clk, its length stepping through the profiles. A word
+  // at stall_word waits 2,000 cycles, which makes the link transmitter run dry.
   int frames_offered = 0;
   bit source_on = 0;
+  int stall_word = -1;
 
   initial forever begin
     int words;
@@ -122,6 +153,12 @@ module tb_link_lanes;
       frame_eof = i == words - 1;
       @(posedge core_clk);
       while (!frame_ready) @(posedge core_clk);
+      if (i == stall_word) begin
+        @(negedge core_clk);
+        frame_valid = 0;
+        repeat (2000) @(posedge core_clk);
+        stall_word = -1;
+      end
     end
     @(negedge core_clk);
     frame_valid = 0;
@@ -136,7 +173,7 @@ module tb_link_lanes;
 
   always @(posedge core_clk) begin
     if (frame_start) starts++;
-    if (rx_valid) begin
+    if (rx_valid && rx_ready) begin
       if (rx_sof) begin
         in_frame = 1;
         words_in_frame = 0;
@@ -322,9 +359,25 @@ module tb_link_lanes;
     check(frames_taken >= 7 && frames_bad == 0,
           $sformatf("back to back: %0d good and %0d bad frames in 1 ms", frames_taken, frames_bad));
 
+    // UNDERRUN
+    previous = underruns;
+    stall_word = 150;
+    #(300_000.0);
+    check(underruns == 16'(previous + 1), $sformatf("%0d underruns after one stalled frame", underruns - previous));
+
+    // Every 16-bit count must equal the sum of its increments.
+    #(10_000.0);
+    check(reported_sum('h10B) == code_errors && reported_sum('h10E) == disparity_errors &&
+          reported_sum('h106) == realigns && reported_sum('h107) == deskew_losses &&
+          reported_sum('h10F) == framing_errors && reported_sum('h112) == underruns,
+          $sformatf("increments code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d, underrun %0d",
+                    reported_sum('h10B), reported_sum('h10E), reported_sum('h106), reported_sum('h107),
+                    reported_sum('h10F), reported_sum('h112)));
+    check(reported.size() <= 6, $sformatf("reports to %0d counters", reported.size()));
+
     $display("%s", modem_rx.summary());
-    $display("link rx: code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d; control CRC %0d, repeats %0d",
-             code_errors, disparity_errors, realigns, deskew_losses, framing_errors, crc_errors, repeats);
+    $display("link rx: code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d; control CRC %0d, repeats %0d; tx underruns %0d",
+             code_errors, disparity_errors, realigns, deskew_losses, framing_errors, crc_errors, repeats, underruns);
     $display("%s tb_link_lanes: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end

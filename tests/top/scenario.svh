@@ -1,6 +1,7 @@
 // Line ports, scenario runner and verdict shared by the top-level testbenches. The including
 // module declares BENCH, the pin signals and the modem (tb_modem modem), and provides
-// image_command, image_summaries and core_edges.
+// image_command, host_command, watch_restart, plant_frame, image_summaries, image_verdicts and
+// core_edges.
 
 // LINE PORTS
 // Circuits 0 to 9 are E1 and 10 to 15 DS1. Each direction has its own sources, at the extremes
@@ -23,6 +24,7 @@ int sink_violations [2][16];
 string sink_summary [2][16];
 string sink_first_violation [2][16];
 int expected_switches [2] = '{-1, -1};
+int expected_rejects [2] = '{-1, -1};
 
 // SCRIPT
 // Each line is "<time in ms> <command> [arguments]", in time order; # starts a comment.
@@ -90,7 +92,11 @@ task automatic run_command(string command, string first, string second, string t
     "clock_stop": modem.stop_clock(end_index(first), 1);
     "clock_start": modem.stop_clock(end_index(first), 0);
     "expect_switches": expected_switches[end_index(first)] = second.atoi();
+    "expect_rejects": expected_rejects[end_index(first)] = second.atoi();
     "image": image_command(first, second, third);
+    "host": host_command(first, second, third, fourth);
+    "watch_restart": watch_restart(end_index(first));
+    "plant_frame": plant_frame(end_index(first));
     "end": scenario_done = 1;
     default: begin
       $display("script: unknown command %s", command);
@@ -184,6 +190,11 @@ function automatic int report(int link_errors);
                expected_switches[e]);
       failures++;
     end
+  for (int e = 0; e < 2; e++)
+    if (expected_rejects[e] >= 0 && modem.rejects[e] != expected_rejects[e]) begin
+      $display("FAIL modem %s saw %0d rejects, expected %0d", e ? "B" : "A", modem.rejects[e], expected_rejects[e]);
+      failures++;
+    end
   return failures;
 endfunction
 
@@ -248,6 +259,7 @@ endfunction
     #(1.0);
     failures = report(modem.link_errors());
     image_summaries();
+    failures += image_verdicts();
     if (span_s > 0.0)
       $display("core clocks from 1 ms on: A %0.1f ppm, B %0.1f ppm",
                ((core_edges(0) - a_edges_at_1ms) / span_s / 75.0e6 - 1.0) * 1.0e6,

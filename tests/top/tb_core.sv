@@ -37,6 +37,25 @@ module tb_core;
     end
   endtask
 
+  task automatic host_command(string name, string action, string address, string value);
+    $display("script: tb_core has no host for host %s %s %s %s", name, action, address, value);
+    script_errors++;
+  endtask
+
+  task automatic watch_restart(int e);
+    if (e == 0) image_a.watch.watch_restart();
+    else image_b.watch.watch_restart();
+  endtask
+
+  task automatic plant_frame(int e);
+    if (e == 0) image_a.plant_frame();
+    else image_b.plant_frame();
+  endtask
+
+  function automatic int image_verdicts();
+    return image_a.watch.verdict() + image_b.watch.verdict();
+  endfunction
+
   function automatic void image_summaries();
     $display("%s", image_a.summary());
     $display("%s", image_b.summary());

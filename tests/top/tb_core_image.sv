@@ -87,10 +87,14 @@ module tb_core_image #(
   logic [7:0]  ctl_tx_type, ctl_rx_type;
   logic [39:0] ctl_tx_arg, ctl_rx_arg;
   logic [15:0] crc_errors, repeats;
+  logic        tx_count_valid, rx_count_valid;
+  logic [8:0]  tx_count_index, rx_count_index;
+  logic [15:0] tx_count_amount, rx_count_amount;
 
   mdm_link_tx link_tx (
     .core_clk, .rst(core_reset), .frame_valid(tx_valid), .frame_ready(tx_ready), .frame_data(tx_data),
     .frame_sof(tx_sof), .frame_eof(tx_eof), .frame_level(),
+    .count_valid(tx_count_valid), .count_ready(1'b1), .count_index(tx_count_index), .count_amount(tx_count_amount),
     .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset),
     .ctl_valid(tx_word_valid), .ctl_ready(tx_word_ready), .ctl_word(tx_word),
     .tx_lane_bits, .frames_sent, .underruns, .stray_words
@@ -110,7 +114,8 @@ module tb_core_image #(
     .rx_word_clk(mdm_rx_word_clk), .rx_rst(mdm_rx_reset), .rx_lane_bits,
     .ctl_valid(rx_word_valid), .ctl_word(rx_word), .ctl_error(rx_word_error),
     .code_errors, .disparity_errors, .realigns, .deskew_losses, .framing_errors, .dropped_words,
-    .core_clk, .rst(core_reset), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
+    .core_clk, .rst(core_reset), .count_valid(rx_count_valid), .count_ready(1'b1), .count_index(rx_count_index),
+    .count_amount(rx_count_amount), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
     .frame_sof(rx_sof), .frame_eof(rx_eof), .frame_error(rx_error), .frame_start,
     .modem_link_up, .clock_lost, .link_down
   );
@@ -136,7 +141,10 @@ module tb_core_image #(
   logic        frame_valid, switch_valid, land_valid, far_valid, far_restart;
   logic [31:0] frame_number, frame_stamp, switch_frame, land_frame;
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames, container_errors, fill_events, error_words;
-  logic [15:0] restarts;
+  logic [15:0] restarts, container_error, fill_event;
+  logic        trk_valid;
+  logic [2:0]  trk_code;
+  logic [31:0] trk_frame;
   logic        upd_valid, upd_slip, upd_gear, upd_ais, lof;
   logic [3:0]  upd_circuit;
   logic [1:0]  upd_kind;
@@ -156,7 +164,7 @@ module tb_core_image #(
     .far_rdi(), .far_link(), .far_lcrc(), .far_unu(), .far_uack(), .far_mism(),
     .eth_valid(), .eth_data(), .eth_count(),
     .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors, .fill_events, .error_words,
-    .restarts
+    .restarts, .container_error, .fill_event
   );
 
   recovery_channel recovery (
@@ -166,7 +174,7 @@ module tb_core_image #(
     .tclk(line_tclk), .tdata(line_tdata),
     .tick, .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral(),
     .upd_freq(), .upd_base, .upd_gear, .upd_ais, .upd_slip,
-    .trk_valid(), .trk_frame(), .trk_code(), .trk_residual(), .trk_instant(), .trk_period(),
+    .trk_valid, .trk_frame, .trk_code, .trk_residual(), .trk_instant(), .trk_period(),
     .trk_offset(), .lof, .locked,
     .early_count(), .stale_count(), .outlier_count(), .lof_count(), .land_ignored_count(),
     .land_dropped_count(), .slips
@@ -176,6 +184,24 @@ module tb_core_image #(
   int lof_events = 0;
   int slip_updates = 0;
   longint core_edges = 0;
+  longint unsigned reported [int];
+  int container_pulses = 0, fill_pulses = 0;
+
+  tb_recovery_watch #(.NAME(NAME)) watch (
+    .clk(core_clk), .rst(core_reset), .frame_valid, .frame_number, .restart(far_restart), .lof, .locked,
+    .upd_valid, .upd_circuit, .upd_kind, .upd_ais, .upd_slip, .trk_valid, .trk_code, .trk_frame
+  );
+
+  // A frame_valid forced 20 cycles after a real one breaks the spacing rule on purpose. The
+  // demapper clears the register only at its next edge, so the planted pulse lasts two cycles.
+  task automatic plant_frame();
+    @(posedge core_clk iff frame_valid);
+    repeat (20) @(posedge core_clk);
+    @(negedge core_clk);
+    force frame_valid = 1'b1;
+    @(negedge core_clk);
+    release frame_valid;
+  endtask
 
   bit trace = $test$plusargs("trace");
 
@@ -183,6 +209,10 @@ module tb_core_image #(
     core_edges++;
     if (lof) lof_events++;
     if (upd_valid && upd_slip) slip_updates++;
+    if (rx_count_valid) reported[rx_count_index] += rx_count_amount;
+    if (tx_count_valid) reported[tx_count_index] += tx_count_amount;
+    container_pulses += $countones(container_error);
+    fill_pulses += $countones(fill_event);
     if (trace && upd_valid && upd_circuit == 0)
       $display("%0.3f us image %s circuit 0: pass kind %0d frame %0d error %0d base %0d ais %b slip %b",
                $realtime / 1000.0, NAME, upd_kind, upd_frame, $signed(upd_error), upd_base, upd_ais, upd_slip);
@@ -192,11 +222,16 @@ module tb_core_image #(
                frame_stamp, locked);
   end
 
+  function automatic longint unsigned reported_sum(int index);
+    return reported.exists(index) ? reported[index] : 0;
+  endfunction
+
   function automatic string summary();
-    return $sformatf("image %s: frames sent %0d, late %0d, skipped %0d; link rx code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d, dropped words %0d; control CRC %0d, repeats %0d; demapper HCRC %0d, length %0d, dropped %0d, container %0d, fill %0d; loss of frame %0d, slips %0d, profile %0d",
+    return $sformatf("image %s: frames sent %0d, late %0d, skipped %0d; link rx code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d, dropped words %0d; control CRC %0d, repeats %0d; demapper HCRC %0d, length %0d, dropped %0d, container %0d, fill %0d; loss of frame %0d, slips %0d, profile %0d; increments code %0d, disparity %0d, realign %0d, deskew %0d, framing %0d, underrun %0d, container %0d, fill %0d",
                      NAME, frames_sent, late_frames, skipped_frames, code_errors, disparity_errors, realigns,
                      deskew_losses, framing_errors, dropped_words, crc_errors, repeats, hcrc_errors,
                      length_mismatches, dropped_frames, container_errors, fill_events, lof_events,
-                     slip_updates, cur_profile);
+                     slip_updates, cur_profile, reported_sum('h10B), reported_sum('h10E), reported_sum('h106),
+                     reported_sum('h107), reported_sum('h10F), reported_sum('h112), container_pulses, fill_pulses);
   endfunction
 endmodule

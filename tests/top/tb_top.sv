@@ -104,6 +104,120 @@ module tb_top;
     end
   endtask
 
+  // HOST COMMANDS
+  // "host B write ADDRESS VALUE" writes a register, "host B expect_bits ADDRESS BITS" and
+  // "host B expect_clear ADDRESS BITS" read one and check the bits set or clear, and
+  // "host B swap_list P" rewrites run list P with the containers of circuits 0 and 1 exchanged,
+  // through the unlock, the wait for the list to open and the lock.
+  localparam logic [14:0] LIST_CONTROL = 15'h0020;
+  localparam logic [14:0] LIST_STATE = 15'h0021;
+  localparam logic [14:0] LIST_CHECK = 15'h0022;
+  localparam logic [14:0] RUN_ENTRY = 15'h4000;
+
+  task automatic host_write(int e, logic [14:0] address, logic [31:0] value);
+    if (e == 0) a_host.write_word(address, value);
+    else b_host.write_word(address, value);
+  endtask
+
+  task automatic host_read(int e, logic [14:0] address, output logic [31:0] value);
+    if (e == 0) a_host.read_word(address, value);
+    else b_host.read_word(address, value);
+  endtask
+
+  task automatic swap_list(int e, int profile);
+    logic [31:0] value;
+    logic [17:0] entries [$];
+    realtime deadline;
+    for (int c = 0; c < 16; c++) entries.push_back({5'(c < 2 ? 1 - c : c), 13'd36});
+    entries.push_back({5'd16, 13'(PAYLOAD_BYTES[profile] - 592)});
+    entries.push_back({5'd31, 13'd0});
+    host_write(e, LIST_CONTROL, 32'(profile) | 32'h100);
+    deadline = $realtime + 10.0e6;
+    do begin
+      #(100_000.0);
+      host_read(e, LIST_STATE, value);
+    end while (!value[10 + profile] && $realtime < deadline);
+    if (!value[10 + profile]) begin
+      $display("script: list %0d of image %s did not open within 10 ms", profile, e ? "B" : "A");
+      script_errors++;
+      return;
+    end
+    $display("%0.3f ms: list %0d of image %s open for writing", $realtime / 1.0e6, profile, e ? "B" : "A");
+    foreach (entries[i]) host_write(e, RUN_ENTRY + 15'(profile * 'h200 + i), 32'(entries[i]));
+    host_write(e, LIST_CONTROL, 32'(profile) | 32'h200);
+    #(100_000.0);
+    host_read(e, LIST_CHECK, value);
+    if (value[31] || !value[profile]) begin
+      $display("script: list %0d of image %s failed its check (LIST_CHECK %h)", profile, e ? "B" : "A", value);
+      script_errors++;
+    end
+    $display("%0.3f ms: list %0d of image %s locked", $realtime / 1.0e6, profile, e ? "B" : "A");
+  endtask
+
+  task automatic host_command(string name, string action, string address, string value);
+    int e = end_index(name);
+    logic [31:0] read;
+    logic [31:0] bits = 32'(value.atohex());
+    case (action)
+      "write": host_write(e, 15'(address.atohex()), bits);
+      "expect_bits", "expect_clear": begin
+        host_read(e, 15'(address.atohex()), read);
+        if (action == "expect_bits" ? (read & bits) != bits : (read & bits) != 0) begin
+          $display("FAIL image %s register %s reads %h, expected bits %h %s", name, address, read, bits,
+                   action == "expect_bits" ? "set" : "clear");
+          script_errors++;
+        end
+      end
+      "swap_list": fork
+        swap_list(e, address.atoi());
+      join_none
+      default: begin
+        $display("script: unknown host action %s", action);
+        script_errors++;
+      end
+    endcase
+  endtask
+
+  // RECOVERY WATCH
+  // The watch and the planted frame reach into each image's recovery channel by name.
+  `define RECOVERY_WATCH(image, end_name) \
+    tb_recovery_watch #(.NAME(end_name)) image``_watch ( \
+      .clk(image.core.recovery.clk), .rst(image.core.recovery.rst), \
+      .frame_valid(image.core.recovery.frame_valid), .frame_number(image.core.recovery.frame_number), \
+      .restart(image.core.demap.restart), .lof(image.core.recovery.lof), .locked(image.core.recovery.locked), \
+      .upd_valid(image.core.recovery.upd_valid), .upd_circuit(image.core.recovery.upd_circuit), \
+      .upd_kind(image.core.recovery.upd_kind), .upd_ais(image.core.recovery.upd_ais), \
+      .upd_slip(image.core.recovery.upd_slip), .trk_valid(image.core.recovery.trk_valid), \
+      .trk_code(image.core.recovery.trk_code), .trk_frame(image.core.recovery.trk_frame));
+
+  `RECOVERY_WATCH(image_a, "A")
+  `RECOVERY_WATCH(image_b, "B")
+
+  task automatic watch_restart(int e);
+    if (e == 0) image_a_watch.watch_restart();
+    else image_b_watch.watch_restart();
+  endtask
+
+  // A frame_valid forced 20 cycles after a real one breaks the spacing rule on purpose. The
+  // demapper clears the register only at its next edge, so the planted pulse lasts two cycles.
+  `define PLANT_FRAME(image) \
+    begin \
+      @(posedge image.core.recovery.clk iff image.core.recovery.frame_valid); \
+      repeat (20) @(posedge image.core.recovery.clk); \
+      force image.core.recovery.frame_valid = 1'b1; \
+      @(posedge image.core.recovery.clk); \
+      release image.core.recovery.frame_valid; \
+    end
+
+  task automatic plant_frame(int e);
+    if (e == 0) `PLANT_FRAME(image_a)
+    else `PLANT_FRAME(image_b)
+  endtask
+
+  function automatic int image_verdicts();
+    return image_a_watch.verdict() + image_b_watch.verdict();
+  endfunction
+
   function automatic void image_summaries();
   endfunction
 

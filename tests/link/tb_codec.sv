@@ -1,5 +1,5 @@
 // Exhaustive bring-up check of the 8b/10b encoder and decoder.
-module codec_bench;
+module tb_codec;
   import downpour_pkg::*;
 
   logic [7:0] enc_data, dec_data;
@@ -140,8 +140,8 @@ module codec_bench;
       end
     end
 
-    if (failures == 0) $display("PASS codec: %0d valid pairs, longest run %0d", valid_pairs, longest_run);
-    else $display("FAIL codec: %0d failures", failures);
+    $display("%0d valid code and disparity pairs, longest run %0d", valid_pairs, longest_run);
+    $display("%s tb_codec: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end
 endmodule

@@ -1,6 +1,6 @@
 // Bring-up loop of two link ends: frames, control words, skew, bit errors, resets and a stopped clock.
 `timescale 1ns / 1ps
-module link_bench;
+module tb_link_loop;
   import downpour_pkg::*;
 
   // CLOCKS
@@ -315,13 +315,12 @@ module link_bench;
     expect_count("near messages delivered", a_received_by_b, 20, 100000);
     expect_count("far messages delivered", b_received_by_a, 20, 100000);
 
-    if (failures == 0)
-      $display("PASS link: %0d frames good, %0d bad, %0d starts, %0d and %0d messages, %0d gaps, %0d repeats, %0d CRC errors",
-               frames_good, frames_bad, starts, a_received_by_b, b_received_by_a, message_gaps, a_repeats + b_repeats, a_crc + b_crc);
-    else $display("FAIL link: %0d failures", failures);
+    $display("%0d frames good, %0d bad, %0d starts, %0d and %0d messages, %0d gaps, %0d repeats, %0d CRC errors",
+             frames_good, frames_bad, starts, a_received_by_b, b_received_by_a, message_gaps, a_repeats + b_repeats, a_crc + b_crc);
     $display("far counts: code %0d disparity %0d realign %0d deskew %0d framing %0d dropped %0d, near underruns %0d strays %0d",
              far_counts[0], far_counts[1], far_counts[2], far_counts[3], far_counts[4], far_counts[5],
              near_underruns, near_strays);
+    $display("%s tb_link_loop: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end
 
