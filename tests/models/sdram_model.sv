@@ -448,6 +448,10 @@ module sdram_model #(
           #(T_LZ);
           drive_value = ~next_word;
           drive_enable = next_enable;
+        end else if (drive_enable != 0) begin
+          // a burst cut short by a restart or a new command
+          #(T_HZ);
+          drive_enable = '0;
         end
       end
       begin

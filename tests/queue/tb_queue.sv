@@ -219,6 +219,7 @@ module tb_queue;
   bytes_t payload;
   int gfp_frames = 0, gfp_idles = 0;
   int gfp_sent [8];
+  int gfp_order [$];                  // classes in the order the mapper took them
 
   function automatic logic [15:0] chec(logic [15:0] pli);
     logic [15:0] crc = '0;
@@ -278,6 +279,7 @@ module tb_queue;
     if (frames[tag].port != port) error($sformatf("GFP frame %0d names port %0d, came in on port %0d", tag, port, frames[tag].port));
     if (payload != frames[tag].bytes) error($sformatf("GFP payload of frame %0d differs from the frame", tag));
     gfp_sent[frames[tag].class_of]++;
+    gfp_order.push_back(frames[tag].class_of);
     // label the frame's bytes, now that its tag is known
     for (int i = line.size() - payload.size() - 4; i < line.size(); i++) line[i].tag = tag;
   endfunction
@@ -299,7 +301,8 @@ module tb_queue;
   int line_delay = 2100;              // bytes held back, so a frame's tag is known before its header leaves
 
   always @(posedge core_clk) begin
-    automatic int chunk = $urandom_range(99) < 70 ? 4 : $urandom_range(3, 1);
+    // whole words once a backlog builds, because the mapper can send four bytes every cycle
+    automatic int chunk = $urandom_range(99) < 70 || line.size() > line_delay + 256 ? 4 : $urandom_range(3, 1);
     automatic logic [31:0] data = '0;
     automatic int count = 0;
     if (garbage_words > 0) begin
@@ -409,6 +412,8 @@ module tb_queue;
 
   typedef struct {int class_of; int slot; int words;} write_t;
   write_t writes [$];
+  write_t write_log [$];
+  int reads_before_done = 0;
   logic [31:0] write_words [$];
   int admitted [2][8];
   bit admitted_tag [int];
@@ -430,7 +435,6 @@ module tb_queue;
       slot_state.delete();
       writes.delete();
       write_words.delete();
-      reads_issued = reads_returned;
     end else begin
       if (sdram_command_valid && sdram_command_ready) take_command();
       if (wdata_valid && wdata_ready) take_write_word(wdata);
@@ -459,15 +463,19 @@ module tb_queue;
       if (command_words < 17 || command_words > 501) error($sformatf("write of %0d words", command_words));
       slot_state[k] = WRITING;
       writes.push_back('{class_of: command_class, slot: command_slot, words: command_words});
+      write_log.push_back('{class_of: command_class, slot: command_slot, words: command_words});
       writes_by_class[command_class]++;
     end else begin
-      if (state != COMMITTED)
+      if (state != COMMITTED) begin
         error($sformatf("read of class %0d slot %0d in state %s", command_class, command_slot, state.name()));
+        reads_before_done++;
+      end
       if (command_words != 0) error($sformatf("read with %0d words", command_words));
       slot_state[k] = READING;
       check_priority(command_class);
       reads_issued++;
-      if (reads_issued - frames_popped > max_in_flight) max_in_flight = reads_issued - frames_popped;
+      // the count is lost with the prefetch FIFO at a memory reset
+      if (!lost_rings && reads_issued - frames_popped > max_in_flight) max_in_flight = reads_issued - frames_popped;
     end
   endfunction
 
@@ -518,6 +526,16 @@ module tb_queue;
   always @(posedge core_clk)
     if (eth_valid && eth_ready && payload_left > 0 && payload_left <= 4) frames_popped <= frames_popped + 1;
 
+  // OCCUPANCY
+  int max_total = 0;
+  bit lost_rings = 0;                 // a mem_clk reset has declared the rings lost
+
+  always @(posedge core_clk) begin
+    if (total_slots > max_total) max_total <= total_slots;
+    // an internal probe: the manager flags a completion that does not match its commit pointer
+    if (dut.manager.commit_fault) error("the queue manager saw a completion out of order");
+  end
+
   // COUNTERS
   longint counted [512];
   int count_percent = 80;
@@ -541,7 +559,7 @@ module tb_queue;
   endfunction
 
   // PHASES
-  task automatic start(int threshold_mb [8]);
+  task automatic start(int threshold_mb [8], bit wait_memory = 1);
     for (int c = 0; c < 8; c++) class_threshold[c] = 6'(threshold_mb[c]);
     repeat (8) @(posedge core_clk);
     core_rst <= 0;
@@ -549,6 +567,13 @@ module tb_queue;
     mem_rst <= 0;
     wait (rings_ready);
     $display("rings ready %0.1f us after the resets", $realtime / 1000.0);
+    if (wait_memory) wait_power_up();
+  endtask
+
+  task automatic wait_power_up();
+    int sequences = board.memory.initializations;
+    while (board.memory.initializations == sequences) @(posedge mem_clk);
+    repeat (20) @(posedge mem_clk);
   endtask
 
   task automatic offer(int port, int class_of, int length);
@@ -565,13 +590,34 @@ module tb_queue;
   task automatic wait_drained(int limit_us);
     real start_ns = $realtime;
     while ((rx_queue[0].size() + rx_queue[1].size() + rx_words[0].size() + rx_words[1].size() > 0 ||
-            total_slots != 0 || line.size() > line_delay) && $realtime - start_ns < limit_us * 1000.0)
-      @(posedge core_clk);
+            total_slots != 0 || frames_on_line()) && $realtime - start_ns < limit_us * 1000.0)
+      repeat (50) @(posedge core_clk);
     repeat (3000) @(posedge core_clk);
     if ($realtime - start_ns >= limit_us * 1000.0)
       error($sformatf("not drained after %0d us: %0d slots in use, %0d and %0d frames waiting", limit_us,
                       total_slots, rx_queue[0].size(), rx_queue[1].size()));
   endtask
+
+  // After a memory reset a frame offered is refused, sent or lost with the rings: a frame the
+  // manager admitted may never have reached the SDRAM, so only the sums are exact.
+  function automatic void check_reset_counts();
+    for (int c = 0; c < 8; c++) begin
+      longint refused = counted[9'h190 + c] + counted[9'h1B0 + c];
+      longint lost = counted[9'h1C0 + c];
+      int seen = admitted[0][c] + admitted[1][c];
+      if (offered[0][c] + offered[1][c] != refused + lost + delivered[c])
+        error($sformatf("class %0d: %0d offered, %0d refused, %0d lost and %0d sent", c, offered[0][c] + offered[1][c],
+                        refused, lost, delivered[c]));
+      if (lost < seen - delivered[c])
+        error($sformatf("class %0d: %0d written to the SDRAM and not sent, %0d counted lost", c, seen - delivered[c], lost));
+    end
+  endfunction
+
+  // The last bytes may be the start of a core header not yet complete.
+  function automatic bit frames_on_line();
+    for (int i = 0; i < line.size() - 3; i++) if (line[i].part != IDLE_HEADER) return 1;
+    return payload_left > 0;
+  endfunction
 
   function automatic void check_all_delivered();
     for (int c = 0; c < 8; c++) begin
@@ -584,12 +630,14 @@ module tb_queue;
 
   // TRAFFIC
   task automatic traffic_test();
-    start(default_thresholds);
+    start(default_thresholds, 0);
     offer_random(600);
     wait_drained(20000);
     check_all_delivered();
     check_admission_counts();
-    if (max_in_flight > 2) error($sformatf("%0d frames read or prefetched at once, the credit is two", max_in_flight));
+    // a frame may leave the prefetch FIFO some words before the mapper takes its end, so one more
+    // than the credit can be seen here; the priority test measures the credit itself
+    if (max_in_flight > 3) error($sformatf("%0d frames read or prefetched at once, the credit is two", max_in_flight));
   endtask
 
   // ERRORS
@@ -636,6 +684,223 @@ module tb_queue;
     end
   endtask
 
+  // PRIORITY AND PREFETCH CREDIT
+  // With the mapper stopped every frame is committed before any is sent, so after the frames
+  // already read ahead the mapper must see the classes in falling order.
+  task automatic priority_test();
+    int ahead;
+    start(default_thresholds);
+    mapper_percent = 0;
+    for (int n = 0; n < 80; n++) offer($urandom_range(1), $urandom_range(7), $urandom_range(300, 64));
+    while (writes_by_class.sum() != 80) @(posedge core_clk);
+    repeat (4000) @(posedge core_clk);
+    ahead = reads_issued;
+    if (ahead > 2) error($sformatf("%0d frames read while the mapper was stopped, the prefetch credit is two", ahead));
+    mapper_percent = 100;
+    wait_drained(5000);
+    for (int i = ahead + 1; i < gfp_order.size(); i++)
+      if (gfp_order[i] > gfp_order[i - 1]) begin
+        error($sformatf("frame %0d to the mapper is of class %0d after class %0d", i, gfp_order[i], gfp_order[i - 1]));
+        break;
+      end
+    $display("priority: %0d frames read ahead with the mapper stopped, then %0d frames in class order", ahead,
+             gfp_order.size() - ahead);
+    check_all_delivered();
+    check_admission_counts();
+  endtask
+
+  // ADMISSION
+  // Class 0 floods first at 50 Mb/s: it is refused once the total reaches its threshold, and
+  // class 7 offered on top is admitted until the total reaches its own.
+  task automatic admission_test();
+    int thresholds [8] = default_thresholds;
+    int class0_admitted, class7_admitted, phase1_total, phase2_class0;
+    thresholds[0] = 2;
+    thresholds[7] = 3;
+    start(thresholds);
+    mapper_words = 47;
+    for (int n = 0; n < 1200; n++) offer(0, 0, 64);
+    while (rx_queue[0].size() + rx_words[0].size() > 0) @(posedge core_clk);
+    repeat (2000) @(posedge core_clk);
+    class0_admitted = admitted[0][0];
+    phase1_total = max_total;
+    max_total = 0;
+    for (int n = 0; n < 800; n++) begin
+      offer(1, 7, 64);
+      if (n % 4 == 0) offer(0, 0, 64);
+    end
+    while (rx_queue[0].size() + rx_queue[1].size() + rx_words[0].size() + rx_words[1].size() > 0) @(posedge core_clk);
+    repeat (2000) @(posedge core_clk);
+    class7_admitted = admitted[1][7];
+    phase2_class0 = admitted[0][0] - class0_admitted;
+    $display("admission: class 0 %0d of 1200 admitted, total at most %0d; class 7 %0d of 800 admitted, total at most %0d, class 0 %0d more",
+             class0_admitted, phase1_total, class7_admitted, max_total, phase2_class0);
+    if (phase1_total != 2 * 512) error($sformatf("class 0 filled the total to %0d slots, its threshold is 1,024", phase1_total));
+    if (class0_admitted < 1024) error($sformatf("only %0d class 0 frames admitted below its threshold", class0_admitted));
+    if (max_total != 3 * 512) error($sformatf("class 7 filled the total to %0d slots, its threshold is 1,536", max_total));
+    if (class7_admitted < 512) error($sformatf("only %0d class 7 frames admitted above class 0's threshold", class7_admitted));
+    if (phase2_class0 != 0) error($sformatf("%0d class 0 frames admitted above its threshold", phase2_class0));
+    mapper_words = 0;
+    mapper_percent = 100;
+    wait_drained(20000);
+    check_all_delivered();
+    check_admission_counts();
+  endtask
+
+  // MEMORY RESET
+  // mem_clk alone is reset in mid-traffic while both ports keep offering, so an enqueue waits
+  // in the first cycle after. Every admitted frame is either sent or counted lost by class.
+  task automatic reset_test();
+    int sent_before;
+    real released;
+    start(default_thresholds);
+    offer_random(400);
+    while (delivered_total() < 60) @(posedge core_clk);
+    sent_before = delivered_total();
+    @(posedge mem_clk);
+    mem_rst <= 1;
+    lost_rings = 1;
+    repeat (16) @(posedge mem_clk);
+    mem_rst <= 0;
+    released = $realtime;
+    wait (rings_ready);
+    wait_power_up();
+    $display("reset: rings ready again %0.2f us after the reset ended, %0d frames sent before it",
+             ($realtime - released) / 1000.0, sent_before);
+    wait_drained(30000);
+    check_reset_counts();
+    if (delivered_total() - sent_before < 100) error($sformatf("only %0d frames sent after the reset", delivered_total() - sent_before));
+  endtask
+
+  // MODEL CASES
+  // A case file is replayed step by step: an arrival offers a 64-byte frame of the model's
+  // queue (0 for class 0, 1 for class 7), a memory cycle lets one command through, a completion
+  // passes when the model's core sees it, and a memory reset is a mem_clk reset. The model's own
+  // variables are not compared, because the RTL reaches them in other cycles.
+  typedef struct {string kind; int arrival; bit see_done; bit pop;} step_t;
+
+  function automatic bit read_case(string path, output step_t steps [$], output string run);
+    int file = $fopen(path, "r");
+    string text;
+    bit ended = 0;
+    if (file == 0) begin
+      error($sformatf("case %s cannot be opened", path));
+      return 0;
+    end
+    while ($fgets(text, file)) begin
+      int number, arrival;
+      string kind, first, rest;
+      if (text.len() > 0 && text[text.len() - 1] == "\n") text = text.substr(0, text.len() - 2);
+      if (text == "" || text[0] == "#") continue;
+      if (text.substr(0, 1) == "  ") continue;                   // the model's variables
+      if ($sscanf(text, "run %s", first) == 1) run = first;
+      else if ($sscanf(text, "settings %s", first) == 1) ;
+      else if (text.len() > 9 && text.substr(0, 8) == "property ") ;
+      else if (text == "end") ended = 1;
+      else if ($sscanf(text, "step %d %s", number, kind) == 2) begin
+        step_t step = '{kind: kind, arrival: 2, see_done: 0, pop: 0};
+        if (kind == "core_cycle") begin
+          string done_text, data_text, pop_text;
+          if ($sscanf(text, "step %d core_cycle arrival=%d see_done=%s see_data=%s pop=%s", number, arrival,
+                      done_text, data_text, pop_text) != 5) begin
+            error($sformatf("case %s: unparsed step: %s", path, text));
+            return 0;
+          end
+          step.arrival = arrival;
+          step.see_done = done_text == "true";
+          step.pop = pop_text == "true";
+        end else if (kind != "start" && kind != "memory_cycle" && kind != "memory_reset") begin
+          error($sformatf("case %s: unknown step kind %s", path, kind));
+          return 0;
+        end
+        steps.push_back(step);
+      end else begin
+        error($sformatf("case %s: unparsed line: %s", path, text));
+        return 0;
+      end
+    end
+    $fclose(file);
+    if (!ended) error($sformatf("case %s has no end line", path));
+    return ended;
+  endfunction
+
+  int taken_before_reset = 0;
+
+  task automatic replay_test(string path);
+    step_t steps [$];
+    string run;
+    int port = 0;
+    int first_slots [$];
+    if (!read_case(path, steps, run)) return;
+    gated = 1;
+    mapper_percent = 0;
+    start(default_thresholds);
+    for (int i = 0; i < steps.size(); i++) begin
+      step_t step = steps[i];
+      case (step.kind)
+        "core_cycle": begin
+          if (step.arrival != 2) begin
+            offer(port, step.arrival == 0 ? 0 : 7, 64);
+            port ^= 1;
+          end
+          // arrivals of consecutive model cycles are offered together, one on each port
+          if (!(i + 1 < steps.size() && steps[i + 1].kind == "core_cycle" && steps[i + 1].arrival != 2 &&
+                step.arrival != 2)) begin
+            if (step.see_done) done_allow++;
+            mapper_percent = step.pop ? 100 : 0;
+            repeat (60) @(posedge core_clk);
+          end
+        end
+        "memory_cycle": begin
+          int allowed = command_allow;
+          command_allow++;
+          // a completion that the model holds in its FIFO across a reset must be in the crossing FIFO
+          if (i + 1 < steps.size() && steps[i + 1].kind == "memory_reset") done_allow++;
+          for (int wait_cycles = 0; wait_cycles < 2000 && command_allow > allowed; wait_cycles++) @(posedge mem_clk);
+          if (command_allow > allowed) error($sformatf("step %0d: no command to let through", i));
+          repeat (40) @(posedge mem_clk);
+        end
+        "memory_reset": begin
+          taken_before_reset = offered[0][0] + offered[1][0] - counted[9'h190] - counted[9'h1B0];
+          for (int wait_cycles = 0; wait_cycles < 2000 && done_allow > 0; wait_cycles++) @(posedge mem_clk);
+          if (done_allow > 0) error($sformatf("step %0d: no completion before the reset", i));
+          mem_rst <= 1;
+          lost_rings = 1;
+          repeat (16) @(posedge mem_clk);
+          mem_rst <= 0;
+          wait (rings_ready);
+          wait_power_up();
+        end
+        default: ;
+      endcase
+    end
+    gated = 0;
+    mapper_percent = 100;
+    wait_drained(10000);
+    foreach (write_log[i]) if (write_log[i].class_of == 0) first_slots.push_back(write_log[i].slot);
+
+    // the outcome the test plan names
+    case (run)
+      "queue-no-bypass":
+        if (first_slots.size() < 2 || first_slots[0] == first_slots[1])
+          error($sformatf("two class 0 frames in consecutive cycles took slots %p", first_slots));
+      "queue-no-commit-check":
+        if (reads_before_done > 0) error("a read was issued before the completion of its slot");
+      "queue-half-reset":
+        if (counted[9'h1C0] != taken_before_reset || taken_before_reset == 0)
+          error($sformatf("%0d class 0 frames counted lost, %0d were admitted before the reset", counted[9'h1C0],
+                          taken_before_reset));
+      default: error($sformatf("case %s names an unknown run %s", path, run));
+    endcase
+
+    // then ordinary traffic, with an enqueue waiting from the first cycle
+    offer_random(20);
+    wait_drained(10000);
+    check_reset_counts();
+    $display("replay %s (%s): %0d steps, class 0 slots %p, %0d frames sent", path, run, steps.size(), first_slots,
+             delivered_total());
+  endtask
+
   function automatic int delivered_total();
     int sum = 0;
     foreach (delivered[c]) sum += delivered[c];
@@ -660,6 +925,10 @@ module tb_queue;
     case (test)
       "traffic": traffic_test();
       "errors": error_test();
+      "priority": priority_test();
+      "admission": admission_test();
+      "reset": reset_test();
+      "no_bypass", "read_passes_commit", "memory_reset_replay": replay_test({"tests/cases/queue/", test, ".case"});
       default: error($sformatf("unknown test %s", test));
     endcase
 
