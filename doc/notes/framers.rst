@@ -5,7 +5,7 @@ The framer bank watches every circuit twice: the line monitor sees the bits that
 
 The 32 monitors share one engine. A monitor's state (148 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,043 LUT4, 70 carry cells and 1,055 flip-flops.
 
-DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe, and a search that tries one candidate phase at a time needs about one to two seconds on random payload. We therefore keep one parallel search (the hunter) with a candidate for each of the 772 phases in distributed RAM, and lend it to one hunting DS1 monitor at a time. Every monitor also keeps its own one-phase search, so a monitor that waits for the hunter still aligns, only more slowly.
+DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. We therefore keep one parallel search (the hunter) with a candidate for each of the 772 phases in distributed RAM, and lend it to one hunting DS1 monitor at a time. Every monitor also keeps its own one-phase search, so a monitor that waits for the hunter still aligns, only more slowly.
 
 ============================  ========================================================================
 File                          Contents
@@ -44,11 +44,11 @@ Port                    Direction    Meaning
 Engine timing
 -------------
 
-Slot ``s`` (0 to 15 line monitors, 16 to 31 egress monitors of circuits ``s`` - 16) is read in every cycle where the slot counter equals ``s``. The counter starts at 0 in the cycle after reset and counts every cycle. A visit takes four stages: read, decode, update and write. The status registers and ``alarm_change`` and ``service_fault`` change in the cycle after the write, so a status bit changes 5 to 36 cycles after the cycle in which the bit that decides it was offered (``line_valid`` high, or the cycle where ``tclk`` rises). A second bit that arrives for a slot before its visit replaces the first, which needs a line clock above 2.3 MHz.
+Slot ``s`` (0 to 15 line monitors, 16 to 31 egress monitors of circuits ``s`` - 16) is read in every cycle where the slot counter equals ``s``. The counter starts at 0 in the cycle after reset and counts every cycle. A visit takes four stages: read, decode, update and write. The status registers and ``alarm_change`` and ``service_fault`` change in the cycle after the write, so a status bit changes 5 to 36 cycles after the cycle in which the bit that decides it was offered (``line_valid`` high, or the cycle where ``tclk`` rises). A second bit that arrives for a slot before its visit replaces the first, which needs a line clock above 2.3 MHz. The line and egress monitors of a circuit are visited 16 cycles apart, so each status change gives its own ``alarm_change`` pulse.
 
 ``mode``, ``framing``, ``los`` and ``sending_ais`` are sampled at the read of each visit. A monitor restarts when its circuit's ``mode`` or ``framing`` changes, and the egress monitor also when ``sending_ais`` falls. A restart clears every detector, drops the waiting bit and keeps the counts that are not yet sent.
 
-After reset the first 32 visits clear every slot, and no bit is taken before them. ``line_status`` resets to 00011 (LOS and loss of frame) and ``egress_status`` to 00010, which is what the first visits find, because ``line_ingress`` declares LOS at reset. ``alarm_change`` therefore stays low after reset. Note that the host's ``CIRCUIT_STATUS`` then reads 0x103 rather than its listed reset value 0x100 from the cycle after reset until the line's LOS clears.
+After reset the first 32 visits clear every slot, and no bit is taken before them. ``line_status`` resets to 00011 (LOS and loss of frame) and ``egress_status`` to 00010, which is what the first visits find, because ``line_ingress`` declares LOS at reset. ``alarm_change`` therefore stays low after reset. Note that bits 0 and 1 of ``CIRCUIT_STATUS`` read 1 from reset until the line aligns, where the interface lists 0 as their reset value. The egress reset value matches ``CIRCUIT_EGRESS``.
 
 Order of the detectors
 ----------------------
@@ -112,27 +112,27 @@ Frame search
 
 Each monitor runs its own search on one candidate phase. The first bit after a restart, an end of LOS or a loss of frame is a candidate bit, and the candidate's next bits follow every 772 bits (ESF) or 193 bits (SF). From its fourth bit on (ESF), or its fifth (SF), every candidate bit must complete a window of the last four (ESF) or five (SF) candidate bits that appears in the cyclic pattern, 001011 for the FPS bits, and 100011011100 for the F bits of SF frames 1 to 12. Any three (ESF) or four (SF) bits of these patterns fix the phase. A candidate bit that breaks the pattern makes the next bit the new candidate. The 12th consistent bit (ESF, two multiframes) or the 24th (SF) declares alignment, and the last window gives the frame of that F bit.
 
-The hunter keeps a candidate for every phase of one monitor, that is every bit modulo 772 (ESF) or 193 (SF) counted from the bit it was lent at. Each candidate applies the rule above to its own bits, and a candidate whose bit breaks the pattern starts again with that bit as its first. The first candidate to reach 12 (ESF) or 24 (SF) consistent bits aligns the monitor, whichever search is ahead. The hunter is lent, when free, to the first DS1 monitor in hunt that is visited with a bit, and returns at that monitor's next visit after it aligns, restarts or enters LOS. On a clean ESF signal the monitor that holds the hunter aligns after 12 FPS bits, that is within two multiframes plus 772 bits of the loan. A payload can imitate 12 FPS bits in a false phase (about one such candidate is expected in two multiframes of random payload), and the false alignment is then lost at the next few FPS bits.
+The hunter keeps a candidate for every phase of one monitor, that is every bit modulo 772 (ESF) or 193 (SF) counted from the bit it was lent at. Each candidate applies the rule above to its own bits, and a candidate whose bit breaks the pattern starts again with that bit as its first. The first candidate to reach 12 (ESF) or 24 (SF) consistent bits aligns the monitor, whichever search is ahead. The hunter is lent, when free, to the first DS1 monitor in hunt that is visited with a bit, and returns at that monitor's next visit after it aligns, restarts or enters LOS. On a clean ESF signal the monitor that holds the hunter aligns after 12 FPS bits, within two multiframes (9,264 bits) of the loan. A payload can imitate 12 FPS bits in a false phase, and we estimate about one such candidate in two multiframes of random payload. The false alignment is then lost at one of the next few FPS bits.
 
-Note that the time to align a monitor that waits for the hunter depends on the other monitors, so a test should bound it rather than predict it. When the hunter is free at the start of a hunt and the framing is clean, ESF aligns within 9,264 bits and SF within 4,632 bits of the start, unless a false phase is taken first. A monitor left to its own search needs up to about 193 candidate phases of a few frames each in SF (around 0.1 s) and 772 phases in ESF (around 2 s) on random payload.
+Note that the time to align a monitor that waits for the hunter depends on the other monitors, so a test should bound it rather than predict it. When the hunter is free at the start of a hunt and the framing is clean, ESF aligns within 9,264 bits and SF within 4,632 bits of the start, unless a false phase is taken first. A monitor left to its own search needs up to about 193 candidate phases of a few frames each in SF (around 0.15 s) and 772 phases in ESF (around 1.9 s) on random payload.
 
 Framing and loss of frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While aligned, each FPS bit (ESF frames 3, 7, to 23) or Ft bit (SF even frames) is checked. Each one in error counts one framing error. The bit that makes two errors among the last four checked bits since alignment declares loss of frame, and the search starts again with the next bit as a candidate. Fs bits are neither checked nor counted.
+While aligned, each FPS bit (ESF frames 3, 7, 11, 15, 19 and 23) or Ft bit (SF frames 0, 2, 4, 6, 8 and 10) is checked. Each one in error counts one framing error. The bit that makes two errors among the last four checked bits since alignment declares loss of frame, and the search starts again with the next bit as a candidate. Fs bits are neither checked nor counted.
 
 CRC-6
 ~~~~~
 
-In ESF the CRC-6 of each multiframe is computed with its F bits taken as 1, as the remainder of the block times x^6 divided by x^6 + x + 1, with C1 the coefficient of x^5. C1 to C6 are the F bits of frames 1, 5, to 21 of the next multiframe. A multiframe is checked at its C6 bit when the CRC it is compared with was computed over a whole multiframe since alignment, so the first check falls in the second multiframe that starts after alignment. A check that differs counts one CRC-6 block error.
+In ESF the CRC-6 of each multiframe is computed with its F bits taken as 1, as the remainder of the block times x^6 divided by x^6 + x + 1, with C1 the coefficient of x^5. C1 to C6 are the F bits of frames 1, 5, 9, 13, 17 and 21 of the next multiframe. A multiframe is checked at its C6 bit when the CRC it is compared with was computed over a whole multiframe since alignment, so the first check falls in the second multiframe that starts after alignment. A check that differs counts one CRC-6 block error.
 
 Yellow alarm
 ~~~~~~~~~~~~
 
 Yellow is read while frame aligned and is cleared at loss of frame.
 
-- ESF: the data link is the F bit of frames 0, 2, to 22. Yellow is declared at the data-link bit that completes 256 data-link bits since alignment in the pattern 11111111 00000000 at any phase, that is the 241st consecutive bit at which the last 16 data-link bits are a rotation of the pattern. It is cleared at the 4,000th consecutive data-link bit (1 s) at which the last 256 bits no longer carry the pattern.
-- SF: yellow is declared at the 255th consecutive time slot whose bit 2 (frame positions 2, 10, to 186) is 0, and cleared at the 255th consecutive time slot at which the last 255 slots no longer all carry 0, which is the 255th slot from the first slot whose bit 2 is 1 unless a new run of 255 completes first.
+- ESF: the data link is the F bit of the even frames 0 to 22. Yellow is declared at the data-link bit that completes 256 data-link bits since alignment in the pattern 11111111 00000000 at any phase, that is the 241st consecutive bit at which the last 16 data-link bits are a rotation of the pattern. It is cleared at the 4,000th consecutive data-link bit (1 s) at which the last 256 bits no longer carry the pattern.
+- SF: yellow is declared at the 255th consecutive time slot whose bit 2 (frame positions 8 ``k`` + 2 for ``k`` = 0 to 23) is 0, and cleared at the 255th consecutive time slot at which the last 255 slots no longer all carry 0, which is the 255th slot from the first slot whose bit 2 is 1 unless a new run of 255 completes first.
 
 AIS is unframed all ones, which sets bit 2 of every slot and loses frame, so it never shows yellow.
 
@@ -167,7 +167,7 @@ Decisions taken here
 
 The specification leaves the following open. We chose as a carrier's framer does, following G.706 and T1.403.
 
-- Reframe: E1 slides over every bit with the G.706 three-step check; DS1 uses the shared parallel search and each monitor's one-phase search, as above.
+- Reframe: E1 slides over every bit with the G.706 three-step check. DS1 uses the shared parallel search and each monitor's one-phase search, as above.
 - LOS holds every other detector, and AIS holds none.
 - Loss of CRC-4 multiframe while frame alignment holds can only come from the 915 rule, and we treat it as false frame alignment, so frame alignment is lost as well.
 - A far end that sends no multiframe keeps frame alignment with bit 4 at 0, with no 8 ms or 400 ms timers.
@@ -187,4 +187,4 @@ without hunter     1,513     74        60      1,022  2,139        132.7
 with hunter        2,043     221       70      1,055  3,583        120.6
 =================  ========  ========  ======  =====  ===========  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register.
+The same build reaches 105.8 MHz on grade 7. Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register.

@@ -37,16 +37,16 @@ With `ram_style = "distributed"` the table takes 147 DPR16X4 and the read multip
 | alarm second and search register fixes | 2,016 | 221 | 70 | 1,055 | 3,556 | 0 | 119.5 |
 | final (pattern lookups without early returns) | 2,043 | 221 | 70 | 1,055 | 3,583 | 0 | 120.6 |
 
-Logic cells are nextpnr's `TRELLIS_COMB` count, including the distributed RAM. The last change rewrote the two pattern lookups of the package with a result variable instead of a `return` inside the loops, because Icarus 13 crashed at run time on them. In the build before it the worst path ran from the read stage through the decode into the facts register:
+Logic cells are nextpnr's `TRELLIS_COMB` count, including the distributed RAM. The last change rewrote the two pattern lookups of the package with a result variable instead of a `return` inside the loops, because Icarus 13 crashed at run time on them. The final path runs from the read stage through the decode into the facts register:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source read_state_TRELLIS_FF_Q_109.Q
-Info:      setup  0.00  8.37 Source facts_TRELLIS_FF_Q_37.DI
-Info: 2.96 ns logic, 5.41 ns routing
-Info: Max frequency for clock 'clk': 119.46 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source read_state_TRELLIS_FF_Q_87.Q
+Info:      setup  0.00  8.29 Source facts_TRELLIS_FF_Q_38.DI
+Info: 3.07 ns logic, 5.22 ns routing
+Info: Max frequency for clock 'clk': 120.60 MHz (PASS at 100.00 MHz)
 ```
 
-The final build is 20% above the 100 MHz target. The build before it gave 106.1 MHz on grade 7 (`flow/ooc_framer.sh 7 1`). The customer's estimate is 7,200 LUTs and no block RAM, and the bank takes 3,583 logic cells. Lint with `verilator --lint-only -Wall` is clean.
+The bank is 20% above the 100 MHz target, and gives 105.8 MHz on grade 7 (`flow/ooc_framer.sh 7 1`). The customer's estimate is 7,200 LUTs and no block RAM, and the bank takes 3,583 logic cells. Lint with `verilator --lint-only -Wall` is clean.
 
 ## Checks seen to fail
 
