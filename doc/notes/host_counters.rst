@@ -92,7 +92,9 @@ Ch.   Sources                                                     Counters
 3-6   circuit core ports toward the Ethernet core                  MAC receivers 0 and 1, MAC transmitters, queue unit
 ====  ==========================================================  =====================================================================
 
-The recovery channel, demapper, mapper and link control keep their 16-bit counters. Each such counter steps by at most one a cycle, so its least significant bit toggles on every event and one flip-flop per counter turns the toggle into a pulse for a collector. Nothing else reads the upper 15 bits, and synthesis removes them.
+The demapper's per-circuit container and fill pulses (8 ``c`` + 1 and 8 ``c`` + 2) and the modem link's own streams (0x106, 0x107, 0x10B, 0x10E, 0x10F and 0x112) join channel 1 when those units provide them, the pulses as 32 more inputs of the frame collector and the streams as two more inputs of the merge.
+
+The recovery channel, demapper, mapper and link control keep their 16-bit counters. Each such counter steps by at most one a cycle, so its least significant bit toggles on every event and one flip-flop per counter turns the toggle into a pulse for a collector. Nothing else reads the upper 15 bits, and synthesis removes them: the synthesized circuit core keeps bit 0 alone of each of the 28 counters.
 
 The inputs of channel 0 pulse at most once per landing pass or tracked frame, and the frame events of channel 1 at most once per frame, so frames 195 cycles apart give their collectors far more than ``N`` cycles. Control words can arrive every four cycles during a burst of bad words, so the two control-word counters have a collector of their own with ``N`` = 2.
 

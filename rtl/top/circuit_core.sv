@@ -83,14 +83,14 @@ module circuit_core
   logic [9:0]  unu_mask, uack_mask, mism_mask;
   logic        tx_valid, tx_ready, tx_sof, tx_eof;
   logic [31:0] tx_data;
-  logic [15:0] los;
+  logic [15:0] los, line_valid, line_bit;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] late_frames, skipped_frames;   // counted by the LSB
   /* verilator lint_on UNUSEDSIGNAL */
 
   mapper map (
     .clk(core_clk), .rst(core_reset),
-    .rclk_pin(line_rclk), .rdata_pin(line_rdata), .mode(circuit_mode), .los, .line_valid(), .line_bit(),
+    .rclk_pin(line_rclk), .rdata_pin(line_rdata), .mode(circuit_mode), .los, .line_valid, .line_bit,
     .frame_tick, .frame_count,
     .cur_profile, .ann, .nxt_profile, .switch_frame(announced_frame),
     .unu_mask, .uack_mask, .mism_mask, .rdi, .link_up,
@@ -212,22 +212,26 @@ module circuit_core
       circuit_gear[upd_circuit] <= upd_gear;
     end
 
-  // LINE ALARMS
-  // The line monitor gives LOS alone until the framers are built.
-  logic [15:0] los_last, alarm_change;
+  // FRAMERS
+  logic [15:0]      circuit_framing, alarm_change, service_fault;
+  logic [15:0][4:0] line_status, egress_status;
+  logic             second_tick;
+  logic             framer_count_valid, framer_count_ready;
+  logic [8:0]       framer_count_index;
+  logic [15:0]      framer_count_amount;
 
-  always_ff @(posedge core_clk)
-    if (core_reset) begin
-      los_last <= '0;
-      alarm_change <= '0;
-    end else begin
-      los_last <= los;
-      alarm_change <= los_last ^ los;
-    end
+  framer_bank framers (
+    .clk(core_clk), .rst(core_reset), .mode(circuit_mode), .framing(circuit_framing),
+    .line_valid, .line_bit, .los, .tclk(line_tclk), .tdata(line_tdata), .sending_ais(circuit_ais), .second_tick,
+    .line_status, .egress_status, .alarm_change, .service_fault,
+    .count_valid(framer_count_valid), .count_ready(framer_count_ready), .count_index(framer_count_index),
+    .count_amount(framer_count_amount)
+  );
 
+  // The egress alarm bit is any egress alarm but multiframe alignment.
   always_comb
     for (int c = 0; c < 16; c++)
-      circuit_status[c] = {1'b0, circuit_gear[c], circuit_ais[c], 7'd0, los[c]};
+      circuit_status[c] = {|egress_status[c][3:0], circuit_gear[c], circuit_ais[c], 3'd0, line_status[c]};
 
   // COUNTER EVENTS
   // Each 16-bit unit counter steps by one at most per cycle, so its LSB toggles on every event and
@@ -310,12 +314,7 @@ module circuit_core
     .out_amount(count_amount[1])
   );
 
-  // Channel 2 stays idle until the framers are built.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic framer_count_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign {count_valid[2], count_index[2], count_amount[2]} = '0;
+  assign {count_valid[2], count_index[2], count_amount[2]} = {framer_count_valid, framer_count_index, framer_count_amount};
   assign framer_count_ready = count_ready[2];
   assign count_valid[6:3] = eth_count_valid;
   assign count_index[6:3] = eth_count_index;
@@ -326,7 +325,7 @@ module circuit_core
   host_unit host (
     .clk(core_clk), .rst(core_reset),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_enable, .int_n(irq_n), .domain_reset(soft_reset),
-    .second_tick(), .pll_locked, .modem_clock_lost,
+    .second_tick, .pll_locked, .modem_clock_lost,
     .frame_tick, .frame_count,
     .ctl_tx_valid, .ctl_tx_ready, .ctl_tx_type, .ctl_tx_arg, .ctl_rx_valid, .ctl_rx_type, .ctl_rx_arg,
     .modem_link_up, .link_down, .receive_locked(locked),
@@ -336,8 +335,8 @@ module circuit_core
     .table_write(host_table_write), .table_write_ready(host_table_ready), .table_profile(host_table_profile),
     .table_index(host_table_index), .table_entry(host_table_entry), .table_check(host_table_check),
     .payload_bytes, .list_crc, .list_valid, .list_checking,
-    .circuit_enable, .circuit_mode, .circuit_framing(), .circuit_status, .circuit_freq, .circuit_error,
-    .egress_status('0), .alarm_change, .service_fault('0), .circuit_alarm_event(1'b0),
+    .circuit_enable, .circuit_mode, .circuit_framing, .circuit_status, .circuit_freq, .circuit_error,
+    .egress_status, .alarm_change, .service_fault, .circuit_alarm_event(1'b0),
     .port_class(default_class), .pcp_map, .dscp_map, .class_threshold,
     .mdio_command_valid, .mdio_command_write, .mdio_command_phy, .mdio_command_register, .mdio_command_data,
     .mdio_busy, .mdio_read_data, .phy_reset_n, .total_slots, .rings_ready, .ring_used, .queue_drop_event,

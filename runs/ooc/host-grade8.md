@@ -126,6 +126,10 @@ Lint with `verilator --lint-only -Wall` is clean with eight and ten profiles and
 
 - A random testbench of the register bank under `build/host/quick/` (not committed) drives seven channels at 0 to 100% load with hot counters, `SNAPSHOT` writes at least 150 or 360 cycles apart and counter reads every 20 cycles, and compares every read with a model of the rules. It passes on about 9,700 reads and 97,000 increments per run. With the newest bypass stage removed it fails 7,320 reads. With `SNAPSHOT` writes 60 cycles apart, eight writes fall in one sweep and the 3-bit epoch wraps, so it fails 17 to 20 reads, as the notes predict. A first try that fed the channels through `counter_merge` failed 6 to 25 reads, because a sweep visit could overtake an increment taken before the `SNAPSHOT`, and was dropped.
 
+### Unit counters in the circuit core
+
+Channels 0 and 1 take the recovery channel's, demapper's, mapper's and link control's 16-bit counters by their least significant bit. A Yosys `synth_ecp5` of `circuit_core` as committed in 27875e8, with the other units of 175d931 (20,485 LUT4, 84 DP16KD), keeps exactly one flip-flop of each of those 28 counters, bit 0, so the other 420 bits are removed. We read this from the flip-flops whose output nets carry the counters' names in the netlist.
+
 ### Not run
 
 Grade 7, other seeds and the ten-profile build through place and route were not run.
