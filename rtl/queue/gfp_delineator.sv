@@ -183,81 +183,87 @@ module gfp_delineator
   // DESCRAMBLER
   logic [42:0] history;
   logic [31:0] clear;
+  logic clear_valid, clear_start, clear_deliver, clear_port;
+  logic [2:0] clear_count;
+  logic [10:0] clear_length;
 
-  assign clear = payload ^ history[42:11];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history <= '0;
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= payload_valid;
+      if (payload_valid)
+        case (payload_count)
+          3'd1:    history <= {history[34:0], payload[31:24]};
+          3'd2:    history <= {history[26:0], payload[31:16]};
+          3'd3:    history <= {history[18:0], payload[31:8]};
+          3'd4:    history <= {history[10:0], payload};
+          default: ;
+        endcase
+    end
 
-  always_ff @(posedge clk)
-    if (rst) history <= '0;
-    else if (payload_valid)
-      case (payload_count)
-        3'd1:    history <= {history[34:0], payload[31:24]};
-        3'd2:    history <= {history[26:0], payload[31:16]};
-        3'd3:    history <= {history[18:0], payload[31:8]};
-        3'd4:    history <= {history[10:0], payload};
-        default: ;
-      endcase
+    for (int i = 0; i < 4; i++)
+      clear[31 - 8 * i -: 8] <= 3'(i) < payload_count ? payload[31 - 8 * i -: 8] ^ history[42 - 8 * i -: 8] : 8'd0;
+    clear_count <= payload_count;
+    clear_start <= payload_start;
+    clear_deliver <= payload_deliver;
+    clear_port <= payload_port;
+    clear_length <= payload_length;
+  end
 
   // FRAME ASSEMBLY
   // The FCS is taken over the frame padded in front to whole words, so the CRC only ever
   // steps by a word; the padding is absorbed by the start value. The frame toward the
   // transmitter is assembled separately from its first byte, and its last word waits for
   // the FCS verdict.
-  logic active, port;
+  logic active, first, port;
   logic [10:0] data_left;
   logic [9:0] crc_left;
-  logic [31:0] crc;
   logic [55:0] crc_gather, out_gather;
   logic [2:0] crc_count, out_count;
-  logic held, first;
   logic [31:0] held_word;
   logic [1:0] held_bytes;
+  logic [1:0] zeros;
 
-  logic a_active, a_first, a_held;
+  logic a_active, a_first;
   logic [10:0] a_data_left;
   logic [9:0] a_crc_left;
-  logic [31:0] a_crc;
   logic [55:0] a_crc_gather, a_out_gather, crc_in, out_in, in_bytes, data_bytes;
   logic [2:0] a_crc_count, a_out_count, in_count, data_count;
   logic [3:0] crc_total, out_total;
-  logic [1:0] zeros;
-  logic crc_step, verdict, verdict_good, emit, complete;
+  logic crc_step, emit, complete;
 
   always_comb begin
     a_active = active;
     a_first = first;
-    a_held = held;
     a_data_left = data_left;
     a_crc_left = crc_left;
-    a_crc = crc;
     a_crc_gather = crc_gather;
     a_crc_count = crc_count;
     a_out_gather = out_gather;
     a_out_count = out_count;
-    zeros = 2'd0 - payload_length[1:0];
-    if (payload_valid & payload_start) begin
-      a_active = payload_deliver;
+    zeros = 2'd0 - clear_length[1:0];
+    if (clear_valid & clear_start) begin
+      a_active = clear_deliver;
       a_first = 1'b1;
-      a_data_left = payload_length - 11'd4;
-      a_crc_left = 10'((12'(payload_length) + 12'(zeros)) >> 2);
-      a_crc = crc32_start(zeros);
+      a_data_left = clear_length - 11'd4;
+      a_crc_left = 10'((12'(clear_length) + 12'(zeros)) >> 2);
       a_crc_gather = '0;
       a_crc_count = 3'(zeros);
       a_out_gather = '0;
       a_out_count = '0;
     end
 
-    in_count = payload_valid & a_active ? payload_count : 3'd0;
+    in_count = clear_valid & a_active ? clear_count : 3'd0;
     in_bytes = {clear, 24'd0};
-    for (int i = 0; i < 4; i++) if (3'(i) >= in_count) in_bytes[55 - 8 * i -: 8] = 8'd0;
     data_count = 11'(in_count) > a_data_left ? 3'(a_data_left) : in_count;
     data_bytes = in_bytes;
     for (int i = 0; i < 4; i++) if (3'(i) >= data_count) data_bytes[55 - 8 * i -: 8] = 8'd0;
 
-    crc_in = a_crc_gather | (in_bytes >> {a_crc_count[1:0], 3'd0});
+    crc_in = a_crc_gather | (in_count == 3'd0 ? 56'd0 : in_bytes >> {a_crc_count[1:0], 3'd0});
     crc_total = 4'(a_crc_count) + 4'(in_count);
     crc_step = a_active & crc_total >= 4'd4;
-    verdict = crc_step & a_crc_left == 10'd1;
-    verdict_good = crc32_word(a_crc, crc_in[55:24]) == FCS_RESIDUE;
 
     out_in = a_out_gather | (data_bytes >> {a_out_count[1:0], 3'd0});
     out_total = 4'(a_out_count) + 4'(data_count);
@@ -265,33 +271,38 @@ module gfp_delineator
     emit = a_active & out_total >= 4'd4 & ~(complete & out_total == 4'd4);
   end
 
+  logic crc_valid, crc_first, crc_last, crc_port;
+  logic [1:0] crc_zeros;
+  logic [31:0] crc_word;
+  logic [1:0] emit_valid, emit_first, emit_port;
+  logic [1:0][31:0] emit_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      held <= 1'b0;
-      wr_valid <= '0;
-      fcs_event <= '0;
+      crc_valid <= 1'b0;
+      emit_valid <= '0;
     end else begin
-      active <= a_active & ~verdict;
-      held <= (a_held | complete) & ~verdict;
-      wr_valid <= '0;
-      fcs_event <= '0;
-      if (verdict) begin
-        wr_valid[port] <= 1'b1;
-        fcs_event[port] <= ~verdict_good;
-      end else if (emit) begin
-        wr_valid[payload_start ? payload_port : port] <= 1'b1;
-      end
+      active <= a_active & ~(crc_step & a_crc_left == 10'd1);
+      crc_valid <= crc_step;
+      emit_valid <= {emit_valid[0], emit};
     end
 
-    if (payload_valid & payload_start) port <= payload_port;
+    if (clear_valid & clear_start) begin
+      port <= clear_port;
+      crc_first <= 1'b1;
+      crc_zeros <= zeros;
+    end else if (crc_valid) begin
+      crc_first <= 1'b0;
+    end
     first <= a_first & ~emit;
     data_left <= a_data_left - 11'(data_count);
     crc_left <= a_crc_left - 10'(crc_step);
-    if (crc_step) crc <= crc32_word(a_crc, crc_in[55:24]);
-    else crc <= a_crc;
     crc_gather <= crc_step ? {crc_in[23:0], 32'd0} : crc_in;
     crc_count <= 3'(crc_total - (crc_step ? 4'd4 : 4'd0));
+    crc_word <= crc_in[55:24];
+    crc_last <= a_crc_left == 10'd1;
+    crc_port <= clear_valid & clear_start ? clear_port : port;
 
     if (complete) begin
       held_word <= out_total > 4'd4 ? {out_in[23:0], 8'd0} : out_in[55:24];
@@ -301,11 +312,50 @@ module gfp_delineator
     if (complete) out_count <= '0;
     else out_count <= 3'(out_total - (emit ? 4'd4 : 4'd0));
 
-    wr_first <= ~verdict & a_first;
+    // Normal words wait two cycles, so a frame's last word, sent on the FCS verdict, always
+    // leaves behind the frame's other words and ahead of the next frame's first word.
+    emit_data <= {emit_data[0], out_in[55:24]};
+    emit_first <= {emit_first[0], a_first};
+    emit_port <= {emit_port[0], clear_valid & clear_start ? clear_port : port};
+  end
+
+  // FCS CHECK
+  // crc_first marks the first word of the frame in the stage ahead, which starts from the
+  // padding's start value.
+  logic [31:0] crc;
+  logic verdict, verdict_port;
+
+  always_ff @(posedge clk) begin
+    if (rst) verdict <= 1'b0;
+    else verdict <= crc_valid & crc_last;
+    verdict_port <= crc_port;
+    if (crc_valid) crc <= crc32_word(crc_first ? crc32_start(crc_zeros) : crc, crc_word);
+  end
+
+  // TRANSMITTER WORDS
+  logic verdict_good;
+
+  assign verdict_good = crc == FCS_RESIDUE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= '0;
+      fcs_event <= '0;
+    end else begin
+      wr_valid <= '0;
+      fcs_event <= '0;
+      if (verdict) begin
+        wr_valid[verdict_port] <= 1'b1;
+        fcs_event[verdict_port] <= ~verdict_good;
+      end else if (emit_valid[1]) begin
+        wr_valid[emit_port[1]] <= 1'b1;
+      end
+    end
+    wr_data <= verdict ? held_word : emit_data[1];
+    wr_first <= ~verdict & emit_first[1];
     wr_last <= verdict;
     wr_good <= verdict & verdict_good;
     wr_last_bytes <= held_bytes;
-    wr_data <= verdict ? held_word : out_in[55:24];
   end
 
 endmodule

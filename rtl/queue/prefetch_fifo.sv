@@ -10,7 +10,7 @@ module prefetch_fifo (
   input  logic [31:0]      push_data,
   input  logic             purge,
   output logic [1:0]       frames,                 // complete frames not yet fully read out
-  output logic [7:0][1:0]  dropped,                // frames of each class a purge now drops
+  output logic [7:0][1:0]  dropped,                // frames of each class the last purge dropped
 
   // encapsulator
   output logic             frame_valid,
@@ -49,13 +49,20 @@ module prefetch_fifo (
   assign frame_descriptor = tag_descriptor[0];
   assign frames = tag_count + 2'(sending);
 
-  // Tags left after this cycle's start are the ones a purge drops.
+  // Tags left after this cycle's start are the ones a purge drops. The count by class is
+  // held from the cycle after the purge.
+  logic [7:0][1:0] dropping;
+
   always_comb begin
-    dropped = '0;
+    dropping = '0;
     if (tag_count == 2'd2 | (tag_count == 2'd1 & ~frame_start))
-      dropped[frame_start ? tag_descriptor[1][18:16] : tag_descriptor[0][18:16]] += 2'd1;
-    if (tag_count == 2'd2 & ~frame_start) dropped[tag_descriptor[1][18:16]] += 2'd1;
+      dropping[frame_start ? tag_descriptor[1][18:16] : tag_descriptor[0][18:16]] += 2'd1;
+    if (tag_count == 2'd2 & ~frame_start) dropping[tag_descriptor[1][18:16]] += 2'd1;
   end
+
+  always_ff @(posedge clk)
+    if (rst) dropped <= '0;
+    else if (purge) dropped <= dropping;
 
   // NEXT STATE
   logic sending_next;

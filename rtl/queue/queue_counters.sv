@@ -1,4 +1,4 @@
-// Pending counter increments of the queue unit, merged into one stream.
+// Pending counter increments of the queue unit, offered one source at a time on one stream.
 module queue_counters #(
   parameter int PULSES = 1,
   parameter int AMOUNTS = 1,
@@ -15,31 +15,51 @@ module queue_counters #(
 );
 
   localparam int SOURCES = PULSES + AMOUNTS;
+  localparam int POINTER = $clog2(SOURCES);
 
-  // PENDING INCREMENTS
-  // Every source keeps a sum, so an event is never lost while the bank holds the stream off.
-  // The merge serves a waiting source within SOURCES free cycles, so 8 bits cannot overflow.
-  logic [SOURCES-1:0] valid, ready;
-  logic [SOURCES-1:0][15:0] pending;
+  // PENDING SUMS
+  // The scan visits one source a cycle while the stream is free, so a source waits at most
+  // SOURCES free cycles and a pulse sum of 8 bits cannot overflow. A sum restarts from the
+  // events of the cycle in which it is taken.
+  logic [PULSES-1:0][7:0] pulse_pending;
+  logic [AMOUNTS-1:0][15:0] amount_pending;
+  logic [POINTER-1:0] pointer;
+  logic free, serve;
+  logic [15:0] current;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SOURCES; i++) begin
-      logic [15:0] added;
-      added = i < PULSES ? 16'(pulse[i % PULSES]) : amount[(i - PULSES) % AMOUNTS];
-      if (rst) pending[i] <= '0;
-      else if (ready[i]) pending[i] <= added;
-      else if (i < PULSES) pending[i] <= {8'd0, pending[i][7:0] + added[7:0]};
-      else pending[i] <= pending[i] + added;
-    end
+  assign free = ~count_valid | count_ready;
+
+  always_comb begin
+    current = '0;
+    for (int i = 0; i < PULSES; i++) if (POINTER'(i) == pointer) current = 16'(pulse_pending[i]);
+    for (int i = 0; i < AMOUNTS; i++) if (POINTER'(PULSES + i) == pointer) current = amount_pending[i];
   end
 
-  always_comb
-    for (int i = 0; i < SOURCES; i++) valid[i] = pending[i] != 16'd0;
+  assign serve = free & current != 16'd0;
 
-  counter_merge #(.N(SOURCES)) merge (
-    .clk, .rst,
-    .in_valid(valid), .in_ready(ready), .in_index(INDEX), .in_amount(pending),
-    .out_valid(count_valid), .out_ready(count_ready), .out_index(count_index), .out_amount(count_amount)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pulse_pending <= '0;
+      amount_pending <= '0;
+      pointer <= '0;
+      count_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < PULSES; i++)
+        if (serve & POINTER'(i) == pointer) pulse_pending[i] <= 8'(pulse[i]);
+        else pulse_pending[i] <= pulse_pending[i] + 8'(pulse[i]);
+      for (int i = 0; i < AMOUNTS; i++)
+        if (serve & POINTER'(PULSES + i) == pointer) amount_pending[i] <= amount[i];
+        else amount_pending[i] <= amount_pending[i] + amount[i];
+
+      if (free) pointer <= pointer == POINTER'(SOURCES - 1) ? '0 : pointer + 1'b1;
+      if (serve) count_valid <= 1'b1;
+      else if (count_ready) count_valid <= 1'b0;
+    end
+
+    if (serve) begin
+      count_index <= INDEX[pointer];
+      count_amount <= current;
+    end
+  end
 
 endmodule

@@ -154,6 +154,7 @@ module queue_manager
   logic [2:0]  stage1_queue, stage2_queue;
   logic [10:0] stage1_slot, stage2_slot;
   logic [19:0] stage1_descriptor, stage2_descriptor;
+  logic        stage1_source, stage2_source;        // receive FIFO of an enqueue
   ring_entry_t stage2_entry, stage2_result, stage1_entry;
 
   assign total_slots = total;
@@ -163,7 +164,8 @@ module queue_manager
 
   // STAGE 0 SELECTION
   logic [1:0] reads_out;
-  logic enqueue_busy, last_port;
+  logic last_port;
+  logic [1:0] owed, offered;
   logic rdata_last_head;
   logic [2:0] done_queue, rdata_queue;
   logic [10:0] done_slot_head, rdata_slot_head;
@@ -195,7 +197,8 @@ module queue_manager
   assign credit = 4'(command_level) + 4'(issuing) < 4'(COMMAND_DEPTH);
   assign prefetch_credit = 3'(prefetch_frames) + 3'(reads_out) < 3'd2;
 
-  assign enqueue_port = rx_valid[~last_port] ? ~last_port : last_port;
+  assign offered = rx_valid & ~owed;
+  assign enqueue_port = offered[~last_port] ? ~last_port : last_port;
 
   assign select_commit = ~losing & done_core_valid;
   assign select_release = ~losing & ~done_core_valid & rdata_core_valid & rdata_last_head;
@@ -203,7 +206,7 @@ module queue_manager
                         & credit & prefetch_credit & (|ring_waiting);
   assign select_enqueue = ~losing & ~done_core_valid & ~(rdata_core_valid & rdata_last_head)
                         & ~(credit & prefetch_credit & (|ring_waiting))
-                        & credit & ~enqueue_busy & (|rx_valid);
+                        & credit & (|offered);
 
   assign done_take = select_commit | (losing & done_core_valid);
 
@@ -243,7 +246,7 @@ module queue_manager
                                : {1'b0, stage2_queue, stage2_entry.read[10:0], 9'd0};
 
   assign refused_valid = stage2_valid & stage2_kind == OP_ENQUEUE & ~admit;
-  assign refused_port = stage2_descriptor[19];
+  assign refused_port = stage2_source;
   assign refused_class = stage2_queue;
   assign commit_fault = stage2_valid & ~losing & stage2_kind == OP_COMMIT & ~commit_match;
 
@@ -266,11 +269,13 @@ module queue_manager
       default:        {stage1_kind, stage1_queue} <= {OP_ENQUEUE, rx_data[enqueue_port][18:16]};
     endcase
     stage1_descriptor <= rx_data[enqueue_port][19:0];
+    stage1_source <= enqueue_port;
 
     stage2_kind <= stage1_kind;
     stage2_queue <= stage1_queue;
     stage2_slot <= stage1_slot;
     stage2_descriptor <= stage1_descriptor;
+    stage2_source <= stage1_source;
     stage2_entry <= stage1_entry;
   end
 
@@ -301,56 +306,58 @@ module queue_manager
   end
 
   // ENQUEUE COPY
-  // The descriptor goes to slot word 0, then the frame words follow. A refused frame, or the
-  // rest of one caught by a ring loss, is read out of its receive FIFO and dropped.
-  logic copy_active, copy_header, copy_skip, copy_port;
-  logic [8:0] copy_left;
-  logic [19:0] copy_descriptor;
-  logic copy_drop, header_moved, word_moved;
+  // Admitted frames leave in admission order: the descriptor goes to slot word 0, then the
+  // frame words follow. A refused frame, or the rest of one caught by a ring loss, is read out
+  // of its receive FIFO and dropped. A port owes its frame words from the selection of its
+  // enqueue until they are read, so at most two jobs exist and the rx head of an owing port
+  // is never taken for a descriptor.
+  logic [1:0] job_valid, job_port, job_drop, job_header;
+  logic [1:0][8:0] job_left;
+  logic [1:0][19:0] job_descriptor;
+  logic job_push, drop, header_moved, word_moved, job_finish;
 
-  assign copy_drop = copy_skip | losing;
-  assign header_moved = copy_active & copy_header & (copy_drop | wdata_room);
-  assign word_moved = copy_active & ~copy_header & rx_valid[copy_port] & (copy_drop | wdata_room);
-  assign wdata_push = copy_active & ~copy_drop & (copy_header | rx_valid[copy_port]);
-  assign wdata_word = copy_header ? {12'd0, copy_descriptor} : rx_data[copy_port];
+  assign job_push = stage2_valid & stage2_kind == OP_ENQUEUE;
+  assign drop = job_drop[0] | losing;
+  assign header_moved = job_valid[0] & job_header[0] & (drop | wdata_room);
+  assign word_moved = job_valid[0] & ~job_header[0] & rx_valid[job_port[0]] & (drop | wdata_room);
+  assign job_finish = word_moved & job_left[0] == 9'd1;
+  assign wdata_push = job_valid[0] & ~drop & (job_header[0] | rx_valid[job_port[0]]);
+  assign wdata_word = job_header[0] ? {12'd0, job_descriptor[0]} : rx_data[job_port[0]];
 
   always_comb begin
     rx_ready = '0;
     if (select_enqueue) rx_ready[enqueue_port] = 1'b1;
-    if (copy_active & ~copy_header & (copy_drop | wdata_room)) rx_ready[copy_port] = 1'b1;
+    if (job_valid[0] & ~job_header[0] & (drop | wdata_room)) rx_ready[job_port[0]] = 1'b1;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      copy_active <= 1'b0;
-      enqueue_busy <= 1'b0;
+      job_valid <= '0;
+      owed <= '0;
       last_port <= 1'b1;
     end else begin
-      if (select_enqueue) begin
-        enqueue_busy <= 1'b1;
-        last_port <= enqueue_port;
-      end else if (word_moved & copy_left == 9'd1) begin
-        enqueue_busy <= 1'b0;
-      end
+      if (select_enqueue) last_port <= enqueue_port;
+      for (int k = 0; k < 2; k++)
+        if (select_enqueue & enqueue_port == 1'(k)) owed[k] <= 1'b1;
+        else if (job_finish & job_port[0] == 1'(k)) owed[k] <= 1'b0;
 
-      if (stage2_valid & stage2_kind == OP_ENQUEUE) begin
-        copy_active <= 1'b1;
-        copy_header <= admit;
-        copy_skip <= ~admit;
-        copy_left <= words;
+      if (job_finish) begin
+        job_valid <= {1'b0, job_valid[1]};
+        {job_port[0], job_drop[0], job_header[0], job_left[0], job_descriptor[0]}
+          <= {job_port[1], job_drop[1] | losing, job_header[1], job_left[1], job_descriptor[1]};
       end else begin
-        if (header_moved) copy_header <= 1'b0;
-        if (word_moved) begin
-          copy_left <= copy_left - 9'd1;
-          if (copy_left == 9'd1) copy_active <= 1'b0;
-        end
-        if (losing) copy_skip <= 1'b1;
+        if (header_moved) job_header[0] <= 1'b0;
+        if (word_moved) job_left[0] <= job_left[0] - 9'd1;
+        if (losing) job_drop <= '1;
       end
-    end
 
-    if (stage2_valid & stage2_kind == OP_ENQUEUE) begin
-      copy_port <= stage2_descriptor[19];
-      copy_descriptor <= stage2_descriptor;
+      if (job_push) begin
+        logic slot;
+        slot = job_finish ? job_valid[1] : job_valid[0];
+        job_valid[slot] <= 1'b1;
+        {job_port[slot], job_drop[slot], job_header[slot], job_left[slot], job_descriptor[slot]}
+          <= {stage2_source, ~admit, admit, words, stage2_descriptor};
+      end
     end
   end
 
@@ -369,18 +376,29 @@ module queue_manager
     else if (rdata_take) rdata_expect_first <= rdata_last_head;
 
   // LOST FRAMES
-  // A release in flight has already put its frame in the prefetch FIFO, where the purge counts it.
-  logic stage1_release, stage2_release;
+  // The counts are formed over two cycles after the loss starts, from registers only. A
+  // release in flight has already put its frame in the prefetch FIFO, where the purge counts it.
+  logic stage1_release, stage2_release, lost_wait;
+  logic [7:0][11:0] lost_used;
 
   assign stage1_release = stage1_valid & stage1_kind == OP_RELEASE;
   assign stage2_release = stage2_valid & stage2_kind == OP_RELEASE;
 
-  always_comb
-    for (int c = 0; c < CLASSES; c++)
-      lost_frames[c] = 13'(ring_table[c].used) + 13'(prefetch_dropped[c])
-                     - 13'(stage1_release && stage1_queue == 3'(c))
-                     - 13'(stage2_release && stage2_queue == 3'(c));
-  assign lost_valid = loss_start;
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lost_wait <= 1'b0;
+      lost_valid <= 1'b0;
+    end else begin
+      lost_wait <= loss_start;
+      lost_valid <= lost_wait;
+    end
+
+    if (loss_start)
+      for (int c = 0; c < CLASSES; c++)
+        lost_used[c] <= ring_table[c].used - 12'(stage1_release && stage1_queue == 3'(c))
+                      - 12'(stage2_release && stage2_queue == 3'(c));
+    for (int c = 0; c < CLASSES; c++) lost_frames[c] <= 13'(lost_used[c]) + 13'(prefetch_dropped[c]);
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;

@@ -280,6 +280,18 @@ module queue_bench;
     end
   end
 
+  // PIPELINE COVERAGE
+  int bypasses = 0, paired_enqueues = 0, cancels = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.manager.stage1_valid && dut.manager.stage2_valid && dut.manager.stage1_queue == dut.manager.stage2_queue) begin
+      bypasses++;
+      if (dut.manager.stage1_kind == 2'd3 && dut.manager.stage2_kind == 2'd3) paired_enqueues++;
+    end
+    if (dut.manager.cancelled) cancels++;
+    if (dut.manager.commit_fault) fail("completion out of order");
+  end
+
   // COUNTERS
   int counter [512];
 
@@ -387,7 +399,9 @@ module queue_bench;
     account("line errors", 0);
     if (bad_fcs[0] + bad_fcs[1] + counter[9'h1C8] == 0) fail("no error seen after bit errors");
 
-    $display("%0d words to the mapper", eth_words);
+    $display("%0d words to the mapper, %0d bypasses, %0d of them between enqueues, %0d cancelled dequeues",
+             eth_words, bypasses, paired_enqueues, cancels);
+    if (paired_enqueues == 0 || cancels == 0) fail("pipeline hazards not exercised");
     if (failures == 0) $display("PASS queue bench");
     else $display("FAIL queue bench, %0d failures", failures);
     $finish;

@@ -1,13 +1,12 @@
 #!/bin/sh
-# Usage: rtl/queue/bringup/run.sh   (builds and runs the queue bring-up bench under build/queue/)
+# Usage: rtl/queue/bringup/run.sh   (QUEUE_RTL and QUEUE_OUT may point at another copy of the RTL and another build folder)
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/queue/bringup
+out=${QUEUE_OUT:-$root/build/queue/bringup}
 rtl=${QUEUE_RTL:-$root/rtl/queue}
 mkdir -p "$out"
 
 files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv"
-files="$files $root/rtl/host/counter_merge.sv"
 for name in queue_pkg queue_counters prefetch_fifo gfp_encapsulator gfp_delineator queue_manager queue_unit; do
     files="$files $rtl/$name.sv"
 done
