@@ -65,6 +65,14 @@ A bench kept outside the repository drives four E1 and DS1 line streams and two 
 | egress faults without arming | service faults 6 and 1, expected 6 and 0 |
 | closing visit's status counted in the closed second | line alarm seconds 3, expected 2 |
 
+A second bench runs 1.9 million E1 bits with one payload bit flipped in every submultiframe from multiframe 20 on, and 400 ESF multiframes with the yellow pattern in multiframes 5 to 59, while `count_ready` is low for 400 of every 2,000 cycles. It passes (Verilator, about 17 minutes):
+
+- loss of frame at bit 1,957,377, the C4 bit of the 915th errored block of the window, as computed from the rules;
+- 916 CRC-4 block errors counted, the 915 of the window and the first block after the multiframe aligned again, so none was lost to the stalls;
+- ESF yellow declared at bit 121,591 and cleared at bit 1,824,623, 4,000 data-link bits after the pattern stopped, both as computed.
+
+An Icarus 13 run of the bank alone, 20,000 cycles after reset with mixed modes, LOS on half the lines and AIS on some egress streams, shows no unknown status, event or counter output. It was seen to fail, with an unknown line status 165 ns after reset, when the clearing pass after reset was removed in a copy. Icarus first crashed at run time on the bank, on the two pattern lookups of the package that returned from inside their loops, which the last change rewrote.
+
 ## Not run
 
-Seeds other than 1 and the bank inside the full design were not run. The bench covers neither the 915-of-1,000 rule, the ESF yellow clear after 4,000 link bits, nor a stalled `count_ready`, because each needs about a second of line time. The unit testbench belongs to the test plan.
+Seeds other than 1 and the bank inside the full design were not run. The unit testbench belongs to the test plan.
