@@ -8,7 +8,7 @@ module frame_fifo #(
   input  logic                  wr_rst,
   output logic                  wr_hold,         // reset handshake running, no frame can commit
   output logic [DEPTH_LOG2:0]   wr_free,         // words free behind the last committed frame
-  input  logic                  wr_start,        // open a frame at the committed pointer
+  input  logic                  wr_start,        // open a frame at the committed pointer, no append
   input  logic                  wr_valid,        // append wr_data to the open frame
   input  logic [WIDTH-1:0]      wr_data,
   input  logic                  wr_commit,       // close the frame (no append with HEAD_WORDS 1)
@@ -94,7 +94,8 @@ module frame_fifo #(
   // WRITE SIDE
   logic [PTR-1:0] read_pointer, rd_gray;
   logic [PTR-1:0] done_gray;
-  logic [PTR-1:0] committed, write_pointer, append_pointer, used;
+  logic [PTR-1:0] committed, write_pointer, pointer_after;
+  (* keep *) logic [PTR-1:0] pointer_plus;
   logic [PTR-1:0] rd_gray_at_wr, rd_pointer_at_wr;
   logic [PTR-1:0] committed_frames, committed_gray, done_gray_at_wr, done_at_wr;
   logic room, append, append_fail, head_write;
@@ -123,13 +124,16 @@ module frame_fifo #(
     end
 
   assign wr_free = (PTR'(1) << DEPTH_LOG2) - (committed - rd_pointer_at_wr);
-  assign append_pointer = wr_start ? committed + PTR'(HEAD_WORDS) : write_pointer;
-
-  // Room is judged from the write pointer alone to keep wr_start off the path. An append in the
-  // cycle of wr_start goes to the committed pointer, which is never above it.
-  assign used = write_pointer - rd_pointer_at_wr;
-  assign room = ~used[DEPTH_LOG2];
+  // The open frame can never hold more words than the RAM, so the FIFO is full exactly when the
+  // pointers differ by the depth. The equality needs no carry chain.
+  assign room = write_pointer[DEPTH_LOG2-1:0] != rd_pointer_at_wr[DEPTH_LOG2-1:0]
+             || write_pointer[DEPTH_LOG2] == rd_pointer_at_wr[DEPTH_LOG2];
   assign append_fail = wr_valid & (wr_hold | ~room);
+
+  // The increment is formed ahead and selected late, to keep the append decision off the carry.
+  // The keep attribute stops synthesis from folding the select back into the adder.
+  assign pointer_plus = write_pointer + 1'b1;
+  assign pointer_after = append ? pointer_plus : write_pointer;
   assign append = wr_valid & ~append_fail;
   assign wr_committed = wr_commit & ~wr_hold & ~wr_overflow & ~append_fail;
   assign head_write = wr_committed & (HEAD_WORDS != 0);
@@ -146,18 +150,20 @@ module frame_fifo #(
       wr_overflow <= 1'b0;
     end else begin
       if (wr_committed) begin
-        committed <= append_pointer + PTR'(append);
-        write_pointer <= append_pointer + PTR'(append);
+        committed <= pointer_after;
+        write_pointer <= pointer_after;
         committed_frames <= committed_frames + 1'b1;
         committed_gray <= pointer_gray(committed_frames + 1'b1);
       end else if (wr_rewind) begin
         write_pointer <= committed;
+      end else if (wr_start) begin
+        write_pointer <= committed + PTR'(HEAD_WORDS);
       end else begin
-        write_pointer <= append_pointer + PTR'(append);
+        write_pointer <= pointer_after;
       end
 
       if (wr_commit | wr_rewind) wr_overflow <= 1'b0;
-      else if (wr_start) wr_overflow <= append_fail | (HEAD_WORDS != 0 && wr_free == '0);
+      else if (wr_start) wr_overflow <= HEAD_WORDS != 0 && wr_free == '0;
       else if (append_fail) wr_overflow <= 1'b1;
     end
   end
@@ -230,7 +236,7 @@ module frame_fifo #(
 
   always_ff @(posedge wr_clk) begin
     write_enable <= append | head_write;
-    write_address <= head_write ? committed[DEPTH_LOG2-1:0] : append_pointer[DEPTH_LOG2-1:0];
+    write_address <= head_write ? committed[DEPTH_LOG2-1:0] : write_pointer[DEPTH_LOG2-1:0];
     write_data <= head_write ? wr_head : wr_data;
   end
 

@@ -144,8 +144,9 @@ module mac_receiver #(
   localparam int DEPTH_WORDS_LOG2 = 11;
   logic classify_fields, classify_decide, refused;
   logic is_vlan, is_ip;
-  logic [2:0] pcp;
+  logic [2:0] pcp_class, dscp_low;
   logic [5:0] dscp;
+  logic [23:0] dscp_group;
   logic [2:0] frame_class;
   logic [2:0] looked_up;
   logic [7:0] class_fits;                         // free space suffices for class c
@@ -170,11 +171,13 @@ module mac_receiver #(
     classify_fields <= ~rx_rst & frame_byte & (length == 11'd15);
     classify_decide <= ~rx_rst & classify_fields;
 
+    // The DSCP lookup is split at its eighth, a group of eight classes taken with byte 15.
     if (frame_byte && length == 11'd15) begin
       is_vlan <= {type_high, type_low} == 16'h8100;
       is_ip <= {type_high, type_low} == 16'h0800 || {type_high, type_low} == 16'h86DD;
-      pcp <= byte14_pcp;
-      dscp <= type_low == 8'hDD ? {byte14_low, rx_byte[7:6]} : rx_byte[7:2];
+      pcp_class <= map_copy[192 + 3 * byte14_pcp +: 3];
+      dscp_group <= map_copy[24 * dscp[5:3] +: 24];
+      dscp_low <= dscp[2:0];
     end
 
     if (sfd) frame_class <= map_copy[218:216];
@@ -187,7 +190,8 @@ module mac_receiver #(
     else if (classify_decide && !class_fits[frame_class]) refused <= 1'b1;
   end
 
-  assign looked_up = is_vlan ? map_copy[192 + 3 * pcp +: 3] : is_ip ? map_copy[3 * dscp +: 3] : map_copy[218:216];
+  assign dscp = type_low == 8'hDD ? {byte14_low, rx_byte[7:6]} : rx_byte[7:2];
+  assign looked_up = is_vlan ? pcp_class : is_ip ? dscp_group[3 * dscp_low +: 3] : map_copy[218:216];
 
   // FIFO WRITE
   logic wr_committed;
@@ -208,7 +212,19 @@ module mac_receiver #(
     end
   end
 
-  assign commit = ending & ~error_seen & ~oversize & ~runt & fcs_good & ~refused;
+  // The FIFO takes every request one cycle late, to keep the byte decode off its pointer carry.
+  // A frame is therefore closed two cycles after its carrier ends.
+  logic fifo_start, fifo_append, closing;
+  logic [31:0] fifo_data;
+
+  always_ff @(posedge rx_clk) begin
+    fifo_start <= ~rx_rst & sfd;
+    fifo_append <= ~rx_rst & append;
+    fifo_data <= append_data;
+    closing <= ~rx_rst & ending;
+  end
+
+  assign commit = closing & ~error_seen & ~oversize & ~runt & fcs_good & ~refused;
   assign descriptor = {12'h0, 1'(PORT), frame_class, 5'h0, length};
 
   // FIFO read side, below
@@ -221,12 +237,12 @@ module mac_receiver #(
     .wr_rst(rx_rst),
     .wr_hold(),
     .wr_free(free_words),
-    .wr_start(~rx_rst & sfd),
-    .wr_valid(~rx_rst & append),
-    .wr_data(append_data),
+    .wr_start(fifo_start),
+    .wr_valid(fifo_append),
+    .wr_data(fifo_data),
     .wr_commit(~rx_rst & commit),
     .wr_head(descriptor),
-    .wr_rewind(~rx_rst & ending & ~commit),
+    .wr_rewind(~rx_rst & closing & ~commit),
     .wr_overflow(),
     .wr_committed,
     .wr_lost_valid(),
@@ -258,12 +274,12 @@ module mac_receiver #(
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst && sfd) frame_open <= 1'b1;
-    else if (!rx_rst && (ending || state != FRAME)) frame_open <= 1'b0;
+    else if (!rx_rst && (closing || (state != FRAME && !ending))) frame_open <= 1'b0;
 
-    if (!rx_rst && frame_open && !ending && state != FRAME) lost_report <= 1'b1;
+    if (!rx_rst && frame_open && !ending && !closing && state != FRAME) lost_report <= 1'b1;
     else if (report_write && !frame_report) lost_report <= 1'b0;
 
-    frame_report <= ~rx_rst & ending;
+    frame_report <= ~rx_rst & closing;
     frame_outcome <= {report_code, length};
   end
 

@@ -33,9 +33,11 @@ module mac_transmitter #(
   logic wr_hold, wr_committed, wr_lost_valid;
   logic [DEPTH_WORDS_LOG2:0] free_words;
   logic [DEPTH_WORDS_LOG2:0] wr_lost_frames;
-  logic taking, accept, belongs, dropped;
+  logic taking, accept, belongs, dropped, dropped_late;
 
-  assign accept = wr_first & ~wr_hold & (free_words >= FRAME_WORDS);
+  // A frame that is still open when the next wr_first arrives is discarded with the new one,
+  // which is counted, so a frame never starts in the cycle of another frame's rewind.
+  assign accept = wr_first & ~taking & ~wr_hold & (free_words >= FRAME_WORDS);
   assign belongs = wr_valid & (wr_first ? accept : taking);
   assign dropped = wr_valid & ((wr_first & ~accept) | (wr_last & wr_good & belongs & ~wr_committed));
 
@@ -53,12 +55,12 @@ module mac_transmitter #(
     .wr_rst(core_rst),
     .wr_hold,
     .wr_free(free_words),
-    .wr_start(wr_valid & accept),
+    .wr_start(1'b0),
     .wr_valid(belongs),
     .wr_data({wr_last, wr_last_bytes, wr_data}),
     .wr_commit(belongs & wr_last & wr_good),
     .wr_head('0),
-    .wr_rewind(belongs & wr_last & ~wr_good),
+    .wr_rewind((belongs & wr_last & ~wr_good) | (wr_valid & wr_first & taking)),
     .wr_overflow(),
     .wr_committed,
     .wr_lost_valid,
@@ -201,7 +203,7 @@ module mac_transmitter #(
   logic [15:0] drops, drops_added;
   logic octets_next, load_count, send_drops;
 
-  assign drops_added = 16'(dropped) + (wr_lost_valid ? 16'(wr_lost_frames) : 16'd0);
+  assign drops_added = 16'(dropped_late) + (wr_lost_valid ? 16'(wr_lost_frames) : 16'd0);
   assign load_count = ~count_valid | count_ready;
   assign send_drops = load_count & ~octets_next & (drops != '0);
   assign report_ready = load_count & ~send_drops & octets_next;
@@ -210,8 +212,10 @@ module mac_transmitter #(
     if (core_rst) begin
       count_valid <= 1'b0;
       octets_next <= 1'b0;
+      dropped_late <= 1'b0;
       drops <= '0;
     end else begin
+      dropped_late <= dropped;
       drops <= (send_drops ? 16'd0 : drops) + drops_added;
       if (load_count) begin
         count_valid <= send_drops | report_valid;
