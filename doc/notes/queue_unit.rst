@@ -72,7 +72,7 @@ The encapsulator sends a frame from the prefetch FIFO whenever one is complete t
 
 Payload bytes are scrambled with x^43 + 1 in sending order, with the bits of a byte most significant first: every payload bit is sent XORed with the payload bit sent 43 payload bits earlier. The scrambler state is the last 43 sent payload bits. It is cleared by the ``core_clk`` reset, advances only on payload bytes and is held across core headers and idles. The descrambler mirrors it, using the 43 received payload bits before each bit.
 
-The byte stream (core headers, payloads, idles) is packed into 32-bit words without gaps, its first byte in [31:24], so a core header starts at any byte of a word. The next header or idle is chosen when the last payload word of a frame is taken, and a short last word is joined with it, so the packer gives one word in every cycle the mapper takes one. ``eth_valid`` rises in the second cycle after the ``core_clk`` reset and stays high. Two words wait in the output register pair, and the mapper may take one in any cycle.
+The byte stream (core headers, payloads, idles) is packed into 32-bit words without gaps, its first byte in [31:24], so a core header starts at any byte of a word. The next header or idle is chosen when the last payload word of a frame is taken, and a short last word is joined with it, so the packer gives one word in every cycle the mapper takes one. ``eth_valid`` rises within two cycles of the ``core_clk`` reset's release and stays high. Two words wait in the output register pair, and the mapper may take one in any cycle.
 
 Delineation
 -----------
@@ -175,4 +175,4 @@ Departures
 Bring-up
 --------
 
-``rtl/queue/bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,080 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.
+``rtl/queue/bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,480 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, also with the mapper taking a word in every cycle, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.

@@ -84,6 +84,7 @@ module queue_bench;
   int rx_frames_sent [2];
   int rx_gap [2];
   logic mapper_stall = 0;
+  logic full_rate = 0;
   logic offer = 1;
   int gap_limit = 800;
 
@@ -211,7 +212,7 @@ module queue_bench;
   int error_at = -1;
 
   always @(posedge core_clk) begin
-    eth_ready <= !mapper_stall && $urandom_range(0, 4) < 3;
+    eth_ready <= !mapper_stall && (full_rate || $urandom_range(0, 4) < 3);
     if (eth_valid) eth_started <= 1;
     if (eth_started && !eth_valid && !core_rst) fail("eth_valid dropped");
     if (eth_valid && eth_ready) begin
@@ -386,6 +387,16 @@ module queue_bench;
     settle(3000000);
     account("memory reset", 1);
     if (total_slots != 0) fail("slots left in use");
+
+    // mapper taking a word every cycle
+    full_rate = 1;
+    gap_limit = 100;
+    rx_frames_sent[0] = FRAMES - 200;
+    rx_frames_sent[1] = FRAMES - 200;
+    settle(2000000);
+    account("full rate", 1);
+    full_rate = 0;
+    gap_limit = 800;
 
     // line errors
     for (int i = 0; i < 6; i++) begin
