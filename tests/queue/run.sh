@@ -1,5 +1,6 @@
 #!/bin/bash
-# Queue unit tests with the SDRAM controller and the part model behind it.
+# Queue unit tests with the SDRAM controller and the part model behind it: run.sh [TEST...].
+# run.sh planted builds copies of the unit with one fault each and fails unless its test catches every one.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -16,20 +17,80 @@ bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX
        "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/sdram/sdram_board.sv
        tests/queue/tb_queue.sv)
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs \
-     -O2 -j 8 -DNO_INCLUDES -I"$library" --top-module tb_queue -Mdir "$build/obj" "${rtl[@]}" "${bench[@]}" \
-     > "$build/build.log" 2>&1; then
+verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs
+                 -O2 -j 4 -DNO_INCLUDES -I"$library" --top-module tb_queue)
+
+if [ "${1:-}" = planted ]; then
+  shift
+  only=" $* "
+  # name|test|message the bench must print|file|sed
+  faults=("no_bypass|no_bypass|slot|rtl/queue/queue_manager.sv|s/if (stage2_valid \& ~losing \& stage2_queue == stage1_queue) stage1_entry = stage2_result;/if (1'b0) stage1_entry = stage2_result;/"
+          "no_commit_stall|read_passes_commit|read of class|rtl/queue/queue_manager.sv|s/assign cancel = stage2_entry.read == stage2_entry.commit;/assign cancel = 1'b0;/"
+          "credit_of_three|priority|prefetch credit|rtl/queue/queue_manager.sv|s/3'(reads_out) < 3'd2;/3'(reads_out) < 3'd3;/"
+          "lowest_class_first|priority|committed for|rtl/queue/queue_manager.sv|s/if (ring_waiting\[c\]) top_ring = 3'(c);/if (ring_waiting[c] \&\& !ring_waiting[top_ring]) top_ring = 3'(c);/"
+          "threshold_inclusive|admission|threshold|rtl/queue/queue_manager.sv|s/total < threshold;/total <= threshold;/"
+          "prefetch_losses_uncounted|reset|lost|rtl/queue/queue_manager.sv|s/lost_frames\[c\] <= 13'(lost_used\[c\]) + 13'(prefetch_dropped\[c\]);/lost_frames[c] <= 13'(lost_used[c]);/"
+          "fcs_ignored|errors|payload error|rtl/queue/gfp_delineator.sv|s/assign verdict_good = crc == FCS_RESIDUE;/assign verdict_good = 1'b1;/")
+  for fault in "${faults[@]}"; do
+    IFS='|' read -r name test message target expression <<< "$fault"
+    [ "$only" != "  " ] && [[ "$only" != *" $name "* ]] && continue
+    dir=$build/planted/$name
+    mkdir -p "$dir"
+    rm -f "$dir/run.log"
+    copy=$dir/$(basename "$target")
+    sed "$expression" "$target" > "$copy"
+    if cmp -s "$target" "$copy"; then
+      echo "FAIL $name: the planted fault no longer applies to $target" | tee -a "$results"
+      continue
+    fi
+    files=()
+    for file in "${rtl[@]}"; do [ "$file" = "$target" ] && files+=("$copy") || files+=("$file"); done
+    ( verilator "${verilator_flags[@]}" -Mdir "$dir/obj" "${files[@]}" "${bench[@]}" > "$dir/build.log" 2>&1 &&
+      timeout 900 "$dir/obj/Vtb_queue" +test=$test > "$dir/run.log" 2>&1 ) &
+  done
+  wait
+  for fault in "${faults[@]}"; do
+    IFS='|' read -r name test message target expression <<< "$fault"
+    [ "$only" != "  " ] && [[ "$only" != *" $name "* ]] && continue
+    dir=$build/planted/$name
+    grep -q "^FAIL $name:" "$results" && continue
+    [ -f "$dir/run.log" ] || { echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"; continue; }
+    if grep -q "^FAIL.*$message" "$dir/run.log"; then
+      echo "PASS $name: caught by $test ($(grep -m 1 "^FAIL.*$message" "$dir/run.log" | cut -c 1-110))" | tee -a "$results"
+    else
+      echo "FAIL $name: not caught by $test, see $dir/run.log" | tee -a "$results"
+    fi
+  done
+  failed=$(grep -c '^FAIL' "$results")
+  echo "$(grep -c '^PASS' "$results") caught, $failed failed in $((SECONDS - start)) s"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+if ! verilator "${verilator_flags[@]}" -Mdir "$build/obj" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   echo "FAIL bench: not built, see $build/build.log" | tee -a "$results"
   grep -m 5 '%Error' "$build/build.log"
 else
-  runs=("${@:-traffic errors}")
+  runs=("${@:-traffic errors priority admission reset no_bypass read_passes_commit memory_reset_replay}")
   for name in ${runs[@]}; do
     timeout 900 "$build/obj/Vtb_queue" +test=$name > "$build/$name.log" 2>&1 &
   done
+  # case files that must be refused
+  for bad in tests/cases/queue/bad/*.case; do
+    timeout 300 "$build/obj/Vtb_queue" +test=case +case="$bad" > "$build/bad_$(basename "$bad" .case).log" 2>&1 &
+  done
   wait
+  for bad in tests/cases/queue/bad/*.case; do
+    log=$build/bad_$(basename "$bad" .case).log
+    if grep -q "^FAIL tb_queue.*case $bad" "$log"; then
+      echo "PASS refused $bad ($(grep -m 1 "^FAIL tb_queue.*case $bad" "$log" | cut -c 1-100))" | tee -a "$results"
+    else
+      echo "FAIL $bad was not refused, see $log" | tee -a "$results"
+    fi
+  done
   for name in ${runs[@]}; do
     log=$build/$name.log
-    grep -E '^(FAIL|summary|payload|header|rings|admission|lost|priority|replay)' "$log" | head -14
+    grep -E '^(FAIL|summary|payload|header|reset|admission|delineation|priority|replay)' "$log" | head -14
     if tail -n 5 "$log" | grep -q '^PASS tb_queue'; then
       echo "PASS $name" | tee -a "$results"
     else

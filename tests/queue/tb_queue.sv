@@ -279,6 +279,13 @@ module tb_queue;
     if (frames[tag].port != port) error($sformatf("GFP frame %0d names port %0d, came in on port %0d", tag, port, frames[tag].port));
     if (payload != frames[tag].bytes) error($sformatf("GFP payload of frame %0d differs from the frame", tag));
     gfp_sent[frames[tag].class_of]++;
+    // the reset empties the prefetch FIFO, so a frame read before it must not start after it
+    if (reset_at >= 0.0 && read_at.exists(tag) && read_at[tag] < reset_at &&
+        $realtime - (payload.size() + 4) * 3.3 > reset_at + 200.0) begin
+      sent_from_before_reset++;
+      error($sformatf("frame %0d read at %0.3f us was sent after the reset at %0.3f us", tag, read_at[tag] / 1000.0,
+                      reset_at / 1000.0));
+    end
     gfp_order.push_back(frames[tag].class_of);
     // label the frame's bytes, now that its tag is known
     for (int i = line.size() - payload.size() - 4; i < line.size(); i++) line[i].tag = tag;
@@ -349,6 +356,22 @@ module tb_queue;
 
   bit bad_payload [int];
 
+  // DELINEATION STATES
+  // An internal probe (0 hunt, 1 presync, 2 sync): sync is entered only from presync.
+  int state_entries [3];
+  logic [1:0] last_state = 2'd0;
+
+  always @(posedge core_clk) begin
+    logic [1:0] state = dut.delineator.state;
+    if (state != last_state && !core_rst) begin
+      if (state > 2) error($sformatf("delineator in state %0d", state));
+      else state_entries[state]++;
+      if (state == 2 && last_state != 1) error("delineator entered sync without presync");
+      if (state == 1 && last_state != 0) error("delineator entered presync other than from hunt");
+    end
+    last_state <= state;
+  end
+
   // TRANSMIT SIDE
   bytes_t out_bytes [2];
   real trace_from = 0.0;              // +trace_ns: print the transmit ports for 3 us from then
@@ -407,6 +430,9 @@ module tb_queue;
   typedef enum int {FREE, WRITING, COMMITTED, READING} slot_state_t;
   slot_state_t slot_state [int];
   int slot_tag [int];
+  real read_at [int];                 // when each frame's read was issued
+  real reset_at = -1.0;               // start of the last mem_clk reset
+  int sent_from_before_reset = 0;
   longint committed_at [int];         // mem_clk cycle of the completion
   longint memory_cycle = 0;
 
@@ -472,6 +498,7 @@ module tb_queue;
       end
       if (command_words != 0) error($sformatf("read with %0d words", command_words));
       slot_state[k] = READING;
+      if (slot_tag.exists(k)) read_at[slot_tag[k]] = $realtime;
       check_priority(command_class);
       reads_issued++;
       // the count is lost with the prefetch FIFO at a memory reset
@@ -548,6 +575,23 @@ module tb_queue;
   function automatic void expect_count(int index, longint value, string what);
     if (counted[index] != value)
       error($sformatf("counter 0x%03h (%s) rose by %0d, expected %0d", 12'h200 + index, what, counted[index], value));
+  endfunction
+
+  // The unit counts only admission refusals, FCS errors, ring losses and delineation events.
+  function automatic void check_counter_set();
+    for (int i = 0; i < 512; i++) begin
+      bit own = (i >= 9'h190 && i < 9'h198) || (i >= 9'h1B0 && i < 9'h1B8) || i == 9'h198 || i == 9'h1B8 ||
+                (i >= 9'h1C0 && i <= 9'h1C9);
+      if (counted[i] != 0 && !own) error($sformatf("counter 0x%03h rose by %0d, the unit does not own it", 12'h200 + i, counted[i]));
+    end
+  endfunction
+
+  function automatic void check_clean_line();
+    expect_count(9'h198, 0, "port 0 FCS errors");
+    expect_count(9'h1B8, 0, "port 1 FCS errors");
+    expect_count(9'h1C8, 0, "losses of delineation");
+    expect_count(9'h1C9, 0, "bad cHEC in sync");
+    for (int c = 0; c < 8; c++) expect_count(9'h1C0 + c, 0, $sformatf("class %0d lost by a reset", c));
   endfunction
 
   // Refusals by port and class must make up every frame offered and not admitted.
@@ -635,6 +679,7 @@ module tb_queue;
     wait_drained(20000);
     check_all_delivered();
     check_admission_counts();
+    check_clean_line();
     // a frame may leave the prefetch FIFO some words before the mapper takes its end, so one more
     // than the credit can be seen here; the priority test measures the credit itself
     if (max_in_flight > 3) error($sformatf("%0d frames read or prefetched at once, the credit is two", max_in_flight));
@@ -682,6 +727,12 @@ module tb_queue;
       if (delivered_total() - delivered_before < 38) error($sformatf("only %0d of 40 frames sent after noise", delivered_total() - delivered_before));
       if (dut.delineator.state != 2) error($sformatf("delineator in state %0d after the noise, expected sync", dut.delineator.state));
     end
+    // the first sync after reset, one per header error and at least one after the noise
+    if (state_entries[2] < header_errors + 2 || state_entries[0] < header_errors + 1)
+      error($sformatf("%0d entries into hunt and %0d into sync for %0d header errors and the noise", state_entries[0],
+                      state_entries[2], header_errors));
+    $display("delineation: %0d entries into hunt, %0d into presync, %0d into sync", state_entries[0], state_entries[1],
+             state_entries[2]);
   endtask
 
   // PRIORITY AND PREFETCH CREDIT
@@ -707,6 +758,7 @@ module tb_queue;
              gfp_order.size() - ahead);
     check_all_delivered();
     check_admission_counts();
+    check_clean_line();
   endtask
 
   // ADMISSION
@@ -745,6 +797,7 @@ module tb_queue;
     wait_drained(20000);
     check_all_delivered();
     check_admission_counts();
+    check_clean_line();
   endtask
 
   // MEMORY RESET
@@ -756,12 +809,18 @@ module tb_queue;
     start(default_thresholds);
     offer_random(400);
     while (delivered_total() < 60) @(posedge core_clk);
+    // the mapper pauses first, so the prefetch FIFO holds its two frames when the rings are lost
+    mapper_percent = 0;
+    repeat (3000) @(posedge core_clk);
     sent_before = delivered_total();
+    $display("reset: %0d frames read ahead when mem_clk is reset", reads_issued - frames_popped);
     @(posedge mem_clk);
     mem_rst <= 1;
+    reset_at = $realtime;
     lost_rings = 1;
     repeat (16) @(posedge mem_clk);
     mem_rst <= 0;
+    mapper_percent = 70;
     released = $realtime;
     wait (rings_ready);
     wait_power_up();
@@ -865,6 +924,7 @@ module tb_queue;
           for (int wait_cycles = 0; wait_cycles < 2000 && done_allow > 0; wait_cycles++) @(posedge mem_clk);
           if (done_allow > 0) error($sformatf("step %0d: no completion before the reset", i));
           mem_rst <= 1;
+          reset_at = $realtime;
           lost_rings = 1;
           repeat (16) @(posedge mem_clk);
           mem_rst <= 0;
@@ -929,9 +989,15 @@ module tb_queue;
       "admission": admission_test();
       "reset": reset_test();
       "no_bypass", "read_passes_commit", "memory_reset_replay": replay_test({"tests/cases/queue/", test, ".case"});
+      "case": begin
+        string path;
+        if ($value$plusargs("case=%s", path)) replay_test(path);
+        else error("test case needs +case=PATH");
+      end
       default: error($sformatf("unknown test %s", test));
     endcase
 
+    check_counter_set();
     $display("summary: %0d GFP frames and %0d idles sent, %0d admitted, %0d delivered, %0d words to the mapper, at most %0d frames read ahead",
              gfp_frames, gfp_idles, admitted_total(), delivered_total(), eth_words, max_in_flight);
     board.memory.report();
