@@ -10,7 +10,7 @@ Part                   Contents
 ``prefetch_fifo``      two frames between the SDRAM reads and the encapsulator
 ``gfp_encapsulator``   core headers, idles, payload scrambler, packing into 32-bit words
 ``gfp_delineator``     byte gathering, delineation, descrambler, FCS check, transmitter words
-``queue_counters``     pending increments of every counter, merged by ``counter_merge``
+``queue_counters``     pending increments of every counter, offered on one stream
 =====================  ===========================================================================
 
 The ports are those of the unit interfaces, with ``wr_*`` given per port as arrays (``wr_valid[k]``, ``wr_data[k]`` and so on) and ``ring_used[c]`` (12 bits) added for ``QUEUE_USED``. ``total_slots`` and ``rings_ready`` feed ``QUEUE_STATUS``.
@@ -58,7 +58,7 @@ We chose four command entries, not more, because the controller executes the FIF
 Enqueue copy
 ~~~~~~~~~~~~
 
-The ports are served in turn: stage 0 takes the port that was not served last if it may offer a descriptor, and otherwise the other one. The descriptor leaves its receive FIFO in the cycle stage 0 selects the enqueue (cycle ``t``), and from then the port owes the frame's ceil(``L``/4) words, so its FIFO head is not taken for a descriptor. Stage 2 decides in cycle ``t`` + 2 and queues a copy job. Jobs run in admission order, at most two (one per port). From the cycle after stage 2 the job at the head writes the descriptor and then the frame words of an admitted frame into the write-data FIFO, one a cycle while that FIFO has room. For a refused frame it reads the same frame words out of the receive FIFO and drops them. The port owes nothing from the cycle after its last word is taken. Both ports can therefore be selected in consecutive cycles, and one port can send a 64-byte frame every 20 cycles, enough for both ports at line rate (one 64-byte frame every 25 cycles of the two together).
+The ports are served in turn: stage 0 takes the port that was not served last if it may offer a descriptor, and otherwise the other one. The descriptor leaves its receive FIFO in the cycle stage 0 selects the enqueue (cycle ``t``), and from then the port owes the frame's ceil(``L``/4) words, so its FIFO head is not taken for a descriptor. Stage 2 decides in cycle ``t`` + 2 and queues a copy job. Jobs run in admission order, at most two (one per port). From the cycle after stage 2 the job at the head writes the descriptor and then the frame words of an admitted frame into the write-data FIFO, one a cycle while that FIFO has room. For a refused frame it reads the same frame words out of the receive FIFO and drops them. The port owes nothing from the cycle after its last word is taken. Both ports can therefore be selected in consecutive cycles. One port can start a frame every 1 + ceil(``L``/4) + 3 cycles, and the two ports together share the one write path of a word a cycle. 64-byte frames therefore pass at one every 17 cycles over both ports, against one every 25 cycles at line rate on both.
 
 Read data
 ~~~~~~~~~

@@ -31,6 +31,8 @@ A scan that visits one source a cycle replaced it (the whole unit went from 5,21
 | queue_manager | 1,197 | 1,190 | 4 | 119.1 | core 110.6, mem 176.7 |
 | queue_unit | 4,529 | 2,595 | 6 | core 43.5, mem 152.4 | core 105.6, mem 176.6 |
 
+Seed 2 (`flow/ooc_queue.sh 8 2`) also meets every target: the whole unit reaches 109.1 MHz on `core_clk` and 178.5 MHz on `mem_clk`, the delineator 110.4 MHz and the manager alone 105.4 MHz on `core_clk`.
+
 LUT4 is Yosys's count; nextpnr packs the whole unit into 5,585 LUT4 with the RAM and carry cells. The six block RAMs are the write-data FIFO (two), the read-data FIFO (two) and the prefetch FIFO (two). The unit's worst `core_clk` path now runs from the write-data FIFO's write pointer through the ring-loss detect and the read-data take into the read-data block RAM's clock enable (9.47 ns). The worst `mem_clk` path is the write-data FIFO's own fetch (5.66 ns), because both memory-side levels leave the queue unit from registers.
 
 The customer's table gives the classifier, the eight queues and the SDRAM controller 4,800 LUTs and 24 block RAMs together. The queue unit alone takes 4,529 LUT4, so the three together will be over the LUT budget. The largest parts are the delineator (four candidate header checks, the word-wide CRC-32 and two byte gatherers) and the ring table of eight entries with its stage-2 arithmetic. The block RAMs are well inside the budget.
@@ -48,4 +50,4 @@ The customer's table gives the classifier, the eight queues and the SDRAM contro
 
 ## Not run
 
-Grade 7, seeds other than 1, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.
+Grade 7, seeds other than 1 and 2, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.
