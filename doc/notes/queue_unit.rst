@@ -63,7 +63,7 @@ The ports are served in turn: stage 0 takes the port that was not served last if
 Read data
 ~~~~~~~~~
 
-Read words pass from the read-data FIFO to the prefetch FIFO as they arrive. The last word of a frame stays at the head until stage 0 selects its release, and moves to the prefetch FIFO in that cycle. The prefetch FIFO keeps the descriptor in a tag and the frame words in a block RAM of 1,024 words, and shows the frame to the encapsulator only when its last word is in. Two frames of 2,000 bytes are 1,000 words, so the prefetch credit keeps it from overflowing.
+Read words pass from the read-data FIFO to the prefetch FIFO as they arrive. The last word of a frame stays at the head until stage 0 selects its release, and moves to the prefetch FIFO in that cycle. The prefetch FIFO keeps the descriptor in a tag and the frame words in a block RAM of 1,024 words, and shows the frame to the encapsulator only when its last word is in. Two frames of 2,000 bytes are 1,000 words, so the prefetch credit keeps it from overflowing. A frame whose descriptor gives a length outside 64 to 2,000 bytes, or a length that disagrees with the number of words read, is dropped whole when its last word arrives and counted as lost in its class (0x03C0 + ``c``). A damaged descriptor in the SDRAM would otherwise put the encapsulator out of step with the stored words.
 
 GFP-F encapsulation
 -------------------
@@ -103,7 +103,7 @@ Address                   Source                     Event
 ========================  =========================  ================================================
 0x0380 + 32 k + 16 + c    stage 2                    enqueue of port ``k``, class ``c`` refused, including one caught by a ring loss
 0x0380 + 32 k + 24        delineator                 delivered frame of port ``k`` with a bad FCS
-0x03C0 + c                ring loss                  frames of class ``c`` lost, one increment with the count, formed two cycles after the loss starts
+0x03C0 + c                ring loss, prefetch FIFO   frames of class ``c`` lost, one increment with the count formed two cycles after a ring loss starts, and one for each frame dropped for a damaged descriptor
 0x03C8                    delineator                 sync lost
 0x03C9                    delineator                 bad ``cHEC`` in sync
 ========================  =========================  ================================================
@@ -175,4 +175,4 @@ Departures
 Bring-up
 --------
 
-``rtl/queue/bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,480 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, also with the mapper taking a word in every cycle, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.
+``rtl/queue/bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,680 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, also with the mapper taking a word in every cycle, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, that a frame read back with a damaged descriptor is dropped and counted lost, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.

@@ -11,6 +11,8 @@ module prefetch_fifo (
   input  logic             purge,
   output logic [1:0]       frames,                 // complete frames not yet fully read out
   output logic [7:0][1:0]  dropped,                // frames of each class the last purge dropped
+  output logic             damaged,                // a frame dropped for a length its words disagree with
+  output logic [2:0]       damaged_class,
 
   // encapsulator
   output logic             frame_valid,
@@ -64,6 +66,19 @@ module prefetch_fifo (
     if (rst) dropped <= '0;
     else if (purge) dropped <= dropping;
 
+  // FRAME CHECK
+  // A frame whose word count disagrees with its descriptor, or whose length is out of range,
+  // would put the encapsulator out of step with the store, so it is dropped whole.
+  logic [10:0] frame_base, frame_size;
+  logic frame_whole, complete;
+
+  assign frame_size = write_pointer + 11'd1 - frame_base;
+  assign frame_whole = incoming[15:0] >= 16'(queue_pkg::PLI_MIN) & incoming[15:0] <= 16'(queue_pkg::PLI_MAX)
+                     & frame_size == 11'(queue_pkg::frame_words(incoming[15:0]));
+  assign complete = push & push_last & frame_whole;
+  assign damaged = push & push_last & ~frame_whole;
+  assign damaged_class = incoming[18:16];
+
   // NEXT STATE
   logic sending_next;
   logic [10:0] sending_end_next, read_next, base;
@@ -105,11 +120,18 @@ module prefetch_fifo (
           data_valid <= 1'b0;
         end
       end else begin
-        write_pointer <= write_pointer + 11'(write);
-        read_pointer <= read_next;
-        data_valid <= data_valid_next;
+        // The read side can have run ahead into a dropped frame only when nothing else is held.
+        if (damaged) write_pointer <= frame_base;
+        else write_pointer <= write_pointer + 11'(write);
+        if (damaged & ~sending_next & tag_count == 2'(frame_start)) begin
+          read_pointer <= frame_base;
+          data_valid <= 1'b0;
+        end else begin
+          read_pointer <= read_next;
+          data_valid <= data_valid_next;
+        end
 
-        case ({frame_start, push & push_last})
+        case ({frame_start, complete})
           2'b10: begin
             tag_count <= tag_count - 2'd1;
             tag_descriptor[0] <= tag_descriptor[1];
@@ -131,7 +153,10 @@ module prefetch_fifo (
       end
     end
 
-    if (push & push_first) incoming <= push_data[19:0];
+    if (push & push_first) begin
+      incoming <= push_data[19:0];
+      frame_base <= write_pointer;
+    end
   end
 
 endmodule

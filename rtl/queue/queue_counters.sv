@@ -23,19 +23,27 @@ module queue_counters #(
   // events of the cycle in which it is taken.
   logic [PULSES-1:0][7:0] pulse_pending;
   logic [AMOUNTS-1:0][15:0] amount_pending;
+  logic [SOURCES-1:0] waiting;
   logic [POINTER-1:0] pointer;
   logic free, serve;
   logic [15:0] current;
 
   assign free = ~count_valid | count_ready;
 
+  // The test for a waiting sum is made per source, so only one bit is selected on the way to serve.
   always_comb begin
     current = '0;
-    for (int i = 0; i < PULSES; i++) if (POINTER'(i) == pointer) current = 16'(pulse_pending[i]);
-    for (int i = 0; i < AMOUNTS; i++) if (POINTER'(PULSES + i) == pointer) current = amount_pending[i];
+    for (int i = 0; i < PULSES; i++) begin
+      waiting[i] = pulse_pending[i] != 8'd0;
+      if (POINTER'(i) == pointer) current = 16'(pulse_pending[i]);
+    end
+    for (int i = 0; i < AMOUNTS; i++) begin
+      waiting[PULSES + i] = amount_pending[i] != 16'd0;
+      if (POINTER'(PULSES + i) == pointer) current = amount_pending[i];
+    end
   end
 
-  assign serve = free & current != 16'd0;
+  assign serve = free & waiting[pointer];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -66,6 +66,8 @@ module queue_unit
   logic [31:0] prefetch_data;
   logic [1:0] prefetch_frames;
   logic [7:0][1:0] prefetch_dropped;
+  logic damaged;
+  logic [2:0] damaged_class;
   logic refused_valid, refused_port, lost_valid;
   logic [2:0] refused_class;
   logic [7:0][12:0] lost_frames;
@@ -93,7 +95,7 @@ module queue_unit
     .clk(core_clk), .rst(core_rst),
     .push(prefetch_push), .push_first(prefetch_first), .push_last(prefetch_last),
     .push_data(prefetch_data), .purge(prefetch_purge),
-    .frames(prefetch_frames), .dropped(prefetch_dropped),
+    .frames(prefetch_frames), .dropped(prefetch_dropped), .damaged, .damaged_class,
     .frame_valid, .frame_descriptor, .frame_start, .word_valid, .word_data, .word_ready
   );
 
@@ -147,7 +149,8 @@ module queue_unit
     pulses[17:16] = fcs_event;
     pulses[18] = loss_event;
     pulses[19] = chec_event;
-    for (int c = 0; c < 8; c++) amounts[c] = lost_valid ? 16'(lost_frames[c]) : 16'd0;
+    for (int c = 0; c < 8; c++)
+      amounts[c] = lost_valid ? 16'(lost_frames[c]) : 16'(damaged && damaged_class == 3'(c));
   end
 
   queue_counters #(.PULSES(20), .AMOUNTS(8), .INDEX(counter_index())) counters (

@@ -137,6 +137,7 @@ module queue_bench;
   logic [2:0] head_class;
   logic [10:0] head_slot;
   int head_words, head_count;
+  int corrupt_reads = 0;
 
   function automatic int key(input logic [2:0] c, input logic [10:0] s, input int w);
     return {c, s, 9'(w)};
@@ -191,6 +192,10 @@ module queue_bench;
             if (!memory.exists(key(head_class, head_slot, head_count))) fail("read of an unwritten slot word");
             rdata_valid <= 1;
             rdata <= memory[key(head_class, head_slot, head_count)];
+            if (head_count == 0 && corrupt_reads > 0) begin
+              rdata[15:0] <= corrupt_reads % 2 == 0 ? 16'd3000 : memory[key(head_class, head_slot, 0)][15:0] + 16'd4;
+              corrupt_reads--;
+            end
             rdata_class <= head_class;
             rdata_slot <= head_slot;
             if (head_count == 0) head_words = 1 + (memory[key(head_class, head_slot, 0)][15:0] + 3) / 4;
@@ -397,6 +402,18 @@ module queue_bench;
     account("full rate", 1);
     full_rate = 0;
     gap_limit = 800;
+
+    // damaged descriptors read back from the SDRAM
+    begin
+      int lost_before;
+      lost_before = lost_total();
+      corrupt_reads = 2;
+      rx_frames_sent[0] = FRAMES - 100;
+      rx_frames_sent[1] = FRAMES - 100;
+      settle(2000000);
+      account("damaged descriptors", 1);
+      if (lost_total() != lost_before + 2) fail("damaged frames not counted lost");
+    end
 
     // line errors
     for (int i = 0; i < 6; i++) begin
