@@ -11,8 +11,8 @@ module frame_fifo #(
   input  logic                  wr_start,        // open a frame at the committed pointer, no append
   input  logic                  wr_valid,        // append wr_data to the open frame
   input  logic [WIDTH-1:0]      wr_data,
-  input  logic                  wr_commit,       // close the frame (no append with HEAD_WORDS 1)
-  input  logic [WIDTH-1:0]      wr_head,         // written to the reserved word at commit
+  input  logic                  wr_commit,       // close the frame, or drop it when it cannot commit
+  input  logic [WIDTH-1:0]      wr_head,         // to the reserved word, in a cycle without append
   input  logic                  wr_rewind,       // drop the open frame
   output logic                  wr_overflow,     // an append of the open frame found no room
   output logic                  wr_committed,    // the commit of this cycle is taken
@@ -144,17 +144,23 @@ module frame_fifo #(
       write_pointer <= '0;
       committed_frames <= '0;
       committed_gray <= '0;
-      wr_overflow <= 1'b0;
     end else if (wr_hold) begin
       write_pointer <= committed;
-      wr_overflow <= 1'b0;
-    end else begin
+    end
+
+    // A frame touched while the handshake runs is refused, even if the hold ends inside it.
+    if (wr_hold) begin
+      if (wr_start | wr_valid) wr_overflow <= 1'b1;
+      else if (wr_rst | wr_commit | wr_rewind) wr_overflow <= 1'b0;
+    end
+
+    if (!wr_hold) begin
       if (wr_committed) begin
         committed <= pointer_after;
         write_pointer <= pointer_after;
         committed_frames <= committed_frames + 1'b1;
         committed_gray <= pointer_gray(committed_frames + 1'b1);
-      end else if (wr_rewind) begin
+      end else if (wr_rewind | wr_commit) begin
         write_pointer <= committed;
       end else if (wr_start) begin
         write_pointer <= committed + PTR'(HEAD_WORDS);
