@@ -71,6 +71,8 @@ A second bench runs 1.9 million E1 bits with one payload bit flipped in every su
 - 916 CRC-4 block errors counted, the 915 of the window and the first block after the multiframe aligned again, so none was lost to the stalls;
 - ESF yellow declared at bit 121,591 and cleared at bit 1,824,623, 4,000 data-link bits after the pattern stopped, both as computed.
 
+With the loss threshold planted at 916 errored blocks in a copy, it fails with `first loss of frame at bit 1959425, expected 1957377`.
+
 An Icarus 13 run of the bank alone, 20,000 cycles after reset with mixed modes, LOS on half the lines and AIS on some egress streams, shows no unknown status, event or counter output. It was seen to fail, with an unknown line status 165 ns after reset, when the clearing pass after reset was removed in a copy. Icarus first crashed at run time on the bank, on the two pattern lookups of the package that returned from inside their loops, which the last change rewrote.
 
 ## Not run
