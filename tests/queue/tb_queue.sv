@@ -6,7 +6,13 @@ module tb_queue;
   tb_clock #(.FREQUENCY_HZ(75.0e6), .OFFSET_PPM(20.0)) core_clock (.clk(core_clk));
   tb_clock #(.FREQUENCY_HZ(100.0e6), .OFFSET_PPM(-30.0), .START_NS(1.3)) memory_clock (.clk(mem_clk));
 
+  // The tests set the requests, and clocked processes drive the resets from them, because Verilator
+  // does not settle logic fed by a signal that a suspended task assigns until the next edge.
   logic core_rst = 1, mem_rst = 1;
+  bit core_reset_request = 1, mem_reset_request = 1;
+
+  always @(posedge core_clk) core_rst <= core_reset_request;
+  always @(posedge mem_clk) mem_rst <= mem_reset_request;
 
   // UNIT
   logic [1:0]       rx_valid = '0, rx_ready;
@@ -606,9 +612,9 @@ module tb_queue;
   task automatic start(int threshold_mb [8], bit wait_memory = 1);
     for (int c = 0; c < 8; c++) class_threshold[c] = 6'(threshold_mb[c]);
     repeat (8) @(posedge core_clk);
-    core_rst <= 0;
+    core_reset_request = 0;
     repeat (4) @(posedge mem_clk);
-    mem_rst <= 0;
+    mem_reset_request = 0;
     wait (rings_ready);
     $display("rings ready %0.1f us after the resets", $realtime / 1000.0);
     if (wait_memory) wait_power_up();
@@ -815,11 +821,11 @@ module tb_queue;
     sent_before = delivered_total();
     $display("reset: %0d frames read ahead when mem_clk is reset", reads_issued - frames_popped);
     @(posedge mem_clk);
-    mem_rst <= 1;
+    mem_reset_request = 1;
     reset_at = $realtime;
     lost_rings = 1;
     repeat (16) @(posedge mem_clk);
-    mem_rst <= 0;
+    mem_reset_request = 0;
     mapper_percent = 70;
     released = $realtime;
     wait (rings_ready);
@@ -923,11 +929,11 @@ module tb_queue;
           taken_before_reset = offered[0][0] + offered[1][0] - counted[9'h190] - counted[9'h1B0];
           for (int wait_cycles = 0; wait_cycles < 2000 && done_allow > 0; wait_cycles++) @(posedge mem_clk);
           if (done_allow > 0) error($sformatf("step %0d: no completion before the reset", i));
-          mem_rst <= 1;
+          mem_reset_request = 1;
           reset_at = $realtime;
           lost_rings = 1;
           repeat (16) @(posedge mem_clk);
-          mem_rst <= 0;
+          mem_reset_request = 0;
           wait (rings_ready);
           wait_power_up();
         end

@@ -11,47 +11,24 @@ results=$build/results.txt
 : > "$results"
 start=$SECONDS
 
-bench_files=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
-             "$library/cells_sim.v" "$library/cells_ff.vh" rtl/top/sdram_pads.sv
-             tests/models/sdram_model.sv tests/sdram/sdram_board.sv tests/sdram/tb_sdram.sv)
+rtl=(rtl/queue/sdram_controller.sv)
+bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
+       "$library/cells_sim.v" "$library/cells_ff.vh" rtl/top/sdram_pads.sv
+       tests/models/sdram_model.sv tests/sdram/sdram_board.sv tests/sdram/tb_sdram.sv)
 verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs
                  -O2 -j 8 -DNO_INCLUDES -I"$library" --top-module tb_sdram)
 
 if [ "${1:-}" = planted ]; then
-  # name|test|message the bench must print|sed
-  faults=("read_one_early|frames|written|s/\(READ_DELAY = [0-9]*\)/\1 - 1/"
-          "rows_swapped|frames|not at bank|s/nxt_row <= {command_class, command_slot\[10:2\]}/nxt_row <= {command_slot[10:2], command_class}/"
-          "refresh_too_slow|efficiency|sdram refresh|s/\(REFRESH_INTERVAL = [0-9_]*\)/\1 + 250/"
-          "short_power_up|reset|sdram power_up|s/\(POWER_UP_CYCLES = [0-9_]*\)/\1 \/ 4/"
-          "done_names_issue|frames|completion of|s/done_slot <= issue_slot;/done_slot <= issue_slot ^ 11'd1;/")
-  for fault in "${faults[@]}"; do
-    IFS='|' read -r name test message expression <<< "$fault"
-    dir=$build/planted/$name
-    mkdir -p "$dir"
-    rm -f "$dir/run.log"
-    sed "$expression" rtl/queue/sdram_controller.sv > "$dir/sdram_controller.sv"
-    if cmp -s rtl/queue/sdram_controller.sv "$dir/sdram_controller.sv"; then
-      echo "FAIL $name: the planted fault no longer applies" | tee -a "$results"
-      continue
-    fi
-    ( verilator "${verilator_flags[@]}" -Mdir "$dir/obj" "${bench_files[@]}" "$dir/sdram_controller.sv" \
-        > "$dir/build.log" 2>&1 && timeout 600 "$dir/obj/Vtb_sdram" +test=$test > "$dir/run.log" 2>&1 ) &
-  done
-  wait
-  for fault in "${faults[@]}"; do
-    IFS='|' read -r name test message expression <<< "$fault"
-    dir=$build/planted/$name
-    grep -q "^FAIL $name:" "$results" && continue
-    [ -f "$dir/run.log" ] || { echo "FAIL $name: not built, see $dir/build.log" | tee -a "$results"; continue; }
-    if grep -q "^FAIL.*$message" "$dir/run.log"; then
-      echo "PASS $name: caught ($(grep -m 1 "^FAIL.*$message" "$dir/run.log" | cut -c 1-120))" | tee -a "$results"
-    else
-      echo "FAIL $name: not caught, see $dir/run.log" | tee -a "$results"
-    fi
-  done
-  failed=$(grep -c '^FAIL' "$results")
-  echo "$(grep -c '^PASS' "$results") caught, $failed failed in $((SECONDS - start)) s"
-  [ "$failed" -eq 0 ]
+  shift
+  only=" $* "
+  # name|test|message the bench must print|file|sed
+  faults=("read_one_early|frames|written|rtl/queue/sdram_controller.sv|s/\(READ_DELAY = [0-9]*\)/\1 - 1/"
+          "rows_swapped|frames|not at bank|rtl/queue/sdram_controller.sv|s/nxt_row <= {command_class, command_slot\[10:2\]}/nxt_row <= {command_slot[10:2], command_class}/"
+          "refresh_too_slow|efficiency|sdram refresh|rtl/queue/sdram_controller.sv|s/\(REFRESH_INTERVAL = [0-9_]*\)/\1 + 250/"
+          "short_power_up|reset|sdram power_up|rtl/queue/sdram_controller.sv|s/\(POWER_UP_CYCLES = [0-9_]*\)/\1 \/ 4/"
+          "done_names_issue|frames|completion of|rtl/queue/sdram_controller.sv|s/done_slot <= issue_slot;/done_slot <= issue_slot ^ 11'd1;/")
+  top=tb_sdram
+  source tests/sdram/planted.sh
   exit
 fi
 
@@ -62,8 +39,7 @@ else
   echo "FAIL selftest: see $build/selftest.log" | tee -a "$results"
 fi
 
-if ! verilator "${verilator_flags[@]}" -Mdir "$build/bench" "${bench_files[@]}" rtl/queue/sdram_controller.sv \
-     > "$build/bench.log" 2>&1; then
+if ! verilator "${verilator_flags[@]}" -Mdir "$build/bench" "${rtl[@]}" "${bench[@]}" > "$build/bench.log" 2>&1; then
   echo "FAIL bench: not built, see $build/bench.log" | tee -a "$results"
   grep -m 5 '%Error' "$build/bench.log"
 else

@@ -4,7 +4,12 @@ module tb_sdram;
   logic mem_clk;
   tb_clock #(.FREQUENCY_HZ(100.0e6)) clock (.clk(mem_clk));
 
+  // The tests set the request, and a clocked process drives the reset from it, because Verilator
+  // does not settle logic fed by a signal that a suspended task assigns until the next edge.
   logic mem_rst = 1;
+  bit mem_reset_request = 1;
+
+  always @(posedge mem_clk) mem_rst <= mem_reset_request;
 
   // MEMORY SIDE
   logic        command_valid = 0, command_ready, command_write = 0;
@@ -108,8 +113,8 @@ module tb_sdram;
     end
   end
 
-  // The write FIFO stands for the queue unit's crossing FIFO. As in async_fifo, the level counts
-  // the words behind wdata, and the outputs change only after the edge.
+  // The write FIFO stands for the queue unit's write data FIFO. Its level counts every word it
+  // holds, the one at wdata included, and its outputs change only after the edge.
   initial {wdata_valid, wdata, wdata_level} = '0;
 
   always @(posedge mem_clk) begin
@@ -121,7 +126,7 @@ module tb_sdram;
         write_fifo.push_back(feed.pop_front());
     wdata_valid <= write_fifo.size() > 0;
     wdata <= write_fifo.size() > 0 ? write_fifo[0] : '0;
-    wdata_level <= 10'(write_fifo.size() > 0 ? write_fifo.size() - 1 : 0);
+    wdata_level <= 10'(write_fifo.size());
   end
 
   // The layout is checked against the part's own storage once a slot has been read back, because
@@ -244,7 +249,7 @@ module tb_sdram;
 
   task automatic release_reset();
     repeat (16) @(posedge mem_clk);
-    mem_rst <= 0;
+    mem_reset_request = 0;
   endtask
 
   // Random frames over random slots: each slot is read back only after its completion, as the queue does.
@@ -337,7 +342,8 @@ module tb_sdram;
     write_frame(0, 0, 17);
     release_reset();
     @(posedge mem_clk);
-    while (!command_ready) @(posedge mem_clk);
+    for (int n = 0; n < 100000 && !command_ready; n++) @(posedge mem_clk);
+    if (!command_ready) error("no command taken within 1 ms of the reset");
     $display("first command taken %0.1f us after reset, %0d power-up sequences", $realtime / 1000.0,
              board.memory.initializations);
     wait_idle(10000);
@@ -361,7 +367,7 @@ module tb_sdram;
         for (int n = 0; n < 40; n++) write_frame(n % 8, 1000 + n, $urandom_range(501, 17));
         repeat (cut * 10) @(posedge mem_clk);
         // mem_rst alone in mid-traffic: everything in flight is lost, as the crossing FIFOs clear
-        mem_rst <= 1;
+        mem_reset_request = 1;
         repeat (16) @(posedge mem_clk);
         requests.delete();
         feed.delete();
@@ -373,7 +379,7 @@ module tb_sdram;
         image.delete();
         pending_write.delete();
         write_frame(3, 7, 501);
-        mem_rst <= 0;
+        mem_reset_request = 0;
         wait_idle(40000);
         read_frame(3, 7);
         wait_idle(10000);
