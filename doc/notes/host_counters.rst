@@ -86,13 +86,14 @@ Wiring of the circuit core
 Ch.   Sources                                                     Counters
 ====  ==========================================================  =====================================================================
 0     recovery channel, one collector of 21 inputs                 slips (8 ``c``), 0x100 to 0x104
-1     demapper and mapper (collector of 6), link control           0x105, 0x108 to 0x10A, 0x110, 0x111, and 0x10C, 0x10D
-      (collector of 2), merged in round robin
+1     demapper and mapper (collector of 38), link control          8 ``c`` + 1, 8 ``c`` + 2, 0x105 to 0x112
+      (collector of 2), link receiver and transmitter streams,
+      merged in round robin
 2     framer bank stream                                           8 ``c`` + 3 to 8 ``c`` + 7
 3-6   circuit core ports toward the Ethernet core                  MAC receivers 0 and 1, MAC transmitters, queue unit
 ====  ==========================================================  =====================================================================
 
-The demapper's per-circuit container and fill pulses (8 ``c`` + 1 and 8 ``c`` + 2) and the modem link's own streams (0x106, 0x107, 0x10B, 0x10E, 0x10F and 0x112) join channel 1 when those units provide them, the pulses as 32 more inputs of the frame collector and the streams as two more inputs of the merge.
+The demapper's per-circuit ``container_error`` and ``fill_event`` pulses are 32 inputs of the frame collector. The link receiver (0x106, 0x107, 0x10B, 0x10E, 0x10F) and transmitter (0x112) send their own reports, which are two more inputs of the merge.
 
 The recovery channel, demapper, mapper and link control keep their 16-bit counters. Each such counter steps by at most one a cycle, so its least significant bit toggles on every event and one flip-flop per counter turns the toggle into a pulse for a collector. Nothing else reads the upper 15 bits, and synthesis removes them: the synthesized circuit core keeps bit 0 alone of each of the 28 counters.
 

@@ -112,11 +112,16 @@ module circuit_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] control_crc_errors, control_repeats;   // counted by the LSB
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        link_rx_count_valid, link_rx_count_ready, link_tx_count_valid, link_tx_count_ready;
+  logic [8:0]  link_rx_count_index, link_tx_count_index;
+  logic [15:0] link_rx_count_amount, link_tx_count_amount;
   logic        modem_clock_lost;
 
   mdm_link_tx link_tx (
     .core_clk, .rst(core_reset), .frame_valid(tx_valid), .frame_ready(tx_ready), .frame_data(tx_data),
     .frame_sof(tx_sof), .frame_eof(tx_eof), .frame_level(),
+    .count_valid(link_tx_count_valid), .count_ready(link_tx_count_ready), .count_index(link_tx_count_index),
+    .count_amount(link_tx_count_amount),
     .tx_word_clk(mdm_tx_word_clk), .tx_rst(mdm_tx_reset),
     .ctl_valid(tx_word_valid), .ctl_ready(tx_word_ready), .ctl_word(tx_word),
     .tx_lane_bits, .frames_sent(), .underruns(), .stray_words()
@@ -128,7 +133,9 @@ module circuit_core
     .code_errors(), .disparity_errors(), .realigns(), .deskew_losses(), .framing_errors(), .dropped_words(),
     .core_clk, .rst(core_reset), .frame_valid(rx_valid), .frame_ready(rx_ready), .frame_data(rx_data),
     .frame_sof(rx_sof), .frame_eof(rx_eof), .frame_error(rx_error), .frame_start,
-    .modem_link_up, .clock_lost(modem_clock_lost), .link_down
+    .modem_link_up, .clock_lost(modem_clock_lost), .link_down,
+    .count_valid(link_rx_count_valid), .count_ready(link_rx_count_ready), .count_index(link_rx_count_index),
+    .count_amount(link_rx_count_amount)
   );
 
   link_control control (
@@ -153,6 +160,7 @@ module circuit_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] hcrc_errors, length_mismatches, dropped_frames;   // counted by the LSB
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] container_error, fill_event;
   logic        far_restart;
 
   demapper demap (
@@ -167,7 +175,7 @@ module circuit_core
     .far_rdi(), .far_link(), .far_lcrc, .far_unu, .far_uack, .far_mism,
     .eth_valid(), .eth_data(), .eth_count(),
     .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors(), .fill_events(), .error_words(),
-    .restarts()
+    .restarts(), .container_error, .fill_event
   );
 
   // RECOVERY CHANNELS
@@ -256,9 +264,19 @@ module circuit_core
     recovery_lsb[20:16] = {land_dropped_count[0], outlier_count[0], stale_count[0], early_count[0], lof_count[0]};
   end
 
-  // Frame, header and mapper events
-  localparam int FRAME_EVENTS = 6;
-  localparam logic [FRAME_EVENTS-1:0][8:0] FRAME_INDEX = {9'h111, 9'h110, 9'h10A, 9'h109, 9'h108, 9'h105};
+  // Frame, header and mapper events, with the per-circuit container events first
+  localparam int FRAME_EVENTS = 38;
+  localparam logic [FRAME_EVENTS-1:0][8:0] FRAME_INDEX = {
+    9'h111, 9'h110, 9'h10A, 9'h109, 9'h108, 9'h105,
+    circuit_counter(15, 2), circuit_counter(14, 2), circuit_counter(13, 2), circuit_counter(12, 2),
+    circuit_counter(11, 2), circuit_counter(10, 2), circuit_counter(9, 2), circuit_counter(8, 2),
+    circuit_counter(7, 2), circuit_counter(6, 2), circuit_counter(5, 2), circuit_counter(4, 2),
+    circuit_counter(3, 2), circuit_counter(2, 2), circuit_counter(1, 2), circuit_counter(0, 2),
+    circuit_counter(15, 1), circuit_counter(14, 1), circuit_counter(13, 1), circuit_counter(12, 1),
+    circuit_counter(11, 1), circuit_counter(10, 1), circuit_counter(9, 1), circuit_counter(8, 1),
+    circuit_counter(7, 1), circuit_counter(6, 1), circuit_counter(5, 1), circuit_counter(4, 1),
+    circuit_counter(3, 1), circuit_counter(2, 1), circuit_counter(1, 1), circuit_counter(0, 1)
+  };
 
   logic [4:0] frame_lsb, frame_lsb_last;
 
@@ -296,7 +314,7 @@ module circuit_core
 
   event_collector #(.N(FRAME_EVENTS), .INDEX(FRAME_INDEX)) frame_events (
     .clk(core_clk), .rst(core_reset),
-    .pulse({frame_lsb ^ frame_lsb_last, far_restart}),
+    .pulse({frame_lsb ^ frame_lsb_last, far_restart, fill_event, container_error}),
     .count_valid(channel_valid[0]), .count_ready(channel_ready[0]), .count_index(channel_index[0]),
     .count_amount(channel_amount[0])
   );
@@ -307,9 +325,12 @@ module circuit_core
     .count_amount(channel_amount[1])
   );
 
-  counter_merge #(.N(2)) link_counts (
+  counter_merge #(.N(4)) link_counts (
     .clk(core_clk), .rst(core_reset),
-    .in_valid(channel_valid), .in_ready(channel_ready), .in_index(channel_index), .in_amount(channel_amount),
+    .in_valid({link_tx_count_valid, link_rx_count_valid, channel_valid}),
+    .in_ready({link_tx_count_ready, link_rx_count_ready, channel_ready}),
+    .in_index({link_tx_count_index, link_rx_count_index, channel_index}),
+    .in_amount({link_tx_count_amount, link_rx_count_amount, channel_amount}),
     .out_valid(count_valid[1]), .out_ready(count_ready[1]), .out_index(count_index[1]),
     .out_amount(count_amount[1])
   );

@@ -125,6 +125,7 @@ Lint with `verilator --lint-only -Wall` is clean with eight and ten profiles and
 ### Checks seen to fail
 
 - A random testbench of the register bank under `build/host/quick/` (not committed) drives seven channels at 0 to 100% load with hot counters, `SNAPSHOT` writes at least 150 or 360 cycles apart and counter reads every 20 cycles, and compares every read with a model of the rules. It passes on about 9,700 reads and 97,000 increments per run. With the newest bypass stage removed it fails 7,320 reads. With `SNAPSHOT` writes 60 cycles apart, eight writes fall in one sweep and the 3-bit epoch wraps, so it fails 17 to 20 reads, as the notes predict. A first try that fed the channels through `counter_merge` failed 6 to 25 reads, because a sweep visit could overtake an increment taken before the `SNAPSHOT`, and was dropped.
+- The summary of `flow/ooc_host.sh`, run on a copy of the report folder with `lint_event_collector.rc` set to 1, prints `FAIL lint_event_collector` and exits with 1. With `lint_counter_merge.log` deleted it stops on the missing file.
 
 ### Unit counters in the circuit core
 
