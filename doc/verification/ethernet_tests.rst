@@ -1,0 +1,190 @@
+Ethernet path tests
+===================
+
+The SDRAM controller and the queue unit are tested against our own model of the SDRAM part and against benches written from the specification, the interface note and the note Queue pointer pipeline. Only the ports and their timing were taken from the units themselves. Both benches run in Verilator with the real pad layer (``sdram_pads``), our ``ODDRX1F`` model and the synthesis library's I/O registers, and put their build products in ``build/sdram_tests/``.
+
+SDRAM part model
+----------------
+
+``tests/models/sdram_model.sv`` is the specification's assumed 8M x 32 SDR part: four banks of 4,096 rows of 512 columns, CAS latency 3 and bursts of eight. It is clocked by the SDRAM clock pin, so every command and data word crosses the pad registers and the clock phase exactly as on the board. The bench models the phase explicitly: ``tests/sdram/sdram_board.sv`` derives the shifted PLL output as a fixed delay of 7.5 ns (270 degrees) after each ``mem_clk`` edge and feeds it to ``sdram_pads``, whose ``ODDRX1F`` drives the pin. We did not use ``clock_reset`` and the PLL model, because the phase is a fixed setting of the PLL table and a delay keeps the benches free of the PLL's lock time. ``+sdram_phase_ns`` moves the edge.
+
+Read data is driven with output timing, so a capture at the wrong ``mem_clk`` edge reads a wrong word:
+
+======  ======  ==========================================================
+Figure  Value   Meaning
+======  ======  ==========================================================
+tAC     5.4 ns  a word is valid this long after the edge before its own
+tOH     2.7 ns  a word holds this long after its edge, then junk is driven
+tLZ     1.0 ns  the bus is driven from this long after the edge before a burst
+tHZ     5.4 ns  the bus is released this long after the last word's edge
+tIS     1.5 ns  setup of command, address and DQM
+tIH     0.8 ns  hold of command, address and DQM
+======  ======  ==========================================================
+
+These are figures of a typical 100 MHz part, assumed for the model only. With them and no board delay, the first word of a READ is in ``dq_in`` six ``mem_clk`` cycles after the controller registers the READ (one pad register out, CAS latency 3, the capture register and the 2.5 ns lead of the SDRAM clock), with 0.2 ns of hold at the capture edge.
+
+Checks
+~~~~~~
+
+Every check fails the run with its name. The timing limits are the specification's (tRCD, tRP and tRC of 18, 18 and 60 ns, a refresh every 7.8 us) and, where it gives none, those of a typical part.
+
+================  ===========================================================================
+Check             Fails when
+================  ===========================================================================
+``trcd``          a READ or WRITE comes less than 18 ns after its bank's ACTIVE
+``trp``           an ACTIVE, REFRESH or mode set comes less than 18 ns after a precharge of its bank, auto precharge included
+``tras``          a bank is precharged less than 42 ns after its ACTIVE, or stays open more than 100 us
+``trc``           two ACTIVEs of one bank, or a REFRESH and the next ACTIVE or REFRESH, are less than 60 ns apart
+``twr``           a bank is precharged less than two clocks after its last write data
+``trrd``          two ACTIVEs of different banks are less than 12 ns apart
+``tmrd``          any command follows a mode set within two clocks
+``refresh``       more than eight refreshes are owed at one per 7.8 us, counted from the end of power-up (at most eight pulled in count)
+``power_up``      a command other than NOP comes before a precharge of all banks 100 us after power-up with a NOP and CKE high before it, or an ACTIVE, READ or WRITE comes before two refreshes and the mode set
+``mode``          the mode register asks for other than sequential bursts of eight with burst writes
+``cas_latency``   the mode register asks for a CAS latency other than 3
+``bank_state``    a READ or WRITE to an idle bank or one with an auto precharge pending, an ACTIVE of an open bank, a REFRESH or mode set with a bank open
+``write_data``    a write burst edge finds the bus undriven with any DQM byte low
+``contention``    the controller drives the bus while the part drives it
+``input_timing``  command, address or DQM change inside the setup and hold window
+================  ===========================================================================
+
+CKE low after power-up is taken as a reset of the controller: the part expects the whole power-up sequence again and its contents are declared lost. The controller uses no power-down or self-refresh, so these modes are not modelled. A word never written since power-up reads as a pattern of its address, which never matches frame data.
+
+The refresh rule allows postponed refreshes because an SDR part needs only its 4,096 refreshes in every 64 ms. A strict 7.8 us bound between two refreshes would fail the controller, which postpones up to three while a frame bursts (longest gap 16.2 us, never more than one owed).
+
+Model selftest
+~~~~~~~~~~~~~~
+
+``tests/sdram/tb_sdram_faults.sv`` is a scripted command driver: power-up, then twelve rounds that open a row in every bank, write and read back two bursts per bank, close a row with an auto precharge and refresh. ``tests/cases/sdram/faults.txt`` lists 19 faults, each a change of the script that breaks one rule, with the check it must fire. ``tests/sdram/selftest.sh`` runs the good script and every fault (20 runs in about 20 s) and fails unless the good script fires nothing and every fault fires its own check. Other checks may fire as well, because a wrong command usually corrupts data too. The last run fired every check on its fault and nothing on the good script, which compares 768 words.
+
+SDRAM controller testbench
+--------------------------
+
+``tests/sdram/tb_sdram.sv`` drives the memory-side ports as the queue unit does. Write data comes from a FIFO whose ``wdata_level`` counts every word it holds, the one at ``wdata`` included, which is how the controller reads the interface's rule that a write starts only when ``wdata_level`` >= ``command_words``. Read data goes into a FIFO of 1,023 words that drains at a chosen rate and gives ``rdata_space``. Frames carry a valid descriptor and random words, every slot is read back only after its completion, and the scoreboard checks:
+
+- completions in command order with their ring and slot;
+- every read word, ``rdata_last`` on the last word and ring and slot with it;
+- once a slot is read back, its words in the part at bank ``s`` mod 4, row ``c`` x 512 + ``s`` / 4, column = word;
+- no command, write word, completion or read word during ``mem_rst``, and no read word into a full FIFO;
+- every check of the part model.
+
+A request is offered during each reset, so the first cycle after the reset ends always finds one waiting. The tests set a reset request that a clocked process turns into ``mem_rst``, because Verilator does not settle logic fed by a signal that a suspended task assigns until the next edge. Checks of the ports during the reset read stale values otherwise.
+
+======================  ======================================================================
+Test                    Content
+======================  ======================================================================
+``frames``              400 frames of 17 to 501 words over random rings and slots, with reads
+``frames_throttled``    the same with write data at 30%, read space draining at 40% and completions taken at 60%
+``order``               40 triples of write, read and write of one slot, queued together
+``efficiency``          64 frames of 1,518 bytes (381 words) in consecutive slots, written, read and both, then with random rings and banks
+``reset``               ``mem_rst`` for 16 cycles in mid-traffic, then a 501-word write offered from the first cycle and 60 random frames
+======================  ======================================================================
+
+Results
+~~~~~~~
+
+``tests/sdram/run.sh`` runs the selftest and the five tests in about 30 s on an idle machine, most of it two Verilator builds. All pass on the controller of 3959be6. Bus efficiency is frame words over ``mem_clk`` cycles from the first command to the last completion or read word, refreshes included:
+
+=========================================  ==========  ==========================  =========
+Traffic of 1,518-byte frames               Efficiency  Rows opened behind a burst  Refreshes
+=========================================  ==========  ==========================  =========
+writes, consecutive slots                  97.2%       34 of 64                    32
+reads, consecutive slots                   97.3%       33 of 64                    33
+writes and reads alternating               96.7%       63 of 128                   68
+writes and reads, random rings and banks   96.6%       51 of 128                   67
+=========================================  ==========  ==========================  =========
+
+All four are far above the specification's 70%. Every ACTIVE that did not overlap a burst followed a refresh, which closes all banks. The power-up takes 200.8 us from the end of reset with eight refreshes.
+
+``tests/sdram/run.sh planted`` builds five copies of the controller with one fault each and fails unless the bench catches each one (about 70 s): read data taken one cycle early, ring and slot swapped in the row, a refresh every 10 us, a power-up of 50 us and a completion naming the wrong slot. All five were caught, the refresh and power-up faults by the part model.
+
+Miss found and fixed
+~~~~~~~~~~~~~~~~~~~~
+
+The first controller (cc22cc1) failed ``reset``: it took a write data word in the first cycle of ``mem_rst`` (``FAIL tb_sdram at 227.985 us (cycle 22798): write data word taken during mem_rst, 0 cycles after it rose``), because ``wdata_ready`` followed the burst logic before its registers were reset. Its port thus accepted a transfer while its logic was in reset. The controller of 3959be6 holds every ready and valid output low during ``mem_rst``, and the same bench passes. Every other check of the test passed on both: a second full power-up, no completion or read word from before the reset, and the write offered in the first cycle after it.
+
+Queue unit testbench
+--------------------
+
+``tests/queue/tb_queue.sv`` runs the queue unit with the real controller and the part model behind it. ``core_clk`` runs 20 ppm fast and ``mem_clk`` 30 ppm slow. Every frame offered on a receive stream carries a unique tag in its source address and a valid FCS, so it is recognized in the SDRAM write data, in the GFP stream and at the transmitter ports.
+
+- The GFP stream taken by the mapper model is parsed from the specification before anything is changed: the core header under 0xB6AB31E0 with its cHEC, idles, the port bit, the length and the payload under the x^43 + 1 scrambler, which runs over payload bytes only. Every payload must equal its frame, FCS included.
+- The stream then returns to ``eth_in`` in chunks of one to four bytes, with bit errors planted where the parser placed headers and payloads.
+- Between the unit and the controller, gates let the case replays release one command or one completion at a time, and a monitor keeps the state of every slot. A slot must move free, being written, committed, being read and free again, a write must carry the frame's descriptor and bytes, and the ring must be the frame's class.
+- At the transmitter ports every good frame must equal its frame without the FCS, be sent once, on its own port, and in its ring's admission order.
+- Every counter increment is summed by index. Only the unit's own counters may rise.
+
+The mapper model takes a word every cycle with a set probability, or the Ethernet words of a radio frame in one run every 9,375 cycles (47 words at 50 Mb/s). ``eth_valid`` must never drop once the stream has started. Two internal signals are read as probes: the manager's ``commit_fault`` must stay low, and the delineator's state must go from hunt to presync to sync.
+
+=========================  ==================================================================================
+Test                       Checked
+=========================  ==================================================================================
+``traffic``                600 frames of 64 to 2,000 bytes, both ports, all classes, offered from the end of reset while the SDRAM powers up: all admitted and sent, refusals counted by port and class, no FCS or delineation counts, at most three frames read ahead
+``errors``                 bit errors in the payload of every seventh frame (each dropped and counted on its port), in the core header of every ninth frame (one loss of delineation and one bad cHEC each, at most two frames lost), then 400 words of noise (hunt, then 38 of the next 40 frames sent and the delineator in sync)
+``priority``               80 frames of random classes with the mapper stopped: at most two read ahead (the prefetch credit), then the mapper sees the classes in falling order
+``admission``              the design review's low-class backlog at 50 Mb/s with ``Q``\ :sub:`0` = 2 MB and ``Q``\ :sub:`7` = 3 MB: 1,200 class 0 frames, then 800 of class 7 with more of class 0; the total stops at exactly 1,024 and 1,536 slots, no class 0 frame is admitted above its threshold, and every admitted frame is sent
+``reset``                  ``mem_rst`` alone for 16 cycles in mid-traffic with two frames read ahead and both ports offering: per class, frames offered = refused + counted lost + sent; frames written and not sent are counted lost; no frame read before the reset is sent after it; 100 or more frames sent afterwards
+the three model cases       replays, below
+=========================  ==================================================================================
+
+A ring holds 2,048 slots (4 MB), and the reset thresholds are 16 to 30 MB, so one class alone fills its ring long before its threshold. The admission test therefore lowers ``Q``\ :sub:`0` and ``Q``\ :sub:`7` below a ring. The 16 MB of class 0 in the design review's case can only be reached by several low classes together.
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each case of ``tests/cases/queue/`` is read line by line, and a line that does not parse, an unknown step or a missing ``end`` fails the run (two malformed cases in ``tests/cases/queue/bad/`` must be refused). The steps map onto the bench as follows. An arrival offers a 64-byte frame of the model's queue (queue 0 as class 0, queue 1 as class 7), and arrivals of consecutive model cycles are offered together, one on each port. A memory cycle lets one command through the gate. A completion passes the gate when the model's core sees it, or just before a memory reset when the model holds it in its FIFO. A memory reset is a 16-cycle ``mem_rst``. The model's own variables are not compared, because the RTL reaches them in other cycles. An arrival step offers a new frame, which is more traffic than the model's arrival flag, since the trace lists only changed variables.
+
+=========================  ===================================  ==================================================
+Case                       Model run                            Must show
+=========================  ===================================  ==================================================
+``no_bypass``              ``queue-no-bypass``                  two class 0 frames taken together get different slots (slots 0, 1, 2 and 3)
+``read_passes_commit``     ``queue-no-commit-check``            no read of a slot before its completion passes
+``memory_reset_replay``    ``queue-half-reset``                 no completion from before the reset is committed, and every frame admitted before it is counted lost (three)
+=========================  ===================================  ==================================================
+
+After the steps the gates open, 20 more frames are offered and the counts must balance as in the reset test.
+
+Results
+~~~~~~~
+
+``tests/queue/run.sh`` builds once (about 40 s) and runs the eight tests and the two malformed cases in parallel, about 60 s in all on an idle machine. All pass on the unit of d356281 with the controller of 3959be6.
+
+============================  =============================================================
+Test                          Figures of the last run
+============================  =============================================================
+``traffic``                   600 frames admitted and sent, 100,295 idles, three frames read ahead at most
+``errors``                    29 payload errors planted and 29 frames dropped, 22 header errors and 44 frames lost, 23 entries into hunt and 24 into presync and sync
+``priority``                  2 frames read ahead, then 78 in class order
+``admission``                 1,032 of 1,200 class 0 frames and 516 of 800 class 7 frames admitted, none of class 0 after its threshold
+``reset``                     two frames read ahead at the reset, rings ready again 200.8 us after it, 246 of 397 written frames sent and the rest counted lost
+============================  =============================================================
+
+``tests/queue/run.sh planted`` builds seven copies of the unit with one fault each (about 3.5 minutes) and fails unless the named test catches it. Each was caught on the unit of d356281:
+
+==============================  ======================  ====================================================
+Fault                           Test                    First failure
+==============================  ======================  ====================================================
+no read-after-write bypass      ``no_bypass``           write of class 0 slot 0 in state being written
+no commit stall                 ``read_passes_commit``  read of a slot in state free
+prefetch credit of three        ``priority``            three frames read with the mapper stopped
+lowest class served first       ``priority``            class 0 read while class 1 has been committed 10,167 cycles
+threshold compared with <=      ``admission``           class 0 filled the total to 1,025 slots
+prefetched frames not counted   ``reset``               class 6: 56 offered, 3 lost, 52 sent
+FCS verdict always good         ``errors``              frame with a planted payload error sent as good
+==============================  ======================  ====================================================
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- A full ring (2,048 slots of one class) is never reached, so admission against ring room is untested.
+- Strict priority is checked exactly only with the mapper stopped. In running traffic a read can be decided long before the controller takes it, so the memory-side check allows 20 us.
+- The prefetch credit is measured exactly only with the mapper stopped. In traffic a frame leaves the prefetch FIFO a few words before the mapper takes its end, so three are allowed there.
+- The transmitters' FIFOs are not modelled: ``wr_*`` is taken as it comes.
+- Both ports at line rate into the receive FIFOs, profile steps during traffic and ``core_clk`` resets are not run here.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+- ``rings_ready`` rises 0.2 us after the resets, about 200 us before the SDRAM has finished its power-up. Frames admitted meanwhile wait in the command FIFO.
+- A header error loses its own frame and the next one, because the frame found in hunt is not delivered in presync.
+- With a bus fault in an early version of our model, the SDRAM returned a corrupt descriptor and the unit of 6d799b5 sent a core header with a length of 14,301. The unit of d356281 drops a frame whose descriptor disagrees with its words, and no bench here plants such a fault.
