@@ -51,7 +51,7 @@ Credits
 ~~~~~~~
 
 - The command FIFO holds four entries. Stage 0 selects a dequeue or an enqueue only when the FIFO's write-side level plus the dequeues and enqueues in stages 1 and 2 is below four. Stage 2 pushes at the end of its cycle, so it is counted as in flight, which makes this the model's rule for an RTL push that is not yet in the level.
-- Stage 0 selects a dequeue only when the frames held by the prefetch FIFO plus the reads issued and not yet released are fewer than two. A read counts from its selection until its release is selected or stage 2 cancels it. A frame counts in the prefetch FIFO from its last word until the encapsulator takes that word.
+- Stage 0 selects a dequeue only when the frames held by the prefetch FIFO plus the reads issued and not yet released are fewer than two. A read counts from its selection until its release is selected or stage 2 cancels it. A frame counts in the prefetch FIFO from its last word until the encapsulator's word register loads that word.
 
 We chose four command entries, not more, because the controller executes the FIFO in order. A deeper FIFO full of writes would delay every read by the writes ahead of it, which at 1,518-byte frames is 3.8 us each, and the prefetch holds only two frames.
 
@@ -68,7 +68,7 @@ Read words pass from the read-data FIFO to the prefetch FIFO as they arrive. The
 GFP-F encapsulation
 -------------------
 
-The encapsulator sends a frame from the prefetch FIFO whenever one is complete there, and an idle otherwise. A frame is its core header and then its ``L`` bytes. The core header is ``PLI`` (bit 15 the port, bits 14:0 ``L``) followed by ``cHEC``, the CRC-16 (x^16 + x^12 + x^5 + 1, initial value 0, most significant bit first) of the two ``PLI`` bytes, and the four bytes are XORed with 0xB6AB31E0. An idle is the core header with ``PLI`` = 0, so 0xB6AB31E0 on the line.
+The encapsulator sends a frame from the prefetch FIFO whenever one is complete there and its first word is at the FIFO's head, and an idle otherwise. Payload words pass through one register between the prefetch block RAM and the scrambler, and that register takes only words of the frame being sent. A frame is its core header and then its ``L`` bytes. The core header is ``PLI`` (bit 15 the port, bits 14:0 ``L``) followed by ``cHEC``, the CRC-16 (x^16 + x^12 + x^5 + 1, initial value 0, most significant bit first) of the two ``PLI`` bytes, and the four bytes are XORed with 0xB6AB31E0. An idle is the core header with ``PLI`` = 0, so 0xB6AB31E0 on the line.
 
 Payload bytes are scrambled with x^43 + 1 in sending order, with the bits of a byte most significant first: every payload bit is sent XORed with the payload bit sent 43 payload bits earlier. The scrambler state is the last 43 sent payload bits. It is cleared by the ``core_clk`` reset, advances only on payload bytes and is held across core headers and idles. The descrambler mirrors it, using the 43 received payload bits before each bit.
 

@@ -27,20 +27,25 @@ module gfp_encapsulator
   logic [1:0] tail;
   logic [42:0] history;
 
-  logic run, need_unit, unit_ok, take_unit, last_word, joined;
+  logic run, need_unit, unit_ok, take_unit, last_word, joined, start_ok;
+  logic held_valid;
+  logic [31:0] held_word;
   logic [31:0] next_header, scrambled;
   logic [2:0] payload_bytes;
   logic [3:0] unit_bytes;
   logic [55:0] unit;
 
-  assign next_header = frame_valid ? core_header({frame_descriptor[19], frame_descriptor[14:0]})
-                                   : CORE_HEADER_MASK;
+  // A frame starts only with its first word at the FIFO head, so its payload follows the header
+  // without a gap.
+  assign start_ok = frame_valid & word_valid;
+  assign next_header = start_ok ? core_header({frame_descriptor[19], frame_descriptor[14:0]})
+                                : CORE_HEADER_MASK;
   assign last_word = words_left == 9'd1;
   assign joined = last_word & tail != 2'd0;
   assign payload_bytes = last_word & tail != 2'd0 ? {1'b0, tail} : 3'd4;
 
   // x^43 + 1: each payload bit is sent XOR the bit sent 43 payload bits before it.
-  assign scrambled = word_data ^ history[42:11];
+  assign scrambled = held_word ^ history[42:11];
 
   always_comb begin
     unit = '0;
@@ -59,10 +64,33 @@ module gfp_encapsulator
     end
   end
 
-  assign unit_ok = ~in_frame | word_valid;
+  assign unit_ok = ~in_frame | held_valid;
   assign take_unit = need_unit & unit_ok;
-  assign word_ready = take_unit & in_frame;
-  assign frame_start = take_unit & (~in_frame | joined) & frame_valid;
+  assign frame_start = take_unit & (~in_frame | joined) & start_ok;
+
+  // WORD REGISTER
+  // The payload word is registered between the prefetch block RAM and the scrambler. It is
+  // loaded only with words of the frame being sent, so a purge behind that frame never finds
+  // one of its own words here.
+  logic consume, load;
+  logic [8:0] to_take;
+
+  assign consume = take_unit & in_frame;
+  assign load = word_valid & (~held_valid | consume) & (to_take != 9'd0 | frame_start);
+  assign word_ready = load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      to_take <= '0;
+    end else begin
+      if (load) held_valid <= 1'b1;
+      else if (consume) held_valid <= 1'b0;
+      if (frame_start) to_take <= frame_words(frame_descriptor[15:0]) - 9'd1;
+      else if (load) to_take <= to_take - 9'd1;
+    end
+    if (load) held_word <= word_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -11,7 +11,7 @@ module prefetch_fifo (
   input  logic             purge,
   output logic [1:0]       frames,                 // complete frames not yet fully read out
   output logic [7:0][1:0]  dropped,                // frames of each class the last purge dropped
-  output logic             damaged,                // a frame dropped for a length its words disagree with
+  output logic             damaged,                // a frame was dropped for a length its words disagree with
   output logic [2:0]       damaged_class,
 
   // encapsulator
@@ -70,14 +70,19 @@ module prefetch_fifo (
   // A frame whose word count disagrees with its descriptor, or whose length is out of range,
   // would put the encapsulator out of step with the store, so it is dropped whole.
   logic [10:0] frame_base, frame_size;
-  logic frame_whole, complete;
+  logic frame_whole, complete, drop_frame;
 
   assign frame_size = write_pointer + 11'd1 - frame_base;
   assign frame_whole = incoming[15:0] >= 16'(queue_pkg::PLI_MIN) & incoming[15:0] <= 16'(queue_pkg::PLI_MAX)
                      & frame_size == 11'(queue_pkg::frame_words(incoming[15:0]));
   assign complete = push & push_last & frame_whole;
-  assign damaged = push & push_last & ~frame_whole;
-  assign damaged_class = incoming[18:16];
+  assign drop_frame = push & push_last & ~frame_whole;
+
+  always_ff @(posedge clk) begin
+    if (rst) damaged <= 1'b0;
+    else damaged <= drop_frame;
+    damaged_class <= incoming[18:16];
+  end
 
   // NEXT STATE
   logic sending_next;
@@ -121,9 +126,9 @@ module prefetch_fifo (
         end
       end else begin
         // The read side can have run ahead into a dropped frame only when nothing else is held.
-        if (damaged) write_pointer <= frame_base;
+        if (drop_frame) write_pointer <= frame_base;
         else write_pointer <= write_pointer + 11'(write);
-        if (damaged & ~sending_next & tag_count == 2'(frame_start)) begin
+        if (drop_frame & ~sending_next & tag_count == 2'(frame_start)) begin
           read_pointer <= frame_base;
           data_valid <= 1'b0;
         end else begin

@@ -98,16 +98,25 @@ module queue_manager
     .rd_data(done_head), .rd_level(done_core_level)
   );
 
-  logic rdata_room, rdata_core_valid, rdata_take;
-  logic [46:0] rdata_head;
+  logic rdata_room, rdata_fifo_valid, rdata_fifo_ready, rdata_core_valid, rdata_take;
+  logic [46:0] rdata_fifo_head, rdata_head;
   logic [9:0] rdata_mem_level, rdata_core_level;
 
   async_fifo #(.WIDTH(47), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) rdata_fifo (
     .wr_clk(mem_clk), .wr_rst(mem_rst), .wr_valid(rdata_valid), .wr_ready(rdata_room),
     .wr_data({rdata_last, rdata_class, rdata_slot, rdata}), .wr_level(rdata_mem_level),
-    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rdata_core_valid), .rd_ready(rdata_take),
-    .rd_data(rdata_head), .rd_level(rdata_core_level)
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rdata_fifo_valid), .rd_ready(rdata_fifo_ready),
+    .rd_data(rdata_fifo_head), .rd_level(rdata_core_level)
   );
+
+  // The read word is registered once more, because the block RAM's own output is slow.
+  assign rdata_fifo_ready = ~rdata_core_valid | rdata_take;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) rdata_core_valid <= 1'b0;
+    else if (rdata_fifo_ready) rdata_core_valid <= rdata_fifo_valid;
+    if (rdata_fifo_ready & rdata_fifo_valid) rdata_head <= rdata_fifo_head;
+  end
 
   // MEMORY SIDE LEVELS
   // Both are registered toward the far SDRAM pins. Each is taken after this cycle's transfer
