@@ -178,10 +178,11 @@ case $suite in
     # Every case of a suite runs side by side, each in its own build.
     cases="short far_reset"
     [ "$suite" = top ] && cases="short far_reset list_mismatch"
-    limit=1800
+    # TOP_LIMIT raises the time limit of a run in seconds, for coverage builds on a loaded machine.
+    limit=${TOP_LIMIT:-1800}
     if [ "$suite" = top-long ]; then
       cases=long
-      limit=14400
+      limit=${TOP_LIMIT:-14400}
     fi
     for case_name in $cases; do
       # The pin-level bench takes the design's own file list and the synthesis library's cells,

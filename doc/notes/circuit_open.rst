@@ -89,3 +89,22 @@ a frame number below the last one received before the reset, and AIS removed on 
 with no slip and no second loss of frame after the anchor. The far line ports hold LOS for 64
 windows after their reset, so service on the far circuits returns about 11 ms after the reset,
 well inside the 2 s of the requirements.
+
+Timing out of context
+---------------------
+
+``flow/ooc_link.sh`` was run on seed 1 with the output register and the counter reports. Every
+clock still meets its target (100 MHz for ``core_clk``, 83.4 MHz for the word clocks). The
+receiver's word clock lost most of its margin. Its worst path now runs from a deskew queue through
+a lane's error events into the adders of the report sums, and registering the event counts
+before the sums would take it back if the margin is needed.
+
+===============  =============  ======  ===============================  ==============================
+Unit             LUT4           DP16KD  Grade 8 (core, word clock)       Grade 7 (core, word clock)
+===============  =============  ======  ===============================  ==============================
+``mdm_link_tx``  554 (513)      1       194.3, 107.1 MHz (193.8, 101.0)  171.6, 94.4 MHz (165.9, 89.4)
+``mdm_link_rx``  1,404 (1,380)  1       175.6, 103.6 MHz (179.1, 144.1)  144.1, 89.5 MHz (144.8, 126.1)
+===============  =============  ======  ===============================  ==============================
+
+Figures in parentheses are those before the change. The demapper gained two 16-bit pulse
+registers and a comparison of the three control copies, and was not timed again out of context.

@@ -8,10 +8,11 @@ The circuit path is checked at two levels. Unit testbenches drive the link and c
 ============  =========================================================  =====================
 Target        Contents                                                   Time on this machine
 ============  =========================================================  =====================
-``units``     model self-checks and the unit benches                     about 4 min
-``mutants``   each unit bench against a copy of the RTL with a fault     about 2.5 min
-``top``       pin-level bench, short case                                about 8 min
-``top-core``  unit-level bench, short case                               about 8 min
+``units``     model self-checks and the unit benches                     about 5 min
+``mutants``   each unit bench against a copy of the RTL with a fault,    about 6 min
+              and the planted frame spacing case
+``top``       pin-level bench, short, far reset and list mismatch cases  about 20 min, side by side
+``top-core``  unit-level bench, short and far reset cases                about 15 min, side by side
 ``top-long``  both top benches, long case                                about 35 min each
 ============  =========================================================  =====================
 
@@ -33,6 +34,7 @@ File                   Model
 ``tb_modem.sv``        the two modems and the radio between them, with the profile handshake and faults
 ``tb_spi_host.sv``     SPI host in mode 0 at 10 MHz
 ``tb_cells.sv``        bidirectional pad, in place of the synthesis library's, which Verilator cannot take
+``tb_recovery_watch``  frame spacing at the recovery channel's input, and the near end's answer to a far restart
 =====================  =====================================================================================
 
 8b/10b
@@ -90,15 +92,42 @@ Bench                Covers
 ``link_lanes``       link transmitter, receiver, ``link_control`` and both PHYs on the top level's clocking, against the lane models
 ``line_ingress``     seven ports at +-50 ppm E1, +-32 ppm DS1, 0 and +-1,500 ppm, for 240 windows
 ``mapper_demapper``  profile table, mapper and demapper through a word channel with the link's pacing and a latency
+``codec``            the RTL encoder and decoder: published codes, round trip of every value at both disparities, the 536 legal code and disparity pairs, runs and commas in a random stream
+``link_loop``        two link ends back to back with skew: frames, control words in both directions, one inverted bit, resets of the transmitter, the receiver and the core in mid-frame, a stopped forwarded clock
+``circuit_loop``     mapper into demapper through a link model with a transmit FIFO: bits of every circuit, start spacing, stamps, default lists, a lost frame, a bad header at a step, a stalled link that cuts a frame, a silent line
 ===================  ==========================================================================================
 
 ``async_fifo`` checks every word against a scoreboard tagged with the number of resets so far. A word may be lost only when a reset began after it was written or while it was written, and a word from before a finished reset must never come out. ``wr_ready`` must be low during ``wr_rst``, and ``rd_valid`` low during ``rd_rst``. From five of its own cycles after the other side's reset began, each side must also refuse. Both sides offer a transfer in the first cycle after each release, and transfers must resume within 3 us of every reset. We take a reset as finished 24 cycles of the slower clock after both sides are released, because the specification gives no figure for the handshake.
 
-``link_lanes`` sends one frame of every profile each way, checks every word of the frames at both ends and the start pulse of each. It holds back the ``ACK`` to a message and expects a copy every 8 us (five to nine in 60 us), no copy after the ``ACK``, and the next sequence number for the next message. Three copies of one word, a word with a bad CRC and a good word must give exactly two deliveries, a counted CRC error and four ``ACK`` words. ``LINK`` down and up must move ``modem_link_up`` and ``link_down``. A flipped disparity must be counted, a bit slip on one lane must end in a realignment with the next frames intact, and a forwarded clock stopped for 3 us must raise ``clock_lost`` and ``link_down`` and clear them when it returns, with the next frames intact. The modem side sees a skew of up to 38 bits, just below four symbols. Last, the receiver takes the transmitter's own lanes back, skewed by up to 37 bits, and every frame of the frame source must arrive whole (at least 7 in 1 ms).
+``link_lanes`` reads the receiver's frames with a stall in one cycle of seven and takes its counter reports in five of every eight cycles. It sends one frame of every profile each way, checks every word of the frames at both ends and the start pulse of each. It holds back the ``ACK`` to a message and expects a copy every 8 us (five to nine in 60 us), no copy after the ``ACK``, and the next sequence number for the next message. Three copies of one word, a word with a bad CRC and a good word must give exactly two deliveries, a counted CRC error and four ``ACK`` words. ``LINK`` down and up must move ``modem_link_up`` and ``link_down``. A flipped disparity must be counted, a bit slip on one lane must end in a realignment with the next frames intact, and a forwarded clock stopped for 3 us must raise ``clock_lost`` and ``link_down`` and clear them when it returns, with the next frames intact. The modem side sees a skew of up to 38 bits, just below four symbols. Last, the receiver takes the transmitter's own lanes back, skewed by up to 37 bits, and every frame of the frame source must arrive whole (at least 7 in 1 ms). A frame source that stops for 2,000 cycles after word 150 must give exactly one underrun. At the end the sum of the reports of each counter must equal the unit's 16-bit count since the last reset of its domain, and no report may name another counter.
 
 ``line_ingress`` rebuilds each closed window's payload from the offered bytes and the closed tail, and compares it bit for bit with the source, which checks every count as well. It also checks ``CNT`` against the count, ``RUN`` against the last ``RUN`` plus the count (plus ``NOM`` over LOS), tail padding of ones, LOS for the 64 windows after reset, and LOS on a port whose clock stops for two windows.
 
-``mapper_demapper`` checks the mapper's output with its own walk of the run lists: every header field (``FC``, ``CUR``, ``NXT``, ``SW``, ``ANN``, ``LIDX``, ``RDI``, ``LINK``, ``LCRC`` of the rotating list, the masks with the bits of missing profiles cleared, ``HCRC``), the length, the three control copies, the container bits against the sources, unused bits of one, and the Ethernet idle pattern with its phase carried across frames. It rewrites one list through the host port so that every container is split in two runs, scattered, with 13-byte Ethernet runs, and steps through every profile during the 64 LOS windows after reset and again after them. At the write port the bits of every circuit must continue the source exactly. Planted faults: one lost frame, three lost frames, a bad header with no switch pending, a switch whose announcing headers and first two new headers are all bad (the length must name the profile), a good header over a frame cut to another profile's length, and a bad header over a length that fits no profile. The counters must match the planted faults exactly (8 header errors, 4 length mismatches, 2 dropped frames, 4 fill events, no container error), and the frame after each loss is the only one allowed bit errors, so a wrong fill count shows as a misaligned next frame.
+``mapper_demapper`` checks the mapper's output with its own walk of the run lists: every header field (``FC``, ``CUR``, ``NXT``, ``SW``, ``ANN``, ``LIDX``, ``RDI``, ``LINK``, ``LCRC`` of the rotating list, the masks with the bits of missing profiles cleared, ``HCRC``), the length, the three control copies, the container bits against the sources, unused bits of one, and the Ethernet idle pattern with its phase carried across frames. It rewrites one list through the host port so that every container is split in two runs, scattered, with 13-byte Ethernet runs, and steps through every profile during the 64 LOS windows after reset and again after them. At the write port the bits of every circuit must continue the source exactly. Planted faults: one lost frame, three lost frames, a bad header with no switch pending, a switch whose announcing headers and first two new headers are all bad (the length must name the profile), a container whose three control copies all differ in a different bit each, a good header over a frame cut to another profile's length, and a bad header over a length that fits no profile. The counters must match the planted faults exactly (8 header errors, 4 length mismatches, 2 dropped frames, 4 fill events, one container error), circuit 5 alone must pulse ``container_error`` once, every circuit must pulse ``fill_event`` once per fill event, and the frame after each loss is the only one allowed bit errors, so a wrong fill count shows as a misaligned next frame.
+
+Former bring-up benches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bring-up benches that sat beside the RTL were moved under ``tests/`` when some check of theirs had no other test, and dropped otherwise, so that ``rtl/`` holds only the design.
+
+=========================  ===========================================================  ==========================================================================
+Bench                      Check                                                        Now
+=========================  ===========================================================  ==========================================================================
+``codec_bench``            RTL codec, published codes, round trip, 536 pairs, runs      moved to ``tests/link/tb_codec.sv`` (``codec``), because ``code_check`` checks the models' codec
+``link_bench``             two RTL link ends, resets of each domain in mid-frame        moved to ``tests/link/tb_link_loop.sv`` (``link_loop``), no other unit bench resets the link domains
+``loop_bench``             a stalled link that makes the mapper cut a late frame        moved to ``tests/circuit/tb_circuit_loop.sv`` (``circuit_loop``), no other bench stalls the mapper
+``fifo_bench``             writer not ready in its reset                                dropped: ``async_fifo``, ``wr_ready`` low during ``wr_rst``
+``fifo_bench``             reader not valid in its reset                                dropped: ``async_fifo``, ``rd_valid`` low during ``rd_rst``
+``fifo_bench``             no unknown, reordered or lost word without a reset           dropped: ``async_fifo``, scoreboard of every word tagged by reset count
+``fifo_bench``             reads go on after resets                                     dropped: ``async_fifo``, transfers resume within 3 us of every reset
+``recovery_bringup``       lock and bit order on TDATA                                  dropped: recovery co-simulation (``tests/recovery`` short, TDATA against the model in every cycle), sinks of ``tb_top`` short
+``recovery_bringup``       two re-centers and two holds per circuit                     dropped: co-simulation cases ``anchor`` and ``link-loss`` (``upd_kind`` of every pass)
+``recovery_bringup``       one loss of frame                                            dropped: co-simulation case ``link-loss`` (``lof`` and its count)
+``recovery_bringup``       one absorption window closed                                 dropped: co-simulation case ``window-close`` (``trk_code``)
+``recovery_bringup``       one write with a bad count                                   dropped: co-simulation case ``hold-at-reset`` (writes of 0, 9 and 15 bits, ``bad_write_count``)
+=========================  ===========================================================  ==========================================================================
+
+``link_loop`` fails one check as moved, and the failure is kept (see Misses).
 
 Top-level testbenches
 ---------------------
@@ -107,14 +136,19 @@ Top-level testbenches
 
 Each image has its own 25 MHz reference, 50 ppm fast at A and 50 ppm slow at B, and the benches report the core clocks they measured. Circuits 0 to 9 are E1 and 10 to 15 DS1. Each direction has its own sources at up to +-50 ppm (E1) and +-32 ppm (DS1), drifting by up to 60 ppm per second. The sinks of each direction compare the far image's TCLK and TDATA with the near sources.
 
-A case file in ``tests/cases/top`` scripts the run, one command per line with its time in ms. The run fails on any sink violation, any modem violation, any lane error in either image's transmit stream, a wrong number of profile steps, or a script error.
+A case file in ``tests/cases/top`` scripts the run, one command per line with its time in ms. The run fails on any sink violation, any modem violation, any lane error in either image's transmit stream, a wrong number of profile steps or modem rejects, a failed register check, a frame spacing violation, a failed far restart verdict, or a script error.
 
-====================  ===================================================================================================
-Case                  Contents
-====================  ===================================================================================================
-``short.txt``         acquisition, one step each way during it, one step each way with every circuit checked (A up from profile 3 to 0, B down from 2 to 4, with latencies changing by up to 0.75 ms), a link loss of 0.5 ms with service required within 3.5 ms, 19.5 ms in all
-``long.txt``          every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it, 88.5 ms in all
-====================  ===================================================================================================
+A watch on each image's recovery channel checks that every two ``frame_valid`` at its input are at least 195 cycles apart, the figure the input stages rely on. After ``watch_restart``, it also requires the near end's answer to a far core reset: the demapper's restart pulse, loss of frame, a hold pass with AIS on all 16 circuits, an anchor on a frame number below the last one before the reset, AIS removed on all 16 circuits within 2 s, and no slip, loss of frame or unlocked cycle after the anchor. The pin-level bench reaches the channel by its instance path (``core.recovery``, ``core.demap``). It also serves ``host`` commands over SPI: a register write, a read that checks bits set or clear, and a rewrite of one run list with the containers of circuits 0 and 1 exchanged, through the unlock, the wait for the list to open and the lock.
+
+========================  ===================================================================================================
+Case                      Contents
+========================  ===================================================================================================
+``short.txt``             acquisition, one step each way during it, one step each way with every circuit checked (A up from profile 3 to 0, B down from 2 to 4, with latencies changing by up to 0.75 ms), a link loss of 0.5 ms with service required within 3.5 ms, 19.5 ms in all
+``far_reset.txt``         a core reset of A at 12 ms after acquisition at profile 0, with B's answer judged by the watch and service required on every circuit by 27 ms, 28 ms in all
+``list_mismatch.txt``     (``tb_top`` only) B rewrites list 5 from 1 ms, both ends must show the mismatch in ``LIST_STATE`` and its interrupt at 11.5 ms with no step taken, the modem's requests into profile 5 at 12 ms must be refused at both ends (``REJECT``, ``STEPS`` and the step-refused interrupt), and the sinks are armed from acquisition on, 15 ms in all
+``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
+``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it, 88.5 ms in all
+========================  ===================================================================================================
 
 Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
 
@@ -139,14 +173,22 @@ RUN not advanced over LOS              ``line_ingress``  RUN check after the LOS
 ``LIDX`` stuck at 0                    ``mapper_demap``  ``LIDX`` of frame 1
 fill count never found                 ``mapper_demap``  written bits out of place after a planted loss
 duplicate words delivered              ``link_lanes``    four deliveries instead of two
+split control copies not detected      ``mapper_demap``  no container error where one was planted
+link output ignores a stalled reader   ``link_lanes``    every frame flawed (0 good, 7 bad)
+link report sum never cleared          ``link_lanes``    report sums far above the 16-bit counts
+underrun never reported                ``link_lanes``    underrun increments 0 against one underrun
 =====================================  ================  ==================================================================
+
+The ``mutants`` suite also runs ``tb_core`` on ``spacing_planted.txt`` and passes only when the run fails with a frame spacing violation. It was seen as ``frames 12 and 12 reached the recovery channel 21 cycles apart`` (the forced pulse lasts two cycles, so a second violation at 1 cycle follows).
+
+The sum check of the counter reports in ``link_lanes`` was first seen failing on its own first version, which did not restart the receive sums at the domain reset that the forwarded clock loss gives (sums of 20, 1, 5, 2 and 3 against counts of 16, 0, 4, 1 and 2). The far restart verdict was seen failing on the design itself (see Misses). The list mismatch case was seen failing on a copy of the host unit whose list guard takes every existing list as usable (``usable <= EXISTS``): list 5 of B then never opened for writing, and ten checks failed (no mismatch in ``LIST_STATE`` or its interrupt at either end, no refused step and no ``REJECT``). That run did not reach a step into the changed list, so the sinks' part of the case has not been seen failing.
 
 The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The same run showed a weakness of the sink, since fixed: a DS1 sink that never regained alignment after the link loss was still waiting at the end of the run, when its deadline fell, and passed. ``line_check`` now feeds one sink a service that never returns and expects the failure. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
 
 Results
 -------
 
-These are the results of the last runs, on the committed units and on the top level as wired at the time of writing.
+These are the results of the last runs, on the committed units and on the top level as wired at the time of writing. The long case was not run again after the link output register and the counter reports.
 
 ======================  ======  ==========================================================================================
 Bench                   Result  Figures
@@ -156,12 +198,19 @@ Bench                   Result  Figures
 ``line_check``          pass    exactly one slip, one bit error, one AIS and one missing service as planted
 ``modem_check``         pass    83 frames each way, 2 switches each way, start error 6.3 ns at most
 ``async_fifo``          pass    3 benches, 50 resets each, about 8,300 transfers checked
-``link_lanes``          pass    every check above, back to back included
+``link_lanes``          pass    every check above, back to back included, one underrun, report sums equal to the counts (16 code errors, 4 realignments, 1 deskew loss, 2 framing errors since the last receive reset)
 ``line_ingress``        pass    at +50 ppm E1 0/173/2 windows of NOM-1/NOM/NOM+1, at +1,500 ppm 0/108/67, no payload bit differs
-``mapper_demapper``     pass    127 frames mapped and checked, 120 landed, counters as planted
-``mutants``             pass    5 of 5 planted faults caught
-``tb_top`` short        pass    19.5 ms: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
+``mapper_demapper``     pass    131 frames mapped and checked, 123 landed, counters and pulses as planted
+``codec``               pass    536 legal code and disparity pairs, longest run 5 bits in 200,000 symbols
+``link_loop``           fail    43 frames good and 2 bad, 3,332 and 3,334 messages; 5 disparity errors after one inverted bit against 1 to 3 expected (see Misses)
+``circuit_loop``        pass    199 frames sent, 196 landed, 2 cut by the stall, every circuit aligned
+``mutants``             pass    10 of 10 planted faults caught, and the planted frame spacing case failed as it must
+``tb_top`` short        pass    19.5 ms (with the registered link output and the spacing watch): closest frames at the recovery channel 6,447 cycles apart. Earlier run: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
 ``tb_core`` long        pass    88.5 ms: 10 and 8 steps, 1 cancel, every fault of the case, no violation on any of the 32 circuits, service back after the clock loss, the link loss and each reset
+``tb_top`` mismatch     pass    15 ms: B's list 5 open at 5.99 ms and locked at 6.19 ms, mismatch and its interrupt at both ends at 11.5 ms, no step, one ``REJECT`` from each image, steps refused counted at both ends, no violation on any circuit while armed
+``tb_top`` far reset    fail    28 ms: B's restart, loss of frame and hold 0.64 ms after A's reset, anchor on frame 6 (91 before) at 1.26 ms, AIS removed at 3.43 ms, then a second loss of frame and bit errors on all 16 A-to-B circuits from 26.0 ms (see Misses)
+``tb_core`` short       pass    19.5 ms, the same checks as ``tb_top`` short
+``tb_core`` far reset   fail    as ``tb_top`` far reset, within a few microseconds
 ``tb_top`` long         fail    88.5 ms at 53 us/s: 10 and 8 steps, no violation on any of the 32 circuits, service back after every outage and reset; one modem violation, image A's ``CONFIRM`` of frame 521 while its switch at frame 488 was pending (see Misses)
 ======================  ======  ==========================================================================================
 
@@ -171,7 +220,9 @@ Misses
 These failures are kept in the benches as they are.
 
 - *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 521)`` at 61.1 ms, in frame 487, before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
-- *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification. The specification now has the demapper signal a far-end restart (a frame-counter jump confirmed by the next good header) as a one-cycle ``link_down``. With that change, the same long case shows image B declaring loss of frame at 73.633 ms, holding, anchoring again and clearing AIS at 76.42 ms, from the trace and the summary count. No verdict of the long case checks it yet, and ``mapper_demapper`` checks the restart pulse and its counter on a planted forward jump.
+- *Second loss of frame when a restarted far count passes the old one* (``tb_top`` and ``tb_core``, far reset case). Image A's core is reset at 12.0 ms, when B has taken A's frames up to 91. B does everything the specification asks at first: the demapper's restart and loss of frame at 12.63 ms, the hold with AIS on all 16 circuits, an anchor on A's new frame 6 at 13.26 ms and AIS removed at 15.43 ms. Then B's loop error on circuit 0 grows by about 0.2 bit a frame from frame 90 of the new count on, and B declares loss of frame again at 25.88 ms, on the arrival of frame 107, sixteen frames after the new count passed 91. The trace shows no missing frame and no restart pulse, so the cause is likely sixteen outlying residuals in a row, from frame 92 on. B holds and anchors again on frame 112, and the A-to-B sinks see bit errors and AIS from 26.0 ms. The long case resets A's core at 73 ms, when the old count is near 580, and ends before the new count gets there, which is why it passed. The frame tracker keeps state by frame number across the loss of frame (such as its history of instants, addressed by the frame number modulo 32), and the specification does not say what of it a far restart must clear. This is open for the recovery channel; the case stays in both top suites as a failing test. A run of the same case on the design without the link output register, to rule that change out, timed out under the machine's load and gave no result.
+- *Five disparity errors for one inverted bit* (``link_loop``). After one bit of lane 2 is inverted, the far receiver counts 5 disparity errors and no code error, where the bench allows 1 to 3. The decoder's disparity follows the received word's balance, so after a balanced word that is legal only at the other disparity it keeps the wrong one and flags the next such words too. Taking the other disparity after a disparity error did not change the count, so the cause is not settled. Only the count is affected: the frame broken by the bit is the only one lost.
+- *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification. The specification now has the demapper signal a far-end restart (a frame-counter jump confirmed by the next good header) as a one-cycle ``link_down``. With that change, the same long case shows image B declaring loss of frame at 73.633 ms, holding, anchoring again and clearing AIS at 76.42 ms, from the trace and the summary count. The far reset case now judges this answer in both top benches (see the watch above and the miss before this one).
 
 Interface assumptions
 ---------------------
@@ -189,6 +240,6 @@ Not covered
 - The output phase move of at most 1 UI per step and the settling within 1 ppm are not checked here. The sinks measure the delay every 4,096 bits only, and the runs are far shorter than the loops' settling. The recovery benches and the fade runs cover them.
 - The 2 s return of service is checked only to 3.5 ms (short) and 4 ms (long) after the return, which the specification's 2.2 ms allows.
 - Resets of each domain alone run in the FIFO bench and in the long case only, and an access in the first cycle after a reset only in the FIFO bench.
-- A modem whose markers do not follow eight idles, a far end with a different run list (the list CRC exchange and the handshake's refusal), the host's own profile force, and tables rewritten in use.
+- A modem whose markers do not follow eight idles, the host's own profile force, and tables rewritten in use. The list mismatch case covers a far end with a different run list, but only for a list that is not in use.
 - Ethernet beyond the idle pattern, the framers, the SDRAM and the PHYs.
 - Gate-level and four-state runs.
