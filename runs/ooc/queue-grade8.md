@@ -22,32 +22,48 @@ Info:   clk-to-q  0.40  0.40 Source counters.merge.last_TRELLIS_FF_Q_4.Q
 
 A scan that visits one source a cycle replaced it (the whole unit went from 5,216 to 4,007 LUT4) and the unit then ran at 85.0 MHz. Its worst path began at the encapsulator's word count, went through the prefetch FIFO's frame start into the count of purged frames and on through the lost-frame sums into the counter adders. The lost counts are now formed from registers over two cycles after a ring loss, and the purged count is held in the prefetch FIFO from the cycle after the purge. The unit met both clocks after that, at 4,529 LUT4. We have not found why the count rose again by 522 from the 4,007 of the run before; synthesized alone, the counter sums take 717 LUT4 and the prefetch FIFO 220, which with the three parts in the table adds up to the whole.
 
+## Block RAM outputs
+
+Two later changes brought the unit back under its target. A check that drops a frame whose descriptor disagrees with its word count, with its loss counted at once, gave 96.1 MHz, and registering each payload word in the encapsulator gave 94.8 MHz. Both worst paths started at a block RAM's data output, which takes about 4.2 ns without its output register:
+
+```
+Info:   clk-to-q  4.26  4.26 Source prefetch.memory.0.0.DOB13
+Info:   clk-to-q  4.10  4.10 Source manager.rdata_fifo.block.memory.0.1.DOA10
+```
+
+The first ran from the prefetch store through the scrambler and the packer, the second from the read-data FIFO through the frame check into the counter adders. The encapsulator now loads each payload word into a register of its own before the scrambler, taking only words of the frame being sent, and starts a frame only when that frame's first word is at the FIFO head, so the payload still follows its header without a gap. The read word is registered once after the read-data FIFO, and the damaged-frame count leaves the prefetch FIFO from a register.
+
 ## Result
 
 | Unit | LUT4 | FF | DP16KD | fmax first (MHz) | fmax now (MHz) |
 |---|---|---|---|---|---|
-| gfp_encapsulator | 740 | 173 | 0 | 172.6 | 172.6 |
+| gfp_encapsulator | 835 | 215 | 0 | 172.6 | 164.4 |
 | gfp_delineator | 1,648 | 707 | 0 | 85.9 | 107.7 |
-| queue_manager | 1,197 | 1,190 | 4 | 119.1 | core 110.6, mem 176.7 |
-| queue_unit | 4,529 | 2,595 | 6 | core 43.5, mem 152.4 | core 105.6, mem 176.6 |
+| queue_manager | 1,219 | 1,238 | 4 | 119.1 | core 122.5, mem 175.3 |
+| queue_unit | 4,163 | 2,701 | 6 | core 43.5, mem 152.4 | core 111.3, mem 154.3 |
 
-Seed 2 (`flow/ooc_queue.sh 8 2`) also meets every target: the whole unit reaches 109.1 MHz on `core_clk` and 178.5 MHz on `mem_clk`, the delineator 110.4 MHz and the manager alone 105.4 MHz on `core_clk`.
+Seed 2 (`flow/ooc_queue.sh 8 2`) also meets every target on the same source: the whole unit reaches 109.7 MHz on `core_clk` and 156.9 MHz on `mem_clk`, the delineator 110.4 MHz and the manager alone 122.6 MHz.
 
-LUT4 is Yosys's count; nextpnr packs the whole unit into 5,585 LUT4 with the RAM and carry cells. The six block RAMs are the write-data FIFO (two), the read-data FIFO (two) and the prefetch FIFO (two). The unit's worst `core_clk` path now runs from the write-data FIFO's write pointer through the ring-loss detect and the read-data take into the read-data block RAM's clock enable (9.47 ns). The worst `mem_clk` path is the write-data FIFO's own fetch (5.66 ns), because both memory-side levels leave the queue unit from registers.
+LUT4 is Yosys's count; nextpnr also counts the LUTs inside the RAM and carry cells. The six block RAMs are the write-data FIFO (two), the read-data FIFO (two) and the prefetch FIFO (two). The unit's worst `core_clk` path now runs from the prefetch FIFO's write pointer through the frame check into a tag (8.98 ns). The worst `mem_clk` path is inside the write-data FIFO's pointer synchronizer (6.48 ns), because both memory-side levels leave the queue unit from registers.
 
-The customer's table gives the classifier, the eight queues and the SDRAM controller 4,800 LUTs and 24 block RAMs together. The queue unit alone takes 4,529 LUT4, so the three together will be over the LUT budget. The largest parts are the delineator (four candidate header checks, the word-wide CRC-32 and two byte gatherers) and the ring table of eight entries with its stage-2 arithmetic. The block RAMs are well inside the budget.
+The customer's table gives the classifier, the eight queues and the SDRAM controller 4,800 LUTs and 24 block RAMs together. The queue unit alone takes 4,163 LUT4, so the three together will be over the LUT budget. The largest parts are the delineator (four candidate header checks, the word-wide CRC-32 and two byte gatherers), the ring table of eight entries with its stage-2 arithmetic, and the 28 pending counter sums (717 LUT4 when synthesized alone). The Yosys count moved by up to 500 LUT4 between runs of nearly the same source, which we have not explained. The block RAMs are well inside the budget.
+
+## Grade 7
+
+One run at grade 7 (`flow/ooc_queue.sh 7 1`), made before the block RAM changes, reached 81.0 MHz on `core_clk` and 137.2 MHz on `mem_clk`, with the delineator alone at 99.2 MHz. That is above the 75 and 100 MHz of the design but without the third of margin.
 
 ## Checks seen to fail
 
-- The flow failed on the real design three times above, with `FAIL queue_unit: core_clk 43.5 MHz below 100 MHz` and then 85.0 MHz, and exit status 1.
-- The bring-up bench (`rtl/queue/bringup/run.sh`, about 2 minutes) passes, and fails on each of three faults planted one at a time in copies of the RTL under `build/queue/mutant/`:
+- The flow failed on the real design in every run above that missed a target: the delineator at 85.9 MHz stopped it inside nextpnr (before `--timing-allow-fail` was added), and the whole unit at 43.5, 85.0, 96.1 and 94.8 MHz gave `FAIL queue_unit: core_clk ... below 100 MHz` from the summary, each with exit status 1.
+- The bring-up bench (`rtl/queue/bringup/run.sh`, about 2 minutes) passes on the final source, and fails on each of four faults planted one at a time in copies of it under `build/queue/mutant/`:
 
 | Fault | Bench result |
 |---|---|
 | read-after-write bypass off | `completion out of order`, then `read of an unwritten slot word` |
 | commit stall off (a dequeue never cancelled) | `read of an unwritten slot word` |
 | descrambler shifts one bit too many after a one-byte group | `errors on a clean line` |
+| prefetch frame check off | `eth_valid dropped` once a damaged descriptor is read back |
 
 ## Not run
 
-Grade 7, seeds other than 1 and 2, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.
+Grade 7 after the block RAM changes, seeds other than 1 and 2, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.
