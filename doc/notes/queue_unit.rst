@@ -159,16 +159,17 @@ Signal                                               Meaning
 ``select_commit`` ... ``select_enqueue``             stage 0's choice in this cycle
 ``reads_out``                                        reads issued and not yet released
 ``losing``, ``loss_start``                           ring loss and its first cycle
-``owed[k]``, ``job_valid``                             port ``k`` owes frame words, copy jobs waiting
+``owed[k]``, ``job_valid``                           port ``k`` owes frame words, copy jobs waiting
 ``commit_fault``                                     a completion that did not match ``commit``
 ===================================================  ====================================================
 
-The delineator's state is ``queue_unit.delineation_state`` (0 hunt, 1 presync, 2 sync).
+The delineator's state is ``queue_unit.delineator.state`` (0 hunt, 1 presync, 2 sync).
 
 Departures
 ----------
 
-- The pipeline note sizes a slot for 1,536 bytes. We take the specification's 64 to 2,000 bytes, which fit the 2 KB slot with the descriptor.
+- The model lets a frame arrive for enqueue in any cycle. Here a port whose frame words are still being read cannot offer a descriptor, because its FIFO head is a frame word, so frames of the two ports can be enqueued in consecutive cycles but two frames of one port cannot.
+- The model lets a return FIFO hide its head for a cycle. Here the read word is registered once after its FIFO, so a release is seen a cycle later than the FIFO shows the word, which is one of the model's interleavings.
 - The pipeline note says stages 1 and 2 are emptied at a ring loss. We let them drain with their effects held off instead, because an enqueue there has already taken its descriptor and its frame words must still be read out of the receive FIFO. The table ends in the same state.
 - The specification drops every frame in the prefetch FIFO at a ring loss. We keep the frame being encapsulated, because cutting it would make the far end lose delineation and drop the frames behind it as well.
 
