@@ -16,7 +16,7 @@ done
 
 # Lint
 for unit in mac_receiver mac_transmitter mdio_master; do
-    if verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module $unit $files \
+    if verilator --lint-only -Wall --top-module $unit $files \
         > "$out/lint_$unit.log" 2>&1; then echo 0; else echo 1; fi > "$out/lint_$unit.rc"
 done
 

@@ -98,7 +98,7 @@ module frame_fifo #(
   (* keep *) logic [PTR-1:0] pointer_plus;
   logic [PTR-1:0] rd_gray_at_wr, rd_pointer_at_wr;
   logic [PTR-1:0] committed_frames, committed_gray, done_gray_at_wr, done_at_wr;
-  logic room, append, append_fail, head_write;
+  logic room, committed_room, append, append_fail, head_write;
 
   sync_bits #(.WIDTH(PTR), .STAGES(2)) rd_pointer_sync (
     .clk(wr_clk),
@@ -128,6 +128,8 @@ module frame_fifo #(
   // pointers differ by the depth. The equality needs no carry chain.
   assign room = write_pointer[DEPTH_LOG2-1:0] != rd_pointer_at_wr[DEPTH_LOG2-1:0]
              || write_pointer[DEPTH_LOG2] == rd_pointer_at_wr[DEPTH_LOG2];
+  assign committed_room = committed[DEPTH_LOG2-1:0] != rd_pointer_at_wr[DEPTH_LOG2-1:0]
+                       || committed[DEPTH_LOG2] == rd_pointer_at_wr[DEPTH_LOG2];
   assign append_fail = wr_valid & (wr_hold | ~room);
 
   // The increment is formed ahead and selected late, to keep the append decision off the carry.
@@ -169,7 +171,7 @@ module frame_fifo #(
       end
 
       if (wr_commit | wr_rewind) wr_overflow <= 1'b0;
-      else if (wr_start) wr_overflow <= HEAD_WORDS != 0 && wr_free == '0;
+      else if (wr_start) wr_overflow <= HEAD_WORDS != 0 && !committed_room;
       else if (append_fail) wr_overflow <= 1'b1;
     end
   end

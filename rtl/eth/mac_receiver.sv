@@ -222,9 +222,8 @@ module mac_receiver #(
     fifo_append <= ~rx_rst & append;
     fifo_data <= append_data;
     closing <= ~rx_rst & ending;
+    commit <= ~rx_rst & ending & ~error_seen & ~oversize & ~runt & fcs_good & ~refused;
   end
-
-  assign commit = closing & ~error_seen & ~oversize & ~runt & fcs_good & ~refused;
   assign descriptor = {12'h0, 1'(PORT), frame_class, 5'h0, length};
 
   // FIFO read side, below
@@ -232,24 +231,29 @@ module mac_receiver #(
   read_state_t read_state;
   logic read_available, read_start, read_fetch, read_done, read_busy;
 
+  // Outputs of the FIFOs that the receiver has no use for
+  logic unused_write_hold, unused_overflow, unused_lost_valid, unused_read_hold;
+  logic [DEPTH_WORDS_LOG2:0] unused_lost_frames;
+  logic [4:0] unused_report_level, unused_report_backlog;
+
   frame_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(1)) fifo (
     .wr_clk(rx_clk),
     .wr_rst(rx_rst),
-    .wr_hold(),
+    .wr_hold(unused_write_hold),
     .wr_free(free_words),
     .wr_start(fifo_start),
     .wr_valid(fifo_append),
     .wr_data(fifo_data),
-    .wr_commit(~rx_rst & commit),
+    .wr_commit(commit),
     .wr_head(descriptor),
     .wr_rewind(~rx_rst & closing & ~commit),
-    .wr_overflow(),
+    .wr_overflow(unused_overflow),
     .wr_committed,
-    .wr_lost_valid(),
-    .wr_lost_frames(),
+    .wr_lost_valid(unused_lost_valid),
+    .wr_lost_frames(unused_lost_frames),
     .rd_clk(core_clk),
     .rd_rst(core_rst),
-    .rd_hold(),
+    .rd_hold(unused_read_hold),
     .rd_available(read_available),
     .rd_start(read_start),
     .rd_fetch(read_fetch),
@@ -300,13 +304,13 @@ module mac_receiver #(
     .wr_valid(report_write),
     .wr_ready(report_wr_ready),
     .wr_data(report_in),
-    .wr_level(),
+    .wr_level(unused_report_level),
     .rd_clk(core_clk),
     .rd_rst(core_rst),
     .rd_valid(report_valid),
     .rd_ready(report_ready),
     .rd_data(report_out),
-    .rd_level()
+    .rd_level(unused_report_backlog)
   );
 
   // FRAME READ

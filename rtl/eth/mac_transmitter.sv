@@ -50,6 +50,10 @@ module mac_transmitter #(
   logic rd_available, rd_start, rd_fetch, rd_done, rd_busy;
   logic [34:0] rd_word, word;
 
+  // Outputs of the FIFOs that the transmitter has no use for
+  logic unused_overflow, unused_read_hold, unused_report_ready;
+  logic [4:0] unused_report_level, unused_report_backlog;
+
   frame_fifo #(.WIDTH(35), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(0)) fifo (
     .wr_clk(core_clk),
     .wr_rst(core_rst),
@@ -61,13 +65,13 @@ module mac_transmitter #(
     .wr_commit(belongs & wr_last & wr_good),
     .wr_head('0),
     .wr_rewind((belongs & wr_last & ~wr_good) | (wr_valid & wr_first & taking)),
-    .wr_overflow(),
+    .wr_overflow(unused_overflow),
     .wr_committed,
     .wr_lost_valid,
     .wr_lost_frames,
     .rd_clk(tx_clk),
     .rd_rst(tx_rst),
-    .rd_hold(),
+    .rd_hold(unused_read_hold),
     .rd_available,
     .rd_start,
     .rd_fetch,
@@ -89,7 +93,7 @@ module mac_transmitter #(
   logic [31:0] crc, crc_final;
   logic crc_enable;                               // tx_data holds a data or pad byte
   logic [7:0] next_byte;
-  logic frame_last;
+  logic frame_last, last_ahead, last_byte;
 
   // The block RAM output is slow, so every word passes a register before use. A word is fetched
   // when the one before it starts, four cycles ahead of its first byte.
@@ -115,7 +119,20 @@ module mac_transmitter #(
     else if (crc_enable) crc <= crc_final;
   end
 
-  assign frame_last = state == DATA && (lane == 2'd0 ? word[34] && word[33:32] == 2'd1 : word_last && lane == last_lane);
+  // Whether the next byte ends the frame is decided a cycle ahead. From lane 2 on, word already
+  // holds the next word.
+  always_comb
+    case (lane)
+      2'd0: last_ahead = word[34] && word[33:32] == 2'd2;
+      2'd3: last_ahead = word[34] && word[33:32] == 2'd1;
+      default: last_ahead = word_last && last_lane == lane + 2'd1;
+    endcase
+
+  always_ff @(posedge tx_clk)
+    if (state == PREAMBLE) last_byte <= word[34] && word[33:32] == 2'd1;
+    else last_byte <= last_ahead;
+
+  assign frame_last = state == DATA && last_byte;
 
   always_ff @(posedge tx_clk)
     if (tx_rst) begin
@@ -187,15 +204,15 @@ module mac_transmitter #(
     .wr_clk(tx_clk),
     .wr_rst(tx_rst),
     .wr_valid(~tx_rst & rd_done),
-    .wr_ready(),
+    .wr_ready(unused_report_ready),
     .wr_data(sent + 11'd4),
-    .wr_level(),
+    .wr_level(unused_report_level),
     .rd_clk(core_clk),
     .rd_rst(core_rst),
     .rd_valid(report_valid),
     .rd_ready(report_ready),
     .rd_data(report_octets),
-    .rd_level()
+    .rd_level(unused_report_backlog)
   );
 
   // COUNTER STREAM
