@@ -1,9 +1,9 @@
 # CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests
 
 lint:
 	flow/lint.sh
@@ -35,6 +35,15 @@ synth:
 mutants:
 	python3 flow/mutants.py run
 	bash tests/run.sh mutants
+	bash tests/sdram/run.sh planted
+	bash tests/queue/run.sh planted
+
+sdram-tests:
+	bash tests/sdram/run.sh
+
+queue-tests:
+	bash tests/queue/run.sh
+	sh tests/queue_bringup/run.sh
 
 # FULL-SIZE RUNS
 .PHONY: model fade long ooc pnr results

@@ -28,8 +28,12 @@ lint mapper $common rtl/circuit/*.sv
 lint demapper $common rtl/circuit/*.sv
 lint profile_table $common rtl/circuit/*.sv
 lint host_unit $common rtl/circuit/circuit_ram.sv rtl/host/*.sv
-lint circuit_core rtl/recovery/recovery_pkg.sv $common $(ls rtl/recovery/*.sv | grep -v recovery_pkg) rtl/link/*.sv \
-    rtl/circuit/*.sv rtl/host/*.sv rtl/top/circuit_core.sv
+lint queue_unit $common rtl/queue/queue_pkg.sv $(ls rtl/queue/*.sv | grep -v queue_pkg)
+lint framer_bank rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv \
+    rtl/framer/framer_bank.sv
+lint circuit_core rtl/framer/framer_pkg.sv rtl/recovery/recovery_pkg.sv $common $(ls rtl/recovery/*.sv | grep -v recovery_pkg) rtl/link/*.sv \
+    rtl/circuit/*.sv rtl/host/*.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv \
+    rtl/framer/framer_bank.sv rtl/top/circuit_core.sv
 
 # WHOLE DESIGN
 if yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v $(tr "\n" " " < flow/design_files.txt) --top downpour_top; hierarchy -check -top downpour_top"; then

@@ -1,7 +1,7 @@
 #!/bin/sh
-# Usage: rtl/queue/bringup/run.sh   (QUEUE_RTL and QUEUE_OUT may point at another copy of the RTL and another build folder)
+# Usage: tests/queue_bringup/run.sh   (QUEUE_RTL and QUEUE_OUT may point at another copy of the RTL and another build folder)
 set -eu
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${QUEUE_OUT:-$root/build/queue/bringup}
 rtl=${QUEUE_RTL:-$root/rtl/queue}
 mkdir -p "$out"
@@ -12,7 +12,7 @@ for name in queue_pkg queue_counters prefetch_fifo gfp_encapsulator gfp_delineat
 done
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Mdir "$out/queue_bench" --top-module queue_bench \
-    $files "$root/rtl/queue/bringup/queue_bench.sv" -o queue_bench > "$out/queue_bench.build.log" 2>&1
+    $files "$root/tests/queue_bringup/queue_bench.sv" -o queue_bench > "$out/queue_bench.build.log" 2>&1
 "$out/queue_bench/queue_bench" > "$out/queue_bench.log"
 grep -E '^(PASS|FAIL)' "$out/queue_bench.log"
 grep -q '^PASS' "$out/queue_bench.log"
