@@ -138,7 +138,7 @@ MDC is ``core_clk`` / 32 (the ``HALF_PERIOD`` parameter, 16), which is 2.34 MHz 
 Crossings
 ---------
 
-Every crossing other than the two ``async_fifo`` report queues and the MDIO synchronizer is new, and each is listed with its bound. nextpnr reports the worst register path of each pair of domains out of context, and the longest of them is 1.14 ns, against bounds of one destination period or more.
+Every crossing other than the two ``async_fifo`` report queues and the MDIO synchronizer is new, and each is listed with its bound. nextpnr reports the worst register path of each pair of domains out of context, and the longest of them is 1.16 ns, against bounds of one destination period or more.
 
 ============================  ===================  =============================================================================  ===========================================================================================================================================================================
 Crossing                      Direction            Method                                                                         Bound
@@ -205,17 +205,17 @@ TXC comes from an ODDRX1F with 1 on the rising and 0 on the falling edge of ``et
 Implementation
 --------------
 
-``flow/ooc_eth.sh`` lints each unit (``verilator --lint-only -Wall``, with empty pins allowed as in ``flow/lint.sh``), synthesizes it (``synth_ecp5 -nowidelut``) and places it out of context on grade 8, with 167 MHz on ``rx_clk`` and ``tx_clk`` and 100 MHz on ``core_clk``. It fails on a lint warning, a missing figure or a missed clock. The run record Ethernet MACs out of context, grade 8 gives the figures. On seed 1:
+``flow/ooc_eth.sh`` lints each unit (``verilator --lint-only -Wall``), synthesizes it (``synth_ecp5 -nowidelut``) and places it out of context on grade 8, with 167 MHz on ``rx_clk`` and ``tx_clk`` and 100 MHz on ``core_clk``. It fails on a lint warning, a missing figure or a missed clock. The run record Ethernet MACs out of context, grade 8 gives the figures of four seeds. On seed 1:
 
 ===================  ====  =======  ===  ======  ====================
 Unit                 LUT4  DPR16X4  FF   DP16KD  Fmax (MHz)
 ===================  ====  =======  ===  ======  ====================
-``mac_receiver``     717   4        997  4       rx 169.8, core 139.5
-``mac_transmitter``  449   3        517  2       tx 172.3, core 124.3
+``mac_receiver``     711   4        998  4       rx 173.0, core 136.7
+``mac_transmitter``  467   3        518  2       tx 189.3, core 114.9
 ``mdio_master``      50    0        115  0       core 283.6
 ===================  ====  =======  ===  ======  ====================
 
-Both ports and the MDIO master take 2,382 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
+Both ports and the MDIO master take 2,406 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
 
 Decisions taken here
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +232,6 @@ Known limits
 
 - After an ``rx_clk`` reset the receive FIFO stays in its handshake until the queue unit has taken every committed frame. A queue unit that stops reading meanwhile keeps the port refusing frames.
 - A report in a report FIFO when either of its domains resets is lost, and so is a report that meets a full report FIFO. A frame sent just before an ``eth_tx_clk`` reset whose report is still in flight is therefore counted neither as sent nor as lost.
-- The receiver's ``rx_clk`` margin is 1.7% over the 167 MHz target on seed 1 and the transmitter's 3.2%. The units have not been timed inside the full design or on grade 7.
+- The receiver's ``rx_clk`` margin is 3.6% over the 167 MHz target on its worst seed. The units have not been timed inside the full design or on grade 7.
 - The RGMII budget rests on assumed figures, and the delay taps are the packer's nominal values.
 - The MDIO figures hold at 75 MHz. The out-of-context runs at 100 MHz would give 3.1 MHz on MDC.

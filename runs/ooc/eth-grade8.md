@@ -29,29 +29,33 @@ The transmitter followed the same way: a registered `long_enough` flag instead o
 
 Seeds 2 and 3 then missed `rx_clk` at 159.9 and 151.8 MHz, with the flow exiting 1. The paths ran from the byte decode through the FIFO's append decision into the write pointer's carry, and later from `dscp` through the 64-to-1 map lookup (six LUT levels without wide muxes). The receive FIFO now takes every request one cycle late, the DSCP lookup is split at byte 15 into a group of eight classes and a final select, and the FIFO's full test is an equality of the pointers instead of a subtraction. The transmitter no longer restarts a frame in the cycle of a rewind, which took the start mux off its carry. A `keep` on the incremented pointer stops Yosys from folding the late select back into the adder.
 
+## Last round
+
+Naming the unused FIFO outputs so that plain `-Wall` is clean changed the netlist slightly, and seed 2 then missed `rx_clk` at 165.0 MHz (from `fcs_good` through the commit into the committed pointer). Registering the commit decision moved the miss to seed 1 at 157.7 MHz (from the committed pointer through the free-space subtraction into the head-room test at the start of a frame), and an equality test for that moved it to the transmitter on seed 3 at 160.1 MHz (the state decode through the last-byte test into the state register). The transmitter now decides a cycle ahead whether the next byte ends the frame.
+
 ## Result
 
-At the commit of this record, all three seeds meet every clock:
+At the commit of this record, four seeds meet every clock:
 
-| Unit | LUT4 | DPR16X4 | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
-|---|---|---|---|---|---|---|---|
-| mac_receiver | 717 | 4 | 997 | 4 | rx 169.8, core 139.5 | rx 171.6, core 140.2 | rx 175.4, core 137.6 |
-| mac_transmitter | 449 | 3 | 517 | 2 | tx 172.3, core 124.3 | tx 173.7, core 115.2 | tx 174.2, core 122.8 |
-| mdio_master | 50 | 0 | 115 | 0 | core 283.6 | core 251.5 | core 283.0 |
+| Unit | LUT4 | DPR16X4 | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| mac_receiver | 711 | 4 | 998 | 4 | rx 173.0, core 136.7 | rx 180.4, core 139.9 | rx 174.4, core 142.3 | rx 182.8, core 134.6 |
+| mac_transmitter | 467 | 3 | 518 | 2 | tx 189.3, core 114.9 | tx 194.6, core 116.7 | tx 194.7, core 120.7 | tx 197.0, core 124.0 |
+| mdio_master | 50 | 0 | 115 | 0 | core 283.6 | core 251.5 | core 283.0 | core 246.1 |
 
-Both ports and the MDIO master take 2,382 LUT4, 14 DPR16X4 and 12 DP16KD against the plan's 4,000 LUTs and 12 block RAMs. The worst cross-domain register path is 1.14 ns (`map_snapshot` to `map_copy`).
+Both ports and the MDIO master take 2,406 LUT4, 14 DPR16X4 and 12 DP16KD against the plan's 4,000 LUTs and 12 block RAMs. The worst cross-domain register path is 1.16 ns.
 
-| Clock | Before | After (worst seed) |
+| Clock | First run | Last run (worst seed) |
 |---|---|---|
-| rx_clk | 103.6 | 169.8 |
-| tx_clk | 101.7 | 172.3 |
-| core_clk (transmitter) | 90.6 | 115.2 |
+| rx_clk | 103.6 | 173.0 |
+| tx_clk | 101.7 | 189.3 |
+| core_clk (transmitter) | 90.6 | 114.9 |
 
 ## Checks seen to fail
 
-- Seeds 2 and 3 on the earlier RTL stopped the flow with exit status 1, as above.
+- The misses above stopped the flow with exit status 1 each time.
 - A copy of the tree with an unused signal planted in `mdio_master` ended with `FAIL lint of mdio_master` and exit status 1.
 
 ## Not run
 
-Grade 7, the units inside the full design and any I/O timing were not run. The `rx_clk` margin is 1.7% over the target on seed 1, so the full design may take it back.
+Grade 7, the units inside the full design and any I/O timing were not run. The `rx_clk` margin is 3.6% over the target on its worst seed, and placement moved it by up to 15 MHz between seeds, so the full design may take it back.
