@@ -1,0 +1,45 @@
+# SDRAM controller out of context, grade 8
+
+`flow/ooc_sdram.sh 8 <seed>` lints `sdram_controller`, synthesizes it and places and routes it alone on the LFE5U-85F CABGA381 against 133 MHz, a third above the 100 MHz of `mem_clk`. A seed takes about 15 s.
+
+## Closing the decision path
+
+The first version chose the command, popped the write data and updated the claims and bank timers in one cycle, straight from combinational decisions, and missed the target:
+
+```
+ERROR: Max frequency for clock 'clk': 110.50 MHz (FAIL at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source write_claimed_TRELLIS_FF_Q_10.Q
+...
+Info:      setup  0.00  9.05 Source write_claimed_TRELLIS_FF_Q_9.DI
+```
+
+The room check of the head command ran through `command_ready` and `accept` back into the claim adder. Registering the check (safe, because the head only changes after an accept and an accept fills the next-command slot) moved the worst path to the burst decision feeding the write-data pop (103.4 MHz). An issue register between the decision and the output register took the pop off the decision path, 131.1 to 140.4 MHz over four seeds. The zero tests of the bank, bus and tRRD timers then became registered flags and the last-burst compare a register, which is exact because no burst is chosen in the cycle after a burst, a promote or a length decode. That exposed the read descriptor's decode (add, shift, clamp and the reserve adder in one cycle, 96.2 MHz), which now takes three steps: length - 1 at capture, a clamp by compares and bit selects, and the burst count and reserve release a cycle later. The change costs nothing on the bus, since a read has at least three bursts and its count is needed only at the third.
+
+| Version | LUT4 | FF | Fmax seed 1 (MHz) | Seeds 2 to 4 (MHz) |
+|---|---|---|---|---|
+| one-cycle decision | 348 | 426 | 110.5 | not run |
+| registered room check | not read | not read | 103.4 | not run |
+| issue register | 353 | 461 | 138.5 | 140.4, 132.8, 131.1 |
+| timer flags, registered last burst | not read | not read | 96.2 | not run |
+| three-step length decode | 458 | 506 | 175.2 | 172.7, 168.7, 191.5 |
+| level with the head word, reset gating | 436 | 506 | 177.7 | 180.9, 179.2, 175.0 |
+
+The worst path of the last version runs from `cur_valid` through the burst decision into a bank timer:
+
+```
+Info: Max frequency for clock 'clk': 174.98 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source cur_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.72 Source bank_wait[0]_TRELLIS_FF_Q_1.M
+Info: 1.99 ns logic, 3.73 ns routing
+```
+
+Lint with `verilator --lint-only -Wall` is clean and Yosys `read_slang` parses the file. The unit uses no block RAM.
+
+## Checks seen to fail
+
+- A copy of the flow with a 190 MHz target stopped in nextpnr with `Max frequency for clock 'clk': 177.68 MHz (FAIL at 190.01 MHz)` and exit status 1.
+- A copy of the flow on a controller with one undriven signal printed `FAIL lint` and exited with status 1, although the place and route passed.
+
+## Not run
+
+Grade 7, the controller with its pad layer and the queue unit, and the whole design were not placed. nextpnr does not time the pins, so the interface timing rests on the budget in the SDRAM notes.
