@@ -3,7 +3,7 @@ module clock_reset #(
     parameter int SYNC_STAGES = 3,
     parameter int SOFT_RESET_CYCLES = 8,
     parameter int RX_LOSS_CYCLES = 150,    // 2 us of core_clk
-    parameter int SDRAM_CLOCK_EIGHTHS = 36  // phase of the SDRAM clock in eighths of a 1.667 ns VCO cycle
+    parameter int SDRAM_CLOCK_EIGHTHS = 25  // phase of the SDRAM clock in eighths of a 1.667 ns VCO cycle
 ) (
     input  logic ref_clk,
     input  logic board_reset_n,
