@@ -176,8 +176,8 @@ Unit                   LUT4   FF     DP16KD  fmax (MHz)
 =====================  =====  =====  ======  ==========
 ``profile_handshake``  1,162  594    0       138.3
 ``spi_slave``          355    165    0       227.0
-``register_bank``      3,268  1,419  2       134.1
-``host_unit``          4,706  2,191  6       115.5
+``register_bank``      3,187  1,419  2       124.6
+``host_unit``          4,977  2,191  6       111.4
 =====================  =====  =====  ======  ==========
 
-The budget for the host bus, counters and handshake is 2,600 LUTs and four block RAMs. The unit takes 4,706 LUT4 and six block RAMs, four for the list copy and two for the counters. Of the register bank, the counter bank takes about 210 LUT4, the read mux of the 80 per-circuit registers about 1,000 and the mux of the other registers about 780.
+The budget for the host bus, counters and handshake is 2,600 LUTs and four block RAMs. The unit takes 4,977 LUT4 and six block RAMs, four for the list copy and two for the counters. Of the register bank, the counter bank takes about 210 LUT4, the read mux of the 80 per-circuit registers about 1,000 and the mux of the other registers about 780.

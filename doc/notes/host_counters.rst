@@ -75,7 +75,7 @@ Each of the seven channels is one stream of the interface (``count_valid``, ``co
 
 A channel that gets the slot every cycle gets one increment a cycle. Seven channels in contention get one increment each in seven granted cycles, and during a sweep the granted cycles are every other one, so a waiting channel is served within 14 cycles plus one per host read.
 
-``event_collector`` (parameters ``N`` and ``INDEX[N]``, the counter number of each input) turns single-cycle pulses into increments of one. It keeps one pending flag per input and scans one input per cycle while its output register is free, so a pending input is offered within ``N`` free cycles. A pulse on an input whose flag is still set is merged with it and counts once, so the unit's notes must show that a pulse of one input cannot repeat within ``N`` cycles plus the channel's wait. A pulse in the cycle its flag is served sets the flag again and is not lost.
+``event_collector`` (parameters ``N`` and ``INDEX``, with the counter number of input ``i`` in bits 9 ``i`` + 8 to 9 ``i``) turns single-cycle pulses into increments of one. It keeps one pending flag per input and scans one input per cycle while its output register is free, so a pending input is offered within ``N`` free cycles. A pulse on an input whose flag is still set is merged with it and counts once, so the unit's notes must show that a pulse of one input cannot repeat within ``N`` cycles plus the channel's wait. A pulse in the cycle its flag is served sets the flag again and is not lost.
 
 ``counter_merge`` (parameter ``N``) joins ``N`` streams into one with a registered output. The first valid input after the last one served wins, so each input is served within ``N`` offers taken at the output.
 

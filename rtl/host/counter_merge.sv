@@ -22,12 +22,14 @@ module counter_merge #(
   // The first valid input after the last one served wins.
   logic [BITS-1:0] last, pick;
   logic            found, free;
+  int              candidate;
 
   always_comb begin
     found = 1'b0;
     pick = last;
+    candidate = 0;
     for (int k = 1; k <= N; k++) begin
-      automatic int candidate = int'(last) + k;
+      candidate = int'(last) + k;
       if (candidate >= N) candidate -= N;
       if (!found && in_valid[candidate]) begin
         found = 1'b1;

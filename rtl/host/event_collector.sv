@@ -1,7 +1,7 @@
 // Single-cycle event pulses turned into increments of one on a counter stream.
 module event_collector #(
   parameter int N = 1,
-  parameter logic [N-1:0][8:0] INDEX = '0   // counter number of each input
+  parameter logic [9*N-1:0] INDEX = '0     // counter number of input i in bits 9 i + 8 to 9 i
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -37,7 +37,7 @@ module event_collector #(
 
       if (free) begin
         count_valid <= pending[position];
-        count_index <= INDEX[position];
+        count_index <= INDEX[9 * position +: 9];
         position <= position == BITS'(N - 1) ? '0 : position + 1'b1;
       end
     end

@@ -377,12 +377,14 @@ module register_bank #(
   logic                    grant_sweep, grant_increment;
   logic [CHANNEL_BITS-1:0] last_channel, pick;
   logic                    found;
+  int                      candidate;
 
   always_comb begin
     found = 1'b0;
     pick = last_channel;
+    candidate = 0;
     for (int k = 1; k <= CHANNELS; k++) begin
-      automatic int candidate = int'(last_channel) + k;
+      candidate = int'(last_channel) + k;
       if (candidate >= CHANNELS) candidate -= CHANNELS;
       if (!found && count_valid[candidate]) begin
         found = 1'b1;
@@ -419,7 +421,10 @@ module register_bank #(
 
       // An increment taken in the SNAPSHOT cycle belongs to the old epoch, and a read issued in
       // it already sees the new one.
-      issue_operation <= counter_read ? READ : grant_sweep ? SWEEP : grant_increment ? INCREMENT : NONE;
+      if (counter_read) issue_operation <= READ;
+      else if (grant_sweep) issue_operation <= SWEEP;
+      else if (grant_increment) issue_operation <= INCREMENT;
+      else issue_operation <= NONE;
       issue_epoch <= counter_read && snapshot ? epoch + 1'b1 : epoch;
     end
     issue_index <= counter_read ? bus_address[8:0] : grant_sweep ? sweep_index : count_index[pick];
@@ -432,18 +437,18 @@ module register_bank #(
   logic [31:0] copy_ram [512];
   live_t       live_out;
   logic [31:0] copy_out;
-  result_t     result [3];
+  result_t     result, result_late, result_oldest;
   logic        live_write, copy_write;
   logic [8:0]  live_address, copy_address;
   live_t       live_data;
   logic [31:0] copy_data;
 
-  assign live_write = clearing || result[0].write;
-  assign live_address = clearing ? clear_index : result[0].index;
-  assign live_data = clearing ? '0 : result[0].live;
-  assign copy_write = clearing || result[0].flush;
-  assign copy_address = clearing ? clear_index : result[0].index;
-  assign copy_data = clearing ? '0 : result[0].copy;
+  assign live_write = clearing || result.write;
+  assign live_address = clearing ? clear_index : result.index;
+  assign live_data = clearing ? '0 : result.live;
+  assign copy_write = clearing || result.flush;
+  assign copy_address = clearing ? clear_index : result.index;
+  assign copy_data = clearing ? '0 : result.copy;
 
   always_ff @(posedge clk) begin
     if (live_write) live_ram[live_address] <= live_data;
@@ -485,28 +490,42 @@ module register_bank #(
   live_t       current;
   logic [31:0] current_copy;
 
+  logic [2:0] live_hit, copy_hit;           // bit 0 for the newest result
+
+  assign live_hit = {result_oldest.write && result_oldest.index == fetch_index,
+                     result_late.write && result_late.index == fetch_index,
+                     result.write && result.index == fetch_index};
+  assign copy_hit = {result_oldest.flush && result_oldest.index == fetch_index,
+                     result_late.flush && result_late.index == fetch_index,
+                     result.flush && result.index == fetch_index};
+
   always_comb begin
     current = fetch_live;
+    if (live_hit[2]) current = result_oldest.live;
+    if (live_hit[1]) current = result_late.live;
+    if (live_hit[0]) current = result.live;
+
     current_copy = fetch_copy;
-    for (int s = 2; s >= 0; s--) begin
-      if (result[s].write && result[s].index == fetch_index) current = result[s].live;
-      if (result[s].flush && result[s].index == fetch_index) current_copy = result[s].copy;
-    end
+    if (copy_hit[2]) current_copy = result_oldest.copy;
+    if (copy_hit[1]) current_copy = result_late.copy;
+    if (copy_hit[0]) current_copy = result.copy;
   end
 
   // UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 3; s++) result[s] <= '0;
+      result <= '0;
+      result_late <= '0;
+      result_oldest <= '0;
       counter_data <= '0;
     end else begin
-      result[0].write <= fetch_operation == INCREMENT || fetch_operation == SWEEP;
-      result[0].flush <= (fetch_operation == INCREMENT || fetch_operation == SWEEP) && current.epoch != fetch_epoch;
-      result[0].index <= fetch_index;
-      result[0].live <= '{epoch: fetch_epoch, value: current.value + 32'(fetch_amount)};
-      result[0].copy <= current.value;
-      result[1] <= result[0];
-      result[2] <= result[1];
+      result.write <= fetch_operation == INCREMENT || fetch_operation == SWEEP;
+      result.flush <= (fetch_operation == INCREMENT || fetch_operation == SWEEP) && current.epoch != fetch_epoch;
+      result.index <= fetch_index;
+      result.live <= {fetch_epoch, current.value + 32'(fetch_amount)};
+      result.copy <= current.value;
+      result_late <= result;
+      result_oldest <= result_late;
 
       if (fetch_operation == READ)
         counter_data <= fetch_zero ? '0 : current.epoch == fetch_epoch ? current_copy : current.value;

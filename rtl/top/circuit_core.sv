@@ -237,9 +237,9 @@ module circuit_core
   );
 
   // The egress alarm bit is any egress alarm but multiframe alignment.
-  always_comb
-    for (int c = 0; c < 16; c++)
-      circuit_status[c] = {|egress_status[c][3:0], circuit_gear[c], circuit_ais[c], 3'd0, line_status[c]};
+  for (genvar c = 0; c < 16; c++) begin : status
+    assign circuit_status[c] = {|egress_status[c][3:0], circuit_gear[c], circuit_ais[c], 3'd0, line_status[c]};
+  end
 
   // COUNTER EVENTS
   // Each 16-bit unit counter steps by one at most per cycle, so its LSB toggles on every event and
@@ -249,7 +249,7 @@ module circuit_core
   endfunction
 
   localparam int RECOVERY_EVENTS = 21;
-  localparam logic [RECOVERY_EVENTS-1:0][8:0] RECOVERY_INDEX = {
+  localparam logic [9*RECOVERY_EVENTS-1:0] RECOVERY_INDEX = {
     9'h104, 9'h103, 9'h102, 9'h101, 9'h100,
     circuit_counter(15, 0), circuit_counter(14, 0), circuit_counter(13, 0), circuit_counter(12, 0),
     circuit_counter(11, 0), circuit_counter(10, 0), circuit_counter(9, 0), circuit_counter(8, 0),
@@ -259,14 +259,15 @@ module circuit_core
 
   logic [RECOVERY_EVENTS-1:0] recovery_lsb, recovery_lsb_last;
 
-  always_comb begin
-    for (int c = 0; c < 16; c++) recovery_lsb[c] = slips[c][0];
-    recovery_lsb[20:16] = {land_dropped_count[0], outlier_count[0], stale_count[0], early_count[0], lof_count[0]};
+  for (genvar c = 0; c < 16; c++) begin : slip_lsb
+    assign recovery_lsb[c] = slips[c][0];
   end
+
+  assign recovery_lsb[20:16] = {land_dropped_count[0], outlier_count[0], stale_count[0], early_count[0], lof_count[0]};
 
   // Frame, header and mapper events, with the per-circuit container events first
   localparam int FRAME_EVENTS = 38;
-  localparam logic [FRAME_EVENTS-1:0][8:0] FRAME_INDEX = {
+  localparam logic [9*FRAME_EVENTS-1:0] FRAME_INDEX = {
     9'h111, 9'h110, 9'h10A, 9'h109, 9'h108, 9'h105,
     circuit_counter(15, 2), circuit_counter(14, 2), circuit_counter(13, 2), circuit_counter(12, 2),
     circuit_counter(11, 2), circuit_counter(10, 2), circuit_counter(9, 2), circuit_counter(8, 2),

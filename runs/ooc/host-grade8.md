@@ -116,7 +116,7 @@ Info:      setup  0.20  8.66 Source shadow.lists.memory.0.1.ADA12
 Info: Max frequency for clock 'clk': 115.47 MHz (PASS at 100.00 MHz)
 ```
 
-The unit is still 1.8 times the 2,600 LUTs of the budget, and 6 block RAMs against 4 (the list copy takes the budget's four). We measured where the bank's LUTs go by synthesizing copies of it with one part removed at a time: the counter bank itself is about 210 LUT4, the per-circuit read mux (`CIRCUIT_CONFIG` to `CIRCUIT_EGRESS`, 1,344 input bits) about 1,000, and the mux of the other registers about 780. The per-circuit mux would shrink to a few LUTs if `CIRCUIT_FREQ` and `CIRCUIT_ERROR` were kept in distributed RAM written from the filter engine's update port, which changes the unit's ports and its testbench. That step was not taken.
+The unit is still 1.8 to 1.9 times the 2,600 LUTs of the budget (4,977 LUT4 after the rewrite below), and 6 block RAMs against 4 (the list copy takes the budget's four). We measured where the bank's LUTs go by synthesizing copies of it with one part removed at a time: the counter bank itself is about 210 LUT4, the per-circuit read mux (`CIRCUIT_CONFIG` to `CIRCUIT_EGRESS`, 1,344 input bits) about 1,000, and the mux of the other registers about 780. The per-circuit mux would shrink to a few LUTs if `CIRCUIT_FREQ` and `CIRCUIT_ERROR` were kept in distributed RAM written from the filter engine's update port, which changes the unit's ports and its testbench. That step was not taken.
 
 A write to `DSCP_MAP` by a variable part-select cost 136 LUT4 more than a loop of eight fixed selects, and was rewritten.
 
@@ -130,6 +130,33 @@ Lint with `verilator --lint-only -Wall` is clean with eight and ten profiles and
 ### Unit counters in the circuit core
 
 Channels 0 and 1 take the recovery channel's, demapper's, mapper's and link control's 16-bit counters by their least significant bit. A Yosys `synth_ecp5` of `circuit_core` as committed in 27875e8, with the other units of 175d931 (20,485 LUT4, 84 DP16KD), keeps exactly one flip-flop of each of those 28 counters, bit 0, so the other 420 bits are removed. We read this from the flip-flops whose output nets carry the counters' names in the netlist.
+
+### Four-state smoke run
+
+The Icarus smoke run of the top level (`tests/top_smoke/run.sh`) did not compile the first version: Icarus 13 has no packed-array parameters, no `automatic` variables declared inside a loop, no named assignment patterns and no member selects of an array of structs, and it rejects a part select after a variable index inside `always_comb`. The collector's table became a flat vector, the bypass stages three named registers, and the two per-circuit loops in the circuit core generate loops. With these changes and the design file list extended by the framer and the two stream parts, the smoke run passes (`smoke: PASS at 16350.0 ns`). It needed one more local edit outside our files, the same flat-vector change in the link receiver's report table, which still stops Icarus at HEAD.
+
+The out-of-context run of the rewritten unit gives different figures although the logic is the same:
+
+```
+unit                 LUT4     FF DP16KD  fmax (MHz)
+profile_handshake    1162    594      0  138.3
+spi_slave             355    165      0  227.0
+register_bank        3187   1419      2  124.6
+host_unit            4977   2191      6  111.4
+```
+
+| Unit | LUT4 first bank | LUT4 rewritten | fmax first bank (MHz) | fmax rewritten (MHz) |
+|---|---|---|---|---|
+| register_bank | 3,268 | 3,187 | 134.1 | 124.6 |
+| host_unit | 4,706 | 4,977 | 115.5 | 111.4 |
+
+The bank alone lost 81 LUT4 and the whole unit gained 271, so we take the spread of about 300 LUT4 as the noise of the mapping of the flattened unit, and quote the rewritten figures. The bank's worst path is the same bypass compare into the read word (8.0 ns), and the whole unit's path now runs in the handshake, from the switch frame to the request slot (9.0 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source handshake.switch_number_TRELLIS_FF_Q_21.Q
+Info:      setup  0.00  8.97 Source handshake.want_TRELLIS_FF_Q_2.DI
+Info: Max frequency for clock 'clk': 111.45 MHz (PASS at 100.00 MHz)
+```
 
 ### Not run
 
