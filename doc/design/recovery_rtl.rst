@@ -69,13 +69,13 @@ Frames are at least 195 cycles apart, so nothing that only a frame changes (``of
 
 - An instant steps ``index``. The early and stale tests are formed against ``index`` and against ``index`` + 1, kept in registers beside ``index`` and ``index`` - 33.
 - The same instant writes ``history``. It writes the frame's own entry when ``index`` = ``n``, after which the frame is no longer early and reads that value, so the residual terms are also formed from ``instant[55:24]``. A write of the entry when ``index`` = ``n`` + 32 makes the frame stale, and its residual is not used.
-- A ``switch_valid`` that is taken sets ``S``. The opening, 32-frame and 256-frame tests are formed against the old ``S`` and against the new one, whose offsets are registered beside the third stage.
+- A ``switch_valid`` that is taken sets ``S``. The opening, keep, 32-frame and 256-frame tests are formed against the old ``S`` and against the new one, whose offsets are registered beside the third stage.
 
 ``missing``, ``hunt_run``, ``locked`` and ``link_down`` change from cycle to cycle and are read in cycle ``t`` itself.
 
-Every range test is the sign of one subtraction against a register kept at the needed offset (``index`` - 33, ``index`` - 32, ``index`` + 1, ``last`` + 1, ``S`` - 10, ``S`` + 32, ``S`` + 256), which is exact over the whole 32-bit range. In hunt the tracker keeps the last frame's stamp plus 9,375 - 64 and plus 9,375 + 64, so the spacing test is the sign of two subtractions.
+Every range test is the sign of one subtraction against a register kept at the needed offset (``index`` - 33, ``index`` - 32, ``index`` + 1, ``last`` + 1, ``S`` - 31, ``S`` - 10, ``S`` + 32, ``S`` + 256), which is exact over the whole 32-bit range. A test of a signed difference against a bound takes two signs, for example ``n`` - ``S`` <= -32 is ``n`` - ``S`` < 0 and ``n`` - (``S`` - 31) < 0. In hunt the tracker keeps the last frame's stamp plus 9,375 - 64 and plus 9,375 + 64, so the spacing test is the sign of two subtractions.
 
-The window opens before the frame is used on every frame while ``locked`` is set, early and stale frames included. Every hunt frame loads the anchor's values, the window among them (set when ``S`` is known, ``n`` - ``S`` < 32 and ``n`` - (``S`` - 10) >= 0), and only ``locked``, the known switch and the hunt count wait for the anchor decision. The closing offset is ``offset`` + ((``sum`` + ``r``) >>> 3), one addition in cycle ``t`` after the prepared sum.
+The window opens before the frame is used on every frame while ``locked`` is set, early and stale frames included. Every hunt frame loads the anchor's values, the window among them (set when ``S`` is known, ``n`` - ``S`` < 32 and ``n`` - (``S`` - 10) >= 0), and only ``locked``, the known switch and the hunt count wait for the anchor decision. The anchor keeps ``S`` only when -32 < ``n`` - ``S`` < 32, so that an anchor on the lower count of a far end that has restarted forgets an ``S`` of the old count. The window test needs no lower bound, because ``n`` - (``S`` - 10) >= 0 already puts ``n`` - ``S`` at -10 or above. The closing offset is ``offset`` + ((``sum`` + ``r``) >>> 3), one addition in cycle ``t`` after the prepared sum.
 
 The timeline corrections use only ``r[9:0]``, because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
 
@@ -150,7 +150,7 @@ Timing and resources
 ==================  =========  ======  =======  ===================  ==================
 Unit                LUT4       CCU2C   FF       fmax grade 8         fmax grade 7
 ==================  =========  ======  =======  ===================  ==================
-frame tracker       789        934     1,569    122.3 MHz            103.6 MHz
+frame tracker       797        982     1,634    123.5 MHz            107.8 MHz
 filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
@@ -158,14 +158,15 @@ read history        438        0       77       273.0 MHz            239.2 MHz
 recovery channel    8,050      2,471   8,995    113.1 to 119.8 MHz   94.3 to 103.4 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops. The channel row was not rerun with it. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision. The note Recovery channel changes proposes reading the history one stage earlier with a second bypass, which has not been built. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------
 
 - ``verilator --lint-only -Wall`` is clean on the seven files, with one warning waived in place: the unused bits of the tracker's sign-test function.
 - Yosys ``read_slang`` and Icarus 13 (``iverilog -g2012``) both compile the seven files.
-- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 24 directed cases.
+- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 31 directed cases.
+- The case ``far-restart`` (a far restart to a lower count while a switch is known, then a step with a 250-tick latency rise) passes on this RTL. On the RTL before the keep rule it stops at the first mismatch, ``trk_code`` 0 against the model's 1 at frame 170, where the window should open, and with the model of that commit it misses eight of its expectations (no window, no close, residuals left in the timeline).
 - The directed cases do not reach the tracker's three stage hazards or the window openings at the anchor and on stale frames. Five probe cases were run in the co-simulation against the RTL and against one copy per hazard with that hazard's handling removed. Each probe passes on the RTL, and each copy but one fails its probe with a model mismatch.
 
   ====================  ==========================================================  =====================================
@@ -181,7 +182,7 @@ Verification
 
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
 - The bring-up bench passes on the RTL with the input stages.
-- The full fade has not been run on the current RTL.
+- The full fade passes on the RTL with the input stages and the keep bound (e06d114): both runs of 1,125 million cycles match the model in every cycle and meet every bar (run record "Full fade co-simulation with the keep bound, 2026-12-21").
 
 Known limits
 ------------

@@ -186,9 +186,12 @@ the 23 cases with ``lag`` = 3                          cf2a26b                  
 ``far-restart`` case, RTL and model before the rule    98e6f91                       no mismatch, 8 of 16 expectations missed    7 s
 ``mode-hold`` case with the two ``enable`` lines out   4cbaf6b                       no mismatch, 5 of 11 expectations missed    6 s
 ``short``                                              4cbaf6b                       32 of 32 pass, no mismatch in any cycle     7 min 30 s
+``selftest`` with the ``keep-bound`` plant             4ac338d (RTL e06d114, model   every plant caught, every baseline passes   about 7 min
+                                                       4cbaf6b)
+``fade`` with its reference run, from a clean copy     e06d114                       every cycle matches, every bar met          1 h 48 min
 =====================================================  ============================  ==========================================  ==========
 
-The full fade is recorded in the run record "Full fade co-simulation, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.2 to 0.29 million cycles a second on a shared machine, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
+The full fade is recorded in the run records "Full fade co-simulation, 2026-12-21" and "Full fade co-simulation with the keep bound, 2026-12-21". ``fade-short`` is 22.5 million cycles and takes 100 to 105 s. The co-simulation runs at 0.08 to 0.29 million cycles a second on a shared machine, depending on its load, against 2.5 to 4 million for the model alone. Most of the time is the verilated RTL.
 
 Line coverage of ``rtl/recovery``, from ``coverage-short`` on 4e50f72 and ``coverage-fade`` on cf2a26b:
 
@@ -227,4 +230,3 @@ Known weaknesses
 - The named scenarios ``mode-hold`` and ``far-restart`` were run with the model alone and have not been co-simulated. The cases of the same names cover their rules in the co-simulation.
 - ``tick`` never wraps in a run, because 2^32 cycles are 57 s and the longest scenario is 15 s.
 - ``lost-frame``, ``latency-fall``, ``link-loss`` and ``step-pair`` (``make named``) were started on 014b1a4 and stopped unfinished after 100 million cycles to free the machine for the full fade. They have not been co-simulated to the end.
-- The full fade has not been co-simulated on an RTL with the input stages (4e50f72 or later).

@@ -73,7 +73,7 @@ pass  --old-keep_far-restart: bar  phase move at most 1.0 UI per step: worst 6.9
 
 ## Other scenarios
 
-`fade-short` gives the same report as before the scenario changes, apart from the runtime line, and every directed scenario passes. The scenario code now numbers frames through the far restarts, abandons steps at a restart and treats a restart as a link loss for the bars, none of which a scenario without a restart reaches.
+`fade-short` and the ten directed scenarios of the previous records give the same reports as the scenario code of e06d114, apart from the runtime line, and every directed scenario passes. We built the runner of e06d114 from a copy for the comparison. The scenario code now numbers frames through the far restarts, abandons steps at a restart and treats a restart as a link loss for the bars, none of which a scenario without a restart reaches.
 
 ## What was not run
 
