@@ -34,7 +34,7 @@ These rules use the cycles of the interface note: a write takes effect in the cy
 - A read of a counter issued in cycle ``r`` returns the copy of the last ``SNAPSHOT`` with ``w`` <= ``r``, or 0 when there has been none since the reset. A read issued in the ``SNAPSHOT``'s own cycle therefore returns the new copy, as the interface requires. The SPI slave never issues a read and a write in one cycle.
 - Every register read, counters included, is answered on the register bus in cycle ``r`` + 5 exactly. A counter read never waits for increments or for the sweep, because it takes the slot in the cycle it is issued.
 
-The DR-2 limit is met with room to spare. At 10 MHz with the slowest SCK phase, the first word of a read is needed when edge 24 is detected, at least 8 SCK periods less one cycle of detection uncertainty after the cycle that detected edge 16. That is 59 cycles, against 5. Every later word is read 32 SCK periods before it is needed.
+The DR-2 limit is met with room to spare. At 10 MHz with the slowest SCK phase, the first word of a read is needed in the cycle that detects edge 24, at least 8 SCK periods less one cycle of detection uncertainty after the cycle that detected edge 16, which is 59 cycles. The word is in the SPI slave 7 cycles after edge 16 was detected: one to issue the read, five to answer it and one to load it. Every later word is read 32 SCK periods before it is needed.
 
 For a unit that uses the event collector, a pulse in cycle ``x`` is taken in ``x`` + 1 at the earliest, so a pulse in the ``SNAPSHOT`` cycle is in the next copy.
 
@@ -71,7 +71,7 @@ increment of a counter number with no name          counted and readable, like a
 Counter streams and their parts
 -------------------------------
 
-Each of the seven channels is one stream of the interface (``count_valid``, ``count_ready``, ``count_index[8:0]``, ``count_amount[15:0]``). ``count_ready`` is combinational from the valids of that cycle and never depends on the amount. A unit must not make ``count_valid`` depend on ``count_ready``.
+Each of the seven channels is one stream of the interface (``count_valid``, ``count_ready``, ``count_index[8:0]``, ``count_amount[15:0]``). ``count_ready`` is combinational from the valids and the register bus read of that cycle, and never depends on the index or the amount. A unit must not make ``count_valid`` depend on ``count_ready``.
 
 A channel that gets the slot every cycle gets one increment a cycle. Seven channels in contention get one increment each in seven granted cycles, and during a sweep the granted cycles are every other one, so a waiting channel is served within 14 cycles plus one per host read.
 
