@@ -1,48 +1,73 @@
 #!/bin/sh
-# Usage: flow/ooc_sdram.sh [speed grade, 8 by default] [seed, 1 by default]
+# Usage: flow/ooc_sdram.sh [speed grade, 8 by default] [seed, 1 by default] [unit: sdram_controller or ethernet_core]
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 speed=${1:-8}
 seed=${2:-1}
+unit=${3:-sdram_controller}
 out=$root/build/sdram/ooc
 mkdir -p "$out"
-rm -f "$out"/*.speed"$speed".json "$out"/*.stat.txt "$out"/lint.rc
+rm -f "$out/$unit".speed"$speed".json "$out/$unit".stat.txt "$out/$unit".lint.rc
 
-files=$root/rtl/queue/sdram_controller.sv
+case $unit in
+sdram_controller)
+    files=$root/rtl/queue/sdram_controller.sv
+    ;;
+ethernet_core)
+    files="$root/rtl/common/downpour_pkg.sv $root/rtl/eth/eth_pkg.sv $root/rtl/queue/queue_pkg.sv"
+    for name in common/sync_bits common/toggle_sync common/async_fifo eth/frame_fifo eth/mac_receiver \
+        eth/mac_transmitter eth/mdio_master queue/gfp_delineator queue/gfp_encapsulator queue/prefetch_fifo \
+        queue/queue_counters queue/queue_manager queue/queue_unit queue/sdram_controller host/counter_merge \
+        top/ethernet_core; do
+        files="$files $root/rtl/$name.sv"
+    done
+    ;;
+*)
+    echo "unknown unit $unit" >&2
+    exit 2
+    ;;
+esac
 
 # Lint
-if verilator --lint-only -Wall --top-module sdram_controller $files > "$out/lint.log" 2>&1; then
+if verilator --lint-only -Wall --top-module "$unit" $files > "$out/$unit.lint.log" 2>&1; then
     echo 0
 else
     echo 1
-fi > "$out/lint.rc"
+fi > "$out/$unit.lint.rc"
 
-# mem_clk runs at 100 MHz, and the unit must leave a third of margin.
+# Every clock gets a third of margin: mem_clk 100 MHz, core_clk 75 MHz, the RGMII clocks 125 MHz.
 cat > "$out/clocks.py" <<'PY'
-ctx.addClock("clk", 133.0)
+targets = {"clk": 133.0, "mem_clk": 133.0, "core_clk": 100.0,
+           "eth_tx_clk": 167.0, "eth_rx_clk[0]": 167.0, "eth_rx_clk[1]": 167.0}
+for name, mhz in targets.items():
+    if name in ctx.nets:
+        ctx.addClock(name, mhz)
 PY
 
 # Synthesis
-yosys -q -l "$out/sdram_controller.synth.log" \
-    -p "read_slang $files --top sdram_controller" \
-    -p "synth_ecp5 -top sdram_controller -json $out/sdram_controller.json" \
-    -p "tee -q -o $out/sdram_controller.stat.txt stat"
+yosys -q -l "$out/$unit.synth.log" \
+    -p "read_slang $files --top $unit" \
+    -p "synth_ecp5 -top $unit -json $out/$unit.json" \
+    -p "tee -q -o $out/$unit.stat.txt stat"
 
 # Place and route out of context
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --seed "$seed" \
     --out-of-context --pre-pack "$out/clocks.py" \
-    --json "$out/sdram_controller.json" \
-    --report "$out/sdram_controller.speed$speed.json" \
-    --log "$out/sdram_controller.speed$speed.log" -q
+    --json "$out/$unit.json" \
+    --report "$out/$unit.speed$speed.json" \
+    --log "$out/$unit.speed$speed.log" -q
 
-# Summary, failing when a figure is missing or the clock misses its target
-python3 - "$out" "$speed" <<'PY'
+# Summary, failing when a figure is missing or a clock misses its target
+python3 - "$out" "$speed" "$unit" <<'PY'
 import json, re, sys
-out, speed = sys.argv[1], sys.argv[2]
+out, speed, unit = sys.argv[1:]
+expected = {"sdram_controller": {"clk": 133.0},
+            "ethernet_core": {"mem_clk": 133.0, "core_clk": 100.0, "eth_tx_clk": 167.0,
+                              "eth_rx_clk[0]": 167.0, "eth_rx_clk[1]": 167.0}}[unit]
 failed = []
-report = json.load(open(f"{out}/sdram_controller.speed{speed}.json"))
-stat = open(f"{out}/sdram_controller.stat.txt").read()
+report = json.load(open(f"{out}/{unit}.speed{speed}.json"))
+stat = open(f"{out}/{unit}.stat.txt").read()
 luts = re.findall(r"(\d+)\s+LUT4\b", stat)
 if not luts:
     sys.exit("synthesis statistics have no LUT4 count")
@@ -51,16 +76,17 @@ for cell in ("TRELLIS_FF", "DP16KD"):
     if cell not in used:
         sys.exit(f"no {cell} in utilization")
 clocks = report["fmax"]
-if set(clocks) != {"clk"}:
-    sys.exit(f"timing report has clocks {sorted(clocks)}, expected clk alone")
-achieved = clocks["clk"]["achieved"]
-if achieved < 133.0:
-    failed.append(f"clk {achieved:.1f} MHz below 133 MHz")
-print(f"{'unit':18s} {'LUT4':>6s} {'FF':>6s} {'DP16KD':>6s}  fmax (MHz)")
-print(f"{'sdram_controller':18s} {int(luts[-1]):6d} {used['TRELLIS_FF']['used']:6d} {used['DP16KD']['used']:6d}  {achieved:.1f}")
-log = open(f"{out}/lint.log").read()
-if open(f"{out}/lint.rc").read().strip() != "0" or "%Warning" in log or "%Error" in log:
-    failed.append(f"lint: see {out}/lint.log")
+if set(clocks) != set(expected):
+    sys.exit(f"timing report has clocks {sorted(clocks)}, expected {sorted(expected)}")
+print(f"{unit}: {int(luts[-1])} LUT4, {used['TRELLIS_FF']['used']} FF, {used['DP16KD']['used']} DP16KD")
+for name, target in expected.items():
+    achieved = clocks[name]["achieved"]
+    print(f"  {name:14s} {achieved:6.1f} MHz against {target:.0f}")
+    if achieved < target:
+        failed.append(f"{name} {achieved:.1f} MHz below {target:.0f} MHz")
+log = open(f"{out}/{unit}.lint.log").read()
+if open(f"{out}/{unit}.lint.rc").read().strip() != "0" or "%Warning" in log or "%Error" in log:
+    failed.append(f"lint: see {out}/{unit}.lint.log")
 for line in failed:
     print("FAIL " + line)
 if failed:
