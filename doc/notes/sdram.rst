@@ -10,23 +10,23 @@ The part
 
 The specification assumes the SDRAM only by its organisation and four figures. The rest are typed here from the data sheet of a typical 8M x 32 part at the 143 MHz speed grade, ISSI "IS42S32800J 8M x 32 256Mb Synchronous DRAM", and were not read from that data sheet here. Every figure below is an assumption until the customer's part is named.
 
-========  ===========  ==========================================  ========================
-Figure    Value        Meaning                                     Controller (100 MHz)
-========  ===========  ==========================================  ========================
-tRCD      18 ns        ACTIVATE to READ or WRITE                   3 cycles by structure
-tRP       18 ns        precharge to ACTIVATE                       2 cycles
-tRAS      42 ns        ACTIVATE to precharge (max 100 us)          met by at least 3 bursts
-tRC       60 ns        ACTIVATE to ACTIVATE, one bank              6 cycles
-tWR       2 clocks     last write data to precharge                2 cycles
-tRRD      12 ns        ACTIVATE to ACTIVATE, two banks             2 cycles
-tMRD      2 clocks     LOAD MODE to the next command               4 cycles by structure
-tRFC      60 ns        AUTO REFRESH to the next command            7 cycles
-tREFI     7.8 us       average refresh interval (64 ms / 8,192)    750 cycles
-tAC       5.4 ns max   clock to read data valid, CAS latency 3     budget below
-tOH       2.5 ns min   read data hold after the next clock         budget below
-tIS, tIH  1.5, 0.8 ns  input setup and hold (command, address, DQ) budget below
-tLZ, tHZ  1.0, 5.4 ns  data bus driven after, released by          budget below
-========  ===========  ==========================================  ========================
+========  ===========  ===========================================  ========================
+Figure    Value        Meaning                                      Controller (100 MHz)
+========  ===========  ===========================================  ========================
+tRCD      18 ns        ACTIVATE to READ or WRITE                    3 cycles by structure
+tRP       18 ns        precharge to ACTIVATE                        2 cycles
+tRAS      42 ns        ACTIVATE to precharge (max 100 us)           met by at least 3 bursts
+tRC       60 ns        ACTIVATE to ACTIVATE, one bank               6 cycles
+tWR       2 clocks     last write data to precharge                 2 cycles
+tRRD      12 ns        ACTIVATE to ACTIVATE, two banks              2 cycles
+tMRD      2 clocks     LOAD MODE to the next command                4 cycles by structure
+tRFC      60 ns        AUTO REFRESH to the next command             7 cycles
+tREFI     7.8 us       average refresh interval (64 ms / 8,192)     750 cycles
+tAC       5.4 ns max   clock to read data valid, CAS latency 3      budget below
+tOH       2.5 ns min   read data hold after the next clock          budget below
+tIS, tIH  1.5, 0.8 ns  input setup and hold (command, address, DQ)  budget below
+tLZ, tHZ  1.0, 5.4 ns  data bus driven after, released by           budget below
+========  ===========  ===========================================  ========================
 
 tRCD, tRP, tRC and tREFI are the specification's figures. tRFC is taken as tRC and given one spare cycle, because parts of this density ask for 60 to 70 ns.
 
@@ -119,19 +119,14 @@ Timing budget
 
 nextpnr does not time the paths to and from the pins, so the interface rests on the figures below. The I/O register, pad and board figures are assumptions typical of LVCMOS33 I/O registers on a primary clock, and must be replaced by measured or data-sheet figures when the board exists. Times are taken from the ``mem_clk`` edge at the I/O registers.
 
-=======================================  ==================  =========
-Figure                                   Value               Status
-=======================================  ==================  =========
-output register to pin, every SDRAM      3.0 to 4.5 ns       assumed
-output and the clock pin
-skew of the clock pin to any other       0.6 ns              assumed
-output, board included
-board round trip, clock out and data     0.6 to 1.2 ns       assumed
-back
-input register window at the pin        data stable from    assumed
-                                         1.8 to 0.6 ns
-                                         before the edge
-=======================================  ==================  =========
+============================================================  =============================  =======
+Figure                                                        Value                          Status
+============================================================  =============================  =======
+output register to pin, every SDRAM output and the clock pin  3.0 to 4.5 ns                  assumed
+skew of the clock pin to any other output, board included     0.6 ns                         assumed
+board round trip, clock out and data back                     0.6 to 1.2 ns                  assumed
+data stable at the pin for the input register                 1.8 to 0.6 ns before the edge  assumed
+============================================================  =============================  =======
 
 The input window follows from an input buffer of 0.8 to 1.6 ns and 0.2 ns of register setup and of hold. Let the SDRAM clock pin rise ``p`` after the ``mem_clk`` edge that launches a command, and let ``T`` = 10 ns.
 
