@@ -107,7 +107,7 @@ Transmitter
 
 The delineator writes a frame without its FCS, one word per ``wr_valid``. At ``wr_first`` the transmitter takes the frame only if its FIFO has at least 500 words (2,000 bytes) free behind the last committed frame, the FIFO's reset handshake is not running, and no earlier frame is still open. Otherwise the frame is dropped whole and counted once at 0x0380 + 32 ``k`` + 25. A frame that is still open when the next ``wr_first`` arrives is discarded with the new one, and only the new one is counted.
 
-Each word is stored with its frame's end flag and ``wr_last_bytes``. At ``wr_last`` a frame with ``wr_good`` = 1 is committed and one with ``wr_good`` = 0 is rewound without a count, since the delineator counts it. A taken frame that could not store every word, which needs more than 500 words, or that met the reset handshake, is dropped at ``wr_last`` and counted at + 25.
+Each word is stored with its frame's end flag and ``wr_last_bytes``. At ``wr_last`` a frame with ``wr_good`` = 1 is committed and one with ``wr_good`` = 0 is rewound without a count, since the delineator counts it. A taken frame of 500 words or more (over 1,996 bytes, so over 2,000 with its FCS), or one that met the reset handshake, is dropped at ``wr_last`` and counted at + 25.
 
 The transmit side starts a frame only once it is committed, so the whole frame is in the FIFO. It sends, with TX_EN high and TX_ER low throughout:
 
@@ -211,11 +211,11 @@ Implementation
 Unit                 LUT4  DPR16X4  FF   DP16KD  Fmax (MHz)
 ===================  ====  =======  ===  ======  ====================
 ``mac_receiver``     711   4        998  4       rx 173.0, core 136.7
-``mac_transmitter``  467   3        518  2       tx 189.3, core 114.9
+``mac_transmitter``  454   3        528  2       tx 196.9, core 121.3
 ``mdio_master``      50    0        115  0       core 283.6
 ===================  ====  =======  ===  ======  ====================
 
-Both ports and the MDIO master take 2,406 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
+Both ports and the MDIO master take 2,380 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
 
 Decisions taken here
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +232,6 @@ Known limits
 
 - After an ``rx_clk`` reset the receive FIFO stays in its handshake until the queue unit has taken every committed frame. A queue unit that stops reading meanwhile keeps the port refusing frames.
 - A report in a report FIFO when either of its domains resets is lost, and so is a report that meets a full report FIFO. A frame sent just before an ``eth_tx_clk`` reset whose report is still in flight is therefore counted neither as sent nor as lost.
-- The receiver's ``rx_clk`` margin is 3.6% over the 167 MHz target on its worst seed. The units have not been timed inside the full design or on grade 7.
+- The receiver's ``rx_clk`` margin is 3.6% over the 167 MHz target on its worst seed, and the transmitter's ``tx_clk`` margin 0.6% on seed 3, where the staging register after the block RAM was placed 19 rows from it. The units have not been timed inside the full design or on grade 7.
 - The RGMII budget rests on assumed figures, and the delay taps are the packer's nominal values.
 - The MDIO figures hold at 75 MHz. The out-of-context runs at 100 MHz would give 3.1 MHz on MDC.

@@ -34,12 +34,24 @@ module mac_transmitter #(
   logic [DEPTH_WORDS_LOG2:0] free_words;
   logic [DEPTH_WORDS_LOG2:0] wr_lost_frames;
   logic taking, accept, belongs, dropped, dropped_late;
+  logic [8:0] word_count;                         // words of the open frame before this one
+  logic too_long, too_long_now;                   // 500 words or more, beyond 2,000 bytes with FCS
 
   // A frame that is still open when the next wr_first arrives is discarded with the new one,
   // which is counted, so a frame never starts in the cycle of another frame's rewind.
   assign accept = wr_first & ~taking & ~wr_hold & (free_words >= FRAME_WORDS);
   assign belongs = wr_valid & (wr_first ? accept : taking);
   assign dropped = wr_valid & ((wr_first & ~accept) | (wr_last & wr_good & belongs & ~wr_committed));
+  assign too_long_now = ~wr_first & (too_long | word_count == 9'd499);
+
+  always_ff @(posedge core_clk)
+    if (wr_valid & wr_first) begin
+      word_count <= 9'd1;
+      too_long <= 1'b0;
+    end else if (belongs) begin
+      word_count <= word_count + 1'b1;
+      if (too_long_now) too_long <= 1'b1;
+    end
 
   always_ff @(posedge core_clk)
     if (core_rst) taking <= 1'b0;
@@ -62,9 +74,9 @@ module mac_transmitter #(
     .wr_start(1'b0),
     .wr_valid(belongs),
     .wr_data({wr_last, wr_last_bytes, wr_data}),
-    .wr_commit(belongs & wr_last & wr_good),
+    .wr_commit(belongs & wr_last & wr_good & ~too_long_now),
     .wr_head('0),
-    .wr_rewind((belongs & wr_last & ~wr_good) | (wr_valid & wr_first & taking)),
+    .wr_rewind((belongs & wr_last & (~wr_good | too_long_now)) | (wr_valid & wr_first & taking)),
     .wr_overflow(unused_overflow),
     .wr_committed,
     .wr_lost_valid,

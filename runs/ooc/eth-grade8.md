@@ -33,6 +33,13 @@ Seeds 2 and 3 then missed `rx_clk` at 159.9 and 151.8 MHz, with the flow exiting
 
 Naming the unused FIFO outputs so that plain `-Wall` is clean changed the netlist slightly, and seed 2 then missed `rx_clk` at 165.0 MHz (from `fcs_good` through the commit into the committed pointer). Registering the commit decision moved the miss to seed 1 at 157.7 MHz (from the committed pointer through the free-space subtraction into the head-room test at the start of a frame), and an equality test for that moved it to the transmitter on seed 3 at 160.1 MHz (the state decode through the last-byte test into the state register). The transmitter now decides a cycle ahead whether the next byte ends the frame.
 
+A word counter that drops frames of 500 words or more was added last. Its placement change alone took the transmitter's seed 3 from 194.7 to 168.0 MHz, on a path that is only the block RAM output (4.26 ns) and the route to the staging register 19 rows away:
+
+```
+Info:   clk-to-q  4.26  4.26 Source fifo.memory.0.0.DOB10
+Info:    routing  1.69  5.95 Net rd_word[10] (31,22) -> (31,3)
+```
+
 ## Result
 
 At the commit of this record, four seeds meet every clock:
@@ -40,16 +47,16 @@ At the commit of this record, four seeds meet every clock:
 | Unit | LUT4 | DPR16X4 | FF | DP16KD | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
 |---|---|---|---|---|---|---|---|---|
 | mac_receiver | 711 | 4 | 998 | 4 | rx 173.0, core 136.7 | rx 180.4, core 139.9 | rx 174.4, core 142.3 | rx 182.8, core 134.6 |
-| mac_transmitter | 467 | 3 | 518 | 2 | tx 189.3, core 114.9 | tx 194.6, core 116.7 | tx 194.7, core 120.7 | tx 197.0, core 124.0 |
+| mac_transmitter | 454 | 3 | 528 | 2 | tx 196.9, core 121.3 | tx 180.4, core 125.6 | tx 168.0, core 120.0 | tx 198.3, core 114.2 |
 | mdio_master | 50 | 0 | 115 | 0 | core 283.6 | core 251.5 | core 283.0 | core 246.1 |
 
-Both ports and the MDIO master take 2,406 LUT4, 14 DPR16X4 and 12 DP16KD against the plan's 4,000 LUTs and 12 block RAMs. The worst cross-domain register path is 1.16 ns.
+Both ports and the MDIO master take 2,380 LUT4, 14 DPR16X4 and 12 DP16KD against the plan's 4,000 LUTs and 12 block RAMs. The worst cross-domain register path is 1.16 ns.
 
 | Clock | First run | Last run (worst seed) |
 |---|---|---|
 | rx_clk | 103.6 | 173.0 |
-| tx_clk | 101.7 | 189.3 |
-| core_clk (transmitter) | 90.6 | 114.9 |
+| tx_clk | 101.7 | 168.0 |
+| core_clk (transmitter) | 90.6 | 114.2 |
 
 ## Checks seen to fail
 
@@ -58,4 +65,4 @@ Both ports and the MDIO master take 2,406 LUT4, 14 DPR16X4 and 12 DP16KD against
 
 ## Not run
 
-Grade 7, the units inside the full design and any I/O timing were not run. The `rx_clk` margin is 3.6% over the target on its worst seed, and placement moved it by up to 15 MHz between seeds, so the full design may take it back.
+Grade 7, the units inside the full design and any I/O timing were not run. The `rx_clk` margin is 3.6% and the `tx_clk` margin 0.6% over the target on the worst seed, and placement moves both by up to 30 MHz between seeds, so the full design may take them back. The block RAM output register (REGMODE) is not used.
