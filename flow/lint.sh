@@ -29,6 +29,9 @@ lint demapper $common rtl/circuit/*.sv
 lint profile_table $common rtl/circuit/*.sv
 lint host_unit $common rtl/circuit/circuit_ram.sv rtl/host/*.sv
 lint queue_unit $common rtl/queue/queue_pkg.sv $(ls rtl/queue/*.sv | grep -v queue_pkg)
+lint mac_receiver $common rtl/eth/eth_pkg.sv rtl/eth/frame_fifo.sv rtl/eth/mac_receiver.sv
+lint mac_transmitter $common rtl/eth/eth_pkg.sv rtl/eth/frame_fifo.sv rtl/eth/mac_transmitter.sv
+lint mdio_master rtl/common/sync_bits.sv rtl/eth/mdio_master.sv
 lint framer_bank rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv \
     rtl/framer/framer_bank.sv
 lint circuit_core rtl/framer/framer_pkg.sv rtl/recovery/recovery_pkg.sv $common $(ls rtl/recovery/*.sv | grep -v recovery_pkg) rtl/link/*.sv \

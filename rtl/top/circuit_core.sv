@@ -44,6 +44,14 @@ module circuit_core
   input  logic [7:0][11:0] ring_used,
   input  logic        queue_drop_event,
 
+  // ETHERNET BYTES OF THE RADIO FRAME
+  input  logic        eth_valid,              // GFP word stream into the mapper
+  output logic        eth_ready,
+  input  logic [31:0] eth_data,
+  output logic        eth_in_valid,           // bytes from the demapper, left-aligned
+  output logic [31:0] eth_in_data,
+  output logic [2:0]  eth_in_count,
+
   // ETHERNET COUNTER STREAMS, CHANNELS 3 TO 6
   input  logic [3:0]        eth_count_valid,
   output logic [3:0]        eth_count_ready,
@@ -96,7 +104,7 @@ module circuit_core
     .unu_mask, .uack_mask, .mism_mask, .rdi, .link_up,
     .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
     .table_ready, .payload_bytes, .list_crc,
-    .eth_valid(1'b1), .eth_ready(), .eth_data(downpour_pkg::GFP_IDLE),
+    .eth_valid, .eth_ready, .eth_data,
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
     .late_frames, .skipped_frames
   );
@@ -173,7 +181,7 @@ module circuit_core
     .restart(far_restart),
     .far_valid, .far_fc(), .far_cur, .far_nxt, .far_ann, .far_sw(), .far_lidx,
     .far_rdi(), .far_link(), .far_lcrc, .far_unu, .far_uack, .far_mism,
-    .eth_valid(), .eth_data(), .eth_count(),
+    .eth_valid(eth_in_valid), .eth_data(eth_in_data), .eth_count(eth_in_count),
     .hcrc_errors, .length_mismatches, .dropped_frames, .container_errors(), .fill_events(), .error_words(),
     .restarts(), .container_error, .fill_event
   );

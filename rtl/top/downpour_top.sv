@@ -63,7 +63,7 @@ module downpour_top (
     logic mdm_tx_bit_clk, mdm_tx_forward_clk, mdm_tx_word_clk, mdm_rx_bit_clk, mdm_rx_word_clk;
     logic core_reset, mem_reset, eth_tx_reset, eth0_rx_reset, eth1_rx_reset, mdm_tx_reset, mdm_rx_reset;
     logic mdm_tx_phy_reset, mdm_rx_phy_reset;
-    logic pll_a_locked, pll_b_locked, mdm_rx_clock_lost;
+    logic pll_a_locked, pll_b_locked;
     logic [6:0] soft_reset;
 
     clock_reset clocks (
@@ -72,7 +72,7 @@ module downpour_top (
         .mdm_tx_bit_clk, .mdm_tx_forward_clk, .mdm_tx_word_clk, .mdm_rx_bit_clk, .mdm_rx_word_clk,
         .core_reset, .mem_reset, .eth_tx_reset, .eth0_rx_reset, .eth1_rx_reset, .mdm_tx_reset, .mdm_rx_reset,
         .mdm_tx_phy_reset, .mdm_rx_phy_reset,
-        .pll_a_locked, .pll_b_locked, .mdm_rx_clock_lost
+        .pll_a_locked, .pll_b_locked, .mdm_rx_clock_lost()
     );
 
     // SDRAM
@@ -82,13 +82,6 @@ module downpour_top (
     logic [3:0] sdram_dqm_next;
     logic [31:0] sdram_dq_out, sdram_dq_in;
     logic sdram_dq_enable;
-
-    queue_stub queues (
-        .mem_clk, .mem_reset, .dq_in(sdram_dq_in),
-        .cke(sdram_cke_next), .cs_n(sdram_cs_n_next), .ras_n(sdram_ras_n_next), .cas_n(sdram_cas_n_next),
-        .we_n(sdram_we_n_next), .address(sdram_address_next), .bank(sdram_bank_next), .dqm(sdram_dqm_next),
-        .dq_out(sdram_dq_out), .dq_enable(sdram_dq_enable)
-    );
 
     sdram_pads sdram (
         .mem_clk, .sdram_clk_shifted,
@@ -115,14 +108,40 @@ module downpour_top (
         .txc(eth1_txc), .tx_ctl(eth1_tx_ctl), .txd(eth1_txd), .rx_ctl(eth1_rx_ctl), .rxd(eth1_rxd)
     );
 
-    mac_stub mac0 (
-        .eth_tx_clk, .eth_tx_reset, .tx_data(eth0_tx_data), .tx_control(eth0_tx_control),
-        .rx_clk(eth0_rx_clk), .rx_reset(eth0_rx_reset), .rx_data(eth0_rx_data), .rx_control(eth0_rx_control)
-    );
+    // ETHERNET PATH
+    logic mdio_out, mdio_enable;
+    logic [1:0] phy_reset_n;
+    logic eth_valid, eth_ready, eth_in_valid;
+    logic [31:0] eth_data, eth_in_data;
+    logic [2:0] eth_in_count;
+    logic [1:0][2:0] default_class;
+    logic [23:0] pcp_map;
+    logic [191:0] dscp_map;
+    logic [7:0][5:0] class_threshold;
+    logic mdio_command_valid, mdio_command_write, mdio_busy;
+    logic [4:0] mdio_command_phy, mdio_command_register;
+    logic [15:0] mdio_command_data, mdio_read_data;
+    logic [14:0] total_slots;
+    logic rings_ready, queue_drop_event;
+    logic [7:0][11:0] ring_used;
+    logic [3:0] eth_count_valid, eth_count_ready;
+    logic [3:0][8:0] eth_count_index;
+    logic [3:0][15:0] eth_count_amount;
 
-    mac_stub mac1 (
-        .eth_tx_clk, .eth_tx_reset, .tx_data(eth1_tx_data), .tx_control(eth1_tx_control),
-        .rx_clk(eth1_rx_clk), .rx_reset(eth1_rx_reset), .rx_data(eth1_rx_data), .rx_control(eth1_rx_control)
+    ethernet_core ethernet (
+        .core_clk, .core_reset, .mem_clk, .mem_reset, .eth_tx_clk, .eth_tx_reset,
+        .eth_rx_clk({eth1_rx_clk, eth0_rx_clk}), .eth_rx_reset({eth1_rx_reset, eth0_rx_reset}),
+        .tx_data({eth1_tx_data, eth0_tx_data}), .tx_control({eth1_tx_control, eth0_tx_control}),
+        .rx_data({eth1_rx_data, eth0_rx_data}), .rx_control({eth1_rx_control, eth0_rx_control}),
+        .cke(sdram_cke_next), .cs_n(sdram_cs_n_next), .ras_n(sdram_ras_n_next), .cas_n(sdram_cas_n_next),
+        .we_n(sdram_we_n_next), .address(sdram_address_next), .bank(sdram_bank_next), .dqm(sdram_dqm_next),
+        .dq_out(sdram_dq_out), .dq_enable(sdram_dq_enable), .dq_in(sdram_dq_in),
+        .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio),
+        .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
+        .default_class, .pcp_map, .dscp_map, .class_threshold,
+        .mdio_command_valid, .mdio_command_write, .mdio_command_phy, .mdio_command_register, .mdio_command_data,
+        .mdio_busy, .mdio_read_data, .total_slots, .rings_ready, .ring_used, .queue_drop_event,
+        .eth_count_valid, .eth_count_ready, .eth_count_index, .eth_count_amount
     );
 
     // MODEM LINK
@@ -148,17 +167,12 @@ module downpour_top (
         .line_rclk, .line_rdata, .line_tclk, .line_tdata,
         .tx_lane_bits(mdm_tx_lane_bits), .rx_lane_bits(mdm_rx_lane_bits),
         .spi_sck(host_sck), .spi_cs_n(host_cs_n), .spi_mosi(host_mosi), .spi_miso, .spi_miso_enable,
-        .irq_n(host_irq_n), .soft_reset
-    );
-
-    // PHY MANAGEMENT
-    // The MACs are not built yet, so the PHYs stay in reset and MDIO stays released.
-    logic mdio_out, mdio_enable;
-    logic [1:0] phy_reset_n;
-
-    management_stub management (
-        .core_clk, .core_reset, .mdc(eth_mdc), .mdio_out, .mdio_enable, .mdio_in(eth_mdio), .phy_reset_n,
-        .pll_a_locked, .pll_b_locked, .mdm_rx_clock_lost
+        .irq_n(host_irq_n), .soft_reset, .pll_locked({pll_b_locked, pll_a_locked}),
+        .default_class, .pcp_map, .dscp_map, .class_threshold,
+        .mdio_command_valid, .mdio_command_write, .mdio_command_phy, .mdio_command_register, .mdio_command_data,
+        .mdio_busy, .mdio_read_data, .phy_reset_n, .total_slots, .rings_ready, .ring_used, .queue_drop_event,
+        .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
+        .eth_count_valid, .eth_count_ready, .eth_count_index, .eth_count_amount
     );
 
     // MISO is released straight from the CS_n pin, so it never waits on a core_clk cycle.
