@@ -168,7 +168,7 @@ A read waits behind at most the two commands the controller holds and the three 
 Implementation
 --------------
 
-``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where both receive clocks miss their third of margin (148.5 and 157.3 MHz against 167) and ``mem_clk`` reaches 151.8 MHz.
+``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where the receive clocks miss their third of margin on both seeds run (148.5 to 167.1 MHz against 167) and ``mem_clk`` reaches 145.5 to 151.8 MHz.
 
 =====  ====  ===  ======  ===========
 Seed   LUT4  FF   DP16KD  Fmax (MHz)
