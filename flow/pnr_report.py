@@ -7,14 +7,16 @@ import sys
 
 # Units by instance path in the flat netlist; a cell belongs to the first prefix its name starts with.
 UNITS = [
-    ("Line ingress, 16 ports (framers not built)", ["core.map.port["], 7200, 0),
+    ("E1/DS1 framers, with the 16 line ingress ports", ["core.framers.", "core.map.port["], 7200, 0),
     ("Mapper and demapper with profile tables", ["core.map.", "core.table_unit.", "core.demap."], 7000, 12),
     ("Elastic buffers with clock recovery", ["core.recovery."], 17600, 64),
-    ("Gigabit MACs over RGMII (stubs)", ["mac0.", "mac1.", "eth0_pads.", "eth1_pads."], 4000, 12),
-    ("Classifier, queues, SDRAM controller (stubs)", ["queues.", "sdram."], 4800, 24),
+    ("Gigabit MACs over RGMII", ["ethernet.receive[", "ethernet.transmit[", "ethernet.management.", "eth0_pads.",
+                                "eth1_pads."], 4000, 12),
+    ("Classifier, queues, SDRAM controller", ["ethernet.", "sdram."], 4800, 24),
     ("Modem link, both directions", ["core.link_tx.", "core.link_rx.", "core.control.", "modem_tx.", "modem_rx."],
      2400, 8),
-    ("Host bus, counters, handshake", ["core.host."], 2600, 4),
+    ("Host bus, counters, handshake", ["core.host.", "core.recovery_events.", "core.frame_events.",
+                                       "core.control_events.", "core.link_counts."], 2600, 4),
     ("Clocking, resets and glue", [""], 0, 0),
 ]
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 0}
