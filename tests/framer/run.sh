@@ -1,0 +1,73 @@
+#!/bin/bash
+# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | planted [NAME...]]
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+build=build/framer_tests
+mode=${1:-short}
+[ $# -gt 0 ] && shift
+only=" $* "
+mkdir -p "$build"
+results=$build/results-$mode.txt
+: > "$results"
+
+rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv
+     rtl/framer/framer_bank.sv"
+bench="tests/models/framed_line.sv tests/framer/tb_framer.sv"
+
+# Planted faults: name, file, sed expression, split by '#'. Each must make the short run fail.
+planted="crc4_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[3\] ^ data) next = next ^ 6'b000011;/if (crc[3] ^ data) next = next ^ 6'b000101;/
+crc6_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[5\] ^ data) next = next ^ 6'b000011;/if (crc[5] ^ data) next = next ^ 6'b000101;/
+los_254_zeros#rtl/framer/framer_decode.sv#s/run_length = ds1 ? 8'd175 : 8'd255;/run_length = ds1 ? 8'd175 : 8'd254;/
+ais_window_256#rtl/framer/framer_decode.sv#s/ais_last = ds1 ? 12'd3087 : 12'd511;/ais_last = ds1 ? 12'd3087 : 12'd255;/
+rai_third_word#rtl/framer/framer_decode.sv#s/facts.rai_fourth = state.rai_run == 8'd3;/facts.rai_fourth = state.rai_run == 8'd2;/
+fas_loss_second_word#rtl/framer/framer_decode.sv#s/facts.fas_loss = facts.fas_bit \&\& !facts.fas_ok \&\& state.hits == 5'd2;/facts.fas_loss = facts.fas_bit \&\& !facts.fas_ok \&\& state.hits == 5'd1;/
+ebits_dropped#rtl/framer/framer_monitor.sv#s/far_end_error = facts.e_frame \&\& !line_bit;/far_end_error = 1'b0;/
+always_armed#rtl/framer/framer_monitor.sv#s/if (s.align == ALIGNED) s.armed = 1'b1;/s.armed = 1'b1;/
+second_needs_alarm_at_close#rtl/framer/framer_monitor.sv#s/s.second_due = s.second_due || s.alarm_seen;/s.second_due = s.second_due || (s.alarm_seen \&\& alarm);/
+sf_yellow_254#rtl/framer/framer_pkg.sv#s/SF_YELLOW_RUN = 8'd255;/SF_YELLOW_RUN = 8'd254;/
+esf_yellow_240#rtl/framer/framer_pkg.sv#s/ESF_YELLOW_RUN = 8'd241;/ESF_YELLOW_RUN = 8'd240;/
+source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/"
+
+top=tb_framer
+includes=-Itests/framer
+export build rtl bench top includes
+. tests/framer/bench_runner.sh
+need_tools verilator timeout
+need_files $rtl $bench tests/framer/framer_scenarios.svh
+
+if [ "$mode" = short ] || [ "$mode" = long ]; then
+  start=$SECONDS
+  if ! verilate $build $rtl $bench; then
+    echo "FAIL not built, see $build/build.log" | tee -a "$results"
+    grep -m 5 '%Error' $build/build.log
+    exit 1
+  fi
+  built=$SECONDS
+  args=""
+  limit=600
+  if [ "$mode" = long ]; then
+    args=+long
+    limit=3600
+  fi
+  timeout $limit $build/obj/Vtb_framer $args > $build/$mode.log 2>&1
+  status=$?
+  grep -E '^(FAIL|summary)' $build/$mode.log | head -40
+  if [ $status -eq 124 ]; then
+    echo "FAIL tb_framer $mode: timed out after $limit s" | tee -a "$results"
+  elif [ $status -ne 0 ] || ! grep -q '^PASS tb_framer' $build/$mode.log || grep -q '^FAIL' $build/$mode.log; then
+    echo "FAIL tb_framer $mode: see $build/$mode.log" | tee -a "$results"
+  else
+    echo "PASS tb_framer $mode (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
+  fi
+elif [ "$mode" = planted ]; then
+  echo "$planted" | while IFS='#' read -r name target expression; do
+    if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then continue; fi
+    printf 'plant_fault %q %q %q\n' "$name" "$target" "$expression"
+  done | xargs -d '\n' -P "${JOBS:-6}" -I{} bash -c '{}' | tee -a "$results"
+else
+  echo "FAIL unknown mode $mode" | tee -a "$results"
+fi
+
+tally

@@ -1,0 +1,405 @@
+// Framer bank testbench: sixteen framed lines with planted faults against the sink model and the rules.
+module tb_framer;
+  import framed_line_pkg::*;
+
+  localparam int CIRCUITS = 16;
+  localparam int TICK_CYCLES = 200_000;        // a short "second" for the alarm second counts
+
+  logic clk = 0, rst = 1;
+  always #6.667 clk = !clk;
+
+  // LANE CONTROLS
+  logic [15:0] ds1 = '0, multiframe = '0, ones = '0;
+  logic [15:0] send_ais = '0, send_zeros = '0, send_rai = '0, stop_clock = '0;
+  logic [15:0] plant_valid = '0, los = '0, sending_ais = '0;
+  plant_t      plant_kind [CIRCUITS];
+  logic [15:0] plant_count [CIRCUITS];
+
+  // LANE OBSERVATIONS
+  logic [15:0] line_valid, line_bit, tclk, tdata;
+  longint      index [CIRCUITS];
+  int          frame [CIRCUITS], position [CIRCUITS];
+  int          planted_framing [CIRCUITS], planted_crc [CIRCUITS], planted_ebits [CIRCUITS];
+  longint      planted_at [CIRCUITS];
+  logic [4:0]  sink_status [CIRCUITS];
+  longint      sink_bits [CIRCUITS];
+  int          sink_framing [CIRCUITS], sink_crc [CIRCUITS], sink_ebits [CIRCUITS];
+  int          sink_payload [CIRCUITS], sink_moves [CIRCUITS];
+
+  for (genvar c = 0; c < CIRCUITS; c++) begin : lane
+    localparam real PPM = (c % 4 == 3) ? 50.0 : (c % 4 == 1) ? -50.0 : (c % 4 == 2) ? 32.0 : 0.0;
+    logic rclk, rdata, bit_valid, bit_value;
+
+    framed_source #(.OFFSET_PPM(PPM), .SEED(c + 1)) source (
+      .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]),
+      .send_ais(send_ais[c]), .send_zeros(send_zeros[c]), .send_rai(send_rai[c]), .stop_clock(stop_clock[c]),
+      .plant_valid(plant_valid[c]), .plant_kind(plant_kind[c]), .plant_count(plant_count[c]),
+      .rclk, .rdata, .bit_valid, .bit_value, .index(index[c]), .frame(frame[c]), .position(position[c]),
+      .planted_framing(planted_framing[c]), .planted_crc(planted_crc[c]), .planted_ebits(planted_ebits[c]),
+      .planted_at(planted_at[c]));
+
+    framer_sink sink (
+      .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]), .tclk(rclk), .tdata(rdata),
+      .status(sink_status[c]), .bits(sink_bits[c]), .framing_errors(sink_framing[c]), .crc_errors(sink_crc[c]),
+      .ebit_errors(sink_ebits[c]), .payload_errors(sink_payload[c]), .moves(sink_moves[c]));
+
+    assign line_valid[c] = bit_valid;
+    assign line_bit[c] = bit_value;
+    assign tclk[c] = rclk;
+    assign tdata[c] = rdata;
+  end
+
+  // UNIT
+  logic             second_tick = 0;
+  logic [15:0][4:0] line_status, egress_status;
+  logic [15:0]      alarm_change, service_fault;
+  logic             count_valid, count_ready = 1;
+  logic [8:0]       count_index;
+  logic [15:0]      count_amount;
+
+  framer_bank dut (
+    .clk, .rst, .mode(ds1), .framing(multiframe), .line_valid, .line_bit, .los, .tclk, .tdata,
+    .sending_ais, .second_tick, .line_status, .egress_status, .alarm_change, .service_fault,
+    .count_valid, .count_ready, .count_index, .count_amount);
+
+  // CHECKS
+  int failures = 0, checks = 0;
+  bit long_run = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("FAIL %s (cycle %0d)", text, cycle);
+  endfunction
+
+  function automatic void check(bit good, string text);
+    checks++;
+    if (!good) fail(text);
+  endfunction
+
+  // Per-cycle checks build their message only when they fail.
+  longint cycle_checks = 0;
+
+  // COUNTER STREAM
+  // count_ready drops in one cycle of four and for 400 cycles every 50,000, inside the bank's limit.
+  longint counted [512];
+  int     offers_lost = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (count_valid && count_ready) counted[count_index] += count_amount;
+    count_ready <= !rst && ($urandom_range(0, 3) != 0) && (cycle % 50_000 >= 400);
+  end
+
+  initial foreach (counted[i]) counted[i] = 0;
+
+  function automatic longint counter(int c, int offset);
+    return counted[8 * c + offset];
+  endfunction
+
+  // SECOND TICKS AND ALARM SECONDS
+  // An interval between ticks surely counts when an alarm is shown more than 40 cycles after its
+  // tick, and may count when one is shown up to 40 cycles after the next tick, since a monitor
+  // closes its second at its first visit after the tick.
+  longint ticks = 0;
+  bit     line_sure [CIRCUITS], line_maybe [CIRCUITS], egress_sure [CIRCUITS], egress_maybe [CIRCUITS];
+  bit     line_tail [CIRCUITS], egress_tail [CIRCUITS];
+  int     seconds_low [2][CIRCUITS], seconds_high [2][CIRCUITS];
+  longint since_tick = 0;
+
+  initial foreach (seconds_low[k, c]) begin
+    seconds_low[k][c] = 0;
+    seconds_high[k][c] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) since_tick <= 0;
+    else begin
+      since_tick <= (since_tick == TICK_CYCLES - 1) ? 0 : since_tick + 1;
+      second_tick <= since_tick == TICK_CYCLES - 1;
+    end
+    for (int c = 0; c < CIRCUITS; c++) begin
+      bit line_alarm, egress_alarm;
+      line_alarm = |line_status[c][3:0];
+      egress_alarm = |egress_status[c][3:0];
+      if (second_tick) begin
+        line_tail[c] = 0;
+        egress_tail[c] = 0;
+      end
+      if (since_tick > 40) begin
+        line_sure[c] |= line_alarm;
+        egress_sure[c] |= egress_alarm;
+      end
+      if (since_tick <= 40 && ticks > 0) begin
+        line_tail[c] |= line_alarm;
+        egress_tail[c] |= egress_alarm;
+      end
+      line_maybe[c] |= line_alarm;
+      egress_maybe[c] |= egress_alarm;
+      if (since_tick == 40 && ticks > 0) begin
+        seconds_low[0][c] += line_sure[c];
+        seconds_high[0][c] += line_maybe[c] | line_tail[c];
+        seconds_low[1][c] += egress_sure[c];
+        seconds_high[1][c] += egress_maybe[c] | egress_tail[c];
+        line_sure[c] = 0;
+        egress_sure[c] = 0;
+        line_maybe[c] = line_tail[c];
+        egress_maybe[c] = egress_tail[c];
+      end
+    end
+    if (second_tick) ticks <= ticks + 1;
+  end
+
+  // STATUS EDGES
+  // Each change is stamped with the lane's bit index. The unit shows a change 5 to 36 cycles after
+  // the bit that decides it, so its stamp is that bit's index or the next.
+  longint line_at [CIRCUITS][5], egress_at [CIRCUITS][5], sink_at [CIRCUITS][5];
+  logic [4:0] line_last [CIRCUITS], egress_last [CIRCUITS], sink_last [CIRCUITS];
+  int     faults [CIRCUITS], changes [CIRCUITS];
+  bit     armed [CIRCUITS];
+  logic [15:0] ais_last = '0, mode_last = '0, framing_last = '0;
+  int     trace = -1;
+
+  initial void'($value$plusargs("trace=%d", trace));
+
+  initial foreach (faults[c]) begin
+    faults[c] = 0;
+    changes[c] = 0;
+    armed[c] = 0;
+  end
+
+  // A service fault is due in the cycle an armed egress monitor shows a newly declared LOS, loss of
+  // frame, AIS or RAI while sending_ais is low. The monitor is armed from its first alignment after
+  // reset or after a restart, which sending_ais falling or a new mode or framing gives.
+  always @(posedge clk) begin
+    for (int c = 0; c < CIRCUITS; c++) begin
+      logic [4:0] rising;
+      bit due;
+      for (int k = 0; k < 5; k++) begin
+        if (line_status[c][k] != line_last[c][k]) line_at[c][k] = index[c];
+        if (egress_status[c][k] != egress_last[c][k]) egress_at[c][k] = index[c];
+        if (sink_status[c][k] != sink_last[c][k]) sink_at[c][k] = index[c];
+      end
+      if (c == trace && (line_status[c] != line_last[c] || egress_status[c] != egress_last[c] || sink_status[c] != sink_last[c]))
+        $display("trace circuit %0d bit %0d cycle %0d: line %b egress %b sink %b", c, index[c], cycle, line_status[c],
+                 egress_status[c], sink_status[c]);
+      rising = egress_status[c] & ~egress_last[c];
+      due = armed[c] && !sending_ais[c] && |rising[3:0];
+      if (!rst) begin
+        cycle_checks += 2;
+        if (alarm_change[c] != (line_status[c] != line_last[c] || egress_status[c] != egress_last[c]))
+          fail($sformatf("circuit %0d: alarm_change %b, line status %b to %b, egress %b to %b", c, alarm_change[c],
+                         line_last[c], line_status[c], egress_last[c], egress_status[c]));
+        if (service_fault[c] != due)
+          fail($sformatf("circuit %0d: service_fault %b, egress status %b to %b, sending AIS %b, armed %b", c,
+                         service_fault[c], egress_last[c], egress_status[c], sending_ais[c], armed[c]));
+        faults[c] += service_fault[c];
+        changes[c] += alarm_change[c];
+      end
+      if ((ais_last[c] && !sending_ais[c]) || ds1[c] != mode_last[c] || multiframe[c] != framing_last[c]) armed[c] = 0;
+      else if (egress_last[c][1] && !egress_status[c][1]) armed[c] = 1;
+      line_last[c] = line_status[c];
+      egress_last[c] = egress_status[c];
+      sink_last[c] = sink_status[c];
+    end
+    ais_last <= sending_ais;
+    mode_last <= ds1;
+    framing_last <= multiframe;
+  end
+
+  // An unknown status or event output fails at once.
+  always @(posedge clk) if (!rst && $isunknown({line_status, egress_status, alarm_change, service_fault, count_valid}))
+    fail("unknown status or event output");
+
+  // SCENARIO HELPERS
+  task automatic wait_bits(int c, longint count);
+    longint target = index[c] + count;
+    while (index[c] < target) @(posedge clk);
+  endtask
+
+  // The next bit to be generated is position 0 of frame 0, so controls set now act from that frame.
+  task automatic wait_multiframe(int c);
+    do @(posedge clk); while (!(position[c] == multiframe_length(c) - 1 && frame[c] == frames_of(c) - 1));
+  endtask
+
+  function automatic int multiframe_length(int c);
+    return frame_bits(ds1[c]);
+  endfunction
+
+  function automatic int frames_of(int c);
+    return multiframe_frames(ds1[c], multiframe[c]);
+  endfunction
+
+  task automatic plant(int c, plant_t kind, int count);
+    @(posedge clk);
+    plant_kind[c] = kind;
+    plant_count[c] = 16'(count);
+    plant_valid[c] = 1;
+    @(posedge clk);
+    plant_valid[c] = 0;
+  endtask
+
+  // Waits up to LIMIT bits for status bit K of the line and egress monitors and of the sink to read
+  // VALUE, and checks that the unit's stamps minus the sink's fall in [LOW, HIGH] bits. [0, 1] is
+  // the same bit or the next. With LINE_ONLY the egress monitor and the sink are not waited for.
+  // Returns the line monitor's stamp.
+  task automatic expect_status(int c, int k, bit value, longint limit, longint low, longint high, string what,
+                               output longint at, input bit line_only = 0);
+    longint start = index[c];
+    string  name = $sformatf("circuit %0d %s", c, what);
+    at = -1;
+    while (index[c] - start < limit && !(line_status[c][k] == value
+           && (line_only || (egress_status[c][k] == value && sink_status[c][k] == value)))) @(posedge clk);
+    repeat (80) @(posedge clk);
+    checks++;
+    if (line_status[c][k] != value || (!line_only && (egress_status[c][k] != value || sink_status[c][k] != value))) begin
+      fail($sformatf("%s: status bit %0d not %0d within %0d bits (line %b, egress %b, sink %b)", name, k, value,
+                     limit, line_status[c], egress_status[c], sink_status[c]));
+      return;
+    end
+    at = line_at[c][k];
+    if (!line_only)
+      check(line_at[c][k] - sink_at[c][k] inside {[low:high]} && egress_at[c][k] - sink_at[c][k] inside {[low:high]},
+            $sformatf("%s: line monitor at bit %0d, egress at %0d, sink at %0d, allowed %0d to %0d", name,
+                      line_at[c][k], egress_at[c][k], sink_at[c][k], low, high));
+    $display("circuit %0d %s: bit %0d, egress %0d (sink %0d)", c, what, line_at[c][k], egress_at[c][k], sink_at[c][k]);
+  endtask
+
+  // A stamp against a time computed from the rules, the deciding bit or the next.
+  function automatic void expect_at(int c, string what, longint at, longint expected);
+    check(at - expected inside {[0:1]}, $sformatf("circuit %0d %s at bit %0d, the rules give %0d", c, what, at, expected));
+  endfunction
+
+  // E1 alignment on a random payload comes after the sink's, since each imitation of the FAS that the
+  // search takes costs it up to two frames. A DS1 monitor may first align on a false phase and lose
+  // it again, so acquisition ends once both monitors have stayed aligned for eight multiframes.
+  int false_alignments [CIRCUITS];
+  int hunting = 0;
+
+  task automatic acquire(int c, longint limit, string what);
+    longint at, fa, start = index[c];
+    if (!ds1[c]) begin
+      expect_status(c, 1, 0, limit, 0, ones[c] ? 1 : 4096, {what, " frame alignment"}, fa);
+      if (multiframe[c])
+        expect_status(c, 4, 1, 64 * 256, 0, line_at[c][1] - sink_at[c][1] + (line_at[c][1] - sink_at[c][1] > 1 ? 4096 : 1),
+                      {what, " multiframe alignment"}, at);
+      if (multiframe[c])
+        check((at - fa) / 256 inside {[27:41]}, $sformatf("circuit %0d %s: multiframe aligned %0d frames after the frame",
+              c, what, (at - fa) / 256));
+      return;
+    end
+    forever begin
+      longint quiet;
+      expect_status(c, 1, 0, limit - (index[c] - start), -limit, limit, {what, " frame alignment"}, at);
+      if (at < 0) return;
+      quiet = index[c];
+      while (index[c] - quiet < 8 * 4632 && !line_status[c][1] && !egress_status[c][1]) @(posedge clk);
+      if (!line_status[c][1] && !egress_status[c][1]) return;
+      false_alignments[c]++;
+      $display("circuit %0d %s: alignment lost again at bit %0d", c, what, index[c]);
+      if (index[c] - start > limit) begin
+        fail($sformatf("circuit %0d %s: no lasting alignment within %0d bits", c, what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // One DS1 lane at a time hunts after the start, so the hunter's bounds hold.
+  task automatic hunt_begin();
+    while (hunting != 0 || !ds1_started) @(posedge clk);
+    hunting = 1;
+  endtask
+
+  task automatic hunt_end();
+    hunting = 0;
+  endtask
+
+  bit ds1_started = 0;
+
+  initial begin
+    foreach (false_alignments[c]) false_alignments[c] = 0;
+    @(negedge rst);
+    while (!ds1_started) begin
+      @(posedge clk);
+      ds1_started = 1;
+      for (int c = 0; c < CIRCUITS; c++) if (ds1[c] && (line_status[c][1] || egress_status[c][1])) ds1_started = 0;
+    end
+    $display("every DS1 monitor aligned by cycle %0d", cycle);
+  end
+
+  // The lane has been aligned and clean since MARK: no alarm, error count or sink error.
+  longint mark_counts [CIRCUITS][8];
+  int     mark_sink [CIRCUITS][5];
+
+  task automatic mark(int c);
+    for (int k = 3; k < 8; k++) mark_counts[c][k] = counter(c, k);
+    mark_sink[c][0] = sink_framing[c];
+    mark_sink[c][1] = sink_crc[c];
+    mark_sink[c][2] = sink_ebits[c];
+    mark_sink[c][3] = sink_payload[c];
+    mark_sink[c][4] = sink_moves[c];
+  endtask
+
+  task automatic expect_clean(int c, longint bits, string what);
+    longint start;
+    bit     alarm = 0;
+    longint tick_seen = ticks;
+    while (ticks == tick_seen) @(posedge clk);
+    repeat (1000) @(posedge clk);
+    mark(c);
+    start = index[c];
+    while (index[c] - start < bits) begin
+      @(posedge clk);
+      alarm |= (|line_status[c][3:0]) | (|egress_status[c][3:0]) | (|sink_status[c][3:0]);
+      alarm |= (!ds1[c] && multiframe[c]) && !(line_status[c][4] && egress_status[c][4]);
+    end
+    repeat (2000) @(posedge clk);
+    check(!alarm, $sformatf("circuit %0d %s: an alarm was shown on a clean line", c, what));
+    for (int k = 3; k < 8; k++)
+      check(counter(c, k) == mark_counts[c][k], $sformatf("circuit %0d %s: counter %0d moved by %0d on a clean line",
+            c, what, k, counter(c, k) - mark_counts[c][k]));
+    check(sink_framing[c] == mark_sink[c][0] && sink_crc[c] == mark_sink[c][1] && sink_ebits[c] == mark_sink[c][2]
+          && sink_payload[c] == mark_sink[c][3] && sink_moves[c] == mark_sink[c][4],
+          $sformatf("circuit %0d %s: the sink counted errors on a clean line", c, what));
+  endtask
+
+  // Counter against the planted count and the sink, after the bank has had time to send it.
+  task automatic expect_count(int c, int offset, longint expected, string what);
+    repeat (3000) @(posedge clk);
+    check(counter(c, offset) - mark_counts[c][offset] == expected,
+          $sformatf("circuit %0d %s: counter %0d moved by %0d, expected %0d", c, what, offset,
+                    counter(c, offset) - mark_counts[c][offset], expected));
+  endtask
+
+  `include "framer_scenarios.svh"
+
+  task automatic finish_run();
+    repeat (5000) @(posedge clk);
+    final_checks();
+    $display("summary: %0d checks, %0d failures, %0d ticks, %0d cycles", checks, failures, ticks, cycle);
+    if (failures == 0) $display("PASS tb_framer");
+    $finish;
+  endtask
+
+  initial begin
+    repeat (100) @(posedge clk);
+    repeat ($test$plusargs("long") ? 200_000_000 : 40_000_000) @(posedge clk);
+    fail("scenarios did not finish in time");
+    finish_run();
+  end
+
+  // RUN
+  initial begin
+    foreach (plant_kind[c]) begin
+      plant_kind[c] = PLANT_FRAMING;
+      plant_count[c] = 0;
+    end
+    if ($test$plusargs("long")) long_run = 1;
+    configure();
+    repeat (20) @(posedge clk);
+    rst = 0;
+    run_scenarios();
+    finish_run();
+  end
+
+endmodule
