@@ -1,5 +1,5 @@
 Circuit path and modem link: counters, output register and far restart
-=====================================================================
+======================================================================
 
 These rules complete the circuit path and the modem link toward the host's counter bank. They are
 written for the specification's Demapper and Modem link sections and for the interface's Counters

@@ -147,7 +147,7 @@ Case                      Contents
 ``far_reset.txt``         a core reset of A at 12 ms after acquisition at profile 0, with B's answer judged by the watch and service required on every circuit by 27 ms, 28 ms in all
 ``list_mismatch.txt``     (``tb_top`` only) B rewrites list 5 from 1 ms, both ends must show the mismatch in ``LIST_STATE`` and its interrupt at 11.5 ms with no step taken, the modem's requests into profile 5 at 12 ms must be refused at both ends (``REJECT``, ``STEPS`` and the step-refused interrupt), and the sinks are armed from acquisition on, 15 ms in all
 ``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
-``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it, 88.5 ms in all
+``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it and the far end's answer to the core reset judged by the watch (added after the last long run), 88.5 ms in all
 ========================  ===================================================================================================
 
 Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
