@@ -22,10 +22,10 @@ File                              Contents
 ================================  =====================================================================================================================  =============
 Target                            Runs                                                                                                                   Time
 ================================  =====================================================================================================================  =============
-``make -C model -j5 test``        unit checks, then the seven planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  about 6 min
+``make -C model -j5 test``        unit checks, then the seven planted-fault scenarios and their clean runs, judged bar by bar by ``model/check_bar.sh``  5 to 7 min
 ``make -C model fade-short``      ``fade-short`` with the model alone                                                                                    5 s
-``make -C model -j8 directed``    the twelve directed scenarios, one report each in ``build/model/runs/``                                                about 1.5 min
-``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    3 to 5 min
+``make -C model -j8 directed``    the twelve directed scenarios, one report each in ``build/model/runs/``                                                1.5 to 3 min
+``make -C model fade-full``       the 15 s fade and its reference run, in two threads                                                                    3 to 9 min
 ================================  =====================================================================================================================  =============
 
 ``directed`` exits 1 when any of its scenarios misses a bar. Run after ``test``, it reuses the seven reports that ``test`` left.

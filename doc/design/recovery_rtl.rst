@@ -155,10 +155,10 @@ filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
 read history        438        0       77       273.0 MHz            239.2 MHz
-recovery channel    8,050      2,471   8,995    113.1 to 119.8 MHz   94.3 to 103.4 MHz
+recovery channel    8,054      2,519   9,060    112.2 to 114.6 MHz   89.7 to 94.3 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops. The channel row was not rerun with it. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on two of three seeds, in the tracker's history read and residual in the cycle before the decision. The note Recovery channel changes proposes reading the history one stage earlier with a second bypass, which has not been built. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker and channel rows are for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker. Before it the channel reached 113.1 to 119.8 MHz on grade 8 and 94.3 to 103.4 MHz on grade 7. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on all three seeds, on seed 1 in the tracker's history read and residual in the cycle before the decision, on seed 2 in the timeline correction and on seed 3 in the landing check into the engine's start decision. The note Recovery channel changes proposes reading the history one stage earlier with a second bypass. A trial copy with it reached 99.1 to 101.0 MHz on grade 7, and it is not in the RTL. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------

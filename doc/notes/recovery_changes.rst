@@ -50,8 +50,18 @@ When the mode changes with ``enable`` held high, the integrator reaches 370.6 pp
 Timing proposal for grade 7
 ---------------------------
 
-The recovery channel reaches 103.4, 97.3 and 94.3 MHz out of context on grade 7 (seeds 1 to 3) against the 100 MHz aim. The worst path runs in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM and the residual's subtraction into the prepared residual register.
+Out of context on grade 7 the recovery channel reached 103.4, 97.3 and 94.3 MHz (seeds 1 to 3) before the keep bound, and reaches 94.1, 94.3 and 89.7 MHz with it, against the 100 MHz aim. On seed 1 the worst path runs in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM and the residual's subtraction into the prepared residual register. Seeds 2 and 3 end in the timeline correction and in the landing check into the engine's start decision.
 
-We propose to read the history one stage earlier. In the cycle in which a frame leaves the first stage, the entry ``history``[``n`` mod 32] is read with the frame number of the first stage and registered. The instant of that same cycle may write the entry, and the register would then hold the old word, so a second bypass takes ``instant``[55:24] instead when the instant's ``index`` mod 32 equals ``n`` mod 32. The existing bypass for an instant in the cycle before the decision stays as it is. Instants are at least 9,000 cycles apart, so at most one of the two bypasses can act for one frame. The second stage then starts from two registers, which leaves the subtraction and the range tests of the residual in that cycle and takes the LUT RAM read, about 3 ns with its routing, off the path.
+We propose to read the history one stage earlier. In the cycle in which a frame leaves the first stage, the entry ``history``[``n`` mod 32] is read with the frame number of the first stage and registered. The instant of that same cycle may write the entry, and the register would then hold the old word, so a second bypass takes ``instant``[55:24] instead when the instant's ``index`` mod 32 equals ``n`` mod 32. The existing bypass for an instant in the cycle before the decision stays as it is. ``index`` steps by one at each instant, so the two bypasses never serve the same entry, and the change leaves every output in every cycle as it is. The model needs no change.
 
-The change costs 32 flip-flops, a 5-bit compare and a 32-bit multiplexer, and changes no output in any cycle, so the model stays as it is. It has not been built. It needs the short co-simulation, the probe case ``probe-instant-hit`` extended by a frame that leaves the first stage in the cycle of its own instant, the full fade again and the grade 7 timing on three seeds, and the full fade could not be run a second time within the time we had.
+A trial copy of the RTL at 4cbaf6b with this change (32 flip-flops, a 5-bit compare and a 32-bit multiplexer, not committed) gave these figures:
+
+=====  ======================  ======================
+Seed   e06d114, grade 7        trial, grade 7
+=====  ======================  ======================
+1      94.1 MHz                99.1 MHz
+2      94.3 MHz                101.0 MHz
+3      89.7 MHz                100.9 MHz
+=====  ======================  ======================
+
+The trial passed the short co-simulation (``fade-short`` and 31 cases, no mismatch in any cycle). Seed 1 still ends in the second stage, now in the residual's subtraction and range tests alone. We did not commit the change, because the full fade takes close to two hours on the shared machine and could not be run again on it in the time we had. It needs the full fade, the probe case ``probe-instant-hit`` extended by a frame that leaves the first stage in the cycle of its own instant, and the grade 8 figures.
