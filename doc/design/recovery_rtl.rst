@@ -17,8 +17,6 @@ File                      Contents
 ``recovery_channel.sv``   top, input stages of the write port and host settings, hold requests, write-port check, the 16 circuits
 ========================  ==================================================================
 
-The bring-up bench ``bringup/recovery_bringup.sv`` is not part of the unit (see Verification).
-
 Ports
 -----
 
@@ -181,7 +179,7 @@ Verification
   ====================  ==========================================================  =====================================
 
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
-- The bring-up bench passes on the RTL with the input stages.
+- A bring-up bench passed on the RTL with the input stages. It has since been dropped, because the directed cases cover its checks.
 - The full fade passes on the RTL with the input stages and the keep bound (e06d114): both runs of 1,125 million cycles match the model in every cycle and meet every bar (run record "Full fade co-simulation with the keep bound, 2026-12-21").
 
 Known limits
