@@ -2,7 +2,7 @@
 module queue_counters #(
   parameter int PULSES = 1,
   parameter int AMOUNTS = 1,
-  parameter logic [PULSES+AMOUNTS-1:0][8:0] INDEX = '0     // pulses first, then amounts
+  parameter logic [9*(PULSES+AMOUNTS)-1:0] INDEX = '0   // pulses first, then amounts, 9 bits each
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -65,7 +65,7 @@ module queue_counters #(
     end
 
     if (serve) begin
-      count_index <= INDEX[pointer];
+      count_index <= INDEX[9 * pointer +: 9];
       count_amount <= current;
     end
   end
