@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | planted [NAME...]]
+# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | top | planted [NAME...]]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -60,6 +60,34 @@ if [ "$mode" = short ] || [ "$mode" = long ]; then
     echo "FAIL tb_framer $mode: see $build/$mode.log" | tee -a "$results"
   else
     echo "PASS tb_framer $mode (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
+  fi
+elif [ "$mode" = top ]; then
+  # Two images on their pins with framed lines, built like the pin-level bench from the design's
+  # file list and the synthesis library's cells.
+  library=$(yosys-config --datdir)/ecp5
+  top=tb_top_framed
+  includes="-Itests/top -DNO_INCLUDES -I$library"
+  files="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv
+         tests/models/tb_modem.sv tests/models/tb_spi_host.sv tests/models/tb_cells.sv $(ls tests/models/ecp5/*.v)
+         $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/models/framed_line.sv
+         tests/top/tb_top_framed.sv"
+  need_files $files
+  start=$SECONDS
+  if ! verilate $build/top $files; then
+    echo "FAIL tb_top_framed: not built, see $build/top/build.log" | tee -a "$results"
+    grep -m 5 '%Error' $build/top/build.log
+    exit 1
+  fi
+  built=$SECONDS
+  timeout 3600 $build/top/obj/Vtb_top_framed > $build/top/run.log 2>&1
+  status=$?
+  grep -E '^FAIL|simulated' $build/top/run.log | head -40
+  if [ $status -eq 124 ]; then
+    echo "FAIL tb_top_framed: timed out after 3600 s" | tee -a "$results"
+  elif [ $status -ne 0 ] || ! grep -q '^PASS tb_top_framed' $build/top/run.log || grep -q '^FAIL' $build/top/run.log; then
+    echo "FAIL tb_top_framed: see $build/top/run.log" | tee -a "$results"
+  else
+    echo "PASS tb_top_framed (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
   fi
 elif [ "$mode" = planted ]; then
   echo "$planted" | while IFS='#' read -r name target expression; do

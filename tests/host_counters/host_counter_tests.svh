@@ -27,16 +27,20 @@ task automatic hot_counter_test();
   check_counters(0, 512, "all counters after the hot counter");
 endtask
 
-// One channel increments one counter in every cycle it is granted.
+// One channel is granted in every cycle and cycles over one to four counters, so each counter comes
+// back after one to three other operations and its RAM word is read before every one of the three
+// results in flight is written.
 task automatic bypass();
   longint start;
   set_traffic(BYPASS);
-  repeat (50) @(posedge clk);
-  start = taken[2];
-  repeat (10_000) @(posedge clk);
-  check(taken[2] - start >= 9_990, $sformatf("a lone channel was taken in %0d of 10,000 cycles", taken[2] - start));
+  for (stride = 1; stride <= 4; stride++) begin
+    repeat (50) @(posedge clk);
+    start = taken[2];
+    repeat (3_000) @(posedge clk);
+    check(taken[2] - start >= 2_990, $sformatf("a lone channel was taken in %0d of 3,000 cycles", taken[2] - start));
+  end
   snapshot();
-  check_counters(hot_counter, 1, "back-to-back increments of one counter");
+  check_counters(hot_counter, 4, "back-to-back increments of one to four counters");
 endtask
 
 // A second and third SNAPSHOT come while the sweep of the first is still running, and reads start
@@ -100,18 +104,18 @@ task automatic core_reset();
   check_counters(0, 512, "after the reset");
 endtask
 
-// Nine SNAPSHOT writes pass while the lower counters stand still, so their 3-bit epoch comes round
+// Eight SNAPSHOT writes pass while the lower counters stand still, so their 3-bit epoch comes round
 // to its old value, and only the sweep keeps their copies right.
 task automatic epoch_wrap();
   set_traffic(LOWER);
   repeat (10_000) @(posedge clk);
   set_traffic(UPPER);
   repeat (100) @(posedge clk);
-  repeat (9) begin
+  repeat (8) begin
     snapshot();
     repeat (1_500) @(posedge clk);
   end
-  check_counters(0, 512, "all counters after nine SNAPSHOT writes");
+  check_counters(0, 512, "all counters after eight SNAPSHOT writes");
 endtask
 
 task automatic run_test(string name);

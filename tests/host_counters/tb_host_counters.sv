@@ -48,6 +48,7 @@ module tb_host_counters;
   typedef enum {IDLE, RANDOM, HOT, BYPASS, WRAP, LOWER, UPPER} traffic_t;
   traffic_t traffic = IDLE;
   int       hot_counter = 37;
+  int       stride = 1, turn = 0;              // BYPASS cycles over stride counters from hot_counter
 
   // A channel keeps count_valid high until its increment is taken, and picks the next one then, so
   // count_valid never depends on count_ready in the same cycle.
@@ -66,7 +67,8 @@ module tb_host_counters;
       end
       BYPASS: begin
         count_valid[c] <= c == 2;
-        count_index[c] <= 9'(hot_counter);
+        count_index[c] <= 9'(hot_counter + turn % stride);
+        if (c == 2) turn++;
         count_amount[c] <= 16'($urandom_range(1, 65535));
       end
       LOWER, UPPER: begin
