@@ -174,7 +174,7 @@ Address                    Name                   Access  Reset           Fields
 0x0400 + ``k``             ``PORT_CONFIG``        RW      0               [2:0] default class of port ``k``
 0x0402                     ``PCP_MAP``            RW      0x00FAC688      [3 ``p`` + 2 : 3 ``p``] class of VLAN PCP ``p``
 0x0408 + ``i``             ``DSCP_MAP``           RW      0x00249249 x i  [3 ``j`` + 2 : 3 ``j``] class of DSCP 8 ``i`` + ``j``
-0x0410 + ``c``             ``CLASS_THRESHOLD``    RW      16 + 2 ``c``    ``Q``\ :sub:`c` in MB, 1 to 32
+0x0410 + ``c``             ``CLASS_THRESHOLD``    RW      16 + 2 ``c``    ``Q``\ :sub:`c` in MB, 1 to 32; class 7 resets to 32
 0x0420                     ``MDIO_COMMAND``       RW      0               [15:0] write data, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read, [31] go: set by the host, reads 1 until the transaction ends
 0x0421                     ``MDIO_STATUS``        RO      0               [15:0] data of the last read, [16] busy
 0x0422                     ``PHY_CONTROL``        RW      0               [0] hold PHY 0 in reset, [1] hold PHY 1 in reset

@@ -219,8 +219,10 @@ Every register is updated from the values it held in the same cycle, so one cycl
 
 - ``instant`` = (``t`` << 24) + 10 x ``period`` - (89,063 << 24), keeping the ``period`` learnt before;
 - ``index`` = ``n`` + 10, ``first`` = ``n`` + 16, ``offset`` = 89,063, ``age`` = ``missing`` = ``outliers`` = ``steady`` = ``sum`` = ``run`` = 0, ``window`` cleared, ``last`` = ``n``, ``last_r`` = 0;
-- the known switch ``S`` (as before this cycle) is kept when ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and one long past cannot. A ``switch_valid`` in the anchor cycle is applied after this test. When ``S`` is kept and ``n`` - (``S`` - 10) >= 0, ``window`` is set at the anchor;
+- the known switch ``S`` (as before this cycle) is kept when -32 < ``n`` - ``S`` < 32 and cleared otherwise, so a switch announced just before or during the outage still opens its window, and neither one long past nor one of a far end that has since restarted its count can. A ``switch_valid`` in the anchor cycle is applied after this test. When ``S`` is kept and ``n`` - (``S`` - 10) >= 0, ``window`` is set at the anchor;
 - ``locked`` is set.
+
+A far end that restarts counts from a lower frame number, so ``n`` - ``S`` of the anchor on the new count lies far below zero. A switch ``S`` kept from the old count would then block every later announcement, because a ``switch_valid`` is taken only when ``switch_frame`` - ``S`` > 0. The lower bound costs no genuine switch, because the handshake confirms ``N`` 32 frames after the current frame and no header before frame ``N`` - 32 names it, which gives ``n`` - ``S`` > -32 for every switch known at an anchor. The bound acts only at the anchor. A ``switch_valid`` that arrives in hunt after a far restart, or with the anchor frame, is still compared with the ``S`` of the old count and ignored, and the next announcing header after the anchor is taken instead.
 
 ``run``, ``last`` and ``last_t`` reset to 0, and loss of frame clears ``run``. ``last_t`` is written only in hunt. A ``switch_valid`` in hunt is taken even while ``link_down`` is high. A frame in hunt raises no ``trk_valid``, except the anchor.
 
@@ -282,7 +284,7 @@ Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``h
 
 TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
 
-``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable``, as they leave the stages, differ from the cycle before. The host writes a circuit's mode after reset, while the circuit is disabled, and no landing pass runs before the anchor to take it up, so without this a DS1 circuit would read at the E1 rate until its re-center and start 600 bits short of its target. While ``locked`` is set, a hold pass would put every circuit into holdover, so the landing passes take up the change. A disabled circuit needs about 3 ms of landing passes at its new mode before it is enabled again, or its loop winds up to several hundred ppm, so the host keeps a circuit disabled for at least 3 ms when it changes the mode (see the interface note). The device does not enforce this. TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
+``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable``, as they leave the stages, differ from the cycle before. The host writes a circuit's mode after reset, while the circuit is disabled, and no landing pass runs before the anchor to take it up, so without this a DS1 circuit would read at the E1 rate until its re-center and start 600 bits short of its target. While ``locked`` is set, a hold pass would put every circuit into holdover, so the landing passes take up the change. A circuit needs about 3 ms of landing passes disabled at its new mode before it takes part in the loop again, or its loop winds up to several hundred ppm. The host's register bank therefore drives ``enable`` low toward the recovery channel for 25 frame ticks (3.000 to 3.125 ms) from every mode change, whatever the host writes to the enable bit meanwhile (see the interface note). The recovery channel treats this as any other disabled period. With the hold, a change from E1 to DS1 of a locked circuit settles within 1 ppm of its source 1.5 s after the change and keeps its integrator within 100 ppm of the new nominal rate (note Recovery model and fade scenario). TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
 
 The read count sampled for frame ``j`` is taken when the tracker raises the latch strobe for ``j`` in cycle ``tL``. For circuit ``c`` it is the NCO state during cycle ``tL`` + 1 + ``c``:
 
@@ -421,7 +423,7 @@ Each port is a 1000 Mb/s full-duplex MAC over RGMII. Classification happens in i
 
 Each receive FIFO holds 8 KB in four block RAMs and delivers only whole good frames to ``core_clk``. A frame of class ``c`` is kept only if the FIFO has at least 2,000 + 768 x (7 - ``c``) bytes free, counted from the frame's first byte, and is otherwise dropped whole and counted by class. The test is made as soon as the class is known, at the 18th byte at the latest. When the write path toward the SDRAM backs up, the lowest classes are therefore refused first and class 7 keeps the last 2,000 bytes. This caps the SDRAM writes at 1.78 Gb/s (see Budgets).
 
-The SDRAM (8M x 32, 32 MB) holds eight rings of 4 MB, one per class. A frame of class ``c`` is admitted when its ring has room and the total occupancy plus the frame does not exceed the class threshold ``Q``\ :sub:`c`. The reset values are ``Q``\ :sub:`c` = 16 MB + ``c`` x 2 MB, so classes 6 and 7 always find the room between 28 and 32 MB that the lower classes cannot take. A refused frame is dropped and counted by class. An admitted frame is never discarded afterwards, except when a ``mem_clk`` reset declares the rings lost. The scheduler serves the rings in strict priority, class 7 first, and feeds the mapper's Ethernet bytes through a prefetch FIFO of two frames (4,000 bytes) in GFP-F framing. At the far end the delineator checks each frame's FCS, drops and counts a frame that fails, and sends the others without their FCS to the port's transmit FIFO (4 KB per port). The transmitter sends each frame whole, with preamble, SFD, a new FCS and at least 12 bytes of gap.
+The SDRAM (8M x 32, 32 MB) holds eight rings of 4 MB, one per class. A frame of class ``c`` is admitted when its ring has room and the total occupancy plus the frame does not exceed the class threshold ``Q``\ :sub:`c`. The reset values are ``Q``\ :sub:`c` = 16 MB + ``c`` x 2 MB for classes 0 to 6 and 32 MB for class 7. A ring holds at most 4 MB, so classes 0 to 5 together never pass 24 MB and classes 6 and 7 always find their whole rings. With 30 MB for class 7, a full class 6 ring would leave class 7 only 2 MB. A refused frame is dropped and counted by class. An admitted frame is never discarded afterwards, except when a ``mem_clk`` reset declares the rings lost. The scheduler serves the rings in strict priority, class 7 first, and feeds the mapper's Ethernet bytes through a prefetch FIFO of two frames (4,000 bytes) in GFP-F framing. At the far end the delineator checks each frame's FCS, drops and counts a frame that fails, and sends the others without their FCS to the port's transmit FIFO (4 KB per port). The transmitter sends each frame whole, with preamble, SFD, a new FCS and at least 12 bytes of gap.
 
 Ring ``c`` occupies 4 MB from byte address ``c`` x 4 MB, and slot ``s`` of it is one 2 KB row of the SDRAM: bank ``s`` mod 4, row ``c`` x 512 + ``s`` / 4. Word 0 of a slot holds the frame's length, class and port, and the frame follows from word 1, so a slot holds up to 2,044 bytes. Consecutive slots of a ring fall in different banks, which lets the controller open the next row while a burst runs.
 
@@ -433,7 +435,7 @@ Every clock domain has a reset synchronizer fed by the board reset and the lock 
 ==================  ====================================================================================
 Domain reset alone  Effect
 ==================  ====================================================================================
-``core_clk``        Every core unit restarts. The mapper sends no frames until its first frame tick, so the far end loses frame alignment, holds its loops and sends AIS, and recovers within 2 s once frames return. Local circuits send AIS until the tracker anchors and re-centers. The queue state is lost, so every queued frame is lost, and the host registers return to their reset values.
+``core_clk``        Every core unit restarts. The mapper sends no frames until its first frame tick, so the far end loses frame alignment, holds its loops and sends AIS, and recovers within 2 s once frames return. Local circuits send AIS until the tracker anchors and re-centers. The queue state is lost, so every queued frame is lost, and the host registers return to their reset values. The ``mem_clk`` domain is reset with it and the SDRAM controller repeats its power-up sequence, because bursts still in the controller would otherwise complete into a queue table that no longer knows them.
 ``mem_clk``         The SDRAM controller repeats its power-up sequence. The rings are declared lost and the queue manager counts their frames as dropped. Frames arriving meanwhile are refused by class as when the write path backs up. Circuits are not affected.
 ``eth_tx_clk``      Both MAC transmitters stop and their FIFOs are cleared. Frames in them are lost and counted.
 ``eth0/1_rx_clk``   That MAC's receiver restarts at the next preamble. The frame in progress is lost and counted.
@@ -450,7 +452,7 @@ Budgets
 
 in the worst case, against the 10 ms limit. The plan's target fill of 2 ms is raised to 3 ms because the timeline leads the arrivals at the anchor. The latest a frame can land after its instant is 1.19 ms + 1 ms + 78 us = 2.27 ms, and its first bit is read 3 ms - 125 us = 2.875 ms after the instant, which leaves 0.6 ms of margin against underrun. The physical fill never exceeds 3 ms + 1 ms of line bits, far below the 36 ms of the buffer.
 
-**SDRAM.** 32 bits at 100 MHz are 3.2 Gb/s, 2.24 Gb/s at 70% efficiency. Both ports at line rate with 1,518-byte frames write 1.97 Gb/s, and reads at 500 Mb/s take 0.46 Gb/s (7,216 Ethernet bytes a frame), 2.44 Gb/s in all. The receive FIFOs' class drop caps writes at 2.24 - 0.46 = 1.78 Gb/s.
+**SDRAM.** 32 bits at 100 MHz are 3.2 Gb/s, 2.24 Gb/s at 70% efficiency. Both ports at line rate with 1,518-byte frames write 1.97 Gb/s, and reads at 500 Mb/s take 0.46 Gb/s (7,216 Ethernet bytes a frame), 2.44 Gb/s in all. At 70% the receive FIFOs' class drop would have to cap writes at 2.24 - 0.46 = 1.78 Gb/s. The controller reaches 97% with 1,518-byte frames (one row a slot, bursts of eight, the next row opened during the current bursts), so the load is 78% of the bus and the class drop acts only when the write path backs up for another reason. With 64-byte frames efficiency falls to 64%, both ports offer 2.98 million frames a second against about 1.9 million that the memory can write and read, and the class drop then sheds the difference from the lowest class up.
 
 **Modem link.** A frame at 500 Mb/s takes 7,808 bytes, a start and an end column and a control word in its gap, 7,824 bytes or 78.2 us of the 100 Mbyte/s link, which is 63% of the frame period.
 

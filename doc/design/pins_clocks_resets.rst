@@ -69,7 +69,7 @@ Clock                   Frequency  Source                                       
 ======================  =========  ==================================================  =================
 ``core_clk``            75 MHz     PLL A CLKOP, also its feedback                      primary
 ``mem_clk``             100 MHz    PLL A CLKOS                                         primary
-``sdram_clk_shifted``   100 MHz    PLL A CLKOS2, 270 degrees after ``mem_clk``         primary, one load
+``sdram_clk_shifted``   100 MHz    PLL A CLKOS2, 187.5 degrees after ``mem_clk``         primary, one load
 ``mdm_tx_bit_clk``      125 MHz    PLL B CLKOP through ECLKSYNCB, also PLL B feedback  bank 6 edge clock
 ``mdm_tx_forward_clk``  125 MHz    PLL B CLKOS through ECLKSYNCB, 90 degrees later     bank 6 edge clock
 ``mdm_tx_word_clk``     62.5 MHz   CLKDIVF (DIV 2.0) of ``mdm_tx_bit_clk``             primary
@@ -92,13 +92,13 @@ PLL  Output  Frequency  ``DIV``  ``CPHASE``  ``FPHASE``  Phase
 ===  ======  =========  =======  ==========  ==========  ===========================
 A    CLKOP   75 MHz     8        7           0           0, feedback
 A    CLKOS   100 MHz    6        5           0           0
-A    CLKOS2  100 MHz    6        9           4           4.5 VCO cycles, 270 degrees
+A    CLKOS2  100 MHz    6        8           1           3.125 VCO cycles, 187.5 degrees
 B    CLKOP   125 MHz    5        4           0           0, feedback
 B    CLKOS   125 MHz    5        5           2           1.25 VCO cycles, 90 degrees
 B    CLKOS2  125 MHz    5        4           0           0
 ===  ======  =========  =======  ==========  ==========  ===========================
 
-At 100 MHz a 1.667 ns VCO cycle is 60 degrees, so 4.5 cycles give 270 degrees, which puts the SDRAM clock 2.5 ns ahead of ``mem_clk``. The value is the starting point of the SDRAM interface budget and is set by the ``SDRAM_CLOCK_EIGHTHS`` parameter of ``clock_reset`` in steps of 7.5 degrees. At 125 MHz a 1.6 ns VCO cycle is 72 degrees, so 1.25 cycles give the 90 degrees of the forwarded clock exactly. Both PLLs carry the charge-pump attributes ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2.
+At 100 MHz a 1.667 ns VCO cycle is 60 degrees, so 3.125 cycles give 187.5 degrees, which puts the SDRAM clock 5.208 ns after ``mem_clk``. The value comes from the SDRAM interface budget (note SDRAM controller), which allows 3.3 to 7.1 ns, and is set by the ``SDRAM_CLOCK_EIGHTHS`` parameter of ``clock_reset`` in steps of 7.5 degrees. At 125 MHz a 1.6 ns VCO cycle is 72 degrees, so 1.25 cycles give the 90 degrees of the forwarded clock exactly. Both PLLs carry the charge-pump attributes ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2.
 
 Edge clock start
 ~~~~~~~~~~~~~~~~
@@ -186,7 +186,7 @@ Verification
 
 ``tests/top_smoke/run.sh`` simulates the top with our models of EHXPLLL, ECLKSYNCB, CLKDIVF, ODDRX1F, IDDRX1F, ODDRX2F, IDDRX2F and DELAYG, and with Yosys's ECP5 library for the I/O registers and buffers. In about 1 s (16.4 us simulated) it checks:
 
-- the period of every generated clock and pin clock, and the phases of ``sdram_clk`` (7.5 ns after ``mem_clk``), ``mdm_tx_forward_clk`` and the ``mdm_tx_clk`` pin (2 ns after the bit clock), and the word clocks (aligned to their bit clocks);
+- the period of every generated clock and pin clock, and the phases of ``sdram_clk`` (5.208 ns after ``mem_clk``), ``mdm_tx_forward_clk`` and the ``mdm_tx_clk`` pin (2 ns after the bit clock), and the word clocks (aligned to their bit clocks);
 - that every reset is asserted by the board reset, that ``core_reset`` is released first and no domain before its PLL locks, after power-up and after a board reset in mid-run;
 - that a soft reset of each domain resets that domain and no other;
 - that loss of the forwarded clock is declared between 1.9 and 2.2 us and resets only ``mdm_rx``, which is released again when the clock returns;

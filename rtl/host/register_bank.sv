@@ -231,7 +231,7 @@ module register_bank #(
       port_class <= '0;
       pcp_map <= 24'hFAC688;
       for (int i = 0; i < 8; i++) dscp_map[24 * i +: 24] <= 24'h249249 * 24'(i);
-      for (int c = 0; c < 8; c++) class_threshold[c] <= 6'(16 + 2 * c);
+      for (int c = 0; c < 8; c++) class_threshold[c] <= c == 7 ? 6'd32 : 6'(16 + 2 * c);
       phy_hold <= '0;
     end else if (write_ethernet) begin
       if (address[7:1] == 7'h00) port_class[address[0]] <= data[2:0];

@@ -354,7 +354,7 @@ module mdm_link_rx
   // increments for the host's counter bank in core_clk. A sum saturates rather than wrap
   // while the bank holds the reports off.
   localparam int SOURCES = 5;
-  localparam logic [SOURCES-1:0][8:0] COUNT_INDEX = {9'h10F, 9'h107, 9'h106, 9'h10E, 9'h10B};
+  localparam logic [9*SOURCES-1:0] COUNT_INDEX = {9'h10F, 9'h107, 9'h106, 9'h10E, 9'h10B};  // 9 bits a source
 
   logic [SOURCES-1:0][2:0]  source_events;
   logic [SOURCES-1:0][15:0] pending;
@@ -366,7 +366,7 @@ module mdm_link_rx
   assign source_events = {3'(framing_event), 3'(deskew_lost), 3'($countones(realign_event)),
                           3'($countones(disparity_event)), 3'($countones(code_event))};
   assign report_valid = pending[turn] != 16'd0;
-  assign report = {COUNT_INDEX[turn], pending[turn]};
+  assign report = {COUNT_INDEX[9 * turn +: 9], pending[turn]};
 
   always_ff @(posedge rx_word_clk) begin
     if (rx_rst) begin

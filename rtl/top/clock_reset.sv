@@ -205,8 +205,11 @@ module clock_reset #(
         else if (!core_reset)
             system_ready <= 1'b1;
 
+    // A core reset takes mem_clk with it. The controller would otherwise finish its bursts into the
+    // restarted queue manager, whose table no longer knows them.
     reset_sync #(.STAGES(SYNC_STAGES)) mem_sync (
-        .clock(mem_clk), .async_reset(!system_ready || soft_active[DOMAIN_MEM]), .reset(mem_reset)
+        .clock(mem_clk), .async_reset(!system_ready || soft_active[DOMAIN_CORE] || soft_active[DOMAIN_MEM]),
+        .reset(mem_reset)
     );
 
     reset_sync #(.STAGES(SYNC_STAGES)) eth_tx_sync (

@@ -139,18 +139,25 @@
     check_equal(circuit_mode[0], 16'h0000, "circuit_mode after reset");
     check_equal(circuit_framing[0], 16'hFFFF, "circuit_framing after reset");
 
-    // A mode change of an enabled circuit keeps the mode and raises the table interrupt.
+    // A mode change of an enabled circuit is taken without a table interrupt, and the circuit is
+    // held out of its loop for 3 ms (25 frame ticks) whatever the host writes to its enable meanwhile.
     reg_write(0, CIRCUIT_CONFIG + 15'd3, 32'h7);
-    reg_expect(0, CIRCUIT_CONFIG + 15'd3, 32'h5);
-    reg_expect(0, INT_STATUS, 32'h1 << INT_TABLE, 32'h1 << INT_TABLE);
+    reg_expect(0, CIRCUIT_CONFIG + 15'd3, 32'h7);
+    reg_expect(0, INT_STATUS, 32'h0, 32'h1 << INT_TABLE);
+    reg_expect(0, CIRCUIT_STATUS + 15'd3, 32'h800, 32'h800);
+    check_equal({circuit_enable[0][3], circuit_mode[0][3], circuit_framing[0][3]}, 3'b011, "circuit 3 outputs in the hold");
     reg_write(0, CIRCUIT_CONFIG + 15'd3, 32'h2);
     reg_expect(0, CIRCUIT_CONFIG + 15'd3, 32'h2);
     reg_write(0, CIRCUIT_CONFIG + 15'd3, 32'h3);
     reg_expect(0, CIRCUIT_CONFIG + 15'd3, 32'h3);
+    check_equal(circuit_enable[0][3], 1'b0, "circuit 3 enable before the hold ends");
+    repeat (26) @(posedge frame_tick[0]);
+    wait_cycles(2);
+    reg_expect(0, CIRCUIT_STATUS + 15'd3, 32'h0, 32'h800);
     check_equal({circuit_enable[0][3], circuit_mode[0][3], circuit_framing[0][3]}, 3'b110, "circuit 3 outputs");
 
     // ETHERNET
-    for (int c = 0; c < 8; c++) reg_expect(0, CLASS_THRESHOLD + 15'(c), 16 + 2 * c);
+    for (int c = 0; c < 8; c++) reg_expect(0, CLASS_THRESHOLD + 15'(c), c == 7 ? 32 : 16 + 2 * c);
     reg_write(0, CLASS_THRESHOLD + 15'd5, 32'd7);
     reg_expect(0, CLASS_THRESHOLD + 15'd5, 32'd7);
     check_equal(class_threshold[0][5], 7, "class_threshold output 5");
@@ -166,6 +173,8 @@
     end
 
     // INTERRUPT LINE
+    // A refused write to the list in use raises the table interrupt.
+    reg_write(0, RUN_ENTRY, 32'h0);
     reg_expect(0, INT_STATUS, 32'h1 << INT_TABLE, 32'h1 << INT_TABLE);
     check(int_n[0], "int_n low with every interrupt disabled");
     reg_write(0, INT_ENABLE, 32'h1 << INT_TABLE);

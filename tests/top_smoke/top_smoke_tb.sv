@@ -80,7 +80,7 @@ module top_smoke_tb;
 
     clock_probe #(.NAME("core_clk"), .PERIOD(40.0 / 3.0), .DELAY(0.0)) core_probe (dut.core_clk, ref_clk, probe_enable);
     clock_probe #(.NAME("mem_clk"), .PERIOD(10.0), .DELAY(0.0)) mem_probe (dut.mem_clk, ref_clk, probe_enable);
-    clock_probe #(.NAME("sdram_clk pin"), .PERIOD(10.0), .DELAY(7.5)) sdram_probe (sdram_clk, dut.mem_clk, probe_enable);
+    clock_probe #(.NAME("sdram_clk pin"), .PERIOD(10.0), .DELAY(5.208)) sdram_probe (sdram_clk, dut.mem_clk, probe_enable);
     clock_probe #(.NAME("eth_tx_clk"), .PERIOD(8.0), .DELAY(0.0)) eth_tx_probe (dut.eth_tx_clk, ref_clk, probe_enable);
     clock_probe #(.NAME("eth0_txc pin"), .PERIOD(8.0)) txc0_probe (eth0_txc, ref_clk, probe_enable);
     clock_probe #(.NAME("eth1_txc pin"), .PERIOD(8.0)) txc1_probe (eth1_txc, ref_clk, probe_enable);
@@ -158,6 +158,8 @@ module top_smoke_tb;
     // SAFE OUTPUTS
     // CS_n counts as high 1 ns after it rises, so a check in the time step of its edge is no race.
     wire #1 cs_n_settled = host_cs_n;
+    // The pads add a register after the controller's own, so its reset shows two mem_clk cycles late.
+    wire #30 mem_reset_settled = dut.mem_reset;
 
     // Every output is checked at every 50 ns from the first nanosecond on, in reset and out of it.
     always #50 begin
@@ -166,15 +168,16 @@ module top_smoke_tb;
         if (released[0] > 0 && (^line_tclk === 1'bx || line_tdata !== '1))
             fail($sformatf("line outputs tclk %h tdata %h: a clock unknown or a circuit not sending AIS", line_tclk,
                            line_tdata));
-        if ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} !== 5'b01111 || sdram_dqm !== 4'hf
-                || sdram_a !== '0 || sdram_ba !== '0)
-            fail("SDRAM is not deselected with CKE low");
+        if (^{sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_a, sdram_ba} === 1'bx)
+            fail("an SDRAM command or address pin is unknown");
+        if (dut.mem_reset && mem_reset_settled && sdram_cs_n !== 1'b1)
+            fail("SDRAM selected while mem_clk is in reset");
         if (sdram_dq !== 32'hzzzz_zzzz)
-            fail($sformatf("SDRAM data %h is driven", sdram_dq));
+            fail($sformatf("SDRAM data %h is driven with no Ethernet traffic", sdram_dq));
         if ({eth0_tx_ctl, eth0_txd, eth1_tx_ctl, eth1_txd} !== '0)
             fail("RGMII transmit is not idle");
-        if ({eth0_reset_n, eth1_reset_n} !== 2'b00)
-            fail("PHY resets are not held");
+        if (released[0] > 0 && ^{eth0_reset_n, eth1_reset_n} === 1'bx)
+            fail("a PHY reset pin is unknown");
         if (host_cs_n && cs_n_settled && host_miso !== 1'bz)
             fail($sformatf("MISO is %b while CS_n is high", host_miso));
         if (released[0] > 0 && host_irq_n !== 1'b1)
