@@ -93,8 +93,8 @@ Test                        Covers
 ``spi_registers_odd``       the same with the other half of the SCK edges at the slowest phase
 ``spi_autoincrement``       bursts of 8 and 80 words, burst writes of 8 and 16 words
 ``spi_random``              40 writes and reads at random phases and SCK periods of 100 to 120 ns (seed 7)
-``spi_counters``            all 169 counter slots read 0 before and their values after ``SNAPSHOT``, the copy held while counters move, narrow counters carrying on every fall of bit 15
-``spi_collisions``          a counter change and an alarm event in each of nine cycles around a ``SNAPSHOT`` and a W1C write: the event of the write's own cycle is in the copy and keeps the status bit, later ones are not in the copy
+``spi_counters``            all 512 counters of the window, fed by increments on the seven streams, read 0 before and their values after ``SNAPSHOT``, the copy held while increments go on, and a 32-bit wrap after 65,537 increments of 0xFFFF
+``spi_collisions``          an increment taken and an alarm event in each of nine cycles around a ``SNAPSHOT`` and a W1C write: the increment taken in the write's own cycle or before is in the copy, later ones are not, and the event of the W1C's own cycle keeps the status bit
 ``spi_cut``                 writes cut in the command, in the first word and in the third word of a burst, a read cut in its data, MISO release
 ``spi_domain_reset``        ``DOMAIN_RESET`` bits on the outputs, bit 0 resetting the bank and clearing itself
 ``spi_core_reset``          a write cut by a core reset is lost, a write and a read inside the reset do nothing and get no MISO, accesses from the first cycle after the reset

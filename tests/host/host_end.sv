@@ -1,9 +1,7 @@
 // One end of the hop: host unit, profile table and a frame timer that behaves as the mapper's.
 module host_end
   import host_tb_pkg::*;
-#(
-  parameter int COUNTERS = 169
-) (
+(
   input  logic        clk,
   input  logic        rst,
   input  int          frame_cycles,
@@ -46,7 +44,10 @@ module host_end
   input  logic        circuit_alarm_event,
   input  logic        queue_drop_event,
   input  logic        lof_event,
-  input  logic [COUNTERS-1:0][31:0] counters,
+  input  logic [6:0]        count_valid,     // counter streams, channels 0 to 6
+  output logic [6:0]        count_ready,
+  input  logic [6:0][8:0]   count_index,
+  input  logic [6:0][15:0]  count_amount,
   output logic [15:0] circuit_enable,
   output logic [15:0] circuit_mode,
   output logic [15:0] circuit_framing,
@@ -111,7 +112,7 @@ module host_end
     .circuit_enable, .circuit_mode, .circuit_framing,
     .circuit_status, .circuit_freq, .circuit_error, .circuit_alarm_event,
     .port_class, .class_threshold, .queue_drop_event,
-    .lof_event, .count_valid('0), .count_ready(), .count_index('0), .count_amount('0)
+    .lof_event, .count_valid, .count_ready, .count_index, .count_amount
   );
 
   // PROFILE TABLE, MAPPER PORT IDLE

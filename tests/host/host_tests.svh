@@ -235,71 +235,55 @@
   endtask
 
   // COUNTERS
-  // Slots are in address order: 128 circuit counters, 0x0300 to 0x0304, 0x0308 to 0x030D, then Ethernet.
-  function automatic int counter_slot(logic [14:0] address);
-    if (address >= 15'h0200 && address < 15'h0280) return int'(address - 15'h0200);
-    if (address >= 15'h0300 && address <= 15'h0304) return 128 + int'(address - 15'h0300);
-    if (address >= 15'h0308 && address <= 15'h030D) return 133 + int'(address - 15'h0308);
-    if (address >= 15'h0500 && address <= 15'h0507) return 139 + int'(address - 15'h0500);
-    if (address >= 15'h0510 && address <= 15'h0517) return 147 + int'(address - 15'h0510);
-    if (address >= 15'h0520 && address <= 15'h0527) return 155 + int'(address - 15'h0520);
-    if (address >= 15'h0530 && address <= 15'h0535) return 163 + int'(address - 15'h0530);
-    return -1;
-  endfunction
+  // Every address of the window 0x0200 to 0x03FF is a counter, fed by increments on seven streams.
+  localparam int COUNTERS = 512;
 
-  // Slips and every frame and link counter come from 16-bit unit counters.
-  function automatic bit narrow(int slot);
-    return (slot < 128 && slot % 8 == 0) || (slot >= 128 && slot < 139);
-  endfunction
-
-  task automatic expect_counter_range(logic [14:0] first, int count, logic [31:0] copy [COUNTERS]);
-    logic [31:0] words [$];
-    reg_read_many(0, first, count, words);
-    for (int i = 0; i < count; i++) begin
-      int slot = counter_slot(first + 15'(i));
-      check_equal(words[i], slot < 0 ? 32'd0 : copy[slot], $sformatf("counter at 0x%04h", first + 15'(i)));
-    end
+  // Offers one increment on a stream of the near end and returns at the negative edge after it was
+  // taken, with the cycle in which valid and ready were both high.
+  task automatic increment(int channel, int index, int amount, output longint taken);
+    count_valid[0][channel] = 1;
+    count_index[0][channel] = 9'(index);
+    count_amount[0][channel] = 16'(amount);
+    do @(posedge clk); while (!count_ready[0][channel]);
+    taken = cycle;
+    @(negedge clk);
+    count_valid[0][channel] = 0;
   endtask
 
   task automatic expect_all_counters(logic [31:0] copy [COUNTERS]);
-    expect_counter_range(15'h0200, 128, copy);
-    expect_counter_range(15'h0300, 14, copy);
-    expect_counter_range(15'h0500, 8, copy);
-    expect_counter_range(15'h0510, 8, copy);
-    expect_counter_range(15'h0520, 8, copy);
-    expect_counter_range(15'h0530, 6, copy);
+    logic [31:0] words [$];
+    reg_read_many(0, 15'h0200, COUNTERS, words);
+    for (int i = 0; i < COUNTERS; i++)
+      check_equal(words[i], copy[i], $sformatf("counter at 0x%04h", 15'h0200 + 15'(i)));
   endtask
 
   task automatic test_spi_counters();
     logic [31:0] copy [COUNTERS];
+    logic [31:0] live [COUNTERS];
+    longint taken;
     foreach (copy[i]) copy[i] = 0;
 
     // Copies read 0 until the first SNAPSHOT.
-    for (int i = 0; i < COUNTERS; i++) counters[i] = narrow(i) ? 32'(16'h1000 + i) : 32'hC0DE_0000 + 32'(i * 77);
+    for (int i = 0; i < COUNTERS; i++) begin
+      live[i] = 32'(1000 + 3 * i);
+      increment(i % 7, i, 1000 + 3 * i, taken);
+    end
     expect_all_counters(copy);
 
     reg_write(0, SNAPSHOT, 1);
-    for (int i = 0; i < COUNTERS; i++) copy[i] = counters[i];
-    for (int i = 0; i < COUNTERS; i++) counters[i] = counters[i] + 1;
+    copy = live;
+    for (int i = 0; i < COUNTERS; i++) begin
+      live[i] = live[i] + 1;
+      increment((i + 3) % 7, i, 1, taken);
+    end
     expect_all_counters(copy);
 
-    // A narrow counter carries into the upper half each time its bit 15 falls.
-    counters[0] = 32'h0000_FFFE;
-    counters[130] = 32'h0000_8000;
-    wait_cycles(3);
-    counters[0] = 32'h0000_0003;
-    counters[130] = 32'h0000_0005;
-    wait_cycles(3);
-    counters[130] = 32'h0000_9000;
-    wait_cycles(3);
-    counters[130] = 32'h0000_0001;
-    wait_cycles(3);
+    // A counter wraps at 32 bits: 65,537 increments of 0xFFFF add 2^32 - 1.
+    for (int i = 0; i < 65537; i++) increment(2, 7, 16'hFFFF, taken);
+    live[7] = live[7] - 1;
     reg_write(0, SNAPSHOT, 1);
-    copy[0] = 32'h0001_0003;
-    copy[130] = 32'h0002_0001;
-    for (int i = 1; i < COUNTERS; i++) if (i != 130) copy[i] = counters[i];
-    expect_counter_range(15'h0200, 8, copy);
-    expect_counter_range(15'h0300, 5, copy);
+    copy = live;
+    expect_all_counters(copy);
   endtask
 
   // SNAPSHOT against a counter change, and W1C against an interrupt event, in cycles around the write.
@@ -307,30 +291,27 @@
   task automatic test_spi_collisions();
     logic [31:0] data;
 
-    // SNAPSHOT. The unit counts an event in cycle x, so its output changes from cycle x + 1.
-    for (int delay = 0; delay < 9; delay++) begin
-      longint change, written;
+    // SNAPSHOT. An increment taken in the cycle of the write or before it is in the copy.
+    for (int delay = -3; delay < 6; delay++) begin
+      longint taken, written;
+      logic [31:0] previous;
       int rises;
-      counters[5] = 32'd1000 + 32'(delay * 10);
-      counters[0] = 32'h0000_FFFF;
+      reg_write(0, SNAPSHOT, 1);
+      reg_read(0, 15'h0205, previous);
       rises = sck_rises[0];
       fork
         reg_write(0, SNAPSHOT, 1);
         begin
           wait (sck_rises[0] == rises + 48);
           @(negedge clk);
-          wait_cycles(delay);
-          counters[5] = counters[5] + 1;
-          counters[0] = 32'h0000_0000;
-          change = cycle;
+          wait_cycles(delay + 3);
+          increment(delay % 2 == 0 ? 0 : 6, 5, 10, taken);
         end
       join
       written = write_cycle[0][SNAPSHOT];
       reg_read(0, 15'h0205, data);
-      check_equal(data, 32'd1000 + 32'(delay * 10) + 32'(change - 1 <= written),
-                  $sformatf("copy with the counter changing %0d cycles after the write", change - 1 - written));
-      reg_read(0, 15'h0200, data);
-      check_equal(data[15:0], change - 1 <= written ? 16'h0000 : 16'hFFFF, "narrow copy wrapping around the write");
+      check_equal(data, previous + 32'(taken <= written ? 10 : 0),
+                  $sformatf("copy with the increment taken %0d cycles after the write", taken - written));
     end
 
     // W1C of INT_STATUS bit 0 with an alarm event in the cycles around it

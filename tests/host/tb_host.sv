@@ -2,8 +2,6 @@
 module tb_host;
   import host_tb_pkg::*;
 
-  localparam int COUNTERS = 169;
-
   logic clk = 0;
   always #(20.0 / 3.0) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
@@ -39,12 +37,17 @@ module tb_host;
   logic [15:0][10:0] circuit_status = '0;
   logic [15:0][31:0] circuit_freq = '0, circuit_error = '0;
   logic        circuit_alarm_event = 0, queue_drop_event = 0, lof_event = 0;
-  logic [COUNTERS-1:0][31:0] counters = '0;
+
+  // COUNTER STREAMS, DRIVEN ON THE NEAR END ONLY
+  logic [6:0]       count_valid [2] = '{default: '0};
+  logic [6:0]       count_ready [2];
+  logic [6:0][8:0]  count_index [2] = '{default: '0};
+  logic [6:0][15:0] count_amount [2] = '{default: '0};
 
   for (genvar e = 0; e < 2; e++) begin : side
     localparam string NAME = e == 0 ? "near" : "far";
 
-    host_end #(.COUNTERS(COUNTERS)) unit (
+    host_end unit (
       .clk, .rst(rst[e]), .frame_cycles, .first_tick(first_tick[e]),
       .spi_sck(sck[e]), .spi_cs_n(cs_n[e]), .spi_mosi(mosi[e]), .spi_miso(miso[e]),
       .spi_miso_enable(miso_enable[e]), .int_n(int_n[e]), .domain_reset(domain_reset[e]),
@@ -55,7 +58,8 @@ module tb_host;
       .receive_locked(receive_locked[e]),
       .far_valid(far_valid[e]), .far_header(far_header[e]),
       .circuit_status, .circuit_freq, .circuit_error, .circuit_alarm_event, .queue_drop_event, .lof_event,
-      .counters, .circuit_enable(circuit_enable[e]), .circuit_mode(circuit_mode[e]),
+      .count_valid(count_valid[e]), .count_ready(count_ready[e]), .count_index(count_index[e]),
+      .count_amount(count_amount[e]), .circuit_enable(circuit_enable[e]), .circuit_mode(circuit_mode[e]),
       .circuit_framing(circuit_framing[e]), .port_class(port_class[e]), .class_threshold(class_threshold[e]),
       .table_ready(table_ready[e]), .table_write_seen(table_write_seen[e]),
       .table_write_profile(table_write_profile[e]), .list_crc(list_crc[e]), .list_valid(list_valid[e]),
