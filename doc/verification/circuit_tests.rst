@@ -220,7 +220,7 @@ Misses
 These failures are kept in the benches as they are.
 
 - *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 521)`` at 61.1 ms, in frame 487, before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
-- *Loss of frame 64 frames after an anchor* (``tb_top`` and ``tb_core``, far reset case). Image A's core is reset at 12.0 ms. B does everything the specification asks at first: the demapper's restart and loss of frame at 12.63 ms, the hold with AIS on all 16 circuits, an anchor on A's new frame 6 at 13.26 ms and AIS removed at 15.43 ms. B then declares loss of frame again at 25.88 ms and the A-to-B sinks see bit errors and AIS from 26.0 ms. The trace of B's tracker (``tb_core +trace``) gives the cause. After the anchor its residual swings through -71, +117 (frame 57) and back, the gear turns slow at ``age`` 64 (frame 70, since the 16 stale frames after the anchor count too) while the residual falls by about 20 ticks a frame, the slow gear cannot stop the fall, the residual passes -256 at frame 92, and the sixteenth outlier in a row (frame 107, -359) declares loss of frame. The first acquisition after power-up shows the same pattern more weakly: residuals between -23 and +38 until frame 64, then a steady fall of about 3.5 ticks a frame to -95 at frame 93, when A's reset cut it short. So the fast gear has not settled the timeline's period when the gear changes, and we expect any run that goes on long enough without a window, a link loss or a reset to lose frame in the same way. The short and list mismatch cases end before that point, and the long case has steps and their windows throughout, which we think is why they pass. The recovery co-simulation agrees with the model bit for bit, so the rule itself, or the arrival jitter that the modem model and the link give (start columns move by up to 200 ns, 15 ticks), is what the recovery channel has to look at. The case stays in both top suites as a failing test.
+- *Loss of frame 64 frames after an anchor* (``tb_top`` and ``tb_core``, far reset case). Image A's core is reset at 12.0 ms. B does everything the specification asks at first: the demapper's restart and loss of frame at 12.63 ms, the hold with AIS on all 16 circuits, an anchor on A's new frame 6 at 13.26 ms and AIS removed at 15.43 ms. B then declares loss of frame again at 25.88 ms and the A-to-B sinks see bit errors and AIS from 26.0 ms. The trace of B's tracker (``tb_core +trace``) gives the cause. After the anchor its residual swings through -71, +117 (frame 57) and back, the gear turns slow at ``age`` 64 (frame 70, since the 16 stale frames after the anchor count too) while the residual falls by about 20 ticks a frame, the slow gear cannot stop the fall, the residual passes -256 at frame 92, and the sixteenth outlier in a row (frame 107, -359) declares loss of frame. The first acquisition after power-up shows the same pattern more weakly: residuals between -23 and +38 until frame 64, then a steady fall of about 3.5 ticks a frame to -95 at frame 93, when A's reset cut it short. So the fast gear has not settled the timeline's period when the gear changes, and we expect any run that goes on long enough without a window, a link loss or a reset to lose frame in the same way. The short and list mismatch cases end before that point, and the long case has steps and their windows throughout, which we think is why they pass. The recovery co-simulation agrees with the model bit for bit, so the rule itself, or the arrival jitter that the modem model and the link give (start columns move by up to 200 ns, 15 ticks), is what the recovery channel has to look at. The design before the link output register gives the same loss of frame, 13 ns earlier (25.882168 against 25.882181 ms), so the register is not involved. The case stays in both top suites as a failing test.
 - *Five disparity errors for one inverted bit* (``link_loop``). After one bit of lane 2 is inverted, the far receiver counts 5 disparity errors and no code error, where the bench allows 1 to 3. The decoder's disparity follows the received word's balance, so after a balanced word that is legal only at the other disparity it keeps the wrong one and flags the next such words too. Taking the other disparity after a disparity error did not change the count, so the cause is not settled. Only the count is affected: the frame broken by the bit is the only one lost.
 - *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification. The specification now has the demapper signal a far-end restart (a frame-counter jump confirmed by the next good header) as a one-cycle ``link_down``. With that change, the same long case shows image B declaring loss of frame at 73.633 ms, holding, anchoring again and clearing AIS at 76.42 ms, from the trace and the summary count. The far reset case now judges this answer in both top benches (see the watch above and the miss before this one).
 
