@@ -58,12 +58,12 @@ The tracker decides a frame in the cycle ``t`` in which it leaves the third stag
 =========  ==============================================================================================
 Cycle      Work on the frame
 =========  ==============================================================================================
-``t`` - 2  stamp less ``offset``, less ``offset`` + ``last_r``, and less ``offset`` - ``sum`` (stage 1)
-``t`` - 1  history read, ``r``, ``r`` - ``last_r``, ``sum`` + ``r``, \|``r``\| tests, every range test (stage 2)
+``t`` - 2  history read, stamp less ``offset``, less ``offset`` + ``last_r``, and less ``offset`` - ``sum`` (stage 1)
+``t`` - 1  ``r``, ``r`` - ``last_r``, ``sum`` + ``r``, \|``r``\| tests, every range test (stage 2)
 ``t``      hunt, early, stale, window, outlier and loss-of-frame decisions, register updates
 =========  ==============================================================================================
 
-Frames are at least 195 cycles apart, so nothing that only a frame changes (``offset``, ``sum``, ``last``, ``last_r``, ``first``, ``window``, ``age``, ``period``) moves while a frame is in the stages. Three events of cycle ``t`` - 1 can still change what the frame sees in cycle ``t``. For each, both outcomes are formed in cycle ``t`` - 1 and one is selected at its end:
+Frames are at least 195 cycles apart, so nothing that only a frame changes (``offset``, ``sum``, ``last``, ``last_r``, ``first``, ``window``, ``age``, ``period``) moves while a frame is in the stages. The history entry ``history``[``n`` mod 32] is read in cycle ``t`` - 2 and registered. An instant of that cycle may write the entry, so its word and the match ``index`` mod 32 = ``n`` mod 32 are registered beside the entry and selected in cycle ``t`` - 1. The selection follows the register, because Yosys takes a bypass in front of it for a transparent read port and maps that port with the register on the address, which leaves the asynchronous read in cycle ``t`` - 1. Three events of cycle ``t`` - 1 can still change what the frame sees in cycle ``t``. For each, both outcomes are formed in cycle ``t`` - 1 and one is selected at its end:
 
 - An instant steps ``index``. The early and stale tests are formed against ``index`` and against ``index`` + 1, kept in registers beside ``index`` and ``index`` - 33.
 - The same instant writes ``history``. It writes the frame's own entry when ``index`` = ``n``, after which the frame is no longer early and reads that value, so the residual terms are also formed from ``instant[55:24]``. A write of the entry when ``index`` = ``n`` + 32 makes the frame stale, and its residual is not used.
@@ -77,7 +77,7 @@ The window opens before the frame is used on every frame while ``locked`` is set
 
 The timeline corrections use only ``r[9:0]``, because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
 
-The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read.
+The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read. Its two bypasses never serve the same entry, because ``index`` steps at every instant and instants are a frame apart.
 
 Elastic buffer
 --------------
@@ -156,7 +156,7 @@ read history        438        0       77       273.0 MHz            239.2 MHz
 recovery channel    8,054      2,519   9,060    112.2 to 114.6 MHz   89.7 to 94.3 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker and channel rows are for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker. Before it the channel reached 113.1 to 119.8 MHz on grade 8 and 94.3 to 103.4 MHz on grade 7. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on all three seeds, on seed 1 in the tracker's history read and residual in the cycle before the decision, on seed 2 in the timeline correction and on seed 3 in the landing check into the engine's start decision. The note Recovery channel changes proposes reading the history one stage earlier with a second bypass. A trial copy with it reached 99.1 to 101.0 MHz on grade 7, and it is not in the RTL. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker and channel rows are for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker. Before it the channel reached 113.1 to 119.8 MHz on grade 8 and 94.3 to 103.4 MHz on grade 7. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on all three seeds, on seed 1 in the tracker's history read and residual in the cycle before the decision, on seed 2 in the timeline correction and on seed 3 in the landing check into the engine's start decision. These figures are for the history read in the cycle before the decision. It is now read a stage earlier (see Frame tracker), and the run record of the recovery channel's timing gives the figures of that netlist. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------

@@ -127,7 +127,10 @@ module frame_tracker
   // and a taken switch (S changes) in the cycle before the decision, so both
   // outcomes are formed and one is selected at the end of that cycle.
 
-  // Stage 1 to 2: stamp against offset, last residual and sum
+  // Stage 1 to 2: history read, stamp against offset, last residual and sum
+  logic [31:0] history_read;       // history[n mod 32]
+  logic        written_early;      // an instant wrote that entry in the same cycle
+  logic [31:0] written;            // the word it wrote
   logic [31:0] arrival;            // t - offset
   logic [31:0] arrival_step;       // t - offset - last_r
   logic [31:0] arrival_sum;        // t - offset + sum
@@ -138,7 +141,13 @@ module frame_tracker
   logic [31:0] next_close;
   logic [31:0] next_limit;
 
+  // Read the entry a stage early and bypass an instant of the same cycle after
+  // the register, because Yosys turns a bypass in front of it into a
+  // transparent read and moves the register back to the address.
   always_ff @(posedge clk) begin
+    history_read <= history[stage1.frame_number[4:0]];
+    written_early <= due && index[4:0] == stage1.frame_number[4:0];
+    written <= instant[55:24];
     arrival <= stage1.frame_stamp - offset;
     arrival_step <= stage1.frame_stamp - offset - last_residual;
     arrival_sum <= stage1.frame_stamp - offset + sum;
@@ -174,6 +183,7 @@ module frame_tracker
   endfunction
 
   logic      hit;                  // this cycle's instant writes the frame's entry
+  logic [31:0] history_entry;      // Ts(n) before this cycle's instant
   measure_t  from_history;
   measure_t  from_instant;
   logic      switch_take;
@@ -186,8 +196,8 @@ module frame_tracker
 
   always_comb begin
     hit = due && index[4:0] == stage2.frame_number[4:0];
-    from_history = measure(history[stage2.frame_number[4:0]], arrival, arrival_step, arrival_sum,
-                           last_residual[31]);
+    history_entry = written_early ? written : history_read;
+    from_history = measure(history_entry, arrival, arrival_step, arrival_sum, last_residual[31]);
     from_instant = measure(instant[55:24], arrival, arrival_step, arrival_sum, last_residual[31]);
 
     early_now = !negative(stage2.frame_number, index);
