@@ -67,10 +67,22 @@ sim() {
   if [ $status -eq 124 ]; then
     echo "FAIL $name: timed out after ${limit}s" | tee -a "$results"
   elif [ $status -ne 0 ] || ! tail -n 20 "$dir/run.log" | grep -q "^PASS $top"; then
-    echo "FAIL $name: see $dir/run.log" | tee -a "$results"
+    if listed_miss "$name"; then
+      echo "MISS $name: fails as listed in tests/known_misses.txt, see $dir/run.log" | tee -a "$results"
+    else
+      echo "FAIL $name: see $dir/run.log" | tee -a "$results"
+    fi
+  elif listed_miss "$name"; then
+    echo "FAIL $name: passes but is listed as a miss in tests/known_misses.txt" | tee -a "$results"
   else
     echo "PASS $name (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
   fi
+}
+
+# A test that fails for a known fault of the design stays in and is reported as a miss, not a pass.
+# Only a run that ends with its own verdict can be a miss; a build failure or a time-out is a failure.
+listed_miss() {
+  grep -q "^$1 " tests/known_misses.txt
 }
 
 # mutant NAME TOP TIMEOUT FILE SED -- FILES...: a copy of FILE with one planted fault must make
@@ -211,9 +223,10 @@ esac
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-if [ $((passed + failed)) -eq 0 ]; then
+missed=$(grep -c '^MISS' "$results")
+if [ $((passed + failed + missed)) -eq 0 ]; then
   echo "FAIL no test ran"
   failed=1
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
