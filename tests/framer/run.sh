@@ -28,6 +28,8 @@ always_armed#rtl/framer/framer_monitor.sv#s/if (s.align == ALIGNED) s.armed = 1'
 second_needs_alarm_at_close#rtl/framer/framer_monitor.sv#s/s.second_due = s.second_due || s.alarm_seen;/s.second_due = s.second_due || (s.alarm_seen \&\& alarm);/
 sf_yellow_254#rtl/framer/framer_pkg.sv#s/SF_YELLOW_RUN = 8'd255;/SF_YELLOW_RUN = 8'd254;/
 esf_yellow_240#rtl/framer/framer_pkg.sv#s/ESF_YELLOW_RUN = 8'd241;/ESF_YELLOW_RUN = 8'd240;/
+alarm_change_line_only#rtl/framer/framer_bank.sv#s/alarm_change\[circuit\] <= write_status != shown;/alarm_change[circuit] <= !write_slot[4] \&\& write_status != shown;/
+multiframe_on_one_word#rtl/framer/framer_monitor.sv#/MF_HUNT:/,/MF_CANDIDATE:/s/s.multiframe = MF_CANDIDATE;/s.multiframe = MF_ALIGNED;/
 source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/"
 
 top=tb_framer

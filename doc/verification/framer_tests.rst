@@ -1,0 +1,143 @@
+Framer and counter bank tests
+=============================
+
+We test the framer bank and the host's counter bank against the specification's Line framers section, the interface note's Counters and Requests that meet, and the notes Line framers and Host counter bank. The line models and the checks were written from those texts. The RTL was read only to place the planted faults.
+
+Line models
+-----------
+
+``tests/models/framed_line.sv`` holds two modules.
+
+``framed_source`` sends a framed line from an NCO on any clock, at 2.048 or 1.544 Mb/s with an offset in ppm. TDATA changes when the line clock falls, and ``bit_valid`` marks the cycle where it rises, so the same source drives a line monitor (``line_valid``, ``line_bit``) and an egress monitor (``tclk``, ``tdata``). The payload is a PRBS (x^15 + x^14 + 1) over the payload bits alone, or all ones, which cannot imitate a framing word.
+
+=================  ==========================================================================
+Framing            Content
+=================  ==========================================================================
+E1                 FAS 0011011 in the even frames, NFAS with bit 2 at 1, RAI in bit 3, Sa bits at 1
+E1 CRC-4           C1 to C4 of the previous submultiframe, MFAS 001011, E-bits at 1
+DS1 ESF            FPS 001011, CRC-6 of the previous multiframe, data link of HDLC flags
+DS1 SF             Ft 101010 and Fs 001110
+=================  ==========================================================================
+
+Faults are planted on command. LOS is a stopped clock (the bench drives the ingress ``los`` with it) or all zeros, AIS is all ones, and RAI or yellow is the A bit, the data-link pattern 11111111 00000000, or bit 2 of every SF time slot at 0. Counted faults take a number and act on the next chances: framing faults invert one bit of a FAS word, an FPS bit or an Ft bit, CRC faults invert one payload bit of a block, and E-bit faults send an E-bit as 0. The CRC sums take the bit as meant, so a planted framing or E-bit fault gives no CRC error and a planted CRC fault gives exactly one. The source reports what it planted and the index of the last planted bit.
+
+``framer_sink`` is our own framer. It takes a bit at each rising edge of a clock (TCLK at the top level) and shows the five status bits of the framer bank with counts of framing, CRC and E-bit errors. It follows the specification's criteria and the windows, orders and restarts of the notes. Its searches look back over a history of 16,384 bits. An E1 alignment needs a FAS, the NFAS bit one frame earlier and a FAS one frame before that. A DS1 alignment needs 24 consecutive FPS or F bits of one phase in the pattern, twice the bank's 12 in ESF, so that random payload does not give the sink a false alignment. It also checks the PRBS of the payload and counts a realignment at another phase as a move, which is how a slip shows.
+
+Framer bank testbench
+---------------------
+
+``tests/framer/tb_framer.sv`` drives all 16 circuits of one bank. Each lane has a source at its own offset (0, -50, +32 or +50 ppm), which feeds both the line and the egress monitor of the circuit, and a sink on the same stream. A lane runs its own scenario from ``tests/framer/framer_scenarios.svh``.
+
+==========  ===============  ====================================================================
+Lane        Mode             Scenario
+==========  ===============  ====================================================================
+0           E1 CRC-4         clean line
+1           E1               clean line, payload of ones, alignment by the 1,030th bit
+2           DS1 ESF          clean line
+3           DS1 SF           clean line
+4           E1 CRC-4         FAS errors 1 and 2 in a row (kept), then 3 in a row (loss of frame)
+5, 15       E1 CRC-4         5 and 40 CRC-4 block errors, 7 and 30 E-bits
+6, 7        E1 CRC-4, E1     RAI set and cleared, AIS, LOS by zeros
+8           DS1 ESF          FPS error 1, CRC-6 errors 4, FPS errors 2 in a row (loss of frame)
+9           DS1 ESF          yellow, LOS by zeros, AIS, LOS by zeros
+10          DS1 SF           Ft error 1, yellow set and cleared, Ft errors 2 (loss of frame), AIS, LOS
+11          E1 CRC-4         service faults of an armed egress monitor (AIS, RAI)
+12          E1 CRC-4         no service fault while sending AIS or before the egress aligns again
+13          DS1 ESF          LOS by the ingress input, then a change to E1 CRC-4
+14          DS1 SF           LOS by the ingress input
+==========  ===============  ====================================================================
+
+The checks are:
+
+- Every status change of the line and egress monitors is stamped with the lane's bit index and compared with the sink's. LOS, loss of frame, RAI and yellow must fall on the sink's bit or the next, because the bank shows a change 5 to 36 cycles after the deciding bit. AIS may differ by one window, because the windows start with the monitor.
+- Times from the rules where the bench knows the bits: loss of frame at bit 7 of the third FAS word in error and at the second FPS or Ft bit in error, RAI set and cleared at bit 3 of the fourth NFAS word, AIS set two to three windows after it starts and cleared one to three windows after it ends, a whole number of windows apart, multiframe alignment 27 to 41 frames after frame alignment.
+- E1 alignment on a random payload may come later than the sink's, because each imitation of the FAS that the search takes costs up to two frames, and is bounded by 4,096 bits. A DS1 lane aligns after a loss within two multiframes (ESF) or 4,632 bits (SF) for the first of its two monitors and within twice that for the other, which waits for the hunter. Only one DS1 lane hunts at a time after the start, so the bounds of the notes hold.
+- Counters of framing, CRC and E-bit errors against the planted counts and the sink's counts, read from the counter stream, which is held off in one cycle of four and for 400 cycles every 50,000.
+- Line and egress alarm seconds against the intervals between ticks in which the status showed an alarm. ``second_tick`` comes every 200,000 cycles. An alarm shown within 40 cycles after a tick may count in either second.
+- ``alarm_change`` in every cycle against the status registers, and ``service_fault`` in every cycle against a model: an armed egress monitor whose status shows a new LOS, loss of frame, AIS or RAI while ``sending_ais`` is low. The monitor is armed at its first alignment after reset or after a restart.
+- No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
+- No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
+
+``tests/framer/run.sh`` builds the bench and runs it (about 60 s to build, 2 to 3.5 min to run, 30 million cycles). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits and runs the clean lanes for 400,000 bits. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+
+Decisions taken here
+~~~~~~~~~~~~~~~~~~~~
+
+- A restart by a new mode or framing disarms the egress monitor, as the fall of ``sending_ais`` does. The notes name only the latter. The bank does this, and a host that changes the mode is not a path fault.
+- A DS1 monitor that aligns on a false phase and loses it again is not a failure, as the notes allow it. Counts are therefore read at the loss of frame, before the search can align again.
+
+Counter bank testbench
+----------------------
+
+``tests/host_counters/tb_host_counters.sv`` drives a whole host unit through its SPI pins with the SPI master of the host testbench (``tests/host/spi_master.sv``, 10 MHz, SCK edges 0.05 ns after a ``core_clk`` edge, the slowest detection), and its seven counter streams from the bench. A channel keeps ``count_valid`` high until its increment is taken and picks the next one then, so every channel offers an increment in every cycle. The reference adds each increment in the cycle its valid and ready are both high, and a ``SNAPSHOT`` copies the reference in the cycle its write reaches the register bus, with that cycle's increments included. Every counter read over SPI is compared with the copy. The register bus is probed to find the ``SNAPSHOT`` cycle and to check that every read is answered five cycles after it is issued.
+
+====================  ===========================================================================
+Test                  What it shows
+====================  ===========================================================================
+full_rate             seven channels at full rate, two copies of all 512 counters read while the increments go on, every channel served within 15 cycles
+hot_counter           half the increments of every channel to one counter, taken in consecutive cycles through the bypass
+bypass                one channel on one counter, taken in every cycle
+snapshot_in_sweep     a second and third ``SNAPSHOT`` inside the sweep, reads inside the sweep
+epoch_wrap            nine ``SNAPSHOT`` writes while half the counters stand still, so the 3-bit epoch comes round
+wrap                  one counter past 2^32
+core_reset            a ``core_clk`` reset in mid-traffic: ``count_ready`` low for exactly 512 cycles, reads of 0 during the clear, counts from zero after it
+====================  ===========================================================================
+
+``full_rate`` also runs with SCK edges at random phases. In ``bypass`` the one channel cycles over one to four counters, so a counter comes back after zero to three other operations and each of the three results in flight is needed once. ``epoch_wrap`` takes exactly eight writes, because a ninth would move the epoch off the stale value again. ``tests/host_counters/run.sh`` builds once and runs the tests in parallel (about 2 min, almost all of it the build). ``tests/host_counters/run.sh planted`` checks the planted faults below (about 6 min with four in parallel).
+
+Two-image framed bench
+----------------------
+
+``tests/top/tb_top_framed.sv`` joins two complete images on their pins through the modem model, as the pin-level bench does, with a framed source on each of the 32 line inputs and a sink on each of the 32 line outputs. Circuits 0 to 5 are E1 with CRC-4, 6 to 13 E1 basic frame, 14 DS1 ESF and 15 DS1 SF, at offsets of up to 50 ppm (E1) and 32 ppm (DS1), opposite in the two directions. Only two circuits are DS1, because the bank's hunter serves one DS1 monitor at a time and each adds up to two multiframes to the acquisition. The sources and sinks run on a 100 MHz bench clock of their own.
+
+The bench sets the line modes over SPI and waits, polling each millisecond, until every sink is aligned without alarm (with its multiframe where one is sent) and every line and egress monitor of both images shows the same in ``CIRCUIT_STATUS`` and ``CIRCUIT_EGRESS``, without AIS being sent. It then waits 5 ms, takes a ``SNAPSHOT`` and reads the counters of all 16 circuits of both images, clears ``CIRCUIT_EVENT`` and arms. Each end then steps its profile four times (A: 3, 7, 1, 0, B: 5, 1, 6, 0), 6 ms apart. From arming to the end:
+
+- no sink may show an alarm or lose its multiframe in any cycle, or count a framing, CRC or E-bit error, a payload error of the PRBS or a move of its alignment,
+- no counter of slips, container errors, framing, CRC or E-bit errors or alarm seconds may move, and ``CIRCUIT_EVENT`` must read 0, in either image,
+- every monitor must still be aligned without alarm at the end, and each modem must have taken four switches.
+
+``tests/framer/run.sh top`` builds it like the pin-level bench, from the design's file list and the synthesis library's cells (about 2.5 min), and runs it.
+
+Results
+-------
+
+The short framer run passes with 814 checks, about 810 million per-cycle checks and 150 ticks, in 30 million cycles. The long run passes with 806 checks in 94 million cycles (512 s), with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Every planted fault below is caught: 14 of 14 in the framer bench and 7 of 7 in the counter bank bench. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
+
+On the way, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which gets the hunter only after the line monitor of its circuit has aligned on the same stream, took a false phase in three of four hunts in one episode. This agrees with the notes' estimate of about one false candidate in two multiframes, but it means a clean ESF line can show loss of frame and framing errors for a few milliseconds after every loss.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+==============================  ===================================================  ==========================================
+Fault                           Where                                                Caught by
+==============================  ===================================================  ==========================================
+CRC-4 polynomial x^4+x^2+1      ``framer_pkg``                                       CRC-4 count 9, expected 5
+CRC-6 polynomial x^6+x^2+1      ``framer_pkg``                                       CRC-6 count 13, expected 4
+LOS after 254 zeros             ``framer_decode``                                    LOS clear 1 bit before the sink
+AIS window of 256 bits          ``framer_decode``                                    AIS declared 767 bits before the sink
+RAI on the third NFAS word      ``framer_decode``                                    RAI declared 511 bits before the sink
+loss of frame on two FAS words  ``framer_decode``                                    two FAS words in error lost alignment
+E-bits not counted              ``framer_monitor``                                   E-bit count 0, expected 7
+egress always armed             ``framer_monitor``                                   service fault from an unarmed monitor
+alarm second only at the close  ``framer_monitor``                                   0 line alarm seconds, the status shows 1
+SF yellow after 254 slots       ``framer_pkg``                                       SF yellow 8 bits before the sink
+ESF yellow after 240 windows    ``framer_pkg``                                       ESF yellow 386 bits before the sink
+no egress ``alarm_change``       ``framer_bank``                                      alarm_change 0 at an egress change
+multiframe on one MFAS word     ``framer_monitor``                                   multiframe aligned 4,095 bits early
+CRC-4 polynomial of the source  ``framed_line``                                      CRC-4 count 10, expected 5
+no oldest bypass                ``register_bank``                                    bypass, counter 37 wrong
+no middle bypass                ``register_bank``                                    hot_counter, counter 37 wrong
+SNAPSHOT cycle in new epoch     ``register_bank``                                    full_rate, one increment missing
+no sweep                        ``register_bank``                                    epoch_wrap, counter 0 reads 0
+clear of 511 cycles             ``register_bank``                                    core_reset, 511 cycles, not 512
+fixed channel priority          ``register_bank``                                    full_rate, channel 1 starved
+copy RAM never read             ``register_bank``                                    snapshot_in_sweep, live value read
+==============================  ===================================================  ==========================================
+
+Not covered
+-----------
+
+- The 915-of-1,000 CRC-4 rule needs about 2 million E1 bits and is not in these runs.
+- The two-image framed bench builds, but its first run had not finished when this was written (on a loaded machine it ran more than 25 minutes without reaching its end), so its checks have not been seen to pass or fail. Its run takes about 60 ms of simulated time, most of it the DS1 acquisition, and it is too long for the CI set.
+- The directed top-level cases that plant line faults through the images (LOS, AIS, loss of frame, RAI or yellow, CRC and E-bit errors, with the images' counters against the planted counts) are not written.
+- The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
