@@ -188,3 +188,55 @@ Weaknesses found
 - ``rings_ready`` rises 0.2 us after the resets, about 200 us before the SDRAM has finished its power-up. Frames admitted meanwhile wait in the command FIFO.
 - A header error loses its own frame and the next one, because the frame found in hunt is not delivered in presync.
 - With a bus fault in an early version of our model, the SDRAM returned a corrupt descriptor and the unit of 6d799b5 sent a core header with a length of 14,301. The unit of d356281 drops a frame whose descriptor disagrees with its words, and no bench here plants such a fault.
+
+Queue review tests
+------------------
+
+``tests/queue_review/tb_queue_review.sv`` runs the queue unit with the real SDRAM controller, ``sdram_pads`` and the part model, as the queue unit testbench does, but adds the top level's reset tree and a model of the receive FIFOs. It was written from the specification, the note Queue unit and the note SDRAM controller and interface, and reads no internal signal of the unit.
+
+- ``core_rst`` and ``mem_rst`` come from two ``reset_sync`` instances fed by a registered request in ``core_clk``, so both assert asynchronously and release in their own clocks. With ``mem_clk`` taken along, a core reset also asserts ``mem_rst``, as ``clock_reset`` now does. ``+core_alone`` leaves ``mem_clk`` running.
+- A receive FIFO shows a frame only once it is complete, holds 8 KB and refuses a frame of class ``c`` when fewer than 2,000 + 768 (7 - ``c``) bytes are free at its first byte. Its frames are lost at a core reset, and it shows nothing during one, except in the ``ready`` test.
+- The GFP stream is parsed at the mapper, checked against the frames and returned to ``eth_in`` in groups of one to four bytes, 2,100 bytes late so that every frame's tag is known before its core header leaves. A core reset clears the parser, the scrambler reference and the bytes on the way back.
+- Every frame carries a tag and the number of core resets before it (its epoch). A frame of an older epoch seen on the GFP stream or at a transmitter port fails the run, and so do a frame sent twice, with other bytes or on the wrong port, a word at ``wr_*`` outside a frame, ``ring_used`` above 2,048 or ``total_slots`` above 16,384, and ``eth_valid`` low from the third cycle after the core reset's release.
+- ``rx_ready`` must be low at every ``core_clk`` edge that samples ``core_rst`` high, on both ports and in every test.
+- The counter stream is summed by index and cleared with the core reset, as the host's counters are.
+
+=================================  ===================================================================================
+Test                               Checked
+=================================  ===================================================================================
+``reset_read``, ``reset_write``    traffic of random frames on both ports until 40 frames are sent and 8 slots are in use, then a 16-cycle core reset requested at the first READ (or WRITE) burst without auto precharge at the controller's outputs, so inside a frame. A frame is shown in the first cycle after the reset. After 400 frames in all, the queues drain: every frame shown after the reset is sent byte-exact, ``total_slots`` and every ``ring_used`` are 0, and no ring loss, FCS or delineation count rose
+``..._core_alone``                 the same with ``mem_clk`` left running, which shows the unit's own defence
+``header_error``                   480 random frames, the mapper at 35% so frames follow each other without idles, one random bit of every fourth core header flipped (120 headers): only those frames are lost, the frame after each is sent, losses of delineation and bad cHEC each equal the damaged headers, and no FCS error is counted
+``throughput``                     profile 0, the mapper taking a word every third cycle for 1,804 words of every 9,375 cycles. Port 0 receives 2,000-byte class 0 frames back to back at 1 Gb/s (16.16 us each), port 1 a 64-byte class 7 frame every 2.24 us, for 3 ms. No class 7 frame is refused by its receive FIFO or at admission, the class 7 ring stays at 64 slots or fewer, every class 7 frame is sent, and the idle share of the Ethernet bytes is printed
+``ready``                          frames stay visible on both ports through the board reset and eight core resets, four at random and four while a port hands over frame words, alternately with and without ``mem_clk``
+=================================  ===================================================================================
+
+The class 7 bound follows from the profile. A class 7 frame can wait for the silent 3,963 cycles of a radio frame and for two class 0 frames already in the prefetch FIFO, 1,503 cycles each at a word every third cycle. That is 6,969 cycles (92.9 us), in which 41.5 class 7 frames arrive. The bound of 64 leaves about 49 us more for reads that wait behind class 0 writes in the controller.
+
+Results on the RTL of f7c34ea
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/queue_review/run.sh --commit f7c34ea`` builds the bench on the RTL of that commit (about 50 s) and runs the seven tests in parallel, 127 s in all. Five fail.
+
+==========================  ======  ======================================================================================
+Test                        Result  First failures
+==========================  ======  ======================================================================================
+``reset_read``              pass    317 frames sent after the reset
+``reset_read_core_alone``   fail    ring 4 uses 4,095 slots 1.8 us after the reset, the unit takes only 135 frames in 5 ms, 44 slots stay in use, a ring loss is counted
+``reset_write``             fail    ``rx_ready[1]`` high in the first cycle of ``core_rst``, otherwise as ``reset_read``
+``reset_write_core_alone``  fail    ``rx_ready[1]`` high in a cycle of ``core_rst``, the unit takes only 154 frames in 5 ms, 42 slots stay in use after the drain
+``header_error``            fail    none of the 119 frames behind a damaged header is sent, and 44 frames with no planted error are dropped for their FCS and counted (21 and 23 on the two ports)
+``throughput``              pass    class 7 ring at most 58 slots (58, 53 and 54 in the three milliseconds), idle share 36.95% of 173,188 Ethernet bytes although the queues held frames in all but 4 bytes of them
+``ready``                   fail    ``rx_ready`` high in six core resets, ring 6 at 4,095 slots and a frame from before a reset sent after it
+==========================  ======  ======================================================================================
+
+The runs with ``mem_clk`` taken along pass except for ``rx_ready``, so only the ``..._core_alone`` runs show the ring table fault. ``throughput`` does not fail at this commit. Its class 7 ring stays bounded (it does not grow from one millisecond to the next) and no class 7 frame is refused, and the only sign of the fault is the idle share, which the test prints and does not judge. The same run refuses 93 of the 186 class 0 frames at the receive FIFO, which follows from the specification's class drop: a complete 2,000-byte frame waiting in the FIFO leaves 6,188 bytes free when the next one starts 160 ns later, below the 7,376 that class 0 needs.
+
+``tests/queue_review/run.sh planted`` runs three bad inputs and fails unless each is caught (about 110 s). All three were caught on the working tree: a class 7 threshold of 0 in ``throughput`` (``counter 0x3b7 ... rose by 1340, expected 0``), a class 7 bound of 20 (``class 7 ring reached 48 slots, bound 20``) and a copy of the encapsulator whose ``eth_valid`` needs two words held (``eth_valid low in a running GFP stream``). The checks of the other tests were seen to fail on the RTL of f7c34ea, as above.
+
+Not covered here:
+
+- The run after the fix is still to be recorded.
+- The reset tree is modelled with ``reset_sync`` and a registered request. ``clock_reset`` and its 8-cycle stretch are not simulated, and the core reset lasts 16 cycles.
+- The transmitters and their FIFOs are not modelled, and the MAC receivers only by their FIFO's class drop and store-and-forward timing.
+- The idle share at profile 0 has no pass limit.
