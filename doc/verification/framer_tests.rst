@@ -103,7 +103,7 @@ Results
 
 The short framer run passes with 814 checks, about 810 million per-cycle checks and 150 ticks, in 30 million cycles. The long run passes with 806 checks in 94 million cycles (512 s), with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Every planted fault below is caught: 14 of 14 in the framer bench and 7 of 7 in the counter bank bench. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
 
-On the way, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which gets the hunter only after the line monitor of its circuit has aligned on the same stream, took a false phase in three of four hunts in one episode. This agrees with the notes' estimate of about one false candidate in two multiframes, but it means a clean ESF line can show loss of frame and framing errors for a few milliseconds after every loss.
+On the way, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which gets the hunter only after the line monitor of its circuit has aligned on the same stream, took a false phase in three of four hunts in one episode. This agrees with the notes' estimate of about one false candidate in two multiframes, but it means a clean ESF line can show loss of frame and framing errors for a few milliseconds after every loss. A false alignment also arms the egress monitor, so the loss that follows it raises ``service_fault``: on lane 2, a clean ESF line with ``sending_ais`` low, the egress monitor aligned on a false phase 6,177 bits before it lost it again, and one service fault and the circuit interrupt followed. The per-cycle check accepts this because it follows the rules as written, but a clean circuit should not raise a service fault.
 
 Planted faults
 ~~~~~~~~~~~~~~
