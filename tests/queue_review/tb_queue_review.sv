@@ -709,7 +709,7 @@ module tb_queue_review;
       if (n >= 4) begin
         for (int i = 0; i < 20000 && !(rx_valid[n % 2] && rx_ready[n % 2] && !head_untouched[n % 2]); i++)
           @(posedge core_clk);
-        if (!rx_ready[n % 2]) fail("bench", "no frame words handed over to reset in");
+        if (!rx_ready[n % 2]) fail("traffic", "no frame words handed over in 20,000 cycles, so no reset inside a frame");
       end
       core_request = 1;
       repeat (16) @(posedge core_clk);
