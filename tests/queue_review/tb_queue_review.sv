@@ -219,7 +219,7 @@ module tb_queue_review;
   // RESET WATCH
   // The first core_rst cycle opens a new epoch. The host counters are cleared with it.
   longint counted [512];
-  int first_offer [$];                // tags shown in the first cycle after each core reset
+  int first_offer [$];                // epochs whose first cycle showed a frame
   logic last_core_rst = 1;
 
   always @(posedge core_clk) begin
@@ -344,7 +344,7 @@ module tb_queue_review;
     return 0;
   endfunction
 
-  int sent_on_stream [int];           // tag, port named in the core header
+  bit sent_on_stream [int];
 
   function automatic void frame_on_stream();
     int tag = tag_in(payload);
@@ -576,7 +576,7 @@ module tb_queue_review;
   endfunction
 
   // CORE RESET
-  // core_clk alone is reset in mid-traffic while the controller is inside a read or a write frame.
+  // core_clk is reset in mid-traffic, with mem_clk or alone, while the controller is inside a read or a write frame.
   task automatic core_reset_test(string burst);
     int sent_before;
     start();
