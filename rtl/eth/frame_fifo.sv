@@ -2,7 +2,8 @@
 module frame_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 11,
-  parameter int HEAD_WORDS = 1              // 0, or 1 to reserve the first word for wr_head
+  parameter int HEAD_WORDS = 1,             // 0, or 1 to reserve the first word for wr_head
+  parameter bit COMMIT_APPENDS = 1          // 0 when the writer never appends in its commit cycle
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -137,7 +138,16 @@ module frame_fifo #(
   assign pointer_plus = write_pointer + 1'b1;
   assign pointer_after = append ? pointer_plus : write_pointer;
   assign append = wr_valid & ~append_fail;
-  assign wr_committed = wr_commit & ~wr_hold & ~wr_overflow & ~append_fail;
+  logic [PTR-1:0] pointer_closed;
+
+  // A writer that never commits with an append keeps the room test off its commit path.
+  if (COMMIT_APPENDS) begin : commit_append
+    assign wr_committed = wr_commit & ~wr_hold & ~wr_overflow & ~append_fail;
+    assign pointer_closed = pointer_after;
+  end else begin : commit_alone
+    assign wr_committed = wr_commit & ~wr_hold & ~wr_overflow;
+    assign pointer_closed = write_pointer;
+  end
   assign head_write = wr_committed & (HEAD_WORDS != 0);
 
   always_ff @(posedge wr_clk) begin
@@ -158,8 +168,8 @@ module frame_fifo #(
 
     if (!wr_hold) begin
       if (wr_committed) begin
-        committed <= pointer_after;
-        write_pointer <= pointer_after;
+        committed <= pointer_closed;
+        write_pointer <= pointer_closed;
         committed_frames <= committed_frames + 1'b1;
         committed_gray <= pointer_gray(committed_frames + 1'b1);
       end else if (wr_rewind | wr_commit) begin

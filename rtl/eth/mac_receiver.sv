@@ -152,17 +152,18 @@ module mac_receiver #(
   logic [7:0] class_fits;                         // free space suffices for class c
   logic [DEPTH_WORDS_LOG2:0] free_words, free_seen;
 
-  // A frame of class c needs 2,000 + 768 (7 - c) bytes free. The descriptor word is counted with
-  // the frame, so class 7 asks for 501 words and a 2,000-byte frame always fits.
+  // Class 7 needs room for a 2,000-byte frame and its descriptor. A lower class also leaves that
+  // room behind its own frame, so class 7 always finds it, and asks 48 words more per class below
+  // 6. Class 0 is refused only above 758 words, more than the frame the reader is still draining.
   function automatic logic [10:0] class_words(input logic [2:0] class_number);
     case (class_number)
-      3'd0: return 11'd1845;
-      3'd1: return 11'd1653;
-      3'd2: return 11'd1461;
-      3'd3: return 11'd1269;
-      3'd4: return 11'd1077;
-      3'd5: return 11'd885;
-      3'd6: return 11'd693;
+      3'd0: return 11'd1290;
+      3'd1: return 11'd1242;
+      3'd2: return 11'd1194;
+      3'd3: return 11'd1146;
+      3'd4: return 11'd1098;
+      3'd5: return 11'd1050;
+      3'd6: return 11'd1002;
       default: return 11'd501;
     endcase
   endfunction
@@ -236,7 +237,8 @@ module mac_receiver #(
   logic [DEPTH_WORDS_LOG2:0] unused_lost_frames;
   logic [4:0] unused_report_level, unused_report_backlog;
 
-  frame_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(1)) fifo (
+  // The commit comes a cycle after the last append, never with it.
+  frame_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_WORDS_LOG2), .HEAD_WORDS(1), .COMMIT_APPENDS(1'b0)) fifo (
     .wr_clk(rx_clk),
     .wr_rst(rx_rst),
     .wr_hold(unused_write_hold),
