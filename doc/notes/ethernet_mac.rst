@@ -49,22 +49,35 @@ A tagged frame takes its PCP class whatever it carries, and no other TPID is rec
 Class drop
 ~~~~~~~~~~
 
-A frame of class ``c`` is kept only if the receive FIFO has at least 501 + 192 (7 - ``c``) words free, counted from the end of the last committed frame, which is where this frame's first word goes. The figure is the specification's 2,000 + 768 (7 - ``c``) bytes plus the frame's descriptor word, so a 2,000-byte frame of class 7 always fits.
+The receive FIFO is store and forward, so when the next frame's class is known the frame before it is normally still in the FIFO, draining toward the core. The class drop therefore keeps one whole frame of room above every threshold, and it acts only once the FIFO holds more than the reader can have taken away.
 
-=====  ==========  ==========
-Class  Words free  Bytes free
-=====  ==========  ==========
-0      1,845       7,380
-1      1,653       6,612
-2      1,461       5,844
-3      1,269       5,076
-4      1,077       4,308
-5      885         3,540
-6      693         2,772
-7      501         2,004
-=====  ==========  ==========
+The test uses the free space ``F`` in words behind the last committed frame, which is where this frame's descriptor goes. A frame of class 7 is kept when ``F`` >= 501, room for a 2,000-byte frame and its descriptor. A frame of class ``c`` below 7 is kept when
 
-The class is looked up with byte 15 and known one cycle later, and the decision is made in the next cycle, which is the cycle of byte 17 (the 18th byte). The free space it uses is two ``rx_clk`` cycles old and can only understate the real one. A refused frame writes nothing more and is dropped whole at its end. A frame shorter than 16 bytes never reaches the decision and is a runt anyway.
+    ``F`` >= 1,002 + 48 (6 - ``c``)
+
+which is room for its own frame of up to 501 words, for a class 7 frame of 501 words behind it, and 48 words (192 bytes) more for each class below 6. A frame that fails its test is dropped whole at its end and counted by class.
+
+=====  ==========  ==========  ==================  ====================
+Class  Words free  Bytes free  Refused above (w)   Left after it (w)
+=====  ==========  ==========  ==================  ====================
+0      1,290       5,160       758                 789
+1      1,242       4,968       806                 741
+2      1,194       4,776       854                 693
+3      1,146       4,584       902                 645
+4      1,098       4,392       950                 597
+5      1,050       4,200       998                 549
+6      1,002       4,008       1,046               501
+7      501         2,004       1,547               0
+=====  ==========  ==========  ==================  ====================
+
+"Refused above" is the number of words in the 2,048-word FIFO above which the class is refused, and "left after it" is the worst-case free space once a kept frame of the class has been written, which is a 2,000-byte frame taken at its threshold.
+
+The worst cases are these:
+
+- Reader keeping up. The reader takes up to one word a cycle (75 million words a second) and a port delivers at most 31.25 million (a word every four bytes at 125 MHz), so with the reader ready in every cycle the FIFO never holds more than the previous frame at a class decision, 501 words at most. Class 0 is refused only above 758 words, so no frame of any class is refused at line rate, whatever the lengths from 64 to 2,000 bytes. The 257 words in hand cover 8.2 us of line rate, which is more than the 6.7 us in which the queue unit copies a 2,000-byte frame of the other port.
+- Reader stopped. The thresholds rise with the class, so whenever a class is refused every lower class is refused too, and the FIFO fills from the lowest class up. A kept frame of class 6 or lower leaves at least 501 words free, so a 2,000-byte class 7 frame always finds room behind any number of lower-class frames. Class 7 frames can fill the FIFO to the last word.
+
+The class is looked up with byte 15 and known one cycle later, and the decision is made in the next cycle, which is the cycle of byte 17 (the 18th byte). The free space it uses is two ``rx_clk`` cycles old, and the read pointer behind it a further three, so it can only understate the real one. A refused frame writes nothing more and is dropped whole at its end. A frame shorter than 16 bytes never reaches the decision and is a runt anyway.
 
 Frame outcome and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,7 +102,7 @@ The receiver writes one report per frame into its report FIFO four ``rx_clk`` cy
 Receive FIFO
 ~~~~~~~~~~~~
 
-The receiver reserves the word at the committed pointer for the descriptor, writes the data words after it, and at the end either writes the descriptor and commits the frame, or rewinds. The words follow the unit interface: the descriptor ([15:0] ``L``, [18:16] class, [19] port, [31:20] 0), then ceil(``L``/4) data words with the first byte in [31:24] and unused bytes of the last word 0.
+The receiver reserves the word at the committed pointer for the descriptor, writes the data words after it, and at the end either writes the descriptor and commits the frame, or rewinds. The commit comes one cycle after the last data word and never with it, so the receiver's FIFO is built with ``COMMIT_APPENDS`` = 0, which keeps the full test off the commit path. The transmitter commits with its last word and keeps the default. The words follow the unit interface: the descriptor ([15:0] ``L``, [18:16] class, [19] port, [31:20] 0), then ceil(``L``/4) data words with the first byte in [31:24] and unused bytes of the last word 0.
 
 On the core side the reader fetches the descriptor of the next committed frame while ``frame_valid`` is low, works out the word count and only then offers the descriptor. Every word of the frame is in the RAM by then, so ``frame_valid`` stays high from the descriptor to the last word. After the last word is taken, ``frame_valid`` is low for at least two cycles before the next descriptor. A frame of 64 bytes therefore passes in 19 cycles, 3.9 million frames a second at 75 MHz against 1.49 million at line rate.
 
@@ -138,7 +151,7 @@ MDC is ``core_clk`` / 32 (the ``HALF_PERIOD`` parameter, 16), which is 2.34 MHz 
 Crossings
 ---------
 
-Every crossing other than the two ``async_fifo`` report queues and the MDIO synchronizer is new, and each is listed with its bound. nextpnr reports the worst register path of each pair of domains out of context, and the longest of them is 1.16 ns, against bounds of one destination period or more.
+Every crossing other than the two ``async_fifo`` report queues and the MDIO synchronizer is new, and each is listed with its bound. nextpnr reports the worst register path of each pair of domains out of context, and the longest of them is 1.18 ns, against bounds of one destination period or more.
 
 ============================  ===================  =============================================================================  ===========================================================================================================================================================================
 Crossing                      Direction            Method                                                                         Bound
@@ -205,24 +218,24 @@ TXC comes from an ODDRX1F with 1 on the rising and 0 on the falling edge of ``et
 Implementation
 --------------
 
-``flow/ooc_eth.sh`` lints each unit (``verilator --lint-only -Wall``), synthesizes it (``synth_ecp5 -nowidelut``) and places it out of context on grade 8, with 167 MHz on ``rx_clk`` and ``tx_clk`` and 100 MHz on ``core_clk``. It fails on a lint warning, a missing figure or a missed clock. The run record Ethernet MACs out of context, grade 8 gives the figures of four seeds. On seed 1:
+``flow/ooc_eth.sh`` lints each unit (``verilator --lint-only -Wall``), synthesizes it (``synth_ecp5 -nowidelut``) and places it out of context on grade 8, with 167 MHz on ``rx_clk`` and ``tx_clk`` and 100 MHz on ``core_clk``. It fails on a lint warning, a missing figure or a missed clock. The run record Ethernet MACs out of context, grade 8 gives the figures of seeds 1 to 3. On seed 1:
 
 ===================  ====  =======  ===  ======  ====================
 Unit                 LUT4  DPR16X4  FF   DP16KD  Fmax (MHz)
 ===================  ====  =======  ===  ======  ====================
-``mac_receiver``     711   4        998  4       rx 173.0, core 136.7
-``mac_transmitter``  454   3        528  2       tx 196.9, core 121.3
+``mac_receiver``     747   4        998  4       rx 191.3, core 131.1
+``mac_transmitter``  462   3        528  2       tx 178.6, core 114.6
 ``mdio_master``      50    0        115  0       core 283.6
 ===================  ====  =======  ===  ======  ====================
 
-Both ports and the MDIO master take 2,380 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
+Both ports and the MDIO master take 2,468 LUT4, 14 DPR16X4 and 12 DP16KD, against the plan's 4,000 LUTs and 12 block RAMs.
 
 Decisions taken here
 ~~~~~~~~~~~~~~~~~~~~
 
 - A frame cut by an ``rx_clk`` reset is counted with the RX_ER frames (+ 5), because the register map has no counter of its own for it.
 - Each frame is counted once, by the order of the outcome table. The map lists the counters but not what happens when two conditions meet.
-- The class drop counts the descriptor word with the frame, 4 bytes more than the specification's figure, so that class 7 keeps the room for a whole 2,000-byte frame.
+- The class drop replaces the specification's 2,000 + 768 (7 - ``c``) bytes, which refused class 0 behind any waiting frame of more than about 850 bytes with the reader always ready, and let a class 6 frame take all but 192 words of the room kept for class 7. The descriptor word is counted with each frame.
 - A writer reset lets the reader finish the committed frames before the FIFO clears. ``async_fifo`` would clear them, which would cut a frame that the queue unit has started.
 - A transmit frame shorter than 60 bytes is padded to 60.
 - A frame that meets an open one at ``wr_first`` is dropped with it.
@@ -232,6 +245,7 @@ Known limits
 
 - After an ``rx_clk`` reset the receive FIFO stays in its handshake until the queue unit has taken every committed frame. A queue unit that stops reading meanwhile keeps the port refusing frames.
 - A report in a report FIFO when either of its domains resets is lost, and so is a report that meets a full report FIFO. A frame sent just before an ``eth_tx_clk`` reset whose report is still in flight is therefore counted neither as sent nor as lost.
-- The receiver's ``rx_clk`` margin is 3.6% over the 167 MHz target on its worst seed, and the transmitter's ``tx_clk`` margin 0.6% on seed 3, where the staging register after the block RAM was placed 19 rows from it. The units have not been timed inside the full design or on grade 7.
+- The receiver's ``rx_clk`` margin is 7.7% over the 167 MHz target on its worst seed (179.8 MHz), and the transmitter's ``tx_clk`` margin 4.1% (173.8 MHz). Placement alone moves both by up to 20 MHz between seeds. The units have not been timed inside the full design or on grade 7.
+- The class 0 margin of 257 words above a waiting frame has not been checked with the queue unit itself serving both ports at line rate, where a port waits for the other port's frame.
 - The RGMII budget rests on assumed figures, and the delay taps are the packer's nominal values.
 - The MDIO figures hold at 75 MHz. The out-of-context runs at 100 MHz would give 3.1 MHz on MDC.

@@ -66,3 +66,28 @@ Both ports and the MDIO master take 2,380 LUT4, 14 DPR16X4 and 12 DP16KD against
 ## Not run
 
 Grade 7, the units inside the full design and any I/O timing were not run. The `rx_clk` margin is 3.6% and the `tx_clk` margin 0.6% over the target on the worst seed, and placement moves both by up to 30 MHz between seeds, so the full design may take them back. The block RAM output register (REGMODE) is not used.
+
+## Class drop rule
+
+The class thresholds of the receiver changed from 501 + 192 (7 - `c`) words to 1,002 + 48 (6 - `c`) words for classes 0 to 6, with class 7 kept at 501 (see the Ethernet MACs note, Class drop). Only the constant table changed, and the first run of the new table missed `rx_clk` on seed 3, seeds 1 and 2 passing at 175.7 and 171.9 MHz:
+
+```
+ERROR: Max frequency for clock   'rx_clk': 164.58 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source fifo.write_pointer_TRELLIS_FF_Q_7.Q
+Info:    routing  0.90  5.06 Net wr_committed (38,9) -> (36,11)
+Info: 1.48 ns logic, 4.60 ns routing
+```
+
+The path runs from the write pointer through the FIFO's full test into `wr_committed` and back into the pointers. The receiver never appends in its commit cycle, because the commit is registered a cycle after the last word, so `frame_fifo` gained a parameter `COMMIT_APPENDS` that the receiver sets to 0. Its commit then ignores the full test and closes the frame at the write pointer. The transmitter commits with its last word and keeps the old logic, but its netlist still changed by 8 LUT4 and its placement with it.
+
+| Unit | Figure | Before | After |
+|---|---|---|---|
+| mac_receiver | LUT4 | 711 | 747 |
+| mac_receiver | rx_clk, seeds 1, 2, 3 (MHz) | 173.0, 180.4, 174.4 | 191.3, 179.8, 198.9 |
+| mac_receiver | core_clk, seeds 1, 2, 3 (MHz) | 136.7, 139.9, 142.3 | 131.1, 137.7, 130.1 |
+| mac_transmitter | LUT4 | 454 | 462 |
+| mac_transmitter | tx_clk, seeds 1, 2, 3 (MHz) | 196.9, 180.4, 168.0 | 178.6, 173.8, 178.5 |
+| mac_transmitter | core_clk, seeds 1, 2, 3 (MHz) | 121.3, 125.6, 120.0 | 114.6, 118.5, 121.5 |
+| mdio_master | LUT4 | 50 | 50 |
+
+The flow passes on all three seeds, with both ports and the MDIO master at 2,468 LUT4, 14 DPR16X4 and 12 DP16KD. The worst cross-domain register path is 1.18 ns. The receiver grew by 36 LUT4 although it lost logic, which we did not trace further. Seed 4, grade 7 and the full design were not run.
