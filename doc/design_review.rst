@@ -158,3 +158,58 @@ Changes made while building
      - high
      - The demapper signals a frame-counter jump of more than 32, confirmed by the next good header, as a one-cycle ``link_down``.
      - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. The long top-level core reset shows the far loss of frame and return in its trace, which no verdict checks yet.
+
+Review of the Ethernet path, the counter bank and the framers
+-------------------------------------------------------------
+
+The Ethernet units, the counters in block RAM, the framers and the tracker's keep bound were read against the requirements and the specification by a reader who had no part in them, with small simulations of the cases in question.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - A ``core_clk`` reset alone during SDRAM traffic. The controller finishes its bursts into the restarted queue manager, a stale read's last word is taken as a release (``used`` goes from 0 to 4,095 and the prefetch credit never opens again), and a stale completion moves ``commit`` past ``write``. Ethernet output stops until a ``mem_clk`` reset.
+     - high
+     - A ``core_clk`` reset also resets ``mem_clk`` (specification, Resets). The queue unit drops a release or completion for a slot that is not being read or written.
+     - Queue review test of a core reset alone during a read and during a write.
+   * - DR-25
+     - The receive FIFO's class test counted the previous, still draining frame as occupied, so back-to-back 1,518-byte class 0 frames lost every second frame with the SDRAM empty.
+     - medium
+     - Class 7 needs 2,004 bytes free and a lower class ``c`` 4,008 + 192 x (6 - ``c``), room for its own frame and a class 7 frame behind it, so the frame in the reader never causes a refusal (specification, Ethernet path).
+     - MAC testbench ``line_rate``, which failed with the old ladder.
+   * - DR-26
+     - With ``Q``\ :sub:`7` = 30 MB a full class 6 ring leaves class 7 only 2 MB, because a ring holds at most 4 MB.
+     - medium
+     - ``Q``\ :sub:`7` resets to 32 MB (specification, Ethernet path).
+     - Host testbench ``spi_registers`` (reset values). The arithmetic is in the specification.
+   * - DR-27
+     - One bit error in a GFP core header also lost the next, error-free frame, because the frame found in hunt was not delivered.
+     - medium
+     - The frame whose header is found in hunt is delivered, judged by its FCS.
+     - Queue review test of one core header error under load.
+   * - DR-28
+     - Two frames of prefetch, with reads waiting behind queued 2,000-byte writes, let only 679 of 1,339 small class 7 frames leave in 3 ms at profile 0 while 73% of the Ethernet bytes were idles.
+     - medium
+     - Reads pass queued writes in the SDRAM controller.
+     - Queue review throughput test at profile 0.
+   * - DR-29
+     - The event collectors' rate argument left out the time an input waits for its channel, so a burst of bad control words during link error reports can merge several events into one count.
+     - medium
+     - Open.
+     - Open.
+   * - DR-30
+     - The queue unit's ``rx_ready`` was high in the first cycle of ``core_rst``.
+     - medium
+     - ``rx_ready`` is gated by the reset.
+     - Queue review test of ``rx_ready`` in reset.
+   * - DR-31
+     - The specification's SDRAM budget took the class drop as the limit of the writes, where the controller's measured efficiency makes it a shed of last resort.
+     - medium
+     - Budget rewritten with the controller's 97% at 1,518 bytes and 64% at 64 bytes (specification, Budgets).
+     - SDRAM testbench ``efficiency``.
