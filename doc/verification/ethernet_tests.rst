@@ -195,7 +195,7 @@ Queue review tests
 ``tests/queue_review/tb_queue_review.sv`` runs the queue unit with the real SDRAM controller, ``sdram_pads`` and the part model, as the queue unit testbench does, but adds the top level's reset tree and a model of the receive FIFOs. It was written from the specification, the note Queue unit and the note SDRAM controller and interface, and reads no internal signal of the unit.
 
 - ``core_rst`` and ``mem_rst`` come from two ``reset_sync`` instances fed by a registered request in ``core_clk``, so both assert asynchronously and release in their own clocks. With ``mem_clk`` taken along, a core reset also asserts ``mem_rst``, as ``clock_reset`` now does. ``+core_alone`` leaves ``mem_clk`` running.
-- A receive FIFO shows a frame only once it is complete, holds 8 KB and refuses a frame of class ``c`` when fewer than 2,000 + 768 (7 - ``c``) bytes are free at its first byte. Its frames are lost at a core reset, and it shows nothing during one, except in the ``ready`` test.
+- A receive FIFO shows a frame only once it is complete and holds 8 KB. It refuses a frame that does not fit, or with ``+class_drop`` a frame of class ``c`` when fewer than 2,000 + 768 (7 - ``c``) bytes are free at its first byte. Its frames are lost at a core reset, and it shows nothing during one, except in the ``ready`` test.
 - The GFP stream is parsed at the mapper, checked against the frames and returned to ``eth_in`` in groups of one to four bytes, 2,100 bytes late so that every frame's tag is known before its core header leaves. A core reset clears the parser, the scrambler reference and the bytes on the way back.
 - Every frame carries a tag and the number of core resets before it (its epoch). A frame of an older epoch seen on the GFP stream or at a transmitter port fails the run, and so do a frame sent twice, with other bytes or on the wrong port, a word at ``wr_*`` outside a frame, ``ring_used`` above 2,048 or ``total_slots`` above 16,384, and ``eth_valid`` low from the third cycle after the core reset's release.
 - ``rx_ready`` must be low at every ``core_clk`` edge that samples ``core_rst`` high, on both ports and in every test.
@@ -208,6 +208,7 @@ Test                               Checked
 ``..._core_alone``                 the same with ``mem_clk`` left running, which shows the unit's own defence
 ``header_error``                   480 random frames, the mapper at 35% so frames follow each other without idles, one random bit of every fourth core header flipped (120 headers): only those frames are lost, the frame after each is sent, losses of delineation and bad cHEC each equal the damaged headers, and no FCS error is counted
 ``throughput``                     profile 0, the mapper taking a word every third cycle for 1,804 words of every 9,375 cycles. Port 0 receives 2,000-byte class 0 frames back to back at 1 Gb/s (16.16 us each), port 1 a 64-byte class 7 frame every 2.24 us, for 3 ms. No class 7 frame is refused by its receive FIFO or at admission, the class 7 ring stays at 64 slots or fewer, every class 7 frame is sent, and the idle share of the Ethernet bytes is printed
+``throughput_class_drop``          the same with the class drop in the receive FIFOs, which passes only every second class 0 frame to the unit
 ``ready``                          frames stay visible on both ports through the board reset and eight core resets, four at random and four while a port hands over frame words, alternately with and without ``mem_clk``
 =================================  ===================================================================================
 
@@ -240,3 +241,86 @@ Not covered here:
 - The reset tree is modelled with ``reset_sync`` and a registered request. ``clock_reset`` and its 8-cycle stretch are not simulated, and the core reset lasts 16 cycles.
 - The transmitters and their FIFOs are not modelled, and the MAC receivers only by their FIFO's class drop and store-and-forward timing.
 - The idle share at profile 0 has no pass limit.
+
+MAC testbench
+-------------
+
+``tests/eth/tb_mac.sv`` puts one port (``PORT`` = 1) of ``mac_receiver`` and ``mac_transmitter`` on ``rgmii_pads`` with our ``IDDRX1F``, ``ODDRX1F`` and ``DELAYG`` models, and the ``mdio_master`` on a bus shared with the PHY model. The bench stands in for the queue unit and the counter bank. It reads the receive FIFO with a random ``frame_ready``, writes the transmit FIFO as the delineator does, and takes counter increments with a random ``count_ready`` (70%). Every stimulus of a unit port is driven from a clocked process fed by a queue, because Verilator does not settle logic behind a signal that a suspended task assigns. The clocks are 75 MHz + 20 ppm, ``eth_tx_clk`` + 40 ppm and the PHY's RXC - 100 ppm.
+
+RGMII PHY model
+~~~~~~~~~~~~~~~
+
+``tests/models/rgmii_phy.sv`` is a 1000 Mb/s PHY in the delay mode that the specification assumes. Its RXC runs from its own 125 MHz source with an offset set per instance. Each nibble is driven 0.8 ns before its RXC edge and replaced by random junk 1.2 ns after it, which is the window of the RGMII timing budget in the note Ethernet MACs and MDIO, so a capture at the wrong edge or outside the window takes a wrong nibble. It sends frames with a chosen preamble length and gap, RX_ER on a chosen byte, carriers that end in their preamble, carrier extension (RX_ER without RX_DV, 0x0F) and false carrier (0x0E).
+
+On the transmit pins it samples TXD and TX_CTL 2 ns after each TXC edge (its own delay) and fails when they change within 0.5 ns of that point. It checks seven preamble bytes, the SFD, the FCS, the 64-byte minimum, TX_ER and a gap of at least 12 bytes, and passes each frame to the scoreboard. The MDIO slave answers clause 22 reads and writes at its address from a register file, with its output 300 ns after MDC rises, the assumed worst case.
+
+``tests/models/eth_traffic.sv`` holds the frame generator, the class maps with their reset values and the scoreboard. A frame carries a tag with its port, class code and serial number from byte 20, so every frame on the far side can be named. The scoreboard keeps expected frames per port and class, and a delivered frame must be bit for bit the oldest of its queue, or, where the test allows loss, a later one, the frames before it being counted as lost.
+
+Tests
+~~~~~
+
+==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Test            Checked
+==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``receive``     lengths 64 to 67, 127, 128, 1,000, 1,518, 1,522, 1,999 and 2,000, PCP 0 to 7, all 64 DSCP values of IPv4 and IPv6 and the default class, each through the reset maps and then through changed host maps (PCP reversed, DSCP scrambled, default class 5), descriptor fields and zero tail bytes; FCS errors, runts of 63, 12 and 1 bytes, oversize frames of 2,001 and 2,100 bytes, RX_ER inside a frame (also in an oversize frame and a runt with a bad FCS, counted once as RX_ER), and a carrier without SFD, carrier extension and false carrier, which count nothing
+``class_drop``  reader stopped, 400 frames of 64 to 100 bytes in rotating class order, each kept exactly when 501 + 192 (7 - ``c``) words are free behind the committed frames; the kept set delivered bit for bit once the reader runs, no lower class kept after a higher class was refused, refusals counted by class
+``transmit``    frames of 20 to 1,996 bytes written at one word in three cycles (slower than the line, so only store and forward sends them intact), each sent with pad and fresh FCS; a frame with ``wr_good`` = 0 never sent; 60 frames written at full speed, every one sent or counted at + 25
+``mdio``        read of the PHY's register 2, write and read back at PHY 5, a write to PHY 6, a read of an absent PHY (0xFFFF)
+``rx_reset``    ``rx_clk`` reset inside a 1,500-byte frame (counted at + 5), and a preamble in the first cycle after it ends, which must be received
+``tx_reset``    ``eth_tx_clk`` reset while frames are on the wire (one cut frame allowed at the PHY), a frame offered in the first ``core_clk`` cycle after it ends; sent plus counted drops equal offered
+``core_reset``  ``core_clk`` reset while both directions run, ``frame_valid`` low in reset, an MDIO read in the first cycle after it ends; counts start again from zero and balance on fresh traffic
+``line_rate``   64 back-to-back frames of 1,518 bytes in all eight classes with the reader always ready: none may be refused
+==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+
+After each test the counters of the bank must equal those the scoreboard derived from the outcome rule of the MAC note, including the octet counters.
+
+Results
+~~~~~~~
+
+``tests/eth/run.sh`` builds once (about 40 s) and runs each test in its own process, under a minute in all. The receiver was being changed while the bench was run, so two states were tested:
+
+==============  =================================================================  =========================================================
+Test            Receiver of 6fc6bd5 (the specification's thresholds)               Receiver with the lower thresholds of the MAC note's rule
+==============  =================================================================  =========================================================
+``receive``     pass, 203 frames delivered, every counter equal to the scoreboard  pass
+``class_drop``  pass, 71 frames kept in 1,566 words, 329 refused                   FAIL, 15 frames kept that the thresholds refuse
+``transmit``    pass, 37 of 72 frames sent, 35 counted at + 25 (4 KB FIFO full)    pass
+``tx_reset``    pass, 8 sent, 5 counted, the frame after the reset among them      pass
+``line_rate``   FAIL, 7 of 8 class 0 frames refused with the reader always ready   pass
+==============  =================================================================  =========================================================
+
+The other three tests passed on both. ``class_drop`` tests the specification's thresholds, so it stays failing until the specification takes the new rule or the receiver returns to the old one.
+
+``tests/eth/planted.sh`` plants four faults in copies of the units, and each was caught by the named test on the last run:
+
+=========================  ==============  ====================================================
+Fault                      Test            First failure
+=========================  ==============  ====================================================
+class 3 threshold at 1077  ``class_drop``  a class 3 frame delivered that the thresholds refuse
+PCP from byte 14 [6:4]     ``receive``     a frame delivered in the wrong class
+gap of 10 bytes            ``transmit``    PHY: gap of 10 bytes before a frame
+FCS bytes reversed         ``transmit``    PHY: bad FCS on a frame of 64 bytes
+=========================  ==============  ====================================================
+
+Misses and findings
+~~~~~~~~~~~~~~~~~~~
+
+- ``line_rate`` fails. The class 0 rule asks for 1,845 free words, which leaves only 203 words above a frame that is still in the FIFO. At line rate the next frame's class is decided about 300 ns after the previous frame is committed, long before the core side has read it, so a class 0 frame after any frame longer than about 800 bytes is refused even though the write path is not backed up. The unit of 6fc6bd5 follows the specification's rule, so the rule itself refuses low classes at line rate, which is more than the design review's finding asked for. A probe showed 1,807 words free at the class 0 decision right after a 1,000-byte frame was committed.
+- The reader holds the next descriptor in its register while ``frame_ready`` is low, so that word counts as free and the FIFO holds 2,049 words for the class rule. The bench models this.
+- The transmit FIFO takes a frame only with 500 words free, so two long frames written slower than the line cannot be queued back to back; the second is dropped and counted, as the specification says.
+
+Top-level Ethernet bench
+------------------------
+
+``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model. Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. ``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT`` and checks the MAC counts against the offered frames, the far MAC's sent count against the delivered frames, no loss of classes 6 and 7 beyond their refusals and ring losses, and refusals that do not grow with the class. ``image A reset eth0_rx`` and ``eth1_rx`` are served by the bench, the other domains by the scenario. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
+
+``tests/top_eth/run.sh`` builds it in about 2 minutes. The case ``tests/cases/top_eth/short.txt`` is the circuits' short case with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and both PHY receive domains inside it. It did not finish within the 30-minute limit on its first run, which gives no verdict, and its log was lost because the output was buffered (the runner now unbuffers it). The short case is therefore too long for CI as it stands. ``smoke.txt`` offers 0.3 ms of traffic and ends at 3.6 ms, before the circuits are in service, so it cannot pass the circuit verdicts by design.
+
+What is not done
+~~~~~~~~~~~~~~~~
+
+- No top-level Ethernet verdict has been obtained. The bench builds, and no run has reached its end.
+- The profile fade from 500 to 50 Mb/s and back with traffic, the link loss with traffic, the long case and the full-length throughput run with SDRAM efficiency and Ethernet throughput per profile are not written.
+- The bench does not yet check that a transfer is offered in the first cycle after each reset; the resets come from the host register at SPI timing.
+- The counter identity per class is not exact at the top level, because transmit drops and ring losses are not counted per port and class.
+

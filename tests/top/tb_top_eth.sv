@@ -1,0 +1,371 @@
+// Two complete images on their pins with Ethernet traffic on both ports of each, over the radio model.
+module tb_top_eth;
+  import tb_pkg::*;
+  import eth_traffic::*;
+
+  localparam string BENCH = "tb_top_eth";
+
+  logic [15:0] a_rclk, a_rdata, a_tclk, a_tdata, b_rclk, b_rdata, b_tclk, b_tdata;
+  logic [3:0] a_tx_lane, a_rx_lane, b_tx_lane, b_rx_lane;
+  logic a_tx_fclk, a_rx_fclk, b_tx_fclk, b_rx_fclk;
+
+  `include "scenario.svh"
+
+  // BOARDS
+  logic a_ref_clk, b_ref_clk;
+  logic board_reset_n = 0;
+  tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(50.0)) a_reference (.clk(a_ref_clk));
+  tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(-50.0), .START_NS(7.3)) b_reference (.clk(b_ref_clk));
+  initial #(200.0) board_reset_n = 1;
+
+  wire a_miso, b_miso;
+  logic a_sck, a_cs_n, a_mosi, b_sck, b_cs_n, b_mosi;
+
+  tb_spi_host a_host (.sck(a_sck), .cs_n(a_cs_n), .mosi(a_mosi), .miso(a_miso));
+  tb_spi_host b_host (.sck(b_sck), .cs_n(b_cs_n), .mosi(b_mosi), .miso(b_miso));
+
+  // ETHERNET AND SDRAM PINS OF ONE IMAGE
+  // Each image has two PHYs, 100 ppm apart at the extremes, on one shared MDIO bus with a
+  // pull-up, and its own SDRAM part model.
+  `define IMAGE_PINS(image, ppm0, ppm1) \
+    logic image``_sdram_clk, image``_sdram_cke, image``_sdram_cs_n, image``_sdram_ras_n, image``_sdram_cas_n; \
+    logic image``_sdram_we_n; \
+    logic [12:0] image``_sdram_a; \
+    logic [1:0] image``_sdram_ba; \
+    logic [3:0] image``_sdram_dqm; \
+    wire [31:0] image``_sdram_dq; \
+    wire image``_mdio; \
+    logic image``_mdc; \
+    logic [1:0] image``_txc, image``_tx_ctl, image``_rxc, image``_rx_ctl, image``_mdio_drive, image``_mdio_value; \
+    logic [1:0][3:0] image``_txd, image``_rxd; \
+    pullup (image``_mdio); \
+    assign image``_mdio = image``_mdio_drive[0] ? image``_mdio_value[0] : \
+                          image``_mdio_drive[1] ? image``_mdio_value[1] : 1'bz; \
+    rgmii_phy #(.NAME(`"image``_phy0`"), .OFFSET_PPM(ppm0), .START_NS(1.1), .PHY_ADDRESS(0)) image``_phy0 ( \
+      .rxc(image``_rxc[0]), .rx_ctl(image``_rx_ctl[0]), .rxd(image``_rxd[0]), .txc(image``_txc[0]), \
+      .tx_ctl(image``_tx_ctl[0]), .txd(image``_txd[0]), .mdc(image``_mdc), .mdio(image``_mdio), \
+      .mdio_drive(image``_mdio_drive[0]), .mdio_value(image``_mdio_value[0])); \
+    rgmii_phy #(.NAME(`"image``_phy1`"), .OFFSET_PPM(ppm1), .START_NS(3.4), .PHY_ADDRESS(1)) image``_phy1 ( \
+      .rxc(image``_rxc[1]), .rx_ctl(image``_rx_ctl[1]), .rxd(image``_rxd[1]), .txc(image``_txc[1]), \
+      .tx_ctl(image``_tx_ctl[1]), .txd(image``_txd[1]), .mdc(image``_mdc), .mdio(image``_mdio), \
+      .mdio_drive(image``_mdio_drive[1]), .mdio_value(image``_mdio_value[1])); \
+    sdram_model #(.NAME(`"image``_sdram`")) image``_memory ( \
+      .clk(image``_sdram_clk), .cke(image``_sdram_cke), .cs_n(image``_sdram_cs_n), .ras_n(image``_sdram_ras_n), \
+      .cas_n(image``_sdram_cas_n), .we_n(image``_sdram_we_n), .ba(image``_sdram_ba), .a(image``_sdram_a), \
+      .dqm(image``_sdram_dqm), .dq(image``_sdram_dq), .host_drive(!image``_image.sdram.data[0].tristate_pin));
+
+  `IMAGE_PINS(a, 100.0, -100.0)
+  `IMAGE_PINS(b, -60.0, 80.0)
+
+  `define IMAGE(image) \
+    downpour_top image``_image ( \
+      .ref_clk(image``_ref_clk), .board_reset_n, \
+      .line_rclk(image``_rclk), .line_rdata(image``_rdata), .line_tclk(image``_tclk), .line_tdata(image``_tdata), \
+      .sdram_clk(image``_sdram_clk), .sdram_cke(image``_sdram_cke), .sdram_cs_n(image``_sdram_cs_n), \
+      .sdram_ras_n(image``_sdram_ras_n), .sdram_cas_n(image``_sdram_cas_n), .sdram_we_n(image``_sdram_we_n), \
+      .sdram_a(image``_sdram_a), .sdram_ba(image``_sdram_ba), .sdram_dqm(image``_sdram_dqm), .sdram_dq(image``_sdram_dq), \
+      .eth0_txc(image``_txc[0]), .eth0_tx_ctl(image``_tx_ctl[0]), .eth0_txd(image``_txd[0]), \
+      .eth0_rxc(image``_rxc[0]), .eth0_rx_ctl(image``_rx_ctl[0]), .eth0_rxd(image``_rxd[0]), .eth0_reset_n(), \
+      .eth1_txc(image``_txc[1]), .eth1_tx_ctl(image``_tx_ctl[1]), .eth1_txd(image``_txd[1]), \
+      .eth1_rxc(image``_rxc[1]), .eth1_rx_ctl(image``_rx_ctl[1]), .eth1_rxd(image``_rxd[1]), .eth1_reset_n(), \
+      .eth_mdc(image``_mdc), .eth_mdio(image``_mdio), \
+      .mdm_tx_clk(image``_tx_fclk), .mdm_tx_lane(image``_tx_lane), .mdm_rx_clk(image``_rx_fclk), \
+      .mdm_rx_lane(image``_rx_lane), \
+      .host_sck(image``_sck), .host_cs_n(image``_cs_n), .host_mosi(image``_mosi), .host_miso(image``_miso), \
+      .host_irq_n());
+
+  `IMAGE(a)
+  `IMAGE(b)
+
+  tb_modem modem (.*);
+
+  // HOST
+  localparam logic [14:0] DOMAIN_RESET = 15'h0003;
+  localparam logic [14:0] SNAPSHOT = 15'h0006;
+  localparam logic [14:0] CIRCUIT_CONFIG = 15'h0100;
+  localparam logic [14:0] ID = 15'h0000;
+  localparam logic [14:0] MDIO_COMMAND = 15'h0420;
+  localparam logic [14:0] MDIO_STATUS = 15'h0421;
+
+  task automatic host_write(int e, logic [14:0] address, logic [31:0] value);
+    if (e == 0) a_host.write_word(address, value);
+    else b_host.write_word(address, value);
+  endtask
+
+  task automatic host_read(int e, logic [14:0] address, output logic [31:0] value);
+    if (e == 0) a_host.read_word(address, value);
+    else b_host.read_word(address, value);
+  endtask
+
+  task automatic configure(int e);
+    logic [31:0] value;
+    for (int c = 0; c < 16; c++)
+      if (LINE_MODE[c]) begin
+        host_write(e, CIRCUIT_CONFIG + 15'(c), 32'h6);
+        host_write(e, CIRCUIT_CONFIG + 15'(c), 32'h7);
+      end
+    host_read(e, ID, value);
+    if (value !== 32'h444E5054) begin
+      $display("image %s: ID reads %h over SPI", e ? "B" : "A", value);
+      script_errors++;
+    end
+  endtask
+
+  // One MDIO read of each PHY through the host registers
+  task automatic check_mdio(int e);
+    logic [31:0] value;
+    for (int phy = 0; phy < 2; phy++) begin
+      host_write(e, MDIO_COMMAND, 32'h8000_0000 | 32'(phy) << 21 | 32'(3) << 16);
+      #(40_000.0);
+      host_read(e, MDIO_STATUS, value);
+      if (value[16] || value[15:0] != (16'h0DD0 | 16'(phy))) begin
+        $display("FAIL image %s: MDIO read of PHY %0d register 3 gives %h", e ? "B" : "A", phy, value);
+        script_errors++;
+      end
+    end
+  endtask
+
+  initial begin
+    #(20_000.0);
+    fork
+      configure(0);
+      configure(1);
+    join
+    fork
+      check_mdio(0);
+      check_mdio(1);
+    join
+  end
+
+  // IMAGE HOOKS
+  // "image A reset DOMAIN" holds one domain of one image in reset for 10 us. The receive
+  // domains of the PHYs (eth0_rx, eth1_rx) are served here, the others by the scenario.
+  task automatic image_command(string name, string action, string domain);
+    int e = name == "B";
+    int bit_index = domain == "eth0_rx" ? 3 : domain == "eth1_rx" ? 4 : reset_bit(action, domain);
+    if (bit_index < 0) return;
+    resets_taken[e][bit_index]++;
+    host_write(e, DOMAIN_RESET, 32'(1) << bit_index);
+    #(10_000.0);
+    host_write(e, DOMAIN_RESET, 32'h0);
+    if (bit_index == 0) begin
+      #(10_000.0);
+      configure(e);
+    end
+  endtask
+
+  int resets_taken [2][7];
+
+  task automatic host_command(string name, string action, string address, string value);
+    int e = end_index(name);
+    logic [31:0] read;
+    logic [31:0] bits = 32'(value.atohex());
+    case (action)
+      "write": host_write(e, 15'(address.atohex()), bits);
+      "expect_bits", "expect_clear": begin
+        host_read(e, 15'(address.atohex()), read);
+        if (action == "expect_bits" ? (read & bits) != bits : (read & bits) != 0) begin
+          $display("FAIL image %s register %s reads %h, expected bits %h %s", name, address, read, bits,
+                   action == "expect_bits" ? "set" : "clear");
+          script_errors++;
+        end
+      end
+      "traffic": traffic_on[e] = address.atoi() != 0;
+      "ethernet_verdict": ethernet_verdict();
+      default: begin
+        $display("script: unknown host action %s", action);
+        script_errors++;
+      end
+    endcase
+  endtask
+
+  // ETHERNET TRAFFIC
+  // Each port of each image is offered frames at line rate while its traffic is on: all eight
+  // classes by VLAN PCP in turn, lengths from 64 to 1,522 bytes with the extremes often, and
+  // every 16th frame a runt or one with a bad FCS. Direction e carries image e's receive ports
+  // to the same ports of the other image.
+  class_maps maps = new();
+  scoreboard boards [2];
+  bit traffic_on [2] = '{0, 0};
+  longint offered_good [2][2], offered_runts [2][2], offered_fcs [2][2];
+  int serial = 0;
+
+  initial begin
+    boards[0] = new("A-to-B Ethernet");
+    boards[1] = new("B-to-A Ethernet");
+    foreach (boards[e]) foreach (boards[e].lossy[p, c]) boards[e].lossy[p][c] = 1;
+  end
+
+  function automatic int pick_length(int i);
+    case (i % 5)
+      0: return 64;
+      1: return 1522;
+      default: return $urandom_range(64, 1522);
+    endcase
+  endfunction
+
+  task automatic offer(int e, int port);
+    int i = 0;
+    forever begin
+      bytes_t frame;
+      int class_number = i % 8;
+      wait (traffic_on[e]);
+      if (i % 16 == 15) begin
+        frame = make_frame(port, KIND_VLAN, class_number, serial++, i % 32 == 15 ? 40 : 200, i % 32 != 15);
+        if (i % 32 == 15) offered_runts[e][port]++;
+        else offered_fcs[e][port]++;
+      end else begin
+        frame = make_frame(port, KIND_VLAN, class_number, serial++, pick_length(i));
+        boards[e].expect_frame(port, maps.class_of(frame, port), frame);
+        offered_good[e][port]++;
+      end
+      send_on(e, port, frame);
+      i++;
+    end
+  endtask
+
+  task automatic send_on(int e, int port, bytes_t frame);
+    case ({e[0], port[0]})
+      2'b00: begin a_phy0.send(frame, 12); while (a_phy0.symbols.size() > 3000) @(posedge a_rxc[0]); end
+      2'b01: begin a_phy1.send(frame, 12); while (a_phy1.symbols.size() > 3000) @(posedge a_rxc[1]); end
+      2'b10: begin b_phy0.send(frame, 12); while (b_phy0.symbols.size() > 3000) @(posedge b_rxc[0]); end
+      default: begin b_phy1.send(frame, 12); while (b_phy1.symbols.size() > 3000) @(posedge b_rxc[1]); end
+    endcase
+  endtask
+
+  initial fork
+    offer(0, 0);
+    offer(0, 1);
+    offer(1, 0);
+    offer(1, 1);
+  join_none
+
+  // Frames on the far PHYs' receive side of their transmit pins
+  always @(posedge b_txc[0]) while (b_phy0.received.size() != 0) take(0, 0, b_phy0.received.pop_front());
+  always @(posedge b_txc[1]) while (b_phy1.received.size() != 0) take(0, 1, b_phy1.received.pop_front());
+  always @(posedge a_txc[0]) while (a_phy0.received.size() != 0) take(1, 0, a_phy0.received.pop_front());
+  always @(posedge a_txc[1]) while (a_phy1.received.size() != 0) take(1, 1, a_phy1.received.pop_front());
+
+  function automatic void take(int e, int port, bytes_t frame);
+    boards[e].deliver(port, maps.class_of(frame, port), frame);
+  endfunction
+
+  // ETHERNET VERDICT
+  // "host A ethernet_verdict" reads the counters of both images over SPI after SNAPSHOT and
+  // compares them with the scoreboards. Traffic must have drained by then.
+  function automatic logic [14:0] port_counter(int port, int number);
+    return 15'(32'h380 + 32 * port + number);
+  endfunction
+
+  task automatic read_counter(int e, logic [14:0] address, output longint value);
+    logic [31:0] word;
+    host_read(e, address, word);
+    value = word;
+  endtask
+
+  int ethernet_failures = 0;
+
+  function automatic void ethernet_fail(string what);
+    ethernet_failures++;
+    $display("FAIL %s", what);
+  endfunction
+
+  task automatic ethernet_verdict();
+    longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
+    host_write(0, SNAPSHOT, 1);
+    host_write(1, SNAPSHOT, 1);
+    for (int e = 0; e < 2; e++) begin
+      string direction = e ? "B-to-A" : "A-to-B";
+      int far = 1 - e;
+      for (int c = 0; c < 8; c++) read_counter(e, 15'h03C0 + 15'(c), lost_rings[c]);
+      for (int port = 0; port < 2; port++) begin
+        longint skipped_total = 0, delivered_total = 0;
+        read_counter(e, port_counter(port, 0), good);
+        read_counter(e, port_counter(port, 2), value);
+        if (value != offered_fcs[e][port])
+          ethernet_fail($sformatf("%s port %0d: FCS error counter %0d, offered %0d", direction, port, value,
+                                  offered_fcs[e][port]));
+        read_counter(e, port_counter(port, 3), value);
+        if (value != offered_runts[e][port])
+          ethernet_fail($sformatf("%s port %0d: runt counter %0d, offered %0d", direction, port, value,
+                                  offered_runts[e][port]));
+        for (int c = 0; c < 8; c++) begin
+          read_counter(e, port_counter(port, 8 + c), refused_mac[c]);
+          read_counter(e, port_counter(port, 16 + c), refused_queue[c]);
+          skipped_total += boards[e].skipped[port][c];
+          delivered_total += boards[e].delivered[port][c];
+        end
+        if (good + refused_mac.sum() != offered_good[e][port])
+          ethernet_fail($sformatf("%s port %0d: %0d good and %0d refused at the MAC, %0d offered", direction, port,
+                                  good, refused_mac.sum(), offered_good[e][port]));
+        read_counter(far, port_counter(port, 6), sent);
+        read_counter(far, port_counter(port, 24), far_fcs);
+        read_counter(far, port_counter(port, 25), transmit_drops);
+        if (sent != delivered_total)
+          ethernet_fail($sformatf("%s port %0d: %0d frames sent by the far MAC, %0d seen by its PHY", direction,
+                                  port, sent, delivered_total));
+        if (far_fcs != 0 || transmit_drops != 0)
+          $display("%s port %0d: %0d far-end FCS errors, %0d transmit drops", direction, port, far_fcs,
+                   transmit_drops);
+        $display("%s port %0d: %0d offered, %0d delivered, %0d lost; refused at the MAC %p, at admission %p",
+                 direction, port, offered_good[e][port], delivered_total, skipped_total, refused_mac, refused_queue);
+
+        // Classes 6 and 7 lose only frames refused before admission or lost with the rings.
+        for (int c = 6; c < 8; c++)
+          if (boards[e].skipped[port][c] > refused_mac[c] + refused_queue[c] + lost_rings[c])
+            ethernet_fail($sformatf("%s port %0d: %0d frames of class %0d lost, %0d refused and %0d lost with the rings",
+                                    direction, port, boards[e].skipped[port][c], c, refused_mac[c] + refused_queue[c],
+                                    lost_rings[c]));
+        for (int c = 0; c < 7; c++)
+          if (refused_mac[c] + refused_queue[c] < refused_mac[c + 1] + refused_queue[c + 1])
+            ethernet_fail($sformatf("%s port %0d: class %0d refused %0d times, class %0d %0d times", direction, port,
+                                    c, refused_mac[c] + refused_queue[c], c + 1,
+                                    refused_mac[c + 1] + refused_queue[c + 1]));
+      end
+      ethernet_failures += boards[e].errors;
+    end
+    foreach (boards[e]) if (boards[e].errors != 0) $display("FAIL %s: %0d errors", boards[e].name, boards[e].errors);
+    ethernet_failures += a_phy0.errors + a_phy1.errors + b_phy0.errors + b_phy1.errors;
+    ethernet_failures += a_memory.total_failures() + b_memory.total_failures();
+  endtask
+
+  // RECOVERY WATCH
+  `define RECOVERY_WATCH(image, end_name) \
+    tb_recovery_watch #(.NAME(end_name)) image``_watch ( \
+      .clk(image.core.recovery.clk), .rst(image.core.recovery.rst), \
+      .frame_valid(image.core.recovery.frame_valid), .frame_number(image.core.recovery.frame_number), \
+      .restart(image.core.demap.restart), .lof(image.core.recovery.lof), .locked(image.core.recovery.locked), \
+      .upd_valid(image.core.recovery.upd_valid), .upd_circuit(image.core.recovery.upd_circuit), \
+      .upd_kind(image.core.recovery.upd_kind), .upd_ais(image.core.recovery.upd_ais), \
+      .upd_slip(image.core.recovery.upd_slip), .trk_valid(image.core.recovery.trk_valid), \
+      .trk_code(image.core.recovery.trk_code), .trk_frame(image.core.recovery.trk_frame));
+
+  `RECOVERY_WATCH(a_image, "A")
+  `RECOVERY_WATCH(b_image, "B")
+
+  task automatic watch_restart(int e);
+    if (e == 0) a_image_watch.watch_restart();
+    else b_image_watch.watch_restart();
+  endtask
+
+  task automatic plant_frame(int e);
+    $display("script: plant_frame is not served by %s", BENCH);
+    script_errors++;
+  endtask
+
+  // The verdict of the scenario calls these after its own checks.
+  function automatic int image_verdicts();
+    return a_image_watch.verdict() + b_image_watch.verdict() + ethernet_failures;
+  endfunction
+
+  function automatic void image_summaries();
+  endfunction
+
+  longint a_core_edges = 0, b_core_edges = 0;
+  always @(posedge a_image.core_clk) a_core_edges++;
+  always @(posedge b_image.core_clk) b_core_edges++;
+
+  function automatic longint core_edges(int e);
+    return e == 0 ? a_core_edges : b_core_edges;
+  endfunction
+endmodule
