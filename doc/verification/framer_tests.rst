@@ -98,6 +98,8 @@ The bench sets the line modes over SPI and waits, polling each millisecond, unti
 
 ``tests/framer/run.sh top`` builds it like the pin-level bench, from the design's file list and the synthesis library's cells (about 2.5 min), and runs it.
 
+The first run passes. Every sink was aligned at 22.1 ms and every monitor of both images at 40.0 ms, most of the time going to the DS1 monitors, which the hunter serves one after another. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
+
 Results
 -------
 
@@ -138,6 +140,6 @@ Not covered
 -----------
 
 - The 915-of-1,000 CRC-4 rule needs about 2 million E1 bits and is not in these runs.
-- The two-image framed bench builds, but its first run had not finished when this was written (on a loaded machine it ran more than 25 minutes without reaching its end), so its checks have not been seen to pass or fail. Its run takes about 60 ms of simulated time, most of it the DS1 acquisition, and it is too long for the CI set.
+- The two-image framed bench has been run once, and its checks have not yet been seen to fail on a bad input. It takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
 - The directed top-level cases that plant line faults through the images (LOS, AIS, loss of frame, RAI or yellow, CRC and E-bit errors, with the images' counters against the planted counts) are not written.
 - The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
