@@ -9,6 +9,7 @@ module prefetch_fifo (
   input  logic             push_last,
   input  logic [31:0]      push_data,
   input  logic             purge,
+  input  logic             push_discard,           // with push_last: drop the frame uncounted
   output logic [1:0]       frames,                 // complete frames not yet fully read out
   output logic [7:0][1:0]  dropped,                // frames of each class the last purge dropped
   output logic             damaged,                // a frame was dropped for a length its words disagree with
@@ -75,12 +76,12 @@ module prefetch_fifo (
   assign frame_size = write_pointer + 11'd1 - frame_base;
   assign frame_whole = incoming[15:0] >= 16'(queue_pkg::PLI_MIN) & incoming[15:0] <= 16'(queue_pkg::PLI_MAX)
                      & frame_size == 11'(queue_pkg::frame_words(incoming[15:0]));
-  assign complete = push & push_last & frame_whole;
-  assign drop_frame = push & push_last & ~frame_whole;
+  assign complete = push & push_last & frame_whole & ~push_discard;
+  assign drop_frame = push & push_last & (~frame_whole | push_discard);
 
   always_ff @(posedge clk) begin
     if (rst) damaged <= 1'b0;
-    else damaged <= drop_frame;
+    else damaged <= drop_frame & ~push_discard;
     damaged_class <= incoming[18:16];
   end
 

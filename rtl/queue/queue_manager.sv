@@ -17,6 +17,7 @@ module queue_manager
   output logic                   prefetch_last,
   output logic [31:0]            prefetch_data,
   output logic                   prefetch_purge,
+  output logic                   prefetch_discard,
   input  logic [1:0]             prefetch_frames,
   input  logic [7:0][1:0]        prefetch_dropped,
 
@@ -30,6 +31,7 @@ module queue_manager
   output logic                   lost_valid,
   output logic [7:0][12:0]       lost_frames,
   output logic                   commit_fault,
+  output logic                   stray_release,
 
   // memory side
   input  logic                   mem_clk,
@@ -184,6 +186,9 @@ module queue_manager
   logic select_commit, select_release, select_dequeue, select_enqueue;
   logic enqueue_port;
   logic [1:0] issuing;
+  logic [7:0][1:0] reading;                         // reads out per ring
+  logic [7:0][10:0] release_next;
+  logic frame_expected, release_expected, read_pushed;
 
   assign {done_queue, done_slot_head} = done_head;
   assign rdata_last_head = rdata_head[46];
@@ -210,7 +215,7 @@ module queue_manager
   assign enqueue_port = offered[~last_port] ? ~last_port : last_port;
 
   assign select_commit = ~losing & done_core_valid;
-  assign select_release = ~losing & ~done_core_valid & rdata_core_valid & rdata_last_head;
+  assign select_release = ~losing & ~done_core_valid & rdata_core_valid & rdata_last_head & release_expected;
   assign select_dequeue = ~losing & ~done_core_valid & ~(rdata_core_valid & rdata_last_head)
                         & credit & prefetch_credit & (|ring_waiting);
   assign select_enqueue = ~losing & ~done_core_valid & ~(rdata_core_valid & rdata_last_head)
@@ -233,14 +238,14 @@ module queue_manager
   assign admit = stage2_valid & stage2_kind == OP_ENQUEUE & ~losing
                & ~stage2_entry.used[11] & total < threshold;
   assign cancel = stage2_entry.read == stage2_entry.commit;
-  assign commit_match = stage2_slot == stage2_entry.commit[10:0];
+  assign commit_match = stage2_slot == stage2_entry.commit[10:0] & stage2_entry.commit != stage2_entry.write;
   assign words = frame_words(stage2_descriptor[15:0]);
 
   always_comb begin
     stage2_result = stage2_entry;
     case (stage2_kind)
       OP_COMMIT:  if (commit_match) stage2_result.commit = stage2_entry.commit + 12'd1;
-      OP_RELEASE: stage2_result.used = stage2_entry.used - 12'd1;
+      OP_RELEASE: if (stage2_entry.used != 12'd0) stage2_result.used = stage2_entry.used - 12'd1;
       OP_DEQUEUE: if (!cancel) stage2_result.read = stage2_entry.read + 12'd1;
       OP_ENQUEUE:
         if (admit) begin
@@ -296,7 +301,7 @@ module queue_manager
     end else if (stage2_valid) begin
       ring_table[stage2_queue] <= stage2_result;
       if (admit) total <= total + 15'd1;
-      else if (stage2_kind == OP_RELEASE) total <= total - 15'd1;
+      else if (stage2_kind == OP_RELEASE && total != 15'd0) total <= total - 15'd1;
     end
   end
 
@@ -337,6 +342,8 @@ module queue_manager
     rx_ready = '0;
     if (select_enqueue) rx_ready[enqueue_port] = 1'b1;
     if (job_valid[0] & ~job_header[0] & (drop | wdata_room)) rx_ready[job_port[0]] = 1'b1;
+    // The selection comes from registers that the reset has not cleared yet.
+    if (core_rst) rx_ready = '0;
   end
 
   always_ff @(posedge core_clk) begin
@@ -373,8 +380,9 @@ module queue_manager
   // READ DATA TO PREFETCH
   logic rdata_expect_first;
 
-  assign rdata_take = rdata_core_valid & (losing | ~rdata_last_head | select_release);
-  assign prefetch_push = rdata_take & ~losing;
+  assign rdata_take = rdata_core_valid & (losing | ~rdata_last_head | select_release | stray_release);
+  assign prefetch_push = rdata_take & ~losing & ~(rdata_expect_first & rdata_last_head);
+  assign prefetch_discard = stray_release;
   assign prefetch_first = rdata_expect_first;
   assign prefetch_last = rdata_last_head;
   assign prefetch_data = rdata_head[31:0];
@@ -383,6 +391,33 @@ module queue_manager
   always_ff @(posedge core_clk)
     if (core_rst | losing) rdata_expect_first <= 1'b1;
     else if (rdata_take) rdata_expect_first <= rdata_last_head;
+
+  // RETURN CHECK
+  // Read data is taken as a release only for the slot its ring expects next and only while that
+  // ring has a read out. Anything else is left over from before a reset. Its frame is discarded
+  // whole and counted once, and the table and the credit stay as they are.
+  assign release_expected = frame_expected & ~rdata_expect_first;
+  assign stray_release = ~losing & rdata_core_valid & rdata_last_head & ~release_expected;
+  assign read_pushed = command_push & ~admit;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | losing) begin
+      frame_expected <= 1'b0;
+      reading <= '0;
+      release_next <= '0;
+    end else begin
+      if (rdata_take & rdata_expect_first)
+        frame_expected <= reading[rdata_queue] != 2'd0 & rdata_slot_head == release_next[rdata_queue];
+      for (int c = 0; c < CLASSES; c++) begin
+        if (select_release & rdata_queue == 3'(c)) begin
+          release_next[c] <= release_next[c] + 11'd1;
+          if (~(read_pushed & stage2_queue == 3'(c))) reading[c] <= reading[c] - 2'd1;
+        end else if (read_pushed & stage2_queue == 3'(c)) begin
+          reading[c] <= reading[c] + 2'd1;
+        end
+      end
+    end
+  end
 
   // LOST FRAMES
   // The counts are formed over two cycles after the loss starts, from registers only. A

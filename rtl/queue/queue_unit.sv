@@ -62,7 +62,7 @@ module queue_unit
 );
 
   // QUEUE MANAGER
-  logic prefetch_push, prefetch_first, prefetch_last, prefetch_purge;
+  logic prefetch_push, prefetch_first, prefetch_last, prefetch_purge, prefetch_discard;
   logic [31:0] prefetch_data;
   logic [1:0] prefetch_frames;
   logic [7:0][1:0] prefetch_dropped;
@@ -71,14 +71,14 @@ module queue_unit
   logic refused_valid, refused_port, lost_valid;
   logic [2:0] refused_class;
   logic [7:0][12:0] lost_frames;
-  logic commit_fault;
+  logic commit_fault, stray_release;
 
   queue_manager manager (
     .core_clk, .core_rst, .rx_valid, .rx_ready, .rx_data, .class_threshold,
-    .prefetch_push, .prefetch_first, .prefetch_last, .prefetch_data, .prefetch_purge,
+    .prefetch_push, .prefetch_first, .prefetch_last, .prefetch_data, .prefetch_purge, .prefetch_discard,
     .prefetch_frames, .prefetch_dropped,
     .total_slots, .rings_ready, .ring_used,
-    .refused_valid, .refused_port, .refused_class, .lost_valid, .lost_frames, .commit_fault,
+    .refused_valid, .refused_port, .refused_class, .lost_valid, .lost_frames, .commit_fault, .stray_release,
     .mem_clk, .mem_rst,
     .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
     .wdata_valid, .wdata_ready, .wdata, .wdata_level,
@@ -94,7 +94,7 @@ module queue_unit
   prefetch_fifo prefetch (
     .clk(core_clk), .rst(core_rst),
     .push(prefetch_push), .push_first(prefetch_first), .push_last(prefetch_last),
-    .push_data(prefetch_data), .purge(prefetch_purge),
+    .push_data(prefetch_data), .purge(prefetch_purge), .push_discard(prefetch_discard),
     .frames(prefetch_frames), .dropped(prefetch_dropped), .damaged, .damaged_class,
     .frame_valid, .frame_descriptor, .frame_start, .word_valid, .word_data, .word_ready
   );
@@ -128,19 +128,21 @@ module queue_unit
 
   // COUNTERS
   // Counter numbers are register addresses less 0x0200.
-  function automatic logic [27:0][8:0] counter_index();
-    logic [27:0][8:0] index;
+  function automatic logic [29:0][8:0] counter_index();
+    logic [29:0][8:0] index;
     for (int k = 0; k < 2; k++)
       for (int c = 0; c < 8; c++) index[8 * k + c] = 9'(32'h180 + 32 * k + 16 + c);
     index[16] = 9'h198;
     index[17] = 9'h1B8;
     index[18] = 9'h1C8;
     index[19] = 9'h1C9;
-    for (int c = 0; c < 8; c++) index[20 + c] = 9'(32'h1C0 + c);
+    index[20] = 9'h1CA;
+    index[21] = 9'h1CA;
+    for (int c = 0; c < 8; c++) index[22 + c] = 9'(32'h1C0 + c);
     return index;
   endfunction
 
-  logic [19:0] pulses;
+  logic [21:0] pulses;
   logic [7:0][15:0] amounts;
 
   always_comb begin
@@ -149,18 +151,20 @@ module queue_unit
     pulses[17:16] = fcs_event;
     pulses[18] = loss_event;
     pulses[19] = chec_event;
+    pulses[20] = commit_fault;
+    pulses[21] = stray_release;
     for (int c = 0; c < 8; c++)
       amounts[c] = lost_valid ? 16'(lost_frames[c]) : 16'(damaged && damaged_class == 3'(c));
   end
 
-  queue_counters #(.PULSES(20), .AMOUNTS(8), .INDEX(counter_index())) counters (
+  queue_counters #(.PULSES(22), .AMOUNTS(8), .INDEX(counter_index())) counters (
     .clk(core_clk), .rst(core_rst), .pulse(pulses), .amount(amounts),
     .count_valid, .count_ready, .count_index, .count_amount
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{commit_fault, delineation_state};
+  assign unused = ^{delineation_state};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
