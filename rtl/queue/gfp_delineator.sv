@@ -68,41 +68,56 @@ module gfp_delineator
 
   // CANDIDATE HEADERS
   // Candidate e ends at byte e of the newest word, so it spans the previous word from byte e + 1.
-  logic [31:0] previous;
+  logic [31:0] previous, older, oldest;
   logic [63:0] window;
-  logic [3:0] candidate_good, candidate_chec;
-  logic [3:0][15:0] candidate_pli;
+  logic [95:0] earlier;
+  logic [3:0] candidate_good, candidate_chec, candidate_behind_idle;
+  logic [3:0][15:0] candidate_pli, candidate_syndrome;
+  logic [3:0][42:0] candidate_seed;
 
   assign window = {previous, word};
+  assign earlier = {oldest, older, previous};
 
+  // The 43 line bits ahead of each candidate can seed the descrambler, and the four bytes ahead
+  // are tested for an idle, up to two bits off.
   always_comb
     for (int e = 0; e < 4; e++) begin
-      logic [31:0] header;
+      logic [31:0] header, ahead;
       header = window[55 - 8 * e -: 32] ^ CORE_HEADER_MASK;
       candidate_pli[e] = header[31:16];
-      candidate_chec[e] = chec(header[31:16]) == header[15:0];
+      candidate_syndrome[e] = chec(header[31:16]) ^ header[15:0];
+      candidate_chec[e] = candidate_syndrome[e] == 16'd0;
       candidate_good[e] = candidate_chec[e]
                         & (header[31:16] == 16'd0
                            | header[30:16] >= 15'(PLI_MIN) & header[30:16] <= 15'(PLI_MAX));
+      candidate_seed[e] = 43'(earlier >> (24 - 8 * e));
+      ahead = 32'(earlier >> (24 - 8 * e)) ^ CORE_HEADER_MASK;
+      candidate_behind_idle[e] = $countones(ahead) <= 2;
     end
 
   logic checked_valid;
   logic [31:0] checked_word;
-  logic [3:0] checked_good, checked_chec;
-  logic [3:0][15:0] checked_pli;
+  logic [3:0] checked_good, checked_chec, checked_behind_idle;
+  logic [3:0][15:0] checked_pli, checked_syndrome;
+  logic [3:0][42:0] checked_seed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       previous <= '0;
+      older <= '0;
+      oldest <= '0;
       checked_valid <= 1'b0;
     end else begin
       checked_valid <= word_valid;
-      if (word_valid) previous <= word;
+      if (word_valid) {oldest, older, previous} <= {older, previous, word};
     end
     checked_word <= word;
     checked_good <= candidate_good;
     checked_chec <= candidate_chec;
     checked_pli <= candidate_pli;
+    checked_syndrome <= candidate_syndrome;
+    checked_seed <= candidate_seed;
+    checked_behind_idle <= candidate_behind_idle;
   end
 
   // DELINEATION
@@ -150,7 +165,27 @@ module gfp_delineator
     else if (fail) state_next = HUNT;
   end
 
-  logic payload_valid, payload_start, payload_deliver, payload_port;
+  // A failed header one bit away from a frame header hid that frame's payload.
+  logic hidden_frame, missed_payload;
+
+  always_comb begin
+    logic [15:0] syndrome, pli;
+    syndrome = checked_syndrome[expected];
+    pli = checked_pli[expected];
+    hidden_frame = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (syndrome == 16'(1 << i) && pli != 16'd0) hidden_frame = 1'b1;
+      if (syndrome == chec(16'(1 << i)) && pli != 16'(1 << i)) hidden_frame = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) missed_payload <= 1'b0;
+    else if (checked_valid & fail) missed_payload <= hidden_frame;
+    else if (checked_valid & has_header) missed_payload <= 1'b0;
+
+  logic payload_valid, payload_start, payload_deliver, payload_port, payload_reseed;
+  logic [42:0] payload_seed;
   logic [31:0] payload;
   logic [2:0] payload_count;
   logic [10:0] payload_length;
@@ -175,17 +210,22 @@ module gfp_delineator
     payload <= checked_word << {low, 3'd0};
     payload_count <= count;
     payload_start <= has_header & length != 11'd0;
-    payload_deliver <= accept;
+    payload_deliver <= has_header;
+    // A hunted header behind a missed payload seeds the descrambler from the bytes ahead of it.
+    payload_reseed <= found & ~accept & (length != 11'd0 | missed_payload) & ~checked_behind_idle[header_at];
+    payload_seed <= checked_seed[header_at];
     payload_port <= checked_pli[header_at][15];
     payload_length <= length;
   end
 
   // DESCRAMBLER
-  logic [42:0] history;
+  logic [42:0] history, state_bits;
   logic [31:0] clear;
   logic clear_valid, clear_start, clear_deliver, clear_port;
   logic [2:0] clear_count;
   logic [10:0] clear_length;
+
+  assign state_bits = payload_reseed ? payload_seed : history;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,16 +235,16 @@ module gfp_delineator
       clear_valid <= payload_valid;
       if (payload_valid)
         case (payload_count)
-          3'd1:    history <= {history[34:0], payload[31:24]};
-          3'd2:    history <= {history[26:0], payload[31:16]};
-          3'd3:    history <= {history[18:0], payload[31:8]};
-          3'd4:    history <= {history[10:0], payload};
-          default: ;
+          3'd1:    history <= {state_bits[34:0], payload[31:24]};
+          3'd2:    history <= {state_bits[26:0], payload[31:16]};
+          3'd3:    history <= {state_bits[18:0], payload[31:8]};
+          3'd4:    history <= {state_bits[10:0], payload};
+          default: history <= state_bits;
         endcase
     end
 
     for (int i = 0; i < 4; i++)
-      clear[31 - 8 * i -: 8] <= 3'(i) < payload_count ? payload[31 - 8 * i -: 8] ^ history[42 - 8 * i -: 8] : 8'd0;
+      clear[31 - 8 * i -: 8] <= 3'(i) < payload_count ? payload[31 - 8 * i -: 8] ^ state_bits[42 - 8 * i -: 8] : 8'd0;
     clear_count <= payload_count;
     clear_start <= payload_start;
     clear_deliver <= payload_deliver;
