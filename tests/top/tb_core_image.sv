@@ -144,7 +144,9 @@ module tb_core_image #(
   logic [15:0] restarts, container_error, fill_event;
   logic        trk_valid;
   logic [2:0]  trk_code;
-  logic [31:0] trk_frame, trk_residual;
+  logic [31:0] trk_frame, trk_residual, trk_offset;
+  logic [55:0] trk_instant;
+  logic [37:0] trk_period;
   logic        upd_valid, upd_slip, upd_gear, upd_ais, lof;
   logic [3:0]  upd_circuit;
   logic [1:0]  upd_kind;
@@ -174,8 +176,8 @@ module tb_core_image #(
     .tclk(line_tclk), .tdata(line_tdata),
     .tick, .upd_valid, .upd_circuit, .upd_frame, .upd_kind, .upd_error, .upd_integral(),
     .upd_freq(), .upd_base, .upd_gear, .upd_ais, .upd_slip,
-    .trk_valid, .trk_frame, .trk_code, .trk_residual, .trk_instant(), .trk_period(),
-    .trk_offset(), .lof, .locked,
+    .trk_valid, .trk_frame, .trk_code, .trk_residual, .trk_instant, .trk_period,
+    .trk_offset, .lof, .locked,
     .early_count(), .stale_count(), .outlier_count(), .lof_count(), .land_ignored_count(),
     .land_dropped_count(), .slips
   );
@@ -218,9 +220,10 @@ module tb_core_image #(
                $realtime / 1000.0, NAME, upd_kind, upd_frame, $signed(upd_error), upd_base, upd_ais, upd_slip);
     if (trace && lof) $display("%0.3f us image %s: loss of frame", $realtime / 1000.0, NAME);
     if (trace && trk_valid)
-      $display("%0.3f us image %s: tracker frame %0d code %0d residual %0d", $realtime / 1000.0, NAME, trk_frame,
-               trk_code, $signed(trk_residual));
-    if (trace && frame_valid && frame_number % 8 == 0)
+      $display("%0.3f us image %s: tracker frame %0d code %0d residual %0d instant %0.4f period %0.5f offset %0d",
+               $realtime / 1000.0, NAME, trk_frame, trk_code, $signed(trk_residual), real'(trk_instant) / 16777216.0,
+               real'(trk_period) / 16777216.0, $signed(trk_offset));
+    if (trace && frame_valid)
       $display("%0.3f us image %s: frame %0d stamp %0d, locked %b", $realtime / 1000.0, NAME, frame_number,
                frame_stamp, locked);
   end
