@@ -34,6 +34,14 @@ recovery_rtl="rtl/recovery/recovery_pkg.sv $(ls rtl/recovery/*.sv | grep -v reco
 top_models="tests/models/tb_recovery_watch.sv"
 core_bench="tests/top/tb_handshake.sv tests/top/tb_core_image.sv tests/top/tb_core.sv"
 
+# A run is picked by its name or, for the top-level benches, by its case alone (far_reset picks
+# top_far_reset and core_far_reset).
+picked() {
+  local case_name=${1#top_}
+  case_name=${case_name#core_}
+  [ "$only" = "  " ] || [[ "$only" == *" $1 "* ]] || [[ "$only" == *" $case_name "* ]]
+}
+
 # sim NAME TOP TIMEOUT_S [+PLUSARG...] -- FILES...
 sim() {
   local name=$1 top=$2 limit=$3
@@ -41,7 +49,7 @@ sim() {
   local args=()
   while [ "$1" != "--" ]; do args+=("$1"); shift; done
   shift
-  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  picked "$name" || return
   local dir=$build/$name
   local files=()
   local missing=""
@@ -90,7 +98,7 @@ listed_miss() {
 mutant() {
   local name=$1 top=$2 limit=$3 target=$4 expression=$5
   shift 5
-  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  picked "$name" || return
   local dir=$build/$name
   mkdir -p "$dir"
   local copy=$dir/$(basename "$target")
@@ -124,7 +132,7 @@ planted() {
   local args=()
   while [ "$1" != "--" ]; do args+=("$1"); shift; done
   shift
-  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then return; fi
+  picked "$name" || return
   local dir=$build/$name
   mkdir -p "$dir"
   if ! verilator "${verilator_flags[@]}" --top-module "$top" -Mdir "$dir/obj" "$@" > "$dir/build.log" 2>&1; then
