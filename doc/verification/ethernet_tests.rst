@@ -217,7 +217,7 @@ The class 7 bound follows from the profile. A class 7 frame can wait for the sil
 Results on the RTL of f7c34ea
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/queue_review/run.sh --commit f7c34ea`` builds the bench on the RTL of that commit (about 50 s) and runs the seven tests in parallel, 127 s in all. Five fail.
+``tests/queue_review/run.sh --commit f7c34ea`` builds the bench on the RTL of that commit (about 50 s) and runs the eight tests in parallel, 54 to 127 s in all depending on the load of the machine. Six fail.
 
 ==========================  ======  ======================================================================================
 Test                        Result  First failures
@@ -227,17 +227,38 @@ Test                        Result  First failures
 ``reset_write``             fail    ``rx_ready[1]`` high in the first cycle of ``core_rst``, otherwise as ``reset_read``
 ``reset_write_core_alone``  fail    ``rx_ready[1]`` high in a cycle of ``core_rst``, the unit takes only 154 frames in 5 ms, 42 slots stay in use after the drain
 ``header_error``            fail    none of the 119 frames behind a damaged header is sent, and 44 frames with no planted error are dropped for their FCS and counted (21 and 23 on the two ports)
-``throughput``              pass    class 7 ring at most 58 slots (58, 53 and 54 in the three milliseconds), idle share 36.95% of 173,188 Ethernet bytes although the queues held frames in all but 4 bytes of them
+``throughput``              fail    the class 7 ring grows by about 220 slots a millisecond (219, 439 and 659 at the peaks of the three milliseconds), and 73.30% of the 173,188 Ethernet bytes are idles although the queues held frames in all but 4 bytes of them
+``throughput_class_drop``   pass    class 7 ring at most 58 slots, idle share 36.95%, 93 of the 186 class 0 frames refused by the receive FIFO
 ``ready``                   fail    ``rx_ready`` high in six core resets, ring 6 at 4,095 slots and a frame from before a reset sent after it
 ==========================  ======  ======================================================================================
 
-The runs with ``mem_clk`` taken along pass except for ``rx_ready``, so only the ``..._core_alone`` runs show the ring table fault. ``throughput`` does not fail at this commit. Its class 7 ring stays bounded (it does not grow from one millisecond to the next) and no class 7 frame is refused, and the only sign of the fault is the idle share, which the test prints and does not judge. The same run refuses 93 of the 186 class 0 frames at the receive FIFO, which follows from the specification's class drop: a complete 2,000-byte frame waiting in the FIFO leaves 6,188 bytes free when the next one starts 160 ns later, below the 7,376 that class 0 needs.
+The runs with ``mem_clk`` taken along pass except for ``rx_ready``, so only the ``..._core_alone`` runs show the ring table fault. ``throughput_class_drop`` does not fail at this commit, because the receive FIFO's class drop halves the class 0 load before it reaches the unit: a complete 2,000-byte frame waiting in the FIFO leaves 6,188 bytes free when the next one starts 160 ns later, below the 7,376 that class 0 needs. Its idle share of 37% is the only sign of the fault there, and the test prints it without judging it.
 
-``tests/queue_review/run.sh planted`` runs three bad inputs and fails unless each is caught (about 110 s). All three were caught on the working tree: a class 7 threshold of 0 in ``throughput`` (``counter 0x3b7 ... rose by 1340, expected 0``), a class 7 bound of 20 (``class 7 ring reached 48 slots, bound 20``) and a copy of the encapsulator whose ``eth_valid`` needs two words held (``eth_valid low in a running GFP stream``). The checks of the other tests were seen to fail on the RTL of f7c34ea, as above.
+Results on the RTL of b9de9b0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue manager of 1a89053 drops completions and read words that its table does not expect and holds ``rx_ready`` low in reset, and the delineator of b9de9b0 delivers the frame behind a header found in hunt. On b9de9b0 five tests pass, 96 s in all.
+
+==========================  ======  ======================================================================================
+Test                        Result  Figures or first failures
+==========================  ======  ======================================================================================
+``reset_read``              pass    317 frames sent after the reset
+``reset_read_core_alone``   pass    318 frames sent after the reset
+``reset_write``             pass    311 frames sent after the reset
+``reset_write_core_alone``  fail    the unit takes only 154 frames in 5 ms after the reset, 42 slots stay in use, 6 frames counted lost by a ring loss
+``header_error``            pass    all 119 frames behind a damaged header sent, 360 frames in all
+``throughput``              fail    as on f7c34ea, class 7 ring at 659 slots and 73.30% idles
+``throughput_class_drop``   pass    as on f7c34ea
+``ready``                   fail    ``rx_ready`` low in all 163 reset cycles, but after the first core resets alone no port hands over frame words for 20,000 cycles
+==========================  ======  ======================================================================================
+
+So the faults of header delineation and ``rx_ready`` are fixed at b9de9b0. A core reset alone during a write still stalls the unit, and profile 0 throughput is unchanged, since neither the controller nor the read path has changed yet.
+
+``tests/queue_review/run.sh planted`` runs three bad inputs and fails unless each is caught (about 60 s). All three were caught on a working tree that passes ``throughput``: a class 7 threshold of 0 (``counter 0x3b7 ... rose by 1340, expected 0``), a class 7 bound of 20 (``class 7 ring reached 52 slots, bound 20``) and a copy of the encapsulator whose ``eth_valid`` needs two words held (``eth_valid low in a running GFP stream``). The checks of the other tests were seen to fail on the RTL of f7c34ea, as above.
 
 Not covered here:
 
-- The run after the fix is still to be recorded.
+- The run after the controller's fix is still to be recorded.
 - The reset tree is modelled with ``reset_sync`` and a registered request. ``clock_reset`` and its 8-cycle stretch are not simulated, and the core reset lasts 16 cycles.
 - The transmitters and their FIFOs are not modelled, and the MAC receivers only by their FIFO's class drop and store-and-forward timing.
 - The idle share at profile 0 has no pass limit.

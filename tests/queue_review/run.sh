@@ -80,6 +80,7 @@ runs=("reset_read +test=core_reset +burst=read"
       "reset_write_core_alone +test=core_reset +burst=write +core_alone"
       "header_error +test=header_error"
       "throughput +test=throughput"
+      "throughput_class_drop +test=throughput +class_drop"
       "ready +test=ready")
 chosen=" $* "
 for run in "${runs[@]}"; do

@@ -171,9 +171,13 @@ module tb_queue_review;
     fifo_bytes[port] += 4 * (1 + (length + 3) / 4);
   endfunction
 
-  // The specification's class drop: a frame of class c needs 2,000 + 768 (7 - c) bytes free of 8 KB.
+  // A frame that does not fit in 8 KB is refused. With +class_drop the specification's class drop
+  // applies instead: a frame of class c needs 2,000 + 768 (7 - c) bytes free.
+  bit class_drop = 0;
+
   function automatic void arrive_from_line(int port, int class_of, int length);
-    if (8192 - fifo_bytes[port] < 2000 + 768 * (7 - class_of)) fifo_refused[port][class_of]++;
+    int needed = class_drop ? 2000 + 768 * (7 - class_of) : 4 * (1 + (length + 3) / 4);
+    if (8192 - fifo_bytes[port] < needed) fifo_refused[port][class_of]++;
     else arrive(port, class_of, length, $realtime + (8 + length) * 8.0);
   endfunction
 
@@ -475,8 +479,8 @@ module tb_queue_review;
         if (class7_least > 2) frames_undrained++;
         class7_least = 4096;
       end
-      if (measuring && ring_used[7] > class7_most_in[int'(($realtime - measure_from) / 1.0e6) % 3])
-        class7_most_in[int'(($realtime - measure_from) / 1.0e6) % 3] = ring_used[7];
+      if (measuring && ring_used[7] > class7_most_in[$rtoi(($realtime - measure_from) / 1.0e6) % 3])
+        class7_most_in[$rtoi(($realtime - measure_from) / 1.0e6) % 3] = ring_used[7];
     end
 
   // SDRAM BURSTS
@@ -728,6 +732,7 @@ module tb_queue_review;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("burst=%s", burst));
     if ($test$plusargs("core_alone")) mem_with_core = 0;
+    if ($test$plusargs("class_drop")) class_drop = 1;
 
     case (test)
       "core_reset": core_reset_test(burst);
