@@ -50,18 +50,22 @@ When the mode changes with ``enable`` held high, the integrator reaches 370.6 pp
 Timing proposal for grade 7
 ---------------------------
 
-Out of context on grade 7 the recovery channel reached 103.4, 97.3 and 94.3 MHz (seeds 1 to 3) before the keep bound, and reaches 94.1, 94.3 and 89.7 MHz with it, against the 100 MHz aim. On seed 1 the worst path runs in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM and the residual's subtraction into the prepared residual register. Seeds 2 and 3 end in the timeline correction and in the landing check into the engine's start decision.
+Out of context on grade 7 the recovery channel reached 94.1, 94.3 and 89.7 MHz (seeds 1 to 3) with the keep bound, against the 100 MHz aim. On seed 1 the worst path ran in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM into the residual's subtraction. Seeds 2 and 3 ended in the timeline correction and in the landing check into the engine's start decision.
 
-We propose to read the history one stage earlier. In the cycle in which a frame leaves the first stage, the entry ``history``[``n`` mod 32] is read with the frame number of the first stage and registered. The instant of that same cycle may write the entry, and the register would then hold the old word, so a second bypass takes ``instant``[55:24] instead when the instant's ``index`` mod 32 equals ``n`` mod 32. The existing bypass for an instant in the cycle before the decision stays as it is. ``index`` steps by one at each instant, so the two bypasses never serve the same entry, and the change leaves every output in every cycle as it is. The model needs no change.
+The RTL now reads the history one stage earlier. In the cycle in which a frame leaves the first stage, ``history``\ [``n`` mod 32] is read and registered, and beside it ``instant``\ [55:24] and whether ``index`` mod 32 equals ``n`` mod 32. An instant of that cycle that writes the entry leaves the old word in the register, so the second stage takes the registered instant word when the match is set. The existing bypass for an instant in the cycle before the decision stays as it is. ``index`` steps by one at each instant and instants are a frame apart, so the two bypasses never serve the same entry, and every output in every cycle is as before. The model needs no change.
 
-A trial copy of the RTL at 4cbaf6b with this change (32 flip-flops, a 5-bit compare and a 32-bit multiplexer, not committed) gave these figures:
+The selection must follow the register. With the bypass in front of it, Yosys takes the multiplexer for the write port's transparency and maps the read with the register on the address, which leaves the asynchronous read in the second stage. The trial copy that reached 99.1 to 101.0 MHz had that form, and its seeds 1 and 3 still ended in the LUT RAM read, so its gain was placement noise.
 
-=====  ======================  ======================
-Seed   e06d114, grade 7        trial, grade 7
-=====  ======================  ======================
-1      94.1 MHz                99.1 MHz
-2      94.3 MHz                101.0 MHz
-3      89.7 MHz                100.9 MHz
-=====  ======================  ======================
+=====  =================  =================  =================  =================
+Seed   grade 8, before    grade 8, after     grade 7, before    grade 7, after
+=====  =================  =================  =================  =================
+1      112.2 MHz          113.9 MHz          94.1 MHz           107.4 MHz
+2      114.6 MHz          119.4 MHz          94.3 MHz           107.2 MHz
+3      114.1 MHz          126.3 MHz          89.7 MHz           104.3 MHz
+=====  =================  =================  =================  =================
 
-The trial passed the short co-simulation (``fade-short`` and 31 cases, no mismatch in any cycle). Seed 1 still ends in the second stage, now in the residual's subtraction and range tests alone. We did not commit the change, because the full fade takes close to two hours on the shared machine and could not be run again on it in the time we had. It needs the full fade, the probe case ``probe-instant-hit`` extended by a frame that leaves the first stage in the cycle of its own instant, and the grade 8 figures.
+The change costs 65 flip-flops and 27 LUT4. Grade 7 now clears the aim on every seed. The worst paths lie in the buffers' read and write addresses and in the engine's issue, and routing takes more than three quarters of each.
+
+The directed cases do not reach the new bypass, and a copy of the RTL without it passes all of them. A probe in which frame 1045 of the stream of ``probe-instant-hit`` leaves the first stage in the cycle of its own instant (arrival one cycle later than in that case), and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL. Without the bypass it stops at the first frame with ``trk_residual`` 210,936 against the model's -89,064. The probe is not yet among the directed cases.
+
+A further step is not in the RTL. The landing range tests (``n`` - ``first`` >= 0 and 1 <= ``index`` - ``n`` <= 32) can be formed in stage 2 against ``index`` before and after an instant of that cycle, which takes a carry chain off the path from ``land_frame`` into the engine's start decision. An anchor in that cycle needs no outcome of its own, because every hunt frame loads ``first`` beyond ``index``, so no landing passes the tests before or after it. A trial copy passed the short co-simulation and a probe with a landing that leaves the stages in the cycle after the instant that latches its frame. With the instant's outcome left out, the probe stops with ``land_ignored_count`` 1 against the model's 0, and the directed cases all pass. We did not commit it, because the landing path is no longer the worst on any seed.

@@ -124,3 +124,52 @@ The recovery channel took 12,849 LUT4 and 8,427 flip-flops by instance name, wit
 - The buffer, NCO and read-history units were not rerun, because the stages did not change their logic.
 - The inputs of an out-of-context run have no delay, so the paths into the first stage are only judged in the whole design, where they did not limit either seed.
 - The whole design ran on two seeds of grade 8 only, with stubs for the MACs, queues and SDRAM controller. nextpnr gives no hold analysis for ECP5, so hold was not checked.
+
+## History read a stage early
+
+With the keep bound at the anchor (e06d114), grade 7 missed 100 MHz on every seed, and seed 1 ended in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM into the residual's subtraction. We now read the entry in the first stage and register it, so the second stage starts from a register.
+
+A first form put the bypass for an instant of the same cycle in front of the register. Yosys's `memory_dff` takes that multiplexer for the write port's transparency, merges the register into a transparent read port, and `memory_libmap` can map such a port onto the DPR16X4 only by registering the address. The netlist then had the same asynchronous read in the second stage as before.
+
+```
+Checking read port `\tracker.history'[0] in module `\recovery_channel': merging output FF to cell.
+    Write port 0: transparent.
+Extracted addr FF from read port 0 of recovery_channel.tracker.history: $\tracker.history$rdreg[0]
+```
+
+The trial copy of this first form, which reached 99.1 to 101.0 MHz on grade 7, built the same netlist, and its seeds 1 and 3 still ended in the LUT RAM read. Its gain was placement noise. The committed form (e092659) registers the plain read, the instant's word and the address match, and selects after the register, so the port stays non-transparent and Yosys keeps the data register.
+
+```
+Checking read port `\tracker.history'[0] in module `\recovery_channel': merging output FF to cell.
+    Write port 0: non-transparent.
+Extracted data FF from read port 0 of recovery_channel.tracker.history: $\tracker.history$rdreg[0]
+fmax clk speed 7 seed 1: 107.4 MHz
+fmax clk speed 7 seed 2: 107.2 MHz
+fmax clk speed 7 seed 3: 104.3 MHz
+```
+
+| `recovery_channel`, fmax | e06d114 | e092659 |
+|---|---|---|
+| grade 8, seed 1 | 112.2 MHz | 113.9 MHz |
+| grade 8, seed 2 | 114.6 MHz | 119.4 MHz |
+| grade 8, seed 3 | 114.1 MHz | 126.3 MHz |
+| grade 7, seed 1 | 94.1 MHz | 107.4 MHz |
+| grade 7, seed 2 | 94.3 MHz | 107.2 MHz |
+| grade 7, seed 3 | 89.7 MHz | 104.3 MHz |
+| LUT4, CCU2C, FF (synth) | 8,054, 2,519, 9,060 | 8,081, 2,519, 9,125 |
+| TRELLIS_COMB | 14,622 | 14,649 |
+
+The e06d114 figures are from its own runs with the same flow and tools. The RTL of the channel did not change between e06d114 and the parent of e092659. The change costs 65 flip-flops (the entry, the instant's word and the match bit) and 27 LUT4.
+
+No tracker path is the worst one any more. Every path below is more than three quarters routing.
+
+| Run | Worst path | Logic, routing |
+|---|---|---|
+| grade 7, seed 1 | write port stage 3 into a buffer's partial word | 2.12, 7.19 ns |
+| grade 7, seed 2 | engine result (`pass`) into a buffer's read word, the re-center jump | 1.50, 7.83 ns |
+| grade 7, seed 3 | buffer's `read_step` through the bit count into the read word | 2.57, 7.01 ns |
+| grade 8, seed 1 | engine result into a buffer's read word | 1.30, 7.48 ns |
+| grade 8, seed 2 | `issue_circuit` into the pass register | 1.40, 6.97 ns |
+| grade 8, seed 3 | buffer's `read_step` into the read word | 2.23, 5.68 ns |
+
+Grade 7 now clears the 100 MHz aim by 4.3 to 7.4% on every seed. The worst paths lie in the buffers and the engine's issue, with routing the larger part, so we made no further RTL change before the full fade.
