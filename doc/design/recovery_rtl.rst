@@ -153,10 +153,10 @@ filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
 read history        438        0       77       273.0 MHz            239.2 MHz
-recovery channel    8,054      2,519   9,060    112.2 to 114.6 MHz   89.7 to 94.3 MHz
+recovery channel    8,081      2,519   9,125    113.9 to 126.3 MHz   104.3 to 107.4 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker and channel rows are for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker. Before it the channel reached 113.1 to 119.8 MHz on grade 8 and 94.3 to 103.4 MHz on grade 7. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. On grade 7 it misses 100 MHz on all three seeds, on seed 1 in the tracker's history read and residual in the cycle before the decision, on seed 2 in the timeline correction and on seed 3 in the landing check into the engine's start decision. These figures are for the history read in the cycle before the decision. It is now read a stage earlier (see Frame tracker), and the run record of the recovery channel's timing gives the figures of that netlist. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker, and was not rerun after the history read moved to the first stage. The channel row is for the history read in the first stage, which added 27 LUT4 and 65 flip-flops. With the read in the second stage the channel reached 112.2 to 114.6 MHz on grade 8 and 89.7 to 94.3 MHz on grade 7, with the worst path of grade 7 seed 1 in that read. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. Its worst paths now lie in the buffers' read and write addresses and in the engine's issue. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------
@@ -179,6 +179,7 @@ Verification
   ====================  ==========================================================  =====================================
 
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
+- The directed cases do not reach the history bypass of the first stage, and a copy without it passes all of them. A probe with frame 1045 of ``probe-instant-hit`` leaving the first stage in the cycle of its own instant, and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL and stops the copy at a ``trk_residual`` mismatch. The probe is not among the directed cases yet.
 - A bring-up bench passed on the RTL with the input stages. It has since been dropped, because the directed cases cover its checks.
 - The full fade passes on the RTL with the input stages and the keep bound (e06d114): both runs of 1,125 million cycles match the model in every cycle and meet every bar (run record "Full fade co-simulation with the keep bound, 2026-12-21").
 
