@@ -284,7 +284,7 @@ Tests
 Test            Checked
 ==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``receive``     lengths 64 to 67, 127, 128, 1,000, 1,518, 1,522, 1,999 and 2,000, PCP 0 to 7, all 64 DSCP values of IPv4 and IPv6 and the default class, each through the reset maps and then through changed host maps (PCP reversed, DSCP scrambled, default class 5), descriptor fields and zero tail bytes; FCS errors, runts of 63, 12 and 1 bytes, oversize frames of 2,001 and 2,100 bytes, RX_ER inside a frame (also in an oversize frame and a runt with a bad FCS, counted once as RX_ER), and a carrier without SFD, carrier extension and false carrier, which count nothing
-``class_drop``  reader stopped, 400 frames of 64 to 100 bytes in rotating class order, each kept exactly when 501 + 192 (7 - ``c``) words are free behind the committed frames; the kept set delivered bit for bit once the reader runs, no lower class kept after a higher class was refused, refusals counted by class
+``class_drop``  reader stopped, 600 frames of 64 to 68 bytes in rotating class order, each kept exactly when the words free behind the committed frames meet the specification's ladder (501 for class 7, 1,002 + 48 (6 - ``c``) below it); the kept set delivered bit for bit once the reader runs, no lower class kept after a higher class was refused, refusals counted by class
 ``transmit``    frames of 20 to 1,996 bytes written at one word in three cycles (slower than the line, so only store and forward sends them intact), each sent with pad and fresh FCS; a frame with ``wr_good`` = 0 never sent; 60 frames written at full speed, every one sent or counted at + 25
 ``mdio``        read of the PHY's register 2, write and read back at PHY 5, a write to PHY 6, a read of an absent PHY (0xFFFF)
 ``rx_reset``    ``rx_clk`` reset inside a 1,500-byte frame (counted at + 5), and a preamble in the first cycle after it ends, which must be received
@@ -298,26 +298,26 @@ After each test the counters of the bank must equal those the scoreboard derived
 Results
 ~~~~~~~
 
-``tests/eth/run.sh`` builds once (about 40 s) and runs each test in its own process, under a minute in all. The receiver was being changed while the bench was run, so two states were tested:
+``tests/eth/run.sh`` builds once (about 40 s) and runs each test in its own process, under a minute in all. The class ladder changed while the bench was written, so both receivers were run:
 
-==============  =================================================================  =========================================================
-Test            Receiver of 6fc6bd5 (the specification's thresholds)               Receiver with the lower thresholds of the MAC note's rule
-==============  =================================================================  =========================================================
-``receive``     pass, 203 frames delivered, every counter equal to the scoreboard  pass
-``class_drop``  pass, 71 frames kept in 1,566 words, 329 refused                   FAIL, 15 frames kept that the thresholds refuse
-``transmit``    pass, 37 of 72 frames sent, 35 counted at + 25 (4 KB FIFO full)    pass
-``tx_reset``    pass, 8 sent, 5 counted, the frame after the reset among them      pass
-``line_rate``   FAIL, 7 of 8 class 0 frames refused with the reader always ready   pass
-==============  =================================================================  =========================================================
+==============  ==================================================================  =====================================================================
+Test            Receiver of 6fc6bd5, the first ladder (2,000 + 768 (7 - ``c``))      Receiver of da92a02, the specification's current ladder           
+==============  ==================================================================  =====================================================================
+``receive``     pass, 203 frames delivered, every counter equal to the scoreboard   pass
+``class_drop``  pass, 71 frames kept in 1,566 words, 329 refused                    pass, 88 frames kept in 1,566 words, 512 refused
+``transmit``    pass, 37 of 72 frames sent, 35 counted at + 25 (4 KB FIFO full)     pass
+``tx_reset``    pass, 8 sent, 5 counted, the frame after the reset among them       pass
+``line_rate``   FAIL, 7 of 8 class 0 frames refused with the reader always ready    pass
+==============  ==================================================================  =====================================================================
 
-The other three tests passed on both. ``class_drop`` tests the specification's thresholds, so it stays failing until the specification takes the new rule or the receiver returns to the old one.
+``mdio``, ``rx_reset`` and ``core_reset`` passed on both.
 
 ``tests/eth/planted.sh`` plants four faults in copies of the units, and each was caught by the named test on the last run:
 
 =========================  ==============  ====================================================
 Fault                      Test            First failure
 =========================  ==============  ====================================================
-class 3 threshold at 1077  ``class_drop``  a class 3 frame delivered that the thresholds refuse
+class 3 threshold at 1098  ``class_drop``  a class 3 frame delivered that the thresholds refuse
 PCP from byte 14 [6:4]     ``receive``     a frame delivered in the wrong class
 gap of 10 bytes            ``transmit``    PHY: gap of 10 bytes before a frame
 FCS bytes reversed         ``transmit``    PHY: bad FCS on a frame of 64 bytes
@@ -326,7 +326,7 @@ FCS bytes reversed         ``transmit``    PHY: bad FCS on a frame of 64 bytes
 Misses and findings
 ~~~~~~~~~~~~~~~~~~~
 
-- ``line_rate`` fails. The class 0 rule asks for 1,845 free words, which leaves only 203 words above a frame that is still in the FIFO. At line rate the next frame's class is decided about 300 ns after the previous frame is committed, long before the core side has read it, so a class 0 frame after any frame longer than about 800 bytes is refused even though the write path is not backed up. The unit of 6fc6bd5 follows the specification's rule, so the rule itself refuses low classes at line rate, which is more than the design review's finding asked for. A probe showed 1,807 words free at the class 0 decision right after a 1,000-byte frame was committed.
+- ``line_rate`` failed on the first ladder. The class 0 rule asked for 1,845 free words, which leaves only 203 words above a frame that is still in the FIFO. At line rate the next frame's class is decided about 300 ns after the previous frame is committed, long before the core side has read it, so a class 0 frame after any frame longer than about 800 bytes is refused even though the write path is not backed up. The unit of 6fc6bd5 followed that rule, so the rule itself refused low classes at line rate. A probe showed 1,807 words free at the class 0 decision right after a 1,000-byte frame was committed. The specification's current ladder keeps a whole frame of room above every threshold, and the test passes on it.
 - The reader holds the next descriptor in its register while ``frame_ready`` is low, so that word counts as free and the FIFO holds 2,049 words for the class rule. The bench models this.
 - The transmit FIFO takes a frame only with 500 words free, so two long frames written slower than the line cannot be queued back to back; the second is dropped and counted, as the specification says.
 

@@ -378,9 +378,13 @@ module tb_mac;
   endtask
 
   // With the reader stopped, the FIFO fills and each class must be refused exactly when fewer
-  // than 501 + 192 (7 - c) words are free behind the committed frames. Short frames in a
-  // rotating class order put several frames of every class inside each 192-word step. The
-  // reader holds the first descriptor in its register while stopped, so that word counts free.
+  // words are free behind the committed frames than the specification's ladder asks: 2,004
+  // bytes for class 7, 4,008 + 192 (6 - c) below it. The reader holds the first descriptor in
+  // its register while stopped, so that word counts free.
+  function automatic int class_words(int class_number);
+    return class_number == 7 ? 501 : 1002 + 48 * (6 - class_number);
+  endfunction
+
   task automatic test_class_drop();
     int used = 0;
     int first_refusal [8];
@@ -390,13 +394,13 @@ module tb_mac;
     foreach (last_kept[c]) last_kept[c] = -1;
     reader_on = 0;
     repeat (20) @(posedge core_clk);
-    for (int i = 0; i < 400; i++) begin
+    for (int i = 0; i < 600; i++) begin
       int class_number = (i + i / 8) % 8;
-      int length = $urandom_range(64, 100);
+      int length = 64 + i % 5;
       int words = 1 + (length + 3) / 4;
       bytes_t frame = make_frame(PORT, KIND_VLAN, class_number, serial++, length);
       phy.send(frame, 12);
-      if (2048 - used + (kept > 0) >= 501 + 192 * (7 - class_number)) begin
+      if (2048 - used + (kept > 0) >= class_words(class_number)) begin
         used += words;
         kept++;
         last_kept[class_number] = i;
@@ -424,7 +428,7 @@ module tb_mac;
   endtask
 
   // Back-to-back frames at line rate with the reader always ready must all be kept, since the
-  // write path is not backed up. Every class is offered.
+  // frame being drained never causes a refusal. Every class is offered.
   task automatic test_line_rate();
     int read_before = frames_read;
     longint refused_before = 0;
