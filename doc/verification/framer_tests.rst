@@ -140,6 +140,6 @@ Not covered
 -----------
 
 - The 915-of-1,000 CRC-4 rule needs about 2 million E1 bits and is not in these runs.
-- The two-image framed bench has been run once, and its checks have not yet been seen to fail on a bad input. It takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
+- The two-image framed bench has been run once. Only its acquisition check has been seen to fail, with the limit cut to 15 ms (``+acquire_ms=15``), where it listed every monitor still unaligned as read over SPI. The checks after arming have not been seen to fail on a bad input. A run takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
 - The directed top-level cases that plant line faults through the images (LOS, AIS, loss of frame, RAI or yellow, CRC and E-bit errors, with the images' counters against the planted counts) are not written.
 - The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
