@@ -65,6 +65,7 @@ module sdram_controller #(
   localparam int READ_RESERVE = 512;
   localparam int MIN_WORDS = 17;
   localparam int MAX_WORDS = 501;
+  localparam int QUEUED_WRITES = 4;        // as deep as the queue unit's command FIFO
 
   // mode register: burst write, CAS latency, sequential, burst of eight
   localparam logic [12:0] MODE_WORD = {3'b000, 1'b0, 2'b00, 3'(CAS_CYCLES), 1'b0, 3'b011};
@@ -179,6 +180,28 @@ module sdram_controller #(
 
   assign banks_idle = bank_open == 4'b0000 && bank_free == 4'b1111;
 
+  // WRITE QUEUE
+  // Every command enters nxt from the command FIFO. A write stays there only when no older write
+  // waits and its data is in; otherwise it is set aside into the write queue, which frees nxt
+  // for a read behind it. Queued writes return to nxt in order once their data is in. A read
+  // never passes a queued write of its own slot, and no write passes a read, because the command
+  // FIFO holds every command behind a read until the read is in nxt.
+  logic [2:0]  queued_count;
+  logic [1:0]  queued_head;
+  logic [11:0] queued_row [QUEUED_WRITES];
+  logic [2:0]  queued_class [QUEUED_WRITES];
+  logic [10:0] queued_slot [QUEUED_WRITES];
+  logic [8:0]  queued_words [QUEUED_WRITES];
+  logic        nxt_held, held_seen, held_ok;     // a write in nxt not yet confirmed
+  logic        read_blocked;
+
+  always_comb begin
+    read_blocked = 1'b0;
+    for (int i = 0; i < QUEUED_WRITES; i++)
+      if (3'(2'(i) - queued_head) < queued_count && queued_class[i] == command_class && queued_slot[i] == command_slot)
+        read_blocked = 1'b1;
+  end
+
   // CREDITS
   // Counted words leave the claims two cycles after they move, so a level or space that lags
   // the FIFO pointers by up to two cycles never shows room that is not there.
@@ -186,20 +209,59 @@ module sdram_controller #(
   logic [1:0]  pop_delay, push_delay;
   logic [1:0]  done_count;
   logic [1:0]  writes_open;
-  logic        write_ok, read_ok, head_ok, accept;
+  logic        done_room, nxt_write_ok, queued_write_ok, read_ok;
+  logic        head_ok, queued_go, accept, confirm, set_aside, take_queued;
 
-  assign write_ok = {1'b0, wdata_level} >= write_claimed + 11'(command_words)
-                    && 3'(done_count) + 3'(writes_open) < 3'd2;
+  assign done_room = 3'(done_count) + 3'(writes_open) < 3'd2;
+  assign nxt_write_ok = {1'b0, wdata_level} >= write_claimed + 11'(nxt_words) && done_room;
+  assign queued_write_ok = {1'b0, wdata_level} >= write_claimed + 11'(queued_words[queued_head]) && done_room;
   assign read_ok = {1'b0, rdata_space} >= read_reserved + 11'(READ_RESERVE);
 
-  // The room check is registered, which is safe because the head of the command FIFO only
-  // changes after an accept, and an accept fills nxt for at least the next cycle.
-  always_ff @(posedge clk)
-    if (rst) head_ok <= 1'b0;
-    else head_ok <= command_valid && (command_write ? write_ok : read_ok);
+  // A held write is decided in its second cycle in nxt, from a check made in its first.
+  assign confirm = nxt_held && held_seen && held_ok;
+  assign set_aside = nxt_held && held_seen && !held_ok;
 
-  assign command_ready = !rst && running && !nxt_valid && head_ok;
+  // Every check is registered. The heads of the command FIFO and of the write queue change only
+  // after a take or a set-aside, and none follows in the next cycle, so a stale check only holds
+  // a command back.
+  always_ff @(posedge clk)
+    if (rst) begin
+      head_ok <= 1'b0;
+      queued_go <= 1'b0;
+      held_seen <= 1'b0;
+      held_ok <= 1'b0;
+    end else begin
+      head_ok <= command_valid && !accept && !set_aside
+                 && (command_write ? queued_count < 3'(QUEUED_WRITES) : read_ok && !read_blocked);
+      queued_go <= queued_count != 0 && !take_queued && !set_aside && queued_write_ok;
+      held_seen <= nxt_held && !confirm && !set_aside;
+      held_ok <= nxt_held && queued_count == 0 && nxt_write_ok;
+    end
+
+  // A read at the head goes first, then the oldest queued write, then a write at the head.
+  assign command_ready = !rst && running && !nxt_valid && head_ok && !(command_write && queued_go);
   assign accept = command_valid && command_ready;
+  assign take_queued = !rst && running && !nxt_valid && queued_go && !accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued_count <= '0;
+      queued_head <= '0;
+      nxt_held <= 1'b0;
+    end else begin
+      queued_count <= queued_count + 3'(set_aside) - 3'(take_queued);
+      queued_head <= queued_head + 2'(take_queued);
+      if (accept) nxt_held <= command_write;
+      else if (confirm || set_aside) nxt_held <= 1'b0;
+    end
+
+    if (set_aside) begin
+      queued_row[queued_head + 2'(queued_count)] <= nxt_row;
+      queued_class[queued_head + 2'(queued_count)] <= nxt_class;
+      queued_slot[queued_head + 2'(queued_count)] <= nxt_slot;
+      queued_words[queued_head + 2'(queued_count)] <= nxt_words;
+    end
+  end
 
   // READ LENGTH
   logic       read_length_known;
@@ -224,7 +286,7 @@ module sdram_controller #(
         burst_issue = 1'b1;
       end else if (refresh_pending != 0) begin
         refresh_issue = !cur_valid && !(nxt_valid && nxt_open) && banks_idle;
-      end else if (nxt_valid && !nxt_open && !bank_open[nxt_bank] && bank_free[nxt_bank] && rrd_free) begin
+      end else if (nxt_valid && !nxt_held && !nxt_open && !bank_open[nxt_bank] && bank_free[nxt_bank] && rrd_free) begin
         activate_issue = 1'b1;
       end
     end
@@ -245,7 +307,8 @@ module sdram_controller #(
       else if (promote) cur_valid <= 1'b1;
 
       if (promote) nxt_valid <= 1'b0;
-      else if (accept) nxt_valid <= 1'b1;
+      else if (set_aside) nxt_valid <= 1'b0;
+      else if (accept || take_queued) nxt_valid <= 1'b1;
 
       if (activate_issue) nxt_open <= 1'b1;
       else if (promote) nxt_open <= 1'b0;
@@ -280,6 +343,14 @@ module sdram_controller #(
       nxt_class <= command_class;
       nxt_slot <= command_slot;
       nxt_words <= command_words;
+    end else if (take_queued) begin
+      nxt_write <= 1'b1;
+      nxt_bank <= queued_slot[queued_head][1:0];
+      nxt_row <= queued_row[queued_head];
+      nxt_last_burst <= 6'((queued_words[queued_head] - 1'b1) >> 3);
+      nxt_class <= queued_class[queued_head];
+      nxt_slot <= queued_slot[queued_head];
+      nxt_words <= queued_words[queued_head];
     end
 
     if (activate_issue) nxt_rcd_wait <= 2'(RCD_CYCLES - 1);
@@ -403,7 +474,8 @@ module sdram_controller #(
     end else begin
       pop_delay <= {pop_delay[0], pop};
       push_delay <= {push_delay[0], rdata_valid};
-      write_claimed <= write_claimed + (accept && command_write ? 11'(command_words) : 11'd0) - 11'(pop_delay[1]);
+      write_claimed <= write_claimed + (confirm ? 11'(nxt_words) : 11'd0)
+                       + (take_queued ? 11'(queued_words[queued_head]) : 11'd0) - 11'(pop_delay[1]);
       read_reserved <= read_reserved + (accept && !command_write ? 11'(READ_RESERVE) : 11'd0)
                        - 11'(push_delay[1]) - (length_known_next ? 11'(release_words) : 11'd0);
     end
@@ -419,7 +491,7 @@ module sdram_controller #(
   assign done_post = issue_burst && issue_write && issue_last;
   assign done_take = done_valid && done_ready;
   assign done_valid = !rst && done_count != 0;
-  assign writes_open = 2'(cur_valid && cur_write) + 2'(nxt_valid && nxt_write) + 2'(done_post);
+  assign writes_open = 2'(cur_valid && cur_write) + 2'(nxt_valid && nxt_write && !nxt_held) + 2'(done_post);
 
   always_ff @(posedge clk) begin
     if (rst) done_count <= '0;
