@@ -1,9 +1,9 @@
-# CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make results.
+# CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make coverage, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests
 
 lint:
 	flow/lint.sh
@@ -25,6 +25,7 @@ recovery:
 
 host:
 	bash tests/host/run.sh
+	bash tests/host_counters/run.sh
 
 top:
 	bash tests/run.sh top
@@ -45,8 +46,11 @@ queue-tests:
 	bash tests/queue/run.sh
 	sh tests/queue_bringup/run.sh
 
+framer-tests:
+	bash tests/framer/run.sh
+
 # FULL-SIZE RUNS
-.PHONY: model fade long ooc pnr results
+.PHONY: model fade long ooc pnr coverage results
 model:
 	$(MAKE) -C formal all
 
@@ -59,6 +63,10 @@ fade:
 long:
 	bash tests/run.sh top-long
 	bash tests/host/run.sh planted
+	bash tests/framer/run.sh long
+	bash tests/framer/run.sh top
+	JOBS=6 bash tests/framer/run.sh planted
+	bash tests/host_counters/run.sh planted
 
 ooc:
 	flow/ooc_recovery.sh recovery_channel 8 1
@@ -69,8 +77,17 @@ ooc:
 	flow/ooc_link.sh 8 1
 	flow/ooc_link.sh 7 1
 	flow/ooc_host.sh 8 1
+	flow/ooc_framer.sh 8 1
+	flow/ooc_framer.sh 7 1
+	flow/ooc_eth.sh 8 1
+	flow/ooc_queue.sh 8 1
+	flow/ooc_sdram.sh 8 1
+	flow/ooc_sdram.sh 8 1 ethernet_core
 
 pnr:
 	flow/pnr.sh 8
 
-results: model fade long ooc pnr
+coverage:
+	bash tests/coverage.sh
+
+results: model fade long ooc pnr coverage

@@ -17,14 +17,27 @@ flow/stage.sh synth-flat "$build/top.json" "$files" \
 
 # PLACE AND ROUTE
 # No option that lets timing fail or leaves ports unconstrained; a seed that misses a clock exits 1.
+# The static placer converges in 500 to 800 iterations on this design, and on some seeds it instead
+# keeps a fixed block RAM overlap while its penalty grows. Such a seed is stopped at 2,000 iterations
+# and reported as diverged.
 for seed in $seeds; do
     (
         set +e
+        rm -f "$out/diverged-$seed"
         PLACEMENT_OUT=$out/placement-$seed.txt FLOW_DIR=$root/flow \
         nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --json "$build/top.json" \
             --lpf constraints/downpour.lpf --placer static --seed "$seed" \
             --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
-            --report "$out/report-$seed.json" --textcfg "$out/top-$seed.config" -l "$out/pnr-$seed.log" -q
+            --report "$out/report-$seed.json" --textcfg "$out/top-$seed.config" -l "$out/pnr-$seed.log" -q &
+        pid=$!
+        while kill -0 $pid 2>/dev/null; do
+            sleep 20
+            if [ "$(grep -c '^Info: iter=' "$out/pnr-$seed.log" 2>/dev/null)" -gt 2000 ]; then
+                grep '^Info: overlap' "$out/pnr-$seed.log" | tail -n 1 > "$out/diverged-$seed"
+                kill $pid
+            fi
+        done
+        wait $pid
         echo $? > "$out/status-$seed"
     ) &
 done

@@ -48,6 +48,9 @@ def seed_summary(directory, seed):
     status = open(status_path).read().strip() if os.path.exists(status_path) else "missing"
     report_path = os.path.join(directory, f"report-{seed}.json")
     print(f"\nseed {seed}: nextpnr exit status {status}")
+    diverged_path = os.path.join(directory, f"diverged-{seed}")
+    if os.path.exists(diverged_path):
+        print(f"  static placer stopped after 2,000 iterations, last {open(diverged_path).read().strip()}")
     if not os.path.exists(report_path):
         print("  no report")
         return False
