@@ -335,12 +335,29 @@ Top-level Ethernet bench
 
 ``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model. Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. ``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT`` and checks the MAC counts against the offered frames, the far MAC's sent count against the delivered frames, no loss of classes 6 and 7 beyond their refusals and ring losses, and refusals that do not grow with the class. ``image A reset eth0_rx`` and ``eth1_rx`` are served by the bench, the other domains by the scenario. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
 
-``tests/top_eth/run.sh`` builds it in about 2 minutes. The case ``tests/cases/top_eth/short.txt`` is the circuits' short case with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and both PHY receive domains inside it. It did not finish within the 30-minute limit on its first run, which gives no verdict, and its log was lost because the output was buffered (the runner now unbuffers it). The short case is therefore too long for CI as it stands. ``smoke.txt`` offers 0.3 ms of traffic and ends at 3.6 ms, before the circuits are in service, so it cannot pass the circuit verdicts by design.
+``tests/top_eth/run.sh`` builds it in about 2 minutes, and it runs at about 10 us of simulated time a second with traffic on. The case ``tests/cases/top_eth/short.txt`` is the circuits' short case with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and both PHY receive domains inside it. Its first run hit the 30-minute limit without a verdict (about 18 ms at that speed would take 30 minutes), so it is too long for CI as it stands.
+
+``tests/cases/top_eth/smoke.txt`` offers 0.3 ms of traffic from 1.5 ms and reads the counters at 3.5 ms. It ended at 4.1 ms after 515 s and failed:
+
+=================  =======  =========  ===========================  =========================
+Port               Offered  Delivered  Refused at the MAC by class  Refused at admission
+=================  =======  =========  ===========================  =========================
+A-to-B port 0      49       0          2, 0, 0, 0, 0, 0, 1, 0       none
+A-to-B port 1      51       0          2, 1, 2, 1, 0, 0, 0, 0       none
+B-to-A port 0      51       0          1, 1, 0, 0, 0, 0, 0, 0       none
+B-to-A port 1      54       0          4, 1, 1, 0, 0, 0, 0, 0       none
+=================  =======  =========  ===========================  =========================
+
+- No frame reached a far PHY within 1.7 ms, in either direction, and both far MACs count 0 frames sent. The radio carried 32 frames each way, and no SDRAM check fired. Where the frames stopped is not yet known.
+- The receive FIFOs refused frames, one of class 6 among them. Under the current ladder that happens only when the queue unit does not read the FIFO, which points the same way.
+- The good, FCS error, runt and class-refusal counters read over SPI equal the offered frames on every port, and the MDIO reads of all four PHYs through ``MDIO_COMMAND`` pass.
+- The check that refusals do not grow with the class also failed (class 6 refused once, class 5 never). With a handful of refusals this check is too strict, because it compares counts rather than the order in time, and it should be replaced by an order check at the drop times.
+- The smoke case ends before the circuits are in service, so it cannot pass the circuit verdicts by design.
 
 What is not done
 ~~~~~~~~~~~~~~~~
 
-- No top-level Ethernet verdict has been obtained. The bench builds, and no run has reached its end.
+- No top-level run has passed. The smoke run delivers no frame end to end, and the short case has not been run to its end.
 - The profile fade from 500 to 50 Mb/s and back with traffic, the link loss with traffic, the long case and the full-length throughput run with SDRAM efficiency and Ethernet throughput per profile are not written.
 - The bench does not yet check that a transfer is offered in the first cycle after each reset; the resets come from the host register at SPI timing.
 - The counter identity per class is not exact at the top level, because transmit drops and ring losses are not counted per port and class.
