@@ -173,3 +173,12 @@ No tracker path is the worst one any more. Every path below is more than three q
 | grade 8, seed 3 | buffer's `read_step` into the read word | 2.23, 5.68 ns |
 
 Grade 7 now clears the 100 MHz aim by 4.3 to 7.4% on every seed. The worst paths lie in the buffers and the engine's issue, with routing the larger part, so we made no further RTL change before the full fade.
+
+A trial that also forms the landing range tests in stage 2 (not committed) reached 104.9, 100.3 and 103.8 MHz on grade 7 (seeds 1 to 3), no better than without it. Its seed 2 ended in the landing guard, from `since_latch` into the engine's `issue_circuit`, and the others in the buffers. Its grade 8 runs were not made.
+
+## What failed or went unchecked with the history read a stage early
+
+- The e06d114 figures were not rerun with this netlist's tools on the same day. They come from that commit's own runs with the same flow.
+- The inputs still have no delay out of context, and the whole design was not placed and routed with this change.
+- Each figure is one run of one seed. Two netlists that differ little have moved by several percent before, so the margin of 4.3% on grade 7 seed 3 is within that spread.
+- The unit rows of the frame tracker alone were not rerun.
