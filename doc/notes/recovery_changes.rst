@@ -68,4 +68,4 @@ The change costs 65 flip-flops and 27 LUT4. Grade 7 now clears the aim on every 
 
 The directed cases do not reach the new bypass, and a copy of the RTL without it passes all of them. A probe in which frame 1045 of the stream of ``probe-instant-hit`` leaves the first stage in the cycle of its own instant (arrival one cycle later than in that case), and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL. Without the bypass it stops at the first frame with ``trk_residual`` 210,936 against the model's -89,064. The probe is not yet among the directed cases.
 
-A further step is not in the RTL. The landing range tests (``n`` - ``first`` >= 0 and 1 <= ``index`` - ``n`` <= 32) can be formed in stage 2 against ``index`` before and after an instant of that cycle, which takes a carry chain off the path from ``land_frame`` into the engine's start decision. An anchor in that cycle needs no outcome of its own, because every hunt frame loads ``first`` beyond ``index``, so no landing passes the tests before or after it. A trial copy passed the short co-simulation and a probe with a landing that leaves the stages in the cycle after the instant that latches its frame. With the instant's outcome left out, the probe stops with ``land_ignored_count`` 1 against the model's 0, and the directed cases all pass. We did not commit it, because the landing path is no longer the worst on any seed.
+A further step is not in the RTL. The landing range tests (``n`` - ``first`` >= 0 and 1 <= ``index`` - ``n`` <= 32) can be formed in stage 2 against ``index`` before and after an instant of that cycle, which takes a carry chain off the path from ``land_frame`` into the engine's start decision. An anchor in that cycle needs no outcome of its own, because every hunt frame loads ``first`` beyond ``index``, so no landing passes the tests before or after it. A trial copy passed the short co-simulation and a probe with a landing that leaves the stages in the cycle after the instant that latches its frame. With the instant's outcome left out, the probe stops with ``land_ignored_count`` 1 against the model's 0, and the directed cases all pass. We did not commit it, because the landing path is no longer the worst on any seed, and the trial reached only 104.9, 100.3 and 103.8 MHz on grade 7, with seed 2 in the landing guard from ``since_latch`` into the engine's issue.
