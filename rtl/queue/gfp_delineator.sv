@@ -71,18 +71,30 @@ module gfp_delineator
   logic [31:0] previous, older, oldest;
   logic [63:0] window;
   logic [95:0] earlier;
-  logic [3:0] candidate_good, candidate_chec, candidate_behind_idle;
+  logic [3:0] candidate_good, candidate_chec, candidate_idle;
   logic [3:0][15:0] candidate_pli, candidate_syndrome;
-  logic [3:0][42:0] candidate_seed;
+
+  // Pairs are merged in a tree: a pair has two bits when either half has two or both have one.
+  function automatic logic at_most_one(input logic [31:0] bits);
+    logic [31:0] any, two;
+    any = bits;
+    two = '0;
+    for (int width = 16; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2 * i] | two[2 * i + 1] | any[2 * i] & any[2 * i + 1];
+        any[i] = any[2 * i] | any[2 * i + 1];
+      end
+    return ~two[0];
+  endfunction
 
   assign window = {previous, word};
   assign earlier = {oldest, older, previous};
 
-  // The 43 line bits ahead of each candidate can seed the descrambler, and the four bytes ahead
-  // are tested for an idle, up to two bits off.
+  // A candidate within one bit of an idle is marked, so that the next word knows which of its
+  // candidates sit behind an idle.
   always_comb
     for (int e = 0; e < 4; e++) begin
-      logic [31:0] header, ahead;
+      logic [31:0] header;
       header = window[55 - 8 * e -: 32] ^ CORE_HEADER_MASK;
       candidate_pli[e] = header[31:16];
       candidate_syndrome[e] = chec(header[31:16]) ^ header[15:0];
@@ -90,16 +102,14 @@ module gfp_delineator
       candidate_good[e] = candidate_chec[e]
                         & (header[31:16] == 16'd0
                            | header[30:16] >= 15'(PLI_MIN) & header[30:16] <= 15'(PLI_MAX));
-      candidate_seed[e] = 43'(earlier >> (24 - 8 * e));
-      ahead = 32'(earlier >> (24 - 8 * e)) ^ CORE_HEADER_MASK;
-      candidate_behind_idle[e] = $countones(ahead) <= 2;
+      candidate_idle[e] = at_most_one(header);
     end
 
   logic checked_valid;
   logic [31:0] checked_word;
-  logic [3:0] checked_good, checked_chec, checked_behind_idle;
+  logic [3:0] checked_good, checked_chec, checked_idle, checked_behind_idle;
   logic [3:0][15:0] checked_pli, checked_syndrome;
-  logic [3:0][42:0] checked_seed;
+  logic [95:0] checked_earlier;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,17 +117,19 @@ module gfp_delineator
       older <= '0;
       oldest <= '0;
       checked_valid <= 1'b0;
+      checked_behind_idle <= '0;
     end else begin
       checked_valid <= word_valid;
       if (word_valid) {oldest, older, previous} <= {older, previous, word};
+      if (checked_valid) checked_behind_idle <= checked_idle;
     end
     checked_word <= word;
     checked_good <= candidate_good;
     checked_chec <= candidate_chec;
     checked_pli <= candidate_pli;
     checked_syndrome <= candidate_syndrome;
-    checked_seed <= candidate_seed;
-    checked_behind_idle <= candidate_behind_idle;
+    checked_idle <= candidate_idle;
+    checked_earlier <= earlier;
   end
 
   // DELINEATION
@@ -169,14 +181,12 @@ module gfp_delineator
   logic hidden_frame, missed_payload;
 
   always_comb begin
-    logic [15:0] syndrome, pli;
+    logic [15:0] syndrome;
     syndrome = checked_syndrome[expected];
-    pli = checked_pli[expected];
-    hidden_frame = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      if (syndrome == 16'(1 << i) && pli != 16'd0) hidden_frame = 1'b1;
-      if (syndrome == chec(16'(1 << i)) && pli != 16'(1 << i)) hidden_frame = 1'b1;
-    end
+    hidden_frame = syndrome != 16'd0 & at_most_one(32'(syndrome));
+    for (int i = 0; i < 16; i++)
+      if (syndrome == chec(16'(1 << i))) hidden_frame = 1'b1;
+    hidden_frame = hidden_frame & ~checked_idle[expected];
   end
 
   always_ff @(posedge clk)
@@ -213,7 +223,7 @@ module gfp_delineator
     payload_deliver <= has_header;
     // A hunted header behind a missed payload seeds the descrambler from the bytes ahead of it.
     payload_reseed <= found & ~accept & (length != 11'd0 | missed_payload) & ~checked_behind_idle[header_at];
-    payload_seed <= checked_seed[header_at];
+    payload_seed <= 43'(checked_earlier >> (24 - 8 * header_at));
     payload_port <= checked_pli[header_at][15];
     payload_length <= length;
   end
