@@ -28,7 +28,7 @@ The table, its stages and the order of operations are those of the note Queue po
 In every cycle stage 0 selects at most one operation, in this order:
 
 #. commit, when the completion FIFO shows a completion;
-#. release, when the read-data FIFO shows the last word of a frame at its head;
+#. release, when the read-data FIFO shows the last word of an expected frame at its head (see Stray returns);
 #. dequeue, when some ring has ``read`` != ``commit``, the command credit holds and the prefetch credit holds;
 #. enqueue, when a receive FIFO whose port owes no frame words shows a descriptor, and the command credit holds.
 
@@ -37,8 +37,8 @@ Stage 1 reads the entry of its queue, or stage 2's result when stage 2 holds the
 =========  ===========================================================================================
 Operation  Stage 2
 =========  ===========================================================================================
-commit     if the completion's slot equals ``commit`` [10:0], ``commit`` + 1; otherwise nothing changes and ``commit_fault`` is high for one cycle
-release    ``used`` - 1, total - 1
+commit     if ``commit`` != ``write`` and the completion's slot equals ``commit`` [10:0], ``commit`` + 1; otherwise nothing changes and ``commit_fault`` is high for one cycle
+release    ``used`` - 1 and total - 1, each only from above 0
 dequeue    if ``read`` = ``commit``, cancel and return the prefetch credit; otherwise push a read of slot ``read`` [10:0] and ``read`` + 1
 enqueue    if admitted, push a write of slot ``write`` [10:0] with 1 + ceil(``L``/4) words, ``write`` + 1, ``used`` + 1, total + 1; otherwise refuse
 =========  ===========================================================================================
@@ -53,12 +53,24 @@ Credits
 - The command FIFO holds four entries. Stage 0 selects a dequeue or an enqueue only when the FIFO's write-side level plus the dequeues and enqueues in stages 1 and 2 is below four. Stage 2 pushes at the end of its cycle, so it is counted as in flight, which makes this the model's rule for an RTL push that is not yet in the level.
 - Stage 0 selects a dequeue only when the frames held by the prefetch FIFO plus the reads issued and not yet released are fewer than two. A read counts from its selection until its release is selected or stage 2 cancels it. A frame counts in the prefetch FIFO from its last word until the encapsulator's word register loads that word.
 
-We chose four command entries, not more, because the controller executes the FIFO in order. A deeper FIFO full of writes would delay every read by the writes ahead of it, which at 1,518-byte frames is 3.8 us each, and the prefetch holds only two frames.
+We chose four command entries. The controller takes writes out of the FIFO into a write queue of its own while they wait for their data, so a read waits in the FIFO behind a write only when four writes already wait there (see the SDRAM controller note).
 
 Enqueue copy
 ~~~~~~~~~~~~
 
 The ports are served in turn: stage 0 takes the port that was not served last if it may offer a descriptor, and otherwise the other one. The descriptor leaves its receive FIFO in the cycle stage 0 selects the enqueue (cycle ``t``), and from then the port owes the frame's ceil(``L``/4) words, so its FIFO head is not taken for a descriptor. Stage 2 decides in cycle ``t`` + 2 and queues a copy job. Jobs run in admission order, at most two (one per port). From the cycle after stage 2 the job at the head writes the descriptor and then the frame words of an admitted frame into the write-data FIFO, one a cycle while that FIFO has room. For a refused frame it reads the same frame words out of the receive FIFO and drops them. The port owes nothing from the cycle after its last word is taken. Both ports can therefore be selected in consecutive cycles. One port can start a frame every 1 + ceil(``L``/4) + 3 cycles, and the two ports together share the one write path of a word a cycle. 64-byte frames therefore pass at one every 17 cycles over both ports, against one every 25 cycles at line rate on both.
+
+Stray returns
+~~~~~~~~~~~~~
+
+A completion or a read frame may belong to no slot that the table knows, when the controller finishes work that it took before a ``core_clk`` reset. The top level resets ``mem_clk`` with every ``core_clk`` reset, so this is not expected, but the unit does not rely on it. The rule is:
+
+- A completion is taken as a commit only when its ring has a slot being written (``commit`` != ``write``) and its slot is ``commit`` [10:0].
+- A read frame is taken as a release only when its ring has a read out and the slot of its first word is the ring's next slot to be released, which is ``write`` - ``used``. Reads of one ring return in ring order, so this slot is known from a count of reads out per ring (``reading``) and a release pointer per ring (``release_next``). Both are cleared with the table.
+- Anything else is stray. A stray completion changes nothing. A stray read frame goes to the prefetch FIFO as usual and is dropped there whole at its last word, and it leaves the table, the total and ``reads_out`` alone.
+- Every stray completion and every stray read frame counts once in 0x03CA.
+
+``used`` and the total therefore only fall for a slot that is being read, and never below 0, and ``reads_out`` only falls for a read it counted, so none of them can wrap.
 
 Read data
 ~~~~~~~~~
@@ -89,14 +101,32 @@ sync       the core header at the expected place: good stays, bad moves to hunt 
 
 The expected place of the next core header is 4 + ``L`` bytes after the end of the last one, with ``L`` = 0 for an idle. When a header fails, the candidates after it in the same word are hunted at once, and a good one moves to presync. The delineator never changes state inside a payload.
 
-A frame is delivered when its core header is accepted in presync or sync, that is, when the state after the check is sync. Frames behind the header found in hunt are descrambled (to load the descrambler) but not delivered. A delivered frame's FCS is checked over all ``L`` bytes. To step the CRC-32 only by whole words, the frame is padded in front with (4 - ``L`` mod 4) mod 4 zero bytes and the CRC starts from the value that those zeros take to all ones, so the padded frame leaves the usual remainder 0xDEBB20E3 when its FCS is right.
+Every frame behind a good core header is delivered, including the one whose header is found in hunt, and its FCS alone decides ``wr_good``. A single core header error therefore costs only the frame behind it. A delivered frame's FCS is checked over all ``L`` bytes. To step the CRC-32 only by whole words, the frame is padded in front with (4 - ``L`` mod 4) mod 4 zero bytes and the CRC starts from the value that those zeros take to all ones, so the padded frame leaves the usual remainder 0xDEBB20E3 when its FCS is right.
 
-Toward the transmitter the frame is sent without its FCS, ``L`` - 4 bytes, first byte in [31:24], one word a cycle at most, with ``wr_valid`` high only on the frame's port. ``wr_first`` marks the first word. The word holding the last data byte is held until the FCS has arrived and is then sent with ``wr_last``, ``wr_last_bytes`` = (``L`` - 4) mod 4 (0 for four) and ``wr_good`` set when the FCS checked. A frame with a bad FCS therefore reaches the transmitter and is dropped there by ``wr_good`` = 0, and it is counted as a far-end FCS error of its port. The first frame after a resync can fail its FCS when only idles came between the loss and the new delineation, because the descrambler then still holds payload bits from before the loss.
+Toward the transmitter the frame is sent without its FCS, ``L`` - 4 bytes, first byte in [31:24], one word a cycle at most, with ``wr_valid`` high only on the frame's port. ``wr_first`` marks the first word. The word holding the last data byte is held until the FCS has arrived and is then sent with ``wr_last``, ``wr_last_bytes`` = (``L`` - 4) mod 4 (0 for four) and ``wr_good`` set when the FCS checked. A frame with a bad FCS therefore reaches the transmitter and is dropped there by ``wr_good`` = 0, and it is counted as a far-end FCS error of its port. A false header found in hunt inside a payload is counted the same way, with a frame that the transmitter drops.
+
+Resync and the descrambler
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descrambler needs the 43 payload bits sent before a frame. While the delineator hunts it sees no payload, so after a header error it would miss the payload of the hidden frame and garble the first 43 bits of the next one. We seed it from the line instead. When hunting finds a header, the 43 line bits just ahead of that header become the descrambler state in these cases:
+
+- the header is a frame header and the four bytes ahead of it are not within one bit of an idle;
+- the header is an idle behind four bytes that are not within one bit of an idle, and the header that failed was one bit away from a frame header, so a frame's payload was missed. The failed header's syndrome must match one of the 32 single-bit patterns, and the header must not be within one bit of an idle. A valid frame header differs from the idle in at least four bits, because the ``cHEC`` gives the core header a Hamming distance of at least four.
+
+In every other case the descrambler keeps its state.
+
+The first frame after a resync is delivered correctly in these cases:
+
+- a frame header with one bit error, followed at once by the next frame or by idles (one frame lost);
+- an idle with one bit error (no frame lost);
+- a burst of errors or noise over idles, when no payload was sent during it and the hunt finds an idle first, because the descrambler kept the state from before.
+
+An idle gap does not help the descrambler, because the transmitter's scrambler is held across idles. The first frame after a resync is still lost, with a bad FCS, when payload passed unseen and the hunt then found an idle behind other idles, for example after an outage that carried frames and ended inside an idle gap, or after a header with several bit errors followed by idles. A frame header found directly behind noise, and a false frame header found in noise, also load the descrambler with noise. In each of these cases only the first frame is lost, because its own payload reloads the descrambler.
 
 Counters
 --------
 
-All counts go on one stream (channel 6). Each of the 28 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 28 free cycles, so an 8-bit event sum never overflows while the bank takes increments. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
+All counts go on one stream (channel 6). Each of the 30 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 30 free cycles, so an 8-bit event sum never overflows while the bank takes increments. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
 
 ========================  =========================  ================================================
 Address                   Source                     Event
@@ -106,12 +136,13 @@ Address                   Source                     Event
 0x03C0 + c                ring loss, prefetch FIFO   frames of class ``c`` lost, one increment with the count formed two cycles after a ring loss starts, and one for each frame dropped for a damaged descriptor
 0x03C8                    delineator                 sync lost
 0x03C9                    delineator                 bad ``cHEC`` in sync
+0x03CA                    stage 2, read data         stray completion or stray read frame (see Stray returns)
 ========================  =========================  ================================================
 
 Resets
 ------
 
-The ``core_clk`` reset clears the table, the stages, the prefetch FIFO, both framers and the pending counts, and the four crossing FIFOs go through their reset handshake.
+The ``core_clk`` reset clears the table, the stages, the prefetch FIFO, both framers and the pending counts, and the four crossing FIFOs go through their reset handshake. ``rx_ready`` is held low in every cycle of the reset, because stage 0's choice comes from registers that the first cycle of the reset has not cleared yet.
 
 A ``mem_clk`` reset alone is seen as a ring loss. The core side of the command and write-data FIFOs holds from two or three ``core_clk`` cycles after the reset asserts until the handshake ends, and the loss lasts exactly as long. In its first cycle:
 
@@ -160,7 +191,9 @@ Signal                                               Meaning
 ``reads_out``                                        reads issued and not yet released
 ``losing``, ``loss_start``                           ring loss and its first cycle
 ``owed[k]``, ``job_valid``                           port ``k`` owes frame words, copy jobs waiting
-``commit_fault``                                     a completion that did not match ``commit``
+``commit_fault``                                     a stray completion
+``stray_release``                                    the last word of a stray read frame
+``reading[c]``, ``release_next[c]``                  reads out and next slot to release in ring ``c``
 ===================================================  ====================================================
 
 The delineator's state is ``queue_unit.delineator.state`` (0 hunt, 1 presync, 2 sync).
@@ -176,4 +209,4 @@ Departures
 Bring-up
 --------
 
-``rtl/queue/bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,680 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, also with the mapper taking a word in every cycle, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, that a frame read back with a damaged descriptor is dropped and counted lost, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.
+``tests/queue_bringup/run.sh`` (about two minutes) runs the unit against a behavioral SDRAM controller that keeps the memory-side rules above, with the mapper's stream fed back into the delineator in random groups of one to four bytes. It sends 4,680 frames of 64 to 2,000 bytes in random classes on both ports and accounts for every one as delivered with the right bytes, refused, lost or failed. It checks that ``eth_valid`` never drops, also with the mapper taking a word in every cycle, that frames of one class keep their order, that only classes 0 and 1 are refused at 1 MB thresholds with the mapper stalled, that a ``mem_clk`` reset under traffic counts lost frames, leaves no slot in use and lets traffic resume, that a frame read back with a damaged descriptor is dropped and counted lost, and that bit errors on the line give delineation losses or FCS errors with both counters matching. The bench does not replay the model's counterexamples and does not check any cycle timing.

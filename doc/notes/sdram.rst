@@ -1,7 +1,7 @@
 SDRAM controller and interface
 ==============================
 
-The frame rings live in one 8M x 32 SDR SDRAM (4 banks x 4,096 rows x 512 columns) run at 100 MHz on ``mem_clk`` with CAS latency 3 and bursts of eight. ``sdram_controller`` gives every slot its own row, so a frame of 17 to 501 words is one ACTIVATE, one to 63 READ or WRITE bursts in column order and an auto precharge on the last burst. The controller holds two commands: the current one, whose row is open and which owns the data bus, and the next one, whose row is opened while the current one bursts. Bursts of one frame follow each other every eight cycles, so the data bus carries a frame without gaps, and between frames it loses only the turnaround or, when both frames fall in one bank, the bank's close time.
+The frame rings live in one 8M x 32 SDR SDRAM (4 banks x 4,096 rows x 512 columns) run at 100 MHz on ``mem_clk`` with CAS latency 3 and bursts of eight. ``sdram_controller`` gives every slot its own row, so a frame of 17 to 501 words is one ACTIVATE, one to 63 READ or WRITE bursts in column order and an auto precharge on the last burst. The controller holds two commands: the current one, whose row is open and which owns the data bus, and the next one, whose row is opened while the current one bursts. Writes that cannot go next wait in a write queue of four entries, so reads pass them. Bursts of one frame follow each other every eight cycles, so the data bus carries a frame without gaps, and between frames it loses only the turnaround or, when both frames fall in one bank, the bank's close time.
 
 Every controller output is a flip-flop, and ``sdram_pads`` adds one more I/O register on ``mem_clk`` for every pin, the read capture included. The SDRAM clock pin is the only load of the shifted PLL output, so no data path crosses from it. The controller makes one decision a cycle and passes it through an issue register before the output register, which keeps the command choice off the write-data path.
 
@@ -51,13 +51,24 @@ Memory-side rules
 
 All signals are in ``mem_clk``. A transfer happens in a cycle where valid and ready are both high.
 
-- ``command_ready`` is high only when the power-up sequence is complete, the next-command slot is free and the room check of the head command passed in the previous cycle. It therefore rises at least one cycle after ``command_valid``, and it is low in the cycle after an accept.
-- A write is accepted when ``wdata_level`` >= ``command_words`` + the words of accepted writes not yet taken from the write-data FIFO, and at most two writes are between acceptance and the take of their completion. ``wdata_level`` counts every word held, the one at ``wdata`` included, as the queue unit registers it. A word taken leaves the claim two cycles later, so a level that lags the FIFO by up to two cycles is still safe.
+- ``command_ready`` is high only when the power-up sequence is complete, the next-command slot is free and the check of the head command passed in the previous cycle. It therefore rises at least one cycle after ``command_valid``, and it is low in the cycle after an accept. A write at the head is also held back while the oldest queued write may go next.
+- A write is accepted whenever the next-command slot is free and the write queue has room, whether its data is in or not. It is decided in its second cycle in nxt, from a check made in its first. It is confirmed when no write is queued, ``wdata_level`` >= ``command_words`` + the words of confirmed writes not yet taken from the write-data FIFO, and fewer than two writes are between confirmation and the take of their completion. Otherwise it is set aside into the write queue. The oldest queued write goes next under the same check. ``wdata_level`` counts every word held, the one at ``wdata`` included, as the queue unit registers it. A word taken leaves the claim two cycles later, so a level that lags the FIFO by up to two cycles is still safe.
 - A read is accepted when ``rdata_space`` >= 512 + the reserve. A read reserves 512 words when accepted. Once its descriptor is decoded the reserve drops to the words it will deliver, and each delivered word leaves the reserve two cycles later. With the queue unit's read-data FIFO of 512 words, a read is accepted only when the FIFO is empty and the read before it has delivered its last word.
 - A write streams its words from the write-data FIFO in bursts of eight. ``wdata_ready`` is high in the cycle before each word appears at ``dq_out``. The beats of the last burst past the frame's last word take no word and are written with ``dqm`` = 1111.
 - ``done_valid`` rises in the cycle in which the write's last WRITE is at the controller output, with the command's class and slot. Completions leave in write order, and the controller holds at most two.
 - A read delivers 1 + ceil(``L``/4) words, where ``L`` is the length field of the descriptor it reads first, clamped to 17 to 501 words (``L`` of 60 or less, 0 included, gives 17, and ``L`` above 2,000 gives 501), so a damaged descriptor still ends in a bounded read with ``rdata_last``. The descriptor is the first word. ``rdata_last`` marks the last word, and ``rdata_class`` and ``rdata_slot`` hold the command's class and slot on every word. The read issues ceil(words/8) bursts, at least 3 and at most 63, and drops the beats of the last burst past the last word.
-- Commands are executed in the order accepted, writes and reads alike.
+- A read goes ahead of every queued write except one of its own slot. Writes keep their order among themselves, reads keep theirs, and no write passes a read, because the commands behind a read stay in the command FIFO until the read is next.
+
+Reads ahead of writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue pointer pipeline was model-checked with a controller that runs one command FIFO in order, and its commit rule relies on completions arriving in write order. Letting reads pass writes keeps that rule, for these reasons:
+
+- Writes are never reordered among themselves, so completions still leave in write order, and the commit check still sees every ring's completions in ring order.
+- The queue manager reads only a committed slot, and a slot is committed only after its completion has come back, which the controller sends once the write's last burst is at its output. When a read reaches the controller, the write of its slot has therefore left the write queue and nxt, and the SDRAM gets the READ after the last WRITE of that row. A newer write of the same slot needs the slot released first, which needs this read's data, so no queued write ever names the slot of a read from the queue unit. The controller's own slot check never acts for the queue unit, and it keeps the controller right for any other user (the order test of ``tests/sdram`` writes, reads and rewrites one slot).
+- Reads are never reordered among themselves, so read data returns in issue order and the releases of one ring come in ring order, which the queue unit's stray-return rule uses.
+
+The model's assumptions stop at the memory rule. One model step executes the head of a single command FIFO, so the model never runs a read ahead of an older write, and its list of what it leaves out says that the controller does not reorder commands. The argument above covers the difference, and the model was not run again. Its other assumptions (completions in write order, read data per queue in order, either return FIFO seen first) still hold.
 
 Command sequences
 -----------------
@@ -108,6 +119,8 @@ Cycle          Output
 =============  ==================================================
 
 We send eight refreshes rather than the two the minimum asks for, because some parts of this density ask for eight. A ``mem_clk`` reset alone repeats this sequence exactly. Commands, write data, completions and read data in flight are lost, as the crossing FIFOs of the queue unit clear, and the SDRAM is not refreshed for at least 200 us, so its contents are lost too.
+
+The controller cannot survive a ``core_clk`` reset alone, and the top level always resets ``mem_clk`` with it. The writes it holds would wait for data that the queue unit's reset has cleared, and they would take the words of later writes or wait for ever. A bench (not committed) that reset ``core_clk`` alone 40 times under traffic saw the controller stop, and it recovered after a reset of both clocks.
 
 Refresh
 ~~~~~~~
@@ -163,20 +176,33 @@ The bench frames use rings in slot order, so pairs rarely meet in one bank, and 
 
 A read that follows another read in the command FIFO waits until the read-data FIFO has drained, because the queue unit's FIFO holds 512 words. For 1,518-byte frames the core drains 381 words at 75 MHz in 5.1 us, 1.3 us longer than the SDRAM takes to deliver them.
 
-A read waits behind at most the two commands the controller holds and the three more that the queue unit's command FIFO of four entries can hold ahead of it. Once a write's data is in the write-data FIFO it takes the bus for at most 63 bursts and a same-bank gap, 511 cycles. With five writes of 2,000 bytes ahead, four refreshes of at most 15 cycles, the accept and the READ latency, the read's first word reaches ``rdata`` about 5 x 511 + 4 x 15 + 9 = 2,624 cycles (26.2 us) after the read entered the command FIFO. With 1,518-byte frames it is about 5 x 391 + 3 x 15 + 9 = 2,009 cycles (20.1 us). A write whose data is still arriving holds every command behind it until its last word is in, which adds up to 6.7 us for 501 words copied at 75 MHz.
+A read waits only for the two commands the controller holds, because writes ahead of it in the command FIFO are taken into the write queue and a write whose data is still arriving is set aside there, unless the write queue is already full with four writes waiting for their data. Each write takes the bus for at most 63 bursts and a same-bank gap, 511 cycles. With two writes of 2,000 bytes ahead, two refreshes of at most 15 cycles, the accept, the set-aside cycles and the READ latency, the read's first word reaches ``rdata`` at most 2 x 511 + 2 x 15 + 12 = 1,064 cycles (10.6 us) after the read reached the head of the command FIFO, against 26.2 us when the controller ran one FIFO in order.
+
+The queue unit's prefetch credit allows two frames read ahead, so the read wait sets how fast small frames leave behind large writes. A bench (not committed) measured the egress case below at profile 0 (7,216 Ethernet bytes a radio frame, taken at 100 Mbyte/s after the containers) for 3 ms, with port 0 sending class 0 at 2,000 bytes back to back at 1 Gb/s and port 1 sending class 7 at 64 bytes every 2.24 us.
+
+====================================  ===================  ===================
+Figure                                In order             Reads ahead
+====================================  ===================  ===================
+class-7 frames sent of 1,339          682                  1,320
+class-7 ring, most slots in use       656                  52
+idle share of the Ethernet bytes      72.8%                29.2%
+class-0 frames sent of 185            1                    18
+====================================  ===================  ===================
+
+The remaining idles come from the two-frame credit. A 64-byte frame leaves in 0.7 us at the link rate, which is shorter than a read's round trip behind a write, so the encapsulator often waits for the next frame while the class-0 ring is full. A credit counted in words, with a prefetch of about 2,048 words, would cover that round trip. We did not make it, because the specification fixes the prefetch at two frames and the queue tests check a credit of two frames.
 
 Implementation
 --------------
 
-``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where the receive clocks miss their third of margin on both seeds run (148.5 to 167.1 MHz against 167) and ``mem_clk`` reaches 145.5 to 151.8 MHz.
+``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where the receive clocks miss their third of margin on both seeds run (148.5 to 167.1 MHz against 167) and ``mem_clk`` reaches 145.5 to 151.8 MHz. Those figures are from the controller before its write queue.
 
 =====  ====  ===  ======  ===========
 Seed   LUT4  FF   DP16KD  Fmax (MHz)
 =====  ====  ===  ======  ===========
-1      436   506  0       177.7
-2      436   506  0       180.9
-3      436   506  0       179.2
-4      436   506  0       175.0
+1      636   583  0       165.8
+2      636   583  0       157.2
+3      636   583  0       161.1
+4      636   583  0       170.4
 =====  ====  ===  ======  ===========
 
 Decisions beyond the specification
@@ -187,6 +213,7 @@ Decisions beyond the specification
 - A read reserves 512 words of ``rdata_space`` while it is accepted and not yet delivered, so two reads never count the same room. The interface states only the 512.
 - A descriptor length outside 64 to 2,000 bytes is clamped to the word range 17 to 501 as stated above.
 - The SDRAM clock phase moves from 270 to 187.5 degrees (``SDRAM_CLOCK_EIGHTHS`` 36 to 25), by the budget above.
+- Reads pass queued writes, as above. The interface states only that a write starts once its data is in, and that still holds.
 
 Ethernet core
 -------------
@@ -198,8 +225,8 @@ Ethernet core
 Verification
 ------------
 
-A bring-up bench in ``build/sdram/bench`` (not committed) runs the controller with the pad registers modelled as delays (4.0 ns out, 1.0 ns in) and an SDRAM model that checks every figure of the part table at the SDRAM pins, setup and hold of its inputs, the power-up sequence, bursts that would be interrupted, bus contention and the refresh interval and average. A queue-side driver checks every word read back, ``rdata_last``, the tags, completion order, the FIFO bounds and that no port is active during reset or power-up. These runs pass: 2,931 random commands with random lengths, banks and stalls, 1,500 writes then their reads, data trickling in behind its commands, the three efficiency streams above, and a ``mem_clk`` reset in the middle of a read with a command waiting from the first cycle after it. The bench passes for SDRAM clock phases of 3.0 to 9.0 ns and fails at 2.5 ns (read data missed) and at 9.5 ns (SDRAM hold), as the budget predicts for its zero-skew delays. Each of these faults, planted one at a time in a copy of the controller, made the bench fail: a write after a read without the turnaround (bus contention), ``READ_DELAY`` 4 (read data), the mode word with a burst of four, the read reserve left out (read FIFO overflow), eight phantom words of write data (pop from an empty FIFO), no masking of the last burst, an ACTIVATE into an open bank, a bank reopened one cycle after its last burst, a refresh every 10 us (average interval) and CKE held high in reset (no second power-up). tRCD of one cycle went unnoticed, because the structure gives three.
+A bring-up bench in ``build/sdram/bench`` (not committed) runs the controller with the pad registers modelled as delays (4.0 ns out, 1.0 ns in) and an SDRAM model that checks every figure of the part table at the SDRAM pins, setup and hold of its inputs, the power-up sequence, bursts that would be interrupted, bus contention and the refresh interval and average. A queue-side driver checks every word read back, ``rdata_last``, the tags, completion order, the FIFO bounds and that no port is active during reset or power-up. These runs pass: 2,931 random commands with random lengths, banks and stalls, 1,500 writes then their reads, data trickling in behind its commands, the three efficiency streams above, and a ``mem_clk`` reset in the middle of a read with a command waiting from the first cycle after it. The bench passes for SDRAM clock phases of 3.0 to 9.0 ns and fails at 2.5 ns (read data missed) and at 9.5 ns (SDRAM hold), as the budget predicts for its zero-skew delays. Each of these faults, planted one at a time in a copy of the controller, made the bench fail: a write after a read without the turnaround (bus contention), ``READ_DELAY`` 4 (read data), the mode word with a burst of four, the read reserve left out (read FIFO overflow), eight phantom words of write data (pop from an empty FIFO), no masking of the last burst, an ACTIVATE into an open bank, a bank reopened one cycle after its last burst, a refresh every 10 us (average interval) and CKE held high in reset (no second power-up). tRCD of one cycle went unnoticed, because the structure gives three. This bench was not run again on the controller with its write queue.
 
-The controller also passes the five SDRAM tests of ``tests/sdram`` (random frames, throttled frames, order, efficiency at 96.6 to 97.3%, and reset) at their default phase of 270 degrees. Their board has pads without delay, and with it the read data of 187.5 degrees misses the capture edge, as the budget predicts when the output and board delays are zero. Those tests need the pad delays of the budget before they can run at the phase now set.
+The controller also passes the five SDRAM tests of ``tests/sdram`` (random frames, throttled frames, order, efficiency at 96.8 to 97.3%, and reset) at their default phase of 270 degrees. Their board has pads without delay, and with it the read data of 187.5 degrees misses the capture edge, as the budget predicts when the output and board delays are zero. Those tests need the pad delays of the budget before they can run at the phase now set.
 
 Not run: the controller inside the whole design, grade 7, and any check of the routed report for a path from ``sdram_clk_shifted``.

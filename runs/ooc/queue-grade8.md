@@ -64,6 +64,36 @@ One run at grade 7 (`flow/ooc_queue.sh 7 1`), made before the block RAM changes,
 | descrambler shifts one bit too many after a one-byte group | `errors on a clean line` |
 | prefetch frame check off | `eth_valid dropped` once a damaged descriptor is read back |
 
+## Stray returns, hunted frames and the write queue
+
+Three changes went into the unit together. The queue manager checks every completion and read frame against the slot its ring expects and drops and counts the rest (a count of reads out and a release pointer per ring), and gates `rx_ready` with `core_rst`. The delineator delivers the frame behind a header found in hunt and seeds the descrambler from the line bits ahead of it, which takes two more words of line history, the syndrome of every candidate and a one-bit idle test per candidate. The SDRAM controller's write queue is outside this flow (see the SDRAM run record).
+
+The first delineator version tested the four bytes ahead of each candidate for up to two bit errors with a population count and compared the failed header's corrected `PLI` with 16 constants. It took 2,477 LUT4 at 110.4 MHz. A one-bit idle test built as a tree of pairs, taken from the previous word's candidate at the same place, and a weight test in place of the `PLI` compares brought it to 2,057 LUT4. The whole unit on seed 1, before and after:
+
+| Unit | LUT4 before | LUT4 after | FF after | fmax before (MHz) | fmax after (MHz) |
+|---|---|---|---|---|---|
+| gfp_encapsulator | 835 | 835 | 215 | 164.4 | 164.4 |
+| gfp_delineator | 1,648 | 2,057 | 925 | 107.7 | 110.5 |
+| queue_manager | 1,219 | 1,455 | 1,343 | core 122.5, mem 175.3 | core 128.7, mem 172.3 |
+| queue_unit | 4,310 | 5,025 | 3,040 | core 108.9, mem 170.3 | core 109.3, mem 172.2 |
+
+The "before" row of the whole unit is a run of the previous commit in this session. It differs from the 4,163 LUT4 above by the run-to-run spread of the Yosys count noted there. The worst `core_clk` path of the unit is still in the delineator's frame assembly:
+
+```
+Info:   clk-to-q  0.40  0.40 Source delineator.clear_length_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  9.15 Source delineator.out_gather_TRELLIS_FF_Q_23.M
+Info: 3.29 ns logic, 5.86 ns routing
+```
+
+The queue tests, their planted faults and the bring-up bench pass on the new source. The queue tests' header-error case now loses 22 frames for 22 planted header errors, where it lost 44 before. Two benches that are not committed gave these results on the previous commit and on the new source:
+
+| Bench | Previous commit | New source |
+|---|---|---|
+| 40 `core_clk` resets alone under SDRAM traffic | fails: `used` reaches 4,095, `reads_out` 3, commit passes write, `rx_ready` high in 23 reset cycles | passes: 75 stray returns counted, `reads_out` at most 2, `used` at most 104, `rx_ready` never high in reset |
+| profile 0, class 0 at 2,000 bytes and 1 Gb/s, class 7 at 64 bytes every 2.24 us, 3 ms | 682 of 1,339 class-7 frames sent, 72.8% idles | 1,320 of 1,339 sent, 29.2% idles |
+
+The reset bench also fails on the queue unit with the controller of the previous commit only in its last check, the class-7 rate after a reset of both clocks (38 frames in 200 us), because that controller still holds reads behind writes.
+
 ## Not run
 
 Grade 7 after the block RAM changes, seeds other than 1 and 2, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.

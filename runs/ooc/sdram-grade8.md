@@ -35,6 +35,27 @@ Info: 1.99 ns logic, 3.73 ns routing
 
 Lint with `verilator --lint-only -Wall` is clean and Yosys `read_slang` parses the file. The unit uses no block RAM.
 
+## Write queue
+
+Reads now pass writes that wait for their data (SDRAM notes, Reads ahead of writes). The controller gained a write queue of four entries with a slot compare for the read at the head, and a write is confirmed or set aside in its second cycle in nxt. The first version decided a write in its first cycle in nxt, straight from the data check, and used a shift register for the queue:
+
+| Version | LUT4 | FF | Fmax seed 1 (MHz) | Seeds 2 to 4 (MHz) |
+|---|---|---|---|---|
+| in order (before) | 436 | 506 | 177.7 | 180.9, 179.2, 175.0 |
+| write queue, decision in the first cycle | 859 | 663 | 138.9 | not run |
+| registered decision, queue with a head pointer | 636 | 583 | 165.8 | 157.2, 161.1, 170.4 |
+
+The data check of the first version fed the claim adder, the queue and the head check in one cycle, which left only 4% of margin. The last version's worst path on seed 4 runs from the queue's head pointer through the data check of the oldest queued write into its registered go flag:
+
+```
+Info: Max frequency for clock 'clk': 170.36 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source queued_head_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.87 Source queued_go_TRELLIS_FF_Q.DI
+Info: 2.36 ns logic, 3.51 ns routing
+```
+
+The controller grows by 200 LUT4 and 77 FF. Lint is clean. The SDRAM tests pass on the last version with efficiencies of 96.8 to 97.3% (96.6 to 97.3% in order), and their planted faults are all caught.
+
 ## Checks seen to fail
 
 - A copy of the flow with a 190 MHz target stopped in nextpnr with `Max frequency for clock 'clk': 177.68 MHz (FAIL at 190.01 MHz)` and exit status 1.
