@@ -270,8 +270,27 @@ module tb_top_eth;
     $display("FAIL %s", what);
   endfunction
 
+  // Probes along the path, printed with the verdict
+  longint path_words [2][4];
+  `define PATH_PROBES(e, image) \
+    always @(posedge image.core_clk) begin \
+      path_words[e][0] += 32'(image.ethernet.frame_valid[0] && image.ethernet.frame_ready[0]) + \
+                          32'(image.ethernet.frame_valid[1] && image.ethernet.frame_ready[1]); \
+      path_words[e][1] += 32'(image.ethernet.eth_valid && image.ethernet.eth_ready && image.ethernet.eth_data != 32'hB6AB31E0); \
+      path_words[e][2] += 32'(image.ethernet.eth_in_valid); \
+      path_words[e][3] += 32'(image.ethernet.wr_valid[0]) + 32'(image.ethernet.wr_valid[1]); \
+    end
+
+  `PATH_PROBES(0, a_image)
+  `PATH_PROBES(1, b_image)
+
   task automatic ethernet_verdict();
     longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
+    for (int e = 0; e < 2; e++)
+      $display("image %s: %0d words out of the receive FIFOs, %0d non-idle words to the mapper, %0d from the demapper, %0d to the transmitters; rings ready %b, %0d slots in use",
+               e ? "B" : "A", path_words[e][0], path_words[e][1], path_words[e][2], path_words[e][3],
+               e ? b_image.ethernet.rings_ready : a_image.ethernet.rings_ready,
+               e ? b_image.ethernet.total_slots : a_image.ethernet.total_slots);
     host_write(0, SNAPSHOT, 1);
     host_write(1, SNAPSHOT, 1);
     for (int e = 0; e < 2; e++) begin
