@@ -16,7 +16,7 @@ lint() {
     fi
 }
 
-common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv
+common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv rtl/common/stream_register.sv
         rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv"
 
 # UNITS

@@ -22,7 +22,7 @@ verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRI
 models="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_line.sv
         tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv"
 modem="$models tests/models/tb_modem.sv"
-common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv"
+common="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv rtl/common/stream_register.sv"
 ecp5=$(ls tests/models/ecp5/*.v)
 clocking="rtl/top/reset_sync.sv rtl/top/clock_monitor.sv rtl/top/edge_clock_start.sv rtl/top/clock_reset.sv"
 phy="rtl/top/mdm_tx_phy.sv rtl/top/mdm_rx_phy.sv"

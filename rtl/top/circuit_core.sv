@@ -96,6 +96,16 @@ module circuit_core
   logic [15:0] late_frames, skipped_frames;   // counted by the LSB
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The GFP stream enters through a register slice, so the encapsulator's handshake stays off the
+  // mapper's issue logic.
+  logic        map_eth_valid, map_eth_ready;
+  logic [31:0] map_eth_data;
+
+  stream_register #(.WIDTH(32)) eth_slice (
+    .clk(core_clk), .rst(core_reset), .in_valid(eth_valid), .in_ready(eth_ready), .in_data(eth_data),
+    .out_valid(map_eth_valid), .out_ready(map_eth_ready), .out_data(map_eth_data)
+  );
+
   mapper map (
     .clk(core_clk), .rst(core_reset),
     .rclk_pin(line_rclk), .rdata_pin(line_rdata), .mode(circuit_mode), .los, .line_valid, .line_bit,
@@ -104,7 +114,7 @@ module circuit_core
     .unu_mask, .uack_mask, .mism_mask, .rdi, .link_up,
     .table_read, .table_profile(map_profile), .table_index(map_index), .table_data(map_data),
     .table_ready, .payload_bytes, .list_crc,
-    .eth_valid, .eth_ready, .eth_data,
+    .eth_valid(map_eth_valid), .eth_ready(map_eth_ready), .eth_data(map_eth_data),
     .tx_valid, .tx_ready, .tx_data, .tx_sof, .tx_eof,
     .late_frames, .skipped_frames
   );

@@ -71,8 +71,16 @@ module ethernet_core (
   logic [1:0][31:0] frame_data;
 
   for (genvar k = 0; k < 2; k++) begin : receive
+    // The reset is taken again here, so its long route from the clock and reset unit ends in a
+    // flip-flop of its own instead of the receiver's commit logic.
+    logic local_reset;
+
+    always_ff @(posedge eth_rx_clk[k] or posedge eth_rx_reset[k])
+      if (eth_rx_reset[k]) local_reset <= 1'b1;
+      else local_reset <= 1'b0;
+
     mac_receiver #(.PORT(k)) mac (
-      .rx_clk(eth_rx_clk[k]), .rx_rst(eth_rx_reset[k]), .rx_data(rx_data[k]), .rx_control(rx_control[k]),
+      .rx_clk(eth_rx_clk[k]), .rx_rst(local_reset), .rx_data(rx_data[k]), .rx_control(rx_control[k]),
       .core_clk, .core_rst(core_reset),
       .default_class(default_class[k]), .pcp_map, .dscp_map,
       .frame_valid(frame_valid[k]), .frame_ready(frame_ready[k]), .frame_data(frame_data[k]),
