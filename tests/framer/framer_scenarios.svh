@@ -320,14 +320,103 @@ task automatic mode_change(int c);
   expect_clean(c, 20_000, "after mode change");
 endtask
 
+// ALARMS CLEARED AT A CLOSING VISIT
+// Dense ticks around the bit that clears an alarm make the clearing visit close a second, and the
+// alarm second model then expects the following second to count. Each case checks that both monitors
+// cleared the alarm in a closing visit with no other alarm shown.
+task automatic dense_ticks(int c, longint first, longint last);
+  wait_bits(c, first - index[c]);
+  dense_requests++;
+  wait_bits(c, last - index[c]);
+  repeat (200) @(posedge clk);
+  dense_requests--;
+endtask
+
+function automatic void expect_cleared_at_close(int c, int k, int line_before, int egress_before, string what);
+  check(cleared_at_close[c][k] > line_before && cleared_at_close[c + CIRCUITS][k] > egress_before,
+        $sformatf("circuit %0d: %s did not clear in a closing visit (line %0d, egress %0d)", c, what,
+                  cleared_at_close[c][k] - line_before, cleared_at_close[c + CIRCUITS][k] - egress_before));
+endfunction
+
+// RAI clears at bit 2 of the seventh frame after it stops. AIS stops at the start of a FAS frame, so
+// the search aligns 519 bits later, ahead of the clear at the end of the second or third AIS window.
+// The lane has seen no LOS or restart, so its windows end near multiples of 512 bits.
+task automatic e1_clear_at_close(int c);
+  longint at, start, on, window_end;
+  int     line_before, egress_before;
+  check(line_status[c][3:0] == 0 && egress_status[c][3:0] == 0, $sformatf("circuit %0d: alarm before the clears", c));
+
+  wait_multiframe(c);
+  send_rai[c] = 1;
+  expect_status(c, 3, 1, 16 * 256, 0, 1, "RAI declared", at);
+  line_before = cleared_at_close[c][3];
+  egress_before = cleared_at_close[c + CIRCUITS][3];
+  wait_multiframe(c);
+  start = index[c] + 1;
+  send_rai[c] = 0;
+  dense_ticks(c, start + 7 * 256 - 8, start + 7 * 256 + 10);
+  expect_status(c, 3, 0, 256, 0, 1, "RAI cleared in a closing visit", at);
+  expect_at(c, "RAI cleared", at, start + 7 * 256 + 2);
+  expect_cleared_at_close(c, 3, line_before, egress_before, "RAI");
+
+  wait_bits(c, 3000);
+  send_ais[c] = 1;
+  expect_status(c, 2, 1, 4 * 512, -512, 512, "AIS declared", on);
+  line_before = cleared_at_close[c][2];
+  egress_before = cleared_at_close[c + CIRCUITS][2];
+  wait_bits(c, 2000);
+  wait_multiframe(c);
+  start = index[c] + 1;
+  send_ais[c] = 0;
+  window_end = on + (start - on + 511) / 512 * 512;
+  check(window_end - start < 4 || window_end - start > 40,
+        $sformatf("circuit %0d: an AIS window ends %0d bits after AIS, too close to alignment", c, window_end - start));
+  for (int windows = 1; windows <= 2 && (line_status[c][2] || egress_status[c][2]); windows++)
+    dense_ticks(c, window_end + 512 * windows - 8, window_end + 512 * windows + 8);
+  expect_status(c, 2, 0, 256, -512, 512, "AIS cleared in a closing visit", at);
+  check(line_at[c][1] < at, $sformatf("circuit %0d: aligned at bit %0d, after AIS cleared at %0d", c, line_at[c][1], at));
+  expect_cleared_at_close(c, 2, line_before, egress_before, "AIS");
+  acquire(c, 20_000, "after AIS cleared at a close");
+  expect_clean(c, 8_000, "after alarms cleared at a close");
+endtask
+
+// SF yellow clears at the 255th time slot from the first slot whose bit 2 is 1 again. The slots are
+// read from the sent bits at the falling edge, where the source's outputs have settled.
+task automatic sf_clear_at_close(int c);
+  longint at, last_index;
+  int     slots = 0, line_before, egress_before;
+  check(line_status[c][3:0] == 0 && egress_status[c][3:0] == 0, $sformatf("circuit %0d: alarm before the clear", c));
+  wait_multiframe(c);
+  send_rai[c] = 1;
+  expect_status(c, 3, 1, 30 * 193, 0, 1, "SF yellow declared", at);
+  line_before = cleared_at_close[c][3];
+  egress_before = cleared_at_close[c + CIRCUITS][3];
+  wait_multiframe(c);
+  send_rai[c] = 0;
+  last_index = index[c];
+  while (slots < 255 + 6) begin
+    @(negedge clk);
+    if (index[c] != last_index && position[c] % 8 == 2 && (slots > 0 || tdata[c])) begin
+      slots++;
+      if (slots == 255 - 6) dense_requests++;
+    end
+    last_index = index[c];
+  end
+  repeat (200) @(posedge clk);
+  dense_requests--;
+  expect_status(c, 3, 0, 30 * 193, 0, 1, "SF yellow cleared in a closing visit", at);
+  expect_cleared_at_close(c, 3, line_before, egress_before, "SF yellow");
+  expect_clean(c, 8_000, "after yellow cleared at a close");
+endtask
+
 // SCENARIOS
 // One process a lane, started at the end of reset.
 int finished = 0;
 
-initial begin @(negedge rst); clean_lane(0); finished++; end
+initial begin @(negedge rst); clean_lane(0); e1_clear_at_close(0); finished++; end
 initial begin @(negedge rst); e1_exact_start(1); finished++; end
 initial begin @(negedge rst); clean_lane(2); finished++; end
-initial begin @(negedge rst); clean_lane(3); finished++; end
+initial begin @(negedge rst); clean_lane(3); sf_clear_at_close(3); finished++; end
 initial begin @(negedge rst); e1_framing(4); finished++; end
 initial begin @(negedge rst); e1_crc(5, 5, 7); finished++; end
 initial begin @(negedge rst); e1_alarms(6); finished++; end
@@ -346,20 +435,16 @@ task automatic run_scenarios();
 endtask
 
 // END OF RUN
-// Alarm seconds against the intervals in which an alarm was shown.
+// Alarm seconds against the rule applied to the status, with at most a second still in the stream.
 function automatic void final_checks();
-  for (int c = 0; c < CIRCUITS; c++) begin
-    check(counter(c, 6) inside {[seconds_low[0][c]:seconds_high[0][c]]},
-          $sformatf("circuit %0d: %0d line alarm seconds, the status shows %0d to %0d", c, counter(c, 6),
-                    seconds_low[0][c], seconds_high[0][c]));
-    check(counter(c, 7) inside {[seconds_low[1][c]:seconds_high[1][c]]},
-          $sformatf("circuit %0d: %0d egress alarm seconds, the status shows %0d to %0d", c, counter(c, 7),
-                    seconds_low[1][c], seconds_high[1][c]));
-    $display("circuit %0d: framing %0d, CRC %0d, E-bits %0d, line seconds %0d (%0d to %0d), egress seconds %0d (%0d to %0d), service faults %0d, alarm changes %0d, false alignments %0d, sink payload errors %0d",
-             c, counter(c, 3), counter(c, 4), counter(c, 5), counter(c, 6), seconds_low[0][c], seconds_high[0][c],
-             counter(c, 7), seconds_low[1][c], seconds_high[1][c], faults[c], changes[c], false_alignments[c],
-             sink_payload[c]);
-  end
+  for (int s = 0; s < SLOTS; s++)
+    check(slot_seconds(s) == seconds_due[s] || (seconds_due[s] - slot_seconds(s) == 1 && cycle - lag_since[s] < 100),
+          $sformatf("%s: %0d alarm seconds at the end, the status gives %0d", slot_name(s), slot_seconds(s),
+                    seconds_due[s]));
+  for (int c = 0; c < CIRCUITS; c++)
+    $display("circuit %0d: framing %0d, CRC %0d, E-bits %0d, line seconds %0d (%0d), egress seconds %0d (%0d), service faults %0d, alarm changes %0d, false alignments %0d, sink payload errors %0d",
+             c, counter(c, 3), counter(c, 4), counter(c, 5), counter(c, 6), seconds_due[c], counter(c, 7),
+             seconds_due[c + CIRCUITS], faults[c], changes[c], false_alignments[c], sink_payload[c]);
   for (int i = 0; i < 512; i++)
     if (i % 8 < 3 || i >= 128) check(counted[i] == 0, $sformatf("increment of counter %0d outside the bank's set", i));
   $display("per-cycle checks: %0d", cycle_checks);

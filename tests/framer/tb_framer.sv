@@ -82,13 +82,18 @@ module tb_framer;
 
   // COUNTER STREAM
   // count_ready drops in one cycle of four and for 400 cycles every 50,000, inside the bank's limit.
+  // It stays high while ticks are dense, because a second closed at one visit is sent at the next
+  // and a stall would merge it with the following one.
   longint counted [512];
   int     offers_lost = 0;
+  int     dense_requests = 0;
 
   always @(posedge clk) begin
+    bit lucky;
+    lucky = $urandom_range(0, 3) != 0;
     cycle <= cycle + 1;
     if (count_valid && count_ready) counted[count_index] += count_amount;
-    count_ready <= !rst && ($urandom_range(0, 3) != 0) && (cycle % 50_000 >= 400);
+    count_ready <= !rst && (dense_requests > 0 || (lucky && cycle % 50_000 >= 400));
   end
 
   initial foreach (counted[i]) counted[i] = 0;
@@ -97,57 +102,94 @@ module tb_framer;
     return counted[8 * c + offset];
   endfunction
 
-  // SECOND TICKS AND ALARM SECONDS
-  // An interval between ticks surely counts when an alarm is shown more than 40 cycles after its
-  // tick, and may count when one is shown up to 40 cycles after the next tick, since a monitor
-  // closes its second at its first visit after the tick.
-  longint ticks = 0;
-  bit     line_sure [CIRCUITS], line_maybe [CIRCUITS], egress_sure [CIRCUITS], egress_maybe [CIRCUITS];
-  bit     line_tail [CIRCUITS], egress_tail [CIRCUITS];
-  int     seconds_low [2][CIRCUITS], seconds_high [2][CIRCUITS];
-  longint since_tick = 0;
-
-  initial foreach (seconds_low[k, c]) begin
-    seconds_low[k][c] = 0;
-    seconds_high[k][c] = 0;
-  end
+  // SECOND TICKS
+  // A tick comes every TICK_CYCLES, and every DENSE_CYCLES while a scenario asks for dense ticks, so
+  // that then every visit of every monitor closes a second.
+  localparam int DENSE_CYCLES = 30;
+  longint ticks = 0, since_tick = 0;
+  int     dense_phase = 0;
 
   always @(posedge clk) begin
     if (rst) since_tick <= 0;
-    else begin
-      since_tick <= (since_tick == TICK_CYCLES - 1) ? 0 : since_tick + 1;
-      second_tick <= since_tick == TICK_CYCLES - 1;
+    else since_tick <= (since_tick == TICK_CYCLES - 1) ? 0 : since_tick + 1;
+    dense_phase <= (dense_requests > 0) ? (dense_phase + 1) % DENSE_CYCLES : 0;
+    second_tick <= !rst && (since_tick == TICK_CYCLES - 1 || dense_phase == DENSE_CYCLES - 1);
+    if (second_tick && since_tick == 0) ticks <= ticks + 1;
+  end
+
+  // ALARM SECONDS
+  // Each monitor's seconds follow from the status it shows. A visit closes a second when a tick came
+  // since the slot's previous visit or in its own cycle. The closed second counts when the status
+  // shown since the previous close had an alarm, and the next one starts with the status shown
+  // before the closing visit and the one it sets. At every visit of a slot the bench sees the status
+  // that its previous visit set, so it applies each visit one visit late. The slot sequence is read
+  // from the bank.
+  localparam int SLOTS = 32;
+  bit         tick_waiting [SLOTS], close_pending [SLOTS], initialize_pending [SLOTS], alarm_seen [SLOTS];
+  bit         seconds_failed [SLOTS];
+  logic [4:0] shown_before [SLOTS];
+  longint     seconds_due [SLOTS], lag_since [SLOTS];
+  int         cleared_at_close [SLOTS][4];    // closing visits that cleared status bit k and left no alarm
+
+  initial foreach (tick_waiting[s]) begin
+    tick_waiting[s] = 0;
+    close_pending[s] = 0;
+    initialize_pending[s] = 1;
+    alarm_seen[s] = 0;
+    seconds_failed[s] = 0;
+    seconds_due[s] = 0;
+    lag_since[s] = -1;
+    foreach (cleared_at_close[s][k]) cleared_at_close[s][k] = 0;
+  end
+
+  function automatic logic [4:0] slot_status(int s);
+    return s < CIRCUITS ? line_status[s] : egress_status[s - CIRCUITS];
+  endfunction
+
+  function automatic longint slot_seconds(int s);
+    return s < CIRCUITS ? counted[8 * s + 6] : counted[8 * (s - CIRCUITS) + 7];
+  endfunction
+
+  function automatic string slot_name(int s);
+    return s < CIRCUITS ? $sformatf("circuit %0d line", s) : $sformatf("circuit %0d egress", s - CIRCUITS);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [4:0] now;
+      longint     lag;
+      if (rst) tick_waiting[s] = 0;
+      else tick_waiting[s] |= second_tick;
+      if (!rst && dut.visit == 5'(s)) begin
+        now = slot_status(s);
+        if (initialize_pending[s]) begin
+          alarm_seen[s] = 0;
+        end else if (close_pending[s]) begin
+          seconds_due[s] += alarm_seen[s];
+          for (int k = 0; k < 4; k++) cleared_at_close[s][k] += shown_before[s][k] && now[3:0] == 0;
+          alarm_seen[s] = |shown_before[s][3:0] || |now[3:0];
+        end else begin
+          alarm_seen[s] |= |now[3:0];
+        end
+        shown_before[s] = now;
+        close_pending[s] = tick_waiting[s];
+        initialize_pending[s] = dut.initializing;
+        tick_waiting[s] = 0;
+      end
+
+      // A due second reaches the stream within a few visits, and nothing is counted ahead of the rule.
+      lag = seconds_due[s] - slot_seconds(s);
+      if (lag <= 0) lag_since[s] = -1;
+      else if (lag_since[s] < 0) lag_since[s] = cycle;
+      if (!rst && !seconds_failed[s]) begin
+        cycle_checks++;
+        if (lag < 0 || (lag > 0 && cycle - lag_since[s] > 3000)) begin
+          seconds_failed[s] = 1;
+          fail($sformatf("%s: %0d alarm seconds counted, the status gives %0d", slot_name(s), slot_seconds(s),
+                         seconds_due[s]));
+        end
+      end
     end
-    for (int c = 0; c < CIRCUITS; c++) begin
-      bit line_alarm, egress_alarm;
-      line_alarm = |line_status[c][3:0];
-      egress_alarm = |egress_status[c][3:0];
-      if (second_tick) begin
-        line_tail[c] = 0;
-        egress_tail[c] = 0;
-      end
-      if (since_tick > 40) begin
-        line_sure[c] |= line_alarm;
-        egress_sure[c] |= egress_alarm;
-      end
-      if (since_tick <= 40 && ticks > 0) begin
-        line_tail[c] |= line_alarm;
-        egress_tail[c] |= egress_alarm;
-      end
-      line_maybe[c] |= line_alarm;
-      egress_maybe[c] |= egress_alarm;
-      if (since_tick == 40 && ticks > 0) begin
-        seconds_low[0][c] += line_sure[c];
-        seconds_high[0][c] += line_maybe[c] | line_tail[c];
-        seconds_low[1][c] += egress_sure[c];
-        seconds_high[1][c] += egress_maybe[c] | egress_tail[c];
-        line_sure[c] = 0;
-        egress_sure[c] = 0;
-        line_maybe[c] = line_tail[c];
-        egress_maybe[c] = egress_tail[c];
-      end
-    end
-    if (second_tick) ticks <= ticks + 1;
   end
 
   // STATUS EDGES
