@@ -197,7 +197,7 @@ Queue review tests
 - ``core_rst`` and ``mem_rst`` come from two ``reset_sync`` instances fed by a registered request in ``core_clk``, so both assert asynchronously and release in their own clocks. With ``mem_clk`` taken along, a core reset also asserts ``mem_rst``, as ``clock_reset`` now does. ``+core_alone`` leaves ``mem_clk`` running.
 - A receive FIFO shows a frame only once it is complete and holds 8 KB. It refuses a frame that does not fit, or with ``+class_drop`` a frame of class ``c`` when fewer than 2,000 + 768 (7 - ``c``) bytes are free at its first byte. Its frames are lost at a core reset, and it shows nothing during one, except in the ``ready`` test.
 - The GFP stream is parsed at the mapper, checked against the frames and returned to ``eth_in`` in groups of one to four bytes, 2,100 bytes late so that every frame's tag is known before its core header leaves. A core reset clears the parser, the scrambler reference and the bytes on the way back.
-- Every frame carries a tag and the number of core resets before it (its epoch). A frame of an older epoch seen on the GFP stream or at a transmitter port fails the run, and so do a frame sent twice, with other bytes or on the wrong port, a word at ``wr_*`` outside a frame, ``ring_used`` above 2,048 or ``total_slots`` above 16,384, and ``eth_valid`` low from the third cycle after the core reset's release.
+- Every frame carries a tag and the number of core resets before it (its epoch). A frame of an older epoch seen on the GFP stream or at a transmitter port fails the run, and so do a frame sent twice, with other bytes or on the wrong port, a word at ``wr_*`` outside a frame, a write word taken by the controller while ``wdata_valid`` is low, ``ring_used`` above 2,048 or ``total_slots`` above 16,384, and ``eth_valid`` low from the third cycle after the core reset's release.
 - ``rx_ready`` must be low at every ``core_clk`` edge that samples ``core_rst`` high, on both ports and in every test.
 - The counter stream is summed by index and cleared with the core reset, as the host's counters are.
 
@@ -253,6 +253,16 @@ Test                        Result  Figures or first failures
 ==========================  ======  ======================================================================================
 
 So the faults of header delineation and ``rx_ready`` are fixed at b9de9b0. A core reset alone during a write still stalls the unit, and profile 0 throughput is unchanged, since neither the controller nor the read path has changed yet.
+
+Results on the RTL of 17f57ca
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the controller of e6b5aa7, whose reads pass writes that wait for their data, six tests pass. ``throughput`` keeps the class 7 ring at 52 slots at most (52, 48 and 51 in the three milliseconds) with an idle share of 28.01%, and ``throughput_class_drop`` at 48 slots with 15.34%.
+
+Two fail, both after a core reset alone:
+
+- ``reset_write_core_alone``: from 531.752 us, the cycle after the reset, the controller goes on taking the words of the write it had started from the write-data FIFO, which the reset has emptied (``write word taken from an empty write-data FIFO``). Frames with unknown tags then reach the GFP stream, none of the 400 frames offered after the reset is sent, and 2 slots stay in use.
+- ``ready``: a frame with an unknown tag on the stream, a frame from before a reset sent after it, and then no frame words handed over for 20,000 cycles. ``rx_ready`` is low in all 163 reset cycles.
 
 ``tests/queue_review/run.sh planted`` runs three bad inputs and fails unless each is caught (about 60 s). All three were caught on a working tree that passes ``throughput``: a class 7 threshold of 0 (``counter 0x3b7 ... rose by 1340, expected 0``), a class 7 bound of 20 (``class 7 ring reached 52 slots, bound 20``) and a copy of the encapsulator whose ``eth_valid`` needs two words held (``eth_valid low in a running GFP stream``). The checks of the other tests were seen to fail on the RTL of f7c34ea, as above.
 

@@ -491,6 +491,10 @@ module tb_queue_review;
 
   always @(posedge mem_clk) if (mem_rst && system_ready) memory_reset_seen <= 1;
 
+  // The controller takes write words only while the FIFO shows one, and a core reset alone empties it.
+  always @(posedge mem_clk)
+    if (!mem_rst && wdata_ready && !wdata_valid) fail("memory_side", "write word taken from an empty write-data FIFO");
+
   always @(posedge mem_clk)
     if (burst_wanted != 0 && !mem_rst && !cs_n && ras_n && !cas_n && !address[10] && we_n == (burst_wanted == 1))
       burst_seen <= 1;
