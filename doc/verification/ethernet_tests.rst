@@ -225,11 +225,11 @@ Test                        Result  First failures
 ``reset_read``              pass    317 frames sent after the reset
 ``reset_read_core_alone``   fail    ring 4 uses 4,095 slots 1.8 us after the reset, the unit takes only 135 frames in 5 ms, 44 slots stay in use, a ring loss is counted
 ``reset_write``             fail    ``rx_ready[1]`` high in the first cycle of ``core_rst``, otherwise as ``reset_read``
-``reset_write_core_alone``  fail    ``rx_ready[1]`` high in a cycle of ``core_rst``, the unit takes only 154 frames in 5 ms, 42 slots stay in use after the drain
+``reset_write_core_alone``  fail    ``rx_ready[1]`` high in a cycle of ``core_rst``, 95 write words taken from the emptied write-data FIFO, the unit takes only 154 frames in 5 ms, 42 slots stay in use after the drain
 ``header_error``            fail    none of the 119 frames behind a damaged header is sent, and 44 frames with no planted error are dropped for their FCS and counted (21 and 23 on the two ports)
 ``throughput``              fail    the class 7 ring grows by about 220 slots a millisecond (219, 439 and 659 at the peaks of the three milliseconds), and 73.30% of the 173,188 Ethernet bytes are idles although the queues held frames in all but 4 bytes of them
 ``throughput_class_drop``   pass    class 7 ring at most 58 slots, idle share 36.95%, 93 of the 186 class 0 frames refused by the receive FIFO
-``ready``                   fail    ``rx_ready`` high in six core resets, ring 6 at 4,095 slots and a frame from before a reset sent after it
+``ready``                   fail    ``rx_ready`` high in six core resets, 253 write words taken from an empty write-data FIFO, ring 6 at 4,095 slots and a frame from before a reset sent after it
 ==========================  ======  ======================================================================================
 
 The runs with ``mem_clk`` taken along pass except for ``rx_ready``, so only the ``..._core_alone`` runs show the ring table fault. ``throughput_class_drop`` does not fail at this commit, because the receive FIFO's class drop halves the class 0 load before it reaches the unit: a complete 2,000-byte frame waiting in the FIFO leaves 6,188 bytes free when the next one starts 160 ns later, below the 7,376 that class 0 needs. Its idle share of 37% is the only sign of the fault there, and the test prints it without judging it.
