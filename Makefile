@@ -38,6 +38,7 @@ mutants:
 	bash tests/run.sh mutants
 	bash tests/sdram/run.sh planted
 	bash tests/queue/run.sh planted
+	bash tests/queue_review/run.sh planted
 
 sdram-tests:
 	bash tests/sdram/run.sh
@@ -45,6 +46,7 @@ sdram-tests:
 queue-tests:
 	bash tests/queue/run.sh
 	sh tests/queue_bringup/run.sh
+	bash tests/queue_review/run.sh
 
 framer-tests:
 	bash tests/framer/run.sh

@@ -98,8 +98,16 @@ for run in "${runs[@]}"; do
   [ "$chosen" = "  " ] || [[ "$chosen" == *" $name "* ]] || continue
   log=$build/$name.log
   grep -E '^(FAIL|core reset|delineation|throughput|rx_ready|check .* failed)' "$log" | head -16 | sed "s/^/$name: /"
+  listed=no
+  grep -q "^queue_review/$name " tests/known_misses.txt && listed=yes
   if tail -n 5 "$log" | grep -q '^PASS tb_queue_review'; then
-    echo "PASS $name" | tee -a "$results"
+    if [ $listed = yes ]; then
+      echo "FAIL $name: passes but is listed as a miss in tests/known_misses.txt" | tee -a "$results"
+    else
+      echo "PASS $name" | tee -a "$results"
+    fi
+  elif [ $listed = yes ] && grep -q '^FAIL tb_queue_review' "$log"; then
+    echo "MISS $name: fails as listed in tests/known_misses.txt, see $log" | tee -a "$results"
   else
     echo "FAIL $name: see $log" | tee -a "$results"
   fi
@@ -107,5 +115,6 @@ done
 
 failed=$(grep -c '^FAIL' "$results")
 passed=$(grep -c '^PASS' "$results")
-echo "$passed passed, $failed failed in $((SECONDS - start)) s"
+missed=$(grep -c '^MISS' "$results")
+echo "$passed passed, $failed failed, $missed listed misses in $((SECONDS - start)) s"
 [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]
