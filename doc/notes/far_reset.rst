@@ -25,23 +25,23 @@ Cause of the second loss of frame
 
 The far reset case (``tests/cases/top/far_reset.txt``) resets image A's core 12 ms after power-up. Image B anchors again on A's new frame 6 and declares loss of frame at 25.882 ms, after 16 outliers on frames 92 to 107. We checked the arrivals first and the tracker second.
 
-- *Arrivals.* ``tb_core +trace`` now logs every frame's stamp. After the reset the stamps of frames 6 to 112 lie on a straight line of 9,374.062 ticks a frame within 2.1 ticks, and before it those of frames 4 to 94 on 9,374.059 within 2.2 ticks. The references are 100 ppm apart, which gives 9,375 x (1 - 100e-6) = 9,374.0625. The modem's latency stays at 300 us and no frame waits on the link. The far end's frames therefore arrive in order at a steady rate, as the specification assumes, and the ramp of the residual is not in the stamps.
+- *Arrivals.* ``tb_core +trace`` now logs every frame's stamp. After the reset the stamps of frames 6 to 112 lie on a straight line of 9,374.062 ticks a frame within 2.1 ticks, and before it those of frames 4 to 94 on 9,374.059 within 2.2 ticks. The references are 100 ppm apart, which gives 9,375 x (1 - 100e-6) = 9,374.0625. The modem's latency stays at 300 us, and no frame waits on the link for more than one column (40 ns) after its release. The far end's frames therefore arrive in order at a steady rate, as the specification assumes, and the ramp of the residual is not in the stamps.
 - *Tracker.* ``tests/top/tracker_replay.py`` applies the Frame tracker section's rules to the logged stamps, starting from the logged anchor and its kept period. It gives every residual that the bench's tracker reported exactly, on frames 5 to 94 after the first anchor and on frames 7 to 107 after the second, including the 16 outliers and the loss of frame on frame 107.
 
 The loop with the history's delay has a characteristic root outside the unit circle in the fast gear, so the fast gear does not settle but oscillates with a period of about 51 frames and growing amplitude. The slow gear stays stable:
 
-===========================  =========================  =========================  =========================
-Gear (``a``, ``b``)          largest root, no delay     largest root, 10 frames    largest root, 11 frames
-===========================  =========================  =========================  =========================
-fast (3, 7)                  0.935                      1.019 (x 2.4 in 48 frames)  1.024 (x 3.1 in 48 frames)
-slow (6, 13)                 0.992                      0.991                      0.991
-===========================  =========================  =========================  =========================
+===================  ======================  ==========================  ==========================
+Gear (``a``, ``b``)  largest root, no delay  largest root, 10 frames     largest root, 11 frames
+===================  ======================  ==========================  ==========================
+fast (3, 7)          0.935                   1.019 (x 2.4 in 48 frames)  1.024 (x 3.1 in 48 frames)
+slow (6, 13)         0.992                   0.991                       0.991
+===================  ======================  ==========================  ==========================
 
 The fast gear tracks only 48 frames, because the 16 stale frames after the anchor count toward ``age``, so the oscillation is cut short at the gear change with the period still swinging. From the reset period of 9,375.0 the bench reaches the gear change (frame 68) with 9,377.16 ticks, 3.1 ticks (330 ppm) off the arrivals, although it started 0.94 ticks off. The slow gear then takes about 200 frames to bring the period back, and the residual runs to about -137 ticks on the way (-95 on frame 93, when the reset cut it short).
 
 At the reset the period was 9,376.954, 2.9 ticks off, and the anchor keeps it. The fast gear amplified the error again, the residual swung through -71 and +119 (frame 58), the gear turned slow with the period at 9,383.35 (9.3 ticks off), and the slow gear could not stop the fall: the residual passed -256 on frame 92 and 16 outliers declared loss of frame.
 
-The replay with other kept periods gives the threshold. An anchor whose kept period is off by 1.8 ticks (190 ppm) or more loses frame again 80 to 170 frames later, and one off by 1.7 ticks reaches 255. After an anchor from the reset period the period is that far off on frames 35 to 38 and 56 to 151 (4.4 to 19 ms), so a new anchor in those spans fails the same way, and the one after it would start further off still. A window freezes the period, so steps that follow an anchor can carry the error beyond that span. The far reset case falls inside it. The recovery model's scenarios anchor again only seconds after the first acquisition, when the period has settled, which is why the fade meets every bar with the same rule.
+The replay with other kept periods gives the threshold. An anchor whose kept period is off by 1.8 ticks (190 ppm) or more loses frame again 80 to 170 frames later, and one off by 1.7 ticks reaches 255. After an anchor from the reset period the period is that far off on frames 35 to 38 and 56 to 151 (4.4 to 19 ms), so a new anchor in those spans fails the same way, and the one after it would start further off still. A window freezes the period, so steps that follow an anchor can carry the error beyond that span. The far reset case falls inside it. As far as their event lists show, none of the recovery model's scenarios anchors again within 0.25 s of an earlier anchor, when the period has long settled, which is why the fade meets every bar with the same rule.
 
 Figures
 -------
@@ -73,7 +73,7 @@ Kept period error    rule of the specification          residual against the tim
 +5.9                 545, loss of frame at frame 86     95
 ===================  =================================  =================================
 
-Other changes were tried in the replay and not taken. Fast gains of ``a`` = 4 and ``b`` = 9 are stable with the delay (largest root 0.969 to 0.977) and keep the residual at 73 ticks for the kept period of +2.85, but settle more slowly. Returning the period to 9,375.0 at every anchor leaves the fast gear unstable, and the first acquisition at 100 ppm already reaches 135 ticks, about half the outlier bound.
+Other changes were tried in the replay and not taken. Fast gains of ``a`` = 4 and ``b`` = 9 are stable with the delay (largest root 0.969 to 0.977) and keep the residual at 73 ticks for the kept period of +2.85, but settle more slowly. Returning the period to 9,375.0 at every anchor leaves the fast gear unstable, and the first acquisition at 100 ppm already reaches 133 ticks, about half the outlier bound.
 
 RTL trial
 ---------
@@ -94,6 +94,28 @@ far restart verdict                      fail                                pas
 result                                   FAIL, all 16 A-to-B circuits        PASS
 =======================================  ==================================  ==================================
 
-The pin-level bench (``tb_top``) with the trial tracker had not finished when these notes were written.
+The pin-level bench (``tb_top``) with the trial tracker also passes the far reset case: restart and loss of frame +0.638 ms, anchor on frame 6 +1.263 ms, AIS removed +3.428 ms, no slip, and no violation on any of the 32 circuits while armed.
 
-Not run: the recovery model with the new formula, the co-simulation, the fade, the pin-level bench with the trial and the out-of-context timing of the product.
+Not run with the trial: the recovery model, the co-simulation, the fade and the directed scenarios, the long case, the out-of-context timing of the product, and a step whose announcing headers are all lost, where the faster loop would follow a latency change sooner.
+
+Other cases
+-----------
+
+The long case passes on ``tb_core`` with the committed tracker (88.5 ms, rerun with the trace). Its steps open a window about 30 frames after the first anchor, which freezes the period before the fast gear's swing grows, and every later anchor kept a period within 0.63 ticks of the arrivals:
+
+=====  ===============================  ==================  ==========================
+Image  Anchor                           kept period error   largest tracked residual
+=====  ===============================  ==================  ==========================
+A      1.01 ms, power-up                -0.94 (reset)       27
+A      48.62 ms, clock stop             +0.36               2
+A      57.89 ms, link loss              +0.34               4
+A      63.64 ms, ``mdm_rx`` reset       +0.21               7
+A      73.64 ms, its own core reset     -0.94 (reset)       132 by the end of the run
+B      1.01 ms, power-up                +0.94 (reset)       26
+B      57.84 ms, link loss              -0.63               17
+B      74.26 ms, far core reset         -0.59               82
+=====  ===============================  ==================  ==========================
+
+So the long case is not exposed as it stands, but only because no anchor falls in a span where the period is far off. A's acquisition after its own reset runs without a step to the end of the run and is still growing at 132 ticks, half the outlier bound, as the replay predicts for the reset period. The short and list mismatch cases end or step before the slow gear's swing peaks. The pin-level long run was not repeated.
+
+The recovery model can show the miss without the benches: a ``far-restart`` scenario with its restart 12 ms after the first anchor, instead of 2 s, should lose frame about 100 frames after the second anchor. That scenario was not run.

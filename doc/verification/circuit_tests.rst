@@ -222,7 +222,7 @@ Misses
 These failures are kept in the benches as they are.
 
 - *Confirm while a switch is pending* (``tb_top``, long case). At 61.0 ms the modem asks image A for profile 0 while A's announced switch into profile 3 at frame 488 is still pending. A sends ``CONFIRM(0, 521)`` at 61.1 ms, in frame 487, before 488 has taken effect. The specification's Profile handshake section has a request that arrives while a switch is pending wait until the switch has taken effect. The modem flags the ``CONFIRM``. The unit-level bench, whose behavioral handshake waits, passes the same case. The targeted case with the request after the switch passes on the pin-level bench as well.
-- *Loss of frame about 100 frames after an anchor* (``tb_top`` and ``tb_core``, far reset case). Image A's core is reset at 12.0 ms. B does everything the specification asks at first: the demapper's restart and loss of frame at 12.63 ms, the hold with AIS on all 16 circuits, an anchor on A's new frame 6 at 13.26 ms and AIS removed at 15.43 ms. B then declares loss of frame again at 25.88 ms, after outliers on frames 92 to 107, and the A-to-B sinks see bit errors and AIS from 26.0 ms. The cause is in the tracker's rule, and the note Frame tracker loop delay gives it with a proposed change. The stamps of A's frames lie on a straight line of 9,374.06 ticks a frame within 2.1 ticks, and ``tests/top/tracker_replay.py`` applied to them gives every residual of B's tracker exactly. The residual is taken against an instant written about ten frames before the frame arrives, so the fast gear oscillates with growing amplitude instead of settling, and leaves the period 3 ticks off at the gear change. The anchor after the reset kept such a period (9,376.95 against 9,374.06), the fast gear took it to 9,383.35, and the slow gear could not stop the residual before it passed -256. An anchor within about 4 to 19 ms of an earlier anchor fails the same way, while a run without a new anchor does not: after the first acquisition the residual peaks near -137 ticks and returns. The case stays in both top suites as a failing test until the tracker changes.
+- *Loss of frame about 100 frames after an anchor* (``tb_top`` and ``tb_core``, far reset case). Image A's core is reset at 12.0 ms. B does everything the specification asks at first: the demapper's restart and loss of frame at 12.63 ms, the hold with AIS on all 16 circuits, an anchor on A's new frame 6 at 13.26 ms and AIS removed at 15.43 ms. B then declares loss of frame again at 25.88 ms, after outliers on frames 92 to 107, and the A-to-B sinks see bit errors and AIS from 26.0 ms. The cause is in the tracker's rule, and the note Frame tracker loop delay gives it with a proposed change. The stamps of A's frames lie on a straight line of 9,374.06 ticks a frame within 2.1 ticks, and ``tests/top/tracker_replay.py`` applied to them gives every residual of B's tracker exactly. The residual is taken against an instant written about ten frames before the frame arrives, so the fast gear oscillates with growing amplitude instead of settling, and leaves the period 3 ticks off at the gear change. The anchor after the reset kept such a period (9,376.95 against 9,374.06), the fast gear took it to 9,383.35, and the slow gear could not stop the residual before it passed -256. A new anchor 4.4 to 19 ms after an acquisition that ran without a window fails the same way, while a run without a new anchor does not: after the first acquisition the residual peaks near -137 ticks and returns. The long case, rerun on ``tb_core`` with the trace, passes because its first window opens about 30 frames after the anchor and every later anchor keeps a period within 0.63 ticks of the arrivals. With the residual taken against the current timeline, tried in a copy of the RTL, both benches pass the far reset case. The case stays in both top suites as a failing test until the tracker changes.
 - *Five disparity errors for one inverted bit* (``link_loop``). After one bit of lane 2 is inverted, the far receiver counts 5 disparity errors and no code error, where the bench allows 1 to 3. The decoder's disparity follows the received word's balance, so after a balanced word that is legal only at the other disparity it keeps the wrong one and flags the next such words too. Taking the other disparity after a disparity error did not change the count, so the cause is not settled. Only the count is affected: the frame broken by the bit is the only one lost.
 - *No loss of frame at the far end after a core reset* (``tb_core``, long case, not failed by any check). After image A's ``core_clk`` reset at 73 ms, image B declared no loss of frame: its tracker pulsed ``lof`` once in the whole run, at the link loss. The specification's Resets section has the far end lose frame alignment, hold its loops, send AIS and recover. A's frame counter restarts at 0, so B's tracker takes every later frame as stale, and a stale frame still clears ``missing`` by the Frame tracker section. The far sinks saw service return, because the demapper keeps writing containers, so no sink check failed. Nothing in the benches checks that B re-anchors and that its loops run again, which is a gap of the check as much as a question for the specification. The specification now has the demapper signal a far-end restart (a frame-counter jump confirmed by the next good header) as a one-cycle ``link_down``. With that change, the same long case shows image B declaring loss of frame at 73.633 ms, holding, anchoring again and clearing AIS at 76.42 ms, from the trace and the summary count. The far reset case now judges this answer in both top benches (see the watch above and the miss before this one).
 
