@@ -1,7 +1,7 @@
 Frame tracker loop delay
 ========================
 
-The tracker's timeline is a second-order loop: each tracked residual moves the next instant by ``r`` >> ``a`` and the period by ``r`` >> ``b``. The specification sizes the gears for a loop without delay. The residual of frame ``n`` is taken against ``history``\ [``n`` mod 32], which was written when the instant of ``n`` fell due, about nine and a half frames before the frame arrives. A correction made by frame ``n`` therefore first reaches the instant of frame ``n`` + 10 (profiles 2 to 7) or ``n`` + 11 (profiles 0 and 1, whose frames take longer on the link than the half frame of lead), and the residuals of the frames in between cannot see it. We propose to take the residual against the current timeline instead. These notes give the change as specification text, the cause of the second loss of frame in the far reset case, and the figures behind both.
+The tracker's timeline is a second-order loop: each tracked residual moves the next instant by ``r`` >> ``a`` and the period by ``r`` >> ``b``. The specification sizes the gears for a loop without delay. The residual of frame ``n`` is taken against ``history``\ [``n`` mod 32], which was written when the instant of ``n`` fell due, about nine and a half frames before the frame arrives. A correction made by frame ``n`` therefore first reaches the instant of frame ``n`` + 10, or ``n`` + 11 when the frame takes longer on the link than the half frame of lead (profile 0, and profile 1 by a few ticks), and the residuals of the frames in between cannot see it. We propose to take the residual against the current timeline instead. These notes give the change as specification text, the cause of the second loss of frame in the far reset case, and the figures behind both.
 
 Residual against the current timeline
 -------------------------------------
@@ -12,7 +12,7 @@ Replace the residual formula in the Frame tracker section (Accepted frames) by:
 
 and add after it:
 
-The subtracted term is the instant of frame ``n`` as the timeline now places it. It equals ``history``\ [``n`` mod 32] when neither ``instant`` nor ``period`` was corrected since that entry was written, which holds in the window and for the first frames after the anchor. Taking it from the history instead would put 10 or 11 frames of delay into the loop, and the fast gear would then oscillate with growing amplitude. An instant that falls due in the cycle of the frame adds ``period`` to ``instant`` and 1 to ``index``, so the term does not change. ``index`` - ``n`` lies in 1 to 32 for every frame that is neither early nor stale.
+The subtracted term is the instant of frame ``n`` as the timeline now places it. It equals ``history``\ [``n`` mod 32] when neither ``instant`` nor ``period`` was corrected since that entry was written, which holds in the window and for the first frames after the anchor. Taking it from the history instead would delay every correction by 10 or 11 frames, and the fast gear would then oscillate with growing amplitude. An instant that falls due in the cycle of the frame adds ``period`` to ``instant`` and 1 to ``index``, so the term does not change. ``index`` - ``n`` lies in 1 to 32 for every frame that is neither early nor stale.
 
 ``history`` keeps its other uses: the latch strobes and the read counts are unchanged, so the filter engine sees no difference. Only ``trk_residual`` and the corrections outside the window change, and ``trk_residual`` keeps its meaning as the tracker's residual.
 
@@ -28,14 +28,14 @@ The far reset case (``tests/cases/top/far_reset.txt``) resets image A's core 12 
 - *Arrivals.* ``tb_core +trace`` now logs every frame's stamp. After the reset the stamps of frames 6 to 112 lie on a straight line of 9,374.062 ticks a frame within 2.1 ticks, and before it those of frames 4 to 94 on 9,374.059 within 2.2 ticks. The references are 100 ppm apart, which gives 9,375 x (1 - 100e-6) = 9,374.0625. The modem's latency stays at 300 us, and no frame waits on the link for more than one column (40 ns) after its release. The far end's frames therefore arrive in order at a steady rate, as the specification assumes, and the ramp of the residual is not in the stamps.
 - *Tracker.* ``tests/top/tracker_replay.py`` applies the Frame tracker section's rules to the logged stamps, starting from the logged anchor and its kept period. It gives every residual that the bench's tracker reported exactly, on frames 5 to 94 after the first anchor and on frames 7 to 107 after the second, including the 16 outliers and the loss of frame on frame 107.
 
-The loop with the history's delay has a characteristic root outside the unit circle in the fast gear, so the fast gear does not settle but oscillates with a period of about 51 frames and growing amplitude. The slow gear stays stable:
+The loop with the history's delay has a characteristic root outside the unit circle in the fast gear, so the fast gear does not settle but oscillates with a period of 48 to 51 frames and growing amplitude. The slow gear stays stable. The largest roots, with the frame whose instant first takes the correction of frame ``n``:
 
-===================  ======================  ==========================  ==========================
-Gear (``a``, ``b``)  largest root, no delay  largest root, 10 frames     largest root, 11 frames
-===================  ======================  ==========================  ==========================
-fast (3, 7)          0.935                   1.019 (x 2.4 in 48 frames)  1.024 (x 3.1 in 48 frames)
-slow (6, 13)         0.992                   0.991                       0.991
-===================  ======================  ==========================  ==========================
+===================  ========================  ==========================  ==========================
+Gear (``a``, ``b``)  correction at ``n`` + 1   correction at ``n`` + 10    correction at ``n`` + 11
+===================  ========================  ==========================  ==========================
+fast (3, 7)          0.935                     1.012 (x 1.7 in 48 frames)  1.019 (x 2.4 in 48 frames)
+slow (6, 13)         0.992                     0.992                       0.991
+===================  ========================  ==========================  ==========================
 
 The fast gear tracks only 48 frames, because the 16 stale frames after the anchor count toward ``age``, so the oscillation is cut short at the gear change with the period still swinging. From the reset period of 9,375.0 the bench reaches the gear change (frame 68) with 9,377.16 ticks, 3.1 ticks (330 ppm) off the arrivals, although it started 0.94 ticks off. The slow gear then takes about 200 frames to bring the period back, and the residual runs to about -137 ticks on the way (-95 on frame 93, when the reset cut it short).
 
@@ -73,7 +73,7 @@ Kept period error    rule of the specification          residual against the tim
 +5.9                 545, loss of frame at frame 86     95
 ===================  =================================  =================================
 
-Other changes were tried in the replay and not taken. Fast gains of ``a`` = 4 and ``b`` = 9 are stable with the delay (largest root 0.969 to 0.977) and keep the residual at 73 ticks for the kept period of +2.85, but settle more slowly. Returning the period to 9,375.0 at every anchor leaves the fast gear unstable, and the first acquisition at 100 ppm already reaches 133 ticks, about half the outlier bound.
+Other changes were tried in the replay and not taken. Fast gains of ``a`` = 4 and ``b`` = 9 are stable with the delay (largest root 0.961 to 0.969) and keep the residual at 73 ticks for the kept period of +2.85, but settle more slowly. Returning the period to 9,375.0 at every anchor leaves the fast gear unstable, and the first acquisition at 100 ppm already reaches 133 ticks, about half the outlier bound.
 
 RTL trial
 ---------
