@@ -358,8 +358,9 @@ B-to-A port 0      51       0          1, 1, 0, 0, 0, 0, 0, 0       none
 B-to-A port 1      54       0          4, 1, 1, 0, 0, 0, 0, 0       none
 =================  =======  =========  ===========================  =========================
 
-- No frame reached a far PHY within 1.7 ms, in either direction, and both far MACs count 0 frames sent. The radio carried 32 frames each way, and no SDRAM check fired. Where the frames stopped is not yet known.
-- The receive FIFOs refused frames, one of class 6 among them. Under the current ladder that happens only when the queue unit does not read the FIFO, which points the same way.
+- No frame reached a far PHY within 1.7 ms, in either direction, and both far MACs count 0 frames sent. The radio carried 32 frames each way, and no SDRAM check fired.
+- The probes of a second run place the loss in the queue unit. About 18,000 words left each image's receive FIFOs (18,321 and 18,011), admission refused nothing and the rings are ready, yet ``QUEUE_STATUS`` shows 0 slots in use and not one word other than an idle went to the mapper. Each demapper delivered 43,296 words, all idle.
+- The receive FIFOs refused a few frames, one of class 6 among them, so the queue unit also fell behind the line at times.
 - The good, FCS error, runt and class-refusal counters read over SPI equal the offered frames on every port, and the MDIO reads of all four PHYs through ``MDIO_COMMAND`` pass.
 - The check that refusals do not grow with the class also failed (class 6 refused once, class 5 never). With a handful of refusals this check is too strict, because it compares counts rather than the order in time, and it should be replaced by an order check at the drop times.
 - The smoke case ends before the circuits are in service, so it cannot pass the circuit verdicts by design.
