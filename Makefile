@@ -1,9 +1,9 @@
 # CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make coverage, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests
 
 lint:
 	flow/lint.sh
@@ -39,6 +39,7 @@ mutants:
 	bash tests/sdram/run.sh planted
 	bash tests/queue/run.sh planted
 	bash tests/queue_review/run.sh planted
+	bash tests/eth/planted.sh
 
 sdram-tests:
 	bash tests/sdram/run.sh
@@ -50,6 +51,9 @@ queue-tests:
 
 framer-tests:
 	bash tests/framer/run.sh
+
+eth-tests:
+	bash tests/eth/run.sh
 
 # FULL-SIZE RUNS
 .PHONY: model fade long ooc pnr coverage results
