@@ -31,10 +31,10 @@ Framer bank testbench
 ==========  ===============  ====================================================================
 Lane        Mode             Scenario
 ==========  ===============  ====================================================================
-0           E1 CRC-4         clean line
+0           E1 CRC-4         clean line, then RAI and AIS cleared in a closing visit
 1           E1               clean line, payload of ones, alignment by the 1,030th bit
 2           DS1 ESF          clean line
-3           DS1 SF           clean line
+3           DS1 SF           clean line, then SF yellow cleared in a closing visit
 4           E1 CRC-4         FAS errors 1 and 2 in a row (kept), then 3 in a row (loss of frame)
 5, 15       E1 CRC-4         5 and 40 CRC-4 block errors, 7 and 30 E-bits
 6, 7        E1 CRC-4, E1     RAI set and cleared, AIS, LOS by zeros
@@ -53,18 +53,40 @@ The checks are:
 - Times from the rules where the bench knows the bits: loss of frame at bit 7 of the third FAS word in error and at the second FPS or Ft bit in error, RAI set and cleared at bit 3 of the fourth NFAS word, AIS set two to three windows after it starts and cleared one to three windows after it ends, a whole number of windows apart, multiframe alignment 27 to 41 frames after frame alignment.
 - E1 alignment on a random payload may come later than the sink's, because each imitation of the FAS that the search takes costs up to two frames, and is bounded by 4,096 bits. A DS1 lane aligns after a loss within two multiframes (ESF) or 4,632 bits (SF) for the first of its two monitors and within twice that for the other, which waits for the hunter. Only one DS1 lane hunts at a time after the start, so the bounds of the notes hold.
 - Counters of framing, CRC and E-bit errors against the planted counts and the sink's counts, read from the counter stream, which is held off in one cycle of four and for 400 cycles every 50,000.
-- Line and egress alarm seconds against the intervals between ticks in which the status showed an alarm. ``second_tick`` comes every 200,000 cycles. An alarm shown within 40 cycles after a tick may count in either second.
+- Line and egress alarm seconds in every cycle against the notes' rule applied to the status each monitor shows. The bench follows the bank's slot sequence, so it knows which visits close a second. At each visit it sees the status that the previous visit set, and applies that visit: a closing visit counts a second if an alarm was shown since the last close, and starts the next with the status before and after the visit. A counted second must never run ahead of the rule and must arrive within 3,000 cycles, and the totals must agree at the end. ``second_tick`` comes every 200,000 cycles.
 - ``alarm_change`` in every cycle against the status registers, and ``service_fault`` in every cycle against a model: an armed egress monitor whose status shows a new LOS, loss of frame, AIS or RAI while ``sending_ais`` is low. The monitor is armed at its first alignment after reset or after a restart.
 - No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
 - No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
 
 ``tests/framer/run.sh`` builds the bench and runs it (about 60 s to build, 2 to 3.5 min to run, 30 million cycles). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits and runs the clean lanes for 400,000 bits. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
 
+Alarms cleared at a closing visit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An alarm that clears in the very visit that closes a second was shown across the tick, so the notes count it in the next second too. With one tick every 200,000 cycles this never happened by chance, and a monitor that forgot AIS or RAI at the closing visit passed the bench. Lanes 0 and 3 therefore end with three clears under dense ticks: a tick every 30 cycles, so every visit of every monitor closes a second. The burst covers the clearing bit with a margin of 8 bits (6 slots for SF yellow).
+
+- E1 RAI clears at the fourth NFAS word that carries 0, at position 2 of the seventh frame after the A bit returns to 0, so the burst is placed around that bit.
+- E1 AIS stops at the start of a FAS frame, so the search aligns 519 bits later, before AIS clears at the end of the second or third window. The bursts are placed at those window ends, taken from the bit at which AIS was declared. A window that ends 4 to 40 bits after AIS stops would let AIS clear before the alignment. The lane has seen no LOS or restart, so its windows end 510 bits after each FAS frame starts, and the bench checks the phase.
+- SF yellow clears at the 255th time slot from the first slot whose bit 2 is 1 again. The bench counts the slots on the sent stream.
+
+Each case requires that both monitors cleared the alarm in a closing visit and showed no other alarm, so a case that misses its visit fails rather than passing unexercised. Lane 0 ends aligned, with its multiframe, and clean for 8,000 bits.
+
+Before the change, ``python3 flow/mutants.py run --only 4`` reported the mutant (``state.ais && state.rai`` at the close) as surviving, with the bench passing in 190 s. After it, the row is caught in 294 s:
+
+.. code-block:: text
+
+   FAIL circuit 0 line: 14 alarm seconds counted, the status gives 15 (cycle 5318828)
+   FAIL circuit 3 egress: 76 alarm seconds counted, the status gives 77 (cycle 8315295)
+   FAIL circuit 0 line: 24 alarm seconds at the end, the status gives 26 (cycle 30093754)
+
+The first line is the RAI clear and the last adds the AIS clear. Two planted faults, each dropping one of the two terms, check the cases apart.
+
 Decisions taken here
 ~~~~~~~~~~~~~~~~~~~~
 
 - A restart by a new mode or framing disarms the egress monitor, as the fall of ``sending_ais`` does. The notes name only the latter. The bank does this, and a host that changes the mode is not a path fault.
 - A DS1 monitor that aligns on a false phase and loses it again is not a failure, as the notes allow it. Counts are therefore read at the loss of frame, before the search can align again.
+- While ticks are dense the bench holds ``count_ready`` high. A monitor sends a second at the visit after the one that closed it, so a stall would merge two seconds in its one pending bit. The notes allow a loss only for a stall of a second, which a second of 30 cycles makes meaningless.
 
 Counter bank testbench
 ----------------------
@@ -121,7 +143,9 @@ RAI on the third NFAS word      ``framer_decode``                               
 loss of frame on two FAS words  ``framer_decode``                                    two FAS words in error lost alignment
 E-bits not counted              ``framer_monitor``                                   E-bit count 0, expected 7
 egress always armed             ``framer_monitor``                                   service fault from an unarmed monitor
-alarm second only at the close  ``framer_monitor``                                   0 line alarm seconds, the status shows 1
+alarm second only at the close  ``framer_monitor``                                   0 line alarm seconds, the status gives 1
+AIS dropped at the close        ``framer_monitor``                                   lane 0, 25 line alarm seconds, not 26
+RAI dropped at the close        ``framer_monitor``                                   lanes 0 and 3, one line alarm second short
 SF yellow after 254 slots       ``framer_pkg``                                       SF yellow 8 bits before the sink
 ESF yellow after 240 windows    ``framer_pkg``                                       ESF yellow 386 bits before the sink
 no egress ``alarm_change``       ``framer_bank``                                      alarm_change 0 at an egress change

@@ -26,6 +26,8 @@ fas_loss_second_word#rtl/framer/framer_decode.sv#s/facts.fas_loss = facts.fas_bi
 ebits_dropped#rtl/framer/framer_monitor.sv#s/far_end_error = facts.e_frame \&\& !line_bit;/far_end_error = 1'b0;/
 always_armed#rtl/framer/framer_monitor.sv#s/if (s.align == ALIGNED) s.armed = 1'b1;/s.armed = 1'b1;/
 second_needs_alarm_at_close#rtl/framer/framer_monitor.sv#s/s.second_due = s.second_due || s.alarm_seen;/s.second_due = s.second_due || (s.alarm_seen \&\& alarm);/
+ais_dropped_at_close#rtl/framer/framer_monitor.sv#s/state.ais || state.rai;/state.rai;/
+rai_dropped_at_close#rtl/framer/framer_monitor.sv#s/state.ais || state.rai;/state.ais;/
 sf_yellow_254#rtl/framer/framer_pkg.sv#s/SF_YELLOW_RUN = 8'd255;/SF_YELLOW_RUN = 8'd254;/
 esf_yellow_240#rtl/framer/framer_pkg.sv#s/ESF_YELLOW_RUN = 8'd241;/ESF_YELLOW_RUN = 8'd240;/
 alarm_change_line_only#rtl/framer/framer_bank.sv#s/alarm_change\[circuit\] <= write_status != shown;/alarm_change[circuit] <= !write_slot[4] \&\& write_status != shown;/
