@@ -163,6 +163,7 @@ Address                              Counter
 0x03C0 + ``c``                       queued frames of class ``c`` lost by a ``mem_clk`` reset
 0x03C8                               losses of GFP delineation
 0x03C9                               core headers with a bad ``cHEC`` while in sync
+0x03CA                               SDRAM completions and read frames for a slot that is not being written or read, dropped
 ===================================  =============================================================
 
 Ethernet
