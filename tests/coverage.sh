@@ -13,40 +13,47 @@ git -C "$root" archive "$commit" | tar -x -C "$out/tree"
 git -C "$root" rev-parse "$commit" > "$out/commit.txt"
 
 # Every --binary build gets --coverage-line, and its program is wrapped so that each run writes
-# its own data file, because the runs of one build go side by side from the same folder.
+# its own data file, because the runs of one build go side by side from the same folder. The
+# wrapper ignores SIGTERM, because a program killed by a runner's time limit writes no data. Such
+# a run is still reported as timed out, and the stage limit below bounds a run that hangs.
 real_verilator=$(command -v verilator)
 cat > "$out/shim/verilator" <<EOF
 #!/bin/bash
 binary=0
 top=""
 mdir=obj_dir
+name=""
 args=("\$@")
 for ((i = 0; i < \${#args[@]}; i++)); do
   case "\${args[i]}" in
     --binary) binary=1 ;;
     --top-module) top=\${args[i + 1]} ;;
-    -Mdir) mdir=\${args[i + 1]} ;;
+    -Mdir | --Mdir) mdir=\${args[i + 1]} ;;
+    -o) name=\${args[i + 1]} ;;
   esac
 done
 if [ \$binary -eq 0 ]; then exec "$real_verilator" "\$@"; fi
 "$real_verilator" --coverage-line "\$@" || exit \$?
-program=\$mdir/V\$top
+program=\$mdir/\${name:-V\$top}
 mv "\$program" "\$program.covered"
-printf '#!/bin/bash\nexec %q "\$@" +verilator+coverage+file+%q/\$(date +%%s%%N)-\$\$.dat\n' \\
-    "\$(cd "\$mdir" && pwd)/V\$top.covered" "$out/data" > "\$program"
+printf '#!/bin/bash\ntrap "" TERM\nexec %q "\$@" +verilator+coverage+file+%q/\$(date +%%s%%N)-\$\$.dat\n' \\
+    "\$(cd "\$(dirname "\$program")" && pwd)/\$(basename "\$program").covered" "$out/data" > "\$program"
 chmod +x "\$program"
 EOF
 chmod +x "$out/shim/verilator"
 
 # RUNS
-# A failing bench still gives its coverage, and the script fails at the end.
+# A failing bench still gives its coverage, and the script fails at the end. Every stage of the
+# CI list goes side by side, each bounded by STAGE_LIMIT seconds.
 cd "$out/tree"
+unset QUEUE_RTL QUEUE_OUT
 status=0
+limit=${STAGE_LIMIT:-14400}
 run() {
   local name=$1
   shift
   local begin=$SECONDS
-  if PATH="$out/shim:$PATH" "$@" > "$out/$name.log" 2>&1; then
+  if PATH="$out/shim:$PATH" timeout -s KILL "$limit" "$@" > "$out/$name.log" 2>&1; then
     echo "$name: passed in $((SECONDS - begin)) s"
   else
     echo "$name: FAILED in $((SECONDS - begin)) s, see $out/$name.log"
@@ -54,12 +61,20 @@ run() {
   fi
 }
 
-run units bash tests/run.sh units & units_job=$!
-run top env TOP_LIMIT=14400 bash tests/run.sh top & top_job=$!
-run host bash tests/host/run.sh & host_job=$!
-run recovery make -C tests/recovery coverage-short & recovery_job=$!
-for job in $units_job $top_job $host_job $recovery_job; do
-  wait $job || status=1
+jobs=()
+run units bash tests/run.sh units & jobs+=($!)
+run top env TOP_LIMIT=$limit bash tests/run.sh top & jobs+=($!)
+run host bash tests/host/run.sh & jobs+=($!)
+run host_counters bash tests/host_counters/run.sh & jobs+=($!)
+run recovery make -C tests/recovery coverage-short & jobs+=($!)
+run sdram bash tests/sdram/run.sh & jobs+=($!)
+run queue bash tests/queue/run.sh & jobs+=($!)
+run queue_bringup sh tests/queue_bringup/run.sh & jobs+=($!)
+run queue_review bash tests/queue_review/run.sh & jobs+=($!)
+run framer bash tests/framer/run.sh & jobs+=($!)
+run eth bash tests/eth/run.sh & jobs+=($!)
+for job in "${jobs[@]}"; do
+  wait "$job" || status=1
 done
 cp build/tests_recovery/coverage/short/*.dat "$out/data/" 2>/dev/null
 
