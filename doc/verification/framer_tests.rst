@@ -81,6 +81,8 @@ Before the change, ``python3 flow/mutants.py run --only 4`` reported the mutant 
 
 The first line is the RAI clear and the last adds the AIS clear. Two planted faults, each dropping one of the two terms, check the cases apart.
 
+With the change, the short run passes on the bank with 853 checks in 30 million cycles (151 s), and the long run with 845 checks in 94 million cycles. ``tests/framer/run.sh planted`` catches 16 of 16, including the two new faults and the earlier one that counts a second only for an alarm shown at the close, which the exact check now finds at the first tick (about 27 min with six in parallel beside the long run).
+
 Decisions taken here
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -338,7 +338,7 @@ function automatic void expect_cleared_at_close(int c, int k, int line_before, i
                   cleared_at_close[c][k] - line_before, cleared_at_close[c + CIRCUITS][k] - egress_before));
 endfunction
 
-// RAI clears at bit 2 of the seventh frame after it stops. AIS stops at the start of a FAS frame, so
+// RAI clears at position 2 of the seventh frame after it stops. AIS stops at the start of a FAS frame, so
 // the search aligns 519 bits later, ahead of the clear at the end of the second or third AIS window.
 // The lane has seen no LOS or restart, so its windows end near multiples of 512 bits.
 task automatic e1_clear_at_close(int c);
