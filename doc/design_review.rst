@@ -213,3 +213,8 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - medium
      - Budget rewritten with the controller's 97% at 1,518 bytes and 64% at 64 bytes (specification, Budgets).
      - SDRAM testbench ``efficiency``.
+   * - DR-32
+     - A far core reset 25 ms into the two-image bench gave a second loss of frame. The tracker takes each residual against an instant written about ten frames earlier, so the fast gear's loop has a largest root of 1.012 to 1.019 and an anchor that keeps a period 1.8 ticks or more off swings into sixteen outliers. The model's fade never anchors again within 0.25 s of an earlier anchor, so it did not show this.
+     - high
+     - Proposed: take the residual against the current timeline (note Frame tracker loop delay), which passes both far reset cases in an RTL trial. Not yet in the specification, the model or the RTL.
+     - Open: ``top_far_reset`` and ``core_far_reset`` are listed misses, and ``tests/top/tracker_replay.py`` replays the rule on the bench's stamps.
