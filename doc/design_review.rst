@@ -21,17 +21,17 @@ Findings on the plan
      - Both Ethernet ports at line rate write 1.97 Gb/s and reads at 500 Mb/s take 0.46 Gb/s, 2.44 Gb/s against 2.24 Gb/s at 70% efficiency. The receive FIFOs fill in under 1 ms and frames of every class are lost at the MAC, class 7 included.
      - high
      - Classification in the receive path, and each receive FIFO refuses classes from the lowest up, which caps writes at 1.78 Gb/s (specification, Ethernet path).
-     - Open: the MACs and queues are not built.
+     - MAC testbench ``class_drop`` (drops ordered by class against the ladder) and ``line_rate`` (no refusal while the reader keeps up), queue review test ``throughput_class_drop``, SDRAM testbench ``efficiency`` (97% at 1,518 bytes). The top-level line-rate case and the full-length throughput run are open.
    * - DR-2
      - At 10 MHz a register in another clock domain needs 96 to 130 ns from the last address bit to MISO, against 100 ns.
      - medium
      - Turnaround byte, MISO launched on the detected SCK edge, every readable register with a ``core_clk`` copy (interface, SPI host interface).
-     - Host testbench ``spi_registers``, ``spi_registers_odd`` and ``spi_random`` at 10 MHz with the slowest phase. Registers of the Ethernet domains are open until the MACs exist.
+     - Host testbench ``spi_registers``, ``spi_registers_odd`` and ``spi_random`` at 10 MHz with the slowest phase, and the counter bank tests, which read every counter (Ethernet counters included) 5 cycles after the read is issued. Every Ethernet register and counter is a ``core_clk`` copy.
    * - DR-3
      - SDRAM read data captured on the shifted clock and moved to ``mem_clk`` is a 32-bit crossing that nothing times.
      - medium
      - Every SDRAM I/O register on ``mem_clk``, the shifted clock only on the clock pin through ODDRX1F.
-     - Top smoke test (clock phases and I/O registers). The SDRAM timing budget with the part's figures is open.
+     - Top smoke test (clock phases, the 187.5 degree SDRAM clock and I/O registers), the SDRAM interface budget with the part's assumed figures (note SDRAM controller and interface), the SDRAM testbench's phase sweep. The routed report shows no path from the shifted clock into logic, which has only the clock pin's ODDRX1F as its load.
    * - DR-4
      - ``P`` = 781 at 50 Mb/s is not a multiple of four, and ``P`` = 6,250 at 400 Mb/s has no margin for two 50 ppm clocks.
      - medium
@@ -51,7 +51,7 @@ Findings on the plan
      - A host rewrite of the active list gives about 20 frames of half-new layout, and a list changed at one end is found only at the next step into it.
      - high
      - One shared table copy, active and pending lists write-protected, list CRCs in rotation, mismatch refused and alarmed.
-     - Murphi run-list model, host testbench ``list_protected_write``, ``list_unlock`` and ``hs_refused`` (mismatch refused at both ends). A top-level test with one list different at the far end is open.
+     - Murphi run-list model, host testbench ``list_protected_write``, ``list_unlock`` and ``hs_refused`` (mismatch refused at both ends), top-level case ``list_mismatch`` (mismatch alarmed at both ends before any step, the modem's requests refused, no bit error).
    * - DR-8
      - One bad symbol loses the confirm of a step, so the FPGA sends 7,808-byte frames into a 6,248-byte profile. A second request during a countdown can rewrite the announcement.
      - high
@@ -61,12 +61,12 @@ Findings on the plan
      - A ``mem_clk`` reset clears only the memory-side pointers, so done commands replay and the core reads phantom class-7 data.
      - medium
      - Every crossing FIFO holds both sides not ready and clears both pointer sets; a ``mem_clk`` reset declares the rings lost.
-     - Crossing FIFO testbench with a reset of either side alone and an access in the first cycle after it. The queue model's memory reset. The top-level reset of each domain alone is open for the domains whose units are not built.
+     - Crossing FIFO testbench with a reset of either side alone and an access in the first cycle after it. The queue model's memory reset, queue testbench ``reset`` (a ``mem_clk`` reset in mid-traffic with every lost frame counted by class), SDRAM testbench ``reset``, MAC testbench ``rx_reset``, ``tx_reset`` and ``core_reset``. The top-level resets of the Ethernet domains are open.
    * - DR-10
      - At 50 Mb/s with 16 MB of class 0 queued, class 7 is refused while class 0 sits unserved.
      - medium
      - Fixed 4 MB rings per class and thresholds on total occupancy that rise with the class.
-     - Open: the queues are not built.
+     - Queue testbench ``admission`` (class 0 saturated first, then class 7: class 0 refused at its threshold, class 7 admitted until its own, every admitted frame sent).
    * - DR-11
      - A table copy per side needs 14 blocks at ten profiles against 12.
      - medium
@@ -157,7 +157,7 @@ Changes made while building
      - A far end that restarts begins its frame counter again, so every frame it sends is stale to our tracker, which never loses frame alignment. The loops then run without updates and without AIS until the buffers slip.
      - high
      - The demapper signals a frame-counter jump of more than 32, confirmed by the next good header, as a one-cycle ``link_down``.
-     - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. The long top-level core reset shows the far loss of frame and return in its trace, which no verdict checks yet.
+     - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. Top-level case ``far_reset`` and the long case judge the far loss of frame, AIS, the anchor on the new count and the return; ``far_reset`` then fails on the tracker fault of DR-32.
 
 Review of the Ethernet path, the counter bank and the framers
 -------------------------------------------------------------
