@@ -26,7 +26,7 @@ module tb_top_eth;
 
   // ETHERNET AND SDRAM PINS OF ONE IMAGE
   // Each image has two PHYs, 100 ppm apart at the extremes, on one shared MDIO bus with a
-  // pull-up, and its own SDRAM part model.
+  // pull-up, and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget.
   `define IMAGE_PINS(image, ppm0, ppm1) \
     logic image``_sdram_clk, image``_sdram_cke, image``_sdram_cs_n, image``_sdram_ras_n, image``_sdram_cas_n; \
     logic image``_sdram_we_n; \
@@ -49,10 +49,25 @@ module tb_top_eth;
       .rxc(image``_rxc[1]), .rx_ctl(image``_rx_ctl[1]), .rxd(image``_rxd[1]), .txc(image``_txc[1]), \
       .tx_ctl(image``_tx_ctl[1]), .txd(image``_txd[1]), .mdc(image``_mdc), .mdio(image``_mdio), \
       .mdio_drive(image``_mdio_drive[1]), .mdio_value(image``_mdio_value[1])); \
+    logic image``_part_clk, image``_part_cke, image``_part_cs_n, image``_part_ras_n, image``_part_cas_n; \
+    logic image``_part_we_n, image``_part_host_drive; \
+    logic [12:0] image``_part_a; \
+    logic [1:0] image``_part_ba; \
+    logic [3:0] image``_part_dqm; \
+    wire [31:0] image``_part_dq; \
+    sdram_traces image``_traces ( \
+      .fpga_clk(image``_sdram_clk), .fpga_cke(image``_sdram_cke), .fpga_cs_n(image``_sdram_cs_n), \
+      .fpga_ras_n(image``_sdram_ras_n), .fpga_cas_n(image``_sdram_cas_n), .fpga_we_n(image``_sdram_we_n), \
+      .fpga_a(image``_sdram_a), .fpga_ba(image``_sdram_ba), .fpga_dqm(image``_sdram_dqm), \
+      .fpga_drive(!image``_image.sdram.data[0].tristate_pin), .fpga_dq(image``_sdram_dq), \
+      .part_clk(image``_part_clk), .part_cke(image``_part_cke), .part_cs_n(image``_part_cs_n), \
+      .part_ras_n(image``_part_ras_n), .part_cas_n(image``_part_cas_n), .part_we_n(image``_part_we_n), \
+      .part_a(image``_part_a), .part_ba(image``_part_ba), .part_dqm(image``_part_dqm), \
+      .part_host_drive(image``_part_host_drive), .part_drive(image``_memory.drive_enable), .part_dq(image``_part_dq)); \
     sdram_model #(.NAME(`"image``_sdram`")) image``_memory ( \
-      .clk(image``_sdram_clk), .cke(image``_sdram_cke), .cs_n(image``_sdram_cs_n), .ras_n(image``_sdram_ras_n), \
-      .cas_n(image``_sdram_cas_n), .we_n(image``_sdram_we_n), .ba(image``_sdram_ba), .a(image``_sdram_a), \
-      .dqm(image``_sdram_dqm), .dq(image``_sdram_dq), .host_drive(!image``_image.sdram.data[0].tristate_pin));
+      .clk(image``_part_clk), .cke(image``_part_cke), .cs_n(image``_part_cs_n), .ras_n(image``_part_ras_n), \
+      .cas_n(image``_part_cas_n), .we_n(image``_part_we_n), .ba(image``_part_ba), .a(image``_part_a), \
+      .dqm(image``_part_dqm), .dq(image``_part_dq), .host_drive(image``_part_host_drive));
 
   `IMAGE_PINS(a, 100.0, -100.0)
   `IMAGE_PINS(b, -60.0, 80.0)
@@ -297,6 +312,11 @@ module tb_top_eth;
       string direction = e ? "B-to-A" : "A-to-B";
       int far = 1 - e;
       for (int c = 0; c < 8; c++) read_counter(e, 15'h03C0 + 15'(c), lost_rings[c]);
+      $display("%s: queued frames lost by class (rings lost or damaged in the SDRAM) %p", direction, lost_rings);
+      // Without a reset of mem_clk or core_clk these count only frames whose descriptor came
+      // back damaged from the SDRAM.
+      if (resets_taken[e][0] + resets_taken[e][1] == 0 && lost_rings.sum() != 0)
+        ethernet_fail($sformatf("%s: %0d queued frames lost without a memory reset", direction, lost_rings.sum()));
       for (int port = 0; port < 2; port++) begin
         longint skipped_total = 0, delivered_total = 0;
         read_counter(e, port_counter(port, 0), good);
@@ -329,12 +349,18 @@ module tb_top_eth;
         $display("%s port %0d: %0d offered, %0d delivered, %0d lost; refused at the MAC %p, at admission %p",
                  direction, port, offered_good[e][port], delivered_total, skipped_total, refused_mac, refused_queue);
 
-        // Classes 6 and 7 lose only frames refused before admission or lost with the rings.
+        // Every good frame is delivered, refused on the way, lost with the rings (counted over
+        // both ports) or dropped at the far transmitter. Classes 6 and 7 lose only the first two.
+        if (offered_good[e][port] - delivered_total >
+            refused_mac.sum() + refused_queue.sum() + lost_rings.sum() + transmit_drops)
+          ethernet_fail($sformatf("%s port %0d: %0d frames not delivered, %0d refused, %0d lost with the rings and %0d dropped at the far transmitter",
+                                  direction, port, offered_good[e][port] - delivered_total,
+                                  refused_mac.sum() + refused_queue.sum(), lost_rings.sum(), transmit_drops));
         for (int c = 6; c < 8; c++)
-          if (boards[e].skipped[port][c] > refused_mac[c] + refused_queue[c] + lost_rings[c])
+          if (boards[e].skipped[port][c] + boards[e].pending(port, c) > refused_mac[c] + refused_queue[c] + lost_rings[c])
             ethernet_fail($sformatf("%s port %0d: %0d frames of class %0d lost, %0d refused and %0d lost with the rings",
-                                    direction, port, boards[e].skipped[port][c], c, refused_mac[c] + refused_queue[c],
-                                    lost_rings[c]));
+                                    direction, port, boards[e].skipped[port][c] + boards[e].pending(port, c), c,
+                                    refused_mac[c] + refused_queue[c], lost_rings[c]));
         for (int c = 0; c < 7; c++)
           if (refused_mac[c] + refused_queue[c] < refused_mac[c + 1] + refused_queue[c + 1])
             ethernet_fail($sformatf("%s port %0d: class %0d refused %0d times, class %0d %0d times", direction, port,

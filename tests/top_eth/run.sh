@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/eth_tests/top
+build=${TOP_ETH_BUILD:-build/eth_tests/top}
 mkdir -p "$build"
 results=$build/results.txt
 : > "$results"
@@ -12,7 +12,7 @@ library=$(yosys-config --datdir)/ecp5
 files="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_line.sv tests/models/tb_link_tx.sv
        tests/models/tb_link_rx.sv tests/models/tb_modem.sv tests/models/tb_recovery_watch.sv
        tests/models/tb_spi_host.sv tests/models/tb_cells.sv tests/models/eth_traffic.sv
-       tests/models/rgmii_phy.sv tests/models/sdram_model.sv $(ls tests/models/ecp5/*.v)
+       tests/models/rgmii_phy.sv tests/models/sdram_model.sv tests/top_eth/sdram_traces.sv $(ls tests/models/ecp5/*.v)
        $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/top/tb_top_eth.sv"
 
 run_case() {
@@ -29,7 +29,7 @@ run_case() {
     return
   fi
   local built=$SECONDS
-  timeout "$limit" stdbuf -oL "$dir/obj/Vtb_top_eth" +case=tests/cases/top_eth/$name.txt > "$dir/run.log" 2>&1
+  timeout "$limit" stdbuf -oL "$dir/obj/Vtb_top_eth" +case=tests/cases/top_eth/$name.txt ${TOP_ETH_ARGS:-} > "$dir/run.log" 2>&1
   local status=$?
   grep -E '^(FAIL|A-to-B|B-to-A)|simulated' "$dir/run.log" | head -60
   if [ $status -eq 124 ]; then
