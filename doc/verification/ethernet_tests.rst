@@ -343,7 +343,7 @@ Misses and findings
 Top-level Ethernet bench
 ------------------------
 
-``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model. Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. ``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT`` and checks the MAC counts against the offered frames, the far MAC's sent count against the delivered frames, no loss of classes 6 and 7 beyond their refusals and ring losses, and refusals that do not grow with the class. ``image A reset eth0_rx`` and ``eth1_rx`` are served by the bench, the other domains by the scenario. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
+``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget (see Lost frames in the SDRAM read capture). Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. ``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT`` and checks the MAC counts against the offered frames, the far MAC's sent count against the delivered frames, that every good frame is delivered or accounted for by a refusal, a ring loss or a transmit drop, no loss of classes 6 and 7 beyond their refusals and ring losses, and refusals that do not grow with the class. The frames lost by class (0x03C0 + ``c``) count the frames that the prefetch FIFO drops for a damaged descriptor as well as ring losses, so the verdict prints them and fails when any moved in an image that had no reset of ``mem_clk`` or ``core_clk``. ``image A reset eth0_rx`` and ``eth1_rx`` are served by the bench, the other domains by the scenario. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
 
 ``tests/top_eth/run.sh`` builds it in about 2 minutes, and it runs at about 10 us of simulated time a second with traffic on. The case ``tests/cases/top_eth/short.txt`` is the circuits' short case with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and both PHY receive domains inside it. Its first run hit the 30-minute limit without a verdict (about 18 ms at that speed would take 30 minutes), so it is too long for CI as it stands.
 
@@ -365,10 +365,51 @@ B-to-A port 1      54       0          4, 1, 1, 0, 0, 0, 0, 0       none
 - The check that refusals do not grow with the class also failed (class 6 refused once, class 5 never). With a handful of refusals this check is too strict, because it compares counts rather than the order in time, and it should be replaced by an order check at the drop times.
 - The smoke case ends before the circuits are in service, so it cannot pass the circuit verdicts by design.
 
+Lost frames in the SDRAM read capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frames were lost in the bench, not in ``ethernet_core``. The bench put the part model straight on the SDRAM pins, and the simulation cells of ``sdram_pads`` switch at the ``mem_clk`` edge, so the model saw every command at the ``mem_clk`` edge and its clock 5.208 ns later, and its read data reached the input register without delay. The timing budget of the SDRAM notes assumes 3.0 to 4.5 ns from the output register to the pin and 0.6 to 1.2 ns of board round trip, and it places the capture at the fourth edge after the READ on that assumption. Without the delays a read word is valid at the pins from 30.6 to 37.9 ns after the READ leaves its register, and the input register takes the bus at 40 ns, after the word has gone. Every word read back was wrong, so every descriptor failed the prefetch FIFO's length test, and each frame was dropped there and its slot released. That matches every probe of the failed run: words left the receive FIFOs, admission refused nothing, no slot stayed in use, only idles went to the mapper and the part model found no fault, because the model was never used out of its rules.
+
+We found it with a bench of ``ethernet_core`` alone (see Ethernet core bench). Its ``bare_pins`` run reproduces the top-level symptom exactly, with all 20 frames counted in 0x03C0 + ``c`` and 5,942 idles to the mapper. The queue unit bench fails in the same way when its board model runs at 5.208 ns in place of its 7.5 ns (``+sdram_phase_ns=5.208``, ``traffic``: 600 admitted, 0 delivered, 294,816 idle words). The unit benches had passed because they run the old phase of 270 degrees on a board without delay.
+
+The bench now places ``tests/top_eth/sdram_traces.sv`` between each image's pins and its part model. It delays every output, the clock pin included, by 4.5 ns (4.0 ns pad and 0.5 ns trace) and the read data by 0.5 ns, each change with its own transport delay. A single intra-assignment delay (``x <= #d y``) cannot be used here, because Verilator makes only one update of several that are pending at once, at the first one's time and with the last value. ``+sdram_out_ns`` and ``+sdram_back_ns`` set the delays, and ``run.sh`` passes ``TOP_ETH_ARGS`` to the simulation and builds in ``TOP_ETH_BUILD`` when they are set. No RTL was changed.
+
+==================  ==================  ====================
+Smoke case          Bare pins (before)  Pad and board delays
+==================  ==================  ====================
+A-to-B port 0       0 of 49             49 of 49
+A-to-B port 1       0 of 51             50 of 51
+B-to-A port 0       0 of 51             50 of 51
+B-to-A port 1       0 of 54             54 of 54
+Refused at the MAC  17 of 205           0
+Transmit drops      0                   2
+Verdict             fail                ``PASS tb_top_eth``
+==================  ==================  ====================
+
+The bare-pin column is the failed run above. The bench repeats it to the frame with ``TOP_ETH_ARGS="+sdram_out_ns=0 +sdram_back_ns=0"``, with the same refusals and 91 and 97 frames counted in 0x03C0 + ``c``, which is every frame admitted, and its verdict now fails on those counts. The run with delays ended at 4.13 ms after 232 s of build and 449 s of run on a loaded machine. Every delivered frame was bit-exact and in order within its port and class, the MAC counters read over SPI equal the offered frames, the far MACs' sent counts equal the delivered frames and the part models reported no fault. The two frames not delivered were dropped at the far transmit FIFOs and counted there (0x0380 + 32 ``k`` + 25), one on A-to-B port 1 and one on B-to-A port 0.
+
+- The transmit drops were not traced frame by frame. The delineator's average rate at profile 0 is below half the line rate, but the demapper extracts a radio frame's 7,216 Ethernet bytes in one run of up to a word a cycle, four times the line rate. Three long frames of one port in such a run leave the second still in the FIFO behind the first, which is still being sent, when the third asks for its 500 free words, so the third is dropped. The core bench shows the same with its loop taking a word in every cycle (one drop in 19 frames) and none at the Ethernet share of profile 0 spread over the cycles. Pacing the delineator's writes to the line rate, or a transmit FIFO that holds a radio frame's Ethernet bytes, would remove these drops.
+- The smoke case still ends before the circuits are in service, so its circuit verdicts are empty.
+
+Ethernet core bench
+~~~~~~~~~~~~~~~~~~~
+
+``tests/ethernet_core/tb_ethernet_core.sv`` runs one ``ethernet_core`` with both ports on PHY models through ``rgmii_pads``, its SDRAM behind ``sdram_pads``, the traces above and the part model, and a loop that takes the GFP stream through the mapper's register slice (``stream_register``) and returns each word taken as the demapper's next four bytes. Port ``k``'s frames therefore come back on port ``k``. Traffic is that of the top-level bench. The bench sums the counter streams of channels 3 to 6 and checks at the end that every good frame is delivered bit-exact and in order, or refused or dropped and counted, that the MAC counters equal the offered frames, that the sent counters equal what the PHYs took, that no queue counter from 0x03C0 to 0x03CA moved, that no slot is in use and that the stream in front of the mapper never dropped its valid once the rings were ready.
+
+=============  ========================================================================  ==============================================
+Run            Content                                                                   Last result
+=============  ========================================================================  ==============================================
+``profile0``   150 us of traffic, the mapper takes a word in 19% of the cycles, no loss  53 of 53 frames delivered
+``full_rate``  100 us of traffic, the mapper takes a word in every cycle                 36 of 37 delivered, one counted transmit drop
+``bare_pins``  40 us of traffic with no pad or board delay and no loss allowed           must fail, 0 of 20 delivered, all counted lost
+=============  ========================================================================  ==============================================
+
+``tests/ethernet_core/run.sh`` builds it in about 85 s and runs the three in parallel in about 55 s. With the output delay swept at 0.5 ns back, the capture fails up to 1.5 ns and passes from 2.0 to 7.0 ns, so the simulated window opens at 2.5 ns of total delay, below the budget's least 3.6 ns. The simulation cells have no setup or hold, so the sweep does not test the budget's margins.
+
 What is not done
 ~~~~~~~~~~~~~~~~
 
-- No top-level run has passed. The smoke run delivers no frame end to end, and the short case has not been run to its end.
+- The short case has not been run to its end.
 - The profile fade from 500 to 50 Mb/s and back with traffic, the link loss with traffic, the long case and the full-length throughput run with SDRAM efficiency and Ethernet throughput per profile are not written.
 - The bench does not yet check that a transfer is offered in the first cycle after each reset; the resets come from the host register at SPI timing.
 - The counter identity per class is not exact at the top level, because transmit drops and ring losses are not counted per port and class.
