@@ -1,9 +1,9 @@
 # CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make coverage, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests top-eth
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests top-eth
 
 lint:
 	flow/lint.sh
@@ -54,6 +54,10 @@ framer-tests:
 
 eth-tests:
 	bash tests/eth/run.sh
+	bash tests/ethernet_core/run.sh
+
+top-eth:
+	bash tests/top_eth/run.sh smoke
 
 # FULL-SIZE RUNS
 .PHONY: model fade long ooc pnr coverage results

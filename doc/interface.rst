@@ -160,7 +160,7 @@ Address                              Counter
 0x0380 + 32 ``k`` + 16 + ``c``       frames of class ``c`` refused at admission
 0x0380 + 32 ``k`` + 24               frames for port ``k`` that arrived over the radio with a bad FCS
 0x0380 + 32 ``k`` + 25               frames for port ``k`` dropped at its transmit FIFO (full, or an ``eth_tx_clk`` reset)
-0x03C0 + ``c``                       queued frames of class ``c`` lost by a ``mem_clk`` reset
+0x03C0 + ``c``                       queued frames of class ``c`` lost by a ``mem_clk`` reset, or read back with a damaged descriptor
 0x03C8                               losses of GFP delineation
 0x03C9                               core headers with a bad ``cHEC`` while in sync
 0x03CA                               SDRAM completions and read frames for a slot that is not being written or read, dropped
