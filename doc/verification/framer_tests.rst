@@ -169,3 +169,99 @@ Not covered
 - The two-image framed bench has been run once. Only its acquisition check has been seen to fail, with the limit cut to 15 ms (``+acquire_ms=15``), where it listed every monitor still unaligned as read over SPI. The checks after arming have not been seen to fail on a bad input. A run takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
 - The directed top-level cases that plant line faults through the images (LOS, AIS, loss of frame, RAI or yellow, CRC and E-bit errors, with the images' counters against the planted counts) are not written.
 - The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
+
+Line faults through the images
+------------------------------
+
+``tests/top/tb_top_faults.sv`` joins two images on their pins as the two-image framed bench does, with a framed source on each of the 32 line inputs and the same sink framer on each line output. Circuit 1 is DS1 ESF and the other 15 keep the reset mode, E1 with CRC-4, so only one DS1 circuit waits for the hunter during the acquisition. A third set of sinks, the near sinks, sits on image A's own line inputs. Faults are planted one at a time on image A's line input of circuit 0 (E1) or circuit 1 (DS1), after every sink and monitor of both images has aligned without alarm. Image A is the near image and its line monitor sees the fault first. Image B's egress monitor and the far sink at B's line output see it after the circuit's delay through the link and the recovery channel.
+
+The bench reads the images only over SPI, with one exception. The register bank ticks ``second_tick`` once a second, which no run reaches, so the bench forces the tick low inside both images and gives single-cycle ticks itself. Each scenario runs between a tick that closes the previous second and a tick 1 ms after everything is clean again, followed by a second tick 20 us later, so the fault falls in exactly one second and the second after it is clean.
+
+==================  =======================================================================================
+Case                Scenarios, in order
+==================  =======================================================================================
+``e1_los``          LOS by 1,020 zeros, LOS by a line clock stopped for 2 ms
+``e1_ais_rai``      AIS for 2,560 bits, RAI for 5,000 bits
+``e1_framing``      2 FAS words in error in a row (kept), 3 in a row (loss of frame)
+``e1_errors``       2 FAS words in error, 5 CRC-4 block errors, 7 E-bits at 0
+``ds1_los``         LOS by 700 zeros, LOS by a line clock stopped for 2 ms
+``ds1_ais``         AIS for 15,440 bits
+``ds1_errors``      1 FPS error (kept), 2 FPS errors in a row (loss of frame), 4 CRC-6 block errors
+==================  =======================================================================================
+
+While a fault is planted and until it has cleared, image A's ``CIRCUIT_STATUS`` of the circuit is read back to back (one read every 6.1 us, sampled 1.7 us after CS_n falls), and image B's ``CIRCUIT_EGRESS`` and ``CIRCUIT_STATUS`` in turn on its own host. A status change is placed between the sample of the read before and the sample of the first read that shows it. A time check fails when the first read that shows the change was sampled before the bound opens, or when a read that does not yet show it was sampled after the bound closes, widened by 1 us for the ingress synchronizer and the bank's visit. The bounds are counted in line bits from the first faulty bit (or the last edge of a stopped clock) and from the first good bit after the fault:
+
+=============================  ========================  ========================  ==========================================================
+Change                         E1 (bits)                 DS1 ESF (bits)            From
+=============================  ========================  ========================  ==========================================================
+LOS by zeros declared          254 to 255                174 to 175                last zero of the run (Line framers, note Loss of signal)
+LOS by zeros cleared           254 to 271                174 to 191                window that starts with a one, which the PRBS gives within 16 bits
+LOS by a stopped clock         31 bits to 31 bits        31 bits to 32 bits        close of the window that saw 32 bits without an edge
+declared                       + 125 us                  + 125 us                  (note Circuit path, Line ingress)
+LOS by a stopped clock         64 to 65 windows          64 to 65 windows          close of the 64th good window after the restart
+cleared                        (8.000 to 8.125 ms)       (8.000 to 8.125 ms)
+AIS declared                   1,016 to 1,536            6,168 to 9,264            second of two windows with fewer than three zeros
+AIS cleared                    512 to 1,536              3,088 to 9,264            second of two windows with three or more
+loss of frame by AIS           1,024 to 1,544            771 to 3,860              third FAS word in error, second FPS bit in error of four
+loss of frame by FAS or FPS    4 to 5 after the last     0 to 1 after the last     bit 7 of the third FAS word, the second FPS bit in error
+                               planted bit               planted bit
+frame alignment after a loss   519 to 4,096 after the    8,493 to 9,264 after      FAS, NFAS and FAS after the restart, bounded as in the
+or restart                     restart; 1,020 to 4,100   the restart; 6,948 to     framer bench; 12 consistent FPS bits of a free hunter,
+                               after a planted loss      9,264 after AIS           of which two may be ones of the AIS
+multiframe alignment           27 to 41 frames after     (equals frame alignment)  note Line framers, CRC-4 multiframe
+                               frame alignment
+RAI declared and cleared       1,536 to 2,048            not run                   fourth NFAS word
+=============================  ========================  ========================  ==========================================================
+
+A DS1 alignment that comes after a second loss of frame in the same scenario is a false phase, which the notes allow, and the alignment bound is then waived and noted in the log.
+
+At the end of each scenario, after a ``SNAPSHOT`` of each image:
+
+- image A's framing, CRC and far-end block errors of the circuit equal the planted counts, or the near sink's counts where the fault has no planted count (LOS, AIS), and the near and far sinks counted the same (the far sink is not compared after a stopped clock, whose LOS containers replace the missing bits with ones),
+- image A's line alarm seconds and image B's egress alarm seconds of the circuit moved by exactly 1 for an alarm and by 0 for counted errors, and no counter of either image moved in the clean second after,
+- no other counter of either image moved (slips, container errors, framing, CRC and far-end errors and alarm seconds of every circuit, and the line counters of the circuit in image B), fill events aside,
+- ``CIRCUIT_EVENT`` reads the circuit's alarm change in image A and its alarm change and service fault in image B for an alarm, and 0 for counted errors, and ``INT_STATUS`` bit 0 and the ``int_n`` pin (``INT_ENABLE`` bit 0 set) follow it in both images,
+- image B's egress monitor and the far sink showed the fault's alarm (LOS for zeros, AIS for a stopped clock or AIS, loss of frame for FAS or FPS errors, RAI), and for counted errors showed nothing but alignment, and image B never sent AIS on the circuit,
+- the far sink found its alignment at the same phase after a loss of frame or AIS, so the recovery channel kept carrying the bits, and counted one payload error for each planted CRC error and none for RAI, FAS, FPS and E-bit errors,
+- every sink of the other 15 circuits, and the B-to-A sink of the faulted one, stayed aligned without alarm in every cycle from the first scenario on, and every monitor of both images is clean at the end.
+
+``tests/cases/top_faults/run.sh full`` builds the bench like the two-image framed bench (about 5 min) and runs the seven cases in parallel. ``bad`` runs the bad inputs below, which must fail, ``ci`` runs ``e1_framing`` with one bad input, and ``all`` runs ``full`` and ``bad``. The runner exits non-zero on any failed check, on a bad input that is not caught, a missing tool or file, a build failure and a time-out.
+
+Bad inputs
+~~~~~~~~~~
+
+===============================  =====================================================================================
+Bad input                        How the bench is misled
+===============================  =====================================================================================
+``+bad=count`` (``e1_errors``)   the source plants one FAS word in error more than the checks expect
+``+bad=circuit`` (``e1_los``)    the zeros go to circuit 2 while the checks watch circuit 0
+``+bad=early`` (``e1_los``)      the fault's start is taken 200 bits after the first zero
+===============================  =====================================================================================
+
+Results
+~~~~~~~
+
+The bench was built once on cae1576 (about 5 min on a loaded machine) and all ten cases ran in parallel with a load average of about 35 on 15 cores. Every monitor of both images was aligned when polled at 38.7 ms, and the first scenario started at 40.5 ms. A case takes 24 s of CPU per simulated millisecond, so the acquisition alone costs about 15 min of CPU, and a case that ran to 52 ms took 1,227 s of CPU and 49 min of wall time.
+
+The three bad inputs were caught:
+
+===============================  ==================================================================================
+Bad input                        First failures
+===============================  ==================================================================================
+``+bad=count``                   three FAS words in error lost frame, so loss of frame was shown, framing errors read 3 against 2 in image A and both sinks, and one alarm second, both events and the interrupt appeared where none were expected
+``+bad=circuit``                 the near and far sinks of circuit 2 showed LOS, LOS, loss of frame and both alignments of circuit 0 were never seen, alarm seconds moved on circuit 2 and not on 0, and ``CIRCUIT_EVENT`` read 0x4 and 0x40004
+``+bad=early``                   LOS and loss of frame were seen 28.6 us after the shifted start, before the bound of 124.0 us
+===============================  ==================================================================================
+
+In the ``+bad=early`` run every other check of the E1 LOS by zeros scenario passed, which is the scenario's first result with the true timeline for all but the two declaration times. LOS cleared between 121.6 and 127.5 us after the first good bit (bound 124.0 to 133.3 us), frame alignment came back between 1,104 and 1,110 us, and the multiframe between 5,123 and 5,129 us after frame alignment (bound 3,375 to 5,132 us, which is 41 frames). Image A counted no framing, CRC or far-end block error, matching both sinks, one line alarm second, and image B one egress alarm second. ``CIRCUIT_EVENT`` read 0x1 in image A and 0x10001 in image B, both interrupts were raised, image B's egress and the far sink showed LOS, image B never sent AIS, and no other counter of either image moved.
+
+The seven cases of the full set were still running when this was written, and their verdicts are not recorded here. The runner writes them to ``build/top_faults/results-all.txt``.
+
+Not covered by these cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ESF yellow alarm needs 256 data-link bits (64 ms) to be declared and 1 s to clear, and SF, E1 basic frame and the 915-of-1,000 CRC-4 rule are not run.
+- The late side of a time bound (a read sampled past the bound that does not yet show the change) has not been seen to fail on its own. The ``+bad=circuit`` input fails the same checks as never seen. The far sink's move count, its payload errors, the sending AIS check and the clean second have not been seen to fail either.
+- Time is resolved to one SPI read (6.1 us, 12 E1 bits or 9 DS1 bits), so a change up to one read early or late can pass.
+- ``second_tick`` is forced inside the images, so the register bank's own tick and ``SECONDS`` are not exercised.
+- The runs are far too long for the CI set. ``ci`` is the shortest useful set, about 25 min of CPU per case, and is meant for a nightly run.
