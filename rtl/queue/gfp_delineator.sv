@@ -138,6 +138,9 @@ module gfp_delineator
 
   logic header_here, accept, fail, found, has_header;
   logic [1:0] expected, found_at, header_at;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] header_pli;                  // PLI of the header taken this cycle, bits 14:11 unused
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] hunt_mask, hunting;
   logic [10:0] length;
   logic [1:0] low;
@@ -158,7 +161,8 @@ module gfp_delineator
     found_at = hunting[0] ? 2'd0 : hunting[1] ? 2'd1 : hunting[2] ? 2'd2 : 2'd3;
     has_header = accept | found;
     header_at = accept ? expected : found_at;
-    length = checked_pli[header_at][10:0];
+    header_pli = checked_pli[header_at];
+    length = header_pli[10:0];
 
     if (has_header) begin
       low = header_at + 2'd1;
@@ -224,7 +228,7 @@ module gfp_delineator
     // A hunted header behind a missed payload seeds the descrambler from the bytes ahead of it.
     payload_reseed <= found & ~accept & (length != 11'd0 | missed_payload) & ~checked_behind_idle[header_at];
     payload_seed <= 43'(checked_earlier >> (24 - 8 * header_at));
-    payload_port <= checked_pli[header_at][15];
+    payload_port <= header_pli[15];
     payload_length <= length;
   end
 

@@ -157,7 +157,7 @@ module queue_manager
     else lost_before <= losing;
 
   // TABLE AND STAGES
-  ring_entry_t ring_table [CLASSES];
+  ring_entry_t [CLASSES-1:0] ring_table;
   logic [14:0] total;
 
   logic        stage1_valid, stage2_valid;
@@ -185,6 +185,9 @@ module queue_manager
   logic credit, prefetch_credit;
   logic select_commit, select_release, select_dequeue, select_enqueue;
   logic enqueue_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] enqueue_word;                // descriptor at the head of the chosen port, bits 31:20 zero
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] issuing;
   logic [7:0][1:0] reading;                         // reads out per ring
   logic [7:0][10:0] release_next;
@@ -213,6 +216,7 @@ module queue_manager
 
   assign offered = rx_valid & ~owed;
   assign enqueue_port = offered[~last_port] ? ~last_port : last_port;
+  assign enqueue_word = rx_data[enqueue_port];
 
   assign select_commit = ~losing & done_core_valid;
   assign select_release = ~losing & ~done_core_valid & rdata_core_valid & rdata_last_head & release_expected;
@@ -280,9 +284,9 @@ module queue_manager
       select_commit:  {stage1_kind, stage1_queue, stage1_slot} <= {OP_COMMIT, done_queue, done_slot_head};
       select_release: {stage1_kind, stage1_queue, stage1_slot} <= {OP_RELEASE, rdata_queue, rdata_slot_head};
       select_dequeue: {stage1_kind, stage1_queue} <= {OP_DEQUEUE, top_ring};
-      default:        {stage1_kind, stage1_queue} <= {OP_ENQUEUE, rx_data[enqueue_port][18:16]};
+      default:        {stage1_kind, stage1_queue} <= {OP_ENQUEUE, enqueue_word[18:16]};
     endcase
-    stage1_descriptor <= rx_data[enqueue_port][19:0];
+    stage1_descriptor <= enqueue_word[19:0];
     stage1_source <= enqueue_port;
 
     stage2_kind <= stage1_kind;

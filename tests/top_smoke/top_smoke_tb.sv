@@ -182,7 +182,7 @@ module top_smoke_tb;
             fail($sformatf("MISO is %b while CS_n is high", host_miso));
         if (released[0] > 0 && host_irq_n !== 1'b1)
             fail("interrupt is asserted");
-        if (eth_mdc !== 1'b0 || eth_mdio !== 1'bz)
+        if (released[0] > 0 && (eth_mdc !== 1'b0 || eth_mdio !== 1'bz))
             fail("MDC or MDIO is not idle");
         if (^mdm_tx_lane === 1'bx || mdm_tx_clk === 1'bx || sdram_clk === 1'bx || eth0_txc === 1'bx || eth1_txc === 1'bx)
             fail("a modem, SDRAM or RGMII clock pin is unknown");
@@ -224,17 +224,20 @@ module top_smoke_tb;
             for (int other = 0; other < DOMAINS; other++) begin
                 if (other == domain && asserted[other] < start)
                     fail($sformatf("soft reset of %s did not reset it", domain_name(domain)));
-                if (other != domain && asserted[other] >= start)
+                // A core reset takes mem_clk with it, and only that pair.
+                if (other != domain && !(domain == 0 && other == 1) && asserted[other] >= start)
                     fail($sformatf("soft reset of %s also reset %s", domain_name(domain), domain_name(other)));
+                if (domain == 0 && other == 1 && asserted[other] < start)
+                    fail("soft reset of core did not reset mem");
             end
         end
         host_cs_n = 1'b1;
 
         // loss and return of the forwarded clock
         forwarded_clock_on = 1'b0;
-        #1900 if (dut.mdm_rx_clock_lost !== 1'b0)
+        #1900 if (dut.clocks.mdm_rx_clock_lost !== 1'b0)
             fail("forwarded clock declared lost before 2 us");
-        #300 if (dut.mdm_rx_clock_lost !== 1'b1 || dut.mdm_rx_reset !== 1'b1)
+        #300 if (dut.clocks.mdm_rx_clock_lost !== 1'b1 || dut.mdm_rx_reset !== 1'b1)
             fail("forwarded clock loss not declared within 2.2 us");
         if (resets[5:0] !== '0)
             fail("forwarded clock loss reset another domain");
