@@ -255,7 +255,12 @@ Bad input                        First failures
 
 In the ``+bad=early`` run every other check of the E1 LOS by zeros scenario passed, which is the scenario's first result with the true timeline for all but the two declaration times. LOS cleared between 121.6 and 127.5 us after the first good bit (bound 124.0 to 133.3 us), frame alignment came back between 1,104 and 1,110 us, and the multiframe between 5,123 and 5,129 us after frame alignment (bound 3,375 to 5,132 us, which is 41 frames). Image A counted no framing, CRC or far-end block error, matching both sinks, one line alarm second, and image B one egress alarm second. ``CIRCUIT_EVENT`` read 0x1 in image A and 0x10001 in image B, both interrupts were raised, image B's egress and the far sink showed LOS, image B never sent AIS, and no other counter of either image moved.
 
-The seven cases of the full set were still running when this was written, and their verdicts are not recorded here. The runner writes them to ``build/top_faults/results-all.txt``.
+Of the full set, ``e1_framing`` (48 checks) and ``e1_ais_rai`` (49 checks) pass. Two cases fail and stay in as misses:
+
+- ``e1_los``: after the stopped clock, LOS cleared 8,081 to 8,087 us after the clock restarted (bound 8,000 to 8,126 us), but frame alignment was not yet seen 3,249 us after LOS cleared, past the 4,096 bits (2,000 us) that the framer bench allows for imitations of the FAS. The multiframe then followed within 41 frames. After LOS by zeros the same search took 1,104 to 1,110 us. The specification gives no upper bound for a search that takes imitations, so the bound is ours, and the cause is not found.
+- ``ds1_ais``: image A counted 4 framing errors where both sinks counted 2. The line monitor lost frame twice, so it took a false phase after the AIS and counted its FPS errors, as the notes allow and as the framer bench saw on clean ESF lanes.
+
+``e1_errors``, ``ds1_los`` and ``ds1_errors`` were still running when this was written. The runner writes their verdicts to ``build/top_faults/results-all.txt``.
 
 Not covered by these cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
