@@ -77,6 +77,8 @@ long:
 	bash tests/framer/run.sh top
 	JOBS=6 bash tests/framer/run.sh planted
 	bash tests/host_counters/run.sh planted
+	bash tests/top_faults/run.sh all
+	bash tests/top_eth/run.sh short
 
 ooc:
 	flow/ooc_recovery.sh recovery_channel 8 1

@@ -225,7 +225,7 @@ At the end of each scenario, after a ``SNAPSHOT`` of each image:
 - the far sink found its alignment at the same phase after a loss of frame or AIS, so the recovery channel kept carrying the bits, and counted one payload error for each planted CRC error and none for RAI, FAS, FPS and E-bit errors,
 - every sink of the other 15 circuits, and the B-to-A sink of the faulted one, stayed aligned without alarm in every cycle from the first scenario on, and every monitor of both images is clean at the end.
 
-``tests/cases/top_faults/run.sh full`` builds the bench like the two-image framed bench (about 5 min) and runs the seven cases in parallel. ``bad`` runs the bad inputs below, which must fail, ``ci`` runs ``e1_framing`` with one bad input, and ``all`` runs ``full`` and ``bad``. The runner exits non-zero on any failed check, on a bad input that is not caught, a missing tool or file, a build failure and a time-out.
+``tests/top_faults/run.sh full`` builds the bench like the two-image framed bench (about 5 min) and runs the seven cases in parallel. ``bad`` runs the bad inputs below, which must fail, ``ci`` runs ``e1_framing`` with one bad input, and ``all`` runs ``full`` and ``bad``. The runner exits non-zero on any failed check, on a bad input that is not caught, a missing tool or file, a build failure and a time-out.
 
 Bad inputs
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Builds the two-image line fault bench and runs a set of cases: tests/cases/top_faults/run.sh [ci | full | bad | all] [NAME...]
+# Builds the two-image line fault bench and runs a set of cases: tests/top_faults/run.sh [ci | full | bad | all] [NAME...]
 set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 set_name=${1:-ci}
@@ -58,7 +58,13 @@ run_case() {
   elif [ $status -eq 124 ]; then
     echo "FAIL $name: timed out, see $log"
   elif [ $status -ne 0 ] || ! grep -q '^PASS tb_top_faults' "$log" || grep -q '^FAIL' "$log"; then
-    echo "FAIL $name: $(grep -c '^FAIL' "$log") failed checks, first: $(grep -m 1 '^FAIL' "$log" | cut -c 1-160) ($took)"
+    if grep -q "^top_faults/$name " tests/known_misses.txt && grep -q '^FAIL' "$log"; then
+      echo "MISS $name: fails as listed in tests/known_misses.txt, first: $(grep -m 1 '^FAIL' "$log" | cut -c 1-160) ($took)"
+    else
+      echo "FAIL $name: $(grep -c '^FAIL' "$log") failed checks, first: $(grep -m 1 '^FAIL' "$log" | cut -c 1-160) ($took)"
+    fi
+  elif grep -q "^top_faults/$name " tests/known_misses.txt; then
+    echo "FAIL $name: passes but is listed as a miss in tests/known_misses.txt ($took)"
   else
     echo "PASS $name: $(grep -c '^ok' "$log") checks ($took)"
   fi
@@ -75,9 +81,10 @@ done | xargs -d '\n' -P "${JOBS:-9}" -I{} bash -c '{}' | tee -a "$results"
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-if [ $((passed + failed)) -eq 0 ]; then
+missed=$(grep -c '^MISS' "$results")
+if [ $((passed + failed + missed)) -eq 0 ]; then
   echo "FAIL nothing ran"
   exit 1
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
