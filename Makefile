@@ -47,7 +47,7 @@ sdram-tests:
 queue-tests:
 	bash tests/queue/run.sh
 	sh tests/queue_bringup/run.sh
-	bash tests/queue_review/run.sh
+	bash tests/queue_review/run.sh reset_read reset_write header_error throughput throughput_class_drop
 
 framer-tests:
 	bash tests/framer/run.sh
@@ -78,6 +78,7 @@ long:
 	JOBS=6 bash tests/framer/run.sh planted
 	bash tests/host_counters/run.sh planted
 	bash tests/top_faults/run.sh all
+	bash tests/queue_review/run.sh
 	bash tests/top_eth/run.sh short
 
 ooc:
