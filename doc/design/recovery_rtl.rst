@@ -181,7 +181,7 @@ Verification
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
 - The directed cases do not reach the history bypass of the first stage, and a copy without it passes all of them. A probe with frame 1045 of ``probe-instant-hit`` leaving the first stage in the cycle of its own instant, and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL and stops the copy at a ``trk_residual`` mismatch. The probe is not among the directed cases yet.
 - A bring-up bench passed on the RTL with the input stages. It has since been dropped, because the directed cases cover its checks.
-- The full fade passes on the RTL with the input stages and the keep bound (e06d114): both runs of 1,125 million cycles match the model in every cycle and meet every bar (run record "Full fade co-simulation with the keep bound, 2026-12-21").
+- The full fade passes on the RTL with the history read a stage early (e092659): both runs of 1,125 million cycles match the model in every cycle and meet every bar, with every report line as for the keep bound before it (run record "Full fade co-simulation with the history read a stage early, 2026-12-21").
 
 Known limits
 ------------

@@ -64,7 +64,7 @@ Seed   grade 8, before    grade 8, after     grade 7, before    grade 7, after
 3      114.1 MHz          126.3 MHz          89.7 MHz           104.3 MHz
 =====  =================  =================  =================  =================
 
-The change costs 65 flip-flops and 27 LUT4. Grade 7 now clears the aim on every seed. The worst paths lie in the buffers' read and write addresses and in the engine's issue, and routing takes more than three quarters of each.
+The change costs 65 flip-flops and 27 LUT4. Grade 7 now clears the aim on every seed. The short co-simulation and the full fade (2 x 1,125 million cycles) match the model in every cycle, and every line of the fade's report is as before the change. The worst paths lie in the buffers' read and write addresses and in the engine's issue, and routing takes more than three quarters of each.
 
 The directed cases do not reach the new bypass, and a copy of the RTL without it passes all of them. A probe in which frame 1045 of the stream of ``probe-instant-hit`` leaves the first stage in the cycle of its own instant (arrival one cycle later than in that case), and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL. Without the bypass it stops at the first frame with ``trk_residual`` 210,936 against the model's -89,064. The probe is not yet among the directed cases.
 
