@@ -5,7 +5,7 @@ Downpour is one image for an LFE5U-85F in CABGA381 that sits between our modem c
 
 This note fixes every number and rule that verification needs. Where it departs from the agreed plan, the departure and its reason are stated in place. Figures of external parts that we do not control are marked as assumptions and collected in the last section.
 
-Each unit has its own note for the exact behavior of its implementation, such as pipeline timing, counters and reset behavior: Pins, clocks and resets; Modem link; Circuit path; Circuit path and modem link: counters, output register and far restart; Recovery channel RTL; Host unit; Host counter bank; Line framers; Ethernet MACs and MDIO; Queue unit; SDRAM controller and interface. The note Frame tracker loop delay gives a fault of the tracker's rule found at the top level, and the change proposed for it. Two notes give protocols as model-checked: Profile handshake and Queue pointer pipeline. The note Recovery model and fade scenario gives the model's readings of this one and the measurements of the fade. The register map is in the note Downpour TDM interface.
+Each unit has its own note for the exact behavior of its implementation, such as pipeline timing, counters and reset behavior: Pins, clocks and resets; Modem link; Circuit path; Circuit path and modem link: counters, output register and far restart; Recovery channel RTL; Host unit; Host counter bank; Line framers; Ethernet MACs and MDIO; Queue unit; SDRAM controller and interface. The note Recovery channel changes gives the reasons and figures of the tracker's keep bound and the mode hold. The note Frame tracker loop delay gives a fault of the tracker's rule found at the top level, and the change proposed for it. Two notes give protocols as model-checked: Profile handshake and Queue pointer pipeline. The note Recovery model and fade scenario gives the model's readings of this one and the measurements of the fade. The register map is in the note Downpour TDM interface.
 
 Clocks and time base
 --------------------

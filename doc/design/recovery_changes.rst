@@ -1,7 +1,7 @@
 Recovery channel changes
 ========================
 
-These notes give two rule changes of the recovery channel as specification text, with the reasons and the figures that support them, and a timing proposal for grade 7 that has not been built. The model, the RTL and the testbenches follow the first rule already. The second needs no change in the recovery channel.
+These notes give two rule changes of the recovery channel, now in the specification, with the reasons and the figures that support them, and the grade 7 timing change of the tracker's history read. The model, the RTL and the testbenches follow the first rule already. The second needs no change in the recovery channel.
 
 Known switch at the anchor
 --------------------------
