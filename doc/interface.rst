@@ -105,7 +105,7 @@ Circuits
 Address            Name                   Access  Reset  Fields
 =================  =====================  ======  =====  ===============================================================
 0x0100 + ``c``     ``CIRCUIT_CONFIG``     RW      0x5    [0] enable, [1] mode (0 E1, 1 DS1), [2] CRC-4 multiframe for E1, ESF for DS1 (0 gives basic frame or SF)
-0x0120 + ``c``     ``CIRCUIT_STATUS``     RO      0x100  line monitor [0] ingress LOS, [1] loss of frame, [2] AIS received, [3] RAI or yellow, [4] multiframe aligned; [8] sending AIS, [9] tracking gear, [10] egress alarm, [11] mode hold
+0x0120 + ``c``     ``CIRCUIT_STATUS``     RO      0x103  line monitor [0] ingress LOS, [1] loss of frame, [2] AIS received, [3] RAI or yellow, [4] multiframe aligned; [8] sending AIS, [9] tracking gear, [10] egress alarm, [11] mode hold
 0x0140 + ``c``     ``CIRCUIT_FREQ``       RO      E1     ``F`` of the circuit's NCO
 0x0160 + ``c``     ``CIRCUIT_ERROR``      RO      0      ``e`` of the last pass (1/256 bit, signed)
 0x0180 + ``c``     ``CIRCUIT_EGRESS``     RO      0x2    egress monitor [0] LOS, [1] loss of frame, [2] AIS, [3] RAI or yellow, [4] multiframe aligned
