@@ -16,14 +16,21 @@ make test
 | `pincheck` | the pin-plan check against the Trellis database, and its bad plans |
 | `smoke` | a short four-state Icarus run of the top level with our ECP5 cell models |
 | `model-test` | unit checks of the bit-exact recovery model, its planted-fault scenarios and the short fade |
-| `units` | testbenches of the crossing FIFO, link, line ingress, mapper and demapper, and the testbench models' self-checks |
+| `units` | testbenches of the crossing FIFO, link, codec, line ingress, mapper and demapper, the circuit loop, and the testbench models' self-checks |
 | `recovery` | the recovery channel's RTL against the model in every cycle: the short fade and the directed cases |
-| `host` | SPI, register bank and profile handshake testbenches, with the Murphi counterexamples replayed |
-| `top` | two complete images back to back through the modem and radio model, at the pins |
+| `host` | SPI, register bank and profile handshake testbenches with the Murphi counterexamples replayed, and the counter bank tests |
+| `top` | two complete images back to back through the modem and radio model, at the pins: the short case, a far core reset and a run list that differs at the far end |
 | `synth` | Yosys `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only` |
-| `mutants` | every planted fault of `tests/mutants.tsv`, each of which its check must catch |
+| `mutants` | every planted fault of `tests/mutants.tsv`, the unit benches' planted faults and the SDRAM, queue and MAC benches' planted faults, each of which its check must catch |
+| `sdram-tests` | the SDRAM part model's self-test and the SDRAM controller testbench |
+| `queue-tests` | the queue unit testbench with the Murphi counterexamples replayed, the queue bring-up bench and the design review's queue tests within the design's reset tree |
+| `framer-tests` | the sixteen-lane framer bench on framed E1 and DS1 lines |
+| `eth-tests` | the MAC testbench with RGMII PHY models, and the Ethernet core bench (both MACs, queue unit, SDRAM controller and our SDRAM part model with the budget's pad and board delays, looped through its own mapper stream) |
+| `top-eth` | two complete images at the pins with RGMII PHY models and SDRAM part models: frames of both ports delivered bit-exact and in order, and the design's counters over SPI equal to the offered frames |
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 hours), `make long` (the long two-image case and the host's planted faults), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, about 30 minutes). `make results` runs all of them from the committed files. The build folder is `build/`.
+A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
+
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short case, all the queue review cases, the host's and the framers' planted faults), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, about an hour), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
@@ -31,58 +38,76 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 | Document | Contents |
 |---|---|
-| Downpour TDM specification (`doc/specification.rst`) | every number and rule of the design: profile ladder, radio frame, link, handshake, tracker, buffers, NCOs, filter engine, framers, Ethernet admission, resets, budgets, assumptions |
+| Downpour TDM specification (`doc/specification.rst`) | every number and rule of the design: profile ladder, radio frame, link, handshake, tracker, buffers, NCOs, filter engine, framers, Ethernet path, resets, budgets, assumptions |
 | Downpour TDM interface (`doc/interface.rst`) | pins, SPI frame, register map, counters, interrupts, requests that meet |
 | Design review (`doc/design_review.rst`) | every finding with its severity, fix and covering test |
-| Unit notes (`doc/design/`) | pins, clocks and resets; modem link; circuit path; recovery channel RTL; host unit; the profile handshake and queue pointer pipeline as model-checked; the recovery model and fade scenario |
-| Test plans (`doc/verification/`) | recovery co-simulation, circuit path and top level, host unit |
+| Unit notes (`doc/design/`) | pins, clocks and resets; modem link; circuit path with its counters and far restart; recovery channel RTL; host unit and its counter bank; line framers; Ethernet MACs and MDIO; queue unit; SDRAM controller and interface; the profile handshake and queue pointer pipeline as model-checked; the recovery model and fade scenario; recovery channel changes; frame tracker loop delay |
+| Test plans (`doc/verification/`) | recovery co-simulation, circuit path and top level, host unit, framers and counter bank, Ethernet path, line coverage |
 | Run records (`runs/`) | every run that decided something, with report excerpts and placement pictures |
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all ten stages) passed with an empty HOME on commit 7a6ba5b in 9 min 34 s.
+Figures below name the commit or run record they come from. CI (`make test`, all fifteen stages) passed with an empty HOME on commit 681ab6f in 16 min 24 s; the commits after it change documents, the list of known misses and the long targets only.
 
 **Met**
 
-- The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria, classification and admission, what each domain's reset does, and the budgets, with assumed figures marked.
-- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, and each old or simplified rule gives its counterexample, which the host testbench replays (`make model`, 14 runs in about 3 minutes).
-- The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step (1 ms latency rise and fall included), and slip-free service 2.80 ms after the link returns (model record of commit 2dfe485).
-- The recovery channel RTL matches the model in every cycle of the short fade and of 30 directed cases (`make -C tests/recovery short`). The full fade was co-simulated three times, 1,125 million cycles each with no mismatch and every bar met, the last at commit 846ff7a with the input stages (90 minutes; fade record). Line coverage of `rtl/recovery` is 98.3% from the short run (commit 4e50f72) and 95.2% from the full fade (cf2a26b).
-- Two complete images at the pins, 25 MHz references 100 ppm apart, run through profile steps up and down and a link loss with no slip, bit error or alarm on any of the 32 circuits after acquisition, and service returns within 3.5 ms of the link's return (`bash tests/run.sh top`).
-- The unit testbenches of the crossing FIFO, link, line ingress, mapper and demapper (8 of 8), the host testbenches (38 of 38), and every planted fault (3 of `tests/mutants.tsv`, 5 unit-bench faults, 17 host faults) pass.
+- The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria, classification, the receive FIFO class drop and admission, the SDRAM slot layout, what each domain's reset does, and the budgets, with assumed figures marked.
+- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, and each old or simplified rule gives its counterexample, which the host and queue testbenches replay (`make model`).
+- The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114 with the tracker's keep bound and again at e092659 (2 x 1,125 million cycles each, no mismatch; fade records). 
+- A mode written to an enabled circuit is taken, and the device holds the circuit out of its loop for 25 frame ticks (3.000 to 3.125 ms): the model scenario settles within 0.211 ppm with the integrator at 17.8 ppm, and winds up to 370.6 ppm without the hold (model record of 4cbaf6b); the directed co-simulation case matches the model in every cycle.
+- Sixteen E1/DS1 framers monitor every line input and egress stream: E1 FAS/NFAS, CRC-4 multiframe, E-bits, RAI, AIS and LOS, DS1 ESF with CRC-6 and SF, yellow, AIS and LOS. The framer bench raises and clears every alarm on sixteen lanes against a sink framer written from the criteria, with times and counts as planted, and catches 16 of 16 planted faults (framer test plan). The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip from either image's framers or the sinks after acquisition through four steps at each end (framer test plan, `tests/framer/run.sh top`). Directed cases through the images raise and clear line faults with their times, counters, events and interrupt checked, and E1 loss of frame by FAS errors and E1 AIS and RAI pass (framer test plan, `tests/top_faults/run.sh`).
+- The host counters are in block RAM, fed by increments on seven streams, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The host unit fell from 8,178 to 4,977 LUT4 out of context (host run record).
+- The register map takes ten profiles without overlap (`PROFILE_BYTES` moved to 0x0040), and has the Ethernet, MDIO, PHY, queue, egress and circuit-event registers and the link, restart, container and fill counters per circuit.
+- The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification by PCP, DSCP or port default through host maps, the receive FIFO's class drop (DR-1), store-and-forward transmit and a clause 22 MDIO master. The MAC testbench passes 8 of 8 tests and catches its planted faults (Ethernet test plan).
+- The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10: class 0 refused at its threshold while class 7 is admitted), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end; its testbench with the real SDRAM controller and our part model passes 8 of 8, including the three counterexample replays and a `mem_clk` reset in mid-traffic with every lost frame counted (DR-9).
+- The SDRAM controller runs the power-up sequence, refresh, one row per slot with bursts of eight and the next row opened during the current bursts, and lets reads pass queued writes. Our SDRAM part model checks tRCD, tRP, tRAS, tRC, tWR, tRRD, tMRD, the refresh interval, CAS latency, bank state and data cycles, and each check fires on its own planted fault. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan). The SDRAM interface budget sets the clock phase at 187.5 degrees from assumed figures (SDRAM note).
+- Two complete images at the pins pass the short case with profile steps up and down and a link loss, and the run-list mismatch case (DR-7: mismatch alarmed at both ends, steps refused, no bit error). Frames reach the recovery channel at least 195 cycles apart in both benches.
+- Line coverage from the CI testbenches: 97.2% of the 4,096 measured lines of `rtl/` at commit 969b86d (every unit at 91.9% or more, `make coverage`, 48 minutes), against the release's 90%, with every uncovered line read and listed (coverage record).
 - The whole design synthesizes and packs for the LFE5U-85F CABGA381 in CI, and every pin has its site and I/O standard, checked against the Trellis database.
-- The whole design places and routes on grade 8 and meets every clock on seeds 2 and 3 (`core_clk` 83.5 and 76.2 MHz against 75 MHz) at commit e1b6422, with 30,561 logic cells, 82 block RAMs and 166 I/O cells, and the bitstream packs (place-and-route record of e1b6422). Each unit was timed out of context first, a third above its clock on grade 8.
+- The whole design, with the framers, MACs, queue unit and SDRAM controller, places and routes on grade 8: seed 4 at ff61a73 meets every clock (`core_clk` 77.8 MHz against 75, `mem_clk` 106.7, the receive clocks 165.1 and 163.0, `eth_tx_clk` 170.7), with 45,619 logic cells, 102 block RAMs and 166 I/O cells, and its bitstream packs (place-and-route record of ff61a73). Each new unit was timed out of context first, a third above its clock on grade 8 (framers 120.6 MHz, MACs 167 MHz on every clock, queue unit 109 MHz, SDRAM controller 157 to 170 MHz, host 111.4 MHz; run records in `runs/ooc/`).
+- The recovery channel meets its grade 7 aim out of context, 104.3 to 107.4 MHz on three seeds against 100 MHz, with the tracker's history read a stage early (e092659), and the full fade co-simulated on that commit matches the model in every cycle with every bar met (fade record of e092659).
 
 **Open**
 
-- The E1/DS1 framers, the gigabit MACs, the classifier, queues and SDRAM controller are not built. Their pins carry real I/O cells with inputs registered and outputs held safe, and their registers exist with reset values.
-- Grade 7 is not closed: the recovery channel reaches 94.3 to 103.4 MHz out of context against its 100 MHz target, and the whole design has not been placed on grade 7.
+- Ethernet at the top level: the two-image smoke case passes (frames of both ports bit-exact and in order, counters equal; Ethernet test plan), but the case with both ports at line rate and a class mix through the fade of all eight profiles, a link loss and a reset of each Ethernet domain has not been run to its end, and the full-length Verilator run of SDRAM and radio throughput has not been made.
+- Directed line fault cases through the images (`make long`, about an hour): E1 framing errors and E1 AIS and RAI pass; E1 LOS after a stopped clock, DS1 AIS, DS1 LOS and the E1 and DS1 CRC cases are listed misses; ESF yellow, SF, E1 basic frame and the 915-of-1,000 rule are not covered at the top level, and the bench forces `second_tick` inside the images.
+- The tracker's loop delay (DR-32): the far reset cases fail, and the proposed change to the residual is not in the specification, the model or the RTL.
+- Grade 7 is not closed: the whole design has not been placed on grade 7, and the mapper (102.5 MHz) and demapper (105.5 MHz) have little margin out of context.
+- The release bar on grade 8 is not met: the committed seed (seed 1) missed `core_clk` by 0.5 MHz at ff61a73 and met every clock at f7c34ea, and the static placer fails to converge on some seeds. The worst paths now end in the queue unit's counter sums; registering their inputs is the next fix.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
-- Release items not done: the smoke test on the synthesized netlist, I/O timing budgets and hold analysis. The routed delays of the clock crossings are read only as the worst path of each pair of domains (3.36 ns at most, below one period of the faster clock), not crossing by crossing.
+- Release items not done: the smoke test on the synthesized netlist, I/O timing checked against the budgets, and hold analysis.
 
 ## Known issues
 
 Each line gives the issue and its cause.
 
-- The host unit takes about 8,200 LUTs out of context (4,160 in the whole design, where tied-off counters drop out) against the customer's 2,600. The 169 counter snapshot copies and 64 per-circuit registers sit in flip-flops behind a 240-to-1 read multiplexer. One attempt so far; moving the copies into block RAM needs the counters as event inputs.
-- The modem link takes about 2,800 LUTs in the whole design by instance name against 2,400 (2,392 out of context).
-- The recovery channel uses 65 block RAMs against the customer's 64, because the read-count history needs one.
-- Grade 8 place and route at e1b6422: seed 4 misses `core_clk` by 0.9 MHz (74.1 MHz), and the static placer diverged on seed 1, the committed seed, so the release bar (the committed seed and one other) is not met. The worst path of every seed runs from the link receiver's frame FIFO, whose block RAM output is not registered (4.26 ns), into the demapper's header CRC; registering it is the next fix.
-- Grade 7: the tracker's history read and residual in its second input stage limit the recovery channel (94.3, 97.3 and 103.4 MHz on three seeds). The mapper (102.5 MHz) and demapper (105.5 MHz) have little margin, and the link transmitter's word clock has 7%.
-- nextpnr 0.11.1 gives no hold analysis for ECP5, so hold is not checked. The asynchronous reset crossings show as unconstrained paths in its report, and the routed delays of the Gray pointers and handshakes have not been read out.
-- No I/O timing is checked. The SDRAM clock phase (270 degrees) is provisional, and the RGMII and modem receive delays rest on assumptions.
-- `ref_clk` is on G2 (PCLKT6_1) instead of the plan's P3, which the database gives as a PLL input only. PLL A takes its reference over general routing, because nextpnr left the reference unrouted through a DCCA without an error; `flow/route_check.py` now fails such a route. Its jitter is not characterized.
-- With ten profiles, `LIST_CRC` 8 and 9 (0x0030, 0x0031) fall on `PROFILE_BYTES` 0 and 1, so the ten-profile map must move one range.
-- The host must keep a circuit disabled for 3 ms around a change of its mode, or the loop winds up to several hundred ppm. The device does not enforce it.
-- A far end that restarts is found by a jump of its frame counter, so a restart before the far count has passed about frame 32 (4 ms) is not found. The demapper's restart count has no register yet.
-- After a backward restart the tracker keeps an old known switch at the anchor (`n` - `S` < 32 holds for a far-behind count), so the far end's next announcements are ignored until the new count passes the old switch frame. Keeping `S` only within 32 frames on both sides would fix it; the rule is not changed yet.
-- The RTL assumes frames at least three cycles apart, which the specification guarantees (195) but nothing checks.
+- Listed misses (`tests/known_misses.txt`): `top_far_reset` and `core_far_reset` lose frame a second time 25 ms after a far core reset. The tracker takes each residual against an instant written about ten frames earlier, so its fast gear is unstable (largest root 1.012 to 1.019) and an anchor that keeps a period 1.8 ticks or more off swings into sixteen outliers. A link or clock loss 4 to 19 ms after an acquisition without a step would do the same. The residual against the current timeline passes both cases in an RTL trial; the model, co-simulation and fade have not been run with it (note Frame tracker loop delay).
+- Listed miss `link_loop`: one inverted bit on a lane gives five 8b/10b disparity errors where the bench allows one to three. Frames and data are unaffected; the cause in the receiver's disparity tracking is not found.
+- Listed misses `top_faults/e1_los`, `top_faults/ds1_ais`, `top_faults/ds1_los`, `top_faults/e1_errors` and `top_faults/ds1_errors`: after a stopped line clock returns the E1 monitor has not realigned 3.2 ms after LOS clears; after AIS the DS1 monitor takes a false phase and counts four framing errors against the sinks' two; three framing errors are counted across DS1 LOS; and the far sink sees three times the planted payload errors in the CRC cases. Only the false phase has a known cause.
+- Listed misses `queue_review/reset_write_core_alone` and `queue_review/ready`: with `core_clk` reset and `mem_clk` left running during an SDRAM write, the controller takes words from the emptied write-data FIFO. The top level resets `mem_clk` with every `core_clk` reset, so the case is outside the design's reset tree; these runs and `reset_read_core_alone`, whose outcome moves with the reset's cycle, run with `make long`, not in CI.
+- The host unit takes 4,977 LUT4 out of context (4,735 in the whole design) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller takes about 5,500 LUT4 in the whole design against 4,800, most of it the delineator (2,057 out of context) and the counter sums. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The prefetch credit is counted in frames, so at profile 0 with 2,000-byte class 0 writes beside small class 7 frames 29% of the Ethernet bytes are still idles while frames are queued (queue note).
+- DS1 framing: the shared parallel search serves one hunting monitor at a time, so a waiting monitor falls back to its own search (up to 1.9 s for ESF on random payload); payload that imitates the framing pattern gives false ESF alignments, which are lost within a few framing bits and can raise a service fault on a clean egress line once the monitor is armed. E1 realignment lags the sink's by 2 to 10 frames on random payload.
+- The event collectors keep one pending flag per input, and their rate argument leaves out the time an input waits for its channel, so a burst of bad control words during link error reports can merge several events into one count (DR-29, open).
+- A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
+- GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
+- SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
+- The SDRAM clock phase, the controller's read delay and the RGMII capture rest on assumed I/O, board and part figures; nextpnr does not time I/O. The SDRAM part figures are those typical of an 8M x 32 part and were not read from its data sheet here.
+- Grade 8 place and route: `core_clk` margins are thin (76.0 MHz on seed 1 at f7c34ea, 74.5 on seed 1 and 77.8 on seed 4 at ff61a73), routing ran past an hour on two seeds under load, and the static placer fails to converge on some seeds with a block RAM overlap that stays at 15.7 to 19.6%; `flow/pnr.sh` stops such a seed at 2,000 iterations and reports it. The queue unit's counter sums take the admission result and the host's `count_ready` in the cycle of their adders (12.9 and 13.4 ns on the worst paths).
+- Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
+- nextpnr 0.11.1 gives no hold analysis for ECP5, so hold is not checked. The asynchronous reset crossings show as unconstrained paths in its report, and the routed delays are read per pair of domains, not crossing by crossing.
+- `ref_clk` is on G2 (PCLKT6_1) instead of the plan's P3, which the database gives as a PLL input only. PLL A takes its reference over general routing; its jitter is not characterized.
+- A far end that restarts before its count passes about frame 32 is not found. The tracker's keep bound acts only at the anchor, so an announcement taken in hunt after a far restart is compared with the old switch and ignored until the next announcing header.
 - Control words: one message is in flight at a time, so a modem that never acknowledges blocks the next one. The duplicate filter keeps only the last sequence number, so a modem restart can drop one message.
 - What the modem does after 16 or more bad headers on the link during a countdown is not specified; the design assumes it sees at least one good announcing header.
-- The link receiver's 8b/10b error counters are in its own clock domain and are not in the host counters. The demapper gives container errors and fill events as totals, not per circuit.
-- The Murphi handshake model is cut to two profiles (three did not finish in 26 minutes), checks liveness only without link loss, models frame numbers as distances (no counter wrap) and delivers control words and headers without delay. The run-list model covers one direction and one list; the queue model moves whole frames and takes a memory reset as one step.
-- The model's phase moves are resolved to one clock cycle (0.027 UI at E1), and steps within 10 ms of a link loss are left out of the phase bar. The fade scenarios ran at a +100 ppm far reference only. No scenario scripts a lost switch frame or a switch announced by a single good header.
-- The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and checks `RUN` only as a difference between containers.
+- The Murphi handshake model is cut to two profiles, checks liveness only without link loss, models frame numbers as distances and delivers control words and headers without delay. The run-list model covers one direction and one list. The queue model moves whole frames, takes a memory reset as one step and assumes in-order execution of commands, which the controller's reads ahead of writes no longer follow (argued in the SDRAM note, model not rerun).
+- The model's phase moves are resolved to one clock cycle (0.027 UI at E1), and steps within 10 ms of a link loss are left out of the phase bar. The fade scenarios ran at a +100 ppm far reference only.
+- The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and reaches the recovery channel by instance name.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
+- Line coverage was measured at 969b86d, before the Ethernet core and two-image Ethernet benches joined CI, so the Ethernet frame path counts only from the unit benches there. Verilator 5.046 gives no hit to many lines inside function bodies.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists and cannot check that `ref_clk` reaches a PLL.
-- The out-of-context scripts of the units (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
+- The out-of-context scripts (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, the two-image benches repeat their board wiring, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
+- The delineator hands a radio frame's Ethernet bytes to the transmit FIFOs at up to a word a cycle, so three long frames for one port in one radio frame can leave less than the 2,000 bytes a frame needs, and the third is dropped and counted at the transmit FIFO (one frame a direction in the two-image smoke case). Pacing the delineator's writes or a larger transmit FIFO would avoid it.
+- `rings_ready` (`SYSTEM_STATUS` bit 3) rises about 1 us after reset, while the SDRAM's 200 us power-up still runs, so frames offered in that window back up and are refused by class.
+- The SDRAM, queue and queue review benches run the SDRAM clock at 270 degrees on bare pins; only the Ethernet core and two-image benches run the shipped 187.5 degrees with the budget's pad and board delays. The simulation cells have no setup or hold, so the simulated margins are not timing margins.
