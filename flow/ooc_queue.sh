@@ -9,7 +9,7 @@ out=$root/build/queue/ooc
 mkdir -p "$out"
 rm -f "$out"/*.speed"$speed".json "$out"/*.stat.txt "$out"/lint.rc
 
-files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv"
+files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv $root/rtl/common/stream_register.sv"
 for name in queue_pkg queue_counters prefetch_fifo gfp_encapsulator gfp_delineator queue_manager queue_unit; do
     files="$files $root/rtl/queue/$name.sv"
 done

@@ -16,7 +16,7 @@ sdram_controller)
     ;;
 ethernet_core)
     files="$root/rtl/common/downpour_pkg.sv $root/rtl/eth/eth_pkg.sv $root/rtl/queue/queue_pkg.sv"
-    for name in common/sync_bits common/toggle_sync common/async_fifo eth/frame_fifo eth/mac_receiver \
+    for name in common/sync_bits common/toggle_sync common/async_fifo common/stream_register eth/frame_fifo eth/mac_receiver \
         eth/mac_transmitter eth/mdio_master queue/gfp_delineator queue/gfp_encapsulator queue/prefetch_fifo \
         queue/queue_counters queue/queue_manager queue/queue_unit queue/sdram_controller host/counter_merge \
         top/ethernet_core; do

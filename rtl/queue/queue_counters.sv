@@ -17,6 +17,21 @@ module queue_counters #(
   localparam int SOURCES = PULSES + AMOUNTS;
   localparam int POINTER = $clog2(SOURCES);
 
+  // INPUT REGISTERS
+  // The events are taken a cycle late, so the admission result never reaches the adders in
+  // the cycle it is decided.
+  logic [PULSES-1:0]        pulse_held;
+  logic [AMOUNTS-1:0][15:0] amount_held;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      pulse_held <= '0;
+      amount_held <= '0;
+    end else begin
+      pulse_held <= pulse;
+      amount_held <= amount;
+    end
+
   // PENDING SUMS
   // The scan visits one source a cycle while the stream is free, so a source waits at most
   // SOURCES free cycles and a pulse sum of 8 bits cannot overflow. A sum restarts from the
@@ -53,11 +68,11 @@ module queue_counters #(
       count_valid <= 1'b0;
     end else begin
       for (int i = 0; i < PULSES; i++)
-        if (serve & POINTER'(i) == pointer) pulse_pending[i] <= 8'(pulse[i]);
-        else pulse_pending[i] <= pulse_pending[i] + 8'(pulse[i]);
+        if (serve & POINTER'(i) == pointer) pulse_pending[i] <= 8'(pulse_held[i]);
+        else pulse_pending[i] <= pulse_pending[i] + 8'(pulse_held[i]);
       for (int i = 0; i < AMOUNTS; i++)
-        if (serve & POINTER'(PULSES + i) == pointer) amount_pending[i] <= amount[i];
-        else amount_pending[i] <= amount_pending[i] + amount[i];
+        if (serve & POINTER'(PULSES + i) == pointer) amount_pending[i] <= amount_held[i];
+        else amount_pending[i] <= amount_pending[i] + amount_held[i];
 
       if (free) pointer <= pointer == POINTER'(SOURCES - 1) ? '0 : pointer + 1'b1;
       if (serve) count_valid <= 1'b1;

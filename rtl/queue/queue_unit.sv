@@ -157,9 +157,20 @@ module queue_unit
       amounts[c] = lost_valid ? 16'(lost_frames[c]) : 16'(damaged && damaged_class == 3'(c));
   end
 
+  logic        sum_valid, sum_ready;
+  logic [8:0]  sum_index;
+  logic [15:0] sum_amount;
+
   queue_counters #(.PULSES(22), .AMOUNTS(8), .INDEX(counter_index())) counters (
     .clk(core_clk), .rst(core_rst), .pulse(pulses), .amount(amounts),
-    .count_valid, .count_ready, .count_index, .count_amount
+    .count_valid(sum_valid), .count_ready(sum_ready), .count_index(sum_index), .count_amount(sum_amount)
+  );
+
+  // The slice keeps the host's grant out of the sums' cycle.
+  stream_register #(.WIDTH(25)) count_slice (
+    .clk(core_clk), .rst(core_rst),
+    .in_valid(sum_valid), .in_ready(sum_ready), .in_data({sum_index, sum_amount}),
+    .out_valid(count_valid), .out_ready(count_ready), .out_data({count_index, count_amount})
   );
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -11,7 +11,7 @@ results=$build/results.txt
 : > "$results"
 start=$SECONDS
 
-rtl=(rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/host/counter_merge.sv rtl/queue/queue_pkg.sv
+rtl=(rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/common/stream_register.sv rtl/host/counter_merge.sv rtl/queue/queue_pkg.sv
      $(ls rtl/queue/*.sv | grep -v queue_pkg) rtl/top/sdram_pads.sv)
 bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
        "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/sdram/sdram_board.sv

@@ -6,7 +6,7 @@ out=${QUEUE_OUT:-$root/build/queue/bringup}
 rtl=${QUEUE_RTL:-$root/rtl/queue}
 mkdir -p "$out"
 
-files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv"
+files="$root/rtl/common/sync_bits.sv $root/rtl/common/async_fifo.sv $root/rtl/common/stream_register.sv"
 for name in queue_pkg queue_counters prefetch_fifo gfp_encapsulator gfp_delineator queue_manager queue_unit; do
     files="$files $rtl/$name.sv"
 done

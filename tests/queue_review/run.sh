@@ -21,7 +21,7 @@ results=$build/results.txt
 start=$SECONDS
 
 library=$(yosys-config --datdir)/ecp5
-rtl=(common/sync_bits.sv common/async_fifo.sv host/counter_merge.sv queue/queue_pkg.sv queue/prefetch_fifo.sv
+rtl=(common/sync_bits.sv common/async_fifo.sv common/stream_register.sv host/counter_merge.sv queue/queue_pkg.sv queue/prefetch_fifo.sv
      queue/gfp_encapsulator.sv queue/gfp_delineator.sv queue/queue_counters.sv queue/queue_manager.sv
      queue/queue_unit.sv queue/sdram_controller.sv top/sdram_pads.sv top/reset_sync.sv)
 bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
