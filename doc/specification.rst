@@ -423,7 +423,9 @@ Each port is a 1000 Mb/s full-duplex MAC over RGMII. Classification happens in i
 
 Each receive FIFO holds 8 KB in four block RAMs and delivers only whole good frames to ``core_clk``. A frame of class 7 is kept only if the FIFO has at least 2,004 bytes free, and a frame of a lower class ``c`` only if it has at least 4,008 + 192 x (6 - ``c``) bytes free, counted from the frame's first byte, and a frame that fails its test is dropped whole and counted by class. The test is made as soon as the class is known, at the 18th byte at the latest. The reader takes 75 million words a second against at most 31.25 million from the line, so while it keeps up the FIFO holds at most the previous frame at a test and no class is refused. The frame the reader is still draining never causes a refusal, and a 2,000-byte class 7 frame (2,004 bytes with its descriptor) always finds room behind frames of lower classes. When the write path toward the SDRAM backs up, the lowest classes are refused first and class 7 keeps the last 2,004 bytes. The drop thereby sheds what the SDRAM cannot write (see Budgets).
 
-The SDRAM (8M x 32, 32 MB) holds eight rings of 4 MB, one per class. A frame of class ``c`` is admitted when its ring has room and the total occupancy plus the frame does not exceed the class threshold ``Q``\ :sub:`c`. The reset values are ``Q``\ :sub:`c` = 16 MB + ``c`` x 2 MB for classes 0 to 6 and 32 MB for class 7. A ring holds at most 4 MB, so classes 0 to 5 together never pass 24 MB and classes 6 and 7 always find their whole rings. With 30 MB for class 7, a full class 6 ring would leave class 7 only 2 MB. A refused frame is dropped and counted by class. An admitted frame is never discarded afterwards, except when a ``mem_clk`` reset declares the rings lost. The scheduler serves the rings in strict priority, class 7 first, and feeds the mapper's Ethernet bytes through a prefetch FIFO of two frames (4,000 bytes) in GFP-F framing. At the far end the delineator checks each frame's FCS, drops and counts a frame that fails, and sends the others without their FCS to the port's transmit FIFO (4 KB per port). The transmitter sends each frame whole, with preamble, SFD, a new FCS and at least 12 bytes of gap.
+The SDRAM (8M x 32, 32 MB) holds eight rings of 4 MB, one per class. A frame of class ``c`` is admitted when its ring has room and the total occupancy plus the frame does not exceed the class threshold ``Q``\ :sub:`c`. The reset values are ``Q``\ :sub:`c` = 16 MB + ``c`` x 2 MB for classes 0 to 6 and 32 MB for class 7. A ring holds at most 4 MB, so classes 0 to 5 together never pass 24 MB and classes 6 and 7 always find their whole rings. With 30 MB for class 7, a full class 6 ring would leave class 7 only 2 MB. A refused frame is dropped and counted by class. An admitted frame is never discarded afterwards, except when a ``mem_clk`` reset declares the rings lost. The scheduler serves the rings in strict priority, class 7 first, and feeds the mapper's Ethernet bytes through a prefetch FIFO of two frames (4,000 bytes) in GFP-F framing. At the far end the delineator checks each frame's FCS, drops and counts a frame that fails, and sends the others without their FCS to the port's transmit FIFO (8 KB per port). The transmitter sends each frame whole, with preamble, SFD, a new FCS and at least 12 bytes of gap.
+
+A transmit FIFO takes a frame when it has 2,000 bytes free at the frame's first word, so it drops only at an ``eth_tx_clk`` reset. The demapper hands over a radio frame's 7,216 Ethernet bytes in about 24 us, at up to a word a cycle, while the line takes 125 bytes a microsecond once a frame is complete. With every frame for one port, a frame of up to 1,518 bytes left over from the previous radio frame and one more in flight, a port's FIFO holds at most about 5,800 bytes, and it empties within 71 us, before the next radio frame. A FIFO of 4 KB would drop the third long frame of such a run, whatever its class.
 
 Ring ``c`` occupies 4 MB from byte address ``c`` x 4 MB, and slot ``s`` of it is one 2 KB row of the SDRAM: bank ``s`` mod 4, row ``c`` x 512 + ``s`` / 4. Word 0 of a slot holds the frame's length, class and port, and the frame follows from word 1, so a slot holds up to 2,044 bytes. Consecutive slots of a ring fall in different banks, which lets the controller open the next row while a burst runs.
 

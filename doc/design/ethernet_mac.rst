@@ -14,7 +14,7 @@ Unit                 Contents
 ``rgmii_pads``       DDR cells of one PHY (in ``rtl/top``)
 ===================  ======================================================================================================================================
 
-The receive FIFO holds 2,048 words of 32 bits in four DP16KD and the transmit FIFO 1,024 words of 35 bits in two, so both ports take 12 block RAMs. Each unit keeps a report FIFO of 16 entries in distributed RAM that carries its counter events into ``core_clk``.
+The receive FIFO holds 2,048 words of 32 bits in four DP16KD and the transmit FIFO 2,048 words of 35 bits in four, so both ports take 16 block RAMs, four more than the customer's estimate. The transmit FIFO must hold a radio frame's Ethernet bytes (specification, Ethernet path). Each unit keeps a report FIFO of 16 entries in distributed RAM that carries its counter events into ``core_clk``.
 
 Receiver
 --------

@@ -24,8 +24,8 @@ module mac_transmitter #(
 
   import eth_pkg::*;
 
-  localparam int DEPTH_WORDS_LOG2 = 10;
-  localparam logic [10:0] FRAME_WORDS = 11'd500;  // 2,000 bytes
+  localparam int DEPTH_WORDS_LOG2 = 11;
+  localparam logic [DEPTH_WORDS_LOG2:0] FRAME_WORDS = 500;  // 2,000 bytes
   localparam logic [10:0] MIN_BYTES = 11'd60;      // without the FCS
 
   // FIFO WRITE
