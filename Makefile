@@ -60,7 +60,7 @@ top-eth:
 	bash tests/top_eth/run.sh smoke
 
 # FULL-SIZE RUNS
-.PHONY: model fade long ooc pnr coverage results
+.PHONY: model fade long eth-long ooc pnr coverage results
 model:
 	$(MAKE) -C formal all
 
@@ -80,6 +80,9 @@ long:
 	bash tests/top_faults/run.sh all
 	bash tests/queue_review/run.sh
 	bash tests/top_eth/run.sh short
+
+eth-long:
+	bash tests/top_eth/run.sh long
 
 ooc:
 	flow/ooc_recovery.sh recovery_channel 8 1
@@ -103,4 +106,4 @@ pnr:
 coverage:
 	bash tests/coverage.sh
 
-results: model fade long ooc pnr coverage
+results: model fade long eth-long ooc pnr coverage

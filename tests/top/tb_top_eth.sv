@@ -160,6 +160,15 @@ module tb_top_eth;
     int bit_index = domain == "eth0_rx" ? 3 : domain == "eth1_rx" ? 4 : reset_bit(action, domain);
     if (bit_index < 0) return;
     resets_taken[e][bit_index]++;
+    // A frame on the wire is cut by an eth_tx_clk reset, and its PHY takes it without a failure.
+    if (bit_index == 2)
+      if (e == 0) begin
+        a_phy0.cuts_allowed = 1;
+        a_phy1.cuts_allowed = 1;
+      end else begin
+        b_phy0.cuts_allowed = 1;
+        b_phy1.cuts_allowed = 1;
+      end
     host_write(e, DOMAIN_RESET, 32'(1) << bit_index);
     #(10_000.0);
     host_write(e, DOMAIN_RESET, 32'h0);
@@ -187,6 +196,7 @@ module tb_top_eth;
       end
       "traffic": traffic_on[e] = address.atoi() != 0;
       "ethernet_verdict": ethernet_verdict();
+      "window": close_window(e, address == "" ? -1 : address.atoi());
       default: begin
         $display("script: unknown host action %s", action);
         script_errors++;
@@ -261,7 +271,10 @@ module tb_top_eth;
   always @(posedge a_txc[0]) while (a_phy0.received.size() != 0) take(1, 0, a_phy0.received.pop_front());
   always @(posedge a_txc[1]) while (a_phy1.received.size() != 0) take(1, 1, a_phy1.received.pop_front());
 
+  longint delivered_bytes [2];
+
   function automatic void take(int e, int port, bytes_t frame);
+    delivered_bytes[e] += frame.size();
     boards[e].deliver(port, maps.class_of(frame, port), frame);
   endfunction
 
@@ -299,8 +312,96 @@ module tb_top_eth;
   `PATH_PROBES(0, a_image)
   `PATH_PROBES(1, b_image)
 
+  // THROUGHPUT WINDOWS
+  // "host A window P" closes direction A's window, prints what it carried and opens the next one
+  // at profile P (none when P is left out). The mapper must take exactly the profile's Ethernet
+  // bytes in every radio frame of 9,375 core_clk cycles. The share of frame bytes is taken only
+  // in cycles in which the queues hold a frame.
+  localparam int ETHERNET_BYTES [8] = '{7216, 5656, 4092, 3312, 2532, 1748, 968, 188};
+  longint mapper_words [2][3];               // taken, taken while queued, frame words while queued
+
+  `define WINDOW_PROBES(e, image) \
+    always @(posedge image.core_clk) \
+      if (image.ethernet.eth_valid && image.ethernet.eth_ready) begin \
+        mapper_words[e][0]++; \
+        if (image.ethernet.total_slots != 0) begin \
+          mapper_words[e][1]++; \
+          if (image.ethernet.eth_data != 32'hB6AB31E0) mapper_words[e][2]++; \
+        end \
+      end
+
+  `WINDOW_PROBES(0, a_image)
+  `WINDOW_PROBES(1, b_image)
+
+  // Frame ticks of the mapper, the words taken up to each and the profile it builds
+  longint ticks [2], words_at_tick [2];
+  int tick_profile [2] = '{0, 0};
+  bit window_mixed [2];
+
+  `define TICK_PROBES(e, image) \
+    always @(posedge image.core_clk) \
+      if (image.core.map.frame_tick) begin \
+        ticks[e]++; \
+        words_at_tick[e] = mapper_words[e][0]; \
+        if (int'(image.core.map.cur_profile) != tick_profile[e]) \
+          $display("%0.3f ms: image %s builds profile %0d", $realtime / 1.0e6, e ? "B" : "A", image.core.map.cur_profile); \
+        tick_profile[e] = int'(image.core.map.cur_profile); \
+        if (windows[e].profile >= 0 && tick_profile[e] != windows[e].profile) window_mixed[e] = 1; \
+      end
+
+  `TICK_PROBES(0, a_image)
+  `TICK_PROBES(1, b_image)
+
+  typedef struct {
+    int profile;
+    realtime start;
+    longint ticks, tick_words, words [3], delivered, written, read, memory_edges;
+  } window_t;
+  window_t windows [2] = '{'{profile: -1, default: 0}, '{profile: -1, default: 0}};
+
+  function automatic window_t window_now(int e, int profile);
+    window_t now;
+    now.profile = profile;
+    now.start = $realtime;
+    now.ticks = ticks[e];
+    now.tick_words = words_at_tick[e];
+    now.words = mapper_words[e];
+    now.delivered = delivered_bytes[e];
+    now.written = e ? b_memory.words_written : a_memory.words_written;
+    now.read = e ? b_memory.words_read : a_memory.words_read;
+    now.memory_edges = e ? b_memory.edge_number : a_memory.edge_number;
+    return now;
+  endfunction
+
+  function automatic void close_window(int e, int next_profile);
+    window_t last = windows[e], now = window_now(e, next_profile);
+    if (last.profile >= 0) begin
+      real seconds = (now.start - last.start) * 1.0e-9;
+      real frames = real'(now.ticks - last.ticks);
+      real words = real'(now.tick_words - last.tick_words);
+      real expected = frames * ETHERNET_BYTES[last.profile] / 4.0;
+      real queued = real'(now.words[1] - last.words[1]);
+      real written = real'(now.written - last.written), read = real'(now.read - last.read);
+      $display("window %s profile %0d: %0.3f ms, %0.1f frames; mapper took %0.1f Ethernet bytes a frame (%0d), %0.1f%% of them frame bytes while queued (%0.0f words queued); %0.1f Mb/s delivered at the far PHYs; SDRAM %0.3f Gb/s written, %0.3f Gb/s read, data on %0.1f%% of its cycles",
+               e ? "B" : "A", last.profile, seconds * 1.0e3, frames, 4.0 * words / frames,
+               ETHERNET_BYTES[last.profile], queued == 0.0 ? 0.0 : 100.0 * (now.words[2] - last.words[2]) / queued,
+               queued, 8.0e-6 * (now.delivered - last.delivered) / seconds, 32.0e-9 * written / seconds,
+               32.0e-9 * read / seconds, 100.0 * (written + read) / (now.memory_edges - last.memory_edges));
+      if (window_mixed[e])
+        ethernet_fail($sformatf("window %s profile %0d: the mapper built another profile inside the window",
+                                e ? "B" : "A", last.profile));
+      if (frames < 1.0 || words < expected - ETHERNET_BYTES[last.profile] / 4.0 ||
+          words > expected + ETHERNET_BYTES[last.profile] / 4.0)
+        ethernet_fail($sformatf("window %s profile %0d: mapper took %0.0f words in %0.1f frames, %0.0f expected",
+                                e ? "B" : "A", last.profile, words, frames, expected));
+    end
+    windows[e] = now;
+    window_mixed[e] = 0;
+  endfunction
+
   task automatic ethernet_verdict();
     longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
+    longint cut_allowance;
     for (int e = 0; e < 2; e++)
       $display("image %s: %0d words out of the receive FIFOs, %0d non-idle words to the mapper, %0d from the demapper, %0d to the transmitters; rings ready %b, %0d slots in use",
                e ? "B" : "A", path_words[e][0], path_words[e][1], path_words[e][2], path_words[e][3],
@@ -346,6 +447,10 @@ module tb_top_eth;
         if (far_fcs != 0 || transmit_drops != 0)
           $display("%s port %0d: %0d far-end FCS errors, %0d transmit drops", direction, port, far_fcs,
                    transmit_drops);
+        // The transmit FIFO holds a radio frame's Ethernet bytes, so only a reset drops there.
+        if (transmit_drops != 0 && resets_taken[far][2] == 0)
+          ethernet_fail($sformatf("%s port %0d: %0d frames dropped at the far transmit FIFO without an eth_tx_clk reset",
+                                  direction, port, transmit_drops));
         $display("%s port %0d: %0d offered, %0d delivered, %0d lost; refused at the MAC %p, at admission %p",
                  direction, port, offered_good[e][port], delivered_total, skipped_total, refused_mac, refused_queue);
 
@@ -356,8 +461,12 @@ module tb_top_eth;
           ethernet_fail($sformatf("%s port %0d: %0d frames not delivered, %0d refused, %0d lost with the rings and %0d dropped at the far transmitter",
                                   direction, port, offered_good[e][port] - delivered_total,
                                   refused_mac.sum() + refused_queue.sum(), lost_rings.sum(), transmit_drops));
+        // Frames in a far transmit FIFO, the one on the wire among them, are lost to an
+        // eth_tx_clk reset there whatever their class, and counted with its drops.
+        cut_allowance = resets_taken[far][2] == 0 ? 0 : transmit_drops;
         for (int c = 6; c < 8; c++)
-          if (boards[e].skipped[port][c] + boards[e].pending(port, c) > refused_mac[c] + refused_queue[c] + lost_rings[c])
+          if (boards[e].skipped[port][c] + boards[e].pending(port, c) >
+              refused_mac[c] + refused_queue[c] + lost_rings[c] + cut_allowance)
             ethernet_fail($sformatf("%s port %0d: %0d frames of class %0d lost, %0d refused and %0d lost with the rings",
                                     direction, port, boards[e].skipped[port][c] + boards[e].pending(port, c), c,
                                     refused_mac[c] + refused_queue[c], lost_rings[c]));
