@@ -1,9 +1,9 @@
-# CI: make test. Full-size runs outside CI: make model, make fade, make long, make ooc, make pnr, make coverage, make results.
+# CI: make test. Full-size runs outside CI: make model, make fade, make long, make eth-long, make ooc, make pnr, make coverage, make results.
 
 # CI STAGES
-.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests top-eth
+.PHONY: test lint pincheck smoke model-test units recovery host top synth mutants planted sdram-tests queue-tests framer-tests eth-tests top-eth
 test:
-	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants sdram-tests queue-tests framer-tests eth-tests top-eth
+	flow/ci.sh lint pincheck smoke model-test units recovery host top synth mutants planted sdram-tests queue-tests framer-tests eth-tests top-eth
 
 lint:
 	flow/lint.sh
@@ -36,6 +36,8 @@ synth:
 mutants:
 	python3 flow/mutants.py run
 	bash tests/run.sh mutants
+
+planted:
 	bash tests/sdram/run.sh planted
 	bash tests/queue/run.sh planted
 	bash tests/queue_review/run.sh planted
