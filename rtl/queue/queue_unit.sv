@@ -132,37 +132,50 @@ module queue_unit
     logic [29:0][8:0] index;
     for (int k = 0; k < 2; k++)
       for (int c = 0; c < 8; c++) index[8 * k + c] = 9'(32'h180 + 32 * k + 16 + c);
-    index[16] = 9'h198;
-    index[17] = 9'h1B8;
-    index[18] = 9'h1C8;
-    index[19] = 9'h1C9;
-    index[20] = 9'h1CA;
-    index[21] = 9'h1CA;
-    for (int c = 0; c < 8; c++) index[22 + c] = 9'(32'h1C0 + c);
+    for (int c = 0; c < 8; c++) index[16 + c] = 9'(32'h1C0 + c);
+    index[24] = 9'h198;
+    index[25] = 9'h1B8;
+    index[26] = 9'h1C8;
+    index[27] = 9'h1C9;
+    index[28] = 9'h1CA;
+    index[29] = 9'h1CA;
     return index;
   endfunction
 
-  logic [21:0] pulses;
-  logic [7:0][15:0] amounts;
+  // The lost frames of a ring loss are added one class a cycle. A frame dropped for a damaged
+  // descriptor waits while they are added, and another cannot arrive before they are done.
+  logic lost_adding, damaged_waiting, amount_valid;
+  logic [2:0] lost_class, damaged_waiting_class, amount_class;
+  logic [15:0] amount_value;
 
-  always_comb begin
-    pulses = '0;
-    if (refused_valid) pulses[{1'b0, refused_port, refused_class}] = 1'b1;
-    pulses[17:16] = fcs_event;
-    pulses[18] = loss_event;
-    pulses[19] = chec_event;
-    pulses[20] = commit_fault;
-    pulses[21] = stray_release;
-    for (int c = 0; c < 8; c++)
-      amounts[c] = lost_valid ? 16'(lost_frames[c]) : 16'(damaged && damaged_class == 3'(c));
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lost_adding <= 1'b0;
+      lost_class <= '0;
+      damaged_waiting <= 1'b0;
+    end else begin
+      if (lost_valid) lost_adding <= 1'b1;
+      else if (lost_class == 3'd7) lost_adding <= 1'b0;
+      if (lost_adding) lost_class <= lost_class + 3'd1;
+      if (damaged) damaged_waiting <= 1'b1;
+      else if (~lost_adding) damaged_waiting <= 1'b0;
+    end
+    if (damaged) damaged_waiting_class <= damaged_class;
   end
+
+  assign amount_valid = lost_adding | damaged_waiting;
+  assign amount_class = lost_adding ? lost_class : damaged_waiting_class;
+  assign amount_value = lost_adding ? 16'(lost_frames[lost_class]) : 16'd1;
 
   logic        sum_valid, sum_ready;
   logic [8:0]  sum_index;
   logic [15:0] sum_amount;
 
-  queue_counters #(.PULSES(22), .AMOUNTS(8), .INDEX(counter_index())) counters (
-    .clk(core_clk), .rst(core_rst), .pulse(pulses), .amount(amounts),
+  queue_counters #(.PULSES(6), .INDEX(counter_index())) counters (
+    .clk(core_clk), .rst(core_rst),
+    .event_valid(refused_valid), .event_source({refused_port, refused_class}),
+    .amount_valid, .amount_source(amount_class), .amount_value,
+    .pulse({stray_release, commit_fault, chec_event, loss_event, fcs_event}),
     .count_valid(sum_valid), .count_ready(sum_ready), .count_index(sum_index), .count_amount(sum_amount)
   );
 
