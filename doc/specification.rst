@@ -230,7 +230,9 @@ A far end that restarts counts from a lower frame number, so ``n`` - ``S`` of th
 
 **Accepted frames.** While ``locked`` is set, a ``frame_valid`` for frame ``n`` with stamp ``t`` clears ``missing`` and increments ``age`` (saturating), early and stale frames included. The gear of its correction is chosen on ``age`` before this increment. If ``n`` - ``index`` >= 0 the frame is early, and if ``index`` - ``n`` > 32 or ``n`` - ``first`` < 0 it is stale. Both are counted and change nothing else apart from the opening of the window below, and leave ``last`` and ``last_r`` unchanged. Otherwise the residual is
 
-    ``r`` = ``t`` - ``history``[``n`` mod 32] - ``offset``   (32-bit, signed)
+    ``r`` = ``t`` - ((``instant`` - (``index`` - ``n``) x ``period``) >> 24) - ``offset``   (32-bit, signed)
+
+The subtracted term is the instant of frame ``n`` as the timeline now places it. It equals ``history``\ [``n`` mod 32] when neither ``instant`` nor ``period`` was corrected since that entry was written, which holds in the window and for the first frames after the anchor. Taking it from the history instead would delay every correction by 10 or 11 frames, and the fast gear would then oscillate with growing amplitude. An instant that falls due in the cycle of the frame adds ``period`` to ``instant`` and 1 to ``index``, so the term does not change. ``index`` - ``n`` lies in 1 to 32 for every frame that is neither early nor stale.
 
 A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. When that frame closes the window, the new ``S`` is kept and the window is cleared, and it opens again by the usual rule. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. This holds for every ``frame_valid`` while ``locked`` is set, early and stale frames included, because the first 15 frames after an anchor are stale and a latency rise at a switch among them would otherwise find the window clear. Then, for a frame that is neither early nor stale:
 

@@ -37,7 +37,7 @@ $(OUT)/runs/%.txt: $(OUT)/fade
 PLANTED := latency-fall --old-window_latency-fall lost-frame --no-fill_lost-frame \
 	fall-at-return --old-anchor_fall-at-return rise-at-return --old-opening_rise-at-return \
 	ds1-after-reset --old-hold_ds1-after-reset mode-hold --no-mode-hold_mode-hold \
-	far-restart --old-keep_far-restart
+	far-restart --old-keep_far-restart far-reset --old-residual_far-reset
 
 test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(OUT)/model_test
@@ -59,13 +59,15 @@ test: $(OUT)/model_test $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(PLANTED)))
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--no-mode-hold_mode-hold.txt FAIL "settled within"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/far-restart.txt pass "phase move"
 	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-keep_far-restart.txt FAIL "phase move"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/far-reset.txt pass "no loss of frame outside link loss"
+	$(ROOT)/model/check_bar.sh $(OUT)/runs/--old-residual_far-reset.txt FAIL "no loss of frame outside link loss"
 
 fade-short: $(OUT)/fade
 	$(OUT)/fade fade-short
 
 DIRECTED := lost-frame latency-fall link-loss step-pair fall-at-return \
 	return-after-announce return-before-announce rise-at-return ds1-after-reset mode-while-locked \
-	mode-hold far-restart
+	mode-hold far-restart far-reset
 
 directed: $(addprefix $(OUT)/runs/,$(addsuffix .txt,$(DIRECTED)))
 	@status=0; for report in $^; do grep -H '^verdict' $$report; grep -q '^verdict PASS' $$report || status=1; done; exit $$status

@@ -526,7 +526,11 @@ void RecoveryModel::State::follow(const RecoveryInputs& in, Tracker& after, Reco
       // too, or a latency rise at a switch among them runs out of instants.
       if (opening && !options.old_opening) after.window = true;
     } else {
-      const int32_t r = int32_t(t - now.history[n % 32] - uint32_t(now.offset));
+      // The instant of n as the timeline now places it, so a correction reaches
+      // the next residual and not one ten frames later.
+      const uint64_t placed = (now.instant - uint64_t(now.index - n) * now.period) & kMaskInstant;
+      const uint32_t recorded = options.old_residual ? now.history[n % 32] : uint32_t(placed >> 24);
+      const int32_t r = int32_t(t - recorded - uint32_t(now.offset));
       next.trk_residual = r;
       if (now.window || opening) {
         const int32_t since = int32_t(n - now.switch_frame);

@@ -30,6 +30,7 @@ struct ModelOptions {
   bool old_opening = false;        // open the window only on a used frame, never at the anchor or on early and stale frames
   bool old_hold = false;           // request hold passes only after reset and at loss of frame, never on a mode or enable change
   bool old_keep = false;           // keep S at the anchor whenever n - S < 32, even far below it
+  bool old_residual = false;       // take the residual against history[n mod 32], the instant written when n fell due
 };
 
 struct RecoveryCounters {

@@ -191,6 +191,7 @@ struct Scenario::State {
   uint64_t fills = 0, fill_mismatches = 0, container_errors = 0, count_errors = 0;
   std::vector<uint64_t> lof_cycles;
   std::vector<std::pair<uint64_t, uint32_t>> anchors;   // cycle and frame
+  std::vector<int64_t> anchor_residual;     // largest |r| of a tracked or outlying frame after each anchor
   std::vector<uint64_t> step_cycles;        // stamp of the switch frame on the link
   std::vector<uint32_t> lost_numbers;       // frame numbers of losses
   std::vector<std::string> problems;
@@ -678,7 +679,12 @@ void Scenario::observe(const RecoveryOutputs& out) {
   State& s = *state_;
   const uint64_t now = s.last_cycle;
   if (out.lof) s.lof_cycles.push_back(now);
-  if (out.trk_valid && out.trk_code == 6) s.anchors.push_back({now, out.trk_frame});
+  if (out.trk_valid && out.trk_code == 6) {
+    s.anchors.push_back({now, out.trk_frame});
+    s.anchor_residual.push_back(0);
+  }
+  if (out.trk_valid && (out.trk_code == 0 || out.trk_code == 3) && !s.anchor_residual.empty())
+    s.anchor_residual.back() = std::max(s.anchor_residual.back(), std::abs(int64_t(out.trk_residual)));
 
   // LINE SINKS
   uint16_t changed = out.tclk ^ s.last_tclk;
@@ -723,11 +729,12 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
   bool pass = true;
   auto verdict = [&](bool ok) { pass = pass && ok; return ok ? "pass" : "FAIL"; };
 
-  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s%s%s\n", config.name.c_str(), config.duration,
+  text += format("scenario %s: %.3f s, %llu cycles%s%s%s%s%s%s%s\n", config.name.c_str(), config.duration,
                  (unsigned long long)s.cycle, config.model.old_window ? ", old window rule" : "",
                  config.model.old_anchor ? ", old anchor rule" : "",
                  config.model.old_opening ? ", old opening rule" : "", config.model.old_hold ? ", old hold rule" : "",
                  config.model.old_keep ? ", old keep rule" : "",
+                 config.model.old_residual ? ", old residual rule" : "",
                  config.fill_rule ? "" : ", fill rule off");
   if (s.cycle < s.end_cycle) {
     text += format("run incomplete: %llu of %llu cycles\n", (unsigned long long)s.cycle, (unsigned long long)s.end_cycle);
@@ -1041,7 +1048,8 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
                    s.restart_pulses.size());
   for (uint64_t pulse : s.restart_pulses) text += format("pulse at %.6f s\n", to_seconds(pulse));
   for (uint64_t at : s.lof_cycles) text += format("lof   at %.6f s\n", to_seconds(at));
-  for (const auto& anchor : s.anchors) {
+  for (size_t a = 0; a < s.anchors.size(); ++a) {
+    const auto& anchor = s.anchors[a];
     std::string near;
     for (size_t k = 0; k < s.switch_index.size(); ++k) {
       const int64_t j = s.switch_index[k];
@@ -1049,7 +1057,8 @@ ScenarioReport Scenario::report(const Scenario* reference) const {
       const int32_t from = int32_t(anchor.second - s.number_of(j));
       if (from > -64 && from < 64) near = format(", S %+d", from);
     }
-    text += format("anchor at %.6f s on frame %u%s\n", to_seconds(anchor.first), anchor.second, near.c_str());
+    text += format("anchor at %.6f s on frame %u%s, largest tracked residual %lld\n", to_seconds(anchor.first),
+                   anchor.second, near.c_str(), (long long)s.anchor_residual[a]);
   }
   text += format("verdict %s\n", pass ? "PASS" : "FAIL");
   report.pass = pass;

@@ -77,7 +77,8 @@ std::vector<std::string> Scenario::names() {
   return {"fade",           "fade-short",          "lost-frame",
           "latency-fall",   "link-loss",           "step-pair",
           "fall-at-return", "return-after-announce", "return-before-announce",
-          "rise-at-return", "ds1-after-reset", "mode-while-locked", "mode-hold", "far-restart"};
+          "rise-at-return", "ds1-after-reset", "mode-while-locked", "mode-hold", "far-restart",
+          "far-reset"};
 }
 
 ScenarioConfig Scenario::named(const std::string& name) {
@@ -183,6 +184,12 @@ ScenarioConfig Scenario::named(const std::string& name) {
     config.steps = {{switch_time(config, 16001), 1}, {3.0, 1}, {3.5, 0}};
     config.restarts.push_back({switch_time(config, 15992), 100});
     config.check_phase = true;
+    config.service_limit = 0.04;
+  } else if (name == "far-reset") {
+    // The far end restarts twice, 12 ms apart, while the fast gear is still pulling
+    // the period in, so each anchor after a restart keeps a period that is well off.
+    config.duration = 0.25;
+    config.restarts = {{12e-3, 0}, {24e-3, 0}};
     config.service_limit = 0.04;
   } else {
     throw std::invalid_argument("unknown scenario " + name);

@@ -94,7 +94,6 @@ module frame_tracker
   logic [31:0] last;
   logic [31:0] last_residual;
   logic [4:0]  since_latch;        // saturates at 31
-  logic [31:0] history [0:31];
 
   assign trk_instant = instant;
   assign trk_period = period;
@@ -115,25 +114,29 @@ module frame_tracker
   assign latch = due;
   assign latch_frame = index[4:0];
 
-  always_ff @(posedge clk)
-    if (due)
-      history[index[4:0]] <= instant[55:24];
-
   // FRAME PREPARATION
   // A frame's residual and range tests are formed while it is in the input
   // stages, which is exact only because frames are at least 195 cycles apart
   // and nothing else moves the state they read. The exceptions are an
-  // instant (index steps, and the history write may hit the frame's entry)
-  // and a taken switch (S changes) in the cycle before the decision, so both
-  // outcomes are formed and one is selected at the end of that cycle.
+  // instant (index steps) and a taken switch (S changes) in the cycle before
+  // the decision, so both outcomes are formed and one is selected at the end
+  // of that cycle. An instant leaves the residual's term as it was, because
+  // it adds period to instant and 1 to index.
 
-  // Stage 1 to 2: history read, stamp against offset, last residual and sum
-  logic [31:0] history_read;       // history[n mod 32]
-  logic        written_early;      // an instant wrote that entry in the same cycle
-  logic [31:0] written;            // the word it wrote
-  logic [31:0] arrival;            // t - offset
-  logic [31:0] arrival_step;       // t - offset - last_r
-  logic [31:0] arrival_sum;        // t - offset + sum
+  // Stage 1 to 2: the instant of n as the timeline places it, against the stamp
+  // The term (instant - (index - n) x period) >> 24 is instant[55:24] less the
+  // integer bits of (index - n) x period + ~instant[23:0], which carry the
+  // borrow of the fraction. The product is summed from radix-4 digits of
+  // index - n, each picking 0, 1, 2 or 3 times period.
+  logic [5:0]  behind;             // index - n, 0 to 32 for a frame used at its decision
+  logic [39:0] period_three;       // 3 x period, a cycle late
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [44:0] placed_sum;         // only its integer bits are kept
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0] placed;             // integer bits of (index - n) x period + ~instant[23:0]
+  logic [31:0] arrival;            // t - offset - instant[55:24]
+  logic [31:0] arrival_step;       // and - last_r
+  logic [31:0] arrival_sum;        // and + sum
   logic [31:0] stamp_lead;         // t - 89,063
   logic [41:0] period_ten;         // 10 x period, a cycle late
   logic [31:0] next_early;         // S - 31, S - 10, S + 32 and S + 256 of the switch in stage 3
@@ -141,16 +144,30 @@ module frame_tracker
   logic [31:0] next_close;
   logic [31:0] next_limit;
 
-  // Read the entry a stage early and bypass an instant of the same cycle after
-  // the register, because Yosys turns a bypass in front of it into a
-  // transparent read and moves the register back to the address.
+  function automatic logic [39:0] multiple(input logic [1:0] digit, input logic [37:0] single,
+                                          input logic [39:0] triple);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return {2'd0, single};
+      2'd2: return {1'd0, single, 1'd0};
+      default: return triple;
+    endcase
+  endfunction
+
+  always_comb begin
+    behind = index[5:0] - stage1.frame_number[5:0];
+    placed_sum = {5'd0, multiple(behind[1:0], period, period_three)}
+               + {3'd0, multiple(behind[3:2], period, period_three), 2'd0}
+               + {1'd0, multiple(behind[5:4], period, period_three), 4'd0}
+               + {21'd0, ~instant[23:0]};
+  end
+
   always_ff @(posedge clk) begin
-    history_read <= history[stage1.frame_number[4:0]];
-    written_early <= due && index[4:0] == stage1.frame_number[4:0];
-    written <= instant[55:24];
-    arrival <= stage1.frame_stamp - offset;
-    arrival_step <= stage1.frame_stamp - offset - last_residual;
-    arrival_sum <= stage1.frame_stamp - offset + sum;
+    period_three <= {2'd0, period} + {1'd0, period, 1'd0};
+    placed <= placed_sum[44:24];
+    arrival <= stage1.frame_stamp - offset - instant[55:24];
+    arrival_step <= stage1.frame_stamp - offset - last_residual - instant[55:24];
+    arrival_sum <= stage1.frame_stamp - offset + sum - instant[55:24];
     stamp_lead <= stage1.frame_stamp - ANCHOR_LEAD;
     period_ten <= {period, 3'd0} + {2'd0, period, 1'd0};
     next_early <= stage2.switch_frame - 32'd31;
@@ -159,7 +176,7 @@ module frame_tracker
     next_limit <= stage2.switch_frame + 32'd256;
   end
 
-  // Stage 2 to 3: residual from the history, or from the instant written this cycle
+  // Stage 2 to 3: residual and its tests
   typedef struct packed {
     logic [31:0] residual;
     logic [31:0] sum;              // sum + r, wrapping
@@ -167,14 +184,14 @@ module frame_tracker
     logic        smooth;           // |r - last_r| <= 8, without overflow
   } measure_t;
 
-  function automatic measure_t measure(input logic [31:0] recorded, input logic [31:0] from_offset,
+  function automatic measure_t measure(input logic [20:0] lead, input logic [31:0] from_offset,
                                        input logic [31:0] from_last, input logic [31:0] from_sum,
                                        input logic last_sign);
     measure_t result;
     logic [31:0] step;
-    result.residual = from_offset - recorded;
-    result.sum = from_sum - recorded;
-    step = from_last - recorded;
+    result.residual = from_offset + {11'd0, lead};
+    result.sum = from_sum + {11'd0, lead};
+    step = from_last + {11'd0, lead};
     result.bounded = (result.residual[31:9] == '0 && (!result.residual[8] || result.residual[7:0] == '0))
                    || &result.residual[31:8];
     result.smooth = ((step[31:4] == '0 && (!step[3] || step[2:0] == '0)) || &step[31:3])
@@ -182,10 +199,6 @@ module frame_tracker
     return result;
   endfunction
 
-  logic      hit;                  // this cycle's instant writes the frame's entry
-  logic [31:0] history_entry;      // Ts(n) before this cycle's instant
-  measure_t  from_history;
-  measure_t  from_instant;
   logic      switch_take;
   logic      early_now, early_due;
   logic      stale_now, stale_due;
@@ -195,11 +208,6 @@ module frame_tracker
   logic      limit_old, limit_new;  // n - S >= 256
 
   always_comb begin
-    hit = due && index[4:0] == stage2.frame_number[4:0];
-    history_entry = written_early ? written : history_read;
-    from_history = measure(history_entry, arrival, arrival_step, arrival_sum, last_residual[31]);
-    from_instant = measure(instant[55:24], arrival, arrival_step, arrival_sum, last_residual[31]);
-
     early_now = !negative(stage2.frame_number, index);
     stale_now = !early_now && ((!negative(index, stage2.frame_number)
                                 && !negative(index_behind, stage2.frame_number))
@@ -234,7 +242,7 @@ module frame_tracker
   logic [55:0] anchor_instant;
 
   always_ff @(posedge clk) begin
-    measured <= hit ? from_instant : from_history;
+    measured <= measure(placed, arrival, arrival_step, arrival_sum, last_residual[31]);
     consecutive <= stage2.frame_number == last_next;
     hunt_steady <= stage2.frame_number == last_next && !negative(stage2.frame_stamp, spacing_low)
                    && !negative(spacing_high, stage2.frame_stamp);
