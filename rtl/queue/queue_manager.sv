@@ -28,8 +28,9 @@ module queue_manager
   output logic                   refused_valid,
   output logic                   refused_port,
   output logic [2:0]             refused_class,
-  output logic                   lost_valid,
-  output logic [7:0][12:0]       lost_frames,
+  output logic                   lost_valid,             // one class a cycle
+  output logic [2:0]             lost_class,
+  output logic [12:0]            lost_count,
   output logic                   commit_fault,
   output logic                   stray_release,
 
@@ -190,7 +191,9 @@ module queue_manager
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] issuing;
   logic [7:0][1:0] reading;                         // reads out per ring
-  logic [7:0][10:0] release_next;
+  logic [10:0] release_next [CLASSES];              // distributed RAM, valid once written
+  logic [7:0] release_written;
+  logic [10:0] release_slot;
   logic frame_expected, release_expected, read_pushed;
 
   assign {done_queue, done_slot_head} = done_head;
@@ -245,16 +248,21 @@ module queue_manager
   assign commit_match = stage2_slot == stage2_entry.commit[10:0] & stage2_entry.commit != stage2_entry.write;
   assign words = frame_words(stage2_descriptor[15:0]);
 
+  // A release and an enqueue share one adder for used.
+  logic [11:0] used_step;
+
+  assign used_step = stage2_entry.used + (stage2_kind == OP_ENQUEUE ? 12'd1 : 12'hFFF);
+
   always_comb begin
     stage2_result = stage2_entry;
     case (stage2_kind)
       OP_COMMIT:  if (commit_match) stage2_result.commit = stage2_entry.commit + 12'd1;
-      OP_RELEASE: if (stage2_entry.used != 12'd0) stage2_result.used = stage2_entry.used - 12'd1;
+      OP_RELEASE: if (stage2_entry.used != 12'd0) stage2_result.used = used_step;
       OP_DEQUEUE: if (!cancel) stage2_result.read = stage2_entry.read + 12'd1;
       OP_ENQUEUE:
         if (admit) begin
           stage2_result.write = stage2_entry.write + 12'd1;
-          stage2_result.used = stage2_entry.used + 12'd1;
+          stage2_result.used = used_step;
         end
     endcase
   end
@@ -304,8 +312,7 @@ module queue_manager
       total <= '0;
     end else if (stage2_valid) begin
       ring_table[stage2_queue] <= stage2_result;
-      if (admit) total <= total + 15'd1;
-      else if (stage2_kind == OP_RELEASE && total != 15'd0) total <= total - 15'd1;
+      if (admit | (stage2_kind == OP_RELEASE && total != 15'd0)) total <= total + {{14{~admit}}, 1'b1};
     end
   end
 
@@ -404,17 +411,24 @@ module queue_manager
   assign stray_release = ~losing & rdata_core_valid & rdata_last_head & ~release_expected;
   assign read_pushed = command_push & ~admit;
 
+  // The next slot to release is read and advanced at the ring of the read word at the head, so
+  // one address serves both.
+  assign release_slot = release_written[rdata_queue] ? release_next[rdata_queue] : 11'd0;
+
+  always_ff @(posedge core_clk)
+    if (select_release) release_next[rdata_queue] <= release_slot + 11'd1;
+
   always_ff @(posedge core_clk) begin
     if (core_rst | losing) begin
       frame_expected <= 1'b0;
       reading <= '0;
-      release_next <= '0;
+      release_written <= '0;
     end else begin
       if (rdata_take & rdata_expect_first)
-        frame_expected <= reading[rdata_queue] != 2'd0 & rdata_slot_head == release_next[rdata_queue];
+        frame_expected <= reading[rdata_queue] != 2'd0 & rdata_slot_head == release_slot;
+      if (select_release) release_written[rdata_queue] <= 1'b1;
       for (int c = 0; c < CLASSES; c++) begin
         if (select_release & rdata_queue == 3'(c)) begin
-          release_next[c] <= release_next[c] + 11'd1;
           if (~(read_pushed & stage2_queue == 3'(c))) reading[c] <= reading[c] - 2'd1;
         end else if (read_pushed & stage2_queue == 3'(c)) begin
           reading[c] <= reading[c] + 2'd1;
@@ -424,10 +438,14 @@ module queue_manager
   end
 
   // LOST FRAMES
-  // The counts are formed over two cycles after the loss starts, from registers only. A
-  // release in flight has already put its frame in the prefetch FIFO, where the purge counts it.
-  logic stage1_release, stage2_release, lost_wait;
+  // The counts are formed from registers only and leave one class a cycle from the third cycle
+  // after the loss starts. A release in flight has already put its frame in the prefetch FIFO,
+  // where the purge counts it, so it is taken off its ring's count.
+  logic stage1_release, stage2_release, lost_wait, lost_walk;
+  logic [2:0] lost_walk_class;
   logic [7:0][11:0] lost_used;
+  logic [7:0][1:0] lost_releases;
+  logic [7:0][12:0] lost_frames;
 
   assign stage1_release = stage1_valid & stage1_kind == OP_RELEASE;
   assign stage2_release = stage2_valid & stage2_kind == OP_RELEASE;
@@ -435,17 +453,25 @@ module queue_manager
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lost_wait <= 1'b0;
+      lost_walk <= 1'b0;
+      lost_walk_class <= '0;
       lost_valid <= 1'b0;
     end else begin
       lost_wait <= loss_start;
-      lost_valid <= lost_wait;
+      if (lost_wait) lost_walk <= 1'b1;
+      else if (lost_walk_class == 3'd7) lost_walk <= 1'b0;
+      if (lost_walk) lost_walk_class <= lost_walk_class + 3'd1;
+      lost_valid <= lost_walk;
     end
 
     if (loss_start)
-      for (int c = 0; c < CLASSES; c++)
-        lost_used[c] <= ring_table[c].used - 12'(stage1_release && stage1_queue == 3'(c))
-                      - 12'(stage2_release && stage2_queue == 3'(c));
+      for (int c = 0; c < CLASSES; c++) begin
+        lost_used[c] <= ring_table[c].used;
+        lost_releases[c] <= 2'(stage1_release && stage1_queue == 3'(c)) + 2'(stage2_release && stage2_queue == 3'(c));
+      end
     for (int c = 0; c < CLASSES; c++) lost_frames[c] <= 13'(lost_used[c]) + 13'(prefetch_dropped[c]);
+    lost_class <= lost_walk_class;
+    lost_count <= lost_frames[lost_walk_class] - 13'(lost_releases[lost_walk_class]);
   end
 
   /* verilator lint_off UNUSEDSIGNAL */

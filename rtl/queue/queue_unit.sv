@@ -70,7 +70,8 @@ module queue_unit
   logic [2:0] damaged_class;
   logic refused_valid, refused_port, lost_valid;
   logic [2:0] refused_class;
-  logic [7:0][12:0] lost_frames;
+  logic [2:0] lost_class;
+  logic [12:0] lost_count;
   logic commit_fault, stray_release;
 
   queue_manager manager (
@@ -78,7 +79,7 @@ module queue_unit
     .prefetch_push, .prefetch_first, .prefetch_last, .prefetch_data, .prefetch_purge, .prefetch_discard,
     .prefetch_frames, .prefetch_dropped,
     .total_slots, .rings_ready, .ring_used,
-    .refused_valid, .refused_port, .refused_class, .lost_valid, .lost_frames, .commit_fault, .stray_release,
+    .refused_valid, .refused_port, .refused_class, .lost_valid, .lost_class, .lost_count, .commit_fault, .stray_release,
     .mem_clk, .mem_rst,
     .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
     .wdata_valid, .wdata_ready, .wdata, .wdata_level,
@@ -142,30 +143,22 @@ module queue_unit
     return index;
   endfunction
 
-  // The lost frames of a ring loss are added one class a cycle. A frame dropped for a damaged
-  // descriptor waits while they are added, and another cannot arrive before they are done.
-  logic lost_adding, damaged_waiting, amount_valid;
-  logic [2:0] lost_class, damaged_waiting_class, amount_class;
+  // A frame dropped for a damaged descriptor waits while the lost frames of a ring loss are
+  // counted, and another cannot arrive before they are done.
+  logic damaged_waiting, amount_valid;
+  logic [2:0] damaged_waiting_class, amount_class;
   logic [15:0] amount_value;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      lost_adding <= 1'b0;
-      lost_class <= '0;
-      damaged_waiting <= 1'b0;
-    end else begin
-      if (lost_valid) lost_adding <= 1'b1;
-      else if (lost_class == 3'd7) lost_adding <= 1'b0;
-      if (lost_adding) lost_class <= lost_class + 3'd1;
-      if (damaged) damaged_waiting <= 1'b1;
-      else if (~lost_adding) damaged_waiting <= 1'b0;
-    end
+    if (core_rst) damaged_waiting <= 1'b0;
+    else if (damaged) damaged_waiting <= 1'b1;
+    else if (~lost_valid) damaged_waiting <= 1'b0;
     if (damaged) damaged_waiting_class <= damaged_class;
   end
 
-  assign amount_valid = lost_adding | damaged_waiting;
-  assign amount_class = lost_adding ? lost_class : damaged_waiting_class;
-  assign amount_value = lost_adding ? 16'(lost_frames[lost_class]) : 16'd1;
+  assign amount_valid = lost_valid | damaged_waiting;
+  assign amount_class = lost_valid ? lost_class : damaged_waiting_class;
+  assign amount_value = lost_valid ? 16'(lost_count) : 16'd1;
 
   logic        sum_valid, sum_ready;
   logic [8:0]  sum_index;
