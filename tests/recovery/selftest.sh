@@ -59,7 +59,7 @@ plant() {
 }
 
 # BASELINES
-for name in anchor outliers disabled far-restart; do
+for name in anchor outliers disabled far-restart residual-timeline probe-instant-stage; do
   expect_pass "$name" "$cosim" "${flags[@]}" --case "$cases/$name.case"
 done
 expect_pass fade-short-model "$cosim" "${flags[@]}" --model-only --scenario fade-short
@@ -82,6 +82,12 @@ if plant outlier-edge frame_tracker.sv "s/residual\[7:0\] == '0)/residual[7:1] =
 fi
 if plant ds1-target recovery_pkg.sv "s/TARGET_DS1 = 20'd4_632/TARGET_DS1 = 20'd4_633/"; then
   expect_failure ds1-target "MISMATCH" "$build/mutants/ds1-target/cosim" "${flags[@]}" --case "$cases/disabled.case"
+fi
+if plant term-digit frame_tracker.sv "s/2'd2: return {1'd0, single, 1'd0};/2'd2: return {2'd0, single};/"; then
+  expect_failure term-digit "MISMATCH" "$build/mutants/term-digit/cosim" "${flags[@]}" --case "$cases/residual-timeline.case"
+fi
+if plant term-snapshot frame_tracker.sv "s/behind = index\[5:0\] - /behind = (due ? next_index[5:0] : index[5:0]) - /"; then
+  expect_failure term-snapshot "MISMATCH" "$build/mutants/term-snapshot/cosim" "${flags[@]}" --case "$cases/probe-instant-stage.case"
 fi
 if plant keep-bound frame_tracker.sv "s/known <= known \&\& !past \&\& !ahead;/known <= known \&\& !past;/"; then
   expect_failure keep-bound "MISMATCH" "$build/mutants/keep-bound/cosim" "${flags[@]}" --case "$cases/far-restart.case"
