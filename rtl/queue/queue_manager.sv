@@ -158,7 +158,12 @@ module queue_manager
     else lost_before <= losing;
 
   // TABLE AND STAGES
-  ring_entry_t [CLASSES-1:0] ring_table;
+  // write, commit and read of every ring sit in distributed RAM, and an entry not written since
+  // the table was cleared reads as zero. used and the waiting flags are registers, because every
+  // ring's figure is needed at once.
+  logic [35:0] ring_pointers [CLASSES];
+  logic [7:0] ring_written;
+  logic [7:0] ring_waiting;
   logic [14:0] total;
 
   logic        stage1_valid, stage2_valid;
@@ -171,9 +176,6 @@ module queue_manager
 
   assign total_slots = total;
 
-  always_comb
-    for (int c = 0; c < CLASSES; c++) ring_used[c] = ring_table[c].used;
-
   // STAGE 0 SELECTION
   logic [1:0] reads_out;
   logic last_port;
@@ -181,7 +183,6 @@ module queue_manager
   logic rdata_last_head;
   logic [2:0] done_queue, rdata_queue;
   logic [10:0] done_slot_head, rdata_slot_head;
-  logic [7:0] ring_waiting;
   logic [2:0] top_ring;
   logic credit, prefetch_credit;
   logic select_commit, select_release, select_dequeue, select_enqueue;
@@ -202,10 +203,8 @@ module queue_manager
 
   always_comb begin
     top_ring = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      ring_waiting[c] = ring_table[c].read != ring_table[c].commit;
+    for (int c = 0; c < CLASSES; c++)
       if (ring_waiting[c]) top_ring = 3'(c);
-    end
   end
 
   // Stage 2 pushes at the end of this cycle, so it is not in the level yet.
@@ -234,7 +233,11 @@ module queue_manager
   // STAGE 1 TABLE READ WITH BYPASS
   always_comb
     if (stage2_valid & ~losing & stage2_queue == stage1_queue) stage1_entry = stage2_result;
-    else stage1_entry = ring_table[stage1_queue];
+    else begin
+      {stage1_entry.write, stage1_entry.commit, stage1_entry.read}
+        = ring_written[stage1_queue] ? ring_pointers[stage1_queue] : '0;
+      stage1_entry.used = ring_used[stage1_queue];
+    end
 
   // STAGE 2 RESULT
   logic admit, cancel, commit_match;
@@ -306,12 +309,19 @@ module queue_manager
   end
 
   // TABLE WRITE BACK
+  always_ff @(posedge core_clk)
+    if (stage2_valid) ring_pointers[stage2_queue] <= {stage2_result.write, stage2_result.commit, stage2_result.read};
+
   always_ff @(posedge core_clk) begin
     if (core_rst | losing) begin
-      for (int c = 0; c < CLASSES; c++) ring_table[c] <= '0;
+      ring_written <= '0;
+      ring_waiting <= '0;
+      ring_used <= '0;
       total <= '0;
     end else if (stage2_valid) begin
-      ring_table[stage2_queue] <= stage2_result;
+      ring_written[stage2_queue] <= 1'b1;
+      ring_waiting[stage2_queue] <= stage2_result.read != stage2_result.commit;
+      ring_used[stage2_queue] <= stage2_result.used;
       if (admit | (stage2_kind == OP_RELEASE && total != 15'd0)) total <= total + {{14{~admit}}, 1'b1};
     end
   end
@@ -466,7 +476,7 @@ module queue_manager
 
     if (loss_start)
       for (int c = 0; c < CLASSES; c++) begin
-        lost_used[c] <= ring_table[c].used;
+        lost_used[c] <= ring_used[c];
         lost_releases[c] <= 2'(stage1_release && stage1_queue == 3'(c)) + 2'(stage2_release && stage2_queue == 3'(c));
       end
     for (int c = 0; c < CLASSES; c++) lost_frames[c] <= 13'(lost_used[c]) + 13'(prefetch_dropped[c]);
