@@ -100,8 +100,7 @@ module gfp_delineator
       candidate_syndrome[e] = chec(header[31:16]) ^ header[15:0];
       candidate_chec[e] = candidate_syndrome[e] == 16'd0;
       candidate_good[e] = candidate_chec[e]
-                        & (header[31:16] == 16'd0
-                           | header[30:16] >= 15'(PLI_MIN) & header[30:16] <= 15'(PLI_MAX));
+                        & (header[31:16] == 16'd0 | length_in_range({1'b0, header[30:16]}));
       candidate_idle[e] = at_most_one(header);
     end
 

@@ -74,7 +74,7 @@ module prefetch_fifo (
   logic frame_whole, complete, drop_frame;
 
   assign frame_size = write_pointer + 11'd1 - frame_base;
-  assign frame_whole = incoming[15:0] >= 16'(queue_pkg::PLI_MIN) & incoming[15:0] <= 16'(queue_pkg::PLI_MAX)
+  assign frame_whole = queue_pkg::length_in_range(incoming[15:0])
                      & frame_size == 11'(queue_pkg::frame_words(incoming[15:0]));
   assign complete = push & push_last & frame_whole & ~push_discard;
   assign drop_frame = push & push_last & (~frame_whole | push_discard);

@@ -31,6 +31,12 @@ package queue_pkg;
   localparam int PLI_MIN = 64;
   localparam int PLI_MAX = 2000;
 
+  // PLI_MIN to PLI_MAX as bit tests, which map to fewer LUTs than two carry chains.
+  function automatic logic length_in_range(input logic [15:0] length);
+    return length[15:11] == 5'd0 & length[10:6] != 5'd0 & length[10:5] != 6'h3F
+         & ~(length[10:4] == 7'h7D & length[3:0] != 4'd0);
+  endfunction
+
   function automatic logic [15:0] chec(input logic [15:0] pli);
     logic [15:0] crc;
     crc = '0;
