@@ -160,9 +160,11 @@ module frame_fifo #(
       write_pointer <= committed;
     end
 
-    // A frame touched while the handshake runs is refused, even if the hold ends inside it.
+    // A frame touched while the handshake runs is refused, even if the hold ends inside it. So
+    // is a frame open when the hold begins, since its words are discarded and only its tail
+    // would otherwise be committed.
     if (wr_hold) begin
-      if (wr_start | wr_valid) wr_overflow <= 1'b1;
+      if (wr_start | wr_valid | write_pointer != committed) wr_overflow <= 1'b1;
       else if (wr_rst | wr_commit | wr_rewind) wr_overflow <= 1'b0;
     end
 
