@@ -169,6 +169,10 @@ module tb_top_eth;
         b_phy0.cuts_allowed = 1;
         b_phy1.cuts_allowed = 1;
       end
+    if (bit_index == 3 || bit_index == 4) begin
+      receive_reset(e, bit_index - 3, bit_index);
+      return;
+    end
     host_write(e, DOMAIN_RESET, 32'(1) << bit_index);
     #(10_000.0);
     host_write(e, DOMAIN_RESET, 32'h0);
@@ -176,6 +180,84 @@ module tb_top_eth;
       #(10_000.0);
       configure(e);
     end
+  endtask
+
+  // A PHY receive domain is reset inside a 1,522-byte frame, which must be counted at + 5, and
+  // the next frame's preamble is on the pins in the first cycle after the receiver's reset ends.
+  // The port's offers pause around it, so no frame starts while the receiver is in reset.
+  bit hold_port [2][2], long_once [2][2];
+
+  task automatic receive_reset(int e, int port, int bit_index);
+    if (!traffic_on[e]) begin
+      $display("script: a receive reset needs the image's traffic on");
+      script_errors++;
+      return;
+    end
+    hold_port[e][port] = 1;
+    wait_phy_idle(e, port);
+    long_once[e][port] = 1;
+    while (long_once[e][port]) #(100.0);
+    #(2_000.0);
+    host_write(e, DOMAIN_RESET, 32'(1) << bit_index);
+    #(10_000.0);
+    wait_phy_idle(e, port);
+    // The release is watched from before the write, since the write's SPI transfer can end
+    // after the receiver has left its reset.
+    released[e][port] = 0;
+    fork
+      begin
+        receiver_reset_end(e, port);
+        hold_port[e][port] = 0;
+        next_receive_edge(e, port);
+        #(0.001);
+        if (!phy_sending(e, port)) begin
+          $display("FAIL image %s port %0d: no preamble in the first cycle after the receive reset",
+                   e ? "B" : "A", port);
+          script_errors++;
+        end
+        released[e][port] = 1;
+      end
+    join_none
+    host_write(e, DOMAIN_RESET, 32'h0);
+    while (!released[e][port]) #(100.0);
+  endtask
+
+  bit released [2][2];
+
+  task automatic next_receive_edge(int e, int port);
+    case ({e[0], port[0]})
+      2'b00: @(posedge a_rxc[0]);
+      2'b01: @(posedge a_rxc[1]);
+      2'b10: @(posedge b_rxc[0]);
+      default: @(posedge b_rxc[1]);
+    endcase
+  endtask
+
+  task automatic wait_phy_idle(int e, int port);
+    case ({e[0], port[0]})
+      2'b00: a_phy0.wait_sent();
+      2'b01: a_phy1.wait_sent();
+      2'b10: b_phy0.wait_sent();
+      default: b_phy1.wait_sent();
+    endcase
+  endtask
+
+  function automatic bit phy_sending(int e, int port);
+    case ({e[0], port[0]})
+      2'b00: return a_phy0.sending_frame;
+      2'b01: return a_phy1.sending_frame;
+      2'b10: return b_phy0.sending_frame;
+      default: return b_phy1.sending_frame;
+    endcase
+  endfunction
+
+  task automatic receiver_reset_end(int e, int port);
+    case ({e[0], port[0]})
+      2'b00: @(negedge a_image.ethernet.receive[0].local_reset);
+      2'b01: @(negedge a_image.ethernet.receive[1].local_reset);
+      2'b10: @(negedge b_image.ethernet.receive[0].local_reset);
+      default: @(negedge b_image.ethernet.receive[1].local_reset);
+    endcase
   endtask
 
   int resets_taken [2][7];
@@ -235,6 +317,16 @@ module tb_top_eth;
       bytes_t frame;
       int class_number = i % 8;
       wait (traffic_on[e]);
+      wait (!hold_port[e][port] || long_once[e][port]);
+      if (long_once[e][port]) begin
+        frame = make_frame(port, KIND_VLAN, class_number, serial++, 1522);
+        boards[e].expect_frame(port, maps.class_of(frame, port), frame);
+        offered_good[e][port]++;
+        send_on(e, port, frame);
+        long_once[e][port] = 0;
+        i++;
+        continue;
+      end
       if (i % 16 == 15) begin
         frame = make_frame(port, KIND_VLAN, class_number, serial++, i % 32 == 15 ? 40 : 200, i % 32 != 15);
         if (i % 32 == 15) offered_runts[e][port]++;
@@ -314,9 +406,10 @@ module tb_top_eth;
 
   // THROUGHPUT WINDOWS
   // "host A window P" closes direction A's window, prints what it carried and opens the next one
-  // at profile P (none when P is left out). The mapper must take exactly the profile's Ethernet
-  // bytes in every radio frame of 9,375 core_clk cycles. The share of frame bytes is taken only
-  // in cycles in which the queues hold a frame.
+  // at profile P (none when P is left out). Between the mapper's first and last frame tick in
+  // the window it must take exactly the profile's Ethernet bytes a frame, within two words for
+  // the window's edges. The share of frame bytes is taken only in cycles in which the queues hold
+  // a frame.
   localparam int ETHERNET_BYTES [8] = '{7216, 5656, 4092, 3312, 2532, 1748, 968, 188};
   longint mapper_words [2][3];               // taken, taken while queued, frame words while queued
 
@@ -390,8 +483,7 @@ module tb_top_eth;
       if (window_mixed[e])
         ethernet_fail($sformatf("window %s profile %0d: the mapper built another profile inside the window",
                                 e ? "B" : "A", last.profile));
-      if (frames < 1.0 || words < expected - ETHERNET_BYTES[last.profile] / 4.0 ||
-          words > expected + ETHERNET_BYTES[last.profile] / 4.0)
+      if (frames < 1.0 || words < expected - 2.0 || words > expected + 2.0)
         ethernet_fail($sformatf("window %s profile %0d: mapper took %0.0f words in %0.1f frames, %0.0f expected",
                                 e ? "B" : "A", last.profile, words, frames, expected));
     end
@@ -401,7 +493,7 @@ module tb_top_eth;
 
   task automatic ethernet_verdict();
     longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
-    longint cut_allowance;
+    longint cut_allowance, receive_cuts;
     for (int e = 0; e < 2; e++)
       $display("image %s: %0d words out of the receive FIFOs, %0d non-idle words to the mapper, %0d from the demapper, %0d to the transmitters; rings ready %b, %0d slots in use",
                e ? "B" : "A", path_words[e][0], path_words[e][1], path_words[e][2], path_words[e][3],
@@ -425,6 +517,10 @@ module tb_top_eth;
         if (value != offered_fcs[e][port])
           ethernet_fail($sformatf("%s port %0d: FCS error counter %0d, offered %0d", direction, port, value,
                                   offered_fcs[e][port]));
+        read_counter(e, port_counter(port, 5), receive_cuts);
+        if (receive_cuts > resets_taken[e][3 + port])
+          ethernet_fail($sformatf("%s port %0d: %0d frames counted with RX_ER, %0d receive resets", direction, port,
+                                  receive_cuts, resets_taken[e][3 + port]));
         read_counter(e, port_counter(port, 3), value);
         if (value != offered_runts[e][port])
           ethernet_fail($sformatf("%s port %0d: runt counter %0d, offered %0d", direction, port, value,
@@ -435,9 +531,9 @@ module tb_top_eth;
           skipped_total += boards[e].skipped[port][c];
           delivered_total += boards[e].delivered[port][c];
         end
-        if (good + refused_mac.sum() != offered_good[e][port])
-          ethernet_fail($sformatf("%s port %0d: %0d good and %0d refused at the MAC, %0d offered", direction, port,
-                                  good, refused_mac.sum(), offered_good[e][port]));
+        if (good + refused_mac.sum() + receive_cuts != offered_good[e][port])
+          ethernet_fail($sformatf("%s port %0d: %0d good, %0d refused and %0d cut at the MAC, %0d offered", direction,
+                                  port, good, refused_mac.sum(), receive_cuts, offered_good[e][port]));
         read_counter(far, port_counter(port, 6), sent);
         read_counter(far, port_counter(port, 24), far_fcs);
         read_counter(far, port_counter(port, 25), transmit_drops);
@@ -454,16 +550,17 @@ module tb_top_eth;
         $display("%s port %0d: %0d offered, %0d delivered, %0d lost; refused at the MAC %p, at admission %p",
                  direction, port, offered_good[e][port], delivered_total, skipped_total, refused_mac, refused_queue);
 
-        // Every good frame is delivered, refused on the way, lost with the rings (counted over
-        // both ports) or dropped at the far transmitter. Classes 6 and 7 lose only the first two.
+        // Every good frame is delivered, cut by a receive reset, refused on the way, lost with the
+        // rings (counted over both ports) or dropped at the far transmitter. Classes 6 and 7 lose
+        // frames only to the first three, and to the far transmitter at its reset.
         if (offered_good[e][port] - delivered_total >
-            refused_mac.sum() + refused_queue.sum() + lost_rings.sum() + transmit_drops)
+            refused_mac.sum() + refused_queue.sum() + lost_rings.sum() + transmit_drops + receive_cuts)
           ethernet_fail($sformatf("%s port %0d: %0d frames not delivered, %0d refused, %0d lost with the rings and %0d dropped at the far transmitter",
                                   direction, port, offered_good[e][port] - delivered_total,
                                   refused_mac.sum() + refused_queue.sum(), lost_rings.sum(), transmit_drops));
         // Frames in a far transmit FIFO, the one on the wire among them, are lost to an
         // eth_tx_clk reset there whatever their class, and counted with its drops.
-        cut_allowance = resets_taken[far][2] == 0 ? 0 : transmit_drops;
+        cut_allowance = (resets_taken[far][2] == 0 ? 0 : transmit_drops) + receive_cuts;
         for (int c = 6; c < 8; c++)
           if (boards[e].skipped[port][c] + boards[e].pending(port, c) >
               refused_mac[c] + refused_queue[c] + lost_rings[c] + cut_allowance)
