@@ -586,7 +586,8 @@ module sdram_controller #(
   logic [8:0]  collect_left, decoded_left;
   logic [2:0]  collect_beats;
   logic        collect_beat;
-  logic [16:0] length_less;                // length - 1, bit 16 set for a length of 0
+  logic [8:0]  length_left;                // (length - 1) / 4 for a length in range
+  logic        length_short, length_long;  // 60 or less, above 2,000
   logic        rdata_pending;
 
   assign collect_start = pipe_valid[READ_DELAY] && pipe_first[READ_DELAY];
@@ -595,9 +596,9 @@ module sdram_controller #(
 
   // words after the descriptor and the next word, (length - 1) / 4
   always_comb begin
-    if (length_less[16] || length_less[15:0] < 16'(4 * (MIN_WORDS - 2))) decoded_left = 9'(MIN_WORDS - 2);
-    else if (length_less[15:0] >= 16'(4 * (MAX_WORDS - 1))) decoded_left = 9'(MAX_WORDS - 2);
-    else decoded_left = length_less[10:2];
+    if (length_short) decoded_left = 9'(MIN_WORDS - 2);
+    else if (length_long) decoded_left = 9'(MAX_WORDS - 2);
+    else decoded_left = length_left;
   end
 
   always_ff @(posedge clk) begin
@@ -630,7 +631,11 @@ module sdram_controller #(
     end
 
     if (collect_start) begin
-      length_less <= {1'b0, dq_in[15:0]} - 1'b1;
+      // The range tests are bit tests for 4 (MIN_WORDS - 2) = 60 and 4 (MAX_WORDS - 1) = 2,000,
+      // which map to fewer LUTs than carry chains.
+      length_left <= 9'((dq_in[10:0] - 11'd1) >> 2);
+      length_short <= dq_in[15:6] == 0 && !(dq_in[5:2] == 4'hF && dq_in[1:0] != 0);
+      length_long <= dq_in[15:11] != 0 || dq_in[10:5] == 6'h3F || dq_in[10:4] == 7'h7D && dq_in[3:0] != 0;
       rdata_class <= pipe_class[READ_DELAY];
       rdata_slot <= pipe_slot[READ_DELAY];
     end
