@@ -105,7 +105,6 @@ module gfp_delineator
     end
 
   logic checked_valid;
-  logic [31:0] checked_word;
   logic [3:0] checked_good, checked_chec, checked_idle, checked_behind_idle;
   logic [3:0][15:0] checked_pli, checked_syndrome;
   logic [95:0] checked_earlier;
@@ -122,7 +121,6 @@ module gfp_delineator
       if (word_valid) {oldest, older, previous} <= {older, previous, word};
       if (checked_valid) checked_behind_idle <= checked_idle;
     end
-    checked_word <= word;
     checked_good <= candidate_good;
     checked_chec <= candidate_chec;
     checked_pli <= candidate_pli;
@@ -142,8 +140,6 @@ module gfp_delineator
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] hunt_mask, hunting;
   logic [10:0] length;
-  logic [1:0] low;
-  logic [2:0] count;
   logic [1:0] state_next;
 
   assign expected = next_end[1:0];
@@ -162,17 +158,6 @@ module gfp_delineator
     header_at = accept ? expected : found_at;
     header_pli = checked_pli[header_at];
     length = header_pli[10:0];
-
-    if (has_header) begin
-      low = header_at + 2'd1;
-      count = length == 11'd0 ? 3'd0 : 3'd3 - 3'(header_at);
-    end else if (state != HUNT & ~fail) begin
-      low = 2'd0;
-      count = next_end >= 12'd7 ? 3'd4 : 3'(next_end - 12'd3);
-    end else begin
-      low = 2'd0;
-      count = 3'd0;
-    end
 
     state_next = state;
     if (accept) state_next = SYNC;
@@ -197,21 +182,13 @@ module gfp_delineator
     else if (checked_valid & fail) missed_payload <= hidden_frame;
     else if (checked_valid & has_header) missed_payload <= 1'b0;
 
-  logic payload_valid, payload_start, payload_deliver, payload_port, payload_reseed;
-  logic [42:0] payload_seed;
-  logic [31:0] payload;
-  logic [2:0] payload_count;
-  logic [10:0] payload_length;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (rst) begin
       state <= HUNT;
       next_end <= '0;
-      payload_valid <= 1'b0;
       loss_event <= 1'b0;
       chec_event <= 1'b0;
     end else begin
-      payload_valid <= checked_valid;
       loss_event <= checked_valid & fail & state == SYNC;
       chec_event <= checked_valid & fail & state == SYNC & ~checked_chec[expected];
       if (checked_valid) begin
@@ -220,25 +197,73 @@ module gfp_delineator
         else next_end <= next_end - 12'd4;
       end
     end
-    payload <= checked_word << {low, 3'd0};
-    payload_count <= count;
-    payload_start <= has_header & length != 11'd0;
-    payload_deliver <= has_header;
-    // A hunted header behind a missed payload seeds the descrambler from the bytes ahead of it.
-    payload_reseed <= found & ~accept & (length != 11'd0 | missed_payload) & ~checked_behind_idle[header_at];
+
+  // FRAME WORDS
+  // Word i of a frame is the four bytes that end at its header's byte position in the (i + 1)th
+  // line word after the header, so one selection per frame aligns every word. A frame's last
+  // word ends at or before the next header's last byte, so two frames never share a line word.
+  logic frame_active, frame_first, frame_port;
+  logic [1:0] frame_at, frame_tail;
+  logic [9:0] frame_left;
+  logic [63:0] line_window;
+
+  assign line_window = {older, previous};
+
+  always_ff @(posedge clk)
+    if (rst) frame_active <= 1'b0;
+    else if (checked_valid) begin
+      if (has_header & length != 11'd0) frame_active <= 1'b1;
+      else if (frame_left == 10'd1) frame_active <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (checked_valid) begin
+      if (has_header & length != 11'd0) begin
+        frame_first <= 1'b1;
+        frame_at <= header_at;
+        frame_tail <= length[1:0];
+        frame_left <= 10'(frame_words(16'(length)));
+        frame_port <= header_pli[15];
+      end else if (frame_active) begin
+        frame_first <= 1'b0;
+        frame_left <= frame_left - 10'd1;
+      end
+    end
+
+  logic payload_valid, payload_first, payload_before_last, payload_last, payload_port, payload_reseed;
+  logic [1:0] payload_tail;
+  logic [42:0] payload_seed;
+  logic [31:0] payload;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_valid <= 1'b0;
+      payload_reseed <= 1'b0;
+    end else begin
+      payload_valid <= checked_valid & frame_active;
+      // A hunted header behind a missed payload seeds the descrambler from the bytes ahead of it.
+      payload_reseed <= checked_valid & found & ~accept & (length != 11'd0 | missed_payload)
+                      & ~checked_behind_idle[header_at];
+    end
+    payload <= line_window[63 - 8 * frame_at - 8 -: 32];
+    payload_first <= frame_first;
+    payload_before_last <= frame_left == 10'd2;
+    payload_last <= frame_left == 10'd1;
+    payload_tail <= frame_tail;
+    payload_port <= frame_port;
     payload_seed <= 43'(checked_earlier >> (24 - 8 * header_at));
-    payload_port <= header_pli[15];
-    payload_length <= length;
   end
 
   // DESCRAMBLER
-  logic [42:0] history, state_bits;
+  // Every word of a frame brings four payload bytes except the last, which brings L mod 4 (four
+  // for 0). A seed is loaded after the word of the frame before, which ends in the same line word.
+  logic [42:0] history;
+  logic [2:0] payload_count;
   logic [31:0] clear;
-  logic clear_valid, clear_start, clear_deliver, clear_port;
-  logic [2:0] clear_count;
-  logic [10:0] clear_length;
+  logic clear_valid, clear_first, clear_before_last, clear_last, clear_port;
+  logic [1:0] clear_tail;
 
-  assign state_bits = payload_reseed ? payload_seed : history;
+  assign payload_count = payload_last & payload_tail != 2'd0 ? {1'b0, payload_tail} : 3'd4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,135 +271,47 @@ module gfp_delineator
       clear_valid <= 1'b0;
     end else begin
       clear_valid <= payload_valid;
-      if (payload_valid)
+      if (payload_reseed) history <= payload_seed;
+      else if (payload_valid)
         case (payload_count)
-          3'd1:    history <= {state_bits[34:0], payload[31:24]};
-          3'd2:    history <= {state_bits[26:0], payload[31:16]};
-          3'd3:    history <= {state_bits[18:0], payload[31:8]};
-          3'd4:    history <= {state_bits[10:0], payload};
-          default: history <= state_bits;
+          3'd1:    history <= {history[34:0], payload[31:24]};
+          3'd2:    history <= {history[26:0], payload[31:16]};
+          3'd3:    history <= {history[18:0], payload[31:8]};
+          default: history <= {history[10:0], payload};
         endcase
     end
 
     for (int i = 0; i < 4; i++)
-      clear[31 - 8 * i -: 8] <= 3'(i) < payload_count ? payload[31 - 8 * i -: 8] ^ state_bits[42 - 8 * i -: 8] : 8'd0;
-    clear_count <= payload_count;
-    clear_start <= payload_start;
-    clear_deliver <= payload_deliver;
+      clear[31 - 8 * i -: 8] <= 3'(i) < payload_count ? payload[31 - 8 * i -: 8] ^ history[42 - 8 * i -: 8] : 8'd0;
+    clear_first <= payload_first;
+    clear_before_last <= payload_before_last;
+    clear_last <= payload_last;
+    clear_tail <= payload_tail;
     clear_port <= payload_port;
-    clear_length <= payload_length;
   end
 
-  // FRAME ASSEMBLY
-  // The FCS is taken over the frame padded in front to whole words, so the CRC only ever
-  // steps by a word; the padding is absorbed by the start value. The frame toward the
-  // transmitter is assembled separately from its first byte, and its last word waits for
-  // the FCS verdict.
-  logic active, first, port;
-  logic [10:0] data_left;
-  logic [9:0] crc_left;
-  logic [55:0] crc_gather, out_gather;
-  logic [2:0] crc_count, out_count;
-  logic [31:0] held_word;
-  logic [1:0] held_bytes;
-  logic [1:0] zeros;
-
-  logic a_active, a_first;
-  logic [10:0] a_data_left;
-  logic [9:0] a_crc_left;
-  logic [55:0] a_crc_gather, a_out_gather, crc_in, out_in, in_bytes, data_bytes;
-  logic [2:0] a_crc_count, a_out_count, in_count, data_count;
-  logic [3:0] crc_total, out_total;
-  logic crc_step, emit, complete;
-
-  always_comb begin
-    a_active = active;
-    a_first = first;
-    a_data_left = data_left;
-    a_crc_left = crc_left;
-    a_crc_gather = crc_gather;
-    a_crc_count = crc_count;
-    a_out_gather = out_gather;
-    a_out_count = out_count;
-    zeros = 2'd0 - clear_length[1:0];
-    if (clear_valid & clear_start) begin
-      a_active = clear_deliver;
-      a_first = 1'b1;
-      a_data_left = clear_length - 11'd4;
-      a_crc_left = 10'((12'(clear_length) + 12'(zeros)) >> 2);
-      a_crc_gather = '0;
-      a_crc_count = 3'(zeros);
-      a_out_gather = '0;
-      a_out_count = '0;
-    end
-
-    in_count = clear_valid & a_active ? clear_count : 3'd0;
-    in_bytes = {clear, 24'd0};
-    data_count = 11'(in_count) > a_data_left ? 3'(a_data_left) : in_count;
-    data_bytes = in_bytes;
-    for (int i = 0; i < 4; i++) if (3'(i) >= data_count) data_bytes[55 - 8 * i -: 8] = 8'd0;
-
-    crc_in = a_crc_gather | (in_count == 3'd0 ? 56'd0 : in_bytes >> {a_crc_count[1:0], 3'd0});
-    crc_total = 4'(a_crc_count) + 4'(in_count);
-    crc_step = a_active & crc_total >= 4'd4;
-
-    out_in = a_out_gather | (data_bytes >> {a_out_count[1:0], 3'd0});
-    out_total = 4'(a_out_count) + 4'(data_count);
-    complete = data_count != 3'd0 & a_data_left == 11'(data_count);
-    emit = a_active & out_total >= 4'd4 & ~(complete & out_total == 4'd4);
-  end
-
+  // CRC WORDS
+  // The FCS is taken over the frame padded in front to whole words, so the CRC only ever steps
+  // by a word and the padding is absorbed by the start value. A CRC word is the frame word
+  // moved back by the padding, with the bytes it lacks taken from the word before.
+  logic [31:0] clear_previous, crc_word;
+  logic [1:0] zeros, crc_zeros;
   logic crc_valid, crc_first, crc_last, crc_port;
-  logic [1:0] crc_zeros;
-  logic [31:0] crc_word;
-  logic [1:0] emit_valid, emit_first, emit_port;
-  logic [1:0][31:0] emit_data;
+
+  assign zeros = 2'd0 - clear_tail;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      crc_valid <= 1'b0;
-      emit_valid <= '0;
-    end else begin
-      active <= a_active & ~(crc_step & a_crc_left == 10'd1);
-      crc_valid <= crc_step;
-      emit_valid <= {emit_valid[0], emit};
-    end
-
-    if (clear_valid & clear_start) begin
-      port <= clear_port;
-      crc_first <= 1'b1;
-      crc_zeros <= zeros;
-    end else if (crc_valid) begin
-      crc_first <= 1'b0;
-    end
-    first <= a_first & ~emit;
-    data_left <= a_data_left - 11'(data_count);
-    crc_left <= a_crc_left - 10'(crc_step);
-    crc_gather <= crc_step ? {crc_in[23:0], 32'd0} : crc_in;
-    crc_count <= 3'(crc_total - (crc_step ? 4'd4 : 4'd0));
-    crc_word <= crc_in[55:24];
-    crc_last <= a_crc_left == 10'd1;
-    crc_port <= clear_valid & clear_start ? clear_port : port;
-
-    if (complete) begin
-      held_word <= out_total > 4'd4 ? {out_in[23:0], 8'd0} : out_in[55:24];
-      held_bytes <= 2'(out_total);
-    end
-    out_gather <= emit ? {out_in[23:0], 32'd0} : out_in;
-    if (complete) out_count <= '0;
-    else out_count <= 3'(out_total - (emit ? 4'd4 : 4'd0));
-
-    // Normal words wait two cycles, so a frame's last word, sent on the FCS verdict, always
-    // leaves behind the frame's other words and ahead of the next frame's first word.
-    emit_data <= {emit_data[0], out_in[55:24]};
-    emit_first <= {emit_first[0], a_first};
-    emit_port <= {emit_port[0], clear_valid & clear_start ? clear_port : port};
+    if (rst) crc_valid <= 1'b0;
+    else crc_valid <= clear_valid;
+    if (clear_valid) clear_previous <= clear;
+    crc_word <= 32'({clear_first ? 32'd0 : clear_previous, clear} >> {zeros, 3'd0});
+    crc_first <= clear_first;
+    crc_last <= clear_last;
+    crc_zeros <= zeros;
+    crc_port <= clear_port;
   end
 
   // FCS CHECK
-  // crc_first marks the first word of the frame in the stage ahead, which starts from the
-  // padding's start value.
   logic [31:0] crc;
   logic verdict, verdict_port;
 
@@ -386,7 +323,27 @@ module gfp_delineator
   end
 
   // TRANSMITTER WORDS
+  // The FCS ends in the frame's last word, so the last data byte is always in the word before
+  // it. That word is held for the FCS verdict, and the others wait two cycles, so it leaves
+  // behind its own frame's words and ahead of the next frame's first word.
+  logic [31:0] held_word;
+  logic [1:0] held_bytes;
+  logic [1:0] emit_valid, emit_first, emit_port;
+  logic [1:0][31:0] emit_data;
   logic verdict_good;
+
+  always_ff @(posedge clk) begin
+    if (rst) emit_valid <= '0;
+    else emit_valid <= {emit_valid[0], clear_valid & ~clear_before_last & ~clear_last};
+    emit_data <= {emit_data[0], clear};
+    emit_first <= {emit_first[0], clear_first};
+    emit_port <= {emit_port[0], clear_port};
+    if (clear_valid & clear_before_last) begin
+      for (int i = 0; i < 4; i++)
+        held_word[31 - 8 * i -: 8] <= clear_tail == 2'd0 | 2'(i) < clear_tail ? clear[31 - 8 * i -: 8] : 8'd0;
+      held_bytes <= clear_tail;
+    end
+  end
 
   assign verdict_good = crc == FCS_RESIDUE;
 
