@@ -1,7 +1,7 @@
 Recovery channel changes
 ========================
 
-These notes give two rule changes of the recovery channel, now in the specification, with the reasons and the figures that support them, and the grade 7 timing change of the tracker's history read. The model, the RTL and the testbenches follow the first rule already. The second needs no change in the recovery channel.
+These notes give two rule changes of the recovery channel, now in the specification, with the reasons and the figures that support them, and the grade 7 timing change of the tracker's history read. The model, the RTL and the testbenches follow the first rule already. The second needs no change in the recovery channel. The residual against the current timeline (note Frame tracker loop delay) has since replaced the history read, so the RTL described in the last section is superseded.
 
 Known switch at the anchor
 --------------------------
@@ -52,7 +52,7 @@ Timing proposal for grade 7
 
 Out of context on grade 7 the recovery channel reached 94.1, 94.3 and 89.7 MHz (seeds 1 to 3) with the keep bound, against the 100 MHz aim. On seed 1 the worst path ran in the tracker's second stage, from the frame number through the asynchronous read of the history LUT RAM into the residual's subtraction. Seeds 2 and 3 ended in the timeline correction and in the landing check into the engine's start decision.
 
-The RTL now reads the history one stage earlier. In the cycle in which a frame leaves the first stage, ``history``\ [``n`` mod 32] is read and registered, and beside it ``instant``\ [55:24] and whether ``index`` mod 32 equals ``n`` mod 32. An instant of that cycle that writes the entry leaves the old word in the register, so the second stage takes the registered instant word when the match is set. The existing bypass for an instant in the cycle before the decision stays as it is. ``index`` steps by one at each instant and instants are a frame apart, so the two bypasses never serve the same entry, and every output in every cycle is as before. The model needs no change.
+The RTL then read the history one stage earlier. In the cycle in which a frame leaves the first stage, ``history``\ [``n`` mod 32] is read and registered, and beside it ``instant``\ [55:24] and whether ``index`` mod 32 equals ``n`` mod 32. An instant of that cycle that writes the entry leaves the old word in the register, so the second stage takes the registered instant word when the match is set. The existing bypass for an instant in the cycle before the decision stays as it is. ``index`` steps by one at each instant and instants are a frame apart, so the two bypasses never serve the same entry, and every output in every cycle is as before. The model needs no change.
 
 The selection must follow the register. With the bypass in front of it, Yosys takes the multiplexer for the write port's transparency and maps the read with the register on the address, which leaves the asynchronous read in the second stage. The trial copy that reached 99.1 to 101.0 MHz had that form, and its seeds 1 and 3 still ended in the LUT RAM read, so its gain was placement noise.
 
@@ -69,3 +69,5 @@ The change costs 65 flip-flops and 27 LUT4. Grade 7 now clears the aim on every 
 The directed cases do not reach the new bypass, and a copy of the RTL without it passes all of them. A probe in which frame 1045 of the stream of ``probe-instant-hit`` leaves the first stage in the cycle of its own instant (arrival one cycle later than in that case), and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL. Without the bypass it stops at the first frame with ``trk_residual`` 210,936 against the model's -89,064. The probe is not yet among the directed cases.
 
 A further step is not in the RTL. The landing range tests (``n`` - ``first`` >= 0 and 1 <= ``index`` - ``n`` <= 32) can be formed in stage 2 against ``index`` before and after an instant of that cycle, which takes a carry chain off the path from ``land_frame`` into the engine's start decision. An anchor in that cycle needs no outcome of its own, because every hunt frame loads ``first`` beyond ``index``, so no landing passes the tests before or after it. A trial copy passed the short co-simulation and a probe with a landing that leaves the stages in the cycle after the instant that latches its frame. With the instant's outcome left out, the probe stops with ``land_ignored_count`` 1 against the model's 0, and the directed cases all pass. We did not commit it, because the landing path is no longer the worst on any seed, and the trial reached only 104.9, 100.3 and 103.8 MHz on grade 7, with seed 2 in the landing guard from ``since_latch`` into the engine's issue.
+
+The tracker no longer keeps the history. Its first stage forms the residual's term from ``instant``, ``index`` and ``period`` of one cycle, so neither bypass is needed, and out of context grade 7 seed 1 reaches 109.9 MHz with that term as its worst path (note Frame tracker loop delay).

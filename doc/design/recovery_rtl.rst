@@ -58,15 +58,18 @@ The tracker decides a frame in the cycle ``t`` in which it leaves the third stag
 =========  ==============================================================================================
 Cycle      Work on the frame
 =========  ==============================================================================================
-``t`` - 2  history read, stamp less ``offset``, less ``offset`` + ``last_r``, and less ``offset`` - ``sum`` (stage 1)
+``t`` - 2  (``index`` - ``n``) x ``period`` + ``~instant[23:0]``, stamp less ``offset`` and ``instant``\ [55:24], also less ``last_r`` and plus ``sum`` (stage 1)
 ``t`` - 1  ``r``, ``r`` - ``last_r``, ``sum`` + ``r``, \|``r``\| tests, every range test (stage 2)
 ``t``      hunt, early, stale, window, outlier and loss-of-frame decisions, register updates
 =========  ==============================================================================================
 
-Frames are at least 195 cycles apart, so nothing that only a frame changes (``offset``, ``sum``, ``last``, ``last_r``, ``first``, ``window``, ``age``, ``period``) moves while a frame is in the stages. The history entry ``history``[``n`` mod 32] is read in cycle ``t`` - 2 and registered. An instant of that cycle may write the entry, so its word and the match ``index`` mod 32 = ``n`` mod 32 are registered beside the entry and selected in cycle ``t`` - 1. The selection follows the register, because Yosys takes a bypass in front of it for a transparent read port and maps that port with the register on the address, which leaves the asynchronous read in cycle ``t`` - 1. Three events of cycle ``t`` - 1 can still change what the frame sees in cycle ``t``. For each, both outcomes are formed in cycle ``t`` - 1 and one is selected at its end:
+Frames are at least 195 cycles apart, so nothing that only a frame changes (``offset``, ``sum``, ``last``, ``last_r``, ``first``, ``window``, ``age``, ``period``) moves while a frame is in the stages.
+
+The residual's term, the integer part of ``instant`` - (``index`` - ``n``) x ``period``, is formed in cycle ``t`` - 2 from ``instant``, ``index`` and ``period`` of that one cycle. ``index`` - ``n`` is taken modulo 64 (``behind``), and the product is summed from its three radix-4 digits, each selecting 0, 1, 2 or 3 times ``period``. ``period_three`` (3 x ``period``) is registered a cycle after ``period``, which is exact because ``period`` changes only at a frame's decision. The fraction's borrow enters as ``~instant[23:0]`` in the same sum, whose integer bits (``placed``, 21 bits) are registered. The stamp less ``offset`` and less ``instant[55:24]`` is registered beside it, so cycle ``t`` - 1 forms ``r`` with one addition, as it did from the history entry before. An instant in cycle ``t`` - 2 or ``t`` - 1 adds ``period`` to ``instant`` and 1 to ``index``, which leaves the term as it was, so ``behind`` lies in 0 to 32 for every frame that is neither early nor stale in cycle ``t``, and the term needs no second outcome. Only a correction or an anchor would change it, and both are frame decisions.
+
+Two events of cycle ``t`` - 1 can still change what the frame sees in cycle ``t``. For each, both outcomes are formed in cycle ``t`` - 1 and one is selected at its end:
 
 - An instant steps ``index``. The early and stale tests are formed against ``index`` and against ``index`` + 1, kept in registers beside ``index`` and ``index`` - 33.
-- The same instant writes ``history``. It writes the frame's own entry when ``index`` = ``n``, after which the frame is no longer early and reads that value, so the residual terms are also formed from ``instant[55:24]``. A write of the entry when ``index`` = ``n`` + 32 makes the frame stale, and its residual is not used.
 - A ``switch_valid`` that is taken sets ``S``. The opening, keep, 32-frame and 256-frame tests are formed against the old ``S`` and against the new one, whose offsets are registered beside the third stage.
 
 ``missing``, ``hunt_run``, ``locked`` and ``link_down`` change from cycle to cycle and are read in cycle ``t`` itself.
@@ -77,7 +80,7 @@ The window opens before the frame is used on every frame while ``locked`` is set
 
 The timeline corrections use only ``r[9:0]``, because a correcting residual is within +-256, and the four possible next instants (with or without the period, with or without the correction) are summed in parallel and selected last.
 
-The history of ``Ts``(``n``) is a 32 x 32 distributed RAM with an asynchronous read. Its two bypasses never serve the same entry, because ``index`` steps at every instant and instants are a frame apart.
+The tracker keeps no history of ``Ts``(``n``). The specification's ``history`` register is no longer read by any rule, so the RTL and the model leave it out. The model keeps it only for its option of the earlier residual.
 
 Elastic buffer
 --------------
@@ -153,25 +156,26 @@ filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
 read history        438        0       77       273.0 MHz            239.2 MHz
-recovery channel    8,081      2,519   9,125    113.9 to 126.3 MHz   104.3 to 107.4 MHz
+recovery channel    8,582      2,527   9,109    125.1 MHz            102.2 to 109.9 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1, and the channel's range covers seeds 1 to 3. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker, and was not rerun after the history read moved to the first stage. The channel row is for the history read in the first stage, which added 27 LUT4 and 65 flip-flops. With the read in the second stage the channel reached 112.2 to 114.6 MHz on grade 8 and 89.7 to 94.3 MHz on grade 7, with the worst path of grade 7 seed 1 in that read. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 32 DPR16X4 and needs no placement region. Its worst paths now lie in the buffers' read and write addresses and in the engine's issue. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker, and was not rerun after the history read moved to the first stage or after the residual against the timeline. The channel row is for the residual against the current timeline, on seed 1 for grade 8 and seeds 1 to 3 for grade 7. The term added 501 LUT4 and 8 CCU2C and removed 16 flip-flops and the history's 16 DPR16X4. With the history read in the first stage the channel reached 113.9 to 126.3 MHz on grade 8 and 104.3 to 107.4 MHz on grade 7. The new term is the worst path of grade 7 seed 1 (109.9 MHz), and seed 3 (102.2 MHz) ends in the due test into ``instant``. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 16 DPR16X4 and needs no placement region. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------
 
 - ``verilator --lint-only -Wall`` is clean on the seven files, with one warning waived in place: the unused bits of the tracker's sign-test function.
 - Yosys ``read_slang`` and Icarus 13 (``iverilog -g2012``) both compile the seven files.
-- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 31 directed cases.
+- The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 33 directed cases.
+- The case ``residual-timeline`` checks the first two residuals after a correction against values worked out by hand, and ``probe-instant-stage`` has a frame leave the first stage in the cycle of its own instant. The note Frame tracker loop delay gives the copies of the RTL that each of them stops.
 - The case ``far-restart`` (a far restart to a lower count while a switch is known, then a step with a 250-tick latency rise) passes on this RTL. On the RTL before the keep rule it stops at the first mismatch, ``trk_code`` 0 against the model's 1 at frame 170, where the window should open, and with the model of that commit it misses eight of its expectations (no window, no close, residuals left in the timeline).
-- The directed cases do not reach the tracker's three stage hazards or the window openings at the anchor and on stale frames. Five probe cases were run in the co-simulation against the RTL and against one copy per hazard with that hazard's handling removed. Each probe passes on the RTL, and each copy but one fails its probe with a model mismatch.
+- The directed cases do not reach the tracker's two stage hazards or the window openings at the anchor and on stale frames. Five probe cases were run in the co-simulation against the RTL and against one copy per hazard with that hazard's handling removed. Each probe passes on the RTL, and each copy but one fails its probe with a model mismatch.
 
   ====================  ==========================================================  =====================================
   Probe                 Stimulus                                                    Copy that fails it
   ====================  ==========================================================  =====================================
-  instant hit           frame ``n`` one cycle after the instant of ``n``, and       history bypass removed, ``index``
-                        frame ``index`` - 32 one cycle after an instant             step ignored in the early or stale test
+  instant hit           frame ``n`` one cycle after the instant of ``n``, and       ``index`` step ignored in the early
+                        frame ``index`` - 32 one cycle after an instant             or stale test
   switch before         switch one cycle before a frame that its ``S`` opens        new ``S`` ignored
   anchor window         switch known in hunt, no frame after the anchor             window clear at the anchor
   stale opening         switch after the anchor, stale frames, then none            stale frames never open the window
@@ -179,7 +183,6 @@ Verification
   ====================  ==========================================================  =====================================
 
   The copy that ignores a new ``S`` in the 32-frame and 256-frame tests passes every probe. A taken switch has ``S`` > ``last``, and a frame that is not early has ``n`` < ``last`` + 32, so those tests cannot differ. We kept the exact form anyway.
-- The directed cases do not reach the history bypass of the first stage, and a copy without it passes all of them. A probe with frame 1045 of ``probe-instant-hit`` leaving the first stage in the cycle of its own instant, and frame 1016 in the cycle of the instant that makes it stale, passes on the RTL and stops the copy at a ``trk_residual`` mismatch. The probe is not among the directed cases yet.
 - A bring-up bench passed on the RTL with the input stages. It has since been dropped, because the directed cases cover its checks.
 - The full fade passes on the RTL with the history read a stage early (e092659): both runs of 1,125 million cycles match the model in every cycle and meet every bar, with every report line as for the keep bound before it (run record "Full fade co-simulation with the history read a stage early, 2026-12-21").
 
