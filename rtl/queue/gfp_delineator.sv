@@ -30,39 +30,33 @@ module gfp_delineator
   localparam logic [1:0] SYNC = 2'd2;
 
   // GEARBOX
-  // Groups of one to four bytes are gathered into whole words; at most three bytes wait.
-  logic [55:0] gather, gather_in;
-  logic [2:0] gather_count;
+  // Groups of one to four bytes are gathered into whole words; at most three bytes wait. Each
+  // byte is written straight into its lane of the word, so the group is only rotated by the
+  // number of bytes waiting, and lanes past the group are left as they are.
+  logic [3:0][7:0] lanes, rotated, in_bytes;
+  logic [1:0] gather_count;
   logic [3:0] gather_total;
-  logic [31:0] masked;
   logic word_valid;
   logic [31:0] word;
 
-  always_comb begin
-    masked = eth_in_data;
-    for (int i = 0; i < 4; i++) if (3'(i) >= eth_in_count) masked[31 - 8 * i -: 8] = 8'd0;
-  end
-
-  assign gather_in = gather | ({masked, 24'd0} >> {gather_count[1:0], 3'd0});
+  assign in_bytes = eth_in_data;
   assign gather_total = 4'(gather_count) + 4'(eth_in_count);
+
+  always_comb
+    for (int j = 0; j < 4; j++) rotated[3 - j] = in_bytes[3 - 2'(j - int'(gather_count))];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gather <= '0;
       gather_count <= '0;
       word_valid <= 1'b0;
     end else begin
       word_valid <= eth_in_valid & gather_total >= 4'd4;
-      if (eth_in_valid) begin
-        if (gather_total >= 4'd4) begin
-          word <= gather_in[55:24];
-          gather <= {gather_in[23:0], 32'd0};
-          gather_count <= 3'(gather_total - 4'd4);
-        end else begin
-          gather <= gather_in;
-          gather_count <= 3'(gather_total);
-        end
-      end
+      if (eth_in_valid) gather_count <= 2'(gather_total);
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      if (eth_in_valid & (gather_total >= 4'd4 | 2'(j) >= gather_count)) lanes[3 - j] <= rotated[3 - j];
+      if (eth_in_valid & gather_total >= 4'd4) word[31 - 8 * j -: 8] <= 2'(j) < gather_count ? lanes[3 - j] : rotated[3 - j];
     end
   end
 
