@@ -134,32 +134,31 @@ module queue_counter_table #(
 );
 
   // The pending sum is the running total less the total at the last take, so the add and the
-  // take write different tables and never collide. A total not written since the reset reads
-  // as zero, because the RAM itself cannot be cleared.
+  // take write different tables and never collide. The RAM cannot be cleared, so a source is
+  // live only from its first add after the reset, which starts its total from its last taken
+  // total, and a source that is not live never waits.
   logic [WIDTH-1:0] total [ENTRIES];
   logic [WIDTH-1:0] taken [ENTRIES];
-  logic [ENTRIES-1:0] total_written, taken_written;
-  logic [WIDTH-1:0] add_total, scan_total, scan_taken;
+  logic [ENTRIES-1:0] live;
 
-  assign add_total = total_written[add_source] ? total[add_source] : '0;
-  assign scan_total = total_written[scan_source] ? total[scan_source] : '0;
-  assign scan_taken = taken_written[scan_source] ? taken[scan_source] : '0;
-  assign waiting = scan_total != scan_taken;
-  assign pending = scan_total - scan_taken;
+  // Both tables start at zero after configuration, which only keeps them defined in simulation.
+  initial
+    for (int i = 0; i < ENTRIES; i++) begin
+      total[i] = '0;
+      taken[i] = '0;
+    end
+
+  assign waiting = live[scan_source] & total[scan_source] != taken[scan_source];
+  assign pending = total[scan_source] - taken[scan_source];
 
   always_ff @(posedge clk) begin
-    if (add) total[add_source] <= add_total + add_value;
-    if (take) taken[scan_source] <= scan_total;
+    if (add) total[add_source] <= (live[add_source] ? total[add_source] : taken[add_source]) + add_value;
+    if (take) taken[scan_source] <= total[scan_source];
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      total_written <= '0;
-      taken_written <= '0;
-    end else begin
-      if (add) total_written[add_source] <= 1'b1;
-      if (take) taken_written[scan_source] <= 1'b1;
-    end
+    if (rst) live <= '0;
+    else if (add) live[add_source] <= 1'b1;
 
 endmodule
 /* verilator lint_on DECLFILENAME */
