@@ -295,6 +295,7 @@ module mapper
   lane_t [3:0] build;
   lane_t [3:0] word;
   logic       word_valid, word_sof, word_eof;
+  logic [2:0] word_need;                    // Ethernet lanes of word, counted as it is built
   logic       issue;
   logic [2:0] lane_end;
 
@@ -323,6 +324,8 @@ module mapper
         build_lane <= lane_end[1:0];
         if (lane_end[2]) begin
           word <= merged;
+          word_need <= 3'(merged[0].kind == KIND_ETHERNET) + 3'(merged[1].kind == KIND_ETHERNET)
+                     + 3'(merged[2].kind == KIND_ETHERNET) + 3'(merged[3].kind == KIND_ETHERNET);
           word_valid <= 1'b1;
           word_sof <= segment_sof;
           word_eof <= segment_eof;
@@ -350,10 +353,10 @@ module mapper
   end
 
   assign eth_ready = !rst && staged_count <= 4'd4;
-  assign staged_left = staged_count - (issue ? 4'(ethernet_need) : 4'd0);
+  assign staged_left = staged_count - (issue ? 4'(word_need) : 4'd0);
 
   always_comb begin
-    staged_next = staged << (issue ? 8 * ethernet_need : 0);
+    staged_next = staged << (issue ? 8 * word_need : 0);
     if (eth_valid && eth_ready) staged_next[63 - 8 * staged_left -: 32] = eth_data;
   end
 
@@ -375,8 +378,10 @@ module mapper
   logic [7:0] ram_data [4];
 
   assign read_half = !window_half;
+  // The Ethernet lane count comes from a register, to keep the word's lane kinds off the path
+  // from issue through the walker.
   assign issue = word_valid && !phase && reserved < 4'(OUT_DEPTH)
-                 && staged_count >= 4'(ethernet_need);
+                 && staged_count >= 4'(word_need);
 
   always_comb
     for (int i = 0; i < 4; i++) ram_address[i] = {read_half, word[i].circuit, word[i].offset};
