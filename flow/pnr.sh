@@ -23,7 +23,9 @@ flow/stage.sh synth-flat "$build/top.json" "$files" \
 for seed in $seeds; do
     (
         set +e
-        rm -f "$out/diverged-$seed"
+        # A report left by an earlier run must not stand for this one.
+        rm -f "$out/diverged-$seed" "$out/report-$seed.json" "$out/status-$seed" "$out/placement-$seed.txt" \
+            "$out/placement-$seed.png" "$out/top-$seed.config" "$out/top-$seed.bit"
         PLACEMENT_OUT=$out/placement-$seed.txt FLOW_DIR=$root/flow \
         nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --json "$build/top.json" \
             --lpf constraints/downpour.lpf --placer static --seed "$seed" \
