@@ -125,8 +125,21 @@ module ethernet_core (
     .rdata_valid, .rdata, .rdata_last, .rdata_class, .rdata_slot, .rdata_space
   );
 
+  // The controller takes its reset from a flip-flop of its own, which is placed beside it near
+  // the SDRAM pins, so the long route from the clock and reset unit ends there. It leaves reset
+  // a cycle after the queue unit's memory side, and its ports are held not ready meanwhile.
+  // The flip-flop keeps the asynchronous assertion, so the SDRAM pins are quiet from the first
+  // edge of a clock that starts in reset, while the queue unit samples the same reset as data.
+  logic controller_reset;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge mem_clk or posedge mem_reset)
+    if (mem_reset) controller_reset <= 1'b1;
+    else controller_reset <= 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+
   sdram_controller memory (
-    .clk(mem_clk), .rst(mem_reset),
+    .clk(mem_clk), .rst(controller_reset),
     .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
     .wdata_valid, .wdata_ready, .wdata, .wdata_level,
     .done_valid, .done_ready, .done_class, .done_slot,
