@@ -1,6 +1,6 @@
 # Place and route on grade 8 at ad07b75, with the queue unit's counter sums registered
 
-We ran `make pnr` (`flow/pnr.sh 8`, seeds 1 to 4 side by side) on the tree of commit ad07b75. Against the run at ff61a73 it adds the registered inputs of the queue unit's counter sums and the register slice on their stream (08606dd), the 8 KB transmit FIFOs (d55d07c, four more DP16KD) and the tracker, host and framer commits between them. Synthesis, placer, router and options are as before. The machine ran the two-image Ethernet benches, a full fade co-simulation and out-of-context runs beside it (load 40 to 52 on 15 cores).
+We ran `make pnr` (`flow/pnr.sh 8`, seeds 1 to 4 side by side) on the tree of commit ad07b75. Against the run at ff61a73 it adds the registered inputs of the queue unit's counter sums and the register slice on their stream (08606dd), the 8 KB transmit FIFOs (d55d07c, four more DP16KD) and the queue table as a packed array for Icarus (6ae18d7). Synthesis, placer, router and options are as before. The machine ran the two-image Ethernet benches, a full fade co-simulation and out-of-context runs beside it (load 40 to 52 on 15 cores).
 
 ## Result
 
