@@ -212,9 +212,13 @@ module sdram_controller #(
   logic        done_room, nxt_write_ok, queued_write_ok, read_ok;
   logic        head_ok, queued_go, accept, confirm, set_aside, take_queued;
 
+  // Both write checks share the data not yet claimed, which is negative when the level lags.
+  logic [11:0] write_room;
+
+  assign write_room = {2'b00, wdata_level} - {1'b0, write_claimed};
   assign done_room = 3'(done_count) + 3'(writes_open) < 3'd2;
-  assign nxt_write_ok = {1'b0, wdata_level} >= write_claimed + 11'(nxt_words) && done_room;
-  assign queued_write_ok = {1'b0, wdata_level} >= write_claimed + 11'(queued_words[queued_head]) && done_room;
+  assign nxt_write_ok = !write_room[11] && write_room[10:0] >= 11'(nxt_words) && done_room;
+  assign queued_write_ok = !write_room[11] && write_room[10:0] >= 11'(queued_words[queued_head]) && done_room;
   assign read_ok = {1'b0, rdata_space} >= read_reserved + 11'(READ_RESERVE);
 
   // A held write is decided in its second cycle in nxt, from a check made in its first.
