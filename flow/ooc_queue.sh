@@ -26,10 +26,10 @@ for name, mhz in (("core_clk", 100.0), ("mem_clk", 133.0), ("clk", 100.0)):
 PY
 
 for unit in gfp_encapsulator gfp_delineator queue_manager queue_unit; do
-    # Synthesis
+    # Synthesis, without wide LUTs as in the whole design
     yosys -q -l "$out/$unit.synth.log" \
         -p "read_slang $files --top $unit" \
-        -p "synth_ecp5 -top $unit -json $out/$unit.json" \
+        -p "synth_ecp5 -nowidelut -top $unit -json $out/$unit.json" \
         -p "tee -q -o $out/$unit.stat.txt stat"
 
     # Place and route out of context
@@ -48,16 +48,19 @@ targets = {"core_clk": 100.0, "mem_clk": 133.0, "clk": 100.0}
 expected = {"gfp_encapsulator": {"clk"}, "gfp_delineator": {"clk"},
             "queue_manager": {"core_clk", "mem_clk"}, "queue_unit": {"core_clk", "mem_clk"}}
 failed = []
-print(f"{'unit':18s} {'LUT4':>6s} {'FF':>6s} {'DP16KD':>6s}  fmax (MHz)")
+print(f"{'unit':18s} {'LUT4':>6s} {'CCU2C':>6s} {'COMB':>6s} {'RAMW':>6s} {'FF':>6s} {'DP16KD':>6s}  fmax (MHz)")
 for unit, clocks in expected.items():
     report = json.load(open(f"{out}/{unit}.speed{speed}.json"))
     stat = open(f"{out}/{unit}.stat.txt").read()
-    luts = re.findall(r"(\d+)\s+LUT4\b", stat)
-    if not luts:
-        sys.exit(f"{unit}: synthesis statistics have no LUT4 count")
+    counts = []
+    for cell in ("LUT4", "CCU2C"):
+        found = re.findall(rf"(\d+)\s+{cell}\b", stat)
+        if not found:
+            sys.exit(f"{unit}: synthesis statistics have no {cell} count")
+        counts.append(int(found[-1]))
     used = report["utilization"]
     cells = [used[c]["used"] if c in used else sys.exit(f"{unit}: no {c} in utilization")
-             for c in ("TRELLIS_FF", "DP16KD")]
+             for c in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_FF", "DP16KD")]
     fmax = report["fmax"]
     if set(fmax) != clocks:
         sys.exit(f"{unit}: timing report has clocks {sorted(fmax)}, expected {sorted(clocks)}")
@@ -67,7 +70,7 @@ for unit, clocks in expected.items():
         if achieved < targets[clock]:
             failed.append(f"{unit}: {clock} {achieved:.1f} MHz below {targets[clock]:.0f} MHz")
         figures.append(f"{clock} {achieved:.1f}")
-    print(f"{unit:18s} {int(luts[-1]):6d} {cells[0]:6d} {cells[1]:6d}  {', '.join(figures)}")
+    print(f"{unit:18s} {counts[0]:6d} {counts[1]:6d} {cells[0]:6d} {cells[1]:6d} {cells[2]:6d} {cells[3]:6d}  {', '.join(figures)}")
 log = open(f"{out}/lint.log").read()
 if open(f"{out}/lint.rc").read().strip() != "0" or "%Warning" in log or "%Error" in log:
     failed.append(f"lint: see {out}/lint.log")

@@ -45,10 +45,10 @@ for name, mhz in targets.items():
         ctx.addClock(name, mhz)
 PY
 
-# Synthesis
+# Synthesis, without wide LUTs as in the whole design
 yosys -q -l "$out/$unit.synth.log" \
     -p "read_slang $files --top $unit" \
-    -p "synth_ecp5 -top $unit -json $out/$unit.json" \
+    -p "synth_ecp5 -nowidelut -top $unit -json $out/$unit.json" \
     -p "tee -q -o $out/$unit.stat.txt stat"
 
 # Place and route out of context
@@ -68,17 +68,21 @@ expected = {"sdram_controller": {"clk": 133.0},
 failed = []
 report = json.load(open(f"{out}/{unit}.speed{speed}.json"))
 stat = open(f"{out}/{unit}.stat.txt").read()
-luts = re.findall(r"(\d+)\s+LUT4\b", stat)
-if not luts:
-    sys.exit("synthesis statistics have no LUT4 count")
+counts = []
+for cell in ("LUT4", "CCU2C"):
+    found = re.findall(rf"(\d+)\s+{cell}\b", stat)
+    if not found:
+        sys.exit(f"synthesis statistics have no {cell} count")
+    counts.append(int(found[-1]))
 used = report["utilization"]
-for cell in ("TRELLIS_FF", "DP16KD"):
+for cell in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_FF", "DP16KD"):
     if cell not in used:
         sys.exit(f"no {cell} in utilization")
 clocks = report["fmax"]
 if set(clocks) != set(expected):
     sys.exit(f"timing report has clocks {sorted(clocks)}, expected {sorted(expected)}")
-print(f"{unit}: {int(luts[-1])} LUT4, {used['TRELLIS_FF']['used']} FF, {used['DP16KD']['used']} DP16KD")
+print(f"{unit}: {counts[0]} LUT4, {counts[1]} CCU2C, {used['TRELLIS_COMB']['used']} COMB, "
+      f"{used['TRELLIS_RAMW']['used']} RAMW, {used['TRELLIS_FF']['used']} FF, {used['DP16KD']['used']} DP16KD")
 for name, target in expected.items():
     achieved = clocks[name]["achieved"]
     print(f"  {name:14s} {achieved:6.1f} MHz against {target:.0f}")

@@ -23,7 +23,7 @@ The descriptor word is the same in the receive FIFO, in word 0 of an SDRAM slot 
 Table and pipeline
 ------------------
 
-The table, its stages and the order of operations are those of the note Queue pointer pipeline, at full size. Each ring entry holds ``write``, ``commit`` and ``read`` (12 bits, the slot number and a wrap bit) and ``used`` (12 bits, 0 to 2,048). The total occupancy is a separate 15-bit register. Every field is a register, and the table resets to zero.
+The table, its stages and the order of operations are those of the note Queue pointer pipeline, at full size. Each ring entry holds ``write``, ``commit`` and ``read`` (12 bits, the slot number and a wrap bit) and ``used`` (12 bits, 0 to 2,048). The total occupancy is a separate 15-bit register. ``write``, ``commit`` and ``read`` of the eight rings sit in distributed RAM, which stage 1 reads and stage 2 writes, with a flag per ring that makes an entry read as zero until stage 2 has written it since the table was last cleared. ``used`` is a register per ring, because the status outputs and the ring loss need every ring's figure at once, and so is a flag per ring that ``read`` differs from ``commit``, which stage 2 sets with each write back. The table therefore resets to zero, as if every field were a register.
 
 In every cycle stage 0 selects at most one operation, in this order:
 
@@ -66,7 +66,7 @@ Stray returns
 A completion or a read frame may belong to no slot that the table knows, when the controller finishes work that it took before a ``core_clk`` reset. The top level resets ``mem_clk`` with every ``core_clk`` reset, so this is not expected, but the unit does not rely on it. The rule is:
 
 - A completion is taken as a commit only when its ring has a slot being written (``commit`` != ``write``) and its slot is ``commit`` [10:0].
-- A read frame is taken as a release only when its ring has a read out and the slot of its first word is the ring's next slot to be released, which is ``write`` - ``used``. Reads of one ring return in ring order, so this slot is known from a count of reads out per ring (``reading``) and a release pointer per ring (``release_next``). Both are cleared with the table.
+- A read frame is taken as a release only when its ring has a read out and the slot of its first word is the ring's next slot to be released, which is ``write`` - ``used``. Reads of one ring return in ring order, so this slot is known from a count of reads out per ring (``reading``) and a release pointer per ring (``release_next``). Both are cleared with the table. The release pointers sit in distributed RAM, because they are read at the first word and advanced at the release of a frame, both at the ring of the read word at the head, and they read as zero until written after a clear.
 - Anything else is stray. A stray completion changes nothing. A stray read frame goes to the prefetch FIFO as usual and is dropped there whole at its last word, and it leaves the table, the total and ``reads_out`` alone.
 - Every stray completion and every stray read frame counts once in 0x03CA.
 
@@ -103,7 +103,9 @@ The expected place of the next core header is 4 + ``L`` bytes after the end of t
 
 Every frame behind a good core header is delivered, including the one whose header is found in hunt, and its FCS alone decides ``wr_good``. A single core header error therefore costs only the frame behind it. A delivered frame's FCS is checked over all ``L`` bytes. To step the CRC-32 only by whole words, the frame is padded in front with (4 - ``L`` mod 4) mod 4 zero bytes and the CRC starts from the value that those zeros take to all ones, so the padded frame leaves the usual remainder 0xDEBB20E3 when its FCS is right.
 
-Toward the transmitter the frame is sent without its FCS, ``L`` - 4 bytes, first byte in [31:24], one word a cycle at most, with ``wr_valid`` high only on the frame's port. ``wr_first`` marks the first word. The word holding the last data byte is held until the FCS has arrived and is then sent with ``wr_last``, ``wr_last_bytes`` = (``L`` - 4) mod 4 (0 for four) and ``wr_good`` set when the FCS checked. A frame with a bad FCS therefore reaches the transmitter and is dropped there by ``wr_good`` = 0, and it is counted as a far-end FCS error of its port. A false header found in hunt inside a payload is counted the same way, with a frame that the transmitter drops.
+The frame's word ``i`` is the four line bytes that end at the byte position of its header in the (``i`` + 1)th gathered word after the header. One selection per frame, set when the header is taken, therefore aligns every word of the frame, and a frame's last word, whose bytes past ``L`` belong to the next header, ends at or before that header's last byte. The descrambler takes these words, four payload bytes each and ``L`` mod 4 (four for 0) in the last. Each CRC word is a descrambled frame word moved back by the front padding, with the bytes it lacks taken from the word before.
+
+Toward the transmitter the frame is sent without its FCS, ``L`` - 4 bytes, first byte in [31:24], one word a cycle at most, with ``wr_valid`` high only on the frame's port. ``wr_first`` marks the first word. The word holding the last data byte is always the frame's last but one, because the FCS ends in the last word. It is held until the FCS has arrived and is then sent with ``wr_last``, ``wr_last_bytes`` = (``L`` - 4) mod 4 (0 for four) and ``wr_good`` set when the FCS checked. A frame with a bad FCS therefore reaches the transmitter and is dropped there by ``wr_good`` = 0, and it is counted as a far-end FCS error of its port. A false header found in hunt inside a payload is counted the same way, with a frame that the transmitter drops.
 
 Resync and the descrambler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,14 +128,16 @@ An idle gap does not help the descrambler, because the transmitter's scrambler i
 Counters
 --------
 
-All counts go on one stream (channel 6). Each of the 30 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 30 free cycles, so an 8-bit event sum never overflows while the bank takes increments. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
+All counts go on one stream (channel 6). Each of the 30 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 30 free cycles, so an 8-bit event sum never overflows while the bank takes increments.
+
+The 16 refusals at admission (at most one a cycle) and the 8 lost-frame counts (one class a cycle) keep their sums in distributed RAM, as two tables per group: a running total (8 bits for the refusals, 16 for the lost frames), to which the group's one event of the cycle is added, and the total at the last take, which the scan writes when it offers the sum. The pending sum is their difference. A source becomes live with its first event after the ``core_clk`` reset, whose total then starts from the source's last taken total, and a source that is not live has nothing pending. The 6 other sources (FCS errors per port, sync lost, bad ``cHEC``, stray completion, stray read frame) can fire together and keep registered 8-bit sums. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
 
 ========================  =========================  ================================================
 Address                   Source                     Event
 ========================  =========================  ================================================
 0x0380 + 32 k + 16 + c    stage 2                    enqueue of port ``k``, class ``c`` refused, including one caught by a ring loss
 0x0380 + 32 k + 24        delineator                 delivered frame of port ``k`` with a bad FCS
-0x03C0 + c                ring loss, prefetch FIFO   frames of class ``c`` lost, one increment with the count formed two cycles after a ring loss starts, and one for each frame dropped for a damaged descriptor
+0x03C0 + c                ring loss, prefetch FIFO   frames of class ``c`` lost, one increment per class with the counts added one class a cycle from the third cycle after a ring loss starts, and one for each frame dropped for a damaged descriptor, which waits while the lost counts are added
 0x03C8                    delineator                 sync lost
 0x03C9                    delineator                 bad ``cHEC`` in sync
 0x03CA                    stage 2, read data         stray completion or stray read frame (see Stray returns)
@@ -182,7 +186,7 @@ The testbench can watch these plain signals in ``queue_unit.manager`` (``queue_m
 ===================================================  ====================================================
 Signal                                               Meaning
 ===================================================  ====================================================
-``ring_table[c]``                                    ``write``, ``commit``, ``read``, ``used`` of ring ``c`` (``queue_pkg::ring_entry_t``)
+``ring_used[c]``, ``ring_waiting[c]``                ``used`` of ring ``c``, and ``read`` != ``commit`` as registered
 ``total``                                            total occupancy
 ``stage1_valid``, ``stage1_kind``, ``stage1_queue``  stage 1 (kind 0 commit, 1 release, 2 dequeue, 3 enqueue)
 ``stage2_valid``, ``stage2_kind``, ``stage2_queue``  stage 2, with ``stage2_entry`` as read in stage 1
@@ -193,8 +197,10 @@ Signal                                               Meaning
 ``owed[k]``, ``job_valid``                           port ``k`` owes frame words, copy jobs waiting
 ``commit_fault``                                     a stray completion
 ``stray_release``                                    the last word of a stray read frame
-``reading[c]``, ``release_next[c]``                  reads out and next slot to release in ring ``c``
+``reading[c]``                                       reads out in ring ``c``
 ===================================================  ====================================================
+
+``write``, ``commit`` and ``read`` of a ring are in distributed RAM, so they are seen only as they pass stages 1 and 2 (``stage2_entry``, ``stage2_result``).
 
 The delineator's state is ``queue_unit.delineator.state`` (0 hunt, 1 presync, 2 sync).
 

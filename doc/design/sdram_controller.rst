@@ -194,16 +194,18 @@ The remaining idles come from the two-frame credit. A 64-byte frame leaves in 0.
 Implementation
 --------------
 
-``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where the receive clocks miss their third of margin on both seeds run (148.5 to 167.1 MHz against 167) and ``mem_clk`` reaches 145.5 to 151.8 MHz. Those figures are from the controller before its write queue.
+``flow/ooc_sdram.sh`` lints the controller (``verilator --lint-only -Wall``), synthesizes it with Yosys without wide LUTs, as the whole design is synthesized, and places and routes it out of context with nextpnr-ecp5 on grade 8 against 133 MHz, a third above ``mem_clk``. It takes about 15 s a seed on an idle machine and about a minute on a loaded one. The run record is ``runs/ooc/sdram-grade8.md``. With ``ethernet_core`` as its third argument the same flow places the whole Ethernet side (3.5 minutes), recorded in ``runs/ooc/sdram-ethernet-core.md``, where the receive clocks miss their third of margin on both seeds run (148.5 to 167.1 MHz against 167) and ``mem_clk`` reaches 145.5 to 151.8 MHz. Those figures are from the controller before its write queue.
 
-=====  ====  ===  ======  ===========
-Seed   LUT4  FF   DP16KD  Fmax (MHz)
-=====  ====  ===  ======  ===========
-1      636   583  0       165.8
-2      636   583  0       157.2
-3      636   583  0       161.1
-4      636   583  0       170.4
-=====  ====  ===  ======  ===========
+=====  ====  =====  ====  ===  ======  ===========
+Seed   LUT4  CCU2C  COMB  FF   DP16KD  Fmax (MHz)
+=====  ====  =====  ====  ===  ======  ===========
+1      554   80     812   579  0       147.6
+2      554   80     812   579  0       167.6
+3      554   80     812   579  0       164.6
+4      554   80     812   579  0       164.3
+=====  ====  =====  ====  ===  ======  ===========
+
+The row and the word count of the write queue's four entries sit in six DPR16X4. The read descriptor's length is tested against 60 and 2,000 bytes by bits as it is captured, and only its low 11 bits are decremented for the word count. Both write checks compare the words of their write with one difference, ``wdata_level`` less the words claimed, which is negative when the level lags the claims.
 
 Decisions beyond the specification
 ----------------------------------

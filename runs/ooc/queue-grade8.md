@@ -97,3 +97,71 @@ The reset bench also fails on the queue unit with the controller of the previous
 ## Not run
 
 Grade 7 after the block RAM changes, seeds other than 1 and 2, and the unit inside the full design were not run. Timing between the two clocks is not analyzed by nextpnr, and the crossings rely on `async_fifo` alone.
+
+## LUT count against the customer's estimate
+
+The customer's table gives the classifier, the eight queues and the SDRAM controller 4,800 LUTs. The classifier sits in the MAC receivers, so we hold the figure against `queue_unit` and `sdram_controller`, counted as the whole-design run counts them: Yosys LUT4 without wide LUTs plus two for each CCU2C, with the distributed RAM (DPR16X4) apart. On the source before this work the two took 6,432 (the whole-design run at ff61a73 gave 6,423 for the row).
+
+We synthesized every part alone with `synth_ecp5 -nowidelut` and traced the CCU2C cells to their source lines. The delineator held the largest share: the CRC-32 word network (222 LUT4 alone), the four syndromes (123), the four idle tests, the input gearbox (191), a shift by the header position and two 56-bit byte gatherers for the CRC and the transmitter words. The counter sums took 878, mostly in 24 registered sums with their adders and the 30-way multiplexer. The manager's ring table took about 300 in flip-flop enables and read multiplexers, and the lost-frame counts 16 carry chains for an event that happens at a `mem_clk` reset.
+
+Each change below passed the queue tests and their planted faults, the bring-up bench, the five review cases and the review's planted faults, the SDRAM tests and their planted faults, and the Ethernet core bench, before its commit. The last counter change was tested together with an output-pair change in the encapsulator that was not taken, and the last controller change with the SDRAM tests alone. The final source passed the whole list once more.
+
+| Change | Part | Before | After |
+|---|---|---|---|
+| refusals and lost frames as running totals in distributed RAM, lost counts one class a cycle | queue unit | 5,679 | 5,305 |
+| release pointers in distributed RAM, releases in flight taken off in one subtraction, one adder for `used` and one for the total | queue unit | 5,305 | 5,064 |
+| `write`, `commit` and `read` of the rings in distributed RAM, `used` and a waiting flag per ring in registers | queue unit | 5,064 | 4,763 |
+| PLI range of 64 to 2,000 by bit tests | queue unit | 4,763 | 4,703 |
+| read length of 60 and 2,000 bytes by bit tests | controller | 753 | 728 |
+| frame words taken from the line window at the header's position, CRC words moved back by the padding | queue unit | 4,703 | 4,269 |
+| demapper bytes written into the lanes of the gathered word | queue unit | 4,269 | 4,168 |
+| one live flag per RAM-held counter source | queue unit | 4,168 | 4,080 |
+| both write checks share the unclaimed data | controller | 728 | 714 |
+
+Per part, alone (LUT4 plus two per CCU2C):
+
+| Part | Before | After | FF before | FF after | DPR16X4 before | DPR16X4 after |
+|---|---|---|---|---|---|---|
+| gfp_encapsulator | 680 | 680 | 215 | 215 | 0 | 0 |
+| gfp_delineator | 1,988 | 1,424 | 925 | 744 | 0 | 0 |
+| queue_manager | 1,846 | 1,348 | 1,343 | 1,030 | 10 | 22 |
+| prefetch_fifo | 352 | 334 | 226 | 226 | 0 | 0 |
+| queue_counters | 878 | 328 | 476 | 129 | 0 | 24 |
+| queue_unit | 5,679 | 4,080 | 3,214 | 2,398 | 10 | 46 |
+| sdram_controller | 753 | 714 | 583 | 579 | 6 | 6 |
+| queue unit and controller | 6,432 | 4,794 | 3,797 | 2,977 | 16 | 52 |
+
+By the whole-design count the queue unit and the controller now meet the estimate, with 6 LUT4 to spare. That margin is smaller than the spread of a Yosys run on slightly different source, and the distributed RAM grew from 16 to 52 DPR16X4, each of which occupies LUT positions of its slices. nextpnr's placed count, which holds those positions and other cells that Yosys does not count as LUT4, went from 7,036 to 5,402 TRELLIS_COMB (queue unit 6,173 to 4,590, controller 863 to 812), and by that count the row is still 602 above 4,800. We did not break down the difference between the two counts.
+
+The frame words in the delineator rest on two facts that the design notes now give: a frame's word `i` ends at its header's byte position in the (`i` + 1)th line word after the header, and a frame's last word ends at or before the next header's last byte, so the descrambler, the CRC and the transmitter see whole frame words and two frames never share a line word. The header error case of the queue tests still loses 22 frames for 22 planted header errors.
+
+The flow now synthesizes without wide LUTs, as the whole-design flow does, and prints the CCU2C, the placed COMB and the RAMW cells besides LUT4. With wide LUTs the count moved by hundreds for small changes (the encapsulator went from 835 to 1,042 LUT4 for a change that took 32 off its count without wide LUTs), which explains the spread noted above. Without wide LUTs the source before this work misses its target on seed 1:
+
+```
+queue_unit           4505   3214      6  core_clk 94.4, mem_clk 152.0
+FAIL queue_unit: core_clk 94.4 MHz below 100 MHz
+```
+
+The final source meets every target on seed 1, with the old flow (wide LUTs) at 114.9 MHz on `core_clk` and 151.9 MHz on `mem_clk`, and with the new one:
+
+```
+unit                 LUT4  CCU2C   COMB   RAMW     FF DP16KD  fmax (MHz)
+gfp_encapsulator      638     21    698      0    215      0  clk 171.8
+gfp_delineator       1380     22   1442      0    744      0  clk 108.9
+queue_manager         974    187   1614     22   1030      4  core_clk 113.4, mem_clk 148.8
+queue_unit           3446    317   4590     46   2398      6  core_clk 106.5, mem_clk 165.8
+```
+
+The worst `core_clk` path now runs from `stage2_queue` through the read-after-write bypass into `stage2_entry` (9.39 ns, 2.81 ns of it logic). The worst `mem_clk` path is still in the write-data FIFO's pointer synchronizer.
+
+Tried and not taken:
+
+- Two registers written and read in turn for the encapsulator's output pair took 32 LUT4 off the encapsulator alone but moved the whole unit by -11 to +7, within the spread of the synthesis. Written as an array, the pair became eight DPR16X4.
+- The SDRAM write queue without its row field (the row follows from the class and slot) saved 16 flip-flops and no LUT4, and it changed how the planted swapped-row fault shows: the queued writes then land on the right row and the bench reports a data mismatch before its row check, so the planted run fails on its expected message.
+- A word count in the prefetch FIFO's frame check, in place of the pointer difference, left the CCU2C count as it was.
+- Feeding the eight lost-frame counts through one adder would save about 100 more, but the queue tests' planted fault for uncounted prefetch losses edits the per-class sum line, which then must stay.
+- Wider changes that we estimated at 50 to 100 each were left: a funnel packer in the encapsulator (the joined tail and header can make two words, and the output must not gap), sharing the descrambler seed's selection with the frame word selection, and a cheaper single-error syndrome test.
+
+The new summary fails when a count is missing. Run on a copy of the final reports, it stopped with `queue_manager: synthesis statistics have no CCU2C count` when the CCU2C line was taken out of that part's statistics, and with `queue_unit: no TRELLIS_RAMW in utilization` when the RAMW entry was taken out of the unit's report, each with exit status 1. The flow without wide LUTs also failed on the source before this work (94.4 MHz, above).
+
+Not run: seeds other than 1 for the queue unit with the new flow, grade 7, the Icarus four-state smoke run of the whole design, and the whole design through place and route, so the whole-design count of this source is not measured.

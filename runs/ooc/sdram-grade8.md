@@ -64,3 +64,23 @@ The controller grows by 200 LUT4 and 77 FF. Lint is clean. The SDRAM tests pass 
 ## Not run
 
 Grade 7, the controller with its pad layer and the queue unit, and the whole design were not placed. nextpnr does not time the pins, so the interface timing rests on the budget in the SDRAM notes.
+
+## LUT count
+
+Two changes took the controller from 753 to 714 LUT4, counting two for each CCU2C as the whole-design run does (549 to 554 LUT4, 102 to 80 CCU2C). The read descriptor's length is now tested against 60 and 2,000 bytes by bits when it is captured, and only its low 11 bits are decremented, in place of a 17-bit subtraction and two compares. Both write checks now compare their words with one difference, `wdata_level` less the words claimed, in place of two sums. The SDRAM tests and their planted faults pass on each.
+
+The flow now synthesizes without wide LUTs, as the whole design is synthesized, and prints the CCU2C, the placed COMB and the RAMW cells. On the source before these changes it gives 549 LUT4, 863 COMB and 169.3 MHz on seed 1.
+
+| Version | LUT4 | CCU2C | COMB | FF | Fmax seed 1 (MHz) | Seeds 2 to 4 (MHz) |
+|---|---|---|---|---|---|---|
+| write queue (before) | 549 | 102 | 863 | 583 | 169.3 | not run |
+| length by bit tests | 556 | 86 | not read | 579 | 159.4 (wide LUTs) | not run |
+| shared write room | 554 | 80 | 812 | 579 | 147.6 | 167.6, 164.6, 164.3 |
+
+The worst path on seed 4 runs from `cur_burst` through the burst decision into a bank timer's enable (6.09 ns, 1.84 ns of it logic). The row and the word count of the write queue sit in six DPR16X4, as before.
+
+A write queue without its row field, which follows from the class and the slot, saved 16 flip-flops and no LUT4. It was not taken, because the planted swapped-row fault then shows as a data mismatch before the bench's row check, and the planted run fails on its expected message.
+
+The new summary stopped with `synthesis statistics have no CCU2C count` and with `no TRELLIS_COMB in utilization`, exit status 1, on copies of the final reports with that line or entry taken out.
+
+Not run: grade 7, and the Ethernet core through this flow (`flow/ooc_sdram.sh 8 1 ethernet_core`).
