@@ -89,7 +89,7 @@ The byte stream (core headers, payloads, idles) is packed into 32-bit words with
 Delineation
 -----------
 
-The demapper's groups of one to four bytes are first gathered into words of four in arrival order (at most three bytes wait). Every word is checked at its four byte positions: candidate ``e`` is the four bytes ending at byte ``e`` of the newest word. A candidate is good when its ``cHEC`` checks after the XOR with 0xB6AB31E0 and its ``PLI`` is 0 (an idle) or has bits 14:0 from 64 to 2,000. Any other ``PLI``, including 0x8000, is a bad core header.
+The demapper's groups of one to four bytes are first gathered into words of four in arrival order (at most three bytes wait). Each byte is written straight into its lane of the gathered word, so a group is only rotated by the number of bytes waiting. Every word is checked at its four byte positions: candidate ``e`` is the four bytes ending at byte ``e`` of the newest word. A candidate is good when its ``cHEC`` checks after the XOR with 0xB6AB31E0 and its ``PLI`` is 0 (an idle) or has bits 14:0 from 64 to 2,000. Any other ``PLI``, including 0x8000, is a bad core header.
 
 =========  ==========================================================================================
 State      Behavior
