@@ -164,4 +164,6 @@ Tried and not taken:
 
 The new summary fails when a count is missing. Run on a copy of the final reports, it stopped with `queue_manager: synthesis statistics have no CCU2C count` when the CCU2C line was taken out of that part's statistics, and with `queue_unit: no TRELLIS_RAMW in utilization` when the RAMW entry was taken out of the unit's report, each with exit status 1. The flow without wide LUTs also failed on the source before this work (94.4 MHz, above).
 
-Not run: seeds other than 1 for the queue unit with the new flow, grade 7, the Icarus four-state smoke run of the whole design, and the whole design through place and route, so the whole-design count of this source is not measured.
+On the final source the top-level Ethernet smoke case passes (`TOP_ETH_BUILD=build/queue_lut/top bash tests/top_eth/run.sh smoke`, 185 s to build and 278 s to run), with 48 of 49, 47 of 47, 55 of 55 and 48 of 49 frames delivered per direction and port and no queued frame lost, and the four-state smoke run of the whole design under Icarus passes its 16 us. Both were built from the shared working tree, with other units' changes that were not yet committed.
+
+Not run: seeds other than 1 for the queue unit with the new flow, grade 7, and the whole design through place and route, so the whole-design count of this source is not measured.
