@@ -208,6 +208,9 @@ module tb_top_eth;
       begin
         receiver_reset_end(e, port);
         hold_port[e][port] = 0;
+      end
+      begin
+        receiver_reset_end(e, port);
         next_receive_edge(e, port);
         #(0.001);
         if (!phy_sending(e, port)) begin

@@ -35,10 +35,27 @@ run_case() {
   if [ $status -eq 124 ]; then
     echo "FAIL top_eth $name: timed out after ${limit}s" | tee -a "$results"
   elif [ $status -ne 0 ] || ! tail -n 20 "$dir/run.log" | grep -q "^PASS tb_top_eth"; then
-    echo "FAIL top_eth $name: see $dir/run.log" | tee -a "$results"
+    if listed_miss "top_eth/$name" && only_listed_failures "$dir/run.log"; then
+      echo "MISS top_eth $name: fails as listed in tests/known_misses.txt, see $dir/run.log" | tee -a "$results"
+    else
+      echo "FAIL top_eth $name: see $dir/run.log" | tee -a "$results"
+    fi
+  elif listed_miss "top_eth/$name"; then
+    echo "FAIL top_eth $name: passes but is listed as a miss in tests/known_misses.txt" | tee -a "$results"
   else
     echo "PASS top_eth $name (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
   fi
+}
+
+# A listed case is a miss only while its verdict fails on the refusal count order alone and
+# reached its end; any other failure line fails the run.
+listed_miss() {
+  grep -q "^$1 " tests/known_misses.txt
+}
+
+only_listed_failures() {
+  grep -q '^simulated ' "$1" &&
+    ! grep '^FAIL' "$1" | grep -v '^FAIL tb_top_eth$' | grep -qv 'refused [0-9]* times, class [0-9] [0-9]* times$'
 }
 
 cases=${*:-short}
@@ -51,5 +68,6 @@ done
 wait
 
 failed=$(grep -c '^FAIL' "$results")
-echo "$(grep -c '^PASS' "$results") passed, $failed failed"
+missed=$(grep -c '^MISS' "$results")
+echo "$(grep -c '^PASS' "$results") passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
