@@ -61,7 +61,7 @@ Findings on the plan
      - A ``mem_clk`` reset clears only the memory-side pointers, so done commands replay and the core reads phantom class-7 data.
      - medium
      - Every crossing FIFO holds both sides not ready and clears both pointer sets; a ``mem_clk`` reset declares the rings lost.
-     - Crossing FIFO testbench with a reset of either side alone and an access in the first cycle after it. The queue model's memory reset, queue testbench ``reset`` (a ``mem_clk`` reset in mid-traffic with every lost frame counted by class), SDRAM testbench ``reset``, MAC testbench ``rx_reset``, ``tx_reset`` and ``core_reset``. The top-level resets of the Ethernet domains are open.
+     - Crossing FIFO testbench with a reset of either side alone and an access in the first cycle after it. The queue model's memory reset, queue testbench ``reset`` (a ``mem_clk`` reset in mid-traffic with every lost frame counted by class), SDRAM testbench ``reset``, MAC testbench ``rx_reset``, ``tx_reset`` and ``core_reset``. At the top level the short two-image Ethernet case resets ``mem_clk``, ``eth_tx_clk`` and each PHY receive domain alone in mid-traffic, with the ring losses counted by class and a preamble in the first cycle after each receive reset, and the smoke case in CI resets one receive domain in each image; the short case is a listed miss for its refusal count order only (Ethernet test plan).
    * - DR-10
      - At 50 Mb/s with 16 MB of class 0 queued, class 7 is refused while class 0 sits unserved.
      - medium

@@ -42,25 +42,25 @@ A radio frame is ``P`` bytes, numbered from 0. Bytes 0 to 15 are the header in e
 Header
 ~~~~~~
 
-=======  ==========  ===========================================================
-Byte     Bits        Field
-=======  ==========  ===========================================================
-0 to 3   31:0        ``FC``, frame counter, increments by one every frame
-4        7:4         ``CUR``, profile of this frame
-4        3:0         ``NXT``, profile after the announced switch (equals ``CUR`` when none)
-5 to 6   15:0        ``SW``, low 16 bits of the absolute frame number of the switch
-7        7           ``ANN``, a switch to ``NXT`` at ``SW`` is announced
-7        6:3         ``LIDX``, index of the run list whose CRC is in bytes 8 and 9
-7        2           ``RDI``, the sender has lost frame alignment on its receive side
-7        1           ``LINK``, the sender's modem reports its receive radio link up
-7        0           reserved, sent as 0
-8 to 9   15:0        ``LCRC``, CRC-16 of run list ``LIDX``
-10 to 13 31:22       ``UNU``, unusable mask, bit ``p`` set while list ``p`` is unusable at the sender
-10 to 13 21:12       ``UACK``, echo of the far end's unusable mask, bit ``p`` set once the sender refuses steps into ``p``
-10 to 13 11:2        ``MISM``, bit ``p`` set while the sender's list ``p`` differs from the far end's last reported CRC
-10 to 13 1:0         reserved, sent as 0
-14 to 15 15:0        ``HCRC``, CRC-16 over bytes 0 to 13
-=======  ==========  ===========================================================
+========  ==========  ===========================================================
+Byte      Bits        Field
+========  ==========  ===========================================================
+0 to 3    31:0        ``FC``, frame counter, increments by one every frame
+4         7:4         ``CUR``, profile of this frame
+4         3:0         ``NXT``, profile after the announced switch (equals ``CUR`` when none)
+5 to 6    15:0        ``SW``, low 16 bits of the absolute frame number of the switch
+7         7           ``ANN``, a switch to ``NXT`` at ``SW`` is announced
+7         6:3         ``LIDX``, index of the run list whose CRC is in bytes 8 and 9
+7         2           ``RDI``, the sender has lost frame alignment on its receive side
+7         1           ``LINK``, the sender's modem reports its receive radio link up
+7         0           reserved, sent as 0
+8 to 9    15:0        ``LCRC``, CRC-16 of run list ``LIDX``
+10 to 13  31:22       ``UNU``, unusable mask, bit ``p`` set while list ``p`` is unusable at the sender
+10 to 13  21:12       ``UACK``, echo of the far end's unusable mask, bit ``p`` set once the sender refuses steps into ``p``
+10 to 13  11:2        ``MISM``, bit ``p`` set while the sender's list ``p`` differs from the far end's last reported CRC
+10 to 13  1:0         reserved, sent as 0
+14 to 15  15:0        ``HCRC``, CRC-16 over bytes 0 to 13
+========  ==========  ===========================================================
 
 Both CRC-16 fields use the CCITT polynomial x^16 + x^12 + x^5 + 1, initial value 0xFFFF, no reflection and no final inversion. ``SW`` names the unique absolute frame number ``N`` with ``N`` mod 2^16 = ``SW`` and 0 < ``N`` - ``FC`` < 2^15. ``LIDX`` steps through the lists in rotation, ``LIDX`` = ``FC`` mod (number of profiles). The masks are ten bits wide so that the ten-profile table needs no new format. Bits of profiles that do not exist are sent as 0.
 
@@ -74,13 +74,13 @@ Every frame carries one container of 36 bytes for each circuit: three copies of 
 ========  ======================================================================
 Bits      Control byte field
 ========  ======================================================================
-7:6       ``CNT``, bit count code: 0 for ``NOM``-1, 1 for ``NOM``, 2 for ``NOM``+1, 3 for loss of signal (``NOM`` bits of all ones)
+7:6       ``CNT``, bit count code: 0 for ``NOM``-1, 1 for ``NOM``, 2 for ``NOM``\ +1, 3 for loss of signal (``NOM`` bits of all ones)
 5:0       ``RUN``, running bit count of the circuit modulo 64, taken after this container's bits
 ========  ======================================================================
 
-``NOM`` is 256 bits for E1 and 193 for DS1, which is the line rate times 125 us exactly. Because the frame window and the line clock are independent, a container holds ``NOM``-1, ``NOM`` or ``NOM``+1 bits. The receiver takes each bit of the control byte as the majority of its three copies.
+``NOM`` is 256 bits for E1 and 193 for DS1, which is the line rate times 125 us exactly. Because the frame window and the line clock are independent, a container holds ``NOM``-1, ``NOM`` or ``NOM``\ +1 bits. The receiver takes each bit of the control byte as the majority of its three copies.
 
-The running count lets the far end replace lost frames with exactly the right number of bits, so a lost radio frame becomes a burst of errored bits and never a slip. This replaces the plan's count in triple copy, which could not tell how many bits a lost container held. The receiver keeps ``RUN`` of the last container it wrote for each circuit. When the next container arrives after ``L`` missing frames (1 <= ``L`` <= 31), the missing bit count ``M`` is the one value in [``L``(``NOM``-1), ``L``(``NOM``+1)] with ``M`` = ``RUN``(new) - ``n``(new) - ``RUN``(last) modulo 64, where ``n``(new) is the new container's count. The range holds 2``L``+1 <= 63 values, so the value is unique. The demapper writes ``M`` fill bits of 1 before the new container's bits. After more than 31 missing frames, or when no ``RUN`` is held yet, no fill is written and the recovery loop re-centers the buffer. A container that arrives in sequence but whose ``RUN`` disagrees with the held count plus its own count is written as received and counted as a container error.
+The running count lets the far end replace lost frames with exactly the right number of bits, so a lost radio frame becomes a burst of errored bits and never a slip. This replaces the plan's count in triple copy, which could not tell how many bits a lost container held. The receiver keeps ``RUN`` of the last container it wrote for each circuit. When the next container arrives after ``L`` missing frames (1 <= ``L`` <= 31), the missing bit count ``M`` is the one value in [``L``\ (``NOM``-1), ``L``\ (``NOM``\ +1)] with ``M`` = ``RUN``\ (new) - ``n``\ (new) - ``RUN``\ (last) modulo 64, where ``n``\ (new) is the new container's count. The range holds 2 ``L`` + 1 <= 63 values, so the value is unique. The demapper writes ``M`` fill bits of 1 before the new container's bits. After more than 31 missing frames, or when no ``RUN`` is held yet, no fill is written and the recovery loop re-centers the buffer. A container that arrives in sequence but whose ``RUN`` disagrees with the held count plus its own count is written as received and counted as a container error.
 
 Run lists
 ~~~~~~~~~
@@ -123,17 +123,17 @@ A frame is sent as the start column, ``P``/4 data columns and the end column, wi
 
 A control word's eight bytes are: sequence number, message type, five argument bytes, and CRC-8 over the first seven bytes (polynomial x^8 + x^2 + x + 1, initial value 0). A word that fails its CRC is dropped. Every message except ``ACK`` is repeated every 8 us until an ``ACK`` with its sequence number returns. A repeated word keeps its sequence number, and a receiver acknowledges every copy but acts only on the first.
 
-====  ===========  ================================  ===================================
-Type  Message      Arguments                         Sent by
-====  ===========  ================================  ===================================
-0x01  ``ACK``      byte 0: sequence number acknowledged  both
-0x02  ``REQUEST``  byte 0: profile                   modem
-0x03  ``CONFIRM``  byte 0: profile, bytes 1 to 4: ``N``  FPGA
-0x04  ``ACCEPT``   bytes 1 to 4: ``N``               modem
-0x05  ``REJECT``   byte 0: profile, bytes 1 to 4: ``N``  modem or FPGA
-0x06  ``CANCEL``   bytes 1 to 4: ``N``               FPGA
+====  ===========  =======================================  =============
+Type  Message      Arguments                                Sent by
+====  ===========  =======================================  =============
+0x01  ``ACK``      byte 0: sequence number acknowledged     both
+0x02  ``REQUEST``  byte 0: profile                          modem
+0x03  ``CONFIRM``  byte 0: profile, bytes 1 to 4: ``N``     FPGA
+0x04  ``ACCEPT``   bytes 1 to 4: ``N``                      modem
+0x05  ``REJECT``   byte 0: profile, bytes 1 to 4: ``N``     modem or FPGA
+0x06  ``CANCEL``   bytes 1 to 4: ``N``                      FPGA
 0x07  ``LINK``     byte 0: 1 for radio link up, 0 for down  modem
-====  ===========  ================================  ===================================
+====  ===========  =======================================  =============
 
 The note Modem link gives the gearbox bit order, the abort column, the control-word timing and the exact alignment rules. Lane alignment uses K28.5 as the comma. Lane deskew aligns the four lanes on the K27.7, K28.5 and K28.0 columns and tolerates up to four symbols of skew. Loss of the forwarded clock is declared after 2 us without an edge, as seen by a ``core_clk`` activity detector.
 
@@ -213,7 +213,7 @@ Register               Format                   Meaning
 
 Every register is updated from the values it held in the same cycle, so one cycle can hold an instant and a frame without either seeing the other's update.
 
-**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``[55:24] >= 0, the tracker writes ``instant``[55:24] to ``history``[``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
+**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``\ [55:24] >= 0, the tracker writes ``instant``\ [55:24] to ``history``\ [``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
 
 **Hunt and anchor.** While ``locked`` is clear, the tracker waits for arrivals that are steady before it anchors, because frames that catch up after a latency fall arrive at link rate and would anchor the timeline up to 1 ms early. It keeps a 3-bit ``run`` and the stamp ``last_t`` of the last frame. While ``link_down`` is high, ``frame_valid`` is ignored and ``run`` is 0. Otherwise a ``frame_valid`` for frame ``n`` with stamp ``t`` increments ``run`` when ``n`` = ``last`` + 1 and \|``t`` - ``last_t`` - 9,375\| <= 64 (the difference taken as signed), and clears it otherwise, and then sets ``last`` = ``n`` and ``last_t`` = ``t``. A ``switch_valid`` in hunt is taken as for a locked tracker. The frame that brings ``run`` to 4 anchors the timeline to its ``n`` and ``t``:
 
@@ -247,7 +247,7 @@ A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` 
 
 In both cases, outliers included, ``last`` = ``n`` and ``last_r`` = ``r`` afterwards. The difference \|``r`` - ``last_r``\| is formed without overflow.
 
-Each gear pair keeps ``b`` = 2``a`` + 1, which gives a damping factor of 0.71. The fast gear settles a 100 ppm reference offset (0.94 ticks per frame) within the first 64 frames, and the slow gear has a time constant of about 64 frames (8 ms).
+Each gear pair keeps ``b`` = 2 ``a`` + 1, which gives a damping factor of 0.71. The fast gear settles a 100 ppm reference offset (0.94 ticks per frame) within the first 64 frames, and the slow gear has a time constant of about 64 frames (8 ms).
 
 The window is held until arrivals have been steady for eight frames and at least 32 frames have passed the switch. The plan closed it ten frames after the switch. After a step up with the modem latency falling by 1 ms, frame ``S`` must wait for the old profile's frames still in the modem, and each 7,824-byte frame then gains only 46.8 us on the link, so arrivals are late for about 20 frames. Following the rest of that catch-up as reference drift would move every output clock by hundreds of unit intervals.
 
@@ -280,17 +280,17 @@ NCO
 
 Each circuit has a 32-bit phase accumulator in two 16-bit halves, ``lo`` and ``hi``, with a registered carry ``c`` between them, and a 32-bit frequency word ``F``. In every cycle ``t``:
 
-- {``c``, ``lo``} (``t`` + 1) = ``lo``(``t``) + ``F``[15:0](``t``)
-- {``wrap``, ``hi``} (``t`` + 1) = ``hi``(``t``) + ``F``[31:16](``t``) + ``c``(``t``)
-- ``rcount``(``t`` + 1) = (``rcount``(``t``) + ``wrap``(``t`` + 1)) mod ``M``
+- {``c``, ``lo``} (``t`` + 1) = ``lo``\ (``t``) + ``F``\ [15:0](``t``)
+- {``wrap``, ``hi``} (``t`` + 1) = ``hi``\ (``t``) + ``F``\ [31:16](``t``) + ``c``\ (``t``)
+- ``rcount``\ (``t`` + 1) = (``rcount``\ (``t``) + ``wrap``\ (``t`` + 1)) mod ``M``
 
-TCLK is ``hi``[15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
+TCLK is ``hi``\ [15], so the bit changes on its falling edge and the line chip samples it on the rising edge. All of ``lo``, ``hi``, ``c`` and ``rcount`` reset to 0. The split adder leaves no feedback path wider than 16 bits in one cycle, and the upper half simply lags by one cycle.
 
 ``F`` resets to the E1 value of ``F_nom`` and changes only when a pass of the filter engine writes it. A hold pass is requested in cycle 3, the first cycle in which ``mode`` and ``enable`` leave the input stages, so every circuit runs at its own mode's rate and sends AIS before any frame arrives. While ``locked`` is clear, a hold pass is also requested in every cycle in which ``mode`` or ``enable``, as they leave the stages, differ from the cycle before. The host writes a circuit's mode after reset, while the circuit is disabled, and no landing pass runs before the anchor to take it up, so without this a DS1 circuit would read at the E1 rate until its re-center and start 600 bits short of its target. While ``locked`` is set, a hold pass would put every circuit into holdover, so the landing passes take up the change. A circuit needs about 3 ms of landing passes disabled at its new mode before it takes part in the loop again, or its loop winds up to several hundred ppm. The host's register bank therefore drives ``enable`` low toward the recovery channel for 25 frame ticks (3.000 to 3.125 ms) from every mode change, whatever the host writes to the enable bit meanwhile (see the interface note). The recovery channel treats this as any other disabled period. With the hold, a change from E1 to DS1 of a locked circuit settles within 1 ppm of its source 1.5 s after the change and keeps its integrator within 100 ppm of the new nominal rate (note Recovery model and fade scenario). TDATA resets to 1. One unit of ``F`` is 75 MHz / 2^32 = 0.01746 Hz, which is 0.0085 ppm at E1 and 0.0113 ppm at DS1.
 
 The read count sampled for frame ``j`` is taken when the tracker raises the latch strobe for ``j`` in cycle ``tL``. For circuit ``c`` it is the NCO state during cycle ``tL`` + 1 + ``c``:
 
-    ``R``\ :sub:`c`\ (``j``) = {``rcount``[19:0], ``hi``[15:8]}   (28 bits, 8 fractional)
+    ``R``\ :sub:`c`\ (``j``) = {``rcount``\ [19:0], ``hi``\ [15:8]}   (28 bits, 8 fractional)
 
 and it is kept in a history of 32 frames per circuit, addressed by ``j`` mod 32.
 
@@ -329,8 +329,8 @@ State           Format              Reset        Meaning
 
 **Landing pass for frame n.** For circuit ``c``, with ``W`` the writer's count during the request cycle ``s`` (sampled for all circuits in that cycle and held while the request waits) and ``R`` = ``R``\ :sub:`c`\ (``n``):
 
-1. ``fill`` = (``W`` - ``R``[27:8] - ``base``) mod ``M``, read as signed.
-2. ``e`` = (``fill`` << 8) - ``R``[7:0] - (``V`` << 8), a signed error in units of 1/256 bit.
+1. ``fill`` = (``W`` - ``R``\ [27:8] - ``base``) mod ``M``, read as signed.
+2. ``e`` = (``fill`` << 8) - ``R``\ [7:0] - (``V`` << 8), a signed error in units of 1/256 bit.
 3. ``live`` = (``W`` - ``rcount`` - ``base``) mod ``M``, read as signed, with ``rcount`` during cycle ``p`` + ``c``. For an enabled circuit whose ``recenter`` is clear, a slip is counted when ``live`` < 0 (underrun) or ``live`` > 73,728 (overrun). A circuit waiting for its re-center has no valid fill, so it is not checked.
 4. A disabled circuit takes ``F`` = ``F_nom``, ``I`` = 0, ``gear`` = ``steady`` = 0, ``recenter`` = ``ais`` = 1, ``clear`` = 0, and reports ``e`` and the landing frame like any other.
 5. Otherwise, if ``recenter`` is set or a slip was counted, the circuit re-centers: ``base`` += ``e`` >>> 8 (modulo ``M``), ``F`` = ``F_nom`` + (``I`` >>> 16), ``steady`` = 0, ``recenter`` = 0, ``ais`` = 1, ``clear`` = 1. ``I`` and ``gear`` are kept.
@@ -357,7 +357,7 @@ The integrator's range is +-32,768 ``F`` units, which is +-280 ppm at E1 and +-3
 Why a step does not move the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``W``(``n``) counts the bits the far end took through its frame ``n``, which depends only on the source. ``R``(``n``) is taken at ``Ts``(``n``), which does not move at a step, because the tracker absorbs the latency change into ``offset``. Neither the position of a container in the frame nor the time at which it lands enters the error. A latency change therefore changes only the physical fill of the buffer, by at most 1 ms of bits, and never the control error.
+``W``\ (``n``) counts the bits the far end took through its frame ``n``, which depends only on the source. ``R``\ (``n``) is taken at ``Ts``\ (``n``), which does not move at a step, because the tracker absorbs the latency change into ``offset``. Neither the position of a container in the frame nor the time at which it lands enters the error. A latency change therefore changes only the physical fill of the buffer, by at most 1 ms of bits, and never the control error.
 
 Link loss and return
 ~~~~~~~~~~~~~~~~~~~~

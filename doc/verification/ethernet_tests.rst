@@ -343,27 +343,69 @@ Misses and findings
 Top-level Ethernet bench
 ------------------------
 
-``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget (see Lost frames in the SDRAM read capture). Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. ``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT`` and checks the MAC counts against the offered frames, the far MAC's sent count against the delivered frames, that every good frame is delivered or accounted for by a refusal, a ring loss or a transmit drop, no loss of classes 6 and 7 beyond their refusals and ring losses, and refusals that do not grow with the class. The frames lost by class (0x03C0 + ``c``) count the frames that the prefetch FIFO drops for a damaged descriptor as well as ring losses, so the verdict prints them and fails when any moved in an image that had no reset of ``mem_clk`` or ``core_clk``. ``image A reset eth0_rx`` and ``eth1_rx`` are served by the bench, the other domains by the scenario. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
+``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget (see Lost frames in the SDRAM read capture). Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
 
-``tests/top_eth/run.sh`` builds it in about 2 minutes, and it runs at about 10 us of simulated time a second with traffic on. The case ``tests/cases/top_eth/short.txt`` is the circuits' short case with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and both PHY receive domains inside it. Its first run hit the 30-minute limit without a verdict (about 18 ms at that speed would take 30 minutes), so it is too long for CI as it stands.
+``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT``. Traffic must have drained by then. It fails when:
 
-``tests/cases/top_eth/smoke.txt`` offers 0.3 ms of traffic from 1.5 ms and reads the counters at 3.5 ms. It ended at 4.1 ms after 515 s and failed:
+- a MAC's good frames, class refusals and frames counted with RX_ER differ from the good frames offered, or its FCS error or runt count differs from those offered;
+- the far MAC's sent count differs from the frames its PHY took;
+- a good frame is neither delivered nor accounted for by a refusal, a ring loss, a far transmit drop or a cut by a receive reset;
+- a frame of class 6 or 7 is lost beyond the refusals and ring losses of its class, the cuts of a receive reset and the drops of a far ``eth_tx_clk`` reset;
+- a far transmit FIFO dropped a frame without an ``eth_tx_clk`` reset there;
+- more frames were counted with RX_ER than receive resets were made;
+- a queued frame was lost by class (0x03C0 + ``c``) in an image without a reset of ``mem_clk`` or ``core_clk``;
+- class ``c`` was refused fewer times than class ``c`` + 1 on a port (count order).
 
-=================  =======  =========  ===========================  =========================
-Port               Offered  Delivered  Refused at the MAC by class  Refused at admission
-=================  =======  =========  ===========================  =========================
-A-to-B port 0      49       0          2, 0, 0, 0, 0, 0, 1, 0       none
-A-to-B port 1      51       0          2, 1, 2, 1, 0, 0, 0, 0       none
-B-to-A port 0      51       0          1, 1, 0, 0, 0, 0, 0, 0       none
-B-to-A port 1      54       0          4, 1, 1, 0, 0, 0, 0, 0       none
-=================  =======  =========  ===========================  =========================
+The resets are host writes of ``DOMAIN_RESET``. ``image A reset eth0_rx`` pauses that port's offers until its PHY is idle, offers one 1,522-byte frame, sets the reset 2 us into it, so the frame is cut and counted with RX_ER, waits 10 us and for the PHY to fall idle, and clears it. The next frame's preamble is released when the receiver's own reset flip-flop falls, and the bench fails unless the PHY drives it at the first RXC edge after that. An ``eth_tx_clk`` reset lets each PHY of the image take one cut frame without a failure. The first-cycle transfers after a ``mem_clk``, ``eth_tx_clk`` or ``core_clk`` reset are made by the unit benches, where the transfer can be placed in that cycle: the SDRAM testbench ``reset``, the MAC testbench ``tx_reset`` and ``core_reset``, and the queue review cases ``reset_read`` and ``reset_write``.
 
-- No frame reached a far PHY within 1.7 ms, in either direction, and both far MACs count 0 frames sent. The radio carried 32 frames each way, and no SDRAM check fired.
-- The probes of a second run place the loss in the queue unit. About 18,000 words left each image's receive FIFOs (18,321 and 18,011), admission refused nothing and the rings are ready, yet ``QUEUE_STATUS`` shows 0 slots in use and not one word other than an idle went to the mapper. Each demapper delivered 43,296 words, all idle.
-- The receive FIFOs refused a few frames, one of class 6 among them, so the queue unit also fell behind the line at times.
-- The good, FCS error, runt and class-refusal counters read over SPI equal the offered frames on every port, and the MDIO reads of all four PHYs through ``MDIO_COMMAND`` pass.
-- The check that refusals do not grow with the class also failed (class 6 refused once, class 5 never). With a handful of refusals this check is too strict, because it compares counts rather than the order in time, and it should be replaced by an order check at the drop times.
-- The smoke case ends before the circuits are in service, so it cannot pass the circuit verdicts by design.
+``host A window P`` closes direction A's throughput window, prints it and opens the next at profile ``P``. Between the mapper's first and last frame tick in the window, the mapper must take exactly the profile's Ethernet bytes a frame (the specification's profile table), within two words for the window's edges, and it must build no other profile. The window also prints the share of the words the mapper took while the queues held a frame that were not idles, the rate of the frames the far PHYs took, the SDRAM's words written and read as Gb/s and the share of ``mem_clk`` cycles that carried data.
+
+``tests/top_eth/run.sh`` builds the bench in 1 to 3 minutes and runs each named case in its own process. It runs at 10 to 14 us of simulated time a second with traffic on, and at 5 to 8 under a heavy load. Cases listed in ``tests/known_misses.txt`` as ``top_eth/NAME`` count as misses only while their verdict fails on the count order alone.
+
+=========  =================  ========================================
+Case       Run by             Content
+=========  =================  ========================================
+``smoke``  CI                 0.3 ms of line-rate traffic at the reset profile with a receive reset in each image, drained and counted
+``short``  ``make long``      the circuits' short case (steps, link loss and return) with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and each PHY receive domain inside it
+``long``   ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
+=========  =================  ========================================
+
+Results
+~~~~~~~
+
+The smoke case with its two receive resets passed at 1892cc4 (4.15 ms in 891 s of run on a loaded machine). Each reset cut one frame, counted with RX_ER, and the frame after it was received. Every other good frame was delivered bit-exact and in order, with no refusal and no transmit drop.
+
+The short case ran to its end on the tree of 835583a (19.65 ms in 2,320 s). The circuits met every verdict of the circuits' short case, through the two steps of each direction and the link loss. Its Ethernet results:
+
+================  =========  =========  ================================  ==============================================
+Direction, port   Offered    Delivered  Refused at the MAC by class       Other losses
+================  =========  =========  ================================  ==============================================
+A-to-B port 0     197        124        4, 4, 4, 3, 4, 3, 3, 0            ring losses after image A's ``mem_clk`` reset, one far transmit drop at image B's ``eth_tx_clk`` reset
+A-to-B port 1     204        125        5, 5, 5, 3, 4, 5, 4, 0            ring losses after image A's ``mem_clk`` reset
+B-to-A port 0     201        201        none                              none
+B-to-A port 1     213        212        none                              one frame cut by image B's ``eth1_rx`` reset
+================  =========  =========  ================================  ==============================================
+
+Image A's ``mem_clk`` reset declared its rings lost and counted 15, 14, 15, 16, 16, 15, 3 and 0 frames of classes 0 to 7 (0x03C0 + ``c``), and no class 7 frame was refused or lost. Every loss is accounted for and every check passes, except the count order: classes 0 to 6 were refused 3 or 4 times each. While the receive FIFOs stay backed up through the SDRAM's power-up (about 200 us), the specification's ladder refuses every class below 7 once its free space falls under 4,008 bytes, and its thresholds for classes 0 to 6 are only 192 bytes apart, so the counts differ by one either way. The case is a listed miss for that check. A check on the order of refusals in time would test the ladder without that effect, and it is not written.
+
+The first short run found two faults, both fixed before the run above. An ``eth_tx_clk`` reset that fell between two of the delineator's bursts into a transmit FIFO let the tail of the open frame through as a frame of its own, with a new and therefore good FCS (an 86-byte frame at the far PHY, 2,144 us). The frame FIFO now refuses at its commit a frame that is open when the reset handshake begins (531e982). The bench's own first-cycle check then failed because it waited for the receiver's reset to fall after the host write had returned, by which time it had fallen; the release is now watched from before the write.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check of the bench failed once on a planted fault in a copy of the tree, with the smoke case or a planted case file:
+
+================================================  ===================================================  ===========================================================
+Planted fault                                     Check                                                First failure
+================================================  ===================================================  ===========================================================
+profile 0's Ethernet bytes given as 7,212         mapper's Ethernet bytes a frame                      ``FAIL window A profile 0: mapper took 7216 words in 4.0 frames, 7212 expected``
+transmit FIFOs of 4 KB put back                   transmit drops without a reset                       ``FAIL A-to-B port 1: 1 frames dropped at the far transmit FIFO without an eth_tx_clk reset``
+a window held open across a step to profile 3     no other profile in a window                         ``FAIL window A profile 0: the mapper built another profile inside the window``
+the preamble after a receive reset held one edge  preamble in the first cycle after a receive reset    ``FAIL image A port 0: no preamble in the first cycle after the receive reset``
+a listed case with other failures                 the runner's miss rule                               the rule, applied to the log of the run above, gives a failure
+================================================  ===================================================  ===========================================================
+
+Before the exact test, the window check allowed one frame's words either way, and the first planted run passed with 7,212; the tolerance is now two words.
 
 Lost frames in the SDRAM read capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,7 +442,7 @@ Ethernet core bench
 Run            Content                                                                   Last result
 =============  ========================================================================  ==============================================
 ``profile0``   150 us of traffic, the mapper takes a word in 19% of the cycles, no loss  53 of 53 frames delivered
-``full_rate``  100 us of traffic, the mapper takes a word in every cycle                 36 of 37 delivered, one counted transmit drop
+``full_rate``  100 us of traffic, the mapper takes a word in every cycle                 37 of 37 delivered (36 and a transmit drop before d55d07c)
 ``bare_pins``  40 us of traffic with no pad or board delay and no loss allowed           must fail, 0 of 20 delivered, all counted lost
 =============  ========================================================================  ==============================================
 
