@@ -88,7 +88,7 @@ module prefetch_fifo (
   // NEXT STATE
   logic sending_next;
   logic [10:0] sending_end_next, read_next, base;
-  logic data_valid_next;
+  logic data_valid_next, data_held;
 
   always_comb begin
     sending_next = sending;
@@ -99,8 +99,11 @@ module prefetch_fifo (
       sending_end_next = tag_end[0];
     end
     read_next = read_pointer + 11'(fetch);
-    data_valid_next = fetch | (data_valid & ~word_ready);
-    base = read_next - 11'(data_valid_next);
+    data_held = data_valid & ~word_ready;
+    data_valid_next = fetch | data_held;
+    // The read side restarts at the word it holds, if any. A held word that is not taken rules
+    // out a fetch, which keeps the fetch decision out of this path.
+    base = read_pointer - 11'(data_held);
   end
 
   always_ff @(posedge clk) begin
