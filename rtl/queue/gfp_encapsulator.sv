@@ -149,22 +149,30 @@ module gfp_encapsulator
   /* verilator lint_on UNUSEDSIGNAL */
 
   // OUTPUT
+  // Two words wait in a pair of registers that are written and read in turn.
   logic [1:0] out_count;
-  logic [31:0] out_word [2];
+  logic [31:0] out_first, out_second;
+  logic out_read, out_write;
   logic pop;
 
   assign run = out_count != 2'd2;
   assign eth_valid = out_count != 2'd0;
-  assign eth_data = out_word[0];
+  assign eth_data = out_read ? out_second : out_first;
   assign pop = eth_valid & eth_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) out_count <= '0;
-    else out_count <= out_count + 2'(produce) - 2'(pop);
+    if (rst) begin
+      out_count <= '0;
+      out_read <= 1'b0;
+      out_write <= 1'b0;
+    end else begin
+      out_count <= out_count + 2'(produce) - 2'(pop);
+      if (pop) out_read <= ~out_read;
+      if (produce) out_write <= ~out_write;
+    end
 
-    if (pop) out_word[0] <= out_count == 2'd2 ? out_word[1] : produced;
-    else if (produce & out_count == 2'd0) out_word[0] <= produced;
-    if (produce & (out_count == 2'd2 | (out_count == 2'd1 & ~pop))) out_word[1] <= produced;
+    if (produce & ~out_write) out_first <= produced;
+    if (produce & out_write) out_second <= produced;
   end
 
 endmodule
