@@ -10,7 +10,7 @@ module queue_counters #(
   input  logic                 amount_valid,            // one of 8 sources, one a cycle
   input  logic [2:0]           amount_source,
   input  logic [15:0]          amount_value,
-  input  logic [PULSES-1:0]    pulse,
+  input  logic [PULSES-1:0][1:0] pulse,                // 0 to 2 events a source
   output logic                 count_valid,
   input  logic                 count_ready,
   output logic [8:0]           count_index,
@@ -26,7 +26,7 @@ module queue_counters #(
   logic [3:0]        event_source_held;
   logic [2:0]        amount_source_held;
   logic [15:0]       amount_value_held;
-  logic [PULSES-1:0] pulse_held;
+  logic [PULSES-1:0][1:0] pulse_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin

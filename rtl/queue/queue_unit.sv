@@ -129,8 +129,8 @@ module queue_unit
 
   // COUNTERS
   // Counter numbers are register addresses less 0x0200.
-  function automatic logic [29:0][8:0] counter_index();
-    logic [29:0][8:0] index;
+  function automatic logic [28:0][8:0] counter_index();
+    logic [28:0][8:0] index;
     for (int k = 0; k < 2; k++)
       for (int c = 0; c < 8; c++) index[8 * k + c] = 9'(32'h180 + 32 * k + 16 + c);
     for (int c = 0; c < 8; c++) index[16 + c] = 9'(32'h1C0 + c);
@@ -139,7 +139,6 @@ module queue_unit
     index[26] = 9'h1C8;
     index[27] = 9'h1C9;
     index[28] = 9'h1CA;
-    index[29] = 9'h1CA;
     return index;
   endfunction
 
@@ -164,11 +163,11 @@ module queue_unit
   logic [8:0]  sum_index;
   logic [15:0] sum_amount;
 
-  queue_counters #(.PULSES(6), .INDEX(counter_index())) counters (
+  queue_counters #(.PULSES(5), .INDEX(counter_index())) counters (
     .clk(core_clk), .rst(core_rst),
     .event_valid(refused_valid), .event_source({refused_port, refused_class}),
     .amount_valid, .amount_source(amount_class), .amount_value,
-    .pulse({stray_release, commit_fault, chec_event, loss_event, fcs_event}),
+    .pulse({2'(stray_release) + 2'(commit_fault), 2'(chec_event), 2'(loss_event), 2'(fcs_event[1]), 2'(fcs_event[0])}),
     .count_valid(sum_valid), .count_ready(sum_ready), .count_index(sum_index), .count_amount(sum_amount)
   );
 
