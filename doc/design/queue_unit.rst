@@ -128,9 +128,9 @@ An idle gap does not help the descrambler, because the transmitter's scrambler i
 Counters
 --------
 
-All counts go on one stream (channel 6). Each of the 30 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 30 free cycles, so an 8-bit event sum never overflows while the bank takes increments.
+All counts go on one stream (channel 6). Each of the 29 sources keeps a pending sum, and a scan visits one source per cycle while the stream is free and offers its sum when it is not zero. The sum restarts from the events of the cycle it is taken. A source waits at most 29 free cycles, so an 8-bit event sum never overflows while the bank takes increments. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
 
-The 16 refusals at admission (at most one a cycle) and the 8 lost-frame counts (one class a cycle) keep their sums in distributed RAM, as two tables per group: a running total (8 bits for the refusals, 16 for the lost frames), to which the group's one event of the cycle is added, and the total at the last take, which the scan writes when it offers the sum. The pending sum is their difference. A source becomes live with its first event after the ``core_clk`` reset, whose total then starts from the source's last taken total, and a source that is not live has nothing pending. The 6 other sources (FCS errors per port, sync lost, bad ``cHEC``, stray completion, stray read frame) can fire together and keep registered 8-bit sums. We did not use ``counter_merge`` here, because its rotating search over 28 inputs is one combinational chain that limited the unit to 43.5 MHz. Numbers are register addresses less 0x0200.
+The 16 refusals at admission (at most one a cycle) and the 8 lost-frame counts (one class a cycle) keep their sums in distributed RAM, as two tables per group: a running total (8 bits for the refusals, 16 for the lost frames), to which the group's one event of the cycle is added, and the total at the last take, which the scan writes when it offers the sum. The pending sum is their difference. A source becomes live with its first event after the ``core_clk`` reset, whose total then starts from the source's last taken total, and a source that is not live has nothing pending. The 5 other sources can fire together and keep registered 8-bit sums: the FCS errors of each port, sync lost, bad ``cHEC``, and the stray returns, to which a stray completion and a stray read frame in one cycle add 2.
 
 ========================  =========================  ================================================
 Address                   Source                     Event

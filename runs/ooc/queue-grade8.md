@@ -104,7 +104,7 @@ The customer's table gives the classifier, the eight queues and the SDRAM contro
 
 We synthesized every part alone with `synth_ecp5 -nowidelut` and traced the CCU2C cells to their source lines. The delineator held the largest share: the CRC-32 word network (222 LUT4 alone), the four syndromes (123), the four idle tests, the input gearbox (191), a shift by the header position and two 56-bit byte gatherers for the CRC and the transmitter words. The counter sums took 878, mostly in 24 registered sums with their adders and the 30-way multiplexer. The manager's ring table took about 300 in flip-flop enables and read multiplexers, and the lost-frame counts 16 carry chains for an event that happens at a `mem_clk` reset.
 
-Each change below passed the queue tests and their planted faults, the bring-up bench, the five review cases and the review's planted faults, the SDRAM tests and their planted faults, and the Ethernet core bench, before its commit. The last counter change was tested together with an output-pair change in the encapsulator that was not taken, and the last controller change with the SDRAM tests alone. The final source passed the whole list once more.
+Each change below passed the queue tests and their planted faults, the bring-up bench, the five review cases and the review's planted faults, the SDRAM tests and their planted faults, and the Ethernet core bench, before its commit. The one-flag counter change was tested together with the encapsulator's output pair, which we took later, when it had passed again with the shared stray sum. The last controller change was tested with the SDRAM tests alone. The final source passed the whole list once more.
 
 | Change | Part | Before | After |
 |---|---|---|---|
@@ -117,21 +117,24 @@ Each change below passed the queue tests and their planted faults, the bring-up 
 | demapper bytes written into the lanes of the gathered word | queue unit | 4,269 | 4,168 |
 | one live flag per RAM-held counter source | queue unit | 4,168 | 4,080 |
 | both write checks share the unclaimed data | controller | 728 | 714 |
+| a purge restarts the prefetch read side at its held word (timing, below) | queue unit | 4,080 | 4,136 |
+| output pair of the encapsulator written and read in turn | queue unit | 4,136 | 4,093 |
+| stray completions and stray read frames in one sum | queue unit | 4,093 | 4,061 |
 
 Per part, alone (LUT4 plus two per CCU2C):
 
 | Part | Before | After | FF before | FF after | DPR16X4 before | DPR16X4 after |
 |---|---|---|---|---|---|---|
-| gfp_encapsulator | 680 | 680 | 215 | 215 | 0 | 0 |
+| gfp_encapsulator | 680 | 648 | 215 | 217 | 0 | 0 |
 | gfp_delineator | 1,988 | 1,424 | 925 | 744 | 0 | 0 |
 | queue_manager | 1,846 | 1,348 | 1,343 | 1,030 | 10 | 22 |
-| prefetch_fifo | 352 | 334 | 226 | 226 | 0 | 0 |
-| queue_counters | 878 | 328 | 476 | 129 | 0 | 24 |
-| queue_unit | 5,679 | 4,080 | 3,214 | 2,398 | 10 | 46 |
+| prefetch_fifo | 352 | 338 | 226 | 226 | 0 | 0 |
+| queue_counters | 878 | 314 | 476 | 125 | 0 | 24 |
+| queue_unit | 5,679 | 4,061 | 3,214 | 2,392 | 10 | 46 |
 | sdram_controller | 753 | 714 | 583 | 579 | 6 | 6 |
-| queue unit and controller | 6,432 | 4,794 | 3,797 | 2,977 | 16 | 52 |
+| queue unit and controller | 6,432 | 4,775 | 3,797 | 2,971 | 16 | 52 |
 
-By the whole-design count the queue unit and the controller now meet the estimate, with 6 LUT4 to spare. That margin is smaller than the spread of a Yosys run on slightly different source, and the distributed RAM grew from 16 to 52 DPR16X4, each of which occupies LUT positions of its slices. nextpnr's placed count, which holds those positions and other cells that Yosys does not count as LUT4, went from 7,036 to 5,402 TRELLIS_COMB (queue unit 6,173 to 4,590, controller 863 to 812), and by that count the row is still 602 above 4,800. We did not break down the difference between the two counts.
+By the whole-design count the queue unit and the controller now meet the estimate, with 25 LUT4 to spare. That margin is about half the spread of a Yosys run on slightly different source: the purge change, which takes an adder out of the prefetch FIFO, moved the flattened unit up by 56. The distributed RAM grew from 16 to 52 DPR16X4, each of which occupies LUT positions of its slices. nextpnr's placed count, which holds those positions and other cells that Yosys does not count as LUT4, went from 7,036 to 5,379 TRELLIS_COMB (queue unit 6,173 to 4,567, controller 863 to 812), and by that count the row is still 579 above 4,800. We did not break down the difference between the two counts.
 
 The frame words in the delineator rest on two facts that the design notes now give: a frame's word `i` ends at its header's byte position in the (`i` + 1)th line word after the header, and a frame's last word ends at or before the next header's last byte, so the descrambler, the CRC and the transmitter see whole frame words and two frames never share a line word. The header error case of the queue tests still loses 22 frames for 22 planted header errors.
 
@@ -142,21 +145,28 @@ queue_unit           4505   3214      6  core_clk 94.4, mem_clk 152.0
 FAIL queue_unit: core_clk 94.4 MHz below 100 MHz
 ```
 
-The final source meets every target on seed 1, with the old flow (wide LUTs) at 114.9 MHz on `core_clk` and 151.9 MHz on `mem_clk`, and with the new one:
+Before the purge change the source met every target on seed 1 (106.5 MHz on `core_clk` without wide LUTs, 114.9 MHz with them) but missed on seed 2:
+
+```
+queue_unit           3446    317   4590     46   2398      6  core_clk 99.2, mem_clk 144.6
+FAIL queue_unit: core_clk 99.2 MHz below 100 MHz
+```
+
+That path ran from the prefetch FIFO's write pointer through the encapsulator's word load, the FIFO's fetch decision, the read pointer's increment and the purge's restart point, back into the write pointer (10.08 ns, two carry chains in it). The restart point is the read pointer less one when a word is held and not taken, and such a word rules out a fetch, so it is now formed from the read pointer and the held word alone. The final source meets every target on both seeds:
 
 ```
 unit                 LUT4  CCU2C   COMB   RAMW     FF DP16KD  fmax (MHz)
-gfp_encapsulator      638     21    698      0    215      0  clk 171.8
+gfp_encapsulator      606     21    666      0    217      0  clk 174.0
 gfp_delineator       1380     22   1442      0    744      0  clk 108.9
 queue_manager         974    187   1614     22   1030      4  core_clk 113.4, mem_clk 148.8
-queue_unit           3446    317   4590     46   2398      6  core_clk 106.5, mem_clk 165.8
+queue_unit           3435    313   4567     46   2392      6  core_clk 106.3, mem_clk 145.8
 ```
 
-The worst `core_clk` path now runs from `stage2_queue` through the read-after-write bypass into `stage2_entry` (9.39 ns, 2.81 ns of it logic). The worst `mem_clk` path is still in the write-data FIFO's pointer synchronizer.
+On seed 2 the unit reaches 110.8 MHz on `core_clk` and 157.0 MHz on `mem_clk`, the delineator 111.7 MHz and the manager 106.5 and 159.6 MHz. The worst `core_clk` path on seed 1 runs from the delineator's `next_end` through the header decision into the load of `frame_left` (9.41 ns, 3.03 ns of it logic), on seed 2 from the prefetch FIFO's write pointer into its read pointer (9.02 ns). The worst `mem_clk` paths are in the write-data FIFO's read side and pointer synchronizer.
 
 Tried and not taken:
 
-- Two registers written and read in turn for the encapsulator's output pair took 32 LUT4 off the encapsulator alone but moved the whole unit by -11 to +7, within the spread of the synthesis. Written as an array, the pair became eight DPR16X4.
+- The encapsulator's output pair written as an array became eight DPR16X4, so it is written as two registers.
 - The SDRAM write queue without its row field (the row follows from the class and slot) saved 16 flip-flops and no LUT4, and it changed how the planted swapped-row fault shows: the queued writes then land on the right row and the bench reports a data mismatch before its row check, so the planted run fails on its expected message.
 - A word count in the prefetch FIFO's frame check, in place of the pointer difference, left the CCU2C count as it was.
 - Feeding the eight lost-frame counts through one adder would save about 100 more, but the queue tests' planted fault for uncounted prefetch losses edits the per-class sum line, which then must stay.
@@ -164,6 +174,6 @@ Tried and not taken:
 
 The new summary fails when a count is missing. Run on a copy of the final reports, it stopped with `queue_manager: synthesis statistics have no CCU2C count` when the CCU2C line was taken out of that part's statistics, and with `queue_unit: no TRELLIS_RAMW in utilization` when the RAMW entry was taken out of the unit's report, each with exit status 1. The flow without wide LUTs also failed on the source before this work (94.4 MHz, above).
 
-On the final source the top-level Ethernet smoke case passes (`TOP_ETH_BUILD=build/queue_lut/top bash tests/top_eth/run.sh smoke`, 185 s to build and 278 s to run), with 48 of 49, 47 of 47, 55 of 55 and 48 of 49 frames delivered per direction and port and no queued frame lost, and the four-state smoke run of the whole design under Icarus passes its 16 us. Both were built from the shared working tree, with other units' changes that were not yet committed.
+On the final source the top-level Ethernet smoke case passes (`TOP_ETH_BUILD=build/queue_lut/top bash tests/top_eth/run.sh smoke`, 69 s to build and 315 s to run), with 48 of 49, 47 of 47, 55 of 55 and 48 of 49 frames delivered per direction and port, the two missing frames cut by the receive resets of the case, and no queued frame lost. The four-state smoke run of the whole design under Icarus passes its 16 us. Both were built from the shared working tree, whose top-level bench had changes of another unit that were not yet committed.
 
-Not run: seeds other than 1 for the queue unit with the new flow, grade 7, and the whole design through place and route, so the whole-design count of this source is not measured.
+Not run: seeds 3 and 4 with the new flow, grade 7, and the whole design through place and route, so the whole-design count of this source is not measured.
