@@ -162,7 +162,14 @@ queue_manager         974    187   1614     22   1030      4  core_clk 113.4, me
 queue_unit           3435    313   4567     46   2392      6  core_clk 106.3, mem_clk 145.8
 ```
 
-On seed 2 the unit reaches 110.8 MHz on `core_clk` and 157.0 MHz on `mem_clk`, the delineator 111.7 MHz and the manager 106.5 and 159.6 MHz. The worst `core_clk` path on seed 1 runs from the delineator's `next_end` through the header decision into the load of `frame_left` (9.41 ns, 3.03 ns of it logic), on seed 2 from the prefetch FIFO's write pointer into its read pointer (9.02 ns). The worst `mem_clk` paths are in the write-data FIFO's read side and pointer synchronizer.
+| Seed | queue_unit core_clk | queue_unit mem_clk | gfp_delineator | queue_manager core_clk, mem_clk |
+|---|---|---|---|---|
+| 1 | 106.3 | 145.8 | 108.9 | 113.4, 148.8 |
+| 2 | 110.8 | 157.0 | 111.7 | 106.5, 159.6 |
+| 3 | 104.4 | 152.5 | 114.4 | 109.1, 148.8 |
+| 4 | 107.1 | 158.0 | 115.9 | 104.9, 158.9 |
+
+The `core_clk` margin is therefore 4 to 11% above the target, against 9% before this work with wide LUTs. The worst `core_clk` path on seed 1 runs from the delineator's `next_end` through the header decision into the load of `frame_left` (9.41 ns, 3.03 ns of it logic), on seed 2 from the prefetch FIFO's write pointer into its read pointer (9.02 ns). The worst `mem_clk` paths are in the write-data FIFO's read side and pointer synchronizer.
 
 Tried and not taken:
 
@@ -176,4 +183,4 @@ The new summary fails when a count is missing. Run on a copy of the final report
 
 On the final source the top-level Ethernet smoke case passes (`TOP_ETH_BUILD=build/queue_lut/top bash tests/top_eth/run.sh smoke`, 69 s to build and 315 s to run), with 48 of 49, 47 of 47, 55 of 55 and 48 of 49 frames delivered per direction and port, the two missing frames cut by the receive resets of the case, and no queued frame lost. The four-state smoke run of the whole design under Icarus passes its 16 us. Both were built from the shared working tree, whose top-level bench had changes of another unit that were not yet committed.
 
-Not run: seeds 3 and 4 with the new flow, grade 7, and the whole design through place and route, so the whole-design count of this source is not measured.
+Not run: grade 7, and the whole design through place and route, so the whole-design count of this source is not measured.
