@@ -169,7 +169,7 @@ queue_unit           3435    313   4567     46   2392      6  core_clk 106.3, me
 | 3 | 104.4 | 152.5 | 114.4 | 109.1, 148.8 |
 | 4 | 107.1 | 158.0 | 115.9 | 104.9, 158.9 |
 
-The `core_clk` margin is therefore 4 to 11% above the target, against 9% before this work with wide LUTs. The worst `core_clk` path on seed 1 runs from the delineator's `next_end` through the header decision into the load of `frame_left` (9.41 ns, 3.03 ns of it logic), on seed 2 from the prefetch FIFO's write pointer into its read pointer (9.02 ns). The worst `mem_clk` paths are in the write-data FIFO's read side and pointer synchronizer.
+The `core_clk` margin is therefore 4 to 11% above the target. Before this work the unit reached 109.9 MHz on seed 1 with wide LUTs and 94.4 MHz without them. The worst `core_clk` path on seed 1 runs from the delineator's `next_end` through the header decision into the load of `frame_left` (9.41 ns, 3.03 ns of it logic), on seed 2 from the prefetch FIFO's write pointer into its read pointer (9.02 ns). The worst `mem_clk` paths are in the write-data FIFO's read side and pointer synchronizer.
 
 Tried and not taken:
 
