@@ -115,6 +115,7 @@ Verification
   ``tb_top``   +0.638 ms                  +1.263 ms           +3.428 ms
   ===========  =========================  ==================  ============
 
-  Both were listed misses with the history rule, and both are now off the list.
+  Both were listed misses with the history rule, and both are now off the list. With the history rule ``tb_core`` fails the case again with two losses of frame on image B and about 3,830 violations on every A-to-B circuit from 25.88 ms.
+- The full fade (``make fade``) passes: 2 x 1,125 million cycles with no mismatch, worst settled error 0.070 ppm, worst phase move 0.082 UI and service 2.80 ms after the link returns (run record "Full fade co-simulation with the residual against the current timeline, 2026-12-21"). The worst settled error was 0.057 ppm with the history rule.
 
 Not run: the far reset case with a restart that falls in a step's window, the long case on either bench, and a step whose announcing headers are all lost, where the faster loop would follow a latency change sooner. The tracker alone was not timed out of context, and the whole design was not placed and routed with the change.
