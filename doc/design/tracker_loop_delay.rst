@@ -92,7 +92,7 @@ after the restart at 12 ms                 109                         4
 after the restart at 24 ms                 314                         2
 =========================================  ==========================  ==========================
 
-A single restart at 5 to 24 ms never lost frame in the model with the history rule (largest residual 199, at 8 ms), because its first acquisition reaches only 31 to 87 ticks against the bench's 95. Two restarts 8 to 14 ms apart lost frame every time. ``make -C model test`` now holds ``far-reset`` to no loss of frame outside link loss and requires the same bar to fail with ``--old-residual``.
+A single restart at 5 to 24 ms never lost frame in the model with the history rule (largest residual 199, at 8 ms), because the model's first acquisition peaks at 87 ticks against the bench's 95 and leaves the period less far off. Two restarts, at ``T`` and 2\ ``T`` for ``T`` from 8 to 14 ms, lost frame every time, at either sign of the 100 ppm offset, and never with the new rule (largest residual 17). ``make -C model test`` now holds ``far-reset`` to no loss of frame outside link loss and requires the same bar to fail with ``--old-residual``.
 
 Every named scenario meets the same bars as before. The first acquisition in every scenario now peaks at 15 to 17 ticks, and every later anchor at 2 to 5. The figures that moved, besides circuit bit counts by one bit:
 
