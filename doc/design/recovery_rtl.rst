@@ -156,15 +156,15 @@ filter engine       1,888      233     3,325    136.0 MHz            115.7 MHz
 elastic buffer      405        53      156      176.3 MHz            142.3 MHz
 NCO                 14         28      85       335.6 MHz            279.5 MHz
 read history        438        0       77       273.0 MHz            239.2 MHz
-recovery channel    8,582      2,527   9,109    125.1 MHz            102.2 to 109.9 MHz
+recovery channel    8,582      2,527   9,109    114.8 to 125.1 MHz   102.2 to 109.9 MHz
 ==================  =========  ======  =======  ===================  ==================
 
-The buffer and NCO rows are for one circuit, the units' figures are for seed 1. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker, and was not rerun after the history read moved to the first stage or after the residual against the timeline. The channel row is for the residual against the current timeline, on seed 1 for grade 8 and seeds 1 to 3 for grade 7. The term added 501 LUT4 and 8 CCU2C and removed 16 flip-flops and the history's 16 DPR16X4. With the history read in the first stage the channel reached 113.9 to 126.3 MHz on grade 8 and 104.3 to 107.4 MHz on grade 7. The new term is the worst path of grade 7 seed 1 (109.9 MHz), and seed 3 (102.2 MHz) ends in the due test into ``instant``. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 16 DPR16X4 and needs no placement region. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
+The buffer and NCO rows are for one circuit, the units' figures are for seed 1. The tracker row is for the keep bound at the anchor, which added 8 LUT4, 48 CCU2C and 65 flip-flops to the tracker, and was not rerun after the history read moved to the first stage or after the residual against the timeline. The channel row is for the residual against the current timeline, on seeds 1 to 3. The term added 501 LUT4 and 8 CCU2C and removed 16 flip-flops and the history's 16 DPR16X4. With the history read in the first stage the channel reached 113.9 to 126.3 MHz on grade 8 and 104.3 to 107.4 MHz on grade 7. The new term is the worst path of grade 7 seed 1 (109.9 MHz), and seed 3 (102.2 MHz) ends in the due test into ``instant``. The buffer, NCO and read-history rows were not rerun after the input stages, whose logic they do not contain. The channel uses 65 DP16KD and 16 DPR16X4 and needs no placement region. In the whole design on grade 8, ``core_clk`` reached 83.6 and 87.1 MHz on seeds 1 and 2 with no region for the channel, and the worst path lay outside it.
 
 Verification
 ------------
 
-- ``verilator --lint-only -Wall`` is clean on the seven files, with one warning waived in place: the unused bits of the tracker's sign-test function.
+- ``verilator --lint-only -Wall`` is clean on the seven files, with two warnings waived in place: the unused bits of the tracker's sign-test function and the fraction bits of the residual's term.
 - Yosys ``read_slang`` and Icarus 13 (``iverilog -g2012``) both compile the seven files.
 - The recovery co-simulation (the Verilator RTL against the recovery model, every observation port in every cycle) passes the short fade of 22.5 million cycles and the 33 directed cases.
 - The case ``residual-timeline`` checks the first two residuals after a correction against values worked out by hand, and ``probe-instant-stage`` has a frame leave the first stage in the cycle of its own instant. The note Frame tracker loop delay gives the copies of the RTL that each of them stops.

@@ -76,7 +76,7 @@ The term is formed in the tracker's first input stage, from ``instant``, ``index
 - ``instant[55:24]`` is subtracted from the stamp in the same stage, beside ``offset``, ``last_r`` and ``sum``.
 - An instant in the first or second stage leaves the term as it was, so ``behind`` lies in 0 to 32 for every frame used at its decision and needs no second outcome. The history RAM, its read register and both bypasses are gone.
 
-Out of context on seed 1 the recovery channel reaches 125.1 MHz on grade 8 (113.9 MHz before) and 109.9 MHz on grade 7 (107.4 MHz before). On grade 7 the worst path is now the new one, from ``index`` through ``behind``, a multiple's selection and the adder into ``placed`` (3.08 ns logic, 6.02 ns routing). Synthesis gives 8,582 LUT4 (501 more), 2,527 CCU2C (8 more), 9,109 flip-flops (16 fewer) and 16 DPR16X4 (16 fewer). The run record of the recovery channel's timing has the reports.
+Out of context on seed 1 the recovery channel reaches 125.1 MHz on grade 8 (113.9 MHz before) and 109.9 MHz on grade 7 (107.4 MHz before). Over seeds 1 to 3 it reaches 114.8 to 125.1 MHz on grade 8 and 102.2 to 109.9 MHz on grade 7, against 113.9 to 126.3 and 104.3 to 107.4 MHz before. On grade 7 the worst path is now the new one, from ``index`` through ``behind``, a multiple's selection and the adder into ``placed`` (3.08 ns logic, 6.02 ns routing). Synthesis gives 8,582 LUT4 (501 more), 2,527 CCU2C (8 more), 9,109 flip-flops (16 fewer) and 16 DPR16X4 (16 fewer). The run record of the recovery channel's timing has the reports.
 
 Model
 -----
@@ -105,7 +105,7 @@ Verification
 
 - The directed case ``residual-timeline`` puts 256 ticks on frame 1023, which moves ``instant`` by 32 ticks and ``period`` by 2, and expects ``r`` = -14 on frame 1024 and -15 on frame 1025, worked out by hand from the formula. The RTL and model before the change report 0 on frame 1024 and miss both expectations. The RTL before the change against the new model stops at frame 1024 (``trk_residual`` 0 against -14), and in the short fade at ``trk_residual`` -16 against -15.
 - ``probe-instant-stage`` has a frame leave the first stage in the cycle of its own instant, the one cycle in which ``behind`` is 0. A copy that takes ``index`` after that instant with ``instant`` before it stops at ``trk_residual`` -79,689 against -89,064. A copy with 2 x ``period`` replaced by ``period`` fails ``residual-timeline``. Both copies are plants of ``make -C tests/recovery selftest``.
-- The short co-simulation passes with 33 directed cases and the short fade.
+- The short co-simulation passes with 33 directed cases and the short fade, and ``far-reset`` passes in the co-simulation too (18.75 million cycles, ``make -C tests/recovery named``). The RTL before the change against the new model stops in ``far-reset`` at ``trk_residual`` -18 against -17.
 - The far reset case passes on both benches, with one loss of frame on image B, at the restart, and no violation on any of the 32 circuits:
 
   ===========  =========================  ==================  ============

@@ -15,7 +15,8 @@ COSIM ?= $(BUILD)/cosim
 
 SHORT_RUNS := --scenario fade-short $(addprefix --case ,$(CASES))
 FADE_RUNS := --scenario fade --progress 100000000
-NAMED_RUNS := --scenario lost-frame --scenario latency-fall --scenario link-loss --scenario step-pair --progress 100000000
+NAMED_RUNS := --scenario lost-frame --scenario latency-fall --scenario link-loss --scenario step-pair --scenario far-reset \
+	--progress 100000000
 
 VERILATOR := verilator --cc --build -O3 -CFLAGS -O2 -j 4 --top-module recovery_channel --exe \
 	-CFLAGS -I$(MODEL_DIR) -CFLAGS -I$(CURDIR)

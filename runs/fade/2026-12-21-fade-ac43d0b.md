@@ -52,4 +52,4 @@ Every other per-circuit line, bar, step and link line is the same. The timeline 
 - The fade anchors only twice, at power-up and when the link returns at 12 s, long after the period has settled, so it never anchors while the period is off. The far reset case and the model's scenario `far-reset` cover that, and neither is part of this run.
 - The loop-error bar across lost frames is not checked by this scenario, which loses no radio frame.
 - Line coverage of the full fade was not taken.
-- The scenarios `mode-hold`, `far-restart` and `far-reset` reach the co-simulation only through directed cases or not at all (`far-reset` has no directed case).
+- The scenarios `mode-hold` and `far-restart` reach the co-simulation only through the directed cases of the same names, and `far-reset` through `make -C tests/recovery named`, where it passed on its own (18.75 million cycles, no mismatch, every bar met).

@@ -49,5 +49,5 @@ Besides these, a circuit's bit count moves by one bit in six scenarios and three
 ## What failed or went unchecked
 
 - A far end that restarts within 32 frames of its own first frame is not seen as a restart. In the sweep, a restart at 4 ms (far frame 32) raised no restart pulse, the far end's new frames were taken as in sequence, and every circuit lost one frame of bits without AIS (16 discontinuities, bar "output contiguous" failed), under the history rule and the new one alike. The demapper's restart watch needs a jump of more than 32 frames, so this is a limit of the specification's rule and not of the tracker.
-- `far-reset` has no directed case in the co-simulation. The RTL is held to the rule by the short fade, the directed case `residual-timeline` and the full fade.
+- `far-reset` is co-simulated only by `make -C tests/recovery named`, not by CI. It passed there on ac43d0b's RTL (18.75 million cycles in 68 s, no mismatch), and the RTL before the change stops at `trk_residual` -18 against -17.
 - The replay's figures of the far reset case (largest residual 49 after the second anchor) come from the bench's stamps and were not repeated with the model, whose restart keeps the far end's frame phase.

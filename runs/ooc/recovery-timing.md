@@ -185,7 +185,7 @@ A trial that also forms the landing range tests in stage 2 (not committed) reach
 
 ## Residual against the current timeline
 
-The tracker now takes each residual against the instant of the frame as the timeline places it, `(instant - (index - n) x period) >> 24`, in place of the history entry (note Frame tracker loop delay). The first input stage forms the term from `instant`, `index` and `period` of one cycle: `behind` = (`index` - `n`) mod 64, three radix-4 digits that each select 0, 1, 2 or 3 times `period` (`period_three` registered a cycle late), and `~instant[23:0]` for the fraction's borrow, summed into the 21 integer bits of `placed`. The second stage forms `r` with one addition, as it did from the history entry, and the history RAM with its read register and both bypasses is gone. We ran `flow/ooc_recovery.sh recovery_channel 8 1` and `... 7 1` on commit ac43d0b, and seeds 2 and 3 of grade 7 on the same netlist.
+The tracker now takes each residual against the instant of the frame as the timeline places it, `(instant - (index - n) x period) >> 24`, in place of the history entry (note Frame tracker loop delay). The first input stage forms the term from `instant`, `index` and `period` of one cycle: `behind` = (`index` - `n`) mod 64, three radix-4 digits that each select 0, 1, 2 or 3 times `period` (`period_three` registered a cycle late), and `~instant[23:0]` for the fraction's borrow, summed into the 21 integer bits of `placed`. The second stage forms `r` with one addition, as it did from the history entry, and the history RAM with its read register and both bypasses is gone. We ran `flow/ooc_recovery.sh recovery_channel 8 1` and `... 7 1` on commit ac43d0b, and seeds 2 and 3 of both grades on the same netlist.
 
 ```
 LUT4 (synth)              8582
@@ -205,6 +205,8 @@ fmax clk speed 7 seed 1: 109.9 MHz
 | `recovery_channel`, fmax | e092659 | ac43d0b |
 |---|---|---|
 | grade 8, seed 1 | 113.9 MHz | 125.1 MHz |
+| grade 8, seed 2 | 119.4 MHz | 122.1 MHz |
+| grade 8, seed 3 | 126.3 MHz | 114.8 MHz |
 | grade 7, seed 1 | 107.4 MHz | 109.9 MHz |
 | grade 7, seed 2 | 107.2 MHz | 109.9 MHz |
 | grade 7, seed 3 | 104.3 MHz | 102.2 MHz |
@@ -212,10 +214,10 @@ fmax clk speed 7 seed 1: 109.9 MHz
 | DPR16X4 (synth) | 32 | 16 |
 | TRELLIS_COMB | 14,649 | 15,074 |
 
-The term costs 501 LUT4 (the digit selection and the carry-save layers of the four-operand sum) and 8 CCU2C, and saves 16 flip-flops and the 16 DPR16X4 of the history. Grade 8 seed 1 is 67% above the 75 MHz clock, and its worst path is the timeline correction from `instant` into `instant`. On grade 7 the new term is the worst path of seed 1, from `index` through the subtraction of `behind`, a digit's selection and the adder into `placed`, at 9.10 ns with two thirds routing. Seed 2 ends in the write port's stage 3 into a buffer's partial word, and seed 3 in the due test from `tick` into the enable of `instant` (2.78 ns logic, 7.00 ns routing), a path the change did not touch.
+The term costs 501 LUT4 (the digit selection and the carry-save layers of the four-operand sum) and 8 CCU2C, and saves 16 flip-flops and the 16 DPR16X4 of the history. Grade 8 is 53 to 67% above the 75 MHz clock. Its worst paths are the timeline correction from `instant` into `instant` (seeds 1 and 3) and the write port's stage 3 into a buffer's partial word (seed 2). On grade 7 the new term is the worst path of seed 1, from `index` through the subtraction of `behind`, a digit's selection and the adder into `placed`, at 9.10 ns with two thirds routing. Seed 2 ends in the write port's stage 3 into a buffer's partial word, and seed 3 in the due test from `tick` into the enable of `instant` (2.78 ns logic, 7.00 ns routing), a path the change did not touch.
 
 ## What failed or went unchecked with the residual against the timeline
 
 - Grade 7 seed 3 reaches 102.2 MHz, 2.1 MHz below its figure before the change, on a path outside the new logic. Seeds 1 and 2 gained 2.5 and 2.7 MHz. We take the spread of one seed as placement noise, as before, but grade 7 now clears 100 MHz by only 2.2% on that seed.
-- Grade 8 seeds 2 and 3 were started and stopped after a minute to leave the machine to the full fade, so grade 8 has one seed.
+- Grade 8 seeds 2 and 3 ran after the full fade, once the machine was lighter. Seed 3 fell from 126.3 to 114.8 MHz on the timeline correction, which the change did not touch, and still clears 100 MHz by 14.8%.
 - The tracker alone was not run, and the whole design was not placed and routed with the change.
