@@ -5,7 +5,7 @@ Downpour is one image for an LFE5U-85F in CABGA381 that sits between our modem c
 
 This note fixes every number and rule that verification needs. Where it departs from the agreed plan, the departure and its reason are stated in place. Figures of external parts that we do not control are marked as assumptions and collected in the last section.
 
-Each unit has its own note for the exact behavior of its implementation, such as pipeline timing, counters and reset behavior: Pins, clocks and resets; Modem link; Circuit path; Circuit path and modem link: counters, output register and far restart; Recovery channel RTL; Host unit; Host counter bank; Line framers; Ethernet MACs and MDIO; Queue unit; SDRAM controller and interface. The note Recovery channel changes gives the reasons and figures of the tracker's keep bound and the mode hold. The note Frame tracker loop delay gives a fault of the tracker's rule found at the top level, and the change proposed for it. Two notes give protocols as model-checked: Profile handshake and Queue pointer pipeline. The note Recovery model and fade scenario gives the model's readings of this one and the measurements of the fade. The register map is in the note Downpour TDM interface.
+Each unit has its own note for the exact behavior of its implementation, such as pipeline timing, counters and reset behavior: Pins, clocks and resets; Modem link; Circuit path; Circuit path and modem link: counters, output register and far restart; Recovery channel RTL; Host unit; Host counter bank; Line framers; Ethernet MACs and MDIO; Queue unit; SDRAM controller and interface. The note Recovery channel changes gives the reasons and figures of the tracker's keep bound and the mode hold. The note Frame tracker loop delay gives why the tracker takes its residual against the current timeline, with the fault of the earlier rule and the figures of both. Two notes give protocols as model-checked: Profile handshake and Queue pointer pipeline. The note Recovery model and fade scenario gives the model's readings of this one and the measurements of the fade. The register map is in the note Downpour TDM interface.
 
 Clocks and time base
 --------------------
@@ -202,7 +202,6 @@ Register               Format                   Meaning
 ``index``              32 bits                  next frame whose instant is due
 ``first``              32 bits                  first frame with a valid instant since the anchor
 ``offset``             32-bit signed            ticks from ``Ts(n)`` to the expected stamp of ``n``
-``history``            32 x 32 bits             integer part of ``Ts(n)``, addressed by ``n`` mod 32
 ``age``                8 bits, saturating       frames accepted since the anchor
 ``missing``            4 bits                   instants passed since the last accepted frame
 ``outliers``           5 bits                   consecutive outlying residuals
@@ -213,7 +212,7 @@ Register               Format                   Meaning
 
 Every register is updated from the values it held in the same cycle, so one cycle can hold an instant and a frame without either seeing the other's update.
 
-**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``\ [55:24] >= 0, the tracker writes ``instant``\ [55:24] to ``history``\ [``index`` mod 32], raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
+**Instants.** While ``locked`` is set, in every cycle in which ``tick`` - ``instant``\ [55:24] >= 0, the tracker raises the latch strobe for frame ``index``, adds ``period`` to ``instant`` (the ``period`` of that cycle, before any correction of the same cycle) and increments ``index``. It also increments ``missing``, unless a ``frame_valid`` arrives in the same cycle, which leaves ``missing`` at 0. Loss of frame is declared when ``missing`` reaches 5, or 11 while ``window`` is set. Instants fall half a frame before arrivals (see Anchor), so ``missing`` reaches ``k`` + 1 only when ``k`` frames in a row are lost. Four lost frames declare loss of frame in ordinary service and ten around a switch, which covers the largest latency rise (1 ms, eight frames) plus one frame.
 
 **Hunt and anchor.** While ``locked`` is clear, the tracker waits for arrivals that are steady before it anchors, because frames that catch up after a latency fall arrive at link rate and would anchor the timeline up to 1 ms early. It keeps a 3-bit ``run`` and the stamp ``last_t`` of the last frame. While ``link_down`` is high, ``frame_valid`` is ignored and ``run`` is 0. Otherwise a ``frame_valid`` for frame ``n`` with stamp ``t`` increments ``run`` when ``n`` = ``last`` + 1 and \|``t`` - ``last_t`` - 9,375\| <= 64 (the difference taken as signed), and clears it otherwise, and then sets ``last`` = ``n`` and ``last_t`` = ``t``. A ``switch_valid`` in hunt is taken as for a locked tracker. The frame that brings ``run`` to 4 anchors the timeline to its ``n`` and ``t``:
 
@@ -232,7 +231,7 @@ A far end that restarts counts from a lower frame number, so ``n`` - ``S`` of th
 
     ``r`` = ``t`` - ((``instant`` - (``index`` - ``n``) x ``period``) >> 24) - ``offset``   (32-bit, signed)
 
-The subtracted term is the instant of frame ``n`` as the timeline now places it. It equals ``history``\ [``n`` mod 32] when neither ``instant`` nor ``period`` was corrected since that entry was written, which holds in the window and for the first frames after the anchor. Taking it from the history instead would delay every correction by 10 or 11 frames, and the fast gear would then oscillate with growing amplitude. An instant that falls due in the cycle of the frame adds ``period`` to ``instant`` and 1 to ``index``, so the term does not change. ``index`` - ``n`` lies in 1 to 32 for every frame that is neither early nor stale.
+The subtracted term is the instant of frame ``n`` as the timeline now places it. Taking the instant as it was when it fell due, about ten frames earlier, would delay every correction by 10 or 11 frames, and the fast gear would then oscillate with growing amplitude. An instant that falls due in the cycle of the frame adds ``period`` to ``instant`` and 1 to ``index``, so the term does not change. ``index`` - ``n`` lies in 1 to 32 for every frame that is neither early nor stale.
 
 A ``switch_valid`` makes its frame the known switch ``S`` when ``switch_frame`` - ``last`` > 0 and either no switch is known or ``switch_frame`` - ``S`` > 0. Otherwise it is ignored. A later switch therefore extends an open window, which then closes only after the later switch. The handshake puts consecutive switches at least 33 frames apart, so without this a switch announced only while the previous window was open would be lost. A ``frame_valid`` in the same cycle as a ``switch_valid`` does not see the new ``S``. When that frame closes the window, the new ``S`` is kept and the window is cleared, and it opens again by the usual rule. If a switch ``S`` is known and ``n`` - (``S`` - 10) >= 0, ``window`` is set before the frame is used. This holds for every ``frame_valid`` while ``locked`` is set, early and stale frames included, because the first 15 frames after an anchor are stale and a latency rise at a switch among them would otherwise find the window clear. Then, for a frame that is neither early nor stale:
 
