@@ -157,7 +157,7 @@ Changes made while building
      - A far end that restarts begins its frame counter again, so every frame it sends is stale to our tracker, which never loses frame alignment. The loops then run without updates and without AIS until the buffers slip.
      - high
      - The demapper signals a frame-counter jump of more than 32, confirmed by the next good header, as a one-cycle ``link_down``.
-     - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. Top-level case ``far_reset`` and the long case judge the far loss of frame, AIS, the anchor on the new count and the return; ``far_reset`` then fails on the tracker fault of DR-32.
+     - ``mapper_demapper`` with a planted forward jump and a lone wrong ``FC``. Top-level case ``far_reset`` and the long case judge the far loss of frame, AIS, the anchor on the new count and the return; ``far_reset`` failed on the tracker fault of DR-32 until its fix and passes since.
 
 Review of the Ethernet path, the counter bank and the framers
 -------------------------------------------------------------
@@ -216,5 +216,5 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
    * - DR-32
      - A far core reset 25 ms into the two-image bench gave a second loss of frame. The tracker takes each residual against an instant written about ten frames earlier, so the fast gear's loop has a largest root of 1.012 to 1.019 and an anchor that keeps a period 1.8 ticks or more off swings into sixteen outliers. The model's fade never anchors again within 0.25 s of an earlier anchor, so it did not show this.
      - high
-     - Proposed: take the residual against the current timeline (note Frame tracker loop delay), which passes both far reset cases in an RTL trial. Not yet in the specification, the model or the RTL.
-     - Open: ``top_far_reset`` and ``core_far_reset`` are listed misses, and ``tests/top/tracker_replay.py`` replays the rule on the bench's stamps.
+     - The residual is taken against the current timeline in the specification, the model and the RTL (note Frame tracker loop delay).
+     - Top-level cases ``far_reset`` on ``tb_top`` (CI) and ``tb_core``, model scenario ``far-reset`` (19 losses of frame with the earlier rule, none with this one), directed co-simulation case ``residual-timeline``, and the full fade co-simulated at ac43d0b with no mismatch.
