@@ -62,7 +62,7 @@ module fifo_bench #(
     wr_since_release <= wr_rst ? 0 : wr_since_release + 1;
     rd_reset_at_wr <= rd_rst ? rd_reset_at_wr + 1 : 0;
     if (resets_active == 0 && $realtime - last_release_ns > SETTLE_NS) done_epoch <= epoch;
-    // An access is offered in the first cycle after a release, as the brief of every crossing asks.
+    // An access is offered in the first cycle after a release, as the specification asks of every crossing.
     wr_valid <= wr_since_release < 8 || $urandom_range(99) < write_percent;
   end
 
