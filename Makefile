@@ -1,4 +1,4 @@
-# CI: make test. Full-size runs outside CI: make model, make fade, make long, make eth-long, make ooc, make pnr, make coverage, make results.
+# CI: make test. Full-size runs outside CI: make model, make fade, make long, make eth-long, make ooc, make pnr, make pnr-grade7, make coverage, make results.
 
 # CI STAGES
 .PHONY: test lint pincheck smoke model-test units recovery host top synth mutants planted sdram-tests queue-tests framer-tests eth-tests top-eth
@@ -62,7 +62,7 @@ top-eth:
 	bash tests/top_eth/run.sh smoke
 
 # FULL-SIZE RUNS
-.PHONY: model fade long eth-long ooc pnr coverage results
+.PHONY: model fade long eth-long ooc pnr pnr-grade7 coverage results
 model:
 	$(MAKE) -C formal all
 
@@ -105,7 +105,10 @@ ooc:
 pnr:
 	flow/pnr.sh 8
 
+pnr-grade7:
+	flow/pnr.sh 7
+
 coverage:
 	bash tests/coverage.sh
 
-results: model fade long eth-long ooc pnr coverage
+results: model fade long eth-long ooc pnr pnr-grade7 coverage
