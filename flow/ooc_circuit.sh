@@ -9,7 +9,7 @@ seed=${3:-1}
 out=$root/build/circuit/ooc
 mkdir -p "$out"
 
-files="$root/rtl/common/downpour_pkg.sv $root/rtl/common/sync_bits.sv"
+files="$root/rtl/common/downpour_pkg.sv $root/rtl/common/sync_bits.sv $root/rtl/common/stream_register.sv"
 for name in circuit_ram run_walker line_ingress mapper profile_table demapper; do
     files="$files $root/rtl/circuit/$name.sv"
 done

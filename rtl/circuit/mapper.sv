@@ -165,6 +165,11 @@ module mapper
   logic [5:0]   walker_offset;
   logic [2:0]   walker_count;
   logic         walker_last;
+  logic         raw_valid, raw_ready, raw_last;
+  logic [1:0]   raw_kind;
+  logic [3:0]   raw_circuit;
+  logic [5:0]   raw_offset;
+  logic [2:0]   raw_count;
 
   assign header = {header_body, header_crc};
   assign header_now = {frame_count,
@@ -238,17 +243,28 @@ module mapper
     .table_profile(table_profile),
     .table_index(table_index),
     .table_data(table_data),
-    .segment_valid(walker_valid),
-    .segment_ready(state == BODY && !abort && advance),
-    .segment_kind(walker_kind),
-    .segment_circuit(walker_circuit),
-    .segment_offset(walker_offset),
+    .segment_valid(raw_valid),
+    .segment_ready(raw_ready),
+    .segment_kind(raw_kind),
+    .segment_circuit(raw_circuit),
+    .segment_offset(raw_offset),
     .segment_lane(),
-    .segment_count(walker_count),
+    .segment_count(raw_count),
     .segment_word(),
-    .segment_last(walker_last)
+    .segment_last(raw_last)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The walker's segments pass a register slice, so the issue test and the walker's own logic
+  // fall in different cycles. The walker fills the slice during the header, and a new frame
+  // empties it.
+  stream_register #(.WIDTH(16)) segment_slice (
+    .clk(clk), .rst(rst || start_frame),
+    .in_valid(raw_valid), .in_ready(raw_ready),
+    .in_data({raw_kind, raw_circuit, raw_offset, raw_count, raw_last}),
+    .out_valid(walker_valid), .out_ready(state == BODY && !abort && advance),
+    .out_data({walker_kind, walker_circuit, walker_offset, walker_count, walker_last})
+  );
 
   // SEGMENT SOURCE
   // A frame cut short by the next tick is closed with ones and an early eof, so the far end
