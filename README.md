@@ -48,7 +48,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all fifteen stages) passed with an empty HOME on commit 681ab6f in 16 min 24 s; the commits after it change documents, the list of known misses and the long targets only.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 8ffaf80 in 16 min 12 s, beside other runs on the same machine; the commits after it change documents and run records only.
 
 **Met**
 
@@ -67,15 +67,15 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - Ethernet at the top level, two complete images at their pins with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image, with the next preamble in the first cycle after it and the counters equal. The short case (the circuits' steps and link loss, with a reset of `mem_clk`, `eth_tx_clk` and each PHY receive domain inside line-rate traffic) meets every circuit verdict and every Ethernet check but the refusal count order, which is a listed miss (Ethernet test plan). The full-length run at ad07b75 took every one of 14 steps each way through all eight profiles with no circuit violation and no frame of any class lost, exactly the profile's Ethernet bytes in every radio frame, 94.6 to 100% of them frames while queued, and the SDRAM writing 1.94 Gb/s and reading 0.39 Gb/s at line rate on both ports without a refusal; its verdict read the counters before the queues had drained (full-length Ethernet run record). Frames reach the recovery channel at least 195 cycles apart in both benches.
 - Line coverage from the CI testbenches: 97.2% of the 4,096 measured lines of `rtl/` at commit 969b86d (every unit at 91.9% or more, `make coverage`, 48 minutes), against the release's 90%, with every uncovered line read and listed (coverage record).
 - The whole design synthesizes and packs for the LFE5U-85F CABGA381 in CI, and every pin has its site and I/O standard, checked against the Trellis database.
-- The whole design, with the framers, MACs, queue unit and SDRAM controller, places and routes on grade 8: seed 4 at ff61a73 meets every clock (`core_clk` 77.8 MHz against 75, `mem_clk` 106.7, the receive clocks 165.1 and 163.0, `eth_tx_clk` 170.7), with 45,619 logic cells, 102 block RAMs and 166 I/O cells, and its bitstream packs (place-and-route record of ff61a73). Each new unit was timed out of context first, a third above its clock on grade 8 (framers 120.6 MHz, MACs 167 MHz on every clock, queue unit 109 MHz, SDRAM controller 157 to 170 MHz, host 111.4 MHz; run records in `runs/ooc/`).
-- The recovery channel meets its grade 7 aim out of context, 104.3 to 107.4 MHz on three seeds against 100 MHz, with the tracker's history read a stage early (e092659), and the full fade co-simulated on that commit matches the model in every cycle with every bar met (fade record of e092659).
+- The whole design, with the framers, MACs, queue unit and SDRAM controller, places and routes on grade 8: seed 2 at 57ecb0c meets every clock (`core_clk` 78.2 MHz against 75, `mem_clk` 124.9, the receive clocks 147.8 and 149.7, `eth_tx_clk` 179.2), with 44,298 logic cells, 106 block RAMs and 166 I/O cells (place-and-route record of 57ecb0c), as did seed 2 at ad07b75 (80.8 MHz) and seed 4 at ff61a73, whose bitstream packs. Each new unit was timed out of context first, a third above its clock on grade 8 (framers 120.6 MHz, MACs 167 MHz on every clock, queue unit 109 MHz, SDRAM controller 157 to 170 MHz, host 111.4 MHz; run records in `runs/ooc/`).
+- The recovery channel meets its grade 7 aim out of context, 102.2 to 109.9 MHz on three seeds against 100 MHz with the residual against the current timeline (ac43d0b), and the full fade co-simulated on that commit matches the model in every cycle with every bar met (fade record of ac43d0b).
 
 **Open**
 
 - Ethernet at the top level: the full-length run's verdict with the counters read after the queues drain (the case was lengthened and a second run is recorded with it, or not, in the Ethernet run record); a check of the class refusal order in time.
 - Directed line fault cases through the images (`make long`, about an hour): E1 framing errors and E1 AIS and RAI pass; E1 LOS after a stopped clock, DS1 AIS, DS1 LOS and the E1 and DS1 CRC cases are listed misses; ESF yellow, SF, E1 basic frame and the 915-of-1,000 rule are not covered at the top level, and the bench forces `second_tick` inside the images.
-- Grade 7 is not closed: the whole design has not been placed on grade 7, and the mapper (102.5 MHz) and demapper (105.5 MHz) have little margin out of context.
-- The release bar on grade 8 is not met: the committed seed (seed 1) missed `core_clk` by 0.5 MHz at ff61a73 and met every clock at f7c34ea, and the static placer fails to converge on some seeds. The worst paths now end in the queue unit's counter sums; registering their inputs is the next fix.
+- Grade 7 is not closed. The first whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz on the mapper's issue test and run-list walker, now split by a register slice (8ffaf80) but not yet placed, and `eth0_rxc` at 124.2 MHz on a MAC receiver placed far from its pins; two of four seeds did not converge in placement and one did not finish routing (grade 7 record of 57ecb0c). Out of context on grade 7 the mapper reaches 97.4 MHz with the slice, short of the flow's third of margin.
+- The release bar on grade 8 is not met: the committed seed (seed 1) did not converge in placement at 57ecb0c and did not finish routing at ad07b75 and b44c152; it met every clock at f7c34ea only. The worst path of every routed seed since ad07b75 is the mapper's walker, split at 8ffaf80.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 - Release items not done: the smoke test on the synthesized netlist, I/O timing checked against the budgets, and hold analysis.
 
@@ -96,7 +96,7 @@ Each line gives the issue and its cause.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The SDRAM clock phase, the controller's read delay and the RGMII capture rest on assumed I/O, board and part figures; nextpnr does not time I/O. The SDRAM part figures are those typical of an 8M x 32 part and were not read from its data sheet here.
-- Grade 8 place and route: `core_clk` margins are thin (76.0 MHz on seed 1 at f7c34ea, 74.5 on seed 1 and 77.8 on seed 4 at ff61a73), routing ran past an hour on two seeds under load, and the static placer fails to converge on some seeds with a block RAM overlap that stays at 15.7 to 19.6%; `flow/pnr.sh` stops such a seed at 2,000 iterations and reports it. The queue unit's counter sums take the admission result and the host's `count_ready` in the cycle of their adders (12.9 and 13.4 ns on the worst paths).
+- Place and route: `core_clk` margins on grade 8 are thin (78.2 MHz on the one routed seed at 57ecb0c, 68.4 to 80.8 MHz on the seeds routed since ff61a73). Seeds whose placement leaves `core_clk` below about 60 MHz before routing congest the router, which then runs for hours without finishing (five seeds stopped this way at b44c152 and 57ecb0c on both grades); we have not found the cause. The static placer fails to converge on some seeds with a block RAM overlap that stays at 15.1 to 19.6%; `flow/pnr.sh` stops such a seed at 2,000 iterations and reports it. The run at ad07b75 printed a stale report for a stopped seed; the flow now removes each seed's outputs first.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
 - nextpnr 0.11.1 gives no hold analysis for ECP5, so hold is not checked. The asynchronous reset crossings show as unconstrained paths in its report, and the routed delays are read per pair of domains, not crossing by crossing.
 - `ref_clk` is on G2 (PCLKT6_1) instead of the plan's P3, which the database gives as a PLL input only. PLL A takes its reference over general routing; its jitter is not characterized.
