@@ -497,6 +497,20 @@ module tb_top_eth;
   task automatic ethernet_verdict();
     longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
     longint cut_allowance, receive_cuts;
+    realtime asked = $realtime;
+
+    // The counters are read once both images' queues are empty and their last frames have
+    // crossed the radio and the far transmitters, which a settle of 1.5 ms covers (1 ms of
+    // modem latency at most). Queues that stay busy for 30 ms fail the verdict.
+    if (a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0) begin
+      while ((a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0) && $realtime - asked < 30.0e6)
+        #(10_000.0);
+      if (a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0)
+        ethernet_fail("the queues did not drain within 30 ms of the verdict");
+      #(1.5e6);
+      $display("%0.3f ms: counters read after the queues drained, %0.3f ms after the verdict was asked",
+               $realtime / 1.0e6, ($realtime - asked) / 1.0e6);
+    end
     for (int e = 0; e < 2; e++)
       $display("image %s: %0d words out of the receive FIFOs, %0d non-idle words to the mapper, %0d from the demapper, %0d to the transmitters; rings ready %b, %0d slots in use",
                e ? "B" : "A", path_words[e][0], path_words[e][1], path_words[e][2], path_words[e][3],

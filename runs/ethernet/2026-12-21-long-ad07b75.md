@@ -53,3 +53,18 @@ The queues held a frame through every window, so the frame share is the radio's 
 - The refusal order was not exercised, because no frame was refused.
 - The run does not reset an Ethernet domain; the short case does.
 - Hold and I/O timing are outside simulation, and the simulation cells have no setup or hold.
+
+## Second run, 230db3b
+
+We ran the lengthened case (1.4 ms of line rate at the top profile, 1.5 ms more of drain) on a clean clone of 230db3b, which also has the third attempt at the queue unit's size, the tracker's residual against the current timeline, the mapper's registered lane count and the controller's own reset. It simulated 73.15 ms in about 2 hours.
+
+The run failed its verdict for the same reason as the first, with fewer frames queued. Every other check passed again: 14 switches each way, no violation on any of the 32 circuits, no frame of any class refused, lost with the rings or dropped at a transmitter, every class 6 and 7 frame delivered, and exactly the profile's Ethernet bytes taken in every radio frame of all 30 windows, 95.3 to 100% of them frames while queued. At the top profile image A wrote 1.947 Gb/s and read 0.390 Gb/s, image B 1.937 and 0.375 Gb/s, with data on 73.0% and 72.3% of the SDRAM's cycles (window 1.3 to 2.4 ms).
+
+| Direction, port | Offered | Delivered at the verdict | Far MAC's sent count | Seen by the far PHY |
+|---|---|---|---|---|
+| A-to-B port 0 | 1,132 | 1,108 | 1,104 | 1,108 |
+| A-to-B port 1 | 1,127 | 1,107 | 1,098 | 1,107 |
+| B-to-A port 0 | 1,127 | 1,127 | 1,117 | 1,127 |
+| B-to-A port 1 | 1,137 | 1,137 | 1,127 | 1,137 |
+
+The last window at the top profile (6.1 ms) still had a frame queued in 99% of its cycles, so the fade left more than the 1.5 ms of extra drain could carry. Image A still held 44 frames when the counters were read. B-to-A had delivered every frame by the end of the verdict, but its sent counts were taken at `SNAPSHOT`, about 10 frames before the last frames left, because the verdict's SPI reads take about half a millisecond. The bench now waits for both images' queues to empty and then 1.5 ms more before it takes `SNAPSHOT`, and fails if they have not emptied within 30 ms (tb_top_eth). That wait has been run on a short case whose verdict is asked while frames are queued, not yet on the full-length case.
