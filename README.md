@@ -64,18 +64,18 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10: class 0 refused at its threshold while class 7 is admitted), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end; its testbench with the real SDRAM controller and our part model passes 8 of 8, including the three counterexample replays and a `mem_clk` reset in mid-traffic with every lost frame counted (DR-9). After a third attempt at its size the queue unit takes 4,061 LUT4 and the SDRAM controller 714 (two per CCU2C, each synthesized alone), 4,775 together against the customer's 4,800, at 104.4 to 110.8 MHz on `core_clk` out of context (queue run record).
 - The SDRAM controller runs the power-up sequence, refresh, one row per slot with bursts of eight and the next row opened during the current bursts, and lets reads pass queued writes. Our SDRAM part model checks tRCD, tRP, tRAS, tRC, tWR, tRRD, tMRD, the refresh interval, CAS latency, bank state and data cycles, and each check fires on its own planted fault. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan). The SDRAM interface budget sets the clock phase at 187.5 degrees from assumed figures (SDRAM note).
 - Two complete images at the pins pass the short case with profile steps up and down and a link loss, the far core reset case, and the run-list mismatch case (DR-7: mismatch alarmed at both ends, steps refused, no bit error).
-- Ethernet at the top level, two complete images at their pins with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image, with the next preamble in the first cycle after it and the counters equal. The short case (the circuits' steps and link loss, with a reset of `mem_clk`, `eth_tx_clk` and each PHY receive domain inside line-rate traffic) meets every circuit verdict and every Ethernet check but the refusal count order, which is a listed miss (Ethernet test plan). The full-length run at ad07b75 took every one of 14 steps each way through all eight profiles with no circuit violation and no frame of any class lost, exactly the profile's Ethernet bytes in every radio frame, 94.6 to 100% of them frames while queued, and the SDRAM writing 1.94 Gb/s and reading 0.39 Gb/s at line rate on both ports without a refusal; its verdict read the counters before the queues had drained (full-length Ethernet run record). Frames reach the recovery channel at least 195 cycles apart in both benches.
+- Ethernet at the top level, two complete images at their pins with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image, with the next preamble in the first cycle after it and the counters equal. The short case (the circuits' steps and link loss, with a reset of `mem_clk`, `eth_tx_clk` and each PHY receive domain inside line-rate traffic) meets every circuit verdict and every Ethernet check but the refusal count order, which is a listed miss (Ethernet test plan). The full-length runs at ad07b75 and 230db3b took every one of 14 steps each way through all eight profiles with no circuit violation and no frame of any class lost, refused or dropped, every class 6 and 7 frame delivered, exactly the profile's Ethernet bytes in every radio frame of every window, 94.6 to 100% of them frames while queued, and the SDRAM writing 1.94 Gb/s and reading 0.39 Gb/s at line rate on both ports without a refusal (2.33 Gb/s served, above the 2.24 Gb/s of 70% efficiency); both verdicts read the counters before the queues had drained (full-length Ethernet run record). Frames reach the recovery channel at least 195 cycles apart in both benches.
 - Line coverage from the CI testbenches: 97.2% of the 4,096 measured lines of `rtl/` at commit 969b86d (every unit at 91.9% or more, `make coverage`, 48 minutes), against the release's 90%, with every uncovered line read and listed (coverage record).
 - The whole design synthesizes and packs for the LFE5U-85F CABGA381 in CI, and every pin has its site and I/O standard, checked against the Trellis database.
-- The whole design, with the framers, MACs, queue unit and SDRAM controller, places and routes on grade 8: seed 2 at 57ecb0c meets every clock (`core_clk` 78.2 MHz against 75, `mem_clk` 124.9, the receive clocks 147.8 and 149.7, `eth_tx_clk` 179.2), with 44,298 logic cells, 106 block RAMs and 166 I/O cells (place-and-route record of 57ecb0c), as did seed 2 at ad07b75 (80.8 MHz) and seed 4 at ff61a73, whose bitstream packs. Each new unit was timed out of context first, a third above its clock on grade 8 (framers 120.6 MHz, MACs 167 MHz on every clock, queue unit 109 MHz, SDRAM controller 157 to 170 MHz, host 111.4 MHz; run records in `runs/ooc/`).
+- The whole design, with the framers, MACs, queue unit and SDRAM controller, places and routes on grade 8: seed 2 at 57ecb0c meets every clock (`core_clk` 78.2 MHz against 75, `mem_clk` 124.9, the receive clocks 147.8 and 149.7, `eth_tx_clk` 179.2), with 44,298 logic cells, 106 block RAMs and 166 I/O cells (place-and-route record of 57ecb0c), as did seed 4 at 8ffaf80 (76.0 MHz), seed 2 at ad07b75 (80.8 MHz) and seed 4 at ff61a73, whose bitstream packs. Each new unit was timed out of context first, a third above its clock on grade 8 (framers 120.6 MHz, MACs 167 MHz on every clock, queue unit 109 MHz, SDRAM controller 157 to 170 MHz, host 111.4 MHz; run records in `runs/ooc/`).
 - The recovery channel meets its grade 7 aim out of context, 102.2 to 109.9 MHz on three seeds against 100 MHz with the residual against the current timeline (ac43d0b), and the full fade co-simulated on that commit matches the model in every cycle with every bar met (fade record of ac43d0b).
 
 **Open**
 
-- Ethernet at the top level: the full-length run's verdict with the counters read after the queues drain (the case was lengthened and a second run is recorded with it, or not, in the Ethernet run record); a check of the class refusal order in time.
+- Ethernet at the top level: `make eth-long` fails, because both full-length runs read the counters while frames were still queued. The verdict now waits for the queues to drain (17bc363), which a short variant shows, and the full-length case has not been run with it. A check of the class refusal order in time is not written.
 - Directed line fault cases through the images (`make long`, about an hour): E1 framing errors and E1 AIS and RAI pass; E1 LOS after a stopped clock, DS1 AIS, DS1 LOS and the E1 and DS1 CRC cases are listed misses; ESF yellow, SF, E1 basic frame and the 915-of-1,000 rule are not covered at the top level, and the bench forces `second_tick` inside the images.
 - Grade 7 is not closed. The first whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz on the mapper's issue test and run-list walker, now split by a register slice (8ffaf80) but not yet placed, and `eth0_rxc` at 124.2 MHz on a MAC receiver placed far from its pins; two of four seeds did not converge in placement and one did not finish routing (grade 7 record of 57ecb0c). Out of context on grade 7 the mapper reaches 97.4 MHz with the slice, short of the flow's third of margin.
-- The release bar on grade 8 is not met: the committed seed (seed 1) did not converge in placement at 57ecb0c and did not finish routing at ad07b75 and b44c152; it met every clock at f7c34ea only. The worst path of every routed seed since ad07b75 is the mapper's walker, split at 8ffaf80.
+- The release bar on grade 8 is not met: the committed seed (seed 1) did not converge in placement at 57ecb0c and did not finish routing at ad07b75 and b44c152; it met every clock at f7c34ea only. The worst path of every routed seed from ad07b75 to 57ecb0c was the mapper's walker, split at 8ffaf80, where seed 4 meets every clock (`core_clk` 76.0 MHz) and the committed seed was still routing; the worst paths there run through the queue manager's shared total adder (14.35 ns) and the counter bank's grant into an event collector (13.16 ns) (place-and-route record of 8ffaf80).
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 - Release items not done: the smoke test on the synthesized netlist, I/O timing checked against the budgets, and hold analysis.
 
@@ -107,6 +107,7 @@ Each line gives the issue and its cause.
 - The model's phase moves are resolved to one clock cycle (0.027 UI at E1), and steps within 10 ms of a link loss are left out of the phase bar. The fade scenarios ran at a +100 ppm far reference only.
 - The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and reaches the recovery channel by instance name.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
+- The unit-level core bench (`tb_core`) shows one slip on each B-to-A DS1 circuit around image A's own core reset, with the earlier and the current tracker rule alike; the bench does not count slips there, and the cause was not looked for.
 - Line coverage was measured at 969b86d, before the Ethernet core and two-image Ethernet benches joined CI, so the Ethernet frame path counts only from the unit benches there. Verilator 5.046 gives no hit to many lines inside function bodies.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists and cannot check that `ref_clk` reaches a PLL.
 - The out-of-context scripts (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, the two-image benches repeat their board wiring, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
