@@ -345,7 +345,7 @@ Top-level Ethernet bench
 
 ``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget (see Lost frames in the SDRAM read capture). Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
 
-``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT``. Traffic must have drained by then. It fails when:
+``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT``. When either image still has a frame queued, it first waits for both queues to empty and then 1.5 ms more, so that the last frames have crossed the radio (1 ms of modem latency at most) and the far transmitters. It fails when:
 
 - a MAC's good frames, class refusals and frames counted with RX_ER differ from the good frames offered, or its FCS error or runt count differs from those offered;
 - the far MAC's sent count differs from the frames its PHY took;
@@ -353,6 +353,7 @@ Top-level Ethernet bench
 - a frame of class 6 or 7 is lost beyond the refusals and ring losses of its class, the cuts of a receive reset and the drops of a far ``eth_tx_clk`` reset;
 - a far transmit FIFO dropped a frame without an ``eth_tx_clk`` reset there;
 - more frames were counted with RX_ER than receive resets were made;
+- the queues have not emptied 30 ms after the verdict was asked;
 - a queued frame was lost by class (0x03C0 + ``c``) in an image without a reset of ``mem_clk`` or ``core_clk``;
 - class ``c`` was refused fewer times than class ``c`` + 1 on a port (count order).
 
@@ -390,6 +391,8 @@ Image A's ``mem_clk`` reset declared its rings lost and counted 15, 14, 15, 16, 
 
 The first short run found two faults, both fixed before the run above. An ``eth_tx_clk`` reset that fell between two of the delineator's bursts into a transmit FIFO let the tail of the open frame through as a frame of its own, with a new and therefore good FCS (an 86-byte frame at the far PHY, 2,144 us). The frame FIFO now refuses at its commit a frame that is open when the reset handshake begins (531e982). The bench's own first-cycle check then failed because it waited for the receiver's reset to fall after the host write had returned, by which time it had fallen; the release is now watched from before the write.
 
+The long case ran twice, at ad07b75 and on its lengthened form at 230db3b (71.6 and 73.2 ms, about 2.5 and 2 hours). Both took all 14 switches each way with no violation on any circuit, lost, refused or dropped no frame of any class, delivered every class 6 and 7 frame, and had the mapper take exactly the profile's Ethernet bytes in every radio frame of all 30 windows, 94.6 to 100% of them frames while queued. Both verdicts failed, because the counters were read with frames still queued (the full-length Ethernet run record gives the figures). The verdict has waited for the queues since 17bc363. A smoke variant that asks for the verdict at 1.85 ms, with frames still queued, read the counters at 4.53 ms and passed.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -403,6 +406,7 @@ transmit FIFOs of 4 KB put back                   transmit drops without a reset
 a window held open across a step to profile 3     no other profile in a window                         ``FAIL window A profile 0: the mapper built another profile inside the window``
 the preamble after a receive reset held one edge  preamble in the first cycle after a receive reset    ``FAIL image A port 0: no preamble in the first cycle after the receive reset``
 a listed case with other failures                 the runner's miss rule                               the rule, applied to the log of the run above, gives a failure
+the drain wait cut to 0.1 ms, verdict at 1.85 ms  the queues drain before the counters are read        ``FAIL the queues did not drain within 30 ms of the verdict``
 ================================================  ===================================================  ===========================================================
 
 Before the exact test, the window check allowed one frame's words either way, and the first planted run passed with 7,212; the tolerance is now two words.
@@ -451,8 +455,9 @@ Run            Content                                                          
 What is not done
 ~~~~~~~~~~~~~~~~
 
-- The short case has not been run to its end.
-- The profile fade from 500 to 50 Mb/s and back with traffic, the link loss with traffic, the long case and the full-length throughput run with SDRAM efficiency and Ethernet throughput per profile are not written.
-- The bench does not yet check that a transfer is offered in the first cycle after each reset; the resets come from the host register at SPI timing.
+- The long case has not passed. Both full-length runs met every check but the counters, which they read while frames were still queued (full-length Ethernet run record). The verdict's wait for the queues to drain came after them and has been run on a short variant only.
+- The link loss of the short case comes after its traffic has drained, so no frame is on the radio when the link is lost.
+- The first-cycle transfer after a ``mem_clk``, ``eth_tx_clk`` or ``core_clk`` reset is made in the unit benches, not at the top level.
+- The refusal order is checked by counts, which the short case fails (listed); a check of the order in time is not written.
 - The counter identity per class is not exact at the top level, because transmit drops and ring losses are not counted per port and class.
 
