@@ -48,7 +48,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 8ffaf80 in 16 min 12 s, beside other runs on the same machine; the commits after it change documents and run records only.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 17bc363 in 14 min 27 s, beside other runs on the same machine; the commits after it change documents only.
 
 **Met**
 
