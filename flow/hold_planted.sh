@@ -1,0 +1,74 @@
+#!/bin/sh
+# Planted hold cases through the options of flow/pnr.sh, judged by nextpnr and by flow/hold_check.py: flow/hold_planted.sh
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+out=$root/build/hold/planted
+cases=$root/tests/cases/hold
+library=$(yosys-config --datdir)/ecp5
+rm -rf "$out"
+mkdir -p "$out"
+misses=0
+
+expect() {
+    if [ "$2" = "$3" ]; then
+        echo "  ok    $1: $3"
+    else
+        echo "  MISS  $1: $3, expected $2"
+        misses=$((misses + 1))
+    fi
+}
+
+# CONSTRAINTS
+# The I/O case takes its pins, standards and clock frequencies from the design's own file.
+grep -E '^(BANK|SYSCONFIG)' constraints/downpour.lpf > "$out/io_hold.lpf"
+grep -E '"(ref_clk|board_reset_n|sdram_[a-z_]+(\[[0-9]+\])?|eth0_(txc|tx_ctl|txd\[[0-9]\]|rxc|rx_ctl|rxd\[[0-9]\])|mdm_(tx|rx)_clk|mdm_(tx|rx)_lane\[[0-9]\]|line_tdata\[[0-3]\])"' \
+    constraints/downpour.lpf >> "$out/io_hold.lpf"
+
+# SYNTHESIS
+yosys -q -l "$out/same_clock.synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog -sv $cases/same_clock.sv; synth_ecp5 -nowidelut -top same_clock -json $out/same_clock.json"
+yosys -q -l "$out/late_capture.synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog -sv $cases/delayed_clock.sv; chparam -set CAPTURE_DELAYED 1 delayed_clock; synth_ecp5 -nowidelut -top delayed_clock -json $out/late_capture.json"
+yosys -q -l "$out/early_capture.synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog -sv $cases/delayed_clock.sv; chparam -set CAPTURE_DELAYED 0 delayed_clock; synth_ecp5 -nowidelut -top delayed_clock -json $out/early_capture.json"
+yosys -q -l "$out/io_hold.synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $library/cells_bb.v rtl/top/reset_sync.sv rtl/top/clock_monitor.sv rtl/top/edge_clock_start.sv rtl/top/clock_reset.sv rtl/top/sdram_pads.sv rtl/top/rgmii_pads.sv rtl/top/mdm_tx_phy.sv rtl/top/mdm_rx_phy.sv $cases/io_hold.sv --top io_hold; synth_ecp5 -nowidelut -top io_hold -json $out/io_hold.json"
+
+# PLACE AND ROUTE
+for case in same_clock late_capture early_capture io_hold; do
+    lpf=$cases/planted.lpf
+    [ $case = io_hold ] && lpf=$out/io_hold.lpf
+    mkdir -p "$out/$case"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$case.json" --lpf "$lpf" --placer static --seed 1 \
+        --write "$out/$case/routed-1.json" --sdf "$out/$case/top-1.sdf" --report "$out/$case/report-1.json" \
+        -l "$out/$case/pnr-1.log" -q
+    echo $? > "$out/$case/status-1"
+done
+
+# NEXTPNR VERDICTS
+# A hold line appears only when nextpnr counts a violation.
+echo "nextpnr"
+for case in same_clock late_capture early_capture io_hold; do
+    count=$(grep -o '[0-9]* Hold/min time violations' "$out/$case/pnr-1.log" | cut -d' ' -f1)
+    expect "$case hold violations" "$(sed -n "s/^$case //p" "$cases/expected_nextpnr.txt")" "${count:-none}, exit $(cat "$out/$case/status-1")"
+done
+
+# HOLD CHECK
+echo "flow/hold_check.py"
+for case in same_clock late_capture early_capture io_hold; do
+    classes=same-clock,derived-clock
+    [ $case = same_clock ] && classes=same-clock
+    [ $case = io_hold ] && classes=same-clock,gearbox,io-sdr,io-ddr
+    python3 flow/hold_check.py --classes $classes "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
+    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
+done
+
+# BAD INPUTS
+mkdir -p "$out/truncated" "$out/missing"
+cp "$out/io_hold/routed-1.json" "$out/io_hold/report-1.json" "$out/truncated/"
+head -c $(($(wc -c < "$out/io_hold/top-1.sdf") * 2 / 3)) "$out/io_hold/top-1.sdf" > "$out/truncated/top-1.sdf"
+cp "$out/io_hold/routed-1.json" "$out/io_hold/top-1.sdf" "$out/missing/"
+for case in truncated missing; do
+    python3 flow/hold_check.py "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
+    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
+done
+
+echo "$misses misses"
+[ $misses -eq 0 ]
