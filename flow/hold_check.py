@@ -258,11 +258,14 @@ class ClockTree:
         wires = self.tree[bit]
         x, y = self.netlist.location(pin[0])
 
-        # I/O cells take their clock from a tile beside them, which the routing names.
+        # I/O cells and block RAMs take their clock from a tile beside them, which the routing names.
         cell = self.netlist.cells[pin[0]]
-        if cell["type"] in IO_CELLS:
+        if cell["type"] in IO_CELLS or cell["type"] == "DP16KD":
             site = cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[1]
-            wire = "X%d/Y%d/J%s%s_%s" % (x, y, pin[1], site[-1], cell["type"])
+            if cell["type"] == "DP16KD":
+                wire = "X%d/Y%d/J%s_EBR" % (x, y, pin[1])
+            else:
+                wire = "X%d/Y%d/J%s%s_%s" % (x, y, pin[1], site[-1], cell["type"])
             for _ in range(4):
                 match = re.match(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\w+)->", wires.get(wire, ""))
                 if not match or "G_HPBX" in wire:
@@ -434,6 +437,8 @@ def analyse(directory, seed, classes, grade, device):
     per_clock = {}
     untimed = 0
     pad_inputs = 0
+    timed_clocks = set()
+    endpoints = collections.defaultdict(set)
     for cell, checks in holds.items():
         cell_type = types[cell]
         mode = netlist.io_mode(cell) if cell_type in IO_CELLS else None
@@ -467,6 +472,8 @@ def analyse(directory, seed, classes, grade, device):
                     level = "device" if launch_address or capture_address else "tile"
                 slack = value - capture_late - hold - SKEW_BUDGET[level] + tree.common_credit(launch, (cell, clock))
                 counts[path_class] += 1
+                endpoints[cell_type].add((cell, data))
+                timed_clocks.update((launch_net, nets[-1]))
                 clock_name = netlist.name.get(nets[-1], "?")
                 row = (slack, clock_name, launch[0], "%s.%s" % (cell, data), level)
                 if worst.get(path_class) is None or slack < worst[path_class][0]:
@@ -474,8 +481,18 @@ def analyse(directory, seed, classes, grade, device):
                 if path_class == "same-clock" and (clock_name not in per_clock or slack < per_clock[clock_name][0]):
                     per_clock[clock_name] = row
 
+    # Clocks that reach registers but time no path, such as one that only drives a clock pin
+    idle = collections.Counter()
+    for cell, pins in clock_pins.items():
+        for pin in pins:
+            if types[cell] not in CLOCK_BUFFERS and (cell, pin) in arcs:
+                bit = tree.arrival((cell, pin))[3][-1]
+                if bit not in timed_clocks:
+                    idle[netlist.name.get(bit, "?")] += 1
+
     gearbox = gearbox_topology(netlist, tree, types) if "gearbox" in classes else []
-    return worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained
+    endpoints = {cell_type: len(pins) for cell_type, pins in endpoints.items()}
+    return worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained, idle, endpoints
 
 
 def pll_phase(netlist, output):
@@ -527,7 +544,7 @@ def main():
     for seed in arguments.seeds:
         print("seed %s" % seed)
         try:
-            worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained = analyse(
+            worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained, idle, endpoints = analyse(
                 arguments.directory, seed, classes, arguments.grade, arguments.device)
         except (CheckError, OSError, ValueError, KeyError) as error:
             print("  ERROR: %s" % error)
@@ -543,7 +560,7 @@ def main():
             slack, clock, launch, capture, level = row
             verdict = "ok" if slack >= 0 else "FAIL"
             failed |= slack < 0
-            print("  %-13s %8.3f ns  %7d paths  %-4s  %s: %s -> %s (skew %s)"
+            print("  %-13s %8.3f ns  %7d checks  %-4s  %s: %s -> %s (skew %s)"
                   % (name, slack / 1000, counts[name], verdict, clock, launch, capture, level))
         for clock, row in sorted(per_clock.items()):
             print("    same-clock %-30s %8.3f ns  %s -> %s (skew %s)" % (clock, row[0] / 1000, row[2], row[3], row[4]))
@@ -555,6 +572,9 @@ def main():
             failed |= verdict is None
             print("    gearbox %-28s ECLK %s, SCLK %s, SCLK-ECLK %.3f to %.3f ns in the SDF, %s"
                   % (cell, edge, word, early / 1000, late / 1000, verdict or "FAIL: unknown clock topology"))
+        print("  timed endpoints: %s" % ", ".join("%s %d" % item for item in sorted(endpoints.items())))
+        for clock, sinks in sorted(idle.items()):
+            print("  clock %s reaches %d clock pins and times no register path" % (clock, sinks))
         print("  %d launch-capture pairs between unrelated clock roots are not hold paths" % untimed)
         print("  %d I/O register inputs from pins belong to the interface budgets" % pad_inputs)
     return 1 if failed else 0
