@@ -534,7 +534,14 @@ def main():
                         help="path classes that must be found, comma separated (%s)" % ", ".join(CLASSES))
     parser.add_argument("--grade", default="8")
     parser.add_argument("--device", default="LFE5U-85F")
+    parser.add_argument("--skew", default="%(row)d,%(quadrant)d,%(device)d" % SKEW_BUDGET,
+                        help="assumed primary network skew in ps for sinks that share a row branch, a quadrant, "
+                             "or nothing (default %(default)s)")
     arguments = parser.parse_args()
+    skew = arguments.skew.split(",")
+    if len(skew) != 3 or not all(value.isdigit() for value in skew):
+        parser.error("--skew takes three whole numbers of ps")
+    SKEW_BUDGET.update(zip(("row", "quadrant", "device"), (int(value) for value in skew)))
     classes = arguments.classes.split(",")
     for name in classes:
         if name not in CLASSES:
