@@ -16,6 +16,10 @@ REQUIRED = ("same-clock", "gearbox", "io-sdr", "io-ddr")
 # by the last branch of the routed tree that they share. These figures are assumptions, not data.
 SKEW_BUDGET = {"tile": 0, "row": 50, "quadrant": 150, "device": 300}
 
+# nextpnr builds its routing delays from the database figures times 1.1, the least ones too, so the earliest
+# routing delays of the SDF are divided by this again before they are used.
+ROUTE_MARGIN = 1.1
+
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "ECLK"}
 CLOCK_BUFFERS = {
     "DCCA": ("CLKI", "CLKO"),
@@ -114,7 +118,7 @@ def read_sdf(path):
                 types[cell] = cell_type
             elif kind == "interconnect":
                 source, sink = split_pin(match.group(1)), split_pin(match.group(2))
-                arcs[sink] = (source, min(values[0], values[3]), max(values[2], values[5]))
+                arcs[sink] = (source, int(min(values[0], values[3]) / ROUTE_MARGIN), max(values[2], values[5]))
             elif kind == "iopath":
                 paths[cell][(match.group(1), match.group(2))] = (min(values[0], values[3]), max(values[2], values[5]))
             elif kind == "setuphold":
