@@ -66,6 +66,20 @@ Each lane keeps its newest 13 bits and a count of the bits that arrived after th
 
 A code error adds one to the lane's error count and every run of four good symbols takes one away. At the fourth count the lane drops the symbol, counts a realignment and hunts again. Disparity errors are counted but do not affect alignment.
 
+Running disparity
+~~~~~~~~~~~~~~~~~
+
+The decoder takes the disparity after each sub-block from the sub-block itself when that sub-block is unbalanced or is one of 000111, 111000, 0011 and 1100, and otherwise keeps the disparity the sub-block met. For a legal code this is the encoder's own rule. After an error it also puts the lane back in step with the sender at the first sub-block that fixes the disparity.
+
+One inverted bit changes the balance of its symbol by two. Either the symbol is flagged, or it decodes as a legal code whose disparity differs from the one sent, and the lane is then out of step. A lane out of step accepts every symbol whose two sub-blocks are neutral, and flags the first symbol with a sub-block that fixes the disparity, which brings it back in step. One inverted bit therefore gives:
+
+- at least one flagged symbol, which is the symbol itself or a later one, at the latest the next K28.5, K27.7 or K29.7, whose 6b blocks are unbalanced;
+- at most two flagged symbols, the symbol itself and the first later symbol that fixes the disparity.
+
+The second error can come any number of symbols late, because runs of neutral codes such as D21.5 can fill a frame. The codec bench checks the bound on every symbol at both disparities with each of its ten bits inverted, followed by every symbol twice and two idles. Every case flags one or two symbols and leaves the decoder at the sender's disparity. The loop bench inverts one bit in a frame and then ten bits, one on every bit position, in runs of D0.0, D1.0 and D2.0 on one lane, and allows one or two errors for each bit.
+
+We first took the disparity from the count of ones in the whole code. A code with five ones in two unbalanced sub-blocks, such as D0.0 (100111 0100), then left a lane out of step, and every such code was flagged until a code with four or six ones came. On the codec bench that rule flagged up to four symbols for one bit, and in the loop bench the ten inverted bits gave 251 errors where the current rule gives ten.
+
 Deskew
 ~~~~~~
 
@@ -134,7 +148,7 @@ Common blocks
 
 A reset of either side starts a handshake. The side in reset raises a request, the other side mirrors it as an acknowledge, and the request falls once the acknowledge has been seen and the reset has ended. Each side refuses transfers and holds its pointers and its synchronizer outputs at zero while it requests, while it sees the other side's request, and while an acknowledge is up in either direction. Both pointer sets are therefore zero before either side is released. The side not in reset learns of the reset two to three of its cycles late and may complete transfers meanwhile, and those words are flushed with the rest.
 
-``downpour_pkg`` holds the profile ladder (``profile_bytes``), ``NOM``, ``F_nom`` and ``V`` per mode, the link codes and message types, the CRC functions (``crc16_byte``, ``crc16_word``, ``crc8_byte``, ``crc8_control``) and the 8b/10b sub-block tables. ``enc8b10b`` and ``dec8b10b`` are combinational. The decoder flags a code error when the code is legal at neither disparity and a disparity error when it is legal only at the other one, and its output disparity follows the code's balance (more than five ones gives plus, fewer gives minus, five keeps it).
+``downpour_pkg`` holds the profile ladder (``profile_bytes``), ``NOM``, ``F_nom`` and ``V`` per mode, the link codes and message types, the CRC functions (``crc16_byte``, ``crc16_word``, ``crc8_byte``, ``crc8_control``) and the 8b/10b sub-block tables. ``enc8b10b`` and ``dec8b10b`` are combinational. The decoder flags a code error when the code is legal at neither disparity and a disparity error when it is legal only at the other one, and its output disparity follows the sub-blocks as in Running disparity.
 
 Resets
 ------
@@ -236,3 +250,4 @@ Limits
 - A message toward a modem that never acknowledges stays in flight and blocks the next one.
 - The transmitter's start column varies by up to about 200 ns against the mapper's tick.
 - ``mdm_link_rx`` detects the lost clock on its own, and the clock tree's monitor does the same for the divider restart.
+- The transmitter's first symbol after ``tx_rst`` is its reset comma, K28.5 at minus, and the first coded symbol follows it at minus too. The far receiver therefore counts one disparity error on each lane after every transmitter reset. The loop bench takes its error counts from the second frame on for this reason.

@@ -94,6 +94,21 @@ module dec8b10b
 
   assign code_error = !legal && !legal_other;
   assign disparity_error = !legal && legal_other;
-  assign disparity_out = $countones(code) == 5 ? disparity_in : $countones(code) > 5;
+
+  // DISPARITY OUT
+  // Each unbalanced sub-block, and 000111, 111000, 0011 and 1100, sets the disparity by its own
+  // form. A balanced code whose sub-blocks are both unbalanced therefore puts a receiver that is
+  // out of step back in step, where counting the ones of the whole code would flag every such
+  // code after one bit error.
+  logic middle_out;
+
+  always_comb begin
+    middle_out = disparity_in;
+    if ($countones(six) > 3 || six == 6'b000111) middle_out = 1'b1;
+    if ($countones(six) < 3 || six == 6'b111000) middle_out = 1'b0;
+    disparity_out = middle_out;
+    if ($countones(four) > 2 || four == 4'b0011) disparity_out = 1'b1;
+    if ($countones(four) < 2 || four == 4'b1100) disparity_out = 1'b0;
+  end
 
 endmodule

@@ -18,6 +18,22 @@ module tb_codec;
     .code_error(code_error), .disparity_error(disparity_error), .disparity_out(dec_disparity_out)
   );
 
+  // Five decoders in a row see one flipped symbol, two followers and two idles.
+  logic [9:0] chain_code [5];
+  logic       chain_disparity [6];
+  logic [4:0] chain_code_error, chain_disparity_error;
+
+  for (genvar position = 0; position < 5; position++) begin : chain
+    logic [7:0] unused_data;
+    logic       unused_control;
+
+    dec8b10b decoder (
+      .code(chain_code[position]), .disparity_in(chain_disparity[position]), .data(unused_data),
+      .control(unused_control), .code_error(chain_code_error[position]),
+      .disparity_error(chain_disparity_error[position]), .disparity_out(chain_disparity[position + 1])
+    );
+  end
+
   int failures = 0;
 
   function automatic bit valid_control(logic [7:0] value);
@@ -138,6 +154,56 @@ module tb_codec;
         $display("FAIL run of %0d equal bits", longest_run);
         failures++;
       end
+    end
+
+    // ONE INVERTED BIT
+    // Every symbol at either disparity with each bit inverted, then every symbol twice and two
+    // idles. The receiver must flag one or two symbols and end at the sender's disparity.
+    begin
+      logic [9:0] table_code [2][268];
+      logic       table_after [2][268];
+      int         fewest, most, symbols;
+      symbols = 0;
+      for (int control = 0; control < 2; control++)
+        for (int value = 0; value < 256; value++) begin
+          if (control == 1 && !valid_control(8'(value))) continue;
+          for (int disparity = 0; disparity < 2; disparity++)
+            encode(8'(value), control[0], disparity[0], table_code[disparity][symbols],
+                   table_after[disparity][symbols]);
+          symbols++;
+        end
+      fewest = 10;
+      most = 0;
+      for (int disparity = 0; disparity < 2; disparity++)
+        for (int first = 0; first < symbols; first++)
+          for (int flipped = 0; flipped < 10; flipped++)
+            for (int follower = 0; follower < symbols; follower++) begin
+              logic sender;
+              int flagged;
+              sender = disparity[0];
+              chain_disparity[0] = sender;
+              chain_code[0] = table_code[sender][first] ^ (10'd1 << flipped);
+              sender = table_after[sender][first];
+              for (int position = 1; position < 3; position++) begin
+                chain_code[position] = table_code[sender][follower];
+                sender = table_after[sender][follower];
+              end
+              for (int position = 3; position < 5; position++) begin
+                encode(K28_5, 1'b1, sender, chain_code[position], sender);
+              end
+              #1;
+              flagged = $countones(chain_code_error | chain_disparity_error);
+              if (flagged < fewest) fewest = flagged;
+              if (flagged > most) most = flagged;
+              if (flagged < 1 || flagged > 2 || chain_disparity[5] != sender) begin
+                if (failures < 10)
+                  $display("FAIL symbol %b at rd %0d with bit %0d inverted, then %b: %0d flagged, rd %0d against %0d",
+                           table_code[disparity][first], disparity, flipped, table_code[0][follower], flagged,
+                           chain_disparity[5], sender);
+                failures++;
+              end
+            end
+      $display("one inverted bit: %0d to %0d symbols flagged", fewest, most);
     end
 
     $display("%0d valid code and disparity pairs, longest run %0d", valid_pairs, longest_run);

@@ -46,7 +46,7 @@ module tb_link_loop;
   // Each lane is delayed by its own number of bits, and single bits can be inverted.
   int near_skew [4] = '{3, 17, 0, 29};
   int far_skew [4] = '{11, 0, 38, 6};
-  int near_flip_lane = -1;
+  int near_flip_lane = -1, near_flip_bit = 0;
 
   // +skew=N moves far lane 2 to N bits, to probe the deskew limit of 40 bits.
   initial void'($value$plusargs("skew=%d", far_skew[2]));
@@ -61,7 +61,7 @@ module tb_link_loop;
       near_line[lane] = {near_line[lane][59:0], sent[0], sent[1], sent[2], sent[3]};
       for (int b = 0; b < 4; b++) bits[b] = near_line[lane][near_skew[lane] + 3 - b];
       if (lane == near_flip_lane) begin
-        bits[0] = ~bits[0];
+        bits[near_flip_bit] = ~bits[near_flip_bit];
         near_flip_lane = -1;
       end
       near_lane_skewed[4 * lane +: 4] <= bits;
@@ -239,8 +239,13 @@ module tb_link_loop;
     repeat (count * 9375) @(posedge core_clk);
   endtask
 
+  // Errors of both kinds that the far receiver has counted.
+  function automatic int far_errors();
+    return int'(far_counts[0]) + int'(far_counts[1]);
+  endfunction
+
   initial begin
-    int good_before, bad_before;
+    int good_before, bad_before, errors_before;
     repeat (20) @(posedge core_clk);
     rst <= 0;
     near_tx_rst <= 0;
@@ -250,10 +255,15 @@ module tb_link_loop;
     source_on = 1;
 
     // clean traffic
-    frames_for(17);
+    // The counts are taken from the second frame on, because the transmitter's first symbols
+    // after its reset already cost one disparity error per lane.
+    frames_for(1);
+    errors_before = far_errors();
+    frames_for(16);
     expect_count("frames through a clean link", frames_good, 15, 17);
     expect_count("bad frames on a clean link", frames_bad, 0, 0);
     expect_count("far code errors", int'(far_counts[0]), 0, 0);
+    expect_count("far errors on a clean link", far_errors() - errors_before, 0, 0);
     expect_count("far link down", int'(far_link_down), 0, 0);
     expect_count("near link down", int'(near_link_down), 0, 0);
 
@@ -262,10 +272,31 @@ module tb_link_loop;
     bad_before = frames_bad;
     frames_for(1);
     repeat (3000) @(posedge near_clk);
+    errors_before = far_errors();
     near_flip_lane = 2;
     frames_for(4);
     expect_count("frames broken by one bit", frames_bad - bad_before, 0, 1);
-    expect_count("far code errors after one bit", int'(far_counts[0]) + int'(far_counts[1]), 1, 3);
+    expect_count("far errors after one bit", far_errors() - errors_before, 1, 2);
+
+    // inverted bits at every position of a symbol
+    // Flips 183 word clocks apart move two bits along the symbols, and every second one takes
+    // the next bit of the nibble, so ten flips land on all ten bit positions. They fall in the
+    // first 768 words of a frame of profile 0, where lane 2 carries runs of D0.0, D1.0 and D2.0.
+    // These codes have five ones in two unbalanced sub-blocks, so a receiver that took its
+    // disparity from the count of ones would flag every one of them after some flips.
+    frames_for(1);
+    bad_before = frames_bad;
+    errors_before = far_errors();
+    wait (source_left == int'(profile_bytes(4'd0)) / 4);
+    repeat (150) @(posedge near_clk);
+    for (int flip = 0; flip < 10; flip++) begin
+      near_flip_bit = flip % 2;
+      near_flip_lane = 2;
+      repeat (183) @(posedge near_clk);
+    end
+    frames_for(2);
+    expect_count("frames broken by ten bits", frames_bad - bad_before, 0, 1);
+    expect_count("far errors after ten bits", far_errors() - errors_before, 10, 20);
 
     // transmitter reset in mid-frame
     bad_before = frames_bad;
