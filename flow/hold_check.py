@@ -155,11 +155,12 @@ class Netlist:
                     self.users[bits[0]].append((cell_name, port))
         for net_name, net in module["netnames"].items():
             for bit in net["bits"]:
-                if isinstance(bit, int) and (bit not in self.name or net.get("hide_name") == 0):
+                if not isinstance(bit, int):
+                    continue
+                if bit not in self.name or net.get("hide_name") == 0:
                     self.name[bit] = net_name
-                    routing = net.get("attributes", {}).get("ROUTING")
-                    if routing:
-                        self.routing[bit] = routing
+                if net.get("attributes", {}).get("ROUTING"):
+                    self.routing[bit] = net["attributes"]["ROUTING"]
 
     def net(self, pin):
         bits = self.cells[pin[0]]["connections"].get(pin[1], [])
@@ -359,6 +360,10 @@ def analyse(directory, seed, classes, grade, device):
     if missing:
         raise CheckError("the SDF and the routed netlist differ in %d cells (%s), not one run?"
                          % (len(missing), sorted(missing)[0]))
+    for bit, users in netlist.users.items():
+        for pin in users:
+            if pin not in arcs and not netlist.constant(bit):
+                raise CheckError("no routed delay in the SDF from net %s to %s.%s" % ((netlist.name.get(bit),) + pin))
     tree = ClockTree(netlist, arcs, paths, device)
     io_hold, io_clock_to_out = io_figures(grade)
 

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Planted hold cases through the options of flow/pnr.sh, judged by nextpnr and by flow/hold_check.py: flow/hold_planted.sh
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -65,7 +64,10 @@ mkdir -p "$out/truncated" "$out/missing"
 cp "$out/io_hold/routed-1.json" "$out/io_hold/report-1.json" "$out/truncated/"
 head -c $(($(wc -c < "$out/io_hold/top-1.sdf") * 2 / 3)) "$out/io_hold/top-1.sdf" > "$out/truncated/top-1.sdf"
 cp "$out/io_hold/routed-1.json" "$out/io_hold/top-1.sdf" "$out/missing/"
-for case in truncated missing; do
+mkdir -p "$out/dropped"
+cp "$out/io_hold/routed-1.json" "$out/io_hold/report-1.json" "$out/dropped/"
+sed '0,/INTERCONNECT .*TXDATA0 /{/INTERCONNECT .*TXDATA0 /d}' "$out/io_hold/top-1.sdf" > "$out/dropped/top-1.sdf"
+for case in truncated missing dropped; do
     python3 flow/hold_check.py "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
     expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
 done

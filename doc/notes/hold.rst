@@ -72,7 +72,7 @@ Running the check
 
     python3 flow/hold_check.py DIRECTORY SEED...
 
-For each seed the check prints the worst slack of every class with its path and skew level, the worst same-clock slack of every clock, the gearbox topology of every x2 cell, the timed endpoints by cell type and the clocks that reach clock pins but time no path. It exits with 1 on a negative slack, a missing file, an SDF line it cannot parse, an SDF that ends before its last parenthesis, an SDF and netlist that differ in their cells, a clock sink that is not on the routed tree, a required class with no pair, a clock of the report with no timed path, or a gearbox of unknown topology. ``--classes`` names the classes that must be found, for cases smaller than the design. The whole design takes about 35 s and 0.9 GB on one core.
+For each seed the check prints the worst slack of every class with its path and skew level, the worst same-clock slack of every clock, the gearbox topology of every x2 cell, the timed endpoints by cell type and the clocks that reach clock pins but time no path. It exits with 1 on a negative slack, a missing file, an SDF line it cannot parse, an SDF that ends before its last parenthesis, an SDF and netlist that differ in their cells, a connection of the netlist without a routed delay in the SDF, a clock sink that is not on the routed tree, a required class with no pair, a clock of the report with no timed path, or a gearbox of unknown topology. ``--classes`` names the classes that must be found, for cases smaller than the design. The whole design takes about 35 s and 0.9 GB on one core.
 
 ``flow/pnr.sh`` is to give every seed's nextpnr ``--write "$out/routed-$seed.json" --sdf "$out/top-$seed.sdf"`` and then to run ``python3 flow/hold_check.py "$out" $seeds`` over the seeds that finished routing. A seed without routed output has no hold result, which the place-and-route summary already reports.
 
