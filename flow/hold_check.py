@@ -85,7 +85,7 @@ def read_sdf(path):
     holds = collections.defaultdict(dict)
     types = {}
     depth = 0
-    cell = None
+    cell = cell_type = None
     closed = False
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
@@ -114,6 +114,8 @@ def read_sdf(path):
             elif kind == "celltype":
                 cell_type = match.group(1)
             elif kind == "instance":
+                if cell_type is None:
+                    raise CheckError("%s:%d: instance before its cell type" % (path, number))
                 cell = unescape(match.group(1).strip())
                 types[cell] = cell_type
             elif kind == "interconnect":
@@ -337,7 +339,8 @@ def prune(entries):
     earliest = {}
     for (net, _), (value, _, _) in entries.items():
         earliest[net] = min(value, earliest.get(net, value))
-    for key in [key for key, entry in entries.items() if entry[0] > earliest[key[0]] + SKEW_BUDGET["device"]]:
+    widest = max(SKEW_BUDGET.values())
+    for key in [key for key, entry in entries.items() if entry[0] > earliest[key[0]] + widest]:
         del entries[key]
     return entries
 
@@ -501,7 +504,9 @@ def analyse(directory, seed, classes, grade, device):
 
     gearbox = gearbox_topology(netlist, tree, types) if "gearbox" in classes else []
     endpoints = {cell_type: len(pins) for cell_type, pins in endpoints.items()}
-    return worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained, idle, endpoints
+    timed_names = {netlist.name.get(bit) for bit in timed_clocks}
+    missing_clocks = [clock for clock in constrained if clock not in timed_names]
+    return worst, counts, per_clock, untimed, pad_inputs, gearbox, missing_clocks, idle, endpoints
 
 
 def pll_phase(netlist, output):
@@ -560,7 +565,7 @@ def main():
     for seed in arguments.seeds:
         print("seed %s" % seed)
         try:
-            worst, counts, per_clock, untimed, pad_inputs, gearbox, constrained, idle, endpoints = analyse(
+            worst, counts, per_clock, untimed, pad_inputs, gearbox, missing_clocks, idle, endpoints = analyse(
                 arguments.directory, seed, classes, arguments.grade, arguments.device)
         except (CheckError, OSError, ValueError, KeyError) as error:
             print("  ERROR: %s" % error)
@@ -580,10 +585,9 @@ def main():
                   % (name, slack / 1000, counts[name], verdict, clock, launch, capture, level))
         for clock, row in sorted(per_clock.items()):
             print("    same-clock %-30s %8.3f ns  %s -> %s (skew %s)" % (clock, row[0] / 1000, row[2], row[3], row[4]))
-        for clock in constrained:
-            if clock not in per_clock and not any(row and row[1] == clock for row in worst.values()):
-                print("  FAIL: clock %s of the report has no timed register path" % clock)
-                failed = True
+        for clock in missing_clocks:
+            print("  FAIL: clock %s of the report has no timed register path" % clock)
+            failed = True
         for cell, edge, word, early, late, verdict in gearbox:
             failed |= verdict is None
             print("    gearbox %-28s ECLK %s, SCLK %s, SCLK-ECLK %.3f to %.3f ns in the SDF, %s"

@@ -67,7 +67,11 @@ cp "$out/io_hold/routed-1.json" "$out/io_hold/top-1.sdf" "$out/missing/"
 mkdir -p "$out/dropped"
 cp "$out/io_hold/routed-1.json" "$out/io_hold/report-1.json" "$out/dropped/"
 sed '0,/INTERCONNECT .*TXDATA0 /{/INTERCONNECT .*TXDATA0 /d}' "$out/io_hold/top-1.sdf" > "$out/dropped/top-1.sdf"
-for case in truncated missing dropped; do
+mkdir -p "$out/unknown_clock"
+cp "$out/io_hold/routed-1.json" "$out/io_hold/top-1.sdf" "$out/unknown_clock/"
+python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['fmax']['unknown_clock'] = report['fmax'][next(iter(report['fmax']))]; json.dump(report, open(sys.argv[2], 'w'))" \
+    "$out/io_hold/report-1.json" "$out/unknown_clock/report-1.json"
+for case in truncated missing dropped unknown_clock; do
     python3 flow/hold_check.py "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
     expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
 done
