@@ -52,14 +52,14 @@ def unescape(text):
 
 
 def split_pin(token):
-    depth = len(token)
-    while depth > 0:
-        depth = token.rfind("/", 0, depth)
-        if depth < 0:
+    cut = len(token)
+    while cut > 0:
+        cut = token.rfind("/", 0, cut)
+        if cut < 0:
             break
-        slashes = len(token[:depth]) - len(token[:depth].rstrip("\\"))
+        slashes = len(token[:cut]) - len(token[:cut].rstrip("\\"))
         if slashes % 2 == 0:
-            return unescape(token[:depth]), unescape(token[depth + 1:])
+            return unescape(token[:cut]), unescape(token[cut + 1:])
     raise CheckError("no pin in SDF name %r" % token)
 
 
