@@ -129,5 +129,5 @@ Limits
 - The skew of the primary clock network is assumed, not measured or taken from a data sheet, and it decides the worst slack.
 - The x2 gearbox transfer is checked by topology only. The SDF places the word clock 0.10 to 0.18 ns after the edge clock at every x2 cell, but without the primary network's delay that figure says little.
 - Inputs of I/O cells from their pins are left to the interface budgets, which nextpnr does not time either.
-- For each clock net and branch only the earliest launch is kept at each pin, and launches more than the largest assumed skew later than the earliest one are dropped. Both can only lower a slack, except that the shared arcs are credited for the earliest launch of a net in fabric routing.
+- At each pin only the earliest launch of each clock net and branch is kept, and launches later than the earliest one by more than the largest assumed skew are dropped. Neither changes a slack on the primary network. On a clock net in fabric routing the shared arcs are credited for the earliest launch only, which can differ from another launch of that net by the spread of its last arc.
 - nextpnr writes no SDF for the older routed runs, so only seed 4 of 8ffaf80 has been checked.
