@@ -9,6 +9,12 @@ rm -rf "$out"
 mkdir -p "$out"
 misses=0
 
+verdict() {
+    reason=$(grep -o -E 'unparsed line|ends before its last parenthesis|missing file|no routed delay|has no timed register path|^  [a-z-]+ +-[0-9.]+ ns' "$2" |
+        head -n 1 | sed -E 's/^  ([a-z-]+) .*/negative \1/')
+    echo "exit $1${reason:+, $reason}"
+}
+
 expect() {
     if [ "$2" = "$3" ]; then
         echo "  ok    $1: $3"
@@ -56,7 +62,7 @@ for case in same_clock late_capture early_capture io_hold; do
     [ $case = same_clock ] && classes=same-clock
     [ $case = io_hold ] && classes=same-clock,gearbox,io-sdr,io-ddr
     python3 flow/hold_check.py --classes $classes "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
-    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
+    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "$(verdict $? "$out/$case/hold.txt")"
 done
 
 # BAD INPUTS
@@ -73,7 +79,7 @@ python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['fma
     "$out/io_hold/report-1.json" "$out/unknown_clock/report-1.json"
 for case in truncated missing dropped unknown_clock; do
     python3 flow/hold_check.py "$out/$case" 1 > "$out/$case/hold.txt" 2>&1
-    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "exit $?"
+    expect "$case" "$(sed -n "s/^$case //p" "$cases/expected_check.txt")" "$(verdict $? "$out/$case/hold.txt")"
 done
 
 echo "$misses misses"

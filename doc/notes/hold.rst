@@ -92,7 +92,7 @@ Case                Construction                                                
 
 The late capture fails in every corner. With the capture clock at its earliest, no assumed skew and the least hold figure, its slack is still −2.8 ns. nextpnr misses it because it adds the delay between the two clocks (1.44 ns, the cell delays of the chain only) to the hold slack where it must be subtracted, and it leaves out the routing of the chain. The same sign makes it flag the early capture, whose data arrives 4.1 ns after the hold window has closed. Within one clock net its formula is right, but it sees the primary network as zero delay, and the shortest flip-flop path (0.329 ns clock to output and at least 0.26 ns of routing) is longer than the largest hold figure of a slice (0.232 ns), so it cannot fire there. The absence of the hold line therefore shows neither a pass nor a missing analysis, and no hold result is taken from it.
 
-The same script also gives the check bad inputs made from the pad layer case, each of which must fail it: an SDF cut at two thirds of its length, a missing report, an SDF without the arc into one SDRAM output register, and a report with a clock that the design lacks. It takes about 30 s and exits with 1 on any outcome other than the expected one.
+The same script also gives the check bad inputs made from the pad layer case, each of which must fail it with its own message: an SDF cut at two thirds of its length, a missing report, an SDF without the arc into one SDRAM output register, and a report with a clock that the design lacks. It takes about 30 s and exits with 1 on any outcome other than the expected one.
 
 Result on the grade 8 run of 8ffaf80
 -------------------------------------
