@@ -172,6 +172,7 @@ module queue_manager
   logic [10:0] stage1_slot, stage2_slot;
   logic [19:0] stage1_descriptor, stage2_descriptor;
   logic        stage1_source, stage2_source;        // receive FIFO of an enqueue
+  logic [5:0]  stage2_threshold;                    // occupancy limit of the ring, in 512 slots
   ring_entry_t stage2_entry, stage2_result, stage1_entry;
 
   assign total_slots = total;
@@ -241,12 +242,10 @@ module queue_manager
 
   // STAGE 2 RESULT
   logic admit, cancel, commit_match;
-  logic [14:0] threshold;
   logic [8:0] words;
 
-  assign threshold = {class_threshold[stage2_queue], 9'd0};
   assign admit = stage2_valid & stage2_kind == OP_ENQUEUE & ~losing
-               & ~stage2_entry.used[11] & total < threshold;
+               & ~stage2_entry.used[11] & total[14:9] < stage2_threshold;
   assign cancel = stage2_entry.read == stage2_entry.commit;
   assign commit_match = stage2_slot == stage2_entry.commit[10:0] & stage2_entry.commit != stage2_entry.write;
   assign words = frame_words(stage2_descriptor[15:0]);
@@ -306,11 +305,18 @@ module queue_manager
     stage2_descriptor <= stage1_descriptor;
     stage2_source <= stage1_source;
     stage2_entry <= stage1_entry;
+    stage2_threshold <= class_threshold[stage1_queue];
   end
 
   // TABLE WRITE BACK
   always_ff @(posedge core_clk)
     if (stage2_valid) ring_pointers[stage2_queue] <= {stage2_result.write, stage2_result.commit, stage2_result.read};
+
+  // Both sums of the total are formed beside the admission test, which then only selects one.
+  logic [14:0] total_up, total_down;
+
+  assign total_up = total + 15'd1;
+  assign total_down = total - 15'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst | losing) begin
@@ -322,7 +328,8 @@ module queue_manager
       ring_written[stage2_queue] <= 1'b1;
       ring_waiting[stage2_queue] <= stage2_result.read != stage2_result.commit;
       ring_used[stage2_queue] <= stage2_result.used;
-      if (admit | (stage2_kind == OP_RELEASE && total != 15'd0)) total <= total + {{14{~admit}}, 1'b1};
+      if (admit) total <= total_up;
+      else if (stage2_kind == OP_RELEASE && total != 15'd0) total <= total_down;
     end
   end
 

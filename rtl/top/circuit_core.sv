@@ -361,6 +361,20 @@ module circuit_core
   assign count_amount[6:3] = eth_count_amount;
   assign eth_count_ready = count_ready[6:3];
 
+  // Every counter stream enters the host through a register slice, so the bank's grant never
+  // reaches a collector's flags or a source unit across the die in the same cycle.
+  logic [6:0]       bank_valid, bank_ready;
+  logic [6:0][8:0]  bank_index;
+  logic [6:0][15:0] bank_amount;
+
+  for (genvar k = 0; k < 7; k++) begin : count_slice
+    stream_register #(.WIDTH(25)) slice (
+      .clk(core_clk), .rst(core_reset),
+      .in_valid(count_valid[k]), .in_ready(count_ready[k]), .in_data({count_index[k], count_amount[k]}),
+      .out_valid(bank_valid[k]), .out_ready(bank_ready[k]), .out_data({bank_index[k], bank_amount[k]})
+    );
+  end
+
   // HOST
   host_unit host (
     .clk(core_clk), .rst(core_reset),
@@ -380,7 +394,8 @@ module circuit_core
     .port_class(default_class), .pcp_map, .dscp_map, .class_threshold,
     .mdio_command_valid, .mdio_command_write, .mdio_command_phy, .mdio_command_register, .mdio_command_data,
     .mdio_busy, .mdio_read_data, .phy_reset_n, .total_slots, .rings_ready, .ring_used, .queue_drop_event,
-    .lof_event(lof), .count_valid, .count_ready, .count_index, .count_amount
+    .lof_event(lof), .count_valid(bank_valid), .count_ready(bank_ready), .count_index(bank_index),
+    .count_amount(bank_amount)
   );
 
 endmodule

@@ -66,6 +66,13 @@ module ethernet_core (
   output logic [3:0][15:0] eth_count_amount
 );
 
+  // CORE RESET
+  // The core reset is taken again for the whole Ethernet side, so its long route from the clock
+  // and reset unit ends in one flip-flop instead of the queue manager's selection logic.
+  logic core_local_reset;
+
+  always_ff @(posedge core_clk) core_local_reset <= core_reset;
+
   // RECEIVERS
   logic [1:0]       frame_valid, frame_ready;
   logic [1:0][31:0] frame_data;
@@ -81,7 +88,7 @@ module ethernet_core (
 
     mac_receiver #(.PORT(k)) mac (
       .rx_clk(eth_rx_clk[k]), .rx_rst(local_reset), .rx_data(rx_data[k]), .rx_control(rx_control[k]),
-      .core_clk, .core_rst(core_reset),
+      .core_clk, .core_rst(core_local_reset),
       .default_class(default_class[k]), .pcp_map, .dscp_map,
       .frame_valid(frame_valid[k]), .frame_ready(frame_ready[k]), .frame_data(frame_data[k]),
       .count_valid(eth_count_valid[k]), .count_ready(eth_count_ready[k]),
@@ -111,7 +118,7 @@ module ethernet_core (
   logic [9:0]  rdata_space;
 
   queue_unit queues (
-    .core_clk, .core_rst(core_reset),
+    .core_clk, .core_rst(core_local_reset),
     .rx_valid(frame_valid), .rx_ready(frame_ready), .rx_data(frame_data), .class_threshold,
     .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
     .wr_valid, .wr_data, .wr_first, .wr_last, .wr_last_bytes, .wr_good,
@@ -154,7 +161,7 @@ module ethernet_core (
 
   for (genvar k = 0; k < 2; k++) begin : transmit
     mac_transmitter #(.PORT(k)) mac (
-      .core_clk, .core_rst(core_reset),
+      .core_clk, .core_rst(core_local_reset),
       .wr_valid(wr_valid[k]), .wr_data(wr_data[k]), .wr_first(wr_first[k]), .wr_last(wr_last[k]),
       .wr_last_bytes(wr_last_bytes[k]), .wr_good(wr_good[k]),
       .tx_clk(eth_tx_clk), .tx_rst(eth_tx_reset), .tx_data(tx_data[k]), .tx_control(tx_control[k]),
@@ -165,7 +172,7 @@ module ethernet_core (
 
   // channel 5 carries both transmitters
   counter_merge #(.N(2)) transmit_counts (
-    .clk(core_clk), .rst(core_reset),
+    .clk(core_clk), .rst(core_local_reset),
     .in_valid(transmit_count_valid), .in_ready(transmit_count_ready),
     .in_index(transmit_count_index), .in_amount(transmit_count_amount),
     .out_valid(eth_count_valid[2]), .out_ready(eth_count_ready[2]),
@@ -174,7 +181,7 @@ module ethernet_core (
 
   // PHY MANAGEMENT
   mdio_master management (
-    .core_clk, .core_rst(core_reset),
+    .core_clk, .core_rst(core_local_reset),
     .command_valid(mdio_command_valid), .command_write(mdio_command_write), .command_phy(mdio_command_phy),
     .command_register(mdio_command_register), .command_data(mdio_command_data),
     .busy(mdio_busy), .read_data(mdio_read_data),
@@ -190,7 +197,7 @@ module ethernet_core (
   endfunction
 
   always_ff @(posedge core_clk)
-    if (core_reset) queue_drop_event <= 1'b0;
+    if (core_local_reset) queue_drop_event <= 1'b0;
     else queue_drop_event <= eth_count_valid[0] && eth_count_ready[0] && is_drop(eth_count_index[0][8:3])
                              || eth_count_valid[1] && eth_count_ready[1] && is_drop(eth_count_index[1][8:3])
                              || eth_count_valid[3] && eth_count_ready[3] && is_drop(eth_count_index[3][8:3]);
