@@ -1,10 +1,83 @@
-# nextpnr --pre-place script: regions of the floorplan. Tile rows grow downward, columns rightward.
-# The device has 126 columns and 95 rows of tiles.
+# nextpnr --pre-place script: regions and block RAM sites of the floorplan. Tile rows grow downward,
+# columns rightward. The device has 126 columns and 95 rows of tiles, and its block RAMs lie in rows
+# 22, 46, 70 and 82, 52 to a row.
 
-def region(name, x0, y0, x1, y1, prefixes):
+def region(name, x0, y0, x1, y1, prefixes, excluded=()):
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for cell_name, cell in ctx.cells:
-        if any(cell_name.startswith(prefix) for prefix in prefixes):
+        if any(cell_name.startswith(prefix) for prefix in prefixes) and \
+                not any(cell_name.startswith(prefix) for prefix in excluded):
             ctx.constrainCellToRegion(cell_name, name)
 
-# Regions are added here once a routed run shows which unit needs one.
+
+# BLOCK RAM SITES
+# Every block RAM gets its site here. The static placer starts all cells within a tile or two of
+# the centre, and two block RAMs of one memory, which share every input but their data, then see
+# the same forces and can stay stacked on one site for good (eight such pairs held the overlap at
+# 15.1% on the diverged seeds). Fixed sites take the block RAMs out of the placer's spreading.
+block_ram_cells = []
+for cell_name, cell in ctx.cells:
+    if cell.type == "DP16KD":
+        block_ram_cells.append((cell_name, cell))
+
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        sites.setdefault(location.y, []).append((location.x, bel))
+taken = set()
+
+
+def block_rams(prefix, row, x0, x1):
+    cells = sorted((name, cell) for name, cell in block_ram_cells if name.startswith(prefix))
+    free = [bel for x, bel in sorted(sites[row]) if x0 <= x <= x1 and bel not in taken]
+    if not cells or len(cells) > len(free):
+        raise RuntimeError(f"floorplan: {len(cells)} block RAMs of {prefix} for {len(free)} sites")
+    for (name, cell), bel in zip(cells, free):
+        cell.setAttr("BEL", bel)
+        taken.add(bel)
+
+
+# RECOVERY CHANNELS
+# Each circuit's oscillator and elastic buffer sit in a strip around its four block RAMs in row 46
+# (circuits 0 to 7) or row 70 (circuits 8 to 15). Each strip starts at a block RAM column and holds
+# four of them.
+strips = [(49, 57), (58, 68), (69, 77), (78, 86), (87, 95), (96, 104), (105, 113), (114, 125)]
+for circuit in range(16):
+    x0, x1 = strips[circuit % 8]
+    row, y0, y1 = (46, 36, 57) if circuit < 8 else (70, 60, 80)
+    prefix = f"core.recovery.circuit[{circuit}]."
+    region(f"recovery_{circuit}", x0, y0, x1, y1, [prefix])
+    block_rams(prefix, row, x0, x1)
+block_rams("core.recovery.history.", 70, 40, 48)
+
+# QUEUES AND SDRAM CONTROLLER
+# The queue manager, its counters and the prefetch FIFO lie between the receive FIFOs on the
+# left and the SDRAM controller, which sits under the SDRAM pins at the top right.
+region("queues", 44, 1, 92, 28, ["ethernet.queues.manager.", "ethernet.queues.counters.",
+                                  "ethernet.queues.prefetch."])
+region("sdram", 84, 1, 125, 20, ["ethernet.memory."])
+block_rams("ethernet.queues.", 22, 60, 92)
+
+# MACS
+# The byte decode and classification run on each PHY's RXC, so they sit beside the RGMII pins on
+# the left edge. Their frame FIFOs are free, with block RAMs between the receivers and the queue
+# manager, which reads them on core_clk. Each transmit FIFO has its block RAMs in the row nearest
+# its PHY's pins.
+region("mac_receive", 1, 28, 24, 60, ["ethernet.receive["], ["ethernet.receive[0].mac.fifo.",
+                                                               "ethernet.receive[1].mac.fifo."])
+block_rams("ethernet.receive[", 22, 22, 44)
+block_rams("ethernet.transmit[0].", 46, 4, 20)
+block_rams("ethernet.transmit[1].", 22, 4, 20)
+
+# CIRCUIT PATH, LINK AND HOST
+# The mapper, demapper and profile tables take row 82 below the recovery strips, the modem link
+# its row near its pins on the left, and the host bank the row left of the recovery strips.
+block_rams("core.table_unit.", 82, 40, 56)
+block_rams("core.demap.", 82, 57, 80)
+block_rams("core.map.", 82, 81, 96)
+block_rams("core.link_", 70, 4, 20)
+block_rams("core.host.", 70, 22, 39)
+
+if len(taken) != len(block_ram_cells):
+    raise RuntimeError(f"floorplan: {len(block_ram_cells) - len(taken)} block RAMs without a site")

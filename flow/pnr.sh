@@ -19,23 +19,31 @@ flow/stage.sh synth-flat "$build/top.json" "$files" \
 # No option that lets timing fail or leaves ports unconstrained; a seed that misses a clock exits 1.
 # The static placer converges in 500 to 800 iterations on this design, and on some seeds it instead
 # keeps a fixed block RAM overlap while its penalty grows. Such a seed is stopped at 2,000 iterations
-# and reported as diverged.
+# and reported as diverged. Every seed is stopped after PNR_MINUTES of wall time and reported as
+# stopped, so the run ends within that bound whatever the router does.
+limit=$((${PNR_MINUTES:-120} * 60))
 for seed in $seeds; do
     (
         set +e
         # A report left by an earlier run must not stand for this one.
-        rm -f "$out/diverged-$seed" "$out/report-$seed.json" "$out/status-$seed" "$out/placement-$seed.txt" \
-            "$out/placement-$seed.png" "$out/top-$seed.config" "$out/top-$seed.bit"
+        rm -f "$out/diverged-$seed" "$out/stopped-$seed" "$out/report-$seed.json" "$out/status-$seed" \
+            "$out/placement-$seed.txt" "$out/placement-$seed.png" "$out/top-$seed.config" "$out/top-$seed.bit" \
+            "$out/top-$seed.sdf" "$out/routed-$seed.json"
         PLACEMENT_OUT=$out/placement-$seed.txt FLOW_DIR=$root/flow \
         nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --json "$build/top.json" \
             --lpf constraints/downpour.lpf --placer static --seed "$seed" \
             --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
-            --report "$out/report-$seed.json" --textcfg "$out/top-$seed.config" -l "$out/pnr-$seed.log" -q &
+            --report "$out/report-$seed.json" --sdf "$out/top-$seed.sdf" --write "$out/routed-$seed.json" \
+            --textcfg "$out/top-$seed.config" -l "$out/pnr-$seed.log" -q &
         pid=$!
+        start=$(date +%s)
         while kill -0 $pid 2>/dev/null; do
             sleep 20
             if [ "$(grep -c '^Info: iter=' "$out/pnr-$seed.log" 2>/dev/null)" -gt 2000 ]; then
                 grep '^Info: overlap' "$out/pnr-$seed.log" | tail -n 1 > "$out/diverged-$seed"
+                kill $pid
+            elif [ $(($(date +%s) - start)) -gt $limit ]; then
+                tail -n 1 "$out/pnr-$seed.log" > "$out/stopped-$seed"
                 kill $pid
             fi
         done

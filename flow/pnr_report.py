@@ -51,6 +51,10 @@ def seed_summary(directory, seed):
     diverged_path = os.path.join(directory, f"diverged-{seed}")
     if os.path.exists(diverged_path):
         print(f"  static placer stopped after 2,000 iterations, last {open(diverged_path).read().strip()}")
+    stopped_path = os.path.join(directory, f"stopped-{seed}")
+    if os.path.exists(stopped_path):
+        print(f"  stopped at the flow's time bound, last {open(stopped_path).read().strip()}")
+        return False
     if not os.path.exists(report_path):
         print("  no report")
         return False
@@ -61,6 +65,13 @@ def seed_summary(directory, seed):
         verdict = "met" if achieved >= constraint else "MISSED"
         met = met and achieved >= constraint
         print(f"  {clock}: {achieved:.1f} MHz against {constraint:.1f} MHz, {verdict}")
+    for path in report.get("critical_paths", []):
+        steps = path["path"]
+        if not steps or "$glbnet$" not in path["from"] + path["to"]:
+            continue
+        delay = sum(step["delay"] for step in steps)
+        print(f"  worst {path['from']} -> {path['to']}: {delay:.2f} ns, "
+              f"{steps[0]['from']['cell']} -> {steps[-1]['to']['cell']}")
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL"):
         used = report.get("utilization", {}).get(kind)
         if used:
