@@ -443,7 +443,6 @@ def analyse(directory, seed, classes, grade, device):
         raise CheckError("combinational loop: %d pins never reached" % (len(index) - visited))
 
     # ENDPOINTS
-    names = {number: pin for pin, number in index.items()}
     worst = {name: None for name in classes}
     counts = collections.Counter()
     per_clock = {}
@@ -522,8 +521,8 @@ def gearbox_topology(netlist, tree, types):
     for cell, cell_type in types.items():
         if cell_type not in IO_CELLS or not netlist.io_mode(cell).endswith("X2"):
             continue
-        edge_root, edge_early, edge_late, edge_nets, edge_chain = tree.arrival((cell, "ECLK"))
-        word_root, word_early, word_late, word_nets, word_chain = tree.arrival((cell, "CLK"))
+        edge_root, edge_early, edge_late, edge_nets, _ = tree.arrival((cell, "ECLK"))
+        word_root, word_early, word_late, word_nets, _ = tree.arrival((cell, "CLK"))
         dividers = [netlist.driver.get(bit) for bit in word_nets]
         divider = next((source for source in dividers if source and types[source[0]] == "CLKDIVF"), None)
         constant = all(netlist.constant(netlist.net((cell, "TXDATA%d" % lane)))

@@ -52,7 +52,7 @@ All eight lane cells of the modem link take their word clock from the divider of
 
 ## Failures seen
 
-- The planted late capture fails the check with exit 1, as it must, and the planted set passes with 0 misses.
+- The planted late capture fails the check with exit 1, as it must, and the planted set passes with 0 misses. With the late capture's expectation set to a pass, `flow/hold_planted.sh` printed `MISS  late_capture: exit 1, negative derived-clock, expected exit 0` and exited 1.
 - A copy of seed 4's SDF cut at 40 MB stopped the check at `top-4.sdf:237824: unparsed line: (IOPATH FCI F` with exit 1, a planted SDF cut on a line boundary stopped it at `the delay file ends before its last parenthesis closes`, a missing report or seed stopped it at `missing file`, and a planted SDF without the arc into one SDRAM output register stopped it at `no routed delay in the SDF from net mem_count[16] to sdram.data[16].pad$IOL.TXDATA0`.
 - With every assumed skew doubled (`--skew 100,300,600`) the check fails by 0.107 ns on the worst `core_clk` pair.
 - The first run on the whole design stopped at `clock pin core.recovery.circuit[14].buffer.storage.0.1.CLKB: tile X82/Y70 or its branch C78 R is not in the routing`, because block RAMs take their clock from the tiles beside them. The check now follows the routing there, as it does for I/O cells.
