@@ -11,12 +11,15 @@ SYSCONFIG CONFIG_IOVOLTAGE=3.3;
 
 # CLOCK INPUTS
 FREQUENCY PORT "ref_clk" 25 MHZ;
+FREQUENCY PORT "ref_clk_a" 25 MHZ;
 FREQUENCY PORT "eth0_rxc" 125 MHZ;
 FREQUENCY PORT "eth1_rxc" 125 MHZ;
 FREQUENCY PORT "mdm_rx_clk" 125 MHZ;
 
-# Reference on PCLKT6_1, which feeds the lower-left PLL directly and the left DCC
+# REFERENCE (one 25 MHz oscillator on two pins)
+# G2 (PCLKT6_1) reaches the lower-left PLL and A4 (ULC_GPLL0T_IN) the upper-left PLL on their own input wires.
 LOCATE COMP "ref_clk" SITE "G2"; IOBUF PORT "ref_clk" IO_TYPE=LVCMOS25 PULLMODE=NONE;
+LOCATE COMP "ref_clk_a" SITE "A4"; IOBUF PORT "ref_clk_a" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 
 # BOARD RESET AND HOST SPI (bank 8, clear of the configuration flash pins)
 LOCATE COMP "board_reset_n" SITE "T3"; IOBUF PORT "board_reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP;

@@ -23,11 +23,26 @@ INTERFACES = [
     (r"eth_md(c|io)$", {6}, "PHY management"),
     (r"mdm_tx_", {6}, "modem transmit"),
     (r"mdm_rx_", {7}, "modem receive"),
-    (r"ref_clk$", {6}, "reference clock"),
+    (r"ref_clk$", {6}, "reference clock of PLL B"),
+    (r"ref_clk_a$", {7}, "reference clock of PLL A"),
     (r"(host_|board_reset_n$)", {8}, "host and board reset"),
 ]
 
-CLOCK_INPUTS = {"ref_clk", "eth0_rxc", "eth1_rxc", "mdm_rx_clk"}
+CLOCK_INPUTS = {"eth0_rxc", "eth1_rxc", "mdm_rx_clk"}
+
+# PLL REFERENCES
+# Each reference port and the PLL site that clock_reset gives its PLL.
+REFERENCES = {"ref_clk": "EHXPLL_LL", "ref_clk_a": "EHXPLL_UL"}
+
+# Pin functions whose pad drives the reference mux of each PLL site on its own input wires (JREFCLK),
+# as listed by the nextpnr chip database of the LFE5U-85F. No pad reaches two sites. From any other
+# pin the reference crosses general or global routing.
+PLL_INPUTS = {
+    "EHXPLL_UL": {"ULC_GPLL0T_IN", "ULC_GPLL1T_IN", "PCLKT7_0", "PCLKT7_1", "PCLKT0_0", "PCLKT0_1"},
+    "EHXPLL_UR": {"URC_GPLL0T_IN", "URC_GPLL1T_IN", "PCLKT2_0", "PCLKT2_1", "PCLKT1_0", "PCLKT1_1"},
+    "EHXPLL_LL": {"LLC_GPLL0T_IN", "PCLKT6_0", "PCLKT6_1"},
+    "EHXPLL_LR": {"LRC_GPLL0T_IN", "PCLKT3_0", "PCLKT3_1"},
+}
 
 # Pins a quad SPI configuration flash (or a second flash on D4/D5) needs after power-up.
 FLASH_FUNCTIONS = ("CSSPIN", "D0/", "D1/", "D2/", "D3/", "D4/", "D5/")
@@ -210,14 +225,20 @@ def check(pins, by_site, ports, locate, iobuf, frequency, banks):
         if BANK_VCCIO.get(bank) != volt:
             faults.append(f"bank {bank} is set to {volt} V, the plan says {BANK_VCCIO.get(bank)} V")
 
-    # CLOCK INPUTS ON PCLK PINS
-    clocks = (CLOCK_INPUTS & set(ports)) | set(frequency)
+    # CLOCK INPUTS ON PCLK PINS, REFERENCES ON THEIR PLL INPUTS
+    clocks = (CLOCK_INPUTS & set(ports)) | (set(REFERENCES) & set(ports)) | set(frequency)
     for port in sorted(clocks):
+        function = placed[port]["function"] if port in placed else ""
         if port in ports and ports[port] != "input":
             faults.append(f"clock {port} has a FREQUENCY but is not an input")
-        elif port in placed and not placed[port]["function"].startswith("PCLKT"):
-            function = placed[port]["function"] or "no special function"
-            faults.append(f"clock input {port} is on pin {locate[port][0]} ({function}), not a PCLKT pin")
+        elif port not in placed:
+            continue
+        elif port in REFERENCES and function not in PLL_INPUTS[REFERENCES[port]]:
+            faults.append(f"reference {port} is on pin {locate[port][0]} ({function or 'no special function'}), "
+                          f"which has no dedicated path to {REFERENCES[port]}")
+        elif port not in REFERENCES and not function.startswith("PCLKT"):
+            faults.append(f"clock input {port} is on pin {locate[port][0]} "
+                          f"({function or 'no special function'}), not a PCLKT pin")
 
     # DIFFERENTIAL PAIRS
     for port, pin in sorted(placed.items()):

@@ -5,7 +5,8 @@ module clock_reset #(
     parameter int RX_LOSS_CYCLES = 150,    // 2 us of core_clk
     parameter int SDRAM_CLOCK_EIGHTHS = 25  // phase of the SDRAM clock in eighths of a 1.667 ns VCO cycle
 ) (
-    input  logic ref_clk,
+    input  logic ref_clk,                 // PLL B reference, pin G2
+    input  logic ref_clk_a,               // PLL A reference, pin A4, same oscillator
     input  logic board_reset_n,
     input  logic mdm_rx_clk,
     input  logic eth0_rxc,
@@ -48,13 +49,12 @@ module clock_reset #(
     localparam int DOMAIN_MDM_RX = 6;
 
     // REFERENCE
-    // PLL B takes the pin on its dedicated path and PLL A takes it over general routing. A DCCA would
-    // put it on the primary network, but nextpnr then leaves the net to CLKI unrouted without an error
-    // once the eight fabric globals are taken.
+    // Each pad reaches the reference mux of one PLL corner only, so one pin cannot feed both PLLs on
+    // dedicated wires. The oscillator drives two pins, and each PLL sits in the corner its pin reaches.
     // PLL A: VCO 600 MHz, core 75 MHz, memory 100 MHz and the shifted SDRAM clock
     logic pll_a_lock;
 
-    (* BEL = "X125/Y4/EHXPLL_UR", ICP_CURRENT = "12", LPF_RESISTOR = "8",
+    (* BEL = "X1/Y4/EHXPLL_UL", ICP_CURRENT = "12", LPF_RESISTOR = "8",
        MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV(1),
@@ -73,7 +73,7 @@ module clock_reset #(
         .CLKOS2_CPHASE(5 + SDRAM_CLOCK_EIGHTHS / 8),
         .CLKOS2_FPHASE(SDRAM_CLOCK_EIGHTHS % 8)
     ) pll_a (
-        .CLKI(ref_clk),
+        .CLKI(ref_clk_a),
         .CLKFB(core_clk),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
         .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),

@@ -2,6 +2,7 @@
 module downpour_top (
     // reference and board reset
     input  logic        ref_clk,
+    input  logic        ref_clk_a,
     input  logic        board_reset_n,
 
     // line ports
@@ -67,7 +68,7 @@ module downpour_top (
     logic [6:0] soft_reset;
 
     clock_reset clocks (
-        .ref_clk, .board_reset_n, .mdm_rx_clk, .eth0_rxc, .eth1_rxc, .soft_reset,
+        .ref_clk, .ref_clk_a, .board_reset_n, .mdm_rx_clk, .eth0_rxc, .eth1_rxc, .soft_reset,
         .core_clk, .mem_clk, .sdram_clk_shifted, .eth_tx_clk, .eth0_rx_clk, .eth1_rx_clk,
         .mdm_tx_bit_clk, .mdm_tx_forward_clk, .mdm_tx_word_clk, .mdm_rx_bit_clk, .mdm_rx_word_clk,
         .core_reset, .mem_reset, .eth_tx_reset, .eth0_rx_reset, .eth1_rx_reset, .mdm_tx_reset, .mdm_rx_reset,

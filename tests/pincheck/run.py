@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +12,15 @@ CHECK = ROOT / "flow/pincheck.py"
 def run(lpf, top, *extra):
     result = subprocess.run([sys.executable, str(CHECK), "--lpf", str(lpf), "--top", str(top), *extra],
                             capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def run_routed(script, build, *extra):
+    try:
+        result = subprocess.run(["sh", str(script), *map(str, extra)], capture_output=True, text=True, timeout=900,
+                                env={**os.environ, "REFERENCE_BUILD": str(build)})
+    except subprocess.TimeoutExpired:
+        return 1, f"{script} timed out"
     return result.returncode, result.stdout + result.stderr
 
 
@@ -40,6 +50,28 @@ def main():
                     output))
     code, output = run(CASES / "good.lpf", CASES / "mini_top.sv", "--iodb", str(CASES / "no_such_iodb.json"))
     results.append(("missing database", "non-zero exit", code != 0, output))
+
+    # GENERATED PIN TABLES
+    result = subprocess.run([sys.executable, str(ROOT / "flow/pin_table.py"), "--check", "--doc",
+                             str(ROOT / "doc/pin_bank_plan.rst"), "--lpf", str(ROOT / "constraints/downpour.lpf"),
+                             "--top", str(ROOT / "rtl/top/downpour_top.sv")], capture_output=True, text=True, timeout=60)
+    output = result.stdout + result.stderr
+    results.append(("pin_bank_plan.rst", "tables current", result.returncode == 0 and "are current" in output, output))
+
+    # ROUTED REFERENCE PATHS
+    # The pad layer slice is placed and routed with the project LPF, then with PLL A's reference moved
+    # to a pin that has no dedicated path to its site.
+    route = ROOT / "tests/pincheck/reference_route.sh"
+    code, output = run_routed(route, ROOT / "build/pll/reference")
+    results.append(("reference paths", "dedicated", code == 0 and "reference_route: 2 PLLs, 0 faults" in output
+                    and "clock_inputs: 4 PLL sites, 8 edge clock inputs, 0 faults" in output, output))
+    general = ROOT / "build/pll/reference_general"
+    general.mkdir(parents=True, exist_ok=True)
+    moved = (ROOT / "constraints/downpour.lpf").read_text().replace('SITE "A4"', 'SITE "B5"')
+    (general / "moved.lpf").write_text(moved)
+    code, output = run_routed(route, general, general / "moved.lpf")
+    results.append(("reference on B5", "general routing", code != 0 and "over general routing" in output
+                    and 'SITE "B5"' in moved, output))
 
     misses = [row for row in results if not row[2]]
     for name, expected, passed, output in results:

@@ -27,7 +27,7 @@ module tb_core_image #(
   tb_clock #(.FREQUENCY_HZ(25.0e6), .OFFSET_PPM(REFERENCE_PPM)) reference (.clk(ref_clk));
 
   clock_reset clocks (
-    .ref_clk, .board_reset_n, .mdm_rx_clk, .eth0_rxc(1'b0), .eth1_rxc(1'b0), .soft_reset,
+    .ref_clk, .ref_clk_a(ref_clk), .board_reset_n, .mdm_rx_clk, .eth0_rxc(1'b0), .eth1_rxc(1'b0), .soft_reset,
     .core_clk, .mem_clk, .sdram_clk_shifted, .eth_tx_clk, .eth0_rx_clk, .eth1_rx_clk,
     .mdm_tx_bit_clk, .mdm_tx_forward_clk, .mdm_tx_word_clk, .mdm_rx_bit_clk, .mdm_rx_word_clk,
     .core_reset, .mem_reset, .eth_tx_reset, .eth0_rx_reset, .eth1_rx_reset, .mdm_tx_reset, .mdm_rx_reset,

@@ -74,7 +74,7 @@ module tb_top_eth;
 
   `define IMAGE(image) \
     downpour_top image``_image ( \
-      .ref_clk(image``_ref_clk), .board_reset_n, \
+      .ref_clk(image``_ref_clk), .ref_clk_a(image``_ref_clk), .board_reset_n, \
       .line_rclk(image``_rclk), .line_rdata(image``_rdata), .line_tclk(image``_tclk), .line_tdata(image``_tdata), \
       .sdram_clk(image``_sdram_clk), .sdram_cke(image``_sdram_cke), .sdram_cs_n(image``_sdram_cs_n), \
       .sdram_ras_n(image``_sdram_ras_n), .sdram_cas_n(image``_sdram_cas_n), .sdram_we_n(image``_sdram_we_n), \

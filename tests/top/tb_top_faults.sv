@@ -23,7 +23,7 @@ module tb_top_faults;
   tb_spi_host b_host (.sck(b_sck), .cs_n(b_cs_n), .mosi(b_mosi), .miso(b_miso));
 
   downpour_top image_a (
-    .ref_clk(a_ref_clk), .board_reset_n,
+    .ref_clk(a_ref_clk), .ref_clk_a(a_ref_clk), .board_reset_n,
     .line_rclk(a_rclk), .line_rdata(a_rdata), .line_tclk(a_tclk), .line_tdata(a_tdata),
     .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
     .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(a_sdram_dq),
@@ -35,7 +35,7 @@ module tb_top_faults;
   );
 
   downpour_top image_b (
-    .ref_clk(b_ref_clk), .board_reset_n,
+    .ref_clk(b_ref_clk), .ref_clk_a(b_ref_clk), .board_reset_n,
     .line_rclk(b_rclk), .line_rdata(b_rdata), .line_tclk(b_tclk), .line_tdata(b_tdata),
     .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
     .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(b_sdram_dq),

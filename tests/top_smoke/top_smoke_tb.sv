@@ -73,7 +73,7 @@ module top_smoke_tb;
     wire [3:0] eth0_txd, eth1_txd, mdm_tx_lane;
     wire eth_mdc, eth_mdio, mdm_tx_clk, host_miso, host_irq_n;
 
-    downpour_top dut (.*, .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0));
+    downpour_top dut (.*, .ref_clk_a(ref_clk), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0));
 
     // CLOCK PROBES
     logic probe_enable = 1'b0;

@@ -5,10 +5,12 @@ BANK 7 VCCIO 2.5 V;
 BANK 8 VCCIO 3.3 V;
 
 FREQUENCY PORT "ref_clk" 25 MHZ;
+FREQUENCY PORT "ref_clk_a" 25 MHZ;
 FREQUENCY PORT "eth0_rxc" 125 MHZ;
 FREQUENCY PORT "mdm_rx_clk" 125 MHZ;
 
 LOCATE COMP "ref_clk" SITE "G2"; IOBUF PORT "ref_clk" IO_TYPE=LVCMOS25;
+LOCATE COMP "ref_clk_a" SITE "A4"; IOBUF PORT "ref_clk_a" IO_TYPE=LVCMOS25;
 LOCATE COMP "eth0_rxc" SITE "J4"; IOBUF PORT "eth0_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "eth0_txd[0]" SITE "J1"; IOBUF PORT "eth0_txd[0]" IO_TYPE=LVCMOS25;
 LOCATE COMP "eth0_txd[1]" SITE "H1"; IOBUF PORT "eth0_txd[1]" IO_TYPE=LVCMOS25;
