@@ -745,12 +745,13 @@ def analyse(directory, seed):
             stages = min(e[2] for e in entries)
             bound = period(destination)
             # A pin or a PLL lock is fully asynchronous and takes three flops.
-            if stages < (3 if source_clock.startswith(("pin ", "lock ")) else 2):
-                settle = bound
+            needed = 3 if source_clock.startswith(("pin ", "lock ")) else 2
+            figure = f"settle {settle:.2f} (in {max(e[0] for e in entries):.2f})"
+            if stages < needed:
+                figure += f", {needed} flops needed"
             name = {"level": "level", "handshake": "FIFO reset handshake", "toggle": "toggle"}[role]
             rows.append((f"{name}, {stages} flops", source_clock, destination, where, len(entries),
-                         f"settle {settle:.2f} (in {max(e[0] for e in entries):.2f})", f"{bound:.2f}",
-                         settle >= bound))
+                         figure, f"{bound:.2f}", settle >= bound or stages < needed))
         elif role in ("held", "storage"):
             delay = max(e[0] for e in entries)
             cycles = entries[0][1]
@@ -764,7 +765,7 @@ def analyse(directory, seed):
         elif role == "reset":
             delay = max(e[0] for e in entries)
             rows.append((f"reset synchronizer, {len(entries)} flops", source_clock, destination, where,
-                         len(entries), f"assert {delay:.2f}", "none", False))
+                         len(entries), f"assert {delay:.2f}", "none", len(entries) < 2))
         elif role == "edge":
             delay, count, kind = entries[0]
             bound = EDGE_STEP_CYCLES * period("core_clk")
@@ -812,6 +813,7 @@ def analyse(directory, seed):
 
 
 def main():
+    sys.setrecursionlimit(20000)
     if len(sys.argv) != 3:
         print("usage: flow/crossings.py DIRECTORY SEED", file=sys.stderr)
         return 1
