@@ -1,7 +1,7 @@
 Clock and reset plan
 ====================
 
-Downpour takes one 25 MHz reference, the receive clock of each gigabit PHY and the modem's forwarded clock. Two PLLs make the core, memory, RGMII and modem transmit clocks from the reference, and the modem's two word clocks come from edge clock dividers. Every domain leaves reset through its own synchronizer, and every signal that passes between domains goes through a Gray-coded FIFO, a two-flop or three-flop synchronizer, a toggle or a request and acknowledge handshake. Pins and PLL sites follow the note Pins, clocks and resets.
+Downpour takes one 25 MHz reference on two pins, the receive clock of each gigabit PHY and the modem's forwarded clock. Two PLLs make the core, memory, RGMII and modem transmit clocks from the reference, and the modem's two word clocks come from edge clock dividers. Every domain leaves reset through its own synchronizer, and every signal that passes between domains goes through a Gray-coded FIFO, a two-flop or three-flop synchronizer, a toggle or a request and acknowledge handshake. Pins and PLL sites follow the note Pins, clocks and resets.
 
 Clocks
 ------
@@ -27,15 +27,15 @@ PLL A phases are given after ``core_clk`` and PLL B phases after ``mdm_tx_bit_cl
 ===  =============  ======  =======  ==========  ==========  =================================================
 PLL  Site           Output  ``DIV``  ``CPHASE``  ``FPHASE``  Clock
 ===  =============  ======  =======  ==========  ==========  =================================================
-A    ``EHXPLL_UR``  CLKOP   8        7           0           ``core_clk``, feedback with ``CLKFB_DIV`` 3
-A    ``EHXPLL_UR``  CLKOS   6        5           0           ``mem_clk``
-A    ``EHXPLL_UR``  CLKOS2  6        8           1           ``sdram_clk_shifted``
+A    ``EHXPLL_UL``  CLKOP   8        7           0           ``core_clk``, feedback with ``CLKFB_DIV`` 3
+A    ``EHXPLL_UL``  CLKOS   6        5           0           ``mem_clk``
+A    ``EHXPLL_UL``  CLKOS2  6        8           1           ``sdram_clk_shifted``
 B    ``EHXPLL_LL``  CLKOP   5        4           0           ``mdm_tx_bit_clk``, feedback with ``CLKFB_DIV`` 5
 B    ``EHXPLL_LL``  CLKOS   5        5           2           ``mdm_tx_forward_clk``
 B    ``EHXPLL_LL``  CLKOS2  5        4           0           ``eth_tx_clk``
 ===  =============  ======  =======  ==========  ==========  =================================================
 
-An output lags the feedback output by (``CPHASE`` - ``DIV`` + 1 + ``FPHASE``/8) VCO cycles. At 100 MHz a VCO cycle is 60 degrees, so CLKOS2 lags by 3.125 cycles, which is 187.5 degrees or 5.208 ns and inside the 3.3 to 7.1 ns window of the SDRAM interface budget. At 125 MHz a VCO cycle is 72 degrees, so CLKOS lags by 1.25 cycles, exactly 90 degrees. PLL A sits at the upper-right corner next to the SDRAM pins and takes the reference over general routing, and PLL B sits at the lower-left corner next to the modem and PHY pins and takes it on its dedicated input.
+An output lags the feedback output by (``CPHASE`` - ``DIV`` + 1 + ``FPHASE``/8) VCO cycles. At 100 MHz a VCO cycle is 60 degrees, so CLKOS2 lags by 3.125 cycles, which is 187.5 degrees or 5.208 ns and inside the 3.3 to 7.1 ns window of the SDRAM interface budget. At 125 MHz a VCO cycle is 72 degrees, so CLKOS lags by 1.25 cycles, exactly 90 degrees. Each PLL takes the reference on the dedicated input of its own corner, because no pad reaches two PLL sites. PLL A sits at the upper-left corner and takes A4 (``ref_clk_a``), and PLL B sits at the lower-left corner next to the modem and PHY pins and takes G2 (``ref_clk``).
 
 The SDRAM clock pin (B18) is the only load of ``sdram_clk_shifted``, through an ODDRX1F that sends 1 then 0. The crossing check finds no path from that clock into any register, so no data crosses from the shifted clock. The line receive clocks and the SPI clock are sampled as data in ``core_clk`` and drive no clock net.
 
@@ -44,7 +44,7 @@ Board requirements
 
 The board must supply:
 
-- a 25 MHz LVCMOS25 oscillator on G2 (bank 6), within 50 ppm of nominal as the specification assumes for every reference;
+- one 25 MHz LVCMOS25 oscillator driving both G2 (bank 6) and A4 (bank 7), within 50 ppm of nominal as the specification assumes for every reference;
 - the RXC of each PHY at 125 MHz on H2 and G3, with the PHY adding its clock delay in both directions, so that the FPGA captures and launches edge-aligned RGMII;
 - the modem's forwarded clock at 125 MHz as an LVDS pair on F2 and E2, centred in the data eye as our own transmitter centres it;
 - ``board_reset_n`` on T3 (LVCMOS33 with internal pull-up), active low, with no timing requirement because it is synchronized inside.
@@ -129,7 +129,7 @@ nextpnr does not time the release of an asynchronous reset, so the script holds 
 Development run
 ~~~~~~~~~~~~~~~
 
-The figures are those of the grade 8 run of 8ffaf80, seed 4, with ``--write`` and ``--sdf`` added (run record Clock crossings of 8ffaf80 on grade 8). The check found 1,099 register and RAM inputs with a source of another clock, 152 asynchronous resets, 14 edge clock controls and 22 block RAMs between two clocks, and matched every one of them. Of its 167 rows, the three ECLKSYNCB ``STOP`` controls fail (see Faults). Delays are in ns.
+The figures are those of the grade 8 run of 8ffaf80, seed 4, with ``--write`` and ``--sdf`` added (run record Clock crossings of 8ffaf80 on grade 8). That commit still had PLL A at the upper-right corner on one reference pin. The reference feeds only the PLLs, so the move changes no crossing, but the figures must be taken again on the next run. The check found 1,099 register and RAM inputs with a source of another clock, 152 asynchronous resets, 14 edge clock controls and 22 block RAMs between two clocks, and matched every one of them. Of its 167 rows, the three ECLKSYNCB ``STOP`` controls fail (see Faults). Delays are in ns.
 
 The crossing FIFOs, with the skew and the largest delay of each pointer bus (``W`` is the write pointer toward the reader, ``R`` the read pointer toward the writer, ``C`` and ``D`` the committed and done frame counts of ``frame_fifo``):
 
@@ -211,7 +211,7 @@ nextpnr holds every path inside one clock to one period, and the flow gives it n
 - Registers written rarely and read in another domain: none. The check shows for the whole netlist that no register reaches another clock except through the synchronizers listed above.
 - Counters sampled on a strobe (``SNAPSHOT``, the seconds and frame counters): all stay in ``core_clk`` and are timed as single-cycle paths.
 - Asynchronous reset release, which nextpnr does not time: checked by the script as above.
-- Distributed RAM written and read in the same clock: nextpnr has no arc from the write clock to the read output, so a read in the cycle after a write to the same address is not timed. This covers 312 LUT RAMs of 16 x 4 in ``core_clk`` (framers, demapper tables, mapper output memory, filter engine state, queue manager ring pointers and release list, queue counters), 12 in ``mdm_rx_word_clk`` (lane deskew queues) and 6 in ``mem_clk`` (SDRAM controller queues). Whether each of them can read an address in the cycle after writing it has not been checked.
+- Distributed RAM written and read in the same clock: the SDF has no arc from the write clock to the read output, so nothing here shows that a read in the cycle after a write to the same address is timed. This covers 312 LUT RAMs of 16 x 4 in ``core_clk`` (framers, demapper tables, mapper output memory, filter engine state, queue manager ring pointers and release list, queue counters), 12 in ``mdm_rx_word_clk`` (lane deskew queues) and 6 in ``mem_clk`` (SDRAM controller queues). Whether each of them can read an address in the cycle after writing it has not been checked.
 
 Limits
 ------

@@ -72,5 +72,5 @@ Each of these was run against the same routed files and exits 1:
 ## Not checked
 
 - Only seed 4 was checked. `flow/pnr.sh` does not write the routed JSON and SDF yet, so the committed seed and the others have no crossing figures.
-- The SDF has no write-clock arc for LUT RAM, so the storage figures start at the RAM output. The same gap leaves 330 LUT RAMs (16 x 4) that are written and read in one clock without a timed write-to-read path.
+- The SDF has no write-clock arc for LUT RAM, so the storage figures start at the RAM output. For the same reason nothing here shows that the write-to-read path of the 330 LUT RAMs (16 x 4) written and read in one clock is timed.
 - Hold, I/O timing and the insertion delay difference between two clock networks are not in the check.
