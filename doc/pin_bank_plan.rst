@@ -384,9 +384,9 @@ B5   7                               free
 C4   7                               free
 C5   7                               free
 D3   7                               free
-R2   8     HOLDN/DI/BUSY/CSSPIN/CEN  free
-U1   8     D5/MISO2/IO5              reserved for the configuration flash
-V1   8     D4/MOSI2/IO4              reserved for the configuration flash
+R2   8     HOLDN/DI/BUSY/CSSPIN/CEN  reserved for the configuration flash
+U1   8     D5/MISO2/IO5              reserved for a second flash
+V1   8     D4/MOSI2/IO4              reserved for a second flash
 V2   8     D1/MISO/IO1               reserved for the configuration flash
 W1   8     D3/IO3                    reserved for the configuration flash
 W2   8     D0/MOSI/IO0               reserved for the configuration flash
@@ -408,7 +408,7 @@ Checks
 - LVDS transmit pairs sit on true A/B pairs, and no complement pin is used by another port;
 - no port sits on a configuration flash pin.
 
-``tests/pincheck/run.py`` runs the check on the project plan and on 18 bad plans, each of which must give its own message. It then places and routes a slice of the pad layer (``tests/cases/pincheck/reference/reference_top.sv``, the real ``clock_reset`` with both PLLs at their sites, the SDRAM, RGMII and modem pads) with the project LPF. A pre-pack script compares the pin check's table of PLL inputs and the table of edge clock inputs with the chip database, and a post-route script fails unless the route from each reference pin to its PLL uses only pad and reference mux wires. The same slice with ``ref_clk_a`` moved to B5 must fail. The whole runner takes about 60 s on a loaded machine.
+``tests/pincheck/run.py`` runs the check on the project plan and on 19 bad plans, each of which must give its own message. It then places and routes a slice of the pad layer (``tests/cases/pincheck/reference/reference_top.sv``, the real ``clock_reset`` with both PLLs at their sites, the SDRAM, RGMII and modem pads) with the project LPF. A pre-pack script compares the pin check's table of PLL inputs and the table of edge clock inputs with the chip database, and a post-route script fails unless the route from each reference pin to its PLL uses only pad and reference mux wires. The same slice with ``ref_clk_a`` moved to B5 must fail. The whole runner takes 26 to 60 s, depending on the load.
 
 The routed slice gives these reference paths:
 

@@ -44,8 +44,13 @@ PLL_INPUTS = {
     "EHXPLL_LR": {"LRC_GPLL0T_IN", "PCLKT3_0", "PCLKT3_1"},
 }
 
-# Pins a quad SPI configuration flash (or a second flash on D4/D5) needs after power-up.
-FLASH_FUNCTIONS = ("CSSPIN", "D0/", "D1/", "D2/", "D3/", "D4/", "D5/")
+# Pins a quad SPI configuration flash (or a second flash on D4/D5) needs after power-up. A pin's
+# function lists its names between slashes, and CSSPIN is not the first of R2's.
+FLASH_FUNCTIONS = {"CSSPIN", "D0", "D1", "D2", "D3", "D4", "D5"}
+
+
+def flash_pin(place):
+    return place["bank"] == 8 and bool(FLASH_FUNCTIONS & set(place["function"].split("/")))
 
 SINGLE_ENDED_VCCIO = {
     "LVCMOS33": 3.3, "LVTTL33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8,
@@ -259,7 +264,7 @@ def check(pins, by_site, ports, locate, iobuf, frequency, banks):
 
     # CONFIGURATION FLASH PINS
     for port, pin in sorted(placed.items()):
-        if pin["bank"] == 8 and pin["function"].startswith(FLASH_FUNCTIONS):
+        if flash_pin(pin):
             faults.append(f"port {port} is on pin {locate[port][0]} ({pin['function']}), "
                           f"which the configuration flash uses")
     return faults, owner

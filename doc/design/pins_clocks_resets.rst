@@ -1,12 +1,12 @@
 Pins, clocks and resets
 =======================
 
-The pad layer of ``downpour_top`` holds every pin with its I/O cell, both PLLs, the modem edge clocks and a reset synchronizer per clock domain. The units sit behind it and see only clocks, resets and word-wide data, so a stub can be swapped for its unit without touching a pin. ``constraints/downpour.lpf`` holds every pin, I/O standard, bank voltage and input clock frequency, and ``flow/pincheck.py`` checks it against the Trellis database (``iodb.json``, package CABGA381).
+The pad layer of ``downpour_top`` holds every pin with its I/O cell, both PLLs, the modem edge clocks and a reset synchronizer per clock domain. The units sit behind it and see only clocks, resets and word-wide data, so a stub can be swapped for its unit without touching a pin. ``constraints/downpour.lpf`` holds every pin, I/O standard, bank voltage and input clock frequency, and ``flow/pincheck.py`` checks it against the Trellis database (``iodb.json``, package CABGA381). The note Pin and bank plan gives every pin with its settings for the board, in tables generated from the LPF.
 
 Bank plan
 ---------
 
-We use 176 of the 205 user I/O. Only the true pin of an LVDS pair is a port of the top level, and the complement is taken implicitly, so the top has 166 port bits.
+We use 177 of the 205 user I/O. Only the true pin of an LVDS pair is a port of the top level, and the complement is taken implicitly, so the top has 167 port bits.
 
 ====  ======  =====  ==========================================================  ========
 Bank  Side    VCCIO  Use                                                         Used of
@@ -16,11 +16,11 @@ Bank  Side    VCCIO  Use                                                        
 2     right   3.3 V  SDRAM data                                                  32 of 34
 3     right   3.3 V  line ports 8 to 15                                          32 of 33
 6     left    2.5 V  ``ref_clk``, modem transmit pairs, PHY 0, MDC and MDIO      26 of 33
-7     left    2.5 V  modem receive pairs, PHY 1                                  23 of 32
+7     left    2.5 V  ``ref_clk_a``, modem receive pairs, PHY 1                   24 of 32
 8     bottom  3.3 V  SPI host, interrupt, board reset                            6 of 13
 ====  ======  =====  ==========================================================  ========
 
-Banks 1 and 2 together carry the plan's 65 of 67 pins. The SDRAM takes the right end of bank 1 and all of bank 2, so its pins sit in the upper-right corner next to PLL A. Line ports 6 and 7 take the left end of bank 1.
+Banks 1 and 2 together carry the plan's 65 of 67 pins. The SDRAM takes the right end of bank 1 and all of bank 2, so its pins sit in the upper-right corner next to the SDRAM controller. Line ports 6 and 7 take the left end of bank 1.
 
 Pin groups
 ----------
@@ -28,7 +28,7 @@ Pin groups
 ==========================  =========================================  =====================================================
 Interface                   Pins                                       Notes
 ==========================  =========================================  =====================================================
-``ref_clk``                 G2 (PCLKT6_1)                              dedicated path to the lower-left PLL
+``ref_clk``, ``ref_clk_a``  G2 (PCLKT6_1), A4 (ULC_GPLL0T_IN)          one oscillator, each pin on its PLL's own input
 Line port n                 four pins in order RCLK, RDATA, TCLK,      ports 0 to 5 from E6 to C11, 6 and 7 from D11 to A13,
                             TDATA                                      8 to 15 from L20 to T17
 SDRAM address and command   B13 to C17, A17 (CKE), B18 (CLK)           ``a[0]`` at B13 up to ``we_n`` at C17
@@ -50,14 +50,14 @@ The configuration flash uses CCLK and, in bank 8, CSSPIN (R2) and D0 to D3 (W2, 
 Departures from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``ref_clk`` is on G2 (PCLKT6_1) and not on P3. The database gives P3 only the function LLC_GPLL0T_IN, so it is no PCLK pin, and a routed trial showed it reaches the clock network only through general routing. G2 reaches the reference mux of the lower-left PLL directly and also the left-side clock entry.
-- PLL A takes its reference over general routing instead of the primary clock network (see Known limits).
+- The reference enters on two pins from the same oscillator, G2 for PLL B and A4 for PLL A, instead of P3 alone, and PLL A sits in the upper-left corner instead of the upper-right. Each PLL site takes its reference on dedicated wires only from a few pads of its own corner (``PLL_INPUTS`` in ``flow/pincheck.py``), and no pad reaches two sites, so one pin cannot serve both PLLs. The upper-right inputs are all in 3.3 V banks, and the upper-left input A4 is a free pin of the 2.5 V bank 7, like G2. P3 reaches the lower-left PLL as well, and G2 was kept.
+- The plan's route for PLL A's reference over the primary clock network is not used. With a DCCA on the reference, nextpnr 0.11 gave the other eight clocks the eight globals that may also feed logic, treated the PLL input as a logic load, skipped the net and still finished. ``flow/route_check.py`` catches that case.
 - The modem transmit clock is forwarded 90 degrees after the data, from a third PLL B output on the second bank-6 edge clock. The plan did not fix the phase. We assume the modem forwards its clock centred as well, so neither receiver needs a delay-locked loop.
 
 Checks of the plan
 ~~~~~~~~~~~~~~~~~~
 
-``flow/pincheck.py`` reads the LPF and the top level's port list and reports one line per fault. It fails on a pin outside the package, a pin used twice, a port outside its interface's banks or side, a bank with two VCCIO needs or with a voltage other than the plan's, a used bank without a ``BANK`` line, a clock input (``ref_clk``, both RXC, ``mdm_rx_clk`` and every ``FREQUENCY PORT``) off a PCLKT pin, a transmit LVDS port off the A pin of a left or right bank, a used complement pin, a port on a configuration flash pin, a port without LOCATE or IO_TYPE, a constraint for a name that is not a port, and any LPF statement or port line it cannot parse. The bank plan and the interface rules are tables at the top of the script.
+``flow/pincheck.py`` reads the LPF and the top level's port list and reports one line per fault. It fails on a pin outside the package, a pin used twice, a port outside its interface's banks or side, a bank with two VCCIO needs or with a voltage other than the plan's, a used bank without a ``BANK`` line, a reference (``ref_clk``, ``ref_clk_a``) off the pins that reach its PLL's reference mux on dedicated wires, any other clock input (both RXC, ``mdm_rx_clk`` and every other ``FREQUENCY PORT``) off a PCLKT pin, a transmit LVDS port off the A pin of a left or right bank, a used complement pin, a port on a configuration flash pin, a port without LOCATE or IO_TYPE, a constraint for a name that is not a port, and any LPF statement or port line it cannot parse. The bank plan and the interface rules are tables at the top of the script.
 
 nextpnr itself accepts an LVDS output on a C pin and ignores ``BANK`` lines, and it reports mixed bank voltages only when it writes the bitstream, so the check runs before synthesis.
 
@@ -80,7 +80,7 @@ Clock                   Frequency  Source                                       
 ``mdm_rx_word_clk``     62.5 MHz   CLKDIVF (DIV 2.0) of ``mdm_rx_bit_clk``             primary
 ======================  =========  ==================================================  =================
 
-Line RCLK and the SPI clock are sampled as data and drive no clock net. PLL A is fixed to the upper-right site (``EHXPLL_UR``) and PLL B to the lower-left site (``EHXPLL_LL``) by BEL attributes. Only CLKOP and CLKOS of a PLL reach the edge clocks on dedicated routing, so the two modem transmit clocks take those outputs and ``eth_tx_clk`` takes CLKOS2. Each side has two CLKDIVF, and a CLKDIVF must have the index of its edge clock. nextpnr puts the transmit bit clock on bank 6 ECLK1 with CLKDIV1 and the receive bit clock on bank 7 ECLK0 with CLKDIV0.
+Line RCLK and the SPI clock are sampled as data and drive no clock net. PLL A is fixed to the upper-left site (``EHXPLL_UL``) and PLL B to the lower-left site (``EHXPLL_LL``) by BEL attributes, each next to its reference pin. The outputs of PLL A enter the primary network through the DCCs of the top side, as they did from the upper-right site. Only CLKOP and CLKOS of a PLL reach the edge clocks on dedicated routing, so the two modem transmit clocks take those outputs and ``eth_tx_clk`` takes CLKOS2. Each side has two CLKDIVF, and a CLKDIVF must have the index of its edge clock. nextpnr puts the transmit bit clock on bank 6 ECLK1 with CLKDIV1 and the receive bit clock on bank 7 ECLK0 with CLKDIV0.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -182,7 +182,9 @@ Every unit also receives its clocks and the domain resets above. A word-clock po
 Verification
 ------------
 
-``tests/pincheck/run.py`` runs the check on the project LPF and on a small plan that must pass, then on 17 bad plans in ``tests/cases/pincheck`` (one fault each, the expected message in the first line), a top level with an unreadable port line and a missing database. All 21 cases behave as expected in 3.5 s. With the PCLK rule disabled in a copy of the script, the runner reported the two clock cases as misses.
+``tests/pincheck/run.py`` runs the check on the project LPF and on a small plan that must pass, then on 19 bad plans in ``tests/cases/pincheck`` (the expected message in the first line), a top level with an unreadable port line and a missing database. It checks that the tables of the note Pin and bank plan are those that ``flow/pin_table.py`` writes. It then places and routes a slice of the pad layer (``tests/cases/pincheck/reference``) with the project LPF through ``tests/pincheck/reference_route.sh``. There ``clock_inputs.py`` compares ``PLL_INPUTS`` and the edge clock table with the nextpnr chip database, and ``reference_route.py`` fails unless each PLL's reference runs from its pin on pad and reference mux wires alone. The slice with ``ref_clk_a`` moved to B5 must fail. All 26 cases behave as expected in 26 to 60 s, depending on the load.
+
+We saw each new check fail: with the reference rule disabled in a copy of the script the runner reported the two reference cases as misses, an extra function in the upper-left row of ``PLL_INPUTS`` gave a chip database fault, and the slice built from the previous ``clock_reset`` and LPF (PLL A in the upper right, fed from G2) failed with 33 wires of general routing on PLL A's reference. The flash rule used to match only the first name of a pin's function, so it accepted a port on R2 (HOLDN/DI/BUSY/CSSPIN/CEN), and ``flash_select_pin.lpf`` passed that script with no fault. Earlier, with the PCLK rule disabled, the runner reported the clock cases as misses.
 
 ``tests/top_smoke/run.sh`` simulates the top with our models of EHXPLLL, ECLKSYNCB, CLKDIVF, ODDRX1F, IDDRX1F, ODDRX2F, IDDRX2F and DELAYG, and with Yosys's ECP5 library for the I/O registers and buffers. In about 1 s (16.4 us simulated) it checks:
 
@@ -213,7 +215,8 @@ All 88 I/O registers and DDR cells are packed into the I/O logic (63 IOLOGIC, 25
 Known limits
 ------------
 
-- PLL A's reference crosses the die on general routing. With a DCCA on ``ref_clk``, nextpnr 0.11 gave the other eight clocks the eight globals that may also feed logic, treated the PLL input as a logic load, skipped the net and still finished. ``flow/route_check.py`` now catches that case (it flagged the DCCA version). The reference jitter that the general routing adds is not characterized.
+- The insertion delay of PLL A's outputs from the upper-left corner to the SDRAM pins is not characterized. nextpnr gives every hop of the global network the same delay, so it shows no change from the upper-right site. The reference jitter at each pin and the PLL's input jitter limit were not checked.
+- Each PLL's feedback runs from CLKOP to CLKFB over four wires of general routing next to the PLL (nextpnr routes it there), so the feedback does not include the insertion delay of the global or edge clock network. No clock of either PLL is timed against the reference, so this only moves their phase to the reference pin.
 - No I/O timing is checked yet. nextpnr does not time the paths to and from the pins, so the SDRAM clock phase, the RGMII receive delays and the modem receive delays rest on the assumptions above, not on a budget.
 - The DELAYG tap counts are those the packer gives each mode, at a nominal 25 ps per tap in the model. Silicon values are not modelled.
 - The models cover only what the top uses: integer CLKDIVF ratios, no dynamic PLL phase and no IDDRX2F word alignment. They stop the simulation when a setting outside that is used. The PLL model locks after 64 reference cycles, far sooner than silicon.
