@@ -44,7 +44,7 @@ A4   7     ULC_GPLL0T_IN  ``ref_clk_a``  PLL A reference mux (upper left, ``EHXP
 
 We use two pins because no single pin can reach both PLLs on dedicated wires. In the nextpnr chip database every PLL site takes its reference from a mux (``PLLREFCS``) whose inputs are a few pads of its own corner and one fabric input, and no pad feeds two sites. A reference that enters through any other path crosses general routing (the earlier PLL A path from G2 took 33 routing wires and 6.7 ns across the die) or the primary clock network, and nextpnr 0.11 skipped such a net to a PLL input without an error when we tried it.
 
-PLL B makes the modem transmit clocks, and only a PLL of the left side reaches the bank 6 edge clocks, so it stays in the lower-left corner on G2. PLL A makes ``core_clk``, ``mem_clk`` and the shifted SDRAM clock. It was in the upper-right corner, where only 3.3 V pins reach it. We moved it to the upper-left corner, whose dedicated input A4 is a free pin of the 2.5 V bank 7 on the same side as the oscillator, so both reference pins run at the same voltage. The two pins need not be matched in length, because every clock of PLL A is asynchronous to every clock of PLL B. Each pin should still be driven point to point, for example from a 1:2 LVCMOS clock buffer at 2.5 V.
+PLL B makes the modem transmit clocks, which only a PLL of the left side can put on the bank 6 edge clocks. It stays in the lower-left corner on G2, so the modem transmit clocking does not change. PLL A makes ``core_clk``, ``mem_clk`` and the shifted SDRAM clock. It was in the upper-right corner, which only pins of the 3.3 V banks 1 and 2 reach. We moved it to the upper-left corner, whose dedicated input A4 is a free pin of the 2.5 V bank 7 on the same side as the oscillator, so both reference pins run at the same voltage. The two pins need not be matched in length, because every clock of PLL A is asynchronous to every clock of PLL B. Each pin should still be driven point to point, for example from a 1:2 LVCMOS clock buffer at 2.5 V.
 
 The move leaves the SDRAM clock path unchanged after the first stage. The outputs of either upper PLL enter the primary network through the DCCs of the top side, and ``mem_clk`` and ``sdram_clk_shifted`` reach the SDRAM I/O cells from there on the same spines as before. Only the dedicated line from the PLL to the top DCCs now starts at the left corner. nextpnr gives every global hop the same delay, so it reports no change, and the real difference in insertion delay is not known. Both SDRAM clocks take the same kind of path from the same PLL, so the phase between them, which the SDRAM budget sets, is not expected to move.
 
