@@ -7,11 +7,14 @@ module mdm_rx_phy (
     output logic [15:0] lane_bits     // lane n in [4n+3:4n], bit 4n arrived first
 );
 
-    // The modem centres its forwarded clock in the data eye.
+    // The modem centres its forwarded clock in the data eye. The taps are those of ECLK_CENTERED, set
+    // outright because the mode alone builds with 0 taps (see rgmii_pads).
+    localparam int LANE_TAPS = 11;        // 25 ps each, from the I/O timing budget
+
     for (genvar lane = 0; lane < 4; lane++) begin : lanes
         logic delayed;
 
-        DELAYG #(.DEL_MODE("ECLK_CENTERED")) input_delay (.A(lane_pins[lane]), .Z(delayed));
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(LANE_TAPS)) input_delay (.A(lane_pins[lane]), .Z(delayed));
 
         IDDRX2F deserializer (
             .D(delayed), .SCLK(word_clk), .ECLK(bit_clk), .RST(phy_reset), .ALIGNWD(1'b0),

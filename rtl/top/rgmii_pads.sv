@@ -27,14 +27,20 @@ module rgmii_pads (
     end
 
     // RECEIVE
-    // RXC arrives centred in the data eye. The delay cells cancel the clock insertion delay.
+    // RXC arrives centred in the data eye, and the delay cells cancel the clock insertion delay. The
+    // taps are those of SCLK_CENTERED, set outright because a DEL_MODE alone builds with 0 taps. Yosys
+    // passes the default DEL_VALUE of 0, and nextpnr takes any DEL_VALUE over the mode.
+    localparam int RECEIVE_TAPS = 39;     // 25 ps each, from the I/O timing budget
+
     logic [4:0] pins, delayed;
     logic [4:0] rising, falling;
 
     assign pins = {rx_ctl, rxd};
 
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : receive
-        DELAYG #(.DEL_MODE("SCLK_CENTERED")) input_delay (.A(pins[bit_index]), .Z(delayed[bit_index]));
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RECEIVE_TAPS)) input_delay (
+            .A(pins[bit_index]), .Z(delayed[bit_index])
+        );
         IDDRX1F data_in (
             .D(delayed[bit_index]), .SCLK(rx_clock), .RST(1'b0), .Q0(rising[bit_index]), .Q1(falling[bit_index])
         );
