@@ -98,7 +98,7 @@ Few flops have an asynchronous reset. They are the flops of the eight reset sync
 Clock crossings
 ---------------
 
-``flow/crossings.py DIRECTORY SEED`` reads ``DIRECTORY/routed-SEED.json`` (nextpnr ``--write``) and ``DIRECTORY/top-SEED.sdf`` (nextpnr ``--sdf``). It finds the clock of every register by tracing its clock pin through the clock buffers to a PLL output, a CLKDIVF or a pin, and checks each PLL output against its own table of frequencies. It then takes every register input, RAM port and asynchronous control whose input cone holds a register of another clock, a pin or a PLL lock, and matches it to a synchronizer by structure and by name. It prints one row per crossing or per bus, and exits 1 on a row over its bound, on a crossing that matches no synchronizer, on a missing file and on anything in either file that it does not parse. On the development run it takes 36 s and 0.9 GB.
+``flow/crossings.py DIRECTORY SEED`` reads ``DIRECTORY/routed-SEED.json`` (nextpnr ``--write``) and ``DIRECTORY/top-SEED.sdf`` (nextpnr ``--sdf``). It finds the clock of every register by tracing its clock pin through the clock buffers to a PLL output, a CLKDIVF or a pin, and checks each PLL output against its own table of frequencies. It then takes every register input, RAM port and asynchronous control whose input cone holds a register of another clock, a pin or a PLL lock, and matches it to a synchronizer by structure and by name. It prints one row per crossing or per bus, with the source and destination registers as the routed netlist names them, and exits 1 on a row over its bound, on a crossing that matches no synchronizer, on a missing file and on anything in either file that it does not parse. On the development run it takes 36 s and 0.9 GB.
 
 A synchronizer's first stage must take exactly one source with no logic between, and must drive exactly one flop of its own clock. A Gray pointer bit must come from the Gray counter of its own FIFO. Synthesis keeps one flop for the top bit of a Gray counter and of its binary counter, because the two are equal, so one bit of a bus may come from the binary counter. Pins and PLL locks need three flops before any logic.
 
@@ -156,7 +156,7 @@ FIFO                             Write clock          Read clock           Stora
 ``transmit[1].mac.report_fifo``  ``eth_tx_clk``       ``core_clk``         LUT RAM  5     0.22 (1.36)  0.40 (1.39)               8.00   1.41
 ===============================  ===================  ===================  =======  ====  ===========  ===========  ===========  =====  =========
 
-The bound is one period of the faster clock. The handshake column is the worst settling path of the FIFO's reset handshake synchronizers in either direction, each held to one period of its destination clock. The LUT RAM storage figure is 0.35 ns in every FIFO, against three read cycles (30 to 48 ns). The largest pointer skew is 0.70 ns against 8 ns.
+In every FIFO the pointer buses run from ``wr_gray``, ``rd_gray``, ``committed_gray`` and ``done_gray`` to the first flop of ``wr_pointer_sync``, ``rd_pointer_sync``, ``committed_sync`` and ``done_sync``. The reset handshake runs from ``wr_request`` and ``wr_acknowledge`` (and their read-side twins) to ``rd_handshake_sync`` and ``wr_handshake_sync``, and the LUT RAM storage from ``distributed.memory`` to ``rd_data``. The bound is one period of the faster clock. The handshake column is the worst settling path of the FIFO's reset handshake synchronizers in either direction, each held to one period of its destination clock. The LUT RAM storage figure is 0.35 ns in every FIFO, against three read cycles (30 to 48 ns). The largest pointer skew is 0.70 ns against 8 ns.
 
 The other crossings:
 

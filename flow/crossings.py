@@ -532,6 +532,18 @@ def period(clock):
     raise CheckError(f"no frequency for clock {clock}")
 
 
+def register(name):
+    name = re.sub(r"\$tr_io(\$IOL)?$", "", name)
+    name = re.sub(r"(_TRELLIS_FF_Q(_\d+)?|_TRELLIS_FF_DI)$", "", name)
+    name = re.sub(r"\.\d+\.\d+(\$DPRAM_COMB\d)?$", "", name)
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def listed(names):
+    names = sorted(names)
+    return ", ".join(names[:2]) + (f" and {len(names) - 2} more" if len(names) > 2 else "")
+
+
 def match_first(names, patterns):
     for kind, pattern in patterns:
         for name in names:
@@ -557,9 +569,15 @@ def analyse(directory, seed):
                 if (name, output) in CLOCKS and abs(CLOCKS[(name, output)][1] - mhz) > 0.01:
                     raise CheckError(f"{name} {output} runs at {mhz:.3f} MHz, the table has {CLOCKS[(name, output)][1]}")
 
-    rows = []          # kind, from, to, where, bits, figure, bound, failed
+    rows = []          # kind, from, to, source, destination, bits, figure, bound, failed
     unmatched = []
     groups = defaultdict(list)
+    ends = defaultdict(lambda: (set(), set()))
+
+    def add(key, entry, sources, destination):
+        groups[key].append(entry)
+        ends[key][0].update(register(s) for s in sources)
+        ends[key][1].add(register(destination))
 
     # Sampled inputs with a source of another clock or a pin
     crossing_pins = []
@@ -648,9 +666,10 @@ def analyse(directory, seed):
                     unmatched.append((name, pin, clock, labels, source_names,
                                       f"pointer bit not taken from {instance}.{gray}"))
                     continue
-                groups[("gray", f"{instance}.{bus}", labels[0], clock)].append((delay, settle, stages, from_binary))
+                add(("gray", f"{instance}.{bus}", labels[0], clock), (delay, settle, stages, from_binary),
+                    [source[0]], name)
             else:
-                groups[(role, instance, labels[0], clock)].append((delay, settle, stages))
+                add((role, instance, labels[0], clock), (delay, settle, stages), [source[0]], name)
             continue
 
         if kind == "TRELLIS_FF":
@@ -661,9 +680,8 @@ def analyse(directory, seed):
                     if match:
                         prefix = source_pattern.format(**match.groupdict())
                         if all(any(n.startswith(prefix) for n in design.names(*s)) for s in sources):
-                            register = re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\[\d+\])$", "", candidate)
-                            groups[("held", f"{prefix} to {register}",
-                                    labels[0], clock)].append((max(delays.values()), cycles, note))
+                            add(("held", prefix, labels[0], clock), (max(delays.values()), cycles, note),
+                                source_names, name)
                             matched = True
                         break
                 if matched:
@@ -677,8 +695,8 @@ def analyse(directory, seed):
                         read_domains |= design.domains(design.net(ram, address))
                 if len(fifos) == 1 and None not in fifos and read_domains == {clock}:
                     (fifo,) = fifos
-                    groups[("storage", fifo, labels[0], clock)].append((max(delays.values()),
-                                                                       DISTRIBUTED_CYCLES, ""))
+                    add(("storage", fifo, labels[0], clock), (max(delays.values()), DISTRIBUTED_CYCLES, ""),
+                        source_names, name)
                     matched = True
             if matched:
                 continue
@@ -688,7 +706,7 @@ def analyse(directory, seed):
     for name, clock_a, clock_b in storages:
         match = BLOCK_STORAGE.match(name)
         if match:
-            groups[("block", match.group("instance"), clock_a, clock_b)].append(None)
+            add(("block", match.group("instance"), clock_a, clock_b), None, [name], name)
         else:
             unmatched.append((name, "CLKA/CLKB", clock_b, [clock_a], [name], "block RAM between two clocks"))
 
@@ -710,11 +728,11 @@ def analyse(directory, seed):
         source_names = sorted(s[0] for s in everything)
         delays = timing.to_pin(name, pin, set(labels))
         if kind == "TRELLIS_FF" and bit in chains:
-            groups[("reset", chains[bit], ", ".join(labels), clock)].append((max(delays.values()), name))
+            add(("reset", chains[bit], ", ".join(labels), clock), (max(delays.values()), name), source_names, name)
             continue
         if labels == [clock] and len(everything) == 1:
             (source,) = everything
-            groups[("release", clock, clock, clock)].append((delays[source], name))
+            add(("release", clock, clock, clock), (delays[source], name), [source[0]], name)
             continue
         unmatched.append((name, pin, clock, labels, source_names, "asynchronous reset from another clock"))
 
@@ -728,11 +746,13 @@ def analyse(directory, seed):
                               "edge clock control not from core_clk"))
             continue
         delay = max(timing.to_pin(name, pin, {"core_clk"}).values())
-        groups[("edge", f"{name}/{pin}", "core_clk", side)].append((delay, len(everything), design.kind(name)))
+        add(("edge", f"{name}/{pin}", "core_clk", side), (delay, len(everything), design.kind(name)),
+            [s[0] for s in everything], f"{name}/{pin}")
 
     # TABLE
     failed = False
-    for (role, where, source_clock, destination), entries in sorted(groups.items()):
+    for key, entries in sorted(groups.items()):
+        role, where, source_clock, destination = key
         if role == "gray":
             delays = [e[0] for e in entries]
             skew = max(delays) - min(delays)
@@ -777,14 +797,15 @@ def analyse(directory, seed):
         elif role == "release":
             worst = max(entries)
             bound = period(destination)
-            rows.append(("asynchronous reset release", destination, destination,
-                         f"{len(entries)} flops, worst {worst[1]}", len(entries), f"{worst[0]:.2f}",
-                         f"{bound:.2f}", worst[0] >= bound))
+            rows.append(("asynchronous reset release", destination, destination, where, len(entries),
+                         f"{worst[0]:.2f} at {register(worst[1])}", f"{bound:.2f}", worst[0] >= bound))
+        row = rows[-1]
+        rows[-1] = row[:3] + (listed(ends[key][0]), listed(ends[key][1])) + row[4:]
 
     print(f"Clock crossings of {json_path} with delays of {sdf_path}, in ns")
     print()
-    header = ("Kind", "From", "To", "Where", "Bits", "Routed", "Bound", "Verdict")
-    table = [header] + [(r[0], r[1], r[2], r[3], str(r[4]), r[5], r[6], "FAIL" if r[7] else "pass") for r in rows]
+    header = ("Kind", "From", "To", "Source", "Destination", "Bits", "Routed", "Bound", "Verdict")
+    table = [header] + [r[:5] + (str(r[5]), r[6], r[7], "FAIL" if r[8] else "pass") for r in rows]
     widths = [max(len(row[i]) for row in table) for i in range(len(header))]
     for row in table:
         print("  ".join(value.ljust(widths[i]) for i, value in enumerate(row)).rstrip())
@@ -794,21 +815,19 @@ def analyse(directory, seed):
         print("Crossings matched to no synchronizer:")
         merged = defaultdict(lambda: [0, set(), set()])
         for name, pin, clock, labels, source_names, reason in unmatched:
-            register = re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\.\d+\.\d+)$", "", name)
-            entry = merged[(register, clock, ", ".join(labels), reason)]
+            base = re.sub(r"(_TRELLIS_FF_Q(_\d+)?|\.\d+\.\d+)$", "", name)
+            entry = merged[(base, clock, ", ".join(labels), reason)]
             entry[0] += 1
             entry[1].add(pin)
             entry[2].update(re.sub(r"(_TRELLIS_FF_Q(_\d+)?)$", "", s) for s in source_names)
-        for (register, clock, labels, reason), (count, pins, sources) in sorted(merged.items()):
-            shown = sorted(sources)
-            listed = ", ".join(shown[:3]) + (f" and {len(shown) - 3} more" if len(shown) > 3 else "")
-            print(f"  UNSYNCHRONIZED {register} ({count} pins: {'/'.join(sorted(pins))}) in {clock} "
-                  f"from {labels} ({listed}): {reason}")
+        for (base, clock, labels, reason), (count, pins, sources) in sorted(merged.items()):
+            print(f"  UNSYNCHRONIZED {base} ({count} pins: {'/'.join(sorted(pins))}) in {clock} "
+                  f"from {labels} ({listed(sources)}): {reason}")
         failed = True
     print()
     print(f"{len(crossing_pins)} sampled inputs with a source of another clock, {len(asynchronous_pins)} asynchronous "
           f"resets, {len(edge_pins)} edge clock controls, {len(storages)} block RAMs between two clocks")
-    print(f"{len(rows)} rows, {sum(1 for r in rows if r[7])} over their bound, {len(unmatched)} unmatched")
+    print(f"{len(rows)} rows, {sum(1 for r in rows if r[8])} over their bound, {len(unmatched)} unmatched")
     return failed
 
 

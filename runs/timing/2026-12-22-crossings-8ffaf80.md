@@ -31,9 +31,9 @@ The check found every crossing from the routed netlist, not from a list, and mat
 The failing rows:
 
 ```
-edge clock start, ECLKSYNCB  core_clk  mdm_rx edge clocks  clocks.rx_bit_sync/STOP      1  2.23, decoded from 2 flops  106.67  FAIL
-edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.tx_bit_sync/STOP      1  2.41, decoded from 2 flops  106.67  FAIL
-edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.tx_forward_sync/STOP  1  2.58, decoded from 2 flops  106.67  FAIL
+edge clock start, ECLKSYNCB  core_clk  mdm_rx edge clocks  clocks.mdm_rx_phy_reset, clocks.rx_start.good_LUT4_C_1_Z  clocks.rx_bit_sync/STOP  1  2.23, decoded from 2 flops  106.67  FAIL
+edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.mdm_tx_phy_reset, clocks.tx_stop_LUT4_Z_C  clocks.tx_bit_sync/STOP  1  2.41, decoded from 2 flops  106.67  FAIL
+edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.mdm_tx_phy_reset, clocks.tx_stop_LUT4_Z_C  clocks.tx_forward_sync/STOP  1  2.58, decoded from 2 flops  106.67  FAIL
 ```
 
 ## Before and after
