@@ -100,7 +100,7 @@ Clock crossings
 
 ``flow/crossings.py DIRECTORY SEED`` reads ``DIRECTORY/routed-SEED.json`` (nextpnr ``--write``) and ``DIRECTORY/top-SEED.sdf`` (nextpnr ``--sdf``). It finds the clock of every register by tracing its clock pin through the clock buffers to a PLL output, a CLKDIVF or a pin, and checks each PLL output against its own table of frequencies. It then takes every register input, RAM port and asynchronous control whose input cone holds a register of another clock, a pin or a PLL lock, and matches it to a synchronizer by structure and by name. It prints one row per crossing or per bus, with the source and destination registers as the routed netlist names them, and exits 1 on a row over its bound, on a crossing that matches no synchronizer, on a missing file and on anything in either file that it does not parse. On the development run it takes 36 s and 0.9 GB.
 
-A synchronizer's first stage must take exactly one source with no logic between, and must drive exactly one flop of its own clock. A Gray pointer bit must come from the Gray counter of its own FIFO. Synthesis keeps one flop for the top bit of a Gray counter and of its binary counter, because the two are equal, so one bit of a bus may come from the binary counter. Pins and PLL locks need three flops before any logic.
+A synchronizer's first stage must take exactly one source with no logic between, and must drive exactly one flop of its own clock. A Gray pointer bit must come from the Gray counter of its own FIFO. Synthesis keeps one flop for the top bit of a Gray counter and of its binary counter, because the two are equal, so one bit of a bus may come from the binary counter. Pins and PLL locks need three flops before any logic. Two bits of one register may not pass level synchronizers side by side, because they can arrive in different cycles.
 
 Bounds
 ~~~~~~

@@ -669,7 +669,7 @@ def analyse(directory, seed):
                 add(("gray", f"{instance}.{bus}", labels[0], clock), (delay, settle, stages, from_binary),
                     [source[0]], name)
             else:
-                add((role, instance, labels[0], clock), (delay, settle, stages), [source[0]], name)
+                add((role, instance, labels[0], clock), (delay, settle, stages, register(source[0])), [source[0]], name)
             continue
 
         if kind == "TRELLIS_FF":
@@ -769,9 +769,15 @@ def analyse(directory, seed):
             figure = f"settle {settle:.2f} (in {max(e[0] for e in entries):.2f})"
             if stages < needed:
                 figure += f", {needed} flops needed"
+            # Bits of one register that pass a level synchronizer side by side can arrive in different
+            # cycles, so a bus must go through a Gray pointer or a handshake instead.
+            registers = [e[3] for e in entries]
+            bus = len(registers) != len(set(registers))
+            if bus:
+                figure += ", several bits of one register"
             name = {"level": "level", "handshake": "FIFO reset handshake", "toggle": "toggle"}[role]
             rows.append((f"{name}, {stages} flops", source_clock, destination, where, len(entries),
-                         figure, f"{bound:.2f}", settle >= bound or stages < needed))
+                         figure, f"{bound:.2f}", settle >= bound or stages < needed or bus))
         elif role in ("held", "storage"):
             delay = max(e[0] for e in entries)
             cycles = entries[0][1]

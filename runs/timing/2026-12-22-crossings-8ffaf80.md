@@ -65,6 +65,7 @@ Each of these was run against the same routed files and exits 1:
 |---|---|
 | A copy of the routed JSON with one `mem_clk` flop planted on the output of `ethernet.queues.manager.total` (a `core_clk` register), and its interconnect added to a copy of the SDF | `UNSYNCHRONIZED planted.capture (1 pins: M) in mem_clk from core_clk (ethernet.queues.manager.total): data from another clock without a synchronizer`, 1 unmatched |
 | A copy of the routed JSON in which a LUT also reads the first flop of `core.link_rx.deskew_sync` | `UNSYNCHRONIZED core.link_rx.deskew_sync.stage[0] (1 pins: M) in core_clk from mdm_rx_word_clk (core.link_rx.deskewed): first stage drives 2 loads, not one flip-flop of its clock` |
+| Copies of the routed JSON and SDF in which the command FIFO's write pointer synchronizer is renamed `level_sync`, so that its three bits look like level synchronizers | `level, 2 flops  core_clk  mem_clk  ethernet.queues.manager.command_fifo.wr_gray  ethernet.queues.manager.command_fifo.level_sync.stage  3  settle 1.41 (in 1.36), several bits of one register  10.00  FAIL`, 4 rows over their bound |
 | A copy of the script with the Gray bound tightened to 0.3 ns | 15 rows over their bound instead of 3 |
 | Seed 9, which has no files | `ERROR missing .../routed-9.json` |
 | A copy of the SDF with `(BOGUS 1)` added to one line | `ERROR .../top-4.sdf: unparsed delay arc BOGUS` |
