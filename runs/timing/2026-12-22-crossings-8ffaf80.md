@@ -36,6 +36,8 @@ edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.mdm_tx_phy_res
 edge clock start, ECLKSYNCB  core_clk  mdm_tx edge clocks  clocks.mdm_tx_phy_reset, clocks.tx_stop_LUT4_Z_C  clocks.tx_forward_sync/STOP  1  2.58, decoded from 2 flops  106.67  FAIL
 ```
 
+As a cross-check of completeness we ran a separate, simpler pass over the synthesized netlist of the same commit (Yosys JSON, before packing), which counts every flop input whose cone holds another clock, a pin or a PLL lock. It finds 1,130: the 438 bits of the two map copies, 282 Gray pointer bits, 72 handshake bits, 260 LUT RAM read registers, 46 level synchronizer first stages and 32 SDRAM read capture registers. nextpnr packs the last 32 into the I/O cells, where they belong to the SDRAM interface budget, and the routed netlist has 1,099 flop inputs. That pass is a throwaway script and is not committed.
+
 ## Before and after
 
 Until now the crossings were read from nextpnr's cross-domain report, which gives one worst path per pair of domains and nothing for the asynchronous resets and the edge clock controls:
