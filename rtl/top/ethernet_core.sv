@@ -96,6 +96,19 @@ module ethernet_core (
     );
   end
 
+  // Each frame stream reaches the queue unit through a register slice, so the manager's selection
+  // never runs through a receiver's read logic into its FIFO's block RAM in one cycle.
+  logic [1:0]       queue_rx_valid, queue_rx_ready;
+  logic [1:0][31:0] queue_rx_data;
+
+  for (genvar k = 0; k < 2; k++) begin : frame_slice
+    stream_register #(.WIDTH(32)) slice (
+      .clk(core_clk), .rst(core_local_reset),
+      .in_valid(frame_valid[k]), .in_ready(frame_ready[k]), .in_data(frame_data[k]),
+      .out_valid(queue_rx_valid[k]), .out_ready(queue_rx_ready[k]), .out_data(queue_rx_data[k])
+    );
+  end
+
   // QUEUES
   logic [1:0]       wr_valid, wr_first, wr_last, wr_good;
   logic [1:0][31:0] wr_data;
@@ -119,7 +132,7 @@ module ethernet_core (
 
   queue_unit queues (
     .core_clk, .core_rst(core_local_reset),
-    .rx_valid(frame_valid), .rx_ready(frame_ready), .rx_data(frame_data), .class_threshold,
+    .rx_valid(queue_rx_valid), .rx_ready(queue_rx_ready), .rx_data(queue_rx_data), .class_threshold,
     .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
     .wr_valid, .wr_data, .wr_first, .wr_last, .wr_last_bytes, .wr_good,
     .total_slots, .rings_ready, .ring_used,
