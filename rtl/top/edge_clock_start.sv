@@ -62,7 +62,15 @@ module edge_clock_start #(
             endcase
         end
 
-    assign stop = state == STOPPED || state == DIVIDING;
-    assign divider_reset = state == STOPPED;
+    // STOP and the divider reset come from flip-flops of their own, because a decode of the state
+    // can glitch at the step from STOPPED to DIVIDING and restart the edge clock for an instant.
+    always_ff @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            stop <= 1'b0;
+            divider_reset <= 1'b0;
+        end else begin
+            stop <= state == STOPPED || state == DIVIDING;
+            divider_reset <= state == STOPPED;
+        end
 
 endmodule

@@ -73,6 +73,8 @@ module ethernet_core (
 
   always_ff @(posedge core_clk) core_local_reset <= core_reset;
 
+  logic queue_memory_reset;                     // memory side of the queue unit, see the controller
+
   // RECEIVERS
   logic [1:0]       frame_valid, frame_ready;
   logic [1:0][31:0] frame_data;
@@ -138,23 +140,28 @@ module ethernet_core (
     .total_slots, .rings_ready, .ring_used,
     .count_valid(eth_count_valid[3]), .count_ready(eth_count_ready[3]),
     .count_index(eth_count_index[3]), .count_amount(eth_count_amount[3]),
-    .mem_clk, .mem_rst(mem_reset),
+    .mem_clk, .mem_rst(queue_memory_reset),
     .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
     .wdata_valid, .wdata_ready, .wdata, .wdata_level,
     .done_valid, .done_ready, .done_class, .done_slot,
     .rdata_valid, .rdata, .rdata_last, .rdata_class, .rdata_slot, .rdata_space
   );
 
-  // The controller takes its reset from a flip-flop of its own, which is placed beside it near
-  // the SDRAM pins, so the long route from the clock and reset unit ends there. It leaves reset
-  // a cycle after the queue unit's memory side, and its ports are held not ready meanwhile.
-  // The flip-flop keeps the asynchronous assertion, so the SDRAM pins are quiet from the first
-  // edge of a clock that starts in reset, while the queue unit samples the same reset as data.
+  // The queue unit's memory side and then the controller take the memory reset from flip-flops
+  // of their own, so the long route from the clock and reset unit ends in one flip-flop. The
+  // controller leaves reset a cycle after the queue unit's memory side, and its ports are held
+  // not ready meanwhile. Both flip-flops keep the asynchronous assertion, so the SDRAM pins are
+  // quiet from the first edge of a clock that starts in reset, while the queue unit samples its
+  // reset as data.
   logic controller_reset;
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge mem_clk or posedge mem_reset)
-    if (mem_reset) controller_reset <= 1'b1;
+    if (mem_reset) queue_memory_reset <= 1'b1;
+    else queue_memory_reset <= 1'b0;
+
+  always_ff @(posedge mem_clk or posedge queue_memory_reset)
+    if (queue_memory_reset) controller_reset <= 1'b1;
     else controller_reset <= 1'b0;
   /* verilator lint_on SYNCASYNCNET */
 
