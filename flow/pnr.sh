@@ -62,6 +62,11 @@ if [ -f "$out/placement-$first.txt" ]; then
     python3 flow/placement_png.py "$out/placement-$first.txt" "$out/placement-$first.png"
 fi
 if [ "$(cat "$out/status-$first")" = 0 ]; then
-    ecppack "$out/top-$first.config" "$out/top-$first.bit"
+    ecppack "$out/top-$first.config" "$out/top-$first.bit" || verdict=1
 fi
+
+# CLOCK CROSSINGS
+# Every crossing of the committed seed against its bound, from the routed netlist and its SDF.
+python3 flow/crossings.py "$out" "$first" > "$out/crossings-$first.txt" || verdict=1
+tail -n 5 "$out/crossings-$first.txt"
 exit $verdict
