@@ -54,7 +54,7 @@ All signals are in ``mem_clk``. A transfer happens in a cycle where valid and re
 - ``command_ready`` is high only when the power-up sequence is complete, the next-command slot is free and the check of the head command passed in the previous cycle. It therefore rises at least one cycle after ``command_valid``, and it is low in the cycle after an accept. A write at the head is also held back while the oldest queued write may go next.
 - A write is accepted whenever the next-command slot is free and the write queue has room, whether its data is in or not. It is decided in its second cycle in nxt, from a check made in its first. It is confirmed when no write is queued, ``wdata_level`` >= ``command_words`` + the words of confirmed writes not yet taken from the write-data FIFO, and fewer than two writes are between confirmation and the take of their completion. Otherwise it is set aside into the write queue. The oldest queued write goes next under the same check. ``wdata_level`` counts every word held, the one at ``wdata`` included, as the queue unit registers it. A word taken leaves the claim two cycles later, so a level that lags the FIFO by up to two cycles is still safe.
 - A read is accepted when ``rdata_space`` >= 512 + the reserve. A read reserves 512 words when accepted. Once its descriptor is decoded the reserve drops to the words it will deliver, and each delivered word leaves the reserve two cycles later. With the queue unit's read-data FIFO of 512 words, a read is accepted only when the FIFO is empty and the read before it has delivered its last word.
-- A write streams its words from the write-data FIFO in bursts of eight. ``wdata_ready`` is high in the cycle before each word appears at ``dq_out``. The beats of the last burst past the frame's last word take no word and are written with ``dqm`` = 1111.
+- A write streams its words from the write-data FIFO in bursts of eight. ``wdata_ready`` is high in the cycle before each word appears at ``dq_out``, and only while ``wdata_valid`` is high. The beats of the last burst past the frame's last word take no word and are written with ``dqm`` = 1111.
 - ``done_valid`` rises in the cycle in which the write's last WRITE is at the controller output, with the command's class and slot. Completions leave in write order, and the controller holds at most two.
 - A read delivers 1 + ceil(``L``/4) words, where ``L`` is the length field of the descriptor it reads first, clamped to 17 to 501 words (``L`` of 60 or less, 0 included, gives 17, and ``L`` above 2,000 gives 501), so a damaged descriptor still ends in a bounded read with ``rdata_last``. The descriptor is the first word. ``rdata_last`` marks the last word, and ``rdata_class`` and ``rdata_slot`` hold the command's class and slot on every word. The read issues ceil(words/8) bursts, at least 3 and at most 63, and drops the beats of the last burst past the last word.
 - A read goes ahead of every queued write except one of its own slot. Writes keep their order among themselves, reads keep theirs, and no write passes a read, because the commands behind a read stay in the command FIFO until the read is next.
@@ -120,7 +120,26 @@ Cycle          Output
 
 We send eight refreshes rather than the two the minimum asks for, because some parts of this density ask for eight. A ``mem_clk`` reset alone repeats this sequence exactly. Commands, write data, completions and read data in flight are lost, as the crossing FIFOs of the queue unit clear, and the SDRAM is not refreshed for at least 200 us, so its contents are lost too.
 
-The controller cannot survive a ``core_clk`` reset alone, and the top level always resets ``mem_clk`` with it. The writes it holds would wait for data that the queue unit's reset has cleared, and they would take the words of later writes or wait for ever. A bench (not committed) that reset ``core_clk`` alone 40 times under traffic saw the controller stop, and it recovered after a reset of both clocks.
+Core-side reset
+~~~~~~~~~~~~~~~
+
+The top level resets ``mem_clk`` with every ``core_clk`` reset, but the controller does not rely on it. A ``core_clk`` reset alone empties the write-data FIFO under the writes that the controller holds, and a write that went on would take the words of later writes from the queue unit's next life. The controller therefore watches for the reset itself and drops every write it holds.
+
+The reset is seen in either of two ways:
+
+- ``rdata_space`` reads 0. The queue unit's read-data crossing refuses words only in its reset handshake, because a read is accepted only into its empty FIFO of 512 words and brings at most 501, so the space never falls to 0 in service. The handshake of the read-data crossing runs together with that of the write-data and command crossings, which share the ``core_clk`` reset.
+- A beat of a write owes a word and ``wdata_valid`` is low. The claims make sure that every word of a confirmed write is in the FIFO before its first burst, so this happens only when a reset has emptied the FIFO.
+
+The controller registers the detection as ``flush``, which stays high for as long as either sign lasts. While ``flush`` is high:
+
+- no command is accepted, no queued write is taken and no write is confirmed or set aside;
+- the write queue is emptied, and a write in nxt whose row is not open yet is dropped, including a write still waiting for its data;
+- a write whose row is open, in nxt or in cur, is marked dead. Its bursts are issued as planned, so the bank timing stays legal, but every beat is masked (``dqm`` = 1111), it takes no word and it posts no completion;
+- the write claims and the completions not yet taken are cleared.
+
+A beat takes a word only while ``wdata_valid`` is high, so the cycle before ``flush`` rises cannot take one either. Reads are left as they are. Their data enters the new read-data FIFO after the handshake, and the queue unit drops it by its stray-return rule. A new command can be written only after the command crossing's core side has seen its handshake end, and it then crosses two synchronizer stages and two registers, so it reaches the controller about five ``mem_clk`` cycles after ``flush`` has fallen and is never taken for an old one.
+
+The queue review bench resets ``core_clk`` alone during an SDRAM write (``reset_write_core_alone``) and alternates resets with and without ``mem_clk`` while frames are handed over (``ready``). Before this defence both failed with words taken from the empty write-data FIFO. They now pass, with every frame made after the reset delivered in order and no SDRAM model failure.
 
 Refresh
 ~~~~~~~
@@ -204,6 +223,8 @@ Seed   LUT4  CCU2C  COMB  FF   DP16KD  Fmax (MHz)
 3      554   80     812   579  0       164.6
 4      554   80     812   579  0       164.3
 =====  ====  =====  ====  ===  ======  ===========
+
+The defence against a core-side reset adds 18 LUT4 and 5 flip-flops. With it, seed 1 gives 572 LUT4, 584 FF and 153.3 MHz, against 554, 579 and 147.6 MHz without it, so the third of margin holds.
 
 The row and the word count of the write queue's four entries sit in six DPR16X4. The read descriptor's length is tested against 60 and 2,000 bytes by bits as it is captured, and only its low 11 bits are decremented for the word count. Both write checks compare the words of their write with one difference, ``wdata_level`` less the words claimed, which is negative when the level lags the claims.
 

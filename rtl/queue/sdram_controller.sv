@@ -25,10 +25,7 @@ module sdram_controller #(
   input  logic [8:0]  command_words,
 
   // WRITE DATA
-  // The level already counts the word at wdata, so its valid is not needed.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        wdata_valid,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        wdata_ready,
   input  logic [31:0] wdata,
   input  logic [9:0]  wdata_level,         // words held, wdata included
@@ -159,6 +156,7 @@ module sdram_controller #(
   logic [8:0]  cur_words;
   logic [1:0]  cur_rcd_wait;
   logic        cur_rcd_free, cur_at_last, just_promoted;
+  logic        cur_dead;                          // a write of a reset core side, sent masked
 
   logic        nxt_valid, nxt_open, nxt_write;
   logic [1:0]  nxt_bank;
@@ -168,6 +166,7 @@ module sdram_controller #(
   logic [10:0] nxt_slot;
   logic [8:0]  nxt_words;
   logic [1:0]  nxt_rcd_wait;
+  logic        nxt_dead;
 
   // BANK AND BUS TIMERS
   logic [3:0]  bank_open;
@@ -179,6 +178,19 @@ module sdram_controller #(
   logic        banks_idle;
 
   assign banks_idle = bank_open == 4'b0000 && bank_free == 4'b1111;
+
+  // CORE-SIDE RESET
+  // A core_clk reset alone empties the write-data FIFO under the writes held here. It shows as
+  // rdata_space = 0, because the read-data crossing refuses words only in its reset handshake (a
+  // read is accepted only into its empty FIFO of 512 words and brings at most 501), or as a beat
+  // that owes a word and finds the FIFO empty. While it shows, every write held here is dropped,
+  // or finished with masked data and no completion once its row is open, so that no write of
+  // the old core side takes the words of a new one.
+  logic flush, word_missing;
+
+  always_ff @(posedge clk)
+    if (rst) flush <= 1'b0;
+    else flush <= rdata_space == 10'd0 || word_missing;
 
   // WRITE QUEUE
   // Every command enters nxt from the command FIFO. A write stays there only when no older write
@@ -222,14 +234,14 @@ module sdram_controller #(
   assign read_ok = {1'b0, rdata_space} >= read_reserved + 11'(READ_RESERVE);
 
   // A held write is decided in its second cycle in nxt, from a check made in its first.
-  assign confirm = nxt_held && held_seen && held_ok;
-  assign set_aside = nxt_held && held_seen && !held_ok;
+  assign confirm = nxt_held && held_seen && held_ok && !flush;
+  assign set_aside = nxt_held && held_seen && !held_ok && !flush;
 
   // Every check is registered. The heads of the command FIFO and of the write queue change only
   // after a take or a set-aside, and none follows in the next cycle, so a stale check only holds
   // a command back.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || flush) begin
       head_ok <= 1'b0;
       queued_go <= 1'b0;
       held_seen <= 1'b0;
@@ -243,12 +255,12 @@ module sdram_controller #(
     end
 
   // A read at the head goes first, then the oldest queued write, then a write at the head.
-  assign command_ready = !rst && running && !nxt_valid && head_ok && !(command_write && queued_go);
+  assign command_ready = !rst && running && !flush && !nxt_valid && head_ok && !(command_write && queued_go);
   assign accept = command_valid && command_ready;
-  assign take_queued = !rst && running && !nxt_valid && queued_go && !accept;
+  assign take_queued = !rst && running && !flush && !nxt_valid && queued_go && !accept;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       queued_count <= '0;
       queued_head <= '0;
       nxt_held <= 1'b0;
@@ -290,7 +302,8 @@ module sdram_controller #(
         burst_issue = 1'b1;
       end else if (refresh_pending != 0) begin
         refresh_issue = !cur_valid && !(nxt_valid && nxt_open) && banks_idle;
-      end else if (nxt_valid && !nxt_held && !nxt_open && !bank_open[nxt_bank] && bank_free[nxt_bank] && rrd_free) begin
+      end else if (nxt_valid && !nxt_held && !(flush && nxt_write) && !nxt_open && !bank_open[nxt_bank]
+                   && bank_free[nxt_bank] && rrd_free) begin
         activate_issue = 1'b1;
       end
     end
@@ -311,7 +324,7 @@ module sdram_controller #(
       else if (promote) cur_valid <= 1'b1;
 
       if (promote) nxt_valid <= 1'b0;
-      else if (set_aside) nxt_valid <= 1'b0;
+      else if (set_aside || flush && nxt_write && !nxt_open) nxt_valid <= 1'b0;
       else if (accept || take_queued) nxt_valid <= 1'b1;
 
       if (activate_issue) nxt_open <= 1'b1;
@@ -325,6 +338,12 @@ module sdram_controller #(
     cur_rcd_free <= cur_rcd_wait <= 2'd1;
     if (nxt_rcd_wait != 0) nxt_rcd_wait <= nxt_rcd_wait - 1'b1;
     if (length_apply) cur_last_burst <= 6'((read_left + 1'b1) >> 3);
+
+    if (promote) cur_dead <= nxt_dead || flush;
+    else if (flush) cur_dead <= 1'b1;
+
+    if (accept || take_queued) nxt_dead <= 1'b0;
+    else if (flush) nxt_dead <= 1'b1;
 
     if (promote) begin
       cur_write <= nxt_write;
@@ -417,6 +436,7 @@ module sdram_controller #(
 
   // ISSUE REGISTER
   logic        issue_burst, issue_write, issue_last, issue_first, issue_activate, issue_refresh;
+  logic        issue_dead;
   logic [1:0]  issue_bank;
   logic [11:0] issue_row;
   logic [5:0]  issue_column;
@@ -435,6 +455,7 @@ module sdram_controller #(
     end
 
     issue_write <= cur_write;
+    issue_dead <= cur_dead || flush;
     issue_last <= burst_last;
     issue_first <= cur_burst == 0;
     issue_bank <= burst_issue ? cur_bank : nxt_bank;
@@ -445,14 +466,16 @@ module sdram_controller #(
   end
 
   // WRITE DATA
-  // Every burst takes eight beats. Beats past the frame's last word are masked and pop nothing.
-  logic       issue_write_burst, beat_write, pop;
+  // Every burst takes eight beats. Beats past the frame's last word are masked and pop nothing,
+  // and so are the beats of a dead write. A word is taken only while the FIFO shows one.
+  logic       issue_write_burst, beat_write, beat_dead, pop;
   logic [2:0] beats_left;
   logic [8:0] beat_words;
 
   assign issue_write_burst = issue_burst && issue_write;
   assign beat_write = issue_write_burst || beats_left != 0;
-  assign pop = beat_write && beat_words != 0;
+  assign pop = beat_write && beat_words != 0 && !beat_dead && wdata_valid;
+  assign word_missing = beat_write && beat_words != 0 && !beat_dead && !wdata_valid;
   assign wdata_ready = !rst && pop;
 
   always_ff @(posedge clk) begin
@@ -467,19 +490,30 @@ module sdram_controller #(
     // the first burst's decision comes after the previous write's last beat
     if (burst_issue && cur_write && cur_burst == 0) beat_words <= cur_words;
     else if (pop) beat_words <= beat_words - 1'b1;
+
+    if (rst) beat_dead <= 1'b0;
+    else if (burst_issue && cur_write && cur_burst == 0) beat_dead <= cur_dead || flush;
+    else if (flush) beat_dead <= 1'b1;
+  end
+
+  // The claims go with the emptied FIFO, and dead writes make none.
+  always_ff @(posedge clk) begin
+    if (rst || !running || flush) begin
+      write_claimed <= '0;
+      pop_delay <= '0;
+    end else begin
+      pop_delay <= {pop_delay[0], pop};
+      write_claimed <= write_claimed + (confirm ? 11'(nxt_words) : 11'd0)
+                       + (take_queued ? 11'(queued_words[queued_head]) : 11'd0) - 11'(pop_delay[1]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
-      write_claimed <= '0;
       read_reserved <= '0;
-      pop_delay <= '0;
       push_delay <= '0;
     end else begin
-      pop_delay <= {pop_delay[0], pop};
       push_delay <= {push_delay[0], rdata_valid};
-      write_claimed <= write_claimed + (confirm ? 11'(nxt_words) : 11'd0)
-                       + (take_queued ? 11'(queued_words[queued_head]) : 11'd0) - 11'(pop_delay[1]);
       read_reserved <= read_reserved + (accept && !command_write ? 11'(READ_RESERVE) : 11'd0)
                        - 11'(push_delay[1]) - (length_known_next ? 11'(release_words) : 11'd0);
     end
@@ -492,13 +526,15 @@ module sdram_controller #(
   logic [10:0] done_slot_second;
   logic        done_post, done_take;
 
-  assign done_post = issue_burst && issue_write && issue_last;
+  assign done_post = issue_burst && issue_write && issue_last && !issue_dead;
   assign done_take = done_valid && done_ready;
   assign done_valid = !rst && done_count != 0;
-  assign writes_open = 2'(cur_valid && cur_write) + 2'(nxt_valid && nxt_write && !nxt_held) + 2'(done_post);
+  assign writes_open = 2'(cur_valid && cur_write && !cur_dead) + 2'(nxt_valid && nxt_write && !nxt_held && !nxt_dead)
+                     + 2'(done_post);
 
+  // Completions of a reset core side are dropped with its writes.
   always_ff @(posedge clk) begin
-    if (rst) done_count <= '0;
+    if (rst || flush) done_count <= '0;
     else done_count <= done_count + 2'(done_post) - 2'(done_take);
 
     if (done_take) begin
