@@ -75,7 +75,7 @@ Each of the seven channels is one stream of the interface (``count_valid``, ``co
 
 A channel that gets the slot every cycle gets one increment a cycle. Seven channels in contention get one increment each in seven granted cycles, and during a sweep the granted cycles are every other one, so a waiting channel is served within 14 cycles plus one per host read.
 
-``event_collector`` (parameters ``N`` and ``INDEX``, with the counter number of input ``i`` in bits 9 ``i`` + 8 to 9 ``i``) turns single-cycle pulses into increments of one. It keeps one pending flag per input and scans one input per cycle while its output register is free, so a pending input is offered within ``N`` free cycles. A pulse on an input whose flag is still set is merged with it and counts once, so the unit's notes must show that a pulse of one input cannot repeat within ``N`` cycles plus the channel's wait. A pulse in the cycle its flag is served sets the flag again and is not lost.
+``event_collector`` (parameters ``N``, ``INDEX`` with the counter number of input ``i`` in bits 9 ``i`` + 8 to 9 ``i``, and ``COUNT_BITS``, 5 by default) turns single-cycle pulses into increments. Every input has a saturating count of ``COUNT_BITS`` bits of the events it has gathered. The collector scans one input per cycle while its output register is free and offers the scanned input's whole count as the increment amount, so events that arrive while the input waits for its turn are added up and never merged. A pulse in the cycle its input's count is taken starts the next count. A count that reaches 2^``COUNT_BITS`` - 1 stops there, and Collector counts below shows that no input comes near it.
 
 ``counter_merge`` (parameter ``N``) joins ``N`` streams into one with a registered output. The first valid input after the last one served wins, so each input is served within ``N`` offers taken at the output.
 
@@ -97,7 +97,31 @@ The demapper's per-circuit ``container_error`` and ``fill_event`` pulses are 32 
 
 The recovery channel, demapper, mapper and link control keep their 16-bit counters. Each such counter steps by at most one a cycle, so its least significant bit toggles on every event and one flip-flop per counter turns the toggle into a pulse for a collector. Nothing else reads the upper 15 bits, and synthesis removes them: the synthesized circuit core keeps bit 0 alone of each of the 28 counters.
 
-The inputs of channel 0 pulse at most once per landing pass or tracked frame, and the frame events of channel 1 at most once per frame, so frames 195 cycles apart give their collectors far more than ``N`` cycles. Control words can arrive every four cycles during a burst of bad words, so the two control-word counters have a collector of their own with ``N`` = 2.
+Collector counts
+~~~~~~~~~~~~~~~~
+
+A collector's input waits for its turn in the scan and then for its channel. The first rate argument took the scan alone, and with one flag per input several control-word events of a burst could merge into one count. The largest count that an input can gather is its event rate times the time between two offers of that input:
+
+- Channel 0 gets an increment taken at least every 15 cycles (14, and one for a host read). The recovery collector scans 21 inputs, so each input is offered at least every 21 x 15 = 315 cycles. Its inputs pulse at most once per landing pass or tracked frame, and frames are at least 195 cycles apart, so an input holds at most 3 events.
+- On channel 1 the merge serves each of its four streams at least once in four increments, so a collector there is offered at least every 4 x 15 = 60 cycles. The frame collector scans 38 inputs, one offer every 38 x 60 = 2,280 cycles, against at most one event per 195-cycle frame, which is at most 13 events.
+- The control-word collector scans two inputs and offers each at least every 2 x 60 = 120 cycles. A control word takes three columns (120 ns, 9 cycles) and the receive crossing moves it by up to one cycle, so bad control words are counted at most once per 8 cycles, at most 16 events. Repeats come once per 600 cycles.
+
+The largest count is therefore 16, against 31 for the default ``COUNT_BITS`` of 5. The two control-word counters keep a collector of their own, so that their wait does not grow with the 38 inputs of the frame collector.
+
+The counter bank testbench (``collectors``) places the three collectors, the merge and the register slices of the circuit core in front of channels 0 and 1. Every landing and frame input pulses together once per 195 cycles, the bad-word input once per 8 cycles and the repeat input once per 600 cycles, for 40,000 cycles. Meanwhile the link's report streams and channels 2 to 6 offer an increment in every cycle, SNAPSHOT sweeps run nearly all the time and the host reads counters between them.
+
+==================================  ===================  ===================
+Figure                              One flag per input   Count per input
+==================================  ===================  ===================
+bad control words counted           665 of 5,000         5,000 of 5,000
+landing events counted, per input   139 or 140 of 206    206 of 206
+frame events counted, per input     20 of 205            205 of 205
+largest count held                  1 (a flag)           2, 11 and 14
+==================================  ===================  ===================
+
+The largest counts are those of the landing, frame and control-word collectors, within the bounds above. Every other counter of the bank also read back its copy. The planted fault ``amount_of_one``, which sends every offer as an increment of one, makes this test fail.
+
+The counts cost logic. Out of context on grade 8 (seed 1, 100 MHz), the collectors of 2, 21 and 38 inputs take 45, 279 and 380 LUT4 against 7, 149 and 175 with flags, 373 LUT4 more in all, and reach 295.2, 140.5 and 129.5 MHz. A ``COUNT_BITS`` of 2 for the recovery collector and 4 for the frame collector would still cover their bounds.
 
 Mode hold
 ---------

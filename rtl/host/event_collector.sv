@@ -1,7 +1,8 @@
-// Single-cycle event pulses turned into increments of one on a counter stream.
+// Single-cycle event pulses turned into counted increments on a counter stream.
 module event_collector #(
   parameter int N = 1,
-  parameter logic [9*N-1:0] INDEX = '0     // counter number of input i in bits 9 i + 8 to 9 i
+  parameter logic [9*N-1:0] INDEX = '0,    // counter number of input i in bits 9 i + 8 to 9 i
+  parameter int COUNT_BITS = 5             // events an input can hold while it waits for its turn
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -14,16 +15,17 @@ module event_collector #(
 );
 
   localparam int BITS = N > 1 ? $clog2(N) : 1;
+  localparam logic [COUNT_BITS-1:0] FULL = '1;
 
-  logic [N-1:0]    pending;
-  logic [BITS-1:0] position;
-  logic            free, take;
+  logic [N-1:0][COUNT_BITS-1:0] pending;
+  logic [BITS-1:0]              position;
+  logic                         free, take;
 
   // SCAN
-  // The scan moves one input a cycle while the output is free, so a pending input is offered
-  // within N free cycles.
+  // The scan moves one input a cycle while the output is free, and an offer carries every event
+  // its input has gathered, so events that wait behind the channel are added up, not merged.
   assign free = !count_valid || count_ready;
-  assign take = free && pending[position];
+  assign take = free && pending[position] != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -31,18 +33,21 @@ module event_collector #(
       position <= '0;
       count_valid <= 1'b0;
       count_index <= '0;
+      count_amount <= '0;
     end else begin
-      // a pulse in the cycle its flag is served sets the flag again
-      pending <= (pending & ~(N'(take) << position)) | pulse;
+      // A pulse in the cycle its count is taken starts the next count. A full count holds, and
+      // the collector's note shows that no input reaches it.
+      for (int i = 0; i < N; i++)
+        if (take && position == BITS'(i)) pending[i] <= COUNT_BITS'(pulse[i]);
+        else if (pulse[i] && pending[i] != FULL) pending[i] <= pending[i] + 1'b1;
 
       if (free) begin
-        count_valid <= pending[position];
+        count_valid <= take;
         count_index <= INDEX[9 * position +: 9];
+        count_amount <= 16'(pending[position]);
         position <= position == BITS'(N - 1) ? '0 : position + 1'b1;
       end
     end
   end
-
-  assign count_amount = 16'd1;
 
 endmodule

@@ -118,6 +118,50 @@ task automatic epoch_wrap();
   check_counters(0, 512, "all counters after eight SNAPSHOT writes");
 endtask
 
+// The collectors of the circuit core under their fastest events, while every other channel offers
+// an increment in every cycle, the link's report streams never pause, SNAPSHOT sweeps run nearly
+// all the time and the host reads counters in between. Frame and landing events come on every
+// input together once per 195 cycles (the shortest frame), bad control words once per eight cycles
+// (three columns, less a cycle of crossing jitter) and control word repeats once per 600 cycles.
+// Every event must be counted, and no input may fill its count.
+task automatic collectors();
+  int limit;
+  bit bursting = 1;
+  collectors_on = 1;
+  link_on <= 1;
+  set_traffic(UPPER);
+  fork
+    begin
+      for (int t = 0; t < 40_000; t++) begin
+        @(posedge clk);
+        recovery_pulse <= t % 195 == 0 ? '1 : '0;
+        frame_pulse <= t % 195 == 97 ? '1 : '0;
+        control_pulse <= {t % 600 == 0, t % 8 == 0};
+      end
+      @(posedge clk);
+      {recovery_pulse, frame_pulse, control_pulse} <= '0;
+      link_on <= 0;
+      bursting = 0;
+    end
+    while (bursting) begin
+      snapshot();
+      check_counters(CONTROL_FIRST, 2, "control word counters during the burst");
+    end
+  join
+  set_traffic(IDLE);
+  repeat (5_000) @(posedge clk);
+  check(sent[CONTROL_FIRST] >= 4_000, $sformatf("only %0d bad control words sent", sent[CONTROL_FIRST]));
+  for (int i = 0; i < 256; i++)
+    if (sent[i] != 0 || live[i] != 0)
+      check(64'(live[i]) == 64'(sent[i]), $sformatf("counter %0d took %0d of %0d events", i, live[i], sent[i]));
+  limit = (1 << $bits(recovery_events.pending[0])) - 1;
+  $display("collectors: largest count held %0d (landing), %0d (frame), %0d (control word), limit %0d",
+           most_held[0], most_held[1], most_held[2], limit);
+  foreach (most_held[k]) check(most_held[k] < limit, $sformatf("an input of collector %0d filled its count of %0d", k, limit));
+  snapshot();
+  check_counters(0, 512, "all counters after the burst");
+endtask
+
 task automatic run_test(string name);
   case (name)
     "full_rate": full_rate();
@@ -127,6 +171,7 @@ task automatic run_test(string name);
     "wrap": wrap();
     "core_reset": core_reset();
     "epoch_wrap": epoch_wrap();
+    "collectors": collectors();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

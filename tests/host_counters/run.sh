@@ -17,7 +17,7 @@ results=$build/results-$mode.txt
 
 rtl="rtl/common/downpour_pkg.sv rtl/common/sync_bits.sv rtl/circuit/circuit_ram.sv rtl/host/list_guard.sv
      rtl/host/profile_handshake.sv rtl/host/spi_slave.sv rtl/host/list_shadow.sv rtl/host/register_bank.sv
-     rtl/host/host_unit.sv"
+     rtl/host/host_unit.sv rtl/common/stream_register.sv rtl/host/counter_merge.sv rtl/host/event_collector.sv"
 bench="tests/host/host_tb_pkg.sv tests/host/spi_master.sv tests/host_counters/tb_host_counters.sv"
 
 # Each line: name, then the bench's arguments. The SCK edges sit just after a core_clk edge unless
@@ -30,6 +30,7 @@ snapshot_in_sweep +test=snapshot_in_sweep
 epoch_wrap +test=epoch_wrap
 wrap +test=wrap
 core_reset +test=core_reset
+collectors +test=collectors
 bad_test_name +test=no_such_test|unknown test"
 
 # Planted faults: name, file, sed expression and the test that must catch it, split by '#'.
@@ -39,7 +40,8 @@ snapshot_cycle_increment_lost#rtl/host/register_bank.sv#s/issue_epoch <= counter
 no_sweep#rtl/host/register_bank.sv#s/if (snapshot) sweep_left <= 10'd512;/if (snapshot) sweep_left <= 10'd0;/#epoch_wrap
 short_clear#rtl/host/register_bank.sv#s/if (clear_index == 9'd511) clearing <= 1'b0;/if (clear_index == 9'd510) clearing <= 1'b0;/#core_reset
 fixed_priority#rtl/host/register_bank.sv#s/candidate = int'(last_channel) + k;/candidate = k - 1;/#full_rate
-copy_never_read#rtl/host/register_bank.sv#s/current.epoch == fetch_epoch ? current_copy : current.value/current.value/#snapshot_in_sweep"
+copy_never_read#rtl/host/register_bank.sv#s/current.epoch == fetch_epoch ? current_copy : current.value/current.value/#snapshot_in_sweep
+amount_of_one#rtl/host/event_collector.sv#s/count_amount <= 16'(pending\[position\]);/count_amount <= 16'd1;/#collectors"
 
 top=tb_host_counters
 includes="-Itests/host -Itests/host_counters"

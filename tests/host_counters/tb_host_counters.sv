@@ -16,6 +16,12 @@ module tb_host_counters;
   logic [PROFILES-1:0][12:0] payload_bytes;
   logic [PROFILES-1:0][15:0] list_crc = '0;
 
+  // The bank sees the bench's channels, or for the collectors test the circuit core's collectors
+  // on channels 0 and 1.
+  logic [6:0]       bank_valid;
+  logic [6:0][8:0]  bank_index;
+  logic [6:0][15:0] bank_amount;
+
   always_comb for (int p = 0; p < PROFILES; p++) payload_bytes[p] = 13'(ladder(p));
 
   host_unit dut (
@@ -39,10 +45,105 @@ module tb_host_counters;
     .mdio_busy(1'b0), .mdio_read_data('0), .phy_reset_n(),
     .total_slots('0), .rings_ready(1'b1), .ring_used('0), .queue_drop_event(1'b0),
     .lof_event(1'b0),
-    .count_valid, .count_ready, .count_index, .count_amount
+    .count_valid(bank_valid), .count_ready, .count_index(bank_index), .count_amount(bank_amount)
   );
 
   spi_master #(.NAME("host")) spi (.clk, .sck, .cs_n, .mosi, .miso, .miso_enable);
+
+  // COLLECTORS
+  // The collectors and the merge of the circuit core, with its sizes and its register slices.
+  // Each collector input has a counter number of its own here, below 256, and the link's report
+  // streams offer an increment in every cycle.
+  localparam int RECOVERY_EVENTS = 21;
+  localparam int FRAME_EVENTS = 38;
+  localparam int RECOVERY_FIRST = 0, FRAME_FIRST = 32, CONTROL_FIRST = 80, LINK_RX_COUNTER = 90, LINK_TX_COUNTER = 91;
+
+  function automatic logic [9*FRAME_EVENTS-1:0] numbered(int first, int count);
+    logic [9*FRAME_EVENTS-1:0] list = '0;
+    for (int i = 0; i < count; i++) list[9 * i +: 9] = 9'(first + i);
+    return list;
+  endfunction
+
+  bit collectors_on = 0;
+  logic [RECOVERY_EVENTS-1:0] recovery_pulse = '0;
+  logic [FRAME_EVENTS-1:0]    frame_pulse = '0;
+  logic [1:0]                 control_pulse = '0;
+  logic                       link_on = 0;
+  logic [1:0]                 link_valid, link_ready;
+  logic [1:0][15:0]           link_amount = '0;
+  logic [3:0]                 merge_valid, merge_ready;
+  logic [3:0][8:0]            merge_index;
+  logic [3:0][15:0]           merge_amount;
+  logic [1:0]                 collected_valid, collected_ready, sliced_valid;
+  logic [1:0][8:0]            collected_index, sliced_index;
+  logic [1:0][15:0]           collected_amount, sliced_amount;
+
+  event_collector #(.N(RECOVERY_EVENTS), .INDEX((9 * RECOVERY_EVENTS)'(numbered(RECOVERY_FIRST, RECOVERY_EVENTS))))
+    recovery_events (
+      .clk, .rst, .pulse(recovery_pulse), .count_valid(collected_valid[0]), .count_ready(collected_ready[0]),
+      .count_index(collected_index[0]), .count_amount(collected_amount[0])
+    );
+
+  event_collector #(.N(FRAME_EVENTS), .INDEX(numbered(FRAME_FIRST, FRAME_EVENTS))) frame_events (
+    .clk, .rst, .pulse(frame_pulse), .count_valid(merge_valid[0]), .count_ready(merge_ready[0]),
+    .count_index(merge_index[0]), .count_amount(merge_amount[0])
+  );
+
+  event_collector #(.N(2), .INDEX(18'(numbered(CONTROL_FIRST, 2)))) control_events (
+    .clk, .rst, .pulse(control_pulse), .count_valid(merge_valid[1]), .count_ready(merge_ready[1]),
+    .count_index(merge_index[1]), .count_amount(merge_amount[1])
+  );
+
+  assign link_valid = {2{link_on}};
+  assign merge_valid[3:2] = {link_valid[1], link_valid[0]};
+  assign link_ready = merge_ready[3:2];
+  assign merge_index[3:2] = {9'(LINK_TX_COUNTER), 9'(LINK_RX_COUNTER)};
+  assign merge_amount[3:2] = link_amount;
+
+  counter_merge #(.N(4)) link_counts (
+    .clk, .rst, .in_valid(merge_valid), .in_ready(merge_ready), .in_index(merge_index), .in_amount(merge_amount),
+    .out_valid(collected_valid[1]), .out_ready(collected_ready[1]), .out_index(collected_index[1]),
+    .out_amount(collected_amount[1])
+  );
+
+  for (genvar k = 0; k < 2; k++) begin : collector_slice
+    stream_register #(.WIDTH(25)) slice (
+      .clk, .rst, .in_valid(collected_valid[k]), .in_ready(collected_ready[k]),
+      .in_data({collected_index[k], collected_amount[k]}), .out_valid(sliced_valid[k]), .out_ready(count_ready[k]),
+      .out_data({sliced_index[k], sliced_amount[k]})
+    );
+  end
+
+  assign bank_valid = collectors_on ? {count_valid[6:2], sliced_valid} : count_valid;
+  assign bank_index = collectors_on ? {count_index[6:2], sliced_index} : count_index;
+  assign bank_amount = collectors_on ? {count_amount[6:2], sliced_amount} : count_amount;
+
+  // Events sent into the collectors and the link streams, by counter number, and the largest
+  // count held by one input of each collector.
+  longint sent [256];
+  int     most_held [3] = '{0, 0, 0};
+
+  initial foreach (sent[i]) sent[i] = 0;
+
+  always @(posedge clk)
+    if (collectors_on) begin
+      for (int i = 0; i < RECOVERY_EVENTS; i++)
+        if (int'(recovery_events.pending[i]) > most_held[0]) most_held[0] = int'(recovery_events.pending[i]);
+      for (int i = 0; i < FRAME_EVENTS; i++)
+        if (int'(frame_events.pending[i]) > most_held[1]) most_held[1] = int'(frame_events.pending[i]);
+      for (int i = 0; i < 2; i++)
+        if (int'(control_events.pending[i]) > most_held[2]) most_held[2] = int'(control_events.pending[i]);
+    end
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int i = 0; i < RECOVERY_EVENTS; i++) sent[RECOVERY_FIRST + i] += recovery_pulse[i];
+      for (int i = 0; i < FRAME_EVENTS; i++) sent[FRAME_FIRST + i] += frame_pulse[i];
+      for (int i = 0; i < 2; i++) sent[CONTROL_FIRST + i] += control_pulse[i];
+      if (link_valid[0] && link_ready[0]) sent[LINK_RX_COUNTER] += link_amount[0];
+      if (link_valid[1] && link_ready[1]) sent[LINK_TX_COUNTER] += link_amount[1];
+      link_amount <= {16'($urandom_range(1, 20)), 16'($urandom_range(1, 20))};
+    end
 
   // TRAFFIC
   typedef enum {IDLE, RANDOM, HOT, BYPASS, WRAP, LOWER, UPPER} traffic_t;
@@ -114,11 +215,11 @@ module tb_host_counters;
       count_valid <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (count_valid[c] && count_ready[c]) begin
-          live[count_index[c]] += 32'(count_amount[c]);
+        if (bank_valid[c] && count_ready[c]) begin
+          live[bank_index[c]] += 32'(bank_amount[c]);
           taken[c]++;
           waited[c] = 0;
-        end else if (count_valid[c]) begin
+        end else if (bank_valid[c]) begin
           waited[c]++;
           if (waited[c] > longest_wait[c]) longest_wait[c] = waited[c];
         end
