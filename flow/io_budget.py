@@ -47,6 +47,11 @@ BOARD_AND_PARTS = {
     "spi_master_output": (10.0, "SPI master MOSI valid after the falling SCK edge, latest"),
     "line_chip_setup": (20.0, "line interface chip TDATA setup to TCLK"),
     "line_chip_hold": (20.0, "line interface chip TDATA hold after TCLK"),
+    "mdio_board_skew": (0.5, "board skew between MDC and MDIO"),
+    "mdio_round_trip": (1.0, "board, MDC to the PHY and MDIO back"),
+    "mdio_phy_output_min": (0.0, "PHY MDIO change after MDC rises, earliest"),
+    "mdio_phy_setup": (10.0, "PHY MDIO setup to MDC, the usual clause 22 figure"),
+    "mdio_phy_hold": (10.0, "PHY MDIO hold after MDC, the usual clause 22 figure"),
 }
 
 # Interface figures fixed by the specification and the interface note
@@ -54,6 +59,8 @@ REFERENCE_HZ = 25e6
 SPI_HZ = 10e6
 LINE_WINDOW = 30.0                 # RDATA stable either side of RCLK, required of the line chip
 E1_BIT = 1e9 / 2.048e6
+MDC_HALF_PERIOD = 16               # HALF_PERIOD of mdio_master, in core_clk cycles
+MDIO_PHY_OUTPUT = 300.0            # latest PHY MDIO change after MDC rises
 SDRAM_CAS = 3
 SDRAM_CAPTURE_EDGE = 4             # READ_DELAY of sdram_controller less its pad register
 SYNC_STAGES = 3                    # synchronizer flip-flops before the cycle that acts on a pin
@@ -585,7 +592,7 @@ def ddr_output(budget, interface, clock_port, data_pins, cell, clock_name, iotyp
             elif centred:
                 terms = [(f"{clock_name} before the next data (PLL parameters)", "routed design", bit - offset)]
             else:
-                terms = [(f"{clock_name} offset from the data (PLL parameters)", "routed design", sign * offset)]
+                terms = [(f"{clock_name} offset from the data (PLL parameters)", "routed design", sign * offset or 0.0)]
             terms += [
                 (f"{clock_port} {cell} to IOLDO", "database", sign * corner.chip(*cell_delay)),
                 (f"{clock_port} IOLOGIC to pin buffer", "route", sign * corner.chip(*clock_out)),
@@ -613,6 +620,8 @@ def sampled_pins(budget):
     netlist, database = budget.netlist, budget.database
     buffer_in = database.delay("PIO:IOTYPE=LVCMOS33", "PAD", "PADDI")
     buffer_out = database.delay("PIO:IOTYPE=LVCMOS33", "PADDO", "PAD")
+    buffer_in_25 = database.delay("PIO:IOTYPE=LVCMOS25", "PAD", "PADDI")
+    buffer_out_25 = database.delay("PIO:IOTYPE=LVCMOS25", "PADDO", "PAD")
 
     def first_flop(port, index=None):
         pad = netlist.pad(port, index)
@@ -728,27 +737,82 @@ def sampled_pins(budget):
     lead = E1_BIT / 2 - core
     transmit = {index: (launch("line_tclk", index), launch("line_tdata", index)) for index in ports}
 
-    def line_out(index, is_setup):
-        (clock_route, clock_q), (data_route, data_q) = transmit[index]
+    def fabric_pair(lead_term, clock_name, clock, data_name, data, board_key, far_end, keys):
+        """Data from one fabric flip-flop against a clock from another, at the far chip."""
+        (clock_route, clock_q), (data_route, data_q) = clock, data
 
-        def evaluate(corner):
-            sign = 1 if is_setup else -1
-            return [
-                ("half an E1 bit less one core_clk cycle", "specification", lead),
-                ("TCLK flip-flop CLK to Q", "route", sign * corner.chip(*clock_q)),
-                ("TCLK flip-flop to pin buffer", "route", sign * corner.chip(*clock_route)),
-                ("TDATA flip-flop CLK to Q", "route", -sign * corner.chip(*data_q)),
-                ("TDATA flip-flop to pin buffer", "route", -sign * corner.chip(*data_route)),
-                ("skew of core_clk between the two flip-flops", "assumed", -corner.assumed("primary_skew")),
-                ("line chip setup" if is_setup else "line chip hold", "assumed",
-                 -part("line_chip_setup" if is_setup else "line_chip_hold")),
-            ]
-        return evaluate
+        def check(is_setup):
+            def evaluate(corner):
+                sign = 1 if is_setup else -1
+                terms = [
+                    lead_term,
+                    (f"{clock_name} flip-flop CLK to Q", "route", sign * corner.chip(*clock_q)),
+                    (f"{clock_name} flip-flop to pin buffer", "route", sign * corner.chip(*clock_route)),
+                    (f"{data_name} flip-flop CLK to Q", "route", -sign * corner.chip(*data_q)),
+                    (f"{data_name} flip-flop to pin buffer", "route", -sign * corner.chip(*data_route)),
+                    ("skew of core_clk between the two flip-flops", "assumed", -corner.assumed("primary_skew")),
+                ]
+                if board_key:
+                    terms.append(("board skew", "assumed", -part(board_key)))
+                terms.append((f"{far_end} {'setup' if is_setup else 'hold'}", "assumed",
+                              -part(keys[0 if is_setup else 1])))
+                return terms
+            return evaluate
+        return check(True), check(False)
 
-    for is_setup, name in ((True, "setup"), (False, "hold")):
-        index = min(ports, key=lambda i: min(sum(t[2] for t in line_out(i, is_setup)(c)) for c in budget.corners))
+    line_out = {index: fabric_pair(("half an E1 bit less one core_clk cycle", "specification", lead),
+                                   "TCLK", transmit[index][0], "TDATA", transmit[index][1], None, "line chip",
+                                   ("line_chip_setup", "line_chip_hold")) for index in ports}
+
+    for position, name in ((0, "setup"), (1, "hold")):
+        index = min(ports, key=lambda i: min(sum(t[2] for t in line_out[i][position](c)) for c in budget.corners))
         budget.record("Line ports", f"TDATA at the line chip, {name}", f"line_tdata[{index}]",
-                      line_out(index, is_setup))
+                      line_out[index][position])
+
+    # MDIO
+    # MDIO leaves one core_clk cycle after MDC falls, so it leads the rising edge by half an MDC period.
+    # Read data is taken from the synchronizer in the cycle that raises MDC, so the pin was sampled
+    # SYNC_STAGES cycles before that edge.
+    mdc_route, mdc_q = launch("eth_mdc")
+    mdio_route, mdio_q = launch("eth_mdio")
+    mdio_in, mdio_setup, mdio_hold = first_flop("eth_mdio")
+    lead = MDC_HALF_PERIOD * core
+
+    mdio_setup_check, mdio_hold_check = fabric_pair(
+        ("half an MDC period", "routed design", lead), "MDC", (mdc_route, mdc_q), "MDIO", (mdio_route, mdio_q),
+        "mdio_board_skew", "PHY", ("mdio_phy_setup", "mdio_phy_hold"))
+
+    def mdio_read(corner):
+        return [
+            ("MDC period less the synchronizer stages", "routed design", (2 * MDC_HALF_PERIOD - SYNC_STAGES) * core),
+            ("MDC flip-flop CLK to Q", "route", -corner.chip(*mdc_q)),
+            ("MDC flip-flop to pin buffer", "route", -corner.chip(*mdc_route)),
+            ("MDC LVCMOS25 output buffer", "database", -corner.chip(*buffer_out_25)),
+            ("board round trip", "assumed", -part("mdio_round_trip")),
+            ("PHY MDIO output after MDC rises", "specification", -MDIO_PHY_OUTPUT),
+            ("MDIO LVCMOS25 input buffer", "database", -corner.chip(*buffer_in_25)),
+            ("MDIO pin to first synchronizer", "route", -corner.chip(*mdio_in)),
+            ("synchronizer setup", "route", -mdio_setup),
+            ("skew of core_clk between the two flip-flops", "assumed", -corner.assumed("primary_skew")),
+        ]
+
+    budget.record("MDIO", "MDIO at the PHY, setup", "eth_mdio", mdio_setup_check)
+    budget.record("MDIO", "MDIO at the PHY, hold", "eth_mdio", mdio_hold_check)
+    def mdio_read_hold(corner):
+        return [
+            ("synchronizer stages before MDC rises", "routed design", SYNC_STAGES * core),
+            ("MDC flip-flop CLK to Q", "route", corner.chip(*mdc_q)),
+            ("MDC flip-flop to pin buffer", "route", corner.chip(*mdc_route)),
+            ("MDC LVCMOS25 output buffer", "database", corner.chip(*buffer_out_25)),
+            ("PHY MDIO output after MDC rises, earliest", "assumed", part("mdio_phy_output_min")),
+            ("MDIO LVCMOS25 input buffer", "database", corner.chip(*buffer_in_25)),
+            ("MDIO pin to first synchronizer", "route", corner.chip(*mdio_in)),
+            ("synchronizer hold", "route", -mdio_hold),
+            ("skew of core_clk between the two flip-flops", "assumed", -corner.assumed("primary_skew")),
+        ]
+
+    budget.record("MDIO", "read data at the synchronizer, setup", "eth_mdio", mdio_read)
+    budget.record("MDIO", "read data at the synchronizer, hold", "eth_mdio", mdio_read_hold)
 
 
 # REPORT
@@ -802,7 +866,7 @@ def main():
               f"database grade {grade}")
         if grade != routed_grade:
             print(f"Route delays are those of the grade {routed_grade} run.")
-        print("\nASSUMED FIGURES (ns; on-chip ones at grade 8 and the slow corner)")
+        print("\nASSUMED FIGURES (ns, on-chip ones at grade 8 and the slow corner)")
         for key, (value, reason) in {**ON_CHIP, **BOARD_AND_PARTS}.items():
             print(f"  {value:8.3f}  {key}: {reason}")
         print()
@@ -834,6 +898,9 @@ def main():
         sampled_pins(budget)
     except BudgetError as error:
         print(f"io_budget: {error}", file=sys.stderr)
+        return 1
+    except (KeyError, ValueError, TypeError) as error:
+        print(f"io_budget: unexpected routed design ({type(error).__name__}: {error})", file=sys.stderr)
         return 1
 
     if arguments.tables:
