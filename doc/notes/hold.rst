@@ -94,34 +94,34 @@ The late capture fails in every corner. With the capture clock at its earliest, 
 
 The same script also gives the check bad inputs made from the pad layer case, each of which must fail it with its own message: an SDF cut at two thirds of its length, a missing report, an SDF without the arc into one SDRAM output register, and a report with a clock that the design lacks. It takes about 30 s and exits with 1 on any outcome other than the expected one.
 
-Result on the grade 8 run of 8ffaf80
--------------------------------------
+Result on the grade 8 runs of 8ffaf80
+--------------------------------------
 
-Seed 4 of commit 8ffaf80, routed with every clock met and written with SDF, passes every class:
+Seeds 4 and 3 of commit 8ffaf80, written with SDF, pass every class. Seed 4 meets every clock, and seed 3 misses ``core_clk`` (69.7 MHz), which does not bear on hold. The pairs are counted on seed 4:
 
-===============  ===========  ===========  =========================================================================  ====================
-Class            Worst slack  Pairs timed  Worst path                                                                 Sinks
-===============  ===========  ===========  =========================================================================  ====================
-``same-clock``   0.193 ns     98,441       ``core_clk``, ``core.recovery.engine.clamped[3]`` bit to bit, X68 to X67   different quadrants
-``gearbox``      0.896 ns     33           ``mdm_rx_lane[2]`` IDDRX2F to the lane receiver's history register         different quadrants
-``io-sdr``       0.626 ns     152          ``ethernet.cs_n`` to the ``sdram_cs_n`` output register                    same quadrant
-``io-ddr``       0.617 ns     40           ``eth1_rxd[0]`` IDDRX1F to the MAC's receive byte register                 same quadrant
-===============  ===========  ===========  =========================================================================  ====================
+===============  ========  ========  ===========  =========================================================================  ====================
+Class            Seed 4    Seed 3    Pairs        Worst path of seed 4                                                       Sinks
+===============  ========  ========  ===========  =========================================================================  ====================
+``same-clock``   0.193 ns  0.074 ns  98,441       ``core_clk``, ``core.recovery.engine.clamped[3]`` bit to bit, X68 to X67   different quadrants
+``gearbox``      0.896 ns  0.468 ns  33           ``mdm_rx_lane[2]`` IDDRX2F to the lane receiver's history register         different quadrants
+``io-sdr``       0.626 ns  0.626 ns  152          ``ethernet.cs_n`` to the ``sdram_cs_n`` output register                    same quadrant
+``io-ddr``       0.617 ns  0.542 ns  40           ``eth1_rxd[0]`` IDDRX1F to the MAC's receive byte register                 same quadrant
+===============  ========  ========  ===========  =========================================================================  ====================
 
-The worst same-clock pair joins two bits of one register in neighbouring columns on either side of the boundary between the lower quadrants, so it carries the full 300 ps of assumed skew. The eight lane cells of the modem link take their word clocks from the dividers of their own edge clocks, and the forwarded clock cell passes as the allowed exception. ``sdram_clk_shifted`` reaches only the ODDRX1F of the SDRAM clock pin, whose data inputs are constant, so no register path starts or ends on it.
+On both seeds the worst same-clock pair is a direct connection between two flip-flops in columns 68 and 67, on either side of the boundary between the left and right quadrants, so it carries the full 300 ps of assumed skew (``core.recovery.engine.pass`` on seed 3). The eight lane cells of the modem link take their word clocks from the dividers of their own edge clocks, and the forwarded clock cell passes as the allowed exception. ``sdram_clk_shifted`` reaches only the ODDRX1F of the SDRAM clock pin, whose data inputs are constant, so no register path starts or ends on it.
 
 The assumed skew is the largest term. The worst same-clock slack before the assumed skew is taken off is the skew that each level can bear:
 
-=====================  ==============================
-Launch and capture     Slack before assumed skew
-=====================  ==============================
-same tile              0.335 ns
-same row branch        0.348 ns
-same quadrant          0.361 ns
-different quadrants    0.493 ns
-=====================  ==============================
+=====================  ========  ========
+Launch and capture     Seed 4    Seed 3
+=====================  ========  ========
+same tile              0.335 ns  0.335 ns
+same row branch        0.348 ns  0.352 ns
+same quadrant          0.361 ns  0.361 ns
+different quadrants    0.493 ns  0.374 ns
+=====================  ========  ========
 
-Doubling every assumed figure (``--skew 100,300,600``) makes the check fail by 0.107 ns on the same pair.
+A primary network whose halves differ by more than 0.37 ns would therefore fail hold on seed 3. Doubling every assumed figure (``--skew 100,300,600``) makes the check fail by 0.107 ns on seed 4.
 
 Limits
 ------
@@ -130,4 +130,4 @@ Limits
 - The x2 gearbox transfer is checked by topology only. The SDF places the word clock 0.10 to 0.18 ns after the edge clock at every x2 cell, but without the primary network's delay that figure says little.
 - Inputs of I/O cells from their pins are left to the interface budgets, which nextpnr does not time either.
 - At each pin only the earliest launch of each clock net and branch is kept, and launches later than the earliest one by more than the largest assumed skew are dropped. Neither changes a slack on the primary network. On a clock net in fabric routing the shared arcs are credited for the earliest launch only, which can differ from another launch of that net by the spread of its last arc.
-- nextpnr writes no SDF for the older routed runs, so only seed 4 of 8ffaf80 has been checked.
+- nextpnr wrote no SDF for the older routed runs, so only seeds 4 and 3 of 8ffaf80 have been checked, and the committed seed 1 has no hold result.

@@ -1,6 +1,6 @@
-# Hold timing of the grade 8 run of 8ffaf80, seed 4
+# Hold timing of the grade 8 runs of 8ffaf80, seeds 4 and 3
 
-We ran `flow/hold_check.py` on seed 4 of commit 8ffaf80, placed and routed on grade 8 with the options of `flow/pnr.sh` and written with `--write` and `--sdf` as well. That seed meets every clock (`core_clk` 75.96 MHz). The check took 31 s and 0.86 GB on one core. Before it, hold was not checked at all, because nextpnr prints nothing about hold on this design and we had shown nothing about what its silence means.
+We ran `flow/hold_check.py` on seed 4 of commit 8ffaf80, placed and routed on grade 8 with the options of `flow/pnr.sh` and written with `--write` and `--sdf` as well. That seed meets every clock (`core_clk` 75.96 MHz). We then placed and routed seed 3 of the same commit ourselves, from a copy taken with `git archive 8ffaf80`, with the synthesis command of `flow/pnr.sh` and its nextpnr options plus `--threads 1 --seed 3 --write --sdf`, in 27 minutes on one core. Seed 3 misses `core_clk` at 69.70 MHz as in the place-and-route record of 8ffaf80, which does not bear on hold. The check took 27 to 31 s and 0.86 GB per seed on one core. Before it, hold was not checked at all, because nextpnr prints nothing about hold on this design and we had shown nothing about what its silence means.
 
 ## Cause
 
@@ -31,22 +31,32 @@ seed 4
   14 I/O register inputs from pins belong to the interface budgets
 ```
 
-| Clock | Worst same-clock slack | Sinks of the worst pair |
-|---|---|---|
-| `core_clk` | 0.193 ns | different quadrants |
-| `mem_clk` | 0.220 ns | same quadrant, LUT RAM write address |
-| `eth0_rxc` | 0.226 ns | same quadrant |
-| `eth1_rxc` | 0.324 ns | same row branch |
-| `eth_tx_clk` | 0.324 ns | same row branch |
-| `mdm_rx_word_clk` | 0.211 ns | same quadrant, LUT RAM write address |
-| `mdm_tx_word_clk` | 0.251 ns | same quadrant, LUT RAM write data |
+```
+seed 3
+  same-clock       0.074 ns    97560 checks  ok    $glbnet$core_clk: core.recovery.engine.pass_TRELLIS_FF_Q_426 -> core.recovery.engine.pass_TRELLIS_FF_Q_710.M (skew device)
+  gearbox          0.468 ns       35 checks  ok    $glbnet$mdm_rx_word_clk: mdm_rx_lane[3]$tr_io$IOL -> core.link_rx.lanes[3].receiver.history_TRELLIS_FF_Q_5.M (skew row)
+  io-sdr           0.626 ns      155 checks  ok    $glbnet$mem_clk: ethernet.cs_n_TRELLIS_FF_Q -> sdram_cs_n$tr_io$IOL.TXDATA0 (skew quadrant)
+  io-ddr           0.542 ns       40 checks  ok    $glbnet$eth1_rxc$TRELLIS_IO_IN: eth1_rxd[0]$tr_io$IOL -> ethernet.receive[1].mac.rx_byte_TRELLIS_FF_Q_4.M (skew quadrant)
+```
 
-| Hold of seed 4 | Before | After |
+| Clock | Worst same-clock slack, seed 4 | Seed 3 |
 |---|---|---|
-| Result | not checked | every class passes |
-| nextpnr log | no hold line | no hold line, shown to prove nothing |
-| Worst slack | none | 0.193 ns with the assumed skew, 0.335 ns without |
-| Pairs timed | none | 98,666 in four classes, 62,914 endpoints |
+| `core_clk` | 0.193 ns, different quadrants | 0.074 ns, different quadrants |
+| `mem_clk` | 0.220 ns, LUT RAM write address | 0.224 ns |
+| `eth0_rxc` | 0.226 ns | 0.241 ns, block RAM address |
+| `eth1_rxc` | 0.324 ns | 0.326 ns |
+| `eth_tx_clk` | 0.324 ns | 0.235 ns, LUT RAM write address |
+| `mdm_rx_word_clk` | 0.211 ns, LUT RAM write address | 0.211 ns, LUT RAM write address |
+| `mdm_tx_word_clk` | 0.251 ns, LUT RAM write data | 0.218 ns, LUT RAM write address |
+
+On both seeds the worst `core_clk` pair is a direct connection from column 68 to column 67, across the boundary between the left and right quadrants, so the assumed 300 ps decides it. Without the assumed skew the worst pairs across quadrants have 0.493 ns (seed 4) and 0.374 ns (seed 3).
+
+| Hold of 8ffaf80 | Before | After |
+|---|---|---|
+| Result | not checked | every class passes on seeds 4 and 3 |
+| nextpnr log | no hold line | no hold line on either seed, shown to prove nothing |
+| Worst slack | none | 0.193 ns (seed 4) and 0.074 ns (seed 3) with the assumed skew, 0.335 ns without |
+| Pairs timed, seed 4 | none | 98,666 in four classes, 62,914 endpoints |
 
 All eight lane cells of the modem link take their word clock from the divider of their own edge clock, and the forwarded clock cell takes its edge clock 1.25 VCO cycles after the bit clock, with constant data.
 
@@ -54,11 +64,11 @@ All eight lane cells of the modem link take their word clock from the divider of
 
 - The planted late capture fails the check with exit 1, as it must, and the planted set passes with 0 misses. With the late capture's expectation set to a pass, `flow/hold_planted.sh` printed `MISS  late_capture: exit 1, negative derived-clock, expected exit 0` and exited 1.
 - A copy of seed 4's SDF cut at 40 MB stopped the check at `top-4.sdf:237824: unparsed line: (IOPATH FCI F` with exit 1, a planted SDF cut on a line boundary stopped it at `the delay file ends before its last parenthesis closes`, a missing report or seed stopped it at `missing file`, and a planted SDF without the arc into one SDRAM output register stopped it at `no routed delay in the SDF from net mem_count[16] to sdram.data[16].pad$IOL.TXDATA0`.
-- With every assumed skew doubled (`--skew 100,300,600`) the check fails by 0.107 ns on the worst `core_clk` pair.
+- With every assumed skew doubled (`--skew 100,300,600`) the check fails by 0.107 ns on seed 4 and by 0.226 ns on seed 3, on their worst `core_clk` pairs.
 - The first run on the whole design stopped at `clock pin core.recovery.circuit[14].buffer.storage.0.1.CLKB: tile X82/Y70 or its branch C78 R is not in the routing`, because block RAMs take their clock from the tiles beside them. The check now follows the routing there, as it does for I/O cells.
 
 ## Not checked
 
 - The skew of the primary clock network is assumed, and it is the largest term of the worst slack.
-- The seeds of the older grade 8 runs have no SDF or routed netlist, so only seed 4 of 8ffaf80 was checked, and the committed seed 1 has no hold result.
+- The seeds of the older grade 8 runs have no SDF or routed netlist, so only seeds 4 and 3 of 8ffaf80 were checked, and the committed seed 1 has no hold result.
 - The word clock to edge clock transfer inside the x2 cells is checked by topology only, and the inputs of I/O cells from their pins are left to the interface budgets.
