@@ -13,7 +13,7 @@ early_capture  Info: 1 Hold/min time violations (showing 10 worst paths):
                Info:       hold -0.23 -0.28 Source capture_TRELLIS_FF_Q.M
 ```
 
-nextpnr adds the delay between related clocks to the hold slack instead of subtracting it, counts only the cell delays of the chain, and gives the primary clock network zero delay. So the silence of seed 4's log shows nothing.
+nextpnr adds the delay between related clocks to the hold slack instead of subtracting it, counts only the cell delays of the chain, and gives the primary clock network zero delay. So the silence of either seed's log shows nothing.
 
 ## Fix
 
