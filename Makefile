@@ -32,6 +32,7 @@ top:
 
 synth:
 	flow/synth_top.sh $$(cat flow/design_files.txt)
+	flow/hold_planted.sh
 
 mutants:
 	python3 flow/mutants.py run

@@ -65,6 +65,21 @@ if [ "$(cat "$out/status-$first")" = 0 ]; then
     ecppack "$out/top-$first.config" "$out/top-$first.bit" || verdict=1
 fi
 
+# HOLD
+# nextpnr's own hold report does not fire on ECP5 (hold note), so hold is computed from the routed
+# delays of every seed that finished routing.
+routed=""
+for seed in $seeds; do
+    [ -f "$out/routed-$seed.json" ] && routed="$routed $seed"
+done
+if [ -n "$routed" ]; then
+    python3 flow/hold_check.py "$out" $routed > "$out/hold.txt" || verdict=1
+    cat "$out/hold.txt"
+else
+    echo "hold: no seed finished routing"
+    verdict=1
+fi
+
 # CLOCK CROSSINGS
 # Every crossing of the committed seed against its bound, from the routed netlist and its SDF.
 python3 flow/crossings.py "$out" "$first" > "$out/crossings-$first.txt" || verdict=1
