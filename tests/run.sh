@@ -197,7 +197,7 @@ case $suite in
   top|top-long|top-core)
     # Every case of a suite runs side by side, each in its own build.
     cases="short far_reset"
-    [ "$suite" = top ] && cases="short far_reset list_mismatch"
+    [ "$suite" = top ] && cases="short far_reset list_mismatch delay"
     # TOP_LIMIT raises the time limit of a run in seconds, for coverage builds on a loaded machine.
     limit=${TOP_LIMIT:-1800}
     if [ "$suite" = top-long ]; then

@@ -27,7 +27,7 @@ module tb_top;
 
   downpour_top image_a (
     .ref_clk(a_ref_clk), .ref_clk_a(a_ref_clk), .board_reset_n,
-    .line_rclk(a_rclk), .line_rdata(a_rdata), .line_tclk(a_tclk), .line_tdata(a_tdata),
+    .line_rclk(a_rclk), .line_rdata(a_line_rdata), .line_tclk(a_tclk), .line_tdata(a_tdata),
     .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
     .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(a_sdram_dq),
     .eth0_txc(), .eth0_tx_ctl(), .eth0_txd(), .eth0_rxc(1'b0), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth0_reset_n(),
@@ -39,7 +39,7 @@ module tb_top;
 
   downpour_top image_b (
     .ref_clk(b_ref_clk), .ref_clk_a(b_ref_clk), .board_reset_n,
-    .line_rclk(b_rclk), .line_rdata(b_rdata), .line_tclk(b_tclk), .line_tdata(b_tdata),
+    .line_rclk(b_rclk), .line_rdata(b_line_rdata), .line_tclk(b_tclk), .line_tdata(b_tdata),
     .sdram_clk(), .sdram_cke(), .sdram_cs_n(), .sdram_ras_n(), .sdram_cas_n(), .sdram_we_n(),
     .sdram_a(), .sdram_ba(), .sdram_dqm(), .sdram_dq(b_sdram_dq),
     .eth0_txc(), .eth0_tx_ctl(), .eth0_txd(), .eth0_rxc(1'b0), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth0_reset_n(),
@@ -90,8 +90,13 @@ module tb_top;
   // "image A reset mdm_rx" holds one clock domain of one image in reset for 10 us through the
   // host register. A core_clk reset clears the host registers, so the line modes are set again.
   task automatic image_command(string name, string action, string domain);
-    int bit_index = reset_bit(action, domain);
+    int bit_index;
     int e = name == "B";
+    if (action == "markers") begin
+      marker_command(e, domain);
+      return;
+    end
+    bit_index = reset_bit(action, domain);
     if (bit_index < 0) return;
     if (e == 0) a_host.write_word(DOMAIN_RESET, 32'(1) << bit_index);
     else b_host.write_word(DOMAIN_RESET, 32'(1) << bit_index);
@@ -178,6 +183,216 @@ module tb_top;
     endcase
   endtask
 
+  // DELAY MARKERS
+  // "image A markers start" puts a 64-bit marker into every line input of image A every 0.25 ms
+  // in place of the source's bits: a 48-bit word that overlaps itself at no shift, then the
+  // marker's number. The delay runs from the RCLK rising edge that takes the marker's last bit
+  // at the line input to the TCLK rising edge that presents it at the far output. The sinks see
+  // the markers as bit errors, so a case with markers leaves them unarmed. "image A markers stop"
+  // ends them, and "image A markers drain" waits until each is found or older than the limit.
+  localparam logic [47:0] MARKER_WORD = 48'hE4B1_D287_3C5A;
+  localparam real MARKER_PERIOD_NS = 250_000.0;
+  localparam real STEP_BEFORE_NS = 500_000.0, STEP_AFTER_NS = 1.0e6;
+  real delay_limit_ms = 10.0;             // the specification's limit
+  real delay_budget_ms = 4.14;            // its worst case under the assumed modem latency
+  bit marking [2];
+  int delay_failures = 0;
+  logic [15:0] a_line_rdata, b_line_rdata, a_marker_on, b_marker_on, a_marker_bit, b_marker_bit;
+
+  assign a_line_rdata = a_rdata & ~a_marker_on | a_marker_bit & a_marker_on;
+  assign b_line_rdata = b_rdata & ~b_marker_on | b_marker_bit & b_marker_on;
+
+  initial begin
+    void'($value$plusargs("delay_limit_ms=%f", delay_limit_ms));
+    void'($value$plusargs("delay_budget_ms=%f", delay_budget_ms));
+  end
+
+  realtime marker_sent [2][16][int];      // markers on their way, by number
+  int markers_sent [2][16], markers_found [2][16];
+  bit marker_due [2][16];
+
+  function automatic void delay_fail(string what);
+    if (delay_failures++ < 20) $display("FAIL %s", what);
+  endfunction
+
+  // Profile switches of each direction, as the modems take them
+  realtime switch_time [2][$];
+  int switch_from [2][$], switch_to [2][$];
+
+  initial begin
+    int seen [2] = '{0, 0};
+    forever begin
+      #(5_000.0);
+      for (int d = 0; d < 2; d++)
+        if (modem.radio_profile[d] != seen[d]) begin
+          switch_time[d].push_back($realtime);
+          switch_from[d].push_back(seen[d]);
+          switch_to[d].push_back(modem.radio_profile[d]);
+          seen[d] = modem.radio_profile[d];
+        end
+    end
+  end
+
+  // A marker belongs to a step when its last bit entered from 0.5 ms before the modem took the
+  // switch to 1 ms after, and otherwise to the profile of its direction then.
+  function automatic string delay_phase(int d, realtime sent);
+    int profile = 0;
+    foreach (switch_time[d][i]) begin
+      if (sent >= switch_time[d][i] - STEP_BEFORE_NS && sent < switch_time[d][i] + STEP_AFTER_NS)
+        return $sformatf("step %0d to %0d", switch_from[d][i], switch_to[d][i]);
+      if (sent >= switch_time[d][i]) profile = switch_to[d][i];
+    end
+    return $sformatf("profile %0d", profile);
+  endfunction
+
+  real phase_low [2][16][string], phase_high [2][16][string];
+  int phase_count [2][16][string];
+  string phase_order [$];
+
+  function automatic void marker_found(int d, int c, int number);
+    real delay_ms;
+    string phase;
+    string where = $sformatf("%s circuit %0d", d ? "B-to-A" : "A-to-B", c);
+    if (!marker_sent[d][c].exists(number)) begin
+      delay_fail($sformatf("%s: marker %0d found at %0.3f ms, not on its way", where, number, $realtime / 1.0e6));
+      return;
+    end
+    delay_ms = ($realtime - marker_sent[d][c][number]) / 1.0e6;
+    phase = delay_phase(d, marker_sent[d][c][number]);
+    marker_sent[d][c].delete(number);
+    markers_found[d][c]++;
+    if (!phase_count[d][c].exists(phase)) begin
+      phase_count[d][c][phase] = 0;
+      phase_low[d][c][phase] = delay_ms;
+      phase_high[d][c][phase] = delay_ms;
+      if (phase_order.find(name) with (name == phase).size() == 0) phase_order.push_back(phase);
+    end
+    phase_count[d][c][phase]++;
+    if (delay_ms < phase_low[d][c][phase]) phase_low[d][c][phase] = delay_ms;
+    if (delay_ms > phase_high[d][c][phase]) phase_high[d][c][phase] = delay_ms;
+    if (delay_ms >= delay_limit_ms)
+      delay_fail($sformatf("%s: marker %0d took %0.3f ms, at or above the limit of %0.3f ms", where, number, delay_ms,
+                           delay_limit_ms));
+    else if (delay_ms > delay_budget_ms)
+      delay_fail($sformatf("%s: marker %0d took %0.3f ms, above the worst case of %0.3f ms", where, number, delay_ms,
+                           delay_budget_ms));
+  endfunction
+
+  // Markers older than the limit are lost.
+  function automatic int expire_markers(int d);
+    int waiting = 0;
+    for (int c = 0; c < 16; c++) begin
+      int lost [$];
+      foreach (marker_sent[d][c][number])
+        if ($realtime - marker_sent[d][c][number] >= delay_limit_ms * 1.0e6) lost.push_back(number);
+        else waiting++;
+      foreach (lost[i]) begin
+        delay_fail($sformatf("%s circuit %0d: marker %0d sent at %0.3f ms not found within %0.3f ms",
+                             d ? "B-to-A" : "A-to-B", c, lost[i], marker_sent[d][c][lost[i]] / 1.0e6, delay_limit_ms));
+        marker_sent[d][c].delete(lost[i]);
+      end
+    end
+    return waiting;
+  endfunction
+
+  initial forever begin
+    #(100_000.0);
+    void'(expire_markers(0));
+    void'(expire_markers(1));
+  end
+
+  task automatic marker_command(int d, string what);
+    case (what)
+      "start": marking[d] = 1;
+      "stop": marking[d] = 0;
+      "drain": while (expire_markers(d) != 0) #(10_000.0);
+      default: begin
+        $display("script: unknown markers command %s", what);
+        script_errors++;
+      end
+    endcase
+  endtask
+
+  for (genvar d = 0; d < 2; d++) begin : marker_schedule
+    initial forever begin
+      wait (marking[d]);
+      for (int c = 0; c < 16; c++) marker_due[d][c] = 1;
+      #(MARKER_PERIOD_NS);
+    end
+  end
+
+  // Line inputs: a bit goes out at the falling edge and is taken at the next rising edge.
+  `define MARKER_INPUT(image, d) \
+    logic [63:0] image``_word; \
+    int image``_index = 64; \
+    logic image``_on = 0, image``_bit = 0, image``_taken = 0; \
+    assign image``_marker_on[c] = image``_on; \
+    assign image``_marker_bit[c] = image``_bit; \
+    always @(negedge image``_rclk[c]) begin \
+      if (image``_index == 64 && marker_due[d][c]) begin \
+        marker_due[d][c] = 0; \
+        image``_word = {MARKER_WORD, 16'(markers_sent[d][c])}; \
+        image``_index = 0; \
+      end \
+      image``_on = image``_index < 64; \
+      if (image``_index < 64) begin \
+        image``_bit = image``_word[63 - image``_index]; \
+        image``_index++; \
+        image``_taken = image``_index == 64; \
+      end \
+    end \
+    always @(posedge image``_rclk[c]) \
+      if (image``_taken) begin \
+        image``_taken = 0; \
+        marker_sent[d][c][markers_sent[d][c]] = $realtime; \
+        markers_sent[d][c]++; \
+      end
+
+  for (genvar c = 0; c < 16; c++) begin : marker
+    logic [63:0] a_window = '0, b_window = '0;
+
+    `MARKER_INPUT(a, 0)
+    `MARKER_INPUT(b, 1)
+
+    // Far outputs
+    always @(posedge b_tclk[c]) begin
+      a_window = {a_window[62:0], b_tdata[c]};
+      if (a_window[63:16] == MARKER_WORD) marker_found(0, c, int'(a_window[15:0]));
+    end
+
+    always @(posedge a_tclk[c]) begin
+      b_window = {b_window[62:0], a_tdata[c]};
+      if (b_window[63:16] == MARKER_WORD) marker_found(1, c, int'(b_window[15:0]));
+    end
+  end
+
+  function automatic void delay_summary();
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 16; c++) begin
+        string line = "";
+        if (markers_sent[d][c] == 0) continue;
+        foreach (phase_order[i])
+          if (phase_count[d][c].exists(phase_order[i]))
+            line = {line, $sformatf("; %s %0.3f..%0.3f ms (%0d)", phase_order[i], phase_low[d][c][phase_order[i]],
+                                    phase_high[d][c][phase_order[i]], phase_count[d][c][phase_order[i]])};
+        $display("delay %s circuit %2d %s: %0d markers, %0d found%s", d ? "B-to-A" : "A-to-B", c,
+                 LINE_MODE[c] ? "DS1" : "E1 ", markers_sent[d][c], markers_found[d][c], line);
+      end
+  endfunction
+
+  // A marker still on its way at the end has not been judged, which fails as well.
+  function automatic int delay_verdict();
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 16; c++) begin
+        if (marker_sent[d][c].size() != 0)
+          delay_fail($sformatf("%s circuit %0d: %0d markers still on their way at the end", d ? "B-to-A" : "A-to-B", c,
+                               marker_sent[d][c].size()));
+        if (markers_sent[d][c] != 0 && markers_found[d][c] == 0)
+          delay_fail($sformatf("%s circuit %0d: no marker found", d ? "B-to-A" : "A-to-B", c));
+      end
+    return delay_failures;
+  endfunction
+
   // RECOVERY WATCH
   // The watch and the planted frame reach into each image's recovery channel by name.
   `define RECOVERY_WATCH(image, end_name) \
@@ -215,10 +430,11 @@ module tb_top;
   endtask
 
   function automatic int image_verdicts();
-    return image_a_watch.verdict() + image_b_watch.verdict();
+    return image_a_watch.verdict() + image_b_watch.verdict() + delay_verdict();
   endfunction
 
   function automatic void image_summaries();
+    delay_summary();
   endfunction
 
   longint a_core_edges = 0, b_core_edges = 0;
