@@ -32,6 +32,8 @@ all: tools
 	  $(QUEUE_CASES)/read_passes_commit.case COMMIT_CHECK=false || status=1; \
 	$(RUN) queue-half-reset $(HERE)/queue.m "slot owned by someone else" \
 	  $(QUEUE_CASES)/memory_reset_replay.case FULL_RESET=false || status=1; \
+	$(RUN) queue-early-completion $(HERE)/queue.m "SDRAM write into a slot not being written" \
+	  $(QUEUE_CASES)/early_completion.case EARLY_DONE=true || status=1; \
 	exit $$status
 
 tools:

@@ -10,6 +10,8 @@ const
   COMMIT_CHECK: true;      -- stage 2 cancels a read that would pass the commit pointer
   FULL_RESET: true;        -- a memory reset clears both sides of every crossing FIFO
   MEM_RESET: true;         -- memory domain resets while traffic runs
+  READ_AHEAD: true;        -- a read may go ahead of the writes queued before it
+  EARLY_DONE: false;       -- a write completes when the controller takes it
 
 type
   Queue: 0..QUEUES-1;
@@ -38,6 +40,7 @@ type
     queue: Queue;
     slot: Slot;            -- not kept in the prefetch FIFO
     frame: FrameId;        -- write commands, read data and prefetch
+    completed: boolean;    -- write command whose completion has left early
   end;
   Fifo: record
     items: array [0..DEPTH-1] of Item;
@@ -138,11 +141,45 @@ begin
   push(cmds, item);
 end;
 
-procedure drop_head(var f: Fifo);
+procedure drop(var f: Fifo; position: 0..DEPTH-1);
 begin
-  for i: 0..DEPTH-2 do f.items[i] := f.items[i+1]; end;
+  for i: 0..DEPTH-2 do
+    if i >= position then f.items[i] := f.items[i+1]; end;
+  end;
   undefine f.items[DEPTH-1];
   f.count := f.count - 1;
+end;
+
+procedure drop_head(var f: Fifo);
+begin
+  drop(f, 0);
+end;
+
+-- A write ahead of a read in the command FIFO stands for a write set aside
+-- in the controller's write queue.
+function queued_before(position: 0..DEPTH-1): boolean;
+begin
+  for i: 0..DEPTH-1 do
+    if i < position & cmds.items[i].kind = WRITE
+       & cmds.items[i].queue = cmds.items[position].queue
+       & cmds.items[i].slot = cmds.items[position].slot then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Every command ahead of position is a write, and with completed, one whose
+-- completion has left.
+function writes_before(position: 0..DEPTH-1; completed: boolean): boolean;
+begin
+  for i: 0..DEPTH-1 do
+    if i < position
+       & (cmds.items[i].kind = READ | completed & isundefined(cmds.items[i].completed)) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure claim(q: Queue; s: Slot; previous: Owner; following: Owner);
@@ -319,30 +356,69 @@ end;
 end;
 
 -- MEMORY CYCLE
-rule "memory cycle"
-  cmds.count > 0
-  & (cmds.items[0].kind = WRITE & dones.count < DEPTH
-     | cmds.items[0].kind = READ & datas.count < DEPTH)
-==>
+procedure execute_command(position: 0..DEPTH-1);
 var
   head: Item;
   reply: Item;
 begin
-  head := cmds.items[0];
+  head := cmds.items[position];
   reply := head;
   undefine reply.kind;
+  undefine reply.completed;
   if head.kind = WRITE then
     assert owner[head.queue][head.slot] = WRITING "SDRAM write into a slot not being written";
     memory[head.queue][head.slot] := head.frame;
     undefine reply.frame;
-    push(dones, reply);
+    if !EARLY_DONE then push(dones, reply); end;
   else
     assert owner[head.queue][head.slot] = READING "SDRAM read of a slot not being read";
     assert !isundefined(memory[head.queue][head.slot]) "phantom read of a lost slot";
     reply.frame := memory[head.queue][head.slot];
     push(datas, reply);
   end;
-  drop_head(cmds);
+  drop(cmds, position);
+end;
+
+rule "memory cycle"
+  cmds.count > 0
+  & (cmds.items[0].kind = WRITE
+     & (EARLY_DONE & !isundefined(cmds.items[0].completed) | !EARLY_DONE & dones.count < DEPTH)
+     | cmds.items[0].kind = READ & datas.count < DEPTH)
+==>
+begin
+  execute_command(0);
+end;
+
+-- Writes complete in order, each before it reaches the SDRAM.
+ruleset position: 0..DEPTH-1 do
+rule "early completion"
+  EARLY_DONE & position < cmds.count & dones.count < DEPTH
+  & cmds.items[position].kind = WRITE & isundefined(cmds.items[position].completed)
+  & writes_before(position, true)
+==>
+var reply: Item;
+begin
+  reply := cmds.items[position];
+  undefine reply.kind;
+  undefine reply.frame;
+  undefine reply.completed;
+  push(dones, reply);
+  cmds.items[position].completed := true;
+end;
+end;
+
+-- The controller runs a read ahead of every queued write except one of its
+-- own slot. Writes keep their order, reads keep theirs, and no write passes
+-- a read. One queued write is the smallest case in which the two meet.
+ruleset position: 1..DEPTH-1 do
+rule "read ahead"
+  READ_AHEAD & position < cmds.count & datas.count < DEPTH
+  & cmds.items[position].kind = READ
+  & writes_before(position, false) & !queued_before(position)
+==>
+begin
+  execute_command(position);
+end;
 end;
 
 -- The memory domain reset is taken as one step. The FIFO reset handshake
@@ -361,9 +437,15 @@ invariant "read never passes commit, commit never passes write"
     & ahead(table[q].write, table[q].read) <= table[q].used
   end;
 
+invariant "no read waits behind a queued write of its own slot"
+  forall position: 0..DEPTH-1 do
+    position >= cmds.count | cmds.items[position].kind = WRITE | !queued_before(position)
+  end;
+
 cover "both rings full" table[0].used = SLOTS & table[1].used = SLOTS;
 cover "two reads in flight" reads_out = 2;
 cover "completion waits behind read data" dones.count > 0 & datas.count > 0;
+cover "read ahead of a queued write" cmds.count = DEPTH & cmds.items[0].kind = WRITE & cmds.items[DEPTH-1].kind = READ;
 cover "queue 0 refused at its limit" total() = LIMIT_LOW & table[0].used < SLOTS;
 
 liveness "queues can drain" MEM_RESET | total() = 0 & prefetch.count = 0 & cmds.count = 0;

@@ -98,12 +98,29 @@ These are the only hazard measures, and the model shows each one to be needed.
 - Prefetch credit. Stage 0 selects a dequeue only when the frames in the prefetch FIFO plus the reads issued and not yet returned are fewer than two.
 - Admission is decided in stage 2 from the bypassed `used` and the total register. A frame is admitted when `used` is below 2,048 and the total is below the threshold of its class. An admitted frame always gets its slot in the same cycle, so it is never discarded afterwards.
 
-Commit and release need no stall. Commits arrive in write order, because the controller executes its single command FIFO in order, and the commit stage checks the slot against `commit` so that any other order is caught as an error.
+Commit and release need no stall. Commits arrive in write order, because the controller keeps its writes in order, and the commit stage checks the slot against `commit` so that any other order is caught as an error.
 
 Memory side
 -----------
 
-The controller takes commands from one FIFO in order. A write returns a completion, with its queue and slot, once its last burst has been issued. A read returns its data words, and its queue and slot with the last word. Completions and read data cross into `core_clk` through separate FIFOs, so the core can see read data before an older completion, and the model allows either order.
+The controller takes commands from one FIFO. A write returns a completion, with its queue and slot, once its last burst has been issued. A read returns its data words, and its queue and slot with the last word. Completions and read data cross into `core_clk` through separate FIFOs, so the core can see read data before an older completion, and the model allows either order.
+
+Reads ahead of queued writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write whose data is not yet in the controller's write-data FIFO is set aside in a write queue, and a read from the command FIFO may then go ahead of it. The controller keeps three orders:
+
+- writes leave in the order they were taken, so completions still arrive in write order;
+- reads leave in the order they were taken, so read data of one ring still arrives in ring order;
+- no write passes a read, because the commands behind a read stay in the command FIFO until the read goes.
+
+A read is held back only by a queued write of its own slot. The queue manager never gives the controller such a read. A slot is read only once it is committed, it is committed only when its completion has returned, and the completion leaves the controller only after the last burst of the write. By the time a read reaches the controller, the write of its slot has therefore left the write queue. A later write of the same slot needs the slot released, which needs this read's data, so it cannot be queued ahead of the read either. The controller's own slot check is a guard for other users and never acts for the queue unit.
+
+The model gives the controller this freedom at the smallest size at which a read can meet a queued write: a command FIFO of two entries in which a read may go ahead of one write before it, unless that write is for the same slot. The write before the read stands for the write queue. The model checks, besides the properties below, that no read ever waits behind a queued write of its own slot. It passes with the same 3,808,784 states as with commands in order. In 72,960 of them a read waits behind a write and may go ahead, and every state that this reaches is one that the queue manager also reaches by issuing the read before the write. Reordering by the controller therefore adds nothing that the pipeline does not already meet.
+
+The rule that makes this safe is the late completion. In a copy where the controller may send a write's completion as soon as it holds the write (`EARLY_DONE`, completions still in write order), the model fails after eight steps with ``SDRAM write into a slot not being written``. The first write of queue 0 completes early, a second write fills the command FIFO, the queue manager commits slot 0, and the write then reaches the memory in a committed slot, which a read could already have passed. The full command FIFO holds the dequeue back, so the ownership check at the memory fires before any read is issued.
+
+We also saw the new invariant fail by hand, in a copy with `EARLY_DONE` and the ownership check at the memory relaxed to accept a committed slot. After nine steps (518 states) the read of slot 0 waits in the command FIFO behind that slot's queued write. The controller's slot check still keeps it there, so the data checks pass, and the invariant is the only check that sees it.
 
 A reset of `mem_clk` alone declares every ring lost.
 
@@ -123,15 +140,15 @@ Models
      - States
      - Time
    * - `queue`
-     - full pipeline with memory resets
+     - full pipeline with memory resets, reads ahead of queued writes
      - pass
      - 3,808,784
-     - 30 to 60 s
+     - 246 s on one core, 30 to 60 s on all fifteen
    * - `queue-liveness`
      - no memory reset
      - pass
      - 238,049
-     - 9 to 12 s
+     - 20 to 41 s on one core
    * - `queue-no-bypass`
      - `BYPASS` off
      - counterexample, expected
@@ -146,6 +163,11 @@ Models
      - `FULL_RESET` off
      - counterexample, expected
      - 377
+     - below 1 s
+   * - `queue-early-completion`
+     - `EARLY_DONE` on
+     - counterexample, expected
+     - 249
      - below 1 s
 
 The model uses two queues of two slots, command, completion and read-data FIFOs of two entries, a prefetch credit of two and a threshold of three slots for the low class. One rule is one `core_clk` edge with every stage moving at once. One rule is one `mem_clk` command, and a memory reset is a third rule. A frame may arrive and the mapper may pop in any core cycle, and either return FIFO may hide its head for a cycle to stand for synchronizer delay.
@@ -164,13 +186,15 @@ Left out of the model:
 - frame lengths, bursts and word counts, since a command moves one whole frame;
 - the eight-class threshold table, which is reduced to one limit for the low class;
 - the reset's duration, which is taken in one step, so an access during reset is not exercised;
-- the controller's refresh, bank interleaving and timing, which do not reorder commands;
+- the controller's refresh, bank interleaving and timing, which do not reorder commands, and a write queue deeper than one write;
 - the liveness of queues across memory resets, because a reset empties every queue and would make it trivially true.
 
 Directed tests
 --------------
 
-Each counterexample is kept in `tests/cases/queue/` in the scenario format of the profile handshake notes, written by `formal/trace2case.py`. A `core_cycle` step gives the arrival class (2 for none), whether each return FIFO shows its head and whether the mapper pops. `memory_cycle` and `memory_reset` are one controller command and one `mem_clk` reset.
+Each counterexample is kept in `tests/cases/queue/` in the scenario format of the profile handshake notes, written by `formal/trace2case.py`. A `core_cycle` step gives the arrival class (2 for none), whether each return FIFO shows its head and whether the mapper pops. `memory_cycle` and `memory_reset` are one controller command and one `mem_clk` reset. `read_ahead` is a read taken ahead of a queued write, and `early_completion` is the completion of a write that the controller still holds, which only the broken copy sends.
+
+The queue manager testbench does not yet know the run `queue-early-completion` or its `early_completion` step, and it refuses the case, so that case is not replayed yet. On the RTL it must show that no completion leaves before the last WRITE of its slot has reached the SDRAM part and that no read of a slot is issued before its completion.
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -187,3 +211,6 @@ Each counterexample is kept in `tests/cases/queue/` in the scenario format of th
    * - `memory_reset_replay.case`
      - queue manager testbench, then top-level reset test
      - no completion from before the reset is seen, and all frames are counted as dropped
+   * - `early_completion.case`
+     - queue manager testbench, not yet replayed
+     - no completion before the last WRITE of its slot, and no read of a slot before its completion
