@@ -535,9 +535,12 @@ module register_bank #(
   // READS
   // Five stages: address, register select, list entry, counter word, output. The counter bank
   // answers in the fourth, whatever the increment load, because a read takes its slot first.
+  // Each group of registers takes the address in a register of its own and selects into its own
+  // word, so the read address does not fan out across the die to one wide multiplexer.
   logic [3:0]  read_stage;
   logic [14:0] read_address;
-  logic [31:0] other, circuit_word, held, held_late;
+  (* keep *) logic [7:0] system_address, ethernet_address, circuit_address;
+  logic [31:0] system_word, ethernet_word, circuit_word, held, held_late;
 
   assign entry_read_address = read_address[12:0];
 
@@ -546,13 +549,21 @@ module register_bank #(
     else read_stage <= {read_stage[2:0], bus_read};
     bus_rdata_valid <= !rst && read_stage[3];
 
-    if (bus_read) read_address <= bus_address;
+    if (bus_read) begin
+      read_address <= bus_address;
+      system_address <= bus_address[7:0];
+      ethernet_address <= bus_address[7:0];
+      circuit_address <= bus_address[7:0];
+    end
     if (read_stage[0]) begin
-      other <= other_value();
+      system_word <= system_value();
+      ethernet_word <= ethernet_value();
       circuit_word <= circuit_value();
     end
     if (read_stage[1]) begin
-      held <= other;
+      held <= '0;
+      if (read_address[14:8] == 7'h00) held <= system_word;
+      if (read_address[14:8] == 7'h04) held <= ethernet_word;
       if (read_address[14:8] == 7'h01) held <= circuit_word;
       if (read_address[14]) held <= read_address[12:9] < 4'(PROFILE_COUNT) ? 32'(entry_read_data) : '0;
     end
@@ -563,9 +574,9 @@ module register_bank #(
   // Per-circuit registers at 0x0100 to 0x018F
   function automatic logic [31:0] circuit_value();
     logic [3:0] c;
-    c = read_address[3:0];
-    if (read_address[4]) return '0;
-    case (read_address[7:5])
+    c = circuit_address[3:0];
+    if (circuit_address[4]) return '0;
+    case (circuit_address[7:5])
       3'd0: return {29'd0, circuit_framing[c], circuit_mode[c], config_enable[c]};
       3'd1: return 32'({hold[c], circuit_status[c] & STATUS_FIELDS});
       3'd2: return circuit_freq[c];
@@ -575,29 +586,30 @@ module register_bank #(
     endcase
   endfunction
 
-  // System, profile, list and Ethernet registers
-  function automatic logic [31:0] other_value();
-    if (read_address[14:8] == 7'h04) begin
-      if (read_address[7:1] == 7'h00) return 32'(port_class[read_address[0]]);
-      if (read_address[7:3] == 5'h01) return 32'(dscp_map[24 * read_address[2:0] +: 24]);
-      if (read_address[7:3] == 5'h02) return 32'(class_threshold[read_address[2:0]]);
-      if (read_address[7:3] == 5'h06) return 32'(ring_used[read_address[2:0]]);
-      case (read_address[7:0])
-        ADDRESS_PCP_MAP: return 32'(pcp_map);
-        ADDRESS_MDIO_COMMAND: return {mdio_go, 4'd0, mdio_command_write, mdio_command_phy, mdio_command_register,
-                                      mdio_command_data};
-        8'h21: return {15'd0, mdio_busy, mdio_read_data};
-        ADDRESS_PHY_CONTROL: return 32'(phy_hold);
-        8'h23: return {15'd0, rings_ready, 1'b0, total_slots};
-        default: return '0;
-      endcase
-    end
-    if (read_address[14:8] != '0) return '0;
+  // Ethernet registers at 0x0400 to 0x04FF
+  function automatic logic [31:0] ethernet_value();
+    if (ethernet_address[7:1] == 7'h00) return 32'(port_class[ethernet_address[0]]);
+    if (ethernet_address[7:3] == 5'h01) return 32'(dscp_map[24 * ethernet_address[2:0] +: 24]);
+    if (ethernet_address[7:3] == 5'h02) return 32'(class_threshold[ethernet_address[2:0]]);
+    if (ethernet_address[7:3] == 5'h06) return 32'(ring_used[ethernet_address[2:0]]);
+    case (ethernet_address[7:0])
+      ADDRESS_PCP_MAP: return 32'(pcp_map);
+      ADDRESS_MDIO_COMMAND: return {mdio_go, 4'd0, mdio_command_write, mdio_command_phy, mdio_command_register,
+                                    mdio_command_data};
+      8'h21: return {15'd0, mdio_busy, mdio_read_data};
+      ADDRESS_PHY_CONTROL: return 32'(phy_hold);
+      8'h23: return {15'd0, rings_ready, 1'b0, total_slots};
+      default: return '0;
+    endcase
+  endfunction
+
+  // System, profile and list registers
+  function automatic logic [31:0] system_value();
     for (int p = 0; p < PROFILE_COUNT; p++)
-      if (read_address[7:0] == ADDRESS_PROFILE_BYTES[7:0] + 8'(p)) return 32'(payload_bytes[p]);
+      if (system_address[7:0] == ADDRESS_PROFILE_BYTES[7:0] + 8'(p)) return 32'(payload_bytes[p]);
     for (int p = 0; p < PROFILE_COUNT; p++)
-      if (read_address[7:0] == ADDRESS_LIST_CRC[7:0] + 8'(p)) return {far_crc[p], list_crc[p]};
-    case (read_address[7:0])
+      if (system_address[7:0] == ADDRESS_LIST_CRC[7:0] + 8'(p)) return {far_crc[p], list_crc[p]};
+    case (system_address[7:0])
       8'h00: return DEVICE_ID;
       8'h01: return VERSION;
       8'h02: return scratch;
