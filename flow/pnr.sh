@@ -4,7 +4,9 @@ set -eu
 cd "$(dirname "$0")/.."
 root=$(pwd)
 grade=${1:-8}
-seeds=${SEEDS:-"1 2 3 4"}
+# The first seed is the committed one: seed 3 met every clock on both runs with the floorplan
+# (a1ac34d and fd7b3f4), where seeds 1 and 4 stalled in the router on both.
+seeds=${SEEDS:-"3 2 1 4"}
 build=$root/build/pnr
 out=$build/grade$grade
 library=$(yosys-config --datdir)/ecp5
@@ -17,11 +19,11 @@ flow/stage.sh synth-flat "$build/top.json" "$files" \
 
 # PLACE AND ROUTE
 # No option that lets timing fail or leaves ports unconstrained; a seed that misses a clock exits 1.
-# The static placer converges in 500 to 800 iterations on this design, and on some seeds it instead
-# keeps a fixed block RAM overlap while its penalty grows. Such a seed is stopped at 2,000 iterations
-# and reported as diverged. Every seed is stopped after PNR_MINUTES of wall time and reported as
+# The static placer converges in 500 to 800 iterations on this design. Before the floorplan fixed the
+# block RAM sites it kept a block RAM overlap on some seeds while its penalty grew, so a seed is still
+# stopped at 2,000 iterations and reported as diverged. Every seed is stopped after PNR_MINUTES (60) of wall time and reported as
 # stopped, so the run ends within that bound whatever the router does.
-limit=$((${PNR_MINUTES:-120} * 60))
+limit=$((${PNR_MINUTES:-60} * 60))
 for seed in $seeds; do
     (
         set +e
