@@ -53,7 +53,9 @@ module top_smoke_tb;
 
     logic eth0_rxc = 1'b0, eth1_rxc = 1'b0, mdm_rx_clk = 1'b0;
     logic forwarded_clock_on = 1'b1;
+`ifndef NETLIST
     logic host_sck = 1'b0, host_cs_n = 1'b1, host_mosi = 1'b0;
+`endif
     logic [15:0] line_rclk = '0, line_rdata = '0;
     logic [3:0] mdm_rx_lane = '0;
 
@@ -73,7 +75,14 @@ module top_smoke_tb;
     wire [3:0] eth0_txd, eth1_txd, mdm_tx_lane;
     wire eth_mdc, eth_mdio, mdm_tx_clk, host_miso, host_irq_n;
 
+`ifdef NETLIST
+    wire host_sck, host_cs_n, host_mosi;
+    tb_spi_host host (.sck(host_sck), .cs_n(host_cs_n), .mosi(host_mosi), .miso(host_miso));
+`endif
+
     downpour_top dut (.*, .ref_clk_a(ref_clk), .eth0_rx_ctl(1'b0), .eth0_rxd(4'h0), .eth1_rx_ctl(1'b0), .eth1_rxd(4'h0));
+
+`ifndef NETLIST
 
     // CLOCK PROBES
     logic probe_enable = 1'b0;
@@ -262,6 +271,127 @@ module top_smoke_tb;
             $display("smoke: FAIL with %0d errors", errors);
         $finish;
     end
+
+`else
+
+    // PIN PROBES
+    // The netlist keeps no internal clock or reset by name, so every probe is on a pin. mem_clk and the modem
+    // bit clock are in phase with ref_clk, which puts the SDRAM and modem clock pins at fixed offsets from it.
+    logic probe_enable = 1'b0;
+
+    clock_probe #(.NAME("sdram_clk pin"), .PERIOD(10.0), .DELAY(5.208)) sdram_probe (sdram_clk, ref_clk, probe_enable);
+    clock_probe #(.NAME("eth0_txc pin"), .PERIOD(8.0)) txc0_probe (eth0_txc, ref_clk, probe_enable);
+    clock_probe #(.NAME("eth1_txc pin"), .PERIOD(8.0)) txc1_probe (eth1_txc, ref_clk, probe_enable);
+    clock_probe #(.NAME("mdm_tx_clk pin"), .PERIOD(8.0), .DELAY(2.0)) tx_pin_probe (mdm_tx_clk, ref_clk, probe_enable);
+
+    int errors = 0;
+
+    task automatic fail(input string message);
+        $display("smoke: FAIL %s at %t", message, $realtime);
+        errors++;
+    endtask
+
+    task automatic expect_register(input logic [14:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                   input string name);
+        logic [31:0] value;
+        host.read_word(address, value);
+        if ((value & mask) !== expected)
+            fail($sformatf("%s reads %h, expected %h under mask %h", name, value, expected, mask));
+    endtask
+
+    // LINE CLOCKS
+    int tclk_rises [16];
+
+    for (genvar port = 0; port < 16; port++)
+        always @(posedge line_tclk[port]) tclk_rises[port]++;
+
+    // SAFE OUTPUTS
+    // Unknown values are left to the four-state check, so these compare known levels only.
+    localparam realtime SETTLE = 3000.0;  // board reset release to every domain out of reset, with margin
+    logic settled = 1'b0;
+    wire #1 cs_n_settled = host_cs_n;
+
+    always #50 begin
+        if (settled && line_tdata !== '1)
+            fail($sformatf("line tdata %h: a circuit is not sending AIS", line_tdata));
+        if (sdram_cke === 1'b0 && sdram_cs_n !== 1'b1)
+            fail("SDRAM selected while CKE is low");
+        if (sdram_dq !== 32'hzzzz_zzzz)
+            fail($sformatf("SDRAM data %h is driven with no Ethernet traffic", sdram_dq));
+        if ({eth0_tx_ctl, eth0_txd, eth1_tx_ctl, eth1_txd} !== '0)
+            fail("RGMII transmit is not idle");
+        if (host_cs_n && cs_n_settled && host_miso !== 1'bz)
+            fail($sformatf("MISO is %b while CS_n is high", host_miso));
+        if (settled && host_irq_n !== 1'b1)
+            fail("interrupt is asserted");
+        if (settled && (eth_mdc !== 1'b0 || eth_mdio !== 1'bz))
+            fail("MDC or MDIO is not idle");
+    end
+
+    // SCENARIO
+    // A core reset lasts 16 core_clk cycles, so its CKE pulse can end before the SPI write returns.
+    realtime cke_fell = 0.0, start;
+
+    always @(negedge sdram_cke) cke_fell = $realtime;
+
+    initial begin
+        $timeformat(-9, 1, " ns", 10);
+
+        // power-up
+        #2000 board_reset_n = 1'b1;
+        #(SETTLE) settled = 1'b1;
+        expect_register(15'h0000, '1, 32'h444E_5054, "ID");
+        expect_register(15'h0009, 32'h7, 32'h3, "SYSTEM_STATUS (PLL locks, modem clock)");
+        $display("smoke: power-up, ID and PLL locks read over SPI at %t", $realtime);
+
+        // pin clock periods and phases
+        probe_enable = 1'b1;
+        #5000 probe_enable = 1'b0;
+        errors += sdram_probe.errors + txc0_probe.errors + txc1_probe.errors + tx_pin_probe.errors;
+        if (sdram_probe.edges < 400 || txc0_probe.edges < 500 || txc1_probe.edges < 500 || tx_pin_probe.edges < 500)
+            fail("a clock pin did not toggle");
+
+        // every domain but core through DOMAIN_RESET, then core, which takes mem_clk with it
+        host.write_word(15'h0003, 32'h7E);
+        if (sdram_cke !== 1'b0)
+            fail("DOMAIN_RESET mem_clk did not take CKE low");
+        host.write_word(15'h0003, 32'h0);
+        #1000 if (sdram_cke !== 1'b1)
+            fail("CKE did not return after the mem_clk reset");
+        expect_register(15'h0003, '1, 32'h0, "DOMAIN_RESET");
+        start = $realtime;
+        host.write_word(15'h0003, 32'h1);
+        if (cke_fell < start)
+            fail("DOMAIN_RESET core_clk did not reset mem_clk");
+        #2000 if (sdram_cke !== 1'b1)
+            fail("CKE did not return after the core_clk reset");
+        expect_register(15'h0000, '1, 32'h444E_5054, "ID after the core_clk reset");
+        expect_register(15'h0003, '1, 32'h0, "DOMAIN_RESET after the core_clk reset");
+        $display("smoke: domain resets over SPI done at %t", $realtime);
+
+        // loss and return of the forwarded clock
+        forwarded_clock_on = 1'b0;
+        #2200 expect_register(15'h0009, 32'h4, 32'h4, "SYSTEM_STATUS with the forwarded clock stopped");
+        forwarded_clock_on = 1'b1;
+        #2000 expect_register(15'h0009, 32'h7, 32'h3, "SYSTEM_STATUS after the forwarded clock returned");
+
+        // board reset in mid-run
+        board_reset_n = 1'b0;
+        settled = 1'b0;
+        #1000 if (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || line_tdata !== '1)
+            fail("board reset left CKE high, the SDRAM selected or a circuit not sending AIS");
+        board_reset_n = 1'b1;
+        #(SETTLE) settled = 1'b1;
+        expect_register(15'h0000, '1, 32'h444E_5054, "ID after the board reset");
+
+        foreach (tclk_rises[port])
+            if (tclk_rises[port] < 8)
+                fail($sformatf("line port %0d TCLK rose %0d times", port, tclk_rises[port]));
+        $display("smoke: %s at %t", errors == 0 ? "PASS" : "FAIL", $realtime);
+        $finish;
+    end
+
+`endif
 
     initial begin
         #200000 $display("smoke: FAIL time-out");
