@@ -552,11 +552,11 @@ The SDRAM read hold grows at grade 7, because slower on-chip paths hold the read
 Running the check
 -----------------
 
-The flow must write the routed netlist and the SDF of every seed beside its report, with ``--write "$out/routed-$seed.json" --sdf "$out/top-$seed.sdf"`` on each ``nextpnr-ecp5`` call of ``flow/pnr.sh``, and then run the check on the committed seed:
+``flow/pnr.sh`` writes the routed netlist and the SDF of every seed beside its report (``routed-$seed.json`` and ``top-$seed.sdf`` in ``build/pnr/grade$grade``). The check runs on the committed seed, the first of the flow's seeds:
 
 .. code-block:: sh
 
-   python3 flow/io_budget.py build/pnr/grade$grade $seed --grade $grade
+   python3 flow/io_budget.py build/pnr/grade$grade $first --grade $grade
 
 It takes 15 to 20 s on the whole design. It prints the assumed figures, every check with its terms and a summary, and it exits 1 on a negative margin, a missing file, an SDF line it cannot parse, a pin or cell it cannot find or a structure that differs from the one above. ``--tables`` adds the tables of this note. ``--database`` points at another copy of the Trellis timing database.
 

@@ -72,5 +72,5 @@ The check was run on bad inputs made from a small routed design of the pad layer
 
 - Every margin rests on assumed figures: the clock network insertion and skews, the DELAYG tap delay, the fast-corner factor and every board and part figure. None of them was measured or read from a data sheet here.
 - No grade 7 routing has written an SDF, so the grade 7 column uses grade 8 routes.
-- The committed seed (seed 1) was not budgeted, because it has no routed run with `--write` and `--sdf`. `flow/pnr.sh` does not write those files yet.
+- The committed seed, now seed 3, was not budgeted, because none of its runs wrote the routed netlist and the SDF. `flow/pnr.sh` writes them for every seed from 601b969 on, but does not yet run this check.
 - The top-level benches have no clock insertion, so they cannot show that a tap count the budget needs is also one the simulation accepts.
