@@ -193,19 +193,174 @@ Interrupts
 Requests that meet
 ------------------
 
-================================================  ==========================================================================
-Requests                                          Outcome
-================================================  ==========================================================================
-Host write to a list entry that is protected      ignored, ``LIST_CHECK`` bit 31 set, table interrupt
-Host write to a list entry while the far end      the list opens only after the far ``UACK``, so the write is refused as above
-has not acknowledged it unusable
-Modem ``REQUEST`` and host force in one cycle     the host force is taken, the modem request waits and is served after the step. The force's cycle is the one in which its write takes effect
-Any request while a switch is announced           it waits until the switch has taken effect, and the latest request wins
-Two host forces before the first is taken         the latest profile is used
-``SNAPSHOT`` and a counter event in one cycle     the event is included in the copy
-``SNAPSHOT`` and a read loading a counter copy    the read returns the new copy
-in one cycle
-Event and W1C of the same ``INT_STATUS`` bit      the bit stays set
-in one cycle
-Landing pass and hold pass requests               the order is fixed by the specification's Filter engine section
-================================================  ==========================================================================
+Every host request acts in one ``core_clk`` cycle, a write in the cycle given under SPI host interface and a read in the cycle it issues. The outcomes below are stated against those cycles. Where a row says that the order is free, a testbench must accept either outcome.
+
+- A register read issued in cycle ``r`` returns the register as it stands in cycle ``r`` + 1, so it includes every update made by the hardware or by a write in cycle ``r`` or before. All fields of one word come from that cycle. The words of a burst are taken 32 SCK periods apart and are not one snapshot.
+- A counter read returns the read copy, and a ``RUN_ENTRY`` read returns the host copy of the list (see the rows below).
+- The SPI slave never issues a read and a write in one cycle, and two writes are at least 32 SCK periods apart. A write cut by a ``core_clk`` reset is lost, and no access is taken during that reset.
+
+Registers and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Event and W1C of the same ``INT_STATUS`` bit in one cycle
+     - The bit stays set.
+   * - Pulse and W1C of the same ``CIRCUIT_EVENT`` bit in one cycle
+     - The bit stays set. The pulse also sets ``INT_STATUS`` bit 0, and a W1C of either register leaves the other as it is.
+   * - ``INT_ENABLE`` bit set and the event of its status bit, in either order
+     - ``int_n`` goes low in cycle max(``w``, ``e``) + 2, where ``w`` is the cycle of the write and ``e`` the cycle of the event, and stays low while both bits are set. An event is therefore never lost by enabling it late.
+   * - ``INT_ENABLE`` bit cleared and the event of its status bit
+     - With the bit enabled before, an event in cycle ``e`` < ``w`` drives ``int_n`` low in cycles ``e`` + 2 to ``w`` + 1. An event in cycle ``w`` or later only sets its status bit.
+
+Counters
+~~~~~~~~
+
+A counter event is an increment taken by the counter bank, at least one cycle after the unit's own pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - ``SNAPSHOT`` and a counter event in one cycle
+     - The event is included in the new copy. An event one cycle later is only in the next copy.
+   * - ``SNAPSHOT`` and a read of a counter copy issued in one cycle
+     - The read returns the new copy. The SPI slave never issues the two in one cycle, so this is seen only inside the unit.
+   * - ``SNAPSHOT`` while a counter read is in flight
+     - The read returns the copy of its issue cycle, which is the one before the ``SNAPSHOT``.
+   * - Counter read and increments of the same counter
+     - The order is free. The read returns the copy, which no increment changes, and it is answered 5 cycles after it issues whatever the increment load.
+   * - Counter read and the sweep that follows a ``SNAPSHOT``
+     - The order is free. The read returns the same copy before and after the sweep visits the counter.
+   * - ``SNAPSHOT`` during the sweep of an earlier one
+     - It is taken at once, and the sweep restarts its 512 visits from where it stands.
+   * - Counter read or ``SNAPSHOT`` in the 512 cycles after the ``core_clk`` reset
+     - Reads return 0 and increments wait until the bank has cleared, so a ``SNAPSHOT`` then gives copies of 0.
+
+Profile handshake
+~~~~~~~~~~~~~~~~~
+
+A request is a modem ``REQUEST`` or a host force (``PROFILE_FORCE`` with bit 8 set). One request slot holds the latest request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Modem ``REQUEST`` and host force in one cycle
+     - The force takes the slot, and the modem request waits behind it. The request is served after the forced step, unless it names the profile that the force confirmed or a newer request arrives first. It is then dropped.
+   * - A new request in the cycle in which a waiting request is served
+     - The waiting request is served first, and the new one takes the slot.
+   * - Any request while a switch is confirmed, announced or being taken
+     - It waits until the tick that starts frame ``N``, and the latest request wins.
+   * - Two host forces before the first is taken
+     - The latest profile is used. ``PROFILE_FORCE`` bit 8 stays set until it is taken.
+   * - ``PROFILE_FORCE`` write with bit 8 clear while a force waits
+     - The waiting force keeps its profile, and bits 3:0 read the value written last.
+   * - Modem ``REQUEST`` for the profile already confirmed or announced
+     - It is answered by that switch. Because it is the latest request, a host force waiting in the slot is dropped, with no count and no interrupt.
+   * - Host force into the profile already confirmed or announced
+     - It waits and is dropped after the step, because the profile is then in use. Nothing is counted and no interrupt is raised.
+   * - Request for the profile in use
+     - Dropped without an answer, a count or an interrupt.
+   * - Request while the modem reports its link down, while a word of ours is unacknowledged, or while a ``CANCEL`` or ``REJECT`` of ours waits
+     - It waits until all of these have cleared.
+   * - ``ACCEPT(N)`` and the tick that starts frame ``N`` - 16 in one cycle
+     - The ``ACCEPT`` is late. The device sends ``CANCEL(N)`` and confirms a new ``N``.
+   * - Unlock of list ``p`` while a step into ``p`` is confirmed
+     - An ``ACCEPT`` taken in the third cycle after the ``LIST_CONTROL`` write or later abandons ``N`` with ``CANCEL(N)``, and the request is put back, unless a newer one waits, and then refused. An ``ACCEPT`` taken earlier, or a switch already announced, goes ahead, and ``p`` opens only once neither end uses it.
+   * - Step request into a list that is marked unusable here (``LIST_STATE`` bit ``p``)
+     - Refused, with ``REJECT`` for a modem request, and the step-refused interrupt and a count in ``STEPS`` [31:16] for either source.
+   * - Step request into another profile while a list is open or being written
+     - Served as usual. Writes to the open list are taken during the countdown and after the step.
+
+Run lists
+~~~~~~~~~
+
+Accepted ``RUN_ENTRY`` writes wait in a queue of four entries until the table port is free. The mapper reads the table on that port, at most 512 reads in a frame, and the list check uses the cycles that the mapper and the writes leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Host write to a list entry that is protected
+     - Ignored, ``LIST_CHECK`` bit 31 set, table interrupt.
+   * - Host write to a list entry while the far end has not acknowledged the list unusable
+     - The list opens only after 32 consecutive good far headers carry its ``UACK`` bit, so the write is refused as above.
+   * - Host write and a mapper read of the table in one cycle
+     - The mapper has the port, and the entry waits in the queue. The host cannot fill the queue at 10 MHz, because at most three SPI words arrive during the mapper's 512 reads. The mapper never reads a list that is open for writing, because a list opens only while neither direction uses it.
+   * - ``RUN_ENTRY`` read of an entry that still waits in the queue
+     - The read returns the old entry, because the host copy takes an entry in the cycle the table does.
+   * - Frame whose header fails and whose length matches a list that is open for writing
+     - The demapper takes that list by the frame-length rule and demaps the frame with the list as it stands.
+   * - Lock right after the last ``RUN_ENTRY`` write
+     - The check starts once the queue is empty, so it covers every accepted entry.
+   * - ``LIST_CONTROL`` with bits 8 and 9 both set
+     - Taken as an unlock while the list is usable or in its 64-frame hold, and as a lock while it waits to open or is open. Ignored from a lock until its check ends.
+   * - Unlock of a list that waits to open, is open or is being checked, or a lock of a list that is usable or in its hold
+     - Ignored, with no flag.
+   * - Lock of a list that waits to open
+     - The list is checked and held for 64 frames as after a rewrite, without being opened.
+   * - Both ends unlock the same list
+     - Each end acknowledges the other's mark, so the list opens at both ends. Steps into it stay refused until both ends have locked it, both holds have ended and the two CRCs match.
+
+Circuits
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Mode change in the cycle of a frame tick
+     - That tick is not counted, so the hold ends at the 25th tick after the write.
+   * - ``CIRCUIT_CONFIG`` write during the mode hold
+     - A further mode change restarts the hold. Other bits are stored and reach the outputs in the next cycle, except the enable toward the recovery channel, which stays low until the hold ends.
+   * - Landing pass and hold pass requests
+     - The order is fixed by the specification's Filter engine section.
+
+Ethernet
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - ``CLASS_THRESHOLD`` write while frames are admitted
+     - A frame whose admission test falls in the second cycle after the write or later is tested against the new threshold, and an earlier one against the old. Frames already queued are kept even when the new threshold lies below the occupancy. A value outside 1 to 32 is ignored.
+   * - Map or default class written while a frame is classified
+     - As given under Ethernet above.
+   * - ``MDIO_COMMAND`` write while bit 31 reads 1
+     - Ignored whole, fields included, with no flag. This holds up to and including the cycle in which the master reports the end of the transaction, so the host must wait for bit 31 to read 0 or for ``INT_STATUS`` bit 8.
+   * - ``MDIO_STATUS`` read as a transaction ends
+     - The data and the busy bit change in one cycle, one cycle before bit 31 clears and ``INT_STATUS`` bit 8 is set. A host that waits for either reads the new data.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - ``DOMAIN_RESET`` bit set while its domain is already in reset
+     - Nothing new happens. The domain leaves reset once every cause has ended: its bit with the stretch, the start-up reset, the ``core_clk`` reset for ``mem_clk``, PLL B lock for ``eth_tx_clk`` and the edge clock start for ``mdm_tx`` and ``mdm_rx``.
+   * - Several ``DOMAIN_RESET`` bits in one write
+     - Each domain is reset and released in its own clock, and the order of the releases is free. Bits 0 and 1 together act as bit 0 alone, because ``mem_clk`` is reset with ``core_clk``.
+   * - ``DOMAIN_RESET`` bit 0 while other bits hold their domains in reset
+     - The ``core_clk`` reset clears the whole register, so every held domain is released after the stretch. The host must set those bits again after the reset.
+   * - ``DOMAIN_RESET`` write during a ``core_clk`` reset
+     - Lost with every other access, so a second bit 0 cannot meet the first.
