@@ -55,7 +55,7 @@ Margins are in ns. Under the assumed 1.2 ns clock insertion the RGMII receive ma
 
 The SDRAM read hold at the fast corner, 0.064 ns, is the narrowest margin. The four SDRAM margins allow the SDRAM clock from 5.144 to 8.577 ns after `mem_clk`. `SDRAM_CLOCK_EIGHTHS` = 33 in `clock_reset` (`CLKOS2_CPHASE` 9, `CLKOS2_FPHASE` 1, 6.875 ns, 247.5 degrees) would centre it, with command setup and hold of 4.506 and 2.050 ns and read setup and hold of 1.702 and 1.731 ns. The phase was not changed here.
 
-Seed 3, now the committed seed, was also budgeted from the routed netlist and SDF that the hold check's run of 8ffaf80 wrote (`core_clk` 69.70 MHz there). Its I/O cell margins are the same to the picosecond, the RGMII receive hold at −0.397 ns included, because every I/O cell route is fixed. The fabric paths of SPI, the line ports and MDIO move by up to 1.2 ns and stay above 14.4 ns. A seed 3 run of a working tree after dff59a5, written by the flow at 02:18, shows 39 and 11 taps and every margin positive, with the same figures as the table.
+Seed 3, now the committed seed, was also budgeted from the routed netlist and SDF that the hold check's run of 8ffaf80 wrote (`core_clk` 69.70 MHz there). Its I/O cell margins are the same to the picosecond, the RGMII receive hold at −0.397 ns included, because every I/O cell route is fixed. The fabric paths of SPI, the line ports and MDIO move by up to 1.2 ns and stay above 14.4 ns. A seed 3 run of a working tree after dff59a5, written by the flow at 02:18, shows 39 and 11 taps, the I/O cell margins of the table and every margin positive.
 
 ## Checks seen failing
 
