@@ -86,4 +86,9 @@ fi
 # Every crossing of the committed seed against its bound, from the routed netlist and its SDF.
 python3 flow/crossings.py "$out" "$first" > "$out/crossings-$first.txt" || verdict=1
 tail -n 5 "$out/crossings-$first.txt"
+
+# I/O BUDGETS
+# nextpnr does not time the pins, so each interface is budgeted from the committed seed's routes.
+python3 flow/io_budget.py "$out" "$first" --grade "$grade" > "$out/io-budget-$first.txt" || verdict=1
+tail -n 26 "$out/io-budget-$first.txt"
 exit $verdict
