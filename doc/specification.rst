@@ -487,6 +487,6 @@ These figures belong to external parts and are assumed until the parts are chara
 - The modem delivers frames in order at the link rate, and carries a frame's header unchanged.
 - The modem's and the far end's references are within 50 ppm of nominal, so two ends differ by at most 100 ppm.
 - The SDRAM is an 8M x 32 SDR part (4 banks x 4,096 rows x 512 columns) at 100 MHz with CAS latency 3. Its figures are those of the data sheet of a typical part at the 143 MHz grade, ISSI "IS42S32800J 8M x 32 256Mb Synchronous DRAM", typed in and not read from that data sheet here: tRCD 18 ns, tRP 18 ns, tRAS 42 ns, tRC 60 ns, tRFC 60 ns, tWR 2 clocks, tRRD 12 ns, tMRD 2 clocks, tREFI 7.8 us, tAC 5.4 ns, tOH 2.5 ns, tIS 1.5 ns, tIH 0.8 ns, tLZ 1.0 ns, tHZ 5.4 ns.
-- The SDRAM interface budget assumes, for the FPGA's I/O registers, pads and board, a clock-pin skew of 0.6 ns against any other output, a round trip of 0.6 to 1.2 ns, and data stable at the input register 1.8 to 0.6 ns before its edge. With them the SDRAM clock pin may rise 3.3 to 7.1 ns after the ``mem_clk`` edge, and we set it at 5.208 ns (187.5 degrees). The note SDRAM controller and interface derives the window.
-- The RGMII PHYs add their clock delay on both directions (the delay mode of the PHY), so the FPGA captures and launches edge-aligned. The receive budget assumes the PHY's data valid 1.2 ns either side of each RXC edge, 0.1 ns of board skew and a centred IDDRX1F setup and hold of 0.55 ns, with a DELAYG in ``SCLK_CENTERED`` mode matching the clock's insertion delay. The transmit budget assumes 0.25 ns of ODDRX1F output skew and 0.1 ns of board skew against the PHY's internal delay. The note Ethernet MACs and MDIO gives the budget.
+- The SDRAM interface budget takes the I/O cell and route delays of the routed design and assumes the part, board and clock network figures that the note I/O timing budget marks. With them the SDRAM clock pin may rise 5.144 to 8.577 ns after the ``mem_clk`` edge on grade 8, and we set it at 5.208 ns (187.5 degrees), 0.064 ns inside the early end, which the read hold at the fast corner sets.
+- The RGMII PHYs add their clock delay on both directions (the delay mode of the PHY), so the FPGA captures and launches edge-aligned. The receive budget assumes the PHY's data valid 1.2 ns either side of each RXC edge and 0.1 ns of board skew, and each data and control input passes a DELAYG of 39 taps set outright in front of its IDDRX1F. The transmit budget assumes 0.25 ns of ODDRX1F output skew and 0.1 ns of board skew against the PHY's internal delay. The note I/O timing budget gives both from the routed design.
 - The PHYs drive MDIO at most 300 ns after MDC rises.

@@ -183,37 +183,10 @@ Reset alone     Effect
 
 The MDIO master is idle after a ``core_clk`` reset, with MDC low and MDIO released, and a transaction in progress is abandoned.
 
-RGMII timing budget
--------------------
+RGMII timing
+------------
 
-The specification assumes that both PHYs add the RGMII clock delay in both directions, so we capture and launch edge-aligned at the FPGA. Figures marked (A) are assumptions until the parts and the board are characterized. nextpnr checks none of these paths.
-
-Receive, per edge of RXC (half period 4 ns):
-
-===============================================================  =======  =======
-Item                                                             Setup    Hold
-===============================================================  =======  =======
-PHY data valid around RXC at its pins, delay mode (A)            1.2 ns   1.2 ns
-board skew between RXC and RXD, RX_CTL (A)                       0.1 ns   0.1 ns
-window at the FPGA pins                                          1.1 ns   1.1 ns
-IDDRX1F with DELAYG ``SCLK_CENTERED``, referred to the pins (A)  0.55 ns  0.55 ns
-margin                                                           0.55 ns  0.55 ns
-===============================================================  =======  =======
-
-RXC enters on a PCLK pin and reaches the IDDRX1F through the primary clock network. Each data and control input passes a DELAYG in ``SCLK_CENTERED`` mode, whose fixed delay (39 taps, about 1 ns nominal) matches that insertion delay, so the pin window is kept at the cell. The cell figures stand for the data sheet's centred GDDRX1 setup and hold, which must replace them. ``Q0`` is the sample of the rising edge and ``Q1`` that of the following falling edge, which gives ``rx_data[3:0]`` and ``rx_data[7:4]`` of one byte.
-
-Transmit, skew of TXD and TX_CTL against TXC at the PHY pins:
-
-==========================================================  =============
-Item                                                        Skew
-==========================================================  =============
-PHY requirement with its own delay, data against clock (A)  within 0.5 ns
-ODDRX1F outputs of one bank on one clock, pin to pin (A)    0.25 ns
-board skew (A)                                              0.1 ns
-margin                                                      0.15 ns
-==========================================================  =============
-
-TXC comes from an ODDRX1F with 1 on the rising and 0 on the falling edge of ``eth_tx_clk``, so it rises with the low nibble. ``rgmii_pads`` holds exactly these cells, and the budget needs no change to it.
+Both PHYs add the RGMII clock delay in both directions (the delay mode of the PHY), so we capture and launch edge-aligned at the FPGA. RXC enters on a PCLK pin and reaches the IDDRX1F cells through the primary clock network. Each data and control input passes a DELAYG of 39 taps, set outright, in front of its IDDRX1F. ``Q0`` is the sample of the rising edge and ``Q1`` that of the following falling edge, which gives ``rx_data[3:0]`` and ``rx_data[7:4]`` of one byte. On transmit, TXC comes from an ODDRX1F with 1 on the rising and 0 on the falling edge of ``eth_tx_clk``, beside the data's ODDRX1F cells on the same clock. The note I/O timing budget gives the receive and transmit budgets from the routed design, with the PHY and board figures assumed.
 
 Implementation
 --------------
@@ -247,5 +220,5 @@ Known limits
 - A report in a report FIFO when either of its domains resets is lost, and so is a report that meets a full report FIFO. A frame sent just before an ``eth_tx_clk`` reset whose report is still in flight is therefore counted neither as sent nor as lost.
 - The receiver's ``rx_clk`` margin is 7.7% over the 167 MHz target on its worst seed (179.8 MHz), and the transmitter's ``tx_clk`` margin 4.1% (173.8 MHz). Placement alone moves both by up to 20 MHz between seeds. The units have not been timed inside the full design or on grade 7.
 - The class 0 margin of 257 words above a waiting frame has not been checked with the queue unit itself serving both ports at line rate, where a port waits for the other port's frame.
-- The RGMII budget rests on assumed figures, and the delay taps are the packer's nominal values.
+- The RGMII budget rests on assumed PHY, board and clock network figures, and the benches model no clock insertion, so they cannot show whether the 39 taps suit the hardware.
 - The MDIO figures hold at 75 MHz. The out-of-context runs at 100 MHz would give 3.1 MHz on MDC.

@@ -141,10 +141,10 @@ SDRAM data                      OFS1P3DX output, OFS1P3BX tristate and IFS1P3DX 
                                 on ``mem_clk``, bidirectional buffer
 SDRAM clock                     ODDRX1F on ``sdram_clk_shifted`` (1 then 0), the only load of that clock
 RGMII transmit                  ODDRX1F on ``eth_tx_clk``, TXC from an ODDRX1F (1 then 0), edge-aligned
-RGMII receive                   DELAYG (SCLK_CENTERED) and IDDRX1F on the PHY's RXC
+RGMII receive                   DELAYG (39 taps) and IDDRX1F on the PHY's RXC
 Modem transmit                  ODDRX2F per lane on ``mdm_tx_bit_clk``, clock ODDRX2F (1, 0, 1, 0)
                                 on ``mdm_tx_forward_clk``, both with ``mdm_tx_word_clk``
-Modem receive                   DELAYG (ECLK_CENTERED) and IDDRX2F per lane
+Modem receive                   DELAYG (11 taps) and IDDRX2F per lane
 MDIO                            tristate buffer
 ==============================  ===================================================================
 
@@ -217,8 +217,8 @@ Known limits
 
 - The insertion delay of PLL A's outputs from the upper-left corner to the SDRAM pins is not characterized. nextpnr gives every hop of the global network the same delay, so it shows no change from the upper-right site. The reference jitter at each pin and the PLL's input jitter limit were not checked.
 - Each PLL's feedback runs from CLKOP to CLKFB over four wires of general routing next to the PLL (nextpnr routes it there), so the feedback does not include the insertion delay of the global or edge clock network. No clock of either PLL is timed against the reference, so this only moves their phase to the reference pin.
-- No I/O timing is checked yet. nextpnr does not time the paths to and from the pins, so the SDRAM clock phase, the RGMII receive delays and the modem receive delays rest on the assumptions above, not on a budget.
-- The DELAYG tap counts are those the packer gives each mode, at a nominal 25 ps per tap in the model. Silicon values are not modelled.
+- nextpnr does not time the paths to and from the pins. ``flow/io_budget.py`` budgets every interface from the routed design's I/O cell and route delays, with the part, board and clock network figures assumed (note I/O timing budget), and ``make pnr`` fails on a negative margin.
+- The DELAYG tap counts are set outright (``DEL_MODE`` ``USER_DEFINED``), because with a mode alone Yosys passes ``DEL_VALUE`` 0, which nextpnr takes over the mode, and the cells were built with no taps. The model takes a nominal 25 ps per tap. Silicon values are not modelled.
 - The models cover only what the top uses: integer CLKDIVF ratios, no dynamic PLL phase and no IDDRX2F word alignment. They stop the simulation when a setting outside that is used. The PLL model locks after 64 reference cycles, far sooner than silicon.
 - The clock crossings of the reset tree (soft reset and ``system_ready`` into each domain's synchronizer) are asynchronous resets and appear as unconstrained cross-domain paths in the nextpnr report.
 - The stubs keep every pin in the netlist with ``keep`` registers. No stub logic is exercised beyond its idle state.
