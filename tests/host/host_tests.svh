@@ -896,10 +896,236 @@
     wait_open(0, p);
   endtask
 
+  // REQUESTS THAT MEET
+  // Each test takes one row of the interface's table. With +wrong_expectation it checks the outcome
+  // a user might assume instead, and must fail.
+  bit wrong_expectation = 0;
+
+  initial wrong_expectation = $test$plusargs("wrong_expectation");
+
+  // INT_ENABLE against the event of its status bit, in cycles around the write. The watch counts the
+  // cycles in which int_n of the near end is low.
+  bit     int_watch = 0;
+  longint int_first_low;
+  int     int_low_cycles;
+
+  always @(posedge clk)
+    if (int_watch && !int_n[0]) begin
+      if (int_first_low < 0) int_first_low = cycle;
+      int_low_cycles++;
+    end
+
+  task automatic watch_int();
+    wait_cycles(4);
+    int_first_low = -1;
+    int_low_cycles = 0;
+    int_watch = 1;
+  endtask
+
+  // Writes INT_ENABLE with the alarm event placed near the write, and returns both cycles.
+  task automatic enable_around_event(logic [31:0] value, int delay, output longint written, output longint event_cycle);
+    int rises = sck_rises[0];
+    fork
+      reg_write(0, INT_ENABLE, value);
+      begin
+        wait (sck_rises[0] == rises + 48);
+        @(negedge clk);
+        wait_cycles(delay + 3);
+        circuit_alarm_event = 1;
+        event_cycle = cycle;
+        @(negedge clk);
+        circuit_alarm_event = 0;
+      end
+    join
+    written = write_cycle[0][INT_ENABLE];
+    wait_cycles(8);
+    int_watch = 0;
+  endtask
+
+  task automatic test_meet_enable_event();
+    int earlier = 0, together = 0, later = 0;
+
+    // Enable set. int_n falls two cycles after the later of the two, in either order.
+    for (int delay = -3; delay < 6; delay++) begin
+      longint written, event_cycle, expected;
+      reg_write(0, INT_ENABLE, 0);
+      reg_write(0, INT_STATUS, 32'h1 << INT_ALARM);
+      watch_int();
+      enable_around_event(32'h1 << INT_ALARM, delay, written, event_cycle);
+      if (event_cycle < written) earlier++;
+      else if (event_cycle == written) together++;
+      else later++;
+      expected = (event_cycle > written ? event_cycle : written) + 2;
+      if (wrong_expectation && event_cycle < written) expected = -1;
+      checks++;
+      if (int_first_low != expected)
+        fail($sformatf("int_n with the event %0d cycles after the enable: first low in cycle %0d, expected %0d",
+                       event_cycle - written, int_first_low, expected));
+    end
+    check(earlier > 0 && together > 0 && later > 0,
+          $sformatf("events before, with and after the enable: %0d, %0d, %0d", earlier, together, later));
+
+    // Enable cleared. An earlier event gives int_n low until the clear, a later one nothing.
+    for (int delay = -3; delay < 6; delay++) begin
+      longint written, event_cycle;
+      reg_write(0, INT_ENABLE, 32'h1 << INT_ALARM);
+      reg_write(0, INT_STATUS, 32'h1 << INT_ALARM);
+      watch_int();
+      enable_around_event(0, delay, written, event_cycle);
+      check_equal(32'(int_low_cycles), event_cycle < written ? 32'(written - event_cycle) : 0,
+                  $sformatf("cycles of int_n low with the event %0d cycles after the clear", event_cycle - written));
+      if (event_cycle < written)
+        check_equal(32'(int_first_low), 32'(event_cycle + 2), "first cycle of int_n low before the clear");
+      reg_expect(0, INT_STATUS, 32'h1 << INT_ALARM, 32'h1 << INT_ALARM);
+    end
+    reg_write(0, INT_STATUS, 32'h1 << INT_ALARM);
+  endtask
+
+  // MDIO_COMMAND written while a transaction runs. The master is replaced by a model of its command
+  // port: busy rises in the cycle after command_valid and falls when the test says.
+  localparam logic [14:0] MDIO_COMMAND = 15'h0420;
+  localparam logic [14:0] MDIO_STATUS = 15'h0421;
+  localparam int INT_MDIO = 8;
+
+  logic        mdio_busy_model = 0;
+  logic [15:0] mdio_data_model = '0;
+  int          mdio_commands = 0;
+  logic [26:0] mdio_last_command;
+  longint      mdio_end_cycle;
+
+  always @(posedge clk)
+    if (side[0].unit.dut.registers.mdio_command_valid) begin
+      mdio_commands++;
+      mdio_last_command = {side[0].unit.dut.registers.mdio_command_write, side[0].unit.dut.registers.mdio_command_phy,
+                           side[0].unit.dut.registers.mdio_command_register, side[0].unit.dut.registers.mdio_command_data};
+      @(negedge clk);
+      mdio_busy_model = 1;
+    end
+
+  // Ends the transaction at this negative edge: busy and the read data change for the next cycle.
+  task automatic mdio_end(logic [15:0] data);
+    mdio_data_model = data;
+    mdio_busy_model = 0;
+    mdio_end_cycle = cycle;
+  endtask
+
+  task automatic mdio_wait_busy();
+    int waited = 0;
+    while (!mdio_busy_model && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(mdio_busy_model, "MDIO command not issued 200 cycles after its write");
+  endtask
+
+  task automatic test_meet_mdio_busy();
+    logic [31:0] first = 32'h8000_0000 | (32'd1 << 21) | (32'd2 << 16);
+    logic [31:0] second = 32'h8000_0000 | (32'd1 << 26) | (32'd3 << 21) | (32'd4 << 16) | 32'hBEEF;
+    int ignored = 0, at_end = 0, accepted = 0;
+    force side[0].unit.dut.registers.mdio_busy = mdio_busy_model;
+    force side[0].unit.dut.registers.mdio_read_data = mdio_data_model;
+    clear_interrupts(0);
+
+    // A second command while the first runs is ignored whole.
+    reg_write(0, MDIO_COMMAND, first);
+    mdio_wait_busy();
+    reg_expect(0, MDIO_COMMAND, first);
+    reg_write(0, MDIO_COMMAND, second);
+    reg_expect(0, MDIO_COMMAND, wrong_expectation ? second : first);
+    wait_cycles(500);
+    @(negedge clk);
+    mdio_end(16'h1234);
+    wait_cycles(4);
+    reg_expect(0, MDIO_COMMAND, first & 32'h7FFF_FFFF);
+    reg_expect(0, MDIO_STATUS, 32'h1234);
+    reg_expect(0, INT_STATUS, 32'h1 << INT_MDIO, 32'h1 << INT_MDIO);
+    wait_cycles(200);
+    check_equal(mdio_commands, 1, "MDIO commands issued");
+    check_equal(32'(mdio_last_command), first[26:0], "MDIO command issued");
+
+    // The cycle in which the end is seen still ignores a write, and the next one takes it.
+    for (int delay = -3; delay < 4; delay++) begin
+      longint written;
+      int rises, issued;
+      bit taken;
+      reg_write(0, MDIO_COMMAND, first);
+      mdio_wait_busy();
+      reg_write(0, INT_STATUS, 32'h1 << INT_MDIO);
+      issued = mdio_commands;
+      rises = sck_rises[0];
+      fork
+        reg_write(0, MDIO_COMMAND, second);
+        begin
+          wait (sck_rises[0] == rises + 48);
+          @(negedge clk);
+          wait_cycles(delay + 3);
+          mdio_end(16'h5678);
+        end
+      join
+      written = write_cycle[0][MDIO_COMMAND];
+      wait_cycles(20);
+      taken = mdio_commands == issued + 1;
+      check_equal(taken, written > mdio_end_cycle,
+                  $sformatf("second command taken with its write %0d cycles after the end", written - mdio_end_cycle));
+      reg_expect(0, MDIO_COMMAND, taken ? second : first & 32'h7FFF_FFFF);
+      if (taken) begin
+        check_equal(32'(mdio_last_command), second[26:0], "MDIO command issued after the end");
+        @(negedge clk);
+        mdio_end(16'h0);
+        wait_cycles(4);
+      end
+      check_equal(mdio_commands, issued + 32'(taken), "MDIO commands issued");
+      if (written == mdio_end_cycle) at_end++;
+      else if (taken) accepted++;
+      else ignored++;
+    end
+    check(ignored > 0 && at_end > 0 && accepted > 0,
+          $sformatf("writes before, in and after the end cycle: %0d, %0d, %0d", ignored, at_end, accepted));
+    release side[0].unit.dut.registers.mdio_busy;
+    release side[0].unit.dut.registers.mdio_read_data;
+  endtask
+
+  // A step into another profile while list 5 is open and written during the countdown.
+  task automatic test_meet_step_open_list();
+    logic [17:0] list [$];
+    logic [31:0] number;
+    int p = 5;
+    clear_interrupts(0);
+    mark_list(0, p);
+    wait_open(0, p);
+
+    set_answers(0, 1);
+    modem_request(0, 2);
+    if (wrong_expectation) begin
+      expect_no_word(0, 2);
+      return;
+    end
+    expect_confirm(0, 2, number);
+    swapped_list(p, list);
+    write_list(0, p, list);
+    check($signed(number - next_frame(0)) > 0, $sformatf("list written after the switch frame %0d", number));
+    expect_list(0, p, list);
+    wait_frame(0, number);
+    check_equal(header_log[0][number].cur, 2, $sformatf("profile of switch frame %0d with list 5 open", number));
+    check(open_mask[0][p], "list 5 closed by the step into profile 2");
+
+    // Writes after the step are taken too, and none was refused.
+    list[2] = {5'd3, 13'd36};
+    list[3] = {5'd2, 13'd36};
+    write_list(0, p, list);
+    expect_list(0, p, list);
+    reg_expect(0, LIST_CHECK, 0, 32'h8000_0000);
+    reg_expect(0, INT_STATUS, 0, 32'h1 << INT_TABLE);
+
+    // The open list itself still refuses a step.
+    refused(p, "open for writing");
+    check(open_mask[0][p], "list 5 closed by the refused step");
+  endtask
+
   // DISPATCH
   // Every test is a process of its own, so that each compiles as a function of its own.
   bit started = 0, finished = 0;
-  string test_names [$] = '{"spi_registers", "spi_registers_odd", "spi_autoincrement", "spi_random", "spi_counters", "spi_collisions", "spi_cut", "spi_domain_reset", "spi_core_reset", "hs_normal", "hs_accept_deadline", "hs_accept_tick", "hs_accept_late", "hs_second_request", "hs_force_and_request", "hs_force_then_request", "hs_two_forces", "hs_refused", "hs_modem_reject", "hs_link_down", "hs_core_reset", "list_protected_write", "list_unlock", "list_bad_lock", "list_echo_break"};
+  string test_names [$] = '{"spi_registers", "spi_registers_odd", "spi_autoincrement", "spi_random", "spi_counters", "spi_collisions", "spi_cut", "spi_domain_reset", "spi_core_reset", "hs_normal", "hs_accept_deadline", "hs_accept_tick", "hs_accept_late", "hs_second_request", "hs_force_and_request", "hs_force_then_request", "hs_two_forces", "hs_refused", "hs_modem_reject", "hs_link_down", "hs_core_reset", "list_protected_write", "list_unlock", "list_bad_lock", "list_echo_break", "meet_enable_event", "meet_mdio_busy", "meet_step_open_list"};
 
   function automatic bit known_test(string name);
     foreach (test_names[i]) if (test_names[i] == name) return 1;
@@ -1103,6 +1329,30 @@
     wait (started);
     if (test_name == "list_echo_break") begin
       test_list_echo_break();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "meet_enable_event") begin
+      test_meet_enable_event();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "meet_mdio_busy") begin
+      test_meet_mdio_busy();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "meet_step_open_list") begin
+      test_meet_step_open_list();
       finished = 1;
     end
   end

@@ -49,6 +49,9 @@ list_protected_write +frame=3000 +test=list_protected_write
 list_unlock +frame=3000 +test=list_unlock
 list_bad_lock +frame=3000 +test=list_bad_lock
 list_echo_break +frame=3000 +test=list_echo_break
+meet_enable_event +test=meet_enable_event
+meet_mdio_busy +test=meet_mdio_busy
+meet_step_open_list +frame=3000 +test=meet_step_open_list
 case_old_rule_accept_lost +frame=3000 +case=tests/cases/handshake/old_rule_accept_lost.case
 case_answer_outlives_cancel +frame=3000 +case=tests/cases/handshake/answer_outlives_cancel.case
 case_announcements_lost +frame=3000 +case=tests/cases/handshake/announcements_lost_on_modem_link.case
@@ -61,7 +64,10 @@ bad_case_unparsed +case=tests/cases/host/unparsed_line.case|unparsed line
 bad_case_event +case=tests/cases/host/unknown_event.case|has no mapping
 bad_case_no_end +case=tests/cases/host/no_end.case|no end line
 bad_case_step_order +case=tests/cases/host/step_order.case|unparsed line
-bad_test_name +test=no_such_test|unknown test"
+bad_test_name +test=no_such_test|unknown test
+meet_enable_event_wrong +test=meet_enable_event +wrong_expectation|int_n with the event
+meet_mdio_busy_wrong +test=meet_mdio_busy +wrong_expectation|register 0x0420
+meet_step_open_list_wrong +frame=3000 +test=meet_step_open_list +wrong_expectation|expected no word"
 
 # Planted faults: name, file, sed expression and the test that must catch it, split by '#'. Each
 # test passes on the unit as committed, so a catch is the planted fault's own. Removing rst from the
