@@ -8,19 +8,19 @@ Pins
 
 The pin and bank plan is held in ``constraints/downpour.lpf``, which gives every pin its site, I/O standard and bank voltage, and every clock its frequency. ``flow/pincheck.py`` checks the plan against the package data of the Trellis database. The interfaces are:
 
-=====================  =====  ===========  ====================  =======================================
-Interface              Pins   Standard     Banks                 Notes
-=====================  =====  ===========  ====================  =======================================
-Line ports 0 to 15     64     LVCMOS33     0, 1, 2, 3 (top, right)  RCLK and RDATA in, TCLK and TDATA out
-SDRAM                  57     LVCMOS33     1, 2 (top right)      32-bit SDR, clock from the shifted PLL output
-RGMII PHY 0 and 1      26     LVCMOS25     6, 7 (left)           12 signals and a reset each
-MDC, MDIO              2      LVCMOS25     6 (left)              shared by both PHYs
-Modem link transmit    10     LVDS         6 (left)              four data pairs and the forwarded clock
-Modem link receive     10     LVDS         7 (left)              forwarded clock on a PCLK pair
-SPI host               4      LVCMOS33     8 (bottom)            SCK, CS_n, MOSI, MISO
-Interrupt, reset       2      LVCMOS33     8 (bottom)            ``int_n`` open-drain style, ``reset_n``
-Reference clock        1      LVCMOS25     6 (left)              25 MHz on a PCLK input
-=====================  =====  ===========  ====================  =======================================
+=====================  =====  ===========  ========================  ===============================================
+Interface              Pins   Standard     Banks                     Notes
+=====================  =====  ===========  ========================  ===============================================
+Line ports 0 to 15     64     LVCMOS33     0, 1, 2, 3 (top, right)   RCLK and RDATA in, TCLK and TDATA out
+SDRAM                  57     LVCMOS33     1, 2 (top right)          32-bit SDR, clock from the shifted PLL output
+RGMII PHY 0 and 1      26     LVCMOS25     6, 7 (left)               12 signals and a reset each
+MDC, MDIO              2      LVCMOS25     6 (left)                  shared by both PHYs
+Modem link transmit    10     LVDS         6 (left)                  four data pairs and the forwarded clock
+Modem link receive     10     LVDS         7 (left)                  forwarded clock on a PCLK pair
+SPI host               4      LVCMOS33     8 (bottom)                SCK, CS_n, MOSI, MISO
+Interrupt, reset       2      LVCMOS33     8 (bottom)                ``int_n`` open-drain style, ``reset_n``
+Reference clock        2      LVCMOS25     6, 7 (left)               25 MHz from one oscillator, one pin per PLL
+=====================  =====  ===========  ========================  ===============================================
 
 Line ports
 ~~~~~~~~~~
@@ -52,22 +52,22 @@ Addresses are word addresses. Access is RO (read only), RW (read and write), W1C
 System
 ~~~~~~
 
-=========  ================  ======  ============  ==========================================================
-Address    Name              Access  Reset         Fields
-=========  ================  ======  ============  ==========================================================
-0x0000     ``ID``            RO      0x444E5054    device identifier
-0x0001     ``VERSION``       RO      0x00010008    [31:16] version, [7:0] number of profiles (8 or 10)
-0x0002     ``SCRATCH``       RW      0             free for the host
-0x0003     ``DOMAIN_RESET``  RW      0             one bit per domain, 1 holds it in reset: [0] ``core_clk``, [1] ``mem_clk``, [2] ``eth_tx_clk``, [3] ``eth0_rx_clk``, [4] ``eth1_rx_clk``, [5] ``mdm_tx``, [6] ``mdm_rx``
-0x0004     ``INT_STATUS``    W1C     0             [0] circuit alarm change, [1] step taken, [2] step refused, [3] table error, [4] list mismatch change, [5] link state change, [6] loss of frame, [7] queue drop, [8] MDIO transaction done
-0x0005     ``INT_ENABLE``    RW      0             same bits, 1 drives ``int_n`` low while the status bit is set
-0x0006     ``SNAPSHOT``      WO      0             writing 1 takes the value of every counter in that ``core_clk`` cycle as its read copy
-0x0007     ``SECONDS``       RO      0             seconds since the ``core_clk`` reset
-0x0008     ``CIRCUIT_EVENT`` W1C     0             [15:0] alarm status of circuit ``c`` changed, [31:16] service fault on circuit ``c``
-0x0009     ``SYSTEM_STATUS`` RO      0             [0] PLL A locked, [1] PLL B locked, [2] modem receive clock lost, [3] SDRAM rings ready
-=========  ================  ======  ============  ==========================================================
+=========  ===================  ======  ============  ==========================================================
+Address    Name                 Access  Reset         Fields
+=========  ===================  ======  ============  ==========================================================
+0x0000     ``ID``               RO      0x444E5054    device identifier
+0x0001     ``VERSION``          RO      0x00010008    [31:16] version, [7:0] number of profiles (8 or 10)
+0x0002     ``SCRATCH``          RW      0             free for the host
+0x0003     ``DOMAIN_RESET``     RW      0             one bit per domain, 1 holds it in reset: [0] ``core_clk``, [1] ``mem_clk``, [2] ``eth_tx_clk``, [3] ``eth0_rx_clk``, [4] ``eth1_rx_clk``, [5] ``mdm_tx``, [6] ``mdm_rx``
+0x0004     ``INT_STATUS``       W1C     0             [0] circuit alarm change, [1] step taken, [2] step refused, [3] table error, [4] list mismatch change, [5] link state change, [6] loss of frame, [7] queue drop, [8] MDIO transaction done
+0x0005     ``INT_ENABLE``       RW      0             same bits, 1 drives ``int_n`` low while the status bit is set
+0x0006     ``SNAPSHOT``         WO      0             writing 1 takes the value of every counter in that ``core_clk`` cycle as its read copy
+0x0007     ``SECONDS``          RO      0             seconds since the ``core_clk`` reset
+0x0008     ``CIRCUIT_EVENT``    W1C     0             [15:0] alarm status of circuit ``c`` changed, [31:16] service fault on circuit ``c``
+0x0009     ``SYSTEM_STATUS``    RO      0             [0] PLL A locked, [1] PLL B locked, [2] modem receive clock lost, [3] SDRAM rings ready
+=========  ===================  ======  ============  ==========================================================
 
-Bit 0 of ``DOMAIN_RESET`` resets the register bank itself, so it clears by itself. The reset pulse it gives is stretched to 16 cycles of the slowest affected clock.
+Bit 0 of ``DOMAIN_RESET`` resets the register bank itself, so it clears by itself. Each bit's request is stretched to ten ``core_clk`` cycles, and the domain's reset synchronizer releases its reset three cycles of the domain's own clock after that, so bit 0 holds ``core_reset`` for 13 ``core_clk`` cycles.
 
 Profiles and handshake
 ~~~~~~~~~~~~~~~~~~~~~~
