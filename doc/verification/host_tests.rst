@@ -98,6 +98,9 @@ Test                        Covers
 ``spi_cut``                 writes cut in the command, in the first word and in the third word of a burst, a read cut in its data, MISO release
 ``spi_domain_reset``        ``DOMAIN_RESET`` bits on the outputs, bit 0 resetting the bank and clearing itself
 ``spi_core_reset``          a write cut by a core reset is lost, a write and a read inside the reset do nothing and get no MISO, accesses from the first cycle after the reset
+``meet_enable_event``       ``INT_ENABLE`` set or cleared within three cycles before to five after an alarm event: ``int_n`` falls two cycles after the later of the two, and every event is kept
+``meet_mdio_busy``          a second ``MDIO_COMMAND`` while the master is busy, also in the cycle its end is seen, is ignored whole; the next cycle takes it
+``meet_step_open_list``     a list opened and written during a step into another profile: the step lands at ``N``, the list stays open and takes its writes, and a step into that list is refused
 ``hs_normal``               ``REQUEST``, ``CONFIRM(N = frame + 32)``, ``ACCEPT``, 16 announcing headers, the switch at ``N``, ``PROFILE_STATUS``, ``STEPS``, step interrupt, the far end's receive profile
 ``hs_accept_deadline``      ``ACCEPT`` in the last cycle before the tick of ``N`` - 16 is taken and frame ``N`` - 16 announces
 ``hs_accept_tick``          ``ACCEPT`` in the tick cycle of ``N`` - 16 is late: ``CANCEL(N)``, a new ``N``, no announcement of the old one
@@ -115,6 +118,8 @@ Test                        Covers
 ``list_bad_lock``           a list that fails its check stays unusable, with bit 31 and the table interrupt
 ``list_echo_break``         a far header without ``UACK`` after 20 with it restarts the count of 32
 ==========================  ===========================================================================================
+
+The three ``meet_`` tests also run once each with ``+wrong_expectation``, which plants a wrong expected outcome, and the runner requires those runs to fail.
 
 Results
 -------
