@@ -218,3 +218,28 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - high
      - The residual is taken against the current timeline in the specification, the model and the RTL (note Frame tracker loop delay).
      - Top-level cases ``far_reset`` on ``tb_top`` (CI) and ``tb_core``, model scenario ``far-reset`` (19 losses of frame with the earlier rule, none with this one), directed co-simulation case ``residual-timeline``, and the full fade co-simulated at ac43d0b with no mismatch.
+   * - DR-33
+     - The static placer never converged on some seeds. Two block RAMs of one memory share every input but their data, start within a tile of the die centre and then see the same forces, so eight such pairs stayed stacked and held the block RAM overlap at 15.1% until the flow stopped the seed.
+     - medium
+     - The floorplan gives every block RAM its site (floorplan note).
+     - Place-and-route record of a1ac34d: every seed converges in 529 to 532 iterations, seed 2 among them.
+   * - DR-34
+     - The worst ``core_clk`` and ``mem_clk`` paths of the whole design crossed units in one cycle: the queue manager's admission into its total adder, the counter bank's grant into an event collector's flags, the resets' long routes from the clock and reset unit into the queue manager's selection and the SDRAM controller, and the queue manager's selection through a receiver's read logic into its FIFO block RAM.
+     - medium
+     - The admission threshold is registered and the total's sums formed beside it, every counter stream and each MAC frame stream passes a register slice, and the Ethernet side and the queue unit's memory side take their resets from flip-flops of their own.
+     - Place-and-route records of 8ffaf80 and a1ac34d, and the run that follows them; queue, host, Ethernet core and two-image benches.
+   * - DR-35
+     - Each ECLKSYNCB ``STOP`` was a LUT of two one-hot state flip-flops of the edge clock start sequence, which can glitch low at the step from STOPPED to DIVIDING while the divider leaves reset, so the word clock could restart out of step with its edge clock.
+     - high
+     - ``STOP`` and the divider reset come from flip-flops of their own.
+     - Clock crossing check (``flow/crossings.py``), which fails the three ``STOP`` rows on 8ffaf80; smoke test with the edge clocks' release.
+   * - DR-36
+     - PLL A took its reference from G2 across the die on 33 general routing wires (6.7 ns), with its jitter not characterized.
+     - medium
+     - PLL A moves to the upper-left site on a reference pin of its own (A4) on the dedicated path; PLL B keeps G2.
+     - Pin check rule that each reference reaches its PLL's reference multiplexer (two bad plans), and the routed pad-layer slice that fails with the reference on another pin (pins, clocks and resets note).
+   * - DR-37
+     - The RGMII and modem receive delay cells were built with no taps, because Yosys passes ``DEL_VALUE`` 0 and nextpnr takes it over ``DEL_MODE``, which left the RGMII receive hold 0.397 ns short.
+     - high
+     - The delay values are set outright (39 and 11 taps).
+     - I/O timing budget on the routed design (I/O budget note).

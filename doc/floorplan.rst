@@ -1,0 +1,112 @@
+Floorplan
+=========
+
+The floorplan is a nextpnr pre-place script (``flow/floorplan.py``) that every place-and-route run of the whole design loads. It fixes the site of every block RAM and confines five groups of logic to rectangular regions. Everything else is placed freely by the static placer. Tile coordinates below are nextpnr's: columns 0 to 125 from the left edge, rows 0 to 94 from the top edge. The LFE5U-85F has its 208 block RAMs in four rows (22, 46, 70 and 82), 52 to a row.
+
+Pins and fixed resources
+------------------------
+
+The pin plan puts the interfaces on the die as follows, and the floorplan follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Interface
+     - Pins
+     - Tiles
+   * - SDRAM
+     - top edge and upper right edge
+     - columns 78 to 121 of row 0, rows 11 to 44 of column 125
+   * - RGMII, both PHYs
+     - left edge
+     - rows 17 to 56
+   * - Modem link
+     - left edge
+     - rows 38 to 44 (receive) and 56 to 92 (transmit)
+   * - Line ports 0 to 7
+     - top edge
+     - columns 6 to 76
+   * - Line ports 8 to 15
+     - right edge
+     - rows 47 to 92
+   * - Host SPI and board reset
+     - bottom edge
+     - columns 4 to 18
+   * - PLL A and PLL B, each on its own reference pin
+     - upper left and lower left corners
+     - (1, 4) and (2, 94)
+
+Block RAM sites
+---------------
+
+Every block RAM gets its site in the script, assigned in name order within a stretch of one row. We fix them because of a placer fault. The static placer starts every cell within a tile or two of the die centre, and the block RAMs of one memory share every input but their data, so two of them can see the same wirelength and density forces and stay stacked on one site for good. On the seeds of 8ffaf80 that never converged, the placer's density dump at iteration 800 showed eight bins holding exactly two block RAMs each, which is the 15.1% (16 of 106) block RAM overlap that the log reported from iteration 600 to the stop at 2,000. With fixed sites the block RAM group has no movable cell, and the same seed converges in 535 iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Memory
+     - Row
+     - Columns
+     - Reason
+   * - Recovery circuit n, four each
+     - 46 (n < 8) or 70
+     - one strip each
+     - beside the circuit's oscillator and elastic buffer logic
+   * - Recovery read history
+     - 70
+     - 40 to 48
+     - between the two banks of strips and the host
+   * - Queue manager FIFOs and prefetch
+     - 22
+     - 60 to 92
+     - inside the queue region, towards the SDRAM controller
+   * - MAC receive FIFOs
+     - 22
+     - 22 to 44
+     - between the receivers at the pins and the queue manager
+   * - MAC transmit FIFO 0 and 1
+     - 46 and 22
+     - 4 to 20
+     - in the row nearest each PHY's transmit pins
+   * - Profile tables, demapper, mapper
+     - 82
+     - 40 to 96
+     - below the recovery strips, which the demapper writes
+   * - Modem link FIFOs
+     - 70
+     - 4 to 20
+     - near the link pins on the left edge
+   * - Host bank and list shadow
+     - 70
+     - 22 to 39
+     - left of the recovery strips, near the SPI pins
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Region
+     - Tiles (x0, y0) to (x1, y1)
+     - Reason
+   * - ``recovery_n``, one per circuit
+     - eight strips of 9 to 12 columns from column 49 to 125, rows 36 to 57 (circuits 0 to 7) or 60 to 80 (circuits 8 to 15)
+     - Each circuit's oscillator and elastic buffer sit around the four block RAMs of its buffer, so the buffer's read and write paths stay inside a strip. The recovery loops are the limit on grade 7, and this keeps them short and alike on every seed.
+   * - ``queues``
+     - (44, 1) to (92, 28)
+     - The queue manager, its counters and the prefetch FIFO lie between the receive FIFOs on the left and the SDRAM controller at the top right. Unconstrained, the manager spread from column 31 to 108 and its admission path crossed the die (14.35 ns at 8ffaf80).
+   * - ``sdram``
+     - (84, 1) to (125, 20)
+     - The SDRAM controller sits under the SDRAM pins, so its command and data registers reach the I/O cells in short routes.
+   * - ``mac_receive``
+     - (1, 28) to (24, 60)
+     - The byte decode and classification of each receiver run on its PHY's RXC and sit beside the RGMII pins. On grade 7 at 57ecb0c the decode was placed 35 columns from its pins and missed ``eth0_rxc``. The frame FIFOs are left out of the region.
+
+Placement
+---------
+
+The picture shows the committed seed of the run named in the README, one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
