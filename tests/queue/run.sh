@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/sdram_tests/queue
+build=${BUILD:-build/sdram_tests/queue}
 library=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
 results=$build/results.txt
@@ -14,11 +14,12 @@ start=$SECONDS
 rtl=(rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/common/stream_register.sv rtl/host/counter_merge.sv rtl/queue/queue_pkg.sv
      $(ls rtl/queue/*.sv | grep -v queue_pkg) rtl/top/sdram_pads.sv)
 bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
-       "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/sdram/sdram_board.sv
-       tests/queue/tb_queue.sv)
+       "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/top_eth/sdram_traces.sv
+       tests/models/sdram_board.sv tests/queue/tb_queue.sv)
 
+eighths=$(sed -n 's/.*SDRAM_CLOCK_EIGHTHS = \([0-9][0-9]*\).*/\1/p' rtl/top/clock_reset.sv)
 verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs
-                 -O2 -j 4 -DNO_INCLUDES -I"$library" --top-module tb_queue)
+                 -O2 -j 4 -DNO_INCLUDES -DSDRAM_CLOCK_EIGHTHS="$eighths" -I"$library" --top-module tb_queue)
 
 if [ "${1:-}" = planted ]; then
   shift

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/queue_review
+build=${BUILD:-build/queue_review}
 source_root=.
 if [ "${1:-}" = --commit ]; then
   source_root=$build/rtl_$2
@@ -25,13 +25,15 @@ rtl=(common/sync_bits.sv common/async_fifo.sv common/stream_register.sv host/cou
      queue/gfp_encapsulator.sv queue/gfp_delineator.sv queue/queue_counters.sv queue/queue_manager.sv
      queue/queue_unit.sv queue/sdram_controller.sv top/sdram_pads.sv top/reset_sync.sv)
 bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
-       "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/sdram/sdram_board.sv
-       tests/queue_review/tb_queue_review.sv)
+       "$library/cells_sim.v" "$library/cells_ff.vh" tests/models/sdram_model.sv tests/top_eth/sdram_traces.sv
+       tests/models/sdram_board.sv tests/queue_review/tb_queue_review.sv)
 
 # build_bench RTL_ROOT DIR
 build_bench() {
+  local eighths
+  eighths=$(sed -n 's/.*SDRAM_CLOCK_EIGHTHS = \([0-9][0-9]*\).*/\1/p' "$1/rtl/top/clock_reset.sv")
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs -O2 -j 8 \
-    -DNO_INCLUDES -I"$library" --top-module tb_queue_review -Mdir "$2/obj" "${rtl[@]/#/$1/rtl/}" "${bench[@]}" \
+    -DNO_INCLUDES -DSDRAM_CLOCK_EIGHTHS="$eighths" -I"$library" --top-module tb_queue_review -Mdir "$2/obj" "${rtl[@]/#/$1/rtl/}" "${bench[@]}" \
     > "$2/build.log" 2>&1 && return 0
   echo "FAIL bench not built, see $2/build.log" | tee -a "$results"
   grep -m 5 '%Error' "$2/build.log"

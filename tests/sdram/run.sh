@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/sdram_tests
+build=${BUILD:-build/sdram_tests}
 library=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
 results=$build/results.txt
@@ -14,9 +14,10 @@ start=$SECONDS
 rtl=(rtl/queue/sdram_controller.sv)
 bench=(tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v
        "$library/cells_sim.v" "$library/cells_ff.vh" rtl/top/sdram_pads.sv
-       tests/models/sdram_model.sv tests/sdram/sdram_board.sv tests/sdram/tb_sdram.sv)
+       tests/models/sdram_model.sv tests/top_eth/sdram_traces.sv tests/models/sdram_board.sv tests/sdram/tb_sdram.sv)
+eighths=$(sed -n 's/.*SDRAM_CLOCK_EIGHTHS = \([0-9][0-9]*\).*/\1/p' rtl/top/clock_reset.sv)
 verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs
-                 -O2 -j 8 -DNO_INCLUDES -I"$library" --top-module tb_sdram)
+                 -O2 -j 8 -DNO_INCLUDES -DSDRAM_CLOCK_EIGHTHS="$eighths" -I"$library" --top-module tb_sdram)
 
 if [ "${1:-}" = planted ]; then
   shift
@@ -48,7 +49,8 @@ else
         "frames_throttled +test=frames +feed_percent=30 +drain_percent=40 +done_percent=60 +verilator+seed+7"
         "order +test=order"
         "efficiency +test=efficiency"
-        "reset +test=reset +verilator+seed+3")
+        "reset +test=reset +verilator+seed+3"
+        "phase_off +test=frames +sdram_phase_ns=2.0")
   for run in "${runs[@]}"; do
     set -- $run
     name=$1
@@ -59,6 +61,17 @@ else
   for run in "${runs[@]}"; do
     set -- $run
     log=$build/$1.log
+    # An SDRAM clock 2 ns after mem_clk makes the read capture miss every word while the part
+    # model sees no fault, so this run must fail on read data alone.
+    if [ "$1" = phase_off ]; then
+      if grep -q '^FAIL tb_sdram frames: [0-9]* bench errors, 0 model failures' "$log" &&
+         grep -q '^FAIL tb_sdram at .* read [0-9a-fxz]*, written' "$log"; then
+        echo "PASS phase_off fails as it must ($(grep -m 1 '^FAIL tb_sdram at' "$log" | cut -c 15-110))" | tee -a "$results"
+      else
+        echo "FAIL phase_off: the early SDRAM clock was not caught, see $log" | tee -a "$results"
+      fi
+      continue
+    fi
     grep -E '^(FAIL|efficiency|summary|first)' "$log" | head -12
     if tail -n 5 "$log" | grep -q '^PASS tb_sdram'; then
       echo "PASS $1" | tee -a "$results"

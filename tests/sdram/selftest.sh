@@ -4,15 +4,16 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/sdram_tests/selftest
+build=${BUILD:-build/sdram_tests}/selftest
 library=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
+eighths=$(sed -n 's/.*SDRAM_CLOCK_EIGHTHS = \([0-9][0-9]*\).*/\1/p' rtl/top/clock_reset.sv)
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs \
-     -O2 -j 8 -DNO_INCLUDES -I"$library" --top-module tb_sdram_faults -Mdir "$build/obj" \
+     -O2 -j 8 -DNO_INCLUDES -DSDRAM_CLOCK_EIGHTHS="$eighths" -I"$library" --top-module tb_sdram_faults -Mdir "$build/obj" \
      tests/models/tb_clock.sv tests/models/tb_cells.sv tests/models/ecp5/ODDRX1F.v \
      "$library/cells_sim.v" "$library/cells_ff.vh" rtl/top/sdram_pads.sv \
-     tests/models/sdram_model.sv tests/sdram/sdram_board.sv tests/sdram/tb_sdram_faults.sv \
+     tests/models/sdram_model.sv tests/top_eth/sdram_traces.sv tests/models/sdram_board.sv tests/sdram/tb_sdram_faults.sv \
      > "$build/build.log" 2>&1; then
   echo "FAIL selftest: not built, see $build/build.log"
   grep -m 5 '%Error' "$build/build.log"
