@@ -11,7 +11,8 @@ Target        Contents                                                   Time on
 ``units``     model self-checks and the unit benches                     about 5 min
 ``mutants``   each unit bench against a copy of the RTL with a fault,    about 6 min
               and the planted frame spacing case
-``top``       pin-level bench, short, far reset and list mismatch cases  about 20 min, side by side
+``top``       pin-level bench, short, far reset, list mismatch and       about 20 min, side by side
+              delay cases
 ``top-core``  unit-level bench, short and far reset cases                about 15 min, side by side
 ``top-long``  both top benches, long case                                about 35 min each
 ============  =========================================================  =====================
@@ -147,6 +148,7 @@ Case                      Contents
 ========================  ===================================================================================================
 ``short.txt``             acquisition, one step each way during it, one step each way with every circuit checked (A up from profile 3 to 0, B down from 2 to 4, with latencies changing by up to 0.75 ms), a link loss of 0.5 ms with service required within 3.5 ms, 19.5 ms in all
 ``far_reset.txt``         a core reset of A at 12 ms after acquisition at profile 0, with B's answer judged by the watch and service required on every circuit by 27 ms, 28 ms in all
+``delay.txt``             (``tb_top`` only) one-way delay of every circuit by markers, below, 21 ms in all
 ``list_mismatch.txt``     (``tb_top`` only) B rewrites list 5 from 1 ms, both ends must show the mismatch in ``LIST_STATE`` and its interrupt at 11.5 ms with no step taken, the modem's requests into profile 5 at 12 ms must be refused at both ends (``REJECT``, ``STEPS`` and the step-refused interrupt), and the sinks are armed from acquisition on, 15 ms in all
 ``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
 ``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it and the far end's answer to the core reset judged by the watch (added after the last long run), 88.5 ms in all
@@ -155,6 +157,47 @@ Case                      Contents
 Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
 
 Verilator reaches about 55 us of simulated time per wall second with both images, the modem and 32 line ports (C++ at -O2, 40 us/s at the default), so the short case takes about 6 minutes of simulation. Most of the time goes to Verilator's scheduling of the many unrelated clock edges (two sets of PLL outputs, four DDR lanes each way and the forwarded clocks), not to the logic. Four threads ran at 6 us/s.
+
+One-way delay
+-------------
+
+The specification's limit is a one-way circuit delay under 10 ms, and its Budgets section derives a worst case of 4.14 ms for a modem latency of up to 1 ms that changes by up to 1 ms at a step. ``tb_top`` measures the delay at the pins with markers in the line data and fails a run against both figures.
+
+``image A markers start`` replaces 64 bits of every line input of image A by a marker every 0.25 ms: a 48-bit word (0xE4B1D2873C5A) that matches itself at no shift, then the marker's 16-bit number. The source's PRBS goes on underneath, so the line clock and the bit count are those of the source. The far image's TDATA is shifted in at every TCLK rising edge and searched for the word. The delay of a marker runs from the RCLK rising edge that takes its last bit into the near image to the TCLK rising edge that presents that bit at the far output. A false match needs 48 bits of PRBS-23 to equal the word, which is not expected in the few million bits of a run. ``markers stop`` ends the markers of one direction and ``markers drain`` waits until each marker of it is found or older than the limit.
+
+The run fails when:
+
+- a marker takes 10 ms or more (``+delay_limit_ms``), or more than 4.14 ms (``+delay_budget_ms``);
+- a marker is not found within the limit, or is still on its way when the run ends;
+- a circuit was given markers and none was found, or a marker is found that was not sent or is found twice.
+
+Each marker is reported with the phase of its direction when its last bit went in. A marker within 0.5 ms before to 1 ms after the time the modem took a switch belongs to that step, and any other to the profile in force. The sinks count the markers as bit errors, so the case never arms them and leaves bit integrity to the other cases.
+
+``delay.txt`` steps each direction from profile 0 to 7 at about 12.5 ms and back at about 16.6 ms, after the acquisition. A's modem latency rises from 0.30 to 1.00 ms at the step down and falls back at the step up, and B's falls from 1.00 to 0.05 ms and rises back. ``bash tests/run.sh top delay`` runs it alone. Markers run from 11.0 to 18.5 ms, 30 per circuit, every one of the 960 was found, and the run passed (the RTL of 0337ebc, 21.1 ms in 496 s on a loaded machine, and the same figures on 8608d05):
+
+=========  =========  ==============  ==============  ==============  ==============
+Direction  Circuits   Profile 0       Step 0 to 7     Profile 7       Step 7 to 0
+=========  =========  ==============  ==============  ==============  ==============
+A to B     E1 (0-9)   2.118-2.120 ms  2.118-2.119 ms  2.118-2.119 ms  2.118-2.120 ms
+A to B     DS1        2.119-2.120 ms  2.119 ms        2.119 ms        2.119-2.120 ms
+B to A     E1 (0-9)   2.816-2.817 ms  2.816-2.817 ms  2.816-2.817 ms  2.816-2.817 ms
+B to A     DS1        2.816-2.817 ms  2.817 ms        2.816-2.817 ms  2.816-2.817 ms
+=========  =========  ==============  ==============  ==============  ==============
+
+The profile 0 column holds the markers before the step down and after the step up. A step moves no delay by more than the 1 us resolution of the report, as the specification's argument has it: the reader follows the smoothed instants, which a step does not move, so the latency at the anchor alone sets the delay. Both directions lie 1.82 ms above their latency at the anchor (0.30 and 1.00 ms), which is the 3 ms read target less the 1.19 ms lead of the timeline, with almost nothing for the mapper and the link because the modem counts its latency from the start column, where the far end stamps the frame. B to A, anchored at the largest assumed latency, stays 1.32 ms below the worst case of 4.14 ms, and neither its fall of 0.95 ms nor its rise back moved it.
+
+The first run of the case set the latencies at 0.0 ms and gave both directions 2.117 to 2.119 ms. The modem model sets every latency to 0.3 ms in its own initial block at time 0, and here that block ran after the scenario's lines at 0.0 ms, so the scripted latencies were lost. The case now sets them at 0.01 ms. ``short.txt`` and ``long.txt`` here and in ``tests/cases/top_eth`` still set their latencies at 0.0 ms, so the latency changes at their steps may not have taken place in ``tb_top`` and ``tb_top_eth``.
+
+The check was seen to fail with ``+delay_limit_ms=2.5`` on the RTL of 0337ebc. A to B passed with every marker found at 2.119 ms, and B to A failed on all 16 circuits, each marker first as not found when its age passed the limit and then as found beyond it:
+
+::
+
+    FAIL B-to-A circuit 0: marker 0 sent at 11.031 ms not found within 2.500 ms
+    FAIL tb_top
+
+The bench prints only its first 20 delay failures, which were all of the first kind here.
+
+Not covered: the delay after a new anchor at another latency (a link loss or a far restart), a latency of 1 ms at the anchor together with a later rise, and the delay of a circuit whose mode is changed while it runs.
 
 Seen failing
 ------------

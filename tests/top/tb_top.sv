@@ -208,6 +208,7 @@ module tb_top;
   end
 
   realtime marker_sent [2][16][int];      // markers on their way, by number
+  realtime marker_late [2][16][int];      // markers past the limit, still looked for
   int markers_sent [2][16], markers_found [2][16];
   bit marker_due [2][16];
 
@@ -253,6 +254,12 @@ module tb_top;
     real delay_ms;
     string phase;
     string where = $sformatf("%s circuit %0d", d ? "B-to-A" : "A-to-B", c);
+    if (marker_late[d][c].exists(number)) begin
+      delay_fail($sformatf("%s: marker %0d found %0.3f ms after it was sent, beyond the limit of %0.3f ms", where,
+                           number, ($realtime - marker_late[d][c][number]) / 1.0e6, delay_limit_ms));
+      marker_late[d][c].delete(number);
+      return;
+    end
     if (!marker_sent[d][c].exists(number)) begin
       delay_fail($sformatf("%s: marker %0d found at %0.3f ms, not on its way", where, number, $realtime / 1.0e6));
       return;
@@ -289,6 +296,7 @@ module tb_top;
       foreach (lost[i]) begin
         delay_fail($sformatf("%s circuit %0d: marker %0d sent at %0.3f ms not found within %0.3f ms",
                              d ? "B-to-A" : "A-to-B", c, lost[i], marker_sent[d][c][lost[i]] / 1.0e6, delay_limit_ms));
+        marker_late[d][c][lost[i]] = marker_sent[d][c][lost[i]];
         marker_sent[d][c].delete(lost[i]);
       end
     end
