@@ -212,6 +212,20 @@ Clock                Required  Routed Fmax
 
 All 88 I/O registers and DDR cells are packed into the I/O logic (63 IOLOGIC, 25 SIOLOGIC). Out of context, ``edge_clock_start`` reaches 382 MHz and ``clock_monitor`` 357 MHz against ``core_clk``.
 
+We placed and routed the whole design at 4b6cf4e, with PLL A at the upper-left site, on grade 8 with the options of ``flow/pnr.sh`` and ``reference_route.py`` and ``route_check.py`` after routing. Seed 2 met every clock and left no net unrouted in 19 min, and its bitstream packs. Both references ran on their dedicated paths, and the SDRAM clocks left the upper-left PLL through the top DCCs as in the slice (``mem_clk`` on TDCC3 to ``X125/Y11/G_HPBX0600``, ``sdram_clk_shifted`` on TDCC1 to ``X117/Y1/G_HPBX0000``). Seed 4 placed with ``core_clk`` estimated at 52.6 MHz, stalled in the router with about 17,500 arcs left and was stopped after 30 min. The earlier figures are from the run record of 8ffaf80 on grade 8, with PLL A at the upper-right site. The seeds and the RTL differ, so the table shows that the design still closes, not an effect of the move.
+
+===================  ========  ==============  ==============
+Clock                Required  4b6cf4e seed 2  8ffaf80 seed 4
+===================  ========  ==============  ==============
+``core_clk``         75 MHz    76.7 MHz        76.0 MHz
+``mem_clk``          100 MHz   112.0 MHz       120.3 MHz
+``eth_tx_clk``       125 MHz   186.6 MHz       180.1 MHz
+``eth0_rx_clk``      125 MHz   165.7 MHz       141.6 MHz
+``eth1_rx_clk``      125 MHz   152.9 MHz       169.4 MHz
+``mdm_tx_word_clk``  62.5 MHz  93.2 MHz        93.3 MHz
+``mdm_rx_word_clk``  62.5 MHz  103.1 MHz       95.4 MHz
+===================  ========  ==============  ==============
+
 Known limits
 ------------
 
