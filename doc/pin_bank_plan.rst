@@ -46,7 +46,7 @@ We use two pins because no single pin can reach both PLLs on dedicated wires. In
 
 PLL B makes the modem transmit clocks, which only a PLL of the left side can put on the bank 6 edge clocks. It stays in the lower-left corner on G2, so the modem transmit clocking does not change. PLL A makes ``core_clk``, ``mem_clk`` and the shifted SDRAM clock. It was in the upper-right corner, which only pins of the 3.3 V banks 1 and 2 reach. We moved it to the upper-left corner, whose dedicated input A4 is a free pin of the 2.5 V bank 7 on the same side as the oscillator, so both reference pins run at the same voltage. The two pins need not be matched in length, because every clock of PLL A is asynchronous to every clock of PLL B. Each pin should still be driven point to point, for example from a 1:2 LVCMOS clock buffer at 2.5 V.
 
-The move leaves the SDRAM clock path unchanged after the first stage. The outputs of either upper PLL enter the primary network through the DCCs of the top side, and ``mem_clk`` and ``sdram_clk_shifted`` reach the SDRAM I/O cells from there on the same spines as before. Only the dedicated line from the PLL to the top DCCs now starts at the left corner. nextpnr gives every global hop the same delay, so it reports no change, and the real difference in insertion delay is not known. Both SDRAM clocks take the same kind of path from the same PLL, so the phase between them, which the SDRAM budget sets, is not expected to move.
+The move leaves the SDRAM clock path unchanged after the first stage. The outputs of either upper PLL enter the primary network through the DCCs of the top side, and ``mem_clk`` and ``sdram_clk_shifted`` reach the SDRAM I/O cells from there on the same spines as before. Only the dedicated line from the PLL to the top DCCs now starts at the left corner. nextpnr gives every global hop the same delay, so it reports no change, and the real difference in insertion delay is not known. Both SDRAM clocks take the same kind of path from the same PLL, so the phase between them, which the SDRAM budget sets, is not expected to move. The whole design, routed with PLL A at the upper-left site, met every clock and took these paths (note Pins, clocks and resets).
 
 Configuration and reserved pins
 -------------------------------
