@@ -476,7 +476,7 @@ Profile  ``P``        Link time     Link load
 
 **SPI read.** At 10 MHz a bit lasts 100 ns. The SCK synchronizer takes 27 to 40 ns and the register read is a ``core_clk`` copy that is ready inside the turnaround byte, and MISO is launched on the detected rising edge, so every read fits one SCK period.
 
-**Pins.** 176 of the package's 205 user I/O.
+**Pins.** 177 of the package's 205 user I/O.
 
 Assumptions
 -----------
