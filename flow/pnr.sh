@@ -68,7 +68,7 @@ if [ "$(cat "$out/status-$first")" = 0 ]; then
 fi
 
 # HOLD
-# nextpnr's own hold report does not fire on ECP5 (hold note), so hold is computed from the routed
+# nextpnr's own hold report does not fire on ECP5 (note Hold timing), so hold is computed from the routed
 # delays of every seed that finished routing.
 routed=""
 for seed in $seeds; do

@@ -16,7 +16,7 @@ Seeds 2 and 3 met every clock, setup and hold, with `core_clk` at 86.7 and 80.4 
 | `mdm_tx_word_clk` | 62.5 MHz | 96.2 | 101.8 | 99.4 |
 | `mdm_rx_word_clk` | 62.5 MHz | 96.3 | 101.8 | 95.0 |
 
-Hold, from the routed delays with the assumed primary network skew of the hold note:
+Hold, from the routed delays with the assumed primary network skew of the note Hold timing:
 
 | Class | Seed 3 | Seed 2 |
 |---|---|---|
