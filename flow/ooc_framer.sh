@@ -45,14 +45,14 @@ if counts["LUT4"] == 0:
     failures.append("synthesis statistics have no LUT4 count")
 if comb == 0:
     failures.append("placement report has no TRELLIS_COMB figure")
-if counts["DP16KD"] or counts["MULT18X18D"]:
-    failures.append("uses a block RAM or a multiplier")
+if counts["DP16KD"] != 16 or counts["MULT18X18D"]:
+    failures.append(f"{counts['DP16KD']} block RAMs where the search table takes 16, {counts['MULT18X18D']} multipliers")
 if not clocks:
     failures.append("no clock in the timing report")
 fmax = min(clocks) if clocks else 0.0
-print(f"{'unit':12s} {'LUT4':>6s} {'DPR16X4':>8s} {'CCU2C':>6s} {'FF':>6s} {'COMB':>6s} {'fmax MHz':>9s}")
+print(f"{'unit':12s} {'LUT4':>6s} {'DPR16X4':>8s} {'CCU2C':>6s} {'FF':>6s} {'DP16KD':>6s} {'COMB':>6s} {'fmax MHz':>9s}")
 print(f"{'framer_bank':12s} {counts['LUT4']:6d} {counts['TRELLIS_DPR16X4']:8d} {counts['CCU2C']:6d} "
-      f"{counts['TRELLIS_FF']:6d} {comb:6d} {fmax:9.1f}")
+      f"{counts['TRELLIS_FF']:6d} {counts['DP16KD']:6d} {comb:6d} {fmax:9.1f}")
 if clocks and fmax < 100.0:
     failures.append(f"fmax {fmax:.1f} MHz is below 100 MHz")
 for failure in failures:

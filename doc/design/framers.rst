@@ -3,9 +3,9 @@ Line framers
 
 The framer bank watches every circuit twice: the line monitor sees the bits that ``line_ingress`` samples, and the egress monitor sees TDATA at each TCLK rising edge. Both follow the circuit's mode and framing. The bank only reads these streams. It never changes a carried bit and inserts nothing, so AIS on a line is sent by the recovery channel alone.
 
-The 32 monitors share one engine. A monitor's state (148 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,043 LUT4, 70 carry cells and 1,055 flip-flops.
+The 32 monitors share one engine. A monitor's state (269 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,245 LUT4, 71 carry cells and 1,464 flip-flops, with 16 block RAMs for the DS1 search.
 
-DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. We therefore keep one parallel search (the hunter) with a candidate for each of the 772 phases in distributed RAM, and lend it to one hunting DS1 monitor at a time. Every monitor also keeps its own one-phase search, so a monitor that waits for the hunter still aligns, only more slowly.
+DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. Every DS1 monitor therefore keeps an entry for each of its phases in a table in block RAM (the hunter), and all 32 monitors search at once. An earlier version lent one such table in distributed RAM to one monitor at a time, and sixteen egress monitors that restart together after a link return then waited for it in turn.
 
 ============================  ========================================================================
 File                          Contents
@@ -13,7 +13,7 @@ File                          Contents
 ``framer_bank``               bit capture, slot sequence, state RAM, status registers, counter stream
 ``framer_decode``             compares, counts and pattern lookups of one visit
 ``framer_monitor``            next state of one monitor, status and counter increments
-``framer_hunter``             shared parallel DS1 search
+``framer_hunter``             DS1 search table of every monitor and phase
 ``framer_pkg``                state layout, patterns, CRC step
 ============================  ========================================================================
 
@@ -73,14 +73,14 @@ Bit positions are numbered 0 to 255 in the frame, with bit 1 of time slot 0 at p
 Frame alignment
 ~~~~~~~~~~~~~~~
 
-The search keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS. It follows G.706:
+The search keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS, and counts the bits of the search modulo 512 (``phase``). It follows G.706, with up to eight candidates checked at once:
 
-- In hunt, a bit that makes the register read 0011011 is taken as position 7 of a candidate FAS frame.
+- In hunt, a bit that makes the register read 0011011 opens a candidate in a free slot, as position 7 of a candidate FAS frame. A slot holds the phase of the bit that decides its next check.
 - The bit at position 1 of the next frame, 250 bits later, must be 1 (NFAS bit 2).
-- The register must read 0011011 again at position 7 of the frame after that, 512 bits after the candidate. Alignment is declared at that bit.
-- A failed check returns to hunt with the next bit. No new candidate is taken while one is being checked.
+- The register must read 0011011 again at position 7 of the frame after that, 512 bits after the candidate. Alignment is declared at that bit, and every slot is freed.
+- A candidate that fails a check frees its slot. The others go on, and a new candidate can open at any bit while slots are free. A candidate that finds no free slot is lost.
 
-A clean signal whose payload never imitates the FAS therefore aligns at the last bit of the second FAS word that the search sees whole, at the latest at the 1,030th bit after the start. Each imitation that the search takes costs up to two frames.
+A true FAS word that arrives while imitations of the FAS are being checked thus opens its own candidate, so a clean signal aligns at the second FAS word after the start of the search, at the latest at the 1,030th bit, unless eight imitations are in check when the first true word arrives. The search that checked one candidate at a time resumed only after each failed check and so could pass over true FAS words. On random payload it needed up to 13,800 bits, which is why a top-level case saw no alignment 3.2 ms after LOS cleared.
 
 While aligned, the seven bits at positions 1 to 7 of every FAS frame are compared with 0011011. Each word in error counts one framing error. The third word in error in a row declares loss of frame at its position 7, and the search resumes with the next bit. A correct word clears the run.
 
@@ -110,11 +110,13 @@ Bit positions are numbered 0 to 192 in the frame, with the F bit at position 0, 
 Frame search
 ~~~~~~~~~~~~
 
-Each monitor runs its own search on one candidate phase. The first bit after a restart, an end of LOS or a loss of frame is a candidate bit, and the candidate's next bits follow every 772 bits (ESF) or 193 bits (SF). From its fourth bit on (ESF), or its fifth (SF), every candidate bit must complete a window of the last four (ESF) or five (SF) candidate bits that appears in the cyclic pattern, 001011 for the FPS bits, and 100011011100 for the F bits of SF frames 1 to 12. Any three (ESF) or four (SF) bits of these patterns fix the phase. A candidate bit that breaks the pattern makes the next bit the new candidate. The 12th consistent bit (ESF, two multiframes) or the 24th (SF) declares alignment, and the last window gives the frame of that F bit.
+Each DS1 monitor counts the bits of its search modulo 772 (ESF) or 193 (SF), and keeps a table entry for every count (its phases), with the last four bits of the phase and the number of bits in a row that follow the cyclic pattern, 001011 for the FPS bits, and 100011011100 for the F bits of SF frames 1 to 12. From its fourth bit on (ESF), or its fifth (SF), every bit of a phase must complete a window of the last four (ESF) or five (SF) bits that appears in the pattern. Any three (ESF) or four (SF) bits of these patterns fix the phase. A bit that breaks the pattern starts the count again at one. Entries written before the search started are taken as empty until the count of the search first wraps. The 12th consistent bit (ESF, two multiframes) or the 24th (SF) makes the phase a candidate, and the last window gives the frame of that F bit. The count saturates, so a phase stays a candidate at every later visit while it holds.
 
-The hunter keeps a candidate for every phase of one monitor, that is every bit modulo 772 (ESF) or 193 (SF) counted from the bit it was lent at. Each candidate applies the rule above to its own bits, and a candidate whose bit breaks the pattern starts again with that bit as its first. The first candidate to reach 12 (ESF) or 24 (SF) consistent bits aligns the monitor, whichever search is ahead. The hunter is lent, when free, to the first DS1 monitor in hunt that is visited with a bit, and returns at that monitor's next visit after it aligns, restarts or enters LOS. On a clean ESF signal the monitor that holds the hunter aligns after 12 FPS bits, within two multiframes (9,264 bits) of the loan. A payload can imitate 12 FPS bits in a false phase, and we estimate about one such candidate in two multiframes of random payload. The false alignment is then lost at one of the next few FPS bits.
+In SF the candidate aligns the monitor at once. In ESF it must first pass two CRC-6 checks in a row (confirmation). Its frame and position are followed from the candidate bit, the CRC-6 of the first whole multiframe is compared at the C6 bit of the next multiframe, and the CRC-6 of that multiframe at the C6 bit after it. Frame alignment is declared at the second matching C6 bit. An FPS bit in error or a CRC-6 that differs drops the candidate and counts nothing, and the table, which was updated meanwhile, offers the next candidate. A candidate that failed a CRC-6 check has its entry cleared at its next phase, so a steady imitation of the FPS pattern cannot win again at once. Status bit 1 shows loss of frame during confirmation.
 
-Note that the time to align a monitor that waits for the hunter depends on the other monitors, so a test should bound it rather than predict it. When the hunter is free at the start of a hunt and the framing is clean, ESF aligns within 9,264 bits and SF within 4,632 bits of the start, unless a false phase is taken first. A monitor left to its own search needs up to about 193 candidate phases of a few frames each in SF (around 0.15 s) and 772 phases in ESF (around 1.9 s) on random payload.
+The reframe times that follow, from the first bit of the search, are stated in the note Line framer reframe: 4,632 bits for SF, and 31,266 bits for ESF, 44,776 with a steady imitation of the FPS pattern in the payload. They hold with every monitor searching at once.
+
+Without confirmation, the hunter took false ESF phases about once in two multiframes of random payload, and the false alignment was lost again within a few FPS bits with framing errors counted. An egress monitor armed by such an alignment raised a service fault on a clean line, and the top-level cases counted four framing errors after AIS where the sinks counted two, and three during a DS1 LOS scenario where they counted none.
 
 Framing and loss of frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +169,7 @@ Decisions taken here
 
 The specification leaves the following open. We chose as a carrier's framer does, following G.706 and T1.403.
 
-- Reframe: E1 slides over every bit with the G.706 three-step check. DS1 uses the shared parallel search and each monitor's one-phase search, as above.
+- Reframe: E1 checks up to eight G.706 candidates at once. DS1 searches every phase of every monitor at once, and ESF confirms a candidate with two CRC-6 checks. The note Line framer reframe gives the times.
 - LOS holds every other detector, and AIS holds none.
 - Loss of CRC-4 multiframe while frame alignment holds can only come from the 915 rule, and we treat it as false frame alignment, so frame alignment is lost as well.
 - A far end that sends no multiframe keeps frame alignment with bit 4 at 0, with no 8 ms or 400 ms timers.
@@ -178,13 +180,13 @@ The specification leaves the following open. We chose as a carrier's framer does
 Resources and timing
 --------------------
 
-Out of context on grade 8 (``flow/ooc_framer.sh``, a 100 MHz target for the 75 MHz core, about 90 s):
+Out of context on grade 8 (``flow/ooc_framer.sh``, a 100 MHz target for the 75 MHz core, about 70 s):
 
-=================  ========  ========  ======  =====  ===========  ===========
-Build              LUT4      DPR16X4   CCU2C   FF     Logic cells  fmax (MHz)
-=================  ========  ========  ======  =====  ===========  ===========
-without hunter     1,513     74        60      1,022  2,139        132.7
-with hunter        2,043     221       70      1,055  3,583        120.6
-=================  ========  ========  ======  =====  ===========  ===========
+==========================  ========  ========  ======  =====  ======  ===========  ===========
+Build                       LUT4      DPR16X4   CCU2C   FF     DP16KD  Logic cells  fmax (MHz)
+==========================  ========  ========  ======  =====  ======  ===========  ===========
+shared hunter               2,043     221       70      1,055  0       3,583        120.6
+search of every monitor     2,245     142       71      1,464  16      3,313        112.7
+==========================  ========  ========  ======  =====  ======  ===========  ===========
 
-The same build reaches 105.8 MHz on grade 7. Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM, so the bank takes about half of it. The hunter's 772 entries of nine bits take 147 of the DPR16X4, about 1,300 logic cells with the read multiplexer. One DP16KD would hold them, which we did not use because the estimate gives the framers no block RAM. The worst path runs from the read stage through the decode into the facts register.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM. The table takes 32 x 1,024 entries of nine bits, which is sixteen DP16KD blocks of 2K x 9. The E1 candidates add 88 bits to the state of each monitor. The table is read two cycles ahead of the visit from a copy of each slot's phase in distributed RAM, and its output passes two registers, so the multiplexer of the sixteen blocks has a cycle of its own. Read in the decode cycle, the table limited the bank to 74.6 MHz. The worst path now runs from a block's output (4.26 ns clock to output) through the multiplexer into the first entry register, 8.87 ns in all. Synthesis did not take that register into the blocks.

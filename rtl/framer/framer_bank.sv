@@ -66,11 +66,17 @@ module framer_bank
   end
 
   // READ STAGE
+  // The search phase of each slot is kept apart as well, so the search table can be read two cycles
+  // ahead of the visit.
   logic [MONITOR_BITS-1:0] memory [SLOTS];
+  logic [9:0]  phases [SLOTS];
+  logic [4:0]  ahead;
   monitor_t    read_state;
   logic [4:0]  read_slot;
   logic        read_initialize, read_restart, read_valid, read_bit, read_los, read_second;
   logic        read_ds1, read_multiframe;
+
+  assign ahead = visit + 5'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,13 +120,15 @@ module framer_bank
 
   framer_hunter hunter (
     .clk,
-    .rst,
+    .ahead,
+    .ahead_phase(phases[ahead]),
     .slot(read_slot),
-    .eligible(read_ds1 && read_state.align != ALIGNED && !read_state.zero_los &&
-              !(read_initialize || read_restart || read_los)),
-    .bit_valid(read_valid),
-    .line_bit(read_bit),
+    .phase(read_state.phase),
+    .search(read_ds1 && read_state.align != ALIGNED && read_facts.active),
+    .first_pass(read_state.first_pass),
+    .erase(read_facts.erase_here),
     .esf(read_multiframe),
+    .line_bit(read_bit),
     .found(read_found),
     .found_frame(read_found_frame)
   );
@@ -205,7 +213,10 @@ module framer_bank
   assign shown = write_slot[4] ? egress_status[circuit] : line_status[circuit];
 
   always_ff @(posedge clk)
-    if (write_enable) memory[write_slot] <= write_state;
+    if (write_enable) begin
+      memory[write_slot] <= write_state;
+      phases[write_slot] <= write_state.phase;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -26,9 +26,10 @@ module framer_decode
     logic [7:0]  yellow_run;
     logic [3:0]  error_history;
     logic        frame_end;
-    logic [4:0]  gram;
-    logic [5:0]  phase;
     logic        slot_bit2;
+    logic [9:0]  phase_last;
+    logic [FAS_SLOTS-1:0] slot_due, slot_open;
+    logic [FAS_SLOTS-1:0][8:0] slot_phases;
 
     facts = '0;
     run_length = ds1 ? 8'd175 : 8'd255;
@@ -52,14 +53,23 @@ module framer_decode
 
     // POSITION
     facts.first_bit = state.position == 10'd0;
-    facts.second_bit = state.position == 10'd1;
     facts.third_bit = state.position == 10'd2;
     facts.fas_bit = state.position == 10'd7 && !state.frame[0];
     frame_end = state.position == position_last;
     slot_bit2 = state.position[2:0] == 3'd2;
-    if (ds1 && state.align != ALIGNED) facts.position = state.position - 10'd1;
-    else facts.position = frame_end ? 10'd0 : state.position + 10'd1;
+    facts.position = frame_end ? 10'd0 : state.position + 10'd1;
     facts.frame = !frame_end ? state.frame : state.frame == frame_last ? 5'd0 : state.frame + 5'd1;
+
+    // SEARCH PHASE
+    phase_last = !ds1 ? 10'd511 : multiframe_mode ? ESF_SPACING - 10'd1 : SF_SPACING - 10'd1;
+    facts.phase_wrap = state.phase == phase_last;
+    facts.phase = facts.phase_wrap ? 10'd0 : state.phase + 10'd1;
+    facts.erase_here = state.erase && state.phase == state.rejected;
+    slot_open = state.slot_valid;
+    slot_phases = state.slot_due;
+    for (int i = 0; i < FAS_SLOTS; i++)
+      slot_due[i] = slot_open[i] && slot_phases[i] == state.phase[8:0];
+    facts.slot_due = slot_due;
 
     // E1 WORDS
     facts.fas_ok = {state.shift[5:0], line_bit} == FAS_WORD;
@@ -85,13 +95,6 @@ module framer_decode
     facts.loss_errors = facts.block_errors == MF_LOSS_ERRORS;
     facts.blocks = state.blocks + 10'd1;
     facts.blocks_wrap = facts.blocks == MF_LOSS_BLOCKS;
-
-    // DS1 HUNT
-    gram = multiframe_mode ? {1'b0, state.shift[2:0], line_bit} : {state.shift[3:0], line_bit};
-    phase = candidate_phase(gram, multiframe_mode);
-    facts.gram_ok = state.hits < (multiframe_mode ? 5'd3 : 5'd4) || phase[5];
-    facts.hunt_done = facts.hits == (multiframe_mode ? ESF_HUNT_BITS : SF_HUNT_BITS);
-    facts.gram_frame = phase[4:0];
 
     // DS1 F BITS
     if (multiframe_mode) begin

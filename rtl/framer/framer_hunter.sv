@@ -1,70 +1,67 @@
-// Parallel DS1 frame search over every candidate phase, lent to one hunting monitor at a time.
+// DS1 frame search over every candidate phase of every monitor, with its table in block RAM.
 module framer_hunter
   import framer_pkg::*;
 (
   input  logic       clk,
-  input  logic       rst,
+
+  // two cycles before the read cycle
+  input  logic [4:0] ahead,
+  input  logic [9:0] ahead_phase,
+
+  // decode cycle
   input  logic [4:0] slot,
-  input  logic       eligible,              // a DS1 monitor in hunt, not in LOS or restart
-  input  logic       bit_valid,
-  input  logic       line_bit,
+  input  logic [9:0] phase,
+  input  logic       search,                // a DS1 monitor in hunt or confirmation takes this bit
+  input  logic       first_pass,
+  input  logic       erase,
   input  logic       esf,
+  input  logic       line_bit,
   output logic       found,
   output logic [4:0] found_frame
 );
 
-  // Entry per phase: last four candidate bits and how many in a row fit the pattern
-  (* ram_style = "distributed" *) logic [8:0] candidates [ESF_SPACING];
-  logic [8:0]  entry;
-  logic        busy, owner_esf, first_pass;
-  logic [4:0]  owner;
-  logic [9:0]  phase;
+  // Entry per monitor and phase: last four candidate bits and how many in a row fit the pattern.
+  // Each slot owns 1,024 entries, so the 32 slots fill sixteen 2K x 9 blocks.
+  // The entry is read two cycles ahead and registered twice, so that the multiplexer of the sixteen
+  // blocks has a cycle to itself whether or not synthesis takes the second register into the blocks.
+  (* ram_style = "block" *) logic [8:0] candidates [32 * 1024];
+  logic [8:0] table_data, entry_early, entry;
 
-  // The owner's next visit is 32 cycles after a write, so the entry can be read a cycle ahead.
-  always_ff @(posedge clk) entry <= candidates[phase];
+  always_ff @(posedge clk) begin
+    table_data <= candidates[{ahead, ahead_phase}];
+    entry_early <= table_data;
+    entry <= entry_early;
+  end
 
-  logic        serve;
-  logic [4:0]  count, next_count;
-  logic [3:0]  history;
-  logic [4:0]  gram;
-  logic [5:0]  lookup;
-  logic        fits;
+  // CANDIDATE RULE
+  logic [4:0] count, next_count, threshold;
+  logic [3:0] history;
+  logic [4:0] gram;
+  logic [5:0] lookup;
+  logic       fits;
 
-  assign serve = eligible && bit_valid && (busy ? slot == owner && esf == owner_esf : 1'b1);
-  assign count = busy && !first_pass ? entry[4:0] : 5'd0;
+  assign threshold = esf ? ESF_HUNT_BITS : SF_HUNT_BITS;
+  assign count = first_pass || erase ? 5'd0 : entry[4:0];
   assign history = entry[8:5];
   assign gram = esf ? {1'b0, history[2:0], line_bit} : {history, line_bit};
   assign lookup = candidate_phase(gram, esf);
   assign fits = count < (esf ? 5'd3 : 5'd4) || lookup[5];
-  assign next_count = fits ? count + 5'd1 : 5'd1;
-  assign found = serve && fits && next_count == (esf ? ESF_HUNT_BITS : SF_HUNT_BITS);
+  assign next_count = !fits ? 5'd1 : count == threshold ? threshold : count + 5'd1;
+  assign found = search && !erase && fits && next_count == threshold;
   assign found_frame = lookup[4:0];
 
-  always_ff @(posedge clk) begin
-    if (serve) candidates[busy ? phase : 10'd0] <= {history[2:0], line_bit, next_count};
+  // WRITE BACK
+  // The slot's next read is 32 cycles away, so the entry is written a cycle late to keep the block
+  // RAM output off the write path.
+  logic        write_enable;
+  logic [14:0] write_address;
+  logic [8:0]  write_data;
 
-    if (rst) begin
-      busy <= 1'b0;
-      owner <= '0;
-      owner_esf <= 1'b0;
-      phase <= '0;
-      first_pass <= 1'b1;
-    end else if (serve && !busy) begin
-      busy <= 1'b1;
-      owner <= slot;
-      owner_esf <= esf;
-      phase <= 10'd1;
-      first_pass <= 1'b1;
-    end else if (busy && slot == owner && (!eligible || esf != owner_esf || found)) begin
-      busy <= 1'b0;
-    end else if (serve) begin
-      if (phase == (esf ? ESF_SPACING : SF_SPACING) - 10'd1) begin
-        phase <= '0;
-        first_pass <= 1'b0;
-      end else begin
-        phase <= phase + 1'b1;
-      end
-    end
+  always_ff @(posedge clk) begin
+    write_enable <= search;
+    write_address <= {slot, phase};
+    write_data <= {history[2:0], line_bit, erase ? 5'd0 : next_count};
+    if (write_enable) candidates[write_address] <= write_data;
   end
 
 endmodule

@@ -30,6 +30,7 @@ module framer_monitor
     monitor_t c;
     c = '0;
     c.shift = 16'hFFFF;
+    c.first_pass = 1'b1;
     c.armed = s.armed;
     c.framing_errors = s.framing_errors;
     c.block_errors_due = s.block_errors_due;
@@ -40,8 +41,8 @@ module framer_monitor
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The E1 search keeps its last seven bits, so it resumes with the bit after a failed check.
-  function automatic monitor_t to_hunt(input monitor_t s);
+  // Back to the search with the DS1 table and its phase kept, as when an ESF candidate fails.
+  function automatic monitor_t to_search(input monitor_t s);
     s.align = HUNT;
     s.position = '0;
     s.hits = '0;
@@ -57,6 +58,31 @@ module framer_monitor
     s.rai = 1'b0;
     s.rai_run = '0;
     s.rai_absent = '0;
+    s.crc_matched = 1'b0;
+    return s;
+  endfunction
+
+  // A loss of frame starts a new search. The E1 search keeps its last seven bits, so it resumes with
+  // the bit after the loss.
+  function automatic monitor_t to_hunt(input monitor_t s);
+    s = to_search(s);
+    s.phase = '0;
+    s.first_pass = 1'b1;
+    s.erase = 1'b0;
+    s.slot_valid = '0;
+    return s;
+  endfunction
+
+  // The CRC so far, kept at the end of the block for the check in the next one
+  function automatic monitor_t next_block(input monitor_t s, input logic started, input logic [5:0] crc,
+                                          input logic block_end);
+    s.crc = crc;
+    if (block_end) begin
+      s.crc_last = crc;
+      s.crc = '0;
+      s.block_valid = started;
+      s.block_started = 1'b1;
+    end
     return s;
   endfunction
 
@@ -69,7 +95,9 @@ module framer_monitor
   logic alarm;
 
   always_comb begin
-    logic fas_frame, nfas_frame;
+    logic fas_frame, nfas_frame, taken, placed;
+    logic [FAS_SLOTS-1:0] slot_valid, slot_stage, slot_open, slot_now;
+    logic [FAS_SLOTS-1:0][8:0] slot_due;
 
     s = state;
     framing_error = 1'b0;
@@ -77,6 +105,13 @@ module framer_monitor
     far_end_error = 1'b0;
     fas_frame = !state.frame[0];
     nfas_frame = state.frame[0];
+    taken = 1'b0;
+    placed = 1'b0;
+    slot_valid = state.slot_valid;
+    slot_stage = state.slot_stage;
+    slot_due = state.slot_due;
+    slot_open = state.slot_valid;
+    slot_now = facts.slot_due;
 
     if (initialize) begin
       s = '0;
@@ -126,134 +161,147 @@ module framer_monitor
     end
 
     // E1 FRAME ALIGNMENT
+    // Up to FAS_SLOTS candidates are checked at once, so a true FAS word that arrives while an
+    // imitation is being checked still opens its own candidate.
     if (facts.active && !ds1) begin
       s.shift = facts.window;
-      if (state.align != HUNT) begin
-        s.position = facts.position;
-        s.frame = facts.frame;
-      end
-      case (state.align)
-        HUNT:
-          if (facts.fas_ok) begin
-            s.align = CHECK_NFAS;
-            s.position = 10'd8;
-            s.frame = '0;
-          end
-        CHECK_NFAS:
-          if (facts.second_bit && !line_bit) s = to_hunt(s);
-          else if (facts.second_bit) s.align = CHECK_FAS;
-        CHECK_FAS:
-          if (facts.fas_bit && facts.fas_ok) begin
-            s.align = ALIGNED;
-            s.hits = '0;
-            s.mfas = 6'h3F;
-          end else if (facts.fas_bit) begin
-            s = to_hunt(s);
-          end
-        default: begin
-          // FAS words
-          if (facts.fas_bit) begin
-            s.hits = facts.fas_ok ? 5'd0 : facts.hits;
-            framing_error = !facts.fas_ok;
-          end
-
-          // RAI in bit 3 of NFAS
-          if (facts.third_bit && nfas_frame) begin
-            s.rai_run = facts.rai_same || facts.rai_fourth ? 8'd0 : facts.rai_run;
-            if (!facts.rai_same && facts.rai_fourth) s.rai = line_bit;
-          end
-
-          // multiframe alignment word and E-bits in bit 1 of NFAS
-          if (multiframe_mode && facts.first_bit && nfas_frame) begin
-            s.mfas = {state.mfas[4:0], line_bit};
-            case (state.multiframe)
-              MF_HUNT:
-                if (facts.mfas_ok) begin
-                  s.multiframe = MF_CANDIDATE;
-                  s.frame = 5'd11;
-                  s.block_started = 1'b0;
-                  s.block_valid = 1'b0;
-                end
-              MF_CANDIDATE:
-                if (facts.frame11) begin
-                  s.multiframe = facts.mfas_ok ? MF_ALIGNED : MF_HUNT;
-                  s.blocks = '0;
-                  s.block_errors = '0;
-                end
-              default:
-                far_end_error = facts.e_frame && !line_bit;
-            endcase
-          end
-
-          // CRC-4 bits in bit 1 of FAS, checked against the previous submultiframe
-          if (multiframe_mode) begin
-            if (facts.first_bit && fas_frame) begin
-              s.crc_bad = facts.crc_bad;
-              if (facts.c_last && state.block_valid && state.multiframe == MF_ALIGNED) begin
-                block_error = facts.crc_bad;
-                s.blocks = facts.blocks_wrap ? 10'd0 : facts.blocks;
-                s.block_errors = facts.blocks_wrap ? 10'd0 : facts.block_errors;
-              end
-            end
-            s.crc = facts.crc;
-            if (facts.block_end) begin
-              s.crc_last = facts.crc;
-              s.crc = '0;
-              s.block_valid = state.block_started;
-              s.block_started = 1'b1;
-            end
-          end
-
-          // loss after three bad FAS words, or false alignment shown by 915 errored blocks
-          if (facts.fas_loss || (block_error && facts.loss_errors)) s = to_hunt(s);
-        end
-      endcase
-    end
-
-    // DS1 FRAME ALIGNMENT
-    if (facts.active && ds1) begin
       if (state.align != ALIGNED) begin
-        // own search: one candidate bit position at a time, moving on by one bit when it fails
-        if (found || (facts.first_bit && facts.gram_ok && facts.hunt_done)) begin
-          s = to_hunt(s);
+        s.phase = facts.phase;
+        for (int i = 0; i < FAS_SLOTS; i++)
+          if (slot_now[i]) begin
+            if (slot_stage[i] && facts.fas_ok) taken = 1'b1;
+            slot_valid[i] = !slot_stage[i] && line_bit;
+            slot_stage[i] = 1'b1;
+            slot_due[i] = state.phase[8:0] + FAS_DISTANCE;
+          end
+        if (!taken && facts.fas_ok)
+          for (int i = 0; i < FAS_SLOTS; i++)
+            if (!slot_open[i] && !placed) begin
+              placed = 1'b1;
+              slot_valid[i] = 1'b1;
+              slot_stage[i] = 1'b0;
+              slot_due[i] = state.phase[8:0] + NFAS_DISTANCE;
+            end
+        s.slot_valid = taken ? '0 : slot_valid;
+        s.slot_stage = slot_stage;
+        s.slot_due = slot_due;
+        if (taken) begin
           s.align = ALIGNED;
-          s.position = 10'd1;
-          s.frame = found ? found_frame : facts.gram_frame;
-          s.shift = '0;
-        end else if (!facts.first_bit) begin
-          s.position = facts.position;
-        end else if (!facts.gram_ok) begin
+          s.position = 10'd8;
+          s.frame = '0;
           s.hits = '0;
-        end else begin
-          s.hits = facts.hits;
-          s.shift = facts.window;
-          s.position = (multiframe_mode ? ESF_SPACING : SF_SPACING) - 10'd1;
+          s.mfas = 6'h3F;
         end
       end else begin
         s.position = facts.position;
         s.frame = facts.frame;
-        if (facts.f_check) begin
+
+        // FAS words
+        if (facts.fas_bit) begin
+          s.hits = facts.fas_ok ? 5'd0 : facts.hits;
+          framing_error = !facts.fas_ok;
+        end
+
+        // RAI in bit 3 of NFAS
+        if (facts.third_bit && nfas_frame) begin
+          s.rai_run = facts.rai_same || facts.rai_fourth ? 8'd0 : facts.rai_run;
+          if (!facts.rai_same && facts.rai_fourth) s.rai = line_bit;
+        end
+
+        // multiframe alignment word and E-bits in bit 1 of NFAS
+        if (multiframe_mode && facts.first_bit && nfas_frame) begin
+          s.mfas = {state.mfas[4:0], line_bit};
+          case (state.multiframe)
+            MF_HUNT:
+              if (facts.mfas_ok) begin
+                s.multiframe = MF_CANDIDATE;
+                s.frame = 5'd11;
+                s.block_started = 1'b0;
+                s.block_valid = 1'b0;
+              end
+            MF_CANDIDATE:
+              if (facts.frame11) begin
+                s.multiframe = facts.mfas_ok ? MF_ALIGNED : MF_HUNT;
+                s.blocks = '0;
+                s.block_errors = '0;
+              end
+            default:
+              far_end_error = facts.e_frame && !line_bit;
+          endcase
+        end
+
+        // CRC-4 bits in bit 1 of FAS, checked against the previous submultiframe
+        if (multiframe_mode) begin
+          if (facts.first_bit && fas_frame) begin
+            s.crc_bad = facts.crc_bad;
+            if (facts.c_last && state.block_valid && state.multiframe == MF_ALIGNED) begin
+              block_error = facts.crc_bad;
+              s.blocks = facts.blocks_wrap ? 10'd0 : facts.blocks;
+              s.block_errors = facts.blocks_wrap ? 10'd0 : facts.block_errors;
+            end
+          end
+          s = next_block(s, state.block_started, facts.crc, facts.block_end);
+        end
+
+        // loss after three bad FAS words, or false alignment shown by 915 errored blocks
+        if (facts.fas_loss || (block_error && facts.loss_errors)) s = to_hunt(s);
+      end
+    end
+
+    // DS1 FRAME ALIGNMENT
+    // An ESF candidate needs two CRC-6 checks in a row, because a steady imitation of the FPS pattern
+    // passes one in 64. The table keeps searching meanwhile. A candidate that fails a CRC-6 check has
+    // its entry cleared at its next visit, so a steady imitation cannot win again at once.
+    if (facts.active && ds1) begin
+      if (state.align != ALIGNED) begin
+        s.phase = facts.phase;
+        if (facts.phase_wrap) s.first_pass = 1'b0;
+        if (facts.erase_here) s.erase = 1'b0;
+      end
+
+      if (state.align == HUNT) begin
+        if (found) begin
+          s.align = multiframe_mode ? CONFIRM : ALIGNED;
+          s.candidate = state.phase;
+          s.position = 10'd1;
+          s.frame = found_frame;
+          s.shift = '0;
+        end
+      end else begin
+        s.position = facts.position;
+        s.frame = facts.frame;
+
+        // FPS or Ft bits
+        if (facts.f_check && state.align == CONFIRM && facts.frame_error) begin
+          s = to_search(s);
+        end else if (facts.f_check) begin
           s.hits = {1'b0, facts.history};
           framing_error = facts.frame_error;
         end
 
         // CRC-6 bits against the previous multiframe
-        if (multiframe_mode) begin
+        if (multiframe_mode && s.align != HUNT) begin
           if (facts.c_bit) begin
             s.crc_bad = facts.crc_bad;
-            if (facts.c_last && state.block_valid) block_error = facts.crc_bad;
+            if (facts.c_last && state.block_valid && state.align == CONFIRM) begin
+              if (facts.crc_bad) begin
+                s = to_search(s);
+                s.rejected = state.candidate;
+                s.erase = 1'b1;
+              end else if (state.crc_matched) begin
+                s.align = ALIGNED;
+              end else begin
+                s.crc_matched = 1'b1;
+              end
+            end else if (facts.c_last && state.block_valid) begin
+              block_error = facts.crc_bad;
+            end
           end
-          s.crc = facts.crc;
-          if (facts.block_end) begin
-            s.crc_last = facts.crc;
-            s.crc = '0;
-            s.block_valid = state.block_started;
-            s.block_started = 1'b1;
-          end
+          if (s.align != HUNT) s = next_block(s, state.block_started, facts.crc, facts.block_end);
         end
 
         // yellow: the ESF data link, or bit 2 of every SF time slot
-        if (facts.yellow_step) begin
+        if (facts.yellow_step && state.align == ALIGNED) begin
           if (multiframe_mode) s.shift = facts.window;
           s.rai_run = facts.yellow_ok ? facts.rai_run : 8'd0;
           if (!state.rai) begin
@@ -270,7 +318,7 @@ module framer_monitor
         end
 
         // two of the last four FPS or Ft bits in error
-        if (facts.f_loss) s = to_hunt(s);
+        if (facts.f_loss && state.align == ALIGNED) s = to_hunt(s);
       end
     end
 

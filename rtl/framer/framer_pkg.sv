@@ -8,8 +8,7 @@ package framer_pkg;
 
   // ALIGNMENT STATES
   localparam logic [1:0] HUNT = 2'd0;
-  localparam logic [1:0] CHECK_NFAS = 2'd1;       // E1 candidate waits for bit 2 of the next frame
-  localparam logic [1:0] CHECK_FAS = 2'd2;        // E1 candidate waits for the second FAS
+  localparam logic [1:0] CONFIRM = 2'd1;          // ESF candidate waits for two CRC-6 checks
   localparam logic [1:0] ALIGNED = 2'd3;
 
   localparam logic [1:0] MF_HUNT = 2'd0;
@@ -21,6 +20,9 @@ package framer_pkg;
   localparam logic [5:0] MFAS_WORD = 6'b001011;
   localparam logic [9:0] MF_LOSS_ERRORS = 10'd915;
   localparam logic [9:0] MF_LOSS_BLOCKS = 10'd1000;
+  localparam int FAS_SLOTS = 8;                   // FAS candidates checked at once
+  localparam logic [8:0] NFAS_DISTANCE = 9'd250;  // candidate FAS bit 7 to bit 2 of the next frame
+  localparam logic [8:0] FAS_DISTANCE = 9'd262;   // that bit to bit 7 of the second FAS
 
   // DS1
   localparam logic [5:0] FPS_WORD = 6'b001011;    // frames 4 to 24, first bit in bit 5
@@ -54,8 +56,19 @@ package framer_pkg;
     logic [9:0]  position;                  // next bit in the frame, or bits to the next DS1 candidate
     logic [4:0]  frame;
     logic [15:0] shift;                     // E1 last seven bits, DS1 candidate bits, ESF data link
-    logic [4:0]  hits;                      // candidates passed, FAS errors in a row, F-bit error history
+    logic [4:0]  hits;                      // FAS errors in a row, F-bit error history
     logic        armed;                     // egress monitor aligned since its restart
+
+    // frame search
+    logic [9:0]  phase;                     // bit count, modulo 512 (E1) or the F-bit spacing (DS1)
+    logic        first_pass;                // DS1 table entries still hold an earlier search
+    logic [9:0]  candidate;                 // phase of the ESF candidate in confirmation
+    logic [9:0]  rejected;                  // phase of the last candidate that failed its CRC-6
+    logic        crc_matched;               // the candidate passed one CRC-6 check
+    logic        erase;                     // clear the rejected candidate's table entry
+    logic [FAS_SLOTS-1:0]      slot_valid;
+    logic [FAS_SLOTS-1:0]      slot_stage;  // 0 waits for NFAS bit 2, 1 for the second FAS
+    logic [FAS_SLOTS-1:0][8:0] slot_due;    // phase of the bit that decides the candidate
 
     // CRC multiframe
     logic [1:0]  multiframe;
@@ -108,11 +121,14 @@ package framer_pkg;
     logic [11:0] ais_bits;
 
     logic        first_bit;                 // F bit, or bit 1 of time slot 0
-    logic        second_bit;
     logic        third_bit;
     logic        fas_bit;                   // last bit of FAS
-    logic [9:0]  position;                  // advanced, or counted down in a DS1 hunt
+    logic [9:0]  position;
     logic [4:0]  frame;
+    logic [9:0]  phase;
+    logic        phase_wrap;
+    logic        erase_here;
+    logic [FAS_SLOTS-1:0] slot_due;
 
     logic        fas_ok;
     logic        fas_loss;
@@ -133,9 +149,6 @@ package framer_pkg;
     logic [9:0]  block_errors;
     logic [4:0]  hits;
 
-    logic        gram_ok;
-    logic        hunt_done;
-    logic [4:0]  gram_frame;
     logic        f_check;
     logic        frame_error;
     logic [3:0]  history;

@@ -21,12 +21,12 @@ need_files() {
   fi
 }
 
-# verilate DIR FILES...: one Verilator build of the bench
+# verilate DIR FILES...: one Verilator build of the bench, on BUILD_JOBS cores (2 by default)
 verilate() {
   local dir=$1
   shift
   mkdir -p "$dir"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs -O3 -j 4 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs -O3 -j "${BUILD_JOBS:-2}" \
       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0" $includes --top-module "$top" -Mdir "$dir/obj" "$@" \
       > "$dir/build.log" 2>&1
 }

@@ -1,9 +1,35 @@
 // LANE SETUP
-// Bit c of each word is lane c: mode, multiframe and a payload of ones.
+// Bit c of each word is lane c: mode, multiframe and a payload of ones. The search runs (+hunt=e1,
+// esf or sf) and the CRC-4 loss run (+hunt=crc_loss) give every lane the same mode instead.
+string hunt = "";
+
 task automatic configure();
-  ds1         = 16'b0110_0111_0000_1100;
-  multiframe  = 16'b1011_1011_0111_0101;
-  ones        = 16'b0000_0000_0000_0010;
+  void'($value$plusargs("hunt=%s", hunt));
+  case (hunt)
+    "": begin
+      ds1         = 16'b0110_0111_0000_1100;
+      multiframe  = 16'b1011_1011_0111_0101;
+      ones        = 16'b0000_0000_0000_0010;
+    end
+    "e1": begin
+      ds1         = '0;
+      multiframe  = 16'h00FF;
+    end
+    "crc_loss": begin
+      ds1         = '0;
+      multiframe  = '1;
+    end
+    "esf": begin
+      ds1         = '1;
+      multiframe  = '1;
+      imitating   = 1;
+    end
+    "sf": begin
+      ds1         = '1;
+      multiframe  = '0;
+    end
+    default: fail($sformatf("unknown search run %s", hunt));
+  endcase
 endtask
 
 // CLEAN LINES
@@ -94,7 +120,6 @@ endtask
 // clear of one episode must fall a whole number of windows apart.
 task automatic ais_and_los(int c, int window, int zeros);
   longint at, on, off, start;
-  if (ds1[c]) hunt_begin();
   wait_bits(c, 3000);
   start = index[c] + 1;
   send_ais[c] = 1;
@@ -121,21 +146,17 @@ task automatic ais_and_los(int c, int window, int zeros);
   send_zeros[c] = 0;
   expect_status(c, 0, 0, 2 * zeros, 0, 1, "LOS by zeros cleared", at);
   acquire(c, ds1[c] ? 120_000 : 20_000, "after LOS");
-  if (ds1[c]) hunt_end();
 endtask
 
 // DS1 REALIGNMENT
-// With the hunter free, the first of the two monitors aligns within two multiframes of the loss (a
-// superframe pair in SF) and the other, which may wait for the hunter, within twice that. Either may
-// take a false phase first, which acquire() then waits out.
+// Both monitors search at once, each within the reframe time of its framing from the loss.
 task automatic realign(int c, longint lost, string what);
-  longint bound = multiframe[c] ? 9264 : 4632, at;
-  expect_status(c, 1, 0, 4 * bound, -4 * bound, 4 * bound, {what, ", first alignment"}, at);
-  check(line_at[c][1] - lost <= 2 * bound + 772 && egress_at[c][1] - lost <= 2 * bound + 772
-        && (line_at[c][1] - lost <= bound + 772 || egress_at[c][1] - lost <= bound + 772),
-        $sformatf("circuit %0d %s: line monitor aligned %0d bits and egress %0d bits after the loss", c, what,
-                  line_at[c][1] - lost, egress_at[c][1] - lost));
-  acquire(c, 12 * bound, what);
+  longint bound = reframe_bits(c), at;
+  expect_status(c, 1, 0, 2 * bound, -2 * bound, 2 * bound, {what, ", first alignment"}, at);
+  check(line_at[c][1] - lost <= bound + 1 && egress_at[c][1] - lost <= bound + 1,
+        $sformatf("circuit %0d %s: line monitor aligned %0d bits and egress %0d bits after the loss, bound %0d", c,
+                  what, line_at[c][1] - lost, egress_at[c][1] - lost, bound));
+  acquire(c, 4 * bound, what);
 endtask
 
 // DS1 ESF
@@ -154,7 +175,6 @@ task automatic esf_faults(int c);
   wait_bits(c, 7 * 4632);
   expect_count(c, 4, 4, "CRC-6 block errors");
   check(sink_crc[c] - mark_sink[c][1] == 4, $sformatf("circuit %0d: sink counted %0d CRC-6 errors", c, sink_crc[c] - mark_sink[c][1]));
-  hunt_begin();
   wait_multiframe(c);
   plant(c, PLANT_FRAMING, 2);
   expect_status(c, 1, 1, 2 * 4632, 0, 1, "loss of frame, two FPS bits", lost);
@@ -164,7 +184,6 @@ task automatic esf_faults(int c);
         counter(c, 3) - mark_counts[c][3]));
   check(sink_framing[c] - mark_sink[c][0] == 3, $sformatf("circuit %0d: sink counted %0d FPS errors", c, sink_framing[c] - mark_sink[c][0]));
   realign(c, lost, "ESF realignment");
-  hunt_end();
   expect_clean(c, 30_000, "after ESF faults");
 endtask
 
@@ -181,14 +200,12 @@ task automatic esf_alarms(int c);
   end else begin
     wait_bits(c, 20_000);
     check(line_status[c][3] == 1, $sformatf("circuit %0d: ESF yellow cleared well before 1 s", c));
-    hunt_begin();
     send_zeros[c] = 1;
     expect_status(c, 0, 1, 400, 0, 1, "LOS by zeros ends yellow", at);
     check(line_status[c][3] == 0, $sformatf("circuit %0d: yellow shown during LOS", c));
     send_zeros[c] = 0;
     expect_status(c, 0, 0, 400, 0, 1, "LOS by zeros cleared", at);
     acquire(c, 120_000, "after yellow");
-    hunt_end();
   end
   ais_and_los(c, 3088, 175);
   expect_clean(c, 10_000, "after ESF alarms");
@@ -209,7 +226,6 @@ task automatic sf_faults(int c);
   wait_multiframe(c);
   send_rai[c] = 0;
   expect_status(c, 3, 0, 30 * 193, 0, 1, "SF yellow cleared", at);
-  hunt_begin();
   wait_multiframe(c);
   plant(c, PLANT_FRAMING, 2);
   expect_status(c, 1, 1, 2 * 2316, 0, 1, "loss of frame, two Ft bits", lost);
@@ -219,7 +235,6 @@ task automatic sf_faults(int c);
         counter(c, 3) - mark_counts[c][3]));
   check(sink_framing[c] - mark_sink[c][0] == 3, $sformatf("circuit %0d: sink counted %0d Ft errors", c, sink_framing[c] - mark_sink[c][0]));
   realign(c, lost, "SF realignment");
-  hunt_end();
   ais_and_los(c, 3088, 175);
   expect_clean(c, 10_000, "after SF faults");
 endtask
@@ -281,7 +296,6 @@ task automatic los_input(int c);
   longint at, cleared;
   int     wait_cycles;
   acquire(c, 200_000, "LOS input");
-  hunt_begin();
   stop_clock[c] = 1;
   los[c] = 1;
   wait_cycles = 0;
@@ -302,10 +316,9 @@ task automatic los_input(int c);
   end
   check(wait_cycles <= 40, $sformatf("circuit %0d: LOS cleared %0d cycles after the input", c, wait_cycles));
   cleared = index[c];
-  expect_status(c, 1, 0, 4 * 9264, 0, 0, "alignment after LOS input", at, 1);
-  check(at - cleared <= (multiframe[c] ? 9264 : 4632) + 772,
-        $sformatf("circuit %0d: aligned %0d bits after LOS cleared", c, at - cleared));
-  hunt_end();
+  expect_status(c, 1, 0, 2 * reframe_bits(c), 0, 0, "alignment after LOS input", at, 1);
+  check(at - cleared <= reframe_bits(c) + 1,
+        $sformatf("circuit %0d: aligned %0d bits after LOS cleared, bound %0d", c, at - cleared, reframe_bits(c)));
 endtask
 
 // A new mode restarts both monitors, which then align in the new mode.
@@ -411,27 +424,33 @@ endtask
 
 // SCENARIOS
 // One process a lane, started at the end of reset.
-int finished = 0;
-
-initial begin @(negedge rst); clean_lane(0); e1_clear_at_close(0); finished++; end
-initial begin @(negedge rst); e1_exact_start(1); finished++; end
-initial begin @(negedge rst); clean_lane(2); finished++; end
-initial begin @(negedge rst); clean_lane(3); sf_clear_at_close(3); finished++; end
-initial begin @(negedge rst); e1_framing(4); finished++; end
-initial begin @(negedge rst); e1_crc(5, 5, 7); finished++; end
-initial begin @(negedge rst); e1_alarms(6); finished++; end
-initial begin @(negedge rst); e1_alarms(7); finished++; end
-initial begin @(negedge rst); esf_faults(8); finished++; end
-initial begin @(negedge rst); esf_alarms(9); finished++; end
-initial begin @(negedge rst); sf_faults(10); finished++; end
-initial begin @(negedge rst); service_armed(11); finished++; end
-initial begin @(negedge rst); service_unarmed(12); finished++; end
-initial begin @(negedge rst); mode_change(13); finished++; end
-initial begin @(negedge rst); los_input(14); finished++; end
-initial begin @(negedge rst); e1_crc(15, 40, 30); finished++; end
-
 task automatic run_scenarios();
-  wait (finished == 16);
+  if (hunt == "crc_loss") begin
+    crc_loss(0);
+    return;
+  end
+  if (hunt != "") begin
+    search_run();
+    return;
+  end
+  fork
+    begin clean_lane(0); e1_clear_at_close(0); end
+    e1_exact_start(1);
+    clean_lane(2);
+    begin clean_lane(3); sf_clear_at_close(3); end
+    e1_framing(4);
+    e1_crc(5, 5, 7);
+    e1_alarms(6);
+    e1_alarms(7);
+    esf_faults(8);
+    esf_alarms(9);
+    sf_faults(10);
+    service_armed(11);
+    service_unarmed(12);
+    mode_change(13);
+    los_input(14);
+    e1_crc(15, 40, 30);
+  join
 endtask
 
 // END OF RUN
@@ -445,7 +464,122 @@ function automatic void final_checks();
     $display("circuit %0d: framing %0d, CRC %0d, E-bits %0d, line seconds %0d (%0d), egress seconds %0d (%0d), service faults %0d, alarm changes %0d, false alignments %0d, sink payload errors %0d",
              c, counter(c, 3), counter(c, 4), counter(c, 5), counter(c, 6), seconds_due[c], counter(c, 7),
              seconds_due[c + CIRCUITS], faults[c], changes[c], false_alignments[c], sink_payload[c]);
+  for (int c = 0; c < CIRCUITS; c++)
+    check(false_alignments[c] == 0, $sformatf("circuit %0d: %0d false alignments", c, false_alignments[c]));
   for (int i = 0; i < 512; i++)
     if (i % 8 < 3 || i >= 128) check(counted[i] == 0, $sformatf("increment of counter %0d outside the bank's set", i));
   $display("per-cycle checks: %0d", cycle_checks);
 endfunction
+
+// SEARCH RUNS
+// Every monitor of the sixteen lanes searches at once, first from reset and then as after a link
+// return, where the ingress LOS of every line and sending_ais of every circuit end in one cycle. Each
+// monitor must align within the reframe time of its framing, and then show no alarm, count no error
+// and raise no service fault. The lines are clean, so any error count comes from a false alignment.
+longint search_start [CIRCUITS];
+bit     search_watch = 0;
+bit     search_reported [2 * CIRCUITS];
+
+always @(posedge clk)
+  if (search_watch)
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [4:0] shown;
+      shown = slot_status(s);
+      if (|shown[3:0] && !search_reported[s]) begin
+        search_reported[s] = 1;
+        fail($sformatf("%s: status %b after alignment on a clean line", slot_name(s), shown));
+      end
+    end
+
+task automatic search_episode(string what);
+  longint worst [2] = '{0, 0};
+  bit     done;
+  do begin
+    @(posedge clk);
+    done = 1;
+    for (int c = 0; c < CIRCUITS; c++)
+      if ((line_status[c][1] || egress_status[c][1]) && index[c] - search_start[c] <= 2 * reframe_bits(c)) done = 0;
+  end while (!done);
+  repeat (100) @(posedge clk);
+
+  for (int c = 0; c < CIRCUITS; c++) begin
+    longint line_bits = line_at[c][1] - search_start[c], egress_bits = egress_at[c][1] - search_start[c];
+    check(!line_status[c][1] && !egress_status[c][1] && line_bits <= reframe_bits(c) + 2 &&
+          egress_bits <= reframe_bits(c) + 2,
+          $sformatf("circuit %0d %s: line monitor aligned %0d bits and egress %0d bits after the start (status %b and %b), bound %0d",
+                    c, what, line_bits, egress_bits, line_status[c], egress_status[c], reframe_bits(c)));
+    $display("search %s %s: circuit %0d line %0d bits, egress %0d bits", hunt, what, c, line_bits, egress_bits);
+    if (line_bits > worst[0]) worst[0] = line_bits;
+    if (egress_bits > worst[1]) worst[1] = egress_bits;
+  end
+
+  // CRC-4 multiframe 27 to 41 frames after frame alignment
+  for (int c = 0; c < CIRCUITS; c++)
+    if (!ds1[c] && multiframe[c]) begin
+      while (!(line_status[c][4] && egress_status[c][4]) && index[c] - line_at[c][1] < 42 * 256) @(posedge clk);
+      repeat (100) @(posedge clk);
+      check(line_status[c][4] && egress_status[c][4] && (line_at[c][4] - line_at[c][1]) / 256 inside {[27:41]}
+            && (egress_at[c][4] - egress_at[c][1]) / 256 inside {[27:41]},
+            $sformatf("circuit %0d %s: multiframe aligned %0d and %0d bits after the frame", c, what,
+                      line_at[c][4] - line_at[c][1], egress_at[c][4] - egress_at[c][1]));
+    end
+  $display("search %s %s: slowest line monitor %0d bits, slowest egress monitor %0d bits, bound %0d", hunt, what,
+           worst[0], worst[1], reframe_bits(0));
+endtask
+
+task automatic search_run();
+  int clean_bits = ds1[0] ? 3 * 4632 : 3 * 4096;
+  for (int c = 0; c < CIRCUITS; c++) search_start[c] = index[c];
+  search_episode("from reset");
+  search_watch = 1;
+  wait_bits(0, clean_bits);
+
+  search_watch = 0;
+  sending_ais = '1;
+  los = '1;
+  wait_bits(0, 2000);
+  @(posedge clk);
+  sending_ais = '0;
+  los = '0;
+  for (int c = 0; c < CIRCUITS; c++) search_start[c] = index[c];
+  search_episode("after a link return");
+  search_watch = 1;
+  wait_bits(0, clean_bits);
+  repeat (3000) @(posedge clk);
+  search_watch = 0;
+
+  for (int c = 0; c < CIRCUITS; c++) begin
+    check(counter(c, 3) == 0 && counter(c, 4) == 0 && counter(c, 5) == 0,
+          $sformatf("circuit %0d: %0d framing, %0d CRC and %0d far-end errors on a clean line", c, counter(c, 3),
+                    counter(c, 4), counter(c, 5)));
+    check(faults[c] == 0, $sformatf("circuit %0d: %0d service faults on a clean line", c, faults[c]));
+  end
+endtask
+
+// FALSE FRAME ALIGNMENT BY CRC-4
+// From lane 0's multiframe alignment on, the checks fall at the C4 bit of every submultiframe, the
+// first in frame 14 of the multiframe of alignment, and are taken in windows of 1,000. Every block
+// from the next multiframe on is errored, so the bench knows which check is the 915th errored one of
+// its window, and the line monitor must lose frame at its C4 bit. It must then align again.
+task automatic crc_loss(int c);
+  longint first_check, n0, loss_check, expected, lost;
+  acquire(c, 20_000, "CRC-4 loss");
+  first_check = line_at[c][4] + 3 * 256;
+  mark(c);
+  wait_multiframe(c);
+  plant(c, PLANT_CRC, 2000);
+
+  // The planted bit sits at bit 100 of frame 3 of its submultiframe, whose CRC-4 is checked at the
+  // C4 bit of the next submultiframe, in its frame 6.
+  while (planted_crc[c] == 0) @(posedge clk);
+  n0 = (planted_at[c] - (3 * 256 + 100) + 2048 + 6 * 256 - first_check) / 2048;
+  loss_check = n0 % 1000 <= 85 ? n0 + 914 : (n0 / 1000 + 1) * 1000 + 914;
+  expected = first_check + 2048 * loss_check;
+  $display("circuit %0d: first errored check %0d, the 915th errored check of its window is check %0d at bit %0d", c,
+           n0, loss_check, expected);
+  expect_status(c, 1, 1, expected - index[c] + 4096, 0, 0, "loss of frame by 915 errored checks", lost, 1);
+  expect_at(c, "loss of frame by 915 errored checks", lost, expected);
+  expect_count(c, 4, loss_check - n0 + 1, "CRC-4 block errors at the loss");
+  expect_status(c, 1, 0, 2 * E1_REFRAME, 0, 0, "alignment after the false alignment", lost, 1);
+  check(lost - expected <= E1_REFRAME + 5, $sformatf("circuit %0d: aligned %0d bits after the loss", c, lost - expected));
+endtask

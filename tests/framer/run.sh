@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | top | planted [NAME...]]
+# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | crc_loss | top | planted [NAME...]]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -14,9 +14,10 @@ results=$build/results-$mode.txt
 
 rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv
      rtl/framer/framer_bank.sv"
-bench="tests/models/framed_line.sv tests/framer/tb_framer.sv"
+bench="tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/tb_framer.sv"
 
-# Planted faults: name, file, sed expression, split by '#'. Each must make the short run fail.
+# Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
+# its run fail.
 planted="crc4_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[3\] ^ data) next = next ^ 6'b000011;/if (crc[3] ^ data) next = next ^ 6'b000101;/
 crc6_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[5\] ^ data) next = next ^ 6'b000011;/if (crc[5] ^ data) next = next ^ 6'b000101;/
 los_254_zeros#rtl/framer/framer_decode.sv#s/run_length = ds1 ? 8'd175 : 8'd255;/run_length = ds1 ? 8'd175 : 8'd254;/
@@ -32,7 +33,12 @@ sf_yellow_254#rtl/framer/framer_pkg.sv#s/SF_YELLOW_RUN = 8'd255;/SF_YELLOW_RUN =
 esf_yellow_240#rtl/framer/framer_pkg.sv#s/ESF_YELLOW_RUN = 8'd241;/ESF_YELLOW_RUN = 8'd240;/
 alarm_change_line_only#rtl/framer/framer_bank.sv#s/alarm_change\[circuit\] <= write_status != shown;/alarm_change[circuit] <= !write_slot[4] \&\& write_status != shown;/
 multiframe_on_one_word#rtl/framer/framer_monitor.sv#/MF_HUNT:/,/MF_CANDIDATE:/s/s.multiframe = MF_CANDIDATE;/s.multiframe = MF_ALIGNED;/
-source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/"
+source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/
+esf_without_confirmation#rtl/framer/framer_monitor.sv#s/s.align = multiframe_mode ? CONFIRM : ALIGNED;/s.align = ALIGNED;/
+esf_one_crc_check#rtl/framer/framer_monitor.sv#s/end else if (state.crc_matched) begin/end else if (1'b1) begin/#+hunt=esf
+one_fas_slot#rtl/framer/framer_pkg.sv#s/localparam int FAS_SLOTS = 8;/localparam int FAS_SLOTS = 1;/#+hunt=e1
+stale_table#rtl/framer/framer_hunter.sv#s/assign count = first_pass || erase ? 5'd0 : entry\[4:0\];/assign count = erase ? 5'd0 : entry[4:0];/#+hunt=sf
+crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss"
 
 top=tb_framer
 includes=-Itests/framer
@@ -41,7 +47,7 @@ export build rtl bench top includes
 need_tools verilator timeout
 need_files $rtl $bench tests/framer/framer_scenarios.svh
 
-if [ "$mode" = short ] || [ "$mode" = long ]; then
+if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ]; then
   start=$SECONDS
   if ! verilate $build $rtl $bench; then
     echo "FAIL not built, see $build/build.log" | tee -a "$results"
@@ -55,16 +61,29 @@ if [ "$mode" = short ] || [ "$mode" = long ]; then
     args=+long
     limit=3600
   fi
-  timeout $limit $build/obj/Vtb_framer $args > $build/$mode.log 2>&1
-  status=$?
-  grep -E '^(FAIL|summary)' $build/$mode.log | head -40
-  if [ $status -eq 124 ]; then
-    echo "FAIL tb_framer $mode: timed out after $limit s" | tee -a "$results"
-  elif [ $status -ne 0 ] || ! grep -q '^PASS tb_framer' $build/$mode.log || grep -q '^FAIL' $build/$mode.log; then
-    echo "FAIL tb_framer $mode: see $build/$mode.log" | tee -a "$results"
-  else
-    echo "PASS tb_framer $mode (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
-  fi
+  # The lane scenarios, then every lane searching at once in each framing, and in the long run the
+  # false alignment found by CRC-4 (about 70 million cycles)
+  runs="$mode $args|search_e1 +hunt=e1|search_esf +hunt=esf|search_sf +hunt=sf"
+  [ "$mode" = long ] && runs="$runs|crc_loss +hunt=crc_loss"
+  [ "$mode" = crc_loss ] && runs="crc_loss +hunt=crc_loss"
+  IFS='|' read -ra run_list <<< "$runs"
+  for run in "${run_list[@]}"; do
+    set -- $run
+    name=$1
+    shift
+    begin=$SECONDS
+    timeout $limit $build/obj/Vtb_framer "$@" > $build/$name.log 2>&1
+    status=$?
+    grep -E '^(FAIL|summary|search)' $build/$name.log | head -40
+    if [ $status -eq 124 ]; then
+      echo "FAIL tb_framer $name: timed out after $limit s" | tee -a "$results"
+    elif [ $status -ne 0 ] || ! grep -q '^PASS tb_framer' $build/$name.log || grep -q '^FAIL' $build/$name.log; then
+      echo "FAIL tb_framer $name: see $build/$name.log" | tee -a "$results"
+    else
+      echo "PASS tb_framer $name (run $((SECONDS - begin)) s)" | tee -a "$results"
+    fi
+  done
+  echo "built in $((built - start)) s"
 elif [ "$mode" = top ]; then
   # Two images on their pins with framed lines, built like the pin-level bench from the design's
   # file list and the synthesis library's cells.
@@ -94,9 +113,9 @@ elif [ "$mode" = top ]; then
     echo "PASS tb_top_framed (build $((built - start)) s, run $((SECONDS - built)) s)" | tee -a "$results"
   fi
 elif [ "$mode" = planted ]; then
-  echo "$planted" | while IFS='#' read -r name target expression; do
+  echo "$planted" | while IFS='#' read -r name target expression args; do
     if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then continue; fi
-    printf 'plant_fault %q %q %q\n' "$name" "$target" "$expression"
+    printf 'plant_fault %q %q %q %s\n' "$name" "$target" "$expression" "$args"
   done | xargs -d '\n' -P "${JOBS:-6}" -I{} bash -c '{}' | tee -a "$results"
 else
   echo "FAIL unknown mode $mode" | tee -a "$results"

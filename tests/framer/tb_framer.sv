@@ -26,17 +26,36 @@ module tb_framer;
   int          sink_framing [CIRCUITS], sink_crc [CIRCUITS], sink_ebits [CIRCUITS];
   int          sink_payload [CIRCUITS], sink_moves [CIRCUITS];
 
+  // In the ESF search run every lane comes from an imitating source instead, and lanes 0 to 11
+  // carry a steady imitation of the FPS pattern at a false phase, at a position that varies by lane.
+  bit imitating = 0;
+
   for (genvar c = 0; c < CIRCUITS; c++) begin : lane
     localparam real PPM = (c % 4 == 3) ? 50.0 : (c % 4 == 1) ? -50.0 : (c % 4 == 2) ? 32.0 : 0.0;
     logic rclk, rdata, bit_valid, bit_value;
+    logic framed_rclk, framed_rdata, framed_valid, framed_value, imitation_rclk, imitation_rdata;
+    logic imitation_valid, imitation_value;
+    longint framed_index, imitation_index;
 
     framed_source #(.OFFSET_PPM(PPM), .SEED(c + 1)) source (
       .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]),
       .send_ais(send_ais[c]), .send_zeros(send_zeros[c]), .send_rai(send_rai[c]), .stop_clock(stop_clock[c]),
       .plant_valid(plant_valid[c]), .plant_kind(plant_kind[c]), .plant_count(plant_count[c]),
-      .rclk, .rdata, .bit_valid, .bit_value, .index(index[c]), .frame(frame[c]), .position(position[c]),
+      .rclk(framed_rclk), .rdata(framed_rdata), .bit_valid(framed_valid), .bit_value(framed_value),
+      .index(framed_index), .frame(frame[c]), .position(position[c]),
       .planted_framing(planted_framing[c]), .planted_crc(planted_crc[c]), .planted_ebits(planted_ebits[c]),
       .planted_at(planted_at[c]));
+
+    imitating_source #(.OFFSET_PPM(PPM), .SEED(c + 31), .IMITATION_POSITION(c < 12 ? 17 + 13 * c : 0),
+                       .IMITATION_FRAME(c % 4), .IMITATION_SHIFT(c % 6)) imitation (
+      .clk, .rclk(imitation_rclk), .rdata(imitation_rdata), .bit_valid(imitation_valid),
+      .bit_value(imitation_value), .index(imitation_index));
+
+    assign rclk = imitating ? imitation_rclk : framed_rclk;
+    assign rdata = imitating ? imitation_rdata : framed_rdata;
+    assign bit_valid = imitating ? imitation_valid : framed_valid;
+    assign bit_value = imitating ? imitation_value : framed_value;
+    assign index[c] = imitating ? imitation_index : framed_index;
 
     framer_sink sink (
       .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]), .tclk(rclk), .tdata(rdata),
@@ -312,11 +331,25 @@ module tb_framer;
     check(at - expected inside {[0:1]}, $sformatf("circuit %0d %s at bit %0d, the rules give %0d", c, what, at, expected));
   endfunction
 
-  // E1 alignment on a random payload comes after the sink's, since each imitation of the FAS that the
-  // search takes costs it up to two frames. A DS1 monitor may first align on a false phase and lose
-  // it again, so acquisition ends once both monitors have stayed aligned for eight multiframes.
+  // E1 alignment on a random payload can come after the sink's, whose search looks back over bits
+  // from before a restart. Acquisition of a DS1 lane ends once both monitors have stayed aligned for
+  // eight multiframes, and an alignment lost again in that time is a false one, which fails at the end.
   int false_alignments [CIRCUITS];
-  int hunting = 0;
+
+  // Reframe times from the start of a search, in line bits: FAS, NFAS and FAS of the first true FAS
+  // word (E1), 24 F bits (SF), and 12 FPS bits with the two CRC-6 checks that confirm them (ESF),
+  // plus one multiframe for false candidates in confirmation. A steady imitation of the FPS pattern
+  // can hold the search once for its own confirmation.
+  localparam longint E1_REFRAME = 1030;
+  localparam longint SF_REFRAME = 4632;
+  localparam longint ESF_REFRAME = 31_266;
+  localparam longint ESF_IMITATED_REFRAME = 44_776;
+
+  function automatic longint reframe_bits(int c);
+    if (!ds1[c]) return E1_REFRAME;
+    if (!multiframe[c]) return SF_REFRAME;
+    return imitating && c < 12 ? ESF_IMITATED_REFRAME : ESF_REFRAME;
+  endfunction
 
   task automatic acquire(int c, longint limit, string what);
     longint at, fa, start = index[c];
@@ -344,16 +377,6 @@ module tb_framer;
         return;
       end
     end
-  endtask
-
-  // One DS1 lane at a time hunts after the start, so the hunter's bounds hold.
-  task automatic hunt_begin();
-    while (hunting != 0 || !ds1_started) @(posedge clk);
-    hunting = 1;
-  endtask
-
-  task automatic hunt_end();
-    hunting = 0;
   endtask
 
   bit ds1_started = 0;
@@ -425,7 +448,7 @@ module tb_framer;
 
   initial begin
     repeat (100) @(posedge clk);
-    repeat ($test$plusargs("long") ? 200_000_000 : 40_000_000) @(posedge clk);
+    repeat (long_run || hunt == "crc_loss" ? 200_000_000 : 40_000_000) @(posedge clk);
     fail("scenarios did not finish in time");
     finish_run();
   end

@@ -1,6 +1,6 @@
 # Framer bank out of context, grade 8
 
-`flow/ooc_framer.sh 8 1` synthesizes `framer_bank` with `synth_ecp5 -nowidelut` and places and routes it alone on the LFE5U-85F CABGA381 with a 100 MHz target for the 75 MHz core. A run takes about 90 s. The script fails when a report or figure is missing, when the bank uses a block RAM or a multiplier, or when fmax is below 100 MHz.
+`flow/ooc_framer.sh 8 1` synthesizes `framer_bank` with `synth_ecp5 -nowidelut` and places and routes it alone on the LFE5U-85F CABGA381 with a 100 MHz target for the 75 MHz core. A run takes about 70 to 90 s. The script fails when a report or figure is missing, when the bank uses a multiplier or other than the 16 block RAMs of its search table (none before the search of every monitor), or when fmax is below 100 MHz.
 
 ## First run: one combinational visit at 40.9 MHz
 
@@ -75,6 +75,37 @@ With the loss threshold planted at 916 errored blocks in a copy, it fails with `
 
 An Icarus 13 run of the bank alone, 20,000 cycles after reset with mixed modes, LOS on half the lines and AIS on some egress streams, shows no unknown status, event or counter output. It was seen to fail, with an unknown line status 165 ns after reset, when the clearing pass after reset was removed in a copy. Icarus first crashed at run time on the bank, on the two pattern lookups of the package that returned from inside their loops, which the last change rewrote.
 
+## Search of every monitor
+
+The shared hunter served one DS1 monitor at a time, so after a link return the sixteen egress monitors waited for it in turn, and the E1 search checked one FAS candidate at a time. The search now keeps a table entry for every DS1 monitor and phase in block RAM, up to eight E1 candidates in each monitor's state, and an ESF confirmation by two CRC-6 checks (note Line framer reframe).
+
+With the table read in the decode cycle, the output multiplexer of its sixteen blocks and the pattern lookup shared one cycle:
+
+```
+Info:   clk-to-q  4.26  4.26 Source hunter.candidates.0.0.DOB3
+Info:      setup  0.00 13.41 Source found_TRELLIS_FF_Q.DI
+Info: 6.57 ns logic, 6.84 ns routing
+ERROR: Max frequency for clock 'clk': 74.58 MHz (FAIL at 100.00 MHz)
+FAIL framer_bank: fmax 74.6 MHz is below 100 MHz
+```
+
+The table is now read two cycles ahead of the visit, from a copy of each slot's search phase in distributed RAM, and its output passes two registers. Synthesis kept both registers in the fabric, so the multiplexer has the cycle after the block RAM to itself:
+
+```
+Info:   clk-to-q  4.26  4.26 Source hunter.candidates.0.0.DOB6
+Info:      setup  0.00  8.87 Source hunter.entry_early_TRELLIS_FF_Q_7.DI
+Info: Max frequency for clock 'clk': 112.71 MHz (PASS at 100.00 MHz)
+```
+
+| Build | LUT4 | DPR16X4 | CCU2C | FF | Logic cells | DP16KD | fmax (MHz) |
+|---|---|---|---|---|---|---|---|
+| shared hunter (before) | 2,043 | 221 | 70 | 1,055 | 3,583 | 0 | 120.6 |
+| table read in the decode cycle | 2,224 | 136 | 71 | 1,442 | 3,256 | 16 | 74.6 |
+| table read two cycles ahead | 2,244 | 142 | 71 | 1,464 | 3,312 | 16 | 106.4 |
+| E1 candidates written for Icarus (final) | 2,245 | 142 | 71 | 1,464 | 3,313 | 16 | 112.7 |
+
+The bank is 13% above the 100 MHz target and 50% above `core_clk`, where it was 20% and 61%. The last change only moved the E1 candidate fields through local vectors, because Icarus 13 cannot index a field of a packed structure with a loop variable, and the difference between the last two rows is placement. It now takes 16 block RAMs against the customer's estimate of none for the framers. The first synthesis also reported a logic loop, from two variables declared inside the loop bodies of the E1 candidate slots, which read_slang kept as latches; they are declared and cleared at the top of the visit now.
+
 ## Not run
 
-Seeds other than 1 and the bank inside the full design were not run. The unit testbench belongs to the test plan.
+Seeds other than 1, grade 7 after the search change and the bank inside the full design were not run. The unit testbench belongs to the test plan.
