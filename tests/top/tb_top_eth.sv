@@ -101,10 +101,14 @@ module tb_top_eth;
   localparam logic [14:0] ID = 15'h0000;
   localparam logic [14:0] MDIO_COMMAND = 15'h0420;
   localparam logic [14:0] MDIO_STATUS = 15'h0421;
+  localparam logic [14:0] CLASS_THRESHOLD = 15'h0410;
 
+  // A write of CLASS_THRESHOLD is also taken into the ladder that the admission watch checks.
   task automatic host_write(int e, logic [14:0] address, logic [31:0] value);
     if (e == 0) a_host.write_word(address, value);
     else b_host.write_word(address, value);
+    if (address >= CLASS_THRESHOLD && address < CLASS_THRESHOLD + 15'd8)
+      ladder[e][address - CLASS_THRESHOLD] = int'(value[5:0]);
   endtask
 
   task automatic host_read(int e, logic [14:0] address, output logic [31:0] value);
@@ -280,7 +284,14 @@ module tb_top_eth;
         end
       end
       "traffic": traffic_on[e] = address.atoi() != 0;
-      "ethernet_verdict": ethernet_verdict();
+      "ethernet_verdict": ethernet_verdict(address == "" ? 1.5 : address.atoreal());
+      "overload_verdict": begin
+        exact_accounting = 1;
+        ethernet_verdict(address == "" ? 1.5 : address.atoreal());
+      end
+      "watch_ladder": arm_ladder_watch(address.atoi() != 0);
+      "count_order": count_order = address.atoi() != 0;
+      "lengths": fixed_length[e] = address.atoi();
       "window": close_window(e, address == "" ? -1 : address.atoi());
       default: begin
         $display("script: unknown host action %s", action);
@@ -306,7 +317,12 @@ module tb_top_eth;
     foreach (boards[e]) foreach (boards[e].lossy[p, c]) boards[e].lossy[p][c] = 1;
   end
 
-  function automatic int pick_length(int i);
+  int fixed_length [2] = '{0, 0};         // every good frame this long, 0 for the mix
+  longint offered_class [2][2][8];
+  bit offered_kinds [2][2][$];            // 1 for a good frame, in sending order
+
+  function automatic int pick_length(int e, int i);
+    if (fixed_length[e] != 0) return fixed_length[e];
     case (i % 5)
       0: return 64;
       1: return 1522;
@@ -325,6 +341,8 @@ module tb_top_eth;
         frame = make_frame(port, KIND_VLAN, class_number, serial++, 1522);
         boards[e].expect_frame(port, maps.class_of(frame, port), frame);
         offered_good[e][port]++;
+        offered_class[e][port][maps.class_of(frame, port)]++;
+        offered_kinds[e][port].push_back(1);
         send_on(e, port, frame);
         long_once[e][port] = 0;
         i++;
@@ -334,10 +352,13 @@ module tb_top_eth;
         frame = make_frame(port, KIND_VLAN, class_number, serial++, i % 32 == 15 ? 40 : 200, i % 32 != 15);
         if (i % 32 == 15) offered_runts[e][port]++;
         else offered_fcs[e][port]++;
+        offered_kinds[e][port].push_back(0);
       end else begin
-        frame = make_frame(port, KIND_VLAN, class_number, serial++, pick_length(i));
+        frame = make_frame(port, KIND_VLAN, class_number, serial++, pick_length(e, i));
         boards[e].expect_frame(port, maps.class_of(frame, port), frame);
         offered_good[e][port]++;
+        offered_class[e][port][maps.class_of(frame, port)]++;
+        offered_kinds[e][port].push_back(1);
       end
       send_on(e, port, frame);
       i++;
@@ -494,20 +515,21 @@ module tb_top_eth;
     window_mixed[e] = 0;
   endfunction
 
-  task automatic ethernet_verdict();
+  task automatic ethernet_verdict(real settle_ms);
     longint value, sent, good, refused_mac [8], refused_queue [8], lost_rings [8], far_fcs, transmit_drops;
     longint cut_allowance, receive_cuts;
     realtime asked = $realtime;
 
     // The counters are read once both images' queues are empty and their last frames have
-    // crossed the radio and the far transmitters, which a settle of 1.5 ms covers (1 ms of
-    // modem latency at most). Queues that stay busy for 30 ms fail the verdict.
+    // crossed the radio and the far transmitters, which the default settle of 1.5 ms covers
+    // (1 ms of modem latency at most). A case whose latencies are shorter may give less. Queues
+    // that stay busy for 30 ms fail the verdict.
     if (a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0) begin
       while ((a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0) && $realtime - asked < 30.0e6)
         #(10_000.0);
       if (a_image.ethernet.total_slots != 0 || b_image.ethernet.total_slots != 0)
         ethernet_fail("the queues did not drain within 30 ms of the verdict");
-      #(1.5e6);
+      #(settle_ms * 1.0e6);
       $display("%0.3f ms: counters read after the queues drained, %0.3f ms after the verdict was asked",
                $realtime / 1.0e6, ($realtime - asked) / 1.0e6);
     end
@@ -584,7 +606,8 @@ module tb_top_eth;
             ethernet_fail($sformatf("%s port %0d: %0d frames of class %0d lost, %0d refused and %0d lost with the rings",
                                     direction, port, boards[e].skipped[port][c] + boards[e].pending(port, c), c,
                                     refused_mac[c] + refused_queue[c], lost_rings[c]));
-        for (int c = 0; c < 7; c++)
+        if (exact_accounting) check_accounting(e, port, refused_mac, refused_queue);
+        else if (count_order) for (int c = 0; c < 7; c++)
           if (refused_mac[c] + refused_queue[c] < refused_mac[c + 1] + refused_queue[c + 1])
             ethernet_fail($sformatf("%s port %0d: class %0d refused %0d times, class %0d %0d times", direction, port,
                                     c, refused_mac[c] + refused_queue[c], c + 1,
@@ -596,6 +619,181 @@ module tb_top_eth;
     ethernet_failures += a_phy0.errors + a_phy1.errors + b_phy0.errors + b_phy1.errors;
     ethernet_failures += a_memory.total_failures() + b_memory.total_failures();
   endtask
+
+  // CLASS LADDERS
+  // With "host A watch_ladder 1" every admission decision of both images is checked against the
+  // thresholds the host wrote, and every class test of the four receive FIFOs against the
+  // specification's free-space ladder. A refusal must also find every lower class refused at the
+  // same occupancy. The occupancy is read from the design: the queue manager's total in the
+  // cycle stage 2 decides, and the receive FIFO's free words behind its last committed frame two
+  // rx_clk cycles before the test, which is the figure the test uses.
+  int ladder [2][8] = '{'{16, 18, 20, 22, 24, 26, 28, 32}, '{16, 18, 20, 22, 24, 26, 28, 32}};
+  bit watch_ladder = 0, exact_accounting = 0, count_order = 1;
+  int planted_class = -1, planted_threshold = 0;
+  longint refused_queue_probe [2][2][8], refused_mac_probe [2][2][8];
+  realtime first_refusal [2][8];
+  int fewest_refused [2][8], most_admitted [2][8];
+
+  initial begin
+    string plant;
+    foreach (first_refusal[e, c]) begin
+      first_refusal[e][c] = -1.0;
+      fewest_refused[e][c] = 1 << 20;
+      most_admitted[e][c] = -1;
+    end
+    // +plant_ladder=C:Q checks admission against a threshold of Q MB for class C, a wrong ladder.
+    if ($value$plusargs("plant_ladder=%s", plant)) begin
+      planted_class = plant.substr(0, 0).atoi();
+      planted_threshold = plant.substr(2, plant.len() - 1).atoi();
+      $display("planted: class %0d checked against %0d MB", planted_class, planted_threshold);
+    end
+  end
+
+  function automatic int threshold_slots(int e, int class_number);
+    return 512 * (class_number == planted_class ? planted_threshold : ladder[e][class_number]);
+  endfunction
+
+  function automatic int free_words_needed(int class_number);
+    return class_number == 7 ? 501 : 1002 + 48 * (6 - class_number);
+  endfunction
+
+  // The watch starts from the thresholds read back over SPI, which must be those written.
+  task automatic arm_ladder_watch(bit on);
+    logic [31:0] value;
+    if (on)
+      for (int e = 0; e < 2; e++)
+        for (int c = 0; c < 8; c++) begin
+          host_read(e, CLASS_THRESHOLD + 15'(c), value);
+          if (int'(value[5:0]) != ladder[e][c])
+            ethernet_fail($sformatf("image %s: CLASS_THRESHOLD of class %0d reads %0d, written %0d", e ? "B" : "A", c,
+                                    value[5:0], ladder[e][c]));
+        end
+    watch_ladder = on;
+  endtask
+
+  int ladder_failures = 0;
+
+  // Only the first 20 are printed, since one wrong threshold fails every decision near it.
+  function automatic void ladder_fail(string what);
+    if (!watch_ladder) return;
+    ethernet_failures++;
+    if (ladder_failures++ < 20) $display("FAIL %s", what);
+  endfunction
+
+  function automatic void admission_decision(int e, int port, int class_number, int total, int used, bit losing,
+                                             bit admitted);
+    string image = e ? "B" : "A";
+    bit expected = !losing && used < 2048 && total < threshold_slots(e, class_number);
+    if (!admitted) refused_queue_probe[e][port][class_number]++;
+    if (!watch_ladder) return;
+    if (admitted != expected)
+      ladder_fail($sformatf("image %s %s class %0d at %0d slots in use (ring %0d), threshold %0d slots",
+                            image, admitted ? string'("admitted") : string'("refused"), class_number, total, used,
+                            threshold_slots(e, class_number)));
+    if (admitted) begin
+      if (total > most_admitted[e][class_number]) most_admitted[e][class_number] = total;
+      return;
+    end
+    if (losing || used >= 2048) return;
+    for (int lower = 0; lower < class_number; lower++)
+      if (total < threshold_slots(e, lower))
+        ladder_fail($sformatf("image %s refused class %0d at %0d slots in use, where class %0d would be admitted",
+                              image, class_number, total, lower));
+    if (first_refusal[e][class_number] < 0.0) begin
+      first_refusal[e][class_number] = $realtime;
+      $display("%0.3f ms: image %s refuses class %0d at admission for the first time, %0d slots in use",
+               $realtime / 1.0e6, image, class_number, total);
+    end
+    if (total < fewest_refused[e][class_number]) fewest_refused[e][class_number] = total;
+  endfunction
+
+  `define ADMISSION_PROBE(e, image) \
+    always @(posedge image.core_clk) \
+      if (image.ethernet.queues.manager.stage2_valid && image.ethernet.queues.manager.stage2_kind == 2'd3) \
+        admission_decision(e, int'(image.ethernet.queues.manager.stage2_source), \
+                           int'(image.ethernet.queues.manager.stage2_queue), int'(image.ethernet.queues.manager.total), \
+                           int'(image.ethernet.queues.manager.stage2_entry.used), image.ethernet.queues.manager.losing, \
+                           image.ethernet.queues.manager.admit);
+
+  `ADMISSION_PROBE(0, a_image)
+  `ADMISSION_PROBE(1, b_image)
+
+  // The class test of a frame is judged in the next cycle, when its outcome is registered, and
+  // matched with the frames offered on the port in sending order.
+  int free_history [2][2][2];
+  bit test_pending [2][2], test_refuses [2][2];
+  int test_class [2][2], test_free [2][2];
+  longint class_tests [2][2], tests_refused [2][2][8];
+
+  function automatic void class_test(int e, int port, bit decide, int class_number, int free_now, bit refused);
+    string where = $sformatf("image %s port %0d", e ? "B" : "A", port);
+    if (test_pending[e][port]) begin
+      bit good = offered_kinds[e][port].size() != 0 ? offered_kinds[e][port].pop_front() : 0;
+      test_pending[e][port] = 0;
+      if (refused != test_refuses[e][port])
+        ladder_fail($sformatf("%s %s class %0d with %0d words free, %0d needed", where,
+                              refused ? string'("refused") : string'("kept"),
+                              test_class[e][port], test_free[e][port], free_words_needed(test_class[e][port])));
+      if (refused) begin
+        if (tests_refused[e][port][test_class[e][port]]++ == 0)
+          $display("%0.3f ms: %s refuses class %0d at its receive FIFO for the first time, %0d words free",
+                   $realtime / 1.0e6, where, test_class[e][port], test_free[e][port]);
+        if (good) refused_mac_probe[e][port][test_class[e][port]]++;
+      end
+    end
+    if (decide) begin
+      int free = free_history[e][port][1];
+      if (offered_kinds[e][port].size() == 0) ladder_fail($sformatf("%s tested a frame that was not offered", where));
+      class_tests[e][port]++;
+      test_pending[e][port] = 1;
+      test_class[e][port] = class_number;
+      test_free[e][port] = free;
+      test_refuses[e][port] = free < free_words_needed(class_number);
+      if (test_refuses[e][port])
+        for (int lower = 0; lower < class_number; lower++)
+          if (free >= free_words_needed(lower))
+            ladder_fail($sformatf("%s refused class %0d with %0d words free, where class %0d would be kept", where,
+                                  class_number, free, lower));
+    end
+    free_history[e][port][1] = free_history[e][port][0];
+    free_history[e][port][0] = free_now;
+  endfunction
+
+  `define CLASS_TEST_PROBE(e, image, k) \
+    always @(posedge image.ethernet.receive[k].mac.rx_clk) \
+      class_test(e, k, image.ethernet.receive[k].mac.classify_decide, int'(image.ethernet.receive[k].mac.frame_class), \
+                 int'(image.ethernet.receive[k].mac.free_words), image.ethernet.receive[k].mac.refused);
+
+  `CLASS_TEST_PROBE(0, a_image, 0)
+  `CLASS_TEST_PROBE(0, a_image, 1)
+  `CLASS_TEST_PROBE(1, b_image, 0)
+  `CLASS_TEST_PROBE(1, b_image, 1)
+
+  // With exact accounting, as in a case without resets, every refusal counter equals the
+  // refusals the probes saw, and every frame offered of a class is delivered or refused.
+  function automatic void check_accounting(int e, int port, longint refused_mac [8], longint refused_queue [8]);
+    string where = $sformatf("%s port %0d", e ? "B-to-A" : "A-to-B", port);
+    for (int c = 0; c < 8; c++) begin
+      longint refused = refused_mac_probe[e][port][c] + refused_queue_probe[e][port][c];
+      $display("%s class %0d: %0d offered, %0d refused at the MAC, %0d at admission, %0d delivered; the image admits it up to %0d slots in use%s",
+               where, c, offered_class[e][port][c], refused_mac_probe[e][port][c], refused_queue_probe[e][port][c],
+               boards[e].delivered[port][c], most_admitted[e][c], first_refusal[e][c] < 0.0 ? "" :
+               $sformatf(" and refuses it from %0d, first at %0.3f ms", fewest_refused[e][c], first_refusal[e][c] / 1.0e6));
+      if (refused_mac[c] != refused_mac_probe[e][port][c] || refused_queue[c] != refused_queue_probe[e][port][c])
+        ethernet_fail($sformatf("%s class %0d: counters give %0d refused at the MAC and %0d at admission, the probes %0d and %0d",
+                                where, c, refused_mac[c], refused_queue[c], refused_mac_probe[e][port][c],
+                                refused_queue_probe[e][port][c]));
+      // Refused frames behind the last delivered one are still waiting in the scoreboard.
+      if (boards[e].delivered[port][c] + refused != offered_class[e][port][c] ||
+          boards[e].skipped[port][c] + boards[e].pending(port, c) != refused)
+        ethernet_fail($sformatf("%s class %0d: %0d offered, %0d refused, %0d delivered, %0d skipped, %0d waiting", where,
+                                c, offered_class[e][port][c], refused, boards[e].delivered[port][c],
+                                boards[e].skipped[port][c], boards[e].pending(port, c)));
+    end
+    if (offered_kinds[e][port].size() != 0 || class_tests[e][port] == 0)
+      ethernet_fail($sformatf("%s: %0d class tests, %0d offered frames never tested", where, class_tests[e][port],
+                              offered_kinds[e][port].size()));
+  endfunction
 
   // RECOVERY WATCH
   `define RECOVERY_WATCH(image, end_name) \
@@ -623,6 +821,7 @@ module tb_top_eth;
 
   // The verdict of the scenario calls these after its own checks.
   function automatic int image_verdicts();
+    if (ladder_failures != 0) $display("FAIL %0d decisions against the ladders", ladder_failures);
     return a_image_watch.verdict() + b_image_watch.verdict() + ethernet_failures;
   endfunction
 

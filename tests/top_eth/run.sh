@@ -62,6 +62,7 @@ cases=${*:-short}
 for name in $cases; do
   limit=1800
   [ "$name" = long ] && limit=14400
+  [ "$name" = overload ] && limit=3600
   [ -n "${TOP_ETH_LIMIT:-}" ] && limit=$TOP_ETH_LIMIT
   run_case "$name" "$limit" &
 done
