@@ -28,9 +28,11 @@ for bel in ctx.getBels():
 taken = set()
 
 
-def block_rams(prefix, row, x0, x1):
+def block_rams(prefix, row, x0, x1, *more):
     cells = sorted((name, cell) for name, cell in block_ram_cells if name.startswith(prefix))
-    free = [bel for x, bel in sorted(sites[row]) if x0 <= x <= x1 and bel not in taken]
+    free = []
+    for row, x0, x1 in [(row, x0, x1)] + [more[i:i + 3] for i in range(0, len(more), 3)]:
+        free += [bel for x, bel in sorted(sites[row]) if x0 <= x <= x1 and bel not in taken]
     if not cells or len(cells) > len(free):
         raise RuntimeError(f"floorplan: {len(cells)} block RAMs of {prefix} for {len(free)} sites")
     for (name, cell), bel in zip(cells, free):
@@ -78,6 +80,11 @@ block_rams("core.demap.", 82, 57, 80)
 block_rams("core.map.", 82, 81, 96)
 block_rams("core.link_", 70, 4, 20)
 block_rams("core.host.", 70, 22, 39)
+
+# FRAMERS
+# Each DS1 monitor's table of F-bit phases takes a block RAM between the MACs and the recovery
+# strips, near the line pins of the top edge.
+block_rams("core.framers.", 46, 22, 46, 22, 46, 58)
 
 if len(taken) != len(block_ram_cells):
     raise RuntimeError(f"floorplan: {len(block_ram_cells) - len(taken)} block RAMs without a site")
