@@ -143,12 +143,12 @@ Models
      - full pipeline with memory resets, reads ahead of queued writes
      - pass
      - 3,808,784
-     - 246 s on one core, 30 to 60 s on all fifteen
+     - 246 to 419 s on one core of a loaded machine, 30 to 60 s on all fifteen
    * - `queue-liveness`
      - no memory reset
      - pass
      - 238,049
-     - 20 to 41 s on one core
+     - 20 to 42 s on one core
    * - `queue-no-bypass`
      - `BYPASS` off
      - counterexample, expected
@@ -169,6 +169,8 @@ Models
      - counterexample, expected
      - 249
      - below 1 s
+
+``formal/run.sh`` stops a run after 300 s. On one core of a loaded machine `queue` took 419 s and the handshake model 711 s, so `make model` passes only with several cores or with `TIME_LIMIT` raised. Our last full run took 24 minutes on one core with `TIME_LIMIT=900`, and every run passed or gave its expected counterexample.
 
 The model uses two queues of two slots, command, completion and read-data FIFOs of two entries, a prefetch credit of two and a threshold of three slots for the low class. One rule is one `core_clk` edge with every stage moving at once. One rule is one `mem_clk` command, and a memory reset is a third rule. A frame may arrive and the mapper may pop in any core cycle, and either return FIFO may hide its head for a cycle to stand for synchronizer delay.
 
@@ -194,7 +196,7 @@ Directed tests
 
 Each counterexample is kept in `tests/cases/queue/` in the scenario format of the profile handshake notes, written by `formal/trace2case.py`. A `core_cycle` step gives the arrival class (2 for none), whether each return FIFO shows its head and whether the mapper pops. `memory_cycle` and `memory_reset` are one controller command and one `mem_clk` reset. `read_ahead` is a read taken ahead of a queued write, and `early_completion` is the completion of a write that the controller still holds, which only the broken copy sends.
 
-The queue manager testbench does not yet know the run `queue-early-completion` or its `early_completion` step, and it refuses the case, so that case is not replayed yet. On the RTL it must show that no completion leaves before the last WRITE of its slot has reached the SDRAM part and that no read of a slot is issued before its completion.
+The queue manager testbench does not yet know the run `queue-early-completion` or its `early_completion` step, and it refuses the case, so that case is not replayed yet. On the RTL it must show that no completion leaves before the last WRITE of its slot has reached the SDRAM part and that no read of a slot is issued before its completion. A copy of the bench that takes the `early_completion` step as no action and applies the read check of `queue-no-commit-check` replays it on the RTL of ccc846c and passes (9 steps, 26 frames delivered). The completion check against the SDRAM part is not written.
 
 .. list-table:: Test plan
    :header-rows: 1
