@@ -6,7 +6,7 @@ The SDRAM controller and the queue unit are tested against our own model of the 
 SDRAM part model
 ----------------
 
-``tests/models/sdram_model.sv`` is the specification's assumed 8M x 32 SDR part: four banks of 4,096 rows of 512 columns, CAS latency 3 and bursts of eight. It is clocked by the SDRAM clock pin, so every command and data word crosses the pad registers and the clock phase exactly as on the board. The bench models the phase explicitly: ``tests/sdram/sdram_board.sv`` derives the shifted PLL output as a fixed delay of 7.5 ns (270 degrees) after each ``mem_clk`` edge and feeds it to ``sdram_pads``, whose ``ODDRX1F`` drives the pin. We did not use ``clock_reset`` and the PLL model, because the phase is a fixed setting of the PLL table and a delay keeps the benches free of the PLL's lock time. ``+sdram_phase_ns`` moves the edge.
+``tests/models/sdram_model.sv`` is the specification's assumed 8M x 32 SDR part: four banks of 4,096 rows of 512 columns, CAS latency 3 and bursts of eight. It is clocked by the SDRAM clock pin, so every command and data word crosses the pad registers and the clock phase exactly as on the board. The bench models the phase explicitly: ``tests/models/sdram_board.sv`` derives the shifted PLL output as a fixed delay after each ``mem_clk`` edge and feeds it to ``sdram_pads``, whose ``ODDRX1F`` drives the pin (see SDRAM clock phase in the unit benches). We did not use ``clock_reset`` and the PLL model, because the phase is a fixed setting of the PLL table and a delay keeps the benches free of the PLL's lock time. ``+sdram_phase_ns`` moves the edge.
 
 Read data is driven with output timing, so a capture at the wrong ``mem_clk`` edge reads a wrong word:
 
@@ -21,7 +21,7 @@ tIS     1.5 ns  setup of command, address and DQM
 tIH     0.8 ns  hold of command, address and DQM
 ======  ======  ==========================================================
 
-These are figures of a typical 100 MHz part, assumed for the model only. With them and no board delay, the first word of a READ is in ``dq_in`` six ``mem_clk`` cycles after the controller registers the READ (one pad register out, CAS latency 3, the capture register and the 2.5 ns lead of the SDRAM clock), with 0.2 ns of hold at the capture edge.
+These are figures of a typical 100 MHz part, assumed for the model only. With them and the board delays of the benches, the first word of a READ is in ``dq_in`` six ``mem_clk`` cycles after the controller registers the READ (one pad register out, CAS latency 3 and the capture register), with 2.9 ns of hold at the capture edge.
 
 Checks
 ~~~~~~
@@ -345,7 +345,7 @@ Top-level Ethernet bench
 
 ``tests/top/tb_top_eth.sv`` joins two whole images at their pins as the circuit bench does, with the scenario runner, the line ports, the modem model and the recovery watch, and gives each image two PHY models (100 ppm apart at the extremes), one MDIO bus with a pull-up and its own SDRAM part model behind the pad and board delays of the SDRAM timing budget (see Lost frames in the SDRAM read capture). Each port is offered frames at line rate in all eight classes by PCP, lengths of 64, 1,522 and random in between, and every 16th frame a runt or an FCS error. The far PHYs' frames go to one scoreboard per direction, which requires each to be bit-exact and in order within its port and class. Each image also reads register 3 of both PHYs through ``MDIO_COMMAND``.
 
-``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT``. When either image still has a frame queued, it first waits for both queues to empty and then 1.5 ms more, so that the last frames have crossed the radio (1 ms of modem latency at most) and the far transmitters. It fails when:
+``host A ethernet_verdict`` reads the counters of both images over SPI after ``SNAPSHOT``. When either image still has a frame queued, it first waits for both queues to empty and then 1.5 ms more (or the settle the case gives), so that the last frames have crossed the radio (1 ms of modem latency at most) and the far transmitters. It fails when:
 
 - a MAC's good frames, class refusals and frames counted with RX_ER differ from the good frames offered, or its FCS error or runt count differs from those offered;
 - the far MAC's sent count differs from the frames its PHY took;
@@ -363,13 +363,15 @@ The resets are host writes of ``DOMAIN_RESET``. ``image A reset eth0_rx`` pauses
 
 ``tests/top_eth/run.sh`` builds the bench in 1 to 3 minutes and runs each named case in its own process. It runs at 10 to 14 us of simulated time a second with traffic on, and at 5 to 8 under a heavy load. Cases listed in ``tests/known_misses.txt`` as ``top_eth/NAME`` count as misses only while their verdict fails on the count order alone.
 
-=========  =================  ========================================
-Case       Run by             Content
-=========  =================  ========================================
-``smoke``  CI                 0.3 ms of line-rate traffic at the reset profile with a receive reset in each image, drained and counted
-``short``  ``make long``      the circuits' short case (steps, link loss and return) with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and each PHY receive domain inside it
-``long``   ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
-=========  =================  ========================================
+==================  =================  ========================================
+Case                Run by             Content
+==================  =================  ========================================
+``smoke``           CI                 0.3 ms of line-rate traffic at the reset profile with a receive reset in each image, drained and counted
+``short``           ``make long``      the circuits' short case (steps, link loss and return) with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and each PHY receive domain inside it
+``long``            ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
+``overload``        ``make long``      thresholds of 1 to 8 MB and 0.6 ms of 64-byte frames at line rate across a step from profile 0 to 6, every refusal judged in time and every counter exact (see Overload and the class ladders)
+``overload_reset``  ``make long``      the same thresholds and traffic at profile 0 with a ``mem_clk`` reset in each image, so the receive FIFOs refuse by class
+==================  =================  ========================================
 
 Results
 ~~~~~~~
@@ -452,12 +454,88 @@ Run            Content                                                          
 
 ``tests/ethernet_core/run.sh`` builds it in about 85 s and runs the three in parallel in about 55 s. With the output delay swept at 0.5 ns back, the capture fails up to 1.5 ns and passes from 2.0 to 7.0 ns, so the simulated window opens at 2.5 ns of total delay, below the budget's least 3.6 ns. The simulation cells have no setup or hold, so the sweep does not test the budget's margins.
 
+Overload and the class ladders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No case above refuses a frame for lack of room, except the short case at its ``mem_clk`` reset, where the check compares counts. The two overload cases judge every refusal when it is made, against the ladder and the occupancy of that moment.
+
+``host A watch_ladder 1`` first reads ``CLASS_THRESHOLD`` of both images back over SPI and fails unless each equals what the case wrote. From then on the bench watches two decisions:
+
+- *Admission.* In every ``core_clk`` cycle in which stage 2 of ``queue_manager`` holds an enqueue, the bench takes the class (``stage2_queue``), the port (``stage2_source``), the total occupancy (``total``), the ring's ``used`` (``stage2_entry.used``), the ring loss (``losing``) and the decision (``admit``). The frame must be admitted exactly when no ring loss runs, its ring holds fewer than 2,048 slots and the total is below ``Q``\ :sub:`c` x 512 slots, with ``Q``\ :sub:`c` as written.
+- *Receive FIFO.* In the ``rx_clk`` cycle of each class test (``classify_decide``), the bench takes the frame's class and the FIFO's free words behind its last committed frame (``free_words``) from two cycles earlier, which is the figure the test uses. The note Ethernet MACs and MDIO allows that age because it can only understate the room. The frame must be refused, as ``refused`` shows a cycle later, exactly when that figure is below 501 words for class 7 or 1,002 + 48 (6 - ``c``) for class ``c`` (the specification's 2,004 and 4,008 + 192 (6 - ``c``) bytes).
+
+A frame refused by either test must also find every lower class refused at the same occupancy, which is the specification's rule that the lowest classes are refused first. The probes are the queue unit's observation signals of the note Queue unit and the receiver's own registers. The thresholds come from the specification and from the registers the case wrote, never from the RTL.
+
+``host A overload_verdict`` runs the verdict above with exact accounting in place of the count order. The bench matches each class test to the frames offered on its port in sending order, so it knows which refusals fell on good frames. For every port and class, the MAC and admission refusal counters read over SPI (0x0380 + 32 ``k`` + 8 + ``c`` and + 16 + ``c``) must equal the refusals the probes saw, the frames offered must equal those delivered plus those refused, and every frame the scoreboard skipped or still waits for must be a refused one. Every admitted frame, those of classes 6 and 7 included, is therefore delivered. The case gives a settle of 0.6 ms after the queues drain, because its modem latency is the model's 0.3 ms.
+
+``overload.txt`` writes thresholds of ``c`` + 1 MB for class ``c`` in both images, steps both directions from profile 0 to 6 and offers 64-byte frames at line rate on all four ports from 3.95 to 4.55 ms, with the usual runt or FCS error in every 16th frame. The step to profile 6 takes effect at 4.38 ms, inside the traffic. The radio carries 106 such frames a radio frame at profile 0 and 14 at profile 6, against 2.8 million good frames a second offered per image. Both directions step back to profile 0 at 8.50 ms and the queues drain there. ``overload_reset.txt`` writes the same thresholds and offers the same traffic at profile 0 from 1.0 to 1.8 ms, with a ``mem_clk`` reset of each image at 1.3 ms, and reads the counters with the plain verdict less its count order.
+
+Results
+^^^^^^^
+
+``bash tests/top_eth/run.sh overload`` passed on the RTL of 0337ebc (10.77 ms in 933 s at 12 us/s on a loaded machine, after a build of about 4 minutes on two cores), and with the same counts on 8608d05 (888 s). The four ports gave the same figures, because both images get the same frames in the same order:
+
+=====  =======  ====================  ==================  =========
+Class  Offered  Refused at admission  Refused at the MAC  Delivered
+=====  =======  ====================  ==================  =========
+0      112      69                    0                   43
+1      112      23                    0                   89
+2      112      0                     0                   112
+3      112      0                     0                   112
+4      112      0                     0                   112
+5      111      0                     0                   111
+6      111      0                     0                   111
+7      56       0                     0                   56
+=====  =======  ====================  ==================  =========
+
+The order in time, from the log of image A (image B within two slots and a microsecond):
+
+::
+
+    4.191 ms: image A refuses class 0 at admission for the first time, 519 slots in use
+    4.377 ms: image A builds profile 6
+    4.450 ms: image A refuses class 1 at admission for the first time, 1033 slots in use
+
+Every one of the 4 x 838 good frames was decided as the ladder has it, and every counter equalled the probes. Image A admitted class 0 up to 509 slots in use and refused it from 519 (threshold 512), and class 1 up to 1,020 and from 1,033 (threshold 1,024). The total peaked at 1,268 slots, below class 2's 1,536, so no class 2 frame or above was refused. The total reached 519 slots 241 us after the traffic began at profile 0, which is 2.15 million frames a second more than the mapper read. No receive FIFO refused a frame: the SDRAM wrote 64-byte frames of both ports at line rate while the mapper read at profile 0, although the specification's SDRAM budget expects the memory to manage only about 1.9 million frames a second in all at this length. The receive FIFO ladder is therefore exercised only by ``overload_reset``.
+
+``overload_reset`` passed on the RTL of 0337ebc (3.93 ms in 456 s). Class 0 was refused at admission from 516 slots before the reset. Image A's ``mem_clk`` reset at 1.30 ms then backed its receive FIFOs up, and they refused the classes in order, each at the first test that found fewer words free than its threshold:
+
+::
+
+    1.342 ms: image A port 0 refuses class 0 at its receive FIFO for the first time, 1269 words free
+    1.347 ms: image A port 0 refuses class 1 at its receive FIFO for the first time, 1167 words free
+    1.354 ms: image A port 0 refuses class 3 at its receive FIFO for the first time, 1082 words free
+    1.362 ms: image A port 0 refuses class 5 at its receive FIFO for the first time, 1048 words free
+    1.373 ms: image A port 0 refuses class 6 at its receive FIFO for the first time, 997 words free
+
+Classes 2 and 4 were first refused on the frame after those of classes 1 and 3, with the same free space. No class 7 frame was refused anywhere. Every class test of the four FIFOs and every admission matched the ladders. On A-to-B port 0 the receive FIFO refused 39, 36, 35, 33, 33, 31, 29 and 0 frames of classes 0 to 7, and the ring loss took 84, 110, 110, 110, 96, 88, 5 and 0 queued frames of image A by class. Five class 6 frames in each image, and two class 7 frames in image B, went with the rings, which the specification allows at a ``mem_clk`` reset.
+
+Seen to fail
+^^^^^^^^^^^^
+
+We ran the case on the RTL of 8608d05 with ``+plant_ladder=0:4``, which makes the watch judge class 0 against 4 MB while the images hold 1 MB, and stopped it after the traffic. All 368 refusals failed, each of class 0 as a decision against the ladder and each of class 1 as a refusal below a lower class's threshold:
+
+::
+
+    FAIL image A  refused class 0 at 519 slots in use (ring 84), threshold 2048 slots
+    FAIL image A refused class 1 at 1033 slots in use, where class 0 would be admitted
+
+The double space of the first line came from two string literals of different lengths in one conditional, since fixed. The first run of the case also failed in the watch, without a plant. It wrote the thresholds at 0.1 ms, while the bench's own MDIO check still used the SPI host, and image B did not hold the class 0 threshold that the case had written: ``FAIL image B admitted class 0 at 521 slots in use (ring 82), threshold 512 slots``, with three MDIO reads failing beside it. The case now writes the thresholds at 0.5 ms, and the watch reads them back before it starts.
+
+The case runs for about 15 minutes and builds in about 4, so it belongs with ``make long`` and not in CI. ``overload_reset`` takes about 8 minutes and goes with it.
+
+Not covered by these cases:
+
+- The traffic is the same in both images and on both ports, so the four ports give one sample. The refusal at a full ring (2,048 slots of one class) is never reached.
+- The admission thresholds 1 MB apart are the finest the register allows, so at most two admission tiers are reached in the time the drain allows (the total reached 1,033 slots and class 2 starts at 1,536).
+- The receive FIFO ladder is judged only during a ``mem_clk`` reset, where the rings are lost and the accounting is the plain verdict's.
+
 What is not done
 ~~~~~~~~~~~~~~~~
 
 - The long case has not passed. Both full-length runs met every check but the counters, which they read while frames were still queued (full-length Ethernet run record). The verdict's wait for the queues to drain came after them and has been run on a short variant only.
 - The link loss of the short case comes after its traffic has drained, so no frame is on the radio when the link is lost.
 - The first-cycle transfer after a ``mem_clk``, ``eth_tx_clk`` or ``core_clk`` reset is made in the unit benches, not at the top level.
-- The refusal order is checked by counts, which the short case fails (listed); a check of the order in time is not written.
+- The short case still checks the refusal order by counts and fails it (listed). The check in time runs in the two overload cases only.
 - The counter identity per class is not exact at the top level, because transmit drops and ring losses are not counted per port and class.
 
