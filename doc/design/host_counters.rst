@@ -106,7 +106,7 @@ A collector's input waits for its turn in the scan and then for its channel. The
 - On channel 1 the merge serves each of its four streams at least once in four increments, so a collector there is offered at least every 4 x 15 = 60 cycles. The frame collector scans 38 inputs, one offer every 38 x 60 = 2,280 cycles, against at most one event per 195-cycle frame, which is at most 13 events.
 - The control-word collector scans two inputs and offers each at least every 2 x 60 = 120 cycles. A control word takes three columns (120 ns, 9 cycles) and the receive crossing moves it by up to one cycle, so bad control words are counted at most once per 8 cycles, at most 16 events. Repeats come once per 600 cycles.
 
-The largest count is therefore 16, against 31 for the default ``COUNT_BITS`` of 5. The two control-word counters keep a collector of their own, so that their wait does not grow with the 38 inputs of the frame collector.
+The largest count is therefore 16, against 31 for the default ``COUNT_BITS`` of 5. Bad words at twice that rate would still stay below the limit, at 30. The two control-word counters keep a collector of their own, so that their wait does not grow with the 38 inputs of the frame collector.
 
 The counter bank testbench (``collectors``) places the three collectors, the merge and the register slices of the circuit core in front of channels 0 and 1. Every landing and frame input pulses together once per 195 cycles, the bad-word input once per 8 cycles and the repeat input once per 600 cycles, for 40,000 cycles. Meanwhile the link's report streams and channels 2 to 6 offer an increment in every cycle, SNAPSHOT sweeps run nearly all the time and the host reads counters between them.
 

@@ -35,8 +35,8 @@ module event_collector #(
       count_index <= '0;
       count_amount <= '0;
     end else begin
-      // A pulse in the cycle its count is taken starts the next count. A full count holds, and
-      // the collector's note shows that no input reaches it.
+      // A pulse in the cycle its count is taken starts the next count. A full count holds, but
+      // the channel waits of the circuit core keep every input near half the limit at most.
       for (int i = 0; i < N; i++)
         if (take && position == BITS'(i)) pending[i] <= COUNT_BITS'(pulse[i]);
         else if (pulse[i] && pending[i] != FULL) pending[i] <= pending[i] + 1'b1;
