@@ -109,4 +109,9 @@ Regions
 Placement
 ---------
 
-The picture shows the committed seed of the run named in the README, one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
+The picture shows the committed seed 3 of ``make pnr`` at 601b969 (place-and-route record of 601b969), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
+
+.. image:: ../runs/pnr/2026-12-22-grade8-601b969-seed3.png
+   :alt: placement of seed 3 at 601b969
+
+The framers' sixteen block RAMs of e9a4d6a take sites in row 46 (columns 22 to 46) and row 22 (columns 46 to 58), between the MACs and the recovery strips.
