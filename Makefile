@@ -1,4 +1,4 @@
-# CI: make test. Full-size runs outside CI: make model, make fade, make long, make eth-long, make ooc, make pnr, make pnr-grade7, make coverage, make results.
+# CI: make test. Full-size runs outside CI: make model, make fade, make long, make eth-long, make ooc, make pnr, make pnr-grade7, make netlist-smoke, make coverage, make results.
 
 # CI STAGES
 .PHONY: test lint pincheck smoke model-test units recovery host top synth mutants planted sdram-tests queue-tests framer-tests eth-tests top-eth
@@ -63,7 +63,7 @@ top-eth:
 	bash tests/top_eth/run.sh smoke
 
 # FULL-SIZE RUNS
-.PHONY: model fade long eth-long ooc pnr pnr-grade7 coverage results
+.PHONY: model fade long eth-long ooc pnr pnr-grade7 netlist-smoke coverage results
 model:
 	$(MAKE) -C formal all
 
@@ -109,7 +109,10 @@ pnr:
 pnr-grade7:
 	flow/pnr.sh 7
 
+netlist-smoke:
+	bash tests/netlist/run.sh
+
 coverage:
 	bash tests/coverage.sh
 
-results: model fade long eth-long ooc pnr pnr-grade7 coverage
+results: model fade long eth-long ooc pnr pnr-grade7 netlist-smoke coverage
