@@ -1,7 +1,7 @@
 Netlist smoke and four-state tests
 ==================================
 
-The top-level smoke case (``tests/top_smoke/``) also runs on the netlist that ``synth_ecp5`` gives for the whole design, and a four-state check watches every output pin of ``downpour_top`` for unknown values, on the RTL and on the netlist. ``tests/netlist/run.sh`` runs both in Icarus, and ``make netlist-smoke`` is meant to call it. Build products go to ``build/netlist/``.
+The top-level smoke case (``tests/top_smoke/``) also runs on the netlist that ``synth_ecp5`` gives for the whole design, and a four-state check watches every output pin of ``downpour_top`` for unknown values, on the RTL and on the netlist. ``tests/netlist/run.sh`` runs both in Icarus, and ``make netlist-smoke`` calls it. Build products go to ``build/netlist/``.
 
 Netlist
 -------
