@@ -6,7 +6,7 @@ expect=$3                  # pass, or the message of the property the run must b
 case_file=$4               # scenario the counterexample must match, or -
 shift 4                    # the rest are CONSTANT=VALUE settings
 build=${BUILD:?BUILD is not set}
-limit=${TIME_LIMIT:-300}
+limit=${TIME_LIMIT:-1200}            # the handshake model takes 300 to 700 s on one loaded core
 work=$build/$name
 mkdir -p "$work"
 
