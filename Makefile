@@ -13,6 +13,7 @@ pincheck:
 
 smoke:
 	tests/top_smoke/run.sh
+	bash tests/netlist/run.sh rtl planted
 
 model-test:
 	$(MAKE) -C model -j5 test fade-short
