@@ -520,7 +520,14 @@ We ran the case on the RTL of 8608d05 with ``+plant_ladder=0:4``, which makes th
     FAIL image A  refused class 0 at 519 slots in use (ring 84), threshold 2048 slots
     FAIL image A refused class 1 at 1033 slots in use, where class 0 would be admitted
 
-The double space of the first line came from two string literals of different lengths in one conditional, since fixed. The first run of the case also failed in the watch, without a plant. It wrote the thresholds at 0.1 ms, while the bench's own MDIO check still used the SPI host, and image B did not hold the class 0 threshold that the case had written: ``FAIL image B admitted class 0 at 521 slots in use (ring 82), threshold 512 slots``, with three MDIO reads failing beside it. The case now writes the thresholds at 0.5 ms, and the watch reads them back before it starts.
+The double space of the first line came from two string literals of different lengths in one conditional, since fixed. A planted fault in a copy of the RTL of 0337ebc, with the queue manager taking the threshold of class 7 - ``c`` for class ``c``, failed ``overload_reset`` from the first class 7 refusal on, both as a decision and as an order, with 626 decisions against the ladders by the end of the run:
+
+::
+
+    FAIL image A refused class 7 at 514 slots in use (ring 8), threshold 4096 slots
+    FAIL image A refused class 7 at 514 slots in use, where class 1 would be admitted
+
+The first run of ``overload`` also failed in the watch, without a plant. It wrote the thresholds at 0.1 ms, while the bench's own MDIO check still used the SPI host, and image B did not hold the class 0 threshold that the case had written: ``FAIL image B admitted class 0 at 521 slots in use (ring 82), threshold 512 slots``, with three MDIO reads failing beside it. The case now writes the thresholds at 0.5 ms, and the watch reads them back before it starts.
 
 The case runs for about 15 minutes and builds in about 4, so it belongs with ``make long`` and not in CI. ``overload_reset`` takes about 8 minutes and goes with it.
 
