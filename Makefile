@@ -83,7 +83,7 @@ long:
 	bash tests/host_counters/run.sh planted
 	bash tests/top_faults/run.sh all
 	bash tests/queue_review/run.sh
-	bash tests/top_eth/run.sh short
+	bash tests/top_eth/run.sh short overload overload_reset
 
 eth-long:
 	bash tests/top_eth/run.sh long
