@@ -22,24 +22,24 @@ Ports
 
 All ports are in ``core_clk``. The bank adds ``clk`` and ``rst`` to the ports of the interfaces and changes nothing else.
 
-======================  ===========  ======================================================================
-Port                    Direction    Meaning
-======================  ===========  ======================================================================
-``mode[15:0]``          in           0 E1, 1 DS1
-``framing[15:0]``       in           1 CRC-4 multiframe (E1) or ESF (DS1), 0 basic frame or SF
-``line_valid[15:0]``    in           a sampled line bit is offered on ``line_bit`` (one cycle)
-``line_bit[15:0]``      in           the bit
-``los[15:0]``           in           ingress loss of signal
-``tclk[15:0]``          in           egress clock, the bit is ``tdata`` in the cycle where ``tclk`` rises
-``tdata[15:0]``         in           egress data
-``sending_ais[15:0]``   in           the recovery channel sends AIS on the circuit
-``second_tick``         in           one cycle a second
-``line_status``         out          [15:0][4:0]: [0] LOS, [1] loss of frame, [2] AIS, [3] RAI or yellow, [4] multiframe aligned
-``egress_status``       out          the same for the egress monitor
-``alarm_change[15:0]``  out          one cycle when a status bit of the circuit changes
-``service_fault[15:0]`` out          one cycle when an egress alarm is declared while ``sending_ais`` is low
-``count_*``             out, in      counter stream of channel 2
-======================  ===========  ======================================================================
+=======================  =========  ======================================================================
+Port                     Direction  Meaning
+=======================  =========  ======================================================================
+``mode[15:0]``           in         0 E1, 1 DS1
+``framing[15:0]``        in         1 CRC-4 multiframe (E1) or ESF (DS1), 0 basic frame or SF
+``line_valid[15:0]``     in         a sampled line bit is offered on ``line_bit`` (one cycle)
+``line_bit[15:0]``       in         the bit
+``los[15:0]``            in         ingress loss of signal
+``tclk[15:0]``           in         egress clock, the bit is ``tdata`` in the cycle where ``tclk`` rises
+``tdata[15:0]``          in         egress data
+``sending_ais[15:0]``    in         the recovery channel sends AIS on the circuit
+``second_tick``          in         one cycle a second
+``line_status``          out        [15:0][4:0]: [0] LOS, [1] loss of frame, [2] AIS, [3] RAI or yellow, [4] multiframe aligned
+``egress_status``        out        the same for the egress monitor
+``alarm_change[15:0]``   out        one cycle when a status bit of the circuit changes
+``service_fault[15:0]``  out        one cycle when an egress alarm is declared while ``sending_ais`` is low
+``count_*``              out, in    counter stream of channel 2
+=======================  =========  ======================================================================
 
 Engine timing
 -------------

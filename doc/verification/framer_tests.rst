@@ -51,14 +51,44 @@ The checks are:
 
 - Every status change of the line and egress monitors is stamped with the lane's bit index and compared with the sink's. LOS, loss of frame, RAI and yellow must fall on the sink's bit or the next, because the bank shows a change 5 to 36 cycles after the deciding bit. AIS may differ by one window, because the windows start with the monitor.
 - Times from the rules where the bench knows the bits: loss of frame at bit 7 of the third FAS word in error and at the second FPS or Ft bit in error, RAI set and cleared at bit 3 of the fourth NFAS word, AIS set two to three windows after it starts and cleared one to three windows after it ends, a whole number of windows apart, multiframe alignment 27 to 41 frames after frame alignment.
-- E1 alignment on a random payload may come later than the sink's, because each imitation of the FAS that the search takes costs up to two frames, and is bounded by 4,096 bits. A DS1 lane aligns after a loss within two multiframes (ESF) or 4,632 bits (SF) for the first of its two monitors and within twice that for the other, which waits for the hunter. Only one DS1 lane hunts at a time after the start, so the bounds of the notes hold.
+- E1 alignment on a random payload may come later than the sink's, whose search looks back over bits from before a restart, and is bounded by 4,096 bits. Both monitors of a DS1 lane align after a loss within the reframe time of the note Line framer reframe (4,632 bits for SF, 31,266 for ESF), and DS1 lanes search at the same time as each other.
+- A DS1 alignment that is lost again within eight multiframes is a false alignment, and any false alignment fails the run at its end.
 - Counters of framing, CRC and E-bit errors against the planted counts and the sink's counts, read from the counter stream, which is held off in one cycle of four and for 400 cycles every 50,000.
 - Line and egress alarm seconds in every cycle against the notes' rule applied to the status each monitor shows. The bench follows the bank's slot sequence, so it knows which visits close a second. At each visit it sees the status that the previous visit set, and applies that visit: a closing visit counts a second if an alarm was shown since the last close, and starts the next with the status before and after the visit. A counted second must never run ahead of the rule and must arrive within 3,000 cycles, and the totals must agree at the end. ``second_tick`` comes every 200,000 cycles.
 - ``alarm_change`` in every cycle against the status registers, and ``service_fault`` in every cycle against a model: an armed egress monitor whose status shows a new LOS, loss of frame, AIS or RAI while ``sending_ais`` is low. The monitor is armed at its first alignment after reset or after a restart.
 - No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
 - No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
 
-``tests/framer/run.sh`` builds the bench and runs it (about 60 s to build, 2 to 3.5 min to run, 30 million cycles). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits and runs the clean lanes for 400,000 bits. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches below from the same build (about 45 s in all). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits and adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+
+Every lane searching at once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+hunt=e1``, ``esf`` or ``sf`` every lane takes the same mode (E1 with CRC-4 on lanes 0 to 7 and basic frame on 8 to 15, ESF, or SF). All 32 monitors search from reset. Once they have aligned and stayed clean for three multiframes, the ingress ``los`` of every lane and ``sending_ais`` of every circuit are held high for 2,000 bits and fall in the same cycle, as after a link return, and all 32 search again. In the ESF run every lane comes from ``tests/framer/imitating_source.sv``, whose payload on lanes 0 to 11 carries a steady copy of the FPS pattern at a false phase (bit 17 + 13 ``c`` of the frames that share lane ``c``'s number modulo 4), with its CRC-6 computed over the bits as sent. For each search:
+
+- both monitors of every lane align within the reframe time of the note Line framer reframe, counted from the first bit after the start, plus two bits for the visit (1,030 bits for E1, 4,632 for SF, 31,266 for ESF and 44,776 for the ESF lanes with a steady imitation), and a CRC-4 lane aligns its multiframe 27 to 41 frames after its frame,
+- after alignment no monitor shows LOS, loss of frame, AIS or RAI until the next planned start,
+- no lane counts a framing, CRC or far-end block error, and no circuit raises a service fault in the whole run, because the lines are clean and only a false alignment would give either.
+
+==========  ==================  ==================  ===================================
+Run         From reset (bits)   After the return    Bound (bits)
+==========  ==================  ==================  ===================================
+E1          521                 803                 1,030
+SF          4,441               4,561               4,632
+ESF         27,214              30,423              31,266 (lanes 12 to 15)
+ESF         41,111              39,687              44,776 (steady imitation, 0 to 11)
+==========  ==================  ==================  ===================================
+
+The figures are the slowest of the 32 monitors. The line and egress monitors of a lane see the same stream and align within a bit of each other.
+
+With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (note Line framer reframe).
+
+False alignment by CRC-4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+hunt=crc_loss`` every lane is E1 with CRC-4, and lane 0 gets one errored CRC-4 block in every submultiframe from the multiframe after its acquisition on. The bench numbers the checks from the C4 bit of frame 14 of the multiframe in which alignment was declared, one every 2,048 bits, and computes the 915th errored check of its window of 1,000 from the first errored one. The line monitor must declare loss of frame at that check's C4 bit or the next, must have counted one CRC-4 block error for every errored check, and must align again within 1,030 bits.
+
+The run passes (69 million cycles, 241 s). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again 519 bits later.
 
 Alarms cleared at a closing visit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,9 +157,9 @@ The first run passes. Every sink was aligned by 23.3 ms and every monitor of bot
 Results
 -------
 
-The short framer run passes with 814 checks, about 810 million per-cycle checks and 150 ticks, in 30 million cycles. The long run passes with 806 checks in 94 million cycles (512 s), with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Every planted fault below is caught: 14 of 14 in the framer bench and 7 of 7 in the counter bank bench. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
+The short framer run passes with 849 checks in 19.9 million cycles (73 s), with 99 ticks, and the three searches pass with 560, 544 and 544 checks. The lanes now take fewer cycles because the DS1 lanes no longer wait for each other. The long run passed with 806 checks in 94 million cycles (512 s) before the search change, with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit, and has not been run since. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
 
-On the way, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which gets the hunter only after the line monitor of its circuit has aligned on the same stream, took a false phase in three of four hunts in one episode. This agrees with the notes' estimate of about one false candidate in two multiframes, but it means a clean ESF line can show loss of frame and framing errors for a few milliseconds after every loss. A false alignment also arms the egress monitor, so the loss that follows it raises ``service_fault``: on lane 2, a clean ESF line with ``sending_ais`` low, the egress monitor aligned on a false phase 6,177 bits before it lost it again, and one service fault and the circuit interrupt followed. The per-cycle check accepts this because it follows the rules as written, but a clean circuit should not raise a service fault.
+With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which got the hunter only after the line monitor of its circuit had aligned on the same stream, took a false phase in three of four hunts in one episode. A false alignment also armed the egress monitor, so the loss that followed it raised ``service_fault``: on lane 2, a clean ESF line with ``sending_ais`` low, the egress monitor aligned on a false phase 6,177 bits before it lost it again, and one service fault and the circuit interrupt followed. The bench then accepted this, because the rules as written allowed it. With the ESF confirmation no lane of any run has taken a false alignment, and a false alignment now fails the run.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -153,6 +183,11 @@ ESF yellow after 240 windows    ``framer_pkg``                                  
 no egress ``alarm_change``       ``framer_bank``                                      alarm_change 0 at an egress change
 multiframe on one MFAS word     ``framer_monitor``                                   multiframe aligned 4,095 bits early
 CRC-4 polynomial of the source  ``framed_line``                                      CRC-4 count 10, expected 5
+ESF without confirmation        ``framer_monitor``                                   3 and 2 false alignments on lanes 8 and 9
+ESF on one CRC-6 check          ``framer_monitor`` (``+hunt=esf``)                   lane 4: 6 CRC-6 errors on a clean line
+one E1 candidate at a time      ``framer_pkg`` (``+hunt=e1``)                        lane 0 aligned 1,312 bits after the return
+table entries from before       ``framer_hunter`` (``+hunt=sf``)                     SF lane 0 aligned 5,524 bits after the return
+CRC-4 loss at 914 blocks        ``framer_pkg`` (``+hunt=crc_loss``)                  loss at bit 1,885,696, rules give 1,887,744
 no oldest bypass                ``register_bank``                                    bypass, counter 37 wrong
 no middle bypass                ``register_bank``                                    hot_counter, counter 37 wrong
 SNAPSHOT cycle in new epoch     ``register_bank``                                    full_rate, one increment missing
@@ -165,17 +200,16 @@ copy RAM never read             ``register_bank``                               
 Not covered
 -----------
 
-- The 915-of-1,000 CRC-4 rule needs about 2 million E1 bits and is not in these runs.
+- The 915-of-1,000 CRC-4 rule runs only in the long set and alone, because it needs about 1.9 million E1 bits.
 - The two-image framed bench has been run once. Only its acquisition check has been seen to fail, with the limit cut to 15 ms (``+acquire_ms=15``), where it listed every monitor still unaligned as read over SPI. The checks after arming have not been seen to fail on a bad input. A run takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
-- The directed top-level cases that plant line faults through the images (LOS, AIS, loss of frame, RAI or yellow, CRC and E-bit errors, with the images' counters against the planted counts) are not written.
 - The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
 
 Line faults through the images
 ------------------------------
 
-``tests/top/tb_top_faults.sv`` joins two images on their pins as the two-image framed bench does, with a framed source on each of the 32 line inputs and the same sink framer on each line output. Circuit 1 is DS1 ESF and the other 15 keep the reset mode, E1 with CRC-4, so only one DS1 circuit waits for the hunter during the acquisition. A third set of sinks, the near sinks, sits on image A's own line inputs. Faults are planted one at a time on image A's line input of circuit 0 (E1) or circuit 1 (DS1), after every sink and monitor of both images has aligned without alarm. Image A is the near image and its line monitor sees the fault first. Image B's egress monitor and the far sink at B's line output see it after the circuit's delay through the link and the recovery channel.
+``tests/top/tb_top_faults.sv`` joins two images on their pins as the two-image framed bench does, with a framed source on each of the 32 line inputs and the same sink framer on each line output. Circuit 1 is DS1 ESF, circuit 2 DS1 SF, circuit 3 E1 basic frame, and the other 13 keep the reset mode, E1 with CRC-4. A third set of sinks, the near sinks, sits on image A's own line inputs. Faults are planted one at a time on image A's line input of circuit 0 (E1 CRC-4), 1 (ESF), 2 (SF) or 3 (E1 basic frame), after every sink and monitor of both images has aligned without alarm. Image A is the near image and its line monitor sees the fault first. Image B's egress monitor and the far sink at B's line output see it after the circuit's delay through the link and the recovery channel.
 
-The bench reads the images only over SPI, with one exception. The register bank ticks ``second_tick`` once a second, which no run reaches, so the bench forces the tick low inside both images and gives single-cycle ticks itself. Each scenario runs between a tick that closes the previous second and a tick 1 ms after everything is clean again, followed by a second tick 20 us later, so the fault falls in exactly one second and the second after it is clean.
+The bench reads the images only over SPI, with one exception. The register bank ticks ``second_tick`` once a second, which no run reaches, so to give a tick the bench writes each register bank's prescaler to the last cycle of its second (``prescale``, 74,999,999), and the bank's own tick and ``SECONDS`` follow a cycle later. Each scenario runs between a tick that closes the previous second and a tick 1 ms after everything is clean again, followed by a second tick 20 us later, so the fault falls in exactly one second and the second after it is clean. At the end ``SECONDS`` of each image must equal the number of ticks given. An earlier version forced ``second_tick`` inside the images instead, which left the bank's tick and ``SECONDS`` unexercised.
 
 ==================  =======================================================================================
 Case                Scenarios, in order
@@ -187,12 +221,16 @@ Case                Scenarios, in order
 ``ds1_los``         LOS by 700 zeros, LOS by a line clock stopped for 2 ms
 ``ds1_ais``         AIS for 15,440 bits
 ``ds1_errors``      1 FPS error (kept), 2 FPS errors in a row (loss of frame), 4 CRC-6 block errors
+``ds1_esf_yellow``  ESF yellow for 260 data-link bits, then LOS by 700 zeros, which clears it
+``basic_sf``        E1 basic frame: 2 FAS words in error (kept), 3 in a row (loss of frame), RAI for 5,000
+                    bits. DS1 SF: 1 Ft error (kept), 2 Ft errors in a row (loss of frame), SF yellow for
+                    4,000 bits
 ==================  =======================================================================================
 
 While a fault is planted and until it has cleared, image A's ``CIRCUIT_STATUS`` of the circuit is read back to back (one read every 6.1 us, sampled 1.7 us after CS_n falls), and image B's ``CIRCUIT_EGRESS`` and ``CIRCUIT_STATUS`` in turn on its own host. A status change is placed between the sample of the read before and the sample of the first read that shows it. A time check fails when the first read that shows the change was sampled before the bound opens, or when a read that does not yet show it was sampled after the bound closes, widened by 1 us for the ingress synchronizer and the bank's visit. The bounds are counted in line bits from the first faulty bit (or the last edge of a stopped clock) and from the first good bit after the fault:
 
 =============================  ========================  ========================  ==========================================================
-Change                         E1 (bits)                 DS1 ESF (bits)            From
+Change                         E1 (bits)                 DS1 (bits)                From
 =============================  ========================  ========================  ==========================================================
 LOS by zeros declared          254 to 255                174 to 175                last zero of the run (Line framers, note Loss of signal)
 LOS by zeros cleared           254 to 271                174 to 191                window that starts with a one, which the PRBS gives within 16 bits
@@ -205,15 +243,19 @@ AIS cleared                    512 to 1,536              3,088 to 9,264         
 loss of frame by AIS           1,024 to 1,544            771 to 3,860              third FAS word in error, second FPS bit in error of four
 loss of frame by FAS or FPS    4 to 5 after the last     0 to 1 after the last     bit 7 of the third FAS word, the second FPS bit in error
                                planted bit               planted bit
-frame alignment after a loss   519 to 4,096 after the    8,493 to 9,264 after      FAS, NFAS and FAS after the restart, bounded as in the
-or restart                     restart; 1,020 to 4,100   the restart; 6,948 to     framer bench; 12 consistent FPS bits of a free hunter,
-                               after a planted loss      9,264 after AIS           of which two may be ones of the AIS
+frame alignment after a loss   519 to 1,030 after the    ESF 22,002 to 31,266      E1: FAS, NFAS and FAS after the restart, within the
+or restart                     restart; 1,020 to 1,036   after the restart,        reframe time (note Line framer reframe). ESF: 12 FPS
+                               after a planted loss      20,458 to 31,266 after    bits, of which two may be ones of the AIS, and two CRC-6
+                                                         AIS; SF 4,439 to 4,632    checks 13,510 or more bits later. SF: 24 F bits
 multiframe alignment           27 to 41 frames after     (equals frame alignment)  note Line framers, CRC-4 multiframe
                                frame alignment
-RAI declared and cleared       1,536 to 2,048            not run                   fourth NFAS word
+RAI or yellow declared and     1,536 to 2,048            SF 1,990 to 2,060         E1: fourth NFAS word. SF: 255th slot whose bit 2 is 0,
+cleared                                                  declared, 2,040 to 2,110  24 a frame, a run that the spare bits can start six
+                                                         cleared                   slots early. ESF: 256th data-link bit of the pattern,
+                                                         ESF 253 to 257 data-link  one every 386 bits
+                                                         bits declared
+yellow cleared by LOS          not run                   ESF 174 to 175            loss of frame at LOS by zeros
 =============================  ========================  ========================  ==========================================================
-
-A DS1 alignment that comes after a second loss of frame in the same scenario is a false phase, which the notes allow, and the alignment bound is then waived and noted in the log.
 
 At the end of each scenario, after a ``SNAPSHOT`` of each image:
 
@@ -222,10 +264,11 @@ At the end of each scenario, after a ``SNAPSHOT`` of each image:
 - no other counter of either image moved (slips, container errors, framing, CRC and far-end errors and alarm seconds of every circuit, and the line counters of the circuit in image B), fill events aside,
 - ``CIRCUIT_EVENT`` reads the circuit's alarm change in image A and its alarm change and service fault in image B for an alarm, and 0 for counted errors, and ``INT_STATUS`` bit 0 and the ``int_n`` pin (``INT_ENABLE`` bit 0 set) follow it in both images,
 - image B's egress monitor and the far sink showed the fault's alarm (LOS for zeros, AIS for a stopped clock or AIS, loss of frame for FAS or FPS errors, RAI), and for counted errors showed nothing but alignment, and image B never sent AIS on the circuit,
-- the far sink found its alignment at the same phase after a loss of frame or AIS, so the recovery channel kept carrying the bits, and counted one payload error for each planted CRC error and none for RAI, FAS, FPS and E-bit errors,
+- the far sink found its alignment at the same phase after a loss of frame or AIS, so the recovery channel kept carrying the bits, and the near and far sinks each counted three payload errors for each planted CRC error and none for RAI, yellow, FAS, FPS, Ft and E-bit errors,
+- for planted framing, CRC and E-bit errors, image B's line output repeats image A's line input bit for bit from 1,024 bits before the first planted bit to 1,024 bits after the last, with the offset between the two found on 256 bits before that window,
 - every sink of the other 15 circuits, and the B-to-A sink of the faulted one, stayed aligned without alarm in every cycle from the first scenario on, and every monitor of both images is clean at the end.
 
-``tests/top_faults/run.sh full`` builds the bench like the two-image framed bench (about 5 min) and runs the seven cases in parallel. ``bad`` runs the bad inputs below, which must fail, ``ci`` runs ``e1_framing`` with one bad input, and ``all`` runs ``full`` and ``bad``. The runner exits non-zero on any failed check, on a bad input that is not caught, a missing tool or file, a build failure and a time-out.
+``tests/top_faults/run.sh full`` builds the bench like the two-image framed bench (about 9 min with two compile jobs) and runs the cases of the set, two at a time with ``JOBS=2``. ``REUSE=1`` runs the last build again. ``bad`` runs the bad inputs below, which must fail, ``ci`` runs ``e1_framing`` with one bad input, and ``all`` runs ``full`` and ``bad``. The runner exits non-zero on any failed check, on a bad input that is not caught, a missing tool or file, a build failure and a time-out.
 
 Bad inputs
 ~~~~~~~~~~
@@ -236,37 +279,40 @@ Bad input                        How the bench is misled
 ``+bad=count`` (``e1_errors``)   the source plants one FAS word in error more than the checks expect
 ``+bad=circuit`` (``e1_los``)    the zeros go to circuit 2 while the checks watch circuit 0
 ``+bad=early`` (``e1_los``)      the fault's start is taken 200 bits after the first zero
+``+bad=trace,tick``              the bench flips the first planted bit in its record of A's line input before the
+(``e1_errors``)                  comparison, and gives image B no tick
 ===============================  =====================================================================================
 
 Results
 ~~~~~~~
 
-The bench was built once on cae1576 (about 5 min on a loaded machine) and all ten cases ran in parallel with a load average of about 35 on 15 cores. Every monitor of both images was aligned when polled at 38.7 ms, and the first scenario started at 40.5 ms. A case takes 24 s of CPU per simulated millisecond, so the acquisition alone costs about 15 min of CPU, and a case that ran to 52 ms took 1,227 s of CPU and 49 min of wall time.
+The first set ran on cae1576, with ten cases in parallel on a loaded machine: ``e1_framing`` (48 checks) and ``e1_ais_rai`` (49 checks) passed, the three bad inputs ``count``, ``circuit`` and ``early`` were caught, and five cases failed and were listed as misses. A case takes about 20 s of CPU per simulated millisecond, and the acquisition alone about 9 min.
 
-The three bad inputs were caught:
+The second set ran on the framers of e9a4d6a before their last change, which only moved the E1 candidate fields through local vectors for Icarus and gives the same framer bench results, from one build of the bench (542 s) with at most two cases at a time. Every monitor of both images was aligned when polled at 26.9 ms. The causes of the five misses were:
 
-===============================  ==================================================================================
-Bad input                        First failures
-===============================  ==================================================================================
-``+bad=count``                   three FAS words in error lost frame, so loss of frame was shown, framing errors read 3 against 2 in image A and both sinks, and one alarm second, both events and the interrupt appeared where none were expected
-``+bad=circuit``                 the near and far sinks of circuit 2 showed LOS, LOS, loss of frame and both alignments of circuit 0 were never seen, alarm seconds moved on circuit 2 and not on 0, and ``CIRCUIT_EVENT`` read 0x4 and 0x40004
-``+bad=early``                   LOS and loss of frame were seen 28.6 us after the shifted start, before the bound of 124.0 us
-===============================  ==================================================================================
+- ``e1_errors`` and ``ds1_errors``: the bench's accounting. The sinks check the payload's PRBS against the bits they receive, so one flipped bit counts three times, and the bench expected one. The circuit path carries the bits unchanged. In ``e1_errors`` the new trace follows the planted CRC-4 error at bit 78,692 of image A's line input to bit 83,025 of image B's line output (``11101000[1]11100000`` on both sides), and the 10,241 bits around the five planted errors are equal on both sides. The near sink, on image A's own line input, counts 15 payload errors for the 5 planted ones as the far sink does, and lanes 5 and 8 of the framer bench count 15 for 5 CRC-4 errors and 12 for 4 CRC-6 errors with no image in the path. The bench now expects three per planted CRC error from both sinks.
+- ``e1_los``: the E1 search checked one FAS candidate at a time and resumed only after a failed check, so it passed over true FAS words while it checked imitations in the payload. On this payload the search needs up to 13,800 bits, and after the stopped clock it had not aligned 3.2 ms after LOS cleared. The search now checks up to eight candidates at once and aligns within 1,030 bits (note Line framer reframe).
+- ``ds1_ais`` and ``ds1_los``: the DS1 line monitor took a false ESF phase after the AIS and after LOS by zeros cleared, counted the FPS errors of that phase (four against the sinks' two, three against none) and lost frame again. In ``ds1_los`` the false phase was still being lost when the next scenario opened. An ESF candidate now needs two CRC-6 checks before frame alignment is declared.
 
-In the ``+bad=early`` run every other check of the E1 LOS by zeros scenario passed, which is the scenario's first result with the true timeline for all but the two declaration times. LOS cleared between 121.6 and 127.5 us after the first good bit (bound 124.0 to 133.3 us), frame alignment came back between 1,104 and 1,110 us, and the multiframe between 5,123 and 5,129 us after frame alignment (bound 3,375 to 5,132 us, which is 41 frames). Image A counted no framing, CRC or far-end block error, matching both sinks, one line alarm second, and image B one egress alarm second. ``CIRCUIT_EVENT`` read 0x1 in image A and 0x10001 in image B, both interrupts were raised, image B's egress and the far sink showed LOS, image B never sent AIS, and no other counter of either image moved.
+==================  ======  ==============================================================================
+Case                Checks  Result
+==================  ======  ==============================================================================
+``e1_errors``       80      passes. Image A and both sinks count 2 FAS, 5 CRC-4 and 7 far-end block errors, and the sinks 15 payload errors for the 5 CRC errors
+``e1_los``          49      passes. Frame alignment 468 to 474 us after LOS by zeros cleared and 500 to 506 us after LOS by a stopped clock cleared (bound 510 us), where the first set saw none by 3,249 us
+``ds1_ais``          26      passes. One loss of frame, 2 framing errors as in both sinks, and frame alignment 14,967 to 14,973 us after the AIS ended (bound 13,250 to 20,251 us)
+==================  ======  ==============================================================================
 
-Of the full set, ``e1_framing`` (48 checks) and ``e1_ais_rai`` (49 checks) pass. Two cases fail and stay in as misses:
+``SECONDS`` read 9, 6 and 3 in both images at the end of these cases, the number of ticks given, and every alarm second counted in them came from the register bank's own tick.
 
-- ``e1_los``: after the stopped clock, LOS cleared 8,081 to 8,087 us after the clock restarted (bound 8,000 to 8,126 us), but frame alignment was not yet seen 3,249 us after LOS cleared, past the 4,096 bits (2,000 us) that the framer bench allows for imitations of the FAS. The multiframe then followed within 41 frames. After LOS by zeros the same search took 1,104 to 1,110 us. The specification gives no upper bound for a search that takes imitations, so the bound is ours, and the cause is not found.
-- ``ds1_ais``: image A counted 4 framing errors where both sinks counted 2. The line monitor lost frame twice, so it took a false phase after the AIS and counted its FPS errors, as the notes allow and as the framer bench saw on clean ESF lanes.
+``ds1_errors``, ``ds1_los``, ``basic_sf``, ``ds1_esf_yellow`` and the ``trace,tick`` bad input had not finished when this was written, and ``e1_framing``, ``e1_ais_rai`` and the three earlier bad inputs have not been run on this build.
 
-``e1_errors``, ``ds1_los`` and ``ds1_errors`` were still running when this was written. The runner writes their verdicts to ``build/top_faults/results-all.txt``.
 
 Not covered by these cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The ESF yellow alarm needs 256 data-link bits (64 ms) to be declared and 1 s to clear, and SF, E1 basic frame and the 915-of-1,000 CRC-4 rule are not run.
-- The late side of a time bound (a read sampled past the bound that does not yet show the change) has not been seen to fail on its own. The ``+bad=circuit`` input fails the same checks as never seen. The far sink's move count, its payload errors, the sending AIS check and the clean second have not been seen to fail either.
+- The 915-of-1,000 CRC-4 rule needs 915 to 1,915 errored submultiframes, about 1 to 2 s of simulated time, which at 20 s of CPU per millisecond is 6 to 11 hours a case. It is covered by the framer bench's CRC-4 loss run alone.
+- ESF yellow clears only after 1 s of data link without the pattern, so ``ds1_esf_yellow`` ends it with LOS by zeros, and the clear after 1 s is covered by the framer bench's long run alone.
+- The late side of a time bound (a read sampled past the bound that does not yet show the change) has not been seen to fail on its own. The ``+bad=circuit`` input fails the same checks as never seen. The far sink's move count, the sending AIS check and the clean second have not been seen to fail either.
 - Time is resolved to one SPI read (6.1 us, 12 E1 bits or 9 DS1 bits), so a change up to one read early or late can pass.
-- ``second_tick`` is forced inside the images, so the register bank's own tick and ``SECONDS`` are not exercised.
+- The bench writes the register bank's prescaler, so the prescaler's own count to 75 million is not exercised.
 - The runs are far too long for the CI set. ``ci`` is the shortest useful set, about 25 min of CPU per case, and is meant for a nightly run.

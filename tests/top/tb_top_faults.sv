@@ -49,36 +49,36 @@ module tb_top_faults;
   tb_modem modem (.*);
 
   // SECOND TICK
-  // The register bank ticks once a second, which no run reaches, so the bench holds second_tick
-  // low inside both images and gives single-cycle ticks around each fault. This is the one net the
-  // bench drives below the pins.
-  initial begin
-    force image_a.core.second_tick = 1'b0;
-    force image_b.core.second_tick = 1'b0;
-  end
+  // No run reaches a whole second, so the bench moves each register bank's prescaler to the last
+  // cycle of its second, and the bank's own tick and SECONDS follow one cycle later. The prescaler
+  // is the one register the bench writes below the pins.
+  localparam int SECOND_CYCLES = 75_000_000;
+  int ticks = 0;
 
   task automatic tick();
     fork
       begin
         @(negedge image_a.core_clk);
-        force image_a.core.second_tick = 1'b1;
-        @(negedge image_a.core_clk);
-        force image_a.core.second_tick = 1'b0;
+        image_a.core.host.registers.prescale = 27'(SECOND_CYCLES - 1);
       end
-      begin
+      if (!bad_input("tick")) begin
         @(negedge image_b.core_clk);
-        force image_b.core.second_tick = 1'b1;
-        @(negedge image_b.core_clk);
-        force image_b.core.second_tick = 1'b0;
+        image_b.core.host.registers.prescale = 27'(SECOND_CYCLES - 1);
       end
     join
+    ticks++;
   endtask
 
   // LINES
-  // Circuit 1 is DS1 ESF and every other circuit E1 with CRC-4, the reset mode. One DS1 circuit
-  // keeps the acquisition short, because the bank's DS1 hunter serves one monitor at a time.
-  localparam logic [15:0] DS1 = 16'h0002;
-  localparam logic [4:0] CLEAN = 5'b10000;
+  // Circuit 1 is DS1 ESF, circuit 2 DS1 SF, circuit 3 E1 basic frame, and every other circuit E1
+  // with CRC-4, the reset mode.
+  localparam logic [15:0] DS1 = 16'h0006;
+  localparam logic [15:0] MULTIFRAME = 16'hFFF3;
+
+  // Status of an aligned line without alarm, with bit 4 clear for E1 basic frame
+  function automatic logic [4:0] clean(int c);
+    return {DS1[c] || MULTIFRAME[c], 4'b0000};
+  endfunction
 
   logic line_clk = 0;
   always #(5.0) line_clk = !line_clk;
@@ -86,8 +86,9 @@ module tb_top_faults;
   logic [15:0] send_ais = '0, send_zeros = '0, send_rai = '0, stop_clock = '0, plant_valid = '0;
   plant_t      plant_kind [16];
   logic [15:0] plant_count [16];
-  longint      line_index [16];
+  longint      line_index [16], planted_at [16];
   int          planted_framing [16], planted_crc [16], planted_ebits [16];
+  logic [15:0] a_bit_valid, a_bit_value;
 
   initial
     for (int c = 0; c < 16; c++) begin
@@ -105,33 +106,57 @@ module tb_top_faults;
     localparam real PPM = (c % 2 ? -1.0 : 1.0) * (DS1[c] ? 32.0 : 50.0);
 
     framed_source #(.CLOCK_MHZ(100.0), .OFFSET_PPM(PPM), .SEED(c + 1)) a_to_b (
-      .clk(line_clk), .ds1(DS1[c]), .multiframe(1'b1), .ones_payload(1'b0), .send_ais(send_ais[c]),
+      .clk(line_clk), .ds1(DS1[c]), .multiframe(MULTIFRAME[c]), .ones_payload(1'b0), .send_ais(send_ais[c]),
       .send_zeros(send_zeros[c]), .send_rai(send_rai[c]), .stop_clock(stop_clock[c]), .plant_valid(plant_valid[c]),
-      .plant_kind(plant_kind[c]), .plant_count(plant_count[c]), .rclk(a_rclk[c]), .rdata(a_rdata[c]), .bit_valid(),
-      .bit_value(), .index(line_index[c]), .frame(), .position(), .planted_framing(planted_framing[c]),
-      .planted_crc(planted_crc[c]), .planted_ebits(planted_ebits[c]), .planted_at());
+      .plant_kind(plant_kind[c]), .plant_count(plant_count[c]), .rclk(a_rclk[c]), .rdata(a_rdata[c]),
+      .bit_valid(a_bit_valid[c]), .bit_value(a_bit_value[c]), .index(line_index[c]), .frame(), .position(),
+      .planted_framing(planted_framing[c]), .planted_crc(planted_crc[c]), .planted_ebits(planted_ebits[c]),
+      .planted_at(planted_at[c]));
 
     framed_source #(.CLOCK_MHZ(100.0), .OFFSET_PPM(-PPM), .SEED(c + 101)) b_to_a (
-      .clk(line_clk), .ds1(DS1[c]), .multiframe(1'b1), .ones_payload(1'b0), .send_ais(1'b0),
+      .clk(line_clk), .ds1(DS1[c]), .multiframe(MULTIFRAME[c]), .ones_payload(1'b0), .send_ais(1'b0),
       .send_zeros(1'b0), .send_rai(1'b0), .stop_clock(1'b0), .plant_valid(1'b0), .plant_kind(PLANT_FRAMING),
       .plant_count(16'd0), .rclk(b_rclk[c]), .rdata(b_rdata[c]), .bit_valid(), .bit_value(), .index(), .frame(),
       .position(), .planted_framing(), .planted_crc(), .planted_ebits(), .planted_at());
 
     framer_sink far (
-      .clk(line_clk), .ds1(DS1[c]), .multiframe(1'b1), .ones_payload(1'b0), .tclk(b_tclk[c]), .tdata(b_tdata[c]),
+      .clk(line_clk), .ds1(DS1[c]), .multiframe(MULTIFRAME[c]), .ones_payload(1'b0), .tclk(b_tclk[c]), .tdata(b_tdata[c]),
       .status(sink_status[0][c]), .bits(sink_bits[0][c]), .framing_errors(sink_framing[0][c]), .crc_errors(sink_crc[0][c]),
       .ebit_errors(sink_ebits[0][c]), .payload_errors(sink_payload[0][c]), .moves(sink_moves[0][c]));
 
     framer_sink back (
-      .clk(line_clk), .ds1(DS1[c]), .multiframe(1'b1), .ones_payload(1'b0), .tclk(a_tclk[c]), .tdata(a_tdata[c]),
+      .clk(line_clk), .ds1(DS1[c]), .multiframe(MULTIFRAME[c]), .ones_payload(1'b0), .tclk(a_tclk[c]), .tdata(a_tdata[c]),
       .status(sink_status[1][c]), .bits(sink_bits[1][c]), .framing_errors(sink_framing[1][c]), .crc_errors(sink_crc[1][c]),
       .ebit_errors(sink_ebits[1][c]), .payload_errors(sink_payload[1][c]), .moves(sink_moves[1][c]));
 
     framer_sink near (
-      .clk(line_clk), .ds1(DS1[c]), .multiframe(1'b1), .ones_payload(1'b0), .tclk(a_rclk[c]), .tdata(a_rdata[c]),
+      .clk(line_clk), .ds1(DS1[c]), .multiframe(MULTIFRAME[c]), .ones_payload(1'b0), .tclk(a_rclk[c]), .tdata(a_rdata[c]),
       .status(sink_status[2][c]), .bits(sink_bits[2][c]), .framing_errors(sink_framing[2][c]), .crc_errors(sink_crc[2][c]),
       .ebit_errors(sink_ebits[2][c]), .payload_errors(sink_payload[2][c]), .moves(sink_moves[2][c]));
   end
+
+  // BIT TRACE
+  // Image A's line input and image B's line output of circuits 0 to 3, one entry per line bit, so
+  // that a planted bit can be followed through both images. The input is taken where the source
+  // marks its bit and the output at each rising edge of B's TCLK, as the sinks take it.
+  localparam int TRACE_BITS = 1 << 18;
+  localparam int TRACED = 4;
+  bit         input_trace [TRACED][TRACE_BITS], output_trace [TRACED][TRACE_BITS];
+  longint     output_count [TRACED];
+  logic [TRACED-1:0] b_tclk_last = '0;
+  longint     planted_bits [$];
+
+  initial foreach (output_count[c]) output_count[c] = 0;
+
+  always @(posedge line_clk)
+    for (int c = 0; c < TRACED; c++) begin
+      if (a_bit_valid[c]) input_trace[c][line_index[c] % TRACE_BITS] = a_bit_value[c];
+      if (b_tclk[c] && !b_tclk_last[c]) begin
+        output_trace[c][output_count[c] % TRACE_BITS] = b_tdata[c];
+        output_count[c]++;
+      end
+      b_tclk_last[c] = b_tclk[c];
+    end
 
   // CHECKS
   int failures = 0;
@@ -161,7 +186,7 @@ module tb_top_faults;
       for (int c = 0; c < 16; c++)
         if (c == watched && d != 1) begin
           if (d == 0) far_sink_seen |= sink_status[0][c];
-        end else if (sink_status[d][c] != CLEAN) begin
+        end else if (sink_status[d][c] != clean(c)) begin
           if (sink_alarms[d][c] == 0)
             fail($sformatf("%s sink of circuit %0d shows status %b", d == 0 ? "far" : d == 1 ? "B-to-A" : "near", c,
                            sink_status[d][c]));
@@ -176,6 +201,7 @@ module tb_top_faults;
   localparam logic [14:0] INT_STATUS = 15'h0004;
   localparam logic [14:0] INT_ENABLE = 15'h0005;
   localparam logic [14:0] SNAPSHOT = 15'h0006;
+  localparam logic [14:0] SECONDS = 15'h0007;
   localparam logic [14:0] CIRCUIT_EVENT = 15'h0008;
   localparam logic [14:0] CIRCUIT_CONFIG = 15'h0100;
   localparam logic [14:0] CIRCUIT_STATUS = 15'h0120;
@@ -198,7 +224,7 @@ module tb_top_faults;
     for (int c = 0; c < 16; c++) begin
       host_read(e, CIRCUIT_STATUS + 15'(c), line);
       host_read(e, CIRCUIT_EGRESS + 15'(c), egress);
-      if (line[4:0] != CLEAN || egress[4:0] != CLEAN || line[8]) begin
+      if (line[4:0] != clean(c) || egress[4:0] != clean(c) || line[8]) begin
         good = 0;
         if (report)
           fail($sformatf("image %s circuit %0d: CIRCUIT_STATUS %03h, CIRCUIT_EGRESS %02h", e ? "B" : "A", c, line, egress));
@@ -287,7 +313,17 @@ module tb_top_faults;
   endfunction
 
   // SCENARIOS
+  // +bad takes a list of bad inputs separated by commas.
   string bad = "";
+
+  function automatic bit bad_input(string name);
+    string list = {",", bad, ","};
+    string item = {",", name, ","};
+    for (int i = 0; i + item.len() <= list.len(); i++)
+      if (list.substr(i, i + item.len() - 1) == item) return 1;
+    return 0;
+  endfunction
+
   int    target;
   logic [31:0] marks [2][128];
   int    sink_marks [3][5];
@@ -327,18 +363,19 @@ module tb_top_faults;
         host_write(1, INT_STATUS, 32'hFFFF_FFFF);
       end
     join
-    if (near_last != CLEAN) fail($sformatf("circuit %0d starts with CIRCUIT_STATUS %b", c, near_last));
+    if (near_last != clean(c)) fail($sformatf("circuit %0d starts with CIRCUIT_STATUS %b", c, near_last));
     a_irq_seen = 0;
     b_irq_seen = 0;
     rises = '{default: 0};
     falls = '{default: 0};
     far_seen = '0;
-    far_last = CLEAN;
+    far_last = clean(c);
     far_sending_ais = 0;
     far_sink_seen = '0;
     mark_sinks(c);
+    planted_bits.delete();
     watched = c;
-    target = bad == "circuit" ? c + 2 : c;
+    target = bad_input("circuit") ? c + 2 : c;
     polling = 1;
     pollers = 2;
     fork
@@ -354,10 +391,10 @@ module tb_top_faults;
   task automatic settle(int c, realtime limit);
     realtime deadline = $realtime + limit;
     #(5.0e6);
-    while ((near_last != CLEAN || far_last != CLEAN || sink_status[0][c] != CLEAN || sink_status[2][c] != CLEAN)
+    while ((near_last != clean(c) || far_last != clean(c) || sink_status[0][c] != clean(c) || sink_status[2][c] != clean(c))
            && $realtime < deadline)
       #(20_000.0);
-    if (near_last != CLEAN || far_last != CLEAN || sink_status[0][c] != CLEAN || sink_status[2][c] != CLEAN)
+    if (near_last != clean(c) || far_last != clean(c) || sink_status[0][c] != clean(c) || sink_status[2][c] != clean(c))
       fail($sformatf("not clean %0.1f ms after the fault: near %b, far egress %b, far sink %b, near sink %b",
                      limit / 1.0e6, near_last, far_last, sink_status[0][c], sink_status[2][c]));
     polling = 0;
@@ -407,7 +444,10 @@ module tb_top_faults;
     end
     expect_equal($sformatf("image A circuit %0d line alarm seconds", c), now[0][8 * c + 6] - marks[0][8 * c + 6], alarm);
     expect_equal($sformatf("image B circuit %0d egress alarm seconds", c), now[1][8 * c + 7] - marks[1][8 * c + 7], alarm);
-    if (payload >= 0) expect_equal("far sink payload errors", sink_moved(0, c, 3), payload);
+    if (payload >= 0) begin
+      expect_equal("near sink payload errors", sink_moved(2, c, 3), payload);
+      expect_equal("far sink payload errors", sink_moved(0, c, 3), payload);
+    end
     if (!moves_allowed) expect_equal("far sink moves", sink_moved(0, c, 4), 0);
 
     // Every other counter of both images, and every counter in the clean second after
@@ -431,8 +471,8 @@ module tb_top_faults;
     expect_equal("far egress alarm bits seen", far_seen[3:0] & far_bits[3:0], far_bits[3:0]);
     expect_equal("far sink alarm bits seen", far_sink_seen[3:0] & far_bits[3:0], far_bits[3:0]);
     if (!alarm) begin
-      expect_equal("far egress bits seen", far_seen, CLEAN);
-      expect_equal("far sink bits seen", far_sink_seen, CLEAN);
+      expect_equal("far egress bits seen", far_seen, clean(c));
+      expect_equal("far sink bits seen", far_sink_seen, clean(c));
     end
     expect_equal("image B sending AIS seen", far_sending_ais, 0);
     watched = -1;
@@ -450,15 +490,54 @@ module tb_top_faults;
   endfunction
 
   task automatic plant(int c, plant_t kind, int count, output realtime last);
-    int wanted = planted(c, kind) + count + int'(bad == "count");
+    int wanted = planted(c, kind) + count + int'(bad_input("count"));
+    int seen = planted(c, kind);
     @(posedge line_clk);
     plant_kind[c] <= kind;
     plant_count[c] <= 16'(wanted - planted(c, kind));
     plant_valid[c] <= 1'b1;
     @(posedge line_clk);
     plant_valid[c] <= 1'b0;
-    while (planted(c, kind) != wanted) @(posedge line_clk);
+    while (planted(c, kind) != wanted) begin
+      @(posedge line_clk);
+      if (planted(c, kind) != seen) planted_bits.push_back(planted_at[c]);
+      seen = planted(c, kind);
+    end
     last = $realtime;
+  endtask
+
+  // Follows the planted bits of circuit c from image A's line input to image B's line output. The
+  // offset between the two bit counts is found on 256 bits ahead of the first planted bit, and the
+  // output must then repeat the input bit for bit, planted bits included, from 1,024 bits before the
+  // first to 1,024 bits after the last.
+  task automatic follow(int c);
+    longint first = planted_bits[0], last = planted_bits[$], offset = -1, base, stop, differences = 0;
+    string  near_bits = "", far_bits = "";
+    base = output_count[c] - line_index[c] - 100;
+    for (longint d = base; d < base + 20_000 && offset < 0; d++) begin
+      bit same = 1;
+      for (longint k = first - 1300; k < first - 1044 && same; k++)
+        if (output_trace[c][(k + d) % TRACE_BITS] != input_trace[c][k % TRACE_BITS]) same = 0;
+      if (same) offset = d;
+    end
+    if (offset < 0) begin
+      fail($sformatf("circuit %0d: image B's line output does not repeat image A's line input", c));
+      return;
+    end
+    if (bad_input("trace")) input_trace[c][first % TRACE_BITS] ^= 1'b1;
+    stop = last + 1024;
+    if (stop + offset >= output_count[c]) stop = output_count[c] - offset - 1;
+    for (longint k = first - 1024; k <= stop; k++)
+      differences += output_trace[c][(k + offset) % TRACE_BITS] != input_trace[c][k % TRACE_BITS];
+    for (longint k = first - 8; k <= first + 8; k++) begin
+      near_bits = {near_bits, k == first ? "[" : "", input_trace[c][k % TRACE_BITS] ? "1" : "0", k == first ? "]" : ""};
+      far_bits = {far_bits, k == first ? "[" : "", output_trace[c][(k + offset) % TRACE_BITS] ? "1" : "0",
+                  k == first ? "]" : ""};
+    end
+    $display("trace circuit %0d: planted bit %0d of A's line input (%s) leaves B's line output as bit %0d (%s)", c,
+             first, near_bits, first + offset, far_bits);
+    expect_equal($sformatf("bits of B's line output that differ from A's line input, %0d planted, %0d compared",
+                           planted_bits.size(), stop - first + 1025), differences, 0);
   endtask
 
   // FAULTS
@@ -477,7 +556,7 @@ module tb_top_faults;
     open_scenario(ds1 ? "DS1 LOS by zeros" : "E1 LOS by zeros", c);
     send_zeros[target] = 1;
     next_bit(target, start);
-    if (bad == "early") start += 200 * unit;
+    if (bad_input("early")) start += 200 * unit;
     #(4 * run * unit);
     send_zeros[target] = 0;
     next_bit(target, stop);
@@ -516,19 +595,23 @@ module tb_top_faults;
     close_scenario(c, -1, -1, -1, 5'b00100, 1, -1);
   endtask
 
-  // Frame and multiframe alignment after a restart of the search in [from_early, from_late]. E1:
-  // FAS, NFAS and FAS whole after the restart (519 bits), within 4,096 bits on a random payload
-  // (framer tests), and the multiframe 27 to 41 frames after. DS1 ESF: 12 consistent FPS bits
-  // (ds1_lower bits), within two multiframes of the loan of a free hunter, unless a false phase is
-  // taken first, which shows as a second loss of frame.
-  task automatic frame_back(int c, realtime from_early, realtime from_late, int ds1_lower = 8493);
+  // Frame and multiframe alignment after a restart of the search in [from_early, from_late], within
+  // the reframe times of the note Line framers. E1: FAS, NFAS and FAS whole after the restart (519
+  // bits) and within 1,030 bits, then the multiframe 27 to 41 frames after. DS1 SF: 24 F bits of one
+  // phase (4,439 to 4,632 bits). DS1 ESF: 12 FPS bits (ds1_lower bits) and two CRC-6 checks, which
+  // come 13,510 bits or more after the 12th, within 31,266 bits.
+  task automatic frame_back(int c, realtime from_early, realtime from_late, int ds1_lower = 8492);
+    realtime spread = from_late - from_early;
     if (!DS1[c]) begin
-      check_change("frame alignment", 0, 1, from_early, 519 * E1_BIT, 4096 * E1_BIT + (from_late - from_early));
-      check_change("multiframe alignment", 1, 4, fall_after[1], 27 * 256 * E1_BIT,
-                   41 * 256 * E1_BIT + (fall_at[1] - fall_after[1]));
-    end else if (rises[1] > 1)
-      $display("note %s: %0d losses of frame, a false phase was taken, alignment bound waived", scenario, rises[1]);
-    else check_change("frame alignment", 0, 1, from_early, ds1_lower * DS1_BIT, 9264 * DS1_BIT + (from_late - from_early));
+      check_change("frame alignment", 0, 1, from_early, 519 * E1_BIT, 1030 * E1_BIT + spread);
+      if (MULTIFRAME[c])
+        check_change("multiframe alignment", 1, 4, fall_after[1], 27 * 256 * E1_BIT,
+                     41 * 256 * E1_BIT + (fall_at[1] - fall_after[1]));
+    end else if (!MULTIFRAME[c]) begin
+      check_change("frame alignment", 0, 1, from_early, 4439 * DS1_BIT, 4632 * DS1_BIT + spread);
+    end else begin
+      check_change("frame alignment", 0, 1, from_early, (ds1_lower + 13_510) * DS1_BIT, 31_266 * DS1_BIT + spread);
+    end
   endtask
 
   task automatic ais(int c);
@@ -558,32 +641,66 @@ module tb_top_faults;
     close_scenario(c, ds1 ? -1 : 3, -1, -1, 5'b00110, 0, -1);
   endtask
 
+  // E1 RAI in bit 3 of four consecutive NFAS words, one every 512 bits. SF yellow at the 255th time
+  // slot in a row whose bit 2 is 0 (24 slots a frame), where the source's spare bits can start the
+  // run up to six slots early, and cleared at the 255th slot from the first whose bit 2 is 1 again.
   task automatic rai(int c);
+    bit      sf = DS1[c];
     realtime start, stop;
-    open_scenario("E1 RAI", c);
+    realtime lower = sf ? 1990 * DS1_BIT : 1536 * E1_BIT, upper = sf ? 2060 * DS1_BIT : 2048 * E1_BIT;
+    open_scenario(sf ? "DS1 SF yellow" : "E1 RAI", c);
     send_rai[target] = 1;
     next_bit(target, start);
-    #(5000 * E1_BIT);
+    #(sf ? 4000 * DS1_BIT : 5000 * E1_BIT);
     send_rai[target] = 0;
     next_bit(target, stop);
     settle(c, 40.0e6);
 
-    // Four consecutive NFAS words with bit 3 set, or clear, one every 512 bits
-    check_change("RAI declared", 1, 3, start, 1536 * E1_BIT, 2048 * E1_BIT);
-    check_change("RAI cleared", 0, 3, stop, 1536 * E1_BIT, 2048 * E1_BIT);
+    check_change(sf ? "yellow declared" : "RAI declared", 1, 3, start, lower, upper);
+    check_change(sf ? "yellow cleared" : "RAI cleared", 0, 3, stop, sf ? 2040 * DS1_BIT : lower,
+                 sf ? 2110 * DS1_BIT : upper);
     check_quiet("loss of frame", 1);
     close_scenario(c, 0, 0, 0, 5'b01000, 0, 0);
+  endtask
+
+  // ESF yellow at the data-link bit that completes 256 bits of the pattern (one data-link bit every
+  // 386 line bits, and the flags before it can complete a rotation a bit or two early). Yellow then
+  // holds for 1 s, which no run reaches, so LOS by zeros, which clears it with the frame alignment,
+  // ends the scenario.
+  task automatic yellow_esf(int c);
+    realtime start, zeros, stop;
+    open_scenario("DS1 ESF yellow", c);
+    send_rai[target] = 1;
+    next_bit(target, start);
+    #(260 * 386 * DS1_BIT);
+    send_rai[target] = 0;
+    #(2000 * DS1_BIT);
+    send_zeros[target] = 1;
+    next_bit(target, zeros);
+    #(700 * DS1_BIT);
+    send_zeros[target] = 0;
+    next_bit(target, stop);
+    settle(c, 60.0e6);
+
+    check_change("yellow declared", 1, 3, start, 253 * 386 * DS1_BIT, 257 * 386 * DS1_BIT);
+    check_change("yellow cleared by LOS", 0, 3, zeros, 174 * DS1_BIT, 175 * DS1_BIT);
+    check_change("LOS declared", 1, 0, zeros, 174 * DS1_BIT, 175 * DS1_BIT);
+    check_change("LOS cleared", 0, 0, stop, 174 * DS1_BIT, 191 * DS1_BIT);
+    frame_back(c, stop + 174 * DS1_BIT, stop + 191 * DS1_BIT);
+    check_quiet("AIS", 2);
+    close_scenario(c, -1, -1, -1, 5'b01001, 0, -1);
   endtask
 
   // Framing errors one fewer than a loss of frame needs, spaced to clear the rule's memory
   task automatic framing_kept(int c);
     realtime last;
     int count = DS1[c] ? 1 : 2;
-    open_scenario(DS1[c] ? "DS1 FPS error" : "E1 FAS errors", c);
+    open_scenario(DS1[c] ? (MULTIFRAME[c] ? "DS1 FPS error" : "DS1 Ft error") : "E1 FAS errors", c);
     plant(target, PLANT_FRAMING, count, last);
     #(DS1[c] ? 5 * 772 * DS1_BIT : 3 * 512 * E1_BIT);
     settle(c, 1.0e6);
     check_quiet("loss of frame", 1);
+    follow(c);
     close_scenario(c, count, 0, 0, 5'b00000, 0, 0);
   endtask
 
@@ -593,14 +710,15 @@ module tb_top_faults;
     realtime last;
     bit ds1 = DS1[c];
     int count = ds1 ? 2 : 3;
-    open_scenario(ds1 ? "DS1 FPS loss of frame" : "E1 FAS loss of frame", c);
+    open_scenario(ds1 ? (MULTIFRAME[c] ? "DS1 FPS loss of frame" : "DS1 Ft loss of frame") : "E1 FAS loss of frame", c);
     plant(target, PLANT_FRAMING, count, last);
     settle(c, 40.0e6);
     if (!ds1) begin
       check_change("loss of frame declared", 1, 1, last, 4 * E1_BIT, 5 * E1_BIT);
-      check_change("frame alignment", 0, 1, last, 1020 * E1_BIT, 4100 * E1_BIT);
-      check_change("multiframe alignment", 1, 4, fall_after[1], 27 * 256 * E1_BIT,
-                   41 * 256 * E1_BIT + (fall_at[1] - fall_after[1]));
+      check_change("frame alignment", 0, 1, last, 1020 * E1_BIT, 1036 * E1_BIT);
+      if (MULTIFRAME[c])
+        check_change("multiframe alignment", 1, 4, fall_after[1], 27 * 256 * E1_BIT,
+                     41 * 256 * E1_BIT + (fall_at[1] - fall_after[1]));
     end else begin
       check_change("loss of frame declared", 1, 1, last, 0.0, DS1_BIT);
       frame_back(c, last, last + DS1_BIT);
@@ -609,7 +727,8 @@ module tb_top_faults;
   endtask
 
   // Each planted CRC error flips one payload bit of its block, and each E-bit error is one E-bit
-  // sent as 0.
+  // sent as 0. The sinks check the payload's PRBS against the bits they receive, so one flipped bit
+  // counts three times, at itself and again 14 and 15 bits later where it feeds the check.
   task automatic counted(int c, plant_t kind, int count);
     realtime last;
     bit ds1 = DS1[c];
@@ -618,8 +737,9 @@ module tb_top_faults;
     #(ds1 ? 2 * 4632 * DS1_BIT : 3 * 2048 * E1_BIT);
     settle(c, 1.0e6);
     check_quiet("loss of frame", 1);
+    follow(c);
     close_scenario(c, 0, kind == PLANT_CRC ? count : 0, kind == PLANT_EBIT ? count : 0, 5'b00000, 0,
-                   kind == PLANT_CRC ? count : 0);
+                   kind == PLANT_CRC ? 3 * count : 0);
   endtask
 
   // RUN
@@ -627,18 +747,20 @@ module tb_top_faults;
     bit good [2];
     string name = "e1_errors";
     realtime deadline;
-    real acquire_ms = 60.0;
+    real acquire_ms = 80.0;
     void'($value$plusargs("case=%s", name));
     void'($value$plusargs("bad=%s", bad));
     void'($value$plusargs("acquire_ms=%f", acquire_ms));
     #(20_000.0);
 
-    // A DS1 port is written disabled with its mode first, then enabled. Every other port keeps the
-    // reset mode, E1 with CRC-4.
+    // Circuits 1 to 3 are written disabled with their mode and framing first, then enabled. Every
+    // other port keeps the reset mode, E1 with CRC-4.
     fork
       for (int e = 0; e < 2; e++) begin
-        host_write(e, CIRCUIT_CONFIG + 15'(1), 32'h6);
-        host_write(e, CIRCUIT_CONFIG + 15'(1), 32'h7);
+        for (int c = 1; c < 4; c++) begin
+          host_write(e, CIRCUIT_CONFIG + 15'(c), {29'd0, MULTIFRAME[c], DS1[c], 1'b0});
+          host_write(e, CIRCUIT_CONFIG + 15'(c), {29'd0, MULTIFRAME[c], DS1[c], 1'b1});
+        end
         host_write(e, INT_ENABLE, 32'h1);
       end
     join
@@ -649,7 +771,7 @@ module tb_top_faults;
       good = '{1, 1};
       for (int d = 0; d < 3; d++)
         for (int c = 0; c < 16; c++)
-          if (sink_status[d][c] != CLEAN) good[0] = 0;
+          if (sink_status[d][c] != clean(c)) good[0] = 0;
       if (good[0]) begin
         bit image [2];
         fork
@@ -697,6 +819,15 @@ module tb_top_faults;
           if (bad == "") los_clock(1);
         end
         "ds1_ais": ais(1);
+        "ds1_esf_yellow": yellow_esf(1);
+        "basic_sf": begin
+          framing_kept(3);
+          framing_lost(3);
+          rai(3);
+          framing_kept(2);
+          framing_lost(2);
+          rai(2);
+        end
         "ds1_errors": begin
           framing_kept(1);
           if (bad == "") begin
@@ -712,6 +843,13 @@ module tb_top_faults;
         image_good(0, good[0], 1);
         image_good(1, good[1], 1);
       join
+
+      // Every second the bench gave, and no other, reached SECONDS in both images.
+      for (int e = 0; e < 2; e++) begin
+        logic [31:0] seconds;
+        host_read(e, SECONDS, seconds);
+        expect_equal($sformatf("image %s SECONDS", e ? "B" : "A"), seconds, ticks);
+      end
     end
 
     $display("%s", modem.summary(0));

@@ -31,15 +31,19 @@ for file in $files tests/cases/top_faults/cases.txt; do
   fi
 done
 
+# REUSE=1 runs the last build of the bench again, for cases added to a run in progress.
 start=$SECONDS
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs -O3 -j 4 \
+if [ -n "${REUSE:-}" ] && [ -x $build/obj/Vtb_top_faults ]; then
+  echo "reusing the build of $(date -r $build/obj/Vtb_top_faults +%H:%M)"
+elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1fs -O3 -j 2 \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0" -Itests/top -DNO_INCLUDES -I$library --top-module tb_top_faults \
     -Mdir $build/obj $files > $build/build.log 2>&1; then
   echo "FAIL tb_top_faults: not built, see $build/build.log" | tee -a "$results"
   grep -m 5 '%Error' $build/build.log
   exit 1
+else
+  echo "built in $((SECONDS - start)) s"
 fi
-echo "built in $((SECONDS - start)) s"
 
 # run_case NAME VERDICT PLUSARGS...: a pass case needs its PASS line and no FAIL, a bad case a FAIL
 run_case() {
