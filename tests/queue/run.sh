@@ -29,7 +29,7 @@ if [ "${1:-}" = planted ]; then
           "no_commit_stall|read_passes_commit|read of class|rtl/queue/queue_manager.sv|s/assign cancel = stage2_entry.read == stage2_entry.commit;/assign cancel = 1'b0;/"
           "credit_of_three|priority|prefetch credit|rtl/queue/queue_manager.sv|s/3'(reads_out) < 3'd2;/3'(reads_out) < 3'd3;/"
           "lowest_class_first|priority|committed for|rtl/queue/queue_manager.sv|s/if (ring_waiting\[c\]) top_ring = 3'(c);/if (ring_waiting[c] \&\& !ring_waiting[top_ring]) top_ring = 3'(c);/"
-          "threshold_inclusive|admission|threshold|rtl/queue/queue_manager.sv|s/total < threshold;/total <= threshold;/"
+          "threshold_inclusive|admission|threshold|rtl/queue/queue_manager.sv|s/total\[14:9\] < stage2_threshold;/total[14:9] <= stage2_threshold;/"
           "prefetch_losses_uncounted|reset|lost|rtl/queue/queue_manager.sv|s/lost_frames\[c\] <= 13'(lost_used\[c\]) + 13'(prefetch_dropped\[c\]);/lost_frames[c] <= 13'(lost_used[c]);/"
           "fcs_ignored|errors|payload error|rtl/queue/gfp_delineator.sv|s/assign verdict_good = crc == FCS_RESIDUE;/assign verdict_good = 1'b1;/")
   top=tb_queue
