@@ -273,6 +273,64 @@ Not covered here:
 - The transmitters and their FIFOs are not modelled, and the MAC receivers only by their FIFO's class drop and store-and-forward timing.
 - The idle share at profile 0 has no pass limit.
 
+SDRAM clock phase in the unit benches
+-------------------------------------
+
+The SDRAM, queue and queue review benches share one board model, ``tests/models/sdram_board.sv``. It holds ``sdram_pads``, the traces of the Ethernet core and two-image benches (``tests/top_eth/sdram_traces.sv``) and the part model, and it raises ``sdram_clk_shifted`` a fixed delay after each ``mem_clk`` edge. The delay is ``SDRAM_CLOCK_EIGHTHS`` eighths of the 1.667 ns VCO cycle. Each run script reads that parameter from ``rtl/top/clock_reset.sv`` and passes it to Verilator as a define, so the benches follow the shipped setting. A build with the define missing or empty fails. They now run at 25 eighths (5.208 ns, 187.5 degrees) with 4.5 ns from every output register to the part, the clock pin included, and 0.5 ns back. Before this change they ran at 270 degrees (7.5 ns) with the part straight on the pads. ``+sdram_phase_ns``, ``+sdram_out_ns`` and ``+sdram_back_ns`` still override the phase and the delays, and ``BUILD`` moves a run's build folder.
+
+The simulation cells switch at the clock edge and have no setup or hold, so the read capture is decided by where the word sits around the fourth ``mem_clk`` edge after the READ leaves its pad register (the controller's ``READ_DELAY`` of 5 counts from its own output register):
+
+===========================  =====================  ==================  =================
+Board                        SDRAM clock at part    First word at pins  Past capture edge
+===========================  =====================  ==================  =================
+270 degrees, bare pins       7.5 ns                 32.9 to 40.2 ns     0.2 ns
+187.5 degrees, with delays   9.708 ns               35.6 to 42.9 ns     2.9 ns
+===========================  =====================  ==================  =================
+
+Times are from the pad register's edge, with the model's tAC of 5.4 ns and tOH of 2.7 ns.
+
+The queue bring-up bench (``tests/queue_bringup/``) answers the queue unit's memory-side ports from a store of its own. It has no controller, pads or SDRAM pins, so the phase does not apply to it.
+
+Results
+~~~~~~~
+
+Every case keeps its checks. The controller is cycle-based, so the figures did not move with the phase:
+
+====================================  =======================  =======================
+Run                                   270 degrees, bare pins   187.5 degrees, delays
+====================================  =======================  =======================
+SDRAM model selftest                  20 of 20 runs            20 of 20 runs
+SDRAM tests (five)                    5 pass                   5 pass
+SDRAM efficiency, 1,518-byte frames   97.2, 97.3, 96.9, 96.8%  97.2, 97.3, 96.9, 96.8%
+SDRAM ``phase_off``                   none                     fails as it must
+Queue tests (eight), bad cases (two)  10 pass                  10 pass
+Queue ``traffic``                     600 sent, 95,201 idles   600 sent, 95,201 idles
+Queue review tests (eight)            8 pass, no listed miss   8 pass, no listed miss
+Queue review ``throughput``           52 slots, 28.01% idles   52 slots, 28.01% idles
+Queue bring-up                        pass                     pass, bench unchanged
+====================================  =======================  =======================
+
+The first column is the committed benches before this change, run on the same RTL. The ``throughput`` figures are the largest class 7 ring and the idle share of the Ethernet bytes.
+
+A sweep of the ``frames`` test over the phase, with the delays above, passes from 2.5 to 9.0 ns. At 2.25 ns and below the capture takes every read word wrong, and from 1.5 to 2.25 ns the part model sees no fault. From 9.25 ns the part's input hold check fails, because the command changes 0.75 ns after its clock edge. The budget's window is 3.3 to 7.1 ns. The simulated one is wider because the delays are fixed and the cells have no setup or hold.
+
+``tests/sdram/run.sh`` keeps one case at a phase that must fail. ``phase_off`` runs ``frames`` with the SDRAM clock 2.0 ns after ``mem_clk`` and passes only if the bench fails on read data with no part model failure. It does so with 196,587 bench errors:
+
+::
+
+    FAIL tb_sdram at 201.225 us (cycle 20122): ring 0 slot 0 word 0 read fff7ffbf, written 00080040
+
+With the phase of that case set to 5.208 ns in a copy of the script, the bench passed and the case printed ``FAIL phase_off: the early SDRAM clock was not caught``, so its verdict was seen to fail.
+
+The planted faults of all three benches are caught at the new phase (five of five, seven of seven with the one below, and three of three). ``threshold_inclusive`` no longer applied after the queue manager compared the total with a threshold registered in stage 2 (7be1ba2). The same fault now turns ``total[14:9] < stage2_threshold`` into ``<=``, which lets the total run up to 511 slots past the threshold, and ``admission`` catches it (``class 0 filled the total to 1192 slots, its threshold is 1,024``).
+
+Not covered
+~~~~~~~~~~~
+
+- Only one set of delays is simulated (4.5 ns out, 0.5 ns back). The budget's 3.0 ns output time and its round trip of 0.6 to 1.2 ns are not run.
+- The shifted clock is a delay of the board model. ``clock_reset`` and its PLL model run only in the two-image benches.
+- The Ethernet core bench still wires its pads, traces and part model itself, and could use ``sdram_board`` instead.
+
 MAC testbench
 -------------
 
