@@ -174,7 +174,7 @@ Phase                     Read setup  Read hold   Cmd setup   Cmd hold
 25 eighths (5.208 ns)     1.89 ns     1.91 ns     3.11 ns     3.39 ns
 ========================  ==========  ==========  ==========  ==========
 
-The earlier 270 degrees missed the read setup by 0.4 ns under these figures. ``READ_DELAY`` (5) is the count of ``mem_clk`` cycles from a READ at the controller output to its first word at ``dq_in``: one pad register, the CAS latency and the input register. A phase outside 3.3 to 7.1 ns would need another capture edge and another ``READ_DELAY``.
+The earlier 270 degrees missed the read setup by 0.4 ns under these figures. ``READ_DELAY`` (5) is the count of ``mem_clk`` cycles from a READ at the controller output to its first word at ``dq_in``: one pad register, the CAS latency and the input register. The routed I/O budget (note I/O timing budget) replaces the 3.3 to 7.1 ns window with 5.144 to 8.577 ns on grade 8. A phase outside it would need another capture edge and another ``READ_DELAY``.
 
 The bus turns around without contention. After a READ at edge ``k`` the SDRAM releases DQ at most 10 ``T`` + ``p`` + 4.5 + 0.6 + tHZ = 115.7 ns after ``k``, and a WRITE follows at ``k`` + 12 at the earliest, driving from 123.0 ns. After a WRITE's last word at edge ``w`` + 7 the FPGA releases DQ from edge ``w`` + 8, and a READ at ``w`` + 8 makes the SDRAM drive no earlier than two cycles later.
 
@@ -250,6 +250,6 @@ Verification
 
 A bring-up bench in ``build/sdram/bench`` (not committed) runs the controller with the pad registers modelled as delays (4.0 ns out, 1.0 ns in) and an SDRAM model that checks every figure of the part table at the SDRAM pins, setup and hold of its inputs, the power-up sequence, bursts that would be interrupted, bus contention and the refresh interval and average. A queue-side driver checks every word read back, ``rdata_last``, the tags, completion order, the FIFO bounds and that no port is active during reset or power-up. These runs pass: 2,931 random commands with random lengths, banks and stalls, 1,500 writes then their reads, data trickling in behind its commands, the three efficiency streams above, and a ``mem_clk`` reset in the middle of a read with a command waiting from the first cycle after it. The bench passes for SDRAM clock phases of 3.0 to 9.0 ns and fails at 2.5 ns (read data missed) and at 9.5 ns (SDRAM hold), as the budget predicts for its zero-skew delays. Each of these faults, planted one at a time in a copy of the controller, made the bench fail: a write after a read without the turnaround (bus contention), ``READ_DELAY`` 4 (read data), the mode word with a burst of four, the read reserve left out (read FIFO overflow), eight phantom words of write data (pop from an empty FIFO), no masking of the last burst, an ACTIVATE into an open bank, a bank reopened one cycle after its last burst, a refresh every 10 us (average interval) and CKE held high in reset (no second power-up). tRCD of one cycle went unnoticed, because the structure gives three. This bench was not run again on the controller with its write queue.
 
-The controller also passes the five SDRAM tests of ``tests/sdram`` (random frames, throttled frames, order, efficiency at 96.8 to 97.3%, and reset) at their default phase of 270 degrees. Their board has pads without delay, and with it the read data of 187.5 degrees misses the capture edge, as the budget predicts when the output and board delays are zero. Those tests need the pad delays of the budget before they can run at the phase now set.
+The controller also passes the five SDRAM tests of ``tests/sdram`` (random frames, throttled frames, order, efficiency at 96.8 to 97.3%, and reset) at the shipped 187.5 degrees, behind the pad and board delays of the budget (``tests/models/sdram_board.sv``), as do the queue and queue review benches. The case ``phase_off`` runs the SDRAM clock 2.0 ns after ``mem_clk`` and must fail on read data.
 
 Not run: the controller inside the whole design, grade 7, and any check of the routed report for a path from ``sdram_clk_shifted``.
