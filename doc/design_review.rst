@@ -174,10 +174,10 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - Fix
      - Covered by
    * - DR-24
-     - A ``core_clk`` reset alone during SDRAM traffic. The controller finishes its bursts into the restarted queue manager, a stale read's last word is taken as a release (``used`` goes from 0 to 4,095 and the prefetch credit never opens again), and a stale completion moves ``commit`` past ``write``. Ethernet output stops until a ``mem_clk`` reset.
+     - A ``core_clk`` reset alone during SDRAM traffic. The controller finishes its bursts into the restarted queue manager, a stale read's last word is taken as a release (``used`` goes from 0 to 4,095 and the prefetch credit never opens again), and a stale completion moves ``commit`` past ``write``. Ethernet output stops until a ``mem_clk`` reset. The controller also took words of the emptied write-data FIFO for the writes it held, and later writes lost their words to them.
      - high
-     - A ``core_clk`` reset also resets ``mem_clk`` (specification, Resets). The queue unit drops a release or completion for a slot that is not being read or written.
-     - Queue review test of a core reset alone during a read and during a write.
+     - A ``core_clk`` reset also resets ``mem_clk`` (specification, Resets). The queue unit drops a release or completion for a slot that is not being read or written. The controller sees the reset by ``rdata_space`` = 0 or by a write beat that finds no word, drops every write it holds, masks the beats of a write whose row is open, posts no completion for them and takes a word only while ``wdata_valid`` is high (note SDRAM controller and interface).
+     - Queue review tests ``reset_read_core_alone``, ``reset_write_core_alone`` and ``ready``, which failed with words taken from the empty FIFO before the controller's defence.
    * - DR-25
      - The receive FIFO's class test counted the previous, still draining frame as occupied, so back-to-back 1,518-byte class 0 frames lost every second frame with the SDRAM empty.
      - medium
@@ -199,10 +199,10 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - Reads pass queued writes in the SDRAM controller.
      - Queue review throughput test at profile 0.
    * - DR-29
-     - The event collectors' rate argument left out the time an input waits for its channel, so a burst of bad control words during link error reports can merge several events into one count.
+     - The event collectors' rate argument left out the time an input waits for its channel, so a burst of bad control words during link error reports can merge several events into one count. Under full load on the counter bank, one flag per input counted 665 of 5,000 bad control words and 20 of 205 frame events per input.
      - medium
-     - Open.
-     - Open.
+     - Each collector input keeps a saturating count of 5 bits, and an offer carries the whole count as its amount. The largest count under the specification's rates is 16 (note Host counter bank).
+     - Counter bank test ``collectors``: the circuit core's collectors, merge and slices at the fastest event rates with every channel loaded, every event counted, largest count 14. The planted fault ``amount_of_one`` makes it fail.
    * - DR-30
      - The queue unit's ``rx_ready`` was high in the first cycle of ``core_rst``.
      - medium
@@ -243,3 +243,8 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - high
      - The delay values are set outright (39 and 11 taps).
      - I/O timing budget on the routed design (I/O budget note).
+   * - DR-38
+     - One inverted bit in a run of D0.0, D1.0, D2.0 or D4.0 on a lane. The receiver took the running disparity from the ones of the whole code, so a code with five ones in two unbalanced sub-blocks kept a lane out of step, and every such code after the error was counted as a disparity error (251 for ten inverted bits in the loop bench).
+     - medium
+     - The disparity after each sub-block comes from the sub-block (specification, Modem link).
+     - Codec bench: every symbol at both disparities with each bit inverted, followed by every symbol twice and two idles, one or two symbols flagged. Loop bench ``link_loop``: one and then ten inverted bits, one or two errors each.

@@ -116,7 +116,7 @@ A write may change the mode of an enabled circuit. The device then holds the cir
 Counters
 ~~~~~~~~
 
-Counters are 32 bits and wrap. They are held in block RAM in the host unit at addresses 0x0200 to 0x03FF, and the units send them increments. They are never cleared except by the ``core_clk`` reset, so the host takes differences. Each counter has a read copy that ``SNAPSHOT`` loads, and reads return the copy.
+Counters are 32 bits and wrap. They are held in block RAM in the host unit at addresses 0x0200 to 0x03FF, and the units send them increments. A unit's events are never merged. Each input of a collector keeps a count of its events while it waits, and the count goes to the counter bank as one increment. They are never cleared except by the ``core_clk`` reset, so the host takes differences. Each counter has a read copy that ``SNAPSHOT`` loads, and reads return the copy.
 
 ===================================  =============================================================
 Address                              Counter

@@ -108,7 +108,7 @@ The Ethernet bytes of consecutive frames form one continuous stream, framed in t
 Modem link
 ----------
 
-Each direction has four data lanes and a forwarded clock, LVDS at 2.5 V. A lane runs at 250 Mb/s, 8b/10b coded, so the four lanes carry 100 Mbyte/s (800 Mb/s). Byte ``i`` of the stream goes to lane ``i`` mod 4, so every column of four symbols is one 32-bit word with lane 0 in the most significant byte. Every lane keeps its own running disparity.
+Each direction has four data lanes and a forwarded clock, LVDS at 2.5 V. A lane runs at 250 Mb/s, 8b/10b coded, so the four lanes carry 100 Mbyte/s (800 Mb/s). Byte ``i`` of the stream goes to lane ``i`` mod 4, so every column of four symbols is one 32-bit word with lane 0 in the most significant byte. Every lane keeps its own running disparity. The receiver takes the running disparity after each 6b and 4b sub-block from the sub-block when it is unbalanced or is 000111, 111000, 0011 or 1100, and keeps it otherwise. One inverted bit on a lane then gives one or two symbols with a code or disparity error on that lane, the second no later than the next symbol with a sub-block that sets the disparity.
 
 =================  ============================  ============================================
 Column             Symbols (all four lanes)      Meaning
@@ -438,7 +438,7 @@ Every clock domain has a reset synchronizer fed by the board reset and the lock 
 ==================  ====================================================================================
 Domain reset alone  Effect
 ==================  ====================================================================================
-``core_clk``        Every core unit restarts. The mapper sends no frames until its first frame tick, so the far end loses frame alignment, holds its loops and sends AIS, and recovers within 2 s once frames return. Local circuits send AIS until the tracker anchors and re-centers. The queue state is lost, so every queued frame is lost, and the host registers return to their reset values. The ``mem_clk`` domain is reset with it and the SDRAM controller repeats its power-up sequence, because bursts still in the controller would otherwise complete into a queue table that no longer knows them.
+``core_clk``        Every core unit restarts. The mapper sends no frames until its first frame tick, so the far end loses frame alignment, holds its loops and sends AIS, and recovers within 2 s once frames return. Local circuits send AIS until the tracker anchors and re-centers. That AIS lasts about 2.8 ms, which is shorter than the DS1 AIS rule of two 3,088-bit windows (4 ms), so DS1 equipment after a reset image can miss the AIS and see the return at the re-centered position, within about a bit of the old one, as a slip. E1 equipment declares AIS after two 512-bit windows and realigns. The queue state is lost, so every queued frame is lost, and the host registers return to their reset values. The ``mem_clk`` domain is reset with it and the SDRAM controller repeats its power-up sequence, because bursts still in the controller would otherwise complete into a queue table that no longer knows them. The SDRAM controller does not rely on this. When the queue unit's crossings hold for a ``core_clk`` reset while ``mem_clk`` runs, the controller drops every write it holds, sends the bursts of a write whose row is already open with every beat masked, posts no completion for any of them and takes no word from the write-data FIFO.
 ``mem_clk``         The SDRAM controller repeats its power-up sequence. The rings are declared lost and the queue manager counts their frames as dropped. Frames arriving meanwhile are refused by class as when the write path backs up. Circuits are not affected.
 ``eth_tx_clk``      Both MAC transmitters stop and their FIFOs are cleared. Frames in them are lost and counted.
 ``eth0/1_rx_clk``   That MAC's receiver restarts at the next preamble. The frame in progress is lost and counted.
