@@ -76,6 +76,7 @@ fade:
 
 long:
 	bash tests/run.sh top-long
+	bash tests/run.sh top-core
 	bash tests/host/run.sh planted
 	bash tests/framer/run.sh long
 	bash tests/framer/run.sh top
