@@ -152,7 +152,7 @@ The bench sets the line modes over SPI and waits, polling each millisecond, unti
 
 ``tests/framer/run.sh top`` builds it like the pin-level bench, from the design's file list and the synthesis library's cells (about 2.5 min), and runs it.
 
-The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the hunter serves one after another. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
+The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the shared hunter then served one after another. The bench has not been run since every monitor searches on its own. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
 
 Results
 -------
@@ -163,6 +163,8 @@ With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignme
 
 Planted faults
 ~~~~~~~~~~~~~~
+
+The last five rows came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
 
 ==============================  ===================================================  ==========================================
 Fault                           Where                                                Caught by
@@ -279,8 +281,7 @@ Bad input                        How the bench is misled
 ``+bad=count`` (``e1_errors``)   the source plants one FAS word in error more than the checks expect
 ``+bad=circuit`` (``e1_los``)    the zeros go to circuit 2 while the checks watch circuit 0
 ``+bad=early`` (``e1_los``)      the fault's start is taken 200 bits after the first zero
-``+bad=trace,tick``              the bench flips the first planted bit in its record of A's line input before the
-(``e1_errors``)                  comparison, and gives image B no tick
+``+bad=trace,tick``              in ``e1_errors``, the bench flips the first planted bit in its record of A's line input before the comparison, and gives image B no tick
 ===============================  =====================================================================================
 
 Results
@@ -299,12 +300,15 @@ Case                Checks  Result
 ==================  ======  ==============================================================================
 ``e1_errors``       80      passes. Image A and both sinks count 2 FAS, 5 CRC-4 and 7 far-end block errors, and the sinks 15 payload errors for the 5 CRC errors
 ``e1_los``          49      passes. Frame alignment 468 to 474 us after LOS by zeros cleared and 500 to 506 us after LOS by a stopped clock cleared (bound 510 us), where the first set saw none by 3,249 us
-``ds1_ais``          26      passes. One loss of frame, 2 framing errors as in both sinks, and frame alignment 14,967 to 14,973 us after the AIS ended (bound 13,250 to 20,251 us)
+``ds1_ais``         26      passes. One loss of frame, 2 framing errors as in both sinks, and frame alignment 14,967 to 14,973 us after the AIS ended (bound 13,250 to 20,251 us)
+``ds1_errors``      78      passes. The trace follows the planted CRC-6 error at bit 103,934 of image A's line input to bit 107,231 of image B's line output, with 15,945 bits equal around the 4 planted ones, and both sinks count 12 payload errors. After two FPS errors the monitor realigns 16,249 to 16,255 us after the loss (bound 14,250 to 20,252 us)
 ==================  ======  ==============================================================================
 
-``SECONDS`` read 9, 6 and 3 in both images at the end of these cases, the number of ticks given, and every alarm second counted in them came from the register bank's own tick.
+``SECONDS`` read 9, 6, 3 and 9 in both images at the end of these cases, the number of ticks given, and every alarm second counted in them came from the register bank's own tick.
 
-``ds1_errors``, ``ds1_los``, ``basic_sf``, ``ds1_esf_yellow`` and the ``trace,tick`` bad input had not finished when this was written, and ``e1_framing``, ``e1_ais_rai`` and the three earlier bad inputs have not been run on this build.
+The ``trace,tick`` bad input was caught (26 checks passed before it): the trace found 1 of 2,561 bits different after the first planted FAS error, and image B's ``SECONDS`` read 0 against the 3 ticks given.
+
+``ds1_los`` and ``basic_sf`` were still running when this was written. Not run on this build, for lack of machine time: ``ds1_esf_yellow``, which is written and about 47 min of CPU, and ``e1_framing``, ``e1_ais_rai`` and the three earlier bad inputs, which passed on the first set. The ESF yellow scenario has therefore not been seen to pass at the top level.
 
 
 Not covered by these cases
