@@ -78,6 +78,10 @@ Every block RAM gets its site in the script, assigned in name order within a str
      - 70
      - 4 to 20
      - near the link pins on the left edge
+   * - Framers' DS1 phase tables, sixteen
+     - 46 and 22
+     - 22 to 46 and 46 to 58
+     - between the MACs and the recovery strips, near the line pins of the top edge
    * - Host bank and list shadow
      - 70
      - 22 to 39
@@ -109,9 +113,7 @@ Regions
 Placement
 ---------
 
-The picture shows the committed seed 3 of ``make pnr`` at 601b969 (place-and-route record of 601b969), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
+The picture shows the committed seed 3 of ``make pnr`` at f688d6b (place-and-route record of f688d6b), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
 
-.. image:: ../runs/pnr/2026-12-22-grade8-601b969-seed3.png
-   :alt: placement of seed 3 at 601b969
-
-The framers' sixteen block RAMs of e9a4d6a take sites in row 46 (columns 22 to 46) and row 22 (columns 46 to 58), between the MACs and the recovery strips.
+.. image:: ../runs/pnr/2026-12-22-grade8-f688d6b-seed3.png
+   :alt: placement of seed 3 at f688d6b

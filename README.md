@@ -69,7 +69,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). The full-length runs at ad07b75 and 230db3b took 14 steps each way through all eight profiles with no circuit violation and no frame of any class lost, exactly the profile's Ethernet bytes in every radio frame, and the SDRAM writing 1.94 Gb/s and reading 0.39 Gb/s at line rate (full-length Ethernet run record).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
 - The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,445 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, `make netlist-smoke` at ccc846c, 80 minutes).
-- Place and route on grade 8 (`make pnr` from a clean checkout of 601b969, place-and-route record of 601b969): the committed seed 3 meets every clock (`core_clk` 81.98 MHz against 75, `mem_clk` 117.6, `eth_tx_clk` 184.1, receive clocks 165.5 and 179.1, modem word clocks 92.3 and 95.9), and so do seeds 2 (78.85) and 4 (82.90); seed 1 stalled in the router and the flow stopped it at its 60-minute bound, as a failure. Hold from the routed delays passes on all three routed seeds (worst 0.160 ns within a clock, with the assumed skew of the primary network), every one of the 167 clock crossings of the committed seed is within its bound, and every interface budget has a positive margin. The committed seed's bitstream packs. The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the two worst paths of 8ffaf80 and those that followed are gone (DR-34).
+- Place and route on grade 8 (`make pnr` from a clean checkout of f688d6b, place-and-route record of f688d6b): all four seeds meet every clock, the committed seed 3 with `core_clk` at 82.0 MHz against 75, `mem_clk` 107.4, `eth_tx_clk` 191.9, receive clocks 149.9 and 155.5, modem word clocks 90.8 and 95.4; seeds 2, 1 and 4 at 81.1, 82.3 and 83.4 MHz. Hold from the routed delays passes on all four seeds (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 167 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. The run at 601b969, before the framers' change, met the same bar on all four seeds (82.0 MHz committed). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed in this round stays about a third above its clock out of context (queue unit 107.1 MHz, host 122.2, framers 112.7, SDRAM controller 153.3, link receiver 113.2 on its 62.5 MHz clock).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
 - Line coverage from the CI testbenches: 97.2% of the 4,096 measured lines of `rtl/` at commit 969b86d (coverage record).
