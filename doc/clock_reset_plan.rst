@@ -126,6 +126,26 @@ Every delay is the slow-corner figure of the SDF, from the source clock pin to t
 
 nextpnr does not time the release of an asynchronous reset, so the script holds it to one period. The SDF gives no write-clock arc for LUT RAM, so the storage figure counts from the RAM output, and the RAM's own write time is not in it.
 
+Committed seed
+~~~~~~~~~~~~~~
+
+``make pnr`` runs the check on its committed seed. On seed 3 of f688d6b (place-and-route record of f688d6b) it finds the same 1,099 inputs from another clock, 157 asynchronous resets, 14 edge clock controls and 22 block RAMs between two clocks, and all 167 rows are within their bounds with none unmatched. The worst figure of each kind, in ns:
+
+=============================================  =========  =======
+Kind                                           Worst      Bound
+=============================================  =========  =======
+Gray pointer, bit-to-bit skew                  0.65       8.00
+FIFO reset handshake, settle                   2.25       13.33
+Level synchronizer, settle                     2.74       13.33
+Toggle, settle                                 3.83       13.33
+Map data held two cycles, delay                1.92       16.00
+Asynchronous reset release, delay              4.00       10.00
+LUT RAM FIFO storage, delay                    0.35       40.00
+Edge clock controls (STOP, RST), delay         2.63       106.67
+=============================================  =========  =======
+
+The tables below give every row of the development run, which had the same crossings.
+
 Development run
 ~~~~~~~~~~~~~~~
 
@@ -194,13 +214,15 @@ Release of the PHY receive local resets   ``eth0/1_rx_reset``             ``eth0
 Release of the SDRAM controller reset     ``mem_reset``                   ``mem_clk``          3.25          10.00
 CLKDIVF RST, transmit and receive         one state flop                  word clock dividers  1.44, 1.48    106.67
 Gearbox reset, 5 transmit and 4 receive   one state flop                  ODDRX2F and IDDRX2F  1.24 to 3.23  106.67
-ECLKSYNCB STOP, 2 transmit and 1 receive  two state flops                 edge clocks          2.23 to 2.58  fails
+ECLKSYNCB STOP, 2 transmit and 1 receive  two state flops                 edge clocks          2.23 to 2.58  fails (8ffaf80)
 ========================================  ==============================  ===================  ============  ======
 
 Faults
 ~~~~~~
 
 Each ECLKSYNCB ``STOP`` is decoded through a LUT from two state flops of ``edge_clock_start``, because ``stop`` is STOPPED or DIVIDING and synthesis recodes the state one-hot. At the step from STOPPED to DIVIDING one input of the LUT falls while the other rises, so ``STOP`` can drop for the difference of their routed delays. The glitch reaches the edge clock at the moment the divider leaves reset, which is what the sequence is there to avoid. The divider and gearbox resets come straight from one flop and are clean. The proposed fix is to make ``stop`` a flop of its own in ``edge_clock_start``, set on entry to STOPPED and cleared on entry to RUNNING or WAIT_SOURCE, so that each ECLKSYNCB is driven by one flop. The check fails on the three controls until then.
+
+The fault was fixed in fd7b3f4: ``stop`` and the divider reset come from flip-flops of their own, and the check passes the three rows on every run since (design review DR-35).
 
 Paths inside one clock
 ----------------------
@@ -216,7 +238,7 @@ nextpnr holds every path inside one clock to one period, and the flow gives it n
 Limits
 ------
 
-- Only the development run has been checked, because ``flow/pnr.sh`` does not yet write the routed JSON and SDF of each seed.
+- ``make pnr`` checks the committed seed only; the other seeds' routed netlists and SDF are written but not checked.
 - Names tell a synchronizer's kind, so a synchronizer under a new name is reported as unsynchronized until the script learns it. The structure is checked apart from the names.
 - The Gray skew bound leaves out the insertion delays of the two clock networks, which are small against it.
-- nextpnr 0.11.1 gives no hold analysis, so minimum delays are not checked.
+- Minimum delays are not part of this check; hold is computed by ``flow/hold_check.py`` (note Hold timing).
