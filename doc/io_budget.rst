@@ -1,7 +1,7 @@
 I/O timing budgets
 ==================
 
-nextpnr times the paths between registers inside the device but none of the paths to or from a pin, so each external interface has a budget that we compute ourselves. ``flow/io_budget.py`` reads the routed netlist and the SDF of one seed, takes the I/O cell figures from the Trellis timing database and adds the board and part figures as stated assumptions. It prints the setup and hold margin of every interface and direction with each of its terms, and it exits 1 when a margin is negative or when it cannot run. The budgets in this note are those of grade 8 seed 4 at 8ffaf80 with the delay cell fix of dff59a5 (run record I/O budget at 8ffaf80). ``make pnr`` runs the budget on its committed seed, and seed 3 of 601b969 and of f688d6b gives the same margins to the picosecond, because the I/O cells and their routes do not move between placements.
+nextpnr times the paths between registers inside the device but none of the paths to or from a pin, so each external interface has a budget that we compute ourselves. ``flow/io_budget.py`` reads the routed netlist and the SDF of one seed, takes the I/O cell figures from the Trellis timing database and adds the board and part figures as stated assumptions. It prints the setup and hold margin of every interface and direction with each of its terms, and it exits 1 when a margin is negative or when it cannot run. The budgets in this note are those of grade 8 seed 4 at 8ffaf80 with the delay cell fix of dff59a5 (run record I/O budget at 8ffaf80). ``make pnr`` runs the budget on its committed seed, and seed 3 of 601b969 and of f688d6b gives the same SDRAM, RGMII and modem link margins to the picosecond, because those I/O cells and their routes do not move between placements. The SPI, line port and MDIO margins, which include fabric routes, move by less than 1 ns and stay above 15 ns.
 
 Method
 ------
