@@ -308,7 +308,7 @@ Case                Checks  Result
 
 The ``trace,tick`` bad input was caught (26 checks passed before it): the trace found 1 of 2,561 bits different after the first planted FAS error, and image B's ``SECONDS`` read 0 against the 3 ticks given.
 
-``ds1_los`` and ``basic_sf`` were still running when this was written. Not run on this build, for lack of machine time: ``ds1_esf_yellow``, which is written and about 47 min of CPU, and ``e1_framing``, ``e1_ais_rai`` and the three earlier bad inputs, which passed on the first set. The ESF yellow scenario has therefore not been seen to pass at the top level.
+``ds1_los`` ran to its end (81.4 ms simulated), but the build disk filled up during the run and its log kept only its first 4,096 bytes, so its verdict is lost. Every check in that part passed: after LOS by zeros the monitor aligned once, 15,399 to 15,405 us after LOS cleared (bound 14,250 to 20,262 us), with no framing error where the first set counted three, and one line and one egress alarm second, and after the stopped clock it aligned 16,380 to 16,386 us after LOS cleared (bound 14,250 to 20,257 us) with no framing error. The rest of the second scenario's checks, the end and the verdict are not known, so the case stays listed. ``basic_sf`` stopped after its acquisition at the same time and has no result. Not run on this build, for lack of machine time: ``ds1_esf_yellow``, which is written and about 47 min of CPU, and ``e1_framing``, ``e1_ais_rai`` and the three earlier bad inputs, which passed on the first set. The E1 basic frame, SF and ESF yellow scenarios have therefore not been seen to pass at the top level.
 
 
 Not covered by these cases
