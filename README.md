@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). `rtl/recovery` has not changed since ac43d0b.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 checks up to eight FAS candidates and reframes within 1,030 bits, and each DS1 ESF monitor confirms a candidate with two CRC-6 checks, so payload that imitates the framing pattern gives no false alignment (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes, with all sixteen hunting at once from reset and after a link return, and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end.
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 checks up to eight FAS candidates and reframes within 1,030 bits, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes, with all sixteen hunting at once from reset and after a link return, and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end.
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
@@ -77,7 +77,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 **Open**
 
 - The release (the full-length Ethernet run on the release RTL, the line fault misses, coverage on the release commit, the tag) is not done.
-- Directed line fault cases through the images: E1 framing errors and E1 AIS and RAI pass; E1 LOS after a stopped clock, DS1 AIS, DS1 LOS and the E1 and DS1 CRC cases are listed misses.
+- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. `ds1_los` is still a listed miss: its last run reached its end with one alignment and no framing error in both scenarios, but the disk filled and cut its log before the verdict. The new cases `basic_sf` and `ds1_esf_yellow` were not seen to pass, and the 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
 - Grade 7 is not closed: the last whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz and `eth0_rxc` at 124.2 MHz (grade 7 record of 57ecb0c), before the floorplan and the path fixes of this round.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
@@ -86,7 +86,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 Each line gives the issue and its cause.
 
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
-- Listed misses `top_faults/e1_los`, `top_faults/ds1_ais`, `top_faults/ds1_los`, `top_faults/e1_errors` and `top_faults/ds1_errors`: after a stopped line clock returns the E1 monitor has not realigned 3.2 ms after LOS clears; after AIS the DS1 monitor takes a false phase and counts four framing errors against the sinks' two; three framing errors are counted across DS1 LOS; and the far sink sees three times the planted payload errors in the CRC cases. Only the false phase has a known cause.
+- Listed miss `top_faults/ds1_los` (above). A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - The host unit takes 4,977 LUT4 out of context (4,735 in the whole design) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
 - The queue unit with the SDRAM controller takes 4,775 LUT4 against the customer's 4,800 when each part is synthesized alone, 25 below it and within the synthesis count's run-to-run spread of about 50; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0 with 2,000-byte class 0 writes beside small class 7 frames 29% of the Ethernet bytes are still idles while frames are queued (queue note). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
@@ -121,3 +121,4 @@ Each line gives the issue and its cause.
 - The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns. The queue bench does not yet replay the queue model's `early_completion.case`.
 - Every modem link transmitter reset costs one disparity error per lane at the far receiver, because the reset comma and the first coded symbol both go out at negative disparity.
 - The SDRAM controller recognizes a `core_clk` reset alone by a read FIFO space of 0, which holds only while the read FIFO stays 512 words and reads are accepted only into an empty FIFO; read data of such a reset is dropped by the queue unit's stray-return rule, not by the controller.
+- ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096; a ninth E1 FAS candidate arriving while eight are in check is not taken.
