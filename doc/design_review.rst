@@ -248,3 +248,13 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - medium
      - The disparity after each sub-block comes from the sub-block (specification, Modem link).
      - Codec bench: every symbol at both disparities with each bit inverted, followed by every symbol twice and two idles, one or two symbols flagged. Loop bench ``link_loop``: one and then ten inverted bits, one or two errors each.
+   * - DR-39
+     - Payload that imitates the ESF framing pattern gave a false alignment, which could raise a service fault on a clean egress line, an alarm with no line fault. One shared DS1 search served one monitor at a time, so a waiting monitor could need up to 1.9 s.
+     - high
+     - Each DS1 monitor keeps its own table of F-bit phases in block RAM, and an ESF candidate must pass two CRC-6 checks in a row before frame alignment is declared (specification, Framers).
+     - Framer bench: sixteen lanes with steady imitations searching at once from reset and after a link return, no alarm; planted copies without the confirmation and with one CRC-6 check fail. Line fault case ``ds1_ais``.
+   * - DR-40
+     - The E1 search checked one FAS candidate at a time, so a true FAS word was passed over while an imitation in the payload was checked, and reframe took up to 13,800 bits (3.2 ms after LOS cleared at the top level).
+     - medium
+     - The search checks up to eight candidates at once and reframes within 1,030 bits.
+     - Framer bench with all lanes searching at once; planted copy with one candidate fails. Line fault case ``e1_los``.
