@@ -201,7 +201,7 @@ case $suite in
     # TOP_LIMIT raises the time limit of a run in seconds, for coverage builds on a loaded machine.
     limit=${TOP_LIMIT:-1800}
     if [ "$suite" = top-long ]; then
-      cases=long
+      cases="long short_latency"
       limit=${TOP_LIMIT:-14400}
     fi
     for case_name in $cases; do
@@ -216,7 +216,7 @@ case $suite in
             "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv &
         verilator_flags=("${saved_flags[@]}")
       fi
-      if [ "$suite" != top ] && [ "$case_name" != list_mismatch ]; then
+      if [ "$suite" != top ] && [ "$case_name" != list_mismatch ] && [ "$case_name" != short_latency ]; then
         sim core_$case_name tb_core $limit +case=tests/cases/top/$case_name.txt -- $modem $top_models $common \
             $ecp5 $clocking $phy $link_rtl $circuit_rtl $recovery_rtl $core_bench &
       fi
