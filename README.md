@@ -78,6 +78,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 
 - The release (the full-length Ethernet run on the release RTL, the line fault misses, coverage on the release commit, the tag) is not done.
 - Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. `ds1_los` is still a listed miss: its last run reached its end with one alignment and no framing error in both scenarios, but the disk filled and cut its log before the verdict. The new cases `basic_sf` and `ds1_esf_yellow` were not seen to pass, and the 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- The two-image short case with its modem latencies applied fails (listed miss `top_short_latency`, cause not found).
 - Grade 7 is not closed: the last whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz and `eth0_rxc` at 124.2 MHz (grade 7 record of 57ecb0c), before the floorplan and the path fixes of this round.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
@@ -87,6 +88,7 @@ Each line gives the issue and its cause.
 
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - Listed miss `top_faults/ds1_los` (above). A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
+- Listed miss `top_short_latency` (`make long`): latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. With the short case's latencies applied after start-up (0.30 to 0.95 ms by profile), image B leaves the modem's LINK-down word unacknowledged for 40 tries and service from B to A has not returned 3.5 ms after the link returns. The cause is not found; it may lie in the image or in the modem model.
 - The host unit takes 4,977 LUT4 out of context (4,735 in the whole design) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
 - The queue unit with the SDRAM controller takes 4,775 LUT4 against the customer's 4,800 when each part is synthesized alone, 25 below it and within the synthesis count's run-to-run spread of about 50; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0 with 2,000-byte class 0 writes beside small class 7 frames 29% of the Ethernet bytes are still idles while frames are queued (queue note). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
