@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). `rtl/recovery` has not changed since ac43d0b.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 checks up to eight FAS candidates and reframes within 1,030 bits, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes, with all sixteen hunting at once from reset and after a link return, and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end.
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 checks up to eight FAS candidates and reframes within 1,030 bits, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end.
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
@@ -89,17 +89,17 @@ Each line gives the issue and its cause.
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - Listed miss `top_faults/ds1_los` (above). A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - Listed miss `top_short_latency` (`make long`): latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. With the short case's latencies applied after start-up (0.30 to 0.95 ms by profile), image B leaves the modem's LINK-down word unacknowledged for 40 tries and service from B to A has not returned 3.5 ms after the link returns. The cause is not found; it may lie in the image or in the modem model.
-- The host unit takes 4,977 LUT4 out of context (4,735 in the whole design) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
-- The queue unit with the SDRAM controller takes 4,775 LUT4 against the customer's 4,800 when each part is synthesized alone, 25 below it and within the synthesis count's run-to-run spread of about 50; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The host unit takes 4,764 LUT4 out of context at d1beeef (5,065 in the whole design at f688d6b, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at f688d6b the unit row counts 4,932; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0 with 2,000-byte class 0 writes beside small class 7 frames 29% of the Ethernet bytes are still idles while frames are queued (queue note). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
-- The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all. E1 realignment lags the sink's by 2 to 10 frames on random payload.
+- The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
-- Place and route: the committed seed meets `core_clk` by 9% (81.98 MHz at 601b969) and seed 2 by 5%. Seed 1 stalls in router1 on every run since the floorplan (a1ac34d, fd7b3f4, 601b969): in a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve. Router2 routes the same placements in minutes but 8 to 9 MHz slower, so the flow keeps router1 and stops a seed at 60 minutes. Router2's congestion maps put the host's register read address and the area over the host block RAMs at the top on fd7b3f4; seed 4, which stalled before, routed normally once the read address was split (601b969). The seed 1 stall of 601b969 is not yet explained.
+- Place and route: the committed seed meets `core_clk` by 9% (82.0 MHz at f688d6b), and the other seeds by 8 to 11%. Some seed stalls in router1 on every run since the floorplan (seed 1 at a1ac34d, fd7b3f4 and 601b969, seed 4 at a1ac34d and fd7b3f4, the committed seed 3 at f688d6b): in a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. On the last two runs every stalled seed left its stall within the 60-minute bound, the longest in 1,683 s of routing. Router2 routes the same placements in minutes but 8 to 9 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's list read address and the area over the host block RAMs at the top; a probe with those block RAMs moved and spread routed the committed seed without a stall, one sample, not taken into the flow.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
-- nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.160 ns on the committed seed, would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
+- nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.080 ns on the committed seed at f688d6b (0.074 ns on seed 4), is between two quadrants and would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
 - Each reference pin reaches its PLL on a dedicated input, but neither PLL's input jitter is budgeted, because no data sheet figure was at hand. Each PLL's feedback runs from CLKOP over local general routing, so it does not cancel the global network's insertion delay.
 - A far end that restarts within 32 frames of its own first frame is not seen as a restart; in the model this gives a one-frame discontinuity on every circuit without AIS, a limit of the specification's demapper rule. The tracker RTL relies on the specified 195-cycle frame spacing for its timeline term; the benches measure the spacing, and the design does not check it. `tests/top/tracker_replay.py` still replays the earlier residual rule by default. A far end that restarts before its count passes about frame 32 is not found. The tracker's keep bound acts only at the anchor, so an announcement taken in hunt after a far restart is compared with the old switch and ignored until the next announcing header.
 - Control words: one message is in flight at a time, so a modem that never acknowledges blocks the next one. The duplicate filter keeps only the last sequence number, so a modem restart can drop one message.
