@@ -31,7 +31,7 @@ make test
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short case, all the queue review cases, the host's and the framers' planted faults), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, about 75 minutes), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short case, all the queue review cases, the host's and the framers' planted faults), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
