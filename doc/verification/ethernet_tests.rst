@@ -453,6 +453,8 @@ The first short run found two faults, both fixed before the run above. An ``eth_
 
 The long case ran twice, at ad07b75 and on its lengthened form at 230db3b (71.6 and 73.2 ms, about 2.5 and 2 hours). Both took all 14 switches each way with no violation on any circuit, lost, refused or dropped no frame of any class, delivered every class 6 and 7 frame, and had the mapper take exactly the profile's Ethernet bytes in every radio frame of all 30 windows, 94.6 to 100% of them frames while queued. Both verdicts failed, because the counters were read with frames still queued (the full-length Ethernet run record gives the figures). The verdict has waited for the queues since 17bc363. A smoke variant that asks for the verdict at 1.85 ms, with frames still queued, read the counters at 4.53 ms and passed.
 
+A third run at 601b969, with the drain wait, passed: 75.2 ms simulated in 2 h 7 min, every offered frame delivered, none refused or lost in any class, the counters read 2.010 ms after the verdict was asked and equal to the scoreboard, and exactly the profile's Ethernet bytes in every radio frame of all 30 windows, 96.1 to 100% of them frames while queued (full-length Ethernet run record of 601b969).
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -598,7 +600,7 @@ Not covered by these cases:
 What is not done
 ~~~~~~~~~~~~~~~~
 
-- The long case has not passed. Both full-length runs met every check but the counters, which they read while frames were still queued (full-length Ethernet run record). The verdict's wait for the queues to drain came after them and has been run on a short variant only.
+- The modem latency of the long case is 0.3 ms at every profile, because its latency lines at time 0 are overwritten by the modem model's start-up.
 - The link loss of the short case comes after its traffic has drained, so no frame is on the radio when the link is lost.
 - The first-cycle transfer after a ``mem_clk``, ``eth_tx_clk`` or ``core_clk`` reset is made in the unit benches, not at the top level.
 - The short case still checks the refusal order by counts and fails it (listed). The check in time runs in the two overload cases only.
