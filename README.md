@@ -52,7 +52,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 17bc363 in 14 min 27 s, beside other runs on the same machine; CI of the current commit is run before each landing.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 5bad667 in 17 min 14 s, beside other runs on the same machine; the commits after it change documents and run records only.
 
 **Met**
 
