@@ -140,6 +140,7 @@ Case                       Model run                            Must show
 ``no_bypass``              ``queue-no-bypass``                  two class 0 frames taken together get different slots (slots 0, 1, 2 and 3)
 ``read_passes_commit``     ``queue-no-commit-check``            no read of a slot before its completion passes
 ``memory_reset_replay``    ``queue-half-reset``                 no completion from before the reset is committed, and every frame admitted before it is counted lost (three)
+``early_completion``       ``queue-early-completion``           the read-ahead rule's counterexample (a completion before the controller's last burst, step ``early_completion`` taken as no action): no read of a slot before its completion
 =========================  ===================================  ==================================================
 
 After the steps the gates open, 20 more frames are offered and the counts must balance as in the reset test.
@@ -147,7 +148,7 @@ After the steps the gates open, 20 more frames are offered and the counts must b
 Results
 ~~~~~~~
 
-``tests/queue/run.sh`` builds once (about 40 s) and runs the eight tests and the two malformed cases in parallel, about 60 s in all on an idle machine. All pass on the unit of d356281 with the controller of 3959be6.
+``tests/queue/run.sh`` builds once (about 40 s) and runs the nine tests and the two malformed cases in parallel, about 60 s in all on an idle machine. All pass on the unit of d356281 with the controller of 3959be6, and the replay of ``early_completion`` passes on the current unit and controller.
 
 ============================  =============================================================
 Test                          Figures of the last run

@@ -27,6 +27,7 @@ if [ "${1:-}" = planted ]; then
   # name|test|message the bench must print|file|sed
   faults=("no_bypass|no_bypass|slot|rtl/queue/queue_manager.sv|s/if (stage2_valid \& ~losing \& stage2_queue == stage1_queue) stage1_entry = stage2_result;/if (1'b0) stage1_entry = stage2_result;/"
           "no_commit_stall|read_passes_commit|read of class|rtl/queue/queue_manager.sv|s/assign cancel = stage2_entry.read == stage2_entry.commit;/assign cancel = 1'b0;/"
+          "no_commit_stall_early|early_completion|read of class|rtl/queue/queue_manager.sv|s/assign cancel = stage2_entry.read == stage2_entry.commit;/assign cancel = 1'b0;/"
           "credit_of_three|priority|prefetch credit|rtl/queue/queue_manager.sv|s/3'(reads_out) < 3'd2;/3'(reads_out) < 3'd3;/"
           "lowest_class_first|priority|committed for|rtl/queue/queue_manager.sv|s/if (ring_waiting\[c\]) top_ring = 3'(c);/if (ring_waiting[c] \&\& !ring_waiting[top_ring]) top_ring = 3'(c);/"
           "threshold_inclusive|admission|threshold|rtl/queue/queue_manager.sv|s/total\[14:9\] < stage2_threshold;/total[14:9] <= stage2_threshold;/"
@@ -41,7 +42,7 @@ if ! verilator "${verilator_flags[@]}" -Mdir "$build/obj" "${rtl[@]}" "${bench[@
   echo "FAIL bench: not built, see $build/build.log" | tee -a "$results"
   grep -m 5 '%Error' "$build/build.log"
 else
-  runs=("${@:-traffic errors priority admission reset no_bypass read_passes_commit memory_reset_replay}")
+  runs=("${@:-traffic errors priority admission reset no_bypass read_passes_commit memory_reset_replay early_completion}")
   for name in ${runs[@]}; do
     timeout 900 "$build/obj/Vtb_queue" +test=$name > "$build/$name.log" 2>&1 &
   done

@@ -874,7 +874,7 @@ module tb_queue;
           step.arrival = arrival;
           step.see_done = done_text == "true";
           step.pop = pop_text == "true";
-        end else if (kind != "start" && kind != "memory_cycle" && kind != "memory_reset") begin
+        end else if (kind != "start" && kind != "memory_cycle" && kind != "memory_reset" && kind != "early_completion") begin
           error($sformatf("case %s: unknown step kind %s", path, kind));
           return 0;
         end
@@ -950,7 +950,7 @@ module tb_queue;
       "queue-no-bypass":
         if (first_slots.size() < 2 || first_slots[0] == first_slots[1])
           error($sformatf("two class 0 frames in consecutive cycles took slots %p", first_slots));
-      "queue-no-commit-check":
+      "queue-no-commit-check", "queue-early-completion":
         if (reads_before_done > 0) error("a read was issued before the completion of its slot");
       "queue-half-reset":
         if (counted[9'h1C0] != taken_before_reset || taken_before_reset == 0)
@@ -994,7 +994,7 @@ module tb_queue;
       "priority": priority_test();
       "admission": admission_test();
       "reset": reset_test();
-      "no_bypass", "read_passes_commit", "memory_reset_replay": replay_test({"tests/cases/queue/", test, ".case"});
+      "no_bypass", "read_passes_commit", "memory_reset_replay", "early_completion": replay_test({"tests/cases/queue/", test, ".case"});
       "case": begin
         string path;
         if ($value$plusargs("case=%s", path)) replay_test(path);
