@@ -57,7 +57,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 **Met**
 
 - The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria and reframe times, classification, the receive FIFO class drop and admission, the SDRAM slot layout, what each domain's reset does, and the budgets, with assumed figures marked.
-- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, each old or simplified rule gives its counterexample, which the host and queue testbenches replay, and the queue model now lets the controller run a read ahead of a queued write of another slot with the same 3,808,784 states (`make model`, 0109fb2).
+- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, each old or simplified rule gives its counterexample, which the host and queue testbenches replay, and the queue model now lets the controller run a read ahead of a queued write of another slot with the same 3,808,784 states, and the queue bench replays the counterexample of that rule broken (`make model`, 0109fb2; bd22e11).
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). `rtl/recovery` has not changed since ac43d0b.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
@@ -104,7 +104,7 @@ Each line gives the issue and its cause.
 - A far end that restarts within 32 frames of its own first frame is not seen as a restart; in the model this gives a one-frame discontinuity on every circuit without AIS, a limit of the specification's demapper rule. The tracker RTL relies on the specified 195-cycle frame spacing for its timeline term; the benches measure the spacing, and the design does not check it. `tests/top/tracker_replay.py` still replays the earlier residual rule by default. A far end that restarts before its count passes about frame 32 is not found. The tracker's keep bound acts only at the anchor, so an announcement taken in hunt after a far restart is compared with the old switch and ignored until the next announcing header.
 - Control words: one message is in flight at a time, so a modem that never acknowledges blocks the next one. The duplicate filter keeps only the last sequence number, so a modem restart can drop one message.
 - What the modem does after 16 or more bad headers on the link during a countdown is not specified; the design assumes it sees at least one good announcing header.
-- The Murphi handshake model is cut to two profiles, checks liveness only without link loss, models frame numbers as distances and delivers control words and headers without delay. The run-list model covers one direction and one list. The queue model moves whole frames and takes a memory reset as one step; the counterexample of its read-ahead rule broken (`early_completion.case`) is not yet replayed by the queue bench.
+- The Murphi handshake model is cut to two profiles, checks liveness only without link loss, models frame numbers as distances and delivers control words and headers without delay. The run-list model covers one direction and one list. The queue model moves whole frames and takes a memory reset as one step, and covers a write queue of one entry in the controller.
 - The model's phase moves are resolved to one clock cycle (0.027 UI at E1), and steps within 10 ms of a link loss are left out of the phase bar. The fade scenarios ran at a +100 ppm far reference only.
 - The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and reaches the recovery channel by instance name.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
@@ -120,7 +120,7 @@ Each line gives the issue and its cause.
 - The overload case reaches two admission thresholds (peak 1,268 slots) and never fills a ring; both images get the same traffic. At 64-byte frames the SDRAM kept up with both ports at line rate (2.8 million frames a second per image), above the specification's budget of about 1.9 million, so the receive FIFO class drop is reached at the top level only with a `mem_clk` reset.
 - In the two-image Ethernet bench, SPI commands of a case before about 0.25 ms collide with the bench's own configuration and MDIO check on the same SPI host.
 - The one-way delay is measured at two modem latencies and across one step each way, not after a relock at another latency; the line sinks are unarmed in the delay case, because they would count the markers as bit errors.
-- The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns. The queue bench does not yet replay the queue model's `early_completion.case`.
+- The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns.
 - Every modem link transmitter reset costs one disparity error per lane at the far receiver, because the reset comma and the first coded symbol both go out at negative disparity.
 - The SDRAM controller recognizes a `core_clk` reset alone by a read FIFO space of 0, which holds only while the read FIFO stays 512 words and reads are accepted only into an empty FIFO; read data of such a reset is dropped by the queue unit's stray-return rule, not by the controller.
 - ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096; a ninth E1 FAS candidate arriving while eight are in check is not taken.
