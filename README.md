@@ -72,12 +72,12 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - Place and route on grade 8 (`make pnr` from a clean checkout of f688d6b, place-and-route record of f688d6b): all four seeds meet every clock, the committed seed 3 with `core_clk` at 82.0 MHz against 75, `mem_clk` 107.4, `eth_tx_clk` 191.9, receive clocks 149.9 and 155.5, modem word clocks 90.8 and 95.4; seeds 2, 1 and 4 at 81.1, 82.3 and 83.4 MHz. Hold from the routed delays passes on all four seeds (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 167 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. The run at 601b969, before the framers' change, met the same bar on all four seeds (82.0 MHz committed). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed in this round stays about a third above its clock out of context (queue unit 107.1 MHz, host 122.2, framers 112.7, SDRAM controller 153.3, link receiver 113.2 on its 62.5 MHz clock).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
-- Line coverage from the CI testbenches: 97.2% of the 4,096 measured lines of `rtl/` at commit 969b86d (coverage record).
+- Line coverage from every CI testbench, the Ethernet core and two-image Ethernet benches included: 97.3% of the 4,172 measured lines of `rtl/` at 616d97c, every folder above 92%, and each of the 112 uncovered lines read: 67 in function bodies that Verilator does not credit, 4 default arms of complete case statements, one asynchronous reset release, and 40 on rare fault paths that no CI bench reaches (coverage record of 616d97c).
 
 **Open**
 
-- The release (the line fault miss, coverage on the release commit, the tag) is not done.
-- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. `ds1_los` is still a listed miss: its last run reached its end with one alignment and no framing error in both scenarios, but the disk filled and cut its log before the verdict. The new cases `basic_sf` and `ds1_esf_yellow` were not seen to pass, and the 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- The release is not tagged: the cases `basic_sf` and `ds1_esf_yellow` have not been seen to pass, the two-image short case with its latencies applied is a listed miss, and grade 7 and the ten-profile build follow.
+- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82, and `ds1_los` at 616d97c. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The new cases `basic_sf` and `ds1_esf_yellow` were not seen to pass, and the 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
 - The two-image short case with its modem latencies applied fails (listed miss `top_short_latency`, cause not found).
 - Grade 7 is not closed: the last whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz and `eth0_rxc` at 124.2 MHz (grade 7 record of 57ecb0c), before the floorplan and the path fixes of this round.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
@@ -87,7 +87,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 Each line gives the issue and its cause.
 
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
-- Listed miss `top_faults/ds1_los` (above). A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
+- A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - Listed miss `top_short_latency` (`make long`): latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. With the short case's latencies applied after start-up (0.30 to 0.95 ms by profile), image B leaves the modem's LINK-down word unacknowledged for 40 tries and service from B to A has not returned 3.5 ms after the link returns. The cause is not found; it may lie in the image or in the modem model.
 - The host unit takes 4,764 LUT4 out of context at d1beeef (5,065 in the whole design at f688d6b, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
 - The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at f688d6b the unit row counts 4,932; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
@@ -109,7 +109,7 @@ Each line gives the issue and its cause.
 - The top-level testbench does not check the 1 UI phase bar or 1 ppm settling (the model and co-simulation do), checks service return only out to 4 ms, and reaches the recovery channel by instance name.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
 - A `core_clk` reset of one image re-centers its buffers under about 2.8 ms of AIS, shorter than the DS1 AIS rule of 4 ms, so DS1 equipment after that image can see the return as one slip (specification, Resets); the core bench expects exactly that slip on each DS1 circuit toward the reset image and none elsewhere. The expectation assumes the scenario does not wait for service before it returns.
-- Line coverage was measured at 969b86d, before the Ethernet core and two-image Ethernet benches joined CI and before this round's changes to the framers, the host and the SDRAM controller. Verilator 5.046 gives no hit to many lines inside function bodies.
+- Verilator 5.046 gives no hit to many lines inside function bodies, so 67 of the 112 uncovered lines at 616d97c are in functions that run; coverage counts the CI benches only.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists.
 - The out-of-context scripts (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, the two-image benches repeat their board wiring, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
 - The transmit FIFOs hold 8 KB each, so that a radio frame's Ethernet bytes handed over at a word a cycle never drop a frame there; the MACs take 16 block RAMs against the customer's 12.
