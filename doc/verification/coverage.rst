@@ -56,7 +56,7 @@ no other measure of them was taken.
 Result
 ------
 
-The figures below are from commit 969b86d, the head of the branch when the run started. Every
+The latest run, at 616d97c with the Ethernet core and two-image Ethernet benches in CI, hits 4,060 of 4,172 lines, 97.3%, and its 112 uncovered lines are read in the coverage record of 616d97c. The figures below are from commit 969b86d, the head of the branch when the first run started. Every
 file of ``rtl/`` with an ``always`` block has data, and 3,983 of 4,096 lines are hit, 97.2%. The
 release figure of 90% is met, for the whole RTL and for every unit, the lowest unit being
 ``host/`` at 91.9%. The lowest file is ``top/ethernet_core.sv`` at 70.0%, 7 of its 10 lines.
