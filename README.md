@@ -52,7 +52,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 5bad667 in 17 min 14 s, beside other runs on the same machine; the commits after it change documents and run records only.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 8391ad5 in 17 min 50 s, beside other runs on the same machine; the commits after it change documents only.
 
 **Met**
 
@@ -76,8 +76,8 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 
 **Open**
 
-- The release is not tagged: the case `ds1_esf_yellow` has not been seen to pass, the two-image short case with its latencies applied is a listed miss, and grade 7 and the ten-profile build follow.
-- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82, and `ds1_los` and the E1 basic frame and SF case `basic_sf` at 616d97c (47 and 152 checks). The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The ESF yellow case `ds1_esf_yellow` has not been seen to pass, and the 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- The release is not tagged: the two-image short case with its latencies applied is a listed miss, and grade 7 and the ten-profile build follow.
+- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82, and `ds1_los`, the E1 basic frame and SF case `basic_sf` and the ESF yellow case `ds1_esf_yellow` at 616d97c (47, 152 and 28 checks). The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
 - The two-image short case with its modem latencies applied fails (listed miss `top_short_latency`, cause not found).
 - Grade 7 is not closed: the last whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz and `eth0_rxc` at 124.2 MHz (grade 7 record of 57ecb0c), before the floorplan and the path fixes of this round.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
