@@ -35,7 +35,7 @@ B    ``EHXPLL_LL``  CLKOS   5        5           2           ``mdm_tx_forward_cl
 B    ``EHXPLL_LL``  CLKOS2  5        4           0           ``eth_tx_clk``
 ===  =============  ======  =======  ==========  ==========  =================================================
 
-An output lags the feedback output by (``CPHASE`` - ``DIV`` + 1 + ``FPHASE``/8) VCO cycles. At 100 MHz a VCO cycle is 60 degrees, so CLKOS2 lags by 3.125 cycles, which is 187.5 degrees or 5.208 ns and inside the 3.3 to 7.1 ns window of the SDRAM interface budget. At 125 MHz a VCO cycle is 72 degrees, so CLKOS lags by 1.25 cycles, exactly 90 degrees. Each PLL takes the reference on the dedicated input of its own corner, because no pad reaches two PLL sites. PLL A sits at the upper-left corner and takes A4 (``ref_clk_a``), and PLL B sits at the lower-left corner next to the modem and PHY pins and takes G2 (``ref_clk``).
+An output lags the feedback output by (``CPHASE`` - ``DIV`` + 1 + ``FPHASE``/8) VCO cycles. At 100 MHz a VCO cycle is 60 degrees, so CLKOS2 lags by 3.125 cycles, which is 187.5 degrees or 5.208 ns, 0.064 ns inside the early end of the 5.144 to 8.577 ns window of the SDRAM budget (I/O timing budgets, SDRAM). At 125 MHz a VCO cycle is 72 degrees, so CLKOS lags by 1.25 cycles, exactly 90 degrees. Each PLL takes the reference on the dedicated input of its own corner, because no pad reaches two PLL sites. PLL A sits at the upper-left corner and takes A4 (``ref_clk_a``), and PLL B sits at the lower-left corner next to the modem and PHY pins and takes G2 (``ref_clk``).
 
 The SDRAM clock pin (B18) is the only load of ``sdram_clk_shifted``, through an ODDRX1F that sends 1 then 0. The crossing check finds no path from that clock into any register, so no data crosses from the shifted clock. The line receive clocks and the SPI clock are sampled as data in ``core_clk`` and drive no clock net.
 
@@ -81,7 +81,7 @@ start-up           ``core_clk``         ``board_reset_n`` low, PLL A not locked
 
 ``system_ready`` is set in ``core_clk`` when ``core_reset`` first falls, and only the start-up reset clears it. At power-up ``core_clk`` therefore leaves reset first, and every other domain follows three edges of its own clock after that clock runs and its other conditions clear.
 
-The soft resets are the bits of ``DOMAIN_RESET``, a ``core_clk`` register. Each request is stretched in a register that only the start-up reset clears, so a core reset that clears its own request still gives a full pulse and no loop forms through the asynchronous resets. A domain stays in reset while its bit is held. A write of bit 0 asserts ``core_reset`` one cycle after the write and holds it for 13 ``core_clk`` cycles: 10 of the stretch (the request itself, then a count of 8) and 3 for the release of the synchronizer. The interface note promises 16 cycles of the slowest affected clock, which is ``core_clk`` here. Either ``SOFT_RESET_CYCLES`` must rise from 8 to 11 or the interface note must say 13. Neither has been changed.
+The soft resets are the bits of ``DOMAIN_RESET``, a ``core_clk`` register. Each request is stretched in a register that only the start-up reset clears, so a core reset that clears its own request still gives a full pulse and no loop forms through the asynchronous resets. A domain stays in reset while its bit is held. A write of bit 0 asserts ``core_reset`` one cycle after the write and holds it for 13 ``core_clk`` cycles: 10 of the stretch (the request itself, then a count of 8) and 3 for the release of the synchronizer.
 
 The specification's Resets section fixes what a reset of one domain alone does to traffic. In short:
 
@@ -93,7 +93,7 @@ The specification's Resets section fixes what a reset of one domain alone does t
 
 Every crossing FIFO holds both sides not ready while either side is in reset or in its reset handshake, so no port accepts a transfer while the logic behind it is in reset.
 
-Few flops have an asynchronous reset. They are the flops of the eight reset synchronizers, 69 ``core_clk`` flops of ``clock_reset``, ``edge_clock_start`` and ``clock_monitor`` on the start-up reset, one local reset flop in each PHY receive domain, and the SDRAM controller's reset flop in ``mem_clk``. Every other register takes its domain reset as synchronous data. The DDR cells and the SDRAM I/O registers have no reset, except the x2 gearboxes, whose reset comes from the edge clock start.
+Few flops have an asynchronous reset. They are the flops of the eight reset synchronizers, 69 ``core_clk`` flops of ``clock_reset``, ``edge_clock_start`` and ``clock_monitor`` on the start-up reset, one local reset flop in each PHY receive domain, and two flops in ``mem_clk`` (``ethernet_core``), the queue unit's memory-side reset and the SDRAM controller's reset behind it. Every other register takes its domain reset as synchronous data. The DDR cells and the SDRAM I/O registers have no reset, except the x2 gearboxes, whose reset comes from the edge clock start.
 
 Clock crossings
 ---------------

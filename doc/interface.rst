@@ -75,12 +75,14 @@ Profiles and handshake
 =====================  ====================  ======  ==========  ======================================================
 Address                Name                  Access  Reset       Fields
 =====================  ====================  ======  ==========  ======================================================
-0x0010                 ``PROFILE_STATUS``    RO      0           [3:0] transmit profile, [7:4] next profile, [8] switch announced, [9] confirm outstanding, [15:12] receive profile (far end), [31:16] low 16 bits of the switch frame
+0x0010                 ``PROFILE_STATUS``    RO      0           [3:0] profile of the frames from the next frame tick on, [7:4] next profile, [8] switch announced, [9] confirm outstanding, [15:12] receive profile (far end), [31:16] low 16 bits of the switch frame
 0x0011                 ``PROFILE_FORCE``     RW      0           [3:0] profile, [8] go: set by the host, cleared when the request is taken
 0x0012                 ``FRAME_COUNT``       RO      0           local frame counter ``FC``
 0x0013                 ``STEPS``             RO      0           [15:0] steps taken, [31:16] steps refused
 0x0040 + ``p``         ``PROFILE_BYTES``     RO      ladder      ``P`` of profile ``p``
 =====================  ====================  ======  ==========  ======================================================
+
+A step shows in ``PROFILE_STATUS`` [3:0] and ``STEPS`` [15:0] in the cycle after the tick that starts frame ``N`` - 1, which still goes out in the old profile, and in ``INT_STATUS`` bit 1 one cycle later.
 
 Run lists
 ~~~~~~~~~

@@ -158,7 +158,7 @@ Circuit ingress
 
 Each line port's RCLK and RDATA pass a three-flop synchronizer in ``core_clk``. A rising edge of the synchronized RCLK takes the synchronized RDATA bit. The bits taken between two local frame ticks form that frame's container.
 
-Loss of signal is declared when no RCLK edge is seen for 32 cycles of ``NOM`` line bits (about 16 us at E1), and cleared after 64 consecutive frame windows with a count within one of ``NOM``. While it is declared the container carries ``CNT`` = 3, and ``RUN`` advances by ``NOM``.
+Loss of signal is declared at the close of a frame window in which 32 line bit periods (about 16 us at E1) passed without an RCLK edge, and cleared after 64 consecutive frame windows with a count within one of ``NOM``. While it is declared the container carries ``CNT`` = 3, and ``RUN`` advances by ``NOM``.
 
 Demapper
 --------
@@ -453,7 +453,7 @@ Domain reset alone  Effect
 ``mem_clk``         The SDRAM controller repeats its power-up sequence. The rings are declared lost and the queue manager counts their frames as dropped. Frames arriving meanwhile are refused by class as when the write path backs up. Circuits are not affected.
 ``eth_tx_clk``      Both MAC transmitters stop and their FIFOs are cleared. Frames in them are lost and counted.
 ``eth0/1_rx_clk``   That MAC's receiver restarts at the next preamble. The frame in progress is lost and counted.
-``mdm_tx``          The link transmitter and its FIFO are cleared. Frames the mapper offers meanwhile are dropped and counted. The far end loses frame alignment after four missing frames and recovers as after a link loss.
+``mdm_tx``          The link transmitter and its FIFO are cleared. The mapper is held back while the FIFO is not ready, cuts the frame it holds at the next tick (counted in late frames) and sends the rest of it after the release, so the first frames after a held reset can leave up to a frame period after their tick. The far end loses frame alignment after four missing frames and recovers as after a link loss.
 ``mdm_rx``          The receiver realigns. Frames lost meanwhile are filled by the fill rule when fewer than four are missing, and otherwise give loss of frame and recovery.
 ==================  ====================================================================================
 

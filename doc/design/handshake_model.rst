@@ -61,7 +61,7 @@ If the deadline passes without `ACCEPT(N)`, the FPGA abandons `N`, sends `CANCEL
 
 The modem commits toward its own peer only after it has read a good header announcing `N`, and it switches its radio only at frame `N` of a switch it has committed to. `ACCEPT` alone never moves the radio. A switch frame that passes without an announcement is dropped by the modem. The modem also discards an answer it has not sent yet once its `N` has passed or `CANCEL(N)` has arrived.
 
-The far demapper switches at `N` if it has received any one good header announcing it. A header that fails its CRC gives no information. Every profile has its own frame length, so a frame whose header is lost is demapped with the profile the far end expects, and if the length disagrees the frame is discarded and the profile named by the length is taken from then on.
+The far demapper switches at `N` if it has received any one good header announcing it. A header that fails its CRC gives no information. Every profile has its own frame length. A frame whose header is lost is demapped with the profile of the last announced switch whose frame has passed, or of the last good `CUR` otherwise, when its length equals that profile's `P`. If the length equals another profile's `P` instead, the frame is demapped with that profile and counted, and the next frame with a lost header is again judged by the last announced switch or the last good `CUR`. A frame whose length matches no profile is dropped and counted.
 
 A request into a profile whose run list is unusable or reported mismatched is refused. A modem request gets `REJECT(p)`, a host force gets only the interrupt. If the list of the target becomes unusable after `CONFIRM`, an `ACCEPT` that arrives later is treated as too late, so the step is cancelled. An announced step into it still goes ahead.
 

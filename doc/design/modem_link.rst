@@ -102,7 +102,7 @@ Column                                                 Effect
 start, outside a frame                                 frame opens, start pulse
 data, in a frame                                       held word written, new word held, ``error`` set if any lane had a code or disparity error
 end, in a frame                                        held word written with ``eof``
-any other K column or a broken column, in a frame      held word written with ``eof`` and ``error``, framing error counted, then the column is taken as outside a frame
+any other K column or a broken column, in a frame      held word written with ``eof`` and ``error``, one framing error counted, and the column is then taken as outside a frame without a second count
 data beyond 1,952 words                                frame closed as above
 control, outside a frame                               the next two data columns form a word for ``link_control``, a K column instead drops it and counts a framing error
 data, end or any other K column, outside a frame       framing error counted

@@ -98,7 +98,7 @@ B    CLKOS   125 MHz    5        5           2           1.25 VCO cycles, 90 deg
 B    CLKOS2  125 MHz    5        4           0           0
 ===  ======  =========  =======  ==========  ==========  ===========================
 
-At 100 MHz a 1.667 ns VCO cycle is 60 degrees, so 3.125 cycles give 187.5 degrees, which puts the SDRAM clock 5.208 ns after ``mem_clk``. The value comes from the SDRAM interface budget (note SDRAM controller), which allows 3.3 to 7.1 ns, and is set by the ``SDRAM_CLOCK_EIGHTHS`` parameter of ``clock_reset`` in steps of 7.5 degrees. At 125 MHz a 1.6 ns VCO cycle is 72 degrees, so 1.25 cycles give the 90 degrees of the forwarded clock exactly. Both PLLs carry the charge-pump attributes ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2.
+At 100 MHz a 1.667 ns VCO cycle is 60 degrees, so 3.125 cycles give 187.5 degrees, which puts the SDRAM clock 5.208 ns after ``mem_clk``. The value comes from the SDRAM interface budget (I/O timing budgets, SDRAM), which allows 5.144 to 8.577 ns on grade 8, and is set by the ``SDRAM_CLOCK_EIGHTHS`` parameter of ``clock_reset`` in steps of 7.5 degrees. At 125 MHz a 1.6 ns VCO cycle is 72 degrees, so 1.25 cycles give the 90 degrees of the forwarded clock exactly. Both PLLs carry the charge-pump attributes ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2.
 
 Edge clock start
 ~~~~~~~~~~~~~~~~

@@ -165,7 +165,7 @@ The input window follows from an input buffer of 0.8 to 1.6 ns and 0.2 ns of reg
 - Command, address, DQM and write data change at the pins with the launching edge and are taken by the SDRAM at the shifted edge that follows. Setup needs ``p`` - 0.6 >= 1.5 ns, so ``p`` >= 2.1 ns. Hold needs ``T`` - ``p`` - 0.6 >= 0.8 ns, so ``p`` <= 8.6 ns.
 - Read data of a READ launched at edge ``k`` is valid at the FPGA pins from ``p`` + 4.5 + 1.2 + 2 ``T`` + 5.4 = ``p`` + 31.1 ns to ``p`` + 3.0 + 0.6 + 3 ``T`` + 2.5 = ``p`` + 36.1 ns after ``k``. The input register takes it at edge ``k`` + 4 (40 ns), which needs ``p`` + 31.1 <= 38.2 and ``p`` + 36.1 >= 39.4, so 3.3 ns <= ``p`` <= 7.1 ns.
 
-Both hold for ``p`` from 3.3 to 7.1 ns, centred at 5.2 ns. The PLL sets ``p`` in eighths of the 1.667 ns VCO cycle (``SDRAM_CLOCK_EIGHTHS`` of ``clock_reset``, with ``CLKOS2_CPHASE`` = 5 + eighths / 8 and ``CLKOS2_FPHASE`` = eighths mod 8). We set 25 eighths, 3.125 VCO cycles, which is 5.208 ns or 187.5 degrees.
+Both hold for ``p`` from 3.3 to 7.1 ns with these lumped figures. The budget of record is the routed one (I/O timing budgets, SDRAM), which allows 5.144 to 8.577 ns on grade 8. The PLL sets ``p`` in eighths of the 1.667 ns VCO cycle (``SDRAM_CLOCK_EIGHTHS`` of ``clock_reset``, with ``CLKOS2_CPHASE`` = 5 + eighths / 8 and ``CLKOS2_FPHASE`` = eighths mod 8). We set 25 eighths, 3.125 VCO cycles, which is 5.208 ns or 187.5 degrees, 0.064 ns inside the early end of the routed window.
 
 ========================  ==========  ==========  ==========  ==========
 Phase                     Read setup  Read hold   Cmd setup   Cmd hold
@@ -174,7 +174,7 @@ Phase                     Read setup  Read hold   Cmd setup   Cmd hold
 25 eighths (5.208 ns)     1.89 ns     1.91 ns     3.11 ns     3.39 ns
 ========================  ==========  ==========  ==========  ==========
 
-The earlier 270 degrees missed the read setup by 0.4 ns under these figures. ``READ_DELAY`` (5) is the count of ``mem_clk`` cycles from a READ at the controller output to its first word at ``dq_in``: one pad register, the CAS latency and the input register. The routed I/O budget (note I/O timing budget) replaces the 3.3 to 7.1 ns window with 5.144 to 8.577 ns on grade 8. A phase outside it would need another capture edge and another ``READ_DELAY``.
+The earlier 270 degrees missed the read setup by 0.4 ns under these figures. ``READ_DELAY`` (5) is the count of ``mem_clk`` cycles from a READ at the controller output to its first word at ``dq_in``: one pad register, the CAS latency and the input register. A phase outside the routed window would need another capture edge and another ``READ_DELAY``.
 
 The bus turns around without contention. After a READ at edge ``k`` the SDRAM releases DQ at most 10 ``T`` + ``p`` + 4.5 + 0.6 + tHZ = 115.7 ns after ``k``, and a WRITE follows at ``k`` + 12 at the earliest, driving from 123.0 ns. After a WRITE's last word at edge ``w`` + 7 the FPGA releases DQ from edge ``w`` + 8, and a READ at ``w`` + 8 makes the SDRAM drive no earlier than two cycles later.
 
@@ -204,7 +204,7 @@ Figure                                In order             Reads ahead
 ====================================  ===================  ===================
 class-7 frames sent of 1,339          682                  1,320
 class-7 ring, most slots in use       656                  52
-idle share of the Ethernet bytes      72.8%                29.2%
+idle share of the Ethernet bytes      72.8%                29.2% (queue unit with the mapper taking 100 Mbyte/s, not the device)
 class-0 frames sent of 185            1                    18
 ====================================  ===================  ===================
 

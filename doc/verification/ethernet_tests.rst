@@ -313,7 +313,7 @@ Queue bring-up                        pass                     pass, bench uncha
 
 The first column is the committed benches before this change, run on the same RTL. The ``throughput`` figures are the largest class 7 ring and the idle share of the Ethernet bytes.
 
-A sweep of the ``frames`` test over the phase, with the delays above, passes from 2.5 to 9.0 ns. At 2.25 ns and below the capture takes every read word wrong, and from 1.5 to 2.25 ns the part model sees no fault. From 9.25 ns the part's input hold check fails, because the command changes 0.75 ns after its clock edge. The budget's window is 3.3 to 7.1 ns. The simulated one is wider because the delays are fixed and the cells have no setup or hold.
+A sweep of the ``frames`` test over the phase, with the delays above, passes from 2.5 to 9.0 ns. At 2.25 ns and below the capture takes every read word wrong, and from 1.5 to 2.25 ns the part model sees no fault. From 9.25 ns the part's input hold check fails, because the command changes 0.75 ns after its clock edge. The routed budget's window is 5.144 to 8.577 ns on grade 8 (I/O timing budgets, SDRAM). The simulated one is wider because the delays are fixed and the cells have no setup or hold.
 
 ``tests/sdram/run.sh`` keeps one case at a phase that must fail. ``phase_off`` runs ``frames`` with the SDRAM clock 2.0 ns after ``mem_clk`` and passes only if the bench fails on read data with no part model failure. It does so with 196,587 bench errors:
 
