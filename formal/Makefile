@@ -1,5 +1,6 @@
 HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export BUILD := $(HERE)/../build/formal
+export THREADS ?= 2
 HANDSHAKE_CASES := $(HERE)/../tests/cases/handshake
 QUEUE_CASES := $(HERE)/../tests/cases/queue
 RUN := sh $(HERE)/run.sh

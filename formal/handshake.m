@@ -100,6 +100,15 @@ begin
   undefine w.dist;
 end;
 
+-- Both sequence numbers go back to 1 once a word is acknowledged. Only whether
+-- they differ matters, so this merges states that differ in nothing else.
+procedure settle(var w: Word; var rx_seq: Seq);
+begin
+  clear_word(w);
+  w.seq := 1;
+  rx_seq := 1;
+end;
+
 procedure age(valid: boolean; var d: Dist);
 begin
   if valid then d := step_back(d); end;
@@ -405,7 +414,7 @@ rule "acknowledge reaches modem"
   to_fpga.valid & to_fpga.seq = fpga_rx_seq
 ==>
 begin
-  clear_word(to_fpga);
+  settle(to_fpga, fpga_rx_seq);
 end;
 
 -- LOCAL MODEM
@@ -453,7 +462,7 @@ rule "acknowledge reaches FPGA"
   to_modem.valid & to_modem.seq = modem_rx_seq
 ==>
 begin
-  clear_word(to_modem);
+  settle(to_modem, modem_rx_seq);
 end;
 
 ruleset accept: boolean do

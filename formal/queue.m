@@ -224,14 +224,24 @@ begin
   end;
 end;
 
+-- Frame numbers restart with the rings, and a stale read word is renumbered
+-- with them. The checks only compare frame numbers with each other, so this
+-- merges states that differ in nothing but an offset.
 procedure lose_rings();
 begin
+  for i: 0..DEPTH-1 do
+    if i < datas.count then
+      datas.items[i].frame :=
+        (datas.items[i].frame + 2*SLOTS - arrivals[datas.items[i].queue]) % (2*SLOTS);
+    end;
+  end;
   for q: Queue do
     table[q].write := 0;
     table[q].commit := 0;
     table[q].read := 0;
     table[q].used := 0;
-    departures[q] := arrivals[q];
+    arrivals[q] := 0;
+    departures[q] := 0;
     for s: Slot do
       owner[q][s] := FREE;
       undefine memory[q][s];

@@ -6,7 +6,7 @@ expect=$3                  # pass, or the message of the property the run must b
 case_file=$4               # scenario the counterexample must match, or -
 shift 4                    # the rest are CONSTANT=VALUE settings
 build=${BUILD:?BUILD is not set}
-limit=${TIME_LIMIT:-1200}            # the handshake model takes 300 to 700 s on one loaded core
+limit=${TIME_LIMIT:-300}
 work=$build/$name
 mkdir -p "$work"
 
@@ -28,8 +28,10 @@ for setting in "$@"; do
 done
 
 # GENERATE AND BUILD
-# A counterexample run uses one thread so that its trace is the same every time.
-threads=0
+# A pass run takes a fixed thread count, so that its time against the limit
+# does not depend on how many cores the machine has. A counterexample run uses
+# one thread so that its trace is the same every time.
+threads=${THREADS:?THREADS is not set}
 [ "$expect" = pass ] || threads=1
 if ! rumur --quiet --colour off --threads $threads --deadlock-detection stuttering \
      --output "$work/verifier.c" "$work/model.m" 2> "$work/rumur.log"; then

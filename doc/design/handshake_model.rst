@@ -162,27 +162,27 @@ Models
    * - `handshake`
      - all actors, liveness off
      - pass
-     - 21,644,400
-     - 70 to 110 s
+     - 5,411,100
+     - 31 s
    * - `handshake-liveness`
      - no link loss
      - pass
-     - 773,760
-     - 14 s
+     - 193,440
+     - 3 s
    * - `handshake-old-rule`
      - `OLD_RULE`
      - counterexample, expected
-     - 284
+     - 264
      - below 1 s
    * - `handshake-header-run`
      - `LOCAL_BAD_MAX` = 2
      - counterexample, expected
-     - 1,573
+     - 1,311
      - below 1 s
    * - `handshake-late-answer`
      - `DROP_LATE_ANSWER` off
      - counterexample, expected
-     - 17,089
+     - 15,778
      - below 1 s
    * - `runlist`
      - new rule
@@ -205,7 +205,9 @@ Models
      - 12,958
      - below 1 s
 
-Times are wall clock with 15 threads, and the counterexample runs use one thread so that their traces repeat. Every run checks deadlock in Rumur's stuttering sense, and every cover in the model must be hit.
+Times are wall clock with two threads for a pass run, as `make model` runs them on a shared machine, and the counterexample runs use one thread so that their traces repeat. `formal/run.sh` fails any run that takes more than 300 s, and the thread count (`THREADS` in `formal/Makefile`) is fixed so that this bound does not depend on the machine. The whole of `make model` took 82 s beside other jobs on a fifteen-core machine. Every run checks deadlock in Rumur's stuttering sense, and every cover in the model must be hit.
+
+Both sequence numbers of a channel are set back to one value whenever a word is acknowledged, because the model only asks whether they differ. This leaves nothing out and divides the handshake states by four. It takes 58 s on one thread.
 
 The handshake model checks these properties:
 
@@ -221,7 +223,7 @@ The run-list model checks that a profile-1 frame is never mapped or demapped wit
 Left out of the models:
 
 - Frame numbers are distances to the next frame, clamped at one past value, so counter wrap is not checked. Two profiles are used in the handshake run, one of which can be marked unusable.
-- Liveness of the handshake is checked without radio outages, because the full run with liveness took over five minutes.
+- Liveness of the handshake is checked without radio outages. With outages it also passes (5,411,100 states), but it takes 101 s with two threads, three times the safety run, so it is kept out of `make model` to leave a margin under the limit.
 - Each control word is delivered or lost as a whole, with no delay between sending and receiving. The headers of the handshake model reach the modem and the far end in the frame that carries them.
 - The run-list model lets only end A step and only list 1 change. The other direction and the other lists follow by symmetry and are not run. Radio outages are not part of that model.
 - Alarm handling, interrupts and the host's own retries are not modelled.

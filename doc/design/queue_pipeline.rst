@@ -116,7 +116,7 @@ A write whose data is not yet in the controller's write-data FIFO is set aside i
 
 A read is held back only by a queued write of its own slot. The queue manager never gives the controller such a read. A slot is read only once it is committed, it is committed only when its completion has returned, and the completion leaves the controller only after the last burst of the write. By the time a read reaches the controller, the write of its slot has therefore left the write queue. A later write of the same slot needs the slot released, which needs this read's data, so it cannot be queued ahead of the read either. The controller's own slot check is a guard for other users and never acts for the queue unit.
 
-The model gives the controller this freedom at the smallest size at which a read can meet a queued write: a command FIFO of two entries in which a read may go ahead of one write before it, unless that write is for the same slot. The write before the read stands for the write queue. The model checks, besides the properties below, that no read ever waits behind a queued write of its own slot. It passes with the same 3,808,784 states as with commands in order. In 72,960 of them a read waits behind a write and may go ahead, and every state that this reaches is one that the queue manager also reaches by issuing the read before the write. Reordering by the controller therefore adds nothing that the pipeline does not already meet.
+The model gives the controller this freedom at the smallest size at which a read can meet a queued write: a command FIFO of two entries in which a read may go ahead of one write before it, unless that write is for the same slot. The write before the read stands for the write queue. The model checks, besides the properties below, that no read ever waits behind a queued write of its own slot. It passes with the same 238,049 states as with commands in order. In 4,560 of them a read waits behind a write and may go ahead, and every state that this reaches is one that the queue manager also reaches by issuing the read before the write. Reordering by the controller therefore adds nothing that the pipeline does not already meet.
 
 The rule that makes this safe is the late completion. In a copy where the controller may send a write's completion as soon as it holds the write (`EARLY_DONE`, completions still in write order), the model fails after eight steps with ``SDRAM write into a slot not being written``. The first write of queue 0 completes early, a second write fills the command FIFO, the queue manager commits slot 0, and the write then reaches the memory in a committed slot, which a read could already have passed. The full command FIFO holds the dequeue back, so the ownership check at the memory fires before any read is issued.
 
@@ -142,13 +142,13 @@ Models
    * - `queue`
      - full pipeline with memory resets, reads ahead of queued writes
      - pass
-     - 3,808,784
-     - 246 to 419 s on one core of a loaded machine, 30 to 60 s on all fifteen
+     - 238,049
+     - 5 s
    * - `queue-liveness`
      - no memory reset
      - pass
      - 238,049
-     - 20 to 42 s on one core
+     - 10 s
    * - `queue-no-bypass`
      - `BYPASS` off
      - counterexample, expected
@@ -157,20 +157,22 @@ Models
    * - `queue-no-commit-check`
      - `COMMIT_CHECK` off
      - counterexample, expected
-     - 900
+     - 542
      - below 1 s
    * - `queue-half-reset`
      - `FULL_RESET` off
      - counterexample, expected
-     - 377
+     - 273
      - below 1 s
    * - `queue-early-completion`
      - `EARLY_DONE` on
      - counterexample, expected
-     - 249
+     - 174
      - below 1 s
 
-``formal/run.sh`` stops a run after 300 s. On one core of a loaded machine `queue` took 419 s and the handshake model 711 s, so `make model` passes only with several cores or with `TIME_LIMIT` raised. Our last full run took 24 minutes on one core with `TIME_LIMIT=900`, and every run passed or gave its expected counterexample.
+Times are measured as in the Profile handshake note, section Models, with two threads for a pass run and a limit of 300 s.
+
+A memory reset restarts the frame numbers with the rings, and renumbers any stale read word with them. The checks only compare frame numbers with each other, so this leaves nothing out. A full reset then returns the model to its start state, and `queue` reaches exactly the states of `queue-liveness`.
 
 The model uses two queues of two slots, command, completion and read-data FIFOs of two entries, a prefetch credit of two and a threshold of three slots for the low class. One rule is one `core_clk` edge with every stage moving at once. One rule is one `mem_clk` command, and a memory reset is a third rule. A frame may arrive and the mapper may pop in any core cycle, and either return FIFO may hide its head for a cycle to stand for synchronizer delay.
 
@@ -196,7 +198,7 @@ Directed tests
 
 Each counterexample is kept in `tests/cases/queue/` in the scenario format of the profile handshake notes, written by `formal/trace2case.py`. A `core_cycle` step gives the arrival class (2 for none), whether each return FIFO shows its head and whether the mapper pops. `memory_cycle` and `memory_reset` are one controller command and one `mem_clk` reset. `read_ahead` is a read taken ahead of a queued write, and `early_completion` is the completion of a write that the controller still holds, which only the broken copy sends.
 
-The queue manager testbench does not yet know the run `queue-early-completion` or its `early_completion` step, and it refuses the case, so that case is not replayed yet. On the RTL it must show that no completion leaves before the last WRITE of its slot has reached the SDRAM part and that no read of a slot is issued before its completion. A copy of the bench that takes the `early_completion` step as no action and applies the read check of `queue-no-commit-check` replays it on the RTL of ccc846c and passes (9 steps, 26 frames delivered). The completion check against the SDRAM part is not written.
+The queue manager testbench replays `early_completion` with the early completion step taken as no action and the read check of `queue-no-commit-check`, so it shows that no read of a slot is issued before its completion. The check that no completion leaves before the last WRITE of its slot has reached the SDRAM part is not written.
 
 .. list-table:: Test plan
    :header-rows: 1
