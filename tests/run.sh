@@ -192,6 +192,13 @@ case $suite in
         tests/circuit/tb_mapper_demapper.sv
     sim codec tb_codec 120 -- $common rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv tests/link/tb_codec.sv
     sim link_loop tb_link_loop 600 -- $common $link_rtl tests/link/tb_link_loop.sv
+    sim link_disparity tb_link_disparity 120 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv \
+        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_link_disparity.sv
+    sim link_repeats tb_link_repeats 120 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv \
+        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_link_repeats.sv
+    # Every register starts at ones, so the receiver that is never clocked powers up with its
+    # clock activity bit at 1.
+    sim link_state tb_link_state 120 +verilator+rand+reset+1 -- $common $link_rtl tests/link/tb_link_state.sv
     sim circuit_loop tb_circuit_loop 600 -- $common $circuit_rtl tests/circuit/tb_circuit_loop.sv
     ;;
   top|top-long|top-core)
@@ -201,7 +208,7 @@ case $suite in
     # TOP_LIMIT raises the time limit of a run in seconds, for coverage builds on a loaded machine.
     limit=${TOP_LIMIT:-1800}
     if [ "$suite" = top-long ]; then
-      cases="long short_latency"
+      cases="long short_latency idle_error receiver_reset"
       limit=${TOP_LIMIT:-14400}
     fi
     for case_name in $cases; do
@@ -216,7 +223,8 @@ case $suite in
             "$library/cells_ff.vh" $(cat flow/design_files.txt) tests/top/tb_top.sv &
         verilator_flags=("${saved_flags[@]}")
       fi
-      if [ "$suite" != top ] && [ "$case_name" != list_mismatch ] && [ "$case_name" != short_latency ]; then
+      # tb_core has no host, so cases that use host commands run on the pin-level bench only.
+      if [ "$suite" != top ] && [[ " list_mismatch short_latency idle_error receiver_reset " != *" $case_name "* ]]; then
         sim core_$case_name tb_core $limit +case=tests/cases/top/$case_name.txt -- $modem $top_models $common \
             $ecp5 $clocking $phy $link_rtl $circuit_rtl $recovery_rtl $core_bench &
       fi

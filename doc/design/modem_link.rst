@@ -39,7 +39,7 @@ Phase  Bits on the line, first to last
 4      second[3:0]
 =====  ====================================
 
-Every lane keeps its own running disparity, which starts at minus after ``tx_rst``.
+Every lane keeps its own running disparity. After ``tx_rst`` each lane sends its reset comma, K28.5 coded at minus, and codes the next symbol at plus, the disparity the comma left.
 
 Transmitter
 -----------
@@ -119,9 +119,9 @@ Start pulse and clock loss
 
 Every start column toggles a register in ``mdm_rx_word_clk``, and ``toggle_sync`` turns it into a one-cycle ``frame_start`` in ``core_clk``. It comes about six word clocks and four core cycles after the start column ends, always before the frame's first word can be read.
 
-Bit 3 of a free-running count in ``mdm_rx_word_clk`` toggles every 128 ns. ``clock_lost`` is set after 150 ``core_clk`` cycles (2 us) without a toggle, and cleared by the next toggle. It resets to 1.
+Bit 3 of a free-running count in ``mdm_rx_word_clk`` toggles every 128 ns. The count has no reset and keeps running through ``rx_rst``, so a receiver reset is never taken for a stopped clock. ``clock_lost`` is set after 150 ``core_clk`` cycles (2 us) without a toggle, and cleared by the next toggle. It resets to 1, and a toggle counts only from the third core cycle after the core reset, once the two-flop synchronizer shows the count instead of its own reset value.
 
-``link_down`` is registered in ``core_clk`` and is high while ``clock_lost`` is set, while the link is not deskewed (crossed by a two-flop synchronizer), or while ``modem_link_up`` is low. It resets to 1.
+``link_down`` is registered in ``core_clk`` and is high while ``clock_lost`` is set or while ``modem_link_up`` is low. It resets to 1. A loss of deskew does not raise it. A broken column between frames then costs nothing, and a link that stays out of deskew loses its frames, which the frame tracker counts toward loss of frame.
 
 Control words
 -------------
@@ -129,7 +129,7 @@ Control words
 ``link_control`` builds each word as sequence number, type, five argument bytes and the CRC-8 of the first seven bytes. Sequence numbers start at 0 after the core reset and increase by one per message.
 
 - One message is in flight at a time. ``ctl_tx_ready`` is low from its acceptance until an ``ACK`` with its sequence number arrives, which raises ``ctl_tx_acked`` for one cycle.
-- The message is sent at once and again every 600 ``core_clk`` cycles (8 us) after each copy has entered the transmit crossing.
+- A copy of the message enters the transmit crossing only when the crossing is empty, and the next copy falls due 600 ``core_clk`` cycles (8 us) after the crossing has emptied, so copies leave at least 8 us apart even when the transmitter holds them behind a frame. A copy still in the crossing when its ``ACK`` arrives is taken out unsent, by a level of ``pending`` synchronized into ``mdm_tx_word_clk``. ``ctl_tx_ready`` also waits for the crossing to empty.
 - Every good word other than ``ACK`` is acknowledged. The ``ACK`` carries the acknowledged number in its sequence byte and in argument byte 0, and its other argument bytes are 0. An acknowledge waits in a slot of its own and goes ahead of the message. A newer acknowledge replaces one still waiting, since the far end repeats whatever stays unacknowledged.
 - A received word goes to ``ctl_rx_*`` only when its sequence number differs from the last one delivered. This requires the far end to have one message in flight at a time.
 - ``modem_link_up`` follows byte 0 of every delivered ``LINK`` message (1 up, anything else down) and resets to 1, so that a modem that never reports does not hold the link down.
@@ -157,7 +157,7 @@ Resets
 Reset              Effect on the link
 =================  =============================================================================================
 ``tx_rst``         Scheduler outside a frame, disparities minus, lanes send zeros while it lasts. The frame FIFO and the control transmit FIFO are flushed and the mapper sees ``frame_ready`` low until the handshake ends. A frame on the line is cut, so the far receiver closes it with an error when its lanes lose alignment. A control word in the FIFO is lost and its message is repeated by the timer.
-``rx_rst``         Lanes hunt, deskew hunts, the parser starts outside a frame and the receive counters clear. The receive FIFO and the control receive FIFO are flushed. The core may have read the start of a frame whose end never comes, so the reader must treat a ``sof`` inside a frame, or an ``eof`` with ``error`` and no ``sof``, as the end of a broken frame. ``link_down`` rises within four core cycles, and ``clock_lost`` too if the reset lasts over 2 us.
+``rx_rst``         Lanes hunt, deskew hunts, the parser starts outside a frame and the receive counters clear. The receive FIFO and the control receive FIFO are flushed. The core may have read the start of a frame whose end never comes, so the reader must treat a ``sof`` inside a frame, or an ``eof`` with ``error`` and no ``sof``, as the end of a broken frame. ``link_down`` and ``clock_lost`` do not change, because the activity count runs on. Frames cut or lost meanwhile are filled by the demapper's fill rule.
 ``rst`` (core)     Sequence numbers restart, a message in flight is dropped, the duplicate filter forgets and ``modem_link_up`` returns to 1. Both frame FIFOs and both control FIFOs are flushed. ``clock_lost`` and ``link_down`` are set and clear about 150 ns after the reset ends when the link is up. Because the receive side keeps its view of an open frame, the first word the core reads after its reset can be a lone ``eof`` with ``error``.
 =================  =============================================================================================
 
@@ -250,4 +250,3 @@ Limits
 - A message toward a modem that never acknowledges stays in flight and blocks the next one.
 - The transmitter's start column varies by up to about 200 ns against the mapper's tick.
 - ``mdm_link_rx`` detects the lost clock on its own, and the clock tree's monitor does the same for the divider restart.
-- The transmitter's first symbol after ``tx_rst`` is its reset comma, K28.5 at minus, and the first coded symbol follows it at minus too. The far receiver therefore counts one disparity error on each lane after every transmitter reset. The loop bench takes its error counts from the second frame on for this reason.

@@ -38,26 +38,43 @@ module link_control
 
   // CROSSINGS
   logic        send_valid, send_ready;
-  logic [63:0] send_word;
+  logic [64:0] send_word;                   // copy of a message, word
+  logic        head_valid, head_take, live_seen, stale;
+  logic [64:0] head;
   logic        received_valid;
   logic [64:0] received;
   logic        unused_rx_ready;
-  logic [2:0]  unused_send_level, unused_tx_level, unused_rx_level, unused_received_level;
+  logic [2:0]  send_level, unused_tx_level, unused_rx_level, unused_received_level;
+  logic        pending;
 
-  async_fifo #(.WIDTH(64), .DEPTH_LOG2(2), .BLOCK_RAM(1'b0)) send_fifo (
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(2), .BLOCK_RAM(1'b0)) send_fifo (
     .wr_clk(core_clk),
     .wr_rst(rst),
     .wr_valid(send_valid),
     .wr_ready(send_ready),
     .wr_data(send_word),
-    .wr_level(unused_send_level),
+    .wr_level(send_level),
     .rd_clk(tx_word_clk),
     .rd_rst(tx_rst),
-    .rd_valid(tx_word_valid),
-    .rd_ready(tx_word_ready),
-    .rd_data(tx_word),
+    .rd_valid(head_valid),
+    .rd_ready(head_take),
+    .rd_data(head),
     .rd_level(unused_tx_level)
   );
+
+  // A copy can wait in the crossing while the transmitter sends a frame. One whose message has
+  // been acknowledged meanwhile is taken out unsent.
+  sync_bits #(.STAGES(2)) live_sync (
+    .clk(tx_word_clk),
+    .rst(tx_rst),
+    .d(pending),
+    .q(live_seen)
+  );
+
+  assign stale = head_valid && head[64] && !live_seen;
+  assign tx_word_valid = head_valid && !stale;
+  assign tx_word = head[63:0];
+  assign head_take = tx_word_ready || stale;
 
   // Words arrive at most once every three columns and leave at one per core cycle, so the
   // receive side never fills. A word that meets a reset is lost and comes again.
@@ -96,8 +113,10 @@ module link_control
 
   // SEND SLOTS
   // One message is in flight at a time. An acknowledge waits in its own slot, and a newer
-  // one replaces it, because the far end repeats anything left unacknowledged.
-  logic        pending, due, ack_pending;
+  // one replaces it, because the far end repeats anything left unacknowledged. A copy of the
+  // message enters the crossing only when it is empty, and the repeat timer runs only once
+  // the copy has left it, so copies leave at least REPEAT_CYCLES apart.
+  logic        due, ack_pending, send_empty;
   logic [7:0]  next_sequence, pending_sequence, ack_sequence;
   logic [7:0]  pending_type;
   logic [39:0] pending_arg;
@@ -107,7 +126,8 @@ module link_control
   logic        last_valid;
   logic        acknowledged;
 
-  assign ctl_tx_ready = !rst && !pending;
+  assign send_empty = send_level == 3'd0;
+  assign ctl_tx_ready = !rst && !pending && send_empty;
   assign acknowledged = good && received_type == MSG_ACK && pending && received_arg[39:32] == pending_sequence;
 
   // The message CRC is taken once, when the message is accepted. An acknowledge's CRC
@@ -116,9 +136,9 @@ module link_control
   logic [7:0]  pending_crc;
 
   assign ack_body = {ack_sequence, MSG_ACK, ack_sequence, 32'd0};
-  assign send_valid = ack_pending || (pending && due);
-  assign send_word = ack_pending ? {ack_body, crc8_control(ack_body)}
-                                 : {pending_sequence, pending_type, pending_arg, pending_crc};
+  assign send_valid = ack_pending || (pending && due && send_empty);
+  assign send_word = ack_pending ? {1'b0, ack_body, crc8_control(ack_body)}
+                                 : {1'b1, pending_sequence, pending_type, pending_arg, pending_crc};
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -150,14 +170,15 @@ module link_control
 
       // words out, acknowledges first
       if (send_ready && ack_pending) ack_pending <= 1'b0;
-      else if (send_ready && pending && due) begin
+      else if (send_ready && pending && due && send_empty) begin
         due <= 1'b0;
         timer <= '0;
       end
 
       // repetition
       if (pending && !due) begin
-        if (timer == TIMER_WIDTH'(REPEAT_CYCLES - 1)) begin
+        if (!send_empty) timer <= '0;
+        else if (timer == TIMER_WIDTH'(REPEAT_CYCLES - 1)) begin
           due <= 1'b1;
           repeats <= repeats + 1'b1;
         end else timer <= timer + 1'b1;

@@ -411,15 +411,19 @@ module mdm_link_rx
   );
 
   // CLOCK ACTIVITY
-  // Bit 3 of a free-running count toggles every 128 ns while the forwarded clock runs.
-  logic [3:0] activity;
+  // Bit 3 of a free-running count toggles every 128 ns while the forwarded clock runs. The
+  // count has no reset, so a receiver reset cannot pass for a stopped clock, and it starts
+  // from its power-up value.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] activity = '0;
+  /* verilator lint_on PROCASSINIT */
   logic       activity_seen, activity_last;
+  logic [1:0] settle;                       // synchronizer outputs since the core reset
   localparam int QUIET_WIDTH = $clog2(LOSS_CYCLES + 1);
   logic [QUIET_WIDTH-1:0] quiet;
 
   always_ff @(posedge rx_word_clk)
-    if (rx_rst) activity <= '0;
-    else activity <= activity + 4'd1;
+    activity <= activity + 4'd1;
 
   sync_bits #(.STAGES(2)) activity_sync (
     .clk(core_clk),
@@ -428,11 +432,17 @@ module mdm_link_rx
     .q(activity_seen)
   );
 
+  // The synchronizer shows its reset value for two cycles after the core reset, so a toggle
+  // counts only from the third cycle on. Otherwise a stopped clock whose bit rests at 1 would
+  // look like an edge.
   always_ff @(posedge core_clk) begin
     activity_last <= activity_seen;
     if (rst) begin
+      settle <= '0;
       quiet <= '0;
       clock_lost <= 1'b1;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
     end else if (activity_seen != activity_last) begin
       quiet <= '0;
       clock_lost <= 1'b0;
@@ -444,17 +454,10 @@ module mdm_link_rx
   end
 
   // LINK STATE
-  logic deskewed_seen;
-
-  sync_bits #(.STAGES(2)) deskew_sync (
-    .clk(core_clk),
-    .rst(rst),
-    .d(deskewed),
-    .q(deskewed_seen)
-  );
-
+  // Deskew is left out on purpose. A lost deskew loses frames, and the frame tracker's own
+  // count of missing frames decides loss of frame, so one broken idle column costs nothing.
   always_ff @(posedge core_clk)
     if (rst) link_down <= 1'b1;
-    else link_down <= clock_lost || !deskewed_seen || !modem_link_up;
+    else link_down <= clock_lost || !modem_link_up;
 
 endmodule

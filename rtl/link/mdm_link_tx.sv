@@ -227,10 +227,11 @@ module mdm_link_tx
       .disparity_out(disparity_next)
     );
 
-    // The symbols reset to commas, so the lanes carry no unknown bit before the first column is coded.
+    // The symbols reset to commas, so the lanes carry no unknown bit before the first column is
+    // coded. The first comma goes out at minus and leaves plus, which the disparity starts from.
     always_ff @(posedge tx_word_clk) begin
       if (tx_rst) begin
-        disparity <= 1'b0;
+        disparity <= 1'b1;
         first_symbol <= COMMA_MINUS;
         second_symbol <= COMMA_MINUS;
       end else begin

@@ -15,6 +15,7 @@ module sdram_controller #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  output logic        initialized,         // power-up sequence done, from a flip-flop
 
   // COMMANDS
   input  logic        command_valid,
@@ -123,6 +124,11 @@ module sdram_controller #(
   end
 
   assign running = phase == RUN;
+
+  // The flag crosses into core_clk, so it leaves from a flip-flop and not from the phase decode.
+  always_ff @(posedge clk)
+    if (rst) initialized <= 1'b0;
+    else initialized <= running;
 
   // REFRESH SCHEDULE
   // Requests are counted, so one that waits behind two commands is still served.

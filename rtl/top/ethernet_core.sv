@@ -112,6 +112,15 @@ module ethernet_core (
   end
 
   // QUEUES
+  // The rings are shown ready only once the SDRAM has finished its power-up sequence.
+  logic queue_rings_ready, memory_initialized, memory_initialized_seen;
+
+  sync_bits #(.STAGES(2)) initialized_sync (
+    .clk(core_clk), .rst(core_local_reset), .d(memory_initialized), .q(memory_initialized_seen)
+  );
+
+  assign rings_ready = queue_rings_ready && memory_initialized_seen;
+
   logic [1:0]       wr_valid, wr_first, wr_last, wr_good;
   logic [1:0][31:0] wr_data;
   logic [1:0][1:0]  wr_last_bytes;
@@ -137,7 +146,7 @@ module ethernet_core (
     .rx_valid(queue_rx_valid), .rx_ready(queue_rx_ready), .rx_data(queue_rx_data), .class_threshold,
     .eth_valid, .eth_ready, .eth_data, .eth_in_valid, .eth_in_data, .eth_in_count,
     .wr_valid, .wr_data, .wr_first, .wr_last, .wr_last_bytes, .wr_good,
-    .total_slots, .rings_ready, .ring_used,
+    .total_slots, .rings_ready(queue_rings_ready), .ring_used,
     .count_valid(eth_count_valid[3]), .count_ready(eth_count_ready[3]),
     .count_index(eth_count_index[3]), .count_amount(eth_count_amount[3]),
     .mem_clk, .mem_rst(queue_memory_reset),
@@ -166,7 +175,7 @@ module ethernet_core (
   /* verilator lint_on SYNCASYNCNET */
 
   sdram_controller memory (
-    .clk(mem_clk), .rst(controller_reset),
+    .clk(mem_clk), .rst(controller_reset), .initialized(memory_initialized),
     .command_valid, .command_ready, .command_write, .command_class, .command_slot, .command_words,
     .wdata_valid, .wdata_ready, .wdata, .wdata_level,
     .done_valid, .done_ready, .done_class, .done_slot,

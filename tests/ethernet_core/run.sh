@@ -32,8 +32,9 @@ echo "built in $((SECONDS - start)) s"
 # name|plusargs
 tests=("profile0|+traffic_us=150 +lossless"
        "full_rate|+traffic_us=100 +mapper_percent=100"
-       "bare_pins|+traffic_us=40 +lossless +sdram_out_ns=0 +sdram_back_ns=0")
-only=" ${*:-profile0 full_rate bare_pins} "
+       "bare_pins|+traffic_us=40 +lossless +sdram_out_ns=0 +sdram_back_ns=0"
+       "rings_ready|+rings_check +traffic_us=40 +lossless")
+only=" ${*:-profile0 full_rate bare_pins rings_ready} "
 ran=()
 
 for entry in "${tests[@]}"; do

@@ -238,6 +238,98 @@ module tb_ethernet_core;
         end
   endfunction
 
+  // RINGS READY
+  // With +rings_check, rings_ready may read 1 only from tMRD (2 clocks) after the first LOAD MODE
+  // REGISTER command on the SDRAM pins since the last mem_clk reset, and must rise within 20 us of
+  // that point, or of the end of a core_clk reset alone. A mem_clk reset takes up to 8 core cycles
+  // to reach rings_ready, so it may still read 1 for 110 ns after the reset begins.
+  bit rings_check = 0;
+  real mode_set_ns = -1.0;                  // LOAD MODE plus tMRD, -1 until one follows the reset
+  real memory_reset_ns = 0.0, memory_release_ns = 0.0;
+  bit memory_in_reset = 1;
+  int early_cycles = 0;
+  bit early_shown = 0;
+
+  // The pins hold the command launched at the edge before, so tMRD ends one cycle from here.
+  always @(posedge mem_clk)
+    if (sdram_cke && {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} == 4'b0000 && !memory_in_reset && mode_set_ns < 0.0)
+      mode_set_ns = $realtime + 10.0;
+
+  always @(posedge mem_clk) begin
+    if (mem_reset) begin
+      if (!memory_in_reset) memory_reset_ns = $realtime;
+      mode_set_ns = -1.0;
+      memory_release_ns = $realtime;
+      early_shown = 0;
+    end
+    memory_in_reset = mem_reset;
+  end
+
+  always @(posedge core_clk)
+    if (rings_check && rings_ready && (mode_set_ns < 0.0 || $realtime < mode_set_ns) &&
+        $realtime > memory_reset_ns + 110.0) begin
+      early_cycles++;
+      if (!early_shown)
+        fail($sformatf("rings_ready reads 1 %0.3f us after the mem_clk reset's release, before the SDRAM took LOAD MODE",
+                       ($realtime - memory_release_ns) / 1000.0));
+      early_shown = 1;
+    end
+
+  // A host that waits for rings_ready lets traffic in at once, and nothing may then be refused.
+  task automatic traffic_when_ready(string after, bit memory_restarts);
+    real release_ns;
+    wait (!core_reset && !mem_reset);
+    release_ns = $realtime;
+    fork
+      wait (rings_ready);
+      #(400_000.0);
+    join_any
+    if (!rings_ready) fail($sformatf("rings not ready 400 us after the %s", after));
+    else begin
+      if (memory_restarts ? mode_set_ns > 0.0 && $realtime > mode_set_ns + 20_000.0 : $realtime > release_ns + 20_000.0)
+        fail($sformatf("rings ready %0.3f us after the %s, more than 20 us late", ($realtime - release_ns) / 1000.0, after));
+      if (!memory_restarts) $display("rings ready %0.3f us after the %s", ($realtime - release_ns) / 1000.0, after);
+      else if (mode_set_ns < 0.0) $display("rings ready %0.3f us after the %s, before LOAD MODE", ($realtime - release_ns) / 1000.0, after);
+      else $display("rings ready %0.3f us after the %s, LOAD MODE and tMRD done at %0.3f us", ($realtime - release_ns) / 1000.0,
+                    after, (mode_set_ns - release_ns) / 1000.0);
+    end
+    traffic_on = 1;
+    #(traffic_us * 1000.0);
+    traffic_on = 0;
+    phy0.wait_sent();
+    phy1.wait_sent();
+    for (longint last = -1; board.pending_all() != last; ) begin
+      last = board.pending_all();
+      for (int wait_us = 0; wait_us < 100 && board.pending_all() != 0; wait_us++) #(1_000.0);
+    end
+    #(20_000.0);
+  endtask
+
+  task automatic reset_domains(bit core, bit memory);
+    core_request = core;
+    mem_request = memory;
+    #(1_000.0);
+    core_request = 0;
+    mem_request = 0;
+  endtask
+
+  // Power-up, a mem_clk reset alone, a core_clk reset with the mem_clk reset that the reset tree
+  // gives it, and a core_clk reset alone, which leaves the SDRAM running.
+  task automatic rings_sequence();
+    #(1_000.0);
+    core_request = 0;
+    mem_request = 0;
+    tx_request = 0;
+    traffic_when_ready("power-up", 1);
+    reset_domains(0, 1);
+    traffic_when_ready("mem_clk reset", 1);
+    reset_domains(1, 1);
+    traffic_when_ready("core_clk and mem_clk reset", 1);
+    reset_domains(1, 0);
+    traffic_when_ready("core_clk reset", 0);
+    $display("rings_ready read 1 early in %0d core cycles", early_cycles);
+  endtask
+
   // RUN
   // +traffic_us sets the burst and +mapper_percent the loop's rate. Frames may be refused and
   // dropped at a transmit FIFO, in order within a class and each one counted, unless +lossless
@@ -252,6 +344,11 @@ module tb_ethernet_core;
     void'($value$plusargs("mapper_percent=%d", mapper_percent));
     lossless = $test$plusargs("lossless");
     foreach (board.lossy[p, c]) board.lossy[p][c] = !lossless;
+    rings_check = $test$plusargs("rings_check");
+    if (rings_check) begin
+      rings_sequence();
+      finish();
+    end
 
     #(1_000.0);
     core_request = 0;

@@ -31,6 +31,8 @@ module tb_link_tx #(
   bit bad_code [4] = '{0, 0, 0, 0};
   int slip [4] = '{0, 0, 0, 0};       // +1 drops a bit, -1 repeats one
   int skew [4] = '{0, 0, 0, 0};       // bits of delay per lane, up to 60
+  int idle_flip [4] = '{-1, -1, -1, -1}; // bit of a quiet idle to invert, 9 for bit a, -1 for none
+  int idles_before = 0;
   logic [9:0] symbol [4];
   logic [63:0] delay_line [4] = '{0, 0, 0, 0};
 
@@ -64,6 +66,12 @@ module tb_link_tx #(
 
   function automatic void load_column();
     column_t column = next_column();
+    bit idle = column == k_column(K28_5);
+    // A quiet idle follows eight idles, and nothing else is due for at least 2 us, so idles
+    // also follow it.
+    bit quiet = idle && idles_before >= 8 && raw.size() == 0 && pending.size() == 0 && words.size() == 0 &&
+                (frames.size() == 0 || frames[0].release_ns > $realtime + 2000.0);
+    idles_before = idle ? idles_before + 1 : 0;
     columns_sent++;
     for (int j = 0; j < 4; j++) begin
       logic [10:0] coded;
@@ -78,6 +86,10 @@ module tb_link_tx #(
       if (bad_code[j]) begin
         symbol[j] = 10'b1111110000;
         bad_code[j] = 0;
+      end
+      if (idle_flip[j] >= 0 && quiet) begin
+        symbol[j][idle_flip[j]] = ~symbol[j][idle_flip[j]];
+        idle_flip[j] = -1;
       end
     end
   endfunction

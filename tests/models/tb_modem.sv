@@ -364,6 +364,11 @@ module tb_modem #(
     else to_b.clock_stopped = stopped;
   endfunction
 
+  function automatic void idle_error(int e, int lane, int bit_index);
+    if (e == 0) to_a.idle_flip[lane] = bit_index;
+    else to_b.idle_flip[lane] = bit_index;
+  endfunction
+
   // After a planned reset of an image the modem takes its next frame and word as a fresh start,
   // and the lane errors of the cut are excused. A frame the reset delayed moves the spacing of
   // the frames around it, so the next three spacings are not judged.

@@ -35,7 +35,7 @@ module tb_sdram;
   logic [3:0]  dqm;
   logic [31:0] dq_out, dq_in;
 
-  sdram_controller dut (.clk(mem_clk), .rst(mem_rst), .*);
+  sdram_controller dut (.clk(mem_clk), .rst(mem_rst), .initialized(), .*);
   sdram_board board (.*);
 
   // CHECKS

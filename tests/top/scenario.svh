@@ -91,6 +91,7 @@ task automatic run_command(string command, string first, string second, string t
     "restart": modem.restart(end_index(first));
     "clock_stop": modem.stop_clock(end_index(first), 1);
     "clock_start": modem.stop_clock(end_index(first), 0);
+    "idle_error": modem.idle_error(end_index(first), second.atoi(), third.atoi());
     "expect_switches": expected_switches[end_index(first)] = second.atoi();
     "expect_rejects": expected_rejects[end_index(first)] = second.atoi();
     "image": image_command(first, second, third);

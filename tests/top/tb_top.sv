@@ -159,6 +159,40 @@ module tb_top;
     $display("%0.3f ms: list %0d of image %s locked", $realtime / 1.0e6, profile, e ? "B" : "A");
   endtask
 
+  // COUNTER STEPS
+  // "host B mark ADDRESS" keeps a counter's value, and "host B expect_step ADDRESS LOW:HIGH" (or
+  // a single count) checks how far it has moved since. Each read follows a SNAPSHOT.
+  localparam logic [14:0] SNAPSHOT = 15'h0006;
+  logic [31:0] counter_marks [2][int];
+
+  task automatic counter_step(int e, string name, string action, string address, string range);
+    logic [31:0] value;
+    int index = address.atohex();
+    int colon = -1;
+    int low, high, step;
+    host_write(e, SNAPSHOT, 32'h1);
+    host_read(e, 15'(index), value);
+    if (action == "mark") begin
+      counter_marks[e][index] = value;
+      return;
+    end
+    for (int i = 0; i < range.len(); i++) if (range[i] == ":") colon = i;
+    low = colon < 0 ? range.atoi() : range.substr(0, colon - 1).atoi();
+    high = colon < 0 ? low : range.substr(colon + 1, range.len() - 1).atoi();
+    if (range.len() == 0 || !counter_marks[e].exists(index)) begin
+      $display("script: expect_step of %s on image %s needs a range and an earlier mark", address, name);
+      script_errors++;
+      return;
+    end
+    step = int'(value - counter_marks[e][index]);
+    if (step < low || step > high) begin
+      $display("FAIL image %s counter %s moved by %0d since its mark, expected %0d to %0d", name, address, step, low,
+               high);
+      script_errors++;
+    end else
+      $display("image %s counter %s moved by %0d since its mark", name, address, step);
+  endtask
+
   task automatic host_command(string name, string action, string address, string value);
     int e = end_index(name);
     logic [31:0] read;
@@ -173,6 +207,7 @@ module tb_top;
           script_errors++;
         end
       end
+      "mark", "expect_step": counter_step(e, name, action, address, value);
       "swap_list": fork
         swap_list(e, address.atoi());
       join_none
