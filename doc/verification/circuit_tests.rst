@@ -14,7 +14,8 @@ Target        Contents                                                   Time on
 ``top``       pin-level bench, short, far reset, list mismatch and       about 20 min, side by side
               delay cases
 ``top-core``  unit-level bench, short and far reset cases                about 15 min, side by side
-``top-long``  both top benches, long case                                about 35 min each
+``top-long``  both top benches, long case, and the pin-level bench's     about 35 min each
+              link state cases (see Link state)
 ============  =========================================================  =====================
 
 Build products go to ``build/tests_units`` and ``build/tests_top``, one folder per bench with its build and run logs.
@@ -32,12 +33,13 @@ File                   Model
 ``tb_pkg.sv``          profile ladder, radio capacity, CRC-8 and CRC-16, PRBS, 8b/10b encoder and decoder
 ``tb_clock.sv``        clock with offset, linear drift and stop
 ``tb_line.sv``         E1/DS1 line source and the sink that checks the far end's output against it
-``tb_link_tx.sv``      modem-side lane transmitter with skew, bit slips, disparity and code faults, clock stop
+``tb_link_tx.sv``      modem-side lane transmitter with skew, bit slips, disparity and code faults, an inverted bit in an idle, clock stop
 ``tb_link_rx.sv``      modem-side lane receiver: sampling, comma alignment, decoding, deskew, column parsing
 ``tb_modem.sv``        the two modems and the radio between them, with the profile handshake and faults
 ``tb_spi_host.sv``     SPI host in mode 0 at 10 MHz
 ``tb_cells.sv``        bidirectional pad, in place of the synthesis library's, which Verilator cannot take
 ``tb_recovery_watch``  frame spacing at the recovery channel's input, and the near end's answer to a far restart
+``tb_lane_monitor``    our transmitter's lanes in its word clock from each reset comma on: disparity of every symbol, columns, control words
 =====================  =====================================================================================
 
 8b/10b
@@ -79,7 +81,7 @@ The radio carries each frame to the other modem after the latency of the profile
 
 The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats its own words every 8 us until acknowledged, and 40 tries without an ``ACK`` fail the run. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
 
-Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down) and a stop of either modem's forwarded clock. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut.
+Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down), a stop of either modem's forwarded clock, and one inverted bit of an idle on one lane (``idle_error B LANE BIT``, with bit 9 for bit a). The inverted idle is the first that follows eight idles while no frame is due within 2 us and no word is waiting, so idles surround it. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut.
 
 Unit testbenches
 ----------------
@@ -97,12 +99,21 @@ Bench                Covers
 ``mapper_demapper``  profile table, mapper and demapper through a word channel with the link's pacing and a latency
 ``codec``            the RTL encoder and decoder: published codes, round trip of every value at both disparities, the 536 legal code and disparity pairs, runs and commas in a random stream
 ``link_loop``        two link ends back to back with skew: frames, control words in both directions, one inverted bit, resets of the transmitter, the receiver and the core in mid-frame, a stopped forwarded clock
+``link_disparity``   the link transmitter's running disparity on every lane from the comma of each reset on, at power-up and after resets inside a frame, inside a control word and between frames
+``link_repeats``     ``link_control`` and the link transmitter with a 78 us frame at every tick: spacing of a message's copies on the lanes, and no copy once its ``ACK`` has been delivered
+``link_state``       the receiver's ``link_down`` and ``clock_lost`` through idle errors, receiver resets, core resets with the forwarded clock stopped, and a power-up without it (see Link state)
 ``circuit_loop``     mapper into demapper through a link model with a transmit FIFO: bits of every circuit, start spacing, stamps, default lists, a lost frame, a bad header at a step, a stalled link that cuts a frame, a silent line
 ===================  ==========================================================================================
 
 ``async_fifo`` checks every word against a scoreboard tagged with the number of resets so far. A word may be lost only when a reset began after it was written or while it was written, and a word from before a finished reset must never come out. ``wr_ready`` must be low during ``wr_rst``, and ``rd_valid`` low during ``rd_rst``. From five of its own cycles after the other side's reset began, each side must also refuse. Both sides offer a transfer in the first cycle after each release, and transfers must resume within 3 us of every reset. We take a reset as finished 24 cycles of the slower clock after both sides are released, because the specification gives no figure for the handshake.
 
 ``link_lanes`` reads the receiver's frames with a stall in one cycle of seven and takes its counter reports in five of every eight cycles. It sends one frame of every profile each way, checks every word of the frames at both ends and the start pulse of each. It holds back the ``ACK`` to a message and expects a copy every 8 us (five to nine in 60 us), no copy after the ``ACK``, and the next sequence number for the next message. Three copies of one word, a word with a bad CRC and a good word must give exactly two deliveries, a counted CRC error and four ``ACK`` words. ``LINK`` down and up must move ``modem_link_up`` and ``link_down``. A flipped disparity must be counted, a bit slip on one lane must end in a realignment with the next frames intact, and a forwarded clock stopped for 3 us must raise ``clock_lost`` and ``link_down`` and clear them when it returns, with the next frames intact. The modem side sees a skew of up to 38 bits, just below four symbols. Last, the receiver takes the transmitter's own lanes back, skewed by up to 37 bits, and every frame of the frame source must arrive whole (at least 7 in 1 ms). A frame source that stops for 2,000 cycles after word 150 must give exactly one underrun. At the end the sum of the reports of each counter must equal the unit's 16-bit count since the last reset of its domain, and no report may name another counter.
+
+``link_disparity`` and ``link_repeats`` read the transmitter's lane bits in its word clock through ``tb_lane_monitor``, which starts again at every ``tx_rst``. Only the zeros of the reset may come before the reset comma, and the comma must end within 40 bits of the release, so no symbol after a reset goes unchecked. The comma's form gives the disparity it was sent at, and every later symbol is decoded with the models' tables at the disparity that the symbol before it left.
+
+``link_disparity`` fails on any code or disparity error. It sends a frame at every tick, stepping through the profiles, and a random control word 0.5 to 4 us after the last one left and in the first cycle after each reset. The transmitter is reset at power-up, 20 us into a frame, right after a K28.0 column, for one cycle between frames, for 2 us and again three cycles later. A core reset in mid-frame follows, through which the check runs on without a new comma.
+
+``link_repeats`` sends a frame of profile 0 (78 us on the link) at every tick. The far end sends a ``REQUEST`` 10 us into a frame and repeats it every 8 us until our ``ACK`` of it is on the lanes, and a stand-in for the handshake answers it with a ``CONFIRM`` at once, so the message waits behind that frame. The far end acknowledges the first copy it sees, 1 us later for the first message and 30 us into the next frame for the second, and delivers each word to the receive port at least eight word clocks after the last. A copy is timed at the end of its K28.0 column. Two copies of one message must leave at least 7.9 us apart, which is 8 us less 0.1 us for the column slot and the clock offsets. No copy may leave later than 0.4 us after its ``ACK`` was delivered, which covers the receive crossing and CRC stage (about 8 core cycles), the transmit crossing and column slot (about 10 word clocks) and a control word already on the lanes (3 columns). Each message must raise ``ctl_tx_acked`` once, and ``repeats`` must lie between the copies less one per message and the copies. The run also fails when a ``CONFIRM`` is accepted outside a frame or the second ``ACK`` arrives outside one, because the case would then not hold any copy back. Disparity errors are only counted here.
 
 ``line_ingress`` rebuilds each closed window's payload from the offered bytes and the closed tail, and compares it bit for bit with the source, which checks every count as well. It also checks ``CNT`` against the count, ``RUN`` against the last ``RUN`` plus the count (plus ``NOM`` over LOS), tail padding of ones, LOS for the 64 windows after reset, and LOS on a port whose clock stops for two windows.
 
@@ -141,7 +152,7 @@ Each image has its own 25 MHz reference, 50 ppm fast at A and 50 ppm slow at B, 
 
 A case file in ``tests/cases/top`` scripts the run, one command per line with its time in ms. The run fails on any sink violation, any modem violation, any lane error in either image's transmit stream, a wrong number of profile steps or modem rejects, a failed register check, a frame spacing violation, a failed far restart verdict, or a script error.
 
-A watch on each image's recovery channel checks that every two ``frame_valid`` at its input are at least 195 cycles apart, the figure the input stages rely on. After ``watch_restart``, it also requires the near end's answer to a far core reset: the demapper's restart pulse, loss of frame, a hold pass with AIS on all 16 circuits, an anchor on a frame number below the last one before the reset, AIS removed on all 16 circuits within 2 s, and no slip, loss of frame or unlocked cycle after the anchor. The pin-level bench reaches the channel by its instance path (``core.recovery``, ``core.demap``). It also serves ``host`` commands over SPI: a register write, a read that checks bits set or clear, and a rewrite of one run list with the containers of circuits 0 and 1 exchanged, through the unlock, the wait for the list to open and the lock.
+A watch on each image's recovery channel checks that every two ``frame_valid`` at its input are at least 195 cycles apart, the figure the input stages rely on. After ``watch_restart``, it also requires the near end's answer to a far core reset: the demapper's restart pulse, loss of frame, a hold pass with AIS on all 16 circuits, an anchor on a frame number below the last one before the reset, AIS removed on all 16 circuits within 2 s, and no slip, loss of frame or unlocked cycle after the anchor. The pin-level bench reaches the channel by its instance path (``core.recovery``, ``core.demap``). It also serves ``host`` commands over SPI: a register write, a read that checks bits set or clear, a counter read after a ``SNAPSHOT`` that is kept (``mark``) or checked against a range of steps since the mark (``expect_step ADDRESS LOW:HIGH``), and a rewrite of one run list with the containers of circuits 0 and 1 exchanged, through the unlock, the wait for the list to open and the lock.
 
 ========================  ===================================================================================================
 Case                      Contents
@@ -150,6 +161,8 @@ Case                      Contents
 ``far_reset.txt``         a core reset of A at 12 ms after acquisition at profile 0, with B's answer judged by the watch and service required on every circuit by 27 ms, 28 ms in all
 ``delay.txt``             (``tb_top`` only) one-way delay of every circuit by markers, below, 21 ms in all
 ``list_mismatch.txt``     (``tb_top`` only) B rewrites list 5 from 1 ms, both ends must show the mismatch in ``LIST_STATE`` and its interrupt at 11.5 ms with no step taken, the modem's requests into profile 5 at 12 ms must be refused at both ends (``REJECT``, ``STEPS`` and the step-refused interrupt), and the sinks are armed from acquisition on, 15 ms in all
+``idle_error.txt``        (``tb_top`` only, in ``top-long``) two inverted idle bits toward B after acquisition, see Link state, 15 ms in all
+``receiver_reset.txt``    (``tb_top`` only, in ``top-long``) two resets of B's modem receiver alone through ``DOMAIN_RESET``, see Link state, 16 ms in all
 ``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
 ``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it and the far end's answer to the core reset judged by the watch (added after the last long run), 88.5 ms in all
 ========================  ===================================================================================================
@@ -157,6 +170,34 @@ Case                      Contents
 Every line port holds LOS for the 64 windows after reset, and the far buffer adds its 3 ms, so service starts about 10.3 ms after power-up. That sets the length of every top-level run. The 2 s limit for the return of service is checked only as far as a run reaches: the short case requires it within 3.5 ms of the link's return.
 
 Verilator reaches about 55 us of simulated time per wall second with both images, the modem and 32 line ports (C++ at -O2, 40 us/s at the default), so the short case takes about 6 minutes of simulation. Most of the time goes to Verilator's scheduling of the many unrelated clock edges (two sets of PLL outputs, four DDR lanes each way and the forwarded clocks), not to the logic. Four threads ran at 6 us/s.
+
+Link state
+----------
+
+The specification's Frame tracker table takes ``link_down`` as a lost forwarded clock or a modem that reports the link down. Its Resets table has a reset of ``mdm_rx`` alone realign the receiver, with the frames lost meanwhile filled by the fill rule. One inverted bit between frames or a short receiver reset must therefore leave ``link_down`` low, and a core reset must leave ``clock_lost`` set while the forwarded clock is stopped (modem link note, Start pulse and clock loss). We check this on the receiver alone in CI and at the pins in ``top-long``.
+
+``tb_link_state`` feeds an ``mdm_link_rx`` from an ``mdm_link_tx`` on one word clock, so a stopped clock also stops every lane. The lanes are skewed by 3, 17, 0 and 29 bits, and the frame source sends a frame every 9,375 core cycles with its profile stepping through the ladder. A second receiver has its word clock tied low. The runner starts every register at ones (``+verilator+rand+reset+1``), which leaves that receiver's activity count at 1, as at a power-up without a modem clock. The bench fails at once when registers do not start at ones, because the power-up case would then show nothing. ``+case=idle_error``, ``receiver_reset`` or ``clock_stop`` runs one case, and the power-up watch runs in every run.
+
+The pin-level cases use the modem model's ``idle_error`` fault and the ``mark`` and ``expect_step`` counter commands. Each takes about 5 minutes of simulation after a build of 2 to 4.5 minutes, so they run outside CI. The unit bench takes 24 s with its build.
+
+======================  ==================  ============  ============================================================
+Case                    Bench               Suite         Checks
+======================  ==================  ============  ============================================================
+``idle_error``          ``link_state``      ``units``     one inverted bit on each lane in turn, 200 to 203 word clocks after a frame's last word reached the core, in four gaps: ``link_down`` and ``clock_lost`` low in every core cycle for two frame periods, one or two lane errors counted for each bit, and every later frame whole with none missing
+``receiver_reset``      ``link_state``      ``units``     ``rx_rst`` for 313 word clocks (5 us) with the clock running, once 20 us into a frame of profile 0 and once in a gap: ``link_down`` and ``clock_lost`` low in every core cycle for three frame periods, at least two good frames, and no frame lost but the one cut (none for the gap)
+``clock_stop``          ``link_state``      ``units``     the word clock stopped after a clock whose count is 0 to 15 modulo 16, so a free-running count stops at each value, then a core reset of 13 cycles 5 to 20 us later: ``clock_lost`` and ``link_down`` high in every core cycle for 6 us after the reset, and ``clock_lost`` clear 1 us after the clock returns
+power-up                ``link_state``      ``units``     the receiver whose clock never runs, from the end of the first core reset to the end of the run, through the 16 core resets of ``clock_stop``: ``clock_lost`` and ``link_down`` high in every core cycle
+``idle_error.txt``      ``tb_top``          ``top-long``  after acquisition at profile 0, bit a of an idle on lane 2 at 12.0 ms and bit i of one on lane 0 at 12.6 ms toward image B: B's loss-of-frame counter (0x0300) unmoved, its code and disparity error counters (0x030B, 0x030E) up by exactly one each, ``INT_STATUS`` bits 5 and 6 clear at 15 ms, and every sink armed throughout with no bit error, AIS or slip
+``receiver_reset.txt``  ``tb_top``          ``top-long``  after acquisition at profile 0, ``DOMAIN_RESET`` of image B written 0x40 and then 0x00 in the next transaction (about 5 us of reset) at 12.0 and 12.5625 ms, 4.5 frames apart so that at least one of them cuts a frame: loss-of-frame counter unmoved, fill events of circuits 0 and 15 (0x0202, 0x027A) up by at most two, ``INT_STATUS`` bits 5 and 6 clear at 16 ms, and bit errors tolerated until 16 ms but no AIS, slip or lost alignment on any sink
+======================  ==================  ============  ============================================================
+
+Every case passes at 907fc40. On the RTL of 33211cc, before the receiver's repair, every case failed, the unit bench with 17 failed checks and both pin-level cases with a loss of frame and AIS on all 16 A-to-B circuits (run record Link receiver, transmitter and rings ready repairs at 907fc40).
+
+Not covered:
+
+- ``INT_STATUS`` bit 5 and ``SYSTEM_STATUS`` bit 2 after a core reset with the forwarded clock stopped are not read at the pins. The unit bench checks ``clock_lost`` and ``link_down`` themselves.
+- Both ends of the unit bench share one clock, so the receiver sees no frequency offset there. Its idle errors are placed by time after a frame, and the pin-level ones by the model's rule for a quiet idle.
+- The pin-level reset case resets only image B's receiver, at profile 0.
 
 One-way delay
 -------------
@@ -209,6 +250,7 @@ Every checker was seen to fail on a bad input:
 - ``line_check`` gives four sinks a delayed copy of their source with one slipped bit, one flipped bit, an AIS burst and a tolerated burst of 300 fill bits, and expects exactly one slip, one bit error, one AIS and no violation.
 - ``modem_check`` sends a 7,808-byte frame in profile 7, skips a frame number and sends a word with a bad CRC, and expects the modem to flag each.
 - The ``mutants`` suite runs each unit bench against a copy of one RTL file with a fault planted by ``sed``, and passes only when the bench fails. A fault that no longer applies fails the suite.
+- The link state cases failed on the receiver of 33211cc, before its repair (see Link state). ``tb_link_state`` also fails when its registers do not start at ones (``registers start at 0, not at ones``).
 
 =====================================  ================  ==================================================================
 Planted fault                          Bench             Seen as
@@ -227,6 +269,8 @@ underrun never reported                ``link_lanes``    underrun increments 0 a
 The ``mutants`` suite also runs ``tb_core`` on ``spacing_planted.txt`` and passes only when the run fails with a frame spacing violation. It was seen as ``frames 12 and 12 reached the recovery channel 21 cycles apart`` (the forced pulse lasts two cycles, so a second violation at 1 cycle follows).
 
 The sum check of the counter reports in ``link_lanes`` was first seen failing on its own first version, which did not restart the receive sums at the domain reset that the forwarded clock loss gives (sums of 20, 1, 5, 2 and 3 against counts of 16, 0, 4, 1 and 2). The far restart verdict was seen failing on the design itself (see Misses). The list mismatch case was seen failing on a copy of the host unit whose list guard takes every existing list as usable (``usable <= EXISTS``): list 5 of B then never opened for writing, and ten checks failed (no mismatch in ``LIST_STATE`` or its interrupt at either end, no refused step and no ``REJECT``). That run did not reach a step into the changed list, so the sinks' part of the case has not been seen failing.
+
+``link_disparity`` and ``link_repeats`` failed on the RTL of 33211cc, before the repair (run record Link receiver, transmitter and rings ready repairs at 907fc40). They were also run against copies of the link units outside the tree. A transmitter whose disparity resets to plus, or whose reset comma is K28.5 at plus, passes ``link_disparity``. One whose reset comma is 1111100000 fails with a 1 before the reset comma on every lane, and one with a bit of lane 2 inverted in every fifth word clock fails with code errors. A ``link_control`` whose repeat timer starts only once a copy has left the transmitter, and whose transmit side drops a copy whose ``ACK`` has arrived, passes ``link_repeats`` with 7 copies, the closest 8.16 us apart. That copy fails the bench when it counts each repeat twice (``repeats`` 12 for 7 copies of 2 messages), when ``ctl_tx_acked`` never rises (the 2 ms limit) and when every message word carries an inverted CRC.
 
 The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The same run showed a weakness of the sink, since fixed: a DS1 sink that never regained alignment after the link loss was still waiting at the end of the run, when its deadline fell, and passed. ``line_check`` now feeds one sink a service that never returns and expects the failure. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
 
@@ -247,7 +291,10 @@ Bench                   Result  Figures
 ``line_ingress``        pass    at +50 ppm E1 0/173/2 windows of NOM-1/NOM/NOM+1, at +1,500 ppm 0/108/67, no payload bit differs
 ``mapper_demapper``     pass    131 frames mapped and checked, 123 landed, counters and pulses as planted
 ``codec``               pass    536 legal code and disparity pairs, longest run 5 bits in 200,000 symbols
+``link_state``          pass    at 907fc40, one lane error per inverted bit, only the cut frame lost, no clock stop cleared ``clock_lost``
 ``link_loop``           fail    43 frames good and 2 bad, 3,332 and 3,334 messages; 5 disparity errors after one inverted bit against 1 to 3 expected (see Misses)
+``link_disparity``      pass    at 907fc40, no code or disparity error on any lane after any of the resets
+``link_repeats``        pass    at 907fc40, copies of the second message 8.0 to 8.5 us apart and none after its ``ACK``
 ``circuit_loop``        pass    199 frames sent, 196 landed, 2 cut by the stall, every circuit aligned
 ``mutants``             pass    10 of 10 planted faults caught, and the planted frame spacing case failed as it must
 ``tb_top`` short        pass    19.5 ms (with the registered link output and the spacing watch): closest frames at the recovery channel 6,447 cycles apart. Earlier run: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
@@ -255,6 +302,8 @@ Bench                   Result  Figures
 ``tb_top`` mismatch     pass    15 ms: B's list 5 open at 5.99 ms and locked at 6.19 ms, mismatch and its interrupt at both ends at 11.5 ms, no step, one ``REJECT`` from each image, steps refused counted at both ends, no violation on any circuit while armed
 ``tb_top`` far reset    fail    28 ms: B's restart, loss of frame and hold 0.64 ms after A's reset, anchor on frame 6 (91 before) at 1.26 ms, AIS removed at 3.43 ms, then a second loss of frame and bit errors on all 16 A-to-B circuits from 26.0 ms (see Misses)
 ``tb_core`` short       pass    19.5 ms, the same checks as ``tb_top`` short
+``tb_top`` idle error   pass    15 ms at 907fc40: loss-of-frame counter unmoved, code and disparity errors one each, no violation
+``tb_top`` rx reset     pass    16 ms at 907fc40: loss-of-frame counter unmoved, two fill events on circuits 0 and 15, no AIS or slip
 ``tb_core`` far reset   fail    as ``tb_top`` far reset, within a few microseconds
 ``tb_top`` long         fail    88.5 ms at 53 us/s: 10 and 8 steps, no violation on any of the 32 circuits, service back after every outage and reset; one modem violation, image A's ``CONFIRM`` of frame 521 while its switch at frame 488 was pending (see Misses)
 ======================  ======  ==========================================================================================

@@ -430,10 +430,13 @@ Case                Run by             Content
 ``long``            ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
 ``overload``        ``make long``      thresholds of 1 to 8 MB and 0.6 ms of 64-byte frames at line rate across a step from profile 0 to 6, every refusal judged in time and every counter exact (see Overload and the class ladders)
 ``overload_reset``  ``make long``      the same thresholds and traffic at profile 0 with a ``mem_clk`` reset in each image, so the receive FIFOs refuse by class
+``rings_ready``     ``make long``      ``SYSTEM_STATUS`` bit 3 and ``QUEUE_STATUS`` bit 16 read over SPI every 20 us after a ``mem_clk`` reset of image A alone at 0.5 ms: both must read 0 up to 0.716 ms and 1 from 0.74 ms, when the SDRAM controller has finished its power-up
 ==================  =================  ========================================
 
 Results
 ~~~~~~~
+
+The ``rings_ready`` case passes at 907fc40 (0.8 ms in 44 s of run). On the RTL of 33211cc, before the repair, every one of its ten ``SYSTEM_STATUS`` and nine ``QUEUE_STATUS`` reads between 0.53 and 0.71 ms found the bit set (run record Link receiver, transmitter and rings ready repairs at 907fc40). The reset command's two SPI writes (about 5 us each) and its 10 us hold release the domain at about 0.520 ms, and LOAD MODE with tMRD ends 200.6 us after a release in the Ethernet core bench, so the last read that must find 0 starts about 11 us before that point and the first that must find 1 about 19 us after it.
 
 The smoke case with its two receive resets passed at 1892cc4 (4.15 ms in 891 s of run on a loaded machine). Each reset cut one frame, counted with RX_ER, and the frame after it was received. Every other good frame was delivered bit-exact and in order, with no refusal and no transmit drop.
 
@@ -505,15 +508,20 @@ Ethernet core bench
 
 ``tests/ethernet_core/tb_ethernet_core.sv`` runs one ``ethernet_core`` with both ports on PHY models through ``rgmii_pads``, its SDRAM behind ``sdram_pads``, the traces above and the part model, and a loop that takes the GFP stream through the mapper's register slice (``stream_register``) and returns each word taken as the demapper's next four bytes. Port ``k``'s frames therefore come back on port ``k``. Traffic is that of the top-level bench. The bench sums the counter streams of channels 3 to 6 and checks at the end that every good frame is delivered bit-exact and in order, or refused or dropped and counted, that the MAC counters equal the offered frames, that the sent counters equal what the PHYs took, that no queue counter from 0x03C0 to 0x03CA moved, that no slot is in use and that the stream in front of the mapper never dropped its valid once the rings were ready.
 
-=============  ========================================================================  ==============================================
-Run            Content                                                                   Last result
-=============  ========================================================================  ==============================================
-``profile0``   150 us of traffic, the mapper takes a word in 19% of the cycles, no loss  53 of 53 frames delivered
-``full_rate``  100 us of traffic, the mapper takes a word in every cycle                 37 of 37 delivered (36 and a transmit drop before d55d07c)
-``bare_pins``  40 us of traffic with no pad or board delay and no loss allowed           must fail, 0 of 20 delivered, all counted lost
-=============  ========================================================================  ==============================================
+===============  ========================================================================  ==============================================
+Run              Content                                                                   Last result
+===============  ========================================================================  ==============================================
+``profile0``     150 us of traffic, the mapper takes a word in 19% of the cycles, no loss  53 of 53 frames delivered
+``full_rate``    100 us of traffic, the mapper takes a word in every cycle                 37 of 37 delivered (36 and a transmit drop before d55d07c)
+``bare_pins``    40 us of traffic with no pad or board delay and no loss allowed           must fail, 0 of 20 delivered, all counted lost
+``rings_ready``  power-up and three resets, 40 us of traffic once the rings are ready      passes at 907fc40, below
+===============  ========================================================================  ==============================================
 
-``tests/ethernet_core/run.sh`` builds it in about 85 s and runs the three in parallel in about 55 s. With the output delay swept at 0.5 ns back, the capture fails up to 1.5 ns and passes from 2.0 to 7.0 ns, so the simulated window opens at 2.5 ns of total delay, below the budget's least 3.6 ns. The simulation cells have no setup or hold, so the sweep does not test the budget's margins.
+``rings_ready`` (``+rings_check``) decodes LOAD MODE REGISTER on the SDRAM pins (``cs_n``, ``ras_n``, ``cas_n`` and ``we_n`` low, ``cke`` high) in ``mem_clk``. ``rings_ready`` may read 1 only from tMRD (2 clocks) after the first such command since the last ``mem_clk`` reset, and it must rise within 20 us of that point. A ``mem_clk`` reset may take 8 core cycles (110 ns) to reach the flag. The run releases the resets, then resets ``mem_clk`` alone, ``core_clk`` with ``mem_clk`` as the reset tree does, and ``core_clk`` alone, after which the flag must return within 20 us without a new LOAD MODE. After each release 40 us of traffic is let in as soon as the flag reads 1, as a host that waits for it would, and the queues are drained, so the end checks also require that no frame was refused or lost.
+
+At 907fc40 the flag rises 200.63 to 200.65 us after each memory release and every frame is delivered. On the RTL of 33211cc, before the repair, the flag read 1 about 0.1 us after every release, and the traffic let in was refused at the MACs and lost at the next memory reset (run record Link receiver, transmitter and rings ready repairs at 907fc40). The case was seen failing on copies of ``ethernet_core`` outside the tree with the flag held at 0 (not ready 400 us after each release) and with a synchronizer of 2,000 stages (ready 227.3 us after the release, more than 20 us late).
+
+``tests/ethernet_core/run.sh`` builds it in about 85 s and runs the three first cases in parallel in about 55 s. With ``rings_ready`` added, the script took 32 s on two cores, its build included, and ``rings_ready`` simulates 0.76 ms in about 8 s alone. With the output delay swept at 0.5 ns back, the capture fails up to 1.5 ns and passes from 2.0 to 7.0 ns, so the simulated window opens at 2.5 ns of total delay, below the budget's least 3.6 ns. The simulation cells have no setup or hold, so the sweep does not test the budget's margins.
 
 Overload and the class ladders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
