@@ -191,14 +191,16 @@ case $suite in
     sim mapper_demapper tb_mapper_demapper 900 -- $models $common $circuit_rtl \
         tests/circuit/tb_mapper_demapper.sv
     sim codec tb_codec 120 -- $common rtl/common/enc8b10b.sv rtl/common/dec8b10b.sv tests/link/tb_codec.sv
-    sim link_loop tb_link_loop 600 -- $common $link_rtl tests/link/tb_link_loop.sv
+    sim link_loop tb_link_loop 600 -- $common $link_rtl tests/link/tb_frames.sv tests/link/tb_skewed_lanes.sv \
+        tests/link/tb_link_loop.sv
     sim link_disparity tb_link_disparity 120 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv \
-        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_link_disparity.sv
+        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_frames.sv tests/link/tb_link_disparity.sv
     sim link_repeats tb_link_repeats 120 -- tests/models/tb_pkg.sv tests/models/tb_clock.sv \
-        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_link_repeats.sv
+        tests/models/tb_lane_monitor.sv $common $link_rtl tests/link/tb_frames.sv tests/link/tb_link_repeats.sv
     # Every register starts at ones, so the receiver that is never clocked powers up with its
     # clock activity bit at 1.
-    sim link_state tb_link_state 120 +verilator+rand+reset+1 -- $common $link_rtl tests/link/tb_link_state.sv
+    sim link_state tb_link_state 120 +verilator+rand+reset+1 -- $common $link_rtl tests/link/tb_frames.sv \
+        tests/link/tb_skewed_lanes.sv tests/link/tb_link_state.sv
     sim circuit_loop tb_circuit_loop 600 -- $common $circuit_rtl tests/circuit/tb_circuit_loop.sv
     ;;
   top|top-long|top-core)

@@ -275,6 +275,20 @@ module tb_ethernet_core;
       early_shown = 1;
     end
 
+  // A burst of traffic_us, drained until every expected frame is out or nothing moved for 100 us.
+  task automatic traffic_burst();
+    traffic_on = 1;
+    #(traffic_us * 1000.0);
+    traffic_on = 0;
+    phy0.wait_sent();
+    phy1.wait_sent();
+    for (longint last = -1; board.pending_all() != last; ) begin
+      last = board.pending_all();
+      for (int wait_us = 0; wait_us < 100 && board.pending_all() != 0; wait_us++) #(1_000.0);
+    end
+    #(20_000.0);
+  endtask
+
   // A host that waits for rings_ready lets traffic in at once, and nothing may then be refused.
   task automatic traffic_when_ready(string after, bit memory_restarts);
     real release_ns;
@@ -293,16 +307,7 @@ module tb_ethernet_core;
       else $display("rings ready %0.3f us after the %s, LOAD MODE and tMRD done at %0.3f us", ($realtime - release_ns) / 1000.0,
                     after, (mode_set_ns - release_ns) / 1000.0);
     end
-    traffic_on = 1;
-    #(traffic_us * 1000.0);
-    traffic_on = 0;
-    phy0.wait_sent();
-    phy1.wait_sent();
-    for (longint last = -1; board.pending_all() != last; ) begin
-      last = board.pending_all();
-      for (int wait_us = 0; wait_us < 100 && board.pending_all() != 0; wait_us++) #(1_000.0);
-    end
-    #(20_000.0);
+    traffic_burst();
   endtask
 
   task automatic reset_domains(bit core, bit memory);
@@ -371,18 +376,7 @@ module tb_ethernet_core;
 
     // the controller's power-up takes 20,000 cycles of NOP and the mode setting after them
     #(230_000.0);
-    traffic_on = 1;
-    #(traffic_us * 1000.0);
-    traffic_on = 0;
-    phy0.wait_sent();
-    phy1.wait_sent();
-
-    // drained when every expected frame is out or nothing moved for 100 us
-    for (longint last = -1; board.pending_all() != last; ) begin
-      last = board.pending_all();
-      for (int wait_us = 0; wait_us < 100 && board.pending_all() != 0; wait_us++) #(1_000.0);
-    end
-    #(20_000.0);
+    traffic_burst();
     finish();
   end
 

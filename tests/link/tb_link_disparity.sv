@@ -14,8 +14,8 @@ module tb_link_disparity;
   always @(posedge tx_word_clk) tx_rst <= tx_request;
 
   // TRANSMITTER
-  logic        frame_valid = 0, frame_ready, frame_sof = 0, frame_eof = 0;
-  logic [31:0] frame_data = 0;
+  logic        frame_valid, frame_ready, frame_sof, frame_eof;
+  logic [31:0] frame_data;
   logic [9:0]  frame_level;
   logic        count_valid;
   logic [8:0]  count_index;
@@ -36,32 +36,9 @@ module tb_link_disparity;
   // FRAME SOURCE
   // One frame per 9,375 core cycles, stepping through the profiles, with words that run
   // through every byte value on every lane.
-  int frames_offered = 0, source_timer = 0, source_left = 0, source_index = 0, source_profile = 0;
-  logic [31:0] source_word = 32'h1234_5678;
-
-  always @(posedge core_clk) begin
-    if (frame_valid && frame_ready) begin
-      source_index++;
-      source_left--;
-      source_word = source_word * 32'd1664525 + 32'd1013904223;
-    end
-    if (rst) begin
-      source_timer = 0;
-      source_left = 0;
-    end else if (++source_timer == FRAME_CYCLES) begin
-      source_timer = 0;
-      if (source_left == 0) begin
-        frames_offered++;
-        source_left = PAYLOAD_BYTES[source_profile] / 4;
-        source_index = 0;
-        source_profile = (source_profile + 1) % PROFILES;
-      end
-    end
-    frame_valid <= source_left != 0;
-    frame_sof <= source_index == 0;
-    frame_eof <= source_left == 1;
-    frame_data <= source_word;
-  end
+  tb_frame_source #(.DATA("random")) source (
+    .core_clk, .rst, .enable(1'b1), .frame_ready, .frame_valid, .frame_sof, .frame_eof, .frame_data
+  );
 
   // CONTROL WORDS
   // A random word is offered 0.5 to 4 us after the last one left, and also in the first cycle
@@ -149,7 +126,7 @@ module tb_link_disparity;
     $display("%s", monitor.summary());
     $display("disparity errors by lane %0d %0d %0d %0d, %0d frames offered, %0d sent, %0d underruns, %0d words offered",
              monitor.disparity_errors[0], monitor.disparity_errors[1], monitor.disparity_errors[2],
-             monitor.disparity_errors[3], frames_offered, frames_sent, underruns, words_offered);
+             monitor.disparity_errors[3], source.frames_offered, frames_sent, underruns, words_offered);
     $display("%s tb_link_disparity: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end

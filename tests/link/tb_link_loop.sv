@@ -15,8 +15,8 @@ module tb_link_loop;
   logic rst = 1, near_tx_rst = 1, far_tx_rst = 1, near_rx_rst = 1, far_rx_rst = 1;
 
   // NEAR TO FAR
-  logic        frame_valid = 0, frame_ready, frame_sof = 0, frame_eof = 0;
-  logic [31:0] frame_data = 0;
+  logic        frame_valid, frame_ready, frame_sof, frame_eof;
+  logic [31:0] frame_data;
   logic [9:0]  frame_level;
   logic [15:0] near_lane_bits, far_lane_bits, near_lane_skewed, far_lane_skewed;
   logic        near_word_valid, near_word_ready, far_word_valid, far_word_ready;
@@ -46,36 +46,17 @@ module tb_link_loop;
   // Each lane is delayed by its own number of bits, and single bits can be inverted.
   int near_skew [4] = '{3, 17, 0, 29};
   int far_skew [4] = '{11, 0, 38, 6};
-  int near_flip_lane = -1, near_flip_bit = 0;
 
   // +skew=N moves far lane 2 to N bits, to probe the deskew limit of 40 bits.
   initial void'($value$plusargs("skew=%d", far_skew[2]));
 
-  logic [63:0] near_line [4], far_line [4];
+  tb_skewed_lanes near_lanes (
+    .clk(near_clk), .skew(near_skew), .lane_bits(near_lane_bits), .skewed_bits(near_lane_skewed)
+  );
 
-  always @(posedge near_clk)
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [3:0] bits;
-      logic [3:0] sent;
-      sent = near_lane_bits[4 * lane +: 4];
-      near_line[lane] = {near_line[lane][59:0], sent[0], sent[1], sent[2], sent[3]};
-      for (int b = 0; b < 4; b++) bits[b] = near_line[lane][near_skew[lane] + 3 - b];
-      if (lane == near_flip_lane) begin
-        bits[near_flip_bit] = ~bits[near_flip_bit];
-        near_flip_lane = -1;
-      end
-      near_lane_skewed[4 * lane +: 4] <= bits;
-    end
-
-  always @(posedge far_clk)
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [3:0] bits;
-      logic [3:0] sent;
-      sent = far_lane_bits[4 * lane +: 4];
-      far_line[lane] = {far_line[lane][59:0], sent[0], sent[1], sent[2], sent[3]};
-      for (int b = 0; b < 4; b++) bits[b] = far_line[lane][far_skew[lane] + 3 - b];
-      far_lane_skewed[4 * lane +: 4] <= bits;
-    end
+  tb_skewed_lanes far_lanes (
+    .clk(far_clk), .skew(far_skew), .lane_bits(far_lane_bits), .skewed_bits(far_lane_skewed)
+  );
 
   // RECEIVERS
   logic        rx_valid, rx_ready = 1, rx_sof, rx_eof, rx_error, rx_start, far_clock_lost, far_link_down;
@@ -133,64 +114,19 @@ module tb_link_loop;
     .rx_word_error(far_ctl_error)
   );
 
-  // FRAME SOURCE
+  // FRAMES
   // One frame per 9,375 core cycles, its length stepping through the profiles.
   int failures = 0;
-  int frames_offered = 0, frames_good = 0, frames_bad = 0, starts = 0;
-  int source_profile = 0;
+  int starts = 0;
   bit source_on = 0;
 
-  function automatic logic [31:0] pattern(int frame, int index);
-    return {frame[15:0], index[15:0]} ^ 32'h5A5A0000;
-  endfunction
+  tb_frame_source source (
+    .core_clk, .rst, .enable(source_on), .frame_ready, .frame_valid, .frame_sof, .frame_eof, .frame_data
+  );
 
-  int source_timer = 0, source_left = 0, source_index = 0, source_frame = 0;
+  tb_frame_sink sink (.core_clk, .rx_valid(rx_valid && rx_ready), .rx_sof, .rx_eof, .rx_error, .rx_data);
 
-  always @(posedge core_clk) begin
-    if (frame_valid && frame_ready) begin
-      source_index++;
-      source_left--;
-    end
-    if (rst) begin
-      source_timer = 0;
-      source_left = 0;
-    end else if (++source_timer == 9375) begin
-      source_timer = 0;
-      if (source_on && source_left == 0) begin
-        source_frame = frames_offered++;
-        source_left = int'(profile_bytes(4'(source_profile))) / 4;
-        source_index = 0;
-        source_profile = (source_profile + 1) % PROFILES;
-      end
-    end
-    frame_valid <= source_left != 0;
-    frame_sof <= source_index == 0;
-    frame_eof <= source_left == 1;
-    frame_data <= pattern(source_frame, source_index);
-  end
-
-  // FRAME SINK
-  int sink_words = 0, sink_frame = -1;
-  bit sink_bad = 0;
-  int expect_bad = 0;
-
-  always @(posedge core_clk) begin
-    if (rx_start) starts++;
-    if (rx_valid && rx_ready) begin
-      if (rx_sof) begin
-        sink_frame = int'(rx_data[31:16] ^ 16'h5A5A);
-        sink_words = 0;
-        sink_bad = 0;
-      end
-      if (sink_frame < 0 || rx_data != pattern(sink_frame, sink_words) || rx_error) sink_bad = 1;
-      sink_words++;
-      if (rx_eof) begin
-        if (!sink_bad && (sink_words * 4 == int'(profile_bytes(4'(sink_frame % PROFILES))))) frames_good++;
-        else frames_bad++;
-        sink_frame = -1;
-      end
-    end
-  end
+  always @(posedge core_clk) if (rx_start) starts++;
 
   // MESSAGE CHECK
   // Each end sends its running count. Delivery keeps order and never repeats, and a gap is
@@ -260,22 +196,22 @@ module tb_link_loop;
     frames_for(1);
     errors_before = far_errors();
     frames_for(16);
-    expect_count("frames through a clean link", frames_good, 15, 17);
-    expect_count("bad frames on a clean link", frames_bad, 0, 0);
+    expect_count("frames through a clean link", sink.frames_good, 15, 17);
+    expect_count("bad frames on a clean link", sink.frames_bad, 0, 0);
     expect_count("far code errors", int'(far_counts[0]), 0, 0);
     expect_count("far errors on a clean link", far_errors() - errors_before, 0, 0);
     expect_count("far link down", int'(far_link_down), 0, 0);
     expect_count("near link down", int'(near_link_down), 0, 0);
 
     // one inverted bit breaks at most one frame
-    good_before = frames_good;
-    bad_before = frames_bad;
+    good_before = sink.frames_good;
+    bad_before = sink.frames_bad;
     frames_for(1);
     repeat (3000) @(posedge near_clk);
     errors_before = far_errors();
-    near_flip_lane = 2;
+    near_lanes.flip(2, 0);
     frames_for(4);
-    expect_count("frames broken by one bit", frames_bad - bad_before, 0, 1);
+    expect_count("frames broken by one bit", sink.frames_bad - bad_before, 0, 1);
     expect_count("far errors after one bit", far_errors() - errors_before, 1, 2);
 
     // inverted bits at every position of a symbol
@@ -285,51 +221,50 @@ module tb_link_loop;
     // These codes have five ones in two unbalanced sub-blocks, so a receiver that took its
     // disparity from the count of ones would flag every one of them after some flips.
     frames_for(1);
-    bad_before = frames_bad;
+    bad_before = sink.frames_bad;
     errors_before = far_errors();
-    wait (source_left == int'(profile_bytes(4'd0)) / 4);
+    wait (source.words_left == int'(profile_bytes(4'd0)) / 4);
     repeat (150) @(posedge near_clk);
     for (int flip = 0; flip < 10; flip++) begin
-      near_flip_bit = flip % 2;
-      near_flip_lane = 2;
+      near_lanes.flip(2, flip % 2);
       repeat (183) @(posedge near_clk);
     end
     frames_for(2);
-    expect_count("frames broken by ten bits", frames_bad - bad_before, 0, 1);
+    expect_count("frames broken by ten bits", sink.frames_bad - bad_before, 0, 1);
     expect_count("far errors after ten bits", far_errors() - errors_before, 10, 20);
 
     // transmitter reset in mid-frame
-    bad_before = frames_bad;
-    good_before = frames_good;
+    bad_before = sink.frames_bad;
+    good_before = sink.frames_good;
     repeat (4000) @(posedge near_clk);
     near_tx_rst <= 1;
     repeat (5) @(posedge near_clk);
     near_tx_rst <= 0;
     frames_for(6);
-    expect_count("frames broken by a transmit reset", frames_bad - bad_before, 0, 1);
-    expect_count("frames after a transmit reset", frames_good - good_before, 4, 7);
+    expect_count("frames broken by a transmit reset", sink.frames_bad - bad_before, 0, 1);
+    expect_count("frames after a transmit reset", sink.frames_good - good_before, 4, 7);
 
     // receiver reset in mid-frame
-    good_before = frames_good;
+    good_before = sink.frames_good;
     repeat (2000) @(posedge near_clk);
     far_rx_rst <= 1;
     repeat (3) @(posedge near_clk);
     far_rx_rst <= 0;
     frames_for(6);
-    expect_count("frames after a receive reset", frames_good - good_before, 4, 7);
+    expect_count("frames after a receive reset", sink.frames_good - good_before, 4, 7);
 
     // core reset
-    good_before = frames_good;
+    good_before = sink.frames_good;
     source_on = 0;
     rst <= 1;
     repeat (4) @(posedge core_clk);
     rst <= 0;
     source_on = 1;
     frames_for(6);
-    expect_count("frames after a core reset", frames_good - good_before, 4, 6);
+    expect_count("frames after a core reset", sink.frames_good - good_before, 4, 6);
 
     // stopped forwarded clock
-    good_before = frames_good;
+    good_before = sink.frames_good;
     near_stopped = 1;
     repeat (100) @(posedge core_clk);
     expect_count("clock lost after 1.3 us", int'(far_clock_lost), 0, 0);
@@ -340,14 +275,15 @@ module tb_link_loop;
     near_stopped = 0;
     frames_for(6);
     expect_count("link down after the clock returns", int'(far_link_down), 0, 0);
-    expect_count("frames after the clock returns", frames_good - good_before, 4, 8);
+    expect_count("frames after the clock returns", sink.frames_good - good_before, 4, 8);
 
-    expect_count("start columns against frames", starts - frames_good - frames_bad, 0, 6);
+    expect_count("start columns against frames", starts - sink.frames_good - sink.frames_bad, 0, 6);
     expect_count("near messages delivered", a_received_by_b, 20, 100000);
     expect_count("far messages delivered", b_received_by_a, 20, 100000);
 
     $display("%0d frames good, %0d bad, %0d starts, %0d and %0d messages, %0d gaps, %0d repeats, %0d CRC errors",
-             frames_good, frames_bad, starts, a_received_by_b, b_received_by_a, message_gaps, a_repeats + b_repeats, a_crc + b_crc);
+             sink.frames_good, sink.frames_bad, starts, a_received_by_b, b_received_by_a, message_gaps,
+             a_repeats + b_repeats, a_crc + b_crc);
     $display("far counts: code %0d disparity %0d realign %0d deskew %0d framing %0d dropped %0d, near underruns %0d strays %0d",
              far_counts[0], far_counts[1], far_counts[2], far_counts[3], far_counts[4], far_counts[5],
              near_underruns, near_strays);

@@ -24,8 +24,8 @@ module tb_link_repeats;
   always @(posedge rx_word_clk) rx_rst <= reset_request;
 
   // UNITS
-  logic        frame_valid = 0, frame_ready, frame_sof = 0, frame_eof = 0;
-  logic [31:0] frame_data = 0;
+  logic        frame_valid, frame_ready, frame_sof, frame_eof;
+  logic [31:0] frame_data;
   logic [9:0]  frame_level;
   logic        count_valid;
   logic [8:0]  count_index;
@@ -70,29 +70,9 @@ module tb_link_repeats;
 
   // FRAME SOURCE
   // A frame of profile 0 (1,952 words, 78 us on the link) at every frame tick.
-  int source_timer = 0, source_left = 0, source_index = 0, frames_offered = 0;
-
-  always @(posedge core_clk) begin
-    if (frame_valid && frame_ready) begin
-      source_index++;
-      source_left--;
-    end
-    if (rst) begin
-      source_timer = 0;
-      source_left = 0;
-    end else if (++source_timer == FRAME_CYCLES) begin
-      source_timer = 0;
-      if (source_left == 0) begin
-        source_left = PAYLOAD_BYTES[0] / 4;
-        source_index = 0;
-        frames_offered++;
-      end
-    end
-    frame_valid <= source_left != 0;
-    frame_sof <= source_index == 0;
-    frame_eof <= source_left == 1;
-    frame_data <= {16'(frames_offered), 16'(source_index)};
-  end
+  tb_frame_source #(.PROFILE(0), .DATA("count")) source (
+    .core_clk, .rst, .enable(1'b1), .frame_ready, .frame_valid, .frame_sof, .frame_eof, .frame_data
+  );
 
   // FAR END, TOWARD THE DEVICE
   // Words reach link_control's receive port at least eight word clocks apart. A word counts as

@@ -21,8 +21,8 @@ module tb_link_state;
   logic [3:0] start_value;
 
   // TRANSMITTER
-  logic        frame_valid = 0, frame_ready, frame_sof = 0, frame_eof = 0;
-  logic [31:0] frame_data = 0;
+  logic        frame_valid, frame_ready, frame_sof, frame_eof;
+  logic [31:0] frame_data;
   logic [9:0]  frame_level;
   logic [15:0] tx_lane_bits;
   logic [15:0] frames_sent, underruns, stray_words;
@@ -40,23 +40,9 @@ module tb_link_state;
   // LANES
   // Each lane is delayed by its own number of bits, and one bit can be inverted.
   int skew [4] = '{3, 17, 0, 29};
-  int flip_lane = -1, flip_bit = 0;
-  logic [63:0] line [4] = '{default: '0};
-  logic [15:0] rx_lane_bits = '0;
+  logic [15:0] rx_lane_bits;
 
-  always @(posedge word_clk)
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [3:0] bits;
-      logic [3:0] sent;
-      sent = tx_lane_bits[4 * lane +: 4];
-      line[lane] = {line[lane][59:0], sent[0], sent[1], sent[2], sent[3]};
-      for (int b = 0; b < 4; b++) bits[b] = line[lane][skew[lane] + 3 - b];
-      if (lane == flip_lane) begin
-        bits[flip_bit] = ~bits[flip_bit];
-        flip_lane = -1;
-      end
-      rx_lane_bits[4 * lane +: 4] <= bits;
-    end
+  tb_skewed_lanes lanes (.clk(word_clk), .skew, .lane_bits(tx_lane_bits), .skewed_bits(rx_lane_bits));
 
   // RECEIVER
   logic        rx_valid, rx_sof, rx_eof, rx_error, rx_start, clock_lost, link_down;
@@ -100,67 +86,16 @@ module tb_link_state;
     .count_amount(unclocked_count_amount)
   );
 
-  // FRAME SOURCE
+  // FRAMES
   // One frame per 9,375 core cycles, its length stepping through the profiles.
   int failures = 0;
-  int frames_offered = 0;
-  int source_profile = 0;
   bit source_on = 0;
-  int source_timer = 0, source_left = 0, source_index = 0, source_frame = 0;
 
-  function automatic logic [31:0] pattern(int frame, int index);
-    return {frame[15:0], index[15:0]} ^ 32'h5A5A0000;
-  endfunction
+  tb_frame_source source (
+    .core_clk, .rst, .enable(source_on), .frame_ready, .frame_valid, .frame_sof, .frame_eof, .frame_data
+  );
 
-  always @(posedge core_clk) begin
-    if (frame_valid && frame_ready) begin
-      source_index++;
-      source_left--;
-    end
-    if (rst) begin
-      source_timer = 0;
-      source_left = 0;
-    end else if (++source_timer == 9375) begin
-      source_timer = 0;
-      if (source_on && source_left == 0) begin
-        source_frame = frames_offered++;
-        source_left = int'(profile_bytes(4'(source_profile))) / 4;
-        source_index = 0;
-        source_profile = (source_profile + 1) % PROFILES;
-      end
-    end
-    frame_valid <= source_left != 0;
-    frame_sof <= source_index == 0;
-    frame_eof <= source_left == 1;
-    frame_data <= pattern(source_frame, source_index);
-  end
-
-  // FRAME SINK
-  // A frame is good when every word matches and its length is its profile's. A good frame whose
-  // number skips ahead of the last good one counts the frames in between as missing.
-  int frames_good = 0, frames_bad = 0, frames_missing = 0, frames_closed = 0;
-  int sink_words = 0, sink_frame = -1, last_good = -1;
-  bit sink_bad = 0;
-
-  always @(posedge core_clk)
-    if (rx_valid) begin
-      if (rx_sof) begin
-        sink_frame = int'(rx_data[31:16] ^ 16'h5A5A);
-        sink_words = 0;
-        sink_bad = 0;
-      end
-      if (sink_frame < 0 || rx_data != pattern(sink_frame, sink_words) || rx_error) sink_bad = 1;
-      sink_words++;
-      if (rx_eof) begin
-        frames_closed++;
-        if (!sink_bad && sink_words * 4 == int'(profile_bytes(4'(sink_frame % PROFILES)))) begin
-          frames_good++;
-          if (last_good >= 0 && sink_frame > last_good + 1) frames_missing += sink_frame - last_good - 1;
-          last_good = sink_frame;
-        end else frames_bad++;
-        sink_frame = -1;
-      end
-    end
+  tb_frame_sink sink (.core_clk, .rx_valid, .rx_sof, .rx_eof, .rx_error, .rx_data);
 
   // CHECKS
   function automatic void fail(string what);
@@ -238,23 +173,23 @@ module tb_link_state;
   // last word reached the core. The next frame starts after dozens of idles, so its start
   // column is still a marker.
   task automatic idle_error(int lane, int bit_index, int delay);
-    int closed = frames_closed;
-    int good = frames_good, bad = frames_bad, missing = frames_missing, errors = lane_errors();
+    int closed = sink.frames_closed;
+    int good = sink.frames_good, bad = sink.frames_bad, missing = sink.frames_missing, errors = lane_errors();
     string what = $sformatf("idle error on lane %0d", lane);
-    while (frames_closed == closed) @(posedge core_clk);
+    while (sink.frames_closed == closed) @(posedge core_clk);
     repeat (200 + delay) @(posedge word_clk);
     watch_start();
-    flip_lane = lane;
-    flip_bit = bit_index;
+    lanes.flip(lane, bit_index);
     frames_for(2);
     watch_verdict(what);
     $display("%s: %0d lane errors, %0d deskew losses in all, %0d frames good, %0d bad, %0d missing", what,
-             lane_errors() - errors, deskew_losses, frames_good - good, frames_bad - bad, frames_missing - missing);
+             lane_errors() - errors, deskew_losses, sink.frames_good - good, sink.frames_bad - bad,
+             sink.frames_missing - missing);
     if (lane_errors() - errors < 1 || lane_errors() - errors > 2)
       fail($sformatf("%s: %0d lane errors counted, expected 1 or 2", what, lane_errors() - errors));
-    if (frames_good - good < 1 || frames_bad != bad || frames_missing != missing)
-      fail($sformatf("%s: %0d frames good, %0d bad and %0d missing after it", what, frames_good - good,
-                     frames_bad - bad, frames_missing - missing));
+    if (sink.frames_good - good < 1 || sink.frames_bad != bad || sink.frames_missing != missing)
+      fail($sformatf("%s: %0d frames good, %0d bad and %0d missing after it", what, sink.frames_good - good,
+                     sink.frames_bad - bad, sink.frames_missing - missing));
   endtask
 
   // RECEIVER RESET
@@ -267,24 +202,25 @@ module tb_link_state;
       while (!(rx_valid && rx_sof && (rx_data[31:16] ^ 16'h5A5A) % 16'(PROFILES) == 16'd0)) @(posedge core_clk);
       repeat (1250) @(posedge word_clk);
     end else begin
-      int closed = frames_closed;
-      while (frames_closed == closed) @(posedge core_clk);
+      int closed = sink.frames_closed;
+      while (sink.frames_closed == closed) @(posedge core_clk);
       repeat (300) @(posedge word_clk);
     end
-    good = frames_good;
-    bad = frames_bad;
-    missing = frames_missing;
+    good = sink.frames_good;
+    bad = sink.frames_bad;
+    missing = sink.frames_missing;
     watch_start();
     rx_rst <= 1;
     repeat (313) @(posedge word_clk);
     rx_rst <= 0;
     frames_for(3);
     watch_verdict(what);
-    $display("%s: %0d frames good, %0d bad, %0d missing", what, frames_good - good, frames_bad - bad,
-             frames_missing - missing);
-    if (frames_good - good < 2 || frames_bad - bad + frames_missing - missing > (in_frame ? 1 : 0))
-      fail($sformatf("%s: %0d frames good, %0d bad and %0d missing after it", what, frames_good - good,
-                     frames_bad - bad, frames_missing - missing));
+    $display("%s: %0d frames good, %0d bad, %0d missing", what, sink.frames_good - good, sink.frames_bad - bad,
+             sink.frames_missing - missing);
+    if (sink.frames_good - good < 2 ||
+        sink.frames_bad - bad + sink.frames_missing - missing > (in_frame ? 1 : 0))
+      fail($sformatf("%s: %0d frames good, %0d bad and %0d missing after it", what, sink.frames_good - good,
+                     sink.frames_bad - bad, sink.frames_missing - missing));
   endtask
 
   // CLOCK STOP AND CORE RESET
@@ -363,8 +299,8 @@ module tb_link_state;
       fail($sformatf("power-up: unclocked receiver cleared clock_lost or link_down for %0d cycles from %0.3f us",
                      powerup_clear, powerup_first / 1000.0));
 
-    $display("%0d frames offered, %0d good, %0d bad, %0d missing", frames_offered, frames_good, frames_bad,
-             frames_missing);
+    $display("%0d frames offered, %0d good, %0d bad, %0d missing", source.frames_offered, sink.frames_good,
+             sink.frames_bad, sink.frames_missing);
     $display("receiver counts: code %0d disparity %0d realign %0d deskew %0d framing %0d dropped %0d",
              code_errors, disparity_errors, realigns, deskew_losses, framing_errors, dropped_words);
     $display("%s tb_link_state: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
