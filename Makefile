@@ -84,7 +84,7 @@ long:
 	bash tests/host_counters/run.sh planted
 	bash tests/top_faults/run.sh all
 	bash tests/queue_review/run.sh
-	bash tests/top_eth/run.sh short overload overload_reset
+	bash tests/top_eth/run.sh short overload overload_reset prefetch rings_ready
 
 eth-long:
 	bash tests/top_eth/run.sh long

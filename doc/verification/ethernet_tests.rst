@@ -430,6 +430,7 @@ Case                Run by             Content
 ``long``            ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
 ``overload``        ``make long``      thresholds of 1 to 8 MB and 0.6 ms of 64-byte frames at line rate across a step from profile 0 to 6, every refusal judged in time and every counter exact (see Overload and the class ladders)
 ``overload_reset``  ``make long``      the same thresholds and traffic at profile 0 with a ``mem_clk`` reset in each image, so the receive FIFOs refuse by class
+``prefetch``        ``make long``      profile 0, port 0 of A sends class 0 frames of 2,000 bytes back to back and port 1 a 64-byte class 7 frame every 2.24 us; over 3 ms the idle share of A's radio frames and the frames sent per class are measured at the mapper and at the far side, which must agree, every frame delivered intact and in order (35.2% idles at 907fc40, run record Egress idles at profile 0, two images at the pins, 907fc40)
 ``rings_ready``     ``make long``      ``SYSTEM_STATUS`` bit 3 and ``QUEUE_STATUS`` bit 16 read over SPI every 20 us after a ``mem_clk`` reset of image A alone at 0.5 ms: both must read 0 up to 0.716 ms and 1 from 0.74 ms, when the SDRAM controller has finished its power-up
 ==================  =================  ========================================
 

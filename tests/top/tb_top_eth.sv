@@ -292,6 +292,11 @@ module tb_top_eth;
       "watch_ladder": arm_ladder_watch(address.atoi() != 0);
       "count_order": count_order = address.atoi() != 0;
       "lengths": fixed_length[e] = address.atoi();
+      "length": port_length[e][address.atoi()] = value.atoi();
+      "class": port_class[e][address.atoi()] = value.atoi();
+      "gap": port_gap[e][address.atoi()] = value.atoi();
+      "measure": egress_armed[e] = address.atoi();
+      "measure_verdict": egress_verdict(e);
       "window": close_window(e, address == "" ? -1 : address.atoi());
       default: begin
         $display("script: unknown host action %s", action);
@@ -318,10 +323,14 @@ module tb_top_eth;
   end
 
   int fixed_length [2] = '{0, 0};         // every good frame this long, 0 for the mix
+  int port_length [2][2];                 // overrides fixed_length for one port, 0 for none
+  int port_class [2][2] = '{'{-1, -1}, '{-1, -1}};
+  int port_gap [2][2] = '{'{12, 12}, '{12, 12}};
   longint offered_class [2][2][8];
   bit offered_kinds [2][2][$];            // 1 for a good frame, in sending order
 
-  function automatic int pick_length(int e, int i);
+  function automatic int pick_length(int e, int port, int i);
+    if (port_length[e][port] != 0) return port_length[e][port];
     if (fixed_length[e] != 0) return fixed_length[e];
     case (i % 5)
       0: return 64;
@@ -334,7 +343,7 @@ module tb_top_eth;
     int i = 0;
     forever begin
       bytes_t frame;
-      int class_number = i % 8;
+      int class_number = port_class[e][port] >= 0 ? port_class[e][port] : i % 8;
       wait (traffic_on[e]);
       wait (!hold_port[e][port] || long_once[e][port]);
       if (long_once[e][port]) begin
@@ -348,13 +357,14 @@ module tb_top_eth;
         i++;
         continue;
       end
-      if (i % 16 == 15) begin
+      // A port held to one class sends good frames only.
+      if (i % 16 == 15 && port_class[e][port] < 0) begin
         frame = make_frame(port, KIND_VLAN, class_number, serial++, i % 32 == 15 ? 40 : 200, i % 32 != 15);
         if (i % 32 == 15) offered_runts[e][port]++;
         else offered_fcs[e][port]++;
         offered_kinds[e][port].push_back(0);
       end else begin
-        frame = make_frame(port, KIND_VLAN, class_number, serial++, pick_length(e, i));
+        frame = make_frame(port, KIND_VLAN, class_number, serial++, pick_length(e, port, i));
         boards[e].expect_frame(port, maps.class_of(frame, port), frame);
         offered_good[e][port]++;
         offered_class[e][port][maps.class_of(frame, port)]++;
@@ -367,10 +377,10 @@ module tb_top_eth;
 
   task automatic send_on(int e, int port, bytes_t frame);
     case ({e[0], port[0]})
-      2'b00: begin a_phy0.send(frame, 12); while (a_phy0.symbols.size() > 3000) @(posedge a_rxc[0]); end
-      2'b01: begin a_phy1.send(frame, 12); while (a_phy1.symbols.size() > 3000) @(posedge a_rxc[1]); end
-      2'b10: begin b_phy0.send(frame, 12); while (b_phy0.symbols.size() > 3000) @(posedge b_rxc[0]); end
-      default: begin b_phy1.send(frame, 12); while (b_phy1.symbols.size() > 3000) @(posedge b_rxc[1]); end
+      2'b00: begin a_phy0.send(frame, port_gap[e][port]); while (a_phy0.symbols.size() > 3000) @(posedge a_rxc[0]); end
+      2'b01: begin a_phy1.send(frame, port_gap[e][port]); while (a_phy1.symbols.size() > 3000) @(posedge a_rxc[1]); end
+      2'b10: begin b_phy0.send(frame, port_gap[e][port]); while (b_phy0.symbols.size() > 3000) @(posedge b_rxc[0]); end
+      default: begin b_phy1.send(frame, port_gap[e][port]); while (b_phy1.symbols.size() > 3000) @(posedge b_rxc[1]); end
     endcase
   endtask
 
@@ -619,6 +629,180 @@ module tb_top_eth;
     ethernet_failures += a_phy0.errors + a_phy1.errors + b_phy0.errors + b_phy1.errors;
     ethernet_failures += a_memory.total_failures() + b_memory.total_failures();
   endtask
+
+  // EGRESS IDLES
+  // "host A measure N" offers image A's traffic for exactly N radio frames of its mapper, from
+  // one frame tick to another. The bench delineates the GFP stream that the mapper takes, byte
+  // by byte, and counts in every radio frame the Ethernet bytes, the idle bytes among them and
+  // the frames that end there. A radio frame counts as queued when a committed frame waited in
+  // a ring at its tick. The far image counts the good frames its delineator hands to each
+  // transmitter while it takes the same frame numbers. Frames are given the class of their port,
+  // so each port of the image must be held to one class.
+  int egress_armed [2];                      // radio frames asked for, until the window opens
+  bit egress_open [2], egress_done [2];
+  int egress_frames [2], egress_profile [2];
+  longint egress_first [2], egress_end [2];  // frame numbers, the end one not in the window
+  bit egress_mixed [2];
+  longint frame_bytes [2], frame_idles [2];
+  bit frame_queued [2];
+  longint egress_bytes [2][2], egress_idles [2][2];  // [1] over the queued radio frames only
+  int egress_queued [2];
+  longint egress_offered [2][8], egress_near [2][8], egress_far [2][8];
+  int far_state [2];                         // 0 before the window's first frame, 1 in it, 2 after
+  int planted_egress = 0;
+  int stream_left [2];                       // payload bytes still to come, 0 between frames
+  int stream_header_bytes [2];
+  logic [31:0] stream_header [2];
+  bit stream_port [2], stream_lost [2];
+
+  initial
+    // +plant_egress=N adds N to the far count of the lowest class, a wrong count at one end.
+    if ($value$plusargs("plant_egress=%d", planted_egress))
+      $display("planted: far count of the lowest class off by %0d", planted_egress);
+
+  // Core headers are XORed with 0xB6AB31E0 on the line, so an idle is exactly that word.
+  function automatic void delineate(int e, logic [31:0] data);
+    logic [31:0] mask = 32'hB6AB31E0;
+    for (int i = 3; i >= 0; i--) begin
+      if (stream_left[e] != 0) begin
+        stream_left[e]--;
+        if (stream_left[e] == 0 && egress_open[e] && port_class[e][stream_port[e]] >= 0)
+          egress_near[e][port_class[e][stream_port[e]]]++;
+        continue;
+      end
+      stream_header[e] = {stream_header[e][23:0], data[8 * i +: 8] ^ mask[8 * (3 - stream_header_bytes[e]) +: 8]};
+      if (++stream_header_bytes[e] < 4) continue;
+      stream_header_bytes[e] = 0;
+      if (stream_header[e] == 32'h0) begin
+        if (egress_open[e]) frame_idles[e] += 4;
+      end else if (stream_header[e][30:16] < 15'd64 || stream_header[e][30:16] > 15'd2000) begin
+        if (!stream_lost[e] && egress_armed[e] > 0)
+          $display("%0.3f ms: image %s mapper stream not delineated, header %h", $realtime / 1.0e6, e ? "B" : "A",
+                   stream_header[e]);
+        stream_lost[e] = 1;
+      end else begin
+        stream_left[e] = int'(stream_header[e][30:16]);
+        stream_port[e] = stream_header[e][31];
+      end
+    end
+  endfunction
+
+  function automatic void egress_cycle(int e, bit tick, longint number, int profile, bit waiting, bit taken,
+                                       logic [31:0] data);
+    if (tick) begin
+      if (egress_open[e]) begin
+        egress_bytes[e][0] += frame_bytes[e];
+        egress_idles[e][0] += frame_idles[e];
+        if (frame_queued[e]) begin
+          egress_bytes[e][1] += frame_bytes[e];
+          egress_idles[e][1] += frame_idles[e];
+          egress_queued[e]++;
+        end
+        if (profile != egress_profile[e]) egress_mixed[e] = 1;
+        if (++egress_frames[e] == egress_armed[e]) begin
+          egress_open[e] = 0;
+          egress_done[e] = 1;
+          egress_end[e] = number;
+          traffic_on[e] = 0;
+          $display("%0.3f ms: image %s closes the egress window before frame %0d", $realtime / 1.0e6,
+                   e ? "B" : "A", number);
+        end
+      end else if (egress_armed[e] > 0 && !egress_done[e]) begin
+        egress_open[e] = 1;
+        egress_first[e] = number;
+        egress_profile[e] = profile;
+        traffic_on[e] = 1;
+        $display("%0.3f ms: image %s opens the egress window at frame %0d, profile %0d", $realtime / 1.0e6,
+                 e ? "B" : "A", number, profile);
+      end
+      frame_bytes[e] = 0;
+      frame_idles[e] = 0;
+      frame_queued[e] = waiting;
+    end
+    if (!taken) return;
+    if (egress_open[e]) frame_bytes[e] += 4;
+    delineate(e, data);
+  endfunction
+
+  // The far image sees the window's frames by the numbers in their headers.
+  function automatic void egress_far_cycle(int e, bit frame_valid, longint number, bit [1:0] handed);
+    if (frame_valid && far_state[e] == 0 && (egress_open[e] || egress_done[e]) && number == egress_first[e])
+      far_state[e] = 1;
+    else if (frame_valid && far_state[e] == 1 && egress_done[e] && number == egress_end[e])
+      far_state[e] = 2;
+    if (far_state[e] != 1) return;
+    for (int port = 0; port < 2; port++)
+      if (handed[port] && port_class[e][port] >= 0) egress_far[e][port_class[e][port]]++;
+  endfunction
+
+  function automatic void egress_offer(int e, int port);
+    if (egress_open[e] && port_class[e][port] >= 0) egress_offered[e][port_class[e][port]]++;
+  endfunction
+
+  `define EGRESS_PROBES(e, image, far_image, phy0, phy1) \
+    always @(posedge image.core_clk) \
+      egress_cycle(e, image.core.map.frame_tick, longint'(image.core.map.frame_count), int'(image.core.map.cur_profile), \
+                   image.ethernet.queues.manager.ring_waiting != 0, image.ethernet.eth_valid && image.ethernet.eth_ready, \
+                   image.ethernet.eth_data); \
+    always @(posedge far_image.core_clk) \
+      egress_far_cycle(e, far_image.core.demap.frame_valid, longint'(far_image.core.demap.frame_number), \
+                       far_image.ethernet.wr_valid & far_image.ethernet.wr_last & far_image.ethernet.wr_good); \
+    always @(posedge phy0.sending_frame) egress_offer(e, 0); \
+    always @(posedge phy1.sending_frame) egress_offer(e, 1);
+
+  `EGRESS_PROBES(0, a_image, b_image, a_phy0, a_phy1)
+  `EGRESS_PROBES(1, b_image, a_image, b_phy0, b_phy1)
+
+  // "host A measure_verdict" comes after the Ethernet verdict, once the queues have drained. It
+  // prints the figures on one line of name=value pairs and fails unless the window closed at both
+  // ends, the stream stayed delineated, every radio frame carried the profile's Ethernet bytes,
+  // the two ends agree and every good frame offered was delivered. The mapper can end one frame
+  // of a class more than the far end, since its last two words taken before the closing tick
+  // can go into the next radio frame.
+  function automatic void egress_verdict(int e);
+    string image = e ? "B" : "A", figures;
+    real expected;
+    int lowest = -1;
+    if (egress_armed[e] <= 0 || !egress_done[e] || far_state[e] != 2) begin
+      ethernet_fail($sformatf("egress %s: the window did not close at both ends (%0d of %0d radio frames, far state %0d)",
+                              image, egress_frames[e], egress_armed[e], far_state[e]));
+      return;
+    end
+    for (int port = 0; port < 2; port++)
+      if (port_class[e][port] < 0) ethernet_fail($sformatf("egress %s: port %0d has no class of its own", image, port));
+    for (int c = 0; c < 8; c++) if (lowest < 0 && egress_offered[e][c] != 0) lowest = c;
+    if (lowest >= 0) egress_far[e][lowest] += planted_egress;
+
+    if (stream_lost[e]) ethernet_fail($sformatf("egress %s: the mapper's stream was not delineated", image));
+    if (egress_mixed[e]) ethernet_fail($sformatf("egress %s: the mapper built another profile inside the window", image));
+    expected = real'(egress_frames[e]) * ETHERNET_BYTES[egress_profile[e]];
+    if (real'(egress_bytes[e][0]) < expected - 8.0 || real'(egress_bytes[e][0]) > expected + 8.0)
+      ethernet_fail($sformatf("egress %s: mapper took %0d bytes in %0d radio frames, %0.0f expected", image,
+                              egress_bytes[e][0], egress_frames[e], expected));
+    for (int c = 0; c < 8; c++) begin
+      if (egress_far[e][c] > egress_near[e][c] || egress_near[e][c] > egress_far[e][c] + 1)
+        ethernet_fail($sformatf("egress %s class %0d: %0d frames ended in the window at the mapper, %0d handed over at the far end",
+                                image, c, egress_near[e][c], egress_far[e][c]));
+      if (egress_far[e][c] > egress_offered[e][c])
+        ethernet_fail($sformatf("egress %s class %0d: %0d frames handed over at the far end, %0d offered", image, c,
+                                egress_far[e][c], egress_offered[e][c]));
+    end
+    for (int port = 0; port < 2; port++)
+      for (int c = 0; c < 8; c++)
+        if (boards[e].delivered[port][c] != offered_class[e][port][c])
+          ethernet_fail($sformatf("egress %s port %0d class %0d: %0d offered, %0d delivered", image, port, c,
+                                  offered_class[e][port][c], boards[e].delivered[port][c]));
+
+    figures = $sformatf("egress %s profile=%0d radio_frames=%0d queued_frames=%0d idle_percent=%0.2f queued_idle_percent=%0.2f",
+                        image, egress_profile[e], egress_frames[e], egress_queued[e],
+                        100.0 * egress_idles[e][0] / egress_bytes[e][0],
+                        egress_bytes[e][1] == 0 ? 0.0 : 100.0 * egress_idles[e][1] / egress_bytes[e][1]);
+    for (int c = 7; c >= 0; c--)
+      if (egress_offered[e][c] != 0 || egress_far[e][c] != 0)
+        figures = {figures, $sformatf(" class%0d_sent=%0d class%0d_offered=%0d class%0d_mapped=%0d", c, egress_far[e][c],
+                                      c, egress_offered[e][c], c, egress_near[e][c])};
+    $display("%s", figures);
+  endfunction
 
   // CLASS LADDERS
   // With "host A watch_ladder 1" every admission decision of both images is checked against the

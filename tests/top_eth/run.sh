@@ -31,7 +31,7 @@ run_case() {
   local built=$SECONDS
   timeout "$limit" stdbuf -oL "$dir/obj/Vtb_top_eth" +case=tests/cases/top_eth/$name.txt ${TOP_ETH_ARGS:-} > "$dir/run.log" 2>&1
   local status=$?
-  grep -E '^(FAIL|A-to-B|B-to-A|window|SDRAM)|simulated|builds profile' "$dir/run.log" | head -120
+  grep -E '^(FAIL|A-to-B|B-to-A|window|SDRAM|egress)|simulated|builds profile' "$dir/run.log" | head -120
   if [ $status -eq 124 ]; then
     echo "FAIL top_eth $name: timed out after ${limit}s" | tee -a "$results"
   elif [ $status -ne 0 ] || ! tail -n 20 "$dir/run.log" | grep -q "^PASS tb_top_eth"; then
@@ -63,6 +63,7 @@ for name in $cases; do
   limit=1800
   [ "$name" = long ] && limit=14400
   [ "$name" = overload ] && limit=3600
+  [ "$name" = prefetch ] && limit=3600
   [ -n "${TOP_ETH_LIMIT:-}" ] && limit=$TOP_ETH_LIMIT
   run_case "$name" "$limit" &
 done
