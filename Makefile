@@ -81,6 +81,8 @@ long:
 	bash tests/framer/run.sh long
 	bash tests/framer/run.sh top
 	JOBS=6 bash tests/framer/run.sh planted
+	bash tests/framer/e1_search.sh 24
+	bash tests/framer/e1_search.sh planted
 	bash tests/host_counters/run.sh planted
 	bash tests/top_faults/run.sh all
 	bash tests/queue_review/run.sh

@@ -3,9 +3,9 @@ Line framers
 
 The framer bank watches every circuit twice: the line monitor sees the bits that ``line_ingress`` samples, and the egress monitor sees TDATA at each TCLK rising edge. Both follow the circuit's mode and framing. The bank only reads these streams. It never changes a carried bit and inserts nothing, so AIS on a line is sent by the recovery channel alone.
 
-The 32 monitors share one engine. A monitor's state (269 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes alone to 792 LUT4 and 57 carry cells, so thirty-two dedicated monitors would need about 25,000 LUT4, 1,800 carry cells and 4,736 flip-flops for their state. The whole bank needs 2,245 LUT4, 71 carry cells and 1,464 flip-flops, with 16 block RAMs for the DS1 search.
+The 32 monitors share one engine. A monitor's state (211 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes to 1,028 LUT4 and 83 carry cells (``framer_decode`` and ``framer_monitor`` each on its own), so thirty-two dedicated monitors would need about 33,000 LUT4, 2,700 carry cells and 6,752 flip-flops for their state. The whole bank needs 2,054 LUT4, 91 carry cells and 1,309 flip-flops, with 16 block RAMs for the frame search.
 
-DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. Every DS1 monitor therefore keeps an entry for each of its phases in a table in block RAM (the hunter), and all 32 monitors search at once. An earlier version lent one such table in distributed RAM to one monitor at a time, and sixteen egress monitors that restart together after a link return then waited for it in turn.
+DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. Every DS1 monitor therefore keeps an entry for each of its phases in a table in block RAM (the hunter), and all 32 monitors search at once. The E1 search keeps its phases in the same table, in the first 256 entries of each monitor's 1,024, because a monitor is either E1 or DS1. An earlier version lent one such table in distributed RAM to one monitor at a time, and sixteen egress monitors that restart together after a link return then waited for it in turn.
 
 ============================  ========================================================================
 File                          Contents
@@ -13,7 +13,7 @@ File                          Contents
 ``framer_bank``               bit capture, slot sequence, state RAM, status registers, counter stream
 ``framer_decode``             compares, counts and pattern lookups of one visit
 ``framer_monitor``            next state of one monitor, status and counter increments
-``framer_hunter``             DS1 search table of every monitor and phase
+``framer_hunter``             search table of every monitor and phase, DS1 candidate rule
 ``framer_pkg``                state layout, patterns, CRC step
 ============================  ========================================================================
 
@@ -73,21 +73,46 @@ Bit positions are numbered 0 to 255 in the frame, with bit 1 of time slot 0 at p
 Frame alignment
 ~~~~~~~~~~~~~~~
 
-The search keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS, and counts the bits of the search modulo 512 (``phase``). It follows G.706, with up to eight candidates checked at once:
+The search counts its bits modulo 512 (``phase``), from 0 at its first bit, and keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS. Every phase is a candidate for the last bit of a FAS word, and the search follows all 512 at once in the search table. Phases ``p`` and ``p`` + 256 share one entry, which is read each time the count modulo 256 comes round. At that bit the register holds the candidate FAS word of one of the two phases and bits 2 to 8 of the candidate NFAS word of the other. Each phase keeps:
 
-- In hunt, a bit that makes the register read 0011011 opens a candidate in a free slot, as position 7 of a candidate FAS frame. A slot holds the phase of the bit that decides its next check.
-- The bit at position 1 of the next frame, 250 bits later, must be 1 (NFAS bit 2).
-- The register must read 0011011 again at position 7 of the frame after that, 512 bits after the candidate. Alignment is declared at that bit, and every slot is freed.
-- A candidate that fails a check frees its slot. The others go on, and a new candidate can open at any bit while slots are free. A candidate that finds no free slot is lost.
+- its run of the G.706 checks: FAS word 0011011, then NFAS bit 2 at 1 (the oldest bit of the register 256 bits later), then the FAS word again, with a failed check setting the run back to none,
+- a clean flag, set while every check of the phase since the start of the search has passed,
+- an Sa8 flag, set while Sa8 (the newest bit at the NFAS check) has read 1 at every NFAS check.
 
-A true FAS word that arrives while imitations of the FAS are being checked thus opens its own candidate, so a clean signal aligns at the second FAS word after the start of the search, at the latest at the 1,030th bit, unless eight imitations are in check when the first true word arrives. The search that checked one candidate at a time resumed only after each failed check and so could pass over true FAS words. On random payload it needed up to 13,800 bits, which is why a top-level case saw no alignment 3.2 ms after LOS cleared.
+A word that ends within the first six bits of a search checks nothing, because after a restart or the end of LOS the register still holds ones from its reset. The search starts with all 512 phases clean and counts them down as they fail. Alignment follows these rules:
+
+- The first clean phase whose run completes FAS, NFAS and FAS leads.
+- Frame alignment is declared at the first bit at which the leader is the only clean phase left, not counting its imitations (below). That is its own third check, or the check at which the last other clean phase fails. Position and frame follow from the leader's phase.
+- A phase whose FAS word holds the leader's NFAS bit 2 at one of its 1 bits (the third, fourth, sixth or seventh bit) imitates the leader's frame from time slot 31 into the NFAS word. While the leader's Sa8 flag is set, such phases are not counted. Those checked in the last six bits are set aside at once, and the others lose their clean flag at their next check.
+- A clean phase with its Sa8 flag set that completes its run takes the lead from a leader that imitates it in this way.
+- A leader that fails a check stops leading, and the next clean phase to complete its run leads. While no phase leads, a clean phase that has completed its run is taken at its NFAS check when it is the only clean phase.
+- When errors on the line leave no clean phase, the first phase that completes FAS, NFAS and FAS is taken, as G.706 does.
+
+On a clean line the true phase passes every check and stays clean, so no other phase is ever alone. The imitation rule keeps the search within its time when an imitation of the NFAS word is still clean. With Si at 1, A at 0 and Sa4 and Sa5 at 1, for example, the last two bits of time slot 31 and NFAS bits 1 to 5 read 0011011 whenever those two payload bits are 00, and that word's NFAS bit 2 is a payload bit. Such a phase can lead, but it is set aside when the true phase completes its run.
+
+The rule trusts the later phase of such a pair, which is right while the unused Sa bits are 1, as G.704 sets them. A word can also imitate from the end of the NFAS word into time slot 1, with a bit of the true FAS word as its NFAS bit 2, but only when Sa8 is 0 or Sa5 to Sa8 read 0011. That imitation sees a payload bit where a true frame has Sa8, so in most searches its Sa8 flag is clear before it could set the true phase aside, and the search waits for it to fail instead.
+
+The first whole true FAS word ends at the 7th to the 518th bit of the search, so the true phase completes its run at the 519th to the 1,030th bit. By the 1,030th bit every other phase has had two FAS checks, so it is still clean only if the payload matched both of its FAS words and one or two NFAS bits 2. Alignment is therefore declared by the 1,030th bit unless such a chance match exists, and otherwise at the bit where that phase fails. The runs of ``tests/framer/e1_search.sh`` and of its bench with other contents gave these results, with all 32 monitors searching from random starts:
+
+=========================================================  ========  ===============  ===============  =====  ====
+Payload and NFAS word                                      Searches  On an imitation  Beyond 1,030     Worst  Mean
+=========================================================  ========  ===============  ===============  =====  ====
+PRBS 2^15 - 1, Sa8 at 1 (twelve runs of the script)        9,216     0                0                1,030  792
+random, Si at 1 or the CRC-4 multiframe, Sa at 1           6,144     0                55               1,535  851
+PRBS, Sa5 to Sa8 at 0011                                   768       0                16               1,540  811
+PRBS, Si at 0, A at 1, Sa4 to Sa8 at 00110                 768       17               25               2,052  835
+PRBS, Sa4 to Sa8 at 00000                                  768       0                1                1,411  794
+PRBS, A at 1, Sa4 to Sa8 at 11110                          768       2                0                1,030  781
+=========================================================  ========  ===============  ===============  =====  ====
+
+The twelve runs cover Si at 0, 1 and the CRC-4 multiframe, A at 0 and 1, Sa4 carrying data, three other Sa patterns with Sa8 at 1, searches that start within the last bits of a FAS word, and payloads with eight or more FAS-like words ahead of the first true word, each with its NFAS bit 2 at 1. The mean of the first row is for the runs with random starts only.
 
 While aligned, the seven bits at positions 1 to 7 of every FAS frame are compared with 0011011. Each word in error counts one framing error. The third word in error in a row declares loss of frame at its position 7, and the search resumes with the next bit. A correct word clears the run.
 
 CRC-4 multiframe
 ~~~~~~~~~~~~~~~~
 
-With ``framing`` set, bit 1 of every NFAS frame goes into a six-bit register, which is set to all ones at frame alignment. When the register reads 001011, that frame is taken as frame 11 of a candidate multiframe. If the register reads 001011 again 16 frames later, multiframe alignment is declared at bit 1 of that frame 11. Otherwise the search goes on with the next NFAS frame. A clean signal thus aligns its multiframe 27 to 41 frames after frame alignment.
+With ``framing`` set, bit 1 of every NFAS frame goes into a six-bit register, which is set to all ones at frame alignment. When the register reads 001011, that frame is taken as frame 11 of a candidate multiframe. If the register reads 001011 again 16 frames later, multiframe alignment is declared at bit 1 of that frame 11. Otherwise the search goes on with the next NFAS frame. Frame alignment can be declared at any bit, so a clean signal aligns its multiframe 6,657 to 10,752 bits (26 to 42 frames) after it.
 
 The CRC-4 of each submultiframe (frames 0 to 7 and 8 to 15) is computed with its C bits taken as 0, as the remainder of the block times x^4 divided by x^4 + x + 1, with C1 the coefficient of x^3. C1 to C4 are bit 1 of frames 0, 2, 4 and 6 (8, 10, 12 and 14) of the next submultiframe. A submultiframe is checked at its C4 bit when the multiframe is aligned and the CRC it is compared with was computed over a whole submultiframe that began after the candidate frame 11. The first checked block is therefore the CRC carried in frames 8 to 14 of the multiframe in which alignment is declared. A check that differs counts one CRC-4 block error.
 
@@ -114,7 +139,7 @@ Each DS1 monitor counts the bits of its search modulo 772 (ESF) or 193 (SF), and
 
 In SF the candidate aligns the monitor at once. In ESF it must first pass two CRC-6 checks in a row (confirmation). Its frame and position are followed from the candidate bit, the CRC-6 of the first whole multiframe is compared at the C6 bit of the next multiframe, and the CRC-6 of that multiframe at the C6 bit after it. Frame alignment is declared at the second matching C6 bit. An FPS bit in error or a CRC-6 that differs drops the candidate and counts nothing, and the table, which was updated meanwhile, offers the next candidate. A candidate that failed a CRC-6 check has its entry cleared at its next phase, so a steady imitation of the FPS pattern cannot win again at once. Status bit 1 shows loss of frame during confirmation.
 
-The reframe times that follow, from the first bit of the search, are stated in the note Line framer reframe: 4,632 bits for SF, and 31,266 bits for ESF, 44,776 with a steady imitation of the FPS pattern in the payload. They hold with every monitor searching at once.
+The reframe times that follow, from the first bit of the search, are stated in the specification (Line framers): 4,632 bits for SF, and 31,266 bits for ESF, 44,776 with a steady imitation of the FPS pattern in the payload. They hold with every monitor searching at once.
 
 Without confirmation, the hunter took false ESF phases about once in two multiframes of random payload, and the false alignment was lost again within a few FPS bits with framing errors counted. An egress monitor armed by such an alignment raised a service fault on a clean line, and the top-level cases counted four framing errors after AIS where the sinks counted two, and three during a DS1 LOS scenario where they counted none.
 
@@ -169,7 +194,7 @@ Decisions taken here
 
 The specification leaves the following open. We chose as a carrier's framer does, following G.706 and T1.403.
 
-- Reframe: E1 checks up to eight G.706 candidates at once. DS1 searches every phase of every monitor at once, and ESF confirms a candidate with two CRC-6 checks. The note Line framer reframe gives the times.
+- Reframe: E1 follows every phase of the double frame and aligns when one phase alone has passed every check since the start of the search. DS1 searches every phase of every monitor at once, and ESF confirms a candidate with two CRC-6 checks. The specification (Line framers) gives the DS1 times.
 - LOS holds every other detector, and AIS holds none.
 - Loss of CRC-4 multiframe while frame alignment holds can only come from the 915 rule, and we treat it as false frame alignment, so frame alignment is lost as well.
 - A far end that sends no multiframe keeps frame alignment with bit 4 at 0, with no 8 ms or 400 ms timers.
@@ -187,6 +212,7 @@ Build                       LUT4      DPR16X4   CCU2C   FF     DP16KD  Logic cel
 ==========================  ========  ========  ======  =====  ======  ===========  ===========
 shared hunter               2,043     221       70      1,055  0       3,583        120.6
 search of every monitor     2,245     142       71      1,464  16      3,313        112.7
+E1 search in the table      2,054     112       91      1,309  16      2,998        107.4
 ==========================  ========  ========  ======  =====  ======  ===========  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM. The table takes 32 x 1,024 entries of nine bits, which is sixteen DP16KD blocks of 2K x 9. The E1 candidates add 88 bits to the state of each monitor. The table is read two cycles ahead of the visit from a copy of each slot's phase in distributed RAM, and its output passes two registers, so the multiplexer of the sixteen blocks has a cycle of its own. Read in the decode cycle, the table limited the bank to 74.6 MHz. The worst path now runs from a block's output (4.26 ns clock to output) through the multiplexer into the first entry register, 8.87 ns in all. Synthesis did not take that register into the blocks.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM. The table takes 32 x 1,024 entries of nine bits, which is sixteen DP16KD blocks of 2K x 9. The E1 search uses eight bits in 256 entries of each E1 monitor's part of the table and 30 bits of its state. The table is read two cycles ahead of the visit from a copy of each slot's phase in distributed RAM, and its output passes two registers, so the multiplexer of the sixteen blocks has a cycle of its own. Read in the decode cycle, the table limited the bank to 74.6 MHz. The worst path runs from a block's output (4.26 ns clock to output) through the multiplexer into the first entry register, 8.87 ns in all before the E1 search moved into the table and 9.31 ns after it, on seed 1 in both. The logic of the path is the same, 5.16 ns, and the difference is one longer route from the block to the multiplexer. Synthesis did not take that register into the blocks.

@@ -105,6 +105,8 @@ module framer_bank
   logic [4:0] slot;
   logic       initialize, restart, bit_valid, line_sample, ingress_los, second_close, ds1, multiframe_mode;
 
+  phase_t [1:0] table_pair, written_pair;
+
   framer_decode decode (
     .state(read_state),
     .blocked(read_initialize || read_restart || read_los),
@@ -112,7 +114,9 @@ module framer_bank
     .line_bit(read_bit),
     .ds1(read_ds1),
     .multiframe_mode(read_multiframe),
-    .facts(read_facts)
+    .pair(table_pair),
+    .facts(read_facts),
+    .next_pair(written_pair)
   );
 
   logic       read_found, found;
@@ -122,6 +126,7 @@ module framer_bank
     .clk,
     .ahead,
     .ahead_phase(phases[ahead]),
+    .ahead_e1(!mode[ahead[3:0]]),
     .slot(read_slot),
     .phase(read_state.phase),
     .search(read_ds1 && read_state.align != ALIGNED && read_facts.active),
@@ -129,6 +134,9 @@ module framer_bank
     .erase(read_facts.erase_here),
     .esf(read_multiframe),
     .line_bit(read_bit),
+    .e1_search(!read_ds1 && read_state.align != ALIGNED && read_facts.active),
+    .e1_pair(written_pair),
+    .pair(table_pair),
     .found(read_found),
     .found_frame(read_found_frame)
   );

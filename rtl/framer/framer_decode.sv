@@ -10,7 +10,9 @@ module framer_decode
   input  logic     line_bit,
   input  logic     ds1,
   input  logic     multiframe_mode,
-  output facts_t   facts
+  input  phase_t [1:0] pair,                // E1 search table entry of this phase and the one 256 on
+  output facts_t   facts,
+  output phase_t [1:0] next_pair
 );
 
   always_comb begin
@@ -28,8 +30,10 @@ module framer_decode
     logic        frame_end;
     logic        slot_bit2;
     logic [9:0]  phase_last;
-    logic [FAS_SLOTS-1:0] slot_due, slot_open;
-    logic [FAS_SLOTS-1:0][8:0] slot_phases;
+    phase_t [1:0] entry;
+    phase_t      fas, nfas, fas_next, nfas_next;
+    logic        half, full, fas_marked, nfas_marked;
+    logic [8:0]  distance;
 
     facts = '0;
     run_length = ds1 ? 8'd175 : 8'd255;
@@ -65,11 +69,6 @@ module framer_decode
     facts.phase_wrap = state.phase == phase_last;
     facts.phase = facts.phase_wrap ? 10'd0 : state.phase + 10'd1;
     facts.erase_here = state.erase && state.phase == state.rejected;
-    slot_open = state.slot_valid;
-    slot_phases = state.slot_due;
-    for (int i = 0; i < FAS_SLOTS; i++)
-      slot_due[i] = slot_open[i] && slot_phases[i] == state.phase[8:0];
-    facts.slot_due = slot_due;
 
     // E1 WORDS
     facts.fas_ok = {state.shift[5:0], line_bit} == FAS_WORD;
@@ -81,6 +80,51 @@ module framer_decode
     facts.rai_same = line_bit == state.rai;
     facts.rai_fourth = state.rai_run == 8'd3;
     facts.rai_run = state.rai_run + 8'(state.rai_run != 8'hFF);
+
+    // E1 SEARCH
+    // One table entry holds the phase whose FAS word ends at this bit and the phase 256 bits away,
+    // whose NFAS bit 2 is the oldest bit of the window and whose Sa8 is this bit. The first pass
+    // starts every entry afresh, and a window that still holds bits from before the search checks
+    // nothing.
+    half = state.phase[8];
+    entry = state.first_pass && !half ? {FRESH_PHASE, FRESH_PHASE} : pair;
+    fas = entry[half];
+    nfas = entry[!half];
+    full = !(state.first_pass && state.phase < 10'd6);
+
+    // A clean phase whose FAS word holds the trusted leader's NFAS bit 2 is its imitation, and it
+    // stops being clean.
+    distance = state.leader - state.phase[8:0];
+    fas_marked = fas.clean && state.leader_valid && state.leader_trusted && distance[8] &&
+                 covers({1'b0, distance[7:0]});
+    nfas_marked = nfas.clean && state.leader_valid && state.leader_trusted && covers(distance);
+
+    fas_next = fas;
+    nfas_next = nfas;
+    if (full) begin
+      fas_next.run = !facts.fas_ok ? 2'd0 : fas.run[1] ? 2'd3 : 2'd1;
+      fas_next.clean = fas.clean && facts.fas_ok;
+      nfas_next.run = !state.shift[5] ? 2'd0 : nfas.run == 2'd1 ? 2'd2 : nfas.run;
+      nfas_next.clean = nfas.clean && state.shift[5];
+      nfas_next.sa8 = nfas.sa8 && line_bit;
+    end
+    if (fas_marked) fas_next.clean = 1'b0;
+    if (nfas_marked) nfas_next.clean = 1'b0;
+    next_pair = half ? {fas_next, nfas_next} : {nfas_next, fas_next};
+
+    facts.clean = state.clean - 10'(fas.clean && !fas_next.clean) - 10'(nfas.clean && !nfas_next.clean);
+    facts.imitations = state.imitations - 3'(fas_marked) - 3'(nfas_marked);
+    facts.qualified = full && facts.fas_ok && fas.run[1];
+    facts.clean_qualified = facts.qualified && fas_next.clean;
+    facts.trusted = fas.sa8;
+    facts.nfas_qualified = nfas_next.clean && nfas_next.run == 2'd3;
+    facts.nfas_clean = nfas_next.clean;
+    facts.leader_lost = state.leader_valid && ((distance == 9'd0 && !fas_next.clean) ||
+                                               (distance == 9'd256 && !nfas_next.clean));
+    facts.distrusted = distance == 9'd256 && !nfas_next.sa8;
+    facts.replaces = covers(9'd256 - distance);
+    facts.related = '0;
+    for (int k = 1; k <= 6; k++) facts.related += 3'(state.recent[k - 1] && covers(9'(k)));
 
     // CRC BLOCKS
     c_index = ds1 ? state.frame[4:2] : {1'b0, state.frame[2:1]};

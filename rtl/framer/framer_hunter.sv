@@ -1,4 +1,4 @@
-// DS1 frame search over every candidate phase of every monitor, with its table in block RAM.
+// Frame search table of every monitor and phase in block RAM, with the DS1 candidate rule.
 module framer_hunter
   import framer_pkg::*;
 (
@@ -7,6 +7,7 @@ module framer_hunter
   // two cycles before the read cycle
   input  logic [4:0] ahead,
   input  logic [9:0] ahead_phase,
+  input  logic       ahead_e1,
 
   // decode cycle
   input  logic [4:0] slot,
@@ -16,19 +17,27 @@ module framer_hunter
   input  logic       erase,
   input  logic       esf,
   input  logic       line_bit,
+  input  logic       e1_search,             // an E1 monitor in hunt takes this bit
+  input  logic [7:0] e1_pair,               // and writes back this entry
+  output logic [7:0] pair,
   output logic       found,
   output logic [4:0] found_frame
 );
 
-  // Entry per monitor and phase: last four candidate bits and how many in a row fit the pattern.
-  // Each slot owns 1,024 entries, so the 32 slots fill sixteen 2K x 9 blocks.
+  // DS1: entry per monitor and phase with the last four candidate bits and how many in a row fit the
+  // pattern. E1: entry per monitor and phase modulo 256. Each slot owns 1,024 entries, so the 32
+  // slots fill sixteen 2K x 9 blocks.
   // The entry is read two cycles ahead and registered twice, so that the multiplexer of the sixteen
   // blocks has a cycle to itself whether or not synthesis takes the second register into the blocks.
   (* ram_style = "block" *) logic [8:0] candidates [32 * 1024];
   logic [8:0] table_data, entry_early, entry;
+  logic [9:0] read_phase;
+
+  assign read_phase = ahead_e1 ? {2'b00, ahead_phase[7:0]} : ahead_phase;
+  assign pair = entry[7:0];
 
   always_ff @(posedge clk) begin
-    table_data <= candidates[{ahead, ahead_phase}];
+    table_data <= candidates[{ahead, read_phase}];
     entry_early <= table_data;
     entry <= entry_early;
   end
@@ -58,9 +67,9 @@ module framer_hunter
   logic [8:0]  write_data;
 
   always_ff @(posedge clk) begin
-    write_enable <= search;
-    write_address <= {slot, phase};
-    write_data <= {history[2:0], line_bit, erase ? 5'd0 : next_count};
+    write_enable <= search || e1_search;
+    write_address <= e1_search ? {slot, 2'b00, phase[7:0]} : {slot, phase};
+    write_data <= e1_search ? {1'b0, e1_pair} : {history[2:0], line_bit, erase ? 5'd0 : next_count};
     if (write_enable) candidates[write_address] <= write_data;
   end
 

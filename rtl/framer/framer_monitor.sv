@@ -31,6 +31,7 @@ module framer_monitor
     c = '0;
     c.shift = 16'hFFFF;
     c.first_pass = 1'b1;
+    c.clean = E1_PHASES;
     c.armed = s.armed;
     c.framing_errors = s.framing_errors;
     c.block_errors_due = s.block_errors_due;
@@ -69,7 +70,10 @@ module framer_monitor
     s.phase = '0;
     s.first_pass = 1'b1;
     s.erase = 1'b0;
-    s.slot_valid = '0;
+    s.clean = E1_PHASES;
+    s.leader_valid = 1'b0;
+    s.imitations = '0;
+    s.recent = '0;
     return s;
   endfunction
 
@@ -95,9 +99,8 @@ module framer_monitor
   logic alarm;
 
   always_comb begin
-    logic fas_frame, nfas_frame, taken, placed;
-    logic [FAS_SLOTS-1:0] slot_valid, slot_stage, slot_open, slot_now;
-    logic [FAS_SLOTS-1:0][8:0] slot_due;
+    logic fas_frame, nfas_frame, taken;
+    logic [8:0] target, offset;
 
     s = state;
     framing_error = 1'b0;
@@ -106,16 +109,11 @@ module framer_monitor
     fas_frame = !state.frame[0];
     nfas_frame = state.frame[0];
     taken = 1'b0;
-    placed = 1'b0;
-    slot_valid = state.slot_valid;
-    slot_stage = state.slot_stage;
-    slot_due = state.slot_due;
-    slot_open = state.slot_valid;
-    slot_now = facts.slot_due;
+    target = state.phase[8:0];
+    offset = '0;
 
     if (initialize) begin
-      s = '0;
-      s.shift = 16'hFFFF;
+      s = cleared('0);
     end else if (restart || ingress_los) begin
       s = cleared(state);
       if (restart && egress) s.armed = 1'b0;
@@ -161,34 +159,48 @@ module framer_monitor
     end
 
     // E1 FRAME ALIGNMENT
-    // Up to FAS_SLOTS candidates are checked at once, so a true FAS word that arrives while an
-    // imitation is being checked still opens its own candidate.
+    // Every phase of the double frame is followed in the search table. Alignment waits until one
+    // phase alone is clean, which keeps the search off an imitation while the true word is still in
+    // the running.
     if (facts.active && !ds1) begin
       s.shift = facts.window;
       if (state.align != ALIGNED) begin
         s.phase = facts.phase;
-        for (int i = 0; i < FAS_SLOTS; i++)
-          if (slot_now[i]) begin
-            if (slot_stage[i] && facts.fas_ok) taken = 1'b1;
-            slot_valid[i] = !slot_stage[i] && line_bit;
-            slot_stage[i] = 1'b1;
-            slot_due[i] = state.phase[8:0] + FAS_DISTANCE;
-          end
-        if (!taken && facts.fas_ok)
-          for (int i = 0; i < FAS_SLOTS; i++)
-            if (!slot_open[i] && !placed) begin
-              placed = 1'b1;
-              slot_valid[i] = 1'b1;
-              slot_stage[i] = 1'b0;
-              slot_due[i] = state.phase[8:0] + NFAS_DISTANCE;
-            end
-        s.slot_valid = taken ? '0 : slot_valid;
-        s.slot_stage = slot_stage;
-        s.slot_due = slot_due;
+        if (facts.phase_wrap) s.first_pass = 1'b0;
+        s.recent = {state.recent[4:0], facts.nfas_clean};
+        s.clean = facts.clean;
+
+        // leader
+        // The first clean phase to pass FAS, NFAS and FAS leads, and a later one takes over when the
+        // leader's FAS word holds its NFAS bit 2. Clean imitations of a trusted leader seen in the
+        // last six bits are set aside here, and the table clears the others at their next visit.
+        s.leader_valid = state.leader_valid && !facts.leader_lost;
+        s.leader_trusted = state.leader_trusted && !facts.distrusted;
+        s.imitations = s.leader_valid && s.leader_trusted ? facts.imitations : '0;
+        if (facts.clean_qualified && (!s.leader_valid || (facts.replaces && facts.trusted))) begin
+          s.leader_valid = 1'b1;
+          s.leader_trusted = facts.trusted;
+          s.leader = state.phase[8:0];
+          s.imitations = facts.trusted ? facts.related : '0;
+        end
+
+        // alignment
+        // Errors on the line can leave no clean phase. The search then takes the first phase that
+        // passes FAS, NFAS and FAS, as G.706 does.
+        if (s.leader_valid && s.clean == 10'(s.imitations) + 10'd1) begin
+          taken = 1'b1;
+          target = s.leader;
+        end else if (!s.leader_valid && s.clean == 10'd1 && facts.nfas_qualified) begin
+          taken = 1'b1;
+          target = state.phase[8:0] ^ 9'h100;
+        end else if (s.clean == '0 && facts.qualified) begin
+          taken = 1'b1;
+        end
+        offset = state.phase[8:0] - target + 9'd8;  // next bit in the taken double frame
         if (taken) begin
           s.align = ALIGNED;
-          s.position = 10'd8;
-          s.frame = '0;
+          s.position = {2'b00, offset[7:0]};
+          s.frame = {4'b0000, offset[8]};
           s.hits = '0;
           s.mfas = 6'h3F;
         end

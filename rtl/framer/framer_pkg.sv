@@ -20,9 +20,7 @@ package framer_pkg;
   localparam logic [5:0] MFAS_WORD = 6'b001011;
   localparam logic [9:0] MF_LOSS_ERRORS = 10'd915;
   localparam logic [9:0] MF_LOSS_BLOCKS = 10'd1000;
-  localparam int FAS_SLOTS = 8;                   // FAS candidates checked at once
-  localparam logic [8:0] NFAS_DISTANCE = 9'd250;  // candidate FAS bit 7 to bit 2 of the next frame
-  localparam logic [8:0] FAS_DISTANCE = 9'd262;   // that bit to bit 7 of the second FAS
+  localparam logic [9:0] E1_PHASES = 10'd512;     // candidate FAS positions of a search
 
   // DS1
   localparam logic [5:0] FPS_WORD = 6'b001011;    // frames 4 to 24, first bit in bit 5
@@ -66,9 +64,12 @@ package framer_pkg;
     logic [9:0]  rejected;                  // phase of the last candidate that failed its CRC-6
     logic        crc_matched;               // the candidate passed one CRC-6 check
     logic        erase;                     // clear the rejected candidate's table entry
-    logic [FAS_SLOTS-1:0]      slot_valid;
-    logic [FAS_SLOTS-1:0]      slot_stage;  // 0 waits for NFAS bit 2, 1 for the second FAS
-    logic [FAS_SLOTS-1:0][8:0] slot_due;    // phase of the bit that decides the candidate
+    logic [9:0]  clean;                     // E1 phases that matched every FAS word and NFAS bit 2
+    logic        leader_valid;
+    logic        leader_trusted;            // its Sa8 reads 1, so its imitations can be named
+    logic [8:0]  leader;                    // clean phase that has passed FAS, NFAS and FAS
+    logic [2:0]  imitations;                // clean phases taken as imitations of the leader
+    logic [5:0]  recent;                    // clean flag of the NFAS phase of the last six bits
 
     // CRC multiframe
     logic [1:0]  multiframe;
@@ -107,6 +108,15 @@ package framer_pkg;
 
   localparam int MONITOR_BITS = $bits(monitor_t);
 
+  // E1 search table, per phase of the double frame
+  typedef struct packed {
+    logic        clean;                     // every FAS word and NFAS bit 2 of the search matched
+    logic        sa8;                       // Sa8 read 1 in every NFAS word
+    logic [1:0]  run;                       // FAS, NFAS and FAS in a row: 1, 2, 3
+  } phase_t;
+
+  localparam phase_t FRESH_PHASE = '{clean: 1'b1, sa8: 1'b1, run: 2'd0};
+
   // Compares and increments of one visit, taken a cycle ahead of the update
   typedef struct packed {
     logic        active;                    // the bit reaches the detectors
@@ -128,7 +138,18 @@ package framer_pkg;
     logic [9:0]  phase;
     logic        phase_wrap;
     logic        erase_here;
-    logic [FAS_SLOTS-1:0] slot_due;
+
+    logic [9:0]  clean;
+    logic [2:0]  imitations;
+    logic        qualified;                 // the FAS phase passed FAS, NFAS and FAS
+    logic        clean_qualified;           // and it is clean
+    logic        trusted;                   // and its Sa8 reads 1
+    logic        nfas_qualified;            // the NFAS phase is clean and has passed all three
+    logic        nfas_clean;
+    logic        leader_lost;
+    logic        distrusted;                // the leader's Sa8 read 0
+    logic        replaces;                  // the leader imitates the FAS phase
+    logic [2:0]  related;                   // clean phases of the last six bits that imitate it
 
     logic        fas_ok;
     logic        fas_loss;
@@ -183,6 +204,12 @@ package framer_pkg;
       end
     end
     return result;
+  endfunction
+
+  // A FAS word whose bit DISTANCE (0 the first) is 1 can hold the NFAS bit 2 of a true frame there.
+  // The true phase is then visited DISTANCE bits after that imitation.
+  function automatic logic covers(input logic [8:0] distance);
+    return distance >= 9'd1 && distance <= 9'd6 && FAS_WORD[3'd6 - distance[2:0]];
   endfunction
 
   // ESF yellow: sixteen link bits that are a rotation of 11111111 00000000.

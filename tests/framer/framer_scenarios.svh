@@ -1,6 +1,7 @@
 // LANE SETUP
 // Bit c of each word is lane c: mode, multiframe and a payload of ones. The search runs (+hunt=e1,
-// esf or sf) and the CRC-4 loss run (+hunt=crc_loss) give every lane the same mode instead.
+// esf or sf), the CRC-4 loss run (+hunt=crc_loss) and the E1 search cases (+hunt=e1_imitation,
+// e1_crowd or e1_random) give every lane the same mode instead.
 string hunt = "";
 
 task automatic configure();
@@ -27,6 +28,12 @@ task automatic configure();
     "sf": begin
       ds1         = '1;
       multiframe  = '0;
+    end
+    "e1_imitation", "e1_crowd", "e1_random": begin
+      ds1         = '0;
+      multiframe  = 16'h00FF;
+      searching   = 1;
+      search_ones = $test$plusargs("bad=ones");
     end
     default: fail($sformatf("unknown search run %s", hunt));
   endcase
@@ -427,6 +434,10 @@ endtask
 task automatic run_scenarios();
   if (hunt == "crc_loss") begin
     crc_loss(0);
+    return;
+  end
+  if (searching) begin
+    e1_search_run();
     return;
   end
   if (hunt != "") begin

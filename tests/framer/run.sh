@@ -1,10 +1,10 @@
 #!/bin/bash
-# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | crc_loss | top | planted [NAME...]]
+# Builds the framer bank testbench and runs it: tests/framer/run.sh [long | crc_loss | top | planted [NAME...] | bad]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/framer_tests
+build=${FRAMER_BUILD:-build/framer_tests}
 mode=${1:-short}
 [ $# -gt 0 ] && shift
 only=" $* "
@@ -14,7 +14,7 @@ results=$build/results-$mode.txt
 
 rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv
      rtl/framer/framer_bank.sv"
-bench="tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/tb_framer.sv"
+bench="tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/e1_search_source.sv tests/framer/tb_framer.sv"
 
 # Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
 # its run fail.
@@ -36,18 +36,31 @@ multiframe_on_one_word#rtl/framer/framer_monitor.sv#/MF_HUNT:/,/MF_CANDIDATE:/s/
 source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/
 esf_without_confirmation#rtl/framer/framer_monitor.sv#s/s.align = multiframe_mode ? CONFIRM : ALIGNED;/s.align = ALIGNED;/
 esf_one_crc_check#rtl/framer/framer_monitor.sv#s/end else if (state.crc_matched) begin/end else if (1'b1) begin/#+hunt=esf
-one_fas_slot#rtl/framer/framer_pkg.sv#s/localparam int FAS_SLOTS = 8;/localparam int FAS_SLOTS = 1;/#+hunt=e1
+first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'(s.imitations) + 10'd1) begin/if (s.leader_valid) begin/#+hunt=e1_random
+no_imitation_rule#rtl/framer/framer_pkg.sv#s/return distance >= 9'd1 \&\& distance <= 9'd6 \&\& FAS_WORD\[3'd6 - distance\[2:0\]\];/return 1'b0;/#+hunt=e1_random
 stale_table#rtl/framer/framer_hunter.sv#s/assign count = first_pass || erase ? 5'd0 : entry\[4:0\];/assign count = erase ? 5'd0 : entry[4:0];/#+hunt=sf
 crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss"
+
+# Bad inputs of the E1 search cases: name, the bench's arguments and the texts that its failure lines
+# must hold, split by ';'
+bad_inputs="hold#+hunt=e1_imitation +bad=hold#not aligned within;no restart
+zeros_after_alignment#+hunt=e1_imitation +bad=zeros#LOS or AIS at
+zeros_on_true_word#+hunt=e1_crowd +bad=zeros#the true FAS word fails its own checks
+imitation_elsewhere#+hunt=e1_imitation +bad=stimulus#stimulus, 1 other candidates pass
+crowd_short#+hunt=e1_crowd +bad=stimulus#stimulus, 0 other candidates pass
+crc_and_multiframe#+hunt=e1_imitation +bad=crc#1 CRC-4 and 0 far-end;multiframe aligned never
+a_bit_reversed#+hunt=e1_random +bad=spare#RAI at none;1 service faults, 0 expected;0 service faults, 1 expected
+payload_of_ones#+hunt=e1_random +bad=ones#no search met an imitation
+offset_by_two#+hunt=e1_random +bad=offset#before the true FAS word"
 
 top=tb_framer
 includes=-Itests/framer
 export build rtl bench top includes
 . tests/framer/bench_runner.sh
 need_tools verilator timeout
-need_files $rtl $bench tests/framer/framer_scenarios.svh
+need_files $rtl $bench tests/framer/framer_scenarios.svh tests/framer/e1_search_scenarios.svh
 
-if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ]; then
+if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ] || [ "$mode" = bad ]; then
   start=$SECONDS
   if ! verilate $build $rtl $bench; then
     echo "FAIL not built, see $build/build.log" | tee -a "$results"
@@ -61,11 +74,13 @@ if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ]; then
     args=+long
     limit=3600
   fi
-  # The lane scenarios, then every lane searching at once in each framing, and in the long run the
-  # false alignment found by CRC-4 (about 70 million cycles)
+  # The lane scenarios, then every lane searching at once in each framing, the E1 search cases, and
+  # in the long run the false alignment found by CRC-4 (about 70 million cycles)
   runs="$mode $args|search_e1 +hunt=e1|search_esf +hunt=esf|search_sf +hunt=sf"
+  runs="$runs|e1_imitation +hunt=e1_imitation|e1_crowd +hunt=e1_crowd|e1_random +hunt=e1_random $args"
   [ "$mode" = long ] && runs="$runs|crc_loss +hunt=crc_loss"
   [ "$mode" = crc_loss ] && runs="crc_loss +hunt=crc_loss"
+  [ "$mode" = bad ] && runs=""
   IFS='|' read -ra run_list <<< "$runs"
   for run in "${run_list[@]}"; do
     set -- $run
@@ -78,11 +93,27 @@ if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ]; then
     if [ $status -eq 124 ]; then
       echo "FAIL tb_framer $name: timed out after $limit s" | tee -a "$results"
     elif [ $status -ne 0 ] || ! grep -q '^PASS tb_framer' $build/$name.log || grep -q '^FAIL' $build/$name.log; then
-      echo "FAIL tb_framer $name: see $build/$name.log" | tee -a "$results"
+      echo "FAIL tb_framer $name: see $build/$name.log (run $((SECONDS - begin)) s)" | tee -a "$results"
     else
       echo "PASS tb_framer $name (run $((SECONDS - begin)) s)" | tee -a "$results"
     fi
   done
+
+  if [ "$mode" = long ] || [ "$mode" = bad ]; then
+    while IFS='#' read -r name args texts; do
+      timeout 600 $build/obj/Vtb_framer $args > $build/bad_$name.log 2>&1 < /dev/null
+      IFS=';' read -ra wanted <<< "$texts"
+      missing=""
+      for text in "${wanted[@]}"; do
+        grep '^FAIL' $build/bad_$name.log | grep -qF "$text" || missing="$missing '$text'"
+      done
+      if [ -n "$missing" ]; then
+        echo "FAIL bad input $name: no failure line with$missing, see $build/bad_$name.log" | tee -a "$results"
+      else
+        echo "PASS bad input $name: caught ($(grep '^FAIL' $build/bad_$name.log | grep -m 1 -F "${wanted[0]}" | cut -c 1-150))" | tee -a "$results"
+      fi
+    done <<< "$bad_inputs"
+  fi
   echo "built in $((built - start)) s"
 elif [ "$mode" = top ]; then
   # Two images on their pins with framed lines, built like the pin-level bench from the design's

@@ -1,6 +1,7 @@
 // Framer bank testbench: sixteen framed lines with planted faults against the sink model and the rules.
 module tb_framer;
   import framed_line_pkg::*;
+  import e1_search_pkg::*;
 
   localparam int CIRCUITS = 16;
   localparam int TICK_CYCLES = 200_000;        // a short "second" for the alarm second counts
@@ -30,12 +31,24 @@ module tb_framer;
   // carry a steady imitation of the FPS pattern at a false phase, at a position that varies by lane.
   bit imitating = 0;
 
+  // In the E1 search runs every lane comes from the E1 search source, whose bits are also kept for
+  // a reference search.
+  localparam int HISTORY_BITS = 8192;
+  bit           searching = 0, search_ones = 0;
+  logic [15:0]  search_load = '0, search_zeros = '0;
+  logic [14:0]  search_seed [CIRCUITS];
+  logic [5:0]   search_spare [CIRCUITS];
+  arrangement_t search_arrangement [CIRCUITS];
+  logic [4:0]   search_words [CIRCUITS];
+  longint       search_flip [CIRCUITS], search_anchor [CIRCUITS];
+  bit           sent_history [CIRCUITS][HISTORY_BITS];
+
   for (genvar c = 0; c < CIRCUITS; c++) begin : lane
     localparam real PPM = (c % 4 == 3) ? 50.0 : (c % 4 == 1) ? -50.0 : (c % 4 == 2) ? 32.0 : 0.0;
     logic rclk, rdata, bit_valid, bit_value;
     logic framed_rclk, framed_rdata, framed_valid, framed_value, imitation_rclk, imitation_rdata;
-    logic imitation_valid, imitation_value;
-    longint framed_index, imitation_index;
+    logic imitation_valid, imitation_value, search_rclk, search_rdata, search_valid, search_value;
+    longint framed_index, imitation_index, search_index;
 
     framed_source #(.OFFSET_PPM(PPM), .SEED(c + 1)) source (
       .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]),
@@ -51,11 +64,19 @@ module tb_framer;
       .clk, .rclk(imitation_rclk), .rdata(imitation_rdata), .bit_valid(imitation_valid),
       .bit_value(imitation_value), .index(imitation_index));
 
-    assign rclk = imitating ? imitation_rclk : framed_rclk;
-    assign rdata = imitating ? imitation_rdata : framed_rdata;
-    assign bit_valid = imitating ? imitation_valid : framed_valid;
-    assign bit_value = imitating ? imitation_value : framed_value;
-    assign index[c] = imitating ? imitation_index : framed_index;
+    e1_search_source #(.OFFSET_PPM(PPM)) search (
+      .clk, .multiframe(multiframe[c]), .ones_payload(search_ones), .send_zeros(search_zeros[c]),
+      .load(search_load[c]), .seed(search_seed[c]), .spare(search_spare[c]), .arrangement(search_arrangement[c]),
+      .words(search_words[c]), .flip_at(search_flip[c]), .rclk(search_rclk), .rdata(search_rdata),
+      .bit_valid(search_valid), .bit_value(search_value), .index(search_index), .anchor(search_anchor[c]));
+
+    assign rclk = searching ? search_rclk : imitating ? imitation_rclk : framed_rclk;
+    assign rdata = searching ? search_rdata : imitating ? imitation_rdata : framed_rdata;
+    assign bit_valid = searching ? search_valid : imitating ? imitation_valid : framed_valid;
+    assign bit_value = searching ? search_value : imitating ? imitation_value : framed_value;
+    assign index[c] = searching ? search_index : imitating ? imitation_index : framed_index;
+
+    always @(posedge clk) if (bit_valid) sent_history[c][index[c] % HISTORY_BITS] = bit_value;
 
     framer_sink sink (
       .clk, .ds1(ds1[c]), .multiframe(multiframe[c]), .ones_payload(ones[c]), .tclk(rclk), .tdata(rdata),
@@ -437,6 +458,7 @@ module tb_framer;
   endtask
 
   `include "framer_scenarios.svh"
+  `include "e1_search_scenarios.svh"
 
   task automatic finish_run();
     repeat (5000) @(posedge clk);
