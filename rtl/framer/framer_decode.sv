@@ -123,8 +123,10 @@ module framer_decode
                                                (distance == 9'd256 && !nfas_next.clean));
     facts.distrusted = distance == 9'd256 && !nfas_next.sa8;
     facts.replaces = covers(9'd256 - distance);
-    facts.related = '0;
-    for (int k = 1; k <= 6; k++) facts.related += 3'(state.recent[k - 1] && covers(9'(k)));
+    // written out, because Icarus takes no variable index into a struct member
+    facts.related = 3'(state.recent[0] && covers(9'd1)) + 3'(state.recent[1] && covers(9'd2)) +
+                    3'(state.recent[2] && covers(9'd3)) + 3'(state.recent[3] && covers(9'd4)) +
+                    3'(state.recent[4] && covers(9'd5)) + 3'(state.recent[5] && covers(9'd6));
 
     // CRC BLOCKS
     c_index = ds1 ? state.frame[4:2] : {1'b0, state.frame[2:1]};

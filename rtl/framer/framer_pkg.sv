@@ -115,7 +115,7 @@ package framer_pkg;
     logic [1:0]  run;                       // FAS, NFAS and FAS in a row: 1, 2, 3
   } phase_t;
 
-  localparam phase_t FRESH_PHASE = '{clean: 1'b1, sa8: 1'b1, run: 2'd0};
+  localparam phase_t FRESH_PHASE = {1'b1, 1'b1, 2'd0};   // clean, sa8, run
 
   // Compares and increments of one visit, taken a cycle ahead of the update
   typedef struct packed {
