@@ -109,3 +109,14 @@ The bank is 13% above the 100 MHz target and 50% above `core_clk`, where it was 
 ## Not run
 
 Seeds other than 1, grade 7 after the search change and the bank inside the full design were not run. The unit testbench belongs to the test plan.
+
+## E1 search over every phase (e6766aa)
+
+`flow/ooc_framer.sh 8 1` on the framer RTL of e6766aa, whose E1 search keeps all 512 phases in the search table in place of eight candidate slots (b62e5ad changes only how two expressions are written). Grade 7, seed 1, is below the 100 MHz target before and after the change and is not part of the bar.
+
+| Build | LUT4 | DPR16X4 | CCU2C | FF | DP16KD | fmax, grade 8 | fmax, grade 7 |
+|---|---|---|---|---|---|---|---|
+| eight slots (e23cea8) | 2,245 | 142 | 71 | 1,464 | 16 | 112.7 MHz | 96.8 MHz |
+| every phase (e6766aa) | 2,054 | 112 | 91 | 1,309 | 16 | 107.4 MHz | 93.4 MHz |
+
+The worst path is the same in both, a block RAM output through the multiplexer of the sixteen blocks into the first entry register, 8.87 ns before and 9.31 ns after, with the same 5.16 ns of logic and one longer route.

@@ -52,3 +52,15 @@ Both paths ran through the crossing FIFO's Gray decode of the other side's point
 - Only seed 1 was run at each grade.
 - The PHY wrappers and the DDR cells are timed in the top-level run, not here, and no I/O timing of the lanes is analyzed by nextpnr.
 - The transmitter's worst path on the word clock starts at the DP16KD output without its output register (4.26 ns clock to out), so it keeps the least margin, 21% at grade 8 and 7% at grade 7 against the target.
+
+## Link repairs at 907fc40
+
+`flow/ooc_link.sh 8 1` and `flow/ooc_link.sh 7 1` on the link RTL of 907fc40 (receiver link state and clock activity, transmitter disparity, control copies held to an empty crossing with a synchronized `pending` level toward the transmitter). Every clock meets its target.
+
+| Unit | LUT4 | FF | grade 8 core_clk | grade 8 word clock | grade 7 core_clk | grade 7 word clock |
+|---|---|---|---|---|---|---|
+| `mdm_link_tx` | 554 | 473 | 194.3 MHz | 107.1 MHz (tx) | 171.6 MHz | 94.4 MHz (tx) |
+| `mdm_link_rx` | 1,461 | 826 | 157.7 MHz | 109.7 MHz (rx) | 144.0 MHz | 94.9 MHz (rx) |
+| `link_control` | 545 | 457 | 120.0 MHz | 303.3 (tx), 256.0 (rx) MHz | 106.1 MHz | 248.6 (tx), 241.8 (rx) MHz |
+
+The three units take 2,560 LUT4 against the customer's 2,400.
