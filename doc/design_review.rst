@@ -256,5 +256,35 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
    * - DR-40
      - The E1 search checked one FAS candidate at a time, so a true FAS word was passed over while an imitation in the payload was checked, and reframe took up to 13,800 bits (3.2 ms after LOS cleared at the top level).
      - medium
-     - The search checks up to eight candidates at once and reframes within 1,030 bits.
+     - The search checks up to eight candidates at once and reframes within 1,030 bits (since replaced, DR-46).
      - Framer bench with all lanes searching at once; planted copy with one candidate fails. Line fault case ``e1_los``.
+   * - DR-41
+     - One broken idle column dropped the link's deskew, and ``link_down`` followed the deskew state, so the tracker declared loss of frame and every circuit went to AIS for about 2.8 ms. A receiver reset did the same, and a reset over 2 us also cleared the clock activity count and set ``clock_lost``.
+     - high
+     - ``link_down`` follows only the clock loss and the modem's ``LINK`` report, and the activity count has no reset (modem link note).
+     - Unit bench ``link_state`` (idle errors on every lane, receiver resets in and between frames); pin-level cases ``idle_error`` and ``receiver_reset``.
+   * - DR-42
+     - After a core reset with the forwarded clock stopped, the activity synchronizer's rise from its reset value was taken as a toggle and cleared ``clock_lost`` for 2 us.
+     - low
+     - A toggle counts only from the third core cycle after the reset.
+     - Unit bench ``link_state``: the clock stopped at each of 16 counts, then a core reset, and a receiver that is never clocked.
+   * - DR-43
+     - The transmitter's lanes reset their disparity to minus although the reset comma leaves it at plus, so the far receiver counted one disparity error per lane after every transmitter reset.
+     - low
+     - The disparity resets to plus.
+     - Unit bench ``link_disparity`` from the comma of every reset on.
+   * - DR-44
+     - Control word copies fell due while the transmitter held them behind a frame, queued in the crossing and left back to back, some after their ``ACK``.
+     - medium
+     - A copy enters only an empty crossing, the repeat timer runs once it has left, and a copy whose ``ACK`` has arrived is dropped unsent.
+     - Unit bench ``link_repeats``: copies at least 7.9 us apart and none later than 0.4 us after the ``ACK``.
+   * - DR-45
+     - ``rings_ready`` showed 1 about 1 us after a reset, during the SDRAM's 200 us power-up.
+     - medium
+     - The flag also waits for the controller's power-up, through a registered flag and a two-flop synchronizer.
+     - Ethernet core case ``rings_ready`` against LOAD MODE at the SDRAM pins; two-image case ``rings_ready`` over SPI.
+   * - DR-46
+     - The E1 search took the first candidate to pass FAS, NFAS bit 2 and FAS, so an imitation ending at NFAS bit 5 behind 00 in time slot 31 won about one search in 64 and then lost frame with a service fault, and a ninth FAS-like word could push the true one out of the eight slots.
+     - high
+     - Every phase is followed in the search table, and alignment waits until the leading phase is the only clean one left, with the leader's NFAS imitations set aside (line framer note).
+     - Framer bench cases ``e1_imitation``, ``e1_crowd`` and ``e1_random`` on line and egress monitors; planted copies that take the first clean phase or drop the imitation rule fail; ``tests/framer/e1_search.sh`` over twelve NFAS contents.
