@@ -180,23 +180,25 @@ In every FIFO the pointer buses run from ``wr_gray``, ``rd_gray``, ``committed_g
 
 The other crossings:
 
-===========================================  ===================  =================  ===============  ============  ============  =====
-Crossing                                     From                 To                 Flops in series  Delay in      Settle        Bound
-===========================================  ===================  =================  ===============  ============  ============  =====
-Line RCLK and RDATA, 16 ports (32 inputs)    pins                 ``core_clk``       3                0.67 to 4.10  1.33 to 2.56  13.33
-SPI SCK, CS_n and MOSI                       pins                 ``core_clk``       3                1.93 to 2.38  1.41 to 2.06  13.33
-MDIO input                                   pin                  ``core_clk``       4                3.48          1.98          13.33
-PLL A lock (``lock_a_sync``)                 PLL A                ``core_clk``       5                6.07          1.34          13.33
-PLL B lock (``lock_b_sync``, ``good_sync``)  PLL B                ``core_clk``       5, 3             3.51, 3.37    1.60, 1.33    13.33
-Receive clock toggle of ``clock_monitor``    ``mdm_rx_word_clk``  ``core_clk``       2                1.14          1.84          13.33
-Link activity and deskew levels              ``mdm_rx_word_clk``  ``core_clk``       2                1.20, 1.17    1.56, 1.75    13.33
-Frame start toggle (``start_sync``)          ``mdm_rx_word_clk``  ``core_clk``       2                1.17          2.06          13.33
-Map request, both MACs                       ``core_clk``         ``eth0/1_rx_clk``  2                1.20, 1.34    1.33, 1.41    8.00
-Map acknowledge, both MACs                   ``eth0/1_rx_clk``    ``core_clk``       2                1.14, 1.14    1.33, 1.74    13.33
-Map data, 219 bits each (held 2 cycles)      ``core_clk``         ``eth0/1_rx_clk``                   1.60, 1.65                  16.00
-===========================================  ===================  =================  ===============  ============  ============  =====
+===========================================  ===================  ===================  ===============  ============  ============  =====
+Crossing                                     From                 To                   Flops in series  Delay in      Settle        Bound
+===========================================  ===================  ===================  ===============  ============  ============  =====
+Line RCLK and RDATA, 16 ports (32 inputs)    pins                 ``core_clk``         3                0.67 to 4.10  1.33 to 2.56  13.33
+SPI SCK, CS_n and MOSI                       pins                 ``core_clk``         3                1.93 to 2.38  1.41 to 2.06  13.33
+MDIO input                                   pin                  ``core_clk``         4                3.48          1.98          13.33
+PLL A lock (``lock_a_sync``)                 PLL A                ``core_clk``         5                6.07          1.34          13.33
+PLL B lock (``lock_b_sync``, ``good_sync``)  PLL B                ``core_clk``         5, 3             3.51, 3.37    1.60, 1.33    13.33
+Receive clock toggle of ``clock_monitor``    ``mdm_rx_word_clk``  ``core_clk``         2                1.14          1.84          13.33
+Link activity level (b62e5ad)                ``mdm_rx_word_clk``  ``core_clk``         2                1.37          2.07          13.33
+Control copy live level (b62e5ad)            ``core_clk``         ``mdm_tx_word_clk``  2                1.45          1.33          16.00
+SDRAM initialized level (b62e5ad)            ``mem_clk``          ``core_clk``         2                1.15          3.82          13.33
+Frame start toggle (``start_sync``)          ``mdm_rx_word_clk``  ``core_clk``         2                1.17          2.06          13.33
+Map request, both MACs                       ``core_clk``         ``eth0/1_rx_clk``    2                1.20, 1.34    1.33, 1.41    8.00
+Map acknowledge, both MACs                   ``eth0/1_rx_clk``    ``core_clk``         2                1.14, 1.14    1.33, 1.74    13.33
+Map data, 219 bits each (held 2 cycles)      ``core_clk``         ``eth0/1_rx_clk``                     1.60, 1.65                  16.00
+===========================================  ===================  ===================  ===============  ============  ============  =====
 
-The flops in series are counted up to the first logic. Each lock passes the three flops of ``clock_reset`` and then the two of the host's status copy, and the MDIO input passes three flops of ``sync_bits`` and a plain register. The clock monitor's toggle passes three flops, of which the last two both feed its edge detector.
+Rows marked b62e5ad come from the committed seed of the grade 8 run of b62e5ad (place-and-route record of b62e5ad), whose check passed all 168 rows. The link's deskew level no longer crosses, because ``link_down`` does not follow it. The flops in series are counted up to the first logic. Each lock passes the three flops of ``clock_reset`` and then the two of the host's status copy, and the MDIO input passes three flops of ``sync_bits`` and a plain register. The clock monitor's toggle passes three flops, of which the last two both feed its edge detector.
 
 Resets and edge clock controls:
 
@@ -242,3 +244,4 @@ Limits
 - Names tell a synchronizer's kind, so a synchronizer under a new name is reported as unsynchronized until the script learns it. The structure is checked apart from the names.
 - The Gray skew bound leaves out the insertion delays of the two clock networks, which are small against it.
 - Minimum delays are not part of this check; hold is computed by ``flow/hold_check.py`` (note Hold timing).
+

@@ -17,19 +17,19 @@ Every cell that the Yosys ECP5 library can simulate takes that model. The librar
      - Count
      - Simulation model
    * - ``LUT4``
-     - 30,053
+     - 30,527
      - Yosys ``cells_sim.v``
    * - ``TRELLIS_FF``
-     - 25,012
+     - 25,579
      - Yosys ``cells_sim.v``
    * - ``CCU2C``
-     - 4,558
+     - 4,762
      - Yosys ``cells_sim.v``
    * - ``TRELLIS_DPR16X4``
-     - 398
+     - 290
      - Yosys ``cells_sim.v``
    * - ``DP16KD``
-     - 106
+     - 122
      - Yosys ``cells_sim.v``
    * - ``TRELLIS_IO``
      - 32
@@ -62,7 +62,7 @@ Every cell that the Yosys ECP5 library can simulate takes that model. The librar
      - 2
      - ours
 
-The counts are those of commit ccc846c. Every flip-flop of the Yosys model starts at its set or reset value, as the device does after configuration.
+The counts are those of commit b62e5ad. Every flip-flop of the Yosys model starts at its set or reset value, as the device does after configuration.
 
 Netlist mode of the smoke bench
 -------------------------------
@@ -128,7 +128,7 @@ Results
 
 ``tests/netlist/run.sh`` takes the runs ``rtl``, ``planted``, ``pins`` and ``netlist``, all four by default, and ends with ``N passed, M failed``.
 
-.. list-table:: Runs of ccc846c, one core each, on a machine loaded about twice over
+.. list-table:: Runs of b62e5ad, one core each, beside place and route and CI on the same machine
    :header-rows: 1
 
    * - Run
@@ -137,22 +137,22 @@ Results
      - Result
    * - ``rtl``
      - RTL mode and the four-state check
-     - 22 s
+     - 12 s
      - smoke passes at 16,350 ns, 7,826 checks of 112 pins from 5,000 ns without an unknown value
    * - ``planted``
      - as ``rtl``, with ``host_irq_n`` forced to x for 100 ns at 10 us
-     - 25 s
-     - caught, 80 unknown values reported from 10,000 ns
+     - 29 s
+     - caught, unknown values on ``host_irq_n`` reported from 10,000 ns
    * - ``pins``
      - netlist mode on the RTL
-     - 319 s (57 s on a quieter machine)
-     - smoke passes at 84,250 ns, 60,443 checks without an unknown value
+     - 178 s
+     - smoke passes at 84,250 ns, 60,442 checks without an unknown value
    * - ``netlist``
      - netlist mode on the netlist
-     - synthesis 519 s, Icarus compile 1,551 s, simulation 2,351 s
-     - smoke passes at 84,250 ns, 60,445 checks without an unknown value
+     - synthesis 271 s, Icarus compile 411 s, simulation 276 s
+     - smoke passes at 84,250 ns, 60,444 checks without an unknown value
 
-The whole script took 80 minutes of wall time and 35 minutes of processor time. An earlier netlist, of the tree before ccc846c, compiled in 874 s and simulated in about 14 minutes on a quieter machine. The Icarus compile takes up to 1.9 GB of memory and the simulation 1 GB. On the quieter machine the netlist simulated about 15 times slower than the netlist mode on the RTL.
+The whole script took about 20 minutes of wall time (``make netlist-smoke`` from a clean archive of b62e5ad). At ccc846c, on a machine loaded about twice over, the same script took 80 minutes, and its Icarus compile took up to 1.9 GB of memory and the simulation 1 GB.
 
 The netlist run does not fit in CI, whose landings aim at 20 minutes in all, and we suggest it for ``make long`` and the release runs. The ``rtl`` and ``planted`` runs take under a minute together and can join the CI ``smoke`` stage.
 
