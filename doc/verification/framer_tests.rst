@@ -51,7 +51,7 @@ The checks are:
 
 - Every status change of the line and egress monitors is stamped with the lane's bit index and compared with the sink's. LOS, loss of frame, RAI and yellow must fall on the sink's bit or the next, because the bank shows a change 5 to 36 cycles after the deciding bit. AIS may differ by one window, because the windows start with the monitor.
 - Times from the rules where the bench knows the bits: loss of frame at bit 7 of the third FAS word in error and at the second FPS or Ft bit in error, RAI set and cleared at bit 3 of the fourth NFAS word, AIS set two to three windows after it starts and cleared one to three windows after it ends, a whole number of windows apart, multiframe alignment 27 to 41 frames after frame alignment.
-- E1 alignment on a random payload may come later than the sink's, whose search looks back over bits from before a restart, and is bounded by 4,096 bits. Both monitors of a DS1 lane align after a loss within the reframe time of the note Line framer reframe (4,632 bits for SF, 31,266 for ESF), and DS1 lanes search at the same time as each other.
+- E1 alignment on a random payload may come later than the sink's, whose search looks back over bits from before a restart, and is bounded by 4,096 bits. Both monitors of a DS1 lane align after a loss within the reframe time of the specification's Line framers section (4,632 bits for SF, 31,266 for ESF), and DS1 lanes search at the same time as each other.
 - A DS1 alignment that is lost again within eight multiframes is a false alignment, and any false alignment fails the run at its end.
 - Counters of framing, CRC and E-bit errors against the planted counts and the sink's counts, read from the counter stream, which is held off in one cycle of four and for 400 cycles every 50,000.
 - Line and egress alarm seconds in every cycle against the notes' rule applied to the status each monitor shows. The bench follows the bank's slot sequence, so it knows which visits close a second. At each visit it sees the status that the previous visit set, and applies that visit: a closing visit counts a second if an alarm was shown since the last close, and starts the next with the status before and after the visit. A counted second must never run ahead of the rule and must arrive within 3,000 cycles, and the totals must agree at the end. ``second_tick`` comes every 200,000 cycles.
@@ -59,14 +59,14 @@ The checks are:
 - No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
 - No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
 
-``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches below from the same build (about 45 s in all). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits and adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches and the three E1 search cases below from the same build (about 45 s for each group). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits, runs the random E1 search case ten times longer, adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone, and ends with the bad inputs of the E1 search cases, which ``tests/framer/run.sh bad`` runs alone. ``FRAMER_BUILD`` names a build folder other than ``build/framer_tests``. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
 
 Every lane searching at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``+hunt=e1``, ``esf`` or ``sf`` every lane takes the same mode (E1 with CRC-4 on lanes 0 to 7 and basic frame on 8 to 15, ESF, or SF). All 32 monitors search from reset. Once they have aligned and stayed clean for three multiframes, the ingress ``los`` of every lane and ``sending_ais`` of every circuit are held high for 2,000 bits and fall in the same cycle, as after a link return, and all 32 search again. In the ESF run every lane comes from ``tests/framer/imitating_source.sv``, whose payload on lanes 0 to 11 carries a steady copy of the FPS pattern at a false phase (bit 17 + 13 ``c`` of the frames that share lane ``c``'s number modulo 4), with its CRC-6 computed over the bits as sent. For each search:
 
-- both monitors of every lane align within the reframe time of the note Line framer reframe, counted from the first bit after the start, plus two bits for the visit (1,030 bits for E1, 4,632 for SF, 31,266 for ESF and 44,776 for the ESF lanes with a steady imitation), and a CRC-4 lane aligns its multiframe 27 to 41 frames after its frame,
+- both monitors of every lane align within the reframe time of the specification's Line framers section, counted from the first bit after the start, plus two bits for the visit (1,030 bits for E1, 4,632 for SF, 31,266 for ESF and 44,776 for the ESF lanes with a steady imitation), and a CRC-4 lane aligns its multiframe 27 to 41 frames after its frame,
 - after alignment no monitor shows LOS, loss of frame, AIS or RAI until the next planned start,
 - no lane counts a framing, CRC or far-end block error, and no circuit raises a service fault in the whole run, because the lines are clean and only a false alignment would give either.
 
@@ -81,7 +81,7 @@ ESF         41,111              39,687              44,776 (steady imitation, 0 
 
 The figures are the slowest of the 32 monitors. The line and egress monitors of a lane see the same stream and align within a bit of each other.
 
-With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (note Line framer reframe).
+With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (specification, Line framers).
 
 False alignment by CRC-4
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,6 +89,82 @@ False alignment by CRC-4
 With ``+hunt=crc_loss`` every lane is E1 with CRC-4, and lane 0 gets one errored CRC-4 block in every submultiframe from the multiframe after its acquisition on. The bench numbers the checks from the C4 bit of frame 14 of the multiframe in which alignment was declared, one every 2,048 bits, and computes the 915th errored check of its window of 1,000 from the first errored one. The line monitor must declare loss of frame at that check's C4 bit or the next, must have counted one CRC-4 block error for every errored check, and must align again within 1,030 bits.
 
 The run passes (69 million cycles, 241 s). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again 519 bits later.
+
+E1 search against imitations of the FAS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean E1 signal must align at its true FAS word within the 1,030 bits of the specification's Line framers section, and never on an imitation that then loses frame. When the last two bits of time slot 31 ahead of an NFAS word are 00, the seven bits that end at NFAS bit 5 read 0011011, and the NFAS bit 2 check of that imitation falls on a payload bit. Met ahead of the true word, it passes FAS, NFAS bit 2 and FAS about once in 32, and a search that takes the first candidate to pass then aligns 259 bits early and loses frame again. A search that holds a fixed number of candidates can also miss the 1,030 bits, when the payload carries more FAS-like words ahead of the true word than it can hold.
+
+Three cases cover this with ``+hunt=e1_imitation``, ``e1_crowd`` and ``e1_random``. Every lane then comes from ``tests/framer/e1_search_source.sv``, lanes 0 to 7 with CRC-4 and 8 to 15 basic frame, at the lane offsets above. The source sends the frame of ``framed_source`` with A and Sa4 to Sa8 from a setting (0 and 11111 unless a case says otherwise) and a PRBS payload that is seeded again for every episode. It can place chosen payload bits from an anchor frame, and its CRC-4 covers the bits as sent.
+
+An episode holds the lane's ingress ``los`` and ``sending_ais`` high, has the source place its bits, and lets ``los`` and ``sending_ais`` fall at bits of their own in frame 0 or 1 from the anchor. This starts the line monitor and, as when AIS ends, the egress monitor. The first whole FAS word after either start is the one of frame 2, so neither monitor can align before position 7 of frame 4, bit 1,031 from the anchor, which is at most 1,027 bits after its start. Bits below are counted from the anchor. The directed cases anchor at frame 8 of the multiframe, after which CRC-4 sends Si = 1 in frames 9, 11, 13 and 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - Input
+     - What it shows
+   * - ``e1_imitation``
+     - 00 ends time slot 31 of frames 0, 2, 4 and 6, so an imitation ends at NFAS bit 5 of frames 1, 3, 5 and 7. Bit 7 of time slot 31 is 1 in frame 1, so the imitation passes its NFAS bit 2 check there, and 0 in frames 3 to 13, so it fails every later one. Bit 8 of time slot 31 is 1 in frames 3 to 9, where an alignment on the imitation reads NFAS bit 3, and 11 ends time slot 31 of frames 8, 10 and 12. Starts at bits 4, 64, 128, 192 or 250, two episodes a lane, watched for four multiframes, Sa6 to Sa8 drawn on lanes 3, 7, 11 and 15.
+     - Alignment at the true word, where G.706 alone takes the imitation at bit 772, and then no RAI, loss of frame, framing error or service fault.
+   * - ``e1_crowd``
+     - 9 FAS words (even lanes) or 16 (odd lanes) in the payload of frame 0, ending at position 30 and every 14 bits after it, each with its NFAS bit 2 at 1 and a 0 at the end of its second word. Starts at bits 4, 10, 16 or 22, two episodes a lane, watched for four multiframes.
+     - Alignment at the true word of frame 2 with at least nine candidates in check when it ends, and the same checks after it.
+   * - ``e1_random``
+     - 40 episodes a lane (400 in the long run), so 1,280 searches. Each has its own PRBS seed and starts, drawn from bits 4 to 253 in three searches of four and 4 to 508 otherwise. A = 0 and Sa = 11111 in three episodes of four, other Sa bits in one of eight and A = 1 in one of eight. Watched for two multiframes.
+     - Alignment at the true word within 1,030 bits in every search that the framing bits can decide, and no loss of frame after it.
+
+For every search the bench requires:
+
+- loss of frame 40 cycles after the start, which shows the restart,
+- alignment within 1,030 bits of the start plus two for the visit, and never before the true second FAS word at bit 1,031 (a stamp is the deciding bit or the next),
+- no loss of frame, LOS, AIS or RAI from alignment to the end of the watch, or with A = 1 RAI at the A bit of the fourth NFAS word read after alignment or the bit after it (bit 2,818 for an alignment at bit 1,031, and whole double frames later for a later one),
+- no framing, CRC-4 or far-end block error counted by the line monitor over the episode, and no service fault from the egress monitor, or exactly one (for RAI) with A = 1,
+- multiframe alignment 27 to 41 frames after the true second FAS word, on a CRC-4 lane watched for four multiframes.
+
+An alignment later than bit 1,031 is allowed, because the search may wait until no other phase is still clean. Its phase is judged by the checks that follow it, since an alignment at another phase would show RAI, loss of frame or framing errors within the watch.
+
+The bench also checks its own input. It keeps the last 8,192 bits sent on each lane and runs G.706 over them with every candidate checked and no limit on their number, counting only words that lie wholly after the start. The true word must pass its own checks in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends.
+
+In ``e1_random`` a search can meet an imitation that is still right on every FAS word and every NFAS bit 2 up to bit 1,031, where the true alignment is due. The framing bits cannot tell such an imitation from the true word by then, so we judge that search on its time alone and count it. The run fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, because it would then not have exercised the search.
+
+At b62e5ad the three cases pass in the short run (``tests/framer/run.sh``), and the long run fails in ``e1_random``:
+
+==================  ========  ======  ======  =====================  =======
+Case                Searches  Failed  Checks  Slowest alignment      Run (s)
+                                              (line, egress bits)
+==================  ========  ======  ======  =====================  =======
+``e1_imitation``    64        0       1,056   1,028, 1,028           5
+``e1_crowd``        64        0       1,056   1,028, 1,028           5
+``e1_random``       1,280     0       10,037  1,030, 1,031           25
+``e1_random`` long  12,800    7       95,916  1,685, 1,540           271
+==================  ========  ======  ======  =====================  =======
+
+The slowest alignment is counted from the start, against the bound of 1,030 bits plus two for the visit. In the short run 4 random searches met an imitation that passes ahead of the true word and is wrong by bit 1,031, each the one that ends at NFAS bit 5 at bit 772, and 8 met one that was still right there. The long run gives 89 and 102. No search had more than eight candidates in check when the true word ended.
+
+The seven searches that fail in the long run come from four episodes, on lanes 1, 2, 3 and 9, and fail on time alone. They aligned 1,375 to 1,685 bits after the start, at bits 1,543 to 1,800 from the anchor. Each of these episodes sends Sa8 at 0 or Sa5 to Sa8 at 0011, and in each another phase was still clean at bit 1,031, so the search waited for it to fail. This is the E1 reframe beyond 1,030 bits on a chance match that the README lists under Known issues, and the long run is listed as the miss ``framer_long_e1_random``, which the runner reports as a miss only while its failure lines are all on the bound. In two of the episodes the monitors aligned only at the true phase's next FAS word, 250 to 254 bits after the last other clean phase had failed, which the line framer note does not describe (run record E1 frame search at b62e5ad).
+
+Every check of these cases was seen to fail. The alignment time, the early alignment, the loss of frame, the framing error count and the service fault count fail on the planted faults below, and RAI with A = 0 and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
+
+===========================  ========================================================================================================  ========================================
+Bad input                    How the bench is misled                                                                                   Check that fails
+===========================  ========================================================================================================  ========================================
+``hold``                     ``los`` and ``sending_ais`` never fall                                                                    restart, alignment within the watch
+``zeros_after_alignment``    300 zeros from bit 3,031 (``e1_imitation``)                                                               no LOS or AIS after alignment
+``zeros_on_true_word``       300 zeros from bit 999 (``e1_crowd``)                                                                     true word passes its own checks
+``imitation_elsewhere``      the imitation is expected one frame later                                                                 one other candidate, at bit 772
+``crowd_short``              two words fewer are placed than the check expects                                                         every placed word in check
+``crc_and_multiframe``       one payload bit inverted with the CRC-4 kept, and the basic-frame lanes expected to find a multiframe     no CRC-4 block error, multiframe alignment
+``a_bit_reversed``           A = 1 taken as 0 and A = 0 as 1 (``e1_random``)                                                           RAI with A = 1, service fault count
+``payload_of_ones``          a payload of ones, which cannot imitate the FAS (``e1_random``)                                           a search met an imitation
+``offset_by_two``            the true alignment expected two bits late (``e1_random``)                                                 alignment at the true word
+===========================  ========================================================================================================  ========================================
+
+All nine were caught at b62e5ad (``tests/framer/run.sh bad``, 110 s from a built bench).
+
+The sinks are not used in these runs, because the seed changes with every episode. Sa bits other than 11111 appear only in ``e1_random`` and in Sa6 to Sa8 of four ``e1_imitation`` lanes. A random search that meets an imitation still right at bit 1,031 is judged on its time alone, so the phase it takes there is not checked. The bench's own G.706 search counts only candidates whose FAS word ends ahead of the true one, so it does not report a phase behind the true word that is still clean at bit 1,031.
 
 Alarms cleared at a closing visit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,19 +228,19 @@ The bench sets the line modes over SPI and waits, polling each millisecond, unti
 
 ``tests/framer/run.sh top`` builds it like the pin-level bench, from the design's file list and the synthesis library's cells (about 2.5 min), and runs it.
 
-The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the shared hunter then served one after another. The bench has not been run since every monitor searches on its own. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
+The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the shared hunter then served one after another. At b62e5ad, with the E1 search over every phase, it passes again from a clean archive (60 ms simulated, run 587 s), with no alarm, CRC error or slip at any sink. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
 
 Results
 -------
 
-The short framer run passes with 849 checks in 19.9 million cycles (73 s), with 99 ticks, and the three searches pass with 560, 544 and 544 checks. The lanes now take fewer cycles because the DS1 lanes no longer wait for each other. The long run passed with 806 checks in 94 million cycles (512 s) before the search change, with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit, and has not been run since. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
+The short framer run passes with 849 checks in 19.9 million cycles (73 s), with 99 ticks, and the three searches pass with 560, 544 and 544 checks. The lanes now take fewer cycles because the DS1 lanes no longer wait for each other. In the long set at b62e5ad the lane scenarios pass with 843 checks in 90.5 million cycles (223 s), with the ESF yellow cleared 1,544,386 bits (4,001 data-link bits) after it was declared, on the sink's bit, and the random E1 search case fails as described above. The counter bank runs pass, 9 of 9 including the run that must fail on an unknown test name. Two counter bank faults (no oldest bypass, no sweep) were first missed, by a bypass test on one counter and an epoch test of nine writes, and the tests were changed as described above.
 
 With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignments on one lane in a run, each lost again within one or two multiframes, with framing errors and alarm seconds counted for it. The egress monitor, which got the hunter only after the line monitor of its circuit had aligned on the same stream, took a false phase in three of four hunts in one episode. A false alignment also armed the egress monitor, so the loss that followed it raised ``service_fault``: on lane 2, a clean ESF line with ``sending_ais`` low, the egress monitor aligned on a false phase 6,177 bits before it lost it again, and one service fault and the circuit interrupt followed. The bench then accepted this, because the rules as written allowed it. With the ESF confirmation no lane of any run has taken a false alignment, and a false alignment now fails the run.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-The last five rows came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
+Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search over every phase were caught at b62e5ad in 161 s, two at a time with one build job each (run record E1 frame search at b62e5ad). The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
 
 ==============================  ===================================================  ==========================================
 Fault                           Where                                                Caught by
@@ -187,7 +263,9 @@ multiframe on one MFAS word     ``framer_monitor``                              
 CRC-4 polynomial of the source  ``framed_line``                                      CRC-4 count 10, expected 5
 ESF without confirmation        ``framer_monitor``                                   3 and 2 false alignments on lanes 8 and 9
 ESF on one CRC-6 check          ``framer_monitor`` (``+hunt=esf``)                   lane 4: 6 CRC-6 errors on a clean line
-one E1 candidate at a time      ``framer_pkg`` (``+hunt=e1``)                        lane 0 aligned 1,312 bits after the return
+first clean phase taken         ``framer_monitor`` (``+hunt=e1_random``)             4 searches aligned at bit 772 or 773
+no imitation rule               ``framer_pkg`` (``+hunt=e1_random``)                 11 searches aligned 1,045 to 1,279 bits
+                                                                                     after the start
 table entries from before       ``framer_hunter`` (``+hunt=sf``)                     SF lane 0 aligned 5,524 bits after the return
 CRC-4 loss at 914 blocks        ``framer_pkg`` (``+hunt=crc_loss``)                  loss at bit 1,885,696, rules give 1,887,744
 no oldest bypass                ``register_bank``                                    bypass, counter 37 wrong
@@ -246,7 +324,7 @@ loss of frame by AIS           1,024 to 1,544            771 to 3,860           
 loss of frame by FAS or FPS    4 to 5 after the last     0 to 1 after the last     bit 7 of the third FAS word, the second FPS bit in error
                                planted bit               planted bit
 frame alignment after a loss   519 to 1,030 after the    ESF 22,002 to 31,266      E1: FAS, NFAS and FAS after the restart, within the
-or restart                     restart; 1,020 to 1,036   after the restart,        reframe time (note Line framer reframe). ESF: 12 FPS
+or restart                     restart; 1,020 to 1,036   after the restart,        reframe time (specification, Line framers). ESF: 12 FPS
                                after a planted loss      20,458 to 31,266 after    bits, of which two may be ones of the AIS, and two CRC-6
                                                          AIS; SF 4,439 to 4,632    checks 13,510 or more bits later. SF: 24 F bits
 multiframe alignment           27 to 41 frames after     (equals frame alignment)  note Line framers, CRC-4 multiframe
@@ -292,7 +370,7 @@ The first set ran on cae1576, with ten cases in parallel on a loaded machine: ``
 The second set ran on the framers of e9a4d6a before their last change, which only moved the E1 candidate fields through local vectors for Icarus and gives the same framer bench results, from one build of the bench (542 s) with at most two cases at a time. Every monitor of both images was aligned when polled at 26.9 ms. The causes of the five misses were:
 
 - ``e1_errors`` and ``ds1_errors``: the bench's accounting. The sinks check the payload's PRBS against the bits they receive, so one flipped bit counts three times, and the bench expected one. The circuit path carries the bits unchanged. In ``e1_errors`` the new trace follows the planted CRC-4 error at bit 78,692 of image A's line input to bit 83,025 of image B's line output (``11101000[1]11100000`` on both sides), and the 10,241 bits around the five planted errors are equal on both sides. The near sink, on image A's own line input, counts 15 payload errors for the 5 planted ones as the far sink does, and lanes 5 and 8 of the framer bench count 15 for 5 CRC-4 errors and 12 for 4 CRC-6 errors with no image in the path. The bench now expects three per planted CRC error from both sinks.
-- ``e1_los``: the E1 search checked one FAS candidate at a time and resumed only after a failed check, so it passed over true FAS words while it checked imitations in the payload. On this payload the search needs up to 13,800 bits, and after the stopped clock it had not aligned 3.2 ms after LOS cleared. The search now checks up to eight candidates at once and aligns within 1,030 bits (note Line framer reframe).
+- ``e1_los``: the E1 search checked one FAS candidate at a time and resumed only after a failed check, so it passed over true FAS words while it checked imitations in the payload. On this payload the search needs up to 13,800 bits, and after the stopped clock it had not aligned 3.2 ms after LOS cleared. The search now follows every phase at once and aligns within 1,030 bits unless another phase matches every check by chance (specification, Line framers).
 - ``ds1_ais`` and ``ds1_los``: the DS1 line monitor took a false ESF phase after the AIS and after LOS by zeros cleared, counted the FPS errors of that phase (four against the sinks' two, three against none) and lost frame again. In ``ds1_los`` the false phase was still being lost when the next scenario opened. An ESF candidate now needs two CRC-6 checks before frame alignment is declared.
 
 ==================  ======  ==============================================================================

@@ -40,14 +40,10 @@ module e1_search_source
 );
 
   // LINE CLOCK
-  longint unsigned step;
-  logic [31:0] phase = '0;
-  logic [32:0] sum;
+  logic advance;
 
-  initial step = longint'(2.048 * (1.0 + OFFSET_PPM * 1.0e-6) / CLOCK_MHZ * 4294967296.0);
-
-  assign sum = {1'b0, phase} + step[32:0];
-  assign rclk = phase[31];
+  line_clock #(.CLOCK_MHZ(CLOCK_MHZ), .OFFSET_PPM(OFFSET_PPM)) line (
+    .clk, .ds1(1'b0), .run(1'b1), .rdata, .rclk, .advance, .bit_valid, .bit_value, .index);
 
   // FRAME STATE
   logic [14:0]  prbs = 15'h7FFF;
@@ -110,11 +106,7 @@ module e1_search_source
     bit   flipped = 0;
     longint k;
 
-    position++;
-    if (position == 256) begin
-      position = 0;
-      frame = (frame + 1) % 16;
-    end
+    next_position(position, frame, 256, 16);
 
     // ANCHOR
     if (position == 0) begin
@@ -127,25 +119,15 @@ module e1_search_source
       end
     end
 
-    // PAYLOAD
-    if (position > 7) begin
-      prbs = {prbs[13:0], prbs[14] ^ prbs[13]};
-      meant = ones_payload ? 1'b1 : prbs[0];
-    end else meant = 1'b1;
-
-    // TIME SLOT 0
+    // TIME SLOT 0 AND PAYLOAD
     if (position == 0 && frame % 8 == 0) begin
       crc4_sent = crc4_sum;
       crc4_sum = '0;
     end
-    if (position == 0) begin
-      if (frame % 2 == 0) meant = multiframe ? crc4_sent[3 - (frame % 8) / 2] : 1'b1;
-      else if (frame < 12) meant = multiframe ? MFAS[5 - frame / 2] : 1'b1;
-      else meant = 1'b1;
-    end else if (position < 8) begin
-      if (frame % 2 == 0) meant = FAS[7 - position];
-      else if (position == 1) meant = 1'b1;
-      else meant = nfas_spare[7 - position];
+    if (position < 8) meant = e1_slot0_bit(frame, position, multiframe, crc4_sent, nfas_spare);
+    else begin
+      prbs = {prbs[13:0], prbs[14] ^ prbs[13]};
+      meant = ones_payload ? 1'b1 : prbs[0];
     end
 
     if (anchor >= 0 && position > 7) begin
@@ -166,14 +148,10 @@ module e1_search_source
 
   initial begin
     rdata = 1;
-    index = -1;
     anchor = -1;
-    bit_valid = 0;
-    bit_value = 1;
   end
 
   always @(posedge clk) begin
-    bit_valid <= 1'b0;
     load_last <= load;
     if (multiframe != last_multiframe) begin
       last_multiframe <= multiframe;
@@ -196,15 +174,7 @@ module e1_search_source
       flip_pending = 0;
     end
 
-    phase <= sum[31:0];
-    if (sum[32]) begin
-      rdata <= next_bit();
-      index <= index + 1;
-    end
-    if (!phase[31] && sum[31]) begin
-      bit_valid <= 1'b1;
-      bit_value <= rdata;
-    end
+    if (advance) rdata <= next_bit();
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // ESF line whose payload carries a steady copy of the FPS pattern at a false phase.
-module imitating_source #(
+module imitating_source
+  import framed_line_pkg::*;
+#(
   parameter real CLOCK_MHZ = 75.0,
   parameter real OFFSET_PPM = 0.0,
   parameter int  SEED = 1,
@@ -15,36 +17,21 @@ module imitating_source #(
   output longint index
 );
 
-  localparam logic [5:0] FPS = 6'b001011;
-  localparam logic [7:0] FLAG = 8'h7E;
-
   // LINE CLOCK
-  longint unsigned step;
-  logic [31:0] phase = '0;
-  logic [32:0] sum;
+  logic advance;
 
-  initial step = longint'(1.544 * (1.0 + OFFSET_PPM * 1.0e-6) / CLOCK_MHZ * 4294967296.0);
-
-  assign sum = {1'b0, phase} + step[32:0];
-  assign rclk = phase[31];
+  line_clock #(.CLOCK_MHZ(CLOCK_MHZ), .OFFSET_PPM(OFFSET_PPM)) line (
+    .clk, .ds1(1'b1), .run(1'b1), .rdata, .rclk, .advance, .bit_valid, .bit_value, .index);
 
   // FRAME STATE
   logic [14:0] prbs = 15'h7FFF ^ 15'(SEED * 977);
   logic [5:0]  crc_sum = '0, crc_sent = '0;
   int          position = -1, frame = 0, link_bit = 0;
 
-  function automatic logic [5:0] crc6_step(logic [5:0] crc, logic data);
-    return {crc[4:0], 1'b0} ^ ((data ^ crc[5]) ? 6'b000011 : 6'b000000);
-  endfunction
-
   // The CRC-6 covers the imitation as sent, so the true phase checks and the false one does not.
   function automatic logic next_bit();
     logic sent;
-    position++;
-    if (position == 193) begin
-      position = 0;
-      frame = (frame + 1) % 24;
-    end
+    next_position(position, frame, 193, 24);
     if (position == 0 && frame == 0) begin
       crc_sent = crc_sum;
       crc_sum = '0;
@@ -66,24 +53,9 @@ module imitating_source #(
     return sent;
   endfunction
 
-  initial begin
-    rdata = 1;
-    index = -1;
-    bit_valid = 0;
-    bit_value = 1;
-  end
+  initial rdata = 1;
 
-  always @(posedge clk) begin
-    bit_valid <= 1'b0;
-    phase <= sum[31:0];
-    if (sum[32]) begin
-      rdata <= next_bit();
-      index <= index + 1;
-    end
-    if (!phase[31] && sum[31]) begin
-      bit_valid <= 1'b1;
-      bit_value <= rdata;
-    end
-  end
+  always @(posedge clk)
+    if (advance) rdata <= next_bit();
 
 endmodule

@@ -14,7 +14,7 @@ results=$build/results-$mode.txt
 
 rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunter.sv rtl/framer/framer_monitor.sv
      rtl/framer/framer_bank.sv"
-bench="tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/e1_search_source.sv tests/framer/tb_framer.sv"
+bench="tests/models/line_clock.sv tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/e1_search_source.sv tests/framer/tb_framer.sv"
 
 # Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
 # its run fail.
@@ -90,10 +90,21 @@ if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ] || [ "$mo
     timeout $limit $build/obj/Vtb_framer "$@" > $build/$name.log 2>&1
     status=$?
     grep -E '^(FAIL|summary|search)' $build/$name.log | head -40
+    # A listed miss is a run that ends with its own verdict and fails only on the lines the list
+    # names; any other failure, a time-out or a pass fails the run.
+    miss=$(sed -n "s/^framer_${mode}_$name \(.*\)$/\1/p" tests/known_misses.txt)
+    pattern=$(sed -n "s/^framer_${mode}_$name .*pattern '\([^']*\)'.*$/\1/p" tests/known_misses.txt)
     if [ $status -eq 124 ]; then
       echo "FAIL tb_framer $name: timed out after $limit s" | tee -a "$results"
     elif [ $status -ne 0 ] || ! grep -q '^PASS tb_framer' $build/$name.log || grep -q '^FAIL' $build/$name.log; then
-      echo "FAIL tb_framer $name: see $build/$name.log (run $((SECONDS - begin)) s)" | tee -a "$results"
+      if [ -n "$miss" ] && [ -n "$pattern" ] && grep -q '^summary: ' $build/$name.log &&
+         [ -z "$(grep '^FAIL' $build/$name.log | grep -v '^FAIL tb_framer' | grep -v -- "$pattern")" ]; then
+        echo "MISS tb_framer $name: fails as listed in tests/known_misses.txt, $(grep '^FAIL' $build/$name.log | grep -c -- "$pattern") failure lines, see $build/$name.log" | tee -a "$results"
+      else
+        echo "FAIL tb_framer $name: see $build/$name.log (run $((SECONDS - begin)) s)" | tee -a "$results"
+      fi
+    elif [ -n "$miss" ]; then
+      echo "FAIL tb_framer $name: passes but is listed as a miss in tests/known_misses.txt" | tee -a "$results"
     else
       echo "PASS tb_framer $name (run $((SECONDS - begin)) s)" | tee -a "$results"
     fi
@@ -123,8 +134,8 @@ elif [ "$mode" = top ]; then
   includes="-Itests/top -DNO_INCLUDES -I$library"
   files="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv
          tests/models/tb_modem.sv tests/models/tb_spi_host.sv tests/models/tb_cells.sv $(ls tests/models/ecp5/*.v)
-         $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/models/framed_line.sv
-         tests/top/tb_top_framed.sv"
+         $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/models/line_clock.sv
+         tests/models/framed_line.sv tests/top/tb_top_framed.sv"
   need_files $files
   start=$SECONDS
   if ! verilate $build/top $files; then

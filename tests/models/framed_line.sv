@@ -20,6 +20,27 @@ package framed_line_pkg;
     return {crc[4:0], 1'b0} ^ (feedback ? 6'b000011 : 6'b000000);
   endfunction
 
+  function automatic void next_position(inout int position, inout int frame, input int bits, input int frames);
+    position++;
+    if (position == bits) begin
+      position = 0;
+      frame = (frame + 1) % frames;
+    end
+  endfunction
+
+  // Time slot 0 of an E1 frame at positions 0 to 7. SPARE holds A and Sa4 to Sa8, and CRC4 the C bits
+  // of the submultiframe before.
+  function automatic logic e1_slot0_bit(int frame, int position, bit multiframe, logic [3:0] crc4, logic [5:0] spare);
+    if (position == 0) begin
+      if (frame % 2 == 0) return multiframe ? crc4[3 - (frame % 8) / 2] : 1'b1;
+      if (frame < 12) return multiframe ? MFAS[5 - frame / 2] : 1'b1;
+      return 1'b1;
+    end
+    if (frame % 2 == 0) return FAS[7 - position];
+    if (position == 1) return 1'b1;
+    return spare[7 - position];
+  endfunction
+
   // Any rotation of a cyclic pattern of LENGTH bits holds WIDTH consecutive bits?
   function automatic bit in_cycle(logic [15:0] window, int width, logic [15:0] pattern, int length);
     bit found = 0;
@@ -42,8 +63,7 @@ package framed_line_pkg;
 
 endpackage
 
-// A framed line at its own rate from an NCO on clk. rdata changes when rclk falls, and bit_valid
-// marks the clk cycle in which rclk rises, which is where the bit is taken.
+// A framed line at its own rate, timed by line_clock.
 module framed_source
   import framed_line_pkg::*;
 #(
@@ -77,17 +97,10 @@ module framed_source
 );
 
   // LINE CLOCK
-  longint unsigned step_e1, step_ds1;
-  logic [31:0] phase = '0;
-  logic [32:0] sum;
+  logic advance;
 
-  initial begin
-    step_e1 = longint'(2.048 * (1.0 + OFFSET_PPM * 1.0e-6) / CLOCK_MHZ * 4294967296.0);
-    step_ds1 = longint'(1.544 * (1.0 + OFFSET_PPM * 1.0e-6) / CLOCK_MHZ * 4294967296.0);
-  end
-
-  assign sum = {1'b0, phase} + (ds1 ? step_ds1[32:0] : step_e1[32:0]);
-  assign rclk = phase[31];
+  line_clock #(.CLOCK_MHZ(CLOCK_MHZ), .OFFSET_PPM(OFFSET_PPM)) line (
+    .clk, .ds1, .run(!stop_clock), .rdata, .rclk, .advance, .bit_valid, .bit_value, .index);
 
   // FRAME STATE
   logic [14:0] prbs = 15'h7FFF ^ 15'(SEED * 977);
@@ -101,15 +114,12 @@ module framed_source
 
   initial begin
     rdata = 1;
-    index = -1;
     frame = 0;
     position = -1;
     planted_framing = 0;
     planted_crc = 0;
     planted_ebits = 0;
     planted_at = -1;
-    bit_valid = 0;
-    bit_value = 1;
   end
 
   always @(posedge clk) begin
@@ -126,14 +136,8 @@ module framed_source
   function automatic logic framed_bit();
     logic meant, sent, payload;
     bit   crc_fault = 0;
-    int   bits = frame_bits(ds1);
-    int   frames = multiframe_frames(ds1, multiframe);
 
-    position = position + 1;
-    if (position == bits) begin
-      position = 0;
-      frame = (frame + 1) % frames;
-    end
+    next_position(position, frame, frame_bits(ds1), multiframe_frames(ds1, multiframe));
 
     // The PRBS runs over the checked payload bits alone, so a sink can follow it. SF slot bit 2 is
     // left out because yellow overwrites it.
@@ -152,29 +156,20 @@ module framed_source
         crc4_sent = crc4_sum;
         crc4_sum = '0;
       end
-      if (position == 0) begin
-        if (frame % 2 == 0) meant = multiframe ? crc4_sent[3 - (frame % 8) / 2] : 1'b1;
-        else if (frame < 12) meant = multiframe ? MFAS[5 - frame / 2] : 1'b1;
-        else meant = 1'b1;
+      if (position < 8) begin
+        meant = e1_slot0_bit(frame, position, multiframe, crc4_sent, {send_rai, 5'b11111});
         sent = meant;
-        if (multiframe && (frame == 13 || frame == 15) && ebits_left > 0) begin
-          sent = 1'b0;
-          ebits_left--;
-          planted_ebits++;
-          planted_at = index + 1;
-        end
-      end else if (position < 8) begin
-        if (frame % 2 == 0) meant = FAS[7 - position];
-        else if (position == 1) meant = 1'b1;
-        else if (position == 2) meant = send_rai;
-        else meant = 1'b1;
-        sent = meant;
-        if (frame % 2 == 0 && position == 3 && framing_left > 0) begin
-          sent = !meant;
-          framing_left--;
-          planted_framing++;
-          planted_at = index + 1;
-        end
+      end
+      if (position == 0 && multiframe && (frame == 13 || frame == 15) && ebits_left > 0) begin
+        sent = 1'b0;
+        ebits_left--;
+        planted_ebits++;
+        planted_at = index + 1;
+      end else if (position == 3 && frame % 2 == 0 && framing_left > 0) begin
+        sent = !meant;
+        framing_left--;
+        planted_framing++;
+        planted_at = index + 1;
       end else if (multiframe && frame % 8 == 3 && position == 100 && crc_left > 0) begin
         sent = !meant;
         crc_fault = 1;
@@ -233,7 +228,6 @@ module framed_source
 
   // A new mode or framing starts the line again from frame 0.
   always @(posedge clk) begin
-    bit_valid <= 1'b0;
     if (ds1 != last_ds1 || multiframe != last_multiframe) begin
       last_ds1 <= ds1;
       last_multiframe <= multiframe;
@@ -243,17 +237,7 @@ module framed_source
       crc4_sum = '0;
       crc6_sum = '0;
     end
-    if (!stop_clock) begin
-      phase <= sum[31:0];
-      if (sum[32]) begin
-        rdata <= framed_bit();
-        index <= index + 1;
-      end
-      if (!phase[31] && sum[31]) begin
-        bit_valid <= 1'b1;
-        bit_value <= rdata;
-      end
-    end
+    if (advance) rdata <= framed_bit();
   end
 
 endmodule

@@ -22,8 +22,8 @@ done
 library=$(yosys-config --datdir)/ecp5
 files="tests/models/tb_pkg.sv tests/models/tb_clock.sv tests/models/tb_link_tx.sv tests/models/tb_link_rx.sv
        tests/models/tb_modem.sv tests/models/tb_spi_host.sv tests/models/tb_cells.sv $(ls tests/models/ecp5/*.v)
-       $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/models/framed_line.sv
-       tests/top/tb_top_faults.sv"
+       $library/cells_sim.v $library/cells_ff.vh $(cat flow/design_files.txt) tests/models/line_clock.sv
+       tests/models/framed_line.sv tests/top/tb_top_faults.sv"
 for file in $files tests/cases/top_faults/cases.txt; do
   if [ ! -f "$file" ]; then
     echo "FAIL not built, missing $file" | tee -a "$results"
