@@ -79,7 +79,7 @@ Every frame from an image must pass these checks at its modem:
 
 The radio carries each frame to the other modem after the latency of the profile it travelled in (scripted per direction and profile, 300 us by default), in order, and never earlier than the frame ahead of it. The latency is counted from the frame's start column, so that a step at equal latencies moves no arrival. Counted from the frame's end, a step would move every arrival by the change in link time (up to 70 us), which the tracker absorbs only when the step was announced. The far modem sends a frame once its time has come, between columns, with idles and its control words between frames.
 
-The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats its own words every 8 us until acknowledged, and 40 tries without an ``ACK`` fail the run. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
+The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats each of its words 8 us after the last copy left the link, until it is acknowledged, and 40 copies without an ``ACK`` fail the run. After a latency fall the frames released together can hold the modem's link for most of a millisecond (0.59 ms in ``short_latency.txt``), and a copy waiting behind them is neither repeated nor counted. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
 
 Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down), a stop of either modem's forwarded clock, and one inverted bit of an idle on one lane (``idle_error B LANE BIT``, with bit 9 for bit a). The inverted idle is the first that follows eight idles while no frame is due within 2 us and no word is waiting, so idles surround it. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut.
 
@@ -164,6 +164,7 @@ Case                      Contents
 ``idle_error.txt``        (``tb_top`` only, in ``top-long``) two inverted idle bits toward B after acquisition, see Link state, 15 ms in all
 ``receiver_reset.txt``    (``tb_top`` only, in ``top-long``) two resets of B's modem receiver alone through ``DOMAIN_RESET``, see Link state, 16 ms in all
 ``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
+``short_latency.txt``     (``tb_top`` only, in ``top-long``) the short case with its latencies set after the modem's start-up, so A's step from 3 to 0 lowers its latency by 0.5 ms and B's step from 2 to 4 raises its own to 0.95 ms, with service required within 4.5 ms of the link's return, 20.5 ms in all
 ``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it and the far end's answer to the core reset judged by the watch (added after the last long run), 88.5 ms in all
 ========================  ===================================================================================================
 

@@ -24,6 +24,8 @@ module tb_link_tx #(
   longint frames_sent = 0;
   longint words_sent = 0;
   real last_start_ns = 0.0;
+  logic [63:0] last_word = '0;        // the last control word to leave, at word_left
+  event word_left;
 
   // Per-lane faults, each used once
   logic disparity [4] = '{0, 0, 0, 0};
@@ -58,6 +60,8 @@ module tb_link_tx #(
       pending.push_back(d_column(word[31:0]));
       since_idle += 3;
       words_sent++;
+      last_word = word;
+      ->word_left;
       return k_column(K28_0);
     end
     since_idle = 0;
@@ -129,6 +133,11 @@ module tb_link_tx #(
   // Control words keep their own order and go between frames.
   function automatic void send_word(logic [63:0] word);
     words.push_back(word);
+  endfunction
+
+  function automatic bit holds_sequence(logic [7:0] number);
+    foreach (words[i]) if (words[i][63:56] == number) return 1;
+    return 0;
   endfunction
 
   function automatic void send_frame(tb_frame frame);

@@ -327,12 +327,33 @@ module tb_modem #(
     end
   end
 
-  // Unacknowledged words are sent again every 8 us. Forty tries without an ACK is a failure.
+  // Unacknowledged words are sent again 8 us after their last copy left, and forty copies
+  // without an ACK is a failure. After a latency fall the released frames can hold the link
+  // for most of a millisecond, so a copy still waiting behind them is neither repeated nor
+  // counted as a try. Every word of an end has its own sequence number, a corrupted copy too.
+  function automatic bit still_queued(int e, logic [7:0] number);
+    return e == 0 ? to_a.holds_sequence(number) : to_b.holds_sequence(number);
+  endfunction
+
+  function automatic void copy_left(int e, logic [63:0] word);
+    if (outstanding[e].exists(word[63:56])) outstanding_sent_ns[e][word[63:56]] = $realtime;
+  endfunction
+
+  initial forever begin
+    @(to_a.word_left);
+    copy_left(0, to_a.last_word);
+  end
+
+  initial forever begin
+    @(to_b.word_left);
+    copy_left(1, to_b.last_word);
+  end
+
   initial forever begin
     #(1000.0);
     for (int e = 0; e < 2; e++)
       foreach (outstanding[e][number])
-        if ($realtime - outstanding_sent_ns[e][number] >= REPEAT_NS) begin
+        if ($realtime - outstanding_sent_ns[e][number] >= REPEAT_NS && !still_queued(e, number)) begin
           outstanding_sent_ns[e][number] = $realtime;
           outstanding_tries[e][number]++;
           if (outstanding_tries[e][number] == 40)
