@@ -31,7 +31,7 @@ make test
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short case, all the queue review cases, the host's and the framers' planted faults), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
@@ -52,34 +52,34 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on commit 8391ad5 in 17 min 50 s, beside other runs on the same machine; the commits after it change documents only.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of b62e5ad in 11 min 16 s, beside place and route and other runs on the same machine; the landing commit's CI result is in its closing record.
 
 **Met**
 
 - The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria and reframe times, classification, the receive FIFO class drop and admission, the SDRAM slot layout, what each domain's reset does, and the budgets, with assumed figures marked.
-- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, each old or simplified rule gives its counterexample, which the host and queue testbenches replay, and the queue model now lets the controller run a read ahead of a queued write of another slot with the same 3,808,784 states, and the queue bench replays the counterexample of that rule broken (`make model`, 0109fb2; bd22e11).
+- The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, each old or simplified rule gives its counterexample, which the host and queue testbenches replay, and the queue model now lets the controller run a read ahead of a queued write of another slot with the same 238,049 states, and the queue bench replays the counterexample of that rule broken (`make model` at 70620a6: every run within the 300 s limit with two threads, 82 s in all; bd22e11).
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). `rtl/recovery` has not changed since ac43d0b.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 checks up to eight FAS candidates and reframes within 1,030 bits, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end.
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, within 1,030 bits unless another phase matches every check by chance (known issues), and never on the NFAS imitation of the framer bench's cases, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from a clean archive of b62e5ad, 60 ms).
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
-- Two complete images at the pins pass the short case with profile steps up and down and a link loss, the far core reset case, the run-list mismatch case (DR-7) and the delay case.
+- Two complete images at the pins pass the short case with profile steps up and down and a link loss, the far core reset case, the run-list mismatch case (DR-7) and the delay case, and in `make long` the short case with its latencies applied (0.30 to 0.95 ms by profile).
+- The modem link at the pins: one inverted bit in an idle column and a 5 us reset of the modem receiver alone cost no loss of frame, AIS or slip on any circuit (two-image cases `idle_error` and `receiver_reset`), a core reset with the forwarded clock stopped leaves `clock_lost` set, every transmitter reset keeps each lane's running disparity, control word copies leave at least 8 us apart and none after their `ACK`, and `rings_ready` stays 0 until the SDRAM's power-up has ended (run record of the link repairs at 907fc40; DR-41 to DR-45).
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). `make eth-long` passes at 601b969, whose Ethernet path is the current one: 14 steps each way through all eight profiles with no circuit violation, every offered frame delivered and none refused or lost in any class, the counters read once the queues drained and equal to the scoreboard, exactly the profile's Ethernet bytes in every radio frame of every window (96.1 to 100% of them frames while queued), and the SDRAM writing 1.947 Gb/s and reading 0.390 Gb/s at line rate on both ports with data on 73.0% of its cycles (full-length Ethernet run record of 601b969). The modem latency of that case is 0.3 ms at every profile (known issues).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
-- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,445 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, `make netlist-smoke` at ccc846c, 80 minutes).
-- Place and route on grade 8 (`make pnr` from a clean checkout of f688d6b, place-and-route record of f688d6b): all four seeds meet every clock, the committed seed 3 with `core_clk` at 82.0 MHz against 75, `mem_clk` 107.4, `eth_tx_clk` 191.9, receive clocks 149.9 and 155.5, modem word clocks 90.8 and 95.4; seeds 2, 1 and 4 at 81.1, 82.3 and 83.4 MHz. Hold from the routed delays passes on all four seeds (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 167 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. The run at 601b969, before the framers' change, met the same bar on all four seeds (82.0 MHz committed). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed in this round stays about a third above its clock out of context (queue unit 107.1 MHz, host 122.2, framers 112.7, SDRAM controller 153.3, link receiver 113.2 on its 62.5 MHz clock).
+- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at b62e5ad, about 20 minutes).
+- Place and route on grade 8 (`make pnr` from a clean archive of b62e5ad, place-and-route record of b62e5ad): all four seeds meet every clock, the committed seed 3 with `core_clk` at 85.2 MHz against 75, `mem_clk` 117.4, `eth_tx_clk` 153.2, receive clocks 171.9 and 159.6, modem word clocks 94.7 and 96.1; seeds 2, 1 and 4 at 87.1, 81.6 and 80.0 MHz. Hold from the routed delays passes on all four seeds (worst 0.076 ns within a clock, with the assumed skew of the primary network), all 168 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. No seed stalled in the router. The runs at f688d6b and 601b969 met the same bar on all four seeds. The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 107.4 MHz, link control 120.0, link receiver 109.7 on its 62.5 MHz clock; out-of-context records).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
 - Line coverage from every CI testbench, the Ethernet core and two-image Ethernet benches included: 97.3% of the 4,172 measured lines of `rtl/` at 616d97c, every folder above 92%, and each of the 112 uncovered lines read: 67 in function bodies that Verilator does not credit, 4 default arms of complete case statements, one asynchronous reset release, and 40 on rare fault paths that no CI bench reaches (coverage record of 616d97c).
 
 **Open**
 
-- The release is not tagged: the two-image short case with its latencies applied is a listed miss, and grade 7 and the ten-profile build follow.
-- Line faults through the images (`tests/top_faults`, `make long`): E1 framing errors, E1 AIS and RAI, `e1_errors`, `ds1_errors`, `e1_los` and `ds1_ais` pass at b5c6e82, and `ds1_los`, the E1 basic frame and SF case `basic_sf` and the ESF yellow case `ds1_esf_yellow` at 616d97c (47, 152 and 28 checks). The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
-- The two-image short case with its modem latencies applied fails (listed miss `top_short_latency`, cause not found).
-- Grade 7 is not closed: the last whole-design run (57ecb0c) missed `core_clk` at 67.6 MHz and `eth0_rxc` at 124.2 MHz (grade 7 record of 57ecb0c), before the floorplan and the path fixes of this round.
+- The release is not tagged: grade 7 and the ten-profile build follow.
+- Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of b62e5ad, with the modem model before its repeat repair: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28), and the four bad inputs fail as they must. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- Grade 7 is not closed: at b62e5ad every clock but `core_clk` met on all four seeds, and `core_clk` reached 72.4 to 74.2 MHz against 75, on the demapper's header decision and the mapper's word staging (grade 7 record of b62e5ad; 67.6 MHz at 57ecb0c).
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
 ## Known issues
@@ -88,16 +88,16 @@ Each line gives the issue and its cause.
 
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
-- Listed miss `top_short_latency` (`make long`): latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. With the short case's latencies applied after start-up (0.30 to 0.95 ms by profile), image B leaves the modem's LINK-down word unacknowledged for 40 tries and service from B to A has not returned 3.5 ms after the link returns. The cause is not found; it may lie in the image or in the modem model.
-- The host unit takes 4,764 LUT4 out of context at d1beeef (5,065 in the whole design at f688d6b, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
-- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at f688d6b the unit row counts 4,932; counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it takes 5,379, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes about 2,840 against 2,400. The recovery channel uses 65 block RAMs against 64.
-- The prefetch credit is counted in frames, so at profile 0 with 2,000-byte class 0 writes beside small class 7 frames 29% of the Ethernet bytes are still idles while frames are queued (queue note). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
+- Latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. `top_short_latency` (`make long`) applies the short case's latencies after start-up and gives service 4.5 ms after the link returns, because at 0.95 ms of latency the far tracker anchors about 1 ms later than at 0.3 ms.
+- The host unit takes 4,764 LUT4 out of context at d1beeef (4,961 in the whole design at b62e5ad, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at b62e5ad the unit row counts 5,250 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,859 in the whole design at b62e5ad against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The prefetch credit is counted in frames, so at profile 0, with port 0 sending 2,000-byte class 0 frames back to back at line rate and port 1 a 64-byte class 7 frame every 2.24 us (the case of note SDRAM controller and interface, Efficiency), 35.2% of the Ethernet bytes of the radio frames are still idles, and 33.9% over the radio frames that start while a committed frame waits, with 1,297 of 1,340 class 7 and 12 of 186 class 0 frames sent in 3 ms (two-image case `prefetch`, run record of 907fc40; the queue unit alone gives 29.2% with the mapper taking 100 Mbyte/s). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
 - The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
-- Place and route: the committed seed meets `core_clk` by 9% (82.0 MHz at f688d6b), and the other seeds by 8 to 11%. Some seed stalls in router1 on every run since the floorplan (seed 1 at a1ac34d, fd7b3f4 and 601b969, seed 4 at a1ac34d and fd7b3f4, the committed seed 3 at f688d6b): in a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. On the last two runs every stalled seed left its stall within the 60-minute bound, the longest in 1,683 s of routing. Router2 routes the same placements in minutes but 8 to 9 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's list read address and the area over the host block RAMs at the top; a probe with those block RAMs moved and spread routed the committed seed without a stall, one sample, not taken into the flow.
+- Place and route: the committed seed meets `core_clk` by 14% (85.2 MHz at b62e5ad), and the other seeds by 7 to 16%. Some seed stalled in router1 on every run from a1ac34d to f688d6b (seed 1 at a1ac34d, fd7b3f4 and 601b969, seed 4 at a1ac34d and fd7b3f4, the committed seed 3 at f688d6b), each leaving its stall within the 60-minute bound, the longest in 1,683 s of routing; at b62e5ad none stalled (155 to 206 s). In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 9 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's list read address and the area over the host block RAMs at the top; a probe with those block RAMs moved and spread routed the committed seed without a stall, one sample, not taken into the flow.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
 - nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.080 ns on the committed seed at f688d6b (0.074 ns on seed 4), is between two quadrants and would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
 - Each reference pin reaches its PLL on a dedicated input, but neither PLL's input jitter is budgeted, because no data sheet figure was at hand. Each PLL's feedback runs from CLKOP over local general routing, so it does not cancel the global network's insertion delay.
@@ -113,7 +113,6 @@ Each line gives the issue and its cause.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists.
 - The out-of-context scripts (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, the two-image benches repeat their board wiring, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
 - The transmit FIFOs hold 8 KB each, so that a radio frame's Ethernet bytes handed over at a word a cycle never drop a frame there; the MACs take 16 block RAMs against the customer's 12.
-- `rings_ready` (`SYSTEM_STATUS` bit 3) rises about 1 us after reset, while the SDRAM's 200 us power-up still runs, so frames offered in that window back up and are refused by class.
 - The SDRAM clock at 187.5 degrees sits 0.064 ns inside the early end of the read hold window (5.144 to 8.577 ns after `mem_clk`) with assumed part, board and clock network figures; 247.5 degrees would centre it, and the phase was not moved, because no margin is negative and the benches and the clock plan are set at 187.5. The simulation cells have no setup or hold, so the simulated margins are not timing margins.
 - Requests that meet, as the RTL behaves (interface note): a write of `DOMAIN_RESET` bit 0 also releases every domain the host was holding in reset, because the core reset clears the whole register; an `MDIO_COMMAND` written while a transaction runs is dropped with no flag; a modem `REQUEST` for the profile already confirmed drops a waiting host force without a sign; `LIST_CONTROL` with both bits set unlocks or locks by the list's state, and a lock or unlock in the wrong state is ignored without a flag; `PROFILE_FORCE` bits 3:0 read back the last value written, not the waiting force. The demapper's frame-length rule can pick a list that is open for writing and read it while the host writes it, with no read-during-write protection, and a `RUN_ENTRY` read right after a write can return the old entry while the mapper holds the table port.
 - The clock crossing check finds synchronizers by their names in the routed netlist, so a renamed synchronizer fails as unmatched rather than passing; the LUT RAM FIFOs' write-to-read paths have no SDF arc, so a read in the cycle after a write to the same address is not shown to be timed; the block RAM FIFOs' storage crossings are argued from the FIFO protocol.
@@ -121,6 +120,6 @@ Each line gives the issue and its cause.
 - In the two-image Ethernet bench, SPI commands of a case before about 0.25 ms collide with the bench's own configuration and MDIO check on the same SPI host.
 - The one-way delay is measured at two modem latencies and across one step each way, not after a relock at another latency; the line sinks are unarmed in the delay case, because they would count the markers as bit errors.
 - The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns.
-- Every modem link transmitter reset costs one disparity error per lane at the far receiver, because the reset comma and the first coded symbol both go out at negative disparity.
 - The SDRAM controller recognizes a `core_clk` reset alone by a read FIFO space of 0, which holds only while the read FIFO stays 512 words and reads are accepted only into an empty FIFO; read data of such a reset is dropped by the queue unit's stray-return rule, not by the controller.
-- ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096; a ninth E1 FAS candidate arriving while eight are in check is not taken.
+- ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096.
+- E1 reframe misses the specification's 1,030 bits when another phase matches both of its FAS words and its NFAS bits 2 by chance within them: 55 of 6,144 searches with random payload, worst 1,535 bits, none in 9,216 searches with a PRBS payload and Sa8 at 1 (line framer note, `tests/framer/e1_search.sh` on the framer RTL of e6766aa). Within those bits no rule that reads only the framing bits can tell the two phases apart, and the search waits for the other phase to fail rather than risk a false alignment. Three attempts: one candidate at a time (up to 13,800 bits), eight slots (false alignment on the NFAS imitation about once in 64 and a true word dropped when eight were in check), every phase with the leader taken when it is the only clean one. NFAS words with unusual spare bits still give imitations: 17 of 768 searches with Si at 0, A at 1 and Sa at 00110, and 2 of 768 with A at 1 and Sa at 11110.
