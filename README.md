@@ -52,7 +52,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of b62e5ad in 11 min 16 s, beside place and route and other runs on the same machine; the landing commit's CI result is in its closing record.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of a3b7220 in 10 min 32 s, beside two long simulations on the same machine; the commits after it change this README only. With the modem model's repeat repair (9299305) the two-image cases `short_latency`, `idle_error`, `receiver_reset`, `rings_ready` and `prefetch` pass from a clean archive.
 
 **Met**
 
