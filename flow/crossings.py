@@ -25,7 +25,7 @@ CLOCKS = {
 # SYNCHRONIZERS
 # First stages of the synchronizers, by the name of the flip-flop or of its output net.
 FIRST_STAGES = [
-    ("gray", re.compile(r"^(?P<instance>.+)\.(?P<bus>rd_pointer_sync|wr_pointer_sync|committed_sync|done_sync)\.stage\[")),
+    ("gray", re.compile(r"^(?P<instance>.+)\.(?P<bus>rd_pointer_sync|wr_pointer_sync|taken_pointer_sync|committed_sync|done_sync)\.stage\[")),
     ("handshake", re.compile(r"^(?P<instance>.+)\.(?P<bus>wr_handshake_sync|rd_handshake_sync)\.stage\[")),
     ("toggle", re.compile(r"^(?P<instance>.+)\.toggle_sync_chain\.stage\[")),
     ("level", re.compile(r"^(?P<instance>.+)\.stage\[")),
@@ -38,6 +38,7 @@ FIRST_STAGES = [
 GRAY_SOURCES = {
     "rd_pointer_sync": ("rd_gray", ("rd_pointer", "read_pointer")),
     "wr_pointer_sync": ("wr_gray", ("wr_pointer",)),
+    "taken_pointer_sync": ("taken_gray", ("taken_pointer",)),
     "committed_sync": ("committed_gray", ("committed_frames",)),
     "done_sync": ("done_gray", ("done_frames",)),
 }

@@ -129,7 +129,7 @@ Control words
 ``link_control`` builds each word as sequence number, type, five argument bytes and the CRC-8 of the first seven bytes. Sequence numbers start at 0 after the core reset and increase by one per message.
 
 - One message is in flight at a time. ``ctl_tx_ready`` is low from its acceptance until an ``ACK`` with its sequence number arrives, which raises ``ctl_tx_acked`` for one cycle.
-- A copy of the message enters the transmit crossing only when the crossing is empty, and the next copy falls due 600 ``core_clk`` cycles (8 us) after the crossing has emptied, so copies leave at least 8 us apart even when the transmitter holds them behind a frame. A copy still in the crossing when its ``ACK`` arrives is taken out unsent, by a level of ``pending`` synchronized into ``mdm_tx_word_clk``. ``ctl_tx_ready`` also waits for the crossing to empty.
+- A copy of the message enters the transmit crossing only when no earlier copy waits there, and the next copy falls due 600 ``core_clk`` cycles (8 us) after the transmitter has taken the waiting one. The crossing's output register is loaded ahead of demand, so its fill level falls before the transmitter takes the word, and the copy is followed instead by the crossing's count of words not yet taken (``wr_untaken``, its taken pointer Gray-coded back to ``core_clk``). At most one copy waits, even when the transmitter holds it behind a frame, and copies on the link leave at least 8 us apart. A copy still in the crossing when its ``ACK`` arrives is taken out unsent, by a level of ``pending`` synchronized into ``mdm_tx_word_clk``, so at most one copy of a message is dropped at its ``ACK``. ``ctl_tx_ready`` also waits until no copy waits.
 - Every good word other than ``ACK`` is acknowledged. The ``ACK`` carries the acknowledged number in its sequence byte and in argument byte 0, and its other argument bytes are 0. An acknowledge waits in a slot of its own and goes ahead of the message. A newer acknowledge replaces one still waiting, since the far end repeats whatever stays unacknowledged.
 - A received word goes to ``ctl_rx_*`` only when its sequence number differs from the last one delivered. This requires the far end to have one message in flight at a time.
 - ``modem_link_up`` follows byte 0 of every delivered ``LINK`` message (1 up, anything else down) and resets to 1, so that a modem that never reports does not hold the link down.
@@ -156,7 +156,7 @@ Resets
 =================  =============================================================================================
 Reset              Effect on the link
 =================  =============================================================================================
-``tx_rst``         Scheduler outside a frame, disparities minus, lanes send zeros while it lasts. The frame FIFO and the control transmit FIFO are flushed and the mapper sees ``frame_ready`` low until the handshake ends. A frame on the line is cut, so the far receiver closes it with an error when its lanes lose alignment. A control word in the FIFO is lost and its message is repeated by the timer.
+``tx_rst``         Scheduler outside a frame, lanes send zeros while it lasts. The frame FIFO and the control transmit FIFO are flushed and the mapper sees ``frame_ready`` low until the handshake ends. A frame on the line is cut, so the far receiver closes it with an error when its lanes lose alignment. A control word in the FIFO is lost and its message is repeated by the timer.
 ``rx_rst``         Lanes hunt, deskew hunts, the parser starts outside a frame and the receive counters clear. The receive FIFO and the control receive FIFO are flushed. The core may have read the start of a frame whose end never comes, so the reader must treat a ``sof`` inside a frame, or an ``eof`` with ``error`` and no ``sof``, as the end of a broken frame. ``link_down`` and ``clock_lost`` do not change, because the activity count runs on. Frames cut or lost meanwhile are filled by the demapper's fill rule.
 ``rst`` (core)     Sequence numbers restart, a message in flight is dropped, the duplicate filter forgets and ``modem_link_up`` returns to 1. Both frame FIFOs and both control FIFOs are flushed. ``clock_lost`` and ``link_down`` are set and clear about 150 ns after the reset ends when the link is up. Because the receive side keeps its view of an open frame, the first word the core reads after its reset can be a lone ``eof`` with ``error``.
 =================  =============================================================================================

@@ -10,6 +10,7 @@ module async_fifo #(
   output logic                  wr_ready,
   input  logic [WIDTH-1:0]      wr_data,
   output logic [DEPTH_LOG2:0]   wr_level,    // words stored, as the writer sees them
+  output logic [DEPTH_LOG2:0]   wr_untaken,  // words the reader has not yet taken, as the writer sees them
 
   input  logic                  rd_clk,
   input  logic                  rd_rst,
@@ -74,6 +75,7 @@ module async_fifo #(
   // POINTERS
   logic [PTR-1:0] wr_pointer, wr_gray, rd_gray_at_wr, rd_pointer_at_wr;
   logic [PTR-1:0] rd_pointer, rd_gray, wr_gray_at_rd, wr_pointer_at_rd;
+  logic [PTR-1:0] taken_pointer, taken_gray, taken_gray_at_wr, taken_pointer_at_wr;
   logic write, fetch, empty;
 
   sync_bits #(.WIDTH(PTR), .STAGES(2)) rd_pointer_sync (
@@ -81,6 +83,13 @@ module async_fifo #(
     .rst(wr_hold),
     .d(rd_gray),
     .q(rd_gray_at_wr)
+  );
+
+  sync_bits #(.WIDTH(PTR), .STAGES(2)) taken_pointer_sync (
+    .clk(wr_clk),
+    .rst(wr_hold),
+    .d(taken_gray),
+    .q(taken_gray_at_wr)
   );
 
   sync_bits #(.WIDTH(PTR), .STAGES(2)) wr_pointer_sync (
@@ -93,8 +102,13 @@ module async_fifo #(
   // The decoded pointers are registered to keep the Gray decode off the ready and fetch paths.
   // They only lag, so the FIFO never takes a word it has no room for or gives one it lacks.
   always_ff @(posedge wr_clk)
-    if (wr_hold) rd_pointer_at_wr <= '0;
-    else rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
+    if (wr_hold) begin
+      rd_pointer_at_wr <= '0;
+      taken_pointer_at_wr <= '0;
+    end else begin
+      rd_pointer_at_wr <= from_gray(rd_gray_at_wr);
+      taken_pointer_at_wr <= from_gray(taken_gray_at_wr);
+    end
 
   always_ff @(posedge rd_clk)
     if (rd_hold) wr_pointer_at_rd <= '0;
@@ -102,6 +116,7 @@ module async_fifo #(
 
   // WRITE SIDE
   assign wr_level = wr_pointer - rd_pointer_at_wr;
+  assign wr_untaken = wr_pointer - taken_pointer_at_wr;
   assign wr_ready = ~wr_hold & ~wr_level[DEPTH_LOG2];
   assign write = wr_valid & wr_ready;
 
@@ -116,7 +131,8 @@ module async_fifo #(
   end
 
   // READ SIDE
-  // rd_data is the storage's own output register, loaded ahead of demand.
+  // rd_data is the storage's own output register, loaded ahead of demand, so the read pointer
+  // runs one word ahead of the reader. The taken pointer follows the reader's handshake.
   logic data_valid;
 
   assign rd_level = wr_pointer_at_rd - rd_pointer;
@@ -128,8 +144,14 @@ module async_fifo #(
     if (rd_hold) begin
       rd_pointer <= '0;
       rd_gray <= '0;
+      taken_pointer <= '0;
+      taken_gray <= '0;
       data_valid <= 1'b0;
     end else begin
+      if (data_valid && rd_ready) begin
+        taken_pointer <= taken_pointer + 1'b1;
+        taken_gray <= to_gray(taken_pointer + 1'b1);
+      end
       if (fetch) begin
         rd_pointer <= rd_pointer + 1'b1;
         rd_gray <= to_gray(rd_pointer + 1'b1);

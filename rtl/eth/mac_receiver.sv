@@ -306,7 +306,7 @@ module mac_receiver #(
     .wr_valid(report_write),
     .wr_ready(report_wr_ready),
     .wr_data(report_in),
-    .wr_level(unused_report_level),
+    .wr_level(unused_report_level), .wr_untaken(),
     .rd_clk(core_clk),
     .rd_rst(core_rst),
     .rd_valid(report_valid),

@@ -218,7 +218,7 @@ module mac_transmitter #(
     .wr_valid(~tx_rst & rd_done),
     .wr_ready(unused_report_ready),
     .wr_data(sent + 11'd4),
-    .wr_level(unused_report_level),
+    .wr_level(unused_report_level), .wr_untaken(),
     .rd_clk(core_clk),
     .rd_rst(core_rst),
     .rd_valid(report_valid),

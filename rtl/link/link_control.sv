@@ -44,7 +44,8 @@ module link_control
   logic        received_valid;
   logic [64:0] received;
   logic        unused_rx_ready;
-  logic [2:0]  send_level, unused_tx_level, unused_rx_level, unused_received_level;
+  logic [2:0]  send_untaken, unused_send_level, unused_tx_level, unused_rx_level, unused_received_level;
+  logic [2:0]  unused_received_untaken;
   logic        pending;
 
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(2), .BLOCK_RAM(1'b0)) send_fifo (
@@ -53,7 +54,8 @@ module link_control
     .wr_valid(send_valid),
     .wr_ready(send_ready),
     .wr_data(send_word),
-    .wr_level(send_level),
+    .wr_level(unused_send_level),
+    .wr_untaken(send_untaken),
     .rd_clk(tx_word_clk),
     .rd_rst(tx_rst),
     .rd_valid(head_valid),
@@ -85,6 +87,7 @@ module link_control
     .wr_ready(unused_rx_ready),
     .wr_data({rx_word_error, rx_word}),
     .wr_level(unused_rx_level),
+    .wr_untaken(unused_received_untaken),
     .rd_clk(core_clk),
     .rd_rst(rst),
     .rd_valid(received_valid),
@@ -114,9 +117,12 @@ module link_control
   // SEND SLOTS
   // One message is in flight at a time. An acknowledge waits in its own slot, and a newer
   // one replaces it, because the far end repeats anything left unacknowledged. A copy of the
-  // message enters the crossing only when it is empty, and the repeat timer runs only once
-  // the copy has left it, so copies leave at least REPEAT_CYCLES apart.
-  logic        due, ack_pending, send_empty;
+  // message enters the crossing only when no earlier copy waits there, and the repeat timer
+  // runs only once the transmitter has taken the copy, so copies leave at least REPEAT_CYCLES
+  // apart. The crossing's level falls when its output register is loaded ahead of demand, so
+  // the copy is followed by the count of words the transmitter has not taken.
+  logic        due, ack_pending, copy_write, copy_waiting;
+  logic [2:0]  behind_copy;                 // acknowledges written after the waiting copy
   logic [7:0]  next_sequence, pending_sequence, ack_sequence;
   logic [7:0]  pending_type;
   logic [39:0] pending_arg;
@@ -126,8 +132,7 @@ module link_control
   logic        last_valid;
   logic        acknowledged;
 
-  assign send_empty = send_level == 3'd0;
-  assign ctl_tx_ready = !rst && !pending && send_empty;
+  assign ctl_tx_ready = !rst && !pending && !copy_waiting;
   assign acknowledged = good && received_type == MSG_ACK && pending && received_arg[39:32] == pending_sequence;
 
   // The message CRC is taken once, when the message is accepted. An acknowledge's CRC
@@ -136,7 +141,8 @@ module link_control
   logic [7:0]  pending_crc;
 
   assign ack_body = {ack_sequence, MSG_ACK, ack_sequence, 32'd0};
-  assign send_valid = ack_pending || (pending && due && send_empty);
+  assign send_valid = ack_pending || (pending && due && !copy_waiting);
+  assign copy_write = send_ready && !ack_pending && pending && due && !copy_waiting;
   assign send_word = ack_pending ? {1'b0, ack_body, crc8_control(ack_body)}
                                  : {1'b1, pending_sequence, pending_type, pending_arg, pending_crc};
 
@@ -152,6 +158,8 @@ module link_control
       pending_crc <= '0;
       ack_sequence <= '0;
       timer <= '0;
+      copy_waiting <= 1'b0;
+      behind_copy <= '0;
       ctl_tx_acked <= 1'b0;
       repeats <= '0;
     end else begin
@@ -170,14 +178,23 @@ module link_control
 
       // words out, acknowledges first
       if (send_ready && ack_pending) ack_pending <= 1'b0;
-      else if (send_ready && pending && due && send_empty) begin
+      else if (copy_write) begin
         due <= 1'b0;
         timer <= '0;
       end
 
+      // copy in the crossing
+      if (copy_write) begin
+        copy_waiting <= 1'b1;
+        behind_copy <= '0;
+      end else if (copy_waiting) begin
+        if (send_untaken <= behind_copy) copy_waiting <= 1'b0;
+        else if (send_valid && send_ready) behind_copy <= behind_copy + 3'd1;
+      end
+
       // repetition
       if (pending && !due) begin
-        if (!send_empty) timer <= '0;
+        if (copy_waiting) timer <= '0;
         else if (timer == TIMER_WIDTH'(REPEAT_CYCLES - 1)) begin
           due <= 1'b1;
           repeats <= repeats + 1'b1;

@@ -71,7 +71,7 @@ module queue_manager
 
   async_fifo #(.WIDTH(24), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .BLOCK_RAM(1'b0)) command_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(command_push), .wr_ready(command_room),
-    .wr_data(command_entry), .wr_level(command_level),
+    .wr_data(command_entry), .wr_level(command_level), .wr_untaken(),
     .rd_clk(mem_clk), .rd_rst(mem_rst), .rd_valid(command_mem_valid), .rd_ready(command_ready),
     .rd_data(command_head), .rd_level(command_mem_level)
   );
@@ -85,7 +85,7 @@ module queue_manager
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(10), .BLOCK_RAM(1'b1)) wdata_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(wdata_push), .wr_ready(wdata_room),
-    .wr_data(wdata_word), .wr_level(wdata_core_level),
+    .wr_data(wdata_word), .wr_level(wdata_core_level), .wr_untaken(),
     .rd_clk(mem_clk), .rd_rst(mem_rst), .rd_valid(wdata_valid), .rd_ready(wdata_ready),
     .rd_data(wdata), .rd_level(wdata_mem_level)
   );
@@ -96,7 +96,7 @@ module queue_manager
 
   async_fifo #(.WIDTH(14), .DEPTH_LOG2(4), .BLOCK_RAM(1'b0)) done_fifo (
     .wr_clk(mem_clk), .wr_rst(mem_rst), .wr_valid(done_valid), .wr_ready(done_ready),
-    .wr_data({done_class, done_slot}), .wr_level(done_mem_level),
+    .wr_data({done_class, done_slot}), .wr_level(done_mem_level), .wr_untaken(),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(done_core_valid), .rd_ready(done_take),
     .rd_data(done_head), .rd_level(done_core_level)
   );
@@ -107,7 +107,7 @@ module queue_manager
 
   async_fifo #(.WIDTH(47), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) rdata_fifo (
     .wr_clk(mem_clk), .wr_rst(mem_rst), .wr_valid(rdata_valid), .wr_ready(rdata_room),
-    .wr_data({rdata_last, rdata_class, rdata_slot, rdata}), .wr_level(rdata_mem_level),
+    .wr_data({rdata_last, rdata_class, rdata_slot, rdata}), .wr_level(rdata_mem_level), .wr_untaken(),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rdata_fifo_valid), .rd_ready(rdata_fifo_ready),
     .rd_data(rdata_fifo_head), .rd_level(rdata_core_level)
   );

@@ -15,7 +15,7 @@ module fifo_bench #(
   logic wr_valid = 0, rd_ready = 0;
   logic wr_ready, rd_valid;
   logic [WIDTH-1:0] wr_data = '0, rd_data;
-  logic [DEPTH_LOG2:0] wr_level, rd_level;
+  logic [DEPTH_LOG2:0] wr_level, wr_untaken, rd_level;
 
   tb_clock #(.FREQUENCY_HZ(WRITE_HZ), .OFFSET_PPM(37.0)) write_clock (.clk(wr_clk));
   tb_clock #(.FREQUENCY_HZ(READ_HZ), .OFFSET_PPM(-61.0), .START_NS(1.7)) read_clock (.clk(rd_clk));
