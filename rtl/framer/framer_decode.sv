@@ -32,7 +32,7 @@ module framer_decode
     logic [9:0]  phase_last;
     phase_t [1:0] entry;
     phase_t      fas, nfas, fas_next, nfas_next;
-    logic        half, full, fas_marked, nfas_marked;
+    logic        half, full;
     logic [8:0]  distance;
 
     facts = '0;
@@ -83,21 +83,13 @@ module framer_decode
 
     // E1 SEARCH
     // One table entry holds the phase whose FAS word ends at this bit and the phase 256 bits away,
-    // whose NFAS bit 2 is the oldest bit of the window and whose Sa8 is this bit. The first pass
-    // starts every entry afresh, and a window that still holds bits from before the search checks
-    // nothing.
+    // whose NFAS bit 2 is the oldest bit of the window. The first pass starts every entry afresh,
+    // and a window that still holds bits from before the search checks nothing.
     half = state.phase[8];
     entry = state.first_pass && !half ? {FRESH_PHASE, FRESH_PHASE} : pair;
     fas = entry[half];
     nfas = entry[!half];
     full = !(state.first_pass && state.phase < 10'd6);
-
-    // A clean phase whose FAS word holds the trusted leader's NFAS bit 2 is its imitation, and it
-    // stops being clean.
-    distance = state.leader - state.phase[8:0];
-    fas_marked = fas.clean && state.leader_valid && state.leader_trusted && distance[8] &&
-                 covers({1'b0, distance[7:0]});
-    nfas_marked = nfas.clean && state.leader_valid && state.leader_trusted && covers(distance);
 
     fas_next = fas;
     nfas_next = nfas;
@@ -106,27 +98,16 @@ module framer_decode
       fas_next.clean = fas.clean && facts.fas_ok;
       nfas_next.run = !state.shift[5] ? 2'd0 : nfas.run == 2'd1 ? 2'd2 : nfas.run;
       nfas_next.clean = nfas.clean && state.shift[5];
-      nfas_next.sa8 = nfas.sa8 && line_bit;
     end
-    if (fas_marked) fas_next.clean = 1'b0;
-    if (nfas_marked) nfas_next.clean = 1'b0;
     next_pair = half ? {fas_next, nfas_next} : {nfas_next, fas_next};
 
     facts.clean = state.clean - 10'(fas.clean && !fas_next.clean) - 10'(nfas.clean && !nfas_next.clean);
-    facts.imitations = state.imitations - 3'(fas_marked) - 3'(nfas_marked);
     facts.qualified = full && facts.fas_ok && fas.run[1];
     facts.clean_qualified = facts.qualified && fas_next.clean;
-    facts.trusted = fas.sa8;
     facts.nfas_qualified = nfas_next.clean && nfas_next.run == 2'd3;
-    facts.nfas_clean = nfas_next.clean;
+    distance = state.leader - state.phase[8:0];
     facts.leader_lost = state.leader_valid && ((distance == 9'd0 && !fas_next.clean) ||
                                                (distance == 9'd256 && !nfas_next.clean));
-    facts.distrusted = distance == 9'd256 && !nfas_next.sa8;
-    facts.replaces = covers(9'd256 - distance);
-    // written out, because Icarus takes no variable index into a struct member
-    facts.related = 3'(state.recent[0] && covers(9'd1)) + 3'(state.recent[1] && covers(9'd2)) +
-                    3'(state.recent[2] && covers(9'd3)) + 3'(state.recent[3] && covers(9'd4)) +
-                    3'(state.recent[4] && covers(9'd5)) + 3'(state.recent[5] && covers(9'd6));
 
     // CRC BLOCKS
     c_index = ds1 ? state.frame[4:2] : {1'b0, state.frame[2:1]};

@@ -18,8 +18,8 @@ module framer_hunter
   input  logic       esf,
   input  logic       line_bit,
   input  logic       e1_search,             // an E1 monitor in hunt takes this bit
-  input  logic [7:0] e1_pair,               // and writes back this entry
-  output logic [7:0] pair,
+  input  logic [5:0] e1_pair,               // and writes back this entry
+  output logic [5:0] pair,
   output logic       found,
   output logic [4:0] found_frame
 );
@@ -34,7 +34,7 @@ module framer_hunter
   logic [9:0] read_phase;
 
   assign read_phase = ahead_e1 ? {2'b00, ahead_phase[7:0]} : ahead_phase;
-  assign pair = entry[7:0];
+  assign pair = entry[5:0];
 
   always_ff @(posedge clk) begin
     table_data <= candidates[{ahead, read_phase}];
@@ -69,7 +69,7 @@ module framer_hunter
   always_ff @(posedge clk) begin
     write_enable <= search || e1_search;
     write_address <= e1_search ? {slot, 2'b00, phase[7:0]} : {slot, phase};
-    write_data <= e1_search ? {1'b0, e1_pair} : {history[2:0], line_bit, erase ? 5'd0 : next_count};
+    write_data <= e1_search ? {3'b000, e1_pair} : {history[2:0], line_bit, erase ? 5'd0 : next_count};
     if (write_enable) candidates[write_address] <= write_data;
   end
 

@@ -72,8 +72,6 @@ module framer_monitor
     s.erase = 1'b0;
     s.clean = E1_PHASES;
     s.leader_valid = 1'b0;
-    s.imitations = '0;
-    s.recent = '0;
     return s;
   endfunction
 
@@ -160,34 +158,27 @@ module framer_monitor
 
     // E1 FRAME ALIGNMENT
     // Every phase of the double frame is followed in the search table. Alignment waits until one
-    // phase alone is clean, which keeps the search off an imitation while the true word is still in
-    // the running.
+    // phase alone is clean, because within two FAS checks a phase that matches by chance cannot be
+    // told from the true one, which never fails on a clean line.
     if (facts.active && !ds1) begin
       s.shift = facts.window;
       if (state.align != ALIGNED) begin
         s.phase = facts.phase;
         if (facts.phase_wrap) s.first_pass = 1'b0;
-        s.recent = {state.recent[4:0], facts.nfas_clean};
         s.clean = facts.clean;
 
         // leader
-        // The first clean phase to pass FAS, NFAS and FAS leads, and a later one takes over when the
-        // leader's FAS word holds its NFAS bit 2. Clean imitations of a trusted leader seen in the
-        // last six bits are set aside here, and the table clears the others at their next visit.
+        // the first clean phase to pass FAS, NFAS and FAS, until it fails a check
         s.leader_valid = state.leader_valid && !facts.leader_lost;
-        s.leader_trusted = state.leader_trusted && !facts.distrusted;
-        s.imitations = s.leader_valid && s.leader_trusted ? facts.imitations : '0;
-        if (facts.clean_qualified && (!s.leader_valid || (facts.replaces && facts.trusted))) begin
+        if (facts.clean_qualified && !s.leader_valid) begin
           s.leader_valid = 1'b1;
-          s.leader_trusted = facts.trusted;
           s.leader = state.phase[8:0];
-          s.imitations = facts.trusted ? facts.related : '0;
         end
 
         // alignment
         // Errors on the line can leave no clean phase. The search then takes the first phase that
         // passes FAS, NFAS and FAS, as G.706 does.
-        if (s.leader_valid && s.clean == 10'(s.imitations) + 10'd1) begin
+        if (s.leader_valid && s.clean == 10'd1) begin
           taken = 1'b1;
           target = s.leader;
         end else if (!s.leader_valid && s.clean == 10'd1 && facts.nfas_qualified) begin

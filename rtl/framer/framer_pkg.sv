@@ -66,10 +66,7 @@ package framer_pkg;
     logic        erase;                     // clear the rejected candidate's table entry
     logic [9:0]  clean;                     // E1 phases that matched every FAS word and NFAS bit 2
     logic        leader_valid;
-    logic        leader_trusted;            // its Sa8 reads 1, so its imitations can be named
     logic [8:0]  leader;                    // clean phase that has passed FAS, NFAS and FAS
-    logic [2:0]  imitations;                // clean phases taken as imitations of the leader
-    logic [5:0]  recent;                    // clean flag of the NFAS phase of the last six bits
 
     // CRC multiframe
     logic [1:0]  multiframe;
@@ -111,11 +108,10 @@ package framer_pkg;
   // E1 search table, per phase of the double frame
   typedef struct packed {
     logic        clean;                     // every FAS word and NFAS bit 2 of the search matched
-    logic        sa8;                       // Sa8 read 1 in every NFAS word
     logic [1:0]  run;                       // FAS, NFAS and FAS in a row: 1, 2, 3
   } phase_t;
 
-  localparam phase_t FRESH_PHASE = {1'b1, 1'b1, 2'd0};   // clean, sa8, run
+  localparam phase_t FRESH_PHASE = {1'b1, 2'd0};   // clean, run
 
   // Compares and increments of one visit, taken a cycle ahead of the update
   typedef struct packed {
@@ -140,16 +136,10 @@ package framer_pkg;
     logic        erase_here;
 
     logic [9:0]  clean;
-    logic [2:0]  imitations;
     logic        qualified;                 // the FAS phase passed FAS, NFAS and FAS
     logic        clean_qualified;           // and it is clean
-    logic        trusted;                   // and its Sa8 reads 1
     logic        nfas_qualified;            // the NFAS phase is clean and has passed all three
-    logic        nfas_clean;
     logic        leader_lost;
-    logic        distrusted;                // the leader's Sa8 read 0
-    logic        replaces;                  // the leader imitates the FAS phase
-    logic [2:0]  related;                   // clean phases of the last six bits that imitate it
 
     logic        fas_ok;
     logic        fas_loss;
@@ -204,12 +194,6 @@ package framer_pkg;
       end
     end
     return result;
-  endfunction
-
-  // A FAS word whose bit DISTANCE (0 the first) is 1 can hold the NFAS bit 2 of a true frame there.
-  // The true phase is then visited DISTANCE bits after that imitation.
-  function automatic logic covers(input logic [8:0] distance);
-    return distance >= 9'd1 && distance <= 9'd6 && FAS_WORD[3'd6 - distance[2:0]];
   endfunction
 
   // ESF yellow: sixteen link bits that are a rotation of 11111111 00000000.
