@@ -75,7 +75,10 @@ module recovery_channel
     logic        running;          // low in the first three cycles after reset
   } channel_inputs_t;
 
+  // stage3's write circuit and data reach the buffers through registers of their own
+  /* verilator lint_off UNUSEDSIGNAL */
   channel_inputs_t stage1, stage2, stage3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     stage1 <= {wr_valid, wr_circuit, wr_data, wr_count, mode, enable, 1'b1};
@@ -158,9 +161,26 @@ module recovery_channel
   );
 
   // WRITE PORT
-  // A write of 0 or more than 8 bits is dropped and counted.
+  // A write of 0 or more than 8 bits is dropped and counted. Each buffer takes its write from
+  // registers of its own, loaded only for its circuit, in the cycle stage3 would give it. From
+  // shared stage3 bits Yosys merged the sixteen buffers' identical bit-merge logic into one copy,
+  // whose routes crossed the recovery block and set the core_clk limit.
   logic write_good;
+  logic [CIRCUITS-1:0]      circuit_write;
+  logic [CIRCUITS-1:0][7:0] circuit_data;
+  logic [CIRCUITS-1:0][3:0] circuit_count;
+
   assign write_good = stage3.wr_valid && stage3.wr_count != 4'd0 && stage3.wr_count <= 4'd8;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CIRCUITS; c++) begin
+      circuit_write[c] <= !rst && stage2.wr_valid && stage2.wr_count != 4'd0 && stage2.wr_count <= 4'd8 &&
+                          stage2.wr_circuit == 4'(c);
+      if (stage2.wr_valid && stage2.wr_circuit == 4'(c)) begin
+        circuit_data[c] <= stage2.wr_data;
+        circuit_count[c] <= stage2.wr_count;
+      end
+    end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -179,8 +199,8 @@ module recovery_channel
 
     elastic_buffer buffer (
       .clk, .rst,
-      .write_valid(write_good && stage3.wr_circuit == 4'(c)),
-      .write_data(stage3.wr_data), .write_count(stage3.wr_count),
+      .write_valid(circuit_write[c]),
+      .write_data(circuit_data[c]), .write_count(circuit_count[c]),
       .wrap(wrap[c]), .ais(ais[c]),
       .jump_valid(jump_valid[c]), .jump_words, .jump_bits,
       .written(written[c]), .tdata(tdata[c])
