@@ -274,17 +274,17 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - The disparity resets to plus.
      - Unit bench ``link_disparity`` from the comma of every reset on.
    * - DR-44
-     - Control word copies fell due while the transmitter held them behind a frame, queued in the crossing and left back to back, some after their ``ACK``.
+     - Control word copies fell due while the transmitter held them behind a frame, queued in the crossing and left back to back, some after their ``ACK``. The crossing's level falls when its output register is loaded ahead of demand, so a rule that waited for an empty crossing still let a second copy in behind a waiting one, and both were dropped and counted at the ``ACK``.
      - medium
-     - A copy enters only an empty crossing, the repeat timer runs once it has left, and a copy whose ``ACK`` has arrived is dropped unsent.
-     - Unit bench ``link_repeats``: copies at least 7.9 us apart and none later than 0.4 us after the ``ACK``.
+     - A copy enters only when no earlier copy waits in the crossing, followed by the crossing's count of words the transmitter has not taken, the repeat timer runs once the transmitter has taken it, and a copy whose ``ACK`` has arrived is dropped unsent.
+     - Unit bench ``link_repeats``: copies at least 7.9 us apart, none later than 0.4 us after the ``ACK``, and ``repeats`` against the copies of each message, with an ``ACK`` withheld across three frames; two-image case ``repeat_hold`` (``make long``) at the modem and over SPI.
    * - DR-45
      - ``rings_ready`` showed 1 about 1 us after a reset, during the SDRAM's 200 us power-up.
      - medium
      - The flag also waits for the controller's power-up, through a registered flag and a two-flop synchronizer.
      - Ethernet core case ``rings_ready`` against LOAD MODE at the SDRAM pins; two-image case ``rings_ready`` over SPI.
    * - DR-46
-     - The E1 search took the first candidate to pass FAS, NFAS bit 2 and FAS, so an imitation ending at NFAS bit 5 behind 00 in time slot 31 won about one search in 64 and then lost frame with a service fault, and a ninth FAS-like word could push the true one out of the eight slots.
+     - The E1 search took the first candidate to pass FAS, NFAS bit 2 and FAS, so an imitation ending at NFAS bit 5 behind 00 in time slot 31 won about one search in 64 and then lost frame with a service fault, and a ninth FAS-like word could push the true one out of the eight slots. A rule that set aside the leader's NFAS imitations let a false leader running from the NFAS word into time slot 1 (Sa5 to Sa8 at 0011, or Sa8 at 0) set the true phase aside on a clean line.
      - high
-     - Every phase is followed in the search table, and alignment waits until the leading phase is the only clean one left, with the leader's NFAS imitations set aside (line framer note).
+     - Every phase is followed in the search table, and alignment waits until the leading phase is the only clean one left, with nothing set aside (line framer note).
      - Framer bench cases ``e1_imitation``, ``e1_crowd`` and ``e1_random`` on line and egress monitors; planted copies that take the first clean phase or drop the imitation rule fail; ``tests/framer/e1_search.sh`` over twelve NFAS contents.

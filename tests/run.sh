@@ -210,7 +210,7 @@ case $suite in
     # TOP_LIMIT raises the time limit of a run in seconds, for coverage builds on a loaded machine.
     limit=${TOP_LIMIT:-1800}
     if [ "$suite" = top-long ]; then
-      cases="long short_latency idle_error receiver_reset"
+      cases="long short_latency idle_error receiver_reset repeat_hold"
       limit=${TOP_LIMIT:-14400}
     fi
     for case_name in $cases; do
@@ -226,7 +226,7 @@ case $suite in
         verilator_flags=("${saved_flags[@]}")
       fi
       # tb_core has no host, so cases that use host commands run on the pin-level bench only.
-      if [ "$suite" != top ] && [[ " list_mismatch short_latency idle_error receiver_reset " != *" $case_name "* ]]; then
+      if [ "$suite" != top ] && [[ " list_mismatch short_latency idle_error receiver_reset repeat_hold " != *" $case_name "* ]]; then
         sim core_$case_name tb_core $limit +case=tests/cases/top/$case_name.txt -- $modem $top_models $common \
             $ecp5 $clocking $phy $link_rtl $circuit_rtl $recovery_rtl $core_bench &
       fi

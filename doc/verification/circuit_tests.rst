@@ -81,7 +81,7 @@ The radio carries each frame to the other modem after the latency of the profile
 
 The handshake follows the specification's Profile handshake section. A scripted request sends ``REQUEST``. The modem acknowledges every good word, acts on the first copy of each sequence number, answers ``CONFIRM`` with ``ACCEPT`` of the same frame (or ``REJECT`` when scripted), takes ``CANCEL`` and never accepts a cancelled frame afterwards, and switches its radio only at a frame whose header carries the new profile. A ``CONFIRM`` must name a frame 16 to 40 frames ahead. The modem repeats each of its words 8 us after the last copy left the link, until it is acknowledged, and 40 copies without an ``ACK`` fail the run. After a latency fall the frames released together can hold the modem's link for most of a millisecond (0.59 ms in ``short_latency.txt``), and a copy waiting behind them is neither repeated nor counted. Its ``ACK`` carries its own sequence number and the acknowledged one in argument byte 0. It reports ``LINK`` up 5 us after start.
 
-Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, a ``REJECT``, link loss (no frames either way and ``LINK`` down), a stop of either modem's forwarded clock, and one inverted bit of an idle on one lane (``idle_error B LANE BIT``, with bit 9 for bit a). The inverted idle is the first that follows eight idles while no frame is due within 2 us and no word is waiting, so idles surround it. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut.
+Scripted faults: lost frames, corrupted bytes at a given offset, every header corrupted while a switch is pending, corrupted words toward an image, words from an image taken as corrupted, an ``ACCEPT`` held back, an ``ACK`` held back (``hold_ack A US``, for the next ``CONFIRM``), a ``REJECT``, link loss (no frames either way and ``LINK`` down), a stop of either modem's forwarded clock, and one inverted bit of an idle on one lane (``idle_error B LANE BIT``, with bit 9 for bit a). The inverted idle is the first that follows eight idles while no frame is due within 2 us and no word is waiting, so idles surround it. After a planned reset of an image, ``restart`` makes its modem take the next frame and word as a fresh start and excuses the lane errors of the cut. While an ``ACK`` is held back, the modem times every copy of that word as it arrives. Two copies less than 7.9 us apart are a violation, and so is a held ``ACK`` that leaves toward the image while the image is not sending a frame, because no copy would then wait for it.
 
 Unit testbenches
 ----------------
@@ -100,7 +100,7 @@ Bench                Covers
 ``codec``            the RTL encoder and decoder: published codes, round trip of every value at both disparities, the 536 legal code and disparity pairs, runs and commas in a random stream
 ``link_loop``        two link ends back to back with skew: frames, control words in both directions, one inverted bit, resets of the transmitter, the receiver and the core in mid-frame, a stopped forwarded clock
 ``link_disparity``   the link transmitter's running disparity on every lane from the comma of each reset on, at power-up and after resets inside a frame, inside a control word and between frames
-``link_repeats``     ``link_control`` and the link transmitter with a 78 us frame at every tick: spacing of a message's copies on the lanes, and no copy once its ``ACK`` has been delivered
+``link_repeats``     ``link_control`` and the link transmitter with a 78 us frame at every tick: spacing of a message's copies on the lanes, no copy once its ``ACK`` has been delivered, and ``repeats`` against the copies of each message, also with an ``ACK`` withheld for 400 us
 ``link_state``       the receiver's ``link_down`` and ``clock_lost`` through idle errors, receiver resets, core resets with the forwarded clock stopped, and a power-up without it (see Link state)
 ``circuit_loop``     mapper into demapper through a link model with a transmit FIFO: bits of every circuit, start spacing, stamps, default lists, a lost frame, a bad header at a step, a stalled link that cuts a frame, a silent line
 ===================  ==========================================================================================
@@ -113,7 +113,7 @@ Bench                Covers
 
 ``link_disparity`` fails on any code or disparity error. It sends a frame at every tick, stepping through the profiles, and a random control word 0.5 to 4 us after the last one left and in the first cycle after each reset. The transmitter is reset at power-up, 20 us into a frame, right after a K28.0 column, for one cycle between frames, for 2 us and again three cycles later. A core reset in mid-frame follows, through which the check runs on without a new comma.
 
-``link_repeats`` sends a frame of profile 0 (78 us on the link) at every tick. The far end sends a ``REQUEST`` 10 us into a frame and repeats it every 8 us until our ``ACK`` of it is on the lanes, and a stand-in for the handshake answers it with a ``CONFIRM`` at once, so the message waits behind that frame. The far end acknowledges the first copy it sees, 1 us later for the first message and 30 us into the next frame for the second, and delivers each word to the receive port at least eight word clocks after the last. A copy is timed at the end of its K28.0 column. Two copies of one message must leave at least 7.9 us apart, which is 8 us less 0.1 us for the column slot and the clock offsets. No copy may leave later than 0.4 us after its ``ACK`` was delivered, which covers the receive crossing and CRC stage (about 8 core cycles), the transmit crossing and column slot (about 10 word clocks) and a control word already on the lanes (3 columns). Each message must raise ``ctl_tx_acked`` once, and ``repeats`` must lie between the copies less one per message and the copies. The run also fails when a ``CONFIRM`` is accepted outside a frame or the second ``ACK`` arrives outside one, because the case would then not hold any copy back. Disparity errors are only counted here.
+``link_repeats`` sends a frame of profile 0 (78 us on the link) at every tick. The far end sends a ``REQUEST`` 10 us into a frame and repeats it every 8 us until our ``ACK`` of it is on the lanes, and a stand-in for the handshake answers it with a ``CONFIRM`` at once, so the message waits behind that frame. The far end acknowledges the first copy it sees, 1 us later for the first message and 30 us into the next frame for the second. It withholds the ``ACK`` of the third for 400 us after the ``CONFIRM`` was accepted, which lands 35 us into the third frame after, so a copy falls due behind each of three frames. Each word reaches the receive port at least eight word clocks after the last. A copy is timed at the end of its K28.0 column. Two copies of one message must leave at least 7.9 us apart, which is 8 us less 0.1 us for the column slot and the clock offsets, and copies less than 1 us apart are reported as back to back. No copy may leave later than 0.4 us after its ``ACK`` was delivered, which covers the receive crossing and CRC stage (about 8 core cycles), the transmit crossing and column slot (about 10 word clocks) and a control word already on the lanes (3 columns). Each message must raise ``ctl_tx_acked`` once. ``repeats`` is read when a message is accepted and at its ``ctl_tx_acked`` pulse, and its rise must lie between the copies of that message sent again and one more, because a copy that falls due as the ``ACK`` arrives is counted and never sent. The run also fails when a ``CONFIRM`` is accepted outside a frame, when the second or third ``ACK`` arrives outside one, or when fewer than three copies of the third message leave within 1 us of a frame's end, because the case would then not hold copies back. Disparity errors are only counted here.
 
 ``line_ingress`` rebuilds each closed window's payload from the offered bytes and the closed tail, and compares it bit for bit with the source, which checks every count as well. It also checks ``CNT`` against the count, ``RUN`` against the last ``RUN`` plus the count (plus ``NOM`` over LOS), tail padding of ones, LOS for the 64 windows after reset, and LOS on a port whose clock stops for two windows.
 
@@ -152,7 +152,7 @@ Each image has its own 25 MHz reference, 50 ppm fast at A and 50 ppm slow at B, 
 
 A case file in ``tests/cases/top`` scripts the run, one command per line with its time in ms. The run fails on any sink violation, any modem violation, any lane error in either image's transmit stream, a wrong number of profile steps or modem rejects, a failed register check, a frame spacing violation, a failed far restart verdict, or a script error.
 
-A watch on each image's recovery channel checks that every two ``frame_valid`` at its input are at least 195 cycles apart, the figure the input stages rely on. After ``watch_restart``, it also requires the near end's answer to a far core reset: the demapper's restart pulse, loss of frame, a hold pass with AIS on all 16 circuits, an anchor on a frame number below the last one before the reset, AIS removed on all 16 circuits within 2 s, and no slip, loss of frame or unlocked cycle after the anchor. The pin-level bench reaches the channel by its instance path (``core.recovery``, ``core.demap``). It also serves ``host`` commands over SPI: a register write, a read that checks bits set or clear, a counter read after a ``SNAPSHOT`` that is kept (``mark``) or checked against a range of steps since the mark (``expect_step ADDRESS LOW:HIGH``), and a rewrite of one run list with the containers of circuits 0 and 1 exchanged, through the unlock, the wait for the list to open and the lock.
+A watch on each image's recovery channel checks that every two ``frame_valid`` at its input are at least 195 cycles apart, the figure the input stages rely on. After ``watch_restart``, it also requires the near end's answer to a far core reset: the demapper's restart pulse, loss of frame, a hold pass with AIS on all 16 circuits, an anchor on a frame number below the last one before the reset, AIS removed on all 16 circuits within 2 s, and no slip, loss of frame or unlocked cycle after the anchor. The pin-level bench reaches the channel by its instance path (``core.recovery``, ``core.demap``). It also serves ``host`` commands over SPI: a register write, a read that checks bits set or clear, a counter read after a ``SNAPSHOT`` that is kept (``mark``) or checked against a range of steps since the mark (``expect_step ADDRESS LOW:HIGH``), a rewrite of one run list with the containers of circuits 0 and 1 exchanged, through the unlock, the wait for the list to open and the lock, and a read of the repeat counter (0x030D) that is kept with the modem's counts of copies sent again and of messages (``mark_repeats``) or checked against them (``expect_repeats``). The counter's move must lie between the copies sent again and one more per message.
 
 ========================  ===================================================================================================
 Case                      Contents
@@ -163,6 +163,7 @@ Case                      Contents
 ``list_mismatch.txt``     (``tb_top`` only) B rewrites list 5 from 1 ms, both ends must show the mismatch in ``LIST_STATE`` and its interrupt at 11.5 ms with no step taken, the modem's requests into profile 5 at 12 ms must be refused at both ends (``REJECT``, ``STEPS`` and the step-refused interrupt), and the sinks are armed from acquisition on, 15 ms in all
 ``idle_error.txt``        (``tb_top`` only, in ``top-long``) two inverted idle bits toward B after acquisition, see Link state, 15 ms in all
 ``receiver_reset.txt``    (``tb_top`` only, in ``top-long``) two resets of B's modem receiver alone through ``DOMAIN_RESET``, see Link state, 16 ms in all
+``repeat_hold.txt``       (``tb_top`` only, in ``top-long``) after acquisition at profile 0, A's ``CONFIRM`` of a step to profile 2 left without its ``ACK`` for 440 us, which brings the ``ACK`` to A about 20 us into one of its frames: copies at least 7.9 us apart at the modem, the repeat counter of A against the copies, and one step of A, 17 ms in all
 ``spacing_planted.txt``   (``tb_core``, in ``mutants``) a ``frame_valid`` forced 20 cycles after a real one at B, which the spacing check must fail
 ``short_latency.txt``     (``tb_top`` only, in ``top-long``) the short case with its latencies set after the modem's start-up, so A's step from 3 to 0 lowers its latency by 0.5 ms and B's step from 2 to 4 raises its own to 0.95 ms, with service required within 4.5 ms of the link's return, 20.5 ms in all
 ``long.txt``              every profile each way with a latency per profile (rises and falls up to 1 ms), corrupted words, a held-back ``ACCEPT`` and the cancel, lost ``CONFIRM`` copies, lost frames, a countdown without a good header, a forwarded clock loss, a link loss with a step during it, then a reset of one image's link receiver, of the other's link transmitter and of one core, each in mid-traffic with service required after it and the far end's answer to the core reset judged by the watch (added after the last long run), 88.5 ms in all
@@ -273,6 +274,8 @@ The sum check of the counter reports in ``link_lanes`` was first seen failing on
 
 ``link_disparity`` and ``link_repeats`` failed on the RTL of 33211cc, before the repair (run record Link receiver, transmitter and rings ready repairs at 907fc40). They were also run against copies of the link units outside the tree. A transmitter whose disparity resets to plus, or whose reset comma is K28.5 at plus, passes ``link_disparity``. One whose reset comma is 1111100000 fails with a 1 before the reset comma on every lane, and one with a bit of lane 2 inverted in every fifth word clock fails with code errors. A ``link_control`` whose repeat timer starts only once a copy has left the transmitter, and whose transmit side drops a copy whose ``ACK`` has arrived, passes ``link_repeats`` with 7 copies, the closest 8.16 us apart. That copy fails the bench when it counts each repeat twice (``repeats`` 12 for 7 copies of 2 messages), when ``ctl_tx_acked`` never rises (the 2 ms limit) and when every message word carries an inverted CRC.
 
+The withheld ``ACK`` cases failed on the RTL of 85d4a16, where a copy counted as gone once the transmit crossing had loaded it into its output register. In ``link_repeats`` two copies of the third message left back to back after each of two frames (0.112 and 0.128 us apart), and ``repeats`` rose by 7 for 5 copies sent again of the second message and by 21 for 19 of the third. In ``repeat_hold.txt`` two copies reached the modem 0.120 us apart, and A's repeat counter moved by 26 for 24 copies sent again of one message. The bench's guards were seen failing on copies of it. A hold of 100 us brings the third ``ACK`` into a gap, and the run fails with that ``ACK`` outside a frame and one copy after a frame. A ``link_control`` whose ``repeats`` never rises gives a rise of 0 for 5 and 19 copies sent again. With the 440 us hold, B's frames toward A cover every gap of A, so the modem's guard on the held ``ACK`` cannot fail there. It was seen failing with B's latency at profile 0 raised to 0.36 ms and holds of 510 and 525 us, where the ``ACK`` left toward A in a gap of A's frames.
+
 The top-level short case was seen failing once without ``disarm`` before its link loss: the ``LINK`` down message takes every far circuit to AIS at once, and all 32 sinks failed from the first cycle after it. The same run showed a weakness of the sink, since fixed: a DS1 sink that never regained alignment after the link loss was still waiting at the end of the run, when its deadline fell, and passed. ``line_check`` now feeds one sink a service that never returns and expects the failure. The mapper bench was seen failing on the mapper as first committed, which walked the frame before a switch with the new profile's list while sending the old length (frame 5 carried 0xFF from byte 6,248 on). The walker now holds its profile from the start of the walk, and the bench passes.
 
 Results
@@ -295,7 +298,7 @@ Bench                   Result  Figures
 ``link_state``          pass    at 907fc40, one lane error per inverted bit, only the cut frame lost, no clock stop cleared ``clock_lost``
 ``link_loop``           fail    43 frames good and 2 bad, 3,332 and 3,334 messages; 5 disparity errors after one inverted bit against 1 to 3 expected (see Misses)
 ``link_disparity``      pass    at 907fc40, no code or disparity error on any lane after any of the resets
-``link_repeats``        pass    at 907fc40, copies of the second message 8.0 to 8.5 us apart and none after its ``ACK``
+``link_repeats``        pass    at 1ada979, copies of the third message 8.11 to 8.16 us apart between frames, one after each of three frames, none after its ``ACK``, ``repeats`` up by 18 for 17 copies sent again
 ``circuit_loop``        pass    199 frames sent, 196 landed, 2 cut by the stall, every circuit aligned
 ``mutants``             pass    10 of 10 planted faults caught, and the planted frame spacing case failed as it must
 ``tb_top`` short        pass    19.5 ms (with the registered link output and the spacing watch): closest frames at the recovery channel 6,447 cycles apart. Earlier run: both steps each way, no violation on any of the 32 circuits while armed, service back within 3.5 ms of the link's return on all of them, no lane error, references measured at +49.7 and -50.5 ppm, delay 2.20 ms at E1 and 1.77 ms at DS1
@@ -305,6 +308,7 @@ Bench                   Result  Figures
 ``tb_core`` short       pass    19.5 ms, the same checks as ``tb_top`` short
 ``tb_top`` idle error   pass    15 ms at 907fc40: loss-of-frame counter unmoved, code and disparity errors one each, no violation
 ``tb_top`` rx reset     pass    16 ms at 907fc40: loss-of-frame counter unmoved, two fill events on circuits 0 and 15, no AIS or slip
+``tb_top`` repeat hold  pass    17 ms at 1ada979: 24 copies of A's ``CONFIRM`` at the modem, the closest 8.12 us apart, A's repeat counter up by 24 for 23 copies sent again, one step of A, no violation
 ``tb_core`` far reset   fail    as ``tb_top`` far reset, within a few microseconds
 ``tb_top`` long         fail    88.5 ms at 53 us/s: 10 and 8 steps, no violation on any of the 32 circuits, service back after every outage and reset; one modem violation, image A's ``CONFIRM`` of frame 521 while its switch at frame 488 was pending (see Misses)
 ======================  ======  ==========================================================================================

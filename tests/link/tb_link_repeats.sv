@@ -10,6 +10,8 @@ module tb_link_repeats;
   localparam real REPEAT_NS = 8000.0;
   localparam real SLOT_NS = 100.0;
   localparam real ACK_ALLOWANCE_NS = 400.0;
+  localparam real BACK_TO_BACK_NS = 1000.0;
+  localparam real WITHHELD_NS = 400_000.0;   // from acceptance, lands 35 us into the third frame after
 
   // CLOCKS AND RESETS
   logic core_clk, tx_word_clk, rx_word_clk;
@@ -110,26 +112,37 @@ module tb_link_repeats;
   endtask
 
   // FAR END, FROM THE DEVICE
-  // Every copy of a message is logged with the end of its K28.0 column. The far end ACKs the
-  // first copy it sees 1 us later, or 30 us into the next frame that starts for a message
-  // marked late_ack.
+  // Every copy of a message is logged with the end of its K28.0 column. Once the first copy is
+  // seen, the far end ACKs it 1 us later, 30 us into the next frame that starts, or 400 us
+  // after the CONFIRM was accepted, by the message's ack_rule.
+  typedef enum {ACK_SOON, ACK_NEXT_FRAME, ACK_WITHHELD} ack_rule_t;
+
   bit known [256];
-  bit late_ack [256];
+  ack_rule_t ack_rule [256];
   real accepted_ns [256];
   real copies_ns [256][$];
+  int copies_behind_frame [256];
   bit acked [256];
   real ack_ns [256];
   int copies_total = 0;
-  int words_late = 0, words_close = 0;
+  int words_late = 0, words_close = 0, words_back_to_back = 0;
+  real frame_end_ns = 0.0;
+
+  always @(negedge monitor.in_frame) frame_end_ns = $realtime;
 
   task automatic acknowledge(logic [7:0] number);
     logic [63:0] word;
-    if (late_ack[number]) begin
-      wait (!monitor.in_frame);
-      wait (monitor.in_frame);
-      #(30_000.0);
+    case (ack_rule[number])
+      ACK_SOON: #(1_000.0);
+      ACK_NEXT_FRAME: begin
+        wait (!monitor.in_frame);
+        wait (monitor.in_frame);
+        #(30_000.0);
+      end
+      ACK_WITHHELD: #(accepted_ns[number] + WITHHELD_NS - $realtime);
+    endcase
+    if (ack_rule[number] != ACK_SOON)
       check(monitor.in_frame, $sformatf("the ACK of sequence %0d comes outside a frame", number));
-    end else #(1_000.0);
     word = control_word(8'h60 + number, MSG_ACK, {number, 32'h0});
     to_device.push_back(word);
     do @(delivered); while (delivered_word != word);
@@ -153,11 +166,16 @@ module tb_link_repeats;
       copy = copies_ns[number].size();
       if (copy != 0) begin
         gap = at - copies_ns[number][copy - 1];
-        if (gap < REPEAT_NS - SLOT_NS) begin
+        if (gap < BACK_TO_BACK_NS) begin
+          words_back_to_back++;
+          check(0, $sformatf("sequence %0d: copies %0d and %0d left back to back, %0.3f us apart", number, copy,
+                             copy + 1, gap / 1000.0));
+        end else if (gap < REPEAT_NS - SLOT_NS) begin
           words_close++;
           check(0, $sformatf("sequence %0d: copy %0d left %0.3f us after copy %0d", number, copy + 1, gap / 1000.0, copy));
         end
       end
+      if (at - frame_end_ns < BACK_TO_BACK_NS) copies_behind_frame[number]++;
       if (acked[number] && at > ack_ns[number] + ACK_ALLOWANCE_NS) begin
         words_late++;
         check(0, $sformatf("sequence %0d: copy %0d left %0.3f us after its ACK was delivered", number, copy + 1,
@@ -174,17 +192,25 @@ module tb_link_repeats;
   end
 
   // HANDSHAKE STAND-IN
-  // Every REQUEST delivered is answered at once with a CONFIRM.
+  // Every REQUEST delivered is answered at once with a CONFIRM. The repeats counter is read
+  // when a message is accepted and when its ctl_tx_acked pulse comes, which gives the repeats
+  // counted for that message alone.
   logic [7:0] next_number = 0;
   int requests_delivered = 0, acked_pulses = 0;
-  bit late_next = 0;
+  ack_rule_t rule_next = ACK_SOON;
+  int repeats_at_accept [256];
+  int repeats_at_ack [256];
 
   always @(posedge core_clk) begin
-    if (ctl_tx_acked) acked_pulses++;
+    if (ctl_tx_acked) begin
+      acked_pulses++;
+      repeats_at_ack[8'(next_number - 1)] = int'(repeats);
+    end
     if (ctl_tx_valid && ctl_tx_ready) begin
       known[next_number] = 1;
       accepted_ns[next_number] = $realtime;
-      late_ack[next_number] = late_next;
+      ack_rule[next_number] = rule_next;
+      repeats_at_accept[next_number] = int'(repeats);
       check(monitor.in_frame, $sformatf("CONFIRM %0d accepted outside a frame", next_number));
       next_number++;
       ctl_tx_valid <= 0;
@@ -199,13 +225,13 @@ module tb_link_repeats;
 
   // SCENARIO
   // Each REQUEST reaches the device 10 us into a frame, so its CONFIRM waits behind that frame.
-  task automatic step(logic [7:0] profile, bit late);
+  task automatic step(logic [7:0] profile, ack_rule_t rule);
     int earlier;
     wait (!monitor.in_frame);
     wait (monitor.in_frame);
     #(10_000.0);
     earlier = next_number;
-    late_next = late;
+    rule_next = rule;
     fork far_send(MSG_REQUEST, {profile, 32'h0}); join_none
     wait (next_number == 8'(earlier + 1));
     wait (acked_pulses == earlier + 1 && acked[earlier]);
@@ -217,28 +243,44 @@ module tb_link_repeats;
     reset_request = 0;
 
     // ACK at once, then an ACK that reaches the device while a later frame goes out
-    step(8'd3, 0);
-    step(8'd1, 1);
+    step(8'd3, ACK_SOON);
+    step(8'd1, ACK_NEXT_FRAME);
+
+    // ACK withheld across three frames, so copies wait behind each of them
+    step(8'd6, ACK_WITHHELD);
     wait (!monitor.in_frame);
     #(20_000.0);
 
-    check(next_number == 2 && requests_delivered == 2,
+    check(next_number == 3 && requests_delivered == 3,
           $sformatf("%0d CONFIRMs for %0d REQUESTs delivered", next_number, requests_delivered));
-    check(acked_pulses == 2 && ctl_tx_ready, $sformatf("%0d ctl_tx_acked pulses for 2 messages", acked_pulses));
+    check(acked_pulses == 3 && ctl_tx_ready, $sformatf("%0d ctl_tx_acked pulses for 3 messages", acked_pulses));
+    check(copies_behind_frame[2] >= 3,
+          $sformatf("sequence 2: %0d copies left right after a frame, 3 or more expected", copies_behind_frame[2]));
     repeats_expected = copies_total - int'(next_number);
     check(int'(repeats) >= repeats_expected && int'(repeats) <= copies_total,
           $sformatf("repeats counter reads %0d for %0d copies of %0d messages", repeats, copies_total, next_number));
+
+    // A copy that falls due as its ACK arrives is counted and never sent, so each message may
+    // count one repeat more than its copies sent again, and no more.
+    for (int n = 0; n < int'(next_number); n++) begin
+      int counted, sent_again;
+      counted = repeats_at_ack[n] - repeats_at_accept[n];
+      sent_again = copies_ns[n].size() - 1;
+      check(counted >= sent_again && counted <= sent_again + 1,
+            $sformatf("sequence %0d: repeats rose by %0d for %0d copies sent again", n, counted, sent_again));
+    end
+
     failures += monitor.verdict();
     $display("%s", monitor.summary());
     for (int n = 0; n < int'(next_number); n++) begin
       string times;
       times = "";
       foreach (copies_ns[n][i]) times = {times, $sformatf(" %0.3f", copies_ns[n][i] / 1000.0)};
-      $display("sequence %0d accepted at %0.3f us, ACK delivered at %0.3f us, copies at%s", n,
-               accepted_ns[n] / 1000.0, ack_ns[n] / 1000.0, times);
+      $display("sequence %0d accepted at %0.3f us, ACK delivered at %0.3f us, repeats %0d, copies at%s", n,
+               accepted_ns[n] / 1000.0, ack_ns[n] / 1000.0, repeats_at_ack[n] - repeats_at_accept[n], times);
     end
-    $display("%0d copies, %0d too close, %0d after the ACK, repeats counter %0d, %0d frames on the lanes",
-             copies_total, words_close, words_late, repeats, monitor.frames);
+    $display("%0d copies, %0d too close, %0d back to back, %0d after the ACK, repeats counter %0d, %0d frames on the lanes",
+             copies_total, words_close, words_back_to_back, words_late, repeats, monitor.frames);
     $display("%s tb_link_repeats: %0d failures", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;
   end

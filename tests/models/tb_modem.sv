@@ -25,6 +25,7 @@ module tb_modem #(
 
   localparam real REPEAT_NS = 8000.0;
   localparam real START_TOLERANCE_NS = 1000.0;
+  localparam real COPY_SPACING_NS = 7900.0;  // 8 us less one column slot and the clock offsets
 
   // STATE
   int radio_profile [2] = '{INITIAL_PROFILE, INITIAL_PROFILE};
@@ -50,6 +51,7 @@ module tb_modem #(
   int corrupt_words [2] = '{0, 0};    // sent toward the image with a bad CRC
   int ignore_words [2] = '{0, 0};     // taken from the image as if their CRC had failed
   real accept_delay_ns [2] = '{0.0, 0.0}; // for the next CONFIRM only
+  real ack_hold_ns [2] = '{0.0, 0.0};     // for the next CONFIRM only
   logic [31:0] cancelled [2][$];
   bit reject_next [2] = '{0, 0};
 
@@ -60,6 +62,12 @@ module tb_modem #(
   int outstanding_tries [2][logic [7:0]];
   int last_acted [2] = '{-1, -1};
   logic [63:0] last_acted_word [2];
+  int held [2] = '{-1, -1};            // sequence number whose ACK is held back
+  int watched [2] = '{-1, -1};         // the last held one, whose copies are timed
+  real watched_copies_ns [2][$];
+  real closest_copies_ns [2] = '{0.0, 0.0};
+  logic [63:0] held_ack [2];
+  bit held_ack_waiting [2] = '{0, 0};
 
   bit trace = $test$plusargs("trace_words");
 
@@ -74,6 +82,7 @@ module tb_modem #(
   int cancels [2] = '{0, 0};
   int rejects [2] = '{0, 0};
   int duplicates [2] = '{0, 0};
+  int messages [2] = '{0, 0};
   int words_from_image [2] = '{0, 0};
   real worst_start_error_ns [2] = '{0.0, 0.0};
 
@@ -211,7 +220,7 @@ module tb_modem #(
   endfunction
 
   // CONTROL WORDS FROM THE IMAGE
-  task automatic take_word(int e, logic [63:0] word);
+  task automatic take_word(int e, logic [63:0] word, real at_ns);
     logic [7:0] number = word[63:56];
     logic [7:0] kind = word[55:48];
     logic [39:0] argument = word[47:8];
@@ -231,8 +240,42 @@ module tb_modem #(
       if (outstanding[e].exists(argument[39:32])) outstanding[e].delete(argument[39:32]);
       return;
     end
-    to_image(e, control_word(next_sequence[e], MSG_ACK, {number, 32'h0}));
-    next_sequence[e]++;
+
+    // held ACK and the spacing of its copies
+    if (kind == MSG_CONFIRM && ack_hold_ns[e] > 0.0 && last_acted[e] != number) begin
+      held[e] = number;
+      watched[e] = number;
+      watched_copies_ns[e].delete();
+      fork
+        automatic int held_end = e;
+        automatic real hold_ns = ack_hold_ns[e];
+        begin
+          #(hold_ns);
+          held_ack[held_end] = control_word(next_sequence[held_end], MSG_ACK, {8'(held[held_end]), 32'h0});
+          held_ack_waiting[held_end] = 1;
+          to_image(held_end, held_ack[held_end]);
+          next_sequence[held_end]++;
+          held[held_end] = -1;
+        end
+      join_none
+      ack_hold_ns[e] = 0.0;
+    end
+    if (watched[e] == number) begin
+      int copies = watched_copies_ns[e].size();
+      if (copies != 0) begin
+        real gap = at_ns - watched_copies_ns[e][copies - 1];
+        if (copies == 1 || gap < closest_copies_ns[e]) closest_copies_ns[e] = gap;
+        if (gap < COPY_SPACING_NS)
+          violation(e, $sformatf("copy %0d of sequence %0d came %0.3f us after copy %0d", copies + 1, number,
+                                 gap / 1000.0, copies));
+      end
+      watched_copies_ns[e].push_back(at_ns);
+    end
+
+    if (held[e] != number) begin
+      to_image(e, control_word(next_sequence[e], MSG_ACK, {number, 32'h0}));
+      next_sequence[e]++;
+    end
     if (last_acted[e] == number) begin
       duplicates[e]++;
       if (last_acted_word[e] != word) violation(e, $sformatf("sequence number %0d reused for another word", number));
@@ -240,6 +283,7 @@ module tb_modem #(
     end
     last_acted[e] = number;
     last_acted_word[e] = word;
+    messages[e]++;
     case (kind)
       MSG_CONFIRM: begin
         int profile = argument[39:32];
@@ -313,18 +357,12 @@ module tb_modem #(
 
   initial forever begin
     @(from_a.word_event);
-    while (from_a.words.size() != 0) begin
-      void'(from_a.word_times.pop_front());
-      take_word(0, from_a.words.pop_front());
-    end
+    while (from_a.words.size() != 0) take_word(0, from_a.words.pop_front(), from_a.word_times.pop_front());
   end
 
   initial forever begin
     @(from_b.word_event);
-    while (from_b.words.size() != 0) begin
-      void'(from_b.word_times.pop_front());
-      take_word(1, from_b.words.pop_front());
-    end
+    while (from_b.words.size() != 0) take_word(1, from_b.words.pop_front(), from_b.word_times.pop_front());
   end
 
   // Unacknowledged words are sent again 8 us after their last copy left, and forty copies
@@ -335,8 +373,17 @@ module tb_modem #(
     return e == 0 ? to_a.holds_sequence(number) : to_b.holds_sequence(number);
   endfunction
 
+  // The held ACK must reach the image while it sends a frame, or no copy waits for it.
+  function automatic bit image_in_frame(int e);
+    return (e == 0 ? from_a.parse_state.name() : from_b.parse_state.name()) == "IN_FRAME";
+  endfunction
+
   function automatic void copy_left(int e, logic [63:0] word);
     if (outstanding[e].exists(word[63:56])) outstanding_sent_ns[e][word[63:56]] = $realtime;
+    if (held_ack_waiting[e] && word == held_ack[e]) begin
+      held_ack_waiting[e] = 0;
+      if (!image_in_frame(e)) violation(e, "the held ACK left for the image outside one of its frames");
+    end
   endfunction
 
   initial forever begin
@@ -406,8 +453,16 @@ module tb_modem #(
   endfunction
 
   function automatic string summary(int e);
-    return $sformatf("modem %s: %0d frames in, %0d carried, %0d dropped, %0d switches, %0d cancels, %0d rejects, %0d words in, %0d repeats seen, profile %0d, worst start error %0.1f ns",
+    string held_copies = "";
+    if (watched[e] >= 0) begin
+      held_copies = $sformatf(", %0d copies of held sequence %0d, closest %0.3f us apart, at", watched_copies_ns[e].size(),
+                              watched[e], closest_copies_ns[e] / 1000.0);
+      foreach (watched_copies_ns[e][i]) held_copies = {held_copies, $sformatf(" %0.3f", watched_copies_ns[e][i] / 1000.0)};
+      held_copies = {held_copies, " us"};
+    end
+    return $sformatf("modem %s: %0d frames in, %0d carried, %0d dropped, %0d switches, %0d cancels, %0d rejects, %0d words in, %0d repeats seen, profile %0d, worst start error %0.1f ns%s",
                      end_name(e), frames_in[e], frames_carried[e], frames_dropped[e], switches[e], cancels[e],
-                     rejects[e], words_from_image[e], duplicates[e], radio_profile[e], worst_start_error_ns[e]);
+                     rejects[e], words_from_image[e], duplicates[e], radio_profile[e], worst_start_error_ns[e],
+                     held_copies);
   endfunction
 endmodule

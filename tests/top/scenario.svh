@@ -85,6 +85,7 @@ task automatic run_command(string command, string first, string second, string t
     "corrupt_words": modem.corrupt_words[end_index(first)] = second.atoi();
     "ignore_words": modem.ignore_words[end_index(first)] = second.atoi();
     "accept_delay": modem.accept_delay_ns[end_index(first)] = second.atoreal() * 1.0e3;
+    "hold_ack": modem.ack_hold_ns[end_index(first)] = second.atoreal() * 1.0e3;
     "reject": modem.reject_next[end_index(first)] = 1;
     "link_down": modem.link_down();
     "link_up": modem.link_up();

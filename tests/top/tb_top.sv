@@ -193,6 +193,39 @@ module tb_top;
       $display("image %s counter %s moved by %0d since its mark", name, address, step);
   endtask
 
+  // REPEATED CONTROL WORDS
+  // "host A mark_repeats" keeps the repeat counter with the modem's count of copies sent again
+  // and of messages, and "host A expect_repeats" checks the counter's move against them. A copy
+  // that falls due as its ACK arrives is counted and never sent, so each message may add one.
+  localparam logic [14:0] REPEATS = 15'h030D;
+  int repeat_marks [2][$];
+
+  task automatic repeat_count(int e, string name, string action);
+    logic [31:0] value;
+    int counted, sent_again, messages;
+    host_write(e, SNAPSHOT, 32'h1);
+    host_read(e, REPEATS, value);
+    if (action == "mark_repeats") begin
+      repeat_marks[e] = '{int'(value), modem.duplicates[e], modem.messages[e]};
+      return;
+    end
+    if (repeat_marks[e].size() == 0) begin
+      $display("script: expect_repeats on image %s needs an earlier mark_repeats", name);
+      script_errors++;
+      return;
+    end
+    counted = int'(value) - repeat_marks[e][0];
+    sent_again = modem.duplicates[e] - repeat_marks[e][1];
+    messages = modem.messages[e] - repeat_marks[e][2];
+    if (counted < sent_again || counted > sent_again + messages) begin
+      $display("FAIL image %s counted %0d repeats since its mark, for %0d copies sent again of %0d messages", name,
+               counted, sent_again, messages);
+      script_errors++;
+    end else
+      $display("image %s counted %0d repeats since its mark, for %0d copies sent again of %0d messages", name, counted,
+               sent_again, messages);
+  endtask
+
   task automatic host_command(string name, string action, string address, string value);
     int e = end_index(name);
     logic [31:0] read;
@@ -208,6 +241,7 @@ module tb_top;
         end
       end
       "mark", "expect_step": counter_step(e, name, action, address, value);
+      "mark_repeats", "expect_repeats": repeat_count(e, name, action);
       "swap_list": fork
         swap_list(e, address.atoi());
       join_none
