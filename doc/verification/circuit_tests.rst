@@ -105,7 +105,7 @@ Bench                Covers
 ``circuit_loop``     mapper into demapper through a link model with a transmit FIFO: bits of every circuit, start spacing, stamps, default lists, a lost frame, a bad header at a step, a stalled link that cuts a frame, a silent line
 ===================  ==========================================================================================
 
-``async_fifo`` checks every word against a scoreboard tagged with the number of resets so far. A word may be lost only when a reset began after it was written or while it was written, and a word from before a finished reset must never come out. ``wr_ready`` must be low during ``wr_rst``, and ``rd_valid`` low during ``rd_rst``. From five of its own cycles after the other side's reset began, each side must also refuse. Both sides offer a transfer in the first cycle after each release, and transfers must resume within 3 us of every reset. We take a reset as finished 24 cycles of the slower clock after both sides are released, because the specification gives no figure for the handshake.
+``async_fifo`` checks every word against a scoreboard tagged with the number of resets so far. A word may be lost only when a reset began after it was written or while it was written, and a word from before a finished reset must never come out. ``wr_ready`` must be low during ``wr_rst``, and ``rd_valid`` low during ``rd_rst``. From five of its own cycles after the other side's reset began, each side must also refuse. Both sides offer a transfer in the first cycle after each release, and transfers must resume within 3 us of every reset. We take a reset as finished 24 cycles of the slower clock after both sides are released, because the specification gives no figure for the handshake. At every write edge outside the handshake, ``wr_untaken`` must be at least the bench's own count of writes less reader handshakes and at most the depth plus one for the word in ``rd_data``, and it must equal that count once neither side has moved a word for five cycles of the slower clock. A copy of the FIFO whose taken pointer follows the fetch instead of the reader's handshake fails this check in all three benches (``wr_untaken 4 below the 5 words not yet taken, wr_level 4``).
 
 ``link_lanes`` reads the receiver's frames with a stall in one cycle of seven and takes its counter reports in five of every eight cycles. It sends one frame of every profile each way, checks every word of the frames at both ends and the start pulse of each. It holds back the ``ACK`` to a message and expects a copy every 8 us (five to nine in 60 us), no copy after the ``ACK``, and the next sequence number for the next message. Three copies of one word, a word with a bad CRC and a good word must give exactly two deliveries, a counted CRC error and four ``ACK`` words. ``LINK`` down and up must move ``modem_link_up`` and ``link_down``. A flipped disparity must be counted, a bit slip on one lane must end in a realignment with the next frames intact, and a forwarded clock stopped for 3 us must raise ``clock_lost`` and ``link_down`` and clear them when it returns, with the next frames intact. The modem side sees a skew of up to 38 bits, just below four symbols. Last, the receiver takes the transmitter's own lanes back, skewed by up to 37 bits, and every frame of the frame source must arrive whole (at least 7 in 1 ms). A frame source that stops for 2,000 cycles after word 150 must give exactly one underrun. At the end the sum of the reports of each counter must equal the unit's 16-bit count since the last reset of its domain, and no report may name another counter.
 
@@ -290,7 +290,7 @@ Bench                   Result  Figures
 ``lane_check``          pass    8 profiles of frames, skew seen 4 symbols
 ``line_check``          pass    exactly one slip, one bit error, one AIS and one missing service as planted
 ``modem_check``         pass    83 frames each way, 2 switches each way, start error 6.3 ns at most
-``async_fifo``          pass    3 benches, 50 resets each, about 8,300 transfers checked
+``async_fifo``          pass    3 benches, 50 resets each, about 8,800 transfers checked
 ``link_lanes``          pass    every check above, back to back included, one underrun, report sums equal to the counts (16 code errors, 4 realignments, 1 deskew loss, 2 framing errors since the last receive reset)
 ``line_ingress``        pass    at +50 ppm E1 0/173/2 windows of NOM-1/NOM/NOM+1, at +1,500 ppm 0/108/67, no payload bit differs
 ``mapper_demapper``     pass    131 frames mapped and checked, 123 landed, counters and pulses as planted

@@ -9,6 +9,7 @@ module fifo_bench #(
   localparam int WIDTH = 32;
   localparam int GRACE = 5;           // own cycles for the other side's reset to be seen
   localparam real SETTLE_NS = 24.0 * 1.0e9 / (WRITE_HZ < READ_HZ ? WRITE_HZ : READ_HZ);
+  localparam real IDLE_NS = 5.0 * 1.0e9 / (WRITE_HZ < READ_HZ ? WRITE_HZ : READ_HZ);
 
   logic wr_clk, rd_clk;
   logic wr_rst = 1, rd_rst = 1;
@@ -38,6 +39,14 @@ module fifo_bench #(
   int errors = 0;
   string first_error = "";
 
+  // UNTAKEN COUNT
+  // Each count restarts while its own side holds its pointers at zero in the reset handshake.
+  int written_count = 0;
+  int taken_count = 0;
+  real last_write_ns = 0.0, last_take_ns = 0.0;
+  int idle_checks = 0;
+  int waiting_checks = 0;             // idle checks with a word in rd_data that wr_level no longer counts
+
   function automatic void error(string what);
     if (errors == 0) first_error = $sformatf("%s at %0.3f us: %s", NAME, $realtime / 1000.0, what);
     errors++;
@@ -45,6 +54,7 @@ module fifo_bench #(
 
   always @(posedge wr_clk) begin
     logic [23:0] next_number;
+    int untaken;
     next_number = sequence_number;
     if (wr_valid && wr_ready) begin
       written.push_back(wr_data);
@@ -59,6 +69,28 @@ module fifo_bench #(
     if (wr_level > (1 << DEPTH_LOG2) && done_epoch == epoch)
       error($sformatf("wr_level %0d above the depth, write pointer %0d, read pointer seen %0d, hold %b, resets %b%b",
                       wr_level, dut.wr_pointer, dut.rd_pointer_at_wr, dut.wr_hold, wr_rst, rd_rst));
+
+    // The writer may see a take late, never early, and sees the true count once both sides are idle.
+    untaken = written_count - taken_count;
+    if (done_epoch == epoch) begin
+      if (int'(wr_untaken) < untaken)
+        error($sformatf("wr_untaken %0d below the %0d words not yet taken, wr_level %0d", wr_untaken, untaken, wr_level));
+      // The bound is the depth plus one, because a word fetched into rd_data frees its storage
+      // slot before the reader takes it.
+      if (wr_untaken > (1 << DEPTH_LOG2) + 1)
+        error($sformatf("wr_untaken %0d above the depth and rd_data, %0d words not yet taken", wr_untaken, untaken));
+      if ($realtime - last_write_ns > IDLE_NS && $realtime - last_take_ns > IDLE_NS) begin
+        idle_checks++;
+        if (int'(wr_level) < untaken) waiting_checks++;
+        if (int'(wr_untaken) != untaken)
+          error($sformatf("wr_untaken %0d after idle with %0d words not yet taken", wr_untaken, untaken));
+      end
+    end
+    if (dut.wr_hold) written_count <= 0;
+    else if (wr_valid && wr_ready) begin
+      written_count <= written_count + 1;
+      last_write_ns <= $realtime;
+    end
     wr_since_release <= wr_rst ? 0 : wr_since_release + 1;
     rd_reset_at_wr <= rd_rst ? rd_reset_at_wr + 1 : 0;
     if (resets_active == 0 && $realtime - last_release_ns > SETTLE_NS) done_epoch <= epoch;
@@ -71,6 +103,7 @@ module fifo_bench #(
       logic [WIDTH-1:0] item;
       item = rd_data;
       transfers++;
+      last_take_ns <= $realtime;
       if (item[31:24] < done_epoch) error($sformatf("item %h from before a completed reset", item));
       while (written.size() != 0 && written[0] != item) begin
         if (written[0][31:24] >= epoch && !unsettled[0])
@@ -84,6 +117,8 @@ module fifo_bench #(
         void'(unsettled.pop_front());
       end
     end
+    if (dut.rd_hold) taken_count <= 0;
+    else if (rd_valid && rd_ready) taken_count <= taken_count + 1;
     if (rd_rst && rd_valid) error("rd_valid during rd_rst");
     if (wr_reset_at_rd > GRACE && rd_valid) error("rd_valid while the write side is in reset");
     rd_since_release <= rd_rst ? 0 : rd_since_release + 1;
@@ -117,6 +152,20 @@ module fifo_bench #(
     reset_side(1, cycles);
   endtask
 
+  // Writes stop and the reader drains with long gaps, so the writer's count is compared at rest
+  // while the last words, the one in rd_data included, wait for the reader.
+  task automatic drain(int saved_write, int saved_read);
+    write_percent = 0;
+    read_percent = 0;
+    #(1000.0);
+    read_percent = 100;
+    for (int waited = 0; waited < 200 && written_count - taken_count > 3; waited++) #(100.0);
+    read_percent = 10;
+    #(3000.0);
+    write_percent = saved_write;
+    read_percent = saved_read;
+  endtask
+
   task automatic expect_flow(string after);
     longint start_count = transfers;
     #(3000.0);
@@ -133,6 +182,7 @@ module fifo_bench #(
       write_percent = pass % 2 ? 90 : 30;
       read_percent = pass % 2 ? 30 : 90;
       #(5000.0);
+      drain(write_percent, read_percent);
       reset_write(1 + pass * 3);
       expect_flow("write reset");
       #(2000.0);
@@ -149,7 +199,9 @@ module fifo_bench #(
     read_percent = 100;
     #(5000.0);
     if (transfers < 1000) error($sformatf("only %0d transfers", transfers));
-    $display("%s: %0d transfers, %0d resets, %0d errors %s", NAME, transfers, epoch, errors, first_error);
+    if (waiting_checks == 0) error($sformatf("no idle check with a word waiting in rd_data, %0d idle checks", idle_checks));
+    $display("%s: %0d transfers, %0d resets, %0d idle checks (%0d with a word in rd_data), %0d errors %s",
+             NAME, transfers, epoch, idle_checks, waiting_checks, errors, first_error);
     done = 1;
   end
 endmodule
