@@ -59,43 +59,48 @@ The checks are:
 - No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
 - No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
 
-``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches and the three E1 search cases below from the same build (about 45 s for each group). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits, runs the random E1 search case ten times longer, adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone, and ends with the bad inputs of the E1 search cases, which ``tests/framer/run.sh bad`` runs alone. ``FRAMER_BUILD`` names a build folder other than ``build/framer_tests``. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches and the four E1 search cases below from the same build (about 45 s for the searches and 2 min for the E1 cases). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits, runs the random and spare-bit E1 search cases ten times longer, adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone, and ends with the bad inputs of the E1 search cases, which ``tests/framer/run.sh bad`` runs alone. ``FRAMER_BUILD`` names a build folder other than ``build/framer_tests``. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
 
 Every lane searching at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``+hunt=e1``, ``esf`` or ``sf`` every lane takes the same mode (E1 with CRC-4 on lanes 0 to 7 and basic frame on 8 to 15, ESF, or SF). All 32 monitors search from reset. Once they have aligned and stayed clean for three multiframes, the ingress ``los`` of every lane and ``sending_ais`` of every circuit are held high for 2,000 bits and fall in the same cycle, as after a link return, and all 32 search again. In the ESF run every lane comes from ``tests/framer/imitating_source.sv``, whose payload on lanes 0 to 11 carries a steady copy of the FPS pattern at a false phase (bit 17 + 13 ``c`` of the frames that share lane ``c``'s number modulo 4), with its CRC-6 computed over the bits as sent. For each search:
 
-- both monitors of every lane align within the reframe time of the specification's Line framers section, counted from the first bit after the start, plus two bits for the visit (1,030 bits for E1, 4,632 for SF, 31,266 for ESF and 44,776 for the ESF lanes with a steady imitation), and a CRC-4 lane aligns its multiframe 27 to 41 frames after its frame,
+- both monitors of every DS1 lane align within the reframe time of the specification's Line framers section, counted from the first bit after the start, plus two bits for the visit (4,632 bits for SF, 31,266 for ESF and 44,776 for the ESF lanes with a steady imitation), and both monitors of every E1 lane align on the true phase at the bit that G.706 over every phase gives (below, E1 search against imitations of the FAS),
+- a CRC-4 lane aligns its multiframe 27 to 41 frames after its frame,
 - after alignment no monitor shows LOS, loss of frame, AIS or RAI until the next planned start,
 - no lane counts a framing, CRC or far-end block error, and no circuit raises a service fault in the whole run, because the lines are clean and only a false alignment would give either.
 
 ==========  ==================  ==================  ===================================
 Run         From reset (bits)   After the return    Bound (bits)
 ==========  ==================  ==================  ===================================
-E1          521                 803                 1,030
+E1          1,014               1,026               due bit of G.706 over every phase
 SF          4,441               4,561               4,632
 ESF         27,214              30,423              31,266 (lanes 12 to 15)
 ESF         41,111              39,687              44,776 (steady imitation, 0 to 11)
 ==========  ==================  ==================  ===================================
 
-The figures are the slowest of the 32 monitors. The line and egress monitors of a lane see the same stream and align within a bit of each other.
+The figures are the slowest of the 32 monitors, the E1 row at 1ada979, where every E1 monitor aligned at its due bit. The line and egress monitors of a lane see the same stream and align within a bit of each other.
 
 With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (specification, Line framers).
 
 False alignment by CRC-4
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``+hunt=crc_loss`` every lane is E1 with CRC-4, and lane 0 gets one errored CRC-4 block in every submultiframe from the multiframe after its acquisition on. The bench numbers the checks from the C4 bit of frame 14 of the multiframe in which alignment was declared, one every 2,048 bits, and computes the 915th errored check of its window of 1,000 from the first errored one. The line monitor must declare loss of frame at that check's C4 bit or the next, must have counted one CRC-4 block error for every errored check, and must align again within 1,030 bits.
+With ``+hunt=crc_loss`` every lane is E1 with CRC-4, and lane 0 gets one errored CRC-4 block in every submultiframe from the multiframe after its acquisition on. The bench numbers the checks from the C4 bit of frame 14 of the multiframe in which alignment was declared, one every 2,048 bits, and computes the 915th errored check of its window of 1,000 from the first errored one. The line monitor must declare loss of frame at that check's C4 bit or the next, must have counted one CRC-4 block error for every errored check, and must align again on the true phase at the bit that G.706 over every phase gives, counted from the bit after the loss.
 
-The run passes (69 million cycles, 241 s). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again 519 bits later.
+The run passes (69 million cycles, 383 s at 1ada979). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again at bit 886 of the search that followed, where the rule put it.
 
 E1 search against imitations of the FAS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clean E1 signal must align at its true FAS word within the 1,030 bits of the specification's Line framers section, and never on an imitation that then loses frame. When the last two bits of time slot 31 ahead of an NFAS word are 00, the seven bits that end at NFAS bit 5 read 0011011, and the NFAS bit 2 check of that imitation falls on a payload bit. Met ahead of the true word, it passes FAS, NFAS bit 2 and FAS about once in 32, and a search that takes the first candidate to pass then aligns 259 bits early and loses frame again. A search that holds a fixed number of candidates can also miss the 1,030 bits, when the payload carries more FAS-like words ahead of the true word than it can hold.
+A clean E1 signal must align on its true phase and never on a phase that then loses frame. The specification's Line framers section declares alignment once a single phase remains that has passed every FAS word and NFAS bit 2 check since the start of the search, and that phase has passed FAS, NFAS and FAS. Within two FAS checks a phase that matches by chance cannot be told from the true one, so the 1,030 bits hold only when no such phase is left, and otherwise the search must wait for it to fail. Payload words imitate the FAS in three ways that matter here:
 
-Three cases cover this with ``+hunt=e1_imitation``, ``e1_crowd`` and ``e1_random``. Every lane then comes from ``tests/framer/e1_search_source.sv``, lanes 0 to 7 with CRC-4 and 8 to 15 basic frame, at the lane offsets above. The source sends the frame of ``framed_source`` with A and Sa4 to Sa8 from a setting (0 and 11111 unless a case says otherwise) and a PRBS payload that is seeded again for every episode. It can place chosen payload bits from an anchor frame, and its CRC-4 covers the bits as sent.
+- When the last two bits of time slot 31 ahead of an NFAS word are 00 (with Si at 1, A at 0 and Sa4 and Sa5 at 1), the seven bits that end at NFAS bit 5 read 0011011, and their NFAS bit 2 check falls on a payload bit. Met ahead of the true word, this word passes FAS, NFAS bit 2 and FAS about once in 32.
+- With Sa4 to Sa8 at 00110, 00011 or 10011, the word from NFAS bit 4 or 5 into time slot 1 reads 0011011 whenever two or three payload bits fit, and its NFAS bit 2 falls on a 1 of the true FAS word. With Sa7 and Sa8 at 00 a word from Sa7 does the same on five payload bits.
+- A payload can carry more FAS-like words ahead of the true word than a search with a fixed number of candidates can hold.
+
+Four cases cover this with ``+hunt=e1_imitation``, ``e1_crowd``, ``e1_random`` and ``e1_spare_bits``. Every lane then comes from ``tests/framer/e1_search_source.sv``, lanes 0 to 7 with CRC-4 and 8 to 15 basic frame, at the lane offsets above. The source sends the frame of ``framed_source`` with A and Sa4 to Sa8 from a setting (0 and 11111 unless a case says otherwise) and a PRBS payload that is seeded again for every episode. It can place chosen payload bits from an anchor frame, and its CRC-4 covers the bits as sent.
 
 An episode holds the lane's ingress ``los`` and ``sending_ais`` high, has the source place its bits, and lets ``los`` and ``sending_ais`` fall at bits of their own in frame 0 or 1 from the anchor. This starts the line monitor and, as when AIS ends, the egress monitor. The first whole FAS word after either start is the one of frame 2, so neither monitor can align before position 7 of frame 4, bit 1,031 from the anchor, which is at most 1,027 bits after its start. Bits below are counted from the anchor. The directed cases anchor at frame 8 of the multiframe, after which CRC-4 sends Si = 1 in frames 9, 11, 13 and 15.
 
@@ -114,39 +119,66 @@ An episode holds the lane's ingress ``los`` and ``sending_ais`` high, has the so
      - Alignment at the true word of frame 2 with at least nine candidates in check when it ends, and the same checks after it.
    * - ``e1_random``
      - 40 episodes a lane (400 in the long run), so 1,280 searches. Each has its own PRBS seed and starts, drawn from bits 4 to 253 in three searches of four and 4 to 508 otherwise. A = 0 and Sa = 11111 in three episodes of four, other Sa bits in one of eight and A = 1 in one of eight. Watched for two multiframes.
-     - Alignment at the true word within 1,030 bits in every search that the framing bits can decide, and no loss of frame after it.
+     - Alignment on the true phase at the due bit, and no loss of frame after it.
+   * - ``e1_spare_bits``
+     - As ``e1_random``, with A = 0 and Sa4 to Sa8 at 00110, 00011 or 10011 in three episodes of four and at 11100 or 00000 in the fourth.
+     - Alignment on the true phase at the due bit, then no loss of frame, framing error or service fault, where the search with the imitation rule of 85d4a16 took the NFAS word's imitation.
 
 For every search the bench requires:
 
 - loss of frame 40 cycles after the start, which shows the restart,
-- alignment within 1,030 bits of the start plus two for the visit, and never before the true second FAS word at bit 1,031 (a stamp is the deciding bit or the next),
+- alignment at the due bit defined below, with the status showing it at that bit or the next, and on the true phase, that is with the position and frame that the monitor gives the next bit equal to those the line sends,
 - no loss of frame, LOS, AIS or RAI from alignment to the end of the watch, or with A = 1 RAI at the A bit of the fourth NFAS word read after alignment or the bit after it (bit 2,818 for an alignment at bit 1,031, and whole double frames later for a later one),
 - no framing, CRC-4 or far-end block error counted by the line monitor over the episode, and no service fault from the egress monitor, or exactly one (for RAI) with A = 1,
 - multiframe alignment 27 to 41 frames after the true second FAS word, on a CRC-4 lane watched for four multiframes.
 
-An alignment later than bit 1,031 is allowed, because the search may wait until no other phase is still clean. Its phase is judged by the checks that follow it, since an alignment at another phase would show RAI, loss of frame or framing errors within the watch.
+The due bit comes from G.706 over every one of the 512 phases of the double frame, run on the last 8,192 bits sent on the lane (``tests/framer/e1_reference.svh``). As the line framer note describes the search, a phase is checked every 256 bits, at the last bit of its FAS word and 256 bits later at the Sa8 bit of its NFAS word, whose bit 2 lies six bits back, and a check counts once its seven bits follow the first bit of the search. The due bit is the first bit at which the true phase has passed FAS, NFAS bit 2 and FAS and every other phase has failed a check. To know the first bit of each search, the bit at which it declared alignment and the position it then gave the next bit, the bench follows the bank's visits: a bit that arrived before a slot's visit is taken at that visit and decided two cycles later. The same judgement applies to the E1 lanes of ``+hunt=e1`` and to the realignment of the CRC-4 loss run, and ``tests/framer/e1_search.sh`` applies it in its own bench (``tests/framer/tb_e1_search.sv``).
 
-The bench also checks its own input. It keeps the last 8,192 bits sent on each lane and runs G.706 over them with every candidate checked and no limit on their number, counting only words that lie wholly after the start. The true word must pass its own checks in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends.
+The bench also checks its own input. Its G.706 search with every candidate and no limit on their number, counting only words that lie wholly after the start, must pass the true word in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends. ``e1_random`` fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, and ``e1_spare_bits`` if no search had to wait beyond the 1,030th bit for a phase that matched by chance, because they would then not have exercised the search.
 
-In ``e1_random`` a search can meet an imitation that is still right on every FAS word and every NFAS bit 2 up to bit 1,031, where the true alignment is due. The framing bits cannot tell such an imitation from the true word by then, so we judge that search on its time alone and count it. The run fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, because it would then not have exercised the search.
+At 1ada979, the commit that removed the imitation rule, every alignment is on the true phase and stays clean, but ``e1_random`` and ``e1_spare_bits`` fail on the due bit:
 
-At b62e5ad the three cases pass in the short run (``tests/framer/run.sh``), and the long run fails in ``e1_random``:
+======================  ========  ======  ======  =====================  ====  =============
+Case                    Searches  Failed  Checks  Slowest alignment      Mean  Beyond 1,030
+                                                  (line, egress bit)
+======================  ========  ======  ======  =====================  ====  =============
+``e1_imitation``        64        0       1,056   1,029, 1,028           923   0
+``e1_crowd``            64        0       1,056   1,029, 1,028           1,019 0
+``e1_random``           1,280     8       10,081  1,257, 1,280           906   11
+``e1_spare_bits``       1,280     22      10,081  2,541, 2,953           920   23
+``e1_random`` long      12,800    102     96,481  1,780, 1,738           908   120
+``e1_spare_bits`` long  12,800    277     96,481  2,973, 3,071           921   311
+======================  ========  ======  ======  =====================  ====  =============
 
-==================  ========  ======  ======  =====================  =======
-Case                Searches  Failed  Checks  Slowest alignment      Run (s)
-                                              (line, egress bits)
-==================  ========  ======  ======  =====================  =======
-``e1_imitation``    64        0       1,056   1,028, 1,028           5
-``e1_crowd``        64        0       1,056   1,028, 1,028           5
-``e1_random``       1,280     0       10,037  1,030, 1,031           25
-``e1_random`` long  12,800    7       95,916  1,685, 1,540           271
-==================  ========  ======  ======  =====================  =======
+Alignment bits are counted from the first bit of the search, which is bit 1. Every failed search aligned late, and each is one where a phase that matched by chance passed FAS, NFAS bit 2 and FAS ahead of the true phase and failed a check only after the true phase had passed its own. The search keeps that phase as its leader, and when the leader fails it takes the true phase only at its next FAS check, not at the failing bit:
 
-The slowest alignment is counted from the start, against the bound of 1,030 bits plus two for the visit. In the short run 4 random searches met an imitation that passes ahead of the true word and is wrong by bit 1,031, each the one that ends at NFAS bit 5 at bit 772, and 8 met one that was still right there. The long run gives 89 and 102. No search had more than eight candidates in check when the true word ended.
+=================================================  ==================  ==================  ==========
+Phase that led (its FAS word ends at)              Fails at            Late by (bits)      Searches
+=================================================  ==================  ==================  ==========
+NFAS bit 5 (position 260 of the double frame)      its NFAS check      3                   93 and 20
+time slot 1 (position 265, 266, 268 or 269)        its FAS check       250 to 254          9 and 257
+=================================================  ==================  ==================  ==========
 
-The seven searches that fail in the long run come from four episodes, on lanes 1, 2, 3 and 9, and fail on time alone. They aligned 1,375 to 1,685 bits after the start, at bits 1,543 to 1,800 from the anchor. Each of these episodes sends Sa8 at 0 or Sa5 to Sa8 at 0011, and in each another phase was still clean at bit 1,031, so the search waited for it to fail. This is the E1 reframe beyond 1,030 bits on a chance match that the README lists under Known issues, and the long run is listed as the miss ``framer_long_e1_random``, which the runner reports as a miss only while its failure lines are all on the bound. In two of the episodes the monitors aligned only at the true phase's next FAS word, 250 to 254 bits after the last other clean phase had failed, which the line framer note does not describe (run record E1 frame search at b62e5ad).
+The last column gives the long ``e1_random`` and ``e1_spare_bits`` runs. The four runs are listed as misses (``framer_short_e1_random``, ``framer_short_e1_spare_bits``, ``framer_long_e1_random``, ``framer_long_e1_spare_bits``), which the runner reports only while every failure line is a late alignment (pattern 'G.706 over every phase gives bit'). The lines look like this:
 
-Every check of these cases was seen to fail. The alignment time, the early alignment, the loss of frame, the framing error count and the service fault count fail on the planted faults below, and RAI with A = 0 and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
+.. code-block:: text
+
+   FAIL circuit 13 line e1_random 11: aligned at bit 1257 of its search, G.706 over every phase gives bit 1254 (the true phase passed at bit 1001 with other phases still clean (1), the last of them ending its FAS word at position 260 of the double frame) (start at bit 32, frame 0 position 32)
+   FAIL circuit 7 egress e1_spare_bits 1: aligned at bit 1408 of its search, G.706 over every phase gives bit 1154 (the true phase passed at bit 896 with other phases still clean (1), the last of them ending its FAS word at position 265 of the double frame) (start at bit 135, frame 0 position 135)
+
+On the framer RTL of 85d4a16, with its imitation rule, the same benches fail in ``e1_random`` and ``e1_spare_bits`` and pass the other cases. ``e1_random`` fails 14 searches, each aligned on the true phase but before the due bit, while the word that ends at NFAS bit 5 was still clean. ``e1_spare_bits`` fails 23 searches. Eight of them, in five episodes, aligned on the word from the NFAS word into time slot 1, two bits and a frame off the true phase, and then lost frame, with 3 to 5 framing errors on the line monitor and 1 or 2 service faults from the egress monitor, and in four episodes RAI read from a payload bit. The other 15 aligned 250 to 254 bits late:
+
+.. code-block:: text
+
+   FAIL circuit 8 line e1_spare_bits 28: aligned on another phase, taking the bit after bit 724 of its search as frame 0 position 42, which the line sends as frame 1 position 44; aligned at bit 724 of its search, before G.706 over every phase allows it, ...
+   FAIL circuit 8 line e1_spare_bits 28: loss of frame at bit 3338, frame 13 position 10, 2527 bits after alignment
+   FAIL circuit 8 line e1_spare_bits 28: RAI declared at bit 2564, frame 10 position 4 with the A bit at 0
+   FAIL circuit 8 line e1_spare_bits 28: 3 framing errors
+   FAIL circuit 8 egress e1_spare_bits 28: 2 service faults, 0 expected
+
+``tests/framer/e1_search.sh`` in ``make long`` runs the other bench, all 32 monitors searching from random starts, over 15 NFAS contents, now including Sa4 to Sa8 at 00110, 00011 (with CRC-4) and 10011. At 1ada979 ``tests/framer/e1_search.sh 24`` gave 11,520 searches, none on an imitation and 100 beyond the 1,030th bit (worst 2,545, 863 mean with 00110), and 63 searches in 7 of the 15 runs aligned late in the same way, so the script fails. Its four planted rows, with the imitation rule put back by the same patch (``+sa=00110``), are all caught. On the RTL of 85d4a16 the script aligned 22 of 768 searches on an imitation with Sa at 00110 and 2 each with 00011 and 10011, and 6 of the other runs failed on the due bit, with 69 searches aligned before it.
+
+Every check of these cases was seen to fail. The due bit, the phase, the loss of frame, RAI with A = 0, the framing error count and the service fault count fail on the framer RTL of 85d4a16 (above) and on the planted faults below, and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
 
 ===========================  ========================================================================================================  ========================================
 Bad input                    How the bench is misled                                                                                   Check that fails
@@ -159,12 +191,13 @@ Bad input                    How the bench is misled                            
 ``crc_and_multiframe``       one payload bit inverted with the CRC-4 kept, and the basic-frame lanes expected to find a multiframe     no CRC-4 block error, multiframe alignment
 ``a_bit_reversed``           A = 1 taken as 0 and A = 0 as 1 (``e1_random``)                                                           RAI with A = 1, service fault count
 ``payload_of_ones``          a payload of ones, which cannot imitate the FAS (``e1_random``)                                           a search met an imitation
-``offset_by_two``            the true alignment expected two bits late (``e1_random``)                                                 alignment at the true word
+``offset_by_two``            the true phase and its due bit expected two bits late (``e1_random``)                                     due bit, phase
+``spare_bits_on_ones``       a payload of ones (``e1_spare_bits``)                                                                     a search waited beyond bit 1,030
 ===========================  ========================================================================================================  ========================================
 
-All nine were caught at b62e5ad (``tests/framer/run.sh bad``, 110 s from a built bench).
+All ten were caught at 1ada979 (``tests/framer/run.sh bad``, 4 min 30 s from a built bench beside the long run). With Sa4 to Sa8 at 00110 and a payload of ones, the word from Sa4 into time slot 1 reads 0011011 in every NFAS frame and its NFAS bit 2 is a 1 of the FAS, so it matches every check for good. In ``spare_bits_on_ones`` none of the 320 searches with that content aligned within the watch, while the other 960 aligned at their due bit.
 
-The sinks are not used in these runs, because the seed changes with every episode. Sa bits other than 11111 appear only in ``e1_random`` and in Sa6 to Sa8 of four ``e1_imitation`` lanes. A random search that meets an imitation still right at bit 1,031 is judged on its time alone, so the phase it takes there is not checked. The bench's own G.706 search counts only candidates whose FAS word ends ahead of the true one, so it does not report a phase behind the true word that is still clean at bit 1,031.
+The sinks are not used in these runs, because the seed changes with every episode. The bench reads the bank's visit counter, its pipeline stages and the monitor state it writes, so a change of those names in the bank needs the same change here. The searches start on a restart of the monitor (ingress ``los`` or the end of ``sending_ais``), not after LOS by zeros, and they are not run through the two images.
 
 Alarms cleared at a closing visit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +273,7 @@ With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignme
 Planted faults
 ~~~~~~~~~~~~~~
 
-Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search over every phase were caught at b62e5ad in 161 s, two at a time with one build job each (run record E1 frame search at b62e5ad). The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
+Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search were caught at 1ada979 (``JOBS=1 BUILD_JOBS=2 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule``, 9 min). The imitation rule row is the framer RTL of 85d4a16 put back by a patch over four files (``tests/cases/framer/imitation_rule.patch``), and it fails with the same 45 lines as that RTL itself. A patch that no longer applies fails the row, as a sed that no longer changes its file does, and this was seen with the patch applied to the RTL of 85d4a16. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
 
 ==============================  ===================================================  ==========================================
 Fault                           Where                                                Caught by
@@ -263,9 +296,10 @@ multiframe on one MFAS word     ``framer_monitor``                              
 CRC-4 polynomial of the source  ``framed_line``                                      CRC-4 count 10, expected 5
 ESF without confirmation        ``framer_monitor``                                   3 and 2 false alignments on lanes 8 and 9
 ESF on one CRC-6 check          ``framer_monitor`` (``+hunt=esf``)                   lane 4: 6 CRC-6 errors on a clean line
-first clean phase taken         ``framer_monitor`` (``+hunt=e1_random``)             4 searches aligned at bit 772 or 773
-no imitation rule               ``framer_pkg`` (``+hunt=e1_random``)                 11 searches aligned 1,045 to 1,279 bits
-                                                                                     after the start
+first clean phase taken         ``framer_monitor`` (``+hunt=e1_random``)             12 searches aligned on another phase and
+                                                                                     lost frame, 332 before the due bit
+imitation rule (85d4a16)        four framer files (``+hunt=e1_spare_bits``)          8 searches aligned on another phase and
+                                                                                     lost frame, 15 after the due bit
 table entries from before       ``framer_hunter`` (``+hunt=sf``)                     SF lane 0 aligned 5,524 bits after the return
 CRC-4 loss at 914 blocks        ``framer_pkg`` (``+hunt=crc_loss``)                  loss at bit 1,885,696, rules give 1,887,744
 no oldest bypass                ``register_bank``                                    bypass, counter 37 wrong

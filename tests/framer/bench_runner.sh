@@ -32,22 +32,44 @@ verilate() {
 }
 
 # plant_fault NAME FILE SED [ARGS...]: a copy of FILE with one planted fault must make the bench
-# fail. A sed that no longer changes the file fails too.
+# fail. A sed that no longer changes the file fails too. A FILE ending in .patch is applied instead
+# to copies of the files it names, and must apply cleanly.
 plant_fault() {
   local name=$1 target=$2 expression=$3
   shift 3
   local dir=$build/planted/$name
   mkdir -p "$dir"
-  local copy=$dir/$(basename "$target")
-  sed "$expression" "$target" > "$copy"
-  if cmp -s "$target" "$copy"; then
-    echo "FAIL $name: the planted fault no longer applies to $target"
-    return
+  local files="" file
+  if [[ "$target" == *.patch ]]; then
+    local named
+    named=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$target")
+    rm -rf "$dir/tree"
+    for file in $named; do
+      if [[ " $(echo $rtl $bench) " != *" $file "* ]]; then
+        echo "FAIL $name: $target changes $file, which the bench does not build"
+        return
+      fi
+      mkdir -p "$dir/tree/$(dirname "$file")"
+      cp "$file" "$dir/tree/$file"
+    done
+    if [ -z "$named" ] || ! patch -p1 --forward -d "$dir/tree" --no-backup-if-mismatch -r - < "$target" > "$dir/patch.log" 2>&1; then
+      echo "FAIL $name: $target no longer applies, see $dir/patch.log"
+      return
+    fi
+    for file in $rtl $bench; do
+      if [ -f "$dir/tree/$file" ]; then files="$files $dir/tree/$file"; else files="$files $file"; fi
+    done
+  else
+    local copy=$dir/$(basename "$target")
+    sed "$expression" "$target" > "$copy"
+    if cmp -s "$target" "$copy"; then
+      echo "FAIL $name: the planted fault no longer applies to $target"
+      return
+    fi
+    for file in $rtl $bench; do
+      if [ "$file" = "$target" ]; then files="$files $copy"; else files="$files $file"; fi
+    done
   fi
-  local files=""
-  for file in $rtl $bench; do
-    if [ "$file" = "$target" ]; then files="$files $copy"; else files="$files $file"; fi
-  done
   if ! verilate "$dir" $files; then
     echo "FAIL $name: not built, see $dir/build.log"
     return

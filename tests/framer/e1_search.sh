@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/e1_search
+build=${E1_SEARCH_BUILD:-build/e1_search}
 mode=runs
 if [ "${1:-}" = planted ]; then
   mode=planted
@@ -21,16 +21,16 @@ rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunt
      rtl/framer/framer_bank.sv"
 bench="tests/framer/tb_e1_search.sv"
 top=tb_e1_search
-includes=""
+includes=-Itests/framer
 export build rtl bench top includes
 . tests/framer/bench_runner.sh
-need_tools verilator timeout
-need_files $rtl $bench
+need_tools verilator timeout patch
+need_files $rtl $bench tests/framer/e1_reference.svh
 
 # Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
-# its run fail.
-planted="no_imitation_rule#rtl/framer/framer_pkg.sv#s/return distance >= 9'd1 \&\& distance <= 9'd6 \&\& FAS_WORD\[3'd6 - distance\[2:0\]\];/return 1'b0;/#+searches=24 +verilator+seed+7920
-first_qualified#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'(s.imitations) + 10'd1) begin/if (s.leader_valid) begin/#+searches=24 +verilator+seed+7920
+# its run fail. A patch in place of the file plants a change over several files, and takes no sed.
+planted="imitation_rule#tests/cases/framer/imitation_rule.patch#-#+searches=24 +verilator+seed+7920 +sa=00110
+first_qualified#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'd1) begin/if (s.leader_valid) begin/#+searches=24 +verilator+seed+7920
 stale_entries#rtl/framer/framer_decode.sv#s/entry = state.first_pass \&\& !half ? {FRESH_PHASE, FRESH_PHASE} : pair;/entry = pair;/#+searches=24 +verilator+seed+7920
 window_from_reset#rtl/framer/framer_decode.sv#s/full = !(state.first_pass \&\& state.phase < 10'd6);/full = 1'b1;/#+searches=24 +verilator+seed+7920 +late_start"
 
@@ -48,8 +48,8 @@ if ! verilate $build $rtl $bench; then
   exit 1
 fi
 
-# Name and plusargs of each run. Sa is Sa4 to Sa8. Every content here has Sa8 at 1 and not
-# Sa5 to Sa8 at 0011, where the search takes no imitation.
+# Name and plusargs of each run. Sa is Sa4 to Sa8. The last three give a word from the NFAS word into
+# time slot 1 that reads 0011011 when two or three payload bits fit.
 runs="usual +si=1 +a=0 +sa=11111
 crc4 +si=2 +a=0 +sa=11111 +framing=1
 rai +si=1 +a=1 +sa=11111
@@ -61,7 +61,10 @@ sa_00001 +si=1 +a=1 +sa=00001
 late_start +si=1 +a=0 +sa=11111 +late_start
 imitations +si=1 +a=0 +sa=11111 +imitations
 imitations_late_start +si=1 +a=0 +sa=11111 +imitations +late_start
-imitations_crc4 +si=2 +a=1 +sa=11111 +framing=1 +imitations"
+imitations_crc4 +si=2 +a=1 +sa=11111 +framing=1 +imitations
+sa_00110 +si=1 +a=0 +sa=00110
+sa_00011_crc4 +si=2 +a=0 +sa=00011 +framing=1
+sa_10011 +si=1 +a=0 +sa=10011"
 
 while read -r name args; do
   begin=$SECONDS

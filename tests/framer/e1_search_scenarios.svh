@@ -19,6 +19,11 @@ typedef struct {
   longint       watch;            // bits watched after the true alignment
 } episode_t;
 
+// Sa4 to Sa8 of e1_spare_bits. With A = 0 the first three give a word from NFAS bit 4 or 5 into
+// time slot 1 that reads 0011011 when two or three payload bits fit, and whose NFAS bit 2 is a 1 of
+// the true FAS word. The last two give one from Sa7 on five payload bits.
+localparam logic [4:0] SPARE_WORDS [5] = '{5'b00110, 5'b00011, 5'b10011, 5'b11100, 5'b00000};
+
 // Directed starts lie between the true FAS word of frame 0 and the first placed bit
 localparam longint IMITATION_STARTS [5] = '{4, 64, 128, 192, 250};
 localparam longint CROWD_STARTS [4] = '{4, 10, 16, 22};
@@ -42,6 +47,42 @@ always @(posedge clk)
     search_last[s] = now;
   end
 
+// SEARCH BITS
+// The bank takes a bit that arrived before a slot's visit at that visit and decides it two cycles
+// later, so the bench carries each slot's bit index through the same stages. This gives the first bit
+// of every search, the bit at which it declared alignment and the position it then gave the next bit.
+// A search starts after reset, a restart, ingress LOS, LOS by zeros or a loss of frame.
+longint arrived_at [SLOTS], visit_at [SLOTS];
+longint search_first [SLOTS], search_aligned [SLOTS];
+int     search_taken [SLOTS];              // double-frame position of the bit after the aligning one
+
+initial foreach (search_first[s]) begin
+  search_first[s] = -1;
+  search_aligned[s] = -1;
+  search_taken[s] = -1;
+end
+
+always @(posedge clk) if (!rst) begin
+  for (int s = 0; s < SLOTS; s++) if (dut.arrived[s]) arrived_at[s] <= index[s % CIRCUITS];
+  visit_at[dut.visit] <= arrived_at[dut.visit];
+end
+
+always @(posedge clk) if (!rst) begin
+  int s;
+  s = int'(dut.slot);
+  if (dut.initialize || dut.restart || dut.ingress_los || dut.state.zero_los ||
+      (dut.bit_valid && dut.state.align == framer_pkg::ALIGNED && dut.next_state.align != framer_pkg::ALIGNED)) begin
+    search_first[s] = -1;
+    search_aligned[s] = -1;
+  end else if (dut.bit_valid && dut.state.align != framer_pkg::ALIGNED) begin
+    if (dut.facts.active && search_first[s] < 0) search_first[s] = visit_at[s];
+    if (dut.next_state.align == framer_pkg::ALIGNED && search_aligned[s] < 0) begin
+      search_aligned[s] = visit_at[s];
+      search_taken[s] = int'(dut.next_state.frame[0]) * 256 + int'(dut.next_state.position);
+    end
+  end
+end
+
 initial foreach (search_flip[c]) begin
   search_flip[c] = -1;
   search_seed[c] = 15'h7FFF;
@@ -52,11 +93,7 @@ end
 
 // REFERENCE SEARCH
 // G.706 on the sent bits with every candidate checked and no limit on their number.
-function automatic bit sent_fas(int c, longint t);
-  for (int i = 0; i < 7; i++)
-    if (sent_history[c][(t - i) % HISTORY_BITS] != FAS[i]) return 0;
-  return 1;
-endfunction
+`include "e1_reference.svh"
 
 // The candidate whose FAS word ends at T has every FAS word and every NFAS bit 2 right up to LAST
 function automatic bit consistent(int c, longint t, longint last);
@@ -92,6 +129,48 @@ function automatic reference_t reference_search(int c, longint start, longint an
   return r;
 endfunction
 
+// The first alignment of slot S since its search started, against the rule above, with OFFSET added
+// to the bit and the phase the bench expects. Returns the failure, or "" when the monitor aligned at
+// the due bit on the true phase. The slot's lane must have sent the bit after the alignment.
+prediction_t judged [SLOTS];
+longint      judged_bits [SLOTS];     // bits of the search to its alignment
+
+function automatic string alignment_fault(int s, int true_phase, longint offset);
+  int          c = s % CIRCUITS;
+  longint      first = search_first[s], aligned = search_aligned[s];
+  int          expected;
+  string       fault = "", state;
+  prediction_t p;
+  if (first < 0 || aligned < 0) return "the bench saw no search start and alignment in the bank's visits";
+  if (index[c] - first >= HISTORY_BITS - 8 || index[c] <= aligned)
+    return $sformatf("search from bit %0d to %0d judged at bit %0d, outside the history", first, aligned, index[c]);
+  p = predict(c, first, true_phase, aligned);
+  judged[s] = p;
+  judged_bits[s] = aligned - first + 1;
+
+  // phase
+  expected = int'(((aligned + 1 - true_phase + 7 - offset) % 512 + 512) % 512);
+  if (search_taken[s] != expected)
+    fault = $sformatf("aligned on another phase, taking the bit after bit %0d of its search as frame %0d position %0d, which the line sends as frame %0d position %0d; ",
+                      aligned - first + 1, search_taken[s] / 256, search_taken[s] % 256, expected / 256, expected % 256);
+
+  // bit
+  state = "has passed FAS, NFAS and FAS";
+  if (p.completed < 0) state = "has not passed FAS, NFAS and FAS";
+  if (!p.true_clean)
+    fault = {fault, $sformatf("aligned at bit %0d of its search, and the true phase failed a check before it", aligned - first + 1)};
+  else if (p.due < 0)
+    fault = {fault, $sformatf("aligned at bit %0d of its search, before G.706 over every phase allows it, where the true phase %s with other phases still clean (%0d, one ending its FAS word at position %0d of the double frame)",
+                              aligned - first + 1, state, p.open, last_clean(c, first, true_phase, aligned))};
+  else if (aligned != p.due + offset)
+    fault = {fault, $sformatf("aligned at bit %0d of its search, G.706 over every phase gives bit %0d (the true phase passed at bit %0d with other phases still clean (%0d), the last of them ending its FAS word at position %0d of the double frame)",
+                              aligned - first + 1, p.due + offset - first + 1, p.completed - first + 1, p.waiting,
+                              (p.last_phase - true_phase + 7 + 512) % 512)};
+  else if (fault != "")
+    fault = {fault, "at the due bit"};
+  return fault;
+endfunction
+
 // EPISODE
 function automatic logic [4:0] monitor_status(int c, int m);
   return m == 0 ? line_status[c] : egress_status[c];
@@ -101,20 +180,23 @@ function automatic string place(longint at, longint anchor);
   return $sformatf("bit %0d, frame %0d position %0d", at - anchor, (at - anchor) / 256, (at - anchor) % 256);
 endfunction
 
-// Random run statistics
+// Run statistics
 int search_count = 0, imitations_first = 0, ambiguous_searches = 0, crowded_searches = 0, rai_searches = 0;
-longint slowest [2] = '{0, 0};
+int judged_count = 0, beyond_searches = 0;
+longint slowest [2] = '{0, 0}, bits_sum = 0;
 
 // Bits are counted from the anchor, position 0 of frame 0. Both starts fall in frame 0 or 1, so the
-// first whole FAS word after either is the one of frame 2 and the true alignment is at position 7
-// of frame 4.
+// first whole FAS word after either is the one of frame 2 and the true phase passes FAS, NFAS and FAS
+// at position 7 of frame 4.
 task automatic e1_episode(int c, episode_t e, string what);
   longint     anchor, expected, finish, start [2], drop_cycle [2], counts_before [8];
-  bit         started [2] = '{0, 0}, analysed = 0, judged [2] = '{1, 1};
+  bit         started [2] = '{0, 0}, analysed = 0, judged_now [2] = '{0, 0}, scored [2] = '{0, 0};
+  longint     decided [2] = '{-1, -1};
   logic [4:0] restarted [2] = '{'0, '0};
   reference_t reference [2];
+  string      verdict [2] = '{"", ""};
   int         crowd_missing [2] = '{-1, -1};
-  int         faults_before;
+  int         faults_before, true_phase;
   bit         rai_expected = e.spare[5] ^ (bad == "spare");
   longint     zeros_from = e.arrangement == ARRANGE_CROWD ? TRUE_ALIGNMENT - 32 : TRUE_ALIGNMENT + 2000;
 
@@ -132,7 +214,8 @@ task automatic e1_episode(int c, episode_t e, string what);
   search_load[c] = 0;
   while (search_anchor[c] < 0) @(posedge clk);
   anchor = search_anchor[c];
-  expected = anchor + TRUE_ALIGNMENT + (bad == "offset" ? 2 : 0);
+  true_phase = int'((anchor + 7) % 512);
+  expected = anchor + TRUE_ALIGNMENT;
   finish = anchor + TRUE_ALIGNMENT + e.watch;
   faults_before = faults[c];
   for (int k = 3; k < 8; k++) counts_before[k] = counter(c, k);
@@ -163,6 +246,23 @@ task automatic e1_episode(int c, episode_t e, string what);
           longint t = anchor + CROWD_FIRST + CROWD_SPACING * j;
           if (!(t - 6 > start[m] && sent_fas(c, t) && sent_history[c][(t + 250) % HISTORY_BITS])) crowd_missing[m] = j;
         end
+      end
+    end
+    // Each alignment is judged once its bit has been sent, before a loss of frame can start a new
+    // search. Only a search of this episode counts. Its first bit is the one on the line when los or
+    // sending_ais fell, the next, or for the line monitor a bit that was still waiting for its visit.
+    for (int m = 0; m < 2; m++) begin
+      int s = c + CIRCUITS * m;
+      if (judged_now[m] || !started[m] || cycle < drop_cycle[m] + 40) continue;
+      if (search_first[s] >= start[m] - 1 && search_aligned[s] >= 0 && index[c] > search_aligned[s]) begin
+        judged_now[m] = 1;
+        decided[m] = search_aligned[s];
+        verdict[m] = alignment_fault(s, true_phase, bad == "offset" ? 2 : 0);
+        scored[m] = 1;
+      end else if (index[c] > anchor + TRUE_ALIGNMENT + 3000) begin
+        judged_now[m] = 1;
+        verdict[m] = search_first[s] < start[m] - 1 ? "the bank started no search in this episode" :
+                     $sformatf("not aligned by %s", place(index[c], anchor));
       end
     end
   end
@@ -202,9 +302,6 @@ task automatic e1_episode(int c, episode_t e, string what);
                       name, reference[m].passes.size(), reference[m].passes.size() > 0 ? place(reference[m].passes[0], anchor) : "none",
                       reference[m].in_check, e.words, crowd_missing[m]));
     end
-
-    // A search that the FAS and NFAS bits up to the true alignment cannot tell from an imitation is
-    // judged on its time alone.
     if (e.arrangement == ARRANGE_NONE) begin
       search_count++;
       imitations_first += reference[m].passes.size() > 0 && reference[m].ambiguous == 0;
@@ -216,24 +313,26 @@ task automatic e1_episode(int c, episode_t e, string what);
                  hunt, c, monitor, start[m] - anchor, reference[m].passes.size(),
                  reference[m].passes.size() > 0 ? place(reference[m].passes[0], anchor) : "none", reference[m].ambiguous,
                  reference[m].in_check);
-      judged[m] = reference[m].ambiguous == 0;
     end
 
     // Restart and alignment
+    // Alignment is due where G.706 over every phase leaves the true phase alone, and the status
+    // shows it at that bit or the next.
     check(restarted[m][1], $sformatf("%s: status %b 40 cycles after the start, no restart", name, restarted[m]));
     if (aligned < 0) begin
       fail($sformatf("%s: not aligned within %0d bits of the start at %s", name, finish - start[m],
                      place(start[m], anchor)));
       continue;
     end
-    if (aligned - start[m] > slowest[m]) slowest[m] = aligned - start[m];
-    check(aligned - start[m] <= E1_REFRAME + 2, $sformatf("%s: aligned %0d bits after the start at %s, bound %0d",
-          name, aligned - start[m], place(start[m], anchor), E1_REFRAME));
-    if (!judged[m]) continue;
-    // The search may declare alignment after the true second FAS word, once no other phase is
-    // still right, but never before it. The checks below then show the phase is the true one.
-    check(aligned >= expected, $sformatf("%s: aligned at %s, before the true FAS word at %s (start at %s)",
-          name, place(aligned, anchor), place(expected, anchor), place(start[m], anchor)));
+    check(verdict[m] == "", $sformatf("%s: %s (start at %s)", name, verdict[m], place(start[m], anchor)));
+    if (scored[m]) begin
+      check(aligned - decided[m] inside {[0:1]}, $sformatf("%s: alignment shown at %s, decided at %s", name,
+            place(aligned, anchor), place(decided[m], anchor)));
+      judged_count++;
+      if (judged_bits[s] > slowest[m]) slowest[m] = judged_bits[s];
+      bits_sum += judged_bits[s];
+      beyond_searches += judged_bits[s] > E1_REFRAME;
+    end
 
     // Clean after alignment
     check(lost < 0, $sformatf("%s: loss of frame at %s, %0d bits after alignment", name, place(lost, anchor), lost - aligned));
@@ -257,16 +356,13 @@ task automatic e1_episode(int c, episode_t e, string what);
   end
 
   // Counts over the episode
-  if (judged[0]) begin
-    check(counter(c, 3) == counts_before[3], $sformatf("circuit %0d line %s: %0d framing errors", c, what,
-          counter(c, 3) - counts_before[3]));
-    check(counter(c, 4) == counts_before[4] && counter(c, 5) == counts_before[5],
-          $sformatf("circuit %0d line %s: %0d CRC-4 and %0d far-end block errors", c, what,
-                    counter(c, 4) - counts_before[4], counter(c, 5) - counts_before[5]));
-  end
-  if (judged[1])
-    check(faults[c] - faults_before == int'(rai_expected), $sformatf("circuit %0d egress %s: %0d service faults, %0d expected",
-          c, what, faults[c] - faults_before, rai_expected));
+  check(counter(c, 3) == counts_before[3], $sformatf("circuit %0d line %s: %0d framing errors", c, what,
+        counter(c, 3) - counts_before[3]));
+  check(counter(c, 4) == counts_before[4] && counter(c, 5) == counts_before[5],
+        $sformatf("circuit %0d line %s: %0d CRC-4 and %0d far-end block errors", c, what,
+                  counter(c, 4) - counts_before[4], counter(c, 5) - counts_before[5]));
+  check(faults[c] - faults_before == int'(rai_expected), $sformatf("circuit %0d egress %s: %0d service faults, %0d expected",
+        c, what, faults[c] - faults_before, rai_expected));
 endtask
 
 // PLANS
@@ -300,6 +396,13 @@ function automatic episode_t e1_plan(int c, int k);
       e.line_offset = CROWD_STARTS[(c + k) % 4];
       e.egress_offset = CROWD_STARTS[(c + 2 * k + 1) % 4];
     end
+    "e1_spare_bits": begin
+      e.arrangement = ARRANGE_NONE;
+      e.line_offset = 4 + draw(c, k, 2) % (draw(c, k, 5) % 4 == 0 ? 505 : 250);
+      e.egress_offset = 4 + draw(c, k, 3) % (draw(c, k, 6) % 4 == 0 ? 505 : 250);
+      e.spare = {1'b0, SPARE_WORDS[(c + k) % 4 == 3 ? 3 + k / 4 % 2 : (c + k) % 4]};
+      e.watch = 4096;
+    end
     default: begin
       // Three searches in four send A = 0 and Sa = 11111, one in eight other Sa bits and one in eight
       // A = 1. Three starts in four fall in frame 0, ahead of the NFAS word of frame 1.
@@ -315,7 +418,7 @@ endfunction
 
 // RUN
 task automatic e1_search_lane(int c);
-  int episodes = hunt == "e1_random" ? (long_run ? 400 : 40) : 2;
+  int episodes = hunt == "e1_random" || hunt == "e1_spare_bits" ? (long_run ? 400 : 40) : 2;
   for (int k = 0; k < episodes; k++) e1_episode(c, e1_plan(c, k), $sformatf("%s %0d", hunt, k));
 endtask
 
@@ -338,11 +441,22 @@ task automatic e1_search_run();
     e1_search_lane(14);
     e1_search_lane(15);
   join
-  $display("search %s: %0d line and %0d egress bits to the slowest alignment, bound %0d", hunt, slowest[0], slowest[1],
+  $display("search %s: %0d searches judged, slowest alignment at bit %0d (line) and %0d (egress) of the search, mean %0d, %0d beyond bit %0d",
+           hunt, judged_count, slowest[0], slowest[1], judged_count > 0 ? bits_sum / judged_count : 0, beyond_searches,
            E1_REFRAME);
-  if (hunt == "e1_random") begin
+  if (hunt == "e1_spare_bits")
+    check(beyond_searches > 0, $sformatf("search %s: no search met a phase that matched by chance beyond bit %0d", hunt,
+          E1_REFRAME));
+  if (hunt == "e1_random" || hunt == "e1_spare_bits") begin
     $display("search %s: %0d searches, %0d with an imitation that passes before the true word and fails by the true alignment, %0d with one still right at it, %0d with more than %0d candidates in check at the true word, %0d with A = 1",
              hunt, search_count, imitations_first, ambiguous_searches, crowded_searches, CHECKED_AT_ONCE, rai_searches);
-    check(imitations_first > 0, $sformatf("search %s: no search met an imitation that passes before the true word", hunt));
+    if (hunt == "e1_random")
+      check(imitations_first > 0, $sformatf("search %s: no search met an imitation that passes before the true word", hunt));
   end
+endtask
+
+// True phase of a framed_source lane, read between clock edges, where its counters have settled
+task automatic framed_true_phase(int c, output int phase);
+  @(negedge clk);
+  phase = int'(((index[c] - (frame[c] % 2) * 256 - position[c] + 7) % 512 + 512) % 512);
 endtask

@@ -1,7 +1,7 @@
 // LANE SETUP
 // Bit c of each word is lane c: mode, multiframe and a payload of ones. The search runs (+hunt=e1,
 // esf or sf), the CRC-4 loss run (+hunt=crc_loss) and the E1 search cases (+hunt=e1_imitation,
-// e1_crowd or e1_random) give every lane the same mode instead.
+// e1_crowd, e1_random or e1_spare_bits) give every lane the same mode instead.
 string hunt = "";
 
 task automatic configure();
@@ -29,7 +29,7 @@ task automatic configure();
       ds1         = '1;
       multiframe  = '0;
     end
-    "e1_imitation", "e1_crowd", "e1_random": begin
+    "e1_imitation", "e1_crowd", "e1_random", "e1_spare_bits": begin
       ds1         = '0;
       multiframe  = 16'h00FF;
       searching   = 1;
@@ -513,12 +513,22 @@ task automatic search_episode(string what);
   end while (!done);
   repeat (100) @(posedge clk);
 
+  // An E1 monitor aligns where G.706 over every phase leaves the true phase alone, so its bound is
+  // the bit where a phase that matches by chance fails, and a DS1 monitor within the reframe time.
   for (int c = 0; c < CIRCUITS; c++) begin
     longint line_bits = line_at[c][1] - search_start[c], egress_bits = egress_at[c][1] - search_start[c];
-    check(!line_status[c][1] && !egress_status[c][1] && line_bits <= reframe_bits(c) + 2 &&
-          egress_bits <= reframe_bits(c) + 2,
+    int     phase;
+    check(!line_status[c][1] && !egress_status[c][1] && (!ds1[c] || line_bits <= reframe_bits(c) + 2 &&
+          egress_bits <= reframe_bits(c) + 2),
           $sformatf("circuit %0d %s: line monitor aligned %0d bits and egress %0d bits after the start (status %b and %b), bound %0d",
                     c, what, line_bits, egress_bits, line_status[c], egress_status[c], reframe_bits(c)));
+    if (!ds1[c]) begin
+      framed_true_phase(c, phase);
+      for (int s = c; s < SLOTS; s += CIRCUITS) begin
+        string fault = alignment_fault(s, phase, 0);
+        check(fault == "", $sformatf("%s %s: %s", slot_name(s), what, fault));
+      end
+    end
     $display("search %s %s: circuit %0d line %0d bits, egress %0d bits", hunt, what, c, line_bits, egress_bits);
     if (line_bits > worst[0]) worst[0] = line_bits;
     if (egress_bits > worst[1]) worst[1] = egress_bits;
@@ -592,5 +602,12 @@ task automatic crc_loss(int c);
   expect_at(c, "loss of frame by 915 errored checks", lost, expected);
   expect_count(c, 4, loss_check - n0 + 1, "CRC-4 block errors at the loss");
   expect_status(c, 1, 0, 2 * E1_REFRAME, 0, 0, "alignment after the false alignment", lost, 1);
-  check(lost - expected <= E1_REFRAME + 5, $sformatf("circuit %0d: aligned %0d bits after the loss", c, lost - expected));
+  begin
+    int    phase;
+    string fault;
+    framed_true_phase(c, phase);
+    fault = alignment_fault(c, phase, 0);
+    check(fault == "", $sformatf("circuit %0d after the false alignment: %s", c, fault));
+    $display("circuit %0d: aligned again at bit %0d of the search that followed the loss", c, judged_bits[c]);
+  end
 endtask

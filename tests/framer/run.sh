@@ -17,7 +17,7 @@ rtl="rtl/framer/framer_pkg.sv rtl/framer/framer_decode.sv rtl/framer/framer_hunt
 bench="tests/models/line_clock.sv tests/models/framed_line.sv tests/framer/imitating_source.sv tests/framer/e1_search_source.sv tests/framer/tb_framer.sv"
 
 # Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
-# its run fail.
+# its run fail. A patch in place of the file plants a change over several files, and takes no sed.
 planted="crc4_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[3\] ^ data) next = next ^ 6'b000011;/if (crc[3] ^ data) next = next ^ 6'b000101;/
 crc6_polynomial#rtl/framer/framer_pkg.sv#s/if (crc\[5\] ^ data) next = next ^ 6'b000011;/if (crc[5] ^ data) next = next ^ 6'b000101;/
 los_254_zeros#rtl/framer/framer_decode.sv#s/run_length = ds1 ? 8'd175 : 8'd255;/run_length = ds1 ? 8'd175 : 8'd254;/
@@ -36,8 +36,8 @@ multiframe_on_one_word#rtl/framer/framer_monitor.sv#/MF_HUNT:/,/MF_CANDIDATE:/s/
 source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/
 esf_without_confirmation#rtl/framer/framer_monitor.sv#s/s.align = multiframe_mode ? CONFIRM : ALIGNED;/s.align = ALIGNED;/
 esf_one_crc_check#rtl/framer/framer_monitor.sv#s/end else if (state.crc_matched) begin/end else if (1'b1) begin/#+hunt=esf
-first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'(s.imitations) + 10'd1) begin/if (s.leader_valid) begin/#+hunt=e1_random
-no_imitation_rule#rtl/framer/framer_pkg.sv#s/return distance >= 9'd1 \&\& distance <= 9'd6 \&\& FAS_WORD\[3'd6 - distance\[2:0\]\];/return 1'b0;/#+hunt=e1_random
+first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'd1) begin/if (s.leader_valid) begin/#+hunt=e1_random
+imitation_rule#tests/cases/framer/imitation_rule.patch#-#+hunt=e1_spare_bits
 stale_table#rtl/framer/framer_hunter.sv#s/assign count = first_pass || erase ? 5'd0 : entry\[4:0\];/assign count = erase ? 5'd0 : entry[4:0];/#+hunt=sf
 crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss"
 
@@ -51,14 +51,15 @@ crowd_short#+hunt=e1_crowd +bad=stimulus#stimulus, 0 other candidates pass
 crc_and_multiframe#+hunt=e1_imitation +bad=crc#1 CRC-4 and 0 far-end;multiframe aligned never
 a_bit_reversed#+hunt=e1_random +bad=spare#RAI at none;1 service faults, 0 expected;0 service faults, 1 expected
 payload_of_ones#+hunt=e1_random +bad=ones#no search met an imitation
-offset_by_two#+hunt=e1_random +bad=offset#before the true FAS word"
+offset_by_two#+hunt=e1_random +bad=offset#G.706 over every phase gives;aligned on another phase
+spare_bits_on_ones#+hunt=e1_spare_bits +bad=ones#no search met a phase that matched by chance"
 
 top=tb_framer
 includes=-Itests/framer
 export build rtl bench top includes
 . tests/framer/bench_runner.sh
-need_tools verilator timeout
-need_files $rtl $bench tests/framer/framer_scenarios.svh tests/framer/e1_search_scenarios.svh
+need_tools verilator timeout patch
+need_files $rtl $bench tests/framer/framer_scenarios.svh tests/framer/e1_search_scenarios.svh tests/framer/e1_reference.svh
 
 if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ] || [ "$mode" = bad ]; then
   start=$SECONDS
@@ -78,6 +79,7 @@ if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ] || [ "$mo
   # in the long run the false alignment found by CRC-4 (about 70 million cycles)
   runs="$mode $args|search_e1 +hunt=e1|search_esf +hunt=esf|search_sf +hunt=sf"
   runs="$runs|e1_imitation +hunt=e1_imitation|e1_crowd +hunt=e1_crowd|e1_random +hunt=e1_random $args"
+  runs="$runs|e1_spare_bits +hunt=e1_spare_bits $args"
   [ "$mode" = long ] && runs="$runs|crc_loss +hunt=crc_loss"
   [ "$mode" = crc_loss ] && runs="crc_loss +hunt=crc_loss"
   [ "$mode" = bad ] && runs=""

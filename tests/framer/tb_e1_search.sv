@@ -6,6 +6,7 @@ module tb_e1_search;
   localparam int CIRCUITS = 16;
   localparam int SLOTS = 32;
   localparam longint REFRAME = 1030;
+  localparam int HISTORY_BITS = 8192;
 
   logic clk = 0, rst = 1;
   always #6.667 clk = !clk;
@@ -44,6 +45,7 @@ module tb_e1_search;
   int          first_bits [CIRCUITS];
   logic [14:0] prbs [CIRCUITS];
   bit          forced [CIRCUITS][longint];
+  bit          sent_history [CIRCUITS][HISTORY_BITS];
 
   initial for (int c = 0; c < CIRCUITS; c++) begin
     first_bits[c] = $urandom_range(0, 4095);
@@ -81,7 +83,10 @@ module tb_e1_search;
       bit_valid <= 1'b0;
       count <= count == PERIOD - 1 ? 0 : count + 1;
       if (count == 0) begin
-        rdata <= framed_bit(c, bit_index + 1);
+        logic value;
+        value = framed_bit(c, bit_index + 1);
+        sent_history[c][(bit_index + 1) % HISTORY_BITS] = value;
+        rdata <= value;
         bit_index <= bit_index + 1;
         rclk <= 1'b0;
       end
@@ -125,12 +130,20 @@ module tb_e1_search;
     if (failures <= 40) $display("FAIL %s (cycle %0d)", text, cycle);
   endfunction
 
+  // G.706 over every phase on the sent bits. The true FAS word ends where the double-frame position
+  // is 7.
+  `include "e1_reference.svh"
+
+  function automatic int true_phase(int c);
+    return ((7 - first_bits[c]) % 512 + 512) % 512;
+  endfunction
+
   // SEARCH RECORDS
   // The bank's own pipeline names the bit of each visit: the slot is read in the cycle where the
   // visit counter equals it, and its update follows two cycles later.
   longint read_bit [SLOTS], update_bit [SLOTS], first_bit [SLOTS];
   bit     searching [SLOTS], restarted [SLOTS];
-  int     false_count = 0, late_count = 0, total = 0, faults = 0;
+  int     false_count = 0, mistimed_count = 0, beyond_count = 0, total = 0, faults = 0;
   longint worst = 0, sum = 0, histogram [8];
 
   initial foreach (searching[s]) begin
@@ -154,6 +167,7 @@ module tb_e1_search;
     int s, c, expected, shown;
     longint bits;
     monitor_t current, updated;
+    prediction_t due;
     s = int'(dut.slot);
     c = s % CIRCUITS;
     current = dut.state;
@@ -174,13 +188,25 @@ module tb_e1_search;
       sum += bits;
       histogram[bits > 1030 ? 7 : bits / 150 > 6 ? 6 : int'(bits / 150)]++;
       if (bits > worst) worst = bits;
+      beyond_count += bits > REFRAME;
+
+      // Alignment is due where G.706 over every phase leaves the true phase alone.
+      due = predict(c, first_bit[s], true_phase(c), update_bit[s]);
       if (shown != expected) begin
         false_count++;
         fail($sformatf("%s %0d: aligned on an imitation at bit %0d of its search (next bit at %0d, the frame has it at %0d)",
                        s < CIRCUITS ? "line" : "egress", c, bits, shown, expected));
-      end else if (bits > REFRAME) begin
-        late_count++;
-        fail($sformatf("%s %0d: aligned at bit %0d of its search", s < CIRCUITS ? "line" : "egress", c, bits));
+      end else if (bits >= HISTORY_BITS - 8) begin
+        mistimed_count++;
+        fail($sformatf("%s %0d: aligned at bit %0d of its search, beyond the history", s < CIRCUITS ? "line" : "egress", c, bits));
+      end else if (due.due < 0) begin
+        mistimed_count++;
+        fail($sformatf("%s %0d: aligned at bit %0d of its search, before G.706 over every phase allows it (%0d other phases still clean)",
+                       s < CIRCUITS ? "line" : "egress", c, bits, due.open));
+      end else if (due.due != update_bit[s]) begin
+        mistimed_count++;
+        fail($sformatf("%s %0d: aligned at bit %0d of its search, G.706 over every phase gives bit %0d",
+                       s < CIRCUITS ? "line" : "egress", c, bits, due.due - first_bit[s] + 1));
       end
     end
   end
@@ -269,8 +295,8 @@ module tb_e1_search;
     end
     wait fork;
     repeat (2000) @(posedge clk);
-    $display("summary: %0d searches, %0d on an imitation, %0d after bit %0d, %0d service faults, worst %0d bits, mean %0d bits",
-             total, false_count, late_count, REFRAME, faults, worst, total > 0 ? sum / total : 0);
+    $display("summary: %0d searches, %0d on an imitation, %0d at another bit than G.706 over every phase gives, %0d after bit %0d, %0d service faults, worst %0d bits, mean %0d bits",
+             total, false_count, mistimed_count, beyond_count, REFRAME, faults, worst, total > 0 ? sum / total : 0);
     $display("histogram of alignment bits: %0d below 150, %0d, %0d, %0d, %0d, %0d, %0d from 900 to 1030, %0d beyond",
              histogram[0], histogram[1], histogram[2], histogram[3], histogram[4], histogram[5], histogram[6],
              histogram[7]);
