@@ -33,6 +33,9 @@ def block_rams(prefix, row, x0, x1, *more):
     free = []
     for row, x0, x1 in [(row, x0, x1)] + [more[i:i + 3] for i in range(0, len(more), 3)]:
         free += [bel for x, bel in sorted(sites[row]) if x0 <= x <= x1 and bel not in taken]
+    # A memory with room takes every other site, which leaves routing between its blocks.
+    if len(free) >= 2 * len(cells):
+        free = free[::2]
     if not cells or len(cells) > len(free):
         raise RuntimeError(f"floorplan: {len(cells)} block RAMs of {prefix} for {len(free)} sites")
     for (name, cell), bel in zip(cells, free):
@@ -74,12 +77,14 @@ block_rams("ethernet.transmit[1].", 22, 4, 20)
 
 # CIRCUIT PATH, LINK AND HOST
 # The mapper, demapper and profile tables take row 82 below the recovery strips, the modem link
-# its row near its pins on the left, and the host bank the row left of the recovery strips.
+# its row near its pins on the left, and the host bank row 82 left of the tables. In row 70 the
+# host's blocks sat beside the recovery history, under the host's register read address, the
+# most congested net of the router, and the router stalled on some seeds.
 block_rams("core.table_unit.", 82, 40, 56)
 block_rams("core.demap.", 82, 57, 80)
 block_rams("core.map.", 82, 81, 96)
 block_rams("core.link_", 70, 4, 20)
-block_rams("core.host.", 70, 22, 39)
+block_rams("core.host.", 82, 22, 39)
 
 # FRAMERS
 # Each DS1 monitor's table of F-bit phases takes a block RAM between the MACs and the recovery

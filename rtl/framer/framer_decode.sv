@@ -33,7 +33,8 @@ module framer_decode
     phase_t [1:0] entry;
     phase_t      fas, nfas, fas_next, nfas_next;
     logic        half, full;
-    logic [8:0]  distance;
+    logic [8:0]  fas_phase, nfas_phase;
+    logic        fas_done, fas_next_done, nfas_done, nfas_next_done;
 
     facts = '0;
     run_length = ds1 ? 8'd175 : 8'd255;
@@ -103,11 +104,21 @@ module framer_decode
 
     facts.clean = state.clean - 10'(fas.clean && !fas_next.clean) - 10'(nfas.clean && !nfas_next.clean);
     facts.qualified = full && facts.fas_ok && fas.run[1];
-    facts.clean_qualified = facts.qualified && fas_next.clean;
-    facts.nfas_qualified = nfas_next.clean && nfas_next.run == 2'd3;
-    distance = state.leader - state.phase[8:0];
-    facts.leader_lost = state.leader_valid && ((distance == 9'd0 && !fas_next.clean) ||
-                                               (distance == 9'd256 && !nfas_next.clean));
+
+    // Count and sum of the completed clean phases, so that the last one left is known at the bit
+    // where every other clean phase has failed.
+    fas_phase = state.phase[8:0];
+    nfas_phase = fas_phase ^ 9'h100;
+    fas_done = fas.clean && fas.run == 2'd3;
+    fas_next_done = fas_next.clean && fas_next.run == 2'd3;
+    nfas_done = nfas.clean && nfas.run == 2'd3;
+    nfas_next_done = nfas_next.clean && nfas_next.run == 2'd3;
+    facts.completed = state.completed + 10'(fas_next_done && !fas_done) - 10'(fas_done && !fas_next_done)
+                                      + 10'(nfas_next_done && !nfas_done) - 10'(nfas_done && !nfas_next_done);
+    facts.completed_sum = state.completed_sum + (fas_next_done && !fas_done ? fas_phase : 9'd0)
+                                              - (fas_done && !fas_next_done ? fas_phase : 9'd0)
+                                              + (nfas_next_done && !nfas_done ? nfas_phase : 9'd0)
+                                              - (nfas_done && !nfas_next_done ? nfas_phase : 9'd0);
 
     // CRC BLOCKS
     c_index = ds1 ? state.frame[4:2] : {1'b0, state.frame[2:1]};

@@ -71,7 +71,8 @@ module framer_monitor
     s.first_pass = 1'b1;
     s.erase = 1'b0;
     s.clean = E1_PHASES;
-    s.leader_valid = 1'b0;
+    s.completed = '0;
+    s.completed_sum = '0;
     return s;
   endfunction
 
@@ -166,24 +167,16 @@ module framer_monitor
         s.phase = facts.phase;
         if (facts.phase_wrap) s.first_pass = 1'b0;
         s.clean = facts.clean;
-
-        // leader
-        // the first clean phase to pass FAS, NFAS and FAS, until it fails a check
-        s.leader_valid = state.leader_valid && !facts.leader_lost;
-        if (facts.clean_qualified && !s.leader_valid) begin
-          s.leader_valid = 1'b1;
-          s.leader = state.phase[8:0];
-        end
+        s.completed = facts.completed;
+        s.completed_sum = facts.completed_sum;
 
         // alignment
-        // Errors on the line can leave no clean phase. The search then takes the first phase that
-        // passes FAS, NFAS and FAS, as G.706 does.
-        if (s.leader_valid && s.clean == 10'd1) begin
+        // The one clean phase left is taken once it has passed FAS, NFAS and FAS, and the sum of
+        // the completed phases is then its phase. Errors on the line can leave no clean phase. The
+        // search then takes the first phase that passes FAS, NFAS and FAS, as G.706 does.
+        if (s.clean == 10'd1 && s.completed == 10'd1) begin
           taken = 1'b1;
-          target = s.leader;
-        end else if (!s.leader_valid && s.clean == 10'd1 && facts.nfas_qualified) begin
-          taken = 1'b1;
-          target = state.phase[8:0] ^ 9'h100;
+          target = s.completed_sum;
         end else if (s.clean == '0 && facts.qualified) begin
           taken = 1'b1;
         end

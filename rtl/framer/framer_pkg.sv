@@ -65,8 +65,8 @@ package framer_pkg;
     logic        crc_matched;               // the candidate passed one CRC-6 check
     logic        erase;                     // clear the rejected candidate's table entry
     logic [9:0]  clean;                     // E1 phases that matched every FAS word and NFAS bit 2
-    logic        leader_valid;
-    logic [8:0]  leader;                    // clean phase that has passed FAS, NFAS and FAS
+    logic [9:0]  completed;                 // clean phases that have passed FAS, NFAS and FAS
+    logic [8:0]  completed_sum;             // sum of their phases, modulo 512
 
     // CRC multiframe
     logic [1:0]  multiframe;
@@ -137,9 +137,8 @@ package framer_pkg;
 
     logic [9:0]  clean;
     logic        qualified;                 // the FAS phase passed FAS, NFAS and FAS
-    logic        clean_qualified;           // and it is clean
-    logic        nfas_qualified;            // the NFAS phase is clean and has passed all three
-    logic        leader_lost;
+    logic [9:0]  completed;
+    logic [8:0]  completed_sum;
 
     logic        fas_ok;
     logic        fas_loss;

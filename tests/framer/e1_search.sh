@@ -30,7 +30,7 @@ need_files $rtl $bench tests/framer/e1_reference.svh
 # Planted faults: name, file, sed expression and the bench's arguments, split by '#'. Each must make
 # its run fail. A patch in place of the file plants a change over several files, and takes no sed.
 planted="imitation_rule#tests/cases/framer/imitation_rule.patch#-#+searches=24 +verilator+seed+7920 +sa=00110
-first_qualified#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'd1) begin/if (s.leader_valid) begin/#+searches=24 +verilator+seed+7920
+first_qualified#rtl/framer/framer_monitor.sv#s/if (s.clean == 10'd1 \&\& s.completed == 10'd1) begin/if (s.completed != 10'd0) begin/#+searches=24 +verilator+seed+7920
 stale_entries#rtl/framer/framer_decode.sv#s/entry = state.first_pass \&\& !half ? {FRESH_PHASE, FRESH_PHASE} : pair;/entry = pair;/#+searches=24 +verilator+seed+7920
 window_from_reset#rtl/framer/framer_decode.sv#s/full = !(state.first_pass \&\& state.phase < 10'd6);/full = 1'b1;/#+searches=24 +verilator+seed+7920 +late_start"
 

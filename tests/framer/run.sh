@@ -36,7 +36,7 @@ multiframe_on_one_word#rtl/framer/framer_monitor.sv#/MF_HUNT:/,/MF_CANDIDATE:/s/
 source_crc4_polynomial#tests/models/framed_line.sv#s/return {crc\[2:0\], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);/return {crc[2:0], 1'b0} ^ (feedback ? 4'b0101 : 4'b0000);/
 esf_without_confirmation#rtl/framer/framer_monitor.sv#s/s.align = multiframe_mode ? CONFIRM : ALIGNED;/s.align = ALIGNED;/
 esf_one_crc_check#rtl/framer/framer_monitor.sv#s/end else if (state.crc_matched) begin/end else if (1'b1) begin/#+hunt=esf
-first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.leader_valid \&\& s.clean == 10'd1) begin/if (s.leader_valid) begin/#+hunt=e1_random
+first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.clean == 10'd1 \&\& s.completed == 10'd1) begin/if (s.completed != 10'd0) begin/#+hunt=e1_random
 imitation_rule#tests/cases/framer/imitation_rule.patch#-#+hunt=e1_spare_bits
 stale_table#rtl/framer/framer_hunter.sv#s/assign count = first_pass || erase ? 5'd0 : entry\[4:0\];/assign count = erase ? 5'd0 : entry[4:0];/#+hunt=sf
 crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss"
