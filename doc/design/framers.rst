@@ -3,7 +3,7 @@ Line framers
 
 The framer bank watches every circuit twice: the line monitor sees the bits that ``line_ingress`` samples, and the egress monitor sees TDATA at each TCLK rising edge. Both follow the circuit's mode and framing. The bank only reads these streams. It never changes a carried bit and inserts nothing, so AIS on a line is sent by the recovery channel alone.
 
-The 32 monitors share one engine. A monitor's state (211 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes to 1,028 LUT4 and 83 carry cells (``framer_decode`` and ``framer_monitor`` each on its own), so thirty-two dedicated monitors would need about 33,000 LUT4, 2,700 carry cells and 6,752 flip-flops for their state. The whole bank needs 2,054 LUT4, 91 carry cells and 1,309 flip-flops, with 16 block RAMs for the frame search.
+The 32 monitors share one engine. A monitor's state (210 bits) sits in distributed RAM, and the engine visits the slots in turn, one per ``core_clk`` cycle, so every slot comes round every 32 cycles. A line bit arrives at most every 36 cycles at E1 and 48 at DS1, so each slot holds at most one waiting bit. The decode and update logic of one visit synthesizes to 990 LUT4 and 79 carry cells (``framer_decode`` and ``framer_monitor`` each on its own, dd8d060), so thirty-two dedicated monitors would need about 32,000 LUT4, 2,500 carry cells and 6,720 flip-flops for their state. The whole bank needs 2,013 LUT4, 87 carry cells and 1,312 flip-flops, with 16 block RAMs for the frame search.
 
 DS1 alignment needs one more part. The only fixed bits of ESF are the six FPS bits of a 4,632-bit multiframe. A search that tries one candidate phase at a time spends about five FPS bits (3,900 bits) on each wrong phase of random payload, so it needs up to about 1.9 s to try all 772. Every DS1 monitor therefore keeps an entry for each of its phases in a table in block RAM (the hunter), and all 32 monitors search at once. The E1 search keeps its phases in the same table, in the first 256 entries of each monitor's 1,024, because a monitor is either E1 or DS1. An earlier version lent one such table in distributed RAM to one monitor at a time, and sixteen egress monitors that restart together after a link return then waited for it in turn.
 
@@ -76,36 +76,27 @@ Frame alignment
 The search counts its bits modulo 512 (``phase``), from 0 at its first bit, and keeps the last seven bits in a register, which starts at all ones at every restart and end of LOS. Every phase is a candidate for the last bit of a FAS word, and the search follows all 512 at once in the search table. Phases ``p`` and ``p`` + 256 share one entry, which is read each time the count modulo 256 comes round. At that bit the register holds the candidate FAS word of one of the two phases and bits 2 to 8 of the candidate NFAS word of the other. Each phase keeps:
 
 - its run of the G.706 checks: FAS word 0011011, then NFAS bit 2 at 1 (the oldest bit of the register 256 bits later), then the FAS word again, with a failed check setting the run back to none,
-- a clean flag, set while every check of the phase since the start of the search has passed,
-- an Sa8 flag, set while Sa8 (the newest bit at the NFAS check) has read 1 at every NFAS check.
+- a clean flag, set while every check of the phase since the start of the search has passed.
 
-A word that ends within the first six bits of a search checks nothing, because after a restart or the end of LOS the register still holds ones from its reset. The search starts with all 512 phases clean and counts them down as they fail. Alignment follows these rules:
+A word that ends within the first six bits of a search checks nothing, because after a restart or the end of LOS the register still holds ones from its reset. The search starts with all 512 phases clean and counts them down as they fail. It also counts the completed phases (clean phases whose run has passed FAS, NFAS and FAS) and keeps the sum of their phases modulo 512. Alignment follows these rules:
 
-- The first clean phase whose run completes FAS, NFAS and FAS leads.
-- Frame alignment is declared at the first bit at which the leader is the only clean phase left, not counting its imitations (below). That is its own third check, or the check at which the last other clean phase fails. Position and frame follow from the leader's phase.
-- A phase whose FAS word holds the leader's NFAS bit 2 at one of its 1 bits (the third, fourth, sixth or seventh bit) imitates the leader's frame from time slot 31 into the NFAS word. While the leader's Sa8 flag is set, such phases are not counted. Those checked in the last six bits are set aside at once, and the others lose their clean flag at their next check.
-- A clean phase with its Sa8 flag set that completes its run takes the lead from a leader that imitates it in this way.
-- A leader that fails a check stops leading, and the next clean phase to complete its run leads. While no phase leads, a clean phase that has completed its run is taken at its NFAS check when it is the only clean phase.
+- Frame alignment is declared at the first bit at which one clean phase is left and it is the one completed phase. That is its own third check, or the check at which the last other clean phase fails, wherever in the double frame that phase lies. The sum of the completed phases is then the phase of that one, and position and frame follow from it.
 - When errors on the line leave no clean phase, the first phase that completes FAS, NFAS and FAS is taken, as G.706 does.
 
-On a clean line the true phase passes every check and stays clean, so no other phase is ever alone. The imitation rule keeps the search within its time when an imitation of the NFAS word is still clean. With Si at 1, A at 0 and Sa4 and Sa5 at 1, for example, the last two bits of time slot 31 and NFAS bits 1 to 5 read 0011011 whenever those two payload bits are 00, and that word's NFAS bit 2 is a payload bit. Such a phase can lead, but it is set aside when the true phase completes its run.
+On a clean line the true phase passes every check and stays clean, so no other phase is ever alone and the search never aligns on an imitation, whatever the spare bits carry. The first whole true FAS word ends at the 7th to the 518th bit of the search, so the true phase completes its run at the 519th to the 1,030th bit. By the 1,030th bit every other phase has had two FAS checks, so it is still clean only if the payload matched both of its FAS words and one or two NFAS bits 2. Such a phase cannot be told from the true one by the framing bits, so alignment waits until it fails, and the specification's reframe time reads "1,030 (or until a phase that matches by chance fails)". The common case is a word that runs from the last bits of time slot 31 into the NFAS word. With Si at 1, A at 0 and Sa4 and Sa5 at 1, the last two bits of time slot 31 and NFAS bits 1 to 5 read 0011011 whenever those two payload bits are 00, and that word's NFAS bit 2 is a payload bit. With Sa8 at 0 or Sa5 to Sa8 at 0011, a word can also run from the end of the NFAS word into time slot 1, with a 1 of the true FAS word as its NFAS bit 2. At dd8d060 the runs of ``tests/framer/e1_search.sh 24`` and the framer bench's E1 search cases gave these results, with all 32 monitors searching from random starts. Every search aligned on the true phase at the bit that G.706 over every phase gives:
 
-The rule trusts the later phase of such a pair, which is right while the unused Sa bits are 1, as G.704 sets them. A word can also imitate from the end of the NFAS word into time slot 1, with a bit of the true FAS word as its NFAS bit 2, but only when Sa8 is 0 or Sa5 to Sa8 read 0011. That imitation sees a payload bit where a true frame has Sa8, so in most searches its Sa8 flag is clear before it could set the true phase aside, and the search waits for it to fail instead.
+=========================================================  ========  ===============  ============  =====  ====
+Payload and NFAS word                                      Searches  On an imitation  Beyond 1,030  Worst  Mean
+=========================================================  ========  ===============  ============  =====  ====
+PRBS 2^15 - 1, twelve contents with Sa8 at 1               9,216     0                25            1,794  796
+PRBS, Sa4 to Sa8 at 00110                                  768       0                59            2,466  861
+PRBS, Sa4 to Sa8 at 00011, CRC-4                           768       0                15            1,518  815
+PRBS, Sa4 to Sa8 at 10011                                  768       0                9             1,767  808
+random, Si at 1 or the CRC-4 multiframe (``e1_random``)    1,280     0                11            1,277  906
+PRBS, Sa4 to Sa8 in five patterns (``e1_spare_bits``)      1,280     0                23            2,699  915
+=========================================================  ========  ===============  ============  =====  ====
 
-The first whole true FAS word ends at the 7th to the 518th bit of the search, so the true phase completes its run at the 519th to the 1,030th bit. By the 1,030th bit every other phase has had two FAS checks, so it is still clean only if the payload matched both of its FAS words and one or two NFAS bits 2. Alignment is therefore declared by the 1,030th bit unless such a chance match exists, and otherwise at the bit where that phase fails. The runs of ``tests/framer/e1_search.sh`` and of its bench with other contents gave these results, with all 32 monitors searching from random starts:
-
-=========================================================  ========  ===============  ===============  =====  ====
-Payload and NFAS word                                      Searches  On an imitation  Beyond 1,030     Worst  Mean
-=========================================================  ========  ===============  ===============  =====  ====
-PRBS 2^15 - 1, Sa8 at 1 (twelve runs of the script)        9,216     0                0                1,030  792
-random, Si at 1 or the CRC-4 multiframe, Sa at 1           6,144     0                55               1,535  851
-PRBS, Sa5 to Sa8 at 0011                                   768       0                16               1,540  811
-PRBS, Si at 0, A at 1, Sa4 to Sa8 at 00110                 768       17               25               2,052  835
-PRBS, Sa4 to Sa8 at 00000                                  768       0                1                1,411  794
-PRBS, A at 1, Sa4 to Sa8 at 11110                          768       2                0                1,030  781
-=========================================================  ========  ===============  ===============  =====  ====
-
-The twelve runs cover Si at 0, 1 and the CRC-4 multiframe, A at 0 and 1, Sa4 carrying data, three other Sa patterns with Sa8 at 1, searches that start within the last bits of a FAS word, and payloads with eight or more FAS-like words ahead of the first true word, each with its NFAS bit 2 at 1. The mean of the first row is for the runs with random starts only.
+The twelve contents cover Si at 0, 1 and the CRC-4 multiframe, A at 0 and 1, Sa4 carrying data, three other Sa patterns with Sa8 at 1, searches that start within the last bits of a FAS word, and payloads with eight or more FAS-like words ahead of the first true word, each with its NFAS bit 2 at 1. The mean of the first row is for the runs with random starts only. A payload that imitates the FAS for good, such as time slot 1 at all ones with Sa4 to Sa8 at 00110, keeps a second phase clean, and the search then does not align.
 
 While aligned, the seven bits at positions 1 to 7 of every FAS frame are compared with 0011011. Each word in error counts one framing error. The third word in error in a row declares loss of frame at its position 7, and the search resumes with the next bit. A correct word clears the run.
 
@@ -213,6 +204,7 @@ Build                       LUT4      DPR16X4   CCU2C   FF     DP16KD  Logic cel
 shared hunter               2,043     221       70      1,055  0       3,583        120.6
 search of every monitor     2,245     142       71      1,464  16      3,313        112.7
 E1 search in the table      2,054     112       91      1,309  16      2,998        107.4
+completed phases counted    2,013     112       87      1,312  16      2,945        116.8
 ==========================  ========  ========  ======  =====  ======  ===========  ===========
 
-Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM. The table takes 32 x 1,024 entries of nine bits, which is sixteen DP16KD blocks of 2K x 9. The E1 search uses eight bits in 256 entries of each E1 monitor's part of the table and 30 bits of its state. The table is read two cycles ahead of the visit from a copy of each slot's phase in distributed RAM, and its output passes two registers, so the multiplexer of the sixteen blocks has a cycle of its own. Read in the decode cycle, the table limited the bank to 74.6 MHz. The worst path runs from a block's output (4.26 ns clock to output) through the multiplexer into the first entry register, 8.87 ns in all before the E1 search moved into the table and 9.31 ns after it, on seed 1 in both. The logic of the path is the same, 5.16 ns, and the difference is one longer route from the block to the multiplexer. Synthesis did not take that register into the blocks.
+Logic cells are nextpnr's ``TRELLIS_COMB`` count, which includes the cells of the distributed RAM. The customer's estimate is 7,200 LUTs and no block RAM. The table takes 32 x 1,024 entries of nine bits, which is sixteen DP16KD blocks of 2K x 9. The E1 search uses six bits in 256 entries of each E1 monitor's part of the table and 29 bits of its state. The table is read two cycles ahead of the visit from a copy of each slot's phase in distributed RAM, and its output passes two registers, so the multiplexer of the sixteen blocks has a cycle of its own. Read in the decode cycle, the table limited the bank to 74.6 MHz. The worst path runs from a block's output (4.26 ns clock to output) through the multiplexer into the first entry register, 8.87 ns in all before the E1 search moved into the table and 9.31 ns after it, on seed 1 in both. The logic of the path is the same, 5.16 ns, and the difference is one longer route from the block to the multiplexer. Synthesis did not take that register into the blocks.

@@ -120,3 +120,21 @@ Seeds other than 1, grade 7 after the search change and the bank inside the full
 | every phase (e6766aa) | 2,054 | 112 | 91 | 1,309 | 16 | 107.4 MHz | 93.4 MHz |
 
 The worst path is the same in both, a block RAM output through the multiplexer of the sixteen blocks into the first entry register, 8.87 ns before and 9.31 ns after, with the same 5.16 ns of logic and one longer route.
+
+## E1 search with one clean phase left (1ada979, dd8d060)
+
+`flow/ooc_framer.sh 8 1` on the framer RTL of 1ada979, whose E1 search no longer sets any phase aside as an imitation, so the Sa8 flag leaves the table entry (8 to 6 bits) and the leader's trust, imitation count and recent-phase history leave the monitor state (211 to 201 bits), and again on dd8d060, where the leader gives way to a count and a sum of the completed phases (210 bits). Grade 7 was not run.
+
+| Build | LUT4 | DPR16X4 | CCU2C | FF | DP16KD | Logic cells | fmax, grade 8 |
+|---|---|---|---|---|---|---|---|
+| every phase (e6766aa) | 2,054 | 112 | 91 | 1,309 | 16 | 2,998 | 107.4 MHz |
+| one clean phase left (1ada979) | 1,953 | 108 | 82 | 1,269 | 16 | 2,847 | 115.0 MHz |
+| completed phases counted (dd8d060) | 2,013 | 112 | 87 | 1,312 | 16 | 2,945 | 116.8 MHz |
+
+```
+unit           LUT4  DPR16X4  CCU2C     FF DP16KD   COMB  fmax MHz
+framer_bank    1953      108     82   1269     16   2847     115.0     (1ada979)
+framer_bank    2013      112     87   1312     16   2945     116.8     (dd8d060)
+```
+
+The bank stays 17% above the 100 MHz target.

@@ -64,3 +64,22 @@ Both paths ran through the crossing FIFO's Gray decode of the other side's point
 | `link_control` | 545 | 457 | 120.0 MHz | 303.3 (tx), 256.0 (rx) MHz | 106.1 MHz | 248.6 (tx), 241.8 (rx) MHz |
 
 The three units take 2,560 LUT4 against the customer's 2,400.
+
+## Control copies followed until taken (1ada979)
+
+`flow/ooc_link.sh 8 1` on the link RTL of 1ada979, where the transmit crossing also gives the writer its count of words not yet taken (a third Gray pointer in the control FIFO) and `link_control` follows the waiting copy with it. Grade 7 was not run. Every clock meets its target.
+
+| Unit | LUT4 | FF | grade 8 core_clk | grade 8 word clock |
+|---|---|---|---|---|
+| `mdm_link_tx` | 562 | 473 | 221.7 MHz | 102.7 MHz (tx) |
+| `mdm_link_rx` | 1,452 | 826 | 163.4 MHz | 110.0 MHz (rx) |
+| `link_control` | 551 | 475 | 115.2 MHz | 241.7 (tx), 303.8 (rx) MHz |
+
+```
+unit             LUT4   COMB     FF DP16KD  RAMW  fmax (MHz)
+mdm_link_tx       562    758    473      1     4  core_clk 221.7, tx_word_clk 102.7
+mdm_link_rx      1452   1998    826      1    19  core_clk 163.4, rx_word_clk 110.0
+link_control      551    823    475      0    34  core_clk 115.2, rx_word_clk 303.8, tx_word_clk 241.7
+```
+
+The three units take 2,565 LUT4 against the customer's 2,400. The transmitter and receiver did not change at 1ada979 beside the new port, so their differences from 907fc40 are synthesis and placement.
