@@ -198,7 +198,7 @@ Map acknowledge, both MACs                   ``eth0/1_rx_clk``    ``core_clk``  
 Map data, 219 bits each (held 2 cycles)      ``core_clk``         ``eth0/1_rx_clk``                     1.60, 1.65                  16.00
 ===========================================  ===================  ===================  ===============  ============  ============  =====
 
-Rows marked b62e5ad come from the committed seed of the grade 8 run of b62e5ad (place-and-route record of b62e5ad), whose check passed all 168 rows. The link's deskew level no longer crosses, because ``link_down`` does not follow it. The flops in series are counted up to the first logic. Each lock passes the three flops of ``clock_reset`` and then the two of the host's status copy, and the MDIO input passes three flops of ``sync_bits`` and a plain register. The clock monitor's toggle passes three flops, of which the last two both feed its edge detector.
+Rows marked b62e5ad come from the committed seed of the grade 8 run of b62e5ad (place-and-route record of b62e5ad), whose check passed all 168 rows. The control transmit FIFO also sends its taken pointer, the words the transmitter has taken, from ``taken_gray`` to ``taken_pointer_sync`` in ``core_clk``, three Gray bits with a skew of 0.00 ns and a largest delay of 1.15 ns against 13.33 ns on the committed seed of the grade 8 run of dd8d060, whose check passed all 169 rows (place-and-route record of dd8d060). The link's deskew level no longer crosses, because ``link_down`` does not follow it. The flops in series are counted up to the first logic. Each lock passes the three flops of ``clock_reset`` and then the two of the host's status copy, and the MDIO input passes three flops of ``sync_bits`` and a plain register. The clock monitor's toggle passes three flops, of which the last two both feed its edge detector.
 
 Resets and edge clock controls:
 

@@ -42,6 +42,8 @@ Block RAM sites
 
 Every block RAM gets its site in the script, assigned in name order within a stretch of one row. We fix them because of a placer fault. The static placer starts every cell within a tile or two of the die centre, and the block RAMs of one memory share every input but their data, so two of them can see the same wirelength and density forces and stay stacked on one site for good. On the seeds of 8ffaf80 that never converged, the placer's density dump at iteration 800 showed eight bins holding exactly two block RAMs each, which is the 15.1% (16 of 106) block RAM overlap that the log reported from iteration 600 to the stop at 2,000. With fixed sites the block RAM group has no movable cell, and the same seed converges in 535 iterations.
 
+A memory whose stretch holds at least twice as many sites as it has block RAMs takes every other site (the queue manager's, the transmit FIFOs', the modem link's, the profile tables', the demapper's and the mapper's), which leaves routing between its blocks. With the host's blocks in row 70 and every memory packed, router1 stalled on two of four seeds at b11ee7e, and router2's congestion maps put the host's register read address at the top. That change and the host's move to row 82 routed both stalled seeds in under 420 s (place-and-route record of dd8d060).
+
 .. list-table::
    :header-rows: 1
    :widths: 34 10 14 42
@@ -57,7 +59,7 @@ Every block RAM gets its site in the script, assigned in name order within a str
    * - Recovery read history
      - 70
      - 40 to 48
-     - between the two banks of strips and the host
+     - between the two banks of strips
    * - Queue manager FIFOs and prefetch
      - 22
      - 60 to 92
@@ -83,9 +85,9 @@ Every block RAM gets its site in the script, assigned in name order within a str
      - 22 to 46 and 46 to 58
      - between the MACs and the recovery strips, near the line pins of the top edge
    * - Host bank and list shadow
-     - 70
+     - 82
      - 22 to 39
-     - left of the recovery strips, near the SPI pins
+     - left of the profile tables, away from the recovery history and the strips
 
 Regions
 -------
@@ -113,7 +115,7 @@ Regions
 Placement
 ---------
 
-The picture shows the committed seed 3 of ``make pnr`` at f688d6b (place-and-route record of f688d6b), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
+The picture shows the committed seed 3 of ``make pnr`` at dd8d060 (place-and-route record of dd8d060), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
 
-.. image:: ../runs/pnr/2026-12-22-grade8-f688d6b-seed3.png
-   :alt: placement of seed 3 at f688d6b
+.. image:: ../runs/pnr/2026-12-23-grade8-dd8d060-seed3.png
+   :alt: placement of seed 3 at dd8d060
