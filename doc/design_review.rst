@@ -286,5 +286,5 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
    * - DR-46
      - The E1 search took the first candidate to pass FAS, NFAS bit 2 and FAS, so an imitation ending at NFAS bit 5 behind 00 in time slot 31 won about one search in 64 and then lost frame with a service fault, and a ninth FAS-like word could push the true one out of the eight slots. A rule that set aside the leader's NFAS imitations let a false leader running from the NFAS word into time slot 1 (Sa5 to Sa8 at 0011, or Sa8 at 0) set the true phase aside on a clean line.
      - high
-     - Every phase is followed in the search table, and alignment waits until the leading phase is the only clean one left, with nothing set aside (line framer note).
-     - Framer bench cases ``e1_imitation``, ``e1_crowd`` and ``e1_random`` on line and egress monitors; planted copies that take the first clean phase or drop the imitation rule fail; ``tests/framer/e1_search.sh`` over twelve NFAS contents.
+     - Every phase is followed in the search table, nothing is set aside, and alignment is declared when one clean phase is left and it has passed FAS, NFAS and FAS, found by the count and sum of the completed phases (line framer note).
+     - Framer bench cases ``e1_imitation``, ``e1_crowd``, ``e1_random`` and ``e1_spare_bits`` on line and egress monitors, each search judged at the bit that G.706 over every phase gives; planted copies that take the first completed phase or put the imitation rule back fail; ``tests/framer/e1_search.sh`` over fifteen NFAS contents.

@@ -80,7 +80,7 @@ ESF         27,214              30,423              31,266 (lanes 12 to 15)
 ESF         41,111              39,687              44,776 (steady imitation, 0 to 11)
 ==========  ==================  ==================  ===================================
 
-The figures are the slowest of the 32 monitors, the E1 row at 1ada979, where every E1 monitor aligned at its due bit. The line and egress monitors of a lane see the same stream and align within a bit of each other.
+The figures are the slowest of the 32 monitors, the E1 row at 1ada979 and again at dd8d060, where every E1 monitor aligned at its due bit. The line and egress monitors of a lane see the same stream and align within a bit of each other.
 
 With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (specification, Line framers).
 
@@ -89,7 +89,7 @@ False alignment by CRC-4
 
 With ``+hunt=crc_loss`` every lane is E1 with CRC-4, and lane 0 gets one errored CRC-4 block in every submultiframe from the multiframe after its acquisition on. The bench numbers the checks from the C4 bit of frame 14 of the multiframe in which alignment was declared, one every 2,048 bits, and computes the 915th errored check of its window of 1,000 from the first errored one. The line monitor must declare loss of frame at that check's C4 bit or the next, must have counted one CRC-4 block error for every errored check, and must align again on the true phase at the bit that G.706 over every phase gives, counted from the bit after the loss.
 
-The run passes (69 million cycles, 383 s at 1ada979). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again at bit 886 of the search that followed, where the rule put it.
+The run passes (69 million cycles, 383 s at 1ada979, 786 s at dd8d060 on a loaded machine, with the same bits). The first errored check was check 2, so the loss fell at check 916, bit 1,887,744, where the monitor declared it, with 915 CRC-4 block errors counted, and the monitor aligned again at bit 886 of the search that followed, where the rule put it.
 
 E1 search against imitations of the FAS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,34 +136,24 @@ The due bit comes from G.706 over every one of the 512 phases of the double fram
 
 The bench also checks its own input. Its G.706 search with every candidate and no limit on their number, counting only words that lie wholly after the start, must pass the true word in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends. ``e1_random`` fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, and ``e1_spare_bits`` if no search had to wait beyond the 1,030th bit for a phase that matched by chance, because they would then not have exercised the search.
 
-At 1ada979, the commit that removed the imitation rule, every alignment is on the true phase and stays clean, but ``e1_random`` and ``e1_spare_bits`` fail on the due bit:
+At dd8d060 every case passes, every alignment at its due bit on the true phase:
 
-======================  ========  ======  ======  =====================  ====  =============
-Case                    Searches  Failed  Checks  Slowest alignment      Mean  Beyond 1,030
+======================  ========  ======  ======  =====================  =====  =============
+Case                    Searches  Failed  Checks  Slowest alignment      Mean   Beyond 1,030
                                                   (line, egress bit)
-======================  ========  ======  ======  =====================  ====  =============
-``e1_imitation``        64        0       1,056   1,029, 1,028           923   0
-``e1_crowd``            64        0       1,056   1,029, 1,028           1,019 0
-``e1_random``           1,280     8       10,081  1,257, 1,280           906   11
-``e1_spare_bits``       1,280     22      10,081  2,541, 2,953           920   23
-``e1_random`` long      12,800    102     96,481  1,780, 1,738           908   120
-``e1_spare_bits`` long  12,800    277     96,481  2,973, 3,071           921   311
-======================  ========  ======  ======  =====================  ====  =============
+======================  ========  ======  ======  =====================  =====  =============
+``e1_imitation``        64        0       1,056   1,029, 1,028           923    0
+``e1_crowd``            64        0       1,056   1,029, 1,028           1,019  0
+``e1_random``           1,280     0       10,081  1,254, 1,277           906    11
+``e1_spare_bits``       1,280     0       10,081  2,541, 2,699           915    23
+``e1_random`` long      12,800    0       96,481  1,777, 1,735           908    120
+``e1_spare_bits`` long  12,800    0       96,481  2,719, 2,817           916    311
+======================  ========  ======  ======  =====================  =====  =============
 
-Alignment bits are counted from the first bit of the search, which is bit 1. Every failed search aligned late, and each is one where a phase that matched by chance passed FAS, NFAS bit 2 and FAS ahead of the true phase and failed a check only after the true phase had passed its own. The search keeps that phase as its leader, and when the leader fails it takes the true phase only at its next FAS check, not at the failing bit:
-
-=================================================  ==================  ==================  ==========
-Phase that led (its FAS word ends at)              Fails at            Late by (bits)      Searches
-=================================================  ==================  ==================  ==========
-NFAS bit 5 (position 260 of the double frame)      its NFAS check      3                   93 and 20
-time slot 1 (position 265, 266, 268 or 269)        its FAS check       250 to 254          9 and 257
-=================================================  ==================  ==================  ==========
-
-The last column gives the long ``e1_random`` and ``e1_spare_bits`` runs. The four runs are listed as misses (``framer_short_e1_random``, ``framer_short_e1_spare_bits``, ``framer_long_e1_random``, ``framer_long_e1_spare_bits``), which the runner reports only while every failure line is a late alignment (pattern 'G.706 over every phase gives bit'). The lines look like this:
+Alignment bits are counted from the first bit of the search, which is bit 1. The due-bit check failed on the framer RTL of 1ada979, whose search kept the first completed phase as its leader and, when a phase that matched by chance led and failed a check only after the true phase had passed its own, took the true phase only at its next check: 3 bits late behind the word that ends at NFAS bit 5, which fails at its NFAS check, and 250 to 254 bits late behind a word into time slot 1, which fails at its FAS check (8 of 1,280 searches in ``e1_random``, 22 in ``e1_spare_bits``, 102 and 277 in the long runs). A failure line reads:
 
 .. code-block:: text
 
-   FAIL circuit 13 line e1_random 11: aligned at bit 1257 of its search, G.706 over every phase gives bit 1254 (the true phase passed at bit 1001 with other phases still clean (1), the last of them ending its FAS word at position 260 of the double frame) (start at bit 32, frame 0 position 32)
    FAIL circuit 7 egress e1_spare_bits 1: aligned at bit 1408 of its search, G.706 over every phase gives bit 1154 (the true phase passed at bit 896 with other phases still clean (1), the last of them ending its FAS word at position 265 of the double frame) (start at bit 135, frame 0 position 135)
 
 On the framer RTL of 85d4a16, with its imitation rule, the same benches fail in ``e1_random`` and ``e1_spare_bits`` and pass the other cases. ``e1_random`` fails 14 searches, each aligned on the true phase but before the due bit, while the word that ends at NFAS bit 5 was still clean. ``e1_spare_bits`` fails 23 searches. Eight of them, in five episodes, aligned on the word from the NFAS word into time slot 1, two bits and a frame off the true phase, and then lost frame, with 3 to 5 framing errors on the line monitor and 1 or 2 service faults from the egress monitor, and in four episodes RAI read from a payload bit. The other 15 aligned 250 to 254 bits late:
@@ -176,7 +166,7 @@ On the framer RTL of 85d4a16, with its imitation rule, the same benches fail in 
    FAIL circuit 8 line e1_spare_bits 28: 3 framing errors
    FAIL circuit 8 egress e1_spare_bits 28: 2 service faults, 0 expected
 
-``tests/framer/e1_search.sh`` in ``make long`` runs the other bench, all 32 monitors searching from random starts, over 15 NFAS contents, now including Sa4 to Sa8 at 00110, 00011 (with CRC-4) and 10011. At 1ada979 ``tests/framer/e1_search.sh 24`` gave 11,520 searches, none on an imitation and 100 beyond the 1,030th bit (worst 2,545, 863 mean with 00110), and 63 searches in 7 of the 15 runs aligned late in the same way, so the script fails. Its four planted rows, with the imitation rule put back by the same patch (``+sa=00110``), are all caught. On the RTL of 85d4a16 the script aligned 22 of 768 searches on an imitation with Sa at 00110 and 2 each with 00011 and 10011, and 6 of the other runs failed on the due bit, with 69 searches aligned before it.
+``tests/framer/e1_search.sh`` in ``make long`` runs the other bench, all 32 monitors searching from random starts, over 15 NFAS contents, now including Sa4 to Sa8 at 00110, 00011 (with CRC-4) and 10011. At dd8d060 ``tests/framer/e1_search.sh 24`` gave 11,520 searches, none on an imitation and none at another bit than the due bit, 108 beyond the 1,030th bit (worst 2,466 with 00110, mean 861), and all 15 runs pass. At 1ada979 63 searches in 7 of the 15 runs aligned late in the way above. Its four planted rows, with the imitation rule put back by the same patch (``+sa=00110``), are all caught. On the RTL of 85d4a16 the script aligned 22 of 768 searches on an imitation with Sa at 00110 and 2 each with 00011 and 10011, and 6 of the other runs failed on the due bit, with 69 searches aligned before it.
 
 Every check of these cases was seen to fail. The due bit, the phase, the loss of frame, RAI with A = 0, the framing error count and the service fault count fail on the framer RTL of 85d4a16 (above) and on the planted faults below, and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
 
@@ -195,7 +185,7 @@ Bad input                    How the bench is misled                            
 ``spare_bits_on_ones``       a payload of ones (``e1_spare_bits``)                                                                     a search waited beyond bit 1,030
 ===========================  ========================================================================================================  ========================================
 
-All ten were caught at 1ada979 (``tests/framer/run.sh bad``, 4 min 30 s from a built bench beside the long run). With Sa4 to Sa8 at 00110 and a payload of ones, the word from Sa4 into time slot 1 reads 0011011 in every NFAS frame and its NFAS bit 2 is a 1 of the FAS, so it matches every check for good. In ``spare_bits_on_ones`` none of the 320 searches with that content aligned within the watch, while the other 960 aligned at their due bit.
+All ten were caught at 1ada979 (``tests/framer/run.sh bad``, 4 min 30 s from a built bench beside the long run) and again in the long run at dd8d060, whose nine cases all pass. With Sa4 to Sa8 at 00110 and a payload of ones, the word from Sa4 into time slot 1 reads 0011011 in every NFAS frame and its NFAS bit 2 is a 1 of the FAS, so it matches every check for good. In ``spare_bits_on_ones`` none of the 320 searches with that content aligned within the watch, while the other 960 aligned at their due bit.
 
 The sinks are not used in these runs, because the seed changes with every episode. The bench reads the bank's visit counter, its pipeline stages and the monitor state it writes, so a change of those names in the bank needs the same change here. The searches start on a restart of the monitor (ingress ``los`` or the end of ``sending_ais``), not after LOS by zeros, and they are not run through the two images.
 
@@ -273,7 +263,7 @@ With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignme
 Planted faults
 ~~~~~~~~~~~~~~
 
-Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search were caught at 1ada979 (``JOBS=1 BUILD_JOBS=2 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule``, 9 min). The imitation rule row is the framer RTL of 85d4a16 put back by a patch over four files (``tests/cases/framer/imitation_rule.patch``), and it fails with the same 45 lines as that RTL itself. A patch that no longer applies fails the row, as a sed that no longer changes its file does, and this was seen with the patch applied to the RTL of 85d4a16. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
+Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search were caught at dd8d060 (``JOBS=2 BUILD_JOBS=2 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule``), the first clean phase row now taking any completed phase. The imitation rule row is the framer RTL of 85d4a16 put back by a patch over four files (``tests/cases/framer/imitation_rule.patch``, generated by ``git diff HEAD 85d4a16 -- rtl/framer``), and at 1ada979 it failed with the same 45 lines as that RTL itself. At dd8d060 both rows fail as the table gives. A patch that no longer applies fails the row, as a sed that no longer changes its file does, and this was seen with the patch applied to the RTL of 85d4a16. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
 
 ==============================  ===================================================  ==========================================
 Fault                           Where                                                Caught by
@@ -297,7 +287,7 @@ CRC-4 polynomial of the source  ``framed_line``                                 
 ESF without confirmation        ``framer_monitor``                                   3 and 2 false alignments on lanes 8 and 9
 ESF on one CRC-6 check          ``framer_monitor`` (``+hunt=esf``)                   lane 4: 6 CRC-6 errors on a clean line
 first clean phase taken         ``framer_monitor`` (``+hunt=e1_random``)             12 searches aligned on another phase and
-                                                                                     lost frame, 332 before the due bit
+                                                                                     lost frame, 344 before the due bit
 imitation rule (85d4a16)        four framer files (``+hunt=e1_spare_bits``)          8 searches aligned on another phase and
                                                                                      lost frame, 15 after the due bit
 table entries from before       ``framer_hunter`` (``+hunt=sf``)                     SF lane 0 aligned 5,524 bits after the return

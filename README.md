@@ -31,7 +31,7 @@ make test
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state and control word repeat cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad, 32 minutes at dd8d060), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
@@ -58,19 +58,19 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 
 - The specification fixes the profile ladder, the radio frame, header, containers and run lists, the GFP-F style encapsulation, the modem link and its control words, the profile handshake with run-list protection, the frame tracker, the elastic buffers, the NCOs and the filter engine to the cycle, the framer alarm criteria and reframe times, classification, the receive FIFO class drop and admission, the SDRAM slot layout, what each domain's reset does, and the budgets, with assumed figures marked.
 - The Murphi models of the profile handshake, the run-list protection and the queue pointer pipeline pass, each old or simplified rule gives its counterexample, which the host and queue testbenches replay, and the queue model now lets the controller run a read ahead of a queued write of another slot with the same 238,049 states, and the queue bench replays the counterexample of that rule broken (`make model` at 70620a6: every run within the 300 s limit with two threads, 82 s in all; bd22e11).
-- The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). `rtl/recovery` has not changed since ac43d0b.
+- The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). Since ac43d0b `rtl/recovery` changed only in b11ee7e, where each elastic buffer takes its write from registers of its own in the same cycle, and the short fade and the directed cases match the model in every cycle on it; the full fade was not run again.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, within 1,030 bits unless another phase matches every check by chance (known issues), and never on the NFAS imitation of the framer bench's cases, SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from a clean archive of b62e5ad, 60 ms).
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, never on an imitation whatever the spare bits carry, at exactly the bit that G.706 over every phase gives: by the 1,030th bit, or at the bit where a phase that matched every check by chance fails (specification, Line framers; 11,520 searches of `tests/framer/e1_search.sh 24` over 15 NFAS contents and 2,560 of the framer bench's `e1_random` and `e1_spare_bits` at dd8d060, none on an imitation and none at another bit, 25 of the 9,216 with Sa8 at 1 beyond 1,030 bits), SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from a clean archive of b62e5ad, 60 ms).
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
 - Two complete images at the pins pass the short case with profile steps up and down and a link loss, the far core reset case, the run-list mismatch case (DR-7) and the delay case, and in `make long` the short case with its latencies applied (0.30 to 0.95 ms by profile).
-- The modem link at the pins: one inverted bit in an idle column and a 5 us reset of the modem receiver alone cost no loss of frame, AIS or slip on any circuit (two-image cases `idle_error` and `receiver_reset`), a core reset with the forwarded clock stopped leaves `clock_lost` set, every transmitter reset keeps each lane's running disparity, control word copies leave at least 8 us apart and none after their `ACK`, and `rings_ready` stays 0 until the SDRAM's power-up has ended (run record of the link repairs at 907fc40; DR-41 to DR-45).
+- The modem link at the pins: one inverted bit in an idle column and a 5 us reset of the modem receiver alone cost no loss of frame, AIS or slip on any circuit (two-image cases `idle_error` and `receiver_reset`), a core reset with the forwarded clock stopped leaves `clock_lost` set, every transmitter reset keeps each lane's running disparity, and `rings_ready` stays 0 until the SDRAM's power-up has ended (run record of the link repairs at 907fc40; DR-41 to DR-45). At most one copy of a control word waits in the transmit crossing, followed until the transmitter has taken it, so copies leave at least 8 us apart even when frames hold them, none leaves after its `ACK`, and at most one per message is dropped and counted at its `ACK` (unit bench `link_repeats` with an `ACK` withheld across three frames, and two-image case `repeat_hold` with the modem holding its `ACK` for 440 us, at 1ada979: closest copies 8.12 us apart, repeat counter up by 24 for 23 copies sent again; DR-44).
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). `make eth-long` passes at 601b969, whose Ethernet path is the current one: 14 steps each way through all eight profiles with no circuit violation, every offered frame delivered and none refused or lost in any class, the counters read once the queues drained and equal to the scoreboard, exactly the profile's Ethernet bytes in every radio frame of every window (96.1 to 100% of them frames while queued), and the SDRAM writing 1.947 Gb/s and reading 0.390 Gb/s at line rate on both ports with data on 73.0% of its cycles (full-length Ethernet run record of 601b969). The modem latency of that case is 0.3 ms at every profile (known issues).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
-- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at b62e5ad, about 20 minutes).
-- Place and route on grade 8 (`make pnr` from a clean archive of b62e5ad, place-and-route record of b62e5ad): all four seeds meet every clock, the committed seed 3 with `core_clk` at 85.2 MHz against 75, `mem_clk` 117.4, `eth_tx_clk` 153.2, receive clocks 171.9 and 159.6, modem word clocks 94.7 and 96.1; seeds 2, 1 and 4 at 87.1, 81.6 and 80.0 MHz. Hold from the routed delays passes on all four seeds (worst 0.076 ns within a clock, with the assumed skew of the primary network), all 168 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. No seed stalled in the router. The runs at f688d6b and 601b969 met the same bar on all four seeds. The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 107.4 MHz, link control 120.0, link receiver 109.7 on its 62.5 MHz clock; out-of-context records).
+- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at dd8d060, 51 minutes on a shared machine).
+- Place and route on grade 8 (`make pnr` from a clean archive of dd8d060, place-and-route record of dd8d060): all four seeds meet every clock, the committed seed 3 with `core_clk` at 84.0 MHz against 75, `mem_clk` 119.0, `eth_tx_clk` 187.4, receive clocks 171.9 and 160.2, modem word clocks 99.4 and 101.2; seeds 2, 1 and 4 at 86.2, 82.7 and 83.5 MHz. Hold from the routed delays passes on all four seeds (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. No seed stalled in the router (333 to 377 s). The runs at b62e5ad, f688d6b and 601b969 met the same bar on all four seeds; at 1ada979 the committed seed missed `core_clk` (71.8 MHz) on the recovery buffers' merged write path, and at b11ee7e two seeds stalled in router1, both fixed at dd8d060 (record of dd8d060). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 116.8 MHz at dd8d060, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
 - Line coverage from every CI testbench, the Ethernet core and two-image Ethernet benches included: 97.3% of the 4,172 measured lines of `rtl/` at 616d97c, every folder above 92%, and each of the 112 uncovered lines read: 67 in function bodies that Verilator does not credit, 4 default arms of complete case statements, one asynchronous reset release, and 40 on rare fault paths that no CI bench reaches (coverage record of 616d97c).
@@ -89,15 +89,15 @@ Each line gives the issue and its cause.
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - Latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. `top_short_latency` (`make long`) applies the short case's latencies after start-up and gives service 4.5 ms after the link returns, because at 0.95 ms of latency the far tracker anchors about 1 ms later than at 0.3 ms.
-- The host unit takes 4,764 LUT4 out of context at d1beeef (4,961 in the whole design at b62e5ad, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
-- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at b62e5ad the unit row counts 5,250 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,859 in the whole design at b62e5ad against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The host unit takes 4,764 LUT4 out of context at d1beeef (4,948 in the whole design at dd8d060, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at dd8d060 the unit row counts 5,249 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,910 in the whole design at dd8d060 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0, with port 0 sending 2,000-byte class 0 frames back to back at line rate and port 1 a 64-byte class 7 frame every 2.24 us (the case of note SDRAM controller and interface, Efficiency), 35.2% of the Ethernet bytes of the radio frames are still idles, and 33.9% over the radio frames that start while a committed frame waits, with 1,297 of 1,340 class 7 and 12 of 186 class 0 frames sent in 3 ms (two-image case `prefetch`, run record of 907fc40; the queue unit alone gives 29.2% with the mapper taking 100 Mbyte/s). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
 - The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
-- Place and route: the committed seed meets `core_clk` by 14% (85.2 MHz at b62e5ad), and the other seeds by 7 to 16%. Some seed stalled in router1 on every run from a1ac34d to f688d6b (seed 1 at a1ac34d, fd7b3f4 and 601b969, seed 4 at a1ac34d and fd7b3f4, the committed seed 3 at f688d6b), each leaving its stall within the 60-minute bound, the longest in 1,683 s of routing; at b62e5ad none stalled (155 to 206 s). In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 9 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's list read address and the area over the host block RAMs at the top; a probe with those block RAMs moved and spread routed the committed seed without a stall, one sample, not taken into the flow.
+- Place and route: the committed seed meets `core_clk` by 12% (84.0 MHz at dd8d060), and the other seeds by 10 to 15%. Router1 stalls on some placements: some seed stalled on every run from a1ac34d to f688d6b, each leaving its stall within the 60-minute bound (the longest in 1,683 s of routing), seed 2 at 1ada979 left its stall at 1,457 s, and at b11ee7e seeds 3 and 2 were still stalled at the bound and were stopped. In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 16 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's register read address at the top; at dd8d060 the host's block RAMs sit in row 82 and every memory with room takes every other site, and no seed stalled, but that rests on this run and two probes.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
 - nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.080 ns on the committed seed at f688d6b (0.074 ns on seed 4), is between two quadrants and would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
 - Each reference pin reaches its PLL on a dedicated input, but neither PLL's input jitter is budgeted, because no data sheet figure was at hand. Each PLL's feedback runs from CLKOP over local general routing, so it does not cancel the global network's insertion delay.
@@ -122,4 +122,4 @@ Each line gives the issue and its cause.
 - The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns.
 - The SDRAM controller recognizes a `core_clk` reset alone by a read FIFO space of 0, which holds only while the read FIFO stays 512 words and reads are accepted only into an empty FIFO; read data of such a reset is dropped by the queue unit's stray-return rule, not by the controller.
 - ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096.
-- E1 reframe misses the specification's 1,030 bits when another phase matches both of its FAS words and its NFAS bits 2 by chance within them: 55 of 6,144 searches with random payload, worst 1,535 bits, none in 9,216 searches with a PRBS payload and Sa8 at 1 (line framer note, `tests/framer/e1_search.sh` on the framer RTL of e6766aa). Within those bits no rule that reads only the framing bits can tell the two phases apart, and the search waits for the other phase to fail rather than risk a false alignment. Three attempts: one candidate at a time (up to 13,800 bits), eight slots (false alignment on the NFAS imitation about once in 64 and a true word dropped when eight were in check), every phase with the leader taken when it is the only clean one. NFAS words with unusual spare bits still give imitations: 17 of 768 searches with Si at 0, A at 1 and Sa at 00110, and 2 of 768 with A at 1 and Sa at 11110.
+- E1 reframe waits past the 1,030th bit while a phase that matched both of its FAS words and its NFAS bits 2 by chance stays clean, as the specification's reframe row allows, because within those bits the framing bits cannot tell it from the true phase: 25 of 9,216 searches with a PRBS payload and Sa8 at 1 (worst 1,794 bits), 59 of 768 with Sa4 to Sa8 at 00110 (worst 2,466), at dd8d060 (line framer note). A payload that imitates the FAS for good, such as time slot 1 at all ones with Sa4 to Sa8 at 00110, keeps a second phase clean and the search does not align. The two-image line fault bench bounds E1 realignment at 1,030 bits, so a chance match there would fail it, and its cases have not been run on this search.
