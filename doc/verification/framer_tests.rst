@@ -251,7 +251,7 @@ The bench sets the line modes over SPI and waits, polling each millisecond, unti
 
 ``tests/framer/run.sh top`` builds it like the pin-level bench, from the design's file list and the synthesis library's cells (about 2.5 min), and runs it.
 
-The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the shared hunter then served one after another. At b62e5ad, with the E1 search over every phase, it passes again from a clean archive (60 ms simulated, run 587 s), with no alarm, CRC error or slip at any sink. The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
+The first run passes. Every sink was aligned by 23.3 ms and every monitor of both images by 40.0 ms (polled each millisecond), most of the time going to the DS1 monitors, which the shared hunter then served one after another. At b62e5ad, with the E1 search over every phase, it passes again from a clean archive (60 ms simulated, run 587 s), with no alarm, CRC error or slip at any sink, and again at 0deac0c, with the search as built at dd8d060 (run 2,893 s on a shared machine, part of it paused). The bench armed at 45.8 ms, each modem took its four switches, and to the end at 70.7 ms no sink showed an alarm or counted an error, a payload error or a move (144,811 E1 and 109,227 DS1 bits at the last sink), and no counter of either image moved.
 
 Results
 -------

@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). Since ac43d0b `rtl/recovery` changed only in b11ee7e, where each elastic buffer takes its write from registers of its own in the same cycle, and the short fade and the directed cases match the model in every cycle on it; the full fade was not run again.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, never on an imitation whatever the spare bits carry, at exactly the bit that G.706 over every phase gives: by the 1,030th bit, or at the bit where a phase that matched every check by chance fails (specification, Line framers; 11,520 searches of `tests/framer/e1_search.sh 24` over 15 NFAS contents and 2,560 of the framer bench's `e1_random` and `e1_spare_bits` at dd8d060, none on an imitation and none at another bit, 25 of the 9,216 with Sa8 at 1 beyond 1,030 bits), SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from a clean archive of b62e5ad, 60 ms).
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, never on an imitation whatever the spare bits carry, at exactly the bit that G.706 over every phase gives: by the 1,030th bit, or at the bit where a phase that matched every check by chance fails (specification, Line framers; 11,520 searches of `tests/framer/e1_search.sh 24` over 15 NFAS contents and 2,560 of the framer bench's `e1_random` and `e1_spare_bits` at dd8d060, none on an imitation and none at another bit, 25 of the 9,216 with Sa8 at 1 beyond 1,030 bits), SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from clean archives of b62e5ad and 0deac0c, 60 ms).
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
@@ -79,7 +79,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 
 - The release is not tagged: grade 7 and the ten-profile build follow.
 - Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of b62e5ad, with the modem model before its repeat repair: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28), and the four bad inputs fail as they must. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
-- Grade 7 is not closed: at b62e5ad every clock but `core_clk` met on all four seeds, and `core_clk` reached 72.4 to 74.2 MHz against 75, on the demapper's header decision and the mapper's word staging (grade 7 record of b62e5ad; 67.6 MHz at 57ecb0c).
+- Grade 7: at dd8d060 (`make pnr-grade7` from a clean archive) all four seeds met every clock, hold passed on all four, all 169 crossings and every interface budget passed, and the committed seed's bitstream packs, but `core_clk` is met by only 0.4 to 3.2% (75.3 MHz on the committed seed, 75.4, 77.4 and 75.7 on seeds 2, 1 and 4), on the demapper's stamp logic, and seed 2 left a router1 stall at 1,741 s (grade 7 record of dd8d060). At b62e5ad `core_clk` reached 72.4 to 74.2 MHz and at 57ecb0c 67.6 MHz. One run per seed was made, so the grade 7 close is not yet shown to hold with margin; the release runs have not been made on it.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
 ## Known issues
