@@ -78,7 +78,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 **Open**
 
 - The release is not tagged: grade 7 and the ten-profile build follow.
-- Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of b62e5ad, with the modem model before its repeat repair: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28), and the four bad inputs fail as they must. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of 0deac0c, with the repaired E1 search and control repeats: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28); at b62e5ad the same nine passed and the four bad inputs failed as they must; at 0deac0c the bad inputs were started and stopped unfinished, to leave the machine to CI. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
 - Grade 7: at dd8d060 (`make pnr-grade7` from a clean archive) all four seeds met every clock, hold passed on all four, all 169 crossings and every interface budget passed, and the committed seed's bitstream packs, but `core_clk` is met by only 0.4 to 3.2% (75.3 MHz on the committed seed, 75.4, 77.4 and 75.7 on seeds 2, 1 and 4), on the demapper's stamp logic, and seed 2 left a router1 stall at 1,741 s (grade 7 record of dd8d060). At b62e5ad `core_clk` reached 72.4 to 74.2 MHz and at 57ecb0c 67.6 MHz. One run per seed was made, so the grade 7 close is not yet shown to hold with margin; the release runs have not been made on it.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
