@@ -35,9 +35,9 @@ synth:
 	flow/synth_top.sh $$(cat flow/design_files.txt)
 	flow/hold_planted.sh
 
+# The drawn mutants and the unit benches' planted faults run side by side.
 mutants:
-	python3 flow/mutants.py run
-	bash tests/run.sh mutants
+	python3 flow/mutants.py run & drawn=$$!; bash tests/run.sh mutants; planted=$$?; wait $$drawn && [ $$planted -eq 0 ]
 
 planted:
 	bash tests/sdram/run.sh planted

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -168,17 +169,20 @@ def run(args):
         sys.exit("mutants.tsv has no row in the constraints")
     build = os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build"))) + "/mutants"
     os.makedirs(build, exist_ok=True)
-    failed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+    # Each row has its own tree and log, so rows run side by side, two at a time.
+    def attempt(row):
         try:
-            problem = run_row(row, build)
+            return run_row(row, build)
         except (ValueError, subprocess.TimeoutExpired) as error:
-            problem = str(error)
-        if problem:
-            failed += 1
-            print("mutant %s (%s, %s): %s" % (row["id"], row["file"], row["operator"], problem))
+            return str(error)
+
+    picked = [row for row in rows if not args.only or row["id"] in args.only]
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for row, problem in zip(picked, pool.map(attempt, picked)):
+            if problem:
+                failed += 1
+                print("mutant %s (%s, %s): %s" % (row["id"], row["file"], row["operator"], problem))
     total = len(args.only) if args.only else len(rows)
     print("%d passed, %d failed" % (total - failed, failed))
     sys.exit(1 if failed else 0)
