@@ -69,6 +69,7 @@ module framer_decode
     phase_last = !ds1 ? 10'd511 : multiframe_mode ? ESF_SPACING - 10'd1 : SF_SPACING - 10'd1;
     facts.phase_wrap = state.phase == phase_last;
     facts.phase = facts.phase_wrap ? 10'd0 : state.phase + 10'd1;
+    facts.double_frames = state.double_frames + 5'(facts.phase_wrap && state.double_frames != E1_SEARCH_LIMIT);
     facts.erase_here = state.erase && state.phase == state.rejected;
 
     // E1 WORDS
@@ -104,6 +105,7 @@ module framer_decode
 
     facts.clean = state.clean - 10'(fas.clean && !fas_next.clean) - 10'(nfas.clean && !nfas_next.clean);
     facts.qualified = full && facts.fas_ok && fas.run[1];
+    facts.confirmed = full && facts.fas_ok && fas.clean && fas.run == 2'd3;
 
     // Count and sum of the completed clean phases, so that the last one left is known at the bit
     // where every other clean phase has failed.

@@ -73,6 +73,7 @@ module framer_monitor
     s.clean = E1_PHASES;
     s.completed = '0;
     s.completed_sum = '0;
+    s.double_frames = '0;
     return s;
   endfunction
 
@@ -160,7 +161,8 @@ module framer_monitor
     // E1 FRAME ALIGNMENT
     // Every phase of the double frame is followed in the search table. Alignment waits until one
     // phase alone is clean, because within two FAS checks a phase that matches by chance cannot be
-    // told from the true one, which never fails on a clean line.
+    // told from the true one, which never fails on a clean line. A payload can imitate the FAS for
+    // good, so after 31 double frames any completed clean phase is taken.
     if (facts.active && !ds1) begin
       s.shift = facts.window;
       if (state.align != ALIGNED) begin
@@ -169,6 +171,7 @@ module framer_monitor
         s.clean = facts.clean;
         s.completed = facts.completed;
         s.completed_sum = facts.completed_sum;
+        s.double_frames = facts.double_frames;
 
         // alignment
         // The one clean phase left is taken once it has passed FAS, NFAS and FAS, and the sum of
@@ -178,6 +181,8 @@ module framer_monitor
           taken = 1'b1;
           target = s.completed_sum;
         end else if (s.clean == '0 && facts.qualified) begin
+          taken = 1'b1;
+        end else if (state.double_frames == E1_SEARCH_LIMIT && facts.confirmed) begin
           taken = 1'b1;
         end
         offset = state.phase[8:0] - target + 9'd8;  // next bit in the taken double frame

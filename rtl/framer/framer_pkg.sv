@@ -21,6 +21,7 @@ package framer_pkg;
   localparam logic [9:0] MF_LOSS_ERRORS = 10'd915;
   localparam logic [9:0] MF_LOSS_BLOCKS = 10'd1000;
   localparam logic [9:0] E1_PHASES = 10'd512;     // candidate FAS positions of a search
+  localparam logic [4:0] E1_SEARCH_LIMIT = 5'd31; // double frames before any completed clean phase is taken
 
   // DS1
   localparam logic [5:0] FPS_WORD = 6'b001011;    // frames 4 to 24, first bit in bit 5
@@ -67,6 +68,7 @@ package framer_pkg;
     logic [9:0]  clean;                     // E1 phases that matched every FAS word and NFAS bit 2
     logic [9:0]  completed;                 // clean phases that have passed FAS, NFAS and FAS
     logic [8:0]  completed_sum;             // sum of their phases, modulo 512
+    logic [4:0]  double_frames;             // E1 double frames of the search, up to the limit
 
     // CRC multiframe
     logic [1:0]  multiframe;
@@ -137,8 +139,10 @@ package framer_pkg;
 
     logic [9:0]  clean;
     logic        qualified;                 // the FAS phase passed FAS, NFAS and FAS
+    logic        confirmed;                 // a completed clean phase passed its FAS word again
     logic [9:0]  completed;
     logic [8:0]  completed_sum;
+    logic [4:0]  double_frames;
 
     logic        fas_ok;
     logic        fas_loss;
