@@ -152,7 +152,7 @@ Results
      - synthesis 271 s, Icarus compile 411 s, simulation 276 s
      - smoke passes at 84,250 ns, 60,444 checks without an unknown value
 
-The whole script took about 20 minutes of wall time (``make netlist-smoke`` from a clean archive of b62e5ad). At dd8d060 every run passed with the same checks and times of the smoke case, and the script took 51 minutes beside place and route and the framer long run (run record Netlist smoke test at dd8d060). At ccc846c, on a machine loaded about twice over, the same script took 80 minutes, and its Icarus compile took up to 1.9 GB of memory and the simulation 1 GB.
+The whole script took about 20 minutes of wall time (``make netlist-smoke`` from a clean archive of b62e5ad). At dd8d060 every run passed with the same checks and times of the smoke case, and the script took 51 minutes beside place and route and the framer long run (run record Netlist smoke test at dd8d060). At 1839086 every run passed again with the same checks, in about 38 minutes beside both place-and-route targets (run record Netlist smoke test at 1839086). At ccc846c, on a machine loaded about twice over, the same script took 80 minutes, and its Icarus compile took up to 1.9 GB of memory and the simulation 1 GB.
 
 The netlist run does not fit in CI, whose landings aim at 20 minutes in all, and we suggest it for ``make long`` and the release runs. The ``rtl`` and ``planted`` runs take under a minute together and can join the CI ``smoke`` stage.
 
