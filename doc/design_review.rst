@@ -288,3 +288,8 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - high
      - Every phase is followed in the search table, nothing is set aside, and alignment is declared when one clean phase is left and it has passed FAS, NFAS and FAS, found by the count and sum of the completed phases (line framer note).
      - Framer bench cases ``e1_imitation``, ``e1_crowd``, ``e1_random`` and ``e1_spare_bits`` on line and egress monitors, each search judged at the bit that G.706 over every phase gives; planted copies that take the first completed phase or put the imitation rule back fail; ``tests/framer/e1_search.sh`` over fifteen NFAS contents.
+   * - DR-47
+     - Alignment waited for one clean phase to be left, so a payload that imitates the FAS in every double frame (time slot 1 at all ones with Sa4 to Sa8 at 00110, or 11011000 with 00000) kept a second phase clean for good, and the monitor never aligned on a clean, legal signal.
+     - high
+     - The search counts its double frames, and from the 15,873rd bit takes the first completed clean phase to pass its FAS word, so every search aligns by the 16,384th bit, on either phase where two pass for good (specification, Line framers).
+     - Framer bench case ``e1_steady`` on line and egress monitors, each search judged at the bit and on the phase that G.706 over every phase with the limit gives; ``tests/framer/e1_search.sh`` with the two steady contents; planted copies without the limit and with a limit of 15 double frames fail.

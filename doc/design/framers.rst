@@ -84,20 +84,23 @@ A word that ends within the first six bits of a search checks nothing, because a
 - When errors on the line leave no clean phase, the first phase that completes FAS, NFAS and FAS is taken, as G.706 does.
 - The search counts its double frames up to 31. From the 15,873rd bit, the first completed phase that passes its FAS word while still clean is taken at that word, whatever other phases are clean.
 
-On a clean line the true phase passes every check and stays clean, so no other phase is ever alone and the search aligns on an imitation only when it is still clean after 31 double frames. The first whole true FAS word ends at the 7th to the 518th bit of the search, so the true phase completes its run at the 519th to the 1,030th bit. By the 1,030th bit every other phase has had two FAS checks, so it is still clean only if the payload matched both of its FAS words and one or two NFAS bits 2. Such a phase cannot be told from the true one by the framing bits, so alignment waits until it fails or the limit ends the wait. The common case is a word that runs from the last bits of time slot 31 into the NFAS word. With Si at 1, A at 0 and Sa4 and Sa5 at 1, the last two bits of time slot 31 and NFAS bits 1 to 5 read 0011011 whenever those two payload bits are 00, and that word's NFAS bit 2 is a payload bit. With Sa8 at 0 or Sa5 to Sa8 at 0011, a word can also run from the end of the NFAS word into time slot 1, with a 1 of the true FAS word as its NFAS bit 2. At dd8d060 the runs of ``tests/framer/e1_search.sh 24`` and the framer bench's E1 search cases gave these results, with all 32 monitors searching from random starts. Every search aligned on the true phase at the bit that G.706 over every phase gives:
+On a clean line the true phase passes every check and stays clean, so no other phase is ever alone and the search aligns on an imitation only when it is still clean after 31 double frames. The first whole true FAS word ends at the 7th to the 518th bit of the search, so the true phase completes its run at the 519th to the 1,030th bit. By the 1,030th bit every other phase has had two FAS checks, so it is still clean only if the payload matched both of its FAS words and one or two NFAS bits 2. Such a phase cannot be told from the true one by the framing bits, so alignment waits until it fails or the limit ends the wait. The common case is a word that runs from the last bits of time slot 31 into the NFAS word. With Si at 1, A at 0 and Sa4 and Sa5 at 1, the last two bits of time slot 31 and NFAS bits 1 to 5 read 0011011 whenever those two payload bits are 00, and that word's NFAS bit 2 is a payload bit. With Sa8 at 0 or Sa5 to Sa8 at 0011, a word can also run from the end of the NFAS word into time slot 1, with a 1 of the true FAS word as its NFAS bit 2. At 1839086 the runs of ``tests/framer/e1_search.sh 24`` and the framer bench's E1 search cases gave these results, with all 32 monitors searching from random starts, the same as at dd8d060 for every content without a steady imitation. Every search aligned at the bit and on the phase that G.706 over every phase with the search limit gives, and every search without a steady imitation aligned on the true phase:
 
-=========================================================  ========  ===============  ============  =====  ====
-Payload and NFAS word                                      Searches  On an imitation  Beyond 1,030  Worst  Mean
-=========================================================  ========  ===============  ============  =====  ====
-PRBS 2^15 - 1, twelve contents with Sa8 at 1               9,216     0                25            1,794  796
-PRBS, Sa4 to Sa8 at 00110                                  768       0                59            2,466  861
-PRBS, Sa4 to Sa8 at 00011, CRC-4                           768       0                15            1,518  815
-PRBS, Sa4 to Sa8 at 10011                                  768       0                9             1,767  808
-random, Si at 1 or the CRC-4 multiframe (``e1_random``)    1,280     0                11            1,277  906
-PRBS, Sa4 to Sa8 in five patterns (``e1_spare_bits``)      1,280     0                23            2,699  915
-=========================================================  ========  ===============  ============  =====  ====
+=========================================================  ========  ===============  ============  ======  ======
+Payload and NFAS word                                      Searches  On an imitation  Beyond 1,030  Worst   Mean
+=========================================================  ========  ===============  ============  ======  ======
+PRBS 2^15 - 1, twelve contents with Sa8 at 1               9,216     0                25            1,794   796
+PRBS, Sa4 to Sa8 at 00110                                  768       0                59            2,466   861
+PRBS, Sa4 to Sa8 at 00011, CRC-4                           768       0                15            1,518   815
+PRBS, Sa4 to Sa8 at 10011                                  768       0                9             1,767   808
+random, Si at 1 or the CRC-4 multiframe (``e1_random``)    1,280     0                11            1,277   906
+PRBS, Sa4 to Sa8 in five patterns (``e1_spare_bits``)      1,280     0                23            2,699   915
+time slot 1 at 11111111, Sa4 to Sa8 at 00110               768       422              768           16,130  15,999
+time slot 1 at 11011000, Sa4 to Sa8 at 00000, CRC-4        768       429              768           16,133  16,000
+steady imitations on even lanes (``e1_steady``, long)      1,280     545              646           16,133  8,456
+=========================================================  ========  ===============  ============  ======  ======
 
-The twelve contents cover Si at 0, 1 and the CRC-4 multiframe, A at 0 and 1, Sa4 carrying data, three other Sa patterns with Sa8 at 1, searches that start within the last bits of a FAS word, and payloads with eight or more FAS-like words ahead of the first true word, each with its NFAS bit 2 at 1. The mean of the first row is for the runs with random starts only.
+The twelve contents cover Si at 0, 1 and the CRC-4 multiframe, A at 0 and 1, Sa4 carrying data, three other Sa patterns with Sa8 at 1, searches that start within the last bits of a FAS word, and payloads with eight or more FAS-like words ahead of the first true word, each with its NFAS bit 2 at 1. The mean of the first row is for the runs with random starts only. In the last row the odd lanes carry time slot 1 at all ones with Sa at 11111, which imitates nothing, and every search of an even lane ended at the limit.
 
 A payload that imitates the FAS for good keeps a second phase clean. Time slot 1 at all ones with Sa4 to Sa8 at 00110 does so, because NFAS bits 4 to 8 and the first two bits of time slot 1 then read 0011011 in every NFAS frame, and that word's NFAS bit 2 is bit 4 of the true FAS word. The limit then takes whichever of the two completed phases passes its FAS word first from the 15,873rd bit, so the search aligns by the 16,384th bit (8.0 ms), on either phase, because the framing bits cannot tell them apart. On the imitation the monitor reads RAI, the CRC-4 multiframe and the E-bits where that phase puts them, so with this example it declares RAI from bit 5 of the true FAS word. With a PRBS payload, no NFAS word leaves fewer than two payload bits to decide the checks of a phase in each double frame (Sa4 to Sa8 at 00110, or Si at 0, A at 1 and Sa4 to Sa6 at 011, leave two), so a phase that matches by chance passes a double frame with a probability of at most 1/4 and is still clean at the limit less than once in 2^58 searches.
 

@@ -59,7 +59,7 @@ The checks are:
 - No alarm, counter increment or sink error on a clean line after acquisition. A DS1 lane counts as acquired once both monitors have stayed aligned for eight multiframes.
 - No unknown status or event output, and no increment outside offsets 3 to 7 of the 16 circuits.
 
-``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches and the four E1 search cases below from the same build (about 45 s for the searches and 2 min for the E1 cases). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits, runs the random and spare-bit E1 search cases ten times longer, adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone, and ends with the bad inputs of the E1 search cases, which ``tests/framer/run.sh bad`` runs alone. ``FRAMER_BUILD`` names a build folder other than ``build/framer_tests``. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
+``tests/framer/run.sh`` builds the bench and runs it with the lane scenarios (about 100 s to build, 80 to 100 s to run, 20 million cycles), then runs the three searches and the five E1 search cases below from the same build (about 45 s for the searches and 3 min for the E1 cases, of which ``e1_steady`` took 38 s at 1839086). ``tests/framer/run.sh long`` adds the ESF yellow clear after 4,000 data-link bits, runs the clean lanes for 400,000 bits, runs the random and spare-bit E1 search cases ten times longer and ``e1_steady`` with 40 episodes a lane, adds the CRC-4 loss run below, which ``tests/framer/run.sh crc_loss`` runs alone, and ends with the bad inputs of the E1 search cases, which ``tests/framer/run.sh bad`` runs alone. ``FRAMER_BUILD`` names a build folder other than ``build/framer_tests``. ``tests/framer/run.sh planted`` builds a copy of the unit or the source with each planted fault below and requires the bench to fail (about 15 min with six in parallel, because every copy runs to its end).
 
 Every lane searching at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,7 +80,7 @@ ESF         27,214              30,423              31,266 (lanes 12 to 15)
 ESF         41,111              39,687              44,776 (steady imitation, 0 to 11)
 ==========  ==================  ==================  ===================================
 
-The figures are the slowest of the 32 monitors, the E1 row at 1ada979 and again at dd8d060, where every E1 monitor aligned at its due bit. The line and egress monitors of a lane see the same stream and align within a bit of each other.
+The figures are the slowest of the 32 monitors, the E1 row at 1ada979 and again at dd8d060 and 1839086, where every E1 monitor aligned at its due bit. The line and egress monitors of a lane see the same stream and align within a bit of each other.
 
 With one CRC-6 check as the confirmation, the ESF run failed: after the return, lane 4 aligned 17,559 bits after the start on its steady imitation, whose CRC-6 matched by chance, and counted 6 CRC-6 errors on a clean line. This is why the confirmation takes two checks (specification, Line framers).
 
@@ -94,13 +94,14 @@ The run passes (69 million cycles, 383 s at 1ada979, 786 s at dd8d060 on a loade
 E1 search against imitations of the FAS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A clean E1 signal must align on its true phase and never on a phase that then loses frame. The specification's Line framers section declares alignment once a single phase remains that has passed every FAS word and NFAS bit 2 check since the start of the search, and that phase has passed FAS, NFAS and FAS. Within two FAS checks a phase that matches by chance cannot be told from the true one, so the 1,030 bits hold only when no such phase is left, and otherwise the search must wait for it to fail. Payload words imitate the FAS in three ways that matter here:
+A clean E1 signal must align on its true phase and never on a phase that then loses frame. The specification's Line framers section declares alignment once a single phase remains that has passed every FAS word and NFAS bit 2 check since the start of the search, and that phase has passed FAS, NFAS and FAS. Within two FAS checks a phase that matches by chance cannot be told from the true one, so the 1,030 bits hold only when no such phase is left, and otherwise the search must wait for it to fail. The wait ends at the search limit. From the 15,873rd bit of the search, the first FAS word passed by a phase that is still clean and has passed FAS, NFAS and FAS is taken, whatever other phases are clean, so a payload that imitates the FAS for good is aligned on by the 16,384th bit, on either phase. Payload words imitate the FAS in four ways that matter here:
 
 - When the last two bits of time slot 31 ahead of an NFAS word are 00 (with Si at 1, A at 0 and Sa4 and Sa5 at 1), the seven bits that end at NFAS bit 5 read 0011011, and their NFAS bit 2 check falls on a payload bit. Met ahead of the true word, this word passes FAS, NFAS bit 2 and FAS about once in 32.
 - With Sa4 to Sa8 at 00110, 00011 or 10011, the word from NFAS bit 4 or 5 into time slot 1 reads 0011011 whenever two or three payload bits fit, and its NFAS bit 2 falls on a 1 of the true FAS word. With Sa7 and Sa8 at 00 a word from Sa7 does the same on five payload bits.
 - A payload can carry more FAS-like words ahead of the true word than a search with a fixed number of candidates can hold.
+- With time slot 1 fixed, a word into time slot 1 reads 0011011 in every double frame. Time slot 1 at 11111111 (idle) with Sa4 to Sa8 at 00110 gives it from NFAS bit 4, and 11011000 with 00000 gives it from NFAS bit 7. Its NFAS bit 2 is bit 4 or bit 7 of the true FAS word, always 1, so the phase stays clean for good. G.704 leaves Sa4 to Sa8 to national use and time slot 1 to the user, so the signal is legal and must still reach frame alignment (G.706, 4.1.2).
 
-Four cases cover this with ``+hunt=e1_imitation``, ``e1_crowd``, ``e1_random`` and ``e1_spare_bits``. Every lane then comes from ``tests/framer/e1_search_source.sv``, lanes 0 to 7 with CRC-4 and 8 to 15 basic frame, at the lane offsets above. The source sends the frame of ``framed_source`` with A and Sa4 to Sa8 from a setting (0 and 11111 unless a case says otherwise) and a PRBS payload that is seeded again for every episode. It can place chosen payload bits from an anchor frame, and its CRC-4 covers the bits as sent.
+Five cases cover this with ``+hunt=e1_imitation``, ``e1_crowd``, ``e1_random``, ``e1_spare_bits`` and ``e1_steady``. Every lane then comes from ``tests/framer/e1_search_source.sv``, lanes 0 to 7 with CRC-4 and 8 to 15 basic frame, at the lane offsets above. The source sends the frame of ``framed_source`` with A and Sa4 to Sa8 from a setting (0 and 11111 unless a case says otherwise) and a PRBS payload that is seeded again for every episode, with time slot 1 from a setting where a case fixes it. It can place chosen payload bits from an anchor frame, and its CRC-4 covers the bits as sent.
 
 An episode holds the lane's ingress ``los`` and ``sending_ais`` high, has the source place its bits, and lets ``los`` and ``sending_ais`` fall at bits of their own in frame 0 or 1 from the anchor. This starts the line monitor and, as when AIS ends, the egress monitor. The first whole FAS word after either start is the one of frame 2, so neither monitor can align before position 7 of frame 4, bit 1,031 from the anchor, which is at most 1,027 bits after its start. Bits below are counted from the anchor. The directed cases anchor at frame 8 of the multiframe, after which CRC-4 sends Si = 1 in frames 9, 11, 13 and 15.
 
@@ -123,20 +124,23 @@ An episode holds the lane's ingress ``los`` and ``sending_ais`` high, has the so
    * - ``e1_spare_bits``
      - As ``e1_random``, with A = 0 and Sa4 to Sa8 at 00110, 00011 or 10011 in three episodes of four and at 11100 or 00000 in the fourth.
      - Alignment on the true phase at the due bit, then no loss of frame, framing error or service fault, where the search with the imitation rule of 85d4a16 took the NFAS word's imitation.
+   * - ``e1_steady``
+     - Lanes 0, 2, 4 and 6 (CRC-4) and 8, 10, 12 and 14 (basic frame) take the two steady imitations in alternate episodes, time slot 1 at 11111111 with Sa4 to Sa8 at 00110, or 11011000 with 00000, A = 0 and a PRBS payload elsewhere. Odd lanes send time slot 1 at 11111111 with Sa at 11111, which imitates nothing. 6 episodes a lane (40 in the long run), so 192 searches, with starts drawn as in ``e1_random``. Watched to bit 23,127, and a search not aligned by bit 18,000 fails.
+     - Alignment at the due bit on the due phase, by the 16,384th bit of the search on an imitating lane, then no loss of frame, framing error, LOS or AIS, RAI where the taken phase has its A bit, and the service fault that this RAI gives.
 
 For every search the bench requires:
 
 - loss of frame 40 cycles after the start, which shows the restart,
-- alignment at the due bit defined below, with the status showing it at that bit or the next, and on the true phase, that is with the position and frame that the monitor gives the next bit equal to those the line sends,
-- no loss of frame, LOS, AIS or RAI from alignment to the end of the watch, or with A = 1 RAI at the A bit of the fourth NFAS word read after alignment or the bit after it (bit 2,818 for an alignment at bit 1,031, and whole double frames later for a later one),
-- no framing, CRC-4 or far-end block error counted by the line monitor over the episode, and no service fault from the egress monitor, or exactly one (for RAI) with A = 1,
-- multiframe alignment 27 to 41 frames after the true second FAS word, on a CRC-4 lane watched for four multiframes.
+- alignment at the due bit defined below, with the status showing it at that bit or the next, and on the due phase, that is with the position and frame that the monitor gives the next bit equal to those that phase gives it (the line's own, unless the search limit took another phase),
+- no loss of frame, LOS, AIS or RAI from alignment to the end of the watch, or with A = 1 RAI at the A bit of the fourth NFAS word read after alignment or the bit after it (bit 2,818 for an alignment at bit 1,031, and whole double frames later for a later one). On a phase that the limit took, A is read from the line where that phase has it, 251 bits after the alignment. Both steady imitations find a 1 of the true FAS word there, so RAI is due 1,787 bits after their alignment,
+- no framing error counted by the line monitor over the episode, no CRC-4 or far-end block error unless the line monitor is on a phase that the limit took, which reads its CRC-4 and E-bits from other bits of the line, and no service fault from the egress monitor, or exactly one (for RAI) where its A bit is 1,
+- multiframe alignment 27 to 41 frames after the alignment, on a CRC-4 lane aligned on the true phase and watched for 42 frames after it.
 
-The due bit comes from G.706 over every one of the 512 phases of the double frame, run on the last 8,192 bits sent on the lane (``tests/framer/e1_reference.svh``). As the line framer note describes the search, a phase is checked every 256 bits, at the last bit of its FAS word and 256 bits later at the Sa8 bit of its NFAS word, whose bit 2 lies six bits back, and a check counts once its seven bits follow the first bit of the search. The due bit is the first bit at which the true phase has passed FAS, NFAS bit 2 and FAS and every other phase has failed a check. To know the first bit of each search, the bit at which it declared alignment and the position it then gave the next bit, the bench follows the bank's visits: a bit that arrived before a slot's visit is taken at that visit and decided two cycles later. The same judgement applies to the E1 lanes of ``+hunt=e1`` and to the realignment of the CRC-4 loss run, and ``tests/framer/e1_search.sh`` applies it in its own bench (``tests/framer/tb_e1_search.sv``).
+The due bit comes from G.706 over every one of the 512 phases of the double frame, run on the last 32,768 bits sent on the lane (``tests/framer/e1_reference.svh``). As the line framer note describes the search, a phase is checked every 256 bits, at the last bit of its FAS word and 256 bits later at the Sa8 bit of its NFAS word, whose bit 2 lies six bits back, and a check counts once its seven bits follow the first bit of the search. The due bit is the first bit at which the true phase has passed FAS, NFAS bit 2 and FAS and every other phase has failed a check, and the due phase is then the true phase. From bit first + 15,872 on, where the first bit of the search is bit first, the due bit is also the first bit at which a phase that is still clean and has passed FAS, NFAS and FAS passes its FAS word, and that phase is the due phase, the true one or another. To know the first bit of each search, the bit at which it declared alignment and the position it then gave the next bit, the bench follows the bank's visits: a bit that arrived before a slot's visit is taken at that visit and decided two cycles later. The same judgement applies to the E1 lanes of ``+hunt=e1`` and to the realignment of the CRC-4 loss run, and ``tests/framer/e1_search.sh`` applies it in its own bench (``tests/framer/tb_e1_search.sv``).
 
-The bench also checks its own input. Its G.706 search with every candidate and no limit on their number, counting only words that lie wholly after the start, must pass the true word in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends. ``e1_random`` fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, and ``e1_spare_bits`` if no search had to wait beyond the 1,030th bit for a phase that matched by chance, because they would then not have exercised the search.
+The bench also checks its own input. Its G.706 search with every candidate and no limit on their number, counting only words that lie wholly after the start, must pass the true word in every search. In ``e1_imitation`` exactly one other candidate must pass ahead of it, the imitation at bit 772, and in ``e1_crowd`` none, with every placed word still in check when the true word ends. ``e1_random`` fails if no search met an imitation that passes ahead of the true word and is shown wrong by bit 1,031, ``e1_spare_bits`` if no search had to wait beyond the 1,030th bit for a phase that matched by chance, and ``e1_steady`` if no search was decided at the search limit or none of those took the imitation, because they would then not have exercised the search.
 
-At dd8d060 every case passes, every alignment at its due bit on the true phase:
+At 1839086 every case passes, every alignment at its due bit on its due phase:
 
 ======================  ========  ======  ======  =====================  =====  =============
 Case                    Searches  Failed  Checks  Slowest alignment      Mean   Beyond 1,030
@@ -146,9 +150,13 @@ Case                    Searches  Failed  Checks  Slowest alignment      Mean   
 ``e1_crowd``            64        0       1,056   1,029, 1,028           1,019  0
 ``e1_random``           1,280     0       10,081  1,254, 1,277           906    11
 ``e1_spare_bits``       1,280     0       10,081  2,541, 2,699           915    23
+``e1_steady``           192       0       1,928   16,127, 16,123         8,453  96
 ``e1_random`` long      12,800    0       96,481  1,777, 1,735           908    120
 ``e1_spare_bits`` long  12,800    0       96,481  2,719, 2,817           916    311
+``e1_steady`` long      1,280     0       10,134  16,133, 16,133         8,456  646
 ======================  ========  ======  ======  =====================  =====  =============
+
+The first four cases, short and long, give the figures of dd8d060 again. In ``e1_steady`` every search of an imitating lane was decided at the search limit, 96 searches (13 taken on the true phase and 83 on the imitation), and 640 in the long run (95 and 545), none later than bit 16,133. Every monitor on the imitation declared RAI where the bench expected it, and every egress monitor on it raised one service fault. The other six searches beyond bit 1,030 in the long run are searches of the odd lanes, which waited for a phase that matched by chance.
 
 Alignment bits are counted from the first bit of the search, which is bit 1. The due-bit check failed on the framer RTL of 1ada979, whose search kept the first completed phase as its leader and, when a phase that matched by chance led and failed a check only after the true phase had passed its own, took the true phase only at its next check: 3 bits late behind the word that ends at NFAS bit 5, which fails at its NFAS check, and 250 to 254 bits late behind a word into time slot 1, which fails at its FAS check (8 of 1,280 searches in ``e1_random``, 22 in ``e1_spare_bits``, 102 and 277 in the long runs). A failure line reads:
 
@@ -166,9 +174,30 @@ On the framer RTL of 85d4a16, with its imitation rule, the same benches fail in 
    FAIL circuit 8 line e1_spare_bits 28: 3 framing errors
    FAIL circuit 8 egress e1_spare_bits 28: 2 service faults, 0 expected
 
-``tests/framer/e1_search.sh`` in ``make long`` runs the other bench, all 32 monitors searching from random starts, over 15 NFAS contents, now including Sa4 to Sa8 at 00110, 00011 (with CRC-4) and 10011. At dd8d060 ``tests/framer/e1_search.sh 24`` gave 11,520 searches, none on an imitation and none at another bit than the due bit, 108 beyond the 1,030th bit (worst 2,466 with 00110, mean 861), and all 15 runs pass. At 1ada979 63 searches in 7 of the 15 runs aligned late in the way above. Its four planted rows, with the imitation rule put back by the same patch (``+sa=00110``), are all caught. On the RTL of 85d4a16 the script aligned 22 of 768 searches on an imitation with Sa at 00110 and 2 each with 00011 and 10011, and 6 of the other runs failed on the due bit, with 69 searches aligned before it.
+On the framer RTL of 987cfd6, which had no search limit, ``e1_steady`` fails with 98 failure lines. None of the 96 searches of the imitating lanes aligned within the watch, the run met no steady imitation, and the 96 searches of the odd lanes aligned at their due bit:
 
-Every check of these cases was seen to fail. The due bit, the phase, the loss of frame, RAI with A = 0, the framing error count and the service fault count fail on the framer RTL of 85d4a16 (above) and on the planted faults below, and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
+.. code-block:: text
+
+   FAIL circuit 2 line e1_steady 0: not aligned within 22995 bits of the start at bit 132, frame 0 position 132 (cycle 868695)
+   FAIL search e1_steady: no search met a steady imitation (cycle 5181482)
+   FAIL search e1_steady: no search at the limit took another phase (cycle 5181482)
+
+``tests/framer/e1_search.sh`` in ``make long`` runs the other bench, all 32 monitors searching from random starts, over 17 contents: the 15 NFAS contents, with Sa4 to Sa8 at 00110, 00011 (with CRC-4) and 10011 among them, and the two steady imitations, time slot 1 at 11111111 with Sa at 00110 (basic frame) and 11011000 with 00000 (CRC-4). Its bench judges each search against the same reference, and counts the service faults of an egress monitor that the limit put on the imitation apart, because that phase reads RAI from a 1 of the FAS. A steady run fails if no search ended at the limit, which was seen with time slot 1 left to the PRBS (``+sa=00110 +steady`` without ``+slot1``, 128 searches, none at the limit). At 1839086 ``tests/framer/e1_search.sh 24`` gave these results, and all 17 runs pass:
+
+=================================  ========  ===============  ============  ========  ======  ============
+Contents                           Searches  Off the due bit  Beyond 1,030  At the    Worst   Mean
+                                             or phase                       limit
+=================================  ========  ===============  ============  ========  ======  ============
+15 NFAS contents                   11,520    0                108           0         2,466   787 to 1,027
+steady, 11111111 and 00110         768       0                768           768       16,130  15,999
+steady, 11011000 and 00000, CRC-4  768       0                768           768       16,133  16,000
+=================================  ========  ===============  ============  ========  ======  ============
+
+In the steady runs 346 and 339 searches were taken on the true phase and 422 and 429 on the imitation, whichever of the two passed its FAS word first from the 15,873rd bit. The imitation's FAS word ends 258 or 261 bits after the true one, so no search ended later than bit 15,872 + 261. At 1ada979 63 searches in 7 of the 15 NFAS runs aligned late in the way above. On the RTL of 85d4a16 the script aligned 22 of 768 searches on an imitation with Sa at 00110 and 2 each with 00011 and 10011, and 6 of the other runs failed on the due bit, with 69 searches aligned before it. On the framer RTL of 987cfd6, which had no limit, neither steady run aligned a single one of its 768 searches within 20,000 bits.
+
+The script's planted rows are the imitation rule put back by the patch below (``+sa=00110``), any completed phase taken, table entries from before, a window that checks bits from before the search, and, with four searches a monitor on the steady contents, the limit branch never taken and a limit of 15 double frames. At 1839086 (``JOBS=1 tests/framer/e1_search.sh planted``) the last five were caught: with no limit none of the 128 searches aligned within 20,000 bits, and with 15 double frames all 128 aligned by bit 7,938, 65 on the imitation and 63 on the true phase before the due bit, with 23 service faults on a clean line. With the patch as regenerated at 6b1ef25 all six rows are caught (``JOBS=3 tests/framer/e1_search.sh planted``).
+
+Every check of these cases was seen to fail. The due bit, the phase, the loss of frame, RAI with A = 0, the framing error count and the service fault count fail on the framer RTL of 85d4a16 (above) and on the planted faults below, and the multiframe time failed on the eight-slot search (run record E1 frame search at b62e5ad). The RAI and service fault expected of a phase that the search limit took failed with the A bit taken reversed in ``e1_steady`` (``+bad=spare``, run by hand at 1839086), where 83 monitors on the imitation declared RAI with the A bit taken as 0 and 41 circuits raised a service fault where none was expected. The other checks fail on bad inputs of their own, each of which must give a failure line with the runner's text:
 
 ===========================  ========================================================================================================  ========================================
 Bad input                    How the bench is misled                                                                                   Check that fails
@@ -183,9 +212,10 @@ Bad input                    How the bench is misled                            
 ``payload_of_ones``          a payload of ones, which cannot imitate the FAS (``e1_random``)                                           a search met an imitation
 ``offset_by_two``            the true phase and its due bit expected two bits late (``e1_random``)                                     due bit, phase
 ``spare_bits_on_ones``       a payload of ones (``e1_spare_bits``)                                                                     a search waited beyond bit 1,030
+``steady_on_prbs``           time slot 1 left to the PRBS (``e1_steady``), so no phase matches every check for good                    a search was decided at the search limit
 ===========================  ========================================================================================================  ========================================
 
-All ten were caught at 1ada979 (``tests/framer/run.sh bad``, 4 min 30 s from a built bench beside the long run) and again in the long run at dd8d060, whose nine cases all pass. With Sa4 to Sa8 at 00110 and a payload of ones, the word from Sa4 into time slot 1 reads 0011011 in every NFAS frame and its NFAS bit 2 is a 1 of the FAS, so it matches every check for good. In ``spare_bits_on_ones`` none of the 320 searches with that content aligned within the watch, while the other 960 aligned at their due bit.
+All eleven were caught at 1839086, in the long run, whose ten cases all pass, and in ``tests/framer/run.sh bad``, and the first ten at 1ada979 and dd8d060. With Sa4 to Sa8 at 00110 and a payload of ones, the word from Sa4 into time slot 1 reads 0011011 in every NFAS frame and its NFAS bit 2 is a 1 of the FAS, so it matches every check for good. In ``spare_bits_on_ones`` none of the 320 searches with that content aligned within the watch, which ends before the search limit, while the other 960 aligned at their due bit. In ``steady_on_prbs`` all 192 searches aligned at their due bit, none at the limit (slowest at bit 1,196), and the run failed only on the two lines that ask for a search at the limit.
 
 The sinks are not used in these runs, because the seed changes with every episode. The bench reads the bank's visit counter, its pipeline stages and the monitor state it writes, so a change of those names in the bank needs the same change here. The searches start on a restart of the monitor (ingress ``los`` or the end of ``sending_ais``), not after LOS by zeros, and they are not run through the two images.
 
@@ -263,7 +293,9 @@ With the shared hunter, the DS1 monitors took false phases: 2 to 5 false alignme
 Planted faults
 ~~~~~~~~~~~~~~
 
-Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search were caught at dd8d060 (``JOBS=2 BUILD_JOBS=2 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule``), the first clean phase row now taking any completed phase. The imitation rule row is the framer RTL of 85d4a16 put back by a patch over four files (``tests/cases/framer/imitation_rule.patch``, generated by ``git diff HEAD 85d4a16 -- rtl/framer``), and at 1ada979 it failed with the same 45 lines as that RTL itself. At dd8d060 both rows fail as the table gives. A patch that no longer applies fails the row, as a sed that no longer changes its file does, and this was seen with the patch applied to the RTL of 85d4a16. The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
+Four rows (ESF without confirmation, ESF on one CRC-6 check, table entries from before and CRC-4 loss at 914 blocks) came with the search of every monitor and were run alone, one at a time (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted NAME...``, about 25 min), and each was caught. The two rows of the E1 search were caught at dd8d060 (``JOBS=2 BUILD_JOBS=2 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule``), the first clean phase row now taking any completed phase. The imitation rule row is the framer RTL of 85d4a16 put back by a patch over four files (``tests/cases/framer/imitation_rule.patch``, generated by ``git diff HEAD 85d4a16 -- rtl/framer``), and at 1ada979 it failed with the same 45 lines as that RTL itself. At dd8d060 both rows fail as the table gives. A patch that no longer applies fails the row, as a sed that no longer changes its file does, and this was seen with the patch applied to the RTL of 85d4a16.
+
+At 1839086 the E1 rows ran again with the two rows of the search limit (``JOBS=1 BUILD_JOBS=1 bash tests/framer/run.sh planted first_clean_phase_taken imitation_rule no_search_limit search_limit_15``, 26 min on a loaded machine). The limit rows each change one line, the limit branch of ``framer_monitor`` made never true and ``E1_SEARCH_LIMIT`` at 15 in ``framer_pkg``. The first clean phase row and both limit rows fail as the table gives (368, 98 and 262 failure lines). The imitation rule row, with the patch as regenerated at 6b1ef25, is caught with the same 45 lines as at 1ada979 (``JOBS=1 tests/framer/run.sh planted imitation_rule``; 8 searches aligned on another phase and lost frame, 15 after the due bit). The earlier rows were not run again on the changed RTL. Their lines of the RTL are unchanged, but ESF without confirmation was also caught on lane 9 by the alarm second check (156 seconds counted, 157 by the rule), which has not been seen with the committed RTL and whose cause was not looked for.
 
 ==============================  ===================================================  ==========================================
 Fault                           Where                                                Caught by
@@ -290,6 +322,10 @@ first clean phase taken         ``framer_monitor`` (``+hunt=e1_random``)        
                                                                                      lost frame, 344 before the due bit
 imitation rule (85d4a16)        four framer files (``+hunt=e1_spare_bits``)          8 searches aligned on another phase and
                                                                                      lost frame, 15 after the due bit
+no search limit                 ``framer_monitor`` (``+hunt=e1_steady``)             none of the 96 searches of the imitating
+                                                                                     lanes aligned
+search limit of 15 double       ``framer_pkg`` (``+hunt=e1_steady``)                 96 searches aligned at bits 7,684 to 7,935,
+frames                                                                               before the due bit
 table entries from before       ``framer_hunter`` (``+hunt=sf``)                     SF lane 0 aligned 5,524 bits after the return
 CRC-4 loss at 914 blocks        ``framer_pkg`` (``+hunt=crc_loss``)                  loss at bit 1,885,696, rules give 1,887,744
 no oldest bypass                ``register_bank``                                    bypass, counter 37 wrong
@@ -307,6 +343,7 @@ Not covered
 - The 915-of-1,000 CRC-4 rule runs only in the long set and alone, because it needs about 1.9 million E1 bits.
 - The two-image framed bench has been run once. Only its acquisition check has been seen to fail, with the limit cut to 15 ms (``+acquire_ms=15``), where it listed every monitor still unaligned as read over SPI. The checks after arming have not been seen to fail on a bad input. A run takes 25 min of CPU (38 min on a loaded machine), too long for the CI set.
 - The counter bank is tested through the host unit alone, with the bench's own streams in place of the units' collectors and merges.
+- A phase that the search limit takes is judged on its bit, its phase, loss of frame, framing errors, LOS, AIS and RAI only. Its CRC-4 and far-end counts and its multiframe are not judged, and a true-phase alignment at the limit is watched for less than the 42 frames that the multiframe check needs. No steady imitation with A at 0 on its own phase, and no steady imitation on a line with errors, is run.
 
 Line faults through the images
 ------------------------------

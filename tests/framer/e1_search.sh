@@ -32,7 +32,9 @@ need_files $rtl $bench tests/framer/e1_reference.svh
 planted="imitation_rule#tests/cases/framer/imitation_rule.patch#-#+searches=24 +verilator+seed+7920 +sa=00110
 first_qualified#rtl/framer/framer_monitor.sv#s/if (s.clean == 10'd1 \&\& s.completed == 10'd1) begin/if (s.completed != 10'd0) begin/#+searches=24 +verilator+seed+7920
 stale_entries#rtl/framer/framer_decode.sv#s/entry = state.first_pass \&\& !half ? {FRESH_PHASE, FRESH_PHASE} : pair;/entry = pair;/#+searches=24 +verilator+seed+7920
-window_from_reset#rtl/framer/framer_decode.sv#s/full = !(state.first_pass \&\& state.phase < 10'd6);/full = 1'b1;/#+searches=24 +verilator+seed+7920 +late_start"
+window_from_reset#rtl/framer/framer_decode.sv#s/full = !(state.first_pass \&\& state.phase < 10'd6);/full = 1'b1;/#+searches=24 +verilator+seed+7920 +late_start
+no_search_limit#rtl/framer/framer_monitor.sv#s/end else if (state.double_frames == E1_SEARCH_LIMIT \&\& facts.confirmed) begin/end else if (1'b0) begin/#+searches=4 +verilator+seed+7920 +sa=00110 +slot1=11111111 +steady
+search_limit_15#rtl/framer/framer_pkg.sv#s/E1_SEARCH_LIMIT = 5'd31;/E1_SEARCH_LIMIT = 5'd15;/#+searches=4 +verilator+seed+7920 +sa=00000 +slot1=11011000 +steady"
 
 if [ "$mode" = planted ]; then
   echo "$planted" | while IFS='#' read -r name target expression args; do
@@ -48,8 +50,10 @@ if ! verilate $build $rtl $bench; then
   exit 1
 fi
 
-# Name and plusargs of each run. Sa is Sa4 to Sa8. The last three give a word from the NFAS word into
-# time slot 1 that reads 0011011 when two or three payload bits fit.
+# Name and plusargs of each run. Sa is Sa4 to Sa8. The sa_00110, sa_00011_crc4 and sa_10011 runs give a
+# word from the NFAS word into time slot 1 that reads 0011011 when two or three payload bits fit. The
+# steady runs fix time slot 1 so that such a word reads 0011011 in every double frame, and every
+# search then ends at the search limit.
 runs="usual +si=1 +a=0 +sa=11111
 crc4 +si=2 +a=0 +sa=11111 +framing=1
 rai +si=1 +a=1 +sa=11111
@@ -64,7 +68,9 @@ imitations_late_start +si=1 +a=0 +sa=11111 +imitations +late_start
 imitations_crc4 +si=2 +a=1 +sa=11111 +framing=1 +imitations
 sa_00110 +si=1 +a=0 +sa=00110
 sa_00011_crc4 +si=2 +a=0 +sa=00011 +framing=1
-sa_10011 +si=1 +a=0 +sa=10011"
+sa_10011 +si=1 +a=0 +sa=10011
+steady_00110 +si=1 +a=0 +sa=00110 +slot1=11111111 +steady
+steady_00000_crc4 +si=2 +a=0 +sa=00000 +slot1=11011000 +framing=1 +steady"
 
 while read -r name args; do
   begin=$SECONDS

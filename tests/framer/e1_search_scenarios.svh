@@ -8,6 +8,7 @@ localparam longint TRUE_ALIGNMENT = 4 * 256 + 7;
 localparam longint IMITATION_PASS = 3 * 256 + 4;      // where G.706 alone takes the imitation
 localparam longint RAI_AFTER = 7 * 256 + 2 - 7;        // fourth NFAS word after the alignment
 localparam int     CHECKED_AT_ONCE = 8;               // candidates of the current search
+localparam longint LIMIT_JUDGED = 18_000;             // past the last start and its 16,384th bit
 
 typedef struct {
   arrangement_t arrangement;
@@ -16,13 +17,23 @@ typedef struct {
   longint       egress_offset;
   logic [14:0]  seed;
   logic [5:0]   spare;
+  bit           slot1_fixed;
+  logic [7:0]   slot1;
   longint       watch;            // bits watched after the true alignment
+  longint       judged_by;        // from the anchor, a search not aligned by then fails
 } episode_t;
 
 // Sa4 to Sa8 of e1_spare_bits. With A = 0 the first three give a word from NFAS bit 4 or 5 into
 // time slot 1 that reads 0011011 when two or three payload bits fit, and whose NFAS bit 2 is a 1 of
 // the true FAS word. The last two give one from Sa7 on five payload bits.
 localparam logic [4:0] SPARE_WORDS [5] = '{5'b00110, 5'b00011, 5'b10011, 5'b11100, 5'b00000};
+
+// Time slot 1 and Sa4 to Sa8 of e1_steady. With A = 0 the first two give a word that reads 0011011 in
+// every double frame: NFAS bits 4 to 8 and time slot 1 bits 1 and 2, or NFAS bits 7 and 8 and time
+// slot 1 bits 1 to 5. Its NFAS bit 2 and its A bit are 1s of the true FAS word. The third imitates
+// nothing.
+localparam logic [7:0] STEADY_SLOT1 [3] = '{8'b11111111, 8'b11011000, 8'b11111111};
+localparam logic [4:0] STEADY_SPARE [3] = '{5'b00110, 5'b00000, 5'b11111};
 
 // Directed starts lie between the true FAS word of frame 0 and the first placed bit
 localparam longint IMITATION_STARTS [5] = '{4, 64, 128, 192, 250};
@@ -87,6 +98,7 @@ initial foreach (search_flip[c]) begin
   search_flip[c] = -1;
   search_seed[c] = 15'h7FFF;
   search_spare[c] = 6'b011111;
+  search_slot1[c] = '0;
   search_arrangement[c] = ARRANGE_NONE;
   search_words[c] = '0;
 end
@@ -131,15 +143,16 @@ endfunction
 
 // The first alignment of slot S since its search started, against the rule above, with OFFSET added
 // to the bit and the phase the bench expects. Returns the failure, or "" when the monitor aligned at
-// the due bit on the true phase. The slot's lane must have sent the bit after the alignment.
+// the due bit on the due phase, which is the true phase unless the search limit took another. The
+// slot's lane must have sent the bit after the alignment.
 prediction_t judged [SLOTS];
 longint      judged_bits [SLOTS];     // bits of the search to its alignment
 
 function automatic string alignment_fault(int s, int true_phase, longint offset);
   int          c = s % CIRCUITS;
   longint      first = search_first[s], aligned = search_aligned[s];
-  int          expected;
-  string       fault = "", state;
+  int          expected, phase;
+  string       fault = "", state, sender;
   prediction_t p;
   if (first < 0 || aligned < 0) return "the bench saw no search start and alignment in the bank's visits";
   if (index[c] - first >= HISTORY_BITS - 8 || index[c] <= aligned)
@@ -149,10 +162,13 @@ function automatic string alignment_fault(int s, int true_phase, longint offset)
   judged_bits[s] = aligned - first + 1;
 
   // phase
-  expected = int'(((aligned + 1 - true_phase + 7 - offset) % 512 + 512) % 512);
+  phase = p.due >= 0 ? p.taken : true_phase;
+  sender = phase == true_phase ? "the line sends" : "the phase taken at the search limit has";
+  expected = int'(((aligned + 1 - phase + 7 - offset) % 512 + 512) % 512);
   if (search_taken[s] != expected)
-    fault = $sformatf("aligned on another phase, taking the bit after bit %0d of its search as frame %0d position %0d, which the line sends as frame %0d position %0d; ",
-                      aligned - first + 1, search_taken[s] / 256, search_taken[s] % 256, expected / 256, expected % 256);
+    fault = $sformatf("aligned on another phase, taking the bit after bit %0d of its search as frame %0d position %0d, which %s as frame %0d position %0d; ",
+                      aligned - first + 1, search_taken[s] / 256, search_taken[s] % 256, sender, expected / 256,
+                      expected % 256);
 
   // bit
   state = "has passed FAS, NFAS and FAS";
@@ -182,7 +198,7 @@ endfunction
 
 // Run statistics
 int search_count = 0, imitations_first = 0, ambiguous_searches = 0, crowded_searches = 0, rai_searches = 0;
-int judged_count = 0, beyond_searches = 0;
+int judged_count = 0, beyond_searches = 0, limit_true = 0, limit_other = 0;
 longint slowest [2] = '{0, 0}, bits_sum = 0;
 
 // Bits are counted from the anchor, position 0 of frame 0. Both starts fall in frame 0 or 1, so the
@@ -197,7 +213,7 @@ task automatic e1_episode(int c, episode_t e, string what);
   string      verdict [2] = '{"", ""};
   int         crowd_missing [2] = '{-1, -1};
   int         faults_before, true_phase;
-  bit         rai_expected = e.spare[5] ^ (bad == "spare");
+  bit         rai_expected [2], other_phase [2] = '{0, 0};
   longint     zeros_from = e.arrangement == ARRANGE_CROWD ? TRUE_ALIGNMENT - 32 : TRUE_ALIGNMENT + 2000;
 
   // HOLD, LOAD AND ANCHOR
@@ -205,6 +221,8 @@ task automatic e1_episode(int c, episode_t e, string what);
   sending_ais[c] = 1;
   search_seed[c] = e.seed;
   search_spare[c] = e.spare;
+  search_slot1_fixed[c] = e.slot1_fixed;
+  search_slot1[c] = e.slot1;
   search_arrangement[c] = e.arrangement;
   search_words[c] = 5'(bad == "stimulus" && e.arrangement == ARRANGE_CROWD ? e.words - 2 : e.words);
   search_flip[c] = bad == "crc" && multiframe[c] ? TRUE_ALIGNMENT + e.watch - 4096 : -1;
@@ -259,7 +277,7 @@ task automatic e1_episode(int c, episode_t e, string what);
         decided[m] = search_aligned[s];
         verdict[m] = alignment_fault(s, true_phase, bad == "offset" ? 2 : 0);
         scored[m] = 1;
-      end else if (index[c] > anchor + TRUE_ALIGNMENT + 3000) begin
+      end else if (index[c] > anchor + e.judged_by) begin
         judged_now[m] = 1;
         verdict[m] = search_first[s] < start[m] - 1 ? "the bank started no search in this episode" :
                      $sformatf("not aligned by %s", place(index[c], anchor));
@@ -275,6 +293,7 @@ task automatic e1_episode(int c, episode_t e, string what);
 
     if (m == 1) monitor = "egress";
     name = $sformatf("circuit %0d %s %s", c, monitor, what);
+    rai_expected[m] = e.spare[5] ^ (bad == "spare");
     foreach (search_changes[s][i]) begin
       change_t change = search_changes[s][i];
       if (change.cycle < drop_cycle[m] + 40) continue;
@@ -308,7 +327,7 @@ task automatic e1_episode(int c, episode_t e, string what);
       ambiguous_searches += reference[m].ambiguous > 0;
       crowded_searches += reference[m].in_check > CHECKED_AT_ONCE;
       rai_searches += e.spare[5];
-      if (reference[m].passes.size() > 0 || reference[m].in_check > CHECKED_AT_ONCE)
+      if ((reference[m].passes.size() > 0 || reference[m].in_check > CHECKED_AT_ONCE) && hunt != "e1_steady")
         $display("search %s: circuit %0d %s, start at bit %0d, %0d candidates pass before the true word (first at %s, %0d still right at the true alignment), %0d in check at it",
                  hunt, c, monitor, start[m] - anchor, reference[m].passes.size(),
                  reference[m].passes.size() > 0 ? place(reference[m].passes[0], anchor) : "none", reference[m].ambiguous,
@@ -325,6 +344,16 @@ task automatic e1_episode(int c, episode_t e, string what);
       continue;
     end
     check(verdict[m] == "", $sformatf("%s: %s (start at %s)", name, verdict[m], place(start[m], anchor)));
+
+    // A phase that the search limit took reads its RAI, CRC-4 and E-bits where that phase has them.
+    // Its A bit is read from the line, and the CRC-4 counts and multiframe are not judged.
+    if (scored[m] && verdict[m] == "") begin
+      other_phase[m] = judged[s].taken != true_phase;
+      limit_true += judged[s].limit && !other_phase[m];
+      limit_other += judged[s].limit && other_phase[m];
+      if (other_phase[m])
+        rai_expected[m] = sent_history[c][(decided[m] + RAI_AFTER - 3 * 512) % HISTORY_BITS] ^ (bad == "spare");
+    end
     if (scored[m]) begin
       check(aligned - decided[m] inside {[0:1]}, $sformatf("%s: alignment shown at %s, decided at %s", name,
             place(aligned, anchor), place(decided[m], anchor)));
@@ -337,32 +366,36 @@ task automatic e1_episode(int c, episode_t e, string what);
     // Clean after alignment
     check(lost < 0, $sformatf("%s: loss of frame at %s, %0d bits after alignment", name, place(lost, anchor), lost - aligned));
     check(other < 0, $sformatf("%s: LOS or AIS at %s", name, place(other, anchor)));
-    if (rai_expected)
+    if (rai_expected[m])
       begin
         // RAI follows the fourth NFAS word read while aligned, so a later alignment moves it by
         // whole double frames.
         longint first_nfas = expected + RAI_AFTER - 3 * 512;
+        if (other_phase[m]) first_nfas = decided[m] + RAI_AFTER - 3 * 512;
         while (first_nfas < aligned) first_nfas += 512;
         check(rai - (first_nfas + 3 * 512) inside {[0:1]}, $sformatf("%s: RAI at %s, the A bit gives %s (aligned at %s)",
               name, rai < 0 ? "none" : place(rai, anchor), place(first_nfas + 3 * 512, anchor), place(aligned, anchor)));
       end
     else
       check(rai < 0, $sformatf("%s: RAI declared at %s with the A bit at 0", name, place(rai, anchor)));
-    if (multiframe[c] || bad == "crc")
-      if (e.watch >= 42 * 256)
-        check(multiframe_at >= 0 && (multiframe_at - expected) / 256 inside {[27:41]},
+    if ((multiframe[c] || bad == "crc") && !other_phase[m]) begin
+      longint frame_at = scored[m] ? decided[m] : expected;
+      if (finish - frame_at >= 42 * 256)
+        check(multiframe_at >= 0 && (multiframe_at - frame_at) / 256 inside {[27:41]},
               $sformatf("%s: multiframe aligned %s", name, multiframe_at < 0 ? "never" :
-                        $sformatf("%0d frames after the frame", (multiframe_at - expected) / 256)));
+                        $sformatf("%0d frames after the frame", (multiframe_at - frame_at) / 256)));
+    end
   end
 
   // Counts over the episode
   check(counter(c, 3) == counts_before[3], $sformatf("circuit %0d line %s: %0d framing errors", c, what,
         counter(c, 3) - counts_before[3]));
-  check(counter(c, 4) == counts_before[4] && counter(c, 5) == counts_before[5],
-        $sformatf("circuit %0d line %s: %0d CRC-4 and %0d far-end block errors", c, what,
-                  counter(c, 4) - counts_before[4], counter(c, 5) - counts_before[5]));
-  check(faults[c] - faults_before == int'(rai_expected), $sformatf("circuit %0d egress %s: %0d service faults, %0d expected",
-        c, what, faults[c] - faults_before, rai_expected));
+  if (!other_phase[0])
+    check(counter(c, 4) == counts_before[4] && counter(c, 5) == counts_before[5],
+          $sformatf("circuit %0d line %s: %0d CRC-4 and %0d far-end block errors", c, what,
+                    counter(c, 4) - counts_before[4], counter(c, 5) - counts_before[5]));
+  check(faults[c] - faults_before == int'(rai_expected[1]), $sformatf("circuit %0d egress %s: %0d service faults, %0d expected",
+        c, what, faults[c] - faults_before, rai_expected[1]));
 endtask
 
 // PLANS
@@ -380,8 +413,11 @@ function automatic episode_t e1_plan(int c, int k);
   episode_t e;
   e.seed = 15'(draw(c, k, 0) % 32767 + 1);
   e.spare = 6'b011111;
+  e.slot1_fixed = 0;
+  e.slot1 = '0;
   e.words = 0;
   e.watch = 4 * 4096;
+  e.judged_by = TRUE_ALIGNMENT + 3000;
   case (hunt)
     "e1_imitation": begin
       e.arrangement = ARRANGE_IMITATION;
@@ -403,6 +439,18 @@ function automatic episode_t e1_plan(int c, int k);
       e.spare = {1'b0, SPARE_WORDS[(c + k) % 4 == 3 ? 3 + k / 4 % 2 : (c + k) % 4]};
       e.watch = 4096;
     end
+    "e1_steady": begin
+      // Even lanes take the two imitations in turn, odd lanes the content that imitates nothing
+      int content = c % 2 == 1 ? 2 : (c / 2 + k) % 2;
+      e.arrangement = ARRANGE_NONE;
+      e.line_offset = 4 + draw(c, k, 2) % (draw(c, k, 5) % 4 == 0 ? 505 : 250);
+      e.egress_offset = 4 + draw(c, k, 3) % (draw(c, k, 6) % 4 == 0 ? 505 : 250);
+      e.spare = {1'b0, STEADY_SPARE[content]};
+      e.slot1_fixed = bad != "prbs";
+      e.slot1 = STEADY_SLOT1[content];
+      e.watch = LIMIT_JUDGED + 4096;
+      e.judged_by = LIMIT_JUDGED;
+    end
     default: begin
       // Three searches in four send A = 0 and Sa = 11111, one in eight other Sa bits and one in eight
       // A = 1. Three starts in four fall in frame 0, ahead of the NFAS word of frame 1.
@@ -418,7 +466,8 @@ endfunction
 
 // RUN
 task automatic e1_search_lane(int c);
-  int episodes = hunt == "e1_random" || hunt == "e1_spare_bits" ? (long_run ? 400 : 40) : 2;
+  int episodes = hunt == "e1_random" || hunt == "e1_spare_bits" ? (long_run ? 400 : 40) :
+                 hunt == "e1_steady" ? (long_run ? 40 : 6) : 2;
   for (int k = 0; k < episodes; k++) e1_episode(c, e1_plan(c, k), $sformatf("%s %0d", hunt, k));
 endtask
 
@@ -447,6 +496,12 @@ task automatic e1_search_run();
   if (hunt == "e1_spare_bits")
     check(beyond_searches > 0, $sformatf("search %s: no search met a phase that matched by chance beyond bit %0d", hunt,
           E1_REFRAME));
+  if (hunt == "e1_steady") begin
+    $display("search %s: %0d searches judged at the search limit, %0d on the true phase and %0d on another", hunt,
+             limit_true + limit_other, limit_true, limit_other);
+    check(limit_true + limit_other > 0, $sformatf("search %s: no search met a steady imitation", hunt));
+    check(limit_other > 0, $sformatf("search %s: no search at the limit took another phase", hunt));
+  end
   if (hunt == "e1_random" || hunt == "e1_spare_bits") begin
     $display("search %s: %0d searches, %0d with an imitation that passes before the true word and fails by the true alignment, %0d with one still right at it, %0d with more than %0d candidates in check at the true word, %0d with A = 1",
              hunt, search_count, imitations_first, ambiguous_searches, crowded_searches, CHECKED_AT_ONCE, rai_searches);

@@ -27,6 +27,8 @@ module e1_search_source
   input  logic         load,           // rising edge takes the inputs below for the next anchor
   input  logic [14:0]  seed,
   input  logic [5:0]   spare,          // A, Sa4 to Sa8 of every NFAS word
+  input  logic         slot1_fixed,    // time slot 1 of every frame from slot1 instead of the PRBS
+  input  logic [7:0]   slot1,          // bit 1 first
   input  arrangement_t arrangement,
   input  logic [4:0]   words,          // FAS-like words of a crowd
   input  longint       flip_at,        // first payload bit this far after the anchor goes inverted, -1 none
@@ -48,6 +50,8 @@ module e1_search_source
   // FRAME STATE
   logic [14:0]  prbs = 15'h7FFF;
   logic [5:0]   nfas_spare = 6'b011111;
+  logic [7:0]   slot1_bits = '0;
+  bit           fixed_slot1 = 0;
   logic [3:0]   crc4_sum = '0, crc4_sent = '0;
   int           position = -1, frame = 0;
   logic         last_multiframe = 0, load_last = 0;
@@ -128,6 +132,7 @@ module e1_search_source
     else begin
       prbs = {prbs[13:0], prbs[14] ^ prbs[13]};
       meant = ones_payload ? 1'b1 : prbs[0];
+      if (fixed_slot1 && position < 16) meant = slot1_bits[15 - position];
     end
 
     if (anchor >= 0 && position > 7) begin
@@ -164,6 +169,8 @@ module e1_search_source
     if (load && !load_last) begin
       prbs = seed == 0 ? 15'h7FFF : seed;
       nfas_spare = spare;
+      fixed_slot1 = slot1_fixed;
+      slot1_bits = slot1;
       requested = arrangement;
       crowd_words = words > CROWD_MOST ? CROWD_MOST : int'(words);
       placed = ARRANGE_NONE;

@@ -1,7 +1,7 @@
 // LANE SETUP
 // Bit c of each word is lane c: mode, multiframe and a payload of ones. The search runs (+hunt=e1,
 // esf or sf), the CRC-4 loss run (+hunt=crc_loss) and the E1 search cases (+hunt=e1_imitation,
-// e1_crowd, e1_random or e1_spare_bits) give every lane the same mode instead.
+// e1_crowd, e1_random, e1_spare_bits or e1_steady) give every lane the same mode instead.
 string hunt = "";
 
 task automatic configure();
@@ -29,7 +29,7 @@ task automatic configure();
       ds1         = '1;
       multiframe  = '0;
     end
-    "e1_imitation", "e1_crowd", "e1_random", "e1_spare_bits": begin
+    "e1_imitation", "e1_crowd", "e1_random", "e1_spare_bits", "e1_steady": begin
       ds1         = '0;
       multiframe  = 16'h00FF;
       searching   = 1;

@@ -39,7 +39,9 @@ esf_one_crc_check#rtl/framer/framer_monitor.sv#s/end else if (state.crc_matched)
 first_clean_phase_taken#rtl/framer/framer_monitor.sv#s/if (s.clean == 10'd1 \&\& s.completed == 10'd1) begin/if (s.completed != 10'd0) begin/#+hunt=e1_random
 imitation_rule#tests/cases/framer/imitation_rule.patch#-#+hunt=e1_spare_bits
 stale_table#rtl/framer/framer_hunter.sv#s/assign count = first_pass || erase ? 5'd0 : entry\[4:0\];/assign count = erase ? 5'd0 : entry[4:0];/#+hunt=sf
-crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss"
+crc4_loss_at_914#rtl/framer/framer_pkg.sv#s/MF_LOSS_ERRORS = 10'd915;/MF_LOSS_ERRORS = 10'd914;/#+hunt=crc_loss
+no_search_limit#rtl/framer/framer_monitor.sv#s/end else if (state.double_frames == E1_SEARCH_LIMIT \&\& facts.confirmed) begin/end else if (1'b0) begin/#+hunt=e1_steady
+search_limit_15#rtl/framer/framer_pkg.sv#s/E1_SEARCH_LIMIT = 5'd31;/E1_SEARCH_LIMIT = 5'd15;/#+hunt=e1_steady"
 
 # Bad inputs of the E1 search cases: name, the bench's arguments and the texts that its failure lines
 # must hold, split by ';'
@@ -52,7 +54,8 @@ crc_and_multiframe#+hunt=e1_imitation +bad=crc#1 CRC-4 and 0 far-end;multiframe 
 a_bit_reversed#+hunt=e1_random +bad=spare#RAI at none;1 service faults, 0 expected;0 service faults, 1 expected
 payload_of_ones#+hunt=e1_random +bad=ones#no search met an imitation
 offset_by_two#+hunt=e1_random +bad=offset#G.706 over every phase gives;aligned on another phase
-spare_bits_on_ones#+hunt=e1_spare_bits +bad=ones#no search met a phase that matched by chance"
+spare_bits_on_ones#+hunt=e1_spare_bits +bad=ones#no search met a phase that matched by chance
+steady_on_prbs#+hunt=e1_steady +bad=prbs#no search met a steady imitation"
 
 top=tb_framer
 includes=-Itests/framer
@@ -79,7 +82,7 @@ if [ "$mode" = short ] || [ "$mode" = long ] || [ "$mode" = crc_loss ] || [ "$mo
   # in the long run the false alignment found by CRC-4 (about 70 million cycles)
   runs="$mode $args|search_e1 +hunt=e1|search_esf +hunt=esf|search_sf +hunt=sf"
   runs="$runs|e1_imitation +hunt=e1_imitation|e1_crowd +hunt=e1_crowd|e1_random +hunt=e1_random $args"
-  runs="$runs|e1_spare_bits +hunt=e1_spare_bits $args"
+  runs="$runs|e1_spare_bits +hunt=e1_spare_bits $args|e1_steady +hunt=e1_steady $args"
   [ "$mode" = long ] && runs="$runs|crc_loss +hunt=crc_loss"
   [ "$mode" = crc_loss ] && runs="crc_loss +hunt=crc_loss"
   [ "$mode" = bad ] && runs=""

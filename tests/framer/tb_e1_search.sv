@@ -6,7 +6,7 @@ module tb_e1_search;
   localparam int CIRCUITS = 16;
   localparam int SLOTS = 32;
   localparam longint REFRAME = 1030;
-  localparam int HISTORY_BITS = 8192;
+  localparam int HISTORY_BITS = 32768;
 
   logic clk = 0, rst = 1;
   always #6.667 clk = !clk;
@@ -14,12 +14,14 @@ module tb_e1_search;
   // CONTENT
   // +si=0|1|2 (2 the CRC-4 multiframe), +a=, +sa= (Sa4 to Sa8, binary), +sa4_data, +framing=1,
   // +imitations (FAS-like payload words ahead of the first true word), +late_start (the search
-  // starts within the last bits of a FAS word), +random_payload (instead of the PRBS), +searches= per
-  // monitor
+  // starts within the last bits of a FAS word), +random_payload (instead of the PRBS), +slot1= (time
+  // slot 1 of every frame, binary, bit 1 first), +steady (the content keeps a second phase clean, so
+  // some search must end at the search limit), +searches= per monitor
   int         si = 1, searches = 24;
   logic       a = 0, framing_bit = 0;
   logic [4:0] sa = 5'b11111;
-  bit         sa4_data = 0, imitations = 0, late_start = 0, random_payload = 0;
+  logic [7:0] slot1 = '0;
+  bit         sa4_data = 0, imitations = 0, late_start = 0, random_payload = 0, slot1_fixed = 0, steady = 0;
 
   initial begin
     int value;
@@ -28,6 +30,11 @@ module tb_e1_search;
     if ($value$plusargs("sa=%b", value)) sa = 5'(value);
     if ($value$plusargs("framing=%d", value)) framing_bit = 1'(value);
     if ($value$plusargs("searches=%d", value)) searches = value;
+    if ($value$plusargs("slot1=%b", value)) begin
+      slot1 = 8'(value);
+      slot1_fixed = 1;
+    end
+    steady = $test$plusargs("steady");
     sa4_data = $test$plusargs("sa4_data");
     imitations = $test$plusargs("imitations");
     late_start = $test$plusargs("late_start");
@@ -62,6 +69,7 @@ module tb_e1_search;
     logic payload;
     prbs[c] = {prbs[c][13:0], prbs[c][14] ^ prbs[c][13]};
     payload = random_payload ? 1'($urandom) : prbs[c][0];
+    if (slot1_fixed && position > 7 && position < 16) return slot1[15 - position];
     if (position > 7) return forced[c].exists(bit_index) ? forced[c][bit_index] : payload;
     if (frame % 2 == 0) return position == 0 ? (si == 2 ? payload : 1'(si)) : FAS_WORD[7 - position];
     case (position)
@@ -142,13 +150,15 @@ module tb_e1_search;
   // The bank's own pipeline names the bit of each visit: the slot is read in the cycle where the
   // visit counter equals it, and its update follows two cycles later.
   longint read_bit [SLOTS], update_bit [SLOTS], first_bit [SLOTS];
-  bit     searching [SLOTS], restarted [SLOTS];
+  bit     searching [SLOTS], restarted [SLOTS], other_phase [SLOTS];
   int     false_count = 0, mistimed_count = 0, beyond_count = 0, total = 0, faults = 0;
+  int     limit_true = 0, limit_other = 0, imitation_faults = 0;
   longint worst = 0, sum = 0, histogram [8];
 
   initial foreach (searching[s]) begin
     searching[s] = 0;
     restarted[s] = 0;
+    other_phase[s] = 0;
     first_bit[s] = -1;
   end
   initial foreach (histogram[i]) histogram[i] = 0;
@@ -164,7 +174,8 @@ module tb_e1_search;
   end
 
   always @(posedge clk) if (!rst) begin
-    int s, c, expected, shown;
+    int s, c, expected, shown, phase;
+    string owner;
     longint bits;
     monitor_t current, updated;
     prediction_t due;
@@ -175,12 +186,12 @@ module tb_e1_search;
     if (dut.restart || dut.ingress_los) begin
       restarted[s] = 1;
       first_bit[s] = -1;
+      other_phase[s] = 0;
     end else if (dut.bit_valid && dut.facts.active && current.align != ALIGNED && restarted[s] && first_bit[s] < 0) begin
       first_bit[s] = update_bit[s];
     end
     if (dut.bit_valid && current.align != ALIGNED && updated.align == ALIGNED && searching[s] && first_bit[s] >= 0) begin
       bits = update_bit[s] - first_bit[s] + 1;
-      expected = (double_position(c, update_bit[s]) + 1) % 512;
       shown = int'(updated.frame[0]) * 256 + int'(updated.position);
       searching[s] = 0;
       restarted[s] = 0;
@@ -190,12 +201,20 @@ module tb_e1_search;
       if (bits > worst) worst = bits;
       beyond_count += bits > REFRAME;
 
-      // Alignment is due where G.706 over every phase leaves the true phase alone.
+      // Alignment is due where G.706 over every phase leaves the true phase alone, or at the search
+      // limit, on the phase that the limit takes.
       due = predict(c, first_bit[s], true_phase(c), update_bit[s]);
+      phase = due.due >= 0 ? due.taken : true_phase(c);
+      expected = int'(((update_bit[s] + 1 - phase + 7) % 512 + 512) % 512);
+      if (due.due == update_bit[s] && due.limit) begin
+        limit_true += phase == true_phase(c);
+        limit_other += phase != true_phase(c);
+      end
+      owner = phase == true_phase(c) ? "the frame" : "the phase taken at the limit";
       if (shown != expected) begin
         false_count++;
-        fail($sformatf("%s %0d: aligned on an imitation at bit %0d of its search (next bit at %0d, the frame has it at %0d)",
-                       s < CIRCUITS ? "line" : "egress", c, bits, shown, expected));
+        fail($sformatf("%s %0d: aligned on another phase than G.706 over every phase takes, at bit %0d of its search (next bit at %0d, %s has it at %0d)",
+                       s < CIRCUITS ? "line" : "egress", c, bits, shown, owner, expected));
       end else if (bits >= HISTORY_BITS - 8) begin
         mistimed_count++;
         fail($sformatf("%s %0d: aligned at bit %0d of its search, beyond the history", s < CIRCUITS ? "line" : "egress", c, bits));
@@ -207,14 +226,22 @@ module tb_e1_search;
         mistimed_count++;
         fail($sformatf("%s %0d: aligned at bit %0d of its search, G.706 over every phase gives bit %0d",
                        s < CIRCUITS ? "line" : "egress", c, bits, due.due - first_bit[s] + 1));
+      end else begin
+        other_phase[s] = phase != true_phase(c);
       end
     end
   end
 
   // RAI is an alarm, so a line with A at 1 raises a service fault once its egress monitor is armed.
+  // An egress monitor that the search limit put on another phase reads RAI where that phase has its
+  // A bit, so its service faults are counted apart.
   always @(posedge clk) if (!rst && !a) foreach (service_fault[c]) if (service_fault[c]) begin
-    faults++;
-    fail($sformatf("egress %0d: service fault on a clean line", c));
+    if (other_phase[c + CIRCUITS]) begin
+      imitation_faults++;
+    end else begin
+      faults++;
+      fail($sformatf("egress %0d: service fault on a clean line", c));
+    end
   end
 
   // SCENARIO
@@ -295,8 +322,9 @@ module tb_e1_search;
     end
     wait fork;
     repeat (2000) @(posedge clk);
-    $display("summary: %0d searches, %0d on an imitation, %0d at another bit than G.706 over every phase gives, %0d after bit %0d, %0d service faults, worst %0d bits, mean %0d bits",
-             total, false_count, mistimed_count, beyond_count, REFRAME, faults, worst, total > 0 ? sum / total : 0);
+    $display("summary: %0d searches, %0d on another phase and %0d at another bit than G.706 over every phase gives, %0d after bit %0d, %0d at the search limit (%0d on the true phase, %0d on another), %0d service faults, %0d on another phase taken at the limit, worst %0d bits, mean %0d bits",
+             total, false_count, mistimed_count, beyond_count, REFRAME, limit_true + limit_other, limit_true,
+             limit_other, faults, imitation_faults, worst, total > 0 ? sum / total : 0);
     $display("histogram of alignment bits: %0d below 150, %0d, %0d, %0d, %0d, %0d, %0d from 900 to 1030, %0d beyond",
              histogram[0], histogram[1], histogram[2], histogram[3], histogram[4], histogram[5], histogram[6],
              histogram[7]);
@@ -304,6 +332,7 @@ module tb_e1_search;
       $display("imitations: %0d FAS-like words planted, %0d starts with eight or more before the first true word",
                planted, crowded);
     if (total != SLOTS * searches) fail($sformatf("%0d searches finished of %0d", total, SLOTS * searches));
+    if (steady && limit_true + limit_other == 0) fail("no search met a steady imitation");
     if (failures == 0) $display("PASS tb_e1_search");
     $finish;
   end

@@ -33,11 +33,13 @@ module tb_framer;
 
   // In the E1 search runs every lane comes from the E1 search source, whose bits are also kept for
   // a reference search.
-  localparam int HISTORY_BITS = 8192;
+  localparam int HISTORY_BITS = 32768;
   bit           searching = 0, search_ones = 0;
   logic [15:0]  search_load = '0, search_zeros = '0;
   logic [14:0]  search_seed [CIRCUITS];
   logic [5:0]   search_spare [CIRCUITS];
+  logic [15:0]  search_slot1_fixed = '0;
+  logic [7:0]   search_slot1 [CIRCUITS];
   arrangement_t search_arrangement [CIRCUITS];
   logic [4:0]   search_words [CIRCUITS];
   longint       search_flip [CIRCUITS], search_anchor [CIRCUITS];
@@ -66,7 +68,8 @@ module tb_framer;
 
     e1_search_source #(.OFFSET_PPM(PPM)) search (
       .clk, .multiframe(multiframe[c]), .ones_payload(search_ones), .send_zeros(search_zeros[c]),
-      .load(search_load[c]), .seed(search_seed[c]), .spare(search_spare[c]), .arrangement(search_arrangement[c]),
+      .load(search_load[c]), .seed(search_seed[c]), .spare(search_spare[c]), .slot1_fixed(search_slot1_fixed[c]),
+      .slot1(search_slot1[c]), .arrangement(search_arrangement[c]),
       .words(search_words[c]), .flip_at(search_flip[c]), .rclk(search_rclk), .rdata(search_rdata),
       .bit_valid(search_valid), .bit_value(search_value), .index(search_index), .anchor(search_anchor[c]));
 
