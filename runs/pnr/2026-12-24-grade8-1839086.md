@@ -37,7 +37,9 @@ The narrowest interface margins are unchanged: SDRAM read hold +0.064 ns at the 
 
 ## Router stall of seed 1
 
-Seed 1's router1 log shows the pattern of the earlier stalls: from about 1,400 s on, the arcs left stay near 47,000 while rip-ups take about half of the arcs routed. The same floorplan routed all four seeds of dd8d060 without a stall, so the change of five bits per monitor moved seed 1's placement into a congested one. A router2 probe of seed 1's placement was started after the run to find where (below).
+Seed 1's router1 log shows the pattern of the earlier stalls: from about 1,400 s on, the arcs left stay near 47,000 while rip-ups take about half of the arcs routed. The same floorplan routed all four seeds of dd8d060 without a stall, so the change of five bits per monitor moved seed 1's placement into a congested one.
+
+To see where, we placed seed 1 again on the same netlist and routed it with router2 and its congestion maps (`--router router2 --router2-heatmap`, outside the flow). Router2 finished in 271 s with no overused wire after 43 iterations, at 69.6 MHz on `core_clk`, which misses, as router2 did on earlier runs. Its first iteration puts the same nets on top as at b11ee7e: the host's register read address (`core.host.entry_read_address[0]` and `[1]`, 1,002 and 989 overused wires), the core reset (633) and the recovery history. The hottest tiles lie over the recovery strip at columns 75 and 76, rows 34 to 38. The host's block RAMs in row 82 took these nets off the top at dd8d060 on all four seeds, but on this placement they are back. No floorplan change was made for it in this run.
 
 ## Utilization
 
@@ -74,5 +76,5 @@ Placement of the committed seed: `2026-12-24-grade8-1839086-seed3.png`.
 
 ## Not checked
 
-- Seed 1 gave no timing, hold or placement figures.
+- Seed 1 gave no timing, hold or placement figures from the flow; the router2 probe is not a result of the flow.
 - The hold and I/O figures rest on the assumed clock network and part figures of the notes Hold timing and I/O timing budget.
