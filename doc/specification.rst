@@ -417,7 +417,7 @@ DS1 (193-bit frames):
 
 The egress monitor runs the same logic on TDATA at TCLK. An alarm there while the recovery channel does not send AIS is a service fault and raises the circuit interrupt. The note Line framers gives the reframe search, the order of the detectors and the rules where this section is silent: LOS holds every other detector cleared, 915 errored CRC-4 blocks of 1,000 are taken as false frame alignment, a far end that sends no CRC-4 multiframe keeps frame alignment with no CRC-4 or E-bit counts, RAI and yellow are read only while frame aligned, and an alarm shown across a second tick counts in both seconds.
 
-Every monitor searches for its frame on its own. An E1 monitor declares frame alignment once a single phase of the double frame remains that has passed every FAS word and NFAS bit 2 check since the start of its search, and that phase has passed FAS, NFAS and FAS. A phase that matches every check by chance cannot be told from the true one, so alignment waits until it fails, for at most 31 double frames. From the 15,873rd bit of the search, frame alignment is declared at the first FAS word passed by any phase that is still clean and has passed FAS, NFAS and FAS. A payload that imitates the FAS for good keeps two phases clean, and either of them may then be taken. The note Line framers gives what a line with errors does. An ESF candidate is confirmed by two CRC-6 checks in a row before frame alignment is declared. The reframe time is counted in line bits from the first bit of a search (after a restart of the monitor, the end of LOS or a loss of frame) to the bit at which frame alignment is declared, and holds with all 32 monitors searching at once, as after a link return:
+Every monitor searches for its frame on its own. An E1 monitor declares frame alignment once a single phase of the double frame remains that has passed every FAS word and NFAS bit 2 check since the start of its search, and that phase has passed FAS, NFAS and FAS. A phase that matches every check by chance cannot be told from the true one, so alignment waits until it fails, for at most 31 double frames. From the 15,873rd bit of the search, frame alignment is declared at the first FAS word passed by any phase that has passed every check so far and has passed FAS, NFAS and FAS, and that phase is taken. A payload that imitates the FAS for good keeps two phases passing every check, and either of them may then be taken. The note Line framers gives what a line with errors does. An ESF candidate is confirmed by two CRC-6 checks in a row before frame alignment is declared. The reframe time is counted in line bits from the first bit of a search (after a restart of the monitor, the end of LOS or a loss of frame) to the bit at which frame alignment is declared, and holds with all 32 monitors searching at once, as after a link return:
 
 =============================================  ==========  =======
 Line                                           Line bits   Time

@@ -61,7 +61,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The bit-exact model meets every bar of the full fade on all 16 circuits: no slip, no overrun or underrun, settled within 0.057 ppm of the source, at most 0.082 UI of output phase move per step, and slip-free service 2.80 ms after the link returns. The recovery channel RTL matches the model in every cycle of the short fade and the directed cases, and in the full fade co-simulated at e06d114, e092659 and ac43d0b (2 x 1,125 million cycles each, no mismatch; at ac43d0b worst settled error 0.070 ppm, phase move 0.082 UI, service 2.80 ms after the link; fade records). Since ac43d0b `rtl/recovery` changed only in b11ee7e, where each elastic buffer takes its write from registers of its own in the same cycle, and the short fade and the directed cases match the model in every cycle on it; the full fade was not run again.
 - The frame tracker takes each residual against the current timeline (DR-32): the far reset cases pass at the unit and two-image levels, and the model's far-reset scenario loses frame 19 times with the earlier rule and never with this one (model record of ac43d0b). A mode written to an enabled circuit is held out of its loop for 25 frame ticks (model record of 4cbaf6b).
 - One-way circuit delay at the pins, by numbered markers in the line data: 2.119 ms A to B and 2.817 ms B to A at profiles 0 and 7 and across both steps, against the specification's 10 ms (circuit test plan, 0337ebc).
-- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns on the true FAS word, never on an imitation whatever the spare bits carry, at exactly the bit that G.706 over every phase gives: by the 1,030th bit, or at the bit where a phase that matched every check by chance fails (specification, Line framers; 11,520 searches of `tests/framer/e1_search.sh 24` over 15 NFAS contents and 2,560 of the framer bench's `e1_random` and `e1_spare_bits` at dd8d060, none on an imitation and none at another bit, 25 of the 9,216 with Sa8 at 1 beyond 1,030 bits), SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from clean archives of b62e5ad and 0deac0c, 60 ms).
+- Sixteen E1/DS1 framers monitor every line input and egress stream, every monitor searching at once: E1 follows every phase of the double frame and aligns at exactly the bit and on the phase that G.706 over every phase with the specification's search limit gives: on the true FAS word by the 1,030th bit, or at the bit where a phase that matched every check by chance fails, and never on such a phase; where the payload imitates the FAS in every double frame, on either of the two steady phases by the 16,384th bit (specification, Line framers; at 1839086, 11,520 searches of `tests/framer/e1_search.sh 24` over 15 NFAS contents and 2,560 of the framer bench's `e1_random` and `e1_spare_bits`, all on the true phase at the due bit, 25 of the 9,216 with Sa8 at 1 beyond 1,030 bits, and 1,536 searches of the script's two steady imitations and 1,280 of the bench's `e1_steady`, all at the due bit and phase, the slowest at bit 16,133; at 987cfd6 no search on a steady imitation aligned), SF within 4,632 bits, and ESF within 31,266 bits (44,776 with a steady imitation of the FPS pattern), because each ESF candidate must pass two CRC-6 checks; sixteen clean lanes with imitating payload raise no alarm, with all sixteen searching at once from reset and after a link return, and the 915-of-1,000 CRC-4 loss falls at its computed bit (framer test plan, e9a4d6a). The framer bench raises and clears every alarm on sixteen lanes and catches its planted faults. The two-image bench with framed lines on all 32 circuits saw no alarm, CRC error or slip after acquisition through four steps at each end (`tests/framer/run.sh top` from clean archives of b62e5ad, 0deac0c and 1839086, 60 ms).
 - The host counters are in block RAM, fed by increments on seven streams through register slices, with a SNAPSHOT by epoch and background sweep and every read answered 5 cycles after it is issued (DR-2 kept at 10 MHz with the slowest phase). The event collectors add up events that wait for their channel (DR-29): at the fastest event rates every event is counted (counter bank test `collectors`, c3fbd4d). The interface note gives the outcome wherever requests meet, and the host bench checks three of them (host test plan).
 - The gigabit MACs receive and send RGMII at 1000 Mb/s with FCS, length and RX_ER checks, classification, the receive FIFO's class drop (DR-1), store-and-forward transmit from an 8 KB FIFO, and a clause 22 MDIO master (Ethernet test plan).
 - The queue unit follows the Murphi-checked pipeline, admits against per-class thresholds (DR-10), keeps class 7's whole ring, encapsulates in GFP-F and delineates at the far end. The SDRAM controller runs refresh, one row per slot with bursts of eight, lets reads pass queued writes, and defends itself against a `core_clk` reset alone, so the queue review cases `reset_write_core_alone` and `ready` pass (4fcb8b5). The SDRAM, queue and queue review benches run the shipped 187.5 degree SDRAM clock behind the budget's pad and board delays (93a8704), and a phase far off fails them. Bus efficiency is 96.6 to 97.3% at 1,518 bytes against 70% (SDRAM test plan).
@@ -69,8 +69,8 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - The modem link at the pins: one inverted bit in an idle column and a 5 us reset of the modem receiver alone cost no loss of frame, AIS or slip on any circuit (two-image cases `idle_error` and `receiver_reset`), a core reset with the forwarded clock stopped leaves `clock_lost` set, every transmitter reset keeps each lane's running disparity, and `rings_ready` stays 0 until the SDRAM's power-up has ended (run record of the link repairs at 907fc40; DR-41 to DR-45). At most one copy of a control word waits in the transmit crossing, followed until the transmitter has taken it, so copies leave at least 8 us apart even when frames hold them, none leaves after its `ACK`, and at most one per message is dropped and counted at its `ACK` (unit bench `link_repeats` with an `ACK` withheld across three frames, and two-image case `repeat_hold` with the modem holding its `ACK` for 440 us, at 1ada979: closest copies 8.12 us apart, repeat counter up by 24 for 23 copies sent again; DR-44).
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). `make eth-long` passes at 601b969, whose Ethernet path is the current one: 14 steps each way through all eight profiles with no circuit violation, every offered frame delivered and none refused or lost in any class, the counters read once the queues drained and equal to the scoreboard, exactly the profile's Ethernet bytes in every radio frame of every window (96.1 to 100% of them frames while queued), and the SDRAM writing 1.947 Gb/s and reading 0.390 Gb/s at line rate on both ports with data on 73.0% of its cycles (full-length Ethernet run record of 601b969). The modem latency of that case is 0.3 ms at every profile (known issues).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
-- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at dd8d060, 51 minutes on a shared machine).
-- Place and route on grade 8 (`make pnr` from a clean archive of dd8d060, place-and-route record of dd8d060): all four seeds meet every clock, the committed seed 3 with `core_clk` at 84.0 MHz against 75, `mem_clk` 119.0, `eth_tx_clk` 187.4, receive clocks 171.9 and 160.2, modem word clocks 99.4 and 101.2; seeds 2, 1 and 4 at 86.2, 82.7 and 83.5 MHz. Hold from the routed delays passes on all four seeds (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. No seed stalled in the router (333 to 377 s). The runs at b62e5ad, f688d6b and 601b969 met the same bar on all four seeds; at 1ada979 the committed seed missed `core_clk` (71.8 MHz) on the recovery buffers' merged write path, and at b11ee7e two seeds stalled in router1, both fixed at dd8d060 (record of dd8d060). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 116.8 MHz at dd8d060, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
+- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at 1839086, 38 minutes on a shared machine).
+- Place and route on grade 8 (`make pnr` from a clean archive of 1839086, place-and-route record of 1839086): the committed seed 3 meets every clock with `core_clk` at 86.3 MHz against 75, `mem_clk` 112.3, `eth_tx_clk` 176.4, receive clocks 165.6 and 169.5, modem word clocks 94.6 and 94.9, and seeds 2 and 4 meet every clock with `core_clk` at 91.5 and 87.5 MHz; seed 1 stalled in router1 and was stopped at the 60-minute bound, so the run gives 3 of 4 seeds (known issues). Hold from the routed delays passes on the three routed seeds (worst 0.076 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. At dd8d060, whose RTL differs only in the E1 search's limit, all four seeds met every clock (84.0, 86.2, 82.7, 83.5 MHz) with no stall, and b62e5ad, f688d6b and 601b969 met the same bar (records of dd8d060 and earlier). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 108.5 MHz at 1839086, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
 - Line coverage from every CI testbench, the Ethernet core and two-image Ethernet benches included: 97.3% of the 4,172 measured lines of `rtl/` at 616d97c, every folder above 92%, and each of the 112 uncovered lines read: 67 in function bodies that Verilator does not credit, 4 default arms of complete case statements, one asynchronous reset release, and 40 on rare fault paths that no CI bench reaches (coverage record of 616d97c).
@@ -78,8 +78,8 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 **Open**
 
 - The release is not tagged: grade 7 and the ten-profile build follow.
-- Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of 0deac0c, with the repaired E1 search and control repeats: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28); at b62e5ad the same nine passed and the four bad inputs failed as they must; at 0deac0c the bad inputs were started and stopped unfinished, to leave the machine to CI. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
-- Grade 7: at dd8d060 (`make pnr-grade7` from a clean archive) all four seeds met every clock, hold passed on all four, all 169 crossings and every interface budget passed, and the committed seed's bitstream packs, but `core_clk` is met by only 0.4 to 3.2% (75.3 MHz on the committed seed, 75.4, 77.4 and 75.7 on seeds 2, 1 and 4), on the demapper's stamp logic, and seed 2 left a router1 stall at 1,741 s (grade 7 record of dd8d060). At b62e5ad `core_clk` reached 72.4 to 74.2 MHz and at 57ecb0c 67.6 MHz. One run per seed was made, so the grade 7 close is not yet shown to hold with margin; the release runs have not been made on it.
+- Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of 1839086, with the E1 search limit: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28), and the four bad inputs fail as they must (`tests/top_faults/run.sh all`, 13 passed); the same nine passed at b62e5ad and 0deac0c. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
+- Grade 7: at 1839086 (`make pnr-grade7` from a clean archive) the committed seed 3 missed `core_clk` (72.5 MHz against 75) on the demapper's stamp path and `mem_clk` (99.7 MHz against 100) on the queue unit's memory reset, seeds 1 and 4 met every clock (`core_clk` 78.6 and 77.5 MHz), and seed 2 stalled in router1 and was stopped; hold, all 169 crossings and every interface budget passed on the routed seeds, and no bitstream was packed (grade 7 record of 1839086). At dd8d060 all four seeds had met every clock by 0.4 to 3.2% on `core_clk`, at b62e5ad `core_clk` reached 72.4 to 74.2 MHz and at 57ecb0c 67.6 MHz. The demapper's stamp path spreads from row 23 to row 81 and decides grade 7 on every run; it has not been changed.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
 ## Known issues
@@ -97,7 +97,7 @@ Each line gives the issue and its cause.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
-- Place and route: the committed seed meets `core_clk` by 12% (84.0 MHz at dd8d060), and the other seeds by 10 to 15%. Router1 stalls on some placements: some seed stalled on every run from a1ac34d to f688d6b, each leaving its stall within the 60-minute bound (the longest in 1,683 s of routing), seed 2 at 1ada979 left its stall at 1,457 s, and at b11ee7e seeds 3 and 2 were still stalled at the bound and were stopped. In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 16 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's register read address at the top; at dd8d060 the host's block RAMs sit in row 82 and every memory with room takes every other site, and no seed stalled, but that rests on this run and two probes.
+- Place and route: the committed seed meets `core_clk` by 15% on grade 8 (86.3 MHz at 1839086), and seeds 2 and 4 by 22 and 17%. Router1 stalls on some placements: some seed stalled on every run from a1ac34d to f688d6b, each leaving its stall within the 60-minute bound (the longest in 1,683 s of routing), seed 2 at 1ada979 left its stall at 1,457 s, at b11ee7e seeds 3 and 2 were still stalled at the bound and were stopped, and at 1839086 seed 1 on grade 8 (47,032 arcs left after 2,746 s) and seed 2 on grade 7 were stopped, so grade 8 gave 3 of 4 seeds where dd8d060, with the same floorplan and five fewer bits in each framer monitor, gave 4 of 4 with no stall. In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 16 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's register read address at the top at b11ee7e; the host's block RAMs in row 82 and every memory with room on every other site removed the stalls of that run, and at 1839086 router2 on seed 1's placement puts the same read address and the core reset on top again, with the hottest tiles over the recovery strip (columns 75 and 76, rows 34 to 38); no floorplan change has been made for it.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
 - nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.080 ns on the committed seed at f688d6b (0.074 ns on seed 4), is between two quadrants and would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
 - Each reference pin reaches its PLL on a dedicated input, but neither PLL's input jitter is budgeted, because no data sheet figure was at hand. Each PLL's feedback runs from CLKOP over local general routing, so it does not cancel the global network's insertion delay.
@@ -123,4 +123,6 @@ Each line gives the issue and its cause.
 - The SDRAM, queue and queue review benches simulate one set of board delays (4.5 ns out, 0.5 ns back), and the shifted clock is a delay in their board model rather than the PLL model; our SDRAM part model takes tOH as 2.7 ns where the specification assumes 2.5 ns.
 - The SDRAM controller recognizes a `core_clk` reset alone by a read FIFO space of 0, which holds only while the read FIFO stays 512 words and reads are accepted only into an empty FIFO; read data of such a reset is dropped by the queue unit's stray-return rule, not by the controller.
 - ESF reframes in up to 20.3 ms, or 29.0 ms with a steady imitation of the FPS pattern, which still wins one attempt in 4,096.
-- E1 reframe waits past the 1,030th bit while a phase that matched both of its FAS words and its NFAS bits 2 by chance stays clean, as the specification's reframe row allows, because within those bits the framing bits cannot tell it from the true phase: 25 of 9,216 searches with a PRBS payload and Sa8 at 1 (worst 1,794 bits), 59 of 768 with Sa4 to Sa8 at 00110 (worst 2,466), at dd8d060 (line framer note). A payload that imitates the FAS for good, such as time slot 1 at all ones with Sa4 to Sa8 at 00110, keeps a second phase clean and the search does not align. The two-image line fault bench bounds E1 realignment at 1,030 bits, so a chance match there would fail it, and its cases have not been run on this search.
+- E1 reframe waits past the 1,030th bit while a phase that matched both of its FAS words and its NFAS bits 2 by chance stays clean, as the specification's reframe rows allow, because within those bits the framing bits cannot tell it from the true phase: 25 of 9,216 searches with a PRBS payload and Sa8 at 1 (worst 1,794 bits), 59 of 768 with Sa4 to Sa8 at 00110 (worst 2,466), at 1839086 (line framer note).
+- A payload that imitates the FAS in every double frame, such as time slot 1 at all ones (an idle channel) with Sa4 to Sa8 at 00110, is aligned only at the search limit, 15,873 to 16,384 bits (7.8 to 8.0 ms) into the search, and on either phase, because the framing bits cannot tell them apart (851 of 1,536 such searches of `tests/framer/e1_search.sh 24` took the imitation at 1839086). On the imitation the monitor reads RAI, the CRC-4 multiframe and the E-bits where that phase puts them, so with that payload it declares RAI from bit 5 of the FAS word, and an egress monitor raises a service fault on a clean path; the benches judge no CRC-4 count or multiframe there. No two-image case carries a steady imitation.
+- The two-image line fault bench bounds E1 realignment at 1,030 bits, tighter than the specification, so a phase that matched by chance there would fail it; none did in its runs at 0deac0c and 1839086.
