@@ -31,7 +31,7 @@ make test
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state and control word repeat cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad, 32 minutes at dd8d060), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state and control word repeat cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad, 32 minutes at dd8d060, 71 minutes at 1839086 with one seed stopped at its bound), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
@@ -89,8 +89,8 @@ Each line gives the issue and its cause.
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - Latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. `top_short_latency` (`make long`) applies the short case's latencies after start-up and gives service 4.5 ms after the link returns, because at 0.95 ms of latency the far tracker anchors about 1 ms later than at 0.3 ms.
-- The host unit takes 4,764 LUT4 out of context at d1beeef (4,948 in the whole design at dd8d060, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
-- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at dd8d060 the unit row counts 5,249 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,910 in the whole design at dd8d060 against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The host unit takes 4,764 LUT4 out of context at d1beeef (4,844 in the whole design at 1839086, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at 1839086 the unit row counts 5,170 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,878 in the whole design at 1839086 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0, with port 0 sending 2,000-byte class 0 frames back to back at line rate and port 1 a 64-byte class 7 frame every 2.24 us (the case of note SDRAM controller and interface, Efficiency), 35.2% of the Ethernet bytes of the radio frames are still idles, and 33.9% over the radio frames that start while a committed frame waits, with 1,297 of 1,340 class 7 and 12 of 186 class 0 frames sent in 3 ms (two-image case `prefetch`, run record of 907fc40; the queue unit alone gives 29.2% with the mapper taking 100 Mbyte/s). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
 - The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
