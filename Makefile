@@ -61,7 +61,7 @@ eth-tests:
 	bash tests/ethernet_core/run.sh
 
 top-eth:
-	bash tests/top_eth/run.sh smoke
+	bash tests/top_eth/run.sh smoke core_reset
 
 # FULL-SIZE RUNS
 .PHONY: model fade long eth-long ooc pnr pnr-grade7 netlist-smoke coverage results

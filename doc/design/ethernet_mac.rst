@@ -177,7 +177,7 @@ Resets
 Reset alone     Effect
 ==============  ===========================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 ``rx_clk``      The frame in progress (past its SFD) is lost and counted once at + 5, reported when the reset ends. The receiver then waits for RX_DV low. The core side delivers every frame already committed and then clears. Frames that arrive before that are refused and counted by class. With the core side idle the handshake ends about 3 ``rx_clk`` and 4 ``core_clk`` cycles after the reset, so a frame whose preamble starts in the first cycle after the reset is received.
-``core_clk``    Both FIFOs' core sides restart. The receive FIFO's content is lost, and the frame being received is refused. The transmit side sends every committed frame and then clears, and the frame being written from the core is lost. Counts of these events are lost with the counter bank's own reset. ``frame_valid`` and ``count_valid`` are low in reset.
+``core_clk``    Both FIFOs' core sides restart. The receive FIFO's content is lost, and the frame being received is refused. The transmit side sends every committed frame and then clears, and the frame being written from the core is lost. Counts of these events are lost with the counter bank's own reset. ``frame_valid`` is low in reset, and ``count_valid`` from the second cycle of the reset on, since it is a register cleared at the first edge in reset.
 ``eth_tx_clk``  Transmission stops at the first edge in reset, so the frame on the wire is cut. Every committed frame that was not sent to its last FCS byte, the cut one included, is counted at + 25 in one increment, which may include other drops, and the FIFO clears. Frames offered while the handshake runs are dropped and counted at + 25. It ends about 3 ``eth_tx_clk`` and 3 ``core_clk`` cycles after the reset, and a frame committed after that is sent.
 ==============  ===========================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 

@@ -335,7 +335,7 @@ Not covered
 MAC testbench
 -------------
 
-``tests/eth/tb_mac.sv`` puts one port (``PORT`` = 1) of ``mac_receiver`` and ``mac_transmitter`` on ``rgmii_pads`` with our ``IDDRX1F``, ``ODDRX1F`` and ``DELAYG`` models, and the ``mdio_master`` on a bus shared with the PHY model. The bench stands in for the queue unit and the counter bank. It reads the receive FIFO with a random ``frame_ready``, writes the transmit FIFO as the delineator does, and takes counter increments with a random ``count_ready`` (70%). Every stimulus of a unit port is driven from a clocked process fed by a queue, because Verilator does not settle logic behind a signal that a suspended task assigns. The clocks are 75 MHz + 20 ppm, ``eth_tx_clk`` + 40 ppm and the PHY's RXC - 100 ppm.
+``tests/eth/tb_mac.sv`` puts one port (``PORT`` = 1) of ``mac_receiver`` and ``mac_transmitter`` on ``rgmii_pads`` with our ``IDDRX1F``, ``ODDRX1F`` and ``DELAYG`` models, and the ``mdio_master`` on a bus shared with the PHY model. The bench stands in for the queue unit and the counter bank. It reads the receive FIFO with a random ``frame_ready``, writes the transmit FIFO as the delineator does, and takes counter increments with a random ``count_ready`` (70%). As the bank does, the counter model clears in the ``core_clk`` reset and holds ``count_ready`` low in reset and for 512 cycles after it, and a test can stall either stream after a set number of increments. In every test both streams' ``count_valid`` must be low from the second cycle of each ``core_clk`` reset to its last. The first cycle is not checked, because the units clear ``count_valid`` at the first edge in reset. Every stimulus of a unit port is driven from a clocked process fed by a queue, because Verilator does not settle logic behind a signal that a suspended task assigns. The clocks are 75 MHz + 20 ppm, ``eth_tx_clk`` + 40 ppm and the PHY's RXC - 100 ppm.
 
 RGMII PHY model
 ~~~~~~~~~~~~~~~
@@ -349,18 +349,19 @@ On the transmit pins it samples TXD and TX_CTL 2 ns after each TXC edge (its own
 Tests
 ~~~~~
 
-==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-Test            Checked
-==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-``receive``     lengths 64 to 67, 127, 128, 1,000, 1,518, 1,522, 1,999 and 2,000, PCP 0 to 7, all 64 DSCP values of IPv4 and IPv6 and the default class, each through the reset maps and then through changed host maps (PCP reversed, DSCP scrambled, default class 5), descriptor fields and zero tail bytes; FCS errors, runts of 63, 12 and 1 bytes, oversize frames of 2,001 and 2,100 bytes, RX_ER inside a frame (also in an oversize frame and a runt with a bad FCS, counted once as RX_ER), and a carrier without SFD, carrier extension and false carrier, which count nothing
-``class_drop``  reader stopped, 600 frames of 64 to 68 bytes in rotating class order, each kept exactly when the words free behind the committed frames meet the specification's ladder (501 for class 7, 1,002 + 48 (6 - ``c``) below it); the kept set delivered bit for bit once the reader runs, no lower class kept after a higher class was refused, refusals counted by class
-``transmit``    frames of 20 to 1,996 bytes written at one word in three cycles (slower than the line, so only store and forward sends them intact), each sent with pad and fresh FCS; a frame with ``wr_good`` = 0 never sent; 60 frames written at full speed, every one sent or counted at + 25
-``mdio``        read of the PHY's register 2, write and read back at PHY 5, a write to PHY 6, a read of an absent PHY (0xFFFF)
-``rx_reset``    ``rx_clk`` reset inside a 1,500-byte frame (counted at + 5), and a preamble in the first cycle after it ends, which must be received
-``tx_reset``    ``eth_tx_clk`` reset while frames are on the wire (one cut frame allowed at the PHY), a frame offered in the first ``core_clk`` cycle after it ends; sent plus counted drops equal offered
-``core_reset``  ``core_clk`` reset while both directions run, ``frame_valid`` low in reset, an MDIO read in the first cycle after it ends; counts start again from zero and balance on fresh traffic
-``line_rate``   64 back-to-back frames of 1,518 bytes in all eight classes with the reader always ready: none may be refused
-==============  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+=====================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+Test                   Checked
+=====================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``receive``            lengths 64 to 67, 127, 128, 1,000, 1,518, 1,522, 1,999 and 2,000, PCP 0 to 7, all 64 DSCP values of IPv4 and IPv6 and the default class, each through the reset maps and then through changed host maps (PCP reversed, DSCP scrambled, default class 5), descriptor fields and zero tail bytes; FCS errors, runts of 63, 12 and 1 bytes, oversize frames of 2,001 and 2,100 bytes, RX_ER inside a frame (also in an oversize frame and a runt with a bad FCS, counted once as RX_ER), and a carrier without SFD, carrier extension and false carrier, which count nothing
+``class_drop``         reader stopped, 600 frames of 64 to 68 bytes in rotating class order, each kept exactly when the words free behind the committed frames meet the specification's ladder (501 for class 7, 1,002 + 48 (6 - ``c``) below it); the kept set delivered bit for bit once the reader runs, no lower class kept after a higher class was refused, refusals counted by class
+``transmit``           frames of 20 to 1,996 bytes written at one word in three cycles (slower than the line, so only store and forward sends them intact), each sent with pad and fresh FCS; a frame with ``wr_good`` = 0 never sent; 60 frames written at full speed, every one sent or counted at + 25
+``mdio``               read of the PHY's register 2, write and read back at PHY 5, a write to PHY 6, a read of an absent PHY (0xFFFF)
+``rx_reset``           ``rx_clk`` reset inside a 1,500-byte frame (counted at + 5), and a preamble in the first cycle after it ends, which must be received
+``tx_reset``           ``eth_tx_clk`` reset while frames are on the wire (one cut frame allowed at the PHY), a frame offered in the first ``core_clk`` cycle after it ends; sent plus counted drops equal offered
+``core_reset``         ``core_clk`` reset while both directions run, ``frame_valid`` low in reset, an MDIO read in the first cycle after it ends; counts start again from zero and balance on fresh traffic
+``core_reset_counts``  three ``core_clk`` resets with the bank stalled, so that each unit holds an increment when the reset starts, with further reports queued behind it: the receiver's frame count, octet count and FCS error, and the transmitter's frame count, octet count and a drop at + 25; traffic before a reset ends 1 us or more before it, and after each reset the counts must equal exactly those of the traffic started 2 us or more after it (a good frame, an FCS error, a runt, a sent frame and a drop)
+``line_rate``          64 back-to-back frames of 1,518 bytes in all eight classes with the reader always ready: none may be refused
+=====================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 After each test the counters of the bank must equal those the scoreboard derived from the outcome rule of the MAC note, including the octet counters.
 
@@ -379,18 +380,20 @@ Test            Receiver of 6fc6bd5, the first ladder (2,000 + 768 (7 - ``c``)) 
 ``line_rate``   FAIL, 7 of 8 class 0 frames refused with the reader always ready    pass
 ==============  ==================================================================  =====================================================================
 
-``mdio``, ``rx_reset`` and ``core_reset`` passed on both.
+``mdio``, ``rx_reset`` and ``core_reset`` passed on both. ``core_reset_counts`` was written later and runs on the current units only, where it passes in under a second.
 
-``tests/eth/planted.sh`` plants four faults in copies of the units, and each was caught by the named test on the last run:
+``tests/eth/planted.sh`` plants six faults in copies of the units, and each was caught by the named test on the last run:
 
-=========================  ==============  ====================================================
-Fault                      Test            First failure
-=========================  ==============  ====================================================
-class 3 threshold at 1098  ``class_drop``  a class 3 frame delivered that the thresholds refuse
-PCP from byte 14 [6:4]     ``receive``     a frame delivered in the wrong class
-gap of 10 bytes            ``transmit``    PHY: gap of 10 bytes before a frame
-FCS bytes reversed         ``transmit``    PHY: bad FCS on a frame of 64 bytes
-=========================  ==============  ====================================================
+========================================================  =====================  ============================================================
+Fault                                                     Test                   First failure
+========================================================  =====================  ============================================================
+class 3 threshold at 1098                                 ``class_drop``         a class 3 frame delivered that the thresholds refuse
+PCP from byte 14 [6:4]                                    ``receive``            a frame delivered in the wrong class
+gap of 10 bytes                                           ``transmit``           PHY: gap of 10 bytes before a frame
+FCS bytes reversed                                        ``transmit``           PHY: bad FCS on a frame of 64 bytes
+receiver's ``count_valid`` kept in ``core_clk`` reset     ``core_reset_counts``  ``count_valid`` of the receive stream high in reset (0x3A0)
+transmitter's ``count_valid`` kept in ``core_clk`` reset  ``core_reset_counts``  ``count_valid`` of the transmit stream high in reset (0x3A6)
+========================================================  =====================  ============================================================
 
 Misses and findings
 ~~~~~~~~~~~~~~~~~~~
@@ -398,6 +401,7 @@ Misses and findings
 - ``line_rate`` failed on the first ladder. The class 0 rule asked for 1,845 free words, which leaves only 203 words above a frame that is still in the FIFO. At line rate the next frame's class is decided about 300 ns after the previous frame is committed, long before the core side has read it, so a class 0 frame after any frame longer than about 800 bytes is refused even though the write path is not backed up. The unit of 6fc6bd5 followed that rule, so the rule itself refused low classes at line rate. A probe showed 1,807 words free at the class 0 decision right after a 1,000-byte frame was committed. The specification's current ladder keeps a whole frame of room above every threshold, and the test passes on it.
 - The reader holds the next descriptor in its register while ``frame_ready`` is low, so that word counts as free and the FIFO holds 2,049 words for the class rule. The bench models this.
 - The transmit FIFO takes a frame only with 500 words free, so two long frames written slower than the line cannot be queued back to back; the second is dropped and counted, as the specification says.
+- ``core_reset`` alone catches neither planted ``count_valid`` fault (20 seeds each), because with ``count_ready`` high 70% of the time a count is rarely waiting when the reset begins. ``core_reset_counts`` stalls the bank so that one always is.
 
 Top-level Ethernet bench
 ------------------------
@@ -418,6 +422,8 @@ Top-level Ethernet bench
 
 The resets are host writes of ``DOMAIN_RESET``. ``image A reset eth0_rx`` pauses that port's offers until its PHY is idle, offers one 1,522-byte frame, sets the reset 2 us into it, so the frame is cut and counted with RX_ER, waits 10 us and for the PHY to fall idle, and clears it. The next frame's preamble is released when the receiver's own reset flip-flop falls, and the bench fails unless the PHY drives it at the first RXC edge after that. An ``eth_tx_clk`` reset lets each PHY of the image take one cut frame without a failure. The first-cycle transfers after a ``mem_clk``, ``eth_tx_clk`` or ``core_clk`` reset are made by the unit benches, where the transfer can be placed in that cycle: the SDRAM testbench ``reset``, the MAC testbench ``tx_reset`` and ``core_reset``, and the queue review cases ``reset_read`` and ``reset_write``.
 
+``host A core_reset_pair`` judges the counters across a ``core_clk`` reset. A MAC's increment waits on its counter stream for a cycle or two at most in normal traffic, so a single reset rarely meets one. After a ``core_clk`` reset the bank holds ``count_ready`` low for 512 cycles while it clears, so the command writes ``DOMAIN_RESET`` a second time right after the first reset, and frames that end between the two leave their counts waiting when the second reset begins. No frame ends at any port of the image after the second reset, and the far image sends only idles, so the counts of those frames must be lost with the reset and every port counter must read 0 after a ``SNAPSHOT``. The command needs both images' traffic off and their queues empty. Three guards fail the case when it no longer sets up what it judges: a count must be waiting (``count_valid`` high, ``count_ready`` low) on both receivers' streams and on port 0's transmitter stream in the cycle the MACs' own reset begins, exactly five frames must have left port 0 and none port 1, the last 1 us or more before the second reset, and no frame may be sent after it. The first reset cuts a frame on the image's modem link, which the command excuses at the modem model. The queue unit's lost-frame counters (0x03C0 + ``c``) are not judged, because the specification does not fix them across a ``core_clk`` reset.
+
 ``host A window P`` closes direction A's throughput window, prints it and opens the next at profile ``P``. Between the mapper's first and last frame tick in the window, the mapper must take exactly the profile's Ethernet bytes a frame (the specification's profile table), within two words for the window's edges, and it must build no other profile. The window also prints the share of the words the mapper took while the queues held a frame that were not idles, the rate of the frames the far PHYs took, the SDRAM's words written and read as Gb/s and the share of ``mem_clk`` cycles that carried data.
 
 ``tests/top_eth/run.sh`` builds the bench in 1 to 3 minutes and runs each named case in its own process. It runs at 10 to 14 us of simulated time a second with traffic on, and at 5 to 8 under a heavy load. Cases listed in ``tests/known_misses.txt`` as ``top_eth/NAME`` count as misses only while their verdict fails on the count order alone.
@@ -426,6 +432,7 @@ The resets are host writes of ``DOMAIN_RESET``. ``image A reset eth0_rx`` pauses
 Case                Run by             Content
 ==================  =================  ========================================
 ``smoke``           CI                 0.3 ms of line-rate traffic at the reset profile with a receive reset in each image, drained and counted
+``core_reset``      CI                 two ``core_clk`` resets of image A over SPI, the second beginning 396 cycles after the first ends, inside the counter bank's clear; ten 64-byte frames on each receive port of A run across the first reset, and a 1,522-byte and four 64-byte frames from B leave A's port 0 transmitter across it, all ending 1.6 us or more before the second reset; a count must be waiting on both receivers' streams and on port 0's transmitter stream when the second reset begins, and every port counter of A (0x0380 + 32 ``k`` + 0 to 25) must read 0 after it (1.35 ms)
 ``short``           ``make long``      the circuits' short case (steps, link loss and return) with 1.3 ms of traffic and a reset of ``mem_clk``, ``eth_tx_clk`` and each PHY receive domain inside it
 ``long``            ``make eth-long``  2 ms of line-rate traffic at the top profile, then a fade of each direction through all eight profiles down and up, a step every 4.5 ms, with 0.4 ms of line-rate traffic after each switch and a window over each profile; written by ``tests/top_eth/make_long_case.py``
 ``overload``        ``make long``      thresholds of 1 to 8 MB and 0.6 ms of 64-byte frames at line rate across a step from profile 0 to 6, every refusal judged in time and every counter exact (see Overload and the class ladders)
@@ -463,18 +470,22 @@ A third run at 601b969, with the drain wait, passed: 75.2 ms simulated in 2 h 7 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each new check of the bench failed once on a planted fault in a copy of the tree, with the smoke case or a planted case file:
+Each new check of the bench failed once on a planted fault in a copy of the tree, with the smoke case, the ``core_reset`` case or a planted case file:
 
-================================================  ===================================================  ===========================================================
-Planted fault                                     Check                                                First failure
-================================================  ===================================================  ===========================================================
-profile 0's Ethernet bytes given as 7,212         mapper's Ethernet bytes a frame                      ``FAIL window A profile 0: mapper took 7216 words in 4.0 frames, 7212 expected``
-transmit FIFOs of 4 KB put back                   transmit drops without a reset                       ``FAIL A-to-B port 1: 1 frames dropped at the far transmit FIFO without an eth_tx_clk reset``
-a window held open across a step to profile 3     no other profile in a window                         ``FAIL window A profile 0: the mapper built another profile inside the window``
-the preamble after a receive reset held one edge  preamble in the first cycle after a receive reset    ``FAIL image A port 0: no preamble in the first cycle after the receive reset``
-a listed case with other failures                 the runner's miss rule                               the rule, applied to the log of the run above, gives a failure
-the drain wait cut to 0.1 ms, verdict at 1.85 ms  the queues drain before the counters are read        ``FAIL the queues did not drain within 30 ms of the verdict``
-================================================  ===================================================  ===========================================================
+==============================================================  ====================================================  ==================================================================================================================================================================
+Planted fault                                                   Check                                                 First failure
+==============================================================  ====================================================  ==================================================================================================================================================================
+profile 0's Ethernet bytes given as 7,212                       mapper's Ethernet bytes a frame                       ``FAIL window A profile 0: mapper took 7216 words in 4.0 frames, 7212 expected``
+transmit FIFOs of 4 KB put back                                 transmit drops without a reset                        ``FAIL A-to-B port 1: 1 frames dropped at the far transmit FIFO without an eth_tx_clk reset``
+a window held open across a step to profile 3                   no other profile in a window                          ``FAIL window A profile 0: the mapper built another profile inside the window``
+the preamble after a receive reset held one edge                preamble in the first cycle after a receive reset     ``FAIL image A port 0: no preamble in the first cycle after the receive reset``
+a listed case with other failures                               the runner's miss rule                                the rule, applied to the log of the run above, gives a failure
+the drain wait cut to 0.1 ms, verdict at 1.85 ms                the queues drain before the counters are read         ``FAIL the queues did not drain within 30 ms of the verdict``
+``count_valid`` kept in ``core_clk`` reset in ``mac_receiver``  every port counter reads 0 after a second core reset  ``FAIL image A port 0: octets received (0x0381) reads 128 after the second core reset, 0 expected``
+the same in ``mac_transmitter``                                 every port counter reads 0 after a second core reset  ``FAIL image A port 0: octets sent (0x0387) reads 64 after the second core reset, 0 expected``
+second ``DOMAIN_RESET`` write 4 us after the first, not 0.3 us  a count waits on each stream at the second reset      ``FAIL image A port 0: no count was waiting on the receiver's stream when the second core reset began``
+first ``DOMAIN_RESET`` write 3 us earlier                       frames sent end 1 us or more before the second reset  ``FAIL image A: 3 and 0 frames sent on ports 0 and 1 by the second core reset, the last ending 0.05 us after it, where 5 and 0 were due more than 1 us before it``
+==============================================================  ====================================================  ==================================================================================================================================================================
 
 Before the exact test, the window check allowed one frame's words either way, and the first planted run passed with 7,212; the tolerance is now two words.
 

@@ -42,6 +42,8 @@ plant class_3_threshold_low class_drop rtl/eth/mac_receiver.sv "s/3'd3: return 1
 plant pcp_wrong_bits receive rtl/eth/mac_receiver.sv "s/{byte14_pcp, byte14_low} <= {rx_byte\[7:5\], rx_byte\[3:0\]}/{byte14_pcp, byte14_low} <= {rx_byte[6:4], rx_byte[3:0]}/"
 plant gap_of_ten transmit rtl/eth/mac_transmitter.sv "s/if (count == 4'd15) state <= IDLE;/if (count == 4'd13) state <= IDLE;/"
 plant fcs_byte_order transmit rtl/eth/mac_transmitter.sv "s/~crc\[8 \* count\[1:0\] +: 8\]/~crc[8 * (3 - count[1:0]) +: 8]/"
+plant receive_count_valid_kept core_reset_counts rtl/eth/mac_receiver.sv "s/count_valid <= 1'b0;//"
+plant transmit_count_valid_kept core_reset_counts rtl/eth/mac_transmitter.sv "s/count_valid <= 1'b0;//"
 
 failed=$(grep -c '^FAIL' "$results")
 echo "$(grep -c '^PASS' "$results") caught, $failed not"

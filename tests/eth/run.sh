@@ -17,7 +17,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 fi
 
-tests=${*:-receive mdio class_drop transmit rx_reset tx_reset core_reset line_rate}
+tests=${*:-receive mdio class_drop transmit rx_reset tx_reset core_reset core_reset_counts line_rate}
 for test in $tests; do
   log=$build/mac-$test.log
   start=$SECONDS

@@ -88,16 +88,58 @@ module tb_mac;
   endfunction
 
   // COUNTER BANK
-  // Increments are taken with a random hold-off and summed by counter number.
+  // Increments are summed by counter number. As in the bank, the counters clear in the
+  // core_clk reset, count_ready is low in reset and for 512 cycles after it, and a stream
+  // can be held to a number of taken increments (bank_limit, -1 for none).
   longint counters [512];
   longint expected_counts [512];
   int bank_ready_percent = 70;
+  longint bank_limit [2] = '{-1, -1};
+  longint bank_takes [2] = '{0, 0};
+  int bank_clearing = 0;
+  logic [1:0] ready_draw = 0;
+
+  assign count_ready = ready_draw & {2{!core_rst}};
 
   always @(posedge core_clk) begin
+    int clearing;
+    longint takes;
+    clearing = core_rst ? 512 : bank_clearing > 0 ? bank_clearing - 1 : 0;
+    bank_clearing <= clearing;
+    if (core_rst) foreach (counters[n]) counters[n] = 0;
     for (int i = 0; i < 2; i++) begin
-      if (count_valid[i] && count_ready[i]) counters[count_index[i]] += count_amount[i];
-      count_ready[i] <= !core_rst && $urandom_range(99) < bank_ready_percent;
+      takes = bank_takes[i];
+      if (count_valid[i] && count_ready[i]) begin
+        counters[count_index[i]] += count_amount[i];
+        takes++;
+      end
+      bank_takes[i] <= takes;
+      ready_draw[i] <= clearing == 0 && (bank_limit[i] < 0 || takes < bank_limit[i])
+                       && $urandom_range(99) < bank_ready_percent;
     end
+  end
+
+  // count_valid is a register with a synchronous reset, so it is checked from the second
+  // cycle of a core_clk reset, once a reset for each stream. The stream of the last cycle
+  // before each reset is kept.
+  string stream_name [2] = '{"receive", "transmit"};
+  logic core_rst_seen = 1;
+  logic [1:0] valid_before_reset = 0, valid_in_reset = 0;
+  logic [1:0][8:0] index_before_reset = 0;
+
+  always @(posedge core_clk) begin
+    core_rst_seen <= core_rst;
+    if (!core_rst) begin
+      valid_before_reset <= count_valid;
+      index_before_reset <= count_index;
+      valid_in_reset <= 0;
+    end else if (core_rst_seen)
+      for (int i = 0; i < 2; i++)
+        if (count_valid[i] === 1'b1 && !valid_in_reset[i]) begin
+          valid_in_reset[i] <= 1;
+          fail($sformatf("count_valid of the %s stream high in core_clk reset (0x%03h)", stream_name[i],
+                         'h200 + count_index[i]));
+        end
   end
 
   function automatic int port_counter(int number);
@@ -264,12 +306,12 @@ module tb_mac;
     end
   end
 
-  task automatic transmit(bytes_t frame, bit good = 1, bit queued = 0);
+  task automatic transmit(bytes_t frame, bit good = 1, bit queued = 0, bit expected = 1);
     bytes_t line = frame;
     int words = (frame.size() + 3) / 4;
     while (line.size() < 60) line.push_back(8'h00);
     append_fcs(line);
-    if (good) transmit_board.expect_frame(PORT, 0, line);
+    if (good && expected) transmit_board.expect_frame(PORT, 0, line);
     for (int w = 0; w < words; w++) begin
       write_t word = '0;
       for (int b = 0; b < 4; b++) if (4*w + b < frame.size()) word.data[31 - 8*b -: 8] = frame[4*w + b];
@@ -571,6 +613,91 @@ module tb_mac;
     check_transmit("core_clk reset");
   endtask
 
+  task automatic wait_transmit(string phase);
+    realtime limit = $realtime + 200_000.0;
+    while ((writes.size() != 0 || transmit_board.pending(PORT, 0) != 0) && $realtime < limit)
+      @(posedge core_clk);
+    if (transmit_board.pending(PORT, 0) != 0)
+      fail($sformatf("%s: %0d frames never sent", phase, transmit_board.pending(PORT, 0)));
+  endtask
+
+  // With the bank stalled, each unit holds an increment on its stream when a core_clk reset
+  // starts, with further reports queued behind it. The receiver holds a frame count, an octet
+  // count or an FCS error, and the transmitter a frame count, an octet count or a drop. Traffic
+  // before a reset has ended at the pins, or for a drop at the transmitter's input, 1 us before
+  // core_rst rises. Traffic after it starts 2 us or more after core_rst falls, and the counts
+  // taken after the reset must be exactly those of that traffic.
+  task automatic test_core_reset_counts();
+    int receive_held [3] = '{0, 1, 2};
+    int transmit_held [3] = '{6, 7, 25};
+    longint skipped = transmit_board.skipped[PORT][0];
+    for (int round = 0; round < 3; round++) begin
+      string phase = $sformatf("counts across reset %0d", round + 1);
+      int length;
+      realtime limit;
+
+      // Bank stalled, traffic waiting
+      bank_limit = bank_takes;
+      if (receive_held[round] == 2) phy.send(make_frame(PORT, KIND_IPV4, 46, serial++, 200, 1), 14);
+      else receive_good(64 + round, KIND_VLAN, round);
+      receive_good(1000, KIND_IPV4, 10);
+      phy.send(make_frame(PORT, KIND_VLAN, 7, serial++, 63), 12);
+      if (transmit_held[round] == 25) begin
+        transmit(unframed(1997), 1, 0, 0);
+        transmit(unframed(1997), 1, 0, 0);
+      end else begin
+        transmit(unframed(200));
+        transmit(unframed(64));
+      end
+      wait_receive(phase);
+      wait_transmit(phase);
+
+      // The octets follow the frame count of a good frame, so one increment is let through.
+      if (receive_held[round] == 1) bank_limit[0] = bank_takes[0] + 1;
+      if (transmit_held[round] == 7) bank_limit[1] = bank_takes[1] + 1;
+      limit = $realtime + 20_000.0;
+      while (!(count_valid == 2'b11 && count_index[0] == port_counter(receive_held[round])
+               && count_index[1] == port_counter(transmit_held[round])) && $realtime < limit)
+        @(posedge core_clk);
+      #(1000.0);
+
+      // Reset with both increments waiting
+      foreach (expected_counts[n]) expected_counts[n] = 0;
+      @(posedge core_clk);
+      core_request <= 1;
+      repeat (16) @(posedge core_clk);
+      core_request <= 0;
+      bank_limit = '{-1, -1};
+      $display("%s: streams at 0x%03h and 0x%03h, valid %b, in the cycle before the reset", phase,
+               'h200 + index_before_reset[0], 'h200 + index_before_reset[1], valid_before_reset);
+      if (valid_before_reset != 2'b11 || index_before_reset[0] != port_counter(receive_held[round])
+          || index_before_reset[1] != port_counter(transmit_held[round]))
+        fail($sformatf("%s: the streams do not hold 0x%03h and 0x%03h when the reset starts", phase,
+                       'h200 + port_counter(receive_held[round]), 'h200 + port_counter(transmit_held[round])));
+      @(negedge core_rst);
+      #(2000.0);
+
+      // Traffic after the reset
+      receive_good($urandom_range(64, 1518), KIND_IPV6, $urandom_range(63));
+      phy.send(make_frame(PORT, KIND_IPV4, 46, serial++, 200, 1), 14);
+      expect_count(2);
+      phy.send(make_frame(PORT, KIND_DEFAULT, 0, serial++, 63), 12);
+      expect_count(3);
+      length = $urandom_range(40, 1000);
+      transmit(unframed(length));
+      expect_count(6);
+      expect_count(7, (length < 60 ? 60 : length) + 4);
+      transmit(unframed(1997), 1, 0, 0);
+      expect_count(25);
+      wait_receive(phase);
+      wait_transmit(phase);
+      while (bank_clearing != 0) @(posedge core_clk);
+      check_counts(phase);
+    end
+    if (transmit_board.skipped[PORT][0] != skipped)
+      fail($sformatf("%0d frames for the line never sent", transmit_board.skipped[PORT][0] - skipped));
+  endtask
+
   // SEQUENCE
   initial begin
     string only = "";
@@ -588,6 +715,7 @@ module tb_mac;
     if (only == "" || only == "rx_reset") test_rx_reset();
     if (only == "" || only == "tx_reset") test_tx_reset();
     if (only == "" || only == "core_reset") test_core_reset();
+    if (only == "" || only == "core_reset_counts") test_core_reset_counts();
     errors += receive_board.errors + transmit_board.errors + phy.errors;
     $display("receive: %0d frames read; transmit: %0d frames on the line", frames_read, starts);
     if (errors == 0) $display("PASS tb_mac");

@@ -298,6 +298,7 @@ module tb_top_eth;
       "measure": egress_armed[e] = address.atoi();
       "measure_verdict": egress_verdict(e);
       "window": close_window(e, address == "" ? -1 : address.atoi());
+      "core_reset_pair": core_reset_pair(e);
       default: begin
         $display("script: unknown host action %s", action);
         script_errors++;
@@ -628,6 +629,193 @@ module tb_top_eth;
     foreach (boards[e]) if (boards[e].errors != 0) $display("FAIL %s: %0d errors", boards[e].name, boards[e].errors);
     ethernet_failures += a_phy0.errors + a_phy1.errors + b_phy0.errors + b_phy1.errors;
     ethernet_failures += a_memory.total_failures() + b_memory.total_failures();
+  endtask
+
+  // COUNTERS ACROSS A CORE RESET
+  // "host A core_reset_pair" resets core_clk of image A twice over SPI. The second write takes
+  // effect inside the 512 cycles in which the counter bank clears after the first reset, so the
+  // counts of frames that ended after the first reset are still waiting on the MACs' streams when
+  // the second one begins. Short frames on both receive ports of A run across the first reset, and
+  // five frames from image B leave A's port 0 transmitter across it. No frame ends at any port of
+  // A after the second reset, so every port counter of A must then read 0.
+  localparam string PORT_COUNTER_NAMES [26] = '{
+    "good frames", "octets received", "FCS errors", "runts", "oversize frames", "RX_ER frames", "frames sent",
+    "octets sent", "class 0 refused at the receive FIFO", "class 1 refused at the receive FIFO",
+    "class 2 refused at the receive FIFO", "class 3 refused at the receive FIFO", "class 4 refused at the receive FIFO",
+    "class 5 refused at the receive FIFO", "class 6 refused at the receive FIFO", "class 7 refused at the receive FIFO",
+    "class 0 refused at admission", "class 1 refused at admission", "class 2 refused at admission",
+    "class 3 refused at admission", "class 4 refused at admission", "class 5 refused at admission",
+    "class 6 refused at admission", "class 7 refused at admission", "bad FCS over the radio", "transmit drops"};
+
+  // The MACs take the core reset one cycle after the host unit, and the probe samples their
+  // streams in the cycle their own reset begins.
+  longint reset_cycle [2];
+  bit core_reset_was [2], local_reset_was [2];
+  int core_resets_begun [2], core_resets_ended [2];
+  longint core_reset_began_at [2], core_reset_ended_at [2];
+  realtime core_reset_began_time [2];
+  bit [1:0] receive_waiting [2], transmit_waiting [2];
+
+  `define CORE_RESET_PROBES(e, image) \
+    always @(posedge image.core_clk) begin \
+      reset_cycle[e]++; \
+      if (image.core_reset && !core_reset_was[e]) begin \
+        core_resets_begun[e]++; \
+        core_reset_began_at[e] = reset_cycle[e]; \
+        core_reset_began_time[e] = $realtime; \
+      end \
+      if (!image.core_reset && core_reset_was[e]) begin \
+        core_resets_ended[e]++; \
+        core_reset_ended_at[e] = reset_cycle[e]; \
+      end \
+      if (image.ethernet.core_local_reset && !local_reset_was[e]) begin \
+        receive_waiting[e] = {image.ethernet.receive[1].mac.count_valid && !image.ethernet.receive[1].mac.count_ready, \
+                              image.ethernet.receive[0].mac.count_valid && !image.ethernet.receive[0].mac.count_ready}; \
+        transmit_waiting[e] = {image.ethernet.transmit[1].mac.count_valid && !image.ethernet.transmit[1].mac.count_ready, \
+                               image.ethernet.transmit[0].mac.count_valid && !image.ethernet.transmit[0].mac.count_ready}; \
+      end \
+      core_reset_was[e] = image.core_reset; \
+      local_reset_was[e] = image.ethernet.core_local_reset; \
+    end
+
+  `CORE_RESET_PROBES(0, a_image)
+  `CORE_RESET_PROBES(1, b_image)
+
+  // Carriers taken by each image's PHYs from its transmitters, with the start and end of the last one
+  longint transmit_carriers [2][2];
+  realtime transmit_start [2][2], transmit_end [2][2];
+
+  `define TRANSMIT_PROBES(e, port, phy) \
+    always @(posedge phy.tx_en) transmit_start[e][port] = $realtime; \
+    always @(negedge phy.tx_en) begin \
+      transmit_carriers[e][port]++; \
+      transmit_end[e][port] = $realtime; \
+    end
+
+  `TRANSMIT_PROBES(0, 0, a_phy0)
+  `TRANSMIT_PROBES(0, 1, a_phy1)
+  `TRANSMIT_PROBES(1, 0, b_phy0)
+  `TRANSMIT_PROBES(1, 1, b_phy1)
+
+  function automatic bit ethernet_quiet();
+    return !traffic_on[0] && !traffic_on[1] && a_image.ethernet.total_slots == 0 && b_image.ethernet.total_slots == 0 &&
+           a_phy0.symbols.size() + a_phy1.symbols.size() + b_phy0.symbols.size() + b_phy1.symbols.size() == 0;
+  endfunction
+
+  task automatic offer_frames(int e, int port, int count, int length, int class_number);
+    for (int i = 0; i < count; i++) begin
+      bytes_t frame = make_frame(port, KIND_VLAN, class_number < 0 ? i % 8 : class_number, serial++, length);
+      boards[e].expect_frame(port, maps.class_of(frame, port), frame);
+      offered_good[e][port]++;
+      offered_class[e][port][maps.class_of(frame, port)]++;
+      offered_kinds[e][port].push_back(1);
+      send_on(e, port, frame);
+    end
+  endtask
+
+  // Writes the core bit of DOMAIN_RESET and returns once the image's core reset has begun and
+  // ended as often as given, or after 20 us.
+  task automatic reset_over_spi(int e, int count, string which, output bit done);
+    realtime start;
+    host_write(e, DOMAIN_RESET, 32'h1);
+    start = $realtime;
+    while ((core_resets_begun[e] < count || core_resets_ended[e] < count) && $realtime - start < 20_000.0)
+      #(10.0);
+    done = core_resets_ended[e] >= count;
+    if (!done)
+      ethernet_fail($sformatf("image %s: the %s DOMAIN_RESET write gave no core reset", e ? "B" : "A", which));
+  endtask
+
+  task automatic core_reset_pair(int e);
+    string image = e ? "B" : "A";
+    int far = 1 - e;
+    int earlier = core_resets_begun[e];
+    longint value, first_end, tick;
+    bit done;
+    longint carriers [2] = transmit_carriers[e];
+    realtime start, long_start;
+    real lead;
+
+    if (!ethernet_quiet()) begin
+      $display("script: core_reset_pair needs the traffic of both images off and their queues empty");
+      script_errors++;
+      return;
+    end
+
+    // The far mapper takes a radio frame's Ethernet bytes while the link carries the frame, which
+    // takes 78.2 us at profile 0, so frames offered 80 us after a tick all go into the next radio
+    // frame. The short frames reach the transmit FIFO while the long one is still on the wire, so
+    // they follow it back to back, 672 ns apart.
+    tick = ticks[far];
+    while (ticks[far] == tick) #(100.0);
+    #(80_000.0);
+    offer_frames(far, 0, 1, 1522, 7);
+    offer_frames(far, 0, 4, 64, 7);
+    long_start = transmit_start[e][0];
+    start = $realtime;
+    while (transmit_start[e][0] == long_start && $realtime - start < 1.0e6) #(100.0);
+    if (transmit_start[e][0] == long_start) begin
+      ethernet_fail($sformatf("image %s port 0: no frame from image %s reached the transmitter within 1 ms", image,
+                              far ? "B" : "A"));
+      return;
+    end
+    long_start = transmit_start[e][0];
+
+    // The first write takes effect about 4.9 us after it starts and the reset ends 13 cycles
+    // later, so a start 6.1 us before the long frame ends leaves about 1 us of it after the reset.
+    // Ten 64-byte frames on each receive port, 672 ns apart, end from 2.3 us before the first
+    // reset to 1.6 us before the second.
+    #(long_start + 1530 * 8.0 - 6_100.0 - $realtime);
+    fork
+      begin
+        #(2_000.0);
+        offer_frames(e, 0, 10, 64, -1);
+        offer_frames(e, 1, 10, 64, -1);
+      end
+    join_none
+    resets_taken[e][0] += 2;
+    reset_over_spi(e, earlier + 1, "first", done);
+    if (!done) return;
+    first_end = core_reset_ended_at[e];
+    #(300.0);
+    reset_over_spi(e, earlier + 2, "second", done);
+    if (!done) return;
+    modem.restart(e);
+    $display("%0.3f ms: image %s second core reset began %0d cycles after the first ended and %0.2f us after the last transmitted frame; counts waiting at the receivers %b, at the transmitters %b",
+             $realtime / 1.0e6, image, core_reset_began_at[e] - first_end,
+             (core_reset_began_time[e] - transmit_end[e][0]) / 1000.0, receive_waiting[e], transmit_waiting[e]);
+
+    // Counts waiting at the second reset
+    for (int port = 0; port < 2; port++)
+      if (!receive_waiting[e][port])
+        ethernet_fail($sformatf("image %s port %0d: no count was waiting on the receiver's stream when the second core reset began",
+                                image, port));
+    if (!transmit_waiting[e][0])
+      ethernet_fail($sformatf("image %s port 0: no count was waiting on the transmitter's stream when the second core reset began",
+                              image));
+    lead = (core_reset_began_time[e] - transmit_end[e][0]) / 1000.0;
+    if (transmit_carriers[e][0] != carriers[0] + 5 || transmit_carriers[e][1] != carriers[1] || lead < 1.0)
+      ethernet_fail($sformatf("image %s: %0d and %0d frames sent on ports 0 and 1 by the second core reset, the last ending %0.2f us %s it, where 5 and 0 were due more than 1 us before it",
+                              image, transmit_carriers[e][0] - carriers[0], transmit_carriers[e][1] - carriers[1],
+                              lead < 0.0 ? -lead : lead, lead < 0.0 ? string'("after") : string'("before")));
+    carriers = transmit_carriers[e];
+
+    // The bank has cleared 512 cycles after the reset, and a stale count would be taken then.
+    #(20_000.0);
+    host_write(e, SNAPSHOT, 1);
+    for (int port = 0; port < 2; port++)
+      for (int number = 0; number < 26; number++) begin
+        read_counter(e, port_counter(port, number), value);
+        if (value != 0)
+          ethernet_fail($sformatf("image %s port %0d: %s (0x%04h) reads %0d after the second core reset, 0 expected",
+                                  image, port, PORT_COUNTER_NAMES[number], port_counter(port, number), value));
+      end
+    if (transmit_carriers[e] != carriers || boards[far].errors != 0)
+      ethernet_fail($sformatf("image %s: %0d frames sent after the second core reset, %0d scoreboard errors", image,
+                              transmit_carriers[e][0] + transmit_carriers[e][1] - carriers[0] - carriers[1],
+                              boards[far].errors));
+    $display("%0.3f ms: image %s port counters read after the second core reset", $realtime / 1.0e6, image);
+    configure(e);
   endtask
 
   // EGRESS IDLES
