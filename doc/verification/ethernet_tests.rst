@@ -446,6 +446,8 @@ Results
 
 The ``rings_ready`` case passes at 907fc40 (0.8 ms in 44 s of run). On the RTL of 33211cc, before the repair, every one of its ten ``SYSTEM_STATUS`` and nine ``QUEUE_STATUS`` reads between 0.53 and 0.71 ms found the bit set (run record Link receiver, transmitter and rings ready repairs at 907fc40). The reset command's two SPI writes (about 5 us each) and its 10 us hold release the domain at about 0.520 ms, and LOAD MODE with tMRD ends 200.6 us after a release in the Ethernet core bench, so the last read that must find 0 starts about 11 us before that point and the first that must find 1 about 19 us after it.
 
+The ``core_reset`` case passes at eb4adbe (1.35 ms in 72 s of run, 78 s of build), with the second reset beginning 396 cycles after the first ended and 1.60 us after the last frame sent, counts waiting on both receivers' streams and on port 0's transmitter stream, and all 52 port counters of image A at 0. With ``count_valid <= 1'b0`` removed from the reset branch of ``mac_receiver``, in a copy of that tree, octets received read 128 on both ports, and with it removed from ``mac_transmitter`` octets sent read 64 on port 0. The smoke case passes at eb4adbe as well (4.153 ms in 218 s of run).
+
 The smoke case with its two receive resets passed at 1892cc4 (4.15 ms in 891 s of run on a loaded machine). Each reset cut one frame, counted with RX_ER, and the frame after it was received. Every other good frame was delivered bit-exact and in order, with no refusal and no transmit drop.
 
 The short case ran to its end on the tree of 835583a (19.65 ms in 2,320 s). The circuits met every verdict of the circuits' short case, through the two steps of each direction and the link loss. Its Ethernet results:

@@ -26,8 +26,8 @@ make test
 | `sdram-tests` | the SDRAM part model's self-test and the SDRAM controller testbench |
 | `queue-tests` | the queue unit testbench with the Murphi counterexamples replayed, the queue bring-up bench and the design review's queue tests within the design's reset tree |
 | `framer-tests` | the sixteen-lane framer bench on framed E1 and DS1 lines |
-| `eth-tests` | the MAC testbench with RGMII PHY models, and the Ethernet core bench (both MACs, queue unit, SDRAM controller and our SDRAM part model with the budget's pad and board delays, looped through its own mapper stream) |
-| `top-eth` | two complete images at the pins with RGMII PHY models and SDRAM part models: frames of both ports delivered bit-exact and in order through a reset of one PHY receive domain in each image, with the next preamble in the first cycle after it, and the design's counters over SPI equal to the offered frames |
+| `eth-tests` | the MAC testbench with RGMII PHY models, with each unit's counter stream across a `core_clk` reset, and the Ethernet core bench (both MACs, queue unit, SDRAM controller and our SDRAM part model with the budget's pad and board delays, looped through its own mapper stream) |
+| `top-eth` | two complete images at the pins with RGMII PHY models and SDRAM part models: frames of both ports delivered bit-exact and in order through a reset of one PHY receive domain in each image, with the next preamble in the first cycle after it, and the design's counters over SPI equal to the offered frames; and two `core_clk` resets of one image, the second while counts wait on its MACs' streams, after which every port counter must read 0 |
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
@@ -68,6 +68,7 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - Two complete images at the pins pass the short case with profile steps up and down and a link loss, the far core reset case, the run-list mismatch case (DR-7) and the delay case, and in `make long` the short case with its latencies applied (0.30 to 0.95 ms by profile).
 - The modem link at the pins: one inverted bit in an idle column and a 5 us reset of the modem receiver alone cost no loss of frame, AIS or slip on any circuit (two-image cases `idle_error` and `receiver_reset`), a core reset with the forwarded clock stopped leaves `clock_lost` set, every transmitter reset keeps each lane's running disparity, and `rings_ready` stays 0 until the SDRAM's power-up has ended (run record of the link repairs at 907fc40; DR-41 to DR-45). At most one copy of a control word waits in the transmit crossing, followed until the transmitter has taken it, so copies leave at least 8 us apart even when frames hold them, none leaves after its `ACK`, and at most one per message is dropped and counted at its `ACK` (unit bench `link_repeats` with an `ACK` withheld across three frames, and two-image case `repeat_hold` with the modem holding its `ACK` for 440 us, at 1ada979: closest copies 8.12 us apart, repeat counter up by 24 for 23 copies sent again; DR-44).
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). `make eth-long` passes at 601b969, whose Ethernet path is the current one: 14 steps each way through all eight profiles with no circuit violation, every offered frame delivered and none refused or lost in any class, the counters read once the queues drained and equal to the scoreboard, exactly the profile's Ethernet bytes in every radio frame of every window (96.1 to 100% of them frames while queued), and the SDRAM writing 1.947 Gb/s and reading 0.390 Gb/s at line rate on both ports with data on 73.0% of its cycles (full-length Ethernet run record of 601b969). The modem latency of that case is 0.3 ms at every profile (known issues).
+- Counters across a `core_clk` reset: a count waiting on a MAC's counter stream when the reset begins is lost with the bank's own reset, as every other count is. The MAC test `core_reset_counts` holds each kind of a unit's count at a reset, and the two-image case `core_reset` resets image A twice over SPI, the second time while counts wait on both receivers and a transmitter, and reads all 52 of its port counters at 0 (eb4adbe); a receiver or transmitter that keeps `count_valid` through the reset fails both (octets received 128, octets sent 64 in the two-image case).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
 - The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at 1839086, 38 minutes on a shared machine).
 - Place and route on grade 8 (`make pnr` from a clean archive of 1839086, place-and-route record of 1839086): the committed seed 3 meets every clock with `core_clk` at 86.3 MHz against 75, `mem_clk` 112.3, `eth_tx_clk` 176.4, receive clocks 165.6 and 169.5, modem word clocks 94.6 and 94.9, and seeds 2 and 4 meet every clock with `core_clk` at 91.5 and 87.5 MHz; seed 1 stalled in router1 and was stopped at the 60-minute bound, so the run gives 3 of 4 seeds (known issues). Hold from the routed delays passes on the three routed seeds (worst 0.076 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. At dd8d060, whose RTL differs only in the E1 search's limit, all four seeds met every clock (84.0, 86.2, 82.7, 83.5 MHz) with no stall, and b62e5ad, f688d6b and 601b969 met the same bar (records of dd8d060 and earlier). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 108.5 MHz at 1839086, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
@@ -94,6 +95,7 @@ Each line gives the issue and its cause.
 - The prefetch credit is counted in frames, so at profile 0, with port 0 sending 2,000-byte class 0 frames back to back at line rate and port 1 a 64-byte class 7 frame every 2.24 us (the case of note SDRAM controller and interface, Efficiency), 35.2% of the Ethernet bytes of the radio frames are still idles, and 33.9% over the radio frames that start while a committed frame waits, with 1,297 of 1,340 class 7 and 12 of 186 class 0 frames sent in 3 ms (two-image case `prefetch`, run record of 907fc40; the queue unit alone gives 29.2% with the mapper taking 100 Mbyte/s). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
 - The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
+- Counters across a `core_clk` reset are judged at the top level in one image only (two-image case `core_reset`), with frames on its port 0 transmitter and none on port 1's, and the queue unit's lost-frame counters (0x03C0 + c) are not judged there, because the specification does not fix them across that reset. The case's timing rests on design figures (the far mapper's take of a radio frame's Ethernet bytes, about 4.9 us for an SPI write to take effect, `count_ready` back 514 cycles after the reset); its guards fail the case if they move.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
