@@ -191,7 +191,7 @@ Decisions taken here
 
 The specification leaves the following open. We chose as a carrier's framer does, following G.706 and T1.403.
 
-- Reframe: E1 follows every phase of the double frame and aligns when one phase alone has passed every check since the start of the search. DS1 searches every phase of every monitor at once, and ESF confirms a candidate with two CRC-6 checks. The specification (Line framers) gives the DS1 times.
+- Reframe: E1 follows every phase of the double frame and aligns when one phase alone has passed every check since the start of the search, or from the 15,873rd bit at the first FAS word of a completed phase that is still clean. DS1 searches every phase of every monitor at once, and ESF confirms a candidate with two CRC-6 checks. The specification (Line framers) gives the DS1 times.
 - LOS holds every other detector, and AIS holds none.
 - Loss of CRC-4 multiframe while frame alignment holds can only come from the 915 rule, and we treat it as false frame alignment, so frame alignment is lost as well.
 - A far end that sends no multiframe keeps frame alignment with bit 4 at 0, with no 8 ms or 400 ms timers.
