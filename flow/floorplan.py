@@ -10,6 +10,47 @@ def region(name, x0, y0, x1, y1, prefixes, excluded=()):
             ctx.constrainCellToRegion(cell_name, name)
 
 
+# OWNED REGIONS
+# Synthesis names a LUT after one of the nets around it, which can be another unit's. In an owned
+# region the unit's registers, memories and carry chains go by name, and each plain LUT goes by the
+# registers it drives: a LUT whose every register load is the unit's joins the region, and one
+# named after the unit with no register load of the unit stays free.
+def is_plain_lut(cell):
+    return cell.type == "TRELLIS_COMB" and "MODE" not in cell.params
+
+
+register_loads = {}
+
+
+def loads_of(cell_name, cell):
+    if cell_name not in register_loads:
+        register_loads[cell_name] = set()
+        found = set()
+        for port_name, port in cell.ports:
+            if port.type != PortType.PORT_OUT or port.net is None:
+                continue
+            for user in port.net.users:
+                if is_plain_lut(user.cell):
+                    found |= loads_of(user.cell.name, user.cell)
+                else:
+                    found.add(user.cell.name)
+        register_loads[cell_name] = found
+    return register_loads[cell_name]
+
+
+def owned_region(name, x0, y0, x1, y1, prefixes):
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    for cell_name, cell in ctx.cells:
+        named = any(cell_name.startswith(prefix) for prefix in prefixes)
+        if is_plain_lut(cell):
+            owned = [any(load.startswith(prefix) for prefix in prefixes) for load in loads_of(cell_name, cell)]
+            taken = any(owned) if named else bool(owned) and all(owned)
+        else:
+            taken = named
+        if taken:
+            ctx.constrainCellToRegion(cell_name, name)
+
+
 # BLOCK RAM SITES
 # Every block RAM gets its site here. The static placer starts all cells within a tile or two of
 # the centre, and two block RAMs of one memory, which share every input but their data, then see
@@ -62,6 +103,10 @@ block_rams("core.recovery.history.", 70, 40, 48)
 region("queues", 44, 1, 92, 28, ["ethernet.queues.manager.", "ethernet.queues.counters.",
                                   "ethernet.queues.prefetch."])
 region("sdram", 84, 1, 125, 20, ["ethernet.memory."])
+
+# The memory side of the queue unit takes its reset from one flip-flop, whose every load lies
+# within (57, 12) to (87, 23). Left free, it was placed at (28, 47), 4.9 ns from its loads.
+region("memory_reset", 56, 1, 92, 24, ["ethernet.queue_memory_reset"])
 block_rams("ethernet.queues.", 22, 60, 92)
 
 # MACS
@@ -82,9 +127,19 @@ block_rams("ethernet.transmit[1].", 22, 4, 20)
 # most congested net of the router, and the router stalled on some seeds.
 block_rams("core.table_unit.", 82, 40, 56)
 block_rams("core.demap.", 82, 57, 80)
+
+# The demapper stays around its ring in row 82. Left free, its stamp queue followed the frame
+# tracker to row 23 while the ring writer stayed in row 81, and the path from the stamp count
+# through the receive ready to the ring writer crossed the die twice in one cycle.
+owned_region("demapper", 40, 72, 100, 94, ["core.demap."])
 block_rams("core.map.", 82, 81, 96)
 block_rams("core.link_", 70, 4, 20)
 block_rams("core.host.", 82, 22, 39)
+
+# The host bank and the register slices of its counter streams stay around the bank's block RAMs.
+# Left free, the slices followed their sources to row 30, and the bank's counter grant and its
+# register read selection ran from there to the bank in row 66 within one cycle.
+owned_region("host", 14, 56, 52, 94, ["core.host.", "core.count_slice["])
 
 # FRAMERS
 # Each DS1 monitor's table of F-bit phases takes a block RAM between the MACs and the recovery

@@ -133,6 +133,17 @@ def read_sdf(path):
     return arcs, paths, holds, types
 
 
+def check_same_run(netlist, arcs, types):
+    missing = set(netlist.cells) ^ set(cell for cell in types if cell)
+    if missing:
+        raise CheckError("the SDF and the routed netlist differ in %d cells (%s), not one run?"
+                         % (len(missing), sorted(missing)[0]))
+    for bit, users in netlist.users.items():
+        for pin in users:
+            if pin not in arcs and not netlist.constant(bit):
+                raise CheckError("no routed delay in the SDF from net %s to %s.%s" % ((netlist.name.get(bit),) + pin))
+
+
 # ROUTED NETLIST
 class Netlist:
     def __init__(self, path):
@@ -359,14 +370,7 @@ def analyse(directory, seed, classes, grade, device):
 
     arcs, paths, holds, types = read_sdf(delays)
     netlist = Netlist(routed)
-    missing = set(netlist.cells) ^ set(cell for cell in types if cell)
-    if missing:
-        raise CheckError("the SDF and the routed netlist differ in %d cells (%s), not one run?"
-                         % (len(missing), sorted(missing)[0]))
-    for bit, users in netlist.users.items():
-        for pin in users:
-            if pin not in arcs and not netlist.constant(bit):
-                raise CheckError("no routed delay in the SDF from net %s to %s.%s" % ((netlist.name.get(bit),) + pin))
+    check_same_run(netlist, arcs, types)
     tree = ClockTree(netlist, arcs, paths, device)
     io_hold, io_clock_to_out = io_figures(grade)
 

@@ -82,6 +82,14 @@ else
     verdict=1
 fi
 
+# WORST PATHS
+# nextpnr reports one path per clock, so the worst endpoints of every clock are listed from the
+# routed delays of each seed that finished routing.
+for seed in $routed; do
+    python3 flow/setup_paths.py "$out" "$seed" --grade "$grade" > "$out/setup-paths-$seed.txt" || verdict=1
+    grep -E '^\$glbnet' "$out/setup-paths-$seed.txt" || true
+done
+
 # CLOCK CROSSINGS
 # Every crossing of the committed seed against its bound, from the routed netlist and its SDF.
 python3 flow/crossings.py "$out" "$first" > "$out/crossings-$first.txt" || verdict=1

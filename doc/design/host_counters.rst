@@ -93,7 +93,7 @@ Ch.   Sources                                                     Counters
 3-6   circuit core ports toward the Ethernet core                  MAC receivers 0 and 1, MAC transmitters, queue unit
 ====  ==========================================================  =====================================================================
 
-The demapper's per-circuit ``container_error`` and ``fill_event`` pulses are 32 inputs of the frame collector. The link receiver (0x106, 0x107, 0x10B, 0x10E, 0x10F) and transmitter (0x112) send their own reports, which are two more inputs of the merge.
+The frame collector's stream reaches the merge through a register slice, because the collector is placed by the demapper and the merge by the modem link, and the merge's grant would otherwise reach the collector's counts across the die in one cycle. The demapper's per-circuit ``container_error`` and ``fill_event`` pulses are 32 inputs of the frame collector. The link receiver (0x106, 0x107, 0x10B, 0x10E, 0x10F) and transmitter (0x112) send their own reports, which are two more inputs of the merge.
 
 The recovery channel, demapper, mapper and link control keep their 16-bit counters. Each such counter steps by at most one a cycle, so its least significant bit toggles on every event and one flip-flop per counter turns the toggle into a pulse for a collector. Nothing else reads the upper 15 bits, and synthesis removes them: the synthesized circuit core keeps bit 0 alone of each of the 28 counters.
 
@@ -108,7 +108,7 @@ A collector's input waits for its turn in the scan and then for its channel. The
 
 The largest count is therefore 16, against 31 for the default ``COUNT_BITS`` of 5. Bad words at twice that rate would still stay below the limit, at 30. The two control-word counters keep a collector of their own, so that their wait does not grow with the 38 inputs of the frame collector.
 
-The counter bank testbench (``collectors``) places the three collectors, the merge and the register slices of the circuit core in front of channels 0 and 1. Every landing and frame input pulses together once per 195 cycles, the bad-word input once per 8 cycles and the repeat input once per 600 cycles, for 40,000 cycles. Meanwhile the link's report streams and channels 2 to 6 offer an increment in every cycle, SNAPSHOT sweeps run nearly all the time and the host reads counters between them.
+The counter bank testbench (``collectors``) places the three collectors, the merge, the slice between the frame collector and the merge, and the register slices in front of channels 0 and 1, as the circuit core does. Every landing and frame input pulses together once per 195 cycles, the bad-word input once per 8 cycles and the repeat input once per 600 cycles, for 40,000 cycles. Meanwhile the link's report streams and channels 2 to 6 offer an increment in every cycle, SNAPSHOT sweeps run nearly all the time and the host reads counters between them.
 
 ==================================  ===================  ===================
 Figure                              One flag per input   Count per input

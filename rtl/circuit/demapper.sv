@@ -530,14 +530,21 @@ module demapper
   logic [5:0]  excess;
   logic        fits;
 
+  // The circuit modes are taken again here, so the selection by circuit below starts from
+  // flip-flops beside the demapper instead of the host's register across the die. A mode change
+  // disables the circuit for 3 ms at the register bank, so the cycle of delay is never seen.
+  logic [15:0] mode_held;
+
+  always_ff @(posedge clk) mode_held <= rst ? '0 : mode;
+
   assign gap = slot_number[slot_read] - held_number;
-  assign nom = nom_bits(mode[circuit]);
+  assign nom = nom_bits(mode_held[circuit]);
   assign count_new = control[7:6] == 2'd3 ? nom : nom - 9'd1 + 9'(control[7:6]);
   assign residue = control[5:0] - count_new[5:0] - last_run[circuit];
-  assign low_fill = mode[circuit] ? {1'b0, missing, 7'd0} + {2'b00, missing, 6'd0}
-                                  : {missing, 8'd0} - 13'(missing);
-  assign nominal_fill = mode[circuit] ? {1'b0, missing, 7'd0} + {2'b00, missing, 6'd0} + 13'(missing)
-                                      : {missing, 8'd0};
+  assign low_fill = mode_held[circuit] ? {1'b0, missing, 7'd0} + {2'b00, missing, 6'd0}
+                                       : {missing, 8'd0} - 13'(missing);
+  assign nominal_fill = mode_held[circuit] ? {1'b0, missing, 7'd0} + {2'b00, missing, 6'd0} + 13'(missing)
+                                           : {missing, 8'd0};
   assign excess = residue_held - low_held[5:0];
   assign fits = {1'b0, excess} <= {1'b0, missing, 1'b0};
   assign landed = out_state == OUT_LAND;

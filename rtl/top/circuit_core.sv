@@ -344,12 +344,26 @@ module circuit_core
     .count_amount(channel_amount[1])
   );
 
+  // The frame event collector sits by the demapper and the merge by the modem link, so its
+  // stream crosses a register slice, and the merge's grant never reaches the collector's counts
+  // across the die in the same cycle.
+  logic        frame_channel_valid, frame_channel_ready;
+  logic [8:0]  frame_channel_index;
+  logic [15:0] frame_channel_amount;
+
+  stream_register #(.WIDTH(25)) frame_channel_slice (
+    .clk(core_clk), .rst(core_reset),
+    .in_valid(channel_valid[0]), .in_ready(channel_ready[0]), .in_data({channel_index[0], channel_amount[0]}),
+    .out_valid(frame_channel_valid), .out_ready(frame_channel_ready),
+    .out_data({frame_channel_index, frame_channel_amount})
+  );
+
   counter_merge #(.N(4)) link_counts (
     .clk(core_clk), .rst(core_reset),
-    .in_valid({link_tx_count_valid, link_rx_count_valid, channel_valid}),
-    .in_ready({link_tx_count_ready, link_rx_count_ready, channel_ready}),
-    .in_index({link_tx_count_index, link_rx_count_index, channel_index}),
-    .in_amount({link_tx_count_amount, link_rx_count_amount, channel_amount}),
+    .in_valid({link_tx_count_valid, link_rx_count_valid, channel_valid[1], frame_channel_valid}),
+    .in_ready({link_tx_count_ready, link_rx_count_ready, channel_ready[1], frame_channel_ready}),
+    .in_index({link_tx_count_index, link_rx_count_index, channel_index[1], frame_channel_index}),
+    .in_amount({link_tx_count_amount, link_rx_count_amount, channel_amount[1], frame_channel_amount}),
     .out_valid(count_valid[1]), .out_ready(count_ready[1]), .out_index(count_index[1]),
     .out_amount(count_amount[1])
   );

@@ -74,6 +74,9 @@ module tb_host_counters;
   logic [3:0]                 merge_valid, merge_ready;
   logic [3:0][8:0]            merge_index;
   logic [3:0][15:0]           merge_amount;
+  logic                       frame_valid, frame_ready;
+  logic [8:0]                 frame_index;
+  logic [15:0]                frame_amount;
   logic [1:0]                 collected_valid, collected_ready, sliced_valid;
   logic [1:0][8:0]            collected_index, sliced_index;
   logic [1:0][15:0]           collected_amount, sliced_amount;
@@ -85,8 +88,14 @@ module tb_host_counters;
     );
 
   event_collector #(.N(FRAME_EVENTS), .INDEX(numbered(FRAME_FIRST, FRAME_EVENTS))) frame_events (
-    .clk, .rst, .pulse(frame_pulse), .count_valid(merge_valid[0]), .count_ready(merge_ready[0]),
-    .count_index(merge_index[0]), .count_amount(merge_amount[0])
+    .clk, .rst, .pulse(frame_pulse), .count_valid(frame_valid), .count_ready(frame_ready),
+    .count_index(frame_index), .count_amount(frame_amount)
+  );
+
+  // Frame collector to merge input 0
+  stream_register #(.WIDTH(25)) frame_channel_slice (
+    .clk, .rst, .in_valid(frame_valid), .in_ready(frame_ready), .in_data({frame_index, frame_amount}),
+    .out_valid(merge_valid[0]), .out_ready(merge_ready[0]), .out_data({merge_index[0], merge_amount[0]})
   );
 
   event_collector #(.N(2), .INDEX(18'(numbered(CONTROL_FIRST, 2)))) control_events (
