@@ -293,3 +293,8 @@ The Ethernet units, the counters in block RAM, the framers and the tracker's kee
      - high
      - The search counts its double frames, and from the 15,873rd bit takes the first completed clean phase to pass its FAS word, so every search aligns by the 16,384th bit, on either phase where two pass for good (specification, Line framers).
      - Framer bench case ``e1_steady`` on line and egress monitors, each search judged at the bit and on the phase that G.706 over every phase with the limit gives; ``tests/framer/e1_search.sh`` with the two steady contents; planted copies without the limit and with a limit of 15 double frames fail.
+   * - DR-48
+     - On grade 7 the committed seed missed ``core_clk`` and ``mem_clk`` at 1839086. The demapper's stamp queue followed the frame tracker to row 23 while its ring writer stayed by the ring in row 81, so the path from ``stamp_count`` through ``rx_ready`` crossed the die twice in a cycle, and the flip-flop that resets the queue unit's memory side sat 4.9 ns from its loads. With the demapper held by its ring, the frame collector's handshake with the counter merge and the demapper's selection of ``NOM`` by circuit crossed the die in the same way, and the host bank's counter grant and read selection ran from the counter slices in row 30 to the bank in row 66.
+     - medium
+     - Regions for the memory reset flip-flop, for the demapper and for the host bank with its counter slices, the last two taking each LUT by the registers it drives (floorplan note); a register slice between the frame collector and the merge; the demapper registers the circuit modes.
+     - Place-and-route records of afaea67 on grades 7 and 8; counter bank case ``collectors`` with the slice; the circuit path and top-level benches in CI.

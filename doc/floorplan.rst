@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The floorplan is a nextpnr pre-place script (``flow/floorplan.py``) that every place-and-route run of the whole design loads. It fixes the site of every block RAM and confines five groups of logic to rectangular regions. Everything else is placed freely by the static placer. Tile coordinates below are nextpnr's: columns 0 to 125 from the left edge, rows 0 to 94 from the top edge. The LFE5U-85F has its 208 block RAMs in four rows (22, 46, 70 and 82), 52 to a row.
+The floorplan is a nextpnr pre-place script (``flow/floorplan.py``) that every place-and-route run of the whole design loads. It fixes the site of every block RAM and confines the groups of logic in the Regions table to rectangles. Everything else is placed freely by the static placer. Tile coordinates below are nextpnr's: columns 0 to 125 from the left edge, rows 0 to 94 from the top edge. The LFE5U-85F has its 208 block RAMs in four rows (22, 46, 70 and 82), 52 to a row.
 
 Pins and fixed resources
 ------------------------
@@ -111,11 +111,27 @@ Regions
    * - ``mac_receive``
      - (1, 28) to (24, 60)
      - The byte decode and classification of each receiver run on its PHY's RXC and sit beside the RGMII pins. On grade 7 at 57ecb0c the decode was placed 35 columns from its pins and missed ``eth0_rxc``. The frame FIFOs are left out of the region.
+   * - ``memory_reset``
+     - (56, 1) to (92, 24)
+     - The flip-flop that resets the queue unit's memory side sits over its 45 loads, which lie within (57, 12) to (87, 23). Left free, it was placed at (28, 47), and its 4.9 ns net decided ``mem_clk`` on both grades at 1839086 (99.7 MHz on grade 7).
+   * - ``demapper`` (owned)
+     - (40, 72) to (100, 94)
+     - The demapper stays around its ring in row 82. Left free, its stamp queue followed the frame tracker to row 23 while the ring writer stayed in row 81, and the path from ``stamp_count`` through ``rx_ready`` to the ring writer crossed the die twice in one cycle (13.80 ns, 11.73 ns of it routing, on grade 7 at 1839086).
+   * - ``host`` (owned)
+     - (14, 56) to (52, 94)
+     - The register bank and the register slices of the seven counter streams stay around the bank's block RAMs in row 82. Left free, the slices followed their sources to row 30, and the bank's counter grant and its register read selection ran from there to the bank in row 66 within one cycle (13.34 ns on a grade 7 probe, grade 7 record of afaea67).
+
+Synthesis names a LUT after one of the nets around it, and that net can belong to another unit. A region taken by name alone therefore caught the frame event collector's logic, which carried demapper names, and let the host's register read selection, which carried an Ethernet name, go free. In an owned region the unit's flip-flops, memories and carry chains go by name, and each plain LUT goes by the registers it drives through other plain LUTs. A LUT whose every such register is the unit's joins the region, and one named after the unit that drives none of the unit's registers stays free.
+
+Worst paths
+-----------
+
+nextpnr reports only the worst path of each clock, so ``flow/setup_paths.py DIRECTORY SEED --grade G`` lists the 30 worst endpoints of every clock from the routed netlist and the SDF of a run, with every cell of each path, its tile and the largest net. It times register to register paths within one clock on rising edges, from the SDF's latest delays and the endpoint's setup figure, with the clock network at zero delay as nextpnr has it. The worst path of each clock must agree with nextpnr's within 2% or 0.2 ns, and the periods with the targets in the log, or the script fails, as it does on a missing file, an unparsed line or a clock without paths. On the grade 7 run of 826edf7 (seed 3) all seven clocks agree within 0.005 ns, and against nextpnr's detailed timing report every endpoint delay agrees. With one net of the ``core_clk`` path made 0.3 ns longer in a copy of the SDF it fails with "worst path of $glbnet$core_clk is 14.098 ns here and 13.80 ns", and with ``core_clk`` constrained to 80 MHz in a copy of the report it fails on the period. ``make pnr`` writes the list for every seed that finished routing. Like the hold check it leaves out the pad-side output of an I/O cell, to which nextpnr gives a 0.5 ns clock to output delay that would make a false loop into the same cell, so 14 RGMII and modem receive inputs are left to the interface budgets.
 
 Placement
 ---------
 
-The picture shows the committed seed 3 of ``make pnr`` at dd8d060 (place-and-route record of dd8d060), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
+The picture shows the committed seed 3 of ``make pnr`` at afaea67 (place-and-route record of afaea67 on grade 8), one colour per unit: recovery red, mapper blue, demapper cyan, profile tables dark blue, modem link green, host ochre, framers pink, MAC receivers yellow, MAC transmitters khaki, queues teal, SDRAM controller brown.
 
-.. image:: ../runs/pnr/2026-12-23-grade8-dd8d060-seed3.png
-   :alt: placement of seed 3 at dd8d060
+.. image:: ../runs/pnr/2026-12-25-grade8-afaea67-seed3.png
+   :alt: placement of seed 3 at afaea67

@@ -247,8 +247,9 @@ For each circuit:
 #. Offsets 0 to 2 are read in three cycles and each bit is taken as the majority of the three.
 #. ``n`` is ``NOM`` - 1 + ``CNT`` for ``CNT`` < 3 and ``NOM`` (all ones) for ``CNT`` = 3.
    ``NOM`` follows a copy of ``mode`` that the demapper registers, one cycle behind the register
-   bank, so the selection by circuit starts from flip-flops beside the demapper. A mode change
-   disables the circuit for 3 ms, so the delay is never seen.
+   bank, so the selection by circuit starts from flip-flops beside the demapper. Synthesis merges
+   the copy with the recovery channel's identical one in its first stage. A mode change disables
+   the circuit for 3 ms, so the delay is never seen.
 #. ``x`` = ``RUN`` - ``n`` - ``RUN(last)`` mod 64. In sequence, ``x`` other than 0 is a container
    error, and so is a control byte whose three copies hold no two equal bytes. With a gap,
    ``d`` = (``x`` - ``L`` (``NOM`` - 1)) mod 64, and ``M`` = ``L`` (``NOM`` - 1) + ``d`` when

@@ -31,7 +31,7 @@ make test
 
 A test that fails for a known fault of the design stays in and is listed in `tests/known_misses.txt` with its cause. The runners report it as a miss, never as a pass, and fail if a listed test passes. The current misses are in the known issues below.
 
-Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state and control word repeat cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` (place and route of the whole design on four seeds, each stopped after 60 minutes, then hold, clock crossings and I/O budgets from the routed delays, 46 to 49 minutes at 601b969 and f688d6b, 23 minutes at b62e5ad, 32 minutes at dd8d060, 71 minutes at 1839086 with one seed stopped at its bound), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
+Full-size runs are make targets outside CI: `make model` (Murphi models, needs the Debian package rumur), `make fade` (full-length fade, model and co-simulation, about 1.5 to 2 hours), `make long` (the long two-image case, the two-image link state and control word repeat cases, the framer long and two-image runs, the line fault cases through the images, the two-image Ethernet short, overload, prefetch and rings ready cases, all the queue review cases, the host's and the framers' planted faults, and the repeated E1 searches of `tests/framer/e1_search.sh`), `make eth-long` (the full-length two-image Ethernet run through a fade of all eight profiles with throughput windows, about 2.5 hours), `make ooc` (each unit out of context), `make pnr` and `make pnr-grade7` (place and route of the whole design on four seeds, each stopped after 60 minutes, then the worst endpoints of every clock, hold, clock crossings and I/O budgets from the routed delays, 20 and 22 minutes at afaea67 beside each other), `make netlist-smoke` (the smoke case on the synthesized netlist), `make coverage` (line coverage of the RTL from every CI testbench). `make results` runs all of them from the committed files. The build folder is `build/`.
 
 Every check was seen to fail once on a bad input: planted faults in copies of the design (`tests/mutants.tsv`, the unit benches' and the host bench's own lists, the co-simulation's self-test), bad pin plans, bad case files and old rules put back in the models. The test plans and run records say how.
 
@@ -52,7 +52,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of 2608491 in 12 min 18 s on an otherwise idle machine; the commit after it changes this README only. The two-image cases `short_latency`, `idle_error`, `receiver_reset`, `rings_ready`, `prefetch`, `long` and the overload cases, and `make eth-long`, last passed before the control copy repair of 833da8b and were not run on it; `repeat_hold` passed at 1ada979, whose link RTL is the current one.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of afaea67 in 12 min 40 s, beside both place-and-route runs and the netlist smoke test. The two-image cases `short_latency`, `idle_error`, `receiver_reset`, `rings_ready`, `prefetch`, `long` and the overload cases, and `make eth-long`, last passed before the control copy repair of 833da8b and were not run on it; `repeat_hold` passed at 1ada979, whose link RTL is the current one. At afaea67, whose RTL adds the frame event stream's register slice and the demapper's copy of the circuit modes, CI, the netlist smoke test, the out-of-context circuit units and place and route on both grades were run; `make long`, `make fade`, `make eth-long` and `make coverage` were not.
 
 **Met**
 
@@ -70,17 +70,17 @@ Figures below name the commit or run record they come from. CI (`make test`, all
 - Ethernet at the top level, two complete images with PHY and SDRAM part models: the CI smoke case delivers every frame of both ports bit-exact and in order through a PHY receive reset in each image with the counters equal, and the short case meets every circuit verdict and every Ethernet check but the refusal count order (listed miss). `make eth-long` passes at 601b969, whose Ethernet path is the current one: 14 steps each way through all eight profiles with no circuit violation, every offered frame delivered and none refused or lost in any class, the counters read once the queues drained and equal to the scoreboard, exactly the profile's Ethernet bytes in every radio frame of every window (96.1 to 100% of them frames while queued), and the SDRAM writing 1.947 Gb/s and reading 0.390 Gb/s at line rate on both ports with data on 73.0% of its cycles (full-length Ethernet run record of 601b969). The modem latency of that case is 0.3 ms at every profile (known issues).
 - Counters across a `core_clk` reset: a count waiting on a MAC's counter stream when the reset begins is lost with the bank's own reset, as every other count is. The MAC test `core_reset_counts` holds each kind of a unit's count at a reset, and the two-image case `core_reset` resets image A twice over SPI, the second time while counts wait on both receivers and a transmitter, and reads all 52 of its port counters at 0 (eb4adbe); a receiver or transmitter that keeps `count_valid` through the reset fails both (octets received 128, octets sent 64 in the two-image case).
 - Overload at the pins (`make long`): the two-image case lowers the class thresholds over SPI and offers more than the radio carries at a low profile and across a step down, and every admission and receive FIFO decision is judged when it is made against the ladder and the occupancy. Class 0 was refused from 519 slots in use (threshold 512) and class 1 from 1,033 (1,024), no higher class was refused, every class 6 and 7 frame was delivered, and the counters equal the scoreboard; with a `mem_clk` reset under load the receive FIFOs refused classes 0 to 6 in order and never class 7. A planted wrong ladder fails it (Ethernet test plan, 0337ebc).
-- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at 1839086, 38 minutes on a shared machine).
-- Place and route on grade 8 (`make pnr` from a clean archive of 1839086, place-and-route record of 1839086): the committed seed 3 meets every clock with `core_clk` at 86.3 MHz against 75, `mem_clk` 112.3, `eth_tx_clk` 176.4, receive clocks 165.6 and 169.5, modem word clocks 94.6 and 94.9, and seeds 2 and 4 meet every clock with `core_clk` at 91.5 and 87.5 MHz; seed 1 stalled in router1 and was stopped at the 60-minute bound, so the run gives 3 of 4 seeds (known issues). Hold from the routed delays passes on the three routed seeds (worst 0.076 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. At dd8d060, whose RTL differs only in the E1 search's limit, all four seeds met every clock (84.0, 86.2, 82.7, 83.5 MHz) with no stall, and b62e5ad, f688d6b and 601b969 met the same bar (records of dd8d060 and earlier). The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (framers 108.5 MHz at 1839086, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
+- The smoke case passes on the netlist that `synth_ecp5` gives for the whole design, checked at the pins only (clocks, SPI reads, a soft reset seen at CKE, loss of the forwarded clock, a board reset), and no output bit of the top level is unknown after reset on the RTL (7,826 checks, in CI) or the netlist (60,444 checks); only `sdram_dq`, `eth_mdio` and `host_miso` float, as z (netlist test plan, run record of the netlist smoke test at afaea67, 22 minutes on a shared machine).
+- Place and route on grade 8 (`make pnr` from a clean archive of afaea67, place-and-route record of afaea67): all four seeds meet every clock with no router stall, the committed seed 3 with `core_clk` at 88.8 MHz against 75, `mem_clk` 128.2, `eth_tx_clk` 189.7, receive clocks 163.3 and 171.9, modem word clocks 98.9 and 102.5, and seeds 2, 1 and 4 with `core_clk` at 90.8, 91.6 and 90.7 MHz. Hold from the routed delays passes on all four (worst 0.074 ns within a clock, with the assumed skew of the primary network), all 169 clock crossings of the committed seed are within their bounds, every interface budget has a positive margin, and the committed seed's bitstream packs. The floorplan fixes every block RAM's site, so the static placer converges on every seed (DR-33), and the worst paths of 8ffaf80 and those that followed are gone (DR-34, DR-48). Each unit changed since f688d6b stays about a third above its clock out of context on grade 8 (demapper 128.3 MHz at afaea67, framers 108.5 at 1839086, link control 115.2 at 1ada979, link receiver 110.0 on its 62.5 MHz clock, recovery channel 126.9 at b11ee7e; out-of-context records).
+- Place and route on grade 7 with the same pins, rates and RTL (`make pnr-grade7` from a clean archive of afaea67, grade 7 record of afaea67): all four seeds meet every clock with no router stall, the committed seed 3 with `core_clk` at 77.0 MHz against 75 and `mem_clk` at 112.1 against 100, seeds 2, 1 and 4 with `core_clk` at 75.0, 77.9 and 79.5 MHz; hold passes on all four (worst 0.108 ns within a clock), all 169 crossings of the committed seed are within their bounds, every interface budget is positive, and the committed seed's bitstream packs. At 1839086 the committed seed missed `core_clk` (72.5 MHz) on the demapper's stamp path and `mem_clk` (99.7 MHz) on the queue unit's memory reset; the demapper, the host bank with its counter slices and that reset flip-flop now have regions (floorplan note), the frame event stream a register slice, and the demapper a registered copy of the circuit modes (DR-48).
 - Each PLL takes the 25 MHz reference on its own dedicated input (DR-36): PLL A at the upper-left site on A4, PLL B on G2, shown on a routed pad-layer slice in CI (pins, clocks and resets note).
 - I/O timing is budgeted from the routed design for every interface (I/O budget note): the RGMII receive hold was 0.397 ns short because the DELAYG cells were built with no taps, now set outright (DR-37); on the committed seed the narrowest margin is the SDRAM read hold, 0.064 ns, with the assumed part and board figures.
 - Line coverage from every CI testbench, the Ethernet core and two-image Ethernet benches included: 97.3% of the 4,172 measured lines of `rtl/` at 616d97c, every folder above 92%, and each of the 112 uncovered lines read: 67 in function bodies that Verilator does not credit, 4 default arms of complete case statements, one asynchronous reset release, and 40 on rare fault paths that no CI bench reaches (coverage record of 616d97c).
 
 **Open**
 
-- The release is not tagged: grade 7 and the ten-profile build follow.
+- The release is not tagged: the ten-profile build follows.
 - Line faults through the images (`tests/top_faults`, `make long`): every case passes from a clean archive of 1839086, with the E1 search limit: `e1_framing` (53 checks), `e1_ais_rai` (52), `e1_errors` (80), `ds1_errors` (78), `e1_los` (49), `ds1_ais` (26), `ds1_los` (47), `basic_sf` (152) and `ds1_esf_yellow` (28), and the four bad inputs fail as they must (`tests/top_faults/run.sh all`, 13 passed); the same nine passed at b62e5ad and 0deac0c. The CRC cases showed three payload errors per planted error at the far sink because the sinks check the PRBS against the bits they receive, so one flipped bit counts at itself and again 14 and 15 bits later; a bit-by-bit trace, now a standing check, found the circuit path carries exactly the planted bits. The 915-of-1,000 rule is checked in the framer bench only (its top-level case needs 6 to 11 hours). The bench no longer forces `second_tick`: it sets each register bank's prescaler to the last cycle of its second, and `SECONDS` equals the ticks given.
-- Grade 7: at 1839086 (`make pnr-grade7` from a clean archive) the committed seed 3 missed `core_clk` (72.5 MHz against 75) on the demapper's stamp path and `mem_clk` (99.7 MHz against 100) on the queue unit's memory reset, seeds 1 and 4 met every clock (`core_clk` 78.6 and 77.5 MHz), and seed 2 stalled in router1 and was stopped; hold, all 169 crossings and every interface budget passed on the routed seeds, and no bitstream was packed (grade 7 record of 1839086). At dd8d060 all four seeds had met every clock by 0.4 to 3.2% on `core_clk`, at b62e5ad `core_clk` reached 72.4 to 74.2 MHz and at 57ecb0c 67.6 MHz. The demapper's stamp path spreads from row 23 to row 81 and decides grade 7 on every run; it has not been changed.
 - The ten-profile build has been run out of context for the mapper, table and demapper only.
 
 ## Known issues
@@ -90,8 +90,8 @@ Each line gives the issue and its cause.
 - Listed miss `top_eth/short`: the verdict's check that refusals do not grow with the class compares counts. Image A's `mem_clk` reset backs its receive FIFOs up for about 200 us, and the specification's ladder, whose thresholds for classes 0 to 6 lie 192 bytes apart, then refuses those classes alike and keeps class 7, so their counts differ by one either way (4, 4, 4, 3, 4, 3, 3, 0). Every other check of the case passes. A check of the refusal order in time is not written.
 - A listed top-level line fault case that fails in acquisition is reported as a miss rather than a failure, and the bench's prescaler write leaves the count to 75 million unexercised.
 - Latency lines at time 0 of the two-image cases are overwritten by the modem model's start-up, so `short`, `long` and the two-image Ethernet cases run at 0.3 ms in every profile, not at the latencies they name. `top_short_latency` (`make long`) applies the short case's latencies after start-up and gives service 4.5 ms after the link returns, because at 0.95 ms of latency the far tracker anchors about 1 ms later than at 0.3 ms.
-- The host unit takes 4,764 LUT4 out of context at d1beeef (4,844 in the whole design at 1839086, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
-- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at 1839086 the unit row counts 5,170 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,878 in the whole design at 1839086 against 2,400. The recovery channel uses 65 block RAMs against 64.
+- The host unit takes 4,764 LUT4 out of context at d1beeef (5,059 in the whole design at afaea67, with the counter stream slices and the event collectors' counts) against the customer's 2,600, and six block RAMs against four. Two attempts so far: counter copies and widening in flip-flops (8,178), then counters in block RAM (4,977). The per-circuit read registers and the read multiplexer of the other registers remain; CIRCUIT_FREQ and CIRCUIT_ERROR in distributed RAM would save about 900.
+- The queue unit with the SDRAM controller took 4,775 LUT4 against the customer's 4,800 when each part was synthesized alone, before the controller's reset defence (572 LUT4 alone, 18 more) and this round's register slices; in the whole design at afaea67 the unit row counts 5,203 (4,932 at f688d6b); counting the LUT sites of its 52 DPR16X4 as nextpnr places them, it took 5,379 at f688d6b, 579 over. What remains is the word-wide CRC-32 (222 LUT4), the four header checks (123), the descrambler seed selection (about 129), the encapsulator's packer and the four crossing FIFOs (about 290). Its lost-frame counts go out one class a cycle from two cycles after a ring loss and a damaged-frame count can wait behind them; that no second loss or damaged frame arrives meanwhile is argued, not tested. The modem link takes 2,852 in the whole design at afaea67 against 2,400. The recovery channel uses 65 block RAMs against 64.
 - The prefetch credit is counted in frames, so at profile 0, with port 0 sending 2,000-byte class 0 frames back to back at line rate and port 1 a 64-byte class 7 frame every 2.24 us (the case of note SDRAM controller and interface, Efficiency), 35.2% of the Ethernet bytes of the radio frames are still idles, and 33.9% over the radio frames that start while a committed frame waits, with 1,297 of 1,340 class 7 and 12 of 186 class 0 frames sent in 3 ms (two-image case `prefetch`, run record of 907fc40; the queue unit alone gives 29.2% with the mapper taking 100 Mbyte/s). With the top-level mix of lengths 0 to 5.4% of them were idles while queued, at every profile (full-length Ethernet run record of ad07b75).
 - The framers take 16 block RAMs for the DS1 monitors' tables of F-bit phases, against none in the customer's table, so the design takes 122 block RAMs against the table's 124 in all.
 - A counter report lost in a MAC report FIFO at a reset can leave a frame counted neither as sent nor as lost.
@@ -99,7 +99,7 @@ Each line gives the issue and its cause.
 - GFP: after a resync, the first frame can still be lost when payload passed unseen before idles or when a frame header is found directly behind noise; false headers found in hunt reach the transmitters and are dropped by FCS as far-end FCS errors.
 - SDRAM efficiency is 64% at 64-byte frames, so with both ports at line rate in small frames the receive FIFOs' class drop sheds the difference.
 - The I/O budgets rest on assumed part, board, PHY and clock network figures (clock insertion 1.2 ns primary and 0.4 ns edge, 25 ps per DELAYG tap), because the Trellis database has none of them and no data sheet was at hand; the benches model no clock insertion, so the RGMII tap count that suits the budget (49) breaks them, and 39 taps are kept with 0.578 ns of hold margin. Grade 7 budgets use grade 8 routes. The SPI chip select to MISO enable, the interrupt, the resets and the reference inputs have no budget.
-- Place and route: the committed seed meets `core_clk` by 15% on grade 8 (86.3 MHz at 1839086), and seeds 2 and 4 by 22 and 17%. Router1 stalls on some placements: some seed stalled on every run from a1ac34d to f688d6b, each leaving its stall within the 60-minute bound (the longest in 1,683 s of routing), seed 2 at 1ada979 left its stall at 1,457 s, at b11ee7e seeds 3 and 2 were still stalled at the bound and were stopped, and at 1839086 seed 1 on grade 8 (47,032 arcs left after 2,746 s) and seed 2 on grade 7 were stopped, so grade 8 gave 3 of 4 seeds where dd8d060, with the same floorplan and five fewer bits in each framer monitor, gave 4 of 4 with no stall. In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly. Router2 routes the same placements in minutes but 8 to 16 MHz slower, so the flow keeps router1. Router2's congestion maps put the host's register read address at the top at b11ee7e; the host's block RAMs in row 82 and every memory with room on every other site removed the stalls of that run, and at 1839086 router2 on seed 1's placement puts the same read address and the core reset on top again, with the hottest tiles over the recovery strip (columns 75 and 76, rows 34 to 38); no floorplan change has been made for it.
+- Place and route: the margins on grade 7 are small. At afaea67 seed 2 meets `core_clk` by 0.003 ns on the mapper's word to its issued byte registers (eight LUT levels from row 57 to the issued byte RAM at rows 32 to 41), and the committed seed by 2.7% on the demapper's NOM selection; on grade 8 the committed seed meets by 18%. The demapper's registered copy of the circuit modes is merged by synthesis with the recovery channel's identical copy, so the selection starts just above the demapper's region rather than inside it. Router1 stalls on some placements: from a1ac34d to 1839086 some seed stalled on nearly every run, and of two layouts probed before afaea67 each had a seed sitting at about 180,000 arcs after 1,100 s; at afaea67 all eight seeds routed within 330 s. In a stall most arcs need a rip-up and the arcs left stop falling, which is congestion that router1 does not resolve quickly, and its cause is not removed, so a change of the design can bring a stall back; each seed is stopped at 60 minutes and reported. Router2 routes the same placements in minutes but 8 to 16 MHz slower, so the flow keeps router1. The regions take LUTs by their names or their register loads, so a change of synthesis naming can move logic out of a region without any warning.
 - Grade 7: the recovery channel's margin on seed 3 is 4.3% above 100 MHz, within the spread between seeds; preparing the landing tests a stage early gained nothing. Yosys turns a LUT RAM read with a bypass in front of its register back into an unregistered read, which could happen elsewhere in the design. The committed recovery cases do not reach the new history bypass; a probe that does is kept outside the suite.
 - nextpnr 0.11.1's hold report is wrong on ECP5 (it misses a late capture clock and flags a late launch clock, planted cases in CI), so hold is computed by `flow/hold_check.py` from the SDF and the routed clock tree (note Hold timing). The SDF gives the primary clock network zero delay and the database has no figure for it, so the skew between two sinks is assumed by the last branch they share (0, 50, 150 or 300 ps); the worst same-clock slack, 0.080 ns on the committed seed at f688d6b (0.074 ns on seed 4), is between two quadrants and would turn negative with twice that skew. The word clock to edge clock transfer inside the x2 cells is checked by its topology only.
 - Each reference pin reaches its PLL on a dedicated input, but neither PLL's input jitter is budgeted, because no data sheet figure was at hand. Each PLL's feedback runs from CLKOP over local general routing, so it does not cancel the global network's insertion delay.

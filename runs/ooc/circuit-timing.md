@@ -121,6 +121,17 @@ The worst path on grade 8 is still in the start stamps, not in the watch. The ot
 did not change and gave the figures above again. With the demapper at 1,268 LUT4 the eight-profile
 sum in the customer's row becomes 5,873.
 
+## Registered circuit modes at afaea67
+
+The demapper now takes its NOM selection from a registered copy of `mode` (16 flip-flops with a reset). We ran `flow/ooc_circuit.sh 8 8 1` and `flow/ooc_circuit.sh 10 8 1` from a clean archive of afaea67, beside the place-and-route runs.
+
+| Demapper build | LUT4 | FF | fmax grade 8 (MHz) |
+|---|---|---|---|
+| 8 profiles | 1,342 | 1,396 | 128.3 |
+| 10 profiles | 1,375 | 1,398 | 123.5 |
+
+Both stay above 100 MHz, a third above the 75 MHz of `core_clk`. The line ingress (168.3 MHz), the mapper (108.8 and 107.9 MHz) and the table (144.0 and 128.8 MHz) did not change. Out of context synthesis has no other copy of the modes to merge with, so the copy stays in the demapper here.
+
 ## Not checked
 
 - Only seed 1 was run. Other seeds were not tried.
