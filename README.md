@@ -52,7 +52,7 @@ Every check was seen to fail once on a bad input: planted faults in copies of th
 
 ## Status
 
-Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of afaea67 in 12 min 40 s, beside both place-and-route runs and the netlist smoke test. The two-image cases `short_latency`, `idle_error`, `receiver_reset`, `rings_ready`, `prefetch`, `long` and the overload cases, and `make eth-long`, last passed before the control copy repair of 833da8b and were not run on it; `repeat_hold` passed at 1ada979, whose link RTL is the current one. At afaea67, whose RTL adds the frame event stream's register slice and the demapper's copy of the circuit modes, CI, the netlist smoke test, the out-of-context circuit units and place and route on both grades were run; `make long`, `make fade`, `make eth-long` and `make coverage` were not.
+Figures below name the commit or run record they come from. CI (`make test`, all sixteen stages) passed with an empty HOME on a clean clone of 0f4a144 in 11 min 9 s on an otherwise idle machine (and at afaea67, whose RTL is the same, in 12 min 40 s beside both place-and-route runs); the commit after it changes this README only. The two-image cases `short_latency`, `idle_error`, `receiver_reset`, `rings_ready`, `prefetch`, `long` and the overload cases, and `make eth-long`, last passed before the control copy repair of 833da8b and were not run on it; `repeat_hold` passed at 1ada979, whose link RTL is the current one. At afaea67, whose RTL adds the frame event stream's register slice and the demapper's copy of the circuit modes, CI, the netlist smoke test, the out-of-context circuit units and place and route on both grades were run; `make long`, `make fade`, `make eth-long` and `make coverage` were not.
 
 **Met**
 
@@ -112,7 +112,7 @@ Each line gives the issue and its cause.
 - The ECP5 cell models support integer CLKDIVF ratios only, no dynamic PLL phase and no IDDRX2F word alignment (they stop the simulation if used), lock the PLL after 64 reference cycles and give DELAYG nominal 25 ps taps.
 - A `core_clk` reset of one image re-centers its buffers under about 2.8 ms of AIS, shorter than the DS1 AIS rule of 4 ms, so DS1 equipment after that image can see the return as one slip (specification, Resets); the core bench expects exactly that slip on each DS1 circuit toward the reset image and none elsewhere. The expectation assumes the scenario does not wait for service before it returns.
 - Verilator 5.046 gives no hit to many lines inside function bodies, so 67 of the 112 uncovered lines at 616d97c are in functions that run; coverage counts the CI benches only.
-- CI time depends on the host: 12 min 18 s and 123 CPU minutes at 2608491, against 23 min 18 s and 247 CPU minutes at 1add895 on an earlier run, both on 15 cores with nothing else running. Every stage took about half as long at 2608491, the longest being `top` (734 s), `mutants` (570 s), `framer-tests` (547 s) and `top-eth` (522 s). The cause of the difference was not measured, so a slower host can still put CI above its twenty-minute aim.
+- CI time depends on the host: 11 min 9 s and 112 CPU minutes at 0f4a144 and 12 min 18 s and 123 CPU minutes at 2608491, against 23 min 18 s and 247 CPU minutes at 1add895 on an earlier run, all on 15 cores with nothing else running. The longest stages at 0f4a144 were `top` (666 s), `mutants` (495 s), `framer-tests` (476 s) and `top-eth` (456 s). The cause of the difference from 1add895 was not measured, so a slower host can still put CI above its twenty-minute aim.
 - `flow/pincheck.py` reads only one-port-per-line ANSI port lists.
 - The out-of-context scripts (`flow/ooc_*.sh`) repeat the same synthesis and place-and-route steps, the two-image benches repeat their board wiring, and the units repeat their port lists across the hierarchy; `duplicates` lists them.
 - The transmit FIFOs hold 8 KB each, so that a radio frame's Ethernet bytes handed over at a word a cycle never drop a frame there; the MACs take 16 block RAMs against the customer's 12.
